@@ -1,0 +1,772 @@
+Interface
+=========
+
+This note fixes what is seen at the pins and at the registers of the region-of-interest
+hit extractor, and the formats of the test-case files that the bit-exact model writes.
+Numbers are hexadecimal where they carry an ``h`` or ``0x`` prefix. Bit 0 is the least
+significant bit, and every multi-bit field is sent most significant bit first.
+
+Top-level ports
+---------------
+
+Differential ports are declared once in the RTL (the true pin). The complement pin is
+implied by the I/O standard and is listed in the pin table of the pin and bank plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Standard
+     - Function
+   * - ``clk_machine``
+     - 1
+     - in
+     - LVDS
+     - 40 MHz machine clock, reference of the main PLL
+   * - ``hit_clk[k]``
+     - 4
+     - in
+     - LVDS
+     - 200 MHz forwarded clock of hit link k
+   * - ``hit_data[3k+2:3k]``
+     - 12
+     - in
+     - LVDS
+     - three data pairs of hit link k, 400 Mb/s each
+   * - ``seed_clk``
+     - 1
+     - in
+     - LVDS
+     - 200 MHz forwarded clock of the seed link
+   * - ``seed_data``
+     - 1
+     - in
+     - LVDS
+     - seed link data, 400 Mb/s
+   * - ``lane_clk[l]``
+     - 4
+     - out
+     - LVDS
+     - 200 MHz forwarded clock of output lane l
+   * - ``lane_data[4l+3:4l]``
+     - 16
+     - out
+     - LVDS
+     - four data pairs of output lane l, 400 Mb/s each
+   * - ``eth_clk``
+     - 1
+     - in
+     - LVCMOS25
+     - 125 MHz local oscillator, RGMII transmit clock
+   * - ``rgmii_rxc``
+     - 1
+     - in
+     - LVCMOS25
+     - RGMII receive clock from the PHY
+   * - ``rgmii_rx_ctl``, ``rgmii_rxd[3:0]``
+     - 5
+     - in
+     - LVCMOS25
+     - RGMII receive control and data, DDR
+   * - ``rgmii_txc``
+     - 1
+     - out
+     - LVCMOS25
+     - RGMII transmit clock (the PHY adds the clock delay)
+   * - ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``
+     - 5
+     - out
+     - LVCMOS25
+     - RGMII transmit control and data, DDR
+   * - ``phy_mdc``
+     - 1
+     - out
+     - LVCMOS25
+     - PHY management clock
+   * - ``phy_mdio``
+     - 1
+     - inout
+     - LVCMOS25
+     - PHY management data
+   * - ``sram_clk``
+     - 1
+     - out
+     - LVCMOS33
+     - 100 MHz SRAM clock
+   * - ``sram_a[18:0]``
+     - 19
+     - out
+     - LVCMOS33
+     - SRAM word address
+   * - ``sram_dq[35:0]``
+     - 36
+     - inout
+     - LVCMOS33
+     - SRAM data
+   * - ``sram_bw_n[3:0]``
+     - 4
+     - out
+     - LVCMOS33
+     - byte write enables, active low
+   * - ``sram_ce_n``, ``sram_we_n``, ``sram_adv_ld_n``, ``sram_oe_n``, ``sram_cke_n``, ``sram_zz``
+     - 6
+     - out
+     - LVCMOS33
+     - SRAM control
+   * - ``board_reset_n``
+     - 1
+     - in
+     - LVCMOS33
+     - board reset, active low, asynchronous
+   * - ``phy_reset_n``
+     - 1
+     - out
+     - LVCMOS33
+     - PHY reset, active low
+   * - ``led[3:0]``
+     - 4
+     - out
+     - LVCMOS33
+     - status: main PLL locked, all hit links up, seed link up, run
+
+Simulation builds (``JROI_SIM_BUS`` defined) add a register-bus port to ``jroi_top``
+(``sim_bus_req``, ``sim_bus_we``, ``sim_bus_addr[15:0]``, ``sim_bus_wdata[31:0]``,
+``sim_bus_ack``, ``sim_bus_err``, ``sim_bus_rdata[31:0]``), clocked by ``eth_clk``. It
+stands in for the Ethernet host port until that port exists, and follows the bus protocol
+below.
+
+Serial framing
+--------------
+
+Every link is source-synchronous. The transmitter launches data on both edges of its
+forwarded clock with the clock edges in the centre of the data eyes (the clock is shifted
+by a quarter of its period, 1.25 ns).
+
+Hit link
+~~~~~~~~
+
+A hit link carries one 12-bit symbol per 100 MHz receive cycle. In each cycle pair 0 carries
+symbol bits 11..8, pair 1 bits 7..4 and pair 2 bits 3..0, each pair most significant bit
+first. A 24-bit word is two symbols, high symbol first. The receiver finds the word boundary
+(bit offset 0 to 7 within the two-cycle window of each pair) from idle words.
+
+.. list-table:: Hit link words
+   :header-rows: 1
+
+   * - Word
+     - Bits 23..16
+     - Bits 15..12
+     - Bits 11..0
+   * - local hit
+     - module ID 00h to FEh
+     - see local hit
+     - see local hit
+   * - idle
+     - FFh
+     - 0h
+     - B53h
+   * - event header
+     - FFh
+     - 1h
+     - event number, 12 bits
+   * - event trailer
+     - FFh
+     - 2h
+     - CRC-12 of the event
+
+.. list-table:: Local hit (24 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23..16
+     - module ID (FFh is reserved for control words)
+   * - 15..13
+     - chip, which selects the linear segment
+   * - 12..5
+     - strip n within the chip
+   * - 4..0
+     - z-segment (0 to 31 on PS modules, 0 or 1 on 2S modules)
+
+An event on a link is a header, any number of hits, and a trailer. Idle words fill every gap.
+The CRC-12 has the polynomial x^12 + x^11 + x^3 + x^2 + x + 1 (80Fh), an initial value of
+zero, no final inversion, and is computed most significant bit first over the 24 bits of the
+header and of every hit word of the event, in order. Any other control type (3h to Fh) is a
+framing error.
+
+Link state rules, which the receiver applies in its own domain:
+
+- Lock is declared after 16 consecutive idle words at one offset. Before lock nothing is
+  forwarded.
+- After lock, words are forwarded from the next header on. A hit or trailer outside an event,
+  a header inside an event, or an unknown control type is a framing error.
+- A framing error drops the link: the receiver abandons the event in progress, counts the
+  loss and returns to the lock search. A lost forwarded clock does the same through the
+  link's reset.
+- A trailer whose CRC does not match is counted and marks the event incomplete. Its hits stay
+  filed.
+
+Seed link
+~~~~~~~~~
+
+The seed link carries 16-bit symbols, most significant bit first, four bits per 100 MHz
+receive cycle. A symbol whose two top bits are 00 is idle (0F53h is the only legal idle and
+the lock pattern). A record starts with a symbol whose top bit is 1 (seed, four symbols) or
+whose top bits are 01 (slot marker, two symbols).
+
+.. list-table:: Seed record (64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 1
+   * - 62..55
+     - event number, low 8 bits
+   * - 54..53
+     - seed number 0 to 3
+   * - 52..35
+     - phi0, 18 bits unsigned, phi LSB
+   * - 34..25
+     - z0, 10 bits signed, z LSB
+   * - 24..13
+     - kappa, 12 bits signed, 2^-11 phi LSB per r LSB
+   * - 12..1
+     - cot theta, 12 bits signed, 2^-12 z LSB per r LSB
+   * - 0
+     - even parity over bits 63..1
+
+.. list-table:: Slot marker (32 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31..30
+     - 01
+   * - 29..18
+     - slot event number S, 12 bits
+   * - 17..15
+     - number of seeds sent in slot S-1
+   * - 14..8
+     - 0
+   * - 7..0
+     - CRC-8 (polynomial 07h, initial value 0) over the seeds of slot S-1 in order, then
+       over bits 31..8 of this marker
+
+A slot marker opens each event slot at the pins. The seed's full event number is the number e
+with e mod 256 equal to its field and S-3 <= e <= S, where S is the slot in which the seed
+arrived. A seed with a parity error is counted and discarded. A marker CRC or count mismatch
+is counted only.
+
+Output lane
+~~~~~~~~~~~
+
+A lane carries one 16-bit symbol per 100 MHz lane cycle. Pair 0 carries symbol bits 15..12,
+pair 1 bits 11..8, pair 2 bits 7..4 and pair 3 bits 3..0, each most significant bit first.
+The forwarded clock is 200 MHz and, like the inputs, centred in the data eye. Between
+records the lane sends the idle symbol 1F35h. Idle symbols may also appear between the
+records of one region.
+
+.. list-table:: Lane records
+   :header-rows: 1
+
+   * - Record
+     - Symbols
+     - Top bits of the first symbol
+   * - idle
+     - 1
+     - 00 (1F35h only)
+   * - short hit record
+     - 2
+     - 01
+   * - long hit record
+     - 3
+     - 10
+   * - region header
+     - 5
+     - 110
+   * - region trailer
+     - 1
+     - 111
+
+.. list-table:: Region header (80 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 79..77
+     - 110
+   * - 76..65
+     - event number, 12 bits
+   * - 64..63
+     - seed number
+   * - 62..45
+     - phi0
+   * - 44..35
+     - z0
+   * - 34..23
+     - kappa
+   * - 22..11
+     - cot theta
+   * - 10..7
+     - lane mask
+   * - 6
+     - expired (the region is empty because its event was no longer held)
+   * - 5..0
+     - 0
+
+.. list-table:: Short hit record (32 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31..30
+     - 01
+   * - 29..27
+     - layer
+   * - 26..17
+     - phi residual, 10 bits signed
+   * - 16..9
+     - z residual, 8 bits signed
+   * - 8..0
+     - r residual, 9 bits signed
+
+.. list-table:: Long hit record (48 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47..46
+     - 10
+   * - 45..43
+     - layer
+   * - 42..25
+     - phi residual, 18 bits signed
+   * - 24..12
+     - z residual, 13 bits signed
+   * - 11..0
+     - r residual, 12 bits signed
+
+.. list-table:: Region trailer (16 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15..13
+     - 111
+   * - 12
+     - truncated
+   * - 11
+     - incomplete
+   * - 10
+     - window clipped (a layer needed more than eight bins)
+   * - 9..8
+     - 0
+   * - 7..0
+     - number of hit records sent in this region
+
+The receiver rebuilds the global hit exactly from a record and its region header::
+
+    r       = R[layer] + dr
+    phi     = (phi0 + ((kappa * r + 2^10) >>> 11) + dphi) mod 2^18
+    z       = (z0 + ((cot * r + 2^11) >>> 12) + dz) mod 2^13
+
+where ``R[layer]`` is the layer's reference radius register and ``>>>`` is an arithmetic
+shift. A hit is sent short when dphi, dz and dr all fit the short widths, and long otherwise.
+
+Global coordinates
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coordinate
+     - Bits
+     - LSB
+     - Range
+   * - phi
+     - 18 unsigned
+     - 2 pi / 2^18 rad
+     - 0 to 2 pi, wraps
+   * - z
+     - 13 signed
+     - 6 m / 2^13 (0.732 mm)
+     - -3 m to +3 m
+   * - r
+     - 14 unsigned
+     - 1.2 m / 2^14 (73.2 um)
+     - 0 to 1.2 m
+
+Conversion
+~~~~~~~~~~
+
+Each converter holds two tables, written by the host. The segment table has 2,048 entries
+indexed by {module, chip}. The module table has 256 entries indexed by module::
+
+    seg  = {phi_base[17:0], phi_step[11:0], r_base[13:0], r_step[9:0]}      54 bits
+    mod  = {z_base[12:0], z_step[10:0], layer[2:0], bin_base[8:0]}          36 bits
+
+    phi  = (phi_base + ((n * phi_step + 2^5) >>> 6)) mod 2^18     phi_step signed
+    r    = (r_base   + ((n * r_step   + 2^5) >>> 6)) mod 2^14     r_step signed
+    z    = (z_base   + ((zseg * z_step + 2^3) >> 4)) mod 2^13     z_step unsigned
+    bin  = (bin_base + chip) mod 512
+
+A module whose layer field is 6 or 7 is not in use. Its hits are dropped and counted.
+
+Bin store word
+~~~~~~~~~~~~~~
+
+Each layer has a bin-base table of 512 entries, ``{phi_base[17:0], z_base[12:0],
+r_base[13:0]}`` (45 bits). A hit is stored relative to its bin's base::
+
+    dphi = (phi - phi_base) mod 2^18      must be below 2^13
+    dz   = z - z_base (signed)            must be 0 to 255
+    dr   = r - r_base                     must be 0 to 127
+
+A hit whose offsets do not fit is dropped and counted as a range error.
+
+.. list-table:: Bin slot word (36 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 35
+     - valid
+   * - 34..28
+     - tag, event number mod 128
+   * - 27..15
+     - dphi
+   * - 14..7
+     - dz
+   * - 6..0
+     - dr
+
+Window and fine cut
+~~~~~~~~~~~~~~~~~~~
+
+For each layer L the window centre is taken at the reference radius ``R[L]``::
+
+    phi_c = (phi0 + ((kappa * R + 2^10) >>> 11)) mod 2^18
+    z_c   = z0 + ((cot * R + 2^11) >>> 12)
+    phi window = phi_c - WIN_PHI .. phi_c + WIN_PHI
+    z window   = z_c - WIN_Z .. z_c + WIN_Z
+
+Bins form a grid of N_Z rows and N_PHI columns, ``bin = row * N_PHI + col``::
+
+    dp  = signed 18-bit value of (phi - PHI_ORIGIN) mod 2^18
+    col = dp < 0 ? -1 : (dp * PHI_RECIP) >> 24
+    dq  = signed 14-bit value of z - Z_ORIGIN
+    row = dq < 0 ? -1 : (dq * Z_RECIP) >> 16
+
+The window's columns are col(phi_lo) to col(phi_hi) and its rows row(z_lo) to row(z_hi),
+each clamped to the grid. A window wholly outside the grid reads nothing. The bins are read
+in row-major order, at most eight. When more are covered the first eight are read and the
+trailer's window-clipped flag is set.
+
+A candidate word is valid, carries the seed's event tag, and its hit passes::
+
+    |(phi - phi_pred(r)) as signed 18| <= CUT_PHI[L]
+    |z - z_pred(r)| <= CUT_Z[L]
+
+with ``phi_pred(r)`` and ``z_pred(r)`` as in the reconstruction above, at the hit's own r.
+
+The lane mask has bit l set when the phi window of any layer overlaps the range
+LANE_LO[l] to LANE_HI[l] of lane l (signed comparisons of 18-bit differences). A seed whose
+mask is zero sends no region and is counted.
+
+Register bus
+------------
+
+The register bus master runs on ``eth_clk``. A transfer holds ``req`` with ``we``, ``addr``
+and ``wdata`` stable until ``ack`` or ``err`` is asserted for one cycle. ``rdata`` is valid with
+``ack`` on a read. Only one transfer is outstanding. Word addresses are 16 bits, data 32 bits.
+
+A transfer is answered with ``err`` when the target domain is in reset, when that domain's
+reset or clock-lost flag rises while the transfer is outstanding, or after 256 ``eth_clk``
+cycles without an answer. Addresses outside the map read 0 and ignore writes, with ``ack``.
+
+Register map
+~~~~~~~~~~~~
+
+Every register is in the core domain unless its row says otherwise. RW registers reset to
+the value shown. Counters are 32 bits, saturate, and clear on the core reset only.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0000h
+     - ID
+     - RO
+     - 4A524F49h
+   * - 0001h
+     - VERSION
+     - RO
+     - 00010000h
+   * - 0002h
+     - CONTROL
+     - RW 0
+     - bit 0 run (accept events), bit 1 spy arm
+   * - 0003h
+     - STATUS
+     - RO
+     - bit 0 main PLL lock, bit 1 seed PLL lock, bits 5..2 hit link up, bit 6 seed link up,
+       bit 7 scrub in progress, bit 8 run
+   * - 0004h
+     - RESET
+     - WO, eth domain
+     - writing 1 to a bit resets that domain for 64 eth_clk cycles: bit 0 core,
+       bits 4..1 hit link 0 to 3, bit 5 seed, bit 6 lane
+   * - 0005h
+     - EVENT
+     - RO
+     - event number being filed
+   * - 0006h
+     - LATENCY_MAX
+     - RO
+     - longest seed-to-trailer time seen, lane cycles
+   * - 0010h
+     - EVENTS
+     - RO
+     - events filed
+   * - 0011h
+     - EVENTS_INCOMPLETE
+     - RO
+     - events marked incomplete
+   * - 0012h
+     - EVENTS_DROPPED
+     - RO
+     - whole events dropped while the hit path was not accepting
+
+.. list-table:: Hit link k registers, base 0100h + 20h * k
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Content
+   * - 0h
+     - STATUS
+     - bit 0 up, bit 1 live in core, bits 4..2 bit offset, bit 5 clock present
+   * - 1h
+     - HITS
+     - hit words received
+   * - 2h
+     - CRC_ERRORS
+     - trailers with a bad CRC
+   * - 3h
+     - FRAMING_LOSSES
+     - link drops on a framing error
+   * - 4h
+     - CLOCK_LOSSES
+     - link drops on a lost clock
+   * - 5h
+     - EVENT_MISMATCHES
+     - headers whose number disagreed with the expected event
+   * - 6h
+     - RANGE_ERRORS
+     - hits dropped for an unused module or an offset out of range
+   * - 7h
+     - EVENTS_SKIPPED
+     - events dropped by the receiver while the core was not accepting
+
+.. list-table:: Seed link registers, base 0180h
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Content
+   * - 0h
+     - STATUS
+     - bit 0 up, bit 1 clock present
+   * - 1h
+     - SEEDS
+     - seeds received with good parity
+   * - 2h
+     - PARITY_ERRORS
+     - seeds discarded
+   * - 3h
+     - MARKER_ERRORS
+     - slot markers whose count or CRC did not match
+   * - 4h
+     - EXPIRED
+     - seeds answered with an expired region
+   * - 5h
+     - NO_LANE
+     - seeds whose lane mask was zero
+   * - 6h
+     - FRAMING_LOSSES
+     - link drops
+   * - 7h
+     - CLOCK_LOSSES
+     - link drops on a lost clock
+
+.. list-table:: Layer L registers, base 0200h + 20h * L
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Reset
+     - Content
+   * - 0h
+     - RADIUS
+     - 0
+     - reference radius R, 14 bits
+   * - 1h
+     - PHI_ORIGIN
+     - 0
+     - 18 bits
+   * - 2h
+     - PHI_RECIP
+     - 0
+     - 16 bits
+   * - 3h
+     - N_PHI
+     - 0
+     - columns, 10 bits
+   * - 4h
+     - Z_ORIGIN
+     - 0
+     - 13 bits signed
+   * - 5h
+     - Z_RECIP
+     - 0
+     - 16 bits
+   * - 6h
+     - N_Z
+     - 0
+     - rows, 10 bits
+   * - 7h
+     - WIN_PHI
+     - 0
+     - window half width, 12 bits
+   * - 8h
+     - WIN_Z
+     - 0
+     - window half width, 12 bits
+   * - 9h
+     - CUT_PHI
+     - 0
+     - 12 bits
+   * - Ah
+     - CUT_Z
+     - 0
+     - 12 bits
+   * - Bh
+     - LINK_MASK
+     - Fh
+     - links that feed the layer
+   * - 10h
+     - HITS
+     - RO
+     - hits filed
+   * - 11h
+     - OVERFLOWS
+     - RO
+     - words of the filing event pushed out of slot 3
+   * - 12h
+     - SCRUBS
+     - RO
+     - words invalidated by the scrubber
+   * - 13h
+     - CLIPPED
+     - RO
+     - windows that covered more than eight bins
+
+.. list-table:: Lane l registers, base 0300h + 10h * l
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Domain
+     - Content
+   * - 0h
+     - LANE_LO
+     - core
+     - 18 bits
+   * - 1h
+     - LANE_HI
+     - core
+     - 18 bits
+   * - 8h
+     - REGIONS
+     - lane
+     - regions sent
+   * - 9h
+     - RECORDS
+     - lane
+     - hit records sent
+   * - Ah
+     - LONG_RECORDS
+     - lane
+     - long records sent
+   * - Bh
+     - TRUNCATED
+     - lane
+     - regions truncated
+   * - Ch
+     - DROPPED
+     - lane
+     - hit records dropped at the deadline
+
+.. list-table:: Tables
+   :header-rows: 1
+
+   * - Address
+     - Table
+     - Layout
+   * - 1000h + 2m + w
+     - module table, 256 entries
+     - word 0 holds bits 31..0, word 1 bits 35..32
+   * - 2000h + 2i + w
+     - segment table, 2,048 entries, i = {module, chip}
+     - word 0 holds bits 31..0, word 1 bits 53..32
+   * - 4000h + 400h * L + 2b + w
+     - bin-base table of layer L, 512 entries
+     - word 0 holds bits 31..0, word 1 bits 44..32
+
+A table entry is written by writing word 1 and then word 0. Word 1 goes to a holding
+register and the write of word 0 stores the whole entry. The module and segment tables are
+written to all four converters at once. Reads return the addressed part of the stored entry.
+
+Test-case files
+---------------
+
+The bit-exact model writes each case to a folder ``tests/cases/NAME/``. Every file is text,
+one item a line, ``#`` starts a comment, and numbers are hexadecimal without a prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line format
+     - Content
+   * - ``config.txt``
+     - ``W addr data``
+     - register writes, in order, before ``run`` is set
+   * - ``link0.txt`` to ``link3.txt``
+     - ``slot word``
+     - the link's 24-bit words in order. A word is sent as soon as the link is free and the
+       time is past the start of its slot (slot * 1000 ns plus the link's offset)
+   * - ``seed.txt``
+     - ``slot S marker`` or ``slot D seed``
+     - 32-bit slot markers and 64-bit seeds, with the same rule
+   * - ``lane0.txt`` to ``lane3.txt``
+     - ``H hex80``, ``R hex8`` or ``R hex12``, ``T hex4``
+     - expected regions, in the order in which the lane sends them
+   * - ``expect.txt``
+     - ``name value``
+     - expected counter values after the case (register name as in this note, for example
+       ``LAYER2.OVERFLOWS``)
+   * - ``events.txt``
+     - ``E slot``, ``X action``
+     - case script: the number of slots and directed actions (link clock stop and start,
+       domain resets) with their times in ns
+
+The testbench accepts a truncated region when its records are a prefix of the expected
+ones, its trailer's count equals the records sent, its truncated flag is set, and the next
+expected record could not have left the lane before the seed's 2 us deadline.
