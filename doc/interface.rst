@@ -526,10 +526,6 @@ the value shown. Counters are 32 bits, saturate, and clear on the core reset onl
      - EVENT
      - RO
      - event number being filed
-   * - 0006h
-     - LATENCY_MAX
-     - RO
-     - longest seed-to-trailer time seen, lane cycles
    * - 0010h
      - EVENTS
      - RO
@@ -569,7 +565,7 @@ the value shown. Counters are 32 bits, saturate, and clear on the core reset onl
      - headers whose number disagreed with the expected event
    * - 6h
      - RANGE_ERRORS
-     - hits dropped for an unused module or an offset out of range
+     - hits dropped because their module is not in use
    * - 7h
      - EVENTS_SKIPPED
      - events dropped by the receiver while the core was not accepting
@@ -676,6 +672,10 @@ the value shown. Counters are 32 bits, saturate, and clear on the core reset onl
      - CLIPPED
      - RO
      - windows that covered more than eight bins
+   * - 14h
+     - RANGE_ERRORS
+     - RO
+     - hits dropped because their offsets did not fit the bin slot word
 
 .. list-table:: Lane l registers, base 0300h + 10h * l
    :header-rows: 1

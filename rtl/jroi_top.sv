@@ -43,4 +43,346 @@ module jroi_top (
   output logic [31:0] sim_bus_rdata
 `endif
 );
+
+  import jroi_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic clk_core, clk_lane, clk_fast, clk_fast90;
+  logic rst_core, rst_lane, rst_eth;
+  logic main_pll_lock;
+  logic [6:0] domain_reset;     // eth domain: RESET register pulses
+
+  jroi_clocks u_clocks (
+    .clk_machine    (clk_machine),
+    .board_reset_n  (board_reset_n),
+    .eth_clk        (eth_clk),
+    .core_reset_req (domain_reset[0]),
+    .lane_reset_req (domain_reset[6]),
+    .clk_core       (clk_core),
+    .clk_lane       (clk_lane),
+    .clk_fast       (clk_fast),
+    .clk_fast90     (clk_fast90),
+    .rst_core       (rst_core),
+    .rst_lane       (rst_lane),
+    .rst_eth        (rst_eth),
+    .pll_lock       (main_pll_lock)
+  );
+
+  // LANE TIMEBASE
+  logic [TIME_BITS-1:0] lane_time;
+  logic [TIME_BITS-1:0] lane_time_gray;
+
+  always_ff @(posedge clk_lane) begin
+    if (rst_lane) begin
+      lane_time      <= '0;
+      lane_time_gray <= '0;
+    end else begin
+      lane_time      <= lane_time + 1'b1;
+      lane_time_gray <= (lane_time + 1'b1) ^ ((lane_time + 1'b1) >> 1);
+    end
+  end
+
+  // HIT LINKS
+  link_word_t  link_word  [NUM_LINKS];
+  logic        link_valid [NUM_LINKS];
+  logic        link_ready [NUM_LINKS];
+  logic [NUM_LINKS-1:0] link_up, link_clock_present, link_reset_req;
+  logic [2:0]  link_bit_offset [NUM_LINKS];
+  logic        link_accept;
+  logic [31:0] link_cnt_hits [NUM_LINKS], link_cnt_crc [NUM_LINKS];
+  logic [31:0] link_cnt_framing [NUM_LINKS], link_cnt_clock [NUM_LINKS];
+  logic [31:0] link_cnt_skipped [NUM_LINKS];
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
+    hit_link_rx #(.LINK(link), .ECLK_INDEX(link % 2)) u_rx (
+      .clk_core           (clk_core),
+      .rst_core           (rst_core),
+      .pad_clk            (hit_clk[link]),
+      .pad_data           (hit_data[3*link +: 3]),
+      .link_reset_req     (link_reset_req[link]),
+      .accept             (link_accept),
+      .out_word           (link_word[link]),
+      .out_valid          (link_valid[link]),
+      .out_ready          (link_ready[link]),
+      .link_up            (link_up[link]),
+      .clock_present      (link_clock_present[link]),
+      .bit_offset         (link_bit_offset[link]),
+      .cnt_hits           (link_cnt_hits[link]),
+      .cnt_crc_errors     (link_cnt_crc[link]),
+      .cnt_framing_losses (link_cnt_framing[link]),
+      .cnt_clock_losses   (link_cnt_clock[link]),
+      .cnt_events_skipped (link_cnt_skipped[link])
+    );
+  end
+
+  // SEED LINK
+  logic        seed_valid, seed_ready, seed_is_marker;
+  logic [EVENT_BITS-1:0] seed_slot_event;
+  seed_t       seed;
+  logic        seed_link_up, seed_clock_present, seed_pll_lock, seed_reset_req;
+  logic [31:0] seed_cnt_seeds, seed_cnt_parity, seed_cnt_marker, seed_cnt_framing;
+  logic [31:0] seed_cnt_clock;
+
+  seed_rx u_seed (
+    .clk_core           (clk_core),
+    .rst_core           (rst_core),
+    .pad_clk            (seed_clk),
+    .pad_data           (seed_data),
+    .lane_time_gray     (lane_time_gray),
+    .link_reset_req     (seed_reset_req),
+    .out_valid          (seed_valid),
+    .out_ready          (seed_ready),
+    .out_is_marker      (seed_is_marker),
+    .out_slot_event     (seed_slot_event),
+    .out_seed           (seed),
+    .link_up            (seed_link_up),
+    .clock_present      (seed_clock_present),
+    .pll_lock           (seed_pll_lock),
+    .cnt_seeds          (seed_cnt_seeds),
+    .cnt_parity_errors  (seed_cnt_parity),
+    .cnt_marker_errors  (seed_cnt_marker),
+    .cnt_framing_losses (seed_cnt_framing),
+    .cnt_clock_losses   (seed_cnt_clock)
+  );
+
+  // CORE
+  lane_entry_t lane_entry [NUM_LANES];
+  logic        lane_valid [NUM_LANES];
+  logic        lane_ready [NUM_LANES];
+  logic        run;
+  logic        core_req, core_we, core_ack;
+  logic [15:0] core_addr;
+  logic [31:0] core_wdata, core_rdata;
+
+  jroi_core u_core (
+    .clk                (clk_core),
+    .rst                (rst_core),
+    .link_word          (link_word),
+    .link_valid         (link_valid),
+    .link_ready         (link_ready),
+    .link_up            (link_up),
+    .link_clock_present (link_clock_present),
+    .link_bit_offset    (link_bit_offset),
+    .link_accept        (link_accept),
+    .link_cnt_hits      (link_cnt_hits),
+    .link_cnt_crc       (link_cnt_crc),
+    .link_cnt_framing   (link_cnt_framing),
+    .link_cnt_clock     (link_cnt_clock),
+    .link_cnt_skipped   (link_cnt_skipped),
+    .seed_valid         (seed_valid),
+    .seed_ready         (seed_ready),
+    .seed_is_marker     (seed_is_marker),
+    .seed_slot_event    (seed_slot_event),
+    .seed               (seed),
+    .seed_link_up       (seed_link_up),
+    .seed_clock_present (seed_clock_present),
+    .seed_pll_lock      (seed_pll_lock),
+    .seed_cnt_seeds     (seed_cnt_seeds),
+    .seed_cnt_parity    (seed_cnt_parity),
+    .seed_cnt_marker    (seed_cnt_marker),
+    .seed_cnt_framing   (seed_cnt_framing),
+    .seed_cnt_clock     (seed_cnt_clock),
+    .lane_entry         (lane_entry),
+    .lane_valid         (lane_valid),
+    .lane_ready         (lane_ready),
+    .main_pll_lock      (main_pll_lock),
+    .run                (run),
+    .reg_req            (core_req),
+    .reg_we             (core_we),
+    .reg_addr           (core_addr),
+    .reg_wdata          (core_wdata),
+    .reg_ack            (core_ack),
+    .reg_rdata          (core_rdata)
+  );
+
+  // Link and seed resets from the host are core-domain pulses into the receivers, so that a
+  // link reset never depends on the link clock that may be missing.
+  logic [4:0] host_reset_sync [3];
+  logic [4:0] host_reset_core;
+
+  always_ff @(posedge clk_core) begin
+    host_reset_sync[0] <= domain_reset[5:1];
+    host_reset_sync[1] <= host_reset_sync[0];
+    host_reset_sync[2] <= host_reset_sync[1];
+    host_reset_core    <= host_reset_sync[1] & ~host_reset_sync[2];
+  end
+
+  assign link_reset_req = host_reset_core[3:0];
+  assign seed_reset_req = host_reset_core[4];
+
+  // LANES
+  logic [31:0] lane_cnt_regions [NUM_LANES], lane_cnt_records [NUM_LANES];
+  logic [31:0] lane_cnt_long [NUM_LANES], lane_cnt_truncated [NUM_LANES];
+  logic [31:0] lane_cnt_dropped [NUM_LANES];
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    lane_tx #(.LANE(lane)) u_tx (
+      .clk_core         (clk_core),
+      .rst_core         (rst_core),
+      .in_entry         (lane_entry[lane]),
+      .in_valid         (lane_valid[lane]),
+      .in_ready         (lane_ready[lane]),
+      .clk_lane         (clk_lane),
+      .clk_fast         (clk_fast),
+      .clk_fast90       (clk_fast90),
+      .rst_lane         (rst_lane),
+      .lane_time        (lane_time),
+      .pad_clk          (lane_clk[lane]),
+      .pad_data         (lane_data[4*lane +: 4]),
+      .cnt_regions      (lane_cnt_regions[lane]),
+      .cnt_records      (lane_cnt_records[lane]),
+      .cnt_long_records (lane_cnt_long[lane]),
+      .cnt_truncated    (lane_cnt_truncated[lane]),
+      .cnt_dropped      (lane_cnt_dropped[lane])
+    );
+  end
+
+  // LANE REGISTERS
+  logic        lane_req, lane_we, lane_ack;
+  logic [15:0] lane_addr;
+  logic [31:0] lane_wdata, lane_rdata;
+
+  always_ff @(posedge clk_lane) begin
+    lane_ack <= lane_req;
+    lane_rdata <= '0;
+    for (int i = 0; i < NUM_LANES; i++) begin
+      if (lane_addr[15:4] == 12'(12'h030 + i)) begin
+        case (lane_addr[3:0])
+          4'h8: lane_rdata <= lane_cnt_regions[i];
+          4'h9: lane_rdata <= lane_cnt_records[i];
+          4'hA: lane_rdata <= lane_cnt_long[i];
+          4'hB: lane_rdata <= lane_cnt_truncated[i];
+          4'hC: lane_rdata <= lane_cnt_dropped[i];
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // HOST BUS
+  logic        bus_req, bus_we, bus_ack, bus_err;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata, bus_rdata;
+
+`ifdef JROI_SIM_BUS
+  assign bus_req     = sim_bus_req;
+  assign bus_we      = sim_bus_we;
+  assign bus_addr    = sim_bus_addr;
+  assign bus_wdata   = sim_bus_wdata;
+  assign sim_bus_ack   = bus_ack;
+  assign sim_bus_err   = bus_err;
+  assign sim_bus_rdata = bus_rdata;
+`else
+  // The Ethernet host port is not built yet, so the bus master is idle.
+  assign bus_req   = 1'b0;
+  assign bus_we    = 1'b0;
+  assign bus_addr  = '0;
+  assign bus_wdata = '0;
+`endif
+
+  // eth-domain view of the target resets
+  logic [2:0] core_down_sync, lane_down_sync;
+  always_ff @(posedge eth_clk) begin
+    core_down_sync <= {core_down_sync[1:0], rst_core};
+    lane_down_sync <= {lane_down_sync[1:0], rst_lane};
+  end
+
+  wire to_lane  = bus_addr[15:8] == 8'h03 && bus_addr[3] && bus_addr[7:6] == 2'b00;
+  wire to_reset = bus_addr == 16'h0004;
+
+  logic core_bus_ack, core_bus_err, lane_bus_ack, lane_bus_err;
+  logic [31:0] core_bus_rdata, lane_bus_rdata;
+  logic reset_ack;
+  logic [6:0] reset_timer [7];
+
+  reg_bridge u_core_bridge (
+    .m_clk         (eth_clk),
+    .m_rst         (rst_eth),
+    .m_req         (bus_req && !to_lane && !to_reset),
+    .m_we          (bus_we),
+    .m_addr        (bus_addr),
+    .m_wdata       (bus_wdata),
+    .m_ack         (core_bus_ack),
+    .m_err         (core_bus_err),
+    .m_rdata       (core_bus_rdata),
+    .m_target_down (core_down_sync[2]),
+    .t_clk         (clk_core),
+    .t_rst         (rst_core),
+    .t_req         (core_req),
+    .t_we          (core_we),
+    .t_addr        (core_addr),
+    .t_wdata       (core_wdata),
+    .t_ack         (core_ack),
+    .t_rdata       (core_rdata)
+  );
+
+  reg_bridge u_lane_bridge (
+    .m_clk         (eth_clk),
+    .m_rst         (rst_eth),
+    .m_req         (bus_req && to_lane),
+    .m_we          (bus_we),
+    .m_addr        (bus_addr),
+    .m_wdata       (bus_wdata),
+    .m_ack         (lane_bus_ack),
+    .m_err         (lane_bus_err),
+    .m_rdata       (lane_bus_rdata),
+    .m_target_down (lane_down_sync[2]),
+    .t_clk         (clk_lane),
+    .t_rst         (rst_lane),
+    .t_req         (lane_req),
+    .t_we          (lane_we),
+    .t_addr        (lane_addr),
+    .t_wdata       (lane_wdata),
+    .t_ack         (lane_ack),
+    .t_rdata       (lane_rdata)
+  );
+
+  // RESET REGISTER
+  always_ff @(posedge eth_clk) begin
+    reset_ack <= 1'b0;
+    if (rst_eth) begin
+      for (int i = 0; i < 7; i++) reset_timer[i] <= '0;
+    end else begin
+      if (bus_req && to_reset && !reset_ack) begin
+        reset_ack <= 1'b1;
+        if (bus_we)
+          for (int i = 0; i < 7; i++) if (bus_wdata[i]) reset_timer[i] <= 7'd64;
+      end
+      for (int i = 0; i < 7; i++)
+        if (reset_timer[i] != 0 && !(bus_req && to_reset && !reset_ack && bus_we && bus_wdata[i]))
+          reset_timer[i] <= reset_timer[i] - 1'b1;
+    end
+  end
+
+  always_comb
+    for (int i = 0; i < 7; i++) domain_reset[i] = reset_timer[i] != 0;
+
+  assign bus_ack   = core_bus_ack | lane_bus_ack | reset_ack;
+  assign bus_err   = core_bus_err | lane_bus_err;
+  assign bus_rdata = lane_bus_ack ? lane_bus_rdata : (reset_ack ? 32'd0 : core_bus_rdata);
+
+  // IDLE INTERFACES
+  // The Ethernet port and the spy are not built yet, so their pins rest in a safe state:
+  // the PHY is held in reset and the SRAM is deselected and asleep.
+  assign rgmii_txc    = 1'b0;
+  assign rgmii_tx_ctl = 1'b0;
+  assign rgmii_txd    = '0;
+  assign phy_mdc      = 1'b0;
+  assign phy_mdio     = 1'bz;
+  assign phy_reset_n  = 1'b0;
+
+  assign sram_clk      = 1'b0;
+  assign sram_a        = '0;
+  assign sram_dq       = 'z;
+  assign sram_bw_n     = '1;
+  assign sram_ce_n     = 1'b1;
+  assign sram_we_n     = 1'b1;
+  assign sram_adv_ld_n = 1'b0;
+  assign sram_oe_n     = 1'b1;
+  assign sram_cke_n    = 1'b1;
+  assign sram_zz       = 1'b1;
+
+  // STATUS LEDS
+  assign led = {run, seed_link_up, &link_up, main_pll_lock};
+
 endmodule

@@ -1,0 +1,19 @@
+rtl/jroi_pkg.sv
+rtl/cdc_sync.sv
+rtl/cdc_fifo.sv
+rtl/clock_monitor.sv
+rtl/jroi_clocks.sv
+rtl/hit_link_rx.sv
+rtl/seed_rx.sv
+rtl/lane_tx.sv
+rtl/l2g_converter.sv
+rtl/hit_router.sv
+rtl/layer_store.sv
+rtl/window_gen.sv
+rtl/fine_cut.sv
+rtl/query_engine.sv
+rtl/multicast.sv
+rtl/query_engines.sv
+rtl/reg_bridge.sv
+rtl/jroi_core.sv
+rtl/jroi_top.sv

@@ -1,0 +1,476 @@
+// Core domain: converters, hit router, layer stores, query engines and the core registers.
+module jroi_core
+  import jroi_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // hit links
+  input  link_word_t  link_word  [NUM_LINKS],
+  input  logic        link_valid [NUM_LINKS],
+  output logic        link_ready [NUM_LINKS],
+  input  logic [NUM_LINKS-1:0] link_up,
+  input  logic [NUM_LINKS-1:0] link_clock_present,
+  input  logic [2:0]  link_bit_offset [NUM_LINKS],
+  output logic        link_accept,
+  input  logic [31:0] link_cnt_hits     [NUM_LINKS],
+  input  logic [31:0] link_cnt_crc      [NUM_LINKS],
+  input  logic [31:0] link_cnt_framing  [NUM_LINKS],
+  input  logic [31:0] link_cnt_clock    [NUM_LINKS],
+  input  logic [31:0] link_cnt_skipped  [NUM_LINKS],
+
+  // seed link
+  input  logic        seed_valid,
+  output logic        seed_ready,
+  input  logic        seed_is_marker,
+  input  logic [EVENT_BITS-1:0] seed_slot_event,
+  input  seed_t       seed,
+  input  logic        seed_link_up,
+  input  logic        seed_clock_present,
+  input  logic        seed_pll_lock,
+  input  logic [31:0] seed_cnt_seeds,
+  input  logic [31:0] seed_cnt_parity,
+  input  logic [31:0] seed_cnt_marker,
+  input  logic [31:0] seed_cnt_framing,
+  input  logic [31:0] seed_cnt_clock,
+
+  // lane queues
+  output lane_entry_t lane_entry [NUM_LANES],
+  output logic        lane_valid [NUM_LANES],
+  input  logic        lane_ready [NUM_LANES],
+
+  input  logic        main_pll_lock,
+  output logic        run,
+
+  // register target port
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata
+);
+
+  // CONVERTERS
+  global_word_t conv_word  [NUM_LINKS];
+  logic         conv_valid [NUM_LINKS];
+  logic         conv_ready [NUM_LINKS];
+  logic         conv_range_error [NUM_LINKS];
+  logic [53:0]  conv_tbl_rdata [NUM_LINKS];
+
+  logic         tbl_conv_we;
+  logic         tbl_conv_segment;
+  logic [10:0]  tbl_conv_addr;
+  logic [53:0]  tbl_wdata;
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_conv
+    l2g_converter u_conv (
+      .clk         (clk),
+      .rst         (rst),
+      .in_word     (link_word[link]),
+      .in_valid    (link_valid[link]),
+      .in_ready    (link_ready[link]),
+      .out_word    (conv_word[link]),
+      .out_valid   (conv_valid[link]),
+      .out_ready   (conv_ready[link]),
+      .tbl_we      (tbl_conv_we),
+      .tbl_segment (tbl_conv_segment),
+      .tbl_addr    (tbl_conv_addr),
+      .tbl_wdata   (tbl_wdata),
+      .tbl_rdata   (conv_tbl_rdata[link]),
+      .range_error (conv_range_error[link])
+    );
+  end
+
+  // ROUTER AND EVENT SEQUENCER
+  layer_word_t  layer_in_word  [NUM_LAYERS];
+  logic         layer_in_valid [NUM_LAYERS];
+  logic         layer_in_ready [NUM_LAYERS];
+  logic [NUM_LINKS-1:0] reg_link_mask [NUM_LAYERS];
+
+  logic [NUM_LAYERS-1:0] layer_filed;
+  logic [EVENT_BITS-1:0] layer_filed_event [NUM_LAYERS];
+  logic [NUM_LAYERS-1:0] scrub_busy;
+  logic [NUM_LAYERS-1:0] full_scrub;
+
+  logic                  slot_valid;
+  logic [EVENT_BITS-1:0] slot_event;
+  logic [NUM_COLUMNS-1:0] column_reading;
+
+  logic [NUM_COLUMNS-1:0] col_live;
+  logic [EVENT_BITS-1:0]  col_event [NUM_COLUMNS];
+  logic [NUM_LAYERS-1:0]  col_layer_ready [NUM_COLUMNS];
+  logic [NUM_LINKS-1:0]   col_lost [NUM_COLUMNS];
+  logic [EVENT_BITS-1:0]  filing_event;
+  logic                   filing_active;
+
+  logic [31:0] cnt_events, cnt_events_incomplete, cnt_events_dropped;
+  logic [NUM_LINKS-1:0] event_mismatch;
+
+  hit_router u_router (
+    .clk                  (clk),
+    .rst                  (rst),
+    .run                  (run),
+    .in_word              (conv_word),
+    .in_valid             (conv_valid),
+    .in_ready             (conv_ready),
+    .link_up              (link_up),
+    .accept               (link_accept),
+    .out_word             (layer_in_word),
+    .out_valid            (layer_in_valid),
+    .out_ready            (layer_in_ready),
+    .layer_link_mask      (reg_link_mask),
+    .layer_filed          (layer_filed),
+    .layer_filed_event    (layer_filed_event),
+    .scrub_busy           (scrub_busy),
+    .full_scrub           (full_scrub),
+    .slot_valid           (slot_valid),
+    .slot_event           (slot_event),
+    .seed_link_up         (seed_link_up),
+    .column_reading       (column_reading),
+    .col_live             (col_live),
+    .col_event            (col_event),
+    .col_layer_ready      (col_layer_ready),
+    .col_lost             (col_lost),
+    .filing_event         (filing_event),
+    .filing_active        (filing_active),
+    .cnt_events           (cnt_events),
+    .cnt_events_incomplete(cnt_events_incomplete),
+    .cnt_events_dropped   (cnt_events_dropped),
+    .event_mismatch       (event_mismatch)
+  );
+
+  // LAYER STORES
+  logic         read_slot [NUM_LAYERS];
+  logic         rd_en     [NUM_LAYERS][NUM_ENGINES];
+  logic [8:0]   rd_bin    [NUM_LAYERS][NUM_ENGINES];
+  logic [1:0]   rd_column [NUM_LAYERS][NUM_ENGINES];
+  logic         rd_valid  [NUM_LAYERS][NUM_ENGINES];
+  slot_word_t   rd_words  [NUM_LAYERS][NUM_ENGINES][NUM_SLOTS];
+  bin_base_t    rd_base   [NUM_LAYERS][NUM_ENGINES];
+
+  logic         tbl_base_we [NUM_LAYERS];
+  logic [8:0]   tbl_base_addr;
+  logic [44:0]  tbl_base_rdata [NUM_LAYERS];
+  logic         store_hit [NUM_LAYERS];
+  logic         store_overflow [NUM_LAYERS];
+  logic         store_scrub [NUM_LAYERS];
+  logic         store_range_error [NUM_LAYERS];
+
+  for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_store
+    layer_store #(.LAYER(layer)) u_store (
+      .clk            (clk),
+      .rst            (rst),
+      .in_word        (layer_in_word[layer]),
+      .in_valid       (layer_in_valid[layer]),
+      .in_ready       (layer_in_ready[layer]),
+      .filed          (layer_filed[layer]),
+      .filed_event    (layer_filed_event[layer]),
+      .full_scrub     (full_scrub[layer]),
+      .scrub_busy     (scrub_busy[layer]),
+      .col_live       (col_live),
+      .col_event      (col_event),
+      .read_slot      (read_slot[layer]),
+      .rd_en          (rd_en[layer]),
+      .rd_bin         (rd_bin[layer]),
+      .rd_column      (rd_column[layer]),
+      .rd_valid       (rd_valid[layer]),
+      .rd_words       (rd_words[layer]),
+      .rd_base        (rd_base[layer]),
+      .tbl_we         (tbl_base_we[layer]),
+      .tbl_addr       (tbl_base_addr),
+      .tbl_wdata      (tbl_wdata[44:0]),
+      .tbl_rdata      (tbl_base_rdata[layer]),
+      .cnt_hit        (store_hit[layer]),
+      .cnt_overflow   (store_overflow[layer]),
+      .cnt_scrub      (store_scrub[layer]),
+      .cnt_range_error(store_range_error[layer])
+    );
+  end
+
+  // QUERY ENGINES
+  logic [13:0]  reg_radius     [NUM_LAYERS];
+  logic [17:0]  reg_phi_origin [NUM_LAYERS];
+  logic [15:0]  reg_phi_recip  [NUM_LAYERS];
+  logic [9:0]   reg_n_phi      [NUM_LAYERS];
+  logic [12:0]  reg_z_origin   [NUM_LAYERS];
+  logic [15:0]  reg_z_recip    [NUM_LAYERS];
+  logic [9:0]   reg_n_z        [NUM_LAYERS];
+  logic [11:0]  reg_win_phi    [NUM_LAYERS];
+  logic [11:0]  reg_win_z      [NUM_LAYERS];
+  logic [11:0]  reg_cut_phi    [NUM_LAYERS];
+  logic [11:0]  reg_cut_z      [NUM_LAYERS];
+  logic [17:0]  reg_lane_lo    [NUM_LANES];
+  logic [17:0]  reg_lane_hi    [NUM_LANES];
+
+  logic         query_expired;
+  logic         query_no_lane;
+  logic [NUM_LAYERS-1:0] query_clipped;
+
+  query_engines u_query (
+    .clk             (clk),
+    .rst             (rst),
+    .seed_valid      (seed_valid),
+    .seed_ready      (seed_ready),
+    .seed_is_marker  (seed_is_marker),
+    .seed_slot_event (seed_slot_event),
+    .seed            (seed),
+    .slot_valid      (slot_valid),
+    .slot_event      (slot_event),
+    .column_reading  (column_reading),
+    .col_live        (col_live),
+    .col_event       (col_event),
+    .col_layer_ready (col_layer_ready),
+    .col_lost        (col_lost),
+    .read_slot       (read_slot),
+    .rd_en           (rd_en),
+    .rd_bin          (rd_bin),
+    .rd_column       (rd_column),
+    .rd_valid        (rd_valid),
+    .rd_words        (rd_words),
+    .rd_base         (rd_base),
+    .reg_radius      (reg_radius),
+    .reg_phi_origin  (reg_phi_origin),
+    .reg_phi_recip   (reg_phi_recip),
+    .reg_n_phi       (reg_n_phi),
+    .reg_z_origin    (reg_z_origin),
+    .reg_z_recip     (reg_z_recip),
+    .reg_n_z         (reg_n_z),
+    .reg_win_phi     (reg_win_phi),
+    .reg_win_z       (reg_win_z),
+    .reg_cut_phi     (reg_cut_phi),
+    .reg_cut_z       (reg_cut_z),
+    .reg_lane_lo     (reg_lane_lo),
+    .reg_lane_hi     (reg_lane_hi),
+    .lane_entry      (lane_entry),
+    .lane_valid      (lane_valid),
+    .lane_ready      (lane_ready),
+    .cnt_expired     (query_expired),
+    .cnt_no_lane     (query_no_lane),
+    .cnt_clipped     (query_clipped)
+  );
+
+  // EVENT COUNTERS
+  logic [31:0] cnt_link_mismatch [NUM_LINKS];
+  logic [31:0] cnt_link_range    [NUM_LINKS];
+  logic [31:0] cnt_layer_hits     [NUM_LAYERS];
+  logic [31:0] cnt_layer_overflow [NUM_LAYERS];
+  logic [31:0] cnt_layer_scrubs   [NUM_LAYERS];
+  logic [31:0] cnt_layer_clipped  [NUM_LAYERS];
+  logic [31:0] cnt_layer_range    [NUM_LAYERS];
+  logic [31:0] cnt_expired, cnt_no_lane;
+
+  function automatic logic [31:0] bump(input logic [31:0] count, input logic pulse);
+    return (pulse && count != 32'hFFFF_FFFF) ? count + 1'b1 : count;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        cnt_link_mismatch[i] <= '0;
+        cnt_link_range[i]    <= '0;
+      end
+      for (int i = 0; i < NUM_LAYERS; i++) begin
+        cnt_layer_hits[i]     <= '0;
+        cnt_layer_overflow[i] <= '0;
+        cnt_layer_scrubs[i]   <= '0;
+        cnt_layer_clipped[i]  <= '0;
+        cnt_layer_range[i]    <= '0;
+      end
+      cnt_expired <= '0;
+      cnt_no_lane <= '0;
+    end else begin
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        cnt_link_mismatch[i] <= bump(cnt_link_mismatch[i], event_mismatch[i]);
+        cnt_link_range[i]    <= bump(cnt_link_range[i], conv_range_error[i]);
+      end
+      for (int i = 0; i < NUM_LAYERS; i++) begin
+        cnt_layer_hits[i]     <= bump(cnt_layer_hits[i], store_hit[i]);
+        cnt_layer_overflow[i] <= bump(cnt_layer_overflow[i], store_overflow[i]);
+        cnt_layer_scrubs[i]   <= bump(cnt_layer_scrubs[i], store_scrub[i]);
+        cnt_layer_clipped[i]  <= bump(cnt_layer_clipped[i], query_clipped[i]);
+        cnt_layer_range[i]    <= bump(cnt_layer_range[i], store_range_error[i]);
+      end
+      cnt_expired <= bump(cnt_expired, query_expired);
+      cnt_no_lane <= bump(cnt_no_lane, query_no_lane);
+    end
+  end
+
+  // REGISTER WRITES
+  logic [31:0] control;
+  logic [31:0] table_hold;
+
+  assign run = control[0];
+
+  wire is_module_tbl  = reg_addr[15:12] == 4'h1 && reg_addr[11:9] == 3'b000;
+  wire is_segment_tbl = reg_addr[15:12] == 4'h2;
+  wire is_base_tbl    = reg_addr[15:14] == 2'b01 && reg_addr[13:10] < 4'd6;
+  wire [2:0] base_layer = 3'(reg_addr[13:10]);
+
+  always_comb begin
+    tbl_wdata        = {table_hold[21:0], reg_wdata};
+    tbl_conv_segment = is_segment_tbl;
+    tbl_conv_addr    = is_segment_tbl ? reg_addr[11:1] : {3'b000, reg_addr[8:1]};
+    tbl_base_addr    = reg_addr[9:1];
+    tbl_conv_we      = reg_req && reg_we && !reg_addr[0] && (is_module_tbl || is_segment_tbl);
+    for (int i = 0; i < NUM_LAYERS; i++)
+      tbl_base_we[i] = reg_req && reg_we && !reg_addr[0] && is_base_tbl && base_layer == 3'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control <= '0;
+      for (int i = 0; i < NUM_LAYERS; i++) begin
+        reg_radius[i]     <= '0;
+        reg_phi_origin[i] <= '0;
+        reg_phi_recip[i]  <= '0;
+        reg_n_phi[i]      <= '0;
+        reg_z_origin[i]   <= '0;
+        reg_z_recip[i]    <= '0;
+        reg_n_z[i]        <= '0;
+        reg_win_phi[i]    <= '0;
+        reg_win_z[i]      <= '0;
+        reg_cut_phi[i]    <= '0;
+        reg_cut_z[i]      <= '0;
+        reg_link_mask[i]  <= '1;
+      end
+      for (int i = 0; i < NUM_LANES; i++) begin
+        reg_lane_lo[i] <= '0;
+        reg_lane_hi[i] <= '0;
+      end
+    end else if (reg_req && reg_we) begin
+      if (reg_addr == 16'h0002) control <= reg_wdata;
+      if ((is_module_tbl || is_segment_tbl || is_base_tbl) && reg_addr[0]) table_hold <= reg_wdata;
+      for (int i = 0; i < NUM_LAYERS; i++) begin
+        if (reg_addr[15:5] == 11'((16'h0200 >> 5) + i)) begin
+          case (reg_addr[4:0])
+            5'h00: reg_radius[i]     <= reg_wdata[13:0];
+            5'h01: reg_phi_origin[i] <= reg_wdata[17:0];
+            5'h02: reg_phi_recip[i]  <= reg_wdata[15:0];
+            5'h03: reg_n_phi[i]      <= reg_wdata[9:0];
+            5'h04: reg_z_origin[i]   <= reg_wdata[12:0];
+            5'h05: reg_z_recip[i]    <= reg_wdata[15:0];
+            5'h06: reg_n_z[i]        <= reg_wdata[9:0];
+            5'h07: reg_win_phi[i]    <= reg_wdata[11:0];
+            5'h08: reg_win_z[i]      <= reg_wdata[11:0];
+            5'h09: reg_cut_phi[i]    <= reg_wdata[11:0];
+            5'h0A: reg_cut_z[i]      <= reg_wdata[11:0];
+            5'h0B: reg_link_mask[i]  <= reg_wdata[NUM_LINKS-1:0];
+            default: ;
+          endcase
+        end
+      end
+      for (int i = 0; i < NUM_LANES; i++) begin
+        if (reg_addr == 16'(16'h0300 + 16 * i)) reg_lane_lo[i] <= reg_wdata[17:0];
+        if (reg_addr == 16'(16'h0301 + 16 * i)) reg_lane_hi[i] <= reg_wdata[17:0];
+      end
+    end
+  end
+
+  // REGISTER READS
+  // Table reads take three cycles, so every read is answered three cycles after its request.
+  logic [31:0] read_value;
+  logic [2:0]  read_pipe;
+  logic [15:0] read_addr;
+
+  always_comb begin
+    read_value = '0;
+    case (read_addr)
+      16'h0000: read_value = 32'h4A52_4F49;
+      16'h0001: read_value = 32'h0001_0000;
+      16'h0002: read_value = control;
+      16'h0003: read_value = {23'd0, run, |scrub_busy, seed_link_up, link_up, seed_pll_lock,
+                              main_pll_lock};
+      16'h0005: read_value = 32'(filing_event);
+      16'h0010: read_value = cnt_events;
+      16'h0011: read_value = cnt_events_incomplete;
+      16'h0012: read_value = cnt_events_dropped;
+      16'h0180: read_value = {30'd0, seed_clock_present, seed_link_up};
+      16'h0181: read_value = seed_cnt_seeds;
+      16'h0182: read_value = seed_cnt_parity;
+      16'h0183: read_value = seed_cnt_marker;
+      16'h0184: read_value = cnt_expired;
+      16'h0185: read_value = cnt_no_lane;
+      16'h0186: read_value = seed_cnt_framing;
+      16'h0187: read_value = seed_cnt_clock;
+      default: ;
+    endcase
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      if (read_addr[15:5] == 11'((16'h0100 >> 5) + i)) begin
+        case (read_addr[4:0])
+          5'h0: read_value = {26'd0, link_clock_present[i], link_bit_offset[i], link_up[i] & link_accept,
+                              link_up[i]};
+          5'h1: read_value = link_cnt_hits[i];
+          5'h2: read_value = link_cnt_crc[i];
+          5'h3: read_value = link_cnt_framing[i];
+          5'h4: read_value = link_cnt_clock[i];
+          5'h5: read_value = cnt_link_mismatch[i];
+          5'h6: read_value = cnt_link_range[i];
+          5'h7: read_value = link_cnt_skipped[i];
+          default: ;
+        endcase
+      end
+    end
+    for (int i = 0; i < NUM_LAYERS; i++) begin
+      if (read_addr[15:5] == 11'((16'h0200 >> 5) + i)) begin
+        case (read_addr[4:0])
+          5'h00: read_value = 32'(reg_radius[i]);
+          5'h01: read_value = 32'(reg_phi_origin[i]);
+          5'h02: read_value = 32'(reg_phi_recip[i]);
+          5'h03: read_value = 32'(reg_n_phi[i]);
+          5'h04: read_value = 32'(reg_z_origin[i]);
+          5'h05: read_value = 32'(reg_z_recip[i]);
+          5'h06: read_value = 32'(reg_n_z[i]);
+          5'h07: read_value = 32'(reg_win_phi[i]);
+          5'h08: read_value = 32'(reg_win_z[i]);
+          5'h09: read_value = 32'(reg_cut_phi[i]);
+          5'h0A: read_value = 32'(reg_cut_z[i]);
+          5'h0B: read_value = 32'(reg_link_mask[i]);
+          5'h10: read_value = cnt_layer_hits[i];
+          5'h11: read_value = cnt_layer_overflow[i];
+          5'h12: read_value = cnt_layer_scrubs[i];
+          5'h13: read_value = cnt_layer_clipped[i];
+          5'h14: read_value = cnt_layer_range[i];
+          default: ;
+        endcase
+      end
+    end
+    for (int i = 0; i < NUM_LANES; i++) begin
+      if (read_addr == 16'(16'h0300 + 16 * i)) read_value = 32'(reg_lane_lo[i]);
+      if (read_addr == 16'(16'h0301 + 16 * i)) read_value = 32'(reg_lane_hi[i]);
+    end
+  end
+
+  // Table reads use the table port address, which follows reg_addr, so the address is
+  // held in read_addr only for the register mux above.
+  logic        read_table_module, read_table_segment, read_table_base, read_word1;
+  logic [2:0]  read_layer;
+
+  always_ff @(posedge clk) begin
+    reg_ack <= 1'b0;
+    if (rst) begin
+      read_pipe <= '0;
+    end else begin
+      read_pipe <= {read_pipe[1:0], reg_req};
+      if (reg_req) begin
+        read_addr          <= reg_addr;
+        read_table_module  <= is_module_tbl;
+        read_table_segment <= is_segment_tbl;
+        read_table_base    <= is_base_tbl;
+        read_word1         <= reg_addr[0];
+        read_layer         <= base_layer;
+      end
+      if (read_pipe[2]) begin
+        reg_ack <= 1'b1;
+        if (read_table_module || read_table_segment)
+          reg_rdata <= read_word1 ? 32'(conv_tbl_rdata[0][53:32]) : conv_tbl_rdata[0][31:0];
+        else if (read_table_base)
+          reg_rdata <= read_word1 ? 32'(tbl_base_rdata[read_layer][44:32])
+                                  : tbl_base_rdata[read_layer][31:0];
+        else
+          reg_rdata <= read_value;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,125 @@
+// Register bus bridge from the eth_clk master into one target domain, with abort and time-out.
+module reg_bridge #(
+  parameter int TIMEOUT = 256
+) (
+  // MASTER SIDE, eth_clk
+  input  logic        m_clk,
+  input  logic        m_rst,
+  input  logic        m_req,          // level, held until m_ack or m_err
+  input  logic        m_we,
+  input  logic [15:0] m_addr,
+  input  logic [31:0] m_wdata,
+  output logic        m_ack,
+  output logic        m_err,
+  output logic [31:0] m_rdata,
+  input  logic        m_target_down,  // target reset or clock lost, already in m_clk
+
+  // TARGET SIDE
+  input  logic        t_clk,
+  input  logic        t_rst,
+  output logic        t_req,          // one-cycle strobe
+  output logic        t_we,
+  output logic [15:0] t_addr,
+  output logic [31:0] t_wdata,
+  input  logic        t_ack,          // one-cycle strobe, t_rdata valid with it
+  input  logic [31:0] t_rdata
+);
+
+  // MASTER STATE
+  typedef enum logic [1:0] {IDLE, BUSY, DONE, RESYNC} state_t;
+  state_t state;
+
+  logic        req_toggle;
+  logic        ack_toggle_sync;
+  logic [2:0]  ack_toggle_pipe;
+  logic [8:0]  timer;
+  logic [15:0] hold_addr;
+  logic [31:0] hold_wdata;
+  logic        hold_we;
+  logic [31:0] rdata_capture;
+
+  always_ff @(posedge m_clk) begin
+    ack_toggle_pipe <= {ack_toggle_pipe[1:0], t_ack_toggle};
+  end
+  assign ack_toggle_sync = ack_toggle_pipe[1];
+
+  // The target's toggles are cleared by its own reset, so the master clears its own
+  // toggle while the target is down to keep both ends of the handshake in step.
+  always_ff @(posedge m_clk) begin
+    m_ack <= 1'b0;
+    m_err <= 1'b0;
+    if (m_rst) begin
+      state      <= IDLE;
+      req_toggle <= 1'b0;
+      timer      <= '0;
+    end else if (m_target_down) begin
+      req_toggle <= 1'b0;
+      if (state == BUSY || (state == IDLE && m_req)) m_err <= 1'b1;
+      state <= (state == BUSY || (state == IDLE && m_req)) ? DONE : (m_req ? state : IDLE);
+    end else begin
+      case (state)
+        IDLE: if (m_req) begin
+          hold_addr  <= m_addr;
+          hold_wdata <= m_wdata;
+          hold_we    <= m_we;
+          req_toggle <= ~req_toggle;
+          timer      <= '0;
+          state      <= BUSY;
+        end
+        BUSY: begin
+          timer <= timer + 1'b1;
+          if (ack_toggle_sync == req_toggle) begin
+            m_ack         <= 1'b1;
+            rdata_capture <= t_rdata_hold;
+            state         <= DONE;
+          end else if (timer == 9'(TIMEOUT - 1)) begin
+            m_err <= 1'b1;
+            state <= RESYNC;
+          end
+        end
+        DONE: if (!m_req) state <= IDLE;
+        RESYNC: if (ack_toggle_sync == req_toggle && !m_req) state <= IDLE;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  assign m_rdata = rdata_capture;
+
+  // TARGET SIDE
+  logic [2:0]  req_toggle_pipe;
+  logic        req_seen;
+  logic        t_ack_toggle;
+  logic [31:0] t_rdata_hold;
+  logic        t_busy;
+
+  always_ff @(posedge t_clk) begin
+    req_toggle_pipe <= {req_toggle_pipe[1:0], req_toggle};
+  end
+
+  // Address and data are held by the master until the acknowledge returns, so they are
+  // sampled directly in the target domain once the toggle has been synchronized.
+  always_ff @(posedge t_clk) begin
+    t_req <= 1'b0;
+    if (t_rst) begin
+      req_seen     <= 1'b0;
+      t_ack_toggle <= 1'b0;
+      t_busy       <= 1'b0;
+    end else begin
+      if (!t_busy && req_toggle_pipe[2] != req_seen) begin
+        req_seen <= req_toggle_pipe[2];
+        t_req    <= 1'b1;
+        t_we     <= hold_we;
+        t_addr   <= hold_addr;
+        t_wdata  <= hold_wdata;
+        t_busy   <= 1'b1;
+      end
+      if (t_ack) begin
+        t_rdata_hold <= t_rdata;
+        t_ack_toggle <= req_seen;
+        t_busy       <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# usage: tools/flow.sh synth|pack|full
+set -euo pipefail
+cd "$(dirname "$0")/.."
+build=${BUILD:-build}
+seeds=${SEEDS:-"1 2 3 4"}
+
+hash_files() {
+  cat "$@" | sha256sum | cut -c1-16
+}
+
+# SYNTHESIS
+rtl_files=$(grep -v '^#' flow/rtl.f)
+synth_key=$( { hash_files $rtl_files flow/synth.tcl; yosys -V; } | sha256sum | cut -c1-16)
+synth_dir=$build/synth/$synth_key
+if [ ! -s "$synth_dir/jroi.json" ]; then
+  mkdir -p "$synth_dir"
+  JROI_SYNTH_OUT=$synth_dir TMPDIR=/tmp yosys -q -l "$synth_dir/yosys.log" -c flow/synth.tcl
+fi
+echo "synthesis: $synth_dir"
+grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO" "$synth_dir/stat.txt" | tail -n 12 || true
+[ "$1" = synth ] && exit 0
+
+# PACK
+pack_key=$(hash_files "$synth_dir/jroi.json" constraints/jroi.lpf)
+pack_dir=$build/pack/$pack_key
+if [ "$1" = pack ]; then
+  mkdir -p "$pack_dir"
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$synth_dir/jroi.json" \
+    --lpf constraints/jroi.lpf --pack-only -l "$pack_dir/nextpnr.log" -q
+  grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO|CLKDIVF|ECLKSYNCB)" \
+    "$pack_dir/nextpnr.log" || true
+  echo "pack: $pack_dir"
+  exit 0
+fi
+
+# FULL SIZE, SEEDS SIDE BY SIDE
+full_key=$(hash_files "$synth_dir/jroi.json" constraints/jroi.lpf flow/pnr.sh)
+full_dir=$build/full/$full_key
+mkdir -p "$full_dir"
+for seed in $seeds; do
+  if [ ! -f "$full_dir/seed$seed/nextpnr.status" ]; then
+    flow/pnr.sh "$synth_dir/jroi.json" "$full_dir/seed$seed" "$seed" &
+  fi
+done
+wait || true
+python3 tools/pnr_report.py "$full_dir" $seeds | tee "$full_dir/summary.md"
+echo "full: $full_dir"

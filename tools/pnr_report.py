@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+CELLS = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL",
+         "CLKDIVF", "ECLKSYNCB", "IOLOGIC", "DCCA"]
+
+
+def clock_name(raw):
+    name = raw.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+    return name
+
+
+def seed_summary(seed_dir):
+    report_path = seed_dir / "report.json"
+    log_path = seed_dir / "nextpnr.log"
+    status_path = seed_dir / "nextpnr.status"
+    for path in (report_path, log_path, status_path):
+        if not path.exists():
+            raise SystemExit(f"{seed_dir.name}: missing {path.name}")
+    report = json.loads(report_path.read_text())
+    log = log_path.read_text(errors="replace")
+    if "fmax" not in report or "utilization" not in report:
+        raise SystemExit(f"{seed_dir.name}: report without fmax or utilization")
+
+    clocks = {}
+    for raw, entry in report["fmax"].items():
+        clocks[clock_name(raw)] = (entry["achieved"], entry["constraint"])
+    hold = re.findall(r"(\d+) Hold/min time violations", log)
+    hold_count = sum(int(h) for h in hold)
+    unconstrained = "unconstrained" in log and "Warning: IO" in log
+    paths = []
+    for path in report.get("critical_paths", []):
+        total = sum(step["delay"] for step in path["path"])
+        first = path["path"][0]["from"]["cell"] if path["path"] else "?"
+        last = path["path"][-1]["to"]["cell"] if path["path"] else "?"
+        paths.append((clock_name(path["from"]), clock_name(path["to"]), total, first, last,
+                      len(path["path"])))
+    return {
+        "status": int(status_path.read_text().strip() or 1),
+        "clocks": clocks,
+        "hold": hold_count,
+        "util": report["utilization"],
+        "paths": paths,
+        "unconstrained_io": unconstrained,
+    }
+
+
+def placement_png(seed_dir, out_png):
+    svg = seed_dir / "placed.svg"
+    if not svg.exists():
+        return False
+    subprocess.run(["rsvg-convert", "-w", "640", str(svg), "-o", str(out_png)], check=True)
+    return True
+
+
+def main():
+    run_dir = Path(sys.argv[1])
+    seeds = sys.argv[2:]
+    summaries = {}
+    for seed in seeds:
+        summaries[seed] = seed_summary(run_dir / f"seed{seed}")
+
+    first = seeds[0]
+    util = summaries[first]["util"]
+    print(f"# Place and route of {run_dir.name}\n")
+    print("| Resource | Used | Available |")
+    print("|---|---|---|")
+    for cell in CELLS:
+        if cell in util:
+            print(f"| {cell} | {util[cell]['used']} | {util[cell]['available']} |")
+    print()
+
+    clock_names = sorted({c for s in summaries.values() for c in s["clocks"]})
+    print("| Clock | Constraint MHz | " + " | ".join(f"seed {s}" for s in seeds) + " |")
+    print("|---|---|" + "---|" * len(seeds))
+    met = {s: summaries[s]["status"] == 0 and summaries[s]["hold"] == 0 for s in seeds}
+    for clock in clock_names:
+        constraint = next(s["clocks"][clock][1] for s in summaries.values() if clock in s["clocks"])
+        cells = []
+        for seed in seeds:
+            entry = summaries[seed]["clocks"].get(clock)
+            if entry is None:
+                cells.append("missing")
+                met[seed] = False
+                continue
+            achieved = entry[0]
+            if achieved < constraint:
+                met[seed] = False
+            cells.append(f"{achieved:.1f}{'' if achieved >= constraint else ' FAIL'}")
+        print(f"| {clock} | {constraint:.1f} | " + " | ".join(cells) + " |")
+    print("| hold violations | | " + " | ".join(str(summaries[s]["hold"]) for s in seeds) + " |")
+    print("| nextpnr exit | | " + " | ".join(str(summaries[s]["status"]) for s in seeds) + " |")
+    print()
+
+    print(f"Worst paths, seed {first}:\n")
+    for source, sink, delay, start, end, steps in summaries[first]["paths"]:
+        print(f"- {source} to {sink}: {delay:.2f} ns in {steps} steps, {start} to {end}")
+    print()
+
+    if placement_png(run_dir / f"seed{first}", run_dir / "placement.png"):
+        print(f"Placement picture: {run_dir / 'placement.png'}\n")
+
+    others = [s for s in seeds[1:] if met[s]]
+    verdict = met[first] and len(others) >= 1
+    print(f"Committed seed {first} {'meets' if met[first] else 'misses'} every clock; "
+          f"{len(others)} of {len(seeds) - 1} other seeds meet every clock.")
+    print(f"SIGN-OFF {'PASS' if verdict else 'FAIL'}")
+    return 0 if verdict else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

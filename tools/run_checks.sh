@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# usage: tools/run_checks.sh [STEP ...]
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+mkdir -p build/checks
+
+steps=(lint cmodel cases pins budgets unit_store unit_front unit_query unit_io tb icarus pack mutants)
+[ $# -gt 0 ] && steps=("$@")
+
+declare -A command=(
+  [lint]="tools/lint.sh"
+  [cmodel]="make -C model test"
+  [cases]="tools/gen_cases.sh --check"
+  [pins]="tools/test_pinplan.sh"
+  [budgets]="python3 doc/budgets.py"
+  [unit_store]="bash tb/unit/store/run.sh"
+  [unit_front]="bash tb/unit/front/run.sh"
+  [unit_query]="bash tb/unit/query/run.sh"
+  [unit_io]="bash tb/unit/io/run.sh"
+  [tb]="python3 tools/run_tb.py --ci"
+  [icarus]="python3 tools/run_tb.py --icarus"
+  [pack]="tools/flow.sh pack"
+  [mutants]="python3 tools/mutants.py run"
+)
+
+# Known misses are listed with their reason in tests/known_misses.txt. They still run
+# and are reported, but do not fail the run.
+declare -A known
+if [ -f tests/known_misses.txt ]; then
+  while read -r name reason; do
+    [[ -z "$name" || "$name" == \#* ]] && continue
+    known[$name]=$reason
+  done < tests/known_misses.txt
+fi
+
+passed=0; failed=0; missed=0
+for step in "${steps[@]}"; do
+  log=build/checks/$step.log
+  start=$(date +%s)
+  if [ -z "${command[$step]:-}" ]; then
+    echo "unknown step $step"; failed=$((failed + 1)); continue
+  fi
+  bash -c "${command[$step]}" > "$log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+  if [ $status -eq 0 ]; then
+    echo "PASS  $step (${seconds}s)"
+    passed=$((passed + 1))
+  elif [ -n "${known[$step]:-}" ]; then
+    echo "MISS  $step (${seconds}s, known: ${known[$step]})"
+    tail -n 5 "$log" | sed 's/^/      /'
+    missed=$((missed + 1))
+  else
+    echo "FAIL  $step (${seconds}s, exit $status)"
+    tail -n 25 "$log" | sed 's/^/      /'
+    failed=$((failed + 1))
+  fi
+done
+
+echo "known misses: $missed"
+echo "checks: $passed passed, $failed failed"
+[ $failed -eq 0 ]
