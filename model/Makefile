@@ -1,0 +1,34 @@
+BUILD ?= ../build/model
+CXX ?= g++
+CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra -Wshadow
+EVENTS ?= 10000
+
+SOURCES := format.cpp geometry.cpp generator.cpp datapath.cpp cases.cpp efficiency.cpp
+OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
+HEADERS := jroi_model.h physics.h
+
+.PHONY: all test efficiency clean
+
+all: $(BUILD)/jroi_model
+
+$(BUILD)/%.o: %.cpp $(HEADERS)
+	@mkdir -p $(BUILD)
+	$(CXX) $(CXXFLAGS) -c $< -o $@
+
+$(BUILD)/jroi_model: $(OBJECTS) $(BUILD)/main.o
+	$(CXX) $(CXXFLAGS) $^ -o $@
+
+$(BUILD)/test_model: $(OBJECTS) $(BUILD)/test_model.o
+	$(CXX) $(CXXFLAGS) $^ -o $@
+
+test: $(BUILD)/test_model
+	$(BUILD)/test_model
+
+# Full-length runs, outside CI. Only the 120-hit run carries the efficiency and lane targets.
+efficiency: $(BUILD)/jroi_model
+	$(BUILD)/jroi_model efficiency --hits 120 --events $(EVENTS) --seed 120 --target 0.99 --report $(BUILD)/efficiency-120.txt
+	$(BUILD)/jroi_model efficiency --hits 140 --events $(EVENTS) --seed 140 --report $(BUILD)/efficiency-140.txt
+	$(BUILD)/jroi_model efficiency --hits 188 --events $(EVENTS) --seed 188 --report $(BUILD)/efficiency-188.txt
+
+clean:
+	rm -f $(OBJECTS) $(BUILD)/main.o $(BUILD)/test_model.o $(BUILD)/jroi_model $(BUILD)/test_model

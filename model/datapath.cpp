@@ -1,0 +1,424 @@
+#include <algorithm>
+#include <cstdint>
+#include <cstdlib>
+
+#include "jroi_model.h"
+
+namespace jroi {
+
+// A relocking link is assumed to be back within this time after its clock returns.
+constexpr int64_t kRelockNs = 1000;
+
+// HIT LINK RECEIVER
+LinkReceiver receive_link(const std::vector<LinkLine>& lines, int link,
+                          const std::vector<ClockStop>& stops) {
+  LinkReceiver rx;
+  bool locked = true;
+  bool synced = false;    // a header has been seen since lock
+  bool in_event = false;
+  uint32_t crc = 0;
+  DeliveredEvent current;
+  int64_t free_at = 0;
+  int64_t last_end = 0;
+  std::vector<ClockStop> pending;
+  for (const ClockStop& stop : stops)
+    if (stop.link == link) pending.push_back(stop);
+
+  auto abandon = [&]() {
+    if (!in_event) return;
+    current.complete = false;
+    rx.events.push_back(current);
+    in_event = false;
+  };
+  auto framing_error = [&]() {
+    abandon();
+    ++rx.framing_losses;
+    locked = false;
+    synced = false;
+  };
+  auto clock_stops_before = [&](int64_t time) {
+    for (auto it = pending.begin(); it != pending.end();) {
+      if (it->stop_ns >= time) {
+        ++it;
+        continue;
+      }
+      abandon();
+      ++rx.clock_losses;
+      locked = true;
+      synced = false;
+      last_end = std::max(last_end, it->start_ns + kRelockNs);
+      it = pending.erase(it);
+    }
+  };
+
+  for (const LinkLine& line : lines) {
+    const int64_t start = std::max<int64_t>(int64_t(line.slot) * kSlotNs, free_at);
+    free_at = start + kWordNs;
+    for (const ClockStop& stop : pending)
+      check(!(start < stop.start_ns + kRelockNs && free_at > stop.stop_ns),
+            "link " + std::to_string(link) + " word scheduled while its clock is stopped or relocking");
+    clock_stops_before(start);
+    const int64_t idle_before = (start - last_end) / kWordNs;
+    last_end = free_at;
+
+    const uint32_t w = line.word & 0xFFFFFF;
+    check(w != kIdleWord, "idle word in a link file");
+    if (!locked) {
+      if (idle_before < 16) continue;
+      locked = true;
+    }
+    const bool control = (w >> 16) == 0xFF;
+    const uint32_t type = w >> 12 & 0xF;
+
+    if (control && type == 0) continue;
+    if (control && type > 2) {
+      framing_error();
+      continue;
+    }
+    if (!in_event) {
+      if (control && type == 1) {
+        in_event = true;
+        synced = true;
+        current = DeliveredEvent();
+        current.number = w & 0xFFF;
+        current.slot = line.slot;
+        crc = crc_bits(0, w, 24, kCrc12Poly, 12);
+      } else if (synced) {
+        framing_error();
+      }
+      continue;
+    }
+
+    if (!control) {
+      crc = crc_bits(crc, w, 24, kCrc12Poly, 12);
+      current.hits.push_back(line.hit);
+      ++rx.hits;
+    } else if (type == 2) {
+      if ((w & 0xFFF) != crc) {
+        current.crc_error = true;
+        ++rx.crc_errors;
+      }
+      rx.events.push_back(current);
+      in_event = false;
+    } else {
+      framing_error();
+    }
+  }
+  clock_stops_before(INT64_MAX);
+  abandon();
+  return rx;
+}
+
+// WINDOW
+int64_t grid_column(uint32_t phi, const LayerRegs& regs) {
+  const int64_t dp = sext(int64_t(phi) - regs.phi_origin, 18);
+  return dp < 0 ? -1 : (dp * regs.phi_recip) >> 24;
+}
+
+int64_t grid_row(int64_t z, const LayerRegs& regs) {
+  const int64_t dq = sext(z - regs.z_origin, 14);
+  return dq < 0 ? -1 : (dq * regs.z_recip) >> 16;
+}
+
+LayerWindow layer_window(const LayerRegs& regs, const SeedParams& p) {
+  LayerWindow w;
+  const int64_t radius = regs.radius;
+  const int64_t phi_c = wrap(p.phi0 + asr(p.kappa * radius + 1024, 11), 18);
+  const int64_t z_c = p.z0 + asr(p.cot * radius + 2048, 12);
+  w.phi_lo = uint32_t(wrap(phi_c - regs.win_phi, 18));
+  w.phi_hi = uint32_t(wrap(phi_c + regs.win_phi, 18));
+  int64_t c0 = grid_column(w.phi_lo, regs), c1 = grid_column(w.phi_hi, regs);
+  int64_t r0 = grid_row(z_c - regs.win_z, regs), r1 = grid_row(z_c + regs.win_z, regs);
+  const int64_t n_phi = regs.n_phi, n_z = regs.n_z;
+  if (c1 < 0 || c0 > n_phi - 1 || r1 < 0 || r0 > n_z - 1) return w;
+  c0 = std::max<int64_t>(c0, 0);
+  c1 = std::min<int64_t>(c1, n_phi - 1);
+  r0 = std::max<int64_t>(r0, 0);
+  r1 = std::min<int64_t>(r1, n_z - 1);
+  for (int64_t row = r0; row <= r1; ++row)
+    for (int64_t col = c0; col <= c1; ++col) w.bins.push_back(int(wrap(row * n_phi + col, 9)));
+  w.clipped = w.bins.size() > size_t(kMaxBinsRead);
+  return w;
+}
+
+uint32_t lane_mask(const Config& config, const std::array<LayerWindow, kLayers>& windows) {
+  uint32_t mask = 0;
+  for (int lane = 0; lane < kLanes; ++lane)
+    for (const LayerWindow& w : windows)
+      if (sext(int64_t(w.phi_hi) - config.lane_lo[lane], 18) >= 0 &&
+          sext(int64_t(config.lane_hi[lane]) - w.phi_lo, 18) >= 0)
+        mask |= 1u << lane;
+  return mask;
+}
+
+int64_t extend_event(int64_t slot_event, int field) {
+  return wrap(slot_event - wrap(slot_event - field, 8), 12);
+}
+
+// BIN STORE
+std::vector<StoredHit> bin_survivors(const std::vector<StoredHit>& arrivals) {
+  std::array<int, kLinks> per_link{};
+  for (const StoredHit& s : arrivals) ++per_link[s.link];
+  const int total = int(arrivals.size());
+  std::array<int, kLinks> seen{};
+  std::vector<StoredHit> kept;
+  for (const StoredHit& s : arrivals) {
+    const int newer = per_link[s.link] - ++seen[s.link];
+    const int others = total - per_link[s.link];
+    if (newer >= kSlotsPerBin) continue;
+    StoredHit copy = s;
+    copy.sure = newer + others < kSlotsPerBin;
+    kept.push_back(copy);
+  }
+  std::reverse(kept.begin(), kept.end());
+  return kept;
+}
+
+// LANE RECORDS
+bool encode_record(const LayerRegs& regs, int layer, const SeedParams& p, const GlobalHit& hit,
+                   Record& record) {
+  const int64_t r = hit.r;
+  const int64_t phi_pred = wrap(p.phi0 + asr(p.kappa * r + 1024, 11), 18);
+  const int64_t z_pred = p.z0 + asr(p.cot * r + 2048, 12);
+  const int64_t dphi = sext(int64_t(hit.phi) - phi_pred, 18);
+  const int64_t dz = hit.z - z_pred;
+  const int64_t dr = r - int64_t(regs.radius);
+  if (std::llabs(dphi) > regs.cut_phi || std::llabs(dz) > regs.cut_z) return false;
+  check(dr >= -2048 && dr < 2048, "r residual does not fit a long record");
+
+  record.layer = layer;
+  record.is_long = !(dphi >= -512 && dphi < 512 && dz >= -128 && dz < 128 && dr >= -256 && dr < 256);
+  if (record.is_long)
+    record.bits = uint64_t(2) << 46 | uint64_t(layer) << 43 | uint64_t(wrap(dphi, 18)) << 25 |
+                  uint64_t(wrap(dz, 13)) << 12 | uint64_t(wrap(dr, 12));
+  else
+    record.bits = uint64_t(1) << 30 | uint64_t(layer) << 27 | uint64_t(wrap(dphi, 10)) << 17 |
+                  uint64_t(wrap(dz, 8)) << 9 | uint64_t(wrap(dr, 9));
+  return true;
+}
+
+bool reconstruct(const LayerRegs& regs, const SeedParams& p, const Record& record, uint32_t& phi,
+                 int& z, uint32_t& r) {
+  int64_t dphi, dz, dr;
+  const uint64_t b = record.bits;
+  if (record.is_long) {
+    if ((b >> 46) != 2 || int(b >> 43 & 7) != record.layer) return false;
+    dphi = sext(int64_t(b >> 25), 18);
+    dz = sext(int64_t(b >> 12), 13);
+    dr = sext(int64_t(b), 12);
+  } else {
+    if ((b >> 30) != 1 || int(b >> 27 & 7) != record.layer) return false;
+    dphi = sext(int64_t(b >> 17), 10);
+    dz = sext(int64_t(b >> 9), 8);
+    dr = sext(int64_t(b), 9);
+  }
+  const int64_t radius = int64_t(regs.radius) + dr;
+  r = uint32_t(radius);
+  phi = uint32_t(wrap(p.phi0 + asr(p.kappa * radius + 1024, 11) + dphi, 18));
+  z = int(sext(p.z0 + asr(p.cot * radius + 2048, 12) + dz, 13));
+  return true;
+}
+
+// WHOLE DATA PATH
+Result run_model(const Scenario& s) {
+  Result result;
+  const Config& config = s.geometry.config;
+  auto& counters = result.counters;
+  const int64_t last_event = s.first_event + int64_t(s.events.size()) - 1;
+
+  // RECEIVERS
+  for (int k = 0; k < kLinks; ++k) result.links[k] = receive_link(s.link_lines[k], k, s.clock_stops);
+
+  // FILING
+  result.converted.assign(s.hits.size(), GlobalHit());
+  result.survivor.assign(s.hits.size(), -1);
+  std::map<int64_t, std::array<const DeliveredEvent*, kLinks>> delivered;
+  for (int k = 0; k < kLinks; ++k) {
+    for (const DeliveredEvent& d : result.links[k].events) {
+      const int64_t event = s.first_event + d.slot;
+      check(d.number == wrap(event, 12), "header number does not match its slot");
+      delivered[event][k] = &d;
+    }
+  }
+
+  std::map<std::tuple<int64_t, int, int>, std::vector<StoredHit>> arrivals;
+  std::array<uint64_t, kLinks> range_errors{};
+  std::array<uint64_t, kLayers> layer_hits{}, overflows{}, clipped{};
+  for (const Event& event : s.events) {
+    bool incomplete = false;
+    auto found = delivered.find(event.number);
+    for (int k = 0; k < kLinks; ++k) {
+      const DeliveredEvent* d = found == delivered.end() ? nullptr : found->second[k];
+      if (!d || !d->complete || d->crc_error) incomplete = true;
+      if (!d) continue;
+      for (int id : d->hits) {
+        const Hit& hit = s.hits[size_t(id)];
+        const GlobalHit g = convert(config, hit.word);
+        result.converted[size_t(id)] = g;
+        if (!g.ok) {
+          ++range_errors[k];
+          continue;
+        }
+        ++layer_hits[g.layer];
+        StoredHit stored;
+        stored.hit = id;
+        stored.link = k;
+        stored.global = g;
+        arrivals[{event.number, g.layer, g.bin}].push_back(stored);
+      }
+    }
+    result.incomplete[event.number] = incomplete;
+  }
+
+  std::map<std::tuple<int64_t, int, int>, std::vector<StoredHit>> store;
+  for (auto& [key, list] : arrivals) {
+    const int layer = std::get<1>(key);
+    if (list.size() > size_t(kSlotsPerBin)) overflows[layer] += list.size() - kSlotsPerBin;
+    for (const StoredHit& a : list) result.survivor[size_t(a.hit)] = 0;
+    store[key] = bin_survivors(list);
+    for (const StoredHit& kept : store[key]) result.survivor[size_t(kept.hit)] = kept.sure ? 1 : 2;
+  }
+
+  // SEED LINK
+  uint64_t seeds_good = 0, parity_errors = 0, marker_errors = 0, expired = 0, no_lane = 0;
+  std::array<uint64_t, kLanes> regions{}, records{}, long_records{};
+  std::vector<uint64_t> slot_seeds;
+  int64_t slot_event = -1;
+  bool first_marker = true;
+  for (const SeedLine& line : s.seed_lines) {
+    if (line.marker) {
+      const uint64_t m = line.bits;
+      check((m >> 30) == 1, "bad marker record");
+      uint32_t crc = 0;
+      for (uint64_t seed : slot_seeds) crc = crc_bits(crc, seed, 64, kCrc8Poly, 8);
+      crc = crc_bits(crc, m >> 8, 24, kCrc8Poly, 8);
+      if (!first_marker && ((m >> 15 & 7) != (slot_seeds.size() & 7) || (m & 0xFF) != crc)) ++marker_errors;
+      first_marker = false;
+      slot_event = int64_t(m >> 18 & 0xFFF);
+      check(slot_event == wrap(s.first_event + line.slot, 12), "marker slot number does not match its slot");
+      slot_seeds.clear();
+      continue;
+    }
+    slot_seeds.push_back(line.bits);
+    if (parity(line.bits)) {
+      ++parity_errors;
+      continue;
+    }
+    ++seeds_good;
+    const uint64_t b = line.bits;
+    SeedParams p;
+    const int field = int(b >> 55 & 0xFF);
+    const int number = int(b >> 53 & 3);
+    p.phi0 = uint32_t(b >> 35 & 0x3FFFF);
+    p.z0 = int(sext(int64_t(b >> 25), 10));
+    p.kappa = int(sext(int64_t(b >> 13), 12));
+    p.cot = int(sext(int64_t(b >> 1), 12));
+    const int64_t age = wrap(slot_event - field, 8);
+    const int64_t event = s.first_event + line.slot - age;
+
+    Region region;
+    region.seed = line.seed;
+    region.slot = line.slot;
+    region.event = event;
+    region.expired = age > 3 || event < s.first_event || event > last_event;
+    for (int layer = 0; layer < kLayers; ++layer) {
+      region.windows[layer] = layer_window(config.layer[layer], p);
+      if (region.windows[layer].clipped) ++clipped[layer];
+    }
+    region.mask = lane_mask(config, region.windows);
+    if (region.mask == 0) {
+      ++no_lane;
+      continue;
+    }
+    region.header = region_header(extend_event(slot_event, field), number, p, region.mask, region.expired);
+
+    // QUERY
+    if (region.expired) {
+      ++expired;
+    } else {
+      region.incomplete = result.incomplete.at(event);
+      for (int layer = 0; layer < kLayers; ++layer) {
+        const LayerWindow& w = region.windows[layer];
+        region.clipped |= w.clipped;
+        for (size_t i = 0; i < w.bins.size() && i < size_t(kMaxBinsRead); ++i) {
+          auto it = store.find({event, layer, w.bins[i]});
+          if (it == store.end()) continue;
+          const BinBase& base = config.bin_base[layer][w.bins[i]];
+          for (const StoredHit& stored : it->second) {
+            GlobalHit g;
+            g.phi = uint32_t(wrap(int64_t(base.phi) + stored.global.dphi, 18));
+            g.z = int(sext(int64_t(base.z) + stored.global.dz, 13));
+            g.r = uint32_t(wrap(int64_t(base.r) + stored.global.dr, 14));
+            Record record;
+            if (!encode_record(config.layer[layer], layer, p, g, record)) continue;
+            record.hit = stored.hit;
+            record.sure = stored.sure;
+            uint32_t phi, r;
+            int z;
+            check(reconstruct(config.layer[layer], p, record, phi, z, r) && phi == g.phi && z == g.z && r == g.r,
+                  "record does not rebuild its hit");
+            region.records.push_back(record);
+          }
+        }
+      }
+    }
+    check(region.records.size() < 256, "region has more than 255 records");
+    region.trailer = 7u << 13 | uint32_t(region.incomplete) << 11 | uint32_t(region.clipped) << 10 |
+                     uint32_t(region.records.size());
+
+    // LANES
+    for (int lane = 0; lane < kLanes; ++lane) {
+      if (!(region.mask >> lane & 1)) continue;
+      auto& out = result.lane_lines[lane];
+      out.push_back("H " + region.header);
+      for (const Record& record : region.records) {
+        out.push_back(std::string(record.sure ? "R " : "Q ") + hex(record.bits, record.is_long ? 12 : 8));
+        ++records[lane];
+        long_records[lane] += record.is_long;
+      }
+      out.push_back("T " + hex(region.trailer, 4));
+      ++regions[lane];
+    }
+    result.region_of_seed[line.seed] = int(result.regions.size());
+    result.regions.push_back(region);
+  }
+
+  // COUNTERS
+  uint64_t incomplete_events = 0;
+  for (auto& [event, flag] : result.incomplete) incomplete_events += flag;
+  counters["EVENTS"] = s.events.size();
+  counters["EVENTS_INCOMPLETE"] = incomplete_events;
+  counters["EVENTS_DROPPED"] = 0;
+  for (int k = 0; k < kLinks; ++k) {
+    const std::string name = "LINK" + std::to_string(k) + ".";
+    counters[name + "HITS"] = result.links[k].hits;
+    counters[name + "CRC_ERRORS"] = result.links[k].crc_errors;
+    counters[name + "FRAMING_LOSSES"] = result.links[k].framing_losses;
+    counters[name + "CLOCK_LOSSES"] = result.links[k].clock_losses;
+    counters[name + "EVENT_MISMATCHES"] = 0;
+    counters[name + "RANGE_ERRORS"] = range_errors[k];
+    counters[name + "EVENTS_SKIPPED"] = 0;
+  }
+  counters["SEED.SEEDS"] = seeds_good;
+  counters["SEED.PARITY_ERRORS"] = parity_errors;
+  counters["SEED.MARKER_ERRORS"] = marker_errors;
+  counters["SEED.EXPIRED"] = expired;
+  counters["SEED.NO_LANE"] = no_lane;
+  counters["SEED.FRAMING_LOSSES"] = 0;
+  counters["SEED.CLOCK_LOSSES"] = 0;
+  for (int layer = 0; layer < kLayers; ++layer) {
+    const std::string name = "LAYER" + std::to_string(layer) + ".";
+    counters[name + "HITS"] = layer_hits[layer];
+    counters[name + "OVERFLOWS"] = overflows[layer];
+    counters[name + "CLIPPED"] = clipped[layer];
+  }
+  for (int lane = 0; lane < kLanes; ++lane) {
+    const std::string name = "LANE" + std::to_string(lane) + ".";
+    counters[name + "REGIONS"] = regions[lane];
+    counters[name + "RECORDS"] = records[lane];
+    counters[name + "LONG_RECORDS"] = long_records[lane];
+  }
+  return result;
+}
+
+}  // namespace jroi

@@ -1,0 +1,289 @@
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <fstream>
+#include <sstream>
+
+#include "jroi_model.h"
+
+namespace jroi {
+
+namespace {
+
+constexpr int kChunk = 500;
+constexpr double kSpyWords = 524288;
+
+enum Cause { kFound, kWindow, kCut, kOverflow, kExpiry, kClipping, kNoLane, kLost, kCauses };
+const char* const kCauseName[kCauses] = {"found", "window", "cut", "overflow", "expiry", "clipping", "no lane", "link loss or range"};
+
+double percentile(std::vector<double> values, double fraction) {
+  if (values.empty()) return 0;
+  std::sort(values.begin(), values.end());
+  const size_t index = std::min(values.size() - 1, size_t(std::ceil(fraction * double(values.size()))) - 1);
+  return values[index];
+}
+
+double mean(const std::vector<double>& values) {
+  double sum = 0;
+  for (double v : values) sum += v;
+  return values.empty() ? 0 : sum / double(values.size());
+}
+
+int region_symbols(const Region& region) {
+  int symbols = 6;
+  for (const Record& r : region.records) symbols += r.is_long ? 3 : 2;
+  return symbols;
+}
+
+int region_bits(const Region& region) {
+  int bits = 96;
+  for (const Record& r : region.records) bits += r.is_long ? 48 : 32;
+  return bits;
+}
+
+}  // namespace
+
+int run_efficiency(const Tuning& tuning, int hits, int events, uint64_t seed, double target,
+                   const std::string& report) {
+  const Geometry geometry = build_geometry(tuning);
+  GenParams gen;
+  gen.hits_per_event = hits;
+  Random random(seed);
+
+  std::array<uint64_t, kCauses> causes{};
+  std::array<std::array<uint64_t, 2>, kLayers> per_layer{};
+  uint64_t records = 0, long_records = 0, regions = 0, seeds = 0, lanes_touched = 0;
+  std::vector<double> lane_bits, link_load, spy_words, region_records;
+  std::array<uint64_t, kMaxLinkLoad + 2> load_histogram{};
+
+  for (int start = 0; start < events; start += kChunk) {
+    const int count = std::min(kChunk, events - start);
+    const Scenario s = make_run(geometry, gen, count, start, random);
+    const Result result = run_model(s);
+
+    // EFFICIENCY BY CAUSE
+    for (size_t i = 0; i < s.seeds.size(); ++i) {
+      const Seed& seed_record = s.seeds[i];
+      const Event& ev = s.events[size_t(seed_record.event - s.first_event)];
+      const Track& track = ev.tracks[size_t(seed_record.track)];
+      ++seeds;
+      auto found_region = result.region_of_seed.find(int(i));
+      const Region* region = found_region == result.region_of_seed.end() ? nullptr : &result.regions[size_t(found_region->second)];
+      for (int layer = 0; layer < kLayers; ++layer) {
+        if (track.hits[layer].empty()) continue;
+        const int id = track.hits[layer].front();
+        Cause cause = kFound;
+        bool seen = false;
+        if (region)
+          for (const Record& r : region->records)
+            for (int own : track.hits[layer]) seen |= r.hit == own;
+        if (!seen) {
+          const GlobalHit& g = result.converted[size_t(id)];
+          if (!region) {
+            cause = kNoLane;
+          } else if (region->expired) {
+            cause = kExpiry;
+          } else if (result.survivor[size_t(id)] < 0 || !g.ok) {
+            cause = kLost;
+          } else if (result.survivor[size_t(id)] == 0) {
+            cause = kOverflow;
+          } else {
+            const auto& bins = region->windows[layer].bins;
+            const auto at = std::find(bins.begin(), bins.end(), g.bin);
+            if (at == bins.end()) cause = kWindow;
+            else if (at - bins.begin() >= kMaxBinsRead) cause = kClipping;
+            else cause = kCut;
+          }
+        }
+        ++causes[cause];
+        ++per_layer[layer][cause == kFound];
+      }
+    }
+
+    // LANE LOAD
+    std::map<std::pair<int, int>, double> bits;
+    for (const Region& region : result.regions) {
+      ++regions;
+      region_records.push_back(double(region.records.size()));
+      for (int lane = 0; lane < kLanes; ++lane) {
+        if (!(region.mask >> lane & 1)) continue;
+        ++lanes_touched;
+        bits[{region.slot, lane}] += region_bits(region);
+        records += region.records.size();
+        for (const Record& r : region.records) long_records += r.is_long;
+      }
+    }
+    for (int slot = 3; slot < count; ++slot)
+      for (int lane = 0; lane < kLanes; ++lane) lane_bits.push_back(bits[{slot, lane}]);
+
+    // LINK LOAD AND SPY
+    for (const Event& ev : s.events) {
+      std::array<int, kLinks> load{};
+      for (const Hit& h : ev.hits) ++load[h.link];
+      for (int k = 0; k < kLinks; ++k) {
+        link_load.push_back(load[k]);
+        ++load_histogram[size_t(std::min(load[k], kMaxLinkLoad + 1))];
+        check(load[k] <= kMaxLinkLoad, "link load above 47 hits");
+      }
+      if (ev.number % 8 != 0) continue;
+      int seeds_of_event = 0;
+      std::array<int, kLanes> symbols{};
+      for (size_t i = 0; i < s.seeds.size(); ++i) {
+        if (s.seeds[i].event != ev.number) continue;
+        ++seeds_of_event;
+        auto it = result.region_of_seed.find(int(i));
+        if (it == result.region_of_seed.end()) continue;
+        const Region& region = result.regions[size_t(it->second)];
+        for (int lane = 0; lane < kLanes; ++lane)
+          if (region.mask >> lane & 1) symbols[lane] += region_symbols(region);
+      }
+      int words = 1 + 2 * int((ev.hits.size() + 2) / 3) + 2 * seeds_of_event;
+      for (int lane = 0; lane < kLanes; ++lane) words += 1 + (symbols[lane] + 1) / 2;
+      spy_words.push_back(words);
+    }
+  }
+
+  // REPORT
+  uint64_t truths = 0;
+  for (uint64_t c : causes) truths += c;
+  const double efficiency = double(causes[kFound]) / double(truths);
+  const double error = std::sqrt(efficiency * (1 - efficiency) / double(truths));
+  std::ostringstream out;
+  char line[256];
+  std::snprintf(line, sizeof line, "hits per event %d, events %d, seed %llu\n", hits, events, (unsigned long long)seed);
+  out << line;
+  for (int layer = 0; layer < kLayers; ++layer) {
+    const LayerRegs& r = geometry.config.layer[layer];
+    std::snprintf(line, sizeof line, "  layer %d WIN_PHI %u WIN_Z %u CUT_PHI %u CUT_Z %u\n", layer, r.win_phi, r.win_z,
+                  r.cut_phi, r.cut_z);
+    out << line;
+  }
+  std::snprintf(line, sizeof line, "seeds %llu, true hits %llu, found %llu\n", (unsigned long long)seeds,
+                (unsigned long long)truths, (unsigned long long)causes[kFound]);
+  out << line;
+  std::snprintf(line, sizeof line, "window efficiency %.5f +- %.5f\n", efficiency, error);
+  out << line;
+  for (int c = 1; c < kCauses; ++c) {
+    std::snprintf(line, sizeof line, "  lost, %-18s %8llu  %.5f\n", kCauseName[c], (unsigned long long)causes[c],
+                  double(causes[c]) / double(truths));
+    out << line;
+  }
+  for (int layer = 0; layer < kLayers; ++layer) {
+    const double n = double(per_layer[layer][0] + per_layer[layer][1]);
+    std::snprintf(line, sizeof line, "  layer %d efficiency %.5f of %.0f\n", layer, double(per_layer[layer][1]) / n, n);
+    out << line;
+  }
+  std::snprintf(line, sizeof line, "regions %llu, lanes per region %.3f, records per region %.2f (99%% %.0f)\n",
+                (unsigned long long)regions, double(lanes_touched) / double(regions), mean(region_records),
+                percentile(region_records, 0.99));
+  out << line;
+  std::snprintf(line, sizeof line, "lane records %llu, long %llu, long share %.5f\n", (unsigned long long)records,
+                (unsigned long long)long_records, records ? double(long_records) / double(records) : 0.0);
+  out << line;
+  const double bits_99 = percentile(lane_bits, 0.99);
+  std::snprintf(line, sizeof line, "lane bits per slot per lane: mean %.1f, 99%% %.0f, max %.0f, budget 1600\n",
+                mean(lane_bits), bits_99, percentile(lane_bits, 1.0));
+  out << line;
+  std::snprintf(line, sizeof line, "link load per event per link: mean %.2f, 1%% %.0f, 99%% %.0f, max %.0f\n",
+                mean(link_load), percentile(link_load, 0.01), percentile(link_load, 0.99), percentile(link_load, 1.0));
+  out << line;
+  out << "link load histogram (hits: link events):";
+  for (int bucket = 0; bucket <= kMaxLinkLoad; bucket += 5) {
+    uint64_t n = 0;
+    for (int h = bucket; h < bucket + 5 && h <= kMaxLinkLoad; ++h) n += load_histogram[size_t(h)];
+    std::snprintf(line, sizeof line, " %d-%d:%llu", bucket, std::min(bucket + 4, kMaxLinkLoad), (unsigned long long)n);
+    out << line;
+  }
+  out << "\n";
+  const double spy_mean = mean(spy_words);
+  std::snprintf(line, sizeof line, "spy words per captured event: mean %.1f, 99%% %.0f; ring depth %.0f events\n",
+                spy_mean, percentile(spy_words, 0.99), kSpyWords / spy_mean);
+  out << line;
+
+  std::fputs(out.str().c_str(), stdout);
+  if (!report.empty()) {
+    std::ofstream file(report);
+    check(bool(file), "cannot write " + report);
+    file << out.str();
+  }
+
+  int status = 0;
+  if (target > 0 && efficiency < target) {
+    std::printf("FAIL: window efficiency %.5f below the target %.5f\n", efficiency, target);
+    status = 1;
+  }
+  if (target > 0 && bits_99 > 1600) {
+    std::printf("FAIL: lane bits 99%% point %.0f above the 1600-bit budget\n", bits_99);
+    status = 1;
+  }
+  return status;
+}
+
+// WINDOW AND CUT TUNING
+int run_tuning(const Tuning& tuning, int hits, int events, uint64_t seed) {
+  const Geometry geometry = build_geometry(tuning);
+  GenParams gen;
+  gen.hits_per_event = hits;
+  Random random(seed);
+  std::array<std::vector<double>, kLayers> need_phi, need_z, res_phi, res_z;
+
+  for (int start = 0; start < events; start += kChunk) {
+    const int count = std::min(kChunk, events - start);
+    const Scenario s = make_run(geometry, gen, count, start, random);
+    for (const Seed& seed_record : s.seeds) {
+      const Event& ev = s.events[size_t(seed_record.event - s.first_event)];
+      const Track& track = ev.tracks[size_t(seed_record.track)];
+      const SeedParams& p = seed_record.params;
+      for (int layer = 0; layer < kLayers; ++layer) {
+        if (track.hits[layer].empty()) continue;
+        const Hit& hit = s.hits[size_t(track.hits[layer].front())];
+        const GlobalHit g = convert(geometry.config, hit.word);
+        const LayerRegs& regs = geometry.config.layer[layer];
+        const int64_t column = g.bin % int(regs.n_phi), row = g.bin / int(regs.n_phi);
+        const int64_t phi_c = wrap(p.phi0 + asr(int64_t(p.kappa) * regs.radius + 1024, 11), 18);
+        const int64_t z_c = p.z0 + asr(int64_t(p.cot) * regs.radius + 2048, 12);
+        auto covers_phi = [&](int64_t w) {
+          const int64_t lo = std::max<int64_t>(0, grid_column(uint32_t(wrap(phi_c - w, 18)), regs));
+          const int64_t hi = grid_column(uint32_t(wrap(phi_c + w, 18)), regs);
+          return lo <= column && column <= hi;
+        };
+        auto covers_z = [&](int64_t w) {
+          const int64_t lo = std::max<int64_t>(0, grid_row(z_c - w, regs));
+          const int64_t hi = grid_row(z_c + w, regs);
+          return lo <= row && row <= hi;
+        };
+        int64_t w_phi = 0, w_z = 0;
+        while (w_phi < 4095 && !covers_phi(w_phi)) ++w_phi;
+        while (w_z < 4095 && !covers_z(w_z)) ++w_z;
+        need_phi[layer].push_back(double(w_phi));
+        need_z[layer].push_back(double(w_z));
+        const int64_t phi_pred = wrap(p.phi0 + asr(int64_t(p.kappa) * g.r + 1024, 11), 18);
+        const int64_t z_pred = p.z0 + asr(int64_t(p.cot) * g.r + 2048, 12);
+        res_phi[layer].push_back(std::fabs(double(sext(int64_t(g.phi) - phi_pred, 18))));
+        res_z[layer].push_back(std::fabs(double(g.z - z_pred)));
+      }
+    }
+  }
+  std::printf("modules %d\n", geometry.config.modules_in_use);
+  for (int layer = 0; layer < kLayers; ++layer) {
+    const LayerRegs& r = geometry.config.layer[layer];
+    std::printf("layer %d: RADIUS %u N_PHI %u N_Z %u bins %u PHI_ORIGIN %05X PHI_RECIP %u Z_ORIGIN %d Z_RECIP %u LINK_MASK %X\n",
+                layer, r.radius, r.n_phi, r.n_z, r.n_phi * r.n_z, r.phi_origin, r.phi_recip, r.z_origin, r.z_recip,
+                r.link_mask);
+  }
+  for (int lane = 0; lane < kLanes; ++lane)
+    std::printf("lane %d: LANE_LO %05X LANE_HI %05X\n", lane, geometry.config.lane_lo[lane], geometry.config.lane_hi[lane]);
+  std::printf("layer  need WIN_PHI 99%% 99.9%% max | need WIN_Z 99%% 99.9%% max | |dphi| 99%% 99.9%% max | |dz| 99%% 99.9%% max\n");
+  for (int layer = 0; layer < kLayers; ++layer) {
+    auto q = [&](const std::vector<double>& v) {
+      char text[64];
+      std::snprintf(text, sizeof text, "%5.0f %5.0f %5.0f", percentile(v, 0.99), percentile(v, 0.999), percentile(v, 1.0));
+      return std::string(text);
+    };
+    std::printf("%d      %s | %s | %s | %s\n", layer, q(need_phi[layer]).c_str(), q(need_z[layer]).c_str(),
+                q(res_phi[layer]).c_str(), q(res_z[layer]).c_str());
+  }
+  return 0;
+}
+
+}  // namespace jroi

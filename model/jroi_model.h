@@ -1,0 +1,366 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <map>
+#include <string>
+#include <vector>
+
+namespace jroi {
+
+// SIZES AND WORDS
+constexpr int kLinks = 4;
+constexpr int kLayers = 6;
+constexpr int kLanes = 4;
+constexpr int kBins = 512;
+constexpr int kSlotsPerBin = 4;
+constexpr int kMaxBinsRead = 8;
+constexpr int kModules = 256;
+constexpr int kMaxLinkLoad = 47;
+constexpr int kMaxSeedsPerSlot = 5;
+constexpr uint32_t kIdleWord = 0xFF0B53;
+constexpr uint32_t kCrc12Poly = 0x80F;
+constexpr uint32_t kCrc8Poly = 0x07;
+constexpr int kWordNs = 20;
+constexpr int kSlotNs = 1000;
+
+// BIT ARITHMETIC
+int64_t asr(int64_t value, int shift);
+int64_t wrap(int64_t value, int bits);
+int64_t sext(int64_t value, int bits);
+uint32_t crc_bits(uint32_t crc, uint64_t value, int bits, uint32_t poly, int width);
+int parity(uint64_t value);
+std::string hex(uint64_t value, int digits);
+
+[[noreturn]] void fail(const std::string& message);
+void check(bool condition, const std::string& message);
+
+// TABLE ENTRIES
+struct SegmentEntry {
+  uint32_t phi_base = 0;  // 18 bits
+  int phi_step = 0;       // 12 bits signed
+  uint32_t r_base = 0;    // 14 bits
+  int r_step = 0;         // 10 bits signed
+};
+
+struct ModuleEntry {
+  int z_base = 0;         // 13 bits signed
+  uint32_t z_step = 0;    // 11 bits
+  int layer = 7;
+  uint32_t bin_base = 0;  // 9 bits
+};
+
+struct BinBase {
+  uint32_t phi = 0;
+  int z = 0;
+  uint32_t r = 0;
+};
+
+uint64_t pack_segment(const SegmentEntry& entry);
+uint64_t pack_module(const ModuleEntry& entry);
+uint64_t pack_bin_base(const BinBase& entry);
+SegmentEntry unpack_segment(uint64_t bits);
+ModuleEntry unpack_module(uint64_t bits);
+BinBase unpack_bin_base(uint64_t bits);
+
+struct LayerRegs {
+  uint32_t radius = 0;
+  uint32_t phi_origin = 0;
+  uint32_t phi_recip = 0;
+  uint32_t n_phi = 0;
+  int z_origin = 0;
+  uint32_t z_recip = 0;
+  uint32_t n_z = 0;
+  uint32_t win_phi = 0;
+  uint32_t win_z = 0;
+  uint32_t cut_phi = 0;
+  uint32_t cut_z = 0;
+  uint32_t link_mask = 0xF;
+};
+
+struct Config {
+  std::array<ModuleEntry, kModules> modules{};
+  std::array<SegmentEntry, kModules * 8> segments{};
+  std::array<std::array<BinBase, kBins>, kLayers> bin_base{};
+  std::array<std::array<bool, kBins>, kLayers> bin_used{};
+  std::array<LayerRegs, kLayers> layer{};
+  std::array<uint32_t, kLanes> lane_lo{};
+  std::array<uint32_t, kLanes> lane_hi{};
+  int modules_in_use = 0;
+};
+
+std::vector<std::pair<uint32_t, uint32_t>> register_writes(const Config& config);
+
+// CONVERSION
+struct GlobalHit {
+  bool ok = false;
+  bool unused_module = false;
+  int layer = 0;
+  int bin = 0;
+  uint32_t phi = 0;
+  int z = 0;
+  uint32_t r = 0;
+  uint32_t dphi = 0;
+  int dz = 0;
+  int dr = 0;
+};
+
+GlobalHit convert(const Config& config, uint32_t word);
+
+// GEOMETRY
+struct Module {
+  int id = 0;
+  int layer = 0;
+  int link = 0;
+  bool ps = false;
+  int row = 0;
+  int column = 0;
+  double phi_center = 0;  // rad
+  double perp = 0;        // m, distance of the module plane from the beam line
+  double z_center = 0;
+  double half_width = 0;
+  double half_length = 0;
+  double pitch = 0;       // m per strip address
+  int segments = 0;
+};
+
+struct Geometry {
+  std::vector<Module> modules;
+  std::array<std::vector<int>, kLayers> layer_modules;
+  std::array<double, kLayers> radius{};
+  double sector_half = 0;
+  double reference_radius = 0;
+  double cot_max = 0;
+  double z0_max = 0;
+  Config config;
+};
+
+struct Tuning {
+  std::array<uint32_t, kLayers> win_phi{};
+  std::array<uint32_t, kLayers> win_z{};
+  std::array<uint32_t, kLayers> cut_phi{};
+  std::array<uint32_t, kLayers> cut_z{};
+};
+
+Tuning default_tuning();
+Geometry build_geometry(const Tuning& tuning);
+
+// TRACKS AND HITS
+struct Track {
+  int id = 0;
+  int charge = 1;
+  double pt = 0;
+  double phi0 = 0;
+  double cot = 0;
+  double z0 = 0;
+  std::array<std::vector<int>, kLayers> hits;  // hit ids per layer, first crossed first
+  double phi_at(double r) const;
+  double z_at(double r) const;
+};
+
+struct Hit {
+  int id = 0;
+  int64_t event = 0;
+  uint32_t word = 0;
+  int link = 0;
+  int track = -1;         // -1 for noise
+  int layer = 0;
+  bool primary = false;
+};
+
+struct SeedParams {
+  uint32_t phi0 = 0;
+  int z0 = 0;
+  int kappa = 0;
+  int cot = 0;
+};
+
+struct Seed {
+  int64_t event = 0;
+  int number = 0;
+  int track = -1;
+  SeedParams params;
+  int slot = 0;           // arrival slot index
+  bool corrupt = false;   // one bit flipped on the line after parity and CRC
+};
+
+uint64_t seed_word(int64_t event, int number, const SeedParams& params);
+
+struct Event {
+  int64_t number = 0;
+  std::vector<Hit> hits;
+  std::vector<Track> tracks;
+};
+
+// RANDOM NUMBERS
+class Random {
+ public:
+  explicit Random(uint64_t seed);
+  uint64_t next();
+  double uniform();                 // [0, 1)
+  int below(int n);                 // 0 .. n-1
+  double gauss();
+  int poisson(double mean);
+ private:
+  uint64_t state_[4];
+};
+
+struct GenParams {
+  int hits_per_event = 120;
+  double mean_tracks = 8;
+  double pt_min = 2.0;
+  double overlap_second = 0.25;
+  double inefficiency = 0.01;
+  int min_seeds = 1;
+  int max_seeds = 4;
+  int min_delay = 0;
+  int max_delay = 3;
+  int heavy_link = -1;              // this link is filled to the maximum load
+};
+
+Event generate_event(const Geometry& geometry, const GenParams& params, Random& random,
+                     int64_t number, int& next_hit_id);
+std::vector<Hit> track_hits(const Geometry& geometry, const Track& track, int64_t event,
+                            const GenParams& params, Random& random);
+SeedParams fit_seed(const Geometry& geometry, const Track& track, Random* random);
+void add_noise(const Geometry& geometry, Event& event, int target, Random& random,
+               int& next_hit_id, int heavy_link);
+
+// STIMULUS
+struct LinkLine {
+  int slot = 0;
+  uint32_t word = 0;
+  int hit = -1;           // hit id of a hit word
+};
+
+struct SeedLine {
+  int slot = 0;
+  bool marker = false;
+  uint64_t bits = 0;
+  int seed = -1;          // index into the seed list
+};
+
+struct ClockStop {
+  int link = 0;
+  int64_t stop_ns = 0;
+  int64_t start_ns = 0;
+};
+
+struct Scenario {
+  std::string name;
+  std::string description;
+  std::string command;
+  Geometry geometry;
+  int64_t first_event = 0;
+  int num_slots = 0;
+  std::vector<Event> events;
+  std::vector<Seed> seeds;
+  std::vector<Hit> hits;  // indexed by hit id
+  std::array<std::vector<LinkLine>, kLinks> link_lines;
+  std::vector<SeedLine> seed_lines;
+  std::vector<ClockStop> clock_stops;
+};
+
+struct LinkMode {
+  bool silent = false;            // the link sends nothing for this event
+  bool bad_crc = false;
+  int framing_after = -1;         // hits sent before an unknown control word
+  int garbage_words = 0;          // garbage after the framing error, this slot
+  int garbage_next_slot = 0;      // and in the next slot
+  bool trailer_next_slot = false; // last hit and trailer wait for the next slot
+};
+
+void add_framed_event(Scenario& scenario, const Event& event,
+                      const std::array<LinkMode, kLinks>& modes, Random& random);
+void build_seed_link(Scenario& scenario);
+
+// DATA PATH
+struct Record {
+  int layer = 0;
+  int hit = -1;
+  bool sure = true;       // false: survival in its bin depends on arrival order
+  bool is_long = false;
+  uint64_t bits = 0;
+};
+
+struct LayerWindow {
+  uint32_t phi_lo = 0;
+  uint32_t phi_hi = 0;
+  std::vector<int> bins;  // every covered bin, row-major
+  bool clipped = false;
+};
+
+struct Region {
+  int seed = 0;
+  int slot = 0;
+  int64_t event = 0;
+  uint32_t mask = 0;
+  bool expired = false;
+  bool incomplete = false;
+  bool clipped = false;
+  std::string header;
+  uint32_t trailer = 0;
+  std::array<LayerWindow, kLayers> windows;
+  std::vector<Record> records;
+};
+
+struct DeliveredEvent {
+  int64_t number = 0;     // 12-bit header value
+  int slot = 0;           // slot of the header
+  std::vector<int> hits;
+  bool complete = true;
+  bool crc_error = false;
+};
+
+struct LinkReceiver {
+  std::vector<DeliveredEvent> events;
+  uint64_t hits = 0;
+  uint64_t crc_errors = 0;
+  uint64_t framing_losses = 0;
+  uint64_t clock_losses = 0;
+};
+
+struct StoredHit {
+  int hit = 0;
+  int link = 0;
+  GlobalHit global;
+  bool sure = true;
+};
+
+struct Result {
+  std::array<LinkReceiver, kLinks> links;
+  std::map<std::string, uint64_t> counters;
+  std::vector<Region> regions;
+  std::array<std::vector<std::string>, kLanes> lane_lines;
+  std::vector<GlobalHit> converted;      // by hit id
+  std::vector<int8_t> survivor;          // by hit id: -1 not filed, 0 pushed out, 1 kept, 2 may be kept
+  std::map<int64_t, bool> incomplete;
+  std::map<int, int> region_of_seed;     // seed index -> region index
+};
+
+LinkReceiver receive_link(const std::vector<LinkLine>& lines, int link,
+                          const std::vector<ClockStop>& stops);
+int64_t grid_column(uint32_t phi, const LayerRegs& regs);
+int64_t grid_row(int64_t z, const LayerRegs& regs);
+LayerWindow layer_window(const LayerRegs& regs, const SeedParams& params);
+uint32_t lane_mask(const Config& config, const std::array<LayerWindow, kLayers>& windows);
+int64_t extend_event(int64_t slot_event, int field);
+std::vector<StoredHit> bin_survivors(const std::vector<StoredHit>& arrivals);
+bool encode_record(const LayerRegs& regs, int layer, const SeedParams& params,
+                   const GlobalHit& hit, Record& record);
+bool reconstruct(const LayerRegs& regs, const SeedParams& params, const Record& record,
+                 uint32_t& phi, int& z, uint32_t& r);
+std::string region_header(int64_t event, int number, const SeedParams& params, uint32_t mask,
+                          bool expired);
+Result run_model(const Scenario& scenario);
+
+// OUTPUT
+void write_case(const Scenario& scenario, const Result& result, const std::string& folder);
+Scenario make_case(const std::string& name, uint64_t seed);
+Scenario make_run(const Geometry& geometry, const GenParams& gen, int events, int64_t first_event,
+                  Random& random);
+int run_efficiency(const Tuning& tuning, int hits, int events, uint64_t seed, double target,
+                   const std::string& report);
+int run_tuning(const Tuning& tuning, int hits, int events, uint64_t seed);
+
+}  // namespace jroi

@@ -1,0 +1,102 @@
+#include <cstdio>
+#include <cstdlib>
+#include <exception>
+#include <sstream>
+#include <string>
+
+#include "jroi_model.h"
+
+namespace {
+
+void usage() {
+  std::fputs("usage: jroi_model case NAME --seed N --out DIR\n"
+             "       jroi_model efficiency --hits N --events N --seed N [--target F] [--report FILE] [TUNING]\n"
+             "       jroi_model tune --hits N --events N --seed N [TUNING]\n"
+             "TUNING: --win-phi, --win-z, --cut-phi, --cut-z, each six values for layers 0 to 5, as in 400,240,180,160,120,140\n",
+             stderr);
+}
+
+bool parse_layers(const char* text, std::array<uint32_t, jroi::kLayers>& values) {
+  std::stringstream list(text);
+  std::string item;
+  size_t count = 0;
+  while (std::getline(list, item, ',')) {
+    if (count == values.size() || item.empty()) return false;
+    char* end = nullptr;
+    const unsigned long value = std::strtoul(item.c_str(), &end, 10);
+    if (*end != 0 || value > 4095) return false;
+    values[count++] = uint32_t(value);
+  }
+  return count == values.size();
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  if (argc < 2) {
+    usage();
+    return 2;
+  }
+  const std::string command = argv[1];
+  std::string name, out, report;
+  int hits = 120, events = 10000;
+  unsigned long long seed = 1;
+  double target = 0;
+  jroi::Tuning tuning = jroi::default_tuning();
+  bool good = true;
+  int i = 2;
+  if (command == "case") {
+    if (argc < 3) {
+      usage();
+      return 2;
+    }
+    name = argv[2];
+    i = 3;
+  }
+  for (; i < argc; ++i) {
+    const std::string option = argv[i];
+    if (i + 1 >= argc) {
+      usage();
+      return 2;
+    }
+    const char* value = argv[++i];
+    if (option == "--seed") seed = std::strtoull(value, nullptr, 10);
+    else if (option == "--out") out = value;
+    else if (option == "--hits") hits = std::atoi(value);
+    else if (option == "--events") events = std::atoi(value);
+    else if (option == "--target") target = std::atof(value);
+    else if (option == "--report") report = value;
+    else if (option == "--win-phi") good &= parse_layers(value, tuning.win_phi);
+    else if (option == "--win-z") good &= parse_layers(value, tuning.win_z);
+    else if (option == "--cut-phi") good &= parse_layers(value, tuning.cut_phi);
+    else if (option == "--cut-z") good &= parse_layers(value, tuning.cut_z);
+    else {
+      usage();
+      return 2;
+    }
+  }
+
+  if (!good) {
+    std::fputs("jroi_model: a tuning list needs six values from 0 to 4095\n", stderr);
+    return 2;
+  }
+  try {
+    if (command == "case") {
+      if (out.empty()) {
+        usage();
+        return 2;
+      }
+      const jroi::Scenario scenario = jroi::make_case(name, seed);
+      const jroi::Result result = jroi::run_model(scenario);
+      jroi::write_case(scenario, result, out);
+      return 0;
+    }
+    if (command == "efficiency") return jroi::run_efficiency(tuning, hits, events, seed, target, report);
+    if (command == "tune") return jroi::run_tuning(tuning, hits, events, seed);
+  } catch (const std::exception& e) {
+    std::fprintf(stderr, "jroi_model: %s\n", e.what());
+    return 1;
+  }
+  usage();
+  return 2;
+}

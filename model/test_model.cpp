@@ -1,0 +1,416 @@
+#include <cstdio>
+#include <exception>
+#include <set>
+#include <string>
+
+#include "jroi_model.h"
+
+using namespace jroi;
+
+namespace {
+
+int passed = 0;
+int failed = 0;
+
+void expect(bool condition, const std::string& name) {
+  if (condition) {
+    ++passed;
+  } else {
+    ++failed;
+    std::printf("FAIL %s\n", name.c_str());
+  }
+}
+
+uint32_t crc_of_text(const char* text, uint32_t poly, int width) {
+  uint32_t crc = 0;
+  for (const char* c = text; *c; ++c) crc = crc_bits(crc, uint8_t(*c), 8, poly, width);
+  return crc;
+}
+
+// BIT ARITHMETIC AND CRCS
+void test_arithmetic() {
+  expect(asr(-1, 6) == -1 && asr(-64, 6) == -1 && asr(-65, 6) == -2 && asr(63, 6) == 0, "arithmetic shift");
+  expect(wrap(-1, 18) == 0x3FFFF && wrap(0x40001, 18) == 1, "wrap");
+  expect(sext(0x3FFFF, 18) == -1 && sext(0x1FFFF, 18) == 0x1FFFF && sext(0x20000, 18) == -0x20000, "sign extension");
+  expect(crc_of_text("123456789", kCrc12Poly, 12) == 0xF5B, "CRC-12 check value");
+  expect(crc_of_text("123456789", kCrc8Poly, 8) == 0xF4, "CRC-8 check value");
+  expect(crc_bits(0x123, 0xABCDEF, 24, kCrc12Poly, 12) ==
+             crc_bits(crc_bits(0x123, 0xAB, 8, kCrc12Poly, 12), 0xCDEF, 16, kCrc12Poly, 12),
+         "CRC over split words");
+}
+
+// TABLES AND CONVERSION
+void test_tables() {
+  Random random(5);
+  bool round_trip = true;
+  for (int i = 0; i < 1000; ++i) {
+    SegmentEntry s;
+    s.phi_base = uint32_t(random.below(1 << 18));
+    s.phi_step = random.below(4096) - 2048;
+    s.r_base = uint32_t(random.below(1 << 14));
+    s.r_step = random.below(1024) - 512;
+    const SegmentEntry t = unpack_segment(pack_segment(s));
+    round_trip &= t.phi_base == s.phi_base && t.phi_step == s.phi_step && t.r_base == s.r_base && t.r_step == s.r_step;
+    ModuleEntry m;
+    m.z_base = random.below(8192) - 4096;
+    m.z_step = uint32_t(random.below(2048));
+    m.layer = random.below(8);
+    m.bin_base = uint32_t(random.below(512));
+    const ModuleEntry n = unpack_module(pack_module(m));
+    round_trip &= n.z_base == m.z_base && n.z_step == m.z_step && n.layer == m.layer && n.bin_base == m.bin_base;
+    BinBase b;
+    b.phi = uint32_t(random.below(1 << 18));
+    b.z = random.below(8192) - 4096;
+    b.r = uint32_t(random.below(1 << 14));
+    const BinBase c = unpack_bin_base(pack_bin_base(b));
+    round_trip &= c.phi == b.phi && c.z == b.z && c.r == b.r;
+  }
+  expect(round_trip, "table entries pack and unpack");
+
+  Config config;
+  config.modules[9] = {-100, 40, 2, 500};
+  config.segments[9 * 8 + 5] = {0x3FFF0, -200, 5000, 7};
+  config.bin_base[2][(500 + 5) % 512] = {0x3FE00, -100, 5000};
+  const uint32_t word = 9u << 16 | 5u << 13 | 100u << 5 | 3u;
+  const GlobalHit hit = convert(config, word);
+  // phi = 3FFF0 + floor((100 * -200 + 32) / 64) = 3FFF0 - 312, r = 5000 + floor(732 / 64), z = -100 + (128 >> 4)
+  expect(hit.layer == 2 && hit.bin == 505 && hit.phi == 0x3FFF0 - 312 && hit.r == 5011 && hit.z == -92,
+         "conversion of one hit");
+  expect(hit.ok && hit.dphi == 0x3FFF0 - 312 - 0x3FE00 && hit.dz == 8 && hit.dr == 11, "bin offsets of one hit");
+  const GlobalHit unused = convert(config, 0xFE0000);
+  expect(unused.unused_module && !unused.ok, "unused module is dropped");
+  config.bin_base[2][505].r = 5012;
+  expect(!convert(config, word).ok, "negative r offset is a range error");
+
+  std::vector<std::pair<uint32_t, uint32_t>> writes = register_writes(config);
+  expect(writes[0].first == 0x1001 && writes[1].first == 0x1000 && writes[18].first == 0x1013,
+         "table words go word 1 first");
+}
+
+// SEEDS AND REGIONS
+void test_seed_and_header() {
+  SeedParams p;
+  p.phi0 = 0x2ABCD;
+  p.z0 = -3;
+  p.kappa = -1000;
+  p.cot = 77;
+  const uint64_t seed = seed_word(0x1F3, 2, p);
+  expect(parity(seed) == 0 && (seed >> 63) == 1, "seed parity is even");
+  expect((seed >> 55 & 0xFF) == 0xF3 && (seed >> 53 & 3) == 2 && (seed >> 35 & 0x3FFFF) == 0x2ABCD &&
+             sext(int64_t(seed >> 25), 10) == -3 && sext(int64_t(seed >> 13), 12) == -1000 &&
+             sext(int64_t(seed >> 1), 12) == 77,
+         "seed fields");
+  expect(parity(seed ^ (uint64_t(1) << 40)) == 1, "flipped seed bit breaks parity");
+
+  expect(extend_event(5, 5) == 5 && extend_event(5, 2) == 2 && extend_event(1, 0xFF) == 0xFFF, "event extension");
+  expect(wrap(9 - 5, 8) == 4 && extend_event(6, 8) == wrap(6 - 254, 12), "late and future seeds extend far back");
+
+  const std::string header = region_header(0xABC, 3, p, 0x9, true);
+  const uint64_t high = std::stoull(header.substr(0, 4), nullptr, 16);
+  const uint64_t low = std::stoull(header.substr(4), nullptr, 16);
+  expect(header.size() == 20 && (high >> 13) == 6 && (high >> 1 & 0xFFF) == 0xABC && (high & 1) == 1 && (low >> 63) == 1 &&
+             (low >> 45 & 0x3FFFF) == 0x2ABCD && sext(int64_t(low >> 35), 10) == -3 &&
+             sext(int64_t(low >> 23), 12) == -1000 && sext(int64_t(low >> 11), 12) == 77 && (low >> 7 & 0xF) == 9 &&
+             (low >> 6 & 1) == 1 && (low & 0x3F) == 0,
+         "region header fields");
+}
+
+void test_records() {
+  LayerRegs regs;
+  regs.radius = 9000;
+  regs.cut_phi = 4095;
+  regs.cut_z = 4095;
+  Random random(9);
+  bool exact = true;
+  int long_count = 0;
+  for (int i = 0; i < 20000; ++i) {
+    SeedParams p;
+    p.phi0 = uint32_t(random.below(1 << 18));
+    p.z0 = random.below(1024) - 512;
+    p.kappa = random.below(4096) - 2048;
+    p.cot = random.below(4096) - 2048;
+    GlobalHit hit;
+    hit.r = uint32_t(int(regs.radius) + random.below(600) - 300);
+    const int64_t phi_pred = wrap(p.phi0 + asr(int64_t(p.kappa) * hit.r + 1024, 11), 18);
+    const int64_t z_pred = p.z0 + asr(int64_t(p.cot) * hit.r + 2048, 12);
+    hit.phi = uint32_t(wrap(phi_pred + random.below(3000) - 1500, 18));
+    hit.z = int(std::max<int64_t>(-4096, std::min<int64_t>(4095, z_pred + random.below(400) - 200)));
+    Record record;
+    if (!encode_record(regs, 3, p, hit, record)) {
+      exact = false;
+      continue;
+    }
+    long_count += record.is_long;
+    uint32_t phi, r;
+    int z;
+    exact &= reconstruct(regs, p, record, phi, z, r) && phi == hit.phi && z == hit.z && r == hit.r;
+  }
+  expect(exact, "every record rebuilds its hit");
+  expect(long_count > 1000 && long_count < 19000, "both record forms occur");
+
+  SeedParams zero;
+  GlobalHit hit;
+  hit.r = regs.radius;
+  Record record;
+  hit.phi = 511;
+  expect(encode_record(regs, 0, zero, hit, record) && !record.is_long, "phi residual 511 is short");
+  hit.phi = 512;
+  expect(encode_record(regs, 0, zero, hit, record) && record.is_long, "phi residual 512 is long");
+  hit.phi = uint32_t(wrap(-512, 18));
+  expect(encode_record(regs, 0, zero, hit, record) && !record.is_long, "phi residual -512 is short");
+  hit.phi = 0;
+  hit.z = -129;
+  expect(encode_record(regs, 0, zero, hit, record) && record.is_long, "z residual -129 is long");
+  regs.cut_z = 128;
+  expect(!encode_record(regs, 0, zero, hit, record), "z residual beyond the cut is rejected");
+}
+
+// BIN STORE
+void test_bin_store() {
+  std::vector<StoredHit> six;
+  for (int i = 0; i < 6; ++i) six.push_back({i, 2, GlobalHit(), true});
+  std::vector<StoredHit> kept = bin_survivors(six);
+  expect(kept.size() == 4 && kept[0].hit == 5 && kept[3].hit == 2 && kept[0].sure && kept[3].sure,
+         "one link keeps its newest four");
+
+  std::vector<StoredHit> mixed = {{0, 0, {}, true}, {1, 1, {}, true}, {2, 0, {}, true}, {3, 0, {}, true}, {4, 1, {}, true}};
+  kept = bin_survivors(mixed);
+  int sure = 0;
+  std::set<int> ids;
+  for (const StoredHit& s : kept) {
+    sure += s.sure;
+    ids.insert(s.hit);
+  }
+  expect(kept.size() == 5 && sure == 3 && !ids.count(-1), "two links leave the survivors open");
+
+  std::vector<StoredHit> four(six.begin(), six.begin() + 4);
+  kept = bin_survivors(four);
+  expect(kept.size() == 4 && kept[0].hit == 3, "four hits all stay");
+}
+
+// WINDOW AND LANES
+void test_window() {
+  LayerRegs regs;
+  regs.radius = 0;
+  regs.phi_origin = uint32_t(wrap(-1000, 18));
+  regs.phi_recip = 1 << 16;  // 256 phi LSB a column
+  regs.n_phi = 10;
+  regs.z_origin = -300;
+  regs.z_recip = 1 << 10;    // 64 z LSB a row
+  regs.n_z = 3;
+  regs.win_phi = 200;
+  regs.win_z = 40;
+
+  SeedParams p;
+  p.phi0 = 0;      // column 3 (dp 1000), window 800..1200: columns 3 and 4
+  p.z0 = -250;     // dq 50, window 10..90: rows 0 and 1
+  LayerWindow w = layer_window(regs, p);
+  expect(w.bins == std::vector<int>({3, 4, 13, 14}) && !w.clipped, "window bins row-major");
+
+  regs.win_phi = 300;  // columns 2 to 5
+  regs.win_z = 80;     // rows 0 to 2
+  w = layer_window(regs, p);
+  expect(w.bins.size() == 12 && w.clipped && w.bins[7] == 15 && w.bins[8] == 22, "window of twelve bins is clipped");
+
+  p.phi0 = uint32_t(wrap(-1100, 18));
+  regs.win_phi = 200;
+  w = layer_window(regs, p);
+  expect(w.bins.size() == 3 && w.bins[0] == 0, "window clamped at the grid edge");
+  p.phi0 = uint32_t(wrap(-1300, 18));
+  expect(layer_window(regs, p).bins.empty(), "window outside the grid reads nothing");
+  p.phi0 = 0;
+  p.z0 = 400;
+  expect(layer_window(regs, p).bins.empty(), "window above the grid reads nothing");
+
+  Config config;
+  config.lane_lo = {uint32_t(wrap(-5000, 18)), 0, 5000, 100000};
+  config.lane_hi = {100, 5000, 10000, 120000};
+  std::array<LayerWindow, kLayers> windows{};
+  for (LayerWindow& x : windows) {
+    x.phi_lo = uint32_t(wrap(-300, 18));
+    x.phi_hi = uint32_t(wrap(-100, 18));
+  }
+  expect(lane_mask(config, windows) == 1, "lane range across phi zero");
+  windows[2].phi_lo = 4990;
+  windows[2].phi_hi = 5010;
+  expect(lane_mask(config, windows) == 7, "window on a lane edge touches both lanes");
+}
+
+// HIT LINK RECEIVER
+std::vector<LinkLine> framed(int slot, uint32_t event, const std::vector<uint32_t>& hits, bool bad_crc) {
+  std::vector<LinkLine> lines;
+  const uint32_t header = 0xFF1000 | event;
+  uint32_t crc = crc_bits(0, header, 24, kCrc12Poly, 12);
+  lines.push_back({slot, header, -1});
+  for (size_t i = 0; i < hits.size(); ++i) {
+    lines.push_back({slot, hits[i], int(i)});
+    crc = crc_bits(crc, hits[i], 24, kCrc12Poly, 12);
+  }
+  lines.push_back({slot, 0xFF2000 | (bad_crc ? crc ^ 1 : crc), -1});
+  return lines;
+}
+
+void test_receiver() {
+  std::vector<LinkLine> lines = framed(0, 0, {0x010203, 0x020304}, false);
+  std::vector<LinkLine> bad = framed(1, 1, {0x030405}, true);
+  lines.insert(lines.end(), bad.begin(), bad.end());
+  LinkReceiver rx = receive_link(lines, 0, {});
+  expect(rx.events.size() == 2 && rx.events[0].complete && !rx.events[0].crc_error && rx.events[1].crc_error &&
+             rx.events[1].hits.size() == 1 && rx.hits == 3 && rx.crc_errors == 1,
+         "good and bad trailer CRC");
+
+  // Framing error, garbage, then 15 idle words: the next event is lost.
+  lines = framed(0, 0, {0x010203}, false);
+  lines.insert(lines.begin() + 2, {0, 0xFFF000, -1});
+  for (int i = 0; i < 10; ++i) lines.insert(lines.begin() + 3, {0, 0x123456, -1});
+  std::vector<LinkLine> next = framed(0, 1, {0x020304}, false);
+  for (LinkLine& l : next) l.slot = 0;
+  next[0].slot = 1;
+  lines.erase(lines.end() - 1);  // trailer of the broken event never comes
+  lines.insert(lines.end(), next.begin(), next.end());
+  // The broken event's words end at 260 ns, and the next header goes at 1000 ns: 37 idle words, so it relocks.
+  rx = receive_link(lines, 0, {});
+  expect(rx.framing_losses == 1 && rx.events.size() == 2 && !rx.events[0].complete && rx.events[0].hits.size() == 1 &&
+             rx.events[1].complete,
+         "framing error abandons the event and the link relocks on idle words");
+
+  // Garbage runs to 980 ns and the next header goes at 1000 ns, one idle word later.
+  lines = {{0, 0xFF1000, -1}, {0, 0xFFF000, -1}};
+  for (int i = 0; i < 47; ++i) lines.push_back({0, 0x123456, -1});
+  next = framed(1, 1, {}, false);
+  lines.insert(lines.end(), next.begin(), next.end());
+  rx = receive_link(lines, 0, {});
+  expect(rx.framing_losses == 1 && rx.events.size() == 1 && !rx.events[0].complete, "no relock after too few idle words");
+
+  lines = framed(0, 0, {0x010203}, false);
+  next = framed(3, 3, {0x010203}, false);
+  lines.insert(lines.end(), next.begin(), next.end());
+  rx = receive_link(lines, 0, {{0, 500, 1500}});
+  expect(rx.clock_losses == 1 && rx.events.size() == 2 && rx.events[1].slot == 3, "clock stop between events");
+  bool refused = false;
+  try {
+    receive_link(lines, 0, {{0, 500, 2500}});
+  } catch (const std::exception&) {
+    refused = true;
+  }
+  expect(refused, "word during relock is refused");
+}
+
+// GEOMETRY AND CASES
+void test_geometry() {
+  const Geometry g = build_geometry(default_tuning());
+  expect(g.config.modules_in_use <= 255 && g.config.modules_in_use == int(g.modules.size()), "at most 255 modules");
+  bool layers_ok = true;
+  for (int layer = 0; layer < kLayers; ++layer) {
+    const LayerRegs& r = g.config.layer[layer];
+    layers_ok &= r.n_phi * r.n_z <= 512 && parity(r.link_mask) == 0 && r.link_mask == 0xF;
+  }
+  expect(layers_ok, "bins per layer and links per layer");
+  std::array<int, kLinks> modules{};
+  for (const Module& m : g.modules) ++modules[m.link];
+  expect(modules[0] - modules[3] <= 1, "modules spread over the links");
+  expect(g.config.modules[0xFE].layer == 7, "module FE is not in use");
+}
+
+uint64_t counter(const Result& r, const std::string& name) { return r.counters.at(name); }
+
+void test_cases() {
+  for (const char* name : {"smoke", "idle_gaps", "crc_error", "bin_overflow", "seeds_late", "seeds_own_slot", "expired",
+                           "no_lane", "link_drop_relock", "relock_missed_event"}) {
+    bool ran = true;
+    Scenario s;
+    Result r;
+    try {
+      s = make_case(name, 1);
+      r = run_model(s);
+    } catch (const std::exception& e) {
+      std::printf("%s: %s\n", name, e.what());
+      ran = false;
+    }
+    expect(ran, std::string(name) + " runs");
+    if (!ran) continue;
+    const std::string n = name;
+    expect(s.num_slots <= 40, n + " fits 40 slots");
+    bool counts = true;
+    for (int lane = 0; lane < kLanes; ++lane) {
+      int records = 0;
+      for (const std::string& line : r.lane_lines[lane]) {
+        if (line[0] == 'R' || line[0] == 'Q') ++records;
+        if (line[0] == 'T') {
+          counts &= (std::stoul(line.substr(2), nullptr, 16) & 0xFF) == unsigned(records);
+          records = 0;
+        }
+      }
+    }
+    expect(counts, n + " trailer counts");
+    if (n != "crc_error") expect(counter(r, "SEED.MARKER_ERRORS") == 0 && counter(r, "SEED.PARITY_ERRORS") == 0, n + " seed link clean");
+
+    if (n == "smoke") {
+      uint64_t long_records = 0;
+      for (int lane = 0; lane < kLanes; ++lane) long_records += counter(r, "LANE" + std::to_string(lane) + ".LONG_RECORDS");
+      expect(long_records > 0 && counter(r, "LAYER5.CLIPPED") > 0, "smoke has long records and clipped windows");
+      expect(counter(r, "EVENTS_INCOMPLETE") == 0 && counter(r, "SEED.EXPIRED") == 0, "smoke is clean");
+    }
+    if (n == "idle_gaps") expect(s.first_event + int64_t(s.events.size()) > 4096, "idle_gaps crosses the event wrap");
+    if (n == "crc_error") {
+      expect(counter(r, "LINK1.CRC_ERRORS") == 1 && counter(r, "EVENTS_INCOMPLETE") == 1, "crc_error incomplete event");
+      expect(counter(r, "SEED.PARITY_ERRORS") == 1 && counter(r, "SEED.MARKER_ERRORS") == 1, "crc_error seed errors");
+      expect(counter(r, "LINK3.RANGE_ERRORS") == 1, "crc_error range error");
+      bool flagged = false;
+      for (const Region& region : r.regions) flagged |= region.event == 6 && region.incomplete && !region.records.empty();
+      expect(flagged, "crc_error region of event 6 has hits and the flag");
+    }
+    if (n == "bin_overflow") {
+      expect(counter(r, "LAYER1.OVERFLOWS") >= 2 && counter(r, "LAYER4.OVERFLOWS") >= 1, "bin_overflow counts");
+      int layer1 = -1;
+      for (size_t i = 0; i < s.seeds.size(); ++i) {
+        if (s.seeds[i].event != 9 || s.seeds[i].track >= 0) continue;
+        layer1 = 0;
+        for (const Record& record : r.regions[size_t(r.region_of_seed.at(int(i)))].records) layer1 += record.layer == 1;
+      }
+      expect(layer1 == 3, "bin_overflow same column sees only its own event");
+    }
+    if (n == "seeds_own_slot") {
+      bool heavy = true;
+      for (const Event& ev : s.events) {
+        int load = 0;
+        for (const Hit& h : ev.hits) load += h.link == 1;
+        heavy &= load == kMaxLinkLoad;
+      }
+      expect(heavy, "seeds_own_slot link 1 at 47 hits");
+    }
+    if (n == "expired") expect(counter(r, "SEED.EXPIRED") == 2, "expired seeds");
+    if (n == "no_lane") expect(counter(r, "SEED.NO_LANE") == 1, "no_lane seed");
+    if (n == "link_drop_relock")
+      expect(counter(r, "LINK2.CLOCK_LOSSES") == 1 && counter(r, "EVENTS_INCOMPLETE") == 3, "link_drop_relock losses");
+    if (n == "relock_missed_event") {
+      expect(counter(r, "LINK2.FRAMING_LOSSES") == 1 && counter(r, "EVENTS_INCOMPLETE") == 2, "relock_missed_event losses");
+      bool got = false;
+      for (const Region& region : r.regions)
+        if (region.event == 10 && region.incomplete)
+          for (const Record& record : region.records) got |= s.hits[size_t(record.hit)].link == 2;
+      expect(got, "relock_missed_event seed gets the filed link 2 hit");
+    }
+  }
+}
+
+}  // namespace
+
+int main() {
+  try {
+    test_arithmetic();
+    test_tables();
+    test_seed_and_header();
+    test_records();
+    test_bin_store();
+    test_window();
+    test_receiver();
+    test_geometry();
+    test_cases();
+  } catch (const std::exception& e) {
+    std::printf("FAIL unexpected error: %s\n", e.what());
+    ++failed;
+  }
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}
