@@ -1,4 +1,5 @@
 rtl/jroi_pkg.sv
+rtl/store_pkg.sv
 rtl/cdc_sync.sv
 rtl/cdc_fifo.sv
 rtl/clock_monitor.sv
@@ -7,7 +8,12 @@ rtl/hit_link_rx.sv
 rtl/seed_rx.sv
 rtl/lane_tx.sv
 rtl/l2g_converter.sv
+rtl/router_skid.sv
 rtl/hit_router.sv
+rtl/store_block.sv
+rtl/store_bins.sv
+rtl/store_base.sv
+rtl/store_fifo.sv
 rtl/layer_store.sv
 rtl/window_gen.sv
 rtl/fine_cut.sv

@@ -368,9 +368,11 @@ module jroi_core
   end
 
   // REGISTER READS
-  // Table reads take three cycles, so every read is answered three cycles after its request.
+  // A bin-base table port refreshes its read data at least once in 16 cycles, so every
+  // access is answered a fixed READ_WAIT cycles after its request.
+  localparam int READ_WAIT = 24;
   logic [31:0] read_value;
-  logic [2:0]  read_pipe;
+  logic [4:0]  read_wait;
   logic [15:0] read_addr;
 
   always_comb begin
@@ -449,10 +451,11 @@ module jroi_core
   always_ff @(posedge clk) begin
     reg_ack <= 1'b0;
     if (rst) begin
-      read_pipe <= '0;
+      read_wait <= '0;
     end else begin
-      read_pipe <= {read_pipe[1:0], reg_req};
+      if (read_wait != 0) read_wait <= read_wait - 1'b1;
       if (reg_req) begin
+        read_wait          <= 5'(READ_WAIT);
         read_addr          <= reg_addr;
         read_table_module  <= is_module_tbl;
         read_table_segment <= is_segment_tbl;
@@ -460,7 +463,7 @@ module jroi_core
         read_word1         <= reg_addr[0];
         read_layer         <= base_layer;
       end
-      if (read_pipe[2]) begin
+      if (read_wait == 5'd1) begin
         reg_ack <= 1'b1;
         if (read_table_module || read_table_segment)
           reg_rdata <= read_word1 ? 32'(conv_tbl_rdata[0][53:32]) : conv_tbl_rdata[0][31:0];

@@ -1,6 +1,7 @@
 // Layer bin store: layer FIFO, bin-base table, read-before-write cascade, scrubber, query port.
 module layer_store
   import jroi_pkg::*;
+  import store_pkg::*;
 #(
   parameter int LAYER = 0
 ) (
@@ -38,4 +39,512 @@ module layer_store
   output logic         cnt_scrub,
   output logic         cnt_range_error
 );
+
+  localparam int FIFO_DEPTH = 512;
+  localparam int ADDR_BITS = 10;                    // {column bit 0, bin}
+  localparam int TOKEN_STAGES = 2 * NUM_SLOTS + 1;  // slot k is written by token stage 2k
+  localparam int HOST_READ_PERIOD = 16;
+  localparam int BACKLOG_BITS = 14;
+
+  typedef logic [ADDR_BITS-1:0] block_addr_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        write;
+    logic        marker;
+    logic        half;
+    block_addr_t addr;
+    logic [TAG_BITS-1:0]   tag;
+    logic [EVENT_BITS-1:0] event_number;
+  } token_t;
+
+  typedef enum logic [1:0] {
+    FS_IDLE,
+    FS_DRAIN,
+    FS_RUN
+  } full_scrub_state_t;
+
+  // RAM PORTS
+  logic        a_ce   [NUM_SLOTS][2];
+  logic        a_we   [NUM_SLOTS][2];
+  block_addr_t a_addr [NUM_SLOTS][2];
+  logic [35:0] a_data [NUM_SLOTS][2];
+  logic [35:0] a_q    [NUM_SLOTS][2];
+  logic        b_ce   [2];
+  logic [35:0] b_q    [NUM_SLOTS][2];
+
+  logic        base_a_ce;
+  logic        base_a_we;
+  logic [8:0]  base_a_addr;
+  bin_base_t   base_a_q;
+  bin_base_t   base_b_q;
+
+  // CONTROL STATE
+  full_scrub_state_t fs_state;
+  block_addr_t fs_addr;
+  logic        fs_write;
+  logic        fs_conflict;        // port B reads fs_addr in this cycle
+
+  logic        filing_valid;
+  logic [EVENT_BITS-1:0] filing_event;
+  logic [1:0]  filing_column;
+
+  logic        b_valid;
+  logic        b_engine;
+  logic        b_half;
+  block_addr_t b_addr;
+  logic [8:0]  b_bin;
+
+  token_t      token [TOKEN_STAGES];
+  slot_word_t  new_word;
+  logic [1:0]  cascade_busy;
+
+  logic        scrub_half;
+  logic [1:0]  scrub_pending;
+  logic [1:0]  scrub_hold;
+  logic [1:0]  scrub_read;
+  logic [1:0]  scrub_write;
+
+  // HOST INPUT REGISTERS
+  logic        host_we;
+  logic [8:0]  host_addr;
+  bin_base_t   host_wdata;
+
+  always_ff @(posedge clk) begin
+    host_we <= !rst && tbl_we;
+    host_addr <= tbl_addr;
+    host_wdata <= tbl_wdata;
+  end
+
+  // LAYER FIFO
+  layer_word_t head;
+  logic        head_valid;
+  logic        pop;
+  logic        fifo_ready;
+
+  store_fifo #(
+    .WIDTH($bits(layer_word_t)),
+    .DEPTH(FIFO_DEPTH)
+  ) u_fifo (
+    .clk,
+    .rst,
+    .push_data  (in_word),
+    .push       (in_valid && in_ready),
+    .ready      (fifo_ready),
+    .head,
+    .head_valid,
+    .pop
+  );
+
+  assign in_ready = fifo_ready && fs_state == FS_IDLE;
+  assign scrub_busy = fs_state != FS_IDLE;
+
+  // COLUMN SWITCH
+  // The first word of a new event (hit or marker) moves filing to column
+  // event mod 4. It waits until that column holds no other live event and
+  // until the scrubber has drained every operation in the column's half,
+  // so that a late invalidate never lands on a new hit.
+  logic        head_switch;
+  logic [1:0]  head_column;
+  logic        column_free;
+  logic        host_force;
+  logic        host_read;
+
+  assign head_switch = !filing_valid || head.event_number != filing_event;
+  assign head_column = head.event_number[1:0];
+  assign column_free = !col_live[head_column] || col_event[head_column] == head.event_number;
+
+  // The switch condition is registered to keep the column compare out of the
+  // pop path, so a switch costs one cycle. It is cleared whenever the head
+  // changes, and scrub_hold keeps the scrubber from issuing meanwhile.
+  logic        switch_ready;
+
+  always_ff @(posedge clk)
+    switch_ready <= !rst && head_valid && !pop && column_free && !scrub_pending[head_column[1]];
+
+  assign pop = head_valid && fs_state == FS_IDLE && !host_we && !host_force
+            && (!head_switch || switch_ready);
+
+  for (genvar half = 0; half < 2; half++) begin : g_hold
+    assign scrub_hold[half] = head_valid && head_switch && column_free && head_column[1] == half;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filing_valid <= 1'b0;
+      filing_event <= '0;
+      filing_column <= '0;
+    end else if (fs_state == FS_RUN) begin
+      filing_valid <= 1'b0;
+    end else if (pop && head_switch) begin
+      filing_valid <= 1'b1;
+      filing_event <= head.event_number;
+      filing_column <= head_column;
+    end
+  end
+
+  // BIN-BASE TABLE
+  // Port A serves the filing lookup and the host. A host write takes the port
+  // at once. The host read is refreshed in every cycle without a pop, and at
+  // least once every HOST_READ_PERIOD cycles by holding the pop.
+  logic [$clog2(HOST_READ_PERIOD)-1:0] host_age;
+  logic [1:0]  host_read_delay;
+
+  assign host_read = !host_we && !pop;
+  assign host_force = host_age == ($clog2(HOST_READ_PERIOD))'(HOST_READ_PERIOD - 1);
+  assign base_a_ce = 1'b1;
+  assign base_a_we = host_we;
+  assign base_a_addr = pop ? head.bin : host_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_age <= '0;
+      host_read_delay <= '0;
+    end else begin
+      host_age <= host_read ? '0 : host_age + 1'b1;
+      host_read_delay <= {host_read_delay[0], host_read};
+    end
+    if (host_read_delay[1])
+      tbl_rdata <= base_a_q;
+  end
+
+  store_base u_base (
+    .clk,
+    .a_ce   (base_a_ce),
+    .a_we   (base_a_we),
+    .a_addr (base_a_addr),
+    .a_data (host_wdata),
+    .a_q    (base_a_q),
+    .b_ce   (b_valid),
+    .b_addr (b_bin),
+    .b_q    (base_b_q)
+  );
+
+  // FILING PIPELINE
+  // Stage 1 waits for the base lookup, stage 2 subtracts, stage 3 checks the
+  // range and forms the slot word for token stage 0.
+  logic        file1_valid;
+  layer_word_t file1_word;
+  logic        file2_valid;
+  layer_word_t file2_word;
+  logic        file3_valid;
+  logic        file3_marker;
+  logic [EVENT_BITS-1:0] file3_event;
+  logic [8:0]  file3_bin;
+  logic [17:0] file3_dphi;
+  logic [13:0] file3_dz;
+  logic [14:0] file3_dr;
+  logic        in_range;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      file1_valid <= 1'b0;
+      file2_valid <= 1'b0;
+      file3_valid <= 1'b0;
+    end else begin
+      file1_valid <= pop;
+      file2_valid <= file1_valid;
+      file3_valid <= file2_valid;
+    end
+    file1_word <= head;
+    file2_word <= file1_word;
+    file3_marker <= file2_word.marker;
+    file3_event <= file2_word.event_number;
+    file3_bin <= file2_word.bin;
+    file3_dphi <= file2_word.phi - base_a_q.phi;
+    file3_dz <= {file2_word.z[12], file2_word.z} - {base_a_q.z[12], base_a_q.z};
+    file3_dr <= {1'b0, file2_word.r} - {1'b0, base_a_q.r};
+  end
+
+  assign in_range = file3_dphi[17:13] == '0 && file3_dz[13:8] == '0 && file3_dr[14:7] == '0;
+
+  // CASCADE TOKENS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int stage = 0; stage < TOKEN_STAGES; stage++)
+        token[stage] <= '0;
+      cnt_hit <= 1'b0;
+      cnt_range_error <= 1'b0;
+    end else begin
+      token[0].valid <= file3_valid && (file3_marker || in_range);
+      token[0].write <= file3_valid && !file3_marker && in_range;
+      token[0].marker <= file3_valid && file3_marker;
+      token[0].half <= file3_event[1];
+      token[0].addr <= {file3_event[0], file3_bin};
+      token[0].tag <= file3_event[TAG_BITS-1:0];
+      token[0].event_number <= file3_event;
+      for (int stage = 1; stage < TOKEN_STAGES; stage++)
+        token[stage] <= token[stage-1];
+      cnt_hit <= file3_valid && !file3_marker && in_range;
+      cnt_range_error <= file3_valid && !file3_marker && !in_range;
+    end
+    new_word <= '{valid: 1'b1, tag: file3_event[TAG_BITS-1:0], dphi: file3_dphi[12:0],
+                  dz: file3_dz[7:0], dr: file3_dr[6:0]};
+  end
+
+  always_comb begin
+    cascade_busy = '0;
+    if (file1_valid) cascade_busy[file1_word.event_number[1]] = 1'b1;
+    if (file2_valid) cascade_busy[file2_word.event_number[1]] = 1'b1;
+    if (file3_valid) cascade_busy[file3_event[1]] = 1'b1;
+    for (int stage = 0; stage < TOKEN_STAGES; stage++)
+      if (token[stage].valid) cascade_busy[token[stage].half] = 1'b1;
+  end
+
+  // END OF CASCADE
+  slot_word_t pushed_out;
+
+  assign pushed_out = a_q[NUM_SLOTS-1][token[TOKEN_STAGES-1].half];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cnt_overflow <= 1'b0;
+      filed <= 1'b0;
+    end else begin
+      cnt_overflow <= token[TOKEN_STAGES-1].write && pushed_out.valid
+                   && pushed_out.tag == token[TOKEN_STAGES-1].tag;
+      filed <= token[TOKEN_STAGES-1].marker;
+    end
+    if (token[TOKEN_STAGES-1].marker)
+      filed_event <= token[TOKEN_STAGES-1].event_number;
+  end
+
+  // BACKGROUND SCRUBBER
+  // The scrubber works only on the deep half that is not being filed, so the
+  // cascade never needs port A there. A read is presented in cycle c, its data
+  // is judged in c+2 and the invalidate, if any, is written in c+3 in place of
+  // a read. A write that meets a port B read of the same address is dropped
+  // together with the two reads behind it, and the scrubber restarts at that
+  // address.
+  block_addr_t scrub_pointer [2];
+  logic        read1_valid;
+  logic        read1_half;
+  block_addr_t read1_addr;
+  logic        read2_valid;
+  logic        read2_half;
+  block_addr_t read2_addr;
+  logic        write_valid;
+  logic        write_half;
+  block_addr_t write_addr;
+  logic [NUM_SLOTS-1:0] write_mask;
+  logic        write_blocked;
+  logic        write_conflict;     // port B reads write_addr in this cycle
+  logic        scrub_issue;
+  logic [1:0]  judged_column;
+  logic [NUM_SLOTS-1:0] stale;
+  logic [BACKLOG_BITS-1:0] backlog;
+  logic [2:0]  invalidated;
+
+  assign scrub_half = filing_valid ? !filing_column[1] : 1'b1;
+  assign write_blocked = write_valid && write_conflict;
+  assign scrub_issue = fs_state == FS_IDLE && !write_valid
+                    && !cascade_busy[scrub_half] && !scrub_hold[scrub_half];
+
+  always_comb begin
+    judged_column = {read2_half, read2_addr[ADDR_BITS-1]};
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      slot_word_t word;
+      word = a_q[slot][read2_half];
+      stale[slot] = word.valid && (!col_live[judged_column]
+                  || word.tag != col_event[judged_column][TAG_BITS-1:0]);
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_scrub
+    assign scrub_read[half] = scrub_issue && scrub_half == half;
+    assign scrub_write[half] = write_valid && !write_blocked && write_half == half;
+    assign scrub_pending[half] = (read1_valid && read1_half == half)
+                              || (read2_valid && read2_half == half)
+                              || (write_valid && write_half == half);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scrub_pointer[0] <= '0;
+      scrub_pointer[1] <= '0;
+      read1_valid <= 1'b0;
+      read2_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else if (write_blocked) begin
+      scrub_pointer[write_half] <= write_addr;
+      read1_valid <= 1'b0;
+      read2_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      if (scrub_issue)
+        scrub_pointer[scrub_half] <= scrub_pointer[scrub_half] + 1'b1;
+      read1_valid <= scrub_issue;
+      read2_valid <= read1_valid;
+      write_valid <= read2_valid && stale != '0;
+    end
+    read1_half <= scrub_half;
+    read1_addr <= scrub_pointer[scrub_half];
+    read2_half <= read1_half;
+    read2_addr <= read1_addr;
+    write_half <= read2_half;
+    write_addr <= read2_addr;
+    write_mask <= stale;
+  end
+
+  // One cnt_scrub pulse per invalidated word. A write can clear four words,
+  // so the pulses are paced from a backlog counter that cannot overflow,
+  // because it never exceeds the number of valid words in the store.
+  always_comb begin
+    invalidated = '0;
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      invalidated += 3'(write_mask[slot]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      backlog <= '0;
+      cnt_scrub <= 1'b0;
+    end else begin
+      backlog <= backlog + (scrub_write != '0 ? BACKLOG_BITS'(invalidated) : '0)
+               - BACKLOG_BITS'(backlog != '0);
+      cnt_scrub <= backlog != '0;
+    end
+  end
+
+  // FULL SCRUB
+  // Every address of all sixteen blocks is cleared through port A, one address
+  // a cycle. An address that port B reads in the same cycle waits one cycle.
+  assign fs_write = fs_state == FS_RUN && !fs_conflict;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fs_state <= FS_RUN;
+      fs_addr <= '0;
+    end else begin
+      case (fs_state)
+        FS_IDLE:
+          if (full_scrub)
+            fs_state <= FS_DRAIN;
+        FS_DRAIN:
+          if (!file1_valid && !file2_valid && !file3_valid && cascade_busy == '0
+              && scrub_pending == '0) begin
+            fs_state <= FS_RUN;
+            fs_addr <= '0;
+          end
+        FS_RUN:
+          if (fs_write) begin
+            fs_addr <= fs_addr + 1'b1;
+            if (fs_addr == '1)
+              fs_state <= FS_IDLE;
+          end
+        default:
+          fs_state <= FS_IDLE;
+      endcase
+    end
+  end
+
+  // PORT A SELECT
+  always_comb begin
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic cascade;
+        logic clear;
+        cascade = token[2*slot].write && token[2*slot].half == 1'(half);
+        clear = scrub_write[half] && write_mask[slot];
+        a_ce[slot][half] = cascade || fs_write || scrub_read[half] || clear;
+        a_we[slot][half] = cascade || fs_write || clear;
+        if (cascade)
+          a_addr[slot][half] = token[2*slot].addr;
+        else if (fs_write)
+          a_addr[slot][half] = fs_addr;
+        else if (scrub_write[half])
+          a_addr[slot][half] = write_addr;
+        else
+          a_addr[slot][half] = scrub_pointer[half];
+        if (!cascade)
+          a_data[slot][half] = '0;
+        else if (slot == 0)
+          a_data[slot][half] = new_word;
+        else
+          a_data[slot][half] = a_q[slot-1][half];
+      end
+    end
+  end
+
+  // QUERY PORT B
+  logic        read_slot_q;
+  logic [1:0]  query_valid;
+  logic [1:0]  query_engine;
+  logic [1:0]  query_half;
+  logic        out_valid;
+  logic        out_engine;
+  slot_word_t  out_words [NUM_SLOTS];
+  bin_base_t   out_base;
+
+  assign read_slot = read_slot_q;
+  assign b_ce[0] = b_valid && !b_half;
+  assign b_ce[1] = b_valid && b_half;
+
+  // The port B address of the next cycle is compared here with the pending
+  // scrub and full-scrub writes, so that no compare sits in front of the
+  // block address pins.
+  logic        b_valid_next;
+  logic        b_half_next;
+  block_addr_t b_addr_next;
+  block_addr_t fs_addr_next;
+
+  assign b_valid_next = !rst && rd_en[read_slot_q];
+  assign b_half_next = rd_column[read_slot_q][1];
+  assign b_addr_next = {rd_column[read_slot_q][0], rd_bin[read_slot_q]};
+  assign fs_addr_next = fs_addr + block_addr_t'(fs_write);
+
+  always_ff @(posedge clk) begin
+    write_conflict <= b_valid_next && b_half_next == read2_half && b_addr_next == read2_addr;
+    fs_conflict <= b_valid_next && b_addr_next == (fs_state == FS_RUN ? fs_addr_next : '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_slot_q <= 1'b0;
+      b_valid <= 1'b0;
+      query_valid <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      read_slot_q <= !read_slot_q;
+      b_valid <= b_valid_next;
+      query_valid <= {query_valid[0], b_valid};
+      out_valid <= query_valid[1];
+    end
+    b_engine <= read_slot_q;
+    b_half <= b_half_next;
+    b_addr <= b_addr_next;
+    b_bin <= rd_bin[read_slot_q];
+    query_engine <= {query_engine[0], b_engine};
+    query_half <= {query_half[0], b_half};
+    out_engine <= query_engine[1];
+    if (query_valid[1]) begin
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        out_words[slot] <= b_q[slot][query_half[1]];
+      out_base <= base_b_q;
+    end
+  end
+
+  // Both engines see the same output registers; the words are valid only in
+  // the cycle in which the engine's own rd_valid is high.
+  always_comb begin
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      rd_valid[engine] = out_valid && out_engine == engine[0];
+      rd_words[engine] = out_words;
+      rd_base[engine] = out_base;
+    end
+  end
+
+  // BIN SLOTS
+  store_bins u_bins (
+    .clk,
+    .a_ce,
+    .a_we,
+    .a_addr,
+    .a_data,
+    .a_q,
+    .b_ce,
+    .b_addr,
+    .b_q
+  );
+
 endmodule

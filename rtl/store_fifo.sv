@@ -1,0 +1,78 @@
+// Layer FIFO in block RAM with a registered head word.
+module store_fifo #(
+  parameter int WIDTH = 67,
+  parameter int DEPTH = 512
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             push,
+  output logic             ready,     // a push is accepted in this cycle
+
+  output logic [WIDTH-1:0] head,
+  output logic             head_valid,
+  input  logic             pop
+);
+
+  localparam int ADDR_BITS = $clog2(DEPTH);
+
+  // A read never meets a write of the same word, because only words already
+  // counted are read, so no collision logic is needed.
+  (* no_rw_check *)
+  logic [WIDTH-1:0]     mem [DEPTH];
+  logic [ADDR_BITS-1:0] write_pointer;
+  logic [ADDR_BITS-1:0] read_pointer;
+  logic [ADDR_BITS:0]   count;           // words in the RAM
+  logic [WIDTH-1:0]     ram_q;
+  logic                 ram_q_valid;
+  logic                 load_head;
+  logic                 read;
+  logic [ADDR_BITS:0]   count_next;
+
+  assign load_head = ram_q_valid && (!head_valid || pop);
+  assign read = count != 0 && (!ram_q_valid || load_head);
+  assign count_next = count + (ADDR_BITS+1)'(push) - (ADDR_BITS+1)'(read);
+
+  // RAM
+  always_ff @(posedge clk) begin
+    if (push)
+      mem[write_pointer] <= push_data;
+    if (read)
+      ram_q <= mem[read_pointer];
+  end
+
+  // POINTERS AND HEAD
+  // ready is taken from the previous count with a margin of two words, to keep
+  // the count adder out of the input path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      ready <= 1'b0;
+      ram_q_valid <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + ADDR_BITS'(push);
+      read_pointer <= read_pointer + ADDR_BITS'(read);
+      count <= count_next;
+      ready <= count < (ADDR_BITS+1)'(DEPTH - 2);
+
+      if (read)
+        ram_q_valid <= 1'b1;
+      else if (load_head)
+        ram_q_valid <= 1'b0;
+
+      if (load_head)
+        head_valid <= 1'b1;
+      else if (pop)
+        head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (load_head)
+      head <= ram_q;
+
+endmodule
