@@ -756,7 +756,7 @@ one item a line, ``#`` starts a comment, and numbers are hexadecimal without a p
      - ``slot S marker`` or ``slot D seed``
      - 32-bit slot markers and 64-bit seeds, with the same rule
    * - ``lane0.txt`` to ``lane3.txt``
-     - ``H hex80``, ``R hex8`` or ``R hex12``, ``T hex4``
+     - ``H hex80``, ``R hex8`` or ``R hex12`` (``Q`` for an optional record), ``T hex4``
      - expected regions, in the order in which the lane sends them
    * - ``expect.txt``
      - ``name value``
@@ -767,6 +767,10 @@ one item a line, ``#`` starts a comment, and numbers are hexadecimal without a p
      - case script: the number of slots and directed actions (link clock stop and start,
        domain resets) with their times in ns
 
-The testbench accepts a truncated region when its records are a prefix of the expected
-ones, its trailer's count equals the records sent, its truncated flag is set, and the next
-expected record could not have left the lane before the seed's 2 us deadline.
+The order of the records within a region is free, because the layers are released and read
+in parallel. The testbench compares a region's records as a multiset, and a record of an
+expected file tagged ``Q`` instead of ``R`` may or may not appear (more than four hits of
+one event in one bin from more than one link, where the arrival order decides which four are
+kept). A truncated region is accepted when its records are a sub-multiset of the expected
+ones, its trailer's count equals the records sent, its truncated flag is set, and the
+shortest missing record could not have left the lane before the seed's 2 us deadline.

@@ -1,0 +1,749 @@
+// Top-level testbench: drives every pin bit by bit from one model case and checks the lanes.
+`timescale 1ns / 1ps
+
+module tb_top;
+  import tb_pkg::*;
+
+  localparam real RESET_NS = 1000.0;         // board reset held low
+  localparam real RESET_SETTLE_NS = 4000.0;  // after release, every output must be known
+  localparam real DRAIN_NS = 5000.0;         // after the last slot
+  localparam real SLOT_NS = 1000.0;
+  localparam real LINK_OFFSET_NS [4] = '{0.0, 60.0, 120.0, 180.0};
+  localparam real SEED_OFFSET_NS = 30.0;
+  localparam int  BUS_TIMEOUT = 1000;        // eth_clk cycles, above the 256-cycle bus time-out
+
+  // PINS
+  logic        clk_machine = 1'b0;
+  logic [3:0]  hit_clk;
+  logic [11:0] hit_data;
+  logic        seed_clk;
+  logic        seed_data;
+  logic [3:0]  lane_clk;
+  logic [15:0] lane_data;
+  logic        eth_clk = 1'b0;
+  logic        rgmii_rxc = 1'b0;
+  logic        rgmii_rx_ctl = 1'b0;
+  logic [3:0]  rgmii_rxd = 4'h0;
+  logic        rgmii_txc;
+  logic        rgmii_tx_ctl;
+  logic [3:0]  rgmii_txd;
+  logic        phy_mdc;
+  wire         phy_mdio;
+  logic        phy_reset_n;
+  logic        sram_clk;
+  logic [18:0] sram_a;
+  wire  [35:0] sram_dq;
+  logic [3:0]  sram_bw_n;
+  logic        sram_ce_n;
+  logic        sram_we_n;
+  logic        sram_adv_ld_n;
+  logic        sram_oe_n;
+  logic        sram_cke_n;
+  logic        sram_zz;
+  logic        board_reset_n = 1'b0;
+  logic [3:0]  led;
+
+  logic        sim_bus_req = 1'b0;
+  logic        sim_bus_we = 1'b0;
+  logic [15:0] sim_bus_addr = '0;
+  logic [31:0] sim_bus_wdata = '0;
+  logic        sim_bus_ack;
+  logic        sim_bus_err;
+  logic [31:0] sim_bus_rdata;
+
+  pullup (phy_mdio);
+
+  jroi_top dut (
+    .clk_machine, .hit_clk, .hit_data, .seed_clk, .seed_data, .lane_clk, .lane_data,
+    .eth_clk, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .phy_mdc, .phy_mdio, .phy_reset_n,
+    .sram_clk, .sram_a, .sram_dq, .sram_bw_n, .sram_ce_n, .sram_we_n, .sram_adv_ld_n,
+    .sram_oe_n, .sram_cke_n, .sram_zz,
+    .board_reset_n, .led,
+    .sim_bus_req, .sim_bus_we, .sim_bus_addr, .sim_bus_wdata,
+    .sim_bus_ack, .sim_bus_err, .sim_bus_rdata
+  );
+
+  // CLOCKS
+  // The machine clock is exact. The oscillator and the PHY clock are off by a few tens of ppm.
+  initial forever #12.5 clk_machine = ~clk_machine;
+
+  initial begin
+    static realtime next_edge = 1.3;
+    forever begin
+      #(next_edge - $realtime);
+      eth_clk = ~eth_clk;
+      next_edge = next_edge + 4.0 * (1.0 - 35.0e-6);
+    end
+  end
+
+  initial begin
+    static realtime next_edge = 2.9;
+    forever begin
+      #(next_edge - $realtime);
+      rgmii_rxc = ~rgmii_rxc;
+      next_edge = next_edge + 4.0 * (1.0 + 20.0e-6);
+    end
+  end
+
+  // LINK TRANSMITTERS
+  tb_link_tx #(.PPM(250.0), .WANDER_PPM(80.0), .WANDER_NS(37000.0), .START_NS(0.37),
+               .LEAD_BITS(0))
+    link0_tx (.clk(hit_clk[0]), .data(hit_data[2:0]));
+  tb_link_tx #(.PPM(-180.0), .WANDER_PPM(60.0), .WANDER_NS(53000.0), .START_NS(1.11),
+               .LEAD_BITS(3))
+    link1_tx (.clk(hit_clk[1]), .data(hit_data[5:3]));
+  tb_link_tx #(.PPM(320.0), .WANDER_PPM(100.0), .WANDER_NS(71000.0), .START_NS(2.03),
+               .LEAD_BITS(5))
+    link2_tx (.clk(hit_clk[2]), .data(hit_data[8:6]));
+  tb_link_tx #(.PPM(-290.0), .WANDER_PPM(70.0), .WANDER_NS(29000.0), .START_NS(0.61),
+               .LEAD_BITS(6))
+    link3_tx (.clk(hit_clk[3]), .data(hit_data[11:9]));
+  tb_link_tx #(.PAIRS(1), .SYMBOL_BITS(16), .IDLE_VALUE(64'h0F53), .IDLE_SYMBOLS(1),
+               .PPM(140.0), .WANDER_PPM(50.0), .WANDER_NS(43000.0), .START_NS(0.83),
+               .LEAD_BITS(7))
+    seed_tx (.clk(seed_clk), .data(seed_data));
+
+  function automatic void link_push(input int link, input logic [63:0] value,
+                                    input realtime start);
+    case (link)
+      0: link0_tx.push(value, 2, start);
+      1: link1_tx.push(value, 2, start);
+      2: link2_tx.push(value, 2, start);
+      default: link3_tx.push(value, 2, start);
+    endcase
+  endfunction
+
+  task automatic link_clock(input int link, input bit running);
+    case (link)
+      0: link0_tx.clock_running = running;
+      1: link1_tx.clock_running = running;
+      2: link2_tx.clock_running = running;
+      3: link3_tx.clock_running = running;
+      default: seed_tx.clock_running = running;
+    endcase
+  endtask
+
+  task automatic link_corrupt(input int link, input int records);
+    case (link)
+      0: link0_tx.corrupt_records = records;
+      1: link1_tx.corrupt_records = records;
+      2: link2_tx.corrupt_records = records;
+      3: link3_tx.corrupt_records = records;
+      default: seed_tx.corrupt_records = records;
+    endcase
+  endtask
+
+  task automatic link_slip(input int link, input int bits);
+    case (link)
+      0: link0_tx.slip_bits = bits;
+      1: link1_tx.slip_bits = bits;
+      2: link2_tx.slip_bits = bits;
+      3: link3_tx.slip_bits = bits;
+      default: seed_tx.slip_bits = bits;
+    endcase
+  endtask
+
+  function automatic int pending_records();
+    return link0_tx.pending() + link1_tx.pending() + link2_tx.pending() + link3_tx.pending() +
+           seed_tx.pending();
+  endfunction
+
+  // SEED DEADLINES
+  // The full event number follows the slot of the last marker sent, as the receiver extends it.
+  int marker_slot = -1;
+
+  always @(seed_tx.record_sent) begin
+    int field;
+    int event_number;
+    if (seed_tx.last_symbols == 2)
+      marker_slot = int'(seed_tx.last_value[29:18]);
+    else begin
+      field = int'(seed_tx.last_value[62:55]);
+      event_number = (marker_slot < 0) ? field :
+                     (marker_slot - ((marker_slot - field) & 'hFF)) & 'hFFF;
+      seed_end[(event_number << 2) | int'(seed_tx.last_value[54:53])] = seed_tx.last_end;
+    end
+  end
+
+  // LANE RECEIVERS
+  for (genvar l = 0; l < 4; l++) begin : lane
+    tb_lane_rx #(.LANE(l)) rx (.clk(lane_clk[l]), .data(lane_data[4 * l +: 4]));
+  end
+
+  // UNKNOWN OUTPUTS
+  always @(led or phy_reset_n or checks_armed)
+    if (checks_armed && $isunknown({led, phy_reset_n}))
+      tb_error($sformatf("led %b or phy_reset_n %b is unknown", led, phy_reset_n));
+
+  // REGISTER BUS
+  // Requests are driven and answers sampled on the falling edge of eth_clk, so that both are
+  // stable at the rising edge where the design samples and answers.
+  bit bus_busy = 1'b0;
+  longint bus_requests = 0;
+  longint bus_errors = 0;
+
+  task automatic bus_transfer(input bit write, input logic [15:0] address,
+                              input logic [31:0] wdata, output logic [31:0] rdata,
+                              output bit error, input bit now = 1'b0);
+    int cycles;
+    if (!now)
+      while (bus_busy)
+        @(negedge eth_clk);
+    bus_busy = 1'b1;
+    @(negedge eth_clk);
+    bus_requests++;
+    sim_bus_req = 1'b1;
+    sim_bus_we = write;
+    sim_bus_addr = address;
+    sim_bus_wdata = wdata;
+    cycles = 0;
+    error = 1'b1;
+    rdata = 'x;
+    forever begin
+      @(negedge eth_clk);
+      cycles++;
+      if (sim_bus_ack === 1'b1 || sim_bus_err === 1'b1) begin
+        error = (sim_bus_err === 1'b1);
+        rdata = sim_bus_rdata;
+        if (sim_bus_ack === 1'b1 && sim_bus_err === 1'b1)
+          tb_error($sformatf("bus %s %04h: ack and err together", write ? "write" : "read",
+                             address));
+        break;
+      end
+      if ((sim_bus_ack !== 1'b0 || sim_bus_err !== 1'b0) && checks_armed)
+        tb_error($sformatf("bus %s %04h: ack %b err %b", write ? "write" : "read", address,
+                           sim_bus_ack, sim_bus_err));
+      if (cycles >= BUS_TIMEOUT) begin
+        tb_error($sformatf("bus %s %04h: no answer in %0d eth_clk cycles",
+                           write ? "write" : "read", address, cycles));
+        break;
+      end
+    end
+    sim_bus_req = 1'b0;
+    if (error)
+      bus_errors++;
+    if (!error && write)
+      config_register[int'(address)] = wdata;
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic bus_write(input logic [15:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit error;
+    bus_transfer(1'b1, address, wdata, rdata, error);
+    if (error)
+      tb_error($sformatf("write %04h = %08h answered with err", address, wdata));
+  endtask
+
+  task automatic bus_read(input logic [15:0] address, output logic [31:0] rdata);
+    bit error;
+    bus_transfer(1'b0, address, '0, rdata, error);
+    if (error)
+      tb_error($sformatf("read %04h answered with err", address));
+  endtask
+
+  // REGISTER NAMES
+  function automatic int register_address(input string name);
+    string unit;
+    string field;
+    int index;
+    int dot;
+    static string global_names [12] = '{"ID", "VERSION", "CONTROL", "STATUS", "", "EVENT",
+                                        "LATENCY_MAX", "", "", "", "", ""};
+    static string link_names [8] = '{"STATUS", "HITS", "CRC_ERRORS", "FRAMING_LOSSES",
+                                     "CLOCK_LOSSES", "EVENT_MISMATCHES", "RANGE_ERRORS",
+                                     "EVENTS_SKIPPED"};
+    static string seed_names [8] = '{"STATUS", "SEEDS", "PARITY_ERRORS", "MARKER_ERRORS",
+                                     "EXPIRED", "NO_LANE", "FRAMING_LOSSES", "CLOCK_LOSSES"};
+    static string layer_names [20] = '{"RADIUS", "PHI_ORIGIN", "PHI_RECIP", "N_PHI", "Z_ORIGIN",
+                                       "Z_RECIP", "N_Z", "WIN_PHI", "WIN_Z", "CUT_PHI", "CUT_Z",
+                                       "LINK_MASK", "", "", "", "", "HITS", "OVERFLOWS",
+                                       "SCRUBS", "CLIPPED"};
+    static string lane_names [13] = '{"LANE_LO", "LANE_HI", "", "", "", "", "", "", "REGIONS",
+                                      "RECORDS", "LONG_RECORDS", "TRUNCATED", "DROPPED"};
+
+    if (name == "EVENTS") return 'h0010;
+    if (name == "EVENTS_INCOMPLETE") return 'h0011;
+    if (name == "EVENTS_DROPPED") return 'h0012;
+    foreach (global_names[i])
+      if (global_names[i] != "" && name == global_names[i])
+        return i;
+
+    dot = -1;
+    for (int i = 0; i < name.len(); i++)
+      if (name[i] == ".") begin
+        dot = i;
+        break;
+      end
+    if (dot < 1)
+      return -1;
+    field = name.substr(dot + 1, name.len() - 1);
+    unit = name.substr(0, dot - 1);
+
+    if (unit == "SEED") begin
+      foreach (seed_names[i])
+        if (field == seed_names[i]) return 'h0180 + i;
+      return -1;
+    end
+    index = int'(unit[unit.len() - 1]) - int'("0");
+    unit = unit.substr(0, unit.len() - 2);
+    if (unit == "LINK" && index >= 0 && index < 4) begin
+      foreach (link_names[i])
+        if (field == link_names[i]) return 'h0100 + 'h20 * index + i;
+    end else if (unit == "LAYER" && index >= 0 && index < 6) begin
+      foreach (layer_names[i])
+        if (layer_names[i] != "" && field == layer_names[i]) return 'h0200 + 'h20 * index + i;
+    end else if (unit == "LANE" && index >= 0 && index < 4) begin
+      foreach (lane_names[i])
+        if (lane_names[i] != "" && field == lane_names[i]) return 'h0300 + 'h10 * index + i;
+    end
+    return -1;
+  endfunction
+
+  // CASE SCRIPT
+  typedef struct {
+    realtime when;
+    string   action;
+    string   fields [$];
+    int      line;
+  } script_action_t;
+
+  script_action_t script [$];
+  int slots = -1;
+
+  function automatic int link_index(input string text);
+    if (text.len() == 1 && text[0] >= "0" && text[0] <= "3")
+      return int'(text[0]) - int'("0");
+    return -1;
+  endfunction
+
+  function automatic void load_events();
+    string lines [$];
+    int numbers [$];
+    string fields [$];
+    script_action_t item;
+    if (!read_case_file("events.txt", lines, numbers))
+      return;
+    foreach (lines[i]) begin
+      split(lines[i], fields);
+      if (fields.size() == 2 && fields[0] == "E" && is_hex(fields[1], 8)) begin
+        slots = int'(hex_value(fields[1]));
+        continue;
+      end
+      if (fields.size() < 3 || fields[0] != "X" || !is_hex(fields[1], 12)) begin
+        bad_line("events.txt", numbers[i], lines[i]);
+        continue;
+      end
+      item.when = real'(hex_value(fields[1]));
+      item.action = fields[2];
+      item.fields = fields[3:$];
+      item.line = numbers[i];
+      if (!action_ok(item)) begin
+        bad_line("events.txt", numbers[i], lines[i]);
+        continue;
+      end
+      script.push_back(item);
+    end
+    if (slots < 0)
+      tb_error("events.txt has no E line");
+  endfunction
+
+  function automatic bit access_ok(input string fields [$], input int first);
+    int left = fields.size() - first;
+    if (left == 0)
+      return 1'b1;
+    if (fields[first] == "R")
+      return (left == 2 || left == 3) && is_hex(fields[first + 1], 4) &&
+             (left == 2 || is_hex(fields[first + 2], 8));
+    if (fields[first] == "W")
+      return left == 3 && is_hex(fields[first + 1], 4) && is_hex(fields[first + 2], 8);
+    return 1'b0;
+  endfunction
+
+  // Actions: hit_clock_stop K, hit_clock_start K, hit_corrupt K N, hit_slip K N, the same
+  // for the seed link without K, reset MASK with an optional access, and access.
+  function automatic bit action_ok(input script_action_t item);
+    case (item.action)
+      "hit_clock_stop", "hit_clock_start":
+        return item.fields.size() == 1 && link_index(item.fields[0]) >= 0;
+      "hit_corrupt", "hit_slip":
+        return item.fields.size() == 2 && link_index(item.fields[0]) >= 0 &&
+               is_hex(item.fields[1], 4);
+      "seed_clock_stop", "seed_clock_start":
+        return item.fields.size() == 0;
+      "seed_corrupt", "seed_slip":
+        return item.fields.size() == 1 && is_hex(item.fields[0], 4);
+      "reset":
+        return item.fields.size() >= 1 && is_hex(item.fields[0], 2) && access_ok(item.fields, 1);
+      "access":
+        return item.fields.size() >= 2 && access_ok(item.fields, 0);
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  // A directed access checks a read against its value, or writes and reads back. An access
+  // refused while the target domain is still in reset is repeated at once for 64 tries, so
+  // that one of them lands in the first cycle that the domain accepts, and then every 1 us.
+  task automatic directed_access(input string fields [$], input int first, input bit now,
+                                 input int line);
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit write;
+    bit error;
+    bit check;
+    int tries;
+    write = (fields[first] == "W");
+    address = 16'(hex_value(fields[first + 1]));
+    check = write || fields.size() - first == 3;
+    value = check ? 32'(hex_value(fields[first + 2])) : '0;
+    for (tries = 0; tries < 84; tries++) begin
+      if (tries >= 64)
+        #1000;
+      bus_transfer(write, address, value, rdata, error, now && tries < 64);
+      if (tries == 0)
+        tb_note($sformatf("events.txt line %0d: %s %04h answered with %s", line,
+                          write ? "write" : "read", address, error ? "err" : "ack"));
+      if (!error)
+        break;
+      if (now && tries < 63)
+        bus_busy = 1'b1;
+    end
+    if (error) begin
+      bus_busy = 1'b0;
+      tb_error($sformatf("events.txt line %0d: %04h refused %0d times", line, address, tries));
+      return;
+    end
+    if (write)
+      bus_transfer(1'b0, address, '0, rdata, error);
+    if (error)
+      tb_error($sformatf("events.txt line %0d: read-back of %04h answered with err", line,
+                         address));
+    else if (check && rdata !== value)
+      tb_error($sformatf("events.txt line %0d: %04h reads %08h, expected %08h", line, address,
+                         rdata, value));
+    if (tries != 0)
+      tb_note($sformatf("events.txt line %0d: accepted after %0d refusals", line, tries));
+  endtask
+
+  task automatic run_action(input script_action_t item);
+    logic [31:0] rdata;
+    bit error;
+    tb_note($sformatf("events.txt line %0d: %s", item.line, item.action));
+    case (item.action)
+      "hit_clock_stop":   link_clock(link_index(item.fields[0]), 1'b0);
+      "hit_clock_start":  link_clock(link_index(item.fields[0]), 1'b1);
+      "hit_corrupt":      link_corrupt(link_index(item.fields[0]), int'(hex_value(item.fields[1])));
+      "hit_slip":         link_slip(link_index(item.fields[0]), int'(hex_value(item.fields[1])));
+      "seed_clock_stop":  link_clock(4, 1'b0);
+      "seed_clock_start": link_clock(4, 1'b1);
+      "seed_corrupt":     link_corrupt(4, int'(hex_value(item.fields[0])));
+      "seed_slip":        link_slip(4, int'(hex_value(item.fields[0])));
+      "access":      directed_access(item.fields, 0, 1'b0, item.line);
+      "reset": begin
+        // The reset lasts 64 eth_clk cycles from the write. The follow-up request is first
+        // sampled by the 64th rising edge after the one that raised the ack.
+        bus_transfer(1'b1, 16'h0004, 32'(hex_value(item.fields[0])), rdata, error);
+        if (error)
+          tb_error($sformatf("events.txt line %0d: RESET write answered with err", item.line));
+        if ((hex_value(item.fields[0]) & 80'h41) != 0) begin
+          reset_start = $realtime;
+          reset_end = $realtime + 64 * 8.0;
+        end
+        if (item.fields.size() > 1) begin
+          bus_busy = 1'b1;
+          repeat (62) @(negedge eth_clk);
+          directed_access(item.fields, 1, 1'b1, item.line);
+        end
+      end
+      default: tb_error($sformatf("events.txt line %0d: unknown action", item.line));
+    endcase
+  endtask
+
+  // STIMULUS FILES
+  function automatic void load_links(input realtime start);
+    string lines [$];
+    int numbers [$];
+    string fields [$];
+    string name;
+    for (int k = 0; k < 4; k++) begin
+      name = $sformatf("link%0d.txt", k);
+      lines.delete();
+      numbers.delete();
+      if (!read_case_file(name, lines, numbers))
+        continue;
+      foreach (lines[i]) begin
+        split(lines[i], fields);
+        if (fields.size() != 2 || !is_hex(fields[0], 8) || !is_hex(fields[1], 6)) begin
+          bad_line(name, numbers[i], lines[i]);
+          continue;
+        end
+        link_push(k, 64'(hex_value(fields[1])),
+                  start + SLOT_NS * real'(hex_value(fields[0])) + LINK_OFFSET_NS[k]);
+      end
+    end
+  endfunction
+
+  // A seed line is "slot value", or "slot S value" and "slot D value" with a kind letter.
+  function automatic void load_seeds(input realtime start);
+    string lines [$];
+    int numbers [$];
+    string fields [$];
+    string text;
+    logic [79:0] value;
+    bit marker;
+    if (!read_case_file("seed.txt", lines, numbers))
+      return;
+    foreach (lines[i]) begin
+      split(lines[i], fields);
+      if (fields.size() == 3 && (fields[1] == "S" || fields[1] == "D"))
+        text = fields[2];
+      else if (fields.size() == 2)
+        text = fields[1];
+      else
+        text = "";
+      value = hex_value(text);
+      marker = (text.len() == 8 && value[31:30] == 2'b01);
+      if (!is_hex(fields[0], 8) || !is_hex(text, 16) ||
+          !(marker || (text.len() == 16 && value[63] == 1'b1)) ||
+          (fields.size() == 3 && (fields[1] == "S") != marker)) begin
+        bad_line("seed.txt", numbers[i], lines[i]);
+        continue;
+      end
+      seed_tx.push(value[63:0], marker ? 2 : 4,
+                   start + SLOT_NS * real'(hex_value(fields[0])) + SEED_OFFSET_NS);
+    end
+  endfunction
+
+  typedef struct {
+    int          address;
+    logic [31:0] value;
+    int          line;
+    string       name;
+  } expect_t;
+
+  function automatic void load_expect(ref expect_t items [$]);
+    string lines [$];
+    int numbers [$];
+    string fields [$];
+    expect_t item;
+    if (!read_case_file("expect.txt", lines, numbers))
+      return;
+    foreach (lines[i]) begin
+      split(lines[i], fields);
+      if (fields.size() != 2 || !is_hex(fields[1], 8) || register_address(fields[0]) < 0) begin
+        bad_line("expect.txt", numbers[i], lines[i]);
+        continue;
+      end
+      item.address = register_address(fields[0]);
+      item.value = 32'(hex_value(fields[1]));
+      item.line = numbers[i];
+      item.name = fields[0];
+      items.push_back(item);
+    end
+  endfunction
+
+  // MAIN SEQUENCE
+  initial begin
+    string dir;
+    string config_lines [$];
+    int config_numbers [$];
+    string fields [$];
+    logic [31:0] config_address [$];
+    logic [31:0] config_data [$];
+    expect_t expected [$];
+    logic [31:0] rdata;
+    bit error;
+    realtime start;
+    realtime stop;
+    int tries;
+
+    if (!$value$plusargs("case=%s", dir)) begin
+      tb_error("no +case=DIR given");
+      $fatal(1, "TB FAIL no case");
+    end
+    case_dir = dir;
+    tb_note($sformatf("case %s", case_dir));
+
+    // Parse everything first, so a bad file fails before any time is spent.
+    if (read_case_file("config.txt", config_lines, config_numbers))
+      foreach (config_lines[i]) begin
+        split(config_lines[i], fields);
+        if (fields.size() != 3 || fields[0] != "W" || !is_hex(fields[1], 4) ||
+            !is_hex(fields[2], 8)) begin
+          bad_line("config.txt", config_numbers[i], config_lines[i]);
+          continue;
+        end
+        config_address.push_back(32'(hex_value(fields[1])));
+        config_data.push_back(32'(hex_value(fields[2])));
+      end
+    load_events();
+    load_expect(expected);
+    begin
+      string probe [$];
+      int probe_numbers [$];
+      for (int k = 0; k < 4; k++)
+        void'(read_case_file($sformatf("link%0d.txt", k), probe, probe_numbers));
+      void'(read_case_file("seed.txt", probe, probe_numbers));
+    end
+    if (errors != 0)
+      finish_case();
+
+    // Reset and bring-up
+    #(RESET_NS);
+    board_reset_n = 1'b1;
+    #(RESET_SETTLE_NS);
+    checks_armed = 1'b1;
+
+    for (tries = 0; tries < 200; tries++) begin
+      bus_transfer(1'b0, 16'h0000, '0, rdata, error);
+      if (!error)
+        break;
+      #1000;
+    end
+    if (error || rdata !== 32'h4A524F49) begin
+      tb_error($sformatf("ID reads %08h (err %b) after %0d tries", rdata, error, tries));
+      finish_case();
+    end
+
+    // Configuration
+    foreach (config_address[i])
+      bus_write(16'(config_address[i]), config_data[i]);
+    tb_note($sformatf("%0d configuration writes done", config_address.size()));
+
+    // Every PLL and link must be up and the scrub done before run is set.
+    for (tries = 0; tries < 200; tries++) begin
+      bus_read(16'h0003, rdata);
+      if (rdata[6:0] == 7'h7F && rdata[7] == 1'b0)
+        break;
+      #1000;
+    end
+    if (rdata[6:0] != 7'h7F || rdata[7] != 1'b0) begin
+      tb_error($sformatf("STATUS reads %08h, PLLs or links not up or scrub not done", rdata));
+      finish_case();
+    end
+    bus_write(16'h0002, 32'h1);
+
+    // Stimulus
+    start = 1000.0 * real'(longint'($realtime / 1000.0) + 1);
+    load_links(start);
+    load_seeds(start);
+    foreach (script[i])
+      fork
+        automatic script_action_t item = script[i];
+        begin
+          #(start + item.when - $realtime);
+          run_action(item);
+        end
+      join_none
+    tb_note($sformatf("stimulus starts at %0.1f ns, %0d slots", start, slots));
+
+    stop = start + SLOT_NS * real'(slots) + DRAIN_NS;
+    #(stop - $realtime);
+    if (pending_records() != 0)
+      tb_error($sformatf("%0d link records were never sent", pending_records()));
+    while (bus_busy)
+      @(negedge eth_clk);
+
+    // Counters
+    // The model knows nothing of truncation, so the lane record counts it expects are
+    // lowered by the records that the testbench accepted as dropped at the deadline.
+    foreach (expected[i]) begin
+      logic [31:0] value;
+      int address;
+      address = expected[i].address;
+      value = expected[i].value;
+      if (address >= 'h0300 && address < 'h0340 && address[3:0] == 4'h9)
+        value -= 32'(lane_observed(address[5:4], 5));
+      if (address >= 'h0300 && address < 'h0340 && address[3:0] == 4'hA)
+        value -= 32'(lane_observed(address[5:4], 6));
+      bus_read(16'(address), rdata);
+      if (rdata !== value)
+        tb_error($sformatf("expect.txt line %0d: %s (%04h) reads %08h, expected %08h",
+                           expected[i].line, expected[i].name, address, rdata, value));
+    end
+
+    // The lane counters must also agree with what the lanes were seen to send, unless a
+    // reset may have cut a region.
+    if (reset_start < 0.0)
+      for (int l = 0; l < 4; l++)
+        for (int what = 0; what < 5; what++) begin
+          if (what == 4 && lane_observed(l, 7) != 0)
+            continue;
+          bus_read(16'('h0300 + 'h10 * l + 'h8 + what), rdata);
+          if (rdata !== 32'(lane_observed(l, what)))
+            tb_error($sformatf("LANE%0d.%s reads %08h, the lane sent %0d", l,
+                               lane_counter_name(what), rdata, lane_observed(l, what)));
+        end
+    finish_case();
+  end
+
+  // 0 regions, 1 records, 2 long records, 3 truncated, 4 dropped, 5 and 6 records and long
+  // records dropped, 7 whether a truncated region missed an optional record.
+  function automatic int lane_observed(input int lane_index, input int what);
+    case (lane_index)
+      0: return lane_count(what, lane[0].rx.regions_seen, lane[0].rx.records_seen,
+                           lane[0].rx.long_seen, lane[0].rx.truncated_seen,
+                           lane[0].rx.dropped_seen, lane[0].rx.dropped_long_seen,
+                           lane[0].rx.optional_truncated);
+      1: return lane_count(what, lane[1].rx.regions_seen, lane[1].rx.records_seen,
+                           lane[1].rx.long_seen, lane[1].rx.truncated_seen,
+                           lane[1].rx.dropped_seen, lane[1].rx.dropped_long_seen,
+                           lane[1].rx.optional_truncated);
+      2: return lane_count(what, lane[2].rx.regions_seen, lane[2].rx.records_seen,
+                           lane[2].rx.long_seen, lane[2].rx.truncated_seen,
+                           lane[2].rx.dropped_seen, lane[2].rx.dropped_long_seen,
+                           lane[2].rx.optional_truncated);
+      default: return lane_count(what, lane[3].rx.regions_seen, lane[3].rx.records_seen,
+                                 lane[3].rx.long_seen, lane[3].rx.truncated_seen,
+                                 lane[3].rx.dropped_seen, lane[3].rx.dropped_long_seen,
+                                 lane[3].rx.optional_truncated);
+    endcase
+  endfunction
+
+  function automatic int lane_count(input int what, input int regions, input int records,
+                                    input int long_records, input int truncated,
+                                    input int dropped, input int dropped_long,
+                                    input bit optional);
+    case (what)
+      0: return regions;
+      1: return records;
+      2: return long_records;
+      3: return truncated;
+      4: return dropped;
+      5: return dropped;
+      6: return dropped_long;
+      default: return int'(optional);
+    endcase
+  endfunction
+
+  function automatic string lane_counter_name(input int what);
+    case (what)
+      0: return "REGIONS";
+      1: return "RECORDS";
+      2: return "LONG_RECORDS";
+      3: return "TRUNCATED";
+      default: return "DROPPED";
+    endcase
+  endfunction
+
+  task automatic finish_case();
+    lane[0].rx.finish();
+    lane[1].rx.finish();
+    lane[2].rx.finish();
+    lane[3].rx.finish();
+    tb_note($sformatf("%0d bus transfers, %0d answered with err", bus_requests, bus_errors));
+    if (errors == 0) begin
+      $display("TB PASS %s", case_dir);
+      $finish;
+    end else begin
+      $display("TB FAIL %s %0d errors", case_dir, errors);
+      $fatal(1, "testbench found errors");
+    end
+    // The simulation ends at the end of this time step, so the caller must not go on.
+    #1;
+  endtask
+
+endmodule
