@@ -7,7 +7,7 @@ SOURCES := format.cpp geometry.cpp generator.cpp datapath.cpp cases.cpp efficien
 OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
 HEADERS := jroi_model.h physics.h
 
-.PHONY: all test efficiency clean
+.PHONY: all test efficiency load clean
 
 all: $(BUILD)/jroi_model
 
@@ -29,6 +29,11 @@ efficiency: $(BUILD)/jroi_model
 	$(BUILD)/jroi_model efficiency --hits 120 --events $(EVENTS) --seed 120 --target 0.99 --report $(BUILD)/efficiency-120.txt
 	$(BUILD)/jroi_model efficiency --hits 140 --events $(EVENTS) --seed 140 --report $(BUILD)/efficiency-140.txt
 	$(BUILD)/jroi_model efficiency --hits 188 --events $(EVENTS) --seed 188 --report $(BUILD)/efficiency-188.txt
+
+# Lane load with the dense generator, outside CI. The 120-hit run, last, carries the efficiency and lane targets.
+load: $(BUILD)/jroi_model
+	$(BUILD)/jroi_model efficiency --generator dense --hits 140 --events $(EVENTS) --seed 1140 --report $(BUILD)/load-140.txt
+	$(BUILD)/jroi_model efficiency --generator dense --hits 120 --events $(EVENTS) --seed 1120 --target 0.99 --report $(BUILD)/load-120.txt
 
 clean:
 	rm -f $(OBJECTS) $(BUILD)/main.o $(BUILD)/test_model.o $(BUILD)/jroi_model $(BUILD)/test_model

@@ -6,10 +6,24 @@
 
 namespace jroi {
 
+// SLOTS AND EVENT NUMBERS
+int64_t Scenario::slot_event(int slot) const {
+  return first_event + slot + (slot >= jump_slot ? jump : 0);
+}
+
+int Scenario::event_slot(int64_t event) const {
+  const int64_t before = event - first_event;
+  if (before >= 0 && before < jump_slot) return int(before);
+  const int64_t after = event - first_event - jump;
+  if (after >= jump_slot && after < (int64_t(1) << 30)) return int(after);
+  return -1;
+}
+
 // HIT LINK FRAMING
 void add_framed_event(Scenario& s, const Event& event, const std::array<LinkMode, kLinks>& modes,
                       Random& random) {
-  const int slot = int(event.number - s.first_event);
+  const int slot = s.event_slot(event.number);
+  check(slot >= 0, "event number outside the scenario");
   for (const Hit& hit : event.hits) {
     if (s.hits.size() <= size_t(hit.id)) s.hits.resize(size_t(hit.id) + 1);
     s.hits[size_t(hit.id)] = hit;
@@ -27,7 +41,7 @@ void add_framed_event(Scenario& s, const Event& event, const std::array<LinkMode
     uint32_t crc = crc_bits(0, header, 24, kCrc12Poly, 12);
     out.push_back({slot, header, -1});
     for (size_t i = 0; i < hits.size(); ++i) {
-      if (mode.framing_after == int(i)) break;
+      if (mode.framing_after == int(i) || mode.stop_after == int(i)) break;
       const bool late = mode.trailer_next_slot && i + 1 == hits.size();
       out.push_back({late ? slot + 1 : slot, hits[i]->word, hits[i]->id});
       crc = crc_bits(crc, hits[i]->word, 24, kCrc12Poly, 12);
@@ -43,6 +57,7 @@ void add_framed_event(Scenario& s, const Event& event, const std::array<LinkMode
       }
       continue;
     }
+    if (mode.stop_after >= 0) continue;
     if (mode.bad_crc) crc ^= 0x5A5;
     out.push_back({mode.trailer_next_slot ? slot + 1 : slot, 0xFF2000 | crc, -1});
   }
@@ -56,6 +71,7 @@ void build_seed_link(Scenario& s) {
     const Seed& x = s.seeds[size_t(a)];
     const Seed& y = s.seeds[size_t(b)];
     if (x.slot != y.slot) return x.slot < y.slot;
+    if (x.rank != y.rank) return x.rank < y.rank;
     if (x.event != y.event) return x.event < y.event;
     return x.number < y.number;
   });
@@ -63,7 +79,7 @@ void build_seed_link(Scenario& s) {
   std::vector<uint64_t> previous;
   size_t next = 0;
   for (int slot = 0; slot < s.num_slots; ++slot) {
-    const int64_t slot_event = wrap(s.first_event + slot, 12);
+    const int64_t slot_event = wrap(s.slot_event(slot), 12);
     uint64_t marker = uint64_t(1) << 30 | uint64_t(slot_event) << 18 | uint64_t(previous.size() & 7) << 15;
     uint32_t crc = 0;
     for (uint64_t seed : previous) crc = crc_bits(crc, seed, 64, kCrc8Poly, 8);
@@ -82,6 +98,9 @@ void build_seed_link(Scenario& s) {
   }
   check(next == order.size(), "seed arrives after the last slot");
 }
+
+// A host reset of one domain lasts 64 eth_clk cycles.
+constexpr int64_t kResetNs = 512;
 
 // SEED CHOICE
 static int seeds_in_slot(const Scenario& s, int slot) {
@@ -103,9 +122,11 @@ static void add_seed(Scenario& s, int64_t event, int track, int delay, Random& r
   seed.number = seeds_of_event(s, event);
   check(seed.number < 4, "more than four seeds for one event");
   seed.track = track;
-  const Event& ev = s.events[size_t(event - s.first_event)];
+  const int slot = s.event_slot(event);
+  check(slot >= 0, "seed for an event outside the scenario");
+  const Event& ev = s.events[size_t(slot)];
   seed.params = params ? *params : fit_seed(s.geometry, ev.tracks[size_t(track)], &random);
-  seed.slot = int(event - s.first_event) + delay;
+  seed.slot = slot + delay;
   check(seeds_in_slot(s, seed.slot) < kMaxSeedsPerSlot, "seed slot is full");
   s.seeds.push_back(seed);
 }
@@ -116,8 +137,26 @@ static int layers_hit(const Track& t) {
   return n;
 }
 
+// In dense mode the core tracks are the seeds. A seed that finds all four of its slots full is
+// left out, because four seeds an event fill the seed link to 80 %.
+static void choose_core_seeds(Scenario& s, const GenParams& gen, const Event& ev, Random& random) {
+  const int base = s.event_slot(ev.number);
+  const int span = gen.max_delay - gen.min_delay + 1;
+  for (int track : ev.cores) {
+    int delay = gen.min_delay + random.below(span);
+    int tries = 0;
+    for (; seeds_in_slot(s, base + delay) >= kMaxSeedsPerSlot && tries < span; ++tries)
+      delay = gen.min_delay + (delay - gen.min_delay + 1) % span;
+    if (tries < span) add_seed(s, ev.number, track, delay, random);
+  }
+}
+
 static void choose_seeds(Scenario& s, const GenParams& gen, Random& random) {
   for (const Event& ev : s.events) {
+    if (gen.dense) {
+      choose_core_seeds(s, gen, ev, random);
+      continue;
+    }
     std::vector<int> candidates;
     for (const Track& t : ev.tracks)
       if (layers_hit(t) >= 4) candidates.push_back(t.id);
@@ -126,7 +165,7 @@ static void choose_seeds(Scenario& s, const GenParams& gen, Random& random) {
     for (int i = 0; i < wanted; ++i) {
       const int pick = i + random.below(int(candidates.size()) - i);
       std::swap(candidates[size_t(i)], candidates[size_t(pick)]);
-      const int base = int(ev.number - s.first_event);
+      const int base = s.event_slot(ev.number);
       int delay = gen.min_delay + random.below(gen.max_delay - gen.min_delay + 1);
       for (int tries = 0; seeds_in_slot(s, base + delay) >= kMaxSeedsPerSlot && tries < 4; ++tries)
         delay = gen.min_delay + (delay - gen.min_delay + 1) % (gen.max_delay - gen.min_delay + 1);
@@ -192,6 +231,16 @@ static void crowd_bin(Event& ev, const Hit& near, int extra, int& next_id) {
     h.word = (near.word & ~(0xFFu << 5)) | moved << 5;
     ev.hits.push_back(h);
   }
+}
+
+static std::vector<int> tracks_with_layers(const Event& ev, std::initializer_list<int> layers) {
+  std::vector<int> found;
+  for (const Track& t : ev.tracks) {
+    bool all = layers_hit(t) >= 5;
+    for (int layer : layers) all &= primary_hit(ev, t.id, layer) != nullptr;
+    if (all) found.push_back(t.id);
+  }
+  return found;
 }
 
 static int track_with_layers(const Event& ev, std::initializer_list<int> layers) {
@@ -371,6 +420,211 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     modes[11][2].silent = true;
     frame_all(s, random, modes);
 
+  } else if (name == "dense") {
+    make_dense(gen);
+    s = base(name, seed, gen, 16, 0, random);
+    s.description = "16 events at 120 hits from the dense generator: four seeds an event, each on a track with "
+                    "about three extra hits per layer in its road, 0 to 3 slots late.";
+    choose_seeds(s, gen, random);
+    frame_all(s, random);
+
+  } else if (name == "skew_deadlock") {
+    // Layer 3 is fed by links 0 and 1 only, and link 1 carries 47 hits an event behind its
+    // 60 ns testbench offset, so its trailer of an event leaves after link 0's next header.
+    Geometry geometry = build_geometry(default_tuning());
+    for (Module& m : geometry.modules)
+      if (m.layer == 3) m.link = m.id % 2;
+    geometry.config.layer[3].link_mask = 0x3;
+    gen.heavy_link = 1;
+    s = base(name, seed, gen, 18, 0, random, &geometry);
+    s.description = "Layer 3 is fed by links 0 and 1 alone (LINK_MASK 3), and link 1 carries 47 hits in every event, "
+                    "so link 0 starts each event a few words before link 1 ends the last one. Slot D carries two "
+                    "seeds for event D first, then seeds for events B and C, and last a legal seed for event A. "
+                    "The regions are those of an ordinary run.";
+    choose_seeds(s, gen, random);
+    s.seeds.erase(std::remove_if(s.seeds.begin(), s.seeds.end(),
+                                 [](const Seed& x) { return x.slot == 13 || (x.event >= 10 && x.event <= 13); }),
+                  s.seeds.end());
+    const std::vector<int> own = tracks_with_layers(s.events[13], {3});
+    check(own.size() >= 2, "skew_deadlock needs two tracks of event 13 in layer 3");
+    add_seed(s, 13, own[0], 0, random);
+    add_seed(s, 13, own[1], 0, random);
+    add_seed(s, 11, track_with_layers(s.events[11], {3}), 2, random);
+    s.seeds.back().rank = 1;
+    add_seed(s, 12, track_with_layers(s.events[12], {3}), 1, random);
+    s.seeds.back().rank = 1;
+    add_seed(s, 10, track_with_layers(s.events[10], {3}), 3, random);
+    s.seeds.back().rank = 2;
+    frame_all(s, random);
+
+  } else if (name == "event_jump") {
+    // Slot A carries event 108h, 256 above the interrupted event 8, so it has the tag and the
+    // column of the stale hits of event 8. The jump, its drain and the 1,024-cycle full scrub
+    // drop every event up to slot 16h for certain. Slots 17h and 18h depend on timing.
+    gen.hits_per_event = 80;
+    s = base(name, seed, gen, 30, 0, random);
+    s.jump_slot = 10;
+    s.jump = 254;
+    for (size_t i = size_t(s.jump_slot); i < s.events.size(); ++i) {
+      s.events[i].number += s.jump;
+      for (Hit& h : s.events[i].hits) h.event += s.jump;
+    }
+    s.description = "Every hit link stops its clock 400 ns into event 8, after its header and eight hits, and "
+                    "restarts it 500 ns later. Nothing is sent for event 9. The links return in slot A at header "
+                    "108, 256 above event 8, whose stale hits share its tag and column. Filing resumes after the "
+                    "full scrub, so events 108 to 114 are dropped, 115 and 116 may be, and from 117 on the stores "
+                    "hold only new hits. Event 8 is incomplete. Seeds: event 8 in slots 8 and 9 (incomplete, with "
+                    "its filed hits), event 108 with the same parameters (expired), events 10C and 10D (expired), "
+                    "and events 117 to 11B (ordinary regions).";
+    s.fate[9] = Fate::kDropped;
+    for (int slot = 10; slot <= 22; ++slot) s.fate[slot] = Fate::kDropped;
+    s.fate[23] = s.fate[24] = Fate::kUnknown;
+    s.clear_slot = 10;
+
+    std::map<int64_t, std::array<LinkMode, kLinks>> modes;
+    for (int k = 0; k < kLinks; ++k) {
+      modes[8][k].stop_after = 8;
+      modes[9][k].silent = true;
+      s.clock_stops.push_back({k, 8400, 8900, false});
+    }
+
+    auto seed_event = [&](int slot, int first_delay, int spread) {
+      const Event& ev = s.events[size_t(slot)];
+      int added = 0;
+      for (const Track& t : ev.tracks)
+        if (layers_hit(t) >= 4 && added < 2)
+          add_seed(s, ev.number, t.id, first_delay + random.below(spread), random), ++added;
+    };
+    for (int slot = 0; slot < 8; ++slot) seed_event(slot, 0, 2);
+    for (int slot = 25; slot < 30; ++slot) seed_event(slot, 0, 4);
+
+    const Event& stopped = s.events[8];
+    int early = -1;
+    for (int k = 0; k < kLinks && early < 0; ++k) {
+      std::vector<const Hit*> sent;
+      for (const Hit& h : stopped.hits)
+        if (h.link == k) sent.push_back(&h);
+      std::stable_sort(sent.begin(), sent.end(), [](const Hit* x, const Hit* y) { return x->word < y->word; });
+      for (size_t i = 0; i < sent.size() && i < 8 && early < 0; ++i)
+        if (sent[i]->track >= 0 && layers_hit(stopped.tracks[size_t(sent[i]->track)]) >= 4) early = sent[i]->track;
+    }
+    check(early >= 0, "no seeded track of event 8 has a hit before the stop");
+    add_seed(s, 8, early, 0, random);
+    const SeedParams stale = s.seeds.back().params;
+    add_seed(s, 8, -1, 1, random, &stale);
+    add_seed(s, s.slot_event(10), -1, 1, random, &stale);
+    add_seed(s, s.slot_event(14), -1, 2, random, &stale);
+    add_seed(s, s.slot_event(15), -1, 1, random, &stale);
+    frame_all(s, random, modes);
+    s.unknown = {"EVENTS", "LINK0.HITS", "LINK1.HITS", "LINK2.HITS", "LINK3.HITS", "LINK0.EVENT", "LINK1.EVENT",
+                 "LINK2.EVENT", "LINK3.EVENT", "LAYER0.HITS", "LAYER1.HITS", "LAYER2.HITS", "LAYER3.HITS",
+                 "LAYER4.HITS", "LAYER5.HITS", "LAYER0.OVERFLOWS", "LAYER1.OVERFLOWS", "LAYER2.OVERFLOWS",
+                 "LAYER3.OVERFLOWS", "LAYER4.OVERFLOWS", "LAYER5.OVERFLOWS"};
+
+  } else if (name == "reset_link") {
+    gen.hits_per_event = 80;
+    s = base(name, seed, gen, 20, 0, random);
+    s.description = "Link 2 sends the header and eight hits of event 9, and RESET bit 3 resets its domain 400 ns "
+                    "into the slot. It sends nothing for event A and rejoins at the header of event B. Events 9 "
+                    "and A are incomplete, and the hits filed before the reset stay.";
+    choose_seeds(s, gen, random);
+    for (int64_t e = 9; e <= 10; ++e)
+      if (seeds_of_event(s, e) == 0 && seeds_in_slot(s, int(e) + 1) < kMaxSeedsPerSlot)
+        add_seed(s, e, track_with_layers(s.events[size_t(e)], {}), 1, random);
+    std::map<int64_t, std::array<LinkMode, kLinks>> modes;
+    modes[9][2].stop_after = 8;
+    modes[10][2].silent = true;
+    s.clock_stops.push_back({2, 9400, 9400 + kResetNs, true});
+    s.script.push_back({9400, "reset 08 R 0140"});
+    frame_all(s, random, modes);
+
+  } else if (name == "reset_seed") {
+    gen.hits_per_event = 80;
+    s = base(name, seed, gen, 20, 0, random);
+    s.description = "RESET bit 5 resets the seed domain 700 ns into slot 8, after the slot's seeds. The markers of "
+                    "slots 9 and A are lost, no seed is sent until slot B, and the marker of slot B is the first "
+                    "after lock, so it is not checked.";
+    choose_seeds(s, gen, random);
+    for (Seed& x : s.seeds)
+      if (x.slot == 9 || x.slot == 10) x.slot = x.event >= 8 ? 11 : 8;
+    std::vector<Seed> kept;
+    std::map<int, int> used;
+    for (const Seed& x : s.seeds)
+      if (used[x.slot] < (x.slot == 8 ? 2 : kMaxSeedsPerSlot)) {
+        ++used[x.slot];
+        kept.push_back(x);
+      }
+    s.seeds = kept;
+    s.seed_quiet = {8700, 8700 + kResetNs + 1000};
+    s.script.push_back({8700, "reset 20 R 0180"});
+    s.unknown = {"SEED.FRAMING_LOSSES", "SEED.CLOCK_LOSSES"};
+    frame_all(s, random);
+
+  } else if (name == "reset_lane") {
+    gen.hits_per_event = 80;
+    s = base(name, seed, gen, 20, 0, random);
+    s.description = "RESET bit 6 resets the lane domain 500 ns into slot 9. Regions on the lanes or queued at that "
+                    "moment may be lost or cut, so the lane counters are not predicted. Every other region is sent "
+                    "as in an ordinary run.";
+    choose_seeds(s, gen, random);
+    s.script.push_back({9500, "reset 40 R 0308"});
+    s.unknown = {"LANE"};
+    frame_all(s, random);
+
+  } else if (name == "reset_core") {
+    s = base(name, seed, gen, 32, 0, random);
+    s.description = "RESET bit 0 resets the core 400 ns into slot 6, and run is set again in the first cycle after "
+                    "the reset. The host then rewrites the layer and lane registers, lane edges, radii and phi "
+                    "windows first, one access every 250 ns. The full scrub drops events 6 to 12 for certain, 13 and "
+                    "14 may be dropped, and events from 15 on are filed. Seeds: events 0 to 3 before the reset, "
+                    "events 10 to 12 in slots 13 to 15 (expired), and events 1C to 1F from slot 1F on. Counters "
+                    "count from the reset.";
+    for (int e = 0; e <= 3; ++e) {
+      const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
+      for (int i = 0; i < int(tracks.size()) && i < 2; ++i) add_seed(s, e, tracks[size_t(i)], std::min(i, 3 - e), random);
+    }
+    for (int e = 16; e <= 18; ++e) add_seed(s, e, track_with_layers(s.events[size_t(e)], {}), 3, random);
+    for (int e = 28; e <= 31; ++e) {
+      const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
+      for (int i = 0; i < int(tracks.size()) && i <= std::min(2, e - 28); ++i)
+        add_seed(s, e, tracks[size_t(i)], 31 + i - e, random);
+    }
+    for (int slot = 6; slot <= 18; ++slot) s.fate[slot] = Fate::kDropped;
+    s.fate[19] = s.fate[20] = Fate::kUnknown;
+    s.clear_slot = 6;
+    s.count_slot = 7;
+    s.script.push_back({6400, "reset 01 W 0002 00000001"});
+    std::vector<std::pair<uint32_t, uint32_t>> first, rest;
+    for (auto [address, data] : register_writes(s.geometry.config)) {
+      if (address < 0x200 || address >= 0x340) continue;
+      const uint32_t offset = address & 0x1F;
+      if (address < 0x300 && offset == 0xB && data == 0xF) continue;
+      (address >= 0x300 || offset == 0 || offset == 7 ? first : rest).emplace_back(address, data);
+    }
+    first.insert(first.end(), rest.begin(), rest.end());
+    for (size_t i = 0; i < first.size(); ++i)
+      s.script.push_back({7500 + 250 * int64_t(i), "access W " + hex(first[i].first, 4) + " " + hex(first[i].second, 8)});
+    check(7500 + 250 * int64_t(first.size()) + 4000 <= 31000, "reset_core seeds arrive before the registers are back");
+    s.unknown = {"EVENTS", "LINK", "LAYER0.HITS", "LAYER1.HITS", "LAYER2.HITS", "LAYER3.HITS", "LAYER4.HITS",
+                 "LAYER5.HITS", "LAYER0.OVERFLOWS", "LAYER1.OVERFLOWS", "LAYER2.OVERFLOWS", "LAYER3.OVERFLOWS",
+                 "LAYER4.OVERFLOWS", "LAYER5.OVERFLOWS"};
+    frame_all(s, random);
+
+  } else if (name == "full_load_120" || name == "full_load_140") {
+    make_dense(gen);
+    gen.hits_per_event = name == "full_load_120" ? 120 : 140;
+    gen.heavy_link = 2;
+    const int events = 1000;
+    s = base(name, seed, gen, events, 0, random);
+    s.description = "1,000 events at " + std::to_string(gen.hits_per_event) + " hits from the dense generator, "
+                    "link 2 at 47 hits in every event. The seed delay is 0 slots for the first 250 events, then "
+                    "1, 2 and 3 slots.";
+    for (const Event& ev : s.events) {
+      const int slot = s.event_slot(ev.number);
+      for (int track : ev.cores) add_seed(s, ev.number, track, slot * 4 / events, random);
+    }
+    frame_all(s, random);
+
   } else {
     fail("unknown case " + name);
   }
@@ -415,6 +669,9 @@ void write_case(const Scenario& s, const Result& result, const std::string& fold
     for (const auto& [name, value] : result.counters) {
       const bool lane_records = name.find("RECORDS") != std::string::npos;
       if (lane_records && maybe) continue;
+      bool unknown = false;
+      for (const std::string& prefix : s.unknown) unknown |= name.compare(0, prefix.size(), prefix) == 0;
+      if (unknown) continue;
       out << name << " " << hex(value, 1) << "\n";
     }
   }
@@ -422,10 +679,15 @@ void write_case(const Scenario& s, const Result& result, const std::string& fold
     std::ofstream out = open("events.txt");
     out << "# " << s.description << "\n";
     out << "E " << hex(uint64_t(s.num_slots), 1) << "\n";
+    std::vector<ScriptLine> lines;
     for (const ClockStop& stop : s.clock_stops) {
-      out << "X " << hex(uint64_t(stop.stop_ns), 1) << " hit_clock_stop " << stop.link << "\n";
-      out << "X " << hex(uint64_t(stop.start_ns), 1) << " hit_clock_start " << stop.link << "\n";
+      if (stop.reset) continue;
+      lines.push_back({stop.stop_ns, "hit_clock_stop " + std::to_string(stop.link)});
+      lines.push_back({stop.start_ns, "hit_clock_start " + std::to_string(stop.link)});
     }
+    lines.insert(lines.end(), s.script.begin(), s.script.end());
+    std::stable_sort(lines.begin(), lines.end(), [](const ScriptLine& a, const ScriptLine& b) { return a.ns < b.ns; });
+    for (const ScriptLine& line : lines) out << "X " << hex(uint64_t(line.ns), 1) << " " << line.action << "\n";
   }
 }
 

@@ -43,7 +43,7 @@ LinkReceiver receive_link(const std::vector<LinkLine>& lines, int link,
         continue;
       }
       abandon();
-      ++rx.clock_losses;
+      if (!it->reset) ++rx.clock_losses;
       locked = true;
       synced = false;
       last_end = std::max(last_end, it->start_ns + kRelockNs);
@@ -224,7 +224,12 @@ Result run_model(const Scenario& s) {
   Result result;
   const Config& config = s.geometry.config;
   auto& counters = result.counters;
-  const int64_t last_event = s.first_event + int64_t(s.events.size()) - 1;
+  const int num_events = int(s.events.size());
+  auto fate_of = [&](int slot) {
+    auto it = s.fate.find(slot);
+    return it == s.fate.end() ? Fate::kFiled : it->second;
+  };
+  auto counted = [&](int slot) { return slot >= s.count_slot; };
 
   // RECEIVERS
   for (int k = 0; k < kLinks; ++k) result.links[k] = receive_link(s.link_lines[k], k, s.clock_stops);
@@ -235,7 +240,7 @@ Result run_model(const Scenario& s) {
   std::map<int64_t, std::array<const DeliveredEvent*, kLinks>> delivered;
   for (int k = 0; k < kLinks; ++k) {
     for (const DeliveredEvent& d : result.links[k].events) {
-      const int64_t event = s.first_event + d.slot;
+      const int64_t event = s.slot_event(d.slot);
       check(d.number == wrap(event, 12), "header number does not match its slot");
       delivered[event][k] = &d;
     }
@@ -245,6 +250,8 @@ Result run_model(const Scenario& s) {
   std::array<uint64_t, kLinks> range_errors{};
   std::array<uint64_t, kLayers> layer_hits{}, overflows{}, clipped{};
   for (const Event& event : s.events) {
+    const int slot = s.event_slot(event.number);
+    if (fate_of(slot) != Fate::kFiled) continue;
     bool incomplete = false;
     auto found = delivered.find(event.number);
     for (int k = 0; k < kLinks; ++k) {
@@ -256,10 +263,10 @@ Result run_model(const Scenario& s) {
         const GlobalHit g = convert(config, hit.word);
         result.converted[size_t(id)] = g;
         if (!g.ok) {
-          ++range_errors[k];
+          range_errors[k] += counted(slot);
           continue;
         }
-        ++layer_hits[g.layer];
+        layer_hits[g.layer] += counted(slot);
         StoredHit stored;
         stored.hit = id;
         stored.link = k;
@@ -273,7 +280,8 @@ Result run_model(const Scenario& s) {
   std::map<std::tuple<int64_t, int, int>, std::vector<StoredHit>> store;
   for (auto& [key, list] : arrivals) {
     const int layer = std::get<1>(key);
-    if (list.size() > size_t(kSlotsPerBin)) overflows[layer] += list.size() - kSlotsPerBin;
+    if (list.size() > size_t(kSlotsPerBin) && counted(s.event_slot(std::get<0>(key))))
+      overflows[layer] += list.size() - kSlotsPerBin;
     for (const StoredHit& a : list) result.survivor[size_t(a.hit)] = 0;
     store[key] = bin_survivors(list);
     for (const StoredHit& kept : store[key]) result.survivor[size_t(kept.hit)] = kept.sure ? 1 : 2;
@@ -285,7 +293,15 @@ Result run_model(const Scenario& s) {
   std::vector<uint64_t> slot_seeds;
   int64_t slot_event = -1;
   bool first_marker = true;
+  int64_t seed_free = 0;
   for (const SeedLine& line : s.seed_lines) {
+    const int64_t start = std::max<int64_t>(int64_t(line.slot) * kSlotNs, seed_free);
+    seed_free = start + (line.marker ? 80 : 160);
+    if (seed_free > s.seed_quiet[0] && start < s.seed_quiet[1]) {
+      check(line.marker, "seed sent while the seed link is in reset or relocking");
+      first_marker = true;
+      continue;
+    }
     if (line.marker) {
       const uint64_t m = line.bits;
       check((m >> 30) == 1, "bad marker record");
@@ -295,16 +311,16 @@ Result run_model(const Scenario& s) {
       if (!first_marker && ((m >> 15 & 7) != (slot_seeds.size() & 7) || (m & 0xFF) != crc)) ++marker_errors;
       first_marker = false;
       slot_event = int64_t(m >> 18 & 0xFFF);
-      check(slot_event == wrap(s.first_event + line.slot, 12), "marker slot number does not match its slot");
+      check(slot_event == wrap(s.slot_event(line.slot), 12), "marker slot number does not match its slot");
       slot_seeds.clear();
       continue;
     }
     slot_seeds.push_back(line.bits);
     if (parity(line.bits)) {
-      ++parity_errors;
+      parity_errors += counted(line.slot);
       continue;
     }
-    ++seeds_good;
+    seeds_good += counted(line.slot);
     const uint64_t b = line.bits;
     SeedParams p;
     const int field = int(b >> 55 & 0xFF);
@@ -314,27 +330,35 @@ Result run_model(const Scenario& s) {
     p.kappa = int(sext(int64_t(b >> 13), 12));
     p.cot = int(sext(int64_t(b >> 1), 12));
     const int64_t age = wrap(slot_event - field, 8);
-    const int64_t event = s.first_event + line.slot - age;
+    const int64_t event = s.slot_event(line.slot) - age;
+    const int event_slot = s.event_slot(event);
+    const bool held = event_slot >= 0 && event_slot < num_events && event_slot <= line.slot &&
+                      s.slot_event(event_slot) == event;
+    const bool cleared = held && s.clear_slot >= 0 && event_slot < s.clear_slot && line.slot >= s.clear_slot;
+    check(!(cleared && line.slot == s.clear_slot && age <= 3),
+          "seed for an old event arrives in the slot in which the event table is cleared");
+    check(!(held && age <= 3 && fate_of(event_slot) == Fate::kUnknown),
+          "seed for an event whose filing depends on timing");
 
     Region region;
     region.seed = line.seed;
     region.slot = line.slot;
     region.event = event;
-    region.expired = age > 3 || event < s.first_event || event > last_event;
+    region.expired = age > 3 || !held || cleared || fate_of(event_slot) != Fate::kFiled;
     for (int layer = 0; layer < kLayers; ++layer) {
       region.windows[layer] = layer_window(config.layer[layer], p);
-      if (region.windows[layer].clipped) ++clipped[layer];
+      if (region.windows[layer].clipped) clipped[layer] += counted(line.slot);
     }
     region.mask = lane_mask(config, region.windows);
     if (region.mask == 0) {
-      ++no_lane;
+      no_lane += counted(line.slot);
       continue;
     }
     region.header = region_header(extend_event(slot_event, field), number, p, region.mask, region.expired);
 
     // QUERY
     if (region.expired) {
-      ++expired;
+      expired += counted(line.slot);
     } else {
       region.incomplete = result.incomplete.at(event);
       for (int layer = 0; layer < kLayers; ++layer) {
@@ -373,26 +397,36 @@ Result run_model(const Scenario& s) {
       out.push_back("H " + region.header);
       for (const Record& record : region.records) {
         out.push_back(std::string(record.sure ? "R " : "Q ") + hex(record.bits, record.is_long ? 12 : 8));
-        ++records[lane];
-        long_records[lane] += record.is_long;
+        records[lane] += counted(line.slot);
+        long_records[lane] += counted(line.slot) && record.is_long;
       }
       out.push_back("T " + hex(region.trailer, 4));
-      ++regions[lane];
+      regions[lane] += counted(line.slot);
     }
     result.region_of_seed[line.seed] = int(result.regions.size());
     result.regions.push_back(region);
   }
 
   // COUNTERS
-  uint64_t incomplete_events = 0;
-  for (auto& [event, flag] : result.incomplete) incomplete_events += flag;
-  counters["EVENTS"] = s.events.size();
+  uint64_t incomplete_events = 0, filed_events = 0;
+  for (auto& [event, flag] : result.incomplete) {
+    if (!counted(s.event_slot(event))) continue;
+    ++filed_events;
+    incomplete_events += flag;
+  }
+  counters["EVENTS"] = filed_events;
   counters["EVENTS_INCOMPLETE"] = incomplete_events;
   counters["EVENTS_DROPPED"] = 0;
   for (int k = 0; k < kLinks; ++k) {
     const std::string name = "LINK" + std::to_string(k) + ".";
-    counters[name + "HITS"] = result.links[k].hits;
-    counters[name + "CRC_ERRORS"] = result.links[k].crc_errors;
+    uint64_t link_hits = 0, crc_errors = 0;
+    for (const DeliveredEvent& d : result.links[k].events) {
+      if (!counted(d.slot)) continue;
+      link_hits += d.hits.size();
+      crc_errors += d.crc_error;
+    }
+    counters[name + "HITS"] = link_hits;
+    counters[name + "CRC_ERRORS"] = crc_errors;
     counters[name + "FRAMING_LOSSES"] = result.links[k].framing_losses;
     counters[name + "CLOCK_LOSSES"] = result.links[k].clock_losses;
     counters[name + "EVENT_MISMATCHES"] = 0;

@@ -43,17 +43,17 @@ int region_bits(const Region& region) {
 
 }  // namespace
 
-int run_efficiency(const Tuning& tuning, int hits, int events, uint64_t seed, double target,
+int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint64_t seed, double target,
                    const std::string& report) {
   const Geometry geometry = build_geometry(tuning);
-  GenParams gen;
-  gen.hits_per_event = hits;
+  const int hits = gen.hits_per_event;
   Random random(seed);
 
   std::array<uint64_t, kCauses> causes{};
   std::array<std::array<uint64_t, 2>, kLayers> per_layer{};
   uint64_t records = 0, long_records = 0, regions = 0, seeds = 0, lanes_touched = 0;
   std::vector<double> lane_bits, link_load, spy_words, region_records;
+  std::vector<double> lane_hits, event_lane_hits, event_lane_bits;
   std::array<uint64_t, kMaxLinkLoad + 2> load_histogram{};
 
   for (int start = 0; start < events; start += kChunk) {
@@ -64,7 +64,7 @@ int run_efficiency(const Tuning& tuning, int hits, int events, uint64_t seed, do
     // EFFICIENCY BY CAUSE
     for (size_t i = 0; i < s.seeds.size(); ++i) {
       const Seed& seed_record = s.seeds[i];
-      const Event& ev = s.events[size_t(seed_record.event - s.first_event)];
+      const Event& ev = s.events[size_t(s.event_slot(seed_record.event))];
       const Track& track = ev.tracks[size_t(seed_record.track)];
       ++seeds;
       auto found_region = result.region_of_seed.find(int(i));
@@ -101,20 +101,33 @@ int run_efficiency(const Tuning& tuning, int hits, int events, uint64_t seed, do
     }
 
     // LANE LOAD
-    std::map<std::pair<int, int>, double> bits;
+    // By arrival slot, which is what one lane must send in one microsecond, and by the seed's event.
+    std::map<std::pair<int, int>, double> bits, hits_sent, event_hits, event_bits;
     for (const Region& region : result.regions) {
       ++regions;
       region_records.push_back(double(region.records.size()));
+      const int event_slot = s.event_slot(region.event);
       for (int lane = 0; lane < kLanes; ++lane) {
         if (!(region.mask >> lane & 1)) continue;
         ++lanes_touched;
         bits[{region.slot, lane}] += region_bits(region);
+        hits_sent[{region.slot, lane}] += double(region.records.size());
+        event_bits[{event_slot, lane}] += region_bits(region);
+        event_hits[{event_slot, lane}] += double(region.records.size());
         records += region.records.size();
         for (const Record& r : region.records) long_records += r.is_long;
       }
     }
     for (int slot = 3; slot < count; ++slot)
-      for (int lane = 0; lane < kLanes; ++lane) lane_bits.push_back(bits[{slot, lane}]);
+      for (int lane = 0; lane < kLanes; ++lane) {
+        lane_bits.push_back(bits[{slot, lane}]);
+        lane_hits.push_back(hits_sent[{slot, lane}]);
+      }
+    for (int slot = 0; slot < count; ++slot)
+      for (int lane = 0; lane < kLanes; ++lane) {
+        event_lane_bits.push_back(event_bits[{slot, lane}]);
+        event_lane_hits.push_back(event_hits[{slot, lane}]);
+      }
 
     // LINK LOAD AND SPY
     for (const Event& ev : s.events) {
@@ -150,8 +163,14 @@ int run_efficiency(const Tuning& tuning, int hits, int events, uint64_t seed, do
   const double error = std::sqrt(efficiency * (1 - efficiency) / double(truths));
   std::ostringstream out;
   char line[256];
-  std::snprintf(line, sizeof line, "hits per event %d, events %d, seed %llu\n", hits, events, (unsigned long long)seed);
+  std::snprintf(line, sizeof line, "hits per event %d, events %d, seed %llu, generator %s\n", hits, events,
+                (unsigned long long)seed, gen.dense ? "dense" : "uniform");
   out << line;
+  if (gen.dense) {
+    std::snprintf(line, sizeof line, "  cluster hits per layer %.2f, phi spread %.4f rad, cot spread %.4f\n",
+                  gen.cluster_hits, gen.cluster_phi, gen.cluster_cot);
+    out << line;
+  }
   for (int layer = 0; layer < kLayers; ++layer) {
     const LayerRegs& r = geometry.config.layer[layer];
     std::snprintf(line, sizeof line, "  layer %d WIN_PHI %u WIN_Z %u CUT_PHI %u CUT_Z %u\n", layer, r.win_phi, r.win_z,
@@ -181,9 +200,31 @@ int run_efficiency(const Tuning& tuning, int hits, int events, uint64_t seed, do
                 (unsigned long long)long_records, records ? double(long_records) / double(records) : 0.0);
   out << line;
   const double bits_99 = percentile(lane_bits, 0.99);
+  uint64_t over = 0;
+  for (double b : lane_bits) over += b > 1600;
+  std::snprintf(line, sizeof line, "lane hits per slot per lane: mean %.2f, 99%% %.0f, max %.0f\n", mean(lane_hits),
+                percentile(lane_hits, 0.99), percentile(lane_hits, 1.0));
+  out << line;
+  std::snprintf(line, sizeof line, "lane hits per event per lane: mean %.2f, 99%% %.0f, max %.0f\n", mean(event_lane_hits),
+                percentile(event_lane_hits, 0.99), percentile(event_lane_hits, 1.0));
+  out << line;
   std::snprintf(line, sizeof line, "lane bits per slot per lane: mean %.1f, 99%% %.0f, max %.0f, budget 1600\n",
                 mean(lane_bits), bits_99, percentile(lane_bits, 1.0));
   out << line;
+  std::snprintf(line, sizeof line, "lane bits per event per lane: mean %.1f, 99%% %.0f, max %.0f\n", mean(event_lane_bits),
+                percentile(event_lane_bits, 0.99), percentile(event_lane_bits, 1.0));
+  out << line;
+  std::snprintf(line, sizeof line, "lane slots above 1600 bits: %llu of %zu (%.4f)\n", (unsigned long long)over,
+                lane_bits.size(), lane_bits.empty() ? 0.0 : double(over) / double(lane_bits.size()));
+  out << line;
+  out << "lane bits per slot histogram (bits: lane slots):";
+  for (int bucket = 0; bucket < 3200; bucket += 200) {
+    uint64_t n = 0;
+    for (double b : lane_bits) n += b >= bucket && (b < bucket + 200 || bucket == 3000);
+    std::snprintf(line, sizeof line, " %d%s:%llu", bucket, bucket == 3000 ? "+" : "", (unsigned long long)n);
+    out << line;
+  }
+  out << "\n";
   std::snprintf(line, sizeof line, "link load per event per link: mean %.2f, 1%% %.0f, 99%% %.0f, max %.0f\n",
                 mean(link_load), percentile(link_load, 0.01), percentile(link_load, 0.99), percentile(link_load, 1.0));
   out << line;
@@ -231,7 +272,7 @@ int run_tuning(const Tuning& tuning, int hits, int events, uint64_t seed) {
     const int count = std::min(kChunk, events - start);
     const Scenario s = make_run(geometry, gen, count, start, random);
     for (const Seed& seed_record : s.seeds) {
-      const Event& ev = s.events[size_t(seed_record.event - s.first_event)];
+      const Event& ev = s.events[size_t(s.event_slot(seed_record.event))];
       const Track& track = ev.tracks[size_t(seed_record.track)];
       const SeedParams& p = seed_record.params;
       for (int layer = 0; layer < kLayers; ++layer) {

@@ -201,6 +201,59 @@ void add_noise(const Geometry& g, Event& event, int target, Random& random, int&
   }
 }
 
+// DENSE CLUSTERS
+void make_dense(GenParams& params) {
+  params.dense = true;
+  params.min_seeds = params.max_seeds = 4;
+}
+
+// Each core track gets extra hits in every layer that it crosses, from copies of the track
+// turned and tilted slightly, as in the core of a jet. They are noise to the efficiency count.
+static void add_clusters(const Geometry& g, const GenParams& params, Event& event, Random& random,
+                         int& next_hit_id, std::array<int, kLinks>& load) {
+  std::vector<int> candidates;
+  for (const Track& t : event.tracks) {
+    int layers = 0;
+    for (const auto& hits : t.hits) layers += !hits.empty();
+    if (layers >= 4) candidates.push_back(t.id);
+  }
+  const int wanted = std::min<int>(params.min_seeds + random.below(params.max_seeds - params.min_seeds + 1),
+                                   int(candidates.size()));
+  for (int i = 0; i < wanted; ++i) {
+    const int pick = i + random.below(int(candidates.size()) - i);
+    std::swap(candidates[size_t(i)], candidates[size_t(pick)]);
+    event.cores.push_back(candidates[size_t(i)]);
+  }
+
+  for (int core : event.cores) {
+    const Track& track = event.tracks[size_t(core)];
+    for (int layer = 0; layer < kLayers; ++layer) {
+      if (track.hits[layer].empty()) continue;
+      const int count = random.poisson(params.cluster_hits);
+      for (int n = 0; n < count; ++n) {
+        Track copy = track;
+        copy.phi0 += random.gauss() * params.cluster_phi;
+        copy.cot += random.gauss() * params.cluster_cot;
+        Crossing best{1e9, 0, 0};
+        for (int id : g.layer_modules[layer]) {
+          Crossing c;
+          if (cross_module(g.modules[id], copy, c) && c.r < best.r) best = c;
+        }
+        if (best.r > 1e8 || int(event.hits.size()) >= params.hits_per_event || load[best.link] >= kMaxLinkLoad)
+          continue;
+        Hit hit;
+        hit.id = next_hit_id++;
+        hit.event = event.number;
+        hit.word = best.word;
+        hit.link = best.link;
+        hit.layer = layer;
+        event.hits.push_back(hit);
+        ++load[best.link];
+      }
+    }
+  }
+}
+
 // EVENT
 Event generate_event(const Geometry& g, const GenParams& params, Random& random, int64_t number,
                      int& next_hit_id) {
@@ -233,6 +286,7 @@ Event generate_event(const Geometry& g, const GenParams& params, Random& random,
     }
     event.tracks.push_back(track);
   }
+  if (params.dense) add_clusters(g, params, event, random, next_hit_id, load);
   add_noise(g, event, params.hits_per_event, random, next_hit_id, params.heavy_link);
   return event;
 }

@@ -181,6 +181,7 @@ struct Seed {
   int track = -1;
   SeedParams params;
   int slot = 0;           // arrival slot index
+  int rank = 0;           // order within the slot ahead of event and seed number
   bool corrupt = false;   // one bit flipped on the line after parity and CRC
 };
 
@@ -190,6 +191,7 @@ struct Event {
   int64_t number = 0;
   std::vector<Hit> hits;
   std::vector<Track> tracks;
+  std::vector<int> cores;           // dense mode: tracks inside a hit cluster, seeded first
 };
 
 // RANDOM NUMBERS
@@ -216,8 +218,13 @@ struct GenParams {
   int min_delay = 0;
   int max_delay = 3;
   int heavy_link = -1;              // this link is filled to the maximum load
+  bool dense = false;               // clusters of extra hits around the seeded tracks
+  double cluster_hits = 3.0;        // mean extra hits per layer of each core track
+  double cluster_phi = 0.5e-3;      // rad, spread of a cluster around its core track
+  double cluster_cot = 2.0e-3;
 };
 
+void make_dense(GenParams& params);
 Event generate_event(const Geometry& geometry, const GenParams& params, Random& random,
                      int64_t number, int& next_hit_id);
 std::vector<Hit> track_hits(const Geometry& geometry, const Track& track, int64_t event,
@@ -244,6 +251,15 @@ struct ClockStop {
   int link = 0;
   int64_t stop_ns = 0;
   int64_t start_ns = 0;
+  bool reset = false;     // a host reset of the link domain, not a lost clock
+};
+
+// What became of the event of a slot after a jump or a core reset.
+enum class Fate { kFiled, kDropped, kUnknown };
+
+struct ScriptLine {
+  int64_t ns = 0;
+  std::string action;
 };
 
 struct Scenario {
@@ -259,6 +275,16 @@ struct Scenario {
   std::array<std::vector<LinkLine>, kLinks> link_lines;
   std::vector<SeedLine> seed_lines;
   std::vector<ClockStop> clock_stops;
+  std::vector<ScriptLine> script;     // events.txt actions other than clock stops
+  int jump_slot = 1 << 30;            // event numbers from this slot on are moved by jump
+  int64_t jump = 0;
+  std::map<int, Fate> fate;           // slots whose event is not filed, or may not be
+  int clear_slot = -1;                // the event table is cleared inside this slot
+  int count_slot = 0;                 // counters count from this slot (core reset)
+  std::array<int64_t, 2> seed_quiet{{-1, -1}};  // ns: no seed record may be sent in this span
+  std::vector<std::string> unknown;   // counter name prefixes that depend on timing
+  int64_t slot_event(int slot) const;
+  int event_slot(int64_t event) const;
 };
 
 struct LinkMode {
@@ -268,6 +294,7 @@ struct LinkMode {
   int garbage_words = 0;          // garbage after the framing error, this slot
   int garbage_next_slot = 0;      // and in the next slot
   bool trailer_next_slot = false; // last hit and trailer wait for the next slot
+  int stop_after = -1;            // header and this many hits, then nothing
 };
 
 void add_framed_event(Scenario& scenario, const Event& event,
@@ -359,7 +386,7 @@ void write_case(const Scenario& scenario, const Result& result, const std::strin
 Scenario make_case(const std::string& name, uint64_t seed);
 Scenario make_run(const Geometry& geometry, const GenParams& gen, int events, int64_t first_event,
                   Random& random);
-int run_efficiency(const Tuning& tuning, int hits, int events, uint64_t seed, double target,
+int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint64_t seed, double target,
                    const std::string& report);
 int run_tuning(const Tuning& tuning, int hits, int events, uint64_t seed);
 

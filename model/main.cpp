@@ -10,8 +10,9 @@ namespace {
 
 void usage() {
   std::fputs("usage: jroi_model case NAME --seed N --out DIR\n"
-             "       jroi_model efficiency --hits N --events N --seed N [--target F] [--report FILE] [TUNING]\n"
+             "       jroi_model efficiency --hits N --events N --seed N [--target F] [--report FILE] [GENERATOR] [TUNING]\n"
              "       jroi_model tune --hits N --events N --seed N [TUNING]\n"
+             "GENERATOR: --generator uniform|dense, --cluster-hits F (dense: mean extra hits per layer of a seeded track)\n"
              "TUNING: --win-phi, --win-z, --cut-phi, --cut-z, each six values for layers 0 to 5, as in 400,240,180,160,120,140\n",
              stderr);
 }
@@ -42,6 +43,7 @@ int main(int argc, char** argv) {
   int hits = 120, events = 10000;
   unsigned long long seed = 1;
   double target = 0;
+  jroi::GenParams gen;
   jroi::Tuning tuning = jroi::default_tuning();
   bool good = true;
   int i = 2;
@@ -66,6 +68,13 @@ int main(int argc, char** argv) {
     else if (option == "--events") events = std::atoi(value);
     else if (option == "--target") target = std::atof(value);
     else if (option == "--report") report = value;
+    else if (option == "--generator" && (std::string(value) == "uniform" || std::string(value) == "dense"))
+      gen.dense = std::string(value) == "dense";
+    else if (option == "--cluster-hits") {
+      char* end = nullptr;
+      gen.cluster_hits = std::strtod(value, &end);
+      good &= *end == 0 && gen.cluster_hits >= 0 && gen.cluster_hits <= 20;
+    }
     else if (option == "--win-phi") good &= parse_layers(value, tuning.win_phi);
     else if (option == "--win-z") good &= parse_layers(value, tuning.win_z);
     else if (option == "--cut-phi") good &= parse_layers(value, tuning.cut_phi);
@@ -77,7 +86,7 @@ int main(int argc, char** argv) {
   }
 
   if (!good) {
-    std::fputs("jroi_model: a tuning list needs six values from 0 to 4095\n", stderr);
+    std::fputs("jroi_model: a tuning list needs six values from 0 to 4095, and --cluster-hits 0 to 20\n", stderr);
     return 2;
   }
   try {
@@ -91,7 +100,11 @@ int main(int argc, char** argv) {
       jroi::write_case(scenario, result, out);
       return 0;
     }
-    if (command == "efficiency") return jroi::run_efficiency(tuning, hits, events, seed, target, report);
+    if (command == "efficiency") {
+      gen.hits_per_event = hits;
+      if (gen.dense) jroi::make_dense(gen);
+      return jroi::run_efficiency(tuning, gen, events, seed, target, report);
+    }
     if (command == "tune") return jroi::run_tuning(tuning, hits, events, seed);
   } catch (const std::exception& e) {
     std::fprintf(stderr, "jroi_model: %s\n", e.what());

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdio>
 #include <exception>
 #include <set>
@@ -316,7 +317,8 @@ uint64_t counter(const Result& r, const std::string& name) { return r.counters.a
 
 void test_cases() {
   for (const char* name : {"smoke", "idle_gaps", "crc_error", "bin_overflow", "seeds_late", "seeds_own_slot", "expired",
-                           "no_lane", "link_drop_relock", "relock_missed_event"}) {
+                           "no_lane", "link_drop_relock", "relock_missed_event", "dense", "skew_deadlock", "event_jump",
+                           "reset_core", "reset_link", "reset_seed", "reset_lane"}) {
     bool ran = true;
     Scenario s;
     Result r;
@@ -391,7 +393,101 @@ void test_cases() {
           for (const Record& record : region.records) got |= s.hits[size_t(record.hit)].link == 2;
       expect(got, "relock_missed_event seed gets the filed link 2 hit");
     }
+    if (n == "dense") {
+      uint64_t records = 0;
+      for (int lane = 0; lane < kLanes; ++lane) records += counter(r, "LANE" + std::to_string(lane) + ".RECORDS");
+      const double per_lane = double(records) / double(kLanes * s.events.size());
+      expect(per_lane > 20 && per_lane < 45, "dense lanes carry about 30 hits an event");
+    }
+    if (n == "skew_deadlock") {
+      std::vector<int64_t> order;
+      for (const SeedLine& line : s.seed_lines)
+        if (line.slot == 13 && !line.marker) order.push_back(s.seeds[size_t(line.seed)].event);
+      expect(order == std::vector<int64_t>({13, 13, 11, 12, 10}), "skew_deadlock slot 13 seed order");
+      bool heavy = s.geometry.config.layer[3].link_mask == 3;
+      for (const Hit& h : s.hits) heavy &= h.layer != 3 || h.link < 2;
+      expect(heavy, "skew_deadlock layer 3 on links 0 and 1");
+    }
+    if (n == "event_jump") {
+      bool own = true, stale = false;
+      for (const Region& region : r.regions) {
+        for (const Record& record : region.records) own &= s.hits[size_t(record.hit)].event == region.event;
+        stale |= region.event == 8 && region.incomplete && !region.records.empty();
+      }
+      expect(own && stale, "event_jump regions hold only their own event's hits");
+      expect(counter(r, "SEED.EXPIRED") == 3 && counter(r, "LINK0.CLOCK_LOSSES") == 1, "event_jump expired seeds");
+    }
+    if (n == "reset_core") {
+      bool after = true;
+      for (const Region& region : r.regions)
+        if (region.slot >= s.count_slot) after &= region.expired == (region.event <= 18);
+      expect(after && counter(r, "SEED.EXPIRED") == 3, "reset_core lost events give expired regions");
+    }
+    if (n == "reset_link")
+      expect(counter(r, "EVENTS_INCOMPLETE") == 2 && counter(r, "LINK2.CLOCK_LOSSES") == 0, "reset_link losses");
+    if (n == "reset_seed") {
+      bool quiet = true;
+      for (const Seed& x : s.seeds) quiet &= x.slot != 9 && x.slot != 10;
+      expect(quiet, "reset_seed sends no seed while the seed link is down");
+    }
   }
+
+  // Refusals: a seed for an event whose filing depends on timing, and a seed during a seed reset.
+  Scenario jump = make_case("event_jump", 13);
+  jump.seeds.push_back(jump.seeds.back());
+  jump.seeds.back().event = jump.slot_event(23);
+  jump.seeds.back().slot = 24;
+  jump.seed_lines.clear();
+  build_seed_link(jump);
+  bool refused = false;
+  try {
+    run_model(jump);
+  } catch (const std::exception&) {
+    refused = true;
+  }
+  expect(refused, "seed for an event of unknown fate is refused");
+  Scenario quiet = make_case("reset_seed", 16);
+  quiet.seeds.back().slot = 9;
+  quiet.seed_lines.clear();
+  std::stable_sort(quiet.seeds.begin(), quiet.seeds.end(), [](const Seed& a, const Seed& b) { return a.slot < b.slot; });
+  build_seed_link(quiet);
+  refused = false;
+  try {
+    run_model(quiet);
+  } catch (const std::exception&) {
+    refused = true;
+  }
+  expect(refused, "seed during a seed reset is refused");
+}
+
+// DENSE GENERATOR
+void test_dense() {
+  const Geometry g = build_geometry(default_tuning());
+  GenParams gen;
+  make_dense(gen);
+  Random random(21);
+  int next_id = 0;
+  bool limits = true;
+  int cores = 0;
+  for (int e = 0; e < 200; ++e) {
+    const Event ev = generate_event(g, gen, random, e, next_id);
+    std::array<int, kLinks> load{};
+    for (const Hit& h : ev.hits) ++load[h.link];
+    limits &= int(ev.hits.size()) <= gen.hits_per_event && int(ev.cores.size()) <= 4;
+    for (int k = 0; k < kLinks; ++k) limits &= load[k] <= kMaxLinkLoad;
+    cores += int(ev.cores.size());
+  }
+  expect(limits, "dense events keep the hit and link limits");
+  expect(cores > 700, "dense events have about four core tracks");
+  GenParams uniform;
+  Random a(3), b(3);
+  int id_a = 0, id_b = 0;
+  const Event plain = generate_event(g, uniform, a, 0, id_a);
+  uniform.cluster_hits = 9;
+  const Event same = generate_event(g, uniform, b, 0, id_b);
+  bool equal = plain.hits.size() == same.hits.size() && plain.cores.empty();
+  for (size_t i = 0; equal && i < plain.hits.size(); ++i) equal &= plain.hits[i].word == same.hits[i].word;
+  expect(equal, "cluster settings do not touch the uniform generator");
 }
 
 }  // namespace
@@ -407,6 +503,7 @@ int main() {
     test_receiver();
     test_geometry();
     test_cases();
+    test_dense();
   } catch (const std::exception& e) {
     std::printf("FAIL unexpected error: %s\n", e.what());
     ++failed;

@@ -2,21 +2,47 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/model"
+build="${MODEL_BUILD:-$root/build/model}"
 out="$root/tests/cases"
-if [ "${1:-}" = "--check" ]; then
+mode=write
+if [ "${1:-}" = "--check" ] && [ $# -eq 1 ]; then
+    mode=check
     out="$build/cases"
     rm -rf "$out"
+elif [ "${1:-}" = "--full-load" ] && [ $# -eq 2 ]; then
+    mode=full
+    out=$2
 elif [ $# -gt 0 ]; then
-    echo "usage: $0 [--check]" >&2
+    echo "usage: $0 [--check | --full-load DIR]" >&2
     exit 2
 fi
 
 make -s -C "$root/model" BUILD="$build" "$build/jroi_model"
 model="$build/jroi_model"
 
+# FULL-LOAD STIMULUS
+# These cases hold 1,000 events each and are not committed.
+if [ $mode = full ]; then
+    mkdir -p "$out"
+    for entry in full_load_120:120 full_load_140:140; do
+        name=${entry%%:*}
+        seed=${entry#*:}
+        rm -rf "$out/$name"
+        "$model" case "$name" --seed "$seed" --out "$out/$name"
+        for file in config link0 link1 link2 link3 seed lane0 lane1 lane2 lane3 expect events; do
+            if [ ! -s "$out/$name/$file.txt" ]; then
+                echo "gen_cases: $out/$name/$file.txt is missing or empty" >&2
+                exit 1
+            fi
+        done
+    done
+    echo "gen_cases: full-load cases written to $out"
+    exit 0
+fi
+
 # CASES AND SEEDS
 cases="smoke:1 idle_gaps:2 crc_error:3 bin_overflow:4 seeds_late:5 seeds_own_slot:6 expired:7 no_lane:8 link_drop_relock:9 relock_missed_event:10"
+cases="$cases dense:11 skew_deadlock:12 event_jump:13 reset_core:14 reset_link:15 reset_seed:16 reset_lane:17"
 
 for entry in $cases; do
     name=${entry%%:*}
@@ -25,7 +51,7 @@ for entry in $cases; do
     "$model" case "$name" --seed "$seed" --out "$out/$name"
 done
 
-if [ "$out" = "$build/cases" ]; then
+if [ $mode = check ]; then
     : >"$build/cases.diff"
     status=0
     for entry in $cases; do
