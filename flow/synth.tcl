@@ -1,8 +1,13 @@
 yosys -import
 set out $::env(JROI_SYNTH_OUT)
 
-read_verilog -lib +/ecp5/cells_bb.v
-read_slang -D SYNTHESIS -f flow/rtl.f --top jroi_top
+# The primitive declarations come from the project's simulation models and are blackboxed,
+# because read_slang does not see the parameters of Yosys's own library cells.
+set primitives {DP16KD EHXPLLL ECLKSYNCB ECLKBRIDGECS CLKDIVF DELAYG IDDRX2F IDDRX1F ODDRX1F}
+set blackbox_args {}
+foreach cell $primitives { lappend blackbox_args --blackboxed-module $cell }
+read_slang -D SYNTHESIS {*}$blackbox_args sim/ecp5_ram_models.sv sim/ecp5_io_models.sv \
+  -f flow/rtl.f --top jroi_top
 hierarchy -check -top jroi_top
 
 synth_ecp5 -nowidelut -top jroi_top -json $out/jroi.json

@@ -12,6 +12,6 @@ verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-UNUSEDPA
 grep -q '%Error' build/lint/verilator.log && exit 1
 
 # YOSYS SLANG FRONT END
-yosys -q -l build/lint/yosys.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+yosys -q -l build/lint/yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
   read_slang -D SYNTHESIS -f flow/rtl.f --top jroi_top; hierarchy -check -top jroi_top"
 echo "lint clean"

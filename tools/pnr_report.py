@@ -50,10 +50,11 @@ def seed_summary(seed_dir):
 
 
 def placement_png(seed_dir, out_png):
-    svg = seed_dir / "placed.svg"
-    if not svg.exists():
+    routed = seed_dir / "routed.json"
+    if not routed.exists():
         return False
-    subprocess.run(["rsvg-convert", "-w", "640", str(svg), "-o", str(out_png)], check=True)
+    tool = Path(__file__).resolve().parent / "placement_png.py"
+    subprocess.run([sys.executable, str(tool), str(routed), str(out_png)], check=True)
     return True
 
 
