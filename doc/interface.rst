@@ -539,6 +539,10 @@ the value shown. Counters are 32 bits, saturate, and clear on the core reset onl
      - RO
      - whole events dropped while the hit path was not accepting
 
+The host port answers addresses 0040h to 004Fh itself, in the eth_clk domain and without
+a bus transfer. Its registers and the register protocol over UDP are in the host protocol
+note.
+
 .. list-table:: Hit link k registers, base 0100h + 20h * k
    :header-rows: 1
 

@@ -2,6 +2,14 @@ rtl/jroi_pkg.sv
 rtl/store_pkg.sv
 rtl/cdc_sync.sv
 rtl/cdc_fifo.sv
+rtl/eth_pkg.sv
+rtl/eth_ram.sv
+rtl/eth_rgmii_rx.sv
+rtl/eth_rx_frame.sv
+rtl/eth_bus_master.sv
+rtl/eth_tx_frame.sv
+rtl/eth_rgmii_tx.sv
+rtl/eth_host.sv
 rtl/clock_monitor.sv
 rtl/jroi_clocks.sv
 rtl/hit_link_rx.sv

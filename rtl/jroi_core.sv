@@ -342,7 +342,7 @@ module jroi_core
       if (reg_addr == 16'h0002) control <= reg_wdata;
       if ((is_module_tbl || is_segment_tbl || is_base_tbl) && reg_addr[0]) table_hold <= reg_wdata;
       for (int i = 0; i < NUM_LAYERS; i++) begin
-        if (reg_addr[15:5] == 11'((16'h0200 >> 5) + i)) begin
+        if (reg_addr[15:5] == 11'(16 + i)) begin
           case (reg_addr[4:0])
             5'h00: reg_radius[i]     <= reg_wdata[13:0];
             5'h01: reg_phi_origin[i] <= reg_wdata[17:0];
@@ -398,7 +398,7 @@ module jroi_core
       default: ;
     endcase
     for (int i = 0; i < NUM_LINKS; i++) begin
-      if (read_addr[15:5] == 11'((16'h0100 >> 5) + i)) begin
+      if (read_addr[15:5] == 11'(8 + i)) begin
         case (read_addr[4:0])
           5'h0: read_value = {26'd0, link_clock_present[i], link_bit_offset[i], link_up[i] & link_accept,
                               link_up[i]};
@@ -414,7 +414,7 @@ module jroi_core
       end
     end
     for (int i = 0; i < NUM_LAYERS; i++) begin
-      if (read_addr[15:5] == 11'((16'h0200 >> 5) + i)) begin
+      if (read_addr[15:5] == 11'(16 + i)) begin
         case (read_addr[4:0])
           5'h00: read_value = 32'(reg_radius[i]);
           5'h01: read_value = 32'(reg_phi_origin[i]);

@@ -56,16 +56,19 @@ module jroi_top (
     .clk_machine    (clk_machine),
     .board_reset_n  (board_reset_n),
     .eth_clk        (eth_clk),
-    .core_reset_req (domain_reset[0]),
-    .lane_reset_req (domain_reset[6]),
+    .reset_core_req (domain_reset[0]),
+    .reset_lane_req (domain_reset[6]),
+    .reset_fast_req (domain_reset[6]),
+    .reset_eth_req  (1'b0),
     .clk_core       (clk_core),
     .clk_lane       (clk_lane),
     .clk_fast       (clk_fast),
     .clk_fast90     (clk_fast90),
+    .pll_lock       (main_pll_lock),
     .rst_core       (rst_core),
     .rst_lane       (rst_lane),
-    .rst_eth        (rst_eth),
-    .pll_lock       (main_pll_lock)
+    .rst_fast       (),
+    .rst_eth        (rst_eth)
   );
 
   // LANE TIMEBASE
@@ -263,21 +266,44 @@ module jroi_top (
   logic        bus_req, bus_we, bus_ack, bus_err;
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata, bus_rdata;
+  logic        eth_req, eth_we;
+  logic [15:0] eth_addr;
+  logic [31:0] eth_wdata;
+
+  eth_host u_eth (
+    .eth_clk      (eth_clk),
+    .rst_eth      (rst_eth),
+    .rgmii_rxc    (rgmii_rxc),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .rgmii_rxd    (rgmii_rxd),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_tx_ctl (rgmii_tx_ctl),
+    .rgmii_txd    (rgmii_txd),
+    .phy_reset_n  (phy_reset_n),
+    .bus_req      (eth_req),
+    .bus_we       (eth_we),
+    .bus_addr     (eth_addr),
+    .bus_wdata    (eth_wdata),
+    .bus_ack      (bus_ack),
+    .bus_err      (bus_err),
+    .bus_rdata    (bus_rdata)
+  );
 
 `ifdef JROI_SIM_BUS
-  assign bus_req     = sim_bus_req;
-  assign bus_we      = sim_bus_we;
-  assign bus_addr    = sim_bus_addr;
-  assign bus_wdata   = sim_bus_wdata;
+  // The simulation bus port shares the bus with the Ethernet master. The testbench never
+  // uses both at once.
+  assign bus_req     = eth_req | sim_bus_req;
+  assign bus_we      = eth_req ? eth_we : sim_bus_we;
+  assign bus_addr    = eth_req ? eth_addr : sim_bus_addr;
+  assign bus_wdata   = eth_req ? eth_wdata : sim_bus_wdata;
   assign sim_bus_ack   = bus_ack;
   assign sim_bus_err   = bus_err;
   assign sim_bus_rdata = bus_rdata;
 `else
-  // The Ethernet host port is not built yet, so the bus master is idle.
-  assign bus_req   = 1'b0;
-  assign bus_we    = 1'b0;
-  assign bus_addr  = '0;
-  assign bus_wdata = '0;
+  assign bus_req   = eth_req;
+  assign bus_we    = eth_we;
+  assign bus_addr  = eth_addr;
+  assign bus_wdata = eth_wdata;
 `endif
 
   // eth-domain view of the target resets
@@ -362,14 +388,10 @@ module jroi_top (
   assign bus_rdata = lane_bus_ack ? lane_bus_rdata : (reset_ack ? 32'd0 : core_bus_rdata);
 
   // IDLE INTERFACES
-  // The Ethernet port and the spy are not built yet, so their pins rest in a safe state:
-  // the PHY is held in reset and the SRAM is deselected and asleep.
-  assign rgmii_txc    = 1'b0;
-  assign rgmii_tx_ctl = 1'b0;
-  assign rgmii_txd    = '0;
-  assign phy_mdc      = 1'b0;
-  assign phy_mdio     = 1'bz;
-  assign phy_reset_n  = 1'b0;
+  // PHY management is not used, and the spy is not built yet, so the SRAM is deselected
+  // and asleep.
+  assign phy_mdc  = 1'b0;
+  assign phy_mdio = 1'bz;
 
   assign sram_clk      = 1'b0;
   assign sram_a        = '0;

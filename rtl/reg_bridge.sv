@@ -37,6 +37,9 @@ module reg_bridge #(
   logic [31:0] hold_wdata;
   logic        hold_we;
   logic [31:0] rdata_capture;
+  logic        req_dropped;     // the timed-out request has been withdrawn
+  logic        t_ack_toggle;
+  logic [31:0] t_rdata_hold;
 
   always_ff @(posedge m_clk) begin
     ack_toggle_pipe <= {ack_toggle_pipe[1:0], t_ack_toggle};
@@ -73,12 +76,16 @@ module reg_bridge #(
             rdata_capture <= t_rdata_hold;
             state         <= DONE;
           end else if (timer == 9'(TIMEOUT - 1)) begin
-            m_err <= 1'b1;
-            state <= RESYNC;
+            m_err       <= 1'b1;
+            req_dropped <= 1'b0;
+            state       <= RESYNC;
           end
         end
         DONE: if (!m_req) state <= IDLE;
-        RESYNC: if (ack_toggle_sync == req_toggle && !m_req) state <= IDLE;
+        RESYNC: begin
+          if (!m_req) req_dropped <= 1'b1;
+          if (ack_toggle_sync == req_toggle && (req_dropped || !m_req)) state <= IDLE;
+        end
         default: state <= IDLE;
       endcase
     end
@@ -89,8 +96,6 @@ module reg_bridge #(
   // TARGET SIDE
   logic [2:0]  req_toggle_pipe;
   logic        req_seen;
-  logic        t_ack_toggle;
-  logic [31:0] t_rdata_hold;
   logic        t_busy;
 
   always_ff @(posedge t_clk) begin

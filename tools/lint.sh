@@ -2,16 +2,23 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
-cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 mkdir -p build/lint
+models="sim/ecp5_ram_models.sv sim/ecp5_io_models.sv"
 
 # VERILATOR
 verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM \
   -Wno-MULTITOP --top-module jroi_top -DSYNTHESIS \
-  -f flow/rtl.f "$cells" 2>&1 | tee build/lint/verilator.log
-grep -q '%Error' build/lint/verilator.log && exit 1
+  $models -f flow/rtl.f 2>&1 | tee build/lint/verilator.log
+if grep -q -E '%(Error|Warning)' build/lint/verilator.log; then
+  echo "lint: Verilator reported the lines above"
+  exit 1
+fi
 
 # YOSYS SLANG FRONT END
-yosys -q -l build/lint/yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
-  read_slang -D SYNTHESIS -f flow/rtl.f --top jroi_top; hierarchy -check -top jroi_top"
+blackboxes=""
+for cell in DP16KD EHXPLLL ECLKSYNCB ECLKBRIDGECS CLKDIVF DELAYG IDDRX2F IDDRX1F ODDRX1F; do
+  blackboxes="$blackboxes --blackboxed-module $cell"
+done
+yosys -q -l build/lint/yosys.log -p "read_slang -D SYNTHESIS $blackboxes $models \
+  -f flow/rtl.f --top jroi_top; hierarchy -check -top jroi_top"
 echo "lint clean"

@@ -1,0 +1,81 @@
+# Ethernet host port, out of context
+
+We timed the host port (`eth_host` with its receive FIFO, request and result RAMs, bus master and transmitter) alone on the LFE5U-85F, speed grade 7, CABGA554, with `tools/ooc_eth.sh`. The flow is `read_slang -D SYNTHESIS -D ETH_FABRIC_DDR`, `synth_ecp5 -nowidelut -top eth_host`, then `nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7 --freq 166.67`. The target is a third above 125 MHz for both `eth_clk` and `rgmii_rxc`. The script reads Fmax from the nextpnr report and fails unless both clocks are in it and both reach 166.67 MHz, and unless the port uses at most 6 block RAMs.
+
+An out-of-context design has no I/O sites, and nextpnr refuses an ODDRX1F whose output is not a top-level pin. `ETH_FABRIC_DDR` therefore replaces the IDDRX1F and ODDRX1F cells with fabric flip-flops of the same latency (a rising-edge and a falling-edge flop whose exclusive or drives the pin on the transmit side). The paths into and out of the I/O cells are not timed here.
+
+## Results
+
+| Run | Change | eth_clk | rgmii_rxc | LUT4 | FF | DP16KD |
+|---|---|---|---|---|---|---|
+| 1 | first complete RTL | 112.68 MHz | 195.89 MHz | 1,618 | 2,376 | 2 |
+| 2 | overrun count through a pulse synchronizer, XOR stand-in for ODDRX1F | 124.75 MHz | 204.21 MHz | 1,628 | 2,353 | 2 |
+| 3 | fabric register straight after each inferred RAM | 139.16 MHz | 177.09 MHz | 1,621 | 2,418 | 2 |
+| 4 | byte position ranges decoded one stage ahead | 146.93 MHz | 191.98 MHz | 1,608 | 2,472 | 2 |
+| 5 | `no_rw_check` on the inferred RAMs | 144.05 MHz | 191.09 MHz | 1,534 | 2,325 | 2 |
+| 6 | length checks one stage before the commit | 154.30 MHz | 199.28 MHz | 1,529 | 2,328 | 2 |
+| 7 | held request and ARP fields follow the header while nothing waits | 144.84 MHz | 190.11 MHz | 1,538 | 2,330 | 2 |
+| 8 | DP16KD instantiated, 1Kx18, port B output register | 171.61 MHz | 184.81 MHz | 1,530 | 2,266 | 4 |
+| 9 | counter saturation test registered | 160.44 MHz | 209.60 MHz | 1,540 | 2,274 | 4 |
+| 10 | transmit header register under single registered controls | 187.58 MHz | 196.66 MHz | 1,409 | 2,277 | 4 |
+
+All runs are seed 1 unless noted. LUT4 and FF are the Yosys `stat` counts. nextpnr placed 2,345 TRELLIS_COMB and 2,277 TRELLIS_FF in run 10 (2 % of the device), and 4 DP16KD of 208.
+
+Run 1 failed twice over. The fabric stand-in drove `rgmii_txc` from `eth_clk` directly, so nextpnr named the clock after the pin and the script found no `eth_clk` in the report. The worst path was in `cdc_event_count`, which adds a gray-decoded delta into a 33-bit saturating sum. Overruns are at least a frame apart, so a pulse synchronizer and a local counter do the same job. In run 2 the worst path started at the result RAM, whose unregistered clock-to-out is 5.05 ns, and went through the transmit byte multiplexer. A fabric register after the RAM (run 3) helped only until placement put it far from the block (run 7, 1.86 ns of routing after the 5.05 ns). Yosys cannot infer the DP16KD output register, so `eth_ram` now instantiates DP16KD in 1Kx18 mode with REGMODE_B OUTREG, as the store does. Runs 3 to 7 took the receive parser apart: the byte position is now decoded a stage ahead, the length checks a stage before the commit, and the 120 bits of request fields are loaded whenever no request waits, so the commit drives no wide enable. Run 8 passed on seed 1 with 3 % margin. In run 9 seed 1 failed (160.44 MHz) and seed 2 passed (167.03 MHz), with the worst path from the transmit state into the load and shift enables of the 400-bit header register. Those enables are now single flip-flops.
+
+Final run of the script, seeds 1 and 2 one after the other:
+
+| Seed | eth_clk | rgmii_rxc | Result |
+|---|---|---|---|
+| 1 | 187.58 MHz | 196.66 MHz | pass |
+| 2 | 180.60 MHz | 191.72 MHz | pass |
+
+```
+Info: Max frequency for clock 'rgmii_rxc': 196.66 MHz (PASS at 166.67 MHz)
+Info: Max frequency for clock   'eth_clk': 187.58 MHz (PASS at 166.67 MHz)
+Info: Max delay posedge eth_clk   -> posedge rgmii_rxc: 1.11 ns
+Info: Max delay posedge rgmii_rxc -> posedge eth_clk  : 1.13 ns
+Info:   clk-to-q  0.46  0.46 Source u_rx_frame.header_TRELLIS_FF_Q_61.Q
+Info:      setup  0.00  5.33 Source u_rx_frame.lengths_ok_TRELLIS_FF_Q.DI
+```
+
+The cross-domain delays are the gray pointers and unit-reset handshake of the receive FIFO, within the 8 ns bound of that crossing. Seeds 3 and 4 were not run.
+
+The timing check was seen to fail on runs 1 to 7 and on seed 1 of run 9, and its missing-clock check on run 1. The block RAM limit was not seen to fail.
+
+## Testbench
+
+`tb/unit/eth/run.sh` builds `eth_host` with the project's DP16KD, IDDRX1F and ODDRX1F models in Verilator 5.046 (`--binary --timing`) and runs each case in its own process. The PHY model drives `rgmii_rxc` 250 ppm fast against `eth_clk`, changes the receive data 2 ns before each clock edge, and samples the transmit pins 2 ns after each edge of `rgmii_txc`. Every reply is checked for preamble, FCS, MAC, IP and UDP headers, header checksum, padding, and each operation against the log of the register target model behind the bus. The target answers in 1 to 20 cycles, with `bus_err` for 3000h to 30FFh, never for 7777h, and for everything while a domain reset is modelled. It fails the case if `bus_req` changes or falls before the answer, or stays up after it. A case also fails on any DP16KD port collision that the model reports. The last run gave 10 passed, 0 failed:
+
+| Case | Figures from the run |
+|---|---|
+| arp | 64-byte ARP reply checked field by field, a request for another IP dropped, ARP_REPLIES 1, FRAMES_DROPPED 1 |
+| read_write | 16 writes, 16 reads back in reverse order, write and read of one register twice, 37 transfers, REQUESTS 3 |
+| bad_fcs | a bad FCS and a frame with RX_ER give no reply and no transfer, RX_ERRORS 2 |
+| other_address | other IP, other MAC, other port and a bad header checksum dropped, FRAMES_DROPPED 4, then broadcast MAC to our IP answered |
+| bus_error | statuses 01 01 00 02 00 02 00 for errors, unknown codes 05h and 00h, and good transfers, BUS_ERRORS 2 |
+| watchdog | an unanswered transfer ends after 1,024 cycles with 01h, the next one succeeds |
+| domain_reset | 48 operations with the target down for 150 cycles in the middle, 15 answered 01h, every one after it 00h |
+| back_to_back | three requests back to back: two answered in order, the third dropped and never executed. Two more during a reply: the first answered, the second dropped, REQUESTS_DROPPED 2 |
+| limit | 64 operations answered in full (562-byte frame), 65 operations and a payload short of its count answered with the error reply |
+| port_reset | `rst_eth` for 4 cycles in mid-request, a request in the first cycle after it answered, STATUS 3 once the PHY reset is released |
+
+The last run of `tb/unit/eth/mutants.sh` gave 6 caught, 0 missed. It copies the RTL to `build/eth/mutants/`, plants one fault, and expects the named cases to fail: the FCS check removed, the destination IP check removed, the queue without its limit of one, the operation limit at 65, a bus error reported as done, and the reply header checksum short of one term. Each fault that was caught failed for its own reason (for example `operation 0 of 1005: bus saw we 1 addr 0700` when the queue had no limit).
+
+| Fault | Cases | Result |
+|---|---|---|
+| fcs_ignored | bad_fcs | caught, unexpected reply and bus transfer |
+| ip_not_checked | other_address | caught, unexpected reply and bus transfer |
+| queue_unbounded | back_to_back | caught, the dropped request replaced the waiting one |
+| limit_65 | limit | caught, 65 operations executed and answered in full |
+| bus_error_done | bus_error, domain_reset | caught by both, status 00h where 01h was due |
+| checksum_short | read_write | caught, reply header checksum wrong |
+
+## Weaknesses and what was not run
+
+- The paths into and out of the I/O cells were not timed, and there is no RGMII timing budget at the pins yet. The full-chip place and route with the pin constraints has to show them.
+- The port was not simulated behind the real `reg_bridge` and was not run in the top-level testbench. One interaction needs checking there. After a bridge time-out the bridge waits in its resync state for the late answer and for `bus_req` to be low. The master raises the next request about six cycles after the error, so if the late answer comes after that, the next transfer to that bridge is held until the master's 1,024-cycle watchdog ends it with status 01h.
+- Only 1000 Mb/s is supported, and the PHY must add both RGMII delays. There is no MDIO, no ICMP echo, no VLAN, no IP options or fragments, and the UDP checksum is neither checked nor generated.
+- A request is never replayed. A host that loses a reply cannot ask for it again, and a repeated write is executed again.
+- The request and result RAMs hold 4 DP16KD, against the 6 that the resource table gives to the host port and register bus together.
+- No Icarus four-state run, no coverage measurement and no gate-level run were made for the port.
