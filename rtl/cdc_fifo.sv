@@ -1,4 +1,5 @@
 // Gray-pointer crossing FIFO, reset as a unit from either side.
+/* verilator lint_off PROCASSINIT */
 module cdc_fifo #(
   parameter int WIDTH = 36,
   parameter int DEPTH_LOG2 = 9
@@ -20,4 +21,133 @@ module cdc_fifo #(
   output logic             wr_in_reset, // the unit reset is in progress, seen from each side
   output logic             rd_in_reset
 );
+  localparam int PW = DEPTH_LOG2 + 1;
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] gray);
+    logic [PW-1:0] value;
+    value[PW-1] = gray[PW-1];
+    for (int i = PW - 2; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  // UNIT RESET HANDSHAKE
+  // A side that resets raises req and freezes its pointers. The other side answers with
+  // ack and clears its pointers, and the requester clears its own when the ack arrives.
+  // Each side stays in reset until the other side's ack has fallen again, so neither
+  // side ever runs against a pointer that is being cleared.
+  logic wr_req = 1'b1, wr_ack = 1'b0;
+  logic rd_req = 1'b1, rd_ack = 1'b0;
+  logic rd_req_at_wr, rd_ack_at_wr;
+  logic wr_req_at_rd, wr_ack_at_rd;
+
+  cdc_sync_bit #(.RESET_VALUE(1'b1)) u_rd_req_at_wr (.clk(wr_clk), .rst(1'b0), .d(rd_req), .q(rd_req_at_wr));
+  cdc_sync_bit u_rd_ack_at_wr (.clk(wr_clk), .rst(1'b0), .d(rd_ack), .q(rd_ack_at_wr));
+  cdc_sync_bit #(.RESET_VALUE(1'b1)) u_wr_req_at_rd (.clk(rd_clk), .rst(1'b0), .d(wr_req), .q(wr_req_at_rd));
+  cdc_sync_bit u_wr_ack_at_rd (.clk(rd_clk), .rst(1'b0), .d(wr_ack), .q(wr_ack_at_rd));
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst)            wr_req <= 1'b1;
+    else if (rd_ack_at_wr) wr_req <= 1'b0;
+    wr_ack <= rd_req_at_wr;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst)            rd_req <= 1'b1;
+    else if (wr_ack_at_rd) rd_req <= 1'b0;
+    rd_ack <= wr_req_at_rd;
+  end
+
+  logic wr_clear, rd_clear;
+  assign wr_clear    = wr_ack | rd_ack_at_wr;
+  assign rd_clear    = rd_ack | wr_ack_at_rd;
+  assign wr_in_reset = wr_rst | wr_req | wr_clear;
+  assign rd_in_reset = rd_rst | rd_req | rd_clear;
+
+  // STORAGE
+  logic [WIDTH-1:0] mem [DEPTH];
+  logic [PW-1:0] wr_ptr = '0, wr_ptr_gray = '0;
+  logic [PW-1:0] rd_fetch = '0;                 // next address to read from the RAM
+  logic [PW-1:0] rd_ptr = '0, rd_ptr_gray = '0; // words handed out on the read port
+  logic [PW-1:0] rd_ptr_gray_meta = '0, rd_ptr_gray_sync = '0;
+  logic [PW-1:0] wr_ptr_gray_meta = '0, wr_ptr_gray_sync = '0;
+  logic [PW-1:0] rd_ptr_at_wr = '0, wr_ptr_at_rd = '0;
+
+  // WRITE SIDE
+  assign wr_level     = wr_ptr - rd_ptr_at_wr;
+  assign wr_ready     = !wr_in_reset && (wr_level < PW'(DEPTH));
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_valid && wr_ready) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_ptr      <= '0;
+      wr_ptr_gray <= '0;
+    end else if (wr_valid && wr_ready) begin
+      wr_ptr      <= wr_ptr + 1'b1;
+      wr_ptr_gray <= to_gray(wr_ptr + 1'b1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      rd_ptr_gray_meta <= '0;
+      rd_ptr_gray_sync <= '0;
+      rd_ptr_at_wr     <= '0;
+    end else begin
+      rd_ptr_gray_meta <= rd_ptr_gray;
+      rd_ptr_gray_sync <= rd_ptr_gray_meta;
+      rd_ptr_at_wr     <= from_gray(rd_ptr_gray_sync);
+    end
+  end
+
+  // READ SIDE
+  // The RAM output register holds the head word. rd_ptr counts only words taken from the
+  // port, so the writer never overwrites the word that waits in that register.
+  logic head_valid = 1'b0;
+  logic fetch;
+
+  assign rd_level     = wr_ptr_at_rd - rd_ptr;
+  assign rd_valid     = head_valid && !rd_in_reset;
+  assign fetch        = !rd_in_reset && (rd_fetch != wr_ptr_at_rd) && (!head_valid || rd_ready);
+
+  always_ff @(posedge rd_clk) begin
+    if (fetch) rd_data <= mem[rd_fetch[DEPTH_LOG2-1:0]];
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
+      rd_fetch    <= '0;
+      rd_ptr      <= '0;
+      rd_ptr_gray <= '0;
+      head_valid  <= 1'b0;
+    end else if (!rd_in_reset) begin
+      if (fetch) rd_fetch <= rd_fetch + 1'b1;
+      if (rd_valid && rd_ready) begin
+        rd_ptr      <= rd_ptr + 1'b1;
+        rd_ptr_gray <= to_gray(rd_ptr + 1'b1);
+      end
+      if (fetch)         head_valid <= 1'b1;
+      else if (rd_ready) head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
+      wr_ptr_gray_meta <= '0;
+      wr_ptr_gray_sync <= '0;
+      wr_ptr_at_rd     <= '0;
+    end else begin
+      wr_ptr_gray_meta <= wr_ptr_gray;
+      wr_ptr_gray_sync <= wr_ptr_gray_meta;
+      wr_ptr_at_rd     <= from_gray(wr_ptr_gray_sync);
+    end
+  end
 endmodule
+/* verilator lint_on PROCASSINIT */

@@ -1,4 +1,5 @@
 // Lane transmitter: region framing, deadline truncation, 2:1 gearbox and DDR output.
+/* verilator lint_off PROCASSINIT */
 module lane_tx
   import jroi_pkg::*;
 #(
@@ -12,6 +13,7 @@ module lane_tx
 
   input  logic        clk_lane,       // 100 MHz
   input  logic        clk_fast,       // 200 MHz, same phase as clk_lane
+  input  logic        clk_fast90,     // 200 MHz, 1.25 ns after clk_fast, for the forwarded clock
   input  logic        rst_lane,
   input  logic [TIME_BITS-1:0] lane_time, // lane domain timebase
 
@@ -24,4 +26,186 @@ module lane_tx
   output logic [31:0] cnt_truncated,
   output logic [31:0] cnt_dropped
 );
+  localparam int FIFO_DEPTH_LOG2 = 9;
+
+  // Lane ticks from the cycle that takes a record from the queue, less its own length in
+  // symbols, to the lane time at which its last bit has left the pins.
+  localparam int OUTPUT_LATENCY = 3;
+
+  // LANE QUEUE
+  lane_entry_t queue_entry, entry;
+  logic queue_valid, queue_take, queue_in_reset;
+  logic entry_valid, entry_take;
+
+  cdc_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_queue (
+    .wr_clk(clk_core), .wr_rst(rst_core),
+    .wr_data(in_entry), .wr_valid(in_valid), .wr_ready(in_ready), .wr_level(),
+    .rd_clk(clk_lane), .rd_rst(rst_lane),
+    .rd_data(queue_entry), .rd_valid(queue_valid), .rd_ready(queue_take), .rd_level(),
+    .wr_in_reset(), .rd_in_reset(queue_in_reset)
+  );
+
+  // The block RAM output is slow, so the head entry is staged in a register.
+  assign queue_take = queue_valid && (!entry_valid || entry_take);
+
+  always_ff @(posedge clk_lane) begin
+    if (rst_lane || queue_in_reset) entry_valid <= 1'b0;
+    else if (queue_take) entry_valid <= 1'b1;
+    else if (entry_take) entry_valid <= 1'b0;
+    if (queue_take) entry <= queue_entry;
+  end
+
+  // REGION FRAMING
+  logic [79:0] out_shift;
+  logic [2:0] out_count;             // symbols of out_shift still to send
+  logic [15:0] symbol;
+  logic [47:0] header_low;
+  logic [TIME_BITS-1:0] deadline;
+  logic truncated;
+  logic in_region;
+  logic [7:0] records_sent;
+  logic [2:0] record_symbols;
+  logic record_fits;
+
+  assign entry_take = entry_valid && out_count <= 3'd1;
+  assign record_symbols = (entry.kind == LQ_LONG) ? 3'd3 : 3'd2;
+  // The slack is registered a cycle ahead, one tick less, which is exact because the
+  // timebase steps by one every lane cycle.
+  logic fits_short, fits_long;
+
+  always_ff @(posedge clk_lane) begin
+    fits_short <= $signed(deadline - lane_time - TIME_BITS'(OUTPUT_LATENCY + 1 + 2)) >= 0;
+    fits_long  <= $signed(deadline - lane_time - TIME_BITS'(OUTPUT_LATENCY + 1 + 3)) >= 0;
+  end
+
+  assign record_fits = (entry.kind == LQ_LONG) ? fits_long : fits_short;
+
+  logic ev_region, ev_record, ev_long, ev_truncated, ev_dropped;
+
+  always_ff @(posedge clk_lane) begin
+    {ev_region, ev_record, ev_long, ev_truncated, ev_dropped} <= '0;
+    if (rst_lane) begin
+      out_count <= '0;
+      symbol <= LANE_IDLE_SYMBOL;
+      truncated <= 1'b0;
+      in_region <= 1'b0;
+      records_sent <= '0;
+    end else begin
+      if (out_count != 3'd0) begin
+        symbol <= out_shift[79:64];
+        out_shift <= {out_shift[63:0], 16'h0};
+        out_count <= out_count - 1'b1;
+      end else begin
+        symbol <= LANE_IDLE_SYMBOL;
+      end
+
+      // A queue reset in mid-region loses its tail, so the region is closed here with the
+      // truncated and incomplete flags. Entries that follow outside a region are dropped.
+      if (queue_in_reset && in_region && out_count == 3'd0) begin
+        out_shift <= {3'b111, 1'b1, 1'b1, 1'b0, 2'b00, records_sent, 64'h0};
+        out_count <= 3'd1;
+        in_region <= 1'b0;
+        ev_region <= 1'b1;
+        ev_truncated <= 1'b1;
+      end else if (entry_take) begin
+        case (entry.kind)
+          LQ_HEADER_LO: header_low <= entry.data;
+          LQ_HEADER_HI: begin
+            out_shift <= {entry.data[31:0], header_low};
+            out_count <= 3'd5;
+            deadline <= entry.data[47:32];
+            truncated <= 1'b0;
+            in_region <= 1'b1;
+            records_sent <= '0;
+          end
+          LQ_SHORT, LQ_LONG: if (in_region) begin
+            if (!truncated && record_fits) begin
+              out_shift <= (entry.kind == LQ_LONG) ? {entry.data, 32'h0} : {entry.data[31:0], 48'h0};
+              out_count <= record_symbols;
+              if (records_sent != 8'hFF) records_sent <= records_sent + 1'b1;
+              ev_record <= 1'b1;
+              ev_long <= entry.kind == LQ_LONG;
+            end else begin
+              truncated <= 1'b1;
+              ev_dropped <= 1'b1;
+            end
+          end
+          LQ_END: if (in_region) begin
+            in_region <= 1'b0;
+            out_shift <= {3'b111, truncated, entry.data[0], entry.data[1], 2'b00, records_sent, 64'h0};
+            out_count <= 3'd1;
+            ev_region <= 1'b1;
+            ev_truncated <= truncated;
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // COUNTERS
+  function automatic logic [31:0] bump(input logic [31:0] count, input logic event_seen);
+    return (event_seen && count != '1) ? count + 1'b1 : count;
+  endfunction
+
+  always_ff @(posedge clk_lane) begin
+    if (rst_lane) begin
+      {cnt_regions, cnt_records, cnt_long_records, cnt_truncated, cnt_dropped} <= '0;
+    end else begin
+      cnt_regions      <= bump(cnt_regions, ev_region);
+      cnt_records      <= bump(cnt_records, ev_record);
+      cnt_long_records <= bump(cnt_long_records, ev_long);
+      cnt_truncated    <= bump(cnt_truncated, ev_truncated);
+      cnt_dropped      <= bump(cnt_dropped, ev_dropped);
+    end
+  end
+
+  // 2:1 GEARBOX
+  // The 200 MHz side takes the symbol half a lane cycle after it changes and learns from
+  // the toggle which of its edges carries a new one. This path between two outputs of one
+  // PLL is not timed by nextpnr and is bounded from the routed delays.
+  logic lane_toggle = 1'b0;
+  logic [15:0] fast_symbol = '0;
+  logic fast_toggle = 1'b0, fast_toggle_q = 1'b0;
+  logic [3:0] first_bit = '0, second_bit = '0;
+  logic [7:0] held_half = '0;
+
+  always_ff @(posedge clk_lane) lane_toggle <= ~lane_toggle;
+
+  always_ff @(posedge clk_fast) begin
+    fast_symbol <= symbol;
+    fast_toggle <= lane_toggle;
+    fast_toggle_q <= fast_toggle;
+    if (fast_toggle != fast_toggle_q) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        first_bit[pair]  <= fast_symbol[15 - 4*pair];
+        second_bit[pair] <= fast_symbol[14 - 4*pair];
+        held_half[2*pair +: 2] <= fast_symbol[13 - 4*pair -: 2];
+      end
+    end else begin
+      for (int pair = 0; pair < 4; pair++) begin
+        first_bit[pair]  <= held_half[2*pair + 1];
+        second_bit[pair] <= held_half[2*pair];
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  realtime fast_edge = 0.0;
+  always @(posedge clk_fast) fast_edge = $realtime;
+  always @(posedge clk_lane) begin
+    #0.01;
+    if (!rst_lane && $realtime - 0.01 - fast_edge > 0.3)
+      $error("lane_tx: lane edge %0.3f ns after the last tx_fast edge, the clocks are not in phase",
+             $realtime - 0.01 - fast_edge);
+  end
+`endif
+
+  // DDR OUTPUT
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    ODDRX1F u_oddr (.SCLK(clk_fast), .RST(1'b0), .D0(first_bit[pair]), .D1(second_bit[pair]), .Q(pad_data[pair]));
+  end
+
+  ODDRX1F u_oddr_clk (.SCLK(clk_fast90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(pad_clk));
 endmodule
+/* verilator lint_on PROCASSINIT */

@@ -1,4 +1,5 @@
 // Seed link receiver: seed PLL, 1:2 gearing and 2:4 gearbox, symbol alignment, records into core.
+/* verilator lint_off PROCASSINIT */
 module seed_rx
   import jroi_pkg::*;
 (
@@ -27,4 +28,376 @@ module seed_rx
   output logic [31:0] cnt_framing_losses,
   output logic [31:0] cnt_clock_losses
 );
+  localparam int LOCK_IDLES = 16;
+  localparam int FIFO_DEPTH_LOG2 = 5;
+
+  // Worst-case lane ticks from the end of a seed's last bit at the pin to the cycle that
+  // stamps it (56.25 ns, rounded up to 6) plus one for the tick boundary. The synchronizer
+  // lag is not credited because it only makes the stamp older.
+  localparam int DEADLINE_MARGIN = 7;
+
+  // SEED PLL
+  // VCO 800 MHz locked to the 200 MHz seed clock: CLKOP /4 in the feedback, CLKOS /8.
+  logic clk_seed_fast, clk_seed, seed_pll_lock;
+  logic pll_reset;
+
+  (* BEL = "X124/Y94/EHXPLL_LR" *)
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_DIV(4), .CLKOP_CPHASE(3), .CLKOP_FPHASE(0), .CLKOP_ENABLE("ENABLED"),
+    .CLKOS_DIV(8), .CLKOS_CPHASE(7), .CLKOS_FPHASE(0), .CLKOS_ENABLE("ENABLED")
+  ) u_pll (
+    .CLKI(pad_clk), .CLKFB(clk_seed_fast), .RST(pll_reset),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .STDBY(1'b0), .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_seed_fast), .CLKOS(clk_seed), .CLKOS2(), .CLKOS3(),
+    .LOCK(seed_pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  // CAPTURE AND 2:4 GEARBOX
+  // quad holds the last four bits, oldest on top, at every 200 MHz edge. The 100 MHz
+  // domain takes it on its own edges, which fall on every other 200 MHz edge, so each
+  // seed cycle gets the four bits that followed the previous one. This path between two
+  // outputs of one PLL is not timed by nextpnr and is bounded from the routed delays.
+  logic first_bit, second_bit;
+  logic [1:0] pair_prev = '0;
+  logic [3:0] quad = '0;
+  logic [3:0] nibble = '0;
+
+  IDDRX1F u_iddr (.D(pad_data), .SCLK(clk_seed_fast), .RST(1'b0), .Q0(first_bit), .Q1(second_bit));
+
+  always_ff @(posedge clk_seed_fast) begin
+    pair_prev <= {first_bit, second_bit};
+    quad <= {pair_prev, first_bit, second_bit};
+  end
+
+  always_ff @(posedge clk_seed) nibble <= quad;
+
+`ifndef SYNTHESIS
+  realtime fast_edge = 0.0;
+  always @(posedge clk_seed_fast) fast_edge = $realtime;
+  always @(posedge clk_seed) begin
+    #0.01;
+    if (seed_pll_lock && $realtime - 0.01 - fast_edge > 0.3)
+      $error("seed_rx: 100 MHz edge %0.3f ns after the last 200 MHz edge, the clocks are not in phase",
+             $realtime - 0.01 - fast_edge);
+  end
+`endif
+
+  // SEED DOMAIN RESET
+  logic seed_hold;
+  logic rst_seed;
+  cdc_sync_reset u_rst_seed (.clk(clk_seed), .rst_in(seed_hold), .rst_out(rst_seed));
+
+  // SYMBOL WINDOWS
+  logic [18:0] hist = '0;
+  logic [1:0] phase;
+  logic [15:0] window [4];
+
+  always_ff @(posedge clk_seed) begin
+    hist <= {hist[14:0], nibble};
+    phase <= rst_seed ? 2'd0 : phase + 1'b1;
+  end
+
+  always_comb for (int shift = 0; shift < 4; shift++) window[shift] = hist[shift +: 16];
+
+  // LOCK SEARCH
+  logic locked = 1'b0;
+  logic [3:0] offset = '0;
+  logic [4:0] idle_run [16];
+  logic lock_found;
+  logic [3:0] lock_offset;
+  logic drop_lock;
+
+  always_comb begin
+    lock_found = 1'b0;
+    lock_offset = '0;
+    for (int o = 15; o >= 0; o--) begin
+      if (idle_run[o] == 5'(LOCK_IDLES)) begin
+        lock_found = 1'b1;
+        lock_offset = 4'(o);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_seed) begin
+    if (rst_seed || locked) begin
+      for (int o = 0; o < 16; o++) idle_run[o] <= '0;
+    end else begin
+      for (int shift = 0; shift < 4; shift++) begin
+        if (window[shift] != SEED_IDLE_SYMBOL) idle_run[{phase, 2'(shift)}] <= '0;
+        else if (idle_run[{phase, 2'(shift)}] < 5'(LOCK_IDLES)) idle_run[{phase, 2'(shift)}] <= idle_run[{phase, 2'(shift)}] + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_seed) begin
+    if (rst_seed || drop_lock) begin
+      locked <= 1'b0;
+    end else if (!locked && lock_found) begin
+      locked <= 1'b1;
+      offset <= lock_offset;
+    end
+  end
+
+  logic [15:0] symbol;
+  logic symbol_valid;
+
+  always_ff @(posedge clk_seed) begin
+    symbol <= window[offset[1:0]];
+    symbol_valid <= !rst_seed && locked && !drop_lock && phase == offset[3:2];
+  end
+
+  // LANE TIME
+  logic [TIME_BITS-1:0] lane_time;
+  logic [TIME_BITS-1:0] lane_gray_meta = '0, lane_gray_sync = '0;
+
+  always_ff @(posedge clk_seed) begin
+    lane_gray_meta <= lane_time_gray;
+    lane_gray_sync <= lane_gray_meta;
+  end
+
+  always_comb begin
+    lane_time[TIME_BITS-1] = lane_gray_sync[TIME_BITS-1];
+    for (int i = TIME_BITS - 2; i >= 0; i--) lane_time[i] = lane_time[i+1] ^ lane_gray_sync[i];
+  end
+
+  // RECORDS
+  function automatic logic [7:0] crc8(input logic [7:0] crc, input logic [63:0] data, input int bits);
+    logic [7:0] next = crc;
+    for (int i = 63; i >= 0; i--) begin
+      if (i >= 64 - bits) begin
+        logic feedback = next[7] ^ data[i];
+        next = {next[6:0], 1'b0} ^ (feedback ? CRC8_POLY : 8'h00);
+      end
+    end
+    return next;
+  endfunction
+
+  logic [47:0] record;
+  logic [1:0] symbols_left;
+  logic in_record, record_is_seed;
+  logic [EVENT_BITS-1:0] slot;
+  logic slot_known;
+  logic [7:0] slot_crc;
+  logic [2:0] slot_seeds;
+  logic [63:0] record_next;
+  logic record_done;
+
+  assign record_next = {record, symbol};
+  assign record_done = symbol_valid && in_record && symbols_left == 2'd0;
+
+  logic ev_seed, ev_parity, ev_marker_error, ev_framing;
+  logic fifo_write;
+  logic [EVENT_BITS-1:0] seed_event, fifo_slot_event;
+  logic fifo_is_marker;
+  seed_t fifo_seed;
+  logic [7:0] seed_difference;
+
+  // COLLECT
+  // A record is stamped with the lane time of the cycle in which its last symbol is
+  // decoded, and checked on the next cycle.
+  logic done;
+  logic done_is_seed;
+  logic [63:0] done_record;
+  logic [TIME_BITS-1:0] done_time;
+
+  always_ff @(posedge clk_seed) begin
+    done <= 1'b0;
+    if (rst_seed || !locked) begin
+      in_record <= 1'b0;
+    end else if (symbol_valid && !in_record) begin
+      if (symbol[15]) begin
+        in_record <= 1'b1;
+        record_is_seed <= 1'b1;
+        symbols_left <= 2'd2;
+      end else if (symbol[14]) begin
+        in_record <= 1'b1;
+        record_is_seed <= 1'b0;
+        symbols_left <= 2'd0;
+      end
+      record <= {32'h0, symbol};
+    end else if (symbol_valid) begin
+      record <= record_next[47:0];
+      symbols_left <= symbols_left - 1'b1;
+      if (record_done) begin
+        in_record <= 1'b0;
+        done <= 1'b1;
+        done_is_seed <= record_is_seed;
+        done_record <= record_next;
+        done_time <= lane_time;
+      end
+    end
+  end
+
+  // The CRC of each seed is taken alone, in two halves on two cycles, and folded into the
+  // slot's CRC after that, which is the same because the CRC is linear.
+  logic split;
+  logic split_is_seed;
+  logic [62:0] split_record;
+  logic [TIME_BITS-1:0] split_time;
+  logic [7:0] split_crc_high, split_crc_low;
+  logic split_parity_high, split_parity_low;
+
+  always_ff @(posedge clk_seed) begin
+    split <= done && !rst_seed && locked;
+    split_is_seed <= done_is_seed;
+    split_record <= done_record[62:0];
+    split_time <= done_time;
+    split_crc_high <= crc8(8'h00, {done_record[63:32], 32'h0}, 32);
+    split_crc_low <= crc8(8'h00, {done_record[31:0], 32'h0}, 32);
+    split_parity_high <= ^done_record[63:32];
+    split_parity_low <= ^done_record[31:0];
+  end
+
+  logic check;
+  logic check_is_seed, check_parity;
+  logic [62:0] check_record;
+  logic [TIME_BITS-1:0] check_time;
+  logic [7:0] check_crc;
+
+  always_ff @(posedge clk_seed) begin
+    check <= split && !rst_seed && locked;
+    check_is_seed <= split_is_seed;
+    check_record <= split_record;
+    check_time <= split_time;
+    check_crc <= crc8(split_crc_high, 64'h0, 32) ^ split_crc_low;
+    check_parity <= split_parity_high ^ split_parity_low;
+  end
+
+  // CHECK
+  assign seed_difference = slot[7:0] - check_record[62:55];
+  assign seed_event = slot - EVENT_BITS'(seed_difference);
+
+  always_ff @(posedge clk_seed) begin
+    ev_seed <= 1'b0;
+    ev_parity <= 1'b0;
+    ev_marker_error <= 1'b0;
+    fifo_write <= 1'b0;
+    if (rst_seed || !locked) begin
+      slot_known <= 1'b0;
+      slot_crc <= '0;
+      slot_seeds <= '0;
+    end else if (check && check_is_seed) begin
+      slot_crc <= crc8(slot_crc, 64'h0, 64) ^ check_crc;
+      slot_seeds <= slot_seeds + 1'b1;
+      if (check_parity) begin
+        ev_parity <= 1'b1;
+      end else if (slot_known) begin
+        ev_seed <= 1'b1;
+        fifo_write <= 1'b1;
+        fifo_is_marker <= 1'b0;
+        fifo_slot_event <= slot;
+        fifo_seed.event_number <= seed_event;
+        fifo_seed.seed_number  <= check_record[54:53];
+        fifo_seed.phi0         <= check_record[52:35];
+        fifo_seed.z0           <= check_record[34:25];
+        fifo_seed.kappa        <= check_record[24:13];
+        fifo_seed.cot          <= check_record[12:1];
+        fifo_seed.deadline     <= check_time + TIME_BITS'(DEADLINE_TICKS - DEADLINE_MARGIN);
+      end
+    end else if (check) begin
+      if (slot_known && (check_record[17:15] != slot_seeds ||
+                         crc8(slot_crc, {check_record[31:8], 40'h0}, 24) != check_record[7:0]))
+        ev_marker_error <= 1'b1;
+      slot <= check_record[29:18];
+      slot_known <= 1'b1;
+      slot_crc <= '0;
+      slot_seeds <= '0;
+      fifo_write <= 1'b1;
+      fifo_is_marker <= 1'b1;
+      fifo_slot_event <= check_record[29:18];
+      fifo_seed <= '0;
+    end
+  end
+
+  // Only 0F53h is a legal idle once the link is locked.
+  assign drop_lock = symbol_valid && !in_record && symbol[15:14] == 2'b00 && symbol != SEED_IDLE_SYMBOL;
+  assign ev_framing = drop_lock && !rst_seed;
+
+  // CROSSING INTO CORE
+  localparam int ENTRY_BITS = 1 + EVENT_BITS + $bits(seed_t);
+  logic fifo_rd_in_reset;
+  logic core_side_reset;
+  logic [ENTRY_BITS-1:0] fifo_out;
+
+  cdc_fifo #(.WIDTH(ENTRY_BITS), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_fifo (
+    .wr_clk(clk_seed), .wr_rst(rst_seed),
+    .wr_data({fifo_is_marker, fifo_slot_event, fifo_seed}), .wr_valid(fifo_write), .wr_ready(), .wr_level(),
+    .rd_clk(clk_core), .rd_rst(core_side_reset),
+    .rd_data(fifo_out), .rd_valid(out_valid), .rd_ready(out_ready), .rd_level(),
+    .wr_in_reset(), .rd_in_reset(fifo_rd_in_reset)
+  );
+
+  assign {out_is_marker, out_slot_event, out_seed} = fifo_out;
+
+  // COUNTERS
+  cdc_event_count u_cnt_seeds   (.src_clk(clk_seed), .src_event(ev_seed),         .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_seeds));
+  cdc_event_count u_cnt_parity  (.src_clk(clk_seed), .src_event(ev_parity),       .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_parity_errors));
+  cdc_event_count u_cnt_marker  (.src_clk(clk_seed), .src_event(ev_marker_error), .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_marker_errors));
+  cdc_event_count u_cnt_framing (.src_clk(clk_seed), .src_event(ev_framing),      .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_framing_losses));
+
+  // CLOCK MONITOR
+  logic monitor_restart, clock_lost;
+
+  clock_monitor u_monitor (
+    .clk_watched(clk_seed), .clk_core(clk_core), .rst_core(rst_core),
+    .restart(monitor_restart), .present(clock_present), .lost(clock_lost)
+  );
+
+  // STARTUP SEQUENCER
+  // A lost seed clock also unlocks the PLL, so the PLL is reset and relocked every time.
+  typedef enum logic [2:0] {S_HOLD, S_WAIT_LOCK, S_WAIT_CLOCK, S_RUN} seq_state_t;
+  seq_state_t seq_state;
+  logic [11:0] seq_timer;
+  logic lock_core;
+
+  cdc_sync_bit u_lock (.clk(clk_core), .rst(rst_core), .d(seed_pll_lock), .q(lock_core));
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      seq_state <= S_HOLD;
+      seq_timer <= '0;
+    end else begin
+      seq_timer <= seq_timer + 1'b1;
+      case (seq_state)
+        S_HOLD:       if (seq_timer == 12'd15) begin seq_state <= S_WAIT_LOCK; seq_timer <= '0; end
+        S_WAIT_LOCK: begin
+          if (lock_core)                  begin seq_state <= S_WAIT_CLOCK; seq_timer <= '0; end
+          else if (seq_timer == 12'hFFF)  begin seq_state <= S_HOLD;       seq_timer <= '0; end
+        end
+        S_WAIT_CLOCK: begin
+          if (clock_present)              begin seq_state <= S_RUN;  seq_timer <= '0; end
+          else if (!lock_core || seq_timer == 12'd1023) begin seq_state <= S_HOLD; seq_timer <= '0; end
+        end
+        default: begin
+          if (clock_lost || !lock_core || link_reset_req) begin seq_state <= S_HOLD; seq_timer <= '0; end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    pll_reset <= rst_core || seq_state == S_HOLD;
+    seed_hold <= rst_core || seq_state == S_HOLD || seq_state == S_WAIT_LOCK;
+  end
+
+  assign monitor_restart = seq_state == S_HOLD || seq_state == S_WAIT_LOCK;
+  assign core_side_reset = rst_core || seq_state != S_RUN;
+
+  logic [31:0] clock_losses;
+  always_ff @(posedge clk_core) begin
+    if (rst_core) clock_losses <= '0;
+    else if (seq_state == S_RUN && (clock_lost || !lock_core) && clock_losses != '1) clock_losses <= clock_losses + 1'b1;
+  end
+  assign cnt_clock_losses = clock_losses;
+
+  // STATUS
+  logic locked_core;
+  cdc_sync_bit u_locked (.clk(clk_core), .rst(rst_core), .d(locked), .q(locked_core));
+
+  assign pll_lock = lock_core;
+  assign link_up = clock_present && seq_state == S_RUN && locked_core && !fifo_rd_in_reset;
 endmodule
+/* verilator lint_on PROCASSINIT */

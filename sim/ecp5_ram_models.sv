@@ -30,6 +30,7 @@ module DP16KD #(
   output logic DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
   output logic DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
 );
+`ifndef SYNTHESIS
 
   logic [17:0] mem [1024];
   logic [17:0] dia, dib;
@@ -129,4 +130,5 @@ module DP16KD #(
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
           DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
 
+`endif
 endmodule

@@ -1,0 +1,284 @@
+// Behavioural models of the ECP5 clock and I/O primitives that Yosys declares as black boxes.
+`timescale 1ns / 1ps
+
+// PLL
+// The model measures the CLKI period and runs a VCO of CLKFB_DIV * (feedback divider)
+// ticks per input period, restarted on every CLKI rising edge so that CLKOP follows a
+// drifting input. Output phase is (CPHASE - (DIV - 1)) VCO cycles after CLKOP.
+module EHXPLLL #(
+  parameter int CLKI_DIV = 1,
+  parameter int CLKFB_DIV = 1,
+  parameter int CLKOP_DIV = 8,
+  parameter int CLKOS_DIV = 8,
+  parameter int CLKOS2_DIV = 8,
+  parameter int CLKOS3_DIV = 8,
+  parameter string CLKOP_ENABLE = "ENABLED",
+  parameter string CLKOS_ENABLE = "DISABLED",
+  parameter string CLKOS2_ENABLE = "DISABLED",
+  parameter string CLKOS3_ENABLE = "DISABLED",
+  parameter int CLKOP_CPHASE = 0,
+  parameter int CLKOS_CPHASE = 0,
+  parameter int CLKOS2_CPHASE = 0,
+  parameter int CLKOS3_CPHASE = 0,
+  parameter int CLKOP_FPHASE = 0,
+  parameter int CLKOS_FPHASE = 0,
+  parameter int CLKOS2_FPHASE = 0,
+  parameter int CLKOS3_FPHASE = 0,
+  parameter string FEEDBK_PATH = "CLKOP",
+  parameter string CLKOP_TRIM_POL = "RISING",
+  parameter int CLKOP_TRIM_DELAY = 0,
+  parameter string CLKOS_TRIM_POL = "RISING",
+  parameter int CLKOS_TRIM_DELAY = 0,
+  parameter string OUTDIVIDER_MUXA = "DIVA",
+  parameter string OUTDIVIDER_MUXB = "DIVB",
+  parameter string OUTDIVIDER_MUXC = "DIVC",
+  parameter string OUTDIVIDER_MUXD = "DIVD",
+  parameter int PLL_LOCK_MODE = 0,
+  parameter int PLL_LOCK_DELAY = 200,
+  parameter string STDBY_ENABLE = "DISABLED",
+  parameter string REFIN_RESET = "DISABLED",
+  parameter string SYNC_ENABLE = "DISABLED",
+  parameter string INT_LOCK_STICKY = "ENABLED",
+  parameter string DPHASE_SOURCE = "DISABLED",
+  parameter string PLLRST_ENA = "DISABLED",
+  parameter string INTFB_WAKE = "DISABLED"
+) (
+  input  logic CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG,
+  input  logic STDBY, PLLWAKESYNC, RST, ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3,
+  output logic CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK, INTLOCK, REFCLK, CLKINTFB
+);
+`ifndef SYNTHESIS
+  localparam int TICKS = 2 * CLKFB_DIV * CLKOP_DIV;   // half VCO cycles per input period
+  localparam int LOCK_EDGES = 16;
+
+  realtime last_edge = 0.0, period = 0.0;
+  int stable_edges = 0;
+  longint half_tick = 0;
+  logic running = 1'b0;
+
+  initial begin
+    if (CLKI_DIV != 1 || FEEDBK_PATH != "CLKOP")
+      $fatal(1, "EHXPLLL model: only CLKI_DIV 1 with CLKOP feedback is modelled");
+    {CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK} = '0;
+  end
+
+  assign INTLOCK = LOCK;
+  assign REFCLK = CLKI;
+  assign CLKINTFB = 1'b0;
+
+  function automatic logic phase_out(longint tick, int div, int cphase, string enable);
+    longint offset = 2 * (cphase - (div - 1));
+    longint position = (tick - offset) % (2 * div);
+    if (enable != "ENABLED") return 1'b0;
+    if (position < 0) position += 2 * div;
+    return position < div;
+  endfunction
+
+  task automatic drive(longint tick);
+    CLKOP  = phase_out(tick, CLKOP_DIV, CLKOP_CPHASE, CLKOP_ENABLE);
+    CLKOS  = phase_out(tick, CLKOS_DIV, CLKOS_CPHASE, CLKOS_ENABLE);
+    CLKOS2 = phase_out(tick, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_ENABLE);
+    CLKOS3 = phase_out(tick, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_ENABLE);
+  endtask
+
+  // INPUT MEASUREMENT AND LOCK
+  realtime measured;
+
+  always @(posedge CLKI or posedge RST) begin
+    if (RST) begin
+      stable_edges = 0;
+      LOCK = 1'b0;
+      last_edge = 0.0;
+    end else begin
+      if (last_edge > 0.0) begin
+        measured = $realtime - last_edge;
+        if (period > 0.0 && measured > 0.97 * period && measured < 1.03 * period) begin
+          if (stable_edges < LOCK_EDGES) stable_edges++;
+        end else begin
+          stable_edges = 0;
+        end
+        period = measured;
+      end
+      last_edge = $realtime;
+      if (stable_edges == LOCK_EDGES) LOCK = 1'b1;
+    end
+  end
+
+  // Input loss drops lock after three missing periods.
+  always begin
+    if (period > 0.0) #(period) ; else #10;
+    if (LOCK && ($realtime - last_edge > 3.0 * period)) begin
+      LOCK = 1'b0;
+      stable_edges = 0;
+    end
+  end
+
+  // VCO
+  always @(posedge CLKI) begin
+    if (!RST && stable_edges >= LOCK_EDGES / 2 && !running) begin
+      running = 1'b1;
+      for (int h = 0; h < TICKS - 1; h++) begin
+        drive(half_tick);
+        half_tick++;
+        #(period / TICKS);
+        if (RST) break;
+      end
+      if (!RST) begin
+        drive(half_tick);
+        half_tick++;
+      end
+      running = 1'b0;
+    end
+    if (RST) begin
+      {CLKOP, CLKOS, CLKOS2, CLKOS3} = '0;
+      half_tick = 0;
+    end
+  end
+`endif
+endmodule
+
+// EDGE CLOCK SYNCHRONIZER
+// STOP takes effect on the falling edge, so ECLKO stops low without a runt pulse.
+module ECLKSYNCB (
+  input  logic ECLKI,
+  input  logic STOP,
+  output logic ECLKO
+);
+`ifndef SYNTHESIS
+  logic stop_meta = 1'b1, stop_q = 1'b1;
+
+  always @(negedge ECLKI) begin
+    stop_meta <= STOP;
+    stop_q    <= stop_meta;
+  end
+
+  assign ECLKO = ECLKI & ~stop_q;
+`endif
+endmodule
+
+// EDGE CLOCK BRIDGE
+module ECLKBRIDGECS (
+  input  logic CLK0,
+  input  logic CLK1,
+  input  logic SEL,
+  output logic ECSOUT
+);
+`ifndef SYNTHESIS
+  assign ECSOUT = SEL ? CLK1 : CLK0;
+`endif
+endmodule
+
+// CLOCK DIVIDER
+// The output lags the edge clock by 0.1 ns, as the divider's own delay does, so that
+// IDDRX2F sees its four bits before the SCLK edge in a zero-delay simulation.
+module CLKDIVF #(
+  parameter string GSR = "DISABLED",
+  parameter string DIV = "2.0"
+) (
+  input  logic CLKI,
+  input  logic RST,
+  input  logic ALIGNWD,
+  output logic CDIVX
+);
+`ifndef SYNTHESIS
+  logic divided = 1'b0;
+
+  initial if (DIV != "2.0") $fatal(1, "CLKDIVF model: only DIV 2.0 is modelled");
+
+  always @(posedge CLKI or posedge RST) begin
+    if (RST) divided <= 1'b0;
+    else     divided <= ~divided;
+  end
+
+  assign #0.1 CDIVX = divided;
+`endif
+endmodule
+
+// INPUT DELAY
+module DELAYG #(
+  parameter string DEL_MODE = "USER_DEFINED",
+  parameter int DEL_VALUE = 0
+) (
+  input  logic A,
+  output logic Z
+);
+`ifndef SYNTHESIS
+  assign Z = A;
+`endif
+endmodule
+
+// 1:4 INPUT GEARING
+// Q0 is the first bit received in each SCLK cycle and Q3 the last.
+module IDDRX2F #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SCLK,
+  input  logic ECLK,
+  input  logic RST,
+  input  logic ALIGNWD,
+  output logic Q3, Q2, Q1, Q0
+);
+`ifndef SYNTHESIS
+  logic [3:0] shift = '0;
+
+  always @(posedge ECLK or negedge ECLK) shift = {shift[2:0], D};
+
+  always @(posedge SCLK or posedge RST) begin
+    if (RST) {Q0, Q1, Q2, Q3} <= '0;
+    else     {Q0, Q1, Q2, Q3} <= shift;
+  end
+`endif
+endmodule
+
+// 1:2 INPUT GEARING
+// Q0 holds the bit taken on the rising edge, Q1 the one taken on the following falling edge.
+module IDDRX1F #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SCLK,
+  input  logic RST,
+  output logic Q0, Q1
+);
+`ifndef SYNTHESIS
+  logic rise = 1'b0, fall = 1'b0;
+
+  always @(negedge SCLK) fall <= D;
+
+  always @(posedge SCLK or posedge RST) begin
+    if (RST) begin
+      {Q0, Q1} <= '0;
+      rise <= 1'b0;
+    end else begin
+      {Q0, Q1} <= {rise, fall};
+      rise <= D;
+    end
+  end
+`endif
+endmodule
+
+// 2:1 OUTPUT GEARING
+// D0 leaves on the rising edge and D1 on the falling edge that follows.
+module ODDRX1F #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic SCLK,
+  input  logic RST,
+  input  logic D0,
+  input  logic D1,
+  output logic Q
+);
+`ifndef SYNTHESIS
+  logic first = 1'b0, second = 1'b0, second_low = 1'b0;
+
+  always @(posedge SCLK or posedge RST) begin
+    if (RST) {first, second} <= '0;
+    else     {first, second} <= {D0, D1};
+  end
+
+  always @(negedge SCLK) second_low <= second;
+
+  assign Q = SCLK ? first : second_low;
+`endif
+endmodule

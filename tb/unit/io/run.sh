@@ -1,0 +1,124 @@
+#!/bin/bash
+set -u
+repo=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$repo/build/io/unit}
+mkdir -p "$build"
+passed=0
+failed=0
+
+common=(sim/ecp5_io_models.sv rtl/jroi_pkg.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/clock_monitor.sv)
+
+# Build and run one testbench from the sources under $1. A missing TEST line, a build
+# error or a time-out counts as a failure.
+run_tb() {
+  local source=$1 name=$2 top=$3 params=$4
+  shift 4
+  local files=()
+  for f in "${common[@]}" "$@"; do files+=("$source/$f"); done
+  local dir="$build/$name"
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style $params \
+       --top-module "$top" -Mdir "$dir/obj" "${files[@]}" > "$dir/build.log" 2>&1; then
+    echo "BUILD FAILED $name (see $dir/build.log)"
+    return 1
+  fi
+  timeout 600 "$dir/obj/V$top" > "$dir/run.log" 2>&1
+  if grep -q "^TEST $top PASS" "$dir/run.log"; then
+    grep -E "^tb_" "$dir/run.log"
+    return 0
+  fi
+  grep -E "ERROR|TEST|Error" "$dir/run.log" | head -5
+  return 1
+}
+
+all_tests() {
+  local source=$1 prefix=$2
+  run_tb "$source" "${prefix}cdc_fifo_16"  tb_cdc_fifo "-GDEPTH_LOG2=4" tb/unit/io/tb_cdc_fifo.sv; report $? "${prefix}cdc_fifo_16"
+  run_tb "$source" "${prefix}cdc_fifo_512" tb_cdc_fifo "-GDEPTH_LOG2=9" tb/unit/io/tb_cdc_fifo.sv; report $? "${prefix}cdc_fifo_512"
+  run_icarus_fifo "$source" "${prefix}cdc_fifo_icarus"; report $? "${prefix}cdc_fifo_icarus"
+  for link in 0 1 3; do
+    run_tb "$source" "${prefix}hit_link_$link" tb_hit_link "-GLINK=$link -GECLK_INDEX=$((link % 2))" \
+      rtl/hit_link_rx.sv tb/unit/io/tb_hit_link.sv; report $? "${prefix}hit_link_$link"
+  done
+  run_tb "$source" "${prefix}seed_rx" tb_seed_rx "" rtl/seed_rx.sv tb/unit/io/tb_seed_rx.sv; report $? "${prefix}seed_rx"
+  run_tb "$source" "${prefix}lane_tx" tb_lane_tx "" rtl/jroi_clocks.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv; report $? "${prefix}lane_tx"
+}
+
+# Four-state run in Icarus; only the FIFO testbench is written in the subset Icarus takes.
+run_icarus_fifo() {
+  local source=$1 name=$2
+  local dir="$build/$name"
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  if ! iverilog -g2012 -o "$dir/tb.vvp" "$source/rtl/cdc_sync.sv" "$source/rtl/cdc_fifo.sv" \
+       "$source/tb/unit/io/tb_cdc_fifo.sv" > "$dir/build.log" 2>&1; then
+    echo "BUILD FAILED $name (see $dir/build.log)"
+    return 1
+  fi
+  timeout 600 vvp -n "$dir/tb.vvp" > "$dir/run.log" 2>&1
+  grep -E "^tb_" "$dir/run.log"
+  grep -q "^TEST tb_cdc_fifo PASS" "$dir/run.log"
+}
+
+report() {
+  if [ "$1" -eq 0 ]; then echo "PASS $2"; passed=$((passed + 1)); else echo "FAIL $2"; failed=$((failed + 1)); fi
+}
+
+# PLANTED FAULTS
+# file @ text in the clean file @ replacement @ testbench expected to catch it
+mutants=(
+  "rtl/cdc_fifo.sv@assign wr_clear    = wr_ack | rd_ack_at_wr;@assign wr_clear    = wr_rst;@cdc_fifo_16"
+  "rtl/hit_link_rx.sv@(!overflow && crc == word[11:0])@(!overflow && crc != word[11:0])@hit_link_0"
+  "rtl/hit_link_rx.sv@.Q0(nibble[pair][3]), .Q1(nibble[pair][2]), .Q2(nibble[pair][1]), .Q3(nibble[pair][0])@.Q0(nibble[pair][0]), .Q1(nibble[pair][1]), .Q2(nibble[pair][2]), .Q3(nibble[pair][3])@hit_link_1"
+  "rtl/seed_rx.sv@localparam int DEADLINE_MARGIN = 7;@localparam int DEADLINE_MARGIN = 0;@seed_rx"
+  "rtl/lane_tx.sv@localparam int OUTPUT_LATENCY = 3;@localparam int OUTPUT_LATENCY = 2;@lane_tx"
+  "rtl/lane_tx.sv@localparam int OUTPUT_LATENCY = 3;@localparam int OUTPUT_LATENCY = 4;@lane_tx"
+  "rtl/jroi_clocks.sv@.CLKOS3_DIV(4), .CLKOS3_CPHASE(4)@.CLKOS3_DIV(4), .CLKOS3_CPHASE(3)@lane_tx"
+  "rtl/jroi_clocks.sv@.CLKOS_DIV(8), .CLKOS_CPHASE(7)@.CLKOS_DIV(8), .CLKOS_CPHASE(8)@lane_tx"
+  "rtl/seed_rx.sv@.CLKOS_DIV(8), .CLKOS_CPHASE(7)@.CLKOS_DIV(8), .CLKOS_CPHASE(8)@seed_rx"
+)
+
+if [ "${1:-}" = "mutants" ]; then
+  index=0
+  for entry in "${mutants[@]}"; do
+    IFS='@' read -r file clean faulty test <<< "$entry"
+    copy="$build/mutant_$index"
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    cp -r "$repo/rtl" "$repo/sim" "$repo/tb" "$copy/"
+    if ! python3 - "$copy/$file" "$clean" "$faulty" <<'PY'
+import sys
+path, clean, faulty = sys.argv[1:]
+text = open(path).read()
+if text.count(clean) != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(clean, faulty))
+PY
+    then
+      echo "FAIL mutant $index: text not found once in $file"
+      failed=$((failed + 1))
+    else
+      case $test in
+        cdc_fifo_16) run_tb "$copy" "m${index}_$test" tb_cdc_fifo "-GDEPTH_LOG2=4" tb/unit/io/tb_cdc_fifo.sv ;;
+        hit_link_*)  link=${test#hit_link_}
+                     run_tb "$copy" "m${index}_$test" tb_hit_link "-GLINK=$link -GECLK_INDEX=$((link % 2))" rtl/hit_link_rx.sv tb/unit/io/tb_hit_link.sv ;;
+        seed_rx)     run_tb "$copy" "m${index}_$test" tb_seed_rx "" rtl/seed_rx.sv tb/unit/io/tb_seed_rx.sv ;;
+        lane_tx)     run_tb "$copy" "m${index}_$test" tb_lane_tx "" rtl/jroi_clocks.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv ;;
+      esac
+      if [ $? -ne 0 ]; then
+        echo "PASS mutant $index caught by $test ($file)"
+        passed=$((passed + 1))
+      else
+        echo "FAIL mutant $index not caught by $test ($file)"
+        failed=$((failed + 1))
+      fi
+    fi
+    index=$((index + 1))
+  done
+else
+  all_tests "$repo" ""
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,222 @@
+// Seed receiver testbench: records on the pin, event extension, deadlines, clock loss and relock.
+`timescale 1ns / 1ps
+module tb_seed_rx;
+  import jroi_pkg::*;
+
+  logic clk_core = 0, rst_core = 1, clk_lane = 0;
+  logic pad_clk = 0, pad_data = 0;
+  logic [TIME_BITS-1:0] lane_time = '0, lane_time_gray = '0;
+  logic link_reset_req = 0;
+  logic out_valid, out_ready = 1, out_is_marker;
+  logic [EVENT_BITS-1:0] out_slot_event;
+  seed_t out_seed;
+  logic link_up, clock_present, pll_lock;
+  logic [31:0] cnt_seeds, cnt_parity_errors, cnt_marker_errors, cnt_framing_losses, cnt_clock_losses;
+
+  seed_rx dut (.*);
+
+  always #6.25 clk_core = ~clk_core;
+  always #5.003 clk_lane = ~clk_lane;   // the lane runs from another oscillator
+  always @(posedge clk_lane) begin
+    lane_time <= lane_time + 1'b1;
+    lane_time_gray <= lane_time ^ (lane_time >> 1);
+  end
+
+  // TRANSMITTER
+  real period = 5.0, period_step = 0.0002;
+  logic [15:0] tx_queue [$];
+  bit tx_last [$];                   // last symbol of a seed that must come out
+  bit clock_stopped = 0;
+  logic [TIME_BITS-1:0] last_bit_time [$];
+
+  initial begin
+    forever begin
+      logic [15:0] symbol;
+      bit last;
+      symbol = SEED_IDLE_SYMBOL;
+      last = 0;
+      if (tx_queue.size() != 0) begin
+        symbol = tx_queue.pop_front();
+        last = tx_last.pop_front();
+      end
+      for (int i = 15; i >= 0; i--) begin
+        pad_data = symbol[i];
+        #(period / 4);
+        if (!clock_stopped) pad_clk = ~pad_clk;
+        #(period / 4);
+        period += period_step;
+        if (period > 5.01 || period < 4.99) period_step = -period_step;
+      end
+      if (last) last_bit_time.push_back(lane_time);
+    end
+  end
+
+  // RECORDS
+  typedef struct {
+    bit is_marker;
+    logic [EVENT_BITS-1:0] event_number;
+    logic [63:0] record;
+  } expected_t;
+
+  expected_t expected [$];
+  logic [7:0] slot_crc = '0;
+  int slot_seeds = 0;
+  logic [EVENT_BITS-1:0] slot = '0;
+
+  function automatic logic [7:0] crc8(logic [7:0] crc, logic [63:0] data, int bits);
+    for (int i = bits - 1; i >= 0; i--) begin
+      logic feedback = crc[7] ^ data[i];
+      crc = {crc[6:0], 1'b0} ^ (feedback ? CRC8_POLY : 8'h00);
+    end
+    return crc;
+  endfunction
+
+  task automatic send_marker(logic [EVENT_BITS-1:0] number, bit corrupt = 0, bit expect_it = 1);
+    logic [31:0] marker;
+    marker = {2'b01, number, 3'(slot_seeds), 7'h0, 8'h00};
+    marker[7:0] = crc8(slot_crc, {40'h0, marker[31:8]}, 24) ^ (corrupt ? 8'h01 : 8'h00);
+    tx_queue.push_back(marker[31:16]); tx_last.push_back(0);
+    tx_queue.push_back(marker[15:0]);  tx_last.push_back(0);
+    if (expect_it) expected.push_back('{is_marker: 1, event_number: number, record: '0});
+    slot = number;
+    slot_crc = '0;
+    slot_seeds = 0;
+  endtask
+
+  task automatic send_seed(logic [EVENT_BITS-1:0] number, logic [1:0] seed_number, bit bad_parity = 0, bit expect_it = 1);
+    logic [63:0] seed;
+    seed = {1'b1, number[7:0], seed_number, 18'($urandom), 10'($urandom), 12'($urandom), 12'($urandom), 1'b0};
+    seed[0] = ^seed[63:1] ^ bad_parity;
+    for (int s = 3; s >= 0; s--) begin
+      tx_queue.push_back(seed[16*s +: 16]);
+      tx_last.push_back(s == 0 && expect_it && !bad_parity);
+    end
+    if (expect_it && !bad_parity) expected.push_back('{is_marker: 0, event_number: number, record: seed});
+    slot_crc = crc8(slot_crc, seed, 64);
+    slot_seeds++;
+  endtask
+
+  // CORE SIDE
+  int errors = 0;
+  int seeds_checked = 0;
+  int deadline_slack_min = 1000, deadline_slack_max = -1000;
+  logic [TIME_BITS-1:0] stamps [$];
+
+  task automatic fail(string message);
+    errors++;
+    $display("%0t ERROR %s", $time, message);
+  endtask
+
+  always @(posedge clk_core) begin
+    if (out_valid && out_ready) begin
+      expected_t want;
+      if (expected.size() == 0) fail("unexpected output");
+      else begin
+        want = expected.pop_front();
+        if (out_is_marker != want.is_marker) fail("marker and seed out of order");
+        else if (out_is_marker && out_slot_event != want.event_number)
+          fail($sformatf("marker %03h, expected %03h", out_slot_event, want.event_number));
+        else if (!out_is_marker) begin
+          seeds_checked++;
+          if (out_seed.event_number != want.event_number)
+            fail($sformatf("seed event %03h, expected %03h", out_seed.event_number, want.event_number));
+          if (out_seed.seed_number != want.record[54:53] || out_seed.phi0 != want.record[52:35] ||
+              out_seed.z0 != want.record[34:25] || out_seed.kappa != want.record[24:13] || out_seed.cot != want.record[12:1])
+            fail("seed fields differ");
+          stamps.push_back(out_seed.deadline);
+        end
+      end
+    end
+    out_ready <= $urandom_range(0, 99) < 80;
+  end
+
+  // Every seed's deadline must be no later than 200 ticks after its last bit, and close to it.
+  always @(posedge clk_core) begin
+    if (stamps.size() > 0 && last_bit_time.size() > 0) begin
+      int slack;
+      slack = int'($signed(TIME_BITS'(last_bit_time.pop_front() + 16'd200 - stamps.pop_front())));
+      if (slack < deadline_slack_min) deadline_slack_min = slack;
+      if (slack > deadline_slack_max) deadline_slack_max = slack;
+      if (slack < 0) fail($sformatf("deadline %0d ticks after 2 us", -slack));
+      if (slack > 7) fail($sformatf("deadline %0d ticks early, more than the margin", slack));
+    end
+  end
+
+  task automatic wait_quiet();
+    wait (tx_queue.size() == 0);
+    #1500;
+  endtask
+
+  task automatic wait_up(string what);
+    fork
+      begin wait (link_up); end
+      begin #80000; fail({"link not up after ", what}); end
+    join_any
+    disable fork;
+    #500;
+  endtask
+
+  // SCRIPT
+  initial begin
+    #100 rst_core = 0;
+    wait_up("start-up");
+
+    // Seeds before the first marker cannot be extended and are dropped.
+    send_seed(12'h063, 0, 0, 0);
+    send_marker(12'h064);
+    send_seed(12'h062, 0);
+    send_seed(12'h063, 1);
+    send_seed(12'h064, 2);
+    send_seed(12'h061, 3);
+    send_marker(12'h065);
+    send_seed(12'h065, 0, 1);
+    send_seed(12'h065, 1);
+    send_marker(12'h066, 1);
+    send_marker(12'h201);
+    send_seed(12'h1FF, 0);
+    send_seed(12'h200, 1);
+    send_seed(12'h201, 2);
+    send_marker(12'h202);
+    wait_quiet();
+    if (cnt_seeds != 8) fail($sformatf("SEEDS %0d", cnt_seeds));
+    if (cnt_parity_errors != 1) fail($sformatf("PARITY_ERRORS %0d", cnt_parity_errors));
+    if (cnt_marker_errors != 1) fail($sformatf("MARKER_ERRORS %0d", cnt_marker_errors));
+
+    // Clock loss and relock
+    clock_stopped = 1;
+    wait (!clock_present);
+    if (link_up) fail("link up without a clock");
+    #3000;
+    clock_stopped = 0;
+    wait_up("a clock stop");
+    if (cnt_clock_losses != 1) fail($sformatf("CLOCK_LOSSES %0d", cnt_clock_losses));
+    send_marker(12'h300);
+    send_seed(12'h2FE, 0);
+    send_marker(12'h301);
+    wait_quiet();
+
+    // Framing error on an illegal idle, then relock
+    tx_queue.push_back(16'h0F54); tx_last.push_back(0);
+    wait (!link_up);
+    wait_up("a framing error");
+    if (cnt_framing_losses != 1) fail($sformatf("FRAMING_LOSSES %0d", cnt_framing_losses));
+    send_marker(12'h400);
+    send_seed(12'h400, 3);
+    wait_quiet();
+
+    if (expected.size() != 0) fail($sformatf("%0d records not received", expected.size()));
+    if (seeds_checked != 10) fail($sformatf("%0d seeds checked", seeds_checked));
+    $display("tb_seed_rx: seeds %0d parity %0d marker %0d framing %0d clock %0d, deadline slack %0d to %0d ticks",
+             cnt_seeds, cnt_parity_errors, cnt_marker_errors, cnt_framing_losses, cnt_clock_losses,
+             deadline_slack_min, deadline_slack_max);
+    if (errors == 0) $display("TEST tb_seed_rx PASS");
+    else             $display("TEST tb_seed_rx FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("TEST tb_seed_rx FAIL (time-out)");
+    $finish;
+  end
+endmodule
