@@ -1,0 +1,786 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import pathlib
+import re
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+TRELLIS = pathlib.Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F")
+
+
+class CheckError(Exception):
+    pass
+
+
+def half_up(value, places=0):
+    scale = 10 ** places
+    magnitude = math.floor(abs(value) * scale + 0.5) / scale
+    return math.copysign(magnitude, value) if magnitude else 0.0
+
+
+def num(value, places=0):
+    rounded = half_up(value, places)
+    if places == 0:
+        return f"{int(rounded):,}"
+    return f"{rounded:,.{places}f}"
+
+
+def ceil_div(a, b):
+    return -(-a // b)
+
+
+# PACKAGE
+def read_package(path):
+    if not path.is_file():
+        raise CheckError(f"{path}: missing")
+    text = re.sub(r"//[^\n]*", "", path.read_text())
+    params = {}
+    for name, value in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
+        params[name] = int(eval(value, {}, dict(params)))
+    widths = {}
+    for body, name in re.findall(r"typedef\s+enum\s+logic\s*\[([^\]]+)\]\s*\{[^}]*\}\s*(\w+)\s*;", text):
+        high, low = body.split(":")
+        widths[name] = int(eval(high, {}, params)) - int(eval(low, {}, params)) + 1
+    for body, name in re.findall(r"typedef\s+struct\s+packed\s*\{([^}]*)\}\s*(\w+)\s*;", text):
+        total = 0
+        for field in body.split(";"):
+            field = field.strip()
+            if not field:
+                continue
+            match = re.fullmatch(r"(logic|\w+_t)\s*(?:\[([^\]:]+):([^\]]+)\])?\s*\w+", field)
+            if not match:
+                raise CheckError(f"{path}: cannot parse field '{field}' of {name}")
+            kind, high, low = match.groups()
+            if kind == "logic":
+                total += 1 if high is None else int(eval(high, {}, params)) - int(eval(low, {}, params)) + 1
+            elif kind in widths:
+                total += widths[kind]
+            else:
+                raise CheckError(f"{path}: unknown type {kind} in {name}")
+        widths[name] = total
+    for needed in ("NUM_LINKS", "NUM_LAYERS", "NUM_LANES", "NUM_ENGINES", "NUM_BINS", "NUM_SLOTS",
+                   "NUM_COLUMNS", "MAX_BINS_PER_LAYER", "TAG_BITS", "DEADLINE_TICKS"):
+        if needed not in params:
+            raise CheckError(f"{path}: no localparam {needed}")
+    for needed in ("link_word_t", "layer_word_t", "slot_word_t", "lane_entry_t", "bin_base_t", "seed_t"):
+        if needed not in widths:
+            raise CheckError(f"{path}: no type {needed}")
+    return params, widths
+
+
+def read_constant(path, name):
+    if not path.is_file():
+        raise CheckError(f"{path}: missing")
+    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", path.read_text())
+    if not match:
+        raise CheckError(f"{path}: no localparam {name}")
+    return int(match.group(1))
+
+
+# INTERFACE PORTS
+def read_ports(path):
+    if not path.is_file():
+        raise CheckError(f"{path}: missing")
+    for table in parse_tables(path):
+        if table["header"][:4] == ["Port", "Width", "Dir", "Standard"]:
+            ports = []
+            for row in table["rows"]:
+                if not row[1].isdigit():
+                    raise CheckError(f"{path}: port width '{row[1]}' is not a number")
+                ports.append({"port": row[0], "width": int(row[1]), "dir": row[2], "standard": row[3]})
+            return ports
+    raise CheckError(f"{path}: no top-level port table")
+
+
+def read_formats(path):
+    formats = {}
+    for table in parse_tables(path):
+        match = re.fullmatch(r"(.+) \((\d+) bits\)", table["title"])
+        if match:
+            formats[match.group(1)] = int(match.group(2))
+    for needed in ("Seed record", "Slot marker", "Region header", "Region trailer", "Short hit record",
+                   "Long hit record"):
+        if needed not in formats:
+            raise CheckError(f"{path}: no format table '{needed} (N bits)'")
+    return formats
+
+
+# DEVICE DATABASE
+def read_device(path):
+    iodb_path = path / "iodb.json"
+    grid_path = path / "tilegrid.json"
+    for item in (iodb_path, grid_path):
+        if not item.is_file():
+            raise CheckError(f"{item}: missing")
+    iodb = json.loads(iodb_path.read_text())
+    package = iodb["packages"]["CABGA554"]
+    meta = {(m["row"], m["col"], m["pio"]): m for m in iodb["pio_metadata"]}
+    bank_pins = {}
+    sites = {}
+    for location in package.values():
+        info = meta[(location["row"], location["col"], location["pio"])]
+        bank_pins[info["bank"]] = bank_pins.get(info["bank"], 0) + 1
+        sites.setdefault((info["bank"], location["row"], location["col"]), set()).add(location["pio"])
+    true_lvds = sum(1 for (bank, _, _), pios in sites.items() if bank in (2, 3, 6, 7) and {"A", "B"} <= pios)
+    grid = json.loads(grid_path.read_text())
+    logic_tiles = sum(1 for tile in grid.values() if tile["type"] == "PLC2")
+    return {
+        "user_io": len(package),
+        "true_lvds_pairs": true_lvds,
+        "top_bank_pins": bank_pins.get(0, 0) + bank_pins.get(1, 0),
+        "lut4": logic_tiles * 8,
+    }
+
+
+# DERIVATIONS
+def derive(params, widths, ports, formats, rtl, device):
+    tables = {}
+    phrases = []
+
+    event_rate = 1e6
+    core_mhz = 80.0
+    lane_mhz = 100.0
+    pair_mbps = 400.0
+    slot_core = core_mhz * 1e6 / event_rate
+    links = params["NUM_LINKS"]
+    layers = params["NUM_LAYERS"]
+    lanes = params["NUM_LANES"]
+    engines = params["NUM_ENGINES"]
+
+    # HIT LINK
+    hit_pairs = 3
+    word_bits = 24
+    control_words = 3
+    link_bits = int(hit_pairs * pair_mbps * 1e6 / event_rate)
+    link_words = link_bits // word_bits
+    max_hits_link = link_words - control_words
+    word_per_core = link_words / slot_core
+    tables["Hit link capacity"] = {
+        "header": ["Quantity", "Value"],
+        "rows": [
+            ["Bits per link per event slot", num(link_bits)],
+            ["24-bit words per event slot", num(link_words)],
+            ["Control words per event (header, trailer, one idle)", num(control_words)],
+            ["Hits per link per event, maximum", num(max_hits_link)],
+            ["Hits per event over four links, maximum", num(links * max_hits_link)],
+        ],
+    }
+    rows = []
+    for hits in (120, 140, links * max_hits_link):
+        per_link = hits / links
+        words = per_link + control_words
+        rows.append([num(hits), num(per_link), num(words), num(words * word_bits),
+                     num(100 * words * word_bits / link_bits)])
+    tables["Hit link load"] = {
+        "header": ["Hits per event", "Hits per link", "Words per link", "Bits per link", "Load (%)"],
+        "rows": rows,
+    }
+
+    # SEED LINK
+    seed_bits = formats["Seed record"]
+    marker_bits = formats["Slot marker"]
+    seed_symbol = 16
+    seed_slot_bits = int(pair_mbps * 1e6 / event_rate)
+    seed_used = 4 * seed_bits + marker_bits
+    tables["Seed link load"] = {
+        "header": ["Item", "Bits"],
+        "rows": [
+            ["Event slot", num(seed_slot_bits)],
+            ["Slot marker", num(marker_bits)],
+            ["Four seeds", num(4 * seed_bits)],
+            ["Used", num(seed_used)],
+            ["Load (%)", num(100 * seed_used / seed_slot_bits)],
+            ["Idle symbols left", num((seed_slot_bits - seed_used) // seed_symbol)],
+            ["Seeds that fit in one slot", num((seed_slot_bits - marker_bits) // seed_bits)],
+        ],
+    }
+
+    # LANE
+    lane_bits = int(4 * pair_mbps * 1e6 / event_rate)
+    header_bits = formats["Region header"]
+    trailer_bits = formats["Region trailer"]
+    short_bits = formats["Short hit record"]
+    long_bits = formats["Long hit record"]
+    lane_hits = 30
+    rows = []
+    for kind, bits in (("short", short_bits), ("long", long_bits)):
+        for regions, word in ((4, "four"), (2, "two")):
+            framing = regions * (header_bits + trailer_bits)
+            total = lane_hits * bits + framing
+            rows.append([f"30 {kind}, {word} regions", num(lane_hits * bits), num(framing), num(total),
+                         num(100 * total / lane_bits)])
+    tables["Lane load"] = {
+        "header": ["Case", "Hit bits", "Header and trailer bits", "Total bits", "Load (%)"],
+        "rows": rows,
+    }
+    rows = []
+    for regions, word in ((4, "four"), (2, "two")):
+        spare = lane_bits - lane_hits * short_bits - regions * (header_bits + trailer_bits)
+        rows.append([word, num(spare // (long_bits - short_bits))])
+    tables["Lane long-record limit"] = {
+        "header": ["Regions per lane", "Long records that fit among 30"],
+        "rows": rows,
+    }
+
+    # LATENCY
+    deadline_core = 2e-6 * core_mhz * 1e6
+    if params["DEADLINE_TICKS"] != round(2e-6 * lane_mhz * 1e6):
+        raise CheckError("DEADLINE_TICKS in the package is not 2 us of lane cycles")
+    crossing, window, engine_wait, reads, multicast, first_hit = 6.0, 8.0, 20.0, 30.0, 10.0, 10.0
+    lane_to_core = core_mhz / lane_mhz
+    region_lane = (header_bits + lane_hits * short_bits + trailer_bits) / 16
+    region = region_lane * lane_to_core
+    ns_per_core = 1e3 / core_mhz
+    release_terms = [("Receiver and link FIFO, estimate", 10.0), ("Converter", 6.0), ("Router", 4.0),
+                     ("Layer FIFO and filing pipeline", 6.0), ("Cascade to the filed pulse", 10.0)]
+    trailer_to_release = sum(value for _, value in release_terms)
+    first_seed_ns = (marker_bits + seed_bits) / pair_mbps * 1e3
+    third_seed_ns = (marker_bits + 3 * seed_bits) / pair_mbps * 1e3
+    trailer_ns = (max_hits_link + 2) * word_bits / (hit_pairs * pair_mbps) * 1e3
+    release = trailer_ns / ns_per_core + trailer_to_release
+    own_wait = release - (first_seed_ns / ns_per_core + crossing + window)
+    behind_wait = release + reads - (third_seed_ns / ns_per_core + crossing + window)
+    cases = [
+        ("complete", 0.0, engine_wait),
+        ("own", own_wait, 0.0),
+        ("behind", 0.0, behind_wait),
+    ]
+    stamp = rtl["stamp_margin"] * lane_to_core
+    output = rtl["output_latency"] * lane_to_core
+    totals = [crossing + window + wait + engines_busy + reads + multicast + region + output + stamp
+              for _, wait, engines_busy in cases]
+    tables["Latency budget"] = {
+        "header": ["Term (core cycles)", "After its event is complete", "Own slot, 47-hit link",
+                   "After complete, behind two own-slot seeds"],
+        "rows": [
+            ["Seed decode and crossing"] + [num(crossing, 1)] * 3,
+            ["Window"] + [num(window, 1)] * 3,
+            ["Trailer wait"] + [num(wait, 1) for _, wait, _ in cases],
+            ["Engine wait"] + [num(busy, 1) for _, _, busy in cases],
+            ["Bin reads and cut"] + [num(reads, 1)] * 3,
+            ["Multicast and lane crossing"] + [num(multicast, 1)] * 3,
+            ["Region of 30 short records"] + [num(region, 1)] * 3,
+            ["Lane output pipeline"] + [num(output, 1)] * 3,
+            ["Margin of the deadline stamp"] + [num(stamp, 1)] * 3,
+            ["Total"] + [num(total, 1) for total in totals],
+            ["Deadline"] + [num(deadline_core, 1)] * 3,
+            ["Slack"] + [num(deadline_core - total, 1) for total in totals],
+        ],
+    }
+    own_overlap = (release + first_hit + multicast + region + output + stamp
+                   - (first_seed_ns / ns_per_core + deadline_core))
+    tables["Own-slot wait"] = {
+        "header": ["Quantity", "Value"],
+        "rows": [
+            ["Slot marker and first seed complete at the pins (ns)", num(first_seed_ns)],
+            ["Trailer of a 47-hit link complete at the pins (ns)", num(trailer_ns)],
+        ] + [[f"{name} (core cycles)", num(value)] for name, value in release_terms] + [
+            ["Layer released after slot start (core cycles)", num(release, 1)],
+            ["Slack with records sent while the engine reads (core cycles)", num(-own_overlap, 1)],
+            ["Short records cut at the deadline in that case",
+             num(max(0, math.ceil(own_overlap / lane_to_core / 2)))],
+        ],
+    }
+    tables["Truncation threshold"] = {
+        "header": ["Quantity", "Value"],
+        "rows": [
+            ["Slack of a seed after its complete event (lane cycles)", num((deadline_core - totals[0]) / lane_to_core, 1)],
+        ],
+    }
+
+    # E+4 HOLD
+    hold_free = crossing + window + engine_wait + reads
+    release_own = release - slot_core
+    # Both engines read for the own-slot seeds of E+3 first, then one reads for E.
+    hold_worst = release_own + reads + reads
+    tables["E+4 hold"] = {
+        "header": ["Case", "Core cycles after the slot boundary"],
+        "rows": [
+            ["Last legal seed, engine wait as allocated", num(hold_free, 1)],
+            ["Last legal seed behind two own-slot seeds of the slot", num(hold_worst, 1)],
+        ],
+    }
+
+    # BIN STORE PORTS
+    hit_rate_full = 140
+    per_layer_full = hit_rate_full / layers
+    per_layer_max = links * max_hits_link / layers
+    seeds_per_event = 4
+    max_bins = params["MAX_BINS_PER_LAYER"]
+    reads_b = seeds_per_event * max_bins
+    port_a_full = per_layer_full / slot_core
+    port_a_max = per_layer_max / slot_core
+    tables["Bin-store port use"] = {
+        "header": ["Port and load", "Accesses per event slot", "Cycles per event slot", "Use (%)"],
+        "rows": [
+            ["Port A, 140 M hits/s", num(per_layer_full, 1), num(slot_core), num(100 * port_a_full)],
+            ["Port A, 188 M hits/s", num(per_layer_max, 1), num(slot_core), num(100 * port_a_max)],
+            ["Port B, two engines, four seeds", num(reads_b), num(slot_core), num(100 * reads_b / slot_core)],
+            ["Port B, one engine's slots, two seeds", num(reads_b / engines), num(slot_core / engines),
+             num(100 * (reads_b / engines) / (slot_core / engines))],
+        ],
+    }
+
+    # SCRUBBER
+    addresses = params["NUM_BINS"] * params["NUM_COLUMNS"]
+    half_addresses = addresses // 2
+    scrub_cycles = 2 * half_addresses
+    wrap = 2 ** params["TAG_BITS"]
+    alias_limit = wrap - params["NUM_COLUMNS"]
+    switch_drain = 16
+    free_average = (2 * slot_core - switch_drain) / (4 * slot_core)
+    free_worst = (2 * slot_core - switch_drain - hold_worst) / (4 * slot_core)
+    visit_average = scrub_cycles / free_average / slot_core
+    visit_worst = scrub_cycles / free_worst / slot_core
+    full_scrub = half_addresses
+    tables["Scrubber"] = {
+        "header": ["Quantity", "Value"],
+        "rows": [
+            ["Addresses per half", num(half_addresses)],
+            ["Port A cycles per visit of a half (read and invalidate)", num(scrub_cycles)],
+            ["Drain after a switch across halves (core cycles)", num(switch_drain)],
+            ["Share of time a half is free, average (%)", num(100 * free_average, 1)],
+            ["Share of time a half is free, worst (%)", num(100 * free_worst, 1)],
+            ["Visit period, average (events)", num(visit_average, 1)],
+            ["Visit period, worst (events)", num(visit_worst, 1)],
+            ["Tag wrap period (events)", num(wrap)],
+            ["Visit needed within (events)", num(alias_limit)],
+            ["Margin, worst", num(alias_limit / visit_worst, 2)],
+            ["Full scrub (core cycles)", num(full_scrub)],
+            ["Full scrub (us)", num(full_scrub / core_mhz, 1)],
+        ],
+    }
+
+    # FIFO DEPTHS
+    lockstep_timeout = 2 * slot_core
+    skew_slots = 1
+    pipeline_words = 8
+    token_stages = 2 * params["NUM_SLOTS"] + 1
+    scrub_drain = 3
+    link_fifo_worst = skew_slots * link_words + hold_worst * word_per_core + pipeline_words
+    layer_fifo_worst = token_stages + scrub_drain
+    own_seed_first = first_seed_ns / ns_per_core
+    engines_free = release + reads
+    queued_bits = (engines_free - own_seed_first) * ns_per_core * pair_mbps / 1e3
+    seed_queue_worst = 2 + math.floor((queued_bits - 2 * marker_bits) / seed_bits)
+    lane_queue_worst = params["DEADLINE_TICKS"] / 2
+    fifo_rows = []
+    for name, depth, worst in (("Link FIFO", 512, link_fifo_worst), ("Layer FIFO", 512, layer_fifo_worst),
+                               ("Seed queue", 16, seed_queue_worst), ("Lane buffer", 512, lane_queue_worst)):
+        fifo_rows.append([name, num(depth), num(worst), num(depth / worst, 1)])
+    tables["FIFO depths"] = {
+        "header": ["FIFO", "Depth (words)", "Worst case (words)", "Margin"],
+        "rows": fifo_rows,
+    }
+
+    # SPY
+    sram_words = 512 * 1024
+    capture_every = 8
+    spy_rows = {}
+    for hits in (120, 140):
+        hit_words = 2 * ceil_div(hits, 3)
+        seed_words = 2 * seeds_per_event
+        lane_symbols = int((lanes * (header_bits + trailer_bits) + lane_hits * hits / 120 * short_bits) / 16)
+        lane_words = lanes * (1 + ceil_div(lane_symbols, 2))
+        record = 1 + hit_words + seed_words + lane_words
+        events = sram_words // record
+        packed = 1 + hit_words + seed_words + lanes * (1 + ceil_div(lane_symbols * 4, 9))
+        spy_rows[hits] = [num(1), num(hit_words), num(seed_words), num(lane_symbols), num(lane_words),
+                          num(record), num(events), num(events * capture_every / 1e3, 1),
+                          num(100 * record / (capture_every * lane_mhz)), num(sram_words // packed)]
+    labels = ["Record header words", "Hit words", "Seed words", "Lane symbols per lane",
+              "Lane words (four lanes)", "Words per captured event", "Events in the ring",
+              "Ring period (ms)", "SRAM write use (%)", "Events with lane symbols nine in four words"]
+    tables["Spy depth"] = {
+        "header": ["Quantity", "120 hits per event", "140 hits per event"],
+        "rows": [[label, spy_rows[120][index], spy_rows[140][index]] for index, label in enumerate(labels)],
+    }
+    frame_words = 256
+    payload = frame_words * 5 + 8
+    wire = payload + 8 + 20 + 14 + 4 + 8 + 12
+    frames = sram_words // frame_words
+    tables["Spy readout"] = {
+        "header": ["Quantity", "Value"],
+        "rows": [
+            ["Words per frame", num(frame_words)],
+            ["UDP payload (bytes)", num(payload)],
+            ["Bytes on the wire per frame", num(wire)],
+            ["Frames for the whole ring", num(frames)],
+            ["Readout time at 1 Gb/s (ms)", num(frames * wire * 8 / 1e9 * 1e3, 1)],
+        ],
+    }
+
+    # BLOCK RAM
+    def blocks(depth, width, reads=1):
+        shapes = [(16384, 1), (8192, 2), (4096, 4), (2048, 9), (1024, 18)]
+        if reads == 1:
+            shapes.append((512, 36))
+        return min(ceil_div(depth, d) * ceil_div(width, w) for d, w in shapes)
+
+    segment_width = 18 + 12 + 14 + 10
+    module_width = 13 + 11 + 3 + 9
+    ram_rows = []
+    ram_total = 0
+    ram_tables = [
+        ("Link FIFO", 512, widths["link_word_t"], 1, links),
+        ("Segment table", 2048, segment_width, 2, links),
+        ("Module table, converter 0", 256, module_width, 2, 1),
+        ("Module table, converters 1 to 3", 256, module_width, 1, links - 1),
+        ("Bin slot", 1024, widths["slot_word_t"] // 2, 2, layers * params["NUM_SLOTS"] * 4),
+        ("Layer FIFO", 512, widths["layer_word_t"], 1, layers),
+        ("Bin-base table", params["NUM_BINS"], widths["bin_base_t"], 2, layers),
+        ("Multicast buffer", 512, widths["lane_entry_t"], 1, engines * lanes),
+        ("Lane queue", 512, widths["lane_entry_t"], 1, lanes),
+    ]
+    ram_each = {}
+    for name, depth, width, reads, count in ram_tables:
+        each = blocks(depth, width, reads)
+        ram_each[name] = each
+        ram_total += each * count
+        ram_rows.append([name, f"{num(depth)} x {width}", num(reads), num(each), num(count), num(each * count)])
+    host_blocks = 4
+    ram_total += host_blocks
+    ram_rows.append(["Host port request and result RAMs (out of context)", "", "", "", "", num(host_blocks)])
+    allowance = 2 + 2
+    ram_total += allowance
+    ram_rows.append(["Seed and spy (allowance)", "", "", "", "", num(allowance)])
+    ram_rows.append(["Total", "", "", "", "", num(ram_total)])
+    tables["Block RAM by table"] = {
+        "header": ["Table", "Words x bits", "Read ports", "Blocks each", "Count", "Blocks"],
+        "rows": ram_rows,
+    }
+    if widths["slot_word_t"] != 36:
+        raise CheckError("slot word is no longer 36 bits")
+
+    lut_device = device["lut4"]
+    ram_device = 208
+    mult_device = 156
+    # Derived block counts of zero are filled in from the table rows below.
+    per_unit = [
+        ("Hit link receivers", 3600, 4, 4, 0, 0),
+        ("Local-to-global converters", 6000, 16, 0, 12, 3 * links),
+        ("Layer bin stores with hit router", 13800, 102, 0, 0, 0),
+        ("Seed receiver and window generator", 2500, 2, 2, 12, 7),
+        ("Region query engines with fine cut", 12000, 8, 0, 64, engines * layers * 2 * 2),
+        ("Multicast router and lane transmitters", 6000, 8, 0, 0, 0),
+        ("Ethernet host port and register bus", 4000, 6, 4, 0, 0),
+        ("Spy capture and SRAM controller", 2500, 2, 2, 0, 0),
+    ]
+    converter_blocks = (links * ram_each["Segment table"] + ram_each["Module table, converter 0"]
+                        + (links - 1) * ram_each["Module table, converters 1 to 3"])
+    store_blocks = layers * (params["NUM_SLOTS"] * 4 * ram_each["Bin slot"] + ram_each["Layer FIFO"]
+                             + ram_each["Bin-base table"])
+    lane_blocks = ram_each["Multicast buffer"] * engines * lanes + ram_each["Lane queue"] * lanes
+    per_unit[1] = per_unit[1][:3] + (converter_blocks,) + per_unit[1][4:]
+    per_unit[2] = per_unit[2][:3] + (store_blocks,) + per_unit[2][4:]
+    per_unit[5] = per_unit[5][:3] + (lane_blocks,) + per_unit[5][4:]
+    sums = [sum(unit[index] for unit in per_unit) for index in range(1, 6)]
+    if sums[2] != ram_total:
+        raise CheckError(f"block RAM per unit ({sums[2]}) and per table ({ram_total}) disagree")
+    unit_rows = [[unit[0]] + [num(value) for value in unit[1:]] for unit in per_unit]
+    unit_rows.append(["Total"] + [num(value) for value in sums])
+    device_row = [lut_device, ram_device, ram_device, mult_device, mult_device]
+    unit_rows.append(["Device"] + [num(value) for value in device_row])
+    unit_rows.append(["Use (%)"] + [num(100 * s / d) for s, d in zip(sums, device_row)])
+    later_ram = ram_total + layers
+    later_lut = sums[0] + 3000
+    unit_rows.append(["With hit mask and occupancy counters", num(later_lut), "", num(later_ram), "", num(sums[4])])
+    unit_rows.append(["Use after the change (%)", num(100 * later_lut / lut_device), "",
+                      num(100 * later_ram / ram_device), "", num(100 * sums[4] / mult_device)])
+    # LUT4 sites (TRELLIS_COMB) of the out-of-context runs, and the requirements' figure for
+    # units without a run. The multicast router is timed with the engines, so the lane
+    # transmitter row keeps the whole of its requirements' figure.
+    lut_sources = [
+        ("Local-to-global converters, 4 x 343", 4 * 343, "runs/ooc-front.md"),
+        ("Hit router", 3778, "runs/ooc-front.md"),
+        ("Layer bin stores, 6 x 1,104", 6 * 1104, "runs/ooc-store.md"),
+        ("Window generator, engines and multicast router", 21204, "runs/ooc-query.md"),
+        ("Host port", 2345, "runs/ooc-eth.md"),
+        ("Hit link receivers", 3600, "requirements"),
+        ("Seed receiver", 2500, "requirements"),
+        ("Lane transmitters", 6000, "requirements"),
+        ("Spy and SRAM controller", 2500, "requirements"),
+    ]
+    lut_known = sum(value for _, value, _ in lut_sources)
+    tables["LUT4 by source"] = {
+        "header": ["Unit", "LUT4", "Source"],
+        "rows": [[name, num(value), source] for name, value, source in lut_sources] + [
+            ["Total", num(lut_known), ""],
+            ["Use of the device (%)", num(100 * lut_known / device["lut4"]), ""],
+        ],
+    }
+
+    tables["Resources"] = {
+        "header": ["Unit", "LUT4", "DP16KD, requirements", "DP16KD, derived", "MULT18X18D, requirements",
+                   "MULT18X18D, derived"],
+        "rows": unit_rows,
+    }
+
+    # PINS
+    lvds = [port for port in ports if port["standard"] == "LVDS"]
+    pairs = sum(port["width"] for port in lvds)
+    output_pairs = sum(port["width"] for port in lvds if port["dir"] == "out")
+    user_io = sum(port["width"] * (2 if port["standard"] == "LVDS" else 1) for port in ports)
+    sram_pins = sum(port["width"] for port in ports if port["port"].startswith("``sram"))
+    tables["Pins and pairs"] = {
+        "header": ["Item", "Requirements", "Derived", "Device"],
+        "rows": [
+            ["LVDS pairs", "38", num(pairs), ""],
+            ["LVDS output pairs", "20", num(output_pairs), num(device["true_lvds_pairs"])],
+            ["User I/O", "170", num(user_io), num(device["user_io"])],
+            ["SRAM pins", "66", num(sram_pins), num(device["top_bank_pins"])],
+        ],
+    }
+
+    # PLLS
+    def pll(ref, fb_div, outputs):
+        pfd = ref
+        vco = ref * fb_div * outputs[0][1]
+        if not 400 <= vco <= 800:
+            raise CheckError(f"VCO {vco} MHz outside 400 to 800 MHz")
+        cells = {"Input (MHz)": num(ref), "CLKI_DIV": "1", "CLKFB_DIV": num(fb_div), "FEEDBK_PATH": "CLKOP",
+                 "PFD (MHz)": num(pfd), "VCO (MHz)": num(vco)}
+        for name, divider, degrees in outputs:
+            freq = vco / divider
+            shift = degrees / 360 * divider
+            if shift != int(shift):
+                raise CheckError(f"{name}: {degrees} degrees is not a whole VCO cycle")
+            text = f"{num(freq)} MHz, DIV {divider}, CPHASE {divider - 1 + int(shift)}"
+            cells[name] = text + (f", {degrees} degrees" if degrees else "")
+        return cells
+
+    main = pll(40, 2, [("CLKOP", 10, 0), ("CLKOS", 8, 0), ("CLKOS2", 4, 0), ("CLKOS3", 4, 90)])
+    seed = pll(200, 1, [("CLKOP", 4, 0), ("CLKOS", 8, 0)])
+    names = ["Input (MHz)", "CLKI_DIV", "CLKFB_DIV", "FEEDBK_PATH", "PFD (MHz)", "VCO (MHz)",
+             "CLKOP", "CLKOS", "CLKOS2", "CLKOS3"]
+    tables["PLL settings"] = {
+        "header": ["Setting", "Main PLL", "Seed PLL"],
+        "rows": [[name, main.get(name, "unused"), seed.get(name, "unused")] for name in names],
+        "document": "clocks.rst",
+    }
+
+    # CROSSING BOUNDS
+    period = {"core": 12.5, "rx_hit": 10.0, "rx_seed": 10.0, "rx_seed_fast": 5.0, "lane": 10.0,
+              "tx_fast": 5.0, "eth_tx": 8.0, "eth_rx": 8.0}
+    structures = {
+        "gray": "gray-pointer FIFO, reset as a unit",
+        "count": "gray-coded event count",
+        "sync": "two-stage synchronizer",
+        "monitor": "divided toggle, three-stage synchronizer",
+        "reset": "reset synchronizer, asynchronous assert",
+        "held": "asynchronous control, held eight core cycles",
+        "timebase": "gray-coded counter, two-stage synchronizer",
+        "handshake": "toggle handshake, data held until the acknowledge",
+        "gearbox": "same-PLL gearbox, coincident edges",
+    }
+    crossings = [
+        ("Link FIFO", "rx_hit", ["core"], "gray"),
+        ("Link counters", "rx_hit", ["core"], "count"),
+        ("Link clock monitor", "rx_hit", ["core"], "monitor"),
+        ("Link lock and bit offset", "rx_hit", ["core"], "sync"),
+        ("Link start-up controls", "core", ["rx_hit"], "held"),
+        ("Link domain reset", "core", ["rx_hit"], "reset"),
+        ("Accept", "core", ["rx_hit"], "sync"),
+        ("Seed FIFO", "rx_seed", ["core"], "gray"),
+        ("Seed counters", "rx_seed", ["core"], "count"),
+        ("Seed clock monitor and lock", "rx_seed", ["core"], "monitor"),
+        ("Seed gearbox", "rx_seed_fast", ["rx_seed"], "gearbox"),
+        ("Lane timebase", "lane", ["rx_seed"], "timebase"),
+        ("Lane queue", "core", ["lane"], "gray"),
+        ("Lane gearbox", "lane", ["tx_fast"], "gearbox"),
+        ("Core reset of the lane counters", "core", ["lane"], "reset"),
+        ("Longest latency", "lane", ["core"], "handshake"),
+        ("Spy capture", "core", ["lane"], "gray"),
+        ("Register request to core", "eth_tx", ["core"], "handshake"),
+        ("Register reply from core", "core", ["eth_tx"], "handshake"),
+        ("Register request to lane", "eth_tx", ["lane"], "handshake"),
+        ("Register reply from lane", "lane", ["eth_tx"], "handshake"),
+        ("Reset, lock and clock-lost flags", "core", ["eth_tx"], "sync"),
+        ("Host domain resets", "eth_tx", ["core", "rx_hit", "rx_seed", "lane", "tx_fast"], "reset"),
+        ("Board reset and PLL lock", "async", ["core", "rx_hit", "rx_seed", "lane", "tx_fast", "eth_tx"], "reset"),
+        ("Receive frames", "eth_rx", ["eth_tx"], "gray"),
+    ]
+    rows = []
+    for name, source, destinations, kind in crossings:
+        shortest = min(period[d] for d in destinations)
+        if kind in ("gray", "count", "timebase"):
+            bound = min(period[source], shortest)
+        elif kind == "gearbox":
+            bound = min(period[source], shortest)
+        elif kind == "held":
+            bound = 8 * period[source]
+        else:
+            bound = shortest
+        rows.append([name, source, ", ".join(destinations), structures[kind], num(bound, 1)])
+    tables["Crossing bounds"] = {
+        "header": ["Crossing", "From", "To", "Structure", "Bound (ns)"],
+        "rows": rows,
+        "document": "clocks.rst",
+    }
+
+    # REVIEW FIGURES
+    planned_blocks = layers * 32 + (148 - 96)
+    planned_scrub = addresses
+    scrub_words = [planned_scrub / slot_core * (hits / links + control_words) for hits in (120, links * max_hits_link)]
+    phrases += [
+        ("design_review.rst", f"{planned_blocks} blocks against {ram_device}"),
+        ("design_review.rst", f"{num(lane_hits * long_bits + 4 * long_bits)} bits"),
+        ("design_review.rst", f"{(0 - 312) % 1024} words pending"),
+        ("design_review.rst", f"{num(planned_scrub / core_mhz, 1)} us ({num(planned_scrub)} cycles as planned)"),
+        ("design_review.rst", f"{num(scrub_words[0])} to {num(scrub_words[1])} words"),
+        ("design_review.rst", f"about {num(release)} cycles after the slot starts"),
+        ("design_review.rst", f"{num(sram_words // 300)} events"),
+        ("design_review.rst", f"only {spy_rows[140][6]} events at 140 hits"),
+        ("design_review.rst", f"{num(converter_blocks)} converter blocks"),
+        ("design_review.rst", f"{num(ram_total)} blocks of {ram_device}"),
+        ("design_review.rst", f"{num(later_ram)} of {ram_device}"),
+        ("design_review.rst", f"{num(hold_worst, 1)} cycles after the slot boundary"),
+        ("design_review.rst", f"{num(totals[2] - deadline_core, 1)} cycles past its deadline"),
+        ("design_review.rst", f"{num(lockstep_timeout)} cycles after the last"),
+        ("spec.rst", f"one address a cycle in both halves at once ({num(full_scrub)} cycles)"),
+        ("spec.rst", f"{num(lockstep_timeout)} core cycles (two event slots)"),
+        ("spec.rst", f"after {num(lockstep_timeout)} core cycles it should stop"),
+        ("spec.rst", f"A lane carries {num(lane_bits)} bits per event"),
+        ("spec.rst", f"The deadline is 2 us, {num(deadline_core)} core cycles"),
+        ("spec.rst", f"over its {num(half_addresses)} addresses"),
+        ("spec.rst", f"event number modulo {wrap}"),
+    ]
+    return tables, phrases
+
+
+# DOCUMENT TABLES
+def parse_tables(path):
+    lines = path.read_text().splitlines()
+    tables = []
+    index = 0
+    while index < len(lines):
+        match = re.match(r"^(\s*)\.\. list-table::\s*(.*)$", lines[index])
+        if not match:
+            index += 1
+            continue
+        indent = len(match.group(1))
+        table = {"title": match.group(2).strip(), "line": index + 1, "rows": [], "header_rows": 0}
+        index += 1
+        cell_indent = None
+        while index < len(lines):
+            line = lines[index]
+            if line.strip() == "":
+                index += 1
+                continue
+            lead = len(line) - len(line.lstrip())
+            if lead <= indent:
+                break
+            text = line.strip()
+            if text.startswith(":header-rows:"):
+                table["header_rows"] = int(text.split(":")[2])
+            elif text.startswith(":"):
+                pass
+            elif text.startswith("* - ") or text == "* -":
+                table["rows"].append([text[3:].strip()])
+                cell_indent = lead + 2
+            elif text.startswith("- ") or text == "-":
+                if not table["rows"]:
+                    raise CheckError(f"{path}:{index + 1}: cell before the first row")
+                table["rows"][-1].append(text[1:].strip())
+            elif table["rows"] and cell_indent is not None and lead > cell_indent:
+                table["rows"][-1][-1] = (table["rows"][-1][-1] + " " + text).strip()
+            else:
+                raise CheckError(f"{path}:{index + 1}: unparsed table line '{text}'")
+            index += 1
+        header = table["rows"][: table["header_rows"]]
+        table["header"] = header[0] if header else []
+        table["rows"] = table["rows"][table["header_rows"]:]
+        tables.append(table)
+    return tables
+
+
+def render(title, table):
+    out = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [table["header"]] + table["rows"]:
+        out.append(f"   * - {row[0]}")
+        for cell in row[1:]:
+            out.append(f"     - {cell}" if cell else "     -")
+    return "\n".join(out)
+
+
+# CHECKS
+def check(doc_dir, tables, phrases):
+    failures = []
+    parsed = {}
+    for name in ("spec.rst", "clocks.rst", "design_review.rst"):
+        path = doc_dir / name
+        if not path.is_file():
+            failures.append(f"{path}: missing")
+            continue
+        parsed[name] = {"text": path.read_text(), "tables": {}}
+        for table in parse_tables(path):
+            if table["title"] in parsed[name]["tables"]:
+                failures.append(f"{path}:{table['line']}: table '{table['title']}' appears twice")
+            parsed[name]["tables"][table["title"]] = table
+    for title, expected in tables.items():
+        name = expected.get("document", "spec.rst")
+        if name not in parsed:
+            continue
+        found = parsed[name]["tables"].get(title)
+        if found is None:
+            failures.append(f"{name}: no table '{title}'")
+            continue
+        if found["header"] != expected["header"]:
+            failures.append(f"{name}:{found['line']}: table '{title}' header {found['header']}, "
+                            f"expected {expected['header']}")
+        if len(found["rows"]) != len(expected["rows"]):
+            failures.append(f"{name}:{found['line']}: table '{title}' has {len(found['rows'])} rows, "
+                            f"expected {len(expected['rows'])}")
+        for got, want in zip(found["rows"], expected["rows"]):
+            if got != want:
+                failures.append(f"{name}:{found['line']}: table '{title}' row {got}, expected {want}")
+    for name, phrase in phrases:
+        if name in parsed and phrase not in " ".join(parsed[name]["text"].split()):
+            failures.append(f"{name}: figure '{phrase}' not found")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--doc", type=pathlib.Path, default=ROOT / "doc")
+    parser.add_argument("--package", type=pathlib.Path, default=ROOT / "rtl" / "jroi_pkg.sv")
+    parser.add_argument("--trellis", type=pathlib.Path, default=TRELLIS)
+    parser.add_argument("--print", action="store_true", dest="print_tables")
+    args = parser.parse_args()
+    try:
+        params, widths = read_package(args.package)
+        ports = read_ports(args.doc / "interface.rst")
+        formats = read_formats(args.doc / "interface.rst")
+        rtl_dir = args.package.parent
+        rtl = {
+            "stamp_margin": read_constant(rtl_dir / "seed_rx.sv", "DEADLINE_MARGIN"),
+            "output_latency": read_constant(rtl_dir / "lane_tx.sv", "OUTPUT_LATENCY"),
+        }
+        device = read_device(args.trellis)
+        tables, phrases = derive(params, widths, ports, formats, rtl, device)
+        if args.print_tables:
+            for title, table in tables.items():
+                print(f"[{table.get('document', 'spec.rst')}]")
+                print(render(title, table))
+                print()
+            for name, phrase in phrases:
+                print(f"[{name}] {phrase}")
+            return 0
+        failures = check(args.doc, tables, phrases)
+    except (CheckError, OSError, KeyError, ValueError) as error:
+        print(f"budgets: error: {error}", file=sys.stderr)
+        return 2
+    for failure in failures:
+        print(f"budgets: FAIL {failure}")
+    checked = sum(len(table["rows"]) for table in tables.values()) + len(phrases)
+    if failures:
+        print(f"budgets: {len(failures)} mismatches in {checked} figures")
+        return 1
+    print(f"budgets: {checked} figures match")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

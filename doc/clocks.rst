@@ -1,0 +1,503 @@
+Clock and reset plan
+====================
+
+The extractor runs in twelve clock domains, with the four hit links counted one by one. Two
+PLLs serve the core, the lanes and the seed link, each hit link runs on its own forwarded
+clock through an edge clock and a divider, and the host port runs on a local oscillator and
+on the PHY's receive clock.
+
+.. list-table:: Clock domains
+   :header-rows: 1
+
+   * - Domain
+     - Rate
+     - Source
+     - Users
+   * - core
+     - 80 MHz
+     - main PLL CLKOP, also its feedback
+     - converters, router, layer stores, window generator, engines, multicast, registers
+   * - lane
+     - 100 MHz
+     - main PLL CLKOS
+     - lane transmitters, lane timebase, SRAM controller, spy
+   * - tx_fast
+     - 200 MHz
+     - main PLL CLKOS2, rising edges on those of lane
+     - ODDRX1F of the 16 lane data pairs
+   * - tx_fast90
+     - 200 MHz
+     - main PLL CLKOS3, 1.25 ns after tx_fast
+     - ODDRX1F of the four forwarded lane clocks
+   * - rx_hit[k]
+     - 100 MHz
+     - ``hit_clk[k]``, 200 MHz, through ECLKSYNCB and CLKDIVF /2
+     - hit link receiver k, IDDRX2F
+   * - rx_seed
+     - 100 MHz
+     - seed PLL CLKOS
+     - seed receiver
+   * - rx_seed_fast
+     - 200 MHz
+     - seed PLL CLKOP, in phase with ``seed_clk``
+     - IDDRX1F of the seed pair, 2:4 gearbox
+   * - eth_tx
+     - 125 MHz
+     - ``eth_clk``, local oscillator
+     - RGMII transmit, MAC, register bus master, bridges, host resets
+   * - eth_rx
+     - 125 MHz
+     - ``rgmii_rxc`` from the PHY
+     - RGMII receive
+
+The machine clock enters on LLC_GPLL0T and the seed clock on LRC_GPLL0T, so each reaches its
+PLL without a general route. The pins of every clock are in the pin and bank plan
+(doc/pinout.rst).
+
+
+PLLs
+----
+
+Both PLLs run the VCO at 800 MHz with CLKOP as feedback, so 80, 100 and 200 MHz are exact
+divisions. A CPHASE of DIV-1 gives zero phase, and every step above it delays the output by
+one VCO cycle (1.25 ns). CLKOS3 of the main PLL takes one step, which is 90 degrees at
+200 MHz and puts the forwarded lane clock edges in the centre of the data eyes. The seed PLL
+locks CLKOP to ``seed_clk``, whose edges the transmitter places in the centre of the data
+eyes. The clock insertion delay from the PLL to the IDDRX1F is not compensated and belongs
+to the input timing budget of the seed link.
+
+.. list-table:: PLL settings
+   :header-rows: 1
+
+   * - Setting
+     - Main PLL
+     - Seed PLL
+   * - Input (MHz)
+     - 40
+     - 200
+   * - CLKI_DIV
+     - 1
+     - 1
+   * - CLKFB_DIV
+     - 2
+     - 1
+   * - FEEDBK_PATH
+     - CLKOP
+     - CLKOP
+   * - PFD (MHz)
+     - 40
+     - 200
+   * - VCO (MHz)
+     - 800
+     - 800
+   * - CLKOP
+     - 80 MHz, DIV 10, CPHASE 9
+     - 200 MHz, DIV 4, CPHASE 3
+   * - CLKOS
+     - 100 MHz, DIV 8, CPHASE 7
+     - 100 MHz, DIV 8, CPHASE 7
+   * - CLKOS2
+     - 200 MHz, DIV 4, CPHASE 3
+     - unused
+   * - CLKOS3
+     - 200 MHz, DIV 4, CPHASE 4, 90 degrees
+     - unused
+
+The main PLL is placed on the lower-left PLL site next to its input pin. Its lock gates the
+resets of core, lane and tx_fast. The eth domains ignore it, so the host can still read the
+lock status while the PLL is out.
+
+
+Hit link edge clocks
+--------------------
+
+Each hit link needs an IDDRX2F, which needs a 100 MHz SCLK divided from its own 200 MHz edge
+clock, so each link takes one of the four CLKDIVF dividers (two on each side). nextpnr pairs
+a divider with the edge clock of the same index, so the two links of one side must use
+ECLKSYNC 0 and ECLKSYNC 1 of their banks (DR-11).
+
+.. list-table:: Edge clock per hit link
+   :header-rows: 1
+
+   * - Link
+     - Bank
+     - ECLKSYNC
+     - CLKDIVF
+     - How the index is reached
+   * - 0
+     - 6
+     - 0
+     - left 0
+     - direct
+   * - 1
+     - 7
+     - 1
+     - left 1
+     - through the left ECLKBRIDGECS, which drives ECLK1 only
+   * - 2
+     - 3
+     - 0
+     - right 0
+     - direct, the first edge clock of bank 3
+   * - 3
+     - 3
+     - 1
+     - right 1
+     - the second edge clock of bank 3
+
+The index is set by structure, because nextpnr 0.11 gives the edge clocks of a bank the
+lowest free index and overrides placement attributes on these cells. The pin plan moved
+hit link 2 into bank 3 for that reason. The I/O skeleton run places all four links as in
+the table (runs/ooc-io.md). Which of links 2 and 3 gets ECLK0 depends on nextpnr's cell
+order, and both orders are legal.
+
+The data pairs pass through DELAYG in ``ECLK_CENTERED`` mode (``ECLKBRIDGE_CENTERED`` on
+link 1), which matches the data delay to the edge clock insertion.
+
+
+I/O gearing
+-----------
+
+.. list-table:: Gearing
+   :header-rows: 1
+
+   * - Interface
+     - Primitives
+     - Clocks
+     - Ratio
+   * - Hit link data (12 pairs)
+     - DELAYG, IDDRX2F
+     - ECLK 200 MHz, SCLK 100 MHz
+     - 4 bits per SCLK cycle and pair
+   * - Seed data
+     - IDDRX1F, 2:4 gearbox
+     - rx_seed_fast, rx_seed
+     - 2 bits per fast cycle, 4 per rx_seed cycle
+   * - Lane data (16 pairs)
+     - 2:1 gearbox, ODDRX1F
+     - lane, tx_fast
+     - 16 bits per lane cycle, 2 per fast cycle and pair
+   * - Lane clocks (4 pairs)
+     - ODDRX1F with constant inputs 1 and 0
+     - tx_fast90
+     - 200 MHz clock
+   * - RGMII receive
+     - IDDRX1F
+     - eth_rx
+     - 2 bits per cycle and pin
+   * - RGMII transmit
+     - ODDRX1F, and one with constant inputs for ``rgmii_txc``
+     - eth_tx
+     - 2 bits per cycle and pin
+   * - SRAM
+     - output and input registers in the I/O cells, ODDRX1F for ``sram_clk``
+     - lane
+     - single data rate
+
+The SRAM row is the plan, because the SRAM controller is not built. The
+PHY adds the RGMII clock delays in both directions, so the FPGA sends its clock
+edge-aligned and samples the receive data on the edges of ``rgmii_rxc``. The lane clocks
+have constant data inputs, so the tx_fast90 domain has no crossing.
+
+
+Clock crossings
+---------------
+
+nextpnr times each clock alone. It does not time paths between two PLL outputs or between
+unrelated clocks, and it ignores ``set_false_path``. Every crossing is therefore one of a few
+fixed structures, and its routed delay is bounded from the nextpnr report. We checked on a
+two-flop test design that nextpnr 0.11 lists a path between CLKOP and CLKOS of one EHXPLLL,
+and one between two unrelated input clocks, as cross-domain paths without judging them.
+
+.. list-table:: Crossing bounds
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Structure
+     - Bound (ns)
+   * - Link FIFO
+     - rx_hit
+     - core
+     - gray-pointer FIFO, reset as a unit
+     - 10.0
+   * - Link counters
+     - rx_hit
+     - core
+     - gray-coded event count
+     - 10.0
+   * - Link clock monitor
+     - rx_hit
+     - core
+     - divided toggle, three-stage synchronizer
+     - 12.5
+   * - Link lock and bit offset
+     - rx_hit
+     - core
+     - two-stage synchronizer
+     - 12.5
+   * - Link start-up controls
+     - core
+     - rx_hit
+     - asynchronous control, held eight core cycles
+     - 100.0
+   * - Link domain reset
+     - core
+     - rx_hit
+     - reset synchronizer, asynchronous assert
+     - 10.0
+   * - Accept
+     - core
+     - rx_hit
+     - two-stage synchronizer
+     - 10.0
+   * - Seed FIFO
+     - rx_seed
+     - core
+     - gray-pointer FIFO, reset as a unit
+     - 10.0
+   * - Seed counters
+     - rx_seed
+     - core
+     - gray-coded event count
+     - 10.0
+   * - Seed clock monitor and lock
+     - rx_seed
+     - core
+     - divided toggle, three-stage synchronizer
+     - 12.5
+   * - Seed gearbox
+     - rx_seed_fast
+     - rx_seed
+     - same-PLL gearbox, coincident edges
+     - 5.0
+   * - Lane timebase
+     - lane
+     - rx_seed
+     - gray-coded counter, two-stage synchronizer
+     - 10.0
+   * - Lane queue
+     - core
+     - lane
+     - gray-pointer FIFO, reset as a unit
+     - 10.0
+   * - Lane gearbox
+     - lane
+     - tx_fast
+     - same-PLL gearbox, coincident edges
+     - 5.0
+   * - Core reset of the lane counters
+     - core
+     - lane
+     - reset synchronizer, asynchronous assert
+     - 10.0
+   * - Longest latency
+     - lane
+     - core
+     - toggle handshake, data held until the acknowledge
+     - 12.5
+   * - Spy capture
+     - core
+     - lane
+     - gray-pointer FIFO, reset as a unit
+     - 10.0
+   * - Register request to core
+     - eth_tx
+     - core
+     - toggle handshake, data held until the acknowledge
+     - 12.5
+   * - Register reply from core
+     - core
+     - eth_tx
+     - toggle handshake, data held until the acknowledge
+     - 8.0
+   * - Register request to lane
+     - eth_tx
+     - lane
+     - toggle handshake, data held until the acknowledge
+     - 10.0
+   * - Register reply from lane
+     - lane
+     - eth_tx
+     - toggle handshake, data held until the acknowledge
+     - 8.0
+   * - Reset, lock and clock-lost flags
+     - core
+     - eth_tx
+     - two-stage synchronizer
+     - 8.0
+   * - Host domain resets
+     - eth_tx
+     - core, rx_hit, rx_seed, lane, tx_fast
+     - reset synchronizer, asynchronous assert
+     - 5.0
+   * - Board reset and PLL lock
+     - async
+     - core, rx_hit, rx_seed, lane, tx_fast, eth_tx
+     - reset synchronizer, asynchronous assert
+     - 5.0
+   * - Receive frames
+     - eth_rx
+     - eth_tx
+     - gray-pointer FIFO, reset as a unit
+     - 8.0
+
+The bounds follow from the structure.
+
+- A gray-coded bus may skew by less than the shorter of the two periods, so that the reader
+  never sees two changes in flight.
+- A synchronizer, a reset synchronizer or a handshake is bounded by the destination period.
+  A handshake's data are held by the sender from the request until the acknowledge, so they
+  are stable for at least two destination cycles before they are sampled.
+- A same-PLL gearbox moves data between clock edges that coincide, because both clocks
+  come from one VCO with zero phase. The data are used half a fast cycle after they change,
+  so the setup bound is one fast period. The hold side is not bounded, because nextpnr
+  reports neither a hold check nor the skew between two outputs of one PLL. It relies on
+  that skew being below a flop's clock-to-out plus its route, and the testbenches assert
+  that the rising edges of the two clocks coincide. The I/O skeleton run bounds both
+  gearboxes well inside the setup bound (runs/ooc-io.md).
+- The link start-up controls act on primitives whose inputs are asynchronous, and each
+  level is held for eight core cycles.
+
+The rows for the spy and for the longest latency describe the plan, because those parts are
+not built. An asynchronous source (a pin or a PLL lock)
+may reach only a reset synchronizer.
+
+Place and route is run with ``--report`` and ``--detailed-timing-report``. The detailed
+report lists every net with the clock of its driver and of each endpoint and the routed
+minimum and maximum delay. The planned check takes every net whose driver and endpoint are
+in different domains. The endpoint must be the first register of a listed structure,
+matched by instance path, and the maximum delay must be within the bound of its row. A
+crossing net that matches no row fails the check, so logic between two domains cannot
+slip through. The check is not yet written and no full place and route has been run, so only
+the two gearboxes, in the I/O skeleton run, have been bounded so far.
+
+
+Resets
+------
+
+Every domain has its own reset synchronizer, which asserts asynchronously and releases on
+the third clock edge after its input falls.
+
+.. list-table:: Reset sources
+   :header-rows: 1
+
+   * - Domain
+     - Reset by
+   * - core
+     - board reset, main PLL unlock, ``RESET`` bit 0
+   * - lane, tx_fast
+     - board reset, main PLL unlock, ``RESET`` bit 6
+   * - rx_hit[k]
+     - core reset, the link's start-up sequencer (clock loss, ``RESET`` bit k+1)
+   * - rx_seed, rx_seed_fast
+     - core reset, seed PLL unlock, clock loss, ``RESET`` bit 5
+   * - eth_tx, eth_rx
+     - board reset only
+
+A host reset through the ``RESET`` register is long enough for every destination to see it.
+What each reset does to the data path is in the specification.
+
+Crossing FIFOs
+~~~~~~~~~~~~~~
+
+Each crossing FIFO is reset as a unit (DR-4), so no pointer is ever cleared on one side
+alone.
+
+1. A side that enters reset raises a request and freezes its pointers.
+2. The other side answers with an acknowledge and clears its own pointers.
+3. The requester clears its pointers when the acknowledge arrives.
+4. Each side stays in reset until the other side's acknowledge has fallen again.
+
+Both sides hold ``wr_ready`` and ``rd_valid`` low until the handshake has finished. While a
+hit link is down, its start-up sequencer holds the core side of its FIFO in reset, so the
+core side stays flushed and the handshake completes only once the link clock runs again.
+
+Counters that cross (link hits, CRC errors, framing losses, skipped events) run free in the
+source domain and are added up in the destination from their gray code, so a reset of
+either side never shows as a jump.
+
+Register bridges
+~~~~~~~~~~~~~~~~
+
+The register bus master and the master side of every bridge are in eth_tx, which stops only
+for the board reset (DR-5). A bridge carries one transfer by a request toggle into the
+target domain and an acknowledge toggle back, with address, data and read data held by
+their sender until the other side has answered.
+
+- A request to a domain that is down (in reset, or its clock lost) is answered with ``err``
+  at once. A domain that goes down while a request is out aborts it with ``err``.
+- A request without an answer within the bus time-out gets ``err``, and the bridge waits for
+  the late acknowledge before it takes the next request.
+- The target's toggles are cleared by its own reset, and the master clears its own while the
+  target is down, so both ends agree when the target comes back and the first access after
+  the reset is neither repeated nor lost.
+
+There are bridges into core and lane only. No register lives in a link domain: the link
+status and counters are kept in core, so a read of a link register never waits on a link
+clock.
+
+
+Link start-up and relock
+------------------------
+
+The start-up sequencer of each hit link runs on the core clock, so that it works while the
+link clock is missing. It follows the reset synchronization of the GDDRX2 receive interface
+in the ECP5 and ECP5-5G High-Speed I/O Interface technical note: the divider leaves reset
+while the edge clock is stopped, so that CLKDIVF and every IDDRX2F start on the same edge.
+
+.. list-table:: Start-up sequence
+   :header-rows: 1
+
+   * - State
+     - Core cycles
+     - ECLKSYNCB stop
+     - CLKDIVF and IDDRX2F reset
+     - Link domain reset
+   * - hold
+     - 16
+     - no
+     - yes
+     - yes
+   * - stop
+     - 8
+     - yes
+     - yes
+     - yes
+   * - release
+     - 8
+     - yes
+     - no
+     - yes
+   * - start
+     - 8
+     - no
+     - no
+     - yes
+   * - wait for clock
+     - until present, at most 1,024
+     - no
+     - no
+     - no
+   * - run
+     - until the clock is lost or the host resets the link
+     - no
+     - no
+     - no
+
+The clock monitor divides the link clock by eight in the link domain and samples the result
+in core. The clock is present after nine edges, each within 64 core cycles of the last, and
+lost when no edge comes for 64 core cycles. A wait that ends without the clock restarts the
+sequence from hold.
+
+In run, the receiver searches for lock (16 idle words at one offset), forwards from the next
+header, and the link joins the next event that the sequencer opens. A framing error returns
+the receiver to the lock search without a reset. A lost clock or a host reset restarts the
+sequence, and the link is down in core from that moment until it has relocked.
+
+The seed link has its own sequencer in core, because a lost seed clock also unlocks the
+seed PLL. It holds the PLL in reset for 16 core cycles, waits up to 4,096 core cycles for
+lock and up to 1,024 for the clock monitor, and then runs. A time-out, a lost clock, an
+unlock or a host reset starts it again from hold. The seed link is up when the sequencer
+runs and the receiver has locked on idle symbols.

@@ -1,0 +1,320 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone. Every row below is a fault
+shown by a concrete case, with the fix taken into the design or the reason for none, and
+the test or run that covers it. DR-1 to DR-11 come from the review of the architecture,
+DR-12 to DR-17 from a second reading of the plan, and DR-18 onwards were found while the
+budgets of the specification were derived. A test marked planned does not exist yet, and
+the case names are those of tests/cases.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - DR-1
+     - high
+     - A 512x36 block with read-before-write does not exist. The DP16KD stops at 18 bits and
+       the 36-bit PDPW16KD has a write-only port, so the cascade cannot read the word it
+       replaces. Mapped as planned, every slot takes two half-filled blocks, which gives 32
+       per layer and 244 blocks against 208 in the design.
+     - Each slot is four 1Kx18 DP16KD, two wide and two columns deep, addressed by one
+       column bit and the bin. Port A runs READBEFOREWRITE for the cascade.
+     - tools/ooc_store.sh (16 DP16KD, width 18, READBEFOREWRITE on port A). tb/unit/store
+       with six back-to-back hits to one bin.
+   * - DR-2
+     - high
+     - Lane records coded as offsets from one region base need 36 to 39 bits, so nearly
+       every record is long: 30 x 48 + 4 x 48 = 1,632 bits, more than the 1,600 bits of a
+       lane event before any trailer. The header has no room for the event, the seed
+       number or the flags.
+     - Residuals from the seed's prediction at the hit's own r, 32-bit short record, 80-bit
+       header and 16-bit trailer (spec, Lane load).
+     - Record histogram of the model (no long record at 120 or 140 hits). smoke, and lane
+       occupancy in full_load_120 (not yet run).
+   * - DR-3
+     - high
+     - A seed that arrives in its own slot waits for that event's trailers. With one link at
+       47 hits the layer is released about 114 cycles after the slot starts and a 30-record
+       region ends after its deadline, even on an idle lane. The budget had no term for the
+       wait, and the testbench's prefix rule hid the truncation.
+     - The wait is a term of the latency budget. Each layer is released as soon as its live
+       links have finished, and a region's records leave while the engine still reads. The
+       case still loses a few records at the deadline (spec, Own-slot wait), and truncated
+       hits count against the delivered efficiency.
+     - seeds_own_slot. full_load_140 (not yet run), with the seed delay swept from 0 to 3
+       events and one link at 47 hits.
+   * - DR-4
+     - high
+     - A reset of one domain breaks its gray-pointer FIFOs. Link 2 is reset with both
+       pointers at 312. Its write pointer goes to 0, the core sees 712 words pending in a
+       512-word FIFO, replays old events, and a replayed trailer releases seeds early with
+       foreign hits. A lane or core reset alone does the same.
+     - Each crossing FIFO is reset as a unit by a request and acknowledge across both
+       sides. The core side of a link's FIFO stays flushed while the link is down, and the
+       link rejoins only at a header.
+     - link_drop_relock, reset_link, reset_lane and reset_core, with the testbench asserting
+       that occupancy never exceeds the depth and no region holds a hit of another event.
+       tb/unit/io (tb_cdc_fifo).
+   * - DR-5
+     - high
+     - The host reads a link counter and the link clock stops before the request is
+       sampled. The bridge refused only requests that arrived during reset, so it waits for
+       ever and blocks every later access. After relock its toggles disagree, so the first
+       access is repeated or lost.
+     - Master and bridge state in eth_tx. A request is answered with an error when its
+       domain is down, when the domain goes down while it is out, or after the bus
+       time-out. Both ends of the handshake are reset together. No register lives in a link
+       domain.
+     - reset_link covers a host reset of a link with an access after it. Planned: a status
+       read one cycle before the clock stops gets an error, a read of another unit succeeds,
+       and a write and read-back in the first cycle after the reset are correct, and a unit
+       test of reg_bridge.
+   * - DR-6
+     - medium
+     - A core reset alone scrubs for 25.6 us (2,048 cycles as planned) while each link
+       delivers 845 to 1,280 words into its 512-word FIFO. Filing resumes in mid-event, the
+       head of one event and the tail of another are filed as one, and the links stay out of
+       step with nothing flagged.
+     - While the core does not accept, the receivers drop whole events from a header and
+       count them. The core restarts at a header after a full scrub, and seeds of the lost
+       events are answered as expired (but see DR-25).
+     - core_reset_full_load (planned): reset at 140 M hits/s with one link at 47 hits, 40
+       events compared with the model, a seed in the first cycle after the reset.
+   * - DR-7
+     - medium
+     - The scrubber reads column c, bin 37, while E is live and schedules its invalidate for
+       two cycles later. E+4 starts filing in between and its first hit lands in bin 37,
+       slot 0. The invalidate erases it uncounted.
+     - The scrubber works only in the half that is not being filed, and a column switch
+       waits until the scrubber has nothing pending in the column's half.
+     - protocol/store.m (planned). tb/unit/store with a directed case that scrubs the bin
+       of the first E+4 hit at the switch.
+   * - DR-8
+     - medium
+     - A legal seed that arrives at the end of slot E+3 needs 18 to 38 cycles before it
+       reads, but E+4's first hit reaches the store about 20 cycles after the boundary. With
+       both engines busy the seed is answered as expired.
+     - The seed window is counted in slots at the pins. E+4 is not opened until the window
+       of E has closed and every read of E has finished.
+     - protocol/event.m. seeds_late, with seeds exactly three events late and both engines
+       busy.
+   * - DR-9
+     - medium
+     - The spy ring wraps in about 15 ms, and reading it over gigabit Ethernet takes at least
+       22 ms, so capture during readout overtakes the reader. At 140 hits per event a record
+       of about 300 words gives 1,747 events, short of the required 1,800.
+     - Capture is frozen by the host or an error and re-armed after readout, which goes in
+       bursts from the SRAM into UDP frames. Hits are packed three in two words. At the
+       lane-load bound the ring still holds only 1,777 events at 140 hits, and nine lane
+       symbols in four words would fix that (spec, Spy depth).
+     - None yet, because the spy is not built. Planned: a spy readout through the PHY model
+       under full load, compared with the model.
+   * - DR-10
+     - low
+     - The converter's segment and module tables need 29 converter blocks, not 16, and the
+       bin-base tables are read by filing and queries alike, so they need the true dual-port
+       block at 18 bits. The block RAM count is well above the estimate of 148.
+     - The resource table derives every table from its width and read ports. The derived
+       total is 191 blocks of 208 (spec, Resources), see DR-20.
+     - Out-of-context stat of each unit, and the utilization of the full place and route
+       (planned).
+   * - DR-11
+     - low
+     - nextpnr pairs each CLKDIVF with the edge clock of the same index. Two hit links on one
+       side that both use ECLKSYNC 0 cannot both get a divider.
+     - On each side one hit link uses ECLKSYNC 0 and the other ECLKSYNC 1, reached by the
+       left edge clock bridge and by putting links 2 and 3 in bank 3.
+     - Pin test design of tools/test_pinplan.sh. The full place and route (planned).
+   * - DR-12
+     - high
+     - Link 1 lags by one slot. Link 0's hits of E+4 enter the shared layer FIFO and are held
+       at its head by the E+4 hold, with link 1's trailer of E+3 behind them. E+3 is never
+       released, its own-slot seeds hold both engines, the seeds of E never read, and the
+       hold never ends.
+     - Lockstep at the link FIFOs: an event opens only when every expected link has
+       finished the previous one, and E+4 is held by not opening it, so its words wait in
+       each link's own FIFO.
+     - skew_deadlock. tb/unit/front (link 0 three events ahead). protocol/event.m.
+   * - DR-13
+     - high
+     - Link 2 drops during E and relocks before E's other trailers arrive. With one live bit
+       per link it looks live again, so E waits for a trailer that never comes and its
+       queries stall.
+     - Each event keeps a state per link: pending, filed or lost. A lost link is never
+       waited for, and a link that comes up later is not expected for E.
+     - relock_missed_event.
+   * - DR-14
+     - medium
+     - The incomplete flag is sent in the region header, before the event's link states are
+       final. A link lost after the header leaves a region that looks complete.
+     - The flag is in the trailer, taken when the region closes, after every layer has been
+       released.
+     - link_drop_relock, relock_missed_event.
+   * - DR-15
+     - medium
+     - A scrubber invalidate on port A hits the address that port B reads in the same cycle.
+       The DP16KD returns undefined data, which can be a valid word with the seed's tag.
+     - The scrubber drops that write and retries from that address. An assertion that port
+       A never writes an address that port B reads in the same cycle is still to be written.
+     - tb/unit/store (scrub write postponed, and a monitor of both ports over the whole
+       run). protocol/store.m (planned).
+   * - DR-16
+     - medium
+     - The event number jumps. Stale words in a column can carry the tag of the new live
+       event, because the scrubber's visit period only covers consecutive numbers.
+     - A full scrub whenever filing resumes at a non-consecutive number.
+     - event_jump, which is expected to fail on the RTL until DR-25 is fixed.
+       tb/unit/front (every link down, back at a new number).
+   * - DR-17
+     - medium
+     - The testbench accepts every truncated region whose records are a prefix of the
+       expected ones, so a design that truncates for no reason passes.
+     - Truncation is accepted only when the next record could not have left before the
+       deadline, and the full-load runs fail on truncation where the budget fits.
+     - full_load_120 and full_load_140, written by tools/gen_cases.sh --full-load and not
+       yet run.
+   * - DR-18
+     - medium
+     - Seeds are dispatched in order. Two own-slot seeds early in a slot hold both engines
+       until their event is released. A third seed in that slot, for an older and complete
+       event, waits for an engine and ends 40.4 cycles past its deadline.
+     - Open. A seed whose event is complete could overtake waiting seeds, which makes the
+       region order on a lane depend on timing and would need the interface note to call
+       that order free.
+     - skew_deadlock, whose slot 13 holds both engines with own-slot seeds ahead of a seed
+       for an older event. full_load_140 (not yet run).
+   * - DR-19
+     - low
+     - With both engines held by own-slot seeds of E+3, the last legal seed of E finishes its
+       reads 94.4 cycles after the slot boundary, longer than the planned hold of about 70.
+     - None needed. The hold acts at the link FIFOs, which absorb it with a wide margin
+       (spec, FIFO depths).
+     - protocol/event.m. full_load_140 (not yet run).
+   * - DR-20
+     - medium
+     - The multicast router keeps a 512-entry buffer per engine and lane, 16 blocks ahead of
+       the lane queues, and the bin-base and module tables take the true dual-port block.
+       The derived total is 191 blocks, and the later hit mask and occupancy counters bring
+       it to 197 of 208, so little is left for anything not yet counted.
+     - Open. The multicast buffers could move to distributed RAM at a smaller depth or be
+       merged with the lane queues, and the module table could serve host reads through
+       its converter port, as the bin-base table does.
+     - Out-of-context stat of query_engines and the full place and route (planned).
+   * - DR-21
+     - medium
+     - The sequencer has no time-out. A link that stays up but sends no more events, or a
+       seed link that is up but sends no slot markers, stops filing for good. The link FIFOs
+       then fill and the input stalls.
+     - Planned, not built: a link that has not finished an event 160 cycles after the last
+       other link is lost for it, and the hold stops waiting for a slot marker after 160
+       cycles.
+     - None yet. A planned case with a silent link and one with a silent seed link.
+   * - DR-22
+     - low
+     - The pin plan puts hit links 2 and 3 in bank 3, while the receiver placed the edge
+       clock of link 2 in bank 2 and fed the divider of link 3 from a second edge clock.
+     - Fixed. The receiver follows the pin plan, and the second edge clock is gone.
+     - I/O skeleton place and route (runs/ooc-io.md). The full place and route (planned).
+   * - DR-23
+     - low
+     - A lane reset cuts the region on the wire without its trailer.
+     - None, because the logic that would close the region is in reset. A downstream
+       receiver must take a header inside a region as the end of the previous region.
+     - reset_lane.
+   * - DR-24
+     - medium
+     - The scrubber works only in the half that is not being filed. A seed pattern that
+       delays every switch into one half by the longest E+4 hold leaves the other half free
+       for about a sixth of the time. If every address then needs an invalidate, a visit
+       takes longer than the tag wrap allows, and a stale hit can alias a live event.
+     - Open. The scrubber could also work on the partner column of the filing half in the
+       cycles that the cascade leaves idle.
+     - protocol/store.m (planned). A directed store case with the held switch pattern
+       (planned).
+   * - DR-25
+     - medium
+     - After a full scrub the event table is cleared to event 0, not live. A seed for an event
+       before a backward jump then looks later than its column and waits, holding its engine
+       until the numbering reaches it again, and in-order dispatch stalls every seed behind
+       it. Right after a core reset an own-slot seed for an event number of 800h or more
+       looks older than its column and is expired before its event opens.
+     - Open. The engine should judge a seed against the sequencer's next event as well as
+       its column, and expire a seed whose event can no longer open.
+     - event_jump and reset_core, both expected to fail on the RTL until this is fixed.
+   * - DR-26
+     - low
+     - A seed for E arrives in slot E+4, after the slot marker has closed the window of E.
+       When the links are late and E+4 has not opened, E is still live in its column, and
+       the engine reads it, while the model answers the seed as expired.
+     - Open. The seed receiver should mark a seed that is more than three slots old, which
+       needs one bit in ``seed_t``, and the engine should expire a marked seed.
+     - expired, whose late seed passes only while E+4 opens before the seed is dispatched.
+   * - DR-27
+     - low
+     - The interface note counted hits with an offset out of range in ``RANGE_ERRORS`` of
+       their link, but the range check is in the layer store, and ``layer_word_t`` does not
+       carry the link, so the link counter could hold only the hits of unused modules.
+     - Fixed in the interface note, which now counts offset errors in ``RANGE_ERRORS`` of the
+       layer.
+     - crc_error (a hit of an unused module). No case has an offset out of range yet.
+   * - DR-28
+     - low
+     - The host sends a write to ``RESET``, the reply is lost, and the host sends the request
+       again with the same sequence number. The port executes it again and resets the
+       domain twice, once while the host already believes it is running.
+     - None in the port. The host port note tells the host to read back before it repeats a
+       request, because keeping the last reply would need a second result RAM.
+     - None, as the rule is the host's.
+   * - DR-29
+     - medium
+     - The lane timebase restarts from zero with the lane reset, while seeds stamped before
+       the reset still wait in the core. A region sent after the reset compares its old
+       deadline with the new time, so it is cut at once or escapes its deadline for up to
+       the timebase period.
+     - Open. The timebase should be reset only with the main PLL lock and the board reset,
+       not with the lane domain.
+     - reset_lane, which expects every region as in an ordinary run.
+   * - DR-30
+     - low
+     - The interface note clears counters on the core reset only, but the lane counters are
+       cleared by the lane reset and kept through a core reset. A host that resets the core
+       and then reads the lane counters sees counts from before the reset.
+     - Open. Either the lane counters take the core reset through a reset synchronizer, or
+       the interface note states the lane reset for the lane registers.
+     - reset_lane and reset_core, which leave the lane counters unpredicted, so neither
+       catches it yet.
+   * - DR-31
+     - high
+     - The dense generator of the model puts clusters of about three hits a layer around each
+       seeded track, which gives the requirements' lane load of about 30 hits. A bin is one
+       chip with four slots and keeps the newest four hits, so the seeded hit is often pushed
+       out by its own cluster. The window efficiency at 120 hits falls well below the 99 %
+       target, all of it to overflow (runs/model-load.md).
+     - Open. The bin store or the bin grid must change: bins smaller than a chip in the inner
+       layers, or more slots a bin. The windows and cuts lose nothing.
+     - make -C model load, which fails until the design changes.
+   * - DR-32
+     - medium
+     - A lane gets zero to four regions a slot, so at the requirements' mean load about a
+       fifth of lane-slots need more than the lane's 1,600 bits (runs/model-load.md). The
+       latency budget leaves less than one region of slack on a lane.
+     - Open. Whether the 2 us deadline absorbs the peaks by carrying regions into the next
+       slot, or truncates them, is a question of timing that only the full-load runs can
+       answer.
+     - full_load_120 and full_load_140 (not yet run), which report truncated hits by seed
+       delay.
+   * - DR-33
+     - low
+     - A bridge times out, and its late answer comes more than a few cycles after the error.
+       The master has already raised its next request, which the bridge holds while it waits
+       for the late answer with the request low. The next transfer to that domain then ends
+       only by the master's watchdog, with a bus error.
+     - Open. The bridge could leave its resynchronizing state on the late answer alone, or
+       the master could wait for the bridge to be idle (runs/ooc-eth.md).
+     - None yet. The host port has not run behind the real bridges.

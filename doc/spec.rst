@@ -1,0 +1,1212 @@
+Specification
+=============
+
+The region-of-interest hit extractor takes decoded hits from four front-end links,
+converts each hit to global coordinates and files it in six layer bin stores that hold the
+last four events. Seeds arrive on a fifth link, up to four per event and within three events
+of their hits. For each seed we predict the track in every layer, read the bins that its
+window overlaps, keep the hits that pass the fine cut and send them as one region to every
+output lane that the window touches. The device is the LFE5U-85F, speed grade 7, CABGA554,
+with the core at 80 MHz.
+
+Word formats, framing, the register map and the test-case files are fixed in the interface
+note (doc/interface.rst) and are not repeated here. The clock and reset plan is in
+doc/clocks.rst and the review of the plan in doc/design_review.rst. Every table of figures
+in these notes is recomputed by ``python3 doc/budgets.py``, which fails on any difference.
+
+Conversion and filing follow the AM+FPGA Mezzanine Card Status (Fermilab 2016), slides on
+local to global conversion and on the data organizer. Each module's strip address is mapped
+by eight linear segments. A bin keeps four hits of an event, written through the block
+RAM's read-first mode rather than by read-modify-write, and old hits are masked and
+scrubbed so that they are never read out.
+
+
+Data path
+---------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clocks
+     - Function
+   * - Hit link receiver (4)
+     - ``hit_link_rx``
+     - rx_hit[k], core
+     - edge clock, 1:4 gearing, word alignment, framing and CRC, link FIFO into core
+   * - Local-to-global converter (4)
+     - ``l2g_converter``
+     - core
+     - module and segment tables, global phi, z and r, layer and bin
+   * - Hit router and event sequencer
+     - ``hit_router``
+     - core
+     - lockstep of the links, event-number check, event table, layer release, E+4 hold
+   * - Layer bin store (6)
+     - ``layer_store``
+     - core
+     - layer FIFO, bin-base table, cascade, scrubber, query port
+   * - Seed receiver
+     - ``seed_rx``
+     - rx_seed, core
+     - seed PLL, gearing, seed records and slot markers, deadline stamp
+   * - Window generator, query engines (2), multicast router
+     - ``query_engines``
+     - core
+     - seed queue, window and lane mask, bin reads, fine cut, region framing, lane buffers
+   * - Lane transmitter (4)
+     - ``lane_tx``
+     - core, lane, tx_fast
+     - lane queue, deadline truncation, 2:1 gearbox, DDR output
+   * - Host port and register bus
+     - ``eth_host``, ``reg_bridge``
+     - eth_rx, eth_tx
+     - RGMII, MAC, ARP, register protocol over UDP, register bridges
+   * - Spy and SRAM controller
+     - not built
+     - core, lane
+     - capture of every eighth event into the SRAM ring
+
+A hit leaves its link domain through the link FIFO, is converted, and is routed to the
+layer FIFO of its layer. The sequencer moves all links through one event at a time and
+tells each layer store when a layer holds the whole event. Seeds and slot markers reach the
+core as one ordered stream. The window generator turns each seed into at most eight bins
+per layer and a lane mask, and a free engine reads the six layers in parallel, cuts, and
+writes the passing hits to a buffer per lane. Each lane sends whole regions in seed order
+and drops what cannot leave before the region's deadline.
+
+
+Bin store
+---------
+
+Organisation
+~~~~~~~~~~~~
+
+Each layer has 512 bins, four event columns and four slots of one 36-bit word (the bin slot
+word of the interface note). The column is the event number modulo 4. The true dual-port
+DP16KD is at most 18 bits wide, and read-before-write exists only there, so every slot is
+two 1Kx18 blocks side by side for each half of the columns.
+
+- A block address is ``{column[0], bin}``, and ``column[1]`` selects the half.
+- A layer holds 4 slots x 2 halves x 2 blocks = 16 DP16KD.
+- Port A runs READBEFOREWRITE and serves the cascade, the scrubber and the full scrub.
+- Port B serves the two engines, engine e only in cycles where ``read_slot`` equals e. One
+  read returns the four slots of one bin and its bin-base entry, ``READ_LATENCY`` (4) cycles
+  later.
+
+Filing
+~~~~~~
+
+The layer FIFO (512 words of ``layer_word_t``) feeds a three-stage filing pipeline: the
+bin-base lookup, the offsets, and the range check of the interface note. A hit out of range
+is dropped and counted in the layer's ``RANGE_ERRORS``. A hit in range enters the nine-stage
+cascade: it is written to slot 0, and each word read out of slot k by READBEFOREWRITE is
+written to slot k+1 two cycles later. Back-to-back hits to one bin therefore need no
+read-modify-write. A marker (end of an event for this layer) follows the same nine stages
+without writing, and its ``filed`` pulse means that every earlier word of the layer is in
+the RAM.
+
+- Slot 0 holds the newest hit of a bin.
+- A word pushed out of slot 3 is counted in ``OVERFLOWS`` when it is valid and its tag is the
+  filing event's tag. Words of other events are stale and are dropped silently.
+- The host's bin-base writes take port A of the bin-base table at once and stall the pop for
+  that cycle. A host read holds the pop for one cycle when sixteen cycles have passed
+  without an idle one.
+
+Tags and aging
+~~~~~~~~~~~~~~
+
+The tag is the event number modulo 128. A query returns a word only when it is valid,
+carries the tag of the seed's event, and that event is live in the word's column. A stale
+word of event E in column c could alias only event E + 128k, which files into the same
+column with the same tag, so every address must be scrubbed between the expiry of E (when
+E+4 opens) and the opening of E+128. The scrubber's visit period against that limit is
+derived under Budgets.
+
+Scrubber
+~~~~~~~~
+
+- The scrubber works only in the half that is not being filed, so the cascade never needs
+  port A there. Each half has its own address pointer over its 1,024 addresses.
+- A read is issued in cycle c, judged in c+2, and the invalidate, if any, is written in c+3
+  in place of the next read. A word is stale when it is valid and its column is not live or
+  its tag differs from the tag of the column's live event.
+- A scrubber write that meets a port B read of the same address is dropped with the two
+  reads behind it, and the pointer restarts at that address. Port A therefore never writes
+  an address that port B reads in the same cycle, which would return undefined data on the
+  DP16KD. Note that a reader that hits such an address in every write slot holds the
+  scrubber there. Nothing in the store bounds that, and the engines bound it only because
+  they read at most eight bins per seed and layer.
+- One ``SCRUBS`` count is made per invalidated word.
+
+Column switch
+~~~~~~~~~~~~~
+
+The first word of a new event (hit or marker) moves filing to the column of that event. The
+switch waits until the column holds no other live event and until the scrubber has no read
+or write pending in the column's half, so a late invalidate never lands on a new hit.
+
+Full scrub
+~~~~~~~~~~
+
+A ``full_scrub`` pulse from the sequencer drains the filing pipeline and the scrubber and
+then clears every address of all sixteen blocks through port A, one address a cycle in both
+halves at once (1,024 cycles). An address that port B reads in the same cycle waits one
+cycle. The layer refuses input (``in_ready`` low) and asserts ``scrub_busy`` until it is
+done. Words already in the layer FIFO are kept and filed afterwards. A full scrub follows
+every core reset and every resumption of filing at a non-consecutive event number.
+
+
+Events and ordering
+-------------------
+
+The sequencer keeps one entry per column: the event number, whether it is live, the layers
+whose marker has been filed (``col_layer_ready``) and the links that are lost for it
+(``col_lost``). These rules decide when hits are filed and when they may be read.
+
+Lockstep
+~~~~~~~~
+
+- The sequencer files one event at a time (``filing_event``). It opens event E when a link
+  presents the header of E, the next number after the last event, the column of E is free
+  (see the E+4 hold), ``accept`` is high and no layer is scrubbing. Every link that is up
+  at that moment is expected for E.
+- An expected link is pending until its trailer is routed (filed) or until it is lost: its
+  link goes down, it ends the event with a bad CRC or a framing abandon, or it presents a
+  header of a later event.
+- The next event opens only after every expected link is filed or lost. The words of E+1 of a
+  leading link wait in that link's own FIFO, so a lagging link's trailer of E is never queued
+  behind a held hit of the next event in a shared FIFO.
+- The router gives each layer one word a cycle, round robin over the links that have a hit
+  for it.
+- The links must stay within one event slot of each other at the pins. The link FIFO depth
+  covers that skew and the longest hold (Budgets).
+
+Link liveness
+~~~~~~~~~~~~~
+
+- A link is up when its clock is present, its start-up sequence has finished, it is locked
+  and its FIFO is out of reset (``link_up``). Only up links take part in an event.
+- A link that goes down is lost at once for every event in which it is pending, and its
+  trailer is never waited for. While it is down, its core side discards every word.
+- The receiver never stalls its link. A header that finds the link FIFO without room for a
+  whole event's closing words is skipped with its event and counted in ``EVENTS_SKIPPED``.
+  An event whose hits fill the FIFO drops the rest of its hits and ends as bad, so it is
+  incomplete.
+- A link that comes up again joins at the first header of an event that opens after it is
+  up. An event that opened without it does not expect it, so a link that relocks within an
+  event never blocks the queries for the event it missed.
+- Planned, not built: a link that stays up but has not finished E 160 core cycles (two event
+  slots) after the last other expected link is lost for E. Without it a live link that stops
+  sending events stops the sequencer.
+
+Layer release
+~~~~~~~~~~~~~
+
+The marker of E is written to layer L as soon as no link in ``LINK_MASK`` of L is pending
+for E, and it follows every hit of E for that layer. A marker has priority over hits in its
+layer, and no hit of a later event enters the layer before it. A hit from a link outside the
+mask is still routed and can follow the marker, so the mask must name every link with
+modules in the layer. Layer L is ready for E when its marker has passed the cascade. An
+engine reads layer L for E only when L is ready, and layers are released one by one.
+
+The E+4 hold
+~~~~~~~~~~~~
+
+A seed for E is legal when it has fully arrived by the end of slot E+3 at the pins. Event
+E+4 reuses the column of E, so the sequencer opens E+4 only when that column is free.
+
+- Every layer's marker of E has been written.
+- The seed window of E is closed, which means a slot marker numbered E+4 or later has been
+  taken by the query side, or the seed link is down. Records are taken in order, so every
+  legal seed for E has then been dispatched.
+- No dispatched seed for E is still reading (``column_reading``). A dispatched seed shows
+  there before the slot marker behind it is reported, so the engines may register the event
+  table twice before they decide on it.
+
+While E+4 is held, its words wait in the link FIFOs. The longest hold and its cost in link
+FIFO words are derived under Budgets. Planned, not built: when the seed link is up but no
+slot marker arrives, the hold would last for ever, so after 160 core cycles it should stop
+waiting for the marker, answer every seed for E not yet dispatched as expired, and wait
+only for reads already started.
+
+Expiry
+~~~~~~
+
+An engine compares the seed's event with the event live in its column.
+
+- If they are the same and the event is live, it reads.
+- If the seed's event is later than the column's, it waits, because the event has not
+  opened yet.
+- Otherwise it answers with an expired region and counts it in ``EXPIRED``. The region is
+  its header with the expired flag and a trailer without flags and with a count of zero,
+  sent to every lane of its mask.
+
+A seed whose event, extended from its arrival slot, is more than three slots old, or older
+than the first event of the run, must be expired whatever its column holds. The model
+applies that rule. As built, the engine sees only the column, and a late seed whose event
+is still live because E+4 has not opened yet is read (DR-26).
+
+Event-number check
+~~~~~~~~~~~~~~~~~~
+
+- A link whose header is older than the filing event discards its words up to the end of
+  that old event and stays expected for the filing event.
+- A link whose header is newer is lost for the filing event, which is then incomplete. Its
+  header waits and may open a later event.
+- Either case counts once in ``EVENT_MISMATCHES``.
+- When every up link waits at a number other than the next one, or the first header after
+  every link was down, filing resumes at a non-consecutive number: the sequencer waits until
+  every live event is filed in every layer, pulses ``full_scrub``, clears the event table and
+  opens at the first header that reaches it after the scrub. Events that arrive meanwhile
+  are dropped and counted.
+- Seeds for the cleared events must be answered as expired. As built, the cleared table
+  makes such a seed look later than its column, so it waits and holds its engine (DR-25).
+
+Incomplete events
+~~~~~~~~~~~~~~~~~
+
+An event is incomplete when any link was lost for it or was not expected for it, because it
+was down when the event opened. The flag is in the region trailer, not the header, because
+it is known only when the region closes. The engine takes it from ``col_lost`` when its last
+read returns, after every layer has been released, so every link's state for the event is
+final. A trailer with a bad CRC also makes the event incomplete, and its hits stay filed.
+
+Accepting events
+~~~~~~~~~~~~~~~~
+
+``accept`` is high when ``run`` is set and the sequencer is not draining or scrubbing. While
+``accept`` is low the receivers drop whole events from a header and count them
+(``EVENTS_SKIPPED``), and headers that reach the router are dropped and counted once per
+event (``EVENTS_DROPPED``). An event that is already open when ``run`` falls is completed,
+and filing after ``run`` rises again starts with a resynchronization and a full scrub,
+because the next header is not consecutive. After a core reset the sequencer starts with a
+full scrub and opens at the first header it sees.
+
+
+Seeds, regions and the deadline
+-------------------------------
+
+- The seed receiver extends the seed's event number from the slot in which it arrived, as
+  the model does: e = S - ((S - field) mod 256) on 12 bits. It stamps the seed with a
+  deadline in lane time, 2 us after its last bit at the pins, less a margin for its own
+  input pipeline. The lane time reaches the seed domain through a gray-coded synchronizer
+  (doc/clocks.rst), whose lag is not added back, so the deadline can only be early.
+- The lane transmitter sends a record only if the record's last bit leaves the pins by the
+  deadline, counting its own output pipeline, so the deadline refers to the pins at both
+  ends.
+- Seeds and markers wait in a 16-entry seed queue. The window generator works one layer a
+  cycle. A seed whose lane mask is zero sends no region and is counted in ``NO_LANE``.
+- Seeds are dispatched in order to a free engine. An engine holds its seed from dispatch
+  until the region's end entry, including the time it waits for the event to open or for a
+  layer release.
+- The engine sends the region header as soon as the event is held, the records as they pass
+  the cut, and the end entry after the last read. Each region goes to a buffer per engine
+  and lane, and each lane takes whole regions in seed order.
+- An engine stalls while any buffer of its lane mask has no room. This stalls seeds only and
+  never the hit input.
+
+Truncation
+~~~~~~~~~~
+
+From the first record of a region that cannot leave by the deadline, the lane transmitter
+drops the rest of the region, counts them (``DROPPED``) and sends the trailer with the
+truncated flag and the number of records sent. A region is counted once in ``TRUNCATED``.
+Input is never stalled by output: the hit path does not wait for lanes, and a late region is
+shortened, never delayed past its deadline.
+
+The testbench accepts a truncated region by the rule of the interface note (section
+Test-case files). In the full-load runs a run also fails on a truncated region whose seed
+arrived after its event was released while less than the slack below was queued ahead of it
+on its lane, because the budget fits that case.
+
+.. list-table:: Truncation threshold
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Slack of a seed after its complete event (lane cycles)
+     - 31.5
+
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released on its own clock. No
+port accepts a transfer while the logic behind it is in reset: a crossing FIFO holds
+``wr_ready`` and ``rd_valid`` low on both sides until its unit reset has finished, and the
+register bridge answers a request for a domain in reset with an error.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - Cause
+     - Effect
+   * - core
+     - ``RESET`` bit 0, main PLL unlock, board reset
+     - Registers return to their reset values, so ``run`` is cleared and the host must set
+       it again. Table contents are kept. The event table is cleared, every crossing FIFO
+       with a core side is reset as a unit, every layer is scrubbed in full, and the
+       receivers skip whole events until ``accept`` rises. Counters are cleared, except the
+       lane counters (DR-30). Seeds in flight are lost. A lane that is sending a region when
+       its queue is reset closes it at once with a trailer that has the truncated and
+       incomplete flags, and drops the entries that follow outside a region.
+   * - rx_hit[k]
+     - ``RESET`` bit k+1, clock loss, core reset
+     - The link runs its start-up sequence (doc/clocks.rst) and is down until it has
+       relocked. Its link FIFO is reset as a unit, its pending events are lost and marked
+       incomplete, and it rejoins at a later header. The other links and the core go on.
+   * - rx_seed
+     - ``RESET`` bit 5, clock loss, seed PLL unlock
+     - The seed FIFO is reset as a unit and seeds in flight are lost. While the seed link is
+       down the E+4 hold does not wait for slot markers. Queued seeds are still served.
+   * - lane
+     - ``RESET`` bit 6, main PLL unlock
+     - Every lane queue is reset as a unit, and the lanes send idle symbols until the reset
+       ends. A region on the wire at that moment ends without its trailer. Lane counters
+       should be held and cleared only by the core reset, as the interface note says, but
+       as built the lane reset clears them (DR-30). The lane timebase should keep running,
+       so that the deadlines of seeds in the core stay valid. As built it restarts with the
+       lane reset (DR-29).
+   * - eth_tx, eth_rx
+     - board reset
+     - The register bus master and the bridges restart. Outstanding requests are lost.
+
+Each reset is tested alone in mid-traffic, with an access in the first cycle
+after it ends (reset_core, reset_link, reset_lane, reset_seed and core_reset_full_load, all
+planned).
+
+
+Link drop and relock
+--------------------
+
+A hit link that loses its clock or its framing is dropped without disturbing the other
+links. A framing error returns the receiver to its lock search in its own domain. A lost
+clock, seen by the clock monitor in core, resets the link domain and restarts the start-up
+sequence. In both cases the link is down in core, its FIFO's core side is flushed, and its
+pending events are lost. It locks again after 16 idle words at one offset, forwards from
+the next header, and joins at the next event that the sequencer opens. The seed link
+follows the same rules through the seed PLL. The sequence and its timing are in
+doc/clocks.rst.
+
+
+Host port and register protocol
+-------------------------------
+
+The host port (``eth_host``) is gigabit Ethernet over RGMII. It answers ARP for its own
+address and carries register operations in UDP datagrams, and its frames, request and reply
+formats, error replies, queue and own registers are fixed in the host port note
+(doc/host_protocol.rst). The port is built and unit-tested alone. The rules that the rest of
+the design relies on are these:
+
+- It is the only master of the register bus, and it executes the operations of a request
+  in order, one transfer at a time, from eth_tx, which only the board reset stops.
+- A bus error (target in reset, target going down, bridge time-out or the master's own
+  watchdog) marks its operation, and the rest of the request is executed.
+- The sequence number is echoed and not checked. A request that the host sends again is
+  executed again (DR-28).
+
+Spy readout is not part of the protocol yet. We plan it as a request of its own whose reply
+is a train of frames in address order. Each frame carries the sequence number, the word
+count and the address of its first word, then up to 256 SRAM words of five bytes each, so
+that a host that misses a frame asks again for that range.
+
+
+Spy (specified, not built)
+--------------------------
+
+The spy captures every event whose number is a multiple of 8 into a ring in the 512Kx36
+SRAM, at the lane clock. The record layout is the one the model uses to size the ring, and
+its bit fields will be fixed in the interface note when the spy is built.
+
+.. list-table:: Spy record
+   :header-rows: 1
+
+   * - Part
+     - Content
+   * - Header
+     - one word, with Ah in bits 35..32, the event number, the hit count and the seed count
+   * - Hits
+     - the event's hits of all links, three 24-bit hits in each pair of 36-bit words
+   * - Seeds
+     - the seeds for that event, two words each
+   * - Each lane
+     - one word with the symbol count, then the symbols of the event's regions (headers,
+       records and trailers, no idle symbols), two to a word
+
+Lane sections are written when the last region of the event on that lane has ended, or at
+the end of slot E+3 plus 2 us, whichever comes first, so a record is complete about 6 us
+after its slot starts and always before the next captured event.
+
+- Capture runs while ``CONTROL`` bit 1 (spy arm) is set. Clearing it freezes the ring after
+  the record in progress. An error (a CRC error, a framing loss or an event mismatch) also
+  freezes it, when enabled.
+- The host reads a frozen ring with spy readout requests (see the host port). Each request
+  gives a start address and a word count, and the words go straight from the SRAM into the
+  reply frames.
+- Setting the arm bit again restarts capture at the word after the last record.
+- Still to be added to the register map: the ring pointer of the last record, the frozen
+  flag and its cause, and the freeze enable mask.
+
+
+Budgets
+-------
+
+Hit link
+~~~~~~~~
+
+A hit link has three pairs at 400 Mb/s. We reserve one idle word per event, so that a full
+link whose clock runs slow against the machine clock still fits its event in the slot. Each
+event therefore costs a header, a trailer and one idle word besides its hits.
+
+.. list-table:: Hit link capacity
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Bits per link per event slot
+     - 1,200
+   * - 24-bit words per event slot
+     - 50
+   * - Control words per event (header, trailer, one idle)
+     - 3
+   * - Hits per link per event, maximum
+     - 47
+   * - Hits per event over four links, maximum
+     - 188
+
+.. list-table:: Hit link load
+   :header-rows: 1
+
+   * - Hits per event
+     - Hits per link
+     - Words per link
+     - Bits per link
+     - Load (%)
+   * - 120
+     - 30
+     - 33
+     - 792
+     - 66
+   * - 140
+     - 35
+     - 38
+     - 912
+     - 76
+   * - 188
+     - 47
+     - 50
+     - 1,200
+     - 100
+
+Seed link
+~~~~~~~~~
+
+.. list-table:: Seed link load
+   :header-rows: 1
+
+   * - Item
+     - Bits
+   * - Event slot
+     - 400
+   * - Slot marker
+     - 32
+   * - Four seeds
+     - 256
+   * - Used
+     - 288
+   * - Load (%)
+     - 72
+   * - Idle symbols left
+     - 7
+   * - Seeds that fit in one slot
+     - 5
+
+Output lane
+~~~~~~~~~~~
+
+A lane carries 1,600 bits per event. The model reports the share of long records, and the
+table bounds it with 30 hits per lane, all short or all long, at four and at two regions.
+
+.. list-table:: Lane load
+   :header-rows: 1
+
+   * - Case
+     - Hit bits
+     - Header and trailer bits
+     - Total bits
+     - Load (%)
+   * - 30 short, four regions
+     - 960
+     - 384
+     - 1,344
+     - 84
+   * - 30 short, two regions
+     - 960
+     - 192
+     - 1,152
+     - 72
+   * - 30 long, four regions
+     - 1,440
+     - 384
+     - 1,824
+     - 114
+   * - 30 long, two regions
+     - 1,440
+     - 192
+     - 1,632
+     - 102
+
+.. list-table:: Lane long-record limit
+   :header-rows: 1
+
+   * - Regions per lane
+     - Long records that fit among 30
+   * - four
+     - 16
+   * - two
+     - 28
+
+Latency
+~~~~~~~
+
+The deadline is 2 us, 160 core cycles, from the seed's last bit at the pins to the region's
+last record at the lane pins. The lane output pipeline and the margin of the deadline stamp
+are the built figures of ``lane_tx`` and ``seed_rx`` (runs/ooc-io.md). The other fixed terms
+are allocations until each unit's own run gives its figure. The first column is a seed that
+arrives after its event is complete. The second is the review's case of a seed that arrives
+in its own slot, right behind the slot marker, while one link carries 47 hits. The third is
+a seed that arrives after its event is complete but third in its slot, behind two own-slot
+seeds that hold both engines until their release.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - Term (core cycles)
+     - After its event is complete
+     - Own slot, 47-hit link
+     - After complete, behind two own-slot seeds
+   * - Seed decode and crossing
+     - 6.0
+     - 6.0
+     - 6.0
+   * - Window
+     - 8.0
+     - 8.0
+     - 8.0
+   * - Trailer wait
+     - 0.0
+     - 81.2
+     - 0.0
+   * - Engine wait
+     - 20.0
+     - 0.0
+     - 85.6
+   * - Bin reads and cut
+     - 30.0
+     - 30.0
+     - 30.0
+   * - Multicast and lane crossing
+     - 10.0
+     - 10.0
+     - 10.0
+   * - Region of 30 short records
+     - 52.8
+     - 52.8
+     - 52.8
+   * - Lane output pipeline
+     - 2.4
+     - 2.4
+     - 2.4
+   * - Margin of the deadline stamp
+     - 5.6
+     - 5.6
+     - 5.6
+   * - Total
+     - 134.8
+     - 196.0
+     - 200.4
+   * - Deadline
+     - 160.0
+     - 160.0
+     - 160.0
+   * - Slack
+     - 25.2
+     - -36.0
+     - -40.4
+
+The trailer wait of the second column is derived below from the pipeline depths of the
+built units, with the receiver estimated. Because the lane sends a region's records while
+the engine is still reading, reads and region overlap in practice, and the last rows give
+that case with the region limited by the lane alone.
+
+.. list-table:: Own-slot wait
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Slot marker and first seed complete at the pins (ns)
+     - 240
+   * - Trailer of a 47-hit link complete at the pins (ns)
+     - 980
+   * - Receiver and link FIFO, estimate (core cycles)
+     - 10
+   * - Converter (core cycles)
+     - 6
+   * - Router (core cycles)
+     - 4
+   * - Layer FIFO and filing pipeline (core cycles)
+     - 6
+   * - Cascade to the filed pulse (core cycles)
+     - 10
+   * - Layer released after slot start (core cycles)
+     - 114.4
+   * - Slack with records sent while the engine reads (core cycles)
+     - -16.0
+   * - Short records cut at the deadline in that case
+     - 11
+
+We draw three conclusions from these tables:
+
+- A seed that arrives after its event is complete fits with about half a 30-record region
+  to spare for other regions on its lane.
+- An own-slot seed behind a full link is truncated even on an idle lane, by about a third
+  of its records when the records overlap the reads. The full-load sweep measures this
+  (DR-3).
+- In-order dispatch lets two waiting own-slot seeds delay a later seed for an older event
+  well past its deadline. This is an open finding of the review (DR-18).
+
+E+4 hold
+~~~~~~~~
+
+The hold ends when the last legal seed of E has finished its reads. That seed has fully
+arrived by the slot boundary. In the worst case both engines are held by own-slot seeds of
+E+3 until E+3 is released, which is later than the allocated engine wait.
+
+.. list-table:: E+4 hold
+   :header-rows: 1
+
+   * - Case
+     - Core cycles after the slot boundary
+   * - Last legal seed, engine wait as allocated
+     - 64.0
+   * - Last legal seed behind two own-slot seeds of the slot
+     - 94.4
+
+Bin-store ports
+~~~~~~~~~~~~~~~
+
+Every hit costs one port A cycle on each slot's blocks, staggered through the cascade. Port
+B is read once per bin and seed, at most eight bins per layer and four seeds per event.
+
+.. list-table:: Bin-store port use
+   :header-rows: 1
+
+   * - Port and load
+     - Accesses per event slot
+     - Cycles per event slot
+     - Use (%)
+   * - Port A, 140 M hits/s
+     - 23.3
+     - 80
+     - 29
+   * - Port A, 188 M hits/s
+     - 31.3
+     - 80
+     - 39
+   * - Port B, two engines, four seeds
+     - 32
+     - 80
+     - 40
+   * - Port B, one engine's slots, two seeds
+     - 16
+     - 40
+     - 40
+
+Scrubber visit period
+~~~~~~~~~~~~~~~~~~~~~
+
+The scrubber has port A of a half to itself while the other half is filed, and the filing
+half changes every two events. A visit costs a read and, at worst, an invalidate per
+address, and each switch across halves costs a drain. In the worst case a seed pattern
+delays every switch into one half by the longest E+4 hold, which leaves the other half free
+for the rest of each four-event cycle only. With every address needing an invalidate, that
+case misses the wrap limit, so the store does not guarantee the aging rule under it.
+Scrubbing the partner column of the filing half in the cycles that the cascade leaves idle
+would remove the case, but it is not built (DR-24).
+
+.. list-table:: Scrubber
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Addresses per half
+     - 1,024
+   * - Port A cycles per visit of a half (read and invalidate)
+     - 2,048
+   * - Drain after a switch across halves (core cycles)
+     - 16
+   * - Share of time a half is free, average (%)
+     - 45.0
+   * - Share of time a half is free, worst (%)
+     - 15.5
+   * - Visit period, average (events)
+     - 56.9
+   * - Visit period, worst (events)
+     - 165.2
+   * - Tag wrap period (events)
+     - 128
+   * - Visit needed within (events)
+     - 124
+   * - Margin, worst
+     - 0.75
+   * - Full scrub (core cycles)
+     - 1,024
+   * - Full scrub (us)
+     - 12.8
+
+FIFO depths
+~~~~~~~~~~~
+
+- Link FIFO: a leading link may be one event slot ahead of the slowest, and the E+4 hold
+  stops all links at the header of the next event. Eight words cover the converter and
+  router pipelines.
+- Layer FIFO: the hold acts upstream of it, so it only covers the cascade drain and the
+  scrubber drain of a column switch, one word a cycle.
+- Seed queue: records that arrive between the first own-slot seed and the moment both
+  engines are free again in the worst latency case.
+- Lane buffer: the most entries a lane can send before the deadline of the newest region,
+  one short record per two lane cycles. More entries would be dropped at the deadline anyway.
+
+.. list-table:: FIFO depths
+   :header-rows: 1
+
+   * - FIFO
+     - Depth (words)
+     - Worst case (words)
+     - Margin
+   * - Link FIFO
+     - 512
+     - 117
+     - 4.4
+   * - Layer FIFO
+     - 512
+     - 12
+     - 42.7
+   * - Seed queue
+     - 16
+     - 10
+     - 1.6
+   * - Lane buffer
+     - 512
+     - 100
+     - 5.1
+
+Spy
+~~~
+
+We size the ring at the lane-load bound of the requirements, 30 hits per lane in four
+regions at 120 hits per event, scaled to 35 at 140. The ring must hold about 1,800 events.
+
+.. list-table:: Spy depth
+   :header-rows: 1
+
+   * - Quantity
+     - 120 hits per event
+     - 140 hits per event
+   * - Record header words
+     - 1
+     - 1
+   * - Hit words
+     - 80
+     - 94
+   * - Seed words
+     - 8
+     - 8
+   * - Lane symbols per lane
+     - 84
+     - 94
+   * - Lane words (four lanes)
+     - 172
+     - 192
+   * - Words per captured event
+     - 261
+     - 295
+   * - Events in the ring
+     - 2,008
+     - 1,777
+   * - Ring period (ms)
+     - 16.1
+     - 14.2
+   * - SRAM write use (%)
+     - 33
+     - 37
+   * - Events with lane symbols nine in four words
+     - 2,139
+     - 1,906
+
+At 140 hits the bound leaves the ring just short of the required depth. The bound puts four
+regions of 35 hits on every lane at once. The model's dense generator, which reaches the
+requirements' mean lane load, needs fewer words and meets the depth (runs/model-load.md),
+and packing the lane symbols nine in four words would meet the bound as well. Reading the
+whole ring takes longer than one ring period, so capture must stay frozen while the host
+reads.
+
+.. list-table:: Spy readout
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Words per frame
+     - 256
+   * - UDP payload (bytes)
+     - 1,288
+   * - Bytes on the wire per frame
+     - 1,354
+   * - Frames for the whole ring
+     - 2,048
+   * - Readout time at 1 Gb/s (ms)
+     - 22.2
+
+Resources
+~~~~~~~~~
+
+Block RAM is counted from the widths in ``jroi_pkg`` and the table layouts of the interface
+note, with the DP16KD shapes from 16Kx1 to 1Kx18. A table with one read port can also use
+the 512x36 pseudo dual-port shape, while a table read on both ports needs the true
+dual-port block. The host port's count is that of its out-of-context run, and units that
+have no table of their own keep the allowance of the requirements. The layer store and
+converter counts agree with their out-of-context runs (runs/ooc-store.md,
+runs/ooc-front.md).
+
+.. list-table:: Block RAM by table
+   :header-rows: 1
+
+   * - Table
+     - Words x bits
+     - Read ports
+     - Blocks each
+     - Count
+     - Blocks
+   * - Link FIFO
+     - 512 x 26
+     - 1
+     - 1
+     - 4
+     - 4
+   * - Segment table
+     - 2,048 x 54
+     - 2
+     - 6
+     - 4
+     - 24
+   * - Module table, converter 0
+     - 256 x 36
+     - 2
+     - 2
+     - 1
+     - 2
+   * - Module table, converters 1 to 3
+     - 256 x 36
+     - 1
+     - 1
+     - 3
+     - 3
+   * - Bin slot
+     - 1,024 x 18
+     - 2
+     - 1
+     - 96
+     - 96
+   * - Layer FIFO
+     - 512 x 67
+     - 1
+     - 2
+     - 6
+     - 12
+   * - Bin-base table
+     - 512 x 45
+     - 2
+     - 3
+     - 6
+     - 18
+   * - Multicast buffer
+     - 512 x 51
+     - 1
+     - 2
+     - 8
+     - 16
+   * - Lane queue
+     - 512 x 51
+     - 1
+     - 2
+     - 4
+     - 8
+   * - Host port request and result RAMs (out of context)
+     -
+     -
+     -
+     -
+     - 4
+   * - Seed and spy (allowance)
+     -
+     -
+     -
+     -
+     - 4
+   * - Total
+     -
+     -
+     -
+     -
+     - 191
+
+The LUT4 figures of the unit table below are the requirements' estimates. The out-of-context
+runs count LUT4 sites, carry cells and distributed RAM included, and give the split that
+follows. The total is close to the estimate, but the query path takes far more than its
+share and the converters far less.
+
+.. list-table:: LUT4 by source
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - Source
+   * - Local-to-global converters, 4 x 343
+     - 1,372
+     - runs/ooc-front.md
+   * - Hit router
+     - 3,778
+     - runs/ooc-front.md
+   * - Layer bin stores, 6 x 1,104
+     - 6,624
+     - runs/ooc-store.md
+   * - Window generator, engines and multicast router
+     - 21,204
+     - runs/ooc-query.md
+   * - Host port
+     - 2,345
+     - runs/ooc-eth.md
+   * - Hit link receivers
+     - 3,600
+     - requirements
+   * - Seed receiver
+     - 2,500
+     - requirements
+   * - Lane transmitters
+     - 6,000
+     - requirements
+   * - Spy and SRAM controller
+     - 2,500
+     - requirements
+   * - Total
+     - 49,923
+     -
+   * - Use of the device (%)
+     - 60
+     -
+
+
+Multipliers are counted from the built arithmetic: three per converter, seven in the window
+generator, which works one layer a cycle, and two per candidate in each engine, which cuts
+two candidates a cycle in each layer.
+
+.. list-table:: Resources
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - DP16KD, requirements
+     - DP16KD, derived
+     - MULT18X18D, requirements
+     - MULT18X18D, derived
+   * - Hit link receivers
+     - 3,600
+     - 4
+     - 4
+     - 0
+     - 0
+   * - Local-to-global converters
+     - 6,000
+     - 16
+     - 29
+     - 12
+     - 12
+   * - Layer bin stores with hit router
+     - 13,800
+     - 102
+     - 126
+     - 0
+     - 0
+   * - Seed receiver and window generator
+     - 2,500
+     - 2
+     - 2
+     - 12
+     - 7
+   * - Region query engines with fine cut
+     - 12,000
+     - 8
+     - 0
+     - 64
+     - 48
+   * - Multicast router and lane transmitters
+     - 6,000
+     - 8
+     - 24
+     - 0
+     - 0
+   * - Ethernet host port and register bus
+     - 4,000
+     - 6
+     - 4
+     - 0
+     - 0
+   * - Spy capture and SRAM controller
+     - 2,500
+     - 2
+     - 2
+     - 0
+     - 0
+   * - Total
+     - 50,400
+     - 148
+     - 191
+     - 88
+     - 67
+   * - Device
+     - 83,640
+     - 208
+     - 208
+     - 156
+     - 156
+   * - Use (%)
+     - 60
+     - 71
+     - 92
+     - 56
+     - 43
+   * - With hit mask and occupancy counters
+     - 53,400
+     -
+     - 197
+     -
+     - 67
+   * - Use after the change (%)
+     - 64
+     -
+     - 95
+     -
+     - 43
+
+The hit mask and occupancy counters add one block per layer and an allowance of 3,000 LUTs.
+
+Pins
+~~~~
+
+Pins are counted from the top-level port table of the interface note, and the device
+column from the CABGA554 package of the Trellis database.
+
+.. list-table:: Pins and pairs
+   :header-rows: 1
+
+   * - Item
+     - Requirements
+     - Derived
+     - Device
+   * - LVDS pairs
+     - 38
+     - 39
+     -
+   * - LVDS output pairs
+     - 20
+     - 20
+     - 40
+   * - User I/O
+     - 170
+     - 165
+     - 259
+   * - SRAM pins
+     - 66
+     - 66
+     - 72
+
+Figures that disagree
+~~~~~~~~~~~~~~~~~~~~~
+
+Where a figure of the requirements disagrees with the arithmetic or the device, we keep
+the external figure and build the whole function:
+
+- Block RAM. The requirements estimate 148 blocks, with 102 for the bin stores (16 a layer
+  and one FIFO block) and 16 for the converters. The review of the plan recounted about
+  170 (DR-10). Counted from the widths and read ports, the converter's segment table needs
+  six blocks and its module table two where the host reads it back and one elsewhere, each
+  layer needs 16 slot blocks, two for its FIFO and three for its bin-base table, and the
+  multicast router keeps a buffer per engine and lane. The derived total nearly fills the
+  device, and the later change leaves only a few blocks (DR-20).
+- LVDS pairs. The requirements count 38 pairs, the hit, seed and lane links. The machine
+  clock is an LVDS input as well, so the design has 39.
+- LVDS outputs. The requirements call 20 outputs the most the device allows. Banks 2, 3, 6
+  and 7 have 40 A/B pairs, the only true LVDS output sites, so 20 is a choice of the board,
+  not a limit of the device.
+- User I/O. The requirements give about 170. The port table gives 165.
+- Multipliers. The engines need fewer than the 64 of the requirements, because each engine
+  cuts two candidates a cycle in each layer, with two multipliers for each.
+
+
+Status
+------
+
+.. list-table:: Rule status
+   :header-rows: 1
+
+   * - Rule
+     - Where
+     - State
+   * - Lockstep, liveness, trailer states, layer release, E+4 hold, event-number check,
+       jump and full scrub
+     - ``hit_router``
+     - built, tb/unit/front 11 router cases passed, out of context on four seeds
+       (runs/ooc-front.md)
+   * - Lockstep time-out, slot-marker time-out of the hold
+     - ``hit_router``
+     - plan, not built
+   * - Cascade, overflow count, scrubber, column switch, full scrub
+     - ``layer_store``
+     - built, tb/unit/store 12 of 12 passed in Verilator, out-of-context run passes on two
+       seeds (runs/ooc-store.md)
+   * - No port A write to an address that port B reads in the same cycle
+     - ``layer_store``
+     - checked by tb/unit/store over its whole run, no assertion in the RTL yet
+   * - Expiry, in-order dispatch, incomplete flag at region close, regions in seed order
+     - ``query_engines``
+     - built, out of context on one seed (runs/ooc-query.md), no unit test result recorded
+   * - Event number extension, deadline stamp, seed link start-up
+     - ``seed_rx``
+     - built, tb/unit/io passed (runs/ooc-io.md)
+   * - Truncation, trailer count, region closed on a queue reset
+     - ``lane_tx``
+     - built, tb/unit/io passed, deadline checked to the tick (runs/ooc-io.md)
+   * - Link start-up, clock monitor, relock, unit reset of the crossing FIFOs
+     - ``hit_link_rx``, ``cdc_fifo``
+     - built, tb/unit/io passed with planted faults caught (runs/ooc-io.md)
+   * - Host port and register protocol over UDP
+     - ``eth_host``
+     - built, tb/unit/eth 10 of 10 passed, not yet behind the real bridges
+       (runs/ooc-eth.md)
+   * - Register bridges with abort and time-out
+     - ``reg_bridge``
+     - built, no test result recorded yet
+   * - Spy and its readout
+     - none
+     - specified, not built
+   * - Window efficiency at 120 hits
+     - bit-exact model
+     - met with uniform noise (runs/model-efficiency.md), missed with the dense generator at
+       the requirements' lane load (runs/model-load.md, DR-31)
+
+The event protocol and the store pipeline are model-checked in protocol/event.m and
+protocol/store.m (``make -C protocol model``). Both models exist, but no result of them has
+been recorded yet. What they find will be entered here.
