@@ -17,6 +17,7 @@ rtl/seed_rx.sv
 rtl/lane_tx.sv
 rtl/l2g_converter.sv
 rtl/router_skid.sv
+rtl/router_input.sv
 rtl/hit_router.sv
 rtl/store_block.sv
 rtl/store_bins.sv

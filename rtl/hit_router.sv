@@ -42,4 +42,544 @@ module hit_router
   output logic [31:0]  cnt_events_dropped,
   output logic [NUM_LINKS-1:0] event_mismatch    // pulse per link
 );
+
+  typedef enum logic [2:0] {  // one-hot, so the pop path tests one bit
+    LINK_WAIT    = 3'b001,  // the next word should be a header
+    LINK_PASS    = 3'b010,  // live for the filing event, hits are routed
+    LINK_DISCARD = 3'b100   // words are dropped up to the end of the event
+  } link_mode_t;
+
+  typedef enum logic [1:0] {
+    SEQ_RUN,
+    SEQ_DRAIN,      // wait until every held event is filed in every layer
+    SEQ_SCRUB,      // pulse full_scrub and clear the table
+    SEQ_SCRUB_WAIT
+  } sequence_state_t;
+
+  localparam int LINK_BITS = $clog2(NUM_LINKS);
+
+  function automatic logic signed [EVENT_BITS-1:0] event_distance(
+      input logic [EVENT_BITS-1:0] later, input logic [EVENT_BITS-1:0] earlier);
+    return $signed(later - earlier);
+  endfunction
+
+  // INPUT BUFFERS
+  // The kind and target layer of each word are decoded on the way in and kept beside it.
+  // They are zero whenever the buffer is empty, so no flag needs head_valid.
+  typedef struct packed {
+    logic [NUM_LAYERS-1:0] target;   // hit for that layer
+    logic                  bad_hit;  // hit for a layer that does not exist
+    logic                  header;
+    logic                  trailer;
+    logic                  end_bad;
+  } head_flags_t;
+
+  typedef struct packed {
+    logic [8:0]  bin;
+    logic [17:0] phi;
+    logic [12:0] z;
+    logic [13:0] r;
+  } hit_payload_t;
+
+  logic [EVENT_BITS-1:0] head_event   [NUM_LINKS];
+  hit_payload_t          head_payload [NUM_LINKS];
+  head_flags_t           head_flags   [NUM_LINKS];
+  logic                  head_valid   [NUM_LINKS];
+  logic                  head_pop     [NUM_LINKS];
+
+  for (genvar k = 0; k < NUM_LINKS; k++) begin : g_input
+    head_flags_t flags;
+    always_comb begin
+      for (int l = 0; l < NUM_LAYERS; l++)
+        flags.target[l] = in_valid[k] && in_word[k].kind == LK_HIT && in_word[k].layer == 3'(l);
+      flags.bad_hit = in_valid[k] && in_word[k].kind == LK_HIT
+                      && in_word[k].layer >= 3'(NUM_LAYERS);
+      flags.header  = in_valid[k] && in_word[k].kind == LK_HEADER;
+      flags.trailer = in_valid[k] && in_word[k].kind == LK_TRAILER;
+      flags.end_bad = in_valid[k] && in_word[k].kind == LK_END_BAD;
+    end
+
+    router_input #(
+      .CONTROL_WIDTH($bits(head_flags_t) + EVENT_BITS),
+      .PAYLOAD_WIDTH($bits(hit_payload_t))
+    ) buffer (
+      .clk, .rst,
+      .in_control({flags, in_word[k].event_number}),
+      .in_payload({in_word[k].bin, in_word[k].phi, in_word[k].z, in_word[k].r}),
+      .in_valid(in_valid[k]), .in_ready(in_ready[k]),
+      .head_control({head_flags[k], head_event[k]}), .head_payload(head_payload[k]),
+      .head_valid(head_valid[k]), .head_pop(head_pop[k])
+    );
+  end
+
+  // SEQUENCER STATE
+  sequence_state_t sequence_state;
+  logic [NUM_LAYERS-1:0] scrub_seen;
+  logic                  have_event;  // filing_event names the newest opened event
+  logic                  link_gap;    // every link has been down since the last open
+  logic [NUM_LINKS-1:0]  expected;    // up when filing_event was opened
+  logic [NUM_LINKS-1:0]  joined;      // presented the header of filing_event
+  logic [NUM_LINKS-1:0]  finished;
+  logic [NUM_LINKS-1:0]  mismatch_reported;
+  link_mode_t            link_mode [NUM_LINKS];
+
+  logic [NUM_COLUMNS-1:0] window_closed;
+  logic [NUM_LAYERS-1:0]  col_marked [NUM_COLUMNS];
+  logic [EVENT_BITS-1:0]  slot_seen;
+  logic                   slot_seen_valid;
+  logic [EVENT_BITS-1:0]  mark_event [NUM_LAYERS];
+  logic [EVENT_BITS-1:0]  last_dropped;
+  logic                   dropped_valid;
+  logic [NUM_LAYERS-1:0]  load_marker;
+
+  // Headers are dropped whenever accept is low. accept is a register that follows run and the
+  // sequencer one cycle late, which keeps run and the sequencer off the pop path.
+  logic drop_mode;
+  assign drop_mode = !accept;
+
+  // HEADER CLASSES
+  // A header is compared with filing_event one cycle before it is acted on, which keeps the
+  // event arithmetic off the pop path. The class is valid only if neither the header nor the
+  // filing event changed in that cycle.
+  logic [NUM_LINKS-1:0] is_header, is_end, in_pass, in_wait;
+  logic [NUM_LINKS-1:0] class_valid, class_same, class_behind, class_next, class_newer_drop;
+  logic                 open_now, open_event, prime_now, count_drop;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      class_valid[k]      <= is_header[k] && !head_pop[k] && !open_event && !prime_now && !count_drop
+                             && sequence_state != SEQ_SCRUB;
+      class_same[k]       <= head_event[k] == filing_event;
+      class_behind[k]     <= event_distance(head_event[k], filing_event) < 0;
+      class_next[k]       <= head_event[k] == filing_event + 1'b1;
+      class_newer_drop[k] <= !dropped_valid
+                             || event_distance(head_event[k], last_dropped) > 0;
+    end
+    if (rst)
+      class_valid <= '0;
+  end
+
+  // LINK DECISIONS
+  logic [NUM_LINKS-1:0] pending;
+  logic [NUM_LINKS-1:0] candidate;    // waiting at a header that may open the next event
+  logic [NUM_LINKS-1:0] join_now, discard_now, skip_now, lose_now, mismatch_now, drop_now;
+  logic [NUM_LINKS-1:0] end_good, end_bad, down_now;
+
+  always_comb begin
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      pending[k]   = filing_active && expected[k] && !finished[k];
+      is_header[k] = head_flags[k].header;
+      is_end[k]    = head_flags[k].trailer || head_flags[k].end_bad;
+      in_pass[k]   = link_up[k] && link_mode[k][1];
+      in_wait[k]   = link_up[k] && link_mode[k][0];
+
+      down_now[k]     = !link_up[k] && pending[k];
+      end_good[k]     = in_pass[k] && head_flags[k].trailer;
+      end_bad[k]      = in_pass[k] && (is_header[k] || head_flags[k].end_bad);
+
+      join_now[k]     = 1'b0;
+      discard_now[k]  = 1'b0;
+      skip_now[k]     = 1'b0;
+      mismatch_now[k] = 1'b0;
+      drop_now[k]     = 1'b0;
+      candidate[k]    = 1'b0;
+      if (in_wait[k] && is_header[k] && class_valid[k]) begin
+        if (pending[k]) begin
+          if (class_same[k]) begin
+            join_now[k] = 1'b1;
+          end else if (class_behind[k]) begin
+            discard_now[k]  = 1'b1;
+            mismatch_now[k] = !mismatch_reported[k];
+          end else begin
+            skip_now[k]     = 1'b1;
+            mismatch_now[k] = !mismatch_reported[k];
+          end
+        end else if (drop_mode && !open_event) begin
+          drop_now[k] = 1'b1;
+        end else if (have_event && class_same[k]) begin
+          discard_now[k]  = 1'b1;
+          mismatch_now[k] = joined[k] && !mismatch_reported[k];
+        end else begin
+          candidate[k] = 1'b1;
+        end
+      end
+      lose_now[k] = down_now[k] || end_bad[k] || skip_now[k];
+    end
+  end
+
+  // OPENING
+  logic [EVENT_BITS-1:0] next_event;  // filing_event + 1
+  logic [NUM_COLUMNS-1:0] column_free;
+  logic                  next_column_free;
+  logic                  open_allowed, jump_now;
+  logic [EVENT_BITS-1:0] first_header;
+
+  always_comb begin
+    first_header = '0;
+    for (int k = NUM_LINKS - 1; k >= 0; k--)
+      if (candidate[k])
+        first_header = head_event[k];
+  end
+
+  always_comb
+    for (int c = 0; c < NUM_COLUMNS; c++)
+      column_free[c] = !col_live[c]
+                       || (&col_marked[c] && (window_closed[c] || !seed_link_up)
+                           && !column_reading[c]);
+
+  // Registered, so a column is taken one cycle after it frees. The column of the next
+  // event can only change through an open, which this value does not serve.
+  always_ff @(posedge clk)
+    next_column_free <= column_free[next_event[1:0]];
+
+  assign open_allowed = !drop_mode && !filing_active && !open_event && scrub_busy == '0;
+
+  // After a clean start the first header primes filing_event one below its own number,
+  // and the event opens through the ordinary path a few cycles later.
+  // A jump needs every up link waiting at another number, or after a gap the first one.
+  assign prime_now = open_allowed && !have_event && candidate != '0;
+  assign open_now  = open_allowed && have_event && (candidate & class_next) != '0
+                     && next_column_free;
+
+  // The open takes effect one cycle after the decision, which keeps the header decisions
+  // off the enables of the event table.
+  always_ff @(posedge clk)
+    open_event <= open_now && !rst;
+  assign jump_now  = open_allowed && have_event && (candidate & class_next) == '0
+                     && candidate != '0 && (link_gap || candidate == link_up);
+
+  // MARKERS
+  // Both flags are registered. A marker is never due in the cycle after one was written or
+  // after the table was cleared. Hits of a newly opened event reach the arbiters at least
+  // three cycles after the open, when the registered hold is already up to date.
+  logic [NUM_LAYERS-1:0] marker_due;
+  logic [NUM_LAYERS-1:0] layer_hold;  // a marker is due, or one of an older event is unwritten
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      logic [1:0] column;
+      logic       waiting, due, held;
+      column  = mark_event[l][1:0];
+      waiting = filing_active && mark_event[l] == filing_event
+                && (expected & layer_link_mask[l] & ~finished) != '0;
+      due  = col_live[column] && col_event[column] == mark_event[l] && !waiting
+             && !load_marker[l] && sequence_state != SEQ_SCRUB;
+      held = mark_event[l] != filing_event && mark_event[l] != filing_event + 1'b1;
+      marker_due[l] <= due;
+      layer_hold[l] <= due || held;
+    end
+    if (rst) begin
+      marker_due <= '0;
+      layer_hold <= '1;
+    end
+  end
+
+  // LAYER ARBITERS
+  logic [LINK_BITS-1:0]  round_robin [NUM_LAYERS];
+  logic [NUM_LINKS-1:0]  request [NUM_LAYERS];
+  logic [NUM_LINKS-1:0]  grant   [NUM_LAYERS];
+  logic [NUM_LAYERS-1:0] load;
+  logic [NUM_LAYERS-1:0] layer_free;
+  logic [LINK_BITS-1:0]  granted_link [NUM_LAYERS];
+
+  // A link wins its layer when the layer is open and no link ahead of it in the round-robin
+  // order asks for the same layer. Written per link, so the pop needs no wide OR of grants.
+  // Requests leave out link_up to keep it off the pop path. A hit of a link that has just
+  // dropped can still be filed in that cycle, and the word is one of its live event.
+  logic [NUM_LAYERS-1:0] layer_open;
+  logic [NUM_LAYERS-1:0] wins [NUM_LINKS];
+
+  always_comb begin
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      layer_open[l] = layer_free[l] && !layer_hold[l];
+      load_marker[l] = layer_free[l] && marker_due[l];
+      for (int k = 0; k < NUM_LINKS; k++)
+        request[l][k] = link_mode[k][1] && head_flags[k].target[l];
+    end
+
+    for (int k = 0; k < NUM_LINKS; k++)
+      for (int l = 0; l < NUM_LAYERS; l++) begin
+        logic [LINK_BITS-1:0] rank;
+        wins[k][l] = layer_open[l];
+        rank = LINK_BITS'(k) - round_robin[l];
+        for (int j = 0; j < NUM_LINKS; j++)
+          if (j != k && LINK_BITS'(LINK_BITS'(j) - round_robin[l]) < rank && request[l][j])
+            wins[k][l] = 1'b0;
+      end
+
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      granted_link[l] = '0;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        grant[l][k] = request[l][k] && wins[k][l];
+        if (grant[l][k])
+          granted_link[l] = LINK_BITS'(k);
+      end
+      load[l] = load_marker[l] || grant[l] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LAYERS; l++)
+      if (grant[l] != '0)
+        round_robin[l] <= granted_link[l] + 1'b1;
+    if (rst)
+      for (int l = 0; l < NUM_LAYERS; l++)
+        round_robin[l] <= '0;
+  end
+
+  // HEAD POP
+  always_comb begin
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      logic granted;
+      granted = (head_flags[k].target & wins[k]) != '0;
+      head_pop[k] = !link_up[k] && head_valid[k]
+                    || link_mode[k][1] && (granted || is_end[k] || head_flags[k].bad_hit)
+                    || link_up[k] && link_mode[k][2] && head_valid[k] && !is_header[k]
+                    || in_wait[k] && (head_valid[k] && !is_header[k]
+                                      || join_now[k] || discard_now[k] || drop_now[k]);
+    end
+  end
+
+  // OUTPUT BUFFERS
+  // Two words a layer, so a layer takes a word on a registered ready.
+  for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_output
+    layer_word_t word;
+    logic        valid;
+
+    // The hit fields are an AND-OR of the one-hot grant, which is shallower than a mux.
+    always_comb begin
+      word = '0;
+      word.marker       = load_marker[l];
+      word.event_number = load_marker[l] ? mark_event[l] : filing_event;
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (grant[l][k]) begin
+          word.bin |= head_payload[k].bin;
+          word.phi |= head_payload[k].phi;
+          word.z   |= head_payload[k].z;
+          word.r   |= head_payload[k].r;
+        end
+    end
+
+    router_skid #(.WIDTH($bits(layer_word_t))) buffer (
+      .clk, .rst,
+      .in_data(word), .in_valid(load[l]), .in_ready(layer_free[l]),
+      .head_data(out_word[l]), .head_valid(valid), .head_pop(out_ready[l])
+    );
+
+    assign out_valid[l] = valid && !rst;
+  end
+
+  // LINK MODES
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      if (!link_up[k])
+        link_mode[k] <= LINK_WAIT;
+      else
+        case (link_mode[k])
+          LINK_PASS:
+            if (is_end[k] || is_header[k])
+              link_mode[k] <= LINK_WAIT;
+          LINK_DISCARD:
+            if (is_header[k] || is_end[k])
+              link_mode[k] <= LINK_WAIT;
+          default:
+            if (join_now[k])
+              link_mode[k] <= LINK_PASS;
+            else if (discard_now[k] || drop_now[k])
+              link_mode[k] <= LINK_DISCARD;
+        endcase
+
+      if (!link_up[k] || (link_mode[k] == LINK_WAIT && head_pop[k]))
+        mismatch_reported[k] <= 1'b0;
+      else if (mismatch_now[k])
+        mismatch_reported[k] <= 1'b1;
+    end
+    if (rst)
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        link_mode[k] <= LINK_WAIT;
+        mismatch_reported[k] <= 1'b0;
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    event_mismatch <= mismatch_now;
+    if (rst)
+      event_mismatch <= '0;
+  end
+
+  // FILING EVENT
+  logic event_done;
+  logic [NUM_LINKS-1:0] lost_final;
+  assign event_done = filing_active && (expected & ~finished) == '0;
+  assign lost_final = col_lost[filing_event[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (prime_now) begin
+      filing_event <= first_header - 1'b1;
+      next_event   <= first_header;
+      have_event   <= 1'b1;
+    end
+    if (open_event) begin
+      filing_event  <= next_event;
+      next_event    <= next_event + 1'b1;
+      filing_active <= 1'b1;
+      have_event    <= 1'b1;
+      expected      <= link_up;
+      joined        <= '0;
+      finished      <= '0;
+    end else begin
+      joined   <= joined | join_now;
+      finished <= finished | end_good | lose_now;
+      if (event_done)
+        filing_active <= 1'b0;
+    end
+
+    if (link_up == '0)
+      link_gap <= 1'b1;
+    else if (open_event)
+      link_gap <= 1'b0;
+
+    if (sequence_state == SEQ_SCRUB)
+      have_event <= 1'b0;
+
+    if (rst) begin
+      filing_event  <= '0;
+      next_event    <= 12'd1;
+      filing_active <= 1'b0;
+      have_event    <= 1'b0;
+      link_gap      <= 1'b0;
+      expected      <= '0;
+      joined        <= '0;
+      finished      <= '0;
+    end
+  end
+
+  // EVENT TABLE
+  logic [EVENT_BITS-1:0] latest_slot;
+  logic                  latest_slot_valid;
+  assign latest_slot       = slot_valid ? slot_event : slot_seen;
+  assign latest_slot_valid = slot_valid || slot_seen_valid;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_COLUMNS; c++) begin
+      if (open_event && next_event[1:0] == 2'(c)) begin
+        col_live[c]        <= 1'b1;
+        col_event[c]       <= next_event;
+        col_layer_ready[c] <= '0;
+        col_lost[c]        <= ~link_up;
+        col_marked[c]      <= '0;
+        window_closed[c]   <= latest_slot_valid
+                              && event_distance(latest_slot, next_event) >= 4;
+      end else begin
+        if (filing_active && filing_event[1:0] == 2'(c))
+          col_lost[c] <= col_lost[c] | lose_now;
+        if (slot_valid && event_distance(slot_event, col_event[c]) >= 4)
+          window_closed[c] <= 1'b1;
+        for (int l = 0; l < NUM_LAYERS; l++) begin
+          if (layer_filed[l] && layer_filed_event[l][1:0] == 2'(c)
+              && layer_filed_event[l] == col_event[c])
+            col_layer_ready[c][l] <= 1'b1;
+          if (load_marker[l] && mark_event[l][1:0] == 2'(c))
+            col_marked[c][l] <= 1'b1;
+        end
+      end
+    end
+
+    for (int l = 0; l < NUM_LAYERS; l++)
+      if (prime_now)
+        mark_event[l] <= first_header;
+      else if (load_marker[l])
+        mark_event[l] <= mark_event[l] + 1'b1;
+
+    if (slot_valid) begin
+      slot_seen       <= slot_event;
+      slot_seen_valid <= 1'b1;
+    end
+
+    if (rst || sequence_state == SEQ_SCRUB) begin
+      col_live <= '0;
+      for (int c = 0; c < NUM_COLUMNS; c++) begin
+        col_layer_ready[c] <= '0;
+        col_lost[c]        <= '0;
+        col_marked[c]      <= '0;
+        col_event[c]       <= '0;
+      end
+      window_closed <= '0;
+    end
+    if (rst)
+      slot_seen_valid <= 1'b0;
+  end
+
+  // RESYNCHRONIZATION
+  logic all_filed;
+  always_comb begin
+    all_filed = 1'b1;
+    for (int c = 0; c < NUM_COLUMNS; c++)
+      if (col_live[c] && (col_marked[c] != '1 || col_layer_ready[c] != '1))
+        all_filed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    full_scrub <= '0;
+    case (sequence_state)
+      SEQ_RUN:
+        if (jump_now)
+          sequence_state <= SEQ_DRAIN;
+      SEQ_DRAIN:
+        if (all_filed && !filing_active)
+          sequence_state <= SEQ_SCRUB;
+      SEQ_SCRUB: begin
+        full_scrub     <= '1;
+        scrub_seen     <= '0;
+        sequence_state <= SEQ_SCRUB_WAIT;
+      end
+      default: begin
+        scrub_seen <= scrub_seen | scrub_busy;
+        if (&(scrub_seen | scrub_busy) && scrub_busy == '0)
+          sequence_state <= SEQ_RUN;
+      end
+    endcase
+    accept <= run && sequence_state == SEQ_RUN && !jump_now;
+    if (rst) begin
+      sequence_state <= SEQ_SCRUB;
+      full_scrub     <= '0;
+      scrub_seen     <= '0;
+      accept         <= 1'b0;
+    end
+  end
+
+  // COUNTERS
+  logic [EVENT_BITS-1:0] drop_header;
+  always_comb begin
+    count_drop  = 1'b0;
+    drop_header = last_dropped;
+    for (int k = NUM_LINKS - 1; k >= 0; k--)
+      if (drop_now[k]) begin
+        count_drop  = class_newer_drop[k];
+        drop_header = head_event[k];
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_done) begin
+      if (cnt_events != '1)
+        cnt_events <= cnt_events + 1'b1;
+      if ((lost_final | lose_now) != '0 && cnt_events_incomplete != '1)
+        cnt_events_incomplete <= cnt_events_incomplete + 1'b1;
+    end
+    if (count_drop) begin
+      last_dropped  <= drop_header;
+      dropped_valid <= 1'b1;
+      if (cnt_events_dropped != '1)
+        cnt_events_dropped <= cnt_events_dropped + 1'b1;
+    end
+    if (rst) begin
+      cnt_events            <= '0;
+      cnt_events_incomplete <= '0;
+      cnt_events_dropped    <= '0;
+      dropped_valid         <= 1'b0;
+      last_dropped          <= '0;
+    end
+  end
+
 endmodule

@@ -1,0 +1,165 @@
+# Front end out of context: converter and hit router
+
+The front end is the four local-to-global converters (`l2g_converter`) and the hit router with its event sequencer (`hit_router`). We time each unit alone with `tools/ooc_front.sh`, which runs `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context` at 107 MHz, a third above the 80 MHz core. The rules by which the router sequences events are set down below, because the specification quotes them.
+
+## Results
+
+Seed 1 is the figure of record. Seeds 2 to 4 were run on the same RTL to see the spread.
+
+| Unit | Seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D | Result |
+|---|---|---|---|---|---|---|---|
+| l2g_converter | 1 | 151.88 | 343 | 468 | 8 | 3 | pass |
+| l2g_converter | 2, 3, 4 | 151.88, 149.66, 150.11 | 343 | 468 | 8 | 3 | pass |
+| hit_router | 1 | 109.82 | 3,778 | 1,443 | 0 | 0 | pass |
+| hit_router | 2, 3, 4 | 109.18, 119.63, 114.65 | 3,778 | 1,443 | 0 | 0 | pass |
+
+TRELLIS_COMB counts LUT4 sites, so it includes carry cells and the LUT RAM of the FIFOs. From the seed 1 logs:
+
+```
+Info: Max frequency for clock 'clk': 151.88 MHz (PASS at 107.00 MHz)
+Info:               DP16KD:       8/    208     3%
+Info: Max frequency for clock 'clk': 109.82 MHz (PASS at 107.00 MHz)
+Info:         TRELLIS_COMB:    3778/  83640     4%
+```
+
+The router passes on every seed, but seeds 1 and 2 leave only about 2 % over the target. The script exits with an error when a unit misses the target, when a tool is missing, or when the log has no Fmax or utilisation line. We saw it fail on `OOC_FREQ=200` (converter at 151.88 MHz) and with `nextpnr-ecp5` removed from `PATH`. Each seed writes to its own folder, `build/front/ooc/seedN`.
+
+## Converter
+
+A word takes five register stages: input, table read, table register, multiply, round and add. The three products use one MULT18X18D each. The pipeline never stalls. A 16-word output FIFO in LUT RAM takes its output, and `in_ready` stays high only while the words in flight plus the words in the FIFO are fewer than 16, so `out_ready` reaches no pipeline register. The unit test measured 1,000 words in 1,001 cycles with `out_ready` high.
+
+Headers keep their own number (word[11:0]). Trailers and hits carry the number of the last header, so `event_number` is set on every converted word. A hit of a module whose layer is 6 or 7 is dropped at the last stage and pulses `range_error`.
+
+Both tables are true dual port. Port A serves `tbl_*` and port B the hit path. The segment table (2,048 x 54) is six DP16KD in 2Kx9 mode. The module table (256 x 36) is two DP16KD, because DP16KD stops at x18 and the x36 PDPW16KD has only a write port and a read port. That makes eight blocks per converter against seven in the plan, and 32 for the four converters against 28. When `tbl_rdata` is left unconnected, as on converters 1 to 3 if the host reads back only converter 0, the module table loses its host read port and maps to one PDPW16KD. The script checks this by synthesis alone (`l2g_converter_noread`: 7 DP16KD).
+
+Yosys first gave 14 DP16KD. It replicated both tables to give the hit-path read the old data when the host writes the same entry in the same cycle. We marked both tables `no_rw_check`, which leaves such a hit undefined. Tables are written before `run` is set, so this costs nothing in normal operation.
+
+| Converter mapping | DP16KD | LUT4 (Yosys) |
+|---|---|---|
+| Plain dual-port tables | 14 | 294 |
+| Tables with `no_rw_check` | 8 | 85 |
+
+## Router timing
+
+The router first reached 54 MHz. Every path ran from the head of a link buffer through the event arithmetic or the layer arbiters into the pop of the same buffer, and the pop enabled all 77 bits of the head register. We cut the path in steps:
+
+- Each header is compared with `filing_event` one cycle before it is acted on (`class_*` registers). The comparison is invalid in the cycle after an open, a table clear or a drop count.
+- The first header after a clean start only primes `filing_event` to one below its own number, and the event then opens through the ordinary path.
+- The word kind and the target layer are decoded at the buffer input and stored beside the word. The link modes are one-hot.
+- Each link computes whether it wins its layer, so the pop needs no OR of grants. Requests leave out `link_up`, and the marker and hold flags reach the arbiters as one register.
+- `accept` (registered) stands for `run` and the sequencer state on the pop path.
+- The payload of each link buffer is a two-entry ring read through a pointer (`router_input`), so the pop drives the control bits and one pointer flop.
+- An open takes effect one cycle after the decision (`open_event`).
+
+Fmax at seed 1 after each step. The steps marked with a range were run on more than one synthesis of the same logic, which moved the result by up to 12 MHz.
+
+| Router step | Fmax (MHz) |
+|---|---|
+| First version | 54.5 |
+| Registered header classes | 74.7 |
+| Priming, registered next number | 83.3 |
+| Output buffers, layer decoded at input | 78.6 |
+| One-hot modes and flags | 89.3 |
+| Per-link win, restructured skid | 106.7 |
+| Registered `accept` on the pop path, AND-OR output mux | 96.8 to 104.4 |
+| Payload ring | 103.1 to 115.2 |
+| Requests without `link_up`, one hold register | 104.7 to 114.0 (seed 3 failed) |
+| Open one cycle after the decision | 109.8 |
+
+The critical path at seed 1 now runs from a link mode through the arbiter win to the pop of another link's buffer (9.11 ns, eight LUT levels). A header waits two to four cycles at the head before it is consumed, and sequencing costs about six cycles between the last trailer of one event and the first hit of the next. At 80 cycles an event and about 47 words a link this leaves ample margin.
+
+## Event sequencing rules
+
+The router opens one event at a time at the link buffers. The rules below are numbered so that the specification can quote them.
+
+Opening and lockstep:
+
+- R1. A link may pass the header of event F only after F has been opened. F is opened when a link presents its header and all of the following hold: every link live for F-1 has finished F-1, column F mod 4 is free, `run` is high (through `accept`), and no layer reports `scrub_busy`.
+- R2. A link is finished for F when its trailer for F has passed the router, when it delivers `LK_END_BAD` in F, when `link_up` falls while it is live or still expected for F, or when it presents a header above F.
+- R3. Column c is free when it holds no event, or when all of the following hold for the event F-4 that it holds: every layer has taken its marker, its seed window is closed, and `column_reading[c]` is low. The window closes when a slot marker with `slot_event - (F-4) >= 4` has been taken (`slot_valid`), or at once while `seed_link_up` is low.
+- R4. Because only one event is open at the link buffers, a lagging link's trailer never sits behind a held hit of the next event in a layer FIFO.
+
+Liveness:
+
+- R5. A link is expected for F if `link_up` was high when F was opened. It becomes live for F when it presents the header of F. The event waits for every expected link until the link is live and finished, or lost.
+- R6. A link lost for F is set in `col_lost` for F. A link that was not expected for F is also set in `col_lost`, so `col_lost` names every link whose data of F is missing or incomplete.
+- R7. A link that shows the header of F when it was not expected for F discards the words of F up to its trailer. It joins at the next event opened while it is up.
+- R8. While `link_up` is low, the router consumes and drops every word of that link. A hit granted in the cycle where `link_up` falls is still filed, because the arbiters do not look at `link_up`.
+
+Event numbers:
+
+- R9. An expected link that presents a header below F discards that event and pulses `event_mismatch`. One that presents a header above F is lost for F, pulses `event_mismatch` once for that header, and keeps the header for the event with its number.
+- R10. The next event is the last opened event plus one. If every link that is up waits at a header and none carries that number, or after every link has been down the first header carries another number, the router resynchronizes (R12).
+- R11. After a core reset, or after a resynchronization, the first header from any link opens its own number. The table is empty then.
+- R12. Resynchronization drops `accept`, waits until every held event has written all its markers and every layer has reported it filed, clears the event table, pulses `full_scrub` on every layer, and waits until every layer has raised `scrub_busy` and all have dropped it. Filing then resumes by R11. A core reset starts at the scrub.
+- R13. While `accept` is low, each header that is not expected by the open event starts a discard of that event, and `cnt_events_dropped` counts each new event number dropped. `accept` is low during the scrub and while `run` is low, and follows `run` one cycle late. An event that is open when `run` falls is completed, and the first header after `run` rises resynchronizes the router (R10).
+
+Release and aging:
+
+- R14. When every link expected for F that feeds layer L (`layer_link_mask[L]`) has finished F, the router writes one marker word (`marker` = 1, `event_number` = F) into layer L's stream. Markers of one layer go in event order, and a marker has priority over hits in its layer.
+- R15. No hit of a later event enters layer L before the marker of every earlier event for L. A hit from a link outside `layer_link_mask[L]` is still routed and can follow the marker, so the mask must name every link with modules in the layer.
+- R16. `col_layer_ready[c][L]` is set when layer L pulses `layer_filed` with the event that column c holds. Every hit word carries its event in `event_number`.
+- R17. A column's event expires when the column is reopened for F+4. `col_event` then names the new event and its ready bits are clear.
+- R18. `cnt_events` counts events when they finish. `cnt_events_incomplete` counts those whose final `col_lost` is not zero.
+
+Rules for the neighbouring units, which the router relies on:
+
+- `column_reading[c]` must be raised by a seed only while column c holds the seed's own event, and no later than the slot marker behind the seed is taken. A seed for a later event waits without raising it, because it would otherwise hold the column that its event needs.
+- Each layer store must raise `scrub_busy` after `full_scrub` and hold it until the scrub is done. A store that never raises it stops filing.
+- `layer_filed` must follow the marker through the cascade, so a ready layer holds every hit of its live links.
+
+Limits that follow from these rules:
+
+- A link that stays up but sends nothing stops filing, because it stays expected. The receiver must drop such a link.
+- A link that shows a header below F and then the header of F+1 pulses `event_mismatch` twice, once for each header.
+- A resynchronization discards about 25 events (2,048 scrub cycles at 80 cycles an event), which `cnt_events_dropped` counts, and stopping `run` always ends in one.
+
+## Unit tests
+
+`tb/unit/front/run.sh` builds both testbenches in Verilator 5.046 (`--binary --timing`) and ends with `N passed, N failed`. The last run gave 19 passed, 0 failed (7 converter, 12 router). A missing tool, a failed build, a crash, a time-out or a missing summary line counts as a failure. The converter testbench checks every word against an integer model of the conversion. The router testbench models six layer stores (random back-pressure, a filed pulse five cycles after each marker, a 300-cycle scrub) and two query engines that take seeds and slot markers in order. Its monitors check marker order, that no hit of a masked link follows its marker, that no hit of E reaches a layer before the marker of E-1, that every hit is filed exactly once with its event, that no word arrives during a scrub or from before it, and that no seed reads a layer before its live links' hits are there.
+
+| Testbench | Case |
+|---|---|
+| converter | no transfer during reset |
+| converter | table read-back two cycles after the address |
+| converter | rounding and wrap at the extremes of n, the steps and the bases |
+| converter | layers 6 and 7 dropped, one `range_error` each |
+| converter | one word per cycle |
+| converter | random gaps and back-pressure, bad trailers, event numbers 4090 to 4129 across the wrap |
+| converter | reset in mid-traffic, first access after it |
+| router | reset holds the ports, then a full scrub; `accept` after the scrub with `run` |
+| router | four skewed links, seeds for E and E-3, random back-pressure |
+| router | link 0 runs three events ahead while link 1 crawls through 13, layer 0 fed by links 0 and 1, two seeds for 13 holding both engines and a legal seed for 10 behind them |
+| router | layer 2 stalled while events 20 to 24 carry no hits for it, then drained at full rate with hits of 25 waiting |
+| router | link 1 loses framing in 30 (`LK_END_BAD`, link down), shows 31 after it opened, joins at 32, seed for 30 reads |
+| router | link 2 drops after its layers for 40 were released |
+| router | bad CRC on link 0 in 47, link 3 shows a header below 50, link 2 skips 52 |
+| router | every link down in 60, back at 75: scrub before filing, dropped events counted, no old word after the scrub |
+| router | `run` low in event 86: 86 completes, 87 to 89 dropped, resynchronization at 90 |
+| router | core reset in mid-event, filing resumes after the scrub |
+
+Each check was seen to fail on a planted fault, in copies of the RTL under `build/front/mutants` run through `FRONT_RTL`:
+
+| Planted fault | Failing cases |
+|---|---|
+| phi rounding constant 31 instead of 32 | rounding, full rate, back-pressure, reset |
+| only layer 7 treated as unused | layers 6 and 7, full rate, back-pressure |
+| converter `in_ready` not held low in reset | no transfer during reset, reset in mid-traffic |
+| host read of the module table from the hit port | table read-back |
+| marker released before the expected links finish | nine router cases and the monitors |
+| column reuse without the seed window | link 0 ahead (deadlock case) |
+| no resynchronization on a jump | all links down, `run` low, core reset |
+| `LK_END_BAD` not a loss | bad CRC and mismatches |
+| hits of a new event not held behind older markers | layer 2 stall, monitors |
+| router input buffer ready during reset | reset holds the ports, core reset |
+| `accept` raised only in the drain state | `accept` after the startup scrub, most router cases |
+| `router_skid.sv` missing | router build |
+
+## Not run and open points
+
+- Only the units alone were placed. The paths between units (`in_ready`, `out_ready`, `out_valid` from the converter's LUT RAM) are not timed out of context and must be checked in the full design.
+- The testbenches were not run in Icarus, on the synthesized netlist or with coverage.
+- The store and query models in the router testbench follow the rules above and are not the real units.
+- The converter's eight DP16KD exceed the plan's seven unless converters 1 to 3 are built without the host read.
+- The router uses `router_skid.sv` and `router_input.sv`, which every file list must carry.
+- The router's margin at 107 MHz is small on seeds 1 and 2, and syntheses of the same logic moved Fmax by up to 12 MHz while we worked on it.
