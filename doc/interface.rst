@@ -516,7 +516,7 @@ the value shown. Counters are 32 bits, saturate, and clear on the core reset onl
      - STATUS
      - RO
      - bit 0 main PLL lock, bit 1 seed PLL lock, bits 5..2 hit link up, bit 6 seed link up,
-       bit 7 scrub in progress, bit 8 run
+       bit 7 scrub in progress, bit 8 run, bit 9 an event is being filed
    * - 0004h
      - RESET
      - WO, eth domain

@@ -298,7 +298,7 @@ module jroi_core
 
   // REGISTER WRITES
   logic [31:0] control;
-  logic [31:0] table_hold;
+  logic [21:0] table_hold;
 
   assign run = control[0];
 
@@ -308,7 +308,7 @@ module jroi_core
   wire [2:0] base_layer = 3'(reg_addr[13:10]);
 
   always_comb begin
-    tbl_wdata        = {table_hold[21:0], reg_wdata};
+    tbl_wdata        = {table_hold, reg_wdata};
     tbl_conv_segment = is_segment_tbl;
     tbl_conv_addr    = is_segment_tbl ? reg_addr[11:1] : {3'b000, reg_addr[8:1]};
     tbl_base_addr    = reg_addr[9:1];
@@ -340,7 +340,7 @@ module jroi_core
       end
     end else if (reg_req && reg_we) begin
       if (reg_addr == 16'h0002) control <= reg_wdata;
-      if ((is_module_tbl || is_segment_tbl || is_base_tbl) && reg_addr[0]) table_hold <= reg_wdata;
+      if ((is_module_tbl || is_segment_tbl || is_base_tbl) && reg_addr[0]) table_hold <= reg_wdata[21:0];
       for (int i = 0; i < NUM_LAYERS; i++) begin
         if (reg_addr[15:5] == 11'(16 + i)) begin
           case (reg_addr[4:0])
@@ -381,8 +381,8 @@ module jroi_core
       16'h0000: read_value = 32'h4A52_4F49;
       16'h0001: read_value = 32'h0001_0000;
       16'h0002: read_value = control;
-      16'h0003: read_value = {23'd0, run, |scrub_busy, seed_link_up, link_up, seed_pll_lock,
-                              main_pll_lock};
+      16'h0003: read_value = {22'd0, filing_active, run, |scrub_busy, seed_link_up, link_up,
+                              seed_pll_lock, main_pll_lock};
       16'h0005: read_value = 32'(filing_event);
       16'h0010: read_value = cnt_events;
       16'h0011: read_value = cnt_events_incomplete;

@@ -241,9 +241,14 @@ module jroi_top (
   end
 
   // LANE REGISTERS
-  logic        lane_req, lane_we, lane_ack;
+  // Every lane register is read-only, so the write strobe and data are not used.
+  logic        lane_req, lane_ack;
   logic [15:0] lane_addr;
-  logic [31:0] lane_wdata, lane_rdata;
+  logic [31:0] lane_rdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        lane_we;
+  logic [31:0] lane_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk_lane) begin
     lane_ack <= lane_req;

@@ -31,7 +31,7 @@ module reg_bridge #(
 
   logic        req_toggle;
   logic        ack_toggle_sync;
-  logic [2:0]  ack_toggle_pipe;
+  logic [1:0]  ack_toggle_pipe;
   logic [8:0]  timer;
   logic [15:0] hold_addr;
   logic [31:0] hold_wdata;
@@ -42,7 +42,7 @@ module reg_bridge #(
   logic [31:0] t_rdata_hold;
 
   always_ff @(posedge m_clk) begin
-    ack_toggle_pipe <= {ack_toggle_pipe[1:0], t_ack_toggle};
+    ack_toggle_pipe <= {ack_toggle_pipe[0], t_ack_toggle};
   end
   assign ack_toggle_sync = ack_toggle_pipe[1];
 

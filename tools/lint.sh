@@ -8,7 +8,7 @@ models="sim/ecp5_ram_models.sv sim/ecp5_io_models.sv"
 # VERILATOR
 verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM \
   -Wno-MULTITOP --top-module jroi_top -DSYNTHESIS \
-  $models -f flow/rtl.f 2>&1 | tee build/lint/verilator.log
+  flow/lint.vlt $models -f flow/rtl.f 2>&1 | tee build/lint/verilator.log
 if grep -q -E '%(Error|Warning)' build/lint/verilator.log; then
   echo "lint: Verilator reported the lines above"
   exit 1
