@@ -25,7 +25,7 @@ unit:
 	tools/run_unit.sh
 
 tb:
-	python3 tools/run_tb.py --ci
+	python3 tools/run_tb.py --coverage --jobs 2
 
 icarus:
 	python3 tools/run_tb.py --icarus
@@ -50,7 +50,9 @@ full:
 	tools/flow.sh full
 
 fullload:
-	python3 tools/run_tb.py --full-load
+	tools/gen_cases.sh --full-load $(BUILD)/fullload
+	python3 tools/run_tb.py --build $(BUILD)/fullload/tb --timeout 14400 --jobs 2 \
+	  $(BUILD)/fullload/full_load_120 $(BUILD)/fullload/full_load_140
 
 ooc:
 	tools/ooc_store.sh

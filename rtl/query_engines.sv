@@ -55,4 +55,193 @@ module query_engines
   output logic         cnt_no_lane,
   output logic [NUM_LAYERS-1:0] cnt_clipped
 );
+  // SEED QUEUE
+  localparam int QUEUE_WIDTH = 1 + EVENT_BITS + $bits(seed_t);
+
+  logic [QUEUE_WIDTH-1:0] queue_mem [16];
+  logic [4:0]  queue_wr, queue_rd;
+  logic        queue_valid, queue_ready;
+  logic        queue_is_marker;
+  logic [EVENT_BITS-1:0] queue_slot_event;
+  seed_t       queue_seed;
+
+  assign seed_ready = queue_wr - queue_rd != 5'd16;
+  assign queue_valid = queue_wr != queue_rd;
+  assign {queue_is_marker, queue_slot_event, queue_seed} = queue_mem[queue_rd[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (seed_valid && seed_ready)
+      queue_mem[queue_wr[3:0]] <= {seed_is_marker, seed_slot_event, seed};
+    if (rst) begin
+      queue_wr <= '0;
+      queue_rd <= '0;
+    end else begin
+      if (seed_valid && seed_ready)
+        queue_wr <= queue_wr + 5'd1;
+      if (queue_valid && queue_ready)
+        queue_rd <= queue_rd + 5'd1;
+    end
+  end
+
+  // WINDOW GENERATOR
+  logic        window_valid, window_ready, window_is_marker;
+  logic [EVENT_BITS-1:0] window_slot_event;
+  seed_t       window_seed;
+  logic [NUM_LANES-1:0] window_mask;
+  logic [8:0]  window_start    [NUM_LAYERS];
+  logic [8:0]  window_stride   [NUM_LAYERS];
+  logic [3:0]  window_row_bins [NUM_LAYERS];
+  logic [3:0]  window_bins     [NUM_LAYERS];
+  logic [NUM_LAYERS-1:0] window_clipped;
+
+  window_gen u_window (
+    .clk, .rst,
+    .in_valid      (queue_valid),
+    .in_ready      (queue_ready),
+    .in_is_marker  (queue_is_marker),
+    .in_slot_event (queue_slot_event),
+    .in_seed       (queue_seed),
+    .reg_radius, .reg_phi_origin, .reg_phi_recip, .reg_n_phi, .reg_z_origin, .reg_z_recip,
+    .reg_n_z, .reg_win_phi, .reg_win_z, .reg_lane_lo, .reg_lane_hi,
+    .out_valid     (window_valid),
+    .out_ready     (window_ready),
+    .out_is_marker (window_is_marker),
+    .out_slot_event(window_slot_event),
+    .out_seed      (window_seed),
+    .out_mask      (window_mask),
+    .out_start     (window_start),
+    .out_stride    (window_stride),
+    .out_row_bins  (window_row_bins),
+    .out_bins      (window_bins),
+    .out_clipped   (window_clipped),
+    .cnt_clipped
+  );
+
+  // DISPATCH
+  logic [NUM_ENGINES-1:0] engine_idle, engine_load, engine_holding, engine_expired;
+  logic [EVENT_BITS-1:0]  engine_event [NUM_ENGINES];
+  logic        order_room, dispatch, dispatch_engine, no_lane, marker_taken;
+
+  assign no_lane = window_valid && !window_is_marker && window_mask == '0;
+  assign marker_taken = window_valid && window_is_marker;
+  assign dispatch = window_valid && !window_is_marker && window_mask != '0 &&
+                    |engine_idle && order_room;
+  assign dispatch_engine = !engine_idle[0];
+  assign window_ready = marker_taken || no_lane || dispatch;
+
+  for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_load
+    assign engine_load[engine] = dispatch && dispatch_engine == 1'(engine);
+  end
+
+  // SLOT AND COLUMN STATE TOWARDS THE ROUTER
+  // A seed loaded in cycle t shows in column_reading from t+2. The marker behind it is
+  // taken at t+1 at the earliest and reaches slot_valid at t+3, one cycle later.
+  logic        marker_delayed;
+  logic [EVENT_BITS-1:0] marker_event_delayed;
+
+  always_ff @(posedge clk) begin
+    marker_event_delayed <= window_slot_event;
+    if (marker_delayed)
+      slot_event <= marker_event_delayed;
+    for (int column = 0; column < NUM_COLUMNS; column++) begin
+      column_reading[column] <= 1'b0;
+      for (int engine = 0; engine < NUM_ENGINES; engine++)
+        if (engine_holding[engine] && engine_event[engine] == col_event[column])
+          column_reading[column] <= 1'b1;
+    end
+    if (rst) begin
+      marker_delayed <= 1'b0;
+      slot_valid <= 1'b0;
+      slot_event <= '0;
+      column_reading <= '0;
+    end else begin
+      marker_delayed <= marker_taken;
+      slot_valid <= marker_delayed;
+    end
+  end
+
+  // ENGINES
+  lane_entry_t engine_entry  [NUM_ENGINES];
+  logic        engine_valid  [NUM_ENGINES];
+  logic        engine_accept [NUM_ENGINES];
+  logic [NUM_LANES-1:0] engine_mask [NUM_ENGINES];
+
+  for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
+    logic        port_en     [NUM_LAYERS];
+    logic [8:0]  port_bin    [NUM_LAYERS];
+    logic [1:0]  port_column [NUM_LAYERS];
+    logic        port_valid  [NUM_LAYERS];
+    slot_word_t  port_words  [NUM_LAYERS][NUM_SLOTS];
+    bin_base_t   port_base   [NUM_LAYERS];
+
+    for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_port
+      assign rd_en[layer][engine]     = port_en[layer];
+      assign rd_bin[layer][engine]    = port_bin[layer];
+      assign rd_column[layer][engine] = port_column[layer];
+      assign port_valid[layer] = rd_valid[layer][engine];
+      assign port_words[layer] = rd_words[layer][engine];
+      assign port_base[layer]  = rd_base[layer][engine];
+    end
+
+    query_engine #(.ENGINE(engine)) u_engine (
+      .clk, .rst,
+      .load          (engine_load[engine]),
+      .idle          (engine_idle[engine]),
+      .load_seed     (window_seed),
+      .load_mask     (window_mask),
+      .load_start    (window_start),
+      .load_stride   (window_stride),
+      .load_row_bins (window_row_bins),
+      .load_bins     (window_bins),
+      .load_clipped  (window_clipped),
+      .holding       (engine_holding[engine]),
+      .event_number  (engine_event[engine]),
+      .col_live, .col_event, .col_layer_ready, .col_lost,
+      .read_slot,
+      .rd_en         (port_en),
+      .rd_bin        (port_bin),
+      .rd_column     (port_column),
+      .rd_valid      (port_valid),
+      .rd_words      (port_words),
+      .rd_base       (port_base),
+      .reg_radius, .reg_cut_phi, .reg_cut_z,
+      .out_entry     (engine_entry[engine]),
+      .out_valid     (engine_valid[engine]),
+      .out_mask      (engine_mask[engine]),
+      .out_accept    (engine_accept[engine]),
+      .cnt_expired   (engine_expired[engine])
+    );
+  end
+
+  // MULTICAST
+  multicast u_multicast (
+    .clk, .rst,
+    .in_entry    (engine_entry),
+    .in_valid    (engine_valid),
+    .in_mask     (engine_mask),
+    .in_accept   (engine_accept),
+    .order_push  (dispatch),
+    .order_engine(dispatch_engine),
+    .order_mask  (window_mask),
+    .order_room,
+    .lane_entry, .lane_valid, .lane_ready
+  );
+
+  // COUNTER PULSES
+  // Both engines can expire a seed in one cycle, so the second pulse is sent a cycle late.
+  logic [1:0] expired_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cnt_no_lane <= 1'b0;
+      cnt_expired <= 1'b0;
+      expired_pending <= '0;
+    end else begin
+      cnt_no_lane <= no_lane;
+      cnt_expired <= expired_pending != 0 || |engine_expired;
+      expired_pending <= expired_pending + 2'(engine_expired[0]) + 2'(engine_expired[1]) -
+                         2'(expired_pending != 0 || |engine_expired);
+    end
+  end
+
 endmodule

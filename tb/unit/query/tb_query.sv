@@ -1,0 +1,988 @@
+// Unit testbench of the query engines against a behavioural store and router.
+`timescale 1ns / 1ps
+
+module tb_query
+  import jroi_pkg::*;
+#(
+  parameter int READ_LATENCY = 3
+);
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  longint cycle = 0;
+
+  always #6.25 clk = !clk;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DUT PORTS
+  logic         seed_valid = 1'b0;
+  logic         seed_ready;
+  logic         seed_is_marker = 1'b0;
+  logic [EVENT_BITS-1:0] seed_slot_event = '0;
+  seed_t        seed = '0;
+  logic         slot_valid;
+  logic [EVENT_BITS-1:0] slot_event;
+  logic [NUM_COLUMNS-1:0] column_reading;
+
+  logic [NUM_COLUMNS-1:0] col_live = '0;
+  logic [EVENT_BITS-1:0]  col_event [NUM_COLUMNS];
+  logic [NUM_LAYERS-1:0]  col_layer_ready [NUM_COLUMNS];
+  logic [NUM_LINKS-1:0]   col_lost [NUM_COLUMNS];
+
+  logic         read_slot [NUM_LAYERS];
+  logic         rd_en     [NUM_LAYERS][NUM_ENGINES];
+  logic [8:0]   rd_bin    [NUM_LAYERS][NUM_ENGINES];
+  logic [1:0]   rd_column [NUM_LAYERS][NUM_ENGINES];
+  logic         rd_valid  [NUM_LAYERS][NUM_ENGINES];
+  slot_word_t   rd_words  [NUM_LAYERS][NUM_ENGINES][NUM_SLOTS];
+  bin_base_t    rd_base   [NUM_LAYERS][NUM_ENGINES];
+
+  logic [13:0]  reg_radius     [NUM_LAYERS];
+  logic [17:0]  reg_phi_origin [NUM_LAYERS];
+  logic [15:0]  reg_phi_recip  [NUM_LAYERS];
+  logic [9:0]   reg_n_phi      [NUM_LAYERS];
+  logic [12:0]  reg_z_origin   [NUM_LAYERS];
+  logic [15:0]  reg_z_recip    [NUM_LAYERS];
+  logic [9:0]   reg_n_z        [NUM_LAYERS];
+  logic [11:0]  reg_win_phi    [NUM_LAYERS];
+  logic [11:0]  reg_win_z      [NUM_LAYERS];
+  logic [11:0]  reg_cut_phi    [NUM_LAYERS];
+  logic [11:0]  reg_cut_z      [NUM_LAYERS];
+  logic [17:0]  reg_lane_lo    [NUM_LANES];
+  logic [17:0]  reg_lane_hi    [NUM_LANES];
+
+  lane_entry_t  lane_entry [NUM_LANES];
+  logic         lane_valid [NUM_LANES];
+  logic         lane_ready [NUM_LANES];
+
+  logic         cnt_expired, cnt_no_lane;
+  logic [NUM_LAYERS-1:0] cnt_clipped;
+
+  query_engines dut (.*);
+
+  // ERRORS
+  int errors = 0;
+  int windows_seen = 0;              // seeds through dispatch
+  longint last_dispatch_cycle = 0;
+  string test_name = "random";
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // RANDOM NUMBERS
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int pick(input int low, input int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  function automatic int unsigned hash(input int unsigned a, input int unsigned b,
+                                       input int unsigned c, input int unsigned d);
+    int unsigned h;
+    h = a * 32'h9E3779B1 ^ b * 32'h85EBCA77 ^ c * 32'hC2B2AE3D ^ d * 32'h27D4EB2F;
+    h ^= h >> 15;
+    h *= 32'h2C1B3C6D;
+    h ^= h >> 12;
+    h *= 32'h297A2D39;
+    h ^= h >> 15;
+    return h;
+  endfunction
+
+  // MODULAR HELPERS
+  function automatic longint wrap(input longint value, input int bits);
+    return value & ((longint'(1) << bits) - 1);
+  endfunction
+
+  function automatic longint signed_of(input longint value, input int bits);
+    longint v;
+    v = wrap(value, bits);
+    return v >= (longint'(1) << (bits - 1)) ? v - (longint'(1) << bits) : v;
+  endfunction
+
+  // STORE CONTENT
+  // A column's words are a pure function of layer, event, bin and slot, so a column that
+  // has moved on to another event answers with that event's words.
+  int radius_offset [NUM_LAYERS];
+
+  // Events of the cut_edge test hold one seed each, and their words are placed exactly on
+  // and just outside the cut of that seed, or on the edge of the short record, in phi or
+  // in z depending on the bin.
+  int edge_phi0 [int], edge_z0 [int], edge_kappa [int], edge_cot [int];
+  int edge_words_seen = 0;
+
+  function automatic slot_word_t store_word(input int layer, input int event_number,
+                                            input int bin, input int slot);
+    int unsigned h, g;
+    slot_word_t word;
+    h = hash(layer + 1, event_number, bin, slot);
+    g = hash(h, 7, layer, 11);
+    word.valid = (h & 7) < 5;
+    word.tag   = ((h >> 3) & 15) == 0 ? TAG_BITS'(event_number + 1) : TAG_BITS'(event_number);
+    word.dphi  = 13'((h >> 7) % 4096);
+    word.dz    = 8'(g);
+    word.dr    = 7'(g >> 8);
+    if (edge_phi0.exists(event_number)) begin
+      bin_base_t base;
+      longint r, phi_pred, z_pred, offset, dphi, dz;
+      base = store_base(layer, bin);
+      r = wrap(longint'(base.r) + word.dr, 14);
+      phi_pred = wrap(edge_phi0[event_number] +
+                      ((edge_kappa[event_number] * r + 1024) >>> 11), 18);
+      z_pred = edge_z0[event_number] + ((edge_cot[event_number] * r + 2048) >>> 12);
+      if (bin % 4 == 2) begin
+        offset = slot < 2 ? 511 + slot : -512 - (slot - 2);
+        dphi = wrap(phi_pred + offset - base.phi, 18);
+        dz = z_pred - signed_of(longint'(base.z), 13);
+      end else if (bin % 4 == 3) begin
+        offset = slot < 2 ? 127 + slot : -128 - (slot - 2);
+        dphi = wrap(phi_pred - base.phi, 18);
+        dz = z_pred + offset - signed_of(longint'(base.z), 13);
+      end else if (bin % 2 == 0) begin
+        offset = slot < 2 ? longint'(reg_cut_phi[layer]) + slot
+                          : -longint'(reg_cut_phi[layer]) - (slot - 2);
+        dphi = wrap(phi_pred + offset - base.phi, 18);
+        dz = z_pred - signed_of(longint'(base.z), 13);
+      end else begin
+        offset = slot < 2 ? longint'(reg_cut_z[layer]) + slot
+                          : -longint'(reg_cut_z[layer]) - (slot - 2);
+        dphi = wrap(phi_pred - base.phi, 18);
+        dz = z_pred + offset - signed_of(longint'(base.z), 13);
+      end
+      if (dphi < 8192 && dz >= 0 && dz < 256) begin
+        word.valid = 1'b1;
+        word.tag = TAG_BITS'(event_number);
+        word.dphi = 13'(dphi);
+        word.dz = 8'(dz);
+        edge_words_seen++;
+      end
+    end
+    return word;
+  endfunction
+
+  function automatic bin_base_t store_base(input int layer, input int bin);
+    bin_base_t base;
+    int columns, column, row, width, height;
+    columns = reg_n_phi[layer] == 0 ? 1 : int'(reg_n_phi[layer]);
+    column = bin % columns;
+    row = bin / columns;
+    width = reg_phi_recip[layer] == 0 ? 4096 : int'((1 << 24) / int'(reg_phi_recip[layer]));
+    height = reg_z_recip[layer] == 0 ? 512 : int'((1 << 16) / int'(reg_z_recip[layer]));
+    base.phi = 18'(int'(reg_phi_origin[layer]) + column * width);
+    base.z   = 13'(signed_of(longint'(reg_z_origin[layer]), 13) + row * height);
+    base.r   = 14'(int'(reg_radius[layer]) + radius_offset[layer] + int'(hash(layer, bin, 3, 5) % 16));
+    return base;
+  endfunction
+
+  // SEEDS AND THEIR REFERENCE REGIONS
+  class seed_info_t;
+    int     event_number;
+    int     seed_number;
+    int     phi0, z0, kappa, cot;   // signed values where the field is signed
+    int     deadline;
+    bit     expect_expired;
+    int     lost;
+    // reference
+    bit [3:0] mask;
+    bit     clipped [NUM_LAYERS];
+    int     bin_count [NUM_LAYERS];
+    int     bin_list [NUM_LAYERS][MAX_BINS_PER_LAYER];
+    int     record_count [NUM_LAYERS];
+    longint records [NUM_LAYERS][MAX_BINS_PER_LAYER * NUM_SLOTS]; // {long, record}
+  endclass
+
+  seed_info_t seeds [$];
+  int expected_no_lane = 0;
+  int expected_expired = 0;
+  int expected_clipped [NUM_LAYERS];
+  int expected_regions = 0;
+
+  function automatic longint column_of(input int layer, input longint phi);
+    longint dp;
+    dp = signed_of(phi - longint'(reg_phi_origin[layer]), 18);
+    return dp < 0 ? -1 : (dp * longint'(reg_phi_recip[layer])) >>> 24;
+  endfunction
+
+  function automatic longint row_of(input int layer, input longint z);
+    longint dq;
+    dq = signed_of(z - signed_of(longint'(reg_z_origin[layer]), 13), 14);
+    return dq < 0 ? -1 : (dq * longint'(reg_z_recip[layer])) >>> 16;
+  endfunction
+
+  function automatic void reference(input seed_info_t s);
+    s.mask = '0;
+    for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+      longint radius, phi_centre, z_centre, phi_low, phi_high, z_low, z_high;
+      longint col_first, col_last, row_first, row_last;
+      int covered;
+
+      // window
+      radius = longint'(reg_radius[layer]);
+      phi_centre = wrap(s.phi0 + ((s.kappa * radius + 1024) >>> 11), 18);
+      z_centre = s.z0 + ((s.cot * radius + 2048) >>> 12);
+      phi_low  = wrap(phi_centre - reg_win_phi[layer], 18);
+      phi_high = wrap(phi_centre + reg_win_phi[layer], 18);
+      z_low  = z_centre - reg_win_z[layer];
+      z_high = z_centre + reg_win_z[layer];
+
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (signed_of(reg_lane_hi[lane] - phi_low, 18) >= 0 &&
+            signed_of(phi_high - reg_lane_lo[lane], 18) >= 0)
+          s.mask[lane] = 1'b1;
+
+      // bins, row-major, first eight
+      col_first = column_of(layer, phi_low);
+      col_last  = column_of(layer, phi_high);
+      row_first = row_of(layer, z_low);
+      row_last  = row_of(layer, z_high);
+      if (col_first < 0) col_first = 0;
+      if (row_first < 0) row_first = 0;
+      if (col_last > longint'(reg_n_phi[layer]) - 1) col_last = longint'(reg_n_phi[layer]) - 1;
+      if (row_last > longint'(reg_n_z[layer]) - 1) row_last = longint'(reg_n_z[layer]) - 1;
+      covered = 0;
+      s.bin_count[layer] = 0;
+      for (longint row = row_first; row <= row_last; row++)
+        for (longint col = col_first; col <= col_last; col++) begin
+          covered++;
+          if (covered <= MAX_BINS_PER_LAYER) begin
+            s.bin_list[layer][s.bin_count[layer]] =
+              int'(wrap(row * longint'(reg_n_phi[layer]) + col, 9));
+            s.bin_count[layer]++;
+          end
+        end
+      s.clipped[layer] = covered > MAX_BINS_PER_LAYER;
+
+      // candidates and fine cut
+      s.record_count[layer] = 0;
+      for (int k = 0; k < s.bin_count[layer]; k++) begin
+        bin_base_t base;
+        base = store_base(layer, s.bin_list[layer][k]);
+        for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+          slot_word_t word;
+          longint phi, z, r, phi_pred, z_pred, dphi, dz, dr;
+          bit is_short;
+          longint record;
+          word = store_word(layer, s.event_number % 4096, s.bin_list[layer][k], slot);
+          if (!word.valid || word.tag != TAG_BITS'(s.event_number))
+            continue;
+          phi = wrap(longint'(base.phi) + word.dphi, 18);
+          z   = signed_of(signed_of(longint'(base.z), 13) + word.dz, 13);
+          r   = wrap(longint'(base.r) + word.dr, 14);
+          phi_pred = wrap(s.phi0 + ((s.kappa * r + 1024) >>> 11), 18);
+          z_pred = s.z0 + ((s.cot * r + 2048) >>> 12);
+          dphi = signed_of(phi - phi_pred, 18);
+          dz = z - z_pred;
+          dr = r - radius;
+          if ((dphi < 0 ? -dphi : dphi) > reg_cut_phi[layer] ||
+              (dz < 0 ? -dz : dz) > reg_cut_z[layer])
+            continue;
+          is_short = dphi >= -512 && dphi <= 511 && dz >= -128 && dz <= 127 &&
+                     dr >= -256 && dr <= 255;
+          if (is_short)
+            record = (longint'(1) << 30) | (longint'(layer) << 27) | (wrap(dphi, 10) << 17) |
+                     (wrap(dz, 8) << 9) | wrap(dr, 9);
+          else
+            record = (longint'(1) << 48) | (longint'(2) << 46) | (longint'(layer) << 43) |
+                     (wrap(dphi, 18) << 25) | (wrap(dz, 13) << 12) | wrap(dr, 12);
+          s.records[layer][s.record_count[layer]] = record;
+          s.record_count[layer]++;
+        end
+      end
+    end
+  endfunction
+
+  // Rebuild a hit from its record and header as a lane receiver would, which checks the
+  // encoding against the reconstruction rule independently of the residual arithmetic.
+  function automatic void rebuild_check(input seed_info_t s, input longint record);
+    bit is_long;
+    int layer;
+    longint dphi, dz, dr, r, phi, z;
+    is_long = record[48];
+    if (is_long) begin
+      layer = int'((record >> 43) & 7);
+      dphi = signed_of(record >> 25, 18);
+      dz = signed_of(record >> 12, 13);
+      dr = signed_of(record, 12);
+    end else begin
+      layer = int'((record >> 27) & 7);
+      dphi = signed_of(record >> 17, 10);
+      dz = signed_of(record >> 9, 8);
+      dr = signed_of(record, 9);
+    end
+    r = longint'(reg_radius[layer]) + dr;
+    phi = wrap(s.phi0 + ((s.kappa * r + 1024) >>> 11) + dphi, 18);
+    z = wrap(s.z0 + ((s.cot * r + 2048) >>> 12) + dz, 13);
+    if (r < 0 || r >= 16384 || phi < 0 || z < 0)
+      fail($sformatf("record %h does not rebuild to a legal hit", record));
+  endfunction
+
+  function automatic logic [79:0] header_of(input seed_info_t s, input bit expired);
+    return {3'b110, 12'(s.event_number), 2'(s.seed_number), 18'(s.phi0), 10'(s.z0),
+            12'(s.kappa), 12'(s.cot), s.mask, expired, 6'b0};
+  endfunction
+
+  // CONFIGURATION
+  int test_win_phi = 3000;
+  int test_win_z = 500;
+
+  task automatic configure();
+    int radii [NUM_LAYERS] = '{2000, 4000, 6000, 8000, 11000, 14000};
+    for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+      reg_radius[layer]     = 14'(radii[layer]);
+      reg_phi_origin[layer] = 18'(32'h08000 + layer * 32'h800);
+      reg_phi_recip[layer]  = layer == 3 ? 16'd8192 : 16'd4096;
+      reg_n_phi[layer]      = layer == 4 ? 10'd20 : 10'd32;
+      reg_z_origin[layer]   = 13'h1000;
+      reg_z_recip[layer]    = 16'd128;
+      reg_n_z[layer]        = layer == 4 ? 10'd10 : 10'd16;
+      reg_win_phi[layer]    = 12'(test_win_phi - 200 * layer);
+      reg_win_z[layer]      = 12'(test_win_z);
+      reg_cut_phi[layer]    = layer == 2 ? 12'd300 : 12'd2500;
+      reg_cut_z[layer]      = layer == 2 ? 12'd100 : 12'd400;
+      radius_offset[layer]  = layer == 5 ? 200 : -40;
+    end
+    reg_lane_lo = '{18'h08000, 18'h16000, 18'h24000, 18'h32000};
+    reg_lane_hi = '{18'h17FFF, 18'h25FFF, 18'h33FFF, 18'h3A000};
+  endtask
+
+  // ROUTER MODEL
+  // Events are filed in order. Event F replaces F-4 in its column as soon as the slot
+  // window of F-4 has closed (marker F reported) and column_reading is low, the earliest
+  // moment the ordering rule allows.
+  int first_event = 4090;
+  int slot_seen = -1;                // unwrapped number of the last reported marker
+  int filed_count = 0;               // events filed so far
+  int release_max = 60;
+  int filing_gap = 10;
+  int filing_delay = 0;              // cycles from marker F to the filing of F
+  int column_switches = 0;
+  bit router_stop = 1'b0;
+
+  function automatic int lost_of(input int event_number);
+    return event_number % 5 == 2 ? 4'b0010 : 4'b0000;
+  endfunction
+
+  function automatic int unwrap_slot(input int wrapped);
+    int base;
+    base = slot_seen < 0 ? first_event : slot_seen;
+    return base + int'(signed_of(longint'(wrapped - base), 12));
+  endfunction
+
+  always @(posedge clk)
+    if (!rst && slot_valid) begin
+      int unwrapped;
+      unwrapped = unwrap_slot(int'(slot_event));
+      if (slot_seen >= 0 && unwrapped != slot_seen + 1)
+        fail($sformatf("slot marker %0d reported after %0d", unwrapped, slot_seen));
+      if (!seeds_before_marker.exists(unwrapped))
+        fail($sformatf("slot marker %0d reported but never sent", unwrapped));
+      else if (windows_seen < seeds_before_marker[unwrapped] ||
+               (windows_seen > 0 && last_dispatch_cycle > cycle - 2))
+        fail($sformatf("slot marker %0d reported before the seeds ahead of it were taken",
+                       unwrapped));
+      slot_seen = unwrapped;
+    end
+
+  task automatic router();
+    for (int f = first_event; !router_stop; f++) begin
+      int column, delay [NUM_LAYERS], released;
+      column = f % NUM_COLUMNS;
+      while (!router_stop && slot_seen < f)
+        @(posedge clk);
+      repeat (filing_delay) @(posedge clk);
+      while (!router_stop && column_reading[column] != 1'b0)
+        @(posedge clk);
+      if (router_stop)
+        break;
+      col_event[column] <= 12'(f);
+      col_live[column] <= 1'b1;
+      col_layer_ready[column] <= '0;
+      col_lost[column] <= 4'(lost_of(f));
+      column_switches++;
+      for (int layer = 0; layer < NUM_LAYERS; layer++)
+        delay[layer] = pick(1, release_max);
+      released = 0;
+      for (int wait_cycles = 1; released < NUM_LAYERS; wait_cycles++) begin
+        @(posedge clk);
+        for (int layer = 0; layer < NUM_LAYERS; layer++)
+          if (delay[layer] == wait_cycles) begin
+            col_layer_ready[column][layer] <= 1'b1;
+            released++;
+          end
+      end
+      filed_count++;
+      repeat (filing_gap) @(posedge clk);
+    end
+  endtask
+
+  // STORE MODEL
+  // Each port keeps its outstanding reads in a small ring, oldest first.
+  longint read_due   [NUM_LAYERS][NUM_ENGINES][16];
+  int     read_bin   [NUM_LAYERS][NUM_ENGINES][16];
+  int     read_event [NUM_LAYERS][NUM_ENGINES][16];
+  int     read_head  [NUM_LAYERS][NUM_ENGINES];
+  int     read_tail  [NUM_LAYERS][NUM_ENGINES];
+  int reads_total = 0;
+
+  always @(posedge clk) begin
+    for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+      read_slot[layer] <= rst ? 1'(layer) : !read_slot[layer];
+      for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+        rd_valid[layer][engine] <= 1'b0;
+        if (rst) begin
+          read_head[layer][engine] = 0;
+          read_tail[layer][engine] = 0;
+        end else if (rd_en[layer][engine]) begin
+          int column, tail;
+          column = int'(rd_column[layer][engine]);
+          if (read_slot[layer] != 1'(engine))
+            fail($sformatf("engine %0d read layer %0d outside its time slot", engine, layer));
+          if (!col_live[column] || !col_layer_ready[column][layer])
+            fail($sformatf("engine %0d read layer %0d of column %0d before release",
+                           engine, layer, column));
+          if (!column_reading[column])
+            fail($sformatf("read of column %0d while column_reading is low", column));
+          tail = read_tail[layer][engine];
+          read_due[layer][engine][tail % 16]   = cycle + READ_LATENCY;
+          read_bin[layer][engine][tail % 16]   = int'(rd_bin[layer][engine]);
+          read_event[layer][engine][tail % 16] = int'(col_event[column]);
+          read_tail[layer][engine] = tail + 1;
+          reads_total++;
+        end
+        if (read_head[layer][engine] != read_tail[layer][engine] &&
+            read_due[layer][engine][read_head[layer][engine] % 16] == cycle + 1) begin
+          int head;
+          head = read_head[layer][engine] % 16;
+          rd_valid[layer][engine] <= 1'b1;
+          rd_base[layer][engine] <= store_base(layer, read_bin[layer][engine][head]);
+          for (int slot = 0; slot < NUM_SLOTS; slot++)
+            rd_words[layer][engine][slot] <= store_word(layer, read_event[layer][engine][head],
+                                                        read_bin[layer][engine][head], slot);
+          read_head[layer][engine]++;
+        end
+      end
+    end
+  end
+
+  // SEED DRIVER
+  int slots = 40;
+  int seeds_per_slot_max = 4;
+  int slot_cycles = 80;
+  int late_every = 0;                // a late seed every Nth slot
+  int edge_seeds = 0;                // percent of seeds at the grid edges
+  int gap_seeds = 5;                 // percent of seeds in the gap between lane 3 and lane 0
+  bit end_of_window = 1'b0;          // legal seeds sent at the end of slot E+3
+  int phi_low = 32'h0A000, phi_high = 32'h26000;
+  bit edge_cut = 1'b0;               // one seed a slot, for its own event, words on the cut
+  bit driver_done = 1'b0;
+  int seeds_before_marker [int];
+
+  task automatic send_item(input bit is_marker, input int slot_number, input seed_t record);
+    seed_valid <= 1'b1;
+    seed_is_marker <= is_marker;
+    seed_slot_event <= 12'(slot_number);
+    seed <= record;
+    do @(posedge clk); while (!seed_ready);
+    seed_valid <= 1'b0;
+  endtask
+
+  function automatic seed_info_t new_seed(input int event_number, input int seed_number);
+    seed_info_t s;
+    int kind;
+    s = new;
+    s.event_number = event_number;
+    s.seed_number = seed_number;
+    s.z0 = pick(-300, 300);
+    s.kappa = pick(-200, 200);
+    s.cot = pick(-400, 400);
+    s.phi0 = pick(phi_low, phi_high);
+    s.deadline = pick(0, 65535);
+    kind = pick(0, 99);
+    if (kind < gap_seeds) begin
+      s.phi0 = pick(32'h3C800, 32'h3F000);
+      s.kappa = pick(-20, 20);
+    end else if (kind < gap_seeds + edge_seeds) begin
+      case (pick(0, 3))
+        0: s.phi0 = pick(32'h07000, 32'h09000);
+        1: s.phi0 = pick(32'h26000, 32'h29800);
+        2: begin s.cot = pick(-2048, -1500); s.z0 = pick(-512, -300); end
+        default: begin s.cot = pick(1500, 2047); s.z0 = pick(300, 511); end
+      endcase
+    end
+    s.expect_expired = 1'b0;
+    s.lost = lost_of(event_number);
+    return s;
+  endfunction
+
+  task automatic add_seed(input seed_info_t s);
+    reference(s);
+    for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+      if (s.clipped[layer])
+        expected_clipped[layer]++;
+      for (int k = 0; k < s.record_count[layer]; k++)
+        rebuild_check(s, s.records[layer][k]);
+    end
+    if (s.mask == 0)
+      expected_no_lane++;
+    else
+      expected_regions++;
+    if (s.expect_expired && s.mask != 0)
+      expected_expired++;
+    seeds.push_back(s);
+    send_item(1'b0, 0, '{event_number: 12'(s.event_number), seed_number: 2'(s.seed_number),
+                         phi0: 18'(s.phi0), z0: 10'(s.z0), kappa: 12'(s.kappa),
+                         cot: 12'(s.cot), deadline: 16'(s.deadline)});
+  endtask
+
+  task automatic driver();
+    for (int slot = first_event; slot < first_event + slots; slot++) begin
+      longint slot_start;
+      int count;
+      slot_start = cycle;
+      seeds_before_marker[slot] = seeds.size();
+      send_item(1'b1, slot, '0);
+      count = edge_cut ? 1 : pick(0, seeds_per_slot_max);
+      for (int k = 0; k < count; k++) begin
+        int event_number;
+        seed_info_t s;
+        repeat (pick(0, slot_cycles / (seeds_per_slot_max + 1))) @(posedge clk);
+        event_number = end_of_window ? slot - 3 : edge_cut ? slot : slot - pick(0, 3);
+        if (event_number < first_event)
+          event_number = slot;
+        s = new_seed(event_number, k);
+        if (edge_cut) begin
+          edge_phi0[event_number % 4096] = s.phi0;
+          edge_z0[event_number % 4096] = s.z0;
+          edge_kappa[event_number % 4096] = s.kappa;
+          edge_cot[event_number % 4096] = s.cot;
+        end
+        add_seed(s);
+      end
+
+      // late seed, sent once its column has moved on
+      if (late_every > 0 && slot % late_every == 0 && slot - 6 >= first_event) begin
+        seed_info_t s;
+        int late_event;
+        longint give_up;
+        late_event = slot - 6;
+        give_up = cycle + 20000;
+        while (cycle < give_up && filed_count <= late_event + 4 - first_event)
+          @(posedge clk);
+        s = new_seed(late_event, 3);
+        s.phi0 = pick(32'h0C000, 32'h20000);
+        s.expect_expired = 1'b1;
+        add_seed(s);
+      end
+      while (cycle < slot_start + slot_cycles)
+        @(posedge clk);
+    end
+    driver_done = 1'b1;
+  endtask
+
+  // LANE MONITORS
+  int lane_ready_percent = 80;
+  int stall_lane = -1;
+  longint stall_from = 0, stall_to = 0;
+  int next_region [NUM_LANES];       // index into seeds
+  int regions_seen [NUM_LANES];
+  int records_seen = 0;
+  int long_records_seen = 0;
+  int multi_lane_regions = 0;
+
+  always @(posedge clk)
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      bit stalled;
+      stalled = lane == stall_lane && cycle >= stall_from && cycle < stall_to;
+      lane_ready[lane] <= !stalled && pick(0, 99) < lane_ready_percent;
+    end
+
+  typedef enum {EXPECT_LOW, EXPECT_HIGH, EXPECT_BODY} monitor_state_t;
+  monitor_state_t monitor_state [NUM_LANES];
+  logic [47:0] header_low [NUM_LANES];
+  int current_seed [NUM_LANES];
+  longint got_records [NUM_LANES][NUM_LAYERS][MAX_BINS_PER_LAYER * NUM_SLOTS];
+  int     got_count [NUM_LANES][NUM_LAYERS];
+
+  function automatic int next_seed_for(input int lane, input int from);
+    for (int index = from; index < seeds.size(); index++)
+      if (seeds[index].mask[lane])
+        return index;
+    return -1;
+  endfunction
+
+  always @(posedge clk)
+    if (!rst)
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (lane_valid[lane] && lane_ready[lane]) begin
+          lane_entry_t entry;
+          entry = lane_entry[lane];
+          case (monitor_state[lane])
+            EXPECT_LOW: begin
+              if (entry.kind != LQ_HEADER_LO)
+                fail($sformatf("lane %0d: %s where a region header was due", lane,
+                               entry.kind.name()));
+              header_low[lane] = entry.data;
+              monitor_state[lane] = EXPECT_HIGH;
+            end
+            EXPECT_HIGH: begin
+              int index;
+              logic [79:0] header;
+              if (entry.kind != LQ_HEADER_HI)
+                fail($sformatf("lane %0d: %s after the header's low part", lane,
+                               entry.kind.name()));
+              header = {entry.data[31:0], header_low[lane]};
+              index = next_seed_for(lane, next_region[lane]);
+              current_seed[lane] = index;
+              if (index < 0) begin
+                fail($sformatf("lane %0d: region %h was not expected", lane, header));
+              end else begin
+                seed_info_t s;
+                s = seeds[index];
+                if (header !== header_of(s, s.expect_expired))
+                  fail($sformatf("lane %0d: header %h, expected %h (seed %0d, event %0d)",
+                                 lane, header, header_of(s, s.expect_expired), index,
+                                 s.event_number));
+                if (entry.data[47:32] !== 16'(s.deadline))
+                  fail($sformatf("lane %0d: deadline %h, expected %h", lane, entry.data[47:32],
+                                 16'(s.deadline)));
+                if ($countones(s.mask) > 1)
+                  multi_lane_regions++;
+                next_region[lane] = index + 1;
+              end
+              for (int layer = 0; layer < NUM_LAYERS; layer++)
+                got_count[lane][layer] = 0;
+              monitor_state[lane] = EXPECT_BODY;
+            end
+            default: begin
+              if (entry.kind == LQ_SHORT || entry.kind == LQ_LONG) begin
+                longint record;
+                int layer;
+                if (entry.kind == LQ_LONG) begin
+                  record = (longint'(1) << 48) | longint'(entry.data);
+                  layer = int'(entry.data[45:43]);
+                  if (entry.data[47:46] != 2'b10)
+                    fail($sformatf("lane %0d: long record %h without its code", lane,
+                                   entry.data));
+                  long_records_seen++;
+                end else begin
+                  record = longint'(entry.data[31:0]);
+                  layer = int'(entry.data[29:27]);
+                  if (entry.data[31:30] != 2'b01 || entry.data[47:32] != 0)
+                    fail($sformatf("lane %0d: short record %h malformed", lane, entry.data));
+                end
+                if (layer < NUM_LAYERS && got_count[lane][layer] < MAX_BINS_PER_LAYER * NUM_SLOTS) begin
+                  got_records[lane][layer][got_count[lane][layer]] = record;
+                  got_count[lane][layer]++;
+                end else
+                  fail($sformatf("lane %0d: record of layer %0d", lane, layer));
+                records_seen++;
+              end else if (entry.kind == LQ_END) begin
+                int index;
+                index = current_seed[lane];
+                if (index >= 0) begin
+                  seed_info_t s;
+                  bit clipped;
+                  s = seeds[index];
+                  clipped = 1'b0;
+                  for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+                    clipped |= s.clipped[layer];
+                    if (s.expect_expired) begin
+                      if (got_count[lane][layer] != 0)
+                        fail($sformatf("lane %0d: expired region with records", lane));
+                    end else if (!same_records(lane, layer, s)) begin
+                      fail($sformatf("lane %0d: seed %0d (event %0d) layer %0d: %0d records, %0d expected",
+                                     lane, index, s.event_number, layer, got_count[lane][layer],
+                                     s.record_count[layer]));
+                    end
+                  end
+                  clipped &= !s.expect_expired;
+                  if (entry.data[1] !== clipped)
+                    fail($sformatf("lane %0d: seed %0d clipped flag %b, expected %b", lane,
+                                   index, entry.data[1], clipped));
+                  if (entry.data[0] !== (!s.expect_expired && s.lost != 0))
+                    fail($sformatf("lane %0d: seed %0d incomplete flag %b", lane, index,
+                                   entry.data[0]));
+                  if (entry.data[47:2] != 0)
+                    fail($sformatf("lane %0d: end entry %h has stray bits", lane, entry.data));
+                end
+                regions_seen[lane]++;
+                monitor_state[lane] = EXPECT_LOW;
+              end else begin
+                fail($sformatf("lane %0d: %s inside a region", lane, entry.kind.name()));
+              end
+            end
+          endcase
+        end
+
+  // WINDOW CHECK
+  // Every window leaving the generator is compared with the reference, so a window fault
+  // is reported at its seed rather than as a missing region.
+
+  always @(posedge clk)
+    if (!rst && dut.window_valid && dut.window_ready && !dut.window_is_marker) begin
+      if (windows_seen >= seeds.size()) begin
+        fail("window generator produced a window for no seed");
+      end else begin
+        seed_info_t s;
+        s = seeds[windows_seen];
+        if (dut.window_mask !== s.mask)
+          fail($sformatf("seed %0d: lane mask %b, expected %b", windows_seen, dut.window_mask,
+                         s.mask));
+        for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+          if (int'(dut.window_bins[layer]) != s.bin_count[layer] ||
+              dut.window_clipped[layer] !== s.clipped[layer])
+            fail($sformatf("seed %0d layer %0d: %0d bins clipped %b, expected %0d clipped %b",
+                           windows_seen, layer, dut.window_bins[layer],
+                           dut.window_clipped[layer], s.bin_count[layer],
+                           s.clipped[layer]));
+          else if (s.bin_count[layer] > 0 &&
+                   int'(dut.window_start[layer]) != s.bin_list[layer][0])
+            fail($sformatf("seed %0d layer %0d: first bin %0d, expected %0d", windows_seen,
+                           layer, dut.window_start[layer], s.bin_list[layer][0]));
+        end
+      end
+      windows_seen++;
+      last_dispatch_cycle = cycle;
+    end
+
+  // COUNTERS AND COVERAGE
+  int got_expired = 0, got_no_lane = 0;
+  int got_clipped [NUM_LAYERS];
+  int both_busy_cycles = 0, engine_stall_cycles = 0, waiting_ahead_cycles = 0;
+  int waiting_release_cycles = 0, queue_full_cycles = 0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      got_expired += int'(cnt_expired);
+      got_no_lane += int'(cnt_no_lane);
+      for (int layer = 0; layer < NUM_LAYERS; layer++)
+        got_clipped[layer] += int'(cnt_clipped[layer]);
+      if (dut.engine_idle == '0)
+        both_busy_cycles++;
+      if ((dut.engine_valid[0] && !dut.engine_accept[0]) ||
+          (dut.engine_valid[1] && !dut.engine_accept[1]))
+        engine_stall_cycles++;
+      if (dut.g_engine[0].u_engine.deciding && dut.g_engine[0].u_engine.event_ahead ||
+          dut.g_engine[1].u_engine.deciding && dut.g_engine[1].u_engine.event_ahead)
+        waiting_ahead_cycles++;
+      if (!seed_ready)
+        queue_full_cycles++;
+    end
+
+  int waiting_release [NUM_LAYERS];
+
+  for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_cover
+    initial waiting_release[layer] = 0;
+
+    always @(posedge clk)
+      if (!rst && dut.g_engine[0].u_engine.reading &&
+          dut.g_engine[0].u_engine.g_layer[layer].bins_left != 0 &&
+          !col_layer_ready[dut.g_engine[0].u_engine.column][layer])
+        waiting_release[layer]++;
+  end
+
+  function automatic bit same_records(input int lane, input int layer, input seed_info_t s);
+    if (got_count[lane][layer] != s.record_count[layer])
+      return 1'b0;
+    for (int k = 0; k < got_count[lane][layer]; k++)
+      if (got_records[lane][layer][k] != s.records[layer][k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // TEST SEQUENCE
+  task automatic require(input bit condition, input string message);
+    if (!condition)
+      fail({"coverage: ", message});
+  endtask
+
+  initial begin
+    longint give_up;
+    bit all_done;
+
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "random": begin
+        random_state = 32'h0BAD_5EED;
+      end
+      "expiry": begin
+        random_state = 32'h0000_E4E4;
+        late_every = 3;
+        slots = 36;
+      end
+      "layer_wait": begin
+        random_state = 32'h0000_1A1A;
+        release_max = 150;
+        filing_gap = 2;
+        filing_delay = 40;
+        slot_cycles = 160;
+      end
+      "busy_order": begin
+        random_state = 32'h0000_B0B0;
+        seeds_per_slot_max = 4;
+        slot_cycles = 40;
+        test_win_phi = 4000;
+        test_win_z = 700;
+        lane_ready_percent = 35;
+        stall_lane = 1;
+        stall_from = 1000;
+        stall_to = 40000;
+        slots = 80;
+        phi_low = 32'h17000;
+        phi_high = 32'h24000;
+      end
+      "lane_mask": begin
+        random_state = 32'h0000_3A5C;
+        gap_seeds = 25;
+        slots = 40;
+      end
+      "clip": begin
+        random_state = 32'h0000_C11F;
+        test_win_phi = 4095;
+        test_win_z = 1400;
+        edge_seeds = 60;
+        slots = 40;
+      end
+      "cut_edge": begin
+        random_state = 32'h0000_ED6E;
+        edge_cut = 1'b1;
+        gap_seeds = 0;
+        slots = 40;
+      end
+      "slot_rule": begin
+        random_state = 32'h0000_5107;
+        end_of_window = 1'b1;
+        seeds_per_slot_max = 4;
+        slot_cycles = 50;
+        filing_gap = 0;
+        release_max = 8;
+        test_win_phi = 4000;
+        test_win_z = 900;
+        slots = 50;
+      end
+      default: begin
+        $display("FAIL %s: unknown test", test_name);
+        $finish;
+      end
+    endcase
+
+    configure();
+    for (int column = 0; column < NUM_COLUMNS; column++) begin
+      int held;
+      held = first_event - NUM_COLUMNS + ((column - first_event) % NUM_COLUMNS + NUM_COLUMNS) %
+             NUM_COLUMNS;
+      col_event[column] = 12'(held);
+      col_layer_ready[column] = '0;
+      col_lost[column] = '0;
+    end
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      next_region[lane] = 0;
+      regions_seen[lane] = 0;
+      monitor_state[lane] = EXPECT_LOW;
+    end
+    for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+      expected_clipped[layer] = 0;
+      got_clipped[layer] = 0;
+    end
+
+    repeat (5) @(posedge clk);
+    rst <= 1'b0;
+    repeat (3) @(posedge clk);
+
+    fork
+      router();
+      driver();
+    join_none
+
+    // wait for the driver, then for every expected region on every lane
+    give_up = cycle + 400000;
+    while (!driver_done && cycle < give_up)
+      @(posedge clk);
+    if (!driver_done)
+      fail("seed driver did not finish, the stream stalled");
+    give_up = cycle + 60000;
+    do begin
+      @(posedge clk);
+      all_done = 1'b1;
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (next_seed_for(lane, next_region[lane]) >= 0 || monitor_state[lane] != EXPECT_LOW)
+          all_done = 1'b0;
+    end while (!all_done && cycle < give_up);
+    if (!all_done)
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (next_seed_for(lane, next_region[lane]) >= 0)
+          fail($sformatf("lane %0d: region of seed %0d never arrived", lane,
+                         next_seed_for(lane, next_region[lane])));
+    repeat (50) @(posedge clk);
+    router_stop = 1'b1;
+    foreach (waiting_release[layer])
+      waiting_release_cycles += waiting_release[layer];
+
+    // counters
+    if (got_expired != expected_expired)
+      fail($sformatf("cnt_expired %0d, expected %0d", got_expired, expected_expired));
+    if (got_no_lane != expected_no_lane)
+      fail($sformatf("cnt_no_lane %0d, expected %0d", got_no_lane, expected_no_lane));
+    for (int layer = 0; layer < NUM_LAYERS; layer++)
+      if (got_clipped[layer] != expected_clipped[layer])
+        fail($sformatf("cnt_clipped[%0d] %0d, expected %0d", layer, got_clipped[layer],
+                       expected_clipped[layer]));
+    if (column_reading != '0)
+      fail($sformatf("column_reading %b after the last region", column_reading));
+
+    // what each test must have exercised
+    require(records_seen > 100, "fewer than 100 records");
+    require(long_records_seen > 0, "no long record");
+    require(records_seen > long_records_seen, "no short record");
+    case (test_name)
+      "expiry":     require(expected_expired > 0, "no expired region");
+      "layer_wait": begin
+        require(waiting_release_cycles > 0, "no engine waited for a layer release");
+        require(waiting_ahead_cycles > 0, "no engine waited for its event to be filed");
+      end
+      "busy_order": begin
+        require(both_busy_cycles > 1000, "both engines were rarely busy together");
+        require(engine_stall_cycles > 0, "no engine stalled on a full buffer");
+        require(queue_full_cycles > 0, "the seed queue never filled");
+      end
+      "lane_mask": begin
+        require(expected_no_lane > 0, "no seed without a lane");
+        require(multi_lane_regions > 0, "no region on more than one lane");
+      end
+      "clip": begin
+        int clipped_total;
+        clipped_total = 0;
+        foreach (expected_clipped[layer]) clipped_total += expected_clipped[layer];
+        require(clipped_total > 0, "no clipped window");
+      end
+      "slot_rule": require(both_busy_cycles > 500, "both engines were rarely busy together");
+      "cut_edge": require(edge_words_seen > 50, "fewer than 50 words on the cut");
+      default: ;
+    endcase
+
+    $display("NOTE %s: %0d seeds, %0d regions, %0d records (%0d long), %0d reads, %0d switches",
+             test_name, seeds.size(), expected_regions, records_seen, long_records_seen,
+             reads_total, column_switches);
+    $display("NOTE %s: expired %0d, no lane %0d, both busy %0d, stalls %0d, waits %0d/%0d",
+             test_name, expected_expired, expected_no_lane, both_busy_cycles,
+             engine_stall_cycles, waiting_ahead_cycles, waiting_release_cycles);
+    if (errors == 0)
+      $display("PASS %s", test_name);
+    else
+      $display("FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
