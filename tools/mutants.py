@@ -41,6 +41,8 @@ STRATA = {
     "front":  (["rtl/hit_router.sv", "rtl/l2g_converter.sv"], "tb/unit/front/run.sh"),
     "query":  (["rtl/query_engines.sv", "rtl/query_engine.sv", "rtl/window_gen.sv",
                 "rtl/fine_cut.sv", "rtl/multicast.sv"], "tb/unit/query/run.sh"),
+    "eth":    (["rtl/eth_rx_frame.sv", "rtl/eth_tx_frame.sv", "rtl/eth_bus_master.sv"],
+               "tb/unit/eth/run.sh"),
     "io":     (["rtl/cdc_fifo.sv", "rtl/hit_link_rx.sv", "rtl/seed_rx.sv", "rtl/lane_tx.sv"],
                "tb/unit/io/run.sh"),
     "constraints": (["constraints/jroi.lpf"], "tools/test_pinplan.sh"),
@@ -87,10 +89,15 @@ def read_table():
 
 
 def write_table(rows):
+    notes = []
+    if TABLE.exists():
+        notes = [t for t in TABLE.read_text().splitlines()
+                 if t.startswith("# ") and t[2:4] in ("M1", "M2", "M3", "M4", "M5", "M6", "M7",
+                                                      "M8", "M9")]
     lines = ["# Planted faults, drawn by tools/mutants.py draw. Rows are only ever added.",
              "# " + "\t".join(COLUMNS)]
     lines += ["\t".join(row[c] for c in COLUMNS) for row in rows]
-    TABLE.write_text("\n".join(lines) + "\n")
+    TABLE.write_text("\n".join(lines + notes) + "\n")
 
 
 def draw(stratum, count):
