@@ -777,4 +777,5 @@ expected file tagged ``Q`` instead of ``R`` may or may not appear (more than fou
 one event in one bin from more than one link, where the arrival order decides which four are
 kept). A truncated region is accepted when its records are a sub-multiset of the expected
 ones, its trailer's count equals the records sent, its truncated flag is set, and the
-shortest missing record could not have left the lane before the seed's 2 us deadline.
+shortest missing record could not have left the lane by the seed's 2 us deadline less the
+deadline margin that the specification states. No hit record may leave after 2 us.

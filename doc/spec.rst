@@ -307,6 +307,12 @@ Seeds, regions and the deadline
 - An engine stalls while any buffer of its lane mask has no room. This stalls seeds only and
   never the hit input.
 
+The deadline stamp margin is 70 ns, seven lane cycles (``DEADLINE_MARGIN`` of ``seed_rx``).
+The stamp is early by at most the margin and never late, so the design guarantees a window
+rather than an instant. A hit record whose last bit can leave the lane pins within 2 us less
+the margin after its seed's last bit is never truncated, and no hit record leaves later than
+2 us after it. The testbench checks both bounds.
+
 Truncation
 ~~~~~~~~~~
 

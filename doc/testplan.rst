@@ -21,7 +21,7 @@ that has a ``lane0.txt``. It prints one line per case and a last line ``N passed
 The Verilator build reads ``rtl/``, ``sim/`` and the Yosys ECP5 cell library, in which a model
 in ``sim/`` replaces the library's module of the same name. Any Verilator warning stops the
 build, except three that are waived for the files named: SPECIFYIGN and MODDUP in the cell
-library, and ZERODLY in ``tb/``.
+library, and ZERODLY in ``tb/`` and in the ``sim/`` of the design under test.
 
 Stimulus
 --------
@@ -134,7 +134,10 @@ within the runner's time-out, or the last line is not ``TB PASS``.
      - After reset, lane data must be stable for 0.75 ns before and after every lane clock edge.
    * - Lane framing
      - An idle symbol must be 1F35h. A header must not open inside a region, and hit records and
-       trailers must not appear outside one.
+       trailers must not appear outside one. The one exception is the lane reset (RESET bit 6),
+       which cuts the region on the wire without its trailer. After such a reset has begun, a
+       header ends a region whose header started before the reset ended at the pins, which we
+       take as 100 ns after its 64 ``eth_clk`` cycles, and the cut region counts as lost.
    * - Region order
      - Regions arrive in the order of ``laneN.txt`` and every header equals the expected one.
    * - Records
@@ -143,11 +146,17 @@ within the runner's time-out, or the last line is not ``TB PASS``.
    * - Trailer
      - The count equals the records sent, bits 9..8 are zero, and the incomplete and
        window-clipped flags equal the expected trailer's.
+   * - Deadline
+     - Every hit record must end at the lane pins no later than 2 us after the last bit of its
+       seed left the seed driver.
    * - Truncation
      - A truncated region passes only if its records are a sub-multiset of the expected ones
        and at least one is missing. The shortest missing record, started when the trailer
-       started, must end after the deadline, which is 2 us after the last bit of the region's
-       seed left the seed driver.
+       started, must end after the deadline less the deadline stamp margin, which is 2 us less
+       70 ns after the last bit of the region's seed left the seed driver. The margin is the
+       guaranteed window of the specification (section Seeds, regions and the deadline). The
+       runner reads it from doc/spec.rst and passes it as ``+deadline_margin_ns``, and a run
+       without it fails.
    * - Window and cut
      - Each record is rebuilt from its header and the layer's RADIUS. The layer must be 0 to 5,
        r must be 0 to 16383, the phi and z distances from the prediction at the hit's own r
@@ -218,6 +227,31 @@ Cases
    * - ``relock_missed_event``
      - link 2 loses framing inside an event, sends garbage and rejoins two events later
      - DR-4
+   * - ``dense``
+     - 16 dense events at 120 hits, four seeds each, about 28 records a lane and event
+     - DR-32
+   * - ``skew_deadlock``
+     - layer 3 fed by links 0 and 1 alone, link 1 at 47 hits, own-slot seeds ahead of a seed
+       for an older event
+     - DR-12, DR-18
+   * - ``event_jump``
+     - every hit link loses its clock for 1 us inside event 8 and returns at event 108h, with
+       the tag and column of event 8's stale hits
+     - DR-16, DR-25
+   * - ``reset_core``
+     - core reset in mid-traffic, an access in the first cycle after it, the registers
+       rewritten 1 us apart and run set after them, so that no seed meets a half-written
+       configuration
+     - DR-4, DR-6, DR-25, DR-30
+   * - ``reset_link``
+     - host reset of link 2 inside an event, with a status read after it
+     - DR-4, DR-5
+   * - ``reset_seed``
+     - host reset of the seed domain, with a status read after it
+     - DR-4
+   * - ``reset_lane``
+     - host reset of the lane domain in mid-region, with a counter read after it
+     - DR-4, DR-23, DR-29
 
 The findings that no top-level case covers yet are listed with the reason.
 
@@ -226,9 +260,9 @@ The findings that no top-level case covers yet are listed with the reason.
 
    * - Finding
      - Status
-   * - DR-4 (lane and core reset alone), DR-5, DR-6
-     - The testbench has the reset and access actions, but the model writes no case that
-       uses them yet.
+   * - DR-5, DR-6
+     - reset_link and reset_core reset a domain with an access after it, but no case stops a
+       clock while a request is out, and no core reset happens at full load.
    * - DR-9
      - Needs the PHY and SRAM models and the Ethernet port, none of which exist yet.
    * - DR-10, DR-11
@@ -255,3 +289,5 @@ Limits
   bin comes from its module table and not from the grid.
 - The lane-reset loss rule accepts a missing region without knowing whether it was in
   flight, so a lane that drops such a region without cause passes.
+- A region cut by a lane reset is ended only by a later header. If it was the last region on
+  its lane, it is still open at the end and the case fails.

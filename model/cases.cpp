@@ -458,34 +458,37 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     frame_all(s, random);
 
   } else if (name == "event_jump") {
-    // Slot A carries event 108h, 256 above the interrupted event 8, so it has the tag and the
+    // Slot B carries event 108h, 256 above the interrupted event 8, so it has the tag and the
     // column of the stale hits of event 8. The jump, its drain and the 1,024-cycle full scrub
-    // drop every event up to slot 16h for certain. Slots 17h and 18h depend on timing.
+    // drop every event up to slot 17h for certain. Slots 18h and 19h depend on timing.
+    // The clocks stop for 1 us, longer than the 64 core cycles after which the clock monitor
+    // declares a clock lost, and leave the links 1.6 us to relock before slot B.
     gen.hits_per_event = 80;
-    s = base(name, seed, gen, 30, 0, random);
-    s.jump_slot = 10;
-    s.jump = 254;
+    s = base(name, seed, gen, 31, 0, random);
+    s.jump_slot = 11;
+    s.jump = 253;
     for (size_t i = size_t(s.jump_slot); i < s.events.size(); ++i) {
       s.events[i].number += s.jump;
       for (Hit& h : s.events[i].hits) h.event += s.jump;
     }
     s.description = "Every hit link stops its clock 400 ns into event 8, after its header and eight hits, and "
-                    "restarts it 500 ns later. Nothing is sent for event 9. The links return in slot A at header "
-                    "108, 256 above event 8, whose stale hits share its tag and column. Filing resumes after the "
-                    "full scrub, so events 108 to 114 are dropped, 115 and 116 may be, and from 117 on the stores "
-                    "hold only new hits. Event 8 is incomplete. Seeds: event 8 in slots 8 and 9 (incomplete, with "
-                    "its filed hits), event 108 with the same parameters (expired), events 10C and 10D (expired), "
-                    "and events 117 to 11B (ordinary regions).";
-    s.fate[9] = Fate::kDropped;
-    for (int slot = 10; slot <= 22; ++slot) s.fate[slot] = Fate::kDropped;
-    s.fate[23] = s.fate[24] = Fate::kUnknown;
-    s.clear_slot = 10;
+                    "restarts it 1 us later, so every link counts a clock loss. Nothing is sent for events 9 and A. "
+                    "The links return in slot B at header 108, 256 above event 8, whose stale hits share its tag "
+                    "and column. Filing resumes after the full scrub, so events 108 to 114 are dropped, 115 and 116 "
+                    "may be, and from 117 on the stores hold only new hits. Event 8 is incomplete. Seeds: event 8 "
+                    "in slots 8 and 9 (incomplete, with its filed hits), event 108 with the same parameters "
+                    "(expired), events 10C and 10D (expired), and events 117 to 11B (ordinary regions).";
+    s.fate[9] = s.fate[10] = Fate::kDropped;
+    for (int slot = 11; slot <= 23; ++slot) s.fate[slot] = Fate::kDropped;
+    s.fate[24] = s.fate[25] = Fate::kUnknown;
+    s.clear_slot = 11;
 
     std::map<int64_t, std::array<LinkMode, kLinks>> modes;
     for (int k = 0; k < kLinks; ++k) {
       modes[8][k].stop_after = 8;
       modes[9][k].silent = true;
-      s.clock_stops.push_back({k, 8400, 8900, false});
+      modes[10][k].silent = true;
+      s.clock_stops.push_back({k, 8400, 9400, false});
     }
 
     auto seed_event = [&](int slot, int first_delay, int spread) {
@@ -496,7 +499,7 @@ Scenario make_case(const std::string& name, uint64_t seed) {
           add_seed(s, ev.number, t.id, first_delay + random.below(spread), random), ++added;
     };
     for (int slot = 0; slot < 8; ++slot) seed_event(slot, 0, 2);
-    for (int slot = 25; slot < 30; ++slot) seed_event(slot, 0, 4);
+    for (int slot = 26; slot < 31; ++slot) seed_event(slot, 0, 4);
 
     const Event& stopped = s.events[8];
     int early = -1;
@@ -512,9 +515,9 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     add_seed(s, 8, early, 0, random);
     const SeedParams stale = s.seeds.back().params;
     add_seed(s, 8, -1, 1, random, &stale);
-    add_seed(s, s.slot_event(10), -1, 1, random, &stale);
-    add_seed(s, s.slot_event(14), -1, 2, random, &stale);
-    add_seed(s, s.slot_event(15), -1, 1, random, &stale);
+    add_seed(s, s.slot_event(11), -1, 1, random, &stale);
+    add_seed(s, s.slot_event(15), -1, 2, random, &stale);
+    add_seed(s, s.slot_event(16), -1, 1, random, &stale);
     frame_all(s, random, modes);
     s.unknown = {"EVENTS", "LINK0.HITS", "LINK1.HITS", "LINK2.HITS", "LINK3.HITS", "LINK0.EVENT", "LINK1.EVENT",
                  "LINK2.EVENT", "LINK3.EVENT", "LAYER0.HITS", "LAYER1.HITS", "LAYER2.HITS", "LAYER3.HITS",
@@ -572,39 +575,52 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     frame_all(s, random);
 
   } else if (name == "reset_core") {
-    s = base(name, seed, gen, 32, 0, random);
-    s.description = "RESET bit 0 resets the core 400 ns into slot 6, and run is set again in the first cycle after "
-                    "the reset. The host then rewrites the layer and lane registers, lane edges, radii and phi "
-                    "windows first, one access every 250 ns. The full scrub drops events 6 to 12 for certain, 13 and "
-                    "14 may be dropped, and events from 15 on are filed. Seeds: events 0 to 3 before the reset, "
-                    "events 10 to 12 in slots 13 to 15 (expired), and events 1C to 1F from slot 1F on. Counters "
-                    "count from the reset.";
-    for (int e = 0; e <= 3; ++e) {
-      const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
-      for (int i = 0; i < int(tracks.size()) && i < 2; ++i) add_seed(s, e, tracks[size_t(i)], std::min(i, 3 - e), random);
-    }
-    for (int e = 16; e <= 18; ++e) add_seed(s, e, track_with_layers(s.events[size_t(e)], {}), 3, random);
-    for (int e = 28; e <= 31; ++e) {
-      const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
-      for (int i = 0; i < int(tracks.size()) && i <= std::min(2, e - 28); ++i)
-        add_seed(s, e, tracks[size_t(i)], 31 + i - e, random);
-    }
-    for (int slot = 6; slot <= 18; ++slot) s.fate[slot] = Fate::kDropped;
-    s.fate[19] = s.fate[20] = Fate::kUnknown;
-    s.clear_slot = 6;
-    s.count_slot = 7;
-    s.script.push_back({6400, "reset 01 W 0002 00000001"});
+    // An access is a write and its read-back, about 800 ns through the register bridge, so
+    // the accesses are 1 us apart. Run is set only after the registers are back, so that no
+    // region depends on how far the host has come.
+    constexpr int64_t kAccessNs = 1000;
     std::vector<std::pair<uint32_t, uint32_t>> first, rest;
-    for (auto [address, data] : register_writes(s.geometry.config)) {
+    for (auto [address, data] : register_writes(build_geometry(default_tuning()).config)) {
       if (address < 0x200 || address >= 0x340) continue;
       const uint32_t offset = address & 0x1F;
       if (address < 0x300 && offset == 0xB && data == 0xF) continue;
       (address >= 0x300 || offset == 0 || offset == 7 ? first : rest).emplace_back(address, data);
     }
     first.insert(first.end(), rest.begin(), rest.end());
-    for (size_t i = 0; i < first.size(); ++i)
-      s.script.push_back({7500 + 250 * int64_t(i), "access W " + hex(first[i].first, 4) + " " + hex(first[i].second, 8)});
-    check(7500 + 250 * int64_t(first.size()) + 4000 <= 31000, "reset_core seeds arrive before the registers are back");
+    const int64_t configured = 7500 + kAccessNs * int64_t(first.size() - 1);
+    const int64_t run_ns = configured + 2000;
+    const int run_slot = int(run_ns / kSlotNs);
+    const int events = run_slot + 14;
+    s = base(name, seed, gen, events, 0, random);
+    s.description = "RESET bit 0 resets the core 400 ns into slot 6, and the first access after the reset rewrites "
+                    "the radius of layer 0. The host then rewrites the other layer and lane registers, one access "
+                    "every 1 us, and sets run 2 us after the last one, in slot " + hex(uint64_t(run_slot), 1) +
+                    ". Events 6 to " + hex(uint64_t(run_slot), 1) + " are dropped, the next two may be, and later "
+                    "events are filed. Seeds: events 0 to 3 before the reset, events " +
+                    hex(uint64_t(run_slot - 3), 1) + " to " + hex(uint64_t(run_slot - 1), 1) +
+                    " three slots late (expired), and events " + hex(uint64_t(run_slot + 10), 1) + " to " +
+                    hex(uint64_t(run_slot + 13), 1) + ". No seed arrives while the registers are rewritten. "
+                    "Counters count from the reset.";
+    for (int e = 0; e <= 3; ++e) {
+      const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
+      for (int i = 0; i < int(tracks.size()) && i < 2; ++i) add_seed(s, e, tracks[size_t(i)], std::min(i, 3 - e), random);
+    }
+    for (int e = run_slot - 3; e < run_slot; ++e) add_seed(s, e, track_with_layers(s.events[size_t(e)], {}), 3, random);
+    for (int e = run_slot + 10; e <= run_slot + 13; ++e) {
+      const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
+      for (int i = 0; i < int(tracks.size()) && i <= std::min(2, e - run_slot - 10); ++i)
+        add_seed(s, e, tracks[size_t(i)], run_slot + 13 + i - e, random);
+    }
+    for (int slot = 6; slot <= run_slot; ++slot) s.fate[slot] = Fate::kDropped;
+    s.fate[run_slot + 1] = s.fate[run_slot + 2] = Fate::kUnknown;
+    s.clear_slot = 6;
+    s.count_slot = 7;
+    s.script.push_back({6400, "reset 01 W " + hex(first[0].first, 4) + " " + hex(first[0].second, 8)});
+    for (size_t i = 1; i < first.size(); ++i)
+      s.script.push_back({7500 + kAccessNs * int64_t(i - 1),
+                          "access W " + hex(first[i].first, 4) + " " + hex(first[i].second, 8)});
+    s.script.push_back({run_ns, "access W 0002 00000001"});
+    check(configured + kAccessNs <= int64_t(run_slot) * kSlotNs, "reset_core seeds arrive before the registers are back");
     s.unknown = {"EVENTS", "LINK", "LAYER0.HITS", "LAYER1.HITS", "LAYER2.HITS", "LAYER3.HITS", "LAYER4.HITS",
                  "LAYER5.HITS", "LAYER0.OVERFLOWS", "LAYER1.OVERFLOWS", "LAYER2.OVERFLOWS", "LAYER3.OVERFLOWS",
                  "LAYER4.OVERFLOWS", "LAYER5.OVERFLOWS"};

@@ -332,7 +332,8 @@ void test_cases() {
     expect(ran, std::string(name) + " runs");
     if (!ran) continue;
     const std::string n = name;
-    expect(s.num_slots <= 40, n + " fits 40 slots");
+    // The host needs about 74 us to rewrite the registers after a core reset.
+    expect(s.num_slots <= (n == "reset_core" ? 100 : 40), n + " fits its slots");
     bool counts = true;
     for (int lane = 0; lane < kLanes; ++lane) {
       int records = 0;
@@ -420,7 +421,7 @@ void test_cases() {
     if (n == "reset_core") {
       bool after = true;
       for (const Region& region : r.regions)
-        if (region.slot >= s.count_slot) after &= region.expired == (region.event <= 18);
+        if (region.slot >= s.count_slot) after &= region.expired == (s.fate.count(s.event_slot(region.event)) != 0);
       expect(after && counter(r, "SEED.EXPIRED") == 3, "reset_core lost events give expired regions");
     }
     if (n == "reset_link")
@@ -435,8 +436,8 @@ void test_cases() {
   // Refusals: a seed for an event whose filing depends on timing, and a seed during a seed reset.
   Scenario jump = make_case("event_jump", 13);
   jump.seeds.push_back(jump.seeds.back());
-  jump.seeds.back().event = jump.slot_event(23);
-  jump.seeds.back().slot = 24;
+  jump.seeds.back().event = jump.slot_event(24);
+  jump.seeds.back().slot = 25;
   jump.seed_lines.clear();
   build_seed_link(jump);
   bool refused = false;

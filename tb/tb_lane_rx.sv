@@ -19,6 +19,7 @@ module tb_lane_rx
   class region_t;
     logic [79:0] header;
     logic [51:0] records [$];
+    realtime     record_end [$];
     logic [51:0] optional [$];
     logic [15:0] trailer;
     int          line;
@@ -191,6 +192,15 @@ module tb_lane_rx
     foreach (got.records[i])
       check_hit(got.header, got.records[i]);
 
+    // No hit record may leave after the seed's 2 us deadline.
+    key = int'({got.header[76:65], got.header[64:63]});
+    if (seed_end.exists(key))
+      foreach (got.record_end[i])
+        if (got.record_end[i] > seed_end[key] + DEADLINE_NS)
+          tb_error($sformatf("%s: record %s left at %0.1f ns, after the deadline %0.1f ns",
+                             label, record_text(got.records[i]), got.record_end[i],
+                             seed_end[key] + DEADLINE_NS));
+
     if (got.trailer[7:0] != 8'(got.records.size()))
       tb_error($sformatf("%s: trailer %04h counts %0d records, %0d were sent",
                          label, got.trailer, got.trailer[7:0], got.records.size()));
@@ -274,19 +284,18 @@ module tb_lane_rx
       end
 
     // A truncated region passes only if the shortest missing record, started in place of the
-    // trailer, would have ended after the deadline.
+    // trailer, would have ended after the deadline less the stamp margin.
     if (missing_shortest == 0) begin
       tb_error($sformatf("%s: truncated flag set but no record is missing", label));
       return;
     end
-    key = int'({got.header[76:65], got.header[64:63]});
     if (!seed_end.exists(key)) begin
       tb_error($sformatf("%s: truncated, but no seed with this event and number was sent", label));
       return;
     end
-    deadline = seed_end[key] + DEADLINE_NS;
+    deadline = seed_end[key] + DEADLINE_NS - deadline_margin_ns;
     if (got.trailer_time + missing_shortest * LANE_SYMBOL_NS <= deadline)
-      tb_error($sformatf("%s: truncated at %0.1f ns, but a %0d-symbol record would have left by %0.1f ns, before the deadline %0.1f ns",
+      tb_error($sformatf("%s: truncated at %0.1f ns, but a %0d-symbol record would have left by %0.1f ns, before the deadline less its margin %0.1f ns",
                          label, got.trailer_time, missing_shortest,
                          got.trailer_time + missing_shortest * LANE_SYMBOL_NS, deadline));
   endfunction
@@ -396,9 +405,17 @@ module tb_lane_rx
 
     case (record_symbols.size())
       5: begin
-        if (current != null)
-          tb_error($sformatf("lane %0d: header %020h inside the region of header %020h",
-                             LANE, value, current.header));
+        // A lane reset cuts the region on the wire without its trailer, and the next header
+        // ends it. The cut region counts as lost.
+        if (current != null) begin
+          if (lane_reset_start >= 0.0 && $realtime >= lane_reset_start &&
+              current.header_time < lane_reset_end + LANE_RESET_RELEASE_NS)
+            tb_note($sformatf("lane %0d: region of header %020h cut by the lane reset, ended by header %020h",
+                              LANE, current.header, value));
+          else
+            tb_error($sformatf("lane %0d: header %020h inside the region of header %020h",
+                               LANE, value, current.header));
+        end
         current = new();
         current.header = value;
         current.header_time = record_time;
@@ -419,6 +436,7 @@ module tb_lane_rx
           return;
         end
         current.records.push_back({4'(record_symbols.size()), value[47:0]});
+        current.record_end.push_back(record_time + record_symbols.size() * LANE_SYMBOL_NS);
       end
     endcase
   endfunction

@@ -26,9 +26,15 @@ package tb_pkg;
   realtime seed_end [int];          // key {event, seed number}, time of the seed's last bit
   realtime reset_start = -1.0;      // last core or lane reset by the host
   realtime reset_end = -1.0;
+  realtime lane_reset_start = -1.0; // last lane reset by the host
+  realtime lane_reset_end = -1.0;
+  real     deadline_margin_ns = -1.0;  // from the specification, through the runner
 
   localparam real LANE_SYMBOL_NS = 10.0;
   localparam real DEADLINE_NS = 2000.0;
+
+  // The lane reset ends at the pins after its release synchronizer and the output pipeline.
+  localparam real LANE_RESET_RELEASE_NS = 100.0;
 
   // A region may be lost to a core or lane reset if its seed had arrived before the reset
   // ended and its deadline had not passed when the reset began.

@@ -452,6 +452,10 @@ module tb_top;
           reset_start = $realtime;
           reset_end = $realtime + 64 * 8.0;
         end
+        if ((hex_value(item.fields[0]) & 80'h40) != 0) begin
+          lane_reset_start = reset_start;
+          lane_reset_end = reset_end;
+        end
         if (item.fields.size() > 1) begin
           bus_busy = 1'b1;
           repeat (62) @(negedge eth_clk);
@@ -566,6 +570,8 @@ module tb_top;
     end
     case_dir = dir;
     tb_note($sformatf("case %s", case_dir));
+    if (!$value$plusargs("deadline_margin_ns=%f", deadline_margin_ns) || deadline_margin_ns < 0.0)
+      tb_error("no +deadline_margin_ns=NS given, so truncation cannot be judged");
 
     // Parse everything first, so a bad file fails before any time is spent.
     if (read_case_file("config.txt", config_lines, config_numbers))

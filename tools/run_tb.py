@@ -21,8 +21,9 @@ IDLE_SOURCES = ["tb/tb_link_tx.sv", "tb/tb_idle.sv"]
 #   MODDUP      Yosys ECP5 cell models: a model in sim/ replaces the library's blackbox
 #   ZERODLY     testbench: its computed delays are never zero
 # Any other warning stops the build.
-WAIVERS = [("SPECIFYIGN", f"{ECP5_LIBRARY}/*"), ("MODDUP", f"{ECP5_LIBRARY}/*"),
-           ("ZERODLY", f"{ROOT}/tb/*"), ("ZERODLY", f"{ROOT}/sim/*")]
+def waiver_rules():
+    return [("SPECIFYIGN", f"{ECP5_LIBRARY}/*"), ("MODDUP", f"{ECP5_LIBRARY}/*"),
+            ("ZERODLY", f"{ROOT}/tb/*"), ("ZERODLY", f"{DESIGN}/sim/*")]
 
 
 def fail(message):
@@ -76,7 +77,7 @@ def build_verilator(build, coverage, timeout):
                f"+incdir+{DESIGN / 'rtl'}", f"+incdir+{DESIGN / 'sim'}", f"+incdir+{ROOT / 'tb'}"]
     waivers = build / "waivers.vlt"
     waivers.write_text("`verilator_config\n" + "".join(
-        f'lint_off -rule {rule} -file "{files}"\n' for rule, files in WAIVERS))
+        f'lint_off -rule {rule} -file "{files}"\n' for rule, files in waiver_rules()))
     command += [str(waivers)]
     if coverage:
         command += ["--coverage-line"]
@@ -113,6 +114,18 @@ def find_cases(names):
     return cases
 
 
+# The deadline stamp margin is written once, in the specification, and the testbench takes it
+# from there.
+def deadline_margin_ns():
+    spec = ROOT / "doc" / "spec.rst"
+    if not spec.is_file():
+        fail(f"{spec} is missing")
+    found = re.findall(r"deadline stamp margin is\s+(\d+)\s+ns", spec.read_text())
+    if len(found) != 1:
+        fail(f"{spec} must state the deadline stamp margin once, found {len(found)}")
+    return int(found[0])
+
+
 def run_case(binary, case, build, coverage, timeout, seed, plusargs):
     out = build / case.name
     out.mkdir(parents=True, exist_ok=True)
@@ -121,7 +134,8 @@ def run_case(binary, case, build, coverage, timeout, seed, plusargs):
     if missing:
         log.write_text(f"missing case files: {' '.join(missing)}\n")
         return case.name, False, f"missing {' '.join(missing)}", 0.0
-    command = [str(binary), f"+case={case}", "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
+    command = [str(binary), f"+case={case}", f"+deadline_margin_ns={deadline_margin_ns()}",
+               "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
     command += [p.replace("{case}", str(case)) for p in plusargs]
     if coverage:
         data = out / "coverage.dat"
@@ -257,6 +271,7 @@ def main():
         return 0 if ok else 1
 
     cases = find_cases(args.cases)
+    deadline_margin_ns()
     binary = build_verilator(build, args.coverage, 3600)
     results = []
     if binary is None:

@@ -73,8 +73,8 @@ FAIL: lane bits 99% point 2976 above the 1600-bit budget
 |---|---|---|
 | dense | 20 | 16 dense events at 120 hits, four seeds each, 0 to 3 slots late, 1,761 lane records (27.5 a lane and event) |
 | skew_deadlock | 22 | layer 3 fed by links 0 and 1 alone (LINK_MASK 3h), link 1 at 47 hits an event, so link 0 starts each event two words before link 1 ends the last. Slot 13 sends two seeds for event 13 first, then seeds for events 11 and 12, and last a legal seed for event 10 (at about 910 ns). The regions are those of an ordinary run. |
-| event_jump | 34 | every hit link stops its clock 400 ns into event 8 and returns in slot 10 at header 108h, 256 above event 8, with the tag and column of event 8's stale hits. Seeds for event 8 (incomplete, with its filed hits), event 108h with event 8's parameters (expired), events 10Ch and 10Dh (expired), and events 117h to 11Bh (ordinary). |
-| reset_core | 36 | core reset 400 ns into slot 6, run set again in the first access after it, then 74 accesses that rewrite the layer and lane registers, 250 ns apart |
+| event_jump | 35 | every hit link stops its clock 400 ns into event 8 for 1 us and returns in slot 11 at header 108h, 256 above event 8, with the tag and column of event 8's stale hits. Seeds for event 8 (incomplete, with its filed hits), event 108h with event 8's parameters (expired), events 10Ch and 10Dh (expired), and events 117h to 11Bh (ordinary). |
+| reset_core | 100 | core reset 400 ns into slot 6, an access in the first cycle after it, then the other 73 accesses that rewrite the layer and lane registers, 1 us apart, and run set 2 us after the last one (slot 82). Expired seeds for events 79 to 81, ordinary seeds for events 92 to 95. |
 | reset_link | 24 | link 2 reset after the header and eight hits of event 9, silent for event 10, rejoins at event 11. Events 9 and 10 are incomplete. |
 | reset_seed | 24 | seed domain reset 700 ns into slot 8. The markers of slots 9 and 10 are lost, no seed is sent in those slots, and the first marker after lock is not checked. |
 | reset_lane | 24 | lane reset 500 ns into slot 9. Every region is expected as in an ordinary run, and the lane counters are not predicted. |
@@ -110,3 +110,17 @@ Not done or not checked:
 - The dense mode misses the 99 % efficiency target (0.910 at 120 hits) and its lane load exceeds 1,600 bits in 21 % of lane-slots. Both are listed as failures of `make -C model load`.
 - The clusters are a tuned model of jet cores, not a physics simulation. The efficiency loss depends strongly on their spread and size, as the tuning table shows.
 - Seeds in flight during a seed or core reset are not tested, because the model cannot say which of them the receiver had taken.
+
+## Testbench runs of the jump and reset cases
+
+The first testbench runs showed that two of the timing assumptions above were wrong, both in the cases and not in the RTL.
+
+- event_jump stopped every hit clock for 500 ns, and the model counted each stop as a clock loss. The clock monitor declares a clock lost only after 64 core cycles (800 ns) without an edge (doc/clocks.rst), so the links stayed up, and the header of event 108h inside the unfinished event 8 ended it as a framing error. The testbench read `LINK0.CLOCK_LOSSES 0` and `LINK0.FRAMING_LOSSES 1` on every link, and both regions of event 8 ended with trailer `f000` instead of `e804`. The stop now lasts 1 us, nothing is sent for events 9 and Ah, and the links return in slot Bh at header 108h.
+- reset_core assumed an access (write and read-back) of at most 320 ns. It takes about 800 ns, so the 74 accesses ran until about 67 us (slot 42h), and every seed after the reset met a half-written configuration: wrong lane masks for the expired seeds and missing records for the others. Run is now set only after the last access, so no seed meets a partial configuration, and the expired seeds are for events dropped while run was clear. The case needs 100 slots, so the model test allows that many for reset_core alone.
+
+| Case | Errors before | Errors after | What is left |
+|---|---|---|---|
+| event_jump | 10 | 0 | |
+| reset_core | 35 | 8 | LANEl.REGIONS and RECORDS count the regions sent before the core reset (DR-30) |
+
+`make -C model test` gives `139 passed, 0 failed`, and `tools/gen_cases.sh --check` matches. Every other case is unchanged bit for bit.
