@@ -209,6 +209,11 @@ fixed structures, and its routed delay is bounded from the nextpnr report. We ch
 two-flop test design that nextpnr 0.11 lists a path between CLKOP and CLKOS of one EHXPLLL,
 and one between two unrelated input clocks, as cross-domain paths without judging them.
 
+The endpoints are the first registers of each structure, named as nextpnr names the cells
+(``*`` matches any text). A reset synchronizer asserts asynchronously, so every stage is a
+first register, and synthesis may name its last stage after the net it drives. The async
+domain stands for a pin or a primitive input without a clock.
+
 .. list-table:: Crossing bounds
    :header-rows: 1
 
@@ -216,131 +221,230 @@ and one between two unrelated input clocks, as cross-domain paths without judgin
      - From
      - To
      - Structure
+     - Endpoints
      - Bound (ns)
    * - Link FIFO
      - rx_hit
      - core
      - gray-pointer FIFO, reset as a unit
+     - ``g_link[*].u_rx.u_fifo.wr_ptr_gray_meta_*``, ``g_link[*].u_rx.u_fifo.u_wr_req_at_rd.stage_*``,
+       ``g_link[*].u_rx.u_fifo.u_wr_ack_at_rd.stage_*``
+     - 10.0
+   * - Link FIFO return
+     - core
+     - rx_hit
+     - gray-pointer FIFO, reset as a unit
+     - ``g_link[*].u_rx.u_fifo.rd_ptr_gray_meta_*``, ``g_link[*].u_rx.u_fifo.u_rd_req_at_wr.stage_*``,
+       ``g_link[*].u_rx.u_fifo.u_rd_ack_at_wr.stage_*``
      - 10.0
    * - Link counters
      - rx_hit
      - core
      - gray-coded event count
+     - ``g_link[*].u_rx.u_cnt_*.dst_gray_meta_*``
      - 10.0
    * - Link clock monitor
      - rx_hit
      - core
      - divided toggle, three-stage synchronizer
+     - ``g_link[*].u_rx.u_monitor.u_sync.stage_*``
      - 12.5
    * - Link lock and bit offset
      - rx_hit
      - core
      - two-stage synchronizer
+     - ``g_link[*].u_rx.u_locked.stage_*``, ``g_link[*].u_rx.g_offset[*].u_offset.stage_*``
      - 12.5
    * - Link start-up controls
      - core
-     - rx_hit
+     - rx_hit, async
      - asynchronous control, held eight core cycles
+     - ``g_link[*].u_rx.g_direct.u_eclk``, ``g_link[*].u_rx.g_bridge.u_eclk``,
+       ``g_link[*].u_rx.u_divider``, ``hit_data[*]$tr_io$IOL``
      - 100.0
    * - Link domain reset
      - core
      - rx_hit
      - reset synchronizer, asynchronous assert
+     - ``g_link[*].u_rx.u_rst_link.stage_*``, ``g_link[*].u_rx.rst_link_*``
      - 10.0
    * - Accept
      - core
      - rx_hit
      - two-stage synchronizer
+     - ``g_link[*].u_rx.u_accept.stage_*``
      - 10.0
    * - Seed FIFO
      - rx_seed
      - core
      - gray-pointer FIFO, reset as a unit
+     - ``u_seed.u_fifo.wr_ptr_gray_meta_*``, ``u_seed.u_fifo.u_wr_req_at_rd.stage_*``,
+       ``u_seed.u_fifo.u_wr_ack_at_rd.stage_*``
+     - 10.0
+   * - Seed FIFO return
+     - core
+     - rx_seed
+     - gray-pointer FIFO, reset as a unit
+     - ``u_seed.u_fifo.rd_ptr_gray_meta_*``, ``u_seed.u_fifo.u_rd_req_at_wr.stage_*``,
+       ``u_seed.u_fifo.u_rd_ack_at_wr.stage_*``
      - 10.0
    * - Seed counters
      - rx_seed
      - core
      - gray-coded event count
+     - ``u_seed.u_cnt_*.dst_gray_meta_*``
      - 10.0
    * - Seed clock monitor and lock
      - rx_seed
      - core
      - divided toggle, three-stage synchronizer
+     - ``u_seed.u_monitor.u_sync.stage_*``, ``u_seed.u_locked.stage_*``
      - 12.5
+   * - Seed PLL lock
+     - async
+     - core
+     - two-stage synchronizer of a status level
+     - ``u_seed.u_lock.stage_*``
+     - 12.5
+   * - Seed PLL reset
+     - core
+     - async
+     - asynchronous control, held 16 core cycles
+     - ``u_seed.u_pll``
+     - 100.0
+   * - Seed domain reset
+     - core
+     - rx_seed
+     - reset synchronizer, asynchronous assert
+     - ``u_seed.u_rst_seed.stage_*``, ``u_seed.rst_seed_*``
+     - 10.0
    * - Seed gearbox
      - rx_seed_fast
      - rx_seed
      - same-PLL gearbox, coincident edges
+     - ``u_seed.nibble_*``
      - 5.0
    * - Lane timebase
      - lane
      - rx_seed
      - gray-coded counter, two-stage synchronizer
+     - ``u_seed.lane_gray_meta_*``
      - 10.0
    * - Lane queue
      - core
      - lane
      - gray-pointer FIFO, reset as a unit
+     - ``g_lane[*].u_tx.u_queue.wr_ptr_gray_meta_*``, ``g_lane[*].u_tx.u_queue.u_wr_req_at_rd.stage_*``,
+       ``g_lane[*].u_tx.u_queue.u_wr_ack_at_rd.stage_*``
+     - 10.0
+   * - Lane queue return
+     - lane
+     - core
+     - gray-pointer FIFO, reset as a unit
+     - ``g_lane[*].u_tx.u_queue.rd_ptr_gray_meta_*``, ``g_lane[*].u_tx.u_queue.u_rd_req_at_wr.stage_*``,
+       ``g_lane[*].u_tx.u_queue.u_rd_ack_at_wr.stage_*``
      - 10.0
    * - Lane gearbox
      - lane
      - tx_fast
      - same-PLL gearbox, coincident edges
+     - ``g_lane[*].u_tx.fast_symbol_*``, ``g_lane[*].u_tx.fast_toggle_*``
      - 5.0
-   * - Core reset of the lane counters
-     - core
-     - lane
-     - reset synchronizer, asynchronous assert
-     - 10.0
    * - Longest latency
      - lane
      - core
      - toggle handshake, data held until the acknowledge
+     - not built
      - 12.5
    * - Spy capture
      - core
      - lane
      - gray-pointer FIFO, reset as a unit
+     - not built
      - 10.0
+   * - Status LEDs
+     - core
+     - async
+     - output pin, no receiving register
+     - ``led[*]$tr_io``
+     - 25.0
    * - Register request to core
      - eth_tx
      - core
      - toggle handshake, data held until the acknowledge
+     - ``u_core_bridge.req_toggle_pipe_*``, ``u_core_bridge.t_addr_*``, ``u_core_bridge.t_wdata_*``,
+       ``u_core_bridge.t_we_*``
      - 12.5
    * - Register reply from core
      - core
      - eth_tx
      - toggle handshake, data held until the acknowledge
+     - ``u_core_bridge.ack_toggle_pipe_*``, ``u_core_bridge.rdata_capture_*``
      - 8.0
    * - Register request to lane
      - eth_tx
      - lane
      - toggle handshake, data held until the acknowledge
+     - ``u_lane_bridge.req_toggle_pipe_*``, ``u_lane_bridge.t_addr_*``, ``u_lane_bridge.t_wdata_*``,
+       ``u_lane_bridge.t_we_*``
      - 10.0
    * - Register reply from lane
      - lane
      - eth_tx
      - toggle handshake, data held until the acknowledge
+     - ``u_lane_bridge.ack_toggle_pipe_*``, ``u_lane_bridge.rdata_capture_*``
      - 8.0
-   * - Reset, lock and clock-lost flags
-     - core
+   * - Target reset flags
+     - core, lane
      - eth_tx
-     - two-stage synchronizer
+     - three-stage synchronizer
+     - ``core_down_sync_*``, ``lane_down_sync_*``
      - 8.0
    * - Host domain resets
      - eth_tx
-     - core, rx_hit, rx_seed, lane, tx_fast
+     - core, lane
      - reset synchronizer, asynchronous assert
+     - ``u_clocks.u_rst_core.stage_*``, ``u_clocks.u_rst_lane.stage_*``, ``g_lane[*].u_tx.rst_core_*``,
+       ``g_lane[*].u_tx.rst_lane_*``
      - 5.0
+   * - Host link and seed resets
+     - eth_tx
+     - core
+     - three-stage synchronizer, level held 64 eth_tx cycles
+     - ``host_reset_sync[0]*``
+     - 12.5
    * - Board reset and PLL lock
      - async
-     - core, rx_hit, rx_seed, lane, tx_fast, eth_tx
+     - core, lane, eth_tx
      - reset synchronizer, asynchronous assert
+     - ``u_clocks.u_rst_core.stage_*``, ``u_clocks.u_rst_lane.stage_*``, ``u_clocks.u_rst_eth.stage_*``,
+       ``g_lane[*].u_tx.rst_core_*``, ``g_lane[*].u_tx.rst_lane_*``, ``rst_eth_*``
      - 5.0
+   * - Receive domain reset
+     - eth_tx
+     - eth_rx
+     - reset synchronizer, asynchronous assert
+     - ``u_eth.u_rst_rx.stage_*``, ``u_eth.rst_rx_*``
+     - 8.0
    * - Receive frames
      - eth_rx
      - eth_tx
      - gray-pointer FIFO, reset as a unit
+     - ``u_eth.u_rx_fifo.wr_ptr_gray_meta_*``, ``u_eth.u_rx_fifo.u_wr_req_at_rd.stage_*``,
+       ``u_eth.u_rx_fifo.u_wr_ack_at_rd.stage_*``
+     - 8.0
+   * - Receive frames return
+     - eth_tx
+     - eth_rx
+     - gray-pointer FIFO, reset as a unit
+     - ``u_eth.u_rx_fifo.rd_ptr_gray_meta_*``, ``u_eth.u_rx_fifo.u_rd_req_at_wr.stage_*``,
+       ``u_eth.u_rx_fifo.u_rd_ack_at_wr.stage_*``
+     - 8.0
+   * - Receive overrun
+     - eth_rx
+     - eth_tx
+     - toggle pulse synchronizer
+     - ``u_eth.u_overrun_sync.u_sync.stage_*``
      - 8.0
 
 The bounds follow from the structure.
@@ -357,21 +461,35 @@ The bounds follow from the structure.
   that skew being below a flop's clock-to-out plus its route, and the testbenches assert
   that the rising edges of the two clocks coincide. The I/O skeleton run bounds both
   gearboxes well inside the setup bound (runs/ooc-io.md).
-- The link start-up controls act on primitives whose inputs are asynchronous, and each
-  level is held for eight core cycles.
+- The link start-up controls and the seed PLL reset act on primitives whose inputs are
+  asynchronous, and each level is held for at least eight core cycles.
+- A status LED is read by eye. Its bound of two core periods only catches a route that has
+  gone astray.
 
 The rows for the spy and for the longest latency describe the plan, because those parts are
-not built. An asynchronous source (a pin or a PLL lock)
-may reach only a reset synchronizer.
+not built. An asynchronous source (a pin or a PLL lock) may reach only a reset synchronizer,
+or a two-stage synchronizer when it is a status level.
 
 Place and route is run with ``--report`` and ``--detailed-timing-report``. The detailed
-report lists every net with the clock of its driver and of each endpoint and the routed
-minimum and maximum delay. The planned check takes every net whose driver and endpoint are
-in different domains. The endpoint must be the first register of a listed structure,
-matched by instance path, and the maximum delay must be within the bound of its row. A
-crossing net that matches no row fails the check, so logic between two domains cannot
-slip through. The check is not yet written and no full place and route has been run, so only
-the two gearboxes, in the I/O skeleton run, have been bounded so far.
+report lists every net with the launch clock of its first endpoint, and each endpoint with
+its own clock and its arrival time, which runs from the launching clock edge through the
+logic and the routes to the endpoint. ``tools/check_crossings.py`` reads that report and
+the table above. It takes every endpoint whose clock differs from its launch clock, and the
+endpoint must match a row by its domains and one of its patterns, with an arrival within
+the bound of the row. A crossing endpoint that matches no row fails the check, so logic
+between two domains cannot slip through, and so does a row that matches nothing in the
+report, unless it is marked as not built. An endpoint reached from several clocks is listed
+once per clock, but the report names only one of them, so such an endpoint is held to the
+tightest bound of the rows that list it. A clock net that maps to no domain, a missing
+report or section, or an entry that cannot be parsed stops the check with an error.
+
+.. code-block:: sh
+
+   python3 tools/check_crossings.py build/full/<key>/seed1/report.json
+
+The check prints one line per row with its worst endpoint and one line per unlisted
+endpoint. The last line counts passed rows, and failed rows together with unlisted
+endpoints, and the check exits non-zero on any failure.
 
 
 Resets

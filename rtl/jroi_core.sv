@@ -296,6 +296,15 @@ module jroi_core
     end
   end
 
+  // STATUS SYNCHRONIZERS
+  // The PLL lock outputs are asynchronous to the core clock.
+  logic [1:0] lock_meta, lock_sync;
+
+  always_ff @(posedge clk) begin
+    lock_meta <= {seed_pll_lock, main_pll_lock};
+    lock_sync <= lock_meta;
+  end
+
   // REGISTER WRITES
   logic [31:0] control;
   logic [21:0] table_hold;
@@ -382,7 +391,7 @@ module jroi_core
       16'h0001: read_value = 32'h0001_0000;
       16'h0002: read_value = control;
       16'h0003: read_value = {22'd0, filing_active, run, |scrub_busy, seed_link_up, link_up,
-                              seed_pll_lock, main_pll_lock};
+                              lock_sync};
       16'h0005: read_value = 32'(filing_event);
       16'h0010: read_value = cnt_events;
       16'h0011: read_value = cnt_events_incomplete;

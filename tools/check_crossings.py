@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# CLOCK NETS
+# nextpnr names a clock after its global net, so the prefix is dropped before matching.
+CLOCK_DOMAINS = [
+    ("clk_core", "core"),
+    ("clk_lane", "lane"),
+    ("clk_fast", "tx_fast"),
+    ("clk_fast90", "tx_fast90"),
+    ("g_link[*].u_rx.clk_link", "rx_hit"),
+    ("u_seed.clk_seed", "rx_seed"),
+    ("u_seed.clk_seed_fast", "rx_seed_fast"),
+    ("eth_clk$TRELLIS_IO_IN", "eth_tx"),
+    ("rgmii_rxc$TRELLIS_IO_IN", "eth_rx"),
+]
+ASYNC = "async"
+DOMAINS = {domain for _, domain in CLOCK_DOMAINS} | {ASYNC}
+
+COLUMNS = ["Crossing", "From", "To", "Structure", "Endpoints", "Bound (ns)"]
+NOT_BUILT = "not built"
+
+
+class CheckError(Exception):
+    pass
+
+
+def glob_regex(pattern):
+    # Only * is a wildcard, because instance paths are full of brackets.
+    return re.compile("".join(".*" if c == "*" else re.escape(c) for c in pattern) + r"\Z")
+
+
+CLOCK_REGEX = [(glob_regex(net), domain) for net, domain in CLOCK_DOMAINS]
+
+
+# BOUNDS TABLE
+def section_lines(text, title):
+    lines = text.splitlines()
+    for i in range(len(lines) - 1):
+        if lines[i].strip() == title and re.fullmatch(r"-{3,}", lines[i + 1].strip()):
+            body = []
+            for j in range(i + 2, len(lines)):
+                if j + 1 < len(lines) and lines[j].strip() and re.fullmatch(r"[-=]{3,}", lines[j + 1].strip()) \
+                        and len(lines[j + 1].strip()) >= len(lines[j].strip()):
+                    break
+                body.append(lines[j])
+            return body
+    raise CheckError(f"no section '{title}'")
+
+
+def list_table(lines, caption):
+    start = None
+    for i, line in enumerate(lines):
+        if line.strip() == f".. list-table:: {caption}":
+            start = i + 1
+            break
+    if start is None:
+        raise CheckError(f"no list-table '{caption}'")
+
+    rows = []
+    header_rows = None
+    for line in lines[start:]:
+        if not line.strip():
+            continue
+        if not line.startswith(" "):
+            break
+        text = line.strip()
+        if text.startswith(":header-rows:"):
+            header_rows = int(text.split(":")[2])
+        elif text.startswith(":"):
+            continue
+        elif text.startswith("* - "):
+            rows.append([text[4:].strip()])
+        elif text.startswith("- ") and rows:
+            rows[-1].append(text[2:].strip())
+        elif rows and rows[-1]:
+            rows[-1][-1] += " " + text
+        else:
+            raise CheckError(f"table '{caption}': cannot parse '{text}'")
+    if header_rows != 1 or len(rows) < 2:
+        raise CheckError(f"table '{caption}': needs one header row and at least one row")
+    return rows[0], rows[1:]
+
+
+def domain_list(text, where):
+    names = [name.strip() for name in text.split(",")]
+    for name in names:
+        if name not in DOMAINS:
+            raise CheckError(f"{where}: unknown domain '{name}'")
+    return set(names)
+
+
+def read_bounds(doc_path):
+    if not doc_path.exists():
+        raise CheckError(f"missing {doc_path}")
+    header, body = list_table(section_lines(doc_path.read_text(), "Clock crossings"), "Crossing bounds")
+    if header != COLUMNS:
+        raise CheckError(f"table 'Crossing bounds': columns {header}, expected {COLUMNS}")
+
+    rows = []
+    for cells in body:
+        if len(cells) != len(COLUMNS):
+            raise CheckError(f"table 'Crossing bounds': row {cells[0]!r} has {len(cells)} cells")
+        name, source, sink, structure, endpoints, bound = cells
+        try:
+            bound = float(bound)
+        except ValueError:
+            raise CheckError(f"row '{name}': bound '{bound}' is not a number") from None
+        if endpoints == NOT_BUILT:
+            patterns = None
+        else:
+            patterns = re.findall(r"``([^`]+)``", endpoints)
+            if not patterns or re.sub(r"``[^`]+``|[,\s]", "", endpoints):
+                raise CheckError(f"row '{name}': endpoints '{endpoints}' are not a list of ``patterns``")
+        rows.append({
+            "name": name,
+            "from": domain_list(source, f"row '{name}'"),
+            "to": domain_list(sink, f"row '{name}'"),
+            "patterns": patterns,
+            "regex": [glob_regex(p) for p in patterns or []],
+            "bound": bound,
+            "worst": None,
+        })
+    return rows
+
+
+# REPORT
+def clock_of(event):
+    if event == "<async>":
+        return ASYNC, ASYNC
+    match = re.fullmatch(r"(posedge|negedge) (\S+)", event)
+    if not match:
+        raise CheckError(f"cannot parse clock event '{event}'")
+    net = match.group(2).removeprefix("$glbnet$")
+    for regex, domain in CLOCK_REGEX:
+        if regex.match(net):
+            return net, domain
+    raise CheckError(f"clock net '{match.group(2)}' belongs to no domain")
+
+
+def max_delay(value, where):
+    if isinstance(value, (int, float)):
+        return float(value)
+    if isinstance(value, list) and len(value) == 2 and all(isinstance(v, (int, float)) for v in value):
+        return float(max(value))
+    raise CheckError(f"{where}: cannot parse delay {value!r}")
+
+
+def crossings(report_path):
+    """Every crossing endpoint as (launch domain, several, capture domain, net, cell, port, delay).
+
+    nextpnr lists one entry per endpoint and launch clock, but names only the launch clock of
+    the net's first entry. An endpoint listed more than once is reached from several clocks
+    (several is True), and only one of them is known. launch is None when that one is the
+    capture clock itself.
+    """
+    if not report_path.exists():
+        raise CheckError(f"missing {report_path}")
+    try:
+        report = json.loads(report_path.read_text())
+    except json.JSONDecodeError as error:
+        raise CheckError(f"{report_path}: {error}") from None
+    nets = report.get("detailed_net_timings") if isinstance(report, dict) else None
+    if not isinstance(nets, list) or not nets:
+        raise CheckError(f"{report_path}: no detailed_net_timings, run nextpnr with --detailed-timing-report")
+
+    found = []
+    for net in nets:
+        try:
+            name, event, endpoints = net["net"], net["event"], net["endpoints"]
+            launch_clock, launch_domain = clock_of(event)
+            entries = {}
+            for endpoint in endpoints:
+                key = (endpoint["cell"], endpoint["port"])
+                capture = clock_of(endpoint["event"])
+                delay = max_delay(endpoint["delay"], f"net {name}")
+                entries.setdefault(key, []).append((capture, delay))
+        except (KeyError, TypeError):
+            raise CheckError(f"{report_path}: unparsed net entry {str(net)[:200]}") from None
+
+        for (cell, port), listed in entries.items():
+            for capture in {c for c, _ in listed}:
+                delays = [d for c, d in listed if c == capture]
+                delay = max(delays)
+                known = None if capture[0] == launch_clock else launch_domain
+                if len(delays) > 1 or known:
+                    found.append((known, len(delays) > 1, capture[1], name, cell, port, delay))
+    return found
+
+
+# CHECK
+def main():
+    parser = argparse.ArgumentParser(description="Check every clock crossing of a routed design against its bound.")
+    parser.add_argument("report", type=Path, help="nextpnr --report JSON written with --detailed-timing-report")
+    parser.add_argument("--doc", type=Path, default=ROOT / "doc" / "clocks.rst")
+    args = parser.parse_args()
+
+    try:
+        rows = read_bounds(args.doc)
+        found = crossings(args.report)
+    except CheckError as error:
+        print(f"check_crossings: {error}", file=sys.stderr)
+        print("crossings: 0 passed, 1 failed")
+        return 2
+
+    # Match each endpoint to its rows. An endpoint reached from several clocks takes the
+    # tightest bound of the rows that list it, and one of them must list the known clock.
+    unlisted = []
+    for launch, several, capture, net, cell, port, delay in found:
+        matches = [row for row in rows
+                   if (several or launch in row["from"]) and capture in row["to"]
+                   and any(regex.match(cell) for regex in row["regex"])]
+        if not matches or (launch and not any(launch in row["from"] for row in matches)):
+            source = f"{launch or capture} and others" if several else launch
+            unlisted.append((source, capture, net, cell, port, delay))
+            continue
+        row = min(matches, key=lambda r: r["bound"])
+        if row["worst"] is None or delay > row["worst"][0]:
+            row["worst"] = (delay, net, cell, port)
+
+    passed = failed = 0
+    for row in rows:
+        label = f"{row['name']} ({', '.join(sorted(row['from']))} to {', '.join(sorted(row['to']))})"
+        if row["patterns"] is None:
+            print(f"  -  {label}: not built")
+            continue
+        if row["worst"] is None:
+            print(f"FAIL {label}: no crossing in the report, bound {row['bound']:.1f} ns unchecked")
+            failed += 1
+            continue
+        delay, net, cell, port = row["worst"]
+        ok = delay <= row["bound"]
+        passed += ok
+        failed += not ok
+        print(f"{'PASS' if ok else 'FAIL'} {label}: {delay:.3f} ns, bound {row['bound']:.1f} ns, "
+              f"net {net} to {cell}.{port}")
+
+    for launch, capture, net, cell, port, delay in sorted(unlisted):
+        print(f"FAIL unlisted {launch} to {capture}: {delay:.3f} ns, net {net} to {cell}.{port}")
+        failed += 1
+
+    print(f"crossings: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
