@@ -112,6 +112,37 @@ module hit_router
     );
   end
 
+  // LINK LIVENESS
+  // The lock status crosses into core ahead of the words that the link sent before it lost
+  // lock, and the link FIFO and converter still hold some of them. A link therefore stays
+  // live after link_up falls until its input has been empty for DRAIN_CYCLES, so those words
+  // and its LK_END_BAD are routed in order. The count covers the FIFO pointer crossing, the
+  // converter and the input buffer, about 12 cycles, with a margin.
+  localparam int DRAIN_CYCLES = 24;
+
+  logic [NUM_LINKS-1:0] link_live;   // link_up, held until the link's words have drained
+  logic [4:0]           quiet [NUM_LINKS];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      if (link_up[k]) begin
+        link_live[k] <= 1'b1;
+        quiet[k]     <= '0;
+      end else if (in_valid[k] || head_valid[k]) begin
+        quiet[k] <= '0;
+      end else if (quiet[k] == 5'(DRAIN_CYCLES - 1)) begin
+        link_live[k] <= 1'b0;
+      end else begin
+        quiet[k] <= quiet[k] + 1'b1;
+      end
+    end
+    if (rst) begin
+      link_live <= '0;
+      for (int k = 0; k < NUM_LINKS; k++)
+        quiet[k] <= '0;
+    end
+  end
+
   // SEQUENCER STATE
   sequence_state_t sequence_state;
   logic [NUM_LAYERS-1:0] scrub_seen;
@@ -170,10 +201,10 @@ module hit_router
       pending[k]   = filing_active && expected[k] && !finished[k];
       is_header[k] = head_flags[k].header;
       is_end[k]    = head_flags[k].trailer || head_flags[k].end_bad;
-      in_pass[k]   = link_up[k] && link_mode[k][1];
-      in_wait[k]   = link_up[k] && link_mode[k][0];
+      in_pass[k]   = link_live[k] && link_mode[k][1];
+      in_wait[k]   = link_live[k] && link_mode[k][0];
 
-      down_now[k]     = !link_up[k] && pending[k];
+      down_now[k]     = !link_live[k] && pending[k];
       end_good[k]     = in_pass[k] && head_flags[k].trailer;
       end_bad[k]      = in_pass[k] && (is_header[k] || head_flags[k].end_bad);
 
@@ -246,7 +277,7 @@ module hit_router
   always_ff @(posedge clk)
     open_event <= open_now && !rst;
   assign jump_now  = open_allowed && have_event && (candidate & class_next) == '0
-                     && candidate != '0 && (link_gap || candidate == link_up);
+                     && candidate != '0 && (link_gap || candidate == link_live);
 
   // MARKERS
   // Both flags are registered. A marker is never due in the cycle after one was written or
@@ -284,7 +315,7 @@ module hit_router
 
   // A link wins its layer when the layer is open and no link ahead of it in the round-robin
   // order asks for the same layer. Written per link, so the pop needs no wide OR of grants.
-  // Requests leave out link_up to keep it off the pop path. A hit of a link that has just
+  // Requests leave out link_live to keep it off the pop path. A hit of a link that has just
   // dropped can still be filed in that cycle, and the word is one of its live event.
   logic [NUM_LAYERS-1:0] layer_open;
   logic [NUM_LAYERS-1:0] wins [NUM_LINKS];
@@ -332,9 +363,9 @@ module hit_router
     for (int k = 0; k < NUM_LINKS; k++) begin
       logic granted;
       granted = (head_flags[k].target & wins[k]) != '0;
-      head_pop[k] = !link_up[k] && head_valid[k]
+      head_pop[k] = !link_live[k] && head_valid[k]
                     || link_mode[k][1] && (granted || is_end[k] || head_flags[k].bad_hit)
-                    || link_up[k] && link_mode[k][2] && head_valid[k] && !is_header[k]
+                    || link_live[k] && link_mode[k][2] && head_valid[k] && !is_header[k]
                     || in_wait[k] && (head_valid[k] && !is_header[k]
                                       || join_now[k] || discard_now[k] || drop_now[k]);
     end
@@ -372,7 +403,7 @@ module hit_router
   // LINK MODES
   always_ff @(posedge clk) begin
     for (int k = 0; k < NUM_LINKS; k++) begin
-      if (!link_up[k])
+      if (!link_live[k])
         link_mode[k] <= LINK_WAIT;
       else
         case (link_mode[k])
@@ -389,7 +420,7 @@ module hit_router
               link_mode[k] <= LINK_DISCARD;
         endcase
 
-      if (!link_up[k] || (link_mode[k] == LINK_WAIT && head_pop[k]))
+      if (!link_live[k] || (link_mode[k] == LINK_WAIT && head_pop[k]))
         mismatch_reported[k] <= 1'b0;
       else if (mismatch_now[k])
         mismatch_reported[k] <= 1'b1;
@@ -424,7 +455,7 @@ module hit_router
       next_event    <= next_event + 1'b1;
       filing_active <= 1'b1;
       have_event    <= 1'b1;
-      expected      <= link_up;
+      expected      <= link_live;
       joined        <= '0;
       finished      <= '0;
     end else begin
@@ -434,7 +465,7 @@ module hit_router
         filing_active <= 1'b0;
     end
 
-    if (link_up == '0)
+    if (link_live == '0)
       link_gap <= 1'b1;
     else if (open_event)
       link_gap <= 1'b0;
@@ -466,7 +497,7 @@ module hit_router
         col_live[c]        <= 1'b1;
         col_event[c]       <= next_event;
         col_layer_ready[c] <= '0;
-        col_lost[c]        <= ~link_up;
+        col_lost[c]        <= ~link_live;
         col_marked[c]      <= '0;
         window_closed[c]   <= latest_slot_valid
                               && event_distance(latest_slot, next_event) >= 4;

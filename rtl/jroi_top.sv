@@ -72,11 +72,21 @@ module jroi_top (
   );
 
   // LANE TIMEBASE
+  // The timebase is reset by the board reset and the PLL lock only. A host reset of the
+  // lane domain must not restart it, or the deadlines already stamped on seeds would point
+  // into another period.
   logic [TIME_BITS-1:0] lane_time;
   logic [TIME_BITS-1:0] lane_time_gray;
+  logic rst_timebase;
+
+  cdc_sync_reset u_rst_timebase (
+    .clk     (clk_lane),
+    .rst_in  (~board_reset_n | ~main_pll_lock),
+    .rst_out (rst_timebase)
+  );
 
   always_ff @(posedge clk_lane) begin
-    if (rst_lane) begin
+    if (rst_timebase) begin
       lane_time      <= '0;
       lane_time_gray <= '0;
     end else begin

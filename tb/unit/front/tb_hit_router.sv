@@ -103,12 +103,14 @@ module tb_hit_router;
 
   timed_word_t link_queue [NUM_LINKS][$];
   int link_gap [NUM_LINKS] = '{default: 20};
+  bit past_fifo [NUM_LINKS];   // queued words have left the link FIFO and outlive link_up
 
   always @(posedge clk)
     for (int k = 0; k < NUM_LINKS; k++) begin
       if (in_valid[k] && in_ready[k])
         void'(link_queue[k].pop_front());
-      if (link_queue[k].size() != 0 && link_up[k] && link_queue[k][0].release_cycle <= cycle) begin
+      if (link_queue[k].size() != 0 && (link_up[k] || past_fifo[k])
+          && link_queue[k][0].release_cycle <= cycle) begin
         in_word[k]  <= link_queue[k][0].word;
         in_valid[k] <= ($urandom % 100) >= link_gap[k];
       end else begin
@@ -765,6 +767,95 @@ module tb_hit_router;
       check(!ready_in_reset && errors == errors_before && all_delivered() && seeds_settled()
             && scrubs == scrubs_before + 1 && opened[$] == 108,
             "core reset in mid-event, filing resumes after the scrub");
+    end
+
+    for (int slot = 109; slot <= 110; slot++)
+      normal_slot(slot, 12);
+
+    // Link 1 is an event ahead when it loses lock in 112. Its header, five hits and the
+    // LK_END_BAD of 112 have left its FIFO and wait at the router while link 3 crawls
+    // through 111, and link_up falls before the router takes them. 112 must expect link 1,
+    // file the five hits and end with link 1 lost. Link 1 misses 113 and joins at 114.
+    begin
+      int start;
+      bit ahead_at_drop;
+      errors_before = errors;
+      incomplete_before = cnt_events_incomplete;
+      foreach (mismatch_before[k]) mismatch_before[k] = mismatches[k];
+      slot_start(111, start);
+      link_gap[3] = 90;
+      for (int k = 0; k < NUM_LINKS; k++)
+        push_event(k, 111, k == 3 ? 20 : 12, start + skew[k], EXPECT_DELIVER);
+      push_event(1, 112, 20, start, EXPECT_DELIVER, 5);
+      push_seed(111, start + 10);
+      while (!(dut.head_valid[1] && dut.head_flags[1].header && int'(dut.head_event[1]) == 112))
+        @(posedge clk);
+      ahead_at_drop = filing_active && int'(filing_event) == 111;
+      past_fifo[1] = 1'b1;
+      link_up[1] <= 1'b0;
+      while (filing_active && int'(filing_event) == 111)
+        @(posedge clk);
+      link_gap[3] = 20;
+      slot_start(112, start);
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (k != 1)
+          push_event(k, 112, 12, start + skew[k], EXPECT_DELIVER);
+      push_seed(112, start + 10);
+      settle(SLOT_CYCLES);
+      slot_start(113, start);
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (k != 1)
+          push_event(k, 113, 12, start + skew[k], EXPECT_DELIVER);
+      push_seed(113, start + 10);
+      settle(SLOT_CYCLES);
+      past_fifo[1] = 1'b0;
+      link_up[1] <= 1'b1;
+      settle(1);
+      for (int slot = 114; slot <= 117; slot++)
+        normal_slot(slot, 12);
+      settle(300);
+      check(ahead_at_drop && errors == errors_before && all_delivered() && seeds_settled()
+            && lost_at_close[112] == 4'b0010 && lost_at_close[113] == 4'b0010
+            && lost_at_close[114] == 4'b0000 && mismatches[1] == mismatch_before[1]
+            && cnt_events_incomplete == incomplete_before + 2,
+            $sformatf("lock lost a slot ahead, words past the FIFO filed (lost %b %b %b)",
+                      lost_at_close[112], lost_at_close[113], lost_at_close[114]));
+    end
+
+    // Link 1 loses lock in 118 while it is routing hits, with the rest of its abandoned
+    // event still on its way from the FIFO. Every hit it sent before the loss is filed.
+    begin
+      int start;
+      errors_before = errors;
+      incomplete_before = cnt_events_incomplete;
+      slot_start(118, start);
+      link_gap[1] = 60;
+      for (int k = 0; k < NUM_LINKS; k++)
+        push_event(k, 118, 12, start + skew[k], EXPECT_DELIVER, k == 1 ? 10 : -1);
+      push_seed(118, start + 10);
+      while (!(dut.link_mode[1] == 3'b010 && link_queue[1].size() >= 6))
+        @(posedge clk);
+      past_fifo[1] = 1'b1;
+      link_up[1] <= 1'b0;
+      settle(SLOT_CYCLES);
+      link_gap[1] = 20;
+      slot_start(119, start);
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (k != 1)
+          push_event(k, 119, 12, start + skew[k], EXPECT_DELIVER);
+      push_seed(119, start + 10);
+      settle(SLOT_CYCLES);
+      past_fifo[1] = 1'b0;
+      link_up[1] <= 1'b1;
+      settle(1);
+      for (int slot = 120; slot <= 122; slot++)
+        normal_slot(slot, 12);
+      settle(300);
+      check(errors == errors_before && all_delivered() && seeds_settled()
+            && lost_at_close[118] == 4'b0010 && lost_at_close[119] == 4'b0010
+            && lost_at_close[120] == 4'b0000 && cnt_events_incomplete == incomplete_before + 2,
+            $sformatf("lock lost while routing, hits in flight filed (lost %b %b %b)",
+                      lost_at_close[118], lost_at_close[119], lost_at_close[120]));
     end
 
     check(errors == 0, $sformatf("monitors (%0d violations)", errors));
