@@ -561,64 +561,7 @@ def derive(params, widths, ports, formats, rtl, device):
         "document": "clocks.rst",
     }
 
-    # CROSSING BOUNDS
-    period = {"core": 12.5, "rx_hit": 10.0, "rx_seed": 10.0, "rx_seed_fast": 5.0, "lane": 10.0,
-              "tx_fast": 5.0, "eth_tx": 8.0, "eth_rx": 8.0}
-    structures = {
-        "gray": "gray-pointer FIFO, reset as a unit",
-        "count": "gray-coded event count",
-        "sync": "two-stage synchronizer",
-        "monitor": "divided toggle, three-stage synchronizer",
-        "reset": "reset synchronizer, asynchronous assert",
-        "held": "asynchronous control, held eight core cycles",
-        "timebase": "gray-coded counter, two-stage synchronizer",
-        "handshake": "toggle handshake, data held until the acknowledge",
-        "gearbox": "same-PLL gearbox, coincident edges",
-    }
-    crossings = [
-        ("Link FIFO", "rx_hit", ["core"], "gray"),
-        ("Link counters", "rx_hit", ["core"], "count"),
-        ("Link clock monitor", "rx_hit", ["core"], "monitor"),
-        ("Link lock and bit offset", "rx_hit", ["core"], "sync"),
-        ("Link start-up controls", "core", ["rx_hit"], "held"),
-        ("Link domain reset", "core", ["rx_hit"], "reset"),
-        ("Accept", "core", ["rx_hit"], "sync"),
-        ("Seed FIFO", "rx_seed", ["core"], "gray"),
-        ("Seed counters", "rx_seed", ["core"], "count"),
-        ("Seed clock monitor and lock", "rx_seed", ["core"], "monitor"),
-        ("Seed gearbox", "rx_seed_fast", ["rx_seed"], "gearbox"),
-        ("Lane timebase", "lane", ["rx_seed"], "timebase"),
-        ("Lane queue", "core", ["lane"], "gray"),
-        ("Lane gearbox", "lane", ["tx_fast"], "gearbox"),
-        ("Core reset of the lane counters", "core", ["lane"], "reset"),
-        ("Longest latency", "lane", ["core"], "handshake"),
-        ("Spy capture", "core", ["lane"], "gray"),
-        ("Register request to core", "eth_tx", ["core"], "handshake"),
-        ("Register reply from core", "core", ["eth_tx"], "handshake"),
-        ("Register request to lane", "eth_tx", ["lane"], "handshake"),
-        ("Register reply from lane", "lane", ["eth_tx"], "handshake"),
-        ("Reset, lock and clock-lost flags", "core", ["eth_tx"], "sync"),
-        ("Host domain resets", "eth_tx", ["core", "rx_hit", "rx_seed", "lane", "tx_fast"], "reset"),
-        ("Board reset and PLL lock", "async", ["core", "rx_hit", "rx_seed", "lane", "tx_fast", "eth_tx"], "reset"),
-        ("Receive frames", "eth_rx", ["eth_tx"], "gray"),
-    ]
-    rows = []
-    for name, source, destinations, kind in crossings:
-        shortest = min(period[d] for d in destinations)
-        if kind in ("gray", "count", "timebase"):
-            bound = min(period[source], shortest)
-        elif kind == "gearbox":
-            bound = min(period[source], shortest)
-        elif kind == "held":
-            bound = 8 * period[source]
-        else:
-            bound = shortest
-        rows.append([name, source, ", ".join(destinations), structures[kind], num(bound, 1)])
-    tables["Crossing bounds"] = {
-        "header": ["Crossing", "From", "To", "Structure", "Bound (ns)"],
-        "rows": rows,
-        "document": "clocks.rst",
-    }
+    # The crossing bounds are checked against the routed report by tools/check_crossings.py.
 
     # REVIEW FIGURES
     planned_blocks = layers * 32 + (148 - 96)

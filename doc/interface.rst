@@ -491,7 +491,7 @@ Register map
 ~~~~~~~~~~~~
 
 Every register is in the core domain unless its row says otherwise. RW registers reset to
-the value shown. Counters are 32 bits, saturate, and clear on the core reset only.
+the value shown. Counters are 32 bits, saturate, and clear on the core reset. The lane counters also clear on a lane reset.
 
 .. list-table:: Global registers
    :header-rows: 1

@@ -10,7 +10,7 @@ mkdir -p "$out"
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf constraints/jroi.lpf \
-  --seed "$seed" --placer static --threads 1 \
+  --seed "$seed" --placer static --router router2 --threads 1 \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/jroi.config" \
   -l "$out/nextpnr.log" -q || status=$?

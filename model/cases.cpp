@@ -382,12 +382,16 @@ Scenario make_case(const std::string& name, uint64_t seed) {
   } else if (name == "link_drop_relock") {
     gen.hits_per_event = 80;
     s = base(name, seed, gen, 20, 0, random);
-    s.description = "The clock of link 2 stops after event 9 and returns in slot B. Link 2 sends nothing "
-                    "for events A to C, which are incomplete, and rejoins at the header of event D.";
+    // The clock returns at the start of slot B, so link 2 is back before event C opens. It is
+    // expected for C and counts one mismatch at the header of D, whether or not it was already
+    // back when B opened.
+    s.description = "The clock of link 2 stops after event 9 and returns at the start of slot B. Link 2 sends "
+                    "nothing for events A to C, which are incomplete, and rejoins at the header of event D. "
+                    "Link 2 is back before event C opens, so the header of D counts one event mismatch.";
     choose_seeds(s, gen, random);
     std::map<int64_t, std::array<LinkMode, kLinks>> modes;
     for (int64_t e = 10; e <= 12; ++e) modes[e][2].silent = true;
-    s.clock_stops.push_back({2, 9800, 11500});
+    s.clock_stops.push_back({2, 9800, 11000});
     frame_all(s, random, modes);
 
   } else if (name == "relock_missed_event") {
@@ -527,9 +531,12 @@ Scenario make_case(const std::string& name, uint64_t seed) {
   } else if (name == "reset_link") {
     gen.hits_per_event = 80;
     s = base(name, seed, gen, 20, 0, random);
+    // Link 2 may be back when event A opens and is back for certain when B opens. It sends
+    // neither, so the header of C counts one mismatch either way.
     s.description = "Link 2 sends the header and eight hits of event 9, and RESET bit 3 resets its domain 400 ns "
-                    "into the slot. It sends nothing for event A and rejoins at the header of event B. Events 9 "
-                    "and A are incomplete, and the hits filed before the reset stay.";
+                    "into the slot. It sends nothing for events A and B and rejoins at the header of event C. "
+                    "Events 9 to B are incomplete, the hits filed before the reset stay, and the header of C "
+                    "counts one event mismatch.";
     choose_seeds(s, gen, random);
     for (int64_t e = 9; e <= 10; ++e)
       if (seeds_of_event(s, e) == 0 && seeds_in_slot(s, int(e) + 1) < kMaxSeedsPerSlot)
@@ -537,6 +544,7 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     std::map<int64_t, std::array<LinkMode, kLinks>> modes;
     modes[9][2].stop_after = 8;
     modes[10][2].silent = true;
+    modes[11][2].silent = true;
     s.clock_stops.push_back({2, 9400, 9400 + kResetNs, true});
     s.script.push_back({9400, "reset 08 R 0140"});
     frame_all(s, random, modes);

@@ -9,6 +9,11 @@ namespace jroi {
 // A relocking link is assumed to be back within this time after its clock returns.
 constexpr int64_t kRelockNs = 1000;
 
+// An event is assumed to open within this time of its slot start. The testbench delays the
+// links by less than kLinkOffsetNs, which the model's word times leave out.
+constexpr int64_t kOpenNs = 500;
+constexpr int64_t kLinkOffsetNs = 200;
+
 // HIT LINK RECEIVER
 LinkReceiver receive_link(const std::vector<LinkLine>& lines, int link,
                           const std::vector<ClockStop>& stops) {
@@ -20,6 +25,8 @@ LinkReceiver receive_link(const std::vector<LinkLine>& lines, int link,
   DeliveredEvent current;
   int64_t free_at = 0;
   int64_t last_end = 0;
+  int64_t up_from = INT64_MIN;
+  int64_t up_by = INT64_MIN;
   std::vector<ClockStop> pending;
   for (const ClockStop& stop : stops)
     if (stop.link == link) pending.push_back(stop);
@@ -46,6 +53,8 @@ LinkReceiver receive_link(const std::vector<LinkLine>& lines, int link,
       if (!it->reset) ++rx.clock_losses;
       locked = true;
       synced = false;
+      up_from = it->start_ns;
+      up_by = it->start_ns + kRelockNs;
       last_end = std::max(last_end, it->start_ns + kRelockNs);
       it = pending.erase(it);
     }
@@ -59,6 +68,7 @@ LinkReceiver receive_link(const std::vector<LinkLine>& lines, int link,
             "link " + std::to_string(link) + " word scheduled while its clock is stopped or relocking");
     clock_stops_before(start);
     const int64_t idle_before = (start - last_end) / kWordNs;
+    const int64_t lock_ns = last_end + 16 * kWordNs;
     last_end = free_at;
 
     const uint32_t w = line.word & 0xFFFFFF;
@@ -66,6 +76,8 @@ LinkReceiver receive_link(const std::vector<LinkLine>& lines, int link,
     if (!locked) {
       if (idle_before < 16) continue;
       locked = true;
+      up_from = lock_ns;
+      up_by = lock_ns + kLinkOffsetNs;
     }
     const bool control = (w >> 16) == 0xFF;
     const uint32_t type = w >> 12 & 0xF;
@@ -82,6 +94,8 @@ LinkReceiver receive_link(const std::vector<LinkLine>& lines, int link,
         current = DeliveredEvent();
         current.number = w & 0xFFF;
         current.slot = line.slot;
+        current.up_from = up_from;
+        current.up_by = up_by;
         crc = crc_bits(0, w, 24, kCrc12Poly, 12);
       } else if (synced) {
         framing_error();
@@ -107,6 +121,45 @@ LinkReceiver receive_link(const std::vector<LinkLine>& lines, int link,
   clock_stops_before(INT64_MAX);
   abandon();
   return rx;
+}
+
+// EVENT-NUMBER CHECK
+// The opening and the relock are known only to within kOpenNs and kRelockNs, so a case whose
+// count depends on them is refused.
+uint64_t event_mismatches(const std::vector<Opening>& openings, const std::vector<HeaderArrival>& headers,
+                          int link) {
+  const std::string name = "link " + std::to_string(link);
+  uint64_t count = 0;
+  size_t next = 0;
+  for (const HeaderArrival& header : headers) {
+    if (next < openings.size() && header.event < openings[next].event) {
+      const Opening& filing = openings[next];
+      const bool expected = filing.earliest >= header.up_by;
+      check(expected || filing.latest < header.up_from,
+            name + ": whether the header of an old event counts depends on the relock time");
+      count += expected && header.counted;
+      continue;
+    }
+
+    bool skipped_expected = false;
+    bool skipped_maybe = false;
+    for (; next < openings.size() && openings[next].event < header.event; ++next) {
+      const Opening& skipped = openings[next];
+      skipped_expected |= skipped.earliest >= header.up_by;
+      skipped_maybe |= skipped.latest >= header.up_from;
+    }
+    check(skipped_expected || !skipped_maybe,
+          name + ": whether the header of event " + hex(uint64_t(header.event), 3) +
+              " counts depends on the relock time");
+    count += skipped_expected && header.counted;
+
+    if (next < openings.size() && openings[next].event == header.event) {
+      check(openings[next].earliest >= header.up_by,
+            name + ": event " + hex(uint64_t(header.event), 3) + " may open before the link is back");
+      ++next;
+    }
+  }
+  return count;
 }
 
 // WINDOW
@@ -249,6 +302,20 @@ Result run_model(const Scenario& s) {
   std::map<std::tuple<int64_t, int, int>, std::vector<StoredHit>> arrivals;
   std::array<uint64_t, kLinks> range_errors{};
   std::array<uint64_t, kLayers> layer_hits{}, overflows{}, clipped{};
+  std::vector<Opening> openings;
+  for (const Event& event : s.events) {
+    const int slot = s.event_slot(event.number);
+    if (fate_of(slot) == Fate::kFiled)
+      openings.push_back({event.number, int64_t(slot) * kSlotNs, int64_t(slot) * kSlotNs + kOpenNs});
+  }
+  std::array<uint64_t, kLinks> mismatches{};
+  for (int k = 0; k < kLinks; ++k) {
+    std::vector<HeaderArrival> headers;
+    for (const DeliveredEvent& d : result.links[k].events)
+      if (fate_of(d.slot) == Fate::kFiled) headers.push_back({s.slot_event(d.slot), d.up_from, d.up_by, counted(d.slot)});
+    mismatches[k] = event_mismatches(openings, headers, k);
+  }
+
   for (const Event& event : s.events) {
     const int slot = s.event_slot(event.number);
     if (fate_of(slot) != Fate::kFiled) continue;
@@ -429,7 +496,7 @@ Result run_model(const Scenario& s) {
     counters[name + "CRC_ERRORS"] = crc_errors;
     counters[name + "FRAMING_LOSSES"] = result.links[k].framing_losses;
     counters[name + "CLOCK_LOSSES"] = result.links[k].clock_losses;
-    counters[name + "EVENT_MISMATCHES"] = 0;
+    counters[name + "EVENT_MISMATCHES"] = mismatches[k];
     counters[name + "RANGE_ERRORS"] = range_errors[k];
     counters[name + "EVENTS_SKIPPED"] = 0;
   }

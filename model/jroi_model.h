@@ -337,6 +337,8 @@ struct DeliveredEvent {
   std::vector<int> hits;
   bool complete = true;
   bool crc_error = false;
+  int64_t up_from = INT64_MIN;  // ns: the link came up again between these times before the header
+  int64_t up_by = INT64_MIN;
 };
 
 struct LinkReceiver {
@@ -367,6 +369,24 @@ struct Result {
 
 LinkReceiver receive_link(const std::vector<LinkLine>& lines, int link,
                           const std::vector<ClockStop>& stops);
+
+// EVENT-NUMBER CHECK
+struct Opening {
+  int64_t event = 0;
+  int64_t earliest = 0;   // ns
+  int64_t latest = 0;
+};
+
+struct HeaderArrival {
+  int64_t event = 0;
+  int64_t up_from = INT64_MIN;
+  int64_t up_by = INT64_MIN;
+  bool counted = true;
+};
+
+uint64_t event_mismatches(const std::vector<Opening>& openings, const std::vector<HeaderArrival>& headers,
+                          int link);
+
 int64_t grid_column(uint32_t phi, const LayerRegs& regs);
 int64_t grid_row(int64_t z, const LayerRegs& regs);
 LayerWindow layer_window(const LayerRegs& regs, const SeedParams& params);

@@ -297,6 +297,61 @@ void test_receiver() {
   expect(refused, "word during relock is refused");
 }
 
+// EVENT-NUMBER CHECK
+bool mismatch_refused(const std::vector<Opening>& openings, const std::vector<HeaderArrival>& headers) {
+  try {
+    event_mismatches(openings, headers, 0);
+  } catch (const std::exception&) {
+    return true;
+  }
+  return false;
+}
+
+void test_event_check() {
+  std::vector<Opening> openings;
+  for (int64_t e = 0; e < 14; ++e) openings.push_back({e, e * 1000, e * 1000 + 500});
+  auto up = [](std::initializer_list<int64_t> events) {
+    std::vector<HeaderArrival> headers;
+    for (int64_t e : events) headers.push_back({e, INT64_MIN, INT64_MIN, true});
+    return headers;
+  };
+
+  expect(event_mismatches(openings, up({0, 1, 2, 3}), 0) == 0, "headers in order count nothing");
+  expect(event_mismatches(openings, up({0, 1, 4, 5}), 0) == 1, "newer header skips two events and counts once");
+  expect(event_mismatches(openings, up({0, 1, 1, 2}), 0) == 1, "older header is discarded and counted");
+  expect(event_mismatches(openings, up({0, 1, 1, 3}), 0) == 2, "older header, then a newer one, counts twice");
+  std::vector<HeaderArrival> late = up({0, 1, 4});
+  late.back().counted = false;
+  expect(event_mismatches(openings, late, 0) == 0, "header before the counters start is not counted");
+
+  // Link down from event A, back between 11000 and 12000 ns, next header D.
+  openings.erase(openings.begin(), openings.begin() + 9);
+  std::vector<HeaderArrival> relock = up({9, 13});
+  relock[1].up_from = 11000;
+  relock[1].up_by = 12000;
+  expect(event_mismatches(openings, relock, 0) == 1, "link back before event C opens counts once at D");
+  relock[1].up_from = 12600;
+  relock[1].up_by = 12900;
+  expect(event_mismatches(openings, relock, 0) == 0, "link back after event C opens counts nothing");
+  relock[1].up_from = 11500;
+  relock[1].up_by = 12500;
+  expect(mismatch_refused(openings, relock), "count that depends on the relock time is refused");
+  relock = up({9, 12, 13});
+  relock[1].up_from = 11500;
+  relock[1].up_by = 12500;
+  expect(mismatch_refused(openings, relock), "header of an event that may open before the relock is refused");
+
+  Scenario old = make_case("link_drop_relock", 9);
+  old.clock_stops[0].start_ns = 11500;
+  bool refused = false;
+  try {
+    run_model(old);
+  } catch (const std::exception&) {
+    refused = true;
+  }
+  expect(refused, "link_drop_relock with the clock back at 11500 ns is refused");
+}
+
 // GEOMETRY AND CASES
 void test_geometry() {
   const Geometry g = build_geometry(default_tuning());
@@ -385,7 +440,9 @@ void test_cases() {
     if (n == "expired") expect(counter(r, "SEED.EXPIRED") == 2, "expired seeds");
     if (n == "no_lane") expect(counter(r, "SEED.NO_LANE") == 1, "no_lane seed");
     if (n == "link_drop_relock")
-      expect(counter(r, "LINK2.CLOCK_LOSSES") == 1 && counter(r, "EVENTS_INCOMPLETE") == 3, "link_drop_relock losses");
+      expect(counter(r, "LINK2.CLOCK_LOSSES") == 1 && counter(r, "EVENTS_INCOMPLETE") == 3 &&
+                 counter(r, "LINK2.EVENT_MISMATCHES") == 1,
+             "link_drop_relock losses and one mismatch");
     if (n == "relock_missed_event") {
       expect(counter(r, "LINK2.FRAMING_LOSSES") == 1 && counter(r, "EVENTS_INCOMPLETE") == 2, "relock_missed_event losses");
       bool got = false;
@@ -425,7 +482,14 @@ void test_cases() {
       expect(after && counter(r, "SEED.EXPIRED") == 3, "reset_core lost events give expired regions");
     }
     if (n == "reset_link")
-      expect(counter(r, "EVENTS_INCOMPLETE") == 2 && counter(r, "LINK2.CLOCK_LOSSES") == 0, "reset_link losses");
+      expect(counter(r, "EVENTS_INCOMPLETE") == 3 && counter(r, "LINK2.CLOCK_LOSSES") == 0 &&
+                 counter(r, "LINK2.EVENT_MISMATCHES") == 1,
+             "reset_link losses and one mismatch");
+    if (n != "link_drop_relock" && n != "reset_link") {
+      bool none = true;
+      for (int k = 0; k < kLinks; ++k) none &= counter(r, "LINK" + std::to_string(k) + ".EVENT_MISMATCHES") == 0;
+      expect(none, n + " has no event mismatch");
+    }
     if (n == "reset_seed") {
       bool quiet = true;
       for (const Seed& x : s.seeds) quiet &= x.slot != 9 && x.slot != 10;
@@ -502,6 +566,7 @@ int main() {
     test_bin_store();
     test_window();
     test_receiver();
+    test_event_check();
     test_geometry();
     test_cases();
     test_dense();

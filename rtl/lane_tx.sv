@@ -144,12 +144,17 @@ module lane_tx
   end
 
   // COUNTERS
+  // The lane counters clear on the core reset too, like every other counter of the map.
+  logic rst_counters_core;
+
+  cdc_sync_reset u_rst_counters (.clk(clk_lane), .rst_in(rst_core), .rst_out(rst_counters_core));
+
   function automatic logic [31:0] bump(input logic [31:0] count, input logic event_seen);
     return (event_seen && count != '1) ? count + 1'b1 : count;
   endfunction
 
   always_ff @(posedge clk_lane) begin
-    if (rst_lane) begin
+    if (rst_lane || rst_counters_core) begin
       {cnt_regions, cnt_records, cnt_long_records, cnt_truncated, cnt_dropped} <= '0;
     end else begin
       cnt_regions      <= bump(cnt_regions, ev_region);

@@ -124,3 +124,40 @@ The first testbench runs showed that two of the timing assumptions above were wr
 | reset_core | 35 | 8 | LANEl.REGIONS and RECORDS count the regions sent before the core reset (DR-30) |
 
 `make -C model test` gives `139 passed, 0 failed`, and `tools/gen_cases.sh --check` matches. Every other case is unchanged bit for bit.
+
+## Event mismatches after a relock
+
+The model wrote `EVENT_MISMATCHES` 0 on every link. The first testbench runs of the two relock cases read 1 on link 2:
+
+```
+FAIL link_drop_relock (37 s) 1 errors, first: ERROR 1876683.6 ns: expect.txt line 52: LINK2.EVENT_MISMATCHES (0145) reads 00000001, expected 00000000
+FAIL reset_link (36 s) 1 errors, first: ERROR 1876683.6 ns: expect.txt line 52: LINK2.EVENT_MISMATCHES (0145) reads 00000001, expected 00000000
+```
+
+The RTL follows the specification. Link 2 was back when an event that it did not send opened (C in link_drop_relock, A in reset_link), so it was expected for that event, and its next header counted once. In both cases that event opened inside the model's own 1 us relock allowance, so the count depended on the relock time. In reset_link the reset ends at 9,912 ns and relock alone takes 16 idle words (320 ns), so event A opened at least about 230 ns after its slot start.
+
+The model now applies the event-number check to every link:
+
+- A link is expected for an event when it is back before the event opens. The model places the opening within 500 ns of the slot start, a return from a clock stop or a reset within 1 us of the clock's return or the end of the reset, and a relock after a framing loss 16 idle words after the link's last word, plus up to 200 ns of testbench link offset.
+- A header above the next event counts once when the link was expected for any event that it skipped. A header below the event being filed is discarded and counts once when the link is expected for that event.
+- A case whose count depends on these times is refused, and so is a link that sends the header of an event that may open before the link is back.
+- Headers of events that are dropped or whose fate is unknown are left out. event_jump and reset_core do not predict the link counters.
+
+Both cases now give an exact count:
+
+- link_drop_relock: the clock of link 2 returns at 11,000 ns instead of 11,500 ns (given for the case in model-efficiency.md), so it is stopped for 1.2 us. Link 2 is back before event C can open, so the header of D counts one mismatch whether or not the link was back when B opened. The link words and seeds are unchanged.
+- reset_link: link 2 is silent for events A and B and rejoins at C. A may open inside the allowance, but B opens after it, so the header of C counts one. Events 9 to B are incomplete. If link 2 is back for A, A waits two slots for the header of C, which the 512-word link FIFOs hold. The seeds are unchanged, with event A's in slot C and event B's in slot B.
+
+| Case | LINK2.EVENT_MISMATCHES before, model / RTL | After, model / RTL | Testbench after |
+|---|---|---|---|
+| link_drop_relock | 0 / 1 | 1 / 1 | pass |
+| reset_link | 0 / 1 | 1 / 1 | pass, no region truncated |
+| smoke | 0 / 0 | 0 / 0 | pass |
+
+`make -C model test` gives `164 passed, 0 failed`, and `tools/gen_cases.sh --check` matches, with every other case unchanged bit for bit. The new checks cover the check on its own (headers in order, a newer header over two events, an older header, both in turn, a header before the counters start, a relock before and after the skipped opening, and two refusals), link_drop_relock refused with its old return time, the count of 1 in both cases and 0 in every other case. They were seen to fail with no count for a newer header (5 failed), no count for an older header (2 failed) and without the relock-time refusal (2 failed).
+
+Not checked:
+
+- The testbench reports only the counter, so which of the two outcomes the RTL took for event B in link_drop_relock and event A in reset_link was not seen.
+- The 500 ns opening bound is a model assumption. The specification gives no figure, and only the relock cases have been run against it.
+- No case sends a header below the event being filed, so that rule is covered by the unit checks alone.
