@@ -2,15 +2,15 @@
 module DP16KD #(
   parameter int    DATA_WIDTH_A = 18,
   parameter int    DATA_WIDTH_B = 18,
-  parameter string REGMODE_A = "NOREG",
-  parameter string REGMODE_B = "NOREG",
-  parameter string RESETMODE = "SYNC",
-  parameter string ASYNC_RESET_RELEASE = "SYNC",
-  parameter string CSDECODE_A = "0b000",
-  parameter string CSDECODE_B = "0b000",
-  parameter string WRITEMODE_A = "NORMAL",
-  parameter string WRITEMODE_B = "NORMAL",
-  parameter string GSR = "ENABLED"
+  parameter REGMODE_A = "NOREG",
+  parameter REGMODE_B = "NOREG",
+  parameter RESETMODE = "SYNC",
+  parameter ASYNC_RESET_RELEASE = "SYNC",
+  parameter CSDECODE_A = "0b000",
+  parameter CSDECODE_B = "0b000",
+  parameter WRITEMODE_A = "NORMAL",
+  parameter WRITEMODE_B = "NORMAL",
+  parameter GSR = "ENABLED"
 ) (
   input  logic DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
   input  logic DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,

@@ -16,6 +16,9 @@ CASE_FILES = ["config.txt", "events.txt", "expect.txt", "seed.txt"] + \
 TB_SOURCES = ["tb/tb_pkg.sv", "tb/tb_link_tx.sv", "tb/tb_lane_rx.sv", "tb/tb_top.sv"]
 IDLE_SOURCES = ["tb/tb_link_tx.sv", "tb/tb_idle.sv"]
 
+PRIMITIVES = ["DP16KD", "EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "DELAYG", "IDDRX2F",
+              "IDDRX1F", "ODDRX1F"]
+
 # Warnings that do not stop the build, each waived only for the files named:
 #   SPECIFYIGN  Yosys ECP5 cell models: their specify blocks only hold delays
 #   MODDUP      Yosys ECP5 cell models: a model in sim/ replaces the library's blackbox
@@ -210,8 +213,13 @@ def run_icarus(build, timeout):
     out.mkdir(parents=True, exist_ok=True)
     netlist = out / "jroi_top_netlist.v"
     rtl = [str(p) for p in rtl_sources() if p.parent.name == "rtl"]
-    script = (f"read_slang {' '.join(rtl)} {ECP5_LIBRARY / 'cells_bb.v'}; "
-              f"hierarchy -top jroi_top; proc; opt_clean; write_verilog -noattr {netlist}")
+    models = [str(p) for p in rtl_sources() if p.parent.name == "sim"]
+    # The primitives are declared by the project's models and kept as black boxes, because
+    # read_slang does not see the parameters of Yosys's own library cells.
+    blackboxes = " ".join(f"--blackboxed-module {cell}" for cell in PRIMITIVES)
+    script = (f"read_slang -D SYNTHESIS {blackboxes} {' '.join(models)} {' '.join(rtl)} "
+              f"--top jroi_top; hierarchy -top jroi_top; proc; opt_clean; "
+              f"write_verilog -noattr {netlist}")
     code = run_logged(["yosys", "-q", "-p", script], out / "yosys.log", timeout)
     if code != 0 or not netlist.is_file():
         print("\n".join(l for l in (out / "yosys.log").read_text().splitlines()
@@ -220,10 +228,9 @@ def run_icarus(build, timeout):
         return False
 
     image = out / "tb_idle.vvp"
-    models = [str(p) for p in rtl_sources() if p.parent.name == "sim"]
     command = ["iverilog", "-g2012", "-o", str(image), "-s", "tb_idle", "-DNO_INCLUDES",
                "-I" + str(ECP5_LIBRARY), str(netlist)] + models + \
-        [str(ROOT / t) for t in IDLE_SOURCES] + ["-l", str(ECP5_LIBRARY / "cells_sim.v")]
+        [str(ROOT / t) for t in IDLE_SOURCES]
     code = run_logged(command, out / "build.log", timeout)
     if code != 0:
         print("\n".join((out / "build.log").read_text().splitlines()[-20:]))
