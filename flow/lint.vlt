@@ -12,3 +12,11 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/layer_store.sv" -match "*'pushed_out'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/layer_store.sv" -match "*'word'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/layer_store.sv" -match "*'filing_column'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/store_base.sv" -match "*_q_wide*"
+// Ones' complement folding adds the carry nibble back into the low 16 bits
+lint_off -rule WIDTHEXPAND -file "*rtl/eth_tx_frame.sv"
+lint_off -rule WIDTHEXPAND -file "*rtl/eth_rx_frame.sv"
+lint_off -rule WIDTHEXPAND -file "*rtl/eth_bus_master.sv"
+lint_off -rule WIDTHEXPAND -file "*rtl/eth_host.sv" -match "*phy_reset_timer*"
+// Host port counters are addressed 0041h to 0048h, so the index is below eight
+lint_off -rule WIDTHTRUNC -file "*rtl/eth_host.sv" -match "*array*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/eth_ram.sv" -match "*'data_out'*"

@@ -49,6 +49,22 @@ def seed_summary(seed_dir):
     }
 
 
+def unrouted_globals(seed_dir):
+    # nextpnr can leave a promoted clock without routing and still finish, so every global
+    # net of the routed netlist is checked for wires.
+    routed = seed_dir / "routed.json"
+    if not routed.exists():
+        return None
+    module = next(iter(json.loads(routed.read_text())["modules"].values()))
+    missing = []
+    for name, net in module["netnames"].items():
+        if name.startswith("$glbnet$"):
+            wires = [w for w in net["attributes"].get("ROUTING", "").split(";")[0::3] if w.strip()]
+            if not wires:
+                missing.append(clock_name(name))
+    return missing
+
+
 def placement_png(seed_dir, out_png):
     routed = seed_dir / "routed.json"
     if not routed.exists():
@@ -104,6 +120,30 @@ def main():
 
     if placement_png(run_dir / f"seed{first}", run_dir / "placement.png"):
         print(f"Placement picture: {run_dir / 'placement.png'}\n")
+
+    print("Global clock nets without routing:\n")
+    for seed in seeds:
+        missing = unrouted_globals(run_dir / f"seed{seed}")
+        if missing is None:
+            print(f"- seed {seed}: no routed netlist")
+            met[seed] = False
+        elif missing:
+            print(f"- seed {seed}: {', '.join(sorted(missing))}")
+            met[seed] = False
+        else:
+            print(f"- seed {seed}: none")
+    print()
+
+    crossings = subprocess.run([sys.executable, str(Path(__file__).resolve().parent /
+                                                    "check_crossings.py"),
+                                str(run_dir / f"seed{first}" / "report.json")],
+                               capture_output=True, text=True)
+    print(f"Clock crossings, seed {first}:\n")
+    print("```")
+    print((crossings.stdout + crossings.stderr).strip())
+    print("```\n")
+    if crossings.returncode != 0:
+        met[first] = False
 
     others = [s for s in seeds[1:] if met[s]]
     verdict = met[first] and len(others) >= 1

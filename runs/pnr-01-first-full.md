@@ -21,8 +21,8 @@ pin and bank plan with all four hit links, both PLLs and the 20 LVDS outputs.
 
 | Clock | Target MHz | Achieved MHz |
 |---|---|---|
-| clk_core | 80 | 79.0 (fails) |
-| clk_lane | 100 | 124.2 |
+| clk_core | 80 | 79.0 (fails, clock unrouted) |
+| clk_lane | 100 | 124.2 (clock unrouted) |
 | clk_fast | 200 | 332.4 |
 | eth_clk | 125 | 215.2 |
 | hit link 0 to 3 | 100 | 141.6, 149.2, 149.8, 149.9 |
@@ -43,5 +43,15 @@ The multicast unit was rebuilt afterwards with registered block RAM outputs and 
 109 MHz alone (runs/ooc-query.md). The pinout is frozen at bc84bfc on the strength of this
 run, and later runs use the same LPF.
 
-Not checked in this run: seeds 2 to 4, the clock crossings against their bounds, and the
-bitstream, which ecppack wrote from the failing run and which was not kept.
+A later reading of the routed netlist, with the check that tools/pnr_report.py now makes,
+showed that nextpnr left the global nets of clk_core and clk_lane without any routing. It
+promoted both to the global network, routed nine other clocks through its global router,
+and finished without an error. The core and lane figures above are therefore estimates on
+unrouted clocks, not routed results, and this run accepts the pin plan but closes no
+clock. The same two nets are missing from the global router's log in the I/O skeleton run
+of runs/ooc-io.md, so its core and lane figures carry the same caveat.
+
+Not checked in this run: seeds 2 to 4, and the bitstream, which ecppack wrote from the
+failing run and which was not kept. The crossing check of tools/check_crossings.py, run on
+this report afterwards, passed 19 rows and failed 15, all of them rows whose logic did not
+exist yet in this netlist.
