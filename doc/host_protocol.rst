@@ -175,7 +175,7 @@ followed by the operations.
      - In a request
      - In a reply
    * - 0
-     - operation, 01h read or 02h write
+     - operation, 01h read, 02h write or 10h spy readout
      - the same
    * - 1
      - flags, 00h
@@ -199,7 +199,12 @@ followed by the operations.
        transfer was out, the bridge timed out, or the master's watchdog ended the transfer.
        A read returns 00000000h.
    * - 02h
-     - unknown operation (any code other than 01h and 02h). No bus transfer is made.
+     - unknown operation (any code other than 01h, 02h and 10h). No bus transfer is made.
+   * - 03h
+     - spy readout refused: a word count of 0 or above 256, a second readout in the same
+       request, or a request of more than 16 operations. No bus transfer is made.
+   * - 04h
+     - spy readout of a ring that is not frozen. No word is returned.
 
 The flags byte of a request is not checked. The reply is a UDP datagram from port 4A52h to
 the source port, source IP and source MAC of the request. Its payload is the request's
@@ -229,6 +234,31 @@ is not executed. It is answered with an error reply of 8 payload bytes.
 A request with N = 0 is answered with a 4-byte payload and no operations. Extra bytes after
 the last operation are ignored. A UDP payload shorter than 4 bytes has no sequence number
 and is dropped and counted in ``FRAMES_DROPPED``.
+
+
+Spy readout
+-----------
+
+Operation 10h reads words of the spy ring (spy note) into the reply. Its bytes 2 and 3
+give the word count, 1 to 256, and bytes 4 to 7 the SRAM word address (bits 18..0, the
+rest ignored). The master writes the address to ``SPY_ADDRESS`` (0610h) and then reads
+``SPY_DATA_LOW`` and ``SPY_DATA_HIGH`` for each word, through the lane bridge, with one
+idle cycle of ``bus_req`` between transfers. Addresses past 7FFFFh wrap to 0.
+
+In the reply the operation keeps its code and address field. Bytes 2 and 3 carry the
+number of words returned, which is the count asked for when the status is 00h and 0
+otherwise. The words follow the last operation of the reply, five bytes each: bits 35..32
+in the low half of the first byte, then bits 31..0. A reply with N operations and a readout
+of W words has 4 + 8N + 5W payload bytes.
+
+A request may hold one readout and at most 16 operations in all, so that a reply of 256
+words (4 + 128 + 1,280 payload bytes, a frame of 1,458 bytes) stays within a standard
+frame. A bus error on any of its transfers (the lane domain in reset, a time-out) ends the
+readout with status 01h, and a word that the ring refuses because it is not frozen ends it
+with status 04h. In both cases no word is returned and the count is 0. Each word costs two
+bus transfers. A readout of 256 words took 56.6 us from the request to the start of the
+reply in the spy testbench, about 220 ns a word, so the whole ring of 2,048 such replies
+takes about 140 ms.
 
 
 Ordering and queue
@@ -345,9 +375,11 @@ Sizes and margins
 - Request RAM. Two slots of 64 operations, two 32-bit words each, 256 x 32 bits in two
   DP16KD (1Kx18, port B output register). The slot for a frame is chosen at its byte 8,
   and its operations are written before the frame's checks are known.
-- Result RAM. One reply of 64 operations, 128 x 32 bits in two DP16KD.
+- Result RAM. One reply of 64 operations and the words of a readout behind them,
+  512 x 36 bits in the same two DP16KD.
 - Reply length. A full reply of 64 operations is 46 + 512 bytes plus the FCS, 4.6 us on the
-  wire with the preamble and the gap.
+  wire with the preamble and the gap. A readout of 256 words makes a frame of 1,458 bytes,
+  11.8 us on the wire.
 - Execution. An operation costs 7 ``eth_clk`` cycles in the master plus its bus transfer.
   A host port register takes 9 cycles in all.
 

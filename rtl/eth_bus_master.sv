@@ -20,12 +20,13 @@ module eth_bus_master #(
 
   // RESULT RAM WRITE PORT
   output logic        result_write,
-  output logic [6:0]  result_address,
-  output logic [31:0] result_data,
+  output logic [8:0]  result_address,
+  output logic [35:0] result_data,
 
   // REPLY
   output logic        reply_valid,
   output eth_pkg::request_header_t reply,
+  output logic [8:0]  reply_burst_words,  // SRAM words after the operations, 0 to 256
   input  logic        reply_done,
 
   // HOST PORT REGISTERS
@@ -46,7 +47,7 @@ module eth_bus_master #(
 
   typedef enum logic [3:0] {
     IDLE, FETCH_HEAD, FETCH_DATA, TAKE_HEAD, TAKE_DATA, DECODE, BUS, LOCAL_WAIT, LOCAL_TAKE,
-    STORE_HEAD, STORE_DATA, FINISH, WAIT_REPLY
+    BURST_NEXT, BURST_BUS, BURST_DONE, STORE_HEAD, STORE_DATA, FINISH, WAIT_REPLY
   } state_t;
   state_t state;
 
@@ -57,6 +58,10 @@ module eth_bus_master #(
   logic [31:0] op_data;
   logic [$clog2(WATCHDOG)-1:0] watchdog;
   logic        last_op;
+  logic        burst_used;
+  logic [1:0]  burst_step;               // address write, low part, high part
+  logic [8:0]  burst_count, burst_received;
+  logic [31:0] burst_low;
 
   assign request_read    = state == FETCH_HEAD || state == FETCH_DATA;
   assign request_address = {slot, op_index[5:0], state == FETCH_DATA};
@@ -79,6 +84,8 @@ module eth_bus_master #(
           reply        <= request;
           slot         <= request_slot;
           op_index     <= '0;
+          burst_used   <= 1'b0;
+          reply_burst_words <= '0;
           state        <= (request.error || request.count == 16'd0) ? FINISH : FETCH_HEAD;
         end
 
@@ -97,7 +104,21 @@ module eth_bus_master #(
 
         DECODE: begin
           status <= STATUS_DONE;
-          if (op_code != OP_READ && op_code != OP_WRITE) begin
+          if (op_code == OP_BURST) begin
+            // The words go behind the results of every operation of the request.
+            burst_count    <= 9'(op_address);
+            burst_received <= '0;
+            burst_step     <= '0;
+            if (op_address == 16'd0 || op_address > 16'(MAX_BURST_WORDS) || burst_used ||
+                reply.count > 16'(MAX_BURST_OPS)) begin
+              status     <= STATUS_REFUSED;
+              op_address <= '0;
+              state      <= STORE_HEAD;
+            end else begin
+              burst_used <= 1'b1;
+              state      <= BURST_NEXT;
+            end
+          end else if (op_code != OP_READ && op_code != OP_WRITE) begin
             status <= STATUS_UNKNOWN_OP;
             state  <= STORE_HEAD;
           end else if (op_address[15:4] == HOST_REG_PAGE) begin
@@ -130,6 +151,49 @@ module eth_bus_master #(
           end
         end
 
+        // SPY BURST
+        // The words are read through the spy's window, two transfers a word, with one idle
+        // cycle of bus_req between transfers.
+        BURST_NEXT: begin
+          bus_req   <= 1'b1;
+          bus_we    <= burst_step == 2'd0;
+          bus_addr  <= SPY_WINDOW + 16'(burst_step);
+          bus_wdata <= op_data;
+          watchdog  <= '0;
+          state     <= BURST_BUS;
+        end
+        BURST_BUS: begin
+          watchdog <= watchdog + 1'b1;
+          if (bus_ack) begin
+            bus_req    <= 1'b0;
+            burst_step <= burst_step == 2'd2 ? 2'd1 : burst_step + 1'b1;
+            state      <= BURST_NEXT;
+            if (burst_step == 2'd1) burst_low <= bus_rdata;
+            if (burst_step == 2'd2) begin
+              result_write   <= 1'b1;
+              result_address <= 9'({reply.count[4:0], 1'b0}) + burst_received;
+              result_data    <= {bus_rdata[3:0], burst_low};
+              burst_received <= burst_received + 1'b1;
+              if (bus_rdata[8]) begin
+                status     <= STATUS_NOT_FROZEN;
+                op_address <= '0;
+                state      <= BURST_DONE;
+              end else if (burst_received + 1'b1 == burst_count) begin
+                op_address        <= 16'(burst_count);
+                reply_burst_words <= burst_count;
+                state             <= BURST_DONE;
+              end
+            end
+          end else if (bus_err || &watchdog) begin
+            bus_req         <= 1'b0;
+            bus_error_event <= 1'b1;
+            status          <= STATUS_BUS_ERROR;
+            op_address      <= '0;
+            state           <= BURST_DONE;
+          end
+        end
+        BURST_DONE: state <= STORE_HEAD;    // the last word's RAM write goes first
+
         LOCAL_WAIT: state <= LOCAL_TAKE;
         LOCAL_TAKE: begin
           if (op_code == OP_READ) op_data <= local_rdata;
@@ -139,14 +203,14 @@ module eth_bus_master #(
         // RESULT
         STORE_HEAD: begin
           result_write   <= 1'b1;
-          result_address <= {op_index[5:0], 1'b0};
-          result_data    <= {op_code, status, op_address};
+          result_address <= {1'b0, op_index[5:0], 1'b0};
+          result_data    <= {4'h0, op_code, status, op_address};
           state          <= STORE_DATA;
         end
         STORE_DATA: begin
           result_write   <= 1'b1;
-          result_address <= {op_index[5:0], 1'b1};
-          result_data    <= op_data;
+          result_address <= {1'b0, op_index[5:0], 1'b1};
+          result_data    <= {4'h0, op_data};
           op_index       <= op_index + 1'b1;
           state          <= last_op ? FINISH : FETCH_HEAD;
         end

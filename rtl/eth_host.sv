@@ -129,9 +129,10 @@ module eth_host #(
 
   // BUS MASTER
   logic        result_write;
-  logic [6:0]  result_write_address, result_read_address;
+  logic [8:0]  result_write_address, result_read_address;
   logic        result_read;
-  logic [31:0] result_write_data, result_read_data;
+  logic [35:0] result_write_data, result_read_data;
+  logic [8:0]  reply_burst_words;
   logic        reply_valid, reply_done, bus_error_event;
   logic [3:0]  local_address;
   logic [31:0] local_rdata;
@@ -153,6 +154,7 @@ module eth_host #(
     .result_data     (result_write_data),
     .reply_valid     (reply_valid),
     .reply           (reply),
+    .reply_burst_words (reply_burst_words),
     .reply_done      (reply_done),
     .local_address   (local_address),
     .local_rdata     (local_rdata),
@@ -166,7 +168,9 @@ module eth_host #(
     .bus_error_event (bus_error_event)
   );
 
-  eth_ram #(.ADDRESS_BITS(7)) u_result_ram (
+  // The burst words follow the results of the operations, so the result RAM holds 512
+  // words of 36 bits in the same two blocks.
+  eth_ram #(.ADDRESS_BITS(9), .WIDTH(36)) u_result_ram (
     .clk           (eth_clk),
     .write         (result_write),
     .write_address (result_write_address),
@@ -189,6 +193,7 @@ module eth_host #(
     .arp_take       (arp_take),
     .reply_valid    (reply_valid),
     .reply          (reply),
+    .reply_burst_words (reply_burst_words),
     .reply_done     (reply_done),
     .result_read    (result_read),
     .result_address (result_read_address),

@@ -13,9 +13,15 @@ package eth_pkg;
   localparam int          MAX_OPS           = 64;
   localparam logic [7:0]  OP_READ           = 8'h01;
   localparam logic [7:0]  OP_WRITE          = 8'h02;
+  localparam logic [7:0]  OP_BURST          = 8'h10;    // spy SRAM words into the reply
   localparam logic [7:0]  STATUS_DONE       = 8'h00;
   localparam logic [7:0]  STATUS_BUS_ERROR  = 8'h01;
   localparam logic [7:0]  STATUS_UNKNOWN_OP = 8'h02;
+  localparam logic [7:0]  STATUS_REFUSED    = 8'h03;
+  localparam logic [7:0]  STATUS_NOT_FROZEN = 8'h04;
+  localparam logic [15:0] SPY_WINDOW        = 16'h0610;   // lane domain: address, low, high
+  localparam int          MAX_BURST_WORDS   = 256;
+  localparam int          MAX_BURST_OPS     = 16;       // keeps a burst reply within 1,500 bytes
   localparam logic [7:0]  ERROR_REPLY_FLAGS = 8'hFF;
 
   // HOST PORT REGISTERS, eth domain

@@ -15,10 +15,11 @@ module eth_tx_frame #(
   // REGISTER REPLY
   input  logic        reply_valid,
   input  eth_pkg::request_header_t reply,
+  input  logic [8:0]  reply_burst_words,
   output logic        reply_done,
   output logic        result_read,
-  output logic [6:0]  result_address,
-  input  logic [31:0] result_data,      // two cycles after result_address
+  output logic [8:0]  result_address,
+  input  logic [35:0] result_data,      // two cycles after result_address
 
   // BYTE STREAM
   output logic        tx_en,
@@ -29,7 +30,7 @@ module eth_tx_frame #(
   localparam int HEADER_BYTES = 50;
   localparam logic [19:0] IP_CONSTANT_SUM = 20'h4500 + 20'h4011 + OWN_IP[31:16] + OWN_IP[15:0];
 
-  typedef enum logic [2:0] {IDLE, PREPARE, PREAMBLE, HEADER, PAYLOAD, PAD, FCS, GAP} state_t;
+  typedef enum logic [3:0] {IDLE, PREPARE, PREAMBLE, HEADER, PAYLOAD, BURST, PAD, FCS, GAP} state_t;
   state_t state;
 
   typedef enum logic [1:0] {BYTE_IDLE, BYTE_PREAMBLE, BYTE_DATA, BYTE_FCS} byte_kind_t;
@@ -39,6 +40,8 @@ module eth_tx_frame #(
   logic [8*HEADER_BYTES-1:0] header;
   logic [5:0]  header_left;
   logic [9:0]  payload_left;
+  logic [8:0]  burst_left;
+  logic [2:0]  burst_phase;
   logic [4:0]  pad_left;
   logic [3:0]  step;
   logic [1:0]  phase;
@@ -47,13 +50,15 @@ module eth_tx_frame #(
   logic        sending_reply;
 
   // LENGTHS AND CHECKSUM
-  logic [9:0]  payload_bytes;
+  logic [10:0] payload_bytes;
   logic [15:0] ip_total, udp_length, checksum;
   logic [19:0] sum_a, sum_b, sum;
   logic [16:0] fold;
 
-  assign result_read   = sending_reply && (state == HEADER || state == PAYLOAD);
-  assign payload_bytes = reply.error ? 10'd8 : 10'd4 + {reply.count[6:0], 3'b000};
+  // A burst adds five bytes a word, {4'h0, bits 35..32} first.
+  assign result_read   = sending_reply && (state == HEADER || state == PAYLOAD || state == BURST);
+  assign payload_bytes = reply.error ? 11'd8 : 11'd4 + {1'b0, reply.count[6:0], 3'b000}
+                         + {reply_burst_words, 2'b00} + 11'(reply_burst_words);
   assign checksum      = ~(fold[15:0] + fold[16]);
 
   // HEADER REGISTER
@@ -97,6 +102,7 @@ module eth_tx_frame #(
             header_arp    <= 1'b1;
             header_left   <= 6'd42;
             payload_left  <= '0;
+            burst_left    <= '0;
             pad_left      <= 5'd18;
             state         <= PREAMBLE;
           end else if (reply_valid) begin
@@ -125,8 +131,8 @@ module eth_tx_frame #(
             default: begin
               header_left    <= reply.error ? 6'd50 : 6'd46;
               payload_left   <= reply.error ? 10'd0 : {reply.count[6:0], 3'b000};
-              pad_left       <= reply.error ? 5'd10 : (reply.count == 16'd0) ? 5'd14
-                              : (reply.count == 16'd1) ? 5'd6 : 5'd0;
+              burst_left     <= reply.error ? 9'd0 : reply_burst_words;
+              pad_left       <= payload_bytes < 11'd18 ? 5'(11'd18 - payload_bytes) : 5'd0;
               result_address <= '0;
               ip_id          <= ip_id + 1'b1;
               step           <= '0;
@@ -152,7 +158,8 @@ module eth_tx_frame #(
           step        <= '0;
           if (header_left == 6'd1) begin
             header_shift <= 1'b0;
-            state <= payload_left != 0 ? PAYLOAD : pad_left != 0 ? PAD : FCS;
+            burst_phase <= '0;
+            state <= payload_left != 0 ? PAYLOAD : burst_left != 0 ? BURST : pad_left != 0 ? PAD : FCS;
           end
         end
 
@@ -165,13 +172,31 @@ module eth_tx_frame #(
           payload_left <= payload_left - 1'b1;
           if (phase == 2'd0) begin
             byte_value     <= result_data[31:24];
-            word           <= result_data << 8;
+            word           <= {result_data[23:0], 8'h00};
             result_address <= result_address + 1'b1;
           end else begin
             byte_value <= word[31:24];
             word       <= word << 8;
           end
-          if (payload_left == 10'd1) state <= pad_left != 0 ? PAD : FCS;
+          if (payload_left == 10'd1) state <= burst_left != 0 ? BURST : pad_left != 0 ? PAD : FCS;
+        end
+
+        BURST: begin
+          kind        <= BYTE_DATA;
+          step        <= '0;
+          burst_phase <= burst_phase == 3'd4 ? 3'd0 : burst_phase + 1'b1;
+          if (burst_phase == 3'd0) begin
+            byte_value     <= {4'h0, result_data[35:32]};
+            word           <= result_data[31:0];
+            result_address <= result_address + 1'b1;
+          end else begin
+            byte_value <= word[31:24];
+            word       <= word << 8;
+          end
+          if (burst_phase == 3'd4) begin
+            burst_left <= burst_left - 1'b1;
+            if (burst_left == 9'd1) state <= pad_left != 0 ? PAD : FCS;
+          end
         end
 
         PAD: begin

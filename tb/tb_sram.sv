@@ -2,7 +2,10 @@
 `timescale 1ns / 1ps
 
 module tb_sram #(
-  parameter real CLOCK_TO_OUT_NS = 2.6
+  parameter real CLOCK_TO_OUT_NS = 2.6,   // read data valid after the clock
+  parameter real SETUP_NS = 1.4,          // address, control and write data before the clock
+  parameter real HOLD_NS = 0.4,           // and after it
+  parameter int  ZZ_RECOVERY = 2          // cycles after ZZ falls before the next access
 ) (
   input  logic        clk,
   input  logic [18:0] address,
@@ -13,8 +16,18 @@ module tb_sram #(
   input  logic        adv_ld_n,
   input  logic        oe_n,
   input  logic        cke_n,
-  input  logic        zz
+  input  logic        zz,
+  input  logic        host_drive          // the controller's dq output enable, for the contention check
 );
+
+  int errors = 0;
+  int writes = 0;
+  int reads = 0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 20) $display("%0t ERROR tb_sram: %s", $time, message);
+  endtask
 
   // Words never written read as unknown, so the spy check sees a read of an empty location.
   logic [35:0] memory [int];
@@ -34,11 +47,15 @@ module tb_sram #(
   logic        burst_write;
   logic [35:0] read_data;
   logic        drive;
+  int          awake_cycles;
 
   initial begin
     stage[0] = '0;
     stage[1] = '0;
     drive = 1'b0;
+    burst_address = '0;
+    burst_write = 1'b0;
+    awake_cycles = ZZ_RECOVERY;
   end
 
   function automatic logic [35:0] merge(input logic [35:0] old, input logic [35:0] data,
@@ -51,16 +68,68 @@ module tb_sram #(
     return word;
   endfunction
 
+  // SETUP AND HOLD
+  // Each input group remembers when it last changed. A change closer to a rising edge than
+  // the setup or hold time is an error, and so is an unknown control level at an edge.
+  realtime last_edge = -100.0, last_control = -100.0, last_data = -100.0;
+  logic    data_due;                // write data are sampled at the coming edge
+  logic    data_taken;              // write data were sampled at the last edge
+
+  always @(address, bw_n, ce_n, we_n, adv_ld_n, cke_n) begin
+    if ($realtime - last_edge < HOLD_NS && $realtime > HOLD_NS && !zz)
+      fail($sformatf("control changed %.2f ns after the clock", $realtime - last_edge));
+    last_control = $realtime;
+  end
+
+  always @(dq) begin
+    if (data_taken && $realtime - last_edge < HOLD_NS)
+      fail($sformatf("write data changed %.2f ns after the clock", $realtime - last_edge));
+    last_data = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (!zz && $realtime > SETUP_NS) begin
+      if ($realtime - last_control < SETUP_NS)
+        fail($sformatf("control changed %.2f ns before the clock", $realtime - last_control));
+      if ($isunknown({ce_n, cke_n, adv_ld_n}) || (!ce_n && $isunknown({we_n, address, bw_n})))
+        fail("unknown control level at the clock");
+      if (data_due && $realtime - last_data < SETUP_NS)
+        fail($sformatf("write data changed %.2f ns before the clock", $realtime - last_data));
+    end
+  end
+
+  // CONTENTION
+  // The bus is shared when the controller and this model drive dq at the same time.
+  wire own_drive = drive && !oe_n;
+
+  always @(own_drive, host_drive)
+    if (own_drive && host_drive === 1'b1)
+      fail("bus contention on dq");
+
+  // ACCESS
   always @(posedge clk) begin
     operation_t next;
-    if (!cke_n && !zz) begin
-      if (stage[1].active && stage[1].write)
+    last_edge = $realtime;
+    data_taken = 1'b0;
+
+    if (zz) begin
+      awake_cycles = 0;
+    end else if (!cke_n) begin
+      if (awake_cycles < ZZ_RECOVERY) awake_cycles++;
+
+      if (stage[1].active && stage[1].write) begin
+        data_taken = 1'b1;
+        if (own_drive) fail("write data sampled while the SRAM drives dq");
+        if ($isunknown(dq)) fail("write data unknown");
         memory[int'(stage[1].address)] = merge(memory.exists(int'(stage[1].address)) ?
                                                memory[int'(stage[1].address)] : 'x,
                                                dq, stage[1].bw_n);
+        writes++;
+      end
 
       next = '0;
       if (!adv_ld_n && !ce_n) begin
+        if (awake_cycles < ZZ_RECOVERY) fail("access before the sleep recovery time");
         next.active = 1'b1;
         next.write = !we_n;
         next.address = address;
@@ -75,15 +144,20 @@ module tb_sram #(
       next.bw_n = bw_n;
 
       drive <= #(CLOCK_TO_OUT_NS) stage[0].active && !stage[0].write;
-      if (stage[0].active && !stage[0].write)
+      if (stage[0].active && !stage[0].write) begin
+        reads++;
         read_data <= #(CLOCK_TO_OUT_NS) memory.exists(int'(stage[0].address)) ?
                      memory[int'(stage[0].address)] : 'x;
+      end
 
       stage[1] = stage[0];
       stage[0] = next;
     end
+    data_due = stage[1].active && stage[1].write;
   end
 
-  assign dq = (drive && !oe_n) ? read_data : 'z;
+  always @(posedge zz) if (stage[0].active || stage[1].active) fail("sleep with an access in flight");
+
+  assign dq = own_drive ? read_data : 'z;
 
 endmodule

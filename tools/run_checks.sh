@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 mkdir -p build/checks
 
-steps=(lint cmodel cases pins budgets unit_store unit_front unit_query unit_io unit_eth tb icarus pack mutants)
+steps=(lint cmodel cases pins budgets unit_store unit_front unit_query unit_io unit_eth unit_spy tb icarus pack mutants)
 [ $# -gt 0 ] && steps=("$@")
 
 declare -A command=(
@@ -19,6 +19,7 @@ declare -A command=(
   [unit_query]="bash tb/unit/query/run.sh"
   [unit_io]="bash tb/unit/io/run.sh"
   [unit_eth]="bash tb/unit/eth/run.sh"
+  [unit_spy]="bash tb/unit/spy/run.sh"
   [tb]="python3 tools/run_tb.py --coverage --jobs 2"
   [icarus]="python3 tools/run_tb.py --icarus"
   [pack]="tools/flow.sh pack"

@@ -1,0 +1,433 @@
+Spy
+===
+
+The spy keeps a copy of the input and output of every event whose number is a multiple
+of 8 in a ring in the external 512Kx36 pipelined SRAM (no bus turnaround type). It listens
+to four kinds of core-domain streams, and it never holds any of them back:
+
+- the converter inputs of the four hit links (``link_word``, a transfer is valid and
+  ready), of which it keeps the hits,
+- the seed stream into the query engines, of which it keeps the seeds,
+- the four lane queues out of the multicast router (``lane_entry``), of which it keeps the
+  regions.
+
+Each of these nine sources writes records of its own. A record holds what one source
+delivered for one event: the hits of one link, one seed, or one region on one lane. The
+records go through a crossing FIFO into the lane domain, where the ring writer stores them
+in the SRAM at 100 MHz. The host freezes the ring, reads it through a window of lane
+registers (one ``10h`` operation of the register protocol reads up to 256 words into one
+reply), and re-arms it.
+
+The unit is ``spy_unit`` with ``spy_capture`` (core), ``spy_ring`` and ``sram_ctrl``
+(lane), and ``spy_fifo`` and ``spy_pkg``.
+
+
+Capture
+-------
+
+Capture runs while ``CONTROL`` bit 1 (spy arm) is set and the ring is not frozen. A link
+opens a record at a header whose event number is a multiple of 8 and closes it at the
+trailer. The trailer kind gives the record's status (a bad CRC or an abandoned event). A
+lane opens a record at a region header whose event is a multiple of 8 and closes it at the
+region's end, whose incomplete and clipped flags go into the record's status. A seed is a
+record by itself.
+
+Each source writes into a distributed-RAM FIFO of its own (32 words for a link, 64 for a
+lane, four seeds for the seed stream). A merger copies one source at a time into the
+capture FIFO, in parts that open and close with control words. A part ends at the end of
+its record, when its source runs dry, or after 64 words, and the record then goes on in a
+later part. A source is served once it holds 8 words or the start or end of a record.
+
+A source whose FIFO cannot take the next word stops copying that record, keeps the words
+already taken, and closes the record with the truncated flag. A record that cannot start
+for lack of room is not written. Both count in ``DROPPED``. Nothing is pushed back to the
+data path, so the taps have no ready signal.
+
+The capture FIFO is a ``cdc_fifo`` of 512 words of 37 bits (two DP16KD), reset as a unit
+from either side. The ring writer takes one word a lane cycle.
+
+
+Ring
+----
+
+The ring is the whole SRAM, 512K words. It is divided into pages of 256 words, and every
+page starts with a part header. A part that reaches the end of a page is closed there and
+goes on in a new part at the start of the next page. A reader can therefore start at any
+page. The header of a part is written last, at the address reserved for it when the part
+opened.
+
+.. list-table:: Part header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 35..32
+     - Ah
+   * - 31..28
+     - source: 0 to 3 hit link, 4 seeds, 8 to 11 lane 0 to 3
+   * - 27
+     - last part of the record
+   * - 26
+     - truncated (words of the record were lost, or it was closed by a freeze or a reset)
+   * - 25..24
+     - status. Link: bit 24 trailer with a bad CRC or event abandoned. Lane: bit 25 window
+       clipped, bit 24 incomplete. Seeds: 0
+   * - 23..12
+     - event number
+   * - 11..0
+     - words of this part that follow the header
+
+.. list-table:: Record contents
+   :header-rows: 1
+
+   * - Source
+     - Words
+   * - Hit link
+     - the hits in arrival order, three in each pair of words: ``{h0, h1[23:12]}``,
+       ``{h1[11:0], h2}``. A missing hit at the end is written as FFFh halves, and a last
+       pair with one hit is one word.
+   * - Seeds
+     - ``{0h, event number, seed number, phi0}``, ``{00b, z0, kappa, cot theta}``
+   * - Lane
+     - the region header in two words (bits 76..41, then bits 40..6 and a 0), then each hit
+       record in order, a short record as ``{0h, record}`` and a long one as
+       ``{0h, bits 47..16}``, ``{0h, bits 15..0, 0000h}``
+
+The region trailer is not captured, because the lane transmitter builds it. Its flags are
+in the part header, and the hit count is the number of records. Whether the lane truncated
+the region at its deadline is not seen by the spy.
+
+The parts of one record are in order, but parts of other records can lie between them.
+A reader joins the parts of a source and event until the one with the last flag, and a
+second record of the same source and event (a second region on one lane) starts after it.
+When ``WRAPS`` is 0 the ring runs from word 0 to ``WRITE_POINTER``. Otherwise the oldest
+whole page is the one after the page of ``WRITE_POINTER``.
+
+
+Freeze, re-arm and readout
+--------------------------
+
+The ring is frozen by a write of ``SPY_CONTROL`` bit 0, by clearing the arm bit, or by an
+error while capturing, when its bit is set in the mask: a CRC error or a framing loss on
+any hit link (and framing on the seed link), or a bin-store overflow. On a freeze no new
+record starts. Records that are open may still end for 255 core cycles, and are then
+closed as truncated. Once every source and FIFO is empty, a freeze marker goes through the
+capture FIFO, and the ring side stops at it. ``SPY_STATUS`` bit 2 then says that the ring
+can be read.
+
+The host reads words through the lane registers ``SPY_ADDRESS``, ``SPY_DATA_LOW`` and
+``SPY_DATA_HIGH``. A write of the address starts the SRAM read of that word, and a read
+of the high part moves on to the next word. A read of the data waits for the word, which
+takes about ten lane cycles. A word asked for while the ring is not frozen is not read,
+and the high part returns bit 8 set. The host protocol's operation ``10h`` reads up to 256
+words this way into one reply (host protocol note).
+
+A write of ``SPY_CONTROL`` bit 1, or setting the arm bit again, re-arms the spy. A re-arm
+marker follows the freeze marker through the FIFO, and capture goes on at the write
+pointer, behind the old records. A re-arm while the freeze is still draining only cancels
+it.
+
+
+Registers
+---------
+
+The core registers follow the rules of the interface note (counters saturate and clear on
+the core reset). The lane registers are reached through the lane bridge.
+
+.. list-table:: Spy registers, core domain, base 0600h
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0600h
+     - SPY_CONTROL
+     - RW 0
+     - bit 0 freeze (write 1), bit 1 re-arm (write 1), bits 4..2 freeze mask: bit 2 CRC
+       error, bit 3 framing loss, bit 4 bin-store overflow. Reads return the mask.
+   * - 0601h
+     - SPY_STATUS
+     - RO
+     - bit 0 capturing, bit 1 frozen, bit 2 ring frozen and readable, bit 3 ring side out of
+       reset, bits 8..4 freeze cause: host write, arm cleared, CRC error, framing loss,
+       overflow. The cause clears on a re-arm.
+   * - 0602h
+     - WRITE_POINTER
+     - RO, lane
+     - address of the next ring word
+   * - 0603h
+     - WRAPS
+     - RO, lane
+     - times the write pointer passed the end of the SRAM
+   * - 0604h
+     - RECORDS
+     - RO, lane
+     - records whose last part was written
+   * - 0605h
+     - DROPPED
+     - RO
+     - records truncated or not started
+
+.. list-table:: Spy readout window, lane domain, base 0610h
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0610h
+     - SPY_ADDRESS
+     - RW
+     - word address. A write starts the read of that word.
+   * - 0611h
+     - SPY_DATA_LOW
+     - RO
+     - bits 31..0 of the word
+   * - 0612h
+     - SPY_DATA_HIGH
+     - RO
+     - bits 3..0 hold bits 35..32 of the word, bit 8 is set when the word was not read
+       because the ring was not frozen. The address moves on to the next word.
+
+``SPY_STATUS`` bit 2, ``WRITE_POINTER``, ``WRAPS`` and ``RECORDS`` are copied together in
+the lane domain every 16 lane cycles and taken into the core when the copy's toggle flag
+has crossed, so they lag the ring by up to about 20 lane cycles. Once bit 2 reads 1, the
+other three hold their final values.
+
+
+Depth
+-----
+
+A captured event takes, per record, one part header, plus the following words:
+
+- a link with n hits: ceil(2n/3),
+- a seed: 2,
+- a region on a lane: 2 for its header and 1 per short record.
+
+Further part headers come from records that the merger leaves and comes back to, and from
+page ends. The testbench's capture case wrote 47 parts for 34 records in 371 words, 3.5 %
+of the words, so we allow 5 %. Seeds per event, lanes per region and records per region
+come from the model runs (runs/model-efficiency.md, runs/model-load.md), and the bound is
+the specification's lane load (30 hits per lane in four regions at 120 hits per event, 35
+at 140, four seeds).
+
+.. list-table:: Words per captured event and ring depth
+   :header-rows: 1
+
+   * - Case
+     - Links
+     - Seeds
+     - Lanes
+     - With 5 %
+     - Events in 512K words
+   * - Uniform, 120 hits (2.48 seeds, 1.66 lanes, 6.04 records)
+     - 84
+     - 7.4
+     - 37.2
+     - 135
+     - 3,884
+   * - Dense, 120 hits (3.94 seeds, 1.66 lanes, 17.95 records)
+     - 84
+     - 11.8
+     - 137.0
+     - 244
+     - 2,149
+   * - Dense, 140 hits (3.94 seeds, 1.67 lanes, 18.81 records)
+     - 100
+     - 11.8
+     - 143.5
+     - 268
+     - 1,956
+   * - Bound, 120 hits
+     - 84
+     - 12
+     - 168
+     - 277
+     - 1,892
+   * - Bound, 140 hits
+     - 100
+     - 12
+     - 188
+     - 315
+     - 1,664
+
+The depth target of about 1,800 events holds for the model's events at both loads and for
+the bound at 120 hits. It does not hold at the bound at 140 hits, which is 8 % short, as
+the specification's own sizing found. At 268 words per captured event the SRAM is written
+34 % of the time, and the ring period is 15.7 ms.
+
+
+Capacity
+--------
+
+The merger moves one word a core cycle (80 M words/s) and the ring writer one a lane cycle,
+so the core side is the narrower one. Four links at 47 hits deliver about 125 words in the
+event's microsecond, which the link FIFOs hold while the merger catches up. Regions are
+the harder case, because the multicast router can fill all four lane queues at one entry a
+cycle. A lane FIFO holds one region of about 60 records, and a longer burst on every lane
+at once is truncated and counted. The testbench's overflow case shows this with four links
+at one word a cycle and 120 hits each.
+
+
+SRAM interface
+--------------
+
+Every output leaves through an ODDRX1F used as a register (both inputs equal), and every
+data pin is taken by an IDDRX1F. ``sram_clk`` is an ODDRX1F with inputs 0 and 1, so the
+SRAM clock rises half a lane cycle after the edge E at which address and control leave.
+Write data leave at E + 2T, centred on the SRAM's sampling edge E + 2.5T. Read data are
+taken on the falling edge at E + 2.5T, which is the IDDRX1F's second sample. Output
+enable (``sram_oe_n``) is low from E + T to E + 3T of a read. ``sram_adv_ld_n`` and
+``sram_cke_n`` are tied low. A change between reads and writes costs one idle cycle.
+
+The figures below are assumed, not taken from a data sheet or a routed report of the
+pins. The SRAM is taken to be a part rated for 200 MHz and run at 100 MHz.
+
+.. list-table:: Assumed figures (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - FPGA clock to pad through an output register, LVCMOS33 (assumed)
+     - 2.5 to 4.5
+   * - Skew between ``sram_clk`` and any other output, banks 0 and 1 (assumed)
+     - 0.6
+   * - FPGA input register setup and hold at the pad (assumed)
+     - 0.5, 1.5
+   * - Board trace each way, matched within 0.1 (assumed)
+     - 0.5
+   * - SRAM setup and hold of address, control and data (assumed)
+     - 1.4, 0.4
+   * - SRAM clock to output, output hold (assumed)
+     - 3.0, 1.3
+   * - SRAM clock to high impedance, to low impedance (assumed)
+     - 3.0, 1.3
+
+.. list-table:: Budget at 100 MHz (T = 10 ns)
+   :header-rows: 1
+
+   * - Path
+     - Window
+     - Needed
+     - Margin
+   * - Address and control at the SRAM, setup
+     - T/2 - 0.6 - 0.1 = 4.3
+     - 1.4
+     - 2.9
+   * - Address and control at the SRAM, hold
+     - T/2 - 0.6 - 0.1 = 4.3
+     - 0.4
+     - 3.9
+   * - Write data at the SRAM, setup and hold
+     - 4.3 each
+     - 1.4, 0.4
+     - 2.9, 3.9
+   * - Read data at the FPGA pad
+     - from E + 1.5T + 4.5 + 0.5 + 3.0 + 0.5 = E + 23.5 to E + 2.5T + 2.5 + 0.5 + 1.3 + 0.5 = E + 29.8
+     - sampled at E + 25
+     - setup 1.5 - 0.5 = 1.0, hold 4.8 - 1.5 = 3.3
+   * - Read then write, one idle cycle
+     - SRAM off by E + 2.5T + 4.5 + 0.5 + 3.0 = E + 33.0, FPGA on from E + 4T + 2.5 = E + 42.5
+     -
+     - 9.5
+   * - Write then read, one idle cycle
+     - FPGA off by E + 3T + 4.5 = E + 34.5, SRAM on from E + 3.5T + 2.5 + 0.5 + 1.3 = E + 39.3
+     -
+     - 4.8
+
+The read is the tight path. Its window is 6.3 ns wide because the output delay is taken
+over its whole range at both ends. At one corner the window is 8.3 ns wide, and the
+falling-edge sample keeps at least 1.0 ns of setup and 3.3 ns of hold. Without the idle
+cycle the read-then-write change would overlap by 0.5 ns.
+
+``sram_zz`` is raised four lane cycles into a lane reset, after any access already on its
+way has reached the pins, and falls when the reset ends. The controller then waits 8
+cycles before the first access, against an assumed sleep recovery of 2 cycles. The SRAM
+keeps its contents in sleep.
+
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Structure
+   * - Capture FIFO
+     - core
+     - lane
+     - ``cdc_fifo``, gray pointers, reset as a unit
+   * - Ring state (frozen flag, pointer, wraps, records)
+     - lane
+     - core
+     - copy held for 16 lane cycles and a toggle through a two-stage synchronizer
+   * - Readout window
+     - eth_tx
+     - lane
+     - the lane ``reg_bridge``
+
+The copy of the ring state changes 160 ns apart, and the core takes it two to three core
+cycles after the toggle has changed, so the copy is stable whenever it is taken.
+
+
+Resets
+------
+
+- Core reset. The capture side, the spy registers and ``DROPPED`` clear. The capture
+  FIFO's unit reset empties it from both sides, and the ring keeps its pointer, so the
+  next records follow the old ones. A part left open by the reset gets the truncated flag
+  when the next part opens, and the first new record ends a freeze of the ring side.
+- Lane reset. The ring restarts empty at word 0, unfrozen, and its counters clear. The
+  capture side sees the capture FIFO in its unit reset, empties every source FIFO, counts
+  the records in progress as dropped, and starts no record until the FIFO is back. If the
+  spy was frozen, the freeze marker is sent again so that the ring is frozen once more
+  (with nothing in it). A window access in the first lane cycle after the reset is
+  answered, and reads refuse until the ring is frozen.
+- eth reset. It does not touch the spy. A readout operation in progress is lost with its
+  request (host protocol note).
+
+
+Verification
+------------
+
+``tb/unit/spy/run.sh`` builds ``spy_unit`` with the project's I/O models and the SRAM
+model ``tb/tb_sram.sv`` in Verilator 5.046 and runs each case in its own process. The SRAM
+model is behavioural and pipelined (write and read data two clocks after the address),
+checks setup and hold of address, control and write data against the clock, an unknown
+control level, an access too soon after ZZ falls and a sleep with an access in flight, and
+flags a contention when it drives dq while the controller's output enable is on. The
+testbench delays the SRAM clock and control by 3 ns (output and trace delay) and compares
+every record read back through the window with what it sent. The cases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it does
+   * - capture
+     - 18 events, events 0, 8 and 16 captured on every source, two regions per lane in
+       event 8, long records on lane 3, freeze by the host, whole ring read and compared
+   * - error_freeze
+     - a CRC error freezes the ring after event 0, event 8 is not captured, re-arm, event
+       16 is captured behind the old records, freeze by clearing the arm bit, status and
+       cause checked at each step, a window read refused while armed
+   * - overflow
+     - four links at one word a cycle with 120 hits each, records truncated as a prefix of
+       what was sent, ``DROPPED`` equal to the truncated records, event 8 whole after it
+   * - lane_reset
+     - a lane reset of 12 cycles during event 8, a window access in the first cycle after
+       it, event 16 whole in the restarted ring, the lost records counted
+   * - readout
+     - ``tb_spy_readout``: the host port with an RGMII PHY model and ``reg_bridge`` to the
+       lane domain in front of the spy. Operation ``10h`` refused while armed (04h), 256
+       words read in one reply and compared with the SRAM model, 3 words across the end
+       of the SRAM, and the refusals 03h for 257 words, for 17 operations and for 0 words
+
+``tb/unit/spy/mutants.sh`` plants one fault at a time in a copy of the RTL and expects the
+named case to fail. The results are in the out-of-context run record (runs/ooc-spy.md).
+Not covered by any test: a ring that wraps, a core reset alone, a freeze by a framing loss
+or an overflow, a record with a bad trailer, and the pin timing of the budget above.

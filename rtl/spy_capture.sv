@@ -1,0 +1,666 @@
+// Core side of the spy: taps, per-source buffers, merger, freeze control and registers.
+module spy_capture
+  import jroi_pkg::*;
+  import spy_pkg::*;
+#(
+  parameter int LINK_DEPTH_LOG2 = 5,
+  parameter int LANE_DEPTH_LOG2 = 6,
+  parameter int FRAGMENT_WORDS = 64,    // longest run taken from one source at a time
+  parameter int THRESHOLD = 8,          // words a source must hold before it is served
+  parameter int GRACE_CYCLES = 255      // open records may still end after a freeze
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // TAPS
+  input  link_word_t  link_word  [NUM_LINKS],
+  input  logic        link_valid [NUM_LINKS],
+  input  logic        link_ready [NUM_LINKS],
+  input  logic        seed_valid,
+  input  logic        seed_ready,
+  input  logic        seed_is_marker,
+  input  seed_t       seed,
+  input  lane_entry_t lane_entry [NUM_LANES],
+  input  logic        lane_valid [NUM_LANES],
+  input  logic        lane_ready [NUM_LANES],
+
+  // FREEZE SOURCES
+  input  logic        spy_arm,                         // CONTROL bit 1
+  input  logic [31:0] link_cnt_crc     [NUM_LINKS],
+  input  logic [31:0] link_cnt_framing [NUM_LINKS],
+  input  logic [31:0] seed_cnt_framing,
+  input  logic        layer_overflow,                  // one pulse per counted overflow
+
+  // REGISTERS, 0600h to 061Fh
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_select,                      // the last request was to the spy
+  output logic [31:0] reg_rdata,
+
+  // RING STATE, already in the core domain
+  input  logic [RING_BITS-1:0] ring_write_pointer,
+  input  logic [31:0] ring_wraps,
+  input  logic [31:0] ring_records,
+  input  logic        ring_frozen,
+
+  // CAPTURE FIFO WRITE SIDE
+  output logic [STREAM_BITS-1:0] out_word,
+  output logic        out_valid,
+  input  logic        out_ready,
+  input  logic        out_in_reset
+);
+
+  localparam int NUM_STREAMS = NUM_LINKS + NUM_LANES;   // sources with a FIFO
+  localparam int NUM_SOURCES = NUM_STREAMS + 1;         // and the seeds
+
+  // TAP REGISTERS
+  // Every tap is registered once, so the spy adds only a load to the data path.
+  link_word_t  link_q  [NUM_LINKS];
+  logic        link_take [NUM_LINKS];
+  lane_entry_t lane_q  [NUM_LANES];
+  logic        lane_take [NUM_LANES];
+  seed_t       seed_q;
+  logic        seed_take_q;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      link_q[k]    <= link_word[k];
+      link_take[k] <= link_valid[k] && link_ready[k] && !rst;
+    end
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_q[l]    <= lane_entry[l];
+      lane_take[l] <= lane_valid[l] && lane_ready[l] && !rst;
+    end
+    seed_q      <= seed;
+    seed_take_q <= seed_valid && seed_ready && !seed_is_marker && !rst;
+  end
+
+  // FREEZE CONTROL
+  logic        frozen, freeze_sent, rearm_pending, capture_enable, force_close, flush;
+  logic [2:0]  freeze_mask;
+  logic [4:0]  freeze_cause;      // host, arm cleared, CRC, framing, overflow
+  logic [7:0]  grace;
+  logic        arm_q, all_idle;
+  logic        host_freeze, host_rearm;
+  logic        crc_event, framing_event;
+  logic        marker_taken, marker_is_rearm;
+  logic [31:0] crc_previous [NUM_LINKS];
+  logic [31:0] framing_previous [NUM_LINKS + 1];
+
+  wire spy_write = reg_req && reg_we && reg_addr == 16'h0600;
+  assign host_freeze = spy_write && reg_wdata[0];
+  assign host_rearm  = (spy_write && reg_wdata[1]) || (spy_arm && !arm_q);
+  // The FIFO's reset flag, the enable and the forced close are registered, so that they
+  // reach the nine sources from flip-flops.
+  always_ff @(posedge clk) flush <= out_in_reset;
+
+  // A counter that moved since the last cycle is an error. The result is registered, so a
+  // freeze follows its error by two cycles.
+  always_ff @(posedge clk) begin
+    crc_event     <= 1'b0;
+    framing_event <= seed_cnt_framing != framing_previous[NUM_LINKS];
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      if (link_cnt_crc[k] != crc_previous[k])         crc_event <= 1'b1;
+      if (link_cnt_framing[k] != framing_previous[k]) framing_event <= 1'b1;
+    end
+  end
+
+  logic overflow_event;
+  always_ff @(posedge clk) overflow_event <= layer_overflow;
+
+  wire [2:0] error_event = {overflow_event, framing_event, crc_event} & freeze_mask;
+  wire       freeze_now  = host_freeze || (arm_q && !spy_arm) || (capture_enable && |error_event);
+
+  always_ff @(posedge clk) begin
+    capture_enable <= !rst && spy_arm && !frozen && !freeze_now && !out_in_reset && !rearm_pending;
+    force_close    <= !rst && (out_in_reset || (frozen && grace == 8'd0));
+  end
+
+  always_ff @(posedge clk) begin
+    arm_q <= spy_arm;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      crc_previous[k]     <= link_cnt_crc[k];
+      framing_previous[k] <= link_cnt_framing[k];
+    end
+    framing_previous[NUM_LINKS] <= seed_cnt_framing;
+    if (rst) begin
+      arm_q         <= 1'b0;
+      frozen        <= 1'b0;
+      freeze_sent   <= 1'b0;
+      rearm_pending <= 1'b0;
+      freeze_mask   <= '0;
+      freeze_cause  <= '0;
+      grace         <= '0;
+    end else begin
+      if (spy_write) freeze_mask <= reg_wdata[4:2];
+      if (grace != 8'd0) grace <= grace - 1'b1;
+
+      if (host_rearm && !freeze_now) begin
+        frozen       <= 1'b0;
+        freeze_cause <= '0;
+        if (freeze_sent) rearm_pending <= 1'b1;
+        freeze_sent  <= 1'b0;
+      end else if (freeze_now && !frozen) begin
+        frozen       <= 1'b1;
+        grace        <= 8'(GRACE_CYCLES);
+        freeze_cause <= {error_event[2] && capture_enable, error_event[1] && capture_enable,
+                         error_event[0] && capture_enable, arm_q && !spy_arm, host_freeze};
+      end
+
+      // The merger sends the markers. The ring restarts unfrozen after a lane reset, so a
+      // freeze is sent again once the FIFO is back.
+      if (flush) begin
+        freeze_sent   <= 1'b0;
+        rearm_pending <= 1'b0;
+      end else if (marker_taken && marker_is_rearm) begin
+        rearm_pending <= 1'b0;
+      end else if (marker_taken) begin
+        freeze_sent <= 1'b1;
+      end
+    end
+  end
+
+  // LINK SOURCES
+  logic [1:0]  stream_push_count [NUM_STREAMS];
+  logic [STREAM_BITS-1:0] stream_push_word [NUM_STREAMS][2];
+  logic [STREAM_BITS-1:0] stream_head [NUM_STREAMS];
+  logic [NUM_STREAMS-1:0] stream_empty, stream_pop, stream_busy;
+  logic [6:0]  stream_level [NUM_STREAMS];
+  logic [4:0]  stream_room [NUM_STREAMS];           // free words at least 3 to 7, pops ignored
+  logic [6:0]  stream_controls [NUM_STREAMS];
+  logic [NUM_SOURCES-1:0] dropped_event;
+
+  for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link
+    logic        capturing, truncated;
+    logic [1:0]  phase;
+    logic [23:0] first_hit;
+    logic [11:0] second_low;
+    wire         take = link_take[k];
+    wire [23:0]  word = link_q[k].word;
+
+    wire room3 = stream_room[k][0];
+    wire room4 = stream_room[k][1];
+    assign stream_busy[k] = capturing;
+
+    always_comb begin
+      stream_push_count[k]   = 2'd0;
+      stream_push_word[k][0] = '0;
+      stream_push_word[k][1] = '0;
+      if (capturing && (force_close || (take && link_q[k].kind == LK_HEADER))) begin
+        stream_push_count[k]   = 2'd1;
+        stream_push_word[k][0] = close_word(1'b1, 1'b1, 2'b00);
+      end else if (take && capturing) begin
+        case (link_q[k].kind)
+          LK_HIT: if (!truncated && room3 && phase != 2'd0) begin
+            stream_push_count[k]   = 2'd1;
+            stream_push_word[k][0] = phase == 2'd1 ? {1'b0, first_hit, word[23:12]}
+                                                   : {1'b0, second_low, word};
+          end
+          default: begin
+            // Trailer: pad the last pair with FFFh halves, then close the record.
+            stream_push_count[k]   = 2'd1;
+            stream_push_word[k][0] = close_word(1'b1, truncated, {1'b0, link_q[k].kind == LK_END_BAD});
+            if (!truncated && phase != 2'd0) begin
+              stream_push_count[k]   = 2'd2;
+              stream_push_word[k][1] = stream_push_word[k][0];
+              stream_push_word[k][0] = phase == 2'd1 ? {1'b0, first_hit, PAD_HALF}
+                                                     : {1'b0, second_low, PAD_HALF, PAD_HALF};
+            end
+          end
+        endcase
+      end else if (take && link_q[k].kind == LK_HEADER && capture_enable &&
+                   word[2:0] == 3'd0 && room4) begin
+        stream_push_count[k]   = 2'd1;
+        stream_push_word[k][0] = open_word(4'(k), word[11:0]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      dropped_event[k] <= 1'b0;
+      if (rst || flush) begin
+        if (!rst && capturing) dropped_event[k] <= 1'b1;
+        capturing <= 1'b0;
+        truncated <= 1'b0;
+        phase     <= '0;
+      end else if (capturing && force_close) begin
+        capturing        <= 1'b0;
+        dropped_event[k] <= 1'b1;
+      end else if (take) begin
+        case (link_q[k].kind)
+          LK_HEADER: begin
+            if (capturing) begin
+              capturing        <= 1'b0;
+              dropped_event[k] <= 1'b1;
+            end else if (capture_enable && word[2:0] == 3'd0) begin
+              if (room4) begin
+                capturing <= 1'b1;
+                truncated <= 1'b0;
+                phase     <= '0;
+              end else begin
+                dropped_event[k] <= 1'b1;
+              end
+            end
+          end
+          LK_HIT: if (capturing) begin
+            phase <= phase == 2'd2 ? 2'd0 : phase + 1'b1;
+            if (phase == 2'd0) first_hit <= word;
+            if (phase == 2'd1) second_low <= word[11:0];
+            if (phase != 2'd0 && (truncated || !room3)) truncated <= 1'b1;
+          end
+          default: if (capturing) begin
+            capturing <= 1'b0;
+            if (truncated) dropped_event[k] <= 1'b1;
+          end
+        endcase
+      end
+    end
+  end
+
+  // LANE SOURCES
+  // A region header is three words, so its last word waits in a register and goes out
+  // with the next entry. No entry then needs more than two words of the FIFO.
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+    localparam int S = NUM_LINKS + l;
+    logic        capturing, truncated, held_valid;
+    logic [STREAM_BITS-1:0] held;
+    logic [47:0] header_low;
+    logic        space3, space4, space6;
+    logic [STREAM_BITS-1:0] word [3];
+    logic [1:0]  count;
+    logic        start, refuse;
+    wire         take = lane_take[l];
+    lane_entry_t entry;
+    wire [79:0]  header = {entry.data[31:0], header_low};
+
+    assign entry = lane_q[l];
+    // Room for the new words behind the held one.
+    assign space3 = held_valid ? stream_room[S][1] : stream_room[S][0];
+    assign space4 = held_valid ? stream_room[S][2] : stream_room[S][1];
+    assign space6 = held_valid ? stream_room[S][4] : stream_room[S][3];
+    assign stream_busy[S] = capturing || held_valid;
+    assign start  = take && entry.kind == LQ_HEADER_HI && capture_enable && header[67:65] == 3'd0;
+    assign refuse = start && (held_valid || !space6);
+
+    // New words of this cycle, after the held word.
+    always_comb begin
+      count   = 2'd0;
+      word[0] = '0;
+      word[1] = '0;
+      word[2] = '0;
+      if (capturing && (force_close || (take && entry.kind inside {LQ_HEADER_LO, LQ_HEADER_HI}))) begin
+        count   = 2'd1;
+        word[0] = close_word(1'b1, 1'b1, 2'b00);
+      end else if (take && capturing) begin
+        case (entry.kind)
+          LQ_SHORT: if (!truncated && space3) begin
+            count   = 2'd1;
+            word[0] = {5'd0, entry.data[31:0]};
+          end
+          LQ_LONG: if (!truncated && space4) begin
+            count   = 2'd2;
+            word[0] = {5'd0, entry.data[47:16]};
+            word[1] = {5'd0, entry.data[15:0], 16'h0000};
+          end
+          LQ_END: begin
+            count   = 2'd1;
+            word[0] = close_word(1'b1, truncated, entry.data[1:0]);
+          end
+          default: ;
+        endcase
+      end else if (start && !refuse) begin
+        count   = 2'd3;
+        word[0] = open_word(SOURCE_LANE0 + 4'(l), header[76:65]);
+        word[1] = {1'b0, header[76:41]};
+        word[2] = {1'b0, header[40:6], 1'b0};
+      end
+    end
+
+    wire [2:0] total = 3'(held_valid) + 3'(count);
+
+    always_comb begin
+      stream_push_word[S][0] = held_valid ? held : word[0];
+      stream_push_word[S][1] = held_valid ? word[0] : word[1];
+      stream_push_count[S]   = (total > 3'd2) ? 2'd2 : total[1:0];
+    end
+
+    // The low half is kept in every state, because a region may start in the first cycle
+    // after a flush.
+    always_ff @(posedge clk)
+      if (take && entry.kind == LQ_HEADER_LO) header_low <= entry.data;
+
+    always_ff @(posedge clk) begin
+      dropped_event[S] <= 1'b0;
+      if (rst || flush) begin
+        if (!rst && capturing) dropped_event[S] <= 1'b1;
+        capturing  <= 1'b0;
+        truncated  <= 1'b0;
+        held_valid <= 1'b0;
+      end else begin
+        // At most one word is left over: a header with nothing held, or a long record
+        // behind a held word.
+        held_valid <= total > 3'd2;
+        held       <= held_valid ? word[1] : word[2];
+
+        if (capturing && force_close) begin
+          capturing        <= 1'b0;
+          dropped_event[S] <= 1'b1;
+        end else if (take) begin
+          if (capturing && entry.kind inside {LQ_HEADER_LO, LQ_HEADER_HI}) begin
+            capturing        <= 1'b0;
+            dropped_event[S] <= 1'b1;
+          end else if (capturing && entry.kind == LQ_END) begin
+            capturing <= 1'b0;
+            if (truncated) dropped_event[S] <= 1'b1;
+          end else if (capturing && entry.kind == LQ_SHORT && !space3) begin
+            truncated <= 1'b1;
+          end else if (capturing && entry.kind == LQ_LONG && !space4) begin
+            truncated <= 1'b1;
+          end
+          if (start && !capturing) begin
+            capturing <= !refuse;
+            truncated <= 1'b0;
+            if (refuse) dropped_event[S] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // SOURCE FIFOS
+  for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_fifo
+    localparam int DEPTH_LOG2 = s < NUM_LINKS ? LINK_DEPTH_LOG2 : LANE_DEPTH_LOG2;
+    logic [DEPTH_LOG2:0] level;
+    logic [1:0] controls_in;
+    logic       control_out;
+
+    spy_fifo #(.WIDTH(STREAM_BITS), .DEPTH_LOG2(DEPTH_LOG2)) u_fifo (
+      .clk        (clk),
+      .flush      (rst || flush),
+      .push_count (stream_push_count[s]),
+      .push_word  (stream_push_word[s]),
+      .level      (level),
+      .head       (stream_head[s]),
+      .empty      (stream_empty[s]),
+      .pop        (stream_pop[s])
+    );
+
+    assign stream_level[s] = 7'(level);
+
+    // The sources test the free space from registered flags, which can only err low
+    // because the merger may have taken words since.
+    // The comparisons use the level alone, and this cycle's pushes only pick among them.
+    wire [7:0] free_now = 8'(1 << DEPTH_LOG2) - 8'(level);
+    logic [6:0] at_least;                 // free_now of 3 to 9 words or more
+
+    always_comb
+      for (int n = 0; n < 7; n++) at_least[n] = free_now >= 8'(n + 3);
+
+    always_ff @(posedge clk)
+      for (int n = 0; n < 5; n++)
+        stream_room[s][n] <= stream_push_count[s] == 2'd0 ? at_least[n]
+                           : stream_push_count[s] == 2'd1 ? at_least[n + 1] : at_least[n + 2];
+
+    // Control words held, so the merger serves a source whose record has ended even when
+    // it holds few words.
+    // The count follows a cycle late, which only delays the merger's choice.
+    logic [1:0] controls_in_q;
+    logic       control_out_q;
+
+    assign controls_in = 2'(stream_push_count[s] != 0 && stream_push_word[s][0][36])
+                       + 2'(stream_push_count[s] == 2 && stream_push_word[s][1][36]);
+    assign control_out = stream_pop[s] && !stream_empty[s] && stream_head[s][36];
+
+    always_ff @(posedge clk) begin
+      controls_in_q <= controls_in;
+      control_out_q <= control_out;
+      if (rst || flush) stream_controls[s] <= '0;
+      else stream_controls[s] <= stream_controls[s] + 7'(controls_in_q) - 7'(control_out_q);
+    end
+  end
+
+  // SEED SOURCE
+  // Seeds are kept whole and expanded by the merger into four stream words.
+  localparam int SEED_SLOTS = 4;
+  logic [65:0] seed_queue [SEED_SLOTS];
+  logic [1:0]  seed_write, seed_read;
+  logic [2:0]  seed_count;
+  logic        seed_pop;
+  wire         seed_take = seed_take_q && capture_enable && seed_q.event_number[2:0] == 3'd0;
+  wire [65:0]  seed_fields = {seed_q.event_number, seed_q.seed_number, seed_q.phi0, seed_q.z0,
+                              seed_q.kappa, seed_q.cot};
+
+  always_ff @(posedge clk) begin
+    dropped_event[NUM_STREAMS] <= 1'b0;
+    if (seed_take && seed_count != 3'(SEED_SLOTS)) seed_queue[seed_write] <= seed_fields;
+    if (rst || flush) begin
+      seed_write <= '0;
+      seed_read  <= '0;
+      seed_count <= '0;
+    end else begin
+      if (seed_take && seed_count != 3'(SEED_SLOTS)) seed_write <= seed_write + 1'b1;
+      if (seed_take && seed_count == 3'(SEED_SLOTS)) dropped_event[NUM_STREAMS] <= 1'b1;
+      if (seed_pop) seed_read <= seed_read + 1'b1;
+      seed_count <= seed_count + 3'(seed_take && seed_count != 3'(SEED_SLOTS)) - 3'(seed_pop);
+    end
+  end
+
+  // MERGER
+  // One source at a time is copied into the capture FIFO, in parts that open and close
+  // with control words. A part ends at the record's end, when the source runs dry, or
+  // after FRAGMENT_WORDS words, and the record goes on in a later part.
+  typedef enum logic [1:0] {M_IDLE, M_STREAM, M_SEED} merge_state_t;
+  merge_state_t state;
+  logic [3:0]  selected, round_robin;
+  logic [NUM_STREAMS-1:0] selected_one;   // the same choice, one bit per stream
+  logic [NUM_STREAMS-1:0] stream_offer;
+  logic [STREAM_BITS-1:0] stream_candidate [NUM_STREAMS];
+  logic [1:0]  seed_step;
+  logic        part_open;
+  logic [6:0]  part_words;
+  logic        part_full;                 // part_words has reached FRAGMENT_WORDS
+  logic [NUM_STREAMS-1:0] in_record;
+  logic [11:0] record_event [NUM_STREAMS];
+  logic        marker_due;
+  logic [NUM_SOURCES-1:0] eligible;
+  logic [3:0]  pick;
+  logic        pick_valid;
+
+  logic [NUM_STREAMS-1:0] stream_drained;
+  logic        merge_valid, merge_go;
+  logic [STREAM_BITS-1:0] merge_word;
+  logic [1:0]  out_count;
+
+  always_comb
+    for (int s = 0; s < NUM_STREAMS; s++)
+      stream_drained[s] = stream_empty[s] && stream_level[s] == 0;
+
+  // Registered, so the freeze marker may follow a cycle late. Nothing new can start while
+  // frozen, so an idle spy stays idle.
+  always_ff @(posedge clk)
+    all_idle <= state == M_IDLE && stream_busy == '0 && &stream_drained && seed_count == 0 &&
+                in_record == '0 && out_count == 0;
+  assign marker_due = rearm_pending || (frozen && !freeze_sent && all_idle);
+  assign marker_is_rearm = rearm_pending;
+
+  // Eligibility of the streams is registered and may be a cycle old. A stream picked after
+  // it ran dry is left again at once. The seed queue is tested as it is.
+  logic [NUM_SOURCES-1:0] after;
+  logic [NUM_STREAMS-1:0] stream_eligible;
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < NUM_STREAMS; s++)
+      stream_eligible[s] <= stream_controls[s] != 0 || stream_level[s] >= 7'(THRESHOLD);
+
+  assign eligible = {seed_count != 0, stream_eligible};
+
+  // Round robin: the first eligible source at or after round_robin, else the first one.
+  always_comb begin
+    for (int s = 0; s < NUM_SOURCES; s++) after[s] = 4'(s) >= round_robin;
+    pick = '0;
+    pick_valid = |eligible;
+    for (int s = NUM_SOURCES - 1; s >= 0; s--)
+      if (eligible[s]) pick = 4'(s);
+    for (int s = NUM_SOURCES - 1; s >= 0; s--)
+      if (eligible[s] && after[s]) pick = 4'(s);
+  end
+
+  logic [STREAM_BITS-1:0] head;
+  logic [65:0] seed_head;
+
+  assign head = stream_head[selected[2:0]];
+  assign seed_head = seed_queue[seed_read];
+
+  always_comb begin
+    merge_valid  = 1'b0;
+    merge_word   = '0;
+    seed_pop     = 1'b0;
+    marker_taken = 1'b0;
+    case (state)
+      M_IDLE: if (marker_due && !flush) begin
+        merge_valid    = 1'b1;
+        merge_word     = marker_word(rearm_pending ? CTRL_REARM : CTRL_FREEZE);
+        marker_taken = merge_go;
+      end
+      M_STREAM: begin
+        merge_valid = |(selected_one & stream_offer);
+        for (int s = 0; s < NUM_STREAMS; s++)
+          if (selected_one[s]) merge_word |= stream_candidate[s];
+      end
+      M_SEED: begin
+        merge_valid = 1'b1;
+        case (seed_step)
+          2'd0: merge_word = open_word(SOURCE_SEEDS, seed_head[65:54]);
+          2'd1: merge_word = {5'd0, seed_head[65:34]};
+          2'd2: merge_word = {3'd0, seed_head[33:0]};
+          default: begin
+            merge_word = close_word(1'b1, 1'b0, 2'b00);
+            seed_pop = merge_go;
+          end
+        endcase
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      state       <= M_IDLE;
+      round_robin <= '0;
+      in_record   <= '0;
+      part_open   <= 1'b0;
+    end else begin
+      case (state)
+        M_IDLE: if (!marker_due && pick_valid) begin
+          selected    <= pick;
+          for (int s = 0; s < NUM_STREAMS; s++) selected_one[s] <= pick == 4'(s);
+          round_robin <= pick == 4'(NUM_SOURCES - 1) ? 4'd0 : pick + 1'b1;
+          part_open   <= 1'b0;
+          part_words  <= '0;
+          part_full   <= 1'b0;
+          seed_step   <= '0;
+          state       <= pick == 4'(NUM_STREAMS) ? M_SEED : M_STREAM;
+        end
+        M_STREAM: if (merge_go) begin
+          if (stream_empty[selected[2:0]] || (part_full && !head[36])) begin
+            state <= M_IDLE;
+          end else if (head[36] && head[35:34] == CTRL_OPEN) begin
+            in_record[selected[2:0]]    <= 1'b1;
+            record_event[selected[2:0]] <= head[23:12];
+            part_open <= 1'b1;
+          end else if (!part_open) begin
+            part_open <= 1'b1;
+          end else begin
+            part_words <= part_words + 1'b1;
+            part_full  <= part_words + 1'b1 == 7'(FRAGMENT_WORDS);
+            if (head[36]) begin
+              in_record[selected[2:0]] <= 1'b0;
+              state <= M_IDLE;
+            end
+          end
+        end
+        M_SEED: if (merge_go) begin
+          seed_step <= seed_step + 1'b1;
+          if (seed_step == 2'd3) state <= M_IDLE;
+        end
+        default: state <= M_IDLE;
+      endcase
+    end
+  end
+
+  // Each stream works out its own pop and its own next word from its own head, and the
+  // selection is a one-hot OR of the results, off the path of the head multiplexer.
+  for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_pop
+    wire [STREAM_BITS-1:0] own = stream_head[s];
+    wire ends_part = stream_empty[s] || (part_full && !own[36]);
+    wire is_open   = own[36] && own[35:34] == CTRL_OPEN;
+
+    assign stream_pop[s] = state == M_STREAM && selected_one[s] && merge_go && !ends_part &&
+                           (part_open || is_open);
+    assign stream_offer[s] = !ends_part || part_open;
+    assign stream_candidate[s] = ends_part ? close_word(1'b0, 1'b0, 2'b00)
+                               : (is_open || part_open) ? own
+                               : open_word(s < NUM_LINKS ? 4'(s) : SOURCE_LANE0 + 4'(s - NUM_LINKS),
+                                           record_event[s]);
+  end
+
+  // OUTPUT BUFFER
+  // Two words between the merger and the capture FIFO, so that the merger decides from a
+  // registered count and not from the FIFO's ready.
+  logic [STREAM_BITS-1:0] out_buffer [2];
+  logic        out_read, out_write;
+
+  assign merge_go  = out_count != 2'd2;
+  assign out_valid = out_count != 2'd0;
+  assign out_word  = out_buffer[out_read];
+
+  always_ff @(posedge clk) begin
+    if (merge_valid && merge_go) out_buffer[out_write] <= merge_word;
+    if (rst || flush) begin
+      out_count <= '0;
+      out_read  <= 1'b0;
+      out_write <= 1'b0;
+    end else begin
+      if (merge_valid && merge_go) out_write <= !out_write;
+      if (out_valid && out_ready)  out_read <= !out_read;
+      out_count <= out_count + 2'(merge_valid && merge_go) - 2'(out_valid && out_ready);
+    end
+  end
+
+  // COUNTERS AND REGISTERS
+  logic [31:0] dropped;
+  logic [3:0]  dropped_now;
+
+  always_comb begin
+    dropped_now = '0;
+    for (int s = 0; s < NUM_SOURCES; s++) dropped_now += 4'(dropped_event[s]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      dropped <= '0;
+    else if ({1'b0, dropped} + 33'(dropped_now) > 33'hFFFF_FFFF)
+      dropped <= '1;
+    else
+      dropped <= dropped + 32'(dropped_now);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_select <= 1'b0;
+    end else if (reg_req) begin
+      reg_select <= reg_addr[15:5] == 11'h030;
+      case (reg_addr[4:0])
+        5'h00: reg_rdata <= {27'd0, freeze_mask, 2'b00};
+        5'h01: reg_rdata <= {23'd0, freeze_cause, !flush, ring_frozen, frozen, capture_enable};
+        5'h02: reg_rdata <= 32'(ring_write_pointer);
+        5'h03: reg_rdata <= ring_wraps;
+        5'h04: reg_rdata <= ring_records;
+        5'h05: reg_rdata <= dropped;
+        default: reg_rdata <= '0;
+      endcase
+    end
+  end
+
+endmodule

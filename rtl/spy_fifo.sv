@@ -1,0 +1,69 @@
+// Distributed-RAM FIFO of the spy capture that takes up to two words a cycle and gives one.
+module spy_fifo #(
+  parameter int WIDTH = 37,
+  parameter int DEPTH_LOG2 = 5          // RAM words, at least 2; the head register adds one
+) (
+  input  logic                  clk,
+  input  logic                  flush,        // synchronous, empties the FIFO
+  input  logic [1:0]            push_count,   // 0 to 2, never more than the free words
+  input  logic [WIDTH-1:0]      push_word [2],
+  output logic [DEPTH_LOG2:0]   level,        // words in the RAM, the head not counted
+  output logic [WIDTH-1:0]      head,
+  output logic                  empty,
+  input  logic                  pop
+);
+  localparam int BANK_LOG2 = DEPTH_LOG2 - 1;
+
+  // Word k of the FIFO sits in bank k mod 2, so two words written in one cycle always go
+  // to different banks.
+  logic [WIDTH-1:0] bank_head [2];
+  logic [DEPTH_LOG2:0] write_pointer, read_pointer;
+  logic head_valid;
+
+  assign level = write_pointer - read_pointer;
+  assign empty = !head_valid;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic                 write;
+    logic [BANK_LOG2-1:0] address;
+    logic [WIDTH-1:0]     data;
+    logic [WIDTH-1:0]     memory [1 << BANK_LOG2];
+
+    assign bank_head[b] = memory[read_pointer[DEPTH_LOG2-1:1]];
+
+    // The first word goes to the bank of the write pointer, the second to the other one.
+    always_comb begin
+      if (write_pointer[0] == 1'(b)) begin
+        write   = push_count != 2'd0;
+        address = write_pointer[DEPTH_LOG2-1:1];
+        data    = push_word[0];
+      end else begin
+        write   = push_count == 2'd2;
+        address = BANK_LOG2'((write_pointer + 1'b1) >> 1);
+        data    = push_word[1];
+      end
+    end
+
+    always_ff @(posedge clk)
+      if (write && !flush) memory[address] <= data;
+  end
+
+  // HEAD REGISTER
+  // The RAM is read at the registered read pointer, so pop reaches only the load enable.
+  wire load = (!head_valid || pop) && level != '0;
+
+  always_ff @(posedge clk) begin
+    if (load) head <= bank_head[read_pointer[0]];
+    if (flush) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      head_valid    <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + (DEPTH_LOG2 + 1)'(push_count);
+      if (load) read_pointer <= read_pointer + 1'b1;
+      if (load)     head_valid <= 1'b1;
+      else if (pop) head_valid <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,161 @@
+// Controller of the 512Kx36 pipelined no-turnaround SRAM: one access a cycle at the lane clock.
+module sram_ctrl #(
+  parameter int WAKE_CYCLES = 8         // after ZZ falls, above the SRAM's sleep recovery
+) (
+  input  logic        clk,              // lane clock, 100 MHz
+  input  logic        rst,
+
+  // COMMANDS
+  input  logic        cmd_valid,
+  input  logic        cmd_write,
+  input  logic [18:0] cmd_address,
+  input  logic [35:0] cmd_data,
+  output logic        write_ready,      // cmd_write was high in the cycle before
+  output logic        read_ready,       // cmd_write was low in the cycle before
+  output logic        read_valid,       // six cycles after the read command is accepted
+  output logic [35:0] read_data,
+
+  // PINS
+  output logic        sram_clk,
+  output logic [18:0] sram_a,
+  inout  wire  [35:0] sram_dq,
+  output logic [3:0]  sram_bw_n,
+  output logic        sram_ce_n,
+  output logic        sram_we_n,
+  output logic        sram_adv_ld_n,
+  output logic        sram_oe_n,
+  output logic        sram_cke_n,
+  output logic        sram_zz
+);
+
+  // TURNAROUND AND WAKE-UP
+  // A read and a write in neighbouring cycles would meet on dq for a fraction of a
+  // nanosecond, so a change of direction costs one idle cycle.
+  // The requester holds cmd_write at the direction it wants, and the controller takes a
+  // command only when cmd_write was the same in the cycle before. Both readies come from
+  // flip-flops, so nothing loops back into the requester.
+  logic [3:0] wake;
+  logic       accept;
+
+  assign accept = cmd_valid && (cmd_write ? write_ready : read_ready);
+
+  always_ff @(posedge clk) begin
+    write_ready <= !rst && wake == 0 && cmd_write;
+    read_ready  <= !rst && wake == 0 && !cmd_write;
+    if (rst)            wake <= 4'(WAKE_CYCLES);
+    else if (wake != 0) wake <= wake - 1'b1;
+  end
+
+  // PIPELINE
+  // Accesses already accepted run to the end when the reset comes, and the SRAM goes to
+  // sleep only four cycles into the reset, so that no write is cut off at the pins.
+  // Stage 1 feeds the output registers, so address and control leave at the next edge (E).
+  // The SRAM clock rises half a cycle after E. Write data leave two cycles after E and read
+  // data are taken on the falling edge two and a half cycles after E.
+  logic        s1_valid, s1_write, s2_valid, s2_write, s3_valid, s3_write;
+  logic        s4_read, s5_read;
+  logic [18:0] s1_address;
+  logic [35:0] s1_data, s2_data, s3_data;
+  logic        sleep;
+  logic [3:0]  reset_age;
+
+  always_ff @(posedge clk) begin
+    s1_address <= cmd_address;
+    s1_data    <= cmd_data;
+    s1_write   <= cmd_write;
+    s2_data    <= s1_data;
+    s3_data    <= s2_data;
+    s2_write   <= s1_write;
+    s3_write   <= s2_write;
+    s1_valid   <= accept;
+    s2_valid   <= s1_valid;
+    s3_valid   <= s2_valid;
+    s4_read    <= s3_valid && !s3_write;
+    s5_read    <= s4_read;
+    reset_age  <= rst ? {reset_age[2:0], 1'b1} : '0;
+    sleep      <= &reset_age;
+  end
+
+  // Output enable is low while read data can be on the bus, from one to three cycles after E.
+  logic [18:0] next_a;
+  logic [3:0]  next_bw_n;
+  logic        next_ce_n, next_we_n, next_oe_n;
+  logic        dq_drive;
+
+  assign next_a    = s1_address;
+  assign next_ce_n = !s1_valid;
+  assign next_we_n = !(s1_valid && s1_write);
+  assign next_bw_n = (s1_valid && s1_write) ? 4'b0000 : 4'b1111;
+  assign next_oe_n = !((s2_valid && !s2_write) || (s3_valid && !s3_write));
+
+  always_ff @(posedge clk) dq_drive <= s3_valid && s3_write;
+
+  // I/O REGISTERS
+  logic [35:0] dq_in, dq_out;
+
+`ifdef SPY_FABRIC_IO
+  // Out-of-context runs have no I/O sites, so fabric flip-flops stand in for the I/O
+  // registers with the same latency. The clock is the usual pair of rising-edge and
+  // falling-edge flip-flops whose exclusive or is the pin.
+  logic rise_q = 1'b0, fall_q = 1'b0;
+  logic [35:0] dq_fall;
+
+  always_ff @(posedge clk) rise_q <= fall_q;
+  always_ff @(negedge clk) fall_q <= !rise_q;
+  assign sram_clk = rise_q ^ fall_q;
+
+  always_ff @(posedge clk) begin
+    sram_a        <= next_a;
+    sram_ce_n     <= next_ce_n;
+    sram_we_n     <= next_we_n;
+    sram_bw_n     <= next_bw_n;
+    sram_oe_n     <= next_oe_n;
+    sram_adv_ld_n <= 1'b0;
+    sram_cke_n    <= 1'b0;
+    sram_zz       <= sleep;
+    dq_out        <= s3_data;
+  end
+
+  always_ff @(negedge clk) dq_fall <= sram_dq;
+  always_ff @(posedge clk) dq_in <= dq_fall;
+`else
+  // The clock leaves inverted (0 then 1 in each cycle), so its rising edge sits in the
+  // middle of the address and write data eyes.
+  ODDRX1F u_clock (.SCLK(clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sram_clk));
+
+  for (genvar i = 0; i < 19; i++) begin : g_address
+    ODDRX1F u_oddr (.SCLK(clk), .RST(1'b0), .D0(next_a[i]), .D1(next_a[i]), .Q(sram_a[i]));
+  end
+  for (genvar i = 0; i < 4; i++) begin : g_byte_write
+    ODDRX1F u_oddr (.SCLK(clk), .RST(1'b0), .D0(next_bw_n[i]), .D1(next_bw_n[i]), .Q(sram_bw_n[i]));
+  end
+
+  ODDRX1F u_ce_n  (.SCLK(clk), .RST(1'b0), .D0(next_ce_n), .D1(next_ce_n), .Q(sram_ce_n));
+  ODDRX1F u_we_n  (.SCLK(clk), .RST(1'b0), .D0(next_we_n), .D1(next_we_n), .Q(sram_we_n));
+  ODDRX1F u_oe_n  (.SCLK(clk), .RST(1'b0), .D0(next_oe_n), .D1(next_oe_n), .Q(sram_oe_n));
+  ODDRX1F u_zz    (.SCLK(clk), .RST(1'b0), .D0(sleep), .D1(sleep), .Q(sram_zz));
+  assign sram_adv_ld_n = 1'b0;
+  assign sram_cke_n    = 1'b0;
+
+  // Each data pin has an output and an input register. The rising-edge sample of the
+  // input register is not used.
+  for (genvar i = 0; i < 36; i++) begin : g_data
+    ODDRX1F u_oddr (.SCLK(clk), .RST(1'b0), .D0(s3_data[i]), .D1(s3_data[i]), .Q(dq_out[i]));
+    IDDRX1F u_iddr (.D(sram_dq[i]), .SCLK(clk), .RST(1'b0), .Q0(), .Q1(dq_in[i]));
+  end
+`endif
+
+  // Out-of-context runs cannot place a tristate buffer, so the enable gates the data there.
+`ifdef SPY_FABRIC_IO
+  assign sram_dq = dq_out & {36{dq_drive}};
+`else
+  assign sram_dq = dq_drive ? dq_out : 'z;
+`endif
+
+  // READ DATA
+  always_ff @(posedge clk) begin
+    read_valid <= s5_read && !rst;
+    read_data  <= dq_in;
+  end
+
+endmodule

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# usage: tb/unit/spy/mutants.sh [FAULT ...]
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+base=build/spy/mutants
+
+# FAULTS
+# name|file|text to find|replacement|cases that must fail
+faults=(
+  "pad_half|spy_pkg.sv|PAD_HALF = 12'hFFF|PAD_HALF = 12'hFFE|capture"
+  "no_page_split|spy_ring.sv|wire at_page_start = write_pointer[PAGE_BITS-1:0] == '0;|wire at_page_start = 1'b0;|capture"
+  "drive_on_read|sram_ctrl.sv|dq_drive <= s3_valid && s3_write;|dq_drive <= s3_valid;|capture"
+  "clock_not_inverted|sram_ctrl.sv|.D0(1'b0), .D1(1'b1), .Q(sram_clk)|.D0(1'b1), .D1(1'b0), .Q(sram_clk)|capture"
+  "mask_ignored|spy_capture.sv|wire [2:0] error_event = {overflow_event, framing_event, crc_event} & freeze_mask;|wire [2:0] error_event = 3'b000;|error_freeze"
+  "no_flush|spy_capture.sv|always_ff @(posedge clk) flush <= out_in_reset;|always_ff @(posedge clk) flush <= 1'b0;|lane_reset"
+  "not_frozen_as_bus_error|eth_pkg.sv|STATUS_NOT_FROZEN = 8'h04|STATUS_NOT_FROZEN = 8'h01|readout"
+)
+
+caught=0
+missed=0
+for fault in "${faults[@]}"; do
+  IFS='|' read -r name file find replace cases <<< "$fault"
+  if [ $# -gt 0 ] && [[ " $* " != *" $name "* ]]; then
+    continue
+  fi
+  rtl=$base/$name/rtl
+  rm -rf "$base/$name"
+  mkdir -p "$rtl"
+  cp rtl/*.sv "$rtl/"
+  if ! python3 - "$rtl/$file" "$find" "$replace" <<'PY'
+import sys
+path, find, replace = sys.argv[1:]
+text = open(path).read()
+if text.count(find) != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(find, replace))
+PY
+  then
+    echo "MISSED $name: text not found once in $file"
+    missed=$((missed + 1))
+    continue
+  fi
+
+  SPY_RTL=$rtl SPY_OUT=$base/$name/unit bash tb/unit/spy/run.sh $cases > "$base/$name/run.log" 2>&1
+  if grep -q " 0 failed" "$base/$name/run.log"; then
+    echo "MISSED $name: $cases passed"
+    missed=$((missed + 1))
+  else
+    echo "CAUGHT $name: $(grep -m1 -E 'ERROR|FAIL' "$base/$name/run.log" | sed 's/^ *//')"
+    caught=$((caught + 1))
+  fi
+done
+
+echo "$caught caught, $missed missed"
+[ "$missed" -eq 0 ]

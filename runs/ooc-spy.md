@@ -1,0 +1,88 @@
+# Spy, out of context
+
+We timed the spy (`spy_unit`: capture side, capture FIFO, ring writer, readout window and SRAM controller) alone on the LFE5U-85F, speed grade 7, CABGA554, with `tools/ooc_spy.sh`. The flow is `read_slang -D SYNTHESIS -D SPY_FABRIC_IO`, `synth_ecp5 -nowidelut -top spy_unit`, then `nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7` with a pre-pack script that sets `clk_core` to 107 MHz and `clk_lane` to 133.33 MHz, a third above the 100 MHz SRAM clock. The script reads Fmax from the nextpnr report and fails unless both clocks are in it and meet their targets, and unless the unit uses at most 2 block RAMs.
+
+An out-of-context design has no I/O sites. `SPY_FABRIC_IO` therefore puts fabric flip-flops in place of the ODDRX1F and IDDRX1F cells (same latency), makes `sram_clk` from a rising-edge and a falling-edge flip-flop, and gates the data with the output enable instead of a tristate buffer, which nextpnr cannot place there (`cell type '$_TBUF_' is unsupported`). The paths into and out of the I/O cells are not timed here.
+
+## Results
+
+| Run | Change | clk_core | clk_lane | LUT4 | FF | DPR16X4 |
+|---|---|---|---|---|---|---|
+| 1 | first complete RTL, 32-word source FIFOs | 64.78 | 93.92 | 3,797 | 2,004 | 180 |
+| 2 | ring input register, registered free space, 64-word lane FIFOs | 62.81 | 132.19 | 4,135 | 2,110 | 260 |
+| 3 | head register in the source FIFOs, two-word merger output buffer, wrap counted a cycle late | 69.02 | 126.18 | 4,277 | 2,421 | 270 |
+| 4 | registered readies in `sram_ctrl`, round robin without a modulo, registered eligibility | 77.89 | 138.54 | 4,183 | 2,430 | 270 |
+| 5 | taps registered, registered flush, enable and forced close | 88.04 | 130.11 | 4,157 | 2,816 | 270 |
+| 6 | free-space flags per threshold, `burst_active` a register of its own | 88.11 | 134.77 | 4,113 | 2,785 | 270 |
+| 7 | pops decided per stream, control count a cycle late | 87.38 | 136.72 | 4,160 | 2,817 | 270 |
+| 8 | free-space flags from the level alone | 89.61 | 144.49 | 4,147 | 2,817 | 270 |
+| 9 | idle test registered | 96.75 | 128.77 | 4,159 | 2,818 | 270 |
+| 10 | next word per stream and a one-hot selection, readies from the direction alone | 95.57 | 144.38 | 4,296 | 2,910 | 267 |
+| 11 | error counters compared into a register | 96.83 | 149.28 | 4,322 | 2,912 | 267 |
+| 12 | ring counts copied every 16 lane cycles instead of three gray crossings | 106.44 | 140.21 | 4,175 | 2,838 | 267 |
+| 13 | frozen flag in the same copy as the counts | 102.93 | 142.23 | 4,175 | 2,838 | 267 |
+| 14 | part length limit as a flag | 101.02 | 146.05 | 4,195 | 2,839 | 267 |
+| 15 | low half of a region header taken in every state (the lane_reset fix below) | 104.14 | 144.30 | 4,194 | 2,839 | 267 |
+
+Fmax is in MHz, all runs on seed 1, and every run used 2 DP16KD (the capture FIFO, 512 x 37 bits). LUT4, FF and DPR16X4 are the Yosys `stat` counts. LUT4 does not include the distributed RAM cells of the source FIFOs, and nextpnr placed 7,021 TRELLIS_COMB and 2,839 TRELLIS_FF in run 14.
+
+Run 1 failed on both clocks. In the lane domain the capture FIFO's block RAM, which has no output register (4.85 ns clock to out), fed the ring's decoding and the SRAM command directly. In the core the free-space arithmetic of a lane source sat in front of the FIFO write data. The ring now registers the FIFO word before it decodes it (run 2), and the sources test registered free-space flags (runs 2, 6 and 8). Runs 3 to 10 took the merger apart: the source FIFOs give their head from a register, the merger writes into a two-word buffer that it fills from a registered count, each stream works out its own pop and next word so that the selection is a one-hot OR, and the round robin lost its modulo. The lane domain moved between 126 and 144 MHz with placement, and its worst paths ran from the ring's state through the controller's ready, which now depends on the direction of the cycle before only. From run 9 on the worst core paths were the freeze control (nine 32-bit counters compared with their previous values, into the grace timer), registered in run 11, and then the decoding of the three gray counts from the lane domain in `cdc_sync_gray`, a serial chain of 32 exclusive ors in front of the register read multiplexer. The lane side now copies its counts and its frozen flag into a holding register every 16 cycles and toggles a flag, and the core takes the copy when the synchronized flag changes (run 12). In runs 12 and 13 the worst core path ran from the part length through the stream's next-word choice into the merger's output buffer, and in run 14 from the registered forced close through a lane source's push logic into the write enable of its distributed RAM. The core side moves between 101 and 106 MHz with placement from run 12 on, and still misses 107 MHz. The next step is a register between each source and its FIFO, which takes the push logic off the RAM's write port. It was not tried.
+
+RTL of run 14, seeds 1 and 2 one after the other (run 15, the final RTL, was timed on seed 1 only):
+
+| Seed | clk_core | clk_lane | Result |
+|---|---|---|---|
+| 1 | 101.02 MHz | 146.05 MHz | fail |
+| 2 | 96.26 MHz | 152.23 MHz | fail |
+
+```
+Info: Max frequency for clock 'clk_lane': 146.05 MHz (PASS at 133.33 MHz)
+ERROR: Max frequency for clock 'clk_core': 101.02 MHz (FAIL at 107.01 MHz)
+Info: Max delay posedge clk_core -> posedge clk_lane: 1.40 ns
+Info: Max delay posedge clk_lane -> posedge clk_core: 1.41 ns
+Info:   clk-to-q  0.46  0.46 Source u_capture.force_close_TRELLIS_FF_Q.Q
+Info:    routing  2.57  3.03 Net u_capture.force_close (63,6) -> (30,19)
+Info:      setup  0.33  9.90 Source u_capture.g_fifo[4].u_fifo.g_bank[1].memory.0.3$DPRAM_COMB3.WRE
+```
+
+The cross-domain delays are the capture FIFO's gray pointers and unit-reset handshake and the ring-state copy, well within the 10 ns bound of those crossings. Seeds 3 and 4 were not run.
+
+## Testbench
+
+`tb/unit/spy/run.sh` builds two testbenches in Verilator 5.046 and runs each case in its own process. The last run gave 5 passed, 0 failed:
+
+| Case | Figures from the run |
+|---|---|
+| capture | 371 words, 47 parts, 34 records, 0 truncated, RECORDS 22h, DROPPED 0, 371 SRAM writes |
+| error_freeze | 111 words and 10 records after the CRC freeze, then 212 words and 20 records after re-arm and the freeze by the arm bit, STATUS 4Eh, 0Dh and 2Eh at the three steps |
+| overflow | 286 words, 22 parts, 14 records, 4 truncated, DROPPED 4 |
+| lane_reset | 231 words, 28 parts, 19 records in the restarted ring, 0 truncated, DROPPED 3 |
+| readout | operation 10h refused while armed (04h), 256 words in a 1,292-byte payload 56.6 us after the request, 3 words across the end of the SRAM, refusals for 257 words, 17 operations and 0 words |
+
+`tb/unit/eth/run.sh` still gives 10 passed, 0 failed with the changed host port.
+
+The lane_reset case first ignored every record of event 8. With that, a planted fault that never flushed the source FIFOs on a lane reset passed. The case now accepts a record of event 8 only when it equals one that was sent or is a flagged prefix of one. It then failed on the real RTL: a region whose header arrived in the first cycle after the flush kept a stale low half of its header, because the low half was taken only outside the flush. The low half is now taken in every state. Run 15 is the RTL with this fix.
+
+The last run of `tb/unit/spy/mutants.sh` gave 7 caught, 0 missed. It copies the RTL to `build/spy/mutants/`, plants one fault, and expects the named case to fail:
+
+| Fault | Case | Result |
+|---|---|---|
+| pad_half | capture | caught, link records differ from what was sent |
+| no_page_split | capture | caught, `part at 254 of 11 words crosses a page` |
+| drive_on_read | capture | caught, `tb_sram: bus contention on dq` |
+| clock_not_inverted | capture | caught, `tb_sram: control changed 0.00 ns before the clock` |
+| mask_ignored | error_freeze | caught, STATUS 09h where 42h was due, ring not frozen |
+| no_flush | lane_reset | caught, records of event 8 in the new ring that were never sent |
+| not_frozen_as_bus_error | readout | caught, `status 01, 04 expected` |
+
+The SRAM model's setup check was also seen to fail on the readout testbench before it had a board delay, on the zero-width pulse that the project's ODDRX1F model makes when D0 and D1 change together (`control changed 0.00 ns before the clock`). The testbench now passes the pins through a 3 ns inertial delay, as `tb_spy` does. The timing check of `ooc_spy.sh` failed in every run, on the core clock, and on the lane clock in runs 1 to 3, 5 and 9. Its missing-clock check and its block RAM limit were not seen to fail.
+
+## Weaknesses and what was not run
+
+- The core side misses 107 MHz in every run (best 106.44 MHz in run 12, 104.14 MHz for the final RTL on seed 1, and 101.02 and 96.26 MHz on seeds 1 and 2 of run 14). It does meet the 80 MHz core clock with 17 % to spare on seed 2. The lane side meets 133.33 MHz from run 10 on (140 to 152 MHz), and missed it in runs 1 to 3, 5 and 9.
+- The unit takes about 4,200 LUT4 and 270 distributed RAM cells against the 2,500 LUTs of the estimate. Most of it is the nine source FIFOs and the merger.
+- The pin timing is a budget with assumed figures (doc/spy.rst). No routed report with the pin constraints has been made, and it is not known whether nextpnr packs ODDRX1F, IDDRX1F and the tristate of one data pin into one I/O cell. The spy adds 66 IOLOGIC sites.
+- Not simulated: a ring that wraps, a core reset alone, a freeze by a framing loss or an overflow, a link record with a bad trailer, the spy in the top-level testbench, an Icarus four-state run, coverage.
+- At the specification's upper bound of 140 hits per event the ring holds 1,664 events, short of 1,800 (doc/spy.rst).
+- Four lanes that each deliver a region of more than about 60 records at one entry a cycle overrun their FIFOs, and those records are truncated.
+- The readout reads each word through two register transfers, about 220 ns a word, so the whole ring takes about 140 ms, against 22 ms for a stream straight from the SRAM into the frames. The stream needs new ports on `eth_host`, which the host port testbench connects with `.*`.
