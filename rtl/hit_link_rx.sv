@@ -43,7 +43,7 @@ module hit_link_rx
   logic link_hold;                   // holds the link domain in reset
 
   // CLOCK PRIMITIVES
-  logic eclk, clk_link;
+  logic eclk, clk_link, clk_divided;
   logic [2:0] data_delayed;
 
   // nextpnr 0.11 gives the edge clocks of a bank the lowest free index and places the
@@ -59,7 +59,10 @@ module hit_link_rx
     ECLKSYNCB u_eclk (.ECLKI(pad_clk), .STOP(eclk_stop), .ECLKO(eclk));
   end
 
-  CLKDIVF #(.DIV("2.0")) u_divider (.CLKI(eclk), .RST(div_reset), .ALIGNWD(1'b0), .CDIVX(clk_link));
+  CLKDIVF #(.DIV("2.0")) u_divider (.CLKI(eclk), .RST(div_reset), .ALIGNWD(1'b0), .CDIVX(clk_divided));
+
+  // The link clock drives the FIFO's block RAM, so it gets an explicit global buffer.
+  DCCA u_dcc_link (.CLKI(clk_divided), .CE(1'b1), .CLKO(clk_link));
 
   // DATA CAPTURE
   // Data delay matches the edge clock insertion, with the bridge's extra delay where used.

@@ -22,6 +22,8 @@ module jroi_clocks (
   output logic rst_eth
 );
   // MAIN PLL
+  logic pll_core, pll_lane, pll_fast, pll_fast90;
+
   // VCO 800 MHz from a 40 MHz reference: CLKOP /10, CLKOS /8, CLKOS2 /4, CLKOS3 /4.
   // CPHASE is DIV-1 for zero phase. CLKOS3 adds one VCO cycle, 90 degrees at 200 MHz.
   (* BEL = "X2/Y94/EHXPLL_LL" *)
@@ -32,13 +34,22 @@ module jroi_clocks (
     .CLKOS2_DIV(4), .CLKOS2_CPHASE(3), .CLKOS2_FPHASE(0), .CLKOS2_ENABLE("ENABLED"),
     .CLKOS3_DIV(4), .CLKOS3_CPHASE(4), .CLKOS3_FPHASE(0), .CLKOS3_ENABLE("ENABLED")
   ) u_pll (
-    .CLKI(clk_machine), .CLKFB(clk_core), .RST(1'b0),
+    .CLKI(clk_machine), .CLKFB(pll_core), .RST(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(clk_core), .CLKOS(clk_lane), .CLKOS2(clk_fast), .CLKOS3(clk_fast90),
+    .CLKOP(pll_core), .CLKOS(pll_lane), .CLKOS2(pll_fast), .CLKOS3(pll_fast90),
     .LOCK(pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
+
+  // GLOBAL BUFFERS
+  // Every clock gets its own DCCA here, because nextpnr's own promotion routes the clocks
+  // that also feed block RAM or multipliers only on globals 0 to 7 and silently leaves
+  // them unrouted once other clocks have taken those.
+  DCCA u_dcc_core   (.CLKI(pll_core),   .CE(1'b1), .CLKO(clk_core));
+  DCCA u_dcc_lane   (.CLKI(pll_lane),   .CE(1'b1), .CLKO(clk_lane));
+  DCCA u_dcc_fast   (.CLKI(pll_fast),   .CE(1'b1), .CLKO(clk_fast));
+  DCCA u_dcc_fast90 (.CLKI(pll_fast90), .CE(1'b1), .CLKO(clk_fast90));
 
   // DOMAIN RESETS
   // The eth domain runs from its own oscillator and ignores the PLL lock, so the host can

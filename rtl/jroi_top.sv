@@ -47,6 +47,13 @@ module jroi_top (
   import jroi_pkg::*;
 
   // CLOCKS AND RESETS
+  // The oscillator and the PHY receive clock get their own global buffers, like every other
+  // clock of the design.
+  logic clk_eth, clk_rgmii_rx;
+
+  DCCA u_dcc_eth      (.CLKI(eth_clk),   .CE(1'b1), .CLKO(clk_eth));
+  DCCA u_dcc_rgmii_rx (.CLKI(rgmii_rxc), .CE(1'b1), .CLKO(clk_rgmii_rx));
+
   logic clk_core, clk_lane, clk_fast, clk_fast90;
   logic rst_core, rst_lane, rst_eth;
   logic main_pll_lock;
@@ -55,7 +62,7 @@ module jroi_top (
   jroi_clocks u_clocks (
     .clk_machine    (clk_machine),
     .board_reset_n  (board_reset_n),
-    .eth_clk        (eth_clk),
+    .eth_clk        (clk_eth),
     .reset_core_req (domain_reset[0]),
     .reset_lane_req (domain_reset[6]),
     .reset_fast_req (domain_reset[6]),
@@ -286,9 +293,9 @@ module jroi_top (
   logic [31:0] eth_wdata;
 
   eth_host u_eth (
-    .eth_clk      (eth_clk),
+    .eth_clk      (clk_eth),
     .rst_eth      (rst_eth),
-    .rgmii_rxc    (rgmii_rxc),
+    .rgmii_rxc    (clk_rgmii_rx),
     .rgmii_rx_ctl (rgmii_rx_ctl),
     .rgmii_rxd    (rgmii_rxd),
     .rgmii_txc    (rgmii_txc),
@@ -323,7 +330,7 @@ module jroi_top (
 
   // eth-domain view of the target resets
   logic [2:0] core_down_sync, lane_down_sync;
-  always_ff @(posedge eth_clk) begin
+  always_ff @(posedge clk_eth) begin
     core_down_sync <= {core_down_sync[1:0], rst_core};
     lane_down_sync <= {lane_down_sync[1:0], rst_lane};
   end
@@ -337,7 +344,7 @@ module jroi_top (
   logic [6:0] reset_timer [7];
 
   reg_bridge u_core_bridge (
-    .m_clk         (eth_clk),
+    .m_clk         (clk_eth),
     .m_rst         (rst_eth),
     .m_req         (bus_req && !to_lane && !to_reset),
     .m_we          (bus_we),
@@ -358,7 +365,7 @@ module jroi_top (
   );
 
   reg_bridge u_lane_bridge (
-    .m_clk         (eth_clk),
+    .m_clk         (clk_eth),
     .m_rst         (rst_eth),
     .m_req         (bus_req && to_lane),
     .m_we          (bus_we),
@@ -379,7 +386,7 @@ module jroi_top (
   );
 
   // RESET REGISTER
-  always_ff @(posedge eth_clk) begin
+  always_ff @(posedge clk_eth) begin
     reset_ack <= 1'b0;
     if (rst_eth) begin
       for (int i = 0; i < 7; i++) reset_timer[i] <= '0;

@@ -39,6 +39,7 @@ module seed_rx
   // SEED PLL
   // VCO 800 MHz locked to the 200 MHz seed clock: CLKOP /4 in the feedback, CLKOS /8.
   logic clk_seed_fast, clk_seed, seed_pll_lock;
+  logic pll_seed_fast, pll_seed;
   logic pll_reset;
 
   (* BEL = "X124/Y94/EHXPLL_LR" *)
@@ -47,13 +48,17 @@ module seed_rx
     .CLKOP_DIV(4), .CLKOP_CPHASE(3), .CLKOP_FPHASE(0), .CLKOP_ENABLE("ENABLED"),
     .CLKOS_DIV(8), .CLKOS_CPHASE(7), .CLKOS_FPHASE(0), .CLKOS_ENABLE("ENABLED")
   ) u_pll (
-    .CLKI(pad_clk), .CLKFB(clk_seed_fast), .RST(pll_reset),
+    .CLKI(pad_clk), .CLKFB(pll_seed_fast), .RST(pll_reset),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .STDBY(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(clk_seed_fast), .CLKOS(clk_seed), .CLKOS2(), .CLKOS3(),
+    .CLKOP(pll_seed_fast), .CLKOS(pll_seed), .CLKOS2(), .CLKOS3(),
     .LOCK(seed_pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
+
+  // The seed clocks get their own global buffers, like the main PLL outputs.
+  DCCA u_dcc_seed_fast (.CLKI(pll_seed_fast), .CE(1'b1), .CLKO(clk_seed_fast));
+  DCCA u_dcc_seed      (.CLKI(pll_seed),      .CE(1'b1), .CLKO(clk_seed));
 
   // CAPTURE AND 2:4 GEARBOX
   // quad holds the last four bits, oldest on top, at every 200 MHz edge. The 100 MHz

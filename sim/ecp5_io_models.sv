@@ -282,3 +282,14 @@ module ODDRX1F #(
   assign Q = SCLK ? first : second_low;
 `endif
 endmodule
+
+// GLOBAL CLOCK BUFFER
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+`ifndef SYNTHESIS
+  assign CLKO = CE ? CLKI : 1'b0;
+`endif
+endmodule

@@ -17,7 +17,7 @@ TB_SOURCES = ["tb/tb_pkg.sv", "tb/tb_link_tx.sv", "tb/tb_lane_rx.sv", "tb/tb_top
 IDLE_SOURCES = ["tb/tb_link_tx.sv", "tb/tb_idle.sv"]
 
 PRIMITIVES = ["DP16KD", "EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "DELAYG", "IDDRX2F",
-              "IDDRX1F", "ODDRX1F"]
+              "IDDRX1F", "ODDRX1F", "DCCA"]
 
 # Warnings that do not stop the build, each waived only for the files named:
 #   SPECIFYIGN  Yosys ECP5 cell models: their specify blocks only hold delays
