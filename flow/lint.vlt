@@ -20,3 +20,7 @@ lint_off -rule WIDTHEXPAND -file "*rtl/eth_host.sv" -match "*phy_reset_timer*"
 // Host port counters are addressed 0041h to 0048h, so the index is below eight
 lint_off -rule WIDTHTRUNC -file "*rtl/eth_host.sv" -match "*array*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/eth_ram.sv" -match "*'data_out'*"
+// The spy taps take only the fields it records
+lint_off -rule UNUSEDSIGNAL -file "*rtl/spy_*.sv"
+// Power-up values of the spy's snapshot timer, so that it never starts unknown
+lint_off -rule PROCASSINIT -file "*rtl/spy_unit.sv"

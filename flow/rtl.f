@@ -1,4 +1,5 @@
 rtl/jroi_pkg.sv
+rtl/spy_pkg.sv
 rtl/store_pkg.sv
 rtl/cdc_sync.sv
 rtl/cdc_fifo.sv
@@ -31,4 +32,9 @@ rtl/multicast.sv
 rtl/query_engines.sv
 rtl/reg_bridge.sv
 rtl/jroi_core.sv
+rtl/spy_fifo.sv
+rtl/spy_capture.sv
+rtl/spy_ring.sv
+rtl/sram_ctrl.sv
+rtl/spy_unit.sv
 rtl/jroi_top.sv

@@ -41,6 +41,8 @@ module jroi_core
 
   input  logic        main_pll_lock,
   output logic        run,
+  output logic        spy_arm,
+  output logic        layer_overflow,     // a word of the filing event left slot 3
 
   // register target port
   input  logic        reg_req,
@@ -310,6 +312,12 @@ module jroi_core
   logic [21:0] table_hold;
 
   assign run = control[0];
+  assign spy_arm = control[1];
+
+  always_comb begin
+    layer_overflow = 1'b0;
+    for (int i = 0; i < NUM_LAYERS; i++) layer_overflow |= store_overflow[i];
+  end
 
   wire is_module_tbl  = reg_addr[15:12] == 4'h1 && reg_addr[11:9] == 3'b000;
   wire is_segment_tbl = reg_addr[15:12] == 4'h2;

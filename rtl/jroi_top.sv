@@ -169,7 +169,7 @@ module jroi_top (
   lane_entry_t lane_entry [NUM_LANES];
   logic        lane_valid [NUM_LANES];
   logic        lane_ready [NUM_LANES];
-  logic        run;
+  logic        run, spy_arm, layer_overflow;
   logic        core_req, core_we, core_ack;
   logic [15:0] core_addr;
   logic [31:0] core_wdata, core_rdata;
@@ -207,12 +207,67 @@ module jroi_top (
     .lane_ready         (lane_ready),
     .main_pll_lock      (main_pll_lock),
     .run                (run),
+    .spy_arm            (spy_arm),
+    .layer_overflow     (layer_overflow),
     .reg_req            (core_req),
     .reg_we             (core_we),
     .reg_addr           (core_addr),
     .reg_wdata          (core_wdata),
     .reg_ack            (core_ack),
-    .reg_rdata          (core_rdata)
+    .reg_rdata          (core_register_rdata)
+  );
+
+  // SPY
+  logic        spy_reg_select;
+  logic [31:0] spy_reg_rdata;
+  logic        spy_lane_ack;
+  logic [31:0] spy_lane_rdata;
+  logic [31:0] core_register_rdata;
+
+  assign core_rdata = spy_reg_select ? spy_reg_rdata : core_register_rdata;
+
+  spy_unit u_spy (
+    .clk_core         (clk_core),
+    .rst_core         (rst_core),
+    .link_word        (link_word),
+    .link_valid       (link_valid),
+    .link_ready       (link_ready),
+    .seed_valid       (seed_valid),
+    .seed_ready       (seed_ready),
+    .seed_is_marker   (seed_is_marker),
+    .seed             (seed),
+    .lane_entry       (lane_entry),
+    .lane_valid       (lane_valid),
+    .lane_ready       (lane_ready),
+    .spy_arm          (spy_arm),
+    .link_cnt_crc     (link_cnt_crc),
+    .link_cnt_framing (link_cnt_framing),
+    .seed_cnt_framing (seed_cnt_framing),
+    .layer_overflow   (layer_overflow),
+    .reg_req          (core_req),
+    .reg_we           (core_we),
+    .reg_addr         (core_addr),
+    .reg_wdata        (core_wdata),
+    .reg_select       (spy_reg_select),
+    .reg_rdata        (spy_reg_rdata),
+    .clk_lane         (clk_lane),
+    .rst_lane         (rst_lane),
+    .lane_reg_req     (lane_req && lane_to_spy),
+    .lane_reg_we      (lane_we),
+    .lane_reg_addr    (lane_addr),
+    .lane_reg_wdata   (lane_wdata),
+    .lane_reg_ack     (spy_lane_ack),
+    .lane_reg_rdata   (spy_lane_rdata),
+    .sram_clk         (sram_clk),
+    .sram_a           (sram_a),
+    .sram_dq          (sram_dq),
+    .sram_bw_n        (sram_bw_n),
+    .sram_ce_n        (sram_ce_n),
+    .sram_we_n        (sram_we_n),
+    .sram_adv_ld_n    (sram_adv_ld_n),
+    .sram_oe_n        (sram_oe_n),
+    .sram_cke_n       (sram_cke_n),
+    .sram_zz          (sram_zz)
   );
 
   // Link and seed resets from the host are core-domain pulses into the receivers, so that a
@@ -258,26 +313,27 @@ module jroi_top (
   end
 
   // LANE REGISTERS
-  // Every lane register is read-only, so the write strobe and data are not used.
-  logic        lane_req, lane_ack;
+  // The lane counters are read-only. Writes in the lane domain go only to the spy window.
+  logic        lane_req, lane_ack, lane_we, lane_to_spy;
   logic [15:0] lane_addr;
-  logic [31:0] lane_rdata;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        lane_we;
-  logic [31:0] lane_wdata;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] lane_rdata, lane_wdata, lane_counter_rdata;
+  logic        lane_counter_ack;
+
+  assign lane_to_spy = lane_addr[15:2] == 14'h0184;
+  assign lane_ack    = lane_counter_ack | spy_lane_ack;
+  assign lane_rdata  = spy_lane_ack ? spy_lane_rdata : lane_counter_rdata;
 
   always_ff @(posedge clk_lane) begin
-    lane_ack <= lane_req;
-    lane_rdata <= '0;
+    lane_counter_ack <= lane_req && !lane_to_spy;
+    lane_counter_rdata <= '0;
     for (int i = 0; i < NUM_LANES; i++) begin
       if (lane_addr[15:4] == 12'(12'h030 + i)) begin
         case (lane_addr[3:0])
-          4'h8: lane_rdata <= lane_cnt_regions[i];
-          4'h9: lane_rdata <= lane_cnt_records[i];
-          4'hA: lane_rdata <= lane_cnt_long[i];
-          4'hB: lane_rdata <= lane_cnt_truncated[i];
-          4'hC: lane_rdata <= lane_cnt_dropped[i];
+          4'h8: lane_counter_rdata <= lane_cnt_regions[i];
+          4'h9: lane_counter_rdata <= lane_cnt_records[i];
+          4'hA: lane_counter_rdata <= lane_cnt_long[i];
+          4'hB: lane_counter_rdata <= lane_cnt_truncated[i];
+          4'hC: lane_counter_rdata <= lane_cnt_dropped[i];
           default: ;
         endcase
       end
@@ -335,7 +391,8 @@ module jroi_top (
     lane_down_sync <= {lane_down_sync[1:0], rst_lane};
   end
 
-  wire to_lane  = bus_addr[15:8] == 8'h03 && bus_addr[3] && bus_addr[7:6] == 2'b00;
+  wire to_lane  = (bus_addr[15:8] == 8'h03 && bus_addr[3] && bus_addr[7:6] == 2'b00)
+                  || bus_addr[15:2] == 14'h0184;
   wire to_reset = bus_addr == 16'h0004;
 
   logic core_bus_ack, core_bus_err, lane_bus_ack, lane_bus_err;
@@ -410,21 +467,9 @@ module jroi_top (
   assign bus_rdata = lane_bus_ack ? lane_bus_rdata : (reset_ack ? 32'd0 : core_bus_rdata);
 
   // IDLE INTERFACES
-  // PHY management is not used, and the spy is not built yet, so the SRAM is deselected
-  // and asleep.
+  // PHY management is not used.
   assign phy_mdc  = 1'b0;
   assign phy_mdio = 1'bz;
-
-  assign sram_clk      = 1'b0;
-  assign sram_a        = '0;
-  assign sram_dq       = 'z;
-  assign sram_bw_n     = '1;
-  assign sram_ce_n     = 1'b1;
-  assign sram_we_n     = 1'b1;
-  assign sram_adv_ld_n = 1'b0;
-  assign sram_oe_n     = 1'b1;
-  assign sram_cke_n    = 1'b1;
-  assign sram_zz       = 1'b1;
 
   // STATUS LEDS
   assign led = {run, seed_link_up, &link_up, main_pll_lock};
