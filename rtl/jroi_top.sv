@@ -170,6 +170,11 @@ module jroi_top (
   logic        lane_valid [NUM_LANES];
   logic        lane_ready [NUM_LANES];
   logic        run, spy_arm, layer_overflow;
+  logic [31:0] core_register_rdata;
+  logic        lane_req, lane_ack, lane_we, lane_to_spy;
+  logic [15:0] lane_addr;
+  logic [31:0] lane_rdata, lane_wdata, lane_counter_rdata;
+  logic        lane_counter_ack;
   logic        core_req, core_we, core_ack;
   logic [15:0] core_addr;
   logic [31:0] core_wdata, core_rdata;
@@ -222,8 +227,6 @@ module jroi_top (
   logic [31:0] spy_reg_rdata;
   logic        spy_lane_ack;
   logic [31:0] spy_lane_rdata;
-  logic [31:0] core_register_rdata;
-
   assign core_rdata = spy_reg_select ? spy_reg_rdata : core_register_rdata;
 
   spy_unit u_spy (
@@ -314,11 +317,6 @@ module jroi_top (
 
   // LANE REGISTERS
   // The lane counters are read-only. Writes in the lane domain go only to the spy window.
-  logic        lane_req, lane_ack, lane_we, lane_to_spy;
-  logic [15:0] lane_addr;
-  logic [31:0] lane_rdata, lane_wdata, lane_counter_rdata;
-  logic        lane_counter_ack;
-
   assign lane_to_spy = lane_addr[15:2] == 14'h0184;
   assign lane_ack    = lane_counter_ack | spy_lane_ack;
   assign lane_rdata  = spy_lane_ack ? spy_lane_rdata : lane_counter_rdata;

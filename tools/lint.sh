@@ -9,9 +9,10 @@ models="sim/ecp5_ram_models.sv sim/ecp5_io_models.sv"
 verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM \
   -Wno-MULTITOP --top-module jroi_top -DSYNTHESIS \
   flow/lint.vlt $models -f flow/rtl.f 2>&1 | tee build/lint/verilator.log
+status=0
 if grep -q -E '%(Error|Warning)' build/lint/verilator.log; then
   echo "lint: Verilator reported the lines above"
-  exit 1
+  status=1
 fi
 
 # YOSYS SLANG FRONT END
@@ -20,5 +21,6 @@ for cell in DP16KD EHXPLLL ECLKSYNCB ECLKBRIDGECS CLKDIVF DELAYG IDDRX2F IDDRX1F
   blackboxes="$blackboxes --blackboxed-module $cell"
 done
 yosys -q -l build/lint/yosys.log -p "read_slang -D SYNTHESIS $blackboxes $models \
-  -f flow/rtl.f --top jroi_top; hierarchy -check -top jroi_top"
-echo "lint clean"
+  -f flow/rtl.f --top jroi_top; hierarchy -check -top jroi_top" || status=1
+[ $status -eq 0 ] && echo "lint clean"
+exit $status
