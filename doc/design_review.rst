@@ -169,16 +169,16 @@ the case names are those of tests/cases.
      - The event number jumps. Stale words in a column can carry the tag of the new live
        event, because the scrubber's visit period only covers consecutive numbers.
      - A full scrub whenever filing resumes at a non-consecutive number.
-     - event_jump, which is expected to fail on the RTL until DR-25 is fixed.
-       tb/unit/front (every link down, back at a new number).
+     - event_jump, which passes. tb/unit/front (every link down, back at a new number).
    * - DR-17
      - medium
      - The testbench accepts every truncated region whose records are a prefix of the
        expected ones, so a design that truncates for no reason passes.
      - Truncation is accepted only when the next record could not have left before the
        deadline, and the full-load runs fail on truncation where the budget fits.
-     - full_load_120 and full_load_140, written by tools/gen_cases.sh --full-load and not
-       yet run.
+     - The testbench rule, with the 70 ns deadline margin of the specification
+       (bin_overflow, dense and skew_deadlock truncate and pass). full_load_120 and
+       full_load_140 fail (DR-36).
    * - DR-18
      - medium
      - Seeds are dispatched in order. Two own-slot seeds early in a slot hold both engines
@@ -315,6 +315,32 @@ the case names are those of tests/cases.
        The master has already raised its next request, which the bridge holds while it waits
        for the late answer with the request low. The next transfer to that domain then ends
        only by the master's watchdog, with a bus error.
-     - Open. The bridge could leave its resynchronizing state on the late answer alone, or
-       the master could wait for the bridge to be idle (runs/ooc-eth.md).
-     - None yet. The host port has not run behind the real bridges.
+     - Fixed. The bridge leaves its resynchronizing state once the timed-out request has
+       been withdrawn and the late answer has come, so a new request is served.
+     - tb/unit/spy readout case, which runs the host port behind the real bridges. No
+       directed case of a late answer yet.
+   * - DR-34
+     - high
+     - nextpnr's global router gives a clock that also feeds block RAM or multipliers only
+       globals 0 to 7, takes the clocks in reverse order of promotion, and skips a clock
+       without an error once those are taken. With twelve clocks, clk_core and clk_lane (and
+       later eth_clk) were left without any routing, and the run finished normally with
+       timing figures for them.
+     - Every clock has an explicit DCCA in the RTL, and the sign-off report fails any seed
+       whose routed netlist has a global net without wires.
+     - Twelve-clock test design (runs/pnr-02-congestion-and-globals.md). The check in
+       tools/pnr_report.py, seen to fail on run 01.
+   * - DR-35
+     - high
+     - The whole main path does not route: router2 stalls near 19,000 overused wires. The
+       core reset reaches 5,867 flip-flops across the die, the two query engines hold 13,800
+       LUTs and 14,900 flip-flops, and block RAM is at 89 %.
+     - Open. A reset tree local to each unit, no reset on data-path registers, and shared
+       converter tables are the planned changes.
+     - runs/pnr-02-congestion-and-globals.md, and the full-size run of make full.
+   * - DR-36
+     - high
+     - Full load with one link at 47 hits per event: filing stops for good after about 25
+       events at 140 hits per event, and at 120 hits regions go wrong from event 1Ah.
+     - Open, being traced.
+     - full_load_120 and full_load_140 of make fullload.

@@ -4,23 +4,37 @@ Region-of-interest hit extractor for a level-1 track-trigger readout board. Four
 links deliver local hits, which are converted to global coordinates and filed in six layer
 bin stores that hold the last four events. Seeds arrive on a fifth link. For each seed two
 query engines read the bins that the seed's window overlaps, keep the hits that pass a fine
-cut, and send them as one region to every output lane that the window touches. The design is
-SystemVerilog for an LFE5U-85F, speed grade 7, CABGA554, with an 80 MHz core.
+cut, and send them as one region to every output lane that the window touches. A host
+reaches the registers over gigabit Ethernet. The design is SystemVerilog for an
+LFE5U-85F, speed grade 7, CABGA554, with an 80 MHz core.
 
 ## Layout
 
 | Folder | Content |
 |---|---|
 | `rtl/` | synthesizable design, top level `jroi_top` |
-| `sim/` | simulation models of the ECP5 clock and I/O primitives |
-| `tb/` | top-level testbench and unit testbenches (`tb/unit/`) |
+| `sim/` | simulation models of the ECP5 primitives that the design instantiates |
+| `tb/` | top-level testbench, unit testbenches in `tb/unit/` |
 | `model/` | bit-exact C++ model and event generator |
-| `tests/cases/` | test cases written by the model; `tests/mutants.tsv` planted faults |
+| `tests/cases/` | test cases written by the model, bad pin tables; `tests/mutants.tsv` planted faults |
 | `protocol/` | Murphi models of the event protocol and the store pipeline |
 | `constraints/` | LPF, generated from the pin table in `doc/pinout.rst` |
-| `flow/` | synthesis and place-and-route scripts |
+| `flow/` | synthesis and place-and-route scripts, file list, lint waivers |
 | `doc/` | specification, interface, pin and bank plan, clock and reset plan, review table |
 | `runs/` | records of the runs that decided something |
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/spec.rst` | the specification: data path, bin store, ordering rules, deadline, resets, budgets |
+| `doc/interface.rst` | ports, serial framing, lane records, register bus and map, case files |
+| `doc/pinout.rst` | pin and bank plan, the one pin table |
+| `doc/clocks.rst` | clock and reset plan, every crossing with its bound |
+| `doc/host_protocol.rst` | Ethernet host port and the register protocol over UDP |
+| `doc/protocol.rst` | the Murphi models and what they decided |
+| `doc/design_review.rst` | review findings with their fixes and covering tests |
+| `doc/testplan.rst` | top-level cases and the checks of the testbench |
 
 ## Build and test
 
@@ -28,24 +42,92 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It lints the RTL, builds and tests the model, checks that the committed cases are rebuilt
-bit for bit, runs the pin check, recomputes the budgets, runs the unit testbenches and the
-top-level testbench in Verilator, a short four-state run in Icarus, synthesizes the whole
-design and packs it for the device, and checks that every planted fault is caught. Its last
-line is `checks: N passed, N failed`.
+It lints the RTL (Verilator `-Wall` and the Yosys slang front end), builds and tests the
+model, checks that the committed cases are rebuilt bit for bit, runs the pin check,
+recomputes the budgets of the specification, runs the unit testbenches and the top-level
+testbench in Verilator with line coverage, runs a short four-state check in Icarus,
+synthesizes the whole design and packs it for the device, and checks that every planted
+fault in `tests/mutants.tsv` is caught. Its last line is `checks: N passed, N failed`.
 
 Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make full` | full-size synthesis, place and route on seeds 1 to 4 side by side, bitstream |
-| `make fullload` | Verilator runs at 120 and 140 hits per event with the seed delay swept |
-| `make model` | the Murphi protocol models (needs Debian's `rumur`) |
+| `make full` | full-size synthesis, place and route on seeds 1 to 4 side by side, sign-off report |
+| `make fullload` | Verilator runs of 1,000 events at 120 and 140 hits per event, seed delay swept |
+| `make model` | the Murphi protocol models (Debian's `rumur`) |
 | `make ooc` | every unit timed alone with nextpnr `--out-of-context` |
 | `make cases` | rebuild `tests/cases/` from the model |
 
-`build/` may be a link to a cache folder. Every stage is keyed on the content of its inputs.
+`build/` may be a link to a cache folder. Each stage is keyed on the content of its inputs,
+so a stage whose inputs are unchanged is not run again.
 
 ## Status
 
+Figures below come from the commits and run records named with them. The unit and
+top-level results are from runs of 37bb602 and earlier commits in this session; `make
+test` reproduces them.
+
+| Part | State | Evidence |
+|---|---|---|
+| Interface, formats, register map | written | `doc/interface.rst` |
+| Pin and bank plan | frozen at bc84bfc: 165 of 259 I/O, 20 LVDS output pairs on A/B sites | `doc/pinout.rst`, `tools/test_pinplan.sh` 21 of 21, runs/pnr-01-first-full.md |
+| Specification and budgets | written, 152 quoted figures recomputed | `doc/spec.rst`, `doc/budgets.py` |
+| Bit-exact model | window efficiency 0.99995 at 120 hits per event over 10,000 events | runs/model-efficiency.md |
+| Protocol models | four Murphi runs pass, eight removed rules each give their counterexample | `doc/protocol.rst` |
+| Link receivers, seed receiver, lane transmitters, crossing FIFOs | built, unit testbench 8 of 8 | runs/ooc-io.md |
+| Converters and hit router | built, unit testbench 21 of 21, 150 MHz and 116.7 MHz alone | runs/ooc-front.md |
+| Layer bin stores | built, 16 DP16KD per layer in READBEFOREWRITE, unit testbench 12 of 12, 120 MHz alone | runs/ooc-store.md |
+| Window generator, query engines, multicast | built, unit testbench 10 of 10, 109 MHz alone on one seed | runs/ooc-query.md |
+| Ethernet host port and register protocol | built, unit testbench 10 of 10, 188 MHz alone | runs/ooc-eth.md |
+| Spy and SRAM controller | built and connected, unit testbench 5 of 5, core side 104 MHz alone | runs/ooc-spy.md |
+| Top-level testbench | 17 of 17 cases pass in Verilator, four-state Icarus idle run passes | `doc/testplan.rst` |
+| Full-size place and route | not routed: congestion, see known issues | runs/pnr-02-congestion-and-globals.md |
+| Planted faults | M2 to M6 caught, M1 equivalent | `tests/mutants.tsv` |
+
 ## Known issues
+
+1. **Timing closure of the whole design is not shown.** No full-size run has produced a
+   routed design. Router2 stalls near 19,000 overused wires on the 50,000-LUT netlist, and
+   the heat map points at the core reset net (fanout 5,867), the query engines (13,800 LUTs,
+   14,900 flip-flops) and block RAM at 89 % (runs/pnr-02-congestion-and-globals.md). No
+   clock, hold or crossing figure of the whole design exists, so the sign-off targets of
+   the requirements (every clock on the committed seed and one of three others) are open.
+2. **nextpnr left global clocks unrouted without an error.** Its global router gives a
+   clock that also feeds block RAM or multipliers only globals 0 to 7. Every clock now has
+   an explicit DCCA (fa82aa2), and the sign-off report fails a run with a global net
+   without wires. This has been shown on a test design, not yet on a routed full design.
+3. **The efficiency target is missed at the requirements' lane load.** With the dense
+   generator, which reaches about 30 hits per lane per event, the window efficiency is
+   0.910 at 120 hits per event, all of the loss to bin overflow (four slots per bin), and
+   21 % of lane slots exceed the 1,600-bit budget (runs/model-load.md, DR-31). With the
+   uniform generator the target is met (0.99995).
+4. **The full-load runs fail.** `make fullload` (1,000 dense events at 120 and 140 hits per
+   event, one link at 47 hits per event) stops filing after about 25 events at 140 hits,
+   and gives wrong regions from event 1Ah at 120 hits. The cause is being traced; no
+   latency distribution or truncation figure at full load exists yet (DR-3, DR-17).
+5. **Own-slot seeds exceed the deadline by budget.** A seed in its own event's slot behind
+   a 47-hit link, and a seed queued behind two such seeds, cannot meet 2 us by the
+   derivation in `doc/spec.rst` (DR-3, DR-18). Their regions are truncated and flagged.
+6. **Open review findings.** DR-21 (no time-out for a live link that goes silent or for
+   missing slot markers), DR-24 (scrub visit period in a held-switch pattern), DR-25 (old
+   seeds wait after a full scrub instead of expiring), DR-26 (a seed more than three slots
+   late is read if its event is still held) are open; see `doc/design_review.rst`.
+7. **The spy misses its timing target alone** (core side 104 MHz against 107 MHz), its
+   readout goes through a register window at about 220 ns a word instead of a direct
+   stream, and its ring holds 1,664 events at the specification's 140-hit bound against
+   1,800 (runs/ooc-spy.md). It is not exercised by the top-level testbench.
+8. **The Ethernet port is tested only in its unit testbench.** The top-level testbench
+   configures the design through the simulation bus port, and no case goes through the
+   PHY.
+9. **No gate-level smoke test.** The testbench has not been run on the synthesized
+   netlist, and the line coverage of the RTL has not yet been compared with the 90 % target.
+10. **The later change is not built**: the per-module hit mask and the per-bin occupancy
+    counters.
+11. **Hold on the same-PLL gearboxes is not bounded.** nextpnr reports neither a hold
+    check nor the skew between two outputs of one PLL; the testbenches assert that the
+    edges coincide.
+12. **Block RAM above the plan.** Each converter maps to 8 DP16KD instead of 7, and the
+    design uses 189 of 208 (the requirements' estimate is 148, DR-10).
+13. **M1 of the planted faults is argued equivalent, not proved.** Its argument is in
+    `tests/mutants.tsv`.
