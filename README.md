@@ -81,7 +81,7 @@ test` reproduces them.
 | Window generator, query engines, multicast | built, unit testbench 10 of 10, 109 MHz alone on one seed | runs/ooc-query.md |
 | Ethernet host port and register protocol | built, unit testbench 10 of 10, 188 MHz alone | runs/ooc-eth.md |
 | Spy and SRAM controller | built and connected, unit testbench 5 of 5, core side 104 MHz alone | runs/ooc-spy.md |
-| Top-level testbench | 17 of 17 cases pass in Verilator, four-state Icarus idle run passes | `doc/testplan.rst` |
+| Top-level testbench | 17 of 17 cases pass in Verilator at 37bb602, line coverage 82.3 % of the RTL (2,299 of 2,795 lines), four-state Icarus idle run passes | `doc/testplan.rst` |
 | Full-size place and route | not routed: congestion, see known issues | runs/pnr-02-congestion-and-globals.md |
 | Planted faults | M2 to M6 caught, M1 equivalent | `tests/mutants.tsv` |
 
@@ -120,8 +120,9 @@ test` reproduces them.
 8. **The Ethernet port is tested only in its unit testbench.** The top-level testbench
    configures the design through the simulation bus port, and no case goes through the
    PHY.
-9. **No gate-level smoke test.** The testbench has not been run on the synthesized
-   netlist, and the line coverage of the RTL has not yet been compared with the 90 % target.
+9. **Coverage and gate level short of release.** Line coverage of the RTL is 82.3 % against
+   the 90 % target (run of 37bb602; the spy ring and capture are the least covered), and
+   the testbench has not been run on the synthesized netlist.
 10. **The later change is not built**: the per-module hit mask and the per-bin occupancy
     counters.
 11. **Hold on the same-PLL gearboxes is not bounded.** nextpnr reports neither a hold
