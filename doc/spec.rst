@@ -64,7 +64,7 @@ Data path
      - eth_rx, eth_tx
      - RGMII, MAC, ARP, register protocol over UDP, register bridges
    * - Spy and SRAM controller
-     - not built
+     - ``spy_unit``, ``sram_ctrl``
      - core, lane
      - capture of every eighth event into the SRAM ring
 
@@ -420,41 +420,19 @@ count and the address of its first word, then up to 256 SRAM words of five bytes
 that a host that misses a frame asks again for that range.
 
 
-Spy (specified, not built)
---------------------------
+Spy
+---
 
 The spy captures every event whose number is a multiple of 8 into a ring in the 512Kx36
-SRAM, at the lane clock. The record layout is the one the model uses to size the ring, and
-its bit fields will be fixed in the interface note when the spy is built.
+SRAM, at the lane clock. Each source (four links, the seeds, four lanes) writes its own
+records of up to 64 words with a header, and every 256-word page starts with a header, so
+a reader can start at any page after a wrap. The record format, the freeze and re-arm
+rules, the registers and the SRAM timing budget are in doc/spy.rst. The host reads the
+frozen ring with the burst operation of doc/host_protocol.rst.
 
-.. list-table:: Spy record
-   :header-rows: 1
-
-   * - Part
-     - Content
-   * - Header
-     - one word, with Ah in bits 35..32, the event number, the hit count and the seed count
-   * - Hits
-     - the event's hits of all links, three 24-bit hits in each pair of 36-bit words
-   * - Seeds
-     - the seeds for that event, two words each
-   * - Each lane
-     - one word with the symbol count, then the symbols of the event's regions (headers,
-       records and trailers, no idle symbols), two to a word
-
-Lane sections are written when the last region of the event on that lane has ended, or at
-the end of slot E+3 plus 2 us, whichever comes first, so a record is complete about 6 us
-after its slot starts and always before the next captured event.
-
-- Capture runs while ``CONTROL`` bit 1 (spy arm) is set. Clearing it freezes the ring after
-  the record in progress. An error (a CRC error, a framing loss or an event mismatch) also
-  freezes it, when enabled.
-- The host reads a frozen ring with spy readout requests (see the host port). Each request
-  gives a start address and a word count, and the words go straight from the SRAM into the
-  reply frames.
-- Setting the arm bit again restarts capture at the word after the last record.
-- Still to be added to the register map: the ring pointer of the last record, the frozen
-  flag and its cause, and the freeze enable mask.
+The ring holds 3,884 events at 120 hits per event with the uniform generator, 2,149 and
+1,956 with the dense generator at 120 and 140 hits, and 1,664 at this specification's
+140-hit bound, short of the 1,800 events that the architecture asks (runs/ooc-spy.md).
 
 
 Budgets
@@ -1200,19 +1178,23 @@ Status
      - built, tb/unit/io passed with planted faults caught (runs/ooc-io.md)
    * - Host port and register protocol over UDP
      - ``eth_host``
-     - built, tb/unit/eth 10 of 10 passed, not yet behind the real bridges
+     - built, tb/unit/eth 10 of 10 passed, behind the real bridges in tb/unit/spy
        (runs/ooc-eth.md)
    * - Register bridges with abort and time-out
      - ``reg_bridge``
-     - built, no test result recorded yet
+     - built, in every top-level case and in the reset cases; no directed case of a late
+       answer
    * - Spy and its readout
-     - none
-     - specified, not built
+     - ``spy_unit``, ``sram_ctrl``
+     - built and connected, tb/unit/spy 5 of 5 passed, readout through a register window
+       (doc/spy.rst, runs/ooc-spy.md)
    * - Window efficiency at 120 hits
      - bit-exact model
      - met with uniform noise (runs/model-efficiency.md), missed with the dense generator at
        the requirements' lane load (runs/model-load.md, DR-31)
 
 The event protocol and the store pipeline are model-checked in protocol/event.m and
-protocol/store.m (``make -C protocol model``). Both models exist, but no result of them has
-been recorded yet. What they find will be entered here.
+protocol/store.m (``make -C protocol model``). All four runs pass, and each of the eight
+rules removed in turn by ``make -C protocol counterexamples`` gives its expected
+counterexample. The runs, their sizes and what the models leave out are in
+doc/protocol.rst.
