@@ -543,6 +543,9 @@ The host port answers addresses 0040h to 004Fh itself, in the eth_clk domain and
 a bus transfer. Its registers and the register protocol over UDP are in the host protocol
 note.
 
+The spy's registers (0600h to 060Fh, core domain) and its readout window (0610h to 0613h,
+lane domain) are listed in the spy note.
+
 .. list-table:: Hit link k registers, base 0100h + 20h * k
    :header-rows: 1
 
