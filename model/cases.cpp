@@ -634,6 +634,19 @@ Scenario make_case(const std::string& name, uint64_t seed) {
                  "LAYER4.OVERFLOWS", "LAYER5.OVERFLOWS"};
     frame_all(s, random);
 
+  } else if (name == "full_load_short") {
+    // The opening of full_load_140, where own-slot seeds behind a full link once held back
+    // filing through the E+4 hold until the seed receiver lost a slot marker.
+    make_dense(gen);
+    gen.hits_per_event = 140;
+    gen.heavy_link = 2;
+    s = base(name, seed, gen, 34, 0, random);
+    s.description = "34 events at 140 hits from the dense generator, link 2 at 47 hits in every event, and "
+                    "every seed in its own event's slot.";
+    for (const Event& ev : s.events)
+      for (int track : ev.cores) add_seed(s, ev.number, track, 0, random);
+    frame_all(s, random);
+
   } else if (name == "full_load_120" || name == "full_load_140") {
     make_dense(gen);
     gen.hits_per_event = name == "full_load_120" ? 120 : 140;

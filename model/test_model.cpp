@@ -373,7 +373,7 @@ uint64_t counter(const Result& r, const std::string& name) { return r.counters.a
 void test_cases() {
   for (const char* name : {"smoke", "idle_gaps", "crc_error", "bin_overflow", "seeds_late", "seeds_own_slot", "expired",
                            "no_lane", "link_drop_relock", "relock_missed_event", "dense", "skew_deadlock", "event_jump",
-                           "reset_core", "reset_link", "reset_seed", "reset_lane"}) {
+                           "reset_core", "reset_link", "reset_seed", "reset_lane", "full_load_short"}) {
     bool ran = true;
     Scenario s;
     Result r;
@@ -456,6 +456,14 @@ void test_cases() {
       for (int lane = 0; lane < kLanes; ++lane) records += counter(r, "LANE" + std::to_string(lane) + ".RECORDS");
       const double per_lane = double(records) / double(kLanes * s.events.size());
       expect(per_lane > 20 && per_lane < 45, "dense lanes carry about 30 hits an event");
+    }
+    if (n == "full_load_short") {
+      bool own = s.seeds.size() >= 4 * 30;
+      for (const SeedLine& line : s.seed_lines)
+        if (!line.marker) own &= line.slot == s.event_slot(s.seeds[size_t(line.seed)].event);
+      int heavy = 0;
+      for (const Hit& h : s.hits) heavy += h.link == 2;
+      expect(own && heavy == 47 * int(s.events.size()), "full_load_short own-slot seeds behind a full link 2");
     }
     if (n == "skew_deadlock") {
       std::vector<int64_t> order;

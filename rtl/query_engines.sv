@@ -83,9 +83,45 @@ module query_engines
     end
   end
 
+  // SEEDS WAITING FOR DISPATCH
+  // The event of every seed from its entry into the queue until it leaves the window
+  // generator. The queue copy is in flops beside the LUT RAM, so that all entries can be
+  // compared with the event table at once. The window generator takes and returns its two
+  // slots in turn, which the window copy follows.
+  logic [EVENT_BITS-1:0] queued_event [16];
+  logic [15:0]           queued;
+  logic [EVENT_BITS-1:0] windowed_event [2];
+  logic [1:0]            windowed;
+  logic                  window_take, window_give;
+
+  always_ff @(posedge clk) begin
+    if (seed_valid && seed_ready)
+      queued_event[queue_wr[3:0]] <= seed.event_number;
+    if (queue_valid && queue_ready)
+      windowed_event[window_take] <= queue_seed.event_number;
+    if (rst) begin
+      queued <= '0;
+      windowed <= '0;
+      window_take <= 1'b0;
+      window_give <= 1'b0;
+    end else begin
+      if (queue_valid && queue_ready)
+        queued[queue_rd[3:0]] <= 1'b0;
+      if (seed_valid && seed_ready)
+        queued[queue_wr[3:0]] <= !seed_is_marker;
+      if (window_valid && window_ready) begin
+        windowed[window_give] <= 1'b0;
+        window_give <= !window_give;
+      end
+      if (queue_valid && queue_ready) begin
+        windowed[window_take] <= !queue_is_marker;
+        window_take <= !window_take;
+      end
+    end
+  end
+
   // WINDOW GENERATOR
   logic        window_valid, window_ready, window_is_marker;
-  logic [EVENT_BITS-1:0] window_slot_event;
   seed_t       window_seed;
   logic [NUM_LANES-1:0] window_mask;
   logic [8:0]  window_start    [NUM_LAYERS];
@@ -106,7 +142,7 @@ module query_engines
     .out_valid     (window_valid),
     .out_ready     (window_ready),
     .out_is_marker (window_is_marker),
-    .out_slot_event(window_slot_event),
+    .out_slot_event(),
     .out_seed      (window_seed),
     .out_mask      (window_mask),
     .out_start     (window_start),
@@ -134,29 +170,35 @@ module query_engines
   end
 
   // SLOT AND COLUMN STATE TOWARDS THE ROUTER
-  // A seed loaded in cycle t shows in column_reading from t+2. The marker behind it is
-  // taken at t+1 at the earliest and reaches slot_valid at t+3, one cycle later.
-  logic        marker_delayed;
-  logic [EVENT_BITS-1:0] marker_event_delayed;
-
+  // A marker is reported when it enters the queue, not when it leaves the window generator.
+  // Reported behind the queued seeds, it would tie the E+4 hold to dispatch, and own-slot
+  // seeds that wait for their release would then hold back filing itself, which at full
+  // load delays every event a little more than the last. Every seed ahead of the marker
+  // shows in column_reading instead, from its entry until its reads are done: a seed
+  // written in cycle t shows from t+2, and the marker behind it is reported at t+2 and
+  // seen by the router at t+3. A dispatched seed is counted in the window copy in the
+  // cycle before its engine raises holding.
   always_ff @(posedge clk) begin
-    marker_event_delayed <= window_slot_event;
-    if (marker_delayed)
-      slot_event <= marker_event_delayed;
+    if (seed_valid && seed_ready && seed_is_marker)
+      slot_event <= seed_slot_event;
     for (int column = 0; column < NUM_COLUMNS; column++) begin
       column_reading[column] <= 1'b0;
       for (int engine = 0; engine < NUM_ENGINES; engine++)
         if (engine_holding[engine] && engine_event[engine] == col_event[column])
           column_reading[column] <= 1'b1;
+      for (int entry = 0; entry < 16; entry++)
+        if (queued[entry] && queued_event[entry] == col_event[column])
+          column_reading[column] <= 1'b1;
+      for (int entry = 0; entry < 2; entry++)
+        if (windowed[entry] && windowed_event[entry] == col_event[column])
+          column_reading[column] <= 1'b1;
     end
     if (rst) begin
-      marker_delayed <= 1'b0;
       slot_valid <= 1'b0;
       slot_event <= '0;
       column_reading <= '0;
     end else begin
-      marker_delayed <= marker_taken;
-      slot_valid <= marker_delayed;
+      slot_valid <= seed_valid && seed_ready && seed_is_marker;
     end
   end
 

@@ -66,7 +66,6 @@ module tb_query
   // ERRORS
   int errors = 0;
   int windows_seen = 0;              // seeds through dispatch
-  longint last_dispatch_cycle = 0;
   string test_name = "random";
 
   function automatic void fail(input string message);
@@ -388,10 +387,6 @@ module tb_query
         fail($sformatf("slot marker %0d reported after %0d", unwrapped, slot_seen));
       if (!seeds_before_marker.exists(unwrapped))
         fail($sformatf("slot marker %0d reported but never sent", unwrapped));
-      else if (windows_seen < seeds_before_marker[unwrapped] ||
-               (windows_seen > 0 && last_dispatch_cycle > cycle - 2))
-        fail($sformatf("slot marker %0d reported before the seeds ahead of it were taken",
-                       unwrapped));
       slot_seen = unwrapped;
     end
 
@@ -406,6 +401,13 @@ module tb_query
         @(posedge clk);
       if (router_stop)
         break;
+
+      // The marker is reported as it enters the queue, so only column_reading keeps a seed
+      // for F-4 that is still queued from losing its column.
+      for (int index = windows_seen; index < seeds.size(); index++)
+        if (seeds[index].event_number == f - 4 && !seeds[index].expect_expired)
+          fail($sformatf("column %0d moved on to %0d with seed %0d for %0d not dispatched",
+                         column, f, index, f - 4));
       col_event[column] <= 12'(f);
       col_live[column] <= 1'b1;
       col_layer_ready[column] <= '0;
@@ -754,7 +756,6 @@ module tb_query
         end
       end
       windows_seen++;
-      last_dispatch_cycle = cycle;
     end
 
   // COUNTERS AND COVERAGE
