@@ -93,6 +93,7 @@ module query_engines
   logic [EVENT_BITS-1:0] windowed_event [2];
   logic [1:0]            windowed;
   logic                  window_take, window_give;
+  logic                  window_valid, window_ready, window_is_marker;
 
   always_ff @(posedge clk) begin
     if (seed_valid && seed_ready)
@@ -121,7 +122,6 @@ module query_engines
   end
 
   // WINDOW GENERATOR
-  logic        window_valid, window_ready, window_is_marker;
   seed_t       window_seed;
   logic [NUM_LANES-1:0] window_mask;
   logic [8:0]  window_start    [NUM_LAYERS];
