@@ -5,9 +5,6 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 mkdir -p build/checks
 
-steps=(lint cmodel cases pins budgets unit_store unit_front unit_query unit_io unit_eth unit_spy tb icarus pack mutants)
-[ $# -gt 0 ] && steps=("$@")
-
 declare -A command=(
   [lint]="tools/lint.sh"
   [cmodel]="make -C model test"
@@ -26,6 +23,39 @@ declare -A command=(
   [mutants]="python3 tools/mutants.py run"
 )
 
+# Steps in one group run in turn and the groups run side by side. The model build is
+# shared by cmodel and cases, so they stay in one group.
+groups=(
+  "lint cmodel cases pins budgets"
+  "unit_store unit_front unit_query"
+  "unit_io unit_eth unit_spy"
+  "tb icarus"
+  "pack"
+  "mutants"
+)
+order="lint cmodel cases pins budgets unit_store unit_front unit_query unit_io unit_eth unit_spy tb icarus pack mutants"
+[ $# -gt 0 ] && groups=("$*") && order="$*"
+
+run_step() {
+  local step=$1
+  local start
+  start=$(date +%s)
+  if [ -z "${command[$step]:-}" ]; then
+    echo "unknown step" > "build/checks/$step.log"
+    echo 99 > "build/checks/$step.status"
+  else
+    bash -c "${command[$step]}" > "build/checks/$step.log" 2>&1
+    echo $? > "build/checks/$step.status"
+  fi
+  echo $(( $(date +%s) - start )) > "build/checks/$step.seconds"
+}
+
+for step in $order; do rm -f "build/checks/$step.status"; done
+for group in "${groups[@]}"; do
+  ( for step in $group; do run_step "$step"; done ) &
+done
+wait
+
 # Known misses are listed with their reason in tests/known_misses.txt. They still run
 # and are reported, but do not fail the run.
 declare -A known
@@ -37,17 +67,13 @@ if [ -f tests/known_misses.txt ]; then
 fi
 
 passed=0; failed=0; missed=0
-for step in "${steps[@]}"; do
+for step in $order; do
   log=build/checks/$step.log
-  start=$(date +%s)
-  if [ -z "${command[$step]:-}" ]; then
-    echo "unknown step $step"; failed=$((failed + 1)); continue
-  fi
-  bash -c "${command[$step]}" > "$log" 2>&1
-  status=$?
-  seconds=$(( $(date +%s) - start ))
-  if [ $status -eq 0 ]; then
+  status=$(cat "build/checks/$step.status" 2>/dev/null || echo 98)
+  seconds=$(cat "build/checks/$step.seconds" 2>/dev/null || echo "?")
+  if [ "$status" -eq 0 ]; then
     echo "PASS  $step (${seconds}s)"
+    grep -E "^coverage rtl/: " "$log" | sed 's/^/      /'
     passed=$((passed + 1))
   elif [ -n "${known[$step]:-}" ]; then
     echo "MISS  $step (${seconds}s, known: ${known[$step]})"
