@@ -342,5 +342,8 @@ the case names are those of tests/cases.
      - high
      - Full load with one link at 47 hits per event: filing stops for good after about 25
        events at 140 hits per event, and at 120 hits regions go wrong from event 1Ah.
-     - Open, being traced.
-     - full_load_120 and full_load_140 of make fullload.
+     - Fixed. The slot marker sat behind every queued seed, so E+4 opened later each event
+       until the seed FIFO dropped a marker. A marker is now reported as it enters the
+       seed queue, and a seed counts in column_reading from that moment.
+     - full_load_short, which fails on the old RTL. full_load_120 and full_load_140 of make
+       fullload pass (runs/fullload-01.md).

@@ -218,12 +218,13 @@ A seed for E is legal when it has fully arrived by the end of slot E+3 at the pi
 E+4 reuses the column of E, so the sequencer opens E+4 only when that column is free.
 
 - Every layer's marker of E has been written.
-- The seed window of E is closed, which means a slot marker numbered E+4 or later has been
-  taken by the query side, or the seed link is down. Records are taken in order, so every
-  legal seed for E has then been dispatched.
-- No dispatched seed for E is still reading (``column_reading``). A dispatched seed shows
-  there before the slot marker behind it is reported, so the engines may register the event
-  table twice before they decide on it.
+- The seed window of E is closed, which means a slot marker numbered E+4 or later has
+  entered the query side's seed queue, or the seed link is down. Records enter the queue in
+  order, so every legal seed for E is then in the queue or beyond it.
+- No seed for E is still queued, in the window generator or reading (``column_reading``). A
+  seed counts there from the moment it enters the queue, as long as its column holds its
+  event, so the marker can be reported as it is queued and filing never waits for the
+  engines to dispatch.
 
 While E+4 is held, its words wait in the link FIFOs. The longest hold and its cost in link
 FIFO words are derived under Budgets. Planned, not built: when the seed link is up but no

@@ -252,6 +252,10 @@ Cases
    * - ``reset_lane``
      - host reset of the lane domain in mid-region, with a counter read after it
      - DR-4, DR-23, DR-29
+   * - ``full_load_short``
+     - 34 events at 140 hits with link 2 at 47 hits and every seed in its own slot, so that
+       both engines hold seeds until their events are released
+     - DR-3, DR-8, DR-36
 
 The findings that no top-level case covers yet are listed with the reason.
 

@@ -81,7 +81,7 @@ test` reproduces them.
 | Window generator, query engines, multicast | built, unit testbench 10 of 10, 109 MHz alone on one seed | runs/ooc-query.md |
 | Ethernet host port and register protocol | built, unit testbench 10 of 10, 188 MHz alone | runs/ooc-eth.md |
 | Spy and SRAM controller | built and connected, unit testbench 5 of 5, core side 104 MHz alone | runs/ooc-spy.md |
-| Top-level testbench | 17 of 17 cases pass in Verilator at 37bb602, line coverage 82.3 % of the RTL (2,299 of 2,795 lines), four-state Icarus idle run passes | `doc/testplan.rst` |
+| Top-level testbench | 17 of 17 cases pass (18 with full_load_short at 0ee2fdd) in Verilator at 37bb602, line coverage 82.3 % of the RTL (2,299 of 2,795 lines), four-state Icarus idle run passes | `doc/testplan.rst` |
 | Full-size place and route | not routed: congestion, see known issues | runs/pnr-02-congestion-and-globals.md |
 | Planted faults | M2 to M6 caught, M1 equivalent | `tests/mutants.tsv` |
 
@@ -102,10 +102,11 @@ test` reproduces them.
    0.910 at 120 hits per event, all of the loss to bin overflow (four slots per bin), and
    21 % of lane slots exceed the 1,600-bit budget (runs/model-load.md, DR-31). With the
    uniform generator the target is met (0.99995).
-4. **The full-load runs fail.** `make fullload` (1,000 dense events at 120 and 140 hits per
-   event, one link at 47 hits per event) stops filing after about 25 events at 140 hits,
-   and gives wrong regions from event 1Ah at 120 hits. The cause is being traced; no
-   latency distribution or truncation figure at full load exists yet (DR-3, DR-17).
+4. **Heavy truncation at full load.** `make fullload` passes at 120 and 140 hits per
+   event after the fix of 0ee2fdd, but 1,728 and 2,128 of about 6,600 lane regions are
+   truncated, because the two engines need about 39 core cycles a seed and four seeds fill
+   79 of the 80 cycles of a slot (runs/fullload-01.md). The latency distribution and the
+   lane load in bits are not yet reported by the testbench.
 5. **Own-slot seeds exceed the deadline by budget.** A seed in its own event's slot behind
    a 47-hit link, and a seed queued behind two such seeds, cannot meet 2 us by the
    derivation in `doc/spec.rst` (DR-3, DR-18). Their regions are truncated and flagged.
