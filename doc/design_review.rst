@@ -326,8 +326,10 @@ the case names are those of tests/cases.
        without an error once those are taken. With twelve clocks, clk_core and clk_lane (and
        later eth_clk) were left without any routing, and the run finished normally with
        timing figures for them.
-     - Every clock has an explicit DCCA in the RTL, and the sign-off report fails any seed
-       whose routed netlist has a global net without wires.
+     - Open. Every clock has an explicit DCCA in the RTL, which routed all twelve clocks of
+       a test design but not of the full design, where seven clocks feed block RAM and the
+       clocks of links 0 and 1 and eth_clk were still skipped. The sign-off report fails
+       any seed whose routed netlist has a global net without wires.
      - Twelve-clock test design (runs/pnr-02-congestion-and-globals.md). The check in
        tools/pnr_report.py, seen to fail on run 01.
    * - DR-35

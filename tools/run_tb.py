@@ -218,7 +218,7 @@ def run_icarus(build, timeout):
     # read_slang does not see the parameters of Yosys's own library cells.
     blackboxes = " ".join(f"--blackboxed-module {cell}" for cell in PRIMITIVES)
     script = (f"read_slang -D SYNTHESIS {blackboxes} {' '.join(models)} {' '.join(rtl)} "
-              f"--top jroi_top; hierarchy -top jroi_top; proc; opt_clean; "
+              f"--top jroi_top; hierarchy -top jroi_top; proc; bwmuxmap; opt_clean; "
               f"write_verilog -noattr {netlist}")
     code = run_logged(["yosys", "-q", "-p", script], out / "yosys.log", timeout)
     if code != 0 or not netlist.is_file():

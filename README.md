@@ -93,10 +93,14 @@ test` reproduces them.
    14,900 flip-flops) and block RAM at 89 % (runs/pnr-02-congestion-and-globals.md). No
    clock, hold or crossing figure of the whole design exists, so the sign-off targets of
    the requirements (every clock on the committed seed and one of three others) are open.
-2. **nextpnr left global clocks unrouted without an error.** Its global router gives a
-   clock that also feeds block RAM or multipliers only globals 0 to 7. Every clock now has
-   an explicit DCCA (fa82aa2), and the sign-off report fails a run with a global net
-   without wires. This has been shown on a test design, not yet on a routed full design.
+2. **nextpnr leaves global clocks unrouted without an error.** Its global router gives a
+   clock that also feeds block RAM or multipliers only globals 0 to 7, and skips it once
+   those are taken. Explicit DCCAs for all twelve clocks (fa82aa2) are not enough: in the
+   run of 37bb602 seven clocks feed block RAM, five others took globals first, and the
+   clocks of links 0 and 1 and eth_clk were left without routing
+   (runs/pnr-03-four-seeds.md). The sign-off report fails such a run. Fewer block-RAM
+   clocks (distributed RAM in the link and Ethernet FIFOs) and fewer clocks in all (the
+   90-degree lane clock by an output delay) are the next steps.
 3. **The efficiency target is missed at the requirements' lane load.** With the dense
    generator, which reaches about 30 hits per lane per event, the window efficiency is
    0.910 at 120 hits per event, all of the loss to bin overflow (four slots per bin), and
