@@ -64,9 +64,9 @@ so a stage whose inputs are unchanged is not run again.
 
 ## Status
 
-Figures below come from the commits and run records named with them. The unit and
-top-level results are from runs of 37bb602 and earlier commits in this session; `make
-test` reproduces them.
+Figures below come from the commits and run records named with them. `make test` on a
+clean clone of 0b33640 passed all 15 checks in 13.5 minutes on this machine, and the unit
+and top-level figures in the table are from that run unless a row names another.
 
 | Part | State | Evidence |
 |---|---|---|
@@ -81,8 +81,8 @@ test` reproduces them.
 | Window generator, query engines, multicast | built, unit testbench 10 of 10, 109 MHz alone on one seed | runs/ooc-query.md |
 | Ethernet host port and register protocol | built, unit testbench 10 of 10, 188 MHz alone | runs/ooc-eth.md |
 | Spy and SRAM controller | built and connected, unit testbench 5 of 5, core side 104 MHz alone | runs/ooc-spy.md |
-| Top-level testbench | 17 of 17 cases pass (18 with full_load_short at 0ee2fdd) in Verilator at 37bb602, line coverage 82.3 % of the RTL (2,299 of 2,795 lines), four-state Icarus idle run passes | `doc/testplan.rst` |
-| Full-size place and route | not routed: congestion, see known issues | runs/pnr-02-congestion-and-globals.md |
+| Top-level testbench | 18 of 18 cases pass in Verilator, line coverage 82.3 % of the RTL (2,319 of 2,819 lines), four-state Icarus idle run passes | `doc/testplan.rst` |
+| Full-size place and route | not routed on any of four seeds at 37bb602: congestion and unrouted globals, see known issues | runs/pnr-03-four-seeds.md, runs/pnr-02-congestion-and-globals.md |
 | Planted faults | M2 to M6 caught, M1 equivalent | `tests/mutants.tsv` |
 
 ## Known issues
@@ -122,11 +122,12 @@ test` reproduces them.
    readout goes through a register window at about 220 ns a word instead of a direct
    stream, and its ring holds 1,664 events at the specification's 140-hit bound against
    1,800 (runs/ooc-spy.md). It is not exercised by the top-level testbench.
-8. **The Ethernet port is tested only in its unit testbench.** The top-level testbench
-   configures the design through the simulation bus port, and no case goes through the
-   PHY.
+8. **The Ethernet port is not in the top-level cases.** It is tested in its own unit
+   testbench and behind the real bridges in the spy readout testbench, but the top-level
+   testbench configures the design through the simulation bus port, and no top-level case
+   goes through the PHY.
 9. **Coverage and gate level short of release.** Line coverage of the RTL is 82.3 % against
-   the 90 % target (run of 37bb602; the spy ring and capture are the least covered), and
+   the 90 % target (the spy ring and capture are the least covered), and
    the testbench has not been run on the synthesized netlist.
 10. **The later change is not built**: the per-module hit mask and the per-bin occupancy
     counters.
@@ -137,3 +138,7 @@ test` reproduces them.
     design uses 189 of 208 (the requirements' estimate is 148, DR-10).
 13. **M1 of the planted faults is argued equivalent, not proved.** Its argument is in
     `tests/mutants.tsv`.
+14. **The link and seed receivers repeat their start-up and relock sequencer** (about 40
+    lines in `hit_link_rx.sv` and `seed_rx.sv`); one shared module would serve both.
+15. **CI takes about 13.5 minutes** with its six groups side by side; the unit testbench
+    of the link I/O (4 minutes) and the planted faults (6.5 minutes) are the longest.
