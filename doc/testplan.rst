@@ -295,3 +295,10 @@ Limits
   flight, so a lane that drops such a region without cause passes.
 - A region cut by a lane reset is ended only by a later header. If it was the last region on
   its lane, it is still open at the end and the case fails.
+
+Every case also prints ``REPORT`` lines, which tools/run_tb.py copies under its result and
+into ``report.txt`` in the case's build folder: the input rate at the pins, the lane load in
+bits per slot against the 1,600-bit budget, the latency from each seed's last bit to the
+end of its region's last hit record, and the truncated regions and missing records by seed
+delay. They do not change the verdict. The full-load runs of ``make fullload`` are judged
+with them (runs/fullload-01.md).

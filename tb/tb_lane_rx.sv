@@ -167,6 +167,15 @@ module tb_lane_rx
                          layer, phi_diff, z_diff));
   endfunction
 
+  function automatic int long_records(input region_t region);
+    int count;
+    count = 0;
+    foreach (region.records[i])
+      if (region.records[i][51:48] == 4'd3)
+        count++;
+    return count;
+  endfunction
+
   // REGION COMPARISON
   function automatic void compare_region(input region_t got);
     region_t want;
@@ -176,6 +185,7 @@ module tb_lane_rx
     int missing_required;
     realtime deadline;
     int key;
+    int delay;
     string label;
 
     regions_seen++;
@@ -194,6 +204,11 @@ module tb_lane_rx
 
     // No hit record may leave after the seed's 2 us deadline.
     key = int'({got.header[76:65], got.header[64:63]});
+    delay = seed_delay(key);
+    count_region(LANE, got.header, got.records.size() - long_records(got),
+                 long_records(got), got.record_end.size() != 0 ? got.record_end[$] : 0.0);
+    if (delay >= 0)
+      regions_by_delay[delay]++;
     if (seed_end.exists(key))
       foreach (got.record_end[i])
         if (got.record_end[i] > seed_end[key] + DEADLINE_NS)
@@ -206,8 +221,11 @@ module tb_lane_rx
                          label, got.trailer, got.trailer[7:0], got.records.size()));
     if (got.trailer[9:8] != 2'b00)
       tb_error($sformatf("%s: trailer %04h has reserved bits set", label, got.trailer));
-    if (got.trailer[12])
+    if (got.trailer[12]) begin
       truncated_seen++;
+      if (delay >= 0)
+        truncated_by_delay[delay]++;
+    end
 
     // Regions lost to a reset are taken out of the expected stream.
     while (expected.size() != 0 && expected[0].header != got.header &&
@@ -257,6 +275,8 @@ module tb_lane_rx
       if (spare[record] > 0 && (missing_shortest == 0 || int'(record[51:48]) < missing_shortest))
         missing_shortest = int'(record[51:48]);
     records_missing += missing_required;
+    if (delay >= 0)
+      missing_by_delay[delay] += missing_required;
 
     if (!got.trailer[12]) begin
       if (missing_required != 0) begin

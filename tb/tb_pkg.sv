@@ -32,6 +32,7 @@ package tb_pkg;
 
   localparam real LANE_SYMBOL_NS = 10.0;
   localparam real DEADLINE_NS = 2000.0;
+  localparam int  LANE_BUDGET_BITS = 1600;
 
   // The lane reset ends at the pins after its release synchronizer and the output pipeline.
   localparam real LANE_RESET_RELEASE_NS = 100.0;
@@ -44,6 +45,108 @@ package tb_pkg;
     if (reset_start < 0.0 || !seed_end.exists(key))
       return 1'b0;
     return seed_end[key] <= reset_end && seed_end[key] + DEADLINE_NS >= reset_start;
+  endfunction
+
+  // LOAD AND LATENCY FIGURES
+  longint  hits_sent [4] = '{0, 0, 0, 0};
+  int      link_events [4] = '{0, 0, 0, 0};  // event headers sent
+  int      slot_markers [$];        // event number of every slot marker sent
+  int      seed_slot [int];         // key as seed_end, event number of the seed's arrival slot
+  int      lane_bits [int];         // key {arrival slot, lane}
+  real     region_latency [$];      // seed's last bit to the region's last hit record
+  int      regions_without_hits = 0;
+  int      regions_by_delay [5] = '{0, 0, 0, 0, 0};  // delays 0 to 3, then later
+  int      truncated_by_delay [5] = '{0, 0, 0, 0, 0};
+  int      missing_by_delay [5] = '{0, 0, 0, 0, 0};
+
+  function automatic int seed_delay(input int key);
+    int delay;
+    if (!seed_slot.exists(key))
+      return -1;
+    delay = (seed_slot[key] - (key >> 2)) & 'hFFF;
+    return delay > 3 ? 4 : delay;
+  endfunction
+
+  // Lane bits are counted from what the lane sent, by the arrival slot of the region's seed.
+  function automatic void count_region(input int lane, input logic [79:0] header,
+                                       input int short_records, input int long_records,
+                                       input realtime last_record_end);
+    int key;
+    int bits_key;
+    key = int'({header[76:65], header[64:63]});
+    if (seed_slot.exists(key)) begin
+      bits_key = (seed_slot[key] << 2) | lane;
+      lane_bits[bits_key] = (lane_bits.exists(bits_key) ? lane_bits[bits_key] : 0) + 80 + 16 +
+                            32 * short_records + 48 * long_records;
+    end
+    if (short_records + long_records == 0)
+      regions_without_hits++;
+    else if (seed_end.exists(key))
+      region_latency.push_back(last_record_end - seed_end[key]);
+  endfunction
+
+  function automatic real percentile(ref real values [$], input real share);
+    int index;
+    if (values.size() == 0)
+      return 0.0;
+    index = int'($ceil(share * real'(values.size()))) - 1;
+    return values[index < 0 ? 0 : index];
+  endfunction
+
+  // Events arrive at 1 MHz, so hits per event are M hits/s at the pins.
+  function automatic void report_figures();
+    real bits [$];
+    real latency [$];
+    real sum;
+    int over;
+    int events;
+    longint hits;
+
+    hits = hits_sent[0] + hits_sent[1] + hits_sent[2] + hits_sent[3];
+    events = 0;
+    foreach (link_events[k])
+      if (link_events[k] > events)
+        events = link_events[k];
+    $display("REPORT input: %0d hit words (links %0d %0d %0d %0d) in %0d events, %0.1f M hits/s",
+             hits, hits_sent[0], hits_sent[1], hits_sent[2], hits_sent[3], events,
+             events > 0 ? real'(hits) / real'(events) : 0.0);
+
+    foreach (slot_markers[i])
+      for (int lane = 0; lane < 4; lane++)
+        bits.push_back(lane_bits.exists((slot_markers[i] << 2) | lane) ?
+                       real'(lane_bits[(slot_markers[i] << 2) | lane]) : 0.0);
+    bits.sort();
+    sum = 0.0;
+    over = 0;
+    foreach (bits[i]) begin
+      sum += bits[i];
+      if (bits[i] > LANE_BUDGET_BITS)
+        over++;
+    end
+    $display("REPORT lane load: %0d lane slots, bits per slot mean %0.1f, 99%% %0.0f, max %0.0f, %0d above the %0d-bit budget",
+             bits.size(), bits.size() > 0 ? sum / real'(bits.size()) : 0.0,
+             percentile(bits, 0.99), bits.size() > 0 ? bits[$] : 0.0, over, LANE_BUDGET_BITS);
+
+    latency = region_latency;
+    latency.sort();
+    sum = 0.0;
+    over = 0;
+    foreach (latency[i]) begin
+      sum += latency[i];
+      if (latency[i] > DEADLINE_NS)
+        over++;
+    end
+    $display("REPORT latency: %0d regions with hits (%0d without), seed to last hit record mean %0.1f ns, 99%% %0.1f ns, max %0.1f ns, %0d above %0.0f ns",
+             latency.size(), regions_without_hits,
+             latency.size() > 0 ? sum / real'(latency.size()) : 0.0,
+             percentile(latency, 0.99), latency.size() > 0 ? latency[$] : 0.0, over,
+             DEADLINE_NS);
+
+    for (int delay = 0; delay < 5; delay++)
+      if (delay < 4 || regions_by_delay[delay] != 0)
+        $display("REPORT delay %s: %0d regions, %0d truncated, %0d expected records not sent",
+                 delay < 4 ? $sformatf("%0d", delay) : "4+", regions_by_delay[delay],
+                 truncated_by_delay[delay], missing_by_delay[delay]);
   endfunction
 
   function automatic logic [31:0] register_value(input int address);

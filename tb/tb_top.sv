@@ -156,15 +156,33 @@ module tb_top;
   always @(seed_tx.record_sent) begin
     int field;
     int event_number;
-    if (seed_tx.last_symbols == 2)
+    int key;
+    if (seed_tx.last_symbols == 2) begin
       marker_slot = int'(seed_tx.last_value[29:18]);
-    else begin
+      slot_markers.push_back(marker_slot);
+    end else begin
       field = int'(seed_tx.last_value[62:55]);
       event_number = (marker_slot < 0) ? field :
                      (marker_slot - ((marker_slot - field) & 'hFF)) & 'hFFF;
-      seed_end[(event_number << 2) | int'(seed_tx.last_value[54:53])] = seed_tx.last_end;
+      key = (event_number << 2) | int'(seed_tx.last_value[54:53]);
+      seed_end[key] = seed_tx.last_end;
+      if (marker_slot >= 0)
+        seed_slot[key] = marker_slot;
     end
   end
+
+  // HIT WORDS SENT
+  function automatic void count_word(input int link, input logic [63:0] value);
+    if (value[23:16] != 8'hFF)
+      hits_sent[link]++;
+    else if (value[15:12] == 4'h1)
+      link_events[link]++;
+  endfunction
+
+  always @(link0_tx.record_sent) count_word(0, link0_tx.last_value);
+  always @(link1_tx.record_sent) count_word(1, link1_tx.last_value);
+  always @(link2_tx.record_sent) count_word(2, link2_tx.last_value);
+  always @(link3_tx.record_sent) count_word(3, link3_tx.last_value);
 
   // LANE RECEIVERS
   for (genvar l = 0; l < 4; l++) begin : lane
@@ -741,6 +759,7 @@ module tb_top;
     lane[2].rx.finish();
     lane[3].rx.finish();
     tb_note($sformatf("%0d bus transfers, %0d answered with err", bus_requests, bus_errors));
+    report_figures();
     if (errors == 0) begin
       $display("TB PASS %s", case_dir);
       $finish;

@@ -136,7 +136,7 @@ def run_case(binary, case, build, coverage, timeout, seed, plusargs):
     missing = [f for f in CASE_FILES if not (case / f).is_file()]
     if missing:
         log.write_text(f"missing case files: {' '.join(missing)}\n")
-        return case.name, False, f"missing {' '.join(missing)}", 0.0
+        return case.name, False, f"missing {' '.join(missing)}", 0.0, []
     command = [str(binary), f"+case={case}", f"+deadline_margin_ns={deadline_margin_ns()}",
                "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
     command += [p.replace("{case}", str(case)) for p in plusargs]
@@ -160,7 +160,10 @@ def run_case(binary, case, build, coverage, timeout, seed, plusargs):
         detail = f"{errors} errors, first: {first.group(0)[:150] if first else '?'}"
     else:
         detail = f"no verdict, exit {code}"
-    return case.name, passed, detail, elapsed
+    # The load and latency figures are copied out for the run record and do not change the verdict.
+    report = re.findall(r"^REPORT (.*)$", text, re.M)
+    (out / "report.txt").write_text("".join(f"{line}\n" for line in report))
+    return case.name, passed, detail, elapsed, report
 
 
 def coverage_summary(build, cases):
@@ -290,10 +293,12 @@ def main():
         futures = [pool.submit(run_case, binary, c, build, args.coverage, args.timeout,
                                args.seed, args.plusarg) for c in cases]
         for future in futures:
-            name, passed, detail, elapsed = future.result()
+            name, passed, detail, elapsed, report = future.result()
             results.append(passed)
-            print(f"{'PASS' if passed else 'FAIL'} {name} ({elapsed:.0f} s) {detail}",
-                  flush=True)
+            print(f"{'PASS' if passed else 'FAIL'} {name} ({elapsed:.0f} s) {detail}")
+            for line in report:
+                print(f"  {line}")
+            sys.stdout.flush()
     coverage_ok = coverage_summary(build, cases) if args.coverage else True
     failed = results.count(False)
     print(f"{results.count(True)} passed, {failed} failed")

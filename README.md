@@ -106,11 +106,13 @@ and top-level figures in the table are from that run unless a row names another.
    0.910 at 120 hits per event, all of the loss to bin overflow (four slots per bin), and
    21 % of lane slots exceed the 1,600-bit budget (runs/model-load.md, DR-31). With the
    uniform generator the target is met (0.99995).
-4. **Heavy truncation at full load.** `make fullload` passes at 120 and 140 hits per
-   event after the fix of 0ee2fdd, but 1,728 and 2,128 of about 6,600 lane regions are
-   truncated, because the two engines need about 39 core cycles a seed and four seeds fill
-   79 of the 80 cycles of a slot (runs/fullload-01.md). The latency distribution and the
-   lane load in bits are not yet reported by the testbench.
+4. **Heavy truncation and lane overload at full load.** `make fullload` passes at 132.5
+   and 143.8 M hits/s at the pins after the fix of 0ee2fdd, and no record leaves later
+   than 2 us (worst 1,963.7 ns), but 1,728 and 2,128 of about 6,600 lane regions are
+   truncated, most of them for seeds in their own event's slot, and the lane load at the
+   99 % point is 2,560 and 2,464 bits per slot against the 1,600-bit budget
+   (runs/fullload-01.md). The two engines need about 39 core cycles a seed, so four seeds
+   fill 79 of the 80 cycles of a slot.
 5. **Own-slot seeds exceed the deadline by budget.** A seed in its own event's slot behind
    a 47-hit link, and a seed queued behind two such seeds, cannot meet 2 us by the
    derivation in `doc/spec.rst` (DR-3, DR-18). Their regions are truncated and flagged.
