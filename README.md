@@ -65,7 +65,7 @@ so a stage whose inputs are unchanged is not run again.
 ## Status
 
 Figures below come from the commits and run records named with them. `make test` on a
-clean clone of 0b33640 passed all 15 checks in 13.5 minutes on this machine, and the unit
+clean clone of 5afad2c passed all 15 checks in about 14 minutes on this machine, and the unit
 and top-level figures in the table are from that run unless a row names another.
 
 | Part | State | Evidence |
