@@ -13,6 +13,7 @@ rtl/eth_rgmii_tx.sv
 rtl/eth_host.sv
 rtl/clock_monitor.sv
 rtl/jroi_clocks.sv
+rtl/link_align.sv
 rtl/hit_link_rx.sv
 rtl/seed_rx.sv
 rtl/lane_tx.sv

@@ -104,53 +104,24 @@ module hit_link_rx
     end
   end
 
-  // LOCK SEARCH
-  logic locked = 1'b0;
-  logic [2:0] offset = '0;
-  logic [4:0] idle_run [8];
-  logic lock_found;
-  logic [2:0] lock_offset;
+  // LOCK SEARCH AND WORD SELECT
+  logic locked;
+  logic [2:0] offset;
   logic drop_lock;
-
-  always_comb begin
-    lock_found = 1'b0;
-    lock_offset = '0;
-    for (int o = 7; o >= 0; o--) begin
-      if (idle_run[o] == 5'(LOCK_IDLES)) begin
-        lock_found = 1'b1;
-        lock_offset = 3'(o);
-      end
-    end
-  end
-
-  always_ff @(posedge clk_link) begin
-    if (rst_link || locked) begin
-      for (int o = 0; o < 8; o++) idle_run[o] <= '0;
-    end else begin
-      for (int shift = 0; shift < 4; shift++) begin
-        if (window[shift] != HIT_IDLE_WORD)         idle_run[{phase, 2'(shift)}] <= '0;
-        else if (idle_run[{phase, 2'(shift)}] < 5'(LOCK_IDLES)) idle_run[{phase, 2'(shift)}] <= idle_run[{phase, 2'(shift)}] + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_link) begin
-    if (rst_link || drop_lock) begin
-      locked <= 1'b0;
-    end else if (!locked && lock_found) begin
-      locked <= 1'b1;
-      offset <= lock_offset;
-    end
-  end
-
-  // WORD DECODE
   logic [23:0] word;
   logic word_valid;
 
-  always_ff @(posedge clk_link) begin
-    word <= window[offset[1:0]];
-    word_valid <= !rst_link && locked && !drop_lock && (phase == offset[2]);
-  end
+  link_align #(.WIDTH(24), .PHASE_BITS(1), .IDLE(HIT_IDLE_WORD), .LOCK_IDLES(LOCK_IDLES)) u_align (
+    .clk        (clk_link),
+    .rst        (rst_link),
+    .window     (window),
+    .phase      (phase),
+    .drop_lock  (drop_lock),
+    .locked     (locked),
+    .offset     (offset),
+    .word       (word),
+    .word_valid (word_valid)
+  );
 
   logic is_control, is_idle, is_header, is_trailer, is_hit, is_unknown;
   assign is_control = word[23:16] == CTRL_MODULE;

@@ -107,52 +107,23 @@ module seed_rx
 
   always_comb for (int shift = 0; shift < 4; shift++) window[shift] = hist[shift +: 16];
 
-  // LOCK SEARCH
-  logic locked = 1'b0;
-  logic [3:0] offset = '0;
-  logic [4:0] idle_run [16];
-  logic lock_found;
-  logic [3:0] lock_offset;
+  // LOCK SEARCH AND SYMBOL SELECT
+  logic locked;
   logic drop_lock;
-
-  always_comb begin
-    lock_found = 1'b0;
-    lock_offset = '0;
-    for (int o = 15; o >= 0; o--) begin
-      if (idle_run[o] == 5'(LOCK_IDLES)) begin
-        lock_found = 1'b1;
-        lock_offset = 4'(o);
-      end
-    end
-  end
-
-  always_ff @(posedge clk_seed) begin
-    if (rst_seed || locked) begin
-      for (int o = 0; o < 16; o++) idle_run[o] <= '0;
-    end else begin
-      for (int shift = 0; shift < 4; shift++) begin
-        if (window[shift] != SEED_IDLE_SYMBOL) idle_run[{phase, 2'(shift)}] <= '0;
-        else if (idle_run[{phase, 2'(shift)}] < 5'(LOCK_IDLES)) idle_run[{phase, 2'(shift)}] <= idle_run[{phase, 2'(shift)}] + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_seed) begin
-    if (rst_seed || drop_lock) begin
-      locked <= 1'b0;
-    end else if (!locked && lock_found) begin
-      locked <= 1'b1;
-      offset <= lock_offset;
-    end
-  end
-
   logic [15:0] symbol;
   logic symbol_valid;
 
-  always_ff @(posedge clk_seed) begin
-    symbol <= window[offset[1:0]];
-    symbol_valid <= !rst_seed && locked && !drop_lock && phase == offset[3:2];
-  end
+  link_align #(.WIDTH(16), .PHASE_BITS(2), .IDLE(SEED_IDLE_SYMBOL), .LOCK_IDLES(LOCK_IDLES)) u_align (
+    .clk        (clk_seed),
+    .rst        (rst_seed),
+    .window     (window),
+    .phase      (phase),
+    .drop_lock  (drop_lock),
+    .locked     (locked),
+    .offset     (),
+    .word       (symbol),
+    .word_valid (symbol_valid)
+  );
 
   // LANE TIME
   logic [TIME_BITS-1:0] lane_time;
