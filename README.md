@@ -65,7 +65,7 @@ so a stage whose inputs are unchanged is not run again.
 ## Status
 
 Figures below come from the commits and run records named with them. `make test` on a
-clean clone of 5afad2c passed all 15 checks in about 14 minutes on this machine, and the unit
+clean clone of 6f3b1d5 passed all 15 checks in about 15 minutes on this machine, and the unit
 and top-level figures in the table are from that run unless a row names another.
 
 | Part | State | Evidence |
@@ -81,7 +81,7 @@ and top-level figures in the table are from that run unless a row names another.
 | Window generator, query engines, multicast | built, unit testbench 10 of 10, 109 MHz alone on one seed | runs/ooc-query.md |
 | Ethernet host port and register protocol | built, unit testbench 10 of 10, 188 MHz alone | runs/ooc-eth.md |
 | Spy and SRAM controller | built and connected, unit testbench 5 of 5, core side 104 MHz alone | runs/ooc-spy.md |
-| Top-level testbench | 18 of 18 cases pass in Verilator, line coverage 82.3 % of the RTL (2,319 of 2,819 lines), four-state Icarus idle run passes | `doc/testplan.rst` |
+| Top-level testbench | 18 of 18 cases pass in Verilator, line coverage 82.1 % of the RTL (2,294 of 2,794 lines), four-state Icarus idle run passes | `doc/testplan.rst` |
 | Full-size place and route | not routed on any of four seeds at 37bb602: congestion and unrouted globals, see known issues | runs/pnr-03-four-seeds.md, runs/pnr-02-congestion-and-globals.md |
 | Planted faults | M2 to M6 caught, M1 equivalent | `tests/mutants.tsv` |
 
@@ -128,7 +128,7 @@ and top-level figures in the table are from that run unless a row names another.
    testbench and behind the real bridges in the spy readout testbench, but the top-level
    testbench configures the design through the simulation bus port, and no top-level case
    goes through the PHY.
-9. **Coverage and gate level short of release.** Line coverage of the RTL is 82.3 % against
+9. **Coverage and gate level short of release.** Line coverage of the RTL is 82.1 % against
    the 90 % target (the spy ring and capture are the least covered), and
    the testbench has not been run on the synthesized netlist.
 10. **The later change is not built**: the per-module hit mask and the per-bin occupancy
@@ -140,7 +140,5 @@ and top-level figures in the table are from that run unless a row names another.
     design uses 189 of 208 (the requirements' estimate is 148, DR-10).
 13. **M1 of the planted faults is argued equivalent, not proved.** Its argument is in
     `tests/mutants.tsv`.
-14. **The link and seed receivers repeat their start-up and relock sequencer** (about 40
-    lines in `hit_link_rx.sv` and `seed_rx.sv`); one shared module would serve both.
-15. **CI takes about 13.5 minutes** with its six groups side by side; the unit testbench
+14. **CI takes about 15 minutes** with its six groups side by side; the unit testbench
     of the link I/O (4 minutes) and the planted faults (6.5 minutes) are the longest.
