@@ -50,7 +50,7 @@ module query_engine
   // seed can read while the previous one still cuts and sends. Banks are loaded in turn,
   // and both send at once, each region to its own half of the lane buffers.
   seed_t      bank_seed       [2];
-  logic [NUM_LANES-1:0] bank_mask [2];
+  (* ram_style = "logic" *) logic [NUM_LANES-1:0] bank_mask [2];
   logic [1:0] bank_valid, bank_done, bank_expired, bank_incomplete, bank_clipped;
   logic [1:0] header_left     [2];
   logic       load_bank;
@@ -83,9 +83,9 @@ module query_engine
   for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_layer
     logic [3:0] bins_left, returns_left, row_left, row_bins;
     logic [8:0] bin, row_start, stride;
-    logic       gap;
+    logic       gap, room;
 
-    assign rd_en[layer] = bins_left != 0 && !gap && read_slot[layer] == 1'(ENGINE);
+    assign rd_en[layer] = bins_left != 0 && !gap && room && read_slot[layer] == 1'(ENGINE);
     assign rd_bin[layer] = bin;
     assign rd_column[layer] = read_column;
     assign layer_done[layer] = returns_left == 0;
@@ -154,22 +154,41 @@ module query_engine
 
     // PASSING RECORDS
     // One entry holds the one or two records of a candidate pair and the bank of its seed.
-    // A seed puts at most eight bins of two pairs into a layer, and only two seeds can have
-    // entries at once, so 32 entries never overflow.
-    logic [99:0] fifo_mem [32];
-    logic [5:0]  wr_ptr, rd_ptr;
+    // Each read gives two pairs and so at most two entries. A read is issued only while
+    // the entries held, the two reserved for each read still in the store or the cut, and
+    // four more (this cycle's read and the next, since room is registered) fit in the 16
+    // entries, so the FIFO never overflows. Each pair leaving the cut frees one reserved
+    // entry, whether it passed or not.
+    logic [99:0] fifo_mem [16];
+    logic [4:0]  wr_ptr, rd_ptr;
+    logic [4:0]  reserved;
     logic        second;
     logic [99:0] head;
 
     always_ff @(posedge clk) begin
+      if (rst)
+        reserved <= '0;
+      else
+        reserved <= reserved + (rd_en[layer] ? 5'd2 : 5'd0) - 5'(cut_valid);
+      room <= !rst && 6'(5'(wr_ptr - rd_ptr)) + 6'(reserved) + 6'd4 <= 6'd16;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst && cut_valid && cut_pass != 2'b00)
+        assert (5'(wr_ptr - rd_ptr) < 5'd16)
+        else $error("query_engine %0d layer %0d: record FIFO written while full", ENGINE, layer);
+`endif
+
+    always_ff @(posedge clk) begin
       if (cut_valid && cut_pass != 2'b00) begin
         if (cut_pass == 2'b11)
-          fifo_mem[wr_ptr[4:0]] <= {cut_context, 1'b1, cut_long[0], cut_record[0],
+          fifo_mem[wr_ptr[3:0]] <= {cut_context, 1'b1, cut_long[0], cut_record[0],
                                     cut_long[1], cut_record[1]};
         else if (cut_pass[0])
-          fifo_mem[wr_ptr[4:0]] <= {cut_context, 1'b0, cut_long[0], cut_record[0], 49'b0};
+          fifo_mem[wr_ptr[3:0]] <= {cut_context, 1'b0, cut_long[0], cut_record[0], 49'b0};
         else
-          fifo_mem[wr_ptr[4:0]] <= {cut_context, 1'b0, cut_long[1], cut_record[1], 49'b0};
+          fifo_mem[wr_ptr[3:0]] <= {cut_context, 1'b0, cut_long[1], cut_record[1], 49'b0};
       end
     end
 
@@ -181,12 +200,13 @@ module query_engine
     logic        fifo_has;
     logic        refill;
     logic        last_context;
-    logic [48:0] slot_record [2];
+    // Two entries, in flip-flops rather than a 16-word LUT RAM.
+    (* ram_style = "logic" *) logic [48:0] slot_record [2];
     logic [1:0]  slot_context;
     logic [1:0]  slot_level;
     logic        slot_front, slot_write;
 
-    assign head = fifo_mem[rd_ptr[4:0]];
+    assign head = fifo_mem[rd_ptr[3:0]];
     assign fifo_has = wr_ptr != rd_ptr;
     assign refill = fifo_has && slot_level != 2'd2;
     assign slot_write = slot_front ^ (slot_level != 2'd0);
@@ -217,7 +237,7 @@ module query_engine
         slot_front <= 1'b0;
       end else begin
         if (cut_valid && cut_pass != 2'b00)
-          wr_ptr <= wr_ptr + 6'd1;
+          wr_ptr <= wr_ptr + 5'd1;
         slot_level <= slot_level + 2'(refill) - 2'(fifo_take[layer]);
         if (fifo_take[layer])
           slot_front <= !slot_front;
@@ -226,7 +246,7 @@ module query_engine
             second <= 1'b1;
           end else begin
             second <= 1'b0;
-            rd_ptr <= rd_ptr + 6'd1;
+            rd_ptr <= rd_ptr + 5'd1;
           end
         end
       end
@@ -330,7 +350,7 @@ module query_engine
   // Two entries, so the merge above sees only the stage's own level and never the
   // multicast router's room, which comes from across the die. The bank and its mask
   // travel with the entry.
-  lane_entry_t send_entry [2];
+  (* ram_style = "logic" *) lane_entry_t send_entry [2];
   logic [NUM_LANES-1:0] send_mask [2];
   logic [1:0]  send_bank;
   logic [1:0]  send_level;

@@ -167,7 +167,7 @@ module query_engines
   logic [POOL_WIDTH-1:0] pool_mem [POOL];
   logic [POOL-1:0]       pool_valid, pool_settled, pool_late;
   logic [EVENT_BITS-1:0] pool_event [POOL];
-  logic [NUM_LANES-1:0]  pool_mask  [POOL];
+  (* ram_style = "logic" *) logic [NUM_LANES-1:0] pool_mask [POOL];
   logic [POOL-1:0]       pool_older [POOL];    // [i][j]: entry j arrived before entry i
   logic [POOL-1:0]       pool_blocked [POOL];  // [i][j]: entry j is older and for the same event
   logic [2:0]            pool_free_index;
