@@ -61,19 +61,20 @@ module multicast
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     (* ram_style = "distributed" *)
-    logic [1:0] order_mem [512];       // {engine, bank}
-    logic [9:0] order_wr, order_rd, order_level;
+    logic [1:0] order_mem [64];        // {engine, bank}
+    logic [6:0] order_wr, order_rd, order_level;
     logic [1:0] current, following;
     logic       current_valid, following_valid, fetch, advance;
     logic       take, take_end;
     lane_entry_t head;
 
-    // The order memory holds more regions than all four halves can (three entries at the
-    // least), so only a full half ever holds an engine back. The source of the next region
+    // The order memory holds 64 regions. When one lane has 60 regions waiting, dispatch
+    // stops until that lane sends one; the regions already dispatched are all in their
+    // engines, so they still reach the buffers and the lane drains. The source of the next region
     // is fetched ahead into a register, so that the end of a region moves it to the current
     // one without the memory read or the pointer compare in that path.
     assign order_level = order_wr - order_rd;
-    assign order_space[lane] = order_level < 10'd508;
+    assign order_space[lane] = order_level < 7'd60;
     assign fetch = order_wr != order_rd && !following_valid;
     assign advance = following_valid && (!current_valid || take_end);
     assign head = buffer_head[current[1]][lane][current[0]];
@@ -89,9 +90,9 @@ module multicast
 
     always_ff @(posedge clk) begin
       if (order_push && order_mask[lane])
-        order_mem[order_wr[8:0]] <= {order_engine, order_bank};
+        order_mem[order_wr[5:0]] <= {order_engine, order_bank};
       if (fetch)
-        following <= order_mem[order_rd[8:0]];
+        following <= order_mem[order_rd[5:0]];
       if (advance)
         current <= following;
       if (take)
@@ -104,9 +105,9 @@ module multicast
         lane_valid[lane] <= 1'b0;
       end else begin
         if (order_push && order_mask[lane])
-          order_wr <= order_wr + 10'd1;
+          order_wr <= order_wr + 7'd1;
         if (fetch)
-          order_rd <= order_rd + 10'd1;
+          order_rd <= order_rd + 7'd1;
         if (fetch)
           following_valid <= 1'b1;
         else if (advance)
