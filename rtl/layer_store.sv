@@ -154,7 +154,8 @@ module layer_store
     .WIDTH($bits(layer_word_t)),
     .DEPTH(FIFO_DEPTH),
     .KEY_LSB(EVENT_LSB),
-    .KEY_WIDTH(EVENT_BITS)
+    .KEY_WIDTH(EVENT_BITS),
+    .DISTRIBUTED(1'b0)
   ) u_fifo (
     .clk,
     .rst,

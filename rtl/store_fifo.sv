@@ -51,7 +51,7 @@ module store_fifo #(
         ram_q <= mem[read_pointer];
     end
   end else begin : g_block_ram
-    (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
+    (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
     always_ff @(posedge clk) begin
       if (push)
