@@ -70,20 +70,36 @@ module cdc_sync_reset #(
 endmodule
 
 // RESET FANOUT
-// One register a unit, so that each unit's reset net is local to it. Every copy is one
-// cycle behind rst_in, so all units leave reset in the same cycle. keep on each register
-// stops Yosys from merging the copies back into one.
+// One register a unit, so that each unit's reset net is local to it. Every copy is the
+// same number of cycles behind rst_in (one, or two with a first level of group registers),
+// so all units leave reset in the same cycle. keep on each register stops Yosys from
+// merging the copies back into one. Groups take neighbouring copies.
 module reset_fanout #(
-  parameter int COPIES = 2
+  parameter int COPIES = 2,
+  parameter int GROUPS = 1              // first-level registers
 ) (
   input  logic              clk,
   input  logic              rst_in,
   output logic [COPIES-1:0] rst_out
 );
+  logic [GROUPS-1:0] group_reset;
+
+  if (GROUPS == 1) begin : g_single
+    assign group_reset = rst_in;
+  end else begin : g_tree
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic copy = 1'b1;
+
+      (* keep *) always_ff @(posedge clk) copy <= rst_in;
+
+      assign group_reset[group] = copy;
+    end
+  end
+
   for (genvar index = 0; index < COPIES; index++) begin : g_copy
     logic copy = 1'b1;
 
-    (* keep *) always_ff @(posedge clk) copy <= rst_in;
+    (* keep *) always_ff @(posedge clk) copy <= group_reset[index * GROUPS / COPIES];
 
     assign rst_out[index] = copy;
   end

@@ -317,8 +317,13 @@ module hit_link_rx
     link_hold <= rst_core || seq_state != S_WAIT_CLOCK && seq_state != S_RUN;
   end
 
+  // The core side of the FIFO is reset from a register, a cycle after the sequencer leaves
+  // S_RUN, to keep the sequencer off the FIFO's output path. link_up falls with the state
+  // itself, and rises only once the FIFO is out of reset.
+  always_ff @(posedge clk_core)
+    core_side_reset <= rst_core || seq_state != S_RUN;
+
   assign monitor_restart = seq_state != S_WAIT_CLOCK && seq_state != S_RUN;
-  assign core_side_reset = rst_core || seq_state != S_RUN;
 
   logic [31:0] clock_losses;
   always_ff @(posedge clk_core) begin

@@ -83,7 +83,7 @@ module jroi_top (
   localparam int CORE_UNITS = 13;
   logic [11+CORE_UNITS-1:0] rst_core;
 
-  reset_fanout #(.COPIES(11 + CORE_UNITS)) u_core_resets (
+  reset_fanout #(.COPIES(11 + CORE_UNITS), .GROUPS(4)) u_core_resets (
     .clk     (clk_core),
     .rst_in  (rst_core_root),
     .rst_out (rst_core)
