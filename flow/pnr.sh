@@ -12,6 +12,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf constraints/jroi.lpf \
   --seed "$seed" --placer static --router router2 --threads 1 \
   --report "$out/report.json" --detailed-timing-report \
+  --router2-heatmap "$out/congestion" \
   --write "$out/routed.json" --textcfg "$out/jroi.config" \
   -l "$out/nextpnr.log" -q || status=$?
 echo "$status" > "$out/nextpnr.status"
