@@ -508,7 +508,7 @@ def derive(params, widths, ports, formats, rtl, device):
         ("Segment table", 2048, segment_width, 2, pairs),
         ("Module table", 256, module_width, 2, pairs),
         ("Bin slot", 1024, widths["slot_word_t"] // 2, 2, layers * params["NUM_SLOTS"] * 4),
-        ("Layer FIFO", 32, widths["layer_word_t"], 0, layers),
+        ("Layer FIFO", 32, widths["layer_word_t"], 1, layers),
         ("Bin-base table", params["NUM_BINS"], widths["bin_base_t"], 2, layers),
         ("Multicast buffer", 512, widths["lane_entry_t"], 1, engines * lanes),
         ("Lane queue", 512, widths["lane_entry_t"], 1, lanes),

@@ -126,9 +126,8 @@ the case names are those of tests/cases.
        need the true dual-port block at 18 bits. The block RAM count is well above the
        estimate of 148.
      - The resource table derives every table from its width and read ports. The derived
-       total was 191 blocks. The layer FIFOs moved to LUT RAM, and two links now share one
-       copy of the tables, which leaves 16 converter blocks and 166 blocks of 208 in all
-       (spec, Resources), see DR-20.
+       total was 191 blocks. Two links now share one copy of the tables, which leaves 16
+       converter blocks and 178 blocks of 208 in all (spec, Resources), see DR-20.
      - Out-of-context stat of each unit (runs/ooc-front.md: 8 DP16KD a converter pair), and
        the utilization of the full place and route (planned).
    * - DR-11
@@ -214,12 +213,13 @@ the case names are those of tests/cases.
        the lane queues, and the bin-base and module tables take the true dual-port block.
        The derived total is 191 blocks, and the later hit mask and occupancy counters bring
        it to 197 of 208, so little is left for anything not yet counted.
-     - Partly fixed. The layer FIFOs (32 words) are in LUT RAM, which frees 12 blocks. The
-       link FIFOs keep their block RAM on the core clock behind a 16-word crossing FIFO in
-       LUT RAM. Links 0 and 1 share one copy of the converter tables and links 2 and 3 the
-       other, one hit lookup on each port. A host access takes port A for one cycle and holds
-       link 0, and link 2 as well on a write, for that cycle (spec, Converter tables). This
-       frees 13 more, and the total with the later change is 172 of 208. The multicast
+     - Partly fixed. The link FIFOs keep their block RAM on the core clock behind a 16-word
+       crossing FIFO in LUT RAM. Links 0 and 1 share one copy of the converter tables and
+       links 2 and 3 the other, one hit lookup on each port. A host access takes port A for
+       one cycle and holds link 0, and link 2 as well on a write, for that cycle (spec,
+       Converter tables). This frees 13 blocks. The layer FIFOs went to LUT RAM for a while
+       and are back in block RAM, because LUT RAM costs more LUT sites than the device can
+       spare (runs/pnr-05-final-rtl.md). The total with the later change is 184 of 208. The multicast
        buffers could still move to distributed RAM at a smaller depth or be merged with the
        lane queues.
      - tb/unit/front host accesses in traffic (one held cycle each, no hit lost, both copies
@@ -430,8 +430,9 @@ the case names are those of tests/cases.
      - Record FIFO depth with two seeds in flight. A seed puts at most eight bins of two
        candidate pairs into a layer, 16 entries. The next seed reads while the previous one
        is still sent, so a layer can hold 32.
-     - Fixed. The FIFO of each layer has 32 entries, and a third seed can read only after
-       the first one's end entry has left, so 32 is never exceeded.
+     - Fixed. The FIFO of each layer has 16 entries. A layer issues a read only while the
+       entries held, two for every read still in the store or the cut, and four more fit,
+       so the FIFO never overflows, and a simulation assertion in the engine checks it.
      - tb/unit/query busy_order, with lanes ready 35 % of the time and one lane stalled.
    * - DR-41
      - low

@@ -132,7 +132,7 @@ two 1Kx18 blocks side by side for each half of the columns.
 Filing
 ~~~~~~
 
-The layer FIFO (32 words of ``layer_word_t`` in LUT RAM) feeds a three-stage filing pipeline: the
+The layer FIFO (32 words of ``layer_word_t`` in block RAM) feeds a three-stage filing pipeline: the
 bin-base lookup, the offsets, and the range check of the interface note. A hit out of range
 is dropped and counted in the layer's ``RANGE_ERRORS``. A hit in range enters the nine-stage
 cascade: it is written to slot 0, and each word read out of slot k by READBEFOREWRITE is
@@ -443,6 +443,11 @@ Seeds, regions and the deadline
   half of its bank in a buffer per engine and lane, and each lane takes whole regions in
   dispatch order, which is the order of the interface note. A region therefore never waits
   for the end of the region ahead in its engine, only for its lane.
+- Each layer of an engine keeps the passing records in a 16-entry FIFO and issues a read
+  only while the FIFO has room for two entries of every read still in flight, so a layer
+  whose records are not taken slows its own reads and never loses a record.
+- Each lane keeps the order of up to 64 regions. Dispatch waits while a lane has 60 regions
+  that it has not started.
 - An engine stalls while any buffer of its lane mask has no room. This stalls seeds only and
   never the hit input.
 
@@ -1101,10 +1106,10 @@ runs/ooc-front.md).
      - 96
    * - Layer FIFO
      - 32 x 67
-     - LUT RAM
-     - 0
+     - 1
+     - 2
      - 6
-     - 0
+     - 12
    * - Bin-base table
      - 512 x 45
      - 2
@@ -1140,7 +1145,7 @@ runs/ooc-front.md).
      -
      -
      -
-     - 166
+     - 178
 
 The LUT4 figures of the unit table below are the requirements' estimates. The out-of-context
 runs count LUT4 sites, carry cells and distributed RAM included, and give the split that
@@ -1216,7 +1221,7 @@ two candidates a cycle in each layer.
    * - Layer bin stores with hit router
      - 13,800
      - 102
-     - 114
+     - 126
      - 0
      - 0
    * - Seed receiver and window generator
@@ -1252,7 +1257,7 @@ two candidates a cycle in each layer.
    * - Total
      - 50,400
      - 148
-     - 166
+     - 178
      - 88
      - 67
    * - Device
@@ -1264,19 +1269,19 @@ two candidates a cycle in each layer.
    * - Use (%)
      - 60
      - 71
-     - 80
+     - 86
      - 56
      - 43
    * - With hit mask and occupancy counters
      - 53,400
      -
-     - 172
+     - 184
      -
      - 67
    * - Use after the change (%)
      - 64
      -
-     - 83
+     - 88
      -
      - 43
 
