@@ -62,6 +62,7 @@ module eth_bus_master #(
   logic [1:0]  burst_step;               // address write, low part, high part
   logic [8:0]  burst_count, burst_received;
   logic [31:0] burst_low;
+  logic        burst_refused, address_local; // decoded in TAKE_DATA, a cycle ahead of DECODE
 
   assign request_read    = state == FETCH_HEAD || state == FETCH_DATA;
   assign request_address = {slot, op_index[5:0], state == FETCH_DATA};
@@ -98,8 +99,11 @@ module eth_bus_master #(
           state      <= TAKE_DATA;
         end
         TAKE_DATA: begin
-          op_data <= request_data;
-          state   <= DECODE;
+          op_data       <= request_data;
+          burst_refused <= op_address == 16'd0 || op_address > 16'(MAX_BURST_WORDS) || burst_used ||
+                           reply.count > 16'(MAX_BURST_OPS);
+          address_local <= op_address[15:4] == HOST_REG_PAGE;
+          state         <= DECODE;
         end
 
         DECODE: begin
@@ -109,8 +113,7 @@ module eth_bus_master #(
             burst_count    <= 9'(op_address);
             burst_received <= '0;
             burst_step     <= '0;
-            if (op_address == 16'd0 || op_address > 16'(MAX_BURST_WORDS) || burst_used ||
-                reply.count > 16'(MAX_BURST_OPS)) begin
+            if (burst_refused) begin
               status     <= STATUS_REFUSED;
               op_address <= '0;
               state      <= STORE_HEAD;
@@ -121,7 +124,7 @@ module eth_bus_master #(
           end else if (op_code != OP_READ && op_code != OP_WRITE) begin
             status <= STATUS_UNKNOWN_OP;
             state  <= STORE_HEAD;
-          end else if (op_address[15:4] == HOST_REG_PAGE) begin
+          end else if (address_local) begin
             state <= LOCAL_WAIT;
           end else begin
             bus_req   <= 1'b1;
