@@ -408,7 +408,7 @@ module jroi_core
 
   // The mux is split by register group, and each group is registered before the final
   // choice, so no read path crosses the die in one cycle. read_addr is held for the whole
-  // READ_WAIT, so sampling the groups two cycles before the answer changes nothing.
+  // READ_WAIT, and the deepest group takes four cycles of it, so the stages change nothing.
   logic [31:0] misc_value, link_value, layer_value, lane_value;
   logic [31:0] misc_value_q, link_value_q, layer_value_q, lane_value_q;
 
@@ -437,52 +437,71 @@ module jroi_core
     endcase
   end
 
-  always_comb begin
-    link_value = '0;
+  // Links and layers are picked per unit first, from a copy of the address, so that each
+  // unit's choice is made beside it and only one word a unit travels.
+  logic [15:0] read_addr_group;
+  logic [31:0] link_pick  [NUM_LINKS];
+  logic [31:0] layer_pick [NUM_LAYERS];
+
+  always_ff @(posedge clk)
+    read_addr_group <= read_addr;
+
+  always_ff @(posedge clk)
     for (int i = 0; i < NUM_LINKS; i++) begin
-      if (read_addr[15:5] == 11'(8 + i)) begin
-        case (read_addr[4:0])
-          5'h0: link_value = {26'd0, link_clock_present[i], link_bit_offset[i], link_up[i] & link_accept,
-                              link_up[i]};
-          5'h1: link_value = link_cnt_hits[i];
-          5'h2: link_value = link_cnt_crc[i];
-          5'h3: link_value = link_cnt_framing[i];
-          5'h4: link_value = link_cnt_clock[i];
-          5'h5: link_value = cnt_link_mismatch[i];
-          5'h6: link_value = cnt_link_range[i];
-          5'h7: link_value = link_cnt_skipped[i];
+      link_pick[i] <= '0;
+      if (read_addr_group[15:5] == 11'(8 + i)) begin
+        case (read_addr_group[4:0])
+          5'h0: link_pick[i] <= {26'd0, link_clock_present[i], link_bit_offset[i],
+                                 link_up[i] & link_accept, link_up[i]};
+          5'h1: link_pick[i] <= link_cnt_hits[i];
+          5'h2: link_pick[i] <= link_cnt_crc[i];
+          5'h3: link_pick[i] <= link_cnt_framing[i];
+          5'h4: link_pick[i] <= link_cnt_clock[i];
+          5'h5: link_pick[i] <= cnt_link_mismatch[i];
+          5'h6: link_pick[i] <= cnt_link_range[i];
+          5'h7: link_pick[i] <= link_cnt_skipped[i];
           default: ;
         endcase
       end
     end
+
+  always_comb begin
+    link_value = '0;
+    for (int i = 0; i < NUM_LINKS; i++)
+      link_value = link_value | link_pick[i];
   end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < NUM_LAYERS; i++) begin
+      layer_pick[i] <= '0;
+      if (read_addr_group[15:5] == 11'(16 + i)) begin
+        case (read_addr_group[4:0])
+          5'h00: layer_pick[i] <= 32'(reg_radius[i]);
+          5'h01: layer_pick[i] <= 32'(reg_phi_origin[i]);
+          5'h02: layer_pick[i] <= 32'(reg_phi_recip[i]);
+          5'h03: layer_pick[i] <= 32'(reg_n_phi[i]);
+          5'h04: layer_pick[i] <= 32'(reg_z_origin[i]);
+          5'h05: layer_pick[i] <= 32'(reg_z_recip[i]);
+          5'h06: layer_pick[i] <= 32'(reg_n_z[i]);
+          5'h07: layer_pick[i] <= 32'(reg_win_phi[i]);
+          5'h08: layer_pick[i] <= 32'(reg_win_z[i]);
+          5'h09: layer_pick[i] <= 32'(reg_cut_phi[i]);
+          5'h0A: layer_pick[i] <= 32'(reg_cut_z[i]);
+          5'h0B: layer_pick[i] <= 32'(reg_link_mask[i]);
+          5'h10: layer_pick[i] <= cnt_layer_hits[i];
+          5'h11: layer_pick[i] <= cnt_layer_overflow[i];
+          5'h12: layer_pick[i] <= cnt_layer_scrubs[i];
+          5'h13: layer_pick[i] <= cnt_layer_clipped[i];
+          5'h14: layer_pick[i] <= cnt_layer_range[i];
+          default: ;
+        endcase
+      end
+    end
 
   always_comb begin
     layer_value = '0;
-    for (int i = 0; i < NUM_LAYERS; i++) begin
-      if (read_addr[15:5] == 11'(16 + i)) begin
-        case (read_addr[4:0])
-          5'h00: layer_value = 32'(reg_radius[i]);
-          5'h01: layer_value = 32'(reg_phi_origin[i]);
-          5'h02: layer_value = 32'(reg_phi_recip[i]);
-          5'h03: layer_value = 32'(reg_n_phi[i]);
-          5'h04: layer_value = 32'(reg_z_origin[i]);
-          5'h05: layer_value = 32'(reg_z_recip[i]);
-          5'h06: layer_value = 32'(reg_n_z[i]);
-          5'h07: layer_value = 32'(reg_win_phi[i]);
-          5'h08: layer_value = 32'(reg_win_z[i]);
-          5'h09: layer_value = 32'(reg_cut_phi[i]);
-          5'h0A: layer_value = 32'(reg_cut_z[i]);
-          5'h0B: layer_value = 32'(reg_link_mask[i]);
-          5'h10: layer_value = cnt_layer_hits[i];
-          5'h11: layer_value = cnt_layer_overflow[i];
-          5'h12: layer_value = cnt_layer_scrubs[i];
-          5'h13: layer_value = cnt_layer_clipped[i];
-          5'h14: layer_value = cnt_layer_range[i];
-          default: ;
-        endcase
-      end
-    end
+    for (int i = 0; i < NUM_LAYERS; i++)
+      layer_value = layer_value | layer_pick[i];
   end
 
   always_comb begin
