@@ -31,11 +31,17 @@ module multicast
   lane_entry_t buffer_head  [NUM_ENGINES][NUM_LANES][2];
   logic        buffer_take  [NUM_ENGINES][NUM_LANES][2];
 
+  // Each engine keeps a copy of its buffers' room beside its send stage, so the accept
+  // never waits for wires from four buffers across the die.
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
     logic [NUM_LANES-1:0] room;
+    logic                 room_near [NUM_LANES][2];
 
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
-      assign room[lane] = buffer_room[engine][lane][in_bank[engine]] || !in_mask[engine][lane];
+      always_ff @(posedge clk)
+        room_near[lane] <= buffer_room[engine][lane];
+
+      assign room[lane] = room_near[lane][in_bank[engine]] || !in_mask[engine][lane];
 
       multicast_buffer u_buffer (
         .clk, .rst,
@@ -171,8 +177,8 @@ module multicast_buffer
   assign read_half = &want ? !last_half : want[1];
 
   // OUTPUT STAGES
-  // Room is kept four entries short of full because it is registered and the engine's
-  // output register may still write in the cycle after it falls.
+  // Room is kept five entries short of full because it is registered here and again beside
+  // the engine, and the engine's output register may still write in the cycle after it falls.
   for (genvar half = 0; half < 2; half++) begin : g_half
     lane_entry_t stage [4];
     logic [1:0]  stage_head;
@@ -199,7 +205,7 @@ module multicast_buffer
         stage_level[half] <= stage_level[half] + 3'(fill) - 3'(out_take[half]);
         if (out_take[half])
           stage_head <= stage_head + 2'd1;
-        in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd252;
+        in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd251;
       end
     end
   end
