@@ -11,6 +11,7 @@ status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf constraints/jroi.lpf \
   --seed "$seed" --placer static --router router2 --threads 1 \
+  --pre-place flow/regions.py \
   --report "$out/report.json" --detailed-timing-report \
   --router2-heatmap "$out/congestion" \
   --write "$out/routed.json" --textcfg "$out/jroi.config" \

@@ -35,7 +35,7 @@ if [ "$1" = pack ]; then
 fi
 
 # FULL SIZE, SEEDS SIDE BY SIDE
-full_key=$(hash_files "$synth_dir/jroi.json" constraints/jroi.lpf flow/pnr.sh)
+full_key=$(hash_files "$synth_dir/jroi.json" constraints/jroi.lpf flow/pnr.sh flow/regions.py)
 full_dir=$build/full/$full_key
 mkdir -p "$full_dir"
 for seed in $seeds; do
