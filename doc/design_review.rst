@@ -288,7 +288,12 @@ the case names are those of tests/cases.
        expects them expired. late_held, where link 3 sends the trailer of event 8 in slot 9,
        fails on the pool of 3d79cf8 with the links' start of 61bded0 and passes on 61bded0.
        It passes on the RTL of 787c121, because event 9 still opens before the old engine
-       decides.
+       decides. late_held_long holds event 9 back for most of slot 9, because link 3 sends
+       the last 36 of its 47 hits of event 8 there. The late seed's region comes without the
+       expired flag on 3e1f876 (the parent of 61bded0, with its own testbench), on 787c121,
+       and on the RTL of a73f490 with only the pool's late rule of 61bded0 taken back, and
+       the case passes on a73f490. In the same runs late_held also failed on 3e1f876 and on
+       the rule taken back.
    * - DR-27
      - low
      - The interface note counted hits with an offset out of range in ``RANGE_ERRORS`` of

@@ -488,6 +488,11 @@ Cases
      - the seed link sends only idle words for twelve slots with link 2 at 47 hits, and every
        event is filed as in an ordinary run
      - DR-21
+   * - ``late_held_long``
+     - link 3 sends the last 36 of its 47 hits of event 8 and the trailer in slot 9, so event 9
+       opens late in its slot, and a seed for event 5 four slots late must be expired while
+       event 5 is still held
+     - DR-26
 
 The findings that no top-level case covers yet are listed with the reason.
 

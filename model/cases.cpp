@@ -383,6 +383,33 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     modes[8][3].trailer_next_slot = true;
     frame_all(s, random, modes);
 
+  } else if (name == "late_held_long") {
+    // Link 3 carries 47 hits in event 8 and sends the last 36 with the trailer in slot 9,
+    // about 740 ns of words, so event 9 cannot open until slot 9 is nearly over. The late
+    // seed for event 5 reaches the pool while event 5 is still held in its column.
+    constexpr int kTailHits = 36;
+    gen.max_seeds = 3;
+    gen.hits_per_event = 80;
+    s = base(name, seed, gen, 16, 0, random);
+    s.description = "Link 3 carries 47 hits in event 8 and sends the last 36 and the trailer in slot 9, so event 9 "
+                    "opens only near the end of its slot. A seed for event 5 arrives first in slot 9, four slots "
+                    "late, while event 5 is still held in its column. It gets an empty region flagged expired.";
+    int next_id = next_hit(s);
+    add_noise(s.geometry, s.events[8], 0, random, next_id, 3);
+    choose_seeds(s, gen, random);
+    s.seeds.erase(std::remove_if(s.seeds.begin(), s.seeds.end(),
+                                 [](const Seed& x) { return x.event == 8 && x.slot == 8; }),
+                  s.seeds.end());
+    add_seed(s, 5, track_with_layers(s.events[5], {}), 4, random);
+    frame_all(s, random);
+
+    auto& lines = s.link_lines[3];
+    auto header = std::find_if(lines.begin(), lines.end(), [](const LinkLine& l) { return l.word == 0xFF1008; });
+    check(header != lines.end(), "no header of event 8 on link 3");
+    auto trailer = std::find_if(header, lines.end(), [](const LinkLine& l) { return (l.word & 0xFFF000) == 0xFF2000; });
+    check(trailer != lines.end() && trailer - header > kTailHits, "event 8 on link 3 is too short");
+    for (auto line = trailer - kTailHits; line <= trailer; ++line) line->slot = 9;
+
   } else if (name == "jump_back") {
     // The event numbers fall by 256 at slot B, after every link has stopped its clock in
     // event 308h. Events 309h and 30Ah are never sent, so they never open, and before the
