@@ -455,12 +455,14 @@ the case names are those of tests/cases.
      - Fixed. A waiting seed expires once the window of its event has closed (marker E+4)
        and for 160 core cycles no event has opened and no seed has counted in
        ``column_reading``, which rules out the E+4 hold. At most 28 records are then on the
-       seed path, against 58 places (spec, FIFO depths). ``DROPS`` can still count while a
-       lane is held in reset for about ten event slots, which no case does yet.
+       seed path, against 58 places (spec, FIFO depths). ``DROPS`` still counts while the
+       host holds the lanes in reset, which is the intended loss.
      - tb/unit/query no_open, 24 slots of five seeds with nothing open. On the RTL of
        2280124 the seed queue fills and the stream stalls for good. layer_wait and busy_order, in which the
        router lags the markers, and which failed on a first version that timed the wait
-       from each seed's arrival.
+       from each seed's arrival. seed_drops holds the lanes in reset for 28 slots with four
+       seeds a slot. The model predicts 11 records lost in the seed FIFO and which seeds they
+       are, and the run on a73f490 agrees.
    * - DR-43
      - medium
      - Third and fourth seeds of one event. Four own-slot seeds are released together, and

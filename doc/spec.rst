@@ -967,7 +967,7 @@ FIFO depths
   receiver's FIFO (32), the seed queue (16), the window generator (2) and the pool (8) hold
   them, so records are never dropped for want of an open, although the queue can fill.
   The engines stall only while a lane queue refuses entries, which it does only in reset,
-  so ``DROPS`` can count only while a lane is held in reset for about ten event slots.
+  so ``DROPS`` can count only while the host holds the lanes in reset (below).
 - Lane buffer half: the most entries a lane can send before the deadline of the newest
   region, one short record per two lane cycles. More entries would be dropped at the
   deadline anyway. A half holds at most one region beyond the one its lane waits for, at
@@ -996,6 +996,34 @@ FIFO depths
      - 256
      - 100
      - 2.6
+
+The host holds the lanes in reset by writing ``RESET`` bit 6 again within 512 ns, and then
+nothing leaves the lane buffers. Each half takes 256 entries, 252 in its block RAM and four
+in its output stage, and a region of n records is n + 3 entries. An engine takes seeds, its
+banks in turn, until one region does not fit its half, and then one more for the other bank,
+because its output is blocked. Then the pool takes eight seeds, and from the first seed that
+finds the pool full the window generator, the seed queue and the seed receiver's FIFO hold 50
+records. Every later record is dropped and counted until the lanes return. At four seeds and
+a marker a slot, with 19 records a region as in seed_drops, the FIFO is full after 24 slots
+of seeds:
+
+.. list-table:: Seed path while the lanes are held in reset
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Entries of a region of 19 records
+     - 22
+   * - Whole regions in a half
+     - 11
+   * - Seeds taken by each engine
+     - 24
+   * - Seeds in the pool
+     - 8
+   * - Records held from the first seed that finds the pool full
+     - 50
+   * - Slots of seeds before the first drop (56 seeds, then 50 records)
+     - 24
 
 Spy
 ~~~

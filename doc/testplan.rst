@@ -493,6 +493,12 @@ Cases
        opens late in its slot, and a seed for event 5 four slots late must be expired while
        event 5 is still held
      - DR-26
+   * - ``seed_drops``
+     - the lanes held in reset for 28 slots by a RESET write every 400 ns, four seeds a slot.
+       Regions of 19 records on lanes 0 and 1 fill the lane buffers, later seeds of empty
+       events fill the seed path, and SEED.DROPS and the missing regions must be those that
+       the model predicts (spec, FIFO depths)
+     - DR-42
 
 The findings that no top-level case covers yet are listed with the reason.
 

@@ -174,6 +174,116 @@ static void choose_seeds(Scenario& s, const GenParams& gen, Random& random) {
   }
 }
 
+// SEED FIFO UNDER A LANE HOLD
+// While the lanes are held in reset nothing leaves the lane buffers. Each engine takes seeds,
+// banks in turn, until one region does not fit its half, and then one more for its other
+// bank, whose region cannot leave either because the engine output is blocked. After both
+// engines, the pool takes eight seeds, and from the first seed that finds the pool full the
+// window generator (2), the seed queue (16) and the seed receiver's FIFO (32) hold 50
+// records. Every later record is lost until the lanes return.
+
+// A half takes entries while its block RAM holds fewer than 252, and its four-entry output
+// stage and the lane's output register also fill while the lane is held, so 256 entries
+// always fit. The engine's output register and the registered room can add four more, and
+// the lane register one, so a region that needs more than 261 never completes.
+constexpr int kHalfRoom = 256;
+constexpr int kHalfDepth = 261;
+constexpr int kPoolSeeds = 8;
+constexpr int kHeldRecords = 2 + 16 + 32;
+constexpr int64_t kLaneReturnNs = 800;
+constexpr int64_t kSeedOffsetNs = 30;   // the testbench's seed link runs 30 ns into each slot
+
+// A region of n records is n + 3 entries. The last whole region of a half must leave room
+// for at least half the next one, so that the other bank's region ends before the engine
+// output blocks, and the next one must overflow the half in every case.
+static bool seed_fifo_region_fits(int records) {
+  if (records < 0) return false;
+  const int entries = records + 3;
+  const int whole = kHalfRoom / entries;
+  const int left = kHalfRoom - whole * entries;
+  return (whole + 1) * entries > kHalfDepth && 2 * left >= entries;
+}
+
+static void predict_seed_drops(Scenario& s, int64_t hold_from, int64_t hold_to) {
+  const Result plain = run_model(s);
+  s.seed_lost.assign(s.seed_lines.size(), false);
+  s.seed_lost_count = 0;
+
+  struct Engine {
+    int bank = 0;
+    bool blocked = false;
+    bool closed = false;
+    std::array<std::array<int, 2>, kLanes> level{};
+  };
+  std::array<Engine, 2> engines;
+  int turn = 0, last_slot = -1, pool = 0, held = 0;
+  bool blocking = false;
+  int64_t seed_free = 0;
+  for (size_t i = 0; i < s.seed_lines.size(); ++i) {
+    const SeedLine& line = s.seed_lines[i];
+    const int64_t start = std::max<int64_t>(int64_t(line.slot) * kSlotNs, seed_free);
+    seed_free = start + (line.marker ? 80 : 160);
+    const int64_t end = seed_free + kSeedOffsetNs;
+    if (end < hold_from) continue;
+    check(!(end >= hold_to && end < hold_to + kLaneReturnNs), "seed record arrives as the lanes return");
+    if (end >= hold_to) break;
+
+    const Region* region = nullptr;
+    if (!line.marker) {
+      auto it = plain.region_of_seed.find(line.seed);
+      if (it != plain.region_of_seed.end()) region = &plain.regions[size_t(it->second)];
+    }
+    if (blocking) {
+      if (held < kHeldRecords) {
+        ++held;
+      } else {
+        s.seed_lost[i] = true;
+        ++s.seed_lost_count;
+      }
+      continue;
+    }
+    if (!region) continue;
+
+    // Both engines are free when a slot starts, so its first seed goes to engine 0. A window
+    // of two or more bins a layer takes longer to read than the 160 ns to the next seed,
+    // which therefore goes to engine 1.
+    if (line.slot != last_slot) turn = 0;
+    last_slot = line.slot;
+
+    if (!(engines[0].closed && engines[1].closed)) {
+      size_t bins = 0;
+      for (const LayerWindow& window : region->windows) bins = std::max(bins, window.bins.size());
+      check(bins >= 2, "a seed of the lane hold reads too few bins to keep the engines in turn");
+      Engine& engine = engines[size_t(engines[size_t(turn)].closed ? 1 - turn : turn)];
+      turn = 1 - turn;
+      if (engine.blocked) {
+        engine.closed = true;
+      } else {
+        const int entries = int(region->records.size()) + 3;
+        for (int lane = 0; lane < kLanes; ++lane) {
+          if (!(region->mask >> lane & 1)) continue;
+          int& level = engine.level[size_t(lane)][size_t(engine.bank)];
+          if (level + entries <= kHalfRoom) {
+            level += entries;
+            continue;
+          }
+          check(level + entries > kHalfDepth && 2 * (kHalfRoom - level) >= entries,
+                "a region meets a lane buffer half near its room limit");
+          engine.blocked = true;
+        }
+      }
+      engine.bank = 1 - engine.bank;
+      continue;
+    }
+    if (pool < kPoolSeeds) {
+      ++pool;
+      continue;
+    }
+    blocking = true;
+    held = 1;
+  }
+}
+
 // SCENARIOS
 static Scenario base(const std::string& name, uint64_t seed, const GenParams& gen, int events,
                      int64_t first_event, Random& random, const Geometry* geometry = nullptr) {
@@ -793,6 +903,112 @@ Scenario make_case(const std::string& name, uint64_t seed) {
                  "LAYER5.HITS", "LAYER0.OVERFLOWS", "LAYER1.OVERFLOWS", "LAYER2.OVERFLOWS", "LAYER3.OVERFLOWS",
                  "LAYER4.OVERFLOWS", "LAYER5.OVERFLOWS"};
     frame_all(s, random);
+
+  } else if (name == "seed_drops") {
+    // Every region of the hold goes to the same lanes with the same records, so each lane
+    // buffer half takes the same number of whole regions whichever engine sends them.
+    constexpr int kHoldSlot = 4, kEmptyEvents = 14, kDrainSlots = 18, kMostFillEvents = 12;
+    make_dense(gen);
+    gen.hits_per_event = 60;
+    const int events = kHoldSlot + kMostFillEvents + kEmptyEvents + 2 + kDrainSlots + 3;
+    s = base(name, seed, gen, events, 0, random);
+    for (int layer = 0; layer < kLayers; ++layer) {
+      s.geometry.config.layer[layer].cut_phi = 0x7FF;
+      s.geometry.config.layer[layer].cut_z = 0x7FF;
+    }
+    int next_id = next_hit(s);
+    auto copy_event = [&](int from, int to) {
+      std::vector<Hit>& hits = s.events[size_t(to)].hits;
+      hits = s.events[size_t(from)].hits;
+      for (Hit& h : hits) {
+        h.id = next_id++;
+        h.event = to;
+        h.track = -1;
+        h.primary = false;
+      }
+    };
+
+    // Template region: a core track whose region, with its bins crowded layer by layer,
+    // has a size whose last region in a half overflows it by a wide margin.
+    auto region_records = [&](const Event& event, int number, const SeedParams& p) {
+      Scenario probe = s;
+      probe.events[size_t(number)] = event;
+      probe.seeds.clear();
+      add_seed(probe, number, -1, 1, random, &p);
+      frame_all(probe, random);
+      const Result r = run_model(probe);
+      if (r.regions.size() != 1) return -1;
+      for (const Record& rec : r.regions[0].records)
+        if (!rec.sure) return -1;
+      return int(r.regions[0].records.size());
+    };
+    int pick = -1, records = -1;
+    SeedParams params;
+    for (int e = kHoldSlot; e < kHoldSlot + kMostFillEvents && pick < 0; ++e)
+      for (int track : s.events[size_t(e)].cores) {
+        Event event = s.events[size_t(e)];
+        const SeedParams p = fit_seed(s.geometry, event.tracks[size_t(track)], nullptr);
+        int id = next_id;
+        int n = region_records(event, e, p);
+        for (int layer = 0; layer < kLayers && n >= 0 && !seed_fifo_region_fits(n); ++layer) {
+          const Hit* near = primary_hit(event, track, layer);
+          for (int extra = 1; near && extra <= 3 && !seed_fifo_region_fits(n); ++extra) {
+            Event crowded = event;
+            int crowded_id = id;
+            crowd_bin(crowded, *near, extra, crowded_id);
+            const int m = region_records(crowded, e, p);
+            if (m < 0) break;
+            if (seed_fifo_region_fits(m) || extra == 3) {
+              event = crowded;
+              id = crowded_id;
+              n = m;
+            }
+          }
+        }
+        if (n < 0 || !seed_fifo_region_fits(n)) continue;
+        s.events[size_t(e)] = event;
+        next_id = id;
+        pick = e;
+        records = n;
+        params = p;
+        break;
+      }
+    check(seed_fifo_region_fits(records), "seed_drops found no region of a usable size");
+
+    // Each engine takes two regions more than a half holds, four seeds an event.
+    const int fill_events = kHalfRoom / (records + 3) + 1;
+    check(fill_events <= kMostFillEvents, "seed_drops needs more fill events");
+    const int hold_last_event = kHoldSlot + fill_events + kEmptyEvents - 1;
+    const int hold_end_slot = hold_last_event + 3;
+
+    for (int e = 0; e < 2; ++e) add_seed(s, e, s.events[size_t(e)].cores.at(0), 1, random);
+    for (int e = kHoldSlot; e <= hold_last_event; ++e) {
+      if (e < kHoldSlot + fill_events) {
+        if (e != pick) copy_event(pick, e);
+      } else {
+        s.events[size_t(e)].hits.clear();
+      }
+      for (int number = 0; number < 4; ++number) add_seed(s, e, -1, 1, random, &params);
+    }
+    for (int e = hold_last_event + 1; e < events - 3; ++e) s.events[size_t(e)].hits.clear();
+    for (int e = events - 3; e < events - 1; ++e) add_seed(s, e, s.events[size_t(e)].cores.at(0), 1, random);
+
+    const int64_t hold_from = int64_t(kHoldSlot) * kSlotNs + 100;
+    const int64_t hold_to = int64_t(hold_end_slot) * kSlotNs + 250;
+    // Each write comes well inside the 512 ns of the one before, so the lanes never leave reset.
+    for (int64_t ns = hold_from; ns < hold_to - kResetNs; ns += 400) s.script.push_back({ns, "reset 40"});
+    s.script.push_back({hold_to - kResetNs, "reset 40"});
+    frame_all(s, random);
+    predict_seed_drops(s, hold_from, hold_to);
+    s.description = "RESET bit 6 is written every 400 ns from slot " + hex(uint64_t(kHoldSlot), 1) +
+                    " to slot " + hex(uint64_t(hold_end_slot), 1) + ", so the lanes stay in reset for " +
+                    std::to_string(hold_end_slot - kHoldSlot) + " slots while four seeds arrive in every slot. " +
+                    "The seeds of events " + hex(uint64_t(kHoldSlot), 1) + " to " +
+                    hex(uint64_t(kHoldSlot + fill_events - 1), 1) + " have regions of " + std::to_string(records) +
+                    " records on the same lanes, which fill the lane buffers and stop both engines, and the "
+                    "seeds of the empty events that follow fill the pool, the seed queue and the seed FIFO. " +
+                    "The FIFO then drops " + std::to_string(s.seed_lost_count) + " records until the lanes return.";
+    s.unknown = {"LANE"};
 
   } else if (name == "full_load_short") {
     // The opening of full_load_140, where own-slot seeds behind a full link once held back

@@ -369,7 +369,11 @@ Result run_model(const Scenario& s) {
   int64_t slot_event = -1;
   bool first_marker = true;
   int64_t seed_free = 0;
-  for (const SeedLine& line : s.seed_lines) {
+  uint64_t drops = 0;
+  for (size_t index = 0; index < s.seed_lines.size(); ++index) {
+    const SeedLine& line = s.seed_lines[index];
+    const bool lost = index < s.seed_lost.size() && s.seed_lost[index];
+    drops += lost && counted(line.slot);
     const int64_t start = std::max<int64_t>(int64_t(line.slot) * kSlotNs, seed_free);
     seed_free = start + (line.marker ? 80 : 160);
     if (seed_free > s.seed_quiet[0] && start < s.seed_quiet[1]) {
@@ -396,6 +400,7 @@ Result run_model(const Scenario& s) {
       continue;
     }
     seeds_good += counted(line.slot);
+    if (lost) continue;
     const uint64_t b = line.bits;
     SeedParams p;
     const int field = int(b >> 55 & 0xFF);
@@ -515,7 +520,7 @@ Result run_model(const Scenario& s) {
   counters["SEED.NO_LANE"] = no_lane;
   counters["SEED.FRAMING_LOSSES"] = 0;
   counters["SEED.CLOCK_LOSSES"] = 0;
-  counters["SEED.DROPS"] = 0;
+  counters["SEED.DROPS"] = drops;
   for (int layer = 0; layer < kLayers; ++layer) {
     const std::string name = "LAYER" + std::to_string(layer) + ".";
     counters[name + "HITS"] = layer_hits[layer];

@@ -291,6 +291,8 @@ struct Scenario {
   int lane_count_slot = 0;            // lane counters count from this slot (lane reset)
   std::array<int64_t, 2> seed_quiet{{-1, -1}};  // ns: no seed record may be sent in this span
   std::vector<std::string> unknown;   // counter name prefixes that depend on timing
+  std::vector<bool> seed_lost;        // seed lines that the seed FIFO drops
+  int seed_lost_count = 0;
   int64_t slot_event(int slot) const;
   int event_slot(int64_t event) const;
 };
