@@ -816,7 +816,6 @@ or at the first region header of its event on any lane if that is later, plus 64
 engines. The first term is the seed-to-header latency with a free engine (591 ns measured in
 full_load_120 at commit ff55b57), and the last is two engine periods and a cycle, derived in
 the specification (Engine allowance). The first lane cycle of each idle span is not counted,
-because the transmitter spends it on the low header entry between any two regions. Nor is
-the time in which the host holds the lanes in reset, up to 100 ns after the reset ends at
-the pins, because no lane can send then. A region that waits longer while its lane is idle
-has lost records to dispatch, not to its event or its lane.
+because the transmitter spends it on the low header entry between any two regions. A region
+that waits longer while its lane is idle has lost records to dispatch, not to its event or
+its lane.

@@ -159,8 +159,7 @@ Times and numbers in ``events.txt`` are hexadecimal, as in every case file.
      - write m to RESET. The optional access is first sampled by the 64th rising edge of
        ``eth_clk`` after the one that raised the RESET write's ``ack``. While it is refused it
        is repeated back to back, 64 times, and then every 1 us. A read is compared with v, a
-       write is read back. A write within 512 ns of the last one extends that reset, and the
-       testbench keeps the start of the first.
+       write is read back.
    * - ``X t access R a [v]``, ``X t access W a d``
      - the same access without a reset
 

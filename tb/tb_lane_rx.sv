@@ -214,15 +214,9 @@ module tb_lane_rx
     end
   endfunction
 
-  // A lane in reset cannot send, so the time from the lane reset to its release at the pins
-  // is not counted as idle.
   function automatic real idle_after(input realtime from_time, input realtime to_time);
     real idle;
-    realtime held_from;
-    realtime held_to;
     idle = 0.0;
-    held_from = lane_reset_start;
-    held_to = lane_reset_end + LANE_RESET_RELEASE_NS;
     foreach (idle_start[i]) begin
       realtime from;
       realtime to;
@@ -230,14 +224,6 @@ module tb_lane_rx
       to = idle_end[i] < to_time ? idle_end[i] : to_time;
       if (to > from)
         idle += to - from;
-      if (lane_reset_start >= 0.0) begin
-        if (held_from > from)
-          from = held_from;
-        if (held_to < to)
-          to = held_to;
-        if (to > from)
-          idle -= to - from;
-      end
     end
     return idle;
   endfunction

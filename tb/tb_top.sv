@@ -564,11 +564,8 @@ module tb_top;
         bus_transfer(1'b1, 16'h0004, 32'(hex_value(item.fields[0])), rdata, error);
         if (error)
           tb_error($sformatf("events.txt line %0d: RESET write answered with err", item.line));
-        // A write that comes while the reset still runs reloads its count, so the reset
-        // keeps its start and only its end moves.
         if ((hex_value(item.fields[0]) & 80'h41) != 0) begin
-          if (reset_start < 0.0 || $realtime > reset_end)
-            reset_start = $realtime;
+          reset_start = $realtime;
           reset_end = $realtime + 64 * 8.0;
         end
         if ((hex_value(item.fields[0]) & 80'h40) != 0) begin
