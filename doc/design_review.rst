@@ -293,7 +293,7 @@ the case names are those of tests/cases.
        expired flag on 3e1f876 (the parent of 61bded0, with its own testbench), on 787c121,
        and on the RTL of a73f490 with only the pool's late rule of 61bded0 taken back, and
        the case passes on a73f490. In the same runs late_held also failed on 3e1f876 and on
-       the rule taken back.
+       the rule taken back (runs/seed-cases-01.md).
    * - DR-27
      - low
      - The interface note counted hits with an offset out of range in ``RANGE_ERRORS`` of
@@ -462,7 +462,7 @@ the case names are those of tests/cases.
        router lags the markers, and which failed on a first version that timed the wait
        from each seed's arrival. seed_drops holds the lanes in reset for 28 slots with four
        seeds a slot. The model predicts 11 records lost in the seed FIFO and which seeds they
-       are, and the run on a73f490 agrees.
+       are, and the run on a73f490 agrees (runs/seed-cases-01.md).
    * - DR-43
      - medium
      - Third and fourth seeds of one event. Four own-slot seeds are released together, and
