@@ -288,7 +288,12 @@ the case names are those of tests/cases.
        expects them expired. late_held, where link 3 sends the trailer of event 8 in slot 9,
        fails on the pool of 3d79cf8 with the links' start of 61bded0 and passes on 61bded0.
        It passes on the RTL of 787c121, because event 9 still opens before the old engine
-       decides.
+       decides. late_held_long holds event 9 back for most of slot 9, because link 3 sends
+       the last 36 of its 47 hits of event 8 there. The late seed's region comes without the
+       expired flag on 3e1f876 (the parent of 61bded0, with its own testbench), on 787c121,
+       and on the RTL of a73f490 with only the pool's late rule of 61bded0 taken back, and
+       the case passes on a73f490. In the same runs late_held also failed on 3e1f876 and on
+       the rule taken back (runs/seed-cases-01.md).
    * - DR-27
      - low
      - The interface note counted hits with an offset out of range in ``RANGE_ERRORS`` of
@@ -451,12 +456,14 @@ the case names are those of tests/cases.
      - Fixed. A waiting seed expires once the window of its event has closed (marker E+4)
        and for 160 core cycles no event has opened and no seed has counted in
        ``column_reading``, which rules out the E+4 hold. At most 28 records are then on the
-       seed path, against 58 places (spec, FIFO depths). ``DROPS`` can still count while a
-       lane is held in reset for about ten event slots, which no case does yet.
+       seed path, against 58 places (spec, FIFO depths). ``DROPS`` still counts while the
+       host holds the lanes in reset, which is the intended loss.
      - tb/unit/query no_open, 24 slots of five seeds with nothing open. On the RTL of
        2280124 the seed queue fills and the stream stalls for good. layer_wait and busy_order, in which the
        router lags the markers, and which failed on a first version that timed the wait
-       from each seed's arrival.
+       from each seed's arrival. seed_drops holds the lanes in reset for 28 slots with four
+       seeds a slot. The model predicts 11 records lost in the seed FIFO and which seeds they
+       are, and the run on a73f490 agrees (runs/seed-cases-01.md).
    * - DR-43
      - medium
      - Third and fourth seeds of one event. Four own-slot seeds are released together, and
