@@ -662,11 +662,18 @@ Scenario make_case(const std::string& name, uint64_t seed) {
                     "140 hits with link 2 at 47 hits. Events 0 to 2 have one seed each, three slots late, and "
                     "from event 9 on every seed arrives in its own slot. The seeds of slot 9 arrive during the reset and their regions are cut at "
                     "their deadlines. Every region is sent as in an ordinary run, and the lane counters count "
-                    "from slot 9.";
+                    "from slot 9. Event 10h is the first event after the reset that the spy captures.";
     for (int e = 0; e <= 2; ++e) add_seed(s, e, s.events[size_t(e)].cores.at(0), 3, random);
     for (const Event& ev : s.events)
       if (ev.number >= 9)
         for (int track : ev.cores) add_seed(s, ev.number, track, 0, random);
+
+    // Event 10h is the first that the spy captures after the reset. It is drawn after the
+    // seeds above, so events 0 to F keep their hits and seeds.
+    int next_id = next_hit(s);
+    s.events.push_back(generate_event(s.geometry, gen, random, 16, next_id));
+    s.num_slots = int(s.events.size()) + 4;
+    for (int track : s.events.back().cores) add_seed(s, 16, track, 0, random);
     s.script.push_back({9000, "reset 40 R 0308 00000000"});
     s.lane_count_slot = 9;
     frame_all(s, random);

@@ -500,6 +500,12 @@ void test_cases() {
       for (int k = 0; k < kLinks; ++k) none &= counter(r, "LINK" + std::to_string(k) + ".EVENT_MISMATCHES") == 0;
       expect(none, n + " has no event mismatch");
     }
+    if (n == "reset_lane") {
+      bool captured = false;
+      for (const Region& region : r.regions)
+        captured |= region.event % 8 == 0 && region.slot > s.lane_count_slot + 1 && !region.records.empty();
+      expect(captured, "reset_lane has a region of a spy event after its lane reset");
+    }
     if (n == "reset_seed") {
       bool quiet = true;
       for (const Seed& x : s.seeds) quiet &= x.slot != 9 && x.slot != 10;
