@@ -461,11 +461,11 @@ domain stands for a pin or a primitive input without a clock.
      - ``u_eth.u_rx_fifo.rd_ptr_gray_meta_*``, ``u_eth.u_rx_fifo.u_rd_req_at_wr.stage_*``,
        ``u_eth.u_rx_fifo.u_rd_ack_at_wr.stage_*``
      - 8.0
-   * - Receive overrun
+   * - Receive overruns
      - eth_rx
      - eth_tx
-     - toggle pulse synchronizer
-     - ``u_eth.u_overrun_sync.u_sync.stage_*``
+     - gray-coded event count
+     - ``u_eth.u_overrun_count.dst_gray_meta_*``
      - 8.0
 
 The bounds follow from the structure.
@@ -553,8 +553,8 @@ Both sides hold ``wr_ready`` and ``rd_valid`` low until the handshake has finish
 hit link is down, its start-up sequencer holds the core side of its FIFO in reset, so the
 core side stays flushed and the handshake completes only once the link clock runs again.
 
-Counters that cross (link hits, CRC errors, framing losses, skipped events) run free in the
-source domain and are added up in the destination from their gray code, so a reset of
+Counters that cross (link hits, CRC errors, framing losses, skipped events, receive
+overruns) run free in the source domain and are added up in the destination from their gray code, so a reset of
 either side never shows as a jump.
 
 Register bridges

@@ -317,7 +317,8 @@ These registers are in the eth domain. Writes are accepted and ignored. Counters
      - ARP replies sent
    * - 0047h
      - RX_OVERRUNS
-     - frames cut short because the crossing FIFO was full or in reset
+     - frames cut short because the crossing FIFO was full or in reset, or because the
+       receive path was reset inside them (interface note, Register map)
    * - 0048h
      - BUS_ERRORS
      - operations answered with status 01h

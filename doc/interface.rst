@@ -561,7 +561,9 @@ synchronizer and also clear on a lane reset.
 
 The host port answers addresses 0040h to 004Fh itself, in the eth_clk domain and without
 a bus transfer. Its registers and the register protocol over UDP are in the host protocol
-note.
+note. When the receive path (eth_rx) alone is reset, a frame whose SFD it had seen and
+whose last byte the crossing FIFO had not yet taken is counted once in RX_OVERRUNS, and a
+frame whose SFD arrives while that reset is asserted is neither seen nor counted.
 
 The spy's registers (0600h to 060Fh, core domain) and its readout window (0610h to 0613h,
 lane domain) are listed in the spy note.

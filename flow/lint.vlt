@@ -21,6 +21,8 @@ lint_off -rule WIDTHEXPAND -file "*rtl/eth_bus_master.sv"
 lint_off -rule WIDTHEXPAND -file "*rtl/eth_host.sv" -match "*phy_reset_timer*"
 // Host port counters are addressed 0041h to 0048h, so the index is below eight
 lint_off -rule WIDTHTRUNC -file "*rtl/eth_host.sv" -match "*array*"
+// RX_OVERRUNS is added up by its crossing, so its bit of the counter events stays clear
+lint_off -rule UNUSEDSIGNAL -file "*rtl/eth_host.sv" -match "*'counter_event'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/eth_ram.sv" -match "*'data_out'*"
 // The spy taps take only the fields it records
 lint_off -rule UNUSEDSIGNAL -file "*rtl/spy_*.sv"

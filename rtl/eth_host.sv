@@ -69,16 +69,17 @@ module eth_host #(
     .rd_in_reset (fifo_in_reset)
   );
 
-  // Overruns are at least one frame apart, so a pulse synchronizer loses none.
-  logic overrun_event;
+  // The overrun count runs free in the receive domain, because a reset of that domain
+  // raises the overrun of the frame it cuts while the reset is still asserted. A toggle
+  // cleared by that reset would lose the pulse, or make one of its own.
+  logic [31:0] overrun_total;
 
-  cdc_sync_pulse u_overrun_sync (
+  cdc_event_count u_overrun_count (
     .src_clk   (rgmii_rxc),
-    .src_rst   (rst_rx),
-    .src_pulse (rx_overrun),
+    .src_event (rx_overrun),
     .dst_clk   (eth_clk),
     .dst_rst   (rst_eth),
-    .dst_pulse (overrun_event)
+    .total     (overrun_total)
   );
 
   // FRAME CHECKS AND QUEUE
@@ -215,19 +216,23 @@ module eth_host #(
   logic [NUM_COUNTERS-1:0] counter_event;
   logic [31:0] counter [NUM_COUNTERS];
 
-  assign counter_event = {bus_error_event, overrun_event, arp_take, request_dropped,
+  assign counter_event = {bus_error_event, 1'b0, arp_take, request_dropped,
                           reply_done, frame_dropped, frame_bad, frame_good};
 
   // The saturation test is registered from the count before. Events of one counter are
   // at least two cycles apart, so a count never passes FFFFFFFFh.
   for (genvar i = 0; i < NUM_COUNTERS; i++) begin : g_counter
-    logic near_full;
-    always_ff @(posedge eth_clk) begin
-      near_full <= &counter[i][31:1];
-      if (rst_eth)
-        counter[i] <= '0;
-      else if (counter_event[i] && !(near_full && counter[i][0]))
-        counter[i] <= counter[i] + 1'b1;
+    if (i == int'(HOST_RX_OVERRUNS) - 1) begin : g_crossed
+      assign counter[i] = overrun_total;
+    end else begin : g_local
+      logic near_full;
+      always_ff @(posedge eth_clk) begin
+        near_full <= &counter[i][31:1];
+        if (rst_eth)
+          counter[i] <= '0;
+        else if (counter_event[i] && !(near_full && counter[i][0]))
+          counter[i] <= counter[i] + 1'b1;
+      end
     end
   end
 

@@ -58,13 +58,29 @@ module eth_rgmii_rx (
   logic        held_valid, held_first;
   logic        receive_error, cut;
 
+  // A frame is open from its SFD until the FIFO has taken its last byte or it has been
+  // counted as cut. A reset that finds a frame open counts it, so the flag starts at 0 at
+  // power-up to keep the first reset cycle from counting an unknown frame.
+  /* verilator lint_off PROCASSINIT */
+  logic        frame_open = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge rgmii_rxc) begin
     out_valid <= 1'b0;
     overrun   <= 1'b0;
     if (rst_rx) begin
       state      <= HUNT;
       held_valid <= 1'b0;
+      frame_open <= 1'b0;
+      overrun    <= frame_open;
     end else begin
+      // The last byte was sent on the ready of the cycle before, and the FIFO may have
+      // filled or gone into reset since.
+      if (out_valid && out_word[9]) begin
+        frame_open <= 1'b0;
+        if (!out_ready) overrun <= 1'b1;
+      end
+
       case (state)
         HUNT: if (rx_dv) begin
           if (rx_byte == 8'hD5) begin
@@ -73,6 +89,7 @@ module eth_rgmii_rx (
             held_valid    <= 1'b0;
             receive_error <= 1'b0;
             cut           <= 1'b0;
+            frame_open    <= 1'b1;
           end else if (rx_byte != 8'h55) begin
             state <= SKIP;
           end
@@ -89,19 +106,19 @@ module eth_rgmii_rx (
               out_word  <= {held_first, 2'b00, held};
               out_valid <= 1'b1;
             end else begin
-              cut     <= 1'b1;
-              overrun <= 1'b1;
+              cut        <= 1'b1;
+              overrun    <= 1'b1;
+              frame_open <= 1'b0;
             end
           end
         end else begin
           state <= HUNT;
-          if (held_valid && !cut) begin
-            if (out_ready) begin
-              out_word  <= {held_first, 1'b1, !receive_error && crc == CRC_RESIDUE, held};
-              out_valid <= 1'b1;
-            end else begin
-              overrun <= 1'b1;
-            end
+          if (held_valid && !cut && out_ready) begin
+            out_word  <= {held_first, 1'b1, !receive_error && crc == CRC_RESIDUE, held};
+            out_valid <= 1'b1;
+          end else begin
+            overrun    <= held_valid && !cut;
+            frame_open <= 1'b0;
           end
         end
 

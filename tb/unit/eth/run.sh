@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 tests=("$@")
 [ ${#tests[@]} -eq 0 ] && tests=(arp read_write bad_fcs other_address bus_error watchdog
-                                 domain_reset back_to_back limit port_reset)
+                                 domain_reset back_to_back limit port_reset rx_reset)
 
 # BUILD
 sources="$rtl/eth_pkg.sv $rtl/cdc_sync.sv $rtl/cdc_fifo.sv $rtl/eth_ram.sv $rtl/eth_rgmii_rx.sv

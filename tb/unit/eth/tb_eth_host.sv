@@ -658,6 +658,36 @@ module tb_eth_host;
     expect_host(16'h0044, 2, "REQUESTS");
   endtask
 
+  // The receive domain alone is reset inside a request frame, at idle, and inside a
+  // second frame, and a request is sent as each reset ends. Each cut frame counts once in
+  // RX_OVERRUNS and is never answered.
+  task automatic test_rx_reset();
+    logic [31:0] data [$];
+    logic [7:0] status [$];
+    ops_t long_ops, short_ops;
+    for (int i = 0; i < 48; i++) long_ops.push_back(read_op(16'h0B00 + 16'(i)));
+    short_ops = '{read_op(16'h0B80), read_op(16'h0040)};
+
+    for (int round = 0; round < 3; round++) begin
+      if (round != 1) begin
+        send_request(16'h3000 + 16'(round), long_ops);
+        wait (rx_queue.size() < 300);
+      end
+      @(posedge rgmii_rxc);
+      force dut.rst_rx = 1'b1;
+      wait_sent();
+      repeat (20) @(posedge rgmii_rxc);
+      release dut.rst_rx;
+      send_request(16'h3100 + 16'(round), short_ops);
+      check_reply(16'h3100 + 16'(round), short_ops, data, status);
+      if (data.size() == 2 && !data[1][1]) fail("receive path not ready after its reset");
+    end
+    expect_silence(20000, "the cut requests");
+    check_bus_idle("the receive resets");
+    expect_host(16'h0047, 2, "RX_OVERRUNS");
+    expect_host(16'h0042, 0, "RX_ERRORS");
+  endtask
+
   // MAIN
   string test;
 
@@ -679,6 +709,7 @@ module tb_eth_host;
       "back_to_back": test_back_to_back();
       "limit":        test_limit();
       "port_reset":   test_port_reset();
+      "rx_reset":     test_rx_reset();
       default:        fail({"unknown test ", test});
     endcase
     if (tx_frames.size() != 0) fail($sformatf("%0d frames left unchecked", tx_frames.size()));
