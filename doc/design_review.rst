@@ -7,7 +7,8 @@ the test or run that covers it. DR-1 to DR-11 come from the review of the archit
 DR-12 to DR-17 from a second reading of the plan, and DR-18 to DR-36 were found while the
 budgets of the specification were derived and the full-load runs were made. DR-37 onwards
 come from the check of the seed pool and the two-bank engines, in which we worked the rates,
-depths and hand-overs through cycle by cycle. A test marked planned does not exist yet, and
+depths and hand-overs through cycle by cycle. DR-46 and DR-47 were found by the top-level
+reset runs. A test marked planned does not exist yet, and
 the case names are those of tests/cases.
 
 .. list-table:: Findings
@@ -488,3 +489,30 @@ the case names are those of tests/cases.
        allowance cut of DR-43 the rule would be looser by 10 ns a span. With it, a region
        that waits on an idle lane is refused 160 ns earlier than before.
      - full_load_short and reset_lane, which fail with the old count.
+   * - DR-46
+     - medium
+     - The receive path (eth_rx) alone is reset 1 us into a request frame. The receiver
+       returns to its SFD search without an overrun, and the same reset clears the toggle
+       of the overrun's pulse synchronizer, so the cut frame is lost with RX_OVERRUNS at 0.
+       With the toggle left at 1 by an earlier overrun, the reset itself would count one.
+       A last byte refused because the FIFO filled or went into reset in the cycle after it
+       was sent was also lost without a count.
+     - Fixed. The receiver holds a frame open from its SFD until the FIFO has taken the last
+       byte or the frame has been counted as cut. A reset that finds a frame open raises one
+       overrun, and so does a refused last byte. The overruns run free in eth_rx and reach
+       eth_clk as a gray count (``cdc_event_count``), which no reset of either side clears.
+       The rule is stated in the interface note (Register map).
+     - reset_eth, which failed on the old receiver with RX_OVERRUNS 0 against 1.
+       tb/unit/eth rx_reset, two cut frames and a reset at idle, which reads 0 against 2
+       on the old RTL.
+   * - DR-47
+     - low
+     - reset_sram reads the spy ring back after the lane reset that reset_lane makes at
+       slot 9, but that case ended at event F and the spy captures only events 0 and 8 of
+       it. The ring restarts empty at the reset, so the readout had nothing to compare and
+       the run failed on a WRITE_POINTER of 0.
+     - Fixed in the case. reset_lane has an event 10h with own-slot seeds, drawn after the
+       seeds of the other events so that those are unchanged, and the model test requires
+       a region of a captured event after the reset.
+     - reset_sram, which reads 11 records of event 10h back from the restarted ring.
+       reset_lane. The model test, which fails on the old case generator.

@@ -382,8 +382,9 @@ The design resets eth_tx and eth_rx only with the board, so ``+eth_reset`` force
   (the PHY model sees one bad frame) and never answered.
 - ``rst_rx`` of ``eth_host`` is held high from 1 us into a request frame until the frame has
   left the PHY. The request is lost and a request sent as the reset is released is answered.
-- At the end RX_OVERRUNS must read 1 and BUS_ERRORS 0. The bus master must not request in any
-  ``eth_clk`` cycle after one in which ``rst_eth`` was high.
+- At the end RX_OVERRUNS must read 1, for the frame cut by the eth_rx reset (DR-46), and
+  BUS_ERRORS 0. The bus master must not request in any ``eth_clk`` cycle after one in which
+  ``rst_eth`` was high.
 
 The lanes of every reset run are checked as in any other case, so a reset of one domain
 must not disturb the others.
@@ -470,8 +471,9 @@ Cases
    * - ``reset_lane``
      - host reset of the idle lane domain while the seeds of the next slot arrive, every
        region as in an ordinary run, lane counters counted from the reset and LANE0.REGIONS
-       read as zero right after it
-     - DR-4, DR-29, DR-30
+       read as zero right after it. Event 10h is the first event after the reset that the
+       spy captures, so ``reset_sram`` finds it in the restarted ring
+     - DR-4, DR-29, DR-30, DR-47
    * - ``reset_lane_cut``
      - host reset of the lane domain in mid-region, with a counter read after it
      - DR-4, DR-23
