@@ -42,11 +42,14 @@ module eth_rgmii_rx (
   // RX_DV there and RX_DV xor RX_ER on the falling edge.
   logic [7:0] rx_byte;
   logic       rx_dv, rx_er;
+  logic       rx_sfd, rx_preamble;    // rx_byte is D5h, 55h
 
   always_ff @(posedge rgmii_rxc) begin
-    rx_byte <= {fall[3:0], rise[3:0]};
-    rx_dv   <= rise[4];
-    rx_er   <= rise[4] ^ fall[4];
+    rx_byte     <= {fall[3:0], rise[3:0]};
+    rx_dv       <= rise[4];
+    rx_er       <= rise[4] ^ fall[4];
+    rx_sfd      <= {fall[3:0], rise[3:0]} == 8'hD5;
+    rx_preamble <= {fall[3:0], rise[3:0]} == 8'h55;
   end
 
   // FRAME STATE
@@ -58,39 +61,40 @@ module eth_rgmii_rx (
   logic        held_valid, held_first;
   logic        receive_error, cut;
 
-  // A frame is open from its SFD until the FIFO has taken its last byte or it has been
-  // counted as cut. A reset that finds a frame open counts it, so the flag starts at 0 at
-  // power-up to keep the first reset cycle from counting an unknown frame.
+  // A frame is open from its SFD to the cycle after its end, in which its last byte is
+  // offered to the FIFO. A reset that finds an open frame not yet cut counts it, so the
+  // flag starts at 0 to keep the first reset cycle from counting an unknown frame.
   /* verilator lint_off PROCASSINIT */
   logic        frame_open = 1'b0;
   /* verilator lint_on PROCASSINIT */
+  logic        frame_ended;
 
   always_ff @(posedge rgmii_rxc) begin
-    out_valid <= 1'b0;
-    overrun   <= 1'b0;
+    out_valid   <= 1'b0;
+    overrun     <= 1'b0;
+    frame_ended <= 1'b0;
     if (rst_rx) begin
       state      <= HUNT;
       held_valid <= 1'b0;
       frame_open <= 1'b0;
-      overrun    <= frame_open;
+      overrun    <= frame_open && !cut;
     end else begin
-      // The last byte was sent on the ready of the cycle before, and the FIFO may have
-      // filled or gone into reset since.
-      if (out_valid && out_word[9]) begin
-        frame_open <= 1'b0;
-        if (!out_ready) overrun <= 1'b1;
-      end
+      if (frame_ended) frame_open <= 1'b0;
+
+      // The last byte was offered on the ready of the cycle before, and the FIFO may have
+      // filled since.
+      if (out_valid && out_word[9] && !out_ready) overrun <= 1'b1;
 
       case (state)
         HUNT: if (rx_dv) begin
-          if (rx_byte == 8'hD5) begin
+          if (rx_sfd) begin
             state         <= FRAME;
             crc           <= '1;
             held_valid    <= 1'b0;
             receive_error <= 1'b0;
             cut           <= 1'b0;
             frame_open    <= 1'b1;
-          end else if (rx_byte != 8'h55) begin
+          end else if (!rx_preamble) begin
             state <= SKIP;
           end
         end
@@ -106,19 +110,21 @@ module eth_rgmii_rx (
               out_word  <= {held_first, 2'b00, held};
               out_valid <= 1'b1;
             end else begin
-              cut        <= 1'b1;
-              overrun    <= 1'b1;
-              frame_open <= 1'b0;
+              cut     <= 1'b1;
+              overrun <= 1'b1;
             end
           end
         end else begin
-          state <= HUNT;
-          if (held_valid && !cut && out_ready) begin
-            out_word  <= {held_first, 1'b1, !receive_error && crc == CRC_RESIDUE, held};
-            out_valid <= 1'b1;
-          end else begin
-            overrun    <= held_valid && !cut;
-            frame_open <= 1'b0;
+          state       <= HUNT;
+          frame_ended <= 1'b1;
+          if (held_valid && !cut) begin
+            if (out_ready) begin
+              out_word  <= {held_first, 1'b1, !receive_error && crc == CRC_RESIDUE, held};
+              out_valid <= 1'b1;
+            end else begin
+              cut     <= 1'b1;
+              overrun <= 1'b1;
+            end
           end
         end
 

@@ -13,7 +13,7 @@ faults=(
   "queue_unbounded|eth_rx_frame.sv|if (fill_ok \&\& !request_valid) begin|if (fill_ok) begin|back_to_back"
   "limit_65|eth_rx_frame.sv|op_count <= 16'(MAX_OPS)|op_count <= 16'(MAX_OPS + 1)|limit"
   "bus_error_done|eth_bus_master.sv|status          <= STATUS_BUS_ERROR;|status          <= STATUS_DONE;|bus_error domain_reset"
-  "rx_reset_uncounted|eth_rgmii_rx.sv|overrun    <= frame_open;|overrun    <= 1'b0;|rx_reset"
+  "rx_reset_uncounted|eth_rgmii_rx.sv|overrun    <= frame_open \&\& !cut;|overrun    <= 1'b0;|rx_reset"
   "checksum_short|eth_tx_frame.sv|sum_b <= reply.ip\[31:16\] + reply.ip\[15:0\];|sum_b <= reply.ip[31:16];|read_write"
 )
 
