@@ -85,9 +85,9 @@ table are from that run unless a row names another.
 | Converters and hit router | built, two links share one table copy, unit testbench 23 of 23 at 326db0f and 21 of 21 at a335f88, converter pair 148 MHz and router 127 MHz alone | runs/ooc-front.md |
 | Layer bin stores | built, 16 DP16KD per layer in READBEFOREWRITE, unit testbench 13 of 13, 140.7 MHz alone at 6 LUT levels | runs/ooc-store.md |
 | Window generator, seed pool, query engines, multicast | built, two-bank engines, unit testbench 12 of 12, 85.9 MHz alone against 107 | runs/ooc-query.md |
-| Ethernet host port and register protocol | built, unit testbench 10 of 10, 188 MHz alone, exercised through a PHY model at the top level | runs/ooc-eth.md, `doc/testplan.rst` |
+| Ethernet host port and register protocol | built, unit testbench 11 of 11 at f8a066d, exercised through a PHY model at the top level; eth_clk 120.8 MHz alone against 166.67, see known issue 13 | runs/ooc-eth.md, `doc/testplan.rst` |
 | Spy and SRAM controller | built, unit testbench 5 of 5, ring of 1,863 events at 140 hits, core side 118.6 and 114.1 MHz alone, read back through the PHY at the top level | runs/ooc-spy.md |
-| Top-level testbench | 28 of 30 runs pass in Verilator, the other two are listed misses; line coverage 97.2 % of the RTL (3,058 of 3,146 lines); four-state Icarus run with traffic passes | `doc/testplan.rst` |
+| Top-level testbench | 30 of 30 runs pass in Verilator at f8a066d with no listed miss; line coverage 97.3 % of the RTL (3,065 of 3,149 lines); four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | smoke case passes on the synthesized netlist of 787c121 (outside CI, 35 minutes); CI builds the netlist and checks that it fits the testbench | runs/gate-01-netlist-smoke.md |
 | Full load | both `make fullload` runs pass at 0b103b2, no region truncated for the engines, 1,501 and 1,785 of about 6,600 regions truncated, worst latency 1,963.7 ns | runs/fullload-03.md |
 | Full-size place and route | not routed: every clock on a global, congestion at 82 % of LUT sites, see known issue 1 | runs/pnr-05-final-rtl.md, runs/pnr-04-globals-and-path-estimate.md |
@@ -128,31 +128,32 @@ table are from that run unless a row names another.
    of lane slots carry more than the 1,600-bit budget (runs/fullload-03.md). The own-slot
    case misses its deadline by 8.9 core cycles by the budget in `doc/spec.rst` (DR-3,
    DR-18), so its regions are truncated and flagged.
-5. **Two listed misses in the top-level testbench** (tests/known_misses.txt): reset_eth,
-   because a frame cut by a reset of the receive path alone is not counted in
-   `RX_OVERRUNS`, and reset_sram, whose case has no captured event after its lane reset.
-6. **The link reset cases have little margin.** Every hit link is reset alone in mid-event
+5. **The link reset cases have little margin.** Every hit link is reset alone in mid-event
    (reset_link0 to reset_link3), but the model predicts the filed hits without the time
    through the receiver, so reset_link leaves about 100 ns between link 2's last hit and
    the reset, and reset_link3 was moved to 480 ns into its slot for that reason. A slower
    receiver will break these cases first.
-7. **The external timing budget has open points** (`doc/io_timing.rst`): the SRAM read
+6. **The external timing budget has open points** (`doc/io_timing.rst`): the SRAM read
    is 1.0 ns short with a part rated for 100 MHz, so the board needs a part with a
    clock-to-output of 4.0 ns or less; nothing places the seed link's sampling edge in its
    eye and the RGMII receive data have no delay setting; the routed placeholders wait for
    a routed run.
-8. **The spy's readout is slow and its lane side misses on one seed alone.** The readout
+7. **The spy's readout is slow and its lane side misses on one seed alone.** The readout
    goes through a register window at about 220 ns a word, and the lane side timed at
    132.7 MHz against 133.3 MHz on seed 2 (runs/ooc-spy.md).
-9. **The later change is not built**: the per-module hit mask and the per-bin occupancy
+8. **The later change is not built**: the per-module hit mask and the per-bin occupancy
    counters.
-10. **Hold on the same-PLL gearboxes is not bounded.** nextpnr reports neither a hold
-    check nor the skew between two outputs of one PLL; the testbenches assert that the
-    edges coincide.
-11. **Block RAM above the plan.** The design uses 164 of 208 DP16KD against the
+9. **Hold on the same-PLL gearboxes is not bounded.** nextpnr reports neither a hold
+   check nor the skew between two outputs of one PLL; the testbenches assert that the
+   edges coincide.
+10. **Block RAM above the plan.** The design uses 164 of 208 DP16KD against the
     requirements' estimate of 148 (DR-10, DR-20).
-12. **The scrub visit period under the held switch pattern** (DR-24) is derived as 82.6
+11. **The scrub visit period under the held switch pattern** (DR-24) is derived as 82.6
     events and measured at up to 113.4 against the limit of 124, a margin of 1.09.
-13. **CI takes about 17 minutes** with its six groups side by side; the top-level runs
+12. **CI takes about 17 minutes** with its six groups side by side; the top-level runs
     (16 minutes), the planted faults (10.5 minutes) and the gate-level build (7 minutes) are
     the longest steps.
+13. **The host port misses 125 MHz on eth_clk alone.** `tools/ooc_eth.sh` gives 117.8 and
+    122.3 MHz on seeds 1 and 2 at a73f490 (120.8 and 123.9 MHz after the receive reset
+    count), against 166.67 MHz, on a path from the readout's word count through the reply
+    length adders of `eth_tx_frame` (runs/ooc-eth.md).

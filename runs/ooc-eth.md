@@ -79,3 +79,29 @@ The last run of `tb/unit/eth/mutants.sh` gave 6 caught, 0 missed. It copies the 
 - A request is never replayed. A host that loses a reply cannot ask for it again, and a repeated write is executed again.
 - The request and result RAMs hold 4 DP16KD, against the 6 that the resource table gives to the host port and register bus together.
 - No Icarus four-state run, no coverage measurement and no gate-level run were made for the port.
+
+## Receive reset count
+
+A reset of the receive domain alone now counts the frame that it cuts in RX_OVERRUNS (DR-46). The receiver holds a frame open from its SFD, the reset raises one overrun for an open frame that is not cut, and the overruns cross into `eth_clk` through `cdc_event_count`. We ran `tools/ooc_eth.sh` on seeds 1 and 2 before and after.
+
+| RTL | Seed | eth_clk | rgmii_rxc | LUT4 | FF |
+|---|---|---|---|---|---|
+| a73f490, before the change | 1 | 117.76 MHz | 201.09 MHz | 1,657 | 2,381 |
+| a73f490, before the change | 2 | 122.29 MHz | 203.96 MHz | 1,657 | 2,381 |
+| 8692f0c, frame-open flag cleared on the FIFO ready | 1 | 123.98 MHz | 155.23 MHz | 1,675 | 2,409 |
+| the same with the SFD compare registered | 1 | 134.41 MHz | 171.00 MHz | 1,666 | 2,411 |
+| the same with the SFD compare registered | 2 | 121.80 MHz | 162.58 MHz | 1,666 | 2,411 |
+| flag closed the cycle after the frame ends | 1 | 120.80 MHz | 202.51 MHz | 1,666 | 2,412 |
+| flag closed the cycle after the frame ends | 2 | 123.85 MHz | 198.69 MHz | 1,666 | 2,412 |
+
+The first version cleared the flag in three branches that depend on the FIFO's ready, so the path ran from the write pointer through the level compare and four LUT levels into the flag. The SFD and preamble compares are now registered with the byte, and the flag closes in the cycle after the frame ends, when its last byte has been offered. A last byte that the FIFO refuses sets `cut`, so a reset in that cycle does not count the frame twice. `rgmii_rxc` is back at its old figures.
+
+```
+Info:      setup  0.00  6.15 Source u_rgmii_rx.frame_open_TRELLIS_FF_Q.DI        (seed 2, 162.58 MHz)
+eth_clk: Fmax 120.80 MHz, target 166.67 MHz, FAIL                               (seed 1, final)
+rgmii_rxc: Fmax 202.51 MHz, target 166.67 MHz, pass
+```
+
+The script fails on `eth_clk` on every one of these runs, the base included. The worst path goes from the readout's word count in the bus master through the reply length adders of `eth_tx_frame`, which came with the spy readout in 6014668, after run 10. On both seeds, before and after the change, it is below the 125 MHz of the clock itself. The change of the count does not touch that path, and we did not rework it. Seeds 3 and 4 were not run.
+
+`tb/unit/eth/run.sh` gave 11 passed, 0 failed with the new case rx_reset: two request frames cut by a reset of `rst_rx` alone and a reset at idle, a request answered after each, RX_OVERRUNS 2 and RX_ERRORS 0. On the RTL of a73f490 it reads RX_OVERRUNS 0. `tb/unit/eth/mutants.sh rx_reset_uncounted`, which drops the overrun of the reset, was caught by rx_reset.
