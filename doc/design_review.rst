@@ -497,11 +497,12 @@ the case names are those of tests/cases.
        With the toggle left at 1 by an earlier overrun, the reset itself would count one.
        A last byte refused because the FIFO filled or went into reset in the cycle after it
        was sent was also lost without a count.
-     - Fixed. The receiver holds a frame open from its SFD until the FIFO has taken the last
-       byte or the frame has been counted as cut. A reset that finds a frame open raises one
+     - Fixed. The receiver holds a frame open from its SFD to the cycle in which its last
+       byte is offered to the FIFO. A reset that finds an open frame not yet cut raises one
        overrun, and so does a refused last byte. The overruns run free in eth_rx and reach
        eth_clk as a gray count (``cdc_event_count``), which no reset of either side clears.
-       The rule is stated in the interface note (Register map).
+       The rule is stated in the interface note (Register map). The flag does not depend on
+       the FIFO's ready, which kept rgmii_rxc at its old Fmax (runs/ooc-eth.md).
      - reset_eth, which failed on the old receiver with RX_OVERRUNS 0 against 1.
        tb/unit/eth rx_reset, two cut frames and a reset at idle, which reads 0 against 2
        on the old RTL.
