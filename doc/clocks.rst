@@ -554,8 +554,8 @@ hit link is down, its start-up sequencer holds the core side of its FIFO in rese
 core side stays flushed and the handshake completes only once the link clock runs again.
 
 Counters that cross (link hits, CRC errors, framing losses, skipped events, receive
-overruns) run free in the source domain and are added up in the destination from their gray code, so a reset of
-either side never shows as a jump.
+overruns) run free in the source domain and are added up in the destination from their
+gray code, so a reset of either side never shows as a jump.
 
 Register bridges
 ~~~~~~~~~~~~~~~~
