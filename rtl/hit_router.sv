@@ -263,6 +263,7 @@ module hit_router
   logic [NUM_LINKS-1:0] candidate;    // waiting at a header that may open the next event
   logic [NUM_LINKS-1:0] join_now, discard_now, skip_now, lose_now, mismatch_now, drop_now;
   logic [NUM_LINKS-1:0] end_good, end_bad, down_now;
+  logic [NUM_LINKS-1:0] join_open;   // waiting at the header of the event that opens now
 
   assign pending = filing_active ? expected & ~finished : '0;
 
@@ -303,7 +304,11 @@ module hit_router
           candidate[k] = 1'b1;
         end
       end
-      take_now[k] = join_now[k] || discard_now[k] || drop_now[k];
+      // A link whose header opened the event joins in the open cycle, two cycles before
+      // its class would be valid again, because every cycle of an event's turn-over is
+      // filing time lost at full load.
+      join_open[k] = open_event && candidate[k] && class_next[k];
+      take_now[k] = join_now[k] || join_open[k] || discard_now[k] || drop_now[k];
       lose_now[k] = down_now[k] || end_bad[k] || skip_now[k] || timeout_now[k];
     end
   end
@@ -312,7 +317,7 @@ module hit_router
   // and the sequencer state off the pop.
   always_ff @(posedge clk) begin
     take      <= take_now;
-    take_join <= join_now;
+    take_join <= join_now | join_open;
     if (rst)
       take <= '0;
   end
@@ -422,8 +427,8 @@ module hit_router
   // while the filing event's marker is outstanding and 2 or more while an older one is. The
   // release goes through two register stages, and a marker is never due in the two cycles
   // after one was written, when the first stage has not yet seen it. Hits of a newly opened
-  // event reach the arbiters at least three cycles after the open, when the hold that it
-  // raises is already set.
+  // event reach the arbiters two cycles after open_event at the earliest, from a link that
+  // joined in the open cycle, and the hold that the open raises is set in that cycle.
   logic [2:0]            marker_lag [NUM_LAYERS];
   logic [NUM_LAYERS-1:0] marker_ready;   // a marker could be written, one cycle old
   logic [NUM_LAYERS-1:0] marked;         // load_marker of the previous cycle
@@ -603,7 +608,7 @@ module hit_router
       filing_active <= 1'b1;
       have_event    <= 1'b1;
       expected      <= expect_next;
-      joined        <= '0;
+      joined        <= join_open;
       finished      <= '0;
     end else begin
       joined   <= joined | join_now;
