@@ -5,10 +5,11 @@ The plan was reviewed from the requirements and the plan alone. Every row below 
 shown by a concrete case, with the fix taken into the design or the reason for none, and
 the test or run that covers it. DR-1 to DR-11 come from the review of the architecture,
 DR-12 to DR-17 from a second reading of the plan, and DR-18 to DR-36 were found while the
-budgets of the specification were derived and the full-load runs were made. DR-37 onwards
+budgets of the specification were derived and the full-load runs were made. DR-37 to DR-45
 come from the check of the seed pool and the two-bank engines, in which we worked the rates,
-depths and hand-overs through cycle by cycle. A test marked planned does not exist yet, and
-the case names are those of tests/cases.
+depths and hand-overs through cycle by cycle, and DR-46 and DR-47 from the full-load runs on
+the pipelined RTL. A test marked planned does not exist yet, and the case names are those of
+tests/cases.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -489,3 +490,26 @@ the case names are those of tests/cases.
        allowance cut of DR-43 the rule would be looser by 10 ns a span. With it, a region
        that waits on an idle lane is refused 160 ns earlier than before.
      - full_load_short and reset_lane, which fail with the old count.
+   * - DR-46
+     - medium
+     - Filing rate at 140 hits. With the dense generator whose cluster hits merge within two
+       strips, filing an event took 78 of the 80 core cycles of its slot and then two to
+       open the next: link 2 (47 hits) lost 23.9 cycles an event to other links in the
+       round robin of its layers and four to its header and trailer. An event was ready up
+       to 3.3 us after its slot started, against 1.6 us at best, seeds one slot late waited
+       for it, and delay 1 of full_load_140 truncated 855 of 1,633 regions.
+     - Partly fixed. A link that waits at the header of the event being opened joins in the
+       open cycle, which saves two cycles an event. Delay 1 then truncates 294 regions and
+       an event is ready at most 2.8 us after its slot starts. The round robin is kept, and
+       an arbitration that favours the link with the most words left is not tried.
+     - full_load_140 (runs/fullload-04.md), tb/unit/front.
+   * - DR-47
+     - low
+     - Behind a region that sends no record the lane queue is empty, and the two header
+       entries of the next region arrive at the core's rate, so the lane waits two cycles
+       between trailer and header, and the idle rule counts the second one. Three such
+       region starts in a row made full_load_140 fail the engine allowance by 10 ns,
+       although dispatch had held no seed (runs/fullload-04.md).
+     - None. The gap is set by the core's entry rate, and the idle rule is kept as it
+       stands. The full-load runs pass with at least 80 ns to spare after the DR-46 fix.
+     - full_load_120 and full_load_140, which report the allowance each lane needed.

@@ -842,7 +842,8 @@ what the design guarantees. Seeds of one event go to the engines in order, two a
 a region never waits for the end of the region ahead in its engine, so a ready seed waits
 for at most two engine periods: one for the seeds of its own event ahead of it, and one for
 the four seeds of an own-slot event released just ahead. Its header can then wait one cycle
-while the other bank sends. The full-load runs of runs/fullload-03.md needed at most 610 ns.
+while the other bank sends. The full-load runs of runs/fullload-03.md needed at most 610 ns,
+and those of runs/fullload-04.md at most 560 ns.
 
 .. list-table:: Engine allowance
    :header-rows: 1
@@ -1368,7 +1369,7 @@ Status
        events, both banks sending, incomplete flag at the last read, regions of one event
        in seed order
      - ``query_engines``
-     - built, tb/unit/query 12 of 12, top-level cases, make fullload (runs/fullload-03.md)
+     - built, tb/unit/query 12 of 12, top-level cases, make fullload (runs/fullload-04.md)
    * - Event number extension, deadline stamp, seed link start-up
      - ``seed_rx``
      - built, tb/unit/io passed (runs/ooc-io.md)

@@ -89,7 +89,7 @@ table are from that run unless a row names another.
 | Spy and SRAM controller | built, unit testbench 5 of 5, ring of 1,863 events at 140 hits, core side 118.6 and 114.1 MHz alone, read back through the PHY at the top level | runs/ooc-spy.md |
 | Top-level testbench | 28 of 30 runs pass in Verilator, the other two are listed misses; line coverage 97.2 % of the RTL (3,058 of 3,146 lines); four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | smoke case passes on the synthesized netlist of 787c121 (outside CI, 35 minutes); CI builds the netlist and checks that it fits the testbench | runs/gate-01-netlist-smoke.md |
-| Full load | both `make fullload` runs pass at 0b103b2, no region truncated for the engines, 1,501 and 1,785 of about 6,600 regions truncated, worst latency 1,963.7 ns | runs/fullload-03.md |
+| Full load | both `make fullload` runs pass at 7a8e0db, no region truncated for the engines, 1,767 and 2,059 of about 6,600 regions truncated, worst latency 1,958.7 ns; filing takes most of the event slot at 140 hits, see known issue 4 | runs/fullload-04.md |
 | Full-size place and route | not routed: every clock on a global, congestion at 82 % of LUT sites, see known issue 1 | runs/pnr-05-final-rtl.md, runs/pnr-04-globals-and-path-estimate.md |
 | Floorplan | plan written, no closing placement | `doc/floorplan.rst` |
 | Planted faults | M1 to M7 caught | `tests/mutants.tsv` |
@@ -121,13 +121,19 @@ table are from that run unless a row names another.
    other hits share the seeded hit's bin, where 99 % allows 1.29. The finest bin grid that
    fits 512 bins a layer gives 0.983 in the model and is not built, because the converter
    addresses a bin as one chip. With the uniform generator the target is met (0.99995).
-4. **Truncation at full load.** `make fullload` passes at 132.5 and 143.8 M hits/s at the
+4. **Truncation at full load.** `make fullload` passes at 130.4 and 142.2 M hits/s at the
    pins, no region is truncated because of the engines or the dispatch order, and no
-   record leaves later than 2 us (worst 1,963.7 ns), but 1,501 and 1,785 of about 6,600
-   lane regions are truncated, most of them own-slot seeds behind the 47-hit link, and 13 %
-   of lane slots carry more than the 1,600-bit budget (runs/fullload-03.md). The own-slot
-   case misses its deadline by 8.9 core cycles by the budget in `doc/spec.rst` (DR-3,
-   DR-18), so its regions are truncated and flagged.
+   record leaves later than 2 us (worst 1,958.7 ns), but 1,767 and 2,059 of about 6,600
+   lane regions are truncated, most of them own-slot seeds behind the 47-hit link, and
+   13 to 14 % of lane slots carry more than the 1,600-bit budget (runs/fullload-04.md).
+   The own-slot case misses its deadline by 8.9 core cycles by the budget in
+   `doc/spec.rst` (DR-3, DR-18), so its regions are truncated and flagged. At 140 hits
+   the hit router is busy about 75 of the 80 cycles of an event slot with link 2 alone,
+   23 of them lost to other links in the round robin of its layers. An event is then
+   ready up to 2.8 us after its slot starts, against 1.6 us at best, and seeds one slot
+   late lose 294 of 1,633 regions, against 107 of 1,664 at 120 hits (DR-46). The
+   testbench's engine allowance passes at 140 hits with 90 ns to spare, and the margin
+   shrinks as more regions without records run back to back (DR-47).
 5. **Two listed misses in the top-level testbench** (tests/known_misses.txt): reset_eth,
    because a frame cut by a reset of the receive path alone is not counted in
    `RX_OVERRUNS`, and reset_sram, whose case has no captured event after its lane reset.
