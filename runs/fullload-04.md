@@ -87,8 +87,9 @@ joins through its class as before.
 Out of context (`tools/ooc_router.sh`, seed 1, 107 MHz) the router reaches 139.66 MHz with
 4,089 LUTs after the fix and 127.42 MHz with 4,082 before, six LUT levels at most in both,
 and no path through the header takes among the worst 20. The top-level testbench passes 28
-runs with reset_eth and reset_sram as the listed misses, tb/unit/front passes 23 of 23 and
-tb/unit/query 12 of 12.
+runs with reset_eth and reset_sram as the listed misses, tb/unit/front passes 23 of 23,
+tb/unit/query 12 of 12, the four-state Icarus run and `tools/flow.sh pack` pass, and the
+planted fault M2 in the router is still caught.
 
 With the fix, header and trailer cost link 2 2.3 cycles an event instead of 4.0, and links
 now run out of words at times (3.1 cycles an event for link 2), so filing has some room. An
@@ -96,6 +97,9 @@ event was ready 1,786 ns after its slot start on average, 1,899 ns in the delay-
 and at worst 2,812 ns.
 
 ## Results
+
+`make fullload` at 7a8e0db gave the same figures as the runs of the cases that it had
+written before.
 
 ```
 REPORT lane 1 allowance: engine allowance 640 ns, 550 ns needed
