@@ -46,6 +46,7 @@ module layer_store
   localparam int HOST_READ_PERIOD = 16;
   localparam int BACKLOG_BITS = 14;
   localparam int EVENT_LSB = $bits(layer_word_t) - 1 - EVENT_BITS;
+  localparam int VALID_BIT = $bits(slot_word_t) - 1;
 
   typedef logic [ADDR_BITS-1:0] block_addr_t;
 
@@ -586,12 +587,13 @@ module layer_store
           a_addr[slot][half] = write_addr;
         else
           a_addr[slot][half] = scrub_addr;
-        if (!cascade)
-          a_data[slot][half] = '0;
-        else if (slot == 0)
+        // A clear or full-scrub write only drops the valid bit. The other bits of an
+        // invalid word are never used, so they take the cascade data to save the mux.
+        if (slot == 0)
           a_data[slot][half] = new_word;
         else
           a_data[slot][half] = a_q[slot-1][half];
+        a_data[slot][half][VALID_BIT] = a_data[slot][half][VALID_BIT] && cascade;
       end
     end
   end
