@@ -27,7 +27,6 @@ module fine_cut
   output logic         out_valid,
   output logic         out_context,
   output logic [1:0]   out_pass,
-  output logic [1:0]   out_long,
   output logic [47:0]  out_record [2]
 );
 
@@ -163,7 +162,6 @@ module fine_cut
 
     // ENCODING
     assign out_pass[lane] = pass_4;
-    assign out_long[lane] = !short_4;
     assign out_record[lane] = short_4 ?
         {16'b0, 2'b01, LAYER_CODE, dphi_4[9:0], dz_4[7:0], dr_4[8:0]} :
         {2'b10, LAYER_CODE, dphi_4, dz_4, dr_4};

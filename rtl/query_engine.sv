@@ -126,7 +126,7 @@ module query_engine
 
     // FINE CUT
     logic        cut_valid, cut_context;
-    logic [1:0]  cut_pass, cut_long;
+    logic [1:0]  cut_pass;
     logic [47:0] cut_record [2];
 
     fine_cut #(.LAYER(layer)) u_cut (
@@ -148,7 +148,6 @@ module query_engine
       .out_valid   (cut_valid),
       .out_context (cut_context),
       .out_pass    (cut_pass),
-      .out_long    (cut_long),
       .out_record  (cut_record)
     );
 
@@ -158,12 +157,14 @@ module query_engine
     // the entries held, the two reserved for each read still in the store or the cut, and
     // four more (this cycle's read and the next, since room is registered) fit in the 16
     // entries, so the FIFO never overflows. Each pair leaving the cut frees one reserved
-    // entry, whether it passed or not.
-    logic [99:0] fifo_mem [16];
+    // entry, whether it passed or not. An entry holds both records of the pair as they
+    // come, with their pass bits, and the long flag is bit 47 of each record.
+    logic [98:0] fifo_mem [16];
     logic [4:0]  wr_ptr, rd_ptr;
     logic [4:0]  reserved;
     logic        second;
-    logic [99:0] head;
+    logic [98:0] head;
+    logic        take_second;
 
     always_ff @(posedge clk) begin
       if (rst)
@@ -181,15 +182,8 @@ module query_engine
 `endif
 
     always_ff @(posedge clk) begin
-      if (cut_valid && cut_pass != 2'b00) begin
-        if (cut_pass == 2'b11)
-          fifo_mem[wr_ptr[3:0]] <= {cut_context, 1'b1, cut_long[0], cut_record[0],
-                                    cut_long[1], cut_record[1]};
-        else if (cut_pass[0])
-          fifo_mem[wr_ptr[3:0]] <= {cut_context, 1'b0, cut_long[0], cut_record[0], 49'b0};
-        else
-          fifo_mem[wr_ptr[3:0]] <= {cut_context, 1'b0, cut_long[1], cut_record[1], 49'b0};
-      end
+      if (cut_valid && cut_pass != 2'b00)
+        fifo_mem[wr_ptr[3:0]] <= {cut_context, cut_pass, cut_record[0], cut_record[1]};
     end
 
     // HEAD SLOTS
@@ -210,8 +204,9 @@ module query_engine
     assign fifo_has = wr_ptr != rd_ptr;
     assign refill = fifo_has && slot_level != 2'd2;
     assign slot_write = slot_front ^ (slot_level != 2'd0);
-    assign fifo_pending[0][layer] = fifo_has && (!head[99] || !last_context);
-    assign fifo_pending[1][layer] = fifo_has && (head[99] || last_context);
+    assign take_second = second || !head[96];
+    assign fifo_pending[0][layer] = fifo_has && (!head[98] || !last_context);
+    assign fifo_pending[1][layer] = fifo_has && (head[98] || last_context);
 
     assign head_valid[layer] = slot_level != 2'd0;
     assign head_context[layer] = slot_context[slot_front];
@@ -226,8 +221,9 @@ module query_engine
       if (cut_valid && cut_pass != 2'b00)
         last_context <= cut_context;
       if (refill) begin
-        slot_record[slot_write]  <= second ? head[48:0] : head[97:49];
-        slot_context[slot_write] <= head[99];
+        slot_record[slot_write]  <= take_second ? {head[47], head[47:0]}
+                                                : {head[95], head[95:48]};
+        slot_context[slot_write] <= head[98];
       end
       if (rst) begin
         wr_ptr <= '0;
@@ -242,7 +238,7 @@ module query_engine
         if (fifo_take[layer])
           slot_front <= !slot_front;
         if (refill) begin
-          if (head[98] && !second) begin
+          if (&head[97:96] && !second) begin
             second <= 1'b1;
           end else begin
             second <= 1'b0;
