@@ -275,8 +275,11 @@ module jroi_core
   logic [31:0] cnt_layer_range    [NUM_LAYERS];
   logic [31:0] cnt_expired, cnt_no_lane;
 
+  // The carry out of the increment marks the last value, so no 32-bit compare is built.
   function automatic logic [31:0] bump(input logic [31:0] count, input logic pulse);
-    return (pulse && count != 32'hFFFF_FFFF) ? count + 1'b1 : count;
+    logic [32:0] next;
+    next = {1'b0, count} + 33'd1;
+    return (pulse && !next[32]) ? next[31:0] : count;
   endfunction
 
   always_ff @(posedge clk) begin

@@ -149,8 +149,11 @@ module lane_tx
 
   cdc_sync_reset u_rst_counters (.clk(clk_lane), .rst_in(rst_core), .rst_out(rst_counters_core));
 
+  // The carry out of the increment marks the last value, so no 32-bit compare is built.
   function automatic logic [31:0] bump(input logic [31:0] count, input logic event_seen);
-    return (event_seen && count != '1) ? count + 1'b1 : count;
+    logic [32:0] next;
+    next = {1'b0, count} + 33'd1;
+    return (event_seen && !next[32]) ? next[31:0] : count;
   endfunction
 
   always_ff @(posedge clk_lane) begin
