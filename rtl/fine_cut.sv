@@ -1,9 +1,7 @@
-// Fine cut and record encoding of one layer's bin words, two candidates a cycle.
+// Fine cut of one layer's bin words, two candidates a cycle.
 module fine_cut
   import jroi_pkg::*;
-#(
-  parameter int LAYER = 0
-) (
+(
   input  logic         clk,
   input  logic         rst,
 
@@ -27,10 +25,8 @@ module fine_cut
   output logic         out_valid,
   output logic         out_context,
   output logic [1:0]   out_pass,
-  output logic [47:0]  out_record [2]
+  output cut_result_t  out_result [2]
 );
-
-  localparam logic [2:0] LAYER_CODE = 3'(LAYER);
 
   // CAPTURE
   slot_word_t held_words [NUM_SLOTS];
@@ -160,11 +156,9 @@ module fine_cut
       dr_4   <= dr_3[11:0];
     end
 
-    // ENCODING
+    // RESULT
     assign out_pass[lane] = pass_4;
-    assign out_record[lane] = short_4 ?
-        {16'b0, 2'b01, LAYER_CODE, dphi_4[9:0], dz_4[7:0], dr_4[8:0]} :
-        {2'b10, LAYER_CODE, dphi_4, dz_4, dr_4};
+    assign out_result[lane] = '{short_form: short_4, dphi: dphi_4, dz: dz_4, dr: dr_4};
   end
 
 endmodule

@@ -75,6 +75,14 @@ package jroi_pkg;
     logic [13:0] r;
   } bin_base_t;
 
+  // FINE CUT RESULT
+  typedef struct packed {
+    logic        short_form;  // residuals fit the short record
+    logic [17:0] dphi;
+    logic [12:0] dz;
+    logic [11:0] dr;
+  } cut_result_t;
+
   // SEED
   typedef struct packed {
     logic [EVENT_BITS-1:0] event_number; // full number, extended from the slot

@@ -78,7 +78,7 @@ module query_engine
   logic [NUM_LAYERS-1:0] fifo_pending [2];  // an entry of that bank is queued
   logic [NUM_LAYERS-1:0] fifo_take;
   logic [NUM_LAYERS-1:0] head_holds [2];    // an entry of that bank is in the head slots
-  logic [48:0] fifo_head [NUM_LAYERS];   // {long, record}
+  cut_result_t fifo_head [NUM_LAYERS];
 
   for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_layer
     logic [3:0] bins_left, returns_left, row_left, row_bins;
@@ -127,9 +127,9 @@ module query_engine
     // FINE CUT
     logic        cut_valid, cut_context;
     logic [1:0]  cut_pass;
-    logic [47:0] cut_record [2];
+    cut_result_t cut_result [2];
 
-    fine_cut #(.LAYER(layer)) u_cut (
+    fine_cut u_cut (
       .clk, .rst,
       .in_valid    (rd_valid[layer]),
       .in_context  (read_bank),
@@ -148,7 +148,7 @@ module query_engine
       .out_valid   (cut_valid),
       .out_context (cut_context),
       .out_pass    (cut_pass),
-      .out_record  (cut_record)
+      .out_result  (cut_result)
     );
 
     // PASSING RECORDS
@@ -157,13 +157,15 @@ module query_engine
     // the entries held, the two reserved for each read still in the store or the cut, and
     // four more (this cycle's read and the next, since room is registered) fit in the 16
     // entries, so the FIFO never overflows. Each pair leaving the cut frees one reserved
-    // entry, whether it passed or not. An entry holds both records of the pair as they
-    // come, with their pass bits, and the long flag is bit 47 of each record.
-    logic [98:0] fifo_mem [16];
+    // entry, whether it passed or not. An entry holds both results of the pair as they
+    // come, with their pass bits. The record is encoded only after the layer merge.
+    localparam int RESULT_BITS = $bits(cut_result_t);
+
+    logic [2*RESULT_BITS+2:0] fifo_mem [16];
     logic [4:0]  wr_ptr, rd_ptr;
     logic [4:0]  reserved;
     logic        second;
-    logic [98:0] head;
+    logic [2*RESULT_BITS+2:0] head;
     logic        take_second;
 
     always_ff @(posedge clk) begin
@@ -183,7 +185,7 @@ module query_engine
 
     always_ff @(posedge clk) begin
       if (cut_valid && cut_pass != 2'b00)
-        fifo_mem[wr_ptr[3:0]] <= {cut_context, cut_pass, cut_record[0], cut_record[1]};
+        fifo_mem[wr_ptr[3:0]] <= {cut_context, cut_pass, cut_result[0], cut_result[1]};
     end
 
     // HEAD SLOTS
@@ -195,7 +197,7 @@ module query_engine
     logic        refill;
     logic        last_context;
     // Two entries, in flip-flops rather than a 16-word LUT RAM.
-    (* ram_style = "logic" *) logic [48:0] slot_record [2];
+    (* ram_style = "logic" *) cut_result_t slot_record [2];
     logic [1:0]  slot_context;
     logic [1:0]  slot_level;
     logic        slot_front, slot_write;
@@ -204,9 +206,9 @@ module query_engine
     assign fifo_has = wr_ptr != rd_ptr;
     assign refill = fifo_has && slot_level != 2'd2;
     assign slot_write = slot_front ^ (slot_level != 2'd0);
-    assign take_second = second || !head[96];
-    assign fifo_pending[0][layer] = fifo_has && (!head[98] || !last_context);
-    assign fifo_pending[1][layer] = fifo_has && (head[98] || last_context);
+    assign take_second = second || !head[2*RESULT_BITS];
+    assign fifo_pending[0][layer] = fifo_has && (!head[2*RESULT_BITS+2] || !last_context);
+    assign fifo_pending[1][layer] = fifo_has && (head[2*RESULT_BITS+2] || last_context);
 
     assign head_valid[layer] = slot_level != 2'd0;
     assign head_context[layer] = slot_context[slot_front];
@@ -221,9 +223,9 @@ module query_engine
       if (cut_valid && cut_pass != 2'b00)
         last_context <= cut_context;
       if (refill) begin
-        slot_record[slot_write]  <= take_second ? {head[47], head[47:0]}
-                                                : {head[95], head[95:48]};
-        slot_context[slot_write] <= head[98];
+        slot_record[slot_write]  <= take_second ? head[0 +: RESULT_BITS]
+                                                : head[RESULT_BITS +: RESULT_BITS];
+        slot_context[slot_write] <= head[2*RESULT_BITS+2];
       end
       if (rst) begin
         wr_ptr <= '0;
@@ -238,7 +240,7 @@ module query_engine
         if (fifo_take[layer])
           slot_front <= !slot_front;
         if (refill) begin
-          if (&head[97:96] && !second) begin
+          if (&head[2*RESULT_BITS +: 2] && !second) begin
             second <= 1'b1;
           end else begin
             second <= 1'b0;
@@ -263,7 +265,9 @@ module query_engine
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_offer
     logic [NUM_LAYERS-1:0] cut_busy_bank;
-    logic [48:0] picked;
+    cut_result_t picked;
+    logic [2:0]  picked_layer;
+    logic [48:0] encoded;       // {long, record}
 
     for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_match
       assign head_match[bank][layer] = head_valid[layer] && head_context[layer] == 1'(bank);
@@ -276,17 +280,25 @@ module query_engine
         if (head_match[bank][layer])
           pick[bank] = NUM_LAYERS'(1) << layer;
       picked = '0;
+      picked_layer = '0;
       for (int layer = 0; layer < NUM_LAYERS; layer++)
-        if (pick[bank][layer])
+        if (pick[bank][layer]) begin
           picked = fifo_head[layer];
+          picked_layer = 3'(layer);
+        end
     end
+
+    // RECORD ENCODING
+    assign encoded = picked.short_form ?
+        {1'b0, 16'b0, 2'b01, picked_layer, picked.dphi[9:0], picked.dz[7:0], picked.dr[8:0]} :
+        {1'b1, 2'b10, picked_layer, picked.dphi, picked.dz, picked.dr};
 
     // RECORD REGISTER
     assign record_fill[bank] = (!record_valid[bank] || record_taken[bank]) && |head_match[bank];
 
     always_ff @(posedge clk) begin
       if (record_fill[bank])
-        record[bank] <= picked;
+        record[bank] <= encoded;
       if (rst)
         record_valid[bank] <= 1'b0;
       else if (record_fill[bank])
