@@ -246,8 +246,12 @@ def derive(params, widths, ports, formats, rtl, device):
             "to_lane": 4, "period": 25, "end": 48}
     seed_to_header_ns = 591.3
     trailer_to_header_ns = 638.9
+    # That run predates the seed stream's register slice, one core cycle, so it is added to
+    # its seed-to-header figure.
+    seed_to_header = seed_to_header_ns / ns_per_core + 1
+    trailer_to_header = trailer_to_header_ns / ns_per_core
     core_least = step["window_least"] + step["pool"] + step["header_least"] + step["to_lane"]
-    outside = seed_to_header_ns / ns_per_core - core_least
+    outside = seed_to_header - core_least
     region_lane = (header_bits + lane_hits * short_bits) / 16
     region = region_lane * lane_to_core
     stamp = rtl["stamp_margin"] * lane_to_core
@@ -255,7 +259,7 @@ def derive(params, widths, ports, formats, rtl, device):
     third_seed_ns = (marker_bits + 3 * seed_bits) / pair_mbps * 1e3
     trailer_ns = (max_hits_link + 2) * word_bits / (hit_pairs * pair_mbps) * 1e3
     jitter = step["header"] - step["header_least"]
-    own_header = (trailer_ns - first_seed_ns + trailer_to_header_ns) / ns_per_core + jitter
+    own_header = (trailer_ns - first_seed_ns) / ns_per_core + trailer_to_header + jitter
     free_path = outside + step["window"] + step["pool"] + step["header"] + step["to_lane"]
     own_wait = own_header - free_path
     behind_wait = 2 * step["period"]
@@ -333,7 +337,7 @@ def derive(params, widths, ports, formats, rtl, device):
 
     # The layer release of an own-slot event, taken from the least trailer-to-header time
     # less the steps after the release. The lane side stays in, so it is late, not early.
-    release = (trailer_ns + trailer_to_header_ns) / ns_per_core - (step["pool"] + step["header_least"] +
+    release = trailer_ns / ns_per_core + trailer_to_header - (step["pool"] + step["header_least"] +
                                                                   step["to_lane"])
     # In-order dispatch, before the seed pool: a seed third in its slot behind two own-slot
     # seeds that hold both engines until their release.
@@ -416,11 +420,12 @@ def derive(params, widths, ports, formats, rtl, device):
     link_fifo_worst = skew_slots * link_words + hold_worst * word_per_core + pipeline_words
     layer_fifo_worst = token_stages + scrub_drain
     # Seeds for events that never open wait until the marker four slots on, at five seeds
-    # and one marker a slot, and the seed FIFO, queue, window generator and pool hold them.
+    # and one marker a slot, and the seed FIFO, slice, queue, window generator and pool hold
+    # them.
     # The two engines then answer them at five cycles each (load, two header entries, the
     # registered close and the end entry), while more seeds arrive.
     seeds_per_slot = (seed_slot_bits - marker_bits) // seed_bits
-    seed_path = 2 ** rtl["seed_fifo_log2"] + 16 + 2 + 8
+    seed_path = 2 ** rtl["seed_fifo_log2"] + 2 + 16 + 2 + 8
     expired_cycles = 5
     drain = 4 * seeds_per_slot / engines * expired_cycles
     seed_path_worst = 4 * (seeds_per_slot + 1) + math.ceil(drain / (seed_bits / pair_mbps * 1e3 / ns_per_core))

@@ -477,7 +477,7 @@ on its lane, because the budget fits that case.
    * - Quantity
      - Value
    * - Slack of a seed after its complete event (lane cycles)
-     - 60.1
+     - 58.9
 
 
 Resets
@@ -706,7 +706,9 @@ side are measured in core cycles by the latency test of tb/unit/query, which spa
 seeds so that no step waits for another seed and prints the least and the most of each
 step. The seed receiver, the lane transmitter and their crossings are the rest of the least
 seed-to-header time that the top-level testbench reports at the pins. The figures are those
-of commit 8aa1b8a and the full_load_120 run of runs/fullload-03.md.
+of commit 8aa1b8a and the full_load_120 run of runs/fullload-03.md. Since then the seed
+stream crosses a register slice on its way to the queue, and the budget takes the
+seed-to-header time of that run one core cycle later (runs/core-paths-01.md).
 
 .. list-table:: Latency figures
    :header-rows: 1
@@ -760,9 +762,9 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - Own slot, 47-hit link
      - After complete, behind four released seeds
    * - Seed receiver and lane transmitter, with their crossings
-     - 18.3
-     - 18.3
-     - 18.3
+     - 19.3
+     - 19.3
+     - 19.3
    * - Window generator
      - 25.0
      - 25.0
@@ -773,7 +775,7 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 3.0
    * - Trailer wait
      - 0.0
-     - 57.0
+     - 56.0
      - 0.0
    * - Engine wait
      - 0.0
@@ -796,17 +798,17 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 5.6
      - 5.6
    * - Total
-     - 111.9
+     - 112.9
      - 168.9
-     - 161.9
+     - 162.9
    * - Deadline
      - 160.0
      - 160.0
      - 160.0
    * - Slack
-     - 48.1
+     - 47.1
      - -8.9
-     - -1.9
+     - -2.9
 
 .. list-table:: Own-slot wait
    :header-rows: 1
@@ -873,7 +875,7 @@ the steps after it, which leaves the lane side in and so makes it late.
    * - Case
      - Core cycles after the slot boundary
    * - Last legal seed, free engine
-     - 71.3
+     - 72.3
    * - Last legal seed behind two own-slot seeds of the slot
      - 89.5
 
@@ -995,7 +997,7 @@ FIFO depths
      - 12
      - 2.7
    * - Seed path while nothing opens
-     - 58
+     - 60
      - 28
      - 2.1
    * - Lane buffer half
@@ -1008,8 +1010,8 @@ nothing leaves the lane buffers. Each half takes 256 entries, 252 in its block R
 in its output stage, and a region of n records is n + 3 entries. An engine takes seeds, its
 banks in turn, until one region does not fit its half, and then one more for the other bank,
 because its output is blocked. Then the pool takes eight seeds, and from the first seed that
-finds the pool full the window generator, the seed queue and the seed receiver's FIFO hold 50
-records. Every later record is dropped and counted until the lanes return. At four seeds and
+finds the pool full the window generator, the seed queue, the register slice in front of it
+and the seed receiver's FIFO hold 52 records. Every later record is dropped and counted until the lanes return. At four seeds and
 a marker a slot, with 19 records a region as in seed_drops, the FIFO is full after 24 slots
 of seeds:
 
@@ -1027,8 +1029,8 @@ of seeds:
    * - Seeds in the pool
      - 8
    * - Records held from the first seed that finds the pool full
-     - 50
-   * - Slots of seeds before the first drop (56 seeds, then 50 records)
+     - 52
+   * - Slots of seeds before the first drop (56 seeds, then 52 records)
      - 24
 
 Spy

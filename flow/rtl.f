@@ -3,6 +3,7 @@ rtl/spy_pkg.sv
 rtl/store_pkg.sv
 rtl/cdc_sync.sv
 rtl/cdc_fifo.sv
+rtl/stream_slice.sv
 rtl/link_fifo.sv
 rtl/eth_pkg.sv
 rtl/eth_ram.sv

@@ -179,8 +179,9 @@ static void choose_seeds(Scenario& s, const GenParams& gen, Random& random) {
 // banks in turn, until one region does not fit its half, and then one more for its other
 // bank, whose region cannot leave either because the engine output is blocked. After both
 // engines, the pool takes eight seeds, and from the first seed that finds the pool full the
-// window generator (2), the seed queue (16) and the seed receiver's FIFO (32) hold 50
-// records. Every later record is lost until the lanes return.
+// window generator (2), the seed queue (16), the register slice in front of it (2) and the
+// seed receiver's FIFO (32) hold 52 records. Every later record is lost until the lanes
+// return.
 
 // A half takes entries while its block RAM holds fewer than 252, and its four-entry output
 // stage and the lane's output register also fill while the lane is held, so 256 entries
@@ -189,7 +190,7 @@ static void choose_seeds(Scenario& s, const GenParams& gen, Random& random) {
 constexpr int kHalfRoom = 256;
 constexpr int kHalfDepth = 261;
 constexpr int kPoolSeeds = 8;
-constexpr int kHeldRecords = 2 + 16 + 32;
+constexpr int kHeldRecords = 2 + 16 + 2 + 32;
 constexpr int64_t kLaneReturnNs = 800;
 constexpr int64_t kSeedOffsetNs = 30;   // the testbench's seed link runs 30 ns into each slot
 

@@ -159,6 +159,9 @@ module jroi_top (
   logic        seed_valid, seed_ready, seed_is_marker;
   logic [EVENT_BITS-1:0] seed_slot_event;
   seed_t       seed;
+  logic        seed_rx_valid, seed_rx_ready, seed_rx_is_marker;
+  logic [EVENT_BITS-1:0] seed_rx_slot_event;
+  seed_t       seed_rx;
   logic        seed_link_up, seed_clock_present, seed_pll_lock, seed_reset_req;
   logic [31:0] seed_cnt_seeds, seed_cnt_parity, seed_cnt_marker, seed_cnt_framing;
   logic [31:0] seed_cnt_clock, seed_cnt_drops;
@@ -170,11 +173,11 @@ module jroi_top (
     .pad_data           (seed_data),
     .lane_time_gray     (lane_time_gray),
     .link_reset_req     (seed_reset_req),
-    .out_valid          (seed_valid),
-    .out_ready          (seed_ready),
-    .out_is_marker      (seed_is_marker),
-    .out_slot_event     (seed_slot_event),
-    .out_seed           (seed),
+    .out_valid          (seed_rx_valid),
+    .out_ready          (seed_rx_ready),
+    .out_is_marker      (seed_rx_is_marker),
+    .out_slot_event     (seed_rx_slot_event),
+    .out_seed           (seed_rx),
     .link_up            (seed_link_up),
     .clock_present      (seed_clock_present),
     .pll_lock           (seed_pll_lock),
@@ -184,6 +187,19 @@ module jroi_top (
     .cnt_framing_losses (seed_cnt_framing),
     .cnt_clock_losses   (seed_cnt_clock),
     .cnt_drops          (seed_cnt_drops)
+  );
+
+  // The seed receiver sits by its pins in a corner and the seed queue in the middle of the
+  // die, so the stream crosses through a register slice that the placer can put between.
+  stream_slice #(.WIDTH(1 + EVENT_BITS + $bits(seed_t))) u_seed_slice (
+    .clk       (clk_core),
+    .rst       (rst_core[4]),
+    .in_data   ({seed_rx_is_marker, seed_rx_slot_event, seed_rx}),
+    .in_valid  (seed_rx_valid),
+    .in_ready  (seed_rx_ready),
+    .out_data  ({seed_is_marker, seed_slot_event, seed}),
+    .out_valid (seed_valid),
+    .out_ready (seed_ready)
   );
 
   // CORE

@@ -368,7 +368,11 @@ module seed_rx
   end
 
   assign monitor_restart = seq_state == S_HOLD || seq_state == S_WAIT_LOCK;
-  assign core_side_reset = rst_core || seq_state != S_RUN;
+
+  // Registered, one cycle after the core reset or the exit from S_RUN, so that the reset
+  // tree and the sequencer stay off the FIFO's output path into the core.
+  always_ff @(posedge clk_core)
+    core_side_reset <= rst_core || seq_state != S_RUN;
 
   logic [31:0] clock_losses;
   always_ff @(posedge clk_core) begin
@@ -382,6 +386,10 @@ module seed_rx
   cdc_sync_bit u_locked (.clk(clk_core), .rst(rst_core), .d(locked), .q(locked_core));
 
   assign pll_lock = lock_core;
-  assign link_up = clock_present && seq_state == S_RUN && locked_core && !fifo_rd_in_reset;
+
+  // link_up is registered because the filing hold and the register map read it across the
+  // die. It falls one cycle after the state leaves S_RUN, with the FIFO's core-side reset.
+  always_ff @(posedge clk_core)
+    link_up <= !rst_core && clock_present && seq_state == S_RUN && locked_core && !fifo_rd_in_reset;
 endmodule
 /* verilator lint_on PROCASSINIT */

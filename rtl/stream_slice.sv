@@ -1,0 +1,37 @@
+// Register slice with one spare word, cutting every path of a valid/ready stream.
+module stream_slice #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic [WIDTH-1:0] in_data,
+  input  logic             in_valid,
+  output logic             in_ready,
+
+  output logic [WIDTH-1:0] out_data,
+  output logic             out_valid,
+  input  logic             out_ready
+);
+  logic [WIDTH-1:0] spare_data;
+  logic             spare_valid;
+
+  // The spare word takes the input while the output is held, so in_ready depends on the
+  // spare alone and the stream keeps its full rate.
+  assign in_ready = !spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (!out_valid || out_ready) begin
+      out_data    <= spare_valid ? spare_data : in_data;
+      out_valid   <= spare_valid || in_valid;
+      spare_valid <= 1'b0;
+    end else if (in_valid && in_ready) begin
+      spare_data  <= in_data;
+      spare_valid <= 1'b1;
+    end
+    if (rst) begin
+      out_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end
+  end
+endmodule
