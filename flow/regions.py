@@ -17,8 +17,8 @@ CONVERTER_PORTS = ["in_word", "in_valid", "in_ready", "out_word", "out_valid", "
                    "range_error", "tbl_rst", "tbl_we", "tbl_re", "tbl_segment", "tbl_addr",
                    "tbl_wdata", "tbl_rdata", "rst"]
 SPY_PORTS = ["link_word", "link_valid", "link_ready", "seed_valid", "seed_ready", "seed_is_marker",
-             "seed", "lane_entry", "lane_valid", "lane_ready", "spy_arm", "link_cnt_crc",
-             "link_cnt_framing", "seed_cnt_framing", "layer_overflow", "reg_req", "reg_we",
+             "seed", "lane_entry", "lane_valid", "lane_ready", "spy_arm", "link_crc_low",
+             "link_framing_low", "seed_framing_low", "layer_overflow", "reg_req", "reg_we",
              "reg_addr", "reg_wdata", "reg_select", "reg_rdata", "lane_reg_req", "lane_reg_we",
              "lane_reg_addr", "lane_reg_wdata", "lane_reg_ack", "lane_reg_rdata", "rst_core",
              "rst_lane"]

@@ -261,6 +261,19 @@ module jroi_top (
   );
 
   // SPY
+  // The spy freezes on any move of the error counters, which live at the receivers on the
+  // die's edges. Their low bytes are registered on the way, outside both units.
+  logic [7:0]  spy_crc_low [NUM_LINKS], spy_framing_low [NUM_LINKS];
+  logic [7:0]  spy_seed_framing_low;
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      spy_crc_low[k]     <= link_cnt_crc[k][7:0];
+      spy_framing_low[k] <= link_cnt_framing[k][7:0];
+    end
+    spy_seed_framing_low <= seed_cnt_framing[7:0];
+  end
+
   logic        spy_reg_select;
   logic [31:0] spy_reg_rdata;
   logic        spy_lane_ack;
@@ -281,9 +294,9 @@ module jroi_top (
     .lane_valid       (lane_valid),
     .lane_ready       (lane_ready),
     .spy_arm          (spy_arm),
-    .link_cnt_crc     (link_cnt_crc),
-    .link_cnt_framing (link_cnt_framing),
-    .seed_cnt_framing (seed_cnt_framing),
+    .link_crc_low     (spy_crc_low),
+    .link_framing_low (spy_framing_low),
+    .seed_framing_low (spy_seed_framing_low),
     .layer_overflow   (layer_overflow),
     .reg_req          (core_req),
     .reg_we           (core_we),

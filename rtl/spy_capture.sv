@@ -26,9 +26,9 @@ module spy_capture
 
   // FREEZE SOURCES
   input  logic        spy_arm,                         // CONTROL bit 1
-  input  logic [31:0] link_cnt_crc     [NUM_LINKS],
-  input  logic [31:0] link_cnt_framing [NUM_LINKS],
-  input  logic [31:0] seed_cnt_framing,
+  input  logic [7:0]  link_crc_low     [NUM_LINKS],     // low bytes of the error counters
+  input  logic [7:0]  link_framing_low [NUM_LINKS],
+  input  logic [7:0]  seed_framing_low,
   input  logic        layer_overflow,                  // one pulse per counted overflow
 
   // REGISTERS, 0600h to 061Fh
@@ -86,8 +86,8 @@ module spy_capture
   logic        host_freeze, host_rearm;
   logic        crc_event, framing_event;
   logic        marker_taken, marker_is_rearm;
-  logic [31:0] crc_previous [NUM_LINKS];
-  logic [31:0] framing_previous [NUM_LINKS + 1];
+  logic [7:0]  crc_previous [NUM_LINKS];
+  logic [7:0]  framing_previous [NUM_LINKS + 1];
 
   wire spy_write = reg_req && reg_we && reg_addr == 16'h0600;
   assign host_freeze = spy_write && reg_wdata[0];
@@ -96,14 +96,14 @@ module spy_capture
   // reach the nine sources from flip-flops.
   always_ff @(posedge clk) flush <= out_in_reset;
 
-  // A counter that moved since the last cycle is an error. The result is registered, so a
-  // freeze follows its error by two cycles.
+  // A counter that moved since the last cycle is an error. A total moves by less than 64 in
+  // a cycle, so its low byte shows every move. The result is registered.
   always_ff @(posedge clk) begin
     crc_event     <= 1'b0;
-    framing_event <= seed_cnt_framing != framing_previous[NUM_LINKS];
+    framing_event <= seed_framing_low != framing_previous[NUM_LINKS];
     for (int k = 0; k < NUM_LINKS; k++) begin
-      if (link_cnt_crc[k] != crc_previous[k])         crc_event <= 1'b1;
-      if (link_cnt_framing[k] != framing_previous[k]) framing_event <= 1'b1;
+      if (link_crc_low[k] != crc_previous[k])         crc_event <= 1'b1;
+      if (link_framing_low[k] != framing_previous[k]) framing_event <= 1'b1;
     end
   end
 
@@ -121,10 +121,10 @@ module spy_capture
   always_ff @(posedge clk) begin
     arm_q <= spy_arm;
     for (int k = 0; k < NUM_LINKS; k++) begin
-      crc_previous[k]     <= link_cnt_crc[k];
-      framing_previous[k] <= link_cnt_framing[k];
+      crc_previous[k]     <= link_crc_low[k];
+      framing_previous[k] <= link_framing_low[k];
     end
-    framing_previous[NUM_LINKS] <= seed_cnt_framing;
+    framing_previous[NUM_LINKS] <= seed_framing_low;
     if (rst) begin
       arm_q         <= 1'b0;
       frozen        <= 1'b0;

@@ -27,8 +27,8 @@ module tb_spy;
   logic        lane_valid [NUM_LANES];
   logic        lane_ready [NUM_LANES];
   logic        spy_arm = 0;
-  logic [31:0] link_cnt_crc [NUM_LINKS], link_cnt_framing [NUM_LINKS];
-  logic [31:0] seed_cnt_framing = 0;
+  logic [7:0]  link_crc_low [NUM_LINKS], link_framing_low [NUM_LINKS];
+  logic [7:0]  seed_framing_low = 0;
   logic        layer_overflow = 0;
 
   initial
@@ -39,8 +39,8 @@ module tb_spy;
       lane_entry[i] = '0;
       lane_valid[i] = 0;
       lane_ready[i] = 1;
-      link_cnt_crc[i] = 0;
-      link_cnt_framing[i] = 0;
+      link_crc_low[i] = 0;
+      link_framing_low[i] = 0;
     end
 
   // REGISTER PORTS
@@ -59,8 +59,8 @@ module tb_spy;
 
   spy_unit dut (
     .clk_core, .rst_core, .link_word, .link_valid, .link_ready, .seed_valid, .seed_ready,
-    .seed_is_marker, .seed, .lane_entry, .lane_valid, .lane_ready, .spy_arm, .link_cnt_crc,
-    .link_cnt_framing, .seed_cnt_framing, .layer_overflow, .reg_req, .reg_we, .reg_addr,
+    .seed_is_marker, .seed, .lane_entry, .lane_valid, .lane_ready, .spy_arm, .link_crc_low,
+    .link_framing_low, .seed_framing_low, .layer_overflow, .reg_req, .reg_we, .reg_addr,
     .reg_wdata, .reg_select, .reg_rdata, .clk_lane, .rst_lane, .lane_reg_req, .lane_reg_we,
     .lane_reg_addr, .lane_reg_wdata, .lane_reg_ack, .lane_reg_rdata, .sram_clk, .sram_a,
     .sram_dq, .sram_bw_n, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n, .sram_cke_n,
@@ -441,7 +441,7 @@ module tb_spy;
         spy_arm <= 1;
         send_event(0, 12);
         repeat (100) @(posedge clk_core);
-        link_cnt_crc[2] <= 1;
+        link_crc_low[2] <= 1;
         repeat (20) @(posedge clk_core);
         expect_register(16'h0601, 32'h0000_0042, 32'h0000_01F3);
         begin

@@ -76,7 +76,7 @@ module tb_spy_readout;
   lane_entry_t lane_entry [NUM_LANES];
   logic        lane_valid [NUM_LANES];
   logic        lane_ready [NUM_LANES];
-  logic [31:0] counters [NUM_LINKS];
+  logic [7:0]  counters [NUM_LINKS];
   seed_t       seed = '0;
   logic        spy_arm = 0, reg_req = 0, reg_we = 0, reg_select;
   logic [15:0] reg_addr = 0;
@@ -100,7 +100,7 @@ module tb_spy_readout;
   spy_unit spy (
     .clk_core, .rst_core, .link_word, .link_valid, .link_ready, .seed_valid (1'b0),
     .seed_ready (1'b1), .seed_is_marker (1'b0), .seed, .lane_entry, .lane_valid, .lane_ready,
-    .spy_arm, .link_cnt_crc (counters), .link_cnt_framing (counters), .seed_cnt_framing (32'd0),
+    .spy_arm, .link_crc_low (counters), .link_framing_low (counters), .seed_framing_low (8'd0),
     .layer_overflow (1'b0), .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_select, .reg_rdata,
     .clk_lane, .rst_lane, .lane_reg_req (lane_req), .lane_reg_we (lane_we),
     .lane_reg_addr (lane_addr), .lane_reg_wdata (lane_wdata), .lane_reg_ack (lane_ack),
