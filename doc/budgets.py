@@ -243,13 +243,13 @@ def derive(params, widths, ports, formats, rtl, device):
     # (least and most), and the least seed-to-header and trailer-to-header times at the pins
     # from full_load_120 of make fullload.
     step = {"window": 25, "window_least": 19, "pool": 3, "header": 4, "header_least": 3,
-            "to_lane": 4, "period": 25, "end": 48}
+            "to_lane": 5, "period": 25, "end": 48}
     seed_to_header_ns = 591.3
     trailer_to_header_ns = 638.9
-    # That run predates the seed stream's register slice, one core cycle, so it is added to
-    # its seed-to-header figure.
-    seed_to_header = seed_to_header_ns / ns_per_core + 1
-    trailer_to_header = trailer_to_header_ns / ns_per_core
+    # That run predates the seed stream's register slice and the registered read address of
+    # the multicast buffers, one core cycle each, so they are added to its two figures.
+    seed_to_header = seed_to_header_ns / ns_per_core + 2
+    trailer_to_header = trailer_to_header_ns / ns_per_core + 1
     core_least = step["window_least"] + step["pool"] + step["header_least"] + step["to_lane"]
     outside = seed_to_header - core_least
     region_lane = (header_bits + lane_hits * short_bits) / 16

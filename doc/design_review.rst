@@ -191,7 +191,7 @@ planned does not exist yet, and the case names are those of tests/cases.
      - medium
      - Seeds are dispatched in order. Two own-slot seeds early in a slot hold both engines
        until their event is released. A third seed in that slot, for an older and complete
-       event, waits for an engine and ends 8.3 cycles past its deadline by the built figures
+       event, waits for an engine and ends 9.3 cycles past its deadline by the built figures
        (40.4 by the first allocations).
      - Fixed. Finished windows wait in a seed pool, and a seed goes to an engine only when
        its event is complete or it must expire, oldest first. Regions of different events
@@ -483,7 +483,7 @@ planned does not exist yet, and the case names are those of tests/cases.
        the lane takes whole regions.
      - Each buffer has a 256-entry half per bank and an output stage per half, and the lane
        order names the engine and the bank. A half holds at most one region beyond the one
-       its lane waits for (195 entries at most), below its room limit of 252, so a full
+       its lane waits for (195 entries at most), below its room limit of 251, so a full
        half never holds back a region that a lane needs.
      - tb/unit/query busy_order, with one lane stalled for 39,000 cycles and the others
        ready 35 % of the time.

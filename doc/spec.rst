@@ -477,7 +477,7 @@ on its lane, because the budget fits that case.
    * - Quantity
      - Value
    * - Slack of a seed after its complete event (lane cycles)
-     - 58.9
+     - 57.6
 
 
 Resets
@@ -707,8 +707,10 @@ seeds so that no step waits for another seed and prints the least and the most o
 step. The seed receiver, the lane transmitter and their crossings are the rest of the least
 seed-to-header time that the top-level testbench reports at the pins. The figures are those
 of commit 8aa1b8a and the full_load_120 run of runs/fullload-03.md. Since then the seed
-stream crosses a register slice on its way to the queue, and the budget takes the
-seed-to-header time of that run one core cycle later (runs/core-paths-01.md).
+stream crosses a register slice on its way to the queue and the multicast buffers register
+their read address, one core cycle each. The query-side steps are measured again with both,
+and the budget takes the seed-to-header time of that run two core cycles later and its
+trailer-to-header time one cycle later (runs/core-paths-01.md).
 
 .. list-table:: Latency figures
    :header-rows: 1
@@ -726,7 +728,7 @@ seed-to-header time of that run one core cycle later (runs/core-paths-01.md).
      - 3 to 4
      - tb/unit/query latency
    * - Engine output to the lane port
-     - 4
+     - 5
      - tb/unit/query latency
    * - Engine period, full window
      - 25
@@ -786,9 +788,9 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 4.0
      - 4.0
    * - Engine output to the lane port
-     - 4.0
-     - 4.0
-     - 4.0
+     - 5.0
+     - 5.0
+     - 5.0
    * - Region header and 30 short records
      - 52.0
      - 52.0
@@ -798,17 +800,17 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 5.6
      - 5.6
    * - Total
-     - 112.9
-     - 168.9
-     - 162.9
+     - 113.9
+     - 169.9
+     - 163.9
    * - Deadline
      - 160.0
      - 160.0
      - 160.0
    * - Slack
-     - 47.1
-     - -8.9
-     - -2.9
+     - 46.1
+     - -9.9
+     - -3.9
 
 .. list-table:: Own-slot wait
    :header-rows: 1
@@ -820,11 +822,11 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Trailer of a 47-hit link complete at the pins (ns)
      - 980
    * - Region header after the seed (core cycles)
-     - 111.3
+     - 112.3
    * - Slack with records sent while the engine reads (core cycles)
-     - -8.9
+     - -9.9
    * - Short records cut at the deadline in that case
-     - 6
+     - 7
 
 We draw three conclusions from these tables:
 
@@ -1006,7 +1008,7 @@ FIFO depths
      - 2.6
 
 The host holds the lanes in reset by writing ``RESET`` bit 6 again within 512 ns, and then
-nothing leaves the lane buffers. Each half takes 256 entries, 252 in its block RAM and four
+nothing leaves the lane buffers. Each half takes 255 entries, 251 in its block RAM and four
 in its output stage, and a region of n records is n + 3 entries. An engine takes seeds, its
 banks in turn, until one region does not fit its half, and then one more for the other bank,
 because its output is blocked. Then the pool takes eight seeds, and from the first seed that

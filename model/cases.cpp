@@ -183,12 +183,12 @@ static void choose_seeds(Scenario& s, const GenParams& gen, Random& random) {
 // seed receiver's FIFO (32) hold 52 records. Every later record is lost until the lanes
 // return.
 
-// A half takes entries while its block RAM holds fewer than 252, and its four-entry output
-// stage and the lane's output register also fill while the lane is held, so 256 entries
+// A half takes entries while its block RAM holds fewer than 251, and its four-entry output
+// stage and the lane's output register also fill while the lane is held, so 255 entries
 // always fit. The engine's output register and the registered room can add four more, and
-// the lane register one, so a region that needs more than 261 never completes.
-constexpr int kHalfRoom = 256;
-constexpr int kHalfDepth = 261;
+// the lane register one, so a region that needs more than 260 never completes.
+constexpr int kHalfRoom = 255;
+constexpr int kHalfDepth = 260;
 constexpr int kPoolSeeds = 8;
 constexpr int kHeldRecords = 2 + 16 + 2 + 32;
 constexpr int64_t kLaneReturnNs = 800;

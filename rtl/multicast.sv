@@ -150,35 +150,42 @@ module multicast_buffer
 );
 
   // BLOCK RAM
+  // The read address is registered a cycle after the read is chosen, so that it can sit
+  // beside the RAM while the buffer's logic is drawn toward the engines and the lanes.
   lane_entry_t mem [512];
   lane_entry_t read_data;
   logic [8:0]  wr_ptr [2];
   logic [8:0]  rd_ptr [2];
   logic [1:0]  want;
-  logic        read, read_half, read_pending, pending_half, last_half;
+  logic        read, read_half, last_half;
+  logic        fetch, fetch_half;           // address registered, RAM read this cycle
+  logic [7:0]  fetch_address;
+  logic        read_pending, pending_half;  // read_data valid this cycle
   logic [2:0]  stage_level [2];
 
   always_ff @(posedge clk) begin
     if (in_write)
       mem[{in_half, wr_ptr[in_half][7:0]}] <= in_entry;
-    if (read)
-      read_data <= mem[{read_half, rd_ptr[read_half][7:0]}];
+    if (fetch)
+      read_data <= mem[{fetch_half, fetch_address}];
   end
 
   // The read is decided without out_take, which keeps the lane's handshake off the block
   // RAM enable. Four stage entries still let the lane take one entry every cycle. The halves
   // share the read port, and take turns when both want it.
   for (genvar half = 0; half < 2; half++) begin : g_want
-    assign want[half] = wr_ptr[half] != rd_ptr[half] &&
-                        stage_level[half] + 3'(read_pending && pending_half == 1'(half)) < 3'd4;
+    logic [2:0] in_flight;
+    assign in_flight = 3'(fetch && fetch_half == 1'(half)) + 3'(read_pending && pending_half == 1'(half));
+    assign want[half] = wr_ptr[half] != rd_ptr[half] && stage_level[half] + in_flight < 3'd4;
   end
 
   assign read = |want;
   assign read_half = &want ? !last_half : want[1];
 
   // OUTPUT STAGES
-  // Room is kept five entries short of full because it is registered here and again beside
-  // the engine, and the engine's output register may still write in the cycle after it falls.
+  // Room is kept six entries short of full because it is registered here and again beside
+  // the engine, the engine's output register may still write in the cycle after it falls,
+  // and a chosen read reaches the RAM a cycle later.
   for (genvar half = 0; half < 2; half++) begin : g_half
     lane_entry_t stage [4];
     logic [1:0]  stage_head;
@@ -205,18 +212,22 @@ module multicast_buffer
         stage_level[half] <= stage_level[half] + 3'(fill) - 3'(out_take[half]);
         if (out_take[half])
           stage_head <= stage_head + 2'd1;
-        in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd251;
+        in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd250;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    pending_half <= read_half;
+    fetch_half    <= read_half;
+    fetch_address <= rd_ptr[read_half][7:0];
+    pending_half  <= fetch_half;
     if (rst) begin
+      fetch        <= 1'b0;
       read_pending <= 1'b0;
-      last_half <= 1'b0;
+      last_half    <= 1'b0;
     end else begin
-      read_pending <= read;
+      fetch        <= read;
+      read_pending <= fetch;
       if (read)
         last_half <= read_half;
     end
