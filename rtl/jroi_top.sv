@@ -159,6 +159,9 @@ module jroi_top (
   logic        seed_valid, seed_ready, seed_is_marker;
   logic [EVENT_BITS-1:0] seed_slot_event;
   seed_t       seed;
+  logic        seed_rx_valid, seed_rx_ready, seed_rx_is_marker;
+  logic [EVENT_BITS-1:0] seed_rx_slot_event;
+  seed_t       seed_rx;
   logic        seed_link_up, seed_clock_present, seed_pll_lock, seed_reset_req;
   logic [31:0] seed_cnt_seeds, seed_cnt_parity, seed_cnt_marker, seed_cnt_framing;
   logic [31:0] seed_cnt_clock, seed_cnt_drops;
@@ -170,11 +173,11 @@ module jroi_top (
     .pad_data           (seed_data),
     .lane_time_gray     (lane_time_gray),
     .link_reset_req     (seed_reset_req),
-    .out_valid          (seed_valid),
-    .out_ready          (seed_ready),
-    .out_is_marker      (seed_is_marker),
-    .out_slot_event     (seed_slot_event),
-    .out_seed           (seed),
+    .out_valid          (seed_rx_valid),
+    .out_ready          (seed_rx_ready),
+    .out_is_marker      (seed_rx_is_marker),
+    .out_slot_event     (seed_rx_slot_event),
+    .out_seed           (seed_rx),
     .link_up            (seed_link_up),
     .clock_present      (seed_clock_present),
     .pll_lock           (seed_pll_lock),
@@ -184,6 +187,19 @@ module jroi_top (
     .cnt_framing_losses (seed_cnt_framing),
     .cnt_clock_losses   (seed_cnt_clock),
     .cnt_drops          (seed_cnt_drops)
+  );
+
+  // The seed receiver sits by its pins in a corner and the seed queue in the middle of the
+  // die, so the stream crosses through a register slice that the placer can put between.
+  stream_slice #(.WIDTH(1 + EVENT_BITS + $bits(seed_t))) u_seed_slice (
+    .clk       (clk_core),
+    .rst       (rst_core[4]),
+    .in_data   ({seed_rx_is_marker, seed_rx_slot_event, seed_rx}),
+    .in_valid  (seed_rx_valid),
+    .in_ready  (seed_rx_ready),
+    .out_data  ({seed_is_marker, seed_slot_event, seed}),
+    .out_valid (seed_valid),
+    .out_ready (seed_ready)
   );
 
   // CORE
@@ -245,6 +261,19 @@ module jroi_top (
   );
 
   // SPY
+  // The spy freezes on any move of the error counters, which live at the receivers on the
+  // die's edges. Their low bytes are registered on the way, outside both units.
+  logic [7:0]  spy_crc_low [NUM_LINKS], spy_framing_low [NUM_LINKS];
+  logic [7:0]  spy_seed_framing_low;
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      spy_crc_low[k]     <= link_cnt_crc[k][7:0];
+      spy_framing_low[k] <= link_cnt_framing[k][7:0];
+    end
+    spy_seed_framing_low <= seed_cnt_framing[7:0];
+  end
+
   logic        spy_reg_select;
   logic [31:0] spy_reg_rdata;
   logic        spy_lane_ack;
@@ -265,9 +294,9 @@ module jroi_top (
     .lane_valid       (lane_valid),
     .lane_ready       (lane_ready),
     .spy_arm          (spy_arm),
-    .link_cnt_crc     (link_cnt_crc),
-    .link_cnt_framing (link_cnt_framing),
-    .seed_cnt_framing (seed_cnt_framing),
+    .link_crc_low     (spy_crc_low),
+    .link_framing_low (spy_framing_low),
+    .seed_framing_low (spy_seed_framing_low),
     .layer_overflow   (layer_overflow),
     .reg_req          (core_req),
     .reg_we           (core_we),
