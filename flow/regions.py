@@ -1,71 +1,62 @@
-# nextpnr --pre-place script: keeps the fabric cells of the pin-side units beside their banks.
-# Only logic, flip-flop and LUT RAM cells are constrained. I/O cells, I/O registers, block
-# RAM and multipliers have fixed or few sites, and a box that leaves them out of reach stops
-# the placer's legalisation.
+# nextpnr --pre-place script: the floorplan of doc/floorplan.rst as placement regions.
 #
-# Yosys names a LUT after one of its nets, and a LUT named after a port net of a unit can
-# sit on either side of the port, so such LUTs are left free.
+# Cells are taken by name. Yosys names a LUT after one of its nets, so some LUTs of the
+# hit router are named after a link's link_up net, and those are left free.
 
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
+HARD = {"DP16KD", "MULT18X18D"}
 
-LINK_PORTS = ["out_word", "out_valid", "out_ready", "link_up", "clock_present", "bit_offset",
-              "cnt_hits", "cnt_crc_errors", "cnt_framing_losses", "cnt_clock_losses",
-              "cnt_events_skipped", "accept", "link_reset_req", "rst_core"]
-LANE_PORTS = ["in_entry", "in_valid", "in_ready", "cnt_regions", "cnt_records", "cnt_long_records",
-              "cnt_truncated", "cnt_dropped", "rst_core", "rst_lane", "lane_time"]
-CONVERTER_PORTS = ["in_word", "in_valid", "in_ready", "out_word", "out_valid", "out_ready",
-                   "range_error", "tbl_rst", "tbl_we", "tbl_re", "tbl_segment", "tbl_addr",
-                   "tbl_wdata", "tbl_rdata", "rst"]
-SPY_PORTS = ["link_word", "link_valid", "link_ready", "seed_valid", "seed_ready", "seed_is_marker",
-             "seed", "lane_entry", "lane_valid", "lane_ready", "spy_arm", "link_crc_low",
-             "link_framing_low", "seed_framing_low", "layer_overflow", "reg_req", "reg_we",
-             "reg_addr", "reg_wdata", "reg_select", "reg_rdata", "lane_reg_req", "lane_reg_we",
-             "lane_reg_addr", "lane_reg_wdata", "lane_reg_ack", "lane_reg_rdata", "rst_core",
-             "rst_lane"]
-
-# name, X0, Y0, X1, Y1 (tiles, inclusive), cell name prefix, port names of the unit
-BOXES = [
-    ("link0", 1, 47, 16, 63, "g_link[0].u_rx.", LINK_PORTS),
-    ("link1", 1, 29, 16, 46, "g_link[1].u_rx.", LINK_PORTS),
-    ("link2", 110, 62, 125, 78, "g_link[2].u_rx.", LINK_PORTS),
-    ("link3", 110, 44, 125, 61, "g_link[3].u_rx.", LINK_PORTS),
-    ("lane0", 1, 78, 18, 94, "g_lane[0].u_tx.", LANE_PORTS),
-    ("lane1", 1, 10, 18, 28, "g_lane[1].u_tx.", LANE_PORTS),
-    ("lane2", 108, 10, 125, 28, "g_lane[2].u_tx.", LANE_PORTS),
-    ("lane3", 108, 79, 125, 94, "g_lane[3].u_tx.", LANE_PORTS),
-    ("conv0", 17, 28, 40, 62, "u_core.g_conv[0].u_conv.", CONVERTER_PORTS),
-    ("conv1", 86, 44, 109, 78, "u_core.g_conv[1].u_conv.", CONVERTER_PORTS),
-    ("spy", 20, 1, 105, 15, "u_spy.", SPY_PORTS),
+# LAYERS
+# Each box spans one multiplier row and one block RAM row, half the die wide. It holds the
+# layer's store with its block RAM and the fine cut of both engines for that layer with its
+# multipliers, so that the bin words never leave the box.
+LAYER_BOXES = [
+    (2, 10, 62, 30),
+    (63, 10, 124, 30),
+    (2, 34, 62, 54),
+    (63, 34, 124, 54),
+    (2, 58, 62, 78),
+    (63, 58, 124, 78),
 ]
 
-
-def in_unit(cell_name, cell_type, prefix, ports):
-    if not cell_name.startswith(prefix):
-        return False
-    if cell_type != "TRELLIS_COMB":
-        return True
-    rest = cell_name[len(prefix):]
-    for port in ports:
-        if rest == port or rest.startswith(port + "_") or rest.startswith(port + "["):
-            return False
-    return True
-
+# name, X0, Y0, X1, Y1 (tiles, inclusive), cell name prefixes, excluded name prefixes,
+# whether block RAM and multipliers go in the box too
+BOXES = [
+    ("link0", 1, 47, 16, 63, ["g_link[0].u_rx."], ["g_link[0].u_rx.link_up"], False),
+    ("link1", 1, 29, 16, 46, ["g_link[1].u_rx."], ["g_link[1].u_rx.link_up"], False),
+    ("link2", 110, 62, 125, 78, ["g_link[2].u_rx."], ["g_link[2].u_rx.link_up"], False),
+    ("link3", 110, 44, 125, 61, ["g_link[3].u_rx."], ["g_link[3].u_rx.link_up"], False),
+    ("lane0", 1, 78, 18, 94, ["g_lane[0].u_tx."], [], False),
+    ("lane1", 1, 10, 18, 28, ["g_lane[1].u_tx."], [], False),
+    ("lane2", 108, 10, 125, 28, ["g_lane[2].u_tx."], [], False),
+    ("lane3", 108, 79, 125, 94, ["g_lane[3].u_tx."], [], False),
+]
+for layer, (x0, y0, x1, y1) in enumerate(LAYER_BOXES):
+    BOXES.append((f"layer{layer}", x0, y0, x1, y1,
+                  [f"u_core.g_store[{layer}].u_store.",
+                   f"u_core.u_query.g_engine[0].u_engine.g_layer[{layer}].",
+                   f"u_core.u_query.g_engine[1].u_engine.g_layer[{layer}]."], [], True))
 
 counts = {}
-for name, x0, y0, x1, y1, prefix, ports in BOXES:
+for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     counts[name] = 0
 
 for cell_name, cell in ctx.cells:
-    if cell.type not in FABRIC:
+    if cell.type not in FABRIC and cell.type not in HARD:
         continue
-    for name, x0, y0, x1, y1, prefix, ports in BOXES:
-        if in_unit(cell_name, cell.type, prefix, ports):
-            ctx.constrainCellToRegion(cell_name, name)
-            counts[name] += 1
+    for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
+        if cell.type in HARD and not hard:
+            continue
+        if not any(cell_name.startswith(prefix) for prefix in prefixes):
+            continue
+        if cell.type == "TRELLIS_COMB" and any(cell_name.startswith(prefix) for prefix in excluded):
             break
+        ctx.constrainCellToRegion(cell_name, name)
+        counts[name] += 1
+        break
 
-for name, x0, y0, x1, y1, prefix, ports in BOXES:
+for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     tiles = (x1 - x0 + 1) * (y1 - y0 + 1)
     print(f"region {name}: {counts[name]} cells in {tiles} tiles")
     if counts[name] == 0:
