@@ -155,7 +155,8 @@ module cdc_event_count #(
   (* async_reg = "true" *) logic [COUNT_BITS-1:0] dst_gray_meta = '0;
   (* async_reg = "true" *) logic [COUNT_BITS-1:0] dst_gray = '0;
   logic [COUNT_BITS-1:0] dst_count, dst_count_q = '0;
-  logic [COUNT_BITS-1:0] delta;
+  logic [COUNT_BITS-1:0] delta = '0;
+  logic [32:0]           sum;
 
   // The gray count is updated on the event's own edge, because the source clock may stop
   // right after it.
@@ -176,22 +177,23 @@ module cdc_event_count #(
     for (int i = COUNT_BITS - 2; i >= 0; i--) dst_count[i] = dst_count[i+1] ^ dst_gray[i];
   end
 
-  assign delta = dst_count - dst_count_q;
+  // The delta is registered ahead of the sum, so the gray decode and the 33-bit add are
+  // timed apart. The carry out of the sum saturates the total.
+  assign sum = {1'b0, total} + 33'(delta);
 
-  // Events still in the synchronizer when the reset ends happened before it, so the total
-  // stays clear for four more cycles.
+  // Events still in the synchronizer or the delta register when the reset ends happened
+  // before it, so the total stays clear for five more cycles.
   logic [2:0] settle = '0;
 
   always_ff @(posedge dst_clk) begin
     dst_count_q <= dst_count;
-    if (dst_rst)                 settle <= 3'd4;
+    delta       <= dst_count - dst_count_q;
+    if (dst_rst)                 settle <= 3'd5;
     else if (settle != 3'd0)     settle <= settle - 1'b1;
     if (dst_rst || settle != 3'd0)
       total <= '0;
-    else if ({1'b0, total} + 33'(delta) > 33'hFFFF_FFFF)
-      total <= '1;
     else
-      total <= total + 32'(delta);
+      total <= sum[32] ? '1 : sum[31:0];
   end
 endmodule
 /* verilator lint_on PROCASSINIT */

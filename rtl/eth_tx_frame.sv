@@ -50,7 +50,8 @@ module eth_tx_frame #(
   logic        sending_reply;
 
   // LENGTHS AND CHECKSUM
-  logic [10:0] payload_bytes;
+  logic [10:0] payload_bytes, payload_bytes_q;
+  logic [4:0]  pad_bytes;
   logic [15:0] ip_total, udp_length, checksum;
   logic [19:0] sum_a, sum_b, sum;
   logic [16:0] fold;
@@ -60,6 +61,10 @@ module eth_tx_frame #(
   assign payload_bytes = reply.error ? 11'd8 : 11'd4 + {1'b0, reply.count[6:0], 3'b000}
                          + {reply_burst_words, 2'b00} + 11'(reply_burst_words);
   assign checksum      = ~(fold[15:0] + fold[16]);
+
+  // The payload length is registered in every cycle. The master holds the reply and its
+  // word count while reply_valid is high, so the copy is right from the first PREPARE cycle.
+  always_ff @(posedge clk) payload_bytes_q <= payload_bytes;
 
   // HEADER REGISTER
   // Loaded and shifted under single registered controls, because it is 400 bits wide.
@@ -115,8 +120,9 @@ module eth_tx_frame #(
         PREPARE: begin
           case (step)
             4'd0: begin
-              ip_total   <= 16'd28 + payload_bytes;
-              udp_length <= 16'd8 + payload_bytes;
+              ip_total   <= 16'd28 + payload_bytes_q;
+              udp_length <= 16'd8 + payload_bytes_q;
+              pad_bytes  <= payload_bytes_q < 11'd18 ? 5'(11'd18 - payload_bytes_q) : 5'd0;
             end
             4'd1: begin
               sum_a <= IP_CONSTANT_SUM + ip_total + ip_id;
@@ -132,7 +138,7 @@ module eth_tx_frame #(
               header_left    <= reply.error ? 6'd50 : 6'd46;
               payload_left   <= reply.error ? 10'd0 : {reply.count[6:0], 3'b000};
               burst_left     <= reply.error ? 9'd0 : reply_burst_words;
-              pad_left       <= payload_bytes < 11'd18 ? 5'(11'd18 - payload_bytes) : 5'd0;
+              pad_left       <= pad_bytes;
               result_address <= '0;
               ip_id          <= ip_id + 1'b1;
               step           <= '0;
