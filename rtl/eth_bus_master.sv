@@ -61,13 +61,19 @@ module eth_bus_master #(
   logic        burst_used;
   logic [1:0]  burst_step;               // address write, low part, high part
   logic [8:0]  burst_count, burst_received;
+  logic        burst_last;               // burst_received one short of burst_count
   logic [31:0] burst_low;
-  logic        burst_refused, address_local; // decoded in TAKE_DATA, a cycle ahead of DECODE
+  logic        burst_refused;            // decoded in TAKE_DATA, a cycle ahead of DECODE
+  logic        op_burst, op_unknown, op_local, op_bus, op_write; // the same
 
   assign request_read    = state == FETCH_HEAD || state == FETCH_DATA;
   assign request_address = {slot, op_index[5:0], state == FETCH_DATA};
   assign local_address   = op_address[3:0];
   assign last_op         = op_index == 7'(reply.count - 1'b1);
+
+  // The compare is registered, because the word count moves at least two cycles before the
+  // next word can end the burst (BURST_NEXT lies between).
+  always_ff @(posedge clk) burst_last <= burst_received + 1'b1 == burst_count;
 
   always_ff @(posedge clk) begin
     request_take    <= 1'b0;
@@ -102,13 +108,20 @@ module eth_bus_master #(
           op_data       <= request_data;
           burst_refused <= op_address == 16'd0 || op_address > 16'(MAX_BURST_WORDS) || burst_used ||
                            reply.count > 16'(MAX_BURST_OPS);
-          address_local <= op_address[15:4] == HOST_REG_PAGE;
+          op_burst      <= op_code == OP_BURST;
+          op_unknown    <= op_code != OP_BURST && op_code != OP_READ && op_code != OP_WRITE;
+          op_local      <= (op_code == OP_READ || op_code == OP_WRITE) &&
+                           op_address[15:4] == HOST_REG_PAGE;
+          op_bus        <= (op_code == OP_READ || op_code == OP_WRITE) &&
+                           op_address[15:4] != HOST_REG_PAGE;
+          op_write      <= op_code == OP_WRITE;
           state         <= DECODE;
         end
 
+        // The four kinds are exclusive, so they are tested without priority.
         DECODE: begin
           status <= STATUS_DONE;
-          if (op_code == OP_BURST) begin
+          if (op_burst) begin
             // The words go behind the results of every operation of the request.
             burst_count    <= 9'(op_address);
             burst_received <= '0;
@@ -121,14 +134,15 @@ module eth_bus_master #(
               burst_used <= 1'b1;
               state      <= BURST_NEXT;
             end
-          end else if (op_code != OP_READ && op_code != OP_WRITE) begin
+          end
+          if (op_unknown) begin
             status <= STATUS_UNKNOWN_OP;
             state  <= STORE_HEAD;
-          end else if (address_local) begin
-            state <= LOCAL_WAIT;
-          end else begin
+          end
+          if (op_local) state <= LOCAL_WAIT;
+          if (op_bus) begin
             bus_req   <= 1'b1;
-            bus_we    <= op_code == OP_WRITE;
+            bus_we    <= op_write;
             bus_addr  <= op_address;
             bus_wdata <= op_data;
             watchdog  <= '0;
@@ -181,7 +195,7 @@ module eth_bus_master #(
                 status     <= STATUS_NOT_FROZEN;
                 op_address <= '0;
                 state      <= BURST_DONE;
-              end else if (burst_received + 1'b1 == burst_count) begin
+              end else if (burst_last) begin
                 op_address        <= 16'(burst_count);
                 reply_burst_words <= burst_count;
                 state             <= BURST_DONE;
