@@ -56,12 +56,13 @@ module eth_bus_master #(
   logic [7:0]  op_code, status;
   logic [15:0] op_address;
   logic [31:0] op_data;
-  logic [$clog2(WATCHDOG)-1:0] watchdog;
+  logic [$clog2(WATCHDOG):0]   watchdog; // counts from 1, ends the transfer at the top bit
   logic        last_op;
   logic        burst_used;
   logic [1:0]  burst_step;               // address write, low part, high part
   logic [8:0]  burst_count, burst_received;
   logic        burst_last;               // burst_received one short of burst_count
+  logic        burst_complete;
   logic [31:0] burst_low;
   logic        burst_refused;            // decoded in TAKE_DATA, a cycle ahead of DECODE
   logic        op_burst, op_unknown, op_local, op_bus, op_write; // the same
@@ -126,6 +127,7 @@ module eth_bus_master #(
             burst_count    <= 9'(op_address);
             burst_received <= '0;
             burst_step     <= '0;
+            burst_complete <= 1'b0;
             if (burst_refused) begin
               status     <= STATUS_REFUSED;
               op_address <= '0;
@@ -145,7 +147,7 @@ module eth_bus_master #(
             bus_we    <= op_write;
             bus_addr  <= op_address;
             bus_wdata <= op_data;
-            watchdog  <= '0;
+            watchdog  <= 1;
             state     <= BUS;
           end
         end
@@ -159,7 +161,7 @@ module eth_bus_master #(
             bus_req <= 1'b0;
             if (!bus_we) op_data <= bus_rdata;
             state <= STORE_HEAD;
-          end else if (bus_err || &watchdog) begin
+          end else if (bus_err || watchdog[$high(watchdog)]) begin
             bus_req         <= 1'b0;
             bus_error_event <= 1'b1;
             status          <= STATUS_BUS_ERROR;
@@ -176,7 +178,7 @@ module eth_bus_master #(
           bus_we    <= burst_step == 2'd0;
           bus_addr  <= SPY_WINDOW + 16'(burst_step);
           bus_wdata <= op_data;
-          watchdog  <= '0;
+          watchdog  <= 1;
           state     <= BURST_BUS;
         end
         BURST_BUS: begin
@@ -192,24 +194,28 @@ module eth_bus_master #(
               result_data    <= {bus_rdata[3:0], burst_low};
               burst_received <= burst_received + 1'b1;
               if (bus_rdata[8]) begin
-                status     <= STATUS_NOT_FROZEN;
-                op_address <= '0;
-                state      <= BURST_DONE;
+                status <= STATUS_NOT_FROZEN;
+                state  <= BURST_DONE;
               end else if (burst_last) begin
-                op_address        <= 16'(burst_count);
-                reply_burst_words <= burst_count;
-                state             <= BURST_DONE;
+                burst_complete <= 1'b1;
+                state          <= BURST_DONE;
               end
             end
-          end else if (bus_err || &watchdog) begin
+          end else if (bus_err || watchdog[$high(watchdog)]) begin
             bus_req         <= 1'b0;
             bus_error_event <= 1'b1;
             status          <= STATUS_BUS_ERROR;
-            op_address      <= '0;
             state           <= BURST_DONE;
           end
         end
-        BURST_DONE: state <= STORE_HEAD;    // the last word's RAM write goes first
+
+        // The last word's RAM write goes first. The word count is taken here, from a single
+        // flag, to keep the bus answer away from the wide enables.
+        BURST_DONE: begin
+          op_address <= burst_complete ? 16'(burst_count) : 16'd0;
+          if (burst_complete) reply_burst_words <= burst_count;
+          state <= STORE_HEAD;
+        end
 
         LOCAL_WAIT: state <= LOCAL_TAKE;
         LOCAL_TAKE: begin
