@@ -46,6 +46,8 @@ module eth_tx_frame #(
   logic [3:0]  step;
   logic [1:0]  phase;
   logic [31:0] word;
+  logic        header_last, payload_last, burst_last_word;
+  state_t      after_header, after_payload, after_burst;
   logic [15:0] ip_id;
   logic        sending_reply;
 
@@ -65,6 +67,20 @@ module eth_tx_frame #(
   // The payload length is registered in every cycle. The master holds the reply and its
   // word count while reply_valid is high, so the copy is right from the first PREPARE cycle.
   always_ff @(posedge clk) payload_bytes_q <= payload_bytes;
+
+  // PART ENDS
+  // The end of each part and the state after it are registered in every cycle. A length
+  // stays put while the parts before it are sent, and a count that steps each cycle is
+  // compared at 2, because no part that counts that way is ever 1 long.
+  always_ff @(posedge clk) begin
+    header_last     <= header_left == 6'd2;
+    payload_last    <= payload_left == 10'd2;
+    burst_last_word <= burst_left == 9'd1;
+    after_burst     <= pad_left != 0 ? PAD : FCS;
+    after_payload   <= burst_left != 0 ? BURST : pad_left != 0 ? PAD : FCS;
+    after_header    <= payload_left != 0 ? PAYLOAD : burst_left != 0 ? BURST :
+                       pad_left != 0 ? PAD : FCS;
+  end
 
   // HEADER REGISTER
   // Loaded and shifted under single registered controls, because it is 400 bits wide.
@@ -162,10 +178,10 @@ module eth_tx_frame #(
           header_left <= header_left - 1'b1;
           phase       <= '0;
           step        <= '0;
-          if (header_left == 6'd1) begin
+          if (header_last) begin
             header_shift <= 1'b0;
-            burst_phase <= '0;
-            state <= payload_left != 0 ? PAYLOAD : burst_left != 0 ? BURST : pad_left != 0 ? PAD : FCS;
+            burst_phase  <= '0;
+            state        <= after_header;
           end
         end
 
@@ -184,7 +200,7 @@ module eth_tx_frame #(
             byte_value <= word[31:24];
             word       <= word << 8;
           end
-          if (payload_left == 10'd1) state <= burst_left != 0 ? BURST : pad_left != 0 ? PAD : FCS;
+          if (payload_last) state <= after_payload;
         end
 
         BURST: begin
@@ -201,7 +217,7 @@ module eth_tx_frame #(
           end
           if (burst_phase == 3'd4) begin
             burst_left <= burst_left - 1'b1;
-            if (burst_left == 9'd1) state <= pad_left != 0 ? PAD : FCS;
+            if (burst_last_word) state <= after_burst;
           end
         end
 
