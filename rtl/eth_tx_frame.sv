@@ -46,11 +46,14 @@ module eth_tx_frame #(
   logic [3:0]  step;
   logic [1:0]  phase;
   logic [31:0] word;
+  logic        header_last, payload_last, burst_last_word;
+  state_t      after_header, after_payload, after_burst;
   logic [15:0] ip_id;
   logic        sending_reply;
 
   // LENGTHS AND CHECKSUM
-  logic [10:0] payload_bytes;
+  logic [10:0] payload_bytes, payload_bytes_q;
+  logic [4:0]  pad_bytes;
   logic [15:0] ip_total, udp_length, checksum;
   logic [19:0] sum_a, sum_b, sum;
   logic [16:0] fold;
@@ -60,6 +63,24 @@ module eth_tx_frame #(
   assign payload_bytes = reply.error ? 11'd8 : 11'd4 + {1'b0, reply.count[6:0], 3'b000}
                          + {reply_burst_words, 2'b00} + 11'(reply_burst_words);
   assign checksum      = ~(fold[15:0] + fold[16]);
+
+  // The payload length is registered in every cycle. The master holds the reply and its
+  // word count while reply_valid is high, so the copy is right from the first PREPARE cycle.
+  always_ff @(posedge clk) payload_bytes_q <= payload_bytes;
+
+  // PART ENDS
+  // The end of each part and the state after it are registered in every cycle. A length
+  // stays put while the parts before it are sent, and a count that steps each cycle is
+  // compared at 2, because no part that counts that way is ever 1 long.
+  always_ff @(posedge clk) begin
+    header_last     <= header_left == 6'd2;
+    payload_last    <= payload_left == 10'd2;
+    burst_last_word <= burst_left == 9'd1;
+    after_burst     <= pad_left != 0 ? PAD : FCS;
+    after_payload   <= burst_left != 0 ? BURST : pad_left != 0 ? PAD : FCS;
+    after_header    <= payload_left != 0 ? PAYLOAD : burst_left != 0 ? BURST :
+                       pad_left != 0 ? PAD : FCS;
+  end
 
   // HEADER REGISTER
   // Loaded and shifted under single registered controls, because it is 400 bits wide.
@@ -115,8 +136,9 @@ module eth_tx_frame #(
         PREPARE: begin
           case (step)
             4'd0: begin
-              ip_total   <= 16'd28 + payload_bytes;
-              udp_length <= 16'd8 + payload_bytes;
+              ip_total   <= 16'd28 + payload_bytes_q;
+              udp_length <= 16'd8 + payload_bytes_q;
+              pad_bytes  <= payload_bytes_q < 11'd18 ? 5'(11'd18 - payload_bytes_q) : 5'd0;
             end
             4'd1: begin
               sum_a <= IP_CONSTANT_SUM + ip_total + ip_id;
@@ -132,7 +154,7 @@ module eth_tx_frame #(
               header_left    <= reply.error ? 6'd50 : 6'd46;
               payload_left   <= reply.error ? 10'd0 : {reply.count[6:0], 3'b000};
               burst_left     <= reply.error ? 9'd0 : reply_burst_words;
-              pad_left       <= payload_bytes < 11'd18 ? 5'(11'd18 - payload_bytes) : 5'd0;
+              pad_left       <= pad_bytes;
               result_address <= '0;
               ip_id          <= ip_id + 1'b1;
               step           <= '0;
@@ -156,10 +178,10 @@ module eth_tx_frame #(
           header_left <= header_left - 1'b1;
           phase       <= '0;
           step        <= '0;
-          if (header_left == 6'd1) begin
+          if (header_last) begin
             header_shift <= 1'b0;
-            burst_phase <= '0;
-            state <= payload_left != 0 ? PAYLOAD : burst_left != 0 ? BURST : pad_left != 0 ? PAD : FCS;
+            burst_phase  <= '0;
+            state        <= after_header;
           end
         end
 
@@ -178,7 +200,7 @@ module eth_tx_frame #(
             byte_value <= word[31:24];
             word       <= word << 8;
           end
-          if (payload_left == 10'd1) state <= burst_left != 0 ? BURST : pad_left != 0 ? PAD : FCS;
+          if (payload_last) state <= after_payload;
         end
 
         BURST: begin
@@ -195,7 +217,7 @@ module eth_tx_frame #(
           end
           if (burst_phase == 3'd4) begin
             burst_left <= burst_left - 1'b1;
-            if (burst_left == 9'd1) state <= pad_left != 0 ? PAD : FCS;
+            if (burst_last_word) state <= after_burst;
           end
         end
 
