@@ -88,7 +88,7 @@ The last run of `tb/unit/eth/mutants.sh`, at 6304eb0, gave 7 caught, 0 missed. I
 ## Weaknesses and what was not run
 
 - The paths into and out of the I/O cells were not timed, and there is no RGMII timing budget at the pins yet. The full-chip place and route with the pin constraints has to show them.
-- The port was not simulated behind the real `reg_bridge` and was not run in the top-level testbench. One interaction needs checking there. After a bridge time-out the bridge waits in its resync state for the late answer and for `bus_req` to be low. The master raises the next request about six cycles after the error, so if the late answer comes after that, the next transfer to that bridge is held until the master's 1,024-cycle watchdog ends it with status 01h.
+- This unit testbench does not simulate the port behind the real `reg_bridge`. The top-level run `host_phy` does, including a bridge time-out followed by a late answer (DR-33, `doc/testplan.rst`).
 - Only 1000 Mb/s is supported, and the PHY must add both RGMII delays. There is no MDIO, no ICMP echo, no VLAN, no IP options or fragments, and the UDP checksum is neither checked nor generated.
 - A request is never replayed. A host that loses a reply cannot ask for it again, and a repeated write is executed again.
 - The request and result RAMs hold 4 DP16KD, against the 6 that the resource table gives to the host port and register bus together.
