@@ -224,8 +224,10 @@ and one between two unrelated input clocks, as cross-domain paths without judgin
 
 The endpoints are the first registers of each structure, named as nextpnr names the cells
 (``*`` matches any text). A reset synchronizer asserts asynchronously, so every stage is a
-first register, and synthesis may name its last stage after the net it drives. The async
-domain stands for a pin or a primitive input without a clock.
+first register. Synthesis may name the last stage after the net it drives, at either level of
+the hierarchy, and a bit of a held copy after the value it drives (``u_spy.frozen_core``), so
+the rows list those names too. The async domain stands for a pin or a primitive input
+without a clock.
 
 .. list-table:: Crossing bounds
    :header-rows: 1
@@ -244,12 +246,6 @@ domain stands for a pin or a primitive input without a clock.
        ``g_link[*].u_rx.u_fifo.u_cross.u_wr_req_at_rd.stage_*``,
        ``g_link[*].u_rx.u_fifo.u_cross.u_wr_ack_at_rd.stage_*``
      - 10.0
-   * - Link FIFO data
-     - rx_hit
-     - core
-     - LUT RAM written on the link clock, read two core cycles after its write pointer
-     - ``g_link[*].u_rx.u_fifo.u_cross.rd_data*``
-     - 20.0
    * - Link FIFO return
      - core
      - rx_hit
@@ -321,18 +317,6 @@ domain stands for a pin or a primitive input without a clock.
      - divided toggle, three-stage synchronizer
      - ``u_seed.u_monitor.u_sync.stage_*``, ``u_seed.u_locked.stage_*``
      - 12.5
-   * - Seed PLL lock
-     - async
-     - core
-     - two-stage synchronizer of a status level
-     - ``u_seed.u_lock.stage_*``
-     - 12.5
-   * - Seed PLL reset
-     - core
-     - async
-     - asynchronous control, held 16 core cycles
-     - ``u_seed.u_pll``
-     - 100.0
    * - Seed domain reset
      - core
      - rx_seed
@@ -371,24 +355,51 @@ domain stands for a pin or a primitive input without a clock.
      - same-PLL gearbox, coincident edges
      - ``g_lane[*].u_tx.fast_symbol_*``, ``g_lane[*].u_tx.fast_toggle_*``
      - 5.0
-   * - Longest latency
-     - lane
+   * - Lane counter reset
      - core
-     - toggle handshake, data held until the acknowledge
-     - not built
-     - 12.5
+     - lane
+     - reset synchronizer, asynchronous assert
+     - ``g_lane[*].u_tx.u_rst_counters.stage_*``, ``g_lane[*].u_tx.rst_counters_core*``
+     - 10.0
    * - Spy capture
      - core
      - lane
      - gray-pointer FIFO, reset as a unit
-     - not built
+     - ``u_spy.u_capture_fifo.wr_ptr_gray_meta_*``, ``u_spy.u_capture_fifo.u_wr_req_at_rd.stage_*``,
+       ``u_spy.u_capture_fifo.u_wr_ack_at_rd.stage_*``
      - 10.0
+   * - Spy capture return
+     - lane
+     - core
+     - gray-pointer FIFO, reset as a unit
+     - ``u_spy.u_capture_fifo.rd_ptr_gray_meta_*``, ``u_spy.u_capture_fifo.u_rd_req_at_wr.stage_*``,
+       ``u_spy.u_capture_fifo.u_rd_ack_at_wr.stage_*``
+     - 10.0
+   * - Spy ring state
+     - lane
+     - core
+     - held copy with a toggle, two-stage synchronizer, copy renewed every 16 lane cycles
+     - ``u_spy.u_snapshot_sync.stage_*``, ``u_spy.snapshot_core*``, ``u_spy.frozen_core*``,
+       ``u_spy.write_pointer_core*``, ``u_spy.wraps_core*``, ``u_spy.records_core*``
+     - 12.5
+   * - SRAM data enable
+     - lane
+     - async
+     - output enable of a pin from the fabric flip-flop ``dq_drive``
+     - ``sram_dq[*]$tr_io``
+     - 4.9
    * - Status LEDs
      - core
      - async
      - output pin, no receiving register
      - ``led[*]$tr_io``
      - 25.0
+   * - PHY reset
+     - eth_tx
+     - async
+     - output pin, no receiving register
+     - ``phy_reset_n$tr_io``
+     - 16.0
    * - Register request to core
      - eth_tx
      - core
@@ -421,26 +432,31 @@ domain stands for a pin or a primitive input without a clock.
      - three-stage synchronizer
      - ``core_down_sync_*``, ``lane_down_sync_*``
      - 8.0
-   * - Host domain resets
-     - eth_tx
-     - core, lane
+   * - Core domain reset
+     - async, eth_tx
+     - core
      - reset synchronizer, asynchronous assert
-     - ``u_clocks.u_rst_core.stage_*``, ``u_clocks.u_rst_lane.stage_*``, ``g_lane[*].u_tx.rst_core_*``,
-       ``g_lane[*].u_tx.rst_lane_*``
-     - 5.0
+     - ``u_clocks.u_rst_core.stage_*``, ``u_clocks.rst_core_*``, ``rst_core_root*``
+     - 12.5
+   * - Lane domain reset
+     - async, eth_tx
+     - lane
+     - reset synchronizer, asynchronous assert
+     - ``u_clocks.u_rst_lane.stage_*``, ``u_clocks.rst_lane_*``, ``rst_lane_root*``,
+       ``u_rst_timebase.stage_*``, ``rst_timebase*``
+     - 10.0
    * - Host link and seed resets
      - eth_tx
      - core
      - three-stage synchronizer, level held 64 eth_tx cycles
      - ``host_reset_sync[0]*``
      - 12.5
-   * - Board reset and PLL lock
+   * - Host port reset
      - async
-     - core, lane, eth_tx
+     - eth_tx
      - reset synchronizer, asynchronous assert
-     - ``u_clocks.u_rst_core.stage_*``, ``u_clocks.u_rst_lane.stage_*``, ``u_clocks.u_rst_eth.stage_*``,
-       ``g_lane[*].u_tx.rst_core_*``, ``g_lane[*].u_tx.rst_lane_*``, ``rst_eth_*``
-     - 5.0
+     - ``u_clocks.u_rst_eth.stage_*``, ``u_clocks.rst_eth_*``, ``rst_eth_root*``
+     - 8.0
    * - Receive domain reset
      - eth_tx
      - eth_rx
@@ -472,9 +488,24 @@ The bounds follow from the structure.
 
 - A gray-coded bus may skew by less than the shorter of the two periods, so that the reader
   never sees two changes in flight.
-- A synchronizer, a reset synchronizer or a handshake is bounded by the destination period.
-  A handshake's data are held by the sender from the request until the acknowledge, so they
-  are stable for at least two destination cycles before they are sampled.
+- A synchronizer or a handshake is bounded by the destination period. A handshake's data
+  are held by the sender from the request until the acknowledge, so they are stable for at
+  least two destination cycles before they are sampled.
+- A reset synchronizer is bounded by the destination period. Its input presets every stage
+  as soon as it arrives, so the route only delays the assertion, and every source holds the
+  level far longer than that (a host reset for 64 eth_tx cycles). The release is retimed by
+  the stages, and the route must bring it to every stage of one synchronizer within a
+  destination period. The stages then leave reset in order, and the last one still follows
+  a stage that had a whole period to settle. The arrival of each stage is measured from the
+  launching edge or pin, so an arrival within the period also bounds the skew between the
+  stages.
+- The spy's ring state is copied into ``snapshot`` in the lane domain every 16 lane cycles
+  (160 ns), with a toggle in the same edge. The core takes the copy on the edge after the
+  toggle has passed its two stages, at least two and at most three core periods (37.5 ns)
+  after the toggle reaches the first stage. The next copy comes 160 ns after the last, so a
+  copy is never taken while it changes. There is no acknowledge, and the schedule relies on
+  core and lane coming from one PLL. With every bit and the toggle within one core period,
+  the copy has settled before it is sampled, as in a handshake.
 - A same-PLL gearbox moves data between clock edges that coincide, because both clocks
   come from one VCO with zero phase. The data are used half a fast cycle after they change,
   so the setup bound is one fast period. The hold side is not bounded, because nextpnr
@@ -482,27 +513,111 @@ The bounds follow from the structure.
   that skew being below a flop's clock-to-out plus its route, and the testbenches assert
   that the rising edges of the two clocks coincide. The I/O skeleton run bounds both
   gearboxes well inside the setup bound (runs/ooc-io.md).
-- The link start-up controls and the seed PLL reset act on primitives whose inputs are
-  asynchronous, and each level is held for at least eight core cycles.
-- A status LED is read by eye. Its bound of two core periods only catches a route that has
-  gone astray.
+- The link start-up controls act on primitives whose inputs are asynchronous, and each
+  level is held for at least eight core cycles.
+- A status LED is read by eye, and ``phy_reset_n`` is held low for 10 ms after the eth reset.
+  Their bounds of two source periods only catch a route that has gone astray.
+- The SRAM data enable is bounded by the margin before the routed terms of the write then
+  read turnaround in doc/io_timing.rst, because the FPGA must have released ``sram_dq`` before
+  the SRAM drives it.
 
-The rows for the spy and for the longest latency describe the plan, because those parts are
-not built. An asynchronous source (a pin or a PLL lock) may reach only a reset synchronizer,
-or a two-stage synchronizer when it is a status level.
+An asynchronous source (a pin or a PLL lock) may reach only a reset synchronizer, or a
+two-stage synchronizer when it is a status level.
+
+Untimed crossings
+~~~~~~~~~~~~~~~~~
+
+nextpnr 0.11 has no timing arc from the LOCK output of an EHXPLLL or into its RST input, and
+none from the write clock of a LUT RAM to its read data. These crossings never appear in the
+report, and a row of the bounds table would match nothing. They are listed apart, each with
+registers of its structure.
+
+.. list-table:: Untimed crossings
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Structure
+     - Registers
+     - Untimed at
+   * - Link FIFO data
+     - rx_hit
+     - core
+     - LUT RAM of the crossing FIFO, read after its write pointer has crossed
+     - ``g_link[*].u_rx.u_fifo.u_cross.rd_data*``
+     - write clock to read data of the LUT RAM
+   * - Seed PLL lock
+     - async
+     - core
+     - two-stage synchronizer of a status level
+     - ``u_seed.u_lock.stage_*``
+     - LOCK of the seed PLL
+   * - Seed PLL reset
+     - core
+     - async
+     - register held for the 16 core cycles of the hold state
+     - ``u_seed.pll_reset*``
+     - RST of the seed PLL
+   * - Main PLL lock status
+     - async
+     - core
+     - two-stage synchronizer of a status level
+     - ``u_core.lock_meta*``
+     - LOCK of the main PLL
+
+A link FIFO word is written in the edge that advances the write pointer, and the core reads
+it only after the gray pointer has passed two core stages and a register, so the LUT RAM has
+at least two core periods to settle. The block RAM of every other crossing FIFO works the
+same way and never shows as a fabric path. The main PLL lock also reaches the core, lane and
+timebase reset synchronizers through the LUT that takes the board reset, and the reset rows
+bound that LUT's output from the board reset pin.
+
+The check cannot bound these paths. It only requires every pattern of a row to match a cell
+of the report, so that the structure is still there under that name, and it fails the row
+if the report times one of its registers as a crossing endpoint between its domains, which
+would move it into the bounds table.
+
+Misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+- **SRAM data enable.** ``dq_drive`` reaches the 36 tristate controls in up to 5.333 ns
+  (``sram_dq[32]``) against 4.9 ns, so under the assumed pad figures the FPGA may still
+  drive ``sram_dq`` for 0.43 ns after the SRAM starts a read that follows a write. The route
+  runs from one fabric flip-flop to a bank edge and through an inverter per pin. The
+  smallest fix is a copy of ``dq_drive`` for each byte lane, kept beside its nine pins. The
+  tristate register of the I/O cell would remove the route, if nextpnr packs it. Neither is
+  built, because only a routed run can show the effect.
+- **Host reset levels.** The ``RESET`` register drives each domain's request from the
+  compare of its 64-cycle timer with zero, with no register after it. The level can glitch
+  low for a fraction of a nanosecond as the timer passes a power of two. At a reset
+  synchronizer this releases the first stage for an instant, which the later stages absorb.
+  At the three-stage synchronizer of the link and seed resets it can make one host reset
+  count twice, which restarts the same start-up sequence. A register on ``domain_reset`` would remove the
+  glitch.
+- **Spy ring state.** The copy has no acknowledge, and its timing holds only while core and
+  lane come from the main PLL at 80 and 100 MHz.
+
+The router1 run of seed 1 on the RTL of 2b4be0a (``flow/pnr.sh`` of 3616c9f, with
+``--detailed-timing-report``) gives the figures above. The check ends with
+``crossings: 41 passed, 1 failed`` on it, the failure being the SRAM data enable.
+
+The check
+~~~~~~~~~
 
 Place and route is run with ``--report`` and ``--detailed-timing-report``. The detailed
 report lists every net with the launch clock of its first endpoint, and each endpoint with
 its own clock and its arrival time, which runs from the launching clock edge through the
 logic and the routes to the endpoint. ``tools/check_crossings.py`` reads that report and
-the table above. It takes every endpoint whose clock differs from its launch clock, and the
-endpoint must match a row by its domains and one of its patterns, with an arrival within
-the bound of the row. A crossing endpoint that matches no row fails the check, so logic
-between two domains cannot slip through, and so does a row that matches nothing in the
-report, unless it is marked as not built. An endpoint reached from several clocks is listed
-once per clock, but the report names only one of them, so such an endpoint is held to the
-tightest bound of the rows that list it. A clock net that maps to no domain, a missing
-report or section, or an entry that cannot be parsed stops the check with an error.
+the two tables above. It takes every endpoint whose clock differs from its launch clock, and
+the endpoint must match a row of the bounds table by its domains and one of its patterns,
+with an arrival within the bound of the row. A crossing endpoint that matches no row fails
+the check, so logic between two domains cannot slip through, and so does a row that matches
+nothing in the report, unless it is marked as not built. An endpoint reached from several
+clocks is listed once per clock, but the report names only one of them, so such an endpoint
+is held to the tightest bound of the rows that list it. A clock net that maps to no domain,
+a missing report or section, or an entry that cannot be parsed stops the check with an
+error.
 
 .. code-block:: sh
 

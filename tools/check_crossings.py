@@ -24,6 +24,7 @@ ASYNC = "async"
 DOMAINS = {domain for _, domain in CLOCK_DOMAINS} | {ASYNC}
 
 COLUMNS = ["Crossing", "From", "To", "Structure", "Endpoints", "Bound (ns)"]
+UNTIMED_COLUMNS = ["Crossing", "From", "To", "Structure", "Registers", "Untimed at"]
 NOT_BUILT = "not built"
 
 
@@ -96,10 +97,18 @@ def domain_list(text, where):
     return set(names)
 
 
+def patterns_of(text, name, column):
+    patterns = re.findall(r"``([^`]+)``", text)
+    if not patterns or re.sub(r"``[^`]+``|[,\s]", "", text):
+        raise CheckError(f"row '{name}': {column} '{text}' are not a list of ``patterns``")
+    return patterns
+
+
 def read_bounds(doc_path):
     if not doc_path.exists():
         raise CheckError(f"missing {doc_path}")
-    header, body = list_table(section_lines(doc_path.read_text(), "Clock crossings"), "Crossing bounds")
+    section = section_lines(doc_path.read_text(), "Clock crossings")
+    header, body = list_table(section, "Crossing bounds")
     if header != COLUMNS:
         raise CheckError(f"table 'Crossing bounds': columns {header}, expected {COLUMNS}")
 
@@ -112,12 +121,7 @@ def read_bounds(doc_path):
             bound = float(bound)
         except ValueError:
             raise CheckError(f"row '{name}': bound '{bound}' is not a number") from None
-        if endpoints == NOT_BUILT:
-            patterns = None
-        else:
-            patterns = re.findall(r"``([^`]+)``", endpoints)
-            if not patterns or re.sub(r"``[^`]+``|[,\s]", "", endpoints):
-                raise CheckError(f"row '{name}': endpoints '{endpoints}' are not a list of ``patterns``")
+        patterns = None if endpoints == NOT_BUILT else patterns_of(endpoints, name, "endpoints")
         rows.append({
             "name": name,
             "from": domain_list(source, f"row '{name}'"),
@@ -127,7 +131,27 @@ def read_bounds(doc_path):
             "bound": bound,
             "worst": None,
         })
-    return rows
+
+    # Crossings through a primitive pin that nextpnr does not time. Each row names registers
+    # of its structure, which must be in the report, and none of them may be a timed
+    # crossing endpoint of its domains, or the row belongs in the bounds table.
+    header, body = list_table(section, "Untimed crossings")
+    if header != UNTIMED_COLUMNS:
+        raise CheckError(f"table 'Untimed crossings': columns {header}, expected {UNTIMED_COLUMNS}")
+    untimed = []
+    for cells in body:
+        if len(cells) != len(UNTIMED_COLUMNS):
+            raise CheckError(f"table 'Untimed crossings': row {cells[0]!r} has {len(cells)} cells")
+        name, source, sink, structure, registers, pin = cells
+        patterns = patterns_of(registers, name, "registers")
+        untimed.append({
+            "name": name,
+            "from": domain_list(source, f"row '{name}'"),
+            "to": domain_list(sink, f"row '{name}'"),
+            "patterns": patterns,
+            "regex": [glob_regex(p) for p in patterns],
+        })
+    return rows, untimed
 
 
 # REPORT
@@ -153,7 +177,8 @@ def max_delay(value, where):
 
 
 def crossings(report_path):
-    """Every crossing endpoint as (launch domain, several, capture domain, net, cell, port, delay).
+    """Every crossing endpoint as (launch domain, several, capture domain, net, cell, port, delay),
+    and the set of every cell that drives or ends a net of the report.
 
     nextpnr lists one entry per endpoint and launch clock, but names only the launch clock of
     the net's first entry. An endpoint listed more than once is reached from several clocks
@@ -171,13 +196,16 @@ def crossings(report_path):
         raise CheckError(f"{report_path}: no detailed_net_timings, run nextpnr with --detailed-timing-report")
 
     found = []
+    cells = set()
     for net in nets:
         try:
             name, event, endpoints = net["net"], net["event"], net["endpoints"]
+            cells.add(net["driver"])
             launch_clock, launch_domain = clock_of(event)
             entries = {}
             for endpoint in endpoints:
                 key = (endpoint["cell"], endpoint["port"])
+                cells.add(endpoint["cell"])
                 capture = clock_of(endpoint["event"])
                 delay = max_delay(endpoint["delay"], f"net {name}")
                 entries.setdefault(key, []).append((capture, delay))
@@ -191,7 +219,7 @@ def crossings(report_path):
                 known = None if capture[0] == launch_clock else launch_domain
                 if len(delays) > 1 or known:
                     found.append((known, len(delays) > 1, capture[1], name, cell, port, delay))
-    return found
+    return found, cells
 
 
 # CHECK
@@ -202,8 +230,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        rows = read_bounds(args.doc)
-        found = crossings(args.report)
+        rows, untimed = read_bounds(args.doc)
+        found, cells = crossings(args.report)
     except CheckError as error:
         print(f"check_crossings: {error}", file=sys.stderr)
         print("crossings: 0 passed, 1 failed")
@@ -240,6 +268,22 @@ def main():
         failed += not ok
         print(f"{'PASS' if ok else 'FAIL'} {label}: {delay:.3f} ns, bound {row['bound']:.1f} ns, "
               f"net {net} to {cell}.{port}")
+
+    for row in untimed:
+        label = f"{row['name']} ({', '.join(sorted(row['from']))} to {', '.join(sorted(row['to']))})"
+        absent = [p for p, regex in zip(row["patterns"], row["regex"]) if not any(regex.match(c) for c in cells)]
+        timed = [(cell, port) for launch, several, capture, net, cell, port, delay in found
+                 if (several or launch in row["from"]) and capture in row["to"]
+                 and any(regex.match(cell) for regex in row["regex"])]
+        if absent:
+            print(f"FAIL {label}: untimed, no cell of the report matches {', '.join(absent)}")
+        elif timed:
+            print(f"FAIL {label}: untimed row, but the report times {timed[0][0]}.{timed[0][1]}")
+        else:
+            print(f"PASS {label}: untimed, registers in the report")
+        ok = not absent and not timed
+        passed += ok
+        failed += not ok
 
     for launch, capture, net, cell, port, delay in sorted(unlisted):
         print(f"FAIL unlisted {launch} to {capture}: {delay:.3f} ns, net {net} to {cell}.{port}")
