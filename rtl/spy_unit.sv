@@ -114,10 +114,12 @@ module spy_unit
   );
 
   // RING STATE INTO THE CORE
-  // The lane side copies its frozen flag and counts into a holding register every 16 cycles and toggles a
-  // flag. The core takes the copy when the synchronized flag changes, by then the copy has
-  // been stable for at least 13 lane cycles. The counts seen by the core lag by up to
-  // about 20 lane cycles, and never mix two values.
+  // The lane side copies its frozen flag and counts into a holding register every 16 cycles
+  // and toggles a flag in the same edge. The core takes the copy two or three core cycles
+  // after the toggle reaches its synchronizer, so the copy has settled for two core cycles
+  // and the next one is more than ten lane cycles away. There is no acknowledge, so this
+  // holds only while both clocks come from the main PLL. The counts seen by the core lag by
+  // up to about 20 lane cycles, and never mix two values.
   logic [RING_BITS+64:0] snapshot, snapshot_core;
   logic [3:0]  snapshot_timer = '0;
   logic        snapshot_toggle = 1'b0, toggle_core, toggle_core_q;
