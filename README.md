@@ -163,3 +163,7 @@ table are from that run unless a row names another.
     122.3 MHz on seeds 1 and 2 at a73f490 (120.8 and 123.9 MHz after the receive reset
     count), against 166.67 MHz, on a path from the readout's word count through the reply
     length adders of `eth_tx_frame` (runs/ooc-eth.md).
+14. **The SRAM data enable misses its crossing bound.** On seed 1 of the router1 run of
+    2b4be0a, `dq_drive` reaches the tristate controls of `sram_dq` in up to 5.333 ns against
+    the 4.9 ns margin of the write then read turnaround. The other 41 rows of
+    `tools/check_crossings.py` pass (`doc/clocks.rst`, Misses and weaknesses).
