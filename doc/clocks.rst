@@ -581,20 +581,16 @@ would move it into the bounds table.
 Misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
 
-- **SRAM data enable.** ``dq_drive`` reaches the 36 tristate controls in up to 5.333 ns
-  (``sram_dq[32]``) against 4.9 ns, so under the assumed pad figures the FPGA may still
-  drive ``sram_dq`` for 0.43 ns after the SRAM starts a read that follows a write. The route
-  runs from one fabric flip-flop to a bank edge and through an inverter per pin. The
-  smallest fix is a copy of ``dq_drive`` for each byte lane, kept beside its nine pins. The
-  tristate register of the I/O cell would remove the route, if nextpnr packs it. Neither is
-  built, because only a routed run can show the effect.
-- **Host reset levels.** The ``RESET`` register drives each domain's request from the
-  compare of its 64-cycle timer with zero, with no register after it. The level can glitch
-  low for a fraction of a nanosecond as the timer passes a power of two. At a reset
-  synchronizer this releases the first stage for an instant, which the later stages absorb.
-  At the three-stage synchronizer of the link and seed resets it can make one host reset
-  count twice, which restarts the same start-up sequence. A register on ``domain_reset`` would remove the
-  glitch.
+- **SRAM data enable.** In the routed run of 2b4be0a one enable flip-flop reached the 36
+  tristate controls in up to 5.333 ns (``sram_dq[32]``) against 4.9 ns, so under the assumed
+  pad figures the FPGA could still drive ``sram_dq`` for 0.43 ns after the SRAM starts a read
+  that follows a write. ``dq_drive`` now has a copy for each byte lane, which the placer keeps
+  beside its nine pins. The tristate register of the I/O cell would remove the route, if
+  nextpnr packs it, and is not tried.
+- **Host reset levels.** The ``RESET`` register drove each domain's request from the compare
+  of its 64-cycle timer with zero, and the level could glitch as the timer passed a power of
+  two, which at the link and seed reset synchronizer could count one host reset twice. The
+  request is now registered (``domain_reset``).
 - **Spy ring state.** The copy has no acknowledge, and its timing holds only while core and
   lane come from the main PLL at 80 and 100 MHz.
 

@@ -517,8 +517,10 @@ module jroi_top (
     end
   end
 
-  always_comb
-    for (int i = 0; i < 7; i++) domain_reset[i] = reset_timer[i] != 0;
+  // Registered, because a reset synchronizer must not see the compare glitch as the timer
+  // counts down.
+  always_ff @(posedge clk_eth)
+    for (int i = 0; i < 7; i++) domain_reset[i] <= reset_timer[i] != 0;
 
   assign bus_ack   = core_bus_ack | lane_bus_ack | reset_ack;
   assign bus_err   = core_bus_err | lane_bus_err;

@@ -80,7 +80,7 @@ module sram_ctrl #(
   logic [18:0] next_a;
   logic [3:0]  next_bw_n;
   logic        next_ce_n, next_we_n, next_oe_n;
-  logic        dq_drive;
+  logic [3:0]  dq_drive;          // one copy per byte lane
 
   assign next_a    = s1_address;
   assign next_ce_n = !s1_valid;
@@ -88,7 +88,12 @@ module sram_ctrl #(
   assign next_bw_n = (s1_valid && s1_write) ? 4'b0000 : 4'b1111;
   assign next_oe_n = !((s2_valid && !s2_write) || (s3_valid && !s3_write));
 
-  always_ff @(posedge clk) dq_drive <= s3_valid && s3_write;
+  // The enable reaches 36 pins along the top edge, so each byte lane has its own copy, which
+  // the placer keeps beside its nine pins (doc/io_timing.rst).
+  (* keep *) logic [3:0] dq_drive_copy;
+
+  always_ff @(posedge clk) dq_drive_copy <= {4{s3_valid && s3_write}};
+  assign dq_drive = dq_drive_copy;
 
   // I/O REGISTERS
   logic [35:0] dq_in, dq_out;
@@ -147,9 +152,13 @@ module sram_ctrl #(
 
   // Out-of-context runs cannot place a tristate buffer, so the enable gates the data there.
 `ifdef SPY_FABRIC_IO
-  assign sram_dq = dq_out & {36{dq_drive}};
+  for (genvar i = 0; i < 36; i++) begin : g_pin
+    assign sram_dq[i] = dq_out[i] & dq_drive[i / 9];
+  end
 `else
-  assign sram_dq = dq_drive ? dq_out : 'z;
+  for (genvar i = 0; i < 36; i++) begin : g_pin
+    assign sram_dq[i] = dq_drive[i / 9] ? dq_out[i] : 1'bz;
+  end
 `endif
 
   // READ DATA
