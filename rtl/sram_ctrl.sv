@@ -89,11 +89,14 @@ module sram_ctrl #(
   assign next_oe_n = !((s2_valid && !s2_write) || (s3_valid && !s3_write));
 
   // The enable reaches 36 pins along the top edge, so each byte lane has its own copy, which
-  // the placer keeps beside its nine pins (doc/io_timing.rst).
-  (* keep *) logic [3:0] dq_drive_copy;
+  // the placer keeps beside its nine pins (doc/io_timing.rst). flow/synth.tcl keeps the
+  // copies apart.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_drive_copy
+    logic enable;
 
-  always_ff @(posedge clk) dq_drive_copy <= {4{s3_valid && s3_write}};
-  assign dq_drive = dq_drive_copy;
+    always_ff @(posedge clk) enable <= s3_valid && s3_write;
+    assign dq_drive[lane] = enable;
+  end
 
   // I/O REGISTERS
   logic [35:0] dq_in, dq_out;
