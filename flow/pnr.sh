@@ -11,7 +11,7 @@ mkdir -p "$out"
 # weights, while router1 completes (runs/pnr-08-layer-boxes.md). A seed whose placement does
 # not legalise or whose routing does not converge ends at the time limit and counts as failed.
 status=0
-timeout "${PNR_TIME_LIMIT:-6h}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+timeout "${PNR_TIME_LIMIT:-3h}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf constraints/jroi.lpf \
   --seed "$seed" --placer static --router router1 --threads 1 \
   --pre-place flow/regions.py \

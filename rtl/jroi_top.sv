@@ -345,6 +345,14 @@ module jroi_top (
   logic [31:0] lane_cnt_dropped [NUM_LANES];
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    // Each lane counts its own copy of the timebase, equal to lane_time in every cycle, so
+    // that its deadline compare needs no route from the middle of the die. flow/synth.tcl
+    // keeps the copies from merging.
+    logic [TIME_BITS-1:0] time_copy;
+
+    always_ff @(posedge clk_lane)
+      time_copy <= rst_timebase ? '0 : time_copy + 1'b1;
+
     lane_tx #(.LANE(lane)) u_tx (
       .clk_core         (clk_core),
       .rst_core         (rst_core[6 + lane]),
@@ -355,7 +363,7 @@ module jroi_top (
       .clk_fast         (clk_fast),
       .clk_fast90       (clk_fast90),
       .rst_lane         (rst_lane[lane]),
-      .lane_time        (lane_time),
+      .lane_time        (time_copy),
       .pad_clk          (lane_clk[lane]),
       .pad_data         (lane_data[4*lane +: 4]),
       .cnt_regions      (lane_cnt_regions[lane]),
@@ -501,18 +509,20 @@ module jroi_top (
   );
 
   // RESET REGISTER
+  // An access is taken in the cycle after its request, so that the address decode has a
+  // cycle of its own, and answered in the cycle after that.
+  logic reset_take;
+
   always_ff @(posedge clk_eth) begin
-    reset_ack <= 1'b0;
+    reset_take <= !rst_eth[3] && bus_req && to_reset && !reset_take && !reset_ack;
+    reset_ack <= reset_take;
     if (rst_eth[3]) begin
       for (int i = 0; i < 7; i++) reset_timer[i] <= '0;
     end else begin
-      if (bus_req && to_reset && !reset_ack) begin
-        reset_ack <= 1'b1;
-        if (bus_we)
-          for (int i = 0; i < 7; i++) if (bus_wdata[i]) reset_timer[i] <= 7'd64;
-      end
+      if (reset_take && bus_we)
+        for (int i = 0; i < 7; i++) if (bus_wdata[i]) reset_timer[i] <= 7'd64;
       for (int i = 0; i < 7; i++)
-        if (reset_timer[i] != 0 && !(bus_req && to_reset && !reset_ack && bus_we && bus_wdata[i]))
+        if (reset_timer[i] != 0 && !(reset_take && bus_we && bus_wdata[i]))
           reset_timer[i] <= reset_timer[i] - 1'b1;
     end
   end

@@ -18,9 +18,16 @@ def seed_summary(seed_dir):
     report_path = seed_dir / "report.json"
     log_path = seed_dir / "nextpnr.log"
     status_path = seed_dir / "nextpnr.status"
-    for path in (report_path, log_path, status_path):
+    for path in (log_path, status_path):
         if not path.exists():
             raise SystemExit(f"{seed_dir.name}: missing {path.name}")
+    status = int(status_path.read_text().strip() or 1)
+    if not report_path.exists():
+        # nextpnr stopped before routing ended (time limit, legalisation or an error)
+        if status == 0:
+            raise SystemExit(f"{seed_dir.name}: missing report.json after a clean exit")
+        return {"status": status, "clocks": {}, "hold": 0, "util": None, "paths": [],
+                "unconstrained_io": False, "report": False}
     report = json.loads(report_path.read_text())
     log = log_path.read_text(errors="replace")
     if "fmax" not in report or "utilization" not in report:
@@ -40,7 +47,8 @@ def seed_summary(seed_dir):
         paths.append((clock_name(path["from"]), clock_name(path["to"]), total, first, last,
                       len(path["path"])))
     return {
-        "status": int(status_path.read_text().strip() or 1),
+        "status": status,
+        "report": True,
         "clocks": clocks,
         "hold": hold_count,
         "util": report["utilization"],
@@ -82,8 +90,12 @@ def main():
         summaries[seed] = seed_summary(run_dir / f"seed{seed}")
 
     first = seeds[0]
-    util = summaries[first]["util"]
+    reported = [s for s in seeds if summaries[s]["report"]]
+    if not reported:
+        raise SystemExit("no seed has a report")
+    util = summaries[reported[0]]["util"]
     print(f"# Place and route of {run_dir.name}\n")
+    print(f"Utilization of seed {reported[0]}:\n")
     print("| Resource | Used | Available |")
     print("|---|---|---|")
     for cell in CELLS:
@@ -112,13 +124,18 @@ def main():
     print("| hold violations | | " + " | ".join(str(summaries[s]["hold"]) for s in seeds) + " |")
     print("| nextpnr exit | | " + " | ".join(str(summaries[s]["status"]) for s in seeds) + " |")
     print()
+    for seed in seeds:
+        if not summaries[seed]["report"]:
+            print(f"Seed {seed} has no report: nextpnr ended with status {summaries[seed]['status']} "
+                  f"before routing was done.\n")
 
-    print(f"Worst paths, seed {first}:\n")
-    for source, sink, delay, start, end, steps in summaries[first]["paths"]:
+    shown = first if summaries[first]["report"] else reported[0]
+    print(f"Worst paths, seed {shown}:\n")
+    for source, sink, delay, start, end, steps in summaries[shown]["paths"]:
         print(f"- {source} to {sink}: {delay:.2f} ns in {steps} steps, {start} to {end}")
     print()
 
-    if placement_png(run_dir / f"seed{first}", run_dir / "placement.png"):
+    if placement_png(run_dir / f"seed{shown}", run_dir / "placement.png"):
         print(f"Placement picture: {run_dir / 'placement.png'}\n")
 
     print("Global clock nets without routing:\n")
@@ -136,14 +153,14 @@ def main():
 
     crossings = subprocess.run([sys.executable, str(Path(__file__).resolve().parent /
                                                     "check_crossings.py"),
-                                str(run_dir / f"seed{first}" / "report.json")],
+                                str(run_dir / f"seed{shown}" / "report.json")],
                                capture_output=True, text=True)
-    print(f"Clock crossings, seed {first}:\n")
+    print(f"Clock crossings, seed {shown}:\n")
     print("```")
     print((crossings.stdout + crossings.stderr).strip())
     print("```\n")
     if crossings.returncode != 0:
-        met[first] = False
+        met[shown] = False
 
     others = [s for s in seeds[1:] if met[s]]
     verdict = met[first] and len(others) >= 1
