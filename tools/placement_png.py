@@ -7,9 +7,12 @@ import sys
 import zlib
 
 SCALE = 5
+LAYER_COLOURS = [(230, 80, 60), (240, 140, 40), (200, 170, 30), (120, 180, 60), (60, 160, 160),
+                 (70, 110, 200)]
 UNITS = [
-    (r"^u_core\.g_store\[(\d)\]", [(230, 80, 60), (240, 140, 40), (200, 170, 30),
-                                    (120, 180, 60), (60, 160, 160), (70, 110, 200)]),
+    (r"^u_core\.g_store\[(\d)\]", LAYER_COLOURS),
+    (r"^u_core\.u_query\.g_engine\[\d\]\.u_engine\.g_layer\[(\d)\]", LAYER_COLOURS),
+    (r"^g_link\[\d\]\.u_rx\.link_up_", [(200, 60, 140)]),
     (r"^u_core\.u_query", [(150, 70, 190)]),
     (r"^u_core\.u_router", [(200, 60, 140)]),
     (r"^u_core\.g_conv", [(110, 110, 110)]),
