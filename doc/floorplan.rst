@@ -8,168 +8,96 @@ the oscillator on the left (banks 6 and 7), hit links 2 and 3, lanes 2 and 3 and
 link on the right (banks 2 and 3), and the SRAM across the top (banks 0 and 1). The main PLL
 is at the lower left corner (X2/Y94) and the seed PLL at the lower right.
 
-We have no closing placement yet. The design has not routed at full size (runs/pnr-05), so
-this note gives the plan, and the placement that nextpnr chose without any region
-constraint, so that the next step starts from figures and not from guesses.
+The floorplan is a set of placement regions that ``flow/regions.py`` gives nextpnr before
+placement (``--pre-place``). Everything outside a region is placed freely.
 
-Plan
-----
+Regions
+-------
 
-- Each hit link receiver sits beside its pins: the IDDR and edge-clock logic are in the I/O
-  cells, and the link-domain logic, the 16-word crossing FIFO and the clock monitor belong
-  in the first ten columns of its side. The link FIFO's block RAM is on the core clock and
-  goes to the nearest block RAM row.
-- The two converter pairs sit on their links' sides, pair 0 (links 0 and 1) on the left and
-  pair 1 (links 2 and 3) on the right, each with its eight table blocks and three
-  multipliers in the rows nearest its links.
-- The six layer stores take the block RAM rows in the middle of the die, 19 blocks each (16
-  slot blocks and three bin-base blocks). Every store registers the event table and the
-  engine requests at its boundary, so the hops from the router and to the engines get a
-  whole core cycle of wire each (runs/ooc-store.md).
-- The fine-cut units of both engines belong next to the store they read, so that only
-  passing records and the seed parameters cross the die. The merge and send stage of each
-  engine and the multicast router sit between the stores and the lane queues.
-- Each lane transmitter sits beside its bank, with its two queue blocks in the nearest
-  block RAM row, because the lane domain runs at 100 MHz and its gearbox meets the 200 MHz
-  ODDR cells.
-- The spy and the SRAM controller sit under the top banks, and the host port beside bank 6.
-
-Placement without constraints
------------------------------
-
-The table gives, for each unit, its cell count and the middle and the 10 to 90 % spread of
-its cells in a placement of a831b23 (synthesis key f2ae0808fc4d83e0, seed 1, the nextpnr
-options of flow/pnr.sh with ``--no-route --write``, no region constraints). The picture is
-runs/pnr-05-placement.png.
-
-.. list-table:: Unit placement, a831b23
+.. list-table:: Placement regions (tiles inclusive, cell counts of the netlist of 3616c9f)
    :header-rows: 1
 
-   * - Unit
+   * - Region
+     - X
+     - Y
+     - Contents
      - Cells
-     - DP16KD
-     - Middle (X, Y)
-     - X range
-     - Y range
-   * - Hit link 0
-     - 2,069
-     - 1
-     - 50, 24
-     - 4 to 106
-     - 14 to 40
-   * - Hit link 1
-     - 1,768
-     - 1
-     - 57, 15
-     - 7 to 113
-     - 12 to 23
-   * - Hit link 2
-     - 1,772
-     - 1
-     - 115, 41
-     - 103 to 124
-     - 32 to 45
-   * - Hit link 3
-     - 1,773
-     - 1
-     - 119, 13
-     - 115 to 124
-     - 3 to 26
-   * - Converter pair 0
-     - 1,555
-     - 8
-     - 17, 31
-     - 6 to 25
-     - 24 to 39
-   * - Converter pair 1
-     - 1,452
-     - 8
-     - 25, 40
-     - 7 to 60
-     - 29 to 50
-   * - Hit router
-     - 6,626
-     - 0
-     - 17, 46
-     - 4 to 26
-     - 30 to 64
-   * - Stores 0 to 5
-     - 2,689 to 2,807 each
-     - 19 each
-     - X 18 to 48, Y 31 to 75
-     - 6 to 83
-     - 23 to 84
-   * - Engine 0
-     - 14,210
-     - 0
-     - 61, 56
-     - 44 to 81
-     - 31 to 77
-   * - Engine 1
-     - 14,178
-     - 0
-     - 100, 64
-     - 77 to 120
-     - 44 to 84
-   * - Window generator
-     - 3,113
-     - 0
-     - 61, 56
-     - 20 to 94
-     - 39 to 75
-   * - Seed pool and dispatch
-     - 4,137
-     - 0
-     - 39, 82
-     - 18 to 57
-     - 67 to 92
-   * - Multicast router
-     - 6,406
-     - 16
-     - 64, 42
-     - 12 to 99
-     - 5 to 88
-   * - Lanes 0 to 3
-     - 1,204 to 1,226 each
-     - 2 each
-     - 56, 62 / 48, 19 / 100, 12 / 88, 63
-     - 42 to 122
-     - 3 to 92
-   * - Seed link
-     - 2,799
-     - 0
-     - 96, 71
-     - 88 to 111
-     - 27 to 93
-   * - Host port
-     - 4,770
-     - 4
-     - 10, 58
-     - 3 to 22
-     - 19 to 91
-   * - Spy
-     - 9,258
-     - 2
-     - 73, 13
-     - 36 to 108
-     - 3 to 23
+   * - Layer 0, 1
+     - 2 to 62, 63 to 124
+     - 10 to 30
+     - store 0 or 1 with its 21 DP16KD, the fine cut and record FIFOs of both engines for that
+       layer with their 8 MULT18X18D
+     - 5,696 and 5,688
+   * - Layer 2, 3
+     - 2 to 62, 63 to 124
+     - 34 to 54
+     - the same for layers 2 and 3
+     - 5,570 and 5,669
+   * - Layer 4, 5
+     - 2 to 62, 63 to 124
+     - 58 to 78
+     - the same for layers 4 and 5
+     - 5,631 and 5,701
+   * - Hit links 0, 1
+     - 1 to 16
+     - 47 to 63, 29 to 46
+     - the link receiver's fabric cells (link domain, crossing FIFO, core-side sequencer)
+     - 1,768 and 1,775
+   * - Hit links 2, 3
+     - 110 to 125
+     - 62 to 78, 44 to 61
+     - the same
+     - 1,910 and 1,767
+   * - Lanes 0, 1
+     - 1 to 18
+     - 78 to 94, 10 to 28
+     - the lane transmitter's fabric cells
+     - 1,175 and 1,201
+   * - Lanes 2, 3
+     - 108 to 125
+     - 10 to 28, 79 to 94
+     - the same
+     - 1,185 and 1,174
 
-What the placement shows against the plan:
+Each layer box spans a multiplier row and the block RAM row below it, half the die wide, so
+the bin words that a store returns never leave the box and only passing records travel to
+the engines' merge. Two stores share a block RAM row. The fourth row (Y 82) and the room left
+in the others take the converter tables, the link, seed and host FIFOs, the lane queues and
+the multicast buffers. A layer box is about half full, which leaves the placer room to
+legalise and the router room for the nets that cross it.
 
-- Hit links 0 and 1 and all four lanes are spread far from their pins (link 0 over X 4 to
-  106), because the placer draws their core-side cells and their block RAM towards the core.
-  Their link-domain and lane-domain paths then cross the die, which is why links 0 and 1
-  estimate 84 and 90 MHz and the lanes 71 MHz after placement, against 100 MHz.
-- Converter pair 1 sits on the left beside the router, far from links 2 and 3.
-- The stores sit on the left half, and the engines fill the middle and the right, so the
-  store-to-engine buses cross about half the die.
-- The device is at 82 % of its LUT sites, so the placer has little room to keep any unit
-  compact.
+The link and lane boxes keep the 100 MHz link and lane domains beside their pins. Their
+block RAM (link FIFO, lane queue) is left free and goes to the nearest row. Yosys names some
+LUTs of the hit router after a link's ``link_up`` net, so LUTs with that prefix are left out
+of the link boxes.
 
-Next step
----------
+Free placement
+--------------
 
-Region constraints through a ``--pre-place`` script of nextpnr (``createRectangularRegion``
-and ``constrainCellToRegion``) for the link receivers, the lanes, the converter pairs and
-the host port, as in the plan above, and a cut of the LUT sites (about 1,850 LUT RAM blocks
-cost about eight sites each, runs/pnr-04) before the next routing run.
+The hit router, both converter pairs, the engines' merge and send stages, the window
+generator, the seed pool and dispatch, the multicast router, the seed receiver, the host
+port and the spy have no region. The merge of each engine collects the record FIFOs of all
+six layer boxes, so the placer puts it where the boxes meet, and the multicast router beside
+it.
+
+What did not work
+-----------------
+
+- Boxes that held whole units, core-side logic and block RAM included (runs/pnr-05), and
+  boxes that left LUTs named after a unit's port nets free (runs/pnr-07): the static
+  placer's strict legalisation did not finish within 10 to 20 minutes on most seeds. A cell
+  in a region is legalised by a random search around its analytic position, and in a box
+  that is nearly full or whose cells pull towards the outside that search can run for a very
+  long time.
+- Layer boxes of logic only, without their block RAM and multipliers (run 08a): three seeds
+  of four did not legalise, and the fourth stalled at a higher overuse than 08c.
+- A box for the spy under the top banks (08f) and for each hit-router output in its layer box
+  (08e): legalisation stalled, or the overuse rose.
+- The heap placer with a lower density target (08b): more overuse than the static placer.
+
+Placement of the closing run
+----------------------------
+
+PLACEMENT_TABLE
+
+The picture is runs/pnr-09-placement.png.
