@@ -63,8 +63,9 @@ Each layer box spans a multiplier row and the block RAM row below it, half the d
 the bin words that a store returns never leave the box and only passing records travel to
 the engines' merge. Two stores share a block RAM row. The fourth row (Y 82) and the room left
 in the others take the converter tables, the link, seed and host FIFOs, the lane queues and
-the multicast buffers. A layer box is about half full, which leaves the placer room to
-legalise and the router room for the nets that cross it.
+the multicast buffers. The cells of a layer box take about a third of its LUT sites (about 3,000 of 9,300 in run
+09), which leaves the placer room to legalise. The placer fills the rest with free logic,
+up to about three quarters, the device's average.
 
 The link and lane boxes keep the 100 MHz link and lane domains beside their pins. Their
 block RAM (link FIFO, lane queue) is left free and goes to the nearest row. Yosys names some
@@ -77,8 +78,10 @@ Free placement
 The hit router, both converter pairs, the engines' merge and send stages, the window
 generator, the seed pool and dispatch, the multicast router, the seed receiver, the host
 port and the spy have no region. The merge of each engine collects the record FIFOs of all
-six layer boxes, so the placer puts it where the boxes meet, and the multicast router beside
-it.
+six layer boxes, and the placer puts both merges on the seam between the left and right boxes
+in the upper half (X 48 to 62). The hit router sits on the left between the converter pairs
+and the left-hand boxes. The multicast router, whose buffers serve all four corners, the
+seed receiver, the host port and the spy spread over much of the die.
 
 What did not work
 -----------------
@@ -95,9 +98,187 @@ What did not work
   (08e): legalisation stalled, or the overuse rose.
 - The heap placer with a lower density target (08b): more overuse than the static placer.
 
-Placement of the closing run
-----------------------------
+Placement
+---------
 
-PLACEMENT_TABLE
+The table gives, for each unit, its cells (logic, flip-flops, LUT RAM, block RAM and
+multipliers), its block RAM, and the middle and the 10 to 90 % spread of its cells, from the
+routed netlist of run 09, seed 1 (``tools/unit_placement.py``). The picture is
+runs/pnr-09-placement.png, with the layer boxes in the colours of their stores.
 
-The picture is runs/pnr-09-placement.png.
+.. list-table:: Unit placement, run 09 seed 1 (3616c9f)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - DP16KD
+     - Middle (X, Y)
+     - X range
+     - Y range
+   * - Core LUTs named after link_up
+     - 1,960
+     - 0
+     - 80, 49
+     - 16 to 94
+     - 28 to 55
+   * - Hit link 0
+     - 1,769
+     - 1
+     - 7, 56
+     - 3 to 14
+     - 50 to 62
+   * - Hit link 1
+     - 1,776
+     - 1
+     - 9, 37
+     - 3 to 15
+     - 30 to 44
+   * - Hit link 2
+     - 1,911
+     - 1
+     - 118, 69
+     - 112 to 123
+     - 63 to 76
+   * - Hit link 3
+     - 1,768
+     - 1
+     - 117, 54
+     - 111 to 123
+     - 47 to 60
+   * - Converter pair 0
+     - 1,633
+     - 8
+     - 20, 62
+     - 11 to 31
+     - 52 to 77
+   * - Converter pair 1
+     - 1,525
+     - 8
+     - 37, 66
+     - 25 to 107
+     - 59 to 83
+   * - Hit router
+     - 6,730
+     - 0
+     - 29, 57
+     - 18 to 45
+     - 8 to 84
+   * - Layer 0
+     - 5,696
+     - 21
+     - 37, 16
+     - 18 to 53
+     - 11 to 26
+   * - Layer 1
+     - 5,688
+     - 21
+     - 80, 17
+     - 67 to 96
+     - 12 to 24
+   * - Layer 2
+     - 5,570
+     - 21
+     - 40, 40
+     - 23 to 53
+     - 35 to 48
+   * - Layer 3
+     - 5,669
+     - 21
+     - 80, 39
+     - 66 to 109
+     - 35 to 46
+   * - Layer 4
+     - 5,631
+     - 21
+     - 47, 68
+     - 32 to 59
+     - 60 to 76
+   * - Layer 5
+     - 5,701
+     - 21
+     - 80, 67
+     - 66 to 95
+     - 60 to 74
+   * - Engine 0 merge and send
+     - 1,589
+     - 0
+     - 57, 20
+     - 49 to 62
+     - 11 to 27
+   * - Engine 1 merge and send
+     - 1,600
+     - 0
+     - 55, 36
+     - 48 to 60
+     - 15 to 52
+   * - Multicast router
+     - 5,596
+     - 16
+     - 54, 25
+     - 5 to 115
+     - 9 to 89
+   * - Window generator
+     - 3,261
+     - 0
+     - 94, 41
+     - 73 to 105
+     - 18 to 58
+   * - Seed pool and dispatch
+     - 3,992
+     - 0
+     - 65, 4
+     - 30 to 113
+     - 2 to 32
+   * - Seed link
+     - 2,802
+     - 0
+     - 115, 24
+     - 69 to 123
+     - 15 to 89
+   * - Lane 0
+     - 1,177
+     - 2
+     - 13, 88
+     - 7 to 17
+     - 78 to 92
+   * - Lane 1
+     - 1,203
+     - 2
+     - 12, 18
+     - 4 to 17
+     - 14 to 27
+   * - Lane 2
+     - 1,187
+     - 2
+     - 115, 15
+     - 109 to 122
+     - 11 to 27
+   * - Lane 3
+     - 1,176
+     - 2
+     - 118, 85
+     - 110 to 122
+     - 80 to 92
+   * - Host port
+     - 4,845
+     - 4
+     - 57, 86
+     - 7 to 96
+     - 74 to 93
+   * - Spy
+     - 9,213
+     - 2
+     - 91, 73
+     - 7 to 114
+     - 24 to 90
+
+What the placement shows:
+
+- The link receivers and lanes stay in their boxes beside their pins, and every hit link
+  and the seed link meet 100 MHz after routing (runs/pnr-09-first-full-routing.md).
+- The spy has no box and spreads over much of the die, and its capture FIFOs hold the
+  worst core path of run 09. A box for it under the top banks did not legalise (run 08f).
+- The host port spreads along the bottom (X 7 to 96) although its pins are on the left,
+  and the seed receiver over the right half, so their clocks depend on the placement seed.
+- The LUTs that Yosys names after link 3's ``link_up`` sit in the middle of the die, between
+  the router and the engines.
