@@ -180,32 +180,37 @@ module seed_rx
   logic [63:0] done_record;
   logic [TIME_BITS-1:0] done_time;
 
+  // The clear of the record state is registered beside it, because the seed reset comes
+  // from a synchronizer that sits toward the core. It follows the reset or a lost lock by
+  // one cycle, and a record finished in that cycle is stopped at the split stage.
+  logic collect_clear;
+
+  always_ff @(posedge clk_seed)
+    collect_clear <= rst_seed || !locked;
+
   always_ff @(posedge clk_seed) begin
     done <= 1'b0;
-    if (rst_seed || !locked) begin
-      in_record <= 1'b0;
-    end else if (symbol_valid && !in_record) begin
-      if (symbol[15]) begin
-        in_record <= 1'b1;
-        record_is_seed <= 1'b1;
-        symbols_left <= 2'd2;
-      end else if (symbol[14]) begin
-        in_record <= 1'b1;
-        record_is_seed <= 1'b0;
-        symbols_left <= 2'd0;
-      end
+    if (symbol_valid && !in_record) begin
+      record_is_seed <= symbol[15];
+      symbols_left <= symbol[15] ? 2'd2 : 2'd0;
       record <= {32'h0, symbol};
     end else if (symbol_valid) begin
       record <= record_next[47:0];
       symbols_left <= symbols_left - 1'b1;
       if (record_done) begin
-        in_record <= 1'b0;
         done <= 1'b1;
         done_is_seed <= record_is_seed;
         done_record <= record_next;
         done_time <= lane_time;
       end
     end
+
+    if (collect_clear)
+      in_record <= 1'b0;
+    else if (symbol_valid && !in_record)
+      in_record <= symbol[15] || symbol[14];
+    else if (record_done)
+      in_record <= 1'b0;
   end
 
   // The CRC of each seed is taken alone, in two halves on two cycles, and folded into the
