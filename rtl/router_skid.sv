@@ -20,9 +20,25 @@ module router_skid #(
   logic             take;
 
   // A word loaded now is stored in the next cycle, so the stored words and the one arriving
-  // must leave a place for it even if the head is not taken.
-  assign free = !spare_valid[1] && !(spare_valid[0] && arriving);
+  // must leave a place for it even if the head is not taken. free is registered from the
+  // next state and this cycle's load, so the arbiter's loop through load closes on one flop
+  // beside the arbiter and not in this buffer's valid logic.
+  logic       head_next;
+  logic [1:0] spare_next;
+
   assign take = head_pop && head_valid;
+
+  always_comb begin
+    if (take) begin
+      head_next     = spare_valid[0] || arriving;
+      spare_next[0] = spare_valid[1] || (spare_valid[0] && arriving);
+      spare_next[1] = spare_valid[1] && arriving;
+    end else begin
+      head_next     = head_valid || arriving;
+      spare_next[0] = spare_valid[0] || (head_valid && arriving);
+      spare_next[1] = spare_valid[1] || (spare_valid[0] && arriving);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (take || !head_valid)
@@ -34,20 +50,15 @@ module router_skid #(
   end
 
   always_ff @(posedge clk) begin
-    arriving <= load;
-    if (take) begin
-      head_valid     <= spare_valid[0] || arriving;
-      spare_valid[0] <= spare_valid[1] || (spare_valid[0] && arriving);
-      spare_valid[1] <= spare_valid[1] && arriving;
-    end else begin
-      head_valid     <= head_valid || arriving;
-      spare_valid[0] <= spare_valid[0] || (head_valid && arriving);
-      spare_valid[1] <= spare_valid[1] || (spare_valid[0] && arriving);
-    end
+    arriving    <= load;
+    head_valid  <= head_next;
+    spare_valid <= spare_next;
+    free        <= !spare_next[1] && !(spare_next[0] && load);
     if (rst) begin
       arriving    <= 1'b0;
       head_valid  <= 1'b0;
       spare_valid <= '0;
+      free        <= 1'b1;
     end
   end
 
