@@ -372,28 +372,30 @@ module jroi_top (
   assign lane_ack    = lane_counter_ack | spy_lane_ack;
   assign lane_rdata  = spy_lane_ack ? spy_lane_rdata : lane_counter_rdata;
 
-  // The lanes sit at the four corners, so each lane's counter is picked beside it and the
-  // choice between lanes is registered again, and the answer comes two cycles after the
-  // request.
+  // The lanes sit at the four corners, so the address is decoded into a one-hot select for
+  // each lane first, each lane's counter is picked beside it with that select, and the
+  // choice between lanes is registered again. The answer comes three cycles after the
+  // request, and the bridge holds the address until the next request.
+  logic [4:0]  lane_counter_select [NUM_LANES];
   logic [31:0] lane_counter_pick [NUM_LANES];
-  logic        lane_counter_req;
+  logic        lane_counter_req, lane_counter_fetch;
 
   always_ff @(posedge clk_lane) begin
-    lane_counter_req <= lane_req && !lane_to_spy;
-    lane_counter_ack <= lane_counter_req;
-    for (int i = 0; i < NUM_LANES; i++) begin
-      lane_counter_pick[i] <= '0;
-      if (lane_addr[15:4] == 12'(12'h030 + i)) begin
-        case (lane_addr[3:0])
-          4'h8: lane_counter_pick[i] <= lane_cnt_regions[i];
-          4'h9: lane_counter_pick[i] <= lane_cnt_records[i];
-          4'hA: lane_counter_pick[i] <= lane_cnt_long[i];
-          4'hB: lane_counter_pick[i] <= lane_cnt_truncated[i];
-          4'hC: lane_counter_pick[i] <= lane_cnt_dropped[i];
-          default: ;
-        endcase
-      end
-    end
+    lane_counter_req   <= lane_req && !lane_to_spy;
+    lane_counter_fetch <= lane_counter_req;
+    lane_counter_ack   <= lane_counter_fetch;
+
+    for (int i = 0; i < NUM_LANES; i++)
+      for (int k = 0; k < 5; k++)
+        lane_counter_select[i][k] <= lane_addr == {12'(12'h030 + i), 4'(4'h8 + k)};
+
+    for (int i = 0; i < NUM_LANES; i++)
+      lane_counter_pick[i] <= ({32{lane_counter_select[i][0]}} & lane_cnt_regions[i])
+                            | ({32{lane_counter_select[i][1]}} & lane_cnt_records[i])
+                            | ({32{lane_counter_select[i][2]}} & lane_cnt_long[i])
+                            | ({32{lane_counter_select[i][3]}} & lane_cnt_truncated[i])
+                            | ({32{lane_counter_select[i][4]}} & lane_cnt_dropped[i]);
+
     lane_counter_rdata <= lane_counter_pick[0] | lane_counter_pick[1] | lane_counter_pick[2] |
                           lane_counter_pick[3];
   end
