@@ -88,7 +88,6 @@ module query_engine
     assign rd_en[layer] = bins_left != 0 && !gap && room && read_slot[layer] == 1'(ENGINE);
     assign rd_bin[layer] = bin;
     assign rd_column[layer] = read_column;
-    assign layer_done[layer] = returns_left == 0;
 
     // Reads are kept at least two cycles apart, so the two-a-cycle cut unit never falls
     // behind even if the store grants one engine several slots in a row.
@@ -122,6 +121,20 @@ module query_engine
         if (rd_valid[layer])
           returns_left <= returns_left - 4'd1;
       end
+    end
+
+    // The zero test of the next returns_left is registered in the layer, because the six
+    // layers sit in their own boxes and the AND of their flags is taken far from all of them.
+    logic returns_done;
+    assign layer_done[layer] = returns_done;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        returns_done <= 1'b1;
+      else if (load && !load_expired)
+        returns_done <= load_bins[layer] == 4'd0;
+      else
+        returns_done <= returns_left == (rd_valid[layer] ? 4'd1 : 4'd0);
     end
 
     // FINE CUT
