@@ -241,15 +241,16 @@ module l2g_converter
     logic [FIFO_BITS-1:0] fifo_mem [FIFO_DEPTH];
     logic [3:0] write_pointer, read_pointer;
     logic [4:0] fifo_count;
+    logic       fifo_filled;       // fifo_count != 0, as a register
     logic [4:0] reserved;          // words in flight plus words in the FIFO
-    logic       pop;
+    logic       pop, popped;
 
     always_ff @(posedge clk)
       if (s5_valid)
         fifo_mem[write_pointer] <= s5_word;
 
     assign out_word[side]  = fifo_mem[read_pointer];
-    assign out_valid[side] = !rst[side] && fifo_count != 0;
+    assign out_valid[side] = !rst[side] && fifo_filled;
     assign pop             = out_valid[side] && out_ready[side];
 
     always_ff @(posedge clk) begin
@@ -257,21 +258,28 @@ module l2g_converter
         write_pointer <= write_pointer + 4'd1;
       if (pop)
         read_pointer <= read_pointer + 4'd1;
-      fifo_count <= fifo_count + 5'(s5_valid) - 5'(pop);
+      fifo_count  <= fifo_count + 5'(s5_valid) - 5'(pop);
+      fifo_filled <= s5_valid || fifo_count > 5'd1 || (fifo_filled && !pop);
       if (rst[side]) begin
         write_pointer <= '0;
         read_pointer  <= '0;
         fifo_count    <= '0;
+        fifo_filled   <= 1'b0;
       end
     end
 
     // CREDIT
-    // A dropped hit returns its credit at stage 4, a delivered word when it is popped.
+    // A dropped hit returns its credit at stage 4, a delivered word one cycle after its pop.
+    // The pop comes back from the router across the die, so it is registered before the
+    // count. The credit is only returned late, which can never overfill the FIFO.
     always_ff @(posedge clk) begin
-      reserved <= reserved + 5'(in_valid[side] && in_ready[side]) - 5'(pop)
+      popped   <= pop;
+      reserved <= reserved + 5'(in_valid[side] && in_ready[side]) - 5'(popped)
                 - 5'(s4_valid && s4_unused);
-      if (rst[side])
+      if (rst[side]) begin
+        popped   <= 1'b0;
         reserved <= '0;
+      end
     end
 
     assign in_ready[side] = !rst[side] && !hold && reserved < 5'(FIFO_DEPTH);
