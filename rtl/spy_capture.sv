@@ -78,7 +78,7 @@ module spy_capture
   end
 
   // FREEZE CONTROL
-  logic        frozen, freeze_sent, rearm_pending, capture_enable, force_close, flush;
+  logic        frozen, freeze_sent, rearm_pending, capture_enable, flush;
   logic [2:0]  freeze_mask;
   logic [4:0]  freeze_cause;      // host, arm cleared, CRC, framing, overflow
   logic [7:0]  grace;
@@ -92,8 +92,8 @@ module spy_capture
   wire spy_write = reg_req && reg_we && reg_addr == 16'h0600;
   assign host_freeze = spy_write && reg_wdata[0];
   assign host_rearm  = (spy_write && reg_wdata[1]) || (spy_arm && !arm_q);
-  // The FIFO's reset flag, the enable and the forced close are registered, so that they
-  // reach the nine sources from flip-flops.
+  // The FIFO's reset flag, the enable and the forced close are registered, here for the
+  // merger and the seed queue and again in each stream source.
   always_ff @(posedge clk) flush <= out_in_reset;
 
   // A counter that moved since the last cycle is an error. A total moves by less than 64 in
@@ -113,10 +113,10 @@ module spy_capture
   wire [2:0] error_event = {overflow_event, framing_event, crc_event} & freeze_mask;
   wire       freeze_now  = host_freeze || (arm_q && !spy_arm) || (capture_enable && |error_event);
 
-  always_ff @(posedge clk) begin
-    capture_enable <= !rst && spy_arm && !frozen && !freeze_now && !out_in_reset && !rearm_pending;
-    force_close    <= !rst && (out_in_reset || (frozen && grace == 8'd0));
-  end
+  wire enable_next = !rst && spy_arm && !frozen && !freeze_now && !out_in_reset && !rearm_pending;
+  wire close_next  = !rst && (out_in_reset || (frozen && grace == 8'd0));
+
+  always_ff @(posedge clk) capture_enable <= enable_next;
 
   always_ff @(posedge clk) begin
     arm_q <= spy_arm;
@@ -171,9 +171,13 @@ module spy_capture
   logic [1:0]  stream_room [NUM_STREAMS];           // free words at least 3 and 4, pops ignored
   logic [6:0]  stream_controls [NUM_STREAMS];
   logic [NUM_SOURCES-1:0] dropped_event;
+  logic [NUM_STREAMS-1:0] stream_flush;
 
+  // Each source has its own copies of the enable, the forced close and the flush, because
+  // the sources sit beside their taps around the die. keep stops Yosys from merging them.
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link
     logic        capturing, truncated;
+    logic        enable, closing, clearing;
     logic [1:0]  phase;
     logic [23:0] first_hit;
     logic [11:0] second_low;
@@ -183,12 +187,17 @@ module spy_capture
     wire room3 = stream_room[k][0];
     wire room4 = stream_room[k][1];
     assign stream_busy[k] = capturing;
+    assign stream_flush[k] = clearing;
+
+    (* keep *) always_ff @(posedge clk) enable   <= enable_next;
+    (* keep *) always_ff @(posedge clk) closing  <= close_next;
+    (* keep *) always_ff @(posedge clk) clearing <= out_in_reset;
 
     always_comb begin
       stream_push_count[k]   = 2'd0;
       stream_push_word[k][0] = '0;
       stream_push_word[k][1] = '0;
-      if (capturing && (force_close || (take && link_q[k].kind == LK_HEADER))) begin
+      if (capturing && (closing || (take && link_q[k].kind == LK_HEADER))) begin
         stream_push_count[k]   = 2'd1;
         stream_push_word[k][0] = close_word(1'b1, 1'b1, 2'b00);
       end else if (take && capturing) begin
@@ -210,7 +219,7 @@ module spy_capture
             end
           end
         endcase
-      end else if (take && link_q[k].kind == LK_HEADER && capture_enable &&
+      end else if (take && link_q[k].kind == LK_HEADER && enable &&
                    word[2:0] == 3'd0 && room4) begin
         stream_push_count[k]   = 2'd1;
         stream_push_word[k][0] = open_word(4'(k), record_tag(word[11:0], 7'd0));
@@ -219,12 +228,12 @@ module spy_capture
 
     always_ff @(posedge clk) begin
       dropped_event[k] <= 1'b0;
-      if (rst || flush) begin
+      if (rst || clearing) begin
         if (!rst && capturing) dropped_event[k] <= 1'b1;
         capturing <= 1'b0;
         truncated <= 1'b0;
         phase     <= '0;
-      end else if (capturing && force_close) begin
+      end else if (capturing && closing) begin
         capturing        <= 1'b0;
         dropped_event[k] <= 1'b1;
       end else if (take) begin
@@ -233,7 +242,7 @@ module spy_capture
             if (capturing) begin
               capturing        <= 1'b0;
               dropped_event[k] <= 1'b1;
-            end else if (capture_enable && word[2:0] == 3'd0) begin
+            end else if (enable && word[2:0] == 3'd0) begin
               if (room4) begin
                 capturing <= 1'b1;
                 truncated <= 1'b0;
@@ -264,23 +273,29 @@ module spy_capture
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
     localparam int S = NUM_LINKS + l;
     logic        capturing, truncated;
+    logic        enable, closing, clearing;
     logic [4:0]  header_low;              // lane mask and expired flag
     wire         take = lane_take[l];
     lane_entry_t entry;
     wire [79:0]  header = {entry.data[31:0], 37'd0, header_low, 6'd0};
     wire         space3 = stream_room[S][0];
     wire         space4 = stream_room[S][1];
-    wire         start  = take && entry.kind == LQ_HEADER_HI && capture_enable && header[67:65] == 3'd0;
+    wire         start  = take && entry.kind == LQ_HEADER_HI && enable && header[67:65] == 3'd0;
     wire         refuse = start && !space4;
 
     assign entry = lane_q[l];
     assign stream_busy[S] = capturing;
+    assign stream_flush[S] = clearing;
+
+    (* keep *) always_ff @(posedge clk) enable   <= enable_next;
+    (* keep *) always_ff @(posedge clk) closing  <= close_next;
+    (* keep *) always_ff @(posedge clk) clearing <= out_in_reset;
 
     always_comb begin
       stream_push_count[S]   = 2'd0;
       stream_push_word[S][0] = '0;
       stream_push_word[S][1] = '0;
-      if (capturing && (force_close || (take && entry.kind inside {LQ_HEADER_LO, LQ_HEADER_HI}))) begin
+      if (capturing && (closing || (take && entry.kind inside {LQ_HEADER_LO, LQ_HEADER_HI}))) begin
         stream_push_count[S]   = 2'd1;
         stream_push_word[S][0] = close_word(1'b1, 1'b1, 2'b00);
       end else if (take && capturing) begin
@@ -314,11 +329,11 @@ module spy_capture
 
     always_ff @(posedge clk) begin
       dropped_event[S] <= 1'b0;
-      if (rst || flush) begin
+      if (rst || clearing) begin
         if (!rst && capturing) dropped_event[S] <= 1'b1;
         capturing <= 1'b0;
         truncated <= 1'b0;
-      end else if (capturing && force_close) begin
+      end else if (capturing && closing) begin
         capturing        <= 1'b0;
         dropped_event[S] <= 1'b1;
       end else if (take) begin
@@ -351,7 +366,7 @@ module spy_capture
 
     spy_fifo #(.WIDTH(STREAM_BITS), .DEPTH_LOG2(DEPTH_LOG2)) u_fifo (
       .clk        (clk),
-      .flush      (rst || flush),
+      .flush      (rst || stream_flush[s]),
       .push_count (stream_push_count[s]),
       .push_word  (stream_push_word[s]),
       .level      (level),
@@ -389,7 +404,7 @@ module spy_capture
     always_ff @(posedge clk) begin
       controls_in_q <= controls_in;
       control_out_q <= control_out;
-      if (rst || flush) stream_controls[s] <= '0;
+      if (rst || stream_flush[s]) stream_controls[s] <= '0;
       else stream_controls[s] <= stream_controls[s] + 7'(controls_in_q) - 7'(control_out_q);
     end
   end

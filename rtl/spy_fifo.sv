@@ -17,10 +17,11 @@ module spy_fifo #(
   // INPUT STAGE
   // Pushes are registered before they reach the RAM, so the sources' push logic ends at a
   // flip-flop and not at the write enable of the distributed RAM. level counts a word from
-  // its push, so the sources see the same free space as without the stage.
+  // its push, so the sources see the same free space as without the stage. It is kept as a
+  // register of its own, so the sources and the merger read it without a subtraction.
   logic [1:0]       stage_count;
   logic [WIDTH-1:0] stage_word [2];
-  logic [DEPTH_LOG2:0] accept_pointer, write_pointer, read_pointer;
+  logic [DEPTH_LOG2:0] write_pointer, read_pointer;
   logic head_valid;
 
   always_ff @(posedge clk) begin
@@ -28,7 +29,6 @@ module spy_fifo #(
     stage_word  <= push_word;
   end
 
-  assign level = accept_pointer - read_pointer;
   assign empty = !head_valid;
 
   // Word k of the FIFO sits in bank k mod 2, so two words written in one cycle always go
@@ -67,12 +67,12 @@ module spy_fifo #(
   always_ff @(posedge clk) begin
     if (load) head <= bank_head[read_pointer[0]];
     if (flush) begin
-      accept_pointer <= '0;
+      level          <= '0;
       write_pointer  <= '0;
       read_pointer   <= '0;
       head_valid     <= 1'b0;
     end else begin
-      accept_pointer <= accept_pointer + (DEPTH_LOG2 + 1)'(push_count);
+      level          <= level + (DEPTH_LOG2 + 1)'(push_count) - (DEPTH_LOG2 + 1)'(load);
       write_pointer  <= write_pointer + (DEPTH_LOG2 + 1)'(stage_count);
       if (load) read_pointer <= read_pointer + 1'b1;
       if (load)     head_valid <= 1'b1;
