@@ -457,9 +457,13 @@ module spy_capture
   logic        pick_valid;
 
   logic [NUM_STREAMS-1:0] stream_drained;
+  logic [STREAM_BITS-1:0] out_buffer [4];
+  logic [STREAM_BITS-1:0] stage_stream, stage_other;
+  logic        stage_valid;
+  logic [1:0]  out_read, out_write;
+  logic [2:0]  out_held;                  // words in the buffer, not counting the stage
   logic        merge_valid, merge_go;
   logic [STREAM_BITS-1:0] merge_word, stream_word;
-  logic [2:0]  out_count;                 // words in the output stage and buffer
 
   always_comb
     for (int s = 0; s < NUM_STREAMS; s++)
@@ -469,7 +473,7 @@ module spy_capture
   // frozen, so an idle spy stays idle.
   always_ff @(posedge clk)
     all_idle <= state == M_IDLE && stream_busy == '0 && &stream_drained && seed_count == 0 &&
-                in_record == '0 && out_count == 0;
+                in_record == '0 && !stage_valid && out_held == 0;
   assign marker_due = rearm_pending || (frozen && !freeze_sent && all_idle);
   assign marker_is_rearm = rearm_pending;
 
@@ -600,14 +604,10 @@ module spy_capture
 
   // OUTPUT BUFFER
   // A register stage and four words between the merger and the capture FIFO, so that the
-  // merger decides from a registered count and not from the FIFO's ready.
-  logic [STREAM_BITS-1:0] out_buffer [4];
-  logic [STREAM_BITS-1:0] stage_stream, stage_other;
-  logic        stage_valid;
-  logic [1:0]  out_read, out_write;
-  logic [2:0]  out_held;                  // words in the buffer alone
-
-  assign merge_go  = out_count != 3'd4;
+  // merger decides from registers and not from the FIFO's ready. The words in the stage
+  // and the buffer are out_held plus stage_valid, which keeps the merger's own output off
+  // the count that it reads.
+  assign merge_go  = !(out_held == 3'd4 || (out_held == 3'd3 && stage_valid));
   assign out_valid = out_held != 3'd0;
   assign out_word  = out_buffer[out_read];
 
@@ -617,7 +617,6 @@ module spy_capture
     if (stage_valid) out_buffer[out_write] <= stage_stream | stage_other;
     if (rst || flush) begin
       stage_valid <= 1'b0;
-      out_count   <= '0;
       out_held    <= '0;
       out_read    <= '0;
       out_write   <= '0;
@@ -625,7 +624,6 @@ module spy_capture
       stage_valid <= merge_valid && merge_go;
       if (stage_valid)            out_write <= out_write + 1'b1;
       if (out_valid && out_ready) out_read  <= out_read + 1'b1;
-      out_count <= out_count + 3'(merge_valid && merge_go) - 3'(out_valid && out_ready);
       out_held  <= out_held + 3'(stage_valid) - 3'(out_valid && out_ready);
     end
   end
