@@ -453,8 +453,9 @@ module spy_capture
   logic [15:0] record_tag_of [NUM_STREAMS];
   logic        marker_due;
   logic [NUM_SOURCES-1:0] eligible;
-  logic [3:0]  pick;
-  logic        pick_valid;
+  logic [3:0]  pick, picked, picked_after;
+  logic        pick_valid, picked_valid, picked_seed;
+  logic [NUM_STREAMS-1:0] picked_one;
 
   logic [NUM_STREAMS-1:0] stream_drained;
   logic [STREAM_BITS-1:0] out_buffer [4];
@@ -477,8 +478,11 @@ module spy_capture
   assign marker_due = rearm_pending || (frozen && !freeze_sent && all_idle);
   assign marker_is_rearm = rearm_pending;
 
-  // Eligibility of the streams is registered and may be a cycle old. A stream picked after
-  // it ran dry is left again at once. The seed queue is tested as it is.
+  // The pick is registered, so the merger takes it a cycle after the eligibility that it
+  // came from, and the eligibility of the streams is registered too, so a stream may be
+  // picked two cycles after it ran dry. Such a stream is left again at once. The seed queue
+  // counts only if a seed is left after this cycle's pop, because an empty queue must never
+  // be picked.
   logic [NUM_SOURCES-1:0] after;
   logic [NUM_STREAMS-1:0] stream_eligible;
 
@@ -486,7 +490,7 @@ module spy_capture
     for (int s = 0; s < NUM_STREAMS; s++)
       stream_eligible[s] <= stream_controls[s] != 0 || stream_level[s] >= 7'(THRESHOLD);
 
-  assign eligible = {seed_count != 0, stream_eligible};
+  assign eligible = {seed_count > 3'd1 || (seed_count == 3'd1 && !seed_pop), stream_eligible};
 
   // Round robin: the first eligible source at or after round_robin, else the first one.
   always_comb begin
@@ -497,6 +501,14 @@ module spy_capture
       if (eligible[s]) pick = 4'(s);
     for (int s = NUM_SOURCES - 1; s >= 0; s--)
       if (eligible[s] && after[s]) pick = 4'(s);
+  end
+
+  always_ff @(posedge clk) begin
+    picked       <= pick;
+    picked_valid <= !rst && !flush && pick_valid;
+    picked_seed  <= pick == 4'(NUM_STREAMS);
+    picked_after <= pick == 4'(NUM_SOURCES - 1) ? 4'd0 : pick + 1'b1;
+    for (int s = 0; s < NUM_STREAMS; s++) picked_one[s] <= pick == 4'(s);
   end
 
   logic [STREAM_BITS-1:0] head;
@@ -549,15 +561,15 @@ module spy_capture
       part_open   <= 1'b0;
     end else begin
       case (state)
-        M_IDLE: if (!marker_due && pick_valid) begin
-          selected    <= pick;
-          for (int s = 0; s < NUM_STREAMS; s++) selected_one[s] <= pick == 4'(s);
-          round_robin <= pick == 4'(NUM_SOURCES - 1) ? 4'd0 : pick + 1'b1;
+        M_IDLE: if (!marker_due && picked_valid) begin
+          selected     <= picked;
+          selected_one <= picked_one;
+          round_robin  <= picked_after;
           part_open   <= 1'b0;
           part_words  <= '0;
           part_full   <= 1'b0;
           seed_step   <= '0;
-          state       <= pick == 4'(NUM_STREAMS) ? M_SEED : M_STREAM;
+          state       <= picked_seed ? M_SEED : M_STREAM;
         end
         M_STREAM: if (merge_go) begin
           if (stream_empty[selected[2:0]] || (part_full && !head[36])) begin
