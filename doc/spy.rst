@@ -42,7 +42,10 @@ Two register stages keep the core side short. A source FIFO registers its pushes
 they reach its RAM, and counts a word as taken from its push, so the free space that the
 sources test is the same as without the stage. The merger registers its stream words and
 its seed and marker words apart and joins them behind the register, in front of a
-four-word output buffer.
+four-word output buffer. The round-robin choice of the next source is registered a cycle
+before the merger takes it, from eligibility flags that are registered too, so a source may
+be picked up to two cycles after it ran dry. The merger then leaves it at once. The seed
+queue counts only while a seed is left after the cycle's pop.
 
 A source whose FIFO cannot take the next word stops copying that record, keeps the words
 already taken, and closes the record with the truncated flag. A record that cannot start
