@@ -38,14 +38,19 @@ capture FIFO, in parts that open and close with control words. A part ends at th
 its record, when its source runs dry, or after 64 words, and the record then goes on in a
 later part. A source is served once it holds 8 words or the start or end of a record.
 
-Two register stages keep the core side short. A source FIFO registers its pushes before
-they reach its RAM, and counts a word as taken from its push, so the free space that the
-sources test is the same as without the stage. The merger registers its stream words and
-its seed and marker words apart and joins them behind the register, in front of a
-four-word output buffer. The round-robin choice of the next source is registered a cycle
-before the merger takes it, from eligibility flags that are registered too, so a source may
-be picked up to two cycles after it ran dry. The merger then leaves it at once. The seed
-queue counts only while a seed is left after the cycle's pop.
+Register stages keep the core side short. A source FIFO registers its pushes before they
+reach its RAM, and counts a word as taken from its push, so the free space that the sources
+test is the same as without the stage. Each FIFO hands its words to the merger through a
+two-word register slice, so a pop of the merger reaches only the slice and the FIFO refills
+the slice from the slice's registered ready. The words in the slice and in the FIFO's head
+register do not count towards the 8 words that make a source eligible. The merger
+registers its stream words and its seed and marker words apart and joins them behind the
+register, in front of a four-word output buffer.
+
+The round-robin choice of the next source is registered a cycle before the merger takes
+it, from eligibility flags that are registered too, so a source may be picked up to two
+cycles after it ran dry. The merger then leaves it at once. The seed queue counts only while
+a seed is left after the cycle's pop.
 
 A source whose FIFO cannot take the next word stops copying that record, keeps the words
 already taken, and closes the record with the truncated flag. A record that cannot start

@@ -94,7 +94,9 @@ module spy_capture
   assign host_rearm  = (spy_write && reg_wdata[1]) || (spy_arm && !arm_q);
   // The FIFO's reset flag, the enable and the forced close are registered, here for the
   // merger and the seed queue and again in each stream source.
-  always_ff @(posedge clk) flush <= out_in_reset;
+  wire flush_next = out_in_reset;
+
+  always_ff @(posedge clk) flush <= flush_next;
 
   // A counter that moved since the last cycle is an error. A total moves by less than 64 in
   // a cycle, so its low byte shows every move. The result is registered.
@@ -166,7 +168,7 @@ module spy_capture
   logic [1:0]  stream_push_count [NUM_STREAMS];
   logic [STREAM_BITS-1:0] stream_push_word [NUM_STREAMS][2];
   logic [STREAM_BITS-1:0] stream_head [NUM_STREAMS];
-  logic [NUM_STREAMS-1:0] stream_empty, stream_pop, stream_busy;
+  logic [NUM_STREAMS-1:0] stream_empty, stream_pop, stream_busy, stream_drained;
   logic [6:0]  stream_level [NUM_STREAMS];
   logic [1:0]  stream_room [NUM_STREAMS];           // free words at least 3 and 4, pops ignored
   logic [6:0]  stream_controls [NUM_STREAMS];
@@ -191,7 +193,7 @@ module spy_capture
 
     (* keep *) always_ff @(posedge clk) enable   <= enable_next;
     (* keep *) always_ff @(posedge clk) closing  <= close_next;
-    (* keep *) always_ff @(posedge clk) clearing <= out_in_reset;
+    (* keep *) always_ff @(posedge clk) clearing <= flush_next;
 
     always_comb begin
       stream_push_count[k]   = 2'd0;
@@ -289,7 +291,7 @@ module spy_capture
 
     (* keep *) always_ff @(posedge clk) enable   <= enable_next;
     (* keep *) always_ff @(posedge clk) closing  <= close_next;
-    (* keep *) always_ff @(posedge clk) clearing <= out_in_reset;
+    (* keep *) always_ff @(posedge clk) clearing <= flush_next;
 
     always_comb begin
       stream_push_count[S]   = 2'd0;
@@ -358,11 +360,17 @@ module spy_capture
   end
 
   // SOURCE FIFOS
+  // Each FIFO gives its words to the merger through a register slice. The FIFOs sit beside
+  // their sources around the die, so the merger's pop reaches only the slice, and the FIFO
+  // refills the slice from the slice's registered ready. The level counts the words in the
+  // FIFO's RAM alone.
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_fifo
     localparam int DEPTH_LOG2 = s < NUM_LINKS ? LINK_DEPTH_LOG2 : LANE_DEPTH_LOG2;
     logic [DEPTH_LOG2:0] level;
     logic [1:0] controls_in;
     logic       control_out;
+    logic [STREAM_BITS-1:0] fifo_head;
+    logic       fifo_empty, slice_ready, slice_valid;
 
     spy_fifo #(.WIDTH(STREAM_BITS), .DEPTH_LOG2(DEPTH_LOG2)) u_fifo (
       .clk        (clk),
@@ -370,12 +378,25 @@ module spy_capture
       .push_count (stream_push_count[s]),
       .push_word  (stream_push_word[s]),
       .level      (level),
-      .head       (stream_head[s]),
-      .empty      (stream_empty[s]),
-      .pop        (stream_pop[s])
+      .head       (fifo_head),
+      .empty      (fifo_empty),
+      .pop        (slice_ready)
     );
 
-    assign stream_level[s] = 7'(level);
+    stream_slice #(.WIDTH(STREAM_BITS)) u_slice (
+      .clk       (clk),
+      .rst       (rst || stream_flush[s]),
+      .in_data   (fifo_head),
+      .in_valid  (!fifo_empty),
+      .in_ready  (slice_ready),
+      .out_data  (stream_head[s]),
+      .out_valid (slice_valid),
+      .out_ready (stream_pop[s])
+    );
+
+    assign stream_empty[s]   = !slice_valid;
+    assign stream_level[s]   = 7'(level);
+    assign stream_drained[s] = !slice_valid && fifo_empty && level == 0;
 
     // The sources test the free space from registered flags, which can only err low
     // because the merger may have taken words since.
@@ -457,7 +478,6 @@ module spy_capture
   logic        pick_valid, picked_valid, picked_seed;
   logic [NUM_STREAMS-1:0] picked_one;
 
-  logic [NUM_STREAMS-1:0] stream_drained;
   logic [STREAM_BITS-1:0] out_buffer [4];
   logic [STREAM_BITS-1:0] stage_stream, stage_other;
   logic        stage_valid;
@@ -465,10 +485,6 @@ module spy_capture
   logic [2:0]  out_held;                  // words in the buffer, not counting the stage
   logic        merge_valid, merge_go;
   logic [STREAM_BITS-1:0] merge_word, stream_word;
-
-  always_comb
-    for (int s = 0; s < NUM_STREAMS; s++)
-      stream_drained[s] = stream_empty[s] && stream_level[s] == 0;
 
   // Registered, so the freeze marker may follow a cycle late. Nothing new can start while
   // frozen, so an idle spy stays idle.

@@ -19,7 +19,7 @@ done
 # SPY_FABRIC_IO puts fabric flip-flops in place of the I/O registers, because an
 # out-of-context design has no I/O sites.
 sources=""
-for unit in jroi_pkg spy_pkg cdc_sync cdc_fifo spy_fifo spy_capture spy_ring sram_ctrl spy_unit; do
+for unit in jroi_pkg spy_pkg cdc_sync cdc_fifo spy_fifo stream_slice spy_capture spy_ring sram_ctrl spy_unit; do
   sources="$sources $rtl/$unit.sv"
 done
 yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS -D SPY_FABRIC_IO $sources --top spy_unit; \

@@ -12,7 +12,7 @@ faults=(
   "drive_on_read|sram_ctrl.sv|dq_drive <= s3_valid && s3_write;|dq_drive <= s3_valid;|capture"
   "clock_not_inverted|sram_ctrl.sv|.D0(1'b0), .D1(1'b1), .Q(sram_clk)|.D0(1'b1), .D1(1'b0), .Q(sram_clk)|capture"
   "mask_ignored|spy_capture.sv|wire [2:0] error_event = {overflow_event, framing_event, crc_event} & freeze_mask;|wire [2:0] error_event = 3'b000;|error_freeze"
-  "no_flush|spy_capture.sv|always_ff @(posedge clk) flush <= out_in_reset;|always_ff @(posedge clk) flush <= 1'b0;|lane_reset"
+  "no_flush|spy_capture.sv|wire flush_next = out_in_reset;|wire flush_next = 1'b0;|lane_reset"
   "region_number_lost|spy_capture.sv|record_tag(header[76:65], {header[64:63], header[10:6]})|record_tag(header[76:65], {2'b00, header[10:6]})|capture"
   "not_frozen_as_bus_error|eth_pkg.sv|STATUS_NOT_FROZEN = 8'h04|STATUS_NOT_FROZEN = 8'h01|readout"
 )

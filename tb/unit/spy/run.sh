@@ -11,7 +11,7 @@ tests=("$@")
 
 # BUILD
 # tb_spy drives the spy alone. tb_spy_readout adds the host port and the lane bridge.
-spy="$rtl/jroi_pkg.sv $rtl/spy_pkg.sv $rtl/cdc_sync.sv $rtl/cdc_fifo.sv $rtl/spy_fifo.sv
+spy="$rtl/jroi_pkg.sv $rtl/spy_pkg.sv $rtl/cdc_sync.sv $rtl/cdc_fifo.sv $rtl/spy_fifo.sv $rtl/stream_slice.sv
   $rtl/spy_capture.sv $rtl/spy_ring.sv $rtl/sram_ctrl.sv $rtl/spy_unit.sv
   sim/ecp5_io_models.sv sim/ecp5_ram_models.sv tb/tb_sram.sv"
 eth="$rtl/eth_pkg.sv $rtl/eth_ram.sv $rtl/eth_rgmii_rx.sv $rtl/eth_rx_frame.sv
