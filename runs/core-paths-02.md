@@ -109,17 +109,22 @@ other, with place-and-route jobs of other runs on the machine.
 | `tools/ooc_spy.sh 1` | spy, clk_core | 120.06 MHz | 114.98 MHz | LUT4 3,518 to 3,968, FF 2,861 to 3,504 |
 | `tools/ooc_spy.sh 1` | spy, clk_lane | 141.88 MHz | 147.49 MHz | |
 | `tools/ooc_query.sh 1` | query engines | 92.23 MHz | 95.22 MHz | LUT4 11,153 to 11,156, FF 14,541 to 14,553 |
+| `tools/ooc_io.sh 1` | I/O skeleton, u_seed.clk_seed | 141.26 MHz | 138.99 MHz | skeleton TRELLIS_COMB 9,783 to 9,864 |
+| `tools/ooc_io.sh 1` | I/O skeleton, clk_core | 111.99 MHz | 102.60 MHz | |
 
 All pass their targets except the query engines, which missed 107 MHz before as well
 (runs/ooc-query.md). Its worst path was `seen_event` into the reset of `quiet` on 3616c9f
 and is a layer's `slot_level` into the record register on this branch, neither of them a
-path changed here. Out of context a unit is placed in a small area, so these runs cannot
+path changed here. The unit scripts place a unit alone in a small area, so these runs cannot
 show the long wires that the fixes are for. They show that no fix made a unit slower in its
 own logic by much, and what each costs. The spy's core clock fell by 5 MHz, and its worst
 path is now inside the merger, from `selected` through the head multiplexer and the state
 into `part_words` (8.70 ns, 3.10 ns of logic). The slices cost most of the 450 LUT4 and 643
-flip-flops that the spy gained. The lane counter pick is in the top level, which no
-out-of-context script times.
+flip-flops that the spy gained. In the I/O skeleton the seed domain's worst path was the lane
+time into `done_time` before and is the slot CRC into `ev_marker_error` now, so the collect
+clear is off it in both. The skeleton's core is a stand-in for the real one, and its clock
+moves with placement. The lane counter pick is in the top level, which no out-of-context
+script times.
 
 ## Tests
 
@@ -139,8 +144,7 @@ extra cycle are not in any budget, and the other fixes keep their cycle counts.
 
 - No placement or routing of the whole design exists for these changes, so none of the
   path figures above is known to have moved. That is left to the next full-size run.
-- The out-of-context runs are seed 1 only, once each. `tools/ooc_io.sh`, which times the
-  seed receiver on its pins, was not run.
+- The out-of-context runs are seed 1 only, once each.
 - `make fullload` was not run, so the pick registered a cycle ahead and the slices were not
   tried at 120 and 140 hits. The spy capacity note assumes one merger word a core cycle,
   which the changes keep.
