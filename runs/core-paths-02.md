@@ -135,7 +135,7 @@ script times.
 | `python3 tools/run_tb.py --jobs 3` on an export of 020be42 | 32 passed, 0 failed, 9 min 50 s |
 | `python3 doc/budgets.py` | 162 figures match |
 | `tools/gen_cases.sh --check` | tests/cases matches the model |
-| `tb/unit/spy/mutants.sh no_flush` | 1 caught, 0 missed |
+| `tb/unit/spy/mutants.sh` on 020be42 | 8 caught, 0 missed |
 
 No latency figure of the specification moved: the spy's slices and the lane counter's
 extra cycle are not in any budget, and the other fixes keep their cycle counts.
@@ -148,6 +148,5 @@ extra cycle are not in any budget, and the other fixes keep their cycle counts.
 - `make fullload` was not run, so the pick registered a cycle ahead and the slices were not
   tried at 120 and 140 hits. The spy capacity note assumes one merger word a core cycle,
   which the changes keep.
-- The other seven faults of `tb/unit/spy/mutants.sh` were not run again.
 - `make test` as a whole was not run: no synthesis, pack, gate-level build or
   `tools/mutants.py` check of this branch.
