@@ -78,7 +78,7 @@ module spy_capture
   end
 
   // FREEZE CONTROL
-  logic        frozen, freeze_sent, rearm_pending, capture_enable, force_close, flush;
+  logic        frozen, freeze_sent, rearm_pending, capture_enable, flush;
   logic [2:0]  freeze_mask;
   logic [4:0]  freeze_cause;      // host, arm cleared, CRC, framing, overflow
   logic [7:0]  grace;
@@ -92,9 +92,11 @@ module spy_capture
   wire spy_write = reg_req && reg_we && reg_addr == 16'h0600;
   assign host_freeze = spy_write && reg_wdata[0];
   assign host_rearm  = (spy_write && reg_wdata[1]) || (spy_arm && !arm_q);
-  // The FIFO's reset flag, the enable and the forced close are registered, so that they
-  // reach the nine sources from flip-flops.
-  always_ff @(posedge clk) flush <= out_in_reset;
+  // The FIFO's reset flag, the enable and the forced close are registered, here for the
+  // merger and the seed queue and again in each stream source.
+  wire flush_next = out_in_reset;
+
+  always_ff @(posedge clk) flush <= flush_next;
 
   // A counter that moved since the last cycle is an error. A total moves by less than 64 in
   // a cycle, so its low byte shows every move. The result is registered.
@@ -113,10 +115,10 @@ module spy_capture
   wire [2:0] error_event = {overflow_event, framing_event, crc_event} & freeze_mask;
   wire       freeze_now  = host_freeze || (arm_q && !spy_arm) || (capture_enable && |error_event);
 
-  always_ff @(posedge clk) begin
-    capture_enable <= !rst && spy_arm && !frozen && !freeze_now && !out_in_reset && !rearm_pending;
-    force_close    <= !rst && (out_in_reset || (frozen && grace == 8'd0));
-  end
+  wire enable_next = !rst && spy_arm && !frozen && !freeze_now && !out_in_reset && !rearm_pending;
+  wire close_next  = !rst && (out_in_reset || (frozen && grace == 8'd0));
+
+  always_ff @(posedge clk) capture_enable <= enable_next;
 
   always_ff @(posedge clk) begin
     arm_q <= spy_arm;
@@ -166,14 +168,18 @@ module spy_capture
   logic [1:0]  stream_push_count [NUM_STREAMS];
   logic [STREAM_BITS-1:0] stream_push_word [NUM_STREAMS][2];
   logic [STREAM_BITS-1:0] stream_head [NUM_STREAMS];
-  logic [NUM_STREAMS-1:0] stream_empty, stream_pop, stream_busy;
+  logic [NUM_STREAMS-1:0] stream_empty, stream_pop, stream_busy, stream_drained;
   logic [6:0]  stream_level [NUM_STREAMS];
   logic [1:0]  stream_room [NUM_STREAMS];           // free words at least 3 and 4, pops ignored
   logic [6:0]  stream_controls [NUM_STREAMS];
   logic [NUM_SOURCES-1:0] dropped_event;
+  logic [NUM_STREAMS-1:0] stream_flush;
 
+  // Each source has its own copies of the enable, the forced close and the flush, because
+  // the sources sit beside their taps around the die. keep stops Yosys from merging them.
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link
     logic        capturing, truncated;
+    logic        enable, closing, clearing;
     logic [1:0]  phase;
     logic [23:0] first_hit;
     logic [11:0] second_low;
@@ -183,12 +189,17 @@ module spy_capture
     wire room3 = stream_room[k][0];
     wire room4 = stream_room[k][1];
     assign stream_busy[k] = capturing;
+    assign stream_flush[k] = clearing;
+
+    (* keep *) always_ff @(posedge clk) enable   <= enable_next;
+    (* keep *) always_ff @(posedge clk) closing  <= close_next;
+    (* keep *) always_ff @(posedge clk) clearing <= flush_next;
 
     always_comb begin
       stream_push_count[k]   = 2'd0;
       stream_push_word[k][0] = '0;
       stream_push_word[k][1] = '0;
-      if (capturing && (force_close || (take && link_q[k].kind == LK_HEADER))) begin
+      if (capturing && (closing || (take && link_q[k].kind == LK_HEADER))) begin
         stream_push_count[k]   = 2'd1;
         stream_push_word[k][0] = close_word(1'b1, 1'b1, 2'b00);
       end else if (take && capturing) begin
@@ -210,7 +221,7 @@ module spy_capture
             end
           end
         endcase
-      end else if (take && link_q[k].kind == LK_HEADER && capture_enable &&
+      end else if (take && link_q[k].kind == LK_HEADER && enable &&
                    word[2:0] == 3'd0 && room4) begin
         stream_push_count[k]   = 2'd1;
         stream_push_word[k][0] = open_word(4'(k), record_tag(word[11:0], 7'd0));
@@ -219,12 +230,12 @@ module spy_capture
 
     always_ff @(posedge clk) begin
       dropped_event[k] <= 1'b0;
-      if (rst || flush) begin
+      if (rst || clearing) begin
         if (!rst && capturing) dropped_event[k] <= 1'b1;
         capturing <= 1'b0;
         truncated <= 1'b0;
         phase     <= '0;
-      end else if (capturing && force_close) begin
+      end else if (capturing && closing) begin
         capturing        <= 1'b0;
         dropped_event[k] <= 1'b1;
       end else if (take) begin
@@ -233,7 +244,7 @@ module spy_capture
             if (capturing) begin
               capturing        <= 1'b0;
               dropped_event[k] <= 1'b1;
-            end else if (capture_enable && word[2:0] == 3'd0) begin
+            end else if (enable && word[2:0] == 3'd0) begin
               if (room4) begin
                 capturing <= 1'b1;
                 truncated <= 1'b0;
@@ -264,23 +275,29 @@ module spy_capture
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
     localparam int S = NUM_LINKS + l;
     logic        capturing, truncated;
+    logic        enable, closing, clearing;
     logic [4:0]  header_low;              // lane mask and expired flag
     wire         take = lane_take[l];
     lane_entry_t entry;
     wire [79:0]  header = {entry.data[31:0], 37'd0, header_low, 6'd0};
     wire         space3 = stream_room[S][0];
     wire         space4 = stream_room[S][1];
-    wire         start  = take && entry.kind == LQ_HEADER_HI && capture_enable && header[67:65] == 3'd0;
+    wire         start  = take && entry.kind == LQ_HEADER_HI && enable && header[67:65] == 3'd0;
     wire         refuse = start && !space4;
 
     assign entry = lane_q[l];
     assign stream_busy[S] = capturing;
+    assign stream_flush[S] = clearing;
+
+    (* keep *) always_ff @(posedge clk) enable   <= enable_next;
+    (* keep *) always_ff @(posedge clk) closing  <= close_next;
+    (* keep *) always_ff @(posedge clk) clearing <= flush_next;
 
     always_comb begin
       stream_push_count[S]   = 2'd0;
       stream_push_word[S][0] = '0;
       stream_push_word[S][1] = '0;
-      if (capturing && (force_close || (take && entry.kind inside {LQ_HEADER_LO, LQ_HEADER_HI}))) begin
+      if (capturing && (closing || (take && entry.kind inside {LQ_HEADER_LO, LQ_HEADER_HI}))) begin
         stream_push_count[S]   = 2'd1;
         stream_push_word[S][0] = close_word(1'b1, 1'b1, 2'b00);
       end else if (take && capturing) begin
@@ -314,11 +331,11 @@ module spy_capture
 
     always_ff @(posedge clk) begin
       dropped_event[S] <= 1'b0;
-      if (rst || flush) begin
+      if (rst || clearing) begin
         if (!rst && capturing) dropped_event[S] <= 1'b1;
         capturing <= 1'b0;
         truncated <= 1'b0;
-      end else if (capturing && force_close) begin
+      end else if (capturing && closing) begin
         capturing        <= 1'b0;
         dropped_event[S] <= 1'b1;
       end else if (take) begin
@@ -343,24 +360,43 @@ module spy_capture
   end
 
   // SOURCE FIFOS
+  // Each FIFO gives its words to the merger through a register slice. The FIFOs sit beside
+  // their sources around the die, so the merger's pop reaches only the slice, and the FIFO
+  // refills the slice from the slice's registered ready. The level counts the words in the
+  // FIFO's RAM alone.
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_fifo
     localparam int DEPTH_LOG2 = s < NUM_LINKS ? LINK_DEPTH_LOG2 : LANE_DEPTH_LOG2;
     logic [DEPTH_LOG2:0] level;
     logic [1:0] controls_in;
     logic       control_out;
+    logic [STREAM_BITS-1:0] fifo_head;
+    logic       fifo_empty, slice_ready, slice_valid;
 
     spy_fifo #(.WIDTH(STREAM_BITS), .DEPTH_LOG2(DEPTH_LOG2)) u_fifo (
       .clk        (clk),
-      .flush      (rst || flush),
+      .flush      (rst || stream_flush[s]),
       .push_count (stream_push_count[s]),
       .push_word  (stream_push_word[s]),
       .level      (level),
-      .head       (stream_head[s]),
-      .empty      (stream_empty[s]),
-      .pop        (stream_pop[s])
+      .head       (fifo_head),
+      .empty      (fifo_empty),
+      .pop        (slice_ready)
     );
 
-    assign stream_level[s] = 7'(level);
+    stream_slice #(.WIDTH(STREAM_BITS)) u_slice (
+      .clk       (clk),
+      .rst       (rst || stream_flush[s]),
+      .in_data   (fifo_head),
+      .in_valid  (!fifo_empty),
+      .in_ready  (slice_ready),
+      .out_data  (stream_head[s]),
+      .out_valid (slice_valid),
+      .out_ready (stream_pop[s])
+    );
+
+    assign stream_empty[s]   = !slice_valid;
+    assign stream_level[s]   = 7'(level);
+    assign stream_drained[s] = !slice_valid && fifo_empty && level == 0;
 
     // The sources test the free space from registered flags, which can only err low
     // because the merger may have taken words since.
@@ -389,7 +425,7 @@ module spy_capture
     always_ff @(posedge clk) begin
       controls_in_q <= controls_in;
       control_out_q <= control_out;
-      if (rst || flush) stream_controls[s] <= '0;
+      if (rst || stream_flush[s]) stream_controls[s] <= '0;
       else stream_controls[s] <= stream_controls[s] + 7'(controls_in_q) - 7'(control_out_q);
     end
   end
@@ -438,28 +474,31 @@ module spy_capture
   logic [15:0] record_tag_of [NUM_STREAMS];
   logic        marker_due;
   logic [NUM_SOURCES-1:0] eligible;
-  logic [3:0]  pick;
-  logic        pick_valid;
+  logic [3:0]  pick, picked, picked_after;
+  logic        pick_valid, picked_valid, picked_seed;
+  logic [NUM_STREAMS-1:0] picked_one;
 
-  logic [NUM_STREAMS-1:0] stream_drained;
+  logic [STREAM_BITS-1:0] out_buffer [4];
+  logic [STREAM_BITS-1:0] stage_stream, stage_other;
+  logic        stage_valid;
+  logic [1:0]  out_read, out_write;
+  logic [2:0]  out_held;                  // words in the buffer, not counting the stage
   logic        merge_valid, merge_go;
   logic [STREAM_BITS-1:0] merge_word, stream_word;
-  logic [2:0]  out_count;                 // words in the output stage and buffer
-
-  always_comb
-    for (int s = 0; s < NUM_STREAMS; s++)
-      stream_drained[s] = stream_empty[s] && stream_level[s] == 0;
 
   // Registered, so the freeze marker may follow a cycle late. Nothing new can start while
   // frozen, so an idle spy stays idle.
   always_ff @(posedge clk)
     all_idle <= state == M_IDLE && stream_busy == '0 && &stream_drained && seed_count == 0 &&
-                in_record == '0 && out_count == 0;
+                in_record == '0 && !stage_valid && out_held == 0;
   assign marker_due = rearm_pending || (frozen && !freeze_sent && all_idle);
   assign marker_is_rearm = rearm_pending;
 
-  // Eligibility of the streams is registered and may be a cycle old. A stream picked after
-  // it ran dry is left again at once. The seed queue is tested as it is.
+  // The pick is registered, so the merger takes it a cycle after the eligibility that it
+  // came from, and the eligibility of the streams is registered too, so a stream may be
+  // picked two cycles after it ran dry. Such a stream is left again at once. The seed queue
+  // counts only if a seed is left after this cycle's pop, because an empty queue must never
+  // be picked.
   logic [NUM_SOURCES-1:0] after;
   logic [NUM_STREAMS-1:0] stream_eligible;
 
@@ -467,7 +506,7 @@ module spy_capture
     for (int s = 0; s < NUM_STREAMS; s++)
       stream_eligible[s] <= stream_controls[s] != 0 || stream_level[s] >= 7'(THRESHOLD);
 
-  assign eligible = {seed_count != 0, stream_eligible};
+  assign eligible = {seed_count > 3'd1 || (seed_count == 3'd1 && !seed_pop), stream_eligible};
 
   // Round robin: the first eligible source at or after round_robin, else the first one.
   always_comb begin
@@ -478,6 +517,14 @@ module spy_capture
       if (eligible[s]) pick = 4'(s);
     for (int s = NUM_SOURCES - 1; s >= 0; s--)
       if (eligible[s] && after[s]) pick = 4'(s);
+  end
+
+  always_ff @(posedge clk) begin
+    picked       <= pick;
+    picked_valid <= !rst && !flush && pick_valid;
+    picked_seed  <= pick == 4'(NUM_STREAMS);
+    picked_after <= pick == 4'(NUM_SOURCES - 1) ? 4'd0 : pick + 1'b1;
+    for (int s = 0; s < NUM_STREAMS; s++) picked_one[s] <= pick == 4'(s);
   end
 
   logic [STREAM_BITS-1:0] head;
@@ -530,15 +577,15 @@ module spy_capture
       part_open   <= 1'b0;
     end else begin
       case (state)
-        M_IDLE: if (!marker_due && pick_valid) begin
-          selected    <= pick;
-          for (int s = 0; s < NUM_STREAMS; s++) selected_one[s] <= pick == 4'(s);
-          round_robin <= pick == 4'(NUM_SOURCES - 1) ? 4'd0 : pick + 1'b1;
+        M_IDLE: if (!marker_due && picked_valid) begin
+          selected     <= picked;
+          selected_one <= picked_one;
+          round_robin  <= picked_after;
           part_open   <= 1'b0;
           part_words  <= '0;
           part_full   <= 1'b0;
           seed_step   <= '0;
-          state       <= pick == 4'(NUM_STREAMS) ? M_SEED : M_STREAM;
+          state       <= picked_seed ? M_SEED : M_STREAM;
         end
         M_STREAM: if (merge_go) begin
           if (stream_empty[selected[2:0]] || (part_full && !head[36])) begin
@@ -585,14 +632,10 @@ module spy_capture
 
   // OUTPUT BUFFER
   // A register stage and four words between the merger and the capture FIFO, so that the
-  // merger decides from a registered count and not from the FIFO's ready.
-  logic [STREAM_BITS-1:0] out_buffer [4];
-  logic [STREAM_BITS-1:0] stage_stream, stage_other;
-  logic        stage_valid;
-  logic [1:0]  out_read, out_write;
-  logic [2:0]  out_held;                  // words in the buffer alone
-
-  assign merge_go  = out_count != 3'd4;
+  // merger decides from registers and not from the FIFO's ready. The words in the stage
+  // and the buffer are out_held plus stage_valid, which keeps the merger's own output off
+  // the count that it reads.
+  assign merge_go  = !(out_held == 3'd4 || (out_held == 3'd3 && stage_valid));
   assign out_valid = out_held != 3'd0;
   assign out_word  = out_buffer[out_read];
 
@@ -602,7 +645,6 @@ module spy_capture
     if (stage_valid) out_buffer[out_write] <= stage_stream | stage_other;
     if (rst || flush) begin
       stage_valid <= 1'b0;
-      out_count   <= '0;
       out_held    <= '0;
       out_read    <= '0;
       out_write   <= '0;
@@ -610,7 +652,6 @@ module spy_capture
       stage_valid <= merge_valid && merge_go;
       if (stage_valid)            out_write <= out_write + 1'b1;
       if (out_valid && out_ready) out_read  <= out_read + 1'b1;
-      out_count <= out_count + 3'(merge_valid && merge_go) - 3'(out_valid && out_ready);
       out_held  <= out_held + 3'(stage_valid) - 3'(out_valid && out_ready);
     end
   end
