@@ -15,7 +15,7 @@ out of them is in flow/pnr.sh and flow/regions.py at 3616c9f.
 | 08e | as 08c, and each hit-router output in its layer box | router2 | 1, 2 | seed 2 in strict legalisation; seed 1 31,894 at iteration 4 against 29,078 for 08c, stopped |
 | 08f | as 08c, and the spy in a band under the top banks (Y 2 to 9) | router2 | 1, 2 | both in strict legalisation for more than 10 minutes |
 | 08g | as 08c | router1 | 1 to 4 | all four routed, in 2,713, 3,668, 3,554 and 3,547 s of router1 |
-| 08h | none | router1 | 1 | 202,164 arcs left after 206,000 router1 iterations and 4,989 s, against 145,673 after 202,000 iterations and 281 s for 08g seed 1; still running when this was written |
+| 08h | none | router1 | 1 | 195,402 arcs left after 234,000 router1 iterations and 6,063 s, against 145,673 after 202,000 iterations and 281 s for 08g seed 1; stopped |
 
 ## Why the layer boxes
 
@@ -99,5 +99,8 @@ ns after the eth_tx edge against the 5.0 ns of the row.
 The placement picture (runs/pnr-08-placement.png) is seed 1 of 08g, the layer boxes in the
 colours of their stores.
 
-Not checked in this record: the end of run 08h, and the crossing bounds of the rows that
+Without regions (08h) router1 made about a fifth of the progress of 08g in twenty times
+the time, so the layer boxes, not router1 alone, let the design route.
+
+Not checked in this record: the crossing bounds of the rows that
 failed (the table was reworked in 204f7e3, see runs/pnr-09-first-full-routing.md).
