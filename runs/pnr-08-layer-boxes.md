@@ -99,8 +99,9 @@ ns after the eth_tx edge against the 5.0 ns of the row.
 The placement picture (runs/pnr-08-placement.png) is seed 1 of 08g, the layer boxes in the
 colours of their stores.
 
-Without regions (08h) router1 made about a fifth of the progress of 08g in twenty times
-the time, so the layer boxes, not router1 alone, let the design route.
+Without regions (08h), router1 still had 195,402 of its 271,000 arcs to route after 6,063
+s, more than twice the time in which 08g seed 1 finished, so the layer boxes and router1
+together, not router1 alone, let the design route.
 
 Not checked in this record: the crossing bounds of the rows that
 failed (the table was reworked in 204f7e3, see runs/pnr-09-first-full-routing.md).
