@@ -81,7 +81,8 @@ use the parameter names of their data sheets.
 
 nextpnr does not time the pads against their external clocks. The LPF carries no input
 setup or clock-to-output constraint, so no pad figure below comes from a routed run. A row whose value is ``make full`` is a placeholder for a figure that the
-routed report of ``make full`` does give. A row whose value is ``open`` is a figure that
+routed report of ``make full`` does give. A row whose source is ``routed`` holds the figure of the
+routed design from the last section. A row whose value is ``open`` is a figure that
 neither the documents nor the routed report give. The margin of a table with such a row is
 the margin before those terms.
 
@@ -243,9 +244,9 @@ receiver.
      - -0.10
      - assumed
    * - Skew of tx_fast90 against tx_fast at the lane I/O cells
-     - make full
-     - make full
-     - make full
+     - 0.00
+     - 0.00
+     - routed
    * - Board skew, any pair to its clock
      - -0.05
      - -0.05
@@ -258,7 +259,7 @@ receiver.
      - -0.30
      - -0.30
      - assumed
-   * - Margin before the routed terms
+   * - Margin
      - 0.40
      - 0.40
      -
@@ -379,11 +380,12 @@ at these pad figures, and a part rated for 200 MHz (tKHQV about 3.0 ns) leaves 1
 This is open point 3.
 
 A change between reads and writes costs one idle cycle. After a write at E, the FPGA stops
-driving ``sram_dq`` when ``dq_drive`` falls at E + 3T, and a read at E + 2T turns the SRAM
+driving ``sram_dq`` when the data enable falls at E + 3T, and a read at E + 2T turns the SRAM
 outputs on after its clock edge at E + 3.5T. After a read at E, the SRAM releases the bus
 after its edge at E + 2.5T, and the FPGA drives the next write's data from E + 4T.
-``dq_drive`` is a fabric flip-flop, not an I/O cell register, so its route to the 36
-tristate controls comes from the routed design. It only adds margin to a read then write.
+The data enable is made of fabric flip-flops, not I/O cell registers, one copy for each
+byte lane (``g_drive_copy[*].enable``), so its route to the 36 tristate controls comes from
+the routed design. It only adds margin to a read then write.
 
 .. list-table:: Write then read, one idle cycle
    :header-rows: 1
@@ -391,7 +393,7 @@ tristate controls comes from the routed design. It only adds margin to a read th
    * - Term
      - Margin (ns)
      - Source
-   * - Half lane period from the fall of ``dq_drive`` to the SRAM clock edge
+   * - Half lane period from the fall of the data enable to the SRAM clock edge
      - 5.00
      - design
    * - Lane clock duty-cycle error
@@ -409,11 +411,11 @@ tristate controls comes from the routed design. It only adds margin to a read th
    * - FPGA output disable, slowest
      - -4.50
      - assumed
-   * - ``dq_drive`` clock to output and route to the tristate controls
-     - make full
-     - make full
-   * - Margin before the routed terms
-     - 4.90
+   * - SRAM data enable clock to output and route to the tristate controls
+     - -3.99
+     - routed
+   * - Margin
+     - 0.91
      -
 
 .. list-table:: Read then write, one idle cycle
@@ -524,8 +526,16 @@ Figures from the routed design
 ------------------------------
 
 The paths below start or end at an I/O cell and are timed by nextpnr in their own domain.
-The clock skew is read from the routed clock delays. The routed column is filled from
-``make full`` on the committed seed, and the paragraph names the commit of that run.
+``python3 tools/io_routed.py SEED_FOLDER`` takes them from a seed folder of ``make full``.
+It reloads ``routed.json`` in nextpnr without placing or routing, has it write an SDF, and
+finds the longest path of each row from its start cells to its end pins in that SDF, with
+nextpnr's maximum delays and ideal clocks. The setup of the end pin is added (0.10 ns at
+an ODDRX1F, none at a fabric flip-flop input). Each figure must not exceed the arrival that
+``report.json`` gives for the same end pin, so the two agree on every path. The tool fails
+when a file, the detailed net timings, a path or a clock route is missing.
+
+The figures below are from seed 1 of run 09 (``make full`` on the RTL of 3616c9f,
+router1), through ``python3 tools/io_routed.py`` on that seed folder.
 
 .. list-table:: Routed figures
    :header-rows: 1
@@ -537,43 +547,74 @@ The clock skew is read from the routed clock delays. The routed column is filled
    * - IDDRX2F outputs to ``hist`` (``g_link[*].u_rx``)
      - rx_hit
      - 10.00
-     - make full
+     - 2.09
    * - IDDRX1F outputs to ``pair_prev`` and ``quad`` (``u_seed``)
      - rx_seed_fast
      - 5.00
-     - make full
+     - 3.51
    * - ``fast_*`` gearbox registers to the lane ODDRX1F (``g_lane[*].u_tx``)
      - tx_fast
      - 5.00
-     - make full
+     - 2.31
    * - Skew of tx_fast90 against tx_fast at the lane ODDRX1F
      - tx_fast, tx_fast90
      - 0.40
-     - make full
+     - 0.00
    * - Pipeline registers to the SRAM ODDRX1F (``next_*``, ``s3_data``)
      - lane
      - 10.00
-     - make full
+     - 5.32
    * - SRAM IDDRX1F to ``read_data``
      - lane
      - 10.00
-     - make full
-   * - ``dq_drive`` to the ``sram_dq[*]`` tristate controls
+     - 2.13
+   * - SRAM data enable to the ``sram_dq[*]`` tristate controls
      - lane, to the pins
      - 4.90
-     - make full
+     - 3.99
    * - RGMII IDDRX1F to ``rx_byte``, ``rx_dv``, ``rx_er``
      - eth_rx
      - 8.00
-     - make full
+     - 2.18
    * - ``low_nibble``, ``high_nibble``, ``enable`` to the RGMII ODDRX1F
      - eth_tx
      - 8.00
-     - make full
+     - 2.60
 
-The budget of the clock skew and of ``dq_drive`` is the margin before the routed terms in
-their tables above. The others are one period of their clock, which the clock's own
-constraint already checks.
+The budget of the clock skew and of the data enable is the margin before the routed term
+in their tables above, and the routed figure stands in that table as a term of its own.
+The others are one period of their clock, which the clock's own constraint already checks.
+The worst paths of run 09 are:
+
+- ``hit_data[9]`` to ``g_link[3].u_rx.hist[0]``, and ``seed_data`` to ``u_seed.quad``,
+  both straight from the I/O cell to the flip-flop;
+- ``g_lane[2].u_tx.second_bit`` to ``lane_data[10]``, and ``s1_address`` to ``sram_a[1]``
+  (``next_a`` is ``s1_address`` without logic, so 5.22 ns of it is the route from the
+  fabric to the top edge);
+- ``u_spy.u_sram.dq_drive`` through its inverter to the tristate control of ``sram_dq[22]``
+  (3.99 ns, against 5.333 ns on seed 1 of 2b4be0a);
+- ``rgmii_rx_ctl`` to ``rx_er`` through the exclusive OR, and ``low_nibble[2]`` to
+  ``rgmii_txd[2]``.
+
+nextpnr does not time between the two PLL outputs, so the tool walks the routes of
+``clk_fast`` and ``clk_fast90`` in nextpnr from the clock input of every lane I/O cell back
+to the DCCA, adds nextpnr's delay of each pip on the way and of the route from the PLL to
+the DCCA, and takes the largest difference between a lane's clock cell and any of its four
+data cells. Three hops on every route are bound by nextpnr's global router without a pip
+(branch tap, spine tap, spine entry), and the walk crosses each of them to the bound wire
+that drives it. On run 09 both clocks reach every lane I/O cell through the same six global
+pips of 50 ps each after 150 ps from the PLL, 450 ps in all, so the figure is 0.00 ns.
+This method leaves out:
+
+- the delay of the global wires themselves and of the three hops without a pip, which
+  nextpnr does not model, so a longer spine or branch, or a heavier load on one of them,
+  gives no skew here;
+- the DCCA cell delays, taken as equal, and the PLL's own phase error between CLKOS2 and
+  CLKOS3, which is the assumed row of the output lane table;
+- any difference between process corners, since nextpnr has one set of delays.
+
+The figure therefore shows only that the two clocks take routes of the same structure to
+every lane. A skew from the clock tree itself is not bounded by any tool here.
 
 
 Open points
@@ -590,8 +631,12 @@ Open points
 3. **SRAM read setup.** The read is 1.0 ns short with a part rated for 100 MHz. The part
    must have tKHQV of at most 4.0 ns. The LPF sets no slew rate or drive on the SRAM pins,
    and the slowest clock to pad assumed above must be confirmed for the setting chosen.
-4. **SRAM tristate enable in the fabric.** ``dq_drive`` is a fabric flip-flop, so the bus
-   turn-off depends on its route to 36 pins. Its figure is a placeholder above.
+4. **SRAM tristate enable in the fabric.** The data enable is four fabric flip-flops, one
+   for each byte lane (``u_spy.u_sram.g_drive_copy[0..3].enable``), so the bus turn-off
+   depends on the route from each copy to the nine tristate controls of its lane. The figure
+   above (3.99 ns against 4.90 ns) is from the RTL of 3616c9f, which still has the single
+   ``dq_drive`` flip-flop, and must be taken again from a run with the four copies.
+   ``tools/io_routed.py`` accepts both names.
 5. **Hit link 1 on the edge clock bridge.** The data sheet gives no figure for
    ``ECLKBRIDGE_CENTERED``. The 0.10 ns allowed for it is assumed.
 6. **Pad timing is not checked by a tool.** Every pad figure is from a document or

@@ -7,7 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 PLACEHOLDERS = ("make full", "open")
-SOURCES = ("design", "assumed", "data sheet", "technical note") + PLACEHOLDERS
+SOURCES = ("design", "assumed", "data sheet", "technical note", "routed") + PLACEHOLDERS
 TOLERANCE = 0.005
 
 # CITED FIGURES
@@ -173,6 +173,8 @@ def check_budget(title, table, design, seen, failures, unmet):
         raise CheckError(f"table '{title}': last column must be Source")
     columns = header[1:-1]
     sums = [0.0] * len(columns)
+    before_routed = [0.0] * len(columns)
+    routed_terms = {}
     placeholders = set()
     for row in rows[:-1]:
         term, values, source = row[0], row[1:-1], row[-1]
@@ -188,6 +190,10 @@ def check_budget(title, table, design, seen, failures, unmet):
         numbers = [number(value, where) for value in values]
         for column, value in enumerate(numbers):
             sums[column] += value
+            if source != "routed":
+                before_routed[column] += value
+        if source == "routed":
+            routed_terms[term] = numbers
 
         if source == "design":
             key = next((k for k in design if k[0] == title and term.startswith(k[1])), None)
@@ -216,7 +222,7 @@ def check_budget(title, table, design, seen, failures, unmet):
             failures.append(f"table '{title}': {column} margin {cell}, the terms add up to {total:.2f}")
         elif value < 0:
             unmet.append(f"table '{title}': {column} margin {cell} ns")
-    return {column: total for column, total in zip(columns, sums)}
+    return {"before_routed": dict(zip(columns, before_routed)), "routed": routed_terms}
 
 
 # ASSUMED SRAM FIGURES
@@ -292,15 +298,26 @@ def routed_failures(tables, totals):
         if title not in totals:
             raise CheckError(f"no budget table '{title}'")
     tied = {
-        "Skew of tx_fast90 against tx_fast": min(totals["Output lane at the receiver"].values()),
-        "``dq_drive`` to the": totals["Write then read, one idle cycle"]["Margin (ns)"],
+        "Skew of tx_fast90 against tx_fast": "Output lane at the receiver",
+        "SRAM data enable to the": "Write then read, one idle cycle",
     }
+    # A tied row's budget is what its table leaves before the routed term, and a filled
+    # figure must stand in that table as the same term with a minus sign.
     placeholders = 0
     for path, _, budget_cell, routed in table["rows"]:
         budget = number(budget_cell, f"routed row '{path}'")
-        for prefix, margin in tied.items():
-            if path.startswith(prefix) and not close(budget, margin):
+        for prefix, title in tied.items():
+            if not path.startswith(prefix):
+                continue
+            margin = min(totals[title]["before_routed"].values())
+            if not close(budget, margin):
                 failures.append(f"routed row '{path}': budget {budget_cell}, its table leaves {margin:.2f}")
+            terms = totals[title]["routed"]
+            if routed != "make full":
+                if len(terms) != 1 or not all(close(v, -number(routed, path)) for v in next(iter(terms.values()))):
+                    failures.append(f"routed row '{path}': {routed} ns is not the routed term of table '{title}'")
+            elif terms:
+                failures.append(f"routed row '{path}': placeholder, but table '{title}' has a routed term")
         if routed == "make full":
             placeholders += 1
         elif number(routed, f"routed row '{path}'") > budget + TOLERANCE:
