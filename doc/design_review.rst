@@ -388,13 +388,15 @@ planned does not exist yet, and the case names are those of tests/cases.
      - The whole main path does not route: router2 stalls near 19,000 overused wires. The
        core reset reaches 5,867 flip-flops across the die, the two query engines hold 13,800
        LUTs and 14,900 flip-flops, and block RAM is at 89 %.
-     - Open. Each unit now takes its reset from its own register (reset_fanout), two links
-       share one copy of the converter tables, and the store, router and engines were
-       pipelined to about six LUT levels. The design has since grown to 82 % of the LUT
-       sites, about a fifth of them in LUT RAM, and router2 still stalls at 22,000 to 33,000
-       overused wires.
-     - runs/pnr-02-congestion-and-globals.md, runs/pnr-04-globals-and-path-estimate.md and
-       runs/pnr-05-final-rtl.md.
+     - Fixed for routing. Each unit takes its reset from its own register (reset_fanout),
+       two links share one copy of the converter tables, LUT RAM and logic were cut to 71 %
+       of the LUT sites, and each layer store sits in a placement region with the fine cut of
+       both engines for its layer, block RAM and multipliers included (``flow/regions.py``).
+       router2 still stalls, at 14,600 overused wires at best, but router1 completes: four
+       seeds of four in run 08, three in run 09, three of four in run 10. The core, lane and eth
+       clocks still miss their targets (README known issue 1).
+     - runs/pnr-06-lut-ram-cut.md, runs/pnr-08-layer-boxes.md,
+       runs/pnr-09-first-full-routing.md and runs/pnr-10-final-rtl.md.
    * - DR-36
      - high
      - Full load with one link at 47 hits per event: filing stops for good after about 25

@@ -56,9 +56,9 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make full` | full-size synthesis, place and route on seeds 1 to 4 side by side, sign-off report |
+| `make full` | full-size synthesis, place and route on seeds 1 to 4 side by side (up to about two hours a seed, at most 3 hours), sign-off report |
 | `make fullload` | Verilator runs of 1,000 events at 120 and 140 hits per event, seed delay swept |
-| `make gate` | the smoke case on the synthesized netlist (about 35 minutes) |
+| `make gate` | the smoke case on the synthesized netlist (about 16 minutes) |
 | `make model` | the Murphi protocol models (Debian's `rumur`) |
 | `make ooc` | every unit timed alone with nextpnr `--out-of-context` |
 | `make cases` | rebuild `tests/cases/` from the model |
@@ -69,50 +69,48 @@ so a stage whose inputs are unchanged is not run again.
 ## Status
 
 Figures below come from the commits and run records named with them. `make test` on a
-clean clone of e48388b passed all 17 checks in about 17 minutes on this machine, with the
-two listed misses of the top-level testbench, and the unit and top-level figures in the
-table are from that run unless a row names another.
+clean clone of 15ab829 passed all 17 checks in about 10 minutes on this machine, with no
+listed miss, and the unit and top-level figures in the table are from that run unless a
+row names another.
 
 | Part | State | Evidence |
 |---|---|---|
 | Interface, formats, register map | written | `doc/interface.rst` |
 | Pin and bank plan | frozen at bc84bfc: 165 of 259 I/O, 20 LVDS output pairs on A/B sites | `doc/pinout.rst`, `tools/test_pinplan.sh` 21 of 21, runs/pnr-01-first-full.md |
 | Specification and budgets | written, 162 quoted figures recomputed | `doc/spec.rst`, `doc/budgets.py` |
-| External interface timing | written, every term marked as data sheet, design or assumed; SRAM read short by 1.0 ns with a part rated for 100 MHz | `doc/io_timing.rst`, `tools/io_budget.py` |
+| External interface timing | written, every term marked as data sheet, design, assumed or routed; routed terms from run 09; SRAM read short by 1.0 ns with a part rated for 100 MHz | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py` |
 | Bit-exact model | window efficiency at 120 hits per event over 10,000 events: 0.99995 uniform, 0.971 dense at the lanes' load | runs/model-efficiency.md, runs/model-load-02.md |
 | Protocol models | four Murphi runs pass, eight removed rules each give their counterexample | `doc/protocol.rst` |
 | Link receivers, seed receiver, lane transmitters, crossing FIFOs | built, unit testbench 8 of 8; link FIFO in block RAM on the core clock behind a 16-word crossing FIFO | runs/ooc-io.md |
-| Converters and hit router | built, two links share one table copy, unit testbench 23 of 23 at 326db0f and 21 of 21 at a335f88, converter pair 148 MHz and router 127 MHz alone | runs/ooc-front.md |
-| Layer bin stores | built, 16 DP16KD per layer in READBEFOREWRITE, unit testbench 13 of 13, 140.7 MHz alone at 6 LUT levels | runs/ooc-store.md |
-| Window generator, seed pool, query engines, multicast | built, two-bank engines, unit testbench 12 of 12, 85.9 MHz alone against 107 | runs/ooc-query.md |
-| Ethernet host port and register protocol | built, unit testbench 11 of 11 at f8a066d, exercised through a PHY model at the top level; eth_clk 120.8 MHz alone against 166.67, see known issue 13 | runs/ooc-eth.md, `doc/testplan.rst` |
-| Spy and SRAM controller | built, unit testbench 5 of 5, ring of 1,863 events at 140 hits, core side 118.6 and 114.1 MHz alone, read back through the PHY at the top level | runs/ooc-spy.md |
-| Top-level testbench | 30 of 30 runs pass in Verilator at f8a066d with no listed miss; line coverage 97.3 % of the RTL (3,065 of 3,149 lines); four-state Icarus run with traffic passes | `doc/testplan.rst` |
-| Gate level | smoke case passes on the synthesized netlist of 787c121 (outside CI, 35 minutes); CI builds the netlist and checks that it fits the testbench | runs/gate-01-netlist-smoke.md |
-| Full load | both `make fullload` runs pass at 7a8e0db, no region truncated for the engines, 1,767 and 2,059 of about 6,600 regions truncated, worst latency 1,958.7 ns; filing takes most of the event slot at 140 hits, see known issue 4 | runs/fullload-04.md |
-| Full-size place and route | not routed: every clock on a global, congestion at 82 % of LUT sites, see known issue 1 | runs/pnr-05-final-rtl.md, runs/pnr-04-globals-and-path-estimate.md |
-| Floorplan | plan written, no closing placement | `doc/floorplan.rst` |
+| Converters and hit router | built, two links share one table copy, unit testbench 23 of 23, converter pair 150.4 MHz and router 140.5 MHz alone at 15ab829 | runs/core-paths-02.md, runs/ooc-front.md |
+| Layer bin stores | built, 16 slot blocks per layer in READBEFOREWRITE, unit testbench 13 of 13, 140.7 MHz alone at 6 LUT levels | runs/ooc-store.md |
+| Window generator, seed pool, query engines, multicast | built, two-bank engines, unit testbench 12 of 12, 95.2 MHz alone against 107 at 15ab829, see known issue 2 | runs/core-paths-02.md |
+| Ethernet host port and register protocol | built, unit testbench 11 of 11, exercised through a PHY model at the top level; eth_clk 189.97 and 174.13 MHz alone on seeds 1 and 2 against 166.67 at f96e29e | runs/ooc-eth.md, `doc/testplan.rst` |
+| Spy and SRAM controller | built, unit testbench 5 of 5, ring of 1,863 events at 140 hits, core side 115.0 and lane side 147.5 MHz alone at 15ab829, read back through the PHY at the top level | runs/core-paths-02.md, runs/ooc-spy.md |
+| Top-level testbench | 32 of 32 runs pass in Verilator with no listed miss; line coverage 97.8 % of the RTL (3,160 of 3,232 lines); four-state Icarus run with traffic passes | `doc/testplan.rst` |
+| Gate level | smoke case passes on the synthesized netlist of 15ab829 (`make gate` at 933d6c5, outside CI, 16 minutes); CI builds the netlist and checks that it fits the testbench | runs/gate-01-netlist-smoke.md |
+| Full load | both `make fullload` runs pass at 15ab829, no region truncated for the engines, 1,831 and 2,115 of about 6,600 regions truncated, worst latency 1,958.7 ns; see known issue 4 | runs/fullload-05.md |
+| Full-size place and route | routes and packs: seeds 1, 3 and 4 of run 10 at 15ab829, seed 2 does not place; every clock on a global and routed, no hold violation reported, 42 of 42 crossing rows within their bounds; core, lane and eth clocks miss their targets, see known issue 1 | runs/pnr-10-final-rtl.md, runs/pnr-09-first-full-routing.md, runs/pnr-08-layer-boxes.md |
+| Floorplan | layer, link and lane boxes in `flow/regions.py`, placement of run 09 | `doc/floorplan.rst`, runs/pnr-09-placement.png |
 | Planted faults | M1 to M7 caught | `tests/mutants.tsv` |
 
 ## Known issues
 
-1. **The whole design does not route, so no clock is closed.** On the RTL of a831b23 the
-   design takes 68,827 of 83,640 LUT sites (82 %) and 164 of 208 DP16KD, and router2 on
-   four seeds comes down to 22,000 to 33,000 overused wires and stalls there
-   (runs/pnr-05-final-rtl.md). LUT RAM is the largest single cost (1,848 blocks of about
-   eight sites each), ahead of the fine cut and the spy. After placement nextpnr estimates
-   the core at 47.7 MHz against 80, the lanes at 70.8 against 100, eth at 78.1 against
-   125, hit links 0 and 1 at 84.2 and 90.3 against 100 and tx_fast at 168.9 against 200.
-   The placed-path estimate of tools/place_timing.py names the multicast router, the hit
-   link's core-side sequencer into the converters and the seed pool's pick as the worst
-   core paths. No hold, crossing or routed figure of the whole design exists, and the
-   sign-off targets (every clock on the committed seed and on one of three others) are
-   open. Three attempts have each removed a measured cause (explicit DCCAs in run 03;
-   globals, block RAM and the reset tree in run 04; logic depth of the store, router and
-   engines in run 05), and none routed. The best figure is the post-placement core
-   estimate of 47.7 MHz, and the cause now is the LUT-site density.
-2. **The query side misses its timing target alone**: `query_engines` at 85.9 MHz against
-   107 (runs/ooc-query.md). Critical-path routing is about 80 % of its delay.
+1. **The core, lane and eth clocks miss their targets after routing.** The whole design
+   routes with the layer boxes of `flow/regions.py` and router1: every seed of run 08
+   (2b4be0a), three of four in run 09 (3616c9f) and three of four in run 10 (15ab829), each
+   with its bitstream. The hit links, the seed link, rgmii_rx and both fast clocks meet
+   their targets. The best routed figures of run 10 are core 76.4 MHz against 80 (seed 3), lanes 108.8 against 100 (seed 1, 77.4 and 84.3 on the others) and eth 128.1 against 125 (seed 4, 105.1 and 116.0 on the others).. The worst core paths are the layer register read pick (13.14 ns on seed 1) and the seed pool's oldest-seed pick behind the dispatch (13.8 ns on seed 4), eth_clk's is the bus master's bridge select (9.51 ns on seed 1), and the lanes' is the spy's capture FIFO read enable across the die (11.86 ns on seed 4).
+   The design takes 59,667 (71 %) of 83,640 LUT sites, and the free units (the multicast
+   router, the seed receiver, the host port and the spy) spread over the die, so their
+   paths are long routes. Three rounds each removed the measured worst paths (the seed
+   reset, the spy's counters and the multicast read address in runs/core-paths-01.md; the
+   lane counter pick, the seed record clear, the spy's sources and merger, the router and
+   converter flags in runs/core-paths-02.md; the lanes' timebase copies and the RESET
+   decode in 8b4dfef), taking the core from 56.6 MHz (run 08) to 76.4 MHz. The target is
+   not met.
+2. **The query side misses its timing target alone**: `query_engines` at 95.2 MHz against
+   107 on seed 1 at 15ab829 (runs/core-paths-02.md), on a path inside the engines.
 3. **The efficiency target is missed at the requirements' lane load.** With the dense
    generator, whose cluster hits merge within two strips as the sensors read them and
    which reaches about 30 hits per lane per event, the window efficiency is 0.971 at 120
@@ -123,17 +121,19 @@ table are from that run unless a row names another.
    addresses a bin as one chip. With the uniform generator the target is met (0.99995).
 4. **Truncation at full load.** `make fullload` passes at 130.4 and 142.2 M hits/s at the
    pins, no region is truncated because of the engines or the dispatch order, and no
-   record leaves later than 2 us (worst 1,958.7 ns), but 1,767 and 2,059 of about 6,600
+   record leaves later than 2 us (worst 1,958.7 ns), but 1,831 and 2,115 of about 6,600
    lane regions are truncated, most of them own-slot seeds behind the 47-hit link, and
-   13 to 14 % of lane slots carry more than the 1,600-bit budget (runs/fullload-04.md).
+   13 to 14 % of lane slots carry more than the 1,600-bit budget (runs/fullload-05.md).
    The own-slot case misses its deadline by 9.9 core cycles by the budget in
    `doc/spec.rst` (DR-3, DR-18), so its regions are truncated and flagged. At 140 hits
    the hit router is busy about 75 of the 80 cycles of an event slot with link 2 alone,
    23 of them lost to other links in the round robin of its layers. An event is then
    ready up to 2.8 us after its slot starts, against 1.6 us at best, and seeds one slot
-   late lose 294 of 1,633 regions, against 107 of 1,664 at 120 hits (DR-48). The
-   testbench's engine allowance passes at 140 hits with 90 ns to spare, and the margin
-   shrinks as more regions without records run back to back (DR-49).
+   late lose 306 of 1,633 regions, against 115 of 1,664 at 120 hits (DR-48). The
+   testbench's engine allowance passes at 140 hits with 140 ns to spare, and the margin
+   shrinks as more regions without records run back to back (DR-49). The least
+   trailer-to-header time is 716.4 ns against the 638.9 ns of the latency budget, which
+   is not updated.
 5. **The link reset cases have little margin.** Every hit link is reset alone in mid-event
    (reset_link0 to reset_link3), but the model predicts the filed hits without the time
    through the receiver, so reset_link leaves about 100 ns between link 2's last hit and
@@ -142,28 +142,23 @@ table are from that run unless a row names another.
 6. **The external timing budget has open points** (`doc/io_timing.rst`): the SRAM read
    is 1.0 ns short with a part rated for 100 MHz, so the board needs a part with a
    clock-to-output of 4.0 ns or less; nothing places the seed link's sampling edge in its
-   eye and the RGMII receive data have no delay setting; the routed placeholders wait for
-   a routed run.
-7. **The spy's readout is slow and its lane side misses on one seed alone.** The readout
-   goes through a register window at about 220 ns a word, and the lane side timed at
-   132.7 MHz against 133.3 MHz on seed 2 (runs/ooc-spy.md).
+   eye and the RGMII receive data have no delay setting. The routed figures are from run
+   09 and were not taken again from run 10.
+7. **The spy's readout is slow.** The readout goes through a register window at about
+   220 ns a word (runs/ooc-spy.md).
 8. **The later change is not built**: the per-module hit mask and the per-bin occupancy
    counters.
 9. **Hold on the same-PLL gearboxes is not bounded.** nextpnr reports neither a hold
-   check nor the skew between two outputs of one PLL; the testbenches assert that the
-   edges coincide.
-10. **Block RAM above the plan.** The design uses 164 of 208 DP16KD against the
+   check nor the skew between two outputs of one PLL. `tools/io_routed.py` gives 0.00 ns
+   between tx_fast90 and tx_fast at the lanes, but only because nextpnr gives every global
+   hop the same delay; the testbenches assert that the edges coincide.
+10. **Block RAM above the plan.** The design uses 176 of 208 DP16KD against the
     requirements' estimate of 148 (DR-10, DR-20).
 11. **The scrub visit period under the held switch pattern** (DR-24) is derived as 82.6
     events and measured at up to 113.4 against the limit of 124, a margin of 1.09.
-12. **CI takes about 17 minutes** with its six groups side by side; the top-level runs
-    (16 minutes), the planted faults (10.5 minutes) and the gate-level build (7 minutes) are
-    the longest steps.
-13. **The host port misses 125 MHz on eth_clk alone.** `tools/ooc_eth.sh` gives 117.8 and
-    122.3 MHz on seeds 1 and 2 at a73f490 (120.8 and 123.9 MHz after the receive reset
-    count), against 166.67 MHz, on a path from the readout's word count through the reply
-    length adders of `eth_tx_frame` (runs/ooc-eth.md).
-14. **The SRAM data enable misses its crossing bound.** On seed 1 of the router1 run of
-    2b4be0a, `dq_drive` reaches the tristate controls of `sram_dq` in up to 5.333 ns against
-    the 4.9 ns margin of the write then read turnaround. The other 41 rows of
-    `tools/check_crossings.py` pass (`doc/clocks.rst`, Misses and weaknesses).
+12. **Some seeds do not place.** With the regions, the static placer's strict legalisation
+    gave up on seed 2 of run 10 after about an hour and a half (`Unable to find legal
+    placement for all cells`), and seed 4 of run 09 was stopped in it after 33 minutes
+    (runs/pnr-09-first-full-routing.md, runs/pnr-10-final-rtl.md). `flow/pnr.sh` stops a
+    seed after 3 hours, and router1 takes up to about two hours a seed, so `make full` can
+    take three hours. The cause is not known.
