@@ -104,18 +104,23 @@ def patterns_of(text, name, column):
     return patterns
 
 
+def table_rows(section, caption, columns):
+    header, body = list_table(section, caption)
+    if header != columns:
+        raise CheckError(f"table '{caption}': columns {header}, expected {columns}")
+    for cells in body:
+        if len(cells) != len(columns):
+            raise CheckError(f"table '{caption}': row {cells[0]!r} has {len(cells)} cells")
+    return body
+
+
 def read_bounds(doc_path):
     if not doc_path.exists():
         raise CheckError(f"missing {doc_path}")
     section = section_lines(doc_path.read_text(), "Clock crossings")
-    header, body = list_table(section, "Crossing bounds")
-    if header != COLUMNS:
-        raise CheckError(f"table 'Crossing bounds': columns {header}, expected {COLUMNS}")
 
     rows = []
-    for cells in body:
-        if len(cells) != len(COLUMNS):
-            raise CheckError(f"table 'Crossing bounds': row {cells[0]!r} has {len(cells)} cells")
+    for cells in table_rows(section, "Crossing bounds", COLUMNS):
         name, source, sink, structure, endpoints, bound = cells
         try:
             bound = float(bound)
@@ -135,13 +140,8 @@ def read_bounds(doc_path):
     # Crossings through a primitive pin that nextpnr does not time. Each row names registers
     # of its structure, which must be in the report, and none of them may be a timed
     # crossing endpoint of its domains, or the row belongs in the bounds table.
-    header, body = list_table(section, "Untimed crossings")
-    if header != UNTIMED_COLUMNS:
-        raise CheckError(f"table 'Untimed crossings': columns {header}, expected {UNTIMED_COLUMNS}")
     untimed = []
-    for cells in body:
-        if len(cells) != len(UNTIMED_COLUMNS):
-            raise CheckError(f"table 'Untimed crossings': row {cells[0]!r} has {len(cells)} cells")
+    for cells in table_rows(section, "Untimed crossings", UNTIMED_COLUMNS):
         name, source, sink, structure, registers, pin = cells
         patterns = patterns_of(registers, name, "registers")
         untimed.append({
@@ -176,15 +176,9 @@ def max_delay(value, where):
     raise CheckError(f"{where}: cannot parse delay {value!r}")
 
 
-def crossings(report_path):
-    """Every crossing endpoint as (launch domain, several, capture domain, net, cell, port, delay),
-    and the set of every cell that drives or ends a net of the report.
-
-    nextpnr lists one entry per endpoint and launch clock, but names only the launch clock of
-    the net's first entry. An endpoint listed more than once is reached from several clocks
-    (several is True), and only one of them is known. launch is None when that one is the
-    capture clock itself.
-    """
+# TIMING REPORT
+def timing_report(report_path):
+    """The report and its detailed net timings, which nextpnr writes with --detailed-timing-report."""
     if not report_path.exists():
         raise CheckError(f"missing {report_path}")
     try:
@@ -194,6 +188,19 @@ def crossings(report_path):
     nets = report.get("detailed_net_timings") if isinstance(report, dict) else None
     if not isinstance(nets, list) or not nets:
         raise CheckError(f"{report_path}: no detailed_net_timings, run nextpnr with --detailed-timing-report")
+    return report, nets
+
+
+def crossings(report_path):
+    """Every crossing endpoint as (launch domain, several, capture domain, net, cell, port, delay),
+    and the set of every cell that drives or ends a net of the report.
+
+    nextpnr lists one entry per endpoint and launch clock, but names only the launch clock of
+    the net's first entry. An endpoint listed more than once is reached from several clocks
+    (several is True), and only one of them is known. launch is None when that one is the
+    capture clock itself.
+    """
+    _, nets = timing_report(report_path)
 
     found = []
     cells = set()

@@ -8,6 +8,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from check_crossings import CheckError, max_delay, timing_report
+
 ROOT = Path(__file__).resolve().parent.parent
 TOLERANCE_PS = 1
 
@@ -28,31 +30,16 @@ ROWS = [
 SKEW_ROW = "Skew of tx_fast90 against tx_fast at the lane ODDRX1F"
 
 
-class CheckError(Exception):
-    pass
-
-
 # RUN FOLDER
 def load_report(run):
     path = run / "report.json"
-    if not path.is_file():
-        raise CheckError(f"missing {path}")
-    try:
-        report = json.loads(path.read_text())
-    except json.JSONDecodeError as error:
-        raise CheckError(f"{path}: {error}") from None
-    nets = report.get("detailed_net_timings") if isinstance(report, dict) else None
-    if not isinstance(nets, list) or not nets:
-        raise CheckError(f"{path}: no detailed_net_timings, run nextpnr with --detailed-timing-report")
+    report, nets = timing_report(path)
     if not report.get("critical_paths"):
         raise CheckError(f"{path}: no critical_paths")
     arrival = {}
     for net in nets:
         for endpoint in net.get("endpoints", []):
-            delay = endpoint.get("delay")
-            value = max(delay) if isinstance(delay, list) else delay
-            if not isinstance(value, (int, float)):
-                raise CheckError(f"{path}: unparsed endpoint of net {net.get('net')}")
+            value = max_delay(endpoint.get("delay"), f"{path}: net {net.get('net')}")
             key = (endpoint["cell"], endpoint["port"])
             arrival[key] = max(arrival.get(key, 0.0), value * 1000)
     return arrival

@@ -26,7 +26,7 @@ def seed_summary(seed_dir):
         # nextpnr stopped before routing ended (time limit, legalisation or an error)
         if status == 0:
             raise SystemExit(f"{seed_dir.name}: missing report.json after a clean exit")
-        return {"status": status, "clocks": {}, "hold": 0, "util": None, "paths": [],
+        return {"status": status, "clocks": {}, "hold": None, "util": None, "paths": [],
                 "unconstrained_io": False, "report": False}
     report = json.loads(report_path.read_text())
     log = log_path.read_text(errors="replace")
@@ -121,7 +121,8 @@ def main():
                 met[seed] = False
             cells.append(f"{achieved:.1f}{'' if achieved >= constraint else ' FAIL'}")
         print(f"| {clock} | {constraint:.1f} | " + " | ".join(cells) + " |")
-    print("| hold violations | | " + " | ".join(str(summaries[s]["hold"]) for s in seeds) + " |")
+    print("| hold violations | | " + " | ".join("no report" if summaries[s]["hold"] is None
+                                            else str(summaries[s]["hold"]) for s in seeds) + " |")
     print("| nextpnr exit | | " + " | ".join(str(summaries[s]["status"]) for s in seeds) + " |")
     print()
     for seed in seeds:
