@@ -54,6 +54,24 @@ module fine_cut
     end
   end
 
+  // SEED PARAMETERS
+  // Copied into the box a cycle behind the engine, so the route from the engine ends at a
+  // flip-flop and not at a multiplier. The engine changes them only a cycle after
+  // params_busy has fallen, and the first word of the next seed is cut at least two cycles
+  // after they change, so the lag is never seen.
+  logic [TAG_BITS-1:0] seed_tag;
+  logic [17:0] seed_phi0;
+  logic [9:0]  seed_z0;
+  logic [11:0] seed_kappa, seed_cot;
+
+  always_ff @(posedge clk) begin
+    seed_tag   <= tag;
+    seed_phi0  <= phi0;
+    seed_z0    <= z0;
+    seed_kappa <= kappa;
+    seed_cot   <= cot;
+  end
+
   // PIPELINE VALIDS
   logic [4:1] stage_valid;
   logic [4:1] stage_context;
@@ -89,7 +107,7 @@ module fine_cut
     assign word = held_words[{phase, 1'(lane)}];
 
     always_ff @(posedge clk) begin
-      candidate_1 <= word.valid && word.tag == tag;
+      candidate_1 <= word.valid && word.tag == seed_tag;
       phi_1 <= held_base.phi + 18'(word.dphi);
       z_1   <= held_base.z + 13'(word.dz);
       r_1   <= held_base.r + 14'(word.dr);
@@ -105,15 +123,15 @@ module fine_cut
     logic [15:0] z_2;
     logic [14:0] dr_2;
 
-    assign phi_product = 26'($signed(kappa) * $signed({1'b0, r_1}));
-    assign z_product   = 26'($signed(cot) * $signed({1'b0, r_1}));
+    assign phi_product = 26'($signed(seed_kappa) * $signed({1'b0, r_1}));
+    assign z_product   = 26'($signed(seed_cot) * $signed({1'b0, r_1}));
 
     always_ff @(posedge clk) begin
       phi_product_2 <= 16'(phi_product >>> 10);
       z_product_2   <= 15'(z_product >>> 11);
       candidate_2 <= candidate_1;
-      phi_2 <= phi_1 - phi0;
-      z_2   <= 16'($signed(z_1)) - 16'($signed(z0));
+      phi_2 <= phi_1 - seed_phi0;
+      z_2   <= 16'($signed(z_1)) - 16'($signed(seed_z0));
       dr_2  <= 15'({1'b0, r_1}) - 15'({1'b0, radius});
     end
 

@@ -75,10 +75,16 @@ module query_engine
   // LAYER READS
   logic [NUM_LAYERS-1:0] head_valid;
   logic [NUM_LAYERS-1:0] head_context;
-  logic [NUM_LAYERS-1:0] fifo_pending [2];  // an entry of that bank is queued
+  logic [NUM_LAYERS-1:0] layer_holds [2];   // registered in the layer, one cycle old
   logic [NUM_LAYERS-1:0] fifo_take;
-  logic [NUM_LAYERS-1:0] head_holds [2];    // an entry of that bank is in the head slots
+  logic [NUM_LAYERS-1:0] head_holds [2];    // an entry of that bank waits in the merge buffer
   cut_result_t fifo_head [NUM_LAYERS];
+
+  // layer send registers and merge buffer flags, each a flip-flop in its own box
+  logic [NUM_LAYERS-1:0] send_valid;
+  logic [NUM_LAYERS-1:0] send_context;
+  cut_result_t           send_record [NUM_LAYERS];
+  logic [NUM_LAYERS-1:0] merge_occupied, merge_full;
 
   for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_layer
     logic [3:0] bins_left, returns_left, row_left, row_bins;
@@ -201,57 +207,52 @@ module query_engine
         fifo_mem[wr_ptr[3:0]] <= {cut_context, cut_pass, cut_result[0], cut_result[1]};
     end
 
-    // HEAD SLOTS
-    // The head of each layer sits in two registers, so the merge starts from flops and a
-    // refill never waits for the take in the same cycle. The entries of the older seed come
-    // first, so a bank has entries queued exactly when the oldest or the newest queued
-    // entry is its own.
-    logic        fifo_has;
-    logic        refill;
-    logic        last_context;
-    // Two entries, in flip-flops rather than a 16-word LUT RAM.
-    (* ram_style = "logic" *) cut_result_t slot_record [2];
-    logic [1:0]  slot_context;
-    logic [1:0]  slot_level;
-    logic        slot_front, slot_write;
+    // SEND REGISTER
+    // The layer's next record leaves the box from a register and waits in the merge buffer
+    // of its layer (g_merge), two entries beside the merge. A record is sent only while
+    // the buffer, as its own flags show this cycle, has room for it and for the record
+    // already on its way, so the take of the merge never reaches back into the layer in
+    // the same cycle. The entries of the older seed come first, so a bank has entries
+    // queued exactly when the oldest or the newest queued entry is its own.
+    logic       fifo_has;
+    logic       refill;
+    logic       last_context;
+    logic [1:0] fifo_pending;
+    logic       send_ready;
+    logic       sent, sent_context;
+    cut_result_t sent_record;
+    logic [1:0] holds;
 
     assign head = fifo_mem[rd_ptr[3:0]];
     assign fifo_has = wr_ptr != rd_ptr;
-    assign refill = fifo_has && slot_level != 2'd2;
-    assign slot_write = slot_front ^ (slot_level != 2'd0);
+    assign send_ready = !merge_occupied[layer] || (!merge_full[layer] && !sent);
+    assign refill = fifo_has && send_ready;
     assign take_second = second || !head[2*RESULT_BITS];
-    assign fifo_pending[0][layer] = fifo_has && (!head[2*RESULT_BITS+2] || !last_context);
-    assign fifo_pending[1][layer] = fifo_has && (head[2*RESULT_BITS+2] || last_context);
+    assign fifo_pending[0] = fifo_has && (!head[2*RESULT_BITS+2] || !last_context);
+    assign fifo_pending[1] = fifo_has && (head[2*RESULT_BITS+2] || last_context);
 
-    assign head_valid[layer] = slot_level != 2'd0;
-    assign head_context[layer] = slot_context[slot_front];
-    assign fifo_head[layer] = slot_record[slot_front];
-    for (genvar bank = 0; bank < 2; bank++) begin : g_holds
-      assign head_holds[bank][layer] =
-          (slot_level != 2'd0 && slot_context[slot_front] == 1'(bank)) ||
-          (slot_level == 2'd2 && slot_context[!slot_front] == 1'(bank));
-    end
+    assign send_valid[layer] = sent;
+    assign send_context[layer] = sent_context;
+    assign send_record[layer] = sent_record;
+    assign layer_holds[0][layer] = holds[0];
+    assign layer_holds[1][layer] = holds[1];
 
     always_ff @(posedge clk) begin
       if (cut_valid && cut_pass != 2'b00)
         last_context <= cut_context;
       if (refill) begin
-        slot_record[slot_write]  <= take_second ? head[0 +: RESULT_BITS]
-                                                : head[RESULT_BITS +: RESULT_BITS];
-        slot_context[slot_write] <= head[2*RESULT_BITS+2];
+        sent_record  <= take_second ? head[0 +: RESULT_BITS] : head[RESULT_BITS +: RESULT_BITS];
+        sent_context <= head[2*RESULT_BITS+2];
       end
       if (rst) begin
         wr_ptr <= '0;
         rd_ptr <= '0;
         second <= 1'b0;
-        slot_level <= '0;
-        slot_front <= 1'b0;
+        sent   <= 1'b0;
       end else begin
         if (cut_valid && cut_pass != 2'b00)
           wr_ptr <= wr_ptr + 5'd1;
-        slot_level <= slot_level + 2'(refill) - 2'(fifo_take[layer]);
-        if (fifo_take[layer])
-          slot_front <= !slot_front;
+        sent <= refill;
         if (refill) begin
           if (&head[2*RESULT_BITS +: 2] && !second) begin
             second <= 1'b1;
@@ -262,11 +263,68 @@ module query_engine
         end
       end
     end
+
+    // Closing of a bank reads these flags from every box a cycle late. A candidate only
+    // moves from the cut to the FIFO, the send register and then the merge buffer, which
+    // the merge sees at once, so a stale flag can delay the close but never let a record
+    // pass the end entry.
+    for (genvar bank = 0; bank < 2; bank++) begin : g_holds
+      always_ff @(posedge clk)
+        holds[bank] <= !rst && (cut_busy[layer][bank] || fifo_pending[bank] ||
+                                (sent && sent_context == 1'(bank)));
+    end
+  end
+
+  // MERGE BUFFERS
+  // A head register and a skid register per layer. The layer sends only into a free skid
+  // register, so the head always takes the skid entry first and a record never overtakes.
+  for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_merge
+    (* ram_style = "logic" *) cut_result_t head_record, skid_record;
+    logic head_bank, skid_bank;
+    logic head_set, skid_set;
+    logic head_free;
+
+    assign head_free = !head_set || fifo_take[layer];
+    assign merge_occupied[layer] = head_set;
+    assign merge_full[layer] = skid_set;
+    assign head_valid[layer] = head_set;
+    assign head_context[layer] = head_bank;
+    assign fifo_head[layer] = head_record;
+    for (genvar bank = 0; bank < 2; bank++) begin : g_holds
+      assign head_holds[bank][layer] = (head_set && head_bank == 1'(bank)) ||
+                                       (skid_set && skid_bank == 1'(bank));
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst && send_valid[layer] && !head_free && skid_set)
+        $error("query_engine %0d layer %0d: merge buffer written while full", ENGINE, layer);
+`endif
+
+    always_ff @(posedge clk) begin
+      if (head_free) begin
+        head_record <= skid_set ? skid_record : send_record[layer];
+        head_bank   <= skid_set ? skid_bank : send_context[layer];
+      end
+      if (send_valid[layer]) begin
+        skid_record <= send_record[layer];
+        skid_bank   <= send_context[layer];
+      end
+      if (rst) begin
+        head_set <= 1'b0;
+        skid_set <= 1'b0;
+      end else if (head_free) begin
+        head_set <= skid_set || send_valid[layer];
+        skid_set <= skid_set && send_valid[layer];
+      end else begin
+        skid_set <= skid_set || send_valid[layer];
+      end
+    end
   end
 
   // MERGE AND FRAMING
-  // Each bank first takes its next record from the layer heads into a register of its
-  // own. Each bank then offers its header, then those records, then its end entry, and
+  // Each bank first takes its next record from the heads of the merge buffers into a
+  // register of its own. Each bank then offers its header, then those records, then its end entry, and
   // when both banks have an entry they take turns. The two steps keep the layer pick and
   // the bank choice in separate cycles.
   logic [NUM_LAYERS-1:0] head_match [2];
@@ -277,14 +335,12 @@ module query_engine
   logic        out_free, push, push_bank, turn;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_offer
-    logic [NUM_LAYERS-1:0] cut_busy_bank;
     cut_result_t picked;
     logic [2:0]  picked_layer;
     logic [48:0] encoded;       // {long, record}
 
     for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_match
       assign head_match[bank][layer] = head_valid[layer] && head_context[layer] == 1'(bank);
-      assign cut_busy_bank[layer] = cut_busy[layer][bank];
     end
 
     always_comb begin
@@ -326,8 +382,8 @@ module query_engine
     // is masked by bank_valid.
     always_ff @(posedge clk)
       closing_ready[bank] <= bank_valid[bank] && bank_done[bank] && header_left[bank] == 0 &&
-                             !(|cut_busy_bank) && !(|fifo_pending[bank]) &&
-                             !(|head_holds[bank]) && !record_valid[bank];
+                             !(|layer_holds[bank]) && !(|head_holds[bank]) &&
+                             !record_valid[bank];
 
     assign header_ready[bank] = bank_valid[bank] && header_left[bank] != 0;
     assign record_ready[bank] = bank_valid[bank] && header_left[bank] == 0 && record_valid[bank];
