@@ -58,13 +58,14 @@ module fine_cut
   // Copied into the box a cycle behind the engine, so the route from the engine ends at a
   // flip-flop and not at a multiplier. The engine changes them only a cycle after
   // params_busy has fallen, and the first word of the next seed is cut at least two cycles
-  // after they change, so the lag is never seen.
+  // after they change, so the lag is never seen. keep stops Yosys from merging the copies
+  // of the six layers back into one.
   logic [TAG_BITS-1:0] seed_tag;
   logic [17:0] seed_phi0;
   logic [9:0]  seed_z0;
   logic [11:0] seed_kappa, seed_cot;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     seed_tag   <= tag;
     seed_phi0  <= phi0;
     seed_z0    <= z0;
