@@ -243,7 +243,7 @@ def derive(params, widths, ports, formats, rtl, device):
     # (least and most), and the least seed-to-header and trailer-to-header times at the pins
     # from full_load_120 of make fullload.
     step = {"window": 25, "window_least": 19, "pool": 3, "header": 4, "header_least": 3,
-            "to_lane": 5, "period": 25, "end": 48}
+            "to_lane": 5, "period": 25, "end": 50}
     seed_to_header_ns = 591.3
     trailer_to_header_ns = 638.9
     # That run predates the seed stream's register slice and the registered read address of

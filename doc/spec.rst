@@ -710,7 +710,9 @@ of commit 8aa1b8a and the full_load_120 run of runs/fullload-03.md. Since then t
 stream crosses a register slice on its way to the queue and the multicast buffers register
 their read address, one core cycle each. The query-side steps are measured again with both,
 and the budget takes the seed-to-header time of that run two core cycles later and its
-trailer-to-header time one cycle later (runs/core-paths-01.md).
+trailer-to-header time one cycle later (runs/core-paths-01.md). The merge buffers of the
+engines later added two cycles from dispatch to the end entry and none to the other steps
+(runs/engine-paths-01.md).
 
 .. list-table:: Latency figures
    :header-rows: 1
@@ -734,7 +736,7 @@ trailer-to-header time one cycle later (runs/core-paths-01.md).
      - 25
      - tb/unit/query latency
    * - Dispatch to the end entry, full window
-     - 48
+     - 50
      - tb/unit/query latency
    * - Seed to region header at the pins, least
      - 47.3
@@ -745,7 +747,7 @@ trailer-to-header time one cycle later (runs/core-paths-01.md).
 
 An engine takes its next seed 25 cycles after the last, with eight bins a layer: eight reads
 at every second cycle, three cycles of store latency, four while the cut still needs the
-seed, and two of dispatch. The end entry of a full window leaves the engine 48 cycles after
+seed, and two of dispatch. The end entry of a full window leaves the engine 50 cycles after
 dispatch, so the reads end before the lane has sent the header and 30 short records, and
 the budget takes the region at the lane's rate.
 

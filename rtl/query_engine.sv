@@ -402,26 +402,33 @@ module query_engine
     else if (push && &offer)
       turn <= !push_bank;
 
-  logic [79:0] header;
+  // ENTRY OF EACH BANK
+  // Each bank's next entry comes from its own registers, so the bank choice only steers
+  // the last mux in front of the send stage.
+  lane_entry_t bank_entry [2];
   lane_entry_t push_entry;
 
-  assign header = {3'b110, bank_seed[push_bank].event_number, bank_seed[push_bank].seed_number,
-                   bank_seed[push_bank].phi0, bank_seed[push_bank].z0,
-                   bank_seed[push_bank].kappa, bank_seed[push_bank].cot, bank_mask[push_bank],
-                   bank_expired[push_bank], 6'b0};
+  for (genvar bank = 0; bank < 2; bank++) begin : g_entry
+    logic [79:0] header;
 
-  always_comb begin
-    if (header_left[push_bank] == 2'd2)
-      push_entry = '{kind: LQ_HEADER_LO, data: header[47:0]};
-    else if (header_left[push_bank] == 2'd1)
-      push_entry = '{kind: LQ_HEADER_HI, data: {bank_seed[push_bank].deadline, header[79:48]}};
-    else if (record_ready[push_bank])
-      push_entry = '{kind: record[push_bank][48] ? LQ_LONG : LQ_SHORT,
-                     data: record[push_bank][47:0]};
-    else
-      push_entry = '{kind: LQ_END, data: {46'b0, bank_clipped[push_bank] &&
-                                          !bank_expired[push_bank], bank_incomplete[push_bank]}};
+    assign header = {3'b110, bank_seed[bank].event_number, bank_seed[bank].seed_number,
+                     bank_seed[bank].phi0, bank_seed[bank].z0, bank_seed[bank].kappa,
+                     bank_seed[bank].cot, bank_mask[bank], bank_expired[bank], 6'b0};
+
+    always_comb begin
+      if (header_left[bank] == 2'd2)
+        bank_entry[bank] = '{kind: LQ_HEADER_LO, data: header[47:0]};
+      else if (header_left[bank] == 2'd1)
+        bank_entry[bank] = '{kind: LQ_HEADER_HI, data: {bank_seed[bank].deadline, header[79:48]}};
+      else if (record_valid[bank])
+        bank_entry[bank] = '{kind: record[bank][48] ? LQ_LONG : LQ_SHORT, data: record[bank][47:0]};
+      else
+        bank_entry[bank] = '{kind: LQ_END, data: {46'b0, bank_clipped[bank] && !bank_expired[bank],
+                                                  bank_incomplete[bank]}};
+    end
   end
+
+  assign push_entry = bank_entry[push_bank];
 
   // SEND STAGE
   // Two entries, so the merge above sees only the stage's own level and never the
