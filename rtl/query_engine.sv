@@ -73,8 +73,6 @@ module query_engine
   assign event_number = bank_seed[read_bank].event_number;
 
   // LAYER READS
-  logic [NUM_LAYERS-1:0] head_valid;
-  logic [NUM_LAYERS-1:0] head_context;
   logic [NUM_LAYERS-1:0] layer_holds [2];   // registered in the layer, one cycle old
   logic [NUM_LAYERS-1:0] fifo_take;
   logic [NUM_LAYERS-1:0] head_holds [2];    // an entry of that bank waits in the merge buffer
@@ -278,21 +276,23 @@ module query_engine
   // MERGE BUFFERS
   // A head register and a skid register per layer. The layer sends only into a free skid
   // register, so the head always takes the skid entry first and a record never overtakes.
+  // The bank of each entry is also held one-hot, so the pick starts from flip-flops.
+  logic [NUM_LAYERS-1:0] head_match [2];
+
   for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_merge
     (* ram_style = "logic" *) cut_result_t head_record, skid_record;
-    logic head_bank, skid_bank;
-    logic head_set, skid_set;
-    logic head_free;
+    logic       head_set, skid_set;
+    logic [1:0] head_bank, skid_bank, send_bank;   // one-hot, zero when empty
+    logic       head_free;
 
     assign head_free = !head_set || fifo_take[layer];
     assign merge_occupied[layer] = head_set;
     assign merge_full[layer] = skid_set;
-    assign head_valid[layer] = head_set;
-    assign head_context[layer] = head_bank;
     assign fifo_head[layer] = head_record;
+    assign send_bank = send_valid[layer] ? {send_context[layer], !send_context[layer]} : 2'b00;
     for (genvar bank = 0; bank < 2; bank++) begin : g_holds
-      assign head_holds[bank][layer] = (head_set && head_bank == 1'(bank)) ||
-                                       (skid_set && skid_bank == 1'(bank));
+      assign head_match[bank][layer] = head_bank[bank];
+      assign head_holds[bank][layer] = head_bank[bank] || skid_bank[bank];
     end
 
 `ifndef SYNTHESIS
@@ -302,22 +302,23 @@ module query_engine
 `endif
 
     always_ff @(posedge clk) begin
-      if (head_free) begin
+      if (head_free)
         head_record <= skid_set ? skid_record : send_record[layer];
-        head_bank   <= skid_set ? skid_bank : send_context[layer];
-      end
-      if (send_valid[layer]) begin
+      if (send_valid[layer])
         skid_record <= send_record[layer];
-        skid_bank   <= send_context[layer];
-      end
       if (rst) begin
-        head_set <= 1'b0;
-        skid_set <= 1'b0;
+        head_set  <= 1'b0;
+        skid_set  <= 1'b0;
+        head_bank <= 2'b00;
+        skid_bank <= 2'b00;
       end else if (head_free) begin
-        head_set <= skid_set || send_valid[layer];
-        skid_set <= skid_set && send_valid[layer];
+        head_set  <= skid_set || send_valid[layer];
+        skid_set  <= skid_set && send_valid[layer];
+        head_bank <= skid_set ? skid_bank : send_bank;
+        skid_bank <= skid_set ? send_bank : 2'b00;
       end else begin
-        skid_set <= skid_set || send_valid[layer];
+        skid_set  <= skid_set || send_valid[layer];
+        skid_bank <= skid_set ? skid_bank : send_bank;
       end
     end
   end
@@ -327,7 +328,6 @@ module query_engine
   // register of its own. Each bank then offers its header, then those records, then its end entry, and
   // when both banks have an entry they take turns. The two steps keep the layer pick and
   // the bank choice in separate cycles.
-  logic [NUM_LAYERS-1:0] head_match [2];
   logic [NUM_LAYERS-1:0] pick [2];
   logic [48:0] record [2];
   logic [1:0]  record_valid, record_taken, record_fill;
@@ -339,22 +339,18 @@ module query_engine
     logic [2:0]  picked_layer;
     logic [48:0] encoded;       // {long, record}
 
-    for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_match
-      assign head_match[bank][layer] = head_valid[layer] && head_context[layer] == 1'(bank);
-    end
-
+    // The pick is one-hot, so the record is taken as an AND-OR rather than a priority chain.
     always_comb begin
-      pick[bank] = '0;
-      for (int layer = NUM_LAYERS - 1; layer >= 0; layer--)
-        if (head_match[bank][layer])
-          pick[bank] = NUM_LAYERS'(1) << layer;
+      pick[bank] = head_match[bank];
+      for (int layer = 1; layer < NUM_LAYERS; layer++)
+        if (|(head_match[bank] & NUM_LAYERS'((1 << layer) - 1)))
+          pick[bank][layer] = 1'b0;
       picked = '0;
       picked_layer = '0;
-      for (int layer = 0; layer < NUM_LAYERS; layer++)
-        if (pick[bank][layer]) begin
-          picked = fifo_head[layer];
-          picked_layer = 3'(layer);
-        end
+      for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+        picked = picked | (fifo_head[layer] & {$bits(cut_result_t){pick[bank][layer]}});
+        picked_layer = picked_layer | (3'(layer) & {3{pick[bank][layer]}});
+      end
     end
 
     // RECORD ENCODING
