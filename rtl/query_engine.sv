@@ -325,9 +325,9 @@ module query_engine
 
   // MERGE AND FRAMING
   // Each bank first takes its next record from the heads of the merge buffers into a
-  // register of its own. Each bank then offers its header, then those records, then its end entry, and
-  // when both banks have an entry they take turns. The two steps keep the layer pick and
-  // the bank choice in separate cycles.
+  // register of its own. Each bank then offers its header, then those records, then its
+  // end entry, and when both banks have an entry they take turns. The two steps keep the
+  // layer pick and the bank choice in separate cycles.
   logic [NUM_LAYERS-1:0] pick [2];
   logic [48:0] record [2];
   logic [1:0]  record_valid, record_taken, record_fill;
