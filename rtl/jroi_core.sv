@@ -411,9 +411,19 @@ module jroi_core
 
   // The mux is split by register group, and each group is registered before the final
   // choice, so no read path crosses the die in one cycle. read_addr is held for the whole
-  // READ_WAIT, and the deepest group takes four cycles of it, so the stages change nothing.
+  // READ_WAIT, and the deepest group takes five cycles of it, so the stages change nothing.
   logic [31:0] misc_value, link_value, layer_value, lane_value;
   logic [31:0] misc_value_q, link_value_q, layer_value_q, lane_value_q;
+
+  // The link and seed status come from logic in the receivers, so they are registered here
+  // before the mux.
+  logic [9:0] status_word;
+  logic [1:0] seed_status;
+
+  always_ff @(posedge clk) begin
+    status_word <= {filing_active, run, |scrub_busy, seed_link_up, link_up, lock_sync};
+    seed_status <= {seed_clock_present, seed_link_up};
+  end
 
   always_comb begin
     misc_value = '0;
@@ -421,13 +431,12 @@ module jroi_core
       16'h0000: misc_value = 32'h4A52_4F49;
       16'h0001: misc_value = 32'h0001_0000;
       16'h0002: misc_value = control;
-      16'h0003: misc_value = {22'd0, filing_active, run, |scrub_busy, seed_link_up, link_up,
-                              lock_sync};
+      16'h0003: misc_value = 32'(status_word);
       16'h0005: misc_value = 32'(filing_event);
       16'h0010: misc_value = cnt_events;
       16'h0011: misc_value = cnt_events_incomplete;
       16'h0012: misc_value = cnt_events_dropped;
-      16'h0180: misc_value = {30'd0, seed_clock_present, seed_link_up};
+      16'h0180: misc_value = 32'(seed_status);
       16'h0181: misc_value = seed_cnt_seeds;
       16'h0182: misc_value = seed_cnt_parity;
       16'h0183: misc_value = seed_cnt_marker;
@@ -440,20 +449,26 @@ module jroi_core
     endcase
   end
 
-  // Links and layers are picked per unit first, from a copy of the address, so that each
-  // unit's choice is made beside it and only one word a unit travels.
-  logic [15:0] read_addr_group;
+  // Links and layers are picked per unit first, so that each unit's choice is made beside
+  // it and only one word a unit travels. Every unit takes its own copy of the address and
+  // decodes its select flag from that copy a cycle later, so the pick is a short mux of
+  // local registers. The copies are identical and are kept from merging in synthesis.
   logic [31:0] link_pick  [NUM_LINKS];
   logic [31:0] layer_pick [NUM_LAYERS];
 
-  always_ff @(posedge clk)
-    read_addr_group <= read_addr;
+  for (genvar i = 0; i < NUM_LINKS; i++) begin : g_link_read
+    logic [15:0] address_copy;
+    logic        selected;
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < NUM_LINKS; i++) begin
+    always_ff @(posedge clk) begin
+      address_copy <= read_addr;
+      selected     <= address_copy[15:5] == 11'(8 + i);
+    end
+
+    always_ff @(posedge clk) begin
       link_pick[i] <= '0;
-      if (read_addr_group[15:5] == 11'(8 + i)) begin
-        case (read_addr_group[4:0])
+      if (selected) begin
+        case (address_copy[4:0])
           5'h0: link_pick[i] <= {26'd0, link_clock_present[i], link_bit_offset[i],
                                  link_up[i] & link_accept, link_up[i]};
           5'h1: link_pick[i] <= link_cnt_hits[i];
@@ -467,6 +482,7 @@ module jroi_core
         endcase
       end
     end
+  end
 
   always_comb begin
     link_value = '0;
@@ -474,11 +490,19 @@ module jroi_core
       link_value = link_value | link_pick[i];
   end
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < NUM_LAYERS; i++) begin
+  for (genvar i = 0; i < NUM_LAYERS; i++) begin : g_layer_read
+    logic [15:0] address_copy;
+    logic        selected;
+
+    always_ff @(posedge clk) begin
+      address_copy <= read_addr;
+      selected     <= address_copy[15:5] == 11'(16 + i);
+    end
+
+    always_ff @(posedge clk) begin
       layer_pick[i] <= '0;
-      if (read_addr_group[15:5] == 11'(16 + i)) begin
-        case (read_addr_group[4:0])
+      if (selected) begin
+        case (address_copy[4:0])
           5'h00: layer_pick[i] <= 32'(reg_radius[i]);
           5'h01: layer_pick[i] <= 32'(reg_phi_origin[i]);
           5'h02: layer_pick[i] <= 32'(reg_phi_recip[i]);
@@ -500,6 +524,7 @@ module jroi_core
         endcase
       end
     end
+  end
 
   always_comb begin
     layer_value = '0;
