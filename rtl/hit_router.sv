@@ -238,16 +238,23 @@ module hit_router
   // A header is compared with filing_event one cycle before it is decided, and the decision
   // is acted on one cycle later again (take). The class is valid only if neither the header
   // nor the filing event changed in between.
-  logic [NUM_LINKS-1:0] is_header, is_end, in_pass, in_wait;
+  logic [NUM_LINKS-1:0] is_header, is_end, in_pass;
   logic [NUM_LINKS-1:0] class_valid, class_same, class_behind, class_next, class_newer_drop;
+  logic [NUM_LINKS-1:0] class_fresh;  // class_valid before this cycle's decisions
   logic [NUM_LINKS-1:0] take_now, take, take_join;
   logic                 open_now, open_event, prime_now, priming, count_drop, jump_due;
+  logic                 step_dropped;  // count_drop of the previous cycle
 
+  // The decisions of a cycle (take_now, prime_now, count_drop) invalidate the class for the
+  // next cycle. They are applied through their own registers (take, priming, step_dropped)
+  // after class_fresh, so that no decision feeds back into the class register. A valid class
+  // implies that the link is live and waits at the same header, because a live link with a
+  // header at its head neither pops it without take nor drops, and leaves any mode for
+  // LINK_WAIT, so the decisions test class_valid alone.
   always_ff @(posedge clk) begin
     for (int k = 0; k < NUM_LINKS; k++) begin
-      class_valid[k]      <= is_header[k] && link_live[k] && !take_now[k] && !take[k]
-                             && !open_event && !prime_now && !priming && !count_drop
-                             && sequence_state != SEQ_SCRUB;
+      class_fresh[k]      <= is_header[k] && link_live[k] && !take[k] && !open_event
+                             && !priming && sequence_state != SEQ_SCRUB;
       class_same[k]       <= head_event[k] == filing_event;
       class_behind[k]     <= event_distance(head_event[k], filing_event) < 0;
       class_next[k]       <= head_event[k] == next_event;
@@ -255,8 +262,17 @@ module hit_router
                              || event_distance(head_event[k], last_dropped) > 0;
     end
     if (rst)
-      class_valid <= '0;
+      class_fresh <= '0;
   end
+
+  assign class_valid = step_dropped || priming ? '0 : class_fresh & ~take;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int k = 0; k < NUM_LINKS; k++)
+      if (!rst && class_valid[k] && !(link_live[k] && link_mode[k][0] && is_header[k]))
+        $error("hit_router: class of link %0d valid away from a waiting header", k);
+`endif
 
   // LINK DECISIONS
   logic [NUM_LINKS-1:0] pending;
@@ -272,7 +288,6 @@ module hit_router
       is_header[k] = head_flags[k].header;
       is_end[k]    = head_flags[k].trailer || head_flags[k].end_bad;
       in_pass[k]   = link_live[k] && link_mode[k][1];
-      in_wait[k]   = link_live[k] && link_mode[k][0];
 
       down_now[k]     = !link_live[k] && pending[k];
       end_good[k]     = in_pass[k] && head_flags[k].trailer;
@@ -284,7 +299,7 @@ module hit_router
       mismatch_now[k] = 1'b0;
       drop_now[k]     = 1'b0;
       candidate[k]    = 1'b0;
-      if (in_wait[k] && is_header[k] && class_valid[k]) begin
+      if (class_valid[k]) begin
         if (pending[k]) begin
           if (class_same[k]) begin
             join_now[k] = 1'b1;
@@ -374,13 +389,22 @@ module hit_router
   logic [NUM_COLUMNS-1:0] column_free;
   logic                  next_column_free;
   logic                  open_allowed, jump_now;
-  logic [EVENT_BITS-1:0] first_header, prime_event;
+  logic [NUM_LINKS-1:0]  prime_candidate;                // candidate of the previous cycle
+  logic [EVENT_BITS-1:0] prime_header [NUM_LINKS];
+  logic [EVENT_BITS-1:0] prime_event;
+
+  // The first candidate's header is picked in the priming cycle, from registers, which keeps
+  // the header mux off the decision path.
+  always_ff @(posedge clk) begin
+    prime_candidate <= candidate;
+    prime_header    <= head_event;
+  end
 
   always_comb begin
-    first_header = '0;
+    prime_event = '0;
     for (int k = NUM_LINKS - 1; k >= 0; k--)
-      if (candidate[k])
-        first_header = head_event[k];
+      if (prime_candidate[k])
+        prime_event = prime_header[k];
   end
 
   always_comb
@@ -413,8 +437,6 @@ module hit_router
     open_event  <= open_now;
     jump_due    <= jump_now;
     priming     <= prime_now;
-    if (prime_now)
-      prime_event <= first_header;
     if (rst) begin
       open_event <= 1'b0;
       jump_due   <= 1'b0;
@@ -755,7 +777,7 @@ module hit_router
       end
   end
 
-  logic       step_events, step_incomplete, step_dropped;
+  logic       step_events, step_incomplete;
   logic       full_events, full_incomplete, full_dropped;
   logic [1:0] done_column;
 
