@@ -177,6 +177,18 @@ module tb_hit_router;
   bit  in_scrub = 1'b0;
   int  scrub_end_cycle;
 
+  // OUTPUT BUFFER RATE
+  // A layer that has popped in each of the last four cycles must have room for a load.
+  for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_rate
+    logic [3:0] popped_run = '0;
+
+    always @(posedge clk) begin
+      popped_run <= {popped_run[2:0], out_ready[l] && !rst};
+      if (!rst && popped_run == '1 && !dut.g_output[l].buffer.free)
+        error($sformatf("layer %0d buffer not free after four cycles of pops", l));
+    end
+  end
+
   always @(posedge clk) begin
     for (int l = 0; l < NUM_LAYERS; l++) begin
       layer_filed[l] <= 1'b0;
