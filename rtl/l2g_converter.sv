@@ -269,13 +269,14 @@ module l2g_converter
     end
 
     // CREDIT
-    // A dropped hit returns its credit at stage 4, a delivered word one cycle after its pop.
-    // The pop comes back from the router across the die, so it is registered before the
-    // count. The credit is only returned late, which can never overfill the FIFO.
+    // A dropped hit returns its credit one cycle after stage 4 (range_error), a delivered word
+    // one cycle after its pop. Both come from far away, the multipliers and the router, so
+    // they are registered before the count. The credit is only returned late, which can never
+    // overfill the FIFO.
     always_ff @(posedge clk) begin
       popped   <= pop;
       reserved <= reserved + 5'(in_valid[side] && in_ready[side]) - 5'(popped)
-                - 5'(s4_valid && s4_unused);
+                - 5'(range_error[side]);
       if (rst[side]) begin
         popped   <= 1'b0;
         reserved <= '0;
