@@ -248,9 +248,9 @@ module hit_router
   // The decisions of a cycle (take_now, prime_now, count_drop) invalidate the class for the
   // next cycle. They are applied through their own registers (take, priming, step_dropped)
   // after class_fresh, so that no decision feeds back into the class register. A valid class
-  // implies that the link is live and waits at the same header, because a live link with a
-  // header at its head neither pops it without take nor drops, and leaves any mode for
-  // LINK_WAIT, so the decisions test class_valid alone.
+  // implies a live link in LINK_WAIT at the same header: without a take the header is not
+  // popped, a link with a word at its head stays live, and a header moves any mode to
+  // LINK_WAIT. The decisions therefore test class_valid alone.
   always_ff @(posedge clk) begin
     for (int k = 0; k < NUM_LINKS; k++) begin
       class_fresh[k]      <= is_header[k] && link_live[k] && !take[k] && !open_event
