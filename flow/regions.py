@@ -20,7 +20,7 @@ LAYER_BOXES = [
 ]
 
 # name, X0, Y0, X1, Y1 (tiles, inclusive), cell name prefixes, excluded name prefixes,
-# whether block RAM and multipliers go in the box too
+# whether block RAM and multipliers go in the box too ("only" for them alone)
 BOXES = [
     ("link0", 1, 47, 16, 63, ["g_link[0].u_rx."], ["g_link[0].u_rx.link_up"], False),
     ("link1", 1, 29, 16, 46, ["g_link[1].u_rx."], ["g_link[1].u_rx.link_up"], False),
@@ -31,6 +31,13 @@ BOXES = [
     ("lane2", 108, 10, 125, 28, ["g_lane[2].u_tx."], [], False),
     ("lane3", 108, 79, 125, 94, ["g_lane[3].u_tx."], [], False),
 ]
+
+# SPY CAPTURE FIFO
+# The capture FIFO's block RAM is read by the ring, which sits under the SRAM pins at the
+# top right. Left free, the RAM went as far as X13/Y70 and its read enable took 6 ns of
+# route. Only the RAM is boxed, in the right half of the top block RAM row, because boxes
+# that held the whole spy did not legalise.
+BOXES.append(("spy_fifo", 63, 20, 124, 24, ["u_spy.u_capture_fifo."], [], "only"))
 for layer, (x0, y0, x1, y1) in enumerate(LAYER_BOXES):
     BOXES.append((f"layer{layer}", x0, y0, x1, y1,
                   [f"u_core.g_store[{layer}].u_store.",
@@ -47,6 +54,8 @@ for cell_name, cell in ctx.cells:
         continue
     for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
         if cell.type in HARD and not hard:
+            continue
+        if cell.type not in HARD and hard == "only":
             continue
         if not any(cell_name.startswith(prefix) for prefix in prefixes):
             continue

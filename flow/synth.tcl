@@ -10,11 +10,13 @@ read_slang -D SYNTHESIS {*}$blackbox_args sim/ecp5_ram_models.sv sim/ecp5_io_mod
   -f flow/rtl.f --top jroi_top
 hierarchy -check -top jroi_top
 
-# The per-byte copies of the SRAM data enable and the lanes' copies of the timebase are
-# identical by design, so they are kept from merging.
+# The per-byte copies of the SRAM data enable, the lanes' copies of the timebase and the
+# per-unit copies of the register read address are identical by design, so they are kept
+# from merging.
 yosys proc
 setattr -set keep 1 w:*g_drive_copy* %ci1 t:\$dff %i
 setattr -set keep 1 w:*time_copy %ci1 t:\$dff %i
+setattr -set keep 1 w:*address_copy %ci1 t:\$dff %i
 
 synth_ecp5 -nowidelut -top jroi_top -json $out/jroi.json
 tee -o $out/stat.txt stat
