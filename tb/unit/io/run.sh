@@ -69,6 +69,7 @@ report() {
 # file @ text in the clean file @ replacement @ testbench expected to catch it
 mutants=(
   "rtl/cdc_fifo.sv@assign wr_clear    = wr_ack | rd_ack_at_wr;@assign wr_clear    = wr_rst;@cdc_fifo_16"
+  "rtl/cdc_fifo.sv@room        <= !ram_valid_next || !(head_valid_next && spare_valid_next);@room        <= !ram_valid_next;@cdc_fifo_16"
   "rtl/hit_link_rx.sv@(!overflow && crc == word[11:0])@(!overflow && crc != word[11:0])@hit_link_0"
   "rtl/hit_link_rx.sv@.Q0(nibble[pair][3]), .Q1(nibble[pair][2]), .Q2(nibble[pair][1]), .Q3(nibble[pair][0])@.Q0(nibble[pair][0]), .Q1(nibble[pair][1]), .Q2(nibble[pair][2]), .Q3(nibble[pair][3])@hit_link_1"
   "rtl/seed_rx.sv@localparam int DEADLINE_MARGIN = 7;@localparam int DEADLINE_MARGIN = 0;@seed_rx"

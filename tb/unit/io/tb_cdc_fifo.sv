@@ -41,6 +41,8 @@ module tb_cdc_fifo;
   logic both_in_reset_q = 0;
   logic wr_in_reset_q = 1, rd_in_reset_q = 1;
   int wr_reset_pulses = 0, rd_reset_pulses = 0, rd_saw_wr_reset = 0, wr_saw_rd_reset = 0;
+  logic hold_reads = 0, full_rate = 0;
+  int run_length = 0, longest_run = 0;
 
   task automatic fail(string message);
     errors++;
@@ -84,8 +86,12 @@ module tb_cdc_fifo;
         void'(expected.pop_front());
       end
     end
+    if (full_rate) begin
+      run_length = (rd_valid && rd_ready) ? run_length + 1 : 0;
+      if (run_length > longest_run) longest_run = run_length;
+    end
     rd_in_reset_q <= rd_in_reset;
-    rd_ready <= rd_in_reset || ($urandom_range(0, 99) < 60);
+    rd_ready <= rd_in_reset || full_rate || (!hold_reads && $urandom_range(0, 99) < 60);
   end
 
   // RESET PROPAGATION
@@ -146,9 +152,17 @@ module tb_cdc_fifo;
 
     repeat (500) @(posedge wr_clk);
     wait (!wr_in_reset && !rd_in_reset);
+
+    // FULL RATE
+    // The reader waits for a full FIFO and then takes a word in every cycle.
+    @(posedge rd_clk) hold_reads <= 1;
+    wait (rd_level == DEPTH);
+    @(posedge rd_clk) full_rate <= 1;
+    repeat (2 * DEPTH + 8) @(posedge rd_clk);
+    if (longest_run < DEPTH) fail($sformatf("longest run of back-to-back reads %0d, depth %0d", longest_run, DEPTH));
     @(posedge wr_clk) wr_valid <= 0;
     force wr_valid = 0;
-    repeat (200) @(posedge rd_clk);
+    repeat (DEPTH + 200) @(posedge rd_clk);
 
     if (expected.size() != 0) fail($sformatf("%0d words never read", expected.size()));
     if (reads < 2000) fail($sformatf("only %0d reads", reads));
@@ -156,8 +170,8 @@ module tb_cdc_fifo;
     if (wr_saw_rd_reset != rd_reset_pulses) fail("a read-side reset did not reach the write side");
     if (first_cycle_writes == 0) fail("no write in the first cycle after a reset");
     if (first_cycle_reads == 0) fail("no read attempt in the first cycle after a reset");
-    $display("tb_cdc_fifo DEPTH %0d: %0d writes, %0d reads, %0d unit resets, %0d first-cycle writes, %0d first-cycle read attempts",
-             DEPTH, writes, reads, flushes, first_cycle_writes, first_cycle_reads);
+    $display("tb_cdc_fifo DEPTH %0d: %0d writes, %0d reads, %0d unit resets, %0d first-cycle writes, %0d first-cycle read attempts, %0d back-to-back reads",
+             DEPTH, writes, reads, flushes, first_cycle_writes, first_cycle_reads, longest_run);
     if (errors == 0) $display("TEST tb_cdc_fifo PASS");
     else             $display("TEST tb_cdc_fifo FAIL (%0d errors)", errors);
     $finish;
