@@ -33,7 +33,7 @@ module lane_tx
   localparam int OUTPUT_LATENCY = 3;
 
   // LANE QUEUE
-  lane_entry_t queue_entry, entry;
+  lane_entry_t queue_entry;
   logic queue_valid, queue_take, queue_in_reset;
   logic entry_valid, entry_take;
 
@@ -45,14 +45,30 @@ module lane_tx
     .wr_in_reset(), .rd_in_reset(queue_in_reset)
   );
 
-  // The block RAM output is slow, so the head entry is staged in a register.
+  // HEAD ENTRY
+  // The head entry is staged with its kind decoded and its record already placed as the
+  // shift register takes it, so that the framing below selects among flip-flops.
+  logic [47:0] entry_data;
+  logic [79:0] entry_shift;
+  logic entry_header_lo, entry_header_hi, entry_record, entry_long, entry_end;
+
   assign queue_take = queue_valid && (!entry_valid || entry_take);
 
   always_ff @(posedge clk_lane) begin
     if (rst_lane || queue_in_reset) entry_valid <= 1'b0;
     else if (queue_take) entry_valid <= 1'b1;
     else if (entry_take) entry_valid <= 1'b0;
-    if (queue_take) entry <= queue_entry;
+
+    if (queue_take) begin
+      entry_data      <= queue_entry.data;
+      entry_header_lo <= queue_entry.kind == LQ_HEADER_LO;
+      entry_header_hi <= queue_entry.kind == LQ_HEADER_HI;
+      entry_record    <= queue_entry.kind == LQ_SHORT || queue_entry.kind == LQ_LONG;
+      entry_long      <= queue_entry.kind == LQ_LONG;
+      entry_end       <= queue_entry.kind == LQ_END;
+      entry_shift     <= (queue_entry.kind == LQ_LONG) ? {queue_entry.data, 32'h0}
+                                                       : {queue_entry.data[31:0], 48'h0};
+    end
   end
 
   // REGION FRAMING
@@ -64,11 +80,7 @@ module lane_tx
   logic truncated;
   logic in_region;
   logic [7:0] records_sent;
-  logic [2:0] record_symbols;
-  logic record_fits;
 
-  assign entry_take = entry_valid && out_count <= 3'd1;
-  assign record_symbols = (entry.kind == LQ_LONG) ? 3'd3 : 3'd2;
   // The slack is registered a cycle ahead, one tick less, which is exact because the
   // timebase steps by one every lane cycle.
   logic fits_short, fits_long;
@@ -78,7 +90,18 @@ module lane_tx
     fits_long  <= $signed(deadline - lane_time - TIME_BITS'(OUTPUT_LATENCY + 1 + 3)) >= 0;
   end
 
-  assign record_fits = (entry.kind == LQ_LONG) ? fits_long : fits_short;
+  // Actions of this cycle
+  // A queue reset in mid-region loses its tail, so the region is closed with the truncated
+  // and incomplete flags. Entries that follow outside a region are dropped.
+  logic close_on_reset, send_record, load_entry, load_trailer;
+  logic [2:0] trailer_flags;
+
+  assign entry_take     = entry_valid && out_count <= 3'd1;
+  assign close_on_reset = queue_in_reset && in_region && out_count == 3'd0;
+  assign send_record    = entry_record && in_region && !truncated && (entry_long ? fits_long : fits_short);
+  assign load_entry     = entry_take && !close_on_reset && (entry_header_hi || send_record);
+  assign load_trailer   = close_on_reset || (entry_take && entry_end && in_region);
+  assign trailer_flags  = close_on_reset ? 3'b110 : {truncated, entry_data[0], entry_data[1]};
 
   logic ev_region, ev_record, ev_long, ev_truncated, ev_dropped;
 
@@ -91,54 +114,48 @@ module lane_tx
       in_region <= 1'b0;
       records_sent <= '0;
     end else begin
-      if (out_count != 3'd0) begin
-        symbol <= out_shift[79:64];
+      symbol <= (out_count != 3'd0) ? out_shift[79:64] : LANE_IDLE_SYMBOL;
+
+      // Shift register
+      if (load_trailer) begin
+        out_shift <= {3'b111, trailer_flags, 2'b00, records_sent, 64'h0};
+        out_count <= 3'd1;
+      end else if (load_entry) begin
+        out_shift <= {entry_shift[79:48], entry_header_hi ? header_low : entry_shift[47:0]};
+        out_count <= entry_header_hi ? 3'd5 : (entry_long ? 3'd3 : 3'd2);
+      end else if (out_count != 3'd0) begin
         out_shift <= {out_shift[63:0], 16'h0};
         out_count <= out_count - 1'b1;
-      end else begin
-        symbol <= LANE_IDLE_SYMBOL;
       end
 
-      // A queue reset in mid-region loses its tail, so the region is closed here with the
-      // truncated and incomplete flags. Entries that follow outside a region are dropped.
-      if (queue_in_reset && in_region && out_count == 3'd0) begin
-        out_shift <= {3'b111, 1'b1, 1'b1, 1'b0, 2'b00, records_sent, 64'h0};
-        out_count <= 3'd1;
+      // Region state and events
+      if (close_on_reset) begin
         in_region <= 1'b0;
         ev_region <= 1'b1;
         ev_truncated <= 1'b1;
       end else if (entry_take) begin
-        case (entry.kind)
-          LQ_HEADER_LO: header_low <= entry.data;
-          LQ_HEADER_HI: begin
-            out_shift <= {entry.data[31:0], header_low};
-            out_count <= 3'd5;
-            deadline <= entry.data[47:32];
-            truncated <= 1'b0;
-            in_region <= 1'b1;
-            records_sent <= '0;
+        if (entry_header_lo) header_low <= entry_data;
+        if (entry_header_hi) begin
+          deadline <= entry_data[47:32];
+          truncated <= 1'b0;
+          in_region <= 1'b1;
+          records_sent <= '0;
+        end
+        if (entry_record && in_region) begin
+          if (send_record) begin
+            if (records_sent != 8'hFF) records_sent <= records_sent + 1'b1;
+            ev_record <= 1'b1;
+            ev_long <= entry_long;
+          end else begin
+            truncated <= 1'b1;
+            ev_dropped <= 1'b1;
           end
-          LQ_SHORT, LQ_LONG: if (in_region) begin
-            if (!truncated && record_fits) begin
-              out_shift <= (entry.kind == LQ_LONG) ? {entry.data, 32'h0} : {entry.data[31:0], 48'h0};
-              out_count <= record_symbols;
-              if (records_sent != 8'hFF) records_sent <= records_sent + 1'b1;
-              ev_record <= 1'b1;
-              ev_long <= entry.kind == LQ_LONG;
-            end else begin
-              truncated <= 1'b1;
-              ev_dropped <= 1'b1;
-            end
-          end
-          LQ_END: if (in_region) begin
-            in_region <= 1'b0;
-            out_shift <= {3'b111, truncated, entry.data[0], entry.data[1], 2'b00, records_sent, 64'h0};
-            out_count <= 3'd1;
-            ev_region <= 1'b1;
-            ev_truncated <= truncated;
-          end
-          default: ;
-        endcase
+        end
+        if (entry_end && in_region) begin
+          in_region <= 1'b0;
+          ev_region <= 1'b1;
+          ev_truncated <= truncated;
+        end
       end
     end
   end
