@@ -545,7 +545,7 @@ registers of its structure.
      - rx_hit
      - core
      - LUT RAM of the crossing FIFO, read after its write pointer has crossed
-     - ``g_link[*].u_rx.u_fifo.u_cross.rd_data*``
+     - ``g_link[*].u_rx.u_fifo.u_cross.ram_data*``
      - write clock to read data of the LUT RAM
    * - Seed PLL lock
      - async

@@ -3,7 +3,8 @@
 module cdc_fifo #(
   parameter int WIDTH = 36,
   parameter int DEPTH_LOG2 = 9,
-  parameter bit DISTRIBUTED = 1'b0      // storage in LUT RAM instead of block RAM
+  parameter bit DISTRIBUTED = 1'b0,     // storage in LUT RAM instead of block RAM
+  parameter bit REGISTERED_READ = 1'b1  // read port from a register behind the RAM output
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,      // write-domain reset, synchronous to wr_clk
@@ -71,8 +72,8 @@ module cdc_fifo #(
 
   // STORAGE
   logic [PW-1:0] wr_ptr = '0, wr_ptr_gray = '0;
-  logic [PW-1:0] rd_fetch = '0, rd_fetch_gray = '0; // next address to read from the RAM
-  logic [PW-1:0] rd_ptr = '0, rd_ptr_gray = '0;     // words handed out on the read port
+  logic [PW-1:0] rd_fetch = '0;                 // next address to read from the RAM
+  logic [PW-1:0] rd_ptr = '0, rd_ptr_gray = '0; // words handed out on the read port
   logic [PW-1:0] rd_ptr_gray_meta = '0, rd_ptr_gray_sync = '0;
   logic [PW-1:0] wr_ptr_gray_meta = '0, wr_ptr_gray_sync = '0;
   logic [PW-1:0] rd_ptr_at_wr = '0, wr_ptr_at_rd = '0;
@@ -127,75 +128,101 @@ module cdc_fifo #(
   end
 
   // READ SIDE
-  // Words pass from the RAM output to a head register, which drives the read port, and a
-  // spare register behind it. The RAM enable comes from two flip-flops only: more_words,
-  // the pointer compare made a cycle ahead, and room, set while the RAM output, head and
-  // spare hold at most two words, so a fetched word always finds a register free. The
-  // port handshake reaches the RAM enable through neither.
   // rd_ptr counts only words taken from the port, so the writer never overwrites a word
-  // that waits in the RAM output or the two registers.
-  logic more_words = 1'b0;
-  logic room = 1'b1;
-  logic ram_valid = 1'b0, head_valid = 1'b0, spare_valid = 1'b0;
-  logic [WIDTH-1:0] head_data, spare_data;
-  logic fetch, take, head_load, spare_load, ram_moves;
-  logic ram_valid_next, head_valid_next, spare_valid_next;
-  logic [PW-1:0] rd_fetch_next, rd_fetch_gray_next;
+  // that waits in the RAM output or a register behind it.
+  logic fetch, take;
 
-  assign rd_level     = wr_ptr_at_rd - rd_ptr;
-  assign rd_valid     = head_valid && !rd_in_reset;
-  assign rd_data      = head_data;
-
-  // A fetch in the first cycle of a unit reset still reads the RAM, which is harmless
-  // because the reset always ends in a clear of every read-side register.
-  assign fetch_enable = more_words && room;
-  assign fetch        = fetch_enable && !rd_in_reset;
-  assign take         = rd_valid && rd_ready;
-
-  // Register moves, oldest word first
-  assign head_load  = !head_valid || take;
-  assign spare_load = ram_valid && (spare_valid ? take : (head_valid && !take));
-  assign ram_moves  = ram_valid && (head_load || spare_load);
-
-  always_comb begin
-    ram_valid_next   = fetch || (ram_valid && !ram_moves);
-    head_valid_next  = head_load ? (spare_valid || ram_valid) : 1'b1;
-    spare_valid_next = spare_load || (spare_valid && !take);
-    rd_fetch_next      = fetch ? rd_fetch + 1'b1 : rd_fetch;
-    rd_fetch_gray_next = fetch ? to_gray(rd_fetch + 1'b1) : rd_fetch_gray;
-  end
+  assign rd_level = wr_ptr_at_rd - rd_ptr;
+  assign fetch    = fetch_enable && !rd_in_reset;
+  assign take     = rd_valid && rd_ready;
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
-      rd_fetch      <= '0;
-      rd_fetch_gray <= '0;
-      rd_ptr        <= '0;
-      rd_ptr_gray   <= '0;
-      ram_valid     <= 1'b0;
-      head_valid    <= 1'b0;
-      spare_valid   <= 1'b0;
-      more_words    <= 1'b0;
-      room          <= 1'b1;
+      rd_fetch    <= '0;
+      rd_ptr      <= '0;
+      rd_ptr_gray <= '0;
     end else if (!rd_in_reset) begin
-      rd_fetch      <= rd_fetch_next;
-      rd_fetch_gray <= rd_fetch_gray_next;
+      if (fetch) rd_fetch <= rd_fetch + 1'b1;
       if (take) begin
         rd_ptr      <= rd_ptr + 1'b1;
         rd_ptr_gray <= to_gray(rd_ptr + 1'b1);
       end
-      ram_valid   <= ram_valid_next;
-      head_valid  <= head_valid_next;
-      spare_valid <= spare_valid_next;
-
-      // The compare uses the Gray value that wr_ptr_at_rd takes at this edge.
-      more_words  <= rd_fetch_gray_next != wr_ptr_gray_sync;
-      room        <= !ram_valid_next || !(head_valid_next && spare_valid_next);
     end
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (head_load) head_data <= spare_valid ? spare_data : ram_data;
-    if (spare_load) spare_data <= ram_data;
+  if (REGISTERED_READ) begin : g_registered_read
+    // Words pass from the RAM output to a head register, which drives the read port, and
+    // a spare register behind it. The RAM enable comes from two flip-flops only:
+    // more_words, the pointer compare made a cycle ahead, and room, set while the RAM
+    // output, head and spare hold at most two words, so a fetched word always finds a
+    // register free. The port handshake never reaches the RAM enable.
+    logic more_words = 1'b0;
+    logic room = 1'b1;
+    logic ram_valid = 1'b0, head_valid = 1'b0, spare_valid = 1'b0;
+    logic [WIDTH-1:0] head_data, spare_data;
+    logic [PW-1:0] rd_fetch_gray = '0;
+    logic head_load, spare_load, ram_moves;
+    logic ram_valid_next, head_valid_next, spare_valid_next;
+    logic [PW-1:0] rd_fetch_gray_next;
+
+    assign rd_valid = head_valid && !rd_in_reset;
+    assign rd_data  = head_data;
+
+    // A fetch in the first cycle of a unit reset still reads the RAM, which is harmless
+    // because the reset always ends in a clear of every read-side register.
+    assign fetch_enable = more_words && room;
+
+    // Register moves, oldest word first
+    assign head_load  = !head_valid || take;
+    assign spare_load = ram_valid && (spare_valid ? take : (head_valid && !take));
+    assign ram_moves  = ram_valid && (head_load || spare_load);
+
+    always_comb begin
+      ram_valid_next     = fetch || (ram_valid && !ram_moves);
+      head_valid_next    = head_load ? (spare_valid || ram_valid) : 1'b1;
+      spare_valid_next   = spare_load || (spare_valid && !take);
+      rd_fetch_gray_next = fetch ? to_gray(rd_fetch + 1'b1) : rd_fetch_gray;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_clear) begin
+        rd_fetch_gray <= '0;
+        ram_valid     <= 1'b0;
+        head_valid    <= 1'b0;
+        spare_valid   <= 1'b0;
+        more_words    <= 1'b0;
+        room          <= 1'b1;
+      end else if (!rd_in_reset) begin
+        rd_fetch_gray <= rd_fetch_gray_next;
+        ram_valid     <= ram_valid_next;
+        head_valid    <= head_valid_next;
+        spare_valid   <= spare_valid_next;
+
+        // The compare uses the Gray value that wr_ptr_at_rd takes at this edge.
+        more_words <= rd_fetch_gray_next != wr_ptr_gray_sync;
+        room       <= !ram_valid_next || !(head_valid_next && spare_valid_next);
+      end
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (head_load) head_data <= spare_valid ? spare_data : ram_data;
+      if (spare_load) spare_data <= ram_data;
+    end
+  end else begin : g_direct_read
+    // The RAM output register holds the head word, and the fetch follows the handshake.
+    logic head_valid = 1'b0;
+
+    assign rd_valid     = head_valid && !rd_in_reset;
+    assign rd_data      = ram_data;
+    assign fetch_enable = !rd_in_reset && (rd_fetch != wr_ptr_at_rd) && (!head_valid || rd_ready);
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_clear)          head_valid <= 1'b0;
+      else if (!rd_in_reset) begin
+        if (fetch)         head_valid <= 1'b1;
+        else if (rd_ready) head_valid <= 1'b0;
+      end
+    end
   end
 
   always_ff @(posedge rd_clk) begin

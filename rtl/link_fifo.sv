@@ -26,7 +26,8 @@ module link_fifo #(
   logic             cross_valid, cross_ready;
   logic [4:0]       cross_level;
 
-  cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4), .DISTRIBUTED(1)) u_cross (
+  // The LUT RAM is read into a register already, so the read port takes no second one.
+  cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4), .DISTRIBUTED(1), .REGISTERED_READ(0)) u_cross (
     .wr_clk, .wr_rst, .wr_data, .wr_valid, .wr_ready(), .wr_level(cross_level),
     .rd_clk, .rd_rst,
     .rd_data(cross_data), .rd_valid(cross_valid), .rd_ready(cross_ready), .rd_level(),

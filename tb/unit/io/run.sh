@@ -36,6 +36,7 @@ all_tests() {
   local source=$1 prefix=$2
   run_tb "$source" "${prefix}cdc_fifo_16"  tb_cdc_fifo "-GDEPTH_LOG2=4" tb/unit/io/tb_cdc_fifo.sv; report $? "${prefix}cdc_fifo_16"
   run_tb "$source" "${prefix}cdc_fifo_512" tb_cdc_fifo "-GDEPTH_LOG2=9" tb/unit/io/tb_cdc_fifo.sv; report $? "${prefix}cdc_fifo_512"
+  run_tb "$source" "${prefix}cdc_fifo_16_direct" tb_cdc_fifo "-GDEPTH_LOG2=4 -GREGISTERED_READ=0" tb/unit/io/tb_cdc_fifo.sv; report $? "${prefix}cdc_fifo_16_direct"
   run_icarus_fifo "$source" "${prefix}cdc_fifo_icarus"; report $? "${prefix}cdc_fifo_icarus"
   for link in 0 1 3; do
     run_tb "$source" "${prefix}hit_link_$link" tb_hit_link "-GLINK=$link -GECLK_INDEX=$((link % 2))" \
@@ -69,7 +70,7 @@ report() {
 # file @ text in the clean file @ replacement @ testbench expected to catch it
 mutants=(
   "rtl/cdc_fifo.sv@assign wr_clear    = wr_ack | rd_ack_at_wr;@assign wr_clear    = wr_rst;@cdc_fifo_16"
-  "rtl/cdc_fifo.sv@room        <= !ram_valid_next || !(head_valid_next && spare_valid_next);@room        <= !ram_valid_next;@cdc_fifo_16"
+  "rtl/cdc_fifo.sv@room       <= !ram_valid_next || !(head_valid_next && spare_valid_next);@room       <= !ram_valid_next;@cdc_fifo_16"
   "rtl/hit_link_rx.sv@(!overflow && crc == word[11:0])@(!overflow && crc != word[11:0])@hit_link_0"
   "rtl/hit_link_rx.sv@.Q0(nibble[pair][3]), .Q1(nibble[pair][2]), .Q2(nibble[pair][1]), .Q3(nibble[pair][0])@.Q0(nibble[pair][0]), .Q1(nibble[pair][1]), .Q2(nibble[pair][2]), .Q3(nibble[pair][3])@hit_link_1"
   "rtl/seed_rx.sv@localparam int DEADLINE_MARGIN = 7;@localparam int DEADLINE_MARGIN = 0;@seed_rx"

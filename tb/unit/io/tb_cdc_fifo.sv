@@ -2,6 +2,7 @@
 `timescale 1ns / 1ps
 module tb_cdc_fifo;
   parameter int DEPTH_LOG2 = 4;
+  parameter bit REGISTERED_READ = 1'b1;
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int WIDTH = 32;
 
@@ -12,7 +13,7 @@ module tb_cdc_fifo;
   logic [DEPTH_LOG2:0] wr_level, rd_level;
   logic wr_in_reset, rd_in_reset;
 
-  cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
+  cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .REGISTERED_READ(REGISTERED_READ)) dut (.*);
 
   // DRIFTING CLOCKS
   real wr_period = 10.0, rd_period = 12.5;
@@ -170,8 +171,8 @@ module tb_cdc_fifo;
     if (wr_saw_rd_reset != rd_reset_pulses) fail("a read-side reset did not reach the write side");
     if (first_cycle_writes == 0) fail("no write in the first cycle after a reset");
     if (first_cycle_reads == 0) fail("no read attempt in the first cycle after a reset");
-    $display("tb_cdc_fifo DEPTH %0d: %0d writes, %0d reads, %0d unit resets, %0d first-cycle writes, %0d first-cycle read attempts, %0d back-to-back reads",
-             DEPTH, writes, reads, flushes, first_cycle_writes, first_cycle_reads, longest_run);
+    $display("tb_cdc_fifo DEPTH %0d REGISTERED_READ %0d: %0d writes, %0d reads, %0d unit resets, %0d first-cycle writes, %0d first-cycle read attempts, %0d back-to-back reads",
+             DEPTH, REGISTERED_READ, writes, reads, flushes, first_cycle_writes, first_cycle_reads, longest_run);
     if (errors == 0) $display("TEST tb_cdc_fifo PASS");
     else             $display("TEST tb_cdc_fifo FAIL (%0d errors)", errors);
     $finish;
