@@ -247,9 +247,11 @@ def derive(params, widths, ports, formats, rtl, device):
     seed_to_header_ns = 591.3
     trailer_to_header_ns = 638.9
     # That run predates the seed stream's register slice and the registered read address of
-    # the multicast buffers, one core cycle each, so they are added to its two figures.
-    seed_to_header = seed_to_header_ns / ns_per_core + 2
-    trailer_to_header = trailer_to_header_ns / ns_per_core + 1
+    # the multicast buffers, one core cycle each, so they are added to its two figures. It
+    # also predates the registered read port of the seed FIFO (a core cycle) and of the
+    # lane queues (a lane cycle). The link FIFOs read directly.
+    seed_to_header = seed_to_header_ns / ns_per_core + 2 + 1 + lane_to_core
+    trailer_to_header = trailer_to_header_ns / ns_per_core + 1 + lane_to_core
     core_least = step["window_least"] + step["pool"] + step["header_least"] + step["to_lane"]
     outside = seed_to_header - core_least
     region_lane = (header_bits + lane_hits * short_bits) / 16

@@ -191,7 +191,7 @@ planned does not exist yet, and the case names are those of tests/cases.
      - medium
      - Seeds are dispatched in order. Two own-slot seeds early in a slot hold both engines
        until their event is released. A third seed in that slot, for an older and complete
-       event, waits for an engine and ends 9.3 cycles past its deadline by the built figures
+       event, waits for an engine and ends 10.1 cycles past its deadline by the built figures
        (40.4 by the first allocations).
      - Fixed. Finished windows wait in a seed pool, and a seed goes to an engine only when
        its event is complete or it must expire, oldest first. Regions of different events
@@ -204,7 +204,7 @@ planned does not exist yet, and the case names are those of tests/cases.
    * - DR-19
      - low
      - With both engines held by own-slot seeds of E+3, the last legal seed of E finishes its
-       reads 89.5 cycles after the slot boundary, longer than the planned hold of about 70.
+       reads 90.3 cycles after the slot boundary, longer than the planned hold of about 70.
      - None needed. The hold acts at the link FIFOs, which absorb it with a wide margin
        (spec, FIFO depths).
      - protocol/event.m. full_load_140 (not yet run).

@@ -477,7 +477,7 @@ on its lane, because the budget fits that case.
    * - Quantity
      - Value
    * - Slack of a seed after its complete event (lane cycles)
-     - 57.6
+     - 55.4
 
 
 Resets
@@ -710,7 +710,10 @@ of commit 8aa1b8a and the full_load_120 run of runs/fullload-03.md. Since then t
 stream crosses a register slice on its way to the queue and the multicast buffers register
 their read address, one core cycle each. The query-side steps are measured again with both,
 and the budget takes the seed-to-header time of that run two core cycles later and its
-trailer-to-header time one cycle later (runs/core-paths-01.md).
+trailer-to-header time one cycle later (runs/core-paths-01.md). The seed FIFO and the lane
+queues have since gained a registered read port, which adds one core cycle and one lane
+cycle (0.8 core cycles) to the seed-to-header time and the lane cycle alone to the
+trailer-to-header time. The link FIFOs read directly and add nothing.
 
 .. list-table:: Latency figures
    :header-rows: 1
@@ -764,9 +767,9 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - Own slot, 47-hit link
      - After complete, behind four released seeds
    * - Seed receiver and lane transmitter, with their crossings
-     - 19.3
-     - 19.3
-     - 19.3
+     - 21.1
+     - 21.1
+     - 21.1
    * - Window generator
      - 25.0
      - 25.0
@@ -777,7 +780,7 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 3.0
    * - Trailer wait
      - 0.0
-     - 56.0
+     - 55.0
      - 0.0
    * - Engine wait
      - 0.0
@@ -800,17 +803,17 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 5.6
      - 5.6
    * - Total
-     - 113.9
-     - 169.9
-     - 163.9
+     - 115.7
+     - 170.7
+     - 165.7
    * - Deadline
      - 160.0
      - 160.0
      - 160.0
    * - Slack
-     - 46.1
-     - -9.9
-     - -3.9
+     - 44.3
+     - -10.7
+     - -5.7
 
 .. list-table:: Own-slot wait
    :header-rows: 1
@@ -822,9 +825,9 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Trailer of a 47-hit link complete at the pins (ns)
      - 980
    * - Region header after the seed (core cycles)
-     - 112.3
+     - 113.1
    * - Slack with records sent while the engine reads (core cycles)
-     - -9.9
+     - -10.7
    * - Short records cut at the deadline in that case
      - 7
 
@@ -877,9 +880,9 @@ the steps after it, which leaves the lane side in and so makes it late.
    * - Case
      - Core cycles after the slot boundary
    * - Last legal seed, free engine
-     - 72.3
+     - 74.1
    * - Last legal seed behind two own-slot seeds of the slot
-     - 89.5
+     - 90.3
 
 Bin-store ports
 ~~~~~~~~~~~~~~~
@@ -947,17 +950,17 @@ seeds. Before the partner column was scrubbed, the same test measured 247.4 even
    * - Share of time a column is free, average, other half only (%)
      - 22.5
    * - Share of time a column is free, held switch pattern (%)
-     - 17.0
+     - 16.8
    * - Visit period, average (events)
      - 56.9
    * - Visit period, held switch pattern (events)
-     - 75.2
+     - 76.3
    * - Tag wrap period (events)
      - 128
    * - Visit needed within (events)
      - 124
    * - Margin, held switch pattern
-     - 1.65
+     - 1.63
    * - Full scrub (core cycles)
      - 1,024
    * - Full scrub (us)
