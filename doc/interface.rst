@@ -499,7 +499,8 @@ Register bus
 
 The register bus master runs on ``eth_clk``. A transfer holds ``req`` with ``we``, ``addr``
 and ``wdata`` stable until ``ack`` or ``err`` is asserted for one cycle. ``rdata`` is valid with
-``ack`` on a read. Only one transfer is outstanding. Word addresses are 16 bits, data 32 bits.
+``ack`` on a read. Only one transfer is outstanding, and ``req`` is low for at least one cycle
+between transfers. Word addresses are 16 bits, data 32 bits.
 
 A transfer is answered with ``err`` when the target domain is in reset, when that domain's
 reset or clock-lost flag rises while the transfer is outstanding, or after 256 ``eth_clk``

@@ -208,7 +208,7 @@ module jroi_top (
   logic        lane_ready [NUM_LANES];
   logic        run, spy_arm, layer_overflow;
   logic [31:0] core_register_rdata;
-  logic        lane_req, lane_ack, lane_we, lane_to_spy;
+  logic        lane_req, lane_ack, lane_we, lane_to_spy, spy_lane_req;
   logic [15:0] lane_addr;
   logic [31:0] lane_rdata, lane_wdata, lane_counter_rdata;
   logic        lane_counter_ack;
@@ -306,7 +306,7 @@ module jroi_top (
     .reg_rdata        (spy_reg_rdata),
     .clk_lane         (clk_lane),
     .rst_lane         (rst_lane[4]),
-    .lane_reg_req     (lane_req && lane_to_spy),
+    .lane_reg_req     (spy_lane_req),
     .lane_reg_we      (lane_we),
     .lane_reg_addr    (lane_addr),
     .lane_reg_wdata   (lane_wdata),
@@ -344,14 +344,23 @@ module jroi_top (
   logic [31:0] lane_cnt_long [NUM_LANES], lane_cnt_truncated [NUM_LANES];
   logic [31:0] lane_cnt_dropped [NUM_LANES];
 
+  // Each lane counts its own copy of the timebase, so that its deadline compare needs no
+  // route from the middle of the die. flow/synth.tcl keeps the copies from merging. The
+  // copy's reset arrives through a register beside the lane, a cycle after rst_timebase,
+  // so it loads 1 rather than 0 and equals lane_time in every cycle after the reset.
+  logic [NUM_LANES-1:0] timebase_reset;
+
+  reset_fanout #(.COPIES(NUM_LANES)) u_timebase_resets (
+    .clk     (clk_lane),
+    .rst_in  (rst_timebase),
+    .rst_out (timebase_reset)
+  );
+
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
-    // Each lane counts its own copy of the timebase, equal to lane_time in every cycle, so
-    // that its deadline compare needs no route from the middle of the die. flow/synth.tcl
-    // keeps the copies from merging.
     logic [TIME_BITS-1:0] time_copy;
 
     always_ff @(posedge clk_lane)
-      time_copy <= rst_timebase ? '0 : time_copy + 1'b1;
+      time_copy <= timebase_reset[lane] ? TIME_BITS'(1) : time_copy + 1'b1;
 
     lane_tx #(.LANE(lane)) u_tx (
       .clk_core         (clk_core),
@@ -388,7 +397,10 @@ module jroi_top (
   logic [31:0] lane_counter_pick [NUM_LANES];
   logic        lane_counter_req, lane_counter_fetch;
 
+  // The spy's request is registered after the decode as well, because the spy sits in the
+  // middle of the die. The bridge holds the address and data for it.
   always_ff @(posedge clk_lane) begin
+    spy_lane_req       <= lane_req && lane_to_spy;
     lane_counter_req   <= lane_req && !lane_to_spy;
     lane_counter_fetch <= lane_counter_req;
     lane_counter_ack   <= lane_counter_fetch;
@@ -459,9 +471,22 @@ module jroi_top (
     lane_down_sync <= {lane_down_sync[1:0], rst_lane[5]};
   end
 
+  // TARGET SELECT
+  // The target is decoded from the address and registered, a cycle ahead of the bridges and
+  // the reset register, so that no decode lies between the master and their state. A
+  // request therefore falls a cycle after bus_req, within the idle cycle that the master
+  // leaves between transfers.
   wire to_lane  = (bus_addr[15:8] == 8'h03 && bus_addr[3] && bus_addr[7:6] == 2'b00)
                   || bus_addr[15:2] == 14'h0184;
   wire to_reset = bus_addr == 16'h0004;
+
+  logic core_bridge_req, lane_bridge_req, reset_register_req;
+
+  always_ff @(posedge clk_eth) begin
+    core_bridge_req    <= bus_req && !to_lane && !to_reset;
+    lane_bridge_req    <= bus_req && to_lane;
+    reset_register_req <= bus_req && to_reset;
+  end
 
   logic core_bus_ack, core_bus_err, lane_bus_ack, lane_bus_err;
   logic [31:0] core_bus_rdata, lane_bus_rdata;
@@ -471,7 +496,7 @@ module jroi_top (
   reg_bridge u_core_bridge (
     .m_clk         (clk_eth),
     .m_rst         (rst_eth[1]),
-    .m_req         (bus_req && !to_lane && !to_reset),
+    .m_req         (core_bridge_req),
     .m_we          (bus_we),
     .m_addr        (bus_addr),
     .m_wdata       (bus_wdata),
@@ -492,7 +517,7 @@ module jroi_top (
   reg_bridge u_lane_bridge (
     .m_clk         (clk_eth),
     .m_rst         (rst_eth[2]),
-    .m_req         (bus_req && to_lane),
+    .m_req         (lane_bridge_req),
     .m_we          (bus_we),
     .m_addr        (bus_addr),
     .m_wdata       (bus_wdata),
@@ -511,21 +536,22 @@ module jroi_top (
   );
 
   // RESET REGISTER
-  // An access is taken in the cycle after its request, so that the address decode has a
-  // cycle of its own, and answered in the cycle after that.
-  logic reset_take;
+  // An access is taken once, on the first cycle of its registered request, together with a
+  // local copy of the write data, and answered in the cycle after that.
+  logic reset_take, reset_seen;
+  logic [6:0] reset_pulse;
 
   always_ff @(posedge clk_eth) begin
-    reset_take <= !rst_eth[3] && bus_req && to_reset && !reset_take && !reset_ack;
-    reset_ack <= reset_take;
+    reset_seen  <= reset_register_req;
+    reset_take  <= !rst_eth[3] && reset_register_req && !reset_seen;
+    reset_pulse <= bus_we ? bus_wdata[6:0] : 7'd0;
+    reset_ack   <= reset_take;
     if (rst_eth[3]) begin
       for (int i = 0; i < 7; i++) reset_timer[i] <= '0;
     end else begin
-      if (reset_take && bus_we)
-        for (int i = 0; i < 7; i++) if (bus_wdata[i]) reset_timer[i] <= 7'd64;
       for (int i = 0; i < 7; i++)
-        if (reset_timer[i] != 0 && !(reset_take && bus_we && bus_wdata[i]))
-          reset_timer[i] <= reset_timer[i] - 1'b1;
+        if (reset_take && reset_pulse[i]) reset_timer[i] <= 7'd64;
+        else if (reset_timer[i] != 0)     reset_timer[i] <= reset_timer[i] - 1'b1;
     end
   end
 
