@@ -67,6 +67,19 @@ module eth_bus_master #(
   logic        burst_refused;            // decoded in TAKE_DATA, a cycle ahead of DECODE
   logic        op_burst, op_unknown, op_local, op_bus, op_write; // the same
 
+  // BUS ANSWER
+  // The bridges that answer sit across the die, so their answer is registered on arrival
+  // and the wide enables below see only local flip-flops. The master still holds bus_req
+  // until it sees the answer, one cycle later than the bridges give it.
+  logic        answer_ack, answer_err;
+  logic [31:0] answer_rdata;
+
+  always_ff @(posedge clk) begin
+    answer_ack   <= bus_ack && !rst;
+    answer_err   <= bus_err && !rst;
+    answer_rdata <= bus_rdata;
+  end
+
   assign request_read    = state == FETCH_HEAD || state == FETCH_DATA;
   assign request_address = {slot, op_index[5:0], state == FETCH_DATA};
   assign local_address   = op_address[3:0];
@@ -157,11 +170,11 @@ module eth_bus_master #(
         // gets its reply. The bridges time out long before it fires.
         BUS: begin
           watchdog <= watchdog + 1'b1;
-          if (bus_ack) begin
+          if (answer_ack) begin
             bus_req <= 1'b0;
-            if (!bus_we) op_data <= bus_rdata;
+            if (!bus_we) op_data <= answer_rdata;
             state <= STORE_HEAD;
-          end else if (bus_err || watchdog[$high(watchdog)]) begin
+          end else if (answer_err || watchdog[$high(watchdog)]) begin
             bus_req         <= 1'b0;
             bus_error_event <= 1'b1;
             status          <= STATUS_BUS_ERROR;
@@ -183,17 +196,17 @@ module eth_bus_master #(
         end
         BURST_BUS: begin
           watchdog <= watchdog + 1'b1;
-          if (bus_ack) begin
+          if (answer_ack) begin
             bus_req    <= 1'b0;
             burst_step <= burst_step == 2'd2 ? 2'd1 : burst_step + 1'b1;
             state      <= BURST_NEXT;
-            if (burst_step == 2'd1) burst_low <= bus_rdata;
+            if (burst_step == 2'd1) burst_low <= answer_rdata;
             if (burst_step == 2'd2) begin
               result_write   <= 1'b1;
               result_address <= 9'({reply.count[4:0], 1'b0}) + burst_received;
-              result_data    <= {bus_rdata[3:0], burst_low};
+              result_data    <= {answer_rdata[3:0], burst_low};
               burst_received <= burst_received + 1'b1;
-              if (bus_rdata[8]) begin
+              if (answer_rdata[8]) begin
                 status <= STATUS_NOT_FROZEN;
                 state  <= BURST_DONE;
               end else if (burst_last) begin
@@ -201,7 +214,7 @@ module eth_bus_master #(
                 state          <= BURST_DONE;
               end
             end
-          end else if (bus_err || watchdog[$high(watchdog)]) begin
+          end else if (answer_err || watchdog[$high(watchdog)]) begin
             bus_req         <= 1'b0;
             bus_error_event <= 1'b1;
             status          <= STATUS_BUS_ERROR;

@@ -312,7 +312,7 @@ module tb_eth_host;
         T_DONE: begin
           done_cycles++;
           if (!bus_req) target_state = T_IDLE;
-          else if (done_cycles > 1) fail("bus_req still high two cycles after the answer");
+          else if (done_cycles > 2) fail("bus_req still high three cycles after the answer");
         end
       endcase
     end
