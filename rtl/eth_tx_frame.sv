@@ -114,21 +114,24 @@ module eth_tx_frame #(
       byte_value <= 8'h00;
       step       <= step + 1'b1;
       case (state)
+        // The part lengths of an ARP reply are loaded in every idle cycle, whatever comes
+        // next, so that their loads depend on the state alone. PREPARE overwrites them for
+        // a register reply.
         IDLE: begin
-          step <= '0;
+          step           <= '0;
+          sending_reply  <= !arp_valid;
+          header_left    <= 6'd42;
+          payload_left   <= '0;
+          burst_left     <= '0;
+          pad_left       <= 5'd18;
+          result_address <= '0;
           if (arp_valid) begin
-            arp_take      <= 1'b1;
-            sending_reply <= 1'b0;
-            header_load   <= 1'b1;
-            header_arp    <= 1'b1;
-            header_left   <= 6'd42;
-            payload_left  <= '0;
-            burst_left    <= '0;
-            pad_left      <= 5'd18;
-            state         <= PREAMBLE;
+            arp_take    <= 1'b1;
+            header_load <= 1'b1;
+            header_arp  <= 1'b1;
+            state       <= PREAMBLE;
           end else if (reply_valid) begin
-            sending_reply <= 1'b1;
-            state         <= PREPARE;
+            state <= PREPARE;
           end
         end
 
@@ -136,13 +139,17 @@ module eth_tx_frame #(
         PREPARE: begin
           case (step)
             4'd0: begin
-              ip_total   <= 16'd28 + payload_bytes_q;
-              udp_length <= 16'd8 + payload_bytes_q;
-              pad_bytes  <= payload_bytes_q < 11'd18 ? 5'(11'd18 - payload_bytes_q) : 5'd0;
+              ip_total     <= 16'd28 + payload_bytes_q;
+              udp_length   <= 16'd8 + payload_bytes_q;
+              pad_bytes    <= payload_bytes_q < 11'd18 ? 5'(11'd18 - payload_bytes_q) : 5'd0;
+              header_left  <= reply.error ? 6'd50 : 6'd46;
+              payload_left <= reply.error ? 10'd0 : {reply.count[6:0], 3'b000};
+              burst_left   <= reply.error ? 9'd0 : reply_burst_words;
             end
             4'd1: begin
               sum_a <= IP_CONSTANT_SUM + ip_total + ip_id;
               sum_b <= reply.ip[31:16] + reply.ip[15:0];
+              pad_left <= pad_bytes;
             end
             4'd2: sum  <= sum_a + sum_b;
             4'd3: begin
@@ -151,14 +158,9 @@ module eth_tx_frame #(
               header_arp  <= 1'b0;
             end
             default: begin
-              header_left    <= reply.error ? 6'd50 : 6'd46;
-              payload_left   <= reply.error ? 10'd0 : {reply.count[6:0], 3'b000};
-              burst_left     <= reply.error ? 9'd0 : reply_burst_words;
-              pad_left       <= pad_bytes;
-              result_address <= '0;
-              ip_id          <= ip_id + 1'b1;
-              step           <= '0;
-              state          <= PREAMBLE;
+              ip_id <= ip_id + 1'b1;
+              step  <= '0;
+              state <= PREAMBLE;
             end
           endcase
         end
