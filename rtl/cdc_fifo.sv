@@ -30,10 +30,11 @@ module cdc_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own reduction, because the running form maps to a chain of one LUT a
+  // bit (ten levels at depth 512).
   function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] gray);
     logic [PW-1:0] value;
-    value[PW-1] = gray[PW-1];
-    for (int i = PW - 2; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i < PW; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 
@@ -160,10 +161,10 @@ module cdc_fifo #(
     logic room = 1'b1;
     logic ram_valid = 1'b0, head_valid = 1'b0, spare_valid = 1'b0;
     logic [WIDTH-1:0] head_data, spare_data;
-    logic [PW-1:0] rd_fetch_gray = '0;
+    logic [PW-1:0] fetch_gray = '0;                // rd_fetch in Gray code
+    logic [PW-1:0] fetch_gray_step = PW'(1);       // rd_fetch + 1 in Gray code
     logic head_load, spare_load, ram_moves;
     logic ram_valid_next, head_valid_next, spare_valid_next;
-    logic [PW-1:0] rd_fetch_gray_next;
 
     assign rd_valid = head_valid && !rd_in_reset;
     assign rd_data  = head_data;
@@ -178,28 +179,32 @@ module cdc_fifo #(
     assign ram_moves  = ram_valid && (head_load || spare_load);
 
     always_comb begin
-      ram_valid_next     = fetch || (ram_valid && !ram_moves);
-      head_valid_next    = head_load ? (spare_valid || ram_valid) : 1'b1;
-      spare_valid_next   = spare_load || (spare_valid && !take);
-      rd_fetch_gray_next = fetch ? to_gray(rd_fetch + 1'b1) : rd_fetch_gray;
+      ram_valid_next   = fetch || (ram_valid && !ram_moves);
+      head_valid_next  = head_load ? (spare_valid || ram_valid) : 1'b1;
+      spare_valid_next = spare_load || (spare_valid && !take);
     end
 
     always_ff @(posedge rd_clk) begin
       if (rd_clear) begin
-        rd_fetch_gray <= '0;
-        ram_valid     <= 1'b0;
-        head_valid    <= 1'b0;
-        spare_valid   <= 1'b0;
-        more_words    <= 1'b0;
-        room          <= 1'b1;
+        fetch_gray      <= '0;
+        fetch_gray_step <= PW'(1);
+        ram_valid       <= 1'b0;
+        head_valid      <= 1'b0;
+        spare_valid     <= 1'b0;
+        more_words      <= 1'b0;
+        room            <= 1'b1;
       end else if (!rd_in_reset) begin
-        rd_fetch_gray <= rd_fetch_gray_next;
-        ram_valid     <= ram_valid_next;
-        head_valid    <= head_valid_next;
-        spare_valid   <= spare_valid_next;
+        if (fetch) begin
+          fetch_gray      <= fetch_gray_step;
+          fetch_gray_step <= to_gray(rd_fetch + PW'(2));
+        end
+        ram_valid   <= ram_valid_next;
+        head_valid  <= head_valid_next;
+        spare_valid <= spare_valid_next;
 
-        // The compare uses the Gray value that wr_ptr_at_rd takes at this edge.
-        more_words <= rd_fetch_gray_next != wr_ptr_gray_sync;
+        // Both candidates of the next rd_fetch are compared with the Gray value that
+        // wr_ptr_at_rd takes at this edge, and the fetch only picks the answer.
+        more_words <= fetch ? fetch_gray_step != wr_ptr_gray_sync : fetch_gray != wr_ptr_gray_sync;
         room       <= !ram_valid_next || !(head_valid_next && spare_valid_next);
       end
     end
