@@ -74,6 +74,7 @@ module lane_tx
   // REGION FRAMING
   logic [79:0] out_shift;
   logic [2:0] out_count;             // symbols of out_shift still to send
+  logic out_empty, out_free;         // out_count is 0, at most 1
   logic [15:0] symbol;
   logic [47:0] header_low;
   logic [TIME_BITS-1:0] deadline;
@@ -92,12 +93,17 @@ module lane_tx
 
   // Actions of this cycle
   // A queue reset in mid-region loses its tail, so the region is closed with the truncated
-  // and incomplete flags. Entries that follow outside a region are dropped.
+  // and incomplete flags. Entries that follow outside a region are dropped. The close
+  // takes the reset a cycle late from a register, which is safe because a unit reset of
+  // the queue lasts several cycles and no entry leaves the queue during it.
+  logic queue_was_reset;
   logic close_on_reset, send_record, load_entry, load_trailer;
   logic [2:0] trailer_flags;
 
-  assign entry_take     = entry_valid && out_count <= 3'd1;
-  assign close_on_reset = queue_in_reset && in_region && out_count == 3'd0;
+  always_ff @(posedge clk_lane) queue_was_reset <= queue_in_reset;
+
+  assign entry_take     = entry_valid && out_free;
+  assign close_on_reset = queue_was_reset && in_region && out_empty;
   assign send_record    = entry_record && in_region && !truncated && (entry_long ? fits_long : fits_short);
   assign load_entry     = entry_take && !close_on_reset && (entry_header_hi || send_record);
   assign load_trailer   = close_on_reset || (entry_take && entry_end && in_region);
@@ -109,23 +115,32 @@ module lane_tx
     {ev_region, ev_record, ev_long, ev_truncated, ev_dropped} <= '0;
     if (rst_lane) begin
       out_count <= '0;
+      out_empty <= 1'b1;
+      out_free <= 1'b1;
       symbol <= LANE_IDLE_SYMBOL;
       truncated <= 1'b0;
       in_region <= 1'b0;
       records_sent <= '0;
     end else begin
-      symbol <= (out_count != 3'd0) ? out_shift[79:64] : LANE_IDLE_SYMBOL;
+      symbol <= out_empty ? LANE_IDLE_SYMBOL : out_shift[79:64];
 
       // Shift register
+      // The two flags of the count are registered with it, for the actions above.
       if (load_trailer) begin
         out_shift <= {3'b111, trailer_flags, 2'b00, records_sent, 64'h0};
         out_count <= 3'd1;
+        out_empty <= 1'b0;
+        out_free  <= 1'b1;
       end else if (load_entry) begin
         out_shift <= {entry_shift[79:48], entry_header_hi ? header_low : entry_shift[47:0]};
         out_count <= entry_header_hi ? 3'd5 : (entry_long ? 3'd3 : 3'd2);
-      end else if (out_count != 3'd0) begin
+        out_empty <= 1'b0;
+        out_free  <= 1'b0;
+      end else if (!out_empty) begin
         out_shift <= {out_shift[63:0], 16'h0};
         out_count <= out_count - 1'b1;
+        out_empty <= out_count == 3'd1;
+        out_free  <= out_count <= 3'd2;
       end
 
       // Region state and events
