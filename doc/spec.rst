@@ -713,7 +713,10 @@ and the budget takes the seed-to-header time of that run two core cycles later a
 trailer-to-header time one cycle later (runs/core-paths-01.md). The seed FIFO and the lane
 queues have since gained a registered read port, which adds one core cycle and one lane
 cycle (0.8 core cycles) to the seed-to-header time and the lane cycle alone to the
-trailer-to-header time. The link FIFOs read directly and add nothing.
+trailer-to-header time. The link FIFOs read directly and add nothing. Over the 32 runs of
+make tb the least seed-to-header time went from 615.9 to 633.8 ns and the least
+trailer-to-header time from 720.2 to 729.2 ns (commits f6faef4 and 22a2db8), both less
+than the cycles added here.
 
 .. list-table:: Latency figures
    :header-rows: 1
