@@ -169,7 +169,7 @@ module cdc_fifo #(
     assign rd_valid = head_valid && !rd_in_reset;
     assign rd_data  = head_data;
 
-    // A fetch in the first cycle of a unit reset still reads the RAM, which is harmless
+    // The RAM can still be read while a unit reset is in progress, which is harmless
     // because the reset always ends in a clear of every read-side register.
     assign fetch_enable = more_words && room;
 
