@@ -3,7 +3,8 @@
 module cdc_fifo #(
   parameter int WIDTH = 36,
   parameter int DEPTH_LOG2 = 9,
-  parameter bit DISTRIBUTED = 1'b0      // storage in LUT RAM instead of block RAM
+  parameter bit DISTRIBUTED = 1'b0,     // storage in LUT RAM instead of block RAM
+  parameter bit REGISTERED_READ = 1'b1  // read port from a register behind the RAM output
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,      // write-domain reset, synchronous to wr_clk
@@ -29,10 +30,11 @@ module cdc_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own reduction, because the running form maps to a chain of one LUT a
+  // bit (ten levels at depth 512).
   function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] gray);
     logic [PW-1:0] value;
-    value[PW-1] = gray[PW-1];
-    for (int i = PW - 2; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i < PW; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 
@@ -81,7 +83,8 @@ module cdc_fifo #(
   assign wr_level     = wr_ptr - rd_ptr_at_wr;
   assign wr_ready     = !wr_in_reset && (wr_level < PW'(DEPTH));
 
-  logic fetch;
+  logic fetch_enable;
+  logic [WIDTH-1:0] ram_data;
 
   // A block RAM clock may only use globals 0 to 7 in nextpnr, so a clock whose only RAM is
   // its crossing FIFO keeps the FIFO in LUT RAM and stays off those globals.
@@ -92,7 +95,7 @@ module cdc_fifo #(
       if (wr_valid && wr_ready) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
 
     always_ff @(posedge rd_clk)
-      if (fetch) rd_data <= mem[rd_fetch[DEPTH_LOG2-1:0]];
+      if (fetch_enable) ram_data <= mem[rd_fetch[DEPTH_LOG2-1:0]];
   end else begin : g_block_ram
     logic [WIDTH-1:0] mem [DEPTH];
 
@@ -100,7 +103,7 @@ module cdc_fifo #(
       if (wr_valid && wr_ready) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
 
     always_ff @(posedge rd_clk)
-      if (fetch) rd_data <= mem[rd_fetch[DEPTH_LOG2-1:0]];
+      if (fetch_enable) ram_data <= mem[rd_fetch[DEPTH_LOG2-1:0]];
   end
 
   always_ff @(posedge wr_clk) begin
@@ -126,28 +129,104 @@ module cdc_fifo #(
   end
 
   // READ SIDE
-  // The RAM output register holds the head word. rd_ptr counts only words taken from the
-  // port, so the writer never overwrites the word that waits in that register.
-  logic head_valid = 1'b0;
+  // rd_ptr counts only words taken from the port, so the writer never overwrites a word
+  // that waits in the RAM output or a register behind it.
+  logic fetch, take;
 
-  assign rd_level     = wr_ptr_at_rd - rd_ptr;
-  assign rd_valid     = head_valid && !rd_in_reset;
-  assign fetch        = !rd_in_reset && (rd_fetch != wr_ptr_at_rd) && (!head_valid || rd_ready);
+  assign rd_level = wr_ptr_at_rd - rd_ptr;
+  assign fetch    = fetch_enable && !rd_in_reset;
+  assign take     = rd_valid && rd_ready;
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
       rd_fetch    <= '0;
       rd_ptr      <= '0;
       rd_ptr_gray <= '0;
-      head_valid  <= 1'b0;
     end else if (!rd_in_reset) begin
       if (fetch) rd_fetch <= rd_fetch + 1'b1;
-      if (rd_valid && rd_ready) begin
+      if (take) begin
         rd_ptr      <= rd_ptr + 1'b1;
         rd_ptr_gray <= to_gray(rd_ptr + 1'b1);
       end
-      if (fetch)         head_valid <= 1'b1;
-      else if (rd_ready) head_valid <= 1'b0;
+    end
+  end
+
+  if (REGISTERED_READ) begin : g_registered_read
+    // Words pass from the RAM output to a head register, which drives the read port, and
+    // a spare register behind it. The RAM enable comes from two flip-flops only:
+    // more_words, the pointer compare made a cycle ahead, and room, set while the RAM
+    // output, head and spare hold at most two words, so a fetched word always finds a
+    // register free. The port handshake never reaches the RAM enable.
+    logic more_words = 1'b0;
+    logic room = 1'b1;
+    logic ram_valid = 1'b0, head_valid = 1'b0, spare_valid = 1'b0;
+    logic [WIDTH-1:0] head_data, spare_data;
+    logic [PW-1:0] fetch_gray = '0;                // rd_fetch in Gray code
+    logic [PW-1:0] fetch_gray_step = PW'(1);       // rd_fetch + 1 in Gray code
+    logic head_load, spare_load, ram_moves;
+    logic ram_valid_next, head_valid_next, spare_valid_next;
+
+    assign rd_valid = head_valid && !rd_in_reset;
+    assign rd_data  = head_data;
+
+    // The RAM can still be read while a unit reset is in progress, which is harmless
+    // because the reset always ends in a clear of every read-side register.
+    assign fetch_enable = more_words && room;
+
+    // Register moves, oldest word first
+    assign head_load  = !head_valid || take;
+    assign spare_load = ram_valid && (spare_valid ? take : (head_valid && !take));
+    assign ram_moves  = ram_valid && (head_load || spare_load);
+
+    always_comb begin
+      ram_valid_next   = fetch || (ram_valid && !ram_moves);
+      head_valid_next  = head_load ? (spare_valid || ram_valid) : 1'b1;
+      spare_valid_next = spare_load || (spare_valid && !take);
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_clear) begin
+        fetch_gray      <= '0;
+        fetch_gray_step <= PW'(1);
+        ram_valid       <= 1'b0;
+        head_valid      <= 1'b0;
+        spare_valid     <= 1'b0;
+        more_words      <= 1'b0;
+        room            <= 1'b1;
+      end else if (!rd_in_reset) begin
+        if (fetch) begin
+          fetch_gray      <= fetch_gray_step;
+          fetch_gray_step <= to_gray(rd_fetch + PW'(2));
+        end
+        ram_valid   <= ram_valid_next;
+        head_valid  <= head_valid_next;
+        spare_valid <= spare_valid_next;
+
+        // Both candidates of the next rd_fetch are compared with the Gray value that
+        // wr_ptr_at_rd takes at this edge, and the fetch only picks the answer.
+        more_words <= fetch ? fetch_gray_step != wr_ptr_gray_sync : fetch_gray != wr_ptr_gray_sync;
+        room       <= !ram_valid_next || !(head_valid_next && spare_valid_next);
+      end
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (head_load) head_data <= spare_valid ? spare_data : ram_data;
+      if (spare_load) spare_data <= ram_data;
+    end
+  end else begin : g_direct_read
+    // The RAM output register holds the head word, and the fetch follows the handshake.
+    logic head_valid = 1'b0;
+
+    assign rd_valid     = head_valid && !rd_in_reset;
+    assign rd_data      = ram_data;
+    assign fetch_enable = !rd_in_reset && (rd_fetch != wr_ptr_at_rd) && (!head_valid || rd_ready);
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_clear)          head_valid <= 1'b0;
+      else if (!rd_in_reset) begin
+        if (fetch)         head_valid <= 1'b1;
+        else if (rd_ready) head_valid <= 1'b0;
+      end
     end
   end
 
