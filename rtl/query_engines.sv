@@ -291,8 +291,10 @@ module query_engines
   end
 
   // DISPATCH
-  // Registered towards the engines, which sit across the die. An engine loaded in this
-  // cycle still shows ready, so it is masked for one cycle.
+  // Registered towards the engines, which sit across the die. Their ready flags are
+  // registered here as well, so dispatch and the pick depend on local registers only. The
+  // copy shows an engine's ready up to two cycles after its load, so the engine is masked
+  // for those two cycles.
   logic [POOL_WIDTH-1:0] load_packed;
   seed_t       load_seed;
   logic [NUM_LANES-1:0] load_mask;
@@ -311,7 +313,14 @@ module query_engines
   always_ff @(posedge clk)
     order_room_near <= !rst && order_room;
 
-  assign engine_free = engine_ready & ~load;
+  logic [NUM_ENGINES-1:0] engine_ready_near, load_1;
+
+  always_ff @(posedge clk) begin
+    engine_ready_near <= rst ? '0 : engine_ready;
+    load_1 <= rst ? '0 : load;
+  end
+
+  assign engine_free = engine_ready_near & ~load & ~load_1;
   assign dispatch = pick_valid && |engine_free && order_room_near;
   assign dispatch_engine = !engine_free[0];
 
@@ -335,6 +344,21 @@ module query_engines
   end
 
   // POOL ENTRIES
+  // The window is written into the LUT RAM a cycle after the entry is taken, from registers
+  // beside it, so the window generator's output never drives its write enables. An entry
+  // is dispatched three cycles after it is taken at the earliest, so its window is in time.
+  logic [POOL_WIDTH-1:0] pool_write_data;
+  logic [2:0]            pool_write_index;
+  logic                  pool_write_1;
+
+  always_ff @(posedge clk) begin
+    pool_write_1     <= !rst && pool_write;
+    pool_write_index <= pool_free_index;
+    pool_write_data  <= window_packed;
+    if (pool_write_1)
+      pool_mem[pool_write_index] <= pool_write_data;
+  end
+
   always_ff @(posedge clk) begin
     // A written entry is younger than every other, including the entries that later take
     // the slots of older ones, so its bit is cleared in their rows.
@@ -343,7 +367,6 @@ module query_engines
         pool_older[entry][pool_free_index] <= 1'b0;
         pool_blocked[entry][pool_free_index] <= 1'b0;
       end
-      pool_mem[pool_free_index]   <= window_packed;
       pool_event[pool_free_index] <= window_seed.event_number;
       pool_late[pool_free_index]  <= window_seed.late;
       pool_mask[pool_free_index]  <= window_mask;
