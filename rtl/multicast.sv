@@ -132,7 +132,7 @@ module multicast
 
 endmodule
 
-// One engine's buffer for one lane: two 256-entry halves in block RAM, each with a four-entry output stage.
+// One engine's buffer for one lane: two 256-entry halves in block RAM, each with a five-entry output stage.
 module multicast_buffer
   import jroi_pkg::*;
 (
@@ -150,10 +150,14 @@ module multicast_buffer
 );
 
   // BLOCK RAM
-  // The read address is registered a cycle after the read is chosen, so that it can sit
-  // beside the RAM while the buffer's logic is drawn toward the engines and the lanes.
+  // The engine's push is registered here, so the accept that is taken beside the engine
+  // drives only these flops across the die. The read address is registered a cycle after
+  // the read is chosen, so that it can sit beside the RAM while the buffer's logic is drawn
+  // toward the engines and the lanes, and the read data is registered once more because
+  // the inferred RAM has no output register.
   lane_entry_t mem [512];
-  lane_entry_t read_data;
+  lane_entry_t write_entry, read_data, stage_data;
+  logic        write, write_half;
   logic [8:0]  wr_ptr [2];
   logic [8:0]  rd_ptr [2];
   logic [1:0]  want;
@@ -161,43 +165,51 @@ module multicast_buffer
   logic        fetch, fetch_half;           // address registered, RAM read this cycle
   logic [7:0]  fetch_address;
   logic        read_pending, pending_half;  // read_data valid this cycle
+  logic        fill_pending, fill_half;     // stage_data valid this cycle
   logic [2:0]  stage_level [2];
 
   always_ff @(posedge clk) begin
-    if (in_write)
-      mem[{in_half, wr_ptr[in_half][7:0]}] <= in_entry;
+    write_entry <= in_entry;
+    write_half  <= in_half;
+    write       <= !rst && in_write;
+    if (write)
+      mem[{write_half, wr_ptr[write_half][7:0]}] <= write_entry;
     if (fetch)
       read_data <= mem[{fetch_half, fetch_address}];
+    stage_data <= read_data;
   end
 
   // The read is decided without out_take, which keeps the lane's handshake off the block
-  // RAM enable. Four stage entries still let the lane take one entry every cycle. The halves
-  // share the read port, and take turns when both want it.
+  // RAM enable. Three reads can be in flight, so five stage entries let the lane take one
+  // entry every cycle. The halves share the read port, and take turns when both want it.
   for (genvar half = 0; half < 2; half++) begin : g_want
     logic [2:0] in_flight;
-    assign in_flight = 3'(fetch && fetch_half == 1'(half)) + 3'(read_pending && pending_half == 1'(half));
-    assign want[half] = wr_ptr[half] != rd_ptr[half] && stage_level[half] + in_flight < 3'd4;
+    assign in_flight = 3'(fetch && fetch_half == 1'(half)) +
+                       3'(read_pending && pending_half == 1'(half)) +
+                       3'(fill_pending && fill_half == 1'(half));
+    assign want[half] = wr_ptr[half] != rd_ptr[half] && stage_level[half] + in_flight < 3'd5;
   end
 
   assign read = |want;
   assign read_half = &want ? !last_half : want[1];
 
   // OUTPUT STAGES
-  // Room is kept six entries short of full because it is registered here and again beside
+  // Room is kept seven entries short of full because it is registered here and again beside
   // the engine, the engine's output register may still write in the cycle after it falls,
-  // and a chosen read reaches the RAM a cycle later.
+  // the push is registered once more at the buffer, and a chosen read reaches the RAM a
+  // cycle later.
   for (genvar half = 0; half < 2; half++) begin : g_half
-    lane_entry_t stage [4];
-    logic [1:0]  stage_head;
+    lane_entry_t stage [8];
+    logic [2:0]  stage_head;
     logic        fill;
 
-    assign fill = read_pending && pending_half == 1'(half);
+    assign fill = fill_pending && fill_half == 1'(half);
     assign out_valid[half] = stage_level[half] != 0;
     assign out_entry[half] = stage[stage_head];
 
     always_ff @(posedge clk) begin
       if (fill)
-        stage[stage_head + stage_level[half][1:0]] <= read_data;
+        stage[stage_head + stage_level[half]] <= stage_data;
       if (rst) begin
         wr_ptr[half] <= '0;
         rd_ptr[half] <= '0;
@@ -205,14 +217,14 @@ module multicast_buffer
         stage_head <= '0;
         in_room[half] <= 1'b0;
       end else begin
-        if (in_write && in_half == 1'(half))
+        if (write && write_half == 1'(half))
           wr_ptr[half] <= wr_ptr[half] + 9'd1;
         if (read && read_half == 1'(half))
           rd_ptr[half] <= rd_ptr[half] + 9'd1;
         stage_level[half] <= stage_level[half] + 3'(fill) - 3'(out_take[half]);
         if (out_take[half])
-          stage_head <= stage_head + 2'd1;
-        in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd250;
+          stage_head <= stage_head + 3'd1;
+        in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd249;
       end
     end
   end
@@ -221,13 +233,16 @@ module multicast_buffer
     fetch_half    <= read_half;
     fetch_address <= rd_ptr[read_half][7:0];
     pending_half  <= fetch_half;
+    fill_half     <= pending_half;
     if (rst) begin
       fetch        <= 1'b0;
       read_pending <= 1'b0;
+      fill_pending <= 1'b0;
       last_half    <= 1'b0;
     end else begin
       fetch        <= read;
       read_pending <= fetch;
+      fill_pending <= read_pending;
       if (read)
         last_half <= read_half;
     end

@@ -840,6 +840,28 @@ module tb_query
   int pool_release_wait [8];
   int pool_open_wait [8];
 
+  // LANE BUFFER LEVELS
+  // A half of a lane buffer holds 256 entries in its block RAM. A level above that means
+  // that an engine wrote past its room.
+  int buffer_level_max = 0;
+
+  for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_level_engine
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_level_lane
+      always @(posedge clk)
+        if (!rst)
+          for (int half = 0; half < 2; half++) begin
+            int level;
+            level = int'(9'(dut.u_multicast.g_engine[engine].g_lane[lane].u_buffer.wr_ptr[half] -
+                            dut.u_multicast.g_engine[engine].g_lane[lane].u_buffer.rd_ptr[half]));
+            if (level > 256)
+              fail($sformatf("engine %0d lane %0d half %0d: buffer level %0d", engine, lane,
+                             half, level));
+            if (level > buffer_level_max)
+              buffer_level_max = level;
+          end
+    end
+  end
+
   // LATENCY
   // Core cycles of each step of a seed, least and most over the test: queue entry to the
   // end of the window generator, pool entry to dispatch, ready in the pool to dispatch, dispatch to the header at the engine's output,
@@ -891,7 +913,7 @@ module tb_query
       end
       for (int engine = 0; engine < NUM_ENGINES; engine++)
         if (engine_loaded[engine] >= 0 && cycle > engine_loaded[engine] + 1 &&
-            dut.engine_ready[engine] && !dut.load[engine]) begin
+            dut.engine_free[engine]) begin
           if (int'(cycle - engine_loaded[engine]) > period_max)
             period_max = int'(cycle - engine_loaded[engine]);
           engine_loaded[engine] = -1;
@@ -1177,9 +1199,10 @@ module tb_query
     $display("NOTE %s: %0d seeds, %0d regions, %0d records (%0d long), %0d reads, %0d switches",
              test_name, seeds.size(), expected_regions, records_seen, long_records_seen,
              reads_total, column_switches);
-    $display("NOTE %s: expired %0d, no lane %0d, both busy %0d, stalls %0d, waits %0d/%0d",
+    $display("NOTE %s: expired %0d, no lane %0d, both busy %0d, stalls %0d, waits %0d/%0d, buffer level %0d",
              test_name, expected_expired, expected_no_lane, both_busy_cycles,
-             engine_stall_cycles, waiting_ahead_cycles, waiting_release_cycles);
+             engine_stall_cycles, waiting_ahead_cycles, waiting_release_cycles,
+             buffer_level_max);
     $display("NOTE %s latency: window %0d to %0d, pool to dispatch %0d, ready to dispatch %0d, dispatch to header %0d to %0d, engine to lane port %0d, engine period %0d, dispatch to end entry %0d",
              test_name, window_min, window_max, pool_min, pick_min, header_min, header_max,
              router_min, period_max, end_max);
