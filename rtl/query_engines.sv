@@ -128,6 +128,7 @@ module query_engines
   // WINDOW GENERATOR
   seed_t       window_seed;
   logic [NUM_LANES-1:0] window_mask;
+  logic        window_has_lane;
   logic [8:0]  window_start    [NUM_LAYERS];
   logic [8:0]  window_stride   [NUM_LAYERS];
   logic [3:0]  window_row_bins [NUM_LAYERS];
@@ -149,6 +150,7 @@ module query_engines
     .out_slot_event(),
     .out_seed      (window_seed),
     .out_mask      (window_mask),
+    .out_has_lane  (window_has_lane),
     .out_start     (window_start),
     .out_stride    (window_stride),
     .out_row_bins  (window_row_bins),
@@ -189,9 +191,9 @@ module query_engines
         pool_free_index = 3'(entry);
   end
 
-  assign no_lane = window_valid && !window_is_marker && window_mask == '0;
+  assign no_lane = window_valid && !window_is_marker && !window_has_lane;
   assign marker_taken = window_valid && window_is_marker;
-  assign pool_write = window_valid && !window_is_marker && window_mask != '0 && !(&pool_valid);
+  assign pool_write = window_valid && !window_is_marker && window_has_lane && !(&pool_valid);
   assign window_ready = marker_taken || no_lane || pool_write;
 
   // NEWEST EVENT AND SLOT

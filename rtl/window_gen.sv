@@ -30,6 +30,7 @@ module window_gen
   output logic [EVENT_BITS-1:0] out_slot_event,
   output seed_t        out_seed,
   output logic [NUM_LANES-1:0] out_mask,
+  output logic         out_has_lane,        // out_mask is not zero
   output logic [8:0]   out_start    [NUM_LAYERS],
   output logic [8:0]   out_stride   [NUM_LAYERS],
   output logic [3:0]   out_row_bins [NUM_LAYERS],   // bins per row, at most 8
@@ -47,6 +48,7 @@ module window_gen
   logic [EVENT_BITS-1:0] slot_event [2];
   seed_t      slot_seed [2];
   logic [NUM_LANES-1:0] slot_mask [2];
+  logic [1:0] slot_has_lane;
   logic [8:0] slot_start    [2][NUM_LAYERS];
   logic [8:0] slot_stride   [2][NUM_LAYERS];
   logic [3:0] slot_row_bins [2][NUM_LAYERS];
@@ -58,6 +60,7 @@ module window_gen
   assign out_slot_event = slot_event[read_slot];
   assign out_seed       = slot_seed[read_slot];
   assign out_mask       = slot_mask[read_slot];
+  assign out_has_lane   = slot_has_lane[read_slot];
   assign out_start      = slot_start[read_slot];
   assign out_stride     = slot_stride[read_slot];
   assign out_row_bins   = slot_row_bins[read_slot];
@@ -379,6 +382,7 @@ module window_gen
       slot_event[write_slot]  <= in_slot_event;
       slot_seed[write_slot]   <= in_seed;
       slot_mask[write_slot]   <= '0;
+      slot_has_lane[write_slot] <= 1'b0;
     end
     if (valid_11 && !marker_11) begin
       slot_start[slot_11][layer_11]    <= start_11;
@@ -387,6 +391,8 @@ module window_gen
       slot_bins[slot_11][layer_11]     <= empty_11 ? 4'd0 : clipped_11 ? 4'd8 : 4'(area_11);
       slot_clipped[slot_11][layer_11]  <= clipped_11;
       slot_mask[slot_11] <= slot_mask[slot_11] | lanes_11;
+      if (lanes_11 != '0)
+        slot_has_lane[slot_11] <= 1'b1;
     end
 
     if (rst) begin
