@@ -167,7 +167,7 @@ module query_engines
   localparam int POOL_WIDTH = $bits(seed_t) + NUM_LAYERS * 26 + NUM_LAYERS;
 
   logic [POOL_WIDTH-1:0] pool_mem [POOL];
-  logic [POOL-1:0]       pool_valid, pool_settled, pool_late;
+  logic [POOL-1:0]       pool_valid, pool_late;
   logic [EVENT_BITS-1:0] pool_event [POOL];
   (* ram_style = "logic" *) logic [NUM_LANES-1:0] pool_mask [POOL];
   logic [POOL-1:0]       pool_older [POOL];    // [i][j]: entry j arrived before entry i
@@ -261,35 +261,45 @@ module query_engines
   // PICK
   // The oldest entry that can go is picked a cycle ahead of its dispatch, and no entry
   // goes before an older one for the same event, so the regions of one event keep the
-  // order of their seeds on every lane.
-  logic [POOL-1:0] candidate, oldest;
+  // order of their seeds on every lane. The age order is total, so exactly one candidate
+  // is oldest and the pick is kept one-hot.
+  logic [POOL-1:0] candidate, oldest, waiting, leaving, pick_entry;
   logic            pick_valid, pick_expired, dispatch, dispatch_engine, order_room;
   logic [2:0]      pick_index;
   logic [NUM_ENGINES-1:0] engine_ready, engine_free, engine_load, engine_holding;
   logic [NUM_ENGINES-1:0] engine_next_bank;
   logic [EVENT_BITS-1:0]  engine_event [NUM_ENGINES];
 
+  assign leaving = dispatch ? pick_entry : '0;
+
+  // Valid and not blocked by an older entry, registered from the next state of the pool so
+  // that the pick starts from flops. An entry counts from its second cycle, when its status
+  // is valid, and its column is clear in every row from its write.
+  always_ff @(posedge clk)
+    for (int entry = 0; entry < POOL; entry++)
+      waiting[entry] <= pool_valid[entry] && !leaving[entry] &&
+                        (pool_blocked[entry] & pool_valid & ~leaving) == '0;
+
   always_comb
-    for (int entry = 0; entry < POOL; entry++) begin
-      candidate[entry] = pool_valid[entry] && pool_settled[entry] &&
-                         (status_read[entry] || status_expire[entry]) &&
-                         (pool_blocked[entry] & pool_valid) == '0 &&
-                         !(dispatch && pick_index == 3'(entry));
-    end
+    for (int entry = 0; entry < POOL; entry++)
+      candidate[entry] = waiting[entry] && (status_read[entry] || status_expire[entry]) &&
+                         !leaving[entry];
 
   always_comb
     for (int entry = 0; entry < POOL; entry++)
       oldest[entry] = candidate[entry] && (pool_older[entry] & candidate) == '0;
 
   always_ff @(posedge clk) begin
-    pick_index <= '0;
-    pick_expired <= 1'b0;
-    for (int entry = 0; entry < POOL; entry++)
-      if (oldest[entry]) begin
-        pick_index <= 3'(entry);
-        pick_expired <= status_expire[entry];
-      end
+    pick_entry <= rst ? '0 : oldest;
+    pick_expired <= (oldest & status_expire) != '0;
     pick_valid <= !rst && |oldest;
+  end
+
+  always_comb begin
+    pick_index = '0;
+    for (int entry = 0; entry < POOL; entry++)
+      if (pick_entry[entry])
+        pick_index = 3'(entry);
   end
 
   // DISPATCH
@@ -372,22 +382,17 @@ module query_engines
       pool_event[pool_free_index] <= window_seed.event_number;
       pool_late[pool_free_index]  <= window_seed.late;
       pool_mask[pool_free_index]  <= window_mask;
-      pool_older[pool_free_index] <= pool_valid & ~(dispatch ? POOL'(1) << pick_index : '0);
+      pool_older[pool_free_index] <= pool_valid & ~leaving;
       for (int entry = 0; entry < POOL; entry++)
         pool_blocked[pool_free_index][entry] <= pool_valid[entry] &&
                                                 pool_event[entry] == window_seed.event_number;
     end
     if (rst) begin
       pool_valid <= '0;
-      pool_settled <= '0;
     end else begin
-      pool_settled <= pool_valid;
-      if (dispatch)
-        pool_valid[pick_index] <= 1'b0;
-      if (pool_write) begin
+      pool_valid <= pool_valid & ~leaving;
+      if (pool_write)
         pool_valid[pool_free_index] <= 1'b1;
-        pool_settled[pool_free_index] <= 1'b0;
-      end
     end
   end
 

@@ -817,7 +817,7 @@ module tb_query
           (dut.engine_valid[1] && !dut.engine_accept[1]))
         engine_stall_cycles++;
       for (int entry = 0; entry < dut.POOL; entry++)
-        if (dut.pool_valid[entry] && dut.pool_settled[entry] && !dut.status_read[entry] &&
+        if (dut.pool_valid[entry] && dut.waiting[entry] && !dut.status_read[entry] &&
             !dut.status_expire[entry]) begin
           int column;
           column = int'(dut.pool_event[entry]) % NUM_COLUMNS;
