@@ -243,13 +243,14 @@ def derive(params, widths, ports, formats, rtl, device):
     # (least and most), and the least seed-to-header and trailer-to-header times at the pins
     # from full_load_120 of make fullload.
     step = {"window": 25, "window_least": 19, "pool": 3, "header": 4, "header_least": 3,
-            "to_lane": 5, "period": 25, "end": 48}
+            "to_lane": 7, "period": 26, "end": 48}
     seed_to_header_ns = 591.3
     trailer_to_header_ns = 638.9
     # That run predates the seed stream's register slice and the registered read address of
-    # the multicast buffers, one core cycle each, so they are added to its two figures.
-    seed_to_header = seed_to_header_ns / ns_per_core + 2
-    trailer_to_header = trailer_to_header_ns / ns_per_core + 1
+    # the multicast buffers, one core cycle each, and the registered push and read data of
+    # the multicast buffers, two cycles, so they are added to its two figures.
+    seed_to_header = seed_to_header_ns / ns_per_core + 4
+    trailer_to_header = trailer_to_header_ns / ns_per_core + 3
     core_least = step["window_least"] + step["pool"] + step["header_least"] + step["to_lane"]
     outside = seed_to_header - core_least
     region_lane = (header_bits + lane_hits * short_bits) / 16
@@ -422,11 +423,12 @@ def derive(params, widths, ports, formats, rtl, device):
     # Seeds for events that never open wait until the marker four slots on, at five seeds
     # and one marker a slot, and the seed FIFO, slice, queue, window generator and pool hold
     # them.
-    # The two engines then answer them at five cycles each (load, two header entries, the
-    # registered close and the end entry), while more seeds arrive.
+    # The two engines then answer them at six cycles each (load, two header entries, the
+    # registered close, the end entry and the registered ready beside the pick), while more
+    # seeds arrive.
     seeds_per_slot = (seed_slot_bits - marker_bits) // seed_bits
     seed_path = 2 ** rtl["seed_fifo_log2"] + 2 + 16 + 2 + 8
-    expired_cycles = 5
+    expired_cycles = 6
     drain = 4 * seeds_per_slot / engines * expired_cycles
     seed_path_worst = 4 * (seeds_per_slot + 1) + math.ceil(drain / (seed_bits / pair_mbps * 1e3 / ns_per_core))
     lane_queue_worst = params["DEADLINE_TICKS"] / 2

@@ -191,7 +191,7 @@ planned does not exist yet, and the case names are those of tests/cases.
      - medium
      - Seeds are dispatched in order. Two own-slot seeds early in a slot hold both engines
        until their event is released. A third seed in that slot, for an older and complete
-       event, waits for an engine and ends 9.3 cycles past its deadline by the built figures
+       event, waits for an engine and ends 12.3 cycles past its deadline by the built figures
        (40.4 by the first allocations).
      - Fixed. Finished windows wait in a seed pool, and a seed goes to an engine only when
        its event is complete or it must expire, oldest first. Regions of different events
@@ -204,7 +204,7 @@ planned does not exist yet, and the case names are those of tests/cases.
    * - DR-19
      - low
      - With both engines held by own-slot seeds of E+3, the last legal seed of E finishes its
-       reads 89.5 cycles after the slot boundary, longer than the planned hold of about 70.
+       reads 91.5 cycles after the slot boundary, longer than the planned hold of about 70.
      - None needed. The hold acts at the link FIFOs, which absorb it with a wide margin
        (spec, FIFO depths).
      - protocol/event.m. full_load_140 (not yet run).
@@ -485,7 +485,7 @@ planned does not exist yet, and the case names are those of tests/cases.
        the lane takes whole regions.
      - Each buffer has a 256-entry half per bank and an output stage per half, and the lane
        order names the engine and the bank. A half holds at most one region beyond the one
-       its lane waits for (195 entries at most), below its room limit of 251, so a full
+       its lane waits for (195 entries at most), below its room limit of 249, so a full
        half never holds back a region that a lane needs.
      - tb/unit/query busy_order, with one lane stalled for 39,000 cycles and the others
        ready 35 % of the time.

@@ -814,7 +814,7 @@ deadline margin that the specification states. No hit record may leave after 2 u
 
 A truncated region is also refused when its lane was idle between regions for more than
 20 ns after the region could have started. It could start 700 ns after its seed's last bit,
-or at the first region header of its event on any lane if that is later, plus 640 ns for the
+or at the first region header of its event on any lane if that is later, plus 670 ns for the
 engines. The first term is the seed-to-header latency with a free engine (591 ns measured in
 full_load_120 at commit ff55b57), and the last is two engine periods and a cycle, derived in
 the specification (Engine allowance). The first lane cycle of each idle span is not counted,

@@ -477,7 +477,7 @@ on its lane, because the budget fits that case.
    * - Quantity
      - Value
    * - Slack of a seed after its complete event (lane cycles)
-     - 57.6
+     - 55.1
 
 
 Resets
@@ -710,7 +710,11 @@ of commit 8aa1b8a and the full_load_120 run of runs/fullload-03.md. Since then t
 stream crosses a register slice on its way to the queue and the multicast buffers register
 their read address, one core cycle each. The query-side steps are measured again with both,
 and the budget takes the seed-to-header time of that run two core cycles later and its
-trailer-to-header time one cycle later (runs/core-paths-01.md).
+trailer-to-header time one cycle later (runs/core-paths-01.md). The multicast buffers now
+also register the engine's push and their block RAM's read data, and the pick registers the
+engines' ready flags (runs/query-top-paths-01.md). The first two add a cycle each to both
+times, so the budget takes the seed-to-header time four cycles later and the
+trailer-to-header time three cycles later. The third adds a cycle to the engine period.
 
 .. list-table:: Latency figures
    :header-rows: 1
@@ -728,10 +732,10 @@ trailer-to-header time one cycle later (runs/core-paths-01.md).
      - 3 to 4
      - tb/unit/query latency
    * - Engine output to the lane port
-     - 5
+     - 7
      - tb/unit/query latency
    * - Engine period, full window
-     - 25
+     - 26
      - tb/unit/query latency
    * - Dispatch to the end entry, full window
      - 48
@@ -743,9 +747,9 @@ trailer-to-header time one cycle later (runs/core-paths-01.md).
      - 51.1
      - full_load_120
 
-An engine takes its next seed 25 cycles after the last, with eight bins a layer: eight reads
+An engine takes its next seed 26 cycles after the last, with eight bins a layer: eight reads
 at every second cycle, three cycles of store latency, four while the cut still needs the
-seed, and two of dispatch. The end entry of a full window leaves the engine 48 cycles after
+seed, and three of dispatch. The end entry of a full window leaves the engine 48 cycles after
 dispatch, so the reads end before the lane has sent the header and 30 short records, and
 the budget takes the region at the lane's rate.
 
@@ -782,15 +786,15 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Engine wait
      - 0.0
      - 0.0
-     - 50.0
+     - 52.0
    * - Dispatch to the header at the engine output
      - 4.0
      - 4.0
      - 4.0
    * - Engine output to the lane port
-     - 5.0
-     - 5.0
-     - 5.0
+     - 7.0
+     - 7.0
+     - 7.0
    * - Region header and 30 short records
      - 52.0
      - 52.0
@@ -800,17 +804,17 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 5.6
      - 5.6
    * - Total
-     - 113.9
-     - 169.9
-     - 163.9
+     - 115.9
+     - 171.9
+     - 167.9
    * - Deadline
      - 160.0
      - 160.0
      - 160.0
    * - Slack
-     - 46.1
-     - -9.9
-     - -3.9
+     - 44.1
+     - -11.9
+     - -7.9
 
 .. list-table:: Own-slot wait
    :header-rows: 1
@@ -822,19 +826,19 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Trailer of a 47-hit link complete at the pins (ns)
      - 980
    * - Region header after the seed (core cycles)
-     - 112.3
+     - 114.3
    * - Slack with records sent while the engine reads (core cycles)
-     - -9.9
+     - -11.9
    * - Short records cut at the deadline in that case
-     - 7
+     - 8
 
 We draw three conclusions from these tables:
 
-- A seed that arrives after its event is complete fits with about 48 core cycles, 60 lane
+- A seed that arrives after its event is complete fits with about 44 core cycles, 55 lane
   cycles, to spare for other regions on its lane.
-- An own-slot seed behind a full link loses about six of 30 short records even on an idle
+- An own-slot seed behind a full link loses about eight of 30 short records even on an idle
   lane. The full-load sweep measures this (DR-3).
-- A seed behind the released seeds of an own-slot event loses about one record in the worst
+- A seed behind the released seeds of an own-slot event loses about five records in the worst
   case. With in-order dispatch the same seed waited for the release itself (DR-18).
 
 Engine allowance
@@ -857,11 +861,11 @@ and those of runs/fullload-04.md at most 560 ns.
    * - Engine periods a ready seed can wait
      - 2
    * - Engine period (core cycles)
-     - 25
+     - 26
    * - Header behind the other bank (core cycles)
      - 1
    * - Allowance (ns)
-     - 640
+     - 670
 
 E+4 hold
 ~~~~~~~~
@@ -877,9 +881,9 @@ the steps after it, which leaves the lane side in and so makes it late.
    * - Case
      - Core cycles after the slot boundary
    * - Last legal seed, free engine
-     - 72.3
+     - 73.3
    * - Last legal seed behind two own-slot seeds of the slot
-     - 89.5
+     - 91.5
 
 Bin-store ports
 ~~~~~~~~~~~~~~~
@@ -947,17 +951,17 @@ seeds. Before the partner column was scrubbed, the same test measured 247.4 even
    * - Share of time a column is free, average, other half only (%)
      - 22.5
    * - Share of time a column is free, held switch pattern (%)
-     - 17.0
+     - 16.4
    * - Visit period, average (events)
      - 56.9
    * - Visit period, held switch pattern (events)
-     - 75.2
+     - 78.0
    * - Tag wrap period (events)
      - 128
    * - Visit needed within (events)
      - 124
    * - Margin, held switch pattern
-     - 1.65
+     - 1.59
    * - Full scrub (core cycles)
      - 1,024
    * - Full scrub (us)
@@ -973,7 +977,7 @@ FIFO depths
   scrubber drain of a column switch, one word a cycle.
 - Seed path: while nothing opens, the seeds of an event wait until the marker four slots
   on (Expiry). At five seeds and one marker a slot that is 24 records, and four more
-  arrive while the two engines answer the 20 seeds at five cycles each. The seed
+  arrive while the two engines answer the 20 seeds at six cycles each. The seed
   receiver's FIFO (32), the seed queue (16), the window generator (2) and the pool (8) hold
   them, so records are never dropped for want of an open, although the queue can fill.
   The engines stall only while a lane queue refuses entries, which it does only in reset,
@@ -992,15 +996,15 @@ FIFO depths
      - Margin
    * - Link FIFO
      - 512
-     - 114
-     - 4.5
+     - 115
+     - 4.4
    * - Layer FIFO
      - 32
      - 12
      - 2.7
    * - Seed path while nothing opens
      - 60
-     - 28
+     - 29
      - 2.1
    * - Lane buffer half
      - 256
@@ -1008,7 +1012,7 @@ FIFO depths
      - 2.6
 
 The host holds the lanes in reset by writing ``RESET`` bit 6 again within 512 ns, and then
-nothing leaves the lane buffers. Each half takes 255 entries, 251 in its block RAM and four
+nothing leaves the lane buffers. Each half takes 257 entries, 252 in its block RAM and five
 in its output stage, and a region of n records is n + 3 entries. An engine takes seeds, its
 banks in turn, until one region does not fit its half, and then one more for the other bank,
 because its output is blocked. Then the pool takes eight seeds, and from the first seed that

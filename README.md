@@ -124,7 +124,7 @@ row names another.
    record leaves later than 2 us (worst 1,958.7 ns), but 1,831 and 2,115 of about 6,600
    lane regions are truncated, most of them own-slot seeds behind the 47-hit link, and
    13 to 14 % of lane slots carry more than the 1,600-bit budget (runs/fullload-05.md).
-   The own-slot case misses its deadline by 9.9 core cycles by the budget in
+   The own-slot case misses its deadline by 11.9 core cycles by the budget in
    `doc/spec.rst` (DR-3, DR-18), so its regions are truncated and flagged. At 140 hits
    the hit router is busy about 75 of the 80 cycles of an event slot with link 2 alone,
    23 of them lost to other links in the round robin of its layers. An event is then
