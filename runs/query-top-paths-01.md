@@ -63,11 +63,11 @@ own-slot case was already over its deadline and is now 11.9 core cycles over, an
 case behind four released seeds is 7.9 over instead of 3.9.
 
 Out of context, `tools/ooc_query.sh` (seed 1, 107 MHz target, which every run of the unit
-has missed) gave 95.2 MHz on f6faef4 and 89.6 MHz on 7b1d9b9, with the worst path inside
-the engines (`g_layer[*].slot_level` into `record`) both times. The final RTL was placed
-and routed with the same synthesis and nextpnr command by hand, with one thread and with
-`--write` and `--sdf` added so that the routed end points could be grouped as in run 10:
-98.2 MHz, again on an engine path. 7b1d9b9 was routed the same way once more for its
+has missed) gave 95.2 MHz on f6faef4, 89.6 MHz on 7b1d9b9 and 98.2 MHz on 90436f2, with
+the worst path inside the engines (`g_layer[*].slot_level` into `record`) every time. The
+final RTL was also placed and routed with the same synthesis and nextpnr command by hand,
+with one thread and with `--write` and `--sdf` added so that the routed end points could be
+grouped as in run 10. It gave the same 98.2 MHz. 7b1d9b9 was routed the same way once more for its
 groups. The groups of this change:
 
 | Group | Run 10, full device | Out of context, 7b1d9b9 | Out of context, final |
