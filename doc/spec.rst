@@ -477,7 +477,7 @@ on its lane, because the budget fits that case.
    * - Quantity
      - Value
    * - Slack of a seed after its complete event (lane cycles)
-     - 55.4
+     - 52.9
 
 
 Resets
@@ -710,14 +710,19 @@ of commit 8aa1b8a and the full_load_120 run of runs/fullload-03.md. Since then t
 stream crosses a register slice on its way to the queue and the multicast buffers register
 their read address, one core cycle each. The query-side steps are measured again with both,
 and the budget takes the seed-to-header time of that run two core cycles later and its
-trailer-to-header time one cycle later (runs/core-paths-01.md). The merge buffers of the
-engines later added two cycles from dispatch to the end entry and none to the other steps
+trailer-to-header time one cycle later (runs/core-paths-01.md). The multicast buffers now
+also register the engine's push and their block RAM's read data, and the pick registers the
+engines' ready flags (runs/query-top-paths-01.md). The first two add a cycle each to both
+times, and the third adds a cycle to the engine period. The merge buffers of the engines
+added two cycles from dispatch to the end entry and none to the other steps
 (runs/engine-paths-01.md). The seed FIFO and the lane queues have since gained a registered
 read port, which adds one core cycle and one lane cycle (0.8 core cycles) to the
-seed-to-header time and the lane cycle alone to the trailer-to-header time. The link FIFOs read directly and add nothing. Over the 32 runs of
-make tb the least seed-to-header time went from 615.9 to 633.8 ns and the least
-trailer-to-header time from 720.2 to 729.2 ns (commits f6faef4 and 22a2db8), both less
-than the cycles added here.
+seed-to-header time and the lane cycle alone to the trailer-to-header time. The link FIFOs
+read directly and add nothing. Over the 32 runs of make tb the least seed-to-header time
+went from 615.9 to 633.8 ns and the least trailer-to-header time from 720.2 to 729.2 ns
+(commits f6faef4 and 22a2db8), both less than the cycles added there. The budget takes the
+seed-to-header time of the full-load run five core cycles and a lane cycle later, and its
+trailer-to-header time three core cycles and a lane cycle later.
 
 .. list-table:: Latency figures
    :header-rows: 1
@@ -735,10 +740,10 @@ than the cycles added here.
      - 3 to 4
      - tb/unit/query latency
    * - Engine output to the lane port
-     - 5
+     - 7
      - tb/unit/query latency
    * - Engine period, full window
-     - 25
+     - 26
      - tb/unit/query latency
    * - Dispatch to the end entry, full window
      - 50
@@ -750,9 +755,9 @@ than the cycles added here.
      - 51.1
      - full_load_120
 
-An engine takes its next seed 25 cycles after the last, with eight bins a layer: eight reads
+An engine takes its next seed 26 cycles after the last, with eight bins a layer: eight reads
 at every second cycle, three cycles of store latency, four while the cut still needs the
-seed, and two of dispatch. The end entry of a full window leaves the engine 50 cycles after
+seed, and three of dispatch. The end entry of a full window leaves the engine 50 cycles after
 dispatch, so the reads end before the lane has sent the header and 30 short records, and
 the budget takes the region at the lane's rate.
 
@@ -789,15 +794,15 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Engine wait
      - 0.0
      - 0.0
-     - 50.0
+     - 52.0
    * - Dispatch to the header at the engine output
      - 4.0
      - 4.0
      - 4.0
    * - Engine output to the lane port
-     - 5.0
-     - 5.0
-     - 5.0
+     - 7.0
+     - 7.0
+     - 7.0
    * - Region header and 30 short records
      - 52.0
      - 52.0
@@ -807,17 +812,17 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 5.6
      - 5.6
    * - Total
-     - 115.7
-     - 170.7
-     - 165.7
+     - 117.7
+     - 172.7
+     - 169.7
    * - Deadline
      - 160.0
      - 160.0
      - 160.0
    * - Slack
-     - 44.3
-     - -10.7
-     - -5.7
+     - 42.3
+     - -12.7
+     - -9.7
 
 .. list-table:: Own-slot wait
    :header-rows: 1
@@ -829,19 +834,19 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Trailer of a 47-hit link complete at the pins (ns)
      - 980
    * - Region header after the seed (core cycles)
-     - 113.1
+     - 115.1
    * - Slack with records sent while the engine reads (core cycles)
-     - -10.7
+     - -12.7
    * - Short records cut at the deadline in that case
-     - 7
+     - 8
 
 We draw three conclusions from these tables:
 
-- A seed that arrives after its event is complete fits with about 48 core cycles, 60 lane
+- A seed that arrives after its event is complete fits with about 44 core cycles, 55 lane
   cycles, to spare for other regions on its lane.
-- An own-slot seed behind a full link loses about six of 30 short records even on an idle
+- An own-slot seed behind a full link loses about eight of 30 short records even on an idle
   lane. The full-load sweep measures this (DR-3).
-- A seed behind the released seeds of an own-slot event loses about one record in the worst
+- A seed behind the released seeds of an own-slot event loses about five records in the worst
   case. With in-order dispatch the same seed waited for the release itself (DR-18).
 
 Engine allowance
@@ -864,11 +869,11 @@ and those of runs/fullload-04.md at most 560 ns.
    * - Engine periods a ready seed can wait
      - 2
    * - Engine period (core cycles)
-     - 25
+     - 26
    * - Header behind the other bank (core cycles)
      - 1
    * - Allowance (ns)
-     - 640
+     - 670
 
 E+4 hold
 ~~~~~~~~
@@ -884,9 +889,9 @@ the steps after it, which leaves the lane side in and so makes it late.
    * - Case
      - Core cycles after the slot boundary
    * - Last legal seed, free engine
-     - 74.1
+     - 75.1
    * - Last legal seed behind two own-slot seeds of the slot
-     - 90.3
+     - 92.3
 
 Bin-store ports
 ~~~~~~~~~~~~~~~
@@ -954,17 +959,17 @@ seeds. Before the partner column was scrubbed, the same test measured 247.4 even
    * - Share of time a column is free, average, other half only (%)
      - 22.5
    * - Share of time a column is free, held switch pattern (%)
-     - 16.8
+     - 16.2
    * - Visit period, average (events)
      - 56.9
    * - Visit period, held switch pattern (events)
-     - 76.3
+     - 79.2
    * - Tag wrap period (events)
      - 128
    * - Visit needed within (events)
      - 124
    * - Margin, held switch pattern
-     - 1.63
+     - 1.56
    * - Full scrub (core cycles)
      - 1,024
    * - Full scrub (us)
@@ -980,7 +985,7 @@ FIFO depths
   scrubber drain of a column switch, one word a cycle.
 - Seed path: while nothing opens, the seeds of an event wait until the marker four slots
   on (Expiry). At five seeds and one marker a slot that is 24 records, and four more
-  arrive while the two engines answer the 20 seeds at five cycles each. The seed
+  arrive while the two engines answer the 20 seeds at six cycles each. The seed
   receiver's FIFO (32), the seed queue (16), the window generator (2) and the pool (8) hold
   them, so records are never dropped for want of an open, although the queue can fill.
   The engines stall only while a lane queue refuses entries, which it does only in reset,
@@ -999,15 +1004,15 @@ FIFO depths
      - Margin
    * - Link FIFO
      - 512
-     - 114
-     - 4.5
+     - 116
+     - 4.4
    * - Layer FIFO
      - 32
      - 12
      - 2.7
    * - Seed path while nothing opens
      - 60
-     - 28
+     - 29
      - 2.1
    * - Lane buffer half
      - 256
@@ -1015,7 +1020,7 @@ FIFO depths
      - 2.6
 
 The host holds the lanes in reset by writing ``RESET`` bit 6 again within 512 ns, and then
-nothing leaves the lane buffers. Each half takes 255 entries, 251 in its block RAM and four
+nothing leaves the lane buffers. Each half takes 257 entries, 252 in its block RAM and five
 in its output stage, and a region of n records is n + 3 entries. An engine takes seeds, its
 banks in turn, until one region does not fit its half, and then one more for the other bank,
 because its output is blocked. Then the pool takes eight seeds, and from the first seed that

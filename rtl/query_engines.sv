@@ -128,6 +128,7 @@ module query_engines
   // WINDOW GENERATOR
   seed_t       window_seed;
   logic [NUM_LANES-1:0] window_mask;
+  logic        window_has_lane;
   logic [8:0]  window_start    [NUM_LAYERS];
   logic [8:0]  window_stride   [NUM_LAYERS];
   logic [3:0]  window_row_bins [NUM_LAYERS];
@@ -149,6 +150,7 @@ module query_engines
     .out_slot_event(),
     .out_seed      (window_seed),
     .out_mask      (window_mask),
+    .out_has_lane  (window_has_lane),
     .out_start     (window_start),
     .out_stride    (window_stride),
     .out_row_bins  (window_row_bins),
@@ -165,7 +167,7 @@ module query_engines
   localparam int POOL_WIDTH = $bits(seed_t) + NUM_LAYERS * 26 + NUM_LAYERS;
 
   logic [POOL_WIDTH-1:0] pool_mem [POOL];
-  logic [POOL-1:0]       pool_valid, pool_settled, pool_late;
+  logic [POOL-1:0]       pool_valid, pool_late;
   logic [EVENT_BITS-1:0] pool_event [POOL];
   (* ram_style = "logic" *) logic [NUM_LANES-1:0] pool_mask [POOL];
   logic [POOL-1:0]       pool_older [POOL];    // [i][j]: entry j arrived before entry i
@@ -189,9 +191,9 @@ module query_engines
         pool_free_index = 3'(entry);
   end
 
-  assign no_lane = window_valid && !window_is_marker && window_mask == '0;
+  assign no_lane = window_valid && !window_is_marker && !window_has_lane;
   assign marker_taken = window_valid && window_is_marker;
-  assign pool_write = window_valid && !window_is_marker && window_mask != '0 && !(&pool_valid);
+  assign pool_write = window_valid && !window_is_marker && window_has_lane && !(&pool_valid);
   assign window_ready = marker_taken || no_lane || pool_write;
 
   // NEWEST EVENT AND SLOT
@@ -259,40 +261,52 @@ module query_engines
   // PICK
   // The oldest entry that can go is picked a cycle ahead of its dispatch, and no entry
   // goes before an older one for the same event, so the regions of one event keep the
-  // order of their seeds on every lane.
-  logic [POOL-1:0] candidate, oldest;
+  // order of their seeds on every lane. The age order is total, so exactly one candidate
+  // is oldest and the pick is kept one-hot.
+  logic [POOL-1:0] candidate, oldest, waiting, leaving, pick_entry;
   logic            pick_valid, pick_expired, dispatch, dispatch_engine, order_room;
   logic [2:0]      pick_index;
   logic [NUM_ENGINES-1:0] engine_ready, engine_free, engine_load, engine_holding;
   logic [NUM_ENGINES-1:0] engine_next_bank;
   logic [EVENT_BITS-1:0]  engine_event [NUM_ENGINES];
 
+  assign leaving = dispatch ? pick_entry : '0;
+
+  // Valid and not blocked by an older entry, registered from the next state of the pool so
+  // that the pick starts from flops. An entry counts from its second cycle, when its status
+  // is valid, and its column is clear in every row from its write.
+  always_ff @(posedge clk)
+    for (int entry = 0; entry < POOL; entry++)
+      waiting[entry] <= pool_valid[entry] && !leaving[entry] &&
+                        (pool_blocked[entry] & pool_valid & ~leaving) == '0;
+
   always_comb
-    for (int entry = 0; entry < POOL; entry++) begin
-      candidate[entry] = pool_valid[entry] && pool_settled[entry] &&
-                         (status_read[entry] || status_expire[entry]) &&
-                         (pool_blocked[entry] & pool_valid) == '0 &&
-                         !(dispatch && pick_index == 3'(entry));
-    end
+    for (int entry = 0; entry < POOL; entry++)
+      candidate[entry] = waiting[entry] && (status_read[entry] || status_expire[entry]) &&
+                         !leaving[entry];
 
   always_comb
     for (int entry = 0; entry < POOL; entry++)
       oldest[entry] = candidate[entry] && (pool_older[entry] & candidate) == '0;
 
   always_ff @(posedge clk) begin
-    pick_index <= '0;
-    pick_expired <= 1'b0;
-    for (int entry = 0; entry < POOL; entry++)
-      if (oldest[entry]) begin
-        pick_index <= 3'(entry);
-        pick_expired <= status_expire[entry];
-      end
+    pick_entry <= rst ? '0 : oldest;
+    pick_expired <= (oldest & status_expire) != '0;
     pick_valid <= !rst && |oldest;
   end
 
+  always_comb begin
+    pick_index = '0;
+    for (int entry = 0; entry < POOL; entry++)
+      if (pick_entry[entry])
+        pick_index = 3'(entry);
+  end
+
   // DISPATCH
-  // Registered towards the engines, which sit across the die. An engine loaded in this
-  // cycle still shows ready, so it is masked for one cycle.
+  // Registered towards the engines, which sit across the die. Their ready flags are
+  // registered here as well, so dispatch and the pick depend on local registers only. The
+  // copy shows an engine's ready up to two cycles after its load, so the engine is masked
+  // for those two cycles.
   logic [POOL_WIDTH-1:0] load_packed;
   seed_t       load_seed;
   logic [NUM_LANES-1:0] load_mask;
@@ -311,7 +325,14 @@ module query_engines
   always_ff @(posedge clk)
     order_room_near <= !rst && order_room;
 
-  assign engine_free = engine_ready & ~load;
+  logic [NUM_ENGINES-1:0] engine_ready_near, load_1;
+
+  always_ff @(posedge clk) begin
+    engine_ready_near <= rst ? '0 : engine_ready;
+    load_1 <= rst ? '0 : load;
+  end
+
+  assign engine_free = engine_ready_near & ~load & ~load_1;
   assign dispatch = pick_valid && |engine_free && order_room_near;
   assign dispatch_engine = !engine_free[0];
 
@@ -335,6 +356,21 @@ module query_engines
   end
 
   // POOL ENTRIES
+  // The window is written into the LUT RAM a cycle after the entry is taken, from registers
+  // beside it, so the window generator's output never drives its write enables. An entry
+  // is dispatched three cycles after it is taken at the earliest, so its window is in time.
+  logic [POOL_WIDTH-1:0] pool_write_data;
+  logic [2:0]            pool_write_index;
+  logic                  pool_write_1;
+
+  always_ff @(posedge clk) begin
+    pool_write_1     <= !rst && pool_write;
+    pool_write_index <= pool_free_index;
+    pool_write_data  <= window_packed;
+    if (pool_write_1)
+      pool_mem[pool_write_index] <= pool_write_data;
+  end
+
   always_ff @(posedge clk) begin
     // A written entry is younger than every other, including the entries that later take
     // the slots of older ones, so its bit is cleared in their rows.
@@ -343,26 +379,20 @@ module query_engines
         pool_older[entry][pool_free_index] <= 1'b0;
         pool_blocked[entry][pool_free_index] <= 1'b0;
       end
-      pool_mem[pool_free_index]   <= window_packed;
       pool_event[pool_free_index] <= window_seed.event_number;
       pool_late[pool_free_index]  <= window_seed.late;
       pool_mask[pool_free_index]  <= window_mask;
-      pool_older[pool_free_index] <= pool_valid & ~(dispatch ? POOL'(1) << pick_index : '0);
+      pool_older[pool_free_index] <= pool_valid & ~leaving;
       for (int entry = 0; entry < POOL; entry++)
         pool_blocked[pool_free_index][entry] <= pool_valid[entry] &&
                                                 pool_event[entry] == window_seed.event_number;
     end
     if (rst) begin
       pool_valid <= '0;
-      pool_settled <= '0;
     end else begin
-      pool_settled <= pool_valid;
-      if (dispatch)
-        pool_valid[pick_index] <= 1'b0;
-      if (pool_write) begin
+      pool_valid <= pool_valid & ~leaving;
+      if (pool_write)
         pool_valid[pool_free_index] <= 1'b1;
-        pool_settled[pool_free_index] <= 1'b0;
-      end
     end
   end
 
