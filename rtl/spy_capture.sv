@@ -89,9 +89,18 @@ module spy_capture
   logic [7:0]  crc_previous [NUM_LINKS];
   logic [7:0]  framing_previous [NUM_LINKS + 1];
 
-  wire spy_write = reg_req && reg_we && reg_addr == 16'h0600;
-  assign host_freeze = spy_write && reg_wdata[0];
-  assign host_rearm  = (spy_write && reg_wdata[1]) || (spy_arm && !arm_q);
+  // A write of SPY_CONTROL acts a cycle after the request, so the bus decode ends at a
+  // flip-flop and not in the freeze logic.
+  logic       spy_write;
+  logic [4:0] control_wdata;
+
+  always_ff @(posedge clk) begin
+    spy_write     <= !rst && reg_req && reg_we && reg_addr == 16'h0600;
+    control_wdata <= reg_wdata[4:0];
+  end
+
+  assign host_freeze = spy_write && control_wdata[0];
+  assign host_rearm  = (spy_write && control_wdata[1]) || (spy_arm && !arm_q);
   // The FIFO's reset flag, the enable and the forced close are registered, here for the
   // merger and the seed queue and again in each stream source.
   wire flush_next = out_in_reset;
@@ -136,7 +145,7 @@ module spy_capture
       freeze_cause  <= '0;
       grace         <= '0;
     end else begin
-      if (spy_write) freeze_mask <= reg_wdata[4:2];
+      if (spy_write) freeze_mask <= control_wdata[4:2];
       if (grace != 8'd0) grace <= grace - 1'b1;
 
       if (host_rearm && !freeze_now) begin
@@ -177,6 +186,9 @@ module spy_capture
 
   // Each source has its own copies of the enable, the forced close and the flush, because
   // the sources sit beside their taps around the die. keep stops Yosys from merging them.
+  // The enable copies are registered from capture_enable, so the freeze logic ends at one
+  // flip-flop and only a flip-flop to flip-flop route crosses the die. They follow
+  // enable_next two cycles late.
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link
     logic        capturing, truncated;
     logic        enable, closing, clearing;
@@ -191,7 +203,7 @@ module spy_capture
     assign stream_busy[k] = capturing;
     assign stream_flush[k] = clearing;
 
-    (* keep *) always_ff @(posedge clk) enable   <= enable_next;
+    (* keep *) always_ff @(posedge clk) enable   <= capture_enable;
     (* keep *) always_ff @(posedge clk) closing  <= close_next;
     (* keep *) always_ff @(posedge clk) clearing <= flush_next;
 
@@ -289,7 +301,7 @@ module spy_capture
     assign stream_busy[S] = capturing;
     assign stream_flush[S] = clearing;
 
-    (* keep *) always_ff @(posedge clk) enable   <= enable_next;
+    (* keep *) always_ff @(posedge clk) enable   <= capture_enable;
     (* keep *) always_ff @(posedge clk) closing  <= close_next;
     (* keep *) always_ff @(posedge clk) clearing <= flush_next;
 
@@ -360,17 +372,21 @@ module spy_capture
   end
 
   // SOURCE FIFOS
-  // Each FIFO gives its words to the merger through a register slice. The FIFOs sit beside
-  // their sources around the die, so the merger's pop reaches only the slice, and the FIFO
-  // refills the slice from the slice's registered ready. The level counts the words in the
+  // Each FIFO gives its words to the merger through two register slices, one beside the
+  // FIFO and one beside the merger. The FIFOs sit beside their sources around the die, and
+  // the merger's pop and the head that it decides from must stay next to the merger, so
+  // only registered words and readies cross the die. The level counts the words in the
   // FIFO's RAM alone.
+  logic [NUM_STREAMS-1:0] stream_quiet;     // registered, no capture and nothing held
+
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_fifo
     localparam int DEPTH_LOG2 = s < NUM_LINKS ? LINK_DEPTH_LOG2 : LANE_DEPTH_LOG2;
     logic [DEPTH_LOG2:0] level;
     logic [1:0] controls_in;
     logic       control_out;
-    logic [STREAM_BITS-1:0] fifo_head;
+    logic [STREAM_BITS-1:0] fifo_head, far_data;
     logic       fifo_empty, slice_ready, slice_valid;
+    logic       far_valid, far_ready;
 
     spy_fifo #(.WIDTH(STREAM_BITS), .DEPTH_LOG2(DEPTH_LOG2)) u_fifo (
       .clk        (clk),
@@ -389,6 +405,17 @@ module spy_capture
       .in_data   (fifo_head),
       .in_valid  (!fifo_empty),
       .in_ready  (slice_ready),
+      .out_data  (far_data),
+      .out_valid (far_valid),
+      .out_ready (far_ready)
+    );
+
+    stream_slice #(.WIDTH(STREAM_BITS)) u_merge_slice (
+      .clk       (clk),
+      .rst       (rst || stream_flush[s]),
+      .in_data   (far_data),
+      .in_valid  (far_valid),
+      .in_ready  (far_ready),
       .out_data  (stream_head[s]),
       .out_valid (slice_valid),
       .out_ready (stream_pop[s])
@@ -396,7 +423,9 @@ module spy_capture
 
     assign stream_empty[s]   = !slice_valid;
     assign stream_level[s]   = 7'(level);
-    assign stream_drained[s] = !slice_valid && fifo_empty && level == 0;
+    assign stream_drained[s] = !slice_valid && !far_valid && fifo_empty && level == 0;
+
+    always_ff @(posedge clk) stream_quiet[s] <= !stream_busy[s] && stream_drained[s];
 
     // The sources test the free space from registered flags, which can only err low
     // because the merger may have taken words since.
@@ -486,19 +515,28 @@ module spy_capture
   logic        merge_valid, merge_go;
   logic [STREAM_BITS-1:0] merge_word, stream_word;
 
-  // Registered, so the freeze marker may follow a cycle late. Nothing new can start while
-  // frozen, so an idle spy stays idle.
-  always_ff @(posedge clk)
-    all_idle <= state == M_IDLE && stream_busy == '0 && &stream_drained && seed_count == 0 &&
-                in_record == '0 && !stage_valid && out_held == 0;
-  assign marker_due = rearm_pending || (frozen && !freeze_sent && all_idle);
+  // all_idle sees the sources as they were two cycles ago and the merger one cycle ago.
+  // The sources' enable copies fall two cycles after a freeze, so a source could still open
+  // a record in those cycles. The marker therefore waits until the spy has been frozen for
+  // three cycles before the current one, and from then on nothing new can start, so an
+  // idle spy stays idle.
+  logic [2:0] frozen_history;             // frozen in each of the last three cycles
+
+  always_ff @(posedge clk) begin
+    frozen_history <= rst ? 3'd0 : {frozen_history[1:0], frozen};
+    all_idle <= state == M_IDLE && &stream_quiet && seed_count == 0 && in_record == '0 &&
+                !stage_valid && out_held == 0;
+  end
+
+  assign marker_due = rearm_pending || (frozen && &frozen_history && !freeze_sent && all_idle);
   assign marker_is_rearm = rearm_pending;
 
   // The pick is registered, so the merger takes it a cycle after the eligibility that it
   // came from, and the eligibility of the streams is registered too, so a stream may be
   // picked two cycles after it ran dry. Such a stream is left again at once. The seed queue
-  // counts only if a seed is left after this cycle's pop, because an empty queue must never
-  // be picked.
+  // counts only if a seed is left besides the one being sent, because an empty queue must
+  // never be picked. A pick is taken only in the cycle after the last seed step, which pops
+  // the seed, so this is the queue after the pop without the pop's path from merge_go.
   logic [NUM_SOURCES-1:0] after;
   logic [NUM_STREAMS-1:0] stream_eligible;
 
@@ -506,7 +544,7 @@ module spy_capture
     for (int s = 0; s < NUM_STREAMS; s++)
       stream_eligible[s] <= stream_controls[s] != 0 || stream_level[s] >= 7'(THRESHOLD);
 
-  assign eligible = {seed_count > 3'd1 || (seed_count == 3'd1 && !seed_pop), stream_eligible};
+  assign eligible = {seed_count > 3'd1 || (seed_count == 3'd1 && state != M_SEED), stream_eligible};
 
   // Round robin: the first eligible source at or after round_robin, else the first one.
   always_comb begin
@@ -657,21 +695,24 @@ module spy_capture
   end
 
   // COUNTERS AND REGISTERS
+  // The events of the sources are added up in one cycle and counted in the next.
   logic [31:0] dropped;
-  logic [3:0]  dropped_now;
+  logic [3:0]  dropped_count, dropped_now;
+  logic [32:0] dropped_sum;
 
   always_comb begin
-    dropped_now = '0;
-    for (int s = 0; s < NUM_SOURCES; s++) dropped_now += 4'(dropped_event[s]);
+    dropped_count = '0;
+    for (int s = 0; s < NUM_SOURCES; s++) dropped_count += 4'(dropped_event[s]);
   end
 
+  always_ff @(posedge clk) dropped_now <= rst ? 4'd0 : dropped_count;
+
+  assign dropped_sum = {1'b0, dropped} + 33'(dropped_now);
+
   always_ff @(posedge clk) begin
-    if (rst)
-      dropped <= '0;
-    else if ({1'b0, dropped} + 33'(dropped_now) > 33'hFFFF_FFFF)
-      dropped <= '1;
-    else
-      dropped <= dropped + 32'(dropped_now);
+    if (rst)                  dropped <= '0;
+    else if (dropped_sum[32]) dropped <= '1;
+    else                      dropped <= dropped_sum[31:0];
   end
 
   always_ff @(posedge clk) begin

@@ -64,6 +64,22 @@ module spy_fifo #(
   // The RAM is read at the registered read pointer, so pop reaches only the load enable.
   wire load = (!head_valid || pop) && write_pointer != read_pointer;
 
+  // The level moves by the push count less the load, from -1 to 2. The four sums come from
+  // the level register alone, so the sources' late push count and the load only pick one.
+  localparam int LEVEL_BITS = DEPTH_LOG2 + 1;
+  wire [LEVEL_BITS-1:0] level_down = level - LEVEL_BITS'(1);
+  wire [LEVEL_BITS-1:0] level_up   = level + LEVEL_BITS'(1);
+  wire [LEVEL_BITS-1:0] level_up2  = level + LEVEL_BITS'(2);
+  logic [LEVEL_BITS-1:0] level_next;
+
+  always_comb
+    case ({push_count, load})
+      3'b000, 3'b011: level_next = level;
+      3'b001:         level_next = level_down;
+      3'b010, 3'b101: level_next = level_up;
+      default:        level_next = level_up2;
+    endcase
+
   always_ff @(posedge clk) begin
     if (load) head <= bank_head[read_pointer[0]];
     if (flush) begin
@@ -72,7 +88,7 @@ module spy_fifo #(
       read_pointer   <= '0;
       head_valid     <= 1'b0;
     end else begin
-      level          <= level + (DEPTH_LOG2 + 1)'(push_count) - (DEPTH_LOG2 + 1)'(load);
+      level          <= level_next;
       write_pointer  <= write_pointer + (DEPTH_LOG2 + 1)'(stage_count);
       if (load) read_pointer <= read_pointer + 1'b1;
       if (load)     head_valid <= 1'b1;

@@ -35,32 +35,39 @@ module spy_ring
   output logic        frozen
 );
 
-  // INPUT REGISTER
-  // The capture FIFO's block RAM has no output register, so its word is registered here
-  // before any decoding.
+  // INPUT SLICE
+  // The capture word is registered before any decoding, and the ready into the capture
+  // FIFO comes from a flip-flop, so the writer's decision stays inside the ring.
   logic [STREAM_BITS-1:0] stage_word;
   logic        stage_valid;
   logic        take;
 
-  assign in_ready = !stage_valid || take;
-
-  always_ff @(posedge clk) begin
-    if (rst)           stage_valid <= 1'b0;
-    else if (in_ready) stage_valid <= in_valid;
-    if (in_ready && in_valid) stage_word <= in_word;
-  end
+  stream_slice #(.WIDTH(STREAM_BITS)) u_input (
+    .clk       (clk),
+    .rst       (rst),
+    .in_data   (in_word),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .out_data  (stage_word),
+    .out_valid (stage_valid),
+    .out_ready (take)
+  );
 
   // WRITER STATE
+  logic        split, write_header, write_data;
   logic        part_open;
   logic [RING_BITS-1:0] header_address;
   logic [3:0]  part_source;
   logic [15:0] part_tag;
   logic [7:0]  part_length;
-  logic        wrapped;
+
+  logic        at_page_start;         // write_pointer is at a page start
+  logic        pointer_top;           // top bit of write_pointer a cycle ago
 
   wire is_control = stage_word[36];
   wire [1:0] kind = stage_word[35:34];
-  wire at_page_start = write_pointer[PAGE_BITS-1:0] == '0;
+  wire advance = split || (take && is_control && kind == CTRL_OPEN) || write_data;
+  wire wrapped = pointer_top && !write_pointer[RING_BITS-1];
 
   // WINDOW STATE
   // A write of the address starts a read of that word, and a read of the high part moves
@@ -73,7 +80,6 @@ module spy_ring
 
   // A data word that would open a page first closes the part with its header and opens
   // the next part at the page start, so that every page begins with a header.
-  logic split, write_header, write_data;
   logic [35:0] header;
 
   always_comb begin
@@ -127,20 +133,22 @@ module spy_ring
   end
 
   // WRITER
+  // The page start and the wrap are kept as flags beside the pointer, off the path from the
+  // capture word. The pointer only counts up, so it wrapped when its top bit fell.
   always_ff @(posedge clk) begin
     if (rst) begin
       part_open     <= 1'b0;
-      wrapped       <= 1'b0;
       write_pointer <= '0;
+      at_page_start <= 1'b1;
+      pointer_top   <= 1'b0;
       wraps         <= '0;
       records       <= '0;
       frozen        <= 1'b0;
     end else begin
-      // The wrap is counted a cycle late, off the path from the capture word.
-      wrapped <= 1'b0;
-      if (split || (take && is_control && kind == CTRL_OPEN) || write_data) begin
+      pointer_top <= write_pointer[RING_BITS-1];
+      if (advance) begin
         write_pointer <= write_pointer + 1'b1;
-        wrapped       <= &write_pointer;
+        at_page_start <= &write_pointer[PAGE_BITS-1:0];
       end
       if (wrapped && wraps != '1) wraps <= wraps + 1'b1;
       if (split) begin
@@ -177,7 +185,22 @@ module spy_ring
   // word, with bit 8 set when the ring was not frozen and nothing was read. Reads wait for
   // the word, at most about ten cycles.
   logic       pending_read, pending_high;
+
+  // The request and its decode are registered first, so the bridge's address reaches only
+  // these flip-flops, and every access is answered a cycle later. The bridge holds address
+  // and data until the acknowledge.
+  logic       address_write, data_read, other_access, data_high;
+  logic [RING_BITS-1:0] address_wdata;
   wire        window = reg_addr[15:2] == 14'h0184;   // 0610h to 0613h
+
+  always_ff @(posedge clk) begin
+    address_write <= !rst && reg_req && window && reg_we && reg_addr[1:0] == 2'd0;
+    data_read     <= !rst && reg_req && window && !reg_we && reg_addr[1:0] != 2'd0;
+    other_access  <= !rst && reg_req && window &&
+                     !(reg_we && reg_addr[1:0] == 2'd0) && !(!reg_we && reg_addr[1:0] != 2'd0);
+    data_high     <= reg_addr[1:0] == 2'd2;
+    address_wdata <= reg_wdata[RING_BITS-1:0];
+  end
 
   always_ff @(posedge clk) begin
     reg_ack <= 1'b0;
@@ -207,16 +230,16 @@ module spy_ring
         word         <= '0;
       end
 
-      if (reg_req && window && reg_we && reg_addr[1:0] == 2'd0) begin
-        read_address <= reg_wdata[RING_BITS-1:0];
+      if (address_write) begin
+        read_address <= address_wdata;
         read_wanted  <= 1'b1;
         burst_active <= 1'b1;
         word_valid   <= 1'b0;
         reg_ack      <= 1'b1;
-      end else if (reg_req && window && !reg_we && reg_addr[1:0] != 2'd0) begin
+      end else if (data_read) begin
         pending_read <= 1'b1;
-        pending_high <= reg_addr[1:0] == 2'd2;
-      end else if (reg_req && window) begin
+        pending_high <= data_high;
+      end else if (other_access) begin
         reg_ack   <= 1'b1;
         reg_rdata <= 32'(read_address);
       end
