@@ -256,9 +256,9 @@ words (4 + 128 + 1,280 payload bytes, a frame of 1,458 bytes) stays within a sta
 frame. A bus error on any of its transfers (the lane domain in reset, a time-out) ends the
 readout with status 01h, and a word that the ring refuses because it is not frozen ends it
 with status 04h. In both cases no word is returned and the count is 0. Each word costs two
-bus transfers. A readout of 256 words took 56.6 us from the request to the start of the
-reply in the spy testbench, about 220 ns a word, so the whole ring of 2,048 such replies
-takes about 140 ms.
+bus transfers. A readout of 256 words took 61.7 us from the request to the start of the
+reply in the spy testbench (``tb/unit/spy/run.sh readout`` at 97f8c93), about 240 ns a
+word, so the whole ring of 2,048 such replies takes about 150 ms.
 
 
 Ordering and queue

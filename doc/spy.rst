@@ -40,22 +40,23 @@ later part. A source is served once it holds 8 words or the start or end of a re
 
 Register stages keep the core side short. A source FIFO registers its pushes before they
 reach its RAM, and counts a word as taken from its push, so the free space that the sources
-test is the same as without the stage. Each FIFO hands its words to the merger through a
-two-word register slice, so a pop of the merger reaches only the slice and the FIFO refills
-the slice from the slice's registered ready. The words in the slice and in the FIFO's head
-register do not count towards the 8 words that make a source eligible. The merger
-registers its stream words and its seed and marker words apart and joins them behind the
-register, in front of a four-word output buffer.
+test is the same as without the stage. Each FIFO hands its words to the merger through two
+two-word register slices in a row, one placed beside the FIFO and one beside the merger.
+A pop of the merger reaches only the near slice, and each stage refills from the
+registered ready of the next, so only registered words and readies cross the die. The
+words in the slices and in the FIFO's head register do not count towards the 8 words that
+make a source eligible. The merger registers its stream words and its seed and marker
+words apart and joins them behind the register, in front of a four-word output buffer.
 
 The round-robin choice of the next source is registered a cycle before the merger takes
 it, from eligibility flags that are registered too, so a source may be picked up to two
 cycles after it ran dry. The merger then leaves it at once. The seed queue counts only while
-a seed is left after the cycle's pop.
+it holds a seed besides the one that the merger is sending.
 
 A source whose FIFO cannot take the next word stops copying that record, keeps the words
 already taken, and closes the record with the truncated flag. A record that cannot start
-for lack of room is not written. Both count in ``DROPPED``. Nothing is pushed back to the
-data path, so the taps have no ready signal.
+for lack of room is not written. Both count in ``DROPPED``, one cycle after the event.
+Nothing is pushed back to the data path, so the taps have no ready signal.
 
 The capture FIFO is a ``cdc_fifo`` of 512 words of 37 bits (two DP16KD), reset as a unit
 from either side. The ring writer takes one word a lane cycle.
@@ -130,18 +131,21 @@ Freeze, re-arm and readout
 
 The ring is frozen by a write of ``SPY_CONTROL`` bit 0, by clearing the arm bit, or by an
 error while capturing, when its bit is set in the mask: a CRC error or a framing loss on
-any hit link (and framing on the seed link), or a bin-store overflow. On a freeze no new
-record starts. Records that are open may still end for 255 core cycles, and are then
-closed as truncated. Once every source and FIFO is empty, a freeze marker goes through the
-capture FIFO, and the ring side stops at it. ``SPY_STATUS`` bit 2 then says that the ring
-can be read.
+any hit link (and framing on the seed link), or a bin-store overflow. A write of
+``SPY_CONTROL`` acts one core cycle after its request. The sources take their enable two
+core cycles after the freeze, so a record can still start in those two cycles, and no
+record starts after them. Records that are open may still end for 255 core cycles, and are
+then closed as truncated. Once the spy has been frozen for three core cycles and every
+source and FIFO is empty, a freeze marker goes through the capture FIFO, and the ring side
+stops at it. ``SPY_STATUS`` bit 2 then says that the ring can be read.
 
 The host reads words through the lane registers ``SPY_ADDRESS``, ``SPY_DATA_LOW`` and
 ``SPY_DATA_HIGH``. A write of the address starts the SRAM read of that word, and a read
-of the high part moves on to the next word. A read of the data waits for the word, which
-takes about ten lane cycles. A word asked for while the ring is not frozen is not read,
-and the high part returns bit 8 set. The host protocol's operation ``10h`` reads up to 256
-words this way into one reply (host protocol note).
+of the high part moves on to the next word. The ring registers each request and its
+address decode and answers one lane cycle later. A read of the data waits for the word,
+which takes about eleven lane cycles. A word asked for while the ring is not frozen is not
+read, and the high part returns bit 8 set. The host protocol's operation ``10h`` reads up
+to 256 words this way into one reply (host protocol note).
 
 A write of ``SPY_CONTROL`` bit 1, or setting the arm bit again, re-arms the spy. A re-arm
 marker follows the freeze marker through the FIFO, and capture goes on at the write
@@ -227,12 +231,14 @@ A captured event takes, per record, one part header, plus the following words:
 - a region on a lane: 1 per short record and 2 per long record.
 
 Further part headers come from records that the merger leaves and comes back to, and from
-page ends. The testbench's capture case wrote 53 parts for 34 records in 345 words, 5.5 %
-of the words, so we allow 5 % at full load, where the sources hold more than the
-threshold and are left less often. Seeds per event, lanes per region and records per
-region come from the model runs (runs/model-efficiency.md, runs/model-load-02.md), and
-the bound is the specification's lane load (30 hits per lane in four regions at 120 hits
-per event, 35 at 140, four seeds).
+page ends. The testbench's capture case wrote 56 parts for 34 records in 348 words at
+97f8c93, 6.3 % of the words (53 parts in 345 words before the second register slice of
+each source), so we allow 5 % at full load, where the sources hold more than the
+threshold and are left less often. At 6.3 % the bound at 140 hits would still hold 1,840
+events. Seeds per event, lanes per region and records per region come from the model
+runs (runs/model-efficiency.md, runs/model-load-02.md), and the bound is the
+specification's lane load (30 hits per lane in four regions at 120 hits per event, 35 at
+140, four seeds).
 
 .. list-table:: Words per captured event and ring depth
    :header-rows: 1

@@ -145,7 +145,7 @@ row names another.
    eye and the RGMII receive data have no delay setting. The routed figures are from run
    09 and were not taken again from run 10.
 7. **The spy's readout is slow.** The readout goes through a register window at about
-   220 ns a word (runs/ooc-spy.md).
+   240 ns a word (runs/ooc-spy.md).
 8. **The later change is not built**: the per-module hit mask and the per-bin occupancy
    counters.
 9. **Hold on the same-PLL gearboxes is not bounded.** nextpnr reports neither a hold

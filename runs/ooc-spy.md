@@ -25,6 +25,8 @@ An out-of-context design has no I/O sites. `SPY_FABRIC_IO` therefore puts fabric
 | 15 | low half of a region header taken in every state (the lane_reset fix below) | 104.14 | 144.30 | 4,194 | 2,839 | 267 |
 | 16 | lane records in the part header, no held word in the lane sources | 103.83 | 146.20 | 3,675 | 2,563 | 267 |
 | 17 | pushes registered in the source FIFOs, merger output registered before a four-word buffer | 118.64 | 144.30 | 3,745 | 3,077 | 267 |
+| 18 | RTL of place-and-route run 10 (f6faef4) | 118.93 | 147.51 | 3,958 | 3,504 | 267 |
+| 19 | paths of the routed run 10 registered (97f8c93, see below) | 130.50 | 139.47 | 4,443 | 4,196 | 267 |
 
 Fmax is in MHz, all runs on seed 1, and every run used 2 DP16KD (the capture FIFO, 512 x 37 bits). LUT4, FF and DPR16X4 are the Yosys `stat` counts. LUT4 does not include the distributed RAM cells of the source FIFOs, and nextpnr placed 7,021 TRELLIS_COMB and 2,839 TRELLIS_FF in run 14.
 
@@ -54,6 +56,59 @@ On seed 2 the lane clock misses 133.33 MHz by 0.6 MHz, on a path from the ring w
 
 The cross-domain delays are the capture FIFO's gray pointers and unit-reset handshake and the ring-state copy, well within the 10 ns bound of those crossings. Seeds 3 and 4 were not run.
 
+## Run 19: paths of the routed design
+
+Place-and-route run 10 timed the whole design, where the spy's sources, merger and ring sit
+far apart. Its worst spy groups (tools/worst_paths.py on seeds 1 and 4) were a source's
+register slice to the merger's pop and back (12.52 ns at 12.5), the nine drop events through
+a popcount and a saturating 32-bit add (12.29 ns), the seed queue's eligibility behind the
+merger's output count (12.09 ns), the idle test over every source FIFO level (12.43 ns), and
+in the lane domain the lane bridge's address decoded straight into the readout window
+(11.00 ns at 10) and the capture FIFO's RAM into the ring (11.44 ns).
+
+```
+   12.52 ns     1 ends  u_spy.u_capture.g_fifo[5].u_slice.out_data -> u_spy.u_capture.g_fifo[5].u_slice.out_valid.CE
+   12.43 ns     1 ends  u_spy.u_capture.g_fifo[2].u_fifo.level -> u_spy.u_capture.all_idle.DI
+   11.90 ns    32 ends  u_spy.u_capture.dropped_event -> u_spy.u_capture.dropped.DI
+   11.00 ns    19 ends  u_lane_bridge.t_addr -> u_spy.u_ring.read_address.DI
+```
+
+The fixes, all in the spy:
+
+- a second register slice per source, placed by the merger, so only registered words and
+  readies cross the die;
+- the drop events added into a register and counted a cycle later;
+- the seed queue's eligibility from the merger state instead of the cycle's pop (the same
+  picks, because a pick is only taken after the popping seed step);
+- a registered idle flag per source, and the freeze marker held until the spy has been
+  frozen for three cycles;
+- `SPY_CONTROL` writes a cycle after the request, and the source enables registered from
+  `capture_enable`;
+- the next FIFO level chosen from three sums of the level register;
+- the readout window's request and decode registered, answered a cycle later;
+- a register slice at the ring input, so the capture FIFO's ready is a flip-flop, and the page
+  start and wrap kept as flags.
+
+The added cycles change no figure of the specification. The freeze marker now follows the
+freeze a few core cycles later, the sources stop two cycles after the freeze, and a readout
+word takes one more lane cycle per register access. The three-cycle wait also closes a case
+of the old RTL, in which a record that opened in the cycle of the freeze could be taken as
+idle and the marker sent in front of it. No test covered that case, and none covers it now.
+
+`tools/ooc_spy.sh 1`, with other jobs on the machine:
+
+| RTL | clk_core | clk_lane |
+|---|---|---|
+| f6faef4 | 118.93 MHz | 147.51 MHz |
+| 97f8c93 | 130.50 MHz | 139.47 MHz |
+
+The lane side is now limited by the capture FIFO's block RAM, which has no output register
+(5.05 ns clock to out), through one LUT of the ring's input slice (7.17 ns). An output
+register in `cdc_fifo` removes that path. An earlier form of the level arithmetic, with
+the load and the push count in two carry chains in a row, gave 107.86 MHz on the core side
+and was replaced. Seeds 2 to 4 were not run, and the routed figures of the whole design
+will only come from the next place-and-route run.
+
 ## Testbench
 
 `tb/unit/spy/run.sh` builds two testbenches in Verilator 5.046 and runs each case in its own process. The run on the RTL of run 17 gave 5 passed, 0 failed. The testbench now takes a region's seed number, lane mask and expired flag from the part header and compares them:
@@ -67,6 +122,13 @@ The cross-domain delays are the capture FIFO's gray pointers and unit-reset hand
 | readout | operation 10h refused while armed (04h), 256 words in a 1,292-byte payload 56.6 us after the request, 3 words across the end of the SRAM, refusals for 257 words, 17 operations and 0 words |
 
 `tb/unit/eth/run.sh` still gives 10 passed, 0 failed with the changed host port.
+
+The run on the RTL of run 19 (97f8c93) gave 5 passed, 0 failed. The second slice of each
+source changes where the merger leaves a record, so the figures moved: capture 348 words,
+56 parts, 34 records, 0 truncated; error_freeze 100 and 196 words, STATUS 4Ah, 0Dh and 2Eh
+(bit 2 was not yet set at the first read, which the case masks); overflow 318 words, 26 parts,
+14 records, 3 truncated, DROPPED 3; lane_reset 205 words, 26 parts, 19 records, DROPPED 3;
+readout 256 words 61.7 us after the request.
 
 The lane_reset case first ignored every record of event 8. With that, a planted fault that never flushed the source FIFOs on a lane reset passed. The case now accepts a record of event 8 only when it equals one that was sent or is a flagged prefix of one. It then failed on the real RTL: a region whose header arrived in the first cycle after the flush kept a stale low half of its header, because the low half was taken only outside the flush. The low half is now taken in every state. Run 15 is the RTL with this fix.
 
@@ -83,6 +145,12 @@ The last run of `tb/unit/spy/mutants.sh` (RTL of run 17) gave 8 caught, 0 missed
 | region_number_lost | capture | caught, `record of source 8 event 0 missing` (the tag lost its seed number) |
 | not_frozen_as_bus_error | readout | caught, `status 01, 04 expected` |
 
+On the RTL of run 19 the faults no_page_split and drive_on_read follow their lines to the
+page-start flag and to the byte-lane enable copies of `sram_ctrl`. The text of drive_on_read
+had not been found since those copies were added, so it was counted as missed. Both were
+caught (`tb/unit/spy/mutants.sh no_page_split drive_on_read`, 2 caught, 0 missed). The other
+six were not run again.
+
 The SRAM model's setup check was also seen to fail on the readout testbench before it had a board delay, on the zero-width pulse that the project's ODDRX1F model makes when D0 and D1 change together (`control changed 0.00 ns before the clock`). The testbench now passes the pins through a 3 ns inertial delay, as `tb_spy` does. The timing check of `ooc_spy.sh` failed in every run, on the core clock, and on the lane clock in runs 1 to 3, 5 and 9. Its missing-clock check and its block RAM limit were not seen to fail.
 
 ## Weaknesses and what was not run
@@ -91,7 +159,7 @@ The SRAM model's setup check was also seen to fail on the readout testbench befo
 - The unit takes about 3,700 LUT4 and 270 distributed RAM cells against the 2,500 LUTs of the estimate. Most of it is the nine source FIFOs and the merger.
 - The pin timing is a budget with assumed figures (doc/spy.rst). No routed report with the pin constraints has been made, and it is not known whether nextpnr packs ODDRX1F, IDDRX1F and the tristate of one data pin into one I/O cell. The spy adds 66 IOLOGIC sites.
 - Not simulated: a ring that wraps, a core reset alone, a freeze by a framing loss or an overflow, a link record with a bad trailer, the spy in the top-level testbench, an Icarus four-state run, coverage.
-- The ring holds 1,863 events at the specification's bound of 140 hits per event (doc/spy.rst). The 5 % of part headers that the depth allows for split records is an estimate; the capture case, with its sources at one word every two or three cycles, wrote 5.5 %.
+- The ring holds 1,863 events at the specification's bound of 140 hits per event (doc/spy.rst). The 5 % of part headers that the depth allows for split records is an estimate; the capture case, with its sources at one word every two or three cycles, wrote 5.5 % before run 19 and 6.3 % since.
 - A lane record no longer holds the region's seed parameters, so a fault that changes them between the seed stream and the lane is not seen by the spy.
 - Four lanes that each deliver a region of more than about 60 records at one entry a cycle overrun their FIFOs, and those records are truncated.
-- The readout reads each word through two register transfers, about 220 ns a word, so the whole ring takes about 140 ms, against 22 ms for a stream straight from the SRAM into the frames. The stream needs new ports on `eth_host`, which the host port testbench connects with `.*`.
+- The readout reads each word through two register transfers, about 240 ns a word since run 19, so the whole ring takes about 150 ms, against 22 ms for a stream straight from the SRAM into the frames. The stream needs new ports on `eth_host`, which the host port testbench connects with `.*`.
