@@ -95,18 +95,21 @@ word takes one more lane cycle per register access. The three-cycle wait also cl
 of the old RTL, in which a record that opened in the cycle of the freeze could be taken as
 idle and the marker sent in front of it. No test covered that case, and none covers it now.
 
-`tools/ooc_spy.sh 1`, with other jobs on the machine:
+`tools/ooc_spy.sh 1` and `tools/ooc_spy.sh 2`, with other jobs on the machine:
 
-| RTL | clk_core | clk_lane |
-|---|---|---|
-| f6faef4 | 118.93 MHz | 147.51 MHz |
-| 97f8c93 | 130.50 MHz | 139.47 MHz |
+| RTL | Seed | clk_core | clk_lane |
+|---|---|---|---|
+| f6faef4 | 1 | 118.93 MHz | 147.51 MHz |
+| f6faef4 | 2 | 122.35 MHz | 141.76 MHz |
+| 97f8c93 | 1 | 130.50 MHz | 139.47 MHz |
+| 97f8c93 | 2 | 131.72 MHz | 137.44 MHz |
 
 The lane side is now limited by the capture FIFO's block RAM, which has no output register
 (5.05 ns clock to out), through one LUT of the ring's input slice (7.17 ns). An output
-register in `cdc_fifo` removes that path. An earlier form of the level arithmetic, with
+register in `cdc_fifo` removes that path. The worst core path on seed 2 runs from the
+merger's `selected` through the pop into the reset of `part_words` (7.59 ns). An earlier form of the level arithmetic, with
 the load and the push count in two carry chains in a row, gave 107.86 MHz on the core side
-and was replaced. Seeds 2 to 4 were not run, and the routed figures of the whole design
+and was replaced. Seeds 3 and 4 were not run, and the routed figures of the whole design
 will only come from the next place-and-route run.
 
 ## Testbench
