@@ -1421,7 +1421,7 @@ Status
        answer
    * - Spy and its readout
      - ``spy_unit``, ``sram_ctrl``
-     - built and connected, tb/unit/spy 5 of 5 passed, 130.5 MHz alone, readout through a
+     - built and connected, tb/unit/spy 5 of 5 passed, 137.0 MHz alone, readout through a
        register window (doc/spy.rst, runs/ooc-spy.md)
    * - Window efficiency at 120 hits
      - bit-exact model

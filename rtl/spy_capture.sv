@@ -620,9 +620,6 @@ module spy_capture
           selected_one <= picked_one;
           round_robin  <= picked_after;
           part_open   <= 1'b0;
-          part_words  <= '0;
-          part_full   <= 1'b0;
-          seed_step   <= '0;
           state       <= picked_seed ? M_SEED : M_STREAM;
         end
         M_STREAM: if (merge_go) begin
@@ -635,22 +632,36 @@ module spy_capture
           end else if (!part_open) begin
             part_open <= 1'b1;
           end else begin
-            part_words <= part_words + 1'b1;
-            part_full  <= part_words + 1'b1 == 7'(FRAGMENT_WORDS);
             if (head[36]) begin
               in_record[selected[2:0]] <= 1'b0;
               state <= M_IDLE;
             end
           end
         end
-        M_SEED: if (merge_go) begin
-          seed_step <= seed_step + 1'b1;
-          if (seed_step == 2'd3) state <= M_IDLE;
-        end
+        M_SEED: if (merge_go && seed_step == 2'd3) state <= M_IDLE;
         default: state <= M_IDLE;
       endcase
     end
   end
+
+  // PART COUNTERS
+  // Cleared in every idle cycle and so on every entry, without the reset, which would
+  // otherwise meet the merger's decision at their reset pins.
+  always_ff @(posedge clk)
+    case (state)
+      M_IDLE: begin
+        part_words <= '0;
+        part_full  <= 1'b0;
+        seed_step  <= '0;
+      end
+      M_STREAM: if (merge_go && part_open && !stream_empty[selected[2:0]] &&
+                    !(part_full && !head[36]) && !(head[36] && head[35:34] == CTRL_OPEN)) begin
+        part_words <= part_words + 1'b1;
+        part_full  <= part_words + 1'b1 == 7'(FRAGMENT_WORDS);
+      end
+      M_SEED: if (merge_go) seed_step <= seed_step + 1'b1;
+      default: ;
+    endcase
 
   // Each stream works out its own pop and its own next word from its own head, and the
   // selection is a one-hot OR of the results, off the path of the head multiplexer.

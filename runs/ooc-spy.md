@@ -27,6 +27,7 @@ An out-of-context design has no I/O sites. `SPY_FABRIC_IO` therefore puts fabric
 | 17 | pushes registered in the source FIFOs, merger output registered before a four-word buffer | 118.64 | 144.30 | 3,745 | 3,077 | 267 |
 | 18 | RTL of place-and-route run 10 (f6faef4) | 118.93 | 147.51 | 3,958 | 3,504 | 267 |
 | 19 | paths of the routed run 10 registered (97f8c93, see below) | 130.50 | 139.47 | 4,443 | 4,196 | 267 |
+| 20 | merger's part counters cleared in every idle cycle, without the reset | 137.02 | 134.26 | 4,425 | 4,196 | 267 |
 
 Fmax is in MHz, all runs on seed 1, and every run used 2 DP16KD (the capture FIFO, 512 x 37 bits). LUT4, FF and DPR16X4 are the Yosys `stat` counts. LUT4 does not include the distributed RAM cells of the source FIFOs, and nextpnr placed 7,021 TRELLIS_COMB and 2,839 TRELLIS_FF in run 14.
 
@@ -103,11 +104,18 @@ idle and the marker sent in front of it. No test covered that case, and none cov
 | f6faef4 | 2 | 122.35 MHz | 141.76 MHz |
 | 97f8c93 | 1 | 130.50 MHz | 139.47 MHz |
 | 97f8c93 | 2 | 131.72 MHz | 137.44 MHz |
+| run 20 | 1 | 137.02 MHz | 134.26 MHz |
+| run 20 | 2 | 136.67 MHz | 134.37 MHz |
 
 The lane side is now limited by the capture FIFO's block RAM, which has no output register
 (5.05 ns clock to out), through one LUT of the ring's input slice (7.17 ns). An output
-register in `cdc_fifo` removes that path. The worst core path on seed 2 runs from the
-merger's `selected` through the pop into the reset of `part_words` (7.59 ns). An earlier form of the level arithmetic, with
+register in `cdc_fifo` removes that path. The worst core path on seed 2 ran from the
+merger's `selected` through the pop into the reset of `part_words` (7.59 ns), which also
+met the core reset copies in the routed run 10 (11.24 ns). Run 20 clears the part counters
+in every idle cycle instead, without the reset, and the unit testbench gave the same
+figures as run 19. The worst core paths of run 20 are still `selected` into `part_words`
+(7.30 ns, seed 1) and a merger slice's head into `record_tag_of` (7.32 ns, seed 2). The lane
+side stays on the capture FIFO's RAM (7.45 ns). An earlier form of the level arithmetic, with
 the load and the push count in two carry chains in a row, gave 107.86 MHz on the core side
 and was replaced. Seeds 3 and 4 were not run, and the routed figures of the whole design
 will only come from the next place-and-route run.
