@@ -14,7 +14,7 @@ placement (``--pre-place``). Everything outside a region is placed freely.
 Regions
 -------
 
-.. list-table:: Placement regions (tiles inclusive, cell counts of the netlist of 3616c9f)
+.. list-table:: Placement regions (tiles inclusive, cell counts of the netlist of c5f7f88)
    :header-rows: 1
 
    * - Region
@@ -27,37 +27,42 @@ Regions
      - 10 to 30
      - store 0 or 1 with its 21 DP16KD, the fine cut and record FIFOs of both engines for that
        layer with their 8 MULT18X18D
-     - 5,696 and 5,688
+     - 5,691 and 5,673
    * - Layer 2, 3
      - 2 to 62, 63 to 124
      - 34 to 54
      - the same for layers 2 and 3
-     - 5,570 and 5,669
+     - 5,680 and 5,735
    * - Layer 4, 5
      - 2 to 62, 63 to 124
      - 58 to 78
      - the same for layers 4 and 5
-     - 5,631 and 5,701
+     - 5,615 and 5,734
    * - Hit links 0, 1
      - 1 to 16
      - 47 to 63, 29 to 46
      - the link receiver's fabric cells (link domain, crossing FIFO, core-side sequencer)
-     - 1,768 and 1,775
+     - 1,934 and 1,941
    * - Hit links 2, 3
      - 110 to 125
      - 62 to 78, 44 to 61
      - the same
-     - 1,910 and 1,767
+     - 1,950 and 1,941
    * - Lanes 0, 1
      - 1 to 18
      - 78 to 94, 10 to 28
      - the lane transmitter's fabric cells
-     - 1,175 and 1,201
+     - 1,330 and 1,331
    * - Lanes 2, 3
      - 108 to 125
      - 10 to 28, 79 to 94
      - the same
-     - 1,185 and 1,174
+     - 1,332 and 1,327
+   * - Spy capture FIFO
+     - 63 to 124
+     - 20 to 24
+     - the two DP16KD of the capture FIFO, in the right half of the top block RAM row
+     - 2
 
 Each layer box spans a multiplier row and the block RAM row below it, half the die wide, so
 the bin words that a store returns never leave the box and only passing records travel to
@@ -71,6 +76,11 @@ The link and lane boxes keep the 100 MHz link and lane domains beside their pins
 block RAM (link FIFO, lane queue) is left free and goes to the nearest row. Yosys names some
 LUTs of the hit router after a link's ``link_up`` net, so LUTs with that prefix are left out
 of the link boxes.
+
+The spy's ring, which reads the capture FIFO on the lane clock, sits under the SRAM pins at
+the top right. Left free, the FIFO's block RAM went as far as X13/Y70 in run 10, and its read
+enable took 6.3 ns of route. Only the two block RAMs are boxed, because boxes that held the
+whole spy did not legalise (run 08f).
 
 Free placement
 --------------
