@@ -244,14 +244,10 @@ def derive(params, widths, ports, formats, rtl, device):
     # from full_load_120 of make fullload.
     step = {"window": 25, "window_least": 19, "pool": 3, "header": 4, "header_least": 3,
             "to_lane": 7, "period": 26, "end": 50}
-    seed_to_header_ns = 591.3
-    trailer_to_header_ns = 638.9
-    # That run predates the seed stream's register slice and the registered read address of
-    # the multicast buffers, one core cycle each, the registered push and read data of the
-    # multicast buffers, two cycles, and the registered read port of the seed FIFO (a core
-    # cycle) and of the lane queues (a lane cycle). The link FIFOs read directly.
-    seed_to_header = seed_to_header_ns / ns_per_core + 4 + 1 + lane_to_core
-    trailer_to_header = trailer_to_header_ns / ns_per_core + 3 + lane_to_core
+    seed_to_header_ns = 658.8
+    trailer_to_header_ns = 756.4
+    seed_to_header = seed_to_header_ns / ns_per_core
+    trailer_to_header = trailer_to_header_ns / ns_per_core
     core_least = step["window_least"] + step["pool"] + step["header_least"] + step["to_lane"]
     outside = seed_to_header - core_least
     region_lane = (header_bits + lane_hits * short_bits) / 16

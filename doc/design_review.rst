@@ -43,7 +43,7 @@ planned does not exist yet, and the case names are those of tests/cases.
    * - DR-3
      - high
      - A seed that arrives in its own slot waits for that event's trailers. With one link at
-       47 hits the layer is released about 120 cycles after the slot starts and a 30-record
+       47 hits the layer is released about 126 cycles after the slot starts and a 30-record
        region ends after its deadline, even on an idle lane. The budget had no term for the
        wait, and the testbench's prefix rule hid the truncation.
      - The wait is a term of the latency budget. Each layer is released as soon as its live
@@ -191,7 +191,7 @@ planned does not exist yet, and the case names are those of tests/cases.
      - medium
      - Seeds are dispatched in order. Two own-slot seeds early in a slot hold both engines
        until their event is released. A third seed in that slot, for an older and complete
-       event, waits for an engine and ends 13.1 cycles past its deadline by the built figures
+       event, waits for an engine and ends 18.7 cycles past its deadline by the built figures
        (40.4 by the first allocations).
      - Fixed. Finished windows wait in a seed pool, and a seed goes to an engine only when
        its event is complete or it must expire, oldest first. Regions of different events
@@ -204,7 +204,7 @@ planned does not exist yet, and the case names are those of tests/cases.
    * - DR-19
      - low
      - With both engines held by own-slot seeds of E+3, the last legal seed of E finishes its
-       reads 92.3 cycles after the slot boundary, longer than the planned hold of about 70.
+       reads 97.9 cycles after the slot boundary, longer than the planned hold of about 70.
      - None needed. The hold acts at the link FIFOs, which absorb it with a wide margin
        (spec, FIFO depths).
      - protocol/event.m. full_load_140 (not yet run).
@@ -548,5 +548,6 @@ planned does not exist yet, and the case names are those of tests/cases.
        region starts in a row made full_load_140 fail the engine allowance by 10 ns,
        although dispatch had held no seed (runs/fullload-04.md).
      - None. The gap is set by the core's entry rate, and the idle rule is kept as it
-       stands. The full-load runs pass with at least 80 ns to spare after the DR-48 fix.
+       stands. The full-load runs of c5f7f88 pass with 70 ns to spare (600 of 670 ns on lane 0
+       at 140 hits, runs/fullload-06.md).
      - full_load_120 and full_load_140, which report the allowance each lane needed.

@@ -477,7 +477,7 @@ on its lane, because the budget fits that case.
    * - Quantity
      - Value
    * - Slack of a seed after its complete event (lane cycles)
-     - 52.9
+     - 53.4
 
 
 Resets
@@ -706,23 +706,9 @@ side are measured in core cycles by the latency test of tb/unit/query, which spa
 seeds so that no step waits for another seed and prints the least and the most of each
 step. The seed receiver, the lane transmitter and their crossings are the rest of the least
 seed-to-header time that the top-level testbench reports at the pins. The figures are those
-of commit 8aa1b8a and the full_load_120 run of runs/fullload-03.md. Since then the seed
-stream crosses a register slice on its way to the queue and the multicast buffers register
-their read address, one core cycle each. The query-side steps are measured again with both,
-and the budget takes the seed-to-header time of that run two core cycles later and its
-trailer-to-header time one cycle later (runs/core-paths-01.md). The multicast buffers now
-also register the engine's push and their block RAM's read data, and the pick registers the
-engines' ready flags (runs/query-top-paths-01.md). The first two add a cycle each to both
-times, and the third adds a cycle to the engine period. The merge buffers of the engines
-added two cycles from dispatch to the end entry and none to the other steps
-(runs/engine-paths-01.md). The seed FIFO and the lane queues have since gained a registered
-read port, which adds one core cycle and one lane cycle (0.8 core cycles) to the
-seed-to-header time and the lane cycle alone to the trailer-to-header time. The link FIFOs
-read directly and add nothing. Over the 32 runs of make tb the least seed-to-header time
-went from 615.9 to 633.8 ns and the least trailer-to-header time from 720.2 to 729.2 ns
-(commits f6faef4 and 22a2db8), both less than the cycles added there. The budget takes the
-seed-to-header time of the full-load run five core cycles and a lane cycle later, and its
-trailer-to-header time three core cycles and a lane cycle later.
+of the RTL of commit c5f7f88: the query-side steps from its latency test, and the least
+seed-to-header (658.8 ns) and trailer-to-header (756.4 ns) times of its full_load_120 run
+(runs/fullload-06.md), the least over the four lanes.
 
 .. list-table:: Latency figures
    :header-rows: 1
@@ -749,10 +735,10 @@ trailer-to-header time three core cycles and a lane cycle later.
      - 50
      - tb/unit/query latency
    * - Seed to region header at the pins, least
-     - 47.3
+     - 52.7
      - full_load_120
    * - Last trailer to region header at the pins, least
-     - 51.1
+     - 60.5
      - full_load_120
 
 An engine takes its next seed 26 cycles after the last, with eight bins a layer: eight reads
@@ -776,9 +762,9 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - Own slot, 47-hit link
      - After complete, behind four released seeds
    * - Seed receiver and lane transmitter, with their crossings
-     - 21.1
-     - 21.1
-     - 21.1
+     - 20.7
+     - 20.7
+     - 20.7
    * - Window generator
      - 25.0
      - 25.0
@@ -789,7 +775,7 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 3.0
    * - Trailer wait
      - 0.0
-     - 55.0
+     - 61.0
      - 0.0
    * - Engine wait
      - 0.0
@@ -812,17 +798,17 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 5.6
      - 5.6
    * - Total
-     - 117.7
-     - 172.7
-     - 169.7
+     - 117.3
+     - 178.3
+     - 169.3
    * - Deadline
      - 160.0
      - 160.0
      - 160.0
    * - Slack
-     - 42.3
-     - -12.7
-     - -9.7
+     - 42.7
+     - -18.3
+     - -9.3
 
 .. list-table:: Own-slot wait
    :header-rows: 1
@@ -834,11 +820,11 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Trailer of a 47-hit link complete at the pins (ns)
      - 980
    * - Region header after the seed (core cycles)
-     - 115.1
+     - 120.7
    * - Slack with records sent while the engine reads (core cycles)
-     - -12.7
+     - -18.3
    * - Short records cut at the deadline in that case
-     - 8
+     - 12
 
 We draw three conclusions from these tables:
 
@@ -889,9 +875,9 @@ the steps after it, which leaves the lane side in and so makes it late.
    * - Case
      - Core cycles after the slot boundary
    * - Last legal seed, free engine
-     - 75.1
+     - 74.7
    * - Last legal seed behind two own-slot seeds of the slot
-     - 92.3
+     - 97.9
 
 Bin-store ports
 ~~~~~~~~~~~~~~~
@@ -959,17 +945,17 @@ seeds. Before the partner column was scrubbed, the same test measured 247.4 even
    * - Share of time a column is free, average, other half only (%)
      - 22.5
    * - Share of time a column is free, held switch pattern (%)
-     - 16.2
+     - 14.4
    * - Visit period, average (events)
      - 56.9
    * - Visit period, held switch pattern (events)
-     - 79.2
+     - 88.9
    * - Tag wrap period (events)
      - 128
    * - Visit needed within (events)
      - 124
    * - Margin, held switch pattern
-     - 1.56
+     - 1.40
    * - Full scrub (core cycles)
      - 1,024
    * - Full scrub (us)
@@ -1004,8 +990,8 @@ FIFO depths
      - Margin
    * - Link FIFO
      - 512
-     - 116
-     - 4.4
+     - 119
+     - 4.3
    * - Layer FIFO
      - 32
      - 12

@@ -121,19 +121,19 @@ row names another.
    addresses a bin as one chip. With the uniform generator the target is met (0.99995).
 4. **Truncation at full load.** `make fullload` passes at 130.4 and 142.2 M hits/s at the
    pins, no region is truncated because of the engines or the dispatch order, and no
-   record leaves later than 2 us (worst 1,958.7 ns), but 1,831 and 2,115 of about 6,600
-   lane regions are truncated, most of them own-slot seeds behind the 47-hit link, and
-   13 to 14 % of lane slots carry more than the 1,600-bit budget (runs/fullload-05.md).
-   The own-slot case misses its deadline by 12.7 core cycles by the budget in
-   `doc/spec.rst` (DR-3, DR-18), so its regions are truncated and flagged. At 140 hits
-   the hit router is busy about 75 of the 80 cycles of an event slot with link 2 alone,
+   record leaves later than 2 us (worst 1,958.7 ns), but 1,974 and 2,255 of about 6,600
+   lane regions are truncated at c5f7f88, most of them own-slot seeds behind the 47-hit
+   link, and 13 to 14 % of lane slots carry more than the 1,600-bit budget
+   (runs/fullload-06.md). The third round of path fixes added about 140 truncated regions at
+   each load. The own-slot case misses its deadline by 18.3 core cycles by the budget in
+   `doc/spec.rst`, which now takes the least seed-to-header and trailer-to-header times of
+   that run as built figures (DR-3, DR-18), so its regions are truncated and flagged. At 140
+   hits the hit router is busy about 75 of the 80 cycles of an event slot with link 2 alone,
    23 of them lost to other links in the round robin of its layers. An event is then
    ready up to 2.8 us after its slot starts, against 1.6 us at best, and seeds one slot
-   late lose 306 of 1,633 regions, against 115 of 1,664 at 120 hits (DR-48). The
-   testbench's engine allowance passes at 140 hits with 140 ns to spare, and the margin
-   shrinks as more regions without records run back to back (DR-49). The least
-   trailer-to-header time is 716.4 ns against the 638.9 ns of the latency budget, which
-   is not updated.
+   late lose 334 of 1,633 regions, against 131 of 1,664 at 120 hits (DR-48). The
+   testbench's engine allowance passes at both loads, and its margin shrinks as more
+   regions without records run back to back (DR-49).
 5. **The link reset cases have little margin.** Every hit link is reset alone in mid-event
    (reset_link0 to reset_link3), but the model predicts the filed hits without the time
    through the receiver, so reset_link leaves about 100 ns between link 2's last hit and
