@@ -21,10 +21,16 @@ LAYER_BOXES = [
 
 # name, X0, Y0, X1, Y1 (tiles, inclusive), cell name prefixes, excluded name prefixes,
 # whether block RAM and multipliers go in the box too ("only" for them alone)
-# The link and lane boxes of runs 08 to 10 are left out: with the netlist of c5f7f88 the
-# static placer's strict legalisation did not finish on any of eight tries while they were
-# in, and finished in about two minutes without them (runs/pnr-11-third-path-round.md).
-BOXES = []
+# The lane boxes of runs 08 to 10 are left out: with the netlist of c5f7f88 the static
+# placer's strict legalisation did not finish within half an hour on any of twelve tries
+# while they were in, and took about two minutes without them
+# (runs/pnr-11-third-path-round.md).
+BOXES = [
+    ("link0", 1, 47, 16, 63, ["g_link[0].u_rx."], ["g_link[0].u_rx.link_up"], False),
+    ("link1", 1, 29, 16, 46, ["g_link[1].u_rx."], ["g_link[1].u_rx.link_up"], False),
+    ("link2", 110, 62, 125, 78, ["g_link[2].u_rx."], ["g_link[2].u_rx.link_up"], False),
+    ("link3", 110, 44, 125, 61, ["g_link[3].u_rx."], ["g_link[3].u_rx.link_up"], False),
+]
 
 # SPY CAPTURE FIFO
 # The capture FIFO's block RAM is read by the ring, which sits under the SRAM pins at the
