@@ -48,16 +48,6 @@ Regions
      - 62 to 78, 44 to 61
      - the same
      - 1,950 and 1,941
-   * - Lanes 0, 1
-     - 1 to 18
-     - 78 to 94, 10 to 28
-     - the lane transmitter's fabric cells
-     - 1,330 and 1,331
-   * - Lanes 2, 3
-     - 108 to 125
-     - 10 to 28, 79 to 94
-     - the same
-     - 1,332 and 1,327
    * - Spy capture FIFO
      - 63 to 124
      - 20 to 24
@@ -72,8 +62,8 @@ the multicast buffers. The cells of a layer box take about a third of its LUT si
 09), which leaves the placer room to legalise. The placer fills the rest with free logic,
 up to about three quarters, the device's average.
 
-The link and lane boxes keep the 100 MHz link and lane domains beside their pins. Their
-block RAM (link FIFO, lane queue) is left free and goes to the nearest row. Yosys names some
+The link boxes keep the 100 MHz link domains beside their pins. Their block RAM (the link
+FIFO) is left free and goes to the nearest row. The lanes have no box since run 11 (below). Yosys names some
 LUTs of the hit router after a link's ``link_up`` net, so LUTs with that prefix are left out
 of the link boxes.
 
@@ -96,6 +86,17 @@ seed receiver, the host port and the spy spread over much of the die.
 What did not work
 -----------------
 
+- Lane boxes with the netlist of c5f7f88 (run 11). With the lane boxes of runs 08 to 10 the
+  static placer's strict legalisation of the fabric did not finish on any try: six seeds of
+  the full flow were stopped after 27 to 60 minutes in it, and seven place-only tries after
+  5 to 25 minutes (without the spy FIFO box, lane boxes without link boxes, lane and link
+  boxes without layer boxes, lane and link boxes eight columns wider, and layer boxes that
+  leave the fabric of the lane boxes to the lanes). Without the lane boxes it finished in
+  about two minutes, as it did for the netlist of run 10. The placer's search for a legal
+  site has no time-out for a single cell, so one cell without a legal site in its region
+  keeps it searching. Which lane cell that is was not found. Without the link boxes too,
+  the post-placement estimate of links 0 and 1 fell to 55 to 77 MHz on four seeds, so
+  those boxes stay.
 - Boxes that held whole units, core-side logic and block RAM included (runs/pnr-05), and
   boxes that left LUTs named after a unit's port nets free (runs/pnr-07): the static
   placer's strict legalisation did not finish within 10 to 20 minutes on most seeds. A cell
