@@ -81,15 +81,15 @@ row names another.
 | External interface timing | written, every term marked as data sheet, design, assumed or routed; routed terms from run 09; SRAM read short by 1.0 ns with a part rated for 100 MHz | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py` |
 | Bit-exact model | window efficiency at 120 hits per event over 10,000 events: 0.99995 uniform, 0.971 dense at the lanes' load | runs/model-efficiency.md, runs/model-load-02.md |
 | Protocol models | four Murphi runs pass, eight removed rules each give their counterexample | `doc/protocol.rst` |
-| Link receivers, seed receiver, lane transmitters, crossing FIFOs | built, unit testbench 8 of 8; link FIFO in block RAM on the core clock behind a 16-word crossing FIFO | runs/ooc-io.md |
-| Converters and hit router | built, two links share one table copy, unit testbench 23 of 23, converter pair 150.4 MHz and router 140.5 MHz alone at 15ab829 | runs/core-paths-02.md, runs/ooc-front.md |
+| Link receivers, seed receiver, lane transmitters, crossing FIFOs | built, unit testbench 9 of 9; link FIFO in block RAM on the core clock behind a 16-word crossing FIFO | runs/ooc-io.md |
+| Converters and hit router | built, two links share one table copy, unit testbench 23 of 23, converter pair 147.1 MHz and router 144.3 MHz alone at 62c1a03 | runs/core-paths-03.md, runs/ooc-front.md |
 | Layer bin stores | built, 16 slot blocks per layer in READBEFOREWRITE, unit testbench 13 of 13, 140.7 MHz alone at 6 LUT levels | runs/ooc-store.md |
-| Window generator, seed pool, query engines, multicast | built, two-bank engines, unit testbench 12 of 12, 95.2 MHz alone against 107 at 15ab829, see known issue 2 | runs/core-paths-02.md |
-| Ethernet host port and register protocol | built, unit testbench 11 of 11, exercised through a PHY model at the top level; eth_clk 189.97 and 174.13 MHz alone on seeds 1 and 2 against 166.67 at f96e29e | runs/ooc-eth.md, `doc/testplan.rst` |
-| Spy and SRAM controller | built, unit testbench 5 of 5, ring of 1,863 events at 140 hits, core side 115.0 and lane side 147.5 MHz alone at 15ab829, read back through the PHY at the top level | runs/core-paths-02.md, runs/ooc-spy.md |
-| Top-level testbench | 32 of 32 runs pass in Verilator with no listed miss; line coverage 97.8 % of the RTL (3,160 of 3,232 lines); four-state Icarus run with traffic passes | `doc/testplan.rst` |
+| Window generator, seed pool, query engines, multicast | built, two-bank engines, unit testbench 12 of 12, 98.9 MHz alone against 107 at c5f7f88, see known issue 2 | runs/core-paths-03.md |
+| Ethernet host port and register protocol | built, unit testbench 11 of 11, exercised through a PHY model at the top level; eth_clk 183.96 MHz alone against 166.67 at cc362ac (189.97 and 174.13 on seeds 1 and 2 at f96e29e) | runs/core-paths-03.md, runs/ooc-eth.md, `doc/testplan.rst` |
+| Spy and SRAM controller | built, unit testbench 5 of 5, ring of 1,863 events at 140 hits by the budget (1,840 at the part-header share of the capture case), core side 130.7 and lane side 136.7 MHz alone at c5f7f88, read back through the PHY at the top level | runs/core-paths-03.md, runs/ooc-spy.md |
+| Top-level testbench | 32 of 32 runs pass in Verilator with no listed miss; line coverage 98.1 % of the RTL (3,299 of 3,363 lines); four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | smoke case passes on the synthesized netlist of 15ab829 (`make gate` at 933d6c5, outside CI, 16 minutes); CI builds the netlist and checks that it fits the testbench | runs/gate-01-netlist-smoke.md |
-| Full load | both `make fullload` runs pass at 15ab829, no region truncated for the engines, 1,831 and 2,115 of about 6,600 regions truncated, worst latency 1,958.7 ns; see known issue 4 | runs/fullload-05.md |
+| Full load | both `make fullload` runs pass at c5f7f88, no region truncated for the engines, 1,974 and 2,255 of about 6,600 regions truncated, worst latency 1,958.7 ns; see known issue 4 | runs/fullload-06.md |
 | Full-size place and route | routes and packs: seeds 1, 3 and 4 of run 10 at 15ab829, seed 2 does not place; every clock on a global and routed, no hold violation reported, 42 of 42 crossing rows within their bounds; core, lane and eth clocks miss their targets, see known issue 1 | runs/pnr-10-final-rtl.md, runs/pnr-09-first-full-routing.md, runs/pnr-08-layer-boxes.md |
 | Floorplan | layer, link and lane boxes in `flow/regions.py`, placement of run 09 | `doc/floorplan.rst`, runs/pnr-09-placement.png |
 | Planted faults | M1 to M7 caught | `tests/mutants.tsv` |
