@@ -109,8 +109,10 @@ row names another.
    converter flags in runs/core-paths-02.md; the lanes' timebase copies and the RESET
    decode in 8b4dfef), taking the core from 56.6 MHz (run 08) to 76.4 MHz. The target is
    not met.
-2. **The query side misses its timing target alone**: `query_engines` at 95.2 MHz against
-   107 on seed 1 at 15ab829 (runs/core-paths-02.md), on a path inside the engines.
+2. **The query side misses its timing target alone**: `query_engines` at 98.9 MHz against
+   107 on seed 1 at c5f7f88 (95.2 at 15ab829, runs/core-paths-03.md). The worst path runs
+   from a fine cut's seed copy through its multiplier, which the out-of-context placement,
+   without the layer boxes, puts 34 columns away.
 3. **The efficiency target is missed at the requirements' lane load.** With the dense
    generator, whose cluster hits merge within two strips as the sensors read them and
    which reaches about 30 hits per lane per event, the window efficiency is 0.971 at 120
