@@ -257,7 +257,7 @@ planned does not exist yet, and the case names are those of tests/cases.
        takes longer than the tag wrap allows, and a stale hit can alias a live event.
      - Fixed. Each column has its own scrub pointer, the partner of the filing column is
        scrubbed in cycles that the cascade leaves idle, and the column whose pass ended
-       longest ago goes first. The derived visit period is 82.6 events and the measured one
+       longest ago goes first. The derived visit period is 88.9 events and the measured one
        at most 113.4 against 124 (spec, Scrubber visit period).
      - tb/unit/store held-switch case, which measures 247.4 events on the old store.
        protocol/store.m with the scrubber reading only while the cascade is idle.

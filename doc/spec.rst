@@ -926,7 +926,7 @@ The table takes the whole of that time for the starved column.
 The store unit testbench runs this pattern with a 100-cycle hold and 24 hits an event, and
 doubles the longest gap between two scrub reads of one address to stand for an invalidate at
 every address. At 6716f1b it measures 112.2, 105.9 and 113.4 events with simulator seeds 1
-to 3, above the 82.6 of the table, because a column that has just ended a pass yields to
+to 3, above the 88.9 of the table, because a column that has just ended a pass yields to
 older ones. The margin by the worst measurement is 1.09. The spread comes from the random
 hits of the test, and the store of a4b3d97 measured 105.5, 113.6 and 106.0 on the same
 seeds. Before the partner column was scrubbed, the same test measured 247.4 events.

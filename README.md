@@ -156,7 +156,7 @@ row names another.
    hop the same delay; the testbenches assert that the edges coincide.
 10. **Block RAM above the plan.** The design uses 176 of 208 DP16KD against the
     requirements' estimate of 148 (DR-10, DR-20).
-11. **The scrub visit period under the held switch pattern** (DR-24) is derived as 82.6
+11. **The scrub visit period under the held switch pattern** (DR-24) is derived as 88.9
     events and measured at up to 113.4 against the limit of 124, a margin of 1.09.
 12. **Some seeds do not place.** With the regions, the static placer's strict legalisation
     gave up on seed 2 of run 10 after about an hour and a half (`Unable to find legal
