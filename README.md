@@ -164,3 +164,11 @@ row names another.
     (runs/pnr-09-first-full-routing.md, runs/pnr-10-final-rtl.md). `flow/pnr.sh` stops a
     seed after 3 hours, and router1 takes up to about two hours a seed, so `make full` can
     take three hours. The cause is not known.
+13. **Cases that no test covers.** Three points came up in the third path round
+    (runs/core-paths-03.md) without a case of their own. A spy record opened in the cycle
+    of a freeze could be taken as idle and the freeze marker sent ahead of it; the marker
+    now waits three cycles after the freeze, and no case exercises that cycle. The
+    dispatch masks an engine for the two cycles after its load, which holds only while the
+    engine's ready drops in the cycle after it sees the load. A layer feeds its merge
+    buffer at most two records in three cycles, and the cost of that limit alone was not
+    measured (the engine time rose from 48 to 50 cycles to the end entry).
