@@ -88,7 +88,7 @@ row names another.
 | Ethernet host port and register protocol | built, unit testbench 11 of 11, exercised through a PHY model at the top level; eth_clk 183.96 MHz alone against 166.67 at cc362ac (189.97 and 174.13 on seeds 1 and 2 at f96e29e) | runs/core-paths-03.md, runs/ooc-eth.md, `doc/testplan.rst` |
 | Spy and SRAM controller | built, unit testbench 5 of 5, ring of 1,863 events at 140 hits by the budget (1,840 at the part-header share of the capture case), core side 130.7 and lane side 136.7 MHz alone at c5f7f88, read back through the PHY at the top level | runs/core-paths-03.md, runs/ooc-spy.md |
 | Top-level testbench | 32 of 32 runs pass in Verilator with no listed miss; line coverage 98.1 % of the RTL (3,299 of 3,363 lines); four-state Icarus run with traffic passes | `doc/testplan.rst` |
-| Gate level | smoke case passes on the synthesized netlist of 15ab829 (`make gate` at 933d6c5, outside CI, 16 minutes); CI builds the netlist and checks that it fits the testbench | runs/gate-01-netlist-smoke.md |
+| Gate level | smoke case passes on the synthesized netlist of c5f7f88 (`make gate`, outside CI, 17.5 minutes); CI builds the netlist and checks that it fits the testbench | runs/gate-01-netlist-smoke.md |
 | Full load | both `make fullload` runs pass at c5f7f88, no region truncated for the engines, 1,974 and 2,255 of about 6,600 regions truncated, worst latency 1,958.7 ns; see known issue 4 | runs/fullload-06.md |
 | Full-size place and route | routes and packs: seeds 1, 3 and 4 of run 10 at 15ab829, seed 2 does not place; every clock on a global and routed, no hold violation reported, 42 of 42 crossing rows within their bounds; core, lane and eth clocks miss their targets, see known issue 1 | runs/pnr-10-final-rtl.md, runs/pnr-09-first-full-routing.md, runs/pnr-08-layer-boxes.md |
 | Floorplan | layer, link and lane boxes in `flow/regions.py`, placement of run 09 | `doc/floorplan.rst`, runs/pnr-09-placement.png |

@@ -40,3 +40,9 @@ take about 35 minutes, so `make gate` stays outside CI. CI only writes the netli
 elaborates the testbench on it (step `gate`). Not run on the netlist: any other case, the
 bridge and eth reset options (they force nets that synthesis renames), the crossing FIFO guard,
 and any check of timing, since the cells carry no delays.
+
+## Later run
+
+`make gate` on the netlist of the RTL of c5f7f88 (synthesis key 09d41d5631aedf53, the third
+path round) built in 233 s and passed the smoke case in 733 s, 17.5 minutes in all, while
+six place-and-route seeds ran beside it.
