@@ -35,6 +35,12 @@ module eth_host #(
 
   cdc_sync_reset u_rst_rx (.clk(rgmii_rxc), .rst_in(rst_eth), .rst_out(rst_rx));
 
+  // UNIT RESETS
+  // The frame units spread over the die, so each takes its own registered copy.
+  logic [3:0] rst_unit;
+
+  reset_fanout #(.COPIES(4)) u_unit_resets (.clk(eth_clk), .rst_in(rst_eth), .rst_out(rst_unit));
+
   eth_rgmii_rx u_rgmii_rx (
     .rgmii_rxc    (rgmii_rxc),
     .rst_rx       (rst_rx),
@@ -60,7 +66,7 @@ module eth_host #(
     .wr_ready    (rx_ready),
     .wr_level    (),
     .rd_clk      (eth_clk),
-    .rd_rst      (rst_eth),
+    .rd_rst      (rst_unit[3]),
     .rd_data     (fifo_word),
     .rd_valid    (fifo_valid),
     .rd_ready    (1'b1),
@@ -78,7 +84,7 @@ module eth_host #(
     .src_clk   (rgmii_rxc),
     .src_event (rx_overrun),
     .dst_clk   (eth_clk),
-    .dst_rst   (rst_eth),
+    .dst_rst   (rst_unit[3]),
     .total     (overrun_total)
   );
 
@@ -96,7 +102,7 @@ module eth_host #(
 
   eth_rx_frame #(.OWN_MAC(OWN_MAC), .OWN_IP(OWN_IP)) u_rx_frame (
     .clk             (eth_clk),
-    .rst             (rst_eth),
+    .rst             (rst_unit[0]),
     .in_word         (fifo_word),
     .in_valid        (fifo_valid),
     .ram_write       (request_write),
@@ -140,7 +146,7 @@ module eth_host #(
 
   eth_bus_master #(.WATCHDOG(WATCHDOG)) u_master (
     .clk             (eth_clk),
-    .rst             (rst_eth),
+    .rst             (rst_unit[1]),
     .request_valid   (request_valid),
     .request_slot    (request_slot),
     .request         (request),
@@ -187,7 +193,7 @@ module eth_host #(
 
   eth_tx_frame #(.OWN_MAC(OWN_MAC), .OWN_IP(OWN_IP)) u_tx_frame (
     .clk            (eth_clk),
-    .rst            (rst_eth),
+    .rst            (rst_unit[2]),
     .arp_valid      (arp_valid),
     .arp_mac        (arp_mac),
     .arp_ip         (arp_ip),

@@ -46,6 +46,17 @@ module reg_bridge #(
   end
   assign ack_toggle_sync = ack_toggle_pipe[1];
 
+  // ANSWER AND TIME-OUT FLAGS
+  // Both are registered so that the state decision reads flip-flops only. In the first BUSY
+  // cycle they still reflect the previous request, so neither is used before busy_settled.
+  // The time-out flag is set one count ahead.
+  logic ack_seen, timer_done, busy_settled;
+
+  always_ff @(posedge m_clk) begin
+    ack_seen   <= ack_toggle_sync == req_toggle;
+    timer_done <= timer == 9'(TIMEOUT - 2);
+  end
+
   // The target's toggles are cleared by its own reset, so the master clears its own
   // toggle while the target is down to keep both ends of the handshake in step.
   always_ff @(posedge m_clk) begin
@@ -67,15 +78,17 @@ module reg_bridge #(
           hold_we    <= m_we;
           req_toggle <= ~req_toggle;
           timer      <= '0;
+          busy_settled <= 1'b0;
           state      <= BUSY;
         end
         BUSY: begin
           timer <= timer + 1'b1;
-          if (ack_toggle_sync == req_toggle) begin
+          busy_settled <= 1'b1;
+          if (ack_seen && busy_settled) begin
             m_ack         <= 1'b1;
             rdata_capture <= t_rdata_hold;
             state         <= DONE;
-          end else if (timer == 9'(TIMEOUT - 1)) begin
+          end else if (timer_done && busy_settled) begin
             m_err       <= 1'b1;
             req_dropped <= 1'b0;
             state       <= RESYNC;
@@ -84,7 +97,7 @@ module reg_bridge #(
         DONE: if (!m_req) state <= IDLE;
         RESYNC: begin
           if (!m_req) req_dropped <= 1'b1;
-          if (ack_toggle_sync == req_toggle && (req_dropped || !m_req)) state <= IDLE;
+          if (ack_seen && (req_dropped || !m_req)) state <= IDLE;
         end
         default: state <= IDLE;
       endcase
