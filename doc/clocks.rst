@@ -585,8 +585,11 @@ Misses and weaknesses
   tristate controls in up to 5.333 ns (``sram_dq[32]``) against 4.9 ns, so under the assumed
   pad figures the FPGA could still drive ``sram_dq`` for 0.43 ns after the SRAM starts a read
   that follows a write. ``dq_drive`` now has a copy for each byte lane, which the placer keeps
-  beside its nine pins. The tristate register of the I/O cell would remove the route, if
-  nextpnr packs it, and is not tried.
+  beside its nine pins. That held on seed 4 of run 10 (3.444 ns) but not on seed 1 of run 11,
+  which has no lane boxes: ``g_drive_copy[3].enable`` reaches ``sram_dq[29]`` in 7.135 ns,
+  and ``tools/check_crossings.py`` fails that row. A box per copy beside its byte lane, or
+  the tristate register of the I/O cell if nextpnr packs it, would remove the route; neither
+  is tried.
 - **Host reset levels.** The ``RESET`` register drove each domain's request from the compare
   of its 64-cycle timer with zero, and the level could glitch as the timer passed a power of
   two, which at the link and seed reset synchronizer could count one host reset twice. The

@@ -88,8 +88,8 @@ What did not work
 
 - Lane boxes with the netlist of c5f7f88 (run 11). With the lane boxes of runs 08 to 10 the
   static placer's strict legalisation of the fabric did not finish on any try: six seeds of
-  the full flow were stopped after 27 to 60 minutes in it, and seven place-only tries after
-  5 to 25 minutes (without the spy FIFO box, lane boxes without link boxes, lane and link
+  the full flow were stopped after 40 to 53 minutes in it, and eight place-only tries after
+  5 or 6 minutes (without the spy FIFO box, lane boxes without link boxes, lane and link
   boxes without layer boxes, lane and link boxes eight columns wider, and layer boxes that
   leave the fabric of the lane boxes to the lanes). Without the lane boxes it finished in
   about two minutes, as it did for the netlist of run 10. The placer's search for a legal
@@ -114,10 +114,10 @@ Placement
 
 The table gives, for each unit, its cells (logic, flip-flops, LUT RAM, block RAM and
 multipliers), its block RAM, and the middle and the 10 to 90 % spread of its cells, from the
-routed netlist of run 09, seed 1 (``tools/unit_placement.py``). The picture is
-runs/pnr-09-placement.png, with the layer boxes in the colours of their stores.
+routed netlist of run 11, seed 1 (``tools/unit_placement.py``). The picture is
+runs/pnr-11-placement.png, with the layer boxes in the colours of their stores.
 
-.. list-table:: Unit placement, run 09 seed 1 (3616c9f)
+.. list-table:: Unit placement, run 11 seed 1 (c5f7f88)
    :header-rows: 1
 
    * - Unit
@@ -127,169 +127,169 @@ runs/pnr-09-placement.png, with the layer boxes in the colours of their stores.
      - X range
      - Y range
    * - Core LUTs named after link_up
-     - 1,960
+     - 19
      - 0
-     - 80, 49
-     - 16 to 94
-     - 28 to 55
+     - 109, 48
+     - 7 to 116
+     - 42 to 64
    * - Hit link 0
-     - 1,769
+     - 1,935
      - 1
-     - 7, 56
+     - 8, 55
      - 3 to 14
-     - 50 to 62
+     - 48 to 62
    * - Hit link 1
-     - 1,776
+     - 1,942
      - 1
-     - 9, 37
+     - 9, 36
      - 3 to 15
      - 30 to 44
    * - Hit link 2
-     - 1,911
+     - 1,951
      - 1
-     - 118, 69
-     - 112 to 123
+     - 115, 69
+     - 111 to 121
      - 63 to 76
    * - Hit link 3
-     - 1,768
+     - 1,942
      - 1
-     - 117, 54
-     - 111 to 123
-     - 47 to 60
+     - 117, 51
+     - 111 to 122
+     - 45 to 56
    * - Converter pair 0
-     - 1,633
+     - 1,602
      - 8
-     - 20, 62
-     - 11 to 31
-     - 52 to 77
+     - 19, 59
+     - 13 to 42
+     - 49 to 66
    * - Converter pair 1
-     - 1,525
+     - 1,501
      - 8
-     - 37, 66
-     - 25 to 107
-     - 59 to 83
+     - 39, 59
+     - 30 to 109
+     - 53 to 67
    * - Hit router
-     - 6,730
+     - 7,645
      - 0
-     - 29, 57
-     - 18 to 45
-     - 8 to 84
+     - 41, 52
+     - 22 to 97
+     - 29 to 64
    * - Layer 0
-     - 5,696
+     - 5,691
      - 21
-     - 37, 16
-     - 18 to 53
-     - 11 to 26
+     - 23, 18
+     - 8 to 37
+     - 12 to 26
    * - Layer 1
-     - 5,688
+     - 5,673
      - 21
-     - 80, 17
-     - 67 to 96
+     - 82, 17
+     - 68 to 97
      - 12 to 24
    * - Layer 2
-     - 5,570
+     - 5,680
      - 21
-     - 40, 40
-     - 23 to 53
-     - 35 to 48
+     - 37, 39
+     - 18 to 53
+     - 35 to 45
    * - Layer 3
-     - 5,669
+     - 5,735
      - 21
-     - 80, 39
-     - 66 to 109
-     - 35 to 46
+     - 86, 39
+     - 72 to 117
+     - 35 to 45
    * - Layer 4
-     - 5,631
+     - 5,615
      - 21
-     - 47, 68
-     - 32 to 59
-     - 60 to 76
+     - 46, 71
+     - 25 to 58
+     - 61 to 76
    * - Layer 5
-     - 5,701
+     - 5,734
      - 21
-     - 80, 67
-     - 66 to 95
-     - 60 to 74
+     - 79, 67
+     - 66 to 94
+     - 60 to 75
    * - Engine 0 merge and send
-     - 1,589
+     - 2,274
      - 0
-     - 57, 20
-     - 49 to 62
-     - 11 to 27
+     - 64, 41
+     - 58 to 74
+     - 21 to 53
    * - Engine 1 merge and send
-     - 1,600
+     - 2,206
      - 0
-     - 55, 36
-     - 48 to 60
-     - 15 to 52
+     - 60, 49
+     - 53 to 74
+     - 29 to 55
    * - Multicast router
-     - 5,596
+     - 6,184
      - 16
-     - 54, 25
-     - 5 to 115
-     - 9 to 89
+     - 68, 81
+     - 10 to 100
+     - 63 to 91
    * - Window generator
-     - 3,261
+     - 3,244
      - 0
-     - 94, 41
-     - 73 to 105
-     - 18 to 58
+     - 45, 14
+     - 17 to 82
+     - 6 to 36
    * - Seed pool and dispatch
-     - 3,992
+     - 4,304
      - 0
-     - 65, 4
-     - 30 to 113
-     - 2 to 32
+     - 97, 7
+     - 65 to 118
+     - 3 to 41
    * - Seed link
-     - 2,802
+     - 3,163
      - 0
-     - 115, 24
-     - 69 to 123
-     - 15 to 89
+     - 115, 21
+     - 99 to 123
+     - 13 to 40
    * - Lane 0
-     - 1,177
+     - 1,365
      - 2
-     - 13, 88
-     - 7 to 17
-     - 78 to 92
+     - 60, 84
+     - 26 to 64
+     - 4 to 92
    * - Lane 1
-     - 1,203
+     - 1,366
      - 2
-     - 12, 18
-     - 4 to 17
-     - 14 to 27
+     - 6, 23
+     - 2 to 14
+     - 5 to 45
    * - Lane 2
-     - 1,187
+     - 1,367
      - 2
-     - 115, 15
-     - 109 to 122
-     - 11 to 27
+     - 120, 29
+     - 60 to 124
+     - 4 to 42
    * - Lane 3
-     - 1,176
+     - 1,362
      - 2
-     - 118, 85
-     - 110 to 122
-     - 80 to 92
+     - 114, 83
+     - 47 to 122
+     - 5 to 88
    * - Host port
-     - 4,845
+     - 5,001
      - 4
-     - 57, 86
-     - 7 to 96
-     - 74 to 93
+     - 25, 88
+     - 3 to 40
+     - 80 to 93
    * - Spy
-     - 9,213
+     - 11,334
      - 2
-     - 91, 73
-     - 7 to 114
-     - 24 to 90
+     - 83, 79
+     - 15 to 115
+     - 19 to 90
 
 What the placement shows:
 
-- The link receivers and lanes stay in their boxes beside their pins, and every hit link
-  and the seed link meet 100 MHz after routing (runs/pnr-09-first-full-routing.md).
-- The spy has no box and spreads over much of the die, and its capture FIFOs hold the
-  worst core path of run 09. A box for it under the top banks did not legalise (run 08f).
-- The host port spreads along the bottom (X 7 to 96) although its pins are on the left,
-  and the seed receiver over the right half, so their clocks depend on the placement seed.
-- The LUTs that Yosys names after link 3's ``link_up`` sit in the middle of the die, between
-  the router and the engines.
+- The link receivers stay in their boxes beside their pins, and every hit link and the
+  seed link meet 100 MHz after routing on the five routed seeds of run 11. The lanes, with
+  no box, still sit by their pins (lane 1 within X 2 to 14) and meet 100 MHz on every seed.
+- The spy has no box and spreads over much of the die. Without the lane boxes the placer put
+  one of the SRAM data enable copies away from its pins, and that crossing misses its bound
+  on seed 1 (runs/pnr-11-third-path-round.md).
+- The host port now sits at the lower left by its pins (X 3 to 40), but its reset copy and
+  the bridges' master sides still cross the die, and clk_eth misses 125 MHz on every seed.

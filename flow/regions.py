@@ -22,9 +22,8 @@ LAYER_BOXES = [
 # name, X0, Y0, X1, Y1 (tiles, inclusive), cell name prefixes, excluded name prefixes,
 # whether block RAM and multipliers go in the box too ("only" for them alone)
 # The lane boxes of runs 08 to 10 are left out: with the netlist of c5f7f88 the static
-# placer's strict legalisation did not finish within half an hour on any of twelve tries
-# while they were in, and took about two minutes without them
-# (runs/pnr-11-third-path-round.md).
+# placer's strict legalisation did not finish on any try while they were in, and took about
+# two minutes without them (runs/pnr-11-third-path-round.md).
 BOXES = [
     ("link0", 1, 47, 16, 63, ["g_link[0].u_rx."], ["g_link[0].u_rx.link_up"], False),
     ("link1", 1, 29, 16, 46, ["g_link[1].u_rx."], ["g_link[1].u_rx.link_up"], False),

@@ -69,16 +69,17 @@ so a stage whose inputs are unchanged is not run again.
 ## Status
 
 Figures below come from the commits and run records named with them. `make test` on a
-clean clone of 15ab829 passed all 17 checks in about 10 minutes on this machine, with no
-listed miss, and the unit and top-level figures in the table are from that run unless a
-row names another.
+clean clone of c5f7f88 passed all 17 checks in 651 s on this machine, with no listed miss,
+and the unit and top-level figures in the table are from that RTL unless a row names
+another. The host port's reset copies and bridge flags that came after run 11 passed
+`make tb` (32 of 32) and the eth and spy unit testbenches, and are not yet routed.
 
 | Part | State | Evidence |
 |---|---|---|
 | Interface, formats, register map | written | `doc/interface.rst` |
 | Pin and bank plan | frozen at bc84bfc: 165 of 259 I/O, 20 LVDS output pairs on A/B sites | `doc/pinout.rst`, `tools/test_pinplan.sh` 21 of 21, runs/pnr-01-first-full.md |
 | Specification and budgets | written, 162 quoted figures recomputed | `doc/spec.rst`, `doc/budgets.py` |
-| External interface timing | written, every term marked as data sheet, design, assumed or routed; routed terms from run 09; SRAM read short by 1.0 ns with a part rated for 100 MHz | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py` |
+| External interface timing | written, every term marked as data sheet, design, assumed or routed; routed terms of the tables from run 09; SRAM data enable 7.135 ns against 4.9 on seed 1 of run 11; SRAM read short by 1.0 ns with a part rated for 100 MHz; see known issue 6 | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py` |
 | Bit-exact model | window efficiency at 120 hits per event over 10,000 events: 0.99995 uniform, 0.971 dense at the lanes' load | runs/model-efficiency.md, runs/model-load-02.md |
 | Protocol models | four Murphi runs pass, eight removed rules each give their counterexample | `doc/protocol.rst` |
 | Link receivers, seed receiver, lane transmitters, crossing FIFOs | built, unit testbench 9 of 9; link FIFO in block RAM on the core clock behind a 16-word crossing FIFO | runs/ooc-io.md |
@@ -90,25 +91,24 @@ row names another.
 | Top-level testbench | 32 of 32 runs pass in Verilator with no listed miss; line coverage 98.1 % of the RTL (3,299 of 3,363 lines); four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | smoke case passes on the synthesized netlist of c5f7f88 (`make gate`, outside CI, 17.5 minutes); CI builds the netlist and checks that it fits the testbench | runs/gate-01-netlist-smoke.md |
 | Full load | both `make fullload` runs pass at c5f7f88, no region truncated for the engines, 1,974 and 2,255 of about 6,600 regions truncated, worst latency 1,958.7 ns; see known issue 4 | runs/fullload-06.md |
-| Full-size place and route | routes and packs: seeds 1, 3 and 4 of run 10 at 15ab829, seed 2 does not place; every clock on a global and routed, no hold violation reported, 42 of 42 crossing rows within their bounds; core, lane and eth clocks miss their targets, see known issue 1 | runs/pnr-10-final-rtl.md, runs/pnr-09-first-full-routing.md, runs/pnr-08-layer-boxes.md |
-| Floorplan | layer, link and lane boxes in `flow/regions.py`, placement of run 09 | `doc/floorplan.rst`, runs/pnr-09-placement.png |
+| Full-size place and route | run 11 at c5f7f88: seeds 1, 2, 4, 5 and 6 of six route and pack, seed 3 stopped in routing; core 79.8 to 87.9 MHz (met on seeds 2, 4, 5, 6), lanes 101.6 to 107.5 (met on all), every link, the seed link and the fast clocks met, clk_eth 98.3 to 119.3 against 125 on every seed; every clock on a global and routed, no hold violation reported, 41 of 42 crossing rows within their bounds (SRAM data enable); sign-off fails, see known issue 1 | runs/pnr-11-third-path-round.md, runs/pnr-10-final-rtl.md |
+| Floorplan | layer and link boxes and a box for the spy capture FIFO's block RAM in `flow/regions.py`, no lane boxes since run 11; placement of run 11 | `doc/floorplan.rst`, runs/pnr-11-placement.png |
 | Planted faults | M1 to M7 caught | `tests/mutants.tsv` |
 
 ## Known issues
 
-1. **The core, lane and eth clocks miss their targets after routing.** The whole design
-   routes with the layer boxes of `flow/regions.py` and router1: every seed of run 08
-   (2b4be0a), three of four in run 09 (3616c9f) and three of four in run 10 (15ab829), each
-   with its bitstream. The hit links, the seed link, rgmii_rx and both fast clocks meet
-   their targets. The best routed figures of run 10 are core 76.4 MHz against 80 (seed 3), lanes 108.8 against 100 (seed 1, 77.4 and 84.3 on the others) and eth 128.1 against 125 (seed 4, 105.1 and 116.0 on the others).. The worst core paths are the layer register read pick (13.14 ns on seed 1) and the seed pool's oldest-seed pick behind the dispatch (13.8 ns on seed 4), eth_clk's is the bus master's bridge select (9.51 ns on seed 1), and the lanes' is the spy's capture FIFO read enable across the die (11.86 ns on seed 4).
-   The design takes 59,667 (71 %) of 83,640 LUT sites, and the free units (the multicast
-   router, the seed receiver, the host port and the spy) spread over the die, so their
-   paths are long routes. Three rounds each removed the measured worst paths (the seed
-   reset, the spy's counters and the multicast read address in runs/core-paths-01.md; the
-   lane counter pick, the seed record clear, the spy's sources and merger, the router and
-   converter flags in runs/core-paths-02.md; the lanes' timebase copies and the RESET
-   decode in 8b4dfef), taking the core from 56.6 MHz (run 08) to 76.4 MHz. The target is
-   not met.
+1. **clk_eth misses 125 MHz after routing, so no seed meets every clock.** Run 11
+   (`make full` on the RTL of c5f7f88, six seeds) routes and packs five seeds. The core
+   meets 80 MHz on seeds 2, 4, 5 and 6 (84.1 to 87.9 MHz) and misses by 0.2 MHz on seed 1,
+   the committed seed (79.8 MHz, the link register pick). The lanes (101.6 to 107.5 MHz),
+   the hit links, the seed link, rgmii_rx and both fast clocks meet their targets on every
+   routed seed. clk_eth reaches 98.3 to 119.3 MHz against 125: the eth reset copy crossing
+   the die into the bus master, and the bridges' state decision
+   (runs/pnr-11-third-path-round.md). Both are registered in the RTL after the run (one eth cycle more per access),
+   which passes `make tb`, but that RTL has not been placed and routed. Three rounds of path
+   fixes took the core from 56.6 MHz (run 08) to 87.9 MHz; the third, which timed every end
+   point of run 10 with `tools/worst_paths.py`, is runs/core-paths-03.md. The design takes
+   61,068 (73 %) of 83,640 LUT sites.
 2. **The query side misses its timing target alone**: `query_engines` at 98.9 MHz against
    107 on seed 1 at c5f7f88 (95.2 at 15ab829, runs/core-paths-03.md). The worst path runs
    from a fine cut's seed copy through its multiplier, which the out-of-context placement,
@@ -144,8 +144,11 @@ row names another.
 6. **The external timing budget has open points** (`doc/io_timing.rst`): the SRAM read
    is 1.0 ns short with a part rated for 100 MHz, so the board needs a part with a
    clock-to-output of 4.0 ns or less; nothing places the seed link's sampling edge in its
-   eye and the RGMII receive data have no delay setting. The routed figures are from run
-   09 and were not taken again from run 10.
+   eye and the RGMII receive data have no delay setting. The routed figures of the tables
+   are from run 09. On seed 1 of run 11, which has no lane boxes, the SRAM data enable
+   takes 7.135 ns from one of its four copies to the tristate control of `sram_dq[29]`
+   against a budget of 4.9 ns (3.444 ns on seed 4 of run 10), so the bus turn-off is not
+   met there; the other routed figures of that seed are within their budgets.
 7. **The spy's readout is slow.** The readout goes through a register window at about
    240 ns a word (runs/ooc-spy.md).
 8. **The later change is not built**: the per-module hit mask and the per-bin occupancy
@@ -158,12 +161,12 @@ row names another.
     requirements' estimate of 148 (DR-10, DR-20).
 11. **The scrub visit period under the held switch pattern** (DR-24) is derived as 88.9
     events and measured at up to 113.4 against the limit of 124, a margin of 1.09.
-12. **Some seeds do not place.** With the regions, the static placer's strict legalisation
-    gave up on seed 2 of run 10 after about an hour and a half (`Unable to find legal
-    placement for all cells`), and seed 4 of run 09 was stopped in it after 33 minutes
-    (runs/pnr-09-first-full-routing.md, runs/pnr-10-final-rtl.md). `flow/pnr.sh` stops a
-    seed after 3 hours, and router1 takes up to about two hours a seed, so `make full` can
-    take three hours. The cause is not known.
+12. **Lane boxes stall the placer.** With the lane boxes of runs 08 to 10, the static
+    placer's strict legalisation of the netlist of c5f7f88 did not finish on any of six
+    full seeds or eight place-only tries, and without them it took about two minutes, so
+    run 11 has no lane boxes (doc/floorplan.rst). The same stall ended seed 2 of run 10
+    after 1.5 hours. The cell that has no legal site was not found. `flow/pnr.sh` stops a
+    seed after 3 hours.
 13. **Cases that no test covers.** Three points came up in the third path round
     (runs/core-paths-03.md) without a case of their own. A spy record opened in the cycle
     of a freeze could be taken as idle and the freeze marker sent ahead of it; the marker
