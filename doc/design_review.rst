@@ -393,10 +393,12 @@ planned does not exist yet, and the case names are those of tests/cases.
        of the LUT sites, and each layer store sits in a placement region with the fine cut of
        both engines for its layer, block RAM and multipliers included (``flow/regions.py``).
        router2 still stalls, at 14,600 overused wires at best, but router1 completes: four
-       seeds of four in run 08, three in run 09, three of four in run 10. The core, lane and eth
-       clocks still miss their targets (README known issue 1).
+       seeds of four in run 08, three in run 09, three of four in run 10, five of six in run 11
+       (the sixth stopped in routing). In run 11 the core and lane clocks meet their targets on
+       four and five seeds, and clk_eth still misses (README known issue 1).
      - runs/pnr-06-lut-ram-cut.md, runs/pnr-08-layer-boxes.md,
-       runs/pnr-09-first-full-routing.md and runs/pnr-10-final-rtl.md.
+       runs/pnr-09-first-full-routing.md, runs/pnr-10-final-rtl.md and
+       runs/pnr-11-third-path-round.md.
    * - DR-36
      - high
      - Full load with one link at 47 hits per event: filing stops for good after about 25
