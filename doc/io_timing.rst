@@ -635,7 +635,9 @@ Open points
    for each byte lane (``u_spy.u_sram.g_drive_copy[0..3].enable``), so the bus turn-off
    depends on the route from each copy to the nine tristate controls of its lane. The figure
    above (3.99 ns against 4.90 ns) is from the RTL of 3616c9f, which still has the single
-   ``dq_drive`` flip-flop, and must be taken again from a run with the four copies.
+   ``dq_drive`` flip-flop. With the four copies the tool gives 3.444 ns on seed 4 of run 10
+   and 7.135 ns on seed 1 of run 11 (``g_drive_copy[3]`` to ``sram_dq[29]``), where no box
+   keeps the copies by their pins, so the turn-off is not met on that seed.
    ``tools/io_routed.py`` accepts both names.
 5. **Hit link 1 on the edge clock bridge.** The data sheet gives no figure for
    ``ECLKBRIDGE_CENTERED``. The 0.10 ns allowed for it is assumed.
