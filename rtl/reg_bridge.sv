@@ -47,14 +47,15 @@ module reg_bridge #(
   assign ack_toggle_sync = ack_toggle_pipe[1];
 
   // ANSWER AND TIME-OUT FLAGS
-  // Both are registered so that the state decision reads flip-flops only. In the first BUSY
-  // cycle they still reflect the previous request, so neither is used before busy_settled.
-  // The time-out flag is set one count ahead.
+  // Both are registered so that the state decision reads flip-flops only, and both lag by
+  // one cycle, so an answer seen in the last counted cycle still wins over the time-out. In
+  // the first BUSY cycle they still reflect the previous request, so neither is used before
+  // busy_settled.
   logic ack_seen, timer_done, busy_settled;
 
   always_ff @(posedge m_clk) begin
     ack_seen   <= ack_toggle_sync == req_toggle;
-    timer_done <= timer == 9'(TIMEOUT - 2);
+    timer_done <= timer == 9'(TIMEOUT - 1);
   end
 
   // The target's toggles are cleared by its own reset, so the master clears its own
