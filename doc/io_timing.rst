@@ -383,9 +383,14 @@ A change between reads and writes costs one idle cycle. After a write at E, the 
 driving ``sram_dq`` when the data enable falls at E + 3T, and a read at E + 2T turns the SRAM
 outputs on after its clock edge at E + 3.5T. After a read at E, the SRAM releases the bus
 after its edge at E + 2.5T, and the FPGA drives the next write's data from E + 4T.
-The data enable is made of fabric flip-flops, not I/O cell registers, one copy for each
-byte lane (``g_drive_copy[*].enable``), so its route to the 36 tristate controls comes from
-the routed design. It only adds margin to a read then write.
+Each data pin has its own release register (``g_release[*].release_q``), which
+``flow/synth.tcl`` marks with ``syn_useioff`` so that nextpnr packs it into the tristate
+register of the pin's I/O cell, and the packer stops with an error where it cannot. The bus
+therefore turns on and off from the same edge and the same cell as the write data, with no
+fabric route after the register, and ``tools/io_routed.py`` fails a routed design in which
+any of the 36 pins takes its tristate control from elsewhere. Its input comes from the
+pipeline in one lane period like the write data (table of routed figures below). It only
+adds margin to a read then write.
 
 .. list-table:: Write then read, one idle cycle
    :header-rows: 1
@@ -411,11 +416,8 @@ the routed design. It only adds margin to a read then write.
    * - FPGA output disable, slowest
      - -4.50
      - assumed
-   * - SRAM data enable clock to output and route to the tristate controls
-     - -3.99
-     - routed
    * - Margin
-     - 0.91
+     - 4.90
      -
 
 .. list-table:: Read then write, one idle cycle

@@ -28,3 +28,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/eth_ram.sv" -match "*'data_out'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/spy_*.sv"
 // Power-up values of the spy's snapshot timer, so that it never starts unknown
 lint_off -rule PROCASSINIT -file "*rtl/spy_unit.sv"
+// Power-up value of the SRAM release registers, which have no reset (rtl/sram_ctrl.sv)
+lint_off -rule PROCASSINIT -file "*rtl/sram_ctrl.sv" -match "*release_q*"

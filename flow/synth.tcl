@@ -3,18 +3,20 @@ set out $::env(JROI_SYNTH_OUT)
 
 # The primitive declarations come from the project's simulation models and are blackboxed,
 # because read_slang does not see the parameters of Yosys's own library cells.
-set primitives {DP16KD EHXPLLL ECLKSYNCB ECLKBRIDGECS CLKDIVF DELAYG IDDRX2F IDDRX1F ODDRX1F DCCA}
+set primitives {DP16KD EHXPLLL ECLKSYNCB ECLKBRIDGECS CLKDIVF DELAYG IDDRX2F IDDRX1F ODDRX1F DCCA BB}
 set blackbox_args {}
 foreach cell $primitives { lappend blackbox_args --blackboxed-module $cell }
 read_slang -D SYNTHESIS {*}$blackbox_args sim/ecp5_ram_models.sv sim/ecp5_io_models.sv \
   -f flow/rtl.f --top jroi_top
 hierarchy -check -top jroi_top
 
-# The per-byte copies of the SRAM data enable, the lanes' copies of the timebase and the
-# per-unit copies of the register read address are identical by design, so they are kept
-# from merging.
+# The per-pin SRAM release registers, the lanes' copies of the timebase and the per-unit
+# copies of the register read address are identical by design, so they are kept from
+# merging. syn_useioff tells nextpnr to pack each release register into the tristate
+# register of its pin's I/O cell; nextpnr stops with an error if one cannot be packed.
 yosys proc
-setattr -set keep 1 w:*g_drive_copy* %ci1 t:\$dff %i
+setattr -set keep 1 w:*g_release*release_q %ci1 t:\$dff %i
+setattr -set syn_useioff 1 w:*g_release*release_q %ci1 t:\$dff %i
 setattr -set keep 1 w:*time_copy %ci1 t:\$dff %i
 setattr -set keep 1 w:*address_copy %ci1 t:\$dff %i
 

@@ -80,7 +80,7 @@ module sram_ctrl #(
   logic [18:0] next_a;
   logic [3:0]  next_bw_n;
   logic        next_ce_n, next_we_n, next_oe_n;
-  logic [3:0]  dq_drive;          // one copy per byte lane
+  logic [35:0] dq_release;        // one register per data pin, 1 while the pin floats
 
   assign next_a    = s1_address;
   assign next_ce_n = !s1_valid;
@@ -88,25 +88,29 @@ module sram_ctrl #(
   assign next_bw_n = (s1_valid && s1_write) ? 4'b0000 : 4'b1111;
   assign next_oe_n = !((s2_valid && !s2_write) || (s3_valid && !s3_write));
 
-  // The enable reaches 36 pins along the top edge, so each byte lane has its own copy, which
-  // the placer keeps beside its nine pins (doc/io_timing.rst). flow/synth.tcl keeps the
-  // copies apart.
-  for (genvar lane = 0; lane < 4; lane++) begin : g_drive_copy
-    logic enable;
+  // DATA ENABLE
+  // Each data pin has its own tristate register, set while the pin floats, so that in the
+  // device it is the tristate register of the pin's I/O cell and the bus turns on and off
+  // with the same edge as the write data (doc/io_timing.rst). flow/synth.tcl keeps the
+  // copies apart and marks them for the I/O cell. They have no reset, because the I/O cell
+  // shares its set/reset with the gearing registers, whose reset is tied low; they start
+  // set, and rst clears s3_valid within three cycles.
+  for (genvar i = 0; i < 36; i++) begin : g_release
+    logic release_q = 1'b1;
 
-    always_ff @(posedge clk) enable <= s3_valid && s3_write;
-    assign dq_drive[lane] = enable;
+    always_ff @(posedge clk) release_q <= !(s3_valid && s3_write);
+    assign dq_release[i] = release_q;
   end
 
   // I/O REGISTERS
-  logic [35:0] dq_in, dq_out;
+  logic [35:0] dq_in;
 
 `ifdef SPY_FABRIC_IO
   // Out-of-context runs have no I/O sites, so fabric flip-flops stand in for the I/O
   // registers with the same latency. The clock is the usual pair of rising-edge and
   // falling-edge flip-flops whose exclusive or is the pin.
   logic rise_q = 1'b0, fall_q = 1'b0;
-  logic [35:0] dq_fall;
+  logic [35:0] dq_fall, dq_out;
 
   always_ff @(posedge clk) rise_q <= fall_q;
   always_ff @(negedge clk) fall_q <= !rise_q;
@@ -145,22 +149,22 @@ module sram_ctrl #(
   assign sram_adv_ld_n = 1'b0;
   assign sram_cke_n    = 1'b0;
 
-  // Each data pin has an output and an input register. The rising-edge sample of the
-  // input register is not used.
+  // Each data pin has an output and an input register and a bidirectional buffer whose
+  // tristate input is the pin's release register alone. The rising-edge sample of the input
+  // register is not used.
   for (genvar i = 0; i < 36; i++) begin : g_data
-    ODDRX1F u_oddr (.SCLK(clk), .RST(1'b0), .D0(s3_data[i]), .D1(s3_data[i]), .Q(dq_out[i]));
-    IDDRX1F u_iddr (.D(sram_dq[i]), .SCLK(clk), .RST(1'b0), .Q0(), .Q1(dq_in[i]));
+    logic pad_out, pad_in;
+
+    ODDRX1F u_oddr (.SCLK(clk), .RST(1'b0), .D0(s3_data[i]), .D1(s3_data[i]), .Q(pad_out));
+    BB      u_pad  (.I(pad_out), .T(dq_release[i]), .O(pad_in), .B(sram_dq[i]));
+    IDDRX1F u_iddr (.D(pad_in), .SCLK(clk), .RST(1'b0), .Q0(), .Q1(dq_in[i]));
   end
 `endif
 
   // Out-of-context runs cannot place a tristate buffer, so the enable gates the data there.
 `ifdef SPY_FABRIC_IO
   for (genvar i = 0; i < 36; i++) begin : g_pin
-    assign sram_dq[i] = dq_out[i] & dq_drive[i / 9];
-  end
-`else
-  for (genvar i = 0; i < 36; i++) begin : g_pin
-    assign sram_dq[i] = dq_drive[i / 9] ? dq_out[i] : 1'bz;
+    assign sram_dq[i] = dq_out[i] & !dq_release[i];
   end
 `endif
 

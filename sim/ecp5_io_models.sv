@@ -283,6 +283,20 @@ module ODDRX1F #(
 `endif
 endmodule
 
+// BIDIRECTIONAL BUFFER
+// T high releases the pin; O follows the pin in both directions.
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+`ifndef SYNTHESIS
+  assign B = T ? 1'bz : I;
+  assign O = B;
+`endif
+endmodule
+
 // GLOBAL CLOCK BUFFER
 module DCCA (
   input  logic CLKI,

@@ -114,7 +114,7 @@ module tb_top;
 `ifdef JROI_GATE
   assign fpga_drives_dq = 1'b0;
 `else
-  assign fpga_drives_dq = dut.u_spy.u_sram.dq_drive;
+  assign fpga_drives_dq = !dut.u_spy.u_sram.dq_release[0];
 `endif
 
   tb_sram sram (

@@ -147,6 +147,10 @@ def structure_failures(root, tables):
         failures.append("sram_ctrl.sv: sram_clk is not an ODDRX1F with inputs 0 and 1")
     if not re.search(r"IDDRX1F\s+u_iddr\s*\([^;]*\.Q0\(\),\s*\.Q1\(dq_in", sram):
         failures.append("sram_ctrl.sv: read data are not the falling-edge sample of an IDDRX1F")
+    if not re.search(r"BB\s+u_pad\s*\([^;]*\.T\(dq_release\[i\]\)", sram) or \
+            "syn_useioff" not in (root / "flow" / "synth.tcl").read_text():
+        failures.append("sram_ctrl.sv: the data pins' tristate control is not the release register "
+                        "packed into the I/O cell, which table 'Write then read, one idle cycle' assumes")
 
     # An open term stands for a missing data delay, so it must go when the delay arrives.
     for name, title in (("seed_rx.sv", "Seed link at the FPGA pins"), ("eth_rgmii_rx.sv", "RGMII receive at the FPGA pins")):
@@ -294,12 +298,11 @@ def routed_failures(tables, totals):
         raise CheckError("no table 'Routed figures'")
     if table["header"] != ["Path", "Clock", "Budget (ns)", "Routed (ns)"]:
         raise CheckError(f"table 'Routed figures': columns {table['header']}")
-    for title in ("Output lane at the receiver", "Write then read, one idle cycle"):
+    for title in ("Output lane at the receiver",):
         if title not in totals:
             raise CheckError(f"no budget table '{title}'")
     tied = {
         "Skew of tx_fast90 against tx_fast": "Output lane at the receiver",
-        "SRAM data enable to the": "Write then read, one idle cycle",
     }
     # A tied row's budget is what its table leaves before the routed term, and a filled
     # figure must stand in that table as the same term with a minus sign.

@@ -16,17 +16,18 @@ TOLERANCE_PS = 1
 # ROUTED ROWS
 # Each row is the longest path from a start cell to an end pin in one clock domain, in
 # nextpnr's own delays (SDF maximum), plus the setup of the end pin where it has one.
-SRAM_ENABLE = r"u_spy\.u_sram\.(dq_drive|g_drive_copy\[\d\]\.enable)(_TRELLIS_FF_Q.*)?"
+SRAM_PAD = r"u_spy\.u_sram\.g_data\[\d+\]\.u_pad"
 ROWS = [
     ("IDDRX2F outputs to ``hist``", r"hit_data\[\d+\]\$tr_io\$IOL", r"g_link\[\d\]\.u_rx\.hist.*_TRELLIS_FF_Q.*", None),
     ("IDDRX1F outputs to ``pair_prev`` and ``quad``", r"seed_data\$tr_io\$IOL", r"u_seed\.(pair_prev|quad).*_TRELLIS_FF_Q.*", None),
     ("``fast_*`` gearbox registers to the lane ODDRX1F", r"g_lane\[\d\]\.u_tx\..*_TRELLIS_FF_Q.*", r"lane_(data|clk)\[\d+\]\$tr_io\$IOL", None),
-    ("Pipeline registers to the SRAM ODDRX1F", r".*", r"sram_(a|bw_n|ce_n|we_n|oe_n|zz|dq)(\[\d+\])?\$tr_io\$IOL", r"TXDATA\d"),
-    ("SRAM IDDRX1F to ``read_data``", r"sram_dq\[\d+\]\$tr_io\$IOL", r"u_spy\.u_sram\.read_data.*_TRELLIS_FF_Q.*", None),
-    ("SRAM data enable to the ``sram_dq[*]`` tristate controls", SRAM_ENABLE, r"sram_dq\[\d+\]\$tr_io", r"T"),
+    ("Pipeline registers to the SRAM ODDRX1F", r".*", rf"(sram_(a|bw_n|ce_n|we_n|oe_n|zz)(\[\d+\])?\$tr_io|{SRAM_PAD})\$IOL", r"TXDATA\d"),
+    ("SRAM IDDRX1F to ``read_data``", rf"{SRAM_PAD}\$IOL", r"u_spy\.u_sram\.read_data.*_TRELLIS_FF_Q.*", None),
+    ("Pipeline registers to the SRAM tristate registers", r".*", rf"{SRAM_PAD}\$IOL", r"TSDATA0"),
     ("RGMII IDDRX1F to ``rx_byte``, ``rx_dv``, ``rx_er``", r"rgmii_(rxd\[\d\]|rx_ctl)\$tr_io\$IOL", r"u_eth\.u_rgmii_rx\.(rx_byte|rx_dv|rx_er).*_TRELLIS_FF_Q.*", None),
     ("``low_nibble``, ``high_nibble``, ``enable`` to the RGMII ODDRX1F", r"u_eth\.u_rgmii_tx\.(low_nibble|high_nibble|enable).*", r"rgmii_(txd\[\d\]|tx_ctl)\$tr_io\$IOL", None),
 ]
+SRAM_DATA_PINS = 36
 SKEW_ROW = "Skew of tx_fast90 against tx_fast at the lane ODDRX1F"
 
 
@@ -160,16 +161,7 @@ def routed_rows(fanin, launch, setup, clock_of, report_arrival):
                 if end_regex.fullmatch(pin[0]) and (port_regex.fullmatch(pin[1]) if port_regex else True)]
         worst = None
         for pin in ends:
-            domain = clock_root(pin[0], clock_of) if pin[1] != "T" else None
-            found = None
-            if domain is None:
-                # The tristate control has no clock, so the domain is that of the start.
-                for source_domain in {clock_root(c, clock_of) for c, _ in launch if start_regex.fullmatch(c)}:
-                    path = longest(fanin, launch, clock_of, pin, start_regex, source_domain)
-                    if path and (found is None or path[0] > found[0]):
-                        found = path
-            else:
-                found = longest(fanin, launch, clock_of, pin, start_regex, domain)
+            found = longest(fanin, launch, clock_of, pin, start_regex, clock_root(pin[0], clock_of))
             if found is None:
                 continue
             total = found[0] + setup.get(pin, 0)
@@ -184,6 +176,25 @@ def routed_rows(fanin, launch, setup, clock_of, report_arrival):
                              f"arrival of {reported:.0f} ps")
         figures.append((label, total / 1000, path, pin, setup.get(pin, 0), reported))
     return figures
+
+
+def sram_release(routed):
+    # Each SRAM data pin must take its tristate control from the tristate register of its
+    # own I/O cell, so that no fabric route lies between the release register and the pin.
+    try:
+        cells = json.loads(routed.read_text())["modules"]["top"]["cells"]
+    except (OSError, ValueError, KeyError) as error:
+        raise CheckError(f"{routed}: {error}") from None
+    pads = {name: cell for name, cell in cells.items() if re.fullmatch(SRAM_PAD, name)}
+    if len(pads) != SRAM_DATA_PINS:
+        raise CheckError(f"{routed}: {len(pads)} SRAM data pads, expected {SRAM_DATA_PINS}")
+    for name, pad in sorted(pads.items()):
+        logic = cells.get(f"{name}$IOL")
+        if pad["parameters"].get("TRIMUX_TSREG") != "IOLTO" or logic is None or \
+                logic["parameters"].get("TSREG.OUTREGMODE") != "FF":
+            raise CheckError(f"{name}: the tristate control does not come from the I/O cell's "
+                             f"tristate register")
+    return len(pads)
 
 
 def lane_skew(clocks, fanin):
@@ -229,6 +240,7 @@ def main():
             sdf, clocks = run_nextpnr(args.run, work)
             fanin, launch, setup, clock_of = load_sdf(sdf)
         figures = routed_rows(fanin, launch, setup, clock_of, report_arrival)
+        released = sram_release(args.run / "routed.json")
         skew, insertion = lane_skew(clocks, fanin)
     except CheckError as error:
         print(f"io_routed: error: {error}", file=sys.stderr)
@@ -240,6 +252,8 @@ def main():
         print(f"           from {path[0][0]}.{path[0][1]} to {pin[0]}.{pin[1]}, {len(path)} pins, "
               f"setup {setup_ps / 1000:.3f} ns, report arrival "
               f"{'none' if reported is None else f'{reported / 1000:.3f} ns'}")
+    print(f"SRAM data pins whose tristate control is the I/O cell's tristate register: "
+          f"{released} of {SRAM_DATA_PINS}")
     value, data_cell, clock_cell, data_sink, clock_sink = skew
     print(f"{abs(value) / 1000:6.3f} ns  {SKEW_ROW}")
     print(f"           tx_fast90 to {clock_cell} {insertion['clk_fast90'] + clock_sink['delay_ps']} ps "

@@ -79,7 +79,7 @@ module tb_spy;
   tb_sram sram (
     .clk(board_clk), .address(board_a), .dq(sram_dq), .bw_n(board_bw_n), .ce_n(board_ce_n),
     .we_n(board_we_n), .adv_ld_n(board_adv_ld_n), .oe_n(board_oe_n), .cke_n(board_cke_n),
-    .zz(board_zz), .host_drive(dut.u_sram.dq_drive[0])
+    .zz(board_zz), .host_drive(!dut.u_sram.dq_release[0])
   );
 
   int errors = 0;
