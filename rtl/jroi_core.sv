@@ -451,36 +451,40 @@ module jroi_core
 
   // Links and layers are picked per unit first, so that each unit's choice is made beside
   // it and only one word a unit travels. Every unit takes its own copy of the address and
-  // decodes its select flag from that copy a cycle later, so the pick is a short mux of
-  // local registers. The copies are identical and are kept from merging in synthesis.
+  // decodes it into a one-hot choice of its registers a cycle later, so the pick is an
+  // AND-OR of local registers with no address logic in front. The copies are identical and
+  // are kept from merging in synthesis. read_addr is held for the whole read (read_wait),
+  // so the choice lags the address by two cycles as the select flag did.
   logic [31:0] link_pick  [NUM_LINKS];
   logic [31:0] layer_pick [NUM_LAYERS];
 
   for (genvar i = 0; i < NUM_LINKS; i++) begin : g_link_read
     logic [15:0] address_copy;
-    logic        selected;
+    logic [7:0]  choose;
+    logic [31:0] value [8];
+
+    assign value[0] = {26'd0, link_clock_present[i], link_bit_offset[i], link_up[i] & link_accept,
+                       link_up[i]};
+    assign value[1] = link_cnt_hits[i];
+    assign value[2] = link_cnt_crc[i];
+    assign value[3] = link_cnt_framing[i];
+    assign value[4] = link_cnt_clock[i];
+    assign value[5] = cnt_link_mismatch[i];
+    assign value[6] = cnt_link_range[i];
+    assign value[7] = link_cnt_skipped[i];
 
     always_ff @(posedge clk) begin
       address_copy <= read_addr;
-      selected     <= address_copy[15:5] == 11'(8 + i);
+      for (int k = 0; k < 8; k++)
+        choose[k] <= address_copy == 16'(32'h0100 + 32 * i + k);
     end
 
     always_ff @(posedge clk) begin
-      link_pick[i] <= '0;
-      if (selected) begin
-        case (address_copy[4:0])
-          5'h0: link_pick[i] <= {26'd0, link_clock_present[i], link_bit_offset[i],
-                                 link_up[i] & link_accept, link_up[i]};
-          5'h1: link_pick[i] <= link_cnt_hits[i];
-          5'h2: link_pick[i] <= link_cnt_crc[i];
-          5'h3: link_pick[i] <= link_cnt_framing[i];
-          5'h4: link_pick[i] <= link_cnt_clock[i];
-          5'h5: link_pick[i] <= cnt_link_mismatch[i];
-          5'h6: link_pick[i] <= cnt_link_range[i];
-          5'h7: link_pick[i] <= link_cnt_skipped[i];
-          default: ;
-        endcase
-      end
+      logic [31:0] picked;
+      picked = '0;
+      for (int k = 0; k < 8; k++)
+        picked = picked | ({32{choose[k]}} & value[k]);
+      link_pick[i] <= picked;
     end
   end
 
@@ -490,39 +494,45 @@ module jroi_core
       link_value = link_value | link_pick[i];
   end
 
+  // Layer registers 00h to 0Bh and 10h to 14h; the choice has a bit for each of the 32.
   for (genvar i = 0; i < NUM_LAYERS; i++) begin : g_layer_read
     logic [15:0] address_copy;
-    logic        selected;
+    logic [31:0] choose;
+    logic [31:0] value [32];
 
-    always_ff @(posedge clk) begin
-      address_copy <= read_addr;
-      selected     <= address_copy[15:5] == 11'(16 + i);
+    always_comb begin
+      for (int k = 0; k < 32; k++) value[k] = '0;
+      value[5'h00] = 32'(reg_radius[i]);
+      value[5'h01] = 32'(reg_phi_origin[i]);
+      value[5'h02] = 32'(reg_phi_recip[i]);
+      value[5'h03] = 32'(reg_n_phi[i]);
+      value[5'h04] = 32'(reg_z_origin[i]);
+      value[5'h05] = 32'(reg_z_recip[i]);
+      value[5'h06] = 32'(reg_n_z[i]);
+      value[5'h07] = 32'(reg_win_phi[i]);
+      value[5'h08] = 32'(reg_win_z[i]);
+      value[5'h09] = 32'(reg_cut_phi[i]);
+      value[5'h0A] = 32'(reg_cut_z[i]);
+      value[5'h0B] = 32'(reg_link_mask[i]);
+      value[5'h10] = cnt_layer_hits[i];
+      value[5'h11] = cnt_layer_overflow[i];
+      value[5'h12] = cnt_layer_scrubs[i];
+      value[5'h13] = cnt_layer_clipped[i];
+      value[5'h14] = cnt_layer_range[i];
     end
 
     always_ff @(posedge clk) begin
-      layer_pick[i] <= '0;
-      if (selected) begin
-        case (address_copy[4:0])
-          5'h00: layer_pick[i] <= 32'(reg_radius[i]);
-          5'h01: layer_pick[i] <= 32'(reg_phi_origin[i]);
-          5'h02: layer_pick[i] <= 32'(reg_phi_recip[i]);
-          5'h03: layer_pick[i] <= 32'(reg_n_phi[i]);
-          5'h04: layer_pick[i] <= 32'(reg_z_origin[i]);
-          5'h05: layer_pick[i] <= 32'(reg_z_recip[i]);
-          5'h06: layer_pick[i] <= 32'(reg_n_z[i]);
-          5'h07: layer_pick[i] <= 32'(reg_win_phi[i]);
-          5'h08: layer_pick[i] <= 32'(reg_win_z[i]);
-          5'h09: layer_pick[i] <= 32'(reg_cut_phi[i]);
-          5'h0A: layer_pick[i] <= 32'(reg_cut_z[i]);
-          5'h0B: layer_pick[i] <= 32'(reg_link_mask[i]);
-          5'h10: layer_pick[i] <= cnt_layer_hits[i];
-          5'h11: layer_pick[i] <= cnt_layer_overflow[i];
-          5'h12: layer_pick[i] <= cnt_layer_scrubs[i];
-          5'h13: layer_pick[i] <= cnt_layer_clipped[i];
-          5'h14: layer_pick[i] <= cnt_layer_range[i];
-          default: ;
-        endcase
-      end
+      address_copy <= read_addr;
+      for (int k = 0; k < 32; k++)
+        choose[k] <= address_copy == 16'(32'h0200 + 32 * i + k);
+    end
+
+    always_ff @(posedge clk) begin
+      logic [31:0] picked;
+      picked = '0;
+      for (int k = 0; k < 32; k++)
+        picked = picked | ({32{choose[k]}} & value[k]);
+      layer_pick[i] <= picked;
     end
   end
 
