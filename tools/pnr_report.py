@@ -26,8 +26,10 @@ def seed_summary(seed_dir):
         # nextpnr stopped before routing ended (time limit, legalisation or an error)
         if status == 0:
             raise SystemExit(f"{seed_dir.name}: missing report.json after a clean exit")
+        stalled = seed_dir / "stalled.txt"
         return {"status": status, "clocks": {}, "hold": None, "util": None, "paths": [],
-                "unconstrained_io": False, "report": False}
+                "unconstrained_io": False, "report": False,
+                "stalled": stalled.read_text().strip() if stalled.exists() else None}
     report = json.loads(report_path.read_text())
     log = log_path.read_text(errors="replace")
     if "fmax" not in report or "utilization" not in report:
@@ -128,7 +130,9 @@ def main():
     for seed in seeds:
         if not summaries[seed]["report"]:
             print(f"Seed {seed} has no report: nextpnr ended with status {summaries[seed]['status']} "
-                  f"before routing was done.\n")
+                  f"before routing was done"
+                  + (f" (stopped by the watchdog: {summaries[seed]['stalled']})" if summaries[seed].get("stalled") else "")
+                  + ".\n")
 
     shown = first if summaries[first]["report"] else reported[0]
     print(f"Worst paths, seed {shown}:\n")
