@@ -202,15 +202,15 @@ I/O gearing
      - lane
      - single data rate
    * - SRAM data enable
-     - fabric flip-flop (``dq_drive``) to the tristate control of ``sram_dq``
+     - tristate register of each ``sram_dq`` I/O cell (``g_release[*].release_q``)
      - lane
-     - one write cycle
+     - single data rate, with the write data
 
 The PHY adds the RGMII clock delays in both directions, so the FPGA sends its clock
 edge-aligned and samples the receive data on the edges of ``rgmii_rxc``. The lane clocks
-have constant data inputs, so the tx_fast90 domain has no crossing. The SRAM's data enable
-is the only output of these interfaces that does not leave from an I/O cell register. The
-timing budget of every interface is in doc/io_timing.rst.
+have constant data inputs, so the tx_fast90 domain has no crossing. Every output of these
+interfaces, the SRAM's data enable too, leaves from an I/O cell register. The timing budget
+of every interface is in doc/io_timing.rst.
 
 
 Clock crossings
@@ -382,12 +382,6 @@ without a clock.
      - ``u_spy.u_snapshot_sync.stage_*``, ``u_spy.snapshot_core*``, ``u_spy.frozen_core*``,
        ``u_spy.write_pointer_core*``, ``u_spy.wraps_core*``, ``u_spy.records_core*``
      - 12.5
-   * - SRAM data enable
-     - lane
-     - async
-     - output enable of a pin from the fabric flip-flop ``dq_drive``
-     - ``sram_dq[*]$tr_io``
-     - 4.9
    * - Status LEDs
      - core
      - async
@@ -429,8 +423,9 @@ without a clock.
    * - Target reset flags
      - core, lane
      - eth_tx
-     - three-stage synchronizer
-     - ``core_down_sync_*``, ``lane_down_sync_*``
+     - three-stage synchronizer, the third stage in the bridge
+     - ``core_down_sync_*``, ``lane_down_sync_*``, ``u_core_bridge.down_near*``,
+       ``u_lane_bridge.down_near*``
      - 8.0
    * - Core domain reset
      - async, eth_tx
@@ -582,14 +577,11 @@ Misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
 
 - **SRAM data enable.** In the routed run of 2b4be0a one enable flip-flop reached the 36
-  tristate controls in up to 5.333 ns (``sram_dq[32]``) against 4.9 ns, so under the assumed
-  pad figures the FPGA could still drive ``sram_dq`` for 0.43 ns after the SRAM starts a read
-  that follows a write. ``dq_drive`` now has a copy for each byte lane, which the placer keeps
-  beside its nine pins. That held on seed 4 of run 10 (3.444 ns) but not on seed 1 of run 11,
-  which has no lane boxes: ``g_drive_copy[3].enable`` reaches ``sram_dq[29]`` in 7.135 ns,
-  and ``tools/check_crossings.py`` fails that row. A box per copy beside its byte lane, or
-  the tristate register of the I/O cell if nextpnr packs it, would remove the route; neither
-  is tried.
+  tristate controls in up to 5.333 ns (``sram_dq[32]``) against 4.9 ns, and with a copy for
+  each byte lane seed 1 of run 11 still took 7.135 ns (``sram_dq[29]``). Each data pin now
+  has its own release register in the tristate register of its I/O cell, so no fabric route
+  is left after it and the row has left the bounds table. ``tools/io_routed.py`` fails a
+  routed design in which any data pin takes its tristate control from elsewhere.
 - **Host reset levels.** The ``RESET`` register drove each domain's request from the compare
   of its 64-cycle timer with zero, and the level could glitch as the timer passed a power of
   two, which at the link and seed reset synchronizer could count one host reset twice. The

@@ -24,11 +24,15 @@ LAYER_BOXES = [
 # The lane boxes of runs 08 to 10 are left out: with the netlist of c5f7f88 the static
 # placer's strict legalisation did not finish on any try while they were in, and took about
 # two minutes without them (runs/pnr-11-third-path-round.md).
+# The link boxes are 20 columns wide. At 16 columns the logic legalisation of seed 1 of run
+# 12 never ended, and at 20 it took the usual time. A link unit has about 22 clock and reset
+# pairs, and the flip-flops of one tile must share one, so a crowded box can leave a late
+# flip-flop without any tile it may join.
 BOXES = [
-    ("link0", 1, 47, 16, 63, ["g_link[0].u_rx."], ["g_link[0].u_rx.link_up"], False),
-    ("link1", 1, 29, 16, 46, ["g_link[1].u_rx."], ["g_link[1].u_rx.link_up"], False),
-    ("link2", 110, 62, 125, 78, ["g_link[2].u_rx."], ["g_link[2].u_rx.link_up"], False),
-    ("link3", 110, 44, 125, 61, ["g_link[3].u_rx."], ["g_link[3].u_rx.link_up"], False),
+    ("link0", 1, 47, 20, 63, ["g_link[0].u_rx."], ["g_link[0].u_rx.link_up"], False),
+    ("link1", 1, 29, 20, 46, ["g_link[1].u_rx."], ["g_link[1].u_rx.link_up"], False),
+    ("link2", 106, 62, 125, 78, ["g_link[2].u_rx."], ["g_link[2].u_rx.link_up"], False),
+    ("link3", 106, 44, 125, 61, ["g_link[3].u_rx."], ["g_link[3].u_rx.link_up"], False),
 ]
 
 # SPY CAPTURE FIFO

@@ -99,6 +99,28 @@ module eth_tx_frame #(
       header <= header << 8;
   end
 
+  // STATE FLAGS
+  // The part loads in IDLE and the checksum steps in PREPARE take their own flags, which
+  // follow the state register, so that those loads do not wait on a decode of the state.
+  logic in_idle, in_prepare;
+
+  always_ff @(posedge clk) begin
+    in_idle    <= rst || (in_idle && !arp_valid && !reply_valid) ||
+                  (state == GAP && step == 4'(GAP_BYTES - 1)) || 4'(state) > 4'(GAP);
+    in_prepare <= !rst && ((in_idle && !arp_valid && reply_valid) || (in_prepare && step < 4'd4));
+  end
+
+`ifndef SYNTHESIS
+  logic flags_started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      flags_started <= 1'b1;
+    else if (flags_started && (in_idle != (state == IDLE) || in_prepare != (state == PREPARE)))
+      $error("eth_tx_frame: state flags out of step with the state");
+  end
+`endif
+
   // FRAME SEQUENCE
   always_ff @(posedge clk) begin
     arp_take    <= 1'b0;
@@ -113,135 +135,134 @@ module eth_tx_frame #(
       kind       <= BYTE_IDLE;
       byte_value <= 8'h00;
       step       <= step + 1'b1;
-      case (state)
-        // The part lengths of an ARP reply are loaded in every idle cycle, whatever comes
-        // next, so that their loads depend on the state alone. PREPARE overwrites them for
-        // a register reply.
-        IDLE: begin
-          step           <= '0;
-          sending_reply  <= !arp_valid;
-          header_left    <= 6'd42;
-          payload_left   <= '0;
-          burst_left     <= '0;
-          pad_left       <= 5'd18;
-          result_address <= '0;
-          if (arp_valid) begin
-            arp_take    <= 1'b1;
+      // The part lengths of an ARP reply are loaded in every idle cycle, whatever comes
+      // next, so that their loads depend on the idle flag alone. PREPARE overwrites them
+      // for a register reply.
+      if (in_idle) begin
+        step           <= '0;
+        sending_reply  <= !arp_valid;
+        header_left    <= 6'd42;
+        payload_left   <= '0;
+        burst_left     <= '0;
+        pad_left       <= 5'd18;
+        result_address <= '0;
+        if (arp_valid) begin
+          arp_take    <= 1'b1;
+          header_load <= 1'b1;
+          header_arp  <= 1'b1;
+          state       <= PREAMBLE;
+        end else if (reply_valid) begin
+          state <= PREPARE;
+        end
+
+      // The header checksum is added up in four cycles before the preamble starts.
+      end else if (in_prepare) begin
+        case (step)
+          4'd0: begin
+            ip_total     <= 16'd28 + payload_bytes_q;
+            udp_length   <= 16'd8 + payload_bytes_q;
+            pad_bytes    <= payload_bytes_q < 11'd18 ? 5'(11'd18 - payload_bytes_q) : 5'd0;
+            header_left  <= reply.error ? 6'd50 : 6'd46;
+            payload_left <= reply.error ? 10'd0 : {reply.count[6:0], 3'b000};
+            burst_left   <= reply.error ? 9'd0 : reply_burst_words;
+          end
+          4'd1: begin
+            sum_a <= IP_CONSTANT_SUM + ip_total + ip_id;
+            sum_b <= reply.ip[31:16] + reply.ip[15:0];
+            pad_left <= pad_bytes;
+          end
+          4'd2: sum  <= sum_a + sum_b;
+          4'd3: begin
+            fold        <= sum[15:0] + sum[19:16];
             header_load <= 1'b1;
-            header_arp  <= 1'b1;
-            state       <= PREAMBLE;
-          end else if (reply_valid) begin
-            state <= PREPARE;
+            header_arp  <= 1'b0;
           end
-        end
-
-        // The header checksum is added up in four cycles before the preamble starts.
-        PREPARE: begin
-          case (step)
-            4'd0: begin
-              ip_total     <= 16'd28 + payload_bytes_q;
-              udp_length   <= 16'd8 + payload_bytes_q;
-              pad_bytes    <= payload_bytes_q < 11'd18 ? 5'(11'd18 - payload_bytes_q) : 5'd0;
-              header_left  <= reply.error ? 6'd50 : 6'd46;
-              payload_left <= reply.error ? 10'd0 : {reply.count[6:0], 3'b000};
-              burst_left   <= reply.error ? 9'd0 : reply_burst_words;
+          default: begin
+            ip_id <= ip_id + 1'b1;
+            step  <= '0;
+            state <= PREAMBLE;
+          end
+        endcase
+      end else begin
+        case (state)
+          PREAMBLE: begin
+            kind       <= BYTE_PREAMBLE;
+            byte_value <= step == 4'd7 ? 8'hD5 : 8'h55;
+            if (step == 4'd7) begin
+              header_shift <= 1'b1;
+              state        <= HEADER;
             end
-            4'd1: begin
-              sum_a <= IP_CONSTANT_SUM + ip_total + ip_id;
-              sum_b <= reply.ip[31:16] + reply.ip[15:0];
-              pad_left <= pad_bytes;
+          end
+
+          HEADER: begin
+            kind        <= BYTE_DATA;
+            byte_value  <= header[8*HEADER_BYTES-1 -: 8];
+            header_left <= header_left - 1'b1;
+            phase       <= '0;
+            step        <= '0;
+            if (header_last) begin
+              header_shift <= 1'b0;
+              burst_phase  <= '0;
+              state        <= after_header;
             end
-            4'd2: sum  <= sum_a + sum_b;
-            4'd3: begin
-              fold        <= sum[15:0] + sum[19:16];
-              header_load <= 1'b1;
-              header_arp  <= 1'b0;
+          end
+
+          // The address moves on with the first byte of each word, which leaves four cycles
+          // for the read of the next one.
+          PAYLOAD: begin
+            kind         <= BYTE_DATA;
+            step         <= '0;
+            phase        <= phase + 1'b1;
+            payload_left <= payload_left - 1'b1;
+            if (phase == 2'd0) begin
+              byte_value     <= result_data[31:24];
+              word           <= {result_data[23:0], 8'h00};
+              result_address <= result_address + 1'b1;
+            end else begin
+              byte_value <= word[31:24];
+              word       <= word << 8;
             end
-            default: begin
-              ip_id <= ip_id + 1'b1;
-              step  <= '0;
-              state <= PREAMBLE;
+            if (payload_last) state <= after_payload;
+          end
+
+          BURST: begin
+            kind        <= BYTE_DATA;
+            step        <= '0;
+            burst_phase <= burst_phase == 3'd4 ? 3'd0 : burst_phase + 1'b1;
+            if (burst_phase == 3'd0) begin
+              byte_value     <= {4'h0, result_data[35:32]};
+              word           <= result_data[31:0];
+              result_address <= result_address + 1'b1;
+            end else begin
+              byte_value <= word[31:24];
+              word       <= word << 8;
             end
-          endcase
-        end
-
-        PREAMBLE: begin
-          kind       <= BYTE_PREAMBLE;
-          byte_value <= step == 4'd7 ? 8'hD5 : 8'h55;
-          if (step == 4'd7) begin
-            header_shift <= 1'b1;
-            state        <= HEADER;
+            if (burst_phase == 3'd4) begin
+              burst_left <= burst_left - 1'b1;
+              if (burst_last_word) state <= after_burst;
+            end
           end
-        end
 
-        HEADER: begin
-          kind        <= BYTE_DATA;
-          byte_value  <= header[8*HEADER_BYTES-1 -: 8];
-          header_left <= header_left - 1'b1;
-          phase       <= '0;
-          step        <= '0;
-          if (header_last) begin
-            header_shift <= 1'b0;
-            burst_phase  <= '0;
-            state        <= after_header;
+          PAD: begin
+            kind     <= BYTE_DATA;
+            pad_left <= pad_left - 1'b1;
+            if (pad_left == 5'd1) state <= FCS;
+            step <= '0;
           end
-        end
 
-        // The address moves on with the first byte of each word, which leaves four cycles
-        // for the read of the next one.
-        PAYLOAD: begin
-          kind         <= BYTE_DATA;
-          step         <= '0;
-          phase        <= phase + 1'b1;
-          payload_left <= payload_left - 1'b1;
-          if (phase == 2'd0) begin
-            byte_value     <= result_data[31:24];
-            word           <= {result_data[23:0], 8'h00};
-            result_address <= result_address + 1'b1;
-          end else begin
-            byte_value <= word[31:24];
-            word       <= word << 8;
+          FCS: begin
+            kind <= BYTE_FCS;
+            if (step == 4'd3) begin
+              reply_done <= sending_reply;
+              step       <= '0;
+              state      <= GAP;
+            end
           end
-          if (payload_last) state <= after_payload;
-        end
 
-        BURST: begin
-          kind        <= BYTE_DATA;
-          step        <= '0;
-          burst_phase <= burst_phase == 3'd4 ? 3'd0 : burst_phase + 1'b1;
-          if (burst_phase == 3'd0) begin
-            byte_value     <= {4'h0, result_data[35:32]};
-            word           <= result_data[31:0];
-            result_address <= result_address + 1'b1;
-          end else begin
-            byte_value <= word[31:24];
-            word       <= word << 8;
-          end
-          if (burst_phase == 3'd4) begin
-            burst_left <= burst_left - 1'b1;
-            if (burst_last_word) state <= after_burst;
-          end
-        end
-
-        PAD: begin
-          kind     <= BYTE_DATA;
-          pad_left <= pad_left - 1'b1;
-          if (pad_left == 5'd1) state <= FCS;
-          step <= '0;
-        end
-
-        FCS: begin
-          kind <= BYTE_FCS;
-          if (step == 4'd3) begin
-            reply_done <= sending_reply;
-            step       <= '0;
-            state      <= GAP;
-          end
-        end
-
-        GAP: if (step == 4'(GAP_BYTES - 1)) state <= IDLE;
-        default: state <= IDLE;
-      endcase
+          GAP: if (step == 4'(GAP_BYTES - 1)) state <= IDLE;
+          default: state <= IDLE;
+        endcase
+      end
     end
   end
 

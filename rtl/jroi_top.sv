@@ -465,10 +465,12 @@ module jroi_top (
 `endif
 
   // eth-domain view of the target resets
-  logic [2:0] core_down_sync, lane_down_sync;
+  // Two stages here, and each bridge takes the third beside its state (down_near), so the
+  // down flag never lags the answer toggle, which the target's reset clears.
+  logic [1:0] core_down_sync, lane_down_sync;
   always_ff @(posedge clk_eth) begin
-    core_down_sync <= {core_down_sync[1:0], rst_core[10]};
-    lane_down_sync <= {lane_down_sync[1:0], rst_lane[5]};
+    core_down_sync <= {core_down_sync[0], rst_core[10]};
+    lane_down_sync <= {lane_down_sync[0], rst_lane[5]};
   end
 
   // TARGET SELECT
@@ -503,7 +505,7 @@ module jroi_top (
     .m_ack         (core_bus_ack),
     .m_err         (core_bus_err),
     .m_rdata       (core_bus_rdata),
-    .m_target_down (core_down_sync[2]),
+    .m_target_down (core_down_sync[1]),
     .t_clk         (clk_core),
     .t_rst         (rst_core[10]),
     .t_req         (core_req),
@@ -524,7 +526,7 @@ module jroi_top (
     .m_ack         (lane_bus_ack),
     .m_err         (lane_bus_err),
     .m_rdata       (lane_bus_rdata),
-    .m_target_down (lane_down_sync[2]),
+    .m_target_down (lane_down_sync[1]),
     .t_clk         (clk_lane),
     .t_rst         (rst_lane[5]),
     .t_req         (lane_req),

@@ -188,8 +188,14 @@ module lane_tx
     return (event_seen && !next[32]) ? next[31:0] : count;
   endfunction
 
+  // Both resets are joined in a register beside the counters, because the lane reset copy
+  // comes from the middle of the die.
+  logic counters_clear;
+
+  always_ff @(posedge clk_lane) counters_clear <= rst_lane || rst_counters_core;
+
   always_ff @(posedge clk_lane) begin
-    if (rst_lane || rst_counters_core) begin
+    if (counters_clear) begin
       {cnt_regions, cnt_records, cnt_long_records, cnt_truncated, cnt_dropped} <= '0;
     end else begin
       cnt_regions      <= bump(cnt_regions, ev_region);

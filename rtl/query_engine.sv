@@ -358,18 +358,29 @@ module query_engine
         {1'b0, 16'b0, 2'b01, picked_layer, picked.dphi[9:0], picked.dz[7:0], picked.dr[8:0]} :
         {1'b1, 2'b10, picked_layer, picked.dphi, picked.dz, picked.dr};
 
-    // RECORD REGISTER
-    assign record_fill[bank] = (!record_valid[bank] || record_taken[bank]) && |head_match[bank];
+    // RECORD REGISTER AND SPARE
+    // The merge fills the bank while its spare register is empty, so the take from the
+    // merge buffers never waits on the push decision of the same cycle. The record register
+    // feeds the output and the spare refills it.
+    logic [48:0] spare;
+    logic        spare_valid;
+
+    assign record_fill[bank] = !spare_valid && |head_match[bank];
 
     always_ff @(posedge clk) begin
-      if (record_fill[bank])
-        record[bank] <= encoded;
-      if (rst)
+      if (!record_valid[bank] || record_taken[bank])
+        record[bank] <= spare_valid ? spare : encoded;
+      if (record_fill[bank] && record_valid[bank] && !record_taken[bank])
+        spare <= encoded;
+      if (rst) begin
         record_valid[bank] <= 1'b0;
-      else if (record_fill[bank])
-        record_valid[bank] <= 1'b1;
-      else if (record_taken[bank])
-        record_valid[bank] <= 1'b0;
+        spare_valid        <= 1'b0;
+      end else if (!record_valid[bank] || record_taken[bank]) begin
+        record_valid[bank] <= spare_valid || record_fill[bank];
+        spare_valid        <= spare_valid && record_fill[bank];
+      end else begin
+        spare_valid        <= spare_valid || record_fill[bank];
+      end
     end
 
     // Closing is registered to keep the wide AND off the output path. Once true it stays

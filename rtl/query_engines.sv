@@ -325,14 +325,17 @@ module query_engines
   always_ff @(posedge clk)
     order_room_near <= !rst && order_room;
 
-  logic [NUM_ENGINES-1:0] engine_ready_near, load_1;
+  // The load register drives the engines across the die, so the mask takes its own copy
+  // (load_copy), which synthesis keeps from merging with it.
+  logic [NUM_ENGINES-1:0] engine_ready_near, load_copy, load_1;
 
   always_ff @(posedge clk) begin
     engine_ready_near <= rst ? '0 : engine_ready;
-    load_1 <= rst ? '0 : load;
+    load_copy <= rst ? '0 : engine_load;
+    load_1 <= rst ? '0 : load_copy;
   end
 
-  assign engine_free = engine_ready_near & ~load & ~load_1;
+  assign engine_free = engine_ready_near & ~load_copy & ~load_1;
   assign dispatch = pick_valid && |engine_free && order_room_near;
   assign dispatch_engine = !engine_free[0];
 

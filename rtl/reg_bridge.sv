@@ -12,7 +12,7 @@ module reg_bridge #(
   output logic        m_ack,
   output logic        m_err,
   output logic [31:0] m_rdata,
-  input  logic        m_target_down,  // target reset or clock lost, already in m_clk
+  input  logic        m_target_down,  // target reset or clock lost, two stages into m_clk
 
   // TARGET SIDE
   input  logic        t_clk,
@@ -46,6 +46,19 @@ module reg_bridge #(
   end
   assign ack_toggle_sync = ack_toggle_pipe[1];
 
+  // The request level, the target's down flag and the reset arrive from across the die, so
+  // they are registered beside the state first. A request is held until its answer, so the
+  // extra cycle only delays the start and the return to IDLE. down_near is the third stage
+  // of the down flag's synchronizer, so the flag still arrives no later than the answer
+  // toggle that the target's reset clears.
+  logic req_near, down_near, rst_near;
+
+  always_ff @(posedge m_clk) begin
+    req_near  <= m_req;
+    down_near <= m_target_down;
+    rst_near  <= m_rst;
+  end
+
   // ANSWER AND TIME-OUT FLAGS
   // Both are registered so that the state decision reads flip-flops only, and both lag by
   // one cycle, so an answer seen in the last counted cycle still wins over the time-out. In
@@ -63,17 +76,17 @@ module reg_bridge #(
   always_ff @(posedge m_clk) begin
     m_ack <= 1'b0;
     m_err <= 1'b0;
-    if (m_rst) begin
+    if (rst_near) begin
       state      <= IDLE;
       req_toggle <= 1'b0;
       timer      <= '0;
-    end else if (m_target_down) begin
+    end else if (down_near) begin
       req_toggle <= 1'b0;
-      if (state == BUSY || (state == IDLE && m_req)) m_err <= 1'b1;
-      state <= (state == BUSY || (state == IDLE && m_req)) ? DONE : (m_req ? state : IDLE);
+      if (state == BUSY || (state == IDLE && req_near)) m_err <= 1'b1;
+      state <= (state == BUSY || (state == IDLE && req_near)) ? DONE : (req_near ? state : IDLE);
     end else begin
       case (state)
-        IDLE: if (m_req) begin
+        IDLE: if (req_near) begin
           hold_addr  <= m_addr;
           hold_wdata <= m_wdata;
           hold_we    <= m_we;
@@ -95,10 +108,10 @@ module reg_bridge #(
             state       <= RESYNC;
           end
         end
-        DONE: if (!m_req) state <= IDLE;
+        DONE: if (!req_near) state <= IDLE;
         RESYNC: begin
-          if (!m_req) req_dropped <= 1'b1;
-          if (ack_seen && (req_dropped || !m_req)) state <= IDLE;
+          if (!req_near) req_dropped <= 1'b1;
+          if (ack_seen && (req_dropped || !req_near)) state <= IDLE;
         end
         default: state <= IDLE;
       endcase

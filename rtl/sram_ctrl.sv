@@ -93,8 +93,8 @@ module sram_ctrl #(
   // device it is the tristate register of the pin's I/O cell and the bus turns on and off
   // with the same edge as the write data (doc/io_timing.rst). flow/synth.tcl keeps the
   // copies apart and marks them for the I/O cell. They have no reset, because the I/O cell
-  // shares its set/reset with the gearing registers, whose reset is tied low; they start
-  // set, and rst clears s3_valid within three cycles.
+  // shares its set/reset with the gearing registers, whose reset is tied low. They start
+  // set, and in reset they follow the writes already accepted, which run to the end.
   for (genvar i = 0; i < 36; i++) begin : g_release
     logic release_q = 1'b1;
 
