@@ -18,6 +18,7 @@ declare -A command=(
   [unit_io]="bash tb/unit/io/run.sh"
   [unit_eth]="bash tb/unit/eth/run.sh"
   [unit_spy]="bash tb/unit/spy/run.sh"
+  [unit_bridge]="bash tb/unit/bridge/run.sh"
   [tb]="python3 tools/run_tb.py --coverage --jobs 3"
   [icarus]="python3 tools/run_tb.py --icarus"
   [pack]="tools/flow.sh pack"
@@ -32,12 +33,12 @@ declare -A command=(
 groups=(
   "lint cmodel cases pins budgets io_budget icarus"
   "unit_store unit_front unit_query"
-  "unit_io unit_eth unit_spy"
+  "unit_io unit_eth unit_spy unit_bridge"
   "tb"
   "pack gate"
   "mutants"
 )
-order="lint cmodel cases pins budgets io_budget unit_store unit_front unit_query unit_io unit_eth unit_spy tb icarus pack gate mutants"
+order="lint cmodel cases pins budgets io_budget unit_store unit_front unit_query unit_io unit_eth unit_spy unit_bridge tb icarus pack gate mutants"
 [ $# -gt 0 ] && groups=("$*") && order="$*"
 
 run_step() {
@@ -77,7 +78,7 @@ for step in $order; do
   seconds=$(cat "build/checks/$step.seconds" 2>/dev/null || echo "?")
   if [ "$status" -eq 0 ]; then
     echo "PASS  $step (${seconds}s)"
-    grep -E "^coverage rtl/: " "$log" | sed 's/^/      /'
+    grep -E "^coverage rtl/: |^known misses: " "$log" | sed 's/^/      /'
     passed=$((passed + 1))
   elif [ -n "${known[$step]:-}" ]; then
     echo "MISS  $step (${seconds}s, known: ${known[$step]})"
