@@ -677,7 +677,8 @@ their sender until the other side has answered.
   the late acknowledge before it takes the next request.
 - The target's toggles are cleared by its own reset, and the master clears its own while the
   target is down, so both ends agree when the target comes back and the first access after
-  the reset is neither repeated nor lost.
+  the reset is neither repeated nor lost. In the bridge testbench this holds for target
+  resets of 6 target cycles and more, and fails for 3 to 5 (DR-50).
 
 There are bridges into core and lane only. No register lives in a link domain: the link
 status and counters are kept in core, so a read of a link register never waits on a link

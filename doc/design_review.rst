@@ -8,8 +8,9 @@ DR-12 to DR-17 from a second reading of the plan, and DR-18 to DR-36 were found 
 budgets of the specification were derived and the full-load runs were made. DR-37 to DR-45
 come from the check of the seed pool and the two-bank engines, in which we worked the rates,
 depths and hand-overs through cycle by cycle. DR-46 and DR-47 were found by the top-level
-reset runs, and DR-48 and DR-49 by the full-load runs on the pipelined RTL. A test marked
-planned does not exist yet, and the case names are those of tests/cases.
+reset runs, DR-48 and DR-49 by the full-load runs on the pipelined RTL, and DR-50 and DR-51
+by the bridge unit testbench. A test marked planned does not exist yet, and the case names
+are those of tests/cases.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -77,7 +78,7 @@ planned does not exist yet, and the case names are those of tests/cases.
      - reset_link covers a host reset of a link with an access after it. The host_phy run
        reads LINK2.STATUS and ID as link 2's clock stops (both answered), and aborts a lane
        read by a main PLL unlock (error) while a host port register in the same request is
-       answered. No unit test of reg_bridge.
+       answered. tb/unit/bridge target_down, reset_read and board_reset.
    * - DR-6
      - medium
      - A core reset alone scrubs for 25.6 us (2,048 cycles as planned) while each link
@@ -367,6 +368,7 @@ planned does not exist yet, and the case names are those of tests/cases.
      - tb/unit/spy readout case, which runs the host port behind the real bridges. The
        host_phy run holds the answer of a core and of a lane read 400 cycles, and the next
        read of each domain is answered. Seen to fail with the old resynchronizing rule.
+       tb/unit/bridge timeout, with the late answer up to 160 cycles after the error.
    * - DR-34
      - high
      - nextpnr's global router gives a clock that also feeds block RAM or multipliers only
@@ -553,3 +555,22 @@ planned does not exist yet, and the case names are those of tests/cases.
        stands. The full-load runs of c5f7f88 pass with 70 ns to spare (600 of 670 ns on lane 0
        at 140 hits, runs/fullload-06.md).
      - full_load_120 and full_load_140, which report the allowance each lane needed.
+   * - DR-50
+     - low
+     - A core or lane reset of 3 to 5 target cycles cuts a read. The reset ends before the
+       master has cleared its request toggle and the target side has seen it cleared, so
+       the cut read is sent to the target again, and later requests are sent twice or
+       answered with its data. Only a drop of the main PLL lock can give such a reset, since
+       the reset synchronizer turns a drop of under two cycles into 3 to 5 cycles of reset.
+       The reset register gives at least 41 target cycles.
+     - None yet. The target side would have to stay in reset until the master has cleared
+       its toggle.
+     - tb/unit/bridge short_reset, a known miss. Fixed lengths of 6 to 12, 14 and 16
+       cycles passed.
+   * - DR-51
+     - low
+     - A reset of the bridge's master side alone clears its request toggle and leaves the
+       target side's toggles, so the next request is lost, sent twice or answered with the
+       data of the request that the reset cut.
+     - None. Only the board reset resets eth_tx, and it resets core and lane as well.
+     - tb/unit/bridge master_reset, a known miss, and board_reset, which passes.

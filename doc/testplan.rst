@@ -561,6 +561,116 @@ outside CI. The CI step ``gate`` (``tools/run_tb.py --gate --elaborate``) writes
 and elaborates the testbench on it in Verilator without building it, and fails when a tool,
 a library file or a model is missing or the netlist no longer fits the testbench.
 
+Bridge unit testbench
+---------------------
+
+``tb/unit/bridge/tb_reg_bridge.sv`` tests one ``reg_bridge`` alone, with ``TIMEOUT`` set to 40.
+A bus master model on a 125 MHz ``m_clk`` holds each request until ``m_ack`` or ``m_err`` and
+then drops ``m_req`` for at least one cycle. A target model answers each ``t_req`` after a
+number of cycles chosen with the request, or only when the test releases it, and reads
+return data derived from the address or the data written before. ``m_target_down`` is built
+as in ``jroi_top``: the target's reset passes through two ``m_clk`` stages and the bridge adds
+the third. The route into the first stage has a delay that reset_read sweeps from 0 to 8 ns,
+the bound of the crossing table. Every case runs with the target clock 160 ppm below 80 MHz
+(``_core``) and 200 ppm below 100 MHz (``_lane``), started at a random phase, so the phase
+between the two clocks drifts through every value.
+
+Each ``t_req`` is matched to its request by direction, address and data. In every case the
+testbench fails on an answer while ``m_req`` is low, two answers to one request, a request
+that reaches the target twice, and ``m_ack`` for a request that the target never answered.
+``tb/unit/bridge/run.sh`` builds one binary and runs the 14 cases, and ``make test`` runs it as
+the step ``unit_bridge`` (16 s with the build). A case listed as ``unit_bridge/NAME`` in
+``tests/known_misses.txt`` is excused only when every ``ERROR`` line holds the fragment of
+its reason in backquotes.
+
+.. list-table:: Bridge cases, ``tb/unit/bridge/run.sh`` at f6bfea2
+   :header-rows: 1
+
+   * - Case
+     - Stimulus and checks
+     - Result
+   * - ``back_to_back``
+     - 400 reads and writes on eight addresses with one idle cycle between them. Read data
+       and one ``t_req`` per request.
+     - pass, 13 to 25 cycles a transfer
+   * - ``timeout``
+     - 60 requests to a silent target must get ``m_err`` within ``TIMEOUT`` to ``TIMEOUT`` + 6
+       cycles. The late answer comes up to 160 cycles after it, while the next request may
+       already wait, and the next request must get its own data. 60 answers come within
+       six target cycles of the time-out, where either answer is right.
+     - pass, ``m_err`` after 44 cycles, 26 ``m_ack`` and 34 ``m_err`` at the time-out
+   * - ``target_down``
+     - 60 target resets. Requests while the target is in reset must get ``m_err`` within 4
+       cycles and never reach it. A request in the first cycle after the reset may get
+       ``m_err`` without reaching the target, or ``m_ack``. The write after the flag has
+       fallen and its read-back must complete.
+     - pass, ``m_err`` after 3 cycles
+   * - ``reset_read``
+     - 300 reads for each route delay are cut by a target reset of 16 to 64 target cycles.
+       A read that the target had not answered must get ``m_err``. The requests after the
+       reset are those of target_down.
+     - pass, 2,240 (core) and 2,067 (lane) of 2,700 reads cut before their answer, all with
+       ``m_err``
+   * - ``short_reset``
+     - as reset_read, 100 reads for each delay, resets of 3 to 8 target cycles
+     - known miss, 24 and 23 cut reads with ``m_ack`` and stale data
+   * - ``master_reset``
+     - ``m_rst`` alone for 2 to 6 cycles at a random point of 200 transfers, then a request in
+       the first cycle after it
+     - known miss, 567 and 600 errors
+   * - ``board_reset``
+     - ``m_rst`` with a target reset of 16 to 64 target cycles, released in either order
+     - pass
+
+The target side's toggles are cleared only by the target's reset, and the master clears its
+own only while it sees the target down. Two cases break that:
+
+- A target reset of 3 to 5 target cycles ends before the master has cleared its toggle and
+  the target has seen it cleared, so the cut request is sent again after the reset, and
+  later requests are sent twice or take its answer. In a copy of the testbench with a fixed
+  length and 100 reads for each delay, lengths of 3, 4 and 5 cycles failed on both clocks,
+  and 6 to 12, 14 and 16 did not. The reset register holds a target in reset for at least
+  41 target cycles. Only a drop of the main PLL lock can be that short, because the reset
+  synchronizer turns a drop of under two cycles into a reset of 3 to 5 (DR-50).
+- A reset of the master side alone leaves the target's toggles set, so the next request is
+  lost, sent twice or answered with the aborted one's data. In the design only the board
+  reset resets the master side, and it resets core and lane too, which board_reset covers
+  (DR-51).
+
+Each check was seen to fail once with a fault planted by hand in a copy of
+``rtl/reg_bridge.sv`` and the testbench of a66a9dd (``BRIDGE_RTL=copy/rtl
+tb/unit/bridge/run.sh``). The faults are not kept. Every fault failed the step. A listed
+known miss counts as failing only when it failed with errors outside its reason.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - Failing cases
+   * - down flag one stage later, as from a third outside stage
+     - reset_read, with a cut read answered by ``m_ack`` and stale data at route delays of
+       5 to 8 ns on core (11 to 57 of 300 reads) and 3 to 8 ns on lane (6 to 58), and
+       board_reset
+   * - time-out never fires
+     - timeout, no answer to the silent request
+   * - time-out 8 cycles late
+     - timeout, ``m_err`` after 52 cycles
+   * - resynchronizing state left without the late answer
+     - timeout, the next read answered with the late data
+   * - target side keeps no record of the last request toggle
+     - back_to_back, timeout, target_down, reset_read, board_reset
+   * - read data taken from ``t_rdata`` at the master side
+     - every case but short_reset
+   * - every request sent to the target as a read
+     - every case but short_reset
+   * - no ``m_err`` for a request while the target is down
+     - target_down, reset_read, board_reset
+   * - master keeps its toggle while the target is down
+     - target_down, reset_read
+   * - ``m_rst`` ignored
+     - master_reset_core with errors outside its known miss. master_reset_lane stayed a
+       miss, since all its errors named it.
+
 Limits
 ------
 
