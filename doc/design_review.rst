@@ -8,8 +8,8 @@ DR-12 to DR-17 from a second reading of the plan, and DR-18 to DR-36 were found 
 budgets of the specification were derived and the full-load runs were made. DR-37 to DR-45
 come from the check of the seed pool and the two-bank engines, in which we worked the rates,
 depths and hand-overs through cycle by cycle. DR-46 and DR-47 were found by the top-level
-reset runs, DR-48 and DR-49 by the full-load runs on the pipelined RTL, and DR-50 and DR-51
-by the bridge unit testbench. A test marked planned does not exist yet, and the case names
+reset runs, DR-48 and DR-49 by the full-load runs on the pipelined RTL, DR-50 and DR-51
+by the bridge unit testbench, and DR-52 in a reading of the fourth round of path fixes. A test marked planned does not exist yet, and the case names
 are those of tests/cases.
 
 .. list-table:: Findings
@@ -574,3 +574,14 @@ are those of tests/cases.
        data of the request that the reset cut.
      - None. Only the board reset resets eth_tx, and it resets core and lane as well.
      - tb/unit/bridge master_reset, a known miss, and board_reset, which passes.
+   * - DR-52
+     - high
+     - The fourth path round registered each bridge's target-down flag beside its state, a
+       fourth stage behind the three of jroi_top. A read cut by a target reset then saw its
+       answer toggle, which the target's reset clears, before the down flag, and completed
+       with stale data when the reset reached the eth side more than about 4.5 ns (core) or
+       2 ns (lane) after the toggle, within the crossing bound of 8 ns.
+     - Fixed. jroi_top keeps two stages and the bridge's register is the third, so the flag
+       arrives no later than it did before the round.
+     - tb/unit/bridge reset_read, route delay swept from 0 to 8 ns, 300 reads a delay; a
+       down flag one stage later gives stale answers from 5 ns (core) and 3 ns (lane).
