@@ -359,7 +359,8 @@ without a clock.
      - core
      - lane
      - reset synchronizer, asynchronous assert
-     - ``g_lane[*].u_tx.u_rst_counters.stage_*``, ``g_lane[*].u_tx.rst_counters_core*``
+     - ``g_lane[*].u_tx.u_rst_counters.stage_*``, ``g_lane[*].u_tx.rst_counters_core*``,
+       ``g_lane[*].u_tx.counters_clear_*``
      - 10.0
    * - Spy capture
      - core
