@@ -39,15 +39,20 @@ Regions
      - the same for layers 4 and 5
      - 5,615 and 5,734
    * - Hit links 0, 1
-     - 1 to 16
+     - 1 to 20
      - 47 to 63, 29 to 46
      - the link receiver's fabric cells (link domain, crossing FIFO, core-side sequencer)
      - 1,934 and 1,941
    * - Hit links 2, 3
-     - 110 to 125
+     - 106 to 125
      - 62 to 78, 44 to 61
      - the same
      - 1,950 and 1,941
+   * - Bridge master sides
+     - 56 to 84
+     - 79 to 92
+     - the eth_clk flip-flops of both register bridges and the bridge LUTs that feed them
+     - 253
    * - Spy capture FIFO
      - 63 to 124
      - 20 to 24
@@ -67,6 +72,16 @@ FIFO) is left free and goes to the nearest row. The lanes have no box since run 
 LUTs of the hit router after a link's ``link_up`` net, so LUTs with that prefix are left out
 of the link boxes.
 
+The link boxes are 20 columns wide. At 16 columns the legalisation of seed 1 of run 12
+never ended (below).
+
+The master side of each register bridge (state, time-out, held address and data, read
+data capture) sits in one box above the host port, beside the bus master that drives it.
+Left free, the placer pulled each bridge's state towards its target side, because the held
+buses and the read data connect it there, and the request, reset and target-down
+registers ended 40 to 80 tiles from it (run 14). The held buses cross to the target side
+as crossings with their own bounds (``doc/clocks.rst``).
+
 The spy's ring, which reads the capture FIFO on the lane clock, sits under the SRAM pins at
 the top right. Left free, the FIFO's block RAM went as far as X13/Y70 in run 10, and its read
 enable took 6.3 ns of route. Only the two block RAMs are boxed, because boxes that held the
@@ -85,6 +100,13 @@ seed receiver, the host port and the spy spread over much of the die.
 
 What did not work
 -----------------
+
+- Link boxes 16 columns wide with the netlist of a60c3ab (run 12). The logic legalisation of
+  seed 1 did not end in 20 minutes. A place-only try without link boxes and one with boxes
+  20 columns wide legalised in the usual time, one without layer boxes did not. A link unit
+  has about 22 pairs of clock and reset nets among 692 flip-flops, and nextpnr lets the
+  flip-flops of one tile share a single pair, so a crowded box can leave a late flip-flop
+  without a tile it may join.
 
 - Lane boxes with the netlist of c5f7f88 (run 11). With the lane boxes of runs 08 to 10 the
   static placer's strict legalisation of the fabric did not finish on any try: six seeds of

@@ -68,6 +68,39 @@ for cell_name, cell in ctx.cells:
         counts[name] += 1
         break
 
+# BRIDGE MASTER SIDES
+# The eth_clk flip-flops of both register bridges, and the bridge LUTs that feed them, sit
+# in one box above the host port. Left free, the placer pulled each bridge's state towards its
+# target side, up to 80 tiles from the request and reset registers beside it (run 14).
+BRIDGE_BOX = ("bridge_master", 56, 79, 84, 92)
+BRIDGE_PREFIXES = ("u_lane_bridge.", "u_core_bridge.")
+ctx.createRectangularRegion(*BRIDGE_BOX)
+counts[BRIDGE_BOX[0]] = 0
+
+
+def eth_flop(cell):
+    clock = cell.ports["CLK"].net if cell.type == "TRELLIS_FF" else None
+    return clock is not None and clock.name == "clk_eth"
+
+
+# nextpnr's Python API cannot walk a net's users, so a LUT is taken when it drives an
+# input of one of the boxed flip-flops.
+taken = set()
+for cell_name, cell in ctx.cells:
+    if not cell_name.startswith(BRIDGE_PREFIXES) or not eth_flop(cell):
+        continue
+    taken.add(cell_name)
+    for port in ("DI", "M", "CE", "LSR"):
+        if port not in cell.ports or cell.ports[port].net is None:
+            continue
+        driver = cell.ports[port].net.driver.cell
+        if driver is not None and driver.type == "TRELLIS_COMB" and driver.name.startswith(BRIDGE_PREFIXES):
+            taken.add(driver.name)
+for cell_name in sorted(taken):
+    ctx.constrainCellToRegion(cell_name, BRIDGE_BOX[0])
+counts[BRIDGE_BOX[0]] = len(taken)
+BOXES.append(BRIDGE_BOX + ((), (), False))
+
 for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     tiles = (x1 - x0 + 1) * (y1 - y0 + 1)
     print(f"region {name}: {counts[name]} cells in {tiles} tiles")
