@@ -4,7 +4,8 @@ module cdc_fifo #(
   parameter int WIDTH = 36,
   parameter int DEPTH_LOG2 = 9,
   parameter bit DISTRIBUTED = 1'b0,     // storage in LUT RAM instead of block RAM
-  parameter bit REGISTERED_READ = 1'b1  // read port from a register behind the RAM output
+  parameter bit REGISTERED_READ = 1'b1, // read port from a register behind the RAM output
+  parameter bit REGISTERED_READY = 1'b0 // write ready from a register, one word short of full
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,      // write-domain reset, synchronous to wr_clk
@@ -80,8 +81,24 @@ module cdc_fifo #(
   logic [PW-1:0] rd_ptr_at_wr = '0, wr_ptr_at_rd = '0;
 
   // WRITE SIDE
-  assign wr_level     = wr_ptr - rd_ptr_at_wr;
-  assign wr_ready     = !wr_in_reset && (wr_level < PW'(DEPTH));
+  assign wr_level = wr_ptr - rd_ptr_at_wr;
+
+  // A registered ready leaves room for the word that may be written in the cycle it is
+  // computed, so it can only be low early. The reset term stays outside the register, so
+  // no word is taken in the first cycle of a reset.
+  if (REGISTERED_READY) begin : g_ready_register
+    logic          room = 1'b0;
+    logic [PW-1:0] rd_ptr_at_wr_next;
+
+    assign rd_ptr_at_wr_next = wr_clear ? '0 : from_gray(rd_ptr_gray_sync);
+
+    always_ff @(posedge wr_clk)
+      room <= PW'(wr_ptr - rd_ptr_at_wr_next) < PW'(DEPTH - 1);
+
+    assign wr_ready = !wr_in_reset && room;
+  end else begin : g_ready_compare
+    assign wr_ready = !wr_in_reset && (wr_level < PW'(DEPTH));
+  end
 
   logic fetch_enable;
   logic [WIDTH-1:0] ram_data;

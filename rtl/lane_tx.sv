@@ -37,7 +37,7 @@ module lane_tx
   logic queue_valid, queue_take, queue_in_reset;
   logic entry_valid, entry_take;
 
-  cdc_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_queue (
+  cdc_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_READY(1)) u_queue (
     .wr_clk(clk_core), .wr_rst(rst_core),
     .wr_data(in_entry), .wr_valid(in_valid), .wr_ready(in_ready), .wr_level(),
     .rd_clk(clk_lane), .rd_rst(rst_lane),
@@ -83,13 +83,16 @@ module lane_tx
   logic [7:0] records_sent;
 
   // The slack is registered a cycle ahead, one tick less, which is exact because the
-  // timebase steps by one every lane cycle.
-  logic fits_short, fits_long;
+  // timebase steps by one every lane cycle. The register holds the slack of the head
+  // entry's own length, chosen from the kind of the entry that the head holds next.
+  logic fits_short, fits_long, entry_fits, next_long;
 
-  always_ff @(posedge clk_lane) begin
-    fits_short <= $signed(deadline - lane_time - TIME_BITS'(OUTPUT_LATENCY + 1 + 2)) >= 0;
-    fits_long  <= $signed(deadline - lane_time - TIME_BITS'(OUTPUT_LATENCY + 1 + 3)) >= 0;
-  end
+  assign fits_short = $signed(deadline - lane_time - TIME_BITS'(OUTPUT_LATENCY + 1 + 2)) >= 0;
+  assign fits_long  = $signed(deadline - lane_time - TIME_BITS'(OUTPUT_LATENCY + 1 + 3)) >= 0;
+  assign next_long  = queue_take ? queue_entry.kind == LQ_LONG : entry_long;
+
+  always_ff @(posedge clk_lane)
+    entry_fits <= next_long ? fits_long : fits_short;
 
   // Actions of this cycle
   // A queue reset in mid-region loses its tail, so the region is closed with the truncated
@@ -104,7 +107,7 @@ module lane_tx
 
   assign entry_take     = entry_valid && out_free;
   assign close_on_reset = queue_was_reset && in_region && out_empty;
-  assign send_record    = entry_record && in_region && !truncated && (entry_long ? fits_long : fits_short);
+  assign send_record    = entry_record && in_region && !truncated && entry_fits;
   assign load_entry     = entry_take && !close_on_reset && (entry_header_hi || send_record);
   assign load_trailer   = close_on_reset || (entry_take && entry_end && in_region);
   assign trailer_flags  = close_on_reset ? 3'b110 : {truncated, entry_data[0], entry_data[1]};

@@ -336,6 +336,20 @@ module query_engines
   end
 
   assign engine_free = engine_ready_near & ~load_copy & ~load_1;
+
+  // The mask covers two cycles, which is enough only while the ready of an engine shows
+  // the load in the cycle after it. A seed that reads drops it then. An expired seed does
+  // not read, so the engine may stay ready for the other bank.
+`ifndef SYNTHESIS
+  logic load_expired_1;
+
+  always_ff @(posedge clk) begin
+    load_expired_1 <= load_expired;
+    for (int engine = 0; engine < NUM_ENGINES; engine++)
+      if (!rst && load_1[engine] && !load_expired_1 && engine_ready[engine])
+        $error("query_engines: engine %0d still ready in the cycle after its load", engine);
+  end
+`endif
   assign dispatch = pick_valid && |engine_free && order_room_near;
   assign dispatch_engine = !engine_free[0];
 

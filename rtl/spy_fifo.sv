@@ -62,11 +62,34 @@ module spy_fifo #(
 
   // HEAD REGISTER
   // The RAM is read at the registered read pointer, so pop reaches only the load enable.
-  wire load = (!head_valid || pop) && write_pointer != read_pointer;
+  // Whether the RAM holds a word is a flag of its own, counted beside the pointers, so
+  // that the load does not wait on a compare of the two pointers.
+  localparam int LEVEL_BITS = DEPTH_LOG2 + 1;
+  logic [LEVEL_BITS-1:0] ram_words, ram_words_next;
+  logic ram_has;
+
+  wire load = (!head_valid || pop) && ram_has;
+
+  assign ram_words_next = ram_words + LEVEL_BITS'(stage_count) - LEVEL_BITS'(load);
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      ram_words <= '0;
+      ram_has   <= 1'b0;
+    end else begin
+      ram_words <= ram_words_next;
+      ram_has   <= ram_words_next != 0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!flush && ram_has != (write_pointer != read_pointer))
+      $error("spy_fifo: RAM fill flag out of step with the pointers");
+`endif
 
   // The level moves by the push count less the load, from -1 to 2. The four sums come from
   // the level register alone, so the sources' late push count and the load only pick one.
-  localparam int LEVEL_BITS = DEPTH_LOG2 + 1;
   wire [LEVEL_BITS-1:0] level_down = level - LEVEL_BITS'(1);
   wire [LEVEL_BITS-1:0] level_up   = level + LEVEL_BITS'(1);
   wire [LEVEL_BITS-1:0] level_up2  = level + LEVEL_BITS'(2);
