@@ -33,7 +33,8 @@ module lane_tx
   localparam int OUTPUT_LATENCY = 3;
 
   // LANE QUEUE
-  lane_entry_t queue_entry;
+  lane_entry_t fifo_entry, queue_entry;
+  logic fifo_valid, fifo_ready;
   logic queue_valid, queue_take, queue_in_reset;
   logic entry_valid, entry_take;
 
@@ -41,8 +42,16 @@ module lane_tx
     .wr_clk(clk_core), .wr_rst(rst_core),
     .wr_data(in_entry), .wr_valid(in_valid), .wr_ready(in_ready), .wr_level(),
     .rd_clk(clk_lane), .rd_rst(rst_lane),
-    .rd_data(queue_entry), .rd_valid(queue_valid), .rd_ready(queue_take), .rd_level(),
+    .rd_data(fifo_entry), .rd_valid(fifo_valid), .rd_ready(fifo_ready), .rd_level(),
     .wr_in_reset(), .rd_in_reset(queue_in_reset)
+  );
+
+  // The queue's block RAM can sit far from the lane, so a slice beside the lane cuts its
+  // read handshake into registered halves. It empties with the queue's unit reset.
+  stream_slice #(.WIDTH($bits(lane_entry_t))) u_queue_slice (
+    .clk(clk_lane), .rst(rst_lane || queue_in_reset),
+    .in_data(fifo_entry), .in_valid(fifo_valid), .in_ready(fifo_ready),
+    .out_data(queue_entry), .out_valid(queue_valid), .out_ready(queue_take)
   );
 
   // HEAD ENTRY

@@ -361,7 +361,8 @@ module query_engine
     // RECORD REGISTER AND SPARE
     // The merge fills the bank while its spare register is empty, so the take from the
     // merge buffers never waits on the push decision of the same cycle. The record register
-    // feeds the output and the spare refills it.
+    // feeds the output and the spare refills it. The spare takes every fill, and counts only
+    // when the record register keeps its word.
     logic [48:0] spare;
     logic        spare_valid;
 
@@ -370,7 +371,7 @@ module query_engine
     always_ff @(posedge clk) begin
       if (!record_valid[bank] || record_taken[bank])
         record[bank] <= spare_valid ? spare : encoded;
-      if (record_fill[bank] && record_valid[bank] && !record_taken[bank])
+      if (record_fill[bank])
         spare <= encoded;
       if (rst) begin
         record_valid[bank] <= 1'b0;

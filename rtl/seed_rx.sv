@@ -318,8 +318,10 @@ module seed_rx
 
   // COUNTERS
   // A record that meets a full FIFO, or one whose core side is in reset, is lost and counted.
+  // The event is registered, because the FIFO's ready is a pointer compare.
   logic ev_drop;
-  assign ev_drop = fifo_write && !fifo_wr_ready && !rst_seed;
+
+  always_ff @(posedge clk_seed) ev_drop <= fifo_write && !fifo_wr_ready && !rst_seed;
 
   cdc_event_count u_cnt_seeds   (.src_clk(clk_seed), .src_event(ev_seed),         .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_seeds));
   cdc_event_count u_cnt_parity  (.src_clk(clk_seed), .src_event(ev_parity),       .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_parity_errors));

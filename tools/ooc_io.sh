@@ -23,7 +23,7 @@ out=$repo/build/io/skeleton
 mkdir -p "$out"
 yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $cells \
   $repo/rtl/jroi_pkg.sv $repo/rtl/cdc_sync.sv $repo/rtl/cdc_fifo.sv $repo/rtl/store_fifo.sv $repo/rtl/link_fifo.sv $repo/rtl/clock_monitor.sv \
-  $repo/rtl/jroi_clocks.sv $repo/rtl/link_align.sv $repo/rtl/hit_link_rx.sv $repo/rtl/seed_rx.sv $repo/rtl/lane_tx.sv \
+  $repo/rtl/jroi_clocks.sv $repo/rtl/link_align.sv $repo/rtl/hit_link_rx.sv $repo/rtl/seed_rx.sv $repo/rtl/stream_slice.sv $repo/rtl/lane_tx.sv \
   $repo/tb/unit/io/io_skeleton.sv --top io_skeleton; synth_ecp5 -nowidelut -top io_skeleton -json $out/io_skeleton.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/io_skeleton.json" \
   --lpf "$repo/constraints/jroi.lpf" --seed "$seed" --threads 2 \

@@ -43,7 +43,7 @@ all_tests() {
       rtl/hit_link_rx.sv tb/unit/io/tb_hit_link.sv; report $? "${prefix}hit_link_$link"
   done
   run_tb "$source" "${prefix}seed_rx" tb_seed_rx "" rtl/seed_rx.sv tb/unit/io/tb_seed_rx.sv; report $? "${prefix}seed_rx"
-  run_tb "$source" "${prefix}lane_tx" tb_lane_tx "" rtl/jroi_clocks.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv; report $? "${prefix}lane_tx"
+  run_tb "$source" "${prefix}lane_tx" tb_lane_tx "" rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv; report $? "${prefix}lane_tx"
 }
 
 # Four-state run in Icarus; only the FIFO testbench is written in the subset Icarus takes.
@@ -106,7 +106,7 @@ PY
         hit_link_*)  link=${test#hit_link_}
                      run_tb "$copy" "m${index}_$test" tb_hit_link "-GLINK=$link -GECLK_INDEX=$((link % 2))" rtl/hit_link_rx.sv tb/unit/io/tb_hit_link.sv ;;
         seed_rx)     run_tb "$copy" "m${index}_$test" tb_seed_rx "" rtl/seed_rx.sv tb/unit/io/tb_seed_rx.sv ;;
-        lane_tx)     run_tb "$copy" "m${index}_$test" tb_lane_tx "" rtl/jroi_clocks.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv ;;
+        lane_tx)     run_tb "$copy" "m${index}_$test" tb_lane_tx "" rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv ;;
       esac
       if [ $? -ne 0 ]; then
         echo "PASS mutant $index caught by $test ($file)"
