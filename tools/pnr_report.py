@@ -169,7 +169,7 @@ def main():
 
     others = [s for s in seeds[1:] if met[s]]
     verdict = met[first] and len(others) >= 1
-    print(f"Committed seed {first} {'meets' if met[first] else 'misses'} every clock; "
+    print(f"Committed seed {first} {'meets every clock' if met[first] else 'misses a clock'}; "
           f"{len(others)} of {len(seeds) - 1} other seeds meet every clock.")
     print(f"SIGN-OFF {'PASS' if verdict else 'FAIL'}")
     return 0 if verdict else 1
