@@ -244,8 +244,8 @@ def derive(params, widths, ports, formats, rtl, device):
     # from full_load_120 of make fullload.
     step = {"window": 25, "window_least": 19, "pool": 3, "header": 4, "header_least": 3,
             "to_lane": 7, "period": 26, "end": 50}
-    seed_to_header_ns = 658.8
-    trailer_to_header_ns = 756.4
+    seed_to_header_ns = 668.8
+    trailer_to_header_ns = 766.4
     seed_to_header = seed_to_header_ns / ns_per_core
     trailer_to_header = trailer_to_header_ns / ns_per_core
     core_least = step["window_least"] + step["pool"] + step["header_least"] + step["to_lane"]

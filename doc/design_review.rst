@@ -44,7 +44,7 @@ are those of tests/cases.
    * - DR-3
      - high
      - A seed that arrives in its own slot waits for that event's trailers. With one link at
-       47 hits the layer is released about 126 cycles after the slot starts and a 30-record
+       47 hits the layer is released about 127 cycles after the slot starts and a 30-record
        region ends after its deadline, even on an idle lane. The budget had no term for the
        wait, and the testbench's prefix rule hid the truncation.
      - The wait is a term of the latency budget. Each layer is released as soon as its live
@@ -192,7 +192,7 @@ are those of tests/cases.
      - medium
      - Seeds are dispatched in order. Two own-slot seeds early in a slot hold both engines
        until their event is released. A third seed in that slot, for an older and complete
-       event, waits for an engine and ends 18.7 cycles past its deadline by the built figures
+       event, waits for an engine and ends 19.5 cycles past its deadline by the built figures
        (40.4 by the first allocations).
      - Fixed. Finished windows wait in a seed pool, and a seed goes to an engine only when
        its event is complete or it must expire, oldest first. Regions of different events
@@ -205,7 +205,7 @@ are those of tests/cases.
    * - DR-19
      - low
      - With both engines held by own-slot seeds of E+3, the last legal seed of E finishes its
-       reads 97.9 cycles after the slot boundary, longer than the planned hold of about 70.
+       reads 98.7 cycles after the slot boundary, longer than the planned hold of about 70.
      - None needed. The hold acts at the link FIFOs, which absorb it with a wide margin
        (spec, FIFO depths).
      - protocol/event.m. full_load_140 (not yet run).
@@ -258,7 +258,7 @@ are those of tests/cases.
        takes longer than the tag wrap allows, and a stale hit can alias a live event.
      - Fixed. Each column has its own scrub pointer, the partner of the filing column is
        scrubbed in cycles that the cascade leaves idle, and the column whose pass ended
-       longest ago goes first. The derived visit period is 88.9 events and the measured one
+       longest ago goes first. The derived visit period is 90.4 events and the measured one
        at most 113.4 against 124 (spec, Scrubber visit period).
      - tb/unit/store held-switch case, which measures 247.4 events on the old store.
        protocol/store.m with the scrubber reading only while the cascade is idle.
@@ -552,8 +552,8 @@ are those of tests/cases.
        region starts in a row made full_load_140 fail the engine allowance by 10 ns,
        although dispatch had held no seed (runs/fullload-04.md).
      - None. The gap is set by the core's entry rate, and the idle rule is kept as it
-       stands. The full-load runs of c5f7f88 pass with 70 ns to spare (600 of 670 ns on lane 0
-       at 140 hits, runs/fullload-06.md).
+       stands. The full-load runs of 665ecbd pass with 130 ns to spare (540 of 670 ns on lane 1
+       at 140 hits, runs/fullload-08.md).
      - full_load_120 and full_load_140, which report the allowance each lane needed.
    * - DR-50
      - low

@@ -477,7 +477,7 @@ on its lane, because the budget fits that case.
    * - Quantity
      - Value
    * - Slack of a seed after its complete event (lane cycles)
-     - 53.4
+     - 52.4
 
 
 Resets
@@ -706,9 +706,9 @@ side are measured in core cycles by the latency test of tb/unit/query, which spa
 seeds so that no step waits for another seed and prints the least and the most of each
 step. The seed receiver, the lane transmitter and their crossings are the rest of the least
 seed-to-header time that the top-level testbench reports at the pins. The figures are those
-of the RTL of commit c5f7f88: the query-side steps from its latency test, and the least
-seed-to-header (658.8 ns) and trailer-to-header (756.4 ns) times of its full_load_120 run
-(runs/fullload-06.md), the least over the four lanes.
+of the RTL of commit 665ecbd: the query-side steps from its latency test, and the least
+seed-to-header (668.8 ns) and trailer-to-header (766.4 ns) times of its full_load_120 run
+(runs/fullload-08.md), the least over the four lanes.
 
 .. list-table:: Latency figures
    :header-rows: 1
@@ -735,10 +735,10 @@ seed-to-header (658.8 ns) and trailer-to-header (756.4 ns) times of its full_loa
      - 50
      - tb/unit/query latency
    * - Seed to region header at the pins, least
-     - 52.7
+     - 53.5
      - full_load_120
    * - Last trailer to region header at the pins, least
-     - 60.5
+     - 61.3
      - full_load_120
 
 An engine takes its next seed 26 cycles after the last, with eight bins a layer: eight reads
@@ -762,9 +762,9 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - Own slot, 47-hit link
      - After complete, behind four released seeds
    * - Seed receiver and lane transmitter, with their crossings
-     - 20.7
-     - 20.7
-     - 20.7
+     - 21.5
+     - 21.5
+     - 21.5
    * - Window generator
      - 25.0
      - 25.0
@@ -798,17 +798,17 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 5.6
      - 5.6
    * - Total
-     - 117.3
-     - 178.3
-     - 169.3
+     - 118.1
+     - 179.1
+     - 170.1
    * - Deadline
      - 160.0
      - 160.0
      - 160.0
    * - Slack
-     - 42.7
-     - -18.3
-     - -9.3
+     - 41.9
+     - -19.1
+     - -10.1
 
 .. list-table:: Own-slot wait
    :header-rows: 1
@@ -820,9 +820,9 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Trailer of a 47-hit link complete at the pins (ns)
      - 980
    * - Region header after the seed (core cycles)
-     - 120.7
+     - 121.5
    * - Slack with records sent while the engine reads (core cycles)
-     - -18.3
+     - -19.1
    * - Short records cut at the deadline in that case
      - 12
 
@@ -875,9 +875,9 @@ the steps after it, which leaves the lane side in and so makes it late.
    * - Case
      - Core cycles after the slot boundary
    * - Last legal seed, free engine
-     - 74.7
+     - 75.5
    * - Last legal seed behind two own-slot seeds of the slot
-     - 97.9
+     - 98.7
 
 Bin-store ports
 ~~~~~~~~~~~~~~~
@@ -926,7 +926,7 @@ The table takes the whole of that time for the starved column.
 The store unit testbench runs this pattern with a 100-cycle hold and 24 hits an event, and
 doubles the longest gap between two scrub reads of one address to stand for an invalidate at
 every address. At 6716f1b it measures 112.2, 105.9 and 113.4 events with simulator seeds 1
-to 3, above the 88.9 of the table, because a column that has just ended a pass yields to
+to 3, above the 90.4 of the table, because a column that has just ended a pass yields to
 older ones. The margin by the worst measurement is 1.09. The spread comes from the random
 hits of the test, and the store of a4b3d97 measured 105.5, 113.6 and 106.0 on the same
 seeds. Before the partner column was scrubbed, the same test measured 247.4 events.
@@ -945,17 +945,17 @@ seeds. Before the partner column was scrubbed, the same test measured 247.4 even
    * - Share of time a column is free, average, other half only (%)
      - 22.5
    * - Share of time a column is free, held switch pattern (%)
-     - 14.4
+     - 14.2
    * - Visit period, average (events)
      - 56.9
    * - Visit period, held switch pattern (events)
-     - 88.9
+     - 90.4
    * - Tag wrap period (events)
      - 128
    * - Visit needed within (events)
      - 124
    * - Margin, held switch pattern
-     - 1.40
+     - 1.37
    * - Full scrub (core cycles)
      - 1,024
    * - Full scrub (us)
@@ -990,7 +990,7 @@ FIFO depths
      - Margin
    * - Link FIFO
      - 512
-     - 119
+     - 120
      - 4.3
    * - Layer FIFO
      - 32
