@@ -136,10 +136,10 @@ Placement
 
 The table gives, for each unit, its cells (logic, flip-flops, LUT RAM, block RAM and
 multipliers), its block RAM, and the middle and the 10 to 90 % spread of its cells, from the
-routed netlist of run 11, seed 1 (``tools/unit_placement.py``). The picture is
-runs/pnr-11-placement.png, with the layer boxes in the colours of their stores.
+routed netlist of run 16, seed 2, the committed seed (``tools/unit_placement.py``). The
+picture is runs/pnr-16-placement.png, with the layer boxes in the colours of their stores.
 
-.. list-table:: Unit placement, run 11 seed 1 (c5f7f88)
+.. list-table:: Unit placement, run 16 seed 2 (665ecbd)
    :header-rows: 1
 
    * - Unit
@@ -149,169 +149,171 @@ runs/pnr-11-placement.png, with the layer boxes in the colours of their stores.
      - X range
      - Y range
    * - Core LUTs named after link_up
-     - 19
+     - 4
      - 0
-     - 109, 48
-     - 7 to 116
-     - 42 to 64
+     - 111, 59
+     - 9 to 117
+     - 41 to 77
    * - Hit link 0
-     - 1,935
+     - 1,941
      - 1
-     - 8, 55
-     - 3 to 14
-     - 48 to 62
+     - 8, 57
+     - 3 to 18
+     - 52 to 62
    * - Hit link 1
      - 1,942
      - 1
-     - 9, 36
-     - 3 to 15
-     - 30 to 44
+     - 11, 36
+     - 4 to 17
+     - 30 to 45
    * - Hit link 2
+     - 1,941
+     - 1
+     - 115, 73
+     - 108 to 122
+     - 65 to 77
+   * - Hit link 3
      - 1,951
      - 1
-     - 115, 69
-     - 111 to 121
-     - 63 to 76
-   * - Hit link 3
-     - 1,942
-     - 1
-     - 117, 51
-     - 111 to 122
-     - 45 to 56
+     - 113, 51
+     - 107 to 121
+     - 44 to 59
    * - Converter pair 0
-     - 1,602
+     - 1,600
      - 8
-     - 19, 59
-     - 13 to 42
-     - 49 to 66
+     - 48, 67
+     - 22 to 56
+     - 56 to 80
    * - Converter pair 1
-     - 1,501
+     - 1,497
      - 8
-     - 39, 59
-     - 30 to 109
-     - 53 to 67
+     - 76, 65
+     - 58 to 108
+     - 56 to 81
    * - Hit router
-     - 7,645
+     - 7,665
      - 0
-     - 41, 52
-     - 22 to 97
-     - 29 to 64
+     - 54, 63
+     - 35 to 69
+     - 48 to 83
    * - Layer 0
-     - 5,691
+     - 5,700
      - 21
-     - 23, 18
-     - 8 to 37
-     - 12 to 26
+     - 32, 15
+     - 13 to 56
+     - 12 to 24
    * - Layer 1
-     - 5,673
+     - 5,679
      - 21
-     - 82, 17
-     - 68 to 97
+     - 80, 17
+     - 67 to 96
      - 12 to 24
    * - Layer 2
-     - 5,680
+     - 5,701
      - 21
-     - 37, 39
-     - 18 to 53
-     - 35 to 45
+     - 37, 40
+     - 20 to 54
+     - 35 to 47
    * - Layer 3
-     - 5,735
+     - 5,695
      - 21
-     - 86, 39
-     - 72 to 117
-     - 35 to 45
+     - 88, 39
+     - 68 to 116
+     - 35 to 46
    * - Layer 4
-     - 5,615
+     - 5,664
      - 21
-     - 46, 71
-     - 25 to 58
-     - 61 to 76
-   * - Layer 5
-     - 5,734
-     - 21
-     - 79, 67
-     - 66 to 94
+     - 32, 68
+     - 20 to 46
      - 60 to 75
+   * - Layer 5
+     - 5,795
+     - 21
+     - 79, 69
+     - 67 to 94
+     - 61 to 77
    * - Engine 0 merge and send
-     - 2,274
+     - 2,423
      - 0
-     - 64, 41
-     - 58 to 74
-     - 21 to 53
+     - 52, 24
+     - 44 to 61
+     - 17 to 41
    * - Engine 1 merge and send
-     - 2,206
+     - 2,428
      - 0
-     - 60, 49
-     - 53 to 74
-     - 29 to 55
+     - 32, 27
+     - 24 to 41
+     - 20 to 51
    * - Multicast router
-     - 6,184
+     - 6,200
      - 16
-     - 68, 81
-     - 10 to 100
-     - 63 to 91
+     - 44, 21
+     - 4 to 118
+     - 4 to 36
    * - Window generator
      - 3,244
      - 0
-     - 45, 14
-     - 17 to 82
-     - 6 to 36
+     - 91, 42
+     - 46 to 108
+     - 29 to 56
    * - Seed pool and dispatch
-     - 4,304
+     - 4,340
      - 0
-     - 97, 7
-     - 65 to 118
-     - 3 to 41
+     - 20, 76
+     - 4 to 65
+     - 33 to 87
    * - Seed link
      - 3,163
      - 0
-     - 115, 21
-     - 99 to 123
-     - 13 to 40
+     - 107, 87
+     - 99 to 118
+     - 64 to 92
    * - Lane 0
-     - 1,365
+     - 1,535
      - 2
-     - 60, 84
-     - 26 to 64
-     - 4 to 92
+     - 8, 89
+     - 3 to 88
+     - 83 to 92
    * - Lane 1
-     - 1,366
+     - 1,534
      - 2
-     - 6, 23
-     - 2 to 14
-     - 5 to 45
+     - 34, 7
+     - 24 to 88
+     - 3 to 85
    * - Lane 2
-     - 1,367
+     - 1,530
      - 2
-     - 120, 29
-     - 60 to 124
-     - 4 to 42
+     - 108, 12
+     - 89 to 116
+     - 3 to 85
    * - Lane 3
-     - 1,362
+     - 1,532
      - 2
-     - 114, 83
-     - 47 to 122
-     - 5 to 88
+     - 118, 85
+     - 96 to 123
+     - 79 to 91
    * - Host port
-     - 5,001
+     - 5,004
      - 4
-     - 25, 88
-     - 3 to 40
-     - 80 to 93
+     - 47, 90
+     - 18 to 70
+     - 85 to 93
    * - Spy
-     - 11,334
+     - 11,403
      - 2
-     - 83, 79
-     - 15 to 115
-     - 19 to 90
+     - 100, 18
+     - 20 to 121
+     - 4 to 63
 
 What the placement shows:
 
 - The link receivers stay in their boxes beside their pins, and every hit link and the
-  seed link meet 100 MHz after routing on the five routed seeds of run 11. The lanes, with
-  no box, still sit by their pins (lane 1 within X 2 to 14) and meet 100 MHz on every seed.
-- The spy has no box and spreads over much of the die. Without the lane boxes the placer put
-  one of the SRAM data enable copies away from its pins, and that crossing misses its bound
-  on seed 1 (runs/pnr-11-third-path-round.md).
-- The host port now sits at the lower left by its pins (X 3 to 40), but its reset copy and
-  the bridges' master sides still cross the die, and clk_eth misses 125 MHz on every seed.
+  seed link meet 100 MHz on the six routed seeds of run 16. The lanes have no box and
+  their framing sits by their pins (lane 2 at X 108, Y 12), but their queues' block RAM
+  goes to whatever row has room, so each queue reaches the lane through a register slice.
+- The master sides of both bridges sit in their box above the host port (X 47, Y 90 for the
+  host port), and clk_eth reaches 147 to 169 MHz on every seed of run 16.
+- The engines' merge and send stages sit between the left layer boxes (X 24 to 61), and
+  the seed pool and dispatch spread from X 4 to 65. The one miss of run 16, seed 1 at 78.8
+  MHz, is the dispatch's pick from the engine load register across that spread.
+- The spy has no box and spreads over the top half of the die (Y 4 to 63).

@@ -536,8 +536,8 @@ an ODDRX1F, none at a fabric flip-flop input). Each figure must not exceed the a
 ``report.json`` gives for the same end pin, so the two agree on every path. The tool fails
 when a file, the detailed net timings, a path or a clock route is missing.
 
-The figures below are from seed 1 of run 09 (``make full`` on the RTL of 3616c9f,
-router1), through ``python3 tools/io_routed.py`` on that seed folder.
+The figures below are from seed 2 of run 16 (``make full`` on the RTL of 665ecbd,
+router1), the committed seed, through ``python3 tools/io_routed.py`` on that seed folder.
 
 .. list-table:: Routed figures
    :header-rows: 1
@@ -549,15 +549,15 @@ router1), through ``python3 tools/io_routed.py`` on that seed folder.
    * - IDDRX2F outputs to ``hist`` (``g_link[*].u_rx``)
      - rx_hit
      - 10.00
-     - 2.09
+     - 2.19
    * - IDDRX1F outputs to ``pair_prev`` and ``quad`` (``u_seed``)
      - rx_seed_fast
      - 5.00
-     - 3.51
+     - 1.54
    * - ``fast_*`` gearbox registers to the lane ODDRX1F (``g_lane[*].u_tx``)
      - tx_fast
      - 5.00
-     - 2.31
+     - 2.61
    * - Skew of tx_fast90 against tx_fast at the lane ODDRX1F
      - tx_fast, tx_fast90
      - 0.40
@@ -565,38 +565,42 @@ router1), through ``python3 tools/io_routed.py`` on that seed folder.
    * - Pipeline registers to the SRAM ODDRX1F (``next_*``, ``s3_data``)
      - lane
      - 10.00
-     - 5.32
+     - 4.17
    * - SRAM IDDRX1F to ``read_data``
      - lane
      - 10.00
-     - 2.13
-   * - SRAM data enable to the ``sram_dq[*]`` tristate controls
-     - lane, to the pins
-     - 4.90
-     - 3.99
+     - 3.03
+   * - Pipeline registers to the SRAM tristate registers (``g_release[*]``)
+     - lane
+     - 10.00
+     - 4.27
    * - RGMII IDDRX1F to ``rx_byte``, ``rx_dv``, ``rx_er``
      - eth_rx
      - 8.00
-     - 2.18
+     - 3.52
    * - ``low_nibble``, ``high_nibble``, ``enable`` to the RGMII ODDRX1F
      - eth_tx
      - 8.00
-     - 2.60
+     - 2.26
 
-The budget of the clock skew and of the data enable is the margin before the routed term
-in their tables above, and the routed figure stands in that table as a term of its own.
-The others are one period of their clock, which the clock's own constraint already checks.
-The worst paths of run 09 are:
+The budget of the clock skew is the margin before the routed term in its table above, and
+the routed figure stands in that table as a term of its own. The others are one period of
+their clock, which the clock's own constraint already checks. The tool also fails a routed
+design in which an SRAM data pin takes its tristate control from anywhere but the
+tristate register of its own I/O cell.
+The worst paths of run 16, seed 2, are:
 
-- ``hit_data[9]`` to ``g_link[3].u_rx.hist[0]``, and ``seed_data`` to ``u_seed.quad``,
+- ``hit_data[11]`` to ``g_link[3].u_rx.hist[0]``, and ``seed_data`` to ``u_seed.quad``,
   both straight from the I/O cell to the flip-flop;
-- ``g_lane[2].u_tx.second_bit`` to ``lane_data[10]``, and ``s1_address`` to ``sram_a[1]``
-  (``next_a`` is ``s1_address`` without logic, so 5.22 ns of it is the route from the
-  fabric to the top edge);
-- ``u_spy.u_sram.dq_drive`` through its inverter to the tristate control of ``sram_dq[22]``
-  (3.99 ns, against 5.333 ns on seed 1 of 2b4be0a);
-- ``rgmii_rx_ctl`` to ``rx_er`` through the exclusive OR, and ``low_nibble[2]`` to
-  ``rgmii_txd[2]``.
+- ``g_lane[1].u_tx.second_bit`` to ``lane_data[7]``, and ``s1_address`` to ``sram_a[8]``
+  (``next_a`` is ``s1_address`` without logic, so most of it is the route from the fabric
+  to the top edge);
+- ``s3_valid`` to the tristate register of ``sram_dq[34]``, and ``g_data[34]`` of the SRAM
+  read back to ``read_data``;
+- ``rgmii_rx_ctl`` to ``rx_dv``, and ``low_nibble[1]`` to ``rgmii_txd[2]``.
+
+All 36 SRAM data pins take their tristate control from their I/O cell's tristate register.
+The lane clock skew is 0.00 ns as in the earlier runs, for the reason below.
 
 nextpnr does not time between the two PLL outputs, so the tool walks the routes of
 ``clk_fast`` and ``clk_fast90`` in nextpnr from the clock input of every lane I/O cell back
@@ -604,7 +608,7 @@ to the DCCA, adds nextpnr's delay of each pip on the way and of the route from t
 the DCCA, and takes the largest difference between a lane's clock cell and any of its four
 data cells. Three hops on every route are bound by nextpnr's global router without a pip
 (branch tap, spine tap, spine entry), and the walk crosses each of them to the bound wire
-that drives it. On run 09 both clocks reach every lane I/O cell through the same six global
+that drives it. On run 16 seed 2 both clocks reach every lane I/O cell through the same six global
 pips of 50 ps each after 150 ps from the PLL, 450 ps in all, so the figure is 0.00 ns.
 This method leaves out:
 
@@ -633,14 +637,10 @@ Open points
 3. **SRAM read setup.** The read is 1.0 ns short with a part rated for 100 MHz. The part
    must have tKHQV of at most 4.0 ns. The LPF sets no slew rate or drive on the SRAM pins,
    and the slowest clock to pad assumed above must be confirmed for the setting chosen.
-4. **SRAM tristate enable in the fabric.** The data enable is four fabric flip-flops, one
-   for each byte lane (``u_spy.u_sram.g_drive_copy[0..3].enable``), so the bus turn-off
-   depends on the route from each copy to the nine tristate controls of its lane. The figure
-   above (3.99 ns against 4.90 ns) is from the RTL of 3616c9f, which still has the single
-   ``dq_drive`` flip-flop. With the four copies the tool gives 3.444 ns on seed 4 of run 10
-   and 7.135 ns on seed 1 of run 11 (``g_drive_copy[3]`` to ``sram_dq[29]``), where no box
-   keeps the copies by their pins, so the turn-off is not met on that seed.
-   ``tools/io_routed.py`` accepts both names.
+4. **SRAM tristate register in the I/O cell.** The data pins turn on and off from the
+   tristate register of their own I/O cell, which nextpnr packs beside the ODDRX1F of the
+   write data. The bitstream settings for that pair come from the Trellis database, and
+   no board has shown that the register and the gearing work together in one cell.
 5. **Hit link 1 on the edge clock bridge.** The data sheet gives no figure for
    ``ECLKBRIDGE_CENTERED``. The 0.10 ns allowed for it is assumed.
 6. **Pad timing is not checked by a tool.** Every pad figure is from a document or

@@ -3,7 +3,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
-seeds=${SEEDS:-"1 2 3 4"}
+# The first seed is the committed one, which the sign-off report requires to meet every
+# clock together with at least one of the others. Seed 2 since run 16.
+seeds=${SEEDS:-"2 1 3 4"}
 
 hash_files() {
   cat "$@" | sha256sum | cut -c1-16
