@@ -46,3 +46,8 @@ and any check of timing, since the cells carry no delays.
 `make gate` on the netlist of the RTL of c5f7f88 (synthesis key 09d41d5631aedf53, the third
 path round) built in 233 s and passed the smoke case in 733 s, 17.5 minutes in all, while
 six place-and-route seeds ran beside it.
+
+`make gate` on the netlist of the RTL of 5a3a739 (synthesis key 9f15a0c7861834e5, run 15)
+built in 261 s and passed the smoke case in 645 s, and on the netlist of 665ecbd
+(synthesis key ae51f24db440bd81, run 16) built in 305 s and passed in 626 s, each beside
+six place-and-route seeds.
