@@ -588,6 +588,7 @@ the routed figure stands in that table as a term of its own. The others are one 
 their clock, which the clock's own constraint already checks. The tool also fails a routed
 design in which an SRAM data pin takes its tristate control from anywhere but the
 tristate register of its own I/O cell.
+
 The worst paths of run 16, seed 2, are:
 
 - ``hit_data[11]`` to ``g_link[3].u_rx.hist[0]``, and ``seed_data`` to ``u_seed.quad``,
@@ -608,8 +609,9 @@ to the DCCA, adds nextpnr's delay of each pip on the way and of the route from t
 the DCCA, and takes the largest difference between a lane's clock cell and any of its four
 data cells. Three hops on every route are bound by nextpnr's global router without a pip
 (branch tap, spine tap, spine entry), and the walk crosses each of them to the bound wire
-that drives it. On run 16 seed 2 both clocks reach every lane I/O cell through the same six global
-pips of 50 ps each after 150 ps from the PLL, 450 ps in all, so the figure is 0.00 ns.
+that drives it. On run 16 seed 2 both clocks reach every lane I/O cell through the same
+six global pips of 50 ps each after 150 ps from the PLL, 450 ps in all, so the figure is
+0.00 ns.
 This method leaves out:
 
 - the delay of the global wires themselves and of the three hops without a pip, which
