@@ -429,9 +429,11 @@ entries indexed by module::
     phi  = (phi_base + ((n * phi_step + 2^5) >>> 6)) mod 2^18     phi_step signed
     r    = (r_base   + ((n * r_step   + 2^5) >>> 6)) mod 2^14     r_step signed
     z    = (z_base   + ((zseg * z_step + 2^3) >> 4)) mod 2^13     z_step unsigned
-    bin  = (bin_base + chip) mod 512
+    bin  = (bin_base + ({chip, n} >> (8 - STRIP_SPLIT[layer]))) mod 512
 
-A module whose layer field is 6 or 7 is not in use. Its hits are dropped and counted.
+A bin is therefore one superstrip of ``256 >> STRIP_SPLIT`` strips, and a chip holds
+``2^STRIP_SPLIT`` bins in a row of the grid. STRIP_SPLIT is a layer register (0 to 3). A
+module whose layer field is 6 or 7 is not in use. Its hits are dropped and counted.
 
 Bin store word
 ~~~~~~~~~~~~~~
@@ -689,6 +691,10 @@ lane domain) are listed in the spy note.
      - LINK_MASK
      - Fh
      - links that feed the layer
+   * - Ch
+     - STRIP_SPLIT
+     - 0
+     - superstrips a chip bin, 2^n, 2 bits
    * - 10h
      - HITS
      - RO

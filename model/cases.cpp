@@ -330,15 +330,17 @@ static const Hit* primary_hit(const Event& ev, int track, int layer) {
   return nullptr;
 }
 
-// Adds hits next to an existing one in the same chip, at higher strips so that they follow it on the link.
-static void crowd_bin(Event& ev, const Hit& near, int extra, int& next_id) {
+// Adds hits next to an existing one in the same superstrip, at higher strips where they fit, so
+// that they follow it on the link.
+static void crowd_bin(Event& ev, const Hit& near, int extra, int& next_id, const Config& config) {
   const uint32_t strip = near.word >> 5 & 0xFF;
+  const uint32_t last = strip | (255u >> config.layer[near.layer].strip_split);
   for (int i = 1; i <= extra; ++i) {
     Hit h = near;
     h.id = next_id++;
     h.track = -1;
     h.primary = false;
-    const uint32_t moved = strip + uint32_t(i) <= 255 ? strip + uint32_t(i) : strip - uint32_t(i);
+    const uint32_t moved = strip + uint32_t(i) <= last ? strip + uint32_t(i) : strip - uint32_t(i);
     h.word = (near.word & ~(0xFFu << 5)) | moved << 5;
     ev.hits.push_back(h);
   }
@@ -438,15 +440,15 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     ev.hits.erase(std::remove_if(ev.hits.begin(), ev.hits.end(),
                                  [&](const Hit& h) { return same_chip(h, first) || same_chip(h, second); }),
                   ev.hits.end());
-    crowd_bin(ev, first, 5, next_id);
-    crowd_bin(ev, second, 4, next_id);
+    crowd_bin(ev, first, 5, next_id, s.geometry.config);
+    crowd_bin(ev, second, 4, next_id, s.geometry.config);
     Hit later = first;
     later.event = 9;
     later.track = -1;
     later.primary = false;
     later.id = next_id++;
     s.events[9].hits.push_back(later);
-    crowd_bin(s.events[9], later, 2, next_id);
+    crowd_bin(s.events[9], later, 2, next_id, s.geometry.config);
     add_seed(s, 5, track, 3, random);
     const SeedParams same = s.seeds.back().params;
     add_seed(s, 9, -1, 0, random, &same);
@@ -963,7 +965,7 @@ Scenario make_case(const std::string& name, uint64_t seed) {
           for (int extra = 1; near && extra <= 3 && !seed_fifo_region_fits(n); ++extra) {
             Event crowded = event;
             int crowded_id = id;
-            crowd_bin(crowded, *near, extra, crowded_id);
+            crowd_bin(crowded, *near, extra, crowded_id, s.geometry.config);
             const int m = region_records(crowded, e, p);
             if (m < 0) break;
             if (seed_fifo_region_fits(m) || extra == 3) {

@@ -339,12 +339,7 @@ Result run_model(const Scenario& s) {
         stored.hit = id;
         stored.link = k;
         stored.global = g;
-        const int strip_bits = config.split_strip_bits[g.layer];
-        const int z_bits = config.split_z_bits[g.layer];
-        const int segment_bits = g.layer < 3 ? 5 : 1;
-        const int part = int((hit.word >> 5 & 0xFF) >> (8 - strip_bits)) << z_bits |
-                         int((hit.word & 0x1F) >> (segment_bits - z_bits));
-        arrivals[{event.number, g.layer, g.bin << 8 | part}].push_back(stored);
+        arrivals[{event.number, g.layer, g.bin}].push_back(stored);
       }
     }
     result.incomplete[event.number] = incomplete;
@@ -357,7 +352,7 @@ Result run_model(const Scenario& s) {
       overflows[layer] += list.size() - kSlotsPerBin;
     for (const StoredHit& a : list) result.survivor[size_t(a.hit)] = 0;
     const std::vector<StoredHit> kept_hits = bin_survivors(list);
-    auto& bin = store[{std::get<0>(key), layer, std::get<2>(key) >> 8}];
+    auto& bin = store[{std::get<0>(key), layer, std::get<2>(key)}];
     bin.insert(bin.end(), kept_hits.begin(), kept_hits.end());
     for (const StoredHit& kept : kept_hits) result.survivor[size_t(kept.hit)] = kept.sure ? 1 : 2;
   }

@@ -168,16 +168,9 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
     out << line;
   }
   for (int layer = 0; layer < kLayers; ++layer) {
-    if (tuning.split_strip[layer] == 0 && tuning.split_z[layer] == 0) continue;
-    std::snprintf(line, sizeof line, "  layer %d split study: %u strip bits, %u z bits, %zu bins\n", layer,
-                  tuning.split_strip[layer], tuning.split_z[layer],
-                  (8 * geometry.layer_modules[layer].size()) << (tuning.split_strip[layer] + tuning.split_z[layer]));
-    out << line;
-  }
-  for (int layer = 0; layer < kLayers; ++layer) {
     const LayerRegs& r = geometry.config.layer[layer];
-    std::snprintf(line, sizeof line, "  layer %d WIN_PHI %u WIN_Z %u CUT_PHI %u CUT_Z %u\n", layer, r.win_phi, r.win_z,
-                  r.cut_phi, r.cut_z);
+    std::snprintf(line, sizeof line, "  layer %d WIN_PHI %u WIN_Z %u CUT_PHI %u CUT_Z %u STRIP_SPLIT %u bins %u\n", layer,
+                  r.win_phi, r.win_z, r.cut_phi, r.cut_z, r.strip_split, r.n_phi * r.n_z);
     out << line;
   }
   std::snprintf(line, sizeof line, "seeds %llu, true hits %llu, found %llu\n", (unsigned long long)seeds,

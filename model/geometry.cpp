@@ -25,6 +25,7 @@ Tuning default_tuning() {
   t.win_z = {16, 16, 16, 16, 16, 16};
   t.cut_phi = {64, 40, 48, 64, 56, 72};
   t.cut_z = {12, 14, 14, 52, 52, 56};
+  t.split_strip = {2, 2, 2, 2, 1, 0};
   return t;
 }
 
@@ -72,15 +73,22 @@ Geometry build_geometry(const Tuning& tuning) {
     const int n_z_modules = int(std::ceil(2 * z_half / z_pitch));
     lane_half = std::max(lane_half, n_phi_modules * phi_pitch / 2);
 
+    // A column is one superstrip, 2^split of them a chip and eight chips a module.
     LayerRegs& regs = config.layer[layer];
+    check(tuning.split_strip[layer] <= 3, "STRIP_SPLIT above 3");
+    regs.strip_split = tuning.split_strip[layer];
+    const int columns = 8 << regs.strip_split;
     regs.radius = uint32_t(std::lround(radius / kRLsb));
-    regs.n_phi = uint32_t(8 * n_phi_modules);
+    regs.n_phi = uint32_t(columns * n_phi_modules);
     regs.n_z = uint32_t(n_z_modules);
     check(regs.n_phi * regs.n_z <= kBins, "layer needs more than 512 bins");
-    const double column_lsb = phi_pitch / 8 / kPhiLsb;
+    const double column_lsb = phi_pitch / columns / kPhiLsb;
     regs.phi_origin = uint32_t(wrap(std::lround(-n_phi_modules * phi_pitch / 2 / kPhiLsb), 18));
-    regs.phi_recip = uint32_t(std::lround(16777216.0 / column_lsb));
-    check(regs.phi_recip < 65536, "PHI_RECIP does not fit 16 bits");
+    // Layer 2's superstrips need 65,576, so PHI_RECIP saturates there and its columns come out
+    // 0.06 % wide, at most 0.08 of a column at the grid's edge, which the window covers.
+    const double phi_recip = 16777216.0 / column_lsb;
+    check(phi_recip < 65536 * 1.001, "PHI_RECIP does not fit 16 bits");
+    regs.phi_recip = uint32_t(std::min<long>(std::lround(phi_recip), 65535));
     const double row_lsb = z_pitch / kZLsb;
     regs.z_origin = int(std::lround(-n_z_modules * z_pitch / 2 / kZLsb));
     regs.z_recip = uint32_t(std::lround(65536.0 / row_lsb));
@@ -116,23 +124,13 @@ Geometry build_geometry(const Tuning& tuning) {
   }
   config.modules_in_use = next_id;
 
-  // SPLIT STUDY
-  for (int layer = 0; layer < kLayers; ++layer) {
-    config.split_strip_bits[layer] = int(tuning.split_strip[layer]);
-    config.split_z_bits[layer] = int(tuning.split_z[layer]);
-    const int segments = layer < 3 ? 32 : 2;
-    check(tuning.split_strip[layer] <= 8 && (1 << tuning.split_z[layer]) <= segments, "split beyond a strip or a segment");
-    const size_t chips = 8 * g.layer_modules[layer].size();
-    check(chips << (tuning.split_strip[layer] + tuning.split_z[layer]) <= size_t(kBins), "split grid needs more than 512 bins");
-  }
-
   // CONVERSION TABLES
   for (const Module& m : g.modules) {
     const LayerRegs& regs = config.layer[m.layer];
     ModuleEntry& entry = config.modules[m.id];
     const double seg_length = 2 * m.half_length / m.segments;
     entry.layer = m.layer;
-    entry.bin_base = uint32_t(m.row) * regs.n_phi + uint32_t(8 * m.column);
+    entry.bin_base = uint32_t(m.row) * regs.n_phi + uint32_t((8 << regs.strip_split) * m.column);
     entry.z_base = int(std::lround((m.z_center - m.half_length + seg_length / 2) / kZLsb));
     entry.z_step = uint32_t(std::lround(seg_length / kZLsb * 16));
 
@@ -159,17 +157,20 @@ Geometry build_geometry(const Tuning& tuning) {
   // BIN BASES
   for (const Module& m : g.modules) {
     const ModuleEntry& entry = config.modules[m.id];
-    for (int chip = 0; chip < 8; ++chip) {
+    const int split = int(config.layer[m.layer].strip_split);
+    const int64_t strips = 256 >> split;
+    for (int part = 0; part < 8 << split; ++part) {
+      const int chip = part >> split;
       const SegmentEntry& seg = config.segments[m.id * 8 + chip];
       int64_t phi_low = 0;
       int64_t r_low = 1 << 14;
-      for (int64_t n = 0; n < 256; ++n) {
+      for (int64_t n = (part - (chip << split)) * strips; n < (part - (chip << split) + 1) * strips; ++n) {
         phi_low = std::min(phi_low, sext(asr(n * seg.phi_step + 32, 6), 18));
         r_low = std::min(r_low, int64_t(wrap(seg.r_base + asr(n * seg.r_step + 32, 6), 14)));
       }
-      const int bin = int(wrap(entry.bin_base + chip, 9));
+      const int bin = int(wrap(entry.bin_base + part, 9));
       BinBase& base = config.bin_base[m.layer][bin];
-      check(!config.bin_used[m.layer][bin], "two chips share a bin");
+      check(!config.bin_used[m.layer][bin], "two superstrips share a bin");
       config.bin_used[m.layer][bin] = true;
       base.phi = uint32_t(wrap(seg.phi_base + phi_low, 18));
       int64_t z_low = 1 << 13;

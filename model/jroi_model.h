@@ -76,6 +76,7 @@ struct LayerRegs {
   uint32_t cut_phi = 0;
   uint32_t cut_z = 0;
   uint32_t link_mask = 0xF;
+  uint32_t strip_split = 0;   // a chip bin is 2^n superstrips
 };
 
 struct Config {
@@ -87,10 +88,6 @@ struct Config {
   std::array<uint32_t, kLanes> lane_lo{};
   std::array<uint32_t, kLanes> lane_hi{};
   int modules_in_use = 0;
-  // Study of a finer bin grid, not built: each chip bin is split in 2^strip_bits superstrips and
-  // its module in 2^z_bits z ranges. Every part keeps four hits, and a query reads all parts.
-  std::array<int, kLayers> split_strip_bits{};
-  std::array<int, kLayers> split_z_bits{};
 };
 
 std::vector<std::pair<uint32_t, uint32_t>> register_writes(const Config& config);
@@ -145,7 +142,6 @@ struct Tuning {
   std::array<uint32_t, kLayers> cut_phi{};
   std::array<uint32_t, kLayers> cut_z{};
   std::array<uint32_t, kLayers> split_strip{};
-  std::array<uint32_t, kLayers> split_z{};
 };
 
 Tuning default_tuning();

@@ -15,7 +15,7 @@ void usage() {
              "GENERATOR: --generator uniform|dense, and for dense --cluster-hits F (mean extra hits per layer of a seeded track),\n"
              "           --cluster-phi RAD, --cluster-cot F (spreads), --merge-strips N (cluster hits closer than this merge)\n"
              "TUNING: --win-phi, --win-z, --cut-phi, --cut-z, each six values for layers 0 to 5, as in 400,240,180,160,120,140\n"
-             "STUDY: --split-strip, --split-z, six bit counts each: every chip bin kept as 2^n superstrips and z ranges\n",
+             "       --split-strip, six values 0 to 3: a chip bin is 2^n superstrips (default 2,2,2,2,1,0)\n",
              stderr);
 }
 
@@ -93,7 +93,6 @@ int main(int argc, char** argv) {
     else if (option == "--cut-phi") good &= parse_layers(value, tuning.cut_phi);
     else if (option == "--cut-z") good &= parse_layers(value, tuning.cut_z);
     else if (option == "--split-strip") good &= parse_layers(value, tuning.split_strip);
-    else if (option == "--split-z") good &= parse_layers(value, tuning.split_z);
     else {
       usage();
       return 2;

@@ -389,8 +389,8 @@ void test_cases() {
     expect(ran, std::string(name) + " runs");
     if (!ran) continue;
     const std::string n = name;
-    // The host needs about 74 us to rewrite the registers after a core reset.
-    expect(s.num_slots <= (n == "reset_core" ? 100 : 40), n + " fits its slots");
+    // The host needs about 79 us to rewrite the registers after a core reset.
+    expect(s.num_slots <= (n == "reset_core" ? 106 : 40), n + " fits its slots");
     bool counts = true;
     for (int lane = 0; lane < kLanes; ++lane) {
       int records = 0;
@@ -580,15 +580,25 @@ void test_dense() {
   const int merged = close_pairs(2), unmerged = close_pairs(0);
   expect(unmerged > 1000 && merged * 100 < unmerged, "cluster hits within two strips merge");
 
-  // SPLIT STUDY
+  // SUPERSTRIP GRID
+  Tuning whole_chips = default_tuning();
+  whole_chips.split_strip = {0, 0, 0, 0, 0, 0};
+  const Geometry chips = build_geometry(whole_chips);
+  const Geometry& strips = g;
+  const int module = strips.layer_modules[1][0];
+  auto bin_of = [&](const Geometry& geo, uint32_t chip, uint32_t strip) {
+    return convert(geo.config, uint32_t(module) << 16 | chip << 13 | strip << 5).bin;
+  };
+  expect(bin_of(chips, 3, 0) == bin_of(chips, 3, 255) && bin_of(strips, 3, 63) == bin_of(strips, 3, 0) &&
+             bin_of(strips, 3, 64) == bin_of(strips, 3, 0) + 1 && bin_of(strips, 3, 255) == bin_of(strips, 3, 0) + 3 &&
+             bin_of(strips, 4, 0) == bin_of(strips, 3, 0) + 4,
+         "a chip bin is four superstrips of 64 strips in layer 1");
   Scenario crowded = make_case("bin_overflow", 4);
-  const Result whole = run_model(crowded);
-  crowded.geometry.config.split_strip_bits[1] = 8;
-  crowded.geometry.config.split_z_bits[1] = 5;
   const Result split = run_model(crowded);
-  expect(whole.counters.at("LAYER1.OVERFLOWS") >= 2 && split.counters.at("LAYER1.OVERFLOWS") == 0 &&
-             split.counters.at("LAYER4.OVERFLOWS") == whole.counters.at("LAYER4.OVERFLOWS"),
-         "a split bin keeps four hits in each part");
+  crowded.geometry = chips;
+  const Result whole = run_model(crowded);
+  expect(split.counters.at("LAYER1.OVERFLOWS") >= 2 && whole.counters.at("LAYER1.OVERFLOWS") >= 2,
+         "hits crowded in one superstrip overflow it with either grid");
   Tuning wide = default_tuning();
   wide.split_strip[5] = 1;
   bool refused = false;

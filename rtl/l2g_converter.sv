@@ -15,6 +15,8 @@ module l2g_converter
 
   output logic         range_error [2],   // one-cycle pulse: hit dropped, module not in use
 
+  input  logic [1:0]   strip_split [NUM_LAYERS],   // superstrips a chip bin, 2^n
+
   // table port, shared by both pairs
   input  logic         tbl_rst,
   input  logic         tbl_we,        // strobe
@@ -98,6 +100,13 @@ module l2g_converter
     if (host_capture)
       tbl_rdata <= capture_segment ? segment_q[0] : {18'b0, module_q[0]};
 
+  // SPLIT REGISTERS
+  // Local copy, because the layer registers sit in the register block across the die.
+  logic [1:0] split_near [NUM_LAYERS];
+
+  always_ff @(posedge clk)
+    split_near <= strip_split;
+
   // LINKS
   for (genvar side = 0; side < 2; side++) begin : g_link
     logic hold;
@@ -163,6 +172,9 @@ module l2g_converter
     logic [10:0] s3_z_step;
     logic [2:0]  s3_layer;
     logic [8:0]  s3_bin_base;
+    logic [1:0]  s3_split;
+
+    assign s3_split = s3_layer < 3'(NUM_LAYERS) ? split_near[s3_layer] : 2'd0;
 
     always_ff @(posedge clk) begin
       s3_valid <= s2_valid;
@@ -198,7 +210,7 @@ module l2g_converter
       s4_r_base      <= s3_r_base;
       s4_z_base      <= s3_z_base;
       s4_layer       <= s3_layer;
-      s4_bin         <= s3_bin_base + 9'(s3_chip);
+      s4_bin         <= s3_bin_base + 9'({s3_chip, s3_strip} >> (4'd8 - {2'b0, s3_split}));
       s4_phi_product <= $signed({1'b0, s3_strip}) * s3_phi_step;
       s4_r_product   <= $signed({1'b0, s3_strip}) * s3_r_step;
       s4_z_product   <= s3_zseg * s3_z_step;
