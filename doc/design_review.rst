@@ -342,10 +342,11 @@ are those of tests/cases.
        target, all of it to overflow (runs/model-load.md).
      - Partly fixed, target still missed. Cluster hits within two strips of another hit now
        merge, as the sensor reads them, and the cluster mean was raised to keep about 30 hits
-       a lane, which gives 0.971. The fine cut puts about two other hits in the seeded hit's
-       bin at that load, and 99 % allows at most 1.29 (spec, Bin grid and efficiency). The
-       finest grid that fits 512 bins a layer gives 0.983 in the model's study and is not
-       built (runs/model-load-02.md).
+       a lane, which gives 0.971 (runs/model-load-02.md). A bin is now a superstrip of 64
+       strips in layers 0 to 3 and 128 in layer 4 (layer register STRIP_SPLIT), which gives
+       0.984 (runs/model-load-03.md). The fine cut puts about two other hits in the seeded
+       hit's superstrip at that load, and 99 % allows at most 1.29 (spec, Bin grid and
+       efficiency).
      - make -C model load, which fails on the efficiency and lane-load targets.
    * - DR-32
      - medium
@@ -552,8 +553,9 @@ are those of tests/cases.
        region starts in a row made full_load_140 fail the engine allowance by 10 ns,
        although dispatch had held no seed (runs/fullload-04.md).
      - None. The gap is set by the core's entry rate, and the idle rule is kept as it
-       stands. The full-load runs of 665ecbd pass with 130 ns to spare (540 of 670 ns on lane 1
-       at 140 hits, runs/fullload-08.md).
+       stands. The full-load runs of 6355b1e pass with 20 ns to spare (650 of 670 ns on lane 0
+       at 140 hits, runs/fullload-09.md), where the superstrip grid's longer reads took 110 ns
+       of the 130 ns left at 665ecbd.
      - full_load_120 and full_load_140, which report the allowance each lane needed.
    * - DR-50
      - low

@@ -220,12 +220,59 @@ every core reset and every resumption of filing at a non-consecutive event numbe
 Bin grid and efficiency
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The converter files a hit in the bin ``BIN_BASE + chip`` of its module, so a bin is one
-readout chip of 256 strips over the module's whole length. The window generator's grid
-(``N_PHI``, ``N_Z``, origins and reciprocals) has one column a chip and one row a module.
-The six layers use 72, 96, 128, 120, 240 and 336 of their 512 bins. The bin address takes
-neither the strip address nor the z segment, so no register setting can make a bin smaller
-than a chip.
+A bin is one superstrip. The converter files a hit in the bin ``BIN_BASE + part`` of its
+module, where the part is the chip and the top ``STRIP_SPLIT`` bits of the strip address,
+so a chip holds ``2^STRIP_SPLIT`` bins side by side in phi. The window generator's grid
+(``N_PHI``, ``N_Z``, origins and reciprocals) has one column a superstrip and one row a
+module, which is what the superstrip data organizer of the reference (AM+FPGA Mezzanine
+Card Status, Fermilab 2016) does with its four stubs a superstrip. The default grid and
+the bins it takes:
+
+.. list-table:: Default bin grid
+   :header-rows: 1
+
+   * - Layer
+     - Chips
+     - STRIP_SPLIT
+     - Strips a bin
+     - Bins of 512
+   * - 0
+     - 72
+     - 2
+     - 64
+     - 288
+   * - 1
+     - 96
+     - 2
+     - 64
+     - 384
+   * - 2
+     - 128
+     - 2
+     - 64
+     - 512
+   * - 3
+     - 120
+     - 2
+     - 64
+     - 480
+   * - 4
+     - 240
+     - 1
+     - 128
+     - 480
+   * - 5
+     - 336
+     - 0
+     - 256
+     - 336
+
+Layer 2's superstrip columns need a PHI_RECIP of 65,576, so the register saturates at
+65,535 there and the grid's columns come out 0.06 % wider than the superstrips, which
+moves the last column by 0.08 of a column. The window's margin over the fine cut (132 phi
+LSB in layer 2) covers that, and the model loses no hit to the window with it. A window
+spans one to three superstrip columns where it spanned one or two chips, so it reads up
+to eight bins a layer as before and none is clipped in the model's runs.
 
 A bin keeps the last four hits of its event, and a link sends its hits in address order.
 The seeded hit is lost when four later hits share its bin. If k other hits share it in
@@ -257,21 +304,19 @@ number of them:
 The 99 % target therefore allows at most 1.29 other hits on average in the seeded hit's
 bin. The requirements' lane load of 30 hits per lane in four regions puts about 18 records
 in a region, three a layer, so about two other hits lie inside the fine cut around every
-seeded hit. The cut is narrow against a bin (in layer 0, plus or minus 1.5 mrad or seven
-strips, and 8.8 mm in z, against a chip of 54 mrad and 94 mm), so those hits share the
-seeded hit's bin, and the load itself sets the loss near the 2.0 row. Only bins narrower
-than about half the road would spread them, and a layer has too few bins for that:
+seeded hit. The cut is narrow against even a superstrip (in layer 2, plus or minus 48 phi
+LSB or twelve strips, against 64 strips), so those hits share the seeded hit's bin, and
+the load itself sets the loss between the 1.5 and 2.0 rows. Only bins narrower than the
+road would spread them, which would take about eight times the bins of layer 2:
 
-- The dense generator at 120 hits gives 0.971 with chip bins (runs/model-load-02.md).
-- Splitting every chip bin in as many parts as 512 bins allow (four in layers 0 to 3, two
-  in layer 4, none in layer 5) gives 0.983 in the model's study. Layer 2 limits it at
-  0.950, because its 128 chips leave four parts a chip, while its close hits lie about
-  five strips apart.
-- The uniform generator puts about six records in a region and meets the target (0.99995).
+- The dense generator at 120 hits gives 0.971 with chip bins (runs/model-load-02.md) and
+  0.984 with the superstrip grid (runs/model-load-03.md). Layer 2 limits it at 0.952,
+  because its 128 chips leave four superstrips a chip, while its close hits lie about five
+  strips apart.
+- The uniform generator puts about six records in a region and meets the target with
+  either grid (0.99995 with chips, 1.00000 with superstrips).
 
-The split would also need a converter that adds the strip and z-segment bits to the bin
-address and up to twice the bin reads a window. It is not built, so the target is missed
-at the requirements' lane load.
+The target is therefore missed at the requirements' lane load.
 
 
 Events and ordering

@@ -46,7 +46,8 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
   std::array<uint64_t, kCauses> causes{};
   std::array<std::array<uint64_t, 2>, kLayers> per_layer{};
   uint64_t records = 0, long_records = 0, regions = 0, seeds = 0, lanes_touched = 0;
-  std::vector<double> lane_bits, link_load, spy_words, region_records;
+  std::vector<double> lane_bits, link_load, spy_words, region_records, region_bins;
+  std::array<uint64_t, kLayers> layer_bins{}, layer_clipped{};
   std::vector<double> lane_hits, event_lane_hits, event_lane_bits;
   std::array<uint64_t, kMaxLinkLoad + 2> load_histogram{};
 
@@ -100,6 +101,14 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
     for (const Region& region : result.regions) {
       ++regions;
       region_records.push_back(double(region.records.size()));
+      size_t most = 0;
+      for (int layer = 0; layer < kLayers; ++layer) {
+        const size_t read = std::min(region.windows[layer].bins.size(), size_t(kMaxBinsRead));
+        most = std::max(most, read);
+        layer_bins[layer] += read;
+        layer_clipped[layer] += region.windows[layer].clipped;
+      }
+      region_bins.push_back(double(most));
       const int event_slot = s.event_slot(region.event);
       for (int lane = 0; lane < kLanes; ++lane) {
         if (!(region.mask >> lane & 1)) continue;
@@ -192,6 +201,14 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
                 (unsigned long long)regions, double(lanes_touched) / double(regions), mean(region_records),
                 percentile(region_records, 0.99));
   out << line;
+  std::snprintf(line, sizeof line, "bins read a region, most of any layer: mean %.2f, 99%% %.0f, max %.0f\n",
+                mean(region_bins), percentile(region_bins, 0.99), percentile(region_bins, 1.0));
+  out << line;
+  for (int layer = 0; layer < kLayers; ++layer) {
+    std::snprintf(line, sizeof line, "  layer %d bins read a region %.2f, clipped windows %llu\n", layer,
+                  double(layer_bins[layer]) / double(regions), (unsigned long long)layer_clipped[layer]);
+    out << line;
+  }
   std::snprintf(line, sizeof line, "lane records %llu, long %llu, long share %.5f\n", (unsigned long long)records,
                 (unsigned long long)long_records, records ? double(long_records) / double(records) : 0.0);
   out << line;
