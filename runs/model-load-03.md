@@ -25,7 +25,7 @@ the bins-read report added with this record, 10,000 events each, the 120-hit run
 | Lost to overflow | 6,806 | 3,731 | 7 | 0 |
 | Layer 0 / 1 / 2 efficiency | 0.966 / 0.966 / 0.932 | 0.991 / 0.985 / 0.952 | 1.000 / 1.000 / 1.000 | 1.000 / 1.000 / 1.000 |
 | Layer 3 / 4 / 5 efficiency | 0.988 / 0.989 / 0.985 | 0.997 / 0.994 / 0.985 | 1.000 / 1.000 / 1.000 | 1.000 / 1.000 / 1.000 |
-| Bins read a region, most of any layer (mean, max) | 2.81, 4 | 4.34, 6 | 2.79, 4 | not recorded |
+| Bins read a region, most of any layer (mean, max) | 2.81, 4 | 4.34, 6 | 2.79, 4 | 4.32, 6 |
 | Clipped windows | 0 | 0 | 0 | 0 |
 | Records per region | 18.32 | 18.73 | 6.04 | 6.05 |
 | Lane hits per event per lane | 30.05 | 30.73 | 6.22 | 6.22 |
@@ -75,5 +75,5 @@ alone, the test run failed (49 passed, 1 failed), stopped by the geometry's own 
 every strip address fits the offsets of its bin, before the new checks ran. `make tb` passed 32 of 32 with the new cases (RTL line
 coverage 98.2 %, 3,346 of 3,408).
 
-Not done: the z split stays unbuilt; the uniform run with superstrips has no bins-read
-line, because it ran before that report line existed.
+Not done: the z split stays unbuilt, and the 140-hit and 188-hit uniform runs of
+`make -C model efficiency` ran before the bins-read line existed (both give 1.00000).
