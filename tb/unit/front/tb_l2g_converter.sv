@@ -24,6 +24,17 @@ module tb_l2g_converter;
   logic [53:0]  tbl_wdata = '0;
   logic [53:0]  tbl_rdata [2];
 
+  // STRIP_SPLIT
+  // Every case written for chip bins runs with STRIP_SPLIT 0 on all layers, where a bin is
+  // bin_base plus the chip.
+  typedef logic [NUM_LAYERS-1:0][1:0] split_t;
+  split_t     split_now = '0;
+  logic [1:0] strip_split [NUM_LAYERS];
+
+  for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_split
+    assign strip_split[layer] = split_now[layer];
+  end
+
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     l2g_converter dut (
       .clk,
@@ -35,6 +46,7 @@ module tb_l2g_converter;
       .out_valid   (out_valid[2 * pair +: 2]),
       .out_ready   (out_ready[2 * pair +: 2]),
       .range_error (range_error[2 * pair +: 2]),
+      .strip_split,
       .tbl_rst,
       .tbl_we,
       .tbl_re      (pair == 0 && tbl_re),
@@ -131,9 +143,14 @@ module tb_l2g_converter;
     return x >= 0 ? x / 64 : -((-x + 63) / 64);
   endfunction
 
-  function automatic global_word_t convert(input link_word_t word, input int event_number);
+  function automatic int superstrip(input int chip, input int strip, input int split);
+    return ((chip << 8) | strip) >> (8 - split);
+  endfunction
+
+  function automatic global_word_t convert_with(input link_word_t word, input int event_number,
+                                                input split_t split);
     global_word_t result;
-    int module_id, chip, strip, zseg;
+    int module_id, chip, strip, zseg, layer;
     int phi_base, phi_step, r_base, r_step, z_base, z_step, bin_base;
     logic [53:0] segment;
     logic [35:0] module_entry;
@@ -155,12 +172,22 @@ module tb_l2g_converter;
     z_base   = int'(module_entry[35:23]);
     z_step   = int'(module_entry[22:12]);
     bin_base = int'(module_entry[8:0]);
+    layer    = int'(module_entry[11:9]);
     result.layer = module_entry[11:9];
     result.phi = 18'((phi_base + floor_div64(strip * phi_step + 32)) & 32'h3FFFF);
     result.r   = 14'((r_base + floor_div64(strip * r_step + 32)) & 32'h3FFF);
     result.z   = 13'((z_base + (zseg * z_step + 8) / 16) & 32'h1FFF);
-    result.bin = 9'((bin_base + chip) & 32'h1FF);
+    result.bin = 9'((bin_base + superstrip(chip, strip, layer < NUM_LAYERS ? int'(split[layer]) : 0))
+                    & 32'h1FF);
     return result;
+  endfunction
+
+  function automatic global_word_t convert(input link_word_t word, input int event_number);
+    return convert_with(word, event_number, split_now);
+  endfunction
+
+  function automatic bit dropped(input link_word_t word);
+    return word.kind == LK_HIT && module_image[word.word[23:16]][11:10] == 2'b11;
   endfunction
 
   // STIMULUS AND SCOREBOARD
@@ -177,7 +204,60 @@ module tb_l2g_converter;
   bit watch_ready = 1'b0;
   int low_cycles [LINKS][$];    // cycles in which a link out of reset had in_ready low
 
+  // SPLIT CHANGES IN TRAFFIC
+  // The delay from a STRIP_SPLIT change to the bins is not fixed, so a hit accepted within
+  // SPLIT_SETTLE cycles of a change may take the value before or after it, but no other.
+  // Every other hit must take the value that held when it was accepted.
+  localparam int SPLIT_SETTLE = 32;
+
+  typedef struct packed {
+    logic [31:0] cycle;
+    link_word_t  word;
+  } accepted_t;
+
+  bit        split_watch = 1'b0;
+  accepted_t accepted [LINKS][$];   // words accepted while split_watch is set, dropped hits left out
+  int        split_changes [$];     // cycle of each change
+  split_t    split_history [$];     // value before the first change, then after each
+  int        near_old;
+  int        near_new;
+
+  function automatic logic [8:0] watched_bin(input int link, input global_word_t got,
+                                             input logic [8:0] fallback);
+    accepted_t entry;
+    int epoch;
+    int near;
+    logic [8:0] old_bin, new_bin;
+    if (accepted[link].size() == 0)
+      return fallback;
+    entry = accepted[link].pop_front();
+    if (entry.word.kind != LK_HIT)
+      return fallback;
+    epoch = 0;
+    near = -1;
+    foreach (split_changes[i]) begin
+      if (split_changes[i] <= int'(entry.cycle))
+        epoch = i + 1;
+      if (int'(entry.cycle) > split_changes[i] - SPLIT_SETTLE
+          && int'(entry.cycle) < split_changes[i] + SPLIT_SETTLE)
+        near = i;
+    end
+    if (near < 0)
+      return convert_with(entry.word, 0, split_history[epoch]).bin;
+    old_bin = convert_with(entry.word, 0, split_history[near]).bin;
+    new_bin = convert_with(entry.word, 0, split_history[near + 1]).bin;
+    if (got.bin == old_bin) begin
+      near_old++;
+      return old_bin;
+    end
+    if (got.bin == new_bin)
+      near_new++;
+    return new_bin;
+  endfunction
+
   for (genvar link = 0; link < LINKS; link++) begin : g_link
+    global_word_t want;
+
     always @(posedge clk) begin
       if (range_error[link])
         range_errors++;
@@ -187,10 +267,13 @@ module tb_l2g_converter;
           mismatches++;
           $display("  link %0d unexpected word %h", link, out_word[link]);
         end else begin
-          if (out_word[link] !== expected[link][0]) begin
+          want = expected[link][0];
+          if (split_watch)
+            want.bin = watched_bin(link, out_word[link], want.bin);
+          if (out_word[link] !== want) begin
             mismatches++;
             if (mismatches < 5)
-              $display("  link %0d got %h expected %h", link, out_word[link], expected[link][0]);
+              $display("  link %0d got %h expected %h", link, out_word[link], want);
           end
           void'(expected[link].pop_front());
         end
@@ -207,8 +290,11 @@ module tb_l2g_converter;
 
     // The handshake is sampled before the edge, in the same block that drives the next word.
     always @(posedge clk) begin
-      if (in_valid[link] && in_ready[link])
+      if (in_valid[link] && in_ready[link]) begin
+        if (split_watch && !dropped(in_word[link]))
+          accepted[link].push_back({32'(cycle), in_word[link]});
         void'(stimulus[link].pop_front());
+      end
       if (stimulus[link].size() != 0) begin
         in_word[link]  <= stimulus[link][0];
         in_valid[link] <= ($urandom % 100) >= gap_percent;
@@ -229,7 +315,7 @@ module tb_l2g_converter;
       word.kind = LK_HIT;
       word.word = {8'(module_first + $urandom % (module_last - module_first + 1)), 16'($urandom)};
       stimulus[link].push_back(word);
-      if (module_image[word.word[23:16]][11:10] == 2'b11)
+      if (dropped(word))
         expected_range_errors++;
       else
         expected[link].push_back(convert(word, event_number));
@@ -238,6 +324,26 @@ module tb_l2g_converter;
     word.word = {8'hFF, 4'h2, 12'($urandom)};
     stimulus[link].push_back(word);
     expected[link].push_back(convert(word, event_number));
+  endtask
+
+  task automatic push_word(input int link, input link_kind_t kind, input logic [23:0] bits,
+                           input int event_number);
+    link_word_t word;
+    word.kind = kind;
+    word.word = bits;
+    stimulus[link].push_back(word);
+    if (dropped(word))
+      expected_range_errors++;
+    else
+      expected[link].push_back(convert(word, event_number));
+  endtask
+
+  task automatic push_event(input int link, input int event_number, input logic [23:0] hits [$],
+                            input bit reverse);
+    push_word(link, LK_HEADER, {8'hFF, 4'h1, 12'(event_number)}, event_number);
+    for (int i = 0; i < hits.size(); i++)
+      push_word(link, LK_HIT, hits[reverse ? hits.size() - 1 - i : i], event_number);
+    push_word(link, LK_TRAILER, {8'hFF, 4'h2, 12'(event_number)}, event_number);
   endtask
 
   function automatic bit idle();
@@ -503,6 +609,179 @@ module tb_l2g_converter;
       drain();
       check(!ready_in_reset && mismatches == 0 && all_received() && received[1] == start_count,
             "reset of one link in mid-traffic and first access after it");
+    end
+
+    // superstrip edges, every STRIP_SPLIT value on some layer in each of four rotations
+    begin
+      int edges [10] = '{0, 31, 32, 63, 64, 127, 128, 191, 192, 255};
+      int chips [4] = '{0, 3, 4, 7};
+      logic [23:0] hits [$];
+      clear_counts();
+      for (int layer = 0; layer < NUM_LAYERS; layer++)
+        write_table(1'b0, 10 + layer,
+                    {18'b0, 13'($urandom), 11'($urandom), 3'(layer), 9'(64 * layer + 5)});
+      foreach (chips[c])
+        foreach (edges[s])
+          for (int layer = 0; layer < NUM_LAYERS; layer++)
+            hits.push_back({8'(10 + layer), 3'(chips[c]), 8'(edges[s]), 5'($urandom)});
+      for (int round = 0; round < 4; round++) begin
+        for (int layer = 0; layer < NUM_LAYERS; layer++)
+          split_now[layer] = 2'(layer + round);
+        repeat (SPLIT_SETTLE) @(posedge clk);
+        for (int link = 0; link < LINKS; link++)
+          push_event(link, 600 + round, hits, link % 2 == 1);
+        drive(0);
+        drain();
+      end
+      check(mismatches == 0 && all_received() && range_errors == 0,
+            $sformatf("superstrip edges with STRIP_SPLIT 0 to 3 on the six layers (%0d hits a link)",
+                      4 * hits.size()));
+    end
+
+    // bin_base plus superstrip wraps mod 512
+    begin
+      int edges [10] = '{0, 31, 32, 63, 64, 127, 128, 191, 192, 255};
+      int bases [3];
+      int superstrips;
+      int wrapped;
+      int sent;
+      logic [23:0] hits [$];
+      clear_counts();
+      wrapped = 0;
+      sent = 0;
+      for (int round = 0; round < 4; round++) begin
+        hits.delete();
+        for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+          split_now[layer] = 2'(layer + round);
+          superstrips = 8 << split_now[layer];
+          bases = '{511, 512 - superstrips + 1, 512 - superstrips / 2};
+          foreach (bases[b]) begin
+            write_table(1'b0, 16 + 6 * b + layer,
+                        {18'b0, 13'($urandom), 11'($urandom), 3'(layer), 9'(bases[b])});
+            for (int chip = 0; chip < 8; chip++)
+              foreach (edges[s]) begin
+                hits.push_back({8'(16 + 6 * b + layer), 3'(chip), 8'(edges[s]), 5'($urandom)});
+                if (bases[b] + superstrip(chip, edges[s], split_now[layer]) >= 512)
+                  wrapped++;
+                sent++;
+              end
+          end
+        end
+        repeat (SPLIT_SETTLE) @(posedge clk);
+        for (int link = 0; link < LINKS; link++)
+          push_event(link, 610 + round, hits, link % 2 == 1);
+        drive(0);
+        drain();
+      end
+      check(mismatches == 0 && all_received() && range_errors == 0 && wrapped > 0,
+            $sformatf("bin_base plus superstrip wraps mod 512 (%0d of %0d hits a link wrap)",
+                      wrapped, sent));
+    end
+
+    // layers 6 and 7 dropped and counted whatever STRIP_SPLIT holds
+    begin
+      int edges [10] = '{0, 31, 32, 63, 64, 127, 128, 191, 192, 255};
+      int unused [4] = '{6, 7, 34, 35};
+      int sent;
+      logic [23:0] hits [$];
+      clear_counts();
+      write_table(1'b0, 34, {18'b0, 13'($urandom), 11'($urandom), 3'd6, 9'h1FF});
+      write_table(1'b0, 35, {18'b0, 13'($urandom), 11'($urandom), 3'd7, 9'h1F8});
+      sent = 0;
+      foreach (unused[m])
+        for (int chip = 0; chip < 8; chip += 7)
+          foreach (edges[s]) begin
+            hits.push_back({8'(unused[m]), 3'(chip), 8'(edges[s]), 5'($urandom)});
+            hits.push_back({8'(10 + $urandom % NUM_LAYERS), 3'(chip), 8'(edges[s]), 5'($urandom)});
+          end
+      for (int round = 0; round < 5; round++) begin
+        for (int layer = 0; layer < NUM_LAYERS; layer++)
+          split_now[layer] = round < 4 ? 2'(round) : 2'(layer);
+        repeat (SPLIT_SETTLE) @(posedge clk);
+        for (int link = 0; link < LINKS; link++) begin
+          push_event(link, 620 + round, hits, link % 2 == 1);
+          sent += hits.size() / 2;
+        end
+        drive(0);
+        drain();
+      end
+      check(mismatches == 0 && all_received() && range_errors == sent
+            && expected_range_errors == sent,
+            $sformatf("layers 6 and 7 dropped and counted with STRIP_SPLIT 0, 1, 2, 3 and mixed (%0d dropped)",
+                      range_errors));
+    end
+
+    // STRIP_SPLIT changed between events
+    begin
+      clear_counts();
+      for (int change = 0; change < 8; change++) begin
+        for (int layer = 0; layer < NUM_LAYERS; layer++)
+          split_now[layer] = 2'($urandom);
+        repeat (SPLIT_SETTLE) @(posedge clk);
+        for (int link = 0; link < LINKS; link++)
+          build_event(link, 630 + change, 60, 1'b0);
+        drive(0);
+        drain();
+      end
+      check(mismatches == 0 && all_received() && range_errors == expected_range_errors,
+            "STRIP_SPLIT changed between events");
+    end
+
+    // STRIP_SPLIT changed in full-rate traffic, every layer to another value each time
+    begin
+      clear_counts();
+      split_changes.delete();
+      split_history.delete();
+      split_history.push_back(split_now);
+      near_old = 0;
+      near_new = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        accepted[link].delete();
+        for (int e = 0; e < 30; e++)
+          build_event(link, 700 + e, 98, 1'b0);
+      end
+      split_watch = 1'b1;
+      fork
+        drive(0);
+        begin
+          repeat (3 * SPLIT_SETTLE) @(posedge clk);
+          while (stimulus[0].size() > 4 * SPLIT_SETTLE) begin
+            @(posedge clk);
+            #1;
+            for (int layer = 0; layer < NUM_LAYERS; layer++)
+              split_now[layer] = split_now[layer] + 2'(1 + $urandom % 3);
+            split_changes.push_back(cycle);
+            split_history.push_back(split_now);
+            repeat (3 * SPLIT_SETTLE + $urandom % 64) @(posedge clk);
+          end
+        end
+      join
+      drain();
+      split_watch = 1'b0;
+      check(mismatches == 0 && all_received() && range_errors == expected_range_errors
+            && split_changes.size() >= 4,
+            $sformatf("STRIP_SPLIT changed in traffic (%0d changes, hits near one: %0d old value, %0d new)",
+                      split_changes.size(), near_old, near_new));
+    end
+
+    // random traffic with gaps and back-pressure, STRIP_SPLIT differing between layers
+    begin
+      int layout [NUM_LAYERS] = '{3, 0, 2, 1, 3, 2};
+      clear_counts();
+      for (int layer = 0; layer < NUM_LAYERS; layer++)
+        split_now[layer] = 2'(layout[layer]);
+      repeat (SPLIT_SETTLE) @(posedge clk);
+      random_ready = 60;
+      for (int link = 0; link < LINKS; link++)
+        for (int e = 0; e < 40; e++)
+          build_event(link, 800 + e, $urandom % 60, e % 7 == 3);
+      drive(30);
+      repeat (2000) @(posedge clk);
+      random_ready = 0;
+      drain();
+      check(mismatches == 0 && all_received() && range_errors == expected_range_errors,
+            $sformatf("gaps and back-pressure with STRIP_SPLIT 3, 0, 2, 1, 3, 2 (%0d range errors)",
+                      range_errors));
     end
 
     $display("%0d passed, %0d failed", passed, failed);
