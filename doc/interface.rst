@@ -432,8 +432,11 @@ entries indexed by module::
     bin  = (bin_base + ({chip, n} >> (8 - STRIP_SPLIT[layer]))) mod 512
 
 A bin is therefore one superstrip of ``256 >> STRIP_SPLIT`` strips, and a chip holds
-``2^STRIP_SPLIT`` bins in a row of the grid. STRIP_SPLIT is a layer register (0 to 3). A
-module whose layer field is 6 or 7 is not in use. Its hits are dropped and counted.
+``2^STRIP_SPLIT`` bins in a row of the grid. STRIP_SPLIT is a layer register (0 to 3). It
+must agree with the layer's N_PHI, PHI_RECIP and bin-base table, and like the tables it is
+written while ``run`` is clear, because a hit in the converter pipeline during a write can
+be filed with either value. A module whose layer field is 6 or 7 is not in use. Its hits
+are dropped and counted.
 
 Bin store word
 ~~~~~~~~~~~~~~
