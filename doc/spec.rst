@@ -1468,8 +1468,9 @@ Status
        register window (doc/spy.rst, runs/ooc-spy.md)
    * - Window efficiency at 120 hits
      - bit-exact model
-     - met with uniform noise (runs/model-efficiency.md), missed with the dense generator at
-       the requirements' lane load, 0.971 (runs/model-load-02.md, DR-31)
+     - met with uniform noise (runs/model-efficiency.md, runs/model-load-03.md), missed with
+       the dense generator at the requirements' lane load, 0.984 with the superstrip grid
+       (runs/model-load-03.md, DR-31)
 
 The event protocol and the store pipeline are model-checked in protocol/event.m and
 protocol/store.m (``make -C protocol model``). All four runs pass, and each of the eight

@@ -80,17 +80,17 @@ names another.
 | Pin and bank plan | frozen at bc84bfc: 165 of 259 I/O, 20 LVDS output pairs on A/B sites | `doc/pinout.rst`, `tools/test_pinplan.sh` 21 of 21, runs/pnr-01-first-full.md |
 | Specification and budgets | written, 162 quoted figures recomputed, latency from full load 08 | `doc/spec.rst`, `doc/budgets.py` |
 | External interface timing | written, every term marked as data sheet, design, assumed or routed; routed figures from run 16 seed 2, all within budget; SRAM data pins turn on and off from the tristate register of their I/O cell (36 of 36); SRAM read short by 1.0 ns with a part rated for 100 MHz; see known issue 6 | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py` |
-| Bit-exact model | window efficiency at 120 hits per event over 10,000 events: 0.99995 uniform, 0.971 dense at the lanes' load | runs/model-efficiency.md, runs/model-load-02.md |
+| Bit-exact model | superstrip bin grid (STRIP_SPLIT 2, 2, 2, 2, 1, 0); window efficiency at 120 hits per event over 10,000 events: 1.00000 uniform, 0.984 dense at the lanes' load (0.99995 and 0.971 with chip bins) | runs/model-load-03.md, runs/model-load-02.md |
 | Protocol models | four Murphi runs pass, eight removed rules each give their counterexample | `doc/protocol.rst` |
 | Link receivers, seed receiver, lane transmitters, crossing FIFOs | built, unit testbench 9 of 9; link FIFO in block RAM on the core clock behind a 16-word crossing FIFO; lane queue behind a register slice | runs/ooc-io.md, runs/pnr-16-closing.md |
-| Converters and hit router | built, two links share one table copy, unit testbench 23 of 23, converter pair 147.1 MHz and router 144.3 MHz alone at 62c1a03 | runs/core-paths-03.md, runs/ooc-front.md |
+| Converters and hit router | built, two links share one table copy, superstrip bin address, unit testbench 29 of 29, converter pair 147.1 MHz and router 144.3 MHz alone at 62c1a03 | runs/core-paths-03.md, runs/ooc-front.md |
 | Layer bin stores | built, 16 slot blocks per layer in READBEFOREWRITE, unit testbench 13 of 13, 140.7 MHz alone at 6 LUT levels | runs/ooc-store.md |
 | Window generator, seed pool, query engines, multicast | built, two-bank engines with a spare record register a bank, unit testbench 12 of 12, 105.3 MHz alone against 107 at db6ca46, see known issue 2 | runs/core-paths-03.md |
 | Ethernet host port and register protocol | built, unit testbench 11 of 11, exercised through a PHY model at the top level; bridge unit testbench 10 of 14 cases, 4 listed misses (known issue 14); eth_clk 183.96 MHz alone against 166.67 at cc362ac | runs/ooc-eth.md, `doc/testplan.rst` |
 | Spy and SRAM controller | built, unit testbench 5 of 5, ring of 1,863 events at 140 hits by the budget (1,840 at the part-header share of the capture case), core side 130.7 and lane side 136.7 MHz alone at c5f7f88, read back through the PHY at the top level | runs/core-paths-03.md, runs/ooc-spy.md |
-| Top-level testbench | 32 of 32 runs pass in Verilator with no listed miss; line coverage 98.2 % of the RTL (3,340 of 3,402 lines); four-state Icarus run with traffic passes | `doc/testplan.rst` |
+| Top-level testbench | 32 of 32 runs pass in Verilator with no listed miss; line coverage 98.2 % of the RTL (3,346 of 3,408 lines, at 6355b1e); four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | smoke case passes on the synthesized netlist of 665ecbd (`make gate`, outside CI, 626 s after a 305 s build); CI builds the netlist and checks that it fits the testbench | runs/gate-01-netlist-smoke.md |
-| Full load | both `make fullload` runs pass at 665ecbd, no region truncated for the engines, 2,010 and 2,280 of about 6,600 regions truncated, worst latency 1,958.7 ns; see known issue 4 | runs/fullload-08.md |
+| Full load | both `make fullload` runs pass at 6355b1e, no region truncated for the engines, 2,134 and 2,366 of about 6,600 regions truncated, worst latency 1,958.7 ns; see known issue 4 | runs/fullload-09.md |
 | Full-size place and route | run 16 at 665ecbd: all six seeds route and pack, seeds 2 to 6 meet every clock (core 83.3 to 89.1 MHz, lanes 100.3 to 112.7, clk_eth 147.4 to 168.8, links and seed link above 105, fast clocks above 259), seed 1 misses the core at 78.8 MHz; the committed seed is 2 since this run and the sign-off report passes; every clock on a global and routed, no hold violation reported, 41 of 41 crossing rows within their bounds on seeds 2 and 4 | runs/pnr-16-closing.md, runs/pnr-15-bridge-box.md, runs/pnr-14-fourth-path-round.md |
 | Floorplan | layer boxes, 20-column link boxes, a box for the bridges' master sides and one for the spy capture FIFO's block RAM in `flow/regions.py`, no lane boxes; placement of run 16 seed 2 | `doc/floorplan.rst`, runs/pnr-16-placement.png |
 | Planted faults | M1 to M7 caught | `tests/mutants.tsv` |
@@ -111,27 +111,29 @@ names another.
    boxes.
 3. **The efficiency target is missed at the requirements' lane load.** With the dense
    generator, whose cluster hits merge within two strips as the sensors read them and
-   which reaches about 30 hits per lane per event, the window efficiency is 0.971 at 120
-   hits per event, all of the loss to bin overflow (four slots per bin), and 22 % of lane
-   slots exceed the 1,600-bit budget (runs/model-load-02.md, DR-31). At that load about two
-   other hits share the seeded hit's bin, where 99 % allows 1.29. The finest bin grid that
-   fits 512 bins a layer gives 0.983 in the model and is not built, because the converter
-   addresses a bin as one chip. With the uniform generator the target is met (0.99995).
+   which reaches about 30 hits per lane per event, the window efficiency is 0.984 at 120
+   hits per event with the superstrip grid (0.971 with chip bins), all of the loss to bin
+   overflow (four slots per bin), and 22 % of lane slots exceed the 1,600-bit budget
+   (runs/model-load-03.md, DR-31). At that load about two other hits share the seeded
+   hit's superstrip, where 99 % allows 1.29, and layer 2 limits the figure at 0.952. The
+   grid already takes all 512 bins of layer 2, and bins narrow enough to separate its close
+   hits would need about eight times as many. With the uniform generator the target is met
+   (1.00000 over 10,000 events).
 4. **Truncation at full load.** `make fullload` passes at 130.4 and 142.2 M hits/s at the
    pins, no region is truncated because of the engines or the dispatch order, and no
-   record leaves later than 2 us (worst 1,958.7 ns), but 2,010 and 2,280 of about 6,600
-   lane regions are truncated at 665ecbd, most of them own-slot seeds behind the 47-hit
+   record leaves later than 2 us (worst 1,958.7 ns), but 2,134 and 2,366 of about 6,600
+   lane regions are truncated at 6355b1e, most of them own-slot seeds behind the 47-hit
    link, and 13 to 14 % of lane slots carry more than the 1,600-bit budget
-   (runs/fullload-08.md). The path rounds since c5f7f88 added about 35 truncated regions
-   at 120 hits, 30 of them with the lane queue slice. The own-slot case misses its
-   deadline by 19.1 core cycles by the budget in `doc/spec.rst`, which takes the least
+   (runs/fullload-09.md). The superstrip grid added about 120 and 90 truncated regions,
+   because regions keep more records and a window reads up to six bins a layer instead of
+   four, and the engine allowance of the testbench now passes at 140 hits with 20 ns to
+   spare (650 of 670 ns, DR-49). The own-slot case misses its deadline by 19.1 core cycles by the budget in `doc/spec.rst`, which takes the least
    seed-to-header and trailer-to-header times of that run as built figures (DR-3, DR-18),
    so its regions are truncated and flagged. At 140 hits the hit router is busy about 75
    of the 80 cycles of an event slot with link 2 alone, 23 of them lost to other links in
    the round robin of its layers. An event is then ready up to 2.8 us after its slot
-   starts, against 1.6 us at best, and seeds one slot late lose 350 of 1,633 regions,
-   against 136 of 1,664 at 120 hits (DR-48). The testbench's engine allowance passes at
-   both loads with 130 ns to spare (DR-49).
+   starts, against 1.6 us at best, and seeds one slot late lose 345 of 1,633 regions,
+   against 164 of 1,664 at 120 hits (DR-48).
 5. **The link reset cases have little margin.** Every hit link is reset alone in mid-event
    (reset_link0 to reset_link3), but the model predicts the filed hits without the time
    through the receiver, so reset_link leaves about 100 ns between link 2's last hit and
