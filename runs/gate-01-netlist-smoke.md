@@ -51,3 +51,7 @@ six place-and-route seeds ran beside it.
 built in 261 s and passed the smoke case in 645 s, and on the netlist of 665ecbd
 (synthesis key ae51f24db440bd81, run 16) built in 305 s and passed in 626 s, each beside
 six place-and-route seeds.
+
+`make gate` on the netlist of 6355b1e (synthesis key 58c3fb13cfeb72fa, run 17, the
+superstrip grid) built in 255 s and passed the smoke case in 1,005 s beside six
+place-and-route seeds, the top-level runs and the full-load runs.
