@@ -6,8 +6,18 @@ rtl=${SPY_RTL:-rtl}
 out=${SPY_OUT:-build/spy/unit}
 mkdir -p "$out"
 
+# freeze_SOURCE_OFFSET opens one record of a link, the seed stream or a lane in a cycle
+# around a host freeze.
 tests=("$@")
-[ ${#tests[@]} -eq 0 ] && tests=(capture error_freeze overflow lane_reset readout)
+if [ ${#tests[@]} -eq 0 ]; then
+  tests=(capture error_freeze overflow lane_reset readout)
+  for source in link seed lane; do
+    for offset in before2 before1 at after1 after2 late; do
+      tests+=("freeze_${source}_$offset")
+    done
+  done
+  tests+=(freeze_grace)
+fi
 
 # BUILD
 # tb_spy drives the spy alone. tb_spy_readout adds the host port and the lane bridge.
@@ -33,9 +43,30 @@ for top in tb_spy tb_spy_readout; do
   fi
 done
 
+# KNOWN MISSES
+# A case listed as unit_spy/NAME in tests/known_misses.txt still runs, and its failure does
+# not fail the step as long as every ERROR line holds each fragment of the reason that is in
+# backquotes.
+reason_of() {
+  [ -f tests/known_misses.txt ] || return 0
+  awk -v name="unit_spy/$1" '$1 == name { sub(/^[^ \t]+[ \t]+/, ""); print; exit }' tests/known_misses.txt
+}
+
+explained() {
+  local log=$1 reason=$2 fragment
+  grep -q "ERROR" "$log" || return 1
+  grep -q "collision" "$log" && return 1
+  while IFS= read -r fragment; do
+    [ -z "$fragment" ] && continue
+    grep "ERROR" "$log" | grep -vqF -- "$fragment" && return 1
+  done < <(grep -o '`[^`]*`' <<< "$reason" | tr -d '`')
+  return 0
+}
+
 # RUN
 passed=0
 failed=0
+missed=0
 for name in "${tests[@]}"; do
   log=$out/$name.log
   top=tb_spy
@@ -45,17 +76,22 @@ for name in "${tests[@]}"; do
   else
     echo "FAIL $name: build of $top failed" > "$log"
   fi
+  reason=$(reason_of "$name")
   if grep -q "^PASS $name\$" "$log" && ! grep -qE "ERROR|collision" "$log"; then
-    echo "PASS  $name"
+    echo "PASS  $name${reason:+, listed as a known miss}"
     grep "^  " "$log"
     passed=$((passed + 1))
+  elif [ -n "$reason" ] && [ "${built[$top]}" -eq 1 ] && explained "$log" "$reason"; then
+    echo "MISS  $name ($(grep -c "ERROR" "$log") errors, known: $reason)"
+    missed=$((missed + 1))
   else
-    echo "FAIL  $name"
+    echo "FAIL  $name${reason:+, and not only the known miss}"
     grep -E "ERROR|^FAIL|collision" "$log" | head -n 12 | sed 's/^/      /'
     [ -s "$log" ] || echo "      no output"
     failed=$((failed + 1))
   fi
 done
 
+[ "$missed" -gt 0 ] && echo "known misses: $missed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

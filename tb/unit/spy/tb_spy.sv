@@ -104,9 +104,10 @@ module tb_spy;
   record_t expected[$];
 
   // LINK DRIVER
-  // One word every second core cycle, as the receive FIFO delivers them, unless fast.
+  // One word every second core cycle, as the receive FIFO delivers them, unless fast. A
+  // pause adds idle cycles after every word.
   task automatic send_link_event(int link, int event_number, int hits, bit bad_trailer = 0,
-                                 bit capture = 1, bit fast = 0);
+                                 bit capture = 1, bit fast = 0, int pause = 0);
     record_t record;
     logic [23:0] hit [$];
     for (int i = 0; i < hits; i++) hit.push_back({8'(16 * link + i % 16), 16'($urandom)});
@@ -124,7 +125,11 @@ module tb_spy;
     if (capture && event_number % 8 == 0) expected.push_back(record);
 
     put_link(link, {LK_HEADER, 12'h000, 12'(event_number)}, fast);
-    foreach (hit[i]) put_link(link, {LK_HIT, hit[i]}, fast);
+    repeat (pause) @(posedge clk_core);
+    foreach (hit[i]) begin
+      put_link(link, {LK_HIT, hit[i]}, fast);
+      repeat (pause) @(posedge clk_core);
+    end
     put_link(link, {bad_trailer ? LK_END_BAD : LK_TRAILER, 24'h0}, fast);
     @(posedge clk_core);
     link_valid[link] <= 0;
@@ -161,7 +166,8 @@ module tb_spy;
     seed_valid <= 0;
   endtask
 
-  task automatic send_region(int lane, int event_number, int records, int long_every = 0);
+  task automatic send_region(int lane, int event_number, int records, int long_every = 0,
+                             bit joined_header = 0);
     logic [79:0] header;
     record_t record;
     header = {3'b110, 12'(event_number), 2'($urandom), 18'($urandom), 10'($urandom),
@@ -171,7 +177,7 @@ module tb_spy;
     record.status = lane % 4;
     record.region = {header[64:63], header[10:6]};
     record.may_truncate = 0;
-    put_lane(lane, '{kind: LQ_HEADER_LO, data: header[47:0]});
+    put_lane(lane, '{kind: LQ_HEADER_LO, data: header[47:0]}, joined_header);
     put_lane(lane, '{kind: LQ_HEADER_HI, data: {16'($urandom), header[79:48]}});
     for (int i = 0; i < records; i++) begin
       logic [47:0] data;
@@ -190,11 +196,13 @@ module tb_spy;
     if (event_number % 8 == 0) expected.push_back(record);
   endtask
 
-  // One entry every third core cycle on each lane, about what a lane sends.
-  task automatic put_lane(int lane, lane_entry_t entry);
+  // One entry every third core cycle on each lane, about what a lane sends. A joined entry
+  // is followed by the next one in the next cycle.
+  task automatic put_lane(int lane, lane_entry_t entry, bit joined = 0);
     @(posedge clk_core);
     lane_entry[lane] <= entry;
     lane_valid[lane] <= 1;
+    if (joined) return;
     @(posedge clk_core);
     lane_valid[lane] <= 0;
     @(posedge clk_core);
@@ -246,7 +254,7 @@ module tb_spy;
   // RING CHECK
   // Reads the ring from page 0 to the write pointer, checks that every page opens with a
   // header, joins the parts of each record and compares them with the expected records.
-  int records_seen, parts_seen, truncated_seen;
+  int records_seen, parts_seen, truncated_seen, unclosed_seen;
 
   task automatic wait_frozen();
     logic [31:0] status;
@@ -328,6 +336,10 @@ module tb_spy;
       end
       position += length + 1;
     end
+    unclosed_seen = open_words.size();
+    foreach (open_words[key])
+      $display("  parts of source %0d event %0d without a last part", key / 65536,
+               8 * ((key % 65536) >> 7));
 
     // Records of one source and event keep their order, and keys are compared in turn.
     for (int e = 0; e < expected.size(); e++) begin
@@ -409,6 +421,74 @@ module tb_spy;
     if ((data & mask) != (value & mask))
       fail($sformatf("register %h is %h, %h expected", address, data, value & mask));
     $display("  register %h = %h", address, data);
+  endtask
+
+  // FREEZE TIMING
+  // The host's write of SPY_CONTROL bit 0 is requested in cycle R and the freeze acts in
+  // R + 1. A record opens at its link header, at its seed, or at the second entry of its
+  // region header, which holds the event number. Both are sampled here by cycle number.
+  int core_cycle = 0, request_cycle = -1, open_cycle = -1;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    if (reg_req && reg_we && reg_addr == 16'h0600 && reg_wdata[0]) request_cycle <= core_cycle;
+    if ((link_valid[0] && link_ready[0] && link_word[0].kind == LK_HEADER) ||
+        (seed_valid && seed_ready && !seed_is_marker) ||
+        (lane_valid[0] && lane_ready[0] && lane_entry[0].kind == LQ_HEADER_HI))
+      open_cycle <= core_cycle;
+  end
+
+  function automatic int record_of(int source, int event_number);
+    foreach (expected[e])
+      if (expected[e].source == source && expected[e].event_number == event_number) return e;
+    return -1;
+  endfunction
+
+  task automatic arm_and_settle();
+    spy_arm <= 1;
+    repeat (100) @(posedge clk_core);
+    expect_register(16'h0601, 32'h0000_0009, 32'h0000_01FB);
+  endtask
+
+  // Opens one record of event 8 on link 0, the seed stream or lane 0 in cycle R + 1 +
+  // offset, while the rest of the spy is idle, and ends it within 25 cycles. Up to one
+  // cycle after the freeze the record must be in the ring whole, so ahead of the freeze
+  // marker. Two cycles after, it may be whole or missing, because whether a record can
+  // still start then depends on which two cycles the spy note means. Six cycles after, it
+  // must be missing.
+  task automatic freeze_around(string source, int offset);
+    int lead = 4;
+    int index;
+    arm_and_settle();
+
+    fork
+      begin
+        repeat (lead) @(posedge clk_core);
+        core_write(16'h0600, 32'h1);
+      end
+      begin
+        repeat (lead + offset + (source == "lane" ? 0 : 1)) @(posedge clk_core);
+        case (source)
+          "link": send_link_event(0, 8, 7);
+          "seed": send_seed(8, 1);
+          "lane": send_region(0, 8, 5, 0, 1);
+        endcase
+      end
+    join
+    if (open_cycle - request_cycle != offset + 1)
+      fail($sformatf("testbench: %s record opened %0d cycles after the request, %0d intended",
+                     source, open_cycle - request_cycle, offset + 1));
+
+    index = record_of(source == "link" ? 0 : source == "seed" ? 4 : 8, 8);
+    if (offset == 2) expected[index].optional = 1;
+    if (offset > 2) expected.delete(index);
+
+    wait_frozen();
+    expect_register(16'h0601, 32'h0000_001E);
+    check_ring();
+    if (unclosed_seen != 0) fail($sformatf("%s record: parts without a last part", source));
+    expect_register(16'h0604, 32'(records_seen));
+    if (offset <= 1) expect_register(16'h0605, 0);
   endtask
 
   // TESTS
@@ -525,7 +605,54 @@ module tb_spy;
         if (value == 0) fail("no record of event 8 counted as dropped");
       end
 
-      default: fail({"unknown test ", test});
+      // Link 0 opens a record in the freeze cycle and ends it 610 cycles later, so it is
+      // closed as truncated. Link 1 opens one cycle before and ends 209 cycles after the
+      // freeze, within the 255 cycles that open records are given, so it is whole.
+      "freeze_grace": begin
+        automatic int lead = 4;
+        arm_and_settle();
+        fork
+          begin
+            repeat (lead) @(posedge clk_core);
+            core_write(16'h0600, 32'h1);
+          end
+          begin
+            repeat (lead + 1) @(posedge clk_core);
+            send_link_event(0, 8, 60, 0, 1, 0, 8);
+          end
+          begin
+            repeat (lead) @(posedge clk_core);
+            send_link_event(1, 8, 20, 0, 1, 0, 8);
+          end
+        join
+        if (open_cycle - request_cycle != 1)
+          fail($sformatf("testbench: link 0 record opened %0d cycles after the request",
+                         open_cycle - request_cycle));
+        expected[record_of(0, 8)].may_truncate = 1;
+
+        wait_frozen();
+        expect_register(16'h0601, 32'h0000_001E);
+        check_ring();
+        if (truncated_seen != 1) fail($sformatf("%0d records truncated, 1 expected", truncated_seen));
+        if (unclosed_seen != 0) fail("parts without a last part");
+        expect_register(16'h0604, 32'(records_seen));
+        expect_register(16'h0605, 32'(truncated_seen));
+      end
+
+      // freeze_SOURCE_OFFSET opens one record in a cycle around a host freeze.
+      default: begin
+        automatic string sources [3] = '{"link", "seed", "lane"};
+        automatic string names [6] = '{"before2", "before1", "at", "after1", "after2", "late"};
+        automatic int offsets [6] = '{-2, -1, 0, 1, 2, 6};
+        automatic bit known = 0;
+        foreach (sources[j])
+          foreach (names[i])
+            if (test == {"freeze_", sources[j], "_", names[i]}) begin
+              known = 1;
+              freeze_around(sources[j], offsets[i]);
+            end
+        if (!known) fail({"unknown test ", test});
+      end
     endcase
 
     repeat (50) @(posedge clk_core);
