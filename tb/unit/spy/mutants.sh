@@ -15,6 +15,9 @@ faults=(
   "no_flush|spy_capture.sv|wire flush_next = out_in_reset;|wire flush_next = 1'b0;|lane_reset"
   "region_number_lost|spy_capture.sv|record_tag(header[76:65], {header[64:63], header[10:6]})|record_tag(header[76:65], {2'b00, header[10:6]})|capture"
   "not_frozen_as_bus_error|eth_pkg.sv|STATUS_NOT_FROZEN = 8'h04|STATUS_NOT_FROZEN = 8'h01|readout"
+  "marker_two_cycles|spy_capture.sv|frozen && &frozen_history && !freeze_sent|frozen && &frozen_history[1:0] && !freeze_sent|freeze_link_at freeze_lane_at"
+  "grace_short|spy_capture.sv|parameter int GRACE_CYCLES = 255|parameter int GRACE_CYCLES = 150|freeze_grace"
+  "no_grace_close|spy_capture.sv|(frozen && grace == 8'd0)|(frozen && 1'b0)|freeze_grace"
 )
 
 caught=0
