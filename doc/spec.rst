@@ -1464,8 +1464,9 @@ Status
        answer
    * - Spy and its readout
      - ``spy_unit``, ``sram_ctrl``
-     - built and connected, tb/unit/spy 5 of 5 passed, 137.0 MHz alone, readout through a
-       register window (doc/spy.rst, runs/ooc-spy.md)
+     - built and connected, tb/unit/spy 20 of 24 passed with four listed misses at a host
+       freeze, 137.0 MHz alone, readout through a register window (doc/spy.rst,
+       runs/ooc-spy.md, runs/spy-freeze-01.md)
    * - Window efficiency at 120 hits
      - bit-exact model
      - met with uniform noise (runs/model-efficiency.md), missed with the dense generator at

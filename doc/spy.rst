@@ -453,8 +453,43 @@ every record read back through the window with what it sent. The cases are:
        lane domain in front of the spy. Operation ``10h`` refused while armed (04h), 256
        words read in one reply and compared with the SRAM model, 3 words across the end
        of the SRAM, and the refusals 03h for 257 words, for 17 operations and for 0 words
+   * - freeze_SOURCE_OFFSET
+     - one record of event 8 on link 0, the seed stream or lane 0, alone in the spy, opens
+       two or one cycles before the cycle in which a host freeze acts (before2, before1),
+       in that cycle (at), one, two or six cycles after it (after1, after2, late), and ends
+       within 25 cycles. The record must be read back whole up to after1, whole or not at
+       all at after2, and not at all at late. SPY_STATUS 1Eh, RECORDS equal to the records
+       read back, no part without its last part, and DROPPED 0 up to after1
+   * - freeze_grace
+     - link 0 opens a record in the freeze cycle and ends it 610 cycles later, link 1 one
+       cycle before and 209 cycles after the freeze. Link 0's record must be a flagged
+       prefix, link 1's whole, and DROPPED 1
+
+In the freeze cases the freeze acts in the cycle after the request of the ``SPY_CONTROL``
+write, and a record opens at its link header, at its seed, or at the second entry of its
+region header, which holds the event number. The testbench counts core cycles and fails
+when the record does not open in the cycle that the case names.
+
+With the RTL of eac0885 (``bash tb/unit/spy/run.sh``) 20 cases pass and four fail, which
+are listed in ``tests/known_misses.txt``: freeze_link_after1, freeze_lane_after1,
+freeze_seed_at and freeze_seed_after1. In each the record is neither written nor counted
+in ``DROPPED``, although a record may still start in the two cycles after the freeze. The
+taps are registered ahead of the sources, whose enable copies fall two cycles after the
+freeze, so only the freeze cycle is left for a link or a lane. The seed queue takes the
+capture enable without the two-cycle copy, so a seed must come a cycle before the freeze.
+freeze_link_at and freeze_lane_at fail when the freeze marker waits two cycles instead of
+three, so the wait has no cycle to spare.
+
+The note does not say which two cycles are meant, the freeze cycle and the next or the two
+after it, so after2 accepts a missing record. It does not say either whether a record that
+the freeze keeps from starting counts in ``DROPPED``, and after2 and late do not check it.
 
 ``tb/unit/spy/mutants.sh`` plants one fault at a time in a copy of the RTL and expects the
-named case to fail. The results are in the out-of-context run record (runs/ooc-spy.md).
-Not covered by any test: a ring that wraps, a core reset alone, a freeze by a framing loss
-or an overflow, a record with a bad trailer, and the pin timing of the budget above.
+named case to fail. The results are in the out-of-context run record (runs/ooc-spy.md) and,
+for the freeze cases, in runs/spy-freeze-01.md. Not covered by any test: a ring that wraps,
+a core reset alone, a freeze by a framing loss or an overflow, a record with a bad trailer,
+and the pin timing of the budget above. The freeze cases open records around a host freeze
+only, one at a time and on link 0, the seed stream and lane 0. A freeze by clearing the arm
+bit or by an error in those cycles, several records opening together around a freeze, a
+re-arm while a freeze drains, and a region whose two header entries lie on both sides of
+the last cycle in which a record can start are not tested.

@@ -87,7 +87,7 @@ names another.
 | Layer bin stores | built, 16 slot blocks per layer in READBEFOREWRITE, unit testbench 13 of 13, 140.7 MHz alone at 6 LUT levels | runs/ooc-store.md |
 | Window generator, seed pool, query engines, multicast | built, two-bank engines with a spare record register a bank, unit testbench 12 of 12, 105.3 MHz alone against 107 at db6ca46, see known issue 2 | runs/core-paths-03.md |
 | Ethernet host port and register protocol | built, unit testbench 11 of 11, exercised through a PHY model at the top level; bridge unit testbench 10 of 14 cases, 4 listed misses (known issue 14); eth_clk 183.96 MHz alone against 166.67 at cc362ac | runs/ooc-eth.md, `doc/testplan.rst` |
-| Spy and SRAM controller | built, unit testbench 5 of 5, ring of 1,863 events at 140 hits by the budget (1,840 at the part-header share of the capture case), core side 130.7 and lane side 136.7 MHz alone at c5f7f88, read back through the PHY at the top level | runs/core-paths-03.md, runs/ooc-spy.md |
+| Spy and SRAM controller | built, unit testbench 20 of 24 at eac0885's RTL, 4 listed misses at a host freeze (known issue 15), ring of 1,863 events at 140 hits by the budget (1,840 at the part-header share of the capture case), core side 130.7 and lane side 136.7 MHz alone at c5f7f88, read back through the PHY at the top level | runs/core-paths-03.md, runs/ooc-spy.md, runs/spy-freeze-01.md |
 | Top-level testbench | 32 of 32 runs pass in Verilator with no listed miss; line coverage 98.2 % of the RTL (3,340 of 3,402 lines); four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | smoke case passes on the synthesized netlist of 665ecbd (`make gate`, outside CI, 626 s after a 305 s build); CI builds the netlist and checks that it fits the testbench | runs/gate-01-netlist-smoke.md |
 | Full load | both `make fullload` runs pass at 665ecbd, no region truncated for the engines, 2,010 and 2,280 of about 6,600 regions truncated, worst latency 1,958.7 ns; see known issue 4 | runs/fullload-08.md |
@@ -163,14 +163,11 @@ names another.
     regions, where the cause was not found. `flow/pnr.sh` stops a seed whose logic
     legalisation has not ended after 20 minutes (it takes about two when it succeeds) and
     the report names it. Run 16 legalised on all six seeds.
-13. **Cases that no test covers.** Two points came up in the third path round
-    (runs/core-paths-03.md) without a case of their own. A spy record opened in the cycle
-    of a freeze could be taken as idle and the freeze marker sent ahead of it; the marker
-    now waits three cycles after the freeze, and no case exercises that cycle. A layer
-    feeds its merge buffer at most two records in three cycles, and the cost of that limit
-    alone was not measured. The dispatch's two-cycle mask now has a simulation assertion
-    that an engine which starts reading drops its ready in the cycle after the load, seen
-    to fire with a ready one cycle late.
+13. **Cases that no test covers.** A layer feeds its merge buffer at most two records in
+    three cycles, a limit from the third path round (runs/core-paths-03.md), and the cost
+    of that limit alone was not measured. The dispatch's two-cycle mask now has a
+    simulation assertion that an engine which starts reading drops its ready in the cycle
+    after the load, seen to fire with a ready one cycle late.
 14. **Register bridge resets** (DR-50, DR-51). The bridge unit testbench lists four misses.
     A core or lane reset of only 3 to 5 target cycles can make a cut read be sent again and
     later reads take its answer; only a drop of the main PLL lock shorter than two cycles
@@ -178,3 +175,14 @@ names another.
     reset of a bridge's master side alone loses or repeats the next request; in the design
     only the board reset resets that side, and it resets the targets too (board_reset
     passes).
+15. **Spy records that open at a host freeze** (doc/spy.rst, runs/spy-freeze-01.md). The
+    freeze marker waits three core cycles after the freeze, so that a record opened in the
+    freeze cycle is not taken as idle. The spy unit cases freeze_SOURCE_OFFSET open one
+    record from two cycles before the freeze to two after. Link and lane records opened in
+    the freeze cycle reach the ring whole ahead of the marker, and their cases fail when the
+    marker waits two cycles, so the wait has no cycle to spare. Four cases are listed
+    misses: a link or region header in the cycle after the freeze, and a seed in the freeze
+    cycle or the cycle after, start no record and are not counted in DROPPED, where the spy
+    note lets a record start in the two cycles after the freeze. The taps are registered
+    ahead of the sources, and the seed queue takes the capture enable without the two-cycle
+    copy.
