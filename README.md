@@ -182,7 +182,9 @@ names another.
     freeze cycle is not taken as idle. The spy unit cases freeze_SOURCE_OFFSET open one
     record from two cycles before the freeze to two after. Link and lane records opened in
     the freeze cycle reach the ring whole ahead of the marker, and their cases fail when the
-    marker waits two cycles, so the wait has no cycle to spare. Four cases are listed
+    marker waits two cycles, so the wait has no cycle to spare. The ring side does not stop
+    at the marker: a record that opens after it clears the frozen flag, and the host then
+    never sees the ring frozen. Four cases are listed
     misses: a link or region header in the cycle after the freeze, and a seed in the freeze
     cycle or the cycle after, start no record and are not counted in DROPPED, where the spy
     note lets a record start in the two cycles after the freeze. The taps are registered
