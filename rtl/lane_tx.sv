@@ -38,10 +38,18 @@ module lane_tx
   logic queue_valid, queue_take, queue_in_reset;
   logic entry_valid, entry_take;
 
+  // The queue's read side takes the lane reset from a register of its own, a cycle after
+  // the rest of the lane, because the lane's reset copy drives the whole lane and sits away
+  // from the queue. A word taken in that cycle goes to the slice, which is already in reset.
+  logic rst_queue_read = 1'b1;
+
+  always_ff @(posedge clk_lane)
+    rst_queue_read <= rst_lane;
+
   cdc_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_READY(1)) u_queue (
     .wr_clk(clk_core), .wr_rst(rst_core),
     .wr_data(in_entry), .wr_valid(in_valid), .wr_ready(in_ready), .wr_level(),
-    .rd_clk(clk_lane), .rd_rst(rst_lane),
+    .rd_clk(clk_lane), .rd_rst(rst_queue_read),
     .rd_data(fifo_entry), .rd_valid(fifo_valid), .rd_ready(fifo_ready), .rd_level(),
     .wr_in_reset(), .rd_in_reset(queue_in_reset)
   );
