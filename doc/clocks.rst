@@ -656,14 +656,14 @@ alone.
 3. The requester clears its pointers when the acknowledge arrives.
 4. Each side stays in reset until the other side's acknowledge has fallen again.
 
+Both sides hold ``wr_ready`` and ``rd_valid`` low until the handshake has finished. While a
+hit link is down, its start-up sequencer holds the core side of its FIFO in reset, so the
+core side stays flushed and the handshake completes only once the link clock runs again.
+
 The lane queue's read side takes the lane reset through one more register of its own
 (``rst_queue_read``), placed beside the queue, so it enters and leaves reset one lane cycle
 after the rest of the lane. An entry taken in that first cycle goes to the register slice,
 which is already in reset.
-
-Both sides hold ``wr_ready`` and ``rd_valid`` low until the handshake has finished. While a
-hit link is down, its start-up sequencer holds the core side of its FIFO in reset, so the
-core side stays flushed and the handshake completes only once the link clock runs again.
 
 Counters that cross (link hits, CRC errors, framing losses, skipped events, receive
 overruns) run free in the source domain and are added up in the destination from their
