@@ -661,7 +661,7 @@ hit link is down, its start-up sequencer holds the core side of its FIFO in rese
 core side stays flushed and the handshake completes only once the link clock runs again.
 
 The lane queue's read side takes the lane reset through one more register of its own
-(``rst_queue_read``), placed beside the queue, so it enters and leaves reset one lane cycle
+(``rst_queue_read``), whose only loads are in the queue, so it enters and leaves reset one lane cycle
 after the rest of the lane. An entry taken in that first cycle goes to the register slice,
 which is already in reset.
 
