@@ -255,11 +255,13 @@ module tb_reg_bridge;
 
   // The first request in the first cycle after t_rst falls may still see the down flag,
   // then it must not reach the target. The request after the flag has fallen must complete.
+  // A short reset can be over before the read that it cuts is answered, and then the first
+  // request follows at once.
   task automatic after_target_reset(string where);
     answer_t answer;
     logic [31:0] data;
     int cycles, id, write;
-    @(negedge t_rst);
+    if (t_rst || reset_cycles > 0) @(negedge t_rst);
     @(posedge m_clk);
     id = new_request($urandom_range(1), $urandom_range(4));
     transfer(id, answer, data, cycles);
@@ -451,7 +453,7 @@ module tb_reg_bridge;
             fail($sformatf("%s: read aborted by the reset got %s", where, answer.name()));
         end
         idle(1);
-        if (t_rst || reset_cycles > 0) after_target_reset(where);
+        if (t_rst || reset_cycles > 0 || m_target_down) after_target_reset(where);
         idle(1 + $urandom_range(3));
       end
       $display("  delay %0d ns: %0d reads aborted by the reset, %0d with m_ack; %0d answered before it (%0d m_ack, %0d m_err)",
