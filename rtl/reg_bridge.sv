@@ -1,6 +1,7 @@
 // Register bus bridge from the eth_clk master into one target domain, with abort and time-out.
 module reg_bridge #(
-  parameter int TIMEOUT = 256
+  parameter int TIMEOUT = 256,
+  parameter int HOLD    = 8       // target cycles of target-side reset after t_rst falls
 ) (
   // MASTER SIDE, eth_clk
   input  logic        m_clk,
@@ -129,11 +130,28 @@ module reg_bridge #(
     req_toggle_pipe <= {req_toggle_pipe[1:0], req_toggle};
   end
 
+  // TARGET RESET HOLD
+  // The side stays in reset for HOLD cycles after t_rst falls, until the request toggle
+  // that the master clears on the down flag has passed req_toggle_pipe. A shorter reset
+  // would take the cut request's toggle as a new request.
+  logic [$clog2(HOLD)-1:0] hold_count;
+  logic                    t_hold;
+
+  always_ff @(posedge t_clk) begin
+    if (t_rst) begin
+      hold_count <= '0;
+      t_hold     <= 1'b1;
+    end else if (t_hold) begin
+      hold_count <= hold_count + 1'b1;
+      t_hold     <= hold_count != $bits(hold_count)'(HOLD - 1);
+    end
+  end
+
   // Address and data are held by the master until the acknowledge returns, so they are
   // sampled directly in the target domain once the toggle has been synchronized.
   always_ff @(posedge t_clk) begin
     t_req <= 1'b0;
-    if (t_rst) begin
+    if (t_rst || t_hold) begin
       req_seen     <= 1'b0;
       t_ack_toggle <= 1'b0;
       t_busy       <= 1'b0;
