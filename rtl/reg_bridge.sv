@@ -73,14 +73,19 @@ module reg_bridge #(
   end
 
   // The target's toggles are cleared by its own reset, so the master clears its own
-  // toggle while the target is down to keep both ends of the handshake in step.
+  // toggle while the target is down to keep both ends of the handshake in step. The
+  // master's reset leaves the toggle alone, because the target side may still be serving
+  // the cut transfer. Unless the target is down as well, the master then waits in RESYNC
+  // until that answer has come back, so the next request is neither lost nor answered
+  // with the old data.
   always_ff @(posedge m_clk) begin
     m_ack <= 1'b0;
     m_err <= 1'b0;
     if (rst_near) begin
-      state      <= IDLE;
-      req_toggle <= 1'b0;
-      timer      <= '0;
+      state       <= down_near ? IDLE : RESYNC;
+      req_dropped <= 1'b1;
+      timer       <= '0;
+      if (down_near) req_toggle <= 1'b0;
     end else if (down_near) begin
       req_toggle <= 1'b0;
       if (state == BUSY || (state == IDLE && req_near)) m_err <= 1'b1;
