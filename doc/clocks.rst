@@ -678,12 +678,49 @@ their sender until the other side has answered.
   the late acknowledge before it takes the next request.
 - The target's toggles are cleared by its own reset, and the master clears its own while the
   target is down, so both ends agree when the target comes back and the first access after
-  the reset is neither repeated nor lost. In the bridge testbench this holds for target
-  resets of 6 target cycles and more, and fails for 3 to 5 (DR-50).
+  the reset is neither repeated nor lost. The target side stays in reset for ``HOLD``
+  target cycles after ``t_rst`` falls, so that it never takes the toggle of the cut request
+  for a new one (DR-50, derived below).
+- A reset of the master side alone leaves the request toggle as it is, because the target
+  side may still be serving the cut transfer. The master then waits in RESYNC, as after a
+  time-out, until the answer toggle equals its request toggle, and drops that answer. A
+  request raised meanwhile is held and taken after it. As after a time-out, the bridge
+  does not time this wait, and the bus master's watchdog of 1,024 eth cycles ends a request
+  whose target never answers (DR-51). When the target is down during the master's reset,
+  both toggles are cleared and the master starts in IDLE.
 
 There are bridges into core and lane only. No register lives in a link domain: the link
 status and counters are kept in core, so a read of a link register never waits on a link
 clock.
+
+Target reset hold
+^^^^^^^^^^^^^^^^^
+
+The cleared request toggle must have passed the target's three-stage synchronizer before
+the target side leaves reset. We count from the target edge on which ``t_rst`` rises and
+take the shortest reset as one target cycle, so the count does not depend on the reset
+synchronizer.
+
+- The down flag reaches the first eth stage within its crossing bound of 8 ns and is taken
+  by an eth edge at most 8 ns later, a metastable first edge included. The second stage
+  and ``down_near`` follow, and the master clears its toggle on the next edge, at most 40 ns
+  after the reset rose.
+- The cleared toggle reaches ``req_toggle_pipe[0]`` within the request bound, 12.5 ns into
+  core and 10 ns into lane, so at most 52.5 ns or 50 ns after the reset rose. The first
+  stage takes it by core edge 5 or lane edge 6, and the third stage holds it from core
+  edge 7 (87.5 ns) or lane edge 8 (80 ns).
+- A one-cycle reset is seen on edge 1, and the hold keeps the side in reset on edges 2 to
+  1 + ``HOLD``. That must reach edge 7 on core and edge 8 on lane, so ``HOLD`` must be at
+  least 6 and 7.
+
+We take ``HOLD`` = 8 for both bridges, one lane cycle and two core cycles above the need.
+The hold does not delay the clear of the answer toggle, which still falls on the first
+target edge of the reset, one target period (at least 10 ns) after the down flag's source
+rises. Both routes are bounded by 8 ns, so the flag reaches its first eth stage at least
+2 ns ahead of the cleared toggle. Both then pass three eth stages, and the master's state
+decision takes the down flag first, so a cut request sees the target down no later than
+its cleared answer toggle (DR-52). A request taken after the down flag has fallen waits in
+``req_toggle_pipe`` for at most the hold, 100 ns on core, far inside the bus time-out.
 
 
 Link start-up and relock

@@ -565,17 +565,24 @@ are those of tests/cases.
        answered with its data. Only a drop of the main PLL lock can give such a reset, since
        the reset synchronizer turns a drop of under two cycles into 3 to 5 cycles of reset.
        The reset register gives at least 41 target cycles.
-     - None yet. The target side would have to stay in reset until the master has cleared
-       its toggle.
-     - tb/unit/bridge short_reset, a known miss. Fixed lengths of 6 to 12, 14 and 16
-       cycles passed.
+     - Fixed. The target side stays in reset for 8 target cycles after ``t_rst`` falls, until
+       the toggle that the master cleared on the down flag has passed the target's
+       synchronizer. A one-cycle reset needs 6 on core and 7 on lane (clock plan, Target reset
+       hold).
+     - tb/unit/bridge short_reset, resets of 3 to 8 target cycles, passes on both clocks at
+       9baa2db. With a hold of 2 cycles it fails with 21 (core) and 219 (lane) errors.
    * - DR-51
      - low
      - A reset of the bridge's master side alone clears its request toggle and leaves the
        target side's toggles, so the next request is lost, sent twice or answered with the
        data of the request that the reset cut.
-     - None. Only the board reset resets eth_tx, and it resets core and lane as well.
-     - tb/unit/bridge master_reset, a known miss, and board_reset, which passes.
+     - Fixed. The master's reset keeps the request toggle, and the master waits in RESYNC
+       until the answer toggle agrees, so the cut transfer ends at the target and its
+       answer is dropped before the next request is taken. Both toggles are cleared only
+       when the target is down too.
+     - tb/unit/bridge master_reset and board_reset, both passing on both clocks at 9baa2db.
+       With the master's toggle cleared by its reset, as before, master_reset fails with
+       567 (core) and 600 (lane) errors.
    * - DR-52
      - high
      - The fourth path round registered each bridge's target-down flag beside its state, a

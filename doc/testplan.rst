@@ -583,7 +583,7 @@ the step ``unit_bridge`` (16 s with the build). A case listed as ``unit_bridge/N
 ``tests/known_misses.txt`` is excused only when every ``ERROR`` line holds the fragment of
 its reason in backquotes.
 
-.. list-table:: Bridge cases, ``tb/unit/bridge/run.sh`` at f6bfea2
+.. list-table:: Bridge cases, ``tb/unit/bridge/run.sh`` at b6b6f44
    :header-rows: 1
 
    * - Case
@@ -612,30 +612,36 @@ its reason in backquotes.
      - pass, 2,240 (core) and 2,067 (lane) of 2,700 reads cut before their answer, all with
        ``m_err``
    * - ``short_reset``
-     - as reset_read, 100 reads for each delay, resets of 3 to 8 target cycles
-     - known miss, 24 and 23 cut reads with ``m_ack`` and stale data
+     - as reset_read, 100 reads for each delay, resets of 3 to 8 target cycles. A reset that
+       is over before its cut read has been answered is followed at once by the requests of
+       target_down.
+     - pass, 761 (core) and 689 (lane) of 900 reads cut before their answer, all with
+       ``m_err``
    * - ``master_reset``
      - ``m_rst`` alone for 2 to 6 cycles at a random point of 200 transfers, then a request in
        the first cycle after it
-     - known miss, 567 and 600 errors
+     - pass
    * - ``board_reset``
      - ``m_rst`` with a target reset of 16 to 64 target cycles, released in either order
      - pass
 
-The target side's toggles are cleared only by the target's reset, and the master clears its
-own only while it sees the target down. Two cases break that:
+short_reset and master_reset were listed as known misses until the fixes of DR-50 and
+DR-51:
 
-- A target reset of 3 to 5 target cycles ends before the master has cleared its toggle and
-  the target has seen it cleared, so the cut request is sent again after the reset, and
-  later requests are sent twice or take its answer. In a copy of the testbench with a fixed
-  length and 100 reads for each delay, lengths of 3, 4 and 5 cycles failed on both clocks,
-  and 6 to 12, 14 and 16 did not. The reset register holds a target in reset for at least
-  41 target cycles. Only a drop of the main PLL lock can be that short, because the reset
-  synchronizer turns a drop of under two cycles into a reset of 3 to 5 (DR-50).
-- A reset of the master side alone leaves the target's toggles set, so the next request is
-  lost, sent twice or answered with the aborted one's data. In the design only the board
-  reset resets the master side, and it resets core and lane too, which board_reset covers
-  (DR-51).
+- A target reset of 3 to 5 target cycles ended before the master had cleared its toggle and
+  the target had seen it cleared, so the cut request was sent again after the reset, and
+  later requests were sent twice or took its answer. In a copy of the testbench with a
+  fixed length and 100 reads for each delay, lengths of 3, 4 and 5 cycles failed on both
+  clocks, and 6 to 12, 14 and 16 did not. The target side now stays in reset for 8 target
+  cycles after ``t_rst`` falls.
+- A reset of the master side alone cleared its toggle and left the target's set, so the
+  next request was lost, sent twice or answered with the aborted one's data. The master now
+  keeps its toggle and waits for the cut transfer's answer.
+
+The short_reset miss also hid 8 (core) and 7 (lane) errors of the testbench itself. A reset
+that was over before its cut read had been answered skipped the steps after a reset, and the
+next read expected ``m_ack`` while the down flag was still up. Such a reset now goes on with
+those steps, and the RTL of 72b1075 still fails the case with 617 and 778 errors.
 
 Each check was seen to fail once with a fault planted by hand in a copy of
 ``rtl/reg_bridge.sv`` and the testbench of a66a9dd (``BRIDGE_RTL=copy/rtl
@@ -670,6 +676,23 @@ known miss counts as failing only when it failed with errors outside its reason.
    * - ``m_rst`` ignored
      - master_reset_core with errors outside its known miss. master_reset_lane stayed a
        miss, since all its errors named it.
+
+The fixes of DR-50 and DR-51 were checked the same way on copies of the RTL of 9baa2db with
+the testbench of b6b6f44, where neither case is listed.
+
+.. list-table:: Planted faults in the reset fixes
+   :header-rows: 1
+
+   * - Fault
+     - Failing cases
+   * - no target hold, the target side reset by ``t_rst`` alone
+     - short_reset, 617 (core) and 778 (lane) errors
+   * - target hold of 2 cycles instead of 8
+     - short_reset, 21 and 219 errors
+   * - master's reset clears its toggle and returns to IDLE, as before
+     - master_reset, 567 and 600 errors
+   * - master's reset keeps its toggle but returns to IDLE without waiting
+     - master_reset, 515 and 402 errors
 
 Limits
 ------

@@ -70,7 +70,7 @@ so a stage whose inputs are unchanged is not run again.
 
 Figures below come from the commits and run records named with them. `make test` on a
 clean clone of f6a5bea passed all 18 checks in about 12 minutes on this machine with an
-empty HOME, and the bridge unit step counted its four listed misses (known issue 14). The RTL of f6a5bea is that of 665ecbd, the RTL
+empty HOME, and the bridge unit step counted its four listed misses, which 9baa2db fixed. The RTL of f6a5bea is that of 665ecbd, the RTL
 of run 16, and the unit and top-level figures in the table are from that RTL unless a row
 names another.
 
@@ -86,9 +86,9 @@ names another.
 | Converters and hit router | built, two links share one table copy, superstrip bin address, unit testbench 29 of 29, converter pair 147.1 MHz and router 144.3 MHz alone at 62c1a03 | runs/core-paths-03.md, runs/ooc-front.md |
 | Layer bin stores | built, 16 slot blocks per layer in READBEFOREWRITE, unit testbench 13 of 13, 140.7 MHz alone at 6 LUT levels | runs/ooc-store.md |
 | Window generator, seed pool, query engines, multicast | built, two-bank engines with a spare record register a bank, unit testbench 12 of 12, 105.3 MHz alone against 107 at db6ca46, see known issue 2 | runs/core-paths-03.md |
-| Ethernet host port and register protocol | built, unit testbench 11 of 11, exercised through a PHY model at the top level; bridge unit testbench 10 of 14 cases, 4 listed misses (known issue 14); eth_clk 183.96 MHz alone against 166.67 at cc362ac | runs/ooc-eth.md, `doc/testplan.rst` |
+| Ethernet host port and register protocol | built, unit testbench 11 of 11, exercised through a PHY model at the top level; bridge unit testbench 14 of 14 cases at b6b6f44, no listed miss (known issue 14); eth_clk 183.96 MHz alone against 166.67 at cc362ac | runs/ooc-eth.md, `doc/testplan.rst` |
 | Spy and SRAM controller | built, unit testbench 5 of 5, ring of 1,863 events at 140 hits by the budget (1,840 at the part-header share of the capture case), core side 130.7 and lane side 136.7 MHz alone at c5f7f88, read back through the PHY at the top level | runs/core-paths-03.md, runs/ooc-spy.md |
-| Top-level testbench | 32 of 32 runs pass in Verilator with no listed miss; line coverage 98.2 % of the RTL (3,346 of 3,408 lines, at 6355b1e); four-state Icarus run with traffic passes | `doc/testplan.rst` |
+| Top-level testbench | 32 of 32 runs pass in Verilator with no listed miss; line coverage 98.2 % of the RTL (3,354 of 3,416 lines, `python3 tools/run_tb.py --coverage` at 9baa2db); four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | smoke case passes on the synthesized netlist of 665ecbd (`make gate`, outside CI, 626 s after a 305 s build); CI builds the netlist and checks that it fits the testbench | runs/gate-01-netlist-smoke.md |
 | Full load | both `make fullload` runs pass at 6355b1e, no region truncated for the engines, 2,134 and 2,366 of about 6,600 regions truncated, worst latency 1,958.7 ns; see known issue 4 | runs/fullload-09.md |
 | Full-size place and route | run 16 at 665ecbd: all six seeds route and pack, seeds 2 to 6 meet every clock (core 83.3 to 89.1 MHz, lanes 100.3 to 112.7, clk_eth 147.4 to 168.8, links and seed link above 105, fast clocks above 259), seed 1 misses the core at 78.8 MHz; the committed seed is 2 since this run and the sign-off report passes; every clock on a global and routed, no hold violation reported, 41 of 41 crossing rows within their bounds on seeds 2 and 4 | runs/pnr-16-closing.md, runs/pnr-15-bridge-box.md, runs/pnr-14-fourth-path-round.md |
@@ -173,10 +173,12 @@ names another.
     alone was not measured. The dispatch's two-cycle mask now has a simulation assertion
     that an engine which starts reading drops its ready in the cycle after the load, seen
     to fire with a ready one cycle late.
-14. **Register bridge resets** (DR-50, DR-51). The bridge unit testbench lists four misses.
-    A core or lane reset of only 3 to 5 target cycles can make a cut read be sent again and
-    later reads take its answer; only a drop of the main PLL lock shorter than two cycles
-    gives such a reset, since the reset register holds a target for at least 41 cycles. A
-    reset of a bridge's master side alone loses or repeats the next request; in the design
-    only the board reset resets that side, and it resets the targets too (board_reset
-    passes).
+14. **Register bridge resets are checked by the unit testbench alone** (DR-50, DR-51). A
+    bridge's target side now stays in reset for 8 target cycles after its reset falls, and
+    a reset of its master side alone waits for the cut transfer's answer, so short_reset
+    and master_reset pass. No top-level case gives a core or lane reset of 3 to 5 cycles,
+    and the design cannot reset a master side alone. The design has not been placed and
+    routed since. After such a wait or a time-out, a request that is held while its target
+    goes down waits for the target to return instead of getting `err` at once, and a
+    target that never answers leaves the request to the bus master's watchdog (1,024 eth
+    cycles).
