@@ -16,11 +16,11 @@ yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $sources --top query_en
 # PLACE AND ROUTE
 # A miss of the target makes nextpnr exit non-zero. The check below still reads its report
 # so the figures are printed, and the status decides the result.
-rm -f "$out/report.json"
+rm -f "$out/report.json" "$out/routed.json"
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
   --json "$out/query.json" --freq "$target_mhz" --seed "$seed" --threads 2 \
-  --report "$out/report.json" -l "$out/nextpnr.log" -q || status=$?
+  --report "$out/report.json" --write "$out/routed.json" -l "$out/nextpnr.log" -q || status=$?
 
 # CHECK
 python3 - "$out" "$target_mhz" "$status" <<'PY'
