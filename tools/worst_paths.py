@@ -64,14 +64,16 @@ def load(path):
     return fanin, launch, setup, celltype
 
 
-def root(fanin, celltype, pin):
-    # The pin that drives a clock pin, through any DCCA.
+def root(fanin, celltype, pin, port=None):
+    # The pin that drives a clock pin, through any DCCA. Out of context the clock comes from
+    # a top-level port, which has no driver in the SDF, so every undriven clock pin is given
+    # to that port.
     seen = set()
     while pin not in seen:
         seen.add(pin)
         sources = fanin.get(pin)
         if not sources:
-            return pin
+            return (port, "port") if port else pin
         source = sources[0][0]
         if celltype.get(source[0]) != "DCCA":
             return source
@@ -121,6 +123,8 @@ def main():
     parser.add_argument("--margin", type=float, default=1.0, help="ns below the period to list")
     parser.add_argument("--groups", type=int, default=40, help="groups to print per clock")
     parser.add_argument("--detail", type=int, default=3, help="groups to print with their path")
+    parser.add_argument("--port-clock", metavar="NAME",
+                        help="out of context: clock pins without a driver belong to port NAME")
     args = parser.parse_args()
 
     try:
@@ -141,7 +145,7 @@ def main():
     def domain_of(cell, clock_pin):
         key = (cell, clock_pin)
         if key not in cache:
-            found = root(fanin, celltype, key)
+            found = root(fanin, celltype, key, args.port_clock)
             cache[key] = f"{found[0]}.{found[1]}"
         return cache[key]
 
