@@ -60,32 +60,51 @@ module query_engines
 
   logic [QUEUE_WIDTH-1:0] queue_mem [16];
   logic [4:0]  queue_wr, queue_rd;
-  logic        queue_valid, queue_ready;
+  logic [15:0] queue_wr_hot, queue_rd_hot;   // one-hot copies of the pointers
+  logic        queue_valid, queue_ready, queue_push, queue_pop, queue_last;
   logic        queue_is_marker;
   logic [EVENT_BITS-1:0] queue_slot_event;
   seed_t       queue_seed;
 
-  assign queue_valid = queue_wr != queue_rd;
+  assign queue_push = seed_valid && seed_ready;
+  assign queue_pop = queue_valid && queue_ready;
+  assign queue_last = queue_rd + 5'd1 == queue_wr;
   assign {queue_is_marker, queue_slot_event, queue_seed} = queue_mem[queue_rd[3:0]];
 
   // Ready is a register, taken from the level after this cycle's push, so the seed
   // receiver's handshake drives only the queue's write enables. This cycle's pop is left
   // out to keep the window generator's take off the path, and it frees a place a cycle
-  // later.
+  // later. The valid flag is a register as well, so the take starts from two flops, and
+  // the entry flags below are set and cleared from the one-hot pointers.
   always_ff @(posedge clk) begin
-    if (seed_valid && seed_ready)
+    if (queue_push)
       queue_mem[queue_wr[3:0]] <= {seed_is_marker, seed_slot_event, seed};
-    seed_ready <= !rst && 5'(queue_wr + 5'(seed_valid && seed_ready) - queue_rd) != 5'd16;
+    seed_ready <= !rst && 5'(queue_wr + 5'(queue_push) - queue_rd) != 5'd16;
     if (rst) begin
       queue_wr <= '0;
       queue_rd <= '0;
+      queue_wr_hot <= 16'd1;
+      queue_rd_hot <= 16'd1;
+      queue_valid <= 1'b0;
     end else begin
-      if (seed_valid && seed_ready)
+      if (queue_push) begin
         queue_wr <= queue_wr + 5'd1;
-      if (queue_valid && queue_ready)
+        queue_wr_hot <= {queue_wr_hot[14:0], queue_wr_hot[15]};
+      end
+      if (queue_pop) begin
         queue_rd <= queue_rd + 5'd1;
+        queue_rd_hot <= {queue_rd_hot[14:0], queue_rd_hot[15]};
+      end
+      queue_valid <= queue_push || (queue_valid && !(queue_pop && queue_last));
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (queue_valid != (queue_wr != queue_rd) || queue_wr_hot != 16'd1 << queue_wr[3:0] ||
+                 queue_rd_hot != 16'd1 << queue_rd[3:0]))
+      $error("query_engines: seed queue flag or one-hot pointer differs from the pointers");
+`endif
 
   // SEEDS WAITING FOR DISPATCH
   // The event of every seed from its entry into the queue until it leaves the window
@@ -100,9 +119,10 @@ module query_engines
   logic                  window_valid, window_ready, window_is_marker;
 
   always_ff @(posedge clk) begin
-    if (seed_valid && seed_ready)
-      queued_event[queue_wr[3:0]] <= seed.event_number;
-    if (queue_valid && queue_ready)
+    for (int entry = 0; entry < 16; entry++)
+      if (queue_push && queue_wr_hot[entry])
+        queued_event[entry] <= seed.event_number;
+    if (queue_pop)
       windowed_event[window_take] <= queue_seed.event_number;
     if (rst) begin
       queued <= '0;
@@ -110,15 +130,17 @@ module query_engines
       window_take <= 1'b0;
       window_give <= 1'b0;
     end else begin
-      if (queue_valid && queue_ready)
-        queued[queue_rd[3:0]] <= 1'b0;
-      if (seed_valid && seed_ready)
-        queued[queue_wr[3:0]] <= !seed_is_marker;
+      for (int entry = 0; entry < 16; entry++) begin
+        if (queue_pop && queue_rd_hot[entry])
+          queued[entry] <= 1'b0;
+        if (queue_push && queue_wr_hot[entry])
+          queued[entry] <= !seed_is_marker;
+      end
       if (window_valid && window_ready) begin
         windowed[window_give] <= 1'b0;
         window_give <= !window_give;
       end
-      if (queue_valid && queue_ready) begin
+      if (queue_pop) begin
         windowed[window_take] <= !queue_is_marker;
         window_take <= !window_take;
       end

@@ -75,8 +75,24 @@ module window_gen
   logic [9:0]  issue_z0;
   logic       take;
 
-  assign in_ready = !issuing && !slot_busy[write_slot];
   assign take = in_valid && in_ready;
+
+  // The ready is registered from the next state of the issue and the slots, so the take is
+  // the AND of two flops. It equals !issuing && !slot_busy[write_slot] in every cycle.
+  logic issue_ends, write_slot_frees;
+
+  assign issue_ends = issue_marker || issue_layer == 3'(NUM_LAYERS - 1);
+  assign write_slot_frees = out_valid && out_ready && read_slot == write_slot;
+
+  always_ff @(posedge clk)
+    in_ready <= rst || (!take && (!issuing || issue_ends) &&
+                        (!slot_busy[write_slot] || write_slot_frees));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && in_ready != (!issuing && !slot_busy[write_slot]))
+      $error("window_gen: registered ready differs from the issue and slot state");
+`endif
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -96,7 +112,7 @@ module window_gen
       issue_layer <= '0;
       write_slot <= !write_slot;
     end else if (issuing) begin
-      if (issue_marker || issue_layer == 3'(NUM_LAYERS - 1))
+      if (issue_ends)
         issuing <= 1'b0;
       issue_layer <= issue_layer + 3'd1;
     end
