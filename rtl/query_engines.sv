@@ -230,7 +230,7 @@ module query_engines
   logic                   newest_valid, slot_known;
 
   logic [7:0]             quiet;            // cycles without an open or a reading seed, to 160
-  logic                   opened;
+  logic                   opened, opened_1, quiet_full;
 
   always_comb begin
     opened = 1'b0;
@@ -243,8 +243,11 @@ module query_engines
     for (int column = 0; column < NUM_COLUMNS; column++)
       if (col_live[column] && (!seen_live[column] || col_event[column] != seen_event[column]))
         newest_event <= col_event[column];
-    if (rst || opened || column_reading != '0)
+    opened_1 <= opened;
+    if (rst || column_reading != '0)
       quiet <= '0;
+    else if (opened_1)
+      quiet <= 8'd1;
     else if (quiet != 8'd160)
       quiet <= quiet + 8'd1;
     seen_live <= col_live;
@@ -255,6 +258,24 @@ module query_engines
     else if (seed_valid && seed_ready && seed_is_marker)
       slot_known <= 1'b1;
   end
+
+  // The event compare leaves the count through a register, so an open restarts it a cycle
+  // late at one instead of zero, and the count is not full in that cycle. quiet_full then
+  // marks exactly 160 cycles without an open or a reading seed.
+  assign quiet_full = quiet == 8'd160 && !opened_1;
+
+`ifndef SYNTHESIS
+  logic [7:0] quiet_reference;
+
+  always_ff @(posedge clk) begin
+    if (rst || opened || column_reading != '0)
+      quiet_reference <= '0;
+    else if (quiet_reference != 8'd160)
+      quiet_reference <= quiet_reference + 8'd1;
+    if (!rst && quiet_full != (quiet_reference == 8'd160))
+      $error("query_engines: quiet count differs from its reference");
+  end
+`endif
 
   // POOL STATUS
   // Registered, and trusted only from the second cycle of an entry. A status does not
@@ -274,7 +295,7 @@ module query_engines
       lead = pool_event[entry] - newest_event;
       age = marker_event - pool_event[entry];
       held = col_live[column] && col_event[column] == pool_event[entry];
-      closed = slot_known && (age[EVENT_BITS-1] || (age >= EVENT_BITS'(4) && quiet == 8'd160));
+      closed = slot_known && (age[EVENT_BITS-1] || (age >= EVENT_BITS'(4) && quiet_full));
       status_read[entry] <= held && &col_layer_ready[column] && !pool_late[entry];
       status_expire[entry] <= pool_late[entry] ||
                               (!held && (closed || (newest_valid && (lead == '0 || lead[EVENT_BITS-1]))));
