@@ -60,32 +60,51 @@ module query_engines
 
   logic [QUEUE_WIDTH-1:0] queue_mem [16];
   logic [4:0]  queue_wr, queue_rd;
-  logic        queue_valid, queue_ready;
+  logic [15:0] queue_wr_hot, queue_rd_hot;   // one-hot copies of the pointers
+  logic        queue_valid, queue_ready, queue_push, queue_pop, queue_last;
   logic        queue_is_marker;
   logic [EVENT_BITS-1:0] queue_slot_event;
   seed_t       queue_seed;
 
-  assign queue_valid = queue_wr != queue_rd;
+  assign queue_push = seed_valid && seed_ready;
+  assign queue_pop = queue_valid && queue_ready;
+  assign queue_last = queue_rd + 5'd1 == queue_wr;
   assign {queue_is_marker, queue_slot_event, queue_seed} = queue_mem[queue_rd[3:0]];
 
   // Ready is a register, taken from the level after this cycle's push, so the seed
   // receiver's handshake drives only the queue's write enables. This cycle's pop is left
   // out to keep the window generator's take off the path, and it frees a place a cycle
-  // later.
+  // later. The valid flag is a register as well, so the take starts from two flops, and
+  // the entry flags below are set and cleared from the one-hot pointers.
   always_ff @(posedge clk) begin
-    if (seed_valid && seed_ready)
+    if (queue_push)
       queue_mem[queue_wr[3:0]] <= {seed_is_marker, seed_slot_event, seed};
-    seed_ready <= !rst && 5'(queue_wr + 5'(seed_valid && seed_ready) - queue_rd) != 5'd16;
+    seed_ready <= !rst && 5'(queue_wr + 5'(queue_push) - queue_rd) != 5'd16;
     if (rst) begin
       queue_wr <= '0;
       queue_rd <= '0;
+      queue_wr_hot <= 16'd1;
+      queue_rd_hot <= 16'd1;
+      queue_valid <= 1'b0;
     end else begin
-      if (seed_valid && seed_ready)
+      if (queue_push) begin
         queue_wr <= queue_wr + 5'd1;
-      if (queue_valid && queue_ready)
+        queue_wr_hot <= {queue_wr_hot[14:0], queue_wr_hot[15]};
+      end
+      if (queue_pop) begin
         queue_rd <= queue_rd + 5'd1;
+        queue_rd_hot <= {queue_rd_hot[14:0], queue_rd_hot[15]};
+      end
+      queue_valid <= queue_push || (queue_valid && !(queue_pop && queue_last));
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (queue_valid != (queue_wr != queue_rd) || queue_wr_hot != 16'd1 << queue_wr[3:0] ||
+                 queue_rd_hot != 16'd1 << queue_rd[3:0]))
+      $error("query_engines: seed queue flag or one-hot pointer differs from the pointers");
+`endif
 
   // SEEDS WAITING FOR DISPATCH
   // The event of every seed from its entry into the queue until it leaves the window
@@ -100,9 +119,10 @@ module query_engines
   logic                  window_valid, window_ready, window_is_marker;
 
   always_ff @(posedge clk) begin
-    if (seed_valid && seed_ready)
-      queued_event[queue_wr[3:0]] <= seed.event_number;
-    if (queue_valid && queue_ready)
+    for (int entry = 0; entry < 16; entry++)
+      if (queue_push && queue_wr_hot[entry])
+        queued_event[entry] <= seed.event_number;
+    if (queue_pop)
       windowed_event[window_take] <= queue_seed.event_number;
     if (rst) begin
       queued <= '0;
@@ -110,15 +130,17 @@ module query_engines
       window_take <= 1'b0;
       window_give <= 1'b0;
     end else begin
-      if (queue_valid && queue_ready)
-        queued[queue_rd[3:0]] <= 1'b0;
-      if (seed_valid && seed_ready)
-        queued[queue_wr[3:0]] <= !seed_is_marker;
+      for (int entry = 0; entry < 16; entry++) begin
+        if (queue_pop && queue_rd_hot[entry])
+          queued[entry] <= 1'b0;
+        if (queue_push && queue_wr_hot[entry])
+          queued[entry] <= !seed_is_marker;
+      end
       if (window_valid && window_ready) begin
         windowed[window_give] <= 1'b0;
         window_give <= !window_give;
       end
-      if (queue_valid && queue_ready) begin
+      if (queue_pop) begin
         windowed[window_take] <= !queue_is_marker;
         window_take <= !window_take;
       end
@@ -208,7 +230,7 @@ module query_engines
   logic                   newest_valid, slot_known;
 
   logic [7:0]             quiet;            // cycles without an open or a reading seed, to 160
-  logic                   opened;
+  logic                   opened, opened_1, quiet_full;
 
   always_comb begin
     opened = 1'b0;
@@ -221,8 +243,11 @@ module query_engines
     for (int column = 0; column < NUM_COLUMNS; column++)
       if (col_live[column] && (!seen_live[column] || col_event[column] != seen_event[column]))
         newest_event <= col_event[column];
-    if (rst || opened || column_reading != '0)
+    opened_1 <= opened;
+    if (rst || column_reading != '0)
       quiet <= '0;
+    else if (opened_1)
+      quiet <= 8'd1;
     else if (quiet != 8'd160)
       quiet <= quiet + 8'd1;
     seen_live <= col_live;
@@ -233,6 +258,24 @@ module query_engines
     else if (seed_valid && seed_ready && seed_is_marker)
       slot_known <= 1'b1;
   end
+
+  // The event compare leaves the count through a register, so an open restarts it a cycle
+  // late at one instead of zero, and the count is not full in that cycle. quiet_full then
+  // marks exactly 160 cycles without an open or a reading seed.
+  assign quiet_full = quiet == 8'd160 && !opened_1;
+
+`ifndef SYNTHESIS
+  logic [7:0] quiet_reference;
+
+  always_ff @(posedge clk) begin
+    if (rst || opened || column_reading != '0)
+      quiet_reference <= '0;
+    else if (quiet_reference != 8'd160)
+      quiet_reference <= quiet_reference + 8'd1;
+    if (!rst && quiet_full != (quiet_reference == 8'd160))
+      $error("query_engines: quiet count differs from its reference");
+  end
+`endif
 
   // POOL STATUS
   // Registered, and trusted only from the second cycle of an entry. A status does not
@@ -252,7 +295,7 @@ module query_engines
       lead = pool_event[entry] - newest_event;
       age = marker_event - pool_event[entry];
       held = col_live[column] && col_event[column] == pool_event[entry];
-      closed = slot_known && (age[EVENT_BITS-1] || (age >= EVENT_BITS'(4) && quiet == 8'd160));
+      closed = slot_known && (age[EVENT_BITS-1] || (age >= EVENT_BITS'(4) && quiet_full));
       status_read[entry] <= held && &col_layer_ready[column] && !pool_late[entry];
       status_expire[entry] <= pool_late[entry] ||
                               (!held && (closed || (newest_valid && (lead == '0 || lead[EVENT_BITS-1]))));
