@@ -37,3 +37,7 @@ give.
 
 Not checked: a second Verilator seed, and how much of the increase comes from the longer
 reads alone and how much from the records that the grid no longer loses.
+
+`make fullload` on 073ba0a, which adds the lane queue's reset register, the bridge resets,
+the query side's registered queue flags and quiet count and the multicast's output slice,
+passes both runs (96 and 99 s) with every figure above unchanged, line for line.
