@@ -71,7 +71,7 @@ module multicast
     logic [6:0] order_wr, order_rd, order_level;
     logic [1:0] current, following;
     logic       current_valid, following_valid, fetch, advance;
-    logic       head_valid, take, take_end, slice_ready;
+    logic       take, take_end;
     lane_entry_t head;
 
     // The order memory holds 64 regions. When one lane has 60 regions waiting, dispatch
@@ -84,22 +84,9 @@ module multicast
     assign fetch = order_wr != order_rd && !following_valid;
     assign advance = following_valid && (!current_valid || take_end);
     assign head = buffer_head[current[1]][lane][current[0]];
-    assign head_valid = current_valid && buffer_valid[current[1]][lane][current[0]];
-    assign take = head_valid && slice_ready;
+    assign take = current_valid && buffer_valid[current[1]][lane][current[0]] &&
+                  (!lane_valid[lane] || lane_ready[lane]);
     assign take_end = take && head.kind == LQ_END;
-
-    // The lane queue's ready comes from across the die, so the output is a register slice
-    // whose spare word lets the take read a local register. A word still leaves a cycle
-    // after its take, as from a plain output register.
-    stream_slice #(.WIDTH($bits(lane_entry_t))) u_output (
-      .clk, .rst,
-      .in_data  (head),
-      .in_valid (head_valid),
-      .in_ready (slice_ready),
-      .out_data (lane_entry[lane]),
-      .out_valid(lane_valid[lane]),
-      .out_ready(lane_ready[lane])
-    );
 
     for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_take
       for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -114,11 +101,14 @@ module multicast
         following <= order_mem[order_rd[5:0]];
       if (advance)
         current <= following;
+      if (take)
+        lane_entry[lane] <= head;
       if (rst) begin
         order_wr <= '0;
         order_rd <= '0;
         current_valid <= 1'b0;
         following_valid <= 1'b0;
+        lane_valid[lane] <= 1'b0;
       end else begin
         if (order_push && order_mask[lane])
           order_wr <= order_wr + 7'd1;
@@ -132,6 +122,10 @@ module multicast
           current_valid <= 1'b1;
         else if (take_end)
           current_valid <= 1'b0;
+        if (take)
+          lane_valid[lane] <= 1'b1;
+        else if (lane_ready[lane])
+          lane_valid[lane] <= 1'b0;
       end
     end
   end

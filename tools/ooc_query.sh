@@ -9,7 +9,7 @@ out=build/query/ooc/seed$seed
 mkdir -p "$out"
 
 # SYNTHESIS
-sources="rtl/jroi_pkg.sv rtl/window_gen.sv rtl/fine_cut.sv rtl/query_engine.sv rtl/stream_slice.sv rtl/multicast.sv rtl/query_engines.sv"
+sources="rtl/jroi_pkg.sv rtl/window_gen.sv rtl/fine_cut.sv rtl/query_engine.sv rtl/multicast.sv rtl/query_engines.sv"
 yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $sources --top query_engines; \
   synth_ecp5 -nowidelut -top query_engines -json $out/query.json; tee -q -o $out/stat.txt stat"
 

@@ -6,7 +6,7 @@ export TMPDIR=/tmp
 out=build/query/unit
 mkdir -p "$out"
 
-sources="rtl/jroi_pkg.sv rtl/window_gen.sv rtl/fine_cut.sv rtl/query_engine.sv rtl/stream_slice.sv rtl/multicast.sv
+sources="rtl/jroi_pkg.sv rtl/window_gen.sv rtl/fine_cut.sv rtl/query_engine.sv rtl/multicast.sv
   rtl/query_engines.sv tb/unit/query/tb_query.sv"
 tests=("$@")
 [ ${#tests[@]} -eq 0 ] && tests=(random expiry layer_wait busy_order lane_mask clip cut_edge
