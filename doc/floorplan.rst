@@ -136,10 +136,10 @@ Placement
 
 The table gives, for each unit, its cells (logic, flip-flops, LUT RAM, block RAM and
 multipliers), its block RAM, and the middle and the 10 to 90 % spread of its cells, from the
-routed netlist of run 16, seed 2, the committed seed (``tools/unit_placement.py``). The
-picture is runs/pnr-16-placement.png, with the layer boxes in the colours of their stores.
+routed netlist of run 19, seed 2, the committed seed (``tools/unit_placement.py``). The
+picture is runs/pnr-19-placement.png, with the layer boxes in the colours of their stores.
 
-.. list-table:: Unit placement, run 16 seed 2 (665ecbd)
+.. list-table:: Unit placement, run 19 seed 2 (86579de)
    :header-rows: 1
 
    * - Unit
@@ -151,169 +151,173 @@ picture is runs/pnr-16-placement.png, with the layer boxes in the colours of the
    * - Core LUTs named after link_up
      - 4
      - 0
-     - 111, 59
-     - 9 to 117
-     - 41 to 77
+     - 110, 57
+     - 12 to 115
+     - 38 to 72
    * - Hit link 0
-     - 1,941
-     - 1
-     - 8, 57
-     - 3 to 18
-     - 52 to 62
-   * - Hit link 1
-     - 1,942
-     - 1
-     - 11, 36
-     - 4 to 17
-     - 30 to 45
-   * - Hit link 2
-     - 1,941
-     - 1
-     - 115, 73
-     - 108 to 122
-     - 65 to 77
-   * - Hit link 3
      - 1,951
      - 1
-     - 113, 51
-     - 107 to 121
-     - 44 to 59
+     - 10, 59
+     - 3 to 18
+     - 53 to 63
+   * - Hit link 1
+     - 1,940
+     - 1
+     - 10, 39
+     - 4 to 18
+     - 30 to 44
+   * - Hit link 2
+     - 1,940
+     - 1
+     - 113, 72
+     - 107 to 120
+     - 64 to 77
+   * - Hit link 3
+     - 1,938
+     - 1
+     - 116, 52
+     - 107 to 123
+     - 47 to 57
    * - Converter pair 0
-     - 1,600
+     - 1,648
      - 8
-     - 48, 67
-     - 22 to 56
-     - 56 to 80
+     - 37, 57
+     - 20 to 58
+     - 45 to 76
    * - Converter pair 1
-     - 1,497
+     - 1,557
      - 8
-     - 76, 65
-     - 58 to 108
-     - 56 to 81
+     - 58, 52
+     - 48 to 116
+     - 43 to 65
    * - Hit router
-     - 7,665
+     - 7,660
      - 0
-     - 54, 63
-     - 35 to 69
-     - 48 to 83
+     - 57, 41
+     - 41 to 107
+     - 26 to 56
    * - Layer 0
-     - 5,700
+     - 5,735
      - 21
-     - 32, 15
-     - 13 to 56
-     - 12 to 24
+     - 21, 17
+     - 8 to 50
+     - 12 to 25
    * - Layer 1
-     - 5,679
+     - 5,694
      - 21
-     - 80, 17
-     - 67 to 96
-     - 12 to 24
+     - 79, 18
+     - 67 to 95
+     - 12 to 25
    * - Layer 2
-     - 5,701
+     - 5,691
      - 21
-     - 37, 40
-     - 20 to 54
+     - 33, 39
+     - 12 to 53
      - 35 to 47
    * - Layer 3
-     - 5,695
+     - 5,709
      - 21
      - 88, 39
-     - 68 to 116
-     - 35 to 46
+     - 68 to 117
+     - 35 to 45
    * - Layer 4
-     - 5,664
+     - 5,691
      - 21
-     - 32, 68
-     - 20 to 46
-     - 60 to 75
+     - 39, 69
+     - 22 to 54
+     - 62 to 75
    * - Layer 5
-     - 5,795
+     - 5,745
      - 21
-     - 79, 69
-     - 67 to 94
-     - 61 to 77
+     - 79, 70
+     - 66 to 96
+     - 62 to 76
    * - Engine 0 merge and send
-     - 2,423
+     - 2,435
      - 0
-     - 52, 24
-     - 44 to 61
-     - 17 to 41
+     - 37, 9
+     - 10 to 57
+     - 3 to 20
    * - Engine 1 merge and send
-     - 2,428
+     - 2,400
      - 0
-     - 32, 27
+     - 33, 25
      - 24 to 41
-     - 20 to 51
+     - 19 to 48
    * - Multicast router
-     - 6,200
+     - 6,185
      - 16
-     - 44, 21
-     - 4 to 118
-     - 4 to 36
+     - 46, 59
+     - 8 to 108
+     - 19 to 89
    * - Window generator
-     - 3,244
+     - 3,240
      - 0
-     - 91, 42
-     - 46 to 108
-     - 29 to 56
+     - 89, 39
+     - 55 to 104
+     - 15 to 55
    * - Seed pool and dispatch
-     - 4,340
+     - 4,347
      - 0
-     - 20, 76
-     - 4 to 65
-     - 33 to 87
+     - 53, 6
+     - 31 to 86
+     - 3 to 28
    * - Seed link
-     - 3,163
+     - 3,143
      - 0
-     - 107, 87
-     - 99 to 118
-     - 64 to 92
+     - 107, 6
+     - 91 to 122
+     - 2 to 67
    * - Lane 0
-     - 1,535
-     - 2
-     - 8, 89
-     - 3 to 88
-     - 83 to 92
-   * - Lane 1
      - 1,534
      - 2
-     - 34, 7
-     - 24 to 88
-     - 3 to 85
+     - 9, 89
+     - 3 to 70
+     - 79 to 92
+   * - Lane 1
+     - 1,531
+     - 2
+     - 6, 28
+     - 2 to 67
+     - 17 to 86
    * - Lane 2
-     - 1,530
+     - 1,536
      - 2
-     - 108, 12
-     - 89 to 116
-     - 3 to 85
+     - 116, 16
+     - 79 to 122
+     - 9 to 87
    * - Lane 3
-     - 1,532
+     - 1,538
      - 2
-     - 118, 85
-     - 96 to 123
-     - 79 to 91
+     - 115, 91
+     - 79 to 121
+     - 86 to 93
    * - Host port
-     - 5,004
+     - 5,010
      - 4
-     - 47, 90
-     - 18 to 70
-     - 85 to 93
+     - 38, 88
+     - 7 to 56
+     - 77 to 93
    * - Spy
-     - 11,403
+     - 11,462
      - 2
-     - 100, 18
-     - 20 to 121
-     - 4 to 63
+     - 100, 77
+     - 22 to 121
+     - 15 to 87
 
 What the placement shows:
 
 - The link receivers stay in their boxes beside their pins, and every hit link and the
-  seed link meet 100 MHz on the six routed seeds of run 16. The lanes have no box and
-  their framing sits by their pins (lane 2 at X 108, Y 12), but their queues' block RAM
-  goes to whatever row has room, so each queue reaches the lane through a register slice.
-- The master sides of both bridges sit in their box above the host port (X 47, Y 90 for the
-  host port), and clk_eth reaches 147 to 169 MHz on every seed of run 16.
-- The engines' merge and send stages sit between the left layer boxes (X 24 to 61), and
-  the seed pool and dispatch spread from X 4 to 65. The one miss of run 16, seed 1 at 78.8
-  MHz, is the dispatch's pick from the engine load register across that spread.
-- The spy has no box and spreads over the top half of the die (Y 4 to 63).
+  seed link meet 100 MHz on the six routed seeds of run 19. The lanes have no box and
+  their framing sits by their pins (lane 2 at X 116, Y 16), but their queues' block RAM
+  goes to whatever row has room, so each queue reaches the lane through a register slice,
+  and its read side takes the lane reset from a register of its own.
+- The master sides of both bridges sit in their box beside the host port (X 38, Y 88 for
+  the host port), and clk_eth reaches 134 to 157 MHz on every seed of run 19.
+- The engines' merge and send stages sit beside the left layer boxes (X 10 to 57), and the
+  seed pool and dispatch spread from X 31 to 86. The multicast router spreads over most of
+  the die (X 8 to 108, Y 19 to 89), because its block RAM buffers go where there is room;
+  its take from the lane queue's ready was the worst core path of runs 17 and 18.
+- The one miss of run 19, seed 6 at 78.0 MHz, is the register bus write into the converter
+  pair 0 table access registers, from the core side of the bridge near the host port.
+- The spy has no box and spreads over most of the die (X 22 to 121, Y 15 to 87).

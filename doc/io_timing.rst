@@ -536,7 +536,7 @@ an ODDRX1F, none at a fabric flip-flop input). Each figure must not exceed the a
 ``report.json`` gives for the same end pin, so the two agree on every path. The tool fails
 when a file, the detailed net timings, a path or a clock route is missing.
 
-The figures below are from seed 2 of run 16 (``make full`` on the RTL of 665ecbd,
+The figures below are from seed 2 of run 19 (``make full`` on the RTL of 86579de,
 router1), the committed seed, through ``python3 tools/io_routed.py`` on that seed folder.
 
 .. list-table:: Routed figures
@@ -549,15 +549,15 @@ router1), the committed seed, through ``python3 tools/io_routed.py`` on that see
    * - IDDRX2F outputs to ``hist`` (``g_link[*].u_rx``)
      - rx_hit
      - 10.00
-     - 2.19
+     - 2.34
    * - IDDRX1F outputs to ``pair_prev`` and ``quad`` (``u_seed``)
      - rx_seed_fast
      - 5.00
-     - 1.54
+     - 2.82
    * - ``fast_*`` gearbox registers to the lane ODDRX1F (``g_lane[*].u_tx``)
      - tx_fast
      - 5.00
-     - 2.61
+     - 2.42
    * - Skew of tx_fast90 against tx_fast at the lane ODDRX1F
      - tx_fast, tx_fast90
      - 0.40
@@ -565,23 +565,23 @@ router1), the committed seed, through ``python3 tools/io_routed.py`` on that see
    * - Pipeline registers to the SRAM ODDRX1F (``next_*``, ``s3_data``)
      - lane
      - 10.00
-     - 4.17
+     - 3.76
    * - SRAM IDDRX1F to ``read_data``
      - lane
      - 10.00
-     - 3.03
+     - 3.56
    * - Pipeline registers to the SRAM tristate registers (``g_release[*]``)
      - lane
      - 10.00
-     - 4.27
+     - 4.67
    * - RGMII IDDRX1F to ``rx_byte``, ``rx_dv``, ``rx_er``
      - eth_rx
      - 8.00
-     - 3.52
+     - 2.36
    * - ``low_nibble``, ``high_nibble``, ``enable`` to the RGMII ODDRX1F
      - eth_tx
      - 8.00
-     - 2.26
+     - 1.72
 
 The budget of the clock skew is the margin before the routed term in its table above, and
 the routed figure stands in that table as a term of its own. The others are one period of
@@ -589,16 +589,16 @@ their clock, which the clock's own constraint already checks. The tool also fail
 design in which an SRAM data pin takes its tristate control from anywhere but the
 tristate register of its own I/O cell.
 
-The worst paths of run 16, seed 2, are:
+The worst paths of run 19, seed 2, are:
 
-- ``hit_data[11]`` to ``g_link[3].u_rx.hist[0]``, and ``seed_data`` to ``u_seed.quad``,
+- ``hit_data[1]`` to ``g_link[0].u_rx.hist[0]``, and ``seed_data`` to ``u_seed.quad``,
   both straight from the I/O cell to the flip-flop;
-- ``g_lane[1].u_tx.second_bit`` to ``lane_data[7]``, and ``s1_address`` to ``sram_a[8]``
+- ``g_lane[2].u_tx.first_bit`` to ``lane_data[11]``, and ``s1_address`` to ``sram_a[12]``
   (``next_a`` is ``s1_address`` without logic, so most of it is the route from the fabric
   to the top edge);
-- ``s3_valid`` to the tristate register of ``sram_dq[34]``, and ``g_data[34]`` of the SRAM
+- ``s3_write`` to the tristate register of ``sram_dq[35]``, and ``g_data[33]`` of the SRAM
   read back to ``read_data``;
-- ``rgmii_rx_ctl`` to ``rx_dv``, and ``low_nibble[1]`` to ``rgmii_txd[2]``.
+- ``rgmii_rxd[3]`` to ``rx_byte``, and ``high_nibble[2]`` to ``rgmii_txd[2]``.
 
 All 36 SRAM data pins take their tristate control from their I/O cell's tristate register.
 The lane clock skew is 0.00 ns as in the earlier runs, for the reason below.
@@ -609,7 +609,7 @@ to the DCCA, adds nextpnr's delay of each pip on the way and of the route from t
 the DCCA, and takes the largest difference between a lane's clock cell and any of its four
 data cells. Three hops on every route are bound by nextpnr's global router without a pip
 (branch tap, spine tap, spine entry), and the walk crosses each of them to the bound wire
-that drives it. On run 16 seed 2 both clocks reach every lane I/O cell through the same
+that drives it. On run 19 seed 2 both clocks reach every lane I/O cell through the same
 six global pips of 50 ps each after 150 ps from the PLL, 450 ps in all, so the figure is
 0.00 ns.
 This method leaves out:

@@ -40,4 +40,5 @@ reads alone and how much from the records that the grid no longer loses.
 
 `make fullload` on 073ba0a, which adds the lane queue's reset register, the bridge resets,
 the query side's registered queue flags and quiet count and the multicast's output slice,
-passes both runs (96 and 99 s) with every figure above unchanged, line for line.
+passes both runs (96 and 99 s) with every figure above unchanged, line for line. So does
+the run on 9243ca1 (98 and 95 s), whose RTL is that of 86579de, without the slice (run 19).
