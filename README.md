@@ -68,47 +68,47 @@ so a stage whose inputs are unchanged is not run again.
 
 ## Status
 
-Figures below come from the commits and run records named with them. `make test` on a
-clean clone of f6a5bea passed all 18 checks in about 12 minutes on this machine with an
-empty HOME, and the bridge unit step counted its four listed misses, which 9baa2db fixed. The RTL of f6a5bea is that of 665ecbd, the RTL
-of run 16, and the unit and top-level figures in the table are from that RTL unless a row
-names another.
+Figures below come from the commits and run records named with them. The RTL of main is
+that of 86579de, the RTL of place-and-route run 19, and the unit and top-level figures in
+the table are from that RTL unless a row names another. CLEAN_CLONE_LINE
 
 | Part | State | Evidence |
 |---|---|---|
 | Interface, formats, register map | written | `doc/interface.rst` |
 | Pin and bank plan | frozen at bc84bfc: 165 of 259 I/O, 20 LVDS output pairs on A/B sites | `doc/pinout.rst`, `tools/test_pinplan.sh` 21 of 21, runs/pnr-01-first-full.md |
 | Specification and budgets | written, 162 quoted figures recomputed, latency from full load 08 | `doc/spec.rst`, `doc/budgets.py` |
-| External interface timing | written, every term marked as data sheet, design, assumed or routed; routed figures from run 16 seed 2, all within budget; SRAM data pins turn on and off from the tristate register of their I/O cell (36 of 36); SRAM read short by 1.0 ns with a part rated for 100 MHz; see known issue 6 | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py` |
+| External interface timing | written, every term marked as data sheet, design, assumed or routed; routed figures from run 19 seed 2, all within budget; SRAM data pins turn on and off from the tristate register of their I/O cell (36 of 36); SRAM read short by 1.0 ns with a part rated for 100 MHz; see known issue 6 | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py` |
 | Bit-exact model | superstrip bin grid (STRIP_SPLIT 2, 2, 2, 2, 1, 0); window efficiency at 120 hits per event over 10,000 events: 1.00000 uniform, 0.984 dense at the lanes' load (0.99995 and 0.971 with chip bins) | runs/model-load-03.md, runs/model-load-02.md |
 | Protocol models | four Murphi runs pass, eight removed rules each give their counterexample | `doc/protocol.rst` |
-| Link receivers, seed receiver, lane transmitters, crossing FIFOs | built, unit testbench 9 of 9; link FIFO in block RAM on the core clock behind a 16-word crossing FIFO; lane queue behind a register slice | runs/ooc-io.md, runs/pnr-16-closing.md |
+| Link receivers, seed receiver, lane transmitters, crossing FIFOs | built, unit testbench 9 of 9; link FIFO in block RAM on the core clock behind a 16-word crossing FIFO; lane queue behind a register slice, its read side reset from a register of its own | runs/ooc-io.md, runs/pnr-18-lane-reset-and-bridges.md |
 | Converters and hit router | built, two links share one table copy, superstrip bin address, unit testbench 29 of 29, converter pair 147.1 MHz and router 144.3 MHz alone at 62c1a03 | runs/core-paths-03.md, runs/ooc-front.md |
 | Layer bin stores | built, 16 slot blocks per layer in READBEFOREWRITE, unit testbench 13 of 13, 140.7 MHz alone at 6 LUT levels | runs/ooc-store.md |
-| Window generator, seed pool, query engines, multicast | built, two-bank engines with a spare record register a bank, unit testbench 12 of 12, 105.3 MHz alone against 107 at db6ca46, see known issue 2 | runs/core-paths-03.md |
+| Window generator, seed pool, query engines, multicast | built, two-bank engines with a spare record register a bank, registered seed queue flags and quiet count, unit testbench 12 of 12, 108.3 to 114.8 MHz alone against 107 on seeds 1 to 5 at e1f82ca, see known issue 2 | runs/ooc-query-04.md, runs/core-paths-03.md |
 | Ethernet host port and register protocol | built, unit testbench 11 of 11, exercised through a PHY model at the top level; bridge unit testbench 14 of 14 cases at b6b6f44, no listed miss (known issue 14); eth_clk 183.96 MHz alone against 166.67 at cc362ac | runs/ooc-eth.md, `doc/testplan.rst` |
 | Spy and SRAM controller | built, unit testbench 20 of 24 at eac0885's RTL, 4 listed misses at a host freeze (known issue 15), ring of 1,863 events at 140 hits by the budget (1,840 at the part-header share of the capture case), core side 130.7 and lane side 136.7 MHz alone at c5f7f88, read back through the PHY at the top level | runs/core-paths-03.md, runs/ooc-spy.md, runs/spy-freeze-01.md |
-| Top-level testbench | 32 of 32 runs pass in Verilator with no listed miss; line coverage 98.2 % of the RTL (3,354 of 3,416 lines, `python3 tools/run_tb.py --coverage` at 9baa2db); four-state Icarus run with traffic passes | `doc/testplan.rst` |
-| Gate level | smoke case passes on the synthesized netlist of 665ecbd (`make gate`, outside CI, 626 s after a 305 s build); CI builds the netlist and checks that it fits the testbench | runs/gate-01-netlist-smoke.md |
-| Full load | both `make fullload` runs pass at 6355b1e, no region truncated for the engines, 2,134 and 2,366 of about 6,600 regions truncated, worst latency 1,958.7 ns; see known issue 4 | runs/fullload-09.md |
-| Full-size place and route | run 16 at 665ecbd: all six seeds route and pack, seeds 2 to 6 meet every clock (core 83.3 to 89.1 MHz, lanes 100.3 to 112.7, clk_eth 147.4 to 168.8, links and seed link above 105, fast clocks above 259), seed 1 misses the core at 78.8 MHz; the committed seed is 2 since this run and the sign-off report passes; every clock on a global and routed, no hold violation reported, 41 of 41 crossing rows within their bounds on seeds 2 and 4 | runs/pnr-16-closing.md, runs/pnr-15-bridge-box.md, runs/pnr-14-fourth-path-round.md |
-| Floorplan | layer boxes, 20-column link boxes, a box for the bridges' master sides and one for the spy capture FIFO's block RAM in `flow/regions.py`, no lane boxes; placement of run 16 seed 2 | `doc/floorplan.rst`, runs/pnr-16-placement.png |
+| Top-level testbench | 32 of 32 runs pass in Verilator with no listed miss; line coverage 98.2 % of the RTL (3,380 of 3,442 lines, `python3 tools/run_tb.py --coverage` at 86579de); four-state Icarus run with traffic passes | `doc/testplan.rst` |
+| Gate level | smoke case passes on the synthesized netlist of 86579de (`make gate`, outside CI, 1,032 s after a 270 s build); CI builds the netlist and checks that it fits the testbench | runs/gate-01-netlist-smoke.md |
+| Full load | both `make fullload` runs pass at 6355b1e and with the same figures on the RTL of 86579de, no region truncated for the engines, 2,134 and 2,366 of about 6,600 regions truncated, worst latency 1,958.7 ns; see known issue 4 | runs/fullload-09.md |
+| Full-size place and route | run 19 at 86579de: all six seeds route and pack, seeds 2, 1, 3, 4 and 5 meet every clock (core 83.8 to 91.0 MHz, lanes 102.8 to 109.5, clk_eth 134.3 to 157.0, links and seed link above 105, fast clocks above 300), seed 6 misses the core at 78.0 MHz; the committed seed is 2 and the sign-off report passes; every clock on a global and routed, no hold violation reported, 41 of 41 crossing rows within their bounds on seeds 2 and 1 | runs/pnr-19-query-paths.md, runs/pnr-20-multicast-slice.md, runs/pnr-18-lane-reset-and-bridges.md, runs/pnr-17-superstrip.md |
+| Floorplan | layer boxes, 20-column link boxes, a box for the bridges' master sides and one for the spy capture FIFO's block RAM in `flow/regions.py`, no lane boxes; placement of run 19 seed 2 | `doc/floorplan.rst`, runs/pnr-19-placement.png |
 | Planted faults | M1 to M7 caught | `tests/mutants.tsv` |
 
 ## Known issues
 
-1. **The committed seed changed after the closing run.** Run 16 (`make full` on 665ecbd,
-   six seeds) meets every clock on seeds 2 to 6, and seed 1, the committed seed until then,
-   misses the core by 1.2 MHz (78.8 MHz, the engine load register into the seed pool pick).
-   Seed 2 is committed since that run. The dispatch's copy of the load register, which was
-   meant to keep that path local, is merged with the register by synthesis because only the
-   copy carries the keep attribute (runs/pnr-16-closing.md). Margins are small: the core
-   reaches 83.3 to 89.1 MHz and the lanes 100.3 to 112.7 MHz on the closing seeds. The
-   design takes 61,701 (74 %) of 83,640 LUT sites.
-2. **The query side misses its timing target alone**: `query_engines` at 105.3 MHz against
-   107 on seed 1 at db6ca46 (98.9 at c5f7f88). The worst path runs from the window queue's
-   write pointer into its occupancy flags, in an out-of-context placement without the layer
-   boxes.
+1. **Core and lane margins are small, and one seed of six misses.** Run 19 (`make full` on
+   86579de, six seeds) meets every clock on seeds 2, 1, 3, 4 and 5, and seed 6 misses the
+   core by 2.0 MHz (78.0 MHz) on the register bus address into converter pair 0's table
+   access registers (runs/pnr-19-query-paths.md). The core reaches 83.8 to 91.0 MHz and the
+   lanes 102.8 to 109.5 MHz on the closing seeds. Seed 2 has been the committed seed since
+   run 16, chosen after that run because seed 1, committed until then, missed. Runs 17, 18
+   and 20 of this work failed the committed seed or three of six seeds on other core paths
+   (the lane reset copy, the multicast's take), each followed by a fix or, for the
+   multicast output slice of run 20, withdrawn. The design takes 61,821 (74 %) of 83,640
+   LUT sites.
+2. **The query side meets its timing target alone by little**: `query_engines` gives 108.3
+   to 114.8 MHz against 107 on seeds 1 to 5 at e1f82ca, whose query RTL is that of the
+   closing run (runs/ooc-query-04.md). Placement alone moved the unit from 99 to 118 MHz
+   across the netlists of that work, so another seed can miss.
 3. **The efficiency target is missed at the requirements' lane load.** With the dense
    generator, whose cluster hits merge within two strips as the sensors read them and
    which reaches about 30 hits per lane per event, the window efficiency is 0.984 at 120
@@ -144,7 +144,7 @@ names another.
    clock-to-output of 4.0 ns or less; nothing places the seed link's sampling edge in its
    eye and the RGMII receive data have no delay setting. The SRAM data enable now comes
    from the tristate register of each pin's I/O cell; no board has shown that register
-   working beside the ODDRX1F of the same cell. The routed figures are from run 16 seed 2
+   working beside the ODDRX1F of the same cell. The routed figures are from run 19 seed 2
    and within their budgets.
 7. **The spy's readout is slow.** The readout goes through a register window at about
    240 ns a word (runs/ooc-spy.md).

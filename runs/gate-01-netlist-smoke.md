@@ -55,3 +55,6 @@ six place-and-route seeds.
 `make gate` on the netlist of 6355b1e (synthesis key 58c3fb13cfeb72fa, run 17, the
 superstrip grid) built in 255 s and passed the smoke case in 1,005 s beside six
 place-and-route seeds, the top-level runs and the full-load runs.
+
+`make gate` on the netlist of 86579de (synthesis key 15315548e5645ae6, run 19) built in
+270 s and passed the smoke case in 1,032 s beside the place-and-route seeds of run 20.
