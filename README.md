@@ -70,9 +70,9 @@ so a stage whose inputs are unchanged is not run again.
 
 Figures below come from the commits and run records named with them. The RTL of main is
 that of 86579de, the RTL of place-and-route run 19, and the unit and top-level figures in
-the table are from that RTL unless a row names another. `make test` on a clean clone of df859ec passed all 18
-checks in about 19 minutes on this machine with an empty HOME, with four listed misses
-counted in the spy unit step (known issue 15).
+the table are from that RTL unless a row names another. `make test` on a clean clone of
+df859ec passed all 18 checks in about 19 minutes on this machine with an empty HOME, with
+four listed misses counted in the spy unit step (known issue 15).
 
 | Part | State | Evidence |
 |---|---|---|
