@@ -28,22 +28,14 @@ else
 fi
 
 # KNOWN MISSES
-# A case listed as unit_bridge/NAME in tests/known_misses.txt still runs, and its failure
-# does not fail the step as long as every ERROR line holds each fragment of the reason that
-# is in backquotes.
+source tools/known_misses.sh
+
 reason_of() {
-  [ -f tests/known_misses.txt ] || return 0
-  awk -v name="unit_bridge/$1" '$1 == name { sub(/^[^ \t]+[ \t]+/, ""); print; exit }' tests/known_misses.txt
+  known_miss_reason unit_bridge "$1"
 }
 
 explained() {
-  local log=$1 reason=$2 fragment
-  grep -qE "(^| )ERROR " "$log" || return 1
-  while IFS= read -r fragment; do
-    [ -z "$fragment" ] && continue
-    grep -E "(^| )ERROR " "$log" | grep -vqF -- "$fragment" && return 1
-  done < <(grep -o '`[^`]*`' <<< "$reason" | tr -d '`')
-  return 0
+  known_miss_explained "$1" "$2" '(^| )ERROR '
 }
 
 # RUN

@@ -44,23 +44,15 @@ for top in tb_spy tb_spy_readout; do
 done
 
 # KNOWN MISSES
-# A case listed as unit_spy/NAME in tests/known_misses.txt still runs, and its failure does
-# not fail the step as long as every ERROR line holds each fragment of the reason that is in
-# backquotes.
+source tools/known_misses.sh
+
 reason_of() {
-  [ -f tests/known_misses.txt ] || return 0
-  awk -v name="unit_spy/$1" '$1 == name { sub(/^[^ \t]+[ \t]+/, ""); print; exit }' tests/known_misses.txt
+  known_miss_reason unit_spy "$1"
 }
 
 explained() {
-  local log=$1 reason=$2 fragment
-  grep -q "ERROR" "$log" || return 1
-  grep -q "collision" "$log" && return 1
-  while IFS= read -r fragment; do
-    [ -z "$fragment" ] && continue
-    grep "ERROR" "$log" | grep -vqF -- "$fragment" && return 1
-  done < <(grep -o '`[^`]*`' <<< "$reason" | tr -d '`')
-  return 0
+  grep -q "collision" "$1" && return 1
+  known_miss_explained "$1" "$2" 'ERROR'
 }
 
 # RUN
