@@ -510,6 +510,8 @@ between transfers. Word addresses are 16 bits, data 32 bits.
 A transfer is answered with ``err`` when the target domain is in reset, when that domain's
 reset or clock-lost flag rises while the transfer is outstanding, or after 256 ``eth_clk``
 cycles without an answer. Addresses outside the map read 0 and ignore writes, with ``ack``.
+A core-domain transfer is answered about 0.45 us after ``req`` rises (doc/spec.rst,
+Register bus in the core), well inside the time-out.
 
 Register map
 ~~~~~~~~~~~~

@@ -608,6 +608,30 @@ is a train of frames in address order. Each frame carries the sequence number, t
 count and the address of its first word, then up to 256 SRAM words of five bytes each, so
 that a host that misses a frame asks again for that range.
 
+Register bus in the core
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core bridge's target registers sit beside the bridge near the host port, while the
+registers and table ports that the bus writes are spread over the die. Each unit group
+therefore takes its own registered copy of the request, write enable, address and write
+data, and decodes it beside itself. The groups are:
+
+- each converter pair (its table access registers),
+- each layer store (its bin-base table port),
+- each layer's registers (0200h + 20h * L),
+- the lane ranges (LANE_LO and LANE_HI),
+- the core registers (CONTROL, the table holding register and the read sequence),
+- the spy (its copy is in ``jroi_top``).
+
+Every copy lags the bridge by one core cycle, the same for all, and holds the address and
+data until the bridge's next request, as the bridge does. The order of accesses, the
+table-write rule and the holds of links 0 and 2 are therefore unchanged. The read data are
+taken ``READ_WAIT`` (24) cycles after the copies see the request, so the core answers 26
+core cycles after the bridge's strobe, one more than with the bridge's registers decoded
+directly. With the two crossings a core-domain transfer takes about 0.45 us, against the
+256-cycle time-out of 2.05 us. The copies are identical, so synthesis is told to keep them
+(flow/synth.tcl).
+
 
 Spy
 ---

@@ -60,6 +60,15 @@ module jroi_core
   localparam int RST_QUERY  = NUM_LINKS + 1 + NUM_LAYERS;
   localparam int RST_REGS   = NUM_LINKS + 2 + NUM_LAYERS;
 
+  // REGISTER BUS COPIES
+  // The bridge's target registers sit beside the bridge, and the units they feed are spread
+  // over the die. Each unit group therefore takes its own registered copy of the bus
+  // (copy_req, copy_we, copy_address, copy_data) and decodes it beside itself, so no path
+  // runs from the bridge through a decode into a far enable. Every copy lags the bridge by
+  // exactly one cycle, and the bridge holds the address and data until its next request, so
+  // the copies hold them as well. flow/synth.tcl keeps the copies from merging.
+  logic [21:0] table_hold;        // word 1 of a table entry
+
   // CONVERTERS
   // Links 0 and 1 share one copy of the tables and links 2 and 3 the other. The host
   // writes both copies and reads back the copy of pair 0 only, so a read holds link 0
@@ -71,13 +80,23 @@ module jroi_core
   logic [53:0]  conv_tbl_rdata [NUM_LINKS / 2];
   logic [1:0]   reg_strip_split [NUM_LAYERS];
 
-  logic         tbl_conv_we;
-  logic         tbl_conv_re;
-  logic         tbl_conv_segment;
-  logic [10:0]  tbl_conv_addr;
-  logic [53:0]  tbl_wdata;
-
   for (genvar pair = 0; pair < NUM_LINKS / 2; pair++) begin : g_conv
+    logic        copy_req, copy_we;
+    logic [15:0] copy_address;
+    logic [31:0] copy_data;
+
+    always_ff @(posedge clk) begin
+      copy_req     <= reg_req;
+      copy_we      <= reg_we;
+      copy_address <= reg_addr;
+      copy_data    <= reg_wdata;
+    end
+
+    wire module_table  = copy_address[15:12] == 4'h1 && copy_address[11:9] == 3'b000;
+    wire segment_table = copy_address[15:12] == 4'h2;
+    wire table_write   = copy_req && copy_we && !copy_address[0] && (module_table || segment_table);
+    wire table_read    = pair == 0 && copy_req && !copy_we && (module_table || segment_table);
+
     l2g_converter u_conv (
       .clk         (clk),
       .rst         (rst[2 * pair +: 2]),
@@ -90,11 +109,11 @@ module jroi_core
       .range_error (conv_range_error[2 * pair +: 2]),
       .strip_split (reg_strip_split),
       .tbl_rst     (rst[RST_REGS]),
-      .tbl_we      (tbl_conv_we),
-      .tbl_re      (pair == 0 && tbl_conv_re),
-      .tbl_segment (tbl_conv_segment),
-      .tbl_addr    (tbl_conv_addr),
-      .tbl_wdata   (tbl_wdata),
+      .tbl_we      (table_write),
+      .tbl_re      (table_read),
+      .tbl_segment (segment_table),
+      .tbl_addr    (segment_table ? copy_address[11:1] : {3'b000, copy_address[8:1]}),
+      .tbl_wdata   ({table_hold, copy_data}),
       .tbl_rdata   (conv_tbl_rdata[pair])
     );
   end
@@ -166,8 +185,6 @@ module jroi_core
   slot_word_t   rd_words  [NUM_LAYERS][NUM_ENGINES][NUM_SLOTS];
   bin_base_t    rd_base   [NUM_LAYERS][NUM_ENGINES];
 
-  logic         tbl_base_we [NUM_LAYERS];
-  logic [8:0]   tbl_base_addr;
   logic [44:0]  tbl_base_rdata [NUM_LAYERS];
   logic         store_hit [NUM_LAYERS];
   logic         store_overflow [NUM_LAYERS];
@@ -175,6 +192,20 @@ module jroi_core
   logic         store_range_error [NUM_LAYERS];
 
   for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_store
+    logic        copy_req, copy_we;
+    logic [15:0] copy_address;
+    logic [31:0] copy_data;
+
+    always_ff @(posedge clk) begin
+      copy_req     <= reg_req;
+      copy_we      <= reg_we;
+      copy_address <= reg_addr;
+      copy_data    <= reg_wdata;
+    end
+
+    wire base_table  = copy_address[15:14] == 2'b01 && copy_address[13:10] == 4'(layer);
+    wire table_write = copy_req && copy_we && !copy_address[0] && base_table;
+
     layer_store #(.LAYER(layer)) u_store (
       .clk            (clk),
       .rst            (rst[RST_STORE + layer]),
@@ -194,9 +225,9 @@ module jroi_core
       .rd_valid       (rd_valid[layer]),
       .rd_words       (rd_words[layer]),
       .rd_base        (rd_base[layer]),
-      .tbl_we         (tbl_base_we[layer]),
-      .tbl_addr       (tbl_base_addr),
-      .tbl_wdata      (tbl_wdata[44:0]),
+      .tbl_we         (table_write),
+      .tbl_addr       (copy_address[9:1]),
+      .tbl_wdata      ({table_hold[12:0], copy_data}),
       .tbl_rdata      (tbl_base_rdata[layer]),
       .cnt_hit        (store_hit[layer]),
       .cnt_overflow   (store_overflow[layer]),
@@ -326,8 +357,19 @@ module jroi_core
   end
 
   // REGISTER WRITES
+  // Core registers and the read sequence
+  logic        core_copy_req, core_copy_we;
+  logic [15:0] core_copy_address;
+  logic [31:0] core_copy_data;
+
+  always_ff @(posedge clk) begin
+    core_copy_req     <= reg_req;
+    core_copy_we      <= reg_we;
+    core_copy_address <= reg_addr;
+    core_copy_data    <= reg_wdata;
+  end
+
   logic [31:0] control;
-  logic [21:0] table_hold;
 
   assign run = control[0];
   assign spy_arm = control[1];
@@ -337,77 +379,99 @@ module jroi_core
     for (int i = 0; i < NUM_LAYERS; i++) layer_overflow |= store_overflow[i];
   end
 
-  wire is_module_tbl  = reg_addr[15:12] == 4'h1 && reg_addr[11:9] == 3'b000;
-  wire is_segment_tbl = reg_addr[15:12] == 4'h2;
-  wire is_base_tbl    = reg_addr[15:14] == 2'b01 && reg_addr[13:10] < 4'd6;
-  wire [2:0] base_layer = 3'(reg_addr[13:10]);
-
-  always_comb begin
-    tbl_wdata        = {table_hold, reg_wdata};
-    tbl_conv_segment = is_segment_tbl;
-    tbl_conv_addr    = is_segment_tbl ? reg_addr[11:1] : {3'b000, reg_addr[8:1]};
-    tbl_base_addr    = reg_addr[9:1];
-    tbl_conv_we      = reg_req && reg_we && !reg_addr[0] && (is_module_tbl || is_segment_tbl);
-    tbl_conv_re      = reg_req && !reg_we && (is_module_tbl || is_segment_tbl);
-    for (int i = 0; i < NUM_LAYERS; i++)
-      tbl_base_we[i] = reg_req && reg_we && !reg_addr[0] && is_base_tbl && base_layer == 3'(i);
-  end
+  wire is_module_tbl  = core_copy_address[15:12] == 4'h1 && core_copy_address[11:9] == 3'b000;
+  wire is_segment_tbl = core_copy_address[15:12] == 4'h2;
+  wire is_base_tbl    = core_copy_address[15:14] == 2'b01 && core_copy_address[13:10] < 4'd6;
+  wire [2:0] base_layer = 3'(core_copy_address[13:10]);
 
   always_ff @(posedge clk) begin
     if (rst[RST_REGS]) begin
       control <= '0;
-      for (int i = 0; i < NUM_LAYERS; i++) begin
-        reg_radius[i]     <= '0;
-        reg_phi_origin[i] <= '0;
-        reg_phi_recip[i]  <= '0;
-        reg_n_phi[i]      <= '0;
-        reg_z_origin[i]   <= '0;
-        reg_z_recip[i]    <= '0;
-        reg_n_z[i]        <= '0;
-        reg_win_phi[i]    <= '0;
-        reg_win_z[i]      <= '0;
-        reg_cut_phi[i]    <= '0;
-        reg_cut_z[i]      <= '0;
-        reg_link_mask[i]  <= '1;
+    end else if (core_copy_req && core_copy_we) begin
+      if (core_copy_address == 16'h0002) control <= core_copy_data;
+      if ((is_module_tbl || is_segment_tbl || is_base_tbl) && core_copy_address[0])
+        table_hold <= core_copy_data[21:0];
+    end
+  end
+
+  // Layer registers, one bus copy a layer
+  for (genvar i = 0; i < NUM_LAYERS; i++) begin : g_layer_write
+    logic        copy_req, copy_we;
+    logic [15:0] copy_address;
+    logic [17:0] copy_data;
+
+    always_ff @(posedge clk) begin
+      copy_req     <= reg_req;
+      copy_we      <= reg_we;
+      copy_address <= reg_addr;
+      copy_data    <= reg_wdata[17:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst[RST_REGS]) begin
+        reg_radius[i]      <= '0;
+        reg_phi_origin[i]  <= '0;
+        reg_phi_recip[i]   <= '0;
+        reg_n_phi[i]       <= '0;
+        reg_z_origin[i]    <= '0;
+        reg_z_recip[i]     <= '0;
+        reg_n_z[i]         <= '0;
+        reg_win_phi[i]     <= '0;
+        reg_win_z[i]       <= '0;
+        reg_cut_phi[i]     <= '0;
+        reg_cut_z[i]       <= '0;
+        reg_link_mask[i]   <= '1;
         reg_strip_split[i] <= '0;
+      end else if (copy_req && copy_we && copy_address[15:5] == 11'(16 + i)) begin
+        case (copy_address[4:0])
+          5'h00: reg_radius[i]      <= copy_data[13:0];
+          5'h01: reg_phi_origin[i]  <= copy_data[17:0];
+          5'h02: reg_phi_recip[i]   <= copy_data[15:0];
+          5'h03: reg_n_phi[i]       <= copy_data[9:0];
+          5'h04: reg_z_origin[i]    <= copy_data[12:0];
+          5'h05: reg_z_recip[i]     <= copy_data[15:0];
+          5'h06: reg_n_z[i]         <= copy_data[9:0];
+          5'h07: reg_win_phi[i]     <= copy_data[11:0];
+          5'h08: reg_win_z[i]       <= copy_data[11:0];
+          5'h09: reg_cut_phi[i]     <= copy_data[11:0];
+          5'h0A: reg_cut_z[i]       <= copy_data[11:0];
+          5'h0B: reg_link_mask[i]   <= copy_data[NUM_LINKS-1:0];
+          5'h0C: reg_strip_split[i] <= copy_data[1:0];
+          default: ;
+        endcase
       end
+    end
+  end
+
+  // Lane ranges, read by the window generator
+  logic        range_copy_req, range_copy_we;
+  logic [15:0] range_copy_address;
+  logic [17:0] range_copy_data;
+
+  always_ff @(posedge clk) begin
+    range_copy_req     <= reg_req;
+    range_copy_we      <= reg_we;
+    range_copy_address <= reg_addr;
+    range_copy_data    <= reg_wdata[17:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst[RST_REGS]) begin
       for (int i = 0; i < NUM_LANES; i++) begin
         reg_lane_lo[i] <= '0;
         reg_lane_hi[i] <= '0;
       end
-    end else if (reg_req && reg_we) begin
-      if (reg_addr == 16'h0002) control <= reg_wdata;
-      if ((is_module_tbl || is_segment_tbl || is_base_tbl) && reg_addr[0]) table_hold <= reg_wdata[21:0];
-      for (int i = 0; i < NUM_LAYERS; i++) begin
-        if (reg_addr[15:5] == 11'(16 + i)) begin
-          case (reg_addr[4:0])
-            5'h00: reg_radius[i]     <= reg_wdata[13:0];
-            5'h01: reg_phi_origin[i] <= reg_wdata[17:0];
-            5'h02: reg_phi_recip[i]  <= reg_wdata[15:0];
-            5'h03: reg_n_phi[i]      <= reg_wdata[9:0];
-            5'h04: reg_z_origin[i]   <= reg_wdata[12:0];
-            5'h05: reg_z_recip[i]    <= reg_wdata[15:0];
-            5'h06: reg_n_z[i]        <= reg_wdata[9:0];
-            5'h07: reg_win_phi[i]    <= reg_wdata[11:0];
-            5'h08: reg_win_z[i]      <= reg_wdata[11:0];
-            5'h09: reg_cut_phi[i]    <= reg_wdata[11:0];
-            5'h0A: reg_cut_z[i]      <= reg_wdata[11:0];
-            5'h0B: reg_link_mask[i]  <= reg_wdata[NUM_LINKS-1:0];
-            5'h0C: reg_strip_split[i] <= reg_wdata[1:0];
-            default: ;
-          endcase
-        end
-      end
+    end else if (range_copy_req && range_copy_we) begin
       for (int i = 0; i < NUM_LANES; i++) begin
-        if (reg_addr == 16'(16'h0300 + 16 * i)) reg_lane_lo[i] <= reg_wdata[17:0];
-        if (reg_addr == 16'(16'h0301 + 16 * i)) reg_lane_hi[i] <= reg_wdata[17:0];
+        if (range_copy_address == 16'(16'h0300 + 16 * i)) reg_lane_lo[i] <= range_copy_data;
+        if (range_copy_address == 16'(16'h0301 + 16 * i)) reg_lane_hi[i] <= range_copy_data;
       end
     end
   end
 
   // REGISTER READS
   // A bin-base table port refreshes its read data at least once in 16 cycles, so every
-  // access is answered a fixed READ_WAIT cycles after its request.
+  // access is answered a fixed READ_WAIT cycles after its request reaches the bus copies.
   localparam int READ_WAIT = 24;
   logic [31:0] read_value;
   logic [4:0]  read_wait;
@@ -563,7 +627,7 @@ module jroi_core
     read_value    <= misc_value_q | link_value_q | layer_value_q | lane_value_q;
   end
 
-  // Table reads use the table port address, which follows reg_addr, so the address is
+  // Table reads use the table port address, which follows the bus copies, so the address is
   // held in read_addr only for the register mux above.
   logic        read_table_module, read_table_segment, read_table_base, read_word1;
   logic [2:0]  read_layer;
@@ -574,13 +638,13 @@ module jroi_core
       read_wait <= '0;
     end else begin
       if (read_wait != 0) read_wait <= read_wait - 1'b1;
-      if (reg_req) begin
+      if (core_copy_req) begin
         read_wait          <= 5'(READ_WAIT);
-        read_addr          <= reg_addr;
+        read_addr          <= core_copy_address;
         read_table_module  <= is_module_tbl;
         read_table_segment <= is_segment_tbl;
         read_table_base    <= is_base_tbl;
-        read_word1         <= reg_addr[0];
+        read_word1         <= core_copy_address[0];
         read_layer         <= base_layer;
       end
       if (read_wait == 5'd1) begin

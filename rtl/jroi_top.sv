@@ -274,6 +274,20 @@ module jroi_top (
     spy_seed_framing_low <= seed_cnt_framing[7:0];
   end
 
+  // The spy takes its own registered copy of the core bus, like the groups inside the core,
+  // so its decode sits beside it. Its read data is taken at the core's answer, which comes
+  // later still.
+  logic        spy_copy_req, spy_copy_we;
+  logic [15:0] spy_copy_address;
+  logic [31:0] spy_copy_data;
+
+  always_ff @(posedge clk_core) begin
+    spy_copy_req     <= core_req;
+    spy_copy_we      <= core_we;
+    spy_copy_address <= core_addr;
+    spy_copy_data    <= core_wdata;
+  end
+
   logic        spy_reg_select;
   logic [31:0] spy_reg_rdata;
   logic        spy_lane_ack;
@@ -298,10 +312,10 @@ module jroi_top (
     .link_framing_low (spy_framing_low),
     .seed_framing_low (spy_seed_framing_low),
     .layer_overflow   (layer_overflow),
-    .reg_req          (core_req),
-    .reg_we           (core_we),
-    .reg_addr         (core_addr),
-    .reg_wdata        (core_wdata),
+    .reg_req          (spy_copy_req),
+    .reg_we           (spy_copy_we),
+    .reg_addr         (spy_copy_address),
+    .reg_wdata        (spy_copy_data),
     .reg_select       (spy_reg_select),
     .reg_rdata        (spy_reg_rdata),
     .clk_lane         (clk_lane),
