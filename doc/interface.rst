@@ -535,7 +535,7 @@ synchronizer and also clear on a lane reset.
    * - 0001h
      - VERSION
      - RO
-     - 00010000h
+     - 00010000h (1.0), major in bits 31..16, minor in bits 15..0
    * - 0002h
      - CONTROL
      - RW 0
@@ -554,6 +554,12 @@ synchronizer and also clear on a lane reset.
      - EVENT
      - RO
      - event number being filed
+   * - 0006h
+     - BUILD
+     - RO
+     - first 32 bits of the SHA-256 of the RTL sources of ``flow/rtl.f`` concatenated in
+       its order (the first eight hexadecimal digits that ``sha256sum`` prints), set at
+       synthesis. 0 in simulation unless the testbench sets it
    * - 0010h
      - EVENTS
      - RO

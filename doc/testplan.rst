@@ -220,6 +220,10 @@ within the runner's time-out, or the last line is not ``TB PASS``.
    * - Register bus
      - Every transfer is answered within 1,000 ``eth_clk`` cycles, ``ack`` and ``err`` are
        never asserted together, and neither is unknown while armed.
+   * - Identity
+     - After ID, VERSION must read 00010000h and BUILD the value that the testbench gives
+       ``jroi_top`` (A5C30F81h). The gate-level run only reports BUILD, which carries the
+       flow's value.
    * - Counters
      - Each ``expect.txt`` register must read its value. The model does not know about
        truncation, so LANEl.RECORDS and LONG_RECORDS are lowered by the records that the

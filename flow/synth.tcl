@@ -6,8 +6,10 @@ set out $::env(JROI_SYNTH_OUT)
 set primitives {DP16KD EHXPLLL ECLKSYNCB ECLKBRIDGECS CLKDIVF DELAYG IDDRX2F IDDRX1F ODDRX1F DCCA BB}
 set blackbox_args {}
 foreach cell $primitives { lappend blackbox_args --blackboxed-module $cell }
+# BUILD reads the first 32 bits of the hash of the RTL sources, which tools/flow.sh computes.
+set build_id $::env(JROI_BUILD_ID)
 read_slang -D SYNTHESIS {*}$blackbox_args sim/ecp5_ram_models.sv sim/ecp5_io_models.sv \
-  -f flow/rtl.f --top jroi_top
+  -f flow/rtl.f --top jroi_top -G BUILD_ID=32'h$build_id
 hierarchy -check -top jroi_top
 
 # The per-pin SRAM release registers, the lanes' copies of the timebase and of the queue
@@ -26,6 +28,9 @@ setattr -set keep 1 w:*address_copy %ci1 t:\$dff %i
 setattr -set keep 1 w:*copy_* %ci1 t:\$dff %i
 setattr -set keep 1 w:*load_copy %ci1 t:\$dff %i
 setattr -set keep 1 w:u_core.u_query.load %ci1 t:\$dff %i
+
+# The BUILD value's net is kept, so that tools/check_build.py finds it in the netlist.
+setattr -set keep 1 w:build_id
 
 synth_ecp5 -nowidelut -top jroi_top -json $out/jroi.json
 tee -o $out/stat.txt stat

@@ -1,7 +1,9 @@
 // Core domain: converters, hit router, layer stores, query engines and the core registers.
 module jroi_core
   import jroi_pkg::*;
-(
+#(
+  parameter logic [31:0] BUILD_ID = 32'h0      // read back at BUILD
+) (
   input  logic        clk,
   input  logic [12:0] rst,              // one copy a unit, see UNIT RESETS
 
@@ -473,6 +475,12 @@ module jroi_core
   // A bin-base table port refreshes its read data at least once in 16 cycles, so every
   // access is answered a fixed READ_WAIT cycles after its request reaches the bus copies.
   localparam int READ_WAIT = 24;
+  localparam logic [31:0] VERSION = {16'd1, 16'd0};     // major, minor
+
+  // A named net, so that the flow can find the value in the netlist
+  logic [31:0] build_id;
+
+  assign build_id = BUILD_ID;
   logic [31:0] read_value;
   logic [4:0]  read_wait;
   logic [15:0] read_addr;
@@ -497,10 +505,11 @@ module jroi_core
     misc_value = '0;
     case (read_addr)
       16'h0000: misc_value = 32'h4A52_4F49;
-      16'h0001: misc_value = 32'h0001_0000;
+      16'h0001: misc_value = VERSION;
       16'h0002: misc_value = control;
       16'h0003: misc_value = 32'(status_word);
       16'h0005: misc_value = 32'(filing_event);
+      16'h0006: misc_value = build_id;
       16'h0010: misc_value = cnt_events;
       16'h0011: misc_value = cnt_events_incomplete;
       16'h0012: misc_value = cnt_events_dropped;

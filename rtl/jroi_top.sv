@@ -1,5 +1,7 @@
 // Region-of-interest hit extractor, top level with every pin.
-module jroi_top (
+module jroi_top #(
+  parameter logic [31:0] BUILD_ID = 32'h0      // set by the flow, see BUILD
+) (
   input  logic        clk_machine,
   input  logic [3:0]  hit_clk,
   input  logic [11:0] hit_data,
@@ -216,7 +218,7 @@ module jroi_top (
   logic [15:0] core_addr;
   logic [31:0] core_wdata, core_rdata;
 
-  jroi_core u_core (
+  jroi_core #(.BUILD_ID(BUILD_ID)) u_core (
     .clk                (clk_core),
     .rst                (rst_core[11 +: CORE_UNITS]),
     .link_word          (link_word),

@@ -11,6 +11,7 @@ module tb_top;
   localparam real LINK_OFFSET_NS [4] = '{0.0, 60.0, 120.0, 180.0};
   localparam real SEED_OFFSET_NS = 30.0;
   localparam int  BUS_TIMEOUT = 1000;        // eth_clk cycles, above the 256-cycle bus time-out
+  localparam logic [31:0] TB_BUILD_ID = 32'hA5C3_0F81;  // BUILD of the RTL runs
 
   // PINS
   logic        clk_machine = 1'b0;
@@ -53,7 +54,12 @@ module tb_top;
 
   pullup (phy_mdio);
 
+  // The netlist of the gate-level run carries the flow's own BUILD and has no parameter.
+`ifdef JROI_GATE
   jroi_top dut (
+`else
+  jroi_top #(.BUILD_ID(TB_BUILD_ID)) dut (
+`endif
     .clk_machine, .hit_clk, .hit_data, .seed_clk, .seed_data, .lane_clk, .lane_data,
     .eth_clk, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .phy_mdc, .phy_mdio, .phy_reset_n,
@@ -355,7 +361,7 @@ module tb_top;
     int index;
     int dot;
     static string global_names [12] = '{"ID", "VERSION", "CONTROL", "STATUS", "", "EVENT",
-                                        "LATENCY_MAX", "", "", "", "", ""};
+                                        "BUILD", "", "", "", "", ""};
     static string link_names [8] = '{"STATUS", "HITS", "CRC_ERRORS", "FRAMING_LOSSES",
                                      "CLOCK_LOSSES", "EVENT_MISMATCHES", "RANGE_ERRORS",
                                      "EVENTS_SKIPPED"};
@@ -1172,6 +1178,18 @@ module tb_top;
       tb_error($sformatf("ID reads %08h (err %b) after %0d tries", rdata, error, tries));
       finish_case();
     end
+
+    // Version and build
+    bus_read(16'h0001, rdata);
+    if (rdata !== 32'h0001_0000)
+      tb_error($sformatf("VERSION reads %08h, expected 00010000", rdata));
+    bus_read(16'h0006, rdata);
+`ifdef JROI_GATE
+    tb_note($sformatf("BUILD reads %08h", rdata));
+`else
+    if (rdata !== TB_BUILD_ID)
+      tb_error($sformatf("BUILD reads %08h, expected %08h", rdata, TB_BUILD_ID));
+`endif
 
     // Configuration
     if (host_phy) begin

@@ -12,14 +12,20 @@ hash_files() {
 }
 
 # SYNTHESIS
+# The BUILD register reads the first 32 bits of the sha256 of the RTL sources in the order
+# of flow/rtl.f. Those files are part of the synthesis key, so the key still depends on
+# committed content only.
 rtl_files=$(grep -v '^#' flow/rtl.f)
+build_id=$(cat $rtl_files | sha256sum | cut -c1-8)
 synth_key=$( { hash_files $rtl_files sim/ecp5_ram_models.sv sim/ecp5_io_models.sv flow/synth.tcl; yosys -V; } | sha256sum | cut -c1-16)
 synth_dir=$build/synth/$synth_key
 if [ ! -s "$synth_dir/jroi.json" ]; then
   mkdir -p "$synth_dir"
-  JROI_SYNTH_OUT=$synth_dir TMPDIR=/tmp yosys -q -l "$synth_dir/yosys.log" -c flow/synth.tcl
+  JROI_SYNTH_OUT=$synth_dir JROI_BUILD_ID=$build_id TMPDIR=/tmp \
+    yosys -q -l "$synth_dir/yosys.log" -c flow/synth.tcl
 fi
 echo "synthesis: $synth_dir"
+echo "build: $build_id"
 grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO" "$synth_dir/stat.txt" | tail -n 12 || true
 [ "$1" = synth ] && exit 0
 
@@ -30,6 +36,7 @@ if [ "$1" = pack ]; then
   mkdir -p "$pack_dir"
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$synth_dir/jroi.json" \
     --lpf constraints/jroi.lpf --pack-only -l "$pack_dir/nextpnr.log" -q
+  python3 tools/check_build.py "$synth_dir/jroi.json" "$build_id"
   grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO|CLKDIVF|ECLKSYNCB)" \
     "$pack_dir/nextpnr.log" || true
   echo "pack: $pack_dir"
