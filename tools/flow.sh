@@ -25,7 +25,9 @@ if [ ! -s "$synth_dir/jroi.json" ]; then
     yosys -q -l "$synth_dir/yosys.log" -c flow/synth.tcl
 fi
 echo "synthesis: $synth_dir"
-echo "build: $build_id"
+
+# The netlist that is packed and placed must carry that BUILD value.
+python3 tools/check_build.py "$synth_dir/jroi.json" "$build_id"
 grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO" "$synth_dir/stat.txt" | tail -n 12 || true
 [ "$1" = synth ] && exit 0
 
@@ -36,7 +38,6 @@ if [ "$1" = pack ]; then
   mkdir -p "$pack_dir"
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$synth_dir/jroi.json" \
     --lpf constraints/jroi.lpf --pack-only -l "$pack_dir/nextpnr.log" -q
-  python3 tools/check_build.py "$synth_dir/jroi.json" "$build_id"
   grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO|CLKDIVF|ECLKSYNCB)" \
     "$pack_dir/nextpnr.log" || true
   echo "pack: $pack_dir"
