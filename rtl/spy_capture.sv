@@ -78,7 +78,7 @@ module spy_capture
   end
 
   // FREEZE CONTROL
-  logic        frozen, freeze_sent, rearm_pending, capture_enable, flush;
+  logic        frozen, freeze_sent, rearm_pending, capture_enable, start_enable, flush;
   logic [2:0]  freeze_mask;
   logic [4:0]  freeze_cause;      // host, arm cleared, CRC, framing, overflow
   logic [7:0]  grace;
@@ -127,7 +127,14 @@ module spy_capture
   wire enable_next = !rst && spy_arm && !frozen && !freeze_now && !out_in_reset && !rearm_pending;
   wire close_next  = !rst && (out_in_reset || (frozen && grace == 8'd0));
 
-  always_ff @(posedge clk) capture_enable <= enable_next;
+  // The sources take their start enable two cycles after enable_next and their taps a
+  // cycle after the data path, so a record can still start at the tap in the freeze cycle
+  // and in the cycle after it. The enable is held a cycle longer than capture_enable to
+  // allow that second cycle, and rises with it.
+  always_ff @(posedge clk) begin
+    capture_enable <= enable_next;
+    start_enable   <= enable_next || capture_enable;
+  end
 
   always_ff @(posedge clk) begin
     arm_q <= spy_arm;
@@ -140,7 +147,7 @@ module spy_capture
       arm_q         <= 1'b0;
       frozen        <= 1'b0;
       freeze_sent   <= 1'b0;
-      rearm_pending <= 1'b0;
+      rearm_pending <= 1'b1;      // the ring may still be frozen
       freeze_mask   <= '0;
       freeze_cause  <= '0;
       grace         <= '0;
@@ -161,10 +168,11 @@ module spy_capture
       end
 
       // The merger sends the markers. The ring restarts unfrozen after a lane reset, so a
-      // freeze is sent again once the FIFO is back.
+      // freeze is sent again once the FIFO is back. A core reset alone leaves the ring as it
+      // was, and the ring then ignores records until a re-arm, so the reset queues a re-arm
+      // marker that a flush keeps.
       if (flush) begin
         freeze_sent   <= 1'b0;
-        rearm_pending <= 1'b0;
       end else if (marker_taken && marker_is_rearm) begin
         rearm_pending <= 1'b0;
       end else if (marker_taken) begin
@@ -186,9 +194,8 @@ module spy_capture
 
   // Each source has its own copies of the enable, the forced close and the flush, because
   // the sources sit beside their taps around the die. keep stops Yosys from merging them.
-  // The enable copies are registered from capture_enable, so the freeze logic ends at one
-  // flip-flop and only a flip-flop to flip-flop route crosses the die. They follow
-  // enable_next two cycles late.
+  // The enable copies are registered from start_enable, so only a flip-flop to flip-flop
+  // route crosses the die.
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link
     logic        capturing, truncated;
     logic        enable, closing, clearing;
@@ -203,7 +210,7 @@ module spy_capture
     assign stream_busy[k] = capturing;
     assign stream_flush[k] = clearing;
 
-    (* keep *) always_ff @(posedge clk) enable   <= capture_enable;
+    (* keep *) always_ff @(posedge clk) enable   <= start_enable;
     (* keep *) always_ff @(posedge clk) closing  <= close_next;
     (* keep *) always_ff @(posedge clk) clearing <= flush_next;
 
@@ -301,7 +308,7 @@ module spy_capture
     assign stream_busy[S] = capturing;
     assign stream_flush[S] = clearing;
 
-    (* keep *) always_ff @(posedge clk) enable   <= capture_enable;
+    (* keep *) always_ff @(posedge clk) enable   <= start_enable;
     (* keep *) always_ff @(posedge clk) closing  <= close_next;
     (* keep *) always_ff @(posedge clk) clearing <= flush_next;
 
@@ -465,8 +472,10 @@ module spy_capture
   logic [65:0] seed_queue [SEED_SLOTS];
   logic [1:0]  seed_write, seed_read;
   logic [2:0]  seed_count;
-  logic        seed_pop;
-  wire         seed_take = seed_take_q && capture_enable && seed_q.event_number[2:0] == 3'd0;
+  logic        seed_pop, seed_enable;
+  wire         seed_take = seed_take_q && seed_enable && seed_q.event_number[2:0] == 3'd0;
+
+  always_ff @(posedge clk) seed_enable <= start_enable;
   wire [65:0]  seed_fields = {seed_q.event_number, seed_q.seed_number, seed_q.phi0, seed_q.z0,
                               seed_q.kappa, seed_q.cot};
 
@@ -515,15 +524,15 @@ module spy_capture
   logic        merge_valid, merge_go;
   logic [STREAM_BITS-1:0] merge_word, stream_word;
 
-  // all_idle sees the sources as they were two cycles ago and the merger one cycle ago.
-  // The sources' enable copies fall two cycles after a freeze, so a source could still open
-  // a record in those cycles. The marker therefore waits until the spy has been frozen for
-  // three cycles before the current one, and from then on nothing new can start, so an
+  // all_idle sees the sources as they were two cycles ago and the merger one cycle ago. A
+  // record that starts at its tap in the cycle after the freeze opens in its source three
+  // cycles after the freeze. The marker therefore waits until the spy has been frozen for
+  // four cycles before the current one, and from then on nothing new can start, so an
   // idle spy stays idle.
-  logic [2:0] frozen_history;             // frozen in each of the last three cycles
+  logic [3:0] frozen_history;             // frozen in each of the last four cycles
 
   always_ff @(posedge clk) begin
-    frozen_history <= rst ? 3'd0 : {frozen_history[1:0], frozen};
+    frozen_history <= rst ? 4'd0 : {frozen_history[2:0], frozen};
     all_idle <= state == M_IDLE && &stream_quiet && seed_count == 0 && in_record == '0 &&
                 !stage_valid && out_held == 0;
   end

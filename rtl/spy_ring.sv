@@ -66,7 +66,8 @@ module spy_ring
 
   wire is_control = stage_word[36];
   wire [1:0] kind = stage_word[35:34];
-  wire advance = split || (take && is_control && kind == CTRL_OPEN) || write_data;
+  wire opens = is_control && kind == CTRL_OPEN && !frozen;
+  wire advance = split || (take && opens) || write_data;
   wire wrapped = pointer_top && !write_pointer[RING_BITS-1];
 
   // WINDOW STATE
@@ -97,14 +98,14 @@ module spy_ring
           take       = 1'b1;
         end
       end else begin
-        write_header = part_open && (kind == CTRL_CLOSE || kind == CTRL_OPEN);
+        write_header = part_open;
         take         = 1'b1;
       end
     end
   end
 
-  // A part that is still open when the next one opens lost its close, and its header says
-  // truncated.
+  // A part that is still open when the next one opens, or when a marker arrives, lost its
+  // close, and its header says truncated.
   always_comb begin
     header = {HEADER_MARK, part_source, 1'b0, 1'b1, 2'b00, part_tag, part_length};
     if (is_control && kind == CTRL_CLOSE) header[27:24] = stage_word[27:24];
@@ -158,11 +159,11 @@ module spy_ring
         part_length <= part_length + 1'b1;
       end
 
+      // The ring stops at the freeze marker. Until the re-arm marker it takes the words
+      // that follow and writes none of them, so that the frozen ring stays readable.
       if (take && is_control) begin
         case (kind)
-          // A record after a core reset alone ends a freeze that the core no longer knows.
-          CTRL_OPEN: begin
-            frozen         <= 1'b0;
+          CTRL_OPEN: if (!frozen) begin
             part_open      <= 1'b1;
             header_address <= write_pointer;
             part_source    <= stage_word[31:28];
@@ -173,8 +174,14 @@ module spy_ring
             part_open <= 1'b0;
             if (part_open && stage_word[27] && records != '1) records <= records + 1'b1;
           end
-          CTRL_FREEZE: frozen <= 1'b1;
-          default:     frozen <= 1'b0;
+          CTRL_FREEZE: begin
+            frozen    <= 1'b1;
+            part_open <= 1'b0;
+          end
+          default: begin
+            frozen    <= 1'b0;
+            part_open <= 1'b0;
+          end
         endcase
       end
     end

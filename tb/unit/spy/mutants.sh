@@ -18,6 +18,11 @@ faults=(
   "marker_two_cycles|spy_capture.sv|frozen && &frozen_history && !freeze_sent|frozen && &frozen_history[1:0] && !freeze_sent|freeze_link_at freeze_lane_at"
   "grace_short|spy_capture.sv|parameter int GRACE_CYCLES = 255|parameter int GRACE_CYCLES = 150|freeze_grace"
   "no_grace_close|spy_capture.sv|(frozen && grace == 8'd0)|(frozen && 1'b0)|freeze_grace"
+  "marker_three_cycles|spy_capture.sv|frozen && &frozen_history && !freeze_sent|frozen && &frozen_history[2:0] && !freeze_sent|freeze_link_after1 freeze_lane_after1"
+  "start_not_held|spy_capture.sv|start_enable   <= enable_next|start_enable   <= enable_next; // |freeze_link_after1 freeze_seed_after1 freeze_lane_after1"
+  "start_held_long|spy_capture.sv|start_enable   <= enable_next|start_enable   <= enable_next ? 1'b1 : start_enable && !frozen_history[1]; // |freeze_link_after2 freeze_seed_after2 freeze_lane_after2"
+  "seed_start_early|spy_capture.sv|seed_enable <= start_enable;|seed_enable <= capture_enable;|freeze_seed_after1"
+  "no_reset_rearm|spy_capture.sv|rearm_pending <= 1'b1;      // the ring may still be frozen|rearm_pending <= 1'b0;|core_reset"
 )
 
 caught=0

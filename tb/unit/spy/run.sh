@@ -10,7 +10,7 @@ mkdir -p "$out"
 # around a host freeze.
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(capture error_freeze overflow lane_reset readout)
+  tests=(capture error_freeze overflow lane_reset core_reset readout)
   for source in link seed lane; do
     for offset in before2 before1 at after1 after2 late; do
       tests+=("freeze_${source}_$offset")

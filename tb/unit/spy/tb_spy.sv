@@ -89,6 +89,14 @@ module tb_spy;
     if (errors <= 30) $display("%0t ERROR %s", $time, message);
   endtask
 
+  // RING MONITOR
+  // Only a re-arm marker may follow a freeze marker, so the frozen ring never takes a word
+  // that it then drops.
+  always @(posedge clk_lane)
+    if (!rst_lane && dut.u_ring.take && dut.u_ring.frozen &&
+        !(dut.u_ring.is_control && dut.u_ring.kind[1]))
+      fail($sformatf("ring dropped word %h after the freeze marker", dut.u_ring.stage_word));
+
   // EXPECTED RECORDS
   // Keyed by source and event, in the order in which the records were sent.
   typedef logic [35:0] words_t[$];
@@ -453,9 +461,7 @@ module tb_spy;
   // Opens one record of event 8 on link 0, the seed stream or lane 0 in cycle R + 1 +
   // offset, while the rest of the spy is idle, and ends it within 25 cycles. Up to one
   // cycle after the freeze the record must be in the ring whole, so ahead of the freeze
-  // marker. Two cycles after, it may be whole or missing, because whether a record can
-  // still start then depends on which two cycles the spy note means. Six cycles after, it
-  // must be missing.
+  // marker. From two cycles after on it must be missing. Neither is counted in DROPPED.
   task automatic freeze_around(string source, int offset);
     int lead = 4;
     int index;
@@ -480,15 +486,14 @@ module tb_spy;
                      source, open_cycle - request_cycle, offset + 1));
 
     index = record_of(source == "link" ? 0 : source == "seed" ? 4 : 8, 8);
-    if (offset == 2) expected[index].optional = 1;
-    if (offset > 2) expected.delete(index);
+    if (offset >= 2) expected.delete(index);
 
     wait_frozen();
     expect_register(16'h0601, 32'h0000_001E);
     check_ring();
     if (unclosed_seen != 0) fail($sformatf("%s record: parts without a last part", source));
     expect_register(16'h0604, 32'(records_seen));
-    if (offset <= 1) expect_register(16'h0605, 0);
+    expect_register(16'h0605, 0);
   endtask
 
   // TESTS
@@ -637,6 +642,35 @@ module tb_spy;
         if (unclosed_seen != 0) fail("parts without a last part");
         expect_register(16'h0604, 32'(records_seen));
         expect_register(16'h0605, 32'(truncated_seen));
+      end
+
+      // A core reset alone while the ring is frozen. The core forgets the freeze and the
+      // ring keeps its records. Once the capture FIFO is back the ring is re-armed, and the
+      // next capture goes on behind the old records.
+      "core_reset": begin
+        spy_arm <= 1;
+        send_event(0, 6);
+        repeat (200) @(posedge clk_core);
+        core_write(16'h0600, 32'h1);
+        wait_frozen();
+        expect_register(16'h0601, 32'h0000_001E);
+        @(posedge clk_core);
+        rst_core <= 1;
+        spy_arm  <= 0;
+        repeat (6) @(posedge clk_core);
+        rst_core <= 0;
+        repeat (150) @(posedge clk_core);
+        expect_register(16'h0601, 32'h0000_0008);
+        spy_arm <= 1;
+        repeat (20) @(posedge clk_core);
+        send_event(8, 7);
+        repeat (200) @(posedge clk_core);
+        core_write(16'h0600, 32'h1);
+        wait_frozen();
+        expect_register(16'h0601, 32'h0000_001E);
+        check_ring();
+        expect_register(16'h0604, 32'(expected.size()));
+        expect_register(16'h0605, 0);
       end
 
       // freeze_SOURCE_OFFSET opens one record in a cycle around a host freeze.
