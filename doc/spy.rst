@@ -131,13 +131,35 @@ Freeze, re-arm and readout
 
 The ring is frozen by a write of ``SPY_CONTROL`` bit 0, by clearing the arm bit, or by an
 error while capturing, when its bit is set in the mask: a CRC error or a framing loss on
-any hit link (and framing on the seed link), or a bin-store overflow. A write of
-``SPY_CONTROL`` acts one core cycle after its request. The sources take their enable two
-core cycles after the freeze, so a record can still start in those two cycles, and no
-record starts after them. Records that are open may still end for 255 core cycles, and are
-then closed as truncated. Once the spy has been frozen for three core cycles and every
-source and FIFO is empty, a freeze marker goes through the capture FIFO, and the ring side
-stops at it. ``SPY_STATUS`` bit 2 then says that the ring can be read.
+any hit link (and framing on the seed link), or a bin-store overflow. We call the core
+cycle in which the freeze acts F. For a write of ``SPY_CONTROL`` it is the cycle after the
+request, for the arm bit the first cycle in which the spy sees it clear, and for an error
+the cycle after the error counter moved or the overflow was flagged.
+
+A record starts in the cycle in which its first entry is taken at its tap: the link
+header, the seed, or the second entry of the region header, which holds the event number.
+The taps are registered, and the sources take a copy of the enable that falls two cycles
+after F, so the last cycle in which a record can start is F + 1.
+
+.. list-table:: Records around a freeze in cycle F
+   :header-rows: 1
+
+   * - Record starts in
+     - Outcome
+   * - F + 1 or earlier
+     - captured as before the freeze. It is written whole if its last entry (trailer or
+       region end) is taken at its tap by cycle F + 255. Otherwise it is closed as
+       truncated and counted in ``DROPPED``.
+   * - F + 2 or later
+     - not started, not written and not counted in ``DROPPED``
+
+Every record of the first row therefore reaches the ring whole or is counted. Once the spy
+has been frozen for four core cycles and every source and FIFO is empty, a freeze marker
+goes through the capture FIFO, behind every record of the first row. The earliest cycle
+for the marker is F + 5. The ring side stops at the marker and writes nothing until the
+re-arm marker. The capture side sends no other word in between, and one that reached the
+ring would be taken and dropped. ``SPY_STATUS`` bit 2 then says that the ring can be read,
+and it stays set until the re-arm.
 
 The host reads words through the lane registers ``SPY_ADDRESS``, ``SPY_DATA_LOW`` and
 ``SPY_DATA_HIGH``. A write of the address starts the SRAM read of that word, and a read
@@ -406,8 +428,11 @@ Resets
 
 - Core reset. The capture side, the spy registers and ``DROPPED`` clear. The capture
   FIFO's unit reset empties it from both sides, and the ring keeps its pointer, so the
-  next records follow the old ones. A part left open by the reset gets the truncated flag
-  when the next part opens, and the first new record ends a freeze of the ring side.
+  next records follow the old ones. The reset queues a re-arm marker, which the capture
+  side sends as soon as the FIFO is back and before any record, because the ring may
+  still be frozen. The ring is therefore unfrozen shortly after a core reset, and the host
+  must freeze it again to read it. A part left open by the reset gets the truncated flag
+  when the next part opens or a marker arrives.
 - Lane reset. The ring restarts empty at word 0, unfrozen, and its counters clear. The
   capture side sees the capture FIFO in its unit reset, empties every source FIFO, counts
   the records in progress as dropped, and starts no record until the FIFO is back. If the
@@ -448,6 +473,10 @@ every record read back through the window with what it sent. The cases are:
    * - lane_reset
      - a lane reset of 12 cycles during event 8, a window access in the first cycle after
        it, event 16 whole in the restarted ring, the lost records counted
+   * - core_reset
+     - event 0 captured and frozen, a core reset of 6 cycles with the arm bit clear,
+       SPY_STATUS 08h after it, re-arm, event 8 captured behind event 0, frozen again, the
+       whole ring compared and DROPPED 0
    * - readout
      - ``tb_spy_readout``: the host port with an RGMII PHY model and ``reg_bridge`` to the
        lane domain in front of the spy. Operation ``10h`` refused while armed (04h), 256
@@ -457,9 +486,9 @@ every record read back through the window with what it sent. The cases are:
      - one record of event 8 on link 0, the seed stream or lane 0, alone in the spy, opens
        two or one cycles before the cycle in which a host freeze acts (before2, before1),
        in that cycle (at), one, two or six cycles after it (after1, after2, late), and ends
-       within 25 cycles. The record must be read back whole up to after1, whole or not at
-       all at after2, and not at all at late. SPY_STATUS 1Eh, RECORDS equal to the records
-       read back, no part without its last part, and DROPPED 0 up to after1
+       within 25 cycles. The record must be read back whole up to after1 and not at all
+       from after2 on. SPY_STATUS 1Eh, RECORDS equal to the records read back, no part
+       without its last part, and DROPPED 0
    * - freeze_grace
      - link 0 opens a record in the freeze cycle and ends it 610 cycles later, link 1 one
        cycle before and 209 cycles after the freeze. Link 0's record must be a flagged
@@ -470,24 +499,15 @@ write, and a record opens at its link header, at its seed, or at the second entr
 region header, which holds the event number. The testbench counts core cycles and fails
 when the record does not open in the cycle that the case names.
 
-With the RTL of eac0885 (``bash tb/unit/spy/run.sh``) 20 cases pass and four fail, which
-are listed in ``tests/known_misses.txt``: freeze_link_after1, freeze_lane_after1,
-freeze_seed_at and freeze_seed_after1. In each the record is neither written nor counted
-in ``DROPPED``, although a record may still start in the two cycles after the freeze. The
-taps are registered ahead of the sources, whose enable copies fall two cycles after the
-freeze, so only the freeze cycle is left for a link or a lane. The seed queue takes the
-capture enable without the two-cycle copy, so a seed must come a cycle before the freeze.
-freeze_link_at and freeze_lane_at fail when the freeze marker waits two cycles instead of
-three, so the wait has no cycle to spare.
-
-The note does not say which two cycles are meant, the freeze cycle and the next or the two
-after it, so after2 accepts a missing record. It does not say either whether a record that
-the freeze keeps from starting counts in ``DROPPED``, and after2 and late do not check it.
+In every case a monitor fails the run when the frozen ring takes any word other than a
+marker. ``bash tb/unit/spy/run.sh`` passes 25 of 25 cases on the RTL of
+runs/spy-freeze-02.md, with no listed miss.
 
 ``tb/unit/spy/mutants.sh`` plants one fault at a time in a copy of the RTL and expects the
 named case to fail. The results are in the out-of-context run record (runs/ooc-spy.md) and,
-for the freeze cases, in runs/spy-freeze-01.md. Not covered by any test: a ring that wraps,
-a core reset alone, a freeze by a framing loss or an overflow, a record with a bad trailer,
+for the freeze cases, in runs/spy-freeze-01.md and runs/spy-freeze-02.md. Not covered by
+any test: a ring that wraps, a core reset in mid-capture, a freeze by a framing loss or an
+overflow, a record with a bad trailer,
 and the pin timing of the budget above. The freeze cases open records around a host freeze
 only, one at a time and on link 0, the seed stream and lane 0. A freeze by clearing the arm
 bit or by an error in those cycles, several records opening together around a freeze, a

@@ -127,10 +127,9 @@ module spy_capture
   wire enable_next = !rst && spy_arm && !frozen && !freeze_now && !out_in_reset && !rearm_pending;
   wire close_next  = !rst && (out_in_reset || (frozen && grace == 8'd0));
 
-  // The sources take their start enable two cycles after enable_next and their taps a
-  // cycle after the data path, so a record can still start at the tap in the freeze cycle
-  // and in the cycle after it. The enable is held a cycle longer than capture_enable to
-  // allow that second cycle, and rises with it.
+  // The sources see their taps a cycle late and copy start_enable, which is held a cycle
+  // past capture_enable and rises with it. A record can therefore still start at its tap
+  // in the freeze cycle and in the cycle after it, and in no later one.
   always_ff @(posedge clk) begin
     capture_enable <= enable_next;
     start_enable   <= enable_next || capture_enable;
