@@ -138,8 +138,9 @@ the cycle after the error counter moved or the overflow was flagged.
 
 A record starts in the cycle in which its first entry is taken at its tap: the link
 header, the seed, or the second entry of the region header, which holds the event number.
-The taps are registered, and the sources take a copy of the enable that falls two cycles
-after F, so the last cycle in which a record can start is F + 1.
+The taps are registered, so a source acts on an entry in the cycle after its tap took it.
+The enable copies of the sources stay set up to cycle F + 2, so the last cycle in which a
+record can start is F + 1.
 
 .. list-table:: Records around a freeze in cycle F
    :header-rows: 1
