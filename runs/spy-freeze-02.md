@@ -54,6 +54,20 @@ The grace limit was checked once with a copy of the testbench that is not commit
 link record opened in F whose trailer reached the tap in F + 255 was read back whole with
 `DROPPED` 0, and one whose trailer came in F + 256 was truncated with `DROPPED` 1.
 
+`python3 tools/run_tb.py --jobs 2` on this RTL (all case folders and the four named runs)
+gave 32 passed, 0 failed. The runs that read the spy back kept their ring checks:
+
+```
+PASS host_phy (144 s) ok
+PASS reset_sram (102 s) ok
+PASS spy_full_load (114 s) ok
+  spy: 1373 words, 121 parts, 77 records (0 truncated) for 5 events, 274.6 words an event, 1909 events in the ring
+```
+
+reset_core passed too. It resets the core with the spy disarmed, so it only shows that the
+re-arm marker after the reset disturbs nothing. `python3 tools/mutants.py run` gave 7 passed
+(M1 to M7, none in the spy), `make lint` is clean.
+
 ## Checks seen to fail
 
 `bash tb/unit/spy/mutants.sh` gave 16 caught, 0 missed. It covers the 11 faults of run 01
@@ -75,14 +89,16 @@ sends a record after the marker. It is not in the list.
 
 ## Timing
 
-`tools/ooc_spy.sh 1` and `2`, one run at a time, with other jobs on the machine:
+`tools/ooc_spy.sh 1`, `2` and `3`, one run at a time, with other jobs on the machine:
 
 | RTL | Seed | clk_core | clk_lane | LUT4 | FF |
 |---|---|---|---|---|---|
 | 622b5d4 | 1 | 129.84 MHz | 135.46 MHz | 4,520 | 4,336 |
 | 622b5d4 | 2 | 133.28 MHz | 135.76 MHz | 4,520 | 4,336 |
+| 622b5d4 | 3 | 123.44 MHz | 131.70 MHz, fail | 4,520 | 4,336 |
 | this RTL | 1 | 123.37 MHz | 134.66 MHz | 4,526 | 4,338 |
 | this RTL | 2 | 122.34 MHz | 136.48 MHz | 4,526 | 4,338 |
+| this RTL | 3 | 126.36 MHz | 132.40 MHz, fail | 4,526 | 4,338 |
 
 ```
 Info: Max frequency for clock 'clk_lane': 134.66 MHz (PASS at 133.33 MHz)
@@ -91,12 +107,14 @@ Info:      setup  0.00  8.11 Source u_capture.g_fifo[1].u_fifo.level_TRELLIS_FF_
 Info:      setup  0.36  8.17 Source u_capture.part_full_TRELLIS_FF_Q.LSR
 ```
 
-Both sides still meet 107 and 133.33 MHz. The core side lost 6.5 and 10.9 MHz. Its worst
-paths are the same groups as on 622b5d4, with eight LUTs each: a link source's enable
-copy through its free-space flag into the FIFO level (seed 1), and the merger's `selected`
-into the clear of `part_full` (seed 2, 7.50 ns on 622b5d4 against 8.17 ns now). Neither
-path runs through the changed logic, so we take the loss to be placement. Seeds 3 and 4
-were not run.
+The core side meets 107 MHz on every seed. It lost 6.5 and 10.9 MHz on seeds 1 and 2 and
+gained 2.9 MHz on seed 3. Its worst paths are the same groups as on 622b5d4, with eight
+LUTs each: a link source's enable copy through its free-space flag into the FIFO level
+(seed 1), and the merger's `selected` into the clear of `part_full` (seed 2, 7.50 ns on
+622b5d4 against 8.17 ns now). Neither path runs through the changed logic, so we take the
+spread to be placement. The lane side misses 133.33 MHz on seed 3 with both RTLs, on the
+capture FIFO's block RAM (no output register, 4.85 ns clock to out) into its head
+register (7.55 ns), which this change does not touch. Seed 4 was not run.
 
 ## Not checked
 
