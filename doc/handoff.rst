@@ -56,15 +56,15 @@ The plan has been frozen since bc84bfc. It uses 165 of the 259 bonded I/O, 78 of
      - LVDS, LVCMOS25
      - hit link 1, lane 1, ``eth_clk``
    * - 8
-     - board
+     - as the configuration interface needs
      - none
      - configuration bank, no design pin
 
 The LVDS banks run at 2.5 V and the SRAM and board banks at 3.3 V, so no bank needs both
-supplies (design). The LVCMOS25 pins of banks 6 and 7 run at the LVDS
-banks' 2.5 V, so the PHY's RGMII and management signals and the oscillator output must be
-2.5 V levels. The LPF sets no drive strength, slew rate or pull mode on any pin, so the
-tools' defaults apply (doc/io_timing.rst, open point 3).
+supplies (design). The LVCMOS25 pins share the 2.5 V of banks 6 and 7, so the PHY's RGMII
+and management signals and the oscillator output must be 2.5 V levels, while
+``phy_reset_n`` leaves bank 4 at 3.3 V. The LPF sets no drive strength, slew rate or pull
+mode on any pin, so the tools' defaults apply (doc/io_timing.rst, open point 3).
 
 The four status LEDs are driven high when their condition holds: ``led[0]`` main PLL
 locked, ``led[1]`` every hit link up, ``led[2]`` seed link up, ``led[3]`` run.
@@ -172,7 +172,7 @@ about 7 mm in each LVDS and RGMII group and within about 15 mm on the SRAM bus.
    * - SRAM
      - clock to output valid (tKHQV)
      - 4.0 ns or less
-     - design, from the read budget
+     - design, from the read budget at the assumed pad figures
    * - SRAM
      - setup and hold of address, control and data (tAVKH, tDVKH, tKHAX, tKHDX)
      - 2.0 ns, 0.5 ns
@@ -199,48 +199,55 @@ about 7 mm in each LVDS and RGMII group and within about 15 mm on the SRAM bus.
      - 0.05 ns
      - assumed
 
-With these figures and the FPGA figures of the device documents, the budgets leave the
-margins below. A margin before an open term is the margin before a figure that neither the
-documents nor the routed report give.
+The FPGA's own setup, hold and output skew at the pins come from the device documents
+(doc/io_timing.rst, Method and sources), and they must be checked against the current data
+sheet before sign-off:
+
+- 0.32 ns setup and hold for the hit links (GDDRX2_RX.ECLK.Centered, from the ECP5
+  High-Speed I/O Interface technical note)
+- 0.52 ns setup and hold for the seed link and the RGMII receive (GDDRX1_RX.SCLK.Centered,
+  data sheet)
+- 0.30 ns of data invalid either side of the clock edge for the lanes, the SRAM outputs and
+  the RGMII transmit (GDDRX1_TX.SCLK.Aligned, data sheet)
+
+The SRAM pad figures (2.5 to 4.5 ns from the lane edge to an LVCMOS33 pad, 0.5 and 1.5 ns
+input setup and hold) are assumed, because the data sheet gives none for that structure.
+With all these figures the budgets leave the margins below. Where a budget has an open
+term, a figure that neither the documents nor the routed report give, the margin is the
+one before that term.
 
 .. list-table:: Margins at the assumed figures
    :header-rows: 1
 
    * - Path
-     - Setup (ns)
-     - Hold (ns)
+     - Margin (ns)
      - Remark
    * - Hit link 1, at the FPGA pins
-     - 0.43
-     - 0.43
+     - 0.43 setup, 0.43 hold
      - links 0, 2 and 3 have 0.10 ns more
    * - Seed link, at the FPGA pins
-     - 0.28
-     - 0.28
+     - 0.28 setup, 0.28 hold
      - before the sampling edge offset, which nothing places (open point 1)
    * - Output lane, at the receiver
-     - 0.40
-     - 0.40
+     - 0.40 setup, 0.40 hold
      -
    * - SRAM address, control and write data
-     - 2.30
-     - 3.80
+     - 2.30 setup, 3.80 hold
      -
    * - SRAM read data, with tKHQV 5.0 ns
-     - -1.00
-     - 3.50
+     - -1.00 setup, 3.50 hold
      - a part with tKHQV of 4.0 ns closes at 0.00 (open point 3)
-   * - SRAM write then read, read then write
+   * - SRAM write then read, one idle cycle
      - 4.90
+     -
+   * - SRAM read then write, one idle cycle
      - 7.40
-     - one idle cycle each
+     -
    * - RGMII receive
-     - 0.63
-     - 0.63
+     - 0.63 setup, 0.63 hold
      - before the clock insertion that no data delay matches (open point 2)
    * - RGMII transmit
-     - 0.15
-     - 0.15
+     - 0.15 setup, 0.15 hold
      -
 
 The open points are listed in doc/io_timing.rst (section Open points). Pad timing is not
@@ -261,7 +268,8 @@ and Link start-up and relock):
    ``phy_reset_n`` low for 10 ms (1,250,000 ``eth_clk`` cycles) after its reset and then
    releases it. The PHY must take its straps within that time.
 3. The main PLL locks to ``clk_machine``. Until it locks, the core, lane and lane output
-   domains stay in reset and the lanes are quiet. A later loss of lock resets them again.
+   domains stay in reset and the lanes send no records. A later loss of lock resets them
+   again.
 4. Each hit link runs its start-up sequence on the core clock (hold 16, stop 8, release 8
    and start 8 core cycles, then up to 1,024 core cycles for the clock), then looks for
    16 idle words at one bit offset, and joins at the next event header. The front ends
@@ -285,10 +293,10 @@ configuration mode, the flash part and the loader are left to the board. Bank 8 
 design pin. The committed seed's bitstream is the one to load. After configuration the
 host configures the design over Ethernet:
 
-1. read ``ID`` (0000h, 4A524F49h) and ``VERSION`` (0001h, 00010000h for version 1.0);
-2. wait until ``STATUS`` (0003h) bits 6..0 are set and bit 7 is clear;
-3. write the converter tables, the bin-base tables, the layer and lane registers;
-4. set ``CONTROL`` (0002h) bit 0.
+1. Read ``ID`` (0000h, 4A524F49h) and ``VERSION`` (0001h, 00010000h for version 1.0).
+2. Wait until ``STATUS`` (0003h) bits 6..0 are set and bit 7 is clear.
+3. Write the converter tables, the bin-base tables and the layer and lane registers.
+4. Set ``CONTROL`` (0002h) bit 0.
 
 The user guide gives each step.
 
@@ -300,8 +308,8 @@ The build needs the tools of the machine image, which ``.ci/run`` checks for: Yo
 its slang front end (``read_slang``), nextpnr-ecp5 with the Trellis database of the
 LFE5U-85F, ecppack, Python 3, and GNU make. The closing run used Yosys 0.69 (from its
 synthesis log), and this machine carries nextpnr 0.11.1 and the ecppack of Project
-Trellis 1.4. Verilator and Icarus Verilog are needed for the
-tests only. From a clean checkout::
+Trellis 1.4. Verilator and Icarus Verilog are needed for the tests only. From a clean
+checkout::
 
     make full
 
