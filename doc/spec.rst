@@ -560,18 +560,17 @@ register bridge answers a request for a domain in reset with an error.
    * - lane
      - ``RESET`` bit 6, main PLL unlock
      - Every lane queue is reset as a unit, and the lanes send idle symbols until the reset
-       ends. A region on the wire at that moment ends without its trailer. Lane counters
-       should be held and cleared only by the core reset, as the interface note says, but
-       as built the lane reset clears them (DR-30). The lane timebase should keep running,
-       so that the deadlines of seeds in the core stay valid. As built it restarts with the
-       lane reset (DR-29).
+       ends. A region on the wire at that moment ends without its trailer. The lane counters clear on the lane reset and on the core
+       reset, as the register map says (DR-30). The lane timebase keeps running, because
+       only the board reset and the main PLL lock reset it, so the deadlines of seeds in the
+       core stay valid (DR-29).
    * - eth_tx, eth_rx
      - board reset
      - The register bus master and the bridges restart. Outstanding requests are lost.
 
 Each reset is tested alone in mid-traffic, with an access in the first cycle
-after it ends (reset_core, reset_link, reset_lane, reset_seed and core_reset_full_load, all
-planned).
+after it ends (the reset_core, reset_link, reset_link0, reset_link1, reset_link3, reset_lane, reset_lane_cut and
+reset_seed cases).
 
 
 Link drop and relock
@@ -603,10 +602,8 @@ the design relies on are these:
 - The sequence number is echoed and not checked. A request that the host sends again is
   executed again (DR-28).
 
-Spy readout is not part of the protocol yet. We plan it as a request of its own whose reply
-is a train of frames in address order. Each frame carries the sequence number, the word
-count and the address of its first word, then up to 256 SRAM words of five bytes each, so
-that a host that misses a frame asks again for that range.
+The host reads the spy ring with operation 10h, up to 256 words a request
+(doc/host_protocol.rst, Spy readout).
 
 
 Spy
