@@ -477,25 +477,29 @@ module hit_router
   end
 
   // LAYER ARBITERS
+  // A layer takes up to two hits a cycle, the first two links in its round-robin order that
+  // ask for it, so a link loses its turn only when two links ahead of it want its layer.
   logic [LINK_BITS-1:0]  round_robin [NUM_LAYERS];
   logic [NUM_LINKS-1:0]  request [NUM_LAYERS];
-  logic [NUM_LINKS-1:0]  grant   [NUM_LAYERS];
-  logic [NUM_LAYERS-1:0] load;
-  logic [NUM_LAYERS-1:0] layer_free;
-  logic [LINK_BITS-1:0]  granted_link [NUM_LAYERS];
+  logic [NUM_LINKS-1:0]  grant_first  [NUM_LAYERS];
+  logic [NUM_LINKS-1:0]  grant_second [NUM_LAYERS];
+  logic [NUM_LAYERS-1:0] load_first, load_second;
+  logic [NUM_LAYERS-1:0] layer_free, layer_free_pair;
+  logic [LINK_BITS-1:0]  last_link [NUM_LAYERS];
 
-  // A link wins its layer when the layer is open and no link ahead of it in the round-robin
-  // order asks for the same layer. Written per link, so the pop needs no wide OR of grants.
+  // Each link works out whether it wins its layer, so the pop needs no wide OR of grants.
   // Requests leave out link_live to keep it off the pop path. A hit of a link that has just
   // dropped can still be filed in that cycle, and the word is one of its live event.
-  logic [NUM_LAYERS-1:0] layer_open;
-  logic [NUM_LAYERS-1:0] wins [NUM_LINKS];
+  logic [NUM_LAYERS-1:0] layer_open, layer_open_pair;
+  logic [NUM_LAYERS-1:0] wins_first [NUM_LINKS];
+  logic [NUM_LAYERS-1:0] wins_second [NUM_LINKS];
   logic [NUM_LINKS-1:0]  granted;
 
   always_comb begin
     for (int l = 0; l < NUM_LAYERS; l++) begin
-      layer_open[l] = layer_free[l] && !layer_hold[l];
-      load_marker[l] = layer_free[l] && marker_due[l];
+      layer_open[l]      = layer_free[l] && !layer_hold[l];
+      layer_open_pair[l] = layer_free_pair[l] && !layer_hold[l];
+      load_marker[l]     = layer_free[l] && marker_due[l];
       for (int k = 0; k < NUM_LINKS; k++)
         request[l][k] = link_mode[k][1] && head_flags[k].target[l];
     end
@@ -503,30 +507,36 @@ module hit_router
     for (int k = 0; k < NUM_LINKS; k++) begin
       for (int l = 0; l < NUM_LAYERS; l++) begin
         logic [LINK_BITS-1:0] rank;
-        wins[k][l] = layer_open[l];
-        rank = LINK_BITS'(k) - round_robin[l];
+        logic [1:0]           ahead;
+        rank  = LINK_BITS'(k) - round_robin[l];
+        ahead = '0;
         for (int j = 0; j < NUM_LINKS; j++)
           if (j != k && LINK_BITS'(LINK_BITS'(j) - round_robin[l]) < rank && request[l][j])
-            wins[k][l] = 1'b0;
+            ahead = ahead == '0 ? 2'd1 : 2'd2;
+        wins_first[k][l]  = layer_open[l] && ahead == 2'd0;
+        wins_second[k][l] = layer_open_pair[l] && ahead == 2'd1;
       end
-      granted[k] = (head_flags[k].target & wins[k]) != '0;
+      granted[k] = (head_flags[k].target & (wins_first[k] | wins_second[k])) != '0;
     end
 
     for (int l = 0; l < NUM_LAYERS; l++) begin
-      granted_link[l] = '0;
+      last_link[l] = '0;
       for (int k = 0; k < NUM_LINKS; k++) begin
-        grant[l][k] = request[l][k] && wins[k][l];
-        if (grant[l][k])
-          granted_link[l] = LINK_BITS'(k);
+        grant_first[l][k]  = request[l][k] && wins_first[k][l];
+        grant_second[l][k] = request[l][k] && wins_second[k][l];
       end
-      load[l] = load_marker[l] || grant[l] != '0;
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (grant_first[l][k] && grant_second[l] == '0 || grant_second[l][k])
+          last_link[l] = LINK_BITS'(k);
+      load_first[l]  = load_marker[l] || grant_first[l] != '0;
+      load_second[l] = grant_second[l] != '0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < NUM_LAYERS; l++)
-      if (grant[l] != '0)
-        round_robin[l] <= granted_link[l] + 1'b1;
+      if (grant_first[l] != '0)
+        round_robin[l] <= last_link[l] + 1'b1;
     if (rst)
       for (int l = 0; l < NUM_LAYERS; l++)
         round_robin[l] <= '0;
@@ -541,37 +551,49 @@ module hit_router
                     || take[k];
 
   // OUTPUT BUFFERS
-  // The word enters its layer buffer one cycle after the grant, so the data path starts at
-  // registers: the granted link, and the ring entry that its pop has just left.
+  // The words enter their layer buffer one cycle after the grant, so the data path starts at
+  // registers: the granted links, and the ring entries that their pops have just left.
   for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_output
     logic                  stage_marker;
     logic [EVENT_BITS-1:0] stage_event;
-    logic [NUM_LINKS-1:0]  stage_link;
-    layer_word_t           word;
+    logic [NUM_LINKS-1:0]  stage_first, stage_second;
+    layer_word_t           first_word, second_word;
 
     always_ff @(posedge clk) begin
       stage_marker <= load_marker[l];
       stage_event  <= load_marker[l] ? mark_event[l] : filing_event;
-      stage_link   <= grant[l];
+      stage_first  <= grant_first[l];
+      stage_second <= grant_second[l];
     end
 
     // The hit fields are an AND-OR of the one-hot link, which is shallower than a mux.
     always_comb begin
-      word = '0;
-      word.marker       = stage_marker;
-      word.event_number = stage_event;
-      for (int k = 0; k < NUM_LINKS; k++)
-        if (stage_link[k]) begin
-          word.bin |= popped[k].hit.bin;
-          word.phi |= popped[k].hit.phi;
-          word.z   |= popped[k].hit.z;
-          word.r   |= popped[k].hit.r;
+      first_word  = '0;
+      second_word = '0;
+      first_word.marker        = stage_marker;
+      first_word.event_number  = stage_event;
+      second_word.event_number = stage_event;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        if (stage_first[k]) begin
+          first_word.bin |= popped[k].hit.bin;
+          first_word.phi |= popped[k].hit.phi;
+          first_word.z   |= popped[k].hit.z;
+          first_word.r   |= popped[k].hit.r;
         end
+        if (stage_second[k]) begin
+          second_word.bin |= popped[k].hit.bin;
+          second_word.phi |= popped[k].hit.phi;
+          second_word.z   |= popped[k].hit.z;
+          second_word.r   |= popped[k].hit.r;
+        end
+      end
     end
 
     router_skid #(.WIDTH($bits(layer_word_t))) buffer (
       .clk, .rst,
-      .load(load[l]), .free(layer_free[l]), .in_data(word),
+      .load_first(load_first[l]), .load_second(load_second[l]),
+      .free(layer_free[l]), .free_pair(layer_free_pair[l]),
+      .first_data(first_word), .second_data(second_word),
       .head_data(out_word[l]), .head_valid(out_valid[l]), .head_pop(out_ready[l])
     );
   end

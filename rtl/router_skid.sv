@@ -1,91 +1,120 @@
-// Four-word layer output buffer whose data follows the load by one cycle.
+// Layer output buffer that takes up to two words a cycle and gives one, data a cycle after the load.
 module router_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 16               // words held, head and words in flight included
 ) (
   input  logic             clk,
   input  logic             rst,
 
-  input  logic             load,         // a word is committed in this cycle
+  input  logic             load_first,   // a word is committed in this cycle
+  input  logic             load_second,  // a second one, only with load_first
   output logic             free,         // a load in this cycle always finds room
-  input  logic [WIDTH-1:0] in_data,      // data of the word loaded in the previous cycle
+  output logic             free_pair,    // so do two loads
+  input  logic [WIDTH-1:0] first_data,   // data of the words loaded in the previous cycle
+  input  logic [WIDTH-1:0] second_data,
 
   output logic [WIDTH-1:0] head_data,
   output logic             head_valid,
   input  logic             head_pop
 );
 
-  localparam int SPARES = 3;
+  localparam int ADDR_BITS = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]  spare_data [SPARES];
-  logic [SPARES-1:0] spare_valid;   // thermometer behind head_valid
-  logic              arriving;      // in_data holds a word
-  logic              take;
+  // BANKS
+  // The first word of a cycle goes to bank 0 and the second to bank 1, so neither bank's
+  // write data needs a mux. A bank 0 entry marks when its pair follows in bank 1.
+  (* ram_style = "distributed" *) logic [WIDTH:0]   first_bank  [DEPTH];
+  (* ram_style = "distributed" *) logic [WIDTH-1:0] second_bank [DEPTH];
+  logic [ADDR_BITS-1:0] first_write, second_write;
+  logic [ADDR_BITS-1:0] first_read, second_read;
+  logic                 arriving_first, arriving_second;
+  logic                 read_second;       // the next word is the pair in bank 1
+  logic [ADDR_BITS:0]   stored;            // written and not yet read into the head
 
-  // STORAGE
-  logic              head_next;
-  logic [SPARES-1:0] spare_next;
+  always_ff @(posedge clk) begin
+    if (arriving_first)
+      first_bank[first_write] <= {arriving_second, first_data};
+    if (arriving_second)
+      second_bank[second_write] <= second_data;
+  end
 
-  assign take = head_pop && head_valid;
+  // HEAD
+  // With nothing stored the first arriving word goes straight to the head, and its bank 0
+  // entry, written in the same cycle, counts as read.
+  logic             take, read;
+  logic [WIDTH:0]   first_entry;
+  logic             paired;
 
-  always_comb begin
-    if (take) begin
-      head_next = spare_valid[0] || arriving;
-      for (int i = 0; i < SPARES - 1; i++)
-        spare_next[i] = spare_valid[i + 1] || (spare_valid[i] && arriving);
-      spare_next[SPARES - 1] = spare_valid[SPARES - 1] && arriving;
-    end else begin
-      head_next     = head_valid || arriving;
-      spare_next[0] = spare_valid[0] || (head_valid && arriving);
-      for (int i = 1; i < SPARES; i++)
-        spare_next[i] = spare_valid[i] || (spare_valid[i - 1] && arriving);
+  assign take        = head_pop && head_valid;
+  assign read        = (take || !head_valid) && (stored != '0 || arriving_first);
+  assign first_entry = stored != '0 ? first_bank[first_read] : {arriving_second, first_data};
+  assign paired      = first_entry[WIDTH];
+
+  always_ff @(posedge clk)
+    if (read)
+      head_data <= read_second ? second_bank[second_read] : first_entry[WIDTH-1:0];
+
+  always_ff @(posedge clk) begin
+    arriving_first  <= load_first;
+    arriving_second <= load_first && load_second;
+    first_write     <= first_write + ADDR_BITS'(arriving_first);
+    second_write    <= second_write + ADDR_BITS'(arriving_second);
+    stored          <= stored + (ADDR_BITS+1)'(arriving_first) + (ADDR_BITS+1)'(arriving_second)
+                       - (ADDR_BITS+1)'(read);
+    if (read) begin
+      head_valid <= 1'b1;
+      if (read_second) begin
+        second_read <= second_read + 1'b1;
+        read_second <= 1'b0;
+      end else begin
+        first_read  <= first_read + 1'b1;
+        read_second <= paired;
+      end
+    end else if (take) begin
+      head_valid <= 1'b0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take || !head_valid)
-      head_data <= spare_valid[0] ? spare_data[0] : in_data;
-    for (int i = 0; i < SPARES - 1; i++)
-      if (take || !spare_valid[i])
-        spare_data[i] <= spare_valid[i + 1] ? spare_data[i + 1] : in_data;
-    if (take || !spare_valid[SPARES - 1])
-      spare_data[SPARES - 1] <= in_data;
-  end
-
-  always_ff @(posedge clk) begin
-    arriving    <= load;
-    head_valid  <= head_next;
-    spare_valid <= spare_next;
     if (rst) begin
-      arriving    <= 1'b0;
-      head_valid  <= 1'b0;
-      spare_valid <= '0;
+      arriving_first  <= 1'b0;
+      arriving_second <= 1'b0;
+      first_write     <= '0;
+      second_write    <= '0;
+      first_read      <= '0;
+      second_read     <= '0;
+      read_second     <= 1'b0;
+      stored          <= '0;
+      head_valid      <= 1'b0;
     end
   end
 
   // CREDIT
-  // The arbiter sits far from the store that pops this buffer, so free comes from a count
-  // of its own loads and of pops seen one cycle late, and the load loop stays beside the
-  // arbiter. A late pop only delays a credit. The fourth word keeps one load a cycle while
-  // the store pops every cycle, with three words counted at a time.
-  logic       popped;
-  logic [2:0] held;                 // words loaded and not yet seen popped
+  // The arbiter sits far from the store that pops this buffer, so the free flags come from
+  // a count of its own loads and of pops seen one cycle late, and the load loop stays
+  // beside the arbiter. A late pop only delays a credit.
+  logic               popped;
+  logic [ADDR_BITS:0] held;                 // words loaded and not yet seen popped
+  logic [ADDR_BITS:0] held_next;
+
+  assign held_next = held + (ADDR_BITS+1)'(load_first) + (ADDR_BITS+1)'(load_first && load_second)
+                     - (ADDR_BITS+1)'(popped);
 
   always_ff @(posedge clk) begin
-    popped <= take;
-    held   <= held + 3'(load) - 3'(popped);
+    popped    <= take;
+    held      <= held_next;
+    free      <= held_next < (ADDR_BITS+1)'(DEPTH);
+    free_pair <= held_next < (ADDR_BITS+1)'(DEPTH - 1);
     if (rst) begin
-      popped <= 1'b0;
-      held   <= '0;
+      popped    <= 1'b0;
+      held      <= '0;
+      free      <= 1'b0;
+      free_pair <= 1'b0;
     end
   end
-
-  assign free = !held[2];
 
 `ifndef SYNTHESIS
   // OVERFLOW CHECK
   always_ff @(posedge clk)
-    if (!rst && arriving && !take && head_valid && spare_valid[SPARES - 1])
-      $error("router_skid: a word arrives while every place is taken");
+    if (!rst && (load_first && !free || load_second && !(load_first && free_pair)))
+      $error("router_skid: a load without its credit");
 `endif
 
 endmodule
