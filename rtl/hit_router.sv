@@ -446,14 +446,14 @@ module hit_router
 
   // MARKERS
   // marker_lag counts the opened events whose marker the layer has not written, so it is 1
-  // while the filing event's marker is outstanding and 2 or more while an older one is. The
-  // release goes through two register stages, and a marker is never due in the two cycles
-  // after one was written, when the first stage has not yet seen it. Hits of a newly opened
-  // event reach the arbiters two cycles after open_event at the earliest, from a link that
-  // joined in the open cycle, and the hold that the open raises is set in that cycle.
+  // while the filing event's marker is outstanding and 2 or more while an older one is. A
+  // trailer counts as routed in the cycle that pops it, and the release is one register
+  // stage, so the marker can be written two cycles after the last trailer of its layer
+  // reached the head. A marker is never due in the cycle of a write, because marker_lag
+  // only steps down one cycle later. Hits of a newly opened event reach the arbiters two
+  // cycles after open_event at the earliest, from a link that joined in the open cycle, and
+  // the hold that the open raises is set in that cycle.
   logic [2:0]            marker_lag [NUM_LAYERS];
-  logic [NUM_LAYERS-1:0] marker_ready;   // a marker could be written, one cycle old
-  logic [NUM_LAYERS-1:0] marked;         // load_marker of the previous cycle
   logic [NUM_LAYERS-1:0] marker_due;
   logic [NUM_LAYERS-1:0] layer_hold;     // a marker is due, or one of an older event is unwritten
 
@@ -461,18 +461,14 @@ module hit_router
     for (int l = 0; l < NUM_LAYERS; l++) begin
       logic waiting, due;
       waiting = marker_lag[l] == 3'd1 && filing_active
-                && (expected & layer_link_mask[l] & ~finished) != '0;
-      marker_ready[l] <= marker_lag[l] != '0 && !waiting && sequence_state != SEQ_SCRUB;
-      due = marker_ready[l] && !load_marker[l] && !marked[l];
+                && (expected & layer_link_mask[l] & ~finished & ~end_good) != '0;
+      due = marker_lag[l] != '0 && !waiting && sequence_state != SEQ_SCRUB && !load_marker[l];
       marker_due[l] <= due;
       layer_hold[l] <= due || marker_lag[l] > 3'd1;
     end
-    marked <= load_marker;
     if (rst) begin
-      marker_ready <= '0;
-      marked       <= '0;
-      marker_due   <= '0;
-      layer_hold   <= '1;
+      marker_due <= '0;
+      layer_hold <= '1;
     end
   end
 
