@@ -503,14 +503,15 @@ module hit_router
     for (int k = 0; k < NUM_LINKS; k++) begin
       for (int l = 0; l < NUM_LAYERS; l++) begin
         logic [LINK_BITS-1:0] rank;
-        logic [1:0]           ahead;
-        rank  = LINK_BITS'(k) - round_robin[l];
-        ahead = '0;
+        logic [NUM_LINKS-1:0] ahead;
+        logic                 none, single;
+        rank = LINK_BITS'(k) - round_robin[l];
         for (int j = 0; j < NUM_LINKS; j++)
-          if (j != k && LINK_BITS'(LINK_BITS'(j) - round_robin[l]) < rank && request[l][j])
-            ahead = ahead == '0 ? 2'd1 : 2'd2;
-        wins_first[k][l]  = layer_open[l] && ahead == 2'd0;
-        wins_second[k][l] = layer_open_pair[l] && ahead == 2'd1;
+          ahead[j] = j != k && LINK_BITS'(LINK_BITS'(j) - round_robin[l]) < rank && request[l][j];
+        none   = ahead == '0;
+        single = ahead != '0 && (ahead & (ahead - 1'b1)) == '0;
+        wins_first[k][l]  = layer_open[l] && none;
+        wins_second[k][l] = layer_open_pair[l] && single;
       end
       granted[k] = (head_flags[k].target & (wins_first[k] | wins_second[k])) != '0;
     end

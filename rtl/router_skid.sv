@@ -89,19 +89,27 @@ module router_skid #(
   // CREDIT
   // The arbiter sits far from the store that pops this buffer, so the free flags come from
   // a count of its own loads and of pops seen one cycle late, and the load loop stays
-  // beside the arbiter. A late pop only delays a credit.
+  // beside the arbiter. A late pop only delays a credit. Both flags are registers, and the
+  // loads of the cycle only pick one of three compares made on the count beforehand.
   logic               popped;
   logic [ADDR_BITS:0] held;                 // words loaded and not yet seen popped
-  logic [ADDR_BITS:0] held_next;
+  logic [ADDR_BITS:0] settled;              // held less the pop seen in this cycle
+  logic [1:0]         loads;
 
-  assign held_next = held + (ADDR_BITS+1)'(load_first) + (ADDR_BITS+1)'(load_first && load_second)
-                     - (ADDR_BITS+1)'(popped);
+  assign settled = held - (ADDR_BITS+1)'(popped);
+  assign loads   = {load_first && load_second, load_first && !load_second};
 
   always_ff @(posedge clk) begin
-    popped    <= take;
-    held      <= held_next;
-    free      <= held_next < (ADDR_BITS+1)'(DEPTH);
-    free_pair <= held_next < (ADDR_BITS+1)'(DEPTH - 1);
+    popped <= take;
+    held   <= settled + (ADDR_BITS+1)'(loads[0]) + ((ADDR_BITS+1)'(loads[1]) << 1);
+    case (loads)
+      2'b01:   {free, free_pair} <= {settled < (ADDR_BITS+1)'(DEPTH - 1),
+                                     settled < (ADDR_BITS+1)'(DEPTH - 2)};
+      2'b10:   {free, free_pair} <= {settled < (ADDR_BITS+1)'(DEPTH - 2),
+                                     settled < (ADDR_BITS+1)'(DEPTH - 3)};
+      default: {free, free_pair} <= {settled < (ADDR_BITS+1)'(DEPTH),
+                                     settled < (ADDR_BITS+1)'(DEPTH - 1)};
+    endcase
     if (rst) begin
       popped    <= 1'b0;
       held      <= '0;

@@ -4,8 +4,7 @@ module store_fifo #(
   parameter int DEPTH = 32,
   parameter int KEY_LSB = 0,             // field compared between neighbouring words
   parameter int KEY_WIDTH = 1,
-  parameter bit DISTRIBUTED = 1'b1,      // LUT RAM, else block RAM
-  parameter bit FALL_THROUGH = 1'b1      // a push into an empty FIFO goes straight to the head
+  parameter bit DISTRIBUTED = 1'b1       // LUT RAM, else block RAM
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -32,16 +31,10 @@ module store_fifo #(
   logic                 load_head;
   logic                 read;
   logic [ADDR_BITS:0]   count_next;
-  logic                 bypass;          // the pushed word is loaded into the head
-  logic                 write;
 
-  // A word bypasses the RAM only while nothing is stored behind the head, so the order
-  // holds, and the head then takes it a cycle after the push instead of three.
-  assign bypass = FALL_THROUGH && push && count == 0 && !ram_q_valid && (!head_valid || pop);
-  assign write = push && !bypass;
   assign load_head = ram_q_valid && (!head_valid || pop);
   assign read = count != 0 && (!ram_q_valid || load_head);
-  assign count_next = count + (ADDR_BITS+1)'(write) - (ADDR_BITS+1)'(read);
+  assign count_next = count + (ADDR_BITS+1)'(push) - (ADDR_BITS+1)'(read);
 
   assign level = count + (ADDR_BITS+1)'(ram_q_valid) + (ADDR_BITS+1)'(head_valid);
 
@@ -52,7 +45,7 @@ module store_fifo #(
     (* ram_style = "distributed", no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
     always_ff @(posedge clk) begin
-      if (write)
+      if (push)
         mem[write_pointer] <= push_data;
       if (read)
         ram_q <= mem[read_pointer];
@@ -61,7 +54,7 @@ module store_fifo #(
     (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
     always_ff @(posedge clk) begin
-      if (write)
+      if (push)
         mem[write_pointer] <= push_data;
       if (read)
         ram_q <= mem[read_pointer];
@@ -81,7 +74,7 @@ module store_fifo #(
       head_valid <= 1'b0;
       head_fresh <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + ADDR_BITS'(write);
+      write_pointer <= write_pointer + ADDR_BITS'(push);
       read_pointer <= read_pointer + ADDR_BITS'(read);
       count <= count_next;
       ready <= count < (ADDR_BITS+1)'(DEPTH - 2);
@@ -91,22 +84,20 @@ module store_fifo #(
       else if (load_head)
         ram_q_valid <= 1'b0;
 
-      if (load_head || bypass)
+      if (load_head)
         head_valid <= 1'b1;
       else if (pop)
         head_valid <= 1'b0;
-      head_fresh <= load_head || bypass;
+      head_fresh <= load_head;
     end
   end
 
   // The head register keeps the last word loaded after its pop, so it is the
-  // word before the one being loaded. Only a register selects the source, because
-  // a bypass can happen only while the RAM output is empty.
+  // word before the one being loaded.
   always_ff @(posedge clk)
-    if (load_head || bypass) begin
-      head <= ram_q_valid ? ram_q : push_data;
-      head_new <= ram_q_valid ? ram_q[KEY_LSB +: KEY_WIDTH] != head[KEY_LSB +: KEY_WIDTH]
-                              : push_data[KEY_LSB +: KEY_WIDTH] != head[KEY_LSB +: KEY_WIDTH];
+    if (load_head) begin
+      head <= ram_q;
+      head_new <= ram_q[KEY_LSB +: KEY_WIDTH] != head[KEY_LSB +: KEY_WIDTH];
     end
 
 endmodule
