@@ -245,7 +245,7 @@ def derive(params, widths, ports, formats, rtl, device):
     step = {"window": 25, "window_least": 19, "pool": 3, "header": 4, "header_least": 3,
             "to_lane": 7, "period": 26, "end": 50}
     seed_to_header_ns = 668.8
-    trailer_to_header_ns = 766.4
+    trailer_to_header_ns = 736.4
     seed_to_header = seed_to_header_ns / ns_per_core
     trailer_to_header = trailer_to_header_ns / ns_per_core
     core_least = step["window_least"] + step["pool"] + step["header_least"] + step["to_lane"]
@@ -333,10 +333,59 @@ def derive(params, widths, ports, formats, rtl, device):
         ],
     }
 
+    # TRAILER TO HEADER BY UNIT
+    # Least times of full_load_120 in runs/fullload-10.md: the trailer at the converter input
+    # and the event ready, after the trailer's last bit at the pins. The core steps between
+    # them are whole cycles, and the query side and lane transmitter take the rest.
+    to_converter_ns = 126.4
+    to_ready_ns = 476.4
+    unit_steps = [
+        ("Hit router, input buffer to the trailer's pop", 1),
+        ("Hit router, trailer pop to the marker load", 1),
+        ("Router output buffer", 2),
+        ("Layer FIFO", 3),
+        ("Filing pipeline and cascade to the filed pulse", 13),
+        ("Router boundary register and event table", 2),
+    ]
+    converter_steps = 6
+    if abs(to_converter_ns + (converter_steps + sum(c for _, c in unit_steps)) * ns_per_core
+           - to_ready_ns) > 0.05:
+        raise CheckError("the core steps of the trailer do not add up to its ready time")
+    after_ready = (trailer_to_header_ns - to_ready_ns) / ns_per_core
+    query_core = step["pool"] + step["header_least"] + step["to_lane"]
+    tables["Trailer to header by unit"] = {
+        "header": ["Unit and step", "Core cycles"],
+        "rows": [["Link receiver and link FIFO, pins to the converter input",
+                  num(to_converter_ns / ns_per_core, 1)],
+                 ["Local-to-global converter", num(converter_steps, 1)]]
+                + [[name, num(cycles, 1)] for name, cycles in unit_steps]
+                + [["Seed pool, engine and engine output to the lane port", num(query_core, 1)],
+                   ["Lane transmitter and its crossing to the header at the pins",
+                    num(after_ready - query_core, 1)],
+                   ["Total, least", num(trailer_to_header, 1)]],
+    }
+    available = deadline_core - region - stamp
+    arrival = (trailer_ns - first_seed_ns) / ns_per_core
+    design_share = trailer_to_header + jitter
+    tables["Own-slot loss"] = {
+        "header": ["Quantity", "Core cycles"],
+        "rows": [
+            ["Deadline less the region and the stamp margin", num(available, 1)],
+            ["Trailer of a 47-hit link after the first seed, at the pins", num(arrival, 1)],
+            ["Trailer to header, least, and the header's wait for the other bank",
+             num(design_share, 1)],
+            ["Over the deadline", num(arrival + design_share - available, 1)],
+            ["Trailer to header that would fit", num(available - arrival - jitter, 1)],
+        ],
+    }
+
     # The layer release of an own-slot event, taken from the least trailer-to-header time
     # less the steps after the release. The lane side stays in, so it is late, not early.
-    release = trailer_ns / ns_per_core + trailer_to_header - (step["pool"] + step["header_least"] +
-                                                                  step["to_lane"])
+    # The hold and the scrubber keep the longer time of full_load_120 before the filing
+    # changes of runs/fullload-10.md (766.4 ns), which makes the hold later still.
+    hold_trailer_to_header = 766.4 / ns_per_core
+    release = trailer_ns / ns_per_core + hold_trailer_to_header - (step["pool"] + step["header_least"] +
+                                                                       step["to_lane"])
     # In-order dispatch, before the seed pool: a seed third in its slot behind two own-slot
     # seeds that hold both engines until their release.
     in_order_wait = release + step["period"] - (third_seed_ns / ns_per_core + outside + step["window"])

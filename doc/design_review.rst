@@ -540,11 +540,16 @@ are those of tests/cases.
        round robin of its layers and four to its header and trailer. An event was ready up
        to 3.3 us after its slot started, against 1.6 us at best, seeds one slot late waited
        for it, and delay 1 of full_load_140 truncated 855 of 1,633 regions.
-     - Partly fixed. A link that waits at the header of the event being opened joins in the
-       open cycle, which saves two cycles an event. Delay 1 then truncates 294 regions and
-       an event is ready at most 2.8 us after its slot starts. The round robin is kept, and
-       an arbitration that favours the link with the most words left is not tried.
-     - full_load_140 (runs/fullload-04.md), tb/unit/front.
+     - Fixed. A link that waits at the header of the event being opened joins in the open
+       cycle, which saves two cycles an event. Each layer now takes two hits a cycle from
+       the first two links of its round robin into a 16-word output buffer, so link 2 loses
+       1.3 cycles an event instead of 23.5 and is busy about 51 of the 80 cycles at 140
+       hits. An event is ready at most 1.8 us after its slot starts, against 1.59 us at
+       best, and delay 1 of full_load_140 truncates 182 of 1,633 regions (345 before). The
+       marker release now takes one cycle after the last trailer's pop, and the least
+       trailer-to-header time falls from 766.4 to 736.4 ns.
+     - full_load_120, full_load_140 (runs/fullload-10.md, runs/fullload-04.md),
+       tb/unit/front.
    * - DR-49
      - low
      - Behind a region that sends no record the lane queue is empty, and the two header

@@ -339,8 +339,15 @@ Lockstep
 - The next event opens only after every expected link is filed or lost. The words of E+1 of a
   leading link wait in that link's own FIFO, so a lagging link's trailer of E is never queued
   behind a held hit of the next event in a shared FIFO.
-- The router gives each layer one word a cycle, round robin over the links that have a hit
-  for it.
+- The router gives each layer up to two hits a cycle, to the first two links in the
+  layer's round-robin order that have a hit for it. Each layer's output buffer holds 16
+  words in two LUT RAM banks, one for the first and one for the second word of a cycle,
+  and passes one word a cycle to the layer FIFO. Credits for the buffer are counted
+  beside the arbiter, from its own loads and the pops seen one cycle late.
+- A link sends its hits in module order, so the four links tend to reach the same layer
+  together. With one hit a layer a cycle, a link lost about a third of its cycles to the
+  others at full load. With two, link 2 at 47 hits loses 1.3 cycles an event and is busy
+  about 51 of the 80 cycles of a slot at 140 hits (runs/fullload-10.md).
 - The links must stay within one event slot of each other at the pins. The link FIFO depth
   covers that skew and the longest hold (Budgets).
 
@@ -368,7 +375,9 @@ Layer release
 ~~~~~~~~~~~~~
 
 The marker of E is written to layer L as soon as no link in ``LINK_MASK`` of L is pending
-for E, and it follows every hit of E for that layer. A marker has priority over hits in its
+for E, and it follows every hit of E for that layer. A trailer counts as routed in the cycle
+that pops it, and the release takes one register stage, so the marker is loaded in the
+cycle after the pop of the last trailer that the layer waits for. A marker has priority over hits in its
 layer, and no hit of a later event enters the layer before it. A hit from a link outside the
 mask is still routed and can follow the marker, so the mask must name every link with
 modules in the layer. Layer L is ready for E when its marker has passed the cascade. An
@@ -750,10 +759,11 @@ last record at the lane pins. Every term below is a built figure. The steps of t
 side are measured in core cycles by the latency test of tb/unit/query, which spaces its
 seeds so that no step waits for another seed and prints the least and the most of each
 step. The seed receiver, the lane transmitter and their crossings are the rest of the least
-seed-to-header time that the top-level testbench reports at the pins. The figures are those
-of the RTL of commit 665ecbd: the query-side steps from its latency test, and the least
-seed-to-header (668.8 ns) and trailer-to-header (766.4 ns) times of its full_load_120 run
-(runs/fullload-08.md), the least over the four lanes.
+seed-to-header time that the top-level testbench reports at the pins. The query-side steps
+are those of the RTL of commit 665ecbd from its latency test, and the least seed-to-header
+time (668.8 ns) is that of its full_load_120 run (runs/fullload-08.md). The least
+trailer-to-header time (736.4 ns) is that of full_load_120 in runs/fullload-10.md, after the
+filing changes of that record. Both are the least over the four lanes.
 
 .. list-table:: Latency figures
    :header-rows: 1
@@ -783,7 +793,7 @@ seed-to-header (668.8 ns) and trailer-to-header (766.4 ns) times of its full_loa
      - 53.5
      - full_load_120
    * - Last trailer to region header at the pins, least
-     - 61.3
+     - 58.9
      - full_load_120
 
 An engine takes its next seed 26 cycles after the last, with eight bins a layer: eight reads
@@ -820,7 +830,7 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 3.0
    * - Trailer wait
      - 0.0
-     - 61.0
+     - 58.6
      - 0.0
    * - Engine wait
      - 0.0
@@ -844,7 +854,7 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 5.6
    * - Total
      - 118.1
-     - 179.1
+     - 176.7
      - 170.1
    * - Deadline
      - 160.0
@@ -852,7 +862,7 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 160.0
    * - Slack
      - 41.9
-     - -19.1
+     - -16.7
      - -10.1
 
 .. list-table:: Own-slot wait
@@ -865,20 +875,110 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Trailer of a 47-hit link complete at the pins (ns)
      - 980
    * - Region header after the seed (core cycles)
-     - 121.5
+     - 119.1
    * - Slack with records sent while the engine reads (core cycles)
-     - -19.1
+     - -16.7
    * - Short records cut at the deadline in that case
-     - 12
+     - 11
 
 We draw three conclusions from these tables:
 
 - A seed that arrives after its event is complete fits with about 44 core cycles, 55 lane
   cycles, to spare for other regions on its lane.
-- An own-slot seed behind a full link loses about eight of 30 short records even on an idle
-  lane. The full-load sweep measures this (DR-3).
+- An own-slot seed behind a full link loses about 11 of 30 short records even on an idle
+  lane. The full-load sweep measures this (DR-3), and the split of that loss is derived
+  below (Trailer to header).
 - A seed behind the released seeds of an own-slot event loses about five records in the worst
   case. With in-order dispatch the same seed waited for the release itself (DR-18).
+
+Trailer to header
+~~~~~~~~~~~~~~~~~
+
+The trailer-to-header time runs from the last bit of an event's last trailer at the pins to
+the header of a region of that event at the lane pins. We measure each step on the least
+path of full_load_120 with a filing monitor in a copy of the RTL (runs/fullload-10.md). The
+core steps are whole cycles, the first step is what the trailer takes to reach the
+converter, and the last two are the query side from its latency test and the rest of the
+least figure.
+
+.. list-table:: Trailer to header by unit
+   :header-rows: 1
+
+   * - Unit and step
+     - Core cycles
+   * - Link receiver and link FIFO, pins to the converter input
+     - 10.1
+   * - Local-to-global converter
+     - 6.0
+   * - Hit router, input buffer to the trailer's pop
+     - 1.0
+   * - Hit router, trailer pop to the marker load
+     - 1.0
+   * - Router output buffer
+     - 2.0
+   * - Layer FIFO
+     - 3.0
+   * - Filing pipeline and cascade to the filed pulse
+     - 13.0
+   * - Router boundary register and event table
+     - 2.0
+   * - Seed pool, engine and engine output to the lane port
+     - 13.0
+   * - Lane transmitter and its crossing to the header at the pins
+     - 7.8
+   * - Total, least
+     - 58.9
+
+We look at what each step of the router and the store does with the trailer, or with the
+marker that it releases:
+
+- The router releases a layer's marker in the cycle after the pop of the last trailer
+  expected for that layer, and the trailer counts as routed in the cycle of its pop.
+- The output buffer adds one register, so the store's input starts at a register beside
+  the router.
+- The layer FIFO and the link FIFO take three cycles from push to head even when they are
+  empty, because every word passes the block RAM. A fall-through into the empty head saved
+  two cycles in each (686.4 ns least), but it was withdrawn, because the layer store alone
+  then either reached only 106.1 MHz on seed 2 or missed its 6-level depth check in the
+  scrubber (runs/fullload-10.md). These four cycles are held longer than the job needs.
+- The marker passes the three filing stages and all nine cascade stages, so that
+  ``filed`` means that every earlier word of the layer is in the RAM. A marker with no
+  write ahead of it could be reported up to 12 cycles earlier. That is a change of the
+  layer store that is not made.
+- The receiver's gearing, framing and crossing, the converter's five stages and output
+  FIFO, and the query side are unchanged.
+
+An own-slot seed loses records because its event is complete only after its hits have
+arrived, over the slot, and then the trailer-to-header time passes. The table splits the
+seed-to-header time of the review's case (seed right behind the slot marker, one link with
+47 hits) into the two shares:
+
+.. list-table:: Own-slot loss
+   :header-rows: 1
+
+   * - Quantity
+     - Core cycles
+   * - Deadline less the region and the stamp margin
+     - 102.4
+   * - Trailer of a 47-hit link after the first seed, at the pins
+     - 59.2
+   * - Trailer to header, least, and the header's wait for the other bank
+     - 59.9
+   * - Over the deadline
+     - 16.7
+   * - Trailer to header that would fit
+     - 42.2
+
+Of the 119.1 cycles from the seed to the region header, 59.2 come from the requirements'
+timing and 59.9 from the design, about half each. The requirements' timing takes 59.2 of
+the 102.4 cycles that the region's header has, so
+the trailer-to-header time would have to fall from 58.9 to 42.2 cycles (527.5 ns) for a
+region of 30 short records to fit on an idle lane. At 766.4 ns (61.3 cycles) before the
+filing changes the region was 19.1 cycles over. In full_load_120 the seeds of their own
+slot still lose 1,465 of 1,613 regions, against 1,530 before (runs/fullload-10.md).
+
+The E+4 hold and the scrubber visit period below still take the release from the 766.4 ns
+figure, which puts the release later than it is and so errs on the safe side.
 
 Engine allowance
 ~~~~~~~~~~~~~~~~

@@ -448,8 +448,8 @@ module hit_router
   // marker_lag counts the opened events whose marker the layer has not written, so it is 1
   // while the filing event's marker is outstanding and 2 or more while an older one is. A
   // trailer counts as routed in the cycle that pops it, and the release is one register
-  // stage, so the marker can be written two cycles after the last trailer of its layer
-  // reached the head. A marker is never due in the cycle of a write, because marker_lag
+  // stage, so the marker can be loaded in the cycle after the pop of the last trailer that
+  // its layer waits for. A marker is never due in the cycle of a write, because marker_lag
   // only steps down one cycle later. Hits of a newly opened event reach the arbiters two
   // cycles after open_event at the earliest, from a link that joined in the open cycle, and
   // the hold that the open raises is set in that cycle.
