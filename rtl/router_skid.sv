@@ -120,9 +120,13 @@ module router_skid #(
 
 `ifndef SYNTHESIS
   // OVERFLOW CHECK
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (!rst && (load_first && !free || load_second && !(load_first && free_pair)))
       $error("router_skid: a load without its credit");
+    if (!rst && stored + (ADDR_BITS+1)'(arriving_first) + (ADDR_BITS+1)'(arriving_second)
+                > (ADDR_BITS+1)'(DEPTH))
+      $error("router_skid: a word arrives while every place is taken");
+  end
 `endif
 
 endmodule

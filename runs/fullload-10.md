@@ -130,6 +130,12 @@ flags are now picked by the loads from three compares made on the count beforeha
 The router grows by 2,408 LUT4 sites and loses 1,002 flip-flops. The four spare words of
 each old buffer were flip-flops, and the 16 words of each new one are 34 TRELLIS_DPR16X4.
 
+## Other checks
+
+On the final RTL: `make tb` 32 of 32 with 98.2 % line coverage of the RTL (3,410 of 3,472
+lines, router_skid 53 of 53, hit_router 393 of 397), `tools/mutants.py run` 7 of 7 caught,
+`make lint` clean, tb/unit/front 29 of 29, tb/unit/store 13 of 13, budgets 178 of 178.
+
 ## Not checked
 
 - Place and route of the whole design with this router. The router alone is 113 MHz
@@ -138,7 +144,9 @@ each old buffer were flip-flops, and the 16 words of each new one are 34 TRELLIS
 - No unit test aims at the new buffer: two grants in one cycle, a full 16-word buffer with
   the store stalled, or a pair arriving at an empty buffer. The front unit testbench passes
   (29 of 29) and its buffer-rate monitor still holds, but it was written for one word a
-  cycle.
+  cycle. It also passes with the buffer's credit taken away, because its stalled layer
+  never holds 16 words before the marker hold stops its links. The buffer's own overflow
+  check fired, and the testbench failed, only once the copy was also cut to four words.
 - The filing monitor is not committed, so the per-link and ready-time figures above can be
   repeated only with a copy of it.
 - The layer store's timing was not rerun, because its RTL and that of `store_fifo` are those
