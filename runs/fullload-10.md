@@ -5,7 +5,8 @@ generator, link 2 at 47 hits an event, seed delay stepped 0 to 3 in quarters). B
 pass, in 130 and 124 s of Verilator. "Before" is 622b5d4, whose figures are those of
 runs/fullload-09.md line for line. The monitor figures below come from the same two cases
 run on copies of the RTL of 622b5d4 and ea67a69 with the monitor added, which reproduce
-the reports of `make fullload` exactly.
+the reports of `make fullload` exactly. `make fullload` on 5ee324c, which adds the buffer's
+overflow check, passes with every figure unchanged and no check message.
 
 ## Cause
 
