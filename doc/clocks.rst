@@ -24,7 +24,7 @@ on the PHY's receive clock.
    * - tx_fast
      - 200 MHz
      - main PLL CLKOS2, rising edges on those of lane
-     - ODDRX1F of the 16 lane data pairs
+     - ODDRX1F of the 16 lane data pairs, every I/O register of the SRAM
    * - tx_fast90
      - 200 MHz
      - main PLL CLKOS3, 1.25 ns after tx_fast
@@ -190,20 +190,20 @@ I/O gearing
      - eth_tx
      - 2 bits per cycle and pin
    * - SRAM address, control and write data
-     - ODDRX1F with equal inputs
-     - lane
-     - single data rate, launched on the rising edge
+     - ODDRX1F with equal inputs, loaded from lane in the middle of each lane cycle
+     - lane, tx_fast
+     - single data rate, launched on the tx_fast edge of a lane edge
    * - SRAM clock
-     - ODDRX1F with constant inputs 0 and 1
-     - lane
-     - rises on the falling edges of lane
+     - ODDRX1F with equal inputs, high from the middle of each lane cycle to its end
+     - tx_fast
+     - rises in the middle of each lane cycle
    * - SRAM read data
-     - IDDRX1F, falling-edge sample only
-     - lane
+     - IDDRX1F, falling-edge sample three quarters into the lane cycle
+     - tx_fast, lane
      - single data rate
    * - SRAM data enable
      - tristate register of each ``sram_dq`` I/O cell (``g_release[*].release_q``)
-     - lane
+     - tx_fast
      - single data rate, with the write data
 
 The PHY adds the RGMII clock delays in both directions, so the FPGA sends its clock
@@ -349,12 +349,37 @@ without a clock.
      - ``g_lane[*].u_tx.u_queue.rd_ptr_gray_meta_*``, ``g_lane[*].u_tx.u_queue.u_rd_req_at_wr.stage_*``,
        ``g_lane[*].u_tx.u_queue.u_rd_ack_at_wr.stage_*``
      - 10.0
+   * - Lane gearbox phase
+     - lane
+     - tx_fast
+     - same-PLL toggle, taken on the falling tx_fast edge a quarter lane period later
+     - ``g_lane[*].u_tx.toggle_fall*``
+     - 1.0
    * - Lane gearbox
      - lane
      - tx_fast
-     - same-PLL gearbox, coincident edges
-     - ``g_lane[*].u_tx.fast_symbol_*``, ``g_lane[*].u_tx.fast_toggle_*``
-     - 5.0
+     - same-PLL transfer, loaded on the tx_fast edge half a lane period later
+     - ``g_lane[*].u_tx.first_bit*``, ``g_lane[*].u_tx.second_bit*``,
+       ``g_lane[*].u_tx.held_half*``
+     - 3.0
+   * - SRAM pin phase
+     - lane
+     - tx_fast
+     - same-PLL toggle, taken on the falling tx_fast edge a quarter lane period later
+     - ``u_spy.u_sram.toggle_fall*``
+     - 1.0
+   * - SRAM pin registers
+     - lane
+     - tx_fast
+     - same-PLL transfer, loaded on the tx_fast edge half a lane period later
+     - ``u_spy.u_sram.pin_*``
+     - 3.0
+   * - SRAM read data
+     - tx_fast
+     - lane
+     - same-PLL transfer, taken on the lane edge half a lane period later
+     - ``u_spy.u_sram.read_data*``
+     - 3.0
    * - Lane counter reset
      - core
      - lane
@@ -502,13 +527,12 @@ The bounds follow from the structure.
   copy is never taken while it changes. There is no acknowledge, and the schedule relies on
   core and lane coming from one PLL. With every bit and the toggle within one core period,
   the copy has settled before it is sampled, as in a handshake.
-- A same-PLL gearbox moves data between clock edges that coincide, because both clocks
-  come from one VCO with zero phase. The data are used half a fast cycle after they change,
-  so the setup bound is one fast period. The hold side is not bounded, because nextpnr
-  reports neither a hold check nor the skew between two outputs of one PLL. It relies on
-  that skew being below a flop's clock-to-out plus its route, and the testbenches assert
-  that the rising edges of the two clocks coincide. The I/O skeleton run bounds both
-  gearboxes well inside the setup bound (runs/ooc-io.md).
+- A same-PLL transfer between lane and tx_fast never loads on an edge that coincides with
+  its launch edge. Its bound is set by the skew between the two clocks that it must
+  tolerate, which is derived in the next section. The seed gearbox still moves its data
+  between coincident edges of the seed PLL's outputs. Its bound is one fast period, and
+  its hold side relies on the skew between those outputs staying below a flip-flop's
+  clock-to-out plus its route.
 - The link start-up controls act on primitives whose inputs are asynchronous, and each
   level is held for at least eight core cycles.
 - A status LED is read by eye, and ``phy_reset_n`` is held low for 10 ms after the eth reset.
@@ -519,6 +543,83 @@ The bounds follow from the structure.
 
 An asynchronous source (a pin or a PLL lock) may reach only a reset synchronizer, or a
 two-stage synchronizer when it is a status level.
+
+Transfers between lane and tx_fast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane transmitters and the SRAM controller move data from lane to tx_fast and, for the
+SRAM read data, back. Both clocks come from one VCO, so their edges keep a fixed relation,
+but nextpnr times neither the paths between them nor the skew of their two global trees at
+the flip-flops. Every such transfer is therefore built so that it tolerates that skew by a
+wide margin, and its routed arrival is bounded by a row above.
+
+The tx_fast side first learns where the lane cycle starts. Each unit has its own lane
+toggle, which a flip-flop takes on the falling edges of tx_fast (``toggle_fall``). These
+edges lie a quarter lane period (2.5 ns) from every lane edge on both sides, so the sample
+never races the toggle. A second flip-flop on the rising edge marks the tx_fast cycle that
+ends in the middle of a lane cycle (``load_next`` in the lanes, ``mid_next`` in the SRAM
+controller). Data then cross on that middle edge:
+
+- lane to tx_fast, loaded half a lane period (5 ns) after the launching lane edge and
+  half a lane period before the next one (the lane symbol, every SRAM pin register);
+- tx_fast to lane, launched on the middle edge and taken on the next lane edge, 5 ns later
+  (the SRAM read data).
+
+We write s for the lead of the tx_fast edges on the lane edges at the two flip-flops of a
+transfer, a for the routed arrival of its row, and t_su and t_h for the setup and hold of
+the capturing flip-flop. The Trellis timing database of speed grade 7, which nextpnr uses,
+gives a slice flip-flop a setup of 0 and a hold of at most 0.27 ns on its data inputs.
+The last column takes a at its bound on the setup side and at 0 on the hold side.
+
+.. list-table:: Skew that each transfer tolerates
+   :header-rows: 1
+
+   * - Transfer
+     - tx_fast early (s > 0)
+     - tx_fast late (s < 0)
+     - With the row's bound
+   * - Lane toggle to ``toggle_fall``
+     - 2.5 - a - t_su
+     - 2.5 + a - t_h
+     - 1.50 ns and 2.23 ns
+   * - Lane symbol and SRAM pin registers, loaded on the middle edge
+     - 5.0 - a - t_su
+     - 5.0 + a - t_h
+     - 2.00 ns and 4.73 ns
+   * - SRAM read data, taken on the lane edge
+     - 5.0 + a - t_h
+     - 5.0 - a - t_su
+     - 4.73 ns and 2.00 ns
+   * - Forwarded lane clock on tx_fast90, against the lane data on tx_fast
+     - 0.40 ns
+     - 0.40 ns
+     - no row, the skew is a term of the output lane budget
+
+Each transfer between lane and tx_fast thus tolerates at least 1.50 ns, above a quarter
+of the fast period (1.25 ns), and the phase toggle sets that figure. The tx_fast90 clock takes no data, as
+the forwarded clock's ODDRX1F has constant inputs, so the lane clock pins depend only on
+the skew of tx_fast90 against tx_fast at the lane I/O cells. That skew is a term of the
+output lane budget (doc/io_timing.rst), where the receiver's window leaves 0.40 ns, and no
+change of the logic can widen it.
+
+The design relies on the following figures, which are assumed, because the data sheet
+gives no skew between two outputs of one PLL and nextpnr models every global route of a
+clock with the same delay:
+
+- 0.10 ns of phase error between two outputs of the main PLL;
+- 0.20 ns between the global trees of two of its outputs at the same flip-flops or I/O
+  cells, beyond the routed figure of ``tools/io_routed.py``.
+
+The transfers between lane and tx_fast rely on 0.30 ns, which leaves each of them at least
+1.20 ns. The forwarded lane clock relies on the same 0.30 ns, which its budget carries as
+two terms and closes with 0.10 ns. Every SRAM pin is on tx_fast, so no SRAM budget depends
+on either figure.
+
+Before this structure, the lane gearbox took the symbol and the lane toggle on every tx_fast
+edge, including the one that coincides with the lane edge that launches them. It
+tolerated tx_fast late by no more than a flip-flop's clock-to-out plus its route less the
+hold (a few tenths of a nanosecond), and a wrong sample of the toggle moved the load onto
+the racing edge.
 
 Untimed crossings
 ~~~~~~~~~~~~~~~~~

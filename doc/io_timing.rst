@@ -35,7 +35,7 @@ I/O cell, are timed by nextpnr and are listed at the end.
    * - SRAM
      - 100 MHz, SDR
      - ODDRX1F with equal inputs, IDDRX1F falling-edge sample
-     - lane
+     - tx_fast (main PLL CLKOS2)
      - none, see below
    * - RGMII receive
      - 125 MHz, DDR
@@ -221,8 +221,16 @@ of its period after each data transition. For ODDRX1F on one system clock the da
 gives the data invalid 0.30 ns either side of the clock edge at the pins
 (GDDRX1_TX.SCLK.Aligned). We build the budget from that row and the terms of the two
 clocks, so that the skew between their two primary clocks at the lane I/O cells, which
-comes from the routed design, is a term of its own. The budget is taken at the fitter's
-receiver.
+comes from the routed design, is a term of its own. The routed figure only shows that both
+clocks take routes of the same structure (see the last section), so the budget also
+carries an assumed skew of the two global trees, the figure of doc/clocks.rst. The budget
+is taken at the fitter's receiver.
+
+The forwarded clock's ODDRX1F has constant inputs, so no data pass from tx_fast or lane
+into tx_fast90, and the clock pins depend only on the skew of tx_fast90 against tx_fast.
+The pair tolerates 0.40 ns of it before the two skew terms. The receiver's window sets
+that figure, not the logic, so it stays below a quarter of the fast period. The symbol
+reaches the tx_fast gearbox registers half a lane period after it changes (doc/clocks.rst).
 
 .. list-table:: Output lane at the receiver
    :header-rows: 1
@@ -243,6 +251,10 @@ receiver.
      - -0.10
      - -0.10
      - assumed
+   * - Skew of the global trees of tx_fast90 and tx_fast beyond the routed figure
+     - -0.20
+     - -0.20
+     - assumed
    * - Skew of tx_fast90 against tx_fast at the lane I/O cells
      - 0.00
      - 0.00
@@ -260,19 +272,23 @@ receiver.
      - -0.30
      - assumed
    * - Margin
-     - 0.40
-     - 0.40
+     - 0.20
+     - 0.20
      -
 
 
 SRAM
 ----
 
-``sram_ctrl`` launches address, control and write data from ODDRX1F with equal inputs, so
-they change on the rising lane edge E (T is the lane period, 10 ns). ``sram_clk`` is an ODDRX1F with inputs 0 and 1, so
-it rises on the falling lane edges, half a lane cycle after E at the pins. Read data are
-taken by the falling-edge sample of an IDDRX1F, 2.5 lane cycles after E. Address, control
-and clock are in bank 0, the data in bank 1.
+Every SRAM pin has its I/O registers on tx_fast, the 200 MHz output of the main PLL whose
+rising edges coincide with the lane edges. ``sram_ctrl`` loads the pin registers from its
+lane pipeline in the middle of each lane cycle, and the ODDRX1F with equal inputs launch
+address, control and write data on the next tx_fast edge that coincides with a lane edge
+(E, T is the lane period, 10 ns). ``sram_clk`` is an ODDRX1F that is high from the middle
+of each lane cycle to its end, so it rises half a lane cycle after E. Read data are taken
+by the falling-edge sample of an IDDRX1F, three quarters into the lane cycle after the one
+in which they leave the SRAM. Address, control and clock are in bank 0, the data in bank 1.
+The transfers between lane and tx_fast inside the FPGA are described in doc/clocks.rst.
 
 The SRAM is taken to be a 512Kx36 pipelined no-turnaround part rated for 100 MHz. Its
 figures are assumed, with the usual names (tKHQV clock to output valid, tKHQX output hold,
@@ -291,12 +307,67 @@ too, because the data sheet gives pin-to-pin figures only for its own clocking s
      - 1.5, 5.0
    * - tAVKH and tDVKH, tKHAX and tKHDX
      - 2.0, 0.5
-   * - FPGA lane edge to pad, LVCMOS33, fastest and slowest, also output enable and disable
+   * - FPGA clock edge to pad, LVCMOS33, fastest and slowest, also output enable and disable
      - 2.5, 4.5
    * - FPGA input register setup and hold at the pad
      - 0.5, 1.5
    * - Board trace each way
      - 0.5
+
+Choice of the read sampling edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measure from the tx_fast edge L that launches the SRAM clock edge after which a word
+leaves the SRAM. The word is valid at the FPGA pins from L plus the clock to pad, the trace,
+tKHQV and the trace back, which is 8.5 ns with the fastest pads and 10.5 ns with the
+slowest. It is held until the next SRAM clock edge (L + T) plus the clock to pad, the
+trace, tKHQX and the trace back, 15.0 ns and 17.0 ns. The input register needs 0.5 ns
+before its edge and 1.5 ns after it, so an edge between L + 11.0 ns and L + 13.5 ns takes
+the word at both corners. The window is 2.5 ns wide and its centre is L + 12.25 ns.
+
+.. list-table:: Sampling edges
+   :header-rows: 1
+
+   * - Sampling edge
+     - After L (ns)
+     - Setup (ns)
+     - Hold (ns)
+     - Cost
+   * - Falling lane edge, the earlier design
+     - 10.00
+     - -1.00
+     - 3.50
+     - none, but it needs tKHQV of 4.0 ns, a faster grade
+   * - Rising tx_fast90 edge
+     - 11.25
+     - 0.25
+     - 2.25
+     - a second clock in the data I/O cells
+   * - SRAM clock one VCO step earlier, from a falling tx_fast90 edge
+     - 11.25
+     - 0.25
+     - 2.25
+     - address and write setup at the SRAM drop to 1.15 ns
+   * - Falling tx_fast edge
+     - 12.50
+     - 1.50
+     - 1.00
+     - every SRAM pin on tx_fast and transfers between lane and tx_fast
+   * - Output of the main PLL at 100 MHz, 5 coarse and 6 fine phase steps
+     - 12.19
+     - 1.19
+     - 1.31
+     - a fifth PLL output, so tx_fast90 needs another source, or a second PLL with an untimed crossing into lane
+
+An input register shares the clock of its I/O cell with the output and tristate registers
+of the same pin, so the data pins can sample on only one clock. We take the falling edge of
+tx_fast. It lies 0.25 ns after the centre of the window, needs no new clock, global buffer
+or PLL output, and has no crossing between two PLLs. Its cost is that address, control,
+clock and data all leave from tx_fast, which leaves the SRAM budgets free of any skew
+between two PLL outputs, and that the lane pipeline meets tx_fast in the middle of each
+lane cycle. A phase-shifted output of the main PLL would sit 0.06 ns from the centre, but
+the PLL has no free output, and a delay line on the data inputs has a tap delay that no
+document here gives.
 
 .. list-table:: Address, control and write data at the SRAM
    :header-rows: 1
@@ -309,10 +380,6 @@ too, because the data sheet gives pin-to-pin figures only for its own clocking s
      - 5.00
      - 5.00
      - design
-   * - Lane clock duty-cycle error
-     - -0.10
-     - -0.10
-     - assumed
    * - FPGA output skew to ``sram_clk``, GDDRX1_TX.SCLK.Aligned
      - -0.30
      - -0.30
@@ -330,14 +397,17 @@ too, because the data sheet gives pin-to-pin figures only for its own clocking s
      - -0.50
      - assumed
    * - Margin
-     - 2.30
-     - 3.80
+     - 2.40
+     - 3.90
      -
 
-The read data of an address leave the SRAM after its second clock edge, 1.5 lane cycles
-after E, and are taken one lane cycle later. Launch and capture are both falling lane
-edges, so the duty cycle does not enter. The data of the next cycle change after the SRAM
-clock edge that coincides with the capture edge.
+Launch and SRAM clock are both rising tx_fast edges, so no duty cycle enters.
+
+The read data of an address leave the SRAM after its second clock edge, launched from the
+tx_fast edge at E + 1.5T, and are taken on the falling tx_fast edge 1.25 lane periods
+later, at E + 2.75T. The data of the next cycle change after the SRAM clock edge launched
+at E + 2.5T, 2.5 ns before the capture. Launch and capture are a rising and a falling edge
+of tx_fast, so its duty cycle enters.
 
 .. list-table:: Read data at the FPGA
    :header-rows: 1
@@ -346,11 +416,15 @@ clock edge that coincides with the capture edge.
      - Setup (ns)
      - Hold (ns)
      - Source
-   * - SRAM clock edge to capture edge, at the FPGA's lane clock
-     - 10.00
-     - 0.00
+   * - SRAM clock edge to capture edge, at the FPGA's tx_fast
+     - 12.50
+     - -2.50
      - design
-   * - FPGA lane edge to ``sram_clk`` pad, slowest and fastest
+   * - tx_fast duty-cycle error
+     - -0.10
+     - -0.10
+     - assumed
+   * - FPGA clock edge to ``sram_clk`` pad, slowest and fastest
      - -4.50
      - 2.50
      - assumed
@@ -371,26 +445,30 @@ clock edge that coincides with the capture edge.
      - -1.50
      - assumed
    * - Margin
-     - -1.00
-     - 3.50
+     - 1.40
+     - 0.90
      -
 
-The read does not close with a part rated for 100 MHz. It needs tKHQV of at most 4.0 ns
-at these pad figures, and a part rated for 200 MHz (tKHQV about 3.0 ns) leaves 1.0 ns.
-This is open point 3.
+The read closes with a part rated for 100 MHz. It closes for any part with tKHQV up to
+6.4 ns and tKHQX of at least 0.6 ns at these pad figures. The spy testbench runs its
+capture case at the fastest and at the slowest pad figures against an SRAM model whose
+data are unknown outside this window (``capture`` and ``capture_slow`` in
+``tb/unit/spy/run.sh``). With the read taken on the earlier design's edge, the slowest
+case fails and the fastest passes.
 
 A change between reads and writes costs one idle cycle. After a write at E, the FPGA stops
 driving ``sram_dq`` when the data enable falls at E + 3T, and a read at E + 2T turns the SRAM
 outputs on after its clock edge at E + 3.5T. After a read at E, the SRAM releases the bus
-after its edge at E + 2.5T, and the FPGA drives the next write's data from E + 4T.
+after its edge at E + 2.5T, and the FPGA drives the next write's data from E + 4T. Every
+edge of both turnarounds is a rising tx_fast edge.
 Each data pin has its own release register (``g_release[*].release_q``), which
 ``flow/synth.tcl`` marks with ``syn_useioff`` so that nextpnr packs it into the tristate
 register of the pin's I/O cell, and the packer stops with an error where it cannot. The bus
 therefore turns on and off from the same edge and the same cell as the write data, with no
 fabric route after the register, and ``tools/io_routed.py`` fails a routed design in which
-any of the 36 pins takes its tristate control from elsewhere. Its input comes from the
-pipeline in one lane period like the write data (table of routed figures below). It only
-adds margin to a read then write.
+any of the 36 pins takes its tristate control from elsewhere. Its input comes from
+``pin_release`` in one tx_fast period like the write data (table of routed figures below).
+It only adds margin to a read then write.
 
 .. list-table:: Write then read, one idle cycle
    :header-rows: 1
@@ -401,10 +479,7 @@ adds margin to a read then write.
    * - Half lane period from the fall of the data enable to the SRAM clock edge
      - 5.00
      - design
-   * - Lane clock duty-cycle error
-     - -0.10
-     - assumed
-   * - FPGA lane edge to ``sram_clk`` pad, fastest
+   * - FPGA clock edge to ``sram_clk`` pad, fastest
      - 2.50
      - assumed
    * - Board, ``sram_clk`` to the SRAM
@@ -417,7 +492,7 @@ adds margin to a read then write.
      - -4.50
      - assumed
    * - Margin
-     - 4.90
+     - 5.00
      -
 
 .. list-table:: Read then write, one idle cycle
@@ -429,10 +504,7 @@ adds margin to a read then write.
    * - 1.5 lane periods from the SRAM clock edge to the write data launch
      - 15.00
      - design
-   * - Lane clock duty-cycle error
-     - -0.10
-     - assumed
-   * - FPGA lane edge to ``sram_clk`` pad, slowest
+   * - FPGA clock edge to ``sram_clk`` pad, slowest
      - -4.50
      - assumed
    * - Board, ``sram_clk`` to the SRAM
@@ -445,7 +517,7 @@ adds margin to a read then write.
      - 2.50
      - assumed
    * - Margin
-     - 7.40
+     - 7.50
      -
 
 The SRAM's output enable does not turn its outputs on in the idle cycle, because a
@@ -538,6 +610,8 @@ when a file, the detailed net timings, a path or a clock route is missing.
 
 The figures below are from seed 2 of run 19 (``make full`` on the RTL of 86579de,
 router1), the committed seed, through ``python3 tools/io_routed.py`` on that seed folder.
+The rows that read ``make full`` are paths of the present RTL, which moved the SRAM pins
+to tx_fast and added the lanes' pin registers, and no routed run has been made of it.
 
 .. list-table:: Routed figures
    :header-rows: 1
@@ -554,26 +628,26 @@ router1), the committed seed, through ``python3 tools/io_routed.py`` on that see
      - rx_seed_fast
      - 5.00
      - 2.82
-   * - ``fast_*`` gearbox registers to the lane ODDRX1F (``g_lane[*].u_tx``)
+   * - ``pin_first`` and ``pin_second`` to the lane ODDRX1F (``g_lane[*].u_tx``)
      - tx_fast
      - 5.00
-     - 2.42
+     - make full
    * - Skew of tx_fast90 against tx_fast at the lane ODDRX1F
      - tx_fast, tx_fast90
-     - 0.40
+     - 0.20
      - 0.00
-   * - Pipeline registers to the SRAM ODDRX1F (``next_*``, ``s3_data``)
-     - lane
-     - 10.00
-     - 3.76
-   * - SRAM IDDRX1F to ``read_data``
-     - lane
-     - 10.00
-     - 3.56
-   * - Pipeline registers to the SRAM tristate registers (``g_release[*]``)
-     - lane
-     - 10.00
-     - 4.67
+   * - ``pin_*`` and ``mid_next`` to the SRAM ODDRX1F (``u_spy.u_sram``)
+     - tx_fast
+     - 5.00
+     - make full
+   * - SRAM IDDRX1F to ``fast_read``
+     - tx_fast
+     - 5.00
+     - make full
+   * - ``pin_release`` to the SRAM tristate registers (``g_release[*]``)
+     - tx_fast
+     - 5.00
+     - make full
    * - RGMII IDDRX1F to ``rx_byte``, ``rx_dv``, ``rx_er``
      - eth_rx
      - 8.00
@@ -589,7 +663,7 @@ their clock, which the clock's own constraint already checks. The tool also fail
 design in which an SRAM data pin takes its tristate control from anywhere but the
 tristate register of its own I/O cell.
 
-The worst paths of run 19, seed 2, are:
+The worst paths of run 19, seed 2, on the RTL of that run, are:
 
 - ``hit_data[1]`` to ``g_link[0].u_rx.hist[0]``, and ``seed_data`` to ``u_seed.quad``,
   both straight from the I/O cell to the flip-flop;
@@ -622,7 +696,8 @@ This method leaves out:
 - any difference between process corners, since nextpnr has one set of delays.
 
 The figure therefore shows only that the two clocks take routes of the same structure to
-every lane. A skew from the clock tree itself is not bounded by any tool here.
+every lane. A skew from the clock tree itself is not bounded by any tool here, and the
+output lane budget carries the assumed 0.20 ns of doc/clocks.rst for it.
 
 
 Open points
@@ -636,9 +711,12 @@ Open points
 2. **RGMII receive without a data delay.** The structure differs from the one the data
    sheet figure covers. A DELAYG in ``SCLK_CENTERED`` mode on ``rgmii_rxd`` and
    ``rgmii_rx_ctl`` restores it, and the table above then closes with 0.63 ns.
-3. **SRAM read setup.** The read is 1.0 ns short with a part rated for 100 MHz. The part
-   must have tKHQV of at most 4.0 ns. The LPF sets no slew rate or drive on the SRAM pins,
-   and the slowest clock to pad assumed above must be confirmed for the setting chosen.
+3. **SRAM pad figures.** The read closes with 1.40 ns setup and 0.90 ns hold with a part
+   rated for 100 MHz, on the falling edge of tx_fast. Both margins rest on the assumed
+   clock to pad of 2.5 to 4.5 ns and input register figures. The LPF sets no slew rate or
+   drive on the SRAM pins, and these figures must be confirmed for the setting chosen. The
+   transfers between lane and tx_fast that this needs are bounded only by the crossing
+   rows of doc/clocks.rst, which no routed run of this RTL has checked yet.
 4. **SRAM tristate register in the I/O cell.** The data pins turn on and off from the
    tristate register of their own I/O cell, which nextpnr packs beside the ODDRX1F of the
    write data. The bitstream settings for that pair come from the Trellis database, and

@@ -305,6 +305,7 @@ module jroi_top (
     .reg_select       (spy_reg_select),
     .reg_rdata        (spy_reg_rdata),
     .clk_lane         (clk_lane),
+    .clk_fast         (clk_fast),
     .rst_lane         (rst_lane[4]),
     .lane_reg_req     (spy_lane_req),
     .lane_reg_we      (lane_we),

@@ -227,26 +227,28 @@ module lane_tx
   end
 
   // 2:1 GEARBOX
-  // The 200 MHz side takes the symbol half a lane cycle after it changes and learns from
-  // the toggle which of its edges carries a new one. This path between two outputs of one
-  // PLL is not timed by nextpnr and is bounded from the routed delays.
+  // clk_fast samples the lane toggle on its falling edges, a quarter lane period from every
+  // lane edge, and load_next marks the fast cycle that ends in the middle of a lane cycle.
+  // The symbol is loaded on that middle edge, half a lane period after it changes, and
+  // its second half follows from held_half on the next edge. These paths between two
+  // outputs of one PLL are not timed by nextpnr and are bounded from the routed delays.
+  // The pin registers add a fast cycle, so that the pins keep the timing of OUTPUT_LATENCY.
   logic lane_toggle = 1'b0;
-  logic [15:0] fast_symbol = '0;
-  logic fast_toggle = 1'b0, fast_toggle_q = 1'b0;
-  logic [3:0] first_bit = '0, second_bit = '0;
+  logic toggle_fall = 1'b0, toggle_rise = 1'b0, load_next = 1'b0;
+  logic [3:0] first_bit = '0, second_bit = '0, pin_first = '0, pin_second = '0;
   logic [7:0] held_half = '0;
 
   always_ff @(posedge clk_lane) lane_toggle <= ~lane_toggle;
+  always_ff @(negedge clk_fast) toggle_fall <= lane_toggle;
 
   always_ff @(posedge clk_fast) begin
-    fast_symbol <= symbol;
-    fast_toggle <= lane_toggle;
-    fast_toggle_q <= fast_toggle;
-    if (fast_toggle != fast_toggle_q) begin
+    toggle_rise <= toggle_fall;
+    load_next <= toggle_fall == toggle_rise;
+    if (load_next) begin
       for (int pair = 0; pair < 4; pair++) begin
-        first_bit[pair]  <= fast_symbol[15 - 4*pair];
-        second_bit[pair] <= fast_symbol[14 - 4*pair];
-        held_half[2*pair +: 2] <= fast_symbol[13 - 4*pair -: 2];
+        first_bit[pair]  <= symbol[15 - 4*pair];
+        second_bit[pair] <= symbol[14 - 4*pair];
+        held_half[2*pair +: 2] <= symbol[13 - 4*pair -: 2];
       end
     end else begin
       for (int pair = 0; pair < 4; pair++) begin
@@ -254,6 +256,8 @@ module lane_tx
         second_bit[pair] <= held_half[2*pair];
       end
     end
+    pin_first  <= first_bit;
+    pin_second <= second_bit;
   end
 
 `ifndef SYNTHESIS
@@ -269,7 +273,7 @@ module lane_tx
 
   // DDR OUTPUT
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-    ODDRX1F u_oddr (.SCLK(clk_fast), .RST(1'b0), .D0(first_bit[pair]), .D1(second_bit[pair]), .Q(pad_data[pair]));
+    ODDRX1F u_oddr (.SCLK(clk_fast), .RST(1'b0), .D0(pin_first[pair]), .D1(pin_second[pair]), .Q(pad_data[pair]));
   end
 
   ODDRX1F u_oddr_clk (.SCLK(clk_fast90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(pad_clk));

@@ -32,6 +32,7 @@ module spy_unit
 
   // LANE DOMAIN
   input  logic        clk_lane,
+  input  logic        clk_fast,         // 200 MHz, for the SRAM pins
   input  logic        rst_lane,
   input  logic        lane_reg_req,
   input  logic        lane_reg_we,
@@ -175,6 +176,7 @@ module spy_unit
 
   sram_ctrl u_sram (
     .clk           (clk_lane),
+    .clk_fast      (clk_fast),
     .rst           (rst_lane),
     .cmd_valid     (cmd_valid),
     .cmd_write     (cmd_write),

@@ -259,7 +259,9 @@ module IDDRX1F #(
 endmodule
 
 // 2:1 OUTPUT GEARING
-// D0 leaves on the rising edge and D1 on the falling edge that follows.
+// D0 leaves on the rising edge and D1 on the falling edge that follows. The output is
+// written once on each edge, so that it has no zero-width pulse for a delayed copy of the
+// pin to swallow.
 module ODDRX1F #(
   parameter string GSR = "ENABLED"
 ) (
@@ -270,16 +272,21 @@ module ODDRX1F #(
   output logic Q
 );
 `ifndef SYNTHESIS
-  logic first = 1'b0, second = 1'b0, second_low = 1'b0;
+  logic second = 1'b0, pin = 1'b0;
 
-  always @(posedge SCLK or posedge RST) begin
-    if (RST) {first, second} <= '0;
-    else     {first, second} <= {D0, D1};
+  always @(posedge SCLK or negedge SCLK or posedge RST) begin
+    if (RST) begin
+      second <= 1'b0;
+      pin <= 1'b0;
+    end else if (SCLK) begin
+      second <= D1;
+      pin <= D0;
+    end else begin
+      pin <= second;
+    end
   end
 
-  always @(negedge SCLK) second_low <= second;
-
-  assign Q = SCLK ? first : second_low;
+  assign Q = pin;
 `endif
 endmodule
 

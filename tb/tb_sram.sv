@@ -2,7 +2,12 @@
 `timescale 1ns / 1ps
 
 module tb_sram #(
-  parameter real CLOCK_TO_OUT_NS = 2.6,   // read data valid after the clock
+  // The read figures are taken at the FPGA pins: tKHQV plus the trace back plus the input
+  // register's setup, and tKHQX plus the trace less the input register's hold
+  // (doc/io_timing.rst), so the data are unknown wherever the FPGA must not sample them.
+  parameter real CLOCK_TO_OUT_NS = 6.0,   // read data valid after the clock
+  parameter real OUTPUT_HOLD_NS = 0.5,    // read data of the last cycle held after the clock
+  parameter real WRITE_DELAY_NS = 0.0,    // write data from the FPGA pins, as the clock has had
   parameter real SETUP_NS = 1.4,          // address, control and write data before the clock
   parameter real HOLD_NS = 0.4,           // and after it
   parameter int  ZZ_RECOVERY = 2          // cycles after ZZ falls before the next access
@@ -81,7 +86,13 @@ module tb_sram #(
     last_control = $realtime;
   end
 
-  always @(dq) begin
+  // The write data take the same delay from the FPGA pins as the clock and control, which
+  // the testbench has added before the ports.
+  logic [35:0] write_dq = '0;
+
+  always @(dq) write_dq <= #(WRITE_DELAY_NS) dq;
+
+  always @(write_dq) begin
     if (data_taken && $realtime - last_edge < HOLD_NS)
       fail($sformatf("write data changed %.2f ns after the clock", $realtime - last_edge));
     last_data = $realtime;
@@ -120,10 +131,10 @@ module tb_sram #(
       if (stage[1].active && stage[1].write) begin
         data_taken = 1'b1;
         if (own_drive) fail("write data sampled while the SRAM drives dq");
-        if ($isunknown(dq)) fail("write data unknown");
+        if ($isunknown(write_dq)) fail("write data unknown");
         memory[int'(stage[1].address)] = merge(memory.exists(int'(stage[1].address)) ?
                                                memory[int'(stage[1].address)] : 'x,
-                                               dq, stage[1].bw_n);
+                                               write_dq, stage[1].bw_n);
         writes++;
       end
 
@@ -143,11 +154,17 @@ module tb_sram #(
       end
       next.bw_n = bw_n;
 
-      drive <= #(CLOCK_TO_OUT_NS) stage[0].active && !stage[0].write;
+      // The outputs turn on and turn to unknown after the output hold, and turn off or
+      // carry the new word after the clock-to-output time.
       if (stage[0].active && !stage[0].write) begin
         reads++;
+        drive <= #(OUTPUT_HOLD_NS) 1'b1;
+        read_data <= #(OUTPUT_HOLD_NS) 'x;
         read_data <= #(CLOCK_TO_OUT_NS) memory.exists(int'(stage[0].address)) ?
                      memory[int'(stage[0].address)] : 'x;
+      end else begin
+        if (drive) read_data <= #(OUTPUT_HOLD_NS) 'x;
+        drive <= #(CLOCK_TO_OUT_NS) 1'b0;
       end
 
       stage[1] = stage[0];

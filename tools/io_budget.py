@@ -107,7 +107,8 @@ def design_figures(root):
     if main["CLKOS2_DIV"] != main["CLKOS3_DIV"]:
         raise CheckError("jroi_clocks.sv: CLKOS2 and CLKOS3 run at different rates")
     lane = 1000.0 * main["CLKOS_DIV"] / vco
-    lane_bit = 1000.0 * main["CLKOS2_DIV"] / vco / 2
+    fast = 1000.0 * main["CLKOS2_DIV"] / vco
+    lane_bit = fast / 2
     lane_phase = 1000.0 * (main["CLKOS3_CPHASE"] - main["CLKOS2_CPHASE"]) / vco
     hit_bit = 1000.0 / lpf_frequency(root / "constraints" / "jroi.lpf", "hit_clk[0]") / 2
     seed_bit = 1000.0 / lpf_frequency(root / "constraints" / "jroi.lpf", "seed_clk") / 2
@@ -116,7 +117,7 @@ def design_figures(root):
         ("Seed link at the FPGA pins", "Half bit"): (seed_bit / 2, seed_bit / 2),
         ("Output lane at the receiver", "Quarter clock period"): (lane_phase, lane_bit - lane_phase),
         ("Address, control and write data at the SRAM", "Half lane period"): (lane / 2, lane / 2),
-        ("Read data at the FPGA", "SRAM clock edge to capture edge"): (lane, 0.0),
+        ("Read data at the FPGA", "SRAM clock edge to capture edge"): (lane + fast / 2, -fast / 2),
         ("Write then read, one idle cycle", "Half lane period"): (lane / 2,),
         ("Read then write, one idle cycle", "1.5 lane periods"): (1.5 * lane,),
     }
@@ -142,11 +143,16 @@ def structure_failures(root, tables):
             not re.search(r"ODDRX1F\s+u_oddr_clk\s*\(\s*\.SCLK\(clk_fast90\)", lane):
         failures.append("lane_tx.sv: lane data and clock are not ODDRX1F on clk_fast and clk_fast90")
 
+    # Every SRAM I/O register on tx_fast, the clock high from the middle of each lane cycle
     sram = text("sram_ctrl.sv").split("`else", 1)[-1]
-    if not re.search(r"ODDRX1F\s+u_clock\s*\([^;]*\.D0\(1'b0\),\s*\.D1\(1'b1\)", sram):
-        failures.append("sram_ctrl.sv: sram_clk is not an ODDRX1F with inputs 0 and 1")
-    if not re.search(r"IDDRX1F\s+u_iddr\s*\([^;]*\.Q0\(\),\s*\.Q1\(dq_in", sram):
-        failures.append("sram_ctrl.sv: read data are not the falling-edge sample of an IDDRX1F")
+    if not re.search(r"ODDRX1F\s+u_clock\s*\(\s*\.SCLK\(clk_fast\)[^;]*\.D0\(mid_next\),\s*\.D1\(mid_next\)", sram):
+        failures.append("sram_ctrl.sv: sram_clk is not an ODDRX1F on clk_fast that rises in the middle of the lane cycle")
+    if not re.search(r"IDDRX1F\s+u_iddr\s*\([^;]*\.SCLK\(clk_fast\)[^;]*\.Q0\(\),\s*\.Q1\(dq_in", sram):
+        failures.append("sram_ctrl.sv: read data are not the falling-edge sample of an IDDRX1F on clk_fast")
+    oddr_clocks = set(re.findall(r"ODDRX1F\s+\w+\s*\(\s*\.SCLK\((\w+)\)", sram))
+    if oddr_clocks != {"clk_fast"} or \
+            not re.search(r"always_ff @\(posedge clk_fast\) release_q <=", text("sram_ctrl.sv")):
+        failures.append("sram_ctrl.sv: not every SRAM output and tristate register is on clk_fast")
     if not re.search(r"BB\s+u_pad\s*\([^;]*\.T\(dq_release\[i\]\)", sram) or \
             "syn_useioff" not in (root / "flow" / "synth.tcl").read_text():
         failures.append("sram_ctrl.sv: the data pins' tristate control is not the release register "
@@ -243,7 +249,7 @@ def sram_failures(tables):
         output_kq, output_hold = assumed["tKHQV, tKHQX"]
         low_z, high_z = assumed["tKHQX1, tKHQZ"]
         setup, hold = assumed["tAVKH and tDVKH, tKHAX and tKHDX"]
-        pad_fast, pad_slow = assumed["FPGA lane edge to pad, LVCMOS33, fastest and slowest, also output enable and disable"]
+        pad_fast, pad_slow = assumed["FPGA clock edge to pad, LVCMOS33, fastest and slowest, also output enable and disable"]
         input_setup, input_hold = assumed["FPGA input register setup and hold at the pad"]
         (board,) = assumed["Board trace each way"]
     except (KeyError, ValueError):
@@ -254,20 +260,20 @@ def sram_failures(tables):
             "SRAM setup and hold": (-setup, -hold),
         },
         "Read data at the FPGA": {
-            "FPGA lane edge to ``sram_clk`` pad": (-pad_slow, pad_fast),
+            "FPGA clock edge to ``sram_clk`` pad": (-pad_slow, pad_fast),
             "Board, ``sram_clk`` to the SRAM": (-board, board),
             "SRAM tKHQV and tKHQX": (-output_kq, output_hold),
             "Board, SRAM to FPGA": (-board, board),
             "FPGA input register setup and hold": (-input_setup, -input_hold),
         },
         "Write then read, one idle cycle": {
-            "FPGA lane edge to ``sram_clk`` pad, fastest": (pad_fast,),
+            "FPGA clock edge to ``sram_clk`` pad, fastest": (pad_fast,),
             "Board, ``sram_clk`` to the SRAM": (board,),
             "SRAM tKHQX1": (low_z,),
             "FPGA output disable, slowest": (-pad_slow,),
         },
         "Read then write, one idle cycle": {
-            "FPGA lane edge to ``sram_clk`` pad, slowest": (-pad_slow,),
+            "FPGA clock edge to ``sram_clk`` pad, slowest": (-pad_slow,),
             "Board, ``sram_clk`` to the SRAM": (-board,),
             "SRAM tKHQZ": (-high_z,),
             "FPGA output enable, fastest": (pad_fast,),

@@ -16,11 +16,13 @@ if [ ${#tests[@]} -eq 0 ]; then
       tests+=("freeze_${source}_$offset")
     done
   done
-  tests+=(freeze_grace)
+  tests+=(freeze_grace capture_slow)
 fi
 
 # BUILD
 # tb_spy drives the spy alone. tb_spy_readout adds the host port and the lane bridge.
+# tb_spy_slow is tb_spy with the slowest SRAM pin delays of doc/io_timing.rst, for the
+# *_slow tests.
 spy="$rtl/jroi_pkg.sv $rtl/spy_pkg.sv $rtl/cdc_sync.sv $rtl/cdc_fifo.sv $rtl/spy_fifo.sv $rtl/stream_slice.sv
   $rtl/spy_capture.sv $rtl/spy_ring.sv $rtl/sram_ctrl.sv $rtl/spy_unit.sv
   sim/ecp5_io_models.sv sim/ecp5_ram_models.sv tb/tb_sram.sv"
@@ -28,14 +30,17 @@ eth="$rtl/eth_pkg.sv $rtl/eth_ram.sv $rtl/eth_rgmii_rx.sv $rtl/eth_rx_frame.sv
   $rtl/eth_bus_master.sv $rtl/eth_tx_frame.sv $rtl/eth_rgmii_tx.sv $rtl/eth_host.sv
   $rtl/reg_bridge.sv"
 declare -A built
-for top in tb_spy tb_spy_readout; do
+for top in tb_spy tb_spy_readout tb_spy_slow; do
   built[$top]=0
-  sources="$spy tb/unit/spy/$top.sv"
+  module=${top%_slow}
+  sources="$spy tb/unit/spy/$module.sv"
   [ "$top" = tb_spy_readout ] && sources="$sources $eth"
+  params=""
+  [ "$top" = tb_spy_slow ] && params="-GBOARD_DELAY=5.0"
   if ! command -v verilator > /dev/null; then
     echo "verilator not found" > "$out/$top.build.log"
   elif verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
-      -Wno-MULTIDRIVEN -Wno-INITIALDLY --top-module $top --Mdir "$out/$top" -o $top \
+      -Wno-MULTIDRIVEN -Wno-INITIALDLY --top-module $module $params --Mdir "$out/$top" -o $top \
       $sources > "$out/$top.build.log" 2>&1; then
     built[$top]=1
   else
@@ -63,13 +68,14 @@ for name in "${tests[@]}"; do
   log=$out/$name.log
   top=tb_spy
   [ "$name" = readout ] && top=tb_spy_readout
+  [ "${name%_slow}" != "$name" ] && top=tb_spy_slow
   if [ "${built[$top]}" -eq 1 ]; then
-    timeout 600 "$out/$top/$top" +test="$name" +verilator+seed+7 > "$log" 2>&1
+    timeout 600 "$out/$top/$top" +test="${name%_slow}" +verilator+seed+7 > "$log" 2>&1
   else
     echo "FAIL $name: build of $top failed" > "$log"
   fi
   reason=$(reason_of "$name")
-  if grep -q "^PASS $name\$" "$log" && ! grep -qE "ERROR|collision" "$log"; then
+  if grep -q "^PASS ${name%_slow}\$" "$log" && ! grep -qE "ERROR|collision" "$log"; then
     echo "PASS  $name${reason:+, listed as a known miss}"
     grep "^  " "$log"
     passed=$((passed + 1))

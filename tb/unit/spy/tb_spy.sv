@@ -1,12 +1,14 @@
 // Spy testbench: synthetic taps, SRAM model, freeze, readout through the window and resets.
 `timescale 1ns / 1ps
-module tb_spy;
+module tb_spy #(
+  // SRAM pins to the model: FPGA clock to pad and trace, fastest (3.0) or slowest (5.0)
+  parameter real BOARD_DELAY = 3.0
+);
   import jroi_pkg::*;
 
   // CLOCKS AND RESETS
-  // The core and lane clocks are unrelated in phase. The SRAM clock and control pins reach
-  // the model BOARD_DELAY later, which stands for the output and trace delays.
-  localparam real BOARD_DELAY = 3.0;
+  // The core and lane clocks are unrelated in phase. The SRAM clock, control and write
+  // data reach the model BOARD_DELAY later, which stands for the output and trace delays.
 
   logic clk_core = 0, clk_lane = 0;
   logic rst_core = 1, rst_lane = 1;
@@ -15,6 +17,14 @@ module tb_spy;
   initial begin
     #1.7;
     forever #5.0 clk_lane = ~clk_lane;
+  end
+
+  // The SRAM pins run on twice the lane rate, with rising edges on those of the lane clock.
+  logic clk_fast = 0;
+
+  initial begin
+    #4.2;
+    forever #2.5 clk_fast = ~clk_fast;
   end
 
   // TAPS
@@ -61,22 +71,27 @@ module tb_spy;
     .clk_core, .rst_core, .link_word, .link_valid, .link_ready, .seed_valid, .seed_ready,
     .seed_is_marker, .seed, .lane_entry, .lane_valid, .lane_ready, .spy_arm, .link_crc_low,
     .link_framing_low, .seed_framing_low, .layer_overflow, .reg_req, .reg_we, .reg_addr,
-    .reg_wdata, .reg_select, .reg_rdata, .clk_lane, .rst_lane, .lane_reg_req, .lane_reg_we,
-    .lane_reg_addr, .lane_reg_wdata, .lane_reg_ack, .lane_reg_rdata, .sram_clk, .sram_a,
-    .sram_dq, .sram_bw_n, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n, .sram_cke_n,
-    .sram_zz
+    .reg_wdata, .reg_select, .reg_rdata, .clk_lane, .clk_fast, .rst_lane, .lane_reg_req,
+    .lane_reg_we, .lane_reg_addr, .lane_reg_wdata, .lane_reg_ack, .lane_reg_rdata, .sram_clk,
+    .sram_a, .sram_dq, .sram_bw_n, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n,
+    .sram_cke_n, .sram_zz
   );
 
   logic        board_clk, board_ce_n, board_we_n, board_adv_ld_n, board_oe_n, board_cke_n, board_zz;
   logic [18:0] board_a;
   logic [3:0]  board_bw_n;
 
-  assign #(BOARD_DELAY) {board_clk, board_ce_n, board_we_n, board_adv_ld_n, board_oe_n,
-                         board_cke_n, board_zz, board_a, board_bw_n} =
-                        {sram_clk, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n,
-                         sram_cke_n, sram_zz, sram_a, sram_bw_n};
+  // A transport delay, because the pins change every 5 ns, which an inertial delay of
+  // 5 ns would swallow.
+  wire  [29:0] pins = {sram_clk, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n, sram_cke_n,
+                       sram_zz, sram_a, sram_bw_n};
+  logic [29:0] board = '0;
 
-  tb_sram sram (
+  always @(pins) board <= #(BOARD_DELAY) pins;
+  assign {board_clk, board_ce_n, board_we_n, board_adv_ld_n, board_oe_n, board_cke_n, board_zz,
+          board_a, board_bw_n} = board;
+
+  tb_sram #(.WRITE_DELAY_NS(BOARD_DELAY)) sram (
     .clk(board_clk), .address(board_a), .dq(sram_dq), .bw_n(board_bw_n), .ce_n(board_ce_n),
     .we_n(board_we_n), .adv_ld_n(board_adv_ld_n), .oe_n(board_oe_n), .cke_n(board_cke_n),
     .zz(board_zz), .host_drive(!dut.u_sram.dq_release[0])

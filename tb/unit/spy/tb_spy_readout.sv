@@ -26,6 +26,14 @@ module tb_spy_readout;
     forever #5.0 clk_lane = ~clk_lane;
   end
 
+  // The SRAM pins run on twice the lane rate, with rising edges on those of the lane clock.
+  logic clk_fast = 0;
+
+  initial begin
+    #3.8;
+    forever #2.5 clk_fast = ~clk_fast;
+  end
+
   int errors = 0;
 
   task automatic fail(string message);
@@ -102,7 +110,7 @@ module tb_spy_readout;
     .seed_ready (1'b1), .seed_is_marker (1'b0), .seed, .lane_entry, .lane_valid, .lane_ready,
     .spy_arm, .link_crc_low (counters), .link_framing_low (counters), .seed_framing_low (8'd0),
     .layer_overflow (1'b0), .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_select, .reg_rdata,
-    .clk_lane, .rst_lane, .lane_reg_req (lane_req), .lane_reg_we (lane_we),
+    .clk_lane, .clk_fast, .rst_lane, .lane_reg_req (lane_req), .lane_reg_we (lane_we),
     .lane_reg_addr (lane_addr), .lane_reg_wdata (lane_wdata), .lane_reg_ack (lane_ack),
     .lane_reg_rdata (lane_rdata), .sram_clk, .sram_a, .sram_dq, .sram_bw_n, .sram_ce_n,
     .sram_we_n, .sram_adv_ld_n, .sram_oe_n, .sram_cke_n, .sram_zz
