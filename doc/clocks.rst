@@ -593,14 +593,15 @@ The last column takes a at its bound on the setup side and at 0 on the hold side
    * - Forwarded lane clock on tx_fast90, against the lane data on tx_fast
      - 0.40 ns
      - 0.40 ns
-     - no row, the skew is a term of the output lane budget
+     - no row, the tree skew is a term of the output lane budget
 
 Each transfer between lane and tx_fast thus tolerates at least 1.50 ns, above a quarter
-of the fast period (1.25 ns), and the phase toggle sets that figure. The tx_fast90 clock takes no data, as
-the forwarded clock's ODDRX1F has constant inputs, so the lane clock pins depend only on
-the skew of tx_fast90 against tx_fast at the lane I/O cells. That skew is a term of the
-output lane budget (doc/io_timing.rst), where the receiver's window leaves 0.40 ns, and no
-change of the logic can widen it.
+of the fast period (1.25 ns), and the phase toggle sets that figure. No data pass into
+tx_fast90, because the forwarded clock's ODDRX1F has constant inputs, so the lane clock
+pins depend only on the skew of the tx_fast90 tree against the tx_fast tree at the lane
+I/O cells. That skew is a term of the output lane budget (doc/io_timing.rst), where the
+receiver's window leaves 0.40 ns for it after the PLL's phase error, and no change of the
+logic can widen it.
 
 The design relies on the following figures, which are assumed, because the data sheet
 gives no skew between two outputs of one PLL and nextpnr models every global route of a
@@ -610,10 +611,9 @@ clock with the same delay:
 - 0.20 ns between the global trees of two of its outputs at the same flip-flops or I/O
   cells, beyond the routed figure of ``tools/io_routed.py``.
 
-The transfers between lane and tx_fast rely on 0.30 ns, which leaves each of them at least
-1.20 ns. The forwarded lane clock relies on the same 0.30 ns, which its budget carries as
-two terms and closes with 0.10 ns. Every SRAM pin is on tx_fast, so no SRAM budget depends
-on either figure.
+The transfers between lane and tx_fast rely on both, 0.30 ns, which leaves each of them
+at least 1.20 ns. The output lane budget carries both as terms of its own and closes with
+0.20 ns. Every SRAM pin is on tx_fast, so no SRAM budget depends on either figure.
 
 Before this structure, the lane gearbox took the symbol and the lane toggle on every tx_fast
 edge, including the one that coincides with the lane edge that launches them. It

@@ -300,73 +300,19 @@ at one word a cycle and 120 hits each.
 SRAM interface
 --------------
 
+Every SRAM pin has its I/O registers on tx_fast (200 MHz, rising edges on the lane edges),
+and the controller loads them from its lane pipeline in the middle of each lane cycle.
 Every output leaves through an ODDRX1F used as a register (both inputs equal), and every
-data pin is taken by an IDDRX1F. ``sram_clk`` is an ODDRX1F with inputs 0 and 1, so the
-SRAM clock rises half a lane cycle after the edge E at which address and control leave.
-Write data leave at E + 2T, centred on the SRAM's sampling edge E + 2.5T. Read data are
-taken on the falling edge at E + 2.5T, which is the IDDRX1F's second sample. Output
-enable (``sram_oe_n``) is low from E + T to E + 3T of a read. ``sram_adv_ld_n`` and
-``sram_cke_n`` are tied low. A change between reads and writes costs one idle cycle.
+data pin is taken by an IDDRX1F. ``sram_clk`` is high from the middle of each lane cycle
+to its end, so the SRAM clock rises half a lane cycle after the edge E at which address
+and control leave. Write data leave at E + 2T, centred on the SRAM's sampling edge
+E + 2.5T. Read data are taken on the falling tx_fast edge at E + 2.75T and reach the lane
+domain at E + 4T, as before the move to tx_fast. Output enable (``sram_oe_n``) is low from
+E + T to E + 3T of a read. ``sram_adv_ld_n`` and ``sram_cke_n`` are tied low. A change
+between reads and writes costs one idle cycle.
 
-The figures below are assumed, not taken from a data sheet or a routed report of the
-pins. The SRAM is taken to be a part rated for 200 MHz and run at 100 MHz.
-
-.. list-table:: Assumed figures (ns)
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - FPGA clock to pad through an output register, LVCMOS33 (assumed)
-     - 2.5 to 4.5
-   * - Skew between ``sram_clk`` and any other output, banks 0 and 1 (assumed)
-     - 0.6
-   * - FPGA input register setup and hold at the pad (assumed)
-     - 0.5, 1.5
-   * - Board trace each way, matched within 0.1 (assumed)
-     - 0.5
-   * - SRAM setup and hold of address, control and data (assumed)
-     - 1.4, 0.4
-   * - SRAM clock to output, output hold (assumed)
-     - 3.0, 1.3
-   * - SRAM clock to high impedance, to low impedance (assumed)
-     - 3.0, 1.3
-
-.. list-table:: Budget at 100 MHz (T = 10 ns)
-   :header-rows: 1
-
-   * - Path
-     - Window
-     - Needed
-     - Margin
-   * - Address and control at the SRAM, setup
-     - T/2 - 0.6 - 0.1 = 4.3
-     - 1.4
-     - 2.9
-   * - Address and control at the SRAM, hold
-     - T/2 - 0.6 - 0.1 = 4.3
-     - 0.4
-     - 3.9
-   * - Write data at the SRAM, setup and hold
-     - 4.3 each
-     - 1.4, 0.4
-     - 2.9, 3.9
-   * - Read data at the FPGA pad
-     - from E + 1.5T + 4.5 + 0.5 + 3.0 + 0.5 = E + 23.5 to E + 2.5T + 2.5 + 0.5 + 1.3 + 0.5 = E + 29.8
-     - sampled at E + 25
-     - setup 1.5 - 0.5 = 1.0, hold 4.8 - 1.5 = 3.3
-   * - Read then write, one idle cycle
-     - SRAM off by E + 2.5T + 4.5 + 0.5 + 3.0 = E + 33.0, FPGA on from E + 4T + 2.5 = E + 42.5
-     -
-     - 9.5
-   * - Write then read, one idle cycle
-     - FPGA off by E + 3T + 4.5 = E + 34.5, SRAM on from E + 3.5T + 2.5 + 0.5 + 1.3 = E + 39.3
-     -
-     - 4.8
-
-The read is the tight path. Its window is 6.3 ns wide because the output delay is taken
-over its whole range at both ends. At one corner the window is 8.3 ns wide, and the
-falling-edge sample keeps at least 1.0 ns of setup and 3.3 ns of hold. Without the idle
-cycle the read-then-write change would overlap by 0.5 ns.
+The timing budget of these pins, with its assumed figures and the choice of the read
+sampling edge, is in doc/io_timing.rst.
 
 ``sram_zz`` is raised four lane cycles into a lane reset, after any access already on its
 way has reached the pins, and falls when the reset ends. The controller then waits 8
