@@ -354,7 +354,7 @@ without a clock.
      - tx_fast
      - same-PLL toggle, taken on the falling tx_fast edge a quarter lane period later
      - ``g_lane[*].u_tx.toggle_fall*``
-     - 1.0
+     - 1.2
    * - Lane gearbox
      - lane
      - tx_fast
@@ -367,7 +367,7 @@ without a clock.
      - tx_fast
      - same-PLL toggle, taken on the falling tx_fast edge a quarter lane period later
      - ``u_spy.u_sram.toggle_fall*``
-     - 1.0
+     - 1.2
    * - SRAM pin registers
      - lane
      - tx_fast
@@ -581,7 +581,7 @@ The last column takes a at its bound on the setup side and at 0 on the hold side
    * - Lane toggle to ``toggle_fall``
      - 2.5 - a - t_su
      - 2.5 + a - t_h
-     - 1.50 ns and 2.23 ns
+     - 1.30 ns and 2.23 ns
    * - Lane symbol and SRAM pin registers, loaded on the middle edge
      - 5.0 - a - t_su
      - 5.0 + a - t_h
@@ -595,8 +595,10 @@ The last column takes a at its bound on the setup side and at 0 on the hold side
      - 0.40 ns
      - no row, the tree skew is a term of the output lane budget
 
-Each transfer between lane and tx_fast thus tolerates at least 1.50 ns, above a quarter
-of the fast period (1.25 ns), and the phase toggle sets that figure. No data pass into
+Each transfer between lane and tx_fast thus tolerates at least 1.30 ns, above a quarter
+of the fast period (1.25 ns), and the phase toggle sets that figure. Its bound of 1.2 ns
+leaves 0.74 ns of route after the flip-flop's clock-to-out of at most 0.46 ns, and the I/O
+skeleton run of runs/ooc-io-02-gearbox-phase.md gives 1.09 ns. No data pass into
 tx_fast90, because the forwarded clock's ODDRX1F has constant inputs, so the lane clock
 pins depend only on the skew of the tx_fast90 tree against the tx_fast tree at the lane
 I/O cells. That skew is a term of the output lane budget (doc/io_timing.rst), where the
@@ -612,7 +614,7 @@ clock with the same delay:
   cells, beyond the routed figure of ``tools/io_routed.py``.
 
 The transfers between lane and tx_fast rely on both, 0.30 ns, which leaves each of them
-at least 1.20 ns. The output lane budget carries both as terms of its own and closes with
+at least 1.00 ns. The output lane budget carries both as terms of its own and closes with
 0.20 ns. Every SRAM pin is on tx_fast, so no SRAM budget depends on either figure.
 
 Before this structure, the lane gearbox took the symbol and the lane toggle on every tx_fast

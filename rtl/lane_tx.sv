@@ -234,16 +234,19 @@ module lane_tx
   // outputs of one PLL are not timed by nextpnr and are bounded from the routed delays.
   // The pin registers add a fast cycle, so that the pins keep the timing of OUTPUT_LATENCY.
   logic lane_toggle = 1'b0;
-  logic toggle_fall = 1'b0, toggle_rise = 1'b0, load_next = 1'b0;
+  logic toggle_fall = 1'b0, toggle_rise = 1'b0, toggle_last = 1'b0, load_next = 1'b0;
   logic [3:0] first_bit = '0, second_bit = '0, pin_first = '0, pin_second = '0;
   logic [7:0] held_half = '0;
 
   always_ff @(posedge clk_lane) lane_toggle <= ~lane_toggle;
   always_ff @(negedge clk_fast) toggle_fall <= lane_toggle;
 
+  // load_next is taken from rising-edge flip-flops alone, so that the crossing check does not
+  // see one of its inputs launched from each edge of clk_fast as an unlisted crossing.
   always_ff @(posedge clk_fast) begin
     toggle_rise <= toggle_fall;
-    load_next <= toggle_fall == toggle_rise;
+    toggle_last <= toggle_rise;
+    load_next <= toggle_rise != toggle_last;
     if (load_next) begin
       for (int pair = 0; pair < 4; pair++) begin
         first_bit[pair]  <= symbol[15 - 4*pair];

@@ -96,14 +96,17 @@ module sram_ctrl #(
   // marks the fast cycle that ends in the middle of a lane cycle. Both transfers between
   // the two clocks load on that middle edge, half a lane period from their launch edge.
   logic lane_toggle = 1'b0;
-  logic toggle_fall = 1'b0, toggle_rise = 1'b0, mid_next = 1'b0;
+  logic toggle_fall = 1'b0, toggle_rise = 1'b0, toggle_last = 1'b0, mid_next = 1'b0;
 
   always_ff @(posedge clk) lane_toggle <= ~lane_toggle;
   always_ff @(negedge clk_fast) toggle_fall <= lane_toggle;
 
+  // mid_next is taken from rising-edge flip-flops alone, so that the crossing check does not
+  // see one of its inputs launched from each edge of clk_fast as an unlisted crossing.
   always_ff @(posedge clk_fast) begin
     toggle_rise <= toggle_fall;
-    mid_next    <= toggle_fall == toggle_rise;
+    toggle_last <= toggle_rise;
+    mid_next <= toggle_rise != toggle_last;
   end
 
   // PIN REGISTERS
