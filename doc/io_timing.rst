@@ -342,7 +342,7 @@ the word at both corners. The window is 2.5 ns wide and its centre is L + 12.25 
      - 11.25
      - 0.25
      - 2.25
-     - a second clock in the data I/O cells
+     - every data pin on tx_fast90, and 0.25 ns setup before the clock terms
    * - SRAM clock one VCO step earlier, from a falling tx_fast90 edge
      - 11.25
      - 0.25
