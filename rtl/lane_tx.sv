@@ -46,8 +46,15 @@ module lane_tx
   always_ff @(posedge clk_lane)
     rst_queue_read <= rst_lane;
 
+  // The write side does the same with the core reset. Its copy gated the queue's ready,
+  // which reaches every register of the multicast's lane output through the take.
+  logic rst_queue_write = 1'b1;
+
+  always_ff @(posedge clk_core)
+    rst_queue_write <= rst_core;
+
   cdc_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_READY(1)) u_queue (
-    .wr_clk(clk_core), .wr_rst(rst_core),
+    .wr_clk(clk_core), .wr_rst(rst_queue_write),
     .wr_data(in_entry), .wr_valid(in_valid), .wr_ready(in_ready), .wr_level(),
     .rd_clk(clk_lane), .rd_rst(rst_queue_read),
     .rd_data(fifo_entry), .rd_valid(fifo_valid), .rd_ready(fifo_ready), .rd_level(),

@@ -97,6 +97,14 @@ module spy_unit
   );
 
   // CAPTURE CROSSING
+  // The read side takes the lane reset from a register of its own, a cycle after the ring,
+  // because the lane's reset copy sits away from the FIFO's block RAM. A word read in that
+  // cycle goes to the ring, which is already in reset.
+  logic rst_capture_read = 1'b1;
+
+  always_ff @(posedge clk_lane)
+    rst_capture_read <= rst_lane;
+
   cdc_fifo #(.WIDTH(STREAM_BITS), .DEPTH_LOG2(CAPTURE_DEPTH_LOG2)) u_capture_fifo (
     .wr_clk      (clk_core),
     .wr_rst      (rst_core),
@@ -105,7 +113,7 @@ module spy_unit
     .wr_ready    (capture_ready),
     .wr_level    (),
     .rd_clk      (clk_lane),
-    .rd_rst      (rst_lane),
+    .rd_rst      (rst_capture_read),
     .rd_data     (ring_in_word),
     .rd_valid    (ring_in_valid),
     .rd_ready    (ring_in_ready),

@@ -8,6 +8,7 @@ rtl=${SPY_RTL:-rtl}
 out=${SPY_OOC_OUT:-build/spy/ooc}/seed$seed
 core_mhz=107
 lane_mhz=133.33
+fast_mhz=200
 mkdir -p "$out"
 rm -f "$out/report.json" "$out/nextpnr.log" "$out/stat.txt"
 
@@ -27,22 +28,26 @@ yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS -D SPY_FABRIC_IO $sourc
   tee -q -o $out/stat.txt stat"
 
 # PLACE AND ROUTE
-# The core-side taps are timed at 107 MHz and the SRAM domain a third above 100 MHz.
+# The core-side taps are timed at 107 MHz and the lane side a third above 100 MHz. The SRAM
+# pin registers are timed at their own 200 MHz only, because the fabric stand-ins for the I/O
+# cells join the data enable to the falling-edge input register through a LUT, a half-period
+# path that the pads break in the device.
 # nextpnr exits with an error when a clock misses its target, so the report decides.
 cat > "$out/clocks.py" <<PY
 ctx.addClock("clk_core", $core_mhz)
 ctx.addClock("clk_lane", $lane_mhz)
+ctx.addClock("clk_fast", $fast_mhz)
 PY
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
   --json "$out/spy_unit.json" --pre-pack "$out/clocks.py" --seed "$seed" --threads 2 \
   --report "$out/report.json" -l "$out/nextpnr.log" -q || true
 
 # CHECK
-python3 - "$out" "$core_mhz" "$lane_mhz" <<'PY'
+python3 - "$out" "$core_mhz" "$lane_mhz" "$fast_mhz" <<'PY'
 import json, re, sys
 from pathlib import Path
 out = Path(sys.argv[1])
-targets = {"clk_core": float(sys.argv[2]), "clk_lane": float(sys.argv[3])}
+targets = {"clk_core": float(sys.argv[2]), "clk_lane": float(sys.argv[3]), "clk_fast": float(sys.argv[4])}
 if not (out / "report.json").exists():
     sys.exit("FAIL: nextpnr wrote no report, see " + str(out / "nextpnr.log"))
 report = json.loads((out / "report.json").read_text())
