@@ -429,14 +429,21 @@ entries indexed by module::
     phi  = (phi_base + ((n * phi_step + 2^5) >>> 6)) mod 2^18     phi_step signed
     r    = (r_base   + ((n * r_step   + 2^5) >>> 6)) mod 2^14     r_step signed
     z    = (z_base   + ((zseg * z_step + 2^3) >> 4)) mod 2^13     z_step unsigned
-    bin  = (bin_base + ({chip, n} >> (8 - STRIP_SPLIT[layer]))) mod 512
+    k    = INTERLEAVE[layer]
+    part = ((({chip, n} >> (8 - STRIP_SPLIT[layer] + k)) << k) | (n mod 2^k)) mod 512
+    bin  = (bin_base + part) mod 512
 
-A bin is therefore one superstrip of ``256 >> STRIP_SPLIT`` strips, and a chip holds
-``2^STRIP_SPLIT`` bins in a row of the grid. STRIP_SPLIT is a layer register (0 to 3). It
-must agree with the layer's N_PHI, PHI_RECIP and bin-base table, and like the tables it is
-written while ``run`` is clear, because a hit in the converter pipeline during a write can
-be filed with either value. A module whose layer field is 6 or 7 is not in use. Its hits
-are dropped and counted.
+A chip holds ``2^STRIP_SPLIT`` bins in a row of the grid. With INTERLEAVE 0 a bin is one
+superstrip of ``256 >> STRIP_SPLIT`` strips. With INTERLEAVE k, ``2^k`` neighbouring bins
+form a group that covers ``2^k`` times that width, and a hit files in the bin of the group
+given by the low k bits of its strip address, so neighbouring strips land in different bins.
+A group never crosses a module edge, because a module holds ``8 << STRIP_SPLIT`` bins.
+
+STRIP_SPLIT and INTERLEAVE are layer registers (0 to 3 each). They must agree with the
+layer's N_PHI, PHI_RECIP and bin-base table, and like the tables they are written while
+``run`` is clear, because a hit in the converter pipeline during a write can be filed with
+either value. A module whose layer field is 6 or 7 is not in use. Its hits are dropped and
+counted.
 
 Bin store word
 ~~~~~~~~~~~~~~
@@ -484,9 +491,15 @@ Bins form a grid of N_Z rows and N_PHI columns, ``bin = row * N_PHI + col``::
     row = dq < 0 ? -1 : (dq * Z_RECIP) >> 16
 
 The window's columns are col(phi_lo) to col(phi_hi) and its rows row(z_lo) to row(z_hi),
-each clamped to the grid. A window wholly outside the grid reads nothing. The bins are read
-in row-major order, at most eight. When more are covered the first eight are read and the
-trailer's window-clipped flag is set.
+each clamped to the grid. The columns are then widened to whole interleave groups of
+``2^k`` columns (k = INTERLEAVE), because a group's hits are spread over all of its bins::
+
+    first = max(col(phi_lo), 0) & ~(2^k - 1)
+    last  = col(phi_hi) < 0 ? -1 : min(col(phi_hi), N_PHI - 1) | (2^k - 1)
+
+N_PHI must be a multiple of ``2^k``, which the grid of whole modules gives. A window wholly
+outside the grid reads nothing. The bins are read in row-major order, at most eight. When
+more are covered the first eight are read and the trailer's window-clipped flag is set.
 
 A candidate word is valid, carries the seed's event tag, and its hit passes::
 
@@ -697,7 +710,11 @@ lane domain) are listed in the spy note.
    * - Ch
      - STRIP_SPLIT
      - 0
-     - superstrips a chip bin, 2^n, 2 bits
+     - bins a chip, 2^n, 2 bits
+   * - Dh
+     - INTERLEAVE
+     - 0
+     - bins of an interleave group, 2^n, 2 bits
    * - 10h
      - HITS
      - RO

@@ -330,17 +330,19 @@ static const Hit* primary_hit(const Event& ev, int track, int layer) {
   return nullptr;
 }
 
-// Adds hits next to an existing one in the same superstrip, at higher strips where they fit, so
-// that they follow it on the link.
+// Adds hits near an existing one in the same bin, a whole interleave group apart and at higher
+// strips where they fit, so that they follow it on the link.
 static void crowd_bin(Event& ev, const Hit& near, int extra, int& next_id, const Config& config) {
+  const LayerRegs& regs = config.layer[near.layer];
   const uint32_t strip = near.word >> 5 & 0xFF;
-  const uint32_t last = strip | (255u >> config.layer[near.layer].strip_split);
+  const uint32_t last = strip | (255u >> regs.strip_split);
+  const uint32_t step = 1u << regs.interleave;
   for (int i = 1; i <= extra; ++i) {
     Hit h = near;
     h.id = next_id++;
     h.track = -1;
     h.primary = false;
-    const uint32_t moved = strip + uint32_t(i) <= last ? strip + uint32_t(i) : strip - uint32_t(i);
+    const uint32_t moved = strip + step * uint32_t(i) <= last ? strip + step * uint32_t(i) : strip - step * uint32_t(i);
     h.word = (near.word & ~(0xFFu << 5)) | moved << 5;
     ev.hits.push_back(h);
   }
@@ -872,6 +874,7 @@ Scenario make_case(const std::string& name, uint64_t seed) {
       if (address < 0x200 || address >= 0x340) continue;
       const uint32_t offset = address & 0x1F;
       if (address < 0x300 && offset == 0xB && data == 0xF) continue;
+      if (address < 0x300 && offset >= 0xC && data == 0) continue;
       (address >= 0x300 || offset == 0 || offset == 7 ? first : rest).emplace_back(address, data);
     }
     first.insert(first.end(), rest.begin(), rest.end());

@@ -173,7 +173,7 @@ int64_t grid_row(int64_t z, const LayerRegs& regs) {
   return dq < 0 ? -1 : (dq * regs.z_recip) >> 16;
 }
 
-LayerWindow layer_window(const LayerRegs& regs, const SeedParams& p) {
+LayerWindow layer_window(const LayerRegs& regs, const SeedParams& p, int bins_read) {
   LayerWindow w;
   const int64_t radius = regs.radius;
   const int64_t phi_c = wrap(p.phi0 + asr(p.kappa * radius + 1024, 11), 18);
@@ -183,14 +183,15 @@ LayerWindow layer_window(const LayerRegs& regs, const SeedParams& p) {
   int64_t c0 = grid_column(w.phi_lo, regs), c1 = grid_column(w.phi_hi, regs);
   int64_t r0 = grid_row(z_c - regs.win_z, regs), r1 = grid_row(z_c + regs.win_z, regs);
   const int64_t n_phi = regs.n_phi, n_z = regs.n_z;
-  if (c1 < 0 || c0 > n_phi - 1 || r1 < 0 || r0 > n_z - 1) return w;
-  c0 = std::max<int64_t>(c0, 0);
-  c1 = std::min<int64_t>(c1, n_phi - 1);
+  const int64_t group = int64_t(1) << regs.interleave;
+  c0 = std::max<int64_t>(c0, 0) & ~(group - 1);
+  c1 = c1 < 0 ? -1 : std::min<int64_t>(c1, n_phi - 1) | (group - 1);
   r0 = std::max<int64_t>(r0, 0);
   r1 = std::min<int64_t>(r1, n_z - 1);
+  if (c0 > c1 || r0 > r1) return w;
   for (int64_t row = r0; row <= r1; ++row)
     for (int64_t col = c0; col <= c1; ++col) w.bins.push_back(int(wrap(row * n_phi + col, 9)));
-  w.clipped = w.bins.size() > size_t(kMaxBinsRead);
+  w.clipped = w.bins.size() > size_t(bins_read);
   return w;
 }
 
@@ -421,7 +422,7 @@ Result run_model(const Scenario& s) {
     region.event = event;
     region.expired = age > 3 || !held || cleared || fate_of(event_slot) != Fate::kFiled;
     for (int layer = 0; layer < kLayers; ++layer) {
-      region.windows[layer] = layer_window(config.layer[layer], p);
+      region.windows[layer] = layer_window(config.layer[layer], p, config.bins_read);
       if (region.windows[layer].clipped) clipped[layer] += counted(line.slot);
     }
     region.mask = lane_mask(config, region.windows);
@@ -439,7 +440,7 @@ Result run_model(const Scenario& s) {
       for (int layer = 0; layer < kLayers; ++layer) {
         const LayerWindow& w = region.windows[layer];
         region.clipped |= w.clipped;
-        for (size_t i = 0; i < w.bins.size() && i < size_t(kMaxBinsRead); ++i) {
+        for (size_t i = 0; i < w.bins.size() && i < size_t(config.bins_read); ++i) {
           auto it = store.find({event, layer, w.bins[i]});
           if (it == store.end()) continue;
           const BinBase& base = config.bin_base[layer][w.bins[i]];

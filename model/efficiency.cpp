@@ -86,7 +86,7 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
             const auto& bins = region->windows[layer].bins;
             const auto at = std::find(bins.begin(), bins.end(), g.bin);
             if (at == bins.end()) cause = kWindow;
-            else if (at - bins.begin() >= kMaxBinsRead) cause = kClipping;
+            else if (at - bins.begin() >= geometry.config.bins_read) cause = kClipping;
             else cause = kCut;
           }
         }
@@ -103,7 +103,7 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
       region_records.push_back(double(region.records.size()));
       size_t most = 0;
       for (int layer = 0; layer < kLayers; ++layer) {
-        const size_t read = std::min(region.windows[layer].bins.size(), size_t(kMaxBinsRead));
+        const size_t read = std::min(region.windows[layer].bins.size(), size_t(geometry.config.bins_read));
         most = std::max(most, read);
         layer_bins[layer] += read;
         layer_clipped[layer] += region.windows[layer].clipped;
@@ -178,8 +178,8 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
   }
   for (int layer = 0; layer < kLayers; ++layer) {
     const LayerRegs& r = geometry.config.layer[layer];
-    std::snprintf(line, sizeof line, "  layer %d WIN_PHI %u WIN_Z %u CUT_PHI %u CUT_Z %u STRIP_SPLIT %u bins %u\n", layer,
-                  r.win_phi, r.win_z, r.cut_phi, r.cut_z, r.strip_split, r.n_phi * r.n_z);
+    std::snprintf(line, sizeof line, "  layer %d WIN_PHI %u WIN_Z %u CUT_PHI %u CUT_Z %u STRIP_SPLIT %u INTERLEAVE %u bins %u\n",
+                  layer, r.win_phi, r.win_z, r.cut_phi, r.cut_z, r.strip_split, r.interleave, r.n_phi * r.n_z);
     out << line;
   }
   std::snprintf(line, sizeof line, "seeds %llu, true hits %llu, found %llu\n", (unsigned long long)seeds,

@@ -130,11 +130,11 @@ std::vector<std::pair<uint32_t, uint32_t>> register_writes(const Config& config)
   for (int layer = 0; layer < kLayers; ++layer) {
     const LayerRegs& r = config.layer[layer];
     const uint32_t base = 0x200 + 0x20 * layer;
-    const uint32_t values[13] = {r.radius,  r.phi_origin, r.phi_recip, r.n_phi,
+    const uint32_t values[14] = {r.radius,  r.phi_origin, r.phi_recip, r.n_phi,
                                  uint32_t(wrap(r.z_origin, 13)), r.z_recip, r.n_z,
                                  r.win_phi, r.win_z, r.cut_phi, r.cut_z, r.link_mask,
-                                 r.strip_split};
-    for (uint32_t offset = 0; offset < 13; ++offset) writes.emplace_back(base + offset, values[offset]);
+                                 r.strip_split, r.interleave};
+    for (uint32_t offset = 0; offset < 14; ++offset) writes.emplace_back(base + offset, values[offset]);
   }
 
   for (int lane = 0; lane < kLanes; ++lane) {
@@ -161,7 +161,10 @@ GlobalHit convert(const Config& config, uint32_t word) {
   hit.phi = uint32_t(wrap(seg.phi_base + asr(strip * seg.phi_step + 32, 6), 18));
   hit.r = uint32_t(wrap(seg.r_base + asr(strip * seg.r_step + 32, 6), 14));
   hit.z = int(sext(mod.z_base + ((zseg * mod.z_step + 8) >> 4), 13));
-  const int64_t part = (int64_t(chip) << 8 | strip) >> (8 - config.layer[hit.layer].strip_split);
+  const LayerRegs& regs = config.layer[hit.layer];
+  const int64_t superstrip = (int64_t(chip) << 8 | strip) >> (8 - regs.strip_split + regs.interleave);
+  const int64_t low = strip & ((int64_t(1) << regs.interleave) - 1);
+  const int64_t part = superstrip << regs.interleave | low;
   hit.bin = int(wrap(mod.bin_base + part, 9));
 
   const BinBase& base = config.bin_base[hit.layer][hit.bin];

@@ -26,6 +26,7 @@ Tuning default_tuning() {
   t.cut_phi = {64, 40, 48, 64, 56, 72};
   t.cut_z = {12, 14, 14, 52, 52, 56};
   t.split_strip = {2, 2, 2, 2, 1, 0};
+  t.interleave = {1, 1, 1, 1, 1, 1};
   return t;
 }
 
@@ -73,10 +74,13 @@ Geometry build_geometry(const Tuning& tuning) {
     const int n_z_modules = int(std::ceil(2 * z_half / z_pitch));
     lane_half = std::max(lane_half, n_phi_modules * phi_pitch / 2);
 
-    // A column is one superstrip, 2^split of them a chip and eight chips a module.
+    // A column is 2^-split of a chip. A group of 2^interleave columns shares its strips out by
+    // their low bits, so neighbouring strips file in different bins.
     LayerRegs& regs = config.layer[layer];
     check(tuning.split_strip[layer] <= 3, "STRIP_SPLIT above 3");
+    check(tuning.interleave[layer] <= 3, "INTERLEAVE above 3");
     regs.strip_split = tuning.split_strip[layer];
+    regs.interleave = tuning.interleave[layer];
     const int columns = 8 << regs.strip_split;
     regs.radius = uint32_t(std::lround(radius / kRLsb));
     regs.n_phi = uint32_t(columns * n_phi_modules);
@@ -123,6 +127,8 @@ Geometry build_geometry(const Tuning& tuning) {
     }
   }
   config.modules_in_use = next_id;
+  check(tuning.bins_read >= 1 && tuning.bins_read <= 64, "bin read cap outside 1 to 64");
+  config.bins_read = tuning.bins_read;
 
   // CONVERSION TABLES
   for (const Module& m : g.modules) {
@@ -158,15 +164,19 @@ Geometry build_geometry(const Tuning& tuning) {
   for (const Module& m : g.modules) {
     const ModuleEntry& entry = config.modules[m.id];
     const int split = int(config.layer[m.layer].strip_split);
-    const int64_t strips = 256 >> split;
+    const int interleave = int(config.layer[m.layer].interleave);
+    const int64_t strips = (256 << interleave) >> split;   // a group of columns
     for (int part = 0; part < 8 << split; ++part) {
-      const int chip = part >> split;
-      const SegmentEntry& seg = config.segments[m.id * 8 + chip];
+      const int64_t first = (part >> interleave) * strips;
+      const int64_t low = part & ((1 << interleave) - 1);
+      const SegmentEntry& seg = config.segments[m.id * 8 + (first >> 8)];
       int64_t phi_low = 0;
       int64_t r_low = 1 << 14;
-      for (int64_t n = (part - (chip << split)) * strips; n < (part - (chip << split) + 1) * strips; ++n) {
-        phi_low = std::min(phi_low, sext(asr(n * seg.phi_step + 32, 6), 18));
-        r_low = std::min(r_low, int64_t(wrap(seg.r_base + asr(n * seg.r_step + 32, 6), 14)));
+      for (int64_t address = first + low; address < first + strips; address += 1 << interleave) {
+        const SegmentEntry& chip = config.segments[m.id * 8 + (address >> 8)];
+        const int64_t n = address & 0xFF;
+        phi_low = std::min(phi_low, sext(int64_t(chip.phi_base) - seg.phi_base + asr(n * chip.phi_step + 32, 6), 18));
+        r_low = std::min(r_low, int64_t(wrap(chip.r_base + asr(n * chip.r_step + 32, 6), 14)));
       }
       const int bin = int(wrap(entry.bin_base + part, 9));
       BinBase& base = config.bin_base[m.layer][bin];

@@ -77,6 +77,7 @@ struct LayerRegs {
   uint32_t cut_z = 0;
   uint32_t link_mask = 0xF;
   uint32_t strip_split = 0;   // a chip bin is 2^n superstrips
+  uint32_t interleave = 0;    // 2^n neighbouring bins share their strips by the low strip bits
 };
 
 struct Config {
@@ -88,6 +89,7 @@ struct Config {
   std::array<uint32_t, kLanes> lane_lo{};
   std::array<uint32_t, kLanes> lane_hi{};
   int modules_in_use = 0;
+  int bins_read = kMaxBinsRead;   // the window generator's cap a layer
 };
 
 std::vector<std::pair<uint32_t, uint32_t>> register_writes(const Config& config);
@@ -142,6 +144,8 @@ struct Tuning {
   std::array<uint32_t, kLayers> cut_phi{};
   std::array<uint32_t, kLayers> cut_z{};
   std::array<uint32_t, kLayers> split_strip{};
+  std::array<uint32_t, kLayers> interleave{};
+  int bins_read = kMaxBinsRead;
 };
 
 Tuning default_tuning();
@@ -395,7 +399,7 @@ uint64_t event_mismatches(const std::vector<Opening>& openings, const std::vecto
 
 int64_t grid_column(uint32_t phi, const LayerRegs& regs);
 int64_t grid_row(int64_t z, const LayerRegs& regs);
-LayerWindow layer_window(const LayerRegs& regs, const SeedParams& params);
+LayerWindow layer_window(const LayerRegs& regs, const SeedParams& params, int bins_read = kMaxBinsRead);
 uint32_t lane_mask(const Config& config, const std::array<LayerWindow, kLayers>& windows);
 int64_t extend_event(int64_t slot_event, int field);
 std::vector<StoredHit> bin_survivors(const std::vector<StoredHit>& arrivals);

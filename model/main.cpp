@@ -15,7 +15,9 @@ void usage() {
              "GENERATOR: --generator uniform|dense, and for dense --cluster-hits F (mean extra hits per layer of a seeded track),\n"
              "           --cluster-phi RAD, --cluster-cot F (spreads), --merge-strips N (cluster hits closer than this merge)\n"
              "TUNING: --win-phi, --win-z, --cut-phi, --cut-z, each six values for layers 0 to 5, as in 400,240,180,160,120,140\n"
-             "       --split-strip, six values 0 to 3: a chip bin is 2^n superstrips (default 2,2,2,2,1,0)\n",
+             "       --split-strip, six values 0 to 3: a chip is 2^n bins (default 2,2,2,2,1,0)\n"
+             "       --interleave, six values 0 to 3: 2^n neighbouring bins share their strips by the low strip bits (default 1,1,1,1,1,1)\n"
+             "       --bins-read N: bins a window reads in a layer, 1 to 64 (default 8)\n",
              stderr);
 }
 
@@ -93,6 +95,12 @@ int main(int argc, char** argv) {
     else if (option == "--cut-phi") good &= parse_layers(value, tuning.cut_phi);
     else if (option == "--cut-z") good &= parse_layers(value, tuning.cut_z);
     else if (option == "--split-strip") good &= parse_layers(value, tuning.split_strip);
+    else if (option == "--interleave") good &= parse_layers(value, tuning.interleave);
+    else if (option == "--bins-read") {
+      char* end = nullptr;
+      tuning.bins_read = int(std::strtol(value, &end, 10));
+      good &= *end == 0 && tuning.bins_read >= 1 && tuning.bins_read <= 64;
+    }
     else {
       usage();
       return 2;
@@ -101,7 +109,7 @@ int main(int argc, char** argv) {
 
   if (!good) {
     std::fputs("jroi_model: a tuning list needs six values from 0 to 4095, --cluster-hits 0 to 20, spreads 0 to 0.05, "
-               "--merge-strips 0 to 16\n", stderr);
+               "--merge-strips 0 to 16, --bins-read 1 to 64\n", stderr);
     return 2;
   }
   try {

@@ -224,6 +224,23 @@ void test_window() {
   p.z0 = 400;
   expect(layer_window(regs, p).bins.empty(), "window above the grid reads nothing");
 
+  // Interleave groups of two columns: columns 3 and 4 widen to 2 to 5, and the grid edge
+  // stays inside a group because N_PHI is even.
+  p.z0 = -250;
+  regs.win_z = 40;
+  regs.interleave = 1;
+  w = layer_window(regs, p);
+  expect(w.bins == std::vector<int>({2, 3, 4, 5, 12, 13, 14, 15}) && !w.clipped, "window widened to interleave groups");
+  regs.interleave = 2;
+  w = layer_window(regs, p);
+  expect(w.bins.size() == 16 && w.bins[0] == 0 && w.bins[7] == 7 && w.bins[8] == 10 && w.clipped,
+         "window widened to groups of four is clipped");
+  regs.interleave = 1;
+  p.phi0 = uint32_t(wrap(-1300, 18));
+  expect(layer_window(regs, p).bins.empty(), "interleaved window outside the grid reads nothing");
+  p.phi0 = 0;
+  regs.interleave = 0;
+
   Config config;
   config.lane_lo = {uint32_t(wrap(-5000, 18)), 0, 5000, 100000};
   config.lane_hi = {100, 5000, 10000, 120000};
@@ -390,7 +407,7 @@ void test_cases() {
     if (!ran) continue;
     const std::string n = name;
     // The host needs about 79 us to rewrite the registers after a core reset.
-    expect(s.num_slots <= (n == "reset_core" ? 106 : 40), n + " fits its slots");
+    expect(s.num_slots <= (n == "reset_core" ? 111 : 40), n + " fits its slots");
     bool counts = true;
     for (int lane = 0; lane < kLanes; ++lane) {
       int records = 0;
@@ -583,16 +600,31 @@ void test_dense() {
   // SUPERSTRIP GRID
   Tuning whole_chips = default_tuning();
   whole_chips.split_strip = {0, 0, 0, 0, 0, 0};
+  whole_chips.interleave = {0, 0, 0, 0, 0, 0};
   const Geometry chips = build_geometry(whole_chips);
+  Tuning contiguous = default_tuning();
+  contiguous.split_strip = {2, 2, 2, 2, 1, 0};
+  contiguous.interleave = {0, 0, 0, 0, 0, 0};
+  const Geometry superstrips = build_geometry(contiguous);
   const Geometry& strips = g;
   const int module = strips.layer_modules[1][0];
   auto bin_of = [&](const Geometry& geo, uint32_t chip, uint32_t strip) {
     return convert(geo.config, uint32_t(module) << 16 | chip << 13 | strip << 5).bin;
   };
-  expect(bin_of(chips, 3, 0) == bin_of(chips, 3, 255) && bin_of(strips, 3, 63) == bin_of(strips, 3, 0) &&
-             bin_of(strips, 3, 64) == bin_of(strips, 3, 0) + 1 && bin_of(strips, 3, 255) == bin_of(strips, 3, 0) + 3 &&
-             bin_of(strips, 4, 0) == bin_of(strips, 3, 0) + 4,
-         "a chip bin is four superstrips of 64 strips in layer 1");
+  expect(bin_of(chips, 3, 0) == bin_of(chips, 3, 255) && bin_of(superstrips, 3, 63) == bin_of(superstrips, 3, 0) &&
+             bin_of(superstrips, 3, 64) == bin_of(superstrips, 3, 0) + 1 &&
+             bin_of(superstrips, 3, 255) == bin_of(superstrips, 3, 0) + 3 &&
+             bin_of(superstrips, 4, 0) == bin_of(superstrips, 3, 0) + 4,
+         "a chip bin is four superstrips of 64 strips in layer 1 without interleave");
+  const int even = bin_of(strips, 3, 0);
+  expect(bin_of(strips, 3, 1) == even + 1 && bin_of(strips, 3, 2) == even && bin_of(strips, 3, 127) == even + 1 &&
+             bin_of(strips, 3, 128) == even + 2 && bin_of(strips, 3, 129) == even + 3 &&
+             bin_of(strips, 3, 254) == even + 2 && bin_of(strips, 4, 1) == even + 5 &&
+             bin_of(superstrips, 3, 0) == even,
+         "a layer 1 superstrip of 128 strips files odd and even strips in two bins");
+  expect(strips.config.layer[1].n_phi == superstrips.config.layer[1].n_phi &&
+             strips.config.layer[1].phi_recip == superstrips.config.layer[1].phi_recip,
+         "the interleaved grid keeps the columns of the 64-strip grid");
   Scenario crowded = make_case("bin_overflow", 4);
   const Result split = run_model(crowded);
   crowded.geometry = chips;

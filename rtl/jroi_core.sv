@@ -70,6 +70,7 @@ module jroi_core
   logic         conv_range_error [NUM_LINKS];
   logic [53:0]  conv_tbl_rdata [NUM_LINKS / 2];
   logic [1:0]   reg_strip_split [NUM_LAYERS];
+  logic [1:0]   reg_interleave  [NUM_LAYERS];
 
   logic         tbl_conv_we;
   logic         tbl_conv_re;
@@ -89,6 +90,7 @@ module jroi_core
       .out_ready   (conv_ready[2 * pair +: 2]),
       .range_error (conv_range_error[2 * pair +: 2]),
       .strip_split (reg_strip_split),
+      .interleave  (reg_interleave),
       .tbl_rst     (rst[RST_REGS]),
       .tbl_we      (tbl_conv_we),
       .tbl_re      (pair == 0 && tbl_conv_re),
@@ -257,6 +259,7 @@ module jroi_core
     .reg_win_z       (reg_win_z),
     .reg_cut_phi     (reg_cut_phi),
     .reg_cut_z       (reg_cut_z),
+    .reg_interleave  (reg_interleave),
     .reg_lane_lo     (reg_lane_lo),
     .reg_lane_hi     (reg_lane_hi),
     .lane_entry      (lane_entry),
@@ -370,6 +373,7 @@ module jroi_core
         reg_cut_z[i]      <= '0;
         reg_link_mask[i]  <= '1;
         reg_strip_split[i] <= '0;
+        reg_interleave[i]  <= '0;
       end
       for (int i = 0; i < NUM_LANES; i++) begin
         reg_lane_lo[i] <= '0;
@@ -394,6 +398,7 @@ module jroi_core
             5'h0A: reg_cut_z[i]      <= reg_wdata[11:0];
             5'h0B: reg_link_mask[i]  <= reg_wdata[NUM_LINKS-1:0];
             5'h0C: reg_strip_split[i] <= reg_wdata[1:0];
+            5'h0D: reg_interleave[i]  <= reg_wdata[1:0];
             default: ;
           endcase
         end
@@ -498,7 +503,7 @@ module jroi_core
       link_value = link_value | link_pick[i];
   end
 
-  // Layer registers 00h to 0Ch and 10h to 14h; the choice has a bit for each of the 32.
+  // Layer registers 00h to 0Dh and 10h to 14h; the choice has a bit for each of the 32.
   for (genvar i = 0; i < NUM_LAYERS; i++) begin : g_layer_read
     logic [15:0] address_copy;
     logic [31:0] choose;
@@ -519,6 +524,7 @@ module jroi_core
       value[5'h0A] = 32'(reg_cut_z[i]);
       value[5'h0B] = 32'(reg_link_mask[i]);
       value[5'h0C] = 32'(reg_strip_split[i]);
+      value[5'h0D] = 32'(reg_interleave[i]);
       value[5'h10] = cnt_layer_hits[i];
       value[5'h11] = cnt_layer_overflow[i];
       value[5'h12] = cnt_layer_scrubs[i];

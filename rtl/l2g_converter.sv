@@ -16,6 +16,7 @@ module l2g_converter
   output logic         range_error [2],   // one-cycle pulse: hit dropped, module not in use
 
   input  logic [1:0]   strip_split [NUM_LAYERS],   // superstrips a chip bin, 2^n
+  input  logic [1:0]   interleave  [NUM_LAYERS],   // bins sharing strips by their low bits, 2^n
 
   // table port, shared by both pairs
   input  logic         tbl_rst,
@@ -103,9 +104,12 @@ module l2g_converter
   // SPLIT REGISTERS
   // Local copy, because the layer registers sit in the register block across the die.
   logic [1:0] split_near [NUM_LAYERS];
+  logic [1:0] interleave_near [NUM_LAYERS];
 
-  always_ff @(posedge clk)
-    split_near <= strip_split;
+  always_ff @(posedge clk) begin
+    split_near      <= strip_split;
+    interleave_near <= interleave;
+  end
 
   // LINKS
   for (genvar side = 0; side < 2; side++) begin : g_link
@@ -172,9 +176,18 @@ module l2g_converter
     logic [10:0] s3_z_step;
     logic [2:0]  s3_layer;
     logic [8:0]  s3_bin_base;
-    logic [1:0]  s3_split;
+    logic [1:0]  s3_split, s3_interleave;
+    logic [11:0] s3_group;
+    logic [7:0]  s3_low_mask;
+    logic [8:0]  s3_part;
 
-    assign s3_split = s3_layer < 3'(NUM_LAYERS) ? split_near[s3_layer] : 2'd0;
+    assign s3_split      = s3_layer < 3'(NUM_LAYERS) ? split_near[s3_layer] : 2'd0;
+    assign s3_interleave = s3_layer < 3'(NUM_LAYERS) ? interleave_near[s3_layer] : 2'd0;
+
+    // Bin part: the interleave group, then the low strip bits below it.
+    assign s3_group      = 12'({s3_chip, s3_strip} >> (4'd8 - {2'b0, s3_split} + {2'b0, s3_interleave}));
+    assign s3_low_mask   = ~(8'hFF << s3_interleave);
+    assign s3_part       = 9'((s3_group << s3_interleave) | {4'b0, s3_strip & s3_low_mask});
 
     always_ff @(posedge clk) begin
       s3_valid <= s2_valid;
@@ -197,7 +210,7 @@ module l2g_converter
     logic [13:0] s4_r_base;
     logic [12:0] s4_z_base;
     logic [2:0]  s4_layer;
-    logic [8:0]  s4_bin;
+    logic [8:0]  s4_bin_base, s4_part;
     logic signed [20:0] s4_phi_product;
     logic signed [18:0] s4_r_product;
     logic [15:0] s4_z_product;
@@ -210,7 +223,8 @@ module l2g_converter
       s4_r_base      <= s3_r_base;
       s4_z_base      <= s3_z_base;
       s4_layer       <= s3_layer;
-      s4_bin         <= s3_bin_base + 9'({s3_chip, s3_strip} >> (4'd8 - {2'b0, s3_split}));
+      s4_bin_base    <= s3_bin_base;
+      s4_part        <= s3_part;
       s4_phi_product <= $signed({1'b0, s3_strip}) * s3_phi_step;
       s4_r_product   <= $signed({1'b0, s3_strip}) * s3_r_step;
       s4_z_product   <= s3_zseg * s3_z_step;
@@ -239,7 +253,7 @@ module l2g_converter
       s5_word.kind          <= s4_kind;
       s5_word.event_number  <= s4_event;
       s5_word.layer         <= s4_hit ? s4_layer : 3'd0;
-      s5_word.bin           <= s4_hit ? s4_bin : 9'd0;
+      s5_word.bin           <= s4_hit ? s4_bin_base + s4_part : 9'd0;
       s5_word.phi           <= s4_hit ? s4_phi_base + phi_rounded[17:0] : 18'd0;
       s5_word.r             <= s4_hit ? s4_r_base + r_rounded[13:0] : 14'd0;
       s5_word.z             <= s4_hit ? s4_z_base + z_rounded[12:0] : 13'd0;

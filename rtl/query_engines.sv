@@ -43,6 +43,7 @@ module query_engines
   input  logic [11:0]  reg_win_z      [NUM_LAYERS],
   input  logic [11:0]  reg_cut_phi    [NUM_LAYERS],
   input  logic [11:0]  reg_cut_z      [NUM_LAYERS],
+  input  logic [1:0]   reg_interleave [NUM_LAYERS],
   input  logic [17:0]  reg_lane_lo    [NUM_LANES],
   input  logic [17:0]  reg_lane_hi    [NUM_LANES],
 
@@ -165,7 +166,7 @@ module query_engines
     .in_slot_event (queue_slot_event),
     .in_seed       (queue_seed),
     .reg_radius, .reg_phi_origin, .reg_phi_recip, .reg_n_phi, .reg_z_origin, .reg_z_recip,
-    .reg_n_z, .reg_win_phi, .reg_win_z, .reg_lane_lo, .reg_lane_hi,
+    .reg_n_z, .reg_win_phi, .reg_win_z, .reg_interleave, .reg_lane_lo, .reg_lane_hi,
     .out_valid     (window_valid),
     .out_ready     (window_ready),
     .out_is_marker (window_is_marker),

@@ -20,6 +20,7 @@ module window_gen
   input  logic [9:0]   reg_n_z        [NUM_LAYERS],
   input  logic [11:0]  reg_win_phi    [NUM_LAYERS],
   input  logic [11:0]  reg_win_z      [NUM_LAYERS],
+  input  logic [1:0]   reg_interleave [NUM_LAYERS],
   input  logic [17:0]  reg_lane_lo    [NUM_LANES],
   input  logic [17:0]  reg_lane_hi    [NUM_LANES],
 
@@ -270,7 +271,7 @@ module window_gen
   logic [8:0]  col_low_7, col_high_7;
   logic [12:0] row_low_7, row_high_7;
   logic [NUM_LANES-1:0] lanes_7;
-  logic [8:0]  n_phi_7;
+  logic [8:0]  n_phi_7, group_mask_7;
   logic signed [11:0] col_max_7;
   logic signed [14:0] row_max_7;
 
@@ -287,11 +288,14 @@ module window_gen
     row_high_7 <= 13'((29'(z_high_from_origin_6[12:0]) * 29'(z_recip_6)) >> 16);
     lanes_7 <= lanes_6;
     n_phi_7 <= n_phi_6[8:0];
+    group_mask_7 <= ~(9'h1FF << reg_interleave[layer_6]);
     col_max_7 <= $signed({2'b0, n_phi_6}) - 12'sd1;
     row_max_7 <= $signed({5'b0, n_z_6}) - 15'sd1;
   end
 
   // STAGE 8: CLAMP TO THE GRID
+  // The columns are then widened to whole interleave groups, because the hits of a group's
+  // phi range are spread over all of its bins.
   logic        valid_8, slot_8, last_8, marker_8;
   logic [2:0]  layer_8;
   logic signed [11:0] col_first_8, col_last_8;
@@ -302,13 +306,13 @@ module window_gen
   always_ff @(posedge clk) begin
     valid_8 <= !rst && valid_7;
     {slot_8, last_8, marker_8, layer_8} <= {slot_7, last_7, marker_7, layer_7};
-    col_first_8 <= col_low_negative_7 ? 12'sd0 : $signed({3'b0, col_low_7});
+    col_first_8 <= col_low_negative_7 ? 12'sd0 : $signed({3'b0, col_low_7 & ~group_mask_7});
     if (col_high_negative_7)
       col_last_8 <= -12'sd1;
     else if ($signed({3'b0, col_high_7}) > col_max_7)
-      col_last_8 <= col_max_7;
+      col_last_8 <= col_max_7 | $signed({3'b0, group_mask_7});
     else
-      col_last_8 <= $signed({3'b0, col_high_7});
+      col_last_8 <= $signed({3'b0, col_high_7 | group_mask_7});
     row_first_8 <= row_low_negative_7 ? 15'sd0 : $signed({2'b0, row_low_7});
     if (row_high_negative_7)
       row_last_8 <= -15'sd1;

@@ -35,6 +35,14 @@ module tb_l2g_converter;
     assign strip_split[layer] = split_now[layer];
   end
 
+  // INTERLEAVE
+  // Held at 0, where a superstrip is one bin.
+  logic [1:0] interleave [NUM_LAYERS];
+
+  for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_interleave
+    assign interleave[layer] = 2'd0;
+  end
+
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     l2g_converter dut (
       .clk,
@@ -47,6 +55,7 @@ module tb_l2g_converter;
       .out_ready   (out_ready[2 * pair +: 2]),
       .range_error (range_error[2 * pair +: 2]),
       .strip_split,
+      .interleave,
       .tbl_rst,
       .tbl_we,
       .tbl_re      (pair == 0 && tbl_re),

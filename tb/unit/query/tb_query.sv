@@ -51,6 +51,7 @@ module tb_query
   logic [11:0]  reg_win_z      [NUM_LAYERS];
   logic [11:0]  reg_cut_phi    [NUM_LAYERS];
   logic [11:0]  reg_cut_z      [NUM_LAYERS];
+  logic [1:0]   reg_interleave [NUM_LAYERS];
   logic [17:0]  reg_lane_lo    [NUM_LANES];
   logic [17:0]  reg_lane_hi    [NUM_LANES];
 
@@ -351,6 +352,7 @@ module tb_query
       reg_win_z[layer]      = 12'(test_win_z);
       reg_cut_phi[layer]    = layer == 2 ? 12'd300 : 12'd2500;
       reg_cut_z[layer]      = layer == 2 ? 12'd100 : 12'd400;
+      reg_interleave[layer] = 2'd0;
       radius_offset[layer]  = layer == 5 ? 200 : -40;
     end
     reg_lane_lo = '{18'h08000, 18'h16000, 18'h24000, 18'h32000};
