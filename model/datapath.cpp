@@ -318,6 +318,7 @@ Result run_model(const Scenario& s) {
     mismatches[k] = event_mismatches(openings, headers, k);
   }
 
+  int64_t filed = 0;
   for (const Event& event : s.events) {
     const int slot = s.event_slot(event.number);
     if (fate_of(slot) != Fate::kFiled) continue;
@@ -340,10 +341,76 @@ Result run_model(const Scenario& s) {
         stored.hit = id;
         stored.link = k;
         stored.global = g;
+        stored.sequence = filed++;
         arrivals[{event.number, g.layer, g.bin}].push_back(stored);
       }
     }
     result.incomplete[event.number] = incomplete;
+  }
+
+  // PAIR FILING STUDY
+  // A hit of an interleaved layer files in the other bin of its pair when that one holds fewer
+  // words (1), or a word pushed out of a full bin files in the other bin, pushing out that
+  // bin's oldest (2). Offsets are taken from the base of the bin filed. The window reads both
+  // bins. No RTL does this.
+  std::vector<int> spilled_out;
+  auto move_to = [&](StoredHit& stored, int bin) {
+    const BinBase& base = config.bin_base[stored.global.layer][bin];
+    const uint32_t dphi = uint32_t(wrap(int64_t(stored.global.phi) - base.phi, 18));
+    const int dz = stored.global.z - base.z;
+    const int dr = int(stored.global.r) - int(base.r);
+    if (!(dphi < (1u << 13) && dz >= 0 && dz <= 255 && dr >= 0 && dr <= 127)) return false;
+    stored.global.bin = bin;
+    stored.global.dphi = dphi;
+    stored.global.dz = dz;
+    stored.global.dr = dr;
+    return true;
+  };
+  if (config.pair_filing) {
+    std::map<std::tuple<int64_t, int, int>, std::vector<StoredHit>> pairs, refiled;
+    for (auto& [key, list] : arrivals) {
+      const int layer = std::get<1>(key);
+      if (config.layer[layer].interleave == 0) {
+        refiled[key] = list;
+        continue;
+      }
+      auto& pair = pairs[{std::get<0>(key), layer, std::get<2>(key) & ~1}];
+      pair.insert(pair.end(), list.begin(), list.end());
+    }
+    for (auto& [key, list] : pairs) {
+      std::stable_sort(list.begin(), list.end(),
+                       [](const StoredHit& a, const StoredHit& b) { return a.sequence < b.sequence; });
+      const int layer = std::get<1>(key);
+      if (config.pair_filing == 2) {
+        std::map<int, std::vector<StoredHit>> bins;
+        for (StoredHit stored : list) {
+          auto& own = bins[stored.global.bin];
+          own.push_back(stored);
+          if (own.size() <= size_t(kSlotsPerBin)) continue;
+          StoredHit out = own.front();
+          own.erase(own.begin());
+          if (!move_to(out, out.global.bin ^ 1)) {
+            spilled_out.push_back(out.hit);
+            continue;
+          }
+          auto& other = bins[out.global.bin];
+          other.push_back(out);
+          if (other.size() <= size_t(kSlotsPerBin)) continue;
+          spilled_out.push_back(other.front().hit);
+          other.erase(other.begin());
+        }
+        for (auto& [bin, kept] : bins) refiled[{std::get<0>(key), layer, bin}] = kept;
+        continue;
+      }
+      std::map<int, int> held;
+      for (StoredHit stored : list) {
+        const int own = stored.global.bin, other = own ^ 1;
+        if (std::min(held[other], kSlotsPerBin) < std::min(held[own], kSlotsPerBin)) move_to(stored, other);
+        ++held[stored.global.bin];
+        refiled[{std::get<0>(key), layer, stored.global.bin}].push_back(stored);
+      }
+    }
+    arrivals.swap(refiled);
   }
 
   std::map<std::tuple<int64_t, int, int>, std::vector<StoredHit>> store;
@@ -357,6 +424,7 @@ Result run_model(const Scenario& s) {
     bin.insert(bin.end(), kept_hits.begin(), kept_hits.end());
     for (const StoredHit& kept : kept_hits) result.survivor[size_t(kept.hit)] = kept.sure ? 1 : 2;
   }
+  for (int hit : spilled_out) result.survivor[size_t(hit)] = 0;
 
   // SEED LINK
   uint64_t seeds_good = 0, parity_errors = 0, marker_errors = 0, expired = 0, no_lane = 0;

@@ -296,9 +296,10 @@ int run_tuning(const Tuning& tuning, int hits, int events, uint64_t seed) {
         const int64_t column = g.bin % int(regs.n_phi), row = g.bin / int(regs.n_phi);
         const int64_t phi_c = wrap(p.phi0 + asr(int64_t(p.kappa) * regs.radius + 1024, 11), 18);
         const int64_t z_c = p.z0 + asr(int64_t(p.cot) * regs.radius + 2048, 12);
+        const int64_t group = (int64_t(1) << regs.interleave) - 1;
         auto covers_phi = [&](int64_t w) {
-          const int64_t lo = std::max<int64_t>(0, grid_column(uint32_t(wrap(phi_c - w, 18)), regs));
-          const int64_t hi = grid_column(uint32_t(wrap(phi_c + w, 18)), regs);
+          const int64_t lo = std::max<int64_t>(0, grid_column(uint32_t(wrap(phi_c - w, 18)), regs)) & ~group;
+          const int64_t hi = grid_column(uint32_t(wrap(phi_c + w, 18)), regs) | group;
           return lo <= column && column <= hi;
         };
         auto covers_z = [&](int64_t w) {

@@ -21,12 +21,12 @@ const double kLaneOverlap = 0.01;    // rad
 
 Tuning default_tuning() {
   Tuning t;
-  t.win_phi = {400, 240, 180, 160, 120, 140};
-  t.win_z = {16, 16, 16, 16, 16, 16};
+  t.win_phi = {320, 180, 140, 120, 120, 120};
+  t.win_z = {10, 10, 10, 14, 14, 14};
   t.cut_phi = {64, 40, 48, 64, 56, 72};
   t.cut_z = {12, 14, 14, 52, 52, 56};
   t.split_strip = {2, 2, 2, 2, 1, 0};
-  t.interleave = {1, 1, 1, 1, 1, 1};
+  t.interleave = {0, 0, 1, 0, 0, 1};
   return t;
 }
 
@@ -129,6 +129,7 @@ Geometry build_geometry(const Tuning& tuning) {
   config.modules_in_use = next_id;
   check(tuning.bins_read >= 1 && tuning.bins_read <= 64, "bin read cap outside 1 to 64");
   config.bins_read = tuning.bins_read;
+  config.pair_filing = tuning.pair_filing;
 
   // CONVERSION TABLES
   for (const Module& m : g.modules) {

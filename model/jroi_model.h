@@ -90,6 +90,7 @@ struct Config {
   std::array<uint32_t, kLanes> lane_hi{};
   int modules_in_use = 0;
   int bins_read = kMaxBinsRead;   // the window generator's cap a layer
+  int pair_filing = 0;            // study only: 1 less full bin of a pair, 2 pushed-out word to the other bin
 };
 
 std::vector<std::pair<uint32_t, uint32_t>> register_writes(const Config& config);
@@ -146,6 +147,7 @@ struct Tuning {
   std::array<uint32_t, kLayers> split_strip{};
   std::array<uint32_t, kLayers> interleave{};
   int bins_read = kMaxBinsRead;
+  int pair_filing = 0;
 };
 
 Tuning default_tuning();
@@ -364,6 +366,7 @@ struct StoredHit {
   int link = 0;
   GlobalHit global;
   bool sure = true;
+  int64_t sequence = 0;   // filing order
 };
 
 struct Result {

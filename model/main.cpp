@@ -14,10 +14,12 @@ void usage() {
              "       jroi_model tune --hits N --events N --seed N [TUNING]\n"
              "GENERATOR: --generator uniform|dense, and for dense --cluster-hits F (mean extra hits per layer of a seeded track),\n"
              "           --cluster-phi RAD, --cluster-cot F (spreads), --merge-strips N (cluster hits closer than this merge)\n"
-             "TUNING: --win-phi, --win-z, --cut-phi, --cut-z, each six values for layers 0 to 5, as in 400,240,180,160,120,140\n"
+             "TUNING: --win-phi, --win-z, --cut-phi, --cut-z, each six values for layers 0 to 5, as in 320,180,140,120,120,120\n"
              "       --split-strip, six values 0 to 3: a chip is 2^n bins (default 2,2,2,2,1,0)\n"
              "       --interleave, six values 0 to 3: 2^n neighbouring bins share their strips by the low strip bits (default 1,1,1,1,1,1)\n"
-             "       --bins-read N: bins a window reads in a layer, 1 to 64 (default 8)\n",
+             "       --bins-read N: bins a window reads in a layer, 1 to 64 (default 8)\n"
+             "       --filing newest|pair|spill: study only, pair files a hit in the less full bin of its interleave\n"
+             "           pair, spill files a word pushed out of a full bin in the other bin of the pair\n",
              stderr);
 }
 
@@ -96,6 +98,9 @@ int main(int argc, char** argv) {
     else if (option == "--cut-z") good &= parse_layers(value, tuning.cut_z);
     else if (option == "--split-strip") good &= parse_layers(value, tuning.split_strip);
     else if (option == "--interleave") good &= parse_layers(value, tuning.interleave);
+    else if (option == "--filing" && (std::string(value) == "newest" || std::string(value) == "pair" ||
+                                      std::string(value) == "spill"))
+      tuning.pair_filing = std::string(value) == "pair" ? 1 : std::string(value) == "spill" ? 2 : 0;
     else if (option == "--bins-read") {
       char* end = nullptr;
       tuning.bins_read = int(std::strtol(value, &end, 10));

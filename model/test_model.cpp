@@ -606,7 +606,9 @@ void test_dense() {
   contiguous.split_strip = {2, 2, 2, 2, 1, 0};
   contiguous.interleave = {0, 0, 0, 0, 0, 0};
   const Geometry superstrips = build_geometry(contiguous);
-  const Geometry& strips = g;
+  Tuning paired = default_tuning();
+  paired.interleave[1] = 1;
+  const Geometry strips = build_geometry(paired);
   const int module = strips.layer_modules[1][0];
   auto bin_of = [&](const Geometry& geo, uint32_t chip, uint32_t strip) {
     return convert(geo.config, uint32_t(module) << 16 | chip << 13 | strip << 5).bin;
