@@ -340,14 +340,20 @@ are those of tests/cases.
        chip with four slots and keeps the newest four hits, so the seeded hit is often pushed
        out by its own cluster. The window efficiency at 120 hits falls well below the 99 %
        target, all of it to overflow (runs/model-load.md).
-     - Partly fixed, target still missed. Cluster hits within two strips of another hit now
-       merge, as the sensor reads them, and the cluster mean was raised to keep about 30 hits
-       a lane, which gives 0.971 (runs/model-load-02.md). A bin is now a superstrip of 64
-       strips in layers 0 to 3 and 128 in layer 4 (layer register STRIP_SPLIT), which gives
-       0.984 (runs/model-load-03.md). The fine cut puts about two other hits in the seeded
-       hit's superstrip at that load, and 99 % allows at most 1.29 (spec, Bin grid and
-       efficiency).
-     - make -C model load, which fails on the efficiency and lane-load targets.
+     - Fixed on the model. Cluster hits within two strips of another hit now merge, as the
+       sensor reads them, and the cluster mean was raised to keep about 30 hits a lane, which
+       gives 0.971 (runs/model-load-02.md). Superstrips of 64 strips in layers 0 to 3 and
+       128 in layer 4 (layer register STRIP_SPLIT) give 0.984 (runs/model-load-03.md).
+       Interleaved groups of two bins in layers 2 and 5 (layer register INTERLEAVE), which
+       file neighbouring strips in different bins, with windows trimmed to the seeds' need,
+       give 0.99339 at 120 hits and 0.99291 at 140 (every layer 0.984 or more, uniform
+       1.00000), with at most eight bins a layer and the busiest layer reading 4.3 bins a
+       seed as before. Groups in every layer give 0.998 but miss the engine allowance at 140
+       hits. Filing in the less full bin of a group gives 0.1 point more and is not built
+       (runs/model-load-04.md, spec, Bin grid and efficiency).
+     - make -C model load, which passes the efficiency target and fails on the lane-load
+       target; make fullload (engine allowance 640 and 560 of 670 ns needed at 120 and 140
+       hits, runs/model-load-04.md).
    * - DR-32
      - medium
      - A lane gets zero to four regions a slot, so at the requirements' mean load about a

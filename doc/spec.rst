@@ -220,13 +220,16 @@ every core reset and every resumption of filing at a non-consecutive event numbe
 Bin grid and efficiency
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A bin is one superstrip. The converter files a hit in the bin ``BIN_BASE + part`` of its
-module, where the part is the chip and the top ``STRIP_SPLIT`` bits of the strip address,
-so a chip holds ``2^STRIP_SPLIT`` bins side by side in phi. The window generator's grid
-(``N_PHI``, ``N_Z``, origins and reciprocals) has one column a superstrip and one row a
-module, which is what the superstrip data organizer of the reference (AM+FPGA Mezzanine
-Card Status, Fermilab 2016) does with its four stubs a superstrip. The default grid and
-the bins it takes:
+A chip holds ``2^STRIP_SPLIT`` bins side by side in phi. The converter files a hit in the bin
+``BIN_BASE + part`` of its module. Without interleave a bin is one superstrip, and the part is
+the chip and the top ``STRIP_SPLIT`` bits of the strip address. With ``INTERLEAVE`` k,
+``2^k`` neighbouring bins form a group that spans ``2^k`` superstrips, and the low k strip
+bits choose the bin of the group, so neighbouring strips file in different bins
+(doc/interface.rst, Conversion). The window generator's grid (``N_PHI``, ``N_Z``, origins and
+reciprocals) has one column a bin and one row a module, and its columns are widened to
+whole groups, because the hits of a group's phi range can be in any of its bins. The
+superstrip organization follows the data organizer of the reference (AM+FPGA Mezzanine Card
+Status, Fermilab 2016) with its four stubs a superstrip. The default grid and windows:
 
 .. list-table:: Default bin grid
    :header-rows: 1
@@ -234,45 +237,67 @@ the bins it takes:
    * - Layer
      - Chips
      - STRIP_SPLIT
-     - Strips a bin
+     - INTERLEAVE
+     - Strips a bin, in a range of
      - Bins of 512
+     - WIN_PHI
+     - WIN_Z
    * - 0
      - 72
      - 2
-     - 64
+     - 0
+     - 64, 64
      - 288
+     - 320
+     - 10
    * - 1
      - 96
      - 2
-     - 64
+     - 0
+     - 64, 64
      - 384
+     - 180
+     - 10
    * - 2
      - 128
      - 2
-     - 64
+     - 1
+     - 64, 128
      - 512
+     - 140
+     - 10
    * - 3
      - 120
      - 2
-     - 64
+     - 0
+     - 64, 64
      - 480
+     - 120
+     - 14
    * - 4
      - 240
      - 1
-     - 128
+     - 0
+     - 128, 128
      - 480
+     - 120
+     - 14
    * - 5
      - 336
      - 0
-     - 256
+     - 1
+     - 256, 512
      - 336
+     - 120
+     - 14
 
-Layer 2's superstrip columns need a PHI_RECIP of 65,576, so the register saturates at
-65,535 there and the grid's columns come out 0.06 % wider than the superstrips, which
-moves the last column by 0.08 of a column. The window's margin over the fine cut (132 phi
-LSB in layer 2) covers that, and the model loses no hit to the window with it. A window
-spans one to three superstrip columns where it spanned one or two chips, so it reads up
-to eight bins a layer as before and none is clipped in the model's runs.
+Layer 2's columns need a PHI_RECIP of 65,576, so the register saturates at 65,535 there and
+the grid's columns come out 0.06 % wider than the bins, which moves the last column by 0.08
+of a column. The window's margin over the fine cut (92 phi LSB in layer 2) covers that. The
+windows are the largest need of the model's seeds (``jroi_model tune``, uniform generator at
+120 hits: WIN_PHI 288, 169, 115, 97, 85 and 88, WIN_Z 6 to 10) with a margin, and no hit is
+lost to the window in the runs below. A window reads up to eight bins a layer, so none is
+clipped.
 
 A bin keeps the last four hits of its event, and a link sends its hits in address order.
 The seeded hit is lost when four later hits share its bin. If k other hits share it in
@@ -304,19 +329,55 @@ number of them:
 The 99 % target therefore allows at most 1.29 other hits on average in the seeded hit's
 bin. The requirements' lane load of 30 hits per lane in four regions puts about 18 records
 in a region, three a layer, so about two other hits lie inside the fine cut around every
-seeded hit. The cut is narrow against even a superstrip (in layer 2, plus or minus 48 phi
-LSB or twelve strips, against 64 strips), so those hits share the seeded hit's bin, and
-the load itself sets the loss between the 1.5 and 2.0 rows. Only bins narrower than the
-road would spread them, which would take about eight times the bins of layer 2:
+seeded hit, a few strips away. A contiguous bin of any size the store allows keeps them
+together, which gave 0.971 with chip bins (runs/model-load-02.md) and 0.984 with superstrips
+of 64 strips (runs/model-load-03.md), layer 2 at 0.952. An interleaved group of two shares
+them out over two bins, so the seeded hit's bin holds about half of them.
 
-- The dense generator at 120 hits gives 0.971 with chip bins (runs/model-load-02.md) and
-  0.984 with the superstrip grid (runs/model-load-03.md). Layer 2 limits it at 0.952,
-  because its 128 chips leave four superstrips a chip, while its close hits lie about five
-  strips apart.
-- The uniform generator puts about six records in a region and meets the target with
-  either grid (0.99995 with chips, 1.00000 with superstrips).
+The cost is in the engines. A window reads every bin of each group it covers, so a group
+of two adds about one column to each row of the window, and an engine reads the six layers
+side by side at two cycles a bin. With groups in every layer the busiest layer of a seed
+reads 6.4 bins on average instead of 4.3, and the engines then miss the testbench's
+allowance at 140 hits. Layers 2 and 5 lose most without groups, so only they are
+interleaved, and the windows are trimmed to the seeds' need. The figures (runs/model-load-04.md,
+10,000 events, dense seeds 1120 and 1140, uniform seeds 120 and 140):
 
-The target is therefore missed at the requirements' lane load.
+.. list-table:: Window efficiency of the built grid
+   :header-rows: 1
+
+   * - Generator, hits per event
+     - Efficiency
+     - Layers 0 to 5
+     - Bins read, busiest layer (mean, max)
+     - Lane hits per event and lane
+   * - Dense, 120
+     - 0.99339
+     - 0.991, 0.985, 0.995, 0.997, 0.994, 0.997
+     - 4.32, 8
+     - 32.0
+   * - Dense, 140
+     - 0.99291
+     - 0.992, 0.984, 0.994, 0.997, 0.993, 0.996
+     - 4.31, 8
+     - 33.1
+   * - Uniform, 120
+     - 1.00000
+     - 1.000 in every layer
+     - 4.32, 8
+     - 6.2
+   * - Uniform, 140
+     - 1.00000
+     - 1.000 in every layer
+     - 4.33, 8
+     - 6.2
+
+The target is met on the model at the requirements' lane load, with about 0.3 points to
+spare, and every loss left is overflow. ``make fullload`` passes with it, and the engine
+allowance that the testbench needs is 640 ns at 120 hits and 560 ns at 140 hits of its 670
+(runs/model-load-04.md, Full load). Layers 1 and 0 now set the figure with contiguous bins.
+Groups there give 0.998, but the engine read time, not the store's capacity, rules them
+out. Filing a hit in the less full bin of its group would add 0.1 point in the model and
+needs a fill count in the bin store, which is not built.
 
 
 Events and ordering
@@ -1469,9 +1530,9 @@ Status
        runs/ooc-spy.md, runs/spy-freeze-01.md)
    * - Window efficiency at 120 hits
      - bit-exact model
-     - met with uniform noise (runs/model-efficiency.md, runs/model-load-03.md), missed with
-       the dense generator at the requirements' lane load, 0.984 with the superstrip grid
-       (runs/model-load-03.md, DR-31)
+     - met, 1.00000 with uniform noise and 0.993 with the dense generator at the
+       requirements' lane load, with interleaved bins in layers 2 and 5
+       (runs/model-load-04.md, DR-31)
 
 The event protocol and the store pipeline are model-checked in protocol/event.m and
 protocol/store.m (``make -C protocol model``). All four runs pass, and each of the eight

@@ -407,7 +407,7 @@ void test_cases() {
     if (!ran) continue;
     const std::string n = name;
     // The host needs about 79 us to rewrite the registers after a core reset.
-    expect(s.num_slots <= (n == "reset_core" ? 111 : 40), n + " fits its slots");
+    expect(s.num_slots <= (n == "reset_core" ? 107 : 40), n + " fits its slots");
     bool counts = true;
     for (int lane = 0; lane < kLanes; ++lane) {
       int records = 0;

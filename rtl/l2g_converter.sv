@@ -102,14 +102,16 @@ module l2g_converter
       tbl_rdata <= capture_segment ? segment_q[0] : {18'b0, module_q[0]};
 
   // SPLIT REGISTERS
-  // Local copy, because the layer registers sit in the register block across the die.
-  logic [1:0] split_near [NUM_LAYERS];
+  // Local copy, because the layer registers sit in the register block across the die. The
+  // group shift is summed here, off the hit path.
+  logic [3:0] shift_near [NUM_LAYERS];        // 8 - STRIP_SPLIT + INTERLEAVE
   logic [1:0] interleave_near [NUM_LAYERS];
 
-  always_ff @(posedge clk) begin
-    split_near      <= strip_split;
-    interleave_near <= interleave;
-  end
+  always_ff @(posedge clk)
+    for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+      shift_near[layer]      <= 4'd8 - {2'b0, strip_split[layer]} + {2'b0, interleave[layer]};
+      interleave_near[layer] <= interleave[layer];
+    end
 
   // LINKS
   for (genvar side = 0; side < 2; side++) begin : g_link
@@ -176,18 +178,12 @@ module l2g_converter
     logic [10:0] s3_z_step;
     logic [2:0]  s3_layer;
     logic [8:0]  s3_bin_base;
-    logic [1:0]  s3_split, s3_interleave;
-    logic [11:0] s3_group;
-    logic [7:0]  s3_low_mask;
-    logic [8:0]  s3_part;
+    logic [3:0]  s3_shift;
+    logic [1:0]  s3_interleave;
 
-    assign s3_split      = s3_layer < 3'(NUM_LAYERS) ? split_near[s3_layer] : 2'd0;
+    assign s3_shift      = s3_layer < 3'(NUM_LAYERS) ? shift_near[s3_layer] : 4'd8;
     assign s3_interleave = s3_layer < 3'(NUM_LAYERS) ? interleave_near[s3_layer] : 2'd0;
 
-    // Bin part: the interleave group, then the low strip bits below it.
-    assign s3_group      = 12'({s3_chip, s3_strip} >> (4'd8 - {2'b0, s3_split} + {2'b0, s3_interleave}));
-    assign s3_low_mask   = ~(8'hFF << s3_interleave);
-    assign s3_part       = 9'((s3_group << s3_interleave) | {4'b0, s3_strip & s3_low_mask});
 
     always_ff @(posedge clk) begin
       s3_valid <= s2_valid;
@@ -210,7 +206,10 @@ module l2g_converter
     logic [13:0] s4_r_base;
     logic [12:0] s4_z_base;
     logic [2:0]  s4_layer;
-    logic [8:0]  s4_bin_base, s4_part;
+    logic [8:0]  s4_bin_base;
+    logic [5:0]  s4_group;          // interleave group within the module
+    logic [1:0]  s4_interleave;
+    logic [2:0]  s4_low;            // strip bits that pick the bin of the group
     logic signed [20:0] s4_phi_product;
     logic signed [18:0] s4_r_product;
     logic [15:0] s4_z_product;
@@ -224,7 +223,9 @@ module l2g_converter
       s4_z_base      <= s3_z_base;
       s4_layer       <= s3_layer;
       s4_bin_base    <= s3_bin_base;
-      s4_part        <= s3_part;
+      s4_group       <= 6'({s3_chip, s3_strip} >> s3_shift);
+      s4_interleave  <= s3_interleave;
+      s4_low         <= s3_strip[2:0] & ~(3'b111 << s3_interleave);
       s4_phi_product <= $signed({1'b0, s3_strip}) * s3_phi_step;
       s4_r_product   <= $signed({1'b0, s3_strip}) * s3_r_step;
       s4_z_product   <= s3_zseg * s3_z_step;
@@ -237,12 +238,14 @@ module l2g_converter
     logic signed [18:0] r_rounded;
     logic [15:0] z_rounded;
     logic        s4_hit, s4_unused;
+    logic [8:0]  s4_part;
 
     assign phi_rounded = (s4_phi_product + 21'sd32) >>> 6;
     assign r_rounded   = (s4_r_product + 19'sd32) >>> 6;
     assign z_rounded   = (s4_z_product + 16'd8) >> 4;
     assign s4_hit      = s4_kind == LK_HIT;
     assign s4_unused   = s4_hit && s4_layer[2:1] == 2'b11;
+    assign s4_part     = ({3'b0, s4_group} << s4_interleave) | {6'b0, s4_low};
 
     logic         s5_valid;
     global_word_t s5_word;
