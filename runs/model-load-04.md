@@ -97,6 +97,23 @@ the same number of bins, so it is a tail figure, not a measure of the mean engin
 same runs with groups on every layer needed 700 ns (old windows) and 790 ns (trimmed
 windows) at 140 hits and failed.
 
+## Timing
+
+The converter first formed the bin part in one stage from the layer's two registers, and
+out of context (`tools/ooc_front.sh`, seed 1) it fell from 148.2 to 129.3 MHz on an
+eight-level path from the local INTERLEAVE copy into `s4_part`. The group shift,
+8 - STRIP_SPLIT + INTERLEAVE, is now summed in the local register copy, stage 4 registers the
+group and the low strip bits, and stage 5 joins them before the bin-base add:
+
+```
+l2g_converter            143.88    851   1014       8          6 PASS
+```
+
+`tools/ooc_query.sh 1` on the window generator's change gives 115.6 MHz for the query side
+alone (112.5 MHz on seed 1 in runs/ooc-query-04.md), 11,592 LUT4 and 16,895 flip-flops. The
+widening is an AND and an OR on the clamped columns in stage 8, and the group mask is
+registered from the layer register in stage 7.
+
 ## Third attempt: pair filing
 
 What is left after the second attempt is a seeded hit whose bin has four later hits while
