@@ -89,7 +89,9 @@ configuration:
 | Lane slots above 1,600 bits | 573 | 617 | 540 | 601 |
 | Regions above 2 us | 0 | 0 | 0 | 0 |
 
-Both runs pass, and no truncated region waited for an engine beyond the allowance. The
+Both runs pass, and no truncated region waited for an engine beyond the allowance.
+`make fullload` on 560a9f5, with the converter's final bin arithmetic, gives every figure
+of the table again, line for line. The
 least seed-to-header and trailer-to-header times are 668.8 and 766.4 ns as before, so the
 latency budget does not change. More regions are truncated because they carry more
 records. The allowance needed moves by tens of nanoseconds between runs that read about
@@ -154,6 +156,12 @@ failed (1 failed), and with the window not widened it failed twice. `tools/gen_c
 rewrote the cases, `--check` matches, and bin_overflow now crowds hits a group apart.
 reset_core skips the split registers that equal their reset value, so it writes one register
 more after its reset than before and runs one slot longer.
+
+`make tb` on 560a9f5 passes 32 of 32 cases, RTL line coverage 98.2 % (3,390 of 3,452).
+`tb/unit/front` passes 29 of 29 and `tb/unit/query` 12 of 12, both with INTERLEAVE held
+at 0, and planted fault M6 in query_engines is still caught. The unit testbenches have no
+case of their own for INTERLEAVE, so the interleaved bin arithmetic and the widening are
+checked only through the top-level cases, where layers 2 and 5 use them.
 
 Not done: pair filing is not built, groups in layers 0, 1 and 4 are not built, and the
 study rows of groups of four and of groups on every layer with old windows were run only
