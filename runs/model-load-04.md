@@ -111,8 +111,9 @@ group and the low strip bits, and stage 5 joins them before the bin-base add:
 l2g_converter            143.88    851   1014       8          6 PASS
 ```
 
-`tools/ooc_query.sh 1` on the window generator's change gives 115.6 MHz for the query side
-alone (112.5 MHz on seed 1 in runs/ooc-query-04.md), 11,592 LUT4 and 16,895 flip-flops. The
+`tools/ooc_query.sh` on the window generator's change gives 115.6 MHz on seed 1 and 109.5 MHz
+on seed 5 for the query side alone (112.5 and 114.8 MHz in runs/ooc-query-04.md), above the
+107 MHz target on both, with 11,592 LUT4 and 16,895 flip-flops. Seeds 2 to 4 were not run. The
 widening is an AND and an OR on the clamped columns in stage 8, and the group mask is
 registered from the layer register in stage 7.
 
