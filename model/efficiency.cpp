@@ -86,7 +86,7 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
             const auto& bins = region->windows[layer].bins;
             const auto at = std::find(bins.begin(), bins.end(), g.bin);
             if (at == bins.end()) cause = kWindow;
-            else if (at - bins.begin() >= kMaxBinsRead) cause = kClipping;
+            else if (at - bins.begin() >= geometry.config.bins_read) cause = kClipping;
             else cause = kCut;
           }
         }
@@ -103,7 +103,7 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
       region_records.push_back(double(region.records.size()));
       size_t most = 0;
       for (int layer = 0; layer < kLayers; ++layer) {
-        const size_t read = std::min(region.windows[layer].bins.size(), size_t(kMaxBinsRead));
+        const size_t read = std::min(region.windows[layer].bins.size(), size_t(geometry.config.bins_read));
         most = std::max(most, read);
         layer_bins[layer] += read;
         layer_clipped[layer] += region.windows[layer].clipped;
@@ -178,8 +178,8 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
   }
   for (int layer = 0; layer < kLayers; ++layer) {
     const LayerRegs& r = geometry.config.layer[layer];
-    std::snprintf(line, sizeof line, "  layer %d WIN_PHI %u WIN_Z %u CUT_PHI %u CUT_Z %u STRIP_SPLIT %u bins %u\n", layer,
-                  r.win_phi, r.win_z, r.cut_phi, r.cut_z, r.strip_split, r.n_phi * r.n_z);
+    std::snprintf(line, sizeof line, "  layer %d WIN_PHI %u WIN_Z %u CUT_PHI %u CUT_Z %u STRIP_SPLIT %u INTERLEAVE %u bins %u\n",
+                  layer, r.win_phi, r.win_z, r.cut_phi, r.cut_z, r.strip_split, r.interleave, r.n_phi * r.n_z);
     out << line;
   }
   std::snprintf(line, sizeof line, "seeds %llu, true hits %llu, found %llu\n", (unsigned long long)seeds,
@@ -296,9 +296,10 @@ int run_tuning(const Tuning& tuning, int hits, int events, uint64_t seed) {
         const int64_t column = g.bin % int(regs.n_phi), row = g.bin / int(regs.n_phi);
         const int64_t phi_c = wrap(p.phi0 + asr(int64_t(p.kappa) * regs.radius + 1024, 11), 18);
         const int64_t z_c = p.z0 + asr(int64_t(p.cot) * regs.radius + 2048, 12);
+        const int64_t group = (int64_t(1) << regs.interleave) - 1;
         auto covers_phi = [&](int64_t w) {
-          const int64_t lo = std::max<int64_t>(0, grid_column(uint32_t(wrap(phi_c - w, 18)), regs));
-          const int64_t hi = grid_column(uint32_t(wrap(phi_c + w, 18)), regs);
+          const int64_t lo = std::max<int64_t>(0, grid_column(uint32_t(wrap(phi_c - w, 18)), regs)) & ~group;
+          const int64_t hi = grid_column(uint32_t(wrap(phi_c + w, 18)), regs) | group;
           return lo <= column && column <= hi;
         };
         auto covers_z = [&](int64_t w) {
