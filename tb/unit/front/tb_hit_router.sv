@@ -89,6 +89,7 @@ module tb_hit_router;
   int sent      [int];               // key (event * 4 + link) * 8 + layer
   int delivered [int];
   bit seen_hit  [int];               // key link * 65536 + sequence
+  int last_sequence [int];           // key link * 8 + layer: a link's hits keep their order
   int sequence_number [NUM_LINKS];
 
   function automatic int key(input int event_number, input int link);
@@ -119,9 +120,14 @@ module tb_hit_router;
     end
 
   int avoided_layer = -1;
+  int forced_layer = -1;       // every hit of every link goes to this layer
+  int prefix_hits = 0;         // the first hits of an event go to prefix_layer
+  int prefix_layer = 0;
 
   function automatic logic [2:0] pick_layer(input int link);
     logic [2:0] layer;
+    if (forced_layer >= 0)
+      return 3'(forced_layer);
     do layer = 3'($urandom % NUM_LAYERS);
     while (!layer_link_mask[layer][link] || int'(layer) == avoided_layer);
     return layer;
@@ -144,7 +150,7 @@ module tb_hit_router;
       item.word = '0;
       item.word.kind = LK_HIT;
       item.word.event_number = EVENT_BITS'(event_number);
-      item.word.layer = pick_layer(link);
+      item.word.layer = h < prefix_hits ? 3'(prefix_layer) : pick_layer(link);
       item.word.bin = 9'($urandom);
       item.word.phi = {link[1:0], sequence_number[link][15:0]};
       item.word.z = 13'(event_number);
@@ -224,6 +230,10 @@ module tb_hit_router;
             error($sformatf("layer %0d hit of %0d before marker %0d", l, e, e - 1));
           if (seen_hit.exists(link * 65536 + sequence_id))
             error($sformatf("hit %0d of link %0d delivered twice", sequence_id, link));
+          if (last_sequence.exists(link * 8 + l) && sequence_id <= last_sequence[link * 8 + l])
+            error($sformatf("layer %0d hit %0d of link %0d after its hit %0d", l, sequence_id,
+                            link, last_sequence[link * 8 + l]));
+          last_sequence[link * 8 + l] = sequence_id;
           seen_hit[link * 65536 + sequence_id] = 1'b1;
           if (expect_mode.exists(key(e, link)) && expect_mode[key(e, link)] == EXPECT_DISCARD)
             error($sformatf("hit of discarded event %0d link %0d delivered", e, link));
@@ -408,6 +418,50 @@ module tb_hit_router;
                engine_busy[0], engine_event[0], engine_read_left[0],
                engine_busy[1], engine_event[1], engine_read_left[1], seed_queue.size(), column_reading);
 `endif
+
+  // BURST MEASUREMENT
+  // Hits that the links hand to the router for the watched layer, a cycle at a time, and
+  // words that leave the layer buffer.
+  int watched_layer = -1;
+  int burst_first = -1, burst_last = -1, burst_hits = 0, burst_pairs = 0, burst_most = 0;
+  int out_first = -1, out_last = -1, out_words = 0;
+
+  task automatic burst_clear();
+    burst_first = -1;
+    burst_last = -1;
+    burst_hits = 0;
+    burst_pairs = 0;
+    burst_most = 0;
+    out_first = -1;
+    out_last = -1;
+    out_words = 0;
+  endtask
+
+  always @(posedge clk)
+    if (watched_layer >= 0 && !rst) begin
+      int taken;
+      taken = 0;
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (in_valid[k] && in_ready[k] && in_word[k].kind == LK_HIT
+            && int'(in_word[k].layer) == watched_layer)
+          taken++;
+      if (taken != 0) begin
+        if (burst_first < 0)
+          burst_first = cycle;
+        burst_last = cycle;
+        burst_hits += taken;
+        if (taken >= 2)
+          burst_pairs++;
+        if (taken > burst_most)
+          burst_most = taken;
+      end
+      if (out_valid[watched_layer] && out_ready[watched_layer] && !out_word[watched_layer].marker) begin
+        if (out_first < 0)
+          out_first = cycle;
+        out_last = cycle;
+        out_words++;
+      end
+    end
 
   // SCENARIO TASKS
   int skew [NUM_LINKS] = '{0, 3, 6, 9};
@@ -870,13 +924,104 @@ module tb_hit_router;
                       lost_at_close[118], lost_at_close[119], lost_at_close[120]));
     end
 
+    // Two links, twelve hits each for layer 5 and back to back, into an empty buffer that
+    // is popped every cycle: the layer takes both links every cycle, so the 24 hits enter in
+    // twelve cycles, where one hit a cycle would take 24. Eight hits for layer 0 go first,
+    // so the event is open and the links stream when the burst starts.
+    for (int slot = 123; slot <= 124; slot++)
+      normal_slot(slot, 12);
+    settle(200);
+    begin
+      int start;
+      errors_before = errors;
+      ready_stall = 0;
+      foreach (link_gap[k])
+        link_gap[k] = 0;
+      burst_clear();
+      watched_layer = 5;
+      slot_start(125, start);
+      forced_layer = 5;
+      prefix_hits = 8;
+      for (int k = 0; k < 2; k++)
+        push_event(k, 125, 8 + 12, start, EXPECT_DELIVER);
+      forced_layer = -1;
+      prefix_hits = 0;
+      for (int k = 2; k < NUM_LINKS; k++)
+        push_event(k, 125, 0, start, EXPECT_DELIVER);
+      push_seed(125, start + 10);
+      settle(SLOT_CYCLES);
+      settle(200);
+      watched_layer = -1;
+      check(errors == errors_before && all_delivered() && seeds_settled() && burst_hits == 24
+            && burst_most == 2 && burst_last - burst_first + 1 <= 13,
+            $sformatf("two links back to back into one layer take two hits a cycle (24 hits in %0d cycles, %0d of them in pairs)",
+                      burst_last - burst_first + 1, burst_pairs));
+    end
+
+    // Four links, 40 hits each for layer 5, back to back over three events. The layer is
+    // held for 60 cycles at the start of each event, so its buffer fills, and then drains at
+    // one word a cycle. Order of each link, markers behind every hit of their event and
+    // ahead of every later hit are checked by the monitors.
+    begin
+      int start;
+      int drain_words, drain_cycles;
+      errors_before = errors;
+      drain_words = 0;
+      drain_cycles = 0;
+      for (int slot = 126; slot <= 128; slot++) begin
+        burst_clear();
+        watched_layer = 5;
+        layer_blocked[5] = 1'b1;
+        slot_start(slot, start);
+        forced_layer = 5;
+        for (int k = 0; k < NUM_LINKS; k++)
+          push_event(k, slot, 40, start, EXPECT_DELIVER);
+        forced_layer = -1;
+        push_seed(slot, start + 10);
+        settle(60);
+        burst_clear();
+        layer_blocked[5] = 1'b0;
+        settle(3 * SLOT_CYCLES);
+        drain_words += out_words;
+        drain_cycles += out_last - out_first + 1;
+      end
+      watched_layer = -1;
+      settle(300);
+      check(errors == errors_before && all_delivered() && seeds_settled()
+            && drain_words >= 3 * 140 && drain_cycles <= drain_words + 6,
+            $sformatf("four links back to back into one held layer: order, markers and one word a cycle out (%0d words in %0d cycles)",
+                      drain_words, drain_cycles));
+    end
+
+    // The same traffic with the layer popped at random, 60 % of cycles, and the seeds late.
+    begin
+      int start;
+      errors_before = errors;
+      ready_stall = 40;
+      for (int slot = 129; slot <= 134; slot++) begin
+        slot_start(slot, start);
+        forced_layer = 5;
+        for (int k = 0; k < NUM_LINKS; k++)
+          push_event(k, slot, 20 + int'($urandom % 12), start + k, EXPECT_DELIVER);
+        forced_layer = -1;
+        push_seed(slot, start + 30);
+        settle(SLOT_CYCLES + 40);
+      end
+      settle(600);
+      ready_stall = 20;
+      foreach (link_gap[k])
+        link_gap[k] = 20;
+      check(errors == errors_before && all_delivered() && seeds_settled(),
+            "four links into one layer popped at random");
+    end
+
     check(errors == 0, $sformatf("monitors (%0d violations)", errors));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #3ms;
+    #4ms;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -36,11 +36,12 @@ module tb_l2g_converter;
   end
 
   // INTERLEAVE
-  // Held at 0, where a superstrip is one bin.
+  // Held at 0 by the cases written for superstrips, where a superstrip is one bin.
+  split_t     interleave_now = '0;
   logic [1:0] interleave [NUM_LAYERS];
 
   for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_interleave
-    assign interleave[layer] = 2'd0;
+    assign interleave[layer] = interleave_now[layer];
   end
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
@@ -156,6 +157,14 @@ module tb_l2g_converter;
     return ((chip << 8) | strip) >> (8 - split);
   endfunction
 
+  // Bin of a hit within its module, as the interface note's conversion gives it
+  function automatic int bin_part(input int chip, input int strip, input int split,
+                                  input int groups);
+    int low;
+    low = strip & ((1 << groups) - 1);
+    return ((((chip << 8) | strip) >> (8 - split + groups)) << groups | low) % 512;
+  endfunction
+
   function automatic global_word_t convert_with(input link_word_t word, input int event_number,
                                                 input split_t split);
     global_word_t result;
@@ -186,7 +195,9 @@ module tb_l2g_converter;
     result.phi = 18'((phi_base + floor_div64(strip * phi_step + 32)) & 32'h3FFFF);
     result.r   = 14'((r_base + floor_div64(strip * r_step + 32)) & 32'h3FFF);
     result.z   = 13'((z_base + (zseg * z_step + 8) / 16) & 32'h1FFF);
-    result.bin = 9'((bin_base + superstrip(chip, strip, layer < NUM_LAYERS ? int'(split[layer]) : 0))
+    result.bin = 9'((bin_base + (layer < NUM_LAYERS ? bin_part(chip, strip, int'(split[layer]),
+                                                              int'(interleave_now[layer]))
+                                                    : bin_part(chip, strip, 0, 0)))
                     & 32'h1FF);
     return result;
   endfunction
@@ -791,6 +802,106 @@ module tb_l2g_converter;
       check(mismatches == 0 && all_received() && range_errors == expected_range_errors,
             $sformatf("gaps and back-pressure with STRIP_SPLIT 3, 0, 2, 1, 3, 2 (%0d range errors)",
                       range_errors));
+    end
+
+    // interleave groups: the note's rules on their own
+    begin
+      int faults;
+      int part, next, other;
+      faults = 0;
+      for (int split = 0; split < 4; split++)
+        for (int groups = 0; groups < 4; groups++)
+          for (int chip = 0; chip < 8; chip++)
+            for (int strip = 0; strip < 256; strip++) begin
+              part = bin_part(chip, strip, split, groups);
+              if (part >= (8 << split))
+                faults++;
+              if (part >> groups != superstrip(chip, strip, split) >> groups)
+                faults++;
+              if (strip < 255) begin
+                next = bin_part(chip, strip + 1, split, groups);
+                if (groups > 0 && next == part)
+                  faults++;
+              end
+              if (strip + (1 << groups) < 256) begin
+                other = bin_part(chip, strip + (1 << groups), split, groups);
+                if (superstrip(chip, strip, split) >> groups
+                    == superstrip(chip, strip + (1 << groups), split) >> groups && other != part)
+                  faults++;
+              end
+            end
+      check(faults == 0 && bin_part(0, 0, 2, 1) == 0 && bin_part(0, 1, 2, 1) == 1
+            && bin_part(0, 2, 2, 1) == 0 && bin_part(0, 128, 2, 1) == 2
+            && bin_part(7, 255, 0, 3) == 7 && bin_part(5, 6, 0, 3) == 6,
+            $sformatf("interleave model: groups stay in their module and split neighbouring strips (%0d faults)",
+                      faults));
+    end
+
+    // every STRIP_SPLIT and INTERLEAVE pair, strips at group and superstrip edges
+    begin
+      int strips [16] = '{0, 1, 2, 3, 5, 7, 8, 31, 32, 63, 64, 65, 127, 128, 254, 255};
+      int hits_sent;
+      logic [23:0] hits [$];
+      clear_counts();
+      hits_sent = 0;
+      foreach (strips[s])
+        for (int chip = 0; chip < 8; chip++)
+          for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+            hits.push_back({8'(10 + layer), 3'(chip), 8'(strips[s]), 5'($urandom)});
+            hits.push_back({8'(16 + 6 * (chip % 3) + layer), 3'(chip), 8'(strips[s]), 5'($urandom)});
+          end
+      for (int round = 0; round < 8; round++) begin
+        for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+          split_now[layer]      = 2'((round * 6 + layer) / 4);
+          interleave_now[layer] = 2'(round * 6 + layer);
+        end
+        repeat (SPLIT_SETTLE) @(posedge clk);
+        for (int link = 0; link < LINKS; link++)
+          push_event(link, 900 + round, hits, link % 2 == 1);
+        hits_sent += LINKS * hits.size();
+        drive(0);
+        drain();
+      end
+      check(mismatches == 0 && all_received() && range_errors == 0,
+            $sformatf("every STRIP_SPLIT and INTERLEAVE pair on the six layers (%0d hits)", hits_sent));
+    end
+
+    // the default grid: STRIP_SPLIT 2, 2, 2, 2, 1, 0 and INTERLEAVE 0, 0, 1, 0, 0, 1
+    begin
+      int splits [NUM_LAYERS] = '{2, 2, 2, 2, 1, 0};
+      int groups [NUM_LAYERS] = '{0, 0, 1, 0, 0, 1};
+      clear_counts();
+      for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+        split_now[layer]      = 2'(splits[layer]);
+        interleave_now[layer] = 2'(groups[layer]);
+      end
+      repeat (SPLIT_SETTLE) @(posedge clk);
+      random_ready = 40;
+      for (int link = 0; link < LINKS; link++)
+        for (int e = 0; e < 30; e++)
+          build_event(link, 920 + e, 20 + $urandom % 40, 1'b0);
+      drive(10);
+      repeat (1000) @(posedge clk);
+      random_ready = 0;
+      drain();
+      check(mismatches == 0 && all_received() && range_errors == expected_range_errors,
+            "default grid with interleaved layers 2 and 5, gaps and back-pressure");
+    end
+
+    // INTERLEAVE changed between events, STRIP_SPLIT held
+    begin
+      clear_counts();
+      for (int change = 0; change < 8; change++) begin
+        for (int layer = 0; layer < NUM_LAYERS; layer++)
+          interleave_now[layer] = 2'($urandom);
+        repeat (SPLIT_SETTLE) @(posedge clk);
+        for (int link = 0; link < LINKS; link++)
+          build_event(link, 960 + change, 60, 1'b0);
+        drive(0);
+        drain();
+      end
+      check(mismatches == 0 && all_received() && range_errors == expected_range_errors,
+            "INTERLEAVE changed between events");
     end
 
     $display("%0d passed, %0d failed", passed, failed);
