@@ -605,3 +605,30 @@ are those of tests/cases.
        arrives no later than it did before the round.
      - tb/unit/bridge reset_read, route delay swept from 0 to 8 ns, 300 reads a delay; a
        down flag one stage later gives stale answers from 5 ns (core) and 3 ns (lane).
+   * - DR-53
+     - low
+     - The trimmed windows are the largest need of 2,000 uniform events of seed 120 plus a
+       few LSB, and the same seed is then used to show that no hit is lost to the window.
+       ``jroi_model tune --hits 120 --seed 120`` gives WIN_PHI 288, 169, 114, 94, 85 and 88
+       (WIN_Z 5 to 10) at 2,000 events, close to the spec's figures, but 314, 169, 115, 102,
+       94 and 88 (WIN_Z up to 13) at 10,000 events. Seeds 123 and 125 need WIN_PHI 325 and 324 in layer 0
+       (window 320) and seed 126 needs WIN_Z 15 in layer 5 (window 14). ``jroi_model
+       efficiency --hits 120 --events 10000`` then loses one hit to the window on seed 125 (of
+       147,026) and one on seed 126 (of 147,389). Dense seeds 1120, 1121, 1123, 1125 and 1126
+       lose none.
+     - Open, specification only. The loss is about 1e-5 against a margin of 0.3 points, so
+       no register or RTL change is needed. The bin grid section calls the windows the
+       largest need of the model's seeds with a margin, and should instead derive them from
+       several seeds of 10,000 events, or state the loss.
+     - The model runs named in the case, on the model sources of cae9989, which e2b19f6
+       leaves unchanged.
+   * - DR-54
+     - low
+     - The model's usage text gives ``--interleave`` a default of 1 on every layer, while
+       its default tuning is 0, 0, 1, 0, 0, 1 (model/main.cpp and ``default_tuning`` in
+       model/geometry.cpp). A run that omits the option to repeat the study of groups on
+       every layer (runs/model-load-04.md) gets the built grid instead, and its report shows
+       INTERLEAVE 0 in layers 0, 1, 3 and 4.
+     - Open. The usage text should give the built default.
+     - ``jroi_model efficiency --hits 120 --events 2000 --seed 121``, whose report lists the
+       layers' INTERLEAVE.

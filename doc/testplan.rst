@@ -694,6 +694,89 @@ the testbench of b6b6f44, where neither case is listed.
    * - master's reset keeps its toggle but returns to IDLE without waiting
      - master_reset, 515 and 402 errors
 
+Interleave and filing unit cases
+--------------------------------
+
+These cases test the interleaved bins and the two-a-cycle layer arbiter against the
+interface note and the specification. The converter testbench compares every word with an
+integer model of the note's conversion, whose bin part now takes INTERLEAVE. The window
+generator is tested alone by ``tb/unit/query/tb_window_gen.sv``, which models the note's
+window rules (centre, columns and rows, group widening, clamping, row-major order, the cap
+of eight and the lane mask) and compares the bins given by ``out_start``, ``out_stride``,
+``out_row_bins`` and ``out_bins``, the clipped flag and the CLIPPED pulses. The hit router
+testbench now also fails on a hit of a link that reaches its layer after a later hit of the
+same link.
+
+.. list-table:: Cases, at a6ce946
+   :header-rows: 1
+
+   * - Script and case
+     - Stimulus and checks
+     - Result
+   * - front, every STRIP_SPLIT and INTERLEAVE pair
+     - 16 strips at group and superstrip edges on every chip, modules with bases near 511, all
+       16 pairs over the six layers
+     - pass, 49,152 hits
+   * - front, interleave model
+     - the note's rule alone: a group stays in its module, neighbouring strips part, strips
+       a group apart share a bin
+     - pass
+   * - front, default grid
+     - STRIP_SPLIT 2, 2, 2, 2, 1, 0 and INTERLEAVE 0, 0, 1, 0, 0, 1, gaps and back-pressure
+     - pass
+   * - front, INTERLEAVE changed between events
+     - eight random settings, the pipeline drained between them
+     - pass
+   * - front, two links into one layer
+     - two links with 12 hits each for layer 5, back to back, behind 8 hits for layer 0,
+       buffer popped every cycle. At most two hits a cycle, all 24 within 13 cycles
+     - pass, 12 cycles, every one a pair
+   * - front, four links into a held layer
+     - 40 hits a link for layer 5 in each of three events, the layer held 60 cycles, so the
+       buffer fills. Order, markers and one word a cycle out after the hold
+     - pass, 480 words in 480 cycles
+   * - front, four links popped at random
+     - six events of 20 to 31 hits a link for layer 5, layer popped in 60 % of cycles
+     - pass
+   * - query window_widen
+     - groups of 1, 2, 4 and 8 around windows of one column
+     - pass
+   * - query window_edge
+     - partial groups at both grid edges, windows partly and wholly outside in phi and z
+     - pass
+   * - query window_cap
+     - widened windows of 8, 12 and 16 bins, clipped flag and counter
+     - pass
+   * - query window_random
+     - 40 random grids with N_PHI a multiple of the group, 60 seeds each
+     - pass, 2,400 windows
+
+Each check was seen to fail with a fault planted by hand in a copy of the RTL (``FRONT_RTL``
+for the front script, a direct Verilator build for the others). The faults are not kept.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - Failing cases
+   * - converter: low strip bits left out of the part (RTL of cae9989)
+     - every STRIP_SPLIT and INTERLEAVE pair, default grid, INTERLEAVE changed between events
+   * - arbiter: no second grant
+     - two links into one layer (24 hits in 23 cycles)
+   * - layer buffer: head reloaded only when empty
+     - two links and four links into one layer (358 words in 717 cycles), four links popped
+       at random, and seven older cases
+   * - layer buffer: pair flag ignored
+     - four older cases and a time-out
+   * - testbench input: sequence numbers of a link's second and third hit swapped
+     - the order monitor, 139 violations
+   * - window generator: no widening
+     - window_widen, window_edge, window_cap, window_random
+   * - window generator: widened last column not clamped to the grid
+     - window_edge, window_random
+
+No check found a fault in the RTL of the two changes.
+
 Limits
 ------
 
