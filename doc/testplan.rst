@@ -707,7 +707,7 @@ of eight and the lane mask) and compares the bins given by ``out_start``, ``out_
 testbench now also fails on a hit of a link that reaches its layer after a later hit of the
 same link.
 
-.. list-table:: Cases, at a6ce946
+.. list-table:: Cases, at a6ce946 and again on the merged RTL of 6a6e892
    :header-rows: 1
 
    * - Script and case
@@ -759,7 +759,7 @@ for the front script, a direct Verilator build for the others). The faults are n
 
    * - Fault
      - Failing cases
-   * - converter: low strip bits left out of the part (RTL of cae9989)
+   * - converter: low strip bits left out of the part (RTL of cae9989 and of e2b19f6)
      - every STRIP_SPLIT and INTERLEAVE pair, default grid, INTERLEAVE changed between events
    * - arbiter: no second grant
      - two links into one layer (24 hits in 23 cycles)
@@ -775,7 +775,10 @@ for the front script, a direct Verilator build for the others). The faults are n
    * - window generator: widened last column not clamped to the grid
      - window_edge, window_random
 
-No check found a fault in the RTL of the two changes.
+No check found a fault in the RTL of the two changes. On 6a6e892 the front script passes 36
+of 36, the query script 16 of 16 and the store script 13 of 13. The four-link case fills the
+layer buffer, and the buffer's own check that no word arrives while every place is taken did
+not fire.
 
 Limits
 ------
