@@ -265,6 +265,30 @@ with e mod 256 equal to its field and S-3 <= e <= S, where S is the slot in whic
 arrived. A seed with a parity error is counted and discarded. A marker CRC or count mismatch
 is counted only.
 
+The receiver places its sampling edge in the data eye before it locks. The seed data pass
+through a DELAYF of 128 taps on their way to the IDDRX1F. After its reset and after every
+link drop, the receiver runs an eye search in its own domain:
+
+- It loads tap 0 and steps the delay up one tap at a time to tap 127.
+- Each tap gets 7 receive cycles from its step, and then passes if 4 consecutive lock
+  symbols (0F53h) arrive at one bit offset within the next 64 receive cycles. A tap that
+  does not pass has bit errors.
+- The eye is the longest run of consecutive passing taps, the lowest one on a tie. The
+  receiver returns the delay to tap 0, steps it up to the eye's centre, (first + last) / 2
+  rounded down, and then locks on 16 consecutive lock symbols at one offset as before.
+- A search in which no tap passes starts again at once.
+
+Like the lock itself, the search needs lock symbols on the link. A tap inside the eye
+takes 22 to 24 receive cycles when the lock symbols are not interrupted, and a tap that
+does not pass takes 71. The link is therefore locked at most 94 us after the seed domain
+leaves its reset (127 failing taps, one passing tap, up to 257 cycles to return to the
+centre, 7 to settle and 70 to lock), and about 40 us when only the 10 to 14 taps around
+one transition fail (35 to 37 us of search).
+Records that keep a tap inside the eye from 4 lock symbols in a row within its 64 cycles
+make that tap fail, which splits the eye. The EYE register shows the eye that was chosen.
+The delay adds at most 127 taps (3.2 ns) between the pin and the IDDRX1F, which the seed
+deadline already allows for.
+
 Filing does not wait for slot markers that do not come. When no marker has reached the core
 for 160 core cycles (2 us) while no seed is queued or read, the seed window of every held
 event counts as closed, as it does while the seed link is down, until the next marker. A
@@ -638,6 +662,13 @@ lane domain) are listed in the spy note.
    * - 8h
      - DROPS
      - slot markers and seeds lost because the seed FIFO was full or its core side in reset
+   * - 9h
+     - EYE
+     - bits 6..0 tap in use, bits 14..8 first and bits 22..16 last passing tap of the chosen
+       eye, bit 31 set once a search has ended with an eye and the delay is at its centre.
+       Bit 31 is cleared when the link drops or its reset is asserted, and bits 22..8 read 0
+       while it is clear. During a search bits 6..0 follow the tap under test. The word
+       reaches the register up to 10 core cycles after it changes in the seed domain.
 
 .. list-table:: Layer L registers, base 0200h + 20h * L
    :header-rows: 1
