@@ -170,7 +170,7 @@ I/O gearing
      - ECLK 200 MHz, SCLK 100 MHz
      - 4 bits per SCLK cycle and pair
    * - Seed data
-     - IDDRX1F, 2:4 gearbox
+     - DELAYF, IDDRX1F, 2:4 gearbox
      - rx_seed_fast, rx_seed
      - 2 bits per fast cycle, 4 per rx_seed cycle
    * - Lane data (16 pairs)
@@ -182,7 +182,7 @@ I/O gearing
      - tx_fast90
      - 200 MHz clock
    * - RGMII receive
-     - IDDRX1F
+     - DELAYG (``SCLK_CENTERED``), IDDRX1F
      - eth_rx
      - 2 bits per cycle and pin
    * - RGMII transmit
@@ -207,7 +207,8 @@ I/O gearing
      - single data rate, with the write data
 
 The PHY adds the RGMII clock delays in both directions, so the FPGA sends its clock
-edge-aligned and samples the receive data on the edges of ``rgmii_rxc``. The lane clocks
+edge-aligned and samples the receive data on the edges of ``rgmii_rxc``, through a DELAYG
+that matches the clock's insertion. The lane clocks
 have constant data inputs, so the tx_fast90 domain has no crossing. Every output of these
 interfaces, the SRAM's data enable too, leaves from an I/O cell register. The timing budget
 of every interface is in doc/io_timing.rst.
@@ -322,6 +323,18 @@ without a clock.
      - rx_seed
      - reset synchronizer, asynchronous assert
      - ``u_seed.u_rst_seed.stage_*``, ``u_seed.rst_seed_*``
+     - 10.0
+   * - Seed eye status
+     - rx_seed
+     - core
+     - word held under a four-phase request, two-stage synchronizer
+     - ``u_seed.eye_core_*``, ``u_seed.u_eye_request.stage_*``
+     - 12.5
+   * - Seed eye acknowledge
+     - core
+     - rx_seed
+     - two-stage synchronizer, never reset
+     - ``u_seed.u_eye_acknowledge.stage_*``
      - 10.0
    * - Seed gearbox
      - rx_seed_fast
@@ -788,5 +801,16 @@ sequence, and the link is down in core from that moment until it has relocked.
 The seed link has its own sequencer in core, because a lost seed clock also unlocks the
 seed PLL. It holds the PLL in reset for 16 core cycles, waits up to 4,096 core cycles for
 lock and up to 1,024 for the clock monitor, and then runs. A time-out, a lost clock, an
-unlock or a host reset starts it again from hold. The seed link is up when the sequencer
-runs and the receiver has locked on idle symbols.
+unlock or a host reset starts it again from hold. Once the seed domain leaves its reset,
+the receiver searches the data eye by stepping the DELAYF of the seed data over its 128
+taps, sets the delay to the centre of the eye and then locks on idle symbols, as the
+interface note describes. A framing error starts the search again without a reset. The
+seed link is up when the sequencer runs and the receiver has locked, at most 94 us after
+the seed domain reset ends.
+
+The EYE register is a 32-bit word of the seed domain. It crosses into core whole: the seed
+side holds it in ``eye_held`` and raises a request, and the core copies it when the
+synchronized request rises and answers with an acknowledge. The seed side changes the held
+word only while both are low, and sends the word again after each of its resets. The core
+clears the word's eye flag at once when the sequencer leaves run, because a lost seed clock
+stops the handshake.

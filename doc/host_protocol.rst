@@ -28,8 +28,8 @@ Structure
   the FCS, and ``eth_rgmii_tx`` drives the pins through ODDRX1F.
 
 The PHY adds the RGMII clock delay in both directions. The receive data are therefore
-centred on both edges of ``rgmii_rxc`` and are sampled on those edges without a delay
-element. The transmit clock is an ODDRX1F with constant inputs 1 and 0 on ``eth_clk``,
+centred on both edges of ``rgmii_rxc`` and are sampled on those edges, each pin through a
+DELAYG in ``SCLK_CENTERED`` mode that delays it by the clock's insertion. The transmit clock is an ODDRX1F with constant inputs 1 and 0 on ``eth_clk``,
 so ``rgmii_txc`` leaves edge-aligned with ``rgmii_txd`` and ``rgmii_tx_ctl``, and the PHY
 shifts it into the data eye. We derive no 90-degree clock in the FPGA. A PHY without the
 internal delays would need a different build.

@@ -4,7 +4,7 @@ I/O timing budgets
 Every external interface of the extractor is source-synchronous or, for the SRAM, clocked
 by a copy of its own clock, so each budget compares a data-valid window with the sampling
 edge at the receiving device. Every capture and launch register of the fast interfaces is
-in an I/O cell (DELAYG, IDDRX2F, IDDRX1F, ODDRX1F), so the pad side of each budget is made
+in an I/O cell (DELAYG, DELAYF, IDDRX2F, IDDRX1F, ODDRX1F), so the pad side of each budget is made
 of fixed figures of the part, the board and the device at the other end. The path from
 the I/O cell to the first fabric register, and the few signals that do not leave from an
 I/O cell, are timed by nextpnr and are listed at the end.
@@ -24,7 +24,7 @@ I/O cell, are timed by nextpnr and are listed at the end.
      - GDDRX2_RX.ECLK.Centered
    * - Seed link, 1 pair
      - 400 Mb/s, DDR
-     - IDDRX1F, no DELAYG
+     - DELAYF stepped by the eye search, IDDRX1F
      - seed PLL CLKOP, in phase with ``seed_clk`` at the PLL
      - GDDRX1_RX.SCLK.Centered, with a PLL in the clock path
    * - Output lanes, 4 pairs each
@@ -39,7 +39,7 @@ I/O cell, are timed by nextpnr and are listed at the end.
      - none, see below
    * - RGMII receive
      - 125 MHz, DDR
-     - IDDRX1F, no DELAYG
+     - DELAYG (``SCLK_CENTERED``), IDDRX1F
      - ``rgmii_rxc`` on PCLKT6_1 through a primary clock
      - GDDRX1_RX.SCLK.Centered
    * - RGMII transmit
@@ -72,7 +72,9 @@ The FPGA figures are taken from two documents:
   receive and transmit interfaces give the structures in the last column above.
 
 We read the data sheet rows through the technical note's examples and secondary copies.
-They must be checked against the current data sheet before sign-off.
+They must be checked against the current data sheet before sign-off. The same holds for
+the input delay of the I/O cell (DELAYG and DELAYF, 128 taps), whose step we take as the
+family data sheet's nominal 25 ps.
 
 Every other figure is marked assumed in its row. The assumed board skews are for traces
 matched within about 7 mm in each LVDS and RGMII group and 15 mm on the SRAM bus. The front-end board, the fitter's receiver,
@@ -153,16 +155,35 @@ stopped, so that they start on the same edge.
 Seed link
 ---------
 
-The seed clock feeds the seed PLL, whose CLKOP clocks the IDDRX1F through a primary clock,
-and the data pin feeds the IDDRX1F without a DELAYG. The PLL aligns CLKOP with
-``seed_clk`` at its own input, but its feedback does not pass through the primary clock,
-so the sampling edge at the IDDRX1F is late against the data by the PLL's static phase
-offset and the primary clock insertion, less the data's own path through the I/O cell.
-The data sheet gives none of these, and nextpnr reports none of them.
+The seed clock feeds the seed PLL, whose CLKOP clocks the IDDRX1F through a primary clock.
+The PLL aligns CLKOP with ``seed_clk`` at its own input, but its feedback does not pass
+through the primary clock, so the sampling edge at the IDDRX1F is late against the data by
+the PLL's static phase offset and the primary clock insertion, less the data's own path
+through the I/O cell. The data sheet gives none of these, and nextpnr reports none of them.
 
-The lock search accepts any whole-bit offset, so only this delay modulo one bit (2.5 ns)
-counts. We take the data sheet figure of the centred system-clock structure for the
-register itself, which leaves the window below for that remainder.
+The data therefore reach the IDDRX1F through a DELAYF, which the receiver steps from tap 0
+to tap 127 in an eye search after every reset and link drop (doc/interface.rst, Seed link).
+The run of passing taps that it finds is bounded by every term that closes the eye at the
+IDDRX1F, the static ones included, and the receiver samples at its centre. The transmitter,
+connector and board skews and the offset of the sampling edge therefore drop out of the
+budget. The lock search still accepts any whole-bit offset, so a delay of more than one bit
+costs nothing.
+
+What the search cannot remove is listed below. The jitter and the register's setup and
+hold close the eye from both sides, as before. The centre is placed in whole taps, and
+each end of the run lies within a tap of the true edge, so the chosen tap is within one
+tap of the true centre. The taps are counted, not timed, so a step that differs along the
+line moves the centre in time, for which we allow 5 % of a 26-tap half eye. The clock
+insertion and the delay itself drift with temperature and supply after the search, which
+the receiver does not repeat while it stays locked.
+
+The line spans 127 taps (3.18 ns at 25 ps), more than a bit, so the search always sees at
+least one error region. When that region lies in the middle of the line, the two runs on
+either side are both cut by the ends of the line, and the longer one is (L - W) / 2 wide,
+where L is the span of the line and W the width of the error region (twice the closing
+terms of one side, 1.24 ns). Its centre is then (L - W) / 4 = 0.48 ns from the error
+region instead of 1.25 - 0.62 = 0.63 ns, which the table carries as its own term. At a
+smaller tap the cut grows, and at 20 ps (L = 2.54 ns) it would take 0.31 ns.
 
 .. list-table:: Seed link at the FPGA pins
    :header-rows: 1
@@ -175,19 +196,7 @@ register itself, which leaves the window below for that remainder.
      - 1.25
      - 1.25
      - design
-   * - Transmitter data-to-clock skew
-     - -0.20
-     - -0.20
-     - assumed
    * - Transmitter jitter of data against clock, half of 0.10 peak to peak
-     - -0.05
-     - -0.05
-     - assumed
-   * - Connector and cable skew
-     - -0.10
-     - -0.10
-     - assumed
-   * - Board skew
      - -0.05
      - -0.05
      - assumed
@@ -199,17 +208,32 @@ register itself, which leaves the window below for that remainder.
      - -0.52
      - -0.52
      - data sheet
-   * - Sampling edge offset at the IDDRX1F, modulo one bit
-     - open
-     - open
-     - open
-   * - Margin before the open terms
-     - 0.28
-     - 0.28
+   * - Eye cut by the ends of the delay line, (L - W) / 4 against the half eye
+     - -0.15
+     - -0.15
+     - design
+   * - Eye centre placement, one DELAYF tap
+     - -0.025
+     - -0.025
+     - design
+   * - Tap step along the line, 5 % of a 26-tap half eye
+     - -0.03
+     - -0.03
+     - assumed
+   * - Drift of the clock insertion and of the delay after the search
+     - -0.10
+     - -0.10
+     - assumed
+   * - Margin
+     - 0.325
+     - 0.325
      -
 
-The link works only if the offset lies within 0.28 ns of a whole bit, and nothing in the
-design places it there. This is open point 1.
+The search finds passing taps with 64 bits each (4 lock symbols), so its run ends where
+errors become frequent, not at the error rate that the link runs at. Jitter tails beyond
+the assumed peak to peak figures close the eye on both sides alike and leave the centre in
+place. In the simulation models the IDDRX1F takes a pseudo-random bit whenever its data
+change within 0.15 ns of an edge, so a transition gives 10 to 14 failing taps there.
 
 
 Output lanes
@@ -455,14 +479,18 @@ no-turnaround part drives ``sram_dq`` only in the cycle after it has registered 
 RGMII
 -----
 
-The PHY adds the clock delay in both directions (doc/host_protocol.rst). On receive, its
-data are valid on both sides of each ``rgmii_rxc`` edge at its pins. The PHY's figures are
-assumed, with the parameter names of the RGMII specification (TsetupT and TholdT with the
-delay on). The data sheet row for a centred DDR input on a PCLK pin assumes a DELAYG in
-``SCLK_CENTERED`` mode on the data, which matches the clock's insertion into the primary
-clock. ``eth_rgmii_rx`` has no DELAYG, so the sampling edge at the IDDRX1F is late against
-the data by that insertion, less the data's path through the I/O cell. That term takes
-the hold side only.
+The design expects the PHY to add the receive clock delay (RGMII with internal delay, the
+PHY's receive delay on), and it adds the delay on transmit too (doc/host_protocol.rst).
+On receive, the data are then valid on both sides of each ``rgmii_rxc`` edge at the PHY's
+pins. A PHY with its receive delay off puts the data edges on the clock edges and fails
+this budget by about half a bit. The PHY's figures are assumed, with the parameter names
+of the RGMII specification (TsetupT and TholdT with the delay on).
+
+``rgmii_rxc`` enters on a PCLK pin and drives a primary clock, and each data pin and
+``rgmii_rx_ctl`` passes through a DELAYG in ``SCLK_CENTERED`` mode on its way to the
+IDDRX1F. That mode delays the data by the clock's insertion into the primary clock, which
+is the structure of the data sheet row GDDRX1_RX.SCLK.Centered, so the row covers the
+register, the insertion and the delay together.
 
 .. list-table:: RGMII receive at the FPGA pins
    :header-rows: 1
@@ -483,17 +511,17 @@ the hold side only.
      - -0.52
      - -0.52
      - data sheet
-   * - Clock insertion not matched by a data delay
-     - open
-     - open
-     - open
-   * - Margin before the open terms
+   * - Margin
      - 0.63
      - 0.63
      -
 
-The receive path fails hold if the unmatched insertion exceeds 0.63 ns. This is open
-point 2.
+At the PHY's pins the data must therefore change no earlier than 1.20 ns after an edge of
+``rgmii_rxc`` and no later than 1.20 ns before the next one, that is from 2.0 - 0.8 ns to
+2.0 + 0.8 ns after an edge at 125 MHz. The PHY model of the testbench (``tb/tb_phy.sv``)
+changes its data 2.0 ns after each edge plus ``SKEW_NS``, so its limits for this mode are
+``SKEW_NS`` of -0.8 and +0.8 ns. In simulation the IDDRX1F model starts to take wrong bits
+only beyond about +-1.85 ns, where a data change comes within 0.15 ns of an edge.
 
 On transmit, data and ``rgmii_txc`` leave from ODDRX1F on ``eth_clk``, edge-aligned, and
 the PHY delays the clock. The PHY is taken to accept data within 0.50 ns of the clock edge
@@ -628,14 +656,14 @@ every lane. A skew from the clock tree itself is not bounded by any tool here.
 Open points
 -----------
 
-1. **Seed link sampling edge.** Nothing sets the offset of the seed PLL's clock at the
-   IDDRX1F against the data, and its window is 0.28 ns either side of a whole bit. A DELAYG
-   in ``USER_DEFINED`` mode on ``seed_data``, or a fine phase step of the seed PLL, chosen
-   from a measured offset, would place it. Feeding the PLL back from the primary clock
-   would remove the insertion from the offset.
-2. **RGMII receive without a data delay.** The structure differs from the one the data
-   sheet figure covers. A DELAYG in ``SCLK_CENTERED`` mode on ``rgmii_rxd`` and
-   ``rgmii_rx_ctl`` restores it, and the table above then closes with 0.63 ns.
+1. **Seed link eye search.** The DELAYF tap, its spread along the line and the drift after
+   the search are taken from the data sheet or assumed. The search is not repeated while
+   the link stays locked, so a drift larger than the 0.10 ns allowed shows as bit errors
+   until a framing error drops the link. No board has shown the DELAYF's MOVE and LOADN
+   driven from the fabric at the seed clock.
+2. **RGMII receive mode.** The receive path closes with 0.63 ns only if the PHY adds its
+   internal receive clock delay. The PHY's strap or register setting for it is a board
+   matter that nothing here checks.
 3. **SRAM read setup.** The read is 1.0 ns short with a part rated for 100 MHz. The part
    must have tKHQV of at most 4.0 ns. The LPF sets no slew rate or drive on the SRAM pins,
    and the slowest clock to pad assumed above must be confirmed for the setting chosen.

@@ -122,6 +122,25 @@ The machine clock is exact.
      - 
      - 
 
+Two parameters move the data against the clock, and both default to the timing above:
+
+- ``DATA_OFFSET_NS`` of ``tb/tb_link_tx.sv`` delays the data by the offset when it is
+  positive and the forwarded clock by its magnitude when it is negative, so the clock edge
+  leaves the centre of its bit by the offset. It must lie between -2.5 and 2.5 ns. The seed
+  receiver's eye search finds the new centre (register EYE of the interface note).
+- ``SKEW_NS`` of ``tb/tb_phy.sv`` moves the change of the receive data from 2.0 ns after
+  each ``rgmii_rxc`` edge to 2.0 + ``SKEW_NS`` ns. The RGMII budget in doc/io_timing.rst
+  allows -0.8 to +0.8 ns.
+
+The primitive models decide where a shifted edge starts to fail. The IDDRX1F model takes a
+pseudo-random bit when its data change within 0.15 ns before or after the sampling edge
+(``SETUP_PS``, ``HOLD_PS``), and the DELAYF and DELAYG models step by 25 ps a tap
+(``TAP_PS``). With the seed transmitter's default timing the seed PLL model's edge is in
+the centre of the bit, so a transition reaches it at a delay of 1.25 ns (tap 50), and
+taps 44 to 56 fail in the seed unit testbench, which chooses taps 57 to 127 and settles on
+tap 92. A data offset of d ns moves that error region to (1.25 - d) modulo 2.5 ns, that
+is by -40 taps a nanosecond.
+
 A run goes through these steps:
 
 - ``board_reset_n`` is held low for 1 us. Idle words run on every link from time zero.

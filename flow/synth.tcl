@@ -3,7 +3,7 @@ set out $::env(JROI_SYNTH_OUT)
 
 # The primitive declarations come from the project's simulation models and are blackboxed,
 # because read_slang does not see the parameters of Yosys's own library cells.
-set primitives {DP16KD EHXPLLL ECLKSYNCB ECLKBRIDGECS CLKDIVF DELAYG IDDRX2F IDDRX1F ODDRX1F DCCA BB}
+set primitives {DP16KD EHXPLLL ECLKSYNCB ECLKBRIDGECS CLKDIVF DELAYG DELAYF IDDRX2F IDDRX1F ODDRX1F DCCA BB}
 set blackbox_args {}
 foreach cell $primitives { lappend blackbox_args --blackboxed-module $cell }
 read_slang -D SYNTHESIS {*}$blackbox_args sim/ecp5_ram_models.sv sim/ecp5_io_models.sv \

@@ -13,8 +13,9 @@ module eth_rgmii_rx (
   import eth_pkg::*;
 
   // DDR CAPTURE
-  // The PHY delays rgmii_rxc, so the data eye is centred on both clock edges and the
-  // pins are sampled on the edges without further delay.
+  // The PHY delays rgmii_rxc, so the data eye is centred on both clock edges at the pins.
+  // Each pin passes through a DELAYG in SCLK_CENTERED mode, which delays the data by the
+  // insertion of rgmii_rxc into its primary clock, so the centring holds at the IDDRX1F.
   logic [4:0] pins, rise, fall;
   assign pins = {rgmii_rx_ctl, rgmii_rxd};
 
@@ -34,7 +35,9 @@ module eth_rgmii_rx (
       fall[i] <= fall_capture;
     end
 `else
-    IDDRX1F u_iddr (.D(pins[i]), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rise[i]), .Q1(fall[i]));
+    logic delayed;
+    DELAYG #(.DEL_MODE("SCLK_CENTERED")) u_delay (.A(pins[i]), .Z(delayed));
+    IDDRX1F u_iddr (.D(delayed), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rise[i]), .Q1(fall[i]));
 `endif
   end
 

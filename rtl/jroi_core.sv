@@ -34,6 +34,7 @@ module jroi_core
   input  logic [31:0] seed_cnt_framing,
   input  logic [31:0] seed_cnt_clock,
   input  logic [31:0] seed_cnt_drops,
+  input  logic [31:0] seed_eye,
 
   // lane queues
   output lane_entry_t lane_entry [NUM_LANES],
@@ -449,6 +450,7 @@ module jroi_core
       16'h0186: misc_value = seed_cnt_framing;
       16'h0187: misc_value = seed_cnt_clock;
       16'h0188: misc_value = seed_cnt_drops;
+      16'h0189: misc_value = seed_eye;
       default: ;
     endcase
   end

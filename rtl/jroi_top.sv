@@ -164,7 +164,7 @@ module jroi_top (
   seed_t       seed_rx;
   logic        seed_link_up, seed_clock_present, seed_pll_lock, seed_reset_req;
   logic [31:0] seed_cnt_seeds, seed_cnt_parity, seed_cnt_marker, seed_cnt_framing;
-  logic [31:0] seed_cnt_clock, seed_cnt_drops;
+  logic [31:0] seed_cnt_clock, seed_cnt_drops, seed_eye;
 
   seed_rx u_seed (
     .clk_core           (clk_core),
@@ -186,7 +186,8 @@ module jroi_top (
     .cnt_marker_errors  (seed_cnt_marker),
     .cnt_framing_losses (seed_cnt_framing),
     .cnt_clock_losses   (seed_cnt_clock),
-    .cnt_drops          (seed_cnt_drops)
+    .cnt_drops          (seed_cnt_drops),
+    .eye                (seed_eye)
   );
 
   // The seed receiver sits by its pins in a corner and the seed queue in the middle of the
@@ -245,6 +246,7 @@ module jroi_top (
     .seed_cnt_framing   (seed_cnt_framing),
     .seed_cnt_clock     (seed_cnt_clock),
     .seed_cnt_drops     (seed_cnt_drops),
+    .seed_eye           (seed_eye),
     .lane_entry         (lane_entry),
     .lane_valid         (lane_valid),
     .lane_ready         (lane_ready),

@@ -27,13 +27,15 @@ module seed_rx
   output logic [31:0] cnt_marker_errors,
   output logic [31:0] cnt_framing_losses,
   output logic [31:0] cnt_clock_losses,
-  output logic [31:0] cnt_drops       // records lost at a full FIFO
+  output logic [31:0] cnt_drops,      // records lost at a full FIFO
+  output logic [31:0] eye             // EYE register, core domain
 );
   localparam int LOCK_IDLES = 16;
   localparam int FIFO_DEPTH_LOG2 = 5;
 
   // Worst-case lane ticks from the end of a seed's last bit at the pin to the cycle that
-  // stamps it (56.25 ns, rounded up to 6) plus one for the tick boundary. The synchronizer
+  // stamps it (59.4 ns with the data delay at its last tap, rounded up to 6) plus one for
+  // the tick boundary. The synchronizer
   // lag is not credited because it only makes the stamp older.
   localparam int DEADLINE_MARGIN = 7;
 
@@ -71,7 +73,18 @@ module seed_rx
   logic [3:0] quad = '0;
   logic [3:0] nibble = '0;
 
-  IDDRX1F u_iddr (.D(pad_data), .SCLK(clk_seed_fast), .RST(1'b0), .Q0(first_bit), .Q1(second_bit));
+  // The eye search steps the data delay one tap at a time, always upward from LOADN, so
+  // the direction that a step latches never matters.
+  logic data_delayed;
+  logic delay_loadn = 1'b0, delay_move = 1'b0;
+  logic delay_end;
+
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) u_delay (
+    .A(pad_data), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(1'b0),
+    .Z(data_delayed), .CFLAG(delay_end)
+  );
+
+  IDDRX1F u_iddr (.D(data_delayed), .SCLK(clk_seed_fast), .RST(1'b0), .Q0(first_bit), .Q1(second_bit));
 
   always_ff @(posedge clk_seed_fast) begin
     pair_prev <= {first_bit, second_bit};
@@ -108,23 +121,162 @@ module seed_rx
 
   always_comb for (int shift = 0; shift < 4; shift++) window[shift] = hist[shift +: 16];
 
+  // EYE SEARCH
+  // Each tap is given TAP_SETTLE cycles from its step until the windows hold only bits
+  // taken through it, and then passes when CHECK_IDLES lock symbols in a row arrive at any
+  // one offset within CHECK_CYCLES. The largest run of passing taps is the eye.
+  localparam int TAP_SETTLE = 7;
+  localparam int CHECK_IDLES = 4;
+  localparam int CHECK_CYCLES = 64;
+  localparam logic [6:0] LAST_TAP = 7'd127;
+
+  typedef enum logic [2:0] {E_LOAD, E_SETTLE, E_CHECK, E_CHOOSE, E_SEEK, E_CENTRE, E_RUN} eye_state_t;
+  eye_state_t eye_state;
+  logic [6:0] tap;
+  logic [6:0] wait_count;
+  logic       run_open;
+  logic [6:0] run_first;
+  logic [6:0] best_first, best_last;
+  logic [7:0] best_width;               // 0 while no tap has passed
+  logic [7:0] run_width;
+  logic [6:0] centre;
+  logic       eye_found;
+  logic [6:0] eye_first, eye_last;
+  logic       check_pass;
+  logic       end_seen;
+  logic       drop_lock;
+
+  assign run_width = 8'(tap) - 8'(run_open ? run_first : tap) + 8'd1;
+  assign centre = 7'((9'(best_first) + 9'(best_last)) >> 1);
+
+  always_ff @(posedge clk_seed) end_seen <= delay_end;
+
+  always_ff @(posedge clk_seed) begin
+    delay_loadn <= 1'b1;
+    delay_move <= 1'b0;
+    if (rst_seed) begin
+      eye_state <= E_LOAD;
+      tap <= '0;
+      eye_found <= 1'b0;
+      eye_first <= '0;
+      eye_last <= '0;
+    end else begin
+      case (eye_state)
+        E_LOAD: begin
+          delay_loadn <= 1'b0;
+          tap <= '0;
+          wait_count <= '0;
+          run_open <= 1'b0;
+          best_width <= '0;
+          eye_found <= 1'b0;
+          eye_first <= '0;
+          eye_last <= '0;
+          eye_state <= E_SETTLE;
+        end
+
+        E_SETTLE: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 7'(TAP_SETTLE - 1)) begin
+            wait_count <= '0;
+            eye_state <= E_CHECK;
+          end
+        end
+
+        E_CHECK: begin
+          wait_count <= wait_count + 1'b1;
+          if (check_pass || wait_count == 7'(CHECK_CYCLES - 1)) begin
+            wait_count <= '0;
+            run_open <= check_pass;
+            if (check_pass && !run_open) run_first <= tap;
+            if (check_pass && run_width > best_width) begin
+              best_first <= run_open ? run_first : tap;
+              best_last <= tap;
+              best_width <= run_width;
+            end
+            if (tap == LAST_TAP || end_seen) begin
+              eye_state <= E_CHOOSE;
+            end else begin
+              delay_move <= 1'b1;
+              tap <= tap + 1'b1;
+              eye_state <= E_SETTLE;
+            end
+          end
+        end
+
+        // A search without a passing tap starts again from tap 0.
+        E_CHOOSE: begin
+          tap <= '0;
+          if (best_width == '0) begin
+            eye_state <= E_LOAD;
+          end else begin
+            delay_loadn <= 1'b0;
+            eye_state <= E_SEEK;
+          end
+        end
+
+        // One step every second cycle, so that MOVE falls between steps.
+        E_SEEK: begin
+          if (tap == centre) begin
+            wait_count <= '0;
+            eye_state <= E_CENTRE;
+          end else if (delay_loadn && !delay_move) begin
+            delay_move <= 1'b1;
+            tap <= tap + 1'b1;
+          end
+        end
+
+        E_CENTRE: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 7'(TAP_SETTLE - 1)) begin
+            eye_found <= 1'b1;
+            eye_first <= best_first;
+            eye_last <= best_last;
+            eye_state <= E_RUN;
+          end
+        end
+
+        // A dropped lock searches the eye again.
+        default: if (drop_lock) eye_state <= E_LOAD;
+      endcase
+    end
+  end
+
+  logic check_reset;
+  assign check_reset = rst_seed || eye_state != E_CHECK;
+
+  link_align #(.WIDTH(16), .PHASE_BITS(2), .IDLE(SEED_IDLE_SYMBOL), .LOCK_IDLES(CHECK_IDLES)) u_check (
+    .clk        (clk_seed),
+    .rst        (check_reset),
+    .window     (window),
+    .phase      (phase),
+    .drop_lock  (1'b0),
+    .locked     (check_pass),
+    .offset     (),
+    .word       (),
+    .word_valid ()
+  );
+
   // LOCK SEARCH AND SYMBOL SELECT
   logic locked;
-  logic drop_lock;
+  logic align_reset;
   logic [15:0] symbol;
-  logic symbol_valid;
+  logic symbol_valid, aligned_valid;
+
+  assign align_reset = rst_seed || eye_state != E_RUN;
 
   link_align #(.WIDTH(16), .PHASE_BITS(2), .IDLE(SEED_IDLE_SYMBOL), .LOCK_IDLES(LOCK_IDLES)) u_align (
     .clk        (clk_seed),
-    .rst        (rst_seed),
+    .rst        (align_reset),
     .window     (window),
     .phase      (phase),
     .drop_lock  (drop_lock),
     .locked     (locked),
     .offset     (),
     .word       (symbol),
-    .word_valid (symbol_valid)
+    .word_valid (aligned_valid)
   );
+
+  assign symbol_valid = aligned_valid && eye_state == E_RUN;
 
   // LANE TIME
   logic [TIME_BITS-1:0] lane_time;
@@ -387,6 +539,46 @@ module seed_rx
     else if (seq_state == S_RUN && (clock_lost || !lock_core) && clock_losses != '1) clock_losses <= clock_losses + 1'b1;
   end
   assign cnt_clock_losses = clock_losses;
+
+  // EYE STATUS INTO CORE
+  // The word crosses in a four-phase handshake and is held while the request is up. The
+  // acknowledge synchronizer is never reset, so that after a seed reset the next request
+  // waits for the core to drop its acknowledge. The first word after a reset is always sent.
+  logic [31:0] eye_word, eye_held, eye_core;
+  logic eye_request, eye_dirty, eye_acknowledge, eye_acknowledge_seed, eye_request_core;
+
+  assign eye_word = {eye_found, 8'h00, eye_last, 1'b0, eye_first, 1'b0, tap};
+
+  always_ff @(posedge clk_seed) begin
+    if (rst_seed) begin
+      eye_request <= 1'b0;
+      eye_dirty <= 1'b1;
+    end else if (eye_request) begin
+      if (eye_acknowledge_seed) eye_request <= 1'b0;
+    end else if (!eye_acknowledge_seed && (eye_dirty || eye_held != eye_word)) begin
+      eye_held <= eye_word;
+      eye_request <= 1'b1;
+      eye_dirty <= 1'b0;
+    end
+  end
+
+  cdc_sync_bit u_eye_request (.clk(clk_core), .rst(rst_core), .d(eye_request), .q(eye_request_core));
+  cdc_sync_bit u_eye_acknowledge (.clk(clk_seed), .rst(1'b0), .d(eye_acknowledge), .q(eye_acknowledge_seed));
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      eye_acknowledge <= 1'b0;
+      eye_core <= '0;
+    end else begin
+      eye_acknowledge <= eye_request_core;
+      if (eye_request_core && !eye_acknowledge) eye_core <= eye_held;
+    end
+  end
+
+  // The eye flag also falls at once when the sequencer leaves run, since a lost seed clock
+  // stops the handshake.
+  always_ff @(posedge clk_core)
+    eye <= {eye_core[31] && seq_state == S_RUN && !rst_core, eye_core[30:0]};
 
   // STATUS
   logic locked_core;

@@ -195,15 +195,88 @@ module CLKDIVF #(
 endmodule
 
 // INPUT DELAY
+// The centred and aligned modes match the clock insertion, which the models leave out, so
+// they pass the data straight through. USER_DEFINED delays it by DEL_VALUE taps.
 module DELAYG #(
   parameter string DEL_MODE = "USER_DEFINED",
-  parameter int DEL_VALUE = 0
+  parameter int DEL_VALUE = 0,
+  parameter int TAP_PS = 25
 ) (
   input  logic A,
   output logic Z
 );
 `ifndef SYNTHESIS
-  assign Z = A;
+  if (DEL_MODE == "USER_DEFINED" && DEL_VALUE != 0) begin : g_delay
+    initial Z = 1'b0;
+`ifdef VERILATOR
+    always @(A) fork
+      automatic logic value = A;
+      begin
+        #(DEL_VALUE * TAP_PS / 1000.0);
+        Z <= value;
+      end
+    join_none
+`else
+    always @(A) Z <= #(DEL_VALUE * TAP_PS / 1000.0) A;
+`endif
+  end else begin : g_through
+    assign Z = A;
+  end
+`endif
+endmodule
+
+// DYNAMIC INPUT DELAY
+// LOADN low returns the delay to DEL_VALUE. Each falling edge of MOVE steps it by one tap,
+// up with DIRECTION low and down with it high, and a step past either end of the 128 taps is
+// ignored. CFLAG is high at the end that the next step would leave.
+module DELAYF #(
+  parameter string DEL_MODE = "USER_DEFINED",
+  parameter int DEL_VALUE = 0,
+  parameter int TAP_PS = 25
+) (
+  input  logic A,
+  input  logic LOADN,
+  input  logic MOVE,
+  input  logic DIRECTION,
+  output logic Z,
+  output logic CFLAG
+);
+`ifndef SYNTHESIS
+  int tap = DEL_VALUE;
+  realtime delay_ns = DEL_VALUE * TAP_PS / 1000.0;
+
+  initial begin
+    if (DEL_MODE != "USER_DEFINED")
+      $fatal(1, "DELAYF model: only USER_DEFINED is modelled");
+    Z = 1'b0;
+  end
+
+  always @(negedge LOADN or negedge MOVE) begin
+    if (!LOADN)
+      tap = DEL_VALUE;
+    else if (!DIRECTION && tap < 127)
+      tap++;
+    else if (DIRECTION && tap > 0)
+      tap--;
+    delay_ns = tap * TAP_PS / 1000.0;
+  end
+
+  assign CFLAG = DIRECTION ? tap == 0 : tap == 127;
+
+  // An intra-assignment delay holds the process in Verilator, which would then miss
+  // the edges in between, so each edge gets a process of its own there.
+`ifdef VERILATOR
+  always @(A) fork
+    automatic logic value = A;
+    automatic realtime wait_ns = delay_ns;
+    begin
+      #(wait_ns);
+      Z <= value;
+    end
+  join_none
+`else
+  always @(A) Z <= #(delay_ns) A;
+`endif
 `endif
 endmodule
 
@@ -233,8 +306,12 @@ endmodule
 
 // 1:2 INPUT GEARING
 // Q0 holds the bit taken on the rising edge, Q1 the one taken on the following falling edge.
+// A bit whose data change within the setup or hold window of its edge is taken from a
+// pseudo-random sequence, so that a sampling edge near a data transition gives bit errors.
 module IDDRX1F #(
-  parameter string GSR = "ENABLED"
+  parameter string GSR = "ENABLED",
+  parameter int SETUP_PS = 150,
+  parameter int HOLD_PS = 150
 ) (
   input  logic D,
   input  logic SCLK,
@@ -242,9 +319,31 @@ module IDDRX1F #(
   output logic Q0, Q1
 );
 `ifndef SYNTHESIS
+  // The hold check overwrites a bit from its own process, after the edge has taken it.
+  /* verilator lint_off MULTIDRIVEN */
   logic rise = 1'b0, fall = 1'b0;
+  realtime data_change = -1.0e9, rise_edge = -1.0e9, fall_edge = -1.0e9;
+  logic [15:0] noise = 16'hACE1;
 
-  always @(negedge SCLK) fall <= D;
+  function automatic logic noise_bit();
+    noise = {noise[14:0], noise[15] ^ noise[13] ^ noise[12] ^ noise[10]};
+    return noise[0];
+  endfunction
+
+  function automatic logic sample();
+    return $realtime - data_change < SETUP_PS / 1000.0 ? noise_bit() : D;
+  endfunction
+
+  always @(D) begin
+    data_change = $realtime;
+    if ($realtime - rise_edge < HOLD_PS / 1000.0) rise <= noise_bit();
+    if ($realtime - fall_edge < HOLD_PS / 1000.0) fall <= noise_bit();
+  end
+
+  always @(negedge SCLK) begin
+    fall_edge = $realtime;
+    fall <= sample();
+  end
 
   always @(posedge SCLK or posedge RST) begin
     if (RST) begin
@@ -252,9 +351,11 @@ module IDDRX1F #(
       rise <= 1'b0;
     end else begin
       {Q0, Q1} <= {rise, fall};
-      rise <= D;
+      rise_edge = $realtime;
+      rise <= sample();
     end
   end
+  /* verilator lint_on MULTIDRIVEN */
 `endif
 endmodule
 

@@ -10,7 +10,8 @@ module tb_link_tx #(
   parameter real WANDER_PPM = 0.0,    // peak of the slow triangular wander
   parameter real WANDER_NS = 50000.0, // wander period
   parameter real START_NS = 0.0,      // time of the first bit
-  parameter int  LEAD_BITS = 0        // bits sent before the first symbol, to move the boundary
+  parameter int  LEAD_BITS = 0,       // bits sent before the first symbol, to move the boundary
+  parameter real DATA_OFFSET_NS = 0.0 // data against the forwarded clock, later if positive
 ) (
   output logic             clk,
   output logic [PAIRS-1:0] data
@@ -35,6 +36,22 @@ module tb_link_tx #(
   event        record_sent;
 
   realtime     next_bit_time;
+  logic             launch_clk;
+  logic [PAIRS-1:0] launch_data;
+
+  // OUTPUT SKEW
+  // A positive offset delays the data and a negative one the clock, so the edge moves off
+  // the centre of the bit by the offset in either direction.
+  if (DATA_OFFSET_NS > 0.0) begin : g_late_data
+    assign clk = launch_clk;
+    always @(launch_data) data <= #(DATA_OFFSET_NS) launch_data;
+  end else if (DATA_OFFSET_NS < 0.0) begin : g_late_clock
+    assign data = launch_data;
+    always @(launch_clk) clk <= #(-DATA_OFFSET_NS) launch_clk;
+  end else begin : g_centred
+    assign clk = launch_clk;
+    assign data = launch_data;
+  end
 
   function automatic real wander(input realtime now);
     real phase;
@@ -64,9 +81,9 @@ module tb_link_tx #(
   task automatic send_bit(input logic [PAIRS-1:0] bits);
     real half;
     half = bit_period(next_bit_time);
-    data = bits;
+    launch_data = bits;
     #(next_bit_time + half / 2.0 - $realtime);
-    clk = clock_running ? ~clk : 1'b0;
+    launch_clk = clock_running ? ~launch_clk : 1'b0;
     next_bit_time = next_bit_time + half;
     #(next_bit_time - $realtime);
   endtask
@@ -90,8 +107,8 @@ module tb_link_tx #(
     int symbols;
     bit is_record;
 
-    clk = 1'b0;
-    data = '0;
+    launch_clk = 1'b0;
+    launch_data = '0;
     next_bit_time = START_NS;
     #(START_NS);
     for (int i = 0; i < LEAD_BITS; i++)

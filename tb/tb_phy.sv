@@ -3,7 +3,8 @@
 
 module tb_phy #(
   parameter real PPM = 20.0,          // receive clock against nominal
-  parameter real START_NS = 2.9
+  parameter real START_NS = 2.9,
+  parameter real SKEW_NS = 0.0        // receive data against the centred position, later if positive
 ) (
   output logic       rxc,
   output logic       rx_ctl,
@@ -61,8 +62,8 @@ module tb_phy #(
 
   // RECEIVE CLOCK AND DATA
   // The PHY delays rxc by a quarter period, so each nibble changes 2 ns after the edge
-  // before the one that samples it: the low nibble with RX_DV for the rising edge, the high
-  // nibble with RX_DV xor RX_ER for the falling edge.
+  // before the one that samples it, plus SKEW_NS: the low nibble with RX_DV for the rising
+  // edge, the high nibble with RX_DV xor RX_ER for the falling edge.
   initial begin
     static realtime next_edge = START_NS;
     forever begin
@@ -76,14 +77,14 @@ module tb_phy #(
   logic [9:0] rx_symbol = '0;
 
   always @(negedge rxc) begin
-    #2.0;
+    #(2.0 + SKEW_NS);
     rx_symbol = rx_queue.size() > 0 ? rx_queue.pop_front() : 10'h000;
     rxd = rx_symbol[3:0];
     rx_ctl = rx_symbol[8];
   end
 
   always @(posedge rxc) begin
-    #2.0;
+    #(2.0 + SKEW_NS);
     rxd = rx_symbol[7:4];
     rx_ctl = rx_symbol[8] ^ rx_symbol[9];
   end

@@ -18,6 +18,9 @@ CITED = {
     "GDDRX1_TX.SCLK.Aligned": ("data sheet", (-0.30, -0.30)),
 }
 
+# Step of the I/O cell's input delay (DELAYG, DELAYF), nominal, from the data sheet.
+DELAY_TAP_NS = 0.025
+
 
 class CheckError(Exception):
     pass
@@ -122,6 +125,46 @@ def design_figures(root):
     }
 
 
+# SEED EYE SEARCH
+# The search samples at the centre of the run of passing taps, within one tap of the true
+# centre. When the error region lies in the middle of the line, the longer of the two runs
+# that the line's ends cut is (L - W) / 2 wide, so its centre is (L - W) / 4 from the error
+# region, where W is the error region (the closing terms of both sides) and L the span.
+def seed_eye_figures(root, tables):
+    title = "Seed link at the FPGA pins"
+    rx = root / "rtl" / "seed_rx.sv"
+    models = root / "sim" / "ecp5_io_models.sv"
+    for path in (rx, models):
+        if not path.is_file():
+            raise CheckError(f"missing {path}")
+    match = re.search(r"LAST_TAP\s*=\s*7'd(\d+)", rx.read_text())
+    if not match:
+        raise CheckError(f"{rx}: no LAST_TAP")
+    span = int(match.group(1)) * DELAY_TAP_NS
+    taps = re.findall(r"parameter int TAP_PS = (\d+)", models.read_text())
+    if len(taps) != 2 or any(abs(int(tap) / 1000.0 - DELAY_TAP_NS) > 1e-9 for tap in taps):
+        raise CheckError(f"{models}: DELAYG and DELAYF models must default to a tap of {DELAY_TAP_NS * 1000:.0f} ps")
+
+    table = tables.get(title)
+    if table is None:
+        return {}
+    rows = [r for r in table["rows"] if r[-1] not in PLACEHOLDERS]
+    names = [r[0] for r in rows]
+    half = next((i for i, name in enumerate(names) if name.startswith("Half bit")), None)
+    cut = next((i for i, name in enumerate(names) if name.startswith("Eye cut by the ends")), None)
+    if half is None or cut is None or cut < half:
+        return {}
+    half_bit = [number(v, f"table '{title}', half bit") for v in rows[half][1:-1]]
+    closing = [-sum(number(r[1 + c], f"table '{title}', row '{r[0]}'") for r in rows[half + 1:cut])
+               for c in range(len(half_bit))]
+    error_region = sum(closing)
+    worst = (span - error_region) / 4
+    return {
+        (title, "Eye cut by the ends"): tuple(min(0.0, worst - (h - c)) for h, c in zip(half_bit, closing)),
+        (title, "Eye centre placement"): (-DELAY_TAP_NS, -DELAY_TAP_NS),
+    }
+
+
 # STRUCTURE OF THE RTL
 def structure_failures(root, tables):
     failures = []
@@ -153,12 +196,13 @@ def structure_failures(root, tables):
                         "packed into the I/O cell, which table 'Write then read, one idle cycle' assumes")
 
     # An open term stands for a missing data delay, so it must go when the delay arrives.
-    for name, title in (("seed_rx.sv", "Seed link at the FPGA pins"), ("eth_rgmii_rx.sv", "RGMII receive at the FPGA pins")):
-        has_delay = "DELAYG" in text(name)
+    for name, needle, title in (("seed_rx.sv", "DELAYF", "Seed link at the FPGA pins"),
+                                ("eth_rgmii_rx.sv", 'DEL_MODE("SCLK_CENTERED")', "RGMII receive at the FPGA pins")):
+        has_delay = needle in text(name)
         has_open = any("open" in row[1:-1] for row in tables.get(title, {"rows": []})["rows"])
         if has_delay == has_open:
-            state = "has a DELAYG" if has_delay else "has no DELAYG"
-            failures.append(f"{name} {state}, so table '{title}' {'must not' if has_delay else 'must'} keep its open term")
+            state = f"has {needle}" if has_delay else f"has no {needle}"
+            failures.append(f"{name} {state}, so table '{title}' {'must not' if has_delay else 'must'} keep an open term")
     return failures
 
 
@@ -339,6 +383,7 @@ def main():
     try:
         tables = parse_tables(args.doc)
         design = design_figures(args.root)
+        design.update(seed_eye_figures(args.root, tables))
         failures, unmet, totals, seen = [], [], {}, set()
         for title, table in tables.items():
             if table["rows"][-1][0].startswith("Margin"):

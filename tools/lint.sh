@@ -17,7 +17,7 @@ fi
 
 # YOSYS SLANG FRONT END
 blackboxes=""
-for cell in DP16KD EHXPLLL ECLKSYNCB ECLKBRIDGECS CLKDIVF DELAYG IDDRX2F IDDRX1F ODDRX1F DCCA BB; do
+for cell in DP16KD EHXPLLL ECLKSYNCB ECLKBRIDGECS CLKDIVF DELAYG DELAYF IDDRX2F IDDRX1F ODDRX1F DCCA BB; do
   blackboxes="$blackboxes --blackboxed-module $cell"
 done
 yosys -q -l build/lint/yosys.log -p "read_slang -D SYNTHESIS $blackboxes $models \

@@ -28,7 +28,7 @@ RUNS = {
     "spy_full_load": ("full_load_short", ["+spy"]),
 }
 
-PRIMITIVES = ["DP16KD", "EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "DELAYG", "IDDRX2F",
+PRIMITIVES = ["DP16KD", "EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "DELAYG", "DELAYF", "IDDRX2F",
               "IDDRX1F", "ODDRX1F", "DCCA"]
 
 # Warnings that do not stop the build, each waived only for the files named:

@@ -13,6 +13,7 @@ module tb_seed_rx;
   logic link_up, clock_present, pll_lock;
   logic [31:0] cnt_seeds, cnt_parity_errors, cnt_marker_errors, cnt_framing_losses, cnt_clock_losses;
   logic [31:0] cnt_drops;
+  logic [31:0] eye;
 
   seed_rx dut (.*);
 
@@ -28,6 +29,10 @@ module tb_seed_rx;
   logic [15:0] tx_queue [$];
   bit tx_last [$];                   // last symbol of a seed that must come out
   bit clock_stopped = 0;
+  real data_skew = 0.0;              // data against the clock, later if positive
+  logic tx_bit = 0;
+
+  always @(tx_bit) pad_data <= #(data_skew) tx_bit;
   logic [TIME_BITS-1:0] last_bit_time [$];
 
   initial begin
@@ -41,7 +46,7 @@ module tb_seed_rx;
         last = tx_last.pop_front();
       end
       for (int i = 15; i >= 0; i--) begin
-        pad_data = symbol[i];
+        tx_bit = symbol[i];
         #(period / 4);
         if (!clock_stopped) pad_clk = ~pad_clk;
         #(period / 4);
@@ -151,16 +156,43 @@ module tb_seed_rx;
   task automatic wait_up(string what);
     fork
       begin wait (link_up); end
-      begin #80000; fail({"link not up after ", what}); end
+      begin #250000; fail({"link not up after ", what}); end
     join_any
     disable fork;
     #500;
+  endtask
+
+  // EYE
+  // The clock edge is in the centre of the bit at the pin, so the data reach the IDDRX1F
+  // (1.25 - data_skew - delay) modulo 2.5 ns before the edge that takes them. The chosen tap
+  // must leave at least 0.4 ns to either transition, and lie at the centre of its eye.
+  localparam real TAP_NS = 0.025;
+  int eyes_checked = 0;
+
+  task automatic check_eye(string what);
+    int tap, first, last;
+    real lead;
+    tap = int'(eye[6:0]);
+    first = int'(eye[14:8]);
+    last = int'(eye[22:16]);
+    if (!eye[31]) fail({"no eye after ", what});
+    if (first > last || tap != (first + last) / 2)
+      fail($sformatf("eye %08h after %s: tap %0d is not the centre of %0d to %0d", eye, what, tap, first, last));
+    lead = 1.25 - data_skew - tap * TAP_NS;
+    while (lead < 0.0) lead += 2.5;
+    while (lead >= 2.5) lead -= 2.5;
+    if (lead < 0.4 || lead > 2.1)
+      fail($sformatf("tap %0d after %s samples %0.3f ns after the transition", tap, what, lead));
+    $display("tb_seed_rx: eye after %s with the data %0.2f ns late: taps %0d to %0d, tap %0d, %0.3f ns from the transition",
+             what, data_skew, first, last, tap, lead < 1.25 ? lead : 2.5 - lead);
+    eyes_checked++;
   endtask
 
   // SCRIPT
   initial begin
     #100 rst_core = 0;
     wait_up("start-up");
+    check_eye("start-up");
 
     // Seeds before the first marker cannot be extended and are dropped.
     send_seed(12'h063, 0, 0, 0);
@@ -187,9 +219,13 @@ module tb_seed_rx;
     clock_stopped = 1;
     wait (!clock_present);
     if (link_up) fail("link up without a clock");
+    #100;
+    if (eye[31]) fail("eye flag set without a clock");
+    data_skew = 1.0;
     #3000;
     clock_stopped = 0;
     wait_up("a clock stop");
+    check_eye("a clock stop");
     if (cnt_clock_losses != 1) fail($sformatf("CLOCK_LOSSES %0d", cnt_clock_losses));
     if (cnt_drops != 0) fail($sformatf("DROPS %0d", cnt_drops));
     send_marker(12'h300);
@@ -200,7 +236,9 @@ module tb_seed_rx;
     // Framing error on an illegal idle, then relock
     tx_queue.push_back(16'h0F54); tx_last.push_back(0);
     wait (!link_up);
+    data_skew = 1.9;
     wait_up("a framing error");
+    check_eye("a framing error");
     if (cnt_framing_losses != 1) fail($sformatf("FRAMING_LOSSES %0d", cnt_framing_losses));
     send_marker(12'h400);
     send_seed(12'h400, 3);
@@ -208,6 +246,7 @@ module tb_seed_rx;
 
     if (expected.size() != 0) fail($sformatf("%0d records not received", expected.size()));
     if (seeds_checked != 10) fail($sformatf("%0d seeds checked", seeds_checked));
+    if (eyes_checked != 3) fail($sformatf("%0d eyes checked", eyes_checked));
     $display("tb_seed_rx: seeds %0d parity %0d marker %0d framing %0d clock %0d, deadline slack %0d to %0d ticks",
              cnt_seeds, cnt_parity_errors, cnt_marker_errors, cnt_framing_losses, cnt_clock_losses,
              deadline_slack_min, deadline_slack_max);
