@@ -153,7 +153,7 @@ module tb_idle;
   reg [8*256-1:0] case_dir;
   reg [8*256-1:0] line;
   reg [8*16-1:0]  kind;
-  integer file, fields, slot, link, words_sent, events, regions;
+  integer file, fields, slot, link, words_sent, events, regions, tries;
   integer sram_accesses = 0;
 
   always @(posedge sram_clk)
@@ -225,6 +225,19 @@ module tb_idle;
             bus_write(address, value[31:0]);
         end
         $fclose(file);
+      end
+      // The seed link's eye search takes tens of microseconds, and seeds sent before it
+      // ends are lost.
+      tries = 0;
+      read_value = 32'h0;
+      while (read_value[6] !== 1'b1 && tries < 200) begin
+        #1000;
+        bus_transfer(1'b0, 16'h0003, 32'h0);
+        tries = tries + 1;
+      end
+      if (read_value[6] !== 1'b1) begin
+        errors = errors + 1;
+        $display("ERROR the seed link is not up after %0d us", tries);
       end
       bus_write(16'h0002, 32'h3);
       start = 1000.0 * ($rtoi($realtime / 1000.0) + 1);
