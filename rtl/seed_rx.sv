@@ -139,7 +139,9 @@ module seed_rx
   logic [6:0] best_first, best_last;
   logic [7:0] best_width;               // 0 while no tap has passed
   logic [7:0] run_width;
+  logic       run_longer;               // the run would beat the best one if this tap passes
   logic [6:0] centre;
+  logic [6:0] target;
   logic       eye_found;
   logic [6:0] eye_first, eye_last;
   logic       check_pass;
@@ -149,7 +151,12 @@ module seed_rx
   assign run_width = 8'(tap) - 8'(run_open ? run_first : tap) + 8'd1;
   assign centre = 7'((9'(best_first) + 9'(best_last)) >> 1);
 
-  always_ff @(posedge clk_seed) end_seen <= delay_end;
+  // The run does not change while a tap is checked, and a check passes at its fourth
+  // cycle at the earliest, so the comparison is registered.
+  always_ff @(posedge clk_seed) begin
+    end_seen <= delay_end;
+    run_longer <= run_width > best_width;
+  end
 
   always_ff @(posedge clk_seed) begin
     delay_loadn <= 1'b1;
@@ -188,7 +195,7 @@ module seed_rx
             wait_count <= '0;
             run_open <= check_pass;
             if (check_pass && !run_open) run_first <= tap;
-            if (check_pass && run_width > best_width) begin
+            if (check_pass && run_longer) begin
               best_first <= run_open ? run_first : tap;
               best_last <= tap;
               best_width <= run_width;
@@ -210,13 +217,14 @@ module seed_rx
             eye_state <= E_LOAD;
           end else begin
             delay_loadn <= 1'b0;
+            target <= centre;
             eye_state <= E_SEEK;
           end
         end
 
         // One step every second cycle, so that MOVE falls between steps.
         E_SEEK: begin
-          if (tap == centre) begin
+          if (tap == target) begin
             wait_count <= '0;
             eye_state <= E_CENTRE;
           end else if (delay_loadn && !delay_move) begin
