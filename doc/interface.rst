@@ -668,7 +668,7 @@ lane domain) are listed in the spy note.
        eye, bit 31 set once a search has ended with an eye and the delay is at its centre.
        Bit 31 is cleared when the link drops or its reset is asserted, and bits 22..8 read 0
        while it is clear. During a search bits 6..0 follow the tap under test. The word
-       reaches the register up to 10 core cycles after it changes in the seed domain.
+       reaches the register up to 20 core cycles after it changes in the seed domain.
 
 .. list-table:: Layer L registers, base 0200h + 20h * L
    :header-rows: 1

@@ -583,10 +583,13 @@ module seed_rx
     end
   end
 
-  // The eye flag also falls at once when the sequencer leaves run, since a lost seed clock
-  // stops the handshake.
+  // The eye flag and the eye's taps also clear at once when the sequencer leaves run, since
+  // a lost seed clock stops the handshake.
+  logic eye_valid;
+  assign eye_valid = eye_core[31] && seq_state == S_RUN && !rst_core;
+
   always_ff @(posedge clk_core)
-    eye <= {eye_core[31] && seq_state == S_RUN && !rst_core, eye_core[30:0]};
+    eye <= eye_valid ? eye_core : {25'h0, eye_core[6:0]};
 
   // STATUS
   logic locked_core;
