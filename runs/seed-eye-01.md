@@ -31,7 +31,12 @@ nextpnr-ecp5 0.11, LFE5U-85F, CABGA554, speed 7.
 | `python3 tools/io_budget.py` | 9 tables, 0 failed (SRAM read setup still not met, as before) |
 | `make icarus` | passes, seed link up and slots from 43 us |
 | top level: smoke, reset_core, silent_seed_link, seed_drops, seeds_late | pass |
+| top level: host_phy, reset_eth (through the PHY model and the RGMII DELAYG) | pass |
+| top level: host_phy with the PHY model's `SKEW_NS` at -0.8 and +0.8 ns | pass (scratch copies of `tb/tb_top.sv`) |
+| top level: host_phy with `SKEW_NS` at +1.9 ns, beyond the model's window | no reply and no output in 15 minutes, stopped |
 | top level: reset_seed | fails, listed in `tests/known_misses.txt` |
+| `python3 tools/mutants.py run` | 7 passed, 0 failed |
+| `bash tb/unit/io/run.sh mutants` | 10 passed, 0 failed |
 
 The seed unit testbench checks three eyes, each with the data at another offset against
 the clock:
