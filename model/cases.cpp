@@ -464,6 +464,18 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     choose_seeds(s, gen, random);
     frame_all(s, random);
 
+  } else if (name == "seed_eye") {
+    gen.min_seeds = gen.max_seeds = 4;
+    gen.mean_tracks = 10;
+    s = base(name, seed, gen, 16, 0, random);
+    s.description = "16 events without hits, up to four seeds each, 0 to 3 slots late. No hit needs the "
+                    "module, segment and bin tables, so the configuration leaves them out and the case "
+                    "starts its slots after 86 register writes.";
+    choose_seeds(s, gen, random);
+    for (Event& ev : s.events) ev.hits.clear();
+    s.tables = false;
+    frame_all(s, random);
+
   } else if (name == "seeds_own_slot") {
     gen.min_delay = gen.max_delay = 0;
     gen.heavy_link = 1;
@@ -1068,7 +1080,7 @@ void write_case(const Scenario& s, const Result& result, const std::string& fold
   {
     std::ofstream out = open("config.txt");
     for (auto [address, data] : register_writes(s.geometry.config))
-      out << "W " << hex(address, 4) << " " << hex(data, 8) << "\n";
+      if (s.tables || address < 0x1000) out << "W " << hex(address, 4) << " " << hex(data, 8) << "\n";
   }
   for (int k = 0; k < kLinks; ++k) {
     std::ofstream out = open("link" + std::to_string(k) + ".txt");

@@ -289,6 +289,7 @@ struct Scenario {
   std::vector<std::string> unknown;   // counter name prefixes that depend on timing
   std::vector<bool> seed_lost;        // seed lines that the seed FIFO drops
   int seed_lost_count = 0;
+  bool tables = true;                 // config.txt writes the module, segment and bin tables
   int64_t slot_event(int slot) const;
   int event_slot(int64_t event) const;
 };

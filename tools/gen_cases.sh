@@ -45,7 +45,7 @@ cases="smoke:1 idle_gaps:2 crc_error:3 bin_overflow:4 seeds_late:5 seeds_own_slo
 cases="$cases dense:11 skew_deadlock:12 event_jump:13 reset_core:14 reset_link:15 reset_seed:16 reset_lane:17"
 cases="$cases full_load_short:18 silent_link:19 silent_seed_link:20 reset_lane_cut:21"
 cases="$cases late_held:22 jump_back:23 reset_link0:24 reset_link1:25 reset_link3:26"
-cases="$cases late_held_long:27 seed_drops:28"
+cases="$cases late_held_long:27 seed_drops:28 seed_eye:29"
 
 for entry in $cases; do
     name=${entry%%:*}
