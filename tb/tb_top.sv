@@ -93,11 +93,34 @@ module tb_top;
     end
   end
 
+  // BOARD SKEW
+  bit  seed_offset_given = 1'b0;    // +seed_offset_ns
+  real seed_offset_ps = 0.0;
+  bit  rgmii_skewed = 1'b0;         // +rgmii_skew_ns
+  real rgmii_skew_ns = 0.0;
+
   // PHY AND SRAM
+  logic       phy_rxc;
+  logic       phy_rx_ctl;
+  logic [3:0] phy_rxd;
+
   tb_phy #(.PPM(20.0), .START_NS(2.9)) phy (
-    .rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd), .txc(rgmii_txc),
+    .rxc(phy_rxc), .rx_ctl(phy_rx_ctl), .rxd(phy_rxd), .txc(rgmii_txc),
     .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd), .reset_n(phy_reset_n)
   );
+
+  // +rgmii_skew_ns=N moves the receive data against rgmii_rxc at the pins, later if
+  // positive, as the PHY model's SKEW_NS does. It is applied here at run time, so that one
+  // build serves both limits.
+  logic       skewed_rxc;
+  logic [4:0] skewed_rx_lines;
+
+  tb_delay #(.WIDTH(1)) rgmii_clock_delay (.in(phy_rxc), .out(skewed_rxc));
+  tb_delay #(.WIDTH(5)) rgmii_data_delay (.in({phy_rx_ctl, phy_rxd}),
+                                          .out(skewed_rx_lines));
+
+  assign rgmii_rxc = rgmii_skewed ? skewed_rxc : phy_rxc;
+  assign {rgmii_rx_ctl, rgmii_rxd} = rgmii_skewed ? skewed_rx_lines : {phy_rx_ctl, phy_rxd};
 
   // Address, control and clock reach the SRAM 3 ns after the pins (output and trace delay).
   logic        board_sram_clk, board_ce_n, board_we_n, board_adv_ld_n, board_oe_n, board_cke_n;
@@ -141,7 +164,19 @@ module tb_top;
   tb_link_tx #(.PAIRS(1), .SYMBOL_BITS(16), .IDLE_VALUE(64'h0F53), .IDLE_SYMBOLS(1),
                .PPM(140.0), .WANDER_PPM(50.0), .WANDER_NS(43000.0), .START_NS(0.83),
                .LEAD_BITS(7))
-    seed_tx (.clk(seed_clk), .data(seed_data));
+    seed_tx (.clk(seed_tx_clk), .data(seed_tx_data));
+
+  // +seed_offset_ns=N moves the seed data against its clock at the pins, later if positive,
+  // as the transmitter's DATA_OFFSET_NS does, but at run time, so that one build serves
+  // the sweep.
+  logic seed_tx_clk, seed_tx_data;
+  logic seed_late_clk, seed_late_data;
+
+  tb_delay #(.WIDTH(1)) seed_clock_delay (.in(seed_tx_clk), .out(seed_late_clk));
+  tb_delay #(.WIDTH(1)) seed_data_delay (.in(seed_tx_data), .out(seed_late_data));
+
+  assign seed_clk = seed_offset_given ? seed_late_clk : seed_tx_clk;
+  assign seed_data = seed_offset_given ? seed_late_data : seed_tx_data;
 
   function automatic void link_push(input int link, input logic [63:0] value,
                                     input realtime start);
@@ -691,6 +726,25 @@ module tb_top;
     bridge_check = $test$plusargs("bridge");
     protocol_check = $test$plusargs("protocol");
     eth_reset_check = $test$plusargs("eth_reset");
+    seed_offset_given = $value$plusargs("seed_offset_ns=%f", seed_offset_ps);
+    seed_offset_ps *= 1000.0;
+    if (seed_offset_given) begin
+      if (!$value$plusargs("seed_tap_ps=%f", seed_tap_ps) || seed_tap_ps <= 0.0 ||
+          !$value$plusargs("seed_window_ns=%f", seed_window_ps) || seed_window_ps <= 0.0)
+        tb_error("+seed_offset_ns needs +seed_tap_ps and +seed_window_ns");
+      seed_window_ps *= 1000.0;
+      if (seed_offset_ps < -0.5 * SEED_BIT_PS || seed_offset_ps > 0.5 * SEED_BIT_PS)
+        tb_error($sformatf("+seed_offset_ns=%0.3f is more than half a bit", seed_offset_ps / 1000.0));
+      if (seed_offset_ps > 0.0)
+        seed_data_delay.delay_ns = seed_offset_ps / 1000.0;
+      else
+        seed_clock_delay.delay_ns = -seed_offset_ps / 1000.0;
+    end
+    rgmii_skewed = $value$plusargs("rgmii_skew_ns=%f", rgmii_skew_ns);
+    if (rgmii_skew_ns > 0.0)
+      rgmii_data_delay.delay_ns = rgmii_skew_ns;
+    else
+      rgmii_clock_delay.delay_ns = -rgmii_skew_ns;
     if ($value$plusargs("reset_access=%s", text)) begin
       for (int i = 0; i < text.len(); i++)
         if (text[i] == ",")
@@ -711,6 +765,105 @@ module tb_top;
         last = int'(script[i].when / SLOT_NS) + 1;
     return last;
   endfunction
+
+  // SEED LINK EYE
+  // Whenever the seed link is up, EYE must show a finished search whose tap in use is the
+  // centre of its eye. With +seed_offset_ns the eye must also be the one that the offset
+  // gives. The seed PLL samples on the edges of the forwarded clock, so at tap t a data
+  // change comes (t * tap + offset - 1250) ps after a sampling edge, modulo a bit, and the
+  // IDDRX1F model takes a wrong bit when that is within its window. The tap in use must
+  // then also lie at the centre of the bit, half a bit from those changes.
+  localparam real SEED_BIT_PS = 2500.0;
+  localparam int  SEED_LAST_TAP = 127;
+  localparam int  SEED_END_TAPS = 1;        // eye ends against the prediction
+  localparam real SEED_CENTRE_TAPS = 2.0;   // tap in use against the centre of the bit
+  real seed_tap_ps = -1.0;                  // +seed_tap_ps, from doc/io_timing.rst
+  real seed_window_ps = -1.0;               // +seed_window_ns, the IDDRX1F model's window
+  logic [31:0] seed_eye_first_read = '0;
+
+  // Time from a sampling edge to the nearest data change at tap t, between -1250 and 1250 ps
+  function automatic real seed_change_ps(input int t);
+    real change;
+    change = real'(t) * seed_tap_ps + seed_offset_ps - 0.5 * SEED_BIT_PS;
+    return change - SEED_BIT_PS * $floor(change / SEED_BIT_PS + 0.5);
+  endfunction
+
+  // The longest run of passing taps, the lowest on a tie, and the longest other run. Taps
+  // at the edge of the window may go either way, so a run is taken with them and the ends
+  // are compared within a tap.
+  task automatic predict_seed_eye(output int first, output int last, output int other);
+    int start;
+    first = 0;
+    last = -1;
+    other = 0;
+    start = -1;
+    for (int t = 0; t <= SEED_LAST_TAP + 1; t++) begin
+      if (t <= SEED_LAST_TAP && (seed_change_ps(t) >= seed_window_ps ||
+                                 seed_change_ps(t) <= -seed_window_ps)) begin
+        if (start < 0)
+          start = t;
+      end else if (start >= 0) begin
+        if (t - start > last - first + 1) begin
+          other = last - first + 1;
+          first = start;
+          last = t - 1;
+        end else if (t - start > other) begin
+          other = t - start;
+        end
+        start = -1;
+      end
+    end
+  endtask
+
+  task automatic check_seed_eye(input string when, output logic [31:0] eye);
+    int tap;
+    int first;
+    int last;
+    int expected_first;
+    int expected_last;
+    int other;
+    real centre;
+    real distance;
+    real bit_taps;
+
+    bus_read(16'h0189, eye);
+    tap = int'(eye[6:0]);
+    first = int'(eye[14:8]);
+    last = int'(eye[22:16]);
+    if (eye[31] !== 1'b1 || eye[30:23] !== '0 || eye[15] !== 1'b0 || eye[7] !== 1'b0) begin
+      tb_error($sformatf("EYE reads %08h %s, not a finished search", eye, when));
+      return;
+    end
+    if (first > last || tap != (first + last) / 2)
+      tb_error($sformatf("EYE reads %08h %s: tap %0d is not the centre of taps %0d to %0d",
+                         eye, when, tap, first, last));
+    if (!seed_offset_given)
+      return;
+
+    // Eye against the offset
+    predict_seed_eye(expected_first, expected_last, other);
+    if (first < expected_first - SEED_END_TAPS || first > expected_first + SEED_END_TAPS ||
+        last < expected_last - SEED_END_TAPS || last > expected_last + SEED_END_TAPS) begin
+      if (other + 2 * SEED_END_TAPS >= expected_last - expected_first + 1)
+        tb_note($sformatf("EYE %s: a run of %0d taps is nearly as long as taps %0d to %0d",
+                          when, other, expected_first, expected_last));
+      tb_error($sformatf("EYE reads %08h %s: taps %0d to %0d, the offset of %0.0f ps gives taps %0d to %0d",
+                         eye, when, first, last, seed_offset_ps, expected_first, expected_last));
+    end
+
+    // Tap in use against the centre of the bit, modulo a bit
+    bit_taps = SEED_BIT_PS / seed_tap_ps;
+    centre = -seed_offset_ps / seed_tap_ps;
+    centre -= bit_taps * $floor(centre / bit_taps);
+    distance = real'(tap) - centre;
+    distance -= bit_taps * $floor(distance / bit_taps + 0.5);
+    if (distance > SEED_CENTRE_TAPS || distance < -SEED_CENTRE_TAPS)
+      tb_error($sformatf("EYE reads %08h %s: tap %0d is %0.1f taps from the centre of the bit at tap %0.1f",
+                         eye, when, tap, distance, centre));
+    $display("REPORT seed eye %s: offset %0.0f ps, taps %0d to %0d (%0d to %0d expected), tap %0d, centre of the bit at tap %0.1f modulo %0.1f",
+             when, seed_offset_ps, first, last, expected_first, expected_last, tap, centre,
+             bit_taps);
+  endtask
 
   // SPY READOUT
   // The ring is frozen by the host and read back through the PHY in operations of 256 words.
@@ -1196,6 +1349,7 @@ module tb_top;
       tb_error($sformatf("STATUS reads %08h, PLLs or links not up or scrub not done", rdata));
       finish_case();
     end
+    check_seed_eye("after lock", seed_eye_first_read);
     bus_write(16'h0002, spy_check ? 32'h3 : 32'h1);
 
     // Stimulus
@@ -1259,6 +1413,16 @@ module tb_top;
             tb_error($sformatf("LANE%0d.%s reads %08h, the lane sent %0d", l,
                                lane_counter_name(what), rdata, lane_observed(l, what)));
         end
+
+    // The eye holds through the run unless the seed link relocked.
+    bus_read(16'h0180, rdata);
+    if (rdata[0]) begin
+      logic [31:0] eye;
+      check_seed_eye("at the end", eye);
+      if (seed_offset_given && eye !== seed_eye_first_read)
+        tb_error($sformatf("EYE reads %08h at the end, %08h after lock", eye,
+                           seed_eye_first_read));
+    end
 
     if (protocol_check)
       host_protocol();
@@ -1338,4 +1502,29 @@ module tb_top;
     #1;
   endtask
 
+endmodule
+
+// Transport delay set at run time: every change of the input is replayed delay_ns later.
+module tb_delay #(
+  parameter int WIDTH = 1
+) (
+  input  logic [WIDTH-1:0] in,
+  output logic [WIDTH-1:0] out
+);
+  realtime          delay_ns = 0.0;
+  realtime          due [$];
+  logic [WIDTH-1:0] value [$];
+
+  always @(in) begin
+    due.push_back($realtime + delay_ns);
+    value.push_back(in);
+  end
+
+  initial forever begin
+    wait (due.size() != 0);
+    if (due[0] > $realtime)
+      #(due[0] - $realtime);
+    out = value.pop_front();
+    void'(due.pop_front());
+  end
 endmodule

@@ -26,7 +26,15 @@ RUNS = {
     "reset_eth": ("smoke", ["+eth_reset"]),
     "reset_sram": ("reset_lane", ["+spy", "+reset_access=W,0610,00000123"]),
     "spy_full_load": ("full_load_short", ["+spy"]),
+    "rgmii_skew_early": ("seed_eye", ["+host=phy", "+protocol", "+rgmii_skew_ns={rgmii_skew_low_ns}"]),
+    "rgmii_skew_late": ("seed_eye", ["+host=phy", "+protocol", "+rgmii_skew_ns={rgmii_skew_high_ns}"]),
 }
+
+# The seed data offset swept across one bit in steps of 250 ps
+for offset in range(-1250, 1251, 250):
+    RUNS[f"seed_eye_{'minus_' if offset < 0 else ''}{abs(offset)}"] = \
+        ("seed_eye", [f"+seed_offset_ns={offset / 1000:g}", "+seed_tap_ps={seed_tap_ps}",
+                      "+seed_window_ns={seed_window_ns}"])
 
 PRIMITIVES = ["DP16KD", "EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "DELAYG", "IDDRX2F",
               "IDDRX1F", "ODDRX1F", "DCCA"]
@@ -187,6 +195,30 @@ def deadline_margin_ns():
     return int(found[0])
 
 
+# Figures that a run's options take from the documents, each stated there once. A figure
+# that is missing or stated twice fails the run that needs it.
+DOC_FIGURES = {
+    "seed_tap_ps": ("doc/io_timing.rst", r"step we take as the family data sheet's nominal\s+(\d+)\s+ps"),
+    "seed_window_ns": ("doc/io_timing.rst",
+                       r"IDDRX1F takes a pseudo-random bit whenever its data\s+change within\s+([\d.]+)\s+ns"),
+    "rgmii_skew_low_ns": ("doc/io_timing.rst",
+                          r"limits for this mode are\s+``SKEW_NS``\s+of\s+(-?[\d.]+)\s+and"),
+    "rgmii_skew_high_ns": ("doc/io_timing.rst",
+                           r"limits for this mode are\s+``SKEW_NS``\s+of\s+-?[\d.]+\s+and\s+\+?(-?[\d.]+)\s+ns"),
+}
+
+
+def doc_figures(option):
+    found = {}
+    for key in re.findall(r"\{(\w+)\}", option):
+        document, pattern = DOC_FIGURES[key]
+        path = ROOT / document
+        values = re.findall(pattern, path.read_text()) if path.is_file() else []
+        if len(values) == 1:
+            found[key] = values[0]
+    return found
+
+
 def run_case(binary, job, build, coverage, timeout, seed, plusargs):
     name, case, options = job
     out = build / name
@@ -196,6 +228,11 @@ def run_case(binary, job, build, coverage, timeout, seed, plusargs):
     if missing:
         log.write_text(f"missing case files: {' '.join(missing)}\n")
         return name, False, f"missing {' '.join(missing)}", 0.0, []
+    try:
+        options = [o.format(**doc_figures(o)) for o in options]
+    except KeyError as missing:
+        log.write_text(f"no figure for {missing} in the documents\n")
+        return name, False, f"no figure for {missing} in the documents", 0.0, []
     command = [str(binary), f"+case={case}", f"+deadline_margin_ns={deadline_margin_ns()}",
                "+verilator+rand+reset+2", f"+verilator+seed+{seed}"] + options
     command += [p.replace("{case}", str(case)) for p in plusargs]
