@@ -36,7 +36,7 @@ for offset in range(-1250, 1251, 250):
         ("seed_eye", [f"+seed_offset_ns={offset / 1000:g}", "+seed_tap_ps={seed_tap_ps}",
                       "+seed_window_ns={seed_window_ns}"])
 
-PRIMITIVES = ["DP16KD", "EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "DELAYG", "IDDRX2F",
+PRIMITIVES = ["DP16KD", "EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "DELAYG", "DELAYF", "IDDRX2F",
               "IDDRX1F", "ODDRX1F", "DCCA"]
 
 # Warnings that do not stop the build, each waived only for the files named:
@@ -195,16 +195,16 @@ def deadline_margin_ns():
     return int(found[0])
 
 
-# Figures that a run's options take from the documents, each stated there once. A figure
-# that is missing or stated twice fails the run that needs it.
+# Figures that a run's options take from the documents, each stated there once. A space in a
+# pattern matches any white space, line breaks included. A figure that is missing or stated
+# twice fails the run that needs it.
 DOC_FIGURES = {
-    "seed_tap_ps": ("doc/io_timing.rst", r"step we take as the family data sheet's nominal\s+(\d+)\s+ps"),
-    "seed_window_ns": ("doc/io_timing.rst",
-                       r"IDDRX1F takes a pseudo-random bit whenever its data\s+change within\s+([\d.]+)\s+ns"),
-    "rgmii_skew_low_ns": ("doc/io_timing.rst",
-                          r"limits for this mode are\s+``SKEW_NS``\s+of\s+(-?[\d.]+)\s+and"),
-    "rgmii_skew_high_ns": ("doc/io_timing.rst",
-                           r"limits for this mode are\s+``SKEW_NS``\s+of\s+-?[\d.]+\s+and\s+\+?(-?[\d.]+)\s+ns"),
+    "seed_tap_ps": ("doc/io_timing.rst", r"step we take as the family data sheet's nominal (\d+) ps"),
+    "seed_window_ns": ("doc/io_timing.rst", r"IDDRX1F takes a pseudo-random bit whenever its data "
+                                            r"change within ([\d.]+) ns"),
+    "rgmii_skew_low_ns": ("doc/io_timing.rst", r"limits for this mode are ``SKEW_NS`` of (-?[\d.]+) and"),
+    "rgmii_skew_high_ns": ("doc/io_timing.rst", r"limits for this mode are ``SKEW_NS`` of -?[\d.]+ "
+                                                r"and \+?(-?[\d.]+) ns"),
 }
 
 
@@ -213,7 +213,8 @@ def doc_figures(option):
     for key in re.findall(r"\{(\w+)\}", option):
         document, pattern = DOC_FIGURES[key]
         path = ROOT / document
-        values = re.findall(pattern, path.read_text()) if path.is_file() else []
+        text = path.read_text() if path.is_file() else ""
+        values = re.findall(pattern.replace(" ", r"\s+"), text)
         if len(values) == 1:
             found[key] = values[0]
     return found
