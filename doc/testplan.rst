@@ -45,6 +45,14 @@ A run is a case folder with testbench options, named in ``tools/run_tb.py``.
    * - ``spy_full_load``
      - ``full_load_short``
      - ``+spy``
+   * - ``seed_eye_minus_1250`` to ``seed_eye_1250``
+     - ``seed_eye``
+     - ``+seed_offset_ns`` from -1.25 to 1.25 in steps of 0.25, one run each (the name gives
+       the offset in ps), with ``+seed_tap_ps`` and ``+seed_window_ns`` from doc/io_timing.rst
+   * - ``rgmii_skew_early``, ``rgmii_skew_late``
+     - ``seed_eye``
+     - ``+host=phy +protocol`` and ``+rgmii_skew_ns`` at the low and high limit of the
+       receive mode in doc/io_timing.rst
 
 .. list-table:: Testbench options
    :header-rows: 1
@@ -65,6 +73,13 @@ A run is a case folder with testbench options, named in ``tools/run_tb.py``.
      - eth and eth_rx resets from 3 us into the slots (Resets, below).
    * - ``+reset_access=W,a,d``
      - The access after a reset action is replaced by this one.
+   * - ``+seed_offset_ns=d``
+     - The seed data are delayed by d ns against their clock at the pins, or the clock by -d
+       ns when d is negative, as ``DATA_OFFSET_NS`` does, and the eye is checked against d
+       (Seed eye, below). It needs ``+seed_tap_ps`` and ``+seed_window_ns``.
+   * - ``+rgmii_skew_ns=d``
+     - The RGMII receive data are delayed by d ns against ``rgmii_rxc`` at the pins, or the
+       clock by -d ns, as ``SKEW_NS`` of the PHY model does.
 
 The Verilator build reads ``rtl/``, ``sim/`` and the Yosys ECP5 cell library, in which a model
 in ``sim/`` replaces the library's module of the same name. Any Verilator warning stops the
@@ -131,6 +146,11 @@ Two parameters move the data against the clock, and both default to the timing a
 - ``SKEW_NS`` of ``tb/tb_phy.sv`` moves the change of the receive data from 2.0 ns after
   each ``rgmii_rxc`` edge to 2.0 + ``SKEW_NS`` ns. The RGMII budget in doc/io_timing.rst
   allows -0.8 to +0.8 ns.
+
+The two options ``+seed_offset_ns`` and ``+rgmii_skew_ns`` of the testbench apply the same
+shifts between the models and the pins, through a transport delay in ``tb/tb_top.sv``, so
+that one build serves every offset of a sweep. The parameters stay at their defaults in
+the top-level runs.
 
 The primitive models decide where a shifted edge starts to fail. The IDDRX1F model takes a
 pseudo-random bit when its data change within 0.15 ns before or after the sampling edge
@@ -260,6 +280,10 @@ within the runner's time-out, or the last line is not ``TB PASS``.
        goes to the host's MAC, IP and port from the board's, with a good IPv4 checksum and
        UDP and IP lengths that agree. A request gets exactly one reply, whose operations echo
        the request's codes and addresses.
+   * - Seed eye
+     - EYE is read once the links are up and again at the end while the seed link is up. Bit
+       31 must be set, bits 30..23, 15 and 7 clear, and bits 6..0 must equal (first + last)
+       / 2 rounded down, with first and last in bits 14..8 and 22..16.
    * - SRAM model
      - Setup and hold of address, control and write data, unknown control, an access within
        two cycles after ``sram_zz`` falls, a sleep with an access in flight, and a contention
@@ -513,6 +537,11 @@ Cases
        opens late in its slot, and a seed for event 5 four slots late must be expired while
        event 5 is still held
      - DR-26
+   * - ``seed_eye``
+     - 16 events without hits and up to four seeds each, 0 to 3 slots late. Its configuration
+       leaves out the module, segment and bin tables, which no hit needs, so that a run takes
+       about 5 s. The seed eye runs and the RGMII skew runs use it.
+     - 
    * - ``seed_drops``
      - the lanes held in reset for 28 slots by a RESET write every 400 ns, four seeds a slot.
        Regions of 19 records on lanes 0 and 1 fill the lane buffers, later seeds of empty
@@ -579,6 +608,131 @@ with every check of an RTL run. The options that force signals inside the design
 outside CI. The CI step ``gate`` (``tools/run_tb.py --gate --elaborate``) writes the netlist
 and elaborates the testbench on it in Verilator without building it, and fails when a tool,
 a library file or a model is missing or the netlist no longer fits the testbench.
+
+Seed eye
+~~~~~~~~
+
+The seed PLL model samples on the edges of ``seed_clk``. With the data delayed by d ns
+against the clock and the delay line at tap t of 25 ps, a data change comes (25 t + 1000 d
+- 1250) ps after a sampling edge, modulo 2.5 ns. The IDDRX1F model takes a wrong bit when
+that is within its window of 0.15 ns, and a tap whose change falls on the edge of the
+window is taken to fail as well. From this the testbench predicts the longest run of
+passing taps, the lowest on a tie, as the search rule of the interface note picks it. With
+an offset each EYE read must then show:
+
+- first and last within one tap of the predicted run,
+- the tap in use within 2 taps of the centre of the bit, -40 d taps modulo 100, so that the
+  tap follows the offset by one tap per 25 ps.
+
+The options are given by the ``seed_eye_*`` runs, which also pass every check of the
+``seed_eye`` case, so the 64 seeds and 16 slot markers arrive with no parity, marker or
+framing error and every region header is the expected one. The tap and the window are
+read from doc/io_timing.rst by ``tools/run_tb.py``, and a run fails when either is missing.
+
+.. list-table:: Seed eye runs at 5127cda (``tools/run_tb.py``, Verilator)
+   :header-rows: 1
+
+   * - Offset (ps)
+     - Eye found (predicted)
+     - Tap
+     - Centre of the bit
+     - Result
+   * - -1250
+     - 7 to 93 (7 to 93)
+     - 50
+     - 50
+     - pass
+   * - -1000
+     - 0 to 84 (0 to 83)
+     - 42
+     - 40
+     - pass
+   * - -750
+     - 0 to 73 (0 to 73)
+     - 36
+     - 30
+     - known miss
+   * - -500
+     - 0 to 63 (0 to 63)
+     - 31
+     - 20
+     - known miss
+   * - -250
+     - 67 to 127 (67 to 127)
+     - 97
+     - 10
+     - known miss
+   * - 0
+     - 57 to 127 (57 to 127)
+     - 92
+     - 0
+     - known miss
+   * - 250
+     - 47 to 127 (47 to 127)
+     - 87
+     - 90
+     - known miss
+   * - 500
+     - 37 to 123 (37 to 123)
+     - 80
+     - 80
+     - pass
+   * - 750
+     - 27 to 113 (27 to 113)
+     - 70
+     - 70
+     - pass
+   * - 1000
+     - 17 to 103 (17 to 103)
+     - 60
+     - 60
+     - pass
+   * - 1250
+     - 7 to 93 (7 to 93)
+     - 50
+     - 50
+     - pass
+
+Every search found the eye that the offset gives. The tap follows the offset only while
+the eye lies inside the delay line. The line spans more than a bit, so when the data change
+lies between taps 30 and 90 both runs beside it are cut by an end of the line, and the
+receiver settles on the centre of the longer cut run, 3 to 13 taps from the centre of the
+bit. doc/io_timing.rst budgets this cut as 0.15 ns for the device's window, and the narrow
+window of the model makes it larger. These five runs are listed in tests/known_misses.txt.
+
+RGMII receive skew
+~~~~~~~~~~~~~~~~~~
+
+``rgmii_skew_early`` and ``rgmii_skew_late`` move the receive data by the two limits of
+the PHY's receive mode in doc/io_timing.rst (-0.8 and +0.8 ns at 5127cda). Every register
+access of the run goes through the PHY model, the configuration writes, ID, STATUS and EYE
+and every counter read, and so do the ARP and protocol steps of ``+protocol``. Both passed
+at 5127cda. The IDDRX1F model only fails beyond about 1.85 ns either way, so a skew between
+the limit and that figure also passes, and the simulation does not show the limit itself.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen to fail at 5127cda, on the inputs below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Failure
+   * - EYE after lock and at the end
+     - the RTL of 622b5d4, which has no EYE register
+     - ``EYE reads 00000000 after lock, not a finished search``
+   * - eye against the offset
+     - ``+seed_tap_ps=24``, and separately ``+seed_window_ns=0.3``, at 0.5 ns
+     - taps 37 to 123 found, 38 to 127 and 43 to 117 predicted
+   * - tap against the centre of the bit
+     - the five offsets with a cut eye
+     - listed as known misses above
+   * - document figures
+     - a pattern that the document does not hold
+     - the run fails with ``no figure for ... in the documents``
 
 Bridge unit testbench
 ---------------------
