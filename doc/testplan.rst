@@ -724,6 +724,10 @@ Each new check was seen to fail at 5127cda, on the inputs below.
    * - EYE after lock and at the end
      - the RTL of 622b5d4, which has no EYE register
      - ``EYE reads 00000000 after lock, not a finished search``
+   * - tap at the centre of its eye
+     - a copy of ``rtl/seed_rx.sv`` that rounds the centre up
+     - ``seed_eye_minus_750``, ``tap 37 is not the centre of taps 0 to 73``, a failure
+       beside its known miss. Eyes whose ends add up to an even number cannot show it.
    * - eye against the offset
      - ``+seed_tap_ps=24``, and separately ``+seed_window_ns=0.3``, at 0.5 ns
      - taps 37 to 123 found, 38 to 127 and 43 to 117 predicted
@@ -733,6 +737,10 @@ Each new check was seen to fail at 5127cda, on the inputs below.
    * - document figures
      - a pattern that the document does not hold
      - the run fails with ``no figure for ... in the documents``
+   * - RGMII skew
+     - ``seed_eye`` with ``+host=phy +rgmii_skew_ns=1.9``
+     - time-out, no request is answered. With 1.5 ns, beyond the limit but inside the
+       model's window, the run passes.
 
 Bridge unit testbench
 ---------------------
