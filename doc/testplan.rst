@@ -629,7 +629,7 @@ The options are given by the ``seed_eye_*`` runs, which also pass every check of
 framing error and every region header is the expected one. The tap and the window are
 read from doc/io_timing.rst by ``tools/run_tb.py``, and a run fails when either is missing.
 
-.. list-table:: Seed eye runs at 5127cda (``tools/run_tb.py``, Verilator)
+.. list-table:: Seed eye runs at 5127cda, the same at 1a904a8 (``tools/run_tb.py``, Verilator)
    :header-rows: 1
 
    * - Offset (ps)
@@ -707,7 +707,7 @@ RGMII receive skew
 the PHY's receive mode in doc/io_timing.rst (-0.8 and +0.8 ns at 5127cda). Every register
 access of the run goes through the PHY model, the configuration writes, ID, STATUS and EYE
 and every counter read, and so do the ARP and protocol steps of ``+protocol``. Both passed
-at 5127cda. The IDDRX1F model only fails beyond about 1.85 ns either way, so a skew between
+at 5127cda and 1a904a8, in 15 s each. The IDDRX1F model only fails beyond about 1.85 ns either way, so a skew between
 the limit and that figure also passes, and the simulation does not show the limit itself.
 
 Checks seen to fail
