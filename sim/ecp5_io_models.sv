@@ -199,8 +199,10 @@ endmodule
 // they pass the data straight through. USER_DEFINED delays it by DEL_VALUE taps.
 module DELAYG #(
   parameter string DEL_MODE = "USER_DEFINED",
-  parameter int DEL_VALUE = 0,
-  parameter int TAP_PS = 25
+  parameter int DEL_VALUE = 0
+`ifndef SYNTHESIS
+  , parameter int TAP_PS = 25      // simulation only, unknown to the synthesis library
+`endif
 ) (
   input  logic A,
   output logic Z
@@ -231,8 +233,10 @@ endmodule
 // ignored. CFLAG is high at the end that the next step would leave.
 module DELAYF #(
   parameter string DEL_MODE = "USER_DEFINED",
-  parameter int DEL_VALUE = 0,
-  parameter int TAP_PS = 25
+  parameter int DEL_VALUE = 0
+`ifndef SYNTHESIS
+  , parameter int TAP_PS = 25      // simulation only, unknown to the synthesis library
+`endif
 ) (
   input  logic A,
   input  logic LOADN,
@@ -309,9 +313,11 @@ endmodule
 // A bit whose data change within the setup or hold window of its edge is taken from a
 // pseudo-random sequence, so that a sampling edge near a data transition gives bit errors.
 module IDDRX1F #(
-  parameter string GSR = "ENABLED",
-  parameter int SETUP_PS = 150,
+  parameter string GSR = "ENABLED"
+`ifndef SYNTHESIS
+  , parameter int SETUP_PS = 150,  // simulation only, unknown to the synthesis library
   parameter int HOLD_PS = 150
+`endif
 ) (
   input  logic D,
   input  logic SCLK,
