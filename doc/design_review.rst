@@ -594,3 +594,59 @@ are those of tests/cases.
        arrives no later than it did before the round.
      - tb/unit/bridge reset_read, route delay swept from 0 to 8 ns, 300 reads a delay; a
        down flag one stage later gives stale answers from 5 ns (core) and 3 ns (lane).
+   * - DR-70
+     - low
+     - The read budget of doc/io_timing.rst launches from ``sram_clk`` in bank 0 and captures
+       in the IDDRX1F of the data pins in bank 1, but it leaves out the 0.20 ns between the
+       two banks that the address and write data table charges (assumed). With that term the
+       read margins are 12.50 - 0.10 - 0.20 - 4.50 - 0.50 - 5.00 - 0.50 - 0.50 = 1.20 ns
+       (setup) and -2.50 - 0.10 - 0.20 + 2.50 + 0.50 + 1.50 + 0.50 - 1.50 = 0.70 ns (hold),
+       not 1.40 and 0.90, and the read closes for tKHQV up to 6.2 ns and tKHQX of at least
+       0.8 ns, not 6.4 and 0.6.
+     - Open. The read table and the part limits below it need the bank term. The read still
+       closes with the assumed 100 MHz part, so no RTL change follows.
+     - Arithmetic only. The spy capture and capture_slow cases add no skew between the
+       banks.
+   * - DR-71
+     - low
+     - ``toggle_fall`` takes the lane toggle on a falling tx_fast edge, whose place against
+       the lane edge moves with the tx_fast duty cycle (0.10 ns assumed in the read budget).
+       The skew table of doc/clocks.rst leaves that out. The toggle then tolerates
+       2.5 - 0.10 - 1.2 - 0 = 1.20 ns with tx_fast early and 2.5 - 0.10 - 0.27 = 2.13 ns
+       with it late, so the statement that every transfer between lane and tx_fast tolerates
+       at least 1.30 ns, above a quarter of the fast period, does not hold, and the assumed
+       0.30 ns of PLL and tree skew leaves 0.90 ns, not 1.00.
+     - Open. The skew table needs the duty-cycle term on both toggle rows. The margin stays
+       positive, so neither the 1.2 ns bound nor the RTL has to change.
+     - Arithmetic only. No testbench skews clk_fast against clk_lane.
+   * - DR-72
+     - low
+     - Both turnaround tables of doc/io_timing.rst take the FPGA's drive at the FPGA pins and
+       the SRAM's at the SRAM pins. After a write, the FPGA's last level reaches the SRAM one
+       trace (0.50 ns) after its slowest disable, and the release registers in bank 1 lead or
+       trail ``sram_clk`` in bank 0 by 0.20 ns, so write then read has
+       5.00 - 0.50 - 0.20 = 4.30 ns. After a read, the SRAM's release reaches the FPGA pins
+       one trace later, so read then write has 7.50 - 0.50 - 0.20 = 6.80 ns, not 7.50.
+     - Open. Both tables need the trace and the bank term. The idle cycle still leaves more
+       than 4 ns, so the controller keeps it.
+     - tb/unit/io sram_turn_fast and sram_turn_slow, passing. The shortest idle time on
+       ``sram_dq`` at the SRAM is 3.50 ns (fast pads) and 5.50 ns (slow pads) from write to
+       read, where the model turns on 0.5 ns after its clock instead of tKHQX1, and
+       12.00 ns and 10.00 ns from read to write. With a disable of 9.0 ns the contention
+       check fails.
+   * - DR-73
+     - low
+     - No simulation changed the direction of ``sram_dq`` at one idle cycle. The spy writes
+       only while armed and reads only while frozen. With the FPGA's enable (3.0 ns) and
+       disable (5.0 ns) added at the SRAM pins, error_freeze had its shortest gaps at
+       2,483.5 ns (write to read) and 1,062 ns (read to write). The contention check of
+       ``tb/tb_sram.sv`` also took the release register with no pad delay, so the readies
+       of ``sram_ctrl``, which refuse a change of direction for one cycle, and both
+       turnaround tables had no covering case.
+     - Fixed in the tests. tb/unit/io/tb_sram_turn.sv drives ``sram_ctrl`` alone with 40
+       writes and reads that alternate at one idle cycle, with the FPGA's drive delayed at
+       the SRAM pins, and checks every read word, the contention check and that both kinds
+       of turnaround occurred.
+     - tb/unit/io sram_turn_fast and sram_turn_slow, 40 writes and 40 reads each. The read
+       check fails with ``fast_read`` loaded off the middle edge, and the turnaround check
+       fails with no accesses.

@@ -694,6 +694,39 @@ the testbench of b6b6f44, where neither case is listed.
    * - master's reset keeps its toggle but returns to IDLE without waiting
      - master_reset, 515 and 402 errors
 
+SRAM turnaround unit testbench
+------------------------------
+
+``tb/unit/io/tb_sram_turn.sv`` drives ``sram_ctrl`` alone against the SRAM model. It writes
+a word and reads it back 40 times, each command with the other direction than the last, so
+that the controller refuses each one for a cycle and every change of direction has exactly
+one idle cycle. Clock, control and write data reach the model after the pad and trace delay
+of one corner, and the FPGA's drive of ``sram_dq`` reaches it 3.0 ns after the release
+register falls and 5.0 ns after it rises, the fastest enable and the slowest disable of
+doc/io_timing.rst. The run fails on a wrong or missing read word, any error of the model
+(contention on ``sram_dq`` included) and a run without both kinds of turnaround.
+``tb/unit/io/run.sh`` runs it as ``sram_turn_fast`` and ``sram_turn_slow``.
+
+.. list-table:: SRAM turnaround cases
+   :header-rows: 1
+
+   * - Case
+     - Board delay (ns)
+     - Shortest idle on ``sram_dq``, write to read and read to write (ns)
+     - Result
+   * - ``sram_turn_fast``
+     - 3.0
+     - 3.50, 12.00
+     - pass
+   * - ``sram_turn_slow``
+     - 5.0
+     - 5.50, 10.00
+     - pass
+
+With a disable of 9.0 ns the fast case fails on contention, with ``fast_read`` loaded on
+every fast edge but the middle one it fails on every read word, and with no commands it
+fails for want of a turnaround. These inputs were copies, and none is kept.
+
 Limits
 ------
 

@@ -44,6 +44,11 @@ all_tests() {
   done
   run_tb "$source" "${prefix}seed_rx" tb_seed_rx "" rtl/seed_rx.sv tb/unit/io/tb_seed_rx.sv; report $? "${prefix}seed_rx"
   run_tb "$source" "${prefix}lane_tx" tb_lane_tx "" rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv; report $? "${prefix}lane_tx"
+  for corner in "fast 3.0" "slow 5.0"; do
+    set -- $corner
+    run_tb "$source" "${prefix}sram_turn_$1" tb_sram_turn "--timescale 1ns/1ps -GBOARD_DELAY=$2" \
+      rtl/sram_ctrl.sv tb/tb_sram.sv tb/unit/io/tb_sram_turn.sv; report $? "${prefix}sram_turn_$1"
+  done
 }
 
 # Four-state run in Icarus; only the FIFO testbench is written in the subset Icarus takes.
