@@ -650,3 +650,15 @@ are those of tests/cases.
      - tb/unit/io sram_turn_fast and sram_turn_slow, 40 writes and 40 reads each. The read
        check fails with ``fast_read`` loaded off the middle edge, and the turnaround check
        fails with no accesses.
+   * - DR-74
+     - low
+     - Each output lane pair sends its second bit from a falling tx_fast edge, and the receiver
+       takes it on the falling edge of the forwarded clock, which comes from a falling
+       tx_fast90 edge of another global tree. The duty-cycle errors of the two outputs do
+       not cancel there, and the output lane budget of doc/io_timing.rst carries only the
+       phase error of the rising edges. With the 0.10 ns duty-cycle error that the read
+       budget assumes for tx_fast, the margin at that edge is
+       1.25 - 0.30 - 0.10 - 0.10 - 0.20 - 0.05 - 0.10 - 0.30 = 0.10 ns, not 0.20.
+     - Open. The output lane table needs a duty-cycle term. The margin stays positive, so no
+       RTL change follows.
+     - Arithmetic only. No testbench gives a clock a duty-cycle error.
