@@ -964,6 +964,8 @@ No check found a fault in the RTL of the two changes. On 6a6e892 the front scrip
 of 36, the query script 16 of 16 and the store script 13 of 13. The four-link case fills the
 layer buffer, and the buffer's own check that no word arrives while every place is taken did
 not fire.
+
+
 SRAM turnaround unit testbench
 ------------------------------
 
