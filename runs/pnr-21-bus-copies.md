@@ -34,3 +34,5 @@ Seed 3 also misses the lanes on the lane reset copy into the spy capture FIFO's 
 registers (10.28 ns). Both are fixed in dca8807 in the way the lane queue's read side was
 fixed in run 18: the queue's write side and the capture FIFO's read side take their resets
 from registers of their own, kept apart in synthesis, a cycle after the rest of the domain.
+
+The placement of seed 2 is runs/pnr-21-placement.png.
