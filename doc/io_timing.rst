@@ -252,9 +252,16 @@ is taken at the fitter's receiver.
 
 The forwarded clock's ODDRX1F has constant inputs, so no data pass from tx_fast or lane
 into tx_fast90, and the clock pins depend only on the skew of tx_fast90 against tx_fast.
-The pair tolerates 0.40 ns of it before the two skew terms. The receiver's window sets
+The pair tolerates 0.30 ns of it before the two skew terms. The receiver's window sets
 that figure, not the logic, so it stays below a quarter of the fast period. The symbol
 reaches the tx_fast gearbox registers half a lane period after it changes (doc/clocks.rst).
+
+Each pair sends its second bit from a falling tx_fast edge, and the receiver takes it on the
+falling edge of the forwarded clock, which comes from a falling tx_fast90 edge. The phase
+error of the rising edges does not cover the place of the falling ones, so the table carries
+a duty-cycle term of its own. We take 0.10 ns for the difference of the two clocks, the
+figure that the read budget assumes for tx_fast alone, because both come from equal
+dividers of one VCO. Two independent errors of 0.10 ns would leave no margin.
 
 .. list-table:: Output lane at the receiver
    :header-rows: 1
@@ -272,6 +279,10 @@ reaches the tx_fast gearbox registers half a lane period after it changes (doc/c
      - -0.30
      - data sheet
    * - Phase error and jitter of CLKOS3 against CLKOS2
+     - -0.10
+     - -0.10
+     - assumed
+   * - Duty-cycle error of tx_fast90 against tx_fast, falling edges
      - -0.10
      - -0.10
      - assumed
@@ -296,8 +307,8 @@ reaches the tx_fast gearbox registers half a lane period after it changes (doc/c
      - -0.30
      - assumed
    * - Margin
-     - 0.20
-     - 0.20
+     - 0.10
+     - 0.10
      -
 
 
@@ -337,6 +348,8 @@ too, because the data sheet gives pin-to-pin figures only for its own clocking s
      - 0.5, 1.5
    * - Board trace each way
      - 0.5
+   * - Skew of a tx_fast I/O cell in bank 1 against one in bank 0
+     - 0.2
 
 Choice of the read sampling edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,7 +360,9 @@ tKHQV and the trace back, which is 8.5 ns with the fastest pads and 10.5 ns with
 slowest. It is held until the next SRAM clock edge (L + T) plus the clock to pad, the
 trace, tKHQX and the trace back, 15.0 ns and 17.0 ns. The input register needs 0.5 ns
 before its edge and 1.5 ns after it, so an edge between L + 11.0 ns and L + 13.5 ns takes
-the word at both corners. The window is 2.5 ns wide and its centre is L + 12.25 ns.
+the word at both corners. The window is 2.5 ns wide and its centre is L + 12.25 ns. The
+table below compares the edges before the clock terms of the read budget (duty cycle and
+the skew between the banks), which take 0.30 ns from each side at the edge we chose.
 
 .. list-table:: Sampling edges
    :header-rows: 1
@@ -448,6 +463,10 @@ of tx_fast, so its duty cycle enters.
      - -0.10
      - -0.10
      - assumed
+   * - Capture in bank 1 against ``sram_clk`` in bank 0
+     - -0.20
+     - -0.20
+     - assumed
    * - FPGA clock edge to ``sram_clk`` pad, slowest and fastest
      - -4.50
      - 2.50
@@ -469,12 +488,12 @@ of tx_fast, so its duty cycle enters.
      - -1.50
      - assumed
    * - Margin
-     - 1.40
-     - 0.90
+     - 1.20
+     - 0.70
      -
 
 The read closes with a part rated for 100 MHz. It closes for any part with tKHQV up to
-6.4 ns and tKHQX of at least 0.6 ns at these pad figures. The spy testbench runs its
+6.2 ns and tKHQX of at least 0.8 ns at these pad figures. The spy testbench runs its
 capture case at the fastest and at the slowest pad figures against an SRAM model whose
 data are unknown outside this window (``capture`` and ``capture_slow`` in
 ``tb/unit/spy/run.sh``). With the read taken on the earlier design's edge, the slowest
@@ -484,7 +503,11 @@ A change between reads and writes costs one idle cycle. After a write at E, the 
 driving ``sram_dq`` when the data enable falls at E + 3T, and a read at E + 2T turns the SRAM
 outputs on after its clock edge at E + 3.5T. After a read at E, the SRAM releases the bus
 after its edge at E + 2.5T, and the FPGA drives the next write's data from E + 4T. Every
-edge of both turnarounds is a rising tx_fast edge.
+edge of both turnarounds is a rising tx_fast edge. A driver that lets go is still seen at
+the other end of the trace 0.50 ns later, so each table charges one trace against the side
+that releases, and the release registers in bank 1 lead or trail ``sram_clk`` in bank 0 by
+the 0.20 ns between the banks.
+
 Each data pin has its own release register (``g_release[*].release_q``), which
 ``flow/synth.tcl`` marks with ``syn_useioff`` so that nextpnr packs it into the tristate
 register of the pin's I/O cell, and the packer stops with an error where it cannot. The bus
@@ -515,8 +538,14 @@ It only adds margin to a read then write.
    * - FPGA output disable, slowest
      - -4.50
      - assumed
+   * - Board, FPGA to the SRAM
+     - -0.50
+     - assumed
+   * - Release registers in bank 1 against ``sram_clk`` in bank 0
+     - -0.20
+     - assumed
    * - Margin
-     - 5.00
+     - 4.30
      -
 
 .. list-table:: Read then write, one idle cycle
@@ -537,11 +566,17 @@ It only adds margin to a read then write.
    * - SRAM tKHQZ
      - -5.00
      - assumed
+   * - Board, SRAM to FPGA
+     - -0.50
+     - assumed
    * - FPGA output enable, fastest
      - 2.50
      - assumed
+   * - Release registers in bank 1 against ``sram_clk`` in bank 0
+     - -0.20
+     - assumed
    * - Margin
-     - 7.50
+     - 6.80
      -
 
 The SRAM's output enable does not turn its outputs on in the idle cycle, because a
@@ -662,7 +697,7 @@ to tx_fast and added the lanes' pin registers, and no routed run has been made o
      - make full
    * - Skew of tx_fast90 against tx_fast at the lane ODDRX1F
      - tx_fast, tx_fast90
-     - 0.20
+     - 0.10
      - 0.00
    * - ``pin_*`` and ``mid_next`` to the SRAM ODDRX1F (``u_spy.u_sram``)
      - tx_fast
@@ -739,7 +774,7 @@ Open points
 2. **RGMII receive mode.** The receive path closes with 0.63 ns only if the PHY adds its
    internal receive clock delay. The PHY's strap or register setting for it is a board
    matter that nothing here checks.
-3. **SRAM pad figures.** The read closes with 1.40 ns setup and 0.90 ns hold with a part
+3. **SRAM pad figures.** The read closes with 1.20 ns setup and 0.70 ns hold with a part
    rated for 100 MHz, on the falling edge of tx_fast. Both margins rest on the assumed
    clock to pad of 2.5 to 4.5 ns and input register figures. The LPF sets no slew rate or
    drive on the SRAM pins, and these figures must be confirmed for the setting chosen. The

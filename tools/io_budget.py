@@ -296,12 +296,14 @@ def sram_failures(tables):
         pad_fast, pad_slow = assumed["FPGA clock edge to pad, LVCMOS33, fastest and slowest, also output enable and disable"]
         input_setup, input_hold = assumed["FPGA input register setup and hold at the pad"]
         (board,) = assumed["Board trace each way"]
+        (banks,) = assumed["Skew of a tx_fast I/O cell in bank 1 against one in bank 0"]
     except (KeyError, ValueError):
         return ["table 'Assumed SRAM and pad figures': rows or value counts changed"]
 
     uses = {
         "Address, control and write data at the SRAM": {
             "SRAM setup and hold": (-setup, -hold),
+            "Data in bank 1 against the clock in bank 0": (-banks, -banks),
         },
         "Read data at the FPGA": {
             "FPGA clock edge to ``sram_clk`` pad": (-pad_slow, pad_fast),
@@ -309,18 +311,23 @@ def sram_failures(tables):
             "SRAM tKHQV and tKHQX": (-output_kq, output_hold),
             "Board, SRAM to FPGA": (-board, board),
             "FPGA input register setup and hold": (-input_setup, -input_hold),
+            "Capture in bank 1 against ``sram_clk`` in bank 0": (-banks, -banks),
         },
         "Write then read, one idle cycle": {
             "FPGA clock edge to ``sram_clk`` pad, fastest": (pad_fast,),
             "Board, ``sram_clk`` to the SRAM": (board,),
             "SRAM tKHQX1": (low_z,),
             "FPGA output disable, slowest": (-pad_slow,),
+            "Board, FPGA to the SRAM": (-board,),
+            "Release registers in bank 1 against ``sram_clk`` in bank 0": (-banks,),
         },
         "Read then write, one idle cycle": {
             "FPGA clock edge to ``sram_clk`` pad, slowest": (-pad_slow,),
             "Board, ``sram_clk`` to the SRAM": (-board,),
             "SRAM tKHQZ": (-high_z,),
             "FPGA output enable, fastest": (pad_fast,),
+            "Board, SRAM to FPGA": (-board,),
+            "Release registers in bank 1 against ``sram_clk`` in bank 0": (-banks,),
         },
     }
     for title, terms in uses.items():
@@ -337,6 +344,26 @@ def sram_failures(tables):
             if not all(close(a, b) for a, b in zip(got, expected)):
                 failures.append(f"table '{title}', row '{row[0]}': {row[1:-1]}, the assumed figures give "
                                 f"{[f'{v:.2f}' for v in expected]}")
+    return failures
+
+
+# DUTY CYCLE
+# The lane's falling edges carry the same duty-cycle figure as the SRAM read.
+def duty_cycle_failures(tables):
+    terms = {
+        "Read data at the FPGA": "tx_fast duty-cycle error",
+        "Output lane at the receiver": "Duty-cycle error of tx_fast90 against tx_fast",
+    }
+    failures, found = [], {}
+    for title, prefix in terms.items():
+        row = next((r for r in tables.get(title, {"rows": []})["rows"] if r[0].startswith(prefix)), None)
+        if row is None:
+            failures.append(f"table '{title}': no row '{prefix}'")
+            continue
+        found[title] = [number(v, f"table '{title}', row '{row[0]}'") for v in row[1:-1]]
+    values = [v for cells in found.values() for v in cells]
+    if values and not all(close(v, values[0]) for v in values):
+        failures.append(f"duty-cycle terms differ: {found}")
     return failures
 
 
@@ -397,6 +424,7 @@ def main():
         for key in set(design) - seen:
             failures.append(f"table '{key[0]}': no design row '{key[1]}'")
         failures += sram_failures(tables)
+        failures += duty_cycle_failures(tables)
         routed, placeholders = routed_failures(tables, totals)
         failures += routed
         failures += structure_failures(args.root, tables)
