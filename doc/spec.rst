@@ -293,11 +293,19 @@ Status, Fermilab 2016) with its four stubs a superstrip. The default grid and wi
 
 Layer 2's columns need a PHI_RECIP of 65,576, so the register saturates at 65,535 there and
 the grid's columns come out 0.06 % wider than the bins, which moves the last column by 0.08
-of a column. The window's margin over the fine cut (92 phi LSB in layer 2) covers that. The
-windows are the largest need of the model's seeds (``jroi_model tune``, uniform generator at
-120 hits: WIN_PHI 288, 169, 115, 97, 85 and 88, WIN_Z 6 to 10) with a margin, and no hit is
-lost to the window in the runs below. A window reads up to eight bins a layer, so none is
-clipped.
+of a column. The window's margin over the fine cut (92 phi LSB in layer 2) covers that. A
+window reads up to eight bins a layer, so none is clipped.
+
+The windows were trimmed to the largest need of 2,000 uniform events of seed 120 with a
+margin of a few LSB (``jroi_model tune``: WIN_PHI 288, 169, 114, 94, 85 and 88, WIN_Z 5
+to 10). The largest need grows with the number of events, so the windows do not contain
+every seeded hit. Over ten uniform seeds of 10,000 events (120 to 129) it reaches WIN_PHI
+325 in layer 0 and WIN_Z 15 in layer 5, above the windows of 320 and 14, and every other
+layer fits. We measure the loss instead of widening the windows. At 120 hits and 10,000
+events a seed, ``jroi_model efficiency`` loses one hit to the window on uniform seeds 125
+and 126 and on dense seeds 1124, 1127 and 1129, and none on the other fifteen seeds of 120
+to 129 and 1120 to 1129. That is at most 7e-6 of a seed's hits (1 of 147,026), 5 of 3.8
+million in all, against about 0.3 points of margin on the target (runs/model-window-01.md).
 
 A bin keeps the last four hits of its event, and a link sends its hits in address order.
 The seeded hit is lost when four later hits share its bin. If k other hits share it in
@@ -372,7 +380,7 @@ interleaved, and the windows are trimmed to the seeds' need. The figures (runs/m
      - 6.2
 
 The target is met on the model at the requirements' lane load, with about 0.3 points to
-spare, and every loss left is overflow. ``make fullload`` passes with it, and the engine
+spare, and every loss left in these runs is overflow. ``make fullload`` passes with it, and the engine
 allowance that the testbench needs is 640 ns at 120 hits and 560 ns at 140 hits of its 670
 (runs/model-load-04.md, Full load). Layers 1 and 0 now set the figure with contiguous bins.
 Groups there give 0.998, but the engine read time, not the store's capacity, rules them
