@@ -580,8 +580,11 @@ controller). Data then cross on that middle edge:
 
 We write s for the lead of the tx_fast edges on the lane edges at the two flip-flops of a
 transfer, a for the routed arrival of its row, and t_su and t_h for the setup and hold of
-the capturing flip-flop. The Trellis timing database of speed grade 7, which nextpnr uses,
-gives a slice flip-flop a setup of 0 and a hold of at most 0.27 ns on its data inputs.
+the capturing flip-flop. A falling tx_fast edge also moves against the lane edges by the
+tx_fast duty-cycle error d, 0.10 ns assumed as in the SRAM read budget (doc/io_timing.rst),
+so d enters the toggle row on both sides and no other row. The Trellis timing database of
+speed grade 7, which nextpnr uses, gives a slice flip-flop a setup of 0 and a hold of at
+most 0.27 ns on its data inputs.
 The last column takes a at its bound on the setup side and at 0 on the hold side.
 
 .. list-table:: Skew that each transfer tolerates
@@ -591,10 +594,10 @@ The last column takes a at its bound on the setup side and at 0 on the hold side
      - tx_fast early (s > 0)
      - tx_fast late (s < 0)
      - With the row's bound
-   * - Lane toggle to ``toggle_fall``
-     - 2.5 - a - t_su
-     - 2.5 + a - t_h
-     - 1.30 ns and 2.23 ns
+   * - Lane toggle to ``toggle_fall``, in the lanes and the SRAM controller
+     - 2.5 - d - a - t_su
+     - 2.5 - d + a - t_h
+     - 1.20 ns and 2.13 ns
    * - Lane symbol and SRAM pin registers, loaded on the middle edge
      - 5.0 - a - t_su
      - 5.0 + a - t_h
@@ -604,19 +607,23 @@ The last column takes a at its bound on the setup side and at 0 on the hold side
      - 5.0 - a - t_su
      - 4.73 ns and 2.00 ns
    * - Forwarded lane clock on tx_fast90, against the lane data on tx_fast
-     - 0.40 ns
-     - 0.40 ns
+     - 0.30 ns
+     - 0.30 ns
      - no row, the tree skew is a term of the output lane budget
 
-Each transfer between lane and tx_fast thus tolerates at least 1.30 ns, above a quarter
-of the fast period (1.25 ns), and the phase toggle sets that figure. Its bound of 1.2 ns
-leaves 0.74 ns of route after the flip-flop's clock-to-out of at most 0.46 ns, and the I/O
-skeleton run of runs/ooc-io-02-gearbox-phase.md gives 1.09 ns. No data pass into
-tx_fast90, because the forwarded clock's ODDRX1F has constant inputs, so the lane clock
-pins depend only on the skew of the tx_fast90 tree against the tx_fast tree at the lane
-I/O cells. That skew is a term of the output lane budget (doc/io_timing.rst), where the
-receiver's window leaves 0.40 ns for it after the PLL's phase error, and no change of the
-logic can widen it.
+The phase toggle sets the smallest tolerance, 1.20 ns with tx_fast early. That is below a
+quarter of the fast period (1.25 ns) by 0.05 ns, and we keep it as a known limit, because
+the figure rests on assumed skews and still leaves 0.90 ns after them (below). Its bound of
+1.2 ns leaves 0.74 ns of route after the flip-flop's clock-to-out of at most 0.46 ns, and
+the I/O skeleton run of runs/ooc-io-02-gearbox-phase.md gives 1.09 ns. A shorter bound
+would raise the tolerance by the same amount. Every other transfer tolerates at least
+2.00 ns.
+
+No data pass into tx_fast90, because the forwarded clock's ODDRX1F has constant inputs, so
+the lane clock pins depend only on the skew of the tx_fast90 tree against the tx_fast tree
+at the lane I/O cells. That skew is a term of the output lane budget (doc/io_timing.rst), where the
+receiver's window leaves 0.30 ns for it after the PLL's phase error and the duty-cycle
+error at the falling edges, and no change of the logic can widen it.
 
 The design relies on the following figures, which are assumed, because the data sheet
 gives no skew between two outputs of one PLL and nextpnr models every global route of a
@@ -624,11 +631,15 @@ clock with the same delay:
 
 - 0.10 ns of phase error between two outputs of the main PLL;
 - 0.20 ns between the global trees of two of its outputs at the same flip-flops or I/O
-  cells, beyond the routed figure of ``tools/io_routed.py``.
+  cells, beyond the routed figure of ``tools/io_routed.py``;
+- 0.10 ns of duty-cycle error of tx_fast, and the same between the falling edges of
+  tx_fast90 and tx_fast.
 
-The transfers between lane and tx_fast rely on both, 0.30 ns, which leaves each of them
-at least 1.00 ns. The output lane budget carries both as terms of its own and closes with
-0.20 ns. Every SRAM pin is on tx_fast, so no SRAM budget depends on either figure.
+The transfers between lane and tx_fast rely on the first two, 0.30 ns, which leaves the
+phase toggle 0.90 ns and every other transfer at least 1.70 ns. The output lane budget
+carries all three as terms of its own and closes with 0.10 ns. Every SRAM pin is on
+tx_fast, so no SRAM budget depends on the first two, and only the read takes the duty-cycle
+error.
 
 Before this structure, the lane gearbox took the symbol and the lane toggle on every tx_fast
 edge, including the one that coincides with the lane edge that launches them. It
@@ -777,9 +788,18 @@ hit link is down, its start-up sequencer holds the core side of its FIFO in rese
 core side stays flushed and the handshake completes only once the link clock runs again.
 
 The lane queue's read side takes the lane reset through one more register of its own
-(``rst_queue_read``), whose only loads are in the queue, so it enters and leaves reset one lane cycle
-after the rest of the lane. An entry taken in that first cycle goes to the register slice,
-which is already in reset.
+(``rst_queue_read``), whose only loads are in the queue, so it enters and leaves reset one
+lane cycle after the rest of the lane. An entry taken in that first cycle goes to the
+register slice, which is already in reset.
+
+The lane queue's write side (``rst_queue_write`` in ``rtl/lane_tx.sv``) and the read side of
+the spy's capture FIFO (``rst_capture_read`` in ``rtl/spy_unit.sv``) take their resets
+the same way, from registers of their own beside the FIFO, one cycle after the rest of
+their domain. A word taken in that cycle comes from or goes to logic that is already in
+reset. The queue may still accept a word from the multicast, which is in reset, and the
+queue's unit reset then drops it with the rest of the queue. A word read from the capture
+FIFO goes to the spy's ring, which is in reset. Each register is clocked by its own domain
+and loaded from that domain's reset copy, so neither adds a row to the crossing bounds.
 
 Counters that cross (link hits, CRC errors, framing losses, skipped events, receive
 overruns) run free in the source domain and are added up in the destination from their
