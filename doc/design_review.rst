@@ -616,12 +616,13 @@ are those of tests/cases.
        efficiency --hits 120 --events 10000`` then loses one hit to the window on seed 125 (of
        147,026) and one on seed 126 (of 147,389). Dense seeds 1120, 1121, 1123, 1125 and 1126
        lose none.
-     - Open, specification only. The loss is about 1e-5 against a margin of 0.3 points, so
-       no register or RTL change is needed. The bin grid section calls the windows the
-       largest need of the model's seeds with a margin, and should instead derive them from
-       several seeds of 10,000 events, or state the loss.
-     - The model runs named in the case, on the model sources of cae9989, which e2b19f6
-       leaves unchanged.
+     - Fixed in the specification. The bin grid section of doc/spec.rst states the windows'
+       origin and the loss to the window over ten uniform and ten dense seeds of 10,000
+       events: 5 hits of 3.8 million, at most 1 of 147,026 a seed (dense seeds 1124, 1127
+       and 1129 lose one each too). The loss is far below the margin of 0.3 points, so the
+       registers, the model's defaults and the cases are unchanged.
+     - runs/model-window-01.md, ``jroi_model tune`` and ``efficiency`` at 120 hits on seeds
+       120 to 129 and 1120 to 1129, model of 7066b5e. ``python3 doc/budgets.py`` passes.
    * - DR-54
      - low
      - The model's usage text gives ``--interleave`` a default of 1 on every layer, while
@@ -629,9 +630,11 @@ are those of tests/cases.
        model/geometry.cpp). A run that omits the option to repeat the study of groups on
        every layer (runs/model-load-04.md) gets the built grid instead, and its report shows
        INTERLEAVE 0 in layers 0, 1, 3 and 4.
-     - Open. The usage text should give the built default.
-     - ``jroi_model efficiency --hits 120 --events 2000 --seed 121``, whose report lists the
-       layers' INTERLEAVE.
+     - Fixed. The usage text in model/main.cpp gives the default 0,0,1,0,0,1 of
+       ``default_tuning``. No model output changes.
+     - ``make -C model test`` (190 passed) and ``tools/gen_cases.sh --check`` at 7066b5e,
+       which differs only in seed_eye, a case written before the windows were trimmed. No
+       test reads the usage text.
    * - DR-70
      - low
      - The read budget of doc/io_timing.rst launches from ``sram_clk`` in bank 0 and captures
@@ -641,10 +644,13 @@ are those of tests/cases.
        (setup) and -2.50 - 0.10 - 0.20 + 2.50 + 0.50 + 1.50 + 0.50 - 1.50 = 0.70 ns (hold),
        not 1.40 and 0.90, and the read closes for tKHQV up to 6.2 ns and tKHQX of at least
        0.8 ns, not 6.4 and 0.6.
-     - Open. The read table and the part limits below it need the bank term. The read still
-       closes with the assumed 100 MHz part, so no RTL change follows.
-     - Arithmetic only. The spy capture and capture_slow cases add no skew between the
-       banks.
+     - Fixed in doc/io_timing.rst. The bank skew is an assumed figure of its own (0.2 ns),
+       and the read table carries it, with margins of 1.20 and 0.70 ns and part limits of
+       tKHQV up to 6.2 ns and tKHQX of at least 0.8 ns. No RTL change follows.
+     - ``python3 tools/io_budget.py``, which checks the bank term of the address, read and
+       turnaround tables against the assumed figure. It fails with the read's term at
+       -0.10 ns, without the term, and on the earlier margins of 1.40 and 0.90 ns. The spy
+       capture and capture_slow cases add no skew between the banks.
    * - DR-71
      - low
      - ``toggle_fall`` takes the lane toggle on a falling tx_fast edge, whose place against
@@ -654,9 +660,13 @@ are those of tests/cases.
        with it late, so the statement that every transfer between lane and tx_fast tolerates
        at least 1.30 ns, above a quarter of the fast period, does not hold, and the assumed
        0.30 ns of PLL and tree skew leaves 0.90 ns, not 1.00.
-     - Open. The skew table needs the duty-cycle term on both toggle rows. The margin stays
-       positive, so neither the 1.2 ns bound nor the RTL has to change.
-     - Arithmetic only. No testbench skews clk_fast against clk_lane.
+     - Fixed in doc/clocks.rst. The toggle row, which serves the lanes and the SRAM
+       controller, carries the duty-cycle term on both sides (1.20 and 2.13 ns), and 0.90 ns
+       is left after the assumed 0.30 ns. The tolerance is a known limit 0.05 ns below a
+       quarter of the fast period. It stays positive, so neither the 1.2 ns bound nor the
+       RTL changes.
+     - Arithmetic only, checked by no script. No testbench skews clk_fast against
+       clk_lane.
    * - DR-72
      - low
      - Both turnaround tables of doc/io_timing.rst take the FPGA's drive at the FPGA pins and
@@ -665,13 +675,15 @@ are those of tests/cases.
        trail ``sram_clk`` in bank 0 by 0.20 ns, so write then read has
        5.00 - 0.50 - 0.20 = 4.30 ns. After a read, the SRAM's release reaches the FPGA pins
        one trace later, so read then write has 7.50 - 0.50 - 0.20 = 6.80 ns, not 7.50.
-     - Open. Both tables need the trace and the bank term. The idle cycle still leaves more
-       than 4 ns, so the controller keeps it.
+     - Fixed in doc/io_timing.rst. Both tables carry the trace and the bank term, with
+       margins of 4.30 ns (write then read) and 6.80 ns (read then write). The idle cycle
+       still leaves more than 4 ns, so the controller keeps it.
      - tb/unit/io sram_turn_fast and sram_turn_slow, passing. The shortest idle time on
        ``sram_dq`` at the SRAM is 3.50 ns (fast pads) and 5.50 ns (slow pads) from write to
        read, where the model turns on 0.5 ns after its clock instead of tKHQX1, and
        12.00 ns and 10.00 ns from read to write. With a disable of 9.0 ns the contention
-       check fails.
+       check fails. ``python3 tools/io_budget.py`` checks both terms of both tables against
+       the assumed figures, and fails without the trace row of write then read.
    * - DR-73
      - low
      - No simulation changed the direction of ``sram_dq`` at one idle cycle. The spy writes
@@ -697,6 +709,9 @@ are those of tests/cases.
        phase error of the rising edges. With the 0.10 ns duty-cycle error that the read
        budget assumes for tx_fast, the margin at that edge is
        1.25 - 0.30 - 0.10 - 0.10 - 0.20 - 0.05 - 0.10 - 0.30 = 0.10 ns, not 0.20.
-     - Open. The output lane table needs a duty-cycle term. The margin stays positive, so no
-       RTL change follows.
-     - Arithmetic only. No testbench gives a clock a duty-cycle error.
+     - Fixed in doc/io_timing.rst. The output lane table carries the duty-cycle error of
+       tx_fast90 against tx_fast at the falling edges (0.10 ns), so the margin is 0.10 ns and
+       the budget of the routed skew row 0.10 ns. No RTL change follows.
+     - ``python3 tools/io_budget.py``, which checks the term against the read budget's
+       duty-cycle term and the routed row against the margin. With the term at -0.05 ns it
+       fails on both. No testbench gives a clock a duty-cycle error.
