@@ -273,16 +273,24 @@ link drop, the receiver runs an eye search in its own domain:
 - Each tap gets 7 receive cycles from its step, and then passes if 4 consecutive lock
   symbols (0F53h) arrive at one bit offset within the next 64 receive cycles. A tap that
   does not pass has bit errors.
-- The eye is the longest run of consecutive passing taps, the lowest one on a tie. The
-  receiver returns the delay to tap 0, steps it up to the eye's centre, (first + last) / 2
-  rounded down, and then locks on 16 consecutive lock symbols at one offset as before.
+- The eye is the longest run of consecutive passing taps, the lowest one on a tie. When it
+  touches neither end of the line, or both, the tap is its centre, (first + last) / 2
+  rounded down.
+- When the eye touches one end of the line (first = 0 or last = the final tap), the tap is
+  half a bit from the centre of the failing taps next to it, toward the eye. The centre of
+  a failing region is (f + g) / 2 over its first and last failing taps f and g. The bit is
+  the distance between the centres of the two failing regions nearest that end when at
+  least two were seen, and 100 taps otherwise. In taps the result is
+  (f + g -/+ bit) / 2 rounded down, limited to the eye's first and last taps.
+- The receiver returns the delay to tap 0, steps it up to the chosen tap, and then locks on
+  16 consecutive lock symbols at one offset as before.
 - A search in which no tap passes starts again at once.
 
 Like the lock itself, the search needs lock symbols on the link. A tap inside the eye
 takes 22 to 24 receive cycles when the lock symbols are not interrupted, and a tap that
 does not pass takes 71. The link is therefore locked at most 94 us after the seed domain
 leaves its reset (127 failing taps, one passing tap, up to 257 cycles to return to the
-centre, 7 to settle and 70 to lock), and about 40 us when only the 10 to 14 taps around
+centre, 10 to choose and settle and 70 to lock), and about 40 us when only the 10 to 14 taps around
 one transition fail (35 to 37 us of search).
 Records that keep a tap inside the eye from 4 lock symbols in a row within its 64 cycles
 make that tap fail, which splits the eye. The EYE register shows the eye that was chosen.
@@ -686,7 +694,9 @@ lane domain) are listed in the spy note.
    * - 9h
      - EYE
      - bits 6..0 tap in use, bits 14..8 first and bits 22..16 last passing tap of the chosen
-       eye, bit 31 set once a search has ended with an eye and the delay is at its centre.
+       eye, bit 31 set once a search has ended with an eye and the delay is at the chosen
+       tap. The tap is the eye's centre unless the eye touches one end of the line, and then
+       lies within it (Seed link).
        Bit 31 is cleared when the link drops or its reset is asserted, and bits 22..8 read 0
        while it is clear. During a search bits 6..0 follow the tap under test. The word
        reaches the register up to 20 core cycles after it changes in the seed domain.

@@ -173,17 +173,21 @@ What the search cannot remove is listed below. The jitter and the register's set
 hold close the eye from both sides, as before. The centre is placed in whole taps, and
 each end of the run lies within a tap of the true edge, so the chosen tap is within one
 tap of the true centre. The taps are counted, not timed, so a step that differs along the
-line moves the centre in time, for which we allow 5 % of a 26-tap half eye. The clock
+line moves the centre in time, for which we allow 5 % of the taps counted. The clock
 insertion and the delay itself drift with temperature and supply after the search, which
 the receiver does not repeat while it stays locked.
 
 The line spans 127 taps (3.18 ns at 25 ps), more than a bit, so the search always sees at
-least one error region. When that region lies in the middle of the line, the two runs on
-either side are both cut by the ends of the line, and the longer one is (L - W) / 2 wide,
-where L is the span of the line and W the width of the error region (twice the closing
-terms of one side, 1.24 ns). Its centre is then (L - W) / 4 = 0.48 ns from the error
-region instead of 1.25 - 0.62 = 0.63 ns, which the table carries as its own term. At a
-smaller tap the cut grows, and at 20 ps (L = 2.54 ns) it would take 0.31 ns.
+least one error region. When two are seen, the run between them touches neither end and is
+the longest, and its centre is used as above. When the single error region lies in the
+middle of the line, the runs on either side are both cut by the ends, and the centre of the
+longer one would be (L - W) / 4 = 0.48 ns from the error region, where L is the span of the
+line and W the width of the error region (1.24 ns). The receiver therefore places the tap
+half a bit from the centre of the error region instead, which at the assumed 25 ps tap is
+50 taps and so exactly the centre of the bit. The cut then costs only the error of the tap
+over that 50-tap reach, which the tap step row carries at 5 %. At a tap of 20 ps the
+placement would be 0.25 ns off (it was 0.31 ns with the centre of the cut run), so the
+assumed tap is listed as an open point.
 
 .. list-table:: Seed link at the FPGA pins
    :header-rows: 1
@@ -208,25 +212,25 @@ smaller tap the cut grows, and at 20 ps (L = 2.54 ns) it would take 0.31 ns.
      - -0.52
      - -0.52
      - data sheet
-   * - Eye cut by the ends of the delay line, (L - W) / 4 against the half eye
-     - -0.15
-     - -0.15
+   * - Eye cut by the ends of the delay line, half of the 100-tap nominal bit against the half bit
+     - 0.0
+     - 0.0
      - design
    * - Eye centre placement, one DELAYF tap
      - -0.025
      - -0.025
      - design
-   * - Tap step along the line, 5 % of a 26-tap half eye
-     - -0.03
-     - -0.03
+   * - Tap step along the line, 5 % of the 50-tap reach from an error region
+     - -0.0625
+     - -0.0625
      - assumed
    * - Drift of the clock insertion and of the delay after the search
      - -0.10
      - -0.10
      - assumed
    * - Margin
-     - 0.325
-     - 0.325
+     - 0.4425
+     - 0.4425
      -
 
 The search finds passing taps with 64 bits each (4 lock symbols), so its run ends where

@@ -148,6 +148,24 @@ module seed_rx
   logic       end_seen;
   logic       drop_lock;
 
+  // Failing regions, each kept as first + last, twice its centre
+  logic       fail_open;
+  logic [6:0] fail_first;
+  logic [7:0] close_sum_pass;           // region that this tap closes by passing
+  logic [7:0] close_sum_end;            // region that this tap closes by failing at the end
+  logic [1:0] fail_regions;             // saturates at 2
+  logic [7:0] first_sum, second_sum;
+  logic [7:0] prev_sum, last_sum;
+  logic       final_tap;
+
+  // Placement for an eye cut by an end of the line
+  logic       cut_low, cut_high;
+  logic [7:0] adjacent_sum;
+  logic [6:0] bit_taps;
+  logic signed [9:0] placed_double;
+  logic signed [9:0] placed;
+  logic [6:0] placed_tap;
+
   assign run_width = 8'(tap) - 8'(run_open ? run_first : tap) + 8'd1;
   assign centre = 7'((9'(best_first) + 9'(best_last)) >> 1);
 
@@ -156,7 +174,14 @@ module seed_rx
   always_ff @(posedge clk_seed) begin
     end_seen <= delay_end;
     run_longer <= run_width > best_width;
+    close_sum_pass <= 8'(fail_first) + 8'(tap) - 8'd1;
+    close_sum_end <= 8'(fail_open ? fail_first : tap) + 8'(tap);
   end
+
+  assign final_tap = tap == LAST_TAP || end_seen;
+  assign placed = placed_double >>> 1;
+  assign placed_tap = placed < $signed(10'(best_first)) ? best_first :
+                      placed > $signed(10'(best_last))  ? best_last  : 7'(placed);
 
   always_ff @(posedge clk_seed) begin
     delay_loadn <= 1'b1;
@@ -175,6 +200,8 @@ module seed_rx
           wait_count <= '0;
           run_open <= 1'b0;
           best_width <= '0;
+          fail_open <= 1'b0;
+          fail_regions <= '0;
           eye_found <= 1'b0;
           eye_first <= '0;
           eye_last <= '0;
@@ -200,7 +227,18 @@ module seed_rx
               best_last <= tap;
               best_width <= run_width;
             end
-            if (tap == LAST_TAP || end_seen) begin
+
+            fail_open <= !check_pass;
+            if (!check_pass && !fail_open) fail_first <= tap;
+            if ((check_pass && fail_open) || (!check_pass && final_tap)) begin
+              last_sum <= check_pass ? close_sum_pass : close_sum_end;
+              prev_sum <= last_sum;
+              if (fail_regions == 2'd0) first_sum <= check_pass ? close_sum_pass : close_sum_end;
+              if (fail_regions == 2'd1) second_sum <= check_pass ? close_sum_pass : close_sum_end;
+              if (fail_regions != 2'd2) fail_regions <= fail_regions + 1'b1;
+            end
+
+            if (final_tap) begin
               eye_state <= E_CHOOSE;
             end else begin
               delay_move <= 1'b1;
@@ -210,16 +248,40 @@ module seed_rx
           end
         end
 
-        // A search without a passing tap starts again from tap 0.
+        // A search without a passing tap starts again from tap 0. An eye cut by one end of
+        // the line does not show its centre, so the tap is placed half a bit from the centre
+        // of the failing region beside it instead. The bit is the distance between the two
+        // failing regions nearest that end, or 100 taps of 25 ps when only one was seen.
+        // The placement takes three cycles to keep the adders off one path.
         E_CHOOSE: begin
-          tap <= '0;
-          if (best_width == '0) begin
-            eye_state <= E_LOAD;
-          end else begin
-            delay_loadn <= 1'b0;
-            target <= centre;
-            eye_state <= E_SEEK;
-          end
+          wait_count <= wait_count + 1'b1;
+          case (wait_count[1:0])
+            2'd0: begin
+              cut_low <= best_first == '0;
+              cut_high <= best_last == tap;
+              adjacent_sum <= best_first == '0 ? first_sum : last_sum;
+              if (fail_regions != 2'd2)
+                bit_taps <= 7'd100;
+              else if (best_first == '0)
+                bit_taps <= 7'((second_sum - first_sum) >> 1);
+              else
+                bit_taps <= 7'((last_sum - prev_sum) >> 1);
+              if (best_width == '0) begin
+                tap <= '0;
+                eye_state <= E_LOAD;
+              end
+            end
+
+            2'd1: placed_double <= cut_low ? $signed(10'(adjacent_sum)) - $signed(10'(bit_taps))
+                                           : $signed(10'(adjacent_sum)) + $signed(10'(bit_taps));
+
+            default: begin
+              tap <= '0;
+              delay_loadn <= 1'b0;
+              target <= cut_low == cut_high ? centre : placed_tap;
+              eye_state <= E_SEEK;
+            end
+          endcase
         end
 
         // One step every second cycle, so that MOVE falls between steps.

@@ -400,9 +400,9 @@ module tb_top;
     static string link_names [8] = '{"STATUS", "HITS", "CRC_ERRORS", "FRAMING_LOSSES",
                                      "CLOCK_LOSSES", "EVENT_MISMATCHES", "RANGE_ERRORS",
                                      "EVENTS_SKIPPED"};
-    static string seed_names [9] = '{"STATUS", "SEEDS", "PARITY_ERRORS", "MARKER_ERRORS",
-                                     "EXPIRED", "NO_LANE", "FRAMING_LOSSES", "CLOCK_LOSSES",
-                                     "DROPS"};
+    static string seed_names [10] = '{"STATUS", "SEEDS", "PARITY_ERRORS", "MARKER_ERRORS",
+                                      "EXPIRED", "NO_LANE", "FRAMING_LOSSES", "CLOCK_LOSSES",
+                                      "DROPS", "EYE"};
     static string layer_names [20] = '{"RADIUS", "PHI_ORIGIN", "PHI_RECIP", "N_PHI", "Z_ORIGIN",
                                        "Z_RECIP", "N_Z", "WIN_PHI", "WIN_Z", "CUT_PHI", "CUT_Z",
                                        "LINK_MASK", "", "", "", "", "HITS", "OVERFLOWS",
@@ -774,7 +774,7 @@ module tb_top;
 
   // SEED LINK EYE
   // Whenever the seed link is up, EYE must show a finished search whose tap in use is the
-  // centre of its eye. With +seed_offset_ns the eye must also be the one that the offset
+  // centre of its eye, or lies within it when the eye is cut by an end of the line. With +seed_offset_ns the eye must also be the one that the offset
   // gives. The seed PLL samples on the edges of the forwarded clock, so at tap t a data
   // change comes (t * tap + offset - 1250) ps after a sampling edge, modulo a bit, and the
   // IDDRX1F model takes a wrong bit when that is within its window. The tap in use must
@@ -839,8 +839,11 @@ module tb_top;
       tb_error($sformatf("EYE reads %08h %s, not a finished search", eye, when));
       return;
     end
-    if (first > last || tap != (first + last) / 2)
+    if (first > last || (first > 0 && last < SEED_LAST_TAP && tap != (first + last) / 2))
       tb_error($sformatf("EYE reads %08h %s: tap %0d is not the centre of taps %0d to %0d",
+                         eye, when, tap, first, last));
+    if (tap < first || tap > last)
+      tb_error($sformatf("EYE reads %08h %s: tap %0d lies outside taps %0d to %0d",
                          eye, when, tap, first, last));
     if (!seed_offset_given)
       return;

@@ -127,10 +127,10 @@ def design_figures(root):
 
 
 # SEED EYE SEARCH
-# The search samples at the centre of the run of passing taps, within one tap of the true
-# centre. When the error region lies in the middle of the line, the longer of the two runs
-# that the line's ends cut is (L - W) / 2 wide, so its centre is (L - W) / 4 from the error
-# region, where W is the error region (the closing terms of both sides) and L the span.
+# The search samples at the centre of a run of passing taps that touches neither end of the
+# line, within one tap of the true centre. An eye cut by an end is placed half a nominal bit
+# from the centre of its error region, so what that costs by design is the nominal bit of the
+# RTL against the bit at the assumed tap.
 def seed_eye_figures(root, tables):
     title = "Seed link at the FPGA pins"
     rx = root / "rtl" / "seed_rx.sv"
@@ -138,10 +138,10 @@ def seed_eye_figures(root, tables):
     for path in (rx, models):
         if not path.is_file():
             raise CheckError(f"missing {path}")
-    match = re.search(r"LAST_TAP\s*=\s*7'd(\d+)", rx.read_text())
+    match = re.search(r"bit_taps <= 7'd(\d+);", rx.read_text())
     if not match:
-        raise CheckError(f"{rx}: no LAST_TAP")
-    span = int(match.group(1)) * DELAY_TAP_NS
+        raise CheckError(f"{rx}: no nominal bit_taps")
+    nominal_half = int(match.group(1)) * DELAY_TAP_NS / 2
     taps = re.findall(r"parameter int TAP_PS = (\d+)", models.read_text())
     if len(taps) != 2 or any(abs(int(tap) / 1000.0 - DELAY_TAP_NS) > 1e-9 for tap in taps):
         raise CheckError(f"{models}: DELAYG and DELAYF models must default to a tap of {DELAY_TAP_NS * 1000:.0f} ps")
@@ -152,16 +152,11 @@ def seed_eye_figures(root, tables):
     rows = [r for r in table["rows"] if r[-1] not in PLACEHOLDERS]
     names = [r[0] for r in rows]
     half = next((i for i, name in enumerate(names) if name.startswith("Half bit")), None)
-    cut = next((i for i, name in enumerate(names) if name.startswith("Eye cut by the ends")), None)
-    if half is None or cut is None or cut < half:
+    if half is None:
         return {}
     half_bit = [number(v, f"table '{title}', half bit") for v in rows[half][1:-1]]
-    closing = [-sum(number(r[1 + c], f"table '{title}', row '{r[0]}'") for r in rows[half + 1:cut])
-               for c in range(len(half_bit))]
-    error_region = sum(closing)
-    worst = (span - error_region) / 4
     return {
-        (title, "Eye cut by the ends"): tuple(min(0.0, worst - (h - c)) for h, c in zip(half_bit, closing)),
+        (title, "Eye cut by the ends"): tuple(-abs(nominal_half - h) for h in half_bit),
         (title, "Eye centre placement"): (-DELAY_TAP_NS, -DELAY_TAP_NS),
     }
 

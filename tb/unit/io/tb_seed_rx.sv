@@ -165,7 +165,8 @@ module tb_seed_rx;
   // EYE
   // The clock edge is in the centre of the bit at the pin, so the data reach the IDDRX1F
   // (1.25 - data_skew - delay) modulo 2.5 ns before the edge that takes them. The chosen tap
-  // must leave at least 0.4 ns to either transition, and lie at the centre of its eye.
+  // must leave at least 0.4 ns to either transition, and lie at the centre of its eye unless
+  // the eye is cut by an end of the line.
   localparam real TAP_NS = 0.025;
   int eyes_checked = 0;
 
@@ -176,8 +177,10 @@ module tb_seed_rx;
     first = int'(eye[14:8]);
     last = int'(eye[22:16]);
     if (!eye[31]) fail({"no eye after ", what});
-    if (first > last || tap != (first + last) / 2)
+    if (first > last || (first > 0 && last < 127 && tap != (first + last) / 2))
       fail($sformatf("eye %08h after %s: tap %0d is not the centre of %0d to %0d", eye, what, tap, first, last));
+    if (tap < first || tap > last)
+      fail($sformatf("eye %08h after %s: tap %0d lies outside %0d to %0d", eye, what, tap, first, last));
     lead = 1.25 - data_skew - tap * TAP_NS;
     while (lead < 0.0) lead += 2.5;
     while (lead >= 2.5) lead -= 2.5;
