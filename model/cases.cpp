@@ -782,24 +782,38 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     frame_all(s, random, modes);
 
   } else if (name == "reset_seed") {
+    // The seed link relocks only after its eye search, which the interface note bounds at
+    // 94 us after the seed domain leaves its reset, so seeds resume in the first slot after that.
+    constexpr int64_t kReset = 8700;
+    constexpr int64_t kSeedRelockNs = 94000;
+    const int64_t quiet_end = kReset + kResetNs + kSeedRelockNs + 1000;
+    const int resume = int((quiet_end + kSlotNs - 1) / kSlotNs);
     gen.hits_per_event = 80;
-    s = base(name, seed, gen, 20, 0, random);
+    s = base(name, seed, gen, resume + 8, 0, random);
     s.description = "RESET bit 5 resets the seed domain 700 ns into slot 8, after the slot's seeds. The markers of "
-                    "slots 9 and A are lost, no seed is sent until slot B, and the marker of slot B is the first "
+                    "slots 9 to " + hex(uint64_t(resume - 1), 1) + " are lost while the link relocks, no seed is "
+                    "sent until slot " + hex(uint64_t(resume), 1) + ", and the marker of that slot is the first "
                     "after lock, so it is not checked.";
     choose_seeds(s, gen, random);
-    for (Seed& x : s.seeds)
-      if (x.slot == 9 || x.slot == 10) x.slot = x.event >= 8 ? 11 : 8;
     std::vector<Seed> kept;
     std::map<int, int> used;
-    for (const Seed& x : s.seeds)
+    for (Seed x : s.seeds) {
+      if (x.slot >= 9 && x.slot < resume) {
+        if (x.event >= resume - 3)
+          x.slot = resume;
+        else if (x.event < 8)
+          x.slot = 8;
+        else
+          continue;
+      }
       if (used[x.slot] < (x.slot == 8 ? 2 : kMaxSeedsPerSlot)) {
         ++used[x.slot];
         kept.push_back(x);
       }
+    }
     s.seeds = kept;
-    s.seed_quiet = {8700, 8700 + kResetNs + 1000};
-    s.script.push_back({8700, "reset 20 R 0180"});
+    s.seed_quiet = {kReset, quiet_end};
+    s.script.push_back({kReset, "reset 20 R 0180"});
     s.unknown = {"SEED.FRAMING_LOSSES", "SEED.CLOCK_LOSSES", "SEED.DROPS"};
     frame_all(s, random);
 

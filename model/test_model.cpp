@@ -406,8 +406,9 @@ void test_cases() {
     expect(ran, std::string(name) + " runs");
     if (!ran) continue;
     const std::string n = name;
-    // The host needs about 79 us to rewrite the registers after a core reset.
-    expect(s.num_slots <= (n == "reset_core" ? 107 : 40), n + " fits its slots");
+    // The host needs about 79 us to rewrite the registers after a core reset, and the seed
+    // link up to 94 us to relock after a seed reset.
+    expect(s.num_slots <= (n == "reset_core" ? 107 : n == "reset_seed" ? 117 : 40), n + " fits its slots");
     bool counts = true;
     for (int lane = 0; lane < kLanes; ++lane) {
       int records = 0;

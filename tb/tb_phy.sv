@@ -272,6 +272,8 @@ module tb_phy #(
     end
   end
 
+  localparam real REPLY_TIMEOUT_NS = 400000.0;
+
   task automatic wait_payload(input logic [15:0] request_number, output bytes_t payload,
                               output bit received, input real timeout_ns = 400000.0);
     realtime limit;
@@ -314,17 +316,24 @@ module tb_phy #(
                          payload.size() - at));
   endtask
 
+  // A request that the host side must see answered ends the run when its reply does not
+  // come, because every later access would wait out its own time-out as well.
+  task automatic stop_no_reply(input string what, input logic [15:0] request_number);
+    tb_error($sformatf("no reply to %s %04h in %0.0f ns, run stopped", what, request_number,
+                       REPLY_TIMEOUT_NS));
+    $display("TB FAIL no reply from the host port");
+    $fatal(1, "no reply from the host port");
+  endtask
+
   // One request, its reply, and a check that every operation is echoed.
   task automatic transact(input logic [63:0] operations [$], output logic [63:0] results [$],
                           output logic [35:0] words [$]);
     logic [15:0] request_number;
     bit received;
     send_request(operations, request_number);
-    wait_reply(request_number, results, words, received);
-    if (!received) begin
-      tb_error($sformatf("no reply to request %04h", request_number));
-      return;
-    end
+    wait_reply(request_number, results, words, received, REPLY_TIMEOUT_NS);
+    if (!received)
+      stop_no_reply("request", request_number);
     if (results.size() != operations.size())
       tb_error($sformatf("reply %04h has %0d operations, %0d sent", request_number, results.size(),
                          operations.size()));
@@ -356,9 +365,9 @@ module tb_phy #(
         first += operations.size();
         continue;
       end
-      wait_reply(outstanding[0], results, words, received);
+      wait_reply(outstanding[0], results, words, received, REPLY_TIMEOUT_NS);
       if (!received)
-        tb_error($sformatf("no reply to configuration request %04h", outstanding[0]));
+        stop_no_reply("configuration request", outstanding[0]);
       foreach (results[i])
         if (results[i][55:48] != 8'h00)
           tb_error($sformatf("configuration write %04h = %08h: status %02h", results[i][47:32],
