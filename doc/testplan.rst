@@ -625,6 +625,8 @@ passing taps, the lowest on a tie, as the search rule of the interface note pick
 an offset each EYE read must then show:
 
 - first and last within one tap of the predicted run,
+- the tap at the centre of first and last when the run touches neither end of the line, and
+  within the run when it does,
 - the tap in use within 2 taps of the centre of the bit, -40 d taps modulo 100, so that the
   tap follows the offset by one tap per 25 ps.
 
@@ -633,7 +635,7 @@ The options are given by the ``seed_eye_*`` runs, which also pass every check of
 framing error and every region header is the expected one. The tap and the window are
 read from doc/io_timing.rst by ``tools/run_tb.py``, and a run fails when either is missing.
 
-.. list-table:: Seed eye runs at 5127cda, the same at 1a904a8 (``tools/run_tb.py``, Verilator)
+.. list-table:: Seed eye runs at 4b4a828 (``tools/run_tb.py``, Verilator)
    :header-rows: 1
 
    * - Offset (ps)
@@ -648,34 +650,34 @@ read from doc/io_timing.rst by ``tools/run_tb.py``, and a run fails when either 
      - pass
    * - -1000
      - 0 to 84 (0 to 83)
-     - 42
+     - 40
      - 40
      - pass
    * - -750
      - 0 to 73 (0 to 73)
-     - 36
      - 30
-     - known miss
+     - 30
+     - pass
    * - -500
      - 0 to 63 (0 to 63)
-     - 31
      - 20
-     - known miss
+     - 20
+     - pass
    * - -250
      - 67 to 127 (67 to 127)
-     - 97
+     - 110
      - 10
-     - known miss
+     - pass
    * - 0
      - 57 to 127 (57 to 127)
-     - 92
+     - 100
      - 0
-     - known miss
+     - pass
    * - 250
      - 47 to 127 (47 to 127)
-     - 87
      - 90
-     - known miss
+     - 90
+     - pass
    * - 500
      - 37 to 123 (37 to 123)
      - 80
@@ -697,12 +699,10 @@ read from doc/io_timing.rst by ``tools/run_tb.py``, and a run fails when either 
      - 50
      - pass
 
-Every search found the eye that the offset gives. The tap follows the offset only while
-the eye lies inside the delay line. The line spans more than a bit, so when the data change
-lies between taps 30 and 90 both runs beside it are cut by an end of the line, and the
-receiver settles on the centre of the longer cut run, 3 to 13 taps from the centre of the
-bit. doc/io_timing.rst budgets this cut as 0.15 ns for the device's window, and the narrow
-window of the model makes it larger. These five runs are listed in tests/known_misses.txt.
+Every search found the eye that the offset gives, and the tap in use is the centre of the
+bit at every offset. When the data change lies between taps 30 and 90 both runs beside it
+are cut by an end of the line, and the receiver places the tap half a bit from the failing
+region (runs/seed-eye-02.md). Before that change these five runs missed by 3 to 13 taps.
 
 RGMII receive skew
 ~~~~~~~~~~~~~~~~~~
