@@ -42,5 +42,6 @@ Runs on commit 4b4a828 (Verilator 5.046, nextpnr-ecp5 0.11, LFE5U-85F, CABGA554,
 | `tools/ooc_io.sh`, seed 1 | rx_seed 134.10 MHz (139.6 before), hit links 118.64, 111.36, 127.76, 133.56 MHz |
 
 The io_budget check was seen to fail with the nominal bit set to 90 taps in the RTL
-(-0.12 ns against the 0.0 row). Not run here: `bash tb/unit/io/run.sh mutants`,
-`make icarus`, and the PHY time-out on a run without a reply.
+(-0.12 ns against the 0.0 row). After this record was first written, `bash tb/unit/io/run.sh
+mutants` (10 of 10 caught), `make icarus` and `python3 tools/mutants.py run` (7 of 7) passed
+on the same RTL. The PHY time-out was not seen on a run without a reply.
