@@ -98,7 +98,7 @@ Clock sources
      - W2 (LLC_GPLL0T)
      - 40 MHz, LVDS
      - no figure of its own. The main PLL's outputs are taken to have 0.10 ns of phase
-       error and jitter between the two 200 MHz lane clocks
+       error between any two of them and 0.10 ns of duty-cycle error at 200 MHz
      - assumed
    * - ``hit_clk[3:0]``
      - H2, N6, H24, H25
@@ -108,9 +108,10 @@ Clock sources
      - assumed (skew and jitter), design (idle word)
    * - ``seed_clk``
      - W25 (LRC_GPLL0T)
-     - 200 MHz forwarded, centred in the data eye
-     - as the hit links, and 0.10 ns peak to peak of seed PLL output jitter
-     - assumed
+     - 200 MHz forwarded, any phase against the data
+     - jitter of data against clock 0.10 ns peak to peak, seed PLL output jitter 0.10 ns
+       peak to peak. The eye search takes up the data-to-clock skew
+     - assumed (jitter), design (eye search)
    * - ``eth_clk``
      - K4 (PCLKT7_1)
      - 125 MHz local oscillator, LVCMOS25
@@ -123,7 +124,8 @@ Clock sources
      - assumed
 
 The main PLL makes the core (80 MHz), lane (100 MHz) and the two 200 MHz lane output
-clocks from ``clk_machine``. The seed PLL locks to ``seed_clk``. Each hit link runs on its
+clocks from ``clk_machine``. The seed PLL locks to ``seed_clk``, and the seed receiver sets
+the delay of its data in the eye. Each hit link runs on its
 own clock through an edge clock and a divider. The PLL settings and every domain are in
 doc/clocks.rst (sections PLLs and Hit link edge clocks). The testbench runs the forwarded
 clocks at static offsets of up to 320 ppm from nominal with a slow wander of up to 100 ppm
@@ -145,18 +147,31 @@ about 7 mm in each LVDS and RGMII group and within about 15 mm on the SRAM bus.
      - Figure
      - Value
      - Source
-   * - Hit and seed links
+   * - Hit links
      - board skew, any pair to its clock
      - 0.05 ns
      - assumed
-   * - Hit and seed links
+   * - Hit links
      - connector and cable skew, any pair to its clock
      - 0.10 ns
      - assumed
-   * - Hit and seed links
+   * - Hit links
      - transmitter data-to-clock skew, and jitter of data against clock
      - 0.20 ns, 0.10 ns peak to peak
      - assumed
+   * - Seed link
+     - jitter of data against clock
+     - 0.10 ns peak to peak
+     - assumed
+   * - Seed link
+     - skew of data against ``seed_clk``
+     - any, taken up by the eye search
+     - design
+   * - Seed link
+     - idle symbols (lock symbol 0F53h) after a seed reset or a link drop, until the link
+       is up
+     - up to 94 us
+     - design
    * - Output lanes
      - board skew and connector skew, any pair to its clock
      - 0.05 ns, 0.10 ns
@@ -167,12 +182,16 @@ about 7 mm in each LVDS and RGMII group and within about 15 mm on the SRAM bus.
      - assumed
    * - SRAM
      - part
-     - 512Kx36, pipelined, no bus turnaround, 3.3 V I/O
+     - 512Kx36, pipelined, no bus turnaround, 3.3 V I/O, rated for 100 MHz
      - design
    * - SRAM
-     - clock to output valid (tKHQV)
-     - 4.0 ns or less
+     - clock to output valid (tKHQV) and output hold (tKHQX)
+     - 6.2 ns or less, 0.8 ns or more
      - design, from the read budget at the assumed pad figures
+   * - SRAM
+     - clock to low and to high impedance (tKHQX1, tKHQZ)
+     - 1.5 ns, 5.0 ns
+     - assumed
    * - SRAM
      - setup and hold of address, control and data (tAVKH, tDVKH, tKHAX, tKHDX)
      - 2.0 ns, 0.5 ns
@@ -183,13 +202,13 @@ about 7 mm in each LVDS and RGMII group and within about 15 mm on the SRAM bus.
      - assumed
    * - RGMII
      - PHY mode
-     - 1000 Mb/s full duplex, set by straps, PHY adds the clock delay on receive and on
-       transmit, MDIO idle
+     - 1000 Mb/s full duplex, internal clock delay on for receive and for transmit, set by
+       straps (MDIO stays idle)
      - design
    * - RGMII
-     - PHY receive data valid before and after ``rgmii_rxc`` (TsetupT, TholdT)
-     - 1.20 ns
-     - assumed
+     - receive data change after each ``rgmii_rxc`` edge at the PHY pins
+     - 1.2 to 2.8 ns, that is 2.0 ns with a skew of -0.8 to +0.8 ns
+     - design, from the PHY's TsetupT and TholdT of 1.20 ns assumed
    * - RGMII
      - PHY tolerance of transmit data against ``rgmii_txc`` (TskewT)
      - 0.50 ns
@@ -198,6 +217,15 @@ about 7 mm in each LVDS and RGMII group and within about 15 mm on the SRAM bus.
      - board skew, any line to its clock
      - 0.05 ns
      - assumed
+
+Two rows are settings of the board rather than figures. The PHY must run RGMII with its
+internal receive clock delay on. The design samples the receive data through a DELAYG in
+``SCLK_CENTERED`` mode, which matches only the clock's insertion, so a PHY with its receive
+delay off puts the data edges on the clock edges and fails the budget by about half a bit.
+The design sends ``rgmii_txc`` edge-aligned, so the PHY's transmit delay must be on too.
+The front ends' seed transmitter must send lock symbols whenever the seed link is down,
+because the receiver searches its data eye on them before it locks. Records sent during
+the search make taps fail and can split the eye.
 
 The FPGA's own setup, hold and output skew at the pins come from the device documents
 (doc/io_timing.rst, Method and sources), and they must be checked against the current data
@@ -209,12 +237,12 @@ sheet before sign-off:
   data sheet)
 - 0.30 ns of data invalid either side of the clock edge for the lanes, the SRAM outputs and
   the RGMII transmit (GDDRX1_TX.SCLK.Aligned, data sheet)
+- 25 ps a tap for the DELAYF of the seed data, the nominal step of the data sheet
 
-The SRAM pad figures (2.5 to 4.5 ns from the lane edge to an LVCMOS33 pad, 0.5 and 1.5 ns
-input setup and hold) are assumed, because the data sheet gives none for that structure.
-With all these figures the budgets leave the margins below. Where a budget has an open
-term, a figure that neither the documents nor the routed report give, the margin is the
-one before that term.
+The SRAM pad figures (2.5 to 4.5 ns from the tx_fast edge to an LVCMOS33 pad, 0.5 and
+1.5 ns input setup and hold, 0.2 ns between a tx_fast I/O cell in bank 0 and one in
+bank 1) are assumed, because the data sheet gives none for that structure. With all these
+figures the budgets leave the margins below.
 
 .. list-table:: Margins at the assumed figures
    :header-rows: 1
@@ -226,29 +254,36 @@ one before that term.
      - 0.43 setup, 0.43 hold
      - links 0, 2 and 3 have 0.10 ns more
    * - Seed link, at the FPGA pins
-     - 0.28 setup, 0.28 hold
-     - before the sampling edge offset, which nothing places (open point 1)
+     - 0.44 setup, 0.44 hold
+     - after the eye search, with a tap of 25 ps (open point 1)
    * - Output lane, at the receiver
-     - 0.40 setup, 0.40 hold
-     -
+     - 0.10 setup, 0.10 hold
+     - after the PLL phase, duty-cycle and clock tree terms
    * - SRAM address, control and write data
-     - 2.30 setup, 3.80 hold
+     - 2.40 setup, 3.90 hold
      -
-   * - SRAM read data, with tKHQV 5.0 ns
-     - -1.00 setup, 3.50 hold
-     - a part with tKHQV of 4.0 ns closes at 0.00 (open point 3)
+   * - SRAM read data, tKHQV 5.0 ns and tKHQX 1.5 ns
+     - 1.20 setup, 0.70 hold
+     - taken on the falling tx_fast edge (open point 3)
    * - SRAM write then read, one idle cycle
-     - 4.90
+     - 4.30
      -
    * - SRAM read then write, one idle cycle
-     - 7.40
+     - 6.80
      -
    * - RGMII receive
      - 0.63 setup, 0.63 hold
-     - before the clock insertion that no data delay matches (open point 2)
+     - with the PHY's receive delay on (open point 2)
    * - RGMII transmit
      - 0.15 setup, 0.15 hold
      -
+
+The output lane margin is thin, because it carries three assumed figures of the main PLL
+and its clock trees that no tool bounds. Inside the FPGA the transfers between the lane
+clock and tx_fast rest on the same figures. The lane toggle taken on the falling tx_fast
+edge tolerates 1.20 ns of tx_fast ahead of lane, 0.05 ns below a quarter of the fast
+period, and 0.90 ns after the assumed skews (doc/clocks.rst, Transfers between lane and
+tx_fast).
 
 The open points are listed in doc/io_timing.rst (section Open points). Pad timing is not
 checked by any tool, and no figure here was measured on a board.
@@ -275,8 +310,11 @@ and Link start-up and relock):
    16 idle words at one bit offset, and joins at the next event header. The front ends
    should send idle words from power-up.
 5. The seed link holds its PLL in reset for 16 core cycles, waits up to 4,096 core cycles
-   for lock and up to 1,024 for its clock, and is up once its receiver has locked on idle
-   symbols.
+   for lock and up to 1,024 for its clock. The receiver then steps the DELAYF of the seed
+   data over its 128 taps, four lock symbols a tap, sets the tap in the eye, and locks on
+   16 lock symbols. The link is up at most 94 us after the seed domain leaves its reset,
+   and about 40 us when only the taps around one data transition fail. A link drop starts
+   the search again.
 6. The SRAM is held in sleep (``sram_zz`` high) while the lane domain is in reset, and the
    first access comes 8 lane cycles after the reset ends.
 
@@ -293,10 +331,15 @@ configuration mode, the flash part and the loader are left to the board. Bank 8 
 design pin. The committed seed's bitstream is the one to load. After configuration the
 host configures the design over Ethernet:
 
-1. Read ``ID`` (0000h, 4A524F49h) and ``VERSION`` (0001h, 00010000h for version 1.0).
-2. Wait until ``STATUS`` (0003h) bits 6..0 are set and bit 7 is clear.
-3. Write the converter tables, the bin-base tables and the layer and lane registers.
-4. Set ``CONTROL`` (0002h) bit 0.
+1. Read ``ID`` (0000h, 4A524F49h), ``VERSION`` (0001h, 00010000h for version 1.0) and
+   ``BUILD`` (0006h). BUILD must equal the value that the flow printed for the bitstream
+   (``check_build: PASS``).
+2. Wait until ``STATUS`` (0003h) bits 6..0 are set and bit 7 is clear, which takes up to
+   94 us after a reset for the seed link.
+3. Read the seed link's ``EYE`` (0189h). Bit 31 is set once the search has ended with an
+   eye.
+4. Write the converter tables, the bin-base tables and the layer and lane registers.
+5. Set ``CONTROL`` (0002h) bit 0.
 
 The user guide gives each step.
 
@@ -306,77 +349,107 @@ Building the bitstream
 
 The build needs the tools of the machine image, which ``.ci/run`` checks for: Yosys with
 its slang front end (``read_slang``), nextpnr-ecp5 with the Trellis database of the
-LFE5U-85F, ecppack, Python 3, and GNU make. The closing run used Yosys 0.69 (from its
-synthesis log), and this machine carries nextpnr 0.11.1 and the ecppack of Project
-Trellis 1.4. Verilator and Icarus Verilog are needed for the tests only. From a clean
-checkout::
+LFE5U-85F, ecppack, Python 3, and GNU make. Verilator and Icarus Verilog are needed for
+the tests only. From a clean checkout::
 
     make full
 
-runs ``tools/flow.sh full``. It synthesizes with ``flow/synth.tcl`` into
-``build/synth/KEY/``, places and routes the committed seed 2 and seeds 1, 3 and 4 side by
-side with ``flow/pnr.sh`` (nextpnr on one thread a seed, router1, the placement regions of
-``flow/regions.py``), packs each routed seed, and writes the sign-off report
-``build/full/KEY/summary.md`` through ``tools/pnr_report.py``. The report ends with
-``SIGN-OFF PASS`` when the committed seed and at least one other meet every clock with
-no hold violation, every global clock is routed, and the crossing check passes. The
-bitstream is ``build/full/KEY/seed2/jroi.bit``. Then::
+runs ``tools/flow.sh full``. It computes the BUILD value as the first 32 bits of the
+SHA-256 of the RTL sources in the order of ``flow/rtl.f``, synthesizes with
+``flow/synth.tcl`` into ``build/synth/KEY/`` with that value, and checks it in the netlist
+with ``tools/check_build.py``, which stops the flow on any other value. For the sources of
+f7bb7b9 the value is 7FFA2042h. The flow then places and routes the committed seed 2 and
+seeds 1, 3 and 4 side by side with ``flow/pnr.sh`` (nextpnr on one thread a seed, router1,
+the placement regions of ``flow/regions.py``), packs each routed seed, and writes the
+sign-off report ``build/full/KEY/summary.md`` through ``tools/pnr_report.py``. The report
+ends with ``SIGN-OFF PASS`` when the committed seed and at least one other meet every
+clock with no hold violation, every global clock is routed, and the crossing check passes.
+The bitstream is ``build/full/KEY/seed2/jroi.bit``. Then::
 
     python3 tools/io_routed.py build/full/KEY/seed2
     python3 tools/io_budget.py --require-closed
 
-check the routed I/O paths and the pad budgets. The second fails today on the SRAM read
-(open point 3).
+check the routed I/O paths and the pad budgets. At f7bb7b9 every margin is met, and the
+second command fails only on the four routed rows of doc/io_timing.rst (Figures from the
+routed design) that a routed run of this RTL fills.
 
 Each stage is keyed on the content of its inputs, so an unchanged stage is not run again.
 ``SEEDS`` selects other seeds, ``PNR_TIME_LIMIT`` (3 hours) ends a seed that does not
 finish, and ``PNR_LEGALISE_LIMIT`` (1,200 s) ends a seed whose placement legalisation
-stalls (README, known issue 12). The time, disk and memory that the build takes are in
-the table below.
+stalls (release notes, Known issues). The time, disk and memory that the build takes are
+in the table below.
 
 
 Figures of the closing run
 --------------------------
 
-The closing run is place-and-route run 19 (runs/pnr-19-query-paths.md), ``make full`` on
-the RTL of 86579de with seeds 2, 1, 3, 4, 5 and 6. Synthesis time and memory are from the
-Yosys log of that run's synthesis, and disk use from the run's build folders.
+The closing run is place-and-route run 23, ``make full`` on the RTL of f7bb7b9. Its record
+is not committed yet. Until it is, the rows marked *pending* hold the figures of run 19
+(runs/pnr-19-query-paths.md, ``make full`` on the RTL of 86579de with seeds 2, 1, 3, 4, 5
+and 6), and run 23's figures replace them. Synthesis time and memory are from the Yosys
+log of the run's synthesis, and disk use from the run's build folders.
 
-.. list-table:: Run 19
+.. list-table:: Run 23, f7bb7b9
    :header-rows: 1
 
    * - Figure
      - Value
+     - Source
    * - Seeds that meet every clock
      - 2 (committed), 1, 3, 4 and 5. Seed 6 misses the core at 78.0 MHz. Sign-off PASS
+     - *pending*, run 19
    * - Core, 80 MHz
      - 83.8 MHz on seed 2, 83.8 to 91.0 on the closing seeds
+     - *pending*, run 19
    * - Lane, 100 MHz
      - 106.4 MHz on seed 2, 102.8 to 109.5 on the closing seeds
+     - *pending*, run 19
    * - eth_clk and RGMII receive, 125 MHz
      - 136.9 and 154.4 MHz on seed 2
+     - *pending*, run 19
    * - Hit links, 100 MHz
      - 118.8 to 130.1 MHz on seed 2
+     - *pending*, run 19
    * - Seed link, 100 and 200 MHz
      - 115.0 and 354.7 MHz on seed 2
+     - *pending*, run 19
    * - Lane output clock, 200 MHz
      - 323.2 MHz on seed 2
+     - *pending*, run 19
    * - Hold
      - no violation reported on any seed
+     - *pending*, run 19
    * - Clock crossings
      - 41 of 41 rows within their bounds on seeds 2 and 1
+     - *pending*, run 19
    * - Routed I/O paths
      - every figure within its budget, 36 of 36 SRAM data pins on their tristate registers
-       (seed 2, doc/io_timing.rst)
+       (seed 2)
+     - *pending*, run 19
    * - Utilisation, seed 2
      - 61,821 of 83,640 LUT sites (74 %), 46,117 flip-flops, 176 of 208 DP16KD, 67 of 156
        MULT18X18D, 2 of 4 PLLs, 4 of 4 CLKDIVF
+     - *pending*, run 19
+   * - BUILD in the netlist
+     - none, the RTL of run 19 has no BUILD register
+     - *pending*, run 19
+   * - Tools
+     - Yosys 0.69 from the synthesis log. The machine carries nextpnr 0.11.1 and the
+       ecppack of Project Trellis 1.4
+     - *pending*, run 19
    * - Synthesis
      - 164 s, 1.47 GB peak memory, 98 MB of output
+     - *pending*, run 19
    * - Place and route, a seed
      - 3,019 to 4,681 s of router1, one thread each, with run 20 beside it. Memory not
        recorded
+     - *pending*, run 19
    * - Disk, a seed folder
      - 290 MB (routed netlist 232 MB, timing report 32 MB, text configuration 38 MB)
+     - *pending*, run 19
    * - Bitstream
      - 1.74 MB compressed (seed 2)
+     - *pending*, run 19
+   * - Pad budgets
+     - 9 tables, every margin met, 4 routed rows to fill
+     - ``python3 tools/io_budget.py`` at f7bb7b9
