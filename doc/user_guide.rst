@@ -10,6 +10,10 @@ and the queue rules are in doc/host_protocol.rst, and every register is in
 doc/interface.rst (section Register map) and doc/spy.rst (section Registers). This guide
 gives the order in which a host uses them.
 
+Every unit group of the core decodes its own registered copy of the bus, so a core
+register transfer takes about 0.45 us from request to answer (doc/spec.rst, Register bus in
+the core), well inside the bus time-out.
+
 The port keeps one request in service and one waiting. A third request that arrives
 complete while one waits is dropped and counted in ``REQUESTS_DROPPED`` (0045h), so a host
 should have at most two requests outstanding. A request is never executed twice by the
@@ -45,17 +49,49 @@ The port answers about 10 ms after the board reset, once it has released ``phy_r
 and the PHY has a link.
 
 1. Send an ARP request for the board's address, or enter a static ARP entry.
-2. Read ``ID`` (0000h), which returns 4A524F49h, and ``VERSION`` (0001h). VERSION holds
-   the major version in bits 31..16 and the minor version in bits 15..0, so 00010000h is
-   version 1.0.
+2. Read ``ID`` (0000h), which returns 4A524F49h, ``VERSION`` (0001h) and ``BUILD``
+   (0006h). VERSION holds the major version in bits 31..16 and the minor version in bits
+   15..0, so 00010000h is version 1.0. BUILD is the first 32 bits of the SHA-256 of the RTL
+   sources, set by the flow at synthesis, and tells which sources the bitstream was built
+   from. It is 7FFA2042h for the sources of f7bb7b9.
 3. Read ``STATUS`` (0003h) until bits 6..0 are all set and bit 7 is clear: both PLLs
-   locked, the four hit links and the seed link up, and no scrub in progress. The
-   testbench polls every 1 us, at most 200 times.
-4. Read ``HOST_STATUS`` (0040h) and the host port counters (0041h to 0048h) if frames go
+   locked, the four hit links and the seed link up, and no scrub in progress. The seed
+   link searches its data eye before it locks, so it comes up at most 94 us after its
+   reset, and about 40 us after it when the eye is clean. The testbench polls every 1 us,
+   at most 200 times.
+4. Read the seed link's ``EYE`` (0189h), described below.
+5. Read ``HOST_STATUS`` (0040h) and the host port counters (0041h to 0048h) if frames go
    missing. They live in the port itself and answer even while the core is in reset.
 
 A link that is not up in step 3 does not stop the design. It is left out of every event
 that opens while it is down, and the events are marked incomplete (Link drop and relock).
+
+The seed receiver steps a 128-tap delay line on its data (25 ps a tap nominal) and keeps
+the longest run of taps on which four lock symbols arrive without error. EYE reports the
+result:
+
+.. list-table:: EYE (0189h)
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 31
+     - set once a search has ended with an eye and the delay is at the chosen tap
+   * - 22..16
+     - last passing tap of the chosen eye
+   * - 14..8
+     - first passing tap of the chosen eye
+   * - 6..0
+     - tap in use, and during a search the tap under test
+
+Bit 31 clears when the seed link drops or is reset, and bits 22..8 then read 0. When the
+eye touches neither end of the line (first above 0 and last below 127), the tap is its
+centre, (first + last) / 2 rounded down. When it touches one end, the eye is cut by the
+line and its centre is not the centre of the bit. The tap is then placed half a bit from
+the centre of the failing taps next to it, the bit being the distance between two failing
+regions or 100 taps when only one was seen, and it can lie anywhere inside the eye. A host
+that checks EYE should therefore accept any tap inside a cut eye. A narrow eye, or one
+split in two, points to jitter on the link or to records sent during the search.
 
 
 Configuring the tables and the grid
@@ -78,9 +114,9 @@ values, so after a core reset they are written again before ``run`` is set.
        and step of the chip's linear segment
    * - 4000h + 400h * L + 2b + w
      - bin-base table of layer L, 512 entries of 45 bits: phi, z and r base of bin b
-   * - 0200h + 20h * L + 0h to Ch
+   * - 0200h + 20h * L + 0h to Dh
      - layer L: RADIUS, PHI_ORIGIN, PHI_RECIP, N_PHI, Z_ORIGIN, Z_RECIP, N_Z, WIN_PHI,
-       WIN_Z, CUT_PHI, CUT_Z, LINK_MASK, STRIP_SPLIT
+       WIN_Z, CUT_PHI, CUT_Z, LINK_MASK, STRIP_SPLIT, INTERLEAVE
    * - 0300h + 10h * l + 0h, 1h
      - lane l: LANE_LO and LANE_HI, the phi range that the lane serves
 
@@ -90,10 +126,14 @@ once, and a read returns the copy of links 0 and 1. The field layouts and the ar
 of the conversion, the bin grid and the window are in doc/interface.rst (sections
 Conversion, Bin store word and Window and fine cut).
 
-The bin grid is set per layer by STRIP_SPLIT (0Ch), which makes a chip ``2^STRIP_SPLIT``
-bins of ``256 >> STRIP_SPLIT`` strips side by side in phi. N_PHI, PHI_RECIP and the
-bin-base table must describe the same grid. The default grid of the specification
-(doc/spec.rst, Bin grid and efficiency) is:
+The bin grid is set per layer by two registers. STRIP_SPLIT (0Ch) makes a chip
+``2^STRIP_SPLIT`` bins side by side in phi. INTERLEAVE (0Dh) joins ``2^INTERLEAVE``
+neighbouring bins into a group that covers their strips together, and files a hit in the
+bin of the group given by the low bits of its strip address, so that the close hits of a
+cluster are shared out over the group. The window generator then reads whole groups. N_PHI,
+PHI_RECIP and the bin-base table must describe the same grid, and N_PHI must be a multiple
+of ``2^INTERLEAVE``. Both registers reset to 0, so the host must write them. The default
+grid and windows of the specification (doc/spec.rst, Bin grid and efficiency) are:
 
 .. list-table:: Default grid
    :header-rows: 1
@@ -112,6 +152,13 @@ bin-base table must describe the same grid. The default grid of the specificatio
      - 2
      - 1
      - 0
+   * - INTERLEAVE
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     - 1
    * - Bins used of 512
      - 288
      - 384
@@ -119,6 +166,25 @@ bin-base table must describe the same grid. The default grid of the specificatio
      - 480
      - 480
      - 336
+   * - WIN_PHI
+     - 320
+     - 180
+     - 140
+     - 120
+     - 120
+     - 120
+   * - WIN_Z
+     - 10
+     - 10
+     - 10
+     - 14
+     - 14
+     - 14
+
+Groups are used only in layers 2 and 5, because every group adds bins to a window's reads
+and the query engines' read time limits the grid. The windows are trimmed to what the
+seeds need, so a seeded hit can fall outside them, at a rate far below the efficiency
+margin (doc/spec.rst, Bin grid and efficiency).
 
 These rules catch most configuration faults:
 
@@ -198,6 +264,10 @@ counters on a core or a lane reset, and the host port counters only on the board
      - seeds received, seeds discarded for parity, slot markers with a wrong count or CRC,
        seeds answered with an expired region, seeds whose window touched no lane, link
        drops, drops on a lost clock, markers and seeds lost at a full or reset seed FIFO
+   * - 0189h
+     - EYE
+     - eye of the seed data found by the last search and the tap in use (Bring-up over
+       Ethernet)
    * - 0200h + 20h * L + 10h to 14h
      - HITS, OVERFLOWS, SCRUBS, CLIPPED, RANGE_ERRORS
      - hits filed in layer L, hits pushed out of a full bin (four slots an event), words
@@ -241,6 +311,14 @@ event whose number is a multiple of 8 into a ring in the SRAM. Capture runs whil
 5. Re-arm with ``SPY_CONTROL`` bit 1, or by setting the arm bit again. Capture goes on at
    the write pointer, behind the old records.
 
+A record belongs to the ring if it starts no later than the cycle after the freeze acts,
+F + 1, where it starts when its link header, its seed or the second entry of its region
+header reaches the spy. Such a record is written whole if it ends by F + 255, and is
+otherwise closed as truncated and counted in ``DROPPED``. A record that starts from F + 2
+on is neither written nor counted. The ring stops at the freeze marker, which follows the
+last of these records, and stays frozen until the re-arm (doc/spy.rst, Freeze, re-arm and
+readout).
+
 When ``WRAPS`` is 0 the ring runs from word 0 to ``WRITE_POINTER``. Otherwise the oldest
 whole page is the one after the page of ``WRITE_POINTER``. Every page of 256 words starts
 with a part header (bits 35..32 Ah), so a reader can start at any page. Parts with the same
@@ -249,9 +327,9 @@ header is rebuilt from its part header and the seed record of the same event and
 number. ``DROPPED`` (0605h) counts the records that were truncated or not started.
 
 The spy cannot see whether a lane truncated a region at its deadline, because the trailer
-is built after the capture point. Around a host freeze a few records are lost without a
-count, and a record that opens after the freeze marker can clear the frozen flag, so that
-``SPY_STATUS`` bit 2 never reads 1 (README, known issue 15).
+is built after the capture point. A core reset re-arms the spy's ring, even when the arm
+bit is clear, so a ring that was frozen before a core reset must be frozen again before it
+is read. A lane reset restarts the ring empty at word 0, and the records in it are lost.
 
 
 Link drop and relock
@@ -270,15 +348,20 @@ core go on, and the link relocks without host action:
 - A link that stays locked but neither ends the event nor sends anything for 2 us after
   the last other link of that event is lost for that event alone, and is not waited for again until it sends a header.
 
-The seed link is dropped and relocks the same way through its PLL. Seeds in flight are
-lost, and while it is down the filing of new events does not wait for slot markers.
+The seed link is dropped and relocks the same way through its PLL, but it searches its
+data eye again before it locks, so it is down for up to 94 us (about 40 us on a clean
+eye). ``EYE`` bit 31 is clear until the search has ended. Seeds in flight and seeds sent
+while the link is down are lost, and while it is down the filing of new events does not
+wait for slot markers.
 
 The host can force a relock or reset a domain with ``RESET`` (0004h): writing 1 to a bit
 resets that domain for 64 ``eth_clk`` cycles (bit 0 core, bits 4..1 hit links 0 to 3,
 bit 5 seed link, bit 6 lane). Accesses to that domain in the same request are answered
 with status 01h until the reset has passed, so the host should read ``STATUS`` in a later
-request before it goes on. A core reset also clears ``run``, the layer and lane registers
-and the counters, so the configuration steps above are repeated.
+request before it goes on. After a seed link reset the link searches its eye again and is
+down for up to 94 us. A core reset also clears ``run``, the layer and lane registers
+and the counters, so the configuration steps above are repeated. It restarts the seed
+link's sequencer too, so the host waits for ``STATUS`` bit 6 again before it sets ``run``.
 
 
 Truncated regions
@@ -312,11 +395,16 @@ header while the old region is still open. A core reset closes a region that is 
 at once with the truncated and incomplete flags.
 
 At full load truncation is common, most of it for seeds that arrive in their own event's
-slot behind the slowest link (README, known issue 4). The figures are in the table below.
+slot behind the slowest link (release notes, Known issues). The figures are in the table
+below.
 
 
 Figures
 -------
+
+The full-load figures come from ``make fullload``, and the final runs on the RTL of
+f7bb7b9 are not recorded yet. Until they are, the rows marked *pending* hold the figures of
+the earlier run named in the row, and the runs on f7bb7b9 replace them.
 
 .. list-table:: Figures quoted in this guide
    :header-rows: 1
@@ -332,7 +420,8 @@ Figures
      - budget of doc/spy.rst (section Depth) from the model runs
    * - Truncated lane regions at full load, 120 and 140 hits per event
      - 2,134 and 2,366 of about 6,600
-     - runs/fullload-09.md, 6355b1e and the RTL of 86579de
+     - *pending*, ``make fullload`` on f7bb7b9. Value of runs/fullload-09.md (6355b1e and
+       the RTL of 86579de)
    * - Latest hit record at full load
      - 1,958.7 ns after its seed, none above 2 us
-     - runs/fullload-09.md
+     - *pending*, ``make fullload`` on f7bb7b9. Value of runs/fullload-09.md
