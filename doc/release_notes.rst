@@ -43,10 +43,10 @@ changes below close limits of that RTL:
 
 - **Window efficiency.** Layers 2 and 5 file their hits in interleaved groups of two bins
   (layer register INTERLEAVE at 0Dh, 0, 0, 1, 0, 0, 1 in the default grid), with
-  STRIP_SPLIT 2, 2, 2, 2, 1, 0 and windows trimmed to WIN_PHI 320, 180, 140, 120, 120, 120 and WIN_Z 10, 10, 10,
-  14, 14, 14. The 99 % target is met on the model at the requirements' lane load with the
-  dense generator as well as the uniform one. The trimmed windows lose a few hits in
-  millions (doc/spec.rst, Bin grid and efficiency).
+  STRIP_SPLIT 2, 2, 2, 2, 1, 0 and windows trimmed to WIN_PHI 320, 180, 140, 120, 120,
+  120 and WIN_Z 10, 10, 10, 14, 14, 14. The 99 % target is met on the model at the
+  requirements' lane load with the dense generator as well as the uniform one. The trimmed
+  windows lose about one hit in a million (doc/spec.rst, Bin grid and efficiency).
 - **SRAM read with a 100 MHz part.** Every SRAM I/O register runs on tx_fast (200 MHz),
   and the read data are taken on the falling tx_fast edge. The read closes with 1.20 ns
   setup and 0.70 ns hold for any part with tKHQV up to 6.2 ns and tKHQX of at least

@@ -85,13 +85,14 @@ result:
      - tap in use, and during a search the tap under test
 
 Bit 31 clears when the seed link drops or is reset, and bits 22..8 then read 0. When the
-eye touches neither end of the line (first above 0 and last below 127), the tap is its
-centre, (first + last) / 2 rounded down. When it touches one end, the eye is cut by the
-line and its centre is not the centre of the bit. The tap is then placed half a bit from
-the centre of the failing taps next to it, the bit being the distance between two failing
-regions or 100 taps when only one was seen, and it can lie anywhere inside the eye. A host
-that checks EYE should therefore accept any tap inside a cut eye. A narrow eye, or one
-split in two, points to jitter on the link or to records sent during the search.
+eye touches neither end of the line (first above 0 and last below 127), or both, the tap
+is its centre, (first + last) / 2 rounded down. When it touches one end, the eye is cut by
+the line and its centre is not the centre of the bit. The tap is then placed half a bit
+from the centre of the failing taps next to it, the bit being the distance between two
+failing regions or 100 taps when only one was seen, and it can lie anywhere inside the
+eye. A host that checks EYE should therefore accept any tap inside a cut eye. A narrow
+eye, or one split in two, points to jitter on the link or to records sent during the
+search.
 
 
 Configuring the tables and the grid
@@ -346,7 +347,8 @@ core go on, and the link relocks without host action:
 - The link relocks after 16 idle words at one bit offset, forwards from its next event
   header, and joins the next event that opens after it is up.
 - A link that stays locked but neither ends the event nor sends anything for 2 us after
-  the last other link of that event is lost for that event alone, and is not waited for again until it sends a header.
+  the last other link of that event is lost for that event alone, and is not waited for
+  again until it sends a header.
 
 The seed link is dropped and relocks the same way through its PLL, but it searches its
 data eye again before it locks, so it is down for up to 94 us (about 40 us on a clean
