@@ -109,6 +109,24 @@ module sram_ctrl #(
     mid_next <= toggle_rise != toggle_last;
   end
 
+  // LOAD ENABLE COPIES
+  // mid_next alternates every fast cycle, so a copy two fast cycles late is mid_next again.
+  // Each pin register has such a copy beside it, because one register that reached the pins
+  // of both banks took 5.1 ns of route at 200 MHz. flow/synth.tcl keeps the copies apart.
+  localparam int LOADS = 36 + 19 + 4 + 6;   // data, address, byte writes, controls, clock
+  localparam int LOAD_ADDRESS = 36, LOAD_BYTE = 55, LOAD_CONTROL = 59, LOAD_CLOCK = 64;
+  logic [LOADS-1:0] mid_load;
+
+  for (genvar i = 0; i < LOADS; i++) begin : g_mid
+    logic mid_early = 1'b0, mid_near = 1'b0;
+
+    always_ff @(posedge clk_fast) begin
+      mid_early <= mid_next;
+      mid_near  <= mid_early;
+    end
+    assign mid_load[i] = mid_near;
+  end
+
   // PIN REGISTERS
   // Loaded in the middle of the lane cycle before their pins change, so the pin registers
   // below take the same value on both fast edges of the next lane cycle.
@@ -119,16 +137,17 @@ module sram_ctrl #(
   logic        pin_release = 1'b1;
 
   always_ff @(posedge clk_fast) begin
-    if (mid_next) begin
-      pin_a       <= next_a;
-      pin_bw_n    <= next_bw_n;
-      pin_ce_n    <= next_ce_n;
-      pin_we_n    <= next_we_n;
-      pin_oe_n    <= next_oe_n;
-      pin_zz      <= sleep;
-      pin_data    <= s3_data;
-      pin_release <= !(s3_valid && s3_write);
-    end
+    for (int i = 0; i < 36; i++)
+      if (mid_load[i]) pin_data[i] <= s3_data[i];
+    for (int i = 0; i < 19; i++)
+      if (mid_load[LOAD_ADDRESS + i]) pin_a[i] <= next_a[i];
+    for (int i = 0; i < 4; i++)
+      if (mid_load[LOAD_BYTE + i]) pin_bw_n[i] <= next_bw_n[i];
+    if (mid_load[LOAD_CONTROL])     pin_ce_n    <= next_ce_n;
+    if (mid_load[LOAD_CONTROL + 1]) pin_we_n    <= next_we_n;
+    if (mid_load[LOAD_CONTROL + 2]) pin_oe_n    <= next_oe_n;
+    if (mid_load[LOAD_CONTROL + 3]) pin_zz      <= sleep;
+    if (mid_load[LOAD_CONTROL + 4]) pin_release <= !(s3_valid && s3_write);
   end
 
   // DATA ENABLE
@@ -156,7 +175,7 @@ module sram_ctrl #(
   logic [35:0] dq_fall, dq_out;
 
   always_ff @(posedge clk_fast) begin
-    sram_clk      <= mid_next;
+    sram_clk      <= mid_load[LOAD_CLOCK];
     sram_a        <= pin_a;
     sram_ce_n     <= pin_ce_n;
     sram_we_n     <= pin_we_n;
@@ -173,7 +192,7 @@ module sram_ctrl #(
 `else
   // The clock is high from the middle of each lane cycle to its end, so its rising edge
   // sits in the middle of the address and write data eyes.
-  ODDRX1F u_clock (.SCLK(clk_fast), .RST(1'b0), .D0(mid_next), .D1(mid_next), .Q(sram_clk));
+  ODDRX1F u_clock (.SCLK(clk_fast), .RST(1'b0), .D0(mid_load[LOAD_CLOCK]), .D1(mid_load[LOAD_CLOCK]), .Q(sram_clk));
 
   for (genvar i = 0; i < 19; i++) begin : g_address
     ODDRX1F u_oddr (.SCLK(clk_fast), .RST(1'b0), .D0(pin_a[i]), .D1(pin_a[i]), .Q(sram_a[i]));
@@ -216,7 +235,8 @@ module sram_ctrl #(
   logic [35:0] fast_read;
 
   always_ff @(posedge clk_fast)
-    if (mid_next) fast_read <= dq_in;
+    for (int i = 0; i < 36; i++)
+      if (mid_load[i]) fast_read[i] <= dq_in[i];
 
   always_ff @(posedge clk) begin
     read_valid <= s5_read && !rst;
