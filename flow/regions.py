@@ -101,6 +101,37 @@ for cell_name in sorted(taken):
 counts[BRIDGE_BOX[0]] = len(taken)
 BOXES.append(BRIDGE_BOX + ((), (), False))
 
+# SEED RECEIVER
+# The seed domain's flip-flops, and the LUTs that feed them, sit in one box beside the seed
+# pins. Left free, the record logic went to the top of the die with the seed FIFO while the
+# eye search and the alignment stayed by the pins, and paths between them took up to 11.6 ns
+# of route (run 22). The FIFO's core side is left free.
+SEED_BOX = ("seed", 90, 79, 124, 92)
+SEED_CLOCKS = ("u_seed.clk_seed", "u_seed.clk_seed_fast")
+ctx.createRectangularRegion(*SEED_BOX)
+
+
+def seed_flop(cell):
+    clock = cell.ports["CLK"].net if cell.type == "TRELLIS_FF" else None
+    return clock is not None and clock.name in SEED_CLOCKS
+
+
+seed_taken = set()
+for cell_name, cell in ctx.cells:
+    if not cell_name.startswith("u_seed.") or not seed_flop(cell):
+        continue
+    seed_taken.add(cell_name)
+    for port in ("DI", "M", "CE", "LSR"):
+        if port not in cell.ports or cell.ports[port].net is None:
+            continue
+        driver = cell.ports[port].net.driver.cell
+        if driver is not None and driver.type == "TRELLIS_COMB" and driver.name.startswith("u_seed."):
+            seed_taken.add(driver.name)
+for cell_name in sorted(seed_taken):
+    ctx.constrainCellToRegion(cell_name, SEED_BOX[0])
+counts[SEED_BOX[0]] = len(seed_taken)
+BOXES.append(SEED_BOX + ((), (), False))
+
 for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     tiles = (x1 - x0 + 1) * (y1 - y0 + 1)
     print(f"region {name}: {counts[name]} cells in {tiles} tiles")
