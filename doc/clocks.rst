@@ -342,6 +342,20 @@ without a clock.
      - same-PLL gearbox, coincident edges
      - ``u_seed.nibble_*``
      - 5.0
+   * - Seed delay control
+     - rx_seed
+     - rx_seed_fast
+     - same-PLL, coincident edges; the DELAYF steps on the rising edge of MOVE, and no clock of
+       the I/O cell samples MOVE or LOADN
+     - ``seed_data$tr_io$IOL``
+     - 5.0
+   * - Seed delay end flag
+     - rx_seed_fast
+     - rx_seed
+     - same-PLL, coincident edges; CFLAG changes only after a step and is read at least a
+       symbol later
+     - ``u_seed.end_seen*``
+     - 5.0
    * - Lane timebase
      - lane
      - rx_seed
@@ -367,7 +381,7 @@ without a clock.
      - tx_fast
      - same-PLL toggle, taken on the falling tx_fast edge a quarter lane period later
      - ``g_lane[*].u_tx.toggle_fall*``
-     - 1.2
+     - 1.5
    * - Lane gearbox
      - lane
      - tx_fast
@@ -380,7 +394,7 @@ without a clock.
      - tx_fast
      - same-PLL toggle, taken on the falling tx_fast edge a quarter lane period later
      - ``u_spy.u_sram.toggle_fall*``
-     - 1.2
+     - 1.5
    * - SRAM pin registers
      - lane
      - tx_fast
@@ -597,7 +611,7 @@ The last column takes a at its bound on the setup side and at 0 on the hold side
    * - Lane toggle to ``toggle_fall``, in the lanes and the SRAM controller
      - 2.5 - d - a - t_su
      - 2.5 - d + a - t_h
-     - 1.20 ns and 2.13 ns
+     - 0.90 ns and 2.13 ns
    * - Lane symbol and SRAM pin registers, loaded on the middle edge
      - 5.0 - a - t_su
      - 5.0 + a - t_h
@@ -611,12 +625,13 @@ The last column takes a at its bound on the setup side and at 0 on the hold side
      - 0.30 ns
      - no row, the tree skew is a term of the output lane budget
 
-The phase toggle sets the smallest tolerance, 1.20 ns with tx_fast early. That is below a
-quarter of the fast period (1.25 ns) by 0.05 ns, and we keep it as a known limit, because
-the figure rests on assumed skews and still leaves 0.90 ns after them (below). Its bound of
-1.2 ns leaves 0.74 ns of route after the flip-flop's clock-to-out of at most 0.46 ns, and
-the I/O skeleton run of runs/ooc-io-02-gearbox-phase.md gives 1.09 ns. A shorter bound
-would raise the tolerance by the same amount. Every other transfer tolerates at least
+The phase toggle sets the smallest tolerance, 0.90 ns with tx_fast early. That is below a
+quarter of the fast period (1.25 ns) by 0.35 ns, and we keep it as a known limit, because
+the figure rests on assumed skews and still leaves 0.60 ns after them (below). Its bound of
+1.5 ns leaves 1.04 ns of route after the flip-flop's clock-to-out of at most 0.46 ns. The
+I/O skeleton run of runs/ooc-io-02-gearbox-phase.md gave 1.09 ns, but lane 0 of run 22
+routed 1.29 ns against the first bound of 1.2 ns, so the bound was raised. A shorter
+bound would raise the tolerance by the same amount. Every other transfer tolerates at least
 2.00 ns.
 
 No data pass into tx_fast90, because the forwarded clock's ODDRX1F has constant inputs, so
@@ -636,7 +651,7 @@ clock with the same delay:
   tx_fast90 and tx_fast.
 
 The transfers between lane and tx_fast rely on the first two, 0.30 ns, which leaves the
-phase toggle 0.90 ns and every other transfer at least 1.70 ns. The output lane budget
+phase toggle 0.60 ns and every other transfer at least 1.70 ns. The output lane budget
 carries all three as terms of its own and closes with 0.10 ns. Every SRAM pin is on
 tx_fast, so no SRAM budget depends on the first two, and only the read takes the duty-cycle
 error.
