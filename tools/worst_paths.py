@@ -53,12 +53,12 @@ def load(path):
             else:
                 fanin.setdefault((cell, sink), []).append(((cell, source), delay))
         elif text.startswith("(SETUPHOLD"):
-            match = re.match(rf"\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \(posedge (\S+)\) {triple}", text)
+            match = re.match(rf"\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) {triple}", text)
             if not match:
                 raise CheckError(f"{path}: unparsed '{text[:120]}'")
             key = (cell, match.group(1))
-            old = setup.get(key, (0, match.group(2)))
-            setup[key] = (max(old[0], int(match.group(5))), match.group(2))
+            old = setup.get(key, (0, match.group(3), match.group(2)))
+            setup[key] = (max(old[0], int(match.group(6))), match.group(3), match.group(2))
     if not fanin or not launch:
         raise CheckError(f"{path}: no delays")
     return fanin, launch, setup, celltype
@@ -150,7 +150,7 @@ def main():
         return cache[key]
 
     roots = {}
-    for pin, (_, clock_pin) in setup.items():
+    for pin, (_, clock_pin, _) in setup.items():
         roots.setdefault(domain_of(pin[0], clock_pin), []).append(pin)
 
     status = 0
@@ -169,7 +169,9 @@ def main():
         for pin in ends:
             if best.get(pin) is None:
                 continue
-            total = best[pin][0] + setup[pin][0]
+            # A falling-edge end has half the period. Launches are all taken as rising edges,
+            # so a path launched on a falling edge is reported against the whole period.
+            total = best[pin][0] + setup[pin][0] + (period_ps / 2 if setup[pin][2] == "negedge" else 0)
             if total > period_ps - args.margin * 1000:
                 rows.append((total, best[pin][1], pin))
         if not any(best.get(pin) for pin in ends):
