@@ -46,7 +46,8 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
   std::array<uint64_t, kCauses> causes{};
   std::array<std::array<uint64_t, 2>, kLayers> per_layer{};
   uint64_t records = 0, long_records = 0, regions = 0, seeds = 0, lanes_touched = 0;
-  std::vector<double> lane_bits, link_load, spy_words, region_records, region_bins;
+  std::vector<double> lane_bits, link_load, spy_words, region_records, region_bins, event_bins;
+  std::array<uint64_t, 65> busiest_histogram{};
   std::array<uint64_t, kLayers> layer_bins{}, layer_clipped{};
   std::vector<double> lane_hits, event_lane_hits, event_lane_bits;
   std::array<uint64_t, kMaxLinkLoad + 2> load_histogram{};
@@ -98,6 +99,7 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
     // LANE LOAD
     // By arrival slot, which is what one lane must send in one microsecond, and by the seed's event.
     std::map<std::pair<int, int>, double> bits, hits_sent, event_hits, event_bits;
+    std::map<int, double> bins_of_event;
     for (const Region& region : result.regions) {
       ++regions;
       region_records.push_back(double(region.records.size()));
@@ -109,6 +111,8 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
         layer_clipped[layer] += region.windows[layer].clipped;
       }
       region_bins.push_back(double(most));
+      ++busiest_histogram[most];
+      bins_of_event[region.event] += double(most);
       const int event_slot = s.event_slot(region.event);
       for (int lane = 0; lane < kLanes; ++lane) {
         if (!(region.mask >> lane & 1)) continue;
@@ -121,6 +125,7 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
         for (const Record& r : region.records) long_records += r.is_long;
       }
     }
+    for (const auto& [number, bins] : bins_of_event) event_bins.push_back(bins);
     for (int slot = 3; slot < count; ++slot)
       for (int lane = 0; lane < kLanes; ++lane) {
         lane_bits.push_back(bits[{slot, lane}]);
@@ -203,6 +208,15 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
   out << line;
   std::snprintf(line, sizeof line, "bins read a region, most of any layer: mean %.2f, 99%% %.0f, max %.0f\n",
                 mean(region_bins), percentile(region_bins, 0.99), percentile(region_bins, 1.0));
+  out << line;
+  out << "bins read a region, most of any layer, histogram (bins: regions):";
+  for (int bins = 0; bins <= geometry.config.bins_read; ++bins) {
+    std::snprintf(line, sizeof line, " %d:%llu", bins, (unsigned long long)busiest_histogram[size_t(bins)]);
+    out << line;
+  }
+  out << "\n";
+  std::snprintf(line, sizeof line, "bins read an event, sum of the busiest layers of its regions: mean %.2f, 99%% %.0f, max %.0f\n",
+                mean(event_bins), percentile(event_bins, 0.99), percentile(event_bins, 1.0));
   out << line;
   for (int layer = 0; layer < kLayers; ++layer) {
     std::snprintf(line, sizeof line, "  layer %d bins read a region %.2f, clipped windows %llu\n", layer,

@@ -26,7 +26,7 @@ Tuning default_tuning() {
   t.cut_phi = {64, 40, 48, 64, 56, 72};
   t.cut_z = {12, 14, 14, 52, 52, 56};
   t.split_strip = {2, 2, 2, 2, 1, 0};
-  t.interleave = {0, 0, 1, 0, 0, 1};
+  t.interleave = {0, 0, 1, 0, 0, 0};
   return t;
 }
 

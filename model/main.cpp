@@ -16,7 +16,7 @@ void usage() {
              "           --cluster-phi RAD, --cluster-cot F (spreads), --merge-strips N (cluster hits closer than this merge)\n"
              "TUNING: --win-phi, --win-z, --cut-phi, --cut-z, each six values for layers 0 to 5, as in 320,180,140,120,120,120\n"
              "       --split-strip, six values 0 to 3: a chip is 2^n bins (default 2,2,2,2,1,0)\n"
-             "       --interleave, six values 0 to 3: 2^n neighbouring bins share their strips by the low strip bits (default 0,0,1,0,0,1)\n"
+             "       --interleave, six values 0 to 3: 2^n neighbouring bins share their strips by the low strip bits (default 0,0,1,0,0,0)\n"
              "       --bins-read N: bins a window reads in a layer, 1 to 64 (default 8)\n"
              "       --filing newest|pair|spill: study only, pair files a hit in the less full bin of its interleave\n"
              "           pair, spill files a word pushed out of a full bin in the other bin of the pair\n",
