@@ -344,16 +344,18 @@ are those of tests/cases.
        sensor reads them, and the cluster mean was raised to keep about 30 hits a lane, which
        gives 0.971 (runs/model-load-02.md). Superstrips of 64 strips in layers 0 to 3 and
        128 in layer 4 (layer register STRIP_SPLIT) give 0.984 (runs/model-load-03.md).
-       Interleaved groups of two bins in layers 2 and 5 (layer register INTERLEAVE), which
-       file neighbouring strips in different bins, with windows trimmed to the seeds' need,
-       give 0.99339 at 120 hits and 0.99291 at 140 (every layer 0.984 or more, uniform
-       1.00000), with at most eight bins a layer and the busiest layer reading 4.3 bins a
-       seed as before. Groups in every layer give 0.998 but miss the engine allowance at 140
-       hits. Filing in the less full bin of a group gives 0.1 point more and is not built
-       (runs/model-load-04.md, spec, Bin grid and efficiency).
+       Interleaved groups of two bins (layer register INTERLEAVE), which file neighbouring
+       strips in different bins, with windows trimmed to the seeds' need, gave 0.99339 at
+       120 hits in layers 2 and 5 (runs/model-load-04.md). With two hits filed a cycle the
+       groups in layer 5 miss the engine allowance at 140 hits (740 of 670 ns needed), so
+       only layer 2 is interleaved. That gives 0.99136 at 120 hits and 0.99057 at 140
+       (every layer 0.982 or more, uniform 1.00000), with at most eight bins a layer and the
+       busiest layer reading 4.1 bins a seed. Groups in every layer give 0.998 but miss the
+       allowance. Filing in the less full bin of a group gives 0.1 point more and is not
+       built (runs/fullload-11.md, spec, Bin grid and efficiency).
      - make -C model load, which passes the efficiency target and fails on the lane-load
-       target; make fullload (engine allowance 640 and 560 of 670 ns needed at 120 and 140
-       hits, runs/model-load-04.md).
+       target; make fullload (engine allowance 630 and 610 of 670 ns needed at 120 and 140
+       hits, runs/fullload-11.md).
    * - DR-32
      - medium
      - A lane gets zero to four regions a slot, so at the requirements' mean load about a

@@ -285,8 +285,8 @@ Status, Fermilab 2016) with its four stubs a superstrip. The default grid and wi
    * - 5
      - 336
      - 0
-     - 1
-     - 256, 512
+     - 0
+     - 256, 256
      - 336
      - 120
      - 14
@@ -346,9 +346,17 @@ The cost is in the engines. A window reads every bin of each group it covers, so
 of two adds about one column to each row of the window, and an engine reads the six layers
 side by side at two cycles a bin. With groups in every layer the busiest layer of a seed
 reads 6.4 bins on average instead of 4.3, and the engines then miss the testbench's
-allowance at 140 hits. Layers 2 and 5 lose most without groups, so only they are
-interleaved, and the windows are trimmed to the seeds' need. The figures (runs/model-load-04.md,
-10,000 events, dense seeds 1120 and 1140, uniform seeds 120 and 140):
+allowance at 140 hits (runs/model-load-04.md). Layers 2 and 5 lose most without groups,
+and the windows are trimmed to the seeds' need.
+
+With two hits filed a cycle, events are ready earlier, and groups in layers 2 and 5 miss the
+allowance at 140 hits as well (740 ns needed of 670). Fewer bins read did not help. Narrower
+windows in layers 2 and 5, or layer 2 at two bins a chip, read fewer bins and still needed
+740 ns, on the same two regions. Those regions are the last of four own-slot regions on one
+heavy lane, and they wait for the records of the regions ahead of them, which layer 5's
+groups raise by keeping more cluster hits. Only layer 2 is therefore interleaved. The
+figures (runs/fullload-11.md, 10,000 events, dense seeds 1120 and 1140, uniform seeds 120
+and 140):
 
 .. list-table:: Window efficiency of the built grid
    :header-rows: 1
@@ -359,33 +367,33 @@ interleaved, and the windows are trimmed to the seeds' need. The figures (runs/m
      - Bins read, busiest layer (mean, max)
      - Lane hits per event and lane
    * - Dense, 120
-     - 0.99339
-     - 0.991, 0.985, 0.995, 0.997, 0.994, 0.997
-     - 4.32, 8
-     - 32.0
+     - 0.99136
+     - 0.991, 0.985, 0.995, 0.997, 0.994, 0.985
+     - 4.11, 8
+     - 31.5
    * - Dense, 140
-     - 0.99291
-     - 0.992, 0.984, 0.994, 0.997, 0.993, 0.996
-     - 4.31, 8
-     - 33.1
+     - 0.99057
+     - 0.992, 0.984, 0.994, 0.997, 0.993, 0.982
+     - 4.09, 8
+     - 32.5
    * - Uniform, 120
      - 1.00000
      - 1.000 in every layer
-     - 4.32, 8
+     - 4.10, 8
      - 6.2
    * - Uniform, 140
      - 1.00000
      - 1.000 in every layer
-     - 4.33, 8
+     - 4.11, 8
      - 6.2
 
-The target is met on the model at the requirements' lane load, with about 0.3 points to
-spare, and every loss left in these runs is overflow. ``make fullload`` passes with it, and the engine
-allowance that the testbench needs is 640 ns at 120 hits and 560 ns at 140 hits of its 670
-(runs/model-load-04.md, Full load). Layers 1 and 0 now set the figure with contiguous bins.
-Groups there give 0.998, but the engine read time, not the store's capacity, rules them
-out. Filing a hit in the less full bin of its group would add 0.1 point in the model and
-needs a fill count in the bin store, which is not built.
+The target is met on the model at the requirements' lane load, with 0.14 point to spare,
+and every loss left in these runs is overflow. ``make fullload`` passes with it, and the
+engine allowance that the testbench needs is 630 ns at 120 hits and 610 ns at 140 hits of
+its 670 (runs/fullload-11.md). Layers 1 and 5 now set the figure with contiguous bins, at
+0.985 each. Groups in layer 5 give 0.99339, and groups in every layer 0.998, but both miss
+the allowance at 140 hits. Filing a hit in the less full bin of its group would add 0.1
+point in the model and needs a fill count in the bin store, which is not built.
 
 
 Events and ordering
@@ -1082,6 +1090,12 @@ the four seeds of an own-slot event released just ahead. Its header can then wai
 while the other bank sends. The full-load runs of runs/fullload-03.md needed at most 610 ns,
 and those of runs/fullload-04.md at most 560 ns.
 
+The bound holds only while a region's wait is the engines'. With two hits filed a cycle and
+groups in layer 5, full_load_140 needed 740 ns, and reading fewer bins did not lower it
+(runs/fullload-11.md). The two regions that set it were the last of four own-slot regions
+on one lane, behind the records of the three ahead. Dropping layer 5's groups shortens
+those regions, and the runs of the default grid need 630 ns at 120 hits and 610 ns at 140.
+
 .. list-table:: Engine allowance
    :header-rows: 1
 
@@ -1659,9 +1673,9 @@ Status
        runs/ooc-spy.md, runs/spy-freeze-01.md)
    * - Window efficiency at 120 hits
      - bit-exact model
-     - met, 1.00000 with uniform noise and 0.993 with the dense generator at the
-       requirements' lane load, with interleaved bins in layers 2 and 5
-       (runs/model-load-04.md, DR-31)
+     - met, 1.00000 with uniform noise and 0.991 with the dense generator at the
+       requirements' lane load, with interleaved bins in layer 2 (runs/fullload-11.md,
+       DR-31)
 
 The event protocol and the store pipeline are model-checked in protocol/event.m and
 protocol/store.m (``make -C protocol model``). All four runs pass, and each of the eight
