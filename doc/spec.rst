@@ -305,7 +305,11 @@ layer fits. We measure the loss instead of widening the windows. At 120 hits and
 events a seed, ``jroi_model efficiency`` loses one hit to the window on uniform seeds 125
 and 126 and on dense seeds 1124, 1127 and 1129, and none on the other fifteen seeds of 120
 to 129 and 1120 to 1129. That is at most 7e-6 of a seed's hits (1 of 147,026), 5 of 3.8
-million in all, against about 0.3 points of margin on the target (runs/model-window-01.md).
+million in all (runs/model-window-01.md). Without groups in layer 5 the largest need of
+seed 120 in that layer rises from 88 to 109, still inside WIN_PHI 120, and the same twenty
+seeds lose the same five hits to the window and none to clipping. The dense seeds then
+give 0.99091 to 0.99170, so the target keeps about 0.1 point of margin
+(runs/fullload-11.md).
 
 A bin keeps the last four hits of its event, and a link sends its hits in address order.
 The seeded hit is lost when four later hits share its bin. If k other hits share it in

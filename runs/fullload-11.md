@@ -77,6 +77,19 @@ FAIL: lane bits 99% point 3200 above the 1600-bit budget
 The lane-bit line fails as before (runs/model-load-03.md). `jroi_model efficiency` now also
 prints the histogram of the busiest layer's bins and the sum of those bins over an event.
 
+The windows stay as runs/model-window-01.md set them. Without groups in layer 5 the
+window no longer widens to a group there, so the largest need of layer 5 rises (`jroi_model
+tune --hits 120 --events 10000 --seed 120`: WIN_PHI 109, was 88, against 120). We repeated
+the window loss over the twenty seeds of that record with the new default:
+
+| Generator | Seeds | Efficiency, least to most | Lost to the window | Lost to clipping |
+|---|---|---|---|---|
+| Uniform | 120 to 129 | 0.99999 to 1.00000 | 2 (seeds 125 and 126) | 0 |
+| Dense | 1120 to 1129 | 0.99091 (1128) to 0.99170 (1122) | 3 (seeds 1124, 1127 and 1129) | 0 |
+
+These are the seeds and counts of runs/model-window-01.md, and every dense seed meets the
+target.
+
 ## Full load
 
 | Figure | 120, built grid | 120, A | 140, built grid | 140, A |
@@ -105,7 +118,7 @@ so the latency budget stands.
 ## Checks and what was not run
 
 `make -C model test` gives 190 passed, 0 failed. `tools/gen_cases.sh` rewrote every case,
-because every config.txt writes the layer 5 INTERLEAVE register, and `--check` matches.
+because every config.txt writes layer 5's bin-base table, and `--check` matches.
 `make fullload` passes both runs as above. The top-level runs of dense, bin_overflow,
 full_load_short, reset_core and smoke are recorded below once they finish.
 
@@ -113,4 +126,5 @@ Not run: a second stimulus seed or Verilator seed of the full-load runs, and the
 allowance with more than one run, which moves by tens of nanoseconds between runs that read
 about the same bins (runs/model-load-04.md). The 610 ns at 140 hits leaves 60 ns, and 630 ns
 at 120 hits only 40 ns. Layer 5 (0.985) and layer 1 (0.985) now hold the efficiency down,
-and the dense figure keeps 0.14 point above the target at 120 hits and 0.06 at 140.
+and the dense figure keeps 0.09 to 0.17 point above the target at 120 hits over ten seeds, and
+0.06 at 140 hits on one seed.
