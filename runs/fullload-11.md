@@ -119,8 +119,10 @@ so the latency budget stands.
 
 `make -C model test` gives 190 passed, 0 failed. `tools/gen_cases.sh` rewrote every case,
 because every config.txt writes layer 5's bin-base table, and `--check` matches.
-`make fullload` passes both runs as above. The top-level runs of dense, bin_overflow,
-full_load_short, reset_core and smoke are recorded below once they finish.
+`make fullload` passes both runs as above. `python3 tools/run_tb.py --jobs 2` passes dense,
+bin_overflow, full_load_short, reset_core and smoke, and, in a second build, the other 24
+cases of tests/cases, so all 29 pass on the regenerated cases (without coverage).
+`doc/budgets.py` gives 178 figures that match.
 
 Not run: a second stimulus seed or Verilator seed of the full-load runs, and the 140-hit
 allowance with more than one run, which moves by tens of nanoseconds between runs that read
