@@ -632,8 +632,8 @@ are those of tests/cases.
        model/geometry.cpp). A run that omits the option to repeat the study of groups on
        every layer (runs/model-load-04.md) gets the built grid instead, and its report shows
        INTERLEAVE 0 in layers 0, 1, 3 and 4.
-     - Fixed. The usage text in model/main.cpp gives the default 0,0,1,0,0,1 of
-       ``default_tuning``. No model output changes.
+     - Fixed. The usage text in model/main.cpp gives the default of ``default_tuning``,
+       0,0,1,0,0,1 then and 0,0,1,0,0,0 since runs/fullload-11.md. No model output changes.
      - ``make -C model test`` (190 passed) and ``tools/gen_cases.sh --check`` at 7066b5e,
        which differs only in seed_eye, a case written before the windows were trimmed. No
        test reads the usage text.

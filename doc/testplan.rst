@@ -907,7 +907,8 @@ same link.
        a group apart share a bin
      - pass
    * - front, default grid
-     - STRIP_SPLIT 2, 2, 2, 2, 1, 0 and INTERLEAVE 0, 0, 1, 0, 0, 1, gaps and back-pressure
+     - STRIP_SPLIT 2, 2, 2, 2, 1, 0 and INTERLEAVE 0, 0, 1, 0, 0, 1 (the default until
+       runs/fullload-11.md, now layer 5 is 0), gaps and back-pressure
      - pass
    * - front, INTERLEAVE changed between events
      - eight random settings, the pipeline drained between them
