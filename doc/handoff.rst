@@ -281,9 +281,9 @@ figures the budgets leave the margins below.
 The output lane margin is thin, because it carries three assumed figures of the main PLL
 and its clock trees that no tool bounds. Inside the FPGA the transfers between the lane
 clock and tx_fast rest on the same figures. The lane toggle taken on the falling tx_fast
-edge tolerates 1.20 ns of tx_fast ahead of lane, 0.05 ns below a quarter of the fast
-period, and 0.90 ns after the assumed skews (doc/clocks.rst, Transfers between lane and
-tx_fast).
+edge tolerates 0.90 ns of tx_fast ahead of lane with its routed bound of 1.5 ns, which is
+0.35 ns below a quarter of the fast period, and 0.60 ns after the assumed skews
+(doc/clocks.rst, Transfers between lane and tx_fast).
 
 The open points are listed in doc/io_timing.rst (section Open points). Pad timing is not
 checked by any tool, and no figure here was measured on a board.
@@ -358,9 +358,10 @@ runs ``tools/flow.sh full``. It computes the BUILD value as the first 32 bits of
 SHA-256 of the RTL sources in the order of ``flow/rtl.f``, synthesizes with
 ``flow/synth.tcl`` into ``build/synth/KEY/`` with that value, and checks it in the netlist
 with ``tools/check_build.py``, which stops the flow on any other value. For the sources of
-f7bb7b9 the value is 7FFA2042h. The flow then places and routes the committed seed 2 and
+09f5f31 the value is 5BA15FF3h. The flow then places and routes the committed seed 2 and
 seeds 1, 3 and 4 side by side with ``flow/pnr.sh`` (nextpnr on one thread a seed, router1,
-the placement regions of ``flow/regions.py``), packs each routed seed, and writes the
+the placement regions of ``flow/regions.py``, among them the box that keeps the seed
+domain beside its pins), packs each routed seed, and writes the
 sign-off report ``build/full/KEY/summary.md`` through ``tools/pnr_report.py``. The report
 ends with ``SIGN-OFF PASS`` when the committed seed and at least one other meet every
 clock with no hold violation, every global clock is routed, and the crossing check passes.
@@ -369,9 +370,11 @@ The bitstream is ``build/full/KEY/seed2/jroi.bit``. Then::
     python3 tools/io_routed.py build/full/KEY/seed2
     python3 tools/io_budget.py --require-closed
 
-check the routed I/O paths and the pad budgets. At f7bb7b9 every margin is met, and the
-second command fails only on the four routed rows of doc/io_timing.rst (Figures from the
-routed design) that a routed run of this RTL fills.
+check the routed I/O paths and the pad budgets. At 09f5f31 every budget margin is met.
+The second command fails on the four routed rows of doc/io_timing.rst (Figures from the
+routed design) until they carry the figures of run 24, and both commands fail on the
+structure check of the SRAM clock pin, which still expects ``mid_next`` itself at the
+inputs of the ODDRX1F of ``sram_clk`` where 9a90b84 gives it a copy of that signal.
 
 Each stage is keyed on the content of its inputs, so an unchanged stage is not run again.
 ``SEEDS`` selects other seeds, ``PNR_TIME_LIMIT`` (3 hours) ends a seed that does not
@@ -383,73 +386,86 @@ in the table below.
 Figures of the closing run
 --------------------------
 
-The closing run is place-and-route run 23, ``make full`` on the RTL of f7bb7b9. Its record
-is not committed yet. Until it is, the rows marked *pending* hold the figures of run 19
-(runs/pnr-19-query-paths.md, ``make full`` on the RTL of 86579de with seeds 2, 1, 3, 4, 5
-and 6), and run 23's figures replace them. Synthesis time and memory are from the Yosys
-log of the run's synthesis, and disk use from the run's build folders.
+The closing run is place-and-route run 24, ``make full`` from a clean clone of 09f5f31 with
+an empty build folder, on seeds 2 (committed), 1, 3 and 4. Its record is
+runs/release-1.0.md. Runs 22 and 23 on the earlier RTL missed rx_seed (76.5 MHz) and
+clk_fast (179.3 MHz), because one load enable drove the pin registers of both SRAM banks
+and the seed receiver was split across the die. 9a90b84 gives every SRAM pin register its
+own copy of the enable and 1bb360c boxes the seed domain beside its pins
+(runs/pnr-22-integrated.md).
 
-.. list-table:: Run 23, f7bb7b9
+.. list-table:: Run 24, 09f5f31
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Source
-   * - Seeds that meet every clock
-     - 2 (committed), 1, 3, 4 and 5. Seed 6 misses the core at 78.0 MHz. Sign-off PASS
-     - *pending*, run 19
-   * - Core, 80 MHz
-     - 83.8 MHz on seed 2, 83.8 to 91.0 on the closing seeds
-     - *pending*, run 19
-   * - Lane, 100 MHz
-     - 106.4 MHz on seed 2, 102.8 to 109.5 on the closing seeds
-     - *pending*, run 19
-   * - eth_clk and RGMII receive, 125 MHz
-     - 136.9 and 154.4 MHz on seed 2
-     - *pending*, run 19
-   * - Hit links, 100 MHz
-     - 118.8 to 130.1 MHz on seed 2
-     - *pending*, run 19
+     - Seed 2
+     - Seed 1
+     - Seed 3
+     - Seed 4
+   * - clk_core, 80 MHz
+     - R24
+     - R24
+     - R24
+     - R24
+   * - clk_lane, 100 MHz
+     - R24
+     - R24
+     - R24
+     - R24
+   * - clk_eth and clk_rgmii_rx, 125 MHz
+     - R24
+     - R24
+     - R24
+     - R24
+   * - Hit links 0 to 3, 100 MHz
+     - R24
+     - R24
+     - R24
+     - R24
    * - Seed link, 100 and 200 MHz
-     - 115.0 and 354.7 MHz on seed 2
-     - *pending*, run 19
-   * - Lane output clock, 200 MHz
-     - 323.2 MHz on seed 2
-     - *pending*, run 19
-   * - Hold
-     - no violation reported on any seed
-     - *pending*, run 19
-   * - Clock crossings
-     - 41 of 41 rows within their bounds on seeds 2 and 1
-     - *pending*, run 19
-   * - Routed I/O paths
-     - every figure within its budget, 36 of 36 SRAM data pins on their tristate registers
-       (seed 2)
-     - *pending*, run 19
-   * - Utilisation, seed 2
-     - 61,821 of 83,640 LUT sites (74 %), 46,117 flip-flops, 176 of 208 DP16KD, 67 of 156
-       MULT18X18D, 2 of 4 PLLs, 4 of 4 CLKDIVF
-     - *pending*, run 19
-   * - BUILD in the netlist
-     - none, the RTL of run 19 has no BUILD register
-     - *pending*, run 19
-   * - Tools
-     - Yosys 0.69 from the synthesis log. The machine carries nextpnr 0.11.1 and the
-       ecppack of Project Trellis 1.4
-     - *pending*, run 19
-   * - Synthesis
-     - 164 s, 1.47 GB peak memory, 98 MB of output
-     - *pending*, run 19
-   * - Place and route, a seed
-     - 3,019 to 4,681 s of router1, one thread each, with run 20 beside it. Memory not
-       recorded
-     - *pending*, run 19
-   * - Disk, a seed folder
-     - 290 MB (routed netlist 232 MB, timing report 32 MB, text configuration 38 MB)
-     - *pending*, run 19
-   * - Bitstream
-     - 1.74 MB compressed (seed 2)
-     - *pending*, run 19
-   * - Pad budgets
-     - 9 tables, every margin met, 4 routed rows to fill
-     - ``python3 tools/io_budget.py`` at f7bb7b9
+     - R24
+     - R24
+     - R24
+     - R24
+   * - clk_fast, 200 MHz
+     - R24
+     - R24
+     - R24
+     - R24
+   * - Hold violations
+     - R24
+     - R24
+     - R24
+     - R24
+   * - Crossing rows within their bounds
+     - R24
+     - R24
+     - R24
+     - R24
+   * - LUT sites of 83,640, flip-flops, DP16KD of 208
+     - R24
+     - R24
+     - R24
+     - R24
+   * - Routed I/O paths within their budgets
+     - R24
+     - R24
+     - R24
+     - R24
+   * - Bitstream packs, compressed size
+     - R24
+     - R24
+     - R24
+     - R24
+   * - Sign-off report of the run
+     - R24
+     -
+     -
+     -
+
+The build resources were last recorded for run 19 (runs/pnr-19-query-paths.md, ``make
+full`` on 86579de, whose design took 61,821 LUT sites). Its synthesis took 164 s and
+1.47 GB of peak memory, each seed 3,019 to 4,681 s of router1 on one thread, and a seed
+folder 290 MB of disk (routed netlist 232 MB, timing report 32 MB, text configuration
+38 MB). The machine carries Yosys 0.69, nextpnr 0.11.1 and the ecppack of Project
+Trellis 1.4.
