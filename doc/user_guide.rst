@@ -53,7 +53,7 @@ and the PHY has a link.
    (0006h). VERSION holds the major version in bits 31..16 and the minor version in bits
    15..0, so 00010000h is version 1.0. BUILD is the first 32 bits of the SHA-256 of the RTL
    sources, set by the flow at synthesis, and tells which sources the bitstream was built
-   from. It is 7FFA2042h for the sources of f7bb7b9.
+   from. It is 5BA15FF3h for the sources of 09f5f31.
 3. Read ``STATUS`` (0003h) until bits 6..0 are all set and bit 7 is clear: both PLLs
    locked, the four hit links and the seed link up, and no scrub in progress. The seed
    link searches its data eye before it locks, so it comes up at most 94 us after its
@@ -159,7 +159,7 @@ grid and windows of the specification (doc/spec.rst, Bin grid and efficiency) ar
      - 1
      - 0
      - 0
-     - 1
+     - 0
    * - Bins used of 512
      - 288
      - 384
@@ -182,8 +182,11 @@ grid and windows of the specification (doc/spec.rst, Bin grid and efficiency) ar
      - 14
      - 14
 
-Groups are used only in layers 2 and 5, because every group adds bins to a window's reads
-and the query engines' read time limits the grid. The windows are trimmed to what the
+Groups are used only in layer 2. Every group adds bins to a window's reads, and groups in
+layer 5 as well keep more cluster hits in the regions, which made lanes wait past the
+testbench's engine allowance at 140 hits. With this grid the model gives a window
+efficiency of 0.99136 with the dense generator at 120 hits per event and 0.99057 at 140,
+and 1.00000 with the uniform one (runs/fullload-11.md). The windows are trimmed to what the
 seeds need, so a seeded hit can fall outside them, at a rate far below the efficiency
 margin (doc/spec.rst, Bin grid and efficiency).
 
@@ -341,9 +344,9 @@ core go on, and the link relocks without host action:
 
 - Link ``STATUS`` bit 0 and ``STATUS`` bit 2 + k fall, and ``CLOCK_LOSSES`` or
   ``FRAMING_LOSSES`` of the link counts the drop. Bit 5 shows whether its clock is present.
-- Every event for which the link was pending, and every event that opens while it is down,
-  is incomplete. ``EVENTS_INCOMPLETE`` counts them and their regions carry the incomplete
-  flag. The hits the link had already delivered stay filed.
+- Every event that was still waiting for the link, and every event that opens while it is
+  down, is incomplete. ``EVENTS_INCOMPLETE`` counts them and their regions carry the
+  incomplete flag. The hits the link had already delivered stay filed.
 - The link relocks after 16 idle words at one bit offset, forwards from its next event
   header, and joins the next event that opens after it is up.
 - A link that stays locked but neither ends the event nor sends anything for 2 us after
@@ -404,10 +407,6 @@ below.
 Figures
 -------
 
-The full-load figures come from ``make fullload``, and the final runs on the RTL of
-f7bb7b9 are not recorded yet. Until they are, the rows marked *pending* hold the figures of
-the earlier run named in the row, and the runs on f7bb7b9 replace them.
-
 .. list-table:: Figures quoted in this guide
    :header-rows: 1
 
@@ -420,10 +419,12 @@ the earlier run named in the row, and the runs on f7bb7b9 replace them.
    * - Ring depth at the specification's bound of 140 hits per event
      - 1,863 events
      - budget of doc/spy.rst (section Depth) from the model runs
+   * - Window efficiency of the default grid, dense generator at 120 and 140 hits per event
+     - 0.99136 and 0.99057, 10,000 events each
+     - ``jroi_model efficiency``, runs/fullload-11.md
    * - Truncated lane regions at full load, 120 and 140 hits per event
-     - 2,134 and 2,366 of about 6,600
-     - *pending*, ``make fullload`` on f7bb7b9. Value of runs/fullload-09.md (6355b1e and
-       the RTL of 86579de)
+     - 2,150 of 6,583 and 2,253 of 6,541
+     - ``make fullload`` on 09f5f31, runs/release-1.0.md
    * - Latest hit record at full load
-     - 1,958.7 ns after its seed, none above 2 us
-     - *pending*, ``make fullload`` on f7bb7b9. Value of runs/fullload-09.md
+     - 1,958.7 ns after its seed at both loads, none above 2 us
+     - ``make fullload`` on 09f5f31, runs/release-1.0.md
