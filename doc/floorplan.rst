@@ -58,6 +58,11 @@ Regions
      - 20 to 24
      - the two DP16KD of the capture FIFO, in the right half of the top block RAM row
      - 2
+   * - Seed receiver
+     - 90 to 124
+     - 79 to 92
+     - the rx_seed and rx_seed_fast flip-flops of the seed receiver and the LUTs that feed them
+     - counted by ``flow/regions.py`` in the run's log
 
 Each layer box spans a multiplier row and the block RAM row below it, half the die wide, so
 the bin words that a store returns never leave the box and only passing records travel to
@@ -86,6 +91,12 @@ The spy's ring, which reads the capture FIFO on the lane clock, sits under the S
 the top right. Left free, the FIFO's block RAM went as far as X13/Y70 in run 10, and its read
 enable took 6.3 ns of route. Only the two block RAMs are boxed, because boxes that held the
 whole spy did not legalise (run 08f).
+
+The seed receiver's own domains sit in one box beside the seed pins at the bottom right.
+Left free in run 22, the record logic and the gearbox history went to the top of the die
+with the seed FIFO, while the eye search and the alignment stayed by the pins, and paths
+between them took up to 11.6 ns of route (runs/pnr-22-integrated.md). The FIFO's core side
+is left free.
 
 Free placement
 --------------
