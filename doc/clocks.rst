@@ -584,7 +584,7 @@ The tx_fast side first learns where the lane cycle starts. Each unit has its own
 toggle, which a flip-flop takes on the falling edges of tx_fast (``toggle_fall``). These
 edges lie a quarter lane period (2.5 ns) from every lane edge on both sides, so the sample
 never races the toggle. A second flip-flop on the rising edge marks the tx_fast cycle that
-ends in the middle of a lane cycle (``load_next`` in the lanes, ``mid_next`` in the SRAM
+ends in the middle of a lane cycle (``load_next`` in the lanes, ``mid_load`` in the SRAM
 controller). Data then cross on that middle edge:
 
 - lane to tx_fast, loaded half a lane period (5 ns) after the launching lane edge and

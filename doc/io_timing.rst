@@ -703,7 +703,7 @@ to tx_fast and added the lanes' pin registers, and no routed run has been made o
      - tx_fast, tx_fast90
      - 0.10
      - 0.00
-   * - ``pin_*`` and ``mid_next`` to the SRAM ODDRX1F (``u_spy.u_sram``)
+   * - ``pin_*`` and ``mid_load`` to the SRAM ODDRX1F (``u_spy.u_sram``)
      - tx_fast
      - 5.00
      - make full

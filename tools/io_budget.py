@@ -183,7 +183,7 @@ def structure_failures(root, tables):
 
     # Every SRAM I/O register on tx_fast, the clock high from the middle of each lane cycle
     sram = text("sram_ctrl.sv").split("`else", 1)[-1]
-    if not re.search(r"ODDRX1F\s+u_clock\s*\(\s*\.SCLK\(clk_fast\)[^;]*\.D0\(mid_next\),\s*\.D1\(mid_next\)", sram):
+    if not re.search(r"ODDRX1F\s+u_clock\s*\(\s*\.SCLK\(clk_fast\)[^;]*\.D0\(mid_load\[LOAD_CLOCK\]\),\s*\.D1\(mid_load\[LOAD_CLOCK\]\)", sram):
         failures.append("sram_ctrl.sv: sram_clk is not an ODDRX1F on clk_fast that rises in the middle of the lane cycle")
     if not re.search(r"IDDRX1F\s+u_iddr\s*\([^;]*\.SCLK\(clk_fast\)[^;]*\.Q0\(\),\s*\.Q1\(dq_in", sram):
         failures.append("sram_ctrl.sv: read data are not the falling-edge sample of an IDDRX1F on clk_fast")

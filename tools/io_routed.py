@@ -21,7 +21,7 @@ ROWS = [
     ("IDDRX2F outputs to ``hist``", r"hit_data\[\d+\]\$tr_io\$IOL", r"g_link\[\d\]\.u_rx\.hist.*_TRELLIS_FF_Q.*", None),
     ("IDDRX1F outputs to ``pair_prev`` and ``quad``", r"seed_data\$tr_io\$IOL", r"u_seed\.(pair_prev|quad).*_TRELLIS_FF_Q.*", None),
     ("``pin_first`` and ``pin_second`` to the lane ODDRX1F", r"g_lane\[\d\]\.u_tx\..*_TRELLIS_FF_Q.*", r"lane_(data|clk)\[\d+\]\$tr_io\$IOL", None),
-    ("``pin_*`` and ``mid_next`` to the SRAM ODDRX1F", r".*", rf"(sram_(clk|a|bw_n|ce_n|we_n|oe_n|zz)(\[\d+\])?\$tr_io|{SRAM_PAD})\$IOL", r"TXDATA\d"),
+    ("``pin_*`` and ``mid_load`` to the SRAM ODDRX1F", r".*", rf"(sram_(clk|a|bw_n|ce_n|we_n|oe_n|zz)(\[\d+\])?\$tr_io|{SRAM_PAD})\$IOL", r"TXDATA\d"),
     ("SRAM IDDRX1F to ``fast_read``", rf"{SRAM_PAD}\$IOL", r"u_spy\.u_sram\.fast_read.*_TRELLIS_FF_Q.*", None),
     ("``pin_release`` to the SRAM tristate registers", r".*", rf"{SRAM_PAD}\$IOL", r"TSDATA0"),
     ("RGMII IDDRX1F to ``rx_byte``, ``rx_dv``, ``rx_er``", r"rgmii_(rxd\[\d\]|rx_ctl)\$tr_io\$IOL", r"u_eth\.u_rgmii_rx\.(rx_byte|rx_dv|rx_er).*_TRELLIS_FF_Q.*", None),
