@@ -106,7 +106,9 @@ def load_sdf(path):
             else:
                 fanin.setdefault((cell, sink), []).append(((cell, source), delay))
         elif text.startswith("(SETUPHOLD"):
-            match = re.match(rf"\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \(posedge \S+\) {triple}", text)
+            # The rows take the setup of an end pin alone; a falling-edge end (the SRAM and lane
+            # phase toggles) is in no row, so its edge is read and not used.
+            match = re.match(rf"\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((?:posedge|negedge) \S+\) {triple}", text)
             if not match:
                 raise CheckError(f"{path}: unparsed '{text[:120]}'")
             key = (cell, match.group(1))
