@@ -370,11 +370,11 @@ The bitstream is ``build/full/KEY/seed2/jroi.bit``. Then::
     python3 tools/io_routed.py build/full/KEY/seed2
     python3 tools/io_budget.py --require-closed
 
-check the routed I/O paths and the pad budgets. At 09f5f31 every budget margin is met.
-The second command fails on the four routed rows of doc/io_timing.rst (Figures from the
-routed design) until they carry the figures of run 24, and both commands fail on the
-structure check of the SRAM clock pin, which still expects ``mid_next`` itself at the
-inputs of the ODDRX1F of ``sram_clk`` where 9a90b84 gives it a copy of that signal.
+check the routed I/O paths and the pad budgets. On the RTL of 09f5f31 every budget margin
+is met (``tools/io_budget.py`` of a85b496, whose structure check follows the SRAM clock
+pin of 9a90b84). The second command fails only on the four routed rows of
+doc/io_timing.rst (Figures from the routed design) until they carry the figures of
+run 24.
 
 Each stage is keyed on the content of its inputs, so an unchanged stage is not run again.
 ``SEEDS`` selects other seeds, ``PNR_TIME_LIMIT`` (3 hours) ends a seed that does not

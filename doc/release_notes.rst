@@ -187,14 +187,11 @@ Not run
   checks pad timing.
 - Timing is nextpnr's own single corner.
 - The full-load runs used one stimulus seed and one Verilator seed at each load.
-- Only the smoke case runs on the gate-level netlist. The gate-level run was made on the netlist of f7bb7b9,
-  whose SRAM controller is older than 9a90b84.
-- ``make test`` was not run as a whole on 09f5f31. Its top-level, four-state and gate
-  steps are the runs of the tables below, and CI last passed all 18 checks on a clean
+- Only the smoke case runs on the gate-level netlist, and that run used the netlist of
+  f7bb7b9, whose SRAM controller is older than 9a90b84.
+- The four-state run in the table is that of runs/seed-eye-01.md, not of 09f5f31.
+- ``make test`` was not run as a whole on 09f5f31. CI last passed all 18 checks on a clean
   clone of df859ec.
-- ``python3 tools/io_budget.py`` fails at 09f5f31 on its structure check of the SRAM clock
-  pin, which still expects ``mid_next`` itself at the inputs of the ODDRX1F of
-  ``sram_clk``, where 9a90b84 gives it a copy of that signal. Every budget margin is met.
 - The efficiency figures are from the bit-exact model. No testbench measures efficiency on
   the RTL.
 
@@ -334,9 +331,8 @@ an empty build folder on seeds 2 (committed), 1, 3 and 4, recorded in runs/relea
      - M1 to M7
      - ``tools/mutants.py run``, runs/spy-freeze-02.md and runs/fullload-10.md
    * - Pad budgets
-     - 9 tables, every margin met, 4 routed rows to fill from run 24. The RTL structure
-       check fails on ``sram_clk``
-     - ``python3 tools/io_budget.py`` at 09f5f31
+     - 9 tables, every margin met, 4 routed rows to fill from run 24
+     - ``python3 tools/io_budget.py`` of a85b496 on the RTL of 09f5f31
    * - Phase toggle tolerance (issue 6)
      - 0.90 ns with the bound of 1.5 ns, 0.60 ns after the assumed skews. Crossing check
        49 of 49 on run 22 seed 2
