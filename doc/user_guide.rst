@@ -184,11 +184,10 @@ grid and windows of the specification (doc/spec.rst, Bin grid and efficiency) ar
 
 Groups are used only in layer 2. Every group adds bins to a window's reads, and groups in
 layer 5 as well keep more cluster hits in the regions, which made lanes wait past the
-testbench's engine allowance at 140 hits. With this grid the model gives a window
-efficiency of 0.99136 with the dense generator at 120 hits per event and 0.99057 at 140,
-and 1.00000 with the uniform one (runs/fullload-11.md). The windows are trimmed to what the
-seeds need, so a seeded hit can fall outside them, at a rate far below the efficiency
-margin (doc/spec.rst, Bin grid and efficiency).
+testbench's engine allowance at 140 hits. The window efficiency of this grid is in the
+table at the end. The windows are trimmed to what the seeds need, so a seeded hit can fall
+outside them, at a rate far below the efficiency margin (doc/spec.rst, Bin grid and
+efficiency).
 
 These rules catch most configuration faults:
 
