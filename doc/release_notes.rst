@@ -33,7 +33,7 @@ procedures in doc/user_guide.rst.
 Every figure of a run in these notes is in the tables at the end, with the run or commit
 that made it. The final runs on 09f5f31 are recorded in runs/release-1.0.md: the closing
 place-and-route run 24 (``make full`` from a clean clone with an empty build folder), the
-top-level testbench with coverage and the full-load runs.
+top-level testbench with coverage, the full-load runs and the gate-level smoke run.
 
 
 Changes that close earlier limits
@@ -187,8 +187,7 @@ Not run
   checks pad timing.
 - Timing is nextpnr's own single corner.
 - The full-load runs used one stimulus seed and one Verilator seed at each load.
-- Only the smoke case runs on the gate-level netlist, and that run used the netlist of
-  f7bb7b9, whose SRAM controller is older than 9a90b84.
+- Only the smoke case runs on the gate-level netlist.
 - The four-state run in the table is that of runs/seed-eye-01.md, not of 09f5f31.
 - ``make test`` was not run as a whole on 09f5f31. CI last passed all 18 checks on a clean
   clone of df859ec.
@@ -281,8 +280,8 @@ an empty build folder on seeds 2 (committed), 1, 3 and 4, recorded in runs/relea
      - 370, 570, 630 and 370 ns at 120 hits, 380, 340, 610 and 370 ns at 140
      - ``make fullload`` on 09f5f31, runs/release-1.0.md
    * - Smoke test passes on the synthesized netlist
-     - passes, 1,944 s after a 350 s build
-     - ``make gate`` on the netlist of f7bb7b9 (BUILD 7FFA2042h)
+     - passes, 1,591 s after a 309 s build, netlist BUILD 5BA15FF3h
+     - ``make gate`` on 09f5f31, runs/release-1.0.md
    * - No unknown control output after reset in a four-state run
      - the Icarus run with traffic passes, seed link up and slots from 43 us
      - runs/seed-eye-01.md
