@@ -33,7 +33,8 @@ procedures in doc/user_guide.rst.
 Every figure of a run in these notes is in the tables at the end, with the run or commit
 that made it. The final runs on 09f5f31 are recorded in runs/release-1.0.md: the closing
 place-and-route run 24 (``make full`` from a clean clone with an empty build folder), the
-top-level testbench with coverage, the full-load runs and the gate-level smoke run.
+top-level testbench with coverage, the full-load runs, the gate-level smoke run and the
+four-state run.
 
 
 Changes that close earlier limits
@@ -188,7 +189,6 @@ Not run
 - Timing is nextpnr's own single corner.
 - The full-load runs used one stimulus seed and one Verilator seed at each load.
 - Only the smoke case runs on the gate-level netlist.
-- The four-state run in the table is that of runs/seed-eye-01.md, not of 09f5f31.
 - ``make test`` was not run as a whole on 09f5f31. CI last passed all 18 checks on a clean
   clone of df859ec.
 - The efficiency figures are from the bit-exact model. No testbench measures efficiency on
@@ -283,8 +283,8 @@ an empty build folder on seeds 2 (committed), 1, 3 and 4, recorded in runs/relea
      - passes, 1,591 s after a 309 s build, netlist BUILD 5BA15FF3h
      - ``make gate`` on 09f5f31, runs/release-1.0.md
    * - No unknown control output after reset in a four-state run
-     - the Icarus run with traffic passes, seed link up and slots from 43 us
-     - runs/seed-eye-01.md
+     - the Icarus run with traffic passes
+     - ``make icarus`` on 09f5f31, runs/release-1.0.md
    * - Place and route of the merged RTL before the fixes
      - run 22 seed 2 misses rx_seed at 76.5 MHz and clk_fast at 179.3 MHz, core 80.9 MHz,
        lanes 114.7 MHz, 64,879 LUT sites. Seed 1 stalled in legalisation (issue 12)
