@@ -403,62 +403,62 @@ own copy of the enable and 1bb360c boxes the seed domain beside its pins
      - Seed 3
      - Seed 4
    * - clk_core, 80 MHz
-     - R24
-     - R24
-     - R24
-     - R24
+     - 92.5
+     - 79.3, missed
+     - 89.1
+     - 90.3
    * - clk_lane, 100 MHz
-     - R24
-     - R24
-     - R24
-     - R24
+     - 112.7
+     - 113.8
+     - 106.1
+     - 109.6
    * - clk_eth and clk_rgmii_rx, 125 MHz
-     - R24
-     - R24
-     - R24
-     - R24
+     - 161.2, 168.8
+     - 160.5, 181.7
+     - 155.4, 171.5
+     - 150.5, 183.5
    * - Hit links 0 to 3, 100 MHz
-     - R24
-     - R24
-     - R24
-     - R24
+     - 120.0 to 131.6
+     - 121.8 to 134.0
+     - 121.6 to 127.2
+     - 126.2 to 131.5
    * - Seed link, 100 and 200 MHz
-     - R24
-     - R24
-     - R24
-     - R24
+     - 114.4, 581.1
+     - 117.3, 583.4
+     - 125.4, 536.8
+     - 115.9, 726.7
    * - clk_fast, 200 MHz
-     - R24
-     - R24
-     - R24
-     - R24
+     - 154.7, missed
+     - 175.9, missed
+     - 203.4
+     - 139.4, missed
    * - Hold violations
-     - R24
-     - R24
-     - R24
-     - R24
+     - 0
+     - 0
+     - 0
+     - 0
    * - Crossing rows within their bounds
-     - R24
-     - R24
-     - R24
-     - R24
+     - 47 of 49
+     - 47 of 49
+     - 47 of 49
+     - 47 of 49
    * - LUT sites of 83,640, flip-flops, DP16KD of 208
-     - R24
-     - R24
-     - R24
-     - R24
+     - 65,113, 46,672, 176
+     - 65,113, 46,672, 176
+     - 65,113, 46,672, 176
+     - 65,113, 46,672, 176
    * - Routed I/O paths within their budgets
-     - R24
-     - R24
-     - R24
-     - R24
+     - in runs/release-1.0.md
+     - not run
+     - not run
+     - not run
    * - Bitstream packs, compressed size
-     - R24
-     - R24
-     - R24
-     - R24
+     - 1.78 MB
+     - 1.79 MB
+     - 1.78 MB
+     - 1.78 MB
    * - Sign-off report of the run
-     - R24
+     - SIGN-OFF FAIL: seed 2 misses clk_fast, 1 of 3 other seeds meets every clock
      -
      -
      -

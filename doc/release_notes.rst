@@ -210,47 +210,47 @@ an empty build folder on seeds 2 (committed), 1, 3 and 4, recorded in runs/relea
      - Seed 3
      - Seed 4
    * - clk_core, 80 MHz
-     - R24
-     - R24
-     - R24
-     - R24
+     - 92.5
+     - 79.3, missed
+     - 89.1
+     - 90.3
    * - clk_lane, 100 MHz
-     - R24
-     - R24
-     - R24
-     - R24
+     - 112.7
+     - 113.8
+     - 106.1
+     - 109.6
    * - Other clocks, each against its target
-     - R24
-     - R24
-     - R24
-     - R24
+     - all met but clk_fast (154.7)
+     - core 79.3, clk_fast 175.9 missed
+     - all met
+     - all met but clk_fast (139.4)
    * - Hold violations
-     - R24
-     - R24
-     - R24
-     - R24
+     - 0
+     - 0
+     - 0
+     - 0
    * - Crossing rows within their bounds
-     - R24
-     - R24
-     - R24
-     - R24
+     - 47 of 49
+     - 47 of 49
+     - 47 of 49
+     - 47 of 49
    * - LUT sites of 83,640, DP16KD of 208
-     - R24
-     - R24
-     - R24
-     - R24
+     - 65,113, 176
+     - 65,113, 176
+     - 65,113, 176
+     - 65,113, 176
    * - Routed I/O paths within their budgets
-     - R24
-     - R24
-     - R24
-     - R24
+     - in runs/release-1.0.md
+     - not run
+     - not run
+     - not run
    * - Bitstream packs, compressed size
-     - R24
-     - R24
-     - R24
-     - R24
+     - 1.78 MB
+     - 1.79 MB
+     - 1.78 MB
+     - 1.78 MB
    * - Sign-off report of the run
-     - R24
+     - SIGN-OFF FAIL: seed 2 misses clk_fast, 1 of 3 other seeds meets every clock
      -
      -
      -
