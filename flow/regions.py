@@ -68,69 +68,62 @@ for cell_name, cell in ctx.cells:
         counts[name] += 1
         break
 
+# BOXES OF FLIP-FLOPS AND THEIR LUTS
+# nextpnr's Python API cannot walk a net's users, so a LUT is taken when it drives an
+# input of one of the boxed flip-flops and carries the unit's prefix. prefix is a string or
+# a tuple of strings.
+def box_flops(box, prefix, flop):
+    ctx.createRectangularRegion(*box)
+    taken = set()
+    for cell_name, cell in ctx.cells:
+        if not cell_name.startswith(prefix) or cell.type != "TRELLIS_FF" or not flop(cell_name, cell):
+            continue
+        taken.add(cell_name)
+        for port in ("DI", "M", "CE", "LSR"):
+            if port not in cell.ports or cell.ports[port].net is None:
+                continue
+            driver = cell.ports[port].net.driver.cell
+            if driver is not None and driver.type == "TRELLIS_COMB" and driver.name.startswith(prefix):
+                taken.add(driver.name)
+    for cell_name in sorted(taken):
+        ctx.constrainCellToRegion(cell_name, box[0])
+    counts[box[0]] = len(taken)
+    BOXES.append(box + ((), (), False))
+
+
+def clocked_by(*clocks):
+    def flop(cell_name, cell):
+        clock = cell.ports["CLK"].net
+        return clock is not None and clock.name in clocks
+    return flop
+
+
 # BRIDGE MASTER SIDES
 # The eth_clk flip-flops of both register bridges, and the bridge LUTs that feed them, sit
 # in one box above the host port. Left free, the placer pulled each bridge's state towards its
 # target side, up to 80 tiles from the request and reset registers beside it (run 14).
-BRIDGE_BOX = ("bridge_master", 56, 79, 84, 92)
-BRIDGE_PREFIXES = ("u_lane_bridge.", "u_core_bridge.")
-ctx.createRectangularRegion(*BRIDGE_BOX)
-counts[BRIDGE_BOX[0]] = 0
-
-
-def eth_flop(cell):
-    clock = cell.ports["CLK"].net if cell.type == "TRELLIS_FF" else None
-    return clock is not None and clock.name == "clk_eth"
-
-
-# nextpnr's Python API cannot walk a net's users, so a LUT is taken when it drives an
-# input of one of the boxed flip-flops.
-taken = set()
-for cell_name, cell in ctx.cells:
-    if not cell_name.startswith(BRIDGE_PREFIXES) or not eth_flop(cell):
-        continue
-    taken.add(cell_name)
-    for port in ("DI", "M", "CE", "LSR"):
-        if port not in cell.ports or cell.ports[port].net is None:
-            continue
-        driver = cell.ports[port].net.driver.cell
-        if driver is not None and driver.type == "TRELLIS_COMB" and driver.name.startswith(BRIDGE_PREFIXES):
-            taken.add(driver.name)
-for cell_name in sorted(taken):
-    ctx.constrainCellToRegion(cell_name, BRIDGE_BOX[0])
-counts[BRIDGE_BOX[0]] = len(taken)
-BOXES.append(BRIDGE_BOX + ((), (), False))
+box_flops(("bridge_master", 56, 79, 84, 92), ("u_lane_bridge.", "u_core_bridge."), clocked_by("clk_eth"))
 
 # SEED RECEIVER
 # The seed domain's flip-flops, and the LUTs that feed them, sit in one box beside the seed
 # pins. Left free, the record logic went to the top of the die with the seed FIFO while the
 # eye search and the alignment stayed by the pins, and paths between them took up to 11.6 ns
 # of route (run 22). The FIFO's core side is left free.
-SEED_BOX = ("seed", 90, 79, 124, 92)
-SEED_CLOCKS = ("u_seed.clk_seed", "u_seed.clk_seed_fast")
-ctx.createRectangularRegion(*SEED_BOX)
+box_flops(("seed", 90, 79, 124, 92), "u_seed.", clocked_by("u_seed.clk_seed", "u_seed.clk_seed_fast"))
 
-
-def seed_flop(cell):
-    clock = cell.ports["CLK"].net if cell.type == "TRELLIS_FF" else None
-    return clock is not None and clock.name in SEED_CLOCKS
-
-
-seed_taken = set()
-for cell_name, cell in ctx.cells:
-    if not cell_name.startswith("u_seed.") or not seed_flop(cell):
-        continue
-    seed_taken.add(cell_name)
-    for port in ("DI", "M", "CE", "LSR"):
-        if port not in cell.ports or cell.ports[port].net is None:
-            continue
-        driver = cell.ports[port].net.driver.cell
-        if driver is not None and driver.type == "TRELLIS_COMB" and driver.name.startswith("u_seed."):
-            seed_taken.add(driver.name)
-for cell_name in sorted(seed_taken):
-    ctx.constrainCellToRegion(cell_name, SEED_BOX[0])
-counts[SEED_BOX[0]] = len(seed_taken)
-BOXES.append(SEED_BOX + ((), (), False))
+# LANE GEARBOXES
+# Each lane's gearbox sits beside the lane's pins: the lane toggle and its two tx_fast
+# samples, the load flag, the symbol register, the bit registers and the pin registers,
+# with the LUTs that feed them. Left free, lane 0's toggle sample went to X22/Y66 while its
+# rising-edge copy stayed by the pins, and the lane toggle to tx_fast crossing took up to
+# 3.19 ns against its bound of 1.5 ns (run 24). The framing and the queue stay free.
+GEARBOX = ("lane_toggle", "toggle_fall", "toggle_rise", "toggle_last", "load_next",
+           "symbol", "first_bit", "second_bit", "held_half", "pin_first", "pin_second")
+LANE_BOXES = [(1, 79, 8, 92), (1, 12, 8, 40), (118, 12, 125, 40), (118, 79, 125, 92)]
+for lane, (x0, y0, x1, y1) in enumerate(LANE_BOXES):
+    prefix = f"g_lane[{lane}].u_tx."
+    box_flops((f"lane{lane}_gearbox", x0, y0, x1, y1), prefix,
+              lambda cell_name, cell, prefix=prefix: cell_name[len(prefix):].startswith(GEARBOX))
 
 for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     tiles = (x1 - x0 + 1) * (y1 - y0 + 1)
