@@ -63,6 +63,12 @@ Regions
      - 79 to 92
      - the rx_seed and rx_seed_fast flip-flops of the seed receiver and the LUTs that feed them
      - counted by ``flow/regions.py`` in the run's log
+   * - Lane gearboxes 0 to 3
+     - 1 to 8 (lanes 0, 1), 118 to 125 (lanes 2, 3)
+     - 79 to 92 (lanes 0, 3), 12 to 40 (lanes 1, 2)
+     - each lane's toggle, its two tx_fast samples, the load flag, the symbol register, the bit
+       and pin registers, and the LUTs that feed them
+     - 56 each (45 flip-flops, 11 LUTs), netlist of 09f5f31
 
 Each layer box spans a multiplier row and the block RAM row below it, half the die wide, so
 the bin words that a store returns never leave the box and only passing records travel to
@@ -73,7 +79,8 @@ the multicast buffers. The cells of a layer box take about a third of its LUT si
 up to about three quarters, the device's average.
 
 The link boxes keep the 100 MHz link domains beside their pins. Their block RAM (the link
-FIFO) is left free and goes to the nearest row. The lanes have no box since run 11 (below). Yosys names some
+FIFO) is left free and goes to the nearest row. The lanes' framing and queues have no box
+since run 11 (below). Yosys names some
 LUTs of the hit router after a link's ``link_up`` net, so LUTs with that prefix are left out
 of the link boxes.
 
@@ -97,6 +104,18 @@ Left free in run 22, the record logic and the gearbox history went to the top of
 with the seed FIFO, while the eye search and the alignment stayed by the pins, and paths
 between them took up to 11.6 ns of route (runs/pnr-22-integrated.md). The FIFO's core side
 is left free.
+
+Each lane's gearbox sits in a narrow box beside the lane's pins, eight columns wide and as
+tall as the rows of the lane's five pins. The boxes hold only the 45 flip-flops of the
+gearbox and the 11 LUTs that feed them, not the framing or the queue, which stalled the
+legalisation of runs 08 to 10. Left free in run 24, lane 0's falling-edge toggle sample went to
+X22/Y66, 30 tiles from its rising-edge copy by the pins: the lane toggle to tx_fast
+crossing routed up to 3.19 ns against its bound of 1.5 ns, the symbol to bit register
+crossing up to 3.66 ns against 3.0, and the half-period path between the two samples missed
+clk_fast on three seeds of four (runs/release-1.0.md). These crossings are not timed by
+nextpnr, so the placer had no reason to keep the toggle by its samples. The bridge, seed and
+lane gearbox boxes are filled by one function of ``flow/regions.py``, which takes a box, a
+name prefix and a flip-flop test.
 
 Free placement
 --------------

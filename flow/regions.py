@@ -112,18 +112,88 @@ box_flops(("bridge_master", 56, 79, 84, 92), ("u_lane_bridge.", "u_core_bridge."
 box_flops(("seed", 90, 79, 124, 92), "u_seed.", clocked_by("u_seed.clk_seed", "u_seed.clk_seed_fast"))
 
 # LANE GEARBOXES
-# Each lane's gearbox sits beside the lane's pins: the lane toggle and its two tx_fast
-# samples, the load flag, the symbol register, the bit registers and the pin registers,
-# with the LUTs that feed them. Left free, lane 0's toggle sample went to X22/Y66 while its
-# rising-edge copy stayed by the pins, and the lane toggle to tx_fast crossing took up to
-# 3.19 ns against its bound of 1.5 ns (run 24). The framing and the queue stay free.
-GEARBOX = ("lane_toggle", "toggle_fall", "toggle_rise", "toggle_last", "load_next",
-           "symbol", "first_bit", "second_bit", "held_half", "pin_first", "pin_second")
-LANE_BOXES = [(1, 79, 8, 92), (1, 12, 8, 40), (118, 12, 125, 40), (118, 79, 125, 92)]
-for lane, (x0, y0, x1, y1) in enumerate(LANE_BOXES):
+# Each lane's gearbox is placed on fixed sites beside the lane's pins before placement: the
+# lane toggle, its two tx_fast samples and the load flag next to each other, the bit
+# registers and the symbol register around them, and each pin pair's two pin registers in
+# the row of its pin. A LUT that feeds a flip-flop's DI goes in the same slice. Left free,
+# lane 0's toggle sample went to X22/Y66 while its rising-edge copy stayed by the pins, and
+# the lane toggle to tx_fast crossing took up to 3.19 ns against its bound of 1.5 ns (run
+# 24); these crossings are not timed by nextpnr, so the placer has no reason to keep them
+# short. Boxes of eight columns for the same cells (run 26) kept the logic legalisation
+# searching for 20 minutes on four seeds of six. The static placer treats cells bound
+# before it starts as fixed.
+FF_Z = (1, 5, 9, 13, 17, 21, 25, 29)       # FF0 and FF1 of slices A to D; the LUT is z - 1
+NO_FABRIC_ROWS = {0, 1, 10, 22, 34, 46, 58, 70, 82, 94, 95}
+# Rows of each lane's four data pins (doc/pinout.rst), the edge column of fabric beside
+# them, the direction into the die and the row of the gearbox's centre.
+LANE_SITES = [
+    ([83, 86, 89, 92], 2, 1, 86),
+    ([17, 20, 35, 38], 2, 1, 27),
+    ([17, 20, 35, 38], 124, -1, 27),
+    ([83, 86, 89, 92], 124, -1, 86),
+]
+bels_at = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) in ("TRELLIS_FF", "TRELLIS_COMB"):
+        loc = ctx.getBelLocation(bel)
+        bels_at[(loc.x, loc.y, loc.z)] = bel
+
+
+def near(x0, dx, y0, columns, rows):
+    tiles = [(x0 + dx * i, y0 + j) for i in range(columns) for j in range(-rows, rows + 1)]
+    tiles = [t for t in tiles if t[1] not in NO_FABRIC_ROWS]
+    return sorted(tiles, key=lambda t: (abs(t[0] - x0) + abs(t[1] - y0), t))
+
+
+def place_fixed(cell_name, tiles):
+    cell = ctx.cells[cell_name]
+    # The LUT that drives DI goes in the same slice, so the flip-flop takes its output there.
+    di = cell.ports["DI"].net if "DI" in cell.ports else None
+    lut = di.driver.cell if di is not None and di.driver.cell is not None \
+        and di.driver.cell.type == "TRELLIS_COMB" else None
+    for x, y in tiles:
+        for z in FF_Z:
+            bel, lut_bel = bels_at.get((x, y, z)), bels_at.get((x, y, z - 1))
+            if bel is None or not ctx.checkBelAvail(bel):
+                continue
+            if lut is not None and (lut.bel is not None or not ctx.checkBelAvail(lut_bel)):
+                continue
+            ctx.bindBel(bel, cell, STRENGTH_USER)
+            if lut is not None:
+                ctx.bindBel(lut_bel, lut, STRENGTH_USER)
+            if ctx.isBelLocationValid(bel, False) and (lut is None or ctx.isBelLocationValid(lut_bel, False)):
+                return 1 + (lut is not None)
+            ctx.unbindBel(bel)
+            if lut is not None:
+                ctx.unbindBel(lut_bel)
+    raise SystemExit(f"no fixed site for {cell_name}")
+
+
+GEARBOX_GROUPS = ("lane_toggle", "toggle_fall", "toggle_rise", "toggle_last", "load_next",
+                  "first_bit", "second_bit", "held_half", "symbol")
+for lane, (pin_rows, x0, dx, yc) in enumerate(LANE_SITES):
     prefix = f"g_lane[{lane}].u_tx."
-    box_flops((f"lane{lane}_gearbox", x0, y0, x1, y1), prefix,
-              lambda cell_name, cell, prefix=prefix: cell_name[len(prefix):].startswith(GEARBOX))
+    flops = []
+    for name, cell in ctx.cells:
+        if name.startswith(prefix) and cell.type == "TRELLIS_FF":
+            flops.append(name)
+    flops.sort()
+    fixed = 0
+    centre = near(x0, dx, yc, 4, 3)
+    for group in GEARBOX_GROUPS:
+        for name in flops:
+            if name[len(prefix):].startswith(group + "_"):
+                fixed += place_fixed(name, centre)
+    # pin_first[k] and pin_second[k] drive the ODDRX1F of data pin k.
+    for name in flops:
+        rest = name[len(prefix):]
+        if rest.startswith(("pin_first_", "pin_second_")):
+            bit = int(ctx.cells[name].ports["Q"].net.name.rsplit("[", 1)[1].rstrip("]"))
+            fixed += place_fixed(name, near(x0, dx, pin_rows[bit], 3, 2))
+    # 45 flip-flops and the 10 LUTs that feed DI of lane_toggle, load_next and the bit registers
+    print(f"fixed lane{lane}_gearbox: {fixed} cells")
+    if fixed != 55:
+        raise SystemExit(f"lane{lane}_gearbox: {fixed} cells fixed, 55 expected")
 
 for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     tiles = (x1 - x0 + 1) * (y1 - y0 + 1)
