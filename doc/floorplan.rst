@@ -63,12 +63,6 @@ Regions
      - 79 to 92
      - the rx_seed and rx_seed_fast flip-flops of the seed receiver and the LUTs that feed them
      - counted by ``flow/regions.py`` in the run's log
-   * - Lane gearboxes 0 to 3
-     - 1 to 8 (lanes 0, 1), 118 to 125 (lanes 2, 3)
-     - 79 to 92 (lanes 0, 3), 12 to 40 (lanes 1, 2)
-     - each lane's toggle, its two tx_fast samples, the load flag, the symbol register, the bit
-       and pin registers, and the LUTs that feed them
-     - 56 each (45 flip-flops, 11 LUTs), netlist of 09f5f31
 
 Each layer box spans a multiplier row and the block RAM row below it, half the die wide, so
 the bin words that a store returns never leave the box and only passing records travel to
@@ -105,28 +99,43 @@ with the seed FIFO, while the eye search and the alignment stayed by the pins, a
 between them took up to 11.6 ns of route (runs/pnr-22-integrated.md). The FIFO's core side
 is left free.
 
-Each lane's gearbox sits in a narrow box beside the lane's pins, eight columns wide and as
-tall as the rows of the lane's five pins. The boxes hold only the 45 flip-flops of the
-gearbox and the 11 LUTs that feed them, not the framing or the queue, which stalled the
-legalisation of runs 08 to 10. Left free in run 24, lane 0's falling-edge toggle sample went to
-X22/Y66, 30 tiles from its rising-edge copy by the pins: the lane toggle to tx_fast
-crossing routed up to 3.19 ns against its bound of 1.5 ns, the symbol to bit register
-crossing up to 3.66 ns against 3.0, and the half-period path between the two samples missed
-clk_fast on three seeds of four (runs/release-1.0.md). These crossings are not timed by
-nextpnr, so the placer had no reason to keep the toggle by its samples. The bridge, seed and
-lane gearbox boxes are filled by one function of ``flow/regions.py``, which takes a box, a
-name prefix and a flip-flop test.
+Fixed sites
+-----------
+
+Each lane's gearbox is bound to fixed sites beside the lane's pins before placement, and
+the static placer keeps cells that are bound before it starts where they are. For each
+lane ``flow/regions.py`` binds 55 cells, from the fabric column next to the pins (X 2 for
+lanes 0 and 1, X 124 for lanes 2 and 3) inwards:
+
+- around the row of the gearbox's centre (Y 86 for lanes 0 and 3, Y 27 for lanes 1 and 2),
+  nearest first: the lane toggle, its falling-edge and rising-edge tx_fast samples, the
+  load flag, the bit registers, the held half and the symbol register;
+- in the row of each data pin, or next to it, the two pin registers of that pin pair;
+- the LUT that feeds a flip-flop's DI (the toggle's inverter, the load flag's compare and
+  the eight bit multiplexers) in that flip-flop's slice.
+
+Every site is tried in that order until the tile is legal with the cells already in it, so
+the flip-flops of different clocks, clock edges and resets take different tiles. A lane
+whose 55 cells do not all find a site stops the run.
+
+Left free in run 24, lane 0's falling-edge toggle sample went to X22/Y66, 30 tiles from its
+rising-edge copy by the pins: the lane toggle to tx_fast crossing routed up to 3.19 ns
+against its bound of 1.5 ns, the symbol to bit register crossing up to 3.66 ns against
+3.0, and the half-period path between the two samples missed clk_fast on three seeds of
+four (runs/release-1.0.md). nextpnr does not time these crossings, so the placer had no
+reason to keep the toggle by its samples. The bridge and seed boxes are filled by one
+function of ``flow/regions.py``, which takes a box, a name prefix and a flip-flop test.
 
 Free placement
 --------------
 
 The hit router, both converter pairs, the engines' merge and send stages, the window
-generator, the seed pool and dispatch, the multicast router, the seed receiver, the host
-port and the spy have no region. The merge of each engine collects the record FIFOs of all
+generator, the seed pool and dispatch, the multicast router, the seed receiver's core side,
+the host port and the spy have no region. The merge of each engine collects the record FIFOs of all
 six layer boxes, and the placer puts both merges on the seam between the left and right boxes
 in the upper half (X 48 to 62). The hit router sits on the left between the converter pairs
 and the left-hand boxes. The multicast router, whose buffers serve all four corners, the
-seed receiver, the host port and the spy spread over much of the die.
+host port and the spy spread over much of the die.
 
 What did not work
 -----------------
@@ -155,6 +164,12 @@ What did not work
   in a region is legalised by a random search around its analytic position, and in a box
   that is nearly full or whose cells pull towards the outside that search can run for a very
   long time.
+- Boxes for the lane gearboxes (run 26, netlist of 09f5f31): eight columns wide beside each
+  lane's pins and as tall as its pin rows, with the same 45 flip-flops and 11 LUTs that are
+  now bound to fixed sites. The logic legalisation of seeds 1, 2 and 4, and of seed 5 of the
+  two extra seeds, was still searching after 20 minutes and the run was stopped; seeds 3
+  and 6 legalised. The cells' analytic positions lay far from the boxes, which overlap the
+  layer, link and seed boxes, and a tile takes flip-flops of one clock and reset only.
 - Layer boxes of logic only, without their block RAM and multipliers (run 08a): three seeds
   of four did not legalise, and the fourth stalled at a higher overuse than 08c.
 - A box for the spy under the top banks (08f) and for each hit-router output in its layer box
