@@ -195,6 +195,33 @@ for lane, (pin_rows, x0, dx, yc) in enumerate(LANE_SITES):
     if fixed != 55:
         raise SystemExit(f"lane{lane}_gearbox: {fixed} cells fixed, 55 expected")
 
+# LANE QUEUES
+# Each lane queue's two DP16KD sit in the block RAM row through the lane's pins, nearest
+# the lane's edge. Left free, the queues of lanes 0 and 3 went there on every seed of run 27,
+# but those of lanes 1 and 2 went to rows 22 to 70 anywhere from X 10 to X 120, and lane 2's
+# read side spread from X72/Y3 to X112/Y39 and missed clk_lane at 86.2 MHz on seed 1.
+LANE_QUEUE_ROWS = [82, 22, 22, 82]
+ram_bels = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD":
+        ram_bels.append(bel)
+for lane, row in enumerate(LANE_QUEUE_ROWS):
+    edge = LANE_SITES[lane][1]
+    sites = [bel for bel in ram_bels if ctx.getBelLocation(bel).y == row]
+    sites.sort(key=lambda bel: (abs(ctx.getBelLocation(bel).x - edge), ctx.getBelLocation(bel).z))
+    rams = []
+    for name, cell in ctx.cells:
+        if name.startswith(f"g_lane[{lane}].u_tx.u_queue.") and cell.type == "DP16KD":
+            rams.append(name)
+    for name in sorted(rams):
+        free = [bel for bel in sites if ctx.checkBelAvail(bel)]
+        if not free:
+            raise SystemExit(f"no block RAM site in row {row} for {name}")
+        ctx.bindBel(free[0], ctx.cells[name], STRENGTH_USER)
+    print(f"fixed lane{lane}_queue: {len(rams)} DP16KD in row {row}")
+    if len(rams) != 2:
+        raise SystemExit(f"lane{lane}_queue: {len(rams)} DP16KD, 2 expected")
+
 for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     tiles = (x1 - x0 + 1) * (y1 - y0 + 1)
     print(f"region {name}: {counts[name]} cells in {tiles} tiles")
