@@ -630,7 +630,11 @@ quarter of the fast period (1.25 ns) by 0.35 ns, and we keep it as a known limit
 the figure rests on assumed skews and still leaves 0.60 ns after them (below). Its bound of
 1.5 ns leaves 1.04 ns of route after the flip-flop's clock-to-out of at most 0.46 ns. The
 I/O skeleton run of runs/ooc-io-02-gearbox-phase.md gave 1.09 ns, but lane 0 of run 22
-routed 1.29 ns against the first bound of 1.2 ns, so the bound was raised. A shorter
+routed 1.29 ns against the first bound of 1.2 ns, so the bound was raised. Placed freely,
+the toggle sample of lane 0 went far from its lane in run 24 and routed up to 3.19 ns. Since
+each lane's gearbox is bound to fixed sites beside its pins (doc/floorplan.rst, Fixed
+sites), the row routes 1.09 ns on every seed of runs 27 and 28, and the SRAM controller's
+toggle, which is placed freely, 1.06 to 1.09 ns on run 28 (runs/release-1.0.md). A shorter
 bound would raise the tolerance by the same amount. Every other transfer tolerates at least
 2.00 ns.
 

@@ -118,6 +118,16 @@ Every site is tried in that order until the tile is legal with the cells already
 the flip-flops of different clocks, clock edges and resets take different tiles. A lane
 whose 55 cells do not all find a site stops the run.
 
+Each lane queue's two DP16KD are bound to the block RAM row through the lane's pins, at the
+sites nearest the lane's edge: row 82 at X 4 and 6 for lane 0 and X 118 and 120 for lane 3,
+row 22 at X 4 and 6 for lane 1 and X 118 and 120 for lane 2. In run 27 the placer put the
+queues of lanes 0 and 3 there on every seed, but those of lanes 1 and 2 anywhere in rows 22
+to 70 from X 10 to X 120, and on seed 1 lane 2's read side spread across the die and missed
+clk_lane (runs/pnr-26-27-lane-gearbox.md). Row 22 is in the layer 0 and 1 boxes, which
+keep 24 of their 26 block RAM sites each for their 21 DP16KD. The core side of the lane 2
+queue is then at the right edge, and the multicast's order room for lane 2 is the worst core
+path of run 28 seeds 2 and 4 (runs/release-1.0.md).
+
 Left free in run 24, lane 0's falling-edge toggle sample went to X22/Y66, 30 tiles from its
 rising-edge copy by the pins: the lane toggle to tx_fast crossing routed up to 3.19 ns
 against its bound of 1.5 ns, the symbol to bit register crossing up to 3.66 ns against

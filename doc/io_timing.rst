@@ -675,10 +675,9 @@ an ODDRX1F, none at a fabric flip-flop input). Each figure must not exceed the a
 ``report.json`` gives for the same end pin, so the two agree on every path. The tool fails
 when a file, the detailed net timings, a path or a clock route is missing.
 
-The figures below are from seed 2 of run 19 (``make full`` on the RTL of 86579de,
-router1), the committed seed, through ``python3 tools/io_routed.py`` on that seed folder.
-The rows that read ``make full`` are paths of the present RTL, which moved the SRAM pins
-to tx_fast and added the lanes' pin registers, and no routed run has been made of it.
+The figures below are from seed 2 of run 28 (``make full`` from a clean clone of b41958a,
+the release RTL of 09f5f31, router1), the committed seed, through ``python3
+tools/io_routed.py`` on that seed folder (runs/release-1.0.md).
 
 .. list-table:: Routed figures
    :header-rows: 1
@@ -690,15 +689,15 @@ to tx_fast and added the lanes' pin registers, and no routed run has been made o
    * - IDDRX2F outputs to ``hist`` (``g_link[*].u_rx``)
      - rx_hit
      - 10.00
-     - 2.34
+     - 2.23
    * - IDDRX1F outputs to ``pair_prev`` and ``quad`` (``u_seed``)
      - rx_seed_fast
      - 5.00
-     - 2.82
+     - 1.27
    * - ``pin_first`` and ``pin_second`` to the lane ODDRX1F (``g_lane[*].u_tx``)
      - tx_fast
      - 5.00
-     - make full
+     - 1.42
    * - Skew of tx_fast90 against tx_fast at the lane ODDRX1F
      - tx_fast, tx_fast90
      - 0.10
@@ -706,23 +705,23 @@ to tx_fast and added the lanes' pin registers, and no routed run has been made o
    * - ``pin_*`` and ``mid_load`` to the SRAM ODDRX1F (``u_spy.u_sram``)
      - tx_fast
      - 5.00
-     - make full
+     - 2.69
    * - SRAM IDDRX1F to ``fast_read``
      - tx_fast
      - 5.00
-     - make full
+     - 2.31
    * - ``pin_release`` to the SRAM tristate registers (``g_release[*]``)
      - tx_fast
      - 5.00
-     - make full
+     - 3.53
    * - RGMII IDDRX1F to ``rx_byte``, ``rx_dv``, ``rx_er``
      - eth_rx
      - 8.00
-     - 2.36
+     - 3.43
    * - ``low_nibble``, ``high_nibble``, ``enable`` to the RGMII ODDRX1F
      - eth_tx
      - 8.00
-     - 1.72
+     - 2.20
 
 The budget of the clock skew is the margin before the routed term in its table above, and
 the routed figure stands in that table as a term of its own. The others are one period of
@@ -730,16 +729,16 @@ their clock, which the clock's own constraint already checks. The tool also fail
 design in which an SRAM data pin takes its tristate control from anywhere but the
 tristate register of its own I/O cell.
 
-The worst paths of run 19, seed 2, on the RTL of that run, are:
+The worst paths of run 28, seed 2, are:
 
-- ``hit_data[1]`` to ``g_link[0].u_rx.hist[0]``, and ``seed_data`` to ``u_seed.quad``,
+- ``hit_data[3]`` to ``g_link[1].u_rx.hist[0]``, and ``seed_data`` to ``u_seed.quad``,
   both straight from the I/O cell to the flip-flop;
-- ``g_lane[2].u_tx.first_bit`` to ``lane_data[11]``, and ``s1_address`` to ``sram_a[12]``
-  (``next_a`` is ``s1_address`` without logic, so most of it is the route from the fabric
-  to the top edge);
-- ``s3_write`` to the tristate register of ``sram_dq[35]``, and ``g_data[33]`` of the SRAM
-  read back to ``read_data``;
-- ``rgmii_rxd[3]`` to ``rx_byte``, and ``high_nibble[2]`` to ``rgmii_txd[2]``.
+- ``g_lane[3].u_tx.pin_first[0]`` to ``lane_data[13]``, from the pin register on its fixed
+  site beside the pin (doc/floorplan.rst, Fixed sites; 4.95 ns on run 24, where the pin
+  registers were placed freely), and ``pin_a`` to ``sram_a[0]``;
+- ``pin_release`` to the tristate register of ``sram_dq[34]``, and ``g_data[16]`` of the SRAM
+  read back to ``fast_read``;
+- ``rgmii_rxd[1]`` to ``rx_byte``, and ``low_nibble`` to ``rgmii_txd[3]``.
 
 All 36 SRAM data pins take their tristate control from their I/O cell's tristate register.
 The lane clock skew is 0.00 ns as in the earlier runs, for the reason below.
@@ -752,7 +751,7 @@ data cells. Three hops on every route are bound by nextpnr's global router witho
 (branch tap, spine tap, spine entry), and the walk crosses each of them to the bound wire
 that drives it. On run 19 seed 2 both clocks reach every lane I/O cell through the same
 six global pips of 50 ps each after 150 ps from the PLL, 450 ps in all, so the figure is
-0.00 ns.
+0.00 ns, and run 28 seed 2 gives the same.
 This method leaves out:
 
 - the delay of the global wires themselves and of the three hops without a pip, which
@@ -783,7 +782,8 @@ Open points
    clock to pad of 2.5 to 4.5 ns and input register figures. The LPF sets no slew rate or
    drive on the SRAM pins, and these figures must be confirmed for the setting chosen. The
    transfers between lane and tx_fast that this needs are bounded only by the crossing
-   rows of doc/clocks.rst, which no routed run of this RTL has checked yet.
+   rows of doc/clocks.rst, which every seed of run 28 passes (SRAM pin phase 1.06 ns of
+   1.5, SRAM pin registers 2.20 ns of 3.0, SRAM read data 1.57 ns of 3.0, on seed 2).
 4. **SRAM tristate register in the I/O cell.** The data pins turn on and off from the
    tristate register of their own I/O cell, which nextpnr packs beside the ODDRX1F of the
    write data. The bitstream settings for that pair come from the Trellis database, and
