@@ -123,8 +123,10 @@ sites nearest the lane's edge: row 82 at X 4 and 6 for lane 0 and X 118 and 120 
 row 22 at X 4 and 6 for lane 1 and X 118 and 120 for lane 2. In run 27 the placer put the
 queues of lanes 0 and 3 there on every seed, but those of lanes 1 and 2 anywhere in rows 22
 to 70 from X 10 to X 120, and on seed 1 lane 2's read side spread across the die and missed
-clk_lane (runs/pnr-26-27-lane-gearbox.md). Row 22 is in the layer 0 and 1 boxes, which
-keep 24 of their 26 block RAM sites each for their 21 DP16KD. The core side of the lane 2
+clk_lane (runs/pnr-26-27-lane-gearbox.md). Row 22 lies in the layer 0 and 1 boxes. Its
+left half has 27 block RAM sites, of which the lane 1 queue leaves 25 for layer 0's 21. Its
+right half has 25, which layer 1's 21, the spy capture FIFO's 2 and the lane 2 queue's 2
+fill, so no other block RAM fits there. The core side of the lane 2
 queue is then at the right edge, and the multicast's order room for lane 2 is the worst core
 path of run 28 seeds 2 and 4 (runs/release-1.0.md).
 
