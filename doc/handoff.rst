@@ -361,7 +361,8 @@ with ``tools/check_build.py``, which stops the flow on any other value. For the 
 09f5f31 the value is 5BA15FF3h. The flow then places and routes the committed seed 2 and
 seeds 1, 3 and 4 side by side with ``flow/pnr.sh`` (nextpnr on one thread a seed, router1,
 the placement regions of ``flow/regions.py``, among them the box that keeps the seed
-domain beside its pins), packs each routed seed, and writes the
+domain beside its pins and the fixed sites of each lane's gearbox and queue block RAM
+beside the lane's pins), packs each routed seed, and writes the
 sign-off report ``build/full/KEY/summary.md`` through ``tools/pnr_report.py``. The report
 ends with ``SIGN-OFF PASS`` when the committed seed and at least one other meet every
 clock with no hold violation, every global clock is routed, and the crossing check passes.
@@ -370,11 +371,9 @@ The bitstream is ``build/full/KEY/seed2/jroi.bit``. Then::
     python3 tools/io_routed.py build/full/KEY/seed2
     python3 tools/io_budget.py --require-closed
 
-check the routed I/O paths and the pad budgets. On the RTL of 09f5f31 every budget margin
-is met (``tools/io_budget.py`` of a85b496, whose structure check follows the SRAM clock
-pin of 9a90b84). The second command fails only on the four routed rows of
-doc/io_timing.rst (Figures from the routed design) until they carry the figures of
-run 24.
+check the routed I/O paths and the pad budgets. On run 28 seed 2 every routed row is within
+its budget and the second command passes: 9 budget tables, every margin met, no routed
+placeholder (doc/io_timing.rst, Figures from the routed design).
 
 Each stage is keyed on the content of its inputs, so an unchanged stage is not run again.
 ``SEEDS`` selects other seeds, ``PNR_TIME_LIMIT`` (3 hours) ends a seed that does not
@@ -386,15 +385,15 @@ in the table below.
 Figures of the closing run
 --------------------------
 
-The closing run is place-and-route run 24, ``make full`` from a clean clone of 09f5f31 with
-an empty build folder, on seeds 2 (committed), 1, 3 and 4. Its record is
-runs/release-1.0.md. Runs 22 and 23 on the earlier RTL missed rx_seed (76.5 MHz) and
-clk_fast (179.3 MHz), because one load enable drove the pin registers of both SRAM banks
-and the seed receiver was split across the die. 9a90b84 gives every SRAM pin register its
-own copy of the enable and 1bb360c boxes the seed domain beside its pins
-(runs/pnr-22-integrated.md).
+The closing run is place-and-route run 28, ``make full`` from a clean clone of b41958a with
+an empty build folder, on seeds 2 (committed), 1, 3 and 4, from 06:04 to 06:53 on 24
+December. b41958a keeps the RTL of 09f5f31 and adds to ``flow/regions.py`` the fixed sites
+of each lane's gearbox and queue block RAM. Its record is runs/release-1.0.md, and the
+earlier tries on the same RTL are in runs/pnr-26-27-lane-gearbox.md: run 24 missed clk_fast
+on lane 0's phase toggle, placed 30 tiles from its lane, and in run 27 the committed seed did
+not finish routing within the 3-hour limit.
 
-.. list-table:: Run 24, 09f5f31
+.. list-table:: Run 28, b41958a (RTL of 09f5f31)
    :header-rows: 1
 
    * - Figure
@@ -403,69 +402,75 @@ own copy of the enable and 1bb360c boxes the seed domain beside its pins
      - Seed 3
      - Seed 4
    * - clk_core, 80 MHz
-     - 92.5
-     - 79.3, missed
-     - 89.1
-     - 90.3
+     - 81.2
+     - 85.1
+     - 83.6
+     - 75.1, missed
    * - clk_lane, 100 MHz
-     - 112.7
-     - 113.8
-     - 106.1
-     - 109.6
+     - 108.0
+     - 101.0
+     - 113.3
+     - 117.0
    * - clk_eth and clk_rgmii_rx, 125 MHz
-     - 161.2, 168.8
-     - 160.5, 181.7
-     - 155.4, 171.5
-     - 150.5, 183.5
+     - 156.2, 163.3
+     - 160.6, 144.0
+     - 160.0, 166.2
+     - 160.1, 166.3
    * - Hit links 0 to 3, 100 MHz
-     - 120.0 to 131.6
-     - 121.8 to 134.0
-     - 121.6 to 127.2
-     - 126.2 to 131.5
+     - 123.3 to 125.0
+     - 117.4 to 129.0
+     - 116.6 to 131.0
+     - 123.9 to 132.0
    * - Seed link, 100 and 200 MHz
-     - 114.4, 581.1
-     - 117.3, 583.4
-     - 125.4, 536.8
-     - 115.9, 726.7
+     - 121.7, 788.0
+     - 132.4, 686.8
+     - 116.6, 788.0
+     - 126.0, 726.7
    * - clk_fast, 200 MHz
-     - 154.7, missed
-     - 175.9, missed
-     - 203.4
-     - 139.4, missed
+     - 283.3
+     - 281.2
+     - 269.3
+     - 278.2
    * - Hold violations
      - 0
      - 0
      - 0
      - 0
    * - Crossing rows within their bounds
-     - 47 of 49
-     - 47 of 49
-     - 47 of 49
-     - 47 of 49
+     - 49 of 49
+     - 49 of 49
+     - 49 of 49
+     - 49 of 49
    * - LUT sites of 83,640, flip-flops, DP16KD of 208
      - 65,113, 46,672, 176
      - 65,113, 46,672, 176
      - 65,113, 46,672, 176
      - 65,113, 46,672, 176
    * - Routed I/O paths within their budgets
-     - in runs/release-1.0.md
+     - all, in runs/release-1.0.md
      - not run
      - not run
      - not run
    * - Bitstream packs, compressed size
-     - 1.78 MB
-     - 1.79 MB
-     - 1.78 MB
-     - 1.78 MB
+     - 1.77 MB
+     - 1.77 MB
+     - 1.77 MB
+     - 1.77 MB
    * - Sign-off report of the run
-     - SIGN-OFF FAIL: seed 2 misses clk_fast, 1 of 3 other seeds meets every clock
+     - SIGN-OFF PASS: seed 2 meets every clock, 2 of 3 other seeds meet every clock
      -
      -
      -
+
+Seeds 5 and 6, run beside it from the same commit, also meet every clock (core 83.7 and
+83.5 MHz). The core closes on the committed seed with 0.2 ns, which is known issue 1 of the
+release notes.
 
 The build resources were last recorded for run 19 (runs/pnr-19-query-paths.md, ``make
 full`` on 86579de, whose design took 61,821 LUT sites). Its synthesis took 164 s and
 1.47 GB of peak memory, each seed 3,019 to 4,681 s of router1 on one thread, and a seed
 folder 290 MB of disk (routed netlist 232 MB, timing report 32 MB, text configuration
 38 MB). The machine carries Yosys 0.69, nextpnr 0.11.1 and the ecppack of Project
-Trellis 1.4.
+Trellis 1.4. Run 28 took 49 minutes from the start of synthesis to the sign-off
+report, with its four seeds side by side, while the committed seed of run 27 was still
+routing when the 3-hour limit ended it.

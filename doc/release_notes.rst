@@ -32,9 +32,10 @@ procedures in doc/user_guide.rst.
 
 Every figure of a run in these notes is in the tables at the end, with the run or commit
 that made it. The final runs on 09f5f31 are recorded in runs/release-1.0.md: the closing
-place-and-route run 24 (``make full`` from a clean clone with an empty build folder), the
-top-level testbench with coverage, the full-load runs, the gate-level smoke run and the
-four-state run.
+place-and-route run 28 (``make full`` from a clean clone of b41958a, which keeps this RTL
+and adds fixed sites for the lanes' gearboxes and queue block RAM to the floorplan, with an
+empty build folder), the top-level testbench with coverage, the full-load runs, the
+gate-level smoke run and the four-state run.
 
 
 Changes that close earlier limits
@@ -81,6 +82,12 @@ changes below close limits of that RTL:
   now takes its load enable from its own copy (9a90b84), and the seed domain's flip-flops
   are boxed beside the seed pins (1bb360c). The DELAYF controls of the seed link are listed
   as same-PLL crossings, and the phase toggle's routed bound is 1.5 ns (d1da500).
+- **Lane gearbox placement.** Placed freely, lane 0's phase toggle sample went 30 tiles from
+  its lane in run 24, the lane gearbox crossing rows missed their bounds on every seed, and
+  the committed seed missed clk_fast. Each lane's gearbox is now bound to fixed sites beside
+  its pins, and each lane queue's block RAM to the block RAM row through its pins
+  (doc/floorplan.rst, Fixed sites). The phase toggle routes 1.09 ns on every seed of runs
+  27 and 28, and all 49 crossing rows pass on every seed of run 28.
 
 ``tests/known_misses.txt`` lists no miss at 09f5f31.
 
@@ -92,14 +99,16 @@ The list follows the known issues of the README. The per-module hit mask and the
 occupancy counters that the requirements ask for after the first release are not part of
 1.0 (issue 9).
 
-1. **Core and lane margins are small.** The clocks of run 24 on 09f5f31 are in the
-   place-and-route table at the end. Run 22 on the merged RTL met the core on seed 2 at
-   80.9 MHz, 0.9 MHz above its target, and the lanes at 114.7 MHz, with 64,879 of 83,640
-   LUT sites (77 %). Run 19, the last run in which every clock closed, reached 83.8 to
-   91.0 MHz on the core and 102.8 to 109.5 MHz on the lanes of its closing seeds, and its
-   seed 6 missed the core at 78.0 MHz. The merged RTL first missed rx_seed and clk_fast in
-   runs 22 and 23 (runs/pnr-22-integrated.md), which 9a90b84 and 1bb360c address. What
-   limits the figure is placement, which moves the worst core path between seeds.
+1. **The core margin is small.** Run 28 signs off, but the committed seed 2 closes the core
+   at 81.2 MHz, 0.2 ns inside its period, on a spy capture slice's valid flag into its spare
+   register (12.32 ns, the path that missed on seed 1 of run 24) and the multicast's order
+   room for lane 2 (12.28 ns). Seed 4 misses the core at 75.1 MHz on that order room, which
+   reaches the lane 2 queue's block RAM at the right edge, and the lanes close at 101.0 MHz
+   on seed 1. Run 24 reached 89.1 to 92.5 MHz on the core of three seeds with the queues
+   placed freely, and in run 27, with the queues free and the gearboxes fixed, the committed
+   seed was still routing at the 3-hour limit and seed 1 missed clk_lane at 86.2 MHz
+   (runs/pnr-26-27-lane-gearbox.md). The design takes 65,113 of 83,640 LUT sites (77 %).
+   What limits the figure is placement, which moves the worst core path between seeds.
 2. **Units alone have thin margins.** Against a third above their clocks (107 MHz for the
    core units), the hit router gives 113.2 and 118.8 MHz alone with two hits a layer a
    cycle (144.3 MHz before, runs/fullload-10.md), the layer store 114.6 and 112.2 MHz on
@@ -137,7 +146,8 @@ occupancy counters that the requirements ask for after the first release are not
    with 0.10 ns a side, which is 0 if the two clocks' duty-cycle errors are independent.
 6. **The phase toggle tolerates 0.90 ns of skew**, 0.35 ns below a quarter of the fast
    period, with its routed bound of 1.5 ns (doc/clocks.rst, Transfers between lane and
-   tx_fast). Lane 0 of run 22 routed 1.29 ns. After the assumed 0.30 ns between two
+   tx_fast). On fixed sites every lane routes 1.09 ns on every seed of runs 27 and 28, and
+   the SRAM controller's toggle 1.06 to 1.09 ns on run 28. After the assumed 0.30 ns between two
    outputs of the main PLL and their trees, which nextpnr does not report, 0.60 ns is
    left.
 7. **The link reset cases have little margin.** Every hit link is reset alone in
@@ -160,7 +170,8 @@ occupancy counters that the requirements ask for after the first release are not
 12. **The placer's legalisation can stall.** The static placer's strict legalisation loops
     without end when a cell finds no legal site in its region. It did so on runs 08 to 10
     with lane boxes, on seed 1 of runs 12 and 22 and on seed 5 of run 15, where the cause
-    was not found. ``flow/pnr.sh`` stops a seed whose logic legalisation has not ended
+    was not found, and on four seeds of six of run 26 with narrow boxes for the lane
+    gearboxes, which are on fixed sites instead since run 27. ``flow/pnr.sh`` stops a seed whose logic legalisation has not ended
     after 20 minutes (``PNR_LEGALISE_LIMIT``, about two minutes when it succeeds), and the
     report names it.
 13. **Cases that no test covers.** A layer feeds its merge buffer at most two records in
@@ -189,8 +200,10 @@ Not run
 - Timing is nextpnr's own single corner.
 - The full-load runs used one stimulus seed and one Verilator seed at each load.
 - Only the smoke case runs on the gate-level netlist.
-- ``make test`` was not run as a whole on 09f5f31. CI last passed all 18 checks on a clean
-  clone of df859ec.
+- ``make tb``, ``make fullload``, ``make gate`` and ``make icarus`` ran on 09f5f31 and were
+  not run again on b41958a, whose RTL is the same. ``make test`` passed all 18 checks on a
+  clean clone of CI_COMMIT with an empty HOME.
+- Only seed 2 of run 28 was checked with ``tools/io_routed.py``.
 - The efficiency figures are from the bit-exact model. No testbench measures efficiency on
   the RTL.
 
@@ -198,10 +211,11 @@ Not run
 Figures
 -------
 
-The closing place-and-route run is run 24, ``make full`` from a clean clone of 09f5f31 with
-an empty build folder on seeds 2 (committed), 1, 3 and 4, recorded in runs/release-1.0.md.
+The closing place-and-route run is run 28, ``make full`` from a clean clone of b41958a (RTL
+of 09f5f31) with an empty build folder on seeds 2 (committed), 1, 3 and 4, recorded in
+runs/release-1.0.md. Seeds 5 and 6 ran beside it and meet every clock.
 
-.. list-table:: Place and route, run 24 on 09f5f31
+.. list-table:: Place and route, run 28 on b41958a
    :header-rows: 1
 
    * - Figure
@@ -210,47 +224,47 @@ an empty build folder on seeds 2 (committed), 1, 3 and 4, recorded in runs/relea
      - Seed 3
      - Seed 4
    * - clk_core, 80 MHz
-     - 92.5
-     - 79.3, missed
-     - 89.1
-     - 90.3
+     - 81.2
+     - 85.1
+     - 83.6
+     - 75.1, missed
    * - clk_lane, 100 MHz
-     - 112.7
-     - 113.8
-     - 106.1
-     - 109.6
+     - 108.0
+     - 101.0
+     - 113.3
+     - 117.0
    * - Other clocks, each against its target
-     - all met but clk_fast (154.7)
-     - core 79.3, clk_fast 175.9 missed
+     - all met (clk_fast 283.3)
      - all met
-     - all met but clk_fast (139.4)
+     - all met
+     - all met but the core
    * - Hold violations
      - 0
      - 0
      - 0
      - 0
    * - Crossing rows within their bounds
-     - 47 of 49
-     - 47 of 49
-     - 47 of 49
-     - 47 of 49
+     - 49 of 49
+     - 49 of 49
+     - 49 of 49
+     - 49 of 49
    * - LUT sites of 83,640, DP16KD of 208
      - 65,113, 176
      - 65,113, 176
      - 65,113, 176
      - 65,113, 176
    * - Routed I/O paths within their budgets
-     - in runs/release-1.0.md
+     - all, in runs/release-1.0.md
      - not run
      - not run
      - not run
    * - Bitstream packs, compressed size
-     - 1.78 MB
-     - 1.79 MB
-     - 1.78 MB
-     - 1.78 MB
+     - 1.77 MB
+     - 1.77 MB
+     - 1.77 MB
+     - 1.77 MB
    * - Sign-off report of the run
-     - SIGN-OFF FAIL: seed 2 misses clk_fast, 1 of 3 other seeds meets every clock
+     - SIGN-OFF PASS: seed 2 meets every clock, 2 of 3 other seeds meet every clock
      -
      -
      -
@@ -324,18 +338,18 @@ an empty build folder on seeds 2 (committed), 1, 3 and 4, recorded in runs/relea
      - spy unit testbench 25 of 25, no listed miss, 16 planted spy faults caught
      - runs/spy-freeze-02.md
    * - CI from a clean checkout
-     - 18 of 18 checks in about 19 minutes, four listed misses in the spy unit step
-     - a clean clone of df859ec
+     - 18 of 18 checks, no listed miss, 46 of 46 top-level runs, coverage 98.3 %
+     - a clean clone of CI_COMMIT with an empty HOME
    * - Planted faults caught
      - M1 to M7
      - ``tools/mutants.py run``, runs/spy-freeze-02.md and runs/fullload-10.md
    * - Pad budgets
-     - 9 tables, every margin met, 4 routed rows to fill from run 24
-     - ``python3 tools/io_budget.py`` of a85b496 on the RTL of 09f5f31
+     - 9 tables, every margin met, every routed row filled and within its budget
+     - ``python3 tools/io_budget.py --require-closed`` with the figures of run 28 seed 2
    * - Phase toggle tolerance (issue 6)
-     - 0.90 ns with the bound of 1.5 ns, 0.60 ns after the assumed skews. Crossing check
-       49 of 49 on run 22 seed 2
-     - doc/clocks.rst, d1da500
+     - 0.90 ns with the bound of 1.5 ns, 0.60 ns after the assumed skews. Routed 1.09 ns,
+       crossing check 49 of 49 on every seed of run 28
+     - doc/clocks.rst, runs/release-1.0.md
    * - Scrub visit period (issue 11)
      - 113.4 events at most against 124
      - store unit testbench at 6716f1b (doc/spec.rst, DR-24)

@@ -75,15 +75,18 @@ so a stage whose inputs are unchanged is not run again.
 
 Figures below come from the commits and run records named with them. Release 1.0 is the
 RTL of 09f5f31 (VERSION 00010000h, BUILD 5BA15FF3h), and the unit and top-level figures in
-the table are from that RTL unless a row names another. Later commits change documents and
-run records only. `make test` passed all 18 checks on a clean clone of run 25's variant of this RTL with an empty HOME (runs/release-1.0.md).
+the table are from that RTL unless a row names another. The closing place-and-route run 28
+is `make full` from a clean clone of b41958a, which adds fixed sites for the lanes'
+gearboxes and queue block RAM to `flow/regions.py` and keeps that RTL. Later commits change
+documents and run records only. `make test` passed all 18 checks on a clean clone of
+CI_COMMIT with an empty HOME (runs/release-1.0.md).
 
 | Part | State | Evidence |
 |---|---|---|
 | Interface, formats, register map | written; VERSION and BUILD identify the release, EYE reports the seed link's eye, INTERLEAVE sets the bin groups | `doc/interface.rst` |
 | Pin and bank plan | frozen at bc84bfc: 165 of 259 I/O, 20 LVDS output pairs on A/B sites | `doc/pinout.rst`, `tools/test_pinplan.sh` 21 of 21, runs/pnr-01-first-full.md |
 | Specification and budgets | written, 178 quoted figures recomputed, trailer-to-header time by unit (least 736.4 ns) | `doc/spec.rst`, `doc/budgets.py`, runs/fullload-10.md |
-| External interface timing | every term marked as data sheet, design, assumed or routed; SRAM read closes with a part rated for 100 MHz (tKHQV up to 6.2 ns, margins 1.20 and 0.70 ns) on the falling tx_fast edge; seed link sampled at the centre of the eye found by a DELAYF search (margin 0.44 ns); RGMII receive with the PHY's receive clock delay on, DELAYG on the data (0.63 ns); output lanes 0.10 ns; routed figures from run 24 seed 2 in runs/release-1.0.md; see known issue 5 | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py`, runs/seed-eye-02.md |
+| External interface timing | every term marked as data sheet, design, assumed or routed; SRAM read closes with a part rated for 100 MHz (tKHQV up to 6.2 ns, margins 1.20 and 0.70 ns) on the falling tx_fast edge; seed link sampled at the centre of the eye found by a DELAYF search (margin 0.44 ns); RGMII receive with the PHY's receive clock delay on, DELAYG on the data (0.63 ns); output lanes 0.10 ns; every routed row filled from run 28 seed 2 and within its budget, `tools/io_budget.py --require-closed` passes; see known issue 5 | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py`, runs/seed-eye-02.md |
 | Bit-exact model | superstrip grid (STRIP_SPLIT 2, 2, 2, 2, 1, 0) with bin groups of two in layer 2 (INTERLEAVE 0, 0, 1, 0, 0, 0); window efficiency over 10,000 events at the lanes' load: 0.99136 dense at 120 hits and 0.99057 at 140, 1.00000 uniform; the 99 % target is met; the lost hits go to bin overflow, 5 of 3.8 million to the trimmed windows over twenty seeds | runs/fullload-11.md, runs/model-load-04.md, runs/model-window-01.md |
 | Protocol models | four Murphi runs pass, eight removed rules each give their counterexample | `doc/protocol.rst` |
 | Link receivers, seed receiver, lane transmitters, crossing FIFOs | built; seed link eye search with a DELAYF, lock in up to 94 us; lane gearbox loaded half a lane period from its launch; unit testbench 11 of 11 with the SRAM turnaround cases; rx_seed 134.1 MHz alone | runs/seed-eye-02.md, runs/ooc-io-02-gearbox-phase.md |
@@ -95,16 +98,22 @@ run records only. `make test` passed all 18 checks on a clean clone of run 25's 
 | Top-level testbench | 46 of 46 runs pass in Verilator with no listed miss, among them the seed eye sweep over one bit and the RGMII skew limits; line coverage 98.3 % of the RTL (3,615 of 3,677 lines, `make tb` on 09f5f31); the four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | the smoke case passes on the synthesized netlist of 09f5f31 (`make gate`, outside CI, 1,591 s after a 309 s build); CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
 | Full load | both `make fullload` runs pass on 09f5f31 at 130.4 and 142.2 M hits/s: engine allowance needed 630 and 610 ns of 670, no region truncated for the engines or the dispatch order, 2,150 of 6,583 and 2,253 of 6,541 regions truncated, worst latency 1,958.7 ns; see known issue 3 | runs/fullload-11.md, runs/release-1.0.md |
-| Full-size place and route | run 24, `make full` from a clean clone of 09f5f31: every seed routes and packs with no hold violation, core 89.1 to 92.5 MHz on seeds 2, 3 and 4 (79.3 on seed 1), lanes 106.1 to 113.8; seed 3 meets every clock, but the committed seed 2 misses clk_fast (154.7 MHz), so SIGN-OFF FAIL; 47 of 49 crossing rows within bounds; see known issue 1 | runs/release-1.0.md, runs/pnr-22-integrated.md, runs/pnr-21-bus-copies.md |
-| Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain in `flow/regions.py` | `doc/floorplan.rst`, runs/release-1.0-placement.png |
+| Full-size place and route | run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
+| Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM beside its pins, in `flow/regions.py` | `doc/floorplan.rst`, runs/release-1.0-placement.png |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
 | Planted faults | M1 to M7 caught | `tests/mutants.tsv` |
 
 ## Known issues
 
-1. **Core and lane margins are small.** Run 24 (`make full` from a clean clone of 09f5f31, runs/release-1.0.md) fails the sign-off: the committed seed 2 misses clk_fast at 154.7 MHz, and seeds 1 and 4 too, because lane 0's gearbox phase toggle is placed away from its pins (a half-period path of 2.8 ns of route, and the lane gearbox crossing rows over their bounds on every seed). Seed 3 meets every clock. The fix, a place for each lane's phase detector beside its pins, was not built or run. Seed 1 also misses the core by 0.7 MHz on a spy capture slice. The design takes 65,113 (77 %) of 83,640 LUT
-   sites. The integrated RTL first missed rx_seed and clk_fast (runs 22 and 23,
-   runs/pnr-22-integrated.md), fixed before the closing run.
+1. **The core margin is small.** Run 28 (`make full` from a clean clone of b41958a,
+   runs/release-1.0.md) signs off, but the committed seed 2 closes the core at 81.2 MHz,
+   0.2 ns inside its period, on a spy capture slice's valid flag into its spare register
+   (12.32 ns) and the multicast's order room for lane 2 (12.28 ns). Seed 4 misses the core
+   at 75.1 MHz on that order room, which reaches the lane 2 queue's block RAM at the right
+   edge. The lanes close at 101.0 MHz on seed 1. In run 27, with the same netlist but the
+   lane queues placed freely, the committed seed 2 was still routing at the 3-hour limit
+   and seed 1 missed clk_lane at 86.2 MHz on lane 2's queue (runs/pnr-26-27-lane-gearbox.md).
+   The design takes 65,113 (77 %) of 83,640 LUT sites.
 2. **Units alone have thin margins.** Against a third above their clocks, the hit router
    gives 113.2 and 118.8 MHz alone with two hits a layer a cycle (144.3 before,
    runs/fullload-10.md), the layer store 114.6 and 112.2 MHz on the same netlists, the query
@@ -133,7 +142,8 @@ run records only. `make test` passed all 18 checks on a clean clone of run 25's 
    shown the tristate register working beside the ODDRX1F of one I/O cell. The output lanes
    close with 0.10 ns, which is 0 if the two clocks' duty-cycle errors are independent.
 6. **The phase toggle tolerates 0.90 ns of skew**, below a quarter of the fast period, with
-   its routed bound of 1.5 ns (doc/clocks.rst). The design relies on an assumed 0.30 ns
+   its routed bound of 1.5 ns (doc/clocks.rst). On fixed sites every lane's toggle routes
+   1.09 ns on every seed of runs 27 and 28. The design relies on an assumed 0.30 ns
    between two outputs of the main PLL and their trees, which nextpnr does not report.
 7. **The link reset cases have little margin.** Every hit link is reset alone in mid-event
    (reset_link0 to reset_link3), but the model predicts the filed hits without the time
@@ -150,8 +160,9 @@ run records only. `make test` passed all 18 checks on a clean clone of run 25's 
     events and measured at up to 113.4 against the limit of 124, a margin of 1.09.
 12. **The placer's legalisation can stall.** The static placer's strict legalisation
     loops without end when a cell finds no legal site in its region. It did so on runs 08 to
-    10 with lane boxes, on seed 1 of runs 12 and 22 and on seed 5 of run 15, where the
-    cause was not found. `flow/pnr.sh` stops a seed whose logic legalisation has not ended
+    10 with lane boxes, on seed 1 of runs 12 and 22, on seed 5 of run 15, where the
+    cause was not found, and on four seeds of six of run 26 with narrow boxes for the lane
+    gearboxes, which are now on fixed sites instead. `flow/pnr.sh` stops a seed whose logic legalisation has not ended
     after 20 minutes (it takes about two when it succeeds) and the report names it.
 13. **Cases that no test covers.** A layer feeds its merge buffer at most two records in
     three cycles, and the cost of that limit alone was not measured. The front unit
