@@ -77,3 +77,13 @@ The worst clk_fast paths are the SRAM controller's `mid_next` to the `mid_early`
 4.22 to 4.87 ns of 5.0.
 
 The placement picture of seed 3 is runs/pnr-27-placement.png.
+
+## Checks of the fixed sites
+
+`flow/regions.py` stops the run when a lane's gearbox does not bind 55 cells or a lane
+queue does not bind 2 DP16KD. Both were seen to fail on the netlist of 09f5f31: with a copy
+of the script that expects 54 gearbox cells, and with one that looks for the queue under a
+wrong name, nextpnr stopped before placement with exit 1 and the messages
+`lane0_gearbox: 55 cells fixed, 55 expected` (the compare alone was changed) and
+`lane0_queue: 0 DP16KD, 2 expected`. The routed netlists of run 27 seed 3 keep every
+gearbox cell on its fixed site with bel strength 6 (user), read from `routed.json`.
