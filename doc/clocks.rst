@@ -381,7 +381,7 @@ without a clock.
      - tx_fast
      - same-PLL toggle, taken on the falling tx_fast edge a quarter lane period later
      - ``g_lane[*].u_tx.toggle_fall*``
-     - 1.5
+     - 1.14
    * - Lane gearbox
      - lane
      - tx_fast
@@ -394,7 +394,7 @@ without a clock.
      - tx_fast
      - same-PLL toggle, taken on the falling tx_fast edge a quarter lane period later
      - ``u_spy.u_sram.toggle_fall*``
-     - 1.5
+     - 1.14
    * - SRAM pin registers
      - lane
      - tx_fast
@@ -611,7 +611,7 @@ The last column takes a at its bound on the setup side and at 0 on the hold side
    * - Lane toggle to ``toggle_fall``, in the lanes and the SRAM controller
      - 2.5 - d - a - t_su
      - 2.5 - d + a - t_h
-     - 0.90 ns and 2.13 ns
+     - 1.26 ns and 2.13 ns
    * - Lane symbol and SRAM pin registers, loaded on the middle edge
      - 5.0 - a - t_su
      - 5.0 + a - t_h
@@ -625,18 +625,18 @@ The last column takes a at its bound on the setup side and at 0 on the hold side
      - 0.30 ns
      - no row, the tree skew is a term of the output lane budget
 
-The phase toggle sets the smallest tolerance, 0.90 ns with tx_fast early. That is below a
-quarter of the fast period (1.25 ns) by 0.35 ns, and we keep it as a known limit, because
-the figure rests on assumed skews and still leaves 0.60 ns after them (below). Its bound of
-1.5 ns leaves 1.04 ns of route after the flip-flop's clock-to-out of at most 0.46 ns. The
-I/O skeleton run of runs/ooc-io-02-gearbox-phase.md gave 1.09 ns, but lane 0 of run 22
-routed 1.29 ns against the first bound of 1.2 ns, so the bound was raised. Placed freely,
-the toggle sample of lane 0 went far from its lane in run 24 and routed up to 3.19 ns. Since
-each lane's gearbox is bound to fixed sites beside its pins (doc/floorplan.rst, Fixed
-sites), the row routes 1.09 ns on every seed of runs 27 and 28, and the SRAM controller's
-toggle, which is placed freely, 1.06 to 1.09 ns on run 28 (runs/release-1.0.md). A shorter
-bound would raise the tolerance by the same amount. Every other transfer tolerates at least
-2.00 ns.
+The phase toggle sets the smallest tolerance, 1.26 ns with tx_fast early, just above a
+quarter of the fast period (1.25 ns), and 0.96 ns after the assumed skews (below). Its
+bound of 1.14 ns is the longest arrival that keeps the tolerance above the quarter period,
+and it leaves 0.68 ns of route after the flip-flop's clock-to-out of at most 0.46 ns. The
+I/O skeleton run of runs/ooc-io-02-gearbox-phase.md gave 1.09 ns, lane 0 of run 22 routed
+1.29 ns and, placed freely, the toggle sample of lane 0 went far from its lane in run 24
+and routed up to 3.19 ns, so the earlier bounds of 1.2 and 1.5 ns left the tolerance at
+0.90 ns. Since each lane's gearbox is bound to fixed sites beside its pins
+(doc/floorplan.rst, Fixed sites), the lanes' row routes 1.092 ns on every seed of runs 27
+and 28. The SRAM controller's toggle is placed freely and routed 0.885 to 1.092 ns on those
+seeds (runs/release-1.0.md); a seed that routes it over 1.14 ns fails the crossing check.
+Every other transfer tolerates at least 2.00 ns.
 
 No data pass into tx_fast90, because the forwarded clock's ODDRX1F has constant inputs, so
 the lane clock pins depend only on the skew of the tx_fast90 tree against the tx_fast tree
@@ -655,7 +655,7 @@ clock with the same delay:
   tx_fast90 and tx_fast.
 
 The transfers between lane and tx_fast rely on the first two, 0.30 ns, which leaves the
-phase toggle 0.60 ns and every other transfer at least 1.70 ns. The output lane budget
+phase toggle 0.96 ns and every other transfer at least 1.70 ns. The output lane budget
 carries all three as terms of its own and closes with 0.10 ns. Every SRAM pin is on
 tx_fast, so no SRAM budget depends on the first two, and only the read takes the duty-cycle
 error.

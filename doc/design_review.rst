@@ -717,3 +717,18 @@ are those of tests/cases.
      - ``python3 tools/io_budget.py``, which checks the term against the read budget's
        duty-cycle term and the routed row against the margin. With the term at -0.05 ns it
        fails on both. No testbench gives a clock a duty-cycle error.
+   * - DR-75
+     - medium
+     - nextpnr does not time the lane toggle into ``toggle_fall``, so the placer has no
+       reason to keep them together. In run 24 lane 0's toggle sample sat at X22/Y66, 30
+       tiles from its lane: the row routed up to 3.19 ns against its bound of 1.5 ns, the
+       half-period path to ``toggle_rise`` missed clk_fast on three seeds of four, and even
+       within that bound the toggle tolerated only 2.5 - 0.10 - 1.5 - 0 = 0.90 ns of skew,
+       below a quarter of the fast period.
+     - Fixed in ``flow/regions.py``: each lane's gearbox is bound to fixed sites beside its
+       pins (doc/floorplan.rst, Fixed sites), and the row's bound in doc/clocks.rst falls to
+       1.14 ns, so the toggle tolerates 1.26 ns. The SRAM controller's toggle keeps free
+       placement under the same bound. No RTL change follows.
+     - ``tools/check_crossings.py`` on every seed of runs 27 and 28: the lanes' row routes
+       1.092 ns and the SRAM controller's 0.885 to 1.092 ns (runs/release-1.0.md). With the
+       lanes' bound at 1.05 ns it fails run 28 seed 2.

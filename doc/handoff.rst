@@ -281,9 +281,9 @@ figures the budgets leave the margins below.
 The output lane margin is thin, because it carries three assumed figures of the main PLL
 and its clock trees that no tool bounds. Inside the FPGA the transfers between the lane
 clock and tx_fast rest on the same figures. The lane toggle taken on the falling tx_fast
-edge tolerates 0.90 ns of tx_fast ahead of lane with its routed bound of 1.5 ns, which is
-0.35 ns below a quarter of the fast period, and 0.60 ns after the assumed skews
-(doc/clocks.rst, Transfers between lane and tx_fast).
+edge tolerates 1.26 ns of tx_fast ahead of lane with its routed bound of 1.14 ns, just above
+a quarter of the fast period, and 0.96 ns after the assumed skews (doc/clocks.rst,
+Transfers between lane and tx_fast).
 
 The open points are listed in doc/io_timing.rst (section Open points). Pad timing is not
 checked by any tool, and no figure here was measured on a board.

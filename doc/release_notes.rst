@@ -86,8 +86,10 @@ changes below close limits of that RTL:
   its lane in run 24, the lane gearbox crossing rows missed their bounds on every seed, and
   the committed seed missed clk_fast. Each lane's gearbox is now bound to fixed sites beside
   its pins, and each lane queue's block RAM to the block RAM row through its pins
-  (doc/floorplan.rst, Fixed sites). The phase toggle routes 1.09 ns on every seed of runs
-  27 and 28, and all 49 crossing rows pass on every seed of run 28.
+  (doc/floorplan.rst, Fixed sites). The phase toggle routes 1.092 ns on every seed of runs
+  27 and 28, which lets its bound fall from 1.5 to 1.14 ns, so that it tolerates 1.26 ns
+  of skew, above a quarter of the fast period, in place of 0.90 ns. All 49 crossing rows
+  pass on every seed of runs 27 and 28 with that bound.
 
 ``tests/known_misses.txt`` lists no miss at 09f5f31.
 
@@ -144,11 +146,13 @@ occupancy counters that the requirements ask for after the first release are not
    pad figures are assumed, the LPF sets no slew or drive, and no board has shown the
    tristate register working beside the ODDRX1F of one I/O cell. The output lanes close
    with 0.10 ns a side, which is 0 if the two clocks' duty-cycle errors are independent.
-6. **The phase toggle tolerates 0.90 ns of skew**, 0.35 ns below a quarter of the fast
-   period, with its routed bound of 1.5 ns (doc/clocks.rst, Transfers between lane and
-   tx_fast). On fixed sites every lane routes 1.09 ns on every seed of runs 27 and 28, and
-   the SRAM controller's toggle 1.06 to 1.09 ns on run 28. After the assumed 0.30 ns between two
-   outputs of the main PLL and their trees, which nextpnr does not report, 0.60 ns is
+6. **The phase toggle's tolerance rests on assumed skews.** With its routed bound of
+   1.14 ns it tolerates 1.26 ns of skew, just above a quarter of the fast period
+   (doc/clocks.rst, Transfers between lane and tx_fast). On fixed sites every lane routes
+   1.092 ns on every seed of runs 27 and 28, 0.05 ns inside the bound. The SRAM
+   controller's toggle is placed freely and routed 0.885 to 1.092 ns, so another seed can
+   route it over the bound and fail the crossing check. After the assumed 0.30 ns between
+   two outputs of the main PLL and their trees, which nextpnr does not report, 0.96 ns is
    left.
 7. **The link reset cases have little margin.** Every hit link is reset alone in
    mid-event (reset_link0 to reset_link3), but the model predicts the filed hits without
@@ -347,8 +351,8 @@ runs/release-1.0.md. Seeds 5 and 6 ran beside it and meet every clock.
      - 9 tables, every margin met, every routed row filled and within its budget
      - ``python3 tools/io_budget.py --require-closed`` with the figures of run 28 seed 2
    * - Phase toggle tolerance (issue 6)
-     - 0.90 ns with the bound of 1.5 ns, 0.60 ns after the assumed skews. Routed 1.09 ns,
-       crossing check 49 of 49 on every seed of run 28
+     - 1.26 ns with the bound of 1.14 ns, 0.96 ns after the assumed skews. Routed 1.092 ns
+       at most, crossing check 49 of 49 on every seed of runs 27 and 28
      - doc/clocks.rst, runs/release-1.0.md
    * - Scrub visit period (issue 11)
      - 113.4 events at most against 124

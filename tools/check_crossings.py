@@ -266,14 +266,14 @@ def main():
             print(f"  -  {label}: not built")
             continue
         if row["worst"] is None:
-            print(f"FAIL {label}: no crossing in the report, bound {row['bound']:.1f} ns unchecked")
+            print(f"FAIL {label}: no crossing in the report, bound {row['bound']:.2f} ns unchecked")
             failed += 1
             continue
         delay, net, cell, port = row["worst"]
         ok = delay <= row["bound"]
         passed += ok
         failed += not ok
-        print(f"{'PASS' if ok else 'FAIL'} {label}: {delay:.3f} ns, bound {row['bound']:.1f} ns, "
+        print(f"{'PASS' if ok else 'FAIL'} {label}: {delay:.3f} ns, bound {row['bound']:.2f} ns, "
               f"net {net} to {cell}.{port}")
 
     for row in untimed:

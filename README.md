@@ -141,10 +141,13 @@ CI_COMMIT with an empty HOME (runs/release-1.0.md).
    The SRAM and lane pad figures are assumed, the LPF sets no slew or drive, and no board has
    shown the tristate register working beside the ODDRX1F of one I/O cell. The output lanes
    close with 0.10 ns, which is 0 if the two clocks' duty-cycle errors are independent.
-6. **The phase toggle tolerates 0.90 ns of skew**, below a quarter of the fast period, with
-   its routed bound of 1.5 ns (doc/clocks.rst). On fixed sites every lane's toggle routes
-   1.09 ns on every seed of runs 27 and 28. The design relies on an assumed 0.30 ns
-   between two outputs of the main PLL and their trees, which nextpnr does not report.
+6. **The phase toggle's tolerance rests on assumed skews.** With its routed bound of
+   1.14 ns it tolerates 1.26 ns of skew, just above a quarter of the fast period
+   (doc/clocks.rst). On fixed sites every lane's toggle routes 1.092 ns on every seed of
+   runs 27 and 28, 0.05 ns inside the bound. The SRAM controller's toggle is placed freely
+   (0.885 to 1.092 ns), so another seed can route it over the bound and fail the crossing
+   check. The design relies on an assumed 0.30 ns between two outputs of the main PLL and
+   their trees, which nextpnr does not report, and leaves 0.96 ns after it.
 7. **The link reset cases have little margin.** Every hit link is reset alone in mid-event
    (reset_link0 to reset_link3), but the model predicts the filed hits without the time
    through the receiver, so reset_link leaves about 100 ns between link 2's last hit and

@@ -49,9 +49,13 @@ multicast's order room for lane 2 reaches the lane 2 queue, whose block RAM is n
 X118 and X120 of row 22 at the right edge, and it is the miss of seed 4.
 
 The crossing rows that failed on every seed of run 24 now pass on every seed: the lane
-gearbox phase routes 1.092 ns on each (bound 1.5 ns), the lane gearbox 2.02 to 2.28 ns
-(bound 3.0), the SRAM pin phase 1.06 to 1.09 ns, the SRAM pin registers 1.98 to 2.21 ns and
-the SRAM read data 1.57 ns on seed 2 (bound 3.0).
+gearbox phase routes 1.092 ns on each, the lane gearbox 2.02 to 2.28 ns (bound 3.0), the SRAM
+pin phase 0.90 to 1.09 ns, the SRAM pin registers 1.98 to 2.21 ns and the SRAM read data
+1.57 ns on seed 2 (bound 3.0). The bound of both phase rows was 1.5 ns when the run was
+made and is 1.14 ns since (doc/clocks.rst, DR-75), so that the toggle tolerates more than a
+quarter of the fast period. `tools/check_crossings.py` with the new bound passes 49 of 49
+rows on every seed of runs 27 and 28 again, and fails run 28 seed 2 with the lanes' bound
+at 1.05 ns.
 
 `tools/io_routed.py` on seed 2 gives every routed row of doc/io_timing.rst, within its
 budget: IDDRX2F to `hist` 2.23 ns, seed IDDRX1F to `quad` 1.27 ns, lane pin registers to the
