@@ -78,7 +78,8 @@ RTL of 09f5f31 (VERSION 00010000h, BUILD 5BA15FF3h), and the unit and top-level 
 the table are from that RTL unless a row names another. The closing place-and-route run 28
 is `make full` from a clean clone of b41958a, which adds fixed sites for the lanes'
 gearboxes and queue block RAM to `flow/regions.py` and keeps that RTL. Later commits change
-documents and run records only. `make test` passed all 18 checks on a clean clone of
+documents and run records, and lower the phase toggle's crossing bound to 1.14 ns (DR-75),
+against which every seed of run 28 was checked again. `make test` passed all 18 checks on a clean clone of
 CI_COMMIT with an empty HOME (runs/release-1.0.md).
 
 | Part | State | Evidence |

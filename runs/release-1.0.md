@@ -3,7 +3,8 @@
 Release 1.0 is the RTL of 09f5f31 (VERSION 00010000h, BUILD 5BA15FF3h). Every figure below
 comes from that RTL. The closing place-and-route run 28 is `make full` on b41958a, whose
 `flow/regions.py` binds each lane's gearbox and queue block RAM to fixed sites beside its
-pins. Later commits change documents and run records only.
+pins. Later commits change documents and run records, and lower the phase toggle's crossing
+bound from 1.5 to 1.14 ns (d435f43), with which the crossing check was run again below.
 
 ## Place and route (run 28)
 
