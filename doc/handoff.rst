@@ -386,7 +386,7 @@ Figures of the closing run
 --------------------------
 
 The closing run is place-and-route run 28, ``make full`` from a clean clone of b41958a with
-an empty build folder, on seeds 2 (committed), 1, 3 and 4, from 06:04 to 06:53 on 24
+an empty build folder, on seeds 2 (committed), 1, 3 and 4, from 06:04 to 06:49 on 24
 December. b41958a keeps the RTL of 09f5f31 and adds to ``flow/regions.py`` the fixed sites
 of each lane's gearbox and queue block RAM. Its record is runs/release-1.0.md, and the
 earlier tries on the same RTL are in runs/pnr-26-27-lane-gearbox.md: run 24 missed clk_fast
@@ -471,6 +471,6 @@ full`` on 86579de, whose design took 61,821 LUT sites). Its synthesis took 164 s
 1.47 GB of peak memory, each seed 3,019 to 4,681 s of router1 on one thread, and a seed
 folder 290 MB of disk (routed netlist 232 MB, timing report 32 MB, text configuration
 38 MB). The machine carries Yosys 0.69, nextpnr 0.11.1 and the ecppack of Project
-Trellis 1.4. Run 28 took 49 minutes from the start of synthesis to the sign-off
+Trellis 1.4. Run 28 took 45 minutes from the start of synthesis to the sign-off
 report, with its four seeds side by side, while the committed seed of run 27 was still
 routing when the 3-hour limit ended it.

@@ -9,7 +9,7 @@ bound from 1.5 to 1.14 ns (d435f43), with which the crossing check was run again
 ## Place and route (run 28)
 
 `make full` ran from a clean clone of b41958a into an empty build folder, with the default
-seeds 2 (committed), 1, 3 and 4, from 06:04 to 06:53. Synthesis key 392a85e5c706b2c3 (the
+seeds 2 (committed), 1, 3 and 4, from 06:04 to 06:49. Synthesis key 392a85e5c706b2c3 (the
 BUILD check passed, 5ba15ff3), run folder c168c960431e47b6. Every seed printed the 55 fixed
 gearbox cells and the two fixed queue DP16KD of each lane, and the seed box held 1,399
 cells. Every seed legalised, routed and packed, and no log reports a hold violation.
