@@ -206,7 +206,7 @@ Not run
 - Only the smoke case runs on the gate-level netlist.
 - ``make tb``, ``make fullload``, ``make gate`` and ``make icarus`` ran on 09f5f31 and were
   not run again on b41958a, whose RTL is the same. ``make test`` passed all 18 checks on a
-  clean clone of CI_COMMIT with an empty HOME.
+  clean clone of d435f43 with an empty HOME.
 - Only seed 2 of run 28 was checked with ``tools/io_routed.py``.
 - The efficiency figures are from the bit-exact model. No testbench measures efficiency on
   the RTL.
@@ -343,7 +343,7 @@ runs/release-1.0.md. Seeds 5 and 6 ran beside it and meet every clock.
      - runs/spy-freeze-02.md
    * - CI from a clean checkout
      - 18 of 18 checks, no listed miss, 46 of 46 top-level runs, coverage 98.3 %
-     - a clean clone of CI_COMMIT with an empty HOME
+     - a clean clone of d435f43 with an empty HOME
    * - Planted faults caught
      - M1 to M7
      - ``tools/mutants.py run``, runs/spy-freeze-02.md and runs/fullload-10.md

@@ -80,7 +80,7 @@ is `make full` from a clean clone of b41958a, which adds fixed sites for the lan
 gearboxes and queue block RAM to `flow/regions.py` and keeps that RTL. Later commits change
 documents and run records, and lower the phase toggle's crossing bound to 1.14 ns (DR-75),
 against which every seed of run 28 was checked again. `make test` passed all 18 checks on a clean clone of
-CI_COMMIT with an empty HOME (runs/release-1.0.md).
+d435f43 with an empty HOME (runs/release-1.0.md).
 
 | Part | State | Evidence |
 |---|---|---|

@@ -141,7 +141,7 @@ not adopted.
 | `make fullload` | both runs pass; engine allowance needed 630 and 610 ns of 670; 2,150 and 2,253 regions truncated; worst latency 1,958.7 ns |
 | `make gate` | the smoke case passes on the netlist of synthesis key 392a85e5c706b2c3 (1,591 s after a 309 s build) |
 | `make icarus` | passes |
-| `make test` | all 18 checks pass on clean clones of ac0b04e and of 065f3e5 (the RTL of 09f5f31 with the gearbox boxes of run 26) with an empty HOME and CI=true; on 065f3e5 the top-level testbench passed 46 of 46 runs with 98.3 % line coverage (3,615 of 3,677 lines), the Icarus run, the pack, the gate-level build and the planted faults passed, and no miss is listed |
+| `make test` | all 18 checks pass on a clean clone of d435f43 (07:06 to 07:36, the top-level testbench 46 of 46 runs with 98.3 % line coverage, no listed miss), and earlier on clean clones of ac0b04e and of 065f3e5 (the RTL of 09f5f31 with the gearbox boxes of run 26) with an empty HOME and CI=true; on 065f3e5 the top-level testbench passed 46 of 46 runs with 98.3 % line coverage (3,615 of 3,677 lines), the Icarus run, the pack, the gate-level build and the planted faults passed, and no miss is listed |
 
 The RTL of b41958a and of every later commit is that of 09f5f31, so these runs stand for
 the release. `make tb`, `make fullload`, `make gate` and `make icarus` were not run again
