@@ -617,6 +617,19 @@ synchronizer and also clear on a lane reset.
      - EVENTS_DROPPED
      - RO
      - whole events dropped while the hit path was not accepting
+   * - 0020h to 0027h
+     - MASK0 to MASK7
+     - RW 0
+     - shadow of the module hit mask, bit b of MASKk for module 32k + b (Module hit mask)
+   * - 0028h
+     - MASK_COMMIT
+     - WO
+     - any write applies the whole shadow (Module hit mask)
+   * - 0029h
+     - MASK_EVENT
+     - RO
+     - bits 11..0 event from which the committed mask applies, bit 16 switch pending,
+       bit 17 the last commit applied at once, bit 18 the last commit was refused
 
 The host port answers addresses 0040h to 004Fh itself, in the eth_clk domain and without
 a bus transfer. Its registers and the register protocol over UDP are in the host protocol
@@ -657,6 +670,9 @@ lane domain) are listed in the spy note.
    * - 7h
      - EVENTS_SKIPPED
      - events dropped by the receiver while the core was not accepting
+   * - 8h
+     - MASKED
+     - hits dropped by the module hit mask
 
 .. list-table:: Seed link registers, base 0180h
    :header-rows: 1
@@ -784,6 +800,14 @@ lane domain) are listed in the spy note.
      - RANGE_ERRORS
      - RO
      - hits dropped because their offsets did not fit the bin slot word
+   * - 15h
+     - OCCUPANCY_CLEAR
+     - WO
+     - writing 1 to bit 0 starts a clear sweep of the layer's occupancy counters
+   * - 16h
+     - OCCUPANCY_STATUS
+     - RO
+     - bit 0 clear sweep in progress
 
 .. list-table:: Lane l registers, base 0300h + 10h * l
    :header-rows: 1
@@ -836,6 +860,9 @@ lane domain) are listed in the spy note.
    * - 4000h + 400h * L + 2b + w
      - bin-base table of layer L, 512 entries
      - word 0 holds bits 31..0, word 1 bits 44..32
+   * - 8000h + 400h * L + 2b + w
+     - occupancy counters of layer L, 512 entries, read only
+     - word 0 the hit count, word 1 the overflow count (Bin occupancy counters)
 
 A table entry is written by writing word 1 and then word 0. Word 1 goes to a holding
 register and the write of word 0 stores the whole entry. The module and segment tables are
@@ -843,6 +870,49 @@ written to both converter pairs at once. Reads return the addressed part of the 
 An access to these two tables holds hit link 0 for one core cycle, and link 2 as well on a
 write. A hit of link 1 or 3 that reads an entry in the cycle where it is written gets
 undefined coordinates, layer and bin (doc/spec.rst, Converter tables).
+
+Module hit mask
+~~~~~~~~~~~~~~~
+
+The mask has one bit for each module ID 00h to FEh. Bit 31 of MASK7 (module FFh, the
+control words) is stored and has no effect. A hit of a masked module is dropped by its
+converter at the module-table lookup, before the hit router, and counted in its link's
+MASKED counter. It is never filed, never counted in a layer or occupancy counter, never read
+by an engine and never sent.
+
+The host writes the new mask into MASK0 to MASK7 and then writes MASK_COMMIT. The commit
+applies the whole shadow to every link alike from one event number S on. Hits of events
+before S keep the mask that was committed before, and hits of S and later events take the
+new one, whatever the order in which the links reach S. S is one more than the newest event
+whose header has entered any converter when the commit is taken, and MASK_EVENT returns it.
+Bit 16 of MASK_EVENT stays set until every link that is up has passed a header of S or a
+later event.
+
+A commit applies at once, with bit 17 set, while no event is open: while ``run`` is clear,
+and after a core reset or a resynchronization with full scrub until the next header enters
+a converter. A resynchronization with full scrub also applies a pending mask at once. A
+commit written while bit 16 is set is refused and sets bit 18, and the next commit that is
+taken clears it. The host therefore reads MASK_EVENT until bit 16 is clear before it commits
+again. The core reset clears the shadow and the committed mask.
+
+Bin occupancy counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each layer counts, for each of its 512 bins, the hits filed into the bin and the words of
+the filing event pushed out of its slot 3 (the same overflows as the layer's OVERFLOWS
+counter). Both counts saturate at all ones. Their widths are derived in the specification
+(Bin occupancy counters). Word 0 of a bin returns the hit count in its low bits and word 1
+the overflow count in its low bits, with the upper bits zero. A read of word 0 latches the
+whole entry, and a read of word 1 returns the overflow count of the entry that the last word
+0 read of that layer latched, so the two words of one bin are never torn. A counter read is
+answered no earlier than any other core register, and may be answered later by the bound
+given in the specification, which lies inside the bus master's time-out. Writes to the window
+are ignored with ``ack``.
+
+Writing 1 to OCCUPANCY_CLEAR starts a sweep that zeroes every counter of the layer, one bin
+a core cycle in bin order. A core reset starts the same sweep in every layer. What a hit
+filed during a sweep counts is stated in the specification. A write while a sweep runs
+restarts it from bin 0.
 
 Test-case files
 ---------------
@@ -874,6 +944,11 @@ one item a line, ``#`` starts a comment, and numbers are hexadecimal without a p
      - ``name value``
      - expected counter values after the case (register name as in this note, for example
        ``LAYER2.OVERFLOWS``)
+   * - ``occupancy.txt``
+     - ``R layer first last``, ``B layer bin hits overflows``
+     - bins whose occupancy counters are read after the case (R, a range of bins), and the
+       expected counts of every bin in those ranges that is not zero (B). Cases without the
+       file read no counters
    * - ``events.txt``
      - ``E slot``, ``X action``
      - case script: the number of slots and directed actions (link clock stop and start,
