@@ -61,14 +61,17 @@ module multicast
   // REGION ORDER AND LANE OUTPUT
   logic [NUM_LANES-1:0] order_space;
 
-  // Registered, so it may be one push late.
+  // Registered, so it may be one push late. Each lane's flag is a register beside its order
+  // counters, so only four flip-flops meet here.
   always_ff @(posedge clk)
     order_room <= !rst && &order_space;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     (* ram_style = "distributed" *)
     logic [1:0] order_mem [64];        // {engine, bank}
-    logic [6:0] order_wr, order_rd, order_level;
+    logic [5:0] order_wr, order_rd;
+    logic [6:0] order_level;
+    logic       order_write, level_up, level_down, space_next;
     logic [1:0] current, following;
     logic       current_valid, following_valid, fetch, advance;
     logic       take, take_end;
@@ -79,9 +82,31 @@ module multicast
     // engines, so they still reach the buffers and the lane drains. The source of the next region
     // is fetched ahead into a register, so that the end of a region moves it to the current
     // one without the memory read or the pointer compare in that path.
-    assign order_level = order_wr - order_rd;
-    assign order_space[lane] = order_level < 7'd60;
-    assign fetch = order_wr != order_rd && !following_valid;
+    assign order_write = order_push && order_mask[lane];
+    assign fetch = order_level != 7'd0 && !following_valid;
+
+    // ORDER SPACE
+    // The flag is registered from the level that the counter takes at the same edge, so it
+    // equals order_level < 60 in every cycle. Only levels 59 and 60 can cross the limit in
+    // one step, so no adder sits in front of it.
+    assign level_up   = order_write && !fetch;
+    assign level_down = fetch && !order_write;
+    assign space_next = order_level < 7'd59 || (order_level == 7'd59 && !level_up) ||
+                        (order_level == 7'd60 && level_down);
+
+    always_ff @(posedge clk)
+      order_space[lane] <= rst || space_next;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst) begin
+        if (order_space[lane] != (order_level < 7'd60))
+          $error("multicast: lane %0d space flag %0b at level %0d", lane, order_space[lane], order_level);
+        if (order_level > 7'd64)
+          $error("multicast: lane %0d order level %0d over the memory", lane, order_level);
+      end
+`endif
+
     assign advance = following_valid && (!current_valid || take_end);
     assign head = buffer_head[current[1]][lane][current[0]];
     assign take = current_valid && buffer_valid[current[1]][lane][current[0]] &&
@@ -95,10 +120,10 @@ module multicast
     end
 
     always_ff @(posedge clk) begin
-      if (order_push && order_mask[lane])
-        order_mem[order_wr[5:0]] <= {order_engine, order_bank};
+      if (order_write)
+        order_mem[order_wr] <= {order_engine, order_bank};
       if (fetch)
-        following <= order_mem[order_rd[5:0]];
+        following <= order_mem[order_rd];
       if (advance)
         current <= following;
       if (take)
@@ -106,14 +131,19 @@ module multicast
       if (rst) begin
         order_wr <= '0;
         order_rd <= '0;
+        order_level <= '0;
         current_valid <= 1'b0;
         following_valid <= 1'b0;
         lane_valid[lane] <= 1'b0;
       end else begin
-        if (order_push && order_mask[lane])
-          order_wr <= order_wr + 7'd1;
+        if (order_write)
+          order_wr <= order_wr + 6'd1;
         if (fetch)
-          order_rd <= order_rd + 7'd1;
+          order_rd <= order_rd + 6'd1;
+        if (level_up)
+          order_level <= order_level + 7'd1;
+        else if (level_down)
+          order_level <= order_level - 7'd1;
         if (fetch)
           following_valid <= 1'b1;
         else if (advance)

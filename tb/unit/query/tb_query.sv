@@ -805,6 +805,7 @@ module tb_query
   int got_clipped [NUM_LAYERS];
   int both_busy_cycles = 0, engine_stall_cycles = 0, waiting_ahead_cycles = 0;
   int waiting_release_cycles = 0, queue_full_cycles = 0, queue_full_closed_cycles = 0;
+  int order_full_cycles = 0;
   int full_streak = 0;
 
   always @(posedge clk)
@@ -830,6 +831,8 @@ module tb_query
         end
       if (!seed_ready)
         queue_full_cycles++;
+      if (!dut.order_room)
+        order_full_cycles++;
       if (!seed_ready && col_live == '0) begin
         full_streak++;
         if (full_streak > queue_full_closed_cycles)
@@ -1026,6 +1029,20 @@ module tb_query
         phi_low = 32'h17000;
         phi_high = 32'h24000;
       end
+      "order_full": begin
+        random_state = 32'h0000_0F0F;
+        seeds_per_slot_max = 4;
+        slot_cycles = 40;
+        test_win_phi = 200;
+        test_win_z = 100;
+        lane_ready_percent = 100;
+        stall_lane = 1;
+        stall_from = 1000;
+        stall_to = 30000;
+        slots = 120;
+        phi_low = 32'h17000;
+        phi_high = 32'h24000;
+      end
       "lane_mask": begin
         random_state = 32'h0000_3A5C;
         gap_seeds = 25;
@@ -1164,6 +1181,7 @@ module tb_query
         require(engine_stall_cycles > 0, "no engine stalled on a full buffer");
         require(queue_full_cycles > 0, "the seed queue never filled");
       end
+      "order_full": require(order_full_cycles > 0, "the region order never filled");
       "lane_mask": begin
         require(expected_no_lane > 0, "no seed without a lane");
         require(multi_lane_regions > 0, "no region on more than one lane");
