@@ -185,6 +185,7 @@ module spy_capture
   logic [STREAM_BITS-1:0] stream_push_word [NUM_STREAMS][2];
   logic [STREAM_BITS-1:0] stream_head [NUM_STREAMS];
   logic [NUM_STREAMS-1:0] stream_empty, stream_pop, stream_busy, stream_drained;
+  logic [NUM_STREAMS-1:0] slice_take;           // stream_pop without the empty test
   logic [6:0]  stream_level [NUM_STREAMS];
   logic [1:0]  stream_room [NUM_STREAMS];           // free words at least 3 and 4, pops ignored
   logic [6:0]  stream_controls [NUM_STREAMS];
@@ -424,7 +425,7 @@ module spy_capture
       .in_ready  (far_ready),
       .out_data  (stream_head[s]),
       .out_valid (slice_valid),
-      .out_ready (stream_pop[s])
+      .out_ready (slice_take[s])
     );
 
     assign stream_empty[s]   = !slice_valid;
@@ -501,6 +502,8 @@ module spy_capture
   merge_state_t state;
   logic [3:0]  selected, round_robin;
   logic [NUM_STREAMS-1:0] selected_one;   // the same choice, one bit per stream
+  logic [NUM_STREAMS-1:0] streaming;      // state is M_STREAM with this stream selected
+  logic [NUM_STREAMS-1:0] stream_leave;
   logic [NUM_STREAMS-1:0] stream_offer;
   logic [STREAM_BITS-1:0] stream_candidate [NUM_STREAMS];
   logic [1:0]  seed_step;
@@ -671,15 +674,39 @@ module spy_capture
       default: ;
     endcase
 
+  // STREAM FLAGS
+  // A flag per stream stands for the state and the one-hot choice, with the state register's
+  // own transitions, so that the pop of a merger slice starts from flip-flops that can sit
+  // beside the slice.
+  always_ff @(posedge clk)
+    for (int s = 0; s < NUM_STREAMS; s++)
+      if (rst || flush)
+        streaming[s] <= 1'b0;
+      else if (state == M_IDLE)
+        streaming[s] <= !marker_due && picked_valid && picked_one[s];
+      else if (stream_leave[s])
+        streaming[s] <= 1'b0;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (streaming != (state == M_STREAM ? selected_one : '0))
+      $error("spy_capture: stream flags %b, state %0d, selection %b", streaming, state, selected_one);
+`endif
+
   // Each stream works out its own pop and its own next word from its own head, and the
   // selection is a one-hot OR of the results, off the path of the head multiplexer.
+  // The slice takes the pop without the empty test, because an empty slice loads anyway, so
+  // its handshake never waits for its own valid flag to go round the merger.
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_pop
     wire [STREAM_BITS-1:0] own = stream_head[s];
     wire ends_part = stream_empty[s] || (part_full && !own[36]);
     wire is_open   = own[36] && own[35:34] == CTRL_OPEN;
 
-    assign stream_pop[s] = state == M_STREAM && selected_one[s] && merge_go && !ends_part &&
+    assign slice_take[s] = streaming[s] && merge_go && !(part_full && !own[36]) &&
                            (part_open || is_open);
+    assign stream_pop[s] = slice_take[s] && !stream_empty[s];
+    assign stream_leave[s] = streaming[s] && merge_go &&
+                             (ends_part || (part_open && own[36] && !is_open));
     assign stream_offer[s] = !ends_part || part_open;
     assign stream_candidate[s] = ends_part ? close_word(1'b0, 1'b0, 2'b00)
                                : (is_open || part_open) ? own

@@ -22,16 +22,18 @@ module stream_slice #(
 
   always_ff @(posedge clk) begin
     if (!out_valid || out_ready) begin
-      out_data    <= spare_valid ? spare_data : in_data;
-      out_valid   <= spare_valid || in_valid;
-      spare_valid <= 1'b0;
-    end else if (in_valid && in_ready) begin
-      spare_data  <= in_data;
-      spare_valid <= 1'b1;
+      out_data  <= spare_valid ? spare_data : in_data;
+      out_valid <= spare_valid || in_valid;
     end
-    if (rst) begin
-      out_valid   <= 1'b0;
-      spare_valid <= 1'b0;
-    end
+    if (rst)
+      out_valid <= 1'b0;
+  end
+
+  // The spare word loads whenever it is empty and the spare flag is one expression with the
+  // reset in it, so out_ready reaches no clock enable of the spare and no set/reset input.
+  always_ff @(posedge clk) begin
+    if (!spare_valid)
+      spare_data <= in_data;
+    spare_valid <= !rst && out_valid && !out_ready && (spare_valid || in_valid);
   end
 endmodule
