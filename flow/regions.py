@@ -3,6 +3,10 @@
 # Cells are taken by name. Yosys names a LUT after one of its nets, so some LUTs of the
 # hit router are named after a link's link_up net, and those are left free.
 
+import collections
+import os
+import re
+
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 HARD = {"DP16KD", "MULT18X18D"}
 
@@ -47,12 +51,58 @@ for layer, (x0, y0, x1, y1) in enumerate(LAYER_BOXES):
                    f"u_core.u_query.g_engine[0].u_engine.g_layer[{layer}].",
                    f"u_core.u_query.g_engine[1].u_engine.g_layer[{layer}]."], [], True))
 
+# SITE AND CELL TABLES
+# The device's bels and the netlist's cells are each walked once here, and every step below
+# works from these tables.
+bels_at = {}
+ram_sites = {}
+for bel in ctx.getBels():
+    bel_type = ctx.getBelType(bel)
+    if bel_type in ("TRELLIS_FF", "TRELLIS_COMB"):
+        loc = ctx.getBelLocation(bel)
+        bels_at[(loc.x, loc.y, loc.z)] = bel
+    elif bel_type == "DP16KD":
+        loc = ctx.getBelLocation(bel)
+        ram_sites[(loc.x, loc.y)] = bel
+fabric_tiles = {(x, y) for x, y, z in bels_at}
+FABRIC_X = (min(x for x, y in fabric_tiles), max(x for x, y in fabric_tiles))
+FABRIC_Y = (min(y for x, y in fabric_tiles), max(y for x, y in fabric_tiles))
+RAM_ROWS = sorted({y for x, y in ram_sites})
+
+flops = []                # every TRELLIS_FF, for the flip-flop boxes and the fixed sites
+rams = []                 # every DP16KD
+pin_of = {}               # flip-flop name -> location of the I/O cell whose gearing it feeds
+port_pins = {}            # top-level port bit -> location of its I/O cell
 counts = {}
 for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     counts[name] = 0
 
+
+Tile = collections.namedtuple("Tile", "x y")
+
+
+# The packer leaves an I/O cell's site from the LPF as a BEL attribute (X65/Y0/PIOB).
+def bel_location(cell):
+    match = re.match(r"X(\d+)/Y(\d+)/", str(cell.attrs["BEL"]))
+    if match is None:
+        raise SystemExit(f"{cell.name}: unparsed BEL attribute {cell.attrs['BEL']}")
+    return Tile(int(match.group(1)), int(match.group(2)))
+
+
 for cell_name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF":
+        flops.append(cell_name)
+    elif cell.type == "DP16KD":
+        rams.append(cell_name)
+    elif cell.type in ("IOLOGIC", "SIOLOGIC") and "BEL" in cell.attrs:
+        for port in ("TXDATA0", "TXDATA1"):
+            net = cell.ports[port].net if port in cell.ports else None
+            if net is not None and net.driver.cell is not None and net.driver.cell.type == "TRELLIS_FF":
+                pin_of[net.driver.cell.name] = bel_location(cell)
+    elif cell.type == "TRELLIS_IO" and "BEL" in cell.attrs and cell_name.endswith("$tr_io"):
+        port_pins[cell_name[:-len("$tr_io")]] = bel_location(cell)
+
     if cell.type not in FABRIC and cell.type not in HARD:
         continue
     for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
@@ -67,6 +117,8 @@ for cell_name, cell in ctx.cells:
         ctx.constrainCellToRegion(cell_name, name)
         counts[name] += 1
         break
+flops.sort()
+rams.sort()
 
 # BOXES OF FLIP-FLOPS AND THEIR LUTS
 # nextpnr's Python API cannot walk a net's users, so a LUT is taken when it drives an
@@ -75,8 +127,9 @@ for cell_name, cell in ctx.cells:
 def box_flops(box, prefix, flop):
     ctx.createRectangularRegion(*box)
     taken = set()
-    for cell_name, cell in ctx.cells:
-        if not cell_name.startswith(prefix) or cell.type != "TRELLIS_FF" or not flop(cell_name, cell):
+    for cell_name in flops:
+        cell = ctx.cells[cell_name]
+        if not cell_name.startswith(prefix) or not flop(cell):
             continue
         taken.add(cell_name)
         for port in ("DI", "M", "CE", "LSR"):
@@ -92,7 +145,7 @@ def box_flops(box, prefix, flop):
 
 
 def clocked_by(*clocks):
-    def flop(cell_name, cell):
+    def flop(cell):
         clock = cell.ports["CLK"].net
         return clock is not None and clock.name in clocks
     return flop
@@ -111,38 +164,63 @@ box_flops(("bridge_master", 56, 79, 84, 92), ("u_lane_bridge.", "u_core_bridge."
 # of route (run 22). The FIFO's core side is left free.
 box_flops(("seed", 90, 79, 124, 92), "u_seed.", clocked_by("u_seed.clk_seed", "u_seed.clk_seed_fast"))
 
-# LANE GEARBOXES
-# Each lane's gearbox is placed on fixed sites beside the lane's pins before placement: the
-# lane toggle, its two tx_fast samples and the load flag next to each other, the bit
-# registers and the symbol register around them, and each pin pair's two pin registers in
-# the row of its pin. A LUT that feeds a flip-flop's DI goes in the same slice. Left free,
-# lane 0's toggle sample went to X22/Y66 while its rising-edge copy stayed by the pins, and
-# the lane toggle to tx_fast crossing took up to 3.19 ns against its bound of 1.5 ns (run
-# 24); these crossings are not timed by nextpnr, so the placer has no reason to keep them
-# short. Boxes of eight columns for the same cells (run 26) kept the logic legalisation
-# searching for 20 minutes on four seeds of six. The static placer treats cells bound
-# before it starts as fixed.
+# FIXED SITES BESIDE THE PINS
+# Each lane's gearbox and the SRAM controller's phase toggle are placed on fixed sites beside
+# their pins before placement. The sites are found from the I/O cells that the netlist and
+# the LPF give, so they follow the pin plan. Left free, lane 0's toggle sample went to
+# X22/Y66 while its rising-edge copy stayed by the pins, and the lane toggle to tx_fast
+# crossing took up to 3.19 ns against its bound of 1.5 ns (run 24); these crossings are not
+# timed by nextpnr, so the placer has no reason to keep them short. Boxes of eight columns
+# for the same cells (run 26) kept the logic legalisation searching for 20 minutes on four
+# seeds of six. The static placer treats cells bound before it starts as fixed.
 FF_Z = (1, 5, 9, 13, 17, 21, 25, 29)       # FF0 and FF1 of slices A to D; the LUT is z - 1
-NO_FABRIC_ROWS = {0, 1, 10, 22, 34, 46, 58, 70, 82, 94, 95}
-# Rows of each lane's four data pins (doc/pinout.rst), the edge column of fabric beside
-# them, the direction into the die and the row of the gearbox's centre.
-LANE_SITES = [
-    ([83, 86, 89, 92], 2, 1, 86),
-    ([17, 20, 35, 38], 2, 1, 27),
-    ([17, 20, 35, 38], 124, -1, 27),
-    ([83, 86, 89, 92], 124, -1, 86),
-]
-bels_at = {}
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) in ("TRELLIS_FF", "TRELLIS_COMB"):
-        loc = ctx.getBelLocation(bel)
-        bels_at[(loc.x, loc.y, loc.z)] = bel
+
+# Every fixed flip-flop and LUT must lie at most REACH_IN tiles in from the I/O tile of the
+# pin it serves, and along the edge within REACH_ALONG tiles of that pin. A gearbox's
+# shared registers serve all four data pins of their lane and must lie within
+# GEARBOX_REACH_ALONG of each. A lane queue's block RAM must lie within QUEUE_REACH
+# columns of its lane's pins.
+REACH_IN = 5
+REACH_ALONG = 3
+GEARBOX_REACH_ALONG = 15
+QUEUE_REACH = 10
 
 
-def near(x0, dx, y0, columns, rows):
-    tiles = [(x0 + dx * i, y0 + j) for i in range(columns) for j in range(-rows, rows + 1)]
-    tiles = [t for t in tiles if t[1] not in NO_FABRIC_ROWS]
-    return sorted(tiles, key=lambda t: (abs(t[0] - x0) + abs(t[1] - y0), t))
+def inward(pin):
+    if pin.x < FABRIC_X[0]:
+        return FABRIC_X[0], pin.y, (1, 0)
+    if pin.x > FABRIC_X[1]:
+        return FABRIC_X[1], pin.y, (-1, 0)
+    if pin.y < FABRIC_Y[0]:
+        return pin.x, FABRIC_Y[0], (0, 1)
+    if pin.y > FABRIC_Y[1]:
+        return pin.x, FABRIC_Y[1], (0, -1)
+    raise SystemExit(f"pin at X{pin.x}/Y{pin.y} is not on an edge of the die")
+
+
+def near(x0, y0, direction, depth, spread):
+    dx, dy = direction
+    tiles = [(x0 + dx * i + dy * j, y0 + dy * i + dx * j)
+             for i in range(depth) for j in range(-spread, spread + 1)]
+    tiles = [tile for tile in tiles if tile in fabric_tiles]
+    return sorted(tiles, key=lambda tile: (abs(tile[0] - x0) + abs(tile[1] - y0), tile))
+
+
+def reach(site, pin):
+    if pin.x < FABRIC_X[0] or pin.x > FABRIC_X[1]:
+        return abs(site.x - pin.x), abs(site.y - pin.y)
+    return abs(site.y - pin.y), abs(site.x - pin.x)
+
+
+def check_beside(unit, cells, pins, along_limit):
+    for cell_name in cells:
+        site = ctx.getBelLocation(ctx.cells[cell_name].bel)
+        for pin in pins:
+            depth, along = reach(site, pin)
+            if depth > REACH_IN or along > along_limit:
+                raise SystemExit(f"{unit}: {cell_name} at X{site.x}/Y{site.y} is {depth} tiles in and "
+                                 f"{along} along from its pin at X{pin.x}/Y{pin.y}, "
+                                 f"limits {REACH_IN} and {along_limit}")
 
 
 def place_fixed(cell_name, tiles):
@@ -162,65 +240,130 @@ def place_fixed(cell_name, tiles):
             if lut is not None:
                 ctx.bindBel(lut_bel, lut, STRENGTH_USER)
             if ctx.isBelLocationValid(bel, False) and (lut is None or ctx.isBelLocationValid(lut_bel, False)):
-                return 1 + (lut is not None)
+                return [cell_name] + ([lut.name] if lut is not None else [])
             ctx.unbindBel(bel)
             if lut is not None:
                 ctx.unbindBel(lut_bel)
     raise SystemExit(f"no fixed site for {cell_name}")
 
 
+# LANE GEARBOXES
+# Around the lane's centre, nearest first: the lane toggle, its two tx_fast samples and the
+# load flag, then the bit registers and the symbol register. Each pin pair's two pin
+# registers go beside the I/O cell that they feed. The centre row lies halfway between the
+# lane's outer data pins.
 GEARBOX_GROUPS = ("lane_toggle", "toggle_fall", "toggle_rise", "toggle_last", "load_next",
                   "first_bit", "second_bit", "held_half", "symbol")
-for lane, (pin_rows, x0, dx, yc) in enumerate(LANE_SITES):
+lane_pins = []
+for lane in range(4):
     prefix = f"g_lane[{lane}].u_tx."
-    flops = []
-    for name, cell in ctx.cells:
-        if name.startswith(prefix) and cell.type == "TRELLIS_FF":
-            flops.append(name)
-    flops.sort()
-    fixed = 0
-    centre = near(x0, dx, yc, 4, 3)
+    pin_flops = [name for name in flops if name.startswith(prefix)
+                 and name[len(prefix):].startswith(("pin_first_", "pin_second_"))]
+    data_pins = {}
+    for name in pin_flops:
+        if name not in pin_of:
+            raise SystemExit(f"lane{lane}_gearbox: {name} feeds no I/O cell")
+        data_pins[(pin_of[name].x, pin_of[name].y)] = pin_of[name]
+    if len(data_pins) != 4:
+        raise SystemExit(f"lane{lane}_gearbox: {len(data_pins)} data pins found, 4 expected")
+    pins = sorted(data_pins.values(), key=lambda pin: pin.y)
+    lane_pins.append(pins)
+    x0, y0, direction = inward(pins[0])
+    centre_row = (pins[0].y + pins[-1].y) // 2
+
+    fixed = []
+    centre = near(x0, centre_row, direction, 4, 3)
+    shared = []
     for group in GEARBOX_GROUPS:
         for name in flops:
-            if name[len(prefix):].startswith(group + "_"):
-                fixed += place_fixed(name, centre)
-    # pin_first[k] and pin_second[k] drive the ODDRX1F of data pin k.
-    for name in flops:
-        rest = name[len(prefix):]
-        if rest.startswith(("pin_first_", "pin_second_")):
-            bit = int(ctx.cells[name].ports["Q"].net.name.rsplit("[", 1)[1].rstrip("]"))
-            fixed += place_fixed(name, near(x0, dx, pin_rows[bit], 3, 2))
+            if name.startswith(prefix) and name[len(prefix):].startswith(group + "_"):
+                shared += place_fixed(name, centre)
+    check_beside(f"lane{lane}_gearbox", shared, pins, GEARBOX_REACH_ALONG)
+    fixed += shared
+
+    for name in pin_flops:
+        pin = pin_of[name]
+        x0, y0, direction = inward(pin)
+        cells = place_fixed(name, near(x0, y0, direction, 3, 2))
+        check_beside(f"lane{lane}_gearbox", cells, [pin], REACH_ALONG)
+        fixed += cells
     # 45 flip-flops and the 10 LUTs that feed DI of lane_toggle, load_next and the bit registers
-    print(f"fixed lane{lane}_gearbox: {fixed} cells")
-    if fixed != 55:
-        raise SystemExit(f"lane{lane}_gearbox: {fixed} cells fixed, 55 expected")
+    print(f"fixed lane{lane}_gearbox: {len(fixed)} cells, centre row {centre_row}")
+    if len(fixed) != 55:
+        raise SystemExit(f"lane{lane}_gearbox: {len(fixed)} cells fixed, 55 expected")
+
+# SRAM CONTROLLER PHASE TOGGLE
+# The toggle, its two tx_fast samples, the previous sample and mid_next sit beside the
+# sram_clk pin, whose ODDRX1F takes the last load enable copy and which lies near the middle
+# of the SRAM pins, so mid_next reaches the copies at both ends of the top banks. Left free,
+# its crossing routed 0.885 to 1.092 ns against the 1.14 ns bound on the seeds of run 28.
+SRAM_GROUPS = ("lane_toggle", "toggle_fall", "toggle_rise", "toggle_last", "mid_next")
+prefix = "u_spy.u_sram."
+clock_pin = port_pins.get("sram_clk")
+if clock_pin is None:
+    raise SystemExit("sram_toggle: no I/O cell for sram_clk")
+x0, y0, direction = inward(clock_pin)
+tiles = near(x0, y0, direction, 4, REACH_ALONG)
+fixed = []
+for group in SRAM_GROUPS:
+    for name in flops:
+        if name.startswith(prefix) and name[len(prefix):].startswith(group + "_"):
+            fixed += place_fixed(name, tiles)
+check_beside("sram_toggle", fixed, [clock_pin], REACH_ALONG)
+# 5 flip-flops and the 2 LUTs that feed DI of lane_toggle and mid_next
+print(f"fixed sram_toggle: {len(fixed)} cells beside sram_clk at X{clock_pin.x}/Y{clock_pin.y}")
+if len(fixed) != 7:
+    raise SystemExit(f"sram_toggle: {len(fixed)} cells fixed, 7 expected")
 
 # LANE QUEUES
-# Each lane queue's two DP16KD sit in the block RAM row through the lane's pins, nearest
-# the lane's edge. Left free, the queues of lanes 0 and 3 went there on every seed of run 27,
-# but those of lanes 1 and 2 went to rows 22 to 70 anywhere from X 10 to X 120, and lane 2's
-# read side spread from X72/Y3 to X112/Y39 and missed clk_lane at 86.2 MHz on seed 1.
-LANE_QUEUE_ROWS = [82, 22, 22, 82]
-ram_bels = []
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "DP16KD":
-        ram_bels.append(bel)
-for lane, row in enumerate(LANE_QUEUE_ROWS):
-    edge = LANE_SITES[lane][1]
-    sites = [bel for bel in ram_bels if ctx.getBelLocation(bel).y == row]
-    sites.sort(key=lambda bel: (abs(ctx.getBelLocation(bel).x - edge), ctx.getBelLocation(bel).z))
-    rams = []
-    for name, cell in ctx.cells:
-        if name.startswith(f"g_lane[{lane}].u_tx.u_queue.") and cell.type == "DP16KD":
-            rams.append(name)
-    for name in sorted(rams):
-        free = [bel for bel in sites if ctx.checkBelAvail(bel)]
+# Each lane queue's two DP16KD sit in the block RAM row nearest the lane's centre, at the
+# sites nearest the lane's edge. Left free, the queues of lanes 0 and 3 went there on every
+# seed of run 27, but those of lanes 1 and 2 went to rows 22 to 70 anywhere from X 10 to
+# X 120, and lane 2's read side spread from X72/Y3 to X112/Y39 and missed clk_lane at
+# 86.2 MHz on seed 1.
+for lane, pins in enumerate(lane_pins):
+    edge = pins[0].x
+    middle = sum(pin.y for pin in pins) / len(pins)
+    row = min(RAM_ROWS, key=lambda y: abs(y - middle))
+    sites = sorted(((x, y) for x, y in ram_sites if y == row), key=lambda site: (abs(site[0] - edge), site))
+    queue = [name for name in rams if name.startswith(f"g_lane[{lane}].u_tx.u_queue.")]
+    for name in queue:
+        free = [site for site in sites if ctx.checkBelAvail(ram_sites[site])]
+        if not free or abs(free[0][0] - edge) > QUEUE_REACH:
+            raise SystemExit(f"lane{lane}_queue: no block RAM site in row {row} within "
+                             f"{QUEUE_REACH} columns of X{edge} for {name}")
+        ctx.bindBel(ram_sites[free[0]], ctx.cells[name], STRENGTH_USER)
+    print(f"fixed lane{lane}_queue: {len(queue)} DP16KD in row {row}")
+    if len(queue) != 2:
+        raise SystemExit(f"lane{lane}_queue: {len(queue)} DP16KD, 2 expected")
+
+# OCCUPANCY COUNTERS
+# Each layer's counter block RAM takes the first free site of its list (doc/floorplan.rst,
+# Block RAM sites). Row 22 right is full with layer 1, the spy capture FIFO and the lane 2
+# queue, so layer 1's block sits at the seam in row 22 left, outside its box, and its
+# counter module is built with FAR set. JROI_NO_COUNTERS=1 lets a netlist without any
+# counter block through, for place and route of older RTL. The release flow never sets it.
+COUNTER_SITES = [
+    [(33, 22), (31, 22)],
+    [(62, 22), (60, 22)],
+    [(33, 46), (31, 46)],
+    [(93, 46), (91, 46)],
+    [(33, 70), (31, 70)],
+    [(93, 70), (91, 70)],
+]
+counter_rams = [[name for name in rams if name.startswith(f"u_core.g_store[{layer}].u_counters.")]
+                for layer in range(len(COUNTER_SITES))]
+if not any(counter_rams) and os.environ.get("JROI_NO_COUNTERS") == "1":
+    print("fixed counters: no counter block in the netlist, skipped by JROI_NO_COUNTERS=1")
+else:
+    for layer, sites in enumerate(COUNTER_SITES):
+        if len(counter_rams[layer]) != 1:
+            raise SystemExit(f"layer{layer}_counters: {len(counter_rams[layer])} DP16KD, 1 expected")
+        free = [site for site in sites if ctx.checkBelAvail(ram_sites[site])]
         if not free:
-            raise SystemExit(f"no block RAM site in row {row} for {name}")
-        ctx.bindBel(free[0], ctx.cells[name], STRENGTH_USER)
-    print(f"fixed lane{lane}_queue: {len(rams)} DP16KD in row {row}")
-    if len(rams) != 2:
-        raise SystemExit(f"lane{lane}_queue: {len(rams)} DP16KD, 2 expected")
+            raise SystemExit(f"layer{layer}_counters: every listed site is taken")
+        ctx.bindBel(ram_sites[free[0]], ctx.cells[counter_rams[layer][0]], STRENGTH_USER)
+        print(f"fixed layer{layer}_counters: {counter_rams[layer][0]} at X{free[0][0]}/Y{free[0][1]}")
 
 for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     tiles = (x1 - x0 + 1) * (y1 - y0 + 1)

@@ -45,7 +45,10 @@ if [ "$1" = pack ]; then
 fi
 
 # FULL SIZE, SEEDS SIDE BY SIDE
-full_key=$(hash_files "$synth_dir/jroi.json" constraints/jroi.lpf flow/pnr.sh flow/regions.py)
+# JROI_NO_COUNTERS lets flow/regions.py pass a netlist without occupancy counter blocks. It
+# is part of the key, so such a run is never taken for a release run of the same netlist.
+full_key=$( { cat "$synth_dir/jroi.json" constraints/jroi.lpf flow/pnr.sh flow/regions.py; \
+  echo "JROI_NO_COUNTERS=${JROI_NO_COUNTERS:-}"; } | sha256sum | cut -c1-16)
 full_dir=$build/full/$full_key
 mkdir -p "$full_dir"
 for seed in $seeds; do
