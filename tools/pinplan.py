@@ -48,6 +48,30 @@ FREQUENCY_MHZ = {
     "rgmii_rxc": 125,
 }
 
+# Output buffer settings of the single-ended pins, by port name. The SRAM and the RGMII
+# transmit pins switch at 100 and 125 MHz into one load each. The slow pins get the weakest
+# drive and the slow edge. MDIO is an open bus that idles high.
+IO_SETTINGS = {
+    "sram_a": "DRIVE=8 SLEWRATE=FAST",
+    "sram_adv_ld_n": "DRIVE=8 SLEWRATE=FAST",
+    "sram_bw_n": "DRIVE=8 SLEWRATE=FAST",
+    "sram_ce_n": "DRIVE=8 SLEWRATE=FAST",
+    "sram_cke_n": "DRIVE=8 SLEWRATE=FAST",
+    "sram_clk": "DRIVE=8 SLEWRATE=FAST",
+    "sram_dq": "DRIVE=8 SLEWRATE=FAST",
+    "sram_oe_n": "DRIVE=8 SLEWRATE=FAST",
+    "sram_we_n": "DRIVE=8 SLEWRATE=FAST",
+    "sram_zz": "DRIVE=8 SLEWRATE=FAST",
+    "rgmii_txc": "DRIVE=8 SLEWRATE=FAST",
+    "rgmii_txd": "DRIVE=8 SLEWRATE=FAST",
+    "rgmii_tx_ctl": "DRIVE=8 SLEWRATE=FAST",
+    "phy_mdc": "DRIVE=4 SLEWRATE=SLOW",
+    "phy_mdio": "DRIVE=4 SLEWRATE=SLOW PULLMODE=UP",
+    "phy_reset_n": "DRIVE=4 SLEWRATE=SLOW",
+    "led": "DRIVE=4 SLEWRATE=SLOW",
+    "board_reset_n": "PULLMODE=UP",
+}
+
 
 class PlanError(Exception):
     pass
@@ -495,6 +519,11 @@ def write_lpf(rows, table_path, output):
             if row["Standard"] in DIFFERENTIAL and row["Dir"] == "in" and row["Bank"] in SIDE_BANKS \
                     and row["VCCIO"] == "2.5":
                 attributes += " DIFFRESISTOR=100"
+            settings = IO_SETTINGS.get(split_bit(row["Port"])[0])
+            if settings is None and row["Standard"] not in DIFFERENTIAL and row["Dir"] != "in":
+                raise PlanError(f"{row['Port']}: single-ended output without drive and slew settings")
+            if settings is not None:
+                attributes += " " + settings
             lines.append(f'LOCATE COMP "{row["Port"]}" SITE "{row["Ball"]}";')
             lines.append(f'IOBUF PORT "{row["Port"]}" {attributes};')
     text = "\n".join(lines) + "\n"
