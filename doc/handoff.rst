@@ -63,8 +63,45 @@ The plan has been frozen since bc84bfc. It uses 165 of the 259 bonded I/O, 78 of
 The LVDS banks run at 2.5 V and the SRAM and board banks at 3.3 V, so no bank needs both
 supplies (design). The LVCMOS25 pins share the 2.5 V of banks 6 and 7, so the PHY's RGMII
 and management signals and the oscillator output must be 2.5 V levels, while
-``phy_reset_n`` leaves bank 4 at 3.3 V. The LPF sets no drive strength, slew rate or pull
-mode on any pin, so the tools' defaults apply (doc/io_timing.rst, open point 3).
+``phy_reset_n`` leaves bank 4 at 3.3 V.
+
+Every single-ended output has its drive and slew set in the LPF, and ``tools/pinplan.py``
+stops when one has none. The LVDS pins have no such setting.
+
+.. list-table:: Output buffer settings (design)
+   :header-rows: 1
+
+   * - Pins
+     - DRIVE (mA)
+     - SLEWRATE
+     - PULLMODE
+   * - SRAM, every address, control, clock and data pin
+     - 8
+     - FAST
+     - default
+   * - ``rgmii_txc``, ``rgmii_txd[3:0]``, ``rgmii_tx_ctl``
+     - 8
+     - FAST
+     - default
+   * - ``phy_mdio``
+     - 4
+     - SLOW
+     - UP
+   * - ``phy_mdc``, ``phy_reset_n``, ``led[3:0]``
+     - 4
+     - SLOW
+     - default
+   * - ``board_reset_n`` (input)
+     - none
+     - none
+     - UP
+
+The clock and data pins of the SRAM and of the RGMII transmit carry one setting each, so
+their output buffers add no skew between clock and data. The board must fit series
+terminations for 8 mA fast edges on those traces, or show on its own simulation that none
+is needed (assumed). The on-chip pull-up on ``phy_mdio`` only holds the idle level, so
+the board still needs the pull-up of the MDIO specification. The pull-up on
+``board_reset_n`` keeps the design out of reset when nothing drives the pin.
 
 The four status LEDs are driven high when their condition holds: ``led[0]`` main PLL
 locked, ``led[1]`` every hit link up, ``led[2]`` seed link up, ``led[3]`` run.
@@ -239,9 +276,9 @@ sheet before sign-off:
   the RGMII transmit (GDDRX1_TX.SCLK.Aligned, data sheet)
 - 25 ps a tap for the DELAYF of the seed data, the nominal step of the data sheet
 
-The SRAM pad figures (2.5 to 4.5 ns from the tx_fast edge to an LVCMOS33 pad, 0.5 and
-1.5 ns input setup and hold, 0.2 ns between a tx_fast I/O cell in bank 0 and one in
-bank 1) are assumed, because the data sheet gives none for that structure. With all these
+The SRAM pad figures (2.5 to 4.5 ns from the tx_fast edge to an LVCMOS33 pad at 8 mA and
+fast slew, 0.5 and 1.5 ns input setup and hold, 0.2 ns between a tx_fast I/O cell in bank 0
+and one in bank 1) are assumed, because the data sheet gives none for that structure. With all these
 figures the budgets leave the margins below.
 
 .. list-table:: Margins at the assumed figures

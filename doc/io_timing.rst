@@ -334,6 +334,9 @@ figures are assumed, with the usual names (tKHQV clock to output valid, tKHQX ou
 tKHQX1 clock to low impedance, tKHQZ clock to high impedance, tAVKH and tDVKH setup,
 tKHAX and tKHDX hold). The FPGA's clock to pad and input register figures are assumed
 too, because the data sheet gives pin-to-pin figures only for its own clocking structures.
+They are taken for the LPF's setting of every SRAM pin, LVCMOS33 with DRIVE=8 and
+SLEWRATE=FAST (doc/handoff.rst, Output buffer settings). The RGMII transmit pins carry
+DRIVE=8 and SLEWRATE=FAST at LVCMOS25, the same for clock and data.
 
 .. list-table:: Assumed SRAM and pad figures
    :header-rows: 1
@@ -779,8 +782,8 @@ Open points
    matter that nothing here checks.
 3. **SRAM pad figures.** The read closes with 1.20 ns setup and 0.70 ns hold with a part
    rated for 100 MHz, on the falling edge of tx_fast. Both margins rest on the assumed
-   clock to pad of 2.5 to 4.5 ns and input register figures. The LPF sets no slew rate or
-   drive on the SRAM pins, and these figures must be confirmed for the setting chosen. The
+   clock to pad of 2.5 to 4.5 ns and input register figures. These figures must be
+   confirmed for the pins' setting of 8 mA and fast slew. The
    transfers between lane and tx_fast that this needs are bounded only by the crossing
    rows of doc/clocks.rst, which every seed of run 28 passes (SRAM pin phase 1.06 ns of
    1.5, SRAM pin registers 2.20 ns of 3.0, SRAM read data 1.57 ns of 3.0, on seed 2).

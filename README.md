@@ -139,7 +139,7 @@ d435f43 with an empty HOME (runs/release-1.0.md).
    places the tap half a nominal bit from it, so a tap of 20 ps would put it 0.25 ns off
    centre. The search is not repeated while the link stays locked. The RGMII receive
    timing needs the PHY's internal receive clock delay on, a strap that nothing here checks.
-   The SRAM and lane pad figures are assumed, the LPF sets no slew or drive, and no board has
+   The SRAM and lane pad figures are assumed, for the SRAM at its 8 mA fast setting, and no board has
    shown the tristate register working beside the ODDRX1F of one I/O cell. The output lanes
    close with 0.10 ns, which is 0 if the two clocks' duty-cycle errors are independent.
 6. **The phase toggle's tolerance rests on assumed skews.** With its routed bound of
