@@ -102,24 +102,71 @@ is left free.
 Fixed sites
 -----------
 
-Each lane's gearbox is bound to fixed sites beside the lane's pins before placement, and
-the static placer keeps cells that are bound before it starts where they are. For each
-lane ``flow/regions.py`` binds 55 cells, from the fabric column next to the pins (X 2 for
-lanes 0 and 1, X 124 for lanes 2 and 3) inwards:
+Each lane's gearbox and the SRAM controller's phase toggle are bound to fixed sites beside
+their pins before placement, and the static placer keeps cells that are bound before it
+starts where they are. ``flow/regions.py`` finds the sites from the I/O cells of the packed
+netlist, whose locations come from the LPF, so no pin row is copied into the script. The
+pin register that feeds an I/O cell's ODDRX1F gives that cell, and the TRELLIS_IO cell of
+``sram_clk`` gives the SRAM's anchor. For each lane it binds 55 cells, from the fabric
+column next to the pins (X 2 on the left, X 124 on the right) inwards:
 
-- around the row of the gearbox's centre (Y 86 for lanes 0 and 3, Y 27 for lanes 1 and 2),
-  nearest first: the lane toggle, its falling-edge and rising-edge tx_fast samples, the
-  load flag, the bit registers, the held half and the symbol register;
-- in the row of each data pin, or next to it, the two pin registers of that pin pair;
+- around the lane's centre row, halfway between its outer data pins (Y 87 for lanes 0 and
+  3, Y 27 for lanes 1 and 2), nearest first: the lane toggle, its falling-edge and
+  rising-edge tx_fast samples, the load flag, the bit registers, the held half and the
+  symbol register;
+- beside the I/O cell that they feed, within two rows of it, the two pin registers of each
+  pin pair;
 - the LUT that feeds a flip-flop's DI (the toggle's inverter, the load flag's compare and
   the eight bit multiplexers) in that flip-flop's slice.
 
-Every site is tried in that order until the tile is legal with the cells already in it, so
-the flip-flops of different clocks, clock edges and resets take different tiles. A lane
-whose 55 cells do not all find a site stops the run.
+The SRAM controller's 7 cells (``lane_toggle`` and its inverter, ``toggle_fall``,
+``toggle_rise``, ``toggle_last``, and ``mid_next`` with its compare) go in the first fabric
+rows under ``sram_clk`` (X65/Y0), within three columns of it. That pin's ODDRX1F takes the
+last load enable copy, and it lies near the middle of the SRAM pins (X 6 to X 119), so
+``mid_next`` reaches the copies at both ends. Left free in run 28, these cells went to
+X53 to X58, Y 5 and 6, and the SRAM pin phase row routed 0.885 to 1.092 ns against its bound
+of 1.14 ns.
 
-Each lane queue's two DP16KD are bound to the block RAM row through the lane's pins, at the
-sites nearest the lane's edge: row 82 at X 4 and 6 for lane 0 and X 118 and 120 for lane 3,
+Every site is tried in that order until the tile is legal with the cells already in it, so
+the flip-flops of different clocks, clock edges and resets take different tiles. The script
+stops the run when a lane does not bind exactly 55 cells, when the SRAM toggle does not bind
+exactly 7, or when a bound cell is not beside its pins by the rule below. Depth is counted
+in tiles from the I/O tile into the die, and the distance along the edge in tiles from the
+pin's row (side banks) or column (top banks).
+
+.. list-table:: Distance rule of the fixed sites
+   :header-rows: 1
+
+   * - Cells
+     - Pins they serve
+     - Depth
+     - Along the edge
+   * - Gearbox toggle, samples, load flag, bit, held and symbol registers
+     - each of the lane's four data pins
+     - 5 or less
+     - 15 or less
+   * - Pin registers
+     - the pin whose ODDRX1F they feed
+     - 5 or less
+     - 3 or less
+   * - SRAM toggle, samples and ``mid_next``
+     - ``sram_clk``
+     - 5 or less
+     - 3 or less
+   * - Lane queue DP16KD
+     - the lane's pin column
+     - 10 columns or less
+     - the block RAM row nearest the lane's middle pin row
+
+A pin that moves along its edge takes its pin registers with it, but a gearbox whose pins
+spread more than 24 rows can fail the rule and stop the run. With a scratch LPF that
+moved ``lane_data[1]`` from P2 (X0/Y86) to K5 (X0/Y41), nextpnr stopped before placement
+with exit 1 and
+``lane0_gearbox: g_lane[0].u_tx.lane_toggle_TRELLIS_FF_Q at X2/Y66 is 2 tiles in and 25
+along from its pin at X0/Y41, limits 5 and 15``.
+
+Each lane queue's two DP16KD are bound to the block RAM row nearest the lane's middle pin
+row, at the sites nearest the lane's edge: row 82 at X 4 and 6 for lane 0 and X 118 and 120 for lane 3,
 row 22 at X 4 and 6 for lane 1 and X 118 and 120 for lane 2. In run 27 the placer put the
 queues of lanes 0 and 3 there on every seed, but those of lanes 1 and 2 anywhere in rows 22
 to 70 from X 10 to X 120, and on seed 1 lane 2's read side spread across the die and missed
@@ -137,6 +184,128 @@ against its bound of 1.5 ns, the symbol to bit register crossing up to 3.66 ns a
 four (runs/release-1.0.md). nextpnr does not time these crossings, so the placer had no
 reason to keep the toggle by its samples. The bridge and seed boxes are filled by one
 function of ``flow/regions.py``, which takes a box, a name prefix and a flip-flop test.
+
+Block RAM sites
+---------------
+
+The device has 208 DP16KD in four rows of 52, 27 in the left half of each row (X 4 to 62)
+and 25 in the right half (X 64 to 120). The floorplan gives 136 of the 176 of release 1.0 a
+site or a box: the six layer stores' 21 each, the four lane queues' 2 each and the spy
+capture FIFO's 2. The other 40 (16 of the multicast buffers, 16 of the converters, 4 of
+the links and 4 of the host port) are placed freely. We counted the free sites of every
+half-row in the routed netlists of run 28 (``make full`` on b41958a), read from
+``routed.json``.
+
+.. list-table:: DP16KD sites by half-row
+   :header-rows: 1
+
+   * - Row, half
+     - Sites
+     - Bound or boxed
+     - Left for free placement
+     - Free after run 28, seed 2 (seeds 1, 3, 4)
+     - Left after the counter blocks
+   * - 22 left
+     - 27
+     - layer 0 (21), lane 1 queue (2)
+     - 4
+     - 0 (0, 0, 0)
+     - 2
+   * - 22 right
+     - 25
+     - layer 1 (21), spy capture FIFO (2), lane 2 queue (2)
+     - 0
+     - 0 (0, 0, 0)
+     - 0
+   * - 46 left
+     - 27
+     - layer 2 (21)
+     - 6
+     - 0 (0, 1, 0)
+     - 5
+   * - 46 right
+     - 25
+     - layer 3 (21)
+     - 4
+     - 1 (1, 1, 2)
+     - 3
+   * - 70 left
+     - 27
+     - layer 4 (21)
+     - 6
+     - 0 (0, 0, 0)
+     - 5
+   * - 70 right
+     - 25
+     - layer 5 (21)
+     - 4
+     - 3 (3, 3, 3)
+     - 3
+   * - 82 left
+     - 27
+     - lane 0 queue (2)
+     - 25
+     - 9 (9, 8, 8)
+     - 25
+   * - 82 right
+     - 25
+     - lane 3 queue (2)
+     - 23
+     - 19 (19, 19, 19)
+     - 23
+
+Every seed of run 28 leaves 32 sites free, and the six counter blocks of release 1.1 leave
+26. The free blocks of run 28 took every spare site of rows 22, 46 left and 70 left, so
+binding the counter blocks before placement pushes 4 of them elsewhere, most likely to
+row 82, which keeps 48 sites for them.
+
+Each layer's occupancy counter block RAM (``u_core.g_store[L].u_counters``, one 512 x 36
+DP16KD) is bound before placement to the first free site of its list, and
+``flow/regions.py`` stops the run unless every layer has exactly one such block. The
+counter module's logic is not boxed and follows its block RAM and its store.
+
+.. list-table:: Counter block sites
+   :header-rows: 1
+
+   * - Layer
+     - Sites, in order
+     - In the layer's box
+     - FAR
+   * - 0
+     - X33/Y22, X31/Y22
+     - yes
+     - 0
+   * - 1
+     - X62/Y22, X60/Y22
+     - no, row 22 left at the seam, beside the box's left edge (X 63)
+     - 1
+   * - 2
+     - X33/Y46, X31/Y46
+     - yes
+     - 0
+   * - 3
+     - X93/Y46, X91/Y46
+     - yes
+     - 0
+   * - 4
+     - X33/Y70, X31/Y70
+     - yes
+     - 0
+   * - 5
+     - X93/Y70, X91/Y70
+     - yes
+     - 0
+
+Layer 1's box has no block RAM site left in row 22, so its counter block sits just outside
+it, in the left half of the same row. Its store's block RAM took X 64 to 114 in run 28 seed 2, and its logic
+sat at X 67 to 95 in run 19, so the counter's inputs and read data cross up to about 30
+columns and through layer 0's box. Only layer 1 needs the extra register on the counter
+inputs and read data (``FAR`` set). The nearest site in layer 1's own half is in row 46,
+24 rows further, inside layer 3's box, which is why the seam was chosen.
+
+``JROI_NO_COUNTERS=1`` lets a netlist without any counter block pass this step, for place
+and route of RTL older than release 1.1. ``tools/flow.sh`` keys the run folder on it, and
+``make full`` never sets it.
 
 Free placement
 --------------
