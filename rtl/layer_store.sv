@@ -37,7 +37,11 @@ module layer_store
   output logic         cnt_hit,          // pulses for the layer counters
   output logic         cnt_overflow,
   output logic         cnt_scrub,
-  output logic         cnt_range_error
+  output logic         cnt_range_error,
+
+  output logic         occupancy_valid,  // pulse: a hit was filed in occupancy_bin
+  output logic [8:0]   occupancy_bin,
+  output logic         occupancy_overflow // with occupancy_valid: the write pushed out a word of its event
 );
 
   localparam int FIFO_DEPTH = 32;
@@ -368,14 +372,20 @@ module layer_store
     if (rst) begin
       cnt_overflow <= 1'b0;
       filed <= 1'b0;
+      occupancy_valid <= 1'b0;
     end else begin
       cnt_overflow <= token[TOKEN_STAGES-1].write && pushed_out.valid
                    && pushed_out.tag == token[TOKEN_STAGES-1].tag;
       filed <= token[TOKEN_STAGES-1].marker;
+      occupancy_valid <= token[TOKEN_STAGES-1].write;
     end
     if (token[TOKEN_STAGES-1].marker)
       filed_event <= token[TOKEN_STAGES-1].event_number;
+    occupancy_bin <= token[TOKEN_STAGES-1].addr[8:0];
   end
+
+  // cnt_overflow is only set by a write, so it doubles as the overflow flag of the occupancy count
+  assign occupancy_overflow = cnt_overflow;
 
   // BACKGROUND SCRUBBER
   // Every column except the filing one has its own bin pointer. A column may be

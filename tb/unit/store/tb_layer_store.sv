@@ -33,6 +33,8 @@ module tb_layer_store;
   logic [44:0] tbl_wdata = '0;
   logic [44:0] tbl_rdata;
   logic        cnt_hit, cnt_overflow, cnt_scrub, cnt_range_error;
+  logic        occupancy_valid, occupancy_overflow;
+  logic [8:0]  occupancy_bin;
 
   layer_store dut (.*);
 
