@@ -28,6 +28,7 @@ rtl/store_bins.sv
 rtl/store_base.sv
 rtl/store_fifo.sv
 rtl/layer_store.sv
+rtl/bin_counters.sv
 rtl/window_gen.sv
 rtl/fine_cut.sv
 rtl/query_engine.sv
