@@ -196,6 +196,12 @@ module jroi_core
   logic         store_scrub [NUM_LAYERS];
   logic         store_range_error [NUM_LAYERS];
 
+  // Layer 1's counter block has no block RAM site in its layer's box, so it takes the far registers.
+  localparam bit [NUM_LAYERS-1:0] COUNTER_FAR = 6'b000010;
+  logic         counter_valid [NUM_LAYERS];
+  logic [31:0]  counter_data [NUM_LAYERS];
+  logic         counter_sweeping [NUM_LAYERS];
+
   for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_store
     logic        copy_req, copy_we;
     logic [15:0] copy_address;
@@ -210,6 +216,11 @@ module jroi_core
 
     wire base_table  = copy_address[15:14] == 2'b01 && copy_address[13:10] == 4'(layer);
     wire table_write = copy_req && copy_we && !copy_address[0] && base_table;
+    wire counter_window = copy_address[15:10] == 6'(32 + layer);
+    wire counter_read   = copy_req && !copy_we && counter_window;
+    wire counter_clear  = copy_req && copy_we && copy_address == 16'(16'h0215 + 32 * layer) && copy_data[0];
+    logic       occupancy_valid, occupancy_overflow;
+    logic [8:0] occupancy_bin;
 
     layer_store #(.LAYER(layer)) u_store (
       .clk            (clk),
@@ -237,7 +248,25 @@ module jroi_core
       .cnt_hit        (store_hit[layer]),
       .cnt_overflow   (store_overflow[layer]),
       .cnt_scrub      (store_scrub[layer]),
-      .cnt_range_error(store_range_error[layer])
+      .cnt_range_error(store_range_error[layer]),
+      .occupancy_valid   (occupancy_valid),
+      .occupancy_bin     (occupancy_bin),
+      .occupancy_overflow(occupancy_overflow)
+    );
+
+    bin_counters #(.LAYER(layer), .FAR(COUNTER_FAR[layer])) u_counters (
+      .clk           (clk),
+      .rst           (rst[RST_STORE + layer]),
+      .count_valid   (occupancy_valid),
+      .count_bin     (occupancy_bin),
+      .count_overflow(occupancy_overflow),
+      .host_read     (counter_read),
+      .host_word     (copy_address[0]),
+      .host_bin      (copy_address[9:1]),
+      .host_valid    (counter_valid[layer]),
+      .host_data     (counter_data[layer]),
+      .clear         (counter_clear),
+      .sweeping      (counter_sweeping[layer])
     );
   end
 
@@ -578,7 +607,7 @@ module jroi_core
       link_value = link_value | link_pick[i];
   end
 
-  // Layer registers 00h to 0Dh and 10h to 14h; the choice has a bit for each of the 32.
+  // Layer registers 00h to 0Dh and 10h to 16h; the choice has a bit for each of the 32.
   for (genvar i = 0; i < NUM_LAYERS; i++) begin : g_layer_read
     logic [15:0] address_copy;
     logic [31:0] choose;
@@ -605,6 +634,7 @@ module jroi_core
       value[5'h12] = cnt_layer_scrubs[i];
       value[5'h13] = cnt_layer_clipped[i];
       value[5'h14] = cnt_layer_range[i];
+      value[5'h16] = 32'(counter_sweeping[i]);
     end
 
     always_ff @(posedge clk) begin
@@ -644,29 +674,65 @@ module jroi_core
     read_value    <= misc_value_q | link_value_q | layer_value_q | lane_value_q;
   end
 
+  // Counter answers, one layer at a time
+  logic        counter_answer;
+  logic [31:0] counter_value;
+
+  always_ff @(posedge clk) begin
+    logic        any;
+    logic [31:0] value;
+    any = 1'b0;
+    value = '0;
+    for (int i = 0; i < NUM_LAYERS; i++) begin
+      any = any | counter_valid[i];
+      value = value | ({32{counter_valid[i]}} & counter_data[i]);
+    end
+    counter_answer <= !rst[RST_REGS] && any;
+    counter_value <= value;
+  end
+
   // Table reads use the table port address, which follows the bus copies, so the address is
   // held in read_addr only for the register mux above.
+  // A counter read is answered once its counter block has returned the entry, because a
+  // run of filed hits can hold the block's read port past READ_WAIT.
   logic        read_table_module, read_table_segment, read_table_base, read_word1;
   logic [2:0]  read_layer;
+  logic        answer_pending;
+  logic        read_counter;
+  logic        counter_seen;
+  logic [31:0] counter_word;
+
+  wire is_counter = core_copy_address[15:13] == 3'b100 && core_copy_address[12:10] < 3'd6;
 
   always_ff @(posedge clk) begin
     reg_ack <= 1'b0;
     if (rst[RST_REGS]) begin
       read_wait <= '0;
+      answer_pending <= 1'b0;
+      counter_seen <= 1'b0;
     end else begin
       if (read_wait != 0) read_wait <= read_wait - 1'b1;
+      if (counter_answer) begin
+        counter_seen <= 1'b1;
+        counter_word <= counter_value;
+      end
       if (core_copy_req) begin
         read_wait          <= 5'(READ_WAIT);
+        answer_pending     <= 1'b1;
+        counter_seen       <= 1'b0;
+        read_counter       <= is_counter && !core_copy_we;
         read_addr          <= core_copy_address;
         read_table_module  <= is_module_tbl;
         read_table_segment <= is_segment_tbl;
         read_table_base    <= is_base_tbl;
         read_word1         <= core_copy_address[0];
         read_layer         <= base_layer;
-      end
-      if (read_wait == 5'd1) begin
+      end else if (answer_pending && read_wait <= 5'd1 && (!read_counter || counter_seen)) begin
         reg_ack <= 1'b1;
-        if (read_table_module || read_table_segment)
+        answer_pending <= 1'b0;
+        if (read_counter)
+          reg_rdata <= counter_word;
+        else if (read_table_module || read_table_segment)
           reg_rdata <= read_word1 ? 32'(conv_tbl_rdata[0][53:32]) : conv_tbl_rdata[0][31:0];
         else if (read_table_base)
           reg_rdata <= read_word1 ? 32'(tbl_base_rdata[read_layer][44:32])
