@@ -15,32 +15,108 @@ done
 mkdir -p "$OUT"
 
 # SYNTHESIS
-# The DP16KD declaration is taken from the project's simulation model and
-# blackboxed, because read_slang does not see Yosys's own library cells.
+# The store is timed with its occupancy counters, connected as in the core, unless
+# STORE_TOP=layer_store asks for the store alone. The DP16KD declaration is taken from
+# the project's simulation model and blackboxed, because read_slang does not see Yosys's
+# own library cells.
+TOP=${STORE_TOP:-store_counters}
 SOURCES="$RTL/jroi_pkg.sv $RTL/store_pkg.sv $RTL/store_block.sv $RTL/store_bins.sv \
-  $RTL/store_base.sv $RTL/store_fifo.sv $RTL/layer_store.sv"
+  $RTL/store_base.sv $RTL/store_fifo.sv $RTL/layer_store.sv $RTL/bin_counters.sv"
+cat > "$OUT/store_counters.sv" <<'EOF'
+module store_counters
+  import jroi_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  layer_word_t  in_word,
+  input  logic         in_valid,
+  output logic         in_ready,
+  output logic         filed,
+  output logic [EVENT_BITS-1:0] filed_event,
+  input  logic         full_scrub,
+  output logic         scrub_busy,
+  input  logic [NUM_COLUMNS-1:0] col_live,
+  input  logic [EVENT_BITS-1:0]  col_event [NUM_COLUMNS],
+  output logic         read_slot,
+  input  logic         rd_en   [NUM_ENGINES],
+  input  logic [8:0]   rd_bin  [NUM_ENGINES],
+  input  logic [1:0]   rd_column [NUM_ENGINES],
+  output logic         rd_valid [NUM_ENGINES],
+  output slot_word_t   rd_words [NUM_ENGINES][NUM_SLOTS],
+  output bin_base_t    rd_base  [NUM_ENGINES],
+  input  logic         tbl_we,
+  input  logic [8:0]   tbl_addr,
+  input  logic [44:0]  tbl_wdata,
+  output logic [44:0]  tbl_rdata,
+  output logic         cnt_hit,
+  output logic         cnt_overflow,
+  output logic         cnt_scrub,
+  output logic         cnt_range_error,
+  input  logic         host_read,
+  input  logic         host_word,
+  input  logic [8:0]   host_bin,
+  output logic         host_valid,
+  output logic [31:0]  host_data,
+  input  logic         clear,
+  output logic         sweeping
+);
+
+  logic       occupancy_valid, occupancy_overflow;
+  logic [8:0] occupancy_bin;
+
+  layer_store u_store (.*);
+
+  bin_counters u_counters (
+    .clk,
+    .rst,
+    .count_valid   (occupancy_valid),
+    .count_bin     (occupancy_bin),
+    .count_overflow(occupancy_overflow),
+    .host_read,
+    .host_word,
+    .host_bin,
+    .host_valid,
+    .host_data,
+    .clear,
+    .sweeping
+  );
+
+endmodule
+EOF
+[ "$TOP" = layer_store ] || SOURCES="$SOURCES $OUT/store_counters.sv"
 yosys -q -l "$OUT/synth.log" -p "
-  read_slang --blackboxed-module DP16KD $ROOT/sim/ecp5_ram_models.sv $SOURCES --top layer_store
-  synth_ecp5 -nowidelut -top layer_store -json $OUT/layer_store.json
+  read_slang --blackboxed-module DP16KD $ROOT/sim/ecp5_ram_models.sv $SOURCES --top $TOP
+  synth_ecp5 -nowidelut -top $TOP -json $OUT/$TOP.json
   tee -q -o $OUT/stat.txt stat"
 
 # BLOCK RAM CHECK
-python3 - "$OUT/layer_store.json" <<'EOF'
+python3 - "$OUT/$TOP.json" "$TOP" <<'EOF'
 import json, sys
-cells = json.load(open(sys.argv[1]))["modules"]["layer_store"]["cells"]
+top = sys.argv[2]
+cells = json.load(open(sys.argv[1]))["modules"][top]["cells"]
+prefix = "" if top == "layer_store" else "u_store."
 def width(cell, name):
     return int(cell["parameters"].get(name, "0"), 2)
-bins = [c for n, c in cells.items() if c["type"] == "DP16KD" and n.startswith("u_bins.")]
+bins = [c for n, c in cells.items() if c["type"] == "DP16KD" and n.startswith(prefix + "u_bins.")]
 good = [c for c in bins if c["parameters"].get("WRITEMODE_A") == "READBEFOREWRITE"
         and width(c, "DATA_WIDTH_A") == 18 and width(c, "DATA_WIDTH_B") == 18]
+counters = [n for n, c in cells.items() if c["type"] in ("DP16KD", "PDPW16KD") and n.startswith("u_counters.")]
 rams = {}
 for c in cells.values():
     if c["type"] in ("DP16KD", "PDPW16KD"):
         rams[c["type"]] = rams.get(c["type"], 0) + 1
-print("bin slot DP16KD: %d, x18 READBEFOREWRITE: %d, all block RAMs: %s" % (len(bins), len(good), rams))
+print("bin slot DP16KD: %d, x18 READBEFOREWRITE: %d, counter block RAMs: %d, all block RAMs: %s"
+      % (len(bins), len(good), len(counters), rams))
+for name in counters:
+    print("counter RAM %s (%s)" % (name, cells[name]["type"]))
+status = 0
 if len(bins) != 16 or len(good) != 16:
     print("FAIL: the bin slots must be exactly 16 DP16KD, x18, READBEFOREWRITE on port A")
-    sys.exit(1)
+    status = 1
+if top != "layer_store" and len(counters) != 1:
+    print("FAIL: the occupancy counters must be exactly one block RAM")
+    status = 1
+sys.exit(status)
 EOF
 
 # LOGIC DEPTH
@@ -48,10 +124,10 @@ EOF
 # start at registers, block RAM outputs and input ports, so a port that reaches
 # decision logic before a register shows up here.
 LEVELS=6
-python3 - "$OUT/layer_store.json" $LEVELS > "$OUT/levels.txt" <<'EOF' || { cat "$OUT/levels.txt"; exit 1; }
+python3 - "$OUT/$TOP.json" $LEVELS $TOP > "$OUT/levels.txt" <<'EOF' || { cat "$OUT/levels.txt"; exit 1; }
 import json, sys
 from collections import defaultdict
-module = json.load(open(sys.argv[1]))["modules"]["layer_store"]
+module = json.load(open(sys.argv[1]))["modules"][sys.argv[3]]
 limit = int(sys.argv[2])
 lut = {"A": "Z", "B": "Z", "C": "Z", "D": "Z"}
 carry = {p + n: "S0 S1 COUT" for p in "ABCD" for n in "01"}
@@ -66,7 +142,7 @@ for name, cell in module["cells"].items():
                 continue
             if directions.get(port) != "output":
                 sinks[bit].append((name, port))
-            elif cell["type"] in ("TRELLIS_FF", "DP16KD"):
+            elif cell["type"] in ("TRELLIS_FF", "DP16KD", "PDPW16KD"):
                 depth[bit], start[bit] = 0, name.split("_TRELLIS_FF")[0]
 for name, port in module["ports"].items():
     if port["direction"] == "input":
@@ -89,7 +165,7 @@ while work:
                     if isinstance(out, int) and depth[bit] + step > depth.get(out, -1):
                         depth[out], start[out] = depth[bit] + step, start[bit]
                         work.append(out)
-        elif kind in ("TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4"):
+        elif kind in ("TRELLIS_FF", "DP16KD", "PDPW16KD", "TRELLIS_DPR16X4"):
             end = name.split("_TRELLIS_FF")[0] + "." + port
             if depth[bit] > ends.get(end, (-1,))[0]:
                 ends[end] = (depth[bit], start[bit])
@@ -108,7 +184,7 @@ cat "$OUT/levels.txt"
 pids=""
 for seed in $SEEDS; do
   nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7 --freq $FREQ \
-    --placer static --seed "$seed" --json "$OUT/layer_store.json" \
+    --placer static --seed "$seed" --json "$OUT/$TOP.json" \
     --report "$OUT/report_$seed.json" -l "$OUT/pnr_$seed.log" >/dev/null 2>&1 &
   pids="$pids $!"
 done
