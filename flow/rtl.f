@@ -34,6 +34,7 @@ rtl/query_engine.sv
 rtl/multicast.sv
 rtl/query_engines.sv
 rtl/reg_bridge.sv
+rtl/module_mask.sv
 rtl/jroi_core.sv
 rtl/spy_fifo.sv
 rtl/spy_capture.sv

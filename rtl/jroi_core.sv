@@ -80,6 +80,15 @@ module jroi_core
   logic         conv_valid [NUM_LINKS];
   logic         conv_ready [NUM_LINKS];
   logic         conv_range_error [NUM_LINKS];
+  logic         conv_masked      [NUM_LINKS];
+  logic         conv_header_seen [NUM_LINKS];
+  logic [EVENT_BITS-1:0] conv_header_event [NUM_LINKS];
+  logic [1:0]   mask_mode;
+  logic [EVENT_BITS-1:0] mask_switch_event;
+  logic         mask_hold;
+  logic [1:0]   mask_write_enable;
+  logic [3:0]   mask_write_row;
+  logic [15:0]  mask_write_data;
   logic [53:0]  conv_tbl_rdata [NUM_LINKS / 2];
   logic [1:0]   reg_strip_split [NUM_LAYERS];
   logic [1:0]   reg_interleave  [NUM_LAYERS];
@@ -111,8 +120,17 @@ module jroi_core
       .out_valid   (conv_valid[2 * pair +: 2]),
       .out_ready   (conv_ready[2 * pair +: 2]),
       .range_error (conv_range_error[2 * pair +: 2]),
+      .masked      (conv_masked[2 * pair +: 2]),
+      .header_seen (conv_header_seen[2 * pair +: 2]),
+      .header_event(conv_header_event[2 * pair +: 2]),
       .strip_split (reg_strip_split),
       .interleave  (reg_interleave),
+      .mask_mode        (mask_mode),
+      .mask_switch_event(mask_switch_event),
+      .mask_hold        (mask_hold),
+      .mask_write_enable(mask_write_enable),
+      .mask_write_row   (mask_write_row),
+      .mask_write_data  (mask_write_data),
       .tbl_rst     (rst[RST_REGS]),
       .tbl_we      (table_write),
       .tbl_re      (table_read),
@@ -304,9 +322,54 @@ module jroi_core
     .cnt_clipped     (query_clipped)
   );
 
+  // MASK
+  logic        mask_copy_req, mask_copy_we;
+  logic [15:0] mask_copy_address;
+  logic [31:0] mask_copy_data;
+  logic [31:0] mask_shadow [8];
+  logic [31:0] mask_event;
+  logic [NUM_LINKS-1:0] mask_header_seen, mask_link_valid;
+
+  always_ff @(posedge clk) begin
+    mask_copy_req     <= reg_req;
+    mask_copy_we      <= reg_we;
+    mask_copy_address <= reg_addr;
+    mask_copy_data    <= reg_wdata;
+  end
+
+  always_comb
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      mask_header_seen[i] = conv_header_seen[i];
+      mask_link_valid[i]  = link_valid[i];
+    end
+
+  module_mask u_mask (
+    .clk          (clk),
+    .rst          (rst[RST_REGS]),
+    .bus_write    (mask_copy_req && mask_copy_we),
+    .bus_address  (mask_copy_address),
+    .bus_data     (mask_copy_data),
+    .shadow       (mask_shadow),
+    .mask_event   (mask_event),
+    .run          (run),
+    .full_scrub   (|full_scrub),
+    .scrub_busy   (|scrub_busy),
+    .link_up      (link_up),
+    .link_valid   (mask_link_valid),
+    .header_seen  (mask_header_seen),
+    .header_event (conv_header_event),
+    .mode         (mask_mode),
+    .switch_event (mask_switch_event),
+    .hold         (mask_hold),
+    .write_enable (mask_write_enable),
+    .write_row    (mask_write_row),
+    .write_data   (mask_write_data)
+  );
+
   // EVENT COUNTERS
   logic [31:0] cnt_link_mismatch [NUM_LINKS];
   logic [31:0] cnt_link_range    [NUM_LINKS];
+  logic [31:0] cnt_link_masked   [NUM_LINKS];
   logic [31:0] cnt_layer_hits     [NUM_LAYERS];
   logic [31:0] cnt_layer_overflow [NUM_LAYERS];
   logic [31:0] cnt_layer_scrubs   [NUM_LAYERS];
@@ -326,6 +389,7 @@ module jroi_core
       for (int i = 0; i < NUM_LINKS; i++) begin
         cnt_link_mismatch[i] <= '0;
         cnt_link_range[i]    <= '0;
+        cnt_link_masked[i]   <= '0;
       end
       for (int i = 0; i < NUM_LAYERS; i++) begin
         cnt_layer_hits[i]     <= '0;
@@ -340,6 +404,7 @@ module jroi_core
       for (int i = 0; i < NUM_LINKS; i++) begin
         cnt_link_mismatch[i] <= bump(cnt_link_mismatch[i], event_mismatch[i]);
         cnt_link_range[i]    <= bump(cnt_link_range[i], conv_range_error[i]);
+        cnt_link_masked[i]   <= bump(cnt_link_masked[i], conv_masked[i]);
       end
       for (int i = 0; i < NUM_LAYERS; i++) begin
         cnt_layer_hits[i]     <= bump(cnt_layer_hits[i], store_hit[i]);
@@ -519,6 +584,15 @@ module jroi_core
       16'h0010: misc_value = cnt_events;
       16'h0011: misc_value = cnt_events_incomplete;
       16'h0012: misc_value = cnt_events_dropped;
+      16'h0020: misc_value = mask_shadow[0];
+      16'h0021: misc_value = mask_shadow[1];
+      16'h0022: misc_value = mask_shadow[2];
+      16'h0023: misc_value = mask_shadow[3];
+      16'h0024: misc_value = mask_shadow[4];
+      16'h0025: misc_value = mask_shadow[5];
+      16'h0026: misc_value = mask_shadow[6];
+      16'h0027: misc_value = mask_shadow[7];
+      16'h0029: misc_value = mask_event;
       16'h0180: misc_value = 32'(seed_status);
       16'h0181: misc_value = seed_cnt_seeds;
       16'h0182: misc_value = seed_cnt_parity;
@@ -544,8 +618,8 @@ module jroi_core
 
   for (genvar i = 0; i < NUM_LINKS; i++) begin : g_link_read
     logic [15:0] address_copy;
-    logic [7:0]  choose;
-    logic [31:0] value [8];
+    logic [8:0]  choose;
+    logic [31:0] value [9];
 
     assign value[0] = {26'd0, link_clock_present[i], link_bit_offset[i], link_up[i] & link_accept,
                        link_up[i]};
@@ -556,17 +630,18 @@ module jroi_core
     assign value[5] = cnt_link_mismatch[i];
     assign value[6] = cnt_link_range[i];
     assign value[7] = link_cnt_skipped[i];
+    assign value[8] = cnt_link_masked[i];
 
     always_ff @(posedge clk) begin
       address_copy <= read_addr;
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < 9; k++)
         choose[k] <= address_copy == 16'(32'h0100 + 32 * i + k);
     end
 
     always_ff @(posedge clk) begin
       logic [31:0] picked;
       picked = '0;
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < 9; k++)
         picked = picked | ({32{choose[k]}} & value[k]);
       link_pick[i] <= picked;
     end

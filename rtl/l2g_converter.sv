@@ -14,9 +14,20 @@ module l2g_converter
   input  logic         out_ready   [2],
 
   output logic         range_error [2],   // one-cycle pulse: hit dropped, module not in use
+  output logic         masked      [2],   // one-cycle pulse: hit dropped by the module mask
+  output logic         header_seen [2],   // a header entered stage 1 a cycle earlier
+  output logic [EVENT_BITS-1:0] header_event [2],
 
   input  logic [1:0]   strip_split [NUM_LAYERS],   // superstrips a chip bin, 2^n
   input  logic [1:0]   interleave  [NUM_LAYERS],   // bins sharing strips by their low bits, 2^n
+
+  // module mask, from module_mask
+  input  logic [1:0]   mask_mode,
+  input  logic [EVENT_BITS-1:0] mask_switch_event,
+  input  logic         mask_hold,
+  input  logic [1:0]   mask_write_enable,   // bit 0 before rows, bit 1 after rows
+  input  logic [3:0]   mask_write_row,
+  input  logic [15:0]  mask_write_data,
 
   // table port, shared by both pairs
   input  logic         tbl_rst,
@@ -32,6 +43,11 @@ module l2g_converter
   // it and for every word already in flight, so out_ready reaches no pipeline register.
   localparam int FIFO_DEPTH = 16;
   localparam int FIFO_BITS  = $bits(global_word_t);
+
+  // mask modes, as module_mask sets them
+  localparam logic [1:0] MASK_OFF   = 2'd0;
+  localparam logic [1:0] MASK_SPLIT = 2'd2;   // events from the switch event on take the after rows
+  localparam logic [1:0] MASK_AFTER = 2'd3;
 
   // HOST ACCESS
   // Port A of both tables serves the first link of the pair and the host. An access holds
@@ -113,11 +129,30 @@ module l2g_converter
       interleave_near[layer] <= interleave[layer];
     end
 
+  // MASK COPY
+  // The mask state is placed away from both pairs, so each pair takes its own registered
+  // copy of it.
+  logic [1:0]  mask_mode_near;
+  logic [EVENT_BITS-1:0] mask_switch_near;
+  logic        mask_hold_near;
+  logic [1:0]  mask_write_near;
+  logic [3:0]  mask_row_near;
+  logic [15:0] mask_data_near;
+
+  always_ff @(posedge clk) begin
+    mask_mode_near   <= mask_mode;
+    mask_switch_near <= mask_switch_event;
+    mask_hold_near   <= mask_hold;
+    mask_write_near  <= mask_write_enable;
+    mask_row_near    <= mask_write_row;
+    mask_data_near   <= mask_write_data;
+  end
+
   // LINKS
   for (genvar side = 0; side < 2; side++) begin : g_link
     logic hold;
 
-    assign hold = side == 0 && host_hold;
+    assign hold = side == 0 && host_hold || mask_hold_near;
 
     // STAGE 1: INPUT REGISTER
     logic        s1_valid;
@@ -144,6 +179,30 @@ module l2g_converter
 
     assign lookup_segment[side] = s1_word[23:13];
 
+    always_ff @(posedge clk) begin
+      header_seen[side]  <= s1_valid && s1_kind == LK_HEADER;
+      header_event[side] <= s1_event;
+      if (rst[side])
+        header_seen[side] <= 1'b0;
+    end
+
+    // MASK ROWS
+    // Row r holds the bits of modules 16r to 16r+15. The 256:1 pick runs over stages 1 to 3:
+    // the row at stage 1, the bit at stage 2 and the choice of set at stage 3. The set is
+    // chosen from the same cycle's copy of the mode and switch event as the rows were read.
+    (* ram_style = "distributed" *) logic [15:0] before_rows [16];
+    (* ram_style = "distributed" *) logic [15:0] after_rows  [16];
+
+    always_ff @(posedge clk) begin
+      if (mask_write_near[0])
+        before_rows[mask_row_near] <= mask_data_near;
+      if (mask_write_near[1])
+        after_rows[mask_row_near] <= mask_data_near;
+    end
+
+    logic [EVENT_BITS-1:0] s1_lead;
+    assign s1_lead = s1_event - mask_switch_near;
+
     // STAGE 2: TABLE READ
     logic        s2_valid;
     link_kind_t  s2_kind;
@@ -151,6 +210,18 @@ module l2g_converter
     logic [2:0]  s2_chip;
     logic [7:0]  s2_strip;
     logic [4:0]  s2_zseg;
+    logic [15:0] s2_before_row, s2_after_row;
+    logic [3:0]  s2_column;
+    logic        s2_mask_on, s2_use_after;
+
+    always_ff @(posedge clk) begin
+      s2_before_row <= before_rows[s1_word[23:20]];
+      s2_after_row  <= after_rows[s1_word[23:20]];
+      s2_column     <= s1_word[19:16];
+      s2_mask_on    <= s1_kind == LK_HIT && mask_mode_near != MASK_OFF;
+      s2_use_after  <= mask_mode_near == MASK_AFTER
+                       || mask_mode_near == MASK_SPLIT && !s1_lead[EVENT_BITS-1];
+    end
 
     always_ff @(posedge clk) begin
       s2_valid <= s1_valid;
@@ -180,6 +251,15 @@ module l2g_converter
     logic [8:0]  s3_bin_base;
     logic [3:0]  s3_shift;
     logic [1:0]  s3_interleave;
+
+    logic        s3_before_bit, s3_after_bit, s3_mask_on, s3_use_after;
+
+    always_ff @(posedge clk) begin
+      s3_before_bit <= s2_before_row[s2_column];
+      s3_after_bit  <= s2_after_row[s2_column];
+      s3_mask_on    <= s2_mask_on;
+      s3_use_after  <= s2_use_after;
+    end
 
     assign s3_shift      = s3_layer < 3'(NUM_LAYERS) ? shift_near[s3_layer] : 4'd8;
     assign s3_interleave = s3_layer < 3'(NUM_LAYERS) ? interleave_near[s3_layer] : 2'd0;
@@ -213,6 +293,10 @@ module l2g_converter
     logic signed [20:0] s4_phi_product;
     logic signed [18:0] s4_r_product;
     logic [15:0] s4_z_product;
+    logic        s4_masked;
+
+    always_ff @(posedge clk)
+      s4_masked <= s3_mask_on && (s3_use_after ? s3_after_bit : s3_before_bit);
 
     always_ff @(posedge clk) begin
       s4_valid       <= s3_valid;
@@ -251,8 +335,9 @@ module l2g_converter
     global_word_t s5_word;
 
     always_ff @(posedge clk) begin
-      s5_valid              <= s4_valid && !s4_unused;
-      range_error[side]     <= s4_valid && s4_unused;
+      s5_valid              <= s4_valid && !s4_unused && !s4_masked;
+      range_error[side]     <= s4_valid && s4_unused && !s4_masked;
+      masked[side]          <= s4_valid && s4_masked;
       s5_word.kind          <= s4_kind;
       s5_word.event_number  <= s4_event;
       s5_word.layer         <= s4_hit ? s4_layer : 3'd0;
@@ -263,6 +348,7 @@ module l2g_converter
       if (rst[side]) begin
         s5_valid          <= 1'b0;
         range_error[side] <= 1'b0;
+        masked[side]      <= 1'b0;
       end
     end
 
@@ -298,14 +384,14 @@ module l2g_converter
     end
 
     // CREDIT
-    // A dropped hit returns its credit one cycle after stage 4 (range_error), a delivered word
-    // one cycle after its pop. Both come from far away, the multipliers and the router, so
-    // they are registered before the count. The credit is only returned late, which can never
-    // overfill the FIFO.
+    // A dropped hit returns its credit one cycle after stage 4 (range_error or masked), a
+    // delivered word one cycle after its pop. Both come from far away, the multipliers and
+    // the router, so they are registered before the count. The credit is only returned late,
+    // which can never overfill the FIFO.
     always_ff @(posedge clk) begin
       popped   <= pop;
       reserved <= reserved + 5'(in_valid[side] && in_ready[side]) - 5'(popped)
-                - 5'(range_error[side]);
+                - 5'(range_error[side] || masked[side]);
       if (rst[side]) begin
         popped   <= 1'b0;
         reserved <= '0;

@@ -17,6 +17,9 @@ module tb_l2g_converter;
   logic         out_valid   [LINKS];
   logic         out_ready   [LINKS];
   logic         range_error [LINKS];
+  logic         masked      [LINKS];
+  logic         header_seen [LINKS];
+  logic [EVENT_BITS-1:0] header_event [LINKS];
   logic         tbl_we = 1'b0;
   logic         tbl_re = 1'b0;
   logic         tbl_segment = 1'b0;
@@ -55,8 +58,17 @@ module tb_l2g_converter;
       .out_valid   (out_valid[2 * pair +: 2]),
       .out_ready   (out_ready[2 * pair +: 2]),
       .range_error (range_error[2 * pair +: 2]),
+      .masked      (masked[2 * pair +: 2]),
+      .header_seen (header_seen[2 * pair +: 2]),
+      .header_event(header_event[2 * pair +: 2]),
       .strip_split,
       .interleave,
+      .mask_mode        (2'd0),
+      .mask_switch_event('0),
+      .mask_hold        (1'b0),
+      .mask_write_enable(2'b00),
+      .mask_write_row   ('0),
+      .mask_write_data  ('0),
       .tbl_rst,
       .tbl_we,
       .tbl_re      (pair == 0 && tbl_re),
