@@ -732,3 +732,17 @@ are those of tests/cases.
      - ``tools/check_crossings.py`` on every seed of runs 27 and 28: the lanes' row routes
        1.092 ns and the SRAM controller's 0.885 to 1.092 ns (runs/release-1.0.md). With the
        lanes' bound at 1.05 ns it fails run 28 seed 2.
+   * - DR-79
+     - medium
+     - A mask change that spans two registers takes effect at two event numbers about 0.5 us
+       apart, so about every second change opens one event with a mask that the host never
+       wrote. A mask written while ``run`` is clear, or before a resynchronization that moves
+       the numbering back, leaves masked hits filed for up to 1,794 events.
+     - Shadow registers MASK0 to MASK7 and one MASK_COMMIT write that applies the whole mask
+       from one switch event S on, on every link, with MASK_EVENT returning S. A commit holds
+       the links for five cycles, so that S counts every header taken before the hold and
+       every hit of S or later reads the new mask (spec, Module hit mask). A commit applies at
+       once while no event is open, and a full scrub applies a pending mask.
+     - Top-level cases mask_commit, mask_start and mask_reset (planned). ``tools/ooc_front.sh``
+       on the converter pair and ``module_mask``, seeds 1 to 4, 142.37 MHz and 162.21 MHz at
+       worst against 107 MHz (spec, Module hit mask, Resources).

@@ -886,11 +886,12 @@ before S keep the mask that was committed before, and hits of S and later events
 new one, whatever the order in which the links reach S. S is one more than the newest event
 whose header has entered any converter when the commit is taken, and MASK_EVENT returns it.
 Bit 16 of MASK_EVENT stays set until every link that is up has passed a header of S or a
-later event.
+later event, or until the newest header is 1,024 events past S, so that a link that is up
+but silent cannot hold the switch until the event numbers wrap.
 
-A commit applies at once, with bit 17 set, while no event is open: while ``run`` is clear,
-and after a core reset or a resynchronization with full scrub until the next header enters
-a converter. A resynchronization with full scrub also applies a pending mask at once. A
+A commit applies at once, with bit 17 set and bits 11..0 reading 0, while no event is open:
+while ``run`` is clear, and after a core reset or a resynchronization with full scrub until
+the next header enters a converter. A resynchronization with full scrub also applies a pending mask at once. A
 commit written while bit 16 is set is refused and sets bit 18, and the next commit that is
 taken clears it. The host therefore reads MASK_EVENT until bit 16 is clear before it commits
 again. The core reset clears the shadow and the committed mask.

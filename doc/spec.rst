@@ -553,6 +553,215 @@ because the next header is not consecutive. After a core reset the sequencer sta
 full scrub and opens at the first header it sees.
 
 
+Module hit mask
+---------------
+
+The mask has one bit for each module ID. The host loads MASK0 to MASK7 and writes
+MASK_COMMIT, and the whole mask then applies to every link from one switch event S on
+(doc/interface.rst, Module hit mask). The state is kept in ``module_mask`` in the core, and
+each converter applies it at its module-table lookup.
+
+Design
+~~~~~~
+
+``module_mask`` holds the shadow registers, the committed mask, S and the MASK_EVENT flags.
+It decodes the writes from its own copy of the register bus. It tracks the newest event
+whose header has entered any converter, in modular order over the 12-bit numbers, and
+whether a header has entered since the last core reset or full scrub.
+
+Each link of a converter holds two sets of mask rows in LUT RAM, the before set and the
+after set. A set is 16 rows of 16 bits, and row r holds the bits of modules 16r to 16r+15.
+The committed mask reaches the rows by a sweep of one row a cycle from a 256-bit ring in
+``module_mask``, which turns by one row a cycle and so is back in place after every sweep.
+A mode tells the converters which set a hit takes:
+
+.. list-table:: Mask modes
+   :header-rows: 1
+
+   * - Mode
+     - Set taken by a hit
+     - When
+   * - off
+     - none, no hit is masked
+     - from a core reset until both sets have been cleared (16 cycles)
+   * - before
+     - before
+     - normal operation, no switch pending
+   * - split
+     - after if the hit's event is S or later, before otherwise
+     - a switch is pending (MASK_EVENT bit 16)
+   * - after
+     - after
+     - while the after set is copied into the before set (17 cycles)
+
+The lookup runs beside the table read, so the hit path keeps its five stages:
+
+- Stage 1 reads row module[7:4] of both sets and compares the hit's event with S, from the
+  pair's copy of the mode and S of the same cycle.
+- Stage 2 picks bit module[3:0] of each row.
+- Stage 3 chooses the set.
+- Stage 4 drops the hit instead of passing it to stage 5, pulses ``masked`` and returns its
+  credit one cycle later, as a hit of an unused module does.
+
+Only hits are masked. Headers and trailers always pass. A masked hit of a module that is also
+not in use counts in MASKED and not in RANGE_ERRORS, so that the MASKED count depends on the
+mask alone. With no commit written the converter's output is cycle for cycle that of
+release 1.0.
+
+The converter pairs are placed on opposite sides of the die, away from the mask state.
+Each pair therefore registers the mode, S, the hold and the row write beside itself, and
+each converter registers its header reports (``header_seen``, ``header_event``) before
+they leave it. ``module_mask`` registers them again on arrival.
+
+Commit
+~~~~~~
+
+A commit first loads the committed mask from the shadow into the ring and sweeps it into the
+after sets while the mode is still before or off, so the after sets are not in use (16
+cycles). It then holds every link for five cycles and decides S once every header taken
+before the hold has reached the newest event. The cycles are counted from edge Y, at which
+``module_mask`` sets its hold. A word is taken by a converter at the edge where
+``in_valid`` and ``in_ready`` are both high, and a header enters stage 1 at that edge.
+
+.. list-table:: Cycle alignment of a commit
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Step
+   * - Y
+     - ``module_mask``
+     - hold set, 16 cycles after ``module_mask`` takes the commit write from its bus copy,
+       when no sweep runs
+   * - Y+1
+     - converter pair
+     - hold copy set, so no word is taken at edges Y+2 to Y+6
+   * - a <= Y+1
+     - converter
+     - the last header that can be taken before the hold
+   * - a+1, a+2
+     - converter, ``module_mask``
+     - header report registered in the converter and on arrival
+   * - a+3, a+4
+     - ``module_mask``
+     - modular maximum of each pair, then of both pairs
+   * - a+5 <= Y+6
+     - ``module_mask``
+     - newest event updated
+   * - Y+5, Y+6
+     - ``module_mask``, converter pair
+     - hold cleared, words taken again from edge Y+7
+   * - Y+7
+     - ``module_mask``
+     - S = newest + 1 and mode split, or mode after when the commit applies at once
+   * - Y+8
+     - converter pair
+     - mode and S copy, read by every hit taken at Y+8 or later
+
+The commit is taken, in the sense of the interface note, at edge Y+1. No header can slip
+past S. Every header is taken either by edge Y+1 or from edge Y+7 on,
+because no word is taken in between. A header taken by Y+1 has reached the newest event at
+the decision, so its event is before S. A header taken at Y+7 or later has its first hit
+taken at Y+8 or later, and that hit reads the new mode and S. A hit taken by Y+7 belongs to
+an event whose header was taken by Y+1, which is before S, and both the old state (mode
+before) and the new one (split, event before S) give it the before set, which still holds
+the mask committed before. A hit of S or a later event therefore always takes the after
+set, and a hit of an earlier event the before set, on every link.
+
+Row writes reach the LUT RAM two edges after ``module_mask`` sends them (the pair's copy,
+then the write), and a mode one edge after it is set. Every mode change that starts to use
+a set therefore comes at least one edge after the last row command of the sweep into it.
+
+The hold costs each link five cycles per commit. It also delays the words that a link drains
+after it has lost lock. The router waits for them until its input has been quiet for 24
+cycles, and they take about 13 cycles without a hold and 18 with one.
+
+The hold and the wait for the decision have no spare cycle. A change to the report path,
+the merge or the pair's copy must change HOLD_CYCLES and DECIDE_CYCLES of ``module_mask``
+with it.
+
+Switch and collapse
+~~~~~~~~~~~~~~~~~~~
+
+While a switch is pending, a link has passed S when a header of S or a later event from it
+reaches ``module_mask``. A link counts as absent when it has been down, with no word
+offered to its converter, for 32 cycles. This outlasts the words that cross into the core
+after its lock is lost. When every link has passed S or is absent, the mode becomes after,
+bit 16 of MASK_EVENT clears, the after set is copied into the before set (16 cycles) and the
+mode returns to before. A hit of an event before S cannot arrive after that point, because a
+link takes its events in order. When its header of S is taken at edge a, the mode after can
+reach the pair's copy at a+5 at the earliest, and the link's last earlier hit read its rows
+after edge a-1.
+
+The switch also collapses once the newest event is 1,024 or more events past S. A link that
+is up but sends nothing never passes S, and without this guard the comparison would turn
+after 2,048 events and give new events the before set again. No event that far behind the
+newest header is ever filed.
+
+A commit written while a switch is pending is refused and sets bit 18. Commits are taken one
+at a time, and one that arrives while a sweep or a hold runs waits for it. The bus cannot
+deliver two commits less than 26 cycles apart, so the wait stays inside one commit.
+
+At once, resynchronization and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A commit applies at once when, at edge Y+7, ``run`` is clear or no header has entered a
+converter since the last core reset or full scrub. The mode becomes after, bits 11..0 of
+MASK_EVENT read 0 and bit 17 is set, and the after set is then copied into the before set.
+The cycle alignment is that of a split commit, so every hit taken from Y+8 on is masked by
+the new mask. A hit of an event that is still being completed after ``run`` fell can
+therefore see either mask, and the host should commit only once STATUS bit 9 is clear.
+
+A full scrub (``full_scrub`` from the sequencer) applies a pending mask at once: the mode
+becomes after and the copy runs as on a collapse. S and bit 17 keep their values, and bit
+16 clears. Header reports are ignored while the scrub runs, and the next header after it
+starts a new newest event. This is safe because the layers refuse input for the 1,024 cycles
+of the scrub, the receivers skip whole events while ``accept`` is low, and the sequencer
+drops every header that reaches it before ``accept`` rises again. Every hit that is filed
+after the scrub is therefore taken by its converter after the pulse, under the new mask.
+
+A core reset clears the shadow, the committed mask, S and the flags. The mode is off until
+both sets have been cleared, 16 cycles after the reset ends, and then before. A commit that
+arrives during the clearing waits for it.
+
+Resources
+~~~~~~~~~
+
+We timed each unit alone with ``OOC_UNITS="l2g_converter module_mask" OOC_SEED=n
+tools/ooc_front.sh`` for seeds 1 to 4, on the RTL of f44a75e and, for the converter
+without the mask, of 1989a14. The bar is 107 MHz, a third above the core clock. The
+critical path of the converter stays on the segment table's port A (DP16KD clock to output
+4.85 ns), and no mask path is the worst on any seed.
+
+.. list-table:: Mask units, out of context
+   :header-rows: 1
+
+   * - Unit
+     - Fmax seeds 1, 2, 3, 4 (MHz)
+     - LUT4 sites
+     - FF
+     - DP16KD
+   * - Converter pair, 1989a14
+     - 143.88, 146.39, 148.74, 149.77
+     - 851
+     - 1,014
+     - 8
+   * - Converter pair with mask rows, f44a75e
+     - 147.41, 149.37, 142.37, 143.33
+     - 1,047
+     - 1,141
+     - 8
+   * - ``module_mask``, f44a75e
+     - 177.62, 172.18, 165.43, 162.21
+     - 688
+     - 711
+     - 0
+
+The rows take 16 of the pair's 52 TRELLIS_DPR16X4 (36 before). With two pairs the mask adds
+about 1,080 LUT4 sites, 970 FF and no block RAM. The whole design has not been synthesized
+or placed with the mask yet.
+
+
 Seeds, regions and the deadline
 -------------------------------
 
@@ -632,7 +841,8 @@ register bridge answers a request for a domain in reset with an error.
    * - core
      - ``RESET`` bit 0, main PLL unlock, board reset
      - Registers return to their reset values, so ``run`` is cleared and the host must set
-       it again. Table contents are kept. The event table is cleared, every crossing FIFO
+       it again. Table contents are kept, and the shadow and committed module mask are
+       cleared (Module hit mask). The event table is cleared, every crossing FIFO
        with a core side is reset as a unit, every layer is scrubbed in full, and the
        receivers skip whole events until ``accept`` rises. Counters are cleared, except the
        lane counters (DR-30). Seeds in flight are lost. A lane that is sending a region when
@@ -707,6 +917,7 @@ data, and decodes it beside itself. The groups are:
 - each layer store (its bin-base table port),
 - each layer's registers (0200h + 20h * L),
 - the lane ranges (LANE_LO and LANE_HI),
+- the module mask (MASK0 to MASK7 and MASK_COMMIT),
 - the core registers (CONTROL, the table holding register and the read sequence),
 - the spy (its copy is in ``jroi_top``).
 
@@ -1653,6 +1864,10 @@ Status
        in seed order
      - ``query_engines``
      - built, tb/unit/query 12 of 12, top-level cases, make fullload (runs/fullload-04.md)
+   * - Module hit mask: shadow, commit at one switch event, collapse, at once, full scrub
+     - ``module_mask``, ``l2g_converter``
+     - built; tb/unit/front passes with the mask tied off; out of context on four seeds;
+       no test of the mask itself yet
    * - Event number extension, deadline stamp, seed link start-up
      - ``seed_rx``
      - built, tb/unit/io passed (runs/ooc-io.md)
