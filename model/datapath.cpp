@@ -302,7 +302,7 @@ Result run_model(const Scenario& s) {
   }
 
   std::map<std::tuple<int64_t, int, int>, std::vector<StoredHit>> arrivals;
-  std::array<uint64_t, kLinks> range_errors{};
+  std::array<uint64_t, kLinks> range_errors{}, masked{};
   std::array<uint64_t, kLayers> layer_hits{}, overflows{}, clipped{};
   std::vector<Opening> openings;
   for (const Event& event : s.events) {
@@ -332,6 +332,10 @@ Result run_model(const Scenario& s) {
         const Hit& hit = s.hits[size_t(id)];
         const GlobalHit g = convert(config, hit.word);
         result.converted[size_t(id)] = g;
+        if (config.masked(event.number, int(hit.word >> 16 & 0xFF))) {
+          masked[k] += counted(slot);
+          continue;
+        }
         if (!g.ok) {
           range_errors[k] += counted(slot);
           continue;
@@ -413,18 +417,33 @@ Result run_model(const Scenario& s) {
     arrivals.swap(refiled);
   }
 
+  // BIN OCCUPANCY
+  // Raw sums here, saturated at the entry's widths below.
   std::map<std::tuple<int64_t, int, int>, std::vector<StoredHit>> store;
+  const uint64_t hit_limit = (uint64_t(1) << config.hit_bits) - 1;
+  const uint64_t overflow_limit = (uint64_t(1) << (kOccupancyBits - config.hit_bits)) - 1;
   for (auto& [key, list] : arrivals) {
-    const int layer = std::get<1>(key);
-    if (list.size() > size_t(kSlotsPerBin) && counted(s.event_slot(std::get<0>(key))))
-      overflows[layer] += list.size() - kSlotsPerBin;
+    const int layer = std::get<1>(key), number = std::get<2>(key);
+    const int slot = s.event_slot(std::get<0>(key));
+    const uint64_t pushed = list.size() > size_t(kSlotsPerBin) ? list.size() - kSlotsPerBin : 0;
+    result.bin_fills.push_back({std::get<0>(key), layer, number, int64_t(list.size())});
+    if (counted(slot) && slot >= s.occupancy_slot[layer]) {
+      result.occupancy_hits[layer][size_t(number)] += list.size();
+      result.occupancy_overflows[layer][size_t(number)] += pushed;
+    }
+    if (pushed && counted(slot)) overflows[layer] += pushed;
     for (const StoredHit& a : list) result.survivor[size_t(a.hit)] = 0;
     const std::vector<StoredHit> kept_hits = bin_survivors(list);
-    auto& bin = store[{std::get<0>(key), layer, std::get<2>(key)}];
+    auto& bin = store[{std::get<0>(key), layer, number}];
     bin.insert(bin.end(), kept_hits.begin(), kept_hits.end());
     for (const StoredHit& kept : kept_hits) result.survivor[size_t(kept.hit)] = kept.sure ? 1 : 2;
   }
   for (int hit : spilled_out) result.survivor[size_t(hit)] = 0;
+  for (int layer = 0; layer < kLayers; ++layer)
+    for (int bin = 0; bin < kBins; ++bin) {
+      result.occupancy_hits[layer][bin] = std::min(result.occupancy_hits[layer][bin], hit_limit);
+      result.occupancy_overflows[layer][bin] = std::min(result.occupancy_overflows[layer][bin], overflow_limit);
+    }
 
   // SEED LINK
   uint64_t seeds_good = 0, parity_errors = 0, marker_errors = 0, expired = 0, no_lane = 0;
@@ -576,7 +595,13 @@ Result run_model(const Scenario& s) {
     counters[name + "EVENT_MISMATCHES"] = mismatches[k];
     counters[name + "RANGE_ERRORS"] = range_errors[k];
     counters[name + "EVENTS_SKIPPED"] = 0;
+    counters[name + "MASKED"] = masked[k];
   }
+
+  // MASK_EVENT holds S of a commit in mid-traffic once every link has passed it. The event
+  // field of a commit that applied at once is left open by the interface note.
+  if (!config.mask_switches.empty() && !config.mask_switches.back().at_once)
+    counters["MASK_EVENT"] = uint64_t(wrap(config.mask_switches.back().event, 12));
   counters["SEED.SEEDS"] = seeds_good;
   counters["SEED.PARITY_ERRORS"] = parity_errors;
   counters["SEED.MARKER_ERRORS"] = marker_errors;

@@ -13,8 +13,9 @@ namespace {
 constexpr int kChunk = 500;
 constexpr double kSpyWords = 524288;
 
-enum Cause { kFound, kWindow, kCut, kOverflow, kExpiry, kClipping, kNoLane, kLost, kCauses };
-const char* const kCauseName[kCauses] = {"found", "window", "cut", "overflow", "expiry", "clipping", "no lane", "link loss or range"};
+enum Cause { kFound, kWindow, kCut, kOverflow, kExpiry, kClipping, kNoLane, kLost, kMasked, kCauses };
+const char* const kCauseName[kCauses] = {"found", "window", "cut", "overflow", "expiry", "clipping", "no lane", "link loss or range",
+                                         "masked"};
 
 double percentile(std::vector<double> values, double fraction) {
   if (values.empty()) return 0;
@@ -38,8 +39,11 @@ int region_bits(const Region& region) {
 }  // namespace
 
 int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint64_t seed, double target,
-                   const std::string& report) {
-  const Geometry geometry = build_geometry(tuning);
+                   const std::string& report, const ModuleMask& mask) {
+  Geometry geometry = build_geometry(tuning);
+  geometry.config.mask = mask;
+  bool any_mask = false;
+  for (uint32_t word : mask) any_mask |= word != 0;
   const int hits = gen.hits_per_event;
   Random random(seed);
 
@@ -75,7 +79,9 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
             for (int own : track.hits[layer]) seen |= r.hit == own;
         if (!seen) {
           const GlobalHit& g = result.converted[size_t(id)];
-          if (!region) {
+          if (geometry.config.masked(seed_record.event, int(s.hits[size_t(id)].word >> 16 & 0xFF))) {
+            cause = kMasked;
+          } else if (!region) {
             cause = kNoLane;
           } else if (region->expired) {
             cause = kExpiry;
@@ -192,7 +198,13 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
   out << line;
   std::snprintf(line, sizeof line, "window efficiency %.5f +- %.5f\n", efficiency, error);
   out << line;
+  if (any_mask) {
+    out << "  module mask";
+    for (int word = kMaskWords - 1; word >= 0; --word) out << " " << hex(mask[size_t(word)], 8);
+    out << "\n";
+  }
   for (int c = 1; c < kCauses; ++c) {
+    if (c == kMasked && !any_mask) continue;
     std::snprintf(line, sizeof line, "  lost, %-18s %8llu  %.5f\n", kCauseName[c], (unsigned long long)causes[c],
                   double(causes[c]) / double(truths));
     out << line;
@@ -285,6 +297,95 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
     status = 1;
   }
   return status;
+}
+
+// BIN OCCUPANCY RATES
+// A fixed bin never gains more in an event than the hottest bin of that event, so the mean of
+// the hottest bin bounds the long-run rate of every bin, and its worst bounds a burst.
+int run_occupancy(const Tuning& tuning, const GenParams& gen, int events, uint64_t seed, const std::string& report) {
+  const Geometry geometry = build_geometry(tuning);
+  Random random(seed);
+  std::array<std::vector<double>, kLayers + 1> hottest_hits, hottest_overflows;   // index kLayers: any layer
+  std::array<std::array<double, kBins>, kLayers> total_hits{}, total_overflows{};
+
+  for (int start = 0; start < events; start += kChunk) {
+    const int count = std::min(kChunk, events - start);
+    const Scenario s = make_run(geometry, gen, count, start, random);
+    const Result result = run_model(s);
+    std::map<int64_t, std::array<std::array<int64_t, 2>, kLayers + 1>> hottest;
+    for (const auto& [event, layer, bin, filed] : result.bin_fills) {
+      const int64_t pushed = std::max<int64_t>(0, filed - kSlotsPerBin);
+      auto& top = hottest[event];
+      for (const int index : {int(layer), kLayers}) {
+        top[size_t(index)][0] = std::max(top[size_t(index)][0], filed);
+        top[size_t(index)][1] = std::max(top[size_t(index)][1], pushed);
+      }
+      total_hits[size_t(layer)][size_t(bin)] += double(filed);
+      total_overflows[size_t(layer)][size_t(bin)] += double(pushed);
+    }
+    for (const Event& ev : s.events) {
+      const auto top = hottest[ev.number];
+      for (int index = 0; index <= kLayers; ++index) {
+        hottest_hits[size_t(index)].push_back(double(top[size_t(index)][0]));
+        hottest_overflows[size_t(index)].push_back(double(top[size_t(index)][1]));
+      }
+    }
+  }
+
+  // REPORT
+  std::ostringstream out;
+  char line[256];
+  std::snprintf(line, sizeof line, "hits per event %d, events %d, seed %llu, generator %s\n", gen.hits_per_event, events,
+                (unsigned long long)seed, gen.dense ? "dense" : "uniform");
+  out << line;
+  out << "layer  hottest bin a event: hits mean, worst | overflows mean, worst | busiest bin over the run: hits, overflows a event\n";
+  for (int index = 0; index <= kLayers; ++index) {
+    double busiest_hits = 0, busiest_overflows = 0;
+    for (int layer = 0; layer < kLayers; ++layer) {
+      if (index < kLayers && layer != index) continue;
+      for (int bin = 0; bin < kBins; ++bin) {
+        busiest_hits = std::max(busiest_hits, total_hits[size_t(layer)][size_t(bin)] / double(events));
+        busiest_overflows = std::max(busiest_overflows, total_overflows[size_t(layer)][size_t(bin)] / double(events));
+      }
+    }
+    const auto& h = hottest_hits[size_t(index)];
+    const auto& o = hottest_overflows[size_t(index)];
+    std::snprintf(line, sizeof line, "%-5s  %6.3f %4.0f | %6.3f %4.0f | %7.4f %7.4f\n",
+                  index < kLayers ? std::to_string(index).c_str() : "any", mean(h), percentile(h, 1.0), mean(o),
+                  percentile(o, 1.0), busiest_hits, busiest_overflows);
+    out << line;
+  }
+
+  // COUNTER WIDTHS
+  // Both counts of the 36-bit entry at the mean of the hottest bin, at 1 MHz, balanced so that
+  // the first of them to saturate runs as long as possible.
+  const double rate_hits = mean(hottest_hits[kLayers]) * 1e6, rate_overflows = mean(hottest_overflows[kLayers]) * 1e6;
+  const double worst_hits = percentile(hottest_hits[kLayers], 1.0) * 1e6;
+  const double worst_overflows = percentile(hottest_overflows[kLayers], 1.0) * 1e6;
+  check(rate_hits > 0 && rate_overflows > 0, "no bin overflowed, so the widths cannot be balanced");
+  auto seconds = [](int bits, double rate) { return (std::ldexp(1.0, bits) - 1) / rate; };
+  int best = 1;
+  for (int bits = 1; bits < kOccupancyBits; ++bits)
+    if (std::min(seconds(bits, rate_hits), seconds(kOccupancyBits - bits, rate_overflows)) >
+        std::min(seconds(best, rate_hits), seconds(kOccupancyBits - best, rate_overflows)))
+      best = bits;
+  out << "HIT_BITS  overflow bits | seconds to saturate at 1 MHz, hottest-bin mean: hits, overflows | at the worst event: hits, overflows\n";
+  for (int bits = std::max(1, best - 3); bits <= std::min(kOccupancyBits - 1, best + 3); ++bits) {
+    std::snprintf(line, sizeof line, "%8d  %13d | %10.3f %10.3f | %10.3f %10.3f%s\n", bits, kOccupancyBits - bits,
+                  seconds(bits, rate_hits), seconds(kOccupancyBits - bits, rate_overflows), seconds(bits, worst_hits),
+                  seconds(kOccupancyBits - bits, worst_overflows), bits == best ? "  balanced" : "");
+    out << line;
+  }
+  std::snprintf(line, sizeof line, "balanced HIT_BITS %d, overflow bits %d\n", best, kOccupancyBits - best);
+  out << line;
+
+  std::fputs(out.str().c_str(), stdout);
+  if (!report.empty()) {
+    std::ofstream file(report);
+    check(bool(file), "cannot write " + report);
+    file << out.str();
+  }
+  return 0;
 }
 
 // WINDOW AND CUT TUNING

@@ -104,6 +104,27 @@ BinBase unpack_bin_base(uint64_t bits) {
   return e;
 }
 
+// MODULE HIT MASK
+bool mask_bit(const ModuleMask& mask, int module) {
+  return mask[size_t(module >> 5)] >> (module & 31) & 1;
+}
+
+void set_mask_bit(ModuleMask& mask, int module) {
+  mask[size_t(module >> 5)] |= 1u << (module & 31);
+}
+
+const ModuleMask& Config::mask_of(int64_t event) const {
+  const ModuleMask* active = &mask;
+  for (const MaskSwitch& change : mask_switches)
+    if (event >= change.event) active = &change.mask;
+  return *active;
+}
+
+// Module FFh carries the control words, so its bit has no effect.
+bool Config::masked(int64_t event, int module) const {
+  return module != 0xFF && mask_bit(mask_of(event), module);
+}
+
 // REGISTER WRITES
 std::vector<std::pair<uint32_t, uint32_t>> register_writes(const Config& config) {
   std::vector<std::pair<uint32_t, uint32_t>> writes;
@@ -141,6 +162,14 @@ std::vector<std::pair<uint32_t, uint32_t>> register_writes(const Config& config)
     writes.emplace_back(0x300 + 0x10 * lane, config.lane_lo[lane]);
     writes.emplace_back(0x301 + 0x10 * lane, config.lane_hi[lane]);
   }
+
+  bool any = false;
+  for (int word = 0; word < kMaskWords; ++word) {
+    if (config.mask[size_t(word)] == 0) continue;
+    writes.emplace_back(0x20 + word, config.mask[size_t(word)]);
+    any = true;
+  }
+  if (any) writes.emplace_back(0x28, 1);
   return writes;
 }
 

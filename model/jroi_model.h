@@ -23,6 +23,9 @@ constexpr uint32_t kCrc12Poly = 0x80F;
 constexpr uint32_t kCrc8Poly = 0x07;
 constexpr int kWordNs = 20;
 constexpr int kSlotNs = 1000;
+constexpr int kMaskWords = 8;
+constexpr int kOccupancyBits = 36;
+constexpr int kHitBits = 19;             // HIT_BITS of the occupancy entry, the rest counts overflows
 
 // BIT ARITHMETIC
 int64_t asr(int64_t value, int shift);
@@ -80,6 +83,18 @@ struct LayerRegs {
   uint32_t interleave = 0;    // 2^n neighbouring bins share their strips by the low strip bits
 };
 
+// MODULE HIT MASK
+using ModuleMask = std::array<uint32_t, kMaskWords>;
+
+struct MaskSwitch {
+  int64_t event = 0;      // S, the first event that takes the mask
+  ModuleMask mask{};
+  bool at_once = false;   // committed while no event was open
+};
+
+bool mask_bit(const ModuleMask& mask, int module);
+void set_mask_bit(ModuleMask& mask, int module);
+
 struct Config {
   std::array<ModuleEntry, kModules> modules{};
   std::array<SegmentEntry, kModules * 8> segments{};
@@ -91,6 +106,11 @@ struct Config {
   int modules_in_use = 0;
   int bins_read = kMaxBinsRead;   // the window generator's cap a layer
   int pair_filing = 0;            // study only: 1 less full bin of a pair, 2 pushed-out word to the other bin
+  ModuleMask mask{};              // written and committed in config.txt before run
+  std::vector<MaskSwitch> mask_switches;  // in event order
+  int hit_bits = kHitBits;
+  const ModuleMask& mask_of(int64_t event) const;
+  bool masked(int64_t event, int module) const;
 };
 
 std::vector<std::pair<uint32_t, uint32_t>> register_writes(const Config& config);
@@ -296,6 +316,8 @@ struct Scenario {
   std::vector<bool> seed_lost;        // seed lines that the seed FIFO drops
   int seed_lost_count = 0;
   bool tables = true;                 // config.txt writes the module, segment and bin tables
+  std::array<int, kLayers> occupancy_slot{};          // occupancy counts from this slot (clear)
+  std::vector<std::array<int, 3>> occupancy_reads;    // layer, first bin, last bin
   int64_t slot_event(int slot) const;
   int event_slot(int64_t event) const;
 };
@@ -379,6 +401,9 @@ struct Result {
   std::vector<int8_t> survivor;          // by hit id: -1 not filed, 0 pushed out, 1 kept, 2 may be kept
   std::map<int64_t, bool> incomplete;
   std::map<int, int> region_of_seed;     // seed index -> region index
+  std::array<std::array<uint64_t, kBins>, kLayers> occupancy_hits{};
+  std::array<std::array<uint64_t, kBins>, kLayers> occupancy_overflows{};
+  std::vector<std::array<int64_t, 4>> bin_fills;  // event, layer, bin, hits filed
 };
 
 LinkReceiver receive_link(const std::vector<LinkLine>& lines, int link,
@@ -421,7 +446,8 @@ Scenario make_case(const std::string& name, uint64_t seed);
 Scenario make_run(const Geometry& geometry, const GenParams& gen, int events, int64_t first_event,
                   Random& random);
 int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint64_t seed, double target,
-                   const std::string& report);
+                   const std::string& report, const ModuleMask& mask = ModuleMask{});
+int run_occupancy(const Tuning& tuning, const GenParams& gen, int events, uint64_t seed, const std::string& report);
 int run_tuning(const Tuning& tuning, int hits, int events, uint64_t seed);
 
 }  // namespace jroi

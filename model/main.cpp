@@ -11,6 +11,9 @@ namespace {
 void usage() {
   std::fputs("usage: jroi_model case NAME --seed N --out DIR\n"
              "       jroi_model efficiency --hits N --events N --seed N [--target F] [--report FILE] [GENERATOR] [TUNING]\n"
+             "       jroi_model efficiency ... --mask-modules LIST: hex module IDs, as in 0C,41, masked from the start\n"
+             "       jroi_model occupancy --hits N --events N --seed N [--report FILE] [GENERATOR] [TUNING] (dense unless\n"
+             "           --generator uniform)\n"
              "       jroi_model tune --hits N --events N --seed N [TUNING]\n"
              "GENERATOR: --generator uniform|dense, and for dense --cluster-hits F (mean extra hits per layer of a seeded track),\n"
              "           --cluster-phi RAD, --cluster-cot F (spreads), --merge-strips N (cluster hits closer than this merge)\n"
@@ -37,6 +40,18 @@ bool parse_layers(const char* text, std::array<uint32_t, jroi::kLayers>& values)
   return count == values.size();
 }
 
+bool parse_modules(const char* text, jroi::ModuleMask& mask) {
+  std::stringstream list(text);
+  std::string item;
+  while (std::getline(list, item, ',')) {
+    char* end = nullptr;
+    const unsigned long module = std::strtoul(item.c_str(), &end, 16);
+    if (item.empty() || *end != 0 || module > 0xFE) return false;
+    jroi::set_mask_bit(mask, int(module));
+  }
+  return !std::string(text).empty();
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -51,7 +66,9 @@ int main(int argc, char** argv) {
   double target = 0;
   jroi::GenParams gen;
   jroi::Tuning tuning = jroi::default_tuning();
+  jroi::ModuleMask mask{};
   bool good = true;
+  bool uniform = false;
   int i = 2;
   if (command == "case") {
     if (argc < 3) {
@@ -74,8 +91,11 @@ int main(int argc, char** argv) {
     else if (option == "--events") events = std::atoi(value);
     else if (option == "--target") target = std::atof(value);
     else if (option == "--report") report = value;
-    else if (option == "--generator" && (std::string(value) == "uniform" || std::string(value) == "dense"))
+    else if (option == "--generator" && (std::string(value) == "uniform" || std::string(value) == "dense")) {
       gen.dense = std::string(value) == "dense";
+      uniform = !gen.dense;
+    }
+    else if (option == "--mask-modules") good &= parse_modules(value, mask);
     else if (option == "--cluster-hits") {
       char* end = nullptr;
       gen.cluster_hits = std::strtod(value, &end);
@@ -114,7 +134,7 @@ int main(int argc, char** argv) {
 
   if (!good) {
     std::fputs("jroi_model: a tuning list needs six values from 0 to 4095, --cluster-hits 0 to 20, spreads 0 to 0.05, "
-               "--merge-strips 0 to 16, --bins-read 1 to 64\n", stderr);
+               "--merge-strips 0 to 16, --bins-read 1 to 64, --mask-modules hex IDs 00 to FE\n", stderr);
     return 2;
   }
   try {
@@ -131,7 +151,12 @@ int main(int argc, char** argv) {
     if (command == "efficiency") {
       gen.hits_per_event = hits;
       if (gen.dense) jroi::make_dense(gen);
-      return jroi::run_efficiency(tuning, gen, events, seed, target, report);
+      return jroi::run_efficiency(tuning, gen, events, seed, target, report, mask);
+    }
+    if (command == "occupancy") {
+      gen.hits_per_event = hits;
+      if (!uniform) jroi::make_dense(gen);
+      return jroi::run_occupancy(tuning, gen, events, seed, report);
     }
     if (command == "tune") return jroi::run_tuning(tuning, hits, events, seed);
   } catch (const std::exception& e) {
