@@ -367,6 +367,116 @@ static int track_with_layers(const Event& ev, std::initializer_list<int> layers)
   fail("no track with the wanted layers");
 }
 
+// MASK AND OCCUPANCY HELPERS
+constexpr int64_t kLinkOffsetNs = 200;   // above the testbench's largest link offset
+static int module_of(const Hit& hit) { return int(hit.word >> 16 & 0xFF); }
+
+static int module_hits(const Scenario& s, int module, int first_slot, int last_slot) {
+  int n = 0;
+  for (int slot = first_slot; slot <= last_slot && slot < int(s.events.size()); ++slot)
+    for (const Hit& h : s.events[size_t(slot)].hits) n += module_of(h) == module;
+  return n;
+}
+
+// Modules of the seeded tracks' hits in these events, in seed order.
+static std::vector<int> seeded_modules(const Scenario& s, int first_slot, int last_slot) {
+  std::vector<int> found;
+  for (const Seed& seed : s.seeds) {
+    const int slot = s.event_slot(seed.event);
+    if (slot < first_slot || slot > last_slot || seed.track < 0) continue;
+    for (const Hit& h : s.events[size_t(slot)].hits)
+      if (h.track == seed.track && h.primary && std::find(found.begin(), found.end(), module_of(h)) == found.end())
+        found.push_back(module_of(h));
+  }
+  return found;
+}
+
+static std::string mask_access(const ModuleMask& mask, int module) {
+  const int word = module >> 5;
+  return "access W " + hex(uint64_t(0x20 + word), 4) + " " + hex(mask[size_t(word)], 8);
+}
+
+// Slot words are sent back to back from the slot start, as the receiver model times them.
+static int64_t slot_end_ns(const Scenario& s, int link, int slot) {
+  int64_t free_at = 0, end = int64_t(slot) * kSlotNs;
+  for (const LinkLine& line : s.link_lines[size_t(link)]) {
+    free_at = std::max<int64_t>(int64_t(line.slot) * kSlotNs, free_at) + kWordNs;
+    if (line.slot == slot) end = free_at;
+  }
+  return end;
+}
+
+static void empty_event(Scenario& s, int slot) { s.events[size_t(slot)].hits.clear(); }
+
+static void drop_layers(Scenario& s, int slot, std::initializer_list<int> layers) {
+  auto& hits = s.events[size_t(slot)].hits;
+  hits.erase(std::remove_if(hits.begin(), hits.end(),
+                            [&](const Hit& h) {
+                              return std::find(layers.begin(), layers.end(), h.layer) != layers.end();
+                            }),
+             hits.end());
+}
+
+// CORE RESET IN MID-TRAFFIC
+// Extra accesses follow the register rewrite, 1 us apart, before run is set. Returns the slot
+// in which run is set.
+static int core_reset_case(Scenario& s, const std::string& name, uint64_t seed, const GenParams& gen,
+                           Random& random, const std::vector<std::string>& extra = {}) {
+  // An access is a write and its read-back, about 800 ns through the register bridge, so
+  // the accesses are 1 us apart. Run is set only after the registers are back, so that no
+  // region depends on how far the host has come.
+  constexpr int64_t kAccessNs = 1000;
+  std::vector<std::pair<uint32_t, uint32_t>> first, rest;
+  for (auto [address, data] : register_writes(build_geometry(default_tuning()).config)) {
+    if (address < 0x200 || address >= 0x340) continue;
+    const uint32_t offset = address & 0x1F;
+    if (address < 0x300 && offset == 0xB && data == 0xF) continue;
+    if (address < 0x300 && offset >= 0xC && data == 0) continue;
+    (address >= 0x300 || offset == 0 || offset == 7 ? first : rest).emplace_back(address, data);
+  }
+  first.insert(first.end(), rest.begin(), rest.end());
+  const int64_t configured = 7500 + kAccessNs * int64_t(first.size() - 1 + extra.size());
+  const int64_t run_ns = configured + 2000;
+  const int run_slot = int(run_ns / kSlotNs);
+  const int events = run_slot + 14;
+  s = base(name, seed, gen, events, 0, random);
+  s.description = "RESET bit 0 resets the core 400 ns into slot 6, and the first access after the reset rewrites "
+                  "the radius of layer 0. The host then rewrites the other layer and lane registers, one access "
+                  "every 1 us, and sets run 2 us after the last one, in slot " + hex(uint64_t(run_slot), 1) +
+                  ". Events 6 to " + hex(uint64_t(run_slot), 1) + " are dropped, the next two may be, and later "
+                  "events are filed. Seeds: events 0 to 3 before the reset, events " +
+                  hex(uint64_t(run_slot - 3), 1) + " to " + hex(uint64_t(run_slot - 1), 1) +
+                  " three slots late (expired), and events " + hex(uint64_t(run_slot + 10), 1) + " to " +
+                  hex(uint64_t(run_slot + 13), 1) + ". No seed arrives while the registers are rewritten. "
+                  "Counters count from the reset.";
+  for (int e = 0; e <= 3; ++e) {
+    const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
+    for (int i = 0; i < int(tracks.size()) && i < 2; ++i) add_seed(s, e, tracks[size_t(i)], std::min(i, 3 - e), random);
+  }
+  for (int e = run_slot - 3; e < run_slot; ++e) add_seed(s, e, track_with_layers(s.events[size_t(e)], {}), 3, random);
+  for (int e = run_slot + 10; e <= run_slot + 13; ++e) {
+    const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
+    for (int i = 0; i < int(tracks.size()) && i <= std::min(2, e - run_slot - 10); ++i)
+      add_seed(s, e, tracks[size_t(i)], run_slot + 13 + i - e, random);
+  }
+  for (int slot = 6; slot <= run_slot; ++slot) s.fate[slot] = Fate::kDropped;
+  s.fate[run_slot + 1] = s.fate[run_slot + 2] = Fate::kUnknown;
+  s.clear_slot = 6;
+  s.count_slot = 7;
+  s.script.push_back({6400, "reset 01 W " + hex(first[0].first, 4) + " " + hex(first[0].second, 8)});
+  for (size_t i = 1; i < first.size(); ++i)
+    s.script.push_back({7500 + kAccessNs * int64_t(i - 1),
+                        "access W " + hex(first[i].first, 4) + " " + hex(first[i].second, 8)});
+  for (size_t i = 0; i < extra.size(); ++i)
+    s.script.push_back({7500 + kAccessNs * int64_t(first.size() - 1 + i), extra[i]});
+  s.script.push_back({run_ns, "access W 0002 00000001"});
+  check(configured + kAccessNs <= int64_t(run_slot) * kSlotNs, name + " seeds arrive before the registers are back");
+  s.unknown = {"EVENTS", "LINK", "SEED.DROPS", "LAYER0.HITS", "LAYER1.HITS", "LAYER2.HITS", "LAYER3.HITS", "LAYER4.HITS",
+               "LAYER5.HITS", "LAYER0.OVERFLOWS", "LAYER1.OVERFLOWS", "LAYER2.OVERFLOWS", "LAYER3.OVERFLOWS",
+               "LAYER4.OVERFLOWS", "LAYER5.OVERFLOWS"};
+  return run_slot;
+}
+
 Scenario make_case(const std::string& name, uint64_t seed) {
   Random random(seed);
   GenParams gen;
@@ -891,56 +1001,201 @@ Scenario make_case(const std::string& name, uint64_t seed) {
                        s.seed_lines.end());
 
   } else if (name == "reset_core") {
-    // An access is a write and its read-back, about 800 ns through the register bridge, so
-    // the accesses are 1 us apart. Run is set only after the registers are back, so that no
-    // region depends on how far the host has come.
-    constexpr int64_t kAccessNs = 1000;
-    std::vector<std::pair<uint32_t, uint32_t>> first, rest;
-    for (auto [address, data] : register_writes(build_geometry(default_tuning()).config)) {
-      if (address < 0x200 || address >= 0x340) continue;
-      const uint32_t offset = address & 0x1F;
-      if (address < 0x300 && offset == 0xB && data == 0xF) continue;
-      if (address < 0x300 && offset >= 0xC && data == 0) continue;
-      (address >= 0x300 || offset == 0 || offset == 7 ? first : rest).emplace_back(address, data);
+    core_reset_case(s, name, seed, gen, random);
+    frame_all(s, random);
+
+  } else if (name == "mask_start") {
+    s = base(name, seed, gen, 16, 0, random);
+    choose_seeds(s, gen, random);
+    const std::vector<int> seeded = seeded_modules(s, 0, 15);
+    check(!seeded.empty(), "mask_start has no seeded hit");
+    const int module = seeded[0];
+    set_mask_bit(s.geometry.config.mask, module);
+    const int link = module % kLinks;
+    s.description = "Module " + hex(uint64_t(module), 2) + " (layer " +
+                    std::to_string(s.geometry.config.modules[size_t(module)].layer) + ", link " + std::to_string(link) +
+                    ") is masked from the start. config.txt writes MASK" + std::to_string(module >> 5) +
+                    " and MASK_COMMIT before run, so the commit applies at once. Its " +
+                    std::to_string(module_hits(s, module, 0, 15)) + " hits are counted in LINK" + std::to_string(link) +
+                    ".MASKED and LINK" + std::to_string(link) + ".HITS, and never filed, counted in a layer or sent. "
+                    "16 events at 120 hits, 1 to 4 seeds each, 0 to 3 slots late.";
+    frame_all(s, random);
+
+  } else if (name == "mask_commit") {
+    // Event k's header enters the converters about 200 ns into slot k, once the slot marker
+    // of k has closed the seed window of k - 4. Seeds at most one slot late and 40 hits an
+    // event keep every hold short, so the commit lands between the trailers of k and the
+    // first header of k + 1 whatever the bridge delay.
+    constexpr int kQuietSlot = 8;
+    constexpr int64_t kCommitNs = kQuietSlot * kSlotNs + 600;
+    gen.hits_per_event = 40;
+    gen.max_delay = 1;
+    s = base(name, seed, gen, 16, 0, random);
+    choose_seeds(s, gen, random);
+    const int switch_slot = kQuietSlot + 1;
+    std::vector<int> candidates = seeded_modules(s, switch_slot, 15);
+    for (int module = 0; module < kModules; ++module)
+      if (std::find(candidates.begin(), candidates.end(), module) == candidates.end()) candidates.push_back(module);
+    int first = -1, second = -1;
+    for (int module : candidates) {
+      if (s.geometry.config.modules[size_t(module)].layer >= kLayers) continue;
+      if (module_hits(s, module, 0, kQuietSlot) == 0 || module_hits(s, module, switch_slot, 15) == 0) continue;
+      if (first < 0) first = module;
+      else if (module >> 5 != first >> 5) {
+        second = module;
+        break;
+      }
     }
-    first.insert(first.end(), rest.begin(), rest.end());
-    const int64_t configured = 7500 + kAccessNs * int64_t(first.size() - 1);
-    const int64_t run_ns = configured + 2000;
-    const int run_slot = int(run_ns / kSlotNs);
-    const int events = run_slot + 14;
-    s = base(name, seed, gen, events, 0, random);
-    s.description = "RESET bit 0 resets the core 400 ns into slot 6, and the first access after the reset rewrites "
-                    "the radius of layer 0. The host then rewrites the other layer and lane registers, one access "
-                    "every 1 us, and sets run 2 us after the last one, in slot " + hex(uint64_t(run_slot), 1) +
-                    ". Events 6 to " + hex(uint64_t(run_slot), 1) + " are dropped, the next two may be, and later "
-                    "events are filed. Seeds: events 0 to 3 before the reset, events " +
-                    hex(uint64_t(run_slot - 3), 1) + " to " + hex(uint64_t(run_slot - 1), 1) +
-                    " three slots late (expired), and events " + hex(uint64_t(run_slot + 10), 1) + " to " +
-                    hex(uint64_t(run_slot + 13), 1) + ". No seed arrives while the registers are rewritten. "
-                    "Counters count from the reset.";
-    for (int e = 0; e <= 3; ++e) {
-      const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
-      for (int i = 0; i < int(tracks.size()) && i < 2; ++i) add_seed(s, e, tracks[size_t(i)], std::min(i, 3 - e), random);
+    check(first >= 0 && second >= 0, "mask_commit found no two modules with hits before and after the switch");
+    MaskSwitch change;
+    change.event = s.slot_event(switch_slot);
+    set_mask_bit(change.mask, first);
+    set_mask_bit(change.mask, second);
+    s.geometry.config.mask_switches.push_back(change);
+    s.script.push_back({int64_t(kQuietSlot - 3) * kSlotNs + 500, mask_access(change.mask, first)});
+    s.script.push_back({int64_t(kQuietSlot - 2) * kSlotNs + 500, mask_access(change.mask, second)});
+    s.script.push_back({kCommitNs, "write 0028 00000001"});
+    s.description = "Modules " + hex(uint64_t(first), 2) + " and " + hex(uint64_t(second), 2) + " are masked in mid-traffic. "
+                    "The host writes MASK" + std::to_string(first >> 5) + " in slot " + hex(uint64_t(kQuietSlot - 3), 1) +
+                    " and MASK" + std::to_string(second >> 5) + " in slot " + hex(uint64_t(kQuietSlot - 2), 1) +
+                    " (write and read-back), and MASK_COMMIT 600 ns into slot " + hex(uint64_t(kQuietSlot), 1) +
+                    ", after every trailer of event " + hex(uint64_t(kQuietSlot), 1) + " and before any header of event " +
+                    hex(uint64_t(switch_slot), 1) + ". The switch event S is " + hex(uint64_t(switch_slot), 1) +
+                    ", so hits of events 0 to " + hex(uint64_t(kQuietSlot), 1) + " are filed and later hits of the two "
+                    "modules are dropped and counted in MASKED. MASK_EVENT reads " + hex(uint64_t(switch_slot), 8) +
+                    " after the case. 16 events at 40 hits, seeds 0 or 1 slot late.";
+    frame_all(s, random);
+    for (int k = 0; k < kLinks; ++k)
+      check(slot_end_ns(s, k, kQuietSlot) + kLinkOffsetNs + 100 <= kCommitNs,
+            "mask_commit: link " + std::to_string(k) + " is still sending event " + std::to_string(kQuietSlot));
+    check(kCommitNs + 300 <= int64_t(switch_slot) * kSlotNs, "mask_commit: the commit may meet the next header");
+
+  } else if (name == "mask_reset") {
+    // The events whose filing after run depends on timing carry no hits, so every layer and
+    // MASKED count is exact.
+    ModuleMask before{}, after{};
+    int module_before = -1, module_after = -1;
+    Random probe = random;
+    Scenario trial;
+    const int probe_run = core_reset_case(trial, name, seed, gen, probe, {"", ""});
+    const std::vector<int> early = seeded_modules(trial, 0, 3);
+    const std::vector<int> late = seeded_modules(trial, probe_run + 10, probe_run + 13);
+    for (int a : early) {
+      for (int b : late)
+        if (b >> 5 != a >> 5 && module_hits(trial, a, probe_run + 3, probe_run + 13) > 0 &&
+            module_hits(trial, b, 0, 5) > 0) {
+          module_before = a;
+          module_after = b;
+          break;
+        }
+      if (module_before >= 0) break;
     }
-    for (int e = run_slot - 3; e < run_slot; ++e) add_seed(s, e, track_with_layers(s.events[size_t(e)], {}), 3, random);
-    for (int e = run_slot + 10; e <= run_slot + 13; ++e) {
-      const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
-      for (int i = 0; i < int(tracks.size()) && i <= std::min(2, e - run_slot - 10); ++i)
-        add_seed(s, e, tracks[size_t(i)], run_slot + 13 + i - e, random);
-    }
-    for (int slot = 6; slot <= run_slot; ++slot) s.fate[slot] = Fate::kDropped;
-    s.fate[run_slot + 1] = s.fate[run_slot + 2] = Fate::kUnknown;
-    s.clear_slot = 6;
-    s.count_slot = 7;
-    s.script.push_back({6400, "reset 01 W " + hex(first[0].first, 4) + " " + hex(first[0].second, 8)});
-    for (size_t i = 1; i < first.size(); ++i)
-      s.script.push_back({7500 + kAccessNs * int64_t(i - 1),
-                          "access W " + hex(first[i].first, 4) + " " + hex(first[i].second, 8)});
-    s.script.push_back({run_ns, "access W 0002 00000001"});
-    check(configured + kAccessNs <= int64_t(run_slot) * kSlotNs, "reset_core seeds arrive before the registers are back");
-    s.unknown = {"EVENTS", "LINK", "SEED.DROPS", "LAYER0.HITS", "LAYER1.HITS", "LAYER2.HITS", "LAYER3.HITS", "LAYER4.HITS",
-                 "LAYER5.HITS", "LAYER0.OVERFLOWS", "LAYER1.OVERFLOWS", "LAYER2.OVERFLOWS", "LAYER3.OVERFLOWS",
-                 "LAYER4.OVERFLOWS", "LAYER5.OVERFLOWS"};
+    check(module_before >= 0, "mask_reset found no pair of modules");
+    set_mask_bit(before, module_before);
+    set_mask_bit(after, module_after);
+    const int run_slot =
+        core_reset_case(s, name, seed, gen, random, {mask_access(after, module_after), "write 0028 00000001"});
+    check(run_slot == probe_run, "mask_reset moved its run slot");
+    s.geometry.config.mask = before;
+    MaskSwitch cleared;
+    cleared.event = s.slot_event(6);
+    cleared.at_once = true;
+    MaskSwitch rewritten;
+    rewritten.event = s.slot_event(run_slot + 1);
+    rewritten.mask = after;
+    rewritten.at_once = true;
+    s.geometry.config.mask_switches = {cleared, rewritten};
+    empty_event(s, run_slot + 1);
+    empty_event(s, run_slot + 2);
+    s.description = "Module " + hex(uint64_t(module_before), 2) + " is masked in config.txt before run (MASK" +
+                    std::to_string(module_before >> 5) + " and MASK_COMMIT). RESET bit 0 resets the core 400 ns into "
+                    "slot 6, which clears the shadow and the committed mask, and the first access after the reset "
+                    "rewrites the radius of layer 0. The host rewrites the layer and lane registers 1 us apart, then "
+                    "MASK" + std::to_string(module_after >> 5) + " alone for module " + hex(uint64_t(module_after), 2) +
+                    " and MASK_COMMIT, which applies at once while run is clear, and sets run in slot " +
+                    hex(uint64_t(run_slot), 1) + ". Events 6 to " + hex(uint64_t(run_slot), 1) + " are dropped, events " +
+                    hex(uint64_t(run_slot + 1), 1) + " and " + hex(uint64_t(run_slot + 2), 1) + " carry no hits, and "
+                    "later events are filed with module " + hex(uint64_t(module_after), 2) + " masked and module " +
+                    hex(uint64_t(module_before), 2) + " not. Seeds as in reset_core. Counters count from the reset.";
+    s.unknown = {"EVENTS", "SEED.DROPS"};
+    for (int k = 0; k < kLinks; ++k)
+      for (const char* counter : {"HITS", "CRC_ERRORS", "FRAMING_LOSSES", "CLOCK_LOSSES", "EVENT_MISMATCHES",
+                                  "RANGE_ERRORS", "EVENTS_SKIPPED"})
+        s.unknown.push_back("LINK" + std::to_string(k) + "." + counter);
+    frame_all(s, random);
+
+  } else if (name == "occupancy_dense") {
+    make_dense(gen);
+    gen.hits_per_event = 140;
+    s = base(name, seed, gen, 16, 0, random);
+    s.description = "16 events at 140 hits from the dense generator, four seeds an event, 0 to 3 slots late. After the "
+                    "case every bin of every layer is read, both words.";
+    choose_seeds(s, gen, random);
+    for (int layer = 0; layer < kLayers; ++layer) s.occupancy_reads.push_back({layer, 0, kBins - 1});
+    frame_all(s, random);
+
+  } else if (name == "occupancy_clear") {
+    // A sweep takes 512 core cycles (6.4 us). The cleared layers get no hits from two events
+    // before the clear to ten after it, so neither a held filing nor the sweep's own timing
+    // can change a count.
+    constexpr int kClearSlot = 8, kQuietBefore = 2, kQuietAfter = 9;
+    s = base(name, seed, gen, 24, 0, random);
+    choose_seeds(s, gen, random);
+    for (int slot = kClearSlot - kQuietBefore; slot <= kClearSlot + kQuietAfter; ++slot) drop_layers(s, slot, {1, 3});
+    s.occupancy_slot[1] = s.occupancy_slot[3] = kClearSlot;
+    s.script.push_back({int64_t(kClearSlot) * kSlotNs + 500, "write 0235 00000001"});
+    s.script.push_back({int64_t(kClearSlot + 1) * kSlotNs + 500, "write 0275 00000001"});
+    s.occupancy_reads = {{1, 0, kBins - 1}, {3, 0, kBins - 1}, {0, 0, kBins - 1}};
+    s.expect_extra["LAYER1.OCCUPANCY_STATUS"] = 0;
+    s.expect_extra["LAYER3.OCCUPANCY_STATUS"] = 0;
+    s.description = "OCCUPANCY_CLEAR of layer 1 is written 500 ns into slot " + hex(uint64_t(kClearSlot), 1) +
+                    " and of layer 3 500 ns into slot " + hex(uint64_t(kClearSlot + 1), 1) + ", without read-back. "
+                    "Events " + hex(uint64_t(kClearSlot - kQuietBefore), 1) + " to " +
+                    hex(uint64_t(kClearSlot + kQuietAfter), 1) + " have no hits in layers 1 and 3, so both sweeps "
+                    "end before a hit reaches them, and the counts of those layers are those of events " +
+                    hex(uint64_t(kClearSlot + kQuietAfter + 1), 1) + " to 17. Layer 0 counts every event. Layers 1, 3 "
+                    "and 0 are read whole after the case. 24 events at 120 hits, 1 to 4 seeds each, 0 to 3 slots late.";
+    frame_all(s, random);
+
+  } else if (name == "occupancy_reset_read") {
+    // The read goes out 300 ns before the reset, and a core read is answered about 450 ns
+    // after its request, so the reset rises while it is outstanding.
+    constexpr int64_t kReadNs = 6100;
+    const int run_slot = core_reset_case(s, name, seed, gen, random);
+    int layer = 0, bin = 0;
+    uint64_t most = 0;
+    std::map<std::pair<int, int>, uint64_t> filled;
+    for (int slot = 0; slot <= 5; ++slot)
+      for (const Hit& h : s.events[size_t(slot)].hits) {
+        const GlobalHit g = convert(s.geometry.config, h.word);
+        if (!g.ok) continue;
+        const uint64_t n = ++filled[{g.layer, g.bin}];
+        if (n > most) {
+          most = n;
+          layer = g.layer;
+          bin = g.bin;
+        }
+      }
+    empty_event(s, run_slot + 1);
+    empty_event(s, run_slot + 2);
+    const uint32_t address = 0x8000 + 0x400 * uint32_t(layer) + 2 * uint32_t(bin);
+    s.script.push_back({kReadNs, "read " + hex(address, 4) + " err"});
+    s.occupancy_reads = {{layer, 0, kBins - 1}};
+    s.description = "The host reads word 0 of layer " + std::to_string(layer) + " bin " + hex(uint64_t(bin), 3) + " (" +
+                    hex(address, 4) + "h), which holds " + std::to_string(most) + " hits of events 0 to 5, 100 ns into "
+                    "slot 6, and RESET bit 0 resets the core 300 ns later, while the read is outstanding. The read "
+                    "must be answered with err, and the RESET write must go out at its own time, not after that "
+                    "answer. The first access after the reset rewrites the radius of layer 0, the host rewrites the "
+                    "layer and lane registers 1 us apart and sets run in slot " + hex(uint64_t(run_slot), 1) +
+                    ". Events 6 to " + hex(uint64_t(run_slot), 1) + " are dropped, events " +
+                    hex(uint64_t(run_slot + 1), 1) + " and " + hex(uint64_t(run_slot + 2), 1) + " carry no hits, "
+                    "and later events are filed. The counters start from zero at the reset, and layer " +
+                    std::to_string(layer) + " is read whole after the case. Seeds as in reset_core.";
+    s.unknown = {"EVENTS", "SEED.DROPS"};
+    for (int k = 0; k < kLinks; ++k)
+      for (const char* counter : {"HITS", "CRC_ERRORS", "FRAMING_LOSSES", "CLOCK_LOSSES", "EVENT_MISMATCHES",
+                                  "RANGE_ERRORS", "EVENTS_SKIPPED"})
+        s.unknown.push_back("LINK" + std::to_string(k) + "." + counter);
     frame_all(s, random);
 
   } else if (name == "seed_drops") {
@@ -1125,6 +1380,19 @@ void write_case(const Scenario& s, const Result& result, const std::string& fold
       for (const std::string& prefix : s.unknown) unknown |= name.compare(0, prefix.size(), prefix) == 0;
       if (unknown) continue;
       out << name << " " << hex(value, 1) << "\n";
+    }
+  }
+  if (!s.occupancy_reads.empty()) {
+    std::ofstream out = open("occupancy.txt");
+    for (const auto& [layer, first, last] : s.occupancy_reads) {
+      out << "R " << hex(uint64_t(layer), 1) << " " << hex(uint64_t(first), 1) << " " << hex(uint64_t(last), 1) << "\n";
+      for (int bin = first; bin <= last; ++bin) {
+        const uint64_t hits = result.occupancy_hits[size_t(layer)][size_t(bin)];
+        const uint64_t overflows = result.occupancy_overflows[size_t(layer)][size_t(bin)];
+        if (hits || overflows)
+          out << "B " << hex(uint64_t(layer), 1) << " " << hex(uint64_t(bin), 1) << " " << hex(hits, 1) << " "
+              << hex(overflows, 1) << "\n";
+      }
     }
   }
   {

@@ -602,6 +602,7 @@ Result run_model(const Scenario& s) {
   // field of a commit that applied at once is left open by the interface note.
   if (!config.mask_switches.empty() && !config.mask_switches.back().at_once)
     counters["MASK_EVENT"] = uint64_t(wrap(config.mask_switches.back().event, 12));
+  for (const auto& [name, value] : s.expect_extra) counters[name] = value;
   counters["SEED.SEEDS"] = seeds_good;
   counters["SEED.PARITY_ERRORS"] = parity_errors;
   counters["SEED.MARKER_ERRORS"] = marker_errors;

@@ -318,6 +318,7 @@ struct Scenario {
   bool tables = true;                 // config.txt writes the module, segment and bin tables
   std::array<int, kLayers> occupancy_slot{};          // occupancy counts from this slot (clear)
   std::vector<std::array<int, 3>> occupancy_reads;    // layer, first bin, last bin
+  std::map<std::string, uint64_t> expect_extra;       // registers that only this case reads
   int64_t slot_event(int slot) const;
   int event_slot(int64_t event) const;
 };

@@ -2,7 +2,11 @@
 #include <algorithm>
 #include <cstdio>
 #include <exception>
+#include <filesystem>
+#include <fstream>
+#include <map>
 #include <set>
+#include <sstream>
 #include <string>
 
 #include "jroi_model.h"
@@ -559,6 +563,225 @@ void test_cases() {
   expect(refused, "seed during a seed reset is refused");
 }
 
+// MODULE HIT MASK
+uint64_t layer_sum(const std::array<uint64_t, kBins>& bins) {
+  uint64_t sum = 0;
+  for (uint64_t n : bins) sum += n;
+  return sum;
+}
+
+void test_mask() {
+  Config config;
+  set_mask_bit(config.mask, 0x05);
+  MaskSwitch change;
+  change.event = 9;
+  set_mask_bit(change.mask, 0x24);
+  set_mask_bit(change.mask, 0xFF);
+  config.mask_switches.push_back(change);
+  expect(config.masked(8, 0x05) && !config.masked(8, 0x24) && !config.masked(9, 0x05) && config.masked(9, 0x24),
+         "mask switches at S");
+  expect(!config.masked(9, 0xFF) && mask_bit(change.mask, 0xFF), "module FF bit is stored and has no effect");
+  ModuleMask words{};
+  set_mask_bit(words, 0x41);
+  expect(words[2] == 2u && !mask_bit(words, 0x40) && mask_bit(words, 0x41), "mask bit of module 32k + b");
+
+  Config plain;
+  bool writes = true;
+  for (auto [address, data] : register_writes(plain)) writes &= address < 0x20 || address > 0x28;
+  expect(writes, "an all-zero mask adds no register write");
+  Config one;
+  set_mask_bit(one.mask, 0x41);
+  const auto list = register_writes(one);
+  expect(list.size() >= 2 && list[list.size() - 2] == std::make_pair(0x22u, 2u) && list.back() == std::make_pair(0x28u, 1u),
+         "an initial mask is written and then committed");
+
+  // Masked hits of every case: counted per link, filed before S and never after.
+  for (const char* name : {"mask_start", "mask_commit", "mask_reset"}) {
+    const std::string n = name;
+    Scenario s;
+    Result r;
+    bool ran = true;
+    try {
+      s = make_case(n, n == "mask_start" ? 30 : n == "mask_commit" ? 31 : 32);
+      r = run_model(s);
+    } catch (const std::exception& e) {
+      std::printf("%s: %s\n", name, e.what());
+      ran = false;
+    }
+    expect(ran, n + " runs");
+    if (!ran) continue;
+    const Config& c = s.geometry.config;
+    std::array<uint64_t, kLinks> masked{};
+    bool never_filed = true, filed_before = true, never_sent = true;
+    int before_switch = 0;
+    for (size_t id = 0; id < s.hits.size(); ++id) {
+      const Hit& h = s.hits[id];
+      const int slot = s.event_slot(h.event);
+      if (slot < 0 || h.word == 0) continue;
+      const int module = int(h.word >> 16 & 0xFF);
+      const bool is_masked = c.masked(h.event, module);
+      const bool filed = r.survivor[id] >= 0;
+      if (is_masked) {
+        never_filed &= !filed;
+        masked[size_t(h.link)] += slot >= s.count_slot && (s.fate.count(slot) == 0);
+      }
+      for (const MaskSwitch& commit : c.mask_switches)
+        if (!commit.at_once && mask_bit(commit.mask, module) && h.event < commit.event) {
+          filed_before &= filed;
+          ++before_switch;
+        }
+    }
+    for (const Region& region : r.regions)
+      for (const Record& record : region.records)
+        never_sent &= !c.masked(region.event, int(s.hits[size_t(record.hit)].word >> 16 & 0xFF));
+    bool counted = true;
+    uint64_t total = 0;
+    for (int k = 0; k < kLinks; ++k) {
+      counted &= counter(r, "LINK" + std::to_string(k) + ".MASKED") == masked[size_t(k)];
+      total += masked[size_t(k)];
+    }
+    expect(never_filed && never_sent && counted && total > 0, n + " masked hits are counted and never filed or sent");
+    if (n == "mask_commit") {
+      expect(filed_before && before_switch > 0, "mask_commit hits of the new mask's modules before S are filed");
+      expect(r.counters.count("MASK_EVENT") && counter(r, "MASK_EVENT") == 9, "mask_commit MASK_EVENT is S");
+    } else {
+      expect(!r.counters.count("MASK_EVENT"), n + " leaves MASK_EVENT of a commit at once unchecked");
+    }
+    if (n == "mask_reset") {
+      const MaskSwitch& last = c.mask_switches.back();
+      bool old_filed = false;
+      for (size_t id = 0; id < s.hits.size(); ++id)
+        old_filed |= s.hits[id].event >= last.event && mask_bit(c.mask, int(s.hits[id].word >> 16 & 0xFF)) &&
+                     r.survivor[id] >= 0;
+      expect(old_filed, "mask_reset files the hits of the module masked before the reset");
+    }
+  }
+}
+
+// BIN OCCUPANCY
+void test_occupancy() {
+  for (const char* name : {"smoke", "bin_overflow", "dense", "full_load_short", "reset_core", "event_jump", "crc_error",
+                           "mask_start", "mask_commit", "occupancy_dense", "occupancy_reset_read"}) {
+    const std::string n = name;
+    Scenario s;
+    Result r;
+    bool ran = true;
+    try {
+      const std::map<std::string, uint64_t> own = {
+          {"mask_start", 30}, {"mask_commit", 31}, {"occupancy_dense", 33}, {"occupancy_reset_read", 35}};
+      s = make_case(n, own.count(n) ? own.at(n) : 4);
+      r = run_model(s);
+    } catch (const std::exception& e) {
+      std::printf("%s: %s\n", name, e.what());
+      ran = false;
+    }
+    expect(ran, n + " runs for its occupancy");
+    if (!ran) continue;
+    bool sums = true;
+    for (int layer = 0; layer < kLayers; ++layer) {
+      const std::string prefix = "LAYER" + std::to_string(layer) + ".";
+      sums &= layer_sum(r.occupancy_hits[size_t(layer)]) == counter(r, prefix + "HITS") &&
+              layer_sum(r.occupancy_overflows[size_t(layer)]) == counter(r, prefix + "OVERFLOWS");
+    }
+    expect(sums, n + " bin counts sum to LAYERk.HITS and OVERFLOWS");
+    if (n == "bin_overflow" || n == "occupancy_dense") {
+      uint64_t overflows = 0;
+      for (int layer = 0; layer < kLayers; ++layer) overflows += layer_sum(r.occupancy_overflows[size_t(layer)]);
+      expect(overflows > 0, n + " has bin overflows");
+    }
+    if (n == "occupancy_dense") {
+      Scenario narrow = s;
+      narrow.geometry.config.hit_bits = 2;
+      const Result low = run_model(narrow);
+      narrow.geometry.config.hit_bits = kOccupancyBits - 1;
+      const Result high = run_model(narrow);
+      bool saturated = true, reached = false;
+      for (int layer = 0; layer < kLayers; ++layer)
+        for (int bin = 0; bin < kBins; ++bin) {
+          const uint64_t hits = r.occupancy_hits[size_t(layer)][size_t(bin)];
+          const uint64_t overflows = r.occupancy_overflows[size_t(layer)][size_t(bin)];
+          saturated &= low.occupancy_hits[size_t(layer)][size_t(bin)] == std::min<uint64_t>(hits, 3) &&
+                       high.occupancy_overflows[size_t(layer)][size_t(bin)] == std::min<uint64_t>(overflows, 1);
+          reached |= hits > 3;
+        }
+      expect(saturated && reached, "occupancy counts saturate at their widths");
+    }
+    if (n == "occupancy_reset_read") {
+      bool after_reset = true;
+      for (const auto& [event, layer, bin, filed] : r.bin_fills)
+        after_reset &= s.event_slot(event) >= s.count_slot || s.event_slot(event) < 6;
+      const auto& read = s.occupancy_reads.at(0);
+      uint64_t early = 0;
+      for (const auto& [event, layer, bin, filed] : r.bin_fills)
+        if (layer == read[0] && s.event_slot(event) <= 5) early += uint64_t(filed);
+      expect(after_reset && early > 0 && layer_sum(r.occupancy_hits[size_t(read[0])]) ==
+                                             counter(r, "LAYER" + std::to_string(read[0]) + ".HITS"),
+             "occupancy_reset_read counts start from zero at the reset");
+    }
+  }
+
+  // A clear counts only the events filed after it in the cleared layers.
+  Scenario s = make_case("occupancy_clear", 34);
+  const Result r = run_model(s);
+  std::array<uint64_t, kLayers> later{};
+  bool quiet = true;
+  for (const auto& [event, layer, bin, filed] : r.bin_fills) {
+    const int slot = s.event_slot(event);
+    if (slot >= s.occupancy_slot[size_t(layer)]) later[size_t(layer)] += uint64_t(filed);
+    quiet &= !((layer == 1 || layer == 3) && slot >= 6 && slot <= 17);
+  }
+  expect(quiet && later[1] > 0 && later[3] > 0 && layer_sum(r.occupancy_hits[1]) == later[1] &&
+             layer_sum(r.occupancy_hits[3]) == later[3] && layer_sum(r.occupancy_hits[1]) < counter(r, "LAYER1.HITS") &&
+             layer_sum(r.occupancy_hits[0]) == counter(r, "LAYER0.HITS"),
+         "occupancy_clear counts the cleared layers from the clear");
+
+  // occupancy.txt lists every non-zero bin of its ranges.
+  const std::string folder = (std::filesystem::temp_directory_path() / "jroi_test_occupancy").string();
+  std::filesystem::remove_all(folder);
+  write_case(s, r, folder);
+  std::ifstream file(folder + "/occupancy.txt");
+  std::string line;
+  std::array<int, 3> range{{-1, -1, -1}};
+  std::array<uint64_t, kLayers> listed{};
+  int ranges = 0;
+  bool parsed = bool(file);
+  while (std::getline(file, line)) {
+    if (line.empty() || line[0] == '#') continue;
+    std::istringstream fields(line);
+    std::string kind, extra;
+    std::array<std::string, 4> text;
+    fields >> kind >> text[0] >> text[1] >> text[2];
+    if (kind == "B") fields >> text[3];
+    std::array<uint64_t, 4> value{};
+    for (size_t i = 0; i < (kind == "B" ? 4u : 3u); ++i) {
+      size_t used = 0;
+      try {
+        value[i] = std::stoull(text[i], &used, 16);
+      } catch (const std::exception&) {
+        used = 0;
+      }
+      parsed &= used > 0 && used == text[i].size();
+    }
+    parsed &= !(fields >> extra);
+    if (kind == "R") {
+      range = {int(value[0]), int(value[1]), int(value[2])};
+      ++ranges;
+    } else if (kind == "B") {
+      parsed &= int(value[0]) == range[0] && int(value[1]) >= range[1] && int(value[1]) <= range[2] &&
+                value[0] < kLayers && (value[2] || value[3]) &&
+                value[2] == r.occupancy_hits[value[0]][value[1]] && value[3] == r.occupancy_overflows[value[0]][value[1]];
+      if (value[0] < kLayers) listed[value[0]] += value[2];
+    } else {
+      parsed = false;
+    }
+  }
+  std::filesystem::remove_all(folder);
+  expect(parsed, "occupancy.txt lines parse and lie in their ranges");
+  expect(ranges == 3 && listed[1] == layer_sum(r.occupancy_hits[1]) && listed[3] == layer_sum(r.occupancy_hits[3]) &&
+             listed[0] == layer_sum(r.occupancy_hits[0]) && listed[2] == 0,
+         "occupancy.txt holds every counted hit of its ranges");
+}
+
 // DENSE GENERATOR
 void test_dense() {
   const Geometry g = build_geometry(default_tuning());
@@ -669,6 +892,8 @@ int main() {
     test_geometry();
     test_cases();
     test_dense();
+    test_mask();
+    test_occupancy();
   } catch (const std::exception& e) {
     std::printf("FAIL unexpected error: %s\n", e.what());
     ++failed;

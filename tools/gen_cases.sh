@@ -46,12 +46,29 @@ cases="$cases dense:11 skew_deadlock:12 event_jump:13 reset_core:14 reset_link:1
 cases="$cases full_load_short:18 silent_link:19 silent_seed_link:20 reset_lane_cut:21"
 cases="$cases late_held:22 jump_back:23 reset_link0:24 reset_link1:25 reset_link3:26"
 cases="$cases late_held_long:27 seed_drops:28 seed_eye:29"
+cases="$cases mask_start:30 mask_commit:31 mask_reset:32"
+cases="$cases occupancy_dense:33 occupancy_clear:34 occupancy_reset_read:35"
 
 for entry in $cases; do
     name=${entry%%:*}
     seed=${entry#*:}
     rm -rf "$out/$name"
     "$model" case "$name" --seed "$seed" --out "$out/$name"
+done
+
+# Every occupancy case must read counters, and only those cases do.
+for entry in $cases; do
+    name=${entry%%:*}
+    case $name in
+        occupancy_*) want=yes ;;
+        *) want=no ;;
+    esac
+    have=no
+    [ -s "$out/$name/occupancy.txt" ] && have=yes
+    if [ $have != $want ]; then
+        echo "gen_cases: $name has occupancy.txt: $have, expected: $want" >&2
+        exit 1
+    fi
 done
 
 if [ $mode = check ]; then
