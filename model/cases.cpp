@@ -1105,6 +1105,13 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     rewritten.mask = after;
     rewritten.at_once = true;
     s.geometry.config.mask_switches = {cleared, rewritten};
+    // A dropped event that reached the converters after the new commit would count its masked
+    // hits, so the dropped events carry none.
+    for (int slot = 6; slot <= run_slot; ++slot) {
+      auto& hits = s.events[size_t(slot)].hits;
+      hits.erase(std::remove_if(hits.begin(), hits.end(), [&](const Hit& h) { return module_of(h) == module_after; }),
+                 hits.end());
+    }
     empty_event(s, run_slot + 1);
     empty_event(s, run_slot + 2);
     s.description = "Module " + hex(uint64_t(module_before), 2) + " is masked in config.txt before run (MASK" +
@@ -1114,8 +1121,9 @@ Scenario make_case(const std::string& name, uint64_t seed) {
                     "MASK" + std::to_string(module_after >> 5) + " alone for module " + hex(uint64_t(module_after), 2) +
                     " and MASK_COMMIT, which applies at once while run is clear, and sets run in slot " +
                     hex(uint64_t(run_slot), 1) + ". Events 6 to " + hex(uint64_t(run_slot), 1) + " are dropped, events " +
-                    hex(uint64_t(run_slot + 1), 1) + " and " + hex(uint64_t(run_slot + 2), 1) + " carry no hits, and "
-                    "later events are filed with module " + hex(uint64_t(module_after), 2) + " masked and module " +
+                    hex(uint64_t(run_slot + 1), 1) + " and " + hex(uint64_t(run_slot + 2), 1) + " carry no hits, the "
+                    "dropped events none of module " + hex(uint64_t(module_after), 2) + ", and later events are filed "
+                    "with module " + hex(uint64_t(module_after), 2) + " masked and module " +
                     hex(uint64_t(module_before), 2) + " not. Seeds as in reset_core. Counters count from the reset.";
     s.unknown = {"EVENTS", "SEED.DROPS"};
     for (int k = 0; k < kLinks; ++k)
