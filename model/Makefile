@@ -7,7 +7,7 @@ SOURCES := format.cpp geometry.cpp generator.cpp datapath.cpp cases.cpp efficien
 OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
 HEADERS := jroi_model.h physics.h
 
-.PHONY: all test efficiency load clean
+.PHONY: all test efficiency load occupancy clean
 
 all: $(BUILD)/jroi_model
 
@@ -34,6 +34,10 @@ efficiency: $(BUILD)/jroi_model
 load: $(BUILD)/jroi_model
 	$(BUILD)/jroi_model efficiency --generator dense --hits 140 --events $(EVENTS) --seed 1140 --report $(BUILD)/load-140.txt
 	$(BUILD)/jroi_model efficiency --generator dense --hits 120 --events $(EVENTS) --seed 1120 --target 0.99 --report $(BUILD)/load-120.txt
+
+# Hottest-bin occupancy with the dense generator at 140 hits, outside CI. It sets HIT_BITS.
+occupancy: $(BUILD)/jroi_model
+	$(BUILD)/jroi_model occupancy --hits 140 --events $(EVENTS) --seed 1140 --report $(BUILD)/occupancy-140.txt
 
 clean:
 	rm -f $(OBJECTS) $(BUILD)/main.o $(BUILD)/test_model.o $(BUILD)/jroi_model $(BUILD)/test_model
