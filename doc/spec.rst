@@ -1686,3 +1686,70 @@ protocol/store.m (``make -C protocol model``). All four runs pass, and each of t
 rules removed in turn by ``make -C protocol counterexamples`` gives its expected
 counterexample. The runs, their sizes and what the models leave out are in
 doc/protocol.rst.
+
+
+Bin occupancy counters
+----------------------
+
+Counter widths
+~~~~~~~~~~~~~~
+
+The hit count and the overflow count of a bin share one 36-bit entry, HIT_BITS for the hits
+and the rest for the overflows. A bin never gains more in an event than the hottest bin of
+that event, so the mean count of the hottest bin bounds the long-run rate of every bin,
+wherever the hot spots fall. We take it from the dense generator at 140 hits, this
+specification's bound, and split the entry so that the count that saturates first lasts as
+long as possible at 1 MHz.
+
+``make -C model occupancy`` (``jroi_model occupancy --hits 140 --events 10000 --seed 1140``,
+at dedf3a8) gives:
+
+.. list-table:: Hottest bin of an event, 10,000 dense events at 140 hits
+   :header-rows: 1
+
+   * - Count
+     - Mean an event
+     - Worst event
+     - Busiest bin of the run, mean an event
+   * - Hits
+     - 5.947
+     - 13
+     - 0.244
+   * - Overflows
+     - 1.947
+     - 9
+     - 0.0134
+
+Seeds 1141 and 1142 give means within 0.01 of these and worst events of 14 hits and 10
+overflows. The hottest layers are 5 and 1 (5.2 and 4.9 hits, 1.25 and 0.99 overflows).
+
+The two counts last equally long when 2^h / 5.947 = 2^(36 - h) / 1.947, which gives
+h = 18.8. The nearest splits at the hottest-bin mean:
+
+.. list-table:: Time to saturate at 1 MHz
+   :header-rows: 1
+
+   * - HIT_BITS
+     - Overflow bits
+     - Hit count (s)
+     - Overflow count (s)
+   * - 18
+     - 18
+     - 0.044
+     - 0.135
+   * - 19
+     - 17
+     - 0.088
+     - 0.067
+   * - 20
+     - 16
+     - 0.176
+     - 0.034
+
+HIT_BITS is therefore 19 and the overflow count has 17 bits, so no count can saturate within
+67 ms of a clear at this load. The bound assumes that every event puts its hottest bin in the
+same place. If every event were as hot as the worst one, the hit count would last 40 ms and
+the overflow count 15 ms. On the busiest bin of the run, where the generator's hot spots
+move from event to event, the counts last 2.1 s and 9.8 s. A 20 and 16 split would halve the overflow count's
+time to 34 ms. The model saturates both counts at these widths (``kHitBits`` in
+model/jroi_model.h).

@@ -552,6 +552,43 @@ Cases
        events fill the seed path, and SEED.DROPS and the missing regions must be those that
        the model predicts (spec, FIFO depths)
      - DR-42
+   * - ``mask_start``
+     - module 06h masked from the start by MASK0 and MASK_COMMIT in ``config.txt``, so its 12
+       hits are counted in LINK2.MASKED and LINK2.HITS and never filed, counted in a layer or
+       sent
+     - DR-16
+   * - ``mask_commit``
+     - modules 04h and 29h masked in mid-traffic through MASK0 and MASK1 (write and read-back)
+       and a MASK_COMMIT write 600 ns into slot 8, in the gap between event 8's last trailer
+       and event 9's first header at 40 hits an event. Hits of events 0 to 8 are filed, the
+       switch event S is 9, and MASK_EVENT reads 9 after the case
+     - DR-16
+   * - ``mask_reset``
+     - module 05h masked before run, a core reset 400 ns into slot 6, and after the register
+       rewrite MASK1 alone for module 24h and a commit while run is clear. Events from 5Dh on
+       are filed with 24h masked and 05h not, which fails if the reset keeps the old shadow
+       or mask. The two events after run is set carry no hits, so the layer and MASKED counts
+       are exact
+     - DR-16
+   * - ``occupancy_dense``
+     - 16 dense events at 140 hits, with every bin of every layer read after the case, both
+       words, against the model's hit and overflow counts (overflows in every layer)
+     - DR-15
+   * - ``occupancy_clear``
+     - OCCUPANCY_CLEAR of layer 1 at 8.5 us and of layer 3 at 9.5 us, written without
+       read-back. Events 6 to 11h have no hits in those layers, so both sweeps end before a
+       hit reaches them, and the two layers count only events 12h to 17h. Layers 1, 3 and 0 are
+       read whole, and OCCUPANCY_STATUS reads 0 after the case
+     - DR-15
+   * - ``occupancy_reset_read``
+     - a read of layer 4 bin 105h (920Ah) 100 ns into slot 6, and a core reset 300 ns later
+       while that read is outstanding. The read must be answered with ``err``, so the RESET
+       write must not wait for it. The counts start from zero at the reset, and layer 4 is
+       read whole after the case
+     - DR-4, DR-15
+
+Every other case expects LINKk.MASKED to read 0, except ``reset_core``, whose link counters
+depend on timing.
 
 The findings that no top-level case covers yet are listed with the reason.
 
