@@ -641,6 +641,10 @@ void test_mask() {
       total += masked[size_t(k)];
     }
     expect(never_filed && never_sent && counted && total > 0, n + " masked hits are counted and never filed or sent");
+    Scenario open = s;
+    open.geometry.config.mask = ModuleMask{};
+    open.geometry.config.mask_switches.clear();
+    expect(run_model(open).lane_lines != r.lane_lines, n + " mask changes what the lanes send");
     if (n == "mask_commit") {
       expect(filed_before && before_switch > 0, "mask_commit hits of the new mask's modules before S are filed");
       expect(r.counters.count("MASK_EVENT") && counter(r, "MASK_EVENT") == 9, "mask_commit MASK_EVENT is S");
