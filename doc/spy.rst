@@ -43,7 +43,11 @@ reach its RAM, and counts a word as taken from its push, so the free space that 
 test is the same as without the stage. Each FIFO hands its words to the merger through two
 two-word register slices in a row, one placed beside the FIFO and one beside the merger.
 A pop of the merger reaches only the near slice, and each stage refills from the
-registered ready of the next, so only registered words and readies cross the die. The
+registered ready of the next, so only registered words and readies cross the die. The near
+slice takes the pop without the merger's empty test, because an empty slice loads anyway,
+and the pop starts from a streaming flag per source that stands for the merger's state and
+choice. A slice loads its spare word whenever the spare is empty, so the pop drives no clock
+enable of the spare and no set/reset input. The
 words in the slices and in the FIFO's head register do not count towards the 8 words that
 make a source eligible. The merger registers its stream words and its seed and marker
 words apart and joins them behind the register, in front of a four-word output buffer.
