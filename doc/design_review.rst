@@ -9,7 +9,7 @@ budgets of the specification were derived and the full-load runs were made. DR-3
 come from the check of the seed pool and the two-bank engines, in which we worked the rates,
 depths and hand-overs through cycle by cycle. DR-46 and DR-47 were found by the top-level
 reset runs, DR-48 and DR-49 by the full-load runs on the pipelined RTL, DR-50 and DR-51
-by the bridge unit testbench, and DR-52 in a reading of the fourth round of path fixes. A test marked planned does not exist yet, and the case names
+by the bridge unit testbench, and DR-52 in a reading of the fourth round of path fixes. DR-76 and DR-77 come from the review of the release 1.1 occupancy counters. A test marked planned does not exist yet, and the case names
 are those of tests/cases.
 
 .. list-table:: Findings
@@ -732,3 +732,31 @@ are those of tests/cases.
      - ``tools/check_crossings.py`` on every seed of runs 27 and 28: the lanes' row routes
        1.092 ns and the SRAM controller's 0.885 to 1.092 ns (runs/release-1.0.md). With the
        lanes' bound at 1.05 ns it fails run 28 seed 2.
+   * - DR-76
+     - high
+     - Layer 1's counter block has no block RAM site in its layer's box. The right half of
+       row 22 has 25 sites, and layer 1 (21), the spy capture FIFO (2) and the lane 2 queue
+       (2) take them all. Boxed with its store, legalisation cannot place it, and left free
+       it lands far away on a new core path.
+     - The counters are a module of their own (``bin_counters``), and its ``FAR`` parameter
+       adds a register on the count inputs, the host request and the answer. The core sets
+       it for layer 1. The floorplan gives every counter block a site, with the free sites
+       of each half-row counted.
+     - ``tools/ooc_store.sh`` (store with counters, seeds 1 and 2, runs/ooc-store-counters.md).
+       The sites come from the floorplan and are covered by the closing ``make full``, which
+       has not been run.
+   * - DR-77
+     - medium
+     - A host read that takes an idle cycle of the counter RAM can meet an increment still in
+       flight. The bin is read and written in one cycle and returns undefined data, or a
+       sweep zero is overwritten by an increment that read the old count. If the idle cycle
+       comes after READ_WAIT, the host gets the previous read's value with ``ack``, and two
+       words read 0.5 us apart are torn across an increment or the sweep.
+     - Counts, word 0 reads and sweep zeroes share one read-modify-write pipeline that
+       forwards from every write in flight, word 0 latches the entry for word 1, a read
+       waits for at most 15 counts, and the core answers a counter read only when its data
+       is back (doc/spec.rst, Bin occupancy counters). A simulation assertion checks every
+       read that meets a write of its bin for a forwarding match.
+     - Planned: tb/unit/counters, a host read and a clear of a bin during back-to-back counts
+       to it at every pipeline offset, and the top-level case occupancy_dense, counters read
+       back after traffic and compared with the model bin by bin.

@@ -909,8 +909,8 @@ answered no earlier than any other core register, and may be answered later by t
 given in the specification, which lies inside the bus master's time-out. Writes to the window
 are ignored with ``ack``.
 
-Writing 1 to OCCUPANCY_CLEAR starts a sweep that zeroes every counter of the layer, one bin
-a core cycle in bin order. A core reset starts the same sweep in every layer. What a hit
+Writing 1 to OCCUPANCY_CLEAR starts a sweep that zeroes every counter of the layer in bin
+order, one bin in each core cycle in which the layer's counters take no count and no read. A core reset starts the same sweep in every layer. What a hit
 filed during a sweep counts is stated in the specification. A write while a sweep runs
 restarts it from bin 0.
 

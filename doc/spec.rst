@@ -400,6 +400,204 @@ the allowance at 140 hits. Filing a hit in the less full bin of its group would 
 point in the model and needs a fill count in the bin store, which is not built.
 
 
+Bin occupancy counters
+----------------------
+
+Each layer counts, for every one of its 512 bins, the hits filed into the bin and the words
+of the filing event that those hits pushed out of slot 3. The counts sit beside the layer
+store in a module of their own (``bin_counters``, ``g_store[L].u_counters`` in the core), so
+that the floorplan can give each block its own block RAM site.
+
+Organisation
+~~~~~~~~~~~~
+
+- One 512 x 36 block RAM holds an entry a bin, the overflow count in the upper bits and the
+  hit count in the lower ones. Synthesis infers it as one pseudo dual-port DP16KD
+  (``counts.0.0``), with one read port and one write port.
+- The widths are set by the parameter ``HIT_BITS``. The hit count has ``HIT_BITS`` bits and
+  the overflow count the other ``36 - HIT_BITS``. The default is 20, so the overflow count
+  has 16 bits. The widths are to be derived from the dense generator's hottest bin at 140
+  hits, and only the default of ``HIT_BITS`` will change with that derivation.
+- Both counts saturate at all ones.
+- The store sends one count a cycle at most, from the end of its cascade. Each count carries
+  the bin and a flag that is set when the write pushed a valid word of the filing event out
+  of slot 3, the same condition as the layer's ``OVERFLOWS`` counter.
+
+.. list-table:: Store outputs to the counter block
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``occupancy_valid``
+     - 1
+     - pulse, one a filed hit, registered from the last cascade stage's write
+   * - ``occupancy_bin``
+     - 9
+     - bin of the filed hit
+   * - ``occupancy_overflow``
+     - 1
+     - with ``occupancy_valid``, the write pushed a word of its event out of slot 3
+
+.. list-table:: Counter block ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``count_valid``, ``count_bin``, ``count_overflow``
+     - 1, 9, 1
+     - in
+     - the store's occupancy outputs
+   * - ``host_read``
+     - 1
+     - in
+     - pulse, a read of the counter window of this layer
+   * - ``host_word``, ``host_bin``
+     - 1, 9
+     - in
+     - word and bin of the read (address bits 0 and 9..1)
+   * - ``host_valid``
+     - 1
+     - out
+     - pulse, ``host_data`` answers the read
+   * - ``host_data``
+     - 32
+     - out
+     - hit count for word 0, latched overflow count for word 1, upper bits zero
+   * - ``clear``
+     - 1
+     - in
+     - pulse, start or restart the sweep
+   * - ``sweeping``
+     - 1
+     - out
+     - the sweep runs, OCCUPANCY_STATUS bit 0
+
+Read-modify-write pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counts, host word 0 reads and sweep writes share one pipeline and enter it one a cycle, in
+this order of priority: a count, a waiting word 0 read, the next bin of the sweep. The
+pipeline therefore handles them strictly in the order in which they enter, and the result
+of every operation is that of the operations before it applied one by one. A read of the
+bin that stage 3 writes in the same cycle returns undefined data on the block RAM, so stage
+2 never trusts the RAM for a bin written in the last three cycles and forwards instead.
+
+.. list-table:: Counter pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - operation register, addresses the read port (counts and word 0 reads)
+   * - 1
+     - RAM data out, taken into a register
+   * - 2
+     - the newest entry of the bin, from stage 3, else stage 4, else stage 5, else the RAM
+       data. A count adds one to the hit count and the overflow flag to the overflow count,
+       a sweep operation gives zero, a read returns the entry unchanged
+   * - 3
+     - writes the entry (counts and sweep operations), a read latches it and answers
+   * - 4, 5
+     - keep the last two entries written, for forwarding
+
+The forwarding matches are compared in stage 1 against the stages that will be 3 to 5 in the
+next cycle, so stage 2 selects with registered flags. A simulation assertion checks that
+every operation whose read met a stage 3 write of its bin finds a forwarding match. Because
+every operation is forwarded the value of all operations ahead of it, back-to-back counts
+to one bin are never lost at any spacing, a read that meets an increment in flight returns
+the count with that increment, and a sweep zero that follows an increment in flight replaces
+it, while an increment behind the zero starts from zero.
+
+A count is in the entry a fixed time after the store's pulse. With ``occupancy_valid`` in
+cycle n (the hit's last cascade stage in n-1, its pop from the layer FIFO in n-13), the
+count enters stage 0 in n+1 and is written at the end of n+4, so the RAM holds it from
+n+5. With the far registers every step is one cycle later. A host read sees every count
+that entered the pipeline before it, whatever the RAM holds.
+
+Host reads
+~~~~~~~~~~
+
+A read of word 0 of a bin waits for a cycle without a count, enters the pipeline, latches the
+whole entry and returns the hit count. A read of word 1 does not use the pipeline and returns
+the overflow count latched by the last word 0 read of the layer, so the host reads word 0
+and then word 1 of a bin to get one consistent entry. A read waits for no sweep operation.
+
+The wait for a cycle without a count is bounded by the layer store. The store holds its pop
+for one cycle when it has popped in 15 cycles in a row, to refresh the bin-base table read
+(Filing), so at most 15 counts reach the counter block back to back, whatever the load and
+however long the E+4 hold has let the layer FIFO fill. Without that forced cycle a layer
+would file its FIFO's backlog back to back after a hold. Counting from the cycle in which
+the layer's bus copy holds the request:
+
+.. list-table:: Counter read
+   :header-rows: 1
+
+   * - Step
+     - Core cycles, near
+     - Core cycles, far
+   * - Request waits for a cycle without a count, from
+     - 1
+     - 2
+   * - Longest wait for that cycle
+     - 15
+     - 15
+   * - Stages 0 to 3 and the answer register
+     - 4
+     - 5
+   * - Core collects the answer and raises ``ack``
+     - 3
+     - 3
+   * - Latest ``ack``
+     - 23
+     - 25
+   * - ``ack`` of every other core register
+     - 25
+     - 25
+
+The core answers a counter window read when its counter block has returned the data and
+``READ_WAIT`` has run out, whichever is later. By the table every counter read is answered
+with the other registers, 26 core cycles after the bridge's strobe, so the late answer only
+guards against a longer run of counts than the store allows today. A later answer would
+still be correct, and the bridge's time-out of 256 eth_clk cycles (163 core cycles)
+bounds it. Writes to the counter window are ignored and answered after ``READ_WAIT``.
+
+Clear sweep
+~~~~~~~~~~~
+
+A write of 1 to bit 0 of OCCUPANCY_CLEAR, or the core reset, starts a sweep that zeroes the
+layer's bins in order from bin 0. A write during a sweep restarts it from bin 0. A sweep
+operation takes a cycle in which no count and no word 0 read enters the pipeline, so a sweep
+lasts 512 core cycles on an idle layer and at most 16 x 512 = 8,192 cycles (102.4 us) when
+the store files without a break. OCCUPANCY_STATUS bit 0 is set from the sweep's start until
+the operation of bin 511 has entered the pipeline, and any read that follows sees the zeroes.
+
+A hit filed during a sweep counts if its count enters the pipeline after the sweep operation
+of its bin. Put in terms of the inputs, a count that reaches the counter block while the
+sweep runs is erased when its bin is at or above the sweep's next bin in that cycle, and is
+kept when its bin is below it. A count behind the sweep operation of its bin starts from
+zero. The host that needs exact counts for a run therefore clears while ``run`` is low.
+
+Far registers
+~~~~~~~~~~~~~
+
+The parameter ``FAR`` adds one register on the count inputs, on the host request (read,
+word, bin and clear) and on the answer and ``sweeping``, for a counter block whose block RAM
+site is away from its store. Layer 1's block has no site in its layer's box (DR-76), so the
+core sets ``FAR`` for layer 1 alone, by its localparam ``COUNTER_FAR``. The far registers
+add one cycle to the count's latency and two to the host read, which the counter read table
+includes.
+
+Resources
+~~~~~~~~~
+
+A counter block takes one DP16KD, so the six layers take 6. Timed alone at 107 MHz on seed 1,
+the block takes 288 LUT4 and 264 flip-flops and reaches 159.2 MHz, and with the far
+registers 296 LUT4, 309 flip-flops and 152.4 MHz. The layer store with its counters, as
+``tools/ooc_store.sh`` times it, is recorded in runs/ooc-store-counters.md.
+
 Events and ordering
 -------------------
 
