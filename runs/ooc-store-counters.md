@@ -1,6 +1,6 @@
 # Layer store with its occupancy counters, out of context
 
-We time one layer store together with its counter block, connected as in the core, with `tools/ooc_store.sh` at 3294bbd..91a31e9 (the RTL of 91a31e9). The script writes a wrapper (`store_counters`) around `layer_store` and `bin_counters` with `FAR` off, synthesizes it with `synth_ecp5 -nowidelut` and places it with `nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7 --freq 107 --placer static` on seeds 1 and 2 side by side. It fails unless the bin slots are 16 DP16KD in x18 READBEFOREWRITE, the counters map to exactly one block RAM, no logic is deeper than 6 LUT levels and both seeds reach 107 MHz.
+We time one layer store together with its counter block, connected as in the core, with `tools/ooc_store.sh` on the RTL of 91a31e9. The script writes a wrapper (`store_counters`) around `layer_store` and `bin_counters` with `FAR` off, synthesizes it with `synth_ecp5 -nowidelut` and places it with `nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7 --freq 107 --placer static` on seeds 1 and 2 side by side. It fails unless the bin slots are 16 DP16KD in x18 READBEFOREWRITE, the counters map to exactly one block RAM, no logic is deeper than 6 LUT levels and both seeds reach 107 MHz.
 
 ## Results
 
