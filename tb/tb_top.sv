@@ -12,6 +12,7 @@ module tb_top;
   localparam real SEED_OFFSET_NS = 30.0;
   localparam int  BUS_TIMEOUT = 1000;        // eth_clk cycles, above the 256-cycle bus time-out
   localparam logic [31:0] TB_BUILD_ID = 32'hA5C3_0F81;  // BUILD of the RTL runs
+  localparam logic [31:0] TB_VERSION = 32'h0001_0000;   // expected VERSION
 
   // PINS
   logic        clk_machine = 1'b0;
@@ -389,6 +390,47 @@ module tb_top;
       tb_error($sformatf("read %04h answered with err", address));
   endtask
 
+  // BLOCK READS
+  // Reads in order, answered with err or not. Through the PHY they go in requests of up to
+  // 64 operations.
+  task automatic read_block(input logic [15:0] addresses [$], output logic [31:0] values [$],
+                            output bit refused [$]);
+    logic [63:0] operations [$];
+    logic [63:0] results [$];
+    logic [35:0] words [$];
+    logic [31:0] rdata;
+    bit error;
+    values = {};
+    refused = {};
+    if (!host_phy) begin
+      foreach (addresses[i]) begin
+        bus_transfer(1'b0, addresses[i], '0, rdata, error);
+        values.push_back(rdata);
+        refused.push_back(error);
+      end
+      return;
+    end
+
+    while (bus_busy)
+      @(negedge eth_clk);
+    bus_busy = 1'b1;
+    for (int first = 0; first < addresses.size(); first += 64) begin
+      operations.delete();
+      for (int i = first; i < addresses.size() && i < first + 64; i++)
+        operations.push_back({8'h01, 8'h00, addresses[i], 32'h0});
+      phy.transact(operations, results, words);
+      bus_requests += operations.size();
+      foreach (operations[i]) begin
+        error = i >= results.size() || results[i][55:48] != 8'h00;
+        values.push_back(error ? 32'h0 : results[i][31:0]);
+        refused.push_back(error);
+        if (error)
+          bus_errors++;
+      end
+    end
+    bus_busy = 1'b0;
+  endtask
+
   // REGISTER NAMES
   function automatic int register_address(input string name);
     string unit;
@@ -397,22 +439,26 @@ module tb_top;
     int dot;
     static string global_names [12] = '{"ID", "VERSION", "CONTROL", "STATUS", "", "EVENT",
                                         "BUILD", "", "", "", "", ""};
-    static string link_names [8] = '{"STATUS", "HITS", "CRC_ERRORS", "FRAMING_LOSSES",
+    static string link_names [9] = '{"STATUS", "HITS", "CRC_ERRORS", "FRAMING_LOSSES",
                                      "CLOCK_LOSSES", "EVENT_MISMATCHES", "RANGE_ERRORS",
-                                     "EVENTS_SKIPPED"};
+                                     "EVENTS_SKIPPED", "MASKED"};
     static string seed_names [10] = '{"STATUS", "SEEDS", "PARITY_ERRORS", "MARKER_ERRORS",
                                       "EXPIRED", "NO_LANE", "FRAMING_LOSSES", "CLOCK_LOSSES",
                                       "DROPS", "EYE"};
-    static string layer_names [20] = '{"RADIUS", "PHI_ORIGIN", "PHI_RECIP", "N_PHI", "Z_ORIGIN",
+    static string layer_names [23] = '{"RADIUS", "PHI_ORIGIN", "PHI_RECIP", "N_PHI", "Z_ORIGIN",
                                        "Z_RECIP", "N_Z", "WIN_PHI", "WIN_Z", "CUT_PHI", "CUT_Z",
-                                       "LINK_MASK", "", "", "", "", "HITS", "OVERFLOWS",
-                                       "SCRUBS", "CLIPPED"};
+                                       "LINK_MASK", "STRIP_SPLIT", "INTERLEAVE", "", "",
+                                       "HITS", "OVERFLOWS", "SCRUBS", "CLIPPED", "RANGE_ERRORS",
+                                       "", "OCCUPANCY_STATUS"};
     static string lane_names [13] = '{"LANE_LO", "LANE_HI", "", "", "", "", "", "", "REGIONS",
                                       "RECORDS", "LONG_RECORDS", "TRUNCATED", "DROPPED"};
 
     if (name == "EVENTS") return 'h0010;
     if (name == "EVENTS_INCOMPLETE") return 'h0011;
     if (name == "EVENTS_DROPPED") return 'h0012;
+    if (name == "MASK_EVENT") return 'h0029;
+    if (name.len() == 5 && name.substr(0, 3) == "MASK" && name[4] >= "0" && name[4] <= "7")
+      return 'h0020 + int'(name[4]) - int'("0");
     foreach (global_names[i])
       if (global_names[i] != "" && name == global_names[i])
         return i;
@@ -509,9 +555,15 @@ module tb_top;
   endfunction
 
   // Actions: hit_clock_stop K, hit_clock_start K, hit_corrupt K N, hit_slip K N, the same
-  // for the seed link without K, reset MASK with an optional access, and access.
+  // for the seed link without K, reset MASK with an optional access, access, and the single
+  // transfers write ADDR DATA and read ADDR [VALUE | err].
   function automatic bit action_ok(input script_action_t item);
     case (item.action)
+      "write":
+        return item.fields.size() == 2 && is_hex(item.fields[0], 4) && is_hex(item.fields[1], 8);
+      "read":
+        return (item.fields.size() == 1 || item.fields.size() == 2) && is_hex(item.fields[0], 4) &&
+               (item.fields.size() == 1 || item.fields[1] == "err" || is_hex(item.fields[1], 8));
       "hit_clock_stop", "hit_clock_start":
         return item.fields.size() == 1 && link_index(item.fields[0]) >= 0;
       "hit_corrupt", "hit_slip":
@@ -575,6 +627,30 @@ module tb_top;
       tb_note($sformatf("events.txt line %0d: accepted after %0d refusals", line, tries));
   endtask
 
+  // One transfer, with no retry and no read-back
+  task automatic single_transfer(input script_action_t item);
+    logic [15:0] address;
+    logic [31:0] rdata;
+    bit write;
+    bit error;
+    write = item.action == "write";
+    address = 16'(hex_value(item.fields[0]));
+    bus_transfer(write, address, write ? 32'(hex_value(item.fields[1])) : '0, rdata, error);
+    if (!write && item.fields.size() == 2 && item.fields[1] == "err") begin
+      if (!error)
+        tb_error($sformatf("events.txt line %0d: read %04h answered with ack (%08h), expected err",
+                           item.line, address, rdata));
+    end else if (error) begin
+      tb_error($sformatf("events.txt line %0d: %s %04h answered with err", item.line,
+                         item.action, address));
+    end else if (!write && item.fields.size() == 2 && rdata !== 32'(hex_value(item.fields[1]))) begin
+      tb_error($sformatf("events.txt line %0d: %04h reads %08h, expected %s", item.line, address,
+                         rdata, item.fields[1]));
+    end else if (!write && item.fields.size() == 1) begin
+      tb_note($sformatf("events.txt line %0d: %04h reads %08h", item.line, address, rdata));
+    end
+  endtask
+
   task automatic run_action(input script_action_t item);
     logic [31:0] rdata;
     bit error;
@@ -589,6 +665,8 @@ module tb_top;
       "seed_corrupt":     link_corrupt(4, int'(hex_value(item.fields[0])));
       "seed_slip":        link_slip(4, int'(hex_value(item.fields[0])));
       "access":      directed_access(item.fields, 0, 1'b0, item.line);
+      "write":       single_transfer(item);
+      "read":        single_transfer(item);
       "reset": begin
         if (reset_access.size() != 0 && item.fields.size() > 1) begin
           item.fields = item.fields[0:0];
@@ -706,6 +784,320 @@ module tb_top;
     end
   endfunction
 
+  // TABLE BACKDOOR
+  // The module, segment and bin-base table writes of config.txt are stored straight into the
+  // converters' arrays and the block RAM models, because through the bus they take 3.3 ms of
+  // every run. +tables=bus writes them through the bus, and the gate-level run always does.
+  // A word 1 write loads the holding register and the word 0 write stores the entry, as in
+  // the register block.
+`ifdef JROI_GATE
+  bit tables_by_bus = 1'b1;
+`else
+  bit tables_by_bus = 1'b0;
+`endif
+  localparam int TABLE_SAMPLES = 4;     // entries of each table read back
+  logic [53:0] table_entries [int];     // key address of word 0
+
+  function automatic bit is_table(input logic [15:0] address);
+    return (address[15:12] == 4'h1 && address[11:9] == 3'b000) || address[15:12] == 4'h2 ||
+           (address[15:14] == 2'b01 && address[13:10] < 4'd6);
+  endfunction
+
+  // 0 module table, 1 segment table, 2 to 7 bin-base table of layer 0 to 5
+  function automatic int table_group(input logic [15:0] address);
+    if (address[15:12] == 4'h1)
+      return 0;
+    if (address[15:12] == 4'h2)
+      return 1;
+    return 2 + int'(address[13:10]);
+  endfunction
+
+  function automatic logic [31:0] table_word1(input logic [15:0] address, input logic [53:0] entry);
+    case (table_group(address))
+      0: return 32'(entry[35:32]);
+      1: return 32'(entry[53:32]);
+      default: return 32'(entry[44:32]);
+    endcase
+  endfunction
+
+`ifndef JROI_GATE
+  for (genvar layer = 0; layer < 6; layer++) begin : base_backdoor
+    function automatic void store(input int bin, input logic [44:0] entry);
+      dut.u_core.g_store[layer].u_store.u_base.g_part[0].u_block.u_ram.mem[bin] = entry[17:0];
+      dut.u_core.g_store[layer].u_store.u_base.g_part[1].u_block.u_ram.mem[bin] = entry[35:18];
+      dut.u_core.g_store[layer].u_store.u_base.g_part[2].u_block.u_ram.mem[bin] =
+        {9'b0, entry[44:36]};
+    endfunction
+  end
+
+  function automatic void load_tables(input logic [31:0] addresses [$],
+                                      input logic [31:0] data [$]);
+    logic [21:0] hold;
+    logic [15:0] address;
+    logic [53:0] entry;
+    hold = '0;
+    foreach (addresses[i]) begin
+      address = 16'(addresses[i]);
+      if (address[0]) begin
+        hold = data[i][21:0];
+        continue;
+      end
+      entry = {hold, data[i]};
+      table_entries[int'(address)] = entry;
+      case (table_group(address))
+        0: begin
+          dut.u_core.g_conv[0].u_conv.module_table[address[8:1]] = entry[35:0];
+          dut.u_core.g_conv[1].u_conv.module_table[address[8:1]] = entry[35:0];
+        end
+        1: begin
+          dut.u_core.g_conv[0].u_conv.segment_table[address[11:1]] = entry;
+          dut.u_core.g_conv[1].u_conv.segment_table[address[11:1]] = entry;
+        end
+        2: base_backdoor[0].store(int'(address[9:1]), entry[44:0]);
+        3: base_backdoor[1].store(int'(address[9:1]), entry[44:0]);
+        4: base_backdoor[2].store(int'(address[9:1]), entry[44:0]);
+        5: base_backdoor[3].store(int'(address[9:1]), entry[44:0]);
+        6: base_backdoor[4].store(int'(address[9:1]), entry[44:0]);
+        default: base_backdoor[5].store(int'(address[9:1]), entry[44:0]);
+      endcase
+    end
+  endfunction
+`endif
+
+  // First, last and evenly spaced entries of every table read back through the bus. The
+  // second converter pair has no read path, so only its hits show its tables.
+  task automatic check_tables();
+    int groups [8][$];
+    int picked [$];
+    int count;
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
+    bit refused [$];
+    logic [53:0] entry;
+    foreach (table_entries[address])
+      groups[table_group(16'(address))].push_back(address);
+    foreach (groups[g]) begin
+      count = groups[g].size();
+      for (int k = 0; k < TABLE_SAMPLES && k < count; k++)
+        picked.push_back(groups[g][count <= TABLE_SAMPLES ? k : k * (count - 1) / (TABLE_SAMPLES - 1)]);
+    end
+    foreach (picked[i]) begin
+      addresses.push_back(16'(picked[i]));
+      addresses.push_back(16'(picked[i] + 1));
+    end
+    read_block(addresses, values, refused);
+    foreach (picked[i]) begin
+      entry = table_entries[picked[i]];
+      if (refused[2 * i] || refused[2 * i + 1] || values[2 * i] !== entry[31:0] ||
+          values[2 * i + 1] !== table_word1(16'(picked[i]), entry))
+        tb_error($sformatf("table entry %04h reads %08h %08h%s after the backdoor load, config.txt gives %08h %08h",
+                           picked[i], values[2 * i + 1], values[2 * i],
+                           refused[2 * i] || refused[2 * i + 1] ? " with err" : "",
+                           table_word1(16'(picked[i]), entry), entry[31:0]));
+    end
+    tb_note($sformatf("%0d table entries loaded by the backdoor, %0d read back", table_entries.size(),
+                      picked.size()));
+  endtask
+
+  // OCCUPANCY COUNTERS
+  // occupancy.txt is optional. Every bin of an R range is read after the counters, word 0
+  // and then word 1, and a bin without a B line must read zero in both.
+  localparam int OCCUPANCY_PRINT_LIMIT = 16;  // bins printed, the rest counted
+
+  typedef struct {
+    int layer;
+    int first;
+    int last;
+  } bin_range_t;
+
+  bin_range_t  occupancy_ranges [$];
+  logic [31:0] occupancy_hits [int];        // key layer * 512 + bin
+  logic [31:0] occupancy_overflows [int];
+
+  function automatic bit in_occupancy_range(input int layer, input int bin);
+    foreach (occupancy_ranges[i])
+      if (occupancy_ranges[i].layer == layer && bin >= occupancy_ranges[i].first &&
+          bin <= occupancy_ranges[i].last)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void load_occupancy();
+    string lines [$];
+    int numbers [$];
+    string fields [$];
+    bin_range_t range;
+    int fd;
+    int layer;
+    int bin;
+    int key;
+    int b_lines [$];
+    fd = $fopen({case_dir, "/occupancy.txt"}, "r");
+    if (fd == 0)
+      return;
+    $fclose(fd);
+    if (!read_case_file("occupancy.txt", lines, numbers))
+      return;
+
+    // Ranges first, so that a B line may come before its R line
+    foreach (lines[i]) begin
+      split(lines[i], fields);
+      if (fields.size() == 4 && fields[0] == "R" && is_hex(fields[1], 1) && is_hex(fields[2], 3) &&
+          is_hex(fields[3], 3)) begin
+        range.layer = int'(hex_value(fields[1]));
+        range.first = int'(hex_value(fields[2]));
+        range.last = int'(hex_value(fields[3]));
+        if (range.layer > 5 || range.first > range.last || range.last > 511)
+          bad_line("occupancy.txt", numbers[i], lines[i]);
+        else
+          occupancy_ranges.push_back(range);
+      end else if (fields.size() == 5 && fields[0] == "B" && is_hex(fields[1], 1) &&
+                   is_hex(fields[2], 3) && is_hex(fields[3], 8) && is_hex(fields[4], 8)) begin
+        b_lines.push_back(i);
+      end else begin
+        bad_line("occupancy.txt", numbers[i], lines[i]);
+      end
+    end
+
+    foreach (b_lines[j]) begin
+      split(lines[b_lines[j]], fields);
+      layer = int'(hex_value(fields[1]));
+      bin = int'(hex_value(fields[2]));
+      key = layer * 512 + bin;
+      if (layer > 5 || bin > 511 || !in_occupancy_range(layer, bin) ||
+          occupancy_hits.exists(key)) begin
+        bad_line("occupancy.txt", numbers[b_lines[j]], lines[b_lines[j]]);
+        continue;
+      end
+      occupancy_hits[key] = 32'(hex_value(fields[3]));
+      occupancy_overflows[key] = 32'(hex_value(fields[4]));
+    end
+  endfunction
+
+  task automatic check_occupancy();
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
+    bit refused [$];
+    int keys [$];
+    int key;
+    int wrong;
+    logic [31:0] hits;
+    logic [31:0] overflows;
+
+    foreach (occupancy_ranges[i])
+      for (int bin = occupancy_ranges[i].first; bin <= occupancy_ranges[i].last; bin++) begin
+        keys.push_back(occupancy_ranges[i].layer * 512 + bin);
+        addresses.push_back(16'('h8000 + 'h400 * occupancy_ranges[i].layer + 2 * bin));
+        addresses.push_back(16'('h8000 + 'h400 * occupancy_ranges[i].layer + 2 * bin + 1));
+      end
+    if (keys.size() == 0)
+      return;
+    read_block(addresses, values, refused);
+
+    wrong = 0;
+    foreach (keys[i]) begin
+      key = keys[i];
+      hits = occupancy_hits.exists(key) ? occupancy_hits[key] : 32'h0;
+      overflows = occupancy_overflows.exists(key) ? occupancy_overflows[key] : 32'h0;
+      if (refused[2 * i] || refused[2 * i + 1] || values[2 * i] !== hits ||
+          values[2 * i + 1] !== overflows) begin
+        wrong++;
+        if (wrong <= OCCUPANCY_PRINT_LIMIT)
+          tb_error($sformatf("occupancy layer %0d bin %03h reads %s %s, expected %08h %08h",
+                             key / 512, key % 512,
+                             refused[2 * i] ? "err" : $sformatf("%08h", values[2 * i]),
+                             refused[2 * i + 1] ? "err" : $sformatf("%08h", values[2 * i + 1]),
+                             hits, overflows));
+      end
+    end
+    if (wrong > OCCUPANCY_PRINT_LIMIT)
+      tb_error($sformatf("occupancy: %0d bins differ, %0d more not printed", wrong,
+                         wrong - OCCUPANCY_PRINT_LIMIT));
+    tb_note($sformatf("occupancy: %0d bins read in %0d ranges, %0d differ", keys.size(),
+                      occupancy_ranges.size(), wrong));
+  endtask
+
+  // OCCUPANCY READ WAIT
+  // With +occupancy_probe=CYCLES word 0 of one bin of the busiest layer is read every 2 us
+  // of the stimulus. The wait is counted in core cycles from the request to the answer at the
+  // core's side of the bridge, and one above CYCLES fails the case.
+  localparam real OCCUPANCY_PROBE_NS = 2000.0;
+  int     occupancy_probe_bound = -1;
+  bit     probe_running = 1'b0;
+  longint core_cycle = 0;
+  longint core_request_cycle = -1;
+  int     core_answer_cycles = -1;
+
+`ifndef JROI_GATE
+  always @(posedge dut.clk_core)
+    if (occupancy_probe_bound > 0) begin
+      core_cycle++;
+      if (dut.core_req === 1'b1)
+        core_request_cycle = core_cycle;
+      if (dut.core_ack === 1'b1 && core_request_cycle >= 0)
+        core_answer_cycles = int'(core_cycle - core_request_cycle);
+    end
+`endif
+
+  task automatic occupancy_probe(input realtime stop, input int layer);
+    logic [31:0] rdata;
+    bit error;
+    int bin;
+    int reads;
+    int worst;
+    probe_running = 1'b1;
+    bin = 0;
+    reads = 0;
+    worst = -1;
+    while ($realtime + OCCUPANCY_PROBE_NS < stop) begin
+      #(OCCUPANCY_PROBE_NS);
+      core_answer_cycles = -1;
+      bus_transfer(1'b0, 16'('h8000 + 'h400 * layer + 2 * bin), '0, rdata, error);
+      if (error)
+        tb_error($sformatf("occupancy probe: layer %0d bin %03h answered with err", layer, bin));
+      else if (core_answer_cycles < 0)
+        tb_error($sformatf("occupancy probe: no answer seen at the core for bin %03h", bin));
+      else begin
+        reads++;
+        if (core_answer_cycles > worst)
+          worst = core_answer_cycles;
+      end
+      bin = (bin + 37) % 512;
+    end
+    $display("REPORT occupancy read wait: %0d reads of layer %0d, worst %0d core cycles from request to answer, bound %0d",
+             reads, layer, worst, occupancy_probe_bound);
+    if (reads == 0)
+      tb_error("occupancy probe: no read was made");
+    if (worst > occupancy_probe_bound)
+      tb_error($sformatf("occupancy probe: a read waited %0d core cycles, above the bound of %0d",
+                         worst, occupancy_probe_bound));
+    probe_running = 1'b0;
+  endtask
+
+  function automatic bit is_decimal(input string text);
+    if (text.len() == 0 || text.len() > 9)
+      return 1'b0;
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] < "0" || text[i] > "9")
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The layer with the most hits in expect.txt, layer 0 if none is named
+  function automatic int busiest_layer(ref expect_t items [$]);
+    int layer;
+    logic [31:0] most;
+    layer = 0;
+    most = '0;
+    foreach (items[i])
+      if (items[i].address >= 'h0200 && items[i].address < 'h02C0 &&
+          items[i].address[4:0] == 5'h10 && items[i].value > most) begin
+        most = items[i].value;
+        layer = (items[i].address - 'h0200) / 'h20;
+      end
+    return layer;
+  endfunction
+
   // TESTBENCH OPTIONS
   bit     spy_check = 1'b0;         // +spy: arm the spy, read the ring back at the end
   bit     bridge_check = 1'b0;      // +bridge: bridge time-out, late answer and abort
@@ -751,6 +1143,27 @@ module tb_top;
       rgmii_data_delay.delay_ns = rgmii_skew_ns;
     else
       rgmii_clock_delay.delay_ns = -rgmii_skew_ns;
+    if ($value$plusargs("tables=%s", text)) begin
+      if (text == "bus")
+        tables_by_bus = 1'b1;
+      else if (text != "backdoor")
+        tb_error($sformatf("+tables=%s is neither bus nor backdoor", text));
+`ifdef JROI_GATE
+      if (!tables_by_bus)
+        tb_error("the netlist has no table backdoor");
+`endif
+    end
+    if ($value$plusargs("occupancy_probe=%s", text)) begin
+      if (!is_decimal(text) || text.atoi() <= 0)
+        tb_error($sformatf("+occupancy_probe=%s is not a bound in core cycles", text));
+      else
+        occupancy_probe_bound = text.atoi();
+      if (host_phy)
+        tb_error("+occupancy_probe needs the simulation bus");
+`ifdef JROI_GATE
+      tb_error("+occupancy_probe needs the RTL");
+`endif
+    end
     if ($value$plusargs("reset_access=%s", text)) begin
       for (int i = 0; i < text.len(); i++)
         if (text[i] == ",")
@@ -1307,6 +1720,7 @@ module tb_top;
       end
     load_events();
     load_expect(expected);
+    load_occupancy();
     begin
       string probe [$];
       int probe_numbers [$];
@@ -1336,8 +1750,8 @@ module tb_top;
 
     // Version and build
     bus_read(16'h0001, rdata);
-    if (rdata !== 32'h0001_0000)
-      tb_error($sformatf("VERSION reads %08h, expected 00010000", rdata));
+    if (rdata !== TB_VERSION)
+      tb_error($sformatf("VERSION reads %08h, expected %08h", rdata, TB_VERSION));
     bus_read(16'h0006, rdata);
 `ifdef JROI_GATE
     tb_note($sformatf("BUILD reads %08h", rdata));
@@ -1347,6 +1761,25 @@ module tb_top;
 `endif
 
     // Configuration
+`ifndef JROI_GATE
+    if (!tables_by_bus) begin
+      logic [31:0] table_address [$];
+      logic [31:0] table_data [$];
+      logic [31:0] other_address [$];
+      logic [31:0] other_data [$];
+      foreach (config_address[i])
+        if (is_table(16'(config_address[i]))) begin
+          table_address.push_back(config_address[i]);
+          table_data.push_back(config_data[i]);
+        end else begin
+          other_address.push_back(config_address[i]);
+          other_data.push_back(config_data[i]);
+        end
+      load_tables(table_address, table_data);
+      config_address = other_address;
+      config_data = other_data;
+    end
+`endif
     if (host_phy) begin
       phy.write_all(config_address, config_data);
       foreach (config_address[i])
@@ -1357,6 +1790,8 @@ module tb_top;
     end
     tb_note($sformatf("%0d configuration writes done%s", config_address.size(),
                       host_phy ? " through the PHY" : ""));
+    if (!tables_by_bus)
+      check_tables();
 
     // Every PLL and link must be up and the scrub done before run is set.
     for (tries = 0; tries < 200; tries++) begin
@@ -1397,10 +1832,14 @@ module tb_top;
     tb_note($sformatf("stimulus starts at %0.1f ns, %0d slots", start, slots));
 
     stop = start + SLOT_NS * real'(slots) + DRAIN_NS;
+    if (occupancy_probe_bound > 0)
+      fork
+        occupancy_probe(stop, busiest_layer(expected));
+      join_none
     #(stop - $realtime);
     if (pending_records() != 0)
       tb_error($sformatf("%0d link records were never sent", pending_records()));
-    while (bus_busy || phy_busy)
+    while (bus_busy || phy_busy || probe_running)
       @(negedge eth_clk);
 
     // Counters
@@ -1433,6 +1872,8 @@ module tb_top;
             tb_error($sformatf("LANE%0d.%s reads %08h, the lane sent %0d", l,
                                lane_counter_name(what), rdata, lane_observed(l, what)));
         end
+
+    check_occupancy();
 
     // The seed link may have relocked since, so its eye is read again.
     bus_read(16'h0180, rdata);

@@ -20,9 +20,14 @@ TB_SOURCES = ["tb/tb_pkg.sv", "tb/tb_link_tx.sv", "tb/tb_lane_rx.sv", "tb/tb_phy
 IDLE_SOURCES = ["tb/tb_link_tx.sv", "tb/tb_idle.sv"]
 GATE_SOURCES = [t for t in TB_SOURCES if t != "tb/tb_fifo_guard.sv"]
 
+# The tables go in by the backdoor unless a case or run writes them through the bus.
+CASE_OPTIONS = {
+    "smoke": ["+tables=bus"],
+}
+
 # Runs of a case with testbench options, named apart from the case folders.
 RUNS = {
-    "host_phy": ("smoke", ["+host=phy", "+spy", "+protocol", "+bridge"]),
+    "host_phy": ("smoke", ["+host=phy", "+spy", "+protocol", "+bridge", "+tables=bus"]),
     "reset_eth": ("smoke", ["+eth_reset"]),
     "reset_sram": ("reset_lane", ["+spy", "+reset_access=W,0610,00000123"]),
     "spy_full_load": ("full_load_short", ["+spy"]),
@@ -168,7 +173,7 @@ def find_cases(names):
             if base.is_dir() else []
         if not cases:
             fail("no case in tests/cases has a lane0.txt")
-        return [(c.name, c, []) for c in cases] + \
+        return [(c.name, c, CASE_OPTIONS.get(c.name, [])) for c in cases] + \
             [(name, base / case, options) for name, (case, options) in RUNS.items()]
     jobs = []
     for name in names:
@@ -179,7 +184,7 @@ def find_cases(names):
         path = Path(name)
         if not path.is_dir():
             path = base / name
-        jobs.append((path.name, path.resolve(), []))
+        jobs.append((path.name, path.resolve(), CASE_OPTIONS.get(path.name, [])))
     return jobs
 
 
@@ -472,10 +477,12 @@ def main():
             print(f"FAIL {name} (0 s) testbench not built")
         print(f"0 passed, {len(cases)} failed")
         return 1
+    # Runs that write the tables through the bus take the longest, so they start first.
+    first = sorted(range(len(cases)), key=lambda i: "+tables=bus" not in cases[i][2])
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_case, binary, c, build, args.coverage, args.timeout,
-                               args.seed, args.plusarg) for c in cases]
-        for future in futures:
+        futures = {i: pool.submit(run_case, binary, cases[i], build, args.coverage, args.timeout,
+                                  args.seed, args.plusarg) for i in first}
+        for future in (futures[i] for i in range(len(cases))):
             name, passed, detail, elapsed, report = future.result()
             if not passed and name in misses and not explained(build / name / "sim.log",
                                                                misses[name]):
