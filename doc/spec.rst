@@ -415,9 +415,9 @@ Organisation
   hit count in the lower ones. Synthesis infers it as one pseudo dual-port DP16KD
   (``counts.0.0``), with one read port and one write port.
 - The widths are set by the parameter ``HIT_BITS``. The hit count has ``HIT_BITS`` bits and
-  the overflow count the other ``36 - HIT_BITS``. The default is 20, so the overflow count
-  has 16 bits. The widths are to be derived from the dense generator's hottest bin at 140
-  hits, and only the default of ``HIT_BITS`` will change with that derivation.
+  the overflow count the other ``36 - HIT_BITS``. ``HIT_BITS`` is 19, so the overflow count
+  has 17 bits, as derived from the dense generator's hottest bin at 140 hits (Counter
+  widths).
 - Both counts saturate at all ones.
 - The store sends one count a cycle at most, from the end of its cascade. Each count carries
   the bin and a flag that is set when the write pushed a valid word of the filing event out

@@ -1,7 +1,7 @@
 // Occupancy counters of one layer: a hit and an overflow count for each bin in one block RAM.
 module bin_counters #(
   parameter int LAYER = 0,
-  parameter int HIT_BITS = 20,           // the overflow count takes the other 36 - HIT_BITS
+  parameter int HIT_BITS = 19,           // the overflow count takes the other 36 - HIT_BITS
   parameter bit FAR = 1'b0               // one more register at the inputs and outputs
 ) (
   input  logic        clk,
