@@ -634,8 +634,10 @@ I/O skeleton run of runs/ooc-io-02-gearbox-phase.md gave 1.09 ns, lane 0 of run 
 and routed up to 3.19 ns, so the earlier bounds of 1.2 and 1.5 ns left the tolerance at
 0.90 ns. Since each lane's gearbox is bound to fixed sites beside its pins
 (doc/floorplan.rst, Fixed sites), the lanes' row routes 1.092 ns on every seed of runs 27
-and 28. The SRAM controller's toggle is placed freely and routed 0.885 to 1.092 ns on those
-seeds (runs/release-1.0.md); a seed that routes it over 1.14 ns fails the crossing check.
+and 28. The SRAM controller's toggle routed 0.885 to 1.092 ns on those seeds while placed
+freely (runs/release-1.0.md). Bound beside ``sram_clk`` since run 29, it routes 1.052 ns on
+seeds 2 and 1 (runs/pnr-29-sram-toggle-sites.md). A seed that routes it over 1.14 ns fails
+the crossing check.
 Every other transfer tolerates at least 2.00 ns.
 
 No data pass into tx_fast90, because the forwarded clock's ODDRX1F has constant inputs, so
