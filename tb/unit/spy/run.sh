@@ -17,6 +17,19 @@ if [ ${#tests[@]} -eq 0 ]; then
     done
   done
   tests+=(freeze_grace capture_slow)
+
+  # arm_SOURCE_OFFSET is the same with the arm bit cleared instead, crc_SHIFT a CRC error
+  # SHIFT cycles from a host freeze.
+  for source in link seed lane; do
+    for offset in at after1 after2; do
+      tests+=("arm_${source}_$offset")
+    done
+  done
+  tests+=(arm_link_before1)
+  for shift in before5 before1 at after1 after5; do
+    tests+=("crc_$shift")
+  done
+  tests+=(rearm_write rearm_arm core_reset_capture core_reset_lanes)
 fi
 
 # BUILD

@@ -277,7 +277,8 @@ module tb_spy #(
   // RING CHECK
   // Reads the ring from page 0 to the write pointer, checks that every page opens with a
   // header, joins the parts of each record and compares them with the expected records.
-  int records_seen, parts_seen, truncated_seen, unclosed_seen;
+  int records_seen, parts_seen, truncated_seen, unclosed_seen, unclosed_unflagged;
+  logic [35:0] ring_image [$];
 
   task automatic wait_frozen();
     logic [31:0] status;
@@ -318,6 +319,7 @@ module tb_spy #(
       ring.push_back(word);
     end
 
+    ring_image = ring;
     records_seen = 0;
     parts_seen = 0;
     truncated_seen = 0;
@@ -360,6 +362,8 @@ module tb_spy #(
       position += length + 1;
     end
     unclosed_seen = open_words.size();
+    unclosed_unflagged = 0;
+    foreach (open_truncated[key]) if (!open_truncated[key]) unclosed_unflagged++;
     foreach (open_words[key])
       $display("  parts of source %0d event %0d without a last part", key / 65536,
                8 * ((key % 65536) >> 7));
@@ -451,6 +455,35 @@ module tb_spy #(
   // R + 1. A record opens at its link header, at its seed, or at the second entry of its
   // region header, which holds the event number. Both are sampled here by cycle number.
   int core_cycle = 0, request_cycle = -1, open_cycle = -1;
+  int arm_clear_cycle = -1, counter_cycle = -1;
+  int opened [12];
+  logic       arm_seen = 0;
+  logic [7:0] crc_seen = 0;
+
+  always @(posedge clk_core) begin
+    arm_seen <= spy_arm;
+    crc_seen <= link_crc_low[2];
+    if (arm_seen && !spy_arm) arm_clear_cycle <= core_cycle;
+    if (link_crc_low[2] != crc_seen) counter_cycle <= core_cycle;
+    for (int k = 0; k < NUM_LINKS; k++)
+      if (link_valid[k] && link_ready[k] && link_word[k].kind == LK_HEADER) opened[k] <= core_cycle;
+    if (seed_valid && seed_ready && !seed_is_marker) opened[4] <= core_cycle;
+    for (int k = 0; k < NUM_LANES; k++)
+      if (lane_valid[k] && lane_ready[k] && lane_entry[k].kind == LQ_HEADER_HI)
+        opened[8 + k] <= core_cycle;
+  end
+
+  // Freeze markers that reach the ring, and the header addresses of parts that were still
+  // open when the next part or a marker arrived
+  int freeze_markers = 0;
+  int lost_closes [$];
+
+  always @(posedge clk_lane)
+    if (!rst_lane && dut.u_ring.take && dut.u_ring.is_control) begin
+      if (dut.u_ring.kind == 2'd2) freeze_markers++;
+      if (dut.u_ring.kind != 2'd1 && dut.u_ring.part_open)
+        lost_closes.push_back(int'(dut.u_ring.header_address));
+    end
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
@@ -507,6 +540,201 @@ module tb_spy #(
     expect_register(16'h0601, 32'h0000_001E);
     check_ring();
     if (unclosed_seen != 0) fail($sformatf("%s record: parts without a last part", source));
+    expect_register(16'h0604, 32'(records_seen));
+    expect_register(16'h0605, 0);
+  endtask
+
+  // Clears the arm bit so that the spy first sees it clear in cycle F, and opens one record
+  // of event 8 in cycle F + offset. The outcome is that of a host freeze, with the arm bit
+  // as the cause and nothing capturing.
+  task automatic freeze_by_arm(string source, int offset);
+    int lead = 4;
+    int index;
+    arm_and_settle();
+
+    fork
+      begin
+        repeat (lead + 2) @(posedge clk_core);
+        spy_arm <= 0;
+      end
+      begin
+        repeat (lead + offset + (source == "lane" ? 0 : 1)) @(posedge clk_core);
+        case (source)
+          "link": send_link_event(0, 8, 7);
+          "seed": send_seed(8, 1);
+          "lane": send_region(0, 8, 5, 0, 1);
+        endcase
+      end
+    join
+    if (open_cycle - arm_clear_cycle != offset)
+      fail($sformatf("testbench: %s record opened %0d cycles after the arm bit cleared, %0d intended",
+                     source, open_cycle - arm_clear_cycle, offset));
+
+    index = record_of(source == "link" ? 0 : source == "seed" ? 4 : 8, 8);
+    if (offset >= 2) expected.delete(index);
+
+    wait_frozen();
+    expect_register(16'h0601, 32'h0000_002E);
+    check_ring();
+    if (unclosed_seen != 0) fail($sformatf("%s record: parts without a last part", source));
+    expect_register(16'h0604, 32'(records_seen));
+    expect_register(16'h0605, 0);
+    if (freeze_markers != 1) fail($sformatf("%0d freeze markers in the ring, 1 expected", freeze_markers));
+  endtask
+
+  // A CRC error acts in F_host + shift, next to a host freeze in F_host. The error freezes
+  // the ring only while capturing, so F is the earlier of the two. A seed opens in F_host - 1
+  // and a link 0 record in F_host + 1, and each is captured whole if it opens by F + 1.
+  task automatic error_near_host(int shift);
+    int lead = 8;
+    int freeze_cycle, seed_open, link_open;
+    logic [31:0] status;
+    core_write(16'h0600, 32'h4);
+    arm_and_settle();
+
+    fork
+      begin
+        repeat (lead) @(posedge clk_core);
+        core_write(16'h0600, 32'h1);
+      end
+      begin
+        repeat (lead + 1 + shift) @(posedge clk_core);
+        link_crc_low[2] <= link_crc_low[2] + 1;
+      end
+      begin
+        repeat (lead) @(posedge clk_core);
+        send_seed(8, 1);
+      end
+      begin
+        repeat (lead + 2) @(posedge clk_core);
+        send_link_event(0, 8, 7);
+      end
+    join
+    seed_open = opened[4] - request_cycle - 1;
+    link_open = opened[0] - request_cycle - 1;
+    if (counter_cycle + 1 - (request_cycle + 1) != shift || seed_open != -1 || link_open != 1)
+      fail($sformatf("testbench: error at %0d, seed at %0d and link at %0d from the host freeze",
+                     counter_cycle - request_cycle, seed_open, link_open));
+
+    freeze_cycle = shift < 0 ? shift : 0;
+    if (link_open > freeze_cycle + 1) expected.delete(record_of(0, 8));
+    if (seed_open > freeze_cycle + 1) expected.delete(record_of(4, 8));
+
+    wait_frozen();
+    core_read(16'h0601, status);
+    $display("  register 0601 = %h", status);
+    if (status[3:0] != 4'hE || status[5] || status[8:7])
+      fail($sformatf("SPY_STATUS %h, frozen by the host or a CRC error expected", status));
+    if (shift < 0 && !status[6]) fail("the CRC error froze the ring first, cause bit 6 clear");
+    if (shift == 0 && !status[4] && !status[6]) fail("no freeze cause");
+    if (shift > 0 && (!status[4] || status[6]))
+      fail("the error came after the freeze, the cause must be the host alone");
+    check_ring();
+    if (unclosed_seen != 0) fail("parts without a last part");
+    expect_register(16'h0604, 32'(records_seen));
+    expect_register(16'h0605, 0);
+    if (freeze_markers != 1) fail($sformatf("%0d freeze markers in the ring, 1 expected", freeze_markers));
+  endtask
+
+  // The ring is frozen in F and re-armed in F + 2, before the freeze marker can leave
+  // (F + 5), so the freeze is only cancelled. A link 1 record that opened in F - 1 runs 300
+  // cycles past F, beyond the 255 that a freeze gives, and must stay whole. Event 16 is
+  // then captured and frozen by the host.
+  task automatic rearm_while_draining(bit by_arm);
+    int lead = 4;
+    int freeze_cycle;
+    spy_arm <= 1;
+    send_event(0, 6);
+    repeat (300) @(posedge clk_core);
+    expect_register(16'h0601, 32'h0000_0009, 32'h0000_01FB);
+
+    fork
+      begin
+        repeat (lead) @(posedge clk_core);
+        if (by_arm) begin
+          repeat (2) @(posedge clk_core);
+          spy_arm <= 0;
+          repeat (2) @(posedge clk_core);
+          spy_arm <= 1;
+        end else begin
+          core_write(16'h0600, 32'h1);
+          core_write(16'h0600, 32'h2);
+        end
+      end
+      begin
+        repeat (lead) @(posedge clk_core);
+        send_link_event(1, 8, 20, 0, 1, 0, 22);
+      end
+    join
+    freeze_cycle = by_arm ? arm_clear_cycle : request_cycle + 1;
+    if (opened[1] != freeze_cycle - 1)
+      fail($sformatf("testbench: link 1 opened %0d cycles from the freeze", opened[1] - freeze_cycle));
+    repeat (20) @(posedge clk_core);
+    expect_register(16'h0601, 32'h0000_0009, 32'h0000_01FF);
+
+    send_event(16, 5);
+    repeat (300) @(posedge clk_core);
+    core_write(16'h0600, 32'h1);
+    wait_frozen();
+    expect_register(16'h0601, 32'h0000_001E);
+    check_ring();
+    if (unclosed_seen != 0) fail("parts without a last part");
+    if (truncated_seen != 0) fail($sformatf("%0d records truncated", truncated_seen));
+    expect_register(16'h0604, 32'(records_seen));
+    expect_register(16'h0605, 0);
+    if (freeze_markers != 1)
+      fail($sformatf("%0d freeze markers in the ring, only the last freeze must send one",
+                     freeze_markers));
+  endtask
+
+  // A core reset of 6 cycles while event 8 is captured, with the arm bit cleared as CONTROL
+  // is, and a read of DROPPED in the first cycle after it. Event 0 was in the ring before
+  // and must stay whole. Records of event 8 may be lost, whole or a flagged prefix, and a
+  // part that the reset left open must carry the truncated flag. Event 16 is captured
+  // behind them after a re-arm, and DROPPED counts from the reset.
+  task automatic core_reset_capture(int reset_cycle);
+    spy_arm <= 1;
+    send_event(0, 6);
+    repeat (300) @(posedge clk_core);
+    fork
+      send_event(8, 30, 2);
+      begin
+        repeat (reset_cycle) @(posedge clk_core);
+        rst_core <= 1;
+        spy_arm  <= 0;
+        repeat (6) @(posedge clk_core);
+        rst_core <= 0;
+        reg_req <= 1; reg_we <= 0; reg_addr <= 16'h0605;
+        @(posedge clk_core);
+        reg_req <= 0;
+        @(posedge clk_core);
+        if (!reg_select) fail("DROPPED not selected in the first cycle after the reset");
+        if (reg_rdata != 0) fail($sformatf("DROPPED reads %0d after the reset", reg_rdata));
+      end
+    join
+    foreach (expected[e])
+      if (expected[e].event_number == 8) begin
+        expected[e].optional = 1;
+        expected[e].may_truncate = 1;
+      end
+    repeat (200) @(posedge clk_core);
+    expect_register(16'h0601, 32'h0000_0008);
+
+    spy_arm <= 1;
+    repeat (20) @(posedge clk_core);
+    send_event(16, 7);
+    repeat (300) @(posedge clk_core);
+    core_write(16'h0600, 32'h1);
+    wait_frozen();
+    expect_register(16'h0601, 32'h0000_001E);
+    check_ring();
+    $display("  %0d records of event 8 without a last part, %0d of them without the truncated flag",
+             unclosed_seen, unclosed_unflagged);
+    if (lost_closes.size() == 0)
+      fail("testbench: no part was open in the ring at the reset");
+    foreach (lost_closes[i])
+      if (lost_closes[i] >= ring_image.size() || !ring_image[lost_closes[i]][26])
+        fail($sformatf("part at %0d left open by the reset has no truncated flag", lost_closes[i]));
     expect_register(16'h0604, 32'(records_seen));
     expect_register(16'h0605, 0);
   endtask
@@ -688,18 +916,39 @@ module tb_spy #(
         expect_register(16'h0605, 0);
       end
 
+      "rearm_write": rearm_while_draining(0);
+      "rearm_arm": rearm_while_draining(1);
+      "core_reset_capture": begin
+        automatic int reset_cycle = 40;
+        void'($value$plusargs("reset_cycle=%d", reset_cycle));
+        core_reset_capture(reset_cycle);
+      end
+      "core_reset_lanes": core_reset_capture(152);
+
       // freeze_SOURCE_OFFSET opens one record in a cycle around a host freeze.
       default: begin
         automatic string sources [3] = '{"link", "seed", "lane"};
         automatic string names [6] = '{"before2", "before1", "at", "after1", "after2", "late"};
         automatic int offsets [6] = '{-2, -1, 0, 1, 2, 6};
+        automatic string shift_names [5] = '{"before5", "before1", "at", "after1", "after5"};
+        automatic int shifts [5] = '{-5, -1, 0, 1, 5};
         automatic bit known = 0;
         foreach (sources[j])
-          foreach (names[i])
+          foreach (names[i]) begin
             if (test == {"freeze_", sources[j], "_", names[i]}) begin
               known = 1;
               freeze_around(sources[j], offsets[i]);
             end
+            if (test == {"arm_", sources[j], "_", names[i]}) begin
+              known = 1;
+              freeze_by_arm(sources[j], offsets[i]);
+            end
+          end
+        foreach (shift_names[i])
+          if (test == {"crc_", shift_names[i]}) begin
+            known = 1;
+            error_near_host(shifts[i]);
+          end
         if (!known) fail({"unknown test ", test});
       end
     endcase
