@@ -43,6 +43,9 @@ all_tests() {
       rtl/hit_link_rx.sv tb/unit/io/tb_hit_link.sv; report $? "${prefix}hit_link_$link"
   done
   run_tb "$source" "${prefix}seed_rx" tb_seed_rx "" rtl/seed_rx.sv tb/unit/io/tb_seed_rx.sv; report $? "${prefix}seed_rx"
+  for split in 75 92 110; do
+    run_tb "$source" "${prefix}seed_rx_split_$split" tb_seed_rx "-GSPLIT_TAP=$split" rtl/seed_rx.sv tb/unit/io/tb_seed_rx.sv; report $? "${prefix}seed_rx_split_$split"
+  done
   run_tb "$source" "${prefix}lane_tx" tb_lane_tx "" rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv; report $? "${prefix}lane_tx"
   for corner in "fast 3.0" "slow 5.0"; do
     set -- $corner

@@ -1,6 +1,8 @@
 // Seed receiver testbench: records on the pin, event extension, deadlines, clock loss and relock.
 `timescale 1ns / 1ps
-module tb_seed_rx;
+module tb_seed_rx #(
+  parameter int SPLIT_TAP = -1       // tap that the start-up search sees fail, none if negative
+);
   import jroi_pkg::*;
 
   logic clk_core = 0, rst_core = 1, clk_lane = 0;
@@ -191,11 +193,88 @@ module tb_seed_rx;
     eyes_checked++;
   endtask
 
+  // SPURIOUS FAILING TAP
+  // Seed records replace the lock symbols for 20 symbols from the moment the start-up
+  // search steps the delay line to SPLIT_TAP, which covers that tap's 7 + 64 receive cycles,
+  // so the tap fails inside the eye. The receiver is not locked yet and drops them.
+  bit split_sent = 0;
+
+  always @(dut.u_delay.tap)
+    if (SPLIT_TAP >= 0 && !split_sent && !eye[31] && dut.u_delay.tap == SPLIT_TAP) begin
+      split_sent = 1;
+      for (int r = 0; r < 5; r++) begin
+        logic [63:0] record;
+        record = {1'b1, 8'($urandom), 2'(r), 52'({$urandom, $urandom}), 1'b0};
+        record[0] = ^record[63:1];
+        for (int s = 3; s >= 0; s--) begin
+          tx_queue.push_back(record[16*s +: 16]);
+          tx_last.push_back(0);
+        end
+      end
+    end
+
+  // With the data 0 ns late the transition reaches the IDDRX1F at tap 50, and taps 44 to 56
+  // fail. SPLIT_TAP adds a second failing region, so the passing runs are 0 to 43, 57 to
+  // SPLIT_TAP - 1 and SPLIT_TAP + 1 to 127, each end allowed a tap of drift. The longest run
+  // is the eye. A run inside the line is placed at its centre. A run at an end of the line
+  // is placed half a bit from the failing region beside it, and the bit is now the distance
+  // from tap 50 to SPLIT_TAP.
+  localparam int TRANSITION_TAP = 50, FAIL_FIRST = 44, FAIL_LAST = 56;
+
+  task automatic check_split();
+    int tap, first, last, runs [3], chosen, want_first, want_last, low_tap, high_tap, bit_taps;
+    tap = int'(eye[6:0]);
+    first = int'(eye[14:8]);
+    last = int'(eye[22:16]);
+    runs = '{FAIL_FIRST, SPLIT_TAP - FAIL_LAST - 1, 127 - SPLIT_TAP};
+    chosen = 0;
+    for (int r = 1; r < 3; r++) if (runs[r] > runs[chosen]) chosen = r;
+    if (!split_sent) fail("testbench: the search never stepped to the failing tap");
+    foreach (runs[r])
+      if (r != chosen && runs[chosen] - runs[r] <= 2)
+        fail("testbench: two runs are too close in length to predict the eye");
+
+    bit_taps = SPLIT_TAP - TRANSITION_TAP;
+    case (chosen)
+      0: begin
+        want_first = 0;
+        want_last = FAIL_FIRST - 1;
+        low_tap = (FAIL_FIRST + FAIL_LAST - 1 - bit_taps) / 2;
+        high_tap = (FAIL_FIRST + FAIL_LAST + 1 - bit_taps) / 2;
+      end
+      1: begin
+        want_first = FAIL_LAST + 1;
+        want_last = SPLIT_TAP - 1;
+        low_tap = (first + last) / 2;
+        high_tap = low_tap;
+      end
+      default: begin
+        want_first = SPLIT_TAP + 1;
+        want_last = 127;
+        low_tap = (2 * SPLIT_TAP + bit_taps - 1) / 2;
+        high_tap = (2 * SPLIT_TAP + bit_taps + 1) / 2;
+      end
+    endcase
+    low_tap = low_tap < want_first ? want_first : low_tap;
+    high_tap = high_tap > want_last ? want_last : high_tap;
+
+    // The ends beside SPLIT_TAP and the ends of the line are exact.
+    if ((chosen == 2 ? first != want_first : first < want_first - 1 || first > want_first + 1) ||
+        (chosen == 1 ? last != want_last : last < want_last - 1 || last > want_last + 1) ||
+        (chosen == 0 && first != 0) || (chosen == 2 && last != 127) ||
+        tap < low_tap || tap > high_tap)
+      fail($sformatf("eye %0d to %0d, tap %0d: taps %0d to %0d and tap %0d to %0d expected",
+                     first, last, tap, want_first, want_last, low_tap, high_tap));
+    $display("tb_seed_rx: tap %0d failed in the eye, eye %0d to %0d, tap %0d", SPLIT_TAP,
+             first, last, tap);
+  endtask
+
   // SCRIPT
   initial begin
     #100 rst_core = 0;
     wait_up("start-up");
     check_eye("start-up");
+    if (SPLIT_TAP >= 0) check_split();
 
     // Seeds before the first marker cannot be extended and are dropped.
     send_seed(12'h063, 0, 0, 0);
