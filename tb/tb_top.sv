@@ -600,6 +600,11 @@ module tb_top;
                              item.line));
           return;
         end
+        if (short_reset_cycles != 0 && (hex_value(item.fields[0]) == 80'h01 ||
+                                        hex_value(item.fields[0]) == 80'h40)) begin
+          short_reset(item);
+          return;
+        end
         // The reset lasts 64 eth_clk cycles from the write. The follow-up request is first
         // sampled by the 64th rising edge after the one that raised the ack.
         bus_transfer(1'b1, 16'h0004, 32'(hex_value(item.fields[0])), rdata, error);
@@ -1254,6 +1259,101 @@ module tb_top;
     end
     phy_busy = 1'b0;
   endtask
+
+  // SHORT RESETS
+  // +short_reset=N replaces a RESET write of bit 0 alone or bit 6 alone by a pulse on the
+  // input of that domain's reset synchronizer, as a short reset request or PLL lock glitch
+  // would give. The pulse rises just after an edge and falls half a cycle before edge N - 2,
+  // so the domain's root reset is sampled high by exactly N edges. A lane pulse goes to the
+  // lane and fast synchronizers together, as bit 6 does. The access of the action is started
+  // as the pulse falls and repeated while it is refused.
+  int short_reset_cycles = 0;       // +short_reset=N
+  bit short_reset_lane = 1'b0;
+  bit short_reset_counting = 1'b0;
+  int short_reset_high = 0;
+
+  initial void'($value$plusargs("short_reset=%d", short_reset_cycles));
+
+  task automatic domain_edge(input bit lane, input bit falling);
+    if (lane) begin
+      if (falling) @(negedge dut.clk_lane); else @(posedge dut.clk_lane);
+    end else begin
+      if (falling) @(negedge dut.clk_core); else @(posedge dut.clk_core);
+    end
+  endtask
+
+  task automatic short_reset(input script_action_t item);
+`ifndef JROI_GATE
+    if (short_reset_cycles < 3 || short_reset_cycles > 63) begin
+      tb_error($sformatf("+short_reset=%0d: the synchronizer gives 3 to 63 cycles",
+                         short_reset_cycles));
+      return;
+    end
+    short_reset_lane = (hex_value(item.fields[0]) & 80'h40) != 0;
+    short_reset_high = 0;
+    tb_note($sformatf("events.txt line %0d: %s reset of %0d cycles forced", item.line,
+                      short_reset_lane ? "lane" : "core", short_reset_cycles));
+
+    domain_edge(short_reset_lane, 1'b0);
+    #1.0;
+    if (short_reset_lane) begin
+      force dut.u_clocks.u_rst_lane.rst_in = 1'b1;
+      force dut.u_clocks.u_rst_fast.rst_in = 1'b1;
+    end else
+      force dut.u_clocks.u_rst_core.rst_in = 1'b1;
+    short_reset_counting = 1'b1;
+    reset_start = $realtime;
+    repeat (short_reset_cycles - 3) domain_edge(short_reset_lane, 1'b0);
+    domain_edge(short_reset_lane, 1'b1);
+
+    // Forced low rather than released, because Verilator keeps a released port at its
+    // forced value until its driver changes.
+    if (short_reset_lane) begin
+      force dut.u_clocks.u_rst_lane.rst_in = 1'b0;
+      force dut.u_clocks.u_rst_fast.rst_in = 1'b0;
+    end else
+      force dut.u_clocks.u_rst_core.rst_in = 1'b0;
+    reset_end = $realtime;
+    if (short_reset_lane) begin
+      lane_reset_start = reset_start;
+      lane_reset_end = reset_end;
+    end
+
+    if (item.fields.size() > 1) begin
+      bus_busy = 1'b1;
+      directed_access(item.fields, 1, 1'b1, item.line);
+    end
+`else
+    tb_error("the short reset cases need the RTL");
+`endif
+  endtask
+
+`ifndef JROI_GATE
+  // Counts the edges that sample the root reset high and releases the forces once it fell.
+  always @(posedge dut.clk_core)
+    if (short_reset_counting && !short_reset_lane && dut.rst_core_root === 1'b1)
+      short_reset_high++;
+
+  always @(posedge dut.clk_lane)
+    if (short_reset_counting && short_reset_lane && dut.rst_lane_root === 1'b1)
+      short_reset_high++;
+
+  always @(negedge dut.rst_core_root or negedge dut.rst_lane_root)
+    if (short_reset_counting && reset_end >= 0.0 && $realtime >= reset_end) begin
+      #20.0;
+      short_reset_counting = 1'b0;
+      release dut.u_clocks.u_rst_core.rst_in;
+      release dut.u_clocks.u_rst_lane.rst_in;
+      release dut.u_clocks.u_rst_fast.rst_in;
+      if (short_reset_high != short_reset_cycles)
+        tb_error($sformatf("short reset: the %s root reset was high for %0d cycles, %0d wanted",
+                           short_reset_lane ? "lane" : "core", short_reset_high,
+                           short_reset_cycles));
+      else
+        tb_note($sformatf("short reset: the %s root reset was high for %0d cycles",
+                          short_reset_lane ? "lane" : "core", short_reset_high));
+    end
+`endif
 
   task automatic wait_answer(input logic [15:0] request_number, input int count);
     logic [63:0] results [$];

@@ -36,6 +36,11 @@ for offset in range(-1250, 1251, 250):
         ("seed_eye", [f"+seed_offset_ns={offset / 1000:g}", "+seed_tap_ps={seed_tap_ps}",
                       "+seed_window_ns={seed_window_ns}"])
 
+# Core and lane resets of 3 to 5 cycles, forced at the domain's reset synchronizer
+for cycles in (3, 4, 5):
+    for domain in ("core", "lane"):
+        RUNS[f"reset_{domain}_short{cycles}"] = (f"reset_{domain}", [f"+short_reset={cycles}"])
+
 PRIMITIVES = ["DP16KD", "EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "DELAYG", "DELAYF", "IDDRX2F",
               "IDDRX1F", "ODDRX1F", "DCCA"]
 
