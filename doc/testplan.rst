@@ -45,6 +45,12 @@ A run is a case folder with testbench options, named in ``tools/run_tb.py``.
    * - ``spy_full_load``
      - ``full_load_short``
      - ``+spy``
+   * - ``reset_core_short3`` to ``reset_core_short5``
+     - ``reset_core``
+     - ``+short_reset=3`` to ``+short_reset=5``
+   * - ``reset_lane_short3`` to ``reset_lane_short5``
+     - ``reset_lane``
+     - ``+short_reset=3`` to ``+short_reset=5``
    * - ``seed_eye_minus_1250`` to ``seed_eye_1250``
      - ``seed_eye``
      - ``+seed_offset_ns`` from -1.25 to 1.25 in steps of 0.25, one run each (the name gives
@@ -73,6 +79,9 @@ A run is a case folder with testbench options, named in ``tools/run_tb.py``.
      - eth and eth_rx resets from 3 us into the slots (Resets, below).
    * - ``+reset_access=W,a,d``
      - The access after a reset action is replaced by this one.
+   * - ``+short_reset=N``
+     - A reset action of RESET bit 0 alone or bit 6 alone is forced as a reset of N core or
+       lane cycles (Short resets, below) instead of the 64-cycle RESET write.
    * - ``+seed_offset_ns=d``
      - The seed data are delayed by d ns against their clock at the pins, or the clock by -d
        ns when d is negative, as ``DATA_OFFSET_NS`` does, and the eye is checked against d
@@ -439,6 +448,66 @@ must not disturb the others.
 A region may be lost to a core or lane reset (RESET bits 0 and 6) when its seed ended before
 the reset ended and its deadline had not passed when the reset began. Such a region may be
 missing from the lane, and is reported as a note.
+
+Short resets
+~~~~~~~~~~~~
+
+The RESET register holds a domain in reset for 64 ``eth_clk`` cycles, so a core or lane
+reset of 3 to 5 cycles cannot come from the host. A domain's reset enters ``jroi_clocks`` as
+the input of its ``cdc_sync_reset``, which ORs the board reset, the main PLL unlock and the
+RESET request, asserts at once and releases after three edges of the domain's clock. The
+board reset input cannot reset one domain alone, and forcing the synchronizer's output
+would skip its asynchronous assertion. We therefore force the synchronizer's input
+(``rst_in`` of ``u_rst_core``, or of ``u_rst_lane`` and ``u_rst_fast`` together, as bit 6
+drives both), which is how a short request or a glitch of the lock would arrive.
+
+A pulse that rises just after an edge and falls half a cycle before edge N - 2 leaves the
+root reset (``rst_core_root`` or ``rst_lane_root``) sampled high by exactly N edges. The
+testbench counts those edges and fails the run when they differ from N. The action's access
+starts as the pulse falls and is repeated at once while it is refused, so it reaches the
+domain in the first cycle that accepts it. ``reset_start`` and ``reset_end`` take the times
+of the pulse, so the lane framing rule and the regions lost to a reset are judged against
+the short reset and not against 64 ``eth_clk`` cycles. The cases' ``expect.txt`` and lane
+files were not changed, and every run passed with them.
+
+.. list-table:: Short reset runs at a4df60d (``tools/run_tb.py``, Verilator)
+   :header-rows: 1
+
+   * - Run
+     - Root reset
+     - Access after it
+     - Result
+   * - ``reset_core_short3``
+     - 3 core cycles
+     - write of 0200h accepted after 2 refusals
+     - pass, 131 s
+   * - ``reset_core_short4``
+     - 4 core cycles
+     - as above
+     - pass, 148 s
+   * - ``reset_core_short5``
+     - 5 core cycles
+     - write of 0200h accepted after 2 refusals
+     - pass, 132 s
+   * - ``reset_lane_short3``
+     - 3 lane cycles
+     - read of LANE0.REGIONS accepted after 1 refusal, 0
+     - pass, 125 s
+   * - ``reset_lane_short4``
+     - 4 lane cycles
+     - as above
+     - pass, 134 s
+   * - ``reset_lane_short5``
+     - 5 lane cycles
+     - as above
+     - pass, 129 s
+
+The build took 112 s. The edge count was seen to fail on a copy of the RTL with four
+synchronizer stages (``reset_core_short3``: ``the core root reset was high for 4 cycles, 3
+wanted``). In ``reset_lane`` the seeds of slot 9 arrive during the 64-cycle reset but after
+a short one. Their regions are judged by the same rules, and the short runs reported the
+same truncation as ``reset_lane`` (41 truncated regions and 567 records not sent at seed
+delay 0). The short resets run only on the simulation bus and on the RTL.
 
 Cases
 -----
@@ -999,6 +1068,93 @@ doc/io_timing.rst. The run fails on a wrong or missing read word, any error of t
 With a disable of 9.0 ns the fast case fails on contention, with ``fast_read`` loaded on
 every fast edge but the middle one it fails on every read word, and with no commands it
 fails for want of a turnaround. These inputs were copies, and none is kept.
+
+Spy and seed link unit cases
+----------------------------
+
+These cases are written from the spy note (Freeze, re-arm and readout, Resets) and the
+seed link section of the interface note, and run in ``tb/unit/spy/run.sh`` and
+``tb/unit/io/run.sh``. F is the core cycle in which a freeze acts: the cycle after the
+request of a ``SPY_CONTROL`` write, the first cycle in which the spy sees the arm bit clear,
+or the cycle after the error counter moved.
+
+.. list-table:: Cases at 9e2d370 and 9727c3a
+   :header-rows: 1
+
+   * - Case
+     - Stimulus and checks
+     - Result
+   * - spy ``arm_SOURCE_OFFSET``
+     - as ``freeze_SOURCE_OFFSET``, frozen by clearing the arm bit, for link 0 at F - 1, F,
+       F + 1 and F + 2, the seed stream and lane 0 at F, F + 1 and F + 2. The record is
+       whole up to F + 1 and missing from F + 2, SPY_STATUS 2Eh, one freeze marker in the
+       ring, DROPPED 0
+     - 10 pass
+   * - spy ``crc_SHIFT``
+     - a CRC error whose freeze would act 5 and 1 cycles before, in, 1 and 5 cycles after a
+       host freeze, a seed opening in the host's F - 1 and a link 0 record in F + 1. F is the
+       earlier of the two, since an error freezes only while capturing, and each record is
+       whole if it opens by F + 1 and missing otherwise. The cause holds the CRC error when
+       it came first and the host alone when the error came after, DROPPED 0
+     - 5 pass
+   * - spy ``rearm_write``, ``rearm_arm``
+     - freeze in F and re-arm in F + 2 by a write of bit 1 or by setting the arm bit again. A
+       link 1 record that opened in F - 1 and ends 530 cycles later must be whole. SPY_STATUS
+       09h after it, event 16 captured behind, one freeze marker in the ring, DROPPED 0
+     - 2 pass
+   * - spy ``core_reset_capture``, ``core_reset_lanes``
+     - a core reset of 6 cycles 40 cycles into the links of event 8 or 152 cycles into its
+       regions, the arm bit cleared with it as CONTROL is, DROPPED read in the first cycle
+       after it (0). Event 0 whole, event 8 whole, a flagged prefix or missing, the part that
+       was open in the ring at the reset flagged truncated, event 16 whole after a re-arm,
+       DROPPED 0
+     - 2 pass
+   * - io ``seed_rx_split_75``, ``_92``, ``_110``
+     - records replace the lock symbols for 20 symbols while the start-up search tests tap
+       75, 92 or 110, inside the eye of taps 57 to 127. The eye and tap in EYE must follow
+       the search rules with the passing runs 0 to 43, 57 to the tap and above it
+     - 3 pass: taps 76 to 127 at tap 87, taps 0 to 43 at tap 29, taps 57 to 109 at tap 83
+
+A spy case takes under a second after a build of about two minutes, and a seed receiver
+case under a second after its build.
+
+A single failing tap changes the eye a lot. At tap 92, in the middle of the eye, the runs
+beside it are 35 taps long, so the search takes taps 0 to 43 and places the tap half a bit
+from the transition, where the bit is now measured as 42 taps from tap 50 to tap 92. The
+tap in use moves from 100 to 29, 0.525 ns from the transition instead of 1.25 ns. At tap
+75 the bit is measured as 25 taps, and the tap is 87, 0.925 ns from the transition. Both
+follow the rules of the interface note, which leave this loss of margin open.
+
+After a core reset in mid-capture, records whose earlier parts were closed before the reset
+(a part ends when its source runs dry) stay in the ring without a last part and without the
+truncated flag, 3 of 4 records in ``core_reset_capture``. Only the part that was open at the
+reset is flagged, as the spy note says. The note does not say how a reader should treat
+the others, so the cases report them and do not fail on them.
+
+Each check was seen to fail with a fault planted by hand in a copy of the RTL. The faults
+are not kept.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - Failing cases
+   * - ring header of a part that lost its close without the truncated flag
+     - ``core_reset_capture`` and ``core_reset_lanes``, ``part ... left open by the reset has
+       no truncated flag``
+   * - bit taken as 100 taps even when two failing regions were seen
+     - ``seed_rx_split_75`` (tap 125) and ``seed_rx_split_92`` (tap 0). ``seed_rx_split_110``
+       uses the centre rule and passes
+   * - CRC and arm bits of the freeze cause never set
+     - ``crc_before1``, ``crc_before5`` (cause bit 6 clear), ``arm_link_at`` and
+       ``arm_seed_after1`` (SPY_STATUS 0Eh)
+   * - a re-arm ignored while the spy is frozen
+     - ``rearm_write`` (SPY_STATUS 1Eh) and ``rearm_arm`` (2Eh), with the long record
+       truncated and event 16 missing
+
+An error that freezes whether or not the spy is capturing passed ``crc_after1`` and
+``crc_after5``, because the cause is taken only at the first freeze, so it cannot be told
+apart in these cases.
 
 Limits
 ------
