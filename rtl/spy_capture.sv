@@ -688,9 +688,15 @@ module spy_capture
         streaming[s] <= 1'b0;
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (streaming != (state == M_STREAM ? selected_one : '0))
+  // The flags and the state start undefined, so the check waits for the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    if (reset_seen && !rst && streaming != (state == M_STREAM ? selected_one : '0))
       $error("spy_capture: stream flags %b, state %0d, selection %b", streaming, state, selected_one);
+  end
 `endif
 
   // Each stream works out its own pop and its own next word from its own head, and the
