@@ -276,6 +276,16 @@ counters on a core or a lane reset, and the host port counters only on the board
      - hits filed in layer L, hits pushed out of a full bin (four slots an event), words
        invalidated by the scrubber, windows that covered more than eight bins, hits whose
        offsets did not fit
+   * - 0100h + 20h * k + 8h
+     - MASKED
+     - hits dropped by the module hit mask (Masking a module)
+   * - 0029h
+     - MASK_EVENT
+     - event from which the committed mask applies, switch pending, applied at once,
+       commit refused (Masking a module)
+   * - 0200h + 20h * L + 16h
+     - OCCUPANCY_STATUS
+     - bit 0 the layer's occupancy clear sweep is running (Bin occupancy)
    * - 0300h + 10h * l + 8h to Ch
      - REGIONS, RECORDS, LONG_RECORDS, TRUNCATED, DROPPED
      - regions, hit records and long records sent on lane l, regions truncated at their
@@ -291,6 +301,59 @@ their first eight bins. ``EVENT_MISMATCHES`` and ``EVENTS_DROPPED`` rising toget
 that the links disagree on the event numbering, after which the sequencer waits, scrubs
 and resumes at a new number.
 
+
+Masking a module
+----------------
+
+The module hit mask drops every hit of a chosen module in its converter, so a noisy or
+broken module costs no bin slots, no engine reads and no lane bits. A masked hit is counted
+in its link's ``MASKED`` counter (0100h + 20h * k + 8h) and nowhere else.
+
+To change the mask:
+
+1. Write the whole new mask into MASK0 to MASK7 (0020h to 0027h). Bit b of MASKk masks
+   module 32k + b, and a 0 bit lets the module through.
+2. Write any value to MASK_COMMIT (0028h).
+3. Read MASK_EVENT (0029h) until bit 16 is clear. Bits 11..0 give the event S from which
+   the new mask applies on every link, and every earlier event keeps the old mask.
+   Bit 18 set means that the commit was refused because an earlier one was still pending,
+   and it must be written again.
+
+A commit written while ``run`` is clear, or after a reset before the first event, applies at
+once (bit 17 set, S reads 0). Wait for STATUS bit 9 to clear before such a commit, so that
+an event that is still being completed is not split. The core reset clears the shadow and
+the mask, so they must be written again after it with the other registers. A commit holds
+the hit links for five core cycles, which the link FIFOs absorb.
+
+Bin occupancy
+-------------
+
+Each layer counts, for every bin, the hits filed in it and the words of the filing event
+pushed out of its fourth slot. The two words of bin b of layer L are at
+8000h + 400h * L + 2b (hits) and that address + 1 (overflows). The hit count has 19 bits
+and the overflow count 17, and both stop at all ones. Read word 0 before word 1, because
+word 0 latches the bin's entry and word 1 returns the latched overflow count.
+
+A whole map is 6,144 reads. In requests of 64 read operations it takes 96 requests, and at
+about 0.45 us a core read the bus time is about 2.8 ms. With two requests kept in flight
+the host's own turnaround stays hidden. This time is derived from the bus transfer time and
+was not measured.
+
+At 140 hits per event the hottest bin of the dense events takes about 6 hits and 2
+overflows an event, so a count that starts from zero runs for at least 67 ms at 1 MHz
+before it saturates, and the busiest bin over a run for much longer (doc/spec.rst, Counter
+widths). To measure a rate, clear the layer, wait a known time and read the map:
+
+1. Write 1 to OCCUPANCY_CLEAR (0200h + 20h * L + 15h).
+2. Wait until OCCUPANCY_STATUS (offset 16h) bit 0 is clear. The sweep takes 6.4 us on an
+   idle layer and up to 102 us under continuous filing. A hit filed during the sweep is
+   kept only if the sweep has already passed its bin.
+3. Read the map after the wanted number of events (``EVENTS`` tells how many were filed).
+
+A hot module shows as a row of bins with high hit and overflow counts. The module table
+gives each module its layer and first bin (bin_base), and STRIP_SPLIT and INTERLEAVE give
+the bins that the module covers, so the hot bins name the module, which can then be
+masked as above. The core reset clears every counter.
 
 Spy capture and readout
 -----------------------
