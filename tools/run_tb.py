@@ -21,8 +21,13 @@ IDLE_SOURCES = ["tb/tb_link_tx.sv", "tb/tb_idle.sv"]
 GATE_SOURCES = [t for t in TB_SOURCES if t != "tb/tb_fifo_guard.sv"]
 
 # The tables go in by the backdoor unless a case or run writes them through the bus.
+# occupancy_reset_read resets the core while a counter read is outstanding. The bus takes one
+# transfer at a time, so its RESET write could only follow the read's answer, and the reset
+# is given instead as a pulse of 41 core cycles (the 64 eth_clk cycles of a RESET write) on
+# the core reset synchronizer's input.
 CASE_OPTIONS = {
     "smoke": ["+tables=bus"],
+    "occupancy_reset_read": ["+short_reset=41"],
 }
 
 # Runs of a case with testbench options, named apart from the case folders.
