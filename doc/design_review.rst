@@ -729,11 +729,14 @@ does not exist yet, and the case names are those of tests/cases.
        below a quarter of the fast period.
      - Fixed in ``flow/regions.py``: each lane's gearbox is bound to fixed sites beside its
        pins (doc/floorplan.rst, Fixed sites), and the row's bound in doc/clocks.rst falls to
-       1.14 ns, so the toggle tolerates 1.26 ns. The SRAM controller's toggle keeps free
-       placement under the same bound. No RTL change follows.
+       1.14 ns, so the toggle tolerates 1.26 ns. The SRAM controller's toggle and its
+       tx_fast samples are bound beside ``sram_clk`` in the same way (7 cells). No RTL change
+       follows.
      - ``tools/check_crossings.py`` on every seed of runs 27 and 28: the lanes' row routes
-       1.092 ns and the SRAM controller's 0.885 to 1.092 ns (runs/release-1.0.md). With the
-       lanes' bound at 1.05 ns it fails run 28 seed 2.
+       1.092 ns and the SRAM controller's 0.885 to 1.092 ns (runs/release-1.0.md), and on its
+       fixed sites the SRAM controller's routes 1.052 ns on both seeds of run 29
+       (runs/pnr-29-sram-toggle-sites.md). With the lanes' bound at 1.05 ns it fails run 28
+       seed 2.
    * - DR-76
      - high
      - Layer 1's counter block has no block RAM site in its layer's box. The right half of

@@ -338,32 +338,22 @@ for lane, pins in enumerate(lane_pins):
         raise SystemExit(f"lane{lane}_queue: {len(queue)} DP16KD, 2 expected")
 
 # OCCUPANCY COUNTERS
-# Each layer's counter block RAM takes the first free site of its list (doc/floorplan.rst,
-# Block RAM sites). Row 22 right is full with layer 1, the spy capture FIFO and the lane 2
-# queue, so layer 1's block sits at the seam in row 22 left, outside its box, and its
-# counter module is built with FAR set. JROI_NO_COUNTERS=1 lets a netlist without any
-# counter block through, for place and route of older RTL. The release flow never sets it.
-COUNTER_SITES = [
-    [(33, 22), (31, 22)],
-    [(62, 22), (60, 22)],
-    [(33, 46), (31, 46)],
-    [(93, 46), (91, 46)],
-    [(33, 70), (31, 70)],
-    [(93, 70), (91, 70)],
-]
+# Each layer's counter block RAM is left to the placer, which puts it in a free site of the
+# block RAM rows (doc/floorplan.rst, Block RAM sites). Bound to the sites of that list before
+# placement, the logic legalisation stalled on seeds 2, 3, 4 and 6 of run 30 and ended on
+# the same netlist with the counters free. Layer 1's counter module is built with FAR set,
+# because row 22 right, beside its store, is full. Each layer must still have exactly one
+# counter block. JROI_NO_COUNTERS=1 lets a netlist without any counter block through, for
+# place and route of older RTL. The release flow never sets it.
 counter_rams = [[name for name in rams if name.startswith(f"u_core.g_store[{layer}].u_counters.")]
-                for layer in range(len(COUNTER_SITES))]
+                for layer in range(len(LAYER_BOXES))]
 if not any(counter_rams) and os.environ.get("JROI_NO_COUNTERS") == "1":
-    print("fixed counters: no counter block in the netlist, skipped by JROI_NO_COUNTERS=1")
+    print("counters: no counter block in the netlist, skipped by JROI_NO_COUNTERS=1")
 else:
-    for layer, sites in enumerate(COUNTER_SITES):
+    for layer in range(len(LAYER_BOXES)):
         if len(counter_rams[layer]) != 1:
             raise SystemExit(f"layer{layer}_counters: {len(counter_rams[layer])} DP16KD, 1 expected")
-        free = [site for site in sites if ctx.checkBelAvail(ram_sites[site])]
-        if not free:
-            raise SystemExit(f"layer{layer}_counters: every listed site is taken")
-        ctx.bindBel(ram_sites[free[0]], ctx.cells[counter_rams[layer][0]], STRENGTH_USER)
-        print(f"fixed layer{layer}_counters: {counter_rams[layer][0]} at X{free[0][0]}/Y{free[0][1]}")
+        print(f"counters of layer {layer}: {counter_rams[layer][0]}, placed freely")
 
 for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     tiles = (x1 - x0 + 1) * (y1 - y0 + 1)
