@@ -13,6 +13,7 @@ declare -A command=(
   [budgets]="python3 doc/budgets.py"
   [io_budget]="python3 tools/io_budget.py"
   [unit_store]="bash tb/unit/store/run.sh"
+  [unit_counters]="bash tb/unit/counters/run.sh"
   [unit_front]="bash tb/unit/front/run.sh"
   [unit_query]="bash tb/unit/query/run.sh"
   [unit_io]="bash tb/unit/io/run.sh"
@@ -32,13 +33,13 @@ declare -A command=(
 # The gate step reuses the synthesis of pack, so it follows it.
 groups=(
   "lint cmodel cases pins budgets io_budget icarus"
-  "unit_store unit_front unit_query"
+  "unit_store unit_counters unit_front unit_query"
   "unit_io unit_eth unit_spy unit_bridge"
   "tb"
   "pack gate"
   "mutants"
 )
-order="lint cmodel cases pins budgets io_budget unit_store unit_front unit_query unit_io unit_eth unit_spy unit_bridge tb icarus pack gate mutants"
+order="lint cmodel cases pins budgets io_budget unit_store unit_counters unit_front unit_query unit_io unit_eth unit_spy unit_bridge tb icarus pack gate mutants"
 [ $# -gt 0 ] && groups=("$*") && order="$*"
 
 run_step() {
