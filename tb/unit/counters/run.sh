@@ -6,6 +6,8 @@ RTL=${COUNTERS_RTL:-$ROOT/rtl}
 OUT=${COUNTERS_OUT:-$ROOT/build/counters/tb}
 HERE=$ROOT/tb/unit/counters
 SEED=${COUNTERS_SEED:-1}
+CONFIGS=${COUNTERS_CONFIGS:-"19:0 19:1 4:0 4:1 32:0"}
+DEFINES=${COUNTERS_DEFINES:-}
 
 command -v verilator >/dev/null || { echo "0 passed, 1 failed (verilator not found)"; exit 1; }
 mkdir -p "$OUT"
@@ -14,12 +16,12 @@ mkdir -p "$OUT"
 # and 32 leaves the overflow count 4 bits.
 passed=0
 failed=0
-for config in 19:0 19:1 4:0 4:1 32:0; do
+for config in $CONFIGS; do
   hit_bits=${config%:*}
   far=${config#*:}
   name=hit${hit_bits}_far${far}
   verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
-    --x-assign unique --x-initial unique \
+    --x-assign unique --x-initial unique $DEFINES \
     --top-module tb_bin_counters -GHIT_BITS=$hit_bits -GFAR=$far \
     -Mdir "$OUT/$name" -o tb_bin_counters \
     "$RTL/bin_counters.sv" "$HERE/tb_bin_counters.sv" > "$OUT/$name.build.log" 2>&1

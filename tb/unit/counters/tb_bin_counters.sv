@@ -547,20 +547,22 @@ module tb_bin_counters #(
     report("wait_bound");
   endtask
 
-  // a run longer than the store sends delays the answer but keeps it exact
+  // a run longer than the store sends delays a word 0 answer but keeps it exact, and a
+  // word 1 read, which does not use the pipeline, is answered within the bound meanwhile
   task automatic test_wait_long_run();
     drain();
-    bound_applies = 1'b0;
+    host_op(1'b0, 505);
     align();
     for (int i = 0; i < 100; i++)
       counts.push_back(count_of(505, i % 2));
-    requests.push_back(read_request(1'b0, 505));
+    requests.push_back(read_request(1'b1, 505));
     await_answer();
-    host_op(1'b1, 505);
-    if (last_latency > WAIT_BOUND)
-      error($sformatf("word 1 answered %0d cycles after the request", last_latency));
-    drain();
+    bound_applies = 1'b0;
+    host_op(1'b0, 505);
+    if (last_latency <= WAIT_BOUND)
+      error($sformatf("word 0 answered %0d cycles after the request in a run of 100 counts", last_latency));
     bound_applies = 1'b1;
+    drain();
     read_entry(505);
     report("wait_long_run");
   endtask
