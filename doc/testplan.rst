@@ -1057,6 +1057,107 @@ With a disable of 9.0 ns the fast case fails on contention, with ``fast_read`` l
 every fast edge but the middle one it fails on every read word, and with no commands it
 fails for want of a turnaround. These inputs were copies, and none is kept.
 
+Counter unit testbench
+----------------------
+
+``tb/unit/counters/tb_bin_counters.sv`` tests one ``bin_counters`` alone against a reference
+model written from the specification (Bin occupancy counters). The model gives each input
+cycle one pipeline slot. A count takes the slot of its own cycle, a word 0 read the first slot
+without a count from the cycle after its request, and the sweep every slot left free from the
+cycle after the clear. A word 0 read returns the entry after every operation ahead of it and
+latches the overflow count for word 1. Every answer is compared with the model, and so is
+``sweeping`` in every cycle after the reset sweep.
+
+The counter read table gives the answer's total delay but not how it splits between the wait
+and the stages. The bench checks a split that gives both totals: the read's slot is the
+first without a count from the cycle after the request, and ``host_valid`` follows 4 cycles
+after that slot (6 with ``FAR``). ``sweeping`` is checked high from the cycle after the clear until
+the slot of bin 511, plus 2 cycles with ``FAR``. Both alignments leave the specification a
+cycle of freedom and were settled on the first run against the RTL.
+
+``tb/unit/counters/run.sh`` builds five binaries, with ``HIT_BITS`` 19 (the synthesized width),
+4 and 32, and ``FAR`` off and on for 19 and 4. The initial RAM contents are random, so the
+reset sweep has to clear them. The RTL's port-collision assertion is compiled in
+(``--assert``) and never fired. ``make test`` runs the script as the step ``unit_counters``.
+
+.. list-table:: Counter tests, each in every build unless noted
+   :header-rows: 1
+
+   * - Test
+     - Stimulus and checks
+   * - ``reset_sweep``
+     - the reset sweep rises within 2 cycles (4 far) and lasts 512 cycles, then all 512 bins
+       read 0
+   * - ``back_to_back_N``
+     - 60 counts each to N bins in turn, N = 1 to 7, without and with overflow flags
+   * - ``read_gap_N``
+     - word 0 takes the slot N = 1 to 7 slots after the last count to its bin, with counts to
+       it right behind, then word 1 while they go on. Exact value, never torn
+   * - ``read_offset_N``
+     - word 0 requested at N = -7 to 15 cycles from the first of two runs of 15 counts to its
+       bin, then word 1
+   * - ``sweep_offset_N``
+     - 15 counts to one bin starting N = -4 to 4 slots after the sweep zeroes it on an idle
+       layer. Erased for N up to 0, kept from 1
+   * - ``sweep_traffic``, ``sweep_restart_N``
+     - a sweep under 15 counts in 16 cycles, and four clears N = 1, 2, 5, 300 cycles apart
+   * - ``saturate_hits``, ``saturate_overflows``
+     - one bin counted past all ones at 15 counts in 16 cycles, read all along (widths of at
+       most 20 bits, so not the overflow count of the 4-bit build)
+   * - ``saturate_spacing``
+     - hit counts crossing all ones for 1 to 7 bins in turn (4-bit build)
+   * - ``wait_bound``
+     - word 0 requested at each of 32 phases of 15 counts and one idle cycle. Longest answer
+       exactly 20 cycles (22 far)
+   * - ``wait_long_run``
+     - word 1 inside a run of 100 counts answers within the bound, word 0 waits for the
+       run's end and is exact
+   * - ``random``
+     - 200,000 cycles of runs of at most 15 counts, most to 8 hot bins, reads and clears.
+       All bins read after it
+
+At 20528b5 ``bash tb/unit/counters/run.sh`` passes 324 of 324 tests in 67 s, the five builds
+included (39 s when their objects are kept). The longest word 0 answer under the heaviest
+load is 20 cycles (22 far), and word 1 answers after 2 cycles (4 far).
+
+Each check was seen to fail with a fault planted in a copy of ``rtl/bin_counters.sv`` by
+``tb/unit/counters/mutants.sh``, which builds the 19-bit near and the 4-bit far binaries with
+``SYNTHESIS`` defined, so the RTL's own port-collision assertion cannot find the fault
+first. Every fault failed the step.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - First failing tests
+   * - no forwarding from stage 3, 4 or 5
+     - ``back_to_back_1`` (stage 3), ``back_to_back_2`` (stage 4), ``back_to_back_2`` and
+       ``back_to_back_3`` (stage 5), ``read_gap``
+   * - a sweep zero not forwarded to the count behind it
+     - ``sweep_offset_1``, ``sweep_traffic``, ``random``
+   * - hit or overflow count wraps, hit count stops one short
+     - ``saturate_hits``, ``saturate_overflows``, 4-bit ``back_to_back``
+   * - overflow flag ignored
+     - ``back_to_back_N_flags``
+   * - word 1 latch taken by every operation
+     - ``read_gap``, ``read_offset``
+   * - read takes a slot that a count has
+     - ``read_offset``, ``wait_bound``, ``wait_long_run``
+   * - sweep not held back by a waiting read
+     - ``random``
+   * - clear during a sweep ignored, sweep ends at bin 510, no reset sweep
+     - ``sweep_restart``, ``sweep_offset``, ``reset_sweep``
+   * - read answered twice, answer during reset
+     - every test, ``reset_sweep``
+   * - ``sweeping`` one cycle late, far answer one cycle late
+     - ``sweep_offset``, ``wait_bound`` (23 cycles)
+
+The check that the bench never opens a second read was seen to fail with a copy of the
+testbench whose reads do not wait for their answers. The model and the RTL follow the same
+specification, so a rule that it states wrongly passes both. The reset sweep's start is
+checked only to within 2 cycles, because the specification does not fix it, and the far
+registers are tested only in the 19-bit and 4-bit builds.
+
 Limits
 ------
 
