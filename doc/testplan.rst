@@ -1078,7 +1078,7 @@ cycle of freedom and were settled on the first run against the RTL.
 ``tb/unit/counters/run.sh`` builds five binaries, with ``HIT_BITS`` 19 (the synthesized width),
 4 and 32, and ``FAR`` off and on for 19 and 4. The initial RAM contents are random, so the
 reset sweep has to clear them. The RTL's port-collision assertion is compiled in
-(``--assert``) and never fired. ``make test`` runs the script as the step ``unit_counters``.
+(``--assert``) and never fired. With the stage 5 forwarding removed it stops the run. ``make test`` runs the script as the step ``unit_counters``.
 
 .. list-table:: Counter tests, each in every build unless noted
    :header-rows: 1
