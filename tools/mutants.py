@@ -46,6 +46,8 @@ STRATA = {
     "io":     (["rtl/cdc_fifo.sv", "rtl/hit_link_rx.sv", "rtl/seed_rx.sv", "rtl/lane_tx.sv"],
                "tb/unit/io/run.sh"),
     "constraints": (["constraints/jroi.lpf"], "tools/test_pinplan.sh"),
+    "counters": (["rtl/bin_counters.sv"], "tb/unit/counters/run.sh"),
+    "mask":   (["rtl/module_mask.sv"], "tb/unit/front/run.sh"),
 }
 
 
