@@ -55,6 +55,7 @@ gate:
 fullload:
 	tools/gen_cases.sh --full-load $(BUILD)/fullload
 	python3 tools/run_tb.py --build $(BUILD)/fullload/tb --timeout 14400 --jobs 2 \
+	  --plusarg +occupancy_probe=26 \
 	  $(BUILD)/fullload/full_load_120 $(BUILD)/fullload/full_load_140
 
 ooc:

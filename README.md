@@ -74,13 +74,15 @@ so a stage whose inputs are unchanged is not run again.
 ## Status
 
 Figures below come from the commits and run records named with them. Release 1.0 is the
-RTL of 09f5f31 (VERSION 00010000h, BUILD 5BA15FF3h), and the unit and top-level figures in
-the table are from that RTL unless a row names another. The closing place-and-route run 28
-is `make full` from a clean clone of b41958a, which adds fixed sites for the lanes'
-gearboxes and queue block RAM to `flow/regions.py` and keeps that RTL. Later commits change
-documents and run records, and lower the phase toggle's crossing bound to 1.14 ns (DR-75),
-against which every seed of run 28 was checked again. `make test` passed all 18 checks on a clean clone of
-d435f43 with an empty HOME (runs/release-1.0.md).
+RTL of 09f5f31 (VERSION 00010000h, BUILD 5BA15FF3h), closed by place-and-route run 28
+(`make full` from a clean clone of b41958a, runs/release-1.0.md).
+
+Release 1.1 adds the module hit mask and the bin occupancy counters (VERSION 00010001h) and
+is not closed yet. Its RTL, the floorplan changes, the drive and slew settings, the new
+cases and unit testbenches are in, and `make test` passed all 18 checks on fb3b4b3 (the top-level testbench
+52 runs with one listed miss, 98.3 % line coverage, 3,949 of 4,019 lines). The closing
+place-and-route run of release 1.1 has not signed off (known issue 1), and rows of the table
+that name release 1.0 runs keep those figures.
 
 | Part | State | Evidence |
 |---|---|---|
@@ -93,28 +95,37 @@ d435f43 with an empty HOME (runs/release-1.0.md).
 | Link receivers, seed receiver, lane transmitters, crossing FIFOs | built; seed link eye search with a DELAYF, lock in up to 94 us; lane gearbox loaded half a lane period from its launch; unit testbench 11 of 11 with the SRAM turnaround cases; rx_seed 134.1 MHz alone | runs/seed-eye-02.md, runs/ooc-io-02-gearbox-phase.md |
 | Converters and hit router | built; bin groups in the converter; two hits a layer a cycle into a 16-word buffer; unit testbench 36 of 36; converter 143.9 MHz and router 113.2 to 118.8 MHz alone | runs/fullload-10.md, runs/model-load-04.md |
 | Layer bin stores | built, 16 slot blocks per layer in READBEFOREWRITE, unit testbench 13 of 13 | runs/ooc-store.md |
+| Module hit mask | built (release 1.1): shadow MASK0 to MASK7, one commit from a switch event S on every link, MASKED per link; converter pair 142.4 MHz and `module_mask` 162.2 MHz alone at worst over four seeds; top-level cases mask_start, mask_commit and mask_reset pass | doc/spec.rst (Module hit mask), DR-79 |
+| Bin occupancy counters | built (release 1.1): one 512 x 36 block RAM a layer, read-modify-write with forwarding, 19 hit and 17 overflow bits; store with counters 124.4 and 126.1 MHz alone; counter unit testbench 324 of 324 with 18 planted faults caught; top-level cases occupancy_dense, occupancy_clear and occupancy_reset_read pass | runs/ooc-store-counters.md, doc/spec.rst (Bin occupancy counters), DR-76, DR-78 |
 | Window generator, seed pool, query engines, multicast | built; window widened to whole bin groups; unit testbench 16 of 16; query side 115.6 and 109.5 MHz alone on seeds 1 and 5 | runs/model-load-04.md, runs/ooc-query-04.md |
 | Ethernet host port and register bus | built; each unit decodes its own registered copy of the bus; host port unit 11 of 11, bridge unit 14 of 14; PHY skew cases at -0.8 and +0.8 ns pass at the top level | `doc/host_protocol.rst`, `doc/testplan.rst` |
 | Spy and SRAM controller | built; a record that starts up to a cycle after a freeze is captured whole or counted, the ring stops at the freeze marker; SRAM pins on tx_fast; unit testbench 26 of 26 | runs/spy-freeze-02.md, doc/spy.rst |
-| Top-level testbench | 46 of 46 runs pass in Verilator with no listed miss, among them the seed eye sweep over one bit and the RGMII skew limits; line coverage 98.3 % of the RTL (3,615 of 3,677 lines, `make tb` on 09f5f31); the four-state Icarus run with traffic passes | `doc/testplan.rst` |
+| Top-level testbench | 52 runs in Verilator on fb3b4b3, 51 pass and reset_eth is a listed miss (known issue 15); line coverage 98.3 % (3,949 of 4,019 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | the smoke case passes on the synthesized netlist of 09f5f31 (`make gate`, outside CI, 1,591 s after a 309 s build); CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
 | Full load | both `make fullload` runs pass on 09f5f31 at 130.4 and 142.2 M hits/s: engine allowance needed 630 and 610 ns of 670, no region truncated for the engines or the dispatch order, 2,150 of 6,583 and 2,253 of 6,541 regions truncated, worst latency 1,958.7 ns; see known issue 3 | runs/fullload-11.md, runs/release-1.0.md |
 | Full-size place and route | run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
-| Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM beside its pins, in `flow/regions.py` | `doc/floorplan.rst`, runs/release-1.0-placement.png |
+| Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
-| Planted faults | M1 to M7 caught | `tests/mutants.tsv` |
+| Planted faults | M1 to M8 caught (M8 in the counters) | `tests/mutants.tsv` |
 
 ## Known issues
 
-1. **The core margin is small.** Run 28 (`make full` from a clean clone of b41958a,
-   runs/release-1.0.md) signs off, but the committed seed 2 closes the core at 81.2 MHz,
-   0.2 ns inside its period, on a spy capture slice's valid flag into its spare register
-   (12.32 ns) and the multicast's order room for lane 2 (12.28 ns). Seed 4 misses the core
-   at 75.1 MHz on that order room, which reaches the lane 2 queue's block RAM at the right
-   edge. The lanes close at 101.0 MHz on seed 1. In run 27, with the same netlist but the
-   lane queues placed freely, the committed seed 2 was still routing at the 3-hour limit
-   and seed 1 missed clk_lane at 86.2 MHz on lane 2's queue (runs/pnr-26-27-lane-gearbox.md).
-   The design takes 65,113 (77 %) of 83,640 LUT sites.
+1. **Release 1.1 is not closed, and the core margin is small.** Run 28 (`make full` from
+   a clean clone of b41958a, runs/release-1.0.md) signed off release 1.0, but the committed
+   seed 2 closed the core at 81.2 MHz, 0.2 ns inside its period, on a spy capture slice's
+   valid flag into its spare register (12.32 ns) and the multicast's order room for lane 2
+   (12.28 ns), and seed 4 missed the core at 75.1 MHz on that order room. Both paths are
+   restructured in release 1.1 (runs/core-margin-01.md): the order room is the AND of four
+   flags, and the slice's valid flag reaches only data inputs, but neither change has been
+   timed after routing yet. On the release 1.0 netlist with the release 1.1 floorplan, run
+   29 closed the core on seed 1 (89.6 MHz) and missed it on seed 2 at 78.7 MHz on the old
+   order room (runs/pnr-29-sram-toggle-sites.md). On the release 1.1 netlist, with the
+   counter block RAMs bound to sites listed per layer, the logic legalisation of run 30
+   stalled on seeds 2, 3, 4 and 6, so the committed seed did not place. The counters are
+   now placed freely, and the closing run 31 (`make full` from a clean clone of 118da3f, six
+   seeds) had not ended when this README was written. Release 1.0 takes 65,113 (77 %) of
+   83,640 LUT sites, and release 1.1 synthesizes to 39,717 LUT4 and 48,546 flip-flops
+   (`tools/flow.sh synth` on 91a31e9).
 2. **Units alone have thin margins.** Against a third above their clocks, the hit router
    gives 113.2 and 118.8 MHz alone with two hits a layer a cycle (144.3 before,
    runs/fullload-10.md), the layer store 114.6 and 112.2 MHz on the same netlists, the query
@@ -145,10 +156,10 @@ d435f43 with an empty HOME (runs/release-1.0.md).
 6. **The phase toggle's tolerance rests on assumed skews.** With its routed bound of
    1.14 ns it tolerates 1.26 ns of skew, just above a quarter of the fast period
    (doc/clocks.rst). On fixed sites every lane's toggle routes 1.092 ns on every seed of
-   runs 27 and 28, 0.05 ns inside the bound. The SRAM controller's toggle is placed freely
-   (0.885 to 1.092 ns), so another seed can route it over the bound and fail the crossing
-   check. The design relies on an assumed 0.30 ns between two outputs of the main PLL and
-   their trees, which nextpnr does not report, and leaves 0.96 ns after it.
+   runs 27 and 28, 0.05 ns inside the bound, and the SRAM controller's toggle, now on fixed
+   sites beside `sram_clk` as well, 1.052 ns on both seeds of run 29. The design relies on
+   an assumed 0.30 ns between two outputs of the main PLL and their trees, which nextpnr
+   does not report, and leaves 0.96 ns after it.
 7. **The link reset cases have little margin.** Every hit link is reset alone in mid-event
    (reset_link0 to reset_link3), but the model predicts the filed hits without the time
    through the receiver, so reset_link leaves about 100 ns between link 2's last hit and
@@ -156,10 +167,16 @@ d435f43 with an empty HOME (runs/release-1.0.md).
    receiver will break these cases first.
 8. **The spy's readout is slow.** The readout goes through a register window at about
    240 ns a word (runs/ooc-spy.md).
-9. **The later change is not built**: the per-module hit mask and the per-bin occupancy
-   counters.
-10. **Block RAM above the plan.** The design uses 176 of 208 DP16KD against the
-    requirements' estimate of 148 (DR-10, DR-20).
+9. **The module hit mask has no margin in its commit hold.** A commit holds every link for
+   five cycles and decides S two cycles later, and neither wait has a spare cycle, so a
+   change to the header report path must change both (doc/spec.rst, Module hit mask). A
+   commit while `run` is clear can split an event that is still being completed, so the
+   host waits for STATUS bit 9 to clear first. No Murphi model covers the commit rule. The
+   mask unit testbench was still being brought in line with the specification's alignment
+   when these figures were taken, and it is not part of `make test` yet. Only the
+   top-level cases mask_start, mask_commit and mask_reset test the mask there.
+10. **Block RAM above the plan.** The design uses 182 of 208 DP16KD (176 in release 1.0 and
+    one counter block a layer) against the requirements' estimate of 148 (DR-10, DR-20).
 11. **The scrub visit period under the held switch pattern** (DR-24) is derived as 90.4
     events and measured at up to 113.4 against the limit of 124, a margin of 1.09.
 12. **The placer's legalisation can stall.** The static placer's strict legalisation
@@ -171,16 +188,30 @@ d435f43 with an empty HOME (runs/release-1.0.md).
 13. **Cases that no test covers.** A layer feeds its merge buffer at most two records in
     three cycles, and the cost of that limit alone was not measured. The front unit
     testbench never fills the router's 16-word buffer through its credit, because the
-    marker hold stops the links first, so it passes with the credit taken away. No case
-    freezes the spy by the arm bit or an error near the freeze, opens several records
-    together, re-arms while a freeze drains or resets the core in mid-capture. A spurious
-    failing tap inside the seed link's eye can split it, and no case sends one. The PHY
-    model's reply time-out has not been seen to fire.
-14. **Register bridge resets are checked by the unit testbench alone** (DR-50, DR-51). A
-    bridge's target side stays in reset for 8 target cycles after its reset falls, and a
-    reset of its master side alone waits for the cut transfer's answer, so short_reset and
-    master_reset pass. No top-level case gives a core or lane reset of 3 to 5 cycles, and
-    the design cannot reset a master side alone. After such a wait or a time-out, a request
-    that is held while its target goes down waits for the target to return instead of
-    getting `err` at once, and a target that never answers leaves the request to the bus
-    master's watchdog (1,024 eth cycles).
+    marker hold stops the links first, so it passes with the credit taken away. The PHY
+    model's reply time-out has not been seen to fire. The spy cases for the arm bit, an
+    error near the freeze, a re-arm while a freeze drains and a core reset in mid-capture,
+    and the seed link cases with a spurious failing tap inside the eye, now pass
+    (doc/testplan.rst). They show that one failing tap in the middle of the eye moves the
+    sampling point to 0.525 ns from a transition, and that a core reset in mid-capture
+    leaves earlier parts of a record without a last part, which doc/spy.rst does not
+    describe. No top-level case saturates an occupancy counter or files a hit during a clear
+    sweep (the counter unit testbench does both).
+14. **Register bridge resets.** A bridge's target side stays in reset for 8 target cycles
+    after its reset falls, and a reset of its master side alone waits for the cut
+    transfer's answer (DR-50, DR-51). Core and lane resets of 3, 4 and 5 cycles, forced on
+    the domain's reset synchronizer input, with an access in the first cycle after each,
+    pass at the top level (reset_core_short3 to 5, reset_lane_short3 to 5). The design cannot
+    reset a master side alone. After such a wait or a time-out, a request that is held while
+    its target goes down waits for the target to return instead of getting `err` at once,
+    and a target that never answers leaves the request to the bus master's watchdog (1,024
+    eth cycles).
+15. **reset_eth is a listed miss.** With the tables loaded by the backdoor the forced eth
+    reset now starts while a transfer is held, and because the eth_host unit resets follow
+    `rst_eth` one eth_clk cycle later, `bus_req` stays high for that cycle and the
+    testbench's check that the bus master never requests in reset fails. The RTL's reset
+    fan-out or the check must change (tests/known_misses.txt).
+16. **The full-load and gate runs are not repeated on the release 1.1 RTL.** `make
+    fullload`, `make gate` and the counter read wait under the E+4 hold at 140 hits
+    (`+occupancy_probe`, not yet in the Makefile) were not run on it. The wait bound of the
+    specification (20 cycles, 22 for layer 1) is met in the counter unit testbench.
