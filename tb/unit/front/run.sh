@@ -44,6 +44,7 @@ run_bench() {
 run_bench tb_l2g_converter "$rtl/jroi_pkg.sv" "$rtl/l2g_converter.sv"
 run_bench tb_hit_router "$rtl/jroi_pkg.sv" "$rtl/router_skid.sv" "$rtl/router_input.sv" \
   "$rtl/hit_router.sv"
+run_bench tb_module_mask "$rtl/jroi_pkg.sv" "$rtl/module_mask.sv" "$rtl/l2g_converter.sv"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
