@@ -214,18 +214,40 @@ module tb_module_mask;
     return result;
   endfunction
 
-  // MASK MODEL
-  // A commit taken with a switch event applies to hits of that event and later ones. A
-  // commit applied at once, a resynchronization that takes a pending mask and a core reset
-  // apply to every word accepted after their cycle.
+  // HEADER AND HOLD MONITORS
   typedef struct {
-    bit          at_once;
-    int          cycle;
-    int          switch_event;
+    int cycle;
+    int event_number;
+  } header_t;
+
+  header_t     header_log [$];
+  int          hold_edges [$];    // edges Y at which module_mask set its hold
+  logic [31:0] decision_view [int];  // MASK_EVENT after edge Y+9, by Y
+  logic        hold_last = 1'b0;
+  int          epoch = 0;         // first edge after the last core reset or full scrub
+
+  always @(posedge clk) begin
+    if (mask_hold === 1'b1 && !hold_last)
+      hold_edges.push_back(cycle - 1);
+    hold_last <= mask_hold === 1'b1;
+    if (hold_edges.size() != 0 && cycle == hold_edges[$] + 10)
+      decision_view[hold_edges[$]] = mask_event;
+  end
+
+  // MASK MODEL
+  // A split commit applies to the hits of its switch event and later ones. An entry with
+  // a start edge (commit at once, full scrub, guard collapse, core reset) applies to every
+  // hit taken at or after that edge. The newest entry that applies wins.
+  typedef struct {
+    bit           split;
+    int           hold_edge;
+    int           switch_event;
+    int           from_edge;
     logic [255:0] mask;
   } commit_t;
 
-  commit_t history [$];
+  commit_t      history [$];
+  logic [255:0] committed = '0;
   logic [255:0] shadow_image = '0;
 
   function automatic bit not_before(input int event_number, input int switch_event);
@@ -236,18 +258,33 @@ module tb_module_mask;
     logic [255:0] mask;
     mask = '0;
     foreach (history[i])
-      if (history[i].at_once ? history[i].cycle < accepted_cycle
-                             : not_before(event_number, history[i].switch_event))
+      if (history[i].split ? accepted_cycle > history[i].hold_edge + 1
+                             && not_before(event_number, history[i].switch_event)
+                           : accepted_cycle >= history[i].from_edge)
         mask = history[i].mask;
     return mask;
   endfunction
 
+  function automatic void apply_from(input int edge_number, input logic [255:0] mask);
+    history.push_back('{1'b0, 0, 0, edge_number, mask});
+  endfunction
+
+  // Newest header event in modular order taken from the epoch up to the given edge, -1 if none.
+  function automatic int newest_by(input int last_edge);
+    int newest;
+    newest = -1;
+    foreach (header_log[i])
+      if (header_log[i].cycle >= epoch && header_log[i].cycle <= last_edge)
+        if (newest < 0 || ((header_log[i].event_number - newest) & 32'hFFF) < 2048)
+          newest = header_log[i].event_number;
+    return newest;
+  endfunction
+
   // HOST
   // Core-domain transfers follow each other no faster than the bus answers them, 26 core
-  // cycles after the strobe plus the two crossings, so strobes are HOST_GAP cycles apart and
-  // a register is read READ_DELAY cycles after its strobe.
-  localparam int HOST_GAP   = 36;
-  localparam int READ_DELAY = 26;
+  // cycles after the strobe plus the two crossings, so strobes are HOST_GAP cycles apart.
+  localparam int HOST_GAP      = 36;
+  localparam int COMMIT_TO_HOLD = 16;
   int last_strobe = -1000;
 
   task automatic host_write(input logic [15:0] address, input logic [31:0] data);
@@ -268,23 +305,10 @@ module tb_module_mask;
     step(1);
   endtask
 
-  // Register read of MASK_EVENT or the shadow, as the bus would take it.
-  task automatic host_read();
-    wait_cycle(last_strobe + HOST_GAP);
-    last_strobe = cycle;
-    step(READ_DELAY);
-  endtask
-
   task automatic write_shadow(input logic [255:0] mask);
     for (int k = 0; k < 8; k++)
       host_write(MASK_BASE + 16'(k), mask[32 * k +: 32]);
     shadow_image = mask;
-  endtask
-
-  // Drives the commit strobe in the current cycle and returns that cycle.
-  task automatic commit(output int taken);
-    taken = cycle;
-    host_write(MASK_COMMIT, 32'h1);
   endtask
 
   function automatic bit shadow_reads(input logic [255:0] mask);
@@ -302,10 +326,83 @@ module tb_module_mask;
     return mask_event[16];
   endfunction
 
+  // RESULTS OF ONE TEST
+  int    protocol_errors = 0;
+  string protocol_report = "";
+
+  function automatic void protocol_fail(input string text);
+    protocol_errors++;
+    protocol_report = {protocol_report, text, " "};
+  endfunction
+
+  // COMMIT
+  // The commit strobe is driven in the current cycle once the bus is free. The hold edge Y
+  // comes from the hold port, S from the headers taken up to Y+1, and the commit applies at
+  // once when run is clear or no header was taken since the epoch. MASK_EVENT is checked as
+  // it stands after edge Y+9, before any link can have passed S.
+  typedef struct {
+    bit taken;
+    bit at_once;
+    int strobe;
+    int hold_edge;
+    int switch_event;
+  } outcome_t;
+
+  task automatic commit(output outcome_t result, input bit aligned = 1'b1);
+    bit was_pending;
+    int newest;
+    logic [31:0] previous;
+    logic [31:0] view;
+    wait_cycle(last_strobe + HOST_GAP);
+    was_pending = pending();
+    previous = mask_event;
+    result = '{0, 0, cycle, -1, 0};
+    host_write(MASK_COMMIT, 32'h1);
+    wait_cycle(result.strobe + 80);
+    foreach (hold_edges[i])
+      if (hold_edges[i] > result.strobe && result.hold_edge < 0)
+        result.hold_edge = hold_edges[i];
+    result.taken = result.hold_edge >= 0;
+
+    if (!result.taken) begin
+      if (!was_pending)
+        protocol_fail($sformatf("commit at %0d with no switch pending was not taken.", result.strobe));
+      if (!mask_event[18] || mask_event[11:0] !== previous[11:0])
+        protocol_fail($sformatf("refused commit at %0d, MASK_EVENT %h, before %h.", result.strobe,
+                                mask_event, previous));
+      return;
+    end
+    if (was_pending)
+      protocol_fail($sformatf("commit at %0d taken while bit 16 was set.", result.strobe));
+    if (aligned && result.hold_edge != result.strobe + COMMIT_TO_HOLD)
+      protocol_fail($sformatf("hold of the commit at %0d set at edge %0d, expected %0d.",
+                              result.strobe, result.hold_edge, result.strobe + COMMIT_TO_HOLD));
+    if (result.hold_edge < result.strobe + COMMIT_TO_HOLD)
+      protocol_fail($sformatf("hold of the commit at %0d set early at edge %0d.", result.strobe,
+                              result.hold_edge));
+
+    newest = newest_by(result.hold_edge + 1);
+    result.at_once = !run || newest < 0;
+    result.switch_event = result.at_once ? 0 : (newest + 1) & 32'hFFF;
+    view = decision_view.exists(result.hold_edge) ? decision_view[result.hold_edge] : 'x;
+    if (result.at_once) begin
+      if (view !== 32'h0002_0000)
+        protocol_fail($sformatf("at-once commit at %0d, MASK_EVENT %h, expected 00020000.",
+                                result.strobe, view));
+      history.push_back('{1'b0, result.hold_edge, 0, result.hold_edge + 8, shadow_image});
+    end else begin
+      if (view !== (32'h0001_0000 | 32'(result.switch_event)))
+        protocol_fail($sformatf("commit at %0d, MASK_EVENT %h, expected S %0d pending.",
+                                result.strobe, view, result.switch_event));
+      history.push_back('{1'b1, result.hold_edge, result.switch_event, 0, shadow_image});
+    end
+    committed = shadow_image;
+  endtask
+
   // LINK DRIVERS AND MONITORS
   typedef struct {
     link_word_t word;
-    int         start;   // first cycle in which the word may be offered
+    int         start;   // first edge at which the word may be taken
   } scheduled_t;
 
   typedef struct {
@@ -319,7 +416,6 @@ module tb_module_mask;
   global_word_t received [LINKS][$];
   int           masked_pulses [LINKS];
   int           link_event [LINKS];
-  int           newest_header;       // newest event whose header was accepted on any link
   int           header_cycle [LINKS][int];
 
   for (genvar link = 0; link < LINKS; link++) begin : g_link
@@ -328,7 +424,7 @@ module tb_module_mask;
         if (stimulus[link][0].word.kind == LK_HEADER) begin
           link_event[link] = int'(stimulus[link][0].word.word[11:0]);
           header_cycle[link][link_event[link]] = cycle;
-          newest_header = link_event[link];
+          header_log.push_back('{cycle, link_event[link]});
         end
         accepted[link].push_back('{stimulus[link][0].word, link_event[link], cycle});
         void'(stimulus[link].pop_front());
@@ -389,6 +485,11 @@ module tb_module_mask;
     push_trailer(link);
   endtask
 
+  task automatic push_all(input int event_number, input int hits);
+    for (int link = 0; link < LINKS; link++)
+      push_event(link, event_number, hits);
+  endtask
+
   function automatic bit links_idle();
     for (int link = 0; link < LINKS; link++)
       if (stimulus[link].size() != 0 || in_valid[link])
@@ -404,18 +505,13 @@ module tb_module_mask;
     step(40);
   endtask
 
-  task automatic clear_records();
-    for (int link = 0; link < LINKS; link++) begin
-      accepted[link].delete();
-      received[link].delete();
-      masked_pulses[link] = 0;
-    end
-  endtask
-
-  // Compares every link's output with the model for the words accepted since the last
-  // clear_records, and the MASKED pulses with the masked hits.
+  // STREAM CHECK
+  // Compares every link's output with the model for the words taken since the test began,
+  // the MASKED pulses with the masked hits, and no word may be taken at edges Y+2 to Y+6.
   int compared_hits;
   int compared_masked;
+  int hits_after [LINKS];     // hits judged by a split commit's new mask
+  int hits_before [LINKS];    // hits of events before a split commit's S
 
   function automatic int stream_errors(output string report);
     int errors;
@@ -429,14 +525,31 @@ module tb_module_mask;
     for (int link = 0; link < LINKS; link++) begin
       expected.delete();
       want_masked = 0;
+      hits_after[link] = 0;
+      hits_before[link] = 0;
       foreach (accepted[link][i]) begin
         mask = mask_for(accepted[link][i].event_number, accepted[link][i].cycle);
         if (accepted[link][i].word.kind == LK_HIT && mask[accepted[link][i].word.word[23:16]])
           want_masked++;
         else
           expected.push_back(convert(accepted[link][i].word, accepted[link][i].event_number));
-        if (accepted[link][i].word.kind == LK_HIT)
+        if (accepted[link][i].word.kind == LK_HIT) begin
           compared_hits++;
+          foreach (history[h])
+            if (history[h].split) begin
+              if (not_before(accepted[link][i].event_number, history[h].switch_event))
+                hits_after[link]++;
+              else
+                hits_before[link]++;
+            end
+        end
+        foreach (history[h])
+          if (history[h].hold_edge > 0 && accepted[link][i].cycle >= history[h].hold_edge + 2
+              && accepted[link][i].cycle <= history[h].hold_edge + 6) begin
+            errors++;
+            report = {report, $sformatf("link %0d took a word at edge %0d in the hold from %0d. ",
+                                        link, accepted[link][i].cycle, history[h].hold_edge)};
+          end
       end
       compared_masked += want_masked;
       if (want_masked != masked_pulses[link]) begin
@@ -465,8 +578,9 @@ module tb_module_mask;
     string report;
     int errors;
     errors = stream_errors(report);
-    check(errors == 0 && extra_ok, name,
-          $sformatf("%0d hits, %0d masked. %s%s", compared_hits, compared_masked, extra, report));
+    check(errors == 0 && protocol_errors == 0 && extra_ok, name,
+          $sformatf("%0d hits, %0d masked. %s%s%s", compared_hits, compared_masked, extra,
+                    protocol_report, report));
   endtask
 
   function automatic logic [255:0] random_mask(input int percent);
@@ -476,54 +590,69 @@ module tb_module_mask;
     return mask;
   endfunction
 
+  function automatic bit both_sides();
+    for (int link = 0; link < LINKS; link++)
+      if (hits_after[link] == 0 || hits_before[link] == 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // RESET
-  // Core reset of the mask and both pairs, as the core reset gives it.
-  task automatic core_reset();
+  // Core reset of the mask and both pairs. Every test starts from one, so that no commit
+  // or event number of an earlier test reaches it. The strobe, when given, is driven in
+  // the first cycle after the reset.
+  task automatic core_reset(input logic [15:0] address = '0, input logic [31:0] data = '0,
+                            input bit write = 1'b0);
     core_rst = 1'b1;
     rst = '1;
     step(4);
     core_rst = 1'b0;
     rst = '0;
-    history.push_back('{1'b1, cycle, 0, '0});
+    if (write) begin
+      bus_write   = 1'b1;
+      bus_address = address;
+      bus_data    = data;
+      last_strobe = cycle;
+    end
+    epoch = cycle;
+    history.delete();
+    committed = '0;
     shadow_image = '0;
-    for (int link = 0; link < LINKS; link++)
+    for (int link = 0; link < LINKS; link++) begin
       link_event[link] = 0;
-    step(2);
+      accepted[link].delete();
+      received[link].delete();
+      masked_pulses[link] = 0;
+    end
+    protocol_errors = 0;
+    protocol_report = "";
+    step(1);
+    bus_write = 1'b0;
+    step(1);
   endtask
 
-  // Full scrub of a resynchronization: the pulse, then the store busy for a while.
-  task automatic resync_scrub(input int busy_cycles, output int pulse_cycle);
-    pulse_cycle = cycle;
+  // Full scrub of a resynchronization: the pulse, then the store busy for a while. A
+  // pending mask applies to every hit taken after the pulse.
+  task automatic resync_scrub(input int busy_cycles);
+    int pulse;
+    pulse = cycle;
     full_scrub = 1'b1;
     scrub_busy = 1'b1;
     step(1);
     full_scrub = 1'b0;
+    epoch = pulse + 1;
+    apply_from(pulse + 1, committed);
     step(busy_cycles);
     scrub_busy = 1'b0;
     step(1);
   endtask
 
-  // Commit in traffic, with the switch event checked against the newest header seen
-  // before the commit cycle. Returns the switch event that MASK_EVENT reports.
-  task automatic commit_in_traffic(input logic [255:0] mask, output int switch_event,
-                                   output bit flags_ok);
-    int taken;
-    write_shadow(mask);
-    commit(taken);
-    host_read();
-    switch_event = switch_field();
-    flags_ok = pending() && !mask_event[17] && !mask_event[18];
-    history.push_back('{1'b0, taken, switch_event, mask});
-  endtask
-
   // TESTS
   initial begin
-    int taken;
-    int switch_event;
-    bit flags_ok;
+    outcome_t result;
+    outcome_t second;
     bit ok;
-    int pulse;
-    string detail;
+    string report;
     logic [255:0] mask_a, mask_b;
 
     void'($value$plusargs("test=%s", only));
@@ -533,12 +662,10 @@ module tb_module_mask;
       link_event[link] = 0;
       masked_pulses[link] = 0;
     end
-    newest_header = 0;
     step(4);
     core_rst = 1'b0;
     rst = '0;
     tbl_rst = 1'b0;
-    history.push_back('{1'b1, cycle, 0, '0});
     step(2);
 
     // tables: every module in use, layers 0 to 5
@@ -556,11 +683,10 @@ module tb_module_mask;
     // mask all zero: release 1.0 conversion, word for word and one word a cycle
     if (selected("zero_mask")) begin
       int first, last;
-      clear_records();
+      core_reset();
       set_run(1'b1);
-      for (int link = 0; link < LINKS; link++)
-        for (int e = 0; e < 8; e++)
-          push_event(link, 40 + e, 90);
+      for (int e = 0; e < 8; e++)
+        push_all(40 + e, 90);
       first = cycle;
       drain();
       last = 0;
@@ -571,23 +697,17 @@ module tb_module_mask;
                     $sformatf("%0d words a link in %0d cycles. ", 8 * 92, last - first));
     end
 
-    // mask applied at once while run is clear, hits of masked modules dropped and counted,
-    // MASK7 bit 31 (module FFh) leaves headers and trailers alone
+    // at once while run is clear, MASK_EVENT 00020000, module FFh leaves headers and trailers
     if (selected("masked_dropped")) begin
-      bit at_once_ok, shadow_ok;
-      clear_records();
+      bit shadow_ok;
+      core_reset();
       set_run(1'b0);
-      step(4);
       mask_a = random_mask(40);
       mask_a[255] = 1'b1;
       write_shadow(mask_a);
       shadow_ok = shadow_reads(mask_a);
-      commit(taken);
-      host_read();
-      at_once_ok = mask_event[17] && !pending() && !mask_event[18];
-      history.push_back('{1'b1, taken, 0, mask_a});
+      commit(result);
       set_run(1'b1);
-      step(2);
       for (int link = 0; link < LINKS; link++)
         for (int e = 0; e < 3; e++) begin
           push_header(link, 60 + e);
@@ -595,234 +715,296 @@ module tb_module_mask;
           push_trailer(link);
         end
       drain();
-      check_streams("masked_dropped", at_once_ok && shadow_ok,
-                    $sformatf("MASK_EVENT %h after the commit, shadow read back %0d. ", mask_event,
-                              shadow_ok));
+      check_streams("masked_dropped", result.taken && result.at_once && shadow_ok,
+                    $sformatf("shadow read back %0d. ", shadow_ok));
     end
 
     // Commit in traffic with the links of each pair one event apart: hits of events before
     // S keep the old mask on every link, and S and later take the new one.
     if (selected("pair_switch")) begin
-      bit collapse_ok;
-      clear_records();
+      core_reset();
       set_run(1'b1);
-      mask_b = random_mask(30);
+      write_shadow(random_mask(30));
+      commit(result);
       for (int link = 0; link < LINKS; link++)
-        for (int e = 0; e < 8; e++)
-          push_event(link, 100 + e, 40, 60 * (link % 2));
-      wait_cycle(cycle + 160);
-      commit_in_traffic(mask_b, switch_event, flags_ok);
+        push_event(link, 99, 10);
       drain();
-      collapse_ok = !pending();
-      check_streams("pair_switch", flags_ok && collapse_ok
-                    && switch_event >= 101 && switch_event <= 107,
-                    $sformatf("switch event %0d, headers of it at cycles %0d %0d %0d %0d. ",
-                              switch_event, header_cycle[0][switch_event],
-                              header_cycle[1][switch_event], header_cycle[2][switch_event],
-                              header_cycle[3][switch_event]));
+      mask_b = random_mask(30);
+      write_shadow(mask_b);
+      for (int link = 0; link < LINKS; link++)
+        for (int e = 0; e < 16; e++)
+          push_event(link, 100 + e, 40, cycle + 60 * (link % 2));
+      step(300);
+      commit(second);
+      drain();
+      void'(stream_errors(report));
+      check_streams("pair_switch", second.taken && !second.at_once && !pending() && both_sides()
+                    && second.switch_event > 101 && second.switch_event < 114,
+                    $sformatf("S %0d, pending %0d, hits before and after S on link 0 %0d %0d, headers of S at edges %0d %0d %0d %0d, hold at %0d. ",
+                              second.switch_event, pending(), hits_before[0], hits_after[0], header_cycle[0][second.switch_event],
+                              header_cycle[1][second.switch_event],
+                              header_cycle[2][second.switch_event],
+                              header_cycle[3][second.switch_event], second.hold_edge));
     end
 
-    // Header of link 0 entering in the commit's cycle and in the cycles around it. The other
-    // links are behind in event N-1. S is N when the header is not yet seen and N+1 once it
-    // is, and in both cases every hit of N follows S on every link.
-    for (int offset = -4; offset <= 4; offset++) begin
+    // Header of event N on link 0 offered first at edge Y+d, the other links still in N-1.
+    // A header taken by Y+1 is before S (S = N+1), one offered later is taken at Y+7 or
+    // after and starts S (S = N).
+    for (int d = -2; d <= 8; d++) begin
       string name;
-      int header_at, commit_at;
-      name = offset < 0 ? $sformatf("header_before%0d", -offset)
-           : offset == 0 ? "header_at" : $sformatf("header_after%0d", offset);
+      int strobe_at, expected;
+      name = d < 0 ? $sformatf("header_y_minus%0d", -d) : $sformatf("header_y_plus%0d", d);
       if (!selected(name))
         continue;
-      clear_records();
+      core_reset();
       set_run(1'b1);
-      for (int link = 0; link < LINKS; link++)
-        push_event(link, 200, 30);
+      push_all(200, 20);
       drain();
       mask_a = random_mask(50);
       write_shadow(mask_a);
-      commit_at = cycle + 10;
-      header_at = commit_at + offset;
-      push_event(0, 201, 30, header_at);
+      strobe_at = last_strobe + HOST_GAP;
+      push_event(0, 201, 30, strobe_at + COMMIT_TO_HOLD + d);
       for (int link = 1; link < LINKS; link++)
-        push_event(link, 201, 30, commit_at + 30);
-      wait_cycle(commit_at);
-      commit(taken);
-      host_read();
-      switch_event = switch_field();
-      flags_ok = pending() && !mask_event[17] && !mask_event[18];
-      history.push_back('{1'b0, taken, switch_event, mask_a});
-      for (int link = 0; link < LINKS; link++)
-        push_event(link, 202, 30);
+        push_event(link, 201, 30, strobe_at + 60);
+      wait_cycle(strobe_at);
+      commit(result);
+      push_all(202, 30);
       drain();
-      ok = flags_ok && !pending() && (switch_event == 201 || switch_event == 202)
-           && (offset >= 0 || switch_event == 202) && (offset <= 2 || switch_event == 201);
-      check_streams(name, ok, $sformatf("header accepted in cycle %0d, commit in %0d, S %0d. ",
-                                        header_cycle[0][201], taken, switch_event));
+      expected = d <= 1 ? 202 : 201;
+      check_streams(name, result.taken && result.strobe == strobe_at
+                    && result.switch_event == expected && !pending(),
+                    $sformatf("header taken at edge %0d, hold at %0d, S %0d, expected %0d. ",
+                              header_cycle[0][201], result.hold_edge, result.switch_event,
+                              expected));
     end
 
     // commit while the switch is pending: refused, bit 18 set, the next commit taken clears it
     if (selected("refused_pending")) begin
-      bit refused_ok, cleared_ok, pending_ok;
-      int first_switch;
-      clear_records();
+      bit refused_ok, collapsed_ok, cleared_ok;
+      core_reset();
       set_run(1'b1);
-      mask_a = random_mask(30);
-      mask_b = random_mask(30);
       for (int link = 0; link < 3; link++)
         push_event(link, 300, 20);
       drain();
-      commit_in_traffic(mask_a, first_switch, flags_ok);
+      write_shadow(random_mask(30));
+      commit(result);
+      mask_b = random_mask(30);
       write_shadow(mask_b);
-      commit(taken);
-      host_read();
-      refused_ok = mask_event[18] && pending() && switch_field() == first_switch;
-      for (int link = 0; link < LINKS; link++)
-        push_event(link, 301, 60);
+      commit(second);
+      refused_ok = !second.taken && mask_event[18] && pending();
+      push_all(301, 60);
       drain();
-      pending_ok = !pending();
-      commit_in_traffic(mask_b, switch_event, ok);
-      cleared_ok = !mask_event[18];
-      for (int link = 0; link < LINKS; link++)
-        push_event(link, 302, 60);
+      collapsed_ok = !pending();
+      write_shadow(mask_b);
+      commit(second);
+      cleared_ok = second.taken && !mask_event[18];
+      push_all(302, 60);
       drain();
-      check_streams("refused_pending", flags_ok && refused_ok && pending_ok && ok && cleared_ok,
+      check_streams("refused_pending", result.taken && refused_ok && collapsed_ok && cleared_ok,
                     $sformatf("first S %0d, refused %0d, collapsed %0d, second S %0d, bit 18 cleared %0d. ",
-                              first_switch, refused_ok, pending_ok, switch_event, cleared_ok));
+                              result.switch_event, refused_ok, collapsed_ok,
+                              second.switch_event, cleared_ok));
     end
 
     // bit 16 held until every link that is up has passed S, a link that is down does not hold it
     if (selected("collapse")) begin
       bit held [4];
       bit down_ok;
-      clear_records();
+      core_reset();
       set_run(1'b1);
-      mask_a = random_mask(30);
-      for (int link = 0; link < LINKS; link++)
-        push_event(link, 400, 10);
+      push_all(400, 10);
       drain();
-      commit_in_traffic(mask_a, switch_event, flags_ok);
+      write_shadow(random_mask(30));
+      commit(result);
       for (int link = 0; link < LINKS; link++) begin
-        push_event(link, switch_event, 20);
+        push_event(link, result.switch_event, 20);
         drain();
         held[link] = pending();
       end
       link_up[3] = 1'b0;
-      mask_b = random_mask(30);
-      commit_in_traffic(mask_b, pulse, ok);
+      step(40);
+      write_shadow(random_mask(30));
+      commit(second);
       for (int link = 0; link < 3; link++)
-        push_event(link, pulse, 20);
+        push_event(link, second.switch_event, 20);
       drain();
-      down_ok = !pending();
+      down_ok = second.taken && !pending();
       link_up[3] = 1'b1;
-      check_streams("collapse", flags_ok && held[0] && held[1] && held[2] && !held[3] && ok
+      check_streams("collapse", result.taken && held[0] && held[1] && held[2] && !held[3]
                     && down_ok,
                     $sformatf("S %0d, pending after links 0 to 3 pass it %0d%0d%0d%0d, with link 3 down cleared %0d. ",
-                              switch_event, held[0], held[1], held[2], held[3], down_ok));
+                              result.switch_event, held[0], held[1], held[2], held[3], down_ok));
     end
 
-    // A resynchronization with full scrub takes a pending mask at once, so hits of the
-    // lower event numbers that follow are masked by it.
-    if (selected("resync_scrub")) begin
-      bit taken_ok, at_once_ok;
-      clear_records();
+    // A link that is up and silent: bit 16 stays set while the newest event is 1,023 past
+    // S and clears once it is 1,024 past, and events 2,048 and more past S keep the new mask.
+    if (selected("guard_1024")) begin
+      int guard_edge;
+      bit held_ok, cleared_ok;
+      core_reset();
       set_run(1'b1);
-      mask_a = random_mask(40);
-      for (int link = 0; link < LINKS; link++)
-        push_event(link, 700, 20);
+      push_all(10, 4);
       drain();
-      commit_in_traffic(mask_a, switch_event, flags_ok);
-      for (int link = 0; link < 2; link++)
-        push_event(link, switch_event, 20);
+      write_shadow(random_mask(50));
+      commit(result);
+      for (int e = 11; e < 11 + 1024; e++)
+        for (int link = 0; link < 3; link++)
+          push_event(link, e, 1);
       drain();
-      resync_scrub(40, pulse);
-      history.push_back('{1'b1, pulse, 0, mask_a});
-      taken_ok = !pending();
-      for (int link = 0; link < LINKS; link++)
-        for (int e = 0; e < 3; e++)
-          push_event(link, 20 + e, 40);
+      held_ok = pending();
+      for (int e = 11 + 1024; e < 11 + 2100; e++)
+        for (int link = 0; link < 3; link++)
+          push_event(link, e, 1);
+      while (!header_cycle[0].exists(11 + 1024) || !header_cycle[1].exists(11 + 1024)
+             || !header_cycle[2].exists(11 + 1024))
+        step(1);
+      guard_edge = header_cycle[0][11 + 1024];
+      if (header_cycle[1][11 + 1024] < guard_edge)
+        guard_edge = header_cycle[1][11 + 1024];
+      if (header_cycle[2][11 + 1024] < guard_edge)
+        guard_edge = header_cycle[2][11 + 1024];
+      wait_cycle(guard_edge + 17);
+      cleared_ok = !pending();
+      apply_from(guard_edge + 16, committed);
       drain();
+      check_streams("guard_1024", result.taken && result.switch_event == 11 && held_ok
+                    && cleared_ok,
+                    $sformatf("S %0d, pending at S+1023 %0d, cleared 16 cycles after S+1024 %0d. ",
+                              result.switch_event, held_ok, cleared_ok));
+    end
 
-      // after the scrub and before the next header a commit applies at once as well
+    // at once after a split commit: bits 11..0 read 0, not the old S
+    if (selected("at_once_zero")) begin
+      core_reset();
+      set_run(1'b1);
+      push_all(500, 10);
+      drain();
+      write_shadow(random_mask(40));
+      commit(result);
+      push_all(501, 30);
+      drain();
+      set_run(1'b0);
       mask_b = random_mask(40);
-      resync_scrub(40, pulse);
       write_shadow(mask_b);
-      commit(taken);
-      host_read();
-      at_once_ok = mask_event[17] && !pending();
-      history.push_back('{1'b1, taken, 0, mask_b});
-      for (int link = 0; link < LINKS; link++)
-        push_event(link, 10, 40);
+      commit(second);
+      set_run(1'b1);
+      push_all(502, 40);
+      push_all(503, 40);
       drain();
-      check_streams("resync_scrub", flags_ok && taken_ok && at_once_ok,
-                    $sformatf("S %0d, pending cleared by the scrub %0d, commit after a scrub at once %0d. ",
-                              switch_event, taken_ok, at_once_ok));
+      check_streams("at_once_zero", result.taken && !result.at_once && second.taken
+                    && second.at_once && mask_event === 32'h0002_0000,
+                    $sformatf("S %0d, then MASK_EVENT %h. ", result.switch_event, mask_event));
     end
 
-    // core reset clears the shadow and the committed mask, and a commit before the next
-    // header applies at once
-    if (selected("reset_clears")) begin
-      bit cleared_ok, at_once_ok;
-      clear_records();
+    // A resynchronization with full scrub takes a pending mask at once and keeps S and bit 17.
+    // The next header starts a new newest event, and a commit before it applies at once.
+    if (selected("resync_scrub")) begin
+      bit taken_ok, restart_ok;
+      outcome_t third;
+      core_reset();
       set_run(1'b1);
-      mask_a = random_mask(50);
-      for (int link = 0; link < LINKS; link++)
-        push_event(link, 800, 10);
+      push_all(700, 20);
       drain();
-      commit_in_traffic(mask_a, switch_event, flags_ok);
-      for (int link = 0; link < LINKS; link++)
-        push_event(link, switch_event, 40);
+      write_shadow(random_mask(40));
+      commit(result);
+      for (int link = 0; link < 2; link++)
+        push_event(link, result.switch_event, 20);
+      drain();
+      resync_scrub(40);
+      taken_ok = mask_event === (32'(result.switch_event));
+      for (int e = 0; e < 3; e++)
+        push_all(20 + e, 40);
+      drain();
+      write_shadow(random_mask(40));
+      commit(second);
+      restart_ok = second.switch_event == 23;
+      push_all(23, 40);
+      drain();
+      resync_scrub(40);
+      write_shadow(random_mask(40));
+      commit(third);
+      push_all(10, 40);
+      drain();
+      check_streams("resync_scrub", result.taken && taken_ok && restart_ok && third.at_once,
+                    $sformatf("S %0d, MASK_EVENT after the scrub %h, S after it %0d, then at once %0d. ",
+                              result.switch_event, mask_event, second.switch_event, third.at_once));
+    end
+
+    // core reset clears the shadow, the committed mask, S and the flags
+    if (selected("reset_clears")) begin
+      bit cleared_ok, idle_ok;
+      core_reset();
+      set_run(1'b1);
+      push_all(800, 10);
+      drain();
+      write_shadow(random_mask(50));
+      commit(result);
+      push_all(result.switch_event, 40);
       drain();
       write_shadow(random_mask(50));
       core_reset();
-      cleared_ok = shadow_reads('0) && !pending();
-      for (int link = 0; link < LINKS; link++)
-        push_event(link, 900, 80);
+      cleared_ok = shadow_reads('0) && mask_event === '0;
+      push_all(900, 80);
       drain();
-      mask_b = random_mask(50);
-      write_shadow(mask_b);
-      for (int link = 0; link < LINKS; link++)
-        push_event(link, 901, 80);
+      write_shadow(random_mask(50));
+      push_all(901, 80);
       drain();
-      core_reset();
-      write_shadow(mask_b);
-      commit(taken);
-      host_read();
-      at_once_ok = mask_event[17] && !pending();
-      history.push_back('{1'b1, taken, 0, mask_b});
-      for (int link = 0; link < LINKS; link++)
-        push_event(link, 5, 80);
-      drain();
-      check_streams("reset_clears", flags_ok && cleared_ok && at_once_ok,
-                    $sformatf("shadow and pending cleared %0d, commit after reset at once %0d. ",
-                              cleared_ok, at_once_ok));
+      idle_ok = mask_event === '0;
+      check_streams("reset_clears", result.taken && cleared_ok && idle_ok,
+                    $sformatf("cleared %0d, shadow alone leaves the mask %0d. ", cleared_ok, idle_ok));
     end
 
-    // random commits in traffic, each waiting for the previous switch to collapse
+    // shadow write and commit in the first cycle after a core reset, before any header
+    if (selected("reset_first_cycle")) begin
+      bit shadow_ok;
+      logic [31:0] value;
+      core_reset();
+      value = $urandom;
+      core_reset(MASK_BASE + 16'd3, value, 1'b1);
+      shadow_ok = shadow[3] === value;
+      shadow_image[3 * 32 +: 32] = value;
+      push_all(30, 20);
+      drain();
+      core_reset(MASK_COMMIT, 32'h1, 1'b1);
+      wait_cycle(last_strobe + 80);
+      ok = hold_edges.size() != 0 && hold_edges[$] >= epoch + COMMIT_TO_HOLD
+           && mask_event === 32'h0002_0000;
+      mask_b = random_mask(50);
+      write_shadow(mask_b);
+      commit(result);
+      push_all(31, 60);
+      drain();
+      check_streams("reset_first_cycle", shadow_ok && ok && result.at_once,
+                    $sformatf("shadow write taken %0d, commit taken at once %0d, hold at %0d. ",
+                              shadow_ok, ok, hold_edges[$ - 1]));
+    end
+
+    // random commits in traffic, some of them while a switch is pending
     if (selected("random_commits")) begin
       int commits, refused;
-      bit flags_all;
-      clear_records();
+      core_reset();
       set_run(1'b1);
       commits = 0;
       refused = 0;
-      flags_all = 1'b1;
       for (int link = 0; link < LINKS; link++)
-        for (int e = 0; e < 40; e++)
-          push_event(link, 1000 + e, 10 + $urandom % 50, 30 * e + 7 * link);
+        for (int e = 0; e < 60; e++)
+          push_event(link, 1000 + e, 10 + $urandom % 50, cycle + 30 * e + 7 * link);
       while (!links_idle()) begin
-        step(20 + $urandom % 60);
-        if (pending()) begin
+        step($urandom % 60);
+        if ($urandom % 2)
           write_shadow(random_mask(30));
-          commit(taken);
-          host_read();
-          refused += mask_event[18];
-        end else begin
-          commit_in_traffic(random_mask(30), switch_event, ok);
-          flags_all &= ok;
-          commits++;
+        else begin
+          shadow_image[31:0] = $urandom;
+          host_write(MASK_BASE, shadow_image[31:0]);
         end
+        commit(result, 1'b0);
+        if (result.taken)
+          commits++;
+        else
+          refused++;
       end
       drain();
-      check_streams("random_commits", flags_all && refused > 0 && commits > 3,
+      check_streams("random_commits", refused > 0 && commits > 3,
                     $sformatf("%0d commits taken, %0d refused. ", commits, refused));
     end
 
@@ -831,7 +1013,7 @@ module tb_module_mask;
   end
 
   initial begin
-    #20ms;
+    #40ms;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
