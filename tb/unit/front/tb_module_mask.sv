@@ -954,6 +954,33 @@ module tb_module_mask;
                     $sformatf("cleared %0d, shadow alone leaves the mask %0d. ", cleared_ok, idle_ok));
     end
 
+    // core reset in mid-event with a switch pending, held by link 3: the links stop as the
+    // receivers would, and the events after it are not masked
+    if (selected("reset_mid_traffic")) begin
+      bit cleared_ok;
+      core_reset();
+      set_run(1'b1);
+      push_all(600, 10);
+      drain();
+      write_shadow(random_mask(50));
+      commit(result);
+      for (int e = 601; e < 610; e++)
+        for (int link = 0; link < 3; link++)
+          push_event(link, e, 40);
+      step(150);
+      ok = result.taken && pending();
+      for (int link = 0; link < LINKS; link++)
+        stimulus[link].delete();
+      core_reset();
+      cleared_ok = shadow_reads('0) && mask_event === '0;
+      for (int e = 620; e < 624; e++)
+        push_all(e, 40);
+      drain();
+      check_streams("reset_mid_traffic", ok && cleared_ok && !pending(),
+                    $sformatf("S %0d pending at the reset %0d, cleared %0d. ",
+                              result.switch_event, ok, cleared_ok));
+    end
+
     // shadow write and commit in the first cycle after a core reset, before any header
     if (selected("reset_first_cycle")) begin
       bit shadow_ok;
