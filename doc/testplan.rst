@@ -1057,6 +1057,36 @@ With a disable of 9.0 ns the fast case fails on contention, with ``fast_read`` l
 every fast edge but the middle one it fails on every read word, and with no commands it
 fails for want of a turnaround. These inputs were copies, and none is kept.
 
+Module hit mask unit testbench
+------------------------------
+
+``tb/unit/front/tb_module_mask.sv`` drives ``module_mask`` with both converter pairs and
+checks every output word and MASKED pulse against a model of the interface note. Every test
+starts from a core reset. The model takes edge Y from the ``hold`` port, checks that it comes
+16 cycles after the commit strobe, sets S one above the newest header taken by edge Y+1, and
+applies the new mask to hits of S and later events, or to every hit taken from Y+8 on for a
+commit at once. No word may be taken at edges Y+2 to Y+6, and MASK_EVENT must read S with bit
+16, or 00020000h after a commit at once, as it stands after edge Y+9. The tests cover a
+commit in traffic with the pairs an event apart, a header offered at each edge from Y-2 to
+Y+8, a refused commit, the collapse with a link up and with one down, the 1,024-event guard
+with a silent link up to 2,100 events past S, a commit at once after a split one, a full
+scrub, a core reset when idle and in mid-event, a shadow write and a commit in the first
+cycle after a reset, and random commits. ``bash tb/unit/front/run.sh`` at 7a516a6 passes
+23 of 23 mask tests, with 58 of 58 over the three front benches.
+
+We planted each fault below in a copy of ``rtl/`` under ``build/`` and ran the bench on it.
+Every fault failed at least one test, and none is kept.
+
+- S decided a cycle early (DECIDE_CYCLES 6): ``header_y_plus1``.
+- A hold one cycle short (HOLD_CYCLES 4): the header and pair tests and ``random_commits``.
+- No guard: ``guard_1024``. No collapse by the links: 16 tests.
+- A link that is down still holds the switch: ``collapse``.
+- S kept by a commit at once: 7 tests. Bit 18 never set: ``refused_pending``, ``random_commits``.
+- A full scrub that leaves a pending mask: ``resync_scrub``.
+- A commit at once only while ``run`` is clear: ``pair_switch``, ``resync_scrub`` and
+  ``reset_first_cycle``.
+- The converter's split compare one event late: 18 tests.
+
 Limits
 ------
 
