@@ -1072,7 +1072,7 @@ Y+8, a refused commit, the collapse with a link up and with one down, the 1,024-
 with a silent link up to 2,100 events past S, a commit at once after a split one, a full
 scrub, a core reset when idle and in mid-event, a shadow write and a commit in the first
 cycle after a reset, and random commits. ``bash tb/unit/front/run.sh`` at 7a516a6 passes
-23 of 23 mask tests, with 58 of 58 over the three front benches.
+23 of 23 mask tests, with 59 of 59 over the three front benches.
 
 We planted each fault below in a copy of ``rtl/`` under ``build/`` and ran the bench on it.
 Every fault failed at least one test, and none is kept.
@@ -1086,6 +1086,18 @@ Every fault failed at least one test, and none is kept.
 - A commit at once only while ``run`` is clear: ``pair_switch``, ``resync_scrub`` and
   ``reset_first_cycle``.
 - The converter's split compare one event late: 18 tests.
+
+The bench leaves these open:
+
+- MASK_EVENT is read at the port of ``module_mask``, not through the register bus.
+- The 16 cycles from the commit strobe to the hold are checked only where no sweep runs. A
+  commit that waits for a copy or for the clearing after a reset is only checked not to
+  hold early, because the note gives no exact edge for it.
+- The guard collapse must clear bit 16 within 16 cycles of the header of S+1,024, a bound
+  of the bench and not of the note.
+- The 32-cycle absence of a link that is down is not checked at its boundary, and neither
+  ``run`` falling inside an event nor a header during a scrub is tested. A reset of one hit
+  link alone is left to the top-level cases.
 
 Limits
 ------
