@@ -1086,6 +1086,10 @@ Every fault failed at least one test, and none is kept.
 - A commit at once only while ``run`` is clear: ``pair_switch``, ``resync_scrub`` and
   ``reset_first_cycle``.
 - The converter's split compare one event late: 18 tests.
+- The load sweep one cycle long, so the hold comes 17 cycles after the strobe: 20 tests.
+- A commit taken while bit 16 is set: ``refused_pending``, ``random_commits``.
+- The load sweep one cycle short, so the hold comes early: 20 tests.
+- MASK_COMMIT decoded at 0029h, so no commit is taken: 22 tests.
 
 The bench leaves these open:
 
