@@ -1314,6 +1314,52 @@ specification, so a rule that it states wrongly passes both. The reset sweep's s
 checked only to within 2 cycles, because the specification does not fix it, and the far
 registers are tested only in the 19-bit and 4-bit builds.
 
+Module hit mask unit testbench
+------------------------------
+
+``tb/unit/front/tb_module_mask.sv`` drives ``module_mask`` with both converter pairs and
+checks every output word and MASKED pulse against a model of the interface note. Every test
+starts from a core reset. The model takes edge Y from the ``hold`` port, checks that it comes
+16 cycles after the commit strobe, sets S one above the newest header taken by edge Y+1, and
+applies the new mask to hits of S and later events, or to every hit taken from Y+8 on for a
+commit at once. No word may be taken at edges Y+2 to Y+6, and MASK_EVENT must read S with bit
+16, or 00020000h after a commit at once, as it stands after edge Y+9. The tests cover a
+commit in traffic with the pairs an event apart, a header offered at each edge from Y-2 to
+Y+8, a refused commit, the collapse with a link up and with one down, the 1,024-event guard
+with a silent link up to 2,100 events past S, a commit at once after a split one, a full
+scrub, a core reset when idle and in mid-event, a shadow write and a commit in the first
+cycle after a reset, and random commits. ``bash tb/unit/front/run.sh`` at 7a516a6 passes
+23 of 23 mask tests, with 59 of 59 over the three front benches.
+
+We planted each fault below in a copy of ``rtl/`` under ``build/`` and ran the bench on it.
+Every fault failed at least one test, and none is kept.
+
+- S decided a cycle early (DECIDE_CYCLES 6): ``header_y_plus1``.
+- A hold one cycle short (HOLD_CYCLES 4): the header and pair tests and ``random_commits``.
+- No guard: ``guard_1024``. No collapse by the links: 16 tests.
+- A link that is down still holds the switch: ``collapse``.
+- S kept by a commit at once: 7 tests. Bit 18 never set: ``refused_pending``, ``random_commits``.
+- A full scrub that leaves a pending mask: ``resync_scrub``.
+- A commit at once only while ``run`` is clear: ``pair_switch``, ``resync_scrub`` and
+  ``reset_first_cycle``.
+- The converter's split compare one event late: 18 tests.
+- The load sweep one cycle long, so the hold comes 17 cycles after the strobe: 20 tests.
+- A commit taken while bit 16 is set: ``refused_pending``, ``random_commits``.
+- The load sweep one cycle short, so the hold comes early: 20 tests.
+- MASK_COMMIT decoded at 0029h, so no commit is taken: 22 tests.
+
+The bench leaves these open:
+
+- MASK_EVENT is read at the port of ``module_mask``, not through the register bus.
+- The 16 cycles from the commit strobe to the hold are checked only where no sweep runs. A
+  commit that waits for a copy or for the clearing after a reset is only checked not to
+  hold early, because the note gives no exact edge for it.
+- The guard collapse must clear bit 16 within 16 cycles of the header of S+1,024, a bound
+  of the bench and not of the note.
+- The 32-cycle absence of a link that is down is not checked at its boundary, and neither
+  ``run`` falling inside an event nor a header during a scrub is tested. A reset of one hit
+  link alone is left to the top-level cases.
+
 Limits
 ------
 
