@@ -2064,8 +2064,9 @@ Status
      - built, tb/unit/query 12 of 12, top-level cases, make fullload (runs/fullload-04.md)
    * - Module hit mask: shadow, commit at one switch event, collapse, at once, full scrub
      - ``module_mask``, ``l2g_converter``
-     - built; tb/unit/front passes with the mask tied off; out of context on four seeds;
-       no test of the mask itself yet
+     - built; tb/unit/front 59 of 59 with the mask unit testbench (23 tests, 14 planted
+       faults caught); top-level cases mask_start, mask_commit and mask_reset; out of
+       context on four seeds
    * - Event number extension, deadline stamp, seed link start-up
      - ``seed_rx``
      - built, tb/unit/io passed (runs/ooc-io.md)

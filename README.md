@@ -95,7 +95,7 @@ that name release 1.0 runs keep those figures.
 | Link receivers, seed receiver, lane transmitters, crossing FIFOs | built; seed link eye search with a DELAYF, lock in up to 94 us; lane gearbox loaded half a lane period from its launch; unit testbench 11 of 11 with the SRAM turnaround cases; rx_seed 134.1 MHz alone | runs/seed-eye-02.md, runs/ooc-io-02-gearbox-phase.md |
 | Converters and hit router | built; bin groups in the converter; two hits a layer a cycle into a 16-word buffer; unit testbench 36 of 36; converter 143.9 MHz and router 113.2 to 118.8 MHz alone | runs/fullload-10.md, runs/model-load-04.md |
 | Layer bin stores | built, 16 slot blocks per layer in READBEFOREWRITE, unit testbench 13 of 13 | runs/ooc-store.md |
-| Module hit mask | built (release 1.1): shadow MASK0 to MASK7, one commit from a switch event S on every link, MASKED per link; converter pair 142.4 MHz and `module_mask` 162.2 MHz alone at worst over four seeds; top-level cases mask_start, mask_commit and mask_reset pass | doc/spec.rst (Module hit mask), DR-79 |
+| Module hit mask | built (release 1.1): shadow MASK0 to MASK7, one commit from a switch event S on every link, MASKED per link; converter pair 142.4 MHz and `module_mask` 162.2 MHz alone at worst over four seeds; mask unit testbench 23 of 23 with 14 planted faults caught; top-level cases mask_start, mask_commit and mask_reset pass | doc/spec.rst (Module hit mask), DR-79 |
 | Bin occupancy counters | built (release 1.1): one 512 x 36 block RAM a layer, read-modify-write with forwarding, 19 hit and 17 overflow bits; store with counters 124.4 and 126.1 MHz alone; counter unit testbench 324 of 324 with 18 planted faults caught; top-level cases occupancy_dense, occupancy_clear and occupancy_reset_read pass | runs/ooc-store-counters.md, doc/spec.rst (Bin occupancy counters), DR-76, DR-78 |
 | Window generator, seed pool, query engines, multicast | built; window widened to whole bin groups; unit testbench 16 of 16; query side 115.6 and 109.5 MHz alone on seeds 1 and 5 | runs/model-load-04.md, runs/ooc-query-04.md |
 | Ethernet host port and register bus | built; each unit decodes its own registered copy of the bus; host port unit 11 of 11, bridge unit 14 of 14; PHY skew cases at -0.8 and +0.8 ns pass at the top level | `doc/host_protocol.rst`, `doc/testplan.rst` |
@@ -106,7 +106,7 @@ that name release 1.0 runs keep those figures.
 | Full-size place and route | run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
 | Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
-| Planted faults | M1 to M8 caught (M8 in the counters) | `tests/mutants.tsv` |
+| Planted faults | M1 to M9 caught (M8 in the counters, M9 in the mask) | `tests/mutants.tsv` |
 
 ## Known issues
 
@@ -172,9 +172,9 @@ that name release 1.0 runs keep those figures.
    change to the header report path must change both (doc/spec.rst, Module hit mask). A
    commit while `run` is clear can split an event that is still being completed, so the
    host waits for STATUS bit 9 to clear first. No Murphi model covers the commit rule. The
-   mask unit testbench was still being brought in line with the specification's alignment
-   when these figures were taken, and it is not part of `make test` yet. Only the
-   top-level cases mask_start, mask_commit and mask_reset test the mask there.
+   mask unit testbench (23 tests) does not test the 32-cycle rule for a down link, `run`
+   falling inside an event, a header during a scrub or a reset of one hit link alone, and
+   it reads MASK_EVENT at the module's port, not through the bus.
 10. **Block RAM above the plan.** The design uses 182 of 208 DP16KD (176 in release 1.0 and
     one counter block a layer) against the requirements' estimate of 148 (DR-10, DR-20).
 11. **The scrub visit period under the held switch pattern** (DR-24) is derived as 90.4
