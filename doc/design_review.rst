@@ -745,11 +745,11 @@ does not exist yet, and the case names are those of tests/cases.
        it lands far away on a new core path.
      - The counters are a module of their own (``bin_counters``), and its ``FAR`` parameter
        adds a register on the count inputs, the host request and the answer. The core sets
-       it for layer 1. The floorplan gives every counter block a site, with the free sites
-       of each half-row counted.
+       it for layer 1. The floorplan counts the free sites of each half-row. Bound to listed
+       sites, the counter blocks went with a stalled logic legalisation on four seeds of six
+       (run 30), so they are placed freely (doc/floorplan.rst, Block RAM sites).
      - ``tools/ooc_store.sh`` (store with counters, seeds 1 and 2, runs/ooc-store-counters.md).
-       The sites come from the floorplan and are covered by the closing ``make full``, which
-       has not been run.
+       The placement is covered by the closing ``make full``, run 31.
    * - DR-78
      - medium
      - A host read that takes an idle cycle of the counter RAM can meet an increment still in

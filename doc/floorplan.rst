@@ -256,52 +256,25 @@ half-row in the routed netlists of run 28 (``make full`` on b41958a), read from
 
 Every seed of run 28 leaves 32 sites free, and the six counter blocks of release 1.1 leave
 26. The free blocks of run 28 took every spare site of rows 22, 46 left and 70 left, so
-binding the counter blocks before placement pushes 4 of them elsewhere, most likely to
-row 82, which keeps 48 sites for them.
+placed freely most counter blocks are expected in row 82, which keeps 48 free sites.
 
 Each layer's occupancy counter block RAM (``u_core.g_store[L].u_counters``, one 512 x 36
-DP16KD) is bound before placement to the first free site of its list, and
-``flow/regions.py`` stops the run unless every layer has exactly one such block. The
-counter module's logic is not boxed and follows its block RAM and its store.
+DP16KD) is placed freely, and ``flow/regions.py`` stops the run unless every layer has
+exactly one such block. The counter module's logic is not boxed either.
 
-.. list-table:: Counter block sites
-   :header-rows: 1
+We first bound each block before placement to the first free site of a list beside its
+store (X33/Y22 for layer 0, X62/Y22 at the row 22 seam for layer 1, X33/Y46, X93/Y46,
+X33/Y70 and X93/Y70 for layers 2 to 5). With that binding the logic legalisation of run 30
+stalled on seeds 2, 3, 4 and 6 of six and ended on seeds 1 and 5. On the same netlist
+without the binding it ended on seed 3 and stalled on seed 2, so the binding is not the
+only cause, and the cause was not found. The list is kept here because the sites are where
+the blocks should go once the stall is understood.
 
-   * - Layer
-     - Sites, in order
-     - In the layer's box
-     - FAR
-   * - 0
-     - X33/Y22, X31/Y22
-     - yes
-     - 0
-   * - 1
-     - X62/Y22, X60/Y22
-     - no, row 22 left at the seam, beside the box's left edge (X 63)
-     - 1
-   * - 2
-     - X33/Y46, X31/Y46
-     - yes
-     - 0
-   * - 3
-     - X93/Y46, X91/Y46
-     - yes
-     - 0
-   * - 4
-     - X33/Y70, X31/Y70
-     - yes
-     - 0
-   * - 5
-     - X93/Y70, X91/Y70
-     - yes
-     - 0
-
-Layer 1's box has no block RAM site left in row 22, so its counter block sits just outside
-it, in the left half of the same row. Its store's block RAM took X 64 to 114 in run 28 seed 2, and its logic
-sat at X 67 to 95 in run 19, so the counter's inputs and read data cross up to about 30
-columns and through layer 0's box. Only layer 1 needs the extra register on the counter
-inputs and read data (``FAR`` set). The nearest site in layer 1's own half is in row 46,
-24 rows further, inside layer 3's box, which is why the seam was chosen.
+Layer 1's box has no block RAM site left in row 22, so its counter block cannot sit beside
+its store. Its store's block RAM took X 64 to 114 in run 28 seed 2, and the nearest free
+sites are at the row 22 seam or in row 46, 24 rows further. Layer 1's counter module is
+therefore built with ``FAR`` set, which adds a register on the counter inputs and read
+data, and the other layers' are not.
 
 ``JROI_NO_COUNTERS=1`` lets a netlist without any counter block pass this step, for place
 and route of RTL older than release 1.1. ``tools/flow.sh`` keys the run folder on it, and

@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Version 1.1 (not closed)
+------------------------
+
+Version 1.1 adds the two host features that the requirements ask for after the first
+release, on the pins and clocks of version 1.0. VERSION reads 00010001h. The closing
+place-and-route run has not signed off, so this version is not released, and the figures of
+version 1.0 below stand for the board until it is.
+
+- **Module hit mask.** MASK0 to MASK7 (0020h to 0027h) hold a shadow of one bit for each
+  module. A write of MASK_COMMIT (0028h) applies the whole shadow on every link from one
+  switch event S on, and MASK_EVENT (0029h) returns S and the state of the switch. A masked
+  hit is dropped in its converter and counted in its link's MASKED counter (offset 8h). A
+  commit applies at once while no event is open, and a full scrub takes a pending mask
+  (DR-79, doc/spec.rst, Module hit mask).
+- **Bin occupancy counters.** Each layer counts, for every bin, the hits filed and the words
+  of the filing event pushed out of slot 3, in one 512 x 36 block RAM with a forwarding
+  read-modify-write pipeline (19 and 17 bits, saturating). The counters are read at
+  8000h + 400h * L + 2b + w, and OCCUPANCY_CLEAR (layer offset 15h) clears a layer by a
+  sweep. A counter read is answered as every other core register is, because it waits for
+  at most 15 counts (DR-76, DR-78, doc/spec.rst, Bin occupancy counters).
+- **Timing paths of version 1.0.** The multicast's order room is the AND of four registered
+  flags, and the spy capture's merger slices take a pop that reaches no set/reset input
+  (runs/core-margin-01.md). Neither change has been timed after routing.
+- **Floorplan and I/O.** The SRAM controller's phase toggle sits on fixed sites beside
+  ``sram_clk`` (1.052 ns against its 1.14 ns bound in run 29), every fixed site is derived
+  from its pin's I/O cell with a distance check, and every single-ended output has its
+  drive and slew in the LPF (doc/handoff.rst).
+- **Tests.** Six top-level cases for the mask and the counters, short core and lane resets of
+  3 to 5 cycles with an access in the first cycle after each, spy cases for the arm bit, an
+  error near a freeze, a re-arm while a freeze drains and a core reset in mid-capture, a
+  spurious failing tap inside the seed link's eye, and unit testbenches of the counters and
+  the mask. The top-level tables go in by a backdoor except in smoke and host_phy, which
+  cut `make tb` from 1,675 s to 335 s at the same line coverage of 98.3 %.
+
+What is open for version 1.1 is listed in the README's known issues, first among them the
+closing run and the core margin.
+
 Version 1.0
 -----------
 

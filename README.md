@@ -40,7 +40,7 @@ LFE5U-85F, speed grade 7, CABGA554, with an 80 MHz core.
 | `doc/spy.rst` | the spy: capture, ring format, freeze and readout |
 | `doc/handoff.rst` | what the board designers and integrators need: banks, termination, clocks, interface figures, power-up, configuration, build |
 | `doc/user_guide.rst` | the host side: bring-up over Ethernet, configuration, counters and flags, spy readout, relock |
-| `doc/release_notes.rst` | release 1.0: what is met and the known issues |
+| `doc/release_notes.rst` | release 1.0, and what version 1.1 adds: what is met and the known issues |
 
 ## Build and test
 
