@@ -103,7 +103,7 @@ that name release 1.0 runs keep those figures.
 | Ethernet host port and register bus | built; each unit decodes its own registered copy of the bus; host port unit 11 of 11, bridge unit 14 of 14; PHY skew cases at -0.8 and +0.8 ns pass at the top level | `doc/host_protocol.rst`, `doc/testplan.rst` |
 | Spy and SRAM controller | built; a record that starts up to a cycle after a freeze is captured whole or counted, the ring stops at the freeze marker; SRAM pins on tx_fast; unit testbench 26 of 26 | runs/spy-freeze-02.md, doc/spy.rst |
 | Top-level testbench | 52 runs in Verilator on 440e714, 51 pass and reset_eth is a listed miss (known issue 15); line coverage 98.3 % (3,949 of 4,019 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes | `doc/testplan.rst` |
-| Gate level | the smoke case passes on the synthesized netlist of the release 1.1 RTL (`make gate` on 440e714, outside CI, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md, known issue 16 |
+| Gate level | the smoke case passes on the synthesized netlist of the release 1.1 RTL (`make gate` on 440e714, outside CI, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
 | Full load | both `make fullload` runs pass on 440e714 (release 1.1) at 130.4 and 142.2 M hits/s: engine allowance needed 630 and 400 ns of 670, 2,167 of 6,583 and 2,245 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-12.md, runs/fullload-11.md |
 | Full-size place and route | run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
 | Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
@@ -213,9 +213,3 @@ that name release 1.0 runs keep those figures.
     `rst_eth` one eth_clk cycle later, `bus_req` stays high for that cycle and the
     testbench's check that the bus master never requests in reset fails. The RTL's reset
     fan-out or the check must change (tests/known_misses.txt).
-16. **The full-load and gate-level runs on release 1.1.** `make fullload` on 440e714 passes
-    at 130.4 and 142.2 M hits/s with 2,167 and 2,245 regions truncated, the worst latency
-    1,958.7 ns, and every occupancy read under the E+4 hold at 140 hits answered within the
-    26 core cycles of any other register (runs/fullload-12.md). `make gate` on the same RTL
-    (synthesis key 9056e902d2292686) passes the smoke case on the netlist in 1,877 s after
-    a 612 s build, with the tables written through the bus.
