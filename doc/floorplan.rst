@@ -266,8 +266,11 @@ We first bound each block before placement to the first free site of a list besi
 store (X33/Y22 for layer 0, X62/Y22 at the row 22 seam for layer 1, X33/Y46, X93/Y46,
 X33/Y70 and X93/Y70 for layers 2 to 5). With that binding the logic legalisation of run 30
 stalled on seeds 2, 3, 4 and 6 of six and ended on seeds 1 and 5. On the same netlist
-without the binding it ended on seed 3 and stalled on seed 2, so the binding is not the
-only cause, and the cause was not found. The list is kept here because the sites are where
+without the binding it ended on seed 3, and on seed 2 it had not ended after six minutes,
+when we stopped it (it takes about two when it succeeds). The binding is therefore not
+shown to be the only cause, and the cause was not found. On the netlist of run 31, which
+differs from run 30's in a simulation check alone, every seed of six legalised with the
+counters free. The list is kept here because the sites are where
 the blocks should go once the stall is understood.
 
 Layer 1's box has no block RAM site left in row 22, so its counter block cannot sit beside
