@@ -269,7 +269,8 @@ stalled on seeds 2, 3, 4 and 6 of six and ended on seeds 1 and 5. On the same ne
 without the binding it ended on seed 3, and on seed 2 it had not ended after six minutes,
 when we stopped it (it takes about two when it succeeds). The binding is therefore not
 shown to be the only cause, and the cause was not found. On the netlist of run 31, which
-differs from run 30's in a simulation check alone, every seed of six legalised with the
+has the RTL of run 30 apart from a simulation check and so another BUILD value, every seed
+of six legalised with the
 counters free. The list is kept here because the sites are where
 the blocks should go once the stall is understood.
 
