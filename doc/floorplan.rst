@@ -270,8 +270,7 @@ without the binding it ended on seed 3, and on seed 2 it had not ended after six
 when we stopped it (it takes about two when it succeeds). The binding is therefore not
 shown to be the only cause, and the cause was not found. On the netlist of run 31, which
 has the RTL of run 30 apart from a simulation check and so another BUILD value, every seed
-of six legalised with the
-counters free. The list is kept here because the sites are where
+of six legalised with the counters free. The list is kept here because the sites are where
 the blocks should go once the stall is understood.
 
 Layer 1's box has no block RAM site left in row 22, so its counter block cannot sit beside
