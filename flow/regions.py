@@ -340,8 +340,8 @@ for lane, pins in enumerate(lane_pins):
 # OCCUPANCY COUNTERS
 # Each layer's counter block RAM is left to the placer, which puts it in a free site of the
 # block RAM rows (doc/floorplan.rst, Block RAM sites). Bound to the sites of that list before
-# placement, the logic legalisation stalled on seeds 2, 3, 4 and 6 of run 30 and ended on
-# the same netlist with the counters free. Layer 1's counter module is built with FAR set,
+# placement, the logic legalisation stalled on seeds 2, 3, 4 and 6 of run 30, and with the
+# counters free it ended on every seed of run 31. Layer 1's counter module is built with FAR set,
 # because row 22 right, beside its store, is full. Each layer must still have exactly one
 # counter block. JROI_NO_COUNTERS=1 lets a netlist without any counter block through, for
 # place and route of older RTL. The release flow never sets it.
