@@ -83,7 +83,7 @@ cases and unit testbenches are in. `make test` passed all 19 checks on a clean c
 440e714 with an empty HOME and CI=true in 18.6 minutes, beside a six-seed place and route
 (the top-level testbench 52 runs with one listed miss, 98.3 % line coverage, 3,949 of 4,019
 lines; the planted faults M1 to M9 caught in 1,116 s). The closing
-place-and-route run of release 1.1 has not signed off (known issue 1), and rows of the table
+place-and-route run of release 1.1 has not finished (known issue 1), and rows of the table
 that name release 1.0 runs keep those figures.
 
 | Part | State | Evidence |
@@ -124,10 +124,13 @@ that name release 1.0 runs keep those figures.
    order room (runs/pnr-29-sram-toggle-sites.md). On the release 1.1 netlist, with the
    counter block RAMs bound to sites listed per layer, the logic legalisation of run 30
    stalled on seeds 2, 3, 4 and 6, so the committed seed did not place. The counters are
-   now placed freely, and the closing run 31 (`make full` from a clean clone of 118da3f, six
-   seeds) had not ended when this README was written. Release 1.0 takes 65,113 (77 %) of
-   83,640 LUT sites, and release 1.1 synthesizes to 39,717 LUT4 and 48,546 flip-flops
-   (`tools/flow.sh synth` on 91a31e9).
+   now placed freely, and every seed of run 31 (`make full` from a clean clone of 118da3f,
+   six seeds) legalised, with core estimates after placement of 59.6 to 66.1 MHz against
+   57.0 to 63.1 in run 28. Its routing converged more slowly than run 28's, still at 45,679
+   to 71,730 overused wires after about 2,700 s, and no seed had finished when the session
+   ended, so release 1.1 has no routed timing, crossing, I/O or sign-off figures
+   (runs/pnr-30-31-release-1.1.md). Release 1.1 takes 68,505 (81 %) of 83,640 LUT sites
+   (65,113 in release 1.0).
 2. **Units alone have thin margins.** Against a third above their clocks, the hit router
    gives 113.2 and 118.8 MHz alone with two hits a layer a cycle (144.3 before,
    runs/fullload-10.md), the layer store 114.6 and 112.2 MHz on the same netlists, the query
