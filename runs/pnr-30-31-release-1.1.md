@@ -57,7 +57,7 @@ seed 5:  771000 iterations, 47786 overused wires, 2878 s
 seed 6:  789000 iterations, 52799 overused wires, 2695 s
 ```
 
-The session ended before any seed finished, so run 31 has no routed timing, crossing, I/O or
+No seed had finished when this record was written, so run 31 has no routed timing, crossing, I/O or
 sign-off figures, and no placement picture. The design is 3,392 LUTs and 2,924 flip-flops
 larger than release 1.0 (the mask's LUT RAM rows and ring, and the counter pipelines), which
 is the likely cause of the extra congestion, but that was not measured.
