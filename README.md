@@ -126,8 +126,8 @@ that name release 1.0 runs keep those figures.
    stalled on seeds 2, 3, 4 and 6, so the committed seed did not place. The counters are
    now placed freely, and every seed of run 31 (`make full` from a clean clone of 118da3f,
    six seeds) legalised, with core estimates after placement of 59.6 to 66.1 MHz against
-   57.0 to 63.1 in run 28. Its routing converged more slowly than run 28's, still at 45,679
-   to 71,730 overused wires after about 2,700 s, and no seed had finished when this README was
+   57.0 to 63.1 in run 28. Its routing converged more slowly than run 28's, still at 37,663
+   to 62,570 overused wires after about 3,400 s, and no seed had finished when this README was
    written, so release 1.1 has no routed timing, crossing, I/O or sign-off figures
    (runs/pnr-30-31-release-1.1.md). Release 1.1 takes 68,505 (81 %) of 83,640 LUT sites
    (65,113 in release 1.0).

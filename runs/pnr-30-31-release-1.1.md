@@ -46,18 +46,20 @@ The core estimate after placement is no worse than release 1.0's:
 | 6 | 62.78 MHz | |
 
 Routing converges more slowly than in run 28, where seed 2 ended at 668,880 iterations after
-1,619 s. At 16:28 the router's last lines were:
+1,619 s. At 16:38, after about 3,400 s of routing, the router's last lines were:
 
 ```
-seed 1:  666000 iterations, 64474 overused wires, 2714 s
-seed 2:  687000 iterations, 71730 overused wires, 2769 s
-seed 3:  746000 iterations, 51869 overused wires, 2693 s
-seed 4:  780000 iterations, 45679 overused wires, 2770 s
-seed 5:  771000 iterations, 47786 overused wires, 2878 s
-seed 6:  789000 iterations, 52799 overused wires, 2695 s
+seed 1:  729000 iterations, 54208 overused wires, 3359 s
+seed 2:  764000 iterations, 62570 overused wires, 3402 s
+seed 3:  827000 iterations, 44457 overused wires, 3340 s
+seed 4:  856000 iterations, 37663 overused wires, 3405 s
+seed 5:  841000 iterations, 38244 overused wires, 3519 s
+seed 6:  870000 iterations, 44941 overused wires, 3333 s
 ```
 
-No seed had finished when this record was written, so run 31 has no routed timing, crossing, I/O or
-sign-off figures, and no placement picture. The design is 3,392 LUTs and 2,924 flip-flops
+Over the ten minutes before that, the overused wires fell by about 8,000 a seed. If that
+rate held, the run would need another 45 to 80 minutes, within the 3-hour limit of
+`flow/pnr.sh`. No seed had finished when this record was written, so run 31 has no routed
+timing, crossing, I/O or sign-off figures, and no placement picture. The design is 3,392 LUTs and 2,924 flip-flops
 larger than release 1.0 (the mask's LUT RAM rows and ring, and the counter pipelines), which
 is the likely cause of the extra congestion, but that was not measured.
