@@ -80,9 +80,10 @@ RTL of 09f5f31 (VERSION 00010000h, BUILD 5BA15FF3h), closed by place-and-route r
 Release 1.1 adds the module hit mask and the bin occupancy counters (VERSION 00010001h) and
 is not closed yet. Its RTL, the floorplan changes, the drive and slew settings, the new
 cases and unit testbenches are in. `make test` passed all 19 checks on a clean clone of
-440e714 with an empty HOME and CI=true in 18.6 minutes, beside a six-seed place and route
+0a54c48 with an empty HOME and CI=true in 17.5 minutes, beside a six-seed place and route
 (the top-level testbench 52 runs with one listed miss, 98.3 % line coverage, 3,949 of 4,019
-lines; the planted faults M1 to M9 caught in 1,116 s). The closing
+lines; the planted faults M1 to M9 caught in 769 s). Later commits change documents and run
+records only. The closing
 place-and-route run of release 1.1 has not finished (known issue 1), and rows of the table
 that name release 1.0 runs keep those figures.
 
@@ -102,7 +103,7 @@ that name release 1.0 runs keep those figures.
 | Window generator, seed pool, query engines, multicast | built; window widened to whole bin groups; unit testbench 16 of 16; query side 115.6 and 109.5 MHz alone on seeds 1 and 5 | runs/model-load-04.md, runs/ooc-query-04.md |
 | Ethernet host port and register bus | built; each unit decodes its own registered copy of the bus; host port unit 11 of 11, bridge unit 14 of 14; PHY skew cases at -0.8 and +0.8 ns pass at the top level | `doc/host_protocol.rst`, `doc/testplan.rst` |
 | Spy and SRAM controller | built; a record that starts up to a cycle after a freeze is captured whole or counted, the ring stops at the freeze marker; SRAM pins on tx_fast; unit testbench 26 of 26 | runs/spy-freeze-02.md, doc/spy.rst |
-| Top-level testbench | 52 runs in Verilator on 440e714, 51 pass and reset_eth is a listed miss (known issue 15); line coverage 98.3 % (3,949 of 4,019 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes | `doc/testplan.rst` |
+| Top-level testbench | 52 runs in Verilator on 0a54c48, 51 pass and reset_eth is a listed miss (known issue 15); line coverage 98.3 % (3,949 of 4,019 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | the smoke case passes on the synthesized netlist of the release 1.1 RTL (`make gate` on 440e714, outside CI, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
 | Full load | both `make fullload` runs pass on 440e714 (release 1.1) at 130.4 and 142.2 M hits/s: engine allowance needed 630 and 400 ns of 670, 2,167 of 6,583 and 2,245 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-12.md, runs/fullload-11.md |
 | Full-size place and route | run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
