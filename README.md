@@ -80,7 +80,7 @@ RTL of 09f5f31 (VERSION 00010000h, BUILD 5BA15FF3h), closed by place-and-route r
 Release 1.1 adds the module hit mask and the bin occupancy counters (VERSION 00010001h) and
 is not closed yet. Its RTL, the floorplan changes, the drive and slew settings, the new
 cases and unit testbenches are in. `make test` passed all 19 checks on a clean clone of
-0a54c48 with an empty HOME and CI=true in 17.5 minutes, beside a six-seed place and route
+0a54c48 with an empty HOME and CI=true in 12.8 minutes, beside a six-seed place and route
 (the top-level testbench 52 runs with one listed miss, 98.3 % line coverage, 3,949 of 4,019
 lines; the planted faults M1 to M9 caught in 769 s). Later commits change documents and run
 records only. The closing
