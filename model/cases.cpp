@@ -317,6 +317,16 @@ Scenario make_run(const Geometry& geometry, const GenParams& gen, int events, in
   return s;
 }
 
+// Counters that the core reset's timing decides, every link counter but MASKED, which a
+// mask case must still check.
+static void unknown_after_core_reset(Scenario& s) {
+  s.unknown = {"EVENTS", "SEED.DROPS"};
+  for (int k = 0; k < kLinks; ++k)
+    for (const char* counter : {"HITS", "CRC_ERRORS", "FRAMING_LOSSES", "CLOCK_LOSSES", "EVENT_MISMATCHES",
+                                "RANGE_ERRORS", "EVENTS_SKIPPED"})
+      s.unknown.push_back("LINK" + std::to_string(k) + "." + counter);
+}
+
 static int next_hit(const Scenario& s) {
   int n = 0;
   for (const Event& ev : s.events)
@@ -1125,11 +1135,7 @@ Scenario make_case(const std::string& name, uint64_t seed) {
                     "dropped events none of module " + hex(uint64_t(module_after), 2) + ", and later events are filed "
                     "with module " + hex(uint64_t(module_after), 2) + " masked and module " +
                     hex(uint64_t(module_before), 2) + " not. Seeds as in reset_core. Counters count from the reset.";
-    s.unknown = {"EVENTS", "SEED.DROPS"};
-    for (int k = 0; k < kLinks; ++k)
-      for (const char* counter : {"HITS", "CRC_ERRORS", "FRAMING_LOSSES", "CLOCK_LOSSES", "EVENT_MISMATCHES",
-                                  "RANGE_ERRORS", "EVENTS_SKIPPED"})
-        s.unknown.push_back("LINK" + std::to_string(k) + "." + counter);
+    unknown_after_core_reset(s);
     frame_all(s, random);
 
   } else if (name == "occupancy_dense") {
@@ -1199,11 +1205,7 @@ Scenario make_case(const std::string& name, uint64_t seed) {
                     hex(uint64_t(run_slot + 1), 1) + " and " + hex(uint64_t(run_slot + 2), 1) + " carry no hits, "
                     "and later events are filed. The counters start from zero at the reset, and layer " +
                     std::to_string(layer) + " is read whole after the case. Seeds as in reset_core.";
-    s.unknown = {"EVENTS", "SEED.DROPS"};
-    for (int k = 0; k < kLinks; ++k)
-      for (const char* counter : {"HITS", "CRC_ERRORS", "FRAMING_LOSSES", "CLOCK_LOSSES", "EVENT_MISMATCHES",
-                                  "RANGE_ERRORS", "EVENTS_SKIPPED"})
-        s.unknown.push_back("LINK" + std::to_string(k) + "." + counter);
+    unknown_after_core_reset(s);
     frame_all(s, random);
 
   } else if (name == "seed_drops") {
