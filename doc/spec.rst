@@ -1491,6 +1491,45 @@ slot still lose 1,465 of 1,613 regions, against 1,530 before (runs/fullload-10.m
 The E+4 hold and the scrubber visit period below still take the release from the 766.4 ns
 figure, which puts the release later than it is and so errs on the safe side.
 
+Trailer-to-header cuts
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 shortens the design's share of the own-slot loss. The goal is the least
+trailer-to-header time of 42.2 core cycles (527.5 ns) or less on the directed case
+own_slot_47: one link carries 47 hits whose last hit files in layer 5, and the seed arrives
+right behind the slot marker. Each cut is budgeted below by unit before its RTL is written,
+against the release 1.1 figure of the table above, and the case's by-unit report gives the
+figure after the cut.
+
+Receiver and link FIFO
+^^^^^^^^^^^^^^^^^^^^^^
+
+The trailer takes 10.1 cycles from its last bit at the pins to the converter input: the
+receiver's gearing and framing, the crossing into the core, and three cycles of the link
+FIFO from push to head.
+
+Converter
+^^^^^^^^^
+
+The converter's five stages and its output FIFO take 6.0 cycles.
+
+Layer store
+^^^^^^^^^^^
+
+The layer FIFO takes 3 cycles from push to head, and the marker passes the three filing
+stages and all nine cascade stages before the filed pulse, 13 cycles.
+
+Query side
+^^^^^^^^^^
+
+From the event table to the lane port the seed pool, the engine and the engine output take
+13.0 cycles.
+
+Lane transmitter
+^^^^^^^^^^^^^^^^
+
+The lane transmitter and its crossing take 7.8 cycles to the header at the pins.
+
 Engine allowance
 ~~~~~~~~~~~~~~~~
 
