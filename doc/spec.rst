@@ -1513,6 +1513,13 @@ Converter
 
 The converter's five stages and its output FIFO take 6.0 cycles.
 
+Hit router
+^^^^^^^^^^
+
+The router takes the trailer from its input buffer to its pop in one cycle, loads the
+layer's marker in the next, and its output buffer adds two. After the filed pulse its
+boundary register and the event table take two more.
+
 Layer store
 ^^^^^^^^^^^
 
