@@ -1504,14 +1504,98 @@ figure after the cut.
 Receiver and link FIFO
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The trailer takes 10.1 cycles from its last bit at the pins to the converter input: the
-receiver's gearing and framing, the crossing into the core, and three cycles of the link
-FIFO from push to head.
+The trailer takes 10.1 cycles from its last bit at the pins to the converter input. Read
+from the RTL, it passes these registers, where a link cycle is 0.8 core cycles:
+
+.. list-table:: Receiver and link FIFO registers on the trailer's path
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Registers now
+     - Registers after the cuts
+   * - IDDRX2F output and nibble history (``hist``)
+     - rx_hit
+     - 2
+     - 2
+   * - Word select (``link_align``)
+     - rx_hit
+     - 1
+     - 1
+   * - Framing and CRC check, write register (``fifo_wr_data_q``)
+     - rx_hit
+     - 1
+     - 1
+   * - Crossing FIFO write, LUT RAM and Gray write pointer
+     - rx_hit
+     - 1
+     - 1
+   * - Write pointer synchronizer
+     - core
+     - 2
+     - 2
+   * - Binary write pointer (``wr_ptr_at_rd``)
+     - core
+     - 1
+     - 0
+   * - Crossing FIFO read register (``ram_data``)
+     - core
+     - 1
+     - 1
+   * - Block RAM stage, push to head
+     - core
+     - 3
+     - 0 while empty
+
+We cut two steps, four core cycles, and the trailer then reaches the converter input 6.1
+cycles after its last bit:
+
+- The core decides that the crossing FIFO holds a word by comparing the Gray write pointer
+  in the second synchronizer stage with the Gray value of its own fetch address. This is
+  the usual empty test of a Gray-pointer FIFO. The binary copy of the write pointer took one
+  more register and only restated the same value a cycle later, so it now serves the read
+  level alone. The synchronizer keeps both stages, the endpoints and the 10.0 ns bound of
+  the link FIFO rows of the crossing bounds are unchanged, and the LUT RAM is read into
+  ``ram_data`` at least two core periods after the write, as the untimed row of the link
+  FIFO data assumes. ``cdc_fifo`` makes the change under a parameter whose default keeps
+  the lane, seed, spy and Ethernet FIFOs cycle for cycle as they are.
+- While the block RAM stage holds no word, the crossing FIFO's read register is the head
+  of the link FIFO, through a two-way select. A word that the converter does not take in
+  that cycle is pushed into the block RAM as before, and the head comes from the block RAM
+  until it is empty again, so the order of the words is kept. Every word is still held in
+  one of the two stages and counted there, so the level that the receiver sees, the three
+  words kept free for the end of an event and the 512 words of the FIFO depth table are
+  unchanged. The select is a register flag, so no compare of the level reaches the head.
+
+The fall-through of runs/fullload-10.md was made in ``store_fifo`` and so in the layer FIFO
+as well. Both failures that withdrew it were in the layer store: the head compare after the
+block RAM output, which ``link_fifo`` leaves unused, and the depth check in the scrubber.
+The link FIFO itself was neither timed nor short of depth in that record. This cut leaves
+``store_fifo`` as it is and sits in ``link_fifo``, and ``tools/ooc_io.sh`` times it.
 
 Converter
 ^^^^^^^^^
 
-The converter's five stages and its output FIFO take 6.0 cycles.
+The converter's five stages and its output FIFO take 6.0 cycles. A word accepted at edge 0
+is in stage 5 after edge 5 and is written into the output FIFO at edge 6, whose
+``out_valid`` rises with it.
+
+We write the result of stage 5 straight into the output FIFO at edge 5, which takes the
+stage 5 word register out of the path, and the converter takes 5.0 cycles:
+
+- The LUT RAM write port registers the word, so the rounding and the adds keep the depth
+  that they had in front of the stage 5 register. Only the write enable is new logic,
+  stage 4's valid, unused and masked flags.
+- The output still comes from the LUT RAM behind the read pointer, so the path to the
+  router does not change.
+- The stage 4 drop of the module mask stays as it is. A masked hit or a hit of a module out
+  of use never enters the FIFO, and ``masked``, ``range_error`` and the returned credit
+  keep their timing. The credit count allows 16 words in flight and in the FIFO together,
+  and a word now leaves the flight one cycle earlier, so the FIFO can still never
+  overfill.
+
+With both parts the trailer reaches the router input 11.1 cycles after its last bit instead
+of 16.1, five cycles (62.5 ns) sooner.
 
 Hit router
 ^^^^^^^^^^
