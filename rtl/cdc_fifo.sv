@@ -5,7 +5,8 @@ module cdc_fifo #(
   parameter int DEPTH_LOG2 = 9,
   parameter bit DISTRIBUTED = 1'b0,     // storage in LUT RAM instead of block RAM
   parameter bit REGISTERED_READ = 1'b1, // read port from a register behind the RAM output
-  parameter bit REGISTERED_READY = 1'b0 // write ready from a register, one word short of full
+  parameter bit REGISTERED_READY = 1'b0, // write ready from a register, one word short of full
+  parameter bit GRAY_EMPTY = 1'b0       // direct read only: empty test on the synchronized Gray pointer
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,      // write-domain reset, synchronous to wr_clk
@@ -233,10 +234,25 @@ module cdc_fifo #(
   end else begin : g_direct_read
     // The RAM output register holds the head word, and the fetch follows the handshake.
     logic head_valid = 1'b0;
+    logic more_words;
 
     assign rd_valid     = head_valid && !rd_in_reset;
     assign rd_data      = ram_data;
-    assign fetch_enable = !rd_in_reset && (rd_fetch != wr_ptr_at_rd) && (!head_valid || rd_ready);
+    assign fetch_enable = !rd_in_reset && more_words && (!head_valid || rd_ready);
+
+    // The Gray compare sees a new word one cycle before the binary pointer does.
+    if (GRAY_EMPTY) begin : g_gray_empty
+      logic [PW-1:0] fetch_gray = '0;    // rd_fetch in Gray code
+
+      always_ff @(posedge rd_clk) begin
+        if (rd_clear)   fetch_gray <= '0;
+        else if (fetch) fetch_gray <= to_gray(rd_fetch + 1'b1);
+      end
+
+      assign more_words = fetch_gray != wr_ptr_gray_sync;
+    end else begin : g_binary_empty
+      assign more_words = rd_fetch != wr_ptr_at_rd;
+    end
 
     always_ff @(posedge rd_clk) begin
       if (rd_clear)          head_valid <= 1'b0;

@@ -27,7 +27,7 @@ module link_fifo #(
   logic [4:0]       cross_level;
 
   // The LUT RAM is read into a register already, so the read port takes no second one.
-  cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4), .DISTRIBUTED(1), .REGISTERED_READ(0)) u_cross (
+  cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4), .DISTRIBUTED(1), .REGISTERED_READ(0), .GRAY_EMPTY(1)) u_cross (
     .wr_clk, .wr_rst, .wr_data, .wr_valid, .wr_ready(), .wr_level(cross_level),
     .rd_clk, .rd_rst,
     .rd_data(cross_data), .rd_valid(cross_valid), .rd_ready(cross_ready), .rd_level(),
@@ -36,18 +36,38 @@ module link_fifo #(
 
   // BLOCK RAM STAGE
   // Reset with the crossing FIFO, so a unit reset from either side empties both stages.
-  logic                head_valid, cross_space;
+  logic             store_valid, cross_space, store_push, store_pop;
+  logic [WIDTH-1:0] store_head;
   logic [DEPTH_LOG2:0] held;
-
-  assign cross_ready = cross_space && !rd_in_reset;
-  assign rd_valid    = head_valid && !rd_in_reset;
 
   store_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .DISTRIBUTED(1'b0)) u_store (
     .clk(rd_clk), .rst(rd_in_reset),
-    .push_data(cross_data), .push(cross_valid && cross_ready), .ready(cross_space),
-    .head(rd_data), .head_valid, .head_new(), .head_fresh(), .pop(rd_valid && rd_ready),
+    .push_data(cross_data), .push(store_push), .ready(cross_space),
+    .head(store_head), .head_valid(store_valid), .head_new(), .head_fresh(), .pop(store_pop),
     .level(held)
   );
+
+  // FALL-THROUGH
+  // While the block RAM stage is empty the crossing FIFO's head is the port. A word that is
+  // not taken there goes into the block RAM, and the port then stays on the block RAM until
+  // it has drained, which keeps the words in order.
+  logic store_empty;                   // held is zero, as a register
+  logic take_cross;
+
+  assign take_cross  = store_empty && rd_ready;
+  assign cross_ready = !rd_in_reset && (take_cross || cross_space);
+  assign store_push  = cross_valid && cross_ready && !take_cross;
+  assign store_pop   = !rd_in_reset && !store_empty && store_valid && rd_ready;
+
+  assign rd_valid = !rd_in_reset && (store_empty ? cross_valid : store_valid);
+  assign rd_data  = store_empty ? cross_data : store_head;
+
+  // A pop of the last word empties the stage, a push fills it, and held counts the words
+  // pushed up to the previous edge.
+  always_ff @(posedge rd_clk) begin
+    if (rd_in_reset) store_empty <= 1'b1;
+    else             store_empty <= !store_push && (held == '0 || held == (DEPTH_LOG2+1)'(1) && store_pop);
+  end
 
   // LEVEL AT THE WRITE SIDE
   // The stored count changes by at most one a core cycle, so it crosses as a gray count.
