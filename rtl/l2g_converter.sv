@@ -331,22 +331,25 @@ module l2g_converter
     assign s4_unused   = s4_hit && s4_layer[2:1] == 2'b11;
     assign s4_part     = ({3'b0, s4_group} << s4_interleave) | {6'b0, s4_low};
 
+    // Stage 5 is the output FIFO's write port, so its word is not registered again.
     logic         s5_valid;
     global_word_t s5_word;
 
+    always_comb begin
+      s5_valid             = !rst[side] && s4_valid && !s4_unused && !s4_masked;
+      s5_word.kind         = s4_kind;
+      s5_word.event_number = s4_event;
+      s5_word.layer        = s4_hit ? s4_layer : 3'd0;
+      s5_word.bin          = s4_hit ? s4_bin_base + s4_part : 9'd0;
+      s5_word.phi          = s4_hit ? s4_phi_base + phi_rounded[17:0] : 18'd0;
+      s5_word.r            = s4_hit ? s4_r_base + r_rounded[13:0] : 14'd0;
+      s5_word.z            = s4_hit ? s4_z_base + z_rounded[12:0] : 13'd0;
+    end
+
     always_ff @(posedge clk) begin
-      s5_valid              <= s4_valid && !s4_unused && !s4_masked;
-      range_error[side]     <= s4_valid && s4_unused && !s4_masked;
-      masked[side]          <= s4_valid && s4_masked;
-      s5_word.kind          <= s4_kind;
-      s5_word.event_number  <= s4_event;
-      s5_word.layer         <= s4_hit ? s4_layer : 3'd0;
-      s5_word.bin           <= s4_hit ? s4_bin_base + s4_part : 9'd0;
-      s5_word.phi           <= s4_hit ? s4_phi_base + phi_rounded[17:0] : 18'd0;
-      s5_word.r             <= s4_hit ? s4_r_base + r_rounded[13:0] : 14'd0;
-      s5_word.z             <= s4_hit ? s4_z_base + z_rounded[12:0] : 13'd0;
+      range_error[side] <= s4_valid && s4_unused && !s4_masked;
+      masked[side]      <= s4_valid && s4_masked;
       if (rst[side]) begin
-        s5_valid          <= 1'b0;
         range_error[side] <= 1'b0;
         masked[side]      <= 1'b0;
       end
