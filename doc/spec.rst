@@ -1597,6 +1597,12 @@ stage 5 word register out of the path, and the converter takes 5.0 cycles:
 With both parts the trailer reaches the router input 11.1 cycles after its last bit instead
 of 16.1, five cycles (62.5 ns) sooner.
 
+On cba7308 ``make fullload`` gives a least trailer-to-header time of 676.6 ns in both runs,
+against 736.6 ns on c906268. The trailer probe on own_slot_47 gives 6.2 cycles for the
+receiver and link FIFO and 5.0 for the converter, against 10.2 and 6.0. The header leaves on
+a lane clock edge, so the lane step grows from 8.8 to 9.0 cycles and the whole time falls by
+60.0 ns, from 737.7 to 677.7 ns (runs/ooc-r12-front.md).
+
 Hit router
 ^^^^^^^^^^
 
