@@ -104,11 +104,24 @@ hand in copies of the RTL failed `tb_hit_link` (link 0): the port always on the 
 (`rd_data = cross_data`), `store_empty` set in the cycle of a push, and the Gray fetch
 address one word behind.
 
+We routed the skeleton of cba7308 once more on seed 2 with `--detailed-timing-report` and ran
+`tools/check_crossings.py` on it, from an uncommitted copy that also maps the skeleton's
+`u_clocks.clk_eth` net to eth_tx. The link rows of the clock plan pass, and the LUT RAM row
+still finds its `ram_data` register:
+
+```
+PASS Link FIFO (rx_hit to core): 1.532 ns, bound 10.00 ns, net g_link[1].u_rx.u_fifo.u_cross.wr_ptr[4] to g_link[1].u_rx.u_fifo.u_cross.wr_ptr_gray_meta_TRELLIS_FF_Q_4.M
+PASS Link FIFO return (core to rx_hit): 1.337 ns, bound 10.00 ns, net g_link[2].u_rx.u_fifo.u_cross.rd_req to g_link[2].u_rx.u_fifo.u_cross.u_rd_req_at_wr.stage_TRELLIS_FF_Q.M
+PASS Link FIFO data (rx_hit to core): untimed, registers in the report
+```
+
+The other 28 failures of that run are rows of units that the skeleton does not contain and
+seven skeleton reset and LED paths, none of them in a link.
+
 ## Not checked
 
-- Place and route of the whole design, and so `tools/check_crossings.py` on the routed
-  link FIFO. The crossing keeps its endpoints (`u_cross.wr_ptr_gray_meta_*` and the reset
-  handshake) and its `ram_data` register, so the rows of the clock plan should still match.
+- Place and route of the whole design, and so `tools/check_crossings.py` on the full
+  routed design.
 - The lane clock fell from 119.25 to 102.28 MHz on seed 1 of the skeleton. `lane_tx` is not
   changed, and its worst path (`queue_was_reset` into the `out_shift` resets) has 7.30 ns of
   routing against 6.11 ns before, so we read it as placement spread. The hit link clocks
