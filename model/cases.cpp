@@ -606,6 +606,35 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     choose_seeds(s, gen, random);
     frame_all(s, random);
 
+  } else if (name == "own_slot_47") {
+    // Link words are sorted by module and modules are numbered layer by layer, so link 2
+    // ends each event with its layer 5 hits. Seeds come only in odd slots, so every region
+    // starts on an idle lane.
+    make_dense(gen);
+    gen.heavy_link = 2;
+    s = base(name, seed, gen, 8, 0, random);
+    s.description = "8 events from the dense generator, link 2 at 47 hits in every event with its last hit in "
+                    "layer 5. Events 1, 3, 5 and 7 have one seed each, right behind their own slot marker.";
+    for (int slot = 1; slot < int(s.events.size()); slot += 2) {
+      const Event& ev = s.events[size_t(slot)];
+      int best = -1;
+      for (int track : ev.cores)
+        if (best < 0 || layers_hit(ev.tracks[size_t(track)]) > layers_hit(ev.tracks[size_t(best)])) best = track;
+      check(best >= 0, "own_slot_47 event without a core track");
+      add_seed(s, ev.number, best, 0, random);
+    }
+    for (const Event& ev : s.events) {
+      const Hit* last = nullptr;
+      int load = 0;
+      for (const Hit& h : ev.hits)
+        if (h.link == 2) {
+          ++load;
+          if (!last || h.word > last->word) last = &h;
+        }
+      check(load == kMaxLinkLoad && last && last->layer == 5, "own_slot_47 link 2 does not end in layer 5");
+    }
+    frame_all(s, random);
+
   } else if (name == "expired") {
     gen.max_seeds = 3;
     s = base(name, seed, gen, 16, 0, random);

@@ -396,7 +396,7 @@ void test_cases() {
   for (const char* name : {"smoke", "idle_gaps", "crc_error", "bin_overflow", "seeds_late", "seeds_own_slot", "expired",
                            "no_lane", "link_drop_relock", "relock_missed_event", "dense", "skew_deadlock", "event_jump",
                            "reset_core", "reset_link", "reset_seed", "reset_lane", "full_load_short", "late_held",
-                           "jump_back"}) {
+                           "jump_back", "own_slot_47"}) {
     bool ran = true;
     Scenario s;
     Result r;
@@ -460,6 +460,34 @@ void test_cases() {
         heavy &= load == kMaxLinkLoad;
       }
       expect(heavy, "seeds_own_slot link 1 at 47 hits");
+    }
+    if (n == "own_slot_47") {
+      bool heavy = true;
+      for (const Event& ev : s.events) {
+        int load = 0;
+        const Hit* last = nullptr;
+        for (const Hit& h : ev.hits)
+          if (h.link == 2) {
+            ++load;
+            if (!last || h.word > last->word) last = &h;
+          }
+        heavy &= load == kMaxLinkLoad && last && last->layer == 5;
+      }
+      expect(heavy, "own_slot_47 link 2 at 47 hits, the last in layer 5");
+      bool behind = s.seeds.size() >= 3;
+      int previous_slot = -1;
+      for (size_t i = 0; i < s.seed_lines.size(); ++i) {
+        const SeedLine& line = s.seed_lines[i];
+        if (line.marker) continue;
+        const Seed& seed = s.seeds[size_t(line.seed)];
+        behind &= line.slot == s.event_slot(seed.event) && i > 0 && s.seed_lines[i - 1].marker &&
+                  line.slot > previous_slot + 1;
+        previous_slot = line.slot;
+      }
+      expect(behind, "own_slot_47 one own-slot seed right behind the marker, every other slot");
+      bool records = !r.regions.empty();
+      for (const Region& region : r.regions) records &= region.records.size() >= 15;
+      expect(records, "own_slot_47 regions of 15 records or more");
     }
     if (n == "expired") expect(counter(r, "SEED.EXPIRED") == 2, "expired seeds");
     if (n == "no_lane") expect(counter(r, "SEED.NO_LANE") == 1, "no_lane seed");

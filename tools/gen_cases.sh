@@ -48,6 +48,7 @@ cases="$cases late_held:22 jump_back:23 reset_link0:24 reset_link1:25 reset_link
 cases="$cases late_held_long:27 seed_drops:28 seed_eye:29"
 cases="$cases mask_start:30 mask_commit:31 mask_reset:32"
 cases="$cases occupancy_dense:33 occupancy_clear:34 occupancy_reset_read:35"
+cases="$cases own_slot_47:36"
 
 for entry in $cases; do
     name=${entry%%:*}
