@@ -280,6 +280,10 @@ module tb_top;
     tb_lane_rx #(.LANE(l)) rx (.clk(lane_clk[l]), .data(lane_data[4 * l +: 4]));
   end
 
+`ifndef JROI_GATE
+  tb_trailer_probe #(.SLOT_NS(SLOT_NS), .DRAIN_NS(DRAIN_NS)) trailer_probe ();
+`endif
+
   // UNKNOWN OUTPUTS
   always @(led or phy_reset_n or checks_armed)
     if (checks_armed && $isunknown({led, phy_reset_n}))

@@ -16,9 +16,10 @@ YOSYS_CELLS = Path("/usr/local/share/yosys/simcells.v")
 CASE_FILES = ["config.txt", "events.txt", "expect.txt", "seed.txt"] + \
     [f"link{k}.txt" for k in range(4)] + [f"lane{k}.txt" for k in range(4)]
 TB_SOURCES = ["tb/tb_pkg.sv", "tb/tb_link_tx.sv", "tb/tb_lane_rx.sv", "tb/tb_phy.sv",
-              "tb/tb_sram.sv", "tb/tb_spy_ring.sv", "tb/tb_fifo_guard.sv", "tb/tb_top.sv"]
+              "tb/tb_sram.sv", "tb/tb_spy_ring.sv", "tb/tb_fifo_guard.sv", "tb/tb_trailer_probe.sv",
+              "tb/tb_top.sv"]
 IDLE_SOURCES = ["tb/tb_link_tx.sv", "tb/tb_idle.sv"]
-GATE_SOURCES = [t for t in TB_SOURCES if t != "tb/tb_fifo_guard.sv"]
+GATE_SOURCES = [t for t in TB_SOURCES if t not in ("tb/tb_fifo_guard.sv", "tb/tb_trailer_probe.sv")]
 
 # The tables go in by the backdoor unless a case or run writes them through the bus.
 # occupancy_reset_read resets the core while a counter read is outstanding. The bus takes one
@@ -28,6 +29,7 @@ GATE_SOURCES = [t for t in TB_SOURCES if t != "tb/tb_fifo_guard.sv"]
 CASE_OPTIONS = {
     "smoke": ["+tables=bus"],
     "occupancy_reset_read": ["+short_reset=41"],
+    "own_slot_47": ["+trailer_probe"],
 }
 
 # Runs of a case with testbench options, named apart from the case folders.
