@@ -1501,6 +1501,61 @@ right behind the slot marker. Each cut is budgeted below by unit before its RTL 
 against the release 1.1 figure of the table above, and the case's by-unit report gives the
 figure after the cut.
 
+The case has eight events from the dense generator. Link 2 carries 47 hits in every event
+and ends each with its layer 5 hits, and events 1, 3, 5 and 7 have one seed each, right
+behind their own slot marker, so every region starts on an idle lane. The trailer probe of
+the testbench (``tb/tb_trailer_probe.sv``, enabled by ``+trailer_probe``) follows the last
+trailer of each event through the unit ports to the event's first region header at the
+pins. It times every point at the core clock edge that takes the word or sees the pulse,
+and reports the steps of the event with the least trailer-to-header time. It fails the run
+if a point of that event is never seen, or if its total differs from the least that the
+lane receivers report. The release 1.1 column comes from ``python3 tools/run_tb.py
+own_slot_47`` at commit 8e256a6, whose RTL is that of release 1.1. The least event is
+event 1, whose last trailer came from link 2 and whose column was completed by layer 5.
+
+.. list-table:: Trailer to header on own_slot_47
+   :header-rows: 1
+
+   * - Unit and step (core cycles)
+     - Release 1.1
+   * - Link receiver and link FIFO, pins to the converter input
+     - 10.2
+   * - Local-to-global converter
+     - 6.0
+   * - Hit router, input buffer to the trailer's pop
+     - 1.0
+   * - Hit router, trailer pop to the marker load
+     - 1.0
+   * - Router output buffer
+     - 2.0
+   * - Layer FIFO
+     - 3.0
+   * - Filing pipeline and cascade to the filed pulse
+     - 13.0
+   * - Router boundary register and event table
+     - 2.0
+   * - Seed pool, engine and engine output to the lane port
+     - 12.0
+   * - Lane transmitter and its crossing to the header at the pins
+     - 8.8
+   * - Total, least (737.7 ns)
+     - 59.0
+
+The total is 0.1 cycle (1.3 ns) above the 58.9 cycles of full_load_120. The 28 core cycles
+from the converter input to the complete event and the 20.8 cycles from there to the header
+at the pins are the same in both runs, so the difference lies in the first step. That step
+ends at a core clock edge after the link FIFO's crossing, and the testbench's link clocks
+run a few hundred ppm off the core clock, so the phase at which a trailer meets that edge
+changes from event to event. The last two steps are split
+differently. The table above took 13.0 cycles for the query side from the least figures of
+the query unit test, which come from different seeds, and gave the lane transmitter the
+rest. The probe times the low header entry at the lane port itself and finds 12.0 and 8.8
+cycles.
+
+All eight regions of the run are truncated at the deadline, and 86 of the 168 expected
+records are not sent. The testbench accepts each truncation by its usual rules (interface
+note, Test-case files), so the case passes on the release 1.1 RTL.
+
 Receiver and link FIFO
 ^^^^^^^^^^^^^^^^^^^^^^
 
