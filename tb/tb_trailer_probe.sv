@@ -99,6 +99,7 @@ module tb_trailer_probe
   realtime at_filed [int];
   realtime at_complete [int];
   int      complete_layer [int];
+  int      complete_mask [int];    // layers whose ready bit rose in the completing cycle
   realtime header_lo [NUM_LANES];
   realtime at_lane_port [int];
   int      lane_port_seed [int];
@@ -144,6 +145,7 @@ module tb_trailer_probe
         ready_event[c] = col_event[c];
         if (col_live[c] === 1'b1 && &col_ready[c] && ready_seen[c] != '1) begin
           at_complete[int'(col_event[c])] = now;
+          complete_mask[int'(col_event[c])] = int'(NUM_LAYERS'(~ready_seen[c]));
           for (int l = 0; l < NUM_LAYERS; l++)
             if (!ready_seen[c][l])
               complete_layer[int'(col_event[c])] = l;
@@ -255,8 +257,9 @@ module tb_trailer_probe
     seen[10] = 1'b1;
     at[10] = event_first_header[least];
 
-    $display("REPORT trailer event: event %03h, last trailer from link %0d, completed by layer %0d, first header on lane %0d for seed %0d",
-             least, link, layer, lane_port_lane[least], lane_port_seed[least]);
+    $display("REPORT trailer event: event %03h, last trailer from link %0d, followed in layer %0d of the layers %02h ready in the completing cycle, first header on lane %0d for seed %0d",
+             least, link, layer, complete_mask.exists(least) ? complete_mask[least] : 0,
+             lane_port_lane[least], lane_port_seed[least]);
     complete = 1'b1;
     for (int i = 0; i <= STEPS; i++)
       if (!seen[i]) begin
