@@ -1511,8 +1511,9 @@ and reports the steps of the event with the least trailer-to-header time. It fai
 if a point of that event is never seen, or if its total differs from the least that the
 lane receivers report. The release 1.1 column comes from ``python3 tools/run_tb.py
 own_slot_47`` at commit 8e256a6, whose RTL is that of release 1.1. The least event is
-event 1, whose last trailer came from link 2. Its six layers became ready in the same cycle,
-because every marker took the same path behind that trailer, and the probe follows layer 5.
+event 1, whose last trailer came from link 2. Its six layers became ready in the same cycle
+(the same command at 6aed887, whose probe also reports them), because every marker took the
+same path behind that trailer, and the probe follows layer 5.
 A cut in the layer store therefore shortens the total only when it holds in every layer.
 
 .. list-table:: Trailer to header on own_slot_47
