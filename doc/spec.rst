@@ -1505,16 +1505,16 @@ The case has eight events from the dense generator. Link 2 carries 47 hits in ev
 and ends each with its layer 5 hits, and events 1, 3, 5 and 7 have one seed each, right
 behind their own slot marker, so every region starts on an idle lane. The trailer probe of
 the testbench (``tb/tb_trailer_probe.sv``, enabled by ``+trailer_probe``) follows the last
-trailer of each event through the unit ports to the event's first region header at the
-pins. It times every point at the core clock edge that takes the word or sees the pulse,
-and reports the steps of the event with the least trailer-to-header time. It fails the run
-if a point of that event is never seen, or if its total differs from the least that the
-lane receivers report. The release 1.1 column comes from ``python3 tools/run_tb.py
-own_slot_47`` at commit 8e256a6, whose RTL is that of release 1.1. The least event is
-event 1, whose last trailer came from link 2. Its six layers became ready in the same cycle
-(the same command at 6aed887, whose probe also reports them), because every marker took the
-same path behind that trailer, and the probe follows layer 5.
-A cut in the layer store therefore shortens the total only when it holds in every layer.
+trailer of each event through the unit ports to the event's first region header at the pins.
+It times every point at the core clock edge that takes the word or sees the pulse, and
+reports the steps of the event with the least trailer-to-header time. It fails the run if a
+point of that event is never seen, or if its total differs from the least that the lane
+receivers report. The release 1.1 column comes from ``python3 tools/run_tb.py own_slot_47``
+at commit 8e256a6, whose RTL is that of release 1.1. The least event is event 1, whose last
+trailer came from link 2. Its six layers became ready in the same cycle (the same command at
+6aed887, whose probe also reports them), because every marker took the same path behind that
+trailer, and the probe follows layer 5. A cut in the layer store therefore shortens the
+total only when it holds in every layer.
 
 .. list-table:: Trailer to header on own_slot_47
    :header-rows: 1
@@ -1549,11 +1549,11 @@ from the converter input to the complete event and the 20.8 cycles from there to
 at the pins are the same in both runs, so the difference lies in the first step. That step
 ends at a core clock edge after the link FIFO's crossing, and the testbench's link clocks
 run a few hundred ppm off the core clock, so the phase at which a trailer meets that edge
-changes from event to event. The last two steps are split
-differently. The table above took 13.0 cycles for the query side from the least figures of
-the query unit test, which come from different seeds, and gave the lane transmitter the
-rest. The probe times the low header entry at the lane port itself and finds 12.0 and 8.8
-cycles.
+changes from event to event. The last two steps are split differently. The table Trailer to
+header by unit took 13.0 cycles for the query side by adding the query unit test's least
+figures, each the least of its step over all the test's seeds, and gave the lane transmitter
+the rest. The probe times the low header entry at the lane port itself and finds 12.0 and
+8.8 cycles.
 
 All eight regions of the run are truncated at the deadline, and 86 of the 168 expected
 records are not sent. The testbench accepts each truncation by its usual rules (interface
