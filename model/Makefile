@@ -3,11 +3,11 @@ CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra -Wshadow
 EVENTS ?= 10000
 
-SOURCES := format.cpp geometry.cpp generator.cpp datapath.cpp cases.cpp efficiency.cpp
+SOURCES := format.cpp geometry.cpp generator.cpp datapath.cpp cases.cpp efficiency.cpp delivery.cpp
 OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
 HEADERS := jroi_model.h physics.h
 
-.PHONY: all test efficiency load occupancy clean
+.PHONY: all test efficiency load occupancy delivery clean
 
 all: $(BUILD)/jroi_model
 
@@ -38,6 +38,11 @@ load: $(BUILD)/jroi_model
 # Hottest-bin occupancy with the dense generator at 140 hits, outside CI. It sets HIT_BITS.
 occupancy: $(BUILD)/jroi_model
 	$(BUILD)/jroi_model occupancy --hits 140 --events $(EVENTS) --seed 1140 --report $(BUILD)/occupancy-140.txt
+
+# Records that the full-load stimulus loses with the design's latency at zero, outside CI.
+delivery: $(BUILD)/jroi_model
+	$(BUILD)/jroi_model delivery full_load_120 --seed 120
+	$(BUILD)/jroi_model delivery full_load_140 --seed 140
 
 clean:
 	rm -f $(OBJECTS) $(BUILD)/main.o $(BUILD)/test_model.o $(BUILD)/jroi_model $(BUILD)/test_model

@@ -26,6 +26,11 @@ constexpr int kSlotNs = 1000;
 constexpr int kMaskWords = 8;
 constexpr int kOccupancyBits = 36;
 constexpr int kHitBits = 19;             // HIT_BITS of the occupancy entry, the rest counts overflows
+constexpr int64_t kDeadlineNs = 2000;
+constexpr int64_t kDeadlineMarginNs = 70;   // the deadline stamp margin of seed_rx
+constexpr int64_t kLaneSymbolNs = 10;
+constexpr int kHeaderSymbols = 5;
+constexpr int kDelayBins = 5;            // seed delays 0 to 3, then later
 
 // BIT ARITHMETIC
 int64_t asr(int64_t value, int shift);
@@ -450,5 +455,52 @@ int run_efficiency(const Tuning& tuning, const GenParams& gen, int events, uint6
                    const std::string& report, const ModuleMask& mask = ModuleMask{});
 int run_occupancy(const Tuning& tuning, const GenParams& gen, int events, uint64_t seed, const std::string& report);
 int run_tuning(const Tuning& tuning, int hits, int events, uint64_t seed);
+
+// DELIVERY AT ZERO LATENCY
+// Times at the pins as the testbench drives them: link k starts 60k ns into its slot and the
+// seed link 30 ns, every word back to back at the nominal rate.
+struct PinTiming {
+  std::array<int64_t, kLinks> link_offset_ns{{0, 60, 120, 180}};
+  int64_t seed_offset_ns = 30;
+  int64_t marker_ns = 80;
+  int64_t seed_ns = 160;
+};
+
+struct PinTimes {
+  std::map<int, int64_t> seed_end;          // by seed index, last bit
+  std::map<int64_t, int64_t> event_complete;  // by event, last bit of its last trailer
+};
+
+struct LaneRegion {
+  uint32_t mask = 0;
+  int delay = 0;
+  int64_t seed_end_ns = 0;
+  int64_t ready_ns = 0;     // seed arrived and event complete
+  std::vector<int> symbols; // lane symbols of each expected record, in order
+};
+
+struct Delivery {
+  std::array<int64_t, kDelayBins> expected{};
+  std::array<int64_t, kDelayBins> sent{};
+  std::array<int64_t, kDelayBins> regions{};
+  std::array<int64_t, kDelayBins> truncated{};
+  std::array<int64_t, kDelayBins> waited{};   // regions that started after they were ready
+  static int64_t total(const std::array<int64_t, kDelayBins>& counts);
+};
+
+// Delivered lines of a testbench run
+struct TestbenchDelivery {
+  std::array<int64_t, kDelayBins> expected{};
+  std::array<int64_t, kDelayBins> sent{};
+  std::array<bool, kDelayBins> seen{};
+  int64_t expected_total = -1;
+  int64_t sent_total = -1;
+};
+
+PinTimes pin_times(const Scenario& scenario, const PinTiming& timing);
+std::vector<LaneRegion> lane_regions(const Scenario& scenario, const Result& result, const PinTimes& times);
+Delivery schedule_delivery(const std::vector<LaneRegion>& regions, int64_t deadline_ns, int64_t margin_ns);
+TestbenchDelivery read_testbench_delivery(const std::string& path);
+int run_delivery(const std::string& name, uint64_t seed, const std::string& testbench);
 
 }  // namespace jroi

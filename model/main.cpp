@@ -15,6 +15,8 @@ void usage() {
              "       jroi_model occupancy --hits N --events N --seed N [--report FILE] [GENERATOR] [TUNING] (dense unless\n"
              "           --generator uniform)\n"
              "       jroi_model tune --hits N --events N --seed N [TUNING]\n"
+             "       jroi_model delivery NAME --seed N [--testbench REPORT]: records of case NAME sent with the design's\n"
+             "           latency at zero, and the split of what a testbench run of the case did not send\n"
              "GENERATOR: --generator uniform|dense, and for dense --cluster-hits F (mean extra hits per layer of a seeded track),\n"
              "           --cluster-phi RAD, --cluster-cot F (spreads), --merge-strips N (cluster hits closer than this merge)\n"
              "TUNING: --win-phi, --win-z, --cut-phi, --cut-z, each six values for layers 0 to 5, as in 320,180,140,120,120,120\n"
@@ -60,7 +62,7 @@ int main(int argc, char** argv) {
     return 2;
   }
   const std::string command = argv[1];
-  std::string name, out, report;
+  std::string name, out, report, testbench;
   int hits = 120, events = 10000;
   unsigned long long seed = 1;
   double target = 0;
@@ -70,7 +72,7 @@ int main(int argc, char** argv) {
   bool good = true;
   bool uniform = false;
   int i = 2;
-  if (command == "case") {
+  if (command == "case" || command == "delivery") {
     if (argc < 3) {
       usage();
       return 2;
@@ -91,6 +93,7 @@ int main(int argc, char** argv) {
     else if (option == "--events") events = std::atoi(value);
     else if (option == "--target") target = std::atof(value);
     else if (option == "--report") report = value;
+    else if (option == "--testbench") testbench = value;
     else if (option == "--generator" && (std::string(value) == "uniform" || std::string(value) == "dense")) {
       gen.dense = std::string(value) == "dense";
       uniform = !gen.dense;
@@ -158,6 +161,7 @@ int main(int argc, char** argv) {
       if (!uniform) jroi::make_dense(gen);
       return jroi::run_occupancy(tuning, gen, events, seed, report);
     }
+    if (command == "delivery") return jroi::run_delivery(name, seed, testbench);
     if (command == "tune") return jroi::run_tuning(tuning, hits, events, seed);
   } catch (const std::exception& e) {
     std::fprintf(stderr, "jroi_model: %s\n", e.what());

@@ -4,6 +4,7 @@
 #include <exception>
 #include <filesystem>
 #include <fstream>
+#include <functional>
 #include <map>
 #include <set>
 #include <sstream>
@@ -881,6 +882,126 @@ void test_dense() {
   expect(equal, "cluster settings do not touch the uniform generator");
 }
 
+// DELIVERY AT ZERO LATENCY
+bool refused(const std::function<void()>& action) {
+  try {
+    action();
+  } catch (const std::exception&) {
+    return true;
+  }
+  return false;
+}
+
+LaneRegion lane_region(uint32_t mask, int delay, int64_t seed_end, int64_t ready, const std::vector<int>& symbols) {
+  LaneRegion region;
+  region.mask = mask;
+  region.delay = delay;
+  region.seed_end_ns = seed_end;
+  region.ready_ns = ready;
+  region.symbols = symbols;
+  return region;
+}
+
+void test_delivery() {
+  // Pin times: link 2 carries 47 hits from 120 ns, so its trailer ends at 120 + 49 x 20 ns.
+  // The seed follows the marker at 30 ns and ends at 270 ns, the next slot's at 1,270 ns.
+  Scenario s;
+  s.name = "hand";
+  s.num_slots = 2;
+  std::vector<uint32_t> heavy(47, 0x010203), light(2, 0x020304);
+  s.link_lines[0] = framed(0, 0, light, false);
+  s.link_lines[2] = framed(0, 0, heavy, false);
+  s.seed_lines = {{0, true, 0, -1}, {0, false, 0, 0}, {1, true, 0, -1}, {1, false, 0, 1}};
+  PinTimes times = pin_times(s, PinTiming{});
+  expect(times.seed_end.size() == 2 && times.seed_end[0] == 270 && times.seed_end[1] == 1270,
+         "seed ends at the pins");
+  expect(times.event_complete.size() == 1 && times.event_complete[0] == 1100,
+         "event complete at the last trailer at the pins");
+  s.link_lines[3] = framed(0, 0, light, false);
+  const std::vector<LinkLine> next = framed(1, 1, light, false);
+  s.link_lines[3].insert(s.link_lines[3].end(), next.begin(), next.end());
+  times = pin_times(s, PinTiming{});
+  expect(times.event_complete.size() == 2 && times.event_complete[0] == 1100 && times.event_complete[1] == 1260,
+         "each trailer completes its own event");
+  s.clock_stops.push_back({1, 500, 900, false});
+  expect(refused([&] { pin_times(s, PinTiming{}); }), "the schedule refuses clock stops");
+
+  // Schedule by hand, deadline 2,000 ns less a 70 ns margin. A is the review's own-slot region
+  // behind a 47-hit link: header at 1,100 to 1,150 ns, and records end by 2,200 ns, so 52 of
+  // 60 go. B waits for A to 2,200 ns and has to 2,360 ns, so 5 of 10 go. C goes to lanes 0
+  // and 2 and fits on both, one of them after B.
+  std::vector<LaneRegion> regions = {
+      lane_region(0x4, 0, 270, 1100, std::vector<int>(60, 2)),
+      lane_region(0x4, 0, 430, 1100, std::vector<int>(10, 2)),
+      lane_region(0x5, 1, 1270, 1270, {2, 3, 2}),
+  };
+  Delivery d = schedule_delivery(regions, 2000, 70);
+  expect(d.expected[0] == 70 && d.sent[0] == 57 && d.truncated[0] == 2 && d.waited[0] == 1,
+         "own-slot regions lose 13 records by hand");
+  expect(d.expected[1] == 6 && d.sent[1] == 6 && d.regions[1] == 2 && d.truncated[1] == 0 && d.waited[1] == 1,
+         "a region on two lanes counts on each");
+  expect(Delivery::total(d.expected) == 76 && Delivery::total(d.sent) == 63, "delivery totals");
+
+  // A record that ends at the deadline less the margin is sent (50 + 94 x 20 = 1,930 ns).
+  // After the first record that does not fit, a shorter one that would is dropped as well.
+  d = schedule_delivery({lane_region(0x1, 2, 0, 0, std::vector<int>(95, 2))}, 2000, 70);
+  expect(d.sent[2] == 94 && d.truncated[2] == 1, "a record ending at the limit is sent");
+  std::vector<int> mixed(93, 2);
+  mixed.push_back(3);
+  mixed.push_back(2);
+  d = schedule_delivery({lane_region(0x1, 3, 0, 0, mixed)}, 2000, 70);
+  expect(d.sent[3] == 93 && d.expected[3] == 95, "the region is cut at its first record that does not fit");
+  d = schedule_delivery({lane_region(0x2, 4, 0, 0, {}), lane_region(0x2, 4, 0, 0, {2})}, 2000, 70);
+  expect(d.regions[4] == 2 && d.sent[4] == 1 && d.waited[4] == 1, "an empty region still takes its header and trailer");
+  expect(refused([&] { schedule_delivery({lane_region(0x1, 5, 0, 0, {2})}, 2000, 70); }),
+         "a delay outside the bins is refused");
+
+  // Full chain: own-slot seeds behind link 2 at 47 hits wait for its trailer, and the schedule
+  // expects every record of the lane files.
+  s = make_case("full_load_short", 18);
+  Result r = run_model(s);
+  times = pin_times(s, PinTiming{});
+  regions = lane_regions(s, r, times);
+  bool behind = !regions.empty();
+  for (size_t i = 0; i < regions.size(); ++i)
+    behind &= regions[i].delay == 0 &&
+              regions[i].ready_ns >= int64_t(r.regions[i].slot) * kSlotNs + 120 + 49 * kWordNs;
+  expect(behind, "own-slot regions are ready at the heavy link's trailer");
+  int64_t listed = 0;
+  for (const auto& lines : r.lane_lines)
+    for (const std::string& line : lines) listed += line[0] == 'R';
+  d = schedule_delivery(regions, kDeadlineNs, kDeadlineMarginNs);
+  expect(Delivery::total(d.expected) == listed && d.sent[0] <= d.expected[0], "the schedule expects every lane record");
+  Result optional = r;
+  for (Region& region : optional.regions)
+    if (!region.records.empty()) {
+      region.records[0].sure = false;
+      break;
+    }
+  expect(refused([&] { lane_regions(s, optional, times); }), "an optional record is refused");
+
+  // Testbench figures
+  const std::string path = (std::filesystem::temp_directory_path() / "jroi_delivered_test.txt").string();
+  auto read_lines = [&](const std::string& text) {
+    std::ofstream(path) << text;
+    return read_testbench_delivery(path);
+  };
+  const std::string good =
+      "REPORT delivered delay 0: 13165 of 30647 expected records sent before the deadline, 42.96 %, 1479 of 1600 regions truncated\n"
+      "delivered delay 1: 29492 of 31309 expected records sent before the deadline, 94.20 %, 186 of 1652 regions truncated\n"
+      "delivered total: 42657 of 61956 expected records sent before the deadline, 68.85 %, 1665 of 3252 regions truncated\n";
+  const TestbenchDelivery run = read_lines(good);
+  expect(run.seen[0] && run.seen[1] && !run.seen[2] && run.expected[1] == 31309 && run.sent[0] == 13165 &&
+             run.expected_total == 61956 && run.sent_total == 42657,
+         "testbench delivered lines are read");
+  expect(refused([&] { read_lines("delivered delay 3: no expected records, so no fraction, 0 of 0 regions truncated\n" + good); }),
+         "a testbench share without expected records is refused");
+  expect(refused([&] { read_lines(good.substr(0, good.find("delivered total"))); }), "a missing total is refused");
+  expect(refused([&] { read_lines(good.substr(0, good.find('\n') + 1) + good); }), "a delay given twice is refused");
+  expect(refused([&] { read_lines(good + good.substr(good.find("delivered total"))); }), "a total given twice is refused");
+  std::filesystem::remove(path);
+}
+
 }  // namespace
 
 int main() {
@@ -898,6 +1019,7 @@ int main() {
     test_dense();
     test_mask();
     test_occupancy();
+    test_delivery();
   } catch (const std::exception& e) {
     std::printf("FAIL unexpected error: %s\n", e.what());
     ++failed;
