@@ -284,6 +284,7 @@ module tb_lane_rx
     int spare [logic [51:0]];
     int missing_shortest;
     int missing_required;
+    int delivered;
     realtime deadline;
     int key;
     int delay;
@@ -361,10 +362,13 @@ module tb_lane_rx
       need[want.records[i]] = need.exists(want.records[i]) ? need[want.records[i]] + 1 : 1;
     foreach (want.optional[i])
       spare[want.optional[i]] = spare.exists(want.optional[i]) ? spare[want.optional[i]] + 1 : 1;
+    delivered = 0;
     foreach (got.records[i]) begin
-      if (need.exists(got.records[i]) && need[got.records[i]] > 0)
+      if (need.exists(got.records[i]) && need[got.records[i]] > 0) begin
         need[got.records[i]]--;
-      else if (spare.exists(got.records[i]) && spare[got.records[i]] > 0)
+        if (seed_end.exists(key) && got.record_end[i] <= seed_end[key] + DEADLINE_NS)
+          delivered++;
+      end else if (spare.exists(got.records[i]) && spare[got.records[i]] > 0)
         spare[got.records[i]]--;
       else
         tb_error($sformatf("%s: record %s was not expected here", label,
@@ -383,6 +387,7 @@ module tb_lane_rx
       if (spare[record] > 0 && (missing_shortest == 0 || int'(record[51:48]) < missing_shortest))
         missing_shortest = int'(record[51:48]);
     records_missing += missing_required;
+    count_delivered(delay, want.records.size(), delivered);
     if (delay >= 0)
       missing_by_delay[delay] += missing_required;
 
@@ -578,6 +583,9 @@ module tb_lane_rx
       tb_error($sformatf("lane %0d: no expected stream was loaded", LANE));
     if (current != null || record_length != 0)
       tb_error($sformatf("lane %0d: a region was still open at the end", LANE));
+    foreach (expected[i])
+      count_delivered(seed_delay(int'({expected[i].header[76:65], expected[i].header[64:63]})),
+                      expected[i].records.size(), 0);
     foreach (expected[i])
       if (lost_to_reset(expected[i].header))
         tb_note($sformatf("lane %0d: region of lane%0d.txt line %0d was lost to the reset", LANE,

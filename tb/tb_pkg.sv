@@ -58,6 +58,10 @@ package tb_pkg;
   int      regions_by_delay [5] = '{0, 0, 0, 0, 0};  // delays 0 to 3, then later
   int      truncated_by_delay [5] = '{0, 0, 0, 0, 0};
   int      missing_by_delay [5] = '{0, 0, 0, 0, 0};
+  int      expected_by_delay [5] = '{0, 0, 0, 0, 0};   // required records of expected regions
+  int      delivered_by_delay [5] = '{0, 0, 0, 0, 0};  // of those, sent before the deadline
+  int      records_expected = 0;    // every delay, and regions whose seed was not seen
+  int      records_delivered = 0;
 
   // Event completion at the pins: every link that sent the header of an event has also
   // sent its trailer.
@@ -93,6 +97,36 @@ package tb_pkg;
       region_latency.push_back(last_record_end - seed_end[key]);
   endfunction
 
+  // DELIVERED RECORDS
+  // Expected records are the required records of every expected region on every lane of its
+  // mask, including regions that never came. Optional records are not counted.
+  function automatic void count_delivered(input int delay, input int expected_records,
+                                          input int delivered_records);
+    records_expected += expected_records;
+    records_delivered += delivered_records;
+    if (delay >= 0) begin
+      expected_by_delay[delay] += expected_records;
+      delivered_by_delay[delay] += delivered_records;
+    end
+  endfunction
+
+  // A share of no expected records is undefined. It fails a run given +delivered, which asks
+  // for the fraction, and is printed as such in any other run.
+  function automatic void report_delivered(input string label, input int delivered,
+                                           input int expected, input int truncated,
+                                           input int regions);
+    if (expected == 0) begin
+      $display("REPORT delivered %s: no expected records, so no fraction, %0d of %0d regions truncated",
+               label, truncated, regions);
+      if ($test$plusargs("delivered"))
+        tb_error($sformatf("delivered fraction of %s has no expected records", label));
+      return;
+    end
+    $display("REPORT delivered %s: %0d of %0d expected records sent before the deadline, %0.2f %%, %0d of %0d regions truncated",
+             label, delivered, expected, 100.0 * real'(delivered) / real'(expected), truncated,
+             regions);
+  endfunction
+
   function automatic real percentile(ref real values [$], input real share);
     int index;
     if (values.size() == 0)
@@ -108,6 +142,8 @@ package tb_pkg;
     real sum;
     int over;
     int events;
+    int regions;
+    int truncated;
     longint hits;
 
     hits = hits_sent[0] + hits_sent[1] + hits_sent[2] + hits_sent[3];
@@ -155,6 +191,19 @@ package tb_pkg;
         $display("REPORT delay %s: %0d regions, %0d truncated, %0d expected records not sent",
                  delay < 4 ? $sformatf("%0d", delay) : "4+", regions_by_delay[delay],
                  truncated_by_delay[delay], missing_by_delay[delay]);
+
+    for (int delay = 0; delay < 5; delay++)
+      if (delay < 4 || regions_by_delay[delay] != 0 || expected_by_delay[delay] != 0)
+        report_delivered(delay < 4 ? $sformatf("delay %0d", delay) : "delay 4+",
+                         delivered_by_delay[delay], expected_by_delay[delay],
+                         truncated_by_delay[delay], regions_by_delay[delay]);
+    regions = 0;
+    truncated = 0;
+    foreach (regions_by_delay[delay]) begin
+      regions += regions_by_delay[delay];
+      truncated += truncated_by_delay[delay];
+    end
+    report_delivered("total", records_delivered, records_expected, truncated, regions);
   endfunction
 
   function automatic logic [31:0] register_value(input int address);
