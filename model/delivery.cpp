@@ -204,10 +204,13 @@ int run_delivery(const std::string& name, uint64_t seed, const std::string& test
     }
     split(label, run.expected[d], run.sent[d], delivery.expected[d], delivery.sent[d]);
   }
+  if (!agree) {
+    std::fputs("FAIL: the testbench and the model expect different records\n", stdout);
+    return 1;
+  }
   split("total", run.expected_total, run.sent_total, Delivery::total(delivery.expected),
         Delivery::total(delivery.sent));
-  if (!agree) std::fputs("FAIL: the testbench and the model expect different records\n", stdout);
-  return agree ? 0 : 1;
+  return 0;
 }
 
 }  // namespace jroi
