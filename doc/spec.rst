@@ -1537,6 +1537,165 @@ Lane transmitter
 
 The lane transmitter and its crossing take 7.8 cycles to the header at the pins.
 
+Delivered records
+~~~~~~~~~~~~~~~~~
+
+The figure that the trigger sees is the delivered fraction: the expected lane records that
+leave the lane pins by their seed's 2 us deadline, over all expected lane records. The
+testbench counts it by seed delay (the slots from the event's slot to the seed's arrival
+slot) and in total, and ``make fullload`` prints it for both runs. The counting rules are:
+
+- An expected record is a required record (``R``) of an expected region, once for every
+  lane of the region's mask. Optional records (``Q``) are not counted.
+- A record is sent when the lane delivered it in its region and its last bit left by the
+  deadline. A region that never came counts all its records as not sent.
+- A share with no expected records has no fraction. It is printed as such, and under
+  ``+delivered``, which the ``fullload`` target gives, it fails the run.
+
+We split the records that are not sent into what the requirements force and what the
+design's latency adds. The forced share is what a design with no latency of its own would
+lose on the same stimulus, and ``jroi_model delivery NAME --seed N`` computes it. Each
+region is scheduled on every lane of its mask as follows:
+
+- The region is ready when its seed's last bit and the last trailer of its event have
+  arrived at the pins. Its header starts when it is ready and its lane is free.
+- The lane sends at its rate: 5 symbols of header, 2 or 3 a record, 1 of trailer, 10 ns
+  each. Regions go one at a time in seed order.
+- The region is cut, as the lane transmitter cuts it, at its first record that would end
+  after the deadline less the stamp margin, and every later record of the region is lost.
+
+The schedule makes these simplifications:
+
+- Window generation, the engines, the E+4 hold and the bin reads take no time and never
+  hold a region back. The transmitter's idle cycle between two regions is left out.
+- Pin times are nominal. Words go back to back from the testbench's offsets into the slot
+  (links 0, 60, 120 and 180 ns, seed link 30 ns). The transmitters' idle phase, up to 20 ns
+  on a hit link and 40 ns on the seed link, and their clock drift are ignored.
+- Regions keep seed order on a lane, where the design lets a region of a later event pass.
+  In the full-load stimulus every seed of a slot belongs to one event, so seed order is
+  also the order in which regions become ready.
+- Records keep the model's order within a region. The full-load runs have no long records,
+  so the order does not change the cut there.
+- The cut takes the whole stamp margin, which is the earliest deadline that the stamp can
+  give.
+
+In the full-load stimulus link 2 carries 47 hits and starts 120 ns into the slot, so an
+own-slot event is complete at 1,100 ns. That is 830 ns after the first seed (270 ns), where
+the own-slot case of the budget has 740 ns (Own-slot wait).
+
+The forced loss comes from two sources. An own-slot region waits for its event's hits, which
+arrive over the slot, and some lane slots carry more than 1,600 bits, so a region waits for
+the regions ahead of it. Everything else that the testbench finds missing is the design
+loss. The tables give both full-load runs (``make fullload`` on commit afa2b9c, whose RTL is
+that of c906268). The forced loss is from ``jroi_model delivery full_load_120 --seed 120``
+and ``full_load_140 --seed 140`` of the same commit, which the target also runs.
+
+.. list-table:: Delivered records at 120 hits
+   :header-rows: 1
+
+   * - Seed delay
+     - Expected
+     - Sent
+     - Fraction (%)
+     - Forced loss
+     - Design loss
+     - Truncated regions
+   * - 0
+     - 30,647
+     - 13,165
+     - 42.96
+     - 1,083
+     - 16,399
+     - 1,479 of 1,600
+   * - 1
+     - 31,309
+     - 29,492
+     - 94.20
+     - 265
+     - 1,552
+     - 186 of 1,652
+   * - 2
+     - 32,043
+     - 29,365
+     - 91.64
+     - 293
+     - 2,385
+     - 267 of 1,673
+   * - 3
+     - 32,275
+     - 29,740
+     - 92.15
+     - 345
+     - 2,190
+     - 235 of 1,658
+   * - Total
+     - 126,274
+     - 101,762
+     - 80.59
+     - 1,986
+     - 22,526
+     - 2,167 of 6,583
+
+.. list-table:: Delivered records at 140 hits
+   :header-rows: 1
+
+   * - Seed delay
+     - Expected
+     - Sent
+     - Fraction (%)
+     - Forced loss
+     - Design loss
+     - Truncated regions
+   * - 0
+     - 32,124
+     - 13,090
+     - 40.75
+     - 1,274
+     - 17,760
+     - 1,540 of 1,621
+   * - 1
+     - 32,364
+     - 30,088
+     - 92.97
+     - 222
+     - 2,054
+     - 224 of 1,621
+   * - 2
+     - 32,509
+     - 30,191
+     - 92.87
+     - 212
+     - 2,106
+     - 239 of 1,637
+   * - 3
+     - 33,454
+     - 30,866
+     - 92.26
+     - 322
+     - 2,266
+     - 242 of 1,662
+   * - Total
+     - 130,451
+     - 104,235
+     - 79.90
+     - 2,030
+     - 24,186
+     - 2,245 of 6,541
+
+With no latency of its own the design would deliver 98.43 % of the records at 120 hits and
+98.44 % at 140, and own-slot seeds 96.47 % and 96.03 %. We read the tables as follows:
+
+- The design's latency makes more than nine tenths of the loss at both loads. Own-slot
+  seeds lose the most, 57 % of their records at 120 hits against 3.5 % forced, because
+  the trailer-to-header time follows the whole slot of arrivals.
+- Seeds one to three slots late still lose about 6 to 8 %, against at most about 1 %
+  forced. Their regions start at least the seed-to-header time (668.8 ns) after the seed,
+  and a lane whose slot is full then has less of the 2 us left for the regions queued
+  behind.
+- Within the simplifications above, the forced loss is what no cut of the design's latency
+  can recover. Shortening the trailer-to-header time raises the delay 0 figures, and only a
+  shorter seed-to-header time raises the others.
+
 Engine allowance
 ~~~~~~~~~~~~~~~~
 
