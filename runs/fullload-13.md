@@ -61,7 +61,9 @@ on the release 1.0 RTL.
   coverage unchanged at 98.3 % (3,949 of 4,019 lines). Those runs are not given
   `+delivered`, and 29 of them print a delay without expected records as such.
 
-Not run: a second stimulus seed or Verilator seed, `make gate` and the gate-level
-elaboration of CI, which compile the two changed testbench files. The
-zero-latency schedule keeps seed order and nominal pin times (doc/spec.rst lists its
-simplifications), so the forced loss is an estimate and not a proven floor.
+- `python3 tools/run_tb.py --gate --elaborate` elaborates the changed testbench on the
+  synthesized netlist of the same RTL.
+
+Not run: a second stimulus seed or Verilator seed, and the smoke case of `make gate`. The zero-latency schedule keeps seed order and
+nominal pin times (doc/spec.rst lists its simplifications), so the forced loss is an
+estimate and not a proven floor.
