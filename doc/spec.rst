@@ -1656,10 +1656,11 @@ With both parts the trailer reaches the router input 11.1 cycles after its last 
 of 16.1, five cycles (62.5 ns) sooner.
 
 On cba7308 ``make fullload`` gives a least trailer-to-header time of 676.6 ns in both runs,
-against 736.6 ns on c906268. The trailer probe on own_slot_47 gives 6.2 cycles for the
-receiver and link FIFO and 5.0 for the converter, against 10.2 and 6.0. The header leaves on
-a lane clock edge, so the lane step grows from 8.8 to 9.0 cycles and the whole time falls by
-60.0 ns, from 737.7 to 677.7 ns (runs/ooc-r12-front.md).
+against 736.6 ns on c906268. ``python3 tools/run_tb.py own_slot_47`` at be61944 gives 6.2
+cycles for the receiver and link FIFO and 5.0 for the converter, against the 10.2 and 6.0
+of release 1.1. The header leaves on a lane clock edge, so the lane step grows from 8.8 to
+9.0 cycles and the whole time falls by 60.0 ns, from 737.7 to 677.7 ns (54.2 cycles,
+runs/ooc-r12-front.md).
 
 Hit router
 ^^^^^^^^^^

@@ -74,9 +74,24 @@ so every core path of the link FIFOs is faster than 114.31 and 118.25 MHz.
 | Records not sent at seed delay 0, 120 / 140 hits | 17,482 / 19,034 | 14,559 / 16,026 |
 
 Delays 1 to 3 are unchanged, except four fewer records not sent at delay 1 and 140 hits.
+After main was merged, `make fullload` at be61944 also reports the delivered fraction, whose
+release 1.1 figures are those of runs/fullload-13.md (same RTL as c906268, same stimulus):
 
-The trailer probe of 521af48 (testbench and case own_slot_47, not yet in this branch) was run
-on both RTL versions with `python3 tools/run_tb.py --design <checkout> own_slot_47`:
+| Delivered before the deadline | 120 hits, before | 120 hits, after | 140 hits, before | 140 hits, after |
+|---|---|---|---|---|
+| Seed delay 0 | 42.96 % | 52.49 % | 40.75 % | 50.11 % |
+| Total | 80.59 % | 82.90 % | 79.90 % | 82.21 % |
+| Records lost to the design's latency | 22,526 | 19,603 | 24,186 | 21,174 |
+
+```
+  delivered total: 104685 of 126274 expected records sent before the deadline, 82.90 %, 2008 of 6583 regions truncated
+  delivered total: 107247 of 130451 expected records sent before the deadline, 82.21 %, 2110 of 6541 regions truncated
+```
+
+The trailer probe and the case own_slot_47 were first run from a copy of their own commit
+(521af48) on both RTL versions, with `python3 tools/run_tb.py --design <checkout>
+own_slot_47`. After main was merged, `python3 tools/run_tb.py own_slot_47` at be61944 gave
+the same lines:
 
 ```
   trailer step Link receiver and link FIFO, pins to the converter input: 6.2 core cycles
@@ -99,7 +114,9 @@ the pins, and the lane step grows by 0.2 cycles.
 
 On cba7308: `tools/lint.sh` clean, `tb/unit/front/run.sh` 59 of 59, `tb/unit/io/run.sh` 14 of
 14, `make tb` 57 of 57 with 98.3 % of the RTL lines covered (link_fifo 4 of 4, cdc_fifo 109 of
-109, l2g_converter 156 of 156). No unit test expectation was changed. Three faults planted by
+109, l2g_converter 156 of 156). At be61944, with own_slot_47 added, `make tb` passes 58 of 58
+at the same coverage. Both runs keep the one listed miss, reset_eth, which does not involve
+these units. No unit test expectation was changed. Three faults planted by
 hand in copies of the RTL failed `tb_hit_link` (link 0): the port always on the crossing FIFO
 (`rd_data = cross_data`), `store_empty` set in the cycle of a push, and the Gray fetch
 address one word behind.
