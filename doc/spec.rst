@@ -1523,8 +1523,96 @@ boundary register and the event table take two more.
 Layer store
 ^^^^^^^^^^^
 
-The layer FIFO takes 3 cycles from push to head, and the marker passes the three filing
-stages and all nine cascade stages before the filed pulse, 13 cycles.
+The marker spends 16 cycles in the store on the directed case: 3 in the layer FIFO from push
+to head, and 13 from its pop to the filed pulse, which is registered as the marker leaves
+cascade stage 8. Two cuts take 5 of them.
+
+.. list-table:: Layer store budget
+   :header-rows: 1
+
+   * - Step (core cycles)
+     - Release 1.1
+     - Filed pulse at stage 6
+     - And layer FIFO fall-through
+   * - Layer FIFO, push to head
+     - 3
+     - 3
+     - 1
+   * - Pop to the filed pulse
+     - 13
+     - 10
+     - 10
+   * - Total
+     - 16
+     - 13
+     - 11
+
+Filed pulse at stage 6 (3 cycles):
+
+- A hit writes slot k in cascade stage 2k, so its last write is the slot 3 write in stage 6.
+  Stages 7 and 8 only wait for the word that this write pushes out of slot 3, for the
+  overflow test and the occupancy count. The marker writes nothing.
+- The pulse is now high in the cycle in which the marker is in stage 6. Every word ahead of
+  the marker is then in stage 7 or beyond, so its last write took place at the end of an
+  earlier cycle, and the pulse keeps its meaning.
+- The removed cycles waited only for the pushed-out word of the last hit, which no query
+  reads. The pulses keep their order and ``filed_event``. The overflow and occupancy pulses
+  of the last hit now come up to two cycles after ``filed``, and nothing that acts on
+  ``filed`` reads them.
+- A pulse timed from the last slot 3 write instead of from the marker would gain more only
+  when the marker has no write right ahead of it. On the directed case the last layer 5 hit
+  is right ahead, so the fixed stage gives the same figure with no extra logic.
+
+Layer FIFO fall-through (2 cycles):
+
+- A word pushed into an empty layer FIFO (no word in the RAM or in its output register, and
+  the head empty or popped in that cycle) is loaded into the head register at once and does
+  not pass the block RAM. A word that finds the FIFO busy takes the RAM path as before, so
+  the order is kept.
+- The two removed cycles are the RAM write and the registered RAM read, which an empty FIFO
+  does not need.
+- The flag for a new event (``head_new``) is computed at the push against the last pushed
+  word and stored with the word, so the compare leaves the RAM output, the worst path of
+  the store today. The head stays a register, so the pop and the column switch see the
+  same timing as before.
+- These 2 cycles count only when the store with its counters passes ``tools/ooc_store.sh``
+  on seeds 1 and 2, with its 6-level depth check (DR-14). The link FIFO instantiates the
+  same FIFO with the fall-through off.
+
+With the filed pulse of layer L for event E high in cycle t, the last cascade write of an
+earlier word of E in L is in cycle t-1 at the latest. The first port B read of L for E
+comes in cycle t+8 at the earliest:
+
+.. list-table:: Least delay from filed to port B
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - ``filed`` high at the store output
+   * - t+1
+     - the router's boundary register
+   * - t+2
+     - ``col_layer_ready`` set in the event table
+   * - t+3
+     - the pool entry's read status
+   * - t+4
+     - the pick register, dispatch
+   * - t+5
+     - ``load`` at the engine
+   * - t+6
+     - ``rd_en`` in the engine's read slot (t+7 in the other slot)
+   * - t+7
+     - the store's request register
+   * - t+8
+     - port B read (``b_ce``, ``b_addr``)
+
+Every read of E in L therefore comes at least 9 cycles after the last cascade write of E in
+L, and port B never reads a word of E that the cascade is still writing. The rule that later
+cuts must keep is: the first port B read of a layer for an event is at least 8 cycles after
+the cycle in which that layer's ``filed`` for the event is high. The words behind the marker
+belong to later events and go to other columns, and E+4 takes the column of E only after
+every seed of E has been read (The E+4 hold).
 
 Query side
 ^^^^^^^^^^
