@@ -138,8 +138,10 @@ is dropped and counted in the layer's ``RANGE_ERRORS``. A hit in range enters th
 cascade: it is written to slot 0, and each word read out of slot k by READBEFOREWRITE is
 written to slot k+1 two cycles later. Back-to-back hits to one bin therefore need no
 read-modify-write. A marker (end of an event for this layer) follows the same nine stages
-without writing, and its ``filed`` pulse means that every earlier word of the layer is in
-the RAM.
+without writing. Its ``filed`` pulse is high in the cycle in which the marker is in stage 6,
+where a hit writes slot 3, and means that every earlier word of the layer has done its last
+write. The least delay from the pulse to a read of the event is a rule of the design
+(Trailer-to-header cuts, Layer store).
 
 - Slot 0 holds the newest hit of a bin.
 - A word pushed out of slot 3 is counted in ``OVERFLOWS`` when it is valid and its tag is the
@@ -659,8 +661,9 @@ that pops it, and the release takes one register stage, so the marker is loaded 
 cycle after the pop of the last trailer that the layer waits for. A marker has priority over hits in its
 layer, and no hit of a later event enters the layer before it. A hit from a link outside the
 mask is still routed and can follow the marker, so the mask must name every link with
-modules in the layer. Layer L is ready for E when its marker has passed the cascade. An
-engine reads layer L for E only when L is ready, and layers are released one by one.
+modules in the layer. Layer L is ready for E when its ``filed`` pulse for E has reached the
+event table. An engine reads layer L for E only when L is ready, and layers are released
+one by one.
 
 The E+4 hold
 ~~~~~~~~~~~~
@@ -1454,8 +1457,8 @@ marker that it releases:
   scrubber (runs/fullload-10.md). These four cycles are held longer than the job needs.
 - The marker passes the three filing stages and all nine cascade stages, so that
   ``filed`` means that every earlier word of the layer is in the RAM. A marker with no
-  write ahead of it could be reported up to 12 cycles earlier. That is a change of the
-  layer store that is not made.
+  write ahead of it could be reported up to 12 cycles earlier. Release 1.2 raises the pulse
+  3 cycles earlier, from the last write (Trailer-to-header cuts).
 - The receiver's gearing, framing and crossing, the converter's five stages and output
   FIFO, and the query side are unchanged.
 

@@ -12,7 +12,7 @@ module layer_store
   input  logic         in_valid,
   output logic         in_ready,
 
-  output logic         filed,            // pulse: a marker passed the cascade
+  output logic         filed,            // pulse: every word ahead of a marker is written
   output logic [EVENT_BITS-1:0] filed_event,
   input  logic         full_scrub,       // pulse
   output logic         scrub_busy,
@@ -47,6 +47,7 @@ module layer_store
   localparam int FIFO_DEPTH = 32;
   localparam int ADDR_BITS = 10;                    // {column bit 0, bin}
   localparam int TOKEN_STAGES = 2 * NUM_SLOTS + 1;  // slot k is written by token stage 2k
+  localparam int FILED_STAGE = 2 * (NUM_SLOTS - 1); // marker stage of the filed pulse
   localparam int HOST_READ_PERIOD = 16;
   localparam int BACKLOG_BITS = 14;
   localparam int EVENT_LSB = $bits(layer_word_t) - 1 - EVENT_BITS;
@@ -363,6 +364,15 @@ module layer_store
       if (token[stage].valid) busy_next[token[stage].half] = 1'b1;
   end
 
+  // FILED PULSE
+  // Raised while the marker is in the stage that writes slot 3. Every word ahead of it has
+  // then done its last write, and the later stages only carry the pushed-out word.
+  always_ff @(posedge clk) begin
+    filed <= !rst && token[FILED_STAGE-1].marker;
+    if (token[FILED_STAGE-1].marker)
+      filed_event <= token[FILED_STAGE-1].event_number;
+  end
+
   // END OF CASCADE
   slot_word_t pushed_out;
 
@@ -371,16 +381,12 @@ module layer_store
   always_ff @(posedge clk) begin
     if (rst) begin
       cnt_overflow <= 1'b0;
-      filed <= 1'b0;
       occupancy_valid <= 1'b0;
     end else begin
       cnt_overflow <= token[TOKEN_STAGES-1].write && pushed_out.valid
                    && pushed_out.tag == token[TOKEN_STAGES-1].tag;
-      filed <= token[TOKEN_STAGES-1].marker;
       occupancy_valid <= token[TOKEN_STAGES-1].write;
     end
-    if (token[TOKEN_STAGES-1].marker)
-      filed_event <= token[TOKEN_STAGES-1].event_number;
     occupancy_bin <= token[TOKEN_STAGES-1].addr[8:0];
   end
 

@@ -393,8 +393,8 @@ module tb_layer_store;
     cycles(4);
     if (filed_count[event_number] != 1)
       error($sformatf("filed pulsed %0d times", filed_count[event_number]));
-    if (filed_cycle[event_number] < first_pop + 5 + 2 * NUM_SLOTS)
-      error("filed before the last hit left slot 3");
+    if (filed_cycle[event_number] < first_pop + 5 + 2 * (NUM_SLOTS - 1) + 1)
+      error("filed before the last hit wrote slot 3");
     if (n_overflow != 2 || ref_overflow != 2)
       error($sformatf("overflow count %0d, expected 2", n_overflow));
     if (n_hit != 6)
