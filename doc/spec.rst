@@ -133,7 +133,10 @@ Filing
 ~~~~~~
 
 The layer FIFO (32 words of ``layer_word_t`` in block RAM) feeds a three-stage filing pipeline: the
-bin-base lookup, the offsets, and the range check of the interface note. A hit out of range
+bin-base lookup, the offsets, and the range check of the interface note. A word pushed into
+the empty FIFO is in its head register in the next cycle, without passing the block RAM.
+Behind other words it takes the RAM path and reaches the head three cycles after its push
+at the earliest. A hit out of range
 is dropped and counted in the layer's ``RANGE_ERRORS``. A hit in range enters the nine-stage
 cascade: it is written to slot 0, and each word read out of slot k by READBEFOREWRITE is
 written to slot k+1 two cycles later. Back-to-back hits to one bin therefore need no

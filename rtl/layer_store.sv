@@ -161,7 +161,8 @@ module layer_store
     .DEPTH(FIFO_DEPTH),
     .KEY_LSB(EVENT_LSB),
     .KEY_WIDTH(EVENT_BITS),
-    .DISTRIBUTED(1'b0)
+    .DISTRIBUTED(1'b0),
+    .FALL_THROUGH(1'b1)
   ) u_fifo (
     .clk,
     .rst,
