@@ -601,7 +601,8 @@ Resources
 A counter block takes one DP16KD, so the six layers take 6. Timed alone at 107 MHz on seed 1,
 the block takes 288 LUT4 and 264 flip-flops and reaches 159.2 MHz, and with the far
 registers 296 LUT4, 309 flip-flops and 152.4 MHz. The layer store with its counters, as
-``tools/ooc_store.sh`` times it, is recorded in runs/ooc-store-counters.md.
+``tools/ooc_store.sh`` times it, is recorded in runs/ooc-store-counters.md, and with the
+cuts of release 1.2 in runs/ooc-r12-store.md.
 
 Events and ordering
 -------------------
@@ -1582,8 +1583,11 @@ Layer FIFO fall-through (2 cycles):
   the store today. The head stays a register, so the pop and the column switch see the
   same timing as before.
 - These 2 cycles count only when the store with its counters passes ``tools/ooc_store.sh``
-  on seeds 1 and 2, with its 6-level depth check (DR-14). The link FIFO instantiates the
-  same FIFO with the fall-through off.
+  on seeds 1 and 2, with its 6-level depth check (DR-14). It does, at 133.07 and 132.77 MHz
+  against 128.72 and 114.34 MHz before the cuts (runs/ooc-r12-store.md, 94158e3). The link
+  FIFO instantiates the same FIFO with the fall-through off.
+- ``make fullload`` on 94158e3 gives a least trailer-to-header time of 676.6 ns at 120 and
+  140 hits, against 736.6 ns on c906268, 60 ns for the 62.5 ns of the two cuts.
 
 With the filed pulse of layer L for event E high in cycle t, the last cascade write of an
 earlier word of E in L is in cycle t-1 at the latest. The first port B read of L for E
