@@ -1647,6 +1647,34 @@ Layer FIFO fall-through (2 cycles):
 - ``make fullload`` on 94158e3 gives a least trailer-to-header time of 676.6 ns at 120 and
   140 hits, against 736.6 ns on c906268, 60 ns for the 62.5 ns of the two cuts.
 
+The probe on own_slot_47 (``python3 tools/run_tb.py own_slot_47``) gives the store's steps as
+budgeted. The lane transmitter's step moves by a fraction of a cycle with the phase of the
+lane clock, so the total falls by 4.8 cycles and not 5.
+
+.. list-table:: Layer store cuts on own_slot_47
+   :header-rows: 1
+
+   * - Step (core cycles)
+     - 142885b
+     - Filed pulse at stage 6 (RTL of 044b901)
+     - And layer FIFO fall-through (c92011e)
+   * - Layer FIFO
+     - 3.0
+     - 3.0
+     - 1.0
+   * - Filing pipeline and cascade to the filed pulse
+     - 13.0
+     - 10.0
+     - 10.0
+   * - Lane transmitter and its crossing to the header at the pins
+     - 8.8
+     - 9.4
+     - 9.0
+   * - Total, least
+     - 59.0 (737.7 ns)
+     - 56.6 (707.7 ns)
+     - 54.2 (677.7 ns)
+
 With the filed pulse of layer L for event E high in cycle t, the last cascade write of an
 earlier word of E in L is in cycle t-1 at the latest. The first port B read of L for E
 comes in cycle t+8 at the earliest:

@@ -64,10 +64,37 @@ The budget is 3 and then 2 core cycles (37.5 and 25 ns). The runs give 30 ns for
 60 ns in all against 62.5. The header leaves on the lane clock, so the figure moves in steps
 of that clock, not of the core clock. Seed delays 1 to 3 are unchanged, as expected.
 
+## Directed case
+
+After main was merged (c92011e), `python3 tools/run_tb.py own_slot_47` ran with the trailer
+probe on main's RTL (142885b, with `--design`), on the RTL of 044b901 and on c92011e. The
+probe follows event 1, whose last trailer comes from link 2 and whose markers all follow it.
+
+| Step (core cycles) | 142885b | 044b901 RTL | c92011e |
+|---|---|---|---|
+| Layer FIFO | 3.0 | 3.0 | 1.0 |
+| Filing pipeline and cascade to the filed pulse | 13.0 | 10.0 | 10.0 |
+| Lane transmitter and its crossing to the header at the pins | 8.8 | 9.4 | 9.0 |
+| Every other step | 34.2 | 34.2 | 34.2 |
+| Total, least | 59.0 (737.7 ns) | 56.6 (707.7 ns) | 54.2 (677.7 ns) |
+| Expected records sent before the deadline | 82 of 168 | 94 of 168 | 100 of 168 |
+
+```
+  trailer step Layer FIFO: 1.0 core cycles
+  trailer step Filing pipeline and cascade to the filed pulse: 10.0 core cycles
+  trailer to header: 677.7 ns, 54.2 core cycles
+```
+
+The store's steps fall by exactly the 5 budgeted cycles. The lane transmitter's step only
+moves with the lane clock's phase. All 8 regions of the case are still truncated, because
+42.2 cycles are needed and the other units have not been cut yet.
+
 ## Other checks
 
 - `make tb` on 94158e3: 57 passed, 0 failed, one known miss (reset_eth, listed before), RTL
   line coverage 3,948 of 4,024 (98.1 %), `store_fifo` 37 of 37 and `layer_store` 249 of 259.
+  After the merge of main (c92011e, which adds own_slot_47): 58 passed, 0 failed, the same
+  known miss and the same coverage.
 - `tools/lint.sh`: clean.
 - tb/unit/io, which holds the link FIFO: 14 of 14.
 - tb/unit/store: 12 of 13 on the default simulator seed, failing DR-24 (below). DR-1 checks the
@@ -108,8 +135,6 @@ default seed until it is.
 
 ## Not checked
 
-- The directed case own_slot_47 and its by-unit probe are not on main yet, so the cuts are
-  measured only by `make fullload` above.
 - No committed check holds the rule of at least 8 cycles from `filed` to the first port B
   read of that event. The store unit testbench reads columns at any time, so an assertion in
   the store would have to sit in the core or its testbench.
