@@ -133,13 +133,18 @@ Filing
 ~~~~~~
 
 The layer FIFO (32 words of ``layer_word_t`` in block RAM) feeds a three-stage filing pipeline: the
-bin-base lookup, the offsets, and the range check of the interface note. A hit out of range
+bin-base lookup, the offsets, and the range check of the interface note. A word pushed into
+the empty FIFO is in its head register in the next cycle, without passing the block RAM.
+Behind other words it takes the RAM path and reaches the head three cycles after its push
+at the earliest. A hit out of range
 is dropped and counted in the layer's ``RANGE_ERRORS``. A hit in range enters the nine-stage
 cascade: it is written to slot 0, and each word read out of slot k by READBEFOREWRITE is
 written to slot k+1 two cycles later. Back-to-back hits to one bin therefore need no
 read-modify-write. A marker (end of an event for this layer) follows the same nine stages
-without writing, and its ``filed`` pulse means that every earlier word of the layer is in
-the RAM.
+without writing. Its ``filed`` pulse is high in the cycle in which the marker is in stage 6,
+where a hit writes slot 3, and means that every earlier word of the layer has done its last
+write. The least delay from the pulse to a read of the event is a rule of the design
+(Trailer-to-header cuts, Layer store).
 
 - Slot 0 holds the newest hit of a bin.
 - A word pushed out of slot 3 is counted in ``OVERFLOWS`` when it is valid and its tag is the
@@ -596,7 +601,8 @@ Resources
 A counter block takes one DP16KD, so the six layers take 6. Timed alone at 107 MHz on seed 1,
 the block takes 288 LUT4 and 264 flip-flops and reaches 159.2 MHz, and with the far
 registers 296 LUT4, 309 flip-flops and 152.4 MHz. The layer store with its counters, as
-``tools/ooc_store.sh`` times it, is recorded in runs/ooc-store-counters.md.
+``tools/ooc_store.sh`` times it, is recorded in runs/ooc-store-counters.md, and with the
+cuts of release 1.2 in runs/ooc-r12-store.md.
 
 Events and ordering
 -------------------
@@ -659,8 +665,9 @@ that pops it, and the release takes one register stage, so the marker is loaded 
 cycle after the pop of the last trailer that the layer waits for. A marker has priority over hits in its
 layer, and no hit of a later event enters the layer before it. A hit from a link outside the
 mask is still routed and can follow the marker, so the mask must name every link with
-modules in the layer. Layer L is ready for E when its marker has passed the cascade. An
-engine reads layer L for E only when L is ready, and layers are released one by one.
+modules in the layer. Layer L is ready for E when its ``filed`` pulse for E has reached the
+event table. An engine reads layer L for E only when L is ready, and layers are released
+one by one.
 
 The E+4 hold
 ~~~~~~~~~~~~
@@ -1454,8 +1461,8 @@ marker that it releases:
   scrubber (runs/fullload-10.md). These four cycles are held longer than the job needs.
 - The marker passes the three filing stages and all nine cascade stages, so that
   ``filed`` means that every earlier word of the layer is in the RAM. A marker with no
-  write ahead of it could be reported up to 12 cycles earlier. That is a change of the
-  layer store that is not made.
+  write ahead of it could be reported up to 12 cycles earlier. Release 1.2 raises the pulse
+  3 cycles earlier, from the last write (Trailer-to-header cuts).
 - The receiver's gearing, framing and crossing, the converter's five stages and output
   FIFO, and the query side are unchanged.
 
@@ -1672,8 +1679,127 @@ boundary register and the event table take two more.
 Layer store
 ^^^^^^^^^^^
 
-The layer FIFO takes 3 cycles from push to head, and the marker passes the three filing
-stages and all nine cascade stages before the filed pulse, 13 cycles.
+The marker spends 16 cycles in the store on the directed case: 3 in the layer FIFO from push
+to head, and 13 from its pop to the filed pulse, which is registered as the marker leaves
+cascade stage 8. Two cuts take 5 of them.
+
+.. list-table:: Layer store budget
+   :header-rows: 1
+
+   * - Step (core cycles)
+     - Release 1.1
+     - Filed pulse at stage 6
+     - And layer FIFO fall-through
+   * - Layer FIFO, push to head
+     - 3
+     - 3
+     - 1
+   * - Pop to the filed pulse
+     - 13
+     - 10
+     - 10
+   * - Total
+     - 16
+     - 13
+     - 11
+
+Filed pulse at stage 6 (3 cycles):
+
+- A hit writes slot k in cascade stage 2k, so its last write is the slot 3 write in stage 6.
+  Stages 7 and 8 only wait for the word that this write pushes out of slot 3, for the
+  overflow test and the occupancy count. The marker writes nothing.
+- The pulse is now high in the cycle in which the marker is in stage 6. Every word ahead of
+  the marker is then in stage 7 or beyond, so its last write took place at the end of an
+  earlier cycle, and the pulse keeps its meaning.
+- The removed cycles waited only for the pushed-out word of the last hit, which no query
+  reads. The pulses keep their order and ``filed_event``. The overflow and occupancy pulses
+  of the last hit now come up to two cycles after ``filed``, and nothing that acts on
+  ``filed`` reads them.
+- A pulse timed from the last slot 3 write instead of from the marker would gain more only
+  when the marker has no write right ahead of it. On the directed case the last layer 5 hit
+  is right ahead, so the fixed stage gives the same figure with no extra logic.
+
+Layer FIFO fall-through (2 cycles):
+
+- A word pushed into an empty layer FIFO (no word in the RAM or in its output register, and
+  the head empty or popped in that cycle) is loaded into the head register at once and does
+  not pass the block RAM. A word that finds the FIFO busy takes the RAM path as before, so
+  the order is kept.
+- The two removed cycles are the RAM write and the registered RAM read, which an empty FIFO
+  does not need.
+- The flag for a new event (``head_new``) is computed at the push against the last pushed
+  word and stored with the word, so the compare leaves the RAM output, the worst path of
+  the store today. The head stays a register, so the pop and the column switch see the
+  same timing as before.
+- These 2 cycles count only when the store with its counters passes ``tools/ooc_store.sh``
+  on seeds 1 and 2, with its 6-level depth check (DR-14). It does, at 133.07 and 132.77 MHz
+  against 128.72 and 114.34 MHz before the cuts (runs/ooc-r12-store.md, 94158e3). The link
+  FIFO instantiates the same FIFO with the fall-through off.
+- ``make fullload`` on 94158e3 gives a least trailer-to-header time of 676.6 ns at 120 and
+  140 hits, against 736.6 ns on c906268, 60 ns for the 62.5 ns of the two cuts.
+
+The probe on own_slot_47 (``python3 tools/run_tb.py own_slot_47``) gives the store's steps as
+budgeted. The lane transmitter's step moves by a fraction of a cycle with the phase of the
+lane clock, so the total falls by 4.8 cycles and not 5.
+
+.. list-table:: Layer store cuts on own_slot_47
+   :header-rows: 1
+
+   * - Step (core cycles)
+     - 142885b
+     - Filed pulse at stage 6 (RTL of 044b901)
+     - And layer FIFO fall-through (c92011e)
+   * - Layer FIFO
+     - 3.0
+     - 3.0
+     - 1.0
+   * - Filing pipeline and cascade to the filed pulse
+     - 13.0
+     - 10.0
+     - 10.0
+   * - Lane transmitter and its crossing to the header at the pins
+     - 8.8
+     - 9.4
+     - 9.0
+   * - Total, least
+     - 59.0 (737.7 ns)
+     - 56.6 (707.7 ns)
+     - 54.2 (677.7 ns)
+
+With the filed pulse of layer L for event E high in cycle t, the last cascade write of an
+earlier word of E in L is in cycle t-1 at the latest. The first port B read of L for E
+comes in cycle t+8 at the earliest:
+
+.. list-table:: Least delay from filed to port B
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - ``filed`` high at the store output
+   * - t+1
+     - the router's boundary register
+   * - t+2
+     - ``col_layer_ready`` set in the event table
+   * - t+3
+     - the pool entry's read status
+   * - t+4
+     - the pick register, dispatch
+   * - t+5
+     - ``load`` at the engine
+   * - t+6
+     - ``rd_en`` in the engine's read slot (t+7 in the other slot)
+   * - t+7
+     - the store's request register
+   * - t+8
+     - port B read (``b_ce``, ``b_addr``)
+
+Every read of E in L therefore comes at least 9 cycles after the last cascade write of E in
+L, and port B never reads a word of E that the cascade is still writing. The rule that later
+cuts must keep is: the first port B read of a layer for an event is at least 8 cycles after
+the cycle in which that layer's ``filed`` for the event is high. The words behind the marker
+belong to later events and go to other columns, and E+4 takes the column of E only after
+every seed of E has been read (The E+4 hold).
 
 Query side
 ^^^^^^^^^^
