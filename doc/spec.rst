@@ -1530,7 +1530,67 @@ Query side
 ^^^^^^^^^^
 
 From the event table to the lane port the seed pool, the engine and the engine output take
-13.0 cycles.
+13.0 cycles in the table above, which counts the 3 cycles from a seed's pool entry to its
+dispatch. On the directed path the seed has waited in the pool since long before its event
+turns complete, so its dispatch follows from the event table, and we count 12 cycles when
+the RTL is read register by register. The cycles are counted from the first cycle in which
+the event table shows every layer of the seed's event ready.
+
+.. list-table:: Query side on the directed path
+   :header-rows: 1
+
+   * - Step
+     - Registers on the path
+     - Core cycles now
+     - After the cut
+   * - Event table to dispatch
+     - ``status_read``, ``pick_entry``
+     - 2
+     - 2
+   * - Dispatch to the header at the engine output
+     - ``load``, ``header_left``, send stage
+     - 3
+     - 3
+   * - Engine output to the lane buffer
+     - buffer write register
+     - 1
+     - 1
+   * - Lane buffer, block RAM and read pipeline
+     - RAM write, ``fetch``, ``read_data``, ``stage_data``
+     - 4
+     - 0
+   * - Output stage and lane take
+     - output stage, ``lane_entry``
+     - 2
+     - 2
+   * - Total
+     -
+     - 12
+     - 8
+
+We cut the block RAM out of the path of an entry that finds its half of the lane buffer
+empty. The RAM, its registered read address and its two read data registers let a half hold
+up to 256 entries while its lane is busy, and they keep the lane's take off the RAM enable.
+An entry that has nothing ahead of it in the RAM or in the read pipeline waits behind
+nothing, so these four registers only delay it. The cut is safe for these reasons:
+
+- A registered flag per half (``drained``) is set while the half holds no entry in its RAM
+  or in its read pipeline. Only then does the write register write its entry straight into
+  the half's output stage. Once an entry goes into the RAM, every later entry of that half
+  follows it there until the half has drained, so the order of a half is kept.
+- The direct write obeys the five-entry limit of the output stage, which the read pipeline
+  keeps as well. A direct write and a fill of the same half cannot meet, because a fill
+  means that the half has not drained.
+- Room is still taken from the RAM pointers alone, and entries in the output stage were
+  never counted, so the room seen by the engine is unchanged or larger.
+- The lane's take still sees only the stage level, which is a register, and the engine's
+  accept still drives only the write register. The stage write data gains a 2:1
+  multiplexer between two registers, and no path of runs/query-top-paths-01.md becomes
+  longer.
+
+The engine output and the dispatch keep their registers. Both cross the die in the full
+design, and the dispatch path is the one that the query side needed to reach its
+out-of-context bar in release 1.0.
 
 Lane transmitter
 ^^^^^^^^^^^^^^^^
