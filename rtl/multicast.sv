@@ -197,6 +197,8 @@ module multicast_buffer
   logic        read_pending, pending_half;  // read_data valid this cycle
   logic        fill_pending, fill_half;     // stage_data valid this cycle
   logic [2:0]  stage_level [2];
+  logic [1:0]  drained;                     // nothing of the half in the RAM or read pipeline
+  logic [1:0]  direct;                      // write register straight into the output stage
 
   always_ff @(posedge clk) begin
     write_entry <= in_entry;
@@ -231,32 +233,58 @@ module multicast_buffer
   for (genvar half = 0; half < 2; half++) begin : g_half
     lane_entry_t stage [8];
     logic [2:0]  stage_head;
-    logic        fill;
+    logic [8:0]  backlog;       // entries in the RAM and in flight
+    logic        fill, stored;
 
+    // A half that has drained takes the entry from the write register straight into its
+    // output stage and skips the four RAM cycles. The RAM is written all the same, at an
+    // address that stays beyond the write pointer, so its write enable keeps its timing.
+    assign direct[half] = write && write_half == 1'(half) && drained[half] &&
+                          stage_level[half] < 3'd5;
+    assign stored = write && write_half == 1'(half) && !direct[half];
     assign fill = fill_pending && fill_half == 1'(half);
     assign out_valid[half] = stage_level[half] != 0;
     assign out_entry[half] = stage[stage_head];
 
     always_ff @(posedge clk) begin
-      if (fill)
-        stage[stage_head + stage_level[half]] <= stage_data;
+      if (fill || direct[half])
+        stage[stage_head + stage_level[half]] <= fill ? stage_data : write_entry;
       if (rst) begin
         wr_ptr[half] <= '0;
         rd_ptr[half] <= '0;
         stage_level[half] <= '0;
         stage_head <= '0;
         in_room[half] <= 1'b0;
+        backlog <= '0;
+        drained[half] <= 1'b1;
       end else begin
-        if (write && write_half == 1'(half))
+        if (stored)
           wr_ptr[half] <= wr_ptr[half] + 9'd1;
         if (read && read_half == 1'(half))
           rd_ptr[half] <= rd_ptr[half] + 9'd1;
-        stage_level[half] <= stage_level[half] + 3'(fill) - 3'(out_take[half]);
+        stage_level[half] <= stage_level[half] + 3'(fill || direct[half]) - 3'(out_take[half]);
         if (out_take[half])
           stage_head <= stage_head + 3'd1;
         in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd249;
+        backlog <= backlog + 9'(stored) - 9'(fill);
+        drained[half] <= !stored && (backlog == 9'd0 || (backlog == 9'd1 && fill));
       end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst) begin
+        if (drained[half] != (wr_ptr[half] == rd_ptr[half] && g_want[half].in_flight == 3'd0))
+          $error("multicast_buffer: half %0d drained flag %0b differs from its pointers", half,
+                 drained[half]);
+        if (fill && direct[half])
+          $error("multicast_buffer: half %0d filled from the RAM and the write register at once",
+                 half);
+        if (stage_level[half] > 3'd5)
+          $error("multicast_buffer: half %0d output stage holds %0d entries", half,
+                 stage_level[half]);
+      end
+`endif
   end
 
   always_ff @(posedge clk) begin
