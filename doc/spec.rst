@@ -1586,14 +1586,17 @@ nothing, so these four registers only delay it. The cut is safe for these reason
   the half's output stage. Once an entry goes into the RAM, every later entry of that half
   follows it there until the half has drained, so the order of a half is kept.
 - The direct write obeys the five-entry limit of the output stage, which the read pipeline
-  keeps as well. A direct write and a fill of the same half cannot meet, because a fill
-  means that the half has not drained.
+  keeps as well. Both halves share one multiplexer in front of their stages, so a direct
+  write also waits while the other half fills from the RAM and then goes into the RAM. A
+  direct write and a fill of the same half cannot meet, because a fill means that the half
+  has not drained.
 - Room is still taken from the RAM pointers alone, and entries in the output stage were
   never counted, so the room seen by the engine is unchanged or larger.
 - The lane's take still sees only the stage level, which is a register, and the engine's
   accept still drives only the write register. The stage write data gains a 2:1
   multiplexer between two registers, and no path of runs/query-top-paths-01.md becomes
-  longer.
+  longer. The shared multiplexer costs about 50 LUTs a buffer, half of what one for each
+  half would cost.
 
 We then offer the header's low word in the engine's load cycle. The engine took the seed
 into its bank registers at the load and set the header count, and the low word left for
