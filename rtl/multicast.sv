@@ -199,6 +199,7 @@ module multicast_buffer
   logic [2:0]  stage_level [2];
   logic [1:0]  drained;                     // nothing of the half in the RAM or read pipeline
   logic [1:0]  direct;                      // write register straight into the output stage
+  lane_entry_t stage_in;
 
   always_ff @(posedge clk) begin
     write_entry <= in_entry;
@@ -226,6 +227,13 @@ module multicast_buffer
   assign read_half = &want ? !last_half : want[1];
 
   // OUTPUT STAGES
+  // A half that has drained takes the entry from the write register straight into its
+  // output stage and skips the four RAM cycles. Both halves share one multiplexer in front
+  // of their stages, so a direct write waits while either half fills from the RAM. The RAM
+  // is written all the same, at an address that stays beyond the write pointer, so its
+  // write enable keeps its timing.
+  assign stage_in = fill_pending ? stage_data : write_entry;
+
   // Room is kept seven entries short of full because it is registered here and again beside
   // the engine, the engine's output register may still write in the cycle after it falls,
   // the push is registered once more at the buffer, and a chosen read reaches the RAM a
@@ -236,10 +244,7 @@ module multicast_buffer
     logic [8:0]  backlog;       // entries in the RAM and in flight
     logic        fill, stored;
 
-    // A half that has drained takes the entry from the write register straight into its
-    // output stage and skips the four RAM cycles. The RAM is written all the same, at an
-    // address that stays beyond the write pointer, so its write enable keeps its timing.
-    assign direct[half] = write && write_half == 1'(half) && drained[half] &&
+    assign direct[half] = write && write_half == 1'(half) && drained[half] && !fill_pending &&
                           stage_level[half] < 3'd5;
     assign stored = write && write_half == 1'(half) && !direct[half];
     assign fill = fill_pending && fill_half == 1'(half);
@@ -248,7 +253,7 @@ module multicast_buffer
 
     always_ff @(posedge clk) begin
       if (fill || direct[half])
-        stage[stage_head + stage_level[half]] <= fill ? stage_data : write_entry;
+        stage[stage_head + stage_level[half]] <= stage_in;
       if (rst) begin
         wr_ptr[half] <= '0;
         rd_ptr[half] <= '0;
@@ -277,9 +282,6 @@ module multicast_buffer
         if (drained[half] != (wr_ptr[half] == rd_ptr[half] && g_want[half].in_flight == 3'd0))
           $error("multicast_buffer: half %0d drained flag %0b differs from its pointers", half,
                  drained[half]);
-        if (fill && direct[half])
-          $error("multicast_buffer: half %0d filled from the RAM and the write register at once",
-                 half);
         if (stage_level[half] > 3'd5)
           $error("multicast_buffer: half %0d output stage holds %0d entries", half,
                  stage_level[half]);
