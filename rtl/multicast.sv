@@ -241,7 +241,6 @@ module multicast_buffer
   for (genvar half = 0; half < 2; half++) begin : g_half
     lane_entry_t stage [8];
     logic [2:0]  stage_head;
-    logic [8:0]  backlog;       // entries in the RAM and in flight
     logic        fill, stored;
 
     assign direct[half] = write && write_half == 1'(half) && drained[half] && !fill_pending &&
@@ -260,7 +259,6 @@ module multicast_buffer
         stage_level[half] <= '0;
         stage_head <= '0;
         in_room[half] <= 1'b0;
-        backlog <= '0;
         drained[half] <= 1'b1;
       end else begin
         if (stored)
@@ -271,8 +269,9 @@ module multicast_buffer
         if (out_take[half])
           stage_head <= stage_head + 3'd1;
         in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd249;
-        backlog <= backlog + 9'(stored) - 9'(fill);
-        drained[half] <= !stored && (backlog == 9'd0 || (backlog == 9'd1 && fill));
+        drained[half] <= wr_ptr[half] == rd_ptr[half] && !stored &&
+                         !(fetch && fetch_half == 1'(half)) &&
+                         !(read_pending && pending_half == 1'(half));
       end
     end
 
