@@ -54,17 +54,6 @@ module query_engine
   logic [1:0] bank_valid, bank_done, bank_expired, bank_incomplete, bank_clipped;
   logic [1:0] header_left     [2];
   logic       load_bank;
-  logic [1:0] load_offer;      // low header word offered in the load cycle
-
-  // The dispatcher loads only a bank that its registered ready showed empty, so the bank
-  // is never valid here and its header can be offered at once.
-  assign load_offer = load ? {load_bank, !load_bank} : 2'b00;
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!rst && load && bank_valid[load_bank])
-      $error("query_engine %0d: bank %0d loaded while valid", ENGINE, load_bank);
-`endif
 
   // READ UNIT STATE
   logic       reading, reads_out, read_bank;
@@ -404,7 +393,7 @@ module query_engine
                              !(|layer_holds[bank]) && !(|head_holds[bank]) &&
                              !record_valid[bank];
 
-    assign header_ready[bank] = (bank_valid[bank] && header_left[bank] != 0) || load_offer[bank];
+    assign header_ready[bank] = bank_valid[bank] && header_left[bank] != 0;
     assign record_ready[bank] = bank_valid[bank] && header_left[bank] == 0 && record_valid[bank];
     assign closing[bank] = bank_valid[bank] && closing_ready[bank];
     assign offer[bank] = header_ready[bank] || record_ready[bank] || closing[bank];
@@ -423,14 +412,9 @@ module query_engine
 
   // ENTRY OF EACH BANK
   // Each bank's next entry comes from its own registers, so the bank choice only steers
-  // the last mux in front of the send stage. A bank that is not valid can only be offering
-  // the low header word in its load cycle, which is built from the load registers.
+  // the last mux in front of the send stage.
   lane_entry_t bank_entry [2];
   lane_entry_t push_entry;
-  logic [47:0] load_header;     // header[47:0] of the seed being loaded
-
-  assign load_header = {load_seed.phi0[2:0], load_seed.z0, load_seed.kappa, load_seed.cot,
-                        load_mask, load_expired, 6'b0};
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_entry
     logic [79:0] header;
@@ -440,9 +424,7 @@ module query_engine
                      bank_seed[bank].cot, bank_mask[bank], bank_expired[bank], 6'b0};
 
     always_comb begin
-      if (!bank_valid[bank])
-        bank_entry[bank] = '{kind: LQ_HEADER_LO, data: load_header};
-      else if (header_left[bank] == 2'd2)
+      if (header_left[bank] == 2'd2)
         bank_entry[bank] = '{kind: LQ_HEADER_LO, data: header[47:0]};
       else if (header_left[bank] == 2'd1)
         bank_entry[bank] = '{kind: LQ_HEADER_HI, data: {bank_seed[bank].deadline, header[79:48]}};
@@ -476,7 +458,7 @@ module query_engine
     if (push) begin
       send_entry[send_head ^ send_level[0]] <= push_entry;
       send_bank[send_head ^ send_level[0]]  <= push_bank;
-      send_mask[send_head ^ send_level[0]]  <= bank_valid[push_bank] ? bank_mask[push_bank] : load_mask;
+      send_mask[send_head ^ send_level[0]]  <= bank_mask[push_bank];
     end
     if (rst) begin
       send_level <= '0;
@@ -545,7 +527,7 @@ module query_engine
         reading <= 1'b0;
 
       if (push && header_ready[push_bank])
-        header_left[push_bank] <= bank_valid[push_bank] ? header_left[push_bank] - 2'd1 : 2'd1;
+        header_left[push_bank] <= header_left[push_bank] - 2'd1;
 
       if (push && !header_ready[push_bank] && !record_ready[push_bank])
         bank_valid[push_bank] <= 1'b0;
