@@ -1542,38 +1542,31 @@ the event table shows every layer of the seed's event ready.
    * - Step
      - Registers on the path
      - Core cycles now
-     - After the buffer cut
-     - After the header cut
+     - After the cut
    * - Event table to dispatch
      - ``status_read``, ``pick_entry``
-     - 2
      - 2
      - 2
    * - Dispatch to the header at the engine output
      - ``load``, ``header_left``, send stage
      - 3
      - 3
-     - 2
    * - Engine output to the lane buffer
      - buffer write register
-     - 1
      - 1
      - 1
    * - Lane buffer, block RAM and read pipeline
      - RAM write, ``fetch``, ``read_data``, ``stage_data``
      - 4
      - 0
-     - 0
    * - Output stage and lane take
      - output stage, ``lane_entry``
-     - 2
      - 2
      - 2
    * - Total
      -
      - 12
      - 8
-     - 7
 
 We cut the block RAM out of the path of an entry that finds its half of the lane buffer
 empty. The RAM, its registered read address and its two read data registers let a half hold
@@ -1598,22 +1591,12 @@ nothing, so these four registers only delay it. The cut is safe for these reason
   longer. The shared multiplexer costs about 50 LUTs a buffer, half of what one for each
   half would cost.
 
-We then offer the header's low word in the engine's load cycle. The engine took the seed
-into its bank registers at the load and set the header count, and the low word left for
-the send stage one cycle later, from those registers. That cycle only moved the seed
-into the bank. The word is now built from the dispatcher's load registers, which hold the
-same seed, mask and expiry flag in the load cycle. The cut is safe for these reasons:
-
-- The dispatcher loads a bank only when its registered ready showed the bank empty, so a
-  bank is never valid in its load cycle. A bank that is not valid can only be offering
-  this word, so the word is chosen by the bank's own valid flag, a local register. A
-  simulation check stops on a load into a valid bank.
-- When the other bank wins the send stage in that cycle, the header count stays at two
-  and the word leaves from the bank registers as before. The header's high word and every
-  later entry come from the bank registers as before.
-- The region's order entry reaches the lane's current-region register 4 cycles after
-  dispatch, and the header reaches the lane buffer's output stage 4 cycles after dispatch
-  with both cuts, so the lane does not wait for the order either way.
+We also offered the header's low word in the engine's load cycle, built from the
+dispatcher's load registers, which saved the cycle in which the engine only moves the seed
+into its bank registers (7 cycles in all). The cut was withdrawn. It put the load and the
+bank choice in front of the send stage, whose bank choice fans out over every bit of the
+entry, and the query side fell to 95.1 MHz on seed 1 out of context (``load_bank`` to
+``send_entry``, 10.51 ns). The header therefore still leaves a cycle after the load.
 
 The dispatch keeps its registers. Its pick is the worst path of the query side out of
 context (``engine_ready_near`` to ``pick_expired``, 9.21 ns of 9.35 ns on seed 5 before
