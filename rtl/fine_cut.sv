@@ -104,6 +104,7 @@ module fine_cut
     logic [17:0] phi_1;
     logic [12:0] z_1;
     logic [13:0] r_1;
+    logic [13:0] r_phi_1, r_z_1;   // multiplier operands
 
     assign word = held_words[{phase, 1'(lane)}];
 
@@ -112,6 +113,15 @@ module fine_cut
       phi_1 <= held_base.phi + 18'(word.dphi);
       z_1   <= held_base.z + 13'(word.dz);
       r_1   <= held_base.r + 14'(word.dr);
+    end
+
+    // Each multiplier takes its own copy of the radius, so that each copy can be placed
+    // beside its multiplier. The multipliers sit in the DSP rows, and one register shared
+    // by both and the radius offset was placed up to 25 rows from one of them. keep stops
+    // Yosys from merging the copies.
+    (* keep *) always_ff @(posedge clk) begin
+      r_phi_1 <= held_base.r + 14'(word.dr);
+      r_z_1   <= held_base.r + 14'(word.dr);
     end
 
     // PRODUCTS AND OFFSETS FROM THE SEED
@@ -124,8 +134,8 @@ module fine_cut
     logic [15:0] z_2;
     logic [14:0] dr_2;
 
-    assign phi_product = 26'($signed(seed_kappa) * $signed({1'b0, r_1}));
-    assign z_product   = 26'($signed(seed_cot) * $signed({1'b0, r_1}));
+    assign phi_product = 26'($signed(seed_kappa) * $signed({1'b0, r_phi_1}));
+    assign z_product   = 26'($signed(seed_cot) * $signed({1'b0, r_z_1}));
 
     always_ff @(posedge clk) begin
       phi_product_2 <= 16'(phi_product >>> 10);
