@@ -243,13 +243,25 @@ def derive(params, widths, ports, formats, rtl, device):
     # (least and most), and the least seed-to-header and trailer-to-header times at the pins
     # from full_load_120 of make fullload.
     step = {"window": 25, "window_least": 19, "pool": 3, "header": 4, "header_least": 3,
-            "to_lane": 7, "period": 26, "end": 50}
-    seed_to_header_ns = 668.8
-    trailer_to_header_ns = 736.4
+            "to_lane": 3, "period": 26, "end": 50}
+    seed_to_header_ns = 618.8
+    trailer_to_header_ns = 686.6
     seed_to_header = seed_to_header_ns / ns_per_core
     trailer_to_header = trailer_to_header_ns / ns_per_core
     core_least = step["window_least"] + step["pool"] + step["header_least"] + step["to_lane"]
     outside = seed_to_header - core_least
+
+    # Release 1.1 before the query side's cuts, with its least times at the pins from
+    # runs/fullload-08.md and runs/fullload-10.md. The trailer-to-header analysis by unit,
+    # the E+4 hold and the review's in-order case are taken from these.
+    step_11 = dict(step, header=4, header_least=3, to_lane=7)
+    seed_to_header_11 = 668.8 / ns_per_core
+    trailer_to_header_11 = 736.4 / ns_per_core
+    outside_11 = seed_to_header_11 - (step_11["window_least"] + step_11["pool"] +
+                                      step_11["header_least"] + step_11["to_lane"])
+    if abs(outside - outside_11) > 0.5:
+        raise CheckError(f"seed receiver and lane transmitter take {outside:.1f} core cycles "
+                         f"at the pins, {outside_11:.1f} in release 1.1")
     region_lane = (header_bits + lane_hits * short_bits) / 16
     region = region_lane * lane_to_core
     stamp = rtl["stamp_margin"] * lane_to_core
@@ -351,8 +363,8 @@ def derive(params, widths, ports, formats, rtl, device):
     if abs(to_converter_ns + (converter_steps + sum(c for _, c in unit_steps)) * ns_per_core
            - to_ready_ns) > 0.05:
         raise CheckError("the core steps of the trailer do not add up to its ready time")
-    after_ready = (trailer_to_header_ns - to_ready_ns) / ns_per_core
-    query_core = step["pool"] + step["header_least"] + step["to_lane"]
+    after_ready = trailer_to_header_11 - to_ready_ns / ns_per_core
+    query_core = step_11["pool"] + step_11["header_least"] + step_11["to_lane"]
     tables["Trailer to header by unit"] = {
         "header": ["Unit and step", "Core cycles"],
         "rows": [["Link receiver and link FIFO, pins to the converter input",
@@ -362,11 +374,11 @@ def derive(params, widths, ports, formats, rtl, device):
                 + [["Seed pool, engine and engine output to the lane port", num(query_core, 1)],
                    ["Lane transmitter and its crossing to the header at the pins",
                     num(after_ready - query_core, 1)],
-                   ["Total, least", num(trailer_to_header, 1)]],
+                   ["Total, least", num(trailer_to_header_11, 1)]],
     }
     available = deadline_core - region - stamp
     arrival = (trailer_ns - first_seed_ns) / ns_per_core
-    design_share = trailer_to_header + jitter
+    design_share = trailer_to_header_11 + jitter
     tables["Own-slot loss"] = {
         "header": ["Quantity", "Core cycles"],
         "rows": [
@@ -384,12 +396,12 @@ def derive(params, widths, ports, formats, rtl, device):
     # The hold and the scrubber keep the longer time of full_load_120 before the filing
     # changes of runs/fullload-10.md (766.4 ns), which makes the hold later still.
     hold_trailer_to_header = 766.4 / ns_per_core
-    release = trailer_ns / ns_per_core + hold_trailer_to_header - (step["pool"] + step["header_least"] +
-                                                                       step["to_lane"])
+    release = trailer_ns / ns_per_core + hold_trailer_to_header - query_core
     # In-order dispatch, before the seed pool: a seed third in its slot behind two own-slot
     # seeds that hold both engines until their release.
     in_order_wait = release + step["period"] - (third_seed_ns / ns_per_core + outside + step["window"])
-    in_order_total = free_path + in_order_wait + region + stamp
+    free_path_11 = outside + step["window"] + step["pool"] + step_11["header"] + step_11["to_lane"]
+    in_order_total = free_path_11 + in_order_wait + region + stamp
 
     # E+4 HOLD
     hold_free = outside + step["window"] + step["pool"] + step["period"]

@@ -1019,7 +1019,7 @@ on its lane, because the budget fits that case.
    * - Quantity
      - Value
    * - Slack of a seed after its complete event (lane cycles)
-     - 52.4
+     - 57.4
 
 
 Resets
@@ -1271,10 +1271,17 @@ side are measured in core cycles by the latency test of tb/unit/query, which spa
 seeds so that no step waits for another seed and prints the least and the most of each
 step. The seed receiver, the lane transmitter and their crossings are the rest of the least
 seed-to-header time that the top-level testbench reports at the pins. The query-side steps
-are those of the RTL of commit 665ecbd from its latency test, and the least seed-to-header
-time (668.8 ns) is that of its full_load_120 run (runs/fullload-08.md). The least
-trailer-to-header time (736.4 ns) is that of full_load_120 in runs/fullload-10.md, after the
-filing changes of that record. Both are the least over the four lanes.
+are those of the RTL of commit a3a002c from its latency test, and the least seed-to-header
+time (618.8 ns) and trailer-to-header time (686.6 ns) are those of its full_load_120 run
+(runs/ooc-r12-query.md), the least over the four lanes. The lane buffer's direct write
+took 4 cycles out of the step from the engine output to the lane port, and both times at
+the pins fell by those 50 ns.
+
+The trailer-to-header analysis by unit, the E+4 hold and the scrubber keep the figures of
+release 1.1, taken with 7 cycles from the engine output to the lane port: a least
+seed-to-header time of 668.8 ns (full_load_120 of commit 665ecbd, runs/fullload-08.md) and
+a least trailer-to-header time of 736.4 ns (runs/fullload-10.md, after the filing changes
+of that record).
 
 .. list-table:: Latency figures
    :header-rows: 1
@@ -1292,7 +1299,7 @@ filing changes of that record. Both are the least over the four lanes.
      - 3 to 4
      - tb/unit/query latency
    * - Engine output to the lane port
-     - 7
+     - 3
      - tb/unit/query latency
    * - Engine period, full window
      - 26
@@ -1301,10 +1308,10 @@ filing changes of that record. Both are the least over the four lanes.
      - 50
      - tb/unit/query latency
    * - Seed to region header at the pins, least
-     - 53.5
+     - 49.5
      - full_load_120
    * - Last trailer to region header at the pins, least
-     - 58.9
+     - 54.9
      - full_load_120
 
 An engine takes its next seed 26 cycles after the last, with eight bins a layer: eight reads
@@ -1352,9 +1359,9 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 4.0
      - 4.0
    * - Engine output to the lane port
-     - 7.0
-     - 7.0
-     - 7.0
+     - 3.0
+     - 3.0
+     - 3.0
    * - Region header and 30 short records
      - 52.0
      - 52.0
@@ -1364,17 +1371,17 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 5.6
      - 5.6
    * - Total
-     - 118.1
-     - 176.7
-     - 170.1
+     - 114.1
+     - 172.7
+     - 166.1
    * - Deadline
      - 160.0
      - 160.0
      - 160.0
    * - Slack
-     - 41.9
-     - -16.7
-     - -10.1
+     - 45.9
+     - -12.7
+     - -6.1
 
 .. list-table:: Own-slot wait
    :header-rows: 1
@@ -1386,21 +1393,21 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Trailer of a 47-hit link complete at the pins (ns)
      - 980
    * - Region header after the seed (core cycles)
-     - 119.1
+     - 115.1
    * - Slack with records sent while the engine reads (core cycles)
-     - -16.7
+     - -12.7
    * - Short records cut at the deadline in that case
-     - 11
+     - 8
 
 We draw three conclusions from these tables:
 
-- A seed that arrives after its event is complete fits with about 44 core cycles, 55 lane
+- A seed that arrives after its event is complete fits with about 46 core cycles, 57 lane
   cycles, to spare for other regions on its lane.
-- An own-slot seed behind a full link loses about 11 of 30 short records even on an idle
-  lane. The full-load sweep measures this (DR-3), and the split of that loss is derived
-  below (Trailer to header).
-- A seed behind the released seeds of an own-slot event loses about five records in the worst
-  case. With in-order dispatch the same seed waited for the release itself (DR-18).
+- An own-slot seed behind a full link loses about 8 of 30 short records even on an idle
+  lane, against 11 in release 1.1. The full-load sweep measures this (DR-3), and the split
+  of that loss is derived below (Trailer to header) from the figures of release 1.1.
+- A seed behind the released seeds of an own-slot event loses about four records in the
+  worst case. With in-order dispatch the same seed waited for the release itself (DR-18).
 
 Trailer to header
 ~~~~~~~~~~~~~~~~~
