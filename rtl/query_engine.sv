@@ -195,9 +195,14 @@ module query_engine
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
-      if (!rst && cut_valid && cut_pass != 2'b00)
-        assert (5'(wr_ptr - rd_ptr) < 5'd16)
-        else $error("query_engine %0d layer %0d: record FIFO written while full", ENGINE, layer);
+      if (!rst) begin
+        if (cut_valid && cut_pass != 2'b00)
+          assert (5'(wr_ptr - rd_ptr) < 5'd16)
+          else $error("query_engine %0d layer %0d: record FIFO written while full", ENGINE, layer);
+        if (fifo_has != (wr_ptr != rd_ptr))
+          $error("query_engine %0d layer %0d: record FIFO flag differs from its pointers", ENGINE,
+                 layer);
+      end
 `endif
 
     always_ff @(posedge clk) begin
@@ -212,7 +217,8 @@ module query_engine
     // already on its way, so the take of the merge never reaches back into the layer in
     // the same cycle. The entries of the older seed come first, so a bank has entries
     // queued exactly when the oldest or the newest queued entry is its own.
-    logic       fifo_has;
+    logic       fifo_has;       // registered wr_ptr != rd_ptr
+    logic       fifo_pop;
     logic       refill;
     logic       last_context;
     logic [1:0] fifo_pending;
@@ -222,7 +228,7 @@ module query_engine
     logic [1:0] holds;
 
     assign head = fifo_mem[rd_ptr[3:0]];
-    assign fifo_has = wr_ptr != rd_ptr;
+    assign fifo_pop = refill && !(&head[2*RESULT_BITS +: 2] && !second);
     assign send_ready = !merge_occupied[layer] || (!merge_full[layer] && !sent);
     assign refill = fifo_has && send_ready;
     assign take_second = second || !head[2*RESULT_BITS];
@@ -247,9 +253,12 @@ module query_engine
         rd_ptr <= '0;
         second <= 1'b0;
         sent   <= 1'b0;
+        fifo_has <= 1'b0;
       end else begin
         if (cut_valid && cut_pass != 2'b00)
           wr_ptr <= wr_ptr + 5'd1;
+        fifo_has <= (cut_valid && cut_pass != 2'b00) ||
+                    (fifo_has && !(fifo_pop && rd_ptr + 5'd1 == wr_ptr));
         sent <= refill;
         if (refill) begin
           if (&head[2*RESULT_BITS +: 2] && !second) begin
