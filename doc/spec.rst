@@ -1668,6 +1668,11 @@ context (``engine_ready_near`` to ``pick_expired``, 9.21 ns of 9.35 ns on seed 5
 these cuts), so the event table's ready bits are not brought into the pick, and the step
 from the event table to dispatch stays at 2 cycles.
 
+After the cut the trailer probe on own_slot_47 (``python3 tools/run_tb.py own_slot_47`` at
+f52870c) times the query side at 8.0 cycles, against 12.0 on release 1.1, and the whole
+trailer-to-header time at 55.0 cycles (687.7 ns). Every other step of the case is
+unchanged, and 68 of the 168 expected records are not sent, against 86.
+
 Lane transmitter
 ^^^^^^^^^^^^^^^^
 
