@@ -1026,7 +1026,7 @@ on its lane, because the budget fits that case.
    * - Quantity
      - Value
    * - Slack of a seed after its complete event (lane cycles)
-     - 52.4
+     - 57.4
 
 
 Resets
@@ -1278,10 +1278,17 @@ side are measured in core cycles by the latency test of tb/unit/query, which spa
 seeds so that no step waits for another seed and prints the least and the most of each
 step. The seed receiver, the lane transmitter and their crossings are the rest of the least
 seed-to-header time that the top-level testbench reports at the pins. The query-side steps
-are those of the RTL of commit 665ecbd from its latency test, and the least seed-to-header
-time (668.8 ns) is that of its full_load_120 run (runs/fullload-08.md). The least
-trailer-to-header time (736.4 ns) is that of full_load_120 in runs/fullload-10.md, after the
-filing changes of that record. Both are the least over the four lanes.
+are those of the RTL of commit a3a002c from its latency test, and the least seed-to-header
+time (618.8 ns) and trailer-to-header time (686.6 ns) are those of its full_load_120 run
+(runs/ooc-r12-query.md), the least over the four lanes. The lane buffer's direct write
+took 4 cycles out of the step from the engine output to the lane port, and both times at
+the pins fell by those 50 ns.
+
+The trailer-to-header analysis by unit, the E+4 hold and the scrubber keep the figures of
+release 1.1, taken with 7 cycles from the engine output to the lane port: a least
+seed-to-header time of 668.8 ns (full_load_120 of commit 665ecbd, runs/fullload-08.md) and
+a least trailer-to-header time of 736.4 ns (runs/fullload-10.md, after the filing changes
+of that record).
 
 .. list-table:: Latency figures
    :header-rows: 1
@@ -1299,7 +1306,7 @@ filing changes of that record. Both are the least over the four lanes.
      - 3 to 4
      - tb/unit/query latency
    * - Engine output to the lane port
-     - 7
+     - 3
      - tb/unit/query latency
    * - Engine period, full window
      - 26
@@ -1308,10 +1315,10 @@ filing changes of that record. Both are the least over the four lanes.
      - 50
      - tb/unit/query latency
    * - Seed to region header at the pins, least
-     - 53.5
+     - 49.5
      - full_load_120
    * - Last trailer to region header at the pins, least
-     - 58.9
+     - 54.9
      - full_load_120
 
 An engine takes its next seed 26 cycles after the last, with eight bins a layer: eight reads
@@ -1359,9 +1366,9 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 4.0
      - 4.0
    * - Engine output to the lane port
-     - 7.0
-     - 7.0
-     - 7.0
+     - 3.0
+     - 3.0
+     - 3.0
    * - Region header and 30 short records
      - 52.0
      - 52.0
@@ -1371,17 +1378,17 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 5.6
      - 5.6
    * - Total
-     - 118.1
-     - 176.7
-     - 170.1
+     - 114.1
+     - 172.7
+     - 166.1
    * - Deadline
      - 160.0
      - 160.0
      - 160.0
    * - Slack
-     - 41.9
-     - -16.7
-     - -10.1
+     - 45.9
+     - -12.7
+     - -6.1
 
 .. list-table:: Own-slot wait
    :header-rows: 1
@@ -1393,21 +1400,21 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Trailer of a 47-hit link complete at the pins (ns)
      - 980
    * - Region header after the seed (core cycles)
-     - 119.1
+     - 115.1
    * - Slack with records sent while the engine reads (core cycles)
-     - -16.7
+     - -12.7
    * - Short records cut at the deadline in that case
-     - 11
+     - 8
 
 We draw three conclusions from these tables:
 
-- A seed that arrives after its event is complete fits with about 44 core cycles, 55 lane
+- A seed that arrives after its event is complete fits with about 46 core cycles, 57 lane
   cycles, to spare for other regions on its lane.
-- An own-slot seed behind a full link loses about 11 of 30 short records even on an idle
-  lane. The full-load sweep measures this (DR-3), and the split of that loss is derived
-  below (Trailer to header).
-- A seed behind the released seeds of an own-slot event loses about five records in the worst
-  case. With in-order dispatch the same seed waited for the release itself (DR-18).
+- An own-slot seed behind a full link loses about 8 of 30 short records even on an idle
+  lane, against 11 in release 1.1. The full-load sweep measures this (DR-3), and the split
+  of that loss is derived below (Trailer to header) from the figures of release 1.1.
+- A seed behind the released seeds of an own-slot event loses about four records in the
+  worst case. With in-order dispatch the same seed waited for the release itself (DR-18).
 
 Trailer to header
 ~~~~~~~~~~~~~~~~~
@@ -1805,7 +1812,83 @@ Query side
 ^^^^^^^^^^
 
 From the event table to the lane port the seed pool, the engine and the engine output take
-13.0 cycles.
+13.0 cycles in the table above, which counts the 3 cycles from a seed's pool entry to its
+dispatch. On the directed path the seed has waited in the pool since long before its event
+turns complete, so its dispatch follows from the event table, and we count 12 cycles when
+the RTL is read register by register. The cycles are counted from the first cycle in which
+the event table shows every layer of the seed's event ready.
+
+.. list-table:: Query side on the directed path
+   :header-rows: 1
+
+   * - Step
+     - Registers on the path
+     - Core cycles now
+     - After the cut
+   * - Event table to dispatch
+     - ``status_read``, ``pick_entry``
+     - 2
+     - 2
+   * - Dispatch to the header at the engine output
+     - ``load``, ``header_left``, send stage
+     - 3
+     - 3
+   * - Engine output to the lane buffer
+     - buffer write register
+     - 1
+     - 1
+   * - Lane buffer, block RAM and read pipeline
+     - RAM write, ``fetch``, ``read_data``, ``stage_data``
+     - 4
+     - 0
+   * - Output stage and lane take
+     - output stage, ``lane_entry``
+     - 2
+     - 2
+   * - Total
+     -
+     - 12
+     - 8
+
+We cut the block RAM out of the path of an entry that finds its half of the lane buffer
+empty. The RAM, its registered read address and its two read data registers let a half hold
+up to 256 entries while its lane is busy, and they keep the lane's take off the RAM enable.
+An entry that has nothing ahead of it in the RAM or in the read pipeline waits behind
+nothing, so these four registers only delay it. The cut is safe for these reasons:
+
+- A registered flag per half (``drained``) is set while the half holds no entry in its RAM
+  or in its read pipeline. Only then does the write register write its entry straight into
+  the half's output stage. Once an entry goes into the RAM, every later entry of that half
+  follows it there until the half has drained, so the order of a half is kept.
+- The direct write obeys the five-entry limit of the output stage, which the read pipeline
+  keeps as well. Both halves share one multiplexer in front of their stages, so a direct
+  write also waits while the other half fills from the RAM and then goes into the RAM. A
+  direct write and a fill of the same half cannot meet, because a fill means that the half
+  has not drained.
+- Room is still taken from the RAM pointers alone, and entries in the output stage were
+  never counted, so the room seen by the engine is unchanged or larger.
+- The lane's take still sees only the stage level, which is a register, and the engine's
+  accept still drives only the write register. The stage write data gains a 2:1
+  multiplexer between two registers, and no path of runs/query-top-paths-01.md becomes
+  longer. The shared multiplexer costs about 50 LUTs a buffer, half of what one for each
+  half would cost.
+
+We also offered the header's low word in the engine's load cycle, built from the
+dispatcher's load registers, which saved the cycle in which the engine only moves the seed
+into its bank registers (7 cycles in all). The cut was withdrawn. It put the load and the
+bank choice in front of the send stage, whose bank choice fans out over every bit of the
+entry, and the query side fell to 95.1 MHz on seed 1 out of context (``load_bank`` to
+``send_entry``, 10.51 ns). The header therefore still leaves a cycle after the load.
+
+The dispatch keeps its registers. Its pick is the worst path of the query side out of
+context (``engine_ready_near`` to ``pick_expired``, 9.21 ns of 9.35 ns on seed 5 before
+these cuts), so the event table's ready bits are not brought into the pick, and the step
+from the event table to dispatch stays at 2 cycles.
+
+After the cut the trailer probe on own_slot_47 (``python3 tools/run_tb.py own_slot_47`` at
+f52870c) times the query side at 8.0 cycles, against 12.0 on release 1.1, and the whole
+trailer-to-header time at 55.0 cycles (687.7 ns). Every other step of the case is
+unchanged, and 68 of the 168 expected records are not sent, against 86.
 
 Lane transmitter
 ^^^^^^^^^^^^^^^^
