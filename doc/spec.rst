@@ -1518,7 +1518,60 @@ Hit router
 
 The router takes the trailer from its input buffer to its pop in one cycle, loads the
 layer's marker in the next, and its output buffer adds two. After the filed pulse its
-boundary register and the event table take two more.
+boundary register and the event table take two more, 6 cycles in all. We take 2 of them on
+the directed case, both on the way in to the layer store.
+
+.. list-table:: Hit router cuts
+   :header-rows: 1
+
+   * - Step (core cycles)
+     - Release 1.1
+     - Release 1.2
+   * - Input buffer to the trailer's pop
+     - 1
+     - 1
+   * - Trailer pop to the marker load
+     - 1
+     - 0
+   * - Marker load to the layer FIFO input (output buffer)
+     - 2
+     - 1
+   * - Filed pulse to the event table's ready
+     - 2
+     - 2
+   * - Total
+     - 6
+     - 4
+
+- The marker is loaded in the cycle that pops the last trailer its layer waits for. In
+  release 1.1 the release condition was registered (``marker_due``), so the load came one
+  cycle after the pop. The same condition is now also formed in the pop cycle from
+  registers (the expected and finished links, the link modes and the trailer flags at the
+  link heads), and the marker loads at once when the layer's buffer is free and no link
+  requests the layer in that cycle. Without a request there is no grant, so the marker
+  never shares a cycle with a hit of its layer. Otherwise ``marker_due`` and ``layer_hold``
+  act one cycle later as before. The condition itself is unchanged: every link in
+  ``LINK_MASK`` of the layer has its trailer popped or popping, so every hit of those links
+  is already in the buffer ahead of the marker.
+- A marker that finds the output buffer idle goes straight into the buffer's head. The
+  buffer stages a word for a cycle because a hit's data comes from the input buffer's
+  payload ring a cycle after its grant. A marker's data (``mark_event``) is a register of
+  the router at its load, so the stage is not needed for it. Idle means that no word is
+  stored or arriving and the head is empty or popped in that cycle. Otherwise the marker
+  takes the staged path and reaches the head one cycle after the last word ahead of it,
+  which is as soon as the buffer can pass it anyway. The head stays a register, so the
+  store's input still starts beside the router.
+- The filed pulse still passes the boundary register before it sets ``col_layer_ready``,
+  2 cycles from the pulse to the event table's ready, and the query side then reads the
+  table as before. An earlier filed pulse from the layer store relies on the least delay
+  from that pulse to the first port B read, and this part leaves the delay as it is. Taking
+  ``col_layer_ready`` from the pulse itself would save one more cycle, but it brings the
+  event compare onto the wires from six stores and shortens that delay, so it is not made.
+
+The output buffer cut depends on the spacing of the layer's last hit and the trailer. Link
+words reach the router about 1.6 core cycles apart. When the last hit of the layer is
+granted in the cycle just before the trailer's pop, it is still arriving when the marker
+loads, the marker follows it by one cycle, and the router gives 1 cycle instead of 2.
 
 Layer store
 ^^^^^^^^^^^
