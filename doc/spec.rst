@@ -621,8 +621,10 @@ Lockstep
 - The router gives each layer up to two hits a cycle, to the first two links in the
   layer's round-robin order that have a hit for it. Each layer's output buffer holds 16
   words in two LUT RAM banks, one for the first and one for the second word of a cycle,
-  and passes one word a cycle to the layer FIFO. Credits for the buffer are counted
-  beside the arbiter, from its own loads and the pops seen one cycle late.
+  and passes one word a cycle to the layer FIFO. A hit reaches the buffer's head two cycles
+  after its grant, and a marker that finds the buffer idle reaches it one cycle after its
+  load. Credits for the buffer are counted beside the arbiter, from its own loads and the
+  pops seen one cycle late.
 - A link sends its hits in module order, so the four links tend to reach the same layer
   together. With one hit a layer a cycle, a link lost about a third of its cycles to the
   others at full load. With two, link 2 at 47 hits loses 1.3 cycles an event and is busy
@@ -655,8 +657,10 @@ Layer release
 
 The marker of E is written to layer L as soon as no link in ``LINK_MASK`` of L is pending
 for E, and it follows every hit of E for that layer. A trailer counts as routed in the cycle
-that pops it, and the release takes one register stage, so the marker is loaded in the
-cycle after the pop of the last trailer that the layer waits for. A marker has priority over hits in its
+that pops it, and the marker is loaded in the cycle that pops the last trailer the layer
+waits for, when the layer's output buffer has room and no link head holds a hit for the
+layer in that cycle. Otherwise the release is registered and the marker is loaded in a later cycle, in
+which the layer takes no hit. A marker has priority over hits in its
 layer, and no hit of a later event enters the layer before it. A hit from a link outside the
 mask is still routed and can follow the marker, so the mask must name every link with
 modules in the layer. Layer L is ready for E when its marker has passed the cascade. An
@@ -1443,8 +1447,9 @@ least figure.
 We look at what each step of the router and the store does with the trailer, or with the
 marker that it releases:
 
-- The router releases a layer's marker in the cycle after the pop of the last trailer
-  expected for that layer, and the trailer counts as routed in the cycle of its pop.
+- In that run the router released a layer's marker in the cycle after the pop of the last
+  trailer expected for that layer, and the trailer counted as routed in the cycle of its
+  pop. Release 1.2 loads the marker in the pop cycle (Trailer-to-header cuts).
 - The output buffer adds one register, so the store's input starts at a register beside
   the router.
 - The layer FIFO and the link FIFO take three cycles from push to head even when they are
@@ -1546,13 +1551,13 @@ the directed case, both on the way in to the layer store.
 - The marker is loaded in the cycle that pops the last trailer its layer waits for. In
   release 1.1 the release condition was registered (``marker_due``), so the load came one
   cycle after the pop. The same condition is now also formed in the pop cycle from
-  registers (the expected and finished links, the link modes and the trailer flags at the
-  link heads), and the marker loads at once when the layer's buffer is free and no link
-  requests the layer in that cycle. Without a request there is no grant, so the marker
-  never shares a cycle with a hit of its layer. Otherwise ``marker_due`` and ``layer_hold``
-  act one cycle later as before. The condition itself is unchanged: every link in
-  ``LINK_MASK`` of the layer has its trailer popped or popping, so every hit of those links
-  is already in the buffer ahead of the marker.
+  registers (a register of the layer's pending links, the link modes and the trailer
+  flags at the link heads), and the marker loads at once when the layer's buffer is free
+  and no link head holds a hit for the layer in that cycle. Without such a head there is
+  no grant, so the marker never shares a cycle with a hit of its layer. Otherwise
+  ``marker_due`` and ``layer_hold`` act one cycle later as before. The condition itself is
+  unchanged: every link in ``LINK_MASK`` of the layer has its trailer popped or popping, so
+  every hit of those links is already in the buffer ahead of the marker.
 - A marker that finds the output buffer idle goes straight into the buffer's head. The
   buffer stages a word for a cycle because a hit's data comes from the input buffer's
   payload ring a cycle after its grant. A marker's data (``mark_event``) is a register of

@@ -447,28 +447,58 @@ module hit_router
   // MARKERS
   // marker_lag counts the opened events whose marker the layer has not written, so it is 1
   // while the filing event's marker is outstanding and 2 or more while an older one is. A
-  // trailer counts as routed in the cycle that pops it, and the release is one register
-  // stage, so the marker can be loaded in the cycle after the pop of the last trailer that
-  // its layer waits for. A marker is never due in the cycle of a write, because marker_lag
-  // only steps down one cycle later. Hits of a newly opened event reach the arbiters two
-  // cycles after open_event at the earliest, from a link that joined in the open cycle, and
-  // the hold that the open raises is set in that cycle.
+  // trailer counts as routed in the cycle that pops it, and the marker loads in that cycle
+  // when the last links that the layer waits for pop their trailers, the buffer has credit
+  // and no link head holds a hit for the layer, since a grant would then take the same
+  // place. The pending links of each layer have a register of their own, and the heads are
+  // tested without their link modes, which keeps the early release a few gates from
+  // registers. Any other release goes through marker_due and layer_hold, which keep the
+  // layer's hits back until the marker is written. They leave out a load of their own
+  // cycle, because marker_lag steps down one cycle later. Hits of a newly opened event reach
+  // the arbiters two cycles after open_event at the earliest, from a link that joined in the
+  // open cycle, and the hold that the open raises is set in that cycle.
   logic [2:0]            marker_lag [NUM_LAYERS];
   logic [NUM_LAYERS-1:0] marker_due;
+  logic [NUM_LAYERS-1:0] marker_now;     // release condition of this cycle
+  logic [NUM_LAYERS-1:0] release_now;    // released by this cycle's trailers, no hit waiting
   logic [NUM_LAYERS-1:0] layer_hold;     // a marker is due, or one of an older event is unwritten
+  logic [NUM_LINKS-1:0]  layer_pending [NUM_LAYERS];  // expected, in LINK_MASK, not finished
+  logic [NUM_LINKS-1:0]  request [NUM_LAYERS];
+  logic [NUM_LAYERS-1:0] hit_at_head;    // a link head holds a hit for the layer, in any mode
+
+  always_comb
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      hit_at_head[l] = 1'b0;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        request[l][k]  = link_mode[k][1] && head_flags[k].target[l];
+        hit_at_head[l] |= head_flags[k].target[l];
+      end
+    end
+
+  always_comb
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      logic waiting;
+      waiting = marker_lag[l] == 3'd1 && filing_active
+                && (expected & layer_link_mask[l] & ~finished & ~end_good) != '0;
+      marker_now[l]  = marker_lag[l] != '0 && !waiting && sequence_state != SEQ_SCRUB;
+      release_now[l] = marker_lag[l] == 3'd1 && filing_active && sequence_state != SEQ_SCRUB
+                       && (layer_pending[l] & ~end_good) == '0 && !hit_at_head[l];
+    end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < NUM_LAYERS; l++) begin
-      logic waiting, due;
-      waiting = marker_lag[l] == 3'd1 && filing_active
-                && (expected & layer_link_mask[l] & ~finished & ~end_good) != '0;
-      due = marker_lag[l] != '0 && !waiting && sequence_state != SEQ_SCRUB && !load_marker[l];
-      marker_due[l] <= due;
-      layer_hold[l] <= due || marker_lag[l] > 3'd1;
+      marker_due[l] <= marker_now[l] && !load_marker[l];
+      layer_hold[l] <= marker_now[l] && !load_marker[l] || marker_lag[l] > 3'd1;
+      if (open_event)
+        layer_pending[l] <= expect_next & layer_link_mask[l];
+      else
+        layer_pending[l] <= expected & layer_link_mask[l] & ~(finished | end_good | lose_now);
     end
     if (rst) begin
       marker_due <= '0;
       layer_hold <= '1;
+      for (int l = 0; l < NUM_LAYERS; l++)
+        layer_pending[l] <= '0;
     end
   end
 
@@ -476,7 +506,6 @@ module hit_router
   // A layer takes up to two hits a cycle, the first two links in its round-robin order that
   // ask for it, so a link loses its turn only when two links ahead of it want its layer.
   logic [LINK_BITS-1:0]  round_robin [NUM_LAYERS];
-  logic [NUM_LINKS-1:0]  request [NUM_LAYERS];
   logic [NUM_LINKS-1:0]  grant_first  [NUM_LAYERS];
   logic [NUM_LINKS-1:0]  grant_second [NUM_LAYERS];
   logic [NUM_LAYERS-1:0] load_first, load_second;
@@ -495,9 +524,7 @@ module hit_router
     for (int l = 0; l < NUM_LAYERS; l++) begin
       layer_open[l]      = layer_free[l] && !layer_hold[l];
       layer_open_pair[l] = layer_free_pair[l] && !layer_hold[l];
-      load_marker[l]     = layer_free[l] && marker_due[l];
-      for (int k = 0; k < NUM_LINKS; k++)
-        request[l][k] = link_mode[k][1] && head_flags[k].target[l];
+      load_marker[l]     = layer_free[l] && (marker_due[l] || release_now[l]);
     end
 
     for (int k = 0; k < NUM_LINKS; k++) begin
@@ -549,8 +576,11 @@ module hit_router
 
   // OUTPUT BUFFERS
   // The words enter their layer buffer one cycle after the grant, so the data path starts at
-  // registers: the granted links, and the ring entries that their pops have just left.
+  // registers: the granted links, and the ring entries that their pops have just left. A
+  // marker's data is ready at its load, so while nothing arrives the first word carries
+  // the marker of this cycle, which an idle buffer takes straight into its head.
   for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_output
+    logic                  arriving;
     logic                  stage_marker;
     logic [EVENT_BITS-1:0] stage_event;
     logic [NUM_LINKS-1:0]  stage_first, stage_second;
@@ -567,8 +597,8 @@ module hit_router
     always_comb begin
       first_word  = '0;
       second_word = '0;
-      first_word.marker        = stage_marker;
-      first_word.event_number  = stage_event;
+      first_word.marker        = stage_marker || !arriving;
+      first_word.event_number  = arriving ? stage_event : mark_event[l];
       second_word.event_number = stage_event;
       for (int k = 0; k < NUM_LINKS; k++) begin
         if (stage_first[k]) begin
@@ -588,9 +618,9 @@ module hit_router
 
     router_skid #(.WIDTH($bits(layer_word_t))) buffer (
       .clk, .rst,
-      .load_first(load_first[l]), .load_second(load_second[l]),
+      .load_first(load_first[l]), .load_second(load_second[l]), .load_direct(load_marker[l]),
       .free(layer_free[l]), .free_pair(layer_free_pair[l]),
-      .first_data(first_word), .second_data(second_word),
+      .first_data(first_word), .second_data(second_word), .first_arriving(arriving),
       .head_data(out_word[l]), .head_valid(out_valid[l]), .head_pop(out_ready[l])
     );
   end

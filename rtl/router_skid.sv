@@ -8,10 +8,12 @@ module router_skid #(
 
   input  logic             load_first,   // a word is committed in this cycle
   input  logic             load_second,  // a second one, only with load_first
+  input  logic             load_direct,  // first_data holds the word of this load, never with load_second
   output logic             free,         // a load in this cycle always finds room
   output logic             free_pair,    // so do two loads
   input  logic [WIDTH-1:0] first_data,   // data of the words loaded in the previous cycle
   input  logic [WIDTH-1:0] second_data,
+  output logic             first_arriving, // first_data is a staged word, else the direct one
 
   output logic [WIDTH-1:0] head_data,
   output logic             head_valid,
@@ -40,29 +42,40 @@ module router_skid #(
 
   // HEAD
   // With nothing stored the first arriving word goes straight to the head, and its bank 0
-  // entry, written in the same cycle, counts as read.
-  logic             take, read;
+  // entry, written in the same cycle, counts as read. A direct load that finds nothing
+  // stored or arriving and the head free is written to the head in its own cycle and never
+  // arrives. The head register loads whenever it is free, so that the direct load sets only
+  // head_valid and not the enable of the whole word, and an empty head holds no meaning.
+  logic             take, room, staged, read, direct;
   logic [WIDTH:0]   first_entry;
   logic             paired;
 
   assign take        = head_pop && head_valid;
-  assign read        = (take || !head_valid) && (stored != '0 || arriving_first);
+  assign room        = take || !head_valid;
+  assign staged      = stored != '0 || arriving_first;
+  assign read        = room && staged;
+  assign direct      = room && !staged && load_direct;
   assign first_entry = stored != '0 ? first_bank[first_read] : {arriving_second, first_data};
   assign paired      = first_entry[WIDTH];
 
+  assign first_arriving = arriving_first;
+
   always_ff @(posedge clk)
-    if (read)
+    if (room)
       head_data <= read_second ? second_bank[second_read] : first_entry[WIDTH-1:0];
 
   always_ff @(posedge clk) begin
-    arriving_first  <= load_first;
+    arriving_first  <= load_first && !direct;
     arriving_second <= load_first && load_second;
     first_write     <= first_write + ADDR_BITS'(arriving_first);
     second_write    <= second_write + ADDR_BITS'(arriving_second);
     stored          <= stored + (ADDR_BITS+1)'(arriving_first) + (ADDR_BITS+1)'(arriving_second)
                        - (ADDR_BITS+1)'(read);
-    if (read) begin
+    if (read || direct)
       head_valid <= 1'b1;
+    else if (take)
+      head_valid <= 1'b0;
+    if (read) begin
       if (read_second) begin
         second_read <= second_read + 1'b1;
         read_second <= 1'b0;
@@ -70,8 +83,6 @@ module router_skid #(
         first_read  <= first_read + 1'b1;
         read_second <= paired;
       end
-    end else if (take) begin
-      head_valid <= 1'b0;
     end
     if (rst) begin
       arriving_first  <= 1'b0;
@@ -123,6 +134,8 @@ module router_skid #(
   always_ff @(posedge clk) begin
     if (!rst && (load_first && !free || load_second && !(load_first && free_pair)))
       $error("router_skid: a load without its credit");
+    if (!rst && load_direct && !(load_first && !load_second))
+      $error("router_skid: a direct load that is not a single first word");
     if (!rst && stored + (ADDR_BITS+1)'(arriving_first) + (ADDR_BITS+1)'(arriving_second)
                 > (ADDR_BITS+1)'(DEPTH))
       $error("router_skid: a word arrives while every place is taken");
