@@ -1581,8 +1581,8 @@ Hit router
 
 The router takes the trailer from its input buffer to its pop in one cycle, loads the
 layer's marker in the next, and its output buffer adds two. After the filed pulse its
-boundary register and the event table take two more, 6 cycles in all. We take 2 of them on
-the directed case, both on the way in to the layer store.
+boundary register and the event table take two more, 6 cycles in all. We take 3 of them, 2
+on own_slot_47, where the output buffer cut does not apply.
 
 .. list-table:: Hit router cuts
    :header-rows: 1
@@ -1598,13 +1598,13 @@ the directed case, both on the way in to the layer store.
      - 0
    * - Marker load to the layer FIFO input (output buffer)
      - 2
-     - 1
+     - 1 (2 on own_slot_47)
    * - Filed pulse to the event table's ready
      - 2
-     - 2
+     - 1
    * - Total
      - 6
-     - 4
+     - 3 (4 on own_slot_47)
 
 - The marker is loaded in the cycle that pops the last trailer its layer waits for. In
   release 1.1 the release condition was registered (``marker_due``), so the load came one
@@ -1624,17 +1624,29 @@ the directed case, both on the way in to the layer store.
   takes the staged path and reaches the head one cycle after the last word ahead of it,
   which is as soon as the buffer can pass it anyway. The head stays a register, so the
   store's input still starts beside the router.
-- The filed pulse still passes the boundary register before it sets ``col_layer_ready``,
-  2 cycles from the pulse to the event table's ready, and the query side then reads the
-  table as before. An earlier filed pulse from the layer store relies on the least delay
-  from that pulse to the first port B read, and this part leaves the delay as it is. Taking
-  ``col_layer_ready`` from the pulse itself would save one more cycle, but it brings the
-  event compare onto the wires from six stores and shortens that delay, so it is not made.
+- The filed pulse sets ``col_layer_ready`` in its own cycle, without the boundary
+  register. The register kept the compare of ``layer_filed_event`` with the event table
+  off the wires from six stores. That compare is now made a cycle ahead on the router's
+  own registers. A layer store files its markers in the order in which the router loads
+  them, one pulse a marker, and no marker is in flight when a resynchronization primes a
+  new number (the drain waits for every live column to be filed). The router therefore
+  keeps the event of each layer's next filed pulse, and a register for each layer and
+  column says whether that event is the one its column holds in the next cycle. The pulse
+  passes one gate with that register into ``col_layer_ready``, as before only in a column
+  that is not opening in that cycle. The testbenches check the kept event against
+  ``layer_filed_event`` at every pulse.
 
 The output buffer cut depends on the spacing of the layer's last hit and the trailer. Link
 words reach the router about 1.6 core cycles apart. When the last hit of the layer is
 granted in the cycle just before the trailer's pop, it is still arriving when the marker
-loads, the marker follows it by one cycle, and the router gives 1 cycle instead of 2.
+loads, the marker follows it by one cycle, and the router gives 1 cycle instead of 2. That
+is the case on own_slot_47.
+
+The event table cut leaves 1 cycle from a filed pulse to the event table's ready, and
+shortens by one cycle the least delay from the pulse to the first port B read of that
+column. On the release 1.1 layer store that delay is 6 core cycles at least in
+full_load_120 and 7 on own_slot_47, and the cut makes it 5 and 6. A layer store whose
+pulse leads its last write must allow for the 5 cycles.
 
 Layer store
 ^^^^^^^^^^^
