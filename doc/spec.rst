@@ -1645,8 +1645,8 @@ is the case on own_slot_47.
 The event table cut leaves 1 cycle from a filed pulse to the event table's ready, and
 shortens by one cycle the least delay from the pulse to the first port B read of that
 column. On the release 1.1 layer store that delay is 6 core cycles at least in
-full_load_120 and 7 on own_slot_47, and the cut makes it 5 and 6. A layer store whose
-pulse leads its last write must allow for the 5 cycles.
+full_load_120 and 7 on own_slot_47, and with the cut it is 5 in both runs. A layer store
+whose pulse leads its last write must allow for the 5 cycles.
 
 Layer store
 ^^^^^^^^^^^

@@ -19,7 +19,9 @@ module hit_router
 
   // from the layer stores
   input  logic [NUM_LAYERS-1:0] layer_filed,     // pulse: marker of layer_filed_event passed the cascade
-  input  logic [EVENT_BITS-1:0] layer_filed_event [NUM_LAYERS],
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [EVENT_BITS-1:0] layer_filed_event [NUM_LAYERS],  // checked in simulation only
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [NUM_LAYERS-1:0] scrub_busy,
   output logic [NUM_LAYERS-1:0] full_scrub,      // pulse: scrub every column before filing resumes
 
@@ -74,11 +76,10 @@ module hit_router
 
   // BOUNDARY REGISTERS
   // Every status that comes from another unit is taken one cycle late, which the rules allow
-  // because each only ever delays a release, an open or the end of a scrub.
+  // because each only ever delays a release, an open or the end of a scrub. The filed
+  // pulses are the exception (see EVENT TABLE).
   logic [NUM_LINKS-1:0]   link_present;
   logic [NUM_LINKS-1:0]   arrival;          // in_valid of the previous cycle
-  logic [NUM_LAYERS-1:0]  filed;
-  logic [EVENT_BITS-1:0]  filed_event [NUM_LAYERS];
   logic [NUM_LAYERS-1:0]  scrubbing;
   logic                   slot_taken;
   logic [EVENT_BITS-1:0]  slot_number;
@@ -89,17 +90,13 @@ module hit_router
     link_present <= link_up;
     for (int k = 0; k < NUM_LINKS; k++)
       arrival[k] <= in_valid[k];
-    filed       <= layer_filed;
-    filed_event <= layer_filed_event;
     scrubbing   <= scrub_busy;
     slot_taken  <= slot_valid;
     slot_number <= slot_event;
     seed_up     <= seed_link_up;
     reading     <= column_reading;
-    if (rst) begin
-      filed      <= '0;
+    if (rst)
       slot_taken <= 1'b0;
-    end
   end
 
   // INPUT BUFFERS
@@ -708,6 +705,56 @@ module hit_router
     end
   end
 
+  // FILED EVENTS
+  // A layer files its markers in the order of their loads, one pulse each, and none is in
+  // flight when priming sets a new number, because the drain waits for every live column to
+  // be filed. The event of the next pulse is therefore known here, and filed_match compares
+  // it a cycle ahead with the column that will hold it, so a pulse reaches col_layer_ready
+  // through one gate and never through the event compare.
+  logic [EVENT_BITS-1:0]  filed_next  [NUM_LAYERS];  // event of the layer's next filed pulse
+  logic [EVENT_BITS-1:0]  filed_after [NUM_LAYERS];  // filed_next + 1
+  logic [NUM_COLUMNS-1:0] filed_match [NUM_LAYERS];  // filed_next is the event of that column
+  logic [EVENT_BITS-1:0]  column_next [NUM_COLUMNS]; // column_event after this cycle's open
+
+  always_comb
+    for (int c = 0; c < NUM_COLUMNS; c++)
+      column_next[c] = open_event && next_event[1:0] == 2'(c) ? next_event : column_event[c];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      logic [NUM_COLUMNS-1:0] match_stay, match_step;
+      for (int c = 0; c < NUM_COLUMNS; c++) begin
+        match_stay[c] = filed_next[l][1:0] == 2'(c) && column_next[c] == filed_next[l];
+        match_step[c] = filed_after[l][1:0] == 2'(c) && column_next[c] == filed_after[l];
+      end
+      if (priming) begin
+        filed_next[l]  <= prime_event;
+        filed_after[l] <= prime_event + 1'b1;
+        filed_match[l] <= '0;
+      end else if (layer_filed[l]) begin
+        filed_next[l]  <= filed_after[l];
+        filed_after[l] <= filed_after[l] + 1'b1;
+        filed_match[l] <= match_step;
+      end else begin
+        filed_match[l] <= match_stay;
+      end
+    end
+    if (rst)
+      for (int l = 0; l < NUM_LAYERS; l++) begin
+        filed_next[l]  <= '0;
+        filed_after[l] <= 12'd1;
+        filed_match[l] <= '0;
+      end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int l = 0; l < NUM_LAYERS; l++)
+      if (!rst && layer_filed[l] && layer_filed_event[l] !== filed_next[l])
+        $error("hit_router: layer %0d filed %0d where %0d was next", l, layer_filed_event[l],
+               filed_next[l]);
+`endif
+
   // EVENT TABLE
   logic [EVENT_BITS-1:0] latest_slot;
   logic                  latest_slot_valid;
@@ -730,7 +777,7 @@ module hit_router
         if (slot_taken && four_ahead(slot_number, column_event[c]))
           window_closed[c] <= 1'b1;
         for (int l = 0; l < NUM_LAYERS; l++) begin
-          if (filed[l] && filed_event[l][1:0] == 2'(c) && filed_event[l] == column_event[c])
+          if (layer_filed[l] && filed_match[l][c])
             col_layer_ready[c][l] <= 1'b1;
           if (load_marker[l] && mark_event[l][1:0] == 2'(c))
             col_marked[c][l] <= 1'b1;
