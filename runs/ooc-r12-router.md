@@ -123,7 +123,8 @@ after it (bf76223). A layer store whose filed pulse leads its last write has 5 c
 On bf76223: tb/unit/front 59 of 59, `tools/lint.sh` clean, `python3 doc/budgets.py` 178
 figures, and `make tb` 58 passed (own_slot_47 included) with reset_eth the one listed miss,
 line coverage 98.1 % (3,982 of 4,058 lines, hit_router 430 of 434, router_skid 56 of 56).
-On bddd4ed `tools/mutants.py run M2 M9` caught both and `make icarus` passed. The buffer's
+`tools/mutants.py run M2 M9` caught both and `make icarus` passed, on bddd4ed and again on
+bf76223. The buffer's
 new check (a direct load that is not a single first word) stopped the front unit testbench
 when the router drove `load_direct` from `load_first`, and the router's check of the kept
 filed event stopped it ("layer 0 filed 3 where 4 was next") when the kept event stepped by
@@ -133,7 +134,6 @@ two.
 
 - Place and route of the whole design, so the route of `layer_filed` from six stores into
   the event table is not timed. It passes one gate now instead of a register.
-- `make icarus` and the planted faults were not run again after the event table cut.
 - The event table cut relies on every marker being filed once and in order. Only the
   simulation check backs this, and a store reset apart from the router's would break it
   (both come from the core reset today).
