@@ -627,8 +627,10 @@ Lockstep
 - The router gives each layer up to two hits a cycle, to the first two links in the
   layer's round-robin order that have a hit for it. Each layer's output buffer holds 16
   words in two LUT RAM banks, one for the first and one for the second word of a cycle,
-  and passes one word a cycle to the layer FIFO. Credits for the buffer are counted
-  beside the arbiter, from its own loads and the pops seen one cycle late.
+  and passes one word a cycle to the layer FIFO. A hit reaches the buffer's head two cycles
+  after its grant, and a marker that finds the buffer idle reaches it one cycle after its
+  load. Credits for the buffer are counted beside the arbiter, from its own loads and the
+  pops seen one cycle late.
 - A link sends its hits in module order, so the four links tend to reach the same layer
   together. With one hit a layer a cycle, a link lost about a third of its cycles to the
   others at full load. With two, link 2 at 47 hits loses 1.3 cycles an event and is busy
@@ -661,8 +663,10 @@ Layer release
 
 The marker of E is written to layer L as soon as no link in ``LINK_MASK`` of L is pending
 for E, and it follows every hit of E for that layer. A trailer counts as routed in the cycle
-that pops it, and the release takes one register stage, so the marker is loaded in the
-cycle after the pop of the last trailer that the layer waits for. A marker has priority over hits in its
+that pops it, and the marker is loaded in the cycle that pops the last trailer the layer
+waits for, when the layer's output buffer has room and no link head holds a hit for the
+layer in that cycle. Otherwise the release is registered and the marker is loaded in a later cycle, in
+which the layer takes no hit. A marker has priority over hits in its
 layer, and no hit of a later event enters the layer before it. A hit from a link outside the
 mask is still routed and can follow the marker, so the mask must name every link with
 modules in the layer. Layer L is ready for E when its ``filed`` pulse for E has reached the
@@ -1457,8 +1461,9 @@ least figure.
 We look at what each step of the router and the store does with the trailer, or with the
 marker that it releases:
 
-- The router releases a layer's marker in the cycle after the pop of the last trailer
-  expected for that layer, and the trailer counts as routed in the cycle of its pop.
+- In that run the router released a layer's marker in the cycle after the pop of the last
+  trailer expected for that layer, and the trailer counted as routed in the cycle of its
+  pop. Release 1.2 loads the marker in the pop cycle (Trailer-to-header cuts).
 - The output buffer adds one register, so the store's input starts at a register beside
   the router.
 - The layer FIFO and the link FIFO take three cycles from push to head even when they are
@@ -1681,7 +1686,72 @@ Hit router
 
 The router takes the trailer from its input buffer to its pop in one cycle, loads the
 layer's marker in the next, and its output buffer adds two. After the filed pulse its
-boundary register and the event table take two more.
+boundary register and the event table take two more, 6 cycles in all. We take 3 of them, 2
+on own_slot_47, where the output buffer cut does not apply.
+
+.. list-table:: Hit router cuts
+   :header-rows: 1
+
+   * - Step (core cycles)
+     - Release 1.1
+     - Release 1.2
+   * - Input buffer to the trailer's pop
+     - 1
+     - 1
+   * - Trailer pop to the marker load
+     - 1
+     - 0
+   * - Marker load to the layer FIFO input (output buffer)
+     - 2
+     - 1 (2 on own_slot_47)
+   * - Filed pulse to the event table's ready
+     - 2
+     - 1
+   * - Total
+     - 6
+     - 3 (4 on own_slot_47)
+
+- The marker is loaded in the cycle that pops the last trailer its layer waits for. In
+  release 1.1 the release condition was registered (``marker_due``), so the load came one
+  cycle after the pop. The same condition is now also formed in the pop cycle from
+  registers (a register of the layer's pending links, the link modes and the trailer
+  flags at the link heads), and the marker loads at once when the layer's buffer is free
+  and no link head holds a hit for the layer in that cycle. Without such a head there is
+  no grant, so the marker never shares a cycle with a hit of its layer. Otherwise
+  ``marker_due`` and ``layer_hold`` act one cycle later as before. The condition itself is
+  unchanged: every link in ``LINK_MASK`` of the layer has its trailer popped or popping, so
+  every hit of those links is already in the buffer ahead of the marker.
+- A marker that finds the output buffer idle goes straight into the buffer's head. The
+  buffer stages a word for a cycle because a hit's data comes from the input buffer's
+  payload ring a cycle after its grant. A marker's data (``mark_event``) is a register of
+  the router at its load, so the stage is not needed for it. Idle means that no word is
+  stored or arriving and the head is empty or popped in that cycle. Otherwise the marker
+  takes the staged path and reaches the head one cycle after the last word ahead of it,
+  which is as soon as the buffer can pass it anyway. The head stays a register, so the
+  store's input still starts beside the router.
+- The filed pulse sets ``col_layer_ready`` in its own cycle, without the boundary
+  register. The register kept the compare of ``layer_filed_event`` with the event table
+  off the wires from six stores. That compare is now made a cycle ahead on the router's
+  own registers. A layer store files its markers in the order in which the router loads
+  them, one pulse a marker, and no marker is in flight when a resynchronization primes a
+  new number (the drain waits for every live column to be filed). The router therefore
+  keeps the event of each layer's next filed pulse, and a register for each layer and
+  column says whether that event is the one its column holds in the next cycle. The pulse
+  passes one gate with that register into ``col_layer_ready``, as before only in a column
+  that is not opening in that cycle. The testbenches check the kept event against
+  ``layer_filed_event`` at every pulse.
+
+The output buffer cut depends on the spacing of the layer's last hit and the trailer. Link
+words reach the router about 1.6 core cycles apart. When the last hit of the layer is
+granted in the cycle just before the trailer's pop, it is still arriving when the marker
+loads, the marker follows it by one cycle, and the router gives 1 cycle instead of 2. That
+is the case on own_slot_47.
+
+The event table cut leaves 1 cycle from a filed pulse to the event table's ready, and
+shortens by one cycle the least delay from the pulse to the first port B read of that
+column. On the release 1.1 layer store that delay is 6 core cycles at least in
+full_load_120 and 7 on own_slot_47, and with the cut it is 5 in both runs. A layer store
+whose pulse leads its last write must allow for the 5 cycles.
 
 Layer store
 ^^^^^^^^^^^

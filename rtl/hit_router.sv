@@ -19,7 +19,9 @@ module hit_router
 
   // from the layer stores
   input  logic [NUM_LAYERS-1:0] layer_filed,     // pulse: marker of layer_filed_event passed the cascade
-  input  logic [EVENT_BITS-1:0] layer_filed_event [NUM_LAYERS],
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [EVENT_BITS-1:0] layer_filed_event [NUM_LAYERS],  // checked in simulation only
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [NUM_LAYERS-1:0] scrub_busy,
   output logic [NUM_LAYERS-1:0] full_scrub,      // pulse: scrub every column before filing resumes
 
@@ -74,11 +76,10 @@ module hit_router
 
   // BOUNDARY REGISTERS
   // Every status that comes from another unit is taken one cycle late, which the rules allow
-  // because each only ever delays a release, an open or the end of a scrub.
+  // because each only ever delays a release, an open or the end of a scrub. The filed
+  // pulses are the exception (see EVENT TABLE).
   logic [NUM_LINKS-1:0]   link_present;
   logic [NUM_LINKS-1:0]   arrival;          // in_valid of the previous cycle
-  logic [NUM_LAYERS-1:0]  filed;
-  logic [EVENT_BITS-1:0]  filed_event [NUM_LAYERS];
   logic [NUM_LAYERS-1:0]  scrubbing;
   logic                   slot_taken;
   logic [EVENT_BITS-1:0]  slot_number;
@@ -89,17 +90,13 @@ module hit_router
     link_present <= link_up;
     for (int k = 0; k < NUM_LINKS; k++)
       arrival[k] <= in_valid[k];
-    filed       <= layer_filed;
-    filed_event <= layer_filed_event;
     scrubbing   <= scrub_busy;
     slot_taken  <= slot_valid;
     slot_number <= slot_event;
     seed_up     <= seed_link_up;
     reading     <= column_reading;
-    if (rst) begin
-      filed      <= '0;
+    if (rst)
       slot_taken <= 1'b0;
-    end
   end
 
   // INPUT BUFFERS
@@ -447,28 +444,58 @@ module hit_router
   // MARKERS
   // marker_lag counts the opened events whose marker the layer has not written, so it is 1
   // while the filing event's marker is outstanding and 2 or more while an older one is. A
-  // trailer counts as routed in the cycle that pops it, and the release is one register
-  // stage, so the marker can be loaded in the cycle after the pop of the last trailer that
-  // its layer waits for. A marker is never due in the cycle of a write, because marker_lag
-  // only steps down one cycle later. Hits of a newly opened event reach the arbiters two
-  // cycles after open_event at the earliest, from a link that joined in the open cycle, and
-  // the hold that the open raises is set in that cycle.
+  // trailer counts as routed in the cycle that pops it, and the marker loads in that cycle
+  // when the last links that the layer waits for pop their trailers, the buffer has credit
+  // and no link head holds a hit for the layer, since a grant would then take the same
+  // place. The pending links of each layer have a register of their own, and the heads are
+  // tested without their link modes, which keeps the early release a few gates from
+  // registers. Any other release goes through marker_due and layer_hold, which keep the
+  // layer's hits back until the marker is written. They leave out a load of their own
+  // cycle, because marker_lag steps down one cycle later. Hits of a newly opened event reach
+  // the arbiters two cycles after open_event at the earliest, from a link that joined in the
+  // open cycle, and the hold that the open raises is set in that cycle.
   logic [2:0]            marker_lag [NUM_LAYERS];
   logic [NUM_LAYERS-1:0] marker_due;
+  logic [NUM_LAYERS-1:0] marker_now;     // release condition of this cycle
+  logic [NUM_LAYERS-1:0] release_now;    // released by this cycle's trailers, no hit waiting
   logic [NUM_LAYERS-1:0] layer_hold;     // a marker is due, or one of an older event is unwritten
+  logic [NUM_LINKS-1:0]  layer_pending [NUM_LAYERS];  // expected, in LINK_MASK, not finished
+  logic [NUM_LINKS-1:0]  request [NUM_LAYERS];
+  logic [NUM_LAYERS-1:0] hit_at_head;    // a link head holds a hit for the layer, in any mode
+
+  always_comb
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      hit_at_head[l] = 1'b0;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        request[l][k]  = link_mode[k][1] && head_flags[k].target[l];
+        hit_at_head[l] |= head_flags[k].target[l];
+      end
+    end
+
+  always_comb
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      logic waiting;
+      waiting = marker_lag[l] == 3'd1 && filing_active
+                && (expected & layer_link_mask[l] & ~finished & ~end_good) != '0;
+      marker_now[l]  = marker_lag[l] != '0 && !waiting && sequence_state != SEQ_SCRUB;
+      release_now[l] = marker_lag[l] == 3'd1 && filing_active && sequence_state != SEQ_SCRUB
+                       && (layer_pending[l] & ~end_good) == '0 && !hit_at_head[l];
+    end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < NUM_LAYERS; l++) begin
-      logic waiting, due;
-      waiting = marker_lag[l] == 3'd1 && filing_active
-                && (expected & layer_link_mask[l] & ~finished & ~end_good) != '0;
-      due = marker_lag[l] != '0 && !waiting && sequence_state != SEQ_SCRUB && !load_marker[l];
-      marker_due[l] <= due;
-      layer_hold[l] <= due || marker_lag[l] > 3'd1;
+      marker_due[l] <= marker_now[l] && !load_marker[l];
+      layer_hold[l] <= marker_now[l] && !load_marker[l] || marker_lag[l] > 3'd1;
+      if (open_event)
+        layer_pending[l] <= expect_next & layer_link_mask[l];
+      else
+        layer_pending[l] <= expected & layer_link_mask[l] & ~(finished | end_good | lose_now);
     end
     if (rst) begin
       marker_due <= '0;
       layer_hold <= '1;
+      for (int l = 0; l < NUM_LAYERS; l++)
+        layer_pending[l] <= '0;
     end
   end
 
@@ -476,7 +503,6 @@ module hit_router
   // A layer takes up to two hits a cycle, the first two links in its round-robin order that
   // ask for it, so a link loses its turn only when two links ahead of it want its layer.
   logic [LINK_BITS-1:0]  round_robin [NUM_LAYERS];
-  logic [NUM_LINKS-1:0]  request [NUM_LAYERS];
   logic [NUM_LINKS-1:0]  grant_first  [NUM_LAYERS];
   logic [NUM_LINKS-1:0]  grant_second [NUM_LAYERS];
   logic [NUM_LAYERS-1:0] load_first, load_second;
@@ -495,9 +521,7 @@ module hit_router
     for (int l = 0; l < NUM_LAYERS; l++) begin
       layer_open[l]      = layer_free[l] && !layer_hold[l];
       layer_open_pair[l] = layer_free_pair[l] && !layer_hold[l];
-      load_marker[l]     = layer_free[l] && marker_due[l];
-      for (int k = 0; k < NUM_LINKS; k++)
-        request[l][k] = link_mode[k][1] && head_flags[k].target[l];
+      load_marker[l]     = layer_free[l] && (marker_due[l] || release_now[l]);
     end
 
     for (int k = 0; k < NUM_LINKS; k++) begin
@@ -549,8 +573,11 @@ module hit_router
 
   // OUTPUT BUFFERS
   // The words enter their layer buffer one cycle after the grant, so the data path starts at
-  // registers: the granted links, and the ring entries that their pops have just left.
+  // registers: the granted links, and the ring entries that their pops have just left. A
+  // marker's data is ready at its load, so while nothing arrives the first word carries
+  // the marker of this cycle, which an idle buffer takes straight into its head.
   for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_output
+    logic                  arriving;
     logic                  stage_marker;
     logic [EVENT_BITS-1:0] stage_event;
     logic [NUM_LINKS-1:0]  stage_first, stage_second;
@@ -567,8 +594,8 @@ module hit_router
     always_comb begin
       first_word  = '0;
       second_word = '0;
-      first_word.marker        = stage_marker;
-      first_word.event_number  = stage_event;
+      first_word.marker        = stage_marker || !arriving;
+      first_word.event_number  = arriving ? stage_event : mark_event[l];
       second_word.event_number = stage_event;
       for (int k = 0; k < NUM_LINKS; k++) begin
         if (stage_first[k]) begin
@@ -588,9 +615,9 @@ module hit_router
 
     router_skid #(.WIDTH($bits(layer_word_t))) buffer (
       .clk, .rst,
-      .load_first(load_first[l]), .load_second(load_second[l]),
+      .load_first(load_first[l]), .load_second(load_second[l]), .load_direct(load_marker[l]),
       .free(layer_free[l]), .free_pair(layer_free_pair[l]),
-      .first_data(first_word), .second_data(second_word),
+      .first_data(first_word), .second_data(second_word), .first_arriving(arriving),
       .head_data(out_word[l]), .head_valid(out_valid[l]), .head_pop(out_ready[l])
     );
   end
@@ -678,6 +705,56 @@ module hit_router
     end
   end
 
+  // FILED EVENTS
+  // A layer files its markers in the order of their loads, one pulse each, and none is in
+  // flight when priming sets a new number, because the drain waits for every live column to
+  // be filed. The event of the next pulse is therefore known here, and filed_match compares
+  // it a cycle ahead with the column that will hold it, so a pulse reaches col_layer_ready
+  // through one gate and never through the event compare.
+  logic [EVENT_BITS-1:0]  filed_next  [NUM_LAYERS];  // event of the layer's next filed pulse
+  logic [EVENT_BITS-1:0]  filed_after [NUM_LAYERS];  // filed_next + 1
+  logic [NUM_COLUMNS-1:0] filed_match [NUM_LAYERS];  // filed_next is the event of that column
+  logic [EVENT_BITS-1:0]  column_next [NUM_COLUMNS]; // column_event after this cycle's open
+
+  always_comb
+    for (int c = 0; c < NUM_COLUMNS; c++)
+      column_next[c] = open_event && next_event[1:0] == 2'(c) ? next_event : column_event[c];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      logic [NUM_COLUMNS-1:0] match_stay, match_step;
+      for (int c = 0; c < NUM_COLUMNS; c++) begin
+        match_stay[c] = filed_next[l][1:0] == 2'(c) && column_next[c] == filed_next[l];
+        match_step[c] = filed_after[l][1:0] == 2'(c) && column_next[c] == filed_after[l];
+      end
+      if (priming) begin
+        filed_next[l]  <= prime_event;
+        filed_after[l] <= prime_event + 1'b1;
+        filed_match[l] <= '0;
+      end else if (layer_filed[l]) begin
+        filed_next[l]  <= filed_after[l];
+        filed_after[l] <= filed_after[l] + 1'b1;
+        filed_match[l] <= match_step;
+      end else begin
+        filed_match[l] <= match_stay;
+      end
+    end
+    if (rst)
+      for (int l = 0; l < NUM_LAYERS; l++) begin
+        filed_next[l]  <= '0;
+        filed_after[l] <= 12'd1;
+        filed_match[l] <= '0;
+      end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int l = 0; l < NUM_LAYERS; l++)
+      if (!rst && layer_filed[l] && layer_filed_event[l] !== filed_next[l])
+        $error("hit_router: layer %0d filed %0d where %0d was next", l, layer_filed_event[l],
+               filed_next[l]);
+`endif
+
   // EVENT TABLE
   logic [EVENT_BITS-1:0] latest_slot;
   logic                  latest_slot_valid;
@@ -700,7 +777,7 @@ module hit_router
         if (slot_taken && four_ahead(slot_number, column_event[c]))
           window_closed[c] <= 1'b1;
         for (int l = 0; l < NUM_LAYERS; l++) begin
-          if (filed[l] && filed_event[l][1:0] == 2'(c) && filed_event[l] == column_event[c])
+          if (layer_filed[l] && filed_match[l][c])
             col_layer_ready[c][l] <= 1'b1;
           if (load_marker[l] && mark_event[l][1:0] == 2'(c))
             col_marked[c][l] <= 1'b1;
