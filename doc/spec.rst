@@ -1535,7 +1535,91 @@ From the event table to the lane port the seed pool, the engine and the engine o
 Lane transmitter
 ^^^^^^^^^^^^^^^^
 
-The lane transmitter and its crossing take 7.8 cycles to the header at the pins.
+The lane transmitter and its crossing take 7.8 cycles to the header at the pins. The first
+symbol of the header lies in the high header entry, the second entry of a region, so the
+time runs from the core edge that writes that entry into the lane queue. We count the steps
+from the RTL of release 1.1 in lane cycles (10 ns). The first synchronizer stage takes the
+write pointer on the next lane edge, 2.5 to 10 ns after the write, because the two clocks
+come from one PLL at 80 and 100 MHz. The least figure has 2.5 ns there.
+
+.. list-table:: Lane transmitter steps of the high header entry
+   :header-rows: 1
+
+   * - Step
+     - Register
+     - Lane cycles now
+     - After the cuts
+   * - Write pointer into the second synchronizer stage
+     - ``wr_ptr_gray_sync``
+     - 1
+     - 1
+   * - Not-empty flag of the queue
+     - ``more_words``
+     - 1
+     - 0
+   * - Block RAM read
+     - RAM output
+     - 1
+     - 1
+   * - Queue head register
+     - ``head_data``
+     - 1
+     - 1
+   * - Register slice in front of the lane
+     - ``u_queue_slice``
+     - 1
+     - 0
+   * - Entry stage
+     - ``entry_shift``
+     - 1
+     - 0
+   * - Shift register
+     - ``out_shift``
+     - 1
+     - 1
+   * - Symbol register
+     - ``symbol``
+     - 1
+     - 1
+   * - Gearbox and pin registers to the first bit at the pins
+     - ``first_bit``, ``pin_first``, ODDRX1F
+     - 1.5
+     - 1.5
+   * - Total, with the least 2.5 ns to the first stage (lane cycles)
+     -
+     - 9.75
+     - 6.75
+   * - Total (core cycles)
+     -
+     - 7.8
+     - 5.4
+
+The cuts remove three lane cycles, 2.4 core cycles, from every header:
+
+- The queue fetches from the compare of its read pointer with ``wr_ptr_gray_sync``, made in
+  front of the RAM enable (``EARLY_FETCH`` of ``cdc_fifo``), instead of from ``more_words``.
+  That flag only re-timed the same compare a cycle later, for the RAM enable's logic depth.
+  Both synchronizer stages stay, and the compare reads the second stage as before, so the
+  settling time of the crossing, its endpoints and its bound are unchanged. The default of
+  the parameter keeps every other crossing FIFO as it was.
+- The slice was needed while the queue's block RAMs could be placed anywhere on the die.
+  They now sit on fixed sites within ten columns of the lane's pins (doc/floorplan.rst), so
+  the queue head drives the lane directly. Its ready comes from ``entry_valid``,
+  ``out_free`` and the kind of the head entry, all registers.
+- The two header entries no longer pass the entry stage. The low entry loads
+  ``header_low`` straight from the queue head, which is safe because the next low entry
+  reaches the head only after the high entry ahead of it has loaded the shift register. The high
+  entry loads the shift register from the queue head under the condition that it met in
+  the entry stage before (the shift register can take a word and no reset closes the
+  region), and only while the entry stage is empty, so it never passes an earlier entry.
+  Records and end entries still pass the entry stage, so ``OUTPUT_LATENCY``, the fit check
+  and the truncation at the deadline less its margin are unchanged, and the deadline is
+  still loaded with the header.
+
+The lane between two regions no longer spends a cycle on the low header entry when the next
+region's entries are already queued. The cuts add the pointer compare (three LUT levels) to
+the queue's RAM enable and the kind decode of the queue head to the header load, and both
+are timed alone with ``tools/ooc_io.sh`` before they count.
 
 Engine allowance
 ~~~~~~~~~~~~~~~~
