@@ -5,7 +5,8 @@ module cdc_fifo #(
   parameter int DEPTH_LOG2 = 9,
   parameter bit DISTRIBUTED = 1'b0,     // storage in LUT RAM instead of block RAM
   parameter bit REGISTERED_READ = 1'b1, // read port from a register behind the RAM output
-  parameter bit REGISTERED_READY = 1'b0 // write ready from a register, one word short of full
+  parameter bit REGISTERED_READY = 1'b0, // write ready from a register, one word short of full
+  parameter bit EARLY_FETCH = 1'b0       // registered read fetches from the pointer compare itself
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,      // write-domain reset, synchronous to wr_clk
@@ -188,7 +189,9 @@ module cdc_fifo #(
 
     // The RAM can still be read while a unit reset is in progress, which is harmless
     // because the reset always ends in a clear of every read-side register.
-    assign fetch_enable = more_words && room;
+    // EARLY_FETCH puts the pointer compare in front of the RAM enable instead of more_words,
+    // so a word is fetched in the first cycle that the synchronized pointer shows it.
+    assign fetch_enable = room && (EARLY_FETCH ? fetch_gray != wr_ptr_gray_sync : more_words);
 
     // Register moves, oldest word first
     assign head_load  = !head_valid || take;

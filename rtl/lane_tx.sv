@@ -53,7 +53,9 @@ module lane_tx
   always_ff @(posedge clk_core)
     rst_queue_write <= rst_core;
 
-  cdc_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_READY(1)) u_queue (
+  // The fetch follows the synchronized pointer with no wait state.
+  cdc_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_READY(1),
+             .EARLY_FETCH(1)) u_queue (
     .wr_clk(clk_core), .wr_rst(rst_queue_write),
     .wr_data(in_entry), .wr_valid(in_valid), .wr_ready(in_ready), .wr_level(),
     .rd_clk(clk_lane), .rd_rst(rst_queue_read),
