@@ -33,14 +33,14 @@ module lane_tx
   localparam int OUTPUT_LATENCY = 3;
 
   // LANE QUEUE
-  lane_entry_t fifo_entry, queue_entry;
-  logic fifo_valid, fifo_ready;
-  logic queue_valid, queue_take, queue_in_reset;
+  lane_entry_t queue_entry;
+  logic queue_valid, queue_ready, queue_take, queue_in_reset;
   logic entry_valid, entry_take;
 
   // The queue's read side takes the lane reset from a register of its own, a cycle after
   // the rest of the lane, because the lane's reset copy drives the whole lane and sits away
-  // from the queue. A word taken in that cycle goes to the slice, which is already in reset.
+  // from the queue. A word taken in that cycle goes to the entry stage, which is already in
+  // reset.
   logic rst_queue_read = 1'b1;
 
   always_ff @(posedge clk_lane)
@@ -53,22 +53,16 @@ module lane_tx
   always_ff @(posedge clk_core)
     rst_queue_write <= rst_core;
 
-  // The fetch follows the synchronized pointer with no wait state.
+  // The queue's block RAMs sit on fixed sites beside the lane pins, so its head register
+  // feeds the entry stage without a slice between them. The fetch follows the synchronized
+  // pointer with no wait state.
   cdc_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_READY(1),
              .EARLY_FETCH(1)) u_queue (
     .wr_clk(clk_core), .wr_rst(rst_queue_write),
     .wr_data(in_entry), .wr_valid(in_valid), .wr_ready(in_ready), .wr_level(),
     .rd_clk(clk_lane), .rd_rst(rst_queue_read),
-    .rd_data(fifo_entry), .rd_valid(fifo_valid), .rd_ready(fifo_ready), .rd_level(),
+    .rd_data(queue_entry), .rd_valid(queue_valid), .rd_ready(queue_ready), .rd_level(),
     .wr_in_reset(), .rd_in_reset(queue_in_reset)
-  );
-
-  // The queue's block RAM can sit far from the lane, so a slice beside the lane cuts its
-  // read handshake into registered halves. It empties with the queue's unit reset.
-  stream_slice #(.WIDTH($bits(lane_entry_t))) u_queue_slice (
-    .clk(clk_lane), .rst(rst_lane || queue_in_reset),
-    .in_data(fifo_entry), .in_valid(fifo_valid), .in_ready(fifo_ready),
-    .out_data(queue_entry), .out_valid(queue_valid), .out_ready(queue_take)
   );
 
   // HEAD ENTRY
@@ -78,7 +72,8 @@ module lane_tx
   logic [79:0] entry_shift;
   logic entry_header_lo, entry_header_hi, entry_record, entry_long, entry_end;
 
-  assign queue_take = queue_valid && (!entry_valid || entry_take);
+  assign queue_ready = !entry_valid || entry_take;
+  assign queue_take  = queue_valid && queue_ready;
 
   always_ff @(posedge clk_lane) begin
     if (rst_lane || queue_in_reset) entry_valid <= 1'b0;
