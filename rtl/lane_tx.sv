@@ -34,13 +34,13 @@ module lane_tx
 
   // LANE QUEUE
   lane_entry_t queue_entry;
-  logic queue_valid, queue_ready, queue_take, queue_in_reset;
+  logic queue_valid, queue_ready, queue_in_reset;
   logic entry_valid, entry_take;
 
   // The queue's read side takes the lane reset from a register of its own, a cycle after
   // the rest of the lane, because the lane's reset copy drives the whole lane and sits away
-  // from the queue. A word taken in that cycle goes to the entry stage, which is already in
-  // reset.
+  // from the queue. A word taken in that cycle goes to the entry stage or the framing,
+  // which are already in reset.
   logic rst_queue_read = 1'b1;
 
   always_ff @(posedge clk_lane)
@@ -54,8 +54,8 @@ module lane_tx
     rst_queue_write <= rst_core;
 
   // The queue's block RAMs sit on fixed sites beside the lane pins, so its head register
-  // feeds the entry stage without a slice between them. The fetch follows the synchronized
-  // pointer with no wait state.
+  // feeds the entry stage and the header without a slice between them. The fetch follows
+  // the synchronized pointer with no wait state.
   cdc_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_READY(1),
              .EARLY_FETCH(1)) u_queue (
     .wr_clk(clk_core), .wr_rst(rst_queue_write),
@@ -65,15 +65,28 @@ module lane_tx
     .wr_in_reset(), .rd_in_reset(queue_in_reset)
   );
 
-  // HEAD ENTRY
-  // The head entry is staged with its kind decoded and its record already placed as the
-  // shift register takes it, so that the framing below selects among flip-flops.
-  logic [47:0] entry_data;
-  logic [79:0] entry_shift;
-  logic entry_header_lo, entry_header_hi, entry_record, entry_long, entry_end;
+  // QUEUE HEAD
+  // Both header entries are taken from the queue head. The low entry only loads
+  // header_low, and the high entry starts the header once the entry stage is empty, so a
+  // header never waits in the entry stage. Records and end entries go through it.
+  logic head_low, head_high, header_ready, start_header, queue_take;
+  logic [47:0] header_low;
 
-  assign queue_ready = !entry_valid || entry_take;
-  assign queue_take  = queue_valid && queue_ready;
+  assign head_low     = queue_entry.kind == LQ_HEADER_LO;
+  assign head_high    = queue_entry.kind == LQ_HEADER_HI;
+  assign start_header = queue_valid && head_high && header_ready;
+  assign queue_take   = queue_valid && !head_low && !head_high && (!entry_valid || entry_take);
+  assign queue_ready  = head_low || (head_high ? header_ready : !entry_valid || entry_take);
+
+  always_ff @(posedge clk_lane)
+    if (queue_valid && head_low) header_low <= queue_entry.data;
+
+  // ENTRY STAGE
+  // The entry is staged with its kind decoded and its record already placed as the shift
+  // register takes it, so that the framing below selects among flip-flops.
+  logic [1:0] entry_flags;            // end entry: window clipped, incomplete
+  logic [79:0] entry_shift;
+  logic entry_record, entry_long, entry_end;
 
   always_ff @(posedge clk_lane) begin
     if (rst_lane || queue_in_reset) entry_valid <= 1'b0;
@@ -81,14 +94,12 @@ module lane_tx
     else if (entry_take) entry_valid <= 1'b0;
 
     if (queue_take) begin
-      entry_data      <= queue_entry.data;
-      entry_header_lo <= queue_entry.kind == LQ_HEADER_LO;
-      entry_header_hi <= queue_entry.kind == LQ_HEADER_HI;
-      entry_record    <= queue_entry.kind == LQ_SHORT || queue_entry.kind == LQ_LONG;
-      entry_long      <= queue_entry.kind == LQ_LONG;
-      entry_end       <= queue_entry.kind == LQ_END;
-      entry_shift     <= (queue_entry.kind == LQ_LONG) ? {queue_entry.data, 32'h0}
-                                                       : {queue_entry.data[31:0], 48'h0};
+      entry_flags  <= queue_entry.data[1:0];
+      entry_record <= queue_entry.kind == LQ_SHORT || queue_entry.kind == LQ_LONG;
+      entry_long   <= queue_entry.kind == LQ_LONG;
+      entry_end    <= queue_entry.kind == LQ_END;
+      entry_shift  <= (queue_entry.kind == LQ_LONG) ? {queue_entry.data, 32'h0}
+                                                    : {queue_entry.data[31:0], 48'h0};
     end
   end
 
@@ -97,15 +108,14 @@ module lane_tx
   logic [2:0] out_count;             // symbols of out_shift still to send
   logic out_empty, out_free;         // out_count is 0, at most 1
   logic [15:0] symbol;
-  logic [47:0] header_low;
   logic [TIME_BITS-1:0] deadline;
   logic truncated;
   logic in_region;
   logic [7:0] records_sent;
 
   // The slack is registered a cycle ahead, one tick less, which is exact because the
-  // timebase steps by one every lane cycle. The register holds the slack of the head
-  // entry's own length, chosen from the kind of the entry that the head holds next.
+  // timebase steps by one every lane cycle. The register holds the slack of the entry's
+  // own length, chosen from the kind of the entry that the stage holds next.
   logic fits_short, fits_long, entry_fits, next_long;
 
   assign fits_short = $signed(deadline - lane_time - TIME_BITS'(OUTPUT_LATENCY + 1 + 2)) >= 0;
@@ -128,10 +138,11 @@ module lane_tx
 
   assign entry_take     = entry_valid && out_free;
   assign close_on_reset = queue_was_reset && in_region && out_empty;
+  assign header_ready   = !entry_valid && out_free && !close_on_reset;
   assign send_record    = entry_record && in_region && !truncated && entry_fits;
-  assign load_entry     = entry_take && !close_on_reset && (entry_header_hi || send_record);
+  assign load_entry     = entry_take && !close_on_reset && send_record;
   assign load_trailer   = close_on_reset || (entry_take && entry_end && in_region);
-  assign trailer_flags  = close_on_reset ? 3'b110 : {truncated, entry_data[0], entry_data[1]};
+  assign trailer_flags  = close_on_reset ? 3'b110 : {truncated, entry_flags[0], entry_flags[1]};
 
   logic ev_region, ev_record, ev_long, ev_truncated, ev_dropped;
 
@@ -155,9 +166,14 @@ module lane_tx
         out_count <= 3'd1;
         out_empty <= 1'b0;
         out_free  <= 1'b1;
+      end else if (start_header) begin
+        out_shift <= {queue_entry.data[31:0], header_low};
+        out_count <= 3'd5;
+        out_empty <= 1'b0;
+        out_free  <= 1'b0;
       end else if (load_entry) begin
-        out_shift <= {entry_shift[79:48], entry_header_hi ? header_low : entry_shift[47:0]};
-        out_count <= entry_header_hi ? 3'd5 : (entry_long ? 3'd3 : 3'd2);
+        out_shift <= entry_shift;
+        out_count <= entry_long ? 3'd3 : 3'd2;
         out_empty <= 1'b0;
         out_free  <= 1'b0;
       end else if (!out_empty) begin
@@ -172,14 +188,12 @@ module lane_tx
         in_region <= 1'b0;
         ev_region <= 1'b1;
         ev_truncated <= 1'b1;
+      end else if (start_header) begin
+        deadline <= queue_entry.data[47:32];
+        truncated <= 1'b0;
+        in_region <= 1'b1;
+        records_sent <= '0;
       end else if (entry_take) begin
-        if (entry_header_lo) header_low <= entry_data;
-        if (entry_header_hi) begin
-          deadline <= entry_data[47:32];
-          truncated <= 1'b0;
-          in_region <= 1'b1;
-          records_sent <= '0;
-        end
         if (entry_record && in_region) begin
           if (send_record) begin
             if (records_sent != 8'hFF) records_sent <= records_sent + 1'b1;
