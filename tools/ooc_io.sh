@@ -19,12 +19,16 @@ for width in 26 51; do
 done
 
 # I/O SKELETON
+# Each lane keeps its own queue reset registers, as flow/synth.tcl keeps them in the full
+# design. Merged, the four lanes' read resets became one register routed across the die.
 out=$repo/build/io/skeleton
 mkdir -p "$out"
 yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $cells \
   $repo/rtl/jroi_pkg.sv $repo/rtl/cdc_sync.sv $repo/rtl/cdc_fifo.sv $repo/rtl/store_fifo.sv $repo/rtl/link_fifo.sv $repo/rtl/clock_monitor.sv \
   $repo/rtl/jroi_clocks.sv $repo/rtl/link_align.sv $repo/rtl/hit_link_rx.sv $repo/rtl/seed_rx.sv $repo/rtl/stream_slice.sv $repo/rtl/lane_tx.sv \
-  $repo/tb/unit/io/io_skeleton.sv --top io_skeleton; synth_ecp5 -nowidelut -top io_skeleton -json $out/io_skeleton.json"
+  $repo/tb/unit/io/io_skeleton.sv --top io_skeleton; proc; \
+  setattr -set keep 1 w:*rst_queue_read %ci1 t:\$dff %i; setattr -set keep 1 w:*rst_queue_write %ci1 t:\$dff %i; \
+  synth_ecp5 -nowidelut -top io_skeleton -json $out/io_skeleton.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/io_skeleton.json" \
   --lpf "$repo/constraints/jroi.lpf" --seed "$seed" --threads 2 \
   --textcfg "$out/io_skeleton.config" --report "$out/report.json" -l "$out/pnr.log" > /dev/null 2>&1 || status=1
