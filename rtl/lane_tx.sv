@@ -85,7 +85,7 @@ module lane_tx
   // The entry is staged with its kind decoded and its record already placed as the shift
   // register takes it, so that the framing below selects among flip-flops.
   logic [1:0] entry_flags;            // end entry: window clipped, incomplete
-  logic [79:0] entry_shift;
+  logic [47:0] entry_shift;           // record placed at the top of out_shift
   logic entry_record, entry_long, entry_end;
 
   always_ff @(posedge clk_lane) begin
@@ -98,8 +98,8 @@ module lane_tx
       entry_record <= queue_entry.kind == LQ_SHORT || queue_entry.kind == LQ_LONG;
       entry_long   <= queue_entry.kind == LQ_LONG;
       entry_end    <= queue_entry.kind == LQ_END;
-      entry_shift  <= (queue_entry.kind == LQ_LONG) ? {queue_entry.data, 32'h0}
-                                                    : {queue_entry.data[31:0], 48'h0};
+      entry_shift  <= (queue_entry.kind == LQ_LONG) ? queue_entry.data
+                                                    : {queue_entry.data[31:0], 16'h0};
     end
   end
 
@@ -144,6 +144,16 @@ module lane_tx
   assign load_trailer   = close_on_reset || (entry_take && entry_end && in_region);
   assign trailer_flags  = close_on_reset ? 3'b110 : {truncated, entry_flags[0], entry_flags[1]};
 
+  // Shift register
+  // A load sets only the symbols that it sends, the rest is never shown, so the register
+  // shifts in every cycle without an enable or a reset and the loads stay shallow.
+  always_ff @(posedge clk_lane) begin
+    out_shift <= {out_shift[63:0], 16'h0};
+    if (load_trailer)      out_shift[79:64] <= {3'b111, trailer_flags, 2'b00, records_sent};
+    else if (start_header) out_shift <= {queue_entry.data[31:0], header_low};
+    else if (load_entry)   out_shift[79:32] <= entry_shift;
+  end
+
   logic ev_region, ev_record, ev_long, ev_truncated, ev_dropped;
 
   always_ff @(posedge clk_lane) begin
@@ -159,25 +169,17 @@ module lane_tx
     end else begin
       symbol <= out_empty ? LANE_IDLE_SYMBOL : out_shift[79:64];
 
-      // Shift register
+      // Symbol count
       // The two flags of the count are registered with it, for the actions above.
       if (load_trailer) begin
-        out_shift <= {3'b111, trailer_flags, 2'b00, records_sent, 64'h0};
         out_count <= 3'd1;
         out_empty <= 1'b0;
         out_free  <= 1'b1;
-      end else if (start_header) begin
-        out_shift <= {queue_entry.data[31:0], header_low};
-        out_count <= 3'd5;
-        out_empty <= 1'b0;
-        out_free  <= 1'b0;
-      end else if (load_entry) begin
-        out_shift <= entry_shift;
-        out_count <= entry_long ? 3'd3 : 3'd2;
+      end else if (start_header || load_entry) begin
+        out_count <= start_header ? 3'd5 : (entry_long ? 3'd3 : 3'd2);
         out_empty <= 1'b0;
         out_free  <= 1'b0;
       end else if (!out_empty) begin
-        out_shift <= {out_shift[63:0], 16'h0};
         out_count <= out_count - 1'b1;
         out_empty <= out_count == 3'd1;
         out_free  <= out_count <= 3'd2;
