@@ -811,7 +811,7 @@ core side stays flushed and the handshake completes only once the link clock run
 The lane queue's read side takes the lane reset through one more register of its own
 (``rst_queue_read``), whose only loads are in the queue, so it enters and leaves reset one
 lane cycle after the rest of the lane. An entry taken in that first cycle goes to the
-register slice, which is already in reset.
+entry stage or the framing, which are already in reset.
 
 The lane queue's write side (``rst_queue_write`` in ``rtl/lane_tx.sv``) and the read side of
 the spy's capture FIFO (``rst_capture_read`` in ``rtl/spy_unit.sv``) take their resets
