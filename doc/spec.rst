@@ -1621,6 +1621,13 @@ region's entries are already queued. The cuts add the pointer compare (three LUT
 the queue's RAM enable and the kind decode of the queue head to the header load, and both
 are timed alone with ``tools/ooc_io.sh`` before they count.
 
+Built, each cut gives one lane cycle in a lane_tx simulation, 5.4 core cycles least after
+the cuts, and ``make fullload`` on 2c71232 gives a least trailer-to-header time of
+706.6 ns (56.5 cycles) against 736.6 ns on c906268 with the same stimulus. The lane
+clock of the I/O skeleton reaches 124.75 and 126.69 MHz on seeds 1 and 2 against 115.97
+and 114.27 MHz before, after the shift register was made to shift every cycle so that
+the header load stays shallow (runs/ooc-r12-lane.md).
+
 Engine allowance
 ~~~~~~~~~~~~~~~~
 
