@@ -1608,10 +1608,11 @@ The cuts remove three lane cycles, 2.4 core cycles, from every header:
   ``out_free`` and the kind of the head entry, all registers.
 - The two header entries no longer pass the entry stage. The low entry loads
   ``header_low`` straight from the queue head, which is safe because the next low entry
-  reaches the head only after the high entry ahead of it has loaded the shift register. The high
-  entry loads the shift register from the queue head under the condition that it met in
-  the entry stage before (the shift register can take a word and no reset closes the
-  region), and only while the entry stage is empty, so it never passes an earlier entry.
+  reaches the head only after the high entry ahead of it has loaded the shift register.
+  The high entry loads the shift register from the queue head under the condition that it
+  met in the entry stage before (the shift register can take a word and no reset closes
+  the region), and only while the entry stage is empty, so it never passes an earlier
+  entry.
   Records and end entries still pass the entry stage, so ``OUTPUT_LATENCY``, the fit check
   and the truncation at the deadline less its margin are unchanged, and the deadline is
   still loaded with the header.
@@ -1621,12 +1622,12 @@ region's entries are already queued. The cuts add the pointer compare (three LUT
 the queue's RAM enable and the kind decode of the queue head to the header load, and both
 are timed alone with ``tools/ooc_io.sh`` before they count.
 
-Built, each cut gives one lane cycle in a lane_tx simulation, 5.4 core cycles least after
-the cuts, and ``make fullload`` on 2c71232 gives a least trailer-to-header time of
-706.6 ns (56.5 cycles) against 736.6 ns on c906268 with the same stimulus. The lane
-clock of the I/O skeleton reaches 124.75 and 126.69 MHz on seeds 1 and 2 against 115.97
-and 114.27 MHz before, after the shift register was made to shift every cycle so that
-the header load stays shallow (runs/ooc-r12-lane.md).
+As built, each cut gives one lane cycle in a lane_tx simulation, 5.4 core cycles least in
+all, and ``make fullload`` on 2c71232 gives a least trailer-to-header time of 706.6 ns
+(56.5 cycles) against 736.6 ns on c906268 with the same stimulus. To keep the header load
+shallow, the shift register shifts in every cycle and a load sets only the symbols that it
+sends. The lane clock of the I/O skeleton then reaches 124.75 and 126.69 MHz on seeds 1
+and 2, against 115.97 and 114.27 MHz before the cuts (runs/ooc-r12-lane.md).
 
 Engine allowance
 ~~~~~~~~~~~~~~~~
