@@ -96,8 +96,15 @@ each lane its own copy (`time_copy`). It was also the worst lane path of c906268
 
 - The lane clock stays below 133.3 MHz, a third above its 100 MHz, before the cuts as well
   as after. `tools/ooc_io.sh` only holds each clock to its constraint.
-- The fixed gearbox sites, the lane queue sites and the crossing rows were not checked by a
-  full place and route. The skeleton netlist keeps the 45 gearbox flip-flops and the 10
-  LUTs on their inputs that `flow/regions.py` expects, as before.
+- No full place and route was run, so the crossing rows and the core and lane clocks of the
+  whole design are not timed after the cuts. `tools/flow.sh pack` on 0364d95 synthesizes
+  and packs the design (182 DP16KD, 40,419 LUT4, 49,020 flip-flops), and nextpnr with
+  `--pre-place flow/regions.py` on that netlist, stopped after the pre-placement, bound
+  every lane gearbox (55 cells each) and both block RAMs of every lane queue.
 - The crossing FIFO testbench does not run with `EARLY_FETCH` set. A copy of it with the
   parameter passed the depth 16 and 512 runs, and the lane_tx testbench covers the mode.
+- The interface note still says that the transmitter spends the first lane cycle of each
+  idle span on the low header entry, and the testbench leaves that cycle out of its idle
+  rule. That cycle is no longer spent when the next region is already queued, so the rule
+  is one cycle looser than it needs to be. The floorplan note still describes the slice
+  in front of each lane as it was in run 19.
