@@ -1687,6 +1687,13 @@ shallow, the shift register shifts in every cycle and a load sets only the symbo
 sends. The lane clock of the I/O skeleton then reaches 124.75 and 126.69 MHz on seeds 1
 and 2, against 115.97 and 114.27 MHz before the cuts (runs/ooc-r12-lane.md).
 
+On own_slot_47 the trailer probe (``python3 tools/run_tb.py own_slot_47``) gives the lane
+transmitter 6.4 cycles on this branch after the merge of 142885b, against 8.8 on 142885b
+itself, whose RTL is that of release 1.1. The probe counts from the low header entry at the
+lane port, one core cycle ahead of the high entry that this budget counts from. Every
+other step is unchanged, so the total falls from 59.0 to 56.6 cycles (737.7 to 707.7 ns),
+and the eight regions send 90 of their 168 expected records instead of 82.
+
 Delivered records
 ~~~~~~~~~~~~~~~~~
 

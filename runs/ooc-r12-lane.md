@@ -47,8 +47,21 @@ c906268  lane 2 start: seed to header at least 668.9 ns, last trailer to header 
 | Worst seed to last hit record | 1,958.7 / 1,958.7 ns | 1,958.7 / 1,958.7 ns |
 
 The trailer-to-header time falls by 30.0 ns, 2.4 core cycles, from 58.9 to 56.5 cycles.
-Both runs pass. The directed case own_slot_47 and its probe are not in this branch, so
-the by-unit figures on that case are not measured.
+Both runs pass.
+
+After main (142885b) was merged with the directed case and the trailer probe,
+`python3 tools/run_tb.py own_slot_47` gives these figures, before on a clean archive of
+142885b and after on the merged branch:
+
+```
+142885b  trailer step Lane transmitter and its crossing to the header at the pins: 8.8 core cycles
+merged   trailer step Lane transmitter and its crossing to the header at the pins: 6.4 core cycles
+142885b  trailer to header: 737.7 ns, 59.0 core cycles
+merged   trailer to header: 707.7 ns, 56.6 core cycles
+```
+
+Every other step of the probe is the same in both runs. The eight truncated regions send 90
+of 168 expected records, against 82 before.
 
 ## Timing alone
 
