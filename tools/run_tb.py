@@ -16,10 +16,10 @@ YOSYS_CELLS = Path("/usr/local/share/yosys/simcells.v")
 CASE_FILES = ["config.txt", "events.txt", "expect.txt", "seed.txt"] + \
     [f"link{k}.txt" for k in range(4)] + [f"lane{k}.txt" for k in range(4)]
 TB_SOURCES = ["tb/tb_pkg.sv", "tb/tb_link_tx.sv", "tb/tb_lane_rx.sv", "tb/tb_phy.sv",
-              "tb/tb_sram.sv", "tb/tb_spy_ring.sv", "tb/tb_fifo_guard.sv", "tb/tb_trailer_probe.sv",
+              "tb/tb_sram.sv", "tb/tb_spy_ring.sv", "tb/tb_fifo_guard.sv", "tb/tb_trailer_probe.sv", "tb/tb_read_order.sv",
               "tb/tb_top.sv"]
 IDLE_SOURCES = ["tb/tb_link_tx.sv", "tb/tb_idle.sv"]
-GATE_SOURCES = [t for t in TB_SOURCES if t not in ("tb/tb_fifo_guard.sv", "tb/tb_trailer_probe.sv")]
+GATE_SOURCES = [t for t in TB_SOURCES if t not in ("tb/tb_fifo_guard.sv", "tb/tb_trailer_probe.sv", "tb/tb_read_order.sv")]
 
 # The tables go in by the backdoor unless a case or run writes them through the bus.
 # occupancy_reset_read resets the core while a counter read is outstanding. The bus takes one
