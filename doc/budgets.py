@@ -244,8 +244,8 @@ def derive(params, widths, ports, formats, rtl, device):
     # from full_load_120 of make fullload.
     step = {"window": 25, "window_least": 19, "pool": 3, "header": 4, "header_least": 3,
             "to_lane": 3, "period": 26, "end": 50}
-    seed_to_header_ns = 618.8
-    trailer_to_header_ns = 686.6
+    seed_to_header_ns = 588.8
+    trailer_to_header_ns = 499.1
     seed_to_header = seed_to_header_ns / ns_per_core
     trailer_to_header = trailer_to_header_ns / ns_per_core
     core_least = step["window_least"] + step["pool"] + step["header_least"] + step["to_lane"]
@@ -259,9 +259,11 @@ def derive(params, widths, ports, formats, rtl, device):
     trailer_to_header_11 = 736.4 / ns_per_core
     outside_11 = seed_to_header_11 - (step_11["window_least"] + step_11["pool"] +
                                       step_11["header_least"] + step_11["to_lane"])
-    if abs(outside - outside_11) > 0.5:
+    # The lane transmitter's cuts take three lane cycles off the steps outside the core.
+    lane_cut = 3 * lane_to_core
+    if abs(outside - (outside_11 - lane_cut)) > 0.5:
         raise CheckError(f"seed receiver and lane transmitter take {outside:.1f} core cycles "
-                         f"at the pins, {outside_11:.1f} in release 1.1")
+                         f"at the pins, {outside_11:.1f} in release 1.1 less {lane_cut:.1f}")
     region_lane = (header_bits + lane_hits * short_bits) / 16
     region = region_lane * lane_to_core
     stamp = rtl["stamp_margin"] * lane_to_core

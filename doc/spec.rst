@@ -1030,7 +1030,7 @@ on its lane, because the budget fits that case.
    * - Quantity
      - Value
    * - Slack of a seed after its complete event (lane cycles)
-     - 57.4
+     - 60.4
 
 
 Resets
@@ -1319,10 +1319,10 @@ of that record).
      - 50
      - tb/unit/query latency
    * - Seed to region header at the pins, least
-     - 49.5
+     - 47.1
      - full_load_120
    * - Last trailer to region header at the pins, least
-     - 54.9
+     - 39.9
      - full_load_120
 
 An engine takes its next seed 26 cycles after the last, with eight bins a layer: eight reads
@@ -1346,9 +1346,9 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - Own slot, 47-hit link
      - After complete, behind four released seeds
    * - Seed receiver and lane transmitter, with their crossings
-     - 21.5
-     - 21.5
-     - 21.5
+     - 19.1
+     - 19.1
+     - 19.1
    * - Window generator
      - 25.0
      - 25.0
@@ -1359,7 +1359,7 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 3.0
    * - Trailer wait
      - 0.0
-     - 58.6
+     - 46.0
      - 0.0
    * - Engine wait
      - 0.0
@@ -1382,17 +1382,17 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 5.6
      - 5.6
    * - Total
-     - 114.1
-     - 172.7
-     - 166.1
+     - 111.7
+     - 157.7
+     - 163.7
    * - Deadline
      - 160.0
      - 160.0
      - 160.0
    * - Slack
-     - 45.9
-     - -12.7
-     - -6.1
+     - 48.3
+     - 2.3
+     - -3.7
 
 .. list-table:: Own-slot wait
    :header-rows: 1
@@ -1404,11 +1404,11 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Trailer of a 47-hit link complete at the pins (ns)
      - 980
    * - Region header after the seed (core cycles)
-     - 115.1
+     - 100.1
    * - Slack with records sent while the engine reads (core cycles)
-     - -12.7
+     - 2.3
    * - Short records cut at the deadline in that case
-     - 8
+     - 0
 
 We draw three conclusions from these tables:
 
@@ -2269,7 +2269,7 @@ the steps after it, which leaves the lane side in and so makes it late.
    * - Case
      - Core cycles after the slot boundary
    * - Last legal seed, free engine
-     - 75.5
+     - 73.1
    * - Last legal seed behind two own-slot seeds of the slot
      - 98.7
 
