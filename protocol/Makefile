@@ -8,9 +8,11 @@ DROP = 's/^  MAX_DROPS: 0; /  MAX_DROPS: 1; /'
 JUMP = 's/^  MAX_JUMPS: 0; /  MAX_JUMPS: 1; /'
 ONE_SEED = 's/^  SEEDS_PER_SLOT: 2;/  SEEDS_PER_SLOT: 1;/' 's/^  SEED_QUEUE: 2;/  SEED_QUEUE: 1;/'
 ONE_ENGINE = 's/^  NUM_ENGINES: 2;/  NUM_ENGINES: 1;/'
+FILED_EARLY = 's/^  FILED_STAGE: 6; /  FILED_STAGE: 5; /'
+DELAY = 's/^  READ_DELAY: 8; /  READ_DELAY: $(1);/'
 OFF = 's/^  $(1): true; /  $(1): false;/'
 
-.PHONY: model store event_seeds event_drop event_jump counterexamples
+.PHONY: model store event_seeds event_drop event_jump filed counterexamples
 
 model: store event_seeds event_drop event_jump
 
@@ -27,12 +29,22 @@ event_drop:
 event_jump:
 	$(CHECK) event_jump event.m pass $(JUMP) $(ONE_SEED)
 
+# FILED PULSE
+# The release 1.1 pulse after stage 8, and the least delay from the pulse at stage 6 to port B.
+filed:
+	$(CHECK) store_filed_1_1 store.m pass $(call OFF,FILED_AT_LAST_WRITE)
+	$(CHECK) store_delay_0 store.m pass $(call DELAY,0)
+
 # EACH RULE REMOVED
 # One thread keeps the search order, and so the first error found, the same from run to run.
 counterexamples: THREADS = 1
 counterexamples:
 	$(CHECK) store_release store.m "port A writes the address that port B reads" \
 	    $(call OFF,RELEASE_AFTER_CASCADE)
+	$(CHECK) store_filed_early store.m "filed while a word ahead of the marker still writes" \
+	    $(FILED_EARLY)
+	$(CHECK) store_delay_short store.m "port A writes the address that port B reads" \
+	    $(call DELAY,-1)
 	$(CHECK) store_switch store.m "scrub erases a word of a live event" \
 	    $(call OFF,SWITCH_WAITS_SCRUB)
 	$(CHECK) store_yield store.m "scrub write to the address that port B reads" \

@@ -7,9 +7,21 @@ const
   NUM_TAGS: 4;             -- the stored tag wraps every four events, as the real one does every 128
   MAX_HITS: 5;             -- hits per event, one more than the slots
   SCRUB_LATENCY: 2;        -- cycles from the scrubber's read to its write
+  CASCADE_STAGES: 8;       -- stage 2k writes slot k, stage 8 takes the word out of slot 3
+  LAST_WRITE_STAGE: 6;
+  FILED_STAGE: 6;          -- marker stage in the cycle of the filed pulse
+  RELEASE_1_1_STAGE: 9;    -- release 1.1 registered the pulse as the marker left stage 8
+  READ_DELAY: 8;           -- least cycles from the filed pulse to a port B read of its event
+  MARKER_GONE: 9;          -- first marker stage past the cascade
+
+  -- Every switch renumbers the events and columns so that the filing event is always 0 and
+  -- files in column 0. States that differ only by that rotation are then stored once.
+  FILING_EVENT: 0;
+  FILING_COLUMN: 0;
 
   -- rule switches, all true in the checked design
-  RELEASE_AFTER_CASCADE: true;  -- an event is released only after its last cascade write
+  RELEASE_AFTER_CASCADE: true;  -- an event is read only READ_DELAY cycles after its filed pulse
+  FILED_AT_LAST_WRITE: true;    -- the pulse comes with the marker in FILED_STAGE, else after stage 8
   SWITCH_WAITS_SCRUB: true;     -- a column switch waits for scrub writes on the new column
   SCRUB_AFTER_CASCADE: true;    -- the scrubber leaves a column while its cascade runs
   SCRUB_YIELDS_TO_READ: true;   -- a scrub write is postponed when port B reads its address
@@ -18,7 +30,8 @@ const
 
 type
   slot_t: 0..NUM_SLOTS-1;
-  stage_t: 1..NUM_SLOTS;       -- stage k writes slot k, stage 4 leaves slot 3
+  stage_t: 1..CASCADE_STAGES;
+  marker_stage_t: 0..MARKER_GONE;
   column_t: 0..NUM_COLUMNS-1;
   event_t: 0..NUM_EVENTS-1;
   hits_t: 0..MAX_HITS;
@@ -33,6 +46,7 @@ type
   stage_word_t: record
     active: boolean;
     column: column_t;
+    hit: event_t;              -- event of the hit that moves the word
     word: word_t;
   end;
 
@@ -52,15 +66,13 @@ var
   scrub: scrub_t;
   scrub_next: slot_t;          -- next slot that the scrubber visits
   scrub_visits: 0..NUM_SLOTS;  -- slots of the idle column read since the last switch
-  filing_event: event_t;
-  filing_column: column_t;
   hits_filing: hits_t;
   hits_previous: hits_t;
   overflow_filing: 0..1;
   overflow_previous: 0..1;
   marker_seen: boolean;
-  released_filing: boolean;
-  released_previous: boolean;
+  marker_filing: marker_stage_t;     -- stage of the filing event's marker, saturating
+  marker_previous: marker_stage_t;
 
 -- HELPERS
 
@@ -71,12 +83,12 @@ end;
 
 function previous_event(): event_t;
 begin
-  return (filing_event + NUM_EVENTS - 1) % NUM_EVENTS;
+  return (FILING_EVENT + NUM_EVENTS - 1) % NUM_EVENTS;
 end;
 
 function live(e: event_t): boolean;
 begin
-  return e = filing_event | e = previous_event();
+  return e = FILING_EVENT | e = previous_event();
 end;
 
 function cascade_busy(c: column_t): boolean;
@@ -84,19 +96,87 @@ begin
   return exists k: stage_t do cascade[k].active & cascade[k].column = c endexists;
 end;
 
--- port A of slot memory s is used by the cascade this cycle
-function cascade_uses(s: slot_t; hit: boolean): boolean;
+function filed_stage(): marker_stage_t;
 begin
-  if s = 0 then
-    return hit;
+  if FILED_AT_LAST_WRITE then
+    return FILED_STAGE;
   end;
-  return cascade[s].active;
+  return RELEASE_1_1_STAGE;
+end;
+
+-- First marker stage at which port B may read the event. A read that would come after the
+-- marker has left the cascade is allowed from then on, which only adds behaviour.
+function release_stage(): marker_stage_t;
+begin
+  if !RELEASE_AFTER_CASCADE then
+    return 1;
+  end;
+  if filed_stage() + READ_DELAY >= MARKER_GONE then
+    return MARKER_GONE;
+  end;
+  return filed_stage() + READ_DELAY;
+end;
+
+function released_filing(): boolean;
+begin
+  return marker_seen & marker_filing >= release_stage();
+end;
+
+function released_previous(): boolean;
+begin
+  return marker_previous >= release_stage();
+end;
+
+function next_marker_stage(m: marker_stage_t): marker_stage_t;
+begin
+  if m < release_stage() | m < filed_stage() then
+    return m + 1;
+  end;
+  return m;
+end;
+
+procedure renumber();
+var held: array [slot_t] of word_t;
+begin
+  for c: column_t do
+    for s: slot_t do
+      if memory[c][s].valid then
+        memory[c][s].event := (memory[c][s].event + NUM_EVENTS - 1) % NUM_EVENTS;
+      end;
+    end;
+  end;
+  held := memory[0];
+  memory[0] := memory[1];
+  memory[1] := held;
+  for k: stage_t do
+    if cascade[k].active then
+      cascade[k].column := 1 - cascade[k].column;
+      cascade[k].hit := (cascade[k].hit + NUM_EVENTS - 1) % NUM_EVENTS;
+      if cascade[k].word.valid then
+        cascade[k].word.event := (cascade[k].word.event + NUM_EVENTS - 1) % NUM_EVENTS;
+      end;
+    end;
+  end;
+  if scrub.pending then
+    scrub.column := 1 - scrub.column;
+  end;
+end;
+
+-- the filed pulse means that every word ahead of the marker has done its last write
+procedure check_filed(m: marker_stage_t);
+begin
+  if m = filed_stage() then
+    for k: stage_t do
+      assert !(cascade[k].active & k > m & k <= LAST_WRITE_STAGE)
+             "filed while a word ahead of the marker still writes";
+    end;
+  end;
 end;
 
 function may_switch(): boolean;
 begin
   return marker_seen
-       & (!SWITCH_WAITS_SCRUB | !(scrub.pending & scrub.column != filing_column))
+       & (!SWITCH_WAITS_SCRUB | !(scrub.pending & scrub.column != FILING_COLUMN))
        & (!SCRUB_PASS_PER_EVENT | scrub_visits = NUM_SLOTS);
 end;
 
@@ -107,8 +187,8 @@ ruleset input: input_t; reading: read_t do
     (input != IN_HIT | (!marker_seen & hits_filing < MAX_HITS))
     & (input != IN_MARKER | !marker_seen)
     & (input != IN_SWITCH | may_switch())
-    & (reading != READ_FILING | released_filing)
-    & (reading != READ_PREVIOUS | released_previous)
+    & (reading != READ_FILING | released_filing())
+    & (reading != READ_PREVIOUS | released_previous())
   ==>
   var hit: boolean;
       read_column: column_t;
@@ -118,42 +198,48 @@ ruleset input: input_t; reading: read_t do
       write_slot: array [slot_t] of boolean;
       write_word: array [slot_t] of word_t;
       write_column: array [slot_t] of column_t;
+      write_hit: array [slot_t] of event_t;
       port_b: boolean;
       scrub_write: boolean;
       scrub_read: boolean;
       read_event: event_t;
       owner: event_t;
+      leaving: 0..2;
+      moved: array [stage_t] of stage_word_t;
   begin
     hit := input = IN_HIT;
     for s: slot_t do
       write_slot[s] := false;
       undefine write_word[s];
       undefine write_column[s];
+      undefine write_hit[s];
     end;
 
     -- cascade writes of this cycle
     if hit then
       write_slot[0] := true;
-      write_column[0] := filing_column;
+      write_column[0] := FILING_COLUMN;
+      write_hit[0] := FILING_EVENT;
       write_word[0].valid := true;
-      write_word[0].event := filing_event;
+      write_word[0].event := FILING_EVENT;
     end;
     for k: stage_t do
-      if k < NUM_SLOTS & cascade[k].active then
-        write_slot[k] := true;
-        write_column[k] := cascade[k].column;
-        write_word[k] := cascade[k].word;
+      if k % 2 = 0 & k <= LAST_WRITE_STAGE & cascade[k].active then
+        write_slot[k / 2] := true;
+        write_column[k / 2] := cascade[k].column;
+        write_hit[k / 2] := cascade[k].hit;
+        write_word[k / 2] := cascade[k].word;
       end;
     end;
 
     -- port B read
     port_b := reading != READ_NONE;
     if reading = READ_FILING then
-      read_event := filing_event;
-      read_column := filing_column;
+      read_event := FILING_EVENT;
+      read_column := FILING_COLUMN;
     elsif reading = READ_PREVIOUS then
       read_event := previous_event();
-      read_column := 1 - filing_column;
+      read_column := 1 - FILING_COLUMN;
     end;
 
     -- scrub write, postponed while port A is taken or port B reads its address
@@ -162,9 +248,15 @@ ruleset input: input_t; reading: read_t do
 
     -- scrub read of the idle column when its slot memory is free, and never in a switch cycle
     scrub_read := !scrub.pending & !write_slot[scrub_next]
-                  & (!SCRUB_AFTER_CASCADE | !cascade_busy(1 - filing_column))
+                  & (!SCRUB_AFTER_CASCADE | !cascade_busy(1 - FILING_COLUMN))
                   & (!SCRUB_WHEN_IDLE | !hit & !cascade_busy(0) & !cascade_busy(1))
                   & (!SWITCH_WAITS_SCRUB | input != IN_SWITCH);
+
+    -- FILED PULSE
+    if marker_seen then
+      check_filed(marker_filing);
+    end;
+    check_filed(marker_previous);
 
     -- PORT CHECKS
     if port_b then
@@ -185,10 +277,18 @@ ruleset input: input_t; reading: read_t do
           seen := seen + 1;
         end;
       end;
+      -- words pushed out of slot 3 are counted only at the end of the cascade
+      leaving := 0;
+      for k: stage_t do
+        if k > LAST_WRITE_STAGE & cascade[k].active & cascade[k].column = read_column
+           & cascade[k].word.valid & cascade[k].word.event = read_event then
+          leaving := leaving + 1;
+        end;
+      end;
       if reading = READ_FILING then
-        expected := hits_filing - overflow_filing;
+        expected := hits_filing - overflow_filing - leaving;
       else
-        expected := hits_previous - overflow_previous;
+        expected := hits_previous - overflow_previous - leaving;
       end;
       assert seen = expected "query misses a word of its event";
     end;
@@ -200,35 +300,38 @@ ruleset input: input_t; reading: read_t do
       end;
     end;
 
-    -- the word leaving slot 3 counts as an overflow of the event that owns its column
-    if cascade[NUM_SLOTS].active & cascade[NUM_SLOTS].word.valid then
-      if cascade[NUM_SLOTS].column = filing_column then
-        owner := filing_event;
-      else
-        owner := previous_event();
-      end;
-      if tag(cascade[NUM_SLOTS].word.event) = tag(owner) then
-        assert cascade[NUM_SLOTS].word.event = owner "overflow counted for a word of another event";
-        if owner = filing_event then
+    -- the word leaving slot 3 counts as an overflow when it has the tag of the hit that pushed it
+    if cascade[CASCADE_STAGES].active & cascade[CASCADE_STAGES].word.valid then
+      owner := cascade[CASCADE_STAGES].hit;
+      if tag(cascade[CASCADE_STAGES].word.event) = tag(owner) then
+        assert cascade[CASCADE_STAGES].word.event = owner "overflow counted for a word of another event";
+        if owner = FILING_EVENT then
           overflow_filing := overflow_filing + 1;
-        else
+        elsif owner = previous_event() then
           overflow_previous := overflow_previous + 1;
         end;
       else
-        assert !live(cascade[NUM_SLOTS].word.event) "word of a live event lost from slot 3";
+        assert !live(cascade[CASCADE_STAGES].word.event) "word of a live event lost from slot 3";
       end;
     end;
+    -- odd stages only carry the word that the block's output registers hold
     for k: stage_t do
-      undefine cascade[k];
-      cascade[k].active := false;
+      if k % 2 = 0 then
+        moved[k] := cascade[k - 1];
+      else
+        undefine moved[k];
+        moved[k].active := false;
+      end;
     end;
+    cascade := moved;
     for s: slot_t do
       if write_slot[s] then
-        cascade[s + 1].active := true;
-        cascade[s + 1].column := write_column[s];
-        cascade[s + 1].word := old[s];
+        cascade[2 * s + 1].active := true;
+        cascade[2 * s + 1].column := write_column[s];
+        cascade[2 * s + 1].hit := write_hit[s];
+        cascade[2 * s + 1].word := old[s];
         if !old[s].valid then
-          undefine cascade[s + 1].word.event;
+          undefine cascade[2 * s + 1].word.event;
         end;
         memory[write_column[s]][s] := write_word[s];
       end;
@@ -246,10 +349,10 @@ ruleset input: input_t; reading: read_t do
 
     -- SCRUBBER
     if scrub_read then
-      if memory[1 - filing_column][scrub_next].valid
-         & tag(memory[1 - filing_column][scrub_next].event) != tag(previous_event()) then
+      if memory[1 - FILING_COLUMN][scrub_next].valid
+         & tag(memory[1 - FILING_COLUMN][scrub_next].event) != tag(previous_event()) then
         scrub.pending := true;
-        scrub.column := 1 - filing_column;
+        scrub.column := 1 - FILING_COLUMN;
         scrub.slot := scrub_next;
         scrub.delay := SCRUB_LATENCY - 1;
       end;
@@ -259,34 +362,31 @@ ruleset input: input_t; reading: read_t do
       end;
     end;
 
+    -- MARKERS
+    if marker_seen then
+      marker_filing := next_marker_stage(marker_filing);
+    end;
+    marker_previous := next_marker_stage(marker_previous);
+
     -- LAYER INPUT
     switch input
     case IN_HIT:
       hits_filing := hits_filing + 1;
     case IN_MARKER:
       marker_seen := true;
+      marker_filing := 1;
     case IN_SWITCH:
       hits_previous := hits_filing;
       overflow_previous := overflow_filing;
-      released_previous := released_filing;
+      marker_previous := marker_filing;
       hits_filing := 0;
       overflow_filing := 0;
       marker_seen := false;
-      released_filing := false;
-      filing_event := (filing_event + 1) % NUM_EVENTS;
-      filing_column := 1 - filing_column;
+      undefine marker_filing;
       scrub_visits := 0;
+      renumber();
     else
     endswitch;
-
-    -- release after the marker, with or without the cascade drained
-    if marker_seen & !released_filing
-       & (!RELEASE_AFTER_CASCADE | !cascade_busy(filing_column)) then
-      released_filing := true;
-    end;
-    if !released_previous & (!RELEASE_AFTER_CASCADE | !cascade_busy(1 - filing_column)) then
-      released_previous := true;
-    end;
 
   end;
 endruleset;
@@ -309,22 +409,20 @@ begin
   scrub.pending := false;
   scrub_next := 0;
   scrub_visits := 0;
-  filing_event := 0;
-  filing_column := 0;
   hits_filing := 0;
   hits_previous := 0;
   overflow_filing := 0;
   overflow_previous := 0;
   marker_seen := false;
-  released_filing := false;
-  released_previous := true;
+  undefine marker_filing;
+  marker_previous := release_stage();
 end;
 
 -- PROPERTIES
 
 invariant "filing column holds its newest hit in slot 0"
   hits_filing = 0
-  | (memory[filing_column][0].valid & memory[filing_column][0].event = filing_event);
+  | (memory[FILING_COLUMN][0].valid & memory[FILING_COLUMN][0].event = FILING_EVENT);
 
 liveness "the layer can always switch"
   may_switch() | !marker_seen;
@@ -333,4 +431,7 @@ cover "an overflow is counted"
   overflow_filing = 1;
 
 cover "a scrub write waits while the filing column cascades"
-  scrub.pending & scrub.delay = 0 & cascade_busy(filing_column);
+  scrub.pending & scrub.delay = 0 & cascade_busy(FILING_COLUMN);
+
+cover "a hit right ahead of the marker does its last write"
+  marker_seen & marker_filing = LAST_WRITE_STAGE - 1 & cascade[LAST_WRITE_STAGE].active;
