@@ -43,6 +43,7 @@ plant no_reset_scrub layer_store.sv 'fs_state <= FS_RUN;
     end else begin'
 plant dz_range layer_store.sv "file3_dz[13:8] == '0" "file3_dz[13:9] == '0"
 plant early_filed layer_store.sv 'filed <= !rst && token[FILED_STAGE-1].marker;' 'filed <= !rst && token[2].marker;'
+plant filed_one_stage_early layer_store.sv 'localparam int FILED_STAGE = 2 * (NUM_SLOTS - 1);' 'localparam int FILED_STAGE = 2 * (NUM_SLOTS - 1) - 1;'
 plant no_pending_wait layer_store.sv '&& !pop && !scrub_pending[head_column[1]];' '&& !pop;'
 
 echo "$caught caught, $missed missed"
