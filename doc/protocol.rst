@@ -77,11 +77,14 @@ event number next to its tag, and the tag wraps every four events, as the real s
 wraps every 128. Each cycle has one layer input (idle, hit, end-of-event marker or column
 switch) and at most one port B read of the filing or the previous event. It contains:
 
-- the cascade with read-before-write on port A (slot k written at cycle t, slot k+1 at t+1,
-  and the word leaving slot 3 counted as an overflow when its tag matches its column's event);
+- the cascade with read-before-write on port A in its nine stages (slot k written in stage
+  2k, the word read out of slot k written to slot k+1 two cycles later, and the word leaving
+  slot 3 counted as an overflow in stage 8 when its tag matches that of the hit that pushed
+  it out);
 - the scrubber on port A, which reads a slot of the idle column in a cycle that the cascade
   leaves free and writes the invalidated word two cycles later;
-- the release of an event after its marker;
+- the marker's way through the cascade, its ``filed`` pulse (stage 6) and the first port B
+  read of the event ``READ_DELAY`` (8) cycles after the pulse;
 - the column switch.
 
 Port A of a slot memory serves both columns, as in the block layout of the store, so the
@@ -93,7 +96,11 @@ scrubber and the cascade never use it in the same cycle. The rules, each a switc
    * - Switch
      - Rule
    * - ``RELEASE_AFTER_CASCADE``
-     - An event is released only after its marker and the last cascade write of its column.
+     - An event is read only ``READ_DELAY`` cycles after its ``filed`` pulse. Without it the
+       event is read from the cycle after its marker.
+   * - ``FILED_AT_LAST_WRITE``
+     - The pulse is high with the marker in ``FILED_STAGE`` (6), the stage of the slot 3 write.
+       Without it the pulse comes as the marker leaves stage 8, as in release 1.1.
    * - ``SWITCH_WAITS_SCRUB``
      - A column switch waits until no scrub write is pending, and the scrubber starts no read
        in the cycle of a switch.
@@ -109,12 +116,14 @@ scrubber and the cascade never use it in the same cycle. The rules, each a switc
        of either column is active, as the layer store does when it scrubs the partner of the
        filing column.
 
-The model checks that port A never writes the address that port B reads in the same cycle,
+The model checks that every word ahead of the marker has done its last write in the cycle of
+the ``filed`` pulse, that port A never writes the address that port B reads in the same cycle,
 that a query sees exactly the hits of its event less the counted overflow and no word of
 another event, that the scrubber never erases a word of a live event (the filing or the
 previous one), that no word of a live event leaves slot 3 uncounted, and that an overflow is
-counted only for a word of the event that owns the column. Two ``cover`` properties make sure
-that an overflow is counted and that a scrub write waits while the filing column cascades.
+counted only for a word of the event of the hit that pushed it out. Three ``cover``
+properties make sure that an overflow is counted, that a scrub write waits while the filing
+column cascades, and that a hit right ahead of the marker does its last write.
 
 Runs
 ----
@@ -130,8 +139,8 @@ Each configuration was run with two threads on this machine.
      - Time
    * - ``store``
      - as written
-     - 784,640
-     - 45 s
+     - 1,697,246
+     - 65 s
    * - ``event_seeds``
      - as written: two engines, two seeds per slot, seed queue 2, no drop or jump
      - 3,114,784
@@ -145,10 +154,14 @@ Each configuration was run with two threads on this machine.
      - 1,289,259
      - 48 s
 
-No error was found in these runs. The skew case was reached in ``event_seeds`` (hit 27,000
-times) and ``event_jump``, and the one-engine ``event_drop`` run passes it trivially. The
-eight counterexample runs take about a minute together on one thread, which keeps their search
-order, and so the error they stop on, fixed.
+The store figure is that of 3bfebcf. ``make -C protocol filed`` checks the release 1.1 pulse
+(``FILED_AT_LAST_WRITE`` off, 1,697,246 states in 68 s) and the least delay that the model
+accepts, 0 cycles (1,543,855 states in 75 s). No error was found in these runs.
+
+The skew case was reached in ``event_seeds`` (hit 27,000 times) and ``event_jump``, and the
+one-engine ``event_drop`` run passes it trivially. The ten counterexample runs take about two
+minutes together on one thread, which keeps their search order, and so the error they stop
+on, fixed.
 
 What the models leave out
 -------------------------
@@ -168,6 +181,10 @@ What the models leave out
 - One drop or one jump per run, and a relocked link rejoins one or two events later.
 - The store model has one port B read per cycle from either engine, which covers the even and
   odd time slots of the two engines. It has one scrub operation in flight at a time.
+- The store model checks the delay from ``filed`` to port B exactly only up to the cycle in
+  which the marker leaves the cascade. A longer delay, such as the design's 8, is checked as if
+  the read could come from that cycle on, which allows more reads than the design makes.
+- A column switch takes one cycle in the store model and two in the layer store.
 - ``SCRUB_PASS_PER_EVENT`` stands for the rate argument of the design, where the scrubber
   visits every address well within the 128-event tag period. The model cannot show the rate.
 
@@ -186,6 +203,13 @@ What we had to decide
   events are served before the scrub.
 - The scrubber decides from the tag at its read, and it never starts a read in the cycle of a
   switch.
+- The store model renumbers events and columns at every switch, so that the filing event is
+  always 0 in column 0. With the cascade in nine stages it ran past five minutes (over 30
+  million states) without this, and the renumbered model has 1.7 million.
+- The overflow test compares the pushed-out word with the tag of the hit that pushed it, as
+  the layer store does. The first nine-stage model took the event that owned the column at
+  stage 8, and with ``SCRUB_PASS_PER_EVENT`` off it found a hit of event 2 still in the
+  cascade while event 4 filed the same column, which was a fault of the model.
 - A full pass of the idle column is counted from the switch, not from the wrap of the
   scrubber's free-running pointer. An early version of the store model counted the wrap and
   found a stale word whose tag matched the new event, which was a fault of the model's
@@ -236,8 +260,16 @@ the bit-exact model.
      - ``tests/cases/jump_pending_seed``
    * - ``RELEASE_AFTER_CASCADE``
      - A hit, its marker in the next cycle and a query of the event in the cycle after, while
-       the cascade writes slot 2: ``port A writes the address that port B reads``.
+       the cascade writes slot 1: ``port A writes the address that port B reads``.
      - ``tests/cases/store_release_cascade``
+   * - ``FILED_STAGE`` 5
+     - A hit and its marker in the next cycle. The pulse comes with the marker in stage 5,
+       while the hit writes slot 3: ``filed while a word ahead of the marker still writes``.
+     - tb/unit/store, ``tb_store_order``
+   * - ``READ_DELAY`` -1
+     - A hit, its marker in the next cycle, and a query of the event one cycle before the
+       pulse, while the hit writes slot 3: ``port A writes the address that port B reads``.
+     - tb/unit/store, ``tb_store_order``
    * - ``SWITCH_WAITS_SCRUB``
      - The scrubber reads a stale word in slot 0 of the idle column, the column switch makes
        it the filing column, the first hit of the new event lands in slot 0, and the delayed
@@ -253,6 +285,12 @@ the bit-exact model.
        comes before the scrubber reaches it. A query of event 4, whose tag is the same, takes it
        as its own: ``query sees a word of another event``.
      - ``tests/cases/store_tag_alias``
+
+``tb_store_order`` drives the layer store with hits right ahead of the marker, to one bin with
+and without overflow and to four bins, and checks that every cascade write of the event is
+done before its ``filed`` cycle. Reads at ``filed`` + 8 and + 0 return the newest four hits of
+the bin, newest first, and a read at ``filed`` - 1 of the last hit's bin meets its slot 3
+write, as the model says.
 
 The directed tests are these. Each uses one layer unless it says otherwise, and checks the
 lane streams and the counters against the model.

@@ -1618,7 +1618,10 @@ L, and port B never reads a word of E that the cascade is still writing. The rul
 cuts must keep is: the first port B read of a layer for an event is at least 8 cycles after
 the cycle in which that layer's ``filed`` for the event is high. The words behind the marker
 belong to later events and go to other columns, and E+4 takes the column of E only after
-every seed of E has been read (The E+4 hold).
+every seed of E has been read (The E+4 hold). The store pipeline model protocol/store.m
+(``make -C protocol filed counterexamples`` at 3bfebcf) accepts every delay down to 0, a
+port B read in the cycle of the pulse itself, and stops on the slot 3 write of the hit right
+ahead of the marker for a read at t-1 or a pulse at stage 5.
 
 Query side
 ^^^^^^^^^^
