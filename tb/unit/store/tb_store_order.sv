@@ -103,7 +103,7 @@ module tb_store_order;
   slot_word_t ref_words [int][$];    // newest first, one queue a bin
   layer_word_t push_queue [$];
 
-  function automatic slot_word_t slot_word(int event_number, int bin, int dphi, int dz, int dr);
+  function automatic slot_word_t slot_word(int event_number, int dphi, int dz, int dr);
     return '{valid: 1'b1, tag: TAG_BITS'(event_number), dphi: 13'(dphi), dz: 8'(dz), dr: 7'(dr)};
   endfunction
 
@@ -115,7 +115,7 @@ module tb_store_order;
              phi: 18'(int'(base.phi) + dphi), z: 13'(int'($signed(base.z)) + dz),
              r: 14'(int'(base.r) + dr)};
     push_queue.push_back(word);
-    ref_words[bin].push_front(slot_word(event_number, bin, dphi, dz, dr));
+    ref_words[bin].push_front(slot_word(event_number, dphi, dz, dr));
     expected_writes[event_number] = expected_writes.exists(event_number)
                                   ? expected_writes[event_number] + NUM_SLOTS : NUM_SLOTS;
   endfunction
@@ -179,7 +179,7 @@ module tb_store_order;
     ref_base[bin] = base;
   endtask
 
-  // One hit is a list entry {bin, dphi}; dz and dr follow from the position in the list.
+  // A hit is given as {bin, dphi}, and its dz and dr follow from its place in the list.
   typedef int hit_list_t [$][2];
 
   // TRIAL
