@@ -156,7 +156,9 @@ Each configuration was run with two threads on this machine.
 
 The store figure is that of 3bfebcf. ``make -C protocol filed`` checks the release 1.1 pulse
 (``FILED_AT_LAST_WRITE`` off, 1,697,246 states in 68 s) and the least delay that the model
-accepts, 0 cycles (1,543,855 states in 75 s). No error was found in these runs.
+accepts, 0 cycles (1,543,855 states in 75 s). The release 1.1 run has the states of the
+checked design, because in both the read is allowed once the marker has left the cascade. No
+error was found in these runs.
 
 The skew case was reached in ``event_seeds`` (hit 27,000 times) and ``event_jump``, and the
 one-engine ``event_drop`` run passes it trivially. The ten counterexample runs take about two
@@ -204,8 +206,9 @@ What we had to decide
 - The scrubber decides from the tag at its read, and it never starts a read in the cycle of a
   switch.
 - The store model renumbers events and columns at every switch, so that the filing event is
-  always 0 in column 0. With the cascade in nine stages it ran past five minutes (over 30
-  million states) without this, and the renumbered model has 1.7 million.
+  always 0 in column 0. With the cascade in nine stages and the delay counted to the read, the
+  first version ran past five minutes (over 30 million states). Renumbering and the cap on the
+  delay described above bring it to 1.7 million.
 - The overflow test compares the pushed-out word with the tag of the hit that pushed it, as
   the layer store does. The first nine-stage model took the event that owned the column at
   stage 8, and with ``SCRUB_PASS_PER_EVENT`` off it found a hit of event 2 still in the
