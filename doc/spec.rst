@@ -133,13 +133,18 @@ Filing
 ~~~~~~
 
 The layer FIFO (32 words of ``layer_word_t`` in block RAM) feeds a three-stage filing pipeline: the
-bin-base lookup, the offsets, and the range check of the interface note. A hit out of range
+bin-base lookup, the offsets, and the range check of the interface note. A word pushed into
+the empty FIFO is in its head register in the next cycle, without passing the block RAM.
+Behind other words it takes the RAM path and reaches the head three cycles after its push
+at the earliest. A hit out of range
 is dropped and counted in the layer's ``RANGE_ERRORS``. A hit in range enters the nine-stage
 cascade: it is written to slot 0, and each word read out of slot k by READBEFOREWRITE is
 written to slot k+1 two cycles later. Back-to-back hits to one bin therefore need no
 read-modify-write. A marker (end of an event for this layer) follows the same nine stages
-without writing, and its ``filed`` pulse means that every earlier word of the layer is in
-the RAM.
+without writing. Its ``filed`` pulse is high in the cycle in which the marker is in stage 6,
+where a hit writes slot 3, and means that every earlier word of the layer has done its last
+write. The least delay from the pulse to a read of the event is a rule of the design
+(Trailer-to-header cuts, Layer store).
 
 - Slot 0 holds the newest hit of a bin.
 - A word pushed out of slot 3 is counted in ``OVERFLOWS`` when it is valid and its tag is the
@@ -659,8 +664,9 @@ that pops it, and the release takes one register stage, so the marker is loaded 
 cycle after the pop of the last trailer that the layer waits for. A marker has priority over hits in its
 layer, and no hit of a later event enters the layer before it. A hit from a link outside the
 mask is still routed and can follow the marker, so the mask must name every link with
-modules in the layer. Layer L is ready for E when its marker has passed the cascade. An
-engine reads layer L for E only when L is ready, and layers are released one by one.
+modules in the layer. Layer L is ready for E when its ``filed`` pulse for E has reached the
+event table. An engine reads layer L for E only when L is ready, and layers are released
+one by one.
 
 The E+4 hold
 ~~~~~~~~~~~~
@@ -1454,8 +1460,8 @@ marker that it releases:
   scrubber (runs/fullload-10.md). These four cycles are held longer than the job needs.
 - The marker passes the three filing stages and all nine cascade stages, so that
   ``filed`` means that every earlier word of the layer is in the RAM. A marker with no
-  write ahead of it could be reported up to 12 cycles earlier. That is a change of the
-  layer store that is not made.
+  write ahead of it could be reported up to 12 cycles earlier. Release 1.2 raises the pulse
+  3 cycles earlier, from the last write (Trailer-to-header cuts).
 - The receiver's gearing, framing and crossing, the converter's five stages and output
   FIFO, and the query side are unchanged.
 
@@ -1562,14 +1568,98 @@ note, Test-case files), so the case passes on the release 1.1 RTL.
 Receiver and link FIFO
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The trailer takes 10.1 cycles from its last bit at the pins to the converter input: the
-receiver's gearing and framing, the crossing into the core, and three cycles of the link
-FIFO from push to head.
+The trailer takes 10.1 cycles from its last bit at the pins to the converter input. Read
+from the RTL, it passes these registers, where a link cycle is 0.8 core cycles:
+
+.. list-table:: Receiver and link FIFO registers on the trailer's path
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Registers now
+     - Registers after the cuts
+   * - IDDRX2F output and nibble history (``hist``)
+     - rx_hit
+     - 2
+     - 2
+   * - Word select (``link_align``)
+     - rx_hit
+     - 1
+     - 1
+   * - Framing and CRC check, write register (``fifo_wr_data_q``)
+     - rx_hit
+     - 1
+     - 1
+   * - Crossing FIFO write, LUT RAM and Gray write pointer
+     - rx_hit
+     - 1
+     - 1
+   * - Write pointer synchronizer
+     - core
+     - 2
+     - 2
+   * - Binary write pointer (``wr_ptr_at_rd``)
+     - core
+     - 1
+     - 0
+   * - Crossing FIFO read register (``ram_data``)
+     - core
+     - 1
+     - 1
+   * - Block RAM stage, push to head
+     - core
+     - 3
+     - 0 while empty
+
+We cut two steps, four core cycles, and the trailer then reaches the converter input 6.1
+cycles after its last bit:
+
+- The core decides that the crossing FIFO holds a word by comparing the Gray write pointer
+  in the second synchronizer stage with the Gray value of its own fetch address. This is
+  the usual empty test of a Gray-pointer FIFO. The binary copy of the write pointer took one
+  more register and only restated the same value a cycle later, so it now serves the read
+  level alone. The synchronizer keeps both stages, the endpoints and the 10.0 ns bound of
+  the link FIFO rows of the crossing bounds are unchanged, and the LUT RAM is read into
+  ``ram_data`` at least two core periods after the write, as the untimed row of the link
+  FIFO data assumes. ``cdc_fifo`` makes the change under a parameter whose default keeps
+  the lane, seed, spy and Ethernet FIFOs cycle for cycle as they are.
+- While the block RAM stage holds no word, the crossing FIFO's read register is the head
+  of the link FIFO, through a two-way select. A word that the converter does not take in
+  that cycle is pushed into the block RAM as before, and the head comes from the block RAM
+  until it is empty again, so the order of the words is kept. Every word is still held in
+  one of the two stages and counted there, so the level that the receiver sees, the three
+  words kept free for the end of an event and the 512 words of the FIFO depth table are
+  unchanged. The select is a register flag, so no compare of the level reaches the head.
+
+The fall-through of runs/fullload-10.md was made in ``store_fifo`` and so in the layer FIFO
+as well. Both failures that withdrew it were in the layer store: the head compare after the
+block RAM output, which ``link_fifo`` leaves unused, and the depth check in the scrubber.
+The link FIFO itself was neither timed nor short of depth in that record. This cut leaves
+``store_fifo`` as it is and sits in ``link_fifo``, and ``tools/ooc_io.sh`` times it.
 
 Converter
 ^^^^^^^^^
 
-The converter's five stages and its output FIFO take 6.0 cycles.
+The converter's five stages and its output FIFO take 6.0 cycles. A word accepted at edge 0
+is in stage 5 after edge 5 and is written into the output FIFO at edge 6, whose
+``out_valid`` rises with it.
+
+We write the result of stage 5 straight into the output FIFO at edge 5, which takes the
+stage 5 word register out of the path, and the converter takes 5.0 cycles:
+
+- The LUT RAM write port registers the word, so the rounding and the adds keep the depth
+  that they had in front of the stage 5 register. Only the write enable is new logic,
+  stage 4's valid, unused and masked flags.
+- The output still comes from the LUT RAM behind the read pointer, so the path to the
+  router does not change.
+- The stage 4 drop of the module mask stays as it is. A masked hit or a hit of a module out
+  of use never enters the FIFO, and ``masked``, ``range_error`` and the returned credit
+  keep their timing. The credit count allows 16 words in flight and in the FIFO together,
+  and a word now leaves the flight one cycle earlier, so the FIFO can still never
+  overfill.
+
+With both parts the trailer reaches the router input 11.1 cycles after its last bit instead
+of 16.1, five cycles (62.5 ns) sooner.
 
 Hit router
 ^^^^^^^^^^
@@ -1581,8 +1671,96 @@ boundary register and the event table take two more.
 Layer store
 ^^^^^^^^^^^
 
-The layer FIFO takes 3 cycles from push to head, and the marker passes the three filing
-stages and all nine cascade stages before the filed pulse, 13 cycles.
+The marker spends 16 cycles in the store on the directed case: 3 in the layer FIFO from push
+to head, and 13 from its pop to the filed pulse, which is registered as the marker leaves
+cascade stage 8. Two cuts take 5 of them.
+
+.. list-table:: Layer store budget
+   :header-rows: 1
+
+   * - Step (core cycles)
+     - Release 1.1
+     - Filed pulse at stage 6
+     - And layer FIFO fall-through
+   * - Layer FIFO, push to head
+     - 3
+     - 3
+     - 1
+   * - Pop to the filed pulse
+     - 13
+     - 10
+     - 10
+   * - Total
+     - 16
+     - 13
+     - 11
+
+Filed pulse at stage 6 (3 cycles):
+
+- A hit writes slot k in cascade stage 2k, so its last write is the slot 3 write in stage 6.
+  Stages 7 and 8 only wait for the word that this write pushes out of slot 3, for the
+  overflow test and the occupancy count. The marker writes nothing.
+- The pulse is now high in the cycle in which the marker is in stage 6. Every word ahead of
+  the marker is then in stage 7 or beyond, so its last write took place at the end of an
+  earlier cycle, and the pulse keeps its meaning.
+- The removed cycles waited only for the pushed-out word of the last hit, which no query
+  reads. The pulses keep their order and ``filed_event``. The overflow and occupancy pulses
+  of the last hit now come up to two cycles after ``filed``, and nothing that acts on
+  ``filed`` reads them.
+- A pulse timed from the last slot 3 write instead of from the marker would gain more only
+  when the marker has no write right ahead of it. On the directed case the last layer 5 hit
+  is right ahead, so the fixed stage gives the same figure with no extra logic.
+
+Layer FIFO fall-through (2 cycles):
+
+- A word pushed into an empty layer FIFO (no word in the RAM or in its output register, and
+  the head empty or popped in that cycle) is loaded into the head register at once and does
+  not pass the block RAM. A word that finds the FIFO busy takes the RAM path as before, so
+  the order is kept.
+- The two removed cycles are the RAM write and the registered RAM read, which an empty FIFO
+  does not need.
+- The flag for a new event (``head_new``) is computed at the push against the last pushed
+  word and stored with the word, so the compare leaves the RAM output, the worst path of
+  the store today. The head stays a register, so the pop and the column switch see the
+  same timing as before.
+- These 2 cycles count only when the store with its counters passes ``tools/ooc_store.sh``
+  on seeds 1 and 2, with its 6-level depth check (DR-14). The link FIFO instantiates the
+  same FIFO with the fall-through off.
+
+With the filed pulse of layer L for event E high in cycle t, the last cascade write of an
+earlier word of E in L is in cycle t-1 at the latest. The first port B read of L for E
+comes in cycle t+8 at the earliest:
+
+.. list-table:: Least delay from filed to port B
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - ``filed`` high at the store output
+   * - t+1
+     - the router's boundary register
+   * - t+2
+     - ``col_layer_ready`` set in the event table
+   * - t+3
+     - the pool entry's read status
+   * - t+4
+     - the pick register, dispatch
+   * - t+5
+     - ``load`` at the engine
+   * - t+6
+     - ``rd_en`` in the engine's read slot (t+7 in the other slot)
+   * - t+7
+     - the store's request register
+   * - t+8
+     - port B read (``b_ce``, ``b_addr``)
+
+Every read of E in L therefore comes at least 9 cycles after the last cascade write of E in
+L, and port B never reads a word of E that the cascade is still writing. The rule that later
+cuts must keep is: the first port B read of a layer for an event is at least 8 cycles after
+the cycle in which that layer's ``filed`` for the event is high. The words behind the marker
+belong to later events and go to other columns, and E+4 takes the column of E only after
+every seed of E has been read (The E+4 hold).
 
 Query side
 ^^^^^^^^^^
