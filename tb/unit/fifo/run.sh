@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 rtl=${FIFO_RTL:-rtl}
+tb=${FIFO_TB:-tb/unit/fifo}
 out=${FIFO_OUT:-build/fifo/unit}
 mkdir -p "$out"
 
@@ -18,7 +19,7 @@ build() {
     echo "verilator not found" > "$out/$name.build.log"
     return 1
   fi
-  verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --timescale 1ns/1ps -j "${FIFO_JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style \
     --top-module "$top" $params -Mdir "$out/$name" -o "$top" "$@" > "$out/$name.build.log" 2>&1
 }
 
@@ -33,6 +34,7 @@ reason_of() {
 }
 
 # RUN
+link_built=unknown
 passed=0
 failed=0
 missed=0
@@ -45,10 +47,10 @@ for name in "${tests[@]}"; do
       distributed=0
       [ "${config#*_}" = lut ] && distributed=1
       if build "$name" tb_store_fifo "-GFALL_THROUGH=$ft -GDISTRIBUTED=$distributed" \
-          "$rtl/store_fifo.sv" tb/unit/fifo/tb_store_fifo.sv; then
+          "$rtl/store_fifo.sv" "$tb/tb_store_fifo.sv"; then
         timeout 300 "$out/$name/tb_store_fifo" +verilator+seed+3 > "$log" 2>&1
       else
-        tail -n 20 "$out/$name.build.log" > "$log"
+        { echo "FAIL $name: build failed"; tail -n 20 "$out/$name.build.log"; } > "$log"
       fi
       ;;
     link_*)
@@ -57,12 +59,16 @@ for name in "${tests[@]}"; do
         link_fast_core) clocks="+wr_period=12.5 +rd_period=10.0" ;;
         *)              clocks="+wr_period=10.0 +rd_period=10.004" ;;
       esac
-      if [ -x "$out/link/tb_link_fifo" ] || build link tb_link_fifo "" \
-          "$rtl/cdc_sync.sv" "$rtl/cdc_fifo.sv" "$rtl/store_fifo.sv" "$rtl/link_fifo.sv" \
-          tb/unit/fifo/tb_link_fifo.sv; then
+      # one build serves the three clock pairs
+      if [ "$link_built" = unknown ]; then
+        link_built=no
+        build link tb_link_fifo "" "$rtl/cdc_sync.sv" "$rtl/cdc_fifo.sv" "$rtl/store_fifo.sv" \
+          "$rtl/link_fifo.sv" "$tb/tb_link_fifo.sv" && link_built=yes
+      fi
+      if [ "$link_built" = yes ]; then
         timeout 300 "$out/link/tb_link_fifo" $clocks +name=$name +verilator+seed+5 > "$log" 2>&1
       else
-        tail -n 20 "$out/link.build.log" > "$log"
+        { echo "FAIL $name: build failed"; tail -n 20 "$out/link.build.log"; } > "$log"
       fi
       ;;
     *)

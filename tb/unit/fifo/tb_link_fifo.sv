@@ -63,9 +63,10 @@ module tb_link_fifo #(
   int    passed = 0;
   int    failed = 0;
 
-  task automatic error(string text);
+  // A check made once per test always prints, however many per-cycle errors came before.
+  task automatic error(string text, bit once = 1'b0);
     errors++;
-    if (errors <= 12)
+    if (errors <= 40 || once)
       $display("  error at %.1f ns: %s", $realtime, text);
   endtask
 
@@ -226,7 +227,7 @@ module tb_link_fifo #(
       @(posedge rd_clk);
       guard++;
     end
-    if (expected.size() != 0) error($sformatf("%0d words never read", expected.size()));
+    if (expected.size() != 0) error($sformatf("%0d words never read", expected.size()), 1'b1);
   endtask
 
   task automatic wait_out_of_reset();
@@ -264,7 +265,7 @@ module tb_link_fifo #(
     wait_empty();
     $display("  %s: push to port with both stages empty, %0d to %0d core edges (%0d samples)",
              prefix, least, most, samples);
-    if (samples < 150) error($sformatf("only %0d latency samples", samples));
+    if (samples < 150) error($sformatf("only %0d latency samples", samples), 1'b1);
     write_hold = 1'b0;
     read_percent = 50;
     report(name);
@@ -283,9 +284,9 @@ module tb_link_fifo #(
       repeat (40) @(posedge rd_clk);
       held = expected.size();
       if (held < DEPTH - 3)
-        error($sformatf("%0d words held at full, depth %0d", held, DEPTH));
+        error($sformatf("%0d words held at full, depth %0d", held, DEPTH), 1'b1);
       if (int'(wr_level) != held)
-        error($sformatf("wr_level %0d with %0d words held", wr_level, held));
+        error($sformatf("wr_level %0d with %0d words held", wr_level, held), 1'b1);
       read_percent = round == 0 ? 100 : 70;
       write_hold = round == 2 ? 1'b0 : 1'b1;
       write_percent = 50;
@@ -337,9 +338,9 @@ module tb_link_fifo #(
     wait_empty();
     write_hold = 1'b0;
     if (flushes_with_ram - ram_flushes_before < 10)
-      error($sformatf("only %0d resets with words in the block RAM stage", flushes_with_ram - ram_flushes_before));
-    if (first_cycle_writes == 0) error("no write in the first cycle after a reset");
-    if (first_cycle_reads == 0) error("no read attempt in the first cycle after a reset");
+      error($sformatf("only %0d resets with words in the block RAM stage", flushes_with_ram - ram_flushes_before), 1'b1);
+    if (first_cycle_writes == 0) error("no write in the first cycle after a reset", 1'b1);
+    if (first_cycle_reads == 0) error("no read attempt in the first cycle after a reset", 1'b1);
     $display("  %s: %0d write-side and %0d read-side resets, %0d unit resets, %0d of them with words in the block RAM, %0d words flushed",
              prefix, wr_resets, rd_resets, flushes, flushes_with_ram, words_flushed);
     $display("  %s: %0d writes and %0d read attempts in the first cycle after a reset",

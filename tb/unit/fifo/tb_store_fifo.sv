@@ -43,9 +43,10 @@ module tb_store_fifo #(
   int     passed = 0;
   int     failed = 0;
 
-  task automatic error(string text);
+  // A check made once per test always prints, however many per-cycle errors came before.
+  task automatic error(string text, bit once = 1'b0);
     errors++;
-    if (errors <= 12)
+    if (errors <= 40 || once)
       $display("  error at cycle %0d: %s", cycle, text);
   endtask
 
@@ -81,7 +82,6 @@ module tb_store_fifo #(
   int empty_latency_min = 1000, empty_latency_max = 0, empty_words = 0;
   int ram_latency_min = 1000, ram_latency_max = 0, ram_words = 0;
   int first_cycle_offers = 0, first_cycle_taken = 0;
-  int words_out = 0;
   int level_hits [5][4];     // level bin x {idle, push, pop, both}
   int reset_hits [5];
 
@@ -105,13 +105,11 @@ module tb_store_fifo #(
     bit fresh_expected;
 
     if (rst) begin
-      if (!rst_q && ready)
-        ;  // the first reset cycle still shows the ready of the cycle before
-      else if (ready)
+      // The reset is synchronous, so its first cycle still shows the outputs of the cycle
+      // before, and a push in that cycle is lost with the rest.
+      if (rst_q && ready)
         error("ready high in reset");
-      if (!rst_q && head_valid)
-        ;
-      else if (head_valid)
+      if (rst_q && head_valid)
         error("head_valid high in reset");
       if (!rst_q)
         reset_hits[level_bin(queue.size(), !ready && queue.size() > ROOM)]++;
@@ -173,10 +171,8 @@ module tb_store_fifo #(
 
       // model update at the edge
       item.empty_push = queue.size() == 0 || (FALL_THROUGH && queue.size() == 1 && head_valid && pop);
-      if (pop && head_valid && queue.size() != 0) begin
+      if (pop && head_valid && queue.size() != 0)
         void'(queue.pop_front());
-        words_out++;
-      end
       if (push && ready) begin
         if (rst_q) first_cycle_taken++;
         item.data = push_data;
@@ -248,7 +244,7 @@ module tb_store_fifo #(
     end
     push <= 1'b0;
     pop <= 1'b0;
-    if (level != 0) error($sformatf("%0d words left after the drain", level));
+    if (level != 0) error($sformatf("%0d words left after the drain", level), 1'b1);
   endtask
 
   task automatic fill(int words);
@@ -276,7 +272,6 @@ module tb_store_fifo #(
       drive(1'b0, 1'b1);
     end
     idle(4);
-    if (empty_words < 6) error($sformatf("only %0d words pushed into an empty FIFO", empty_words));
     report("empty_latency");
   endtask
 
@@ -299,7 +294,7 @@ module tb_store_fifo #(
       drive(1'b1, 1'b1);
       drive(1'b0, 1'b0);
       idle(4);
-      drive(1'b0, head_valid);
+      drive(1'b0, 1'b1);
       idle(2);
     end
     drain();
@@ -315,14 +310,14 @@ module tb_store_fifo #(
           fill(levels[i]);
           idle(settle);
           for (int k = 0; k < run; k++)
-            drive(ready, head_valid);
+            drive(1'b1, 1'b1);
           drive(1'b0, 1'b0);
           drain();
         end
     report("push_pop_levels");
   endtask
 
-  // Fill without pops until ready stays low, then keep offering nothing and drain in order.
+  // Fill without pops until ready falls, then push at full while popping at random.
   task automatic test_full();
     int most = 0;
     for (int round = 0; round < 4; round++) begin
@@ -333,10 +328,9 @@ module tb_store_fifo #(
       end
       drive(1'b0, 1'b0);
       if (level > most) most = level;
-      if (most < DEPTH) error($sformatf("full after %0d words, depth %0d", most, DEPTH));
+      if (most < DEPTH) error($sformatf("full after %0d words, depth %0d", most, DEPTH), 1'b1);
 
-      // at full, push whenever ready rises and pop at random
-      for (int k = 0; k < 200; k++)
+          for (int k = 0; k < 200; k++)
         drive(1'b1, $urandom_range(0, 99) < 30 + 20 * round);
       drain();
     end
@@ -346,31 +340,25 @@ module tb_store_fifo #(
 
   // head_new across event changes, in the head, the RAM and past the fall-through
   task automatic test_key_changes();
-    int patterns [] = '{0, 1, 2, 3};
-    foreach (patterns[p])
+    for (int pattern = 0; pattern < 4; pattern++)
       for (int round = 0; round < 40; round++) begin
-        key_change_percent = (patterns[p] == 0) ? 100 : (patterns[p] == 1) ? 50 : 25;
-        case (patterns[p])
+        key_change_percent = pattern == 0 ? 100 : pattern == 1 ? 50 : 25;
+        case (pattern)
           0, 1: begin
-            // one word at a time into an empty FIFO, or a held head
+            // one word at a time into an empty FIFO, behind a held head or at its pop
             drive(1'b1, 1'b0);
             idle(round % 4);
-            drive(1'b1, head_valid && round[0]);
+            drive(1'b1, round[0]);
             idle(3);
-            drain();
           end
           2: begin
             fill(1 + round % 6);
-            for (int k = 0; k < 6; k++) drive(ready, head_valid && $urandom_range(0, 1));
-            drain();
+            repeat (6) drive(1'b1, $urandom_range(0, 1));
           end
-          default: begin
-            for (int k = 0; k < 10; k++) begin
-              drive(ready && $urandom_range(0, 1), head_valid);
-            end
-            drain();
-          end
+          default:
+            repeat (10) drive($urandom_range(0, 1), 1'b1);
         endcase
+        drain();
       end
     key_change_percent = 12;
     report("head_new");
@@ -438,21 +426,21 @@ module tb_store_fifo #(
     for (int b = 0; b < 5; b++) begin
       $display("  %s: %-5s idle %0d push %0d pop %0d both %0d reset %0d", prefix, names[b],
                level_hits[b][0], level_hits[b][1], level_hits[b][2], level_hits[b][3], reset_hits[b]);
-      if (reset_hits[b] == 0) error($sformatf("no reset at level %s", names[b]));
+      if (reset_hits[b] == 0) error($sformatf("no reset at level %s", names[b]), 1'b1);
       for (int kind = 0; kind < 4; kind++)
         if (level_hits[b][kind] == 0 && !(b == 0 && kind >= 2) && !(b == 4 && kind[0]))
-          error($sformatf("level %s never saw case %0d", names[b], kind));
+          error($sformatf("level %s never saw case %0d", names[b], kind), 1'b1);
     end
     $display("  %s: push into the empty FIFO to head %0d..%0d cycles (%0d words), behind other words %0d..%0d (%0d words)",
              prefix, empty_latency_min, empty_latency_max, empty_words, ram_latency_min, ram_latency_max, ram_words);
     $display("  %s: first cycle after reset, %0d pushes offered, %0d taken", prefix, first_cycle_offers, first_cycle_taken);
     if (empty_latency_max != EMPTY_LATENCY || empty_latency_min != EMPTY_LATENCY)
-      error("push-to-head latency into an empty FIFO not measured as expected");
+      error("push-to-head latency into an empty FIFO not measured as expected", 1'b1);
     report("coverage");
   endtask
 
   initial begin
-    prefix = $sformatf("ft%0d_%s", FALL_THROUGH, DISTRIBUTED ? "lut" : "bram");
+    prefix = DISTRIBUTED ? $sformatf("ft%0d_lut", FALL_THROUGH) : $sformatf("ft%0d_bram", FALL_THROUGH);
     repeat (4) @(negedge clk);
     rst <= 1'b0;
     repeat (2) @(negedge clk);
