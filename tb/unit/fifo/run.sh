@@ -5,6 +5,7 @@ cd "$(dirname "$0")/../../.."
 rtl=${FIFO_RTL:-rtl}
 tb=${FIFO_TB:-tb/unit/fifo}
 out=${FIFO_OUT:-build/fifo/unit}
+seed=${FIFO_SEED:-3}
 mkdir -p "$out"
 
 tests=("$@")
@@ -48,7 +49,7 @@ for name in "${tests[@]}"; do
       [ "${config#*_}" = lut ] && distributed=1
       if build "$name" tb_store_fifo "-GFALL_THROUGH=$ft -GDISTRIBUTED=$distributed" \
           "$rtl/store_fifo.sv" "$tb/tb_store_fifo.sv"; then
-        timeout 300 "$out/$name/tb_store_fifo" +verilator+seed+3 > "$log" 2>&1
+        timeout 300 "$out/$name/tb_store_fifo" +verilator+seed+"$seed" > "$log" 2>&1
       else
         { echo "FAIL $name: build failed"; tail -n 20 "$out/$name.build.log"; } > "$log"
       fi
@@ -66,7 +67,7 @@ for name in "${tests[@]}"; do
           "$rtl/link_fifo.sv" "$tb/tb_link_fifo.sv" && link_built=yes
       fi
       if [ "$link_built" = yes ]; then
-        timeout 300 "$out/link/tb_link_fifo" $clocks +name=$name +verilator+seed+5 > "$log" 2>&1
+        timeout 300 "$out/link/tb_link_fifo" $clocks +name=$name +verilator+seed+"$seed" > "$log" 2>&1
       else
         { echo "FAIL $name: build failed"; tail -n 20 "$out/link.build.log"; } > "$log"
       fi

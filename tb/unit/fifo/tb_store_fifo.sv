@@ -252,7 +252,7 @@ module tb_store_fifo #(
     @(negedge clk);
     pop <= 1'b0;
     while (level < words && guard < 8 * DEPTH) begin
-      want_push = level < words;
+      want_push = 1'b1;
       push <= ready && want_push;
       push_data <= make_word();
       guard++;
@@ -260,6 +260,16 @@ module tb_store_fifo #(
     end
     want_push = 1'b0;
     push <= 1'b0;
+  endtask
+
+  task automatic wait_head();
+    int guard = 0;
+    while (!head_valid && guard < 10) begin
+      @(negedge clk);
+      push <= 1'b0;
+      pop <= 1'b0;
+      guard++;
+    end
   endtask
 
   // TESTS
@@ -273,16 +283,6 @@ module tb_store_fifo #(
     end
     idle(4);
     report("empty_latency");
-  endtask
-
-  task automatic wait_head();
-    int guard = 0;
-    while (!head_valid && guard < 10) begin
-      @(negedge clk);
-      push <= 1'b0;
-      pop <= 1'b0;
-      guard++;
-    end
   endtask
 
   // Push into the FIFO in the cycle in which its only word, the head, is popped.
