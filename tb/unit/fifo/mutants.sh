@@ -154,6 +154,9 @@ plant level_wraps link_fifo.sv link_slow_core \
 plant level_high link_fifo.sv link_slow_core \
   'assign wr_level = held_at_wr + (DEPTH_LOG2+1)'"'"'(cross_level);' \
   'assign wr_level = held_at_wr + (DEPTH_LOG2+1)'"'"'(cross_level) + 10'"'"'d64;'
+plant level_lags link_fifo.sv link_slow_core \
+  'assign wr_level = held_at_wr + (DEPTH_LOG2+1)'"'"'(cross_level);' \
+  'assign wr_level = (held_at_wr >> 1) + (DEPTH_LOG2+1)'"'"'(cross_level);'
 
 # TESTBENCH REACH
 plant bench_pop_without_head tb_store_fifo.sv store_ft1_bram \
@@ -175,6 +178,9 @@ plant bench_no_read_in_reset tb_link_fifo.sv link_slow_core \
 plant bench_ram_empty_at_reset tb_link_fifo.sv link_slow_core \
   'read_percent = (round % 3 == 0) ? 0 :' \
   'read_percent = (round % 3 == 0) ? 100 :'
+plant bench_port_always_ready tb_link_fifo.sv link_slow_core \
+  'refused_q <= rd_valid && !rd_ready;' \
+  'refused_q <= 1'"'"'b0;'
 plant bench_latency_unsampled tb_link_fifo.sv link_slow_core \
   'probe_ambiguous = $realtime - last_rd_edge_time < 0.010;' \
   'probe_ambiguous = $realtime - last_rd_edge_time < 20.0;'

@@ -119,8 +119,16 @@ module tb_link_fifo #(
   int      probe_edges_at_write;
   int      probe_result = -1;
 
+  // The level may lag the words held, but by no more than the crossing FIFO covers, or a
+  // receiver that stops at DEPTH - 2 could overrun it.
+  int level_lag_most = 0;
+
   always @(posedge wr_clk) begin
     bit taken;
+    if (!wr_in_reset && expected.size() - int'(wr_level) > level_lag_most)
+      level_lag_most = expected.size() - int'(wr_level);
+    if (!wr_in_reset && expected.size() - int'(wr_level) > CROSS_DEPTH)
+      error($sformatf("wr_level %0d with %0d words in flight", wr_level, expected.size()));
     taken = wr_valid && !wr_in_reset;
     if (taken) begin
       expected.push_back(wr_data);
@@ -144,9 +152,13 @@ module tb_link_fifo #(
   end
 
   // READER
+  // A word that the crossing FIFO offers while the port is not ready goes into the block
+  // RAM, so the port may withdraw it. Such words are counted, to be sure the test has them.
   int   read_percent = 50;
   logic rd_in_reset_q = 1'b1;
   int   first_cycle_reads = 0;
+  bit   refused_q = 1'b0;
+  int   withdrawn = 0;
 
   always @(posedge rd_clk) begin
     rd_edges++;
@@ -160,6 +172,9 @@ module tb_link_fifo #(
 
     if (rd_in_reset && rd_valid)
       error("rd_valid high in reset");
+    if (refused_q && !rd_valid && !rd_in_reset)
+      withdrawn++;
+    refused_q <= rd_valid && !rd_ready;
     if (rd_in_reset_q && !rd_in_reset && rd_ready)
       first_cycle_reads++;
     if (rd_valid && rd_ready) begin
@@ -311,6 +326,9 @@ module tb_link_fifo #(
     read_percent = 60;
     wait_empty();
     write_hold = 1'b0;
+    $display("  %s: %0d words withdrawn from the port into the block RAM, level lag at most %0d words",
+             prefix, withdrawn, level_lag_most);
+    if (withdrawn < 100) error($sformatf("only %0d words withdrawn from the port", withdrawn), 1'b1);
     report("random");
   endtask
 
