@@ -286,8 +286,8 @@ module tb_link_fifo #(
     report(name);
   endtask
 
-  // Fill both stages with the port stalled, check the level once quiet, then drain at full
-  // rate.
+  // Fill both stages with the port stalled, check the level once quiet, then drain, at full
+  // rate first and with writes going on last.
   task automatic test_full();
     int held;
     for (int round = 0; round < 3; round++) begin
