@@ -1749,9 +1749,7 @@ is the case on own_slot_47.
 
 The event table cut leaves 1 cycle from a filed pulse to the event table's ready, and
 shortens by one cycle the least delay from the pulse to the first port B read of that
-column. On the release 1.1 layer store that delay is 6 core cycles at least in
-full_load_120 and 7 on own_slot_47, and with the cut it is 5 in both runs. A layer store
-whose pulse leads its last write must allow for the 5 cycles.
+column. With the layer store's cuts that delay is 7 cycles (Layer store).
 
 Layer store
 ^^^^^^^^^^^
@@ -1844,8 +1842,8 @@ lane clock, so the total falls by 4.8 cycles and not 5.
      - 54.2 (677.7 ns)
 
 With the filed pulse of layer L for event E high in cycle t, the last cascade write of an
-earlier word of E in L is in cycle t-1 at the latest. The first port B read of L for E
-comes in cycle t+8 at the earliest:
+earlier word of E in L is in cycle t-1 at the latest. With the event table cut of the hit
+router, the first port B read of L for E comes in cycle t+7 at the earliest:
 
 .. list-table:: Least delay from filed to port B
    :header-rows: 1
@@ -1855,27 +1853,28 @@ comes in cycle t+8 at the earliest:
    * - t
      - ``filed`` high at the store output
    * - t+1
-     - the router's boundary register
-   * - t+2
      - ``col_layer_ready`` set in the event table
-   * - t+3
+   * - t+2
      - the pool entry's read status
-   * - t+4
+   * - t+3
      - the pick register, dispatch
-   * - t+5
+   * - t+4
      - ``load`` at the engine
+   * - t+5
+     - ``rd_en`` in the engine's read slot (t+6 in the other slot)
    * - t+6
-     - ``rd_en`` in the engine's read slot (t+7 in the other slot)
-   * - t+7
      - the store's request register
-   * - t+8
+   * - t+7
      - port B read (``b_ce``, ``b_addr``)
 
-Every read of E in L therefore comes at least 9 cycles after the last cascade write of E in
+Every read of E in L therefore comes at least 8 cycles after the last cascade write of E in
 L, and port B never reads a word of E that the cascade is still writing. The rule that later
-cuts must keep is: the first port B read of a layer for an event is at least 8 cycles after
-the cycle in which that layer's ``filed`` for the event is high. The words behind the marker
-belong to later events and go to other columns, and E+4 takes the column of E only after
+cuts must keep is: the first port B read of a layer for an event is at least 7 cycles after
+the cycle in which that layer's ``filed`` for the event is high. Every top-level run checks
+that no port B read meets a cascade stage that holds a write of its column, and reports the
+least delay from a filed pulse to the next read of its column (tb/tb_read_order.sv). It is 7
+cycles on own_slot_47, seeds_own_slot, full_load_short, dense and smoke. The words behind the
+marker belong to later events and go to other columns, and E+4 takes the column of E only after
 every seed of E has been read (The E+4 hold). The store pipeline model protocol/store.m
 (``make -C protocol filed counterexamples`` at 3bfebcf) accepts every delay down to 0, a
 port B read in the cycle of the pulse itself, and stops on the slot 3 write of the hit right
