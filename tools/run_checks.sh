@@ -20,6 +20,8 @@ declare -A command=(
   [unit_eth]="bash tb/unit/eth/run.sh"
   [unit_spy]="bash tb/unit/spy/run.sh"
   [unit_bridge]="bash tb/unit/bridge/run.sh"
+  [unit_fifo]="bash tb/unit/fifo/run.sh"
+  [mutants_fifo]="sh tb/unit/fifo/mutants.sh"
   [tb]="python3 tools/run_tb.py --coverage --jobs 3"
   [icarus]="python3 tools/run_tb.py --icarus"
   [pack]="tools/flow.sh pack"
@@ -33,13 +35,13 @@ declare -A command=(
 # The gate step reuses the synthesis of pack, so it follows it.
 groups=(
   "lint cmodel cases pins budgets io_budget icarus"
-  "unit_store unit_counters unit_front unit_query"
-  "unit_io unit_eth unit_spy unit_bridge"
+  "unit_store unit_counters unit_front unit_query mutants_fifo"
+  "unit_io unit_eth unit_spy unit_bridge unit_fifo"
   "tb"
   "pack gate"
   "mutants"
 )
-order="lint cmodel cases pins budgets io_budget unit_store unit_counters unit_front unit_query unit_io unit_eth unit_spy unit_bridge tb icarus pack gate mutants"
+order="lint cmodel cases pins budgets io_budget unit_store unit_counters unit_front unit_query unit_io unit_eth unit_spy unit_bridge unit_fifo tb icarus pack gate mutants mutants_fifo"
 [ $# -gt 0 ] && groups=("$*") && order="$*"
 
 run_step() {

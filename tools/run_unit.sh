@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 status=0
-for unit in store front query io eth spy bridge; do
+for unit in store front query io eth spy bridge fifo; do
   echo "== $unit"
   bash "tb/unit/$unit/run.sh" || status=1
 done

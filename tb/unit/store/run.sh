@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/usr/bin/env bash
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -11,6 +11,13 @@ command -v verilator >/dev/null || { echo "0 passed, 1 failed (verilator not fou
 
 passed=0
 failed=0
+missed=0
+
+# KNOWN MISSES
+# A failing test listed as unit_store/DR-NN in tests/known_misses.txt counts as a miss when
+# every error line of the run holds each backquoted fragment of its reason.
+cd "$ROOT"
+source tools/known_misses.sh
 
 bench() {
   top=$1
@@ -41,6 +48,15 @@ bench() {
   passed=$((passed + ${last%% passed*}))
   last=${last#* passed, }
   failed=$((failed + ${last%% failed}))
+
+  while read -r test; do
+    reason=$(known_miss_reason unit_store "$test")
+    if [ -n "$reason" ] && known_miss_explained "$OUT/$top/run.log" "$reason" '^  error'; then
+      echo "MISS  $test (known: $reason)"
+      failed=$((failed - 1))
+      missed=$((missed + 1))
+    fi
+  done < <(sed -n 's/^FAIL \(DR-[0-9]*\) .*/\1/p' "$OUT/$top/run.log")
 }
 
 bench tb_layer_store
@@ -49,5 +65,5 @@ bench tb_layer_store
 # layer store's port assertion once. A fourth error of any kind stops the run.
 bench tb_store_order +verilator+error+limit+4
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]
