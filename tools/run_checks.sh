@@ -81,7 +81,7 @@ for step in $order; do
   seconds=$(cat "build/checks/$step.seconds" 2>/dev/null || echo "?")
   if [ "$status" -eq 0 ]; then
     echo "PASS  $step (${seconds}s)"
-    grep -E "^coverage rtl/: |^known misses: " "$log" | sed 's/^/      /'
+    grep -E "^coverage rtl/: |^known misses: |^MISS " "$log" | cut -c1-160 | sed 's/^/      /'
     passed=$((passed + 1))
   elif [ -n "${known[$step]:-}" ]; then
     echo "MISS  $step (${seconds}s, known: ${known[$step]})"
