@@ -133,13 +133,18 @@ Filing
 ~~~~~~
 
 The layer FIFO (32 words of ``layer_word_t`` in block RAM) feeds a three-stage filing pipeline: the
-bin-base lookup, the offsets, and the range check of the interface note. A hit out of range
+bin-base lookup, the offsets, and the range check of the interface note. A word pushed into
+the empty FIFO is in its head register in the next cycle, without passing the block RAM.
+Behind other words it takes the RAM path and reaches the head three cycles after its push
+at the earliest. A hit out of range
 is dropped and counted in the layer's ``RANGE_ERRORS``. A hit in range enters the nine-stage
 cascade: it is written to slot 0, and each word read out of slot k by READBEFOREWRITE is
 written to slot k+1 two cycles later. Back-to-back hits to one bin therefore need no
 read-modify-write. A marker (end of an event for this layer) follows the same nine stages
-without writing, and its ``filed`` pulse means that every earlier word of the layer is in
-the RAM.
+without writing. Its ``filed`` pulse is high in the cycle in which the marker is in stage 6,
+where a hit writes slot 3, and means that every earlier word of the layer has done its last
+write. The least delay from the pulse to a read of the event is a rule of the design
+(Trailer-to-header cuts, Layer store).
 
 - Slot 0 holds the newest hit of a bin.
 - A word pushed out of slot 3 is counted in ``OVERFLOWS`` when it is valid and its tag is the
@@ -596,7 +601,8 @@ Resources
 A counter block takes one DP16KD, so the six layers take 6. Timed alone at 107 MHz on seed 1,
 the block takes 288 LUT4 and 264 flip-flops and reaches 159.2 MHz, and with the far
 registers 296 LUT4, 309 flip-flops and 152.4 MHz. The layer store with its counters, as
-``tools/ooc_store.sh`` times it, is recorded in runs/ooc-store-counters.md.
+``tools/ooc_store.sh`` times it, is recorded in runs/ooc-store-counters.md, and with the
+cuts of release 1.2 in runs/ooc-r12-store.md.
 
 Events and ordering
 -------------------
@@ -621,8 +627,10 @@ Lockstep
 - The router gives each layer up to two hits a cycle, to the first two links in the
   layer's round-robin order that have a hit for it. Each layer's output buffer holds 16
   words in two LUT RAM banks, one for the first and one for the second word of a cycle,
-  and passes one word a cycle to the layer FIFO. Credits for the buffer are counted
-  beside the arbiter, from its own loads and the pops seen one cycle late.
+  and passes one word a cycle to the layer FIFO. A hit reaches the buffer's head two cycles
+  after its grant, and a marker that finds the buffer idle reaches it one cycle after its
+  load. Credits for the buffer are counted beside the arbiter, from its own loads and the
+  pops seen one cycle late.
 - A link sends its hits in module order, so the four links tend to reach the same layer
   together. With one hit a layer a cycle, a link lost about a third of its cycles to the
   others at full load. With two, link 2 at 47 hits loses 1.3 cycles an event and is busy
@@ -655,12 +663,15 @@ Layer release
 
 The marker of E is written to layer L as soon as no link in ``LINK_MASK`` of L is pending
 for E, and it follows every hit of E for that layer. A trailer counts as routed in the cycle
-that pops it, and the release takes one register stage, so the marker is loaded in the
-cycle after the pop of the last trailer that the layer waits for. A marker has priority over hits in its
+that pops it, and the marker is loaded in the cycle that pops the last trailer the layer
+waits for, when the layer's output buffer has room and no link head holds a hit for the
+layer in that cycle. Otherwise the release is registered and the marker is loaded in a later cycle, in
+which the layer takes no hit. A marker has priority over hits in its
 layer, and no hit of a later event enters the layer before it. A hit from a link outside the
 mask is still routed and can follow the marker, so the mask must name every link with
-modules in the layer. Layer L is ready for E when its marker has passed the cascade. An
-engine reads layer L for E only when L is ready, and layers are released one by one.
+modules in the layer. Layer L is ready for E when its ``filed`` pulse for E has reached the
+event table. An engine reads layer L for E only when L is ready, and layers are released
+one by one.
 
 The E+4 hold
 ~~~~~~~~~~~~
@@ -1019,7 +1030,7 @@ on its lane, because the budget fits that case.
    * - Quantity
      - Value
    * - Slack of a seed after its complete event (lane cycles)
-     - 52.4
+     - 60.4
 
 
 Resets
@@ -1271,10 +1282,17 @@ side are measured in core cycles by the latency test of tb/unit/query, which spa
 seeds so that no step waits for another seed and prints the least and the most of each
 step. The seed receiver, the lane transmitter and their crossings are the rest of the least
 seed-to-header time that the top-level testbench reports at the pins. The query-side steps
-are those of the RTL of commit 665ecbd from its latency test, and the least seed-to-header
-time (668.8 ns) is that of its full_load_120 run (runs/fullload-08.md). The least
-trailer-to-header time (736.4 ns) is that of full_load_120 in runs/fullload-10.md, after the
-filing changes of that record. Both are the least over the four lanes.
+are those of the RTL of commit a3a002c from its latency test, and the least seed-to-header
+time (618.8 ns) and trailer-to-header time (686.6 ns) are those of its full_load_120 run
+(runs/ooc-r12-query.md), the least over the four lanes. The lane buffer's direct write
+took 4 cycles out of the step from the engine output to the lane port, and both times at
+the pins fell by those 50 ns.
+
+The trailer-to-header analysis by unit, the E+4 hold and the scrubber keep the figures of
+release 1.1, taken with 7 cycles from the engine output to the lane port: a least
+seed-to-header time of 668.8 ns (full_load_120 of commit 665ecbd, runs/fullload-08.md) and
+a least trailer-to-header time of 736.4 ns (runs/fullload-10.md, after the filing changes
+of that record).
 
 .. list-table:: Latency figures
    :header-rows: 1
@@ -1292,7 +1310,7 @@ filing changes of that record. Both are the least over the four lanes.
      - 3 to 4
      - tb/unit/query latency
    * - Engine output to the lane port
-     - 7
+     - 3
      - tb/unit/query latency
    * - Engine period, full window
      - 26
@@ -1301,10 +1319,10 @@ filing changes of that record. Both are the least over the four lanes.
      - 50
      - tb/unit/query latency
    * - Seed to region header at the pins, least
-     - 53.5
+     - 47.1
      - full_load_120
    * - Last trailer to region header at the pins, least
-     - 58.9
+     - 39.9
      - full_load_120
 
 An engine takes its next seed 26 cycles after the last, with eight bins a layer: eight reads
@@ -1328,9 +1346,9 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - Own slot, 47-hit link
      - After complete, behind four released seeds
    * - Seed receiver and lane transmitter, with their crossings
-     - 21.5
-     - 21.5
-     - 21.5
+     - 19.1
+     - 19.1
+     - 19.1
    * - Window generator
      - 25.0
      - 25.0
@@ -1341,7 +1359,7 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 3.0
    * - Trailer wait
      - 0.0
-     - 58.6
+     - 46.0
      - 0.0
    * - Engine wait
      - 0.0
@@ -1352,9 +1370,9 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 4.0
      - 4.0
    * - Engine output to the lane port
-     - 7.0
-     - 7.0
-     - 7.0
+     - 3.0
+     - 3.0
+     - 3.0
    * - Region header and 30 short records
      - 52.0
      - 52.0
@@ -1364,17 +1382,17 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 5.6
      - 5.6
    * - Total
-     - 118.1
-     - 176.7
-     - 170.1
+     - 111.7
+     - 157.7
+     - 163.7
    * - Deadline
      - 160.0
      - 160.0
      - 160.0
    * - Slack
-     - 41.9
-     - -16.7
-     - -10.1
+     - 48.3
+     - 2.3
+     - -3.7
 
 .. list-table:: Own-slot wait
    :header-rows: 1
@@ -1386,21 +1404,21 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Trailer of a 47-hit link complete at the pins (ns)
      - 980
    * - Region header after the seed (core cycles)
-     - 119.1
+     - 100.1
    * - Slack with records sent while the engine reads (core cycles)
-     - -16.7
+     - 2.3
    * - Short records cut at the deadline in that case
-     - 11
+     - 0
 
 We draw three conclusions from these tables:
 
-- A seed that arrives after its event is complete fits with about 44 core cycles, 55 lane
+- A seed that arrives after its event is complete fits with about 46 core cycles, 57 lane
   cycles, to spare for other regions on its lane.
-- An own-slot seed behind a full link loses about 11 of 30 short records even on an idle
-  lane. The full-load sweep measures this (DR-3), and the split of that loss is derived
-  below (Trailer to header).
-- A seed behind the released seeds of an own-slot event loses about five records in the worst
-  case. With in-order dispatch the same seed waited for the release itself (DR-18).
+- An own-slot seed behind a full link loses about 8 of 30 short records even on an idle
+  lane, against 11 in release 1.1. The full-load sweep measures this (DR-3), and the split
+  of that loss is derived below (Trailer to header) from the figures of release 1.1.
+- A seed behind the released seeds of an own-slot event loses about four records in the
+  worst case. With in-order dispatch the same seed waited for the release itself (DR-18).
 
 Trailer to header
 ~~~~~~~~~~~~~~~~~
@@ -1443,8 +1461,9 @@ least figure.
 We look at what each step of the router and the store does with the trailer, or with the
 marker that it releases:
 
-- The router releases a layer's marker in the cycle after the pop of the last trailer
-  expected for that layer, and the trailer counts as routed in the cycle of its pop.
+- In that run the router released a layer's marker in the cycle after the pop of the last
+  trailer expected for that layer, and the trailer counted as routed in the cycle of its
+  pop. Release 1.2 loads the marker in the pop cycle (Trailer-to-header cuts).
 - The output buffer adds one register, so the store's input starts at a register beside
   the router.
 - The layer FIFO and the link FIFO take three cycles from push to head even when they are
@@ -1454,8 +1473,8 @@ marker that it releases:
   scrubber (runs/fullload-10.md). These four cycles are held longer than the job needs.
 - The marker passes the three filing stages and all nine cascade stages, so that
   ``filed`` means that every earlier word of the layer is in the RAM. A marker with no
-  write ahead of it could be reported up to 12 cycles earlier. That is a change of the
-  layer store that is not made.
+  write ahead of it could be reported up to 12 cycles earlier. Release 1.2 raises the pulse
+  3 cycles earlier, from the last write (Trailer-to-header cuts).
 - The receiver's gearing, framing and crossing, the converter's five stages and output
   FIFO, and the query side are unchanged.
 
@@ -1562,38 +1581,490 @@ note, Test-case files), so the case passes on the release 1.1 RTL.
 Receiver and link FIFO
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The trailer takes 10.1 cycles from its last bit at the pins to the converter input: the
-receiver's gearing and framing, the crossing into the core, and three cycles of the link
-FIFO from push to head.
+The trailer takes 10.1 cycles from its last bit at the pins to the converter input. Read
+from the RTL, it passes these registers, where a link cycle is 0.8 core cycles:
+
+.. list-table:: Receiver and link FIFO registers on the trailer's path
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Registers now
+     - Registers after the cuts
+   * - IDDRX2F output and nibble history (``hist``)
+     - rx_hit
+     - 2
+     - 2
+   * - Word select (``link_align``)
+     - rx_hit
+     - 1
+     - 1
+   * - Framing and CRC check, write register (``fifo_wr_data_q``)
+     - rx_hit
+     - 1
+     - 1
+   * - Crossing FIFO write, LUT RAM and Gray write pointer
+     - rx_hit
+     - 1
+     - 1
+   * - Write pointer synchronizer
+     - core
+     - 2
+     - 2
+   * - Binary write pointer (``wr_ptr_at_rd``)
+     - core
+     - 1
+     - 0
+   * - Crossing FIFO read register (``ram_data``)
+     - core
+     - 1
+     - 1
+   * - Block RAM stage, push to head
+     - core
+     - 3
+     - 0 while empty
+
+We cut two steps, four core cycles, and the trailer then reaches the converter input 6.1
+cycles after its last bit:
+
+- The core decides that the crossing FIFO holds a word by comparing the Gray write pointer
+  in the second synchronizer stage with the Gray value of its own fetch address. This is
+  the usual empty test of a Gray-pointer FIFO. The binary copy of the write pointer took one
+  more register and only restated the same value a cycle later, so it now serves the read
+  level alone. The synchronizer keeps both stages, the endpoints and the 10.0 ns bound of
+  the link FIFO rows of the crossing bounds are unchanged, and the LUT RAM is read into
+  ``ram_data`` at least two core periods after the write, as the untimed row of the link
+  FIFO data assumes. ``cdc_fifo`` makes the change under a parameter whose default keeps
+  the lane, seed, spy and Ethernet FIFOs cycle for cycle as they are.
+- While the block RAM stage holds no word, the crossing FIFO's read register is the head
+  of the link FIFO, through a two-way select. A word that the converter does not take in
+  that cycle is pushed into the block RAM as before, and the head comes from the block RAM
+  until it is empty again, so the order of the words is kept. Every word is still held in
+  one of the two stages and counted there, so the level that the receiver sees, the three
+  words kept free for the end of an event and the 512 words of the FIFO depth table are
+  unchanged. The select is a register flag, so no compare of the level reaches the head.
+
+The fall-through of runs/fullload-10.md was made in ``store_fifo`` and so in the layer FIFO
+as well. Both failures that withdrew it were in the layer store: the head compare after the
+block RAM output, which ``link_fifo`` leaves unused, and the depth check in the scrubber.
+The link FIFO itself was neither timed nor short of depth in that record. This cut leaves
+``store_fifo`` as it is and sits in ``link_fifo``, and ``tools/ooc_io.sh`` times it.
 
 Converter
 ^^^^^^^^^
 
-The converter's five stages and its output FIFO take 6.0 cycles.
+The converter's five stages and its output FIFO take 6.0 cycles. A word accepted at edge 0
+is in stage 5 after edge 5 and is written into the output FIFO at edge 6, whose
+``out_valid`` rises with it.
+
+We write the result of stage 5 straight into the output FIFO at edge 5, which takes the
+stage 5 word register out of the path, and the converter takes 5.0 cycles:
+
+- The LUT RAM write port registers the word, so the rounding and the adds keep the depth
+  that they had in front of the stage 5 register. Only the write enable is new logic,
+  stage 4's valid, unused and masked flags.
+- The output still comes from the LUT RAM behind the read pointer, so the path to the
+  router does not change.
+- The stage 4 drop of the module mask stays as it is. A masked hit or a hit of a module out
+  of use never enters the FIFO, and ``masked``, ``range_error`` and the returned credit
+  keep their timing. The credit count allows 16 words in flight and in the FIFO together,
+  and a word now leaves the flight one cycle earlier, so the FIFO can still never
+  overfill.
+
+With both parts the trailer reaches the router input 11.1 cycles after its last bit instead
+of 16.1, five cycles (62.5 ns) sooner.
+
+On cba7308 ``make fullload`` gives a least trailer-to-header time of 676.6 ns in both runs,
+against 736.6 ns on c906268. ``python3 tools/run_tb.py own_slot_47`` at be61944 gives 6.2
+cycles for the receiver and link FIFO and 5.0 for the converter, against the 10.2 and 6.0
+of release 1.1. The header leaves on a lane clock edge, so the lane step grows from 8.8 to
+9.0 cycles and the whole time falls by 60.0 ns, from 737.7 to 677.7 ns (54.2 cycles,
+runs/ooc-r12-front.md).
 
 Hit router
 ^^^^^^^^^^
 
 The router takes the trailer from its input buffer to its pop in one cycle, loads the
 layer's marker in the next, and its output buffer adds two. After the filed pulse its
-boundary register and the event table take two more.
+boundary register and the event table take two more, 6 cycles in all. We take 3 of them, 2
+on own_slot_47, where the output buffer cut does not apply.
+
+.. list-table:: Hit router cuts
+   :header-rows: 1
+
+   * - Step (core cycles)
+     - Release 1.1
+     - Release 1.2
+   * - Input buffer to the trailer's pop
+     - 1
+     - 1
+   * - Trailer pop to the marker load
+     - 1
+     - 0
+   * - Marker load to the layer FIFO input (output buffer)
+     - 2
+     - 1 (2 on own_slot_47)
+   * - Filed pulse to the event table's ready
+     - 2
+     - 1
+   * - Total
+     - 6
+     - 3 (4 on own_slot_47)
+
+- The marker is loaded in the cycle that pops the last trailer its layer waits for. In
+  release 1.1 the release condition was registered (``marker_due``), so the load came one
+  cycle after the pop. The same condition is now also formed in the pop cycle from
+  registers (a register of the layer's pending links, the link modes and the trailer
+  flags at the link heads), and the marker loads at once when the layer's buffer is free
+  and no link head holds a hit for the layer in that cycle. Without such a head there is
+  no grant, so the marker never shares a cycle with a hit of its layer. Otherwise
+  ``marker_due`` and ``layer_hold`` act one cycle later as before. The condition itself is
+  unchanged: every link in ``LINK_MASK`` of the layer has its trailer popped or popping, so
+  every hit of those links is already in the buffer ahead of the marker.
+- A marker that finds the output buffer idle goes straight into the buffer's head. The
+  buffer stages a word for a cycle because a hit's data comes from the input buffer's
+  payload ring a cycle after its grant. A marker's data (``mark_event``) is a register of
+  the router at its load, so the stage is not needed for it. Idle means that no word is
+  stored or arriving and the head is empty or popped in that cycle. Otherwise the marker
+  takes the staged path and reaches the head one cycle after the last word ahead of it,
+  which is as soon as the buffer can pass it anyway. The head stays a register, so the
+  store's input still starts beside the router.
+- The filed pulse sets ``col_layer_ready`` in its own cycle, without the boundary
+  register. The register kept the compare of ``layer_filed_event`` with the event table
+  off the wires from six stores. That compare is now made a cycle ahead on the router's
+  own registers. A layer store files its markers in the order in which the router loads
+  them, one pulse a marker, and no marker is in flight when a resynchronization primes a
+  new number (the drain waits for every live column to be filed). The router therefore
+  keeps the event of each layer's next filed pulse, and a register for each layer and
+  column says whether that event is the one its column holds in the next cycle. The pulse
+  passes one gate with that register into ``col_layer_ready``, as before only in a column
+  that is not opening in that cycle. The testbenches check the kept event against
+  ``layer_filed_event`` at every pulse.
+
+The output buffer cut depends on the spacing of the layer's last hit and the trailer. Link
+words reach the router about 1.6 core cycles apart. When the last hit of the layer is
+granted in the cycle just before the trailer's pop, it is still arriving when the marker
+loads, the marker follows it by one cycle, and the router gives 1 cycle instead of 2. That
+is the case on own_slot_47.
+
+The event table cut leaves 1 cycle from a filed pulse to the event table's ready, and
+shortens by one cycle the least delay from the pulse to the first port B read of that
+column. With the layer store's cuts that delay is 7 cycles (Layer store).
 
 Layer store
 ^^^^^^^^^^^
 
-The layer FIFO takes 3 cycles from push to head, and the marker passes the three filing
-stages and all nine cascade stages before the filed pulse, 13 cycles.
+The marker spends 16 cycles in the store on the directed case: 3 in the layer FIFO from push
+to head, and 13 from its pop to the filed pulse, which is registered as the marker leaves
+cascade stage 8. Two cuts take 5 of them.
+
+.. list-table:: Layer store budget
+   :header-rows: 1
+
+   * - Step (core cycles)
+     - Release 1.1
+     - Filed pulse at stage 6
+     - And layer FIFO fall-through
+   * - Layer FIFO, push to head
+     - 3
+     - 3
+     - 1
+   * - Pop to the filed pulse
+     - 13
+     - 10
+     - 10
+   * - Total
+     - 16
+     - 13
+     - 11
+
+Filed pulse at stage 6 (3 cycles):
+
+- A hit writes slot k in cascade stage 2k, so its last write is the slot 3 write in stage 6.
+  Stages 7 and 8 only wait for the word that this write pushes out of slot 3, for the
+  overflow test and the occupancy count. The marker writes nothing.
+- The pulse is now high in the cycle in which the marker is in stage 6. Every word ahead of
+  the marker is then in stage 7 or beyond, so its last write took place at the end of an
+  earlier cycle, and the pulse keeps its meaning.
+- The removed cycles waited only for the pushed-out word of the last hit, which no query
+  reads. The pulses keep their order and ``filed_event``. The overflow and occupancy pulses
+  of the last hit now come up to two cycles after ``filed``, and nothing that acts on
+  ``filed`` reads them.
+- A pulse timed from the last slot 3 write instead of from the marker would gain more only
+  when the marker has no write right ahead of it. On the directed case the last layer 5 hit
+  is right ahead, so the fixed stage gives the same figure with no extra logic.
+
+Layer FIFO fall-through (2 cycles):
+
+- A word pushed into an empty layer FIFO (no word in the RAM or in its output register, and
+  the head empty or popped in that cycle) is loaded into the head register at once and does
+  not pass the block RAM. A word that finds the FIFO busy takes the RAM path as before, so
+  the order is kept.
+- The two removed cycles are the RAM write and the registered RAM read, which an empty FIFO
+  does not need.
+- The flag for a new event (``head_new``) is computed at the push against the last pushed
+  word and stored with the word, so the compare leaves the RAM output, the worst path of
+  the store today. The head stays a register, so the pop and the column switch see the
+  same timing as before.
+- These 2 cycles count only when the store with its counters passes ``tools/ooc_store.sh``
+  on seeds 1 and 2, with its 6-level depth check (DR-14). It does, at 133.07 and 132.77 MHz
+  against 128.72 and 114.34 MHz before the cuts (runs/ooc-r12-store.md, 94158e3). The link
+  FIFO instantiates the same FIFO with the fall-through off.
+- ``make fullload`` on 94158e3 gives a least trailer-to-header time of 676.6 ns at 120 and
+  140 hits, against 736.6 ns on c906268, 60 ns for the 62.5 ns of the two cuts.
+
+The probe on own_slot_47 (``python3 tools/run_tb.py own_slot_47``) gives the store's steps as
+budgeted. The lane transmitter's step moves by a fraction of a cycle with the phase of the
+lane clock, so the total falls by 4.8 cycles and not 5.
+
+.. list-table:: Layer store cuts on own_slot_47
+   :header-rows: 1
+
+   * - Step (core cycles)
+     - 142885b
+     - Filed pulse at stage 6 (RTL of 044b901)
+     - And layer FIFO fall-through (c92011e)
+   * - Layer FIFO
+     - 3.0
+     - 3.0
+     - 1.0
+   * - Filing pipeline and cascade to the filed pulse
+     - 13.0
+     - 10.0
+     - 10.0
+   * - Lane transmitter and its crossing to the header at the pins
+     - 8.8
+     - 9.4
+     - 9.0
+   * - Total, least
+     - 59.0 (737.7 ns)
+     - 56.6 (707.7 ns)
+     - 54.2 (677.7 ns)
+
+With the filed pulse of layer L for event E high in cycle t, the last cascade write of an
+earlier word of E in L is in cycle t-1 at the latest. With the event table cut of the hit
+router, the first port B read of L for E comes in cycle t+7 at the earliest:
+
+.. list-table:: Least delay from filed to port B
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - ``filed`` high at the store output
+   * - t+1
+     - ``col_layer_ready`` set in the event table
+   * - t+2
+     - the pool entry's read status
+   * - t+3
+     - the pick register, dispatch
+   * - t+4
+     - ``load`` at the engine
+   * - t+5
+     - ``rd_en`` in the engine's read slot (t+6 in the other slot)
+   * - t+6
+     - the store's request register
+   * - t+7
+     - port B read (``b_ce``, ``b_addr``)
+
+Every read of E in L therefore comes at least 8 cycles after the last cascade write of E in
+L, and port B never reads a word of E that the cascade is still writing. The rule that later
+cuts must keep is: the first port B read of a layer for an event is at least 7 cycles after
+the cycle in which that layer's ``filed`` for the event is high. Every top-level run checks
+that no port B read meets a cascade stage that holds a write of its column, and reports the
+least delay from a filed pulse to the next read of its column (tb/tb_read_order.sv). It is 7
+cycles on own_slot_47, seeds_own_slot, full_load_short, dense and smoke. The words behind the
+marker belong to later events and go to other columns, and E+4 takes the column of E only after
+every seed of E has been read (The E+4 hold). The store pipeline model protocol/store.m
+(``make -C protocol filed counterexamples`` at 3bfebcf) accepts every delay down to 0, a
+port B read in the cycle of the pulse itself, and stops on the slot 3 write of the hit right
+ahead of the marker for a read at t-1 or a pulse at stage 5.
 
 Query side
 ^^^^^^^^^^
 
 From the event table to the lane port the seed pool, the engine and the engine output take
-13.0 cycles.
+13.0 cycles in the table above, which counts the 3 cycles from a seed's pool entry to its
+dispatch. On the directed path the seed has waited in the pool since long before its event
+turns complete, so its dispatch follows from the event table, and we count 12 cycles when
+the RTL is read register by register. The cycles are counted from the first cycle in which
+the event table shows every layer of the seed's event ready.
+
+.. list-table:: Query side on the directed path
+   :header-rows: 1
+
+   * - Step
+     - Registers on the path
+     - Core cycles now
+     - After the cut
+   * - Event table to dispatch
+     - ``status_read``, ``pick_entry``
+     - 2
+     - 2
+   * - Dispatch to the header at the engine output
+     - ``load``, ``header_left``, send stage
+     - 3
+     - 3
+   * - Engine output to the lane buffer
+     - buffer write register
+     - 1
+     - 1
+   * - Lane buffer, block RAM and read pipeline
+     - RAM write, ``fetch``, ``read_data``, ``stage_data``
+     - 4
+     - 0
+   * - Output stage and lane take
+     - output stage, ``lane_entry``
+     - 2
+     - 2
+   * - Total
+     -
+     - 12
+     - 8
+
+We cut the block RAM out of the path of an entry that finds its half of the lane buffer
+empty. The RAM, its registered read address and its two read data registers let a half hold
+up to 256 entries while its lane is busy, and they keep the lane's take off the RAM enable.
+An entry that has nothing ahead of it in the RAM or in the read pipeline waits behind
+nothing, so these four registers only delay it. The cut is safe for these reasons:
+
+- A registered flag per half (``drained``) is set while the half holds no entry in its RAM
+  or in its read pipeline. Only then does the write register write its entry straight into
+  the half's output stage. Once an entry goes into the RAM, every later entry of that half
+  follows it there until the half has drained, so the order of a half is kept.
+- The direct write obeys the five-entry limit of the output stage, which the read pipeline
+  keeps as well. Both halves share one multiplexer in front of their stages, so a direct
+  write also waits while the other half fills from the RAM and then goes into the RAM. A
+  direct write and a fill of the same half cannot meet, because a fill means that the half
+  has not drained.
+- Room is still taken from the RAM pointers alone, and entries in the output stage were
+  never counted, so the room seen by the engine is unchanged or larger.
+- The lane's take still sees only the stage level, which is a register, and the engine's
+  accept still drives only the write register. The stage write data gains a 2:1
+  multiplexer between two registers, and no path of runs/query-top-paths-01.md becomes
+  longer. The shared multiplexer costs about 50 LUTs a buffer, half of what one for each
+  half would cost.
+
+We also offered the header's low word in the engine's load cycle, built from the
+dispatcher's load registers, which saved the cycle in which the engine only moves the seed
+into its bank registers (7 cycles in all). The cut was withdrawn. It put the load and the
+bank choice in front of the send stage, whose bank choice fans out over every bit of the
+entry, and the query side fell to 95.1 MHz on seed 1 out of context (``load_bank`` to
+``send_entry``, 10.51 ns). The header therefore still leaves a cycle after the load.
+
+The dispatch keeps its registers. Its pick is the worst path of the query side out of
+context (``engine_ready_near`` to ``pick_expired``, 9.21 ns of 9.35 ns on seed 5 before
+these cuts), so the event table's ready bits are not brought into the pick, and the step
+from the event table to dispatch stays at 2 cycles.
+
+After the cut the trailer probe on own_slot_47 (``python3 tools/run_tb.py own_slot_47`` at
+f52870c) times the query side at 8.0 cycles, against 12.0 on release 1.1, and the whole
+trailer-to-header time at 55.0 cycles (687.7 ns). Every other step of the case is
+unchanged, and 68 of the 168 expected records are not sent, against 86.
 
 Lane transmitter
 ^^^^^^^^^^^^^^^^
 
-The lane transmitter and its crossing take 7.8 cycles to the header at the pins.
+The lane transmitter and its crossing take 7.8 cycles to the header at the pins. The first
+symbol of the header lies in the high header entry, the second entry of a region, so the
+time runs from the core edge that writes that entry into the lane queue. We count the steps
+from the RTL of release 1.1 in lane cycles (10 ns). The first synchronizer stage takes the
+write pointer on the next lane edge, 2.5 to 10 ns after the write, because the two clocks
+come from one PLL at 80 and 100 MHz. The least figure has 2.5 ns there.
+
+.. list-table:: Lane transmitter steps of the high header entry
+   :header-rows: 1
+
+   * - Step
+     - Register
+     - Lane cycles now
+     - After the cuts
+   * - Write pointer into the second synchronizer stage
+     - ``wr_ptr_gray_sync``
+     - 1
+     - 1
+   * - Not-empty flag of the queue
+     - ``more_words``
+     - 1
+     - 0
+   * - Block RAM read
+     - RAM output
+     - 1
+     - 1
+   * - Queue head register
+     - ``head_data``
+     - 1
+     - 1
+   * - Register slice in front of the lane
+     - ``u_queue_slice``
+     - 1
+     - 0
+   * - Entry stage
+     - ``entry_shift``
+     - 1
+     - 0
+   * - Shift register
+     - ``out_shift``
+     - 1
+     - 1
+   * - Symbol register
+     - ``symbol``
+     - 1
+     - 1
+   * - Gearbox and pin registers to the first bit at the pins
+     - ``first_bit``, ``pin_first``, ODDRX1F
+     - 1.5
+     - 1.5
+   * - Total, with the least 2.5 ns to the first stage (lane cycles)
+     -
+     - 9.75
+     - 6.75
+   * - Total (core cycles)
+     -
+     - 7.8
+     - 5.4
+
+The cuts remove three lane cycles, 2.4 core cycles, from every header:
+
+- The queue fetches from the compare of its read pointer with ``wr_ptr_gray_sync``, made in
+  front of the RAM enable (``EARLY_FETCH`` of ``cdc_fifo``), instead of from ``more_words``.
+  That flag only re-timed the same compare a cycle later, for the RAM enable's logic depth.
+  Both synchronizer stages stay, and the compare reads the second stage as before, so the
+  settling time of the crossing, its endpoints and its bound are unchanged. The default of
+  the parameter keeps every other crossing FIFO as it was.
+- The slice was needed while the queue's block RAMs could be placed anywhere on the die.
+  They now sit on fixed sites within ten columns of the lane's pins (doc/floorplan.rst), so
+  the queue head drives the lane directly. Its ready comes from ``entry_valid``,
+  ``out_free`` and the kind of the head entry, all registers.
+- The two header entries no longer pass the entry stage. The low entry loads
+  ``header_low`` straight from the queue head, which is safe because the next low entry
+  reaches the head only after the high entry ahead of it has loaded the shift register.
+  The high entry loads the shift register from the queue head under the condition that it
+  met in the entry stage before (the shift register can take a word and no reset closes
+  the region), and only while the entry stage is empty, so it never passes an earlier
+  entry.
+  Records and end entries still pass the entry stage, so ``OUTPUT_LATENCY``, the fit check
+  and the truncation at the deadline less its margin are unchanged, and the deadline is
+  still loaded with the header.
+
+The lane between two regions no longer spends a cycle on the low header entry when the next
+region's entries are already queued. The cuts add the pointer compare (three LUT levels) to
+the queue's RAM enable and the kind decode of the queue head to the header load, and both
+are timed alone with ``tools/ooc_io.sh`` before they count.
+
+As built, each cut gives one lane cycle in a lane_tx simulation, 5.4 core cycles least in
+all, and ``make fullload`` on 2c71232 gives a least trailer-to-header time of 706.6 ns
+(56.5 cycles) against 736.6 ns on c906268 with the same stimulus. To keep the header load
+shallow, the shift register shifts in every cycle and a load sets only the symbols that it
+sends. The lane clock of the I/O skeleton then reaches 124.75 and 126.69 MHz on seeds 1
+and 2, against 115.97 and 114.27 MHz before the cuts (runs/ooc-r12-lane.md).
+
+On own_slot_47 the trailer probe (``python3 tools/run_tb.py own_slot_47``) gives the lane
+transmitter 6.4 cycles on this branch after the merge of 142885b, against 8.8 on 142885b
+itself, whose RTL is that of release 1.1. The probe counts from the low header entry at the
+lane port, one core cycle ahead of the high entry that this budget counts from. Every
+other step is unchanged, so the total falls from 59.0 to 56.6 cycles (737.7 to 707.7 ns),
+and the eight regions send 90 of their 168 expected records instead of 82.
 
 Delivered records
 ~~~~~~~~~~~~~~~~~
@@ -1800,7 +2271,7 @@ the steps after it, which leaves the lane side in and so makes it late.
    * - Case
      - Core cycles after the slot boundary
    * - Last legal seed, free engine
-     - 75.5
+     - 73.1
    * - Last legal seed behind two own-slot seeds of the slot
      - 98.7
 

@@ -33,14 +33,14 @@ module lane_tx
   localparam int OUTPUT_LATENCY = 3;
 
   // LANE QUEUE
-  lane_entry_t fifo_entry, queue_entry;
-  logic fifo_valid, fifo_ready;
-  logic queue_valid, queue_take, queue_in_reset;
+  lane_entry_t queue_entry;
+  logic queue_valid, queue_ready, queue_in_reset;
   logic entry_valid, entry_take;
 
   // The queue's read side takes the lane reset from a register of its own, a cycle after
   // the rest of the lane, because the lane's reset copy drives the whole lane and sits away
-  // from the queue. A word taken in that cycle goes to the slice, which is already in reset.
+  // from the queue. A word taken in that cycle goes to the entry stage or the framing,
+  // which are already in reset.
   logic rst_queue_read = 1'b1;
 
   always_ff @(posedge clk_lane)
@@ -53,30 +53,40 @@ module lane_tx
   always_ff @(posedge clk_core)
     rst_queue_write <= rst_core;
 
-  cdc_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_READY(1)) u_queue (
+  // The queue's block RAMs sit on fixed sites beside the lane pins, so its head register
+  // feeds the entry stage and the header without a slice between them. The fetch follows
+  // the synchronized pointer with no wait state.
+  cdc_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_READY(1),
+             .EARLY_FETCH(1)) u_queue (
     .wr_clk(clk_core), .wr_rst(rst_queue_write),
     .wr_data(in_entry), .wr_valid(in_valid), .wr_ready(in_ready), .wr_level(),
     .rd_clk(clk_lane), .rd_rst(rst_queue_read),
-    .rd_data(fifo_entry), .rd_valid(fifo_valid), .rd_ready(fifo_ready), .rd_level(),
+    .rd_data(queue_entry), .rd_valid(queue_valid), .rd_ready(queue_ready), .rd_level(),
     .wr_in_reset(), .rd_in_reset(queue_in_reset)
   );
 
-  // The queue's block RAM can sit far from the lane, so a slice beside the lane cuts its
-  // read handshake into registered halves. It empties with the queue's unit reset.
-  stream_slice #(.WIDTH($bits(lane_entry_t))) u_queue_slice (
-    .clk(clk_lane), .rst(rst_lane || queue_in_reset),
-    .in_data(fifo_entry), .in_valid(fifo_valid), .in_ready(fifo_ready),
-    .out_data(queue_entry), .out_valid(queue_valid), .out_ready(queue_take)
-  );
+  // QUEUE HEAD
+  // Both header entries are taken from the queue head. The low entry only loads
+  // header_low, and the high entry starts the header once the entry stage is empty, so a
+  // header never waits in the entry stage. Records and end entries go through it.
+  logic head_low, head_high, header_ready, start_header, queue_take;
+  logic [47:0] header_low;
 
-  // HEAD ENTRY
-  // The head entry is staged with its kind decoded and its record already placed as the
-  // shift register takes it, so that the framing below selects among flip-flops.
-  logic [47:0] entry_data;
-  logic [79:0] entry_shift;
-  logic entry_header_lo, entry_header_hi, entry_record, entry_long, entry_end;
+  assign head_low     = queue_entry.kind == LQ_HEADER_LO;
+  assign head_high    = queue_entry.kind == LQ_HEADER_HI;
+  assign start_header = queue_valid && head_high && header_ready;
+  assign queue_take   = queue_valid && !head_low && !head_high && (!entry_valid || entry_take);
+  assign queue_ready  = head_low || (head_high ? header_ready : !entry_valid || entry_take);
 
-  assign queue_take = queue_valid && (!entry_valid || entry_take);
+  always_ff @(posedge clk_lane)
+    if (queue_valid && head_low) header_low <= queue_entry.data;
+
+  // ENTRY STAGE
+  // The entry is staged with its kind decoded and its record already placed as the shift
+  // register takes it, so that the framing below selects among flip-flops.
+  logic [1:0] entry_flags;            // end entry: window clipped, incomplete
+  logic [47:0] entry_shift;           // record placed at the top of out_shift
+  logic entry_record, entry_long, entry_end;
 
   always_ff @(posedge clk_lane) begin
     if (rst_lane || queue_in_reset) entry_valid <= 1'b0;
@@ -84,14 +94,12 @@ module lane_tx
     else if (entry_take) entry_valid <= 1'b0;
 
     if (queue_take) begin
-      entry_data      <= queue_entry.data;
-      entry_header_lo <= queue_entry.kind == LQ_HEADER_LO;
-      entry_header_hi <= queue_entry.kind == LQ_HEADER_HI;
-      entry_record    <= queue_entry.kind == LQ_SHORT || queue_entry.kind == LQ_LONG;
-      entry_long      <= queue_entry.kind == LQ_LONG;
-      entry_end       <= queue_entry.kind == LQ_END;
-      entry_shift     <= (queue_entry.kind == LQ_LONG) ? {queue_entry.data, 32'h0}
-                                                       : {queue_entry.data[31:0], 48'h0};
+      entry_flags  <= queue_entry.data[1:0];
+      entry_record <= queue_entry.kind == LQ_SHORT || queue_entry.kind == LQ_LONG;
+      entry_long   <= queue_entry.kind == LQ_LONG;
+      entry_end    <= queue_entry.kind == LQ_END;
+      entry_shift  <= (queue_entry.kind == LQ_LONG) ? queue_entry.data
+                                                    : {queue_entry.data[31:0], 16'h0};
     end
   end
 
@@ -100,15 +108,14 @@ module lane_tx
   logic [2:0] out_count;             // symbols of out_shift still to send
   logic out_empty, out_free;         // out_count is 0, at most 1
   logic [15:0] symbol;
-  logic [47:0] header_low;
   logic [TIME_BITS-1:0] deadline;
   logic truncated;
   logic in_region;
   logic [7:0] records_sent;
 
   // The slack is registered a cycle ahead, one tick less, which is exact because the
-  // timebase steps by one every lane cycle. The register holds the slack of the head
-  // entry's own length, chosen from the kind of the entry that the head holds next.
+  // timebase steps by one every lane cycle. The register holds the slack of the entry's
+  // own length, chosen from the kind of the entry that the stage holds next.
   logic fits_short, fits_long, entry_fits, next_long;
 
   assign fits_short = $signed(deadline - lane_time - TIME_BITS'(OUTPUT_LATENCY + 1 + 2)) >= 0;
@@ -131,10 +138,21 @@ module lane_tx
 
   assign entry_take     = entry_valid && out_free;
   assign close_on_reset = queue_was_reset && in_region && out_empty;
+  assign header_ready   = !entry_valid && out_free && !close_on_reset;
   assign send_record    = entry_record && in_region && !truncated && entry_fits;
-  assign load_entry     = entry_take && !close_on_reset && (entry_header_hi || send_record);
+  assign load_entry     = entry_take && !close_on_reset && send_record;
   assign load_trailer   = close_on_reset || (entry_take && entry_end && in_region);
-  assign trailer_flags  = close_on_reset ? 3'b110 : {truncated, entry_data[0], entry_data[1]};
+  assign trailer_flags  = close_on_reset ? 3'b110 : {truncated, entry_flags[0], entry_flags[1]};
+
+  // Shift register
+  // A load sets only the symbols that it sends, the rest is never shown, so the register
+  // shifts in every cycle without an enable or a reset and the loads stay shallow.
+  always_ff @(posedge clk_lane) begin
+    out_shift <= {out_shift[63:0], 16'h0};
+    if (load_trailer)      out_shift[79:64] <= {3'b111, trailer_flags, 2'b00, records_sent};
+    else if (start_header) out_shift <= {queue_entry.data[31:0], header_low};
+    else if (load_entry)   out_shift[79:32] <= entry_shift;
+  end
 
   logic ev_region, ev_record, ev_long, ev_truncated, ev_dropped;
 
@@ -151,20 +169,17 @@ module lane_tx
     end else begin
       symbol <= out_empty ? LANE_IDLE_SYMBOL : out_shift[79:64];
 
-      // Shift register
+      // Symbol count
       // The two flags of the count are registered with it, for the actions above.
       if (load_trailer) begin
-        out_shift <= {3'b111, trailer_flags, 2'b00, records_sent, 64'h0};
         out_count <= 3'd1;
         out_empty <= 1'b0;
         out_free  <= 1'b1;
-      end else if (load_entry) begin
-        out_shift <= {entry_shift[79:48], entry_header_hi ? header_low : entry_shift[47:0]};
-        out_count <= entry_header_hi ? 3'd5 : (entry_long ? 3'd3 : 3'd2);
+      end else if (start_header || load_entry) begin
+        out_count <= start_header ? 3'd5 : (entry_long ? 3'd3 : 3'd2);
         out_empty <= 1'b0;
         out_free  <= 1'b0;
       end else if (!out_empty) begin
-        out_shift <= {out_shift[63:0], 16'h0};
         out_count <= out_count - 1'b1;
         out_empty <= out_count == 3'd1;
         out_free  <= out_count <= 3'd2;
@@ -175,14 +190,12 @@ module lane_tx
         in_region <= 1'b0;
         ev_region <= 1'b1;
         ev_truncated <= 1'b1;
+      end else if (start_header) begin
+        deadline <= queue_entry.data[47:32];
+        truncated <= 1'b0;
+        in_region <= 1'b1;
+        records_sent <= '0;
       end else if (entry_take) begin
-        if (entry_header_lo) header_low <= entry_data;
-        if (entry_header_hi) begin
-          deadline <= entry_data[47:32];
-          truncated <= 1'b0;
-          in_region <= 1'b1;
-          records_sent <= '0;
-        end
         if (entry_record && in_region) begin
           if (send_record) begin
             if (records_sent != 8'hFF) records_sent <= records_sent + 1'b1;

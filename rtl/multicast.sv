@@ -197,6 +197,9 @@ module multicast_buffer
   logic        read_pending, pending_half;  // read_data valid this cycle
   logic        fill_pending, fill_half;     // stage_data valid this cycle
   logic [2:0]  stage_level [2];
+  logic [1:0]  drained;                     // nothing of the half in the RAM or read pipeline
+  logic [1:0]  direct;                      // write register straight into the output stage
+  lane_entry_t stage_in;
 
   always_ff @(posedge clk) begin
     write_entry <= in_entry;
@@ -224,6 +227,13 @@ module multicast_buffer
   assign read_half = &want ? !last_half : want[1];
 
   // OUTPUT STAGES
+  // A half that has drained takes the entry from the write register straight into its
+  // output stage and skips the four RAM cycles. Both halves share one multiplexer in front
+  // of their stages, so a direct write waits while either half fills from the RAM. The RAM
+  // is written all the same, at an address that stays beyond the write pointer, so its
+  // write enable keeps its timing.
+  assign stage_in = fill_pending ? stage_data : write_entry;
+
   // Room is kept seven entries short of full because it is registered here and again beside
   // the engine, the engine's output register may still write in the cycle after it falls,
   // the push is registered once more at the buffer, and a chosen read reaches the RAM a
@@ -231,32 +241,51 @@ module multicast_buffer
   for (genvar half = 0; half < 2; half++) begin : g_half
     lane_entry_t stage [8];
     logic [2:0]  stage_head;
-    logic        fill;
+    logic        fill, stored;
 
+    assign direct[half] = write && write_half == 1'(half) && drained[half] && !fill_pending &&
+                          stage_level[half] < 3'd5;
+    assign stored = write && write_half == 1'(half) && !direct[half];
     assign fill = fill_pending && fill_half == 1'(half);
     assign out_valid[half] = stage_level[half] != 0;
     assign out_entry[half] = stage[stage_head];
 
     always_ff @(posedge clk) begin
-      if (fill)
-        stage[stage_head + stage_level[half]] <= stage_data;
+      if (fill || direct[half])
+        stage[stage_head + stage_level[half]] <= stage_in;
       if (rst) begin
         wr_ptr[half] <= '0;
         rd_ptr[half] <= '0;
         stage_level[half] <= '0;
         stage_head <= '0;
         in_room[half] <= 1'b0;
+        drained[half] <= 1'b1;
       end else begin
-        if (write && write_half == 1'(half))
+        if (stored)
           wr_ptr[half] <= wr_ptr[half] + 9'd1;
         if (read && read_half == 1'(half))
           rd_ptr[half] <= rd_ptr[half] + 9'd1;
-        stage_level[half] <= stage_level[half] + 3'(fill) - 3'(out_take[half]);
+        stage_level[half] <= stage_level[half] + 3'(fill || direct[half]) - 3'(out_take[half]);
         if (out_take[half])
           stage_head <= stage_head + 3'd1;
         in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd249;
+        drained[half] <= wr_ptr[half] == rd_ptr[half] && !stored &&
+                         !(fetch && fetch_half == 1'(half)) &&
+                         !(read_pending && pending_half == 1'(half));
       end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst) begin
+        if (drained[half] != (wr_ptr[half] == rd_ptr[half] && g_want[half].in_flight == 3'd0))
+          $error("multicast_buffer: half %0d drained flag %0b differs from its pointers", half,
+                 drained[half]);
+        if (stage_level[half] > 3'd5)
+          $error("multicast_buffer: half %0d output stage holds %0d entries", half,
+                 stage_level[half]);
+      end
+`endif
   end
 
   always_ff @(posedge clk) begin
