@@ -580,7 +580,7 @@ synchronizer and also clear on a lane reset.
    * - 0001h
      - VERSION
      - RO
-     - 00010001h (1.1), major in bits 31..16, minor in bits 15..0
+     - 00010002h (1.2), major in bits 31..16, minor in bits 15..0
    * - 0002h
      - CONTROL
      - RW 0
