@@ -967,10 +967,10 @@ shortest missing record could not have left the lane by the seed's 2 us deadline
 deadline margin that the specification states. No hit record may leave after 2 us.
 
 A truncated region is also refused when its lane was idle between regions for more than
-20 ns after the region could have started. It could start 700 ns after its seed's last bit,
+20 ns after the region could have started. It could start 600 ns after its seed's last bit,
 or at the first region header of its event on any lane if that is later, plus 670 ns for the
-engines. The first term is the seed-to-header latency with a free engine (591 ns measured in
-full_load_120 at commit ff55b57), and the last is two engine periods and a cycle, derived in
+engines. The first term is the seed-to-header latency with a free engine (588.8 ns least in
+full_load_120 with the trailer-to-header cuts, runs/fullload-14.md), and the last is two engine periods and a cycle, derived in
 the specification (Engine allowance). The first lane cycle of each idle span is not counted,
 because the transmitter spends it on the low header entry between any two regions. A region
 that waits longer while its lane is idle has lost records to dispatch, not to its event or

@@ -35,7 +35,7 @@ module tb_lane_rx
   // the time that the seeds of one event may wait for the two engines, and the idle time
   // below which a wait is not judged. The transmitter spends one lane cycle on the low
   // header entry between any two regions, which is framing and not a wait.
-  localparam real SEED_TO_HEADER_NS = 700.0;
+  localparam real SEED_TO_HEADER_NS = 600.0;
   localparam real ENGINE_WAIT_NS = 670.0;
   localparam real IDLE_LIMIT_NS = 20.0;
   localparam real FRAMING_NS = 10.0;
