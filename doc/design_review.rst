@@ -10,9 +10,10 @@ come from the check of the seed pool and the two-bank engines, in which we worke
 depths and hand-overs through cycle by cycle. DR-46 and DR-47 were found by the top-level
 reset runs, DR-48 and DR-49 by the full-load runs on the pipelined RTL, DR-50 and DR-51
 by the bridge unit testbench, and DR-52 in a reading of the fourth round of path fixes.
-DR-76, DR-78 and DR-79 come from the review of the plan of release 1.1. DR-77 is kept for
-the layer FIFO finding of that review, which belongs to release 1.2. A test marked planned
-does not exist yet, and the case names are those of tests/cases.
+DR-76, DR-78 and DR-79 come from the review of the plan of release 1.1. DR-77 and DR-80
+come from the same review and belong to release 1.2, and DR-81 onward from the review of
+the release 1.2 latency cuts as built. A test marked planned does not exist yet, and the
+case names are those of tests/cases.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -750,6 +751,20 @@ does not exist yet, and the case names are those of tests/cases.
        (run 30), so they are placed freely (doc/floorplan.rst, Block RAM sites).
      - ``tools/ooc_store.sh`` (store with counters, seeds 1 and 2, runs/ooc-store-counters.md).
        The placement is covered by the closing ``make full``, run 31.
+   * - DR-77
+     - medium
+     - The layer FIFO's fall-through, counted in the release 1.2 budget, was withdrawn once
+       because the layer store alone then reached 106.1 MHz or failed its logic-depth check
+       (runs/fullload-10.md). The head compare behind the block RAM output was the worst
+       path, and release 1.1 adds the counter pipeline to the same unit.
+     - The 2 cycles count only once the store with counters and the fall-through passes
+       ``tools/ooc_store.sh`` on both seeds and the 6-level depth check. ``store_fifo`` forms
+       the new-event flag at the push and stores it beside the word, so no compare follows
+       the RAM output (spec, Trailer-to-header cuts, Layer store).
+     - ``tools/ooc_store.sh`` on 94158e3, 133.07 and 132.77 MHz on seeds 1 and 2 against
+       107 MHz, depth check passed (runs/ooc-r12-store.md). ``tb/unit/fifo/run.sh`` on
+       5a6bc6f, 6 of 6 (store_ft1_bram 8 of 8). own_slot_47 on 5a6bc6f, layer FIFO 1.0
+       cycle against 3.0.
    * - DR-78
      - medium
      - A host read that takes an idle cycle of the counter RAM can meet an increment still in
@@ -779,3 +794,36 @@ does not exist yet, and the case names are those of tests/cases.
      - Top-level cases mask_commit, mask_start and mask_reset (planned). ``tools/ooc_front.sh``
        on the converter pair and ``module_mask``, seeds 1 to 4, 142.37 MHz and 162.21 MHz at
        worst against 107 MHz (spec, Module hit mask, Resources).
+   * - DR-80
+     - high
+     - The cuts first named for release 1.2 give about 7 of the 16.7 cycles on the case
+       they target. A 47-hit link ends its event with layer 5 hits, so the marker has a
+       write right ahead of it and a filed pulse taken from the last write leads it by 3
+       cycles, not 12. The trailer-to-header time would be 51.9 cycles against the 42.2
+       that a region of 30 records needs on an idle lane, which loses about 7 of them.
+     - The goal is stated on the directed case own_slot_47, and every cut is budgeted by
+       unit on that path before its RTL (spec, Trailer-to-header cuts). The filed pulse
+       leaves at cascade stage 6, and the other cycles come from the receiver and link
+       FIFO, the converter, the router, the query side and the lane transmitter. The least
+       delay from filed to the first port B read is stated, but see DR-81.
+     - ``python3 tools/run_tb.py own_slot_47`` with the trailer probe on 5a6bc6f, 40.6
+       cycles (507.7 ns) against 59.0 on release 1.1, 164 of 168 records sent.
+       ``tb/tb_read_order.sv`` in every top-level run, ``make tb`` 58 of 58 on c25dd1d with
+       no read of a column that the cascade still writes (least 6 cycles from the last
+       write token). protocol/store.m with the read 5 cycles after filed, 1,697,246 states
+       and no error, and tb/unit/store tb_store_order.
+   * - DR-81
+     - low
+     - The specification states two different least delays from filed to the first port B
+       read, and neither is the design's. With ``filed`` of layer 5 high in cycle t, smoke
+       and own_slot_47 read that column in cycle t+7. The layer store part derives t+8
+       through the router's boundary register, which the event table cut removed, and gives
+       8 cycles as the rule that later cuts must keep. The router part gives 5, and the
+       protocol notes call 8 the design's delay. No read meets a write, because the last
+       write of the event is in t-1 and the store model also passes with a delay of 0. A
+       later cut checked against the stated rule would still be judged on a wrong figure.
+     - Open. The specification should give one figure from the current chain, drop the
+       boundary register step and state the rule that the store model supports.
+     - ``tb/unit/order/run.sh`` (new, a known miss), which binds a monitor into each layer
+       store of the top-level testbench and fails below 8 cycles. On 5a6bc6f it fails on
+       own_slot_47 and smoke at 7 cycles and passes with ``ORDER_LEAST=7``.
