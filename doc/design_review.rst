@@ -814,14 +814,15 @@ case names are those of tests/cases.
        and no error, and tb/unit/store tb_store_order.
    * - DR-81
      - low
-     - The specification states two different least delays from filed to the first port B
-       read, and neither is the design's. With ``filed`` of layer 5 high in cycle t, smoke
-       and own_slot_47 read that column in cycle t+7. The layer store part derives t+8
-       through the router's boundary register, which the event table cut removed, and gives
-       8 cycles as the rule that later cuts must keep. The router part gives 5, and the
-       protocol notes call 8 the design's delay. No read meets a write, because the last
-       write of the event is in t-1 and the store model also passes with a delay of 0. A
-       later cut checked against the stated rule would still be judged on a wrong figure.
+     - The specification states two least delays from filed to the first port B read, and
+       neither is the design's. With ``filed`` of a layer high in cycle t, the first read of
+       its column comes in cycle t+7 at the earliest in smoke, dense, full_load_short and
+       own_slot_47. The layer store part derives t+8 through the router's boundary register,
+       which the event table cut removed, and gives 8 cycles as the rule that later cuts
+       must keep. The router part gives 5 on own_slot_47, and the protocol notes call 8 the
+       design's delay. No read meets a write, because the last write of the event is in
+       t-1 and the store model also passes with a delay of 0, but a later cut would be
+       judged against a figure that the design does not have.
      - Open. The specification should give one figure from the current chain, drop the
        boundary register step and state the rule that the store model supports.
      - ``tb/unit/order/run.sh`` (new, a known miss), which binds a monitor into each layer

@@ -47,7 +47,8 @@ if [ $failed -ne 0 ] && [ -n "$reason" ] && [ $tb_status -eq 0 ]; then
   cat "$out"/tb/*/sim.log > "$out/sim_all.log"
   if known_miss_explained "$out/sim_all.log" "$reason" "^FILED_READ ERROR"; then
     echo "KNOWN MISS unit_order/filed_read: $reason"
-    failed=0
+    echo "$passed passed, $failed failed, listed as a known miss"
+    exit 0
   fi
 fi
 
