@@ -810,8 +810,8 @@ case names are those of tests/cases.
        cycles (507.7 ns) against 59.0 on release 1.1, 164 of 168 records sent.
        ``tb/tb_read_order.sv`` in every top-level run, ``make tb`` 58 of 58 on c25dd1d with
        no read of a column that the cascade still writes (least 6 cycles from the last
-       write token). protocol/store.m with the read 5 cycles after filed, 1,697,246 states
-       and no error, and tb/unit/store tb_store_order.
+       write token). protocol/store.m as written and with the read 5 cycles after filed,
+       1,697,246 states each in 64 s and no error, and tb/unit/store tb_store_order.
    * - DR-81
      - low
      - The specification states two least delays from filed to the first port B read, and

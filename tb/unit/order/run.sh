@@ -39,7 +39,10 @@ for case in "${cases[@]}"; do
     passed=$((passed + 1))
   fi
 done
-[ $tb_status -ne 0 ] && echo "  top-level runs: exit $tb_status (see $out/run_tb.log)"
+if [ $tb_status -ne 0 ]; then
+  echo "FAIL top-level runs: exit $tb_status (see $out/run_tb.log)"
+  failed=$((failed + 1))
+fi
 
 # A listed miss still runs, and passes the step only while every error line matches its reason.
 reason=$(known_miss_reason unit_order filed_read)
