@@ -84,7 +84,9 @@ switch) and at most one port B read of the filing or the previous event. It cont
 - the scrubber on port A, which reads a slot of the idle column in a cycle that the cascade
   leaves free and writes the invalidated word two cycles later;
 - the marker's way through the cascade, its ``filed`` pulse (stage 6) and the first port B
-  read of the event ``READ_DELAY`` (8) cycles after the pulse;
+  read of the event ``READ_DELAY`` (8) cycles after the pulse. The design's least delay is
+  7 (doc/spec.rst, Layer store), and every delay of 3 or more gives the model the same
+  states, so the run covers it;
 - the column switch.
 
 Port A of a slot memory serves both columns, as in the block layout of the store, so the

@@ -228,6 +228,10 @@ module tb_lane_rx
     return idle;
   endfunction
 
+  function automatic string least_text(input real value);
+    return value >= 1.0e9 ? "none" : $sformatf("%0.1f ns", value);
+  endfunction
+
   function automatic void check_idle_wait(input region_t got, input string label);
     int key;
     int number;
@@ -260,7 +264,7 @@ module tb_lane_rx
     end
   endfunction
 
-  real seed_to_header_min = 1.0e9;
+  real seed_to_header_min = 1.0e9;  // 1.0e9 while no region has given a figure
   real trailer_to_header_min = 1.0e9;
 
   function automatic void measure_start(input region_t got);
@@ -599,8 +603,8 @@ module tb_lane_rx
              LANE, regions_passing, idle_judged, wait_worst, idle_worst, idle_failed, IDLE_LIMIT_NS);
     $display("REPORT lane %0d allowance: engine allowance %0.0f ns, %0.0f ns needed",
              LANE, ENGINE_WAIT_NS, allowance_needed);
-    $display("REPORT lane %0d start: seed to header at least %0.1f ns, last trailer to header at least %0.1f ns",
-             LANE, seed_to_header_min, trailer_to_header_min);
+    $display("REPORT lane %0d start: seed to header at least %s, last trailer to header at least %s",
+             LANE, least_text(seed_to_header_min), least_text(trailer_to_header_min));
   endfunction
 
 endmodule

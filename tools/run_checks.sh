@@ -22,6 +22,7 @@ declare -A command=(
   [unit_bridge]="bash tb/unit/bridge/run.sh"
   [unit_fifo]="bash tb/unit/fifo/run.sh"
   [mutants_fifo]="sh tb/unit/fifo/mutants.sh"
+  [unit_order]="bash tb/unit/order/run.sh"
   [tb]="python3 tools/run_tb.py --coverage --jobs 3"
   [icarus]="python3 tools/run_tb.py --icarus"
   [pack]="tools/flow.sh pack"
@@ -36,12 +37,12 @@ declare -A command=(
 groups=(
   "lint cmodel cases pins budgets io_budget icarus"
   "unit_store unit_counters unit_front unit_query mutants_fifo"
-  "unit_io unit_eth unit_spy unit_bridge unit_fifo"
+  "unit_io unit_eth unit_spy unit_bridge unit_fifo unit_order"
   "tb"
   "pack gate"
   "mutants"
 )
-order="lint cmodel cases pins budgets io_budget unit_store unit_counters unit_front unit_query unit_io unit_eth unit_spy unit_bridge unit_fifo tb icarus pack gate mutants mutants_fifo"
+order="lint cmodel cases pins budgets io_budget unit_store unit_counters unit_front unit_query unit_io unit_eth unit_spy unit_bridge unit_fifo unit_order tb icarus pack gate mutants mutants_fifo"
 [ $# -gt 0 ] && groups=("$*") && order="$*"
 
 run_step() {
