@@ -10,6 +10,8 @@ mkdir -p "$out"
 # router2 stalls on this design with 14,000 to 18,000 overused wires, with either set of
 # weights, while router1 completes (runs/pnr-08-layer-boxes.md). A seed whose placement does
 # not legalise or whose routing does not converge ends at the time limit and counts as failed.
+# The release 1.1 netlist routed in 6,550 to 9,482 s on five seeds of run 32 and its sixth
+# reached the former 3-hour limit, so the limit is 5 hours.
 #
 # The static placer's strict legalisation loops without end when a cell finds no legal
 # site in its region (doc/floorplan.rst), so a watchdog stops a seed whose second, logic
@@ -17,7 +19,7 @@ mkdir -p "$out"
 # succeeds) and records it in stalled.txt.
 status=0
 rm -f "$out/stalled.txt"
-timeout "${PNR_TIME_LIMIT:-3h}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+timeout "${PNR_TIME_LIMIT:-5h}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf constraints/jroi.lpf \
   --seed "$seed" --placer static --router router1 --threads 1 \
   --pre-place flow/regions.py \

@@ -61,7 +61,7 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make full` | full-size synthesis, place and route on seeds 2 (committed), 1, 3 and 4 side by side (about 45 minutes a seed, a stalled legalisation stopped after 20 minutes, at most 3 hours), sign-off report |
+| `make full` | full-size synthesis, place and route on seeds 2 (committed), 1, 3 and 4 side by side (about 3 hours a seed since release 1.1, a stalled legalisation stopped after 20 minutes, at most 5 hours), sign-off report |
 | `make fullload` | Verilator runs of 1,000 events at 120 and 140 hits per event, seed delay swept |
 | `make gate` | the smoke case on the synthesized netlist (about 16 minutes) |
 | `make model` | the Murphi protocol models (Debian's `rumur`) |
