@@ -77,21 +77,30 @@ Figures below come from the commits and run records named with them. Release 1.0
 RTL of 09f5f31 (VERSION 00010000h, BUILD 5BA15FF3h), closed by place-and-route run 28
 (`make full` from a clean clone of b41958a, runs/release-1.0.md).
 
-Release 1.1 adds the module hit mask and the bin occupancy counters (VERSION 00010001h) and
-is not closed yet. Its RTL, the floorplan changes, the drive and slew settings, the new
-cases and unit testbenches are in. `make test` passed all 19 checks on a clean clone of
-0a54c48 with an empty HOME and CI=true in 12.8 minutes, beside a six-seed place and route
-(the top-level testbench 52 runs with one listed miss, 98.3 % line coverage, 3,949 of 4,019
-lines; the planted faults M1 to M9 caught in 769 s). Later commits change documents and run
-records only. The closing
-place-and-route run of release 1.1 has not finished (known issue 1), and rows of the table
-that name release 1.0 runs keep those figures.
+Release 1.1 adds the module hit mask and the bin occupancy counters (VERSION 00010001h).
+Its RTL is that of 4554754, and it is not closed (known issue 1): its closing run 32
+(`make full` from a clean clone of 4554754, runs/pnr-32-33-release-1.1.md) routed five of six
+seeds, on which the core meets 80 MHz (85.2 to 91.5 MHz) and every crossing row its bound,
+but seeds 1 and 5 miss the lane clock and the committed seed 2 reached the 3-hour limit
+while routing. `make test` passed all 19 checks on a clean clone of 0a54c48 (the release
+1.1 RTL) with an empty HOME and CI=true in 12.8 minutes, and `make icarus` passed on
+4554754.
+
+The RTL on main is that of release 1.2 (VERSION 00010002h), which shortens the time from an
+event's last trailer at the pins to its region header from 59.0 to 40.6 core cycles on the
+directed case own_slot_47, below the 42.2 that the specification asks for, and raises the
+delivered fraction at full load from 80.59 to 89.38 % at 120 hits and from 79.90 to
+88.67 % at 140 (runs/fullload-14.md). It is not closed either: no place and route of it has
+been made (known issue 16). `make test` passed all 21 checks on a clean clone of 451a0d1
+(the release 1.2 RTL) with an empty HOME and CI=true in 13.8 minutes (the top-level
+testbench 58 runs with the listed miss reset_eth, 98.3 % line coverage, 4,019 of 4,087
+lines). Rows of the table below that name release 1.0 or 1.1 runs keep those figures.
 
 | Part | State | Evidence |
 |---|---|---|
 | Interface, formats, register map | written; VERSION and BUILD identify the release, EYE reports the seed link's eye, INTERLEAVE sets the bin groups | `doc/interface.rst` |
 | Pin and bank plan | frozen at bc84bfc: 165 of 259 I/O, 20 LVDS output pairs on A/B sites | `doc/pinout.rst`, `tools/test_pinplan.sh` 21 of 21, runs/pnr-01-first-full.md |
-| Specification and budgets | written, 178 quoted figures recomputed, trailer-to-header time by unit (least 736.4 ns) | `doc/spec.rst`, `doc/budgets.py`, runs/fullload-10.md |
+| Specification and budgets | written, 178 quoted figures recomputed; trailer-to-header time by unit, budgeted cut by cut before each change (doc/spec.rst, Trailer-to-header cuts): 59.0 to 40.6 core cycles on own_slot_47 from the testbench's trailer probe, 499.1 ns least in full_load_120; delivered records split into the forced and the design's share (Delivered records) | `doc/spec.rst`, `doc/budgets.py`, runs/fullload-14.md |
 | External interface timing | every term marked as data sheet, design, assumed or routed; SRAM read closes with a part rated for 100 MHz (tKHQV up to 6.2 ns, margins 1.20 and 0.70 ns) on the falling tx_fast edge; seed link sampled at the centre of the eye found by a DELAYF search (margin 0.44 ns); RGMII receive with the PHY's receive clock delay on, DELAYG on the data (0.63 ns); output lanes 0.10 ns; every routed row filled from run 28 seed 2 and within its budget, `tools/io_budget.py --require-closed` passes; see known issue 5 | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py`, runs/seed-eye-02.md |
 | Bit-exact model | superstrip grid (STRIP_SPLIT 2, 2, 2, 2, 1, 0) with bin groups of two in layer 2 (INTERLEAVE 0, 0, 1, 0, 0, 0); window efficiency over 10,000 events at the lanes' load: 0.99136 dense at 120 hits and 0.99057 at 140, 1.00000 uniform; the 99 % target is met; the lost hits go to bin overflow, 5 of 3.8 million to the trimmed windows over twenty seeds | runs/fullload-11.md, runs/model-load-04.md, runs/model-window-01.md |
 | Protocol models | four Murphi runs pass, eight removed rules each give their counterexample | `doc/protocol.rst` |
@@ -105,46 +114,48 @@ that name release 1.0 runs keep those figures.
 | Spy and SRAM controller | built; a record that starts up to a cycle after a freeze is captured whole or counted, the ring stops at the freeze marker; SRAM pins on tx_fast; unit testbench 26 of 26 | runs/spy-freeze-02.md, doc/spy.rst |
 | Top-level testbench | 52 runs in Verilator on 0a54c48, 51 pass and reset_eth is a listed miss (known issue 15); line coverage 98.3 % (3,949 of 4,019 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | the smoke case passes on the synthesized netlist of the release 1.1 RTL (`make gate` on 440e714, outside CI, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
-| Full load | both `make fullload` runs pass on 440e714 (release 1.1) at 130.4 and 142.2 M hits/s: engine allowance needed 630 and 400 ns of 670, 2,167 of 6,583 and 2,245 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-12.md, runs/fullload-11.md |
-| Full-size place and route | run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
+| Full load | both `make fullload` runs pass on the release 1.2 RTL (451a0d1) at 130.4 and 142.2 M hits/s: delivered 89.38 and 88.67 % of expected lane records (80.59 and 79.90 % on release 1.1, runs/fullload-13.md), 72.93 and 69.82 % for own-slot seeds, engine allowance needed 270 and 280 ns of 670, 1,300 of 6,583 and 1,412 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-14.md, runs/fullload-13.md, runs/fullload-12.md |
+| Full-size place and route | release 1.1, run 32 from a clean clone of 4554754: SIGN-OFF FAIL, the committed seed 2 reached the 3-hour limit while routing; seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all five, 49 of 49 crossing rows on each (runs/pnr-32-33-release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
 | Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
-| Planted faults | M1 to M9 caught (M8 in the counters, M9 in the mask) | `tests/mutants.tsv` |
+| Planted faults | M1 to M9 caught (M8 in the counters, M9 in the mask); the fall-through FIFO tests catch their 37 planted faults | `tests/mutants.tsv`, `tb/unit/fifo/mutants.sh` |
+| Release 1.2 cuts | link FIFO fall-through with a Gray empty test, converter stage 5 into its FIFO, marker loaded at the trailer's pop and straight into an idle router buffer, filed pulse from cascade stage 6 into the event table in one cycle, layer FIFO fall-through, lane buffer direct write, lane queue early fetch and headers straight from its head; each unit alone above a third over its clock (store 133.1 / 132.8, router 120.1 / 118.4, converter 143.9 / 145.8, query side 109.1 / 118.2 MHz) except the lane clock of the I/O skeleton (124.8 / 126.7 against 133.3, 116.0 / 114.3 before); the least delay from a filed pulse to a read of its column is 7 cycles, checked in every top-level run; the store-pipeline Murphi model passes with the stage-6 pulse; review rows DR-77, DR-80 and DR-81 | runs/ooc-r12-*.md, runs/fullload-14.md, doc/design_review.rst |
 
 ## Known issues
 
-1. **Release 1.1 is not closed, and the core margin is small.** Run 28 (`make full` from
-   a clean clone of b41958a, runs/release-1.0.md) signed off release 1.0, but the committed
-   seed 2 closed the core at 81.2 MHz, 0.2 ns inside its period, on a spy capture slice's
-   valid flag into its spare register (12.32 ns) and the multicast's order room for lane 2
-   (12.28 ns), and seed 4 missed the core at 75.1 MHz on that order room. Both paths are
-   restructured in release 1.1 (runs/core-margin-01.md): the order room is the AND of four
-   flags, and the slice's valid flag reaches only data inputs, but neither change has been
-   timed after routing yet. On the release 1.0 netlist with the release 1.1 floorplan, run
-   29 closed the core on seed 1 (89.6 MHz) and missed it on seed 2 at 78.7 MHz on the old
-   order room (runs/pnr-29-sram-toggle-sites.md). On the release 1.1 netlist, with the
-   counter block RAMs bound to sites listed per layer, the logic legalisation of run 30
-   stalled on seeds 2, 3, 4 and 6, so the committed seed did not place. The counters are
-   now placed freely, and every seed of run 31 (`make full` from a clean clone of 118da3f,
-   six seeds) legalised, with core estimates after placement of 59.6 to 66.1 MHz against
-   57.0 to 63.1 in run 28. Its routing converged more slowly than run 28's, still at 37,663
-   to 62,570 overused wires after about 3,400 s, and no seed had finished when this README was
-   written, so release 1.1 has no routed timing, crossing, I/O or sign-off figures
-   (runs/pnr-30-31-release-1.1.md). Release 1.1 takes 68,505 (81 %) of 83,640 LUT sites
-   (65,113 in release 1.0).
+1. **Release 1.1 is not closed.** Its closing run 32 (`make full` from a clean clone of
+   4554754, six seeds) fails the sign-off: the committed seed 2 reached the 3-hour limit of
+   `flow/pnr.sh` with 18,810 overused wires after 9,577 s of routing, and seeds 1 and 5 miss
+   the lane clock at 99.3 and 96.3 MHz, on lane 0's region flag into its shift register's
+   reset (10.07 ns) and the spy ring's pending read into its read data's reset (10.38 ns).
+   Seeds 3, 4 and 6 meet every clock, and the core meets 80 MHz on all five routed seeds
+   (85.2 to 91.5 MHz), where release 1.0 closed it with 0.2 ns on seed 2 and missed it on
+   seed 4, so the two restructured paths of finding 1 hold after routing. Every routed seed
+   passes 49 of 49 crossing rows. Routing takes 1.1 to 1.2 million iterations and up to
+   2.6 hours where release 1.0 took about 650,000 and 25 minutes, and the cause of the
+   congestion is not found (runs/pnr-32-33-release-1.1.md). Run 33 repeats seed 2 with a
+   six-hour limit. The limit of `flow/pnr.sh` is now 5 hours. Release 1.1 takes 68,505
+   (81 %) of 83,640 LUT sites (65,113 in release 1.0), and the occupancy counter blocks are
+   placed freely, because binding them to listed sites stalled the legalisation (run 30).
 2. **Units alone have thin margins.** Against a third above their clocks, the hit router
    gives 113.2 and 118.8 MHz alone with two hits a layer a cycle (144.3 before,
    runs/fullload-10.md), the layer store 114.6 and 112.2 MHz on the same netlists, the query
    side 115.6 and 109.5 MHz on seeds 1 and 5 (runs/model-load-04.md), and rx_seed 134.1 MHz
    with the eye search (runs/seed-eye-02.md). Placement alone has moved units by 15 MHz
    between netlists, so another seed can miss.
-3. **Truncation at full load.** `make fullload` on 09f5f31 passes at 130.4 and 142.2 M hits/s, no record leaves later than 2 us (worst 1,958.7 ns) and no region is truncated for the engines, but 2,150 and 2,253 of about 6,560 lane regions are truncated (runs/fullload-11.md). Two hits a layer a cycle cut the loss of seeds one slot late at 140 hits from 345 to 226 regions and brought an event's readiness from up to 2.7 us after its slot to 1.8 us (runs/fullload-10.md). Own-slot seeds make most of it: of the 119.1
-   cycles from such a seed to its header, 59.2 come from the requirements' timing and 59.9
-   from the design's trailer-to-header time, which leaves a region 16.7 core cycles over its
-   deadline, so it is truncated and flagged (doc/spec.rst, DR-48). `make -C model load` still
-   fails on the lane-bit budget of 1,600 bits a slot at the 99 % point. The testbench's
-   engine allowance of 670 ns holds only while a region waits for the engines and not for
-   its lane.
+3. **Truncation at full load.** `make fullload` on the release 1.2 RTL passes at 130.4 and
+   142.2 M hits/s, no record leaves later than 2 us (worst 1,958.7 ns), and it delivers
+   89.38 and 88.67 % of the expected lane records, with 1,300 and 1,412 of about 6,560
+   regions truncated (runs/fullload-14.md). A design with no latency of its own would
+   deliver 98.43 and 98.44 % on the same stimulus, so 11,418 and 12,748 records are still
+   the design's loss (doc/spec.rst, Delivered records). Own-slot seeds lose most of it
+   (72.93 and 69.82 % delivered), although own_slot_47 now sends 164 of its 168 records.
+   Seeds one to three slots late still lose 4 to 6 %, against about 1 % forced, and only a
+   shorter seed-to-header time (588.8 ns least) would help them. The forced share is
+   computed by `jroi_model delivery` with the stamp margin and the testbench's pin offsets
+   typed into the model. `make -C model load` still fails on the lane-bit budget of 1,600
+   bits a slot at the 99 % point. The testbench's engine allowance of 670 ns holds only
+   while a region waits for the engines and not for its lane.
 4. **The efficiency target is met with 0.14 points to spare.** Dense 0.99136 at 120 hits and
    0.99057 at 140, layers 1 and 5 at 0.985 (runs/fullload-11.md). Bin groups in layer 5 as
    well gave 0.99339 but made lanes wait past the engine allowance at 140 hits. A third
@@ -184,7 +195,11 @@ that name release 1.0 runs keep those figures.
 10. **Block RAM above the plan.** The design uses 182 of 208 DP16KD (176 in release 1.0 and
     one counter block a layer) against the requirements' estimate of 148 (DR-10, DR-20).
 11. **The scrub visit period under the held switch pattern** (DR-24) is derived as 90.4
-    events and measured at up to 113.4 against the limit of 124, a margin of 1.09.
+    events, and the store unit testbench measures 125.4 events against the limit of 124 on
+    its default simulator seed since the release 1.2 store changes, and 125.3 on seed 6 of
+    the release 1.1 store. The scrubber is unchanged, and the figure moves with the phase at
+    which the test starts. The test stays in as a listed miss (tests/known_misses.txt), and
+    the specification's margin of 1.09 holds only for seeds 1 to 3 of release 1.1.
 12. **The placer's legalisation can stall.** The static placer's strict legalisation
     loops without end when a cell finds no legal site in its region. It did so on runs 08 to
     10 with lane boxes, on seed 1 of runs 12 and 22, on seed 5 of run 15, where the
@@ -217,3 +232,19 @@ that name release 1.0 runs keep those figures.
     `rst_eth` one eth_clk cycle later, `bus_req` stays high for that cycle and the
     testbench's check that the bus master never requests in reset fails. The RTL's reset
     fan-out or the check must change (tests/known_misses.txt).
+16. **Release 1.2 is not closed.** Its RTL has had no place and route. The trailer-to-header
+    cuts add about 500 LUTs to a design whose release 1.1 netlist already routes slowly
+    (known issue 1), the lane buffer's direct write reaches across the die from the write
+    register to the output stage, and the new path from the six stores' `filed` into the
+    event table is not timed by the router alone. Alone, the lane clock of the I/O skeleton
+    reaches 124.8 and 126.7 MHz after the lane cuts (116.0 and 114.3 before), below a third
+    over 100 MHz, and the hit link clocks were below it before. The link FIFO's crossing now
+    gives its RAM data two read periods instead of three before the read register, which no
+    crossing row bounds. The router's one-cycle event table update relies on every layer
+    filing each marker once and in order, which only a simulation check holds. The
+    idle-span rule of the testbench still leaves out the first lane cycle of an idle span,
+    which the lane no longer always spends. The trailer probe's step "Router boundary
+    register and event table" keeps its release 1.1 name, though the register is gone.
+    Release 1.2 has had no review of the own-slot budget at the full-load stimulus's link
+    offsets (an own-slot event completes 830 ns after its first seed there, against the
+    740 ns of the specification's own-slot case).
