@@ -137,12 +137,13 @@ lines). Rows of the table below that name release 1.0 or 1.1 runs keep those fig
    six-hour limit. The limit of `flow/pnr.sh` is now 5 hours. Release 1.1 takes 68,505
    (81 %) of 83,640 LUT sites (65,113 in release 1.0), and the occupancy counter blocks are
    placed freely, because binding them to listed sites stalled the legalisation (run 30).
-2. **Units alone have thin margins.** Against a third above their clocks, the hit router
-   gives 113.2 and 118.8 MHz alone with two hits a layer a cycle (144.3 before,
-   runs/fullload-10.md), the layer store 114.6 and 112.2 MHz on the same netlists, the query
-   side 115.6 and 109.5 MHz on seeds 1 and 5 (runs/model-load-04.md), and rx_seed 134.1 MHz
-   with the eye search (runs/seed-eye-02.md). Placement alone has moved units by 15 MHz
-   between netlists, so another seed can miss.
+2. **Units alone have thin margins.** Against a third above their clocks (106.7 MHz for the
+   core), the release 1.2 units give 109.1 and 118.2 MHz for the query side on seeds 1
+   and 5, whose worst path (the lane take into the output stage level) leaves 2 %
+   (runs/ooc-r12-query.md), 120.1 and 118.4 MHz for the hit router, 133.1 and 132.8 MHz for
+   the layer store with its counters, and rx_seed 134.1 MHz with the eye search
+   (runs/seed-eye-02.md). Placement alone has moved units by 15 MHz between netlists, so
+   another seed can miss.
 3. **Truncation at full load.** `make fullload` on the release 1.2 RTL passes at 130.4 and
    142.2 M hits/s, no record leaves later than 2 us (worst 1,958.7 ns), and it delivers
    89.38 and 88.67 % of the expected lane records, with 1,300 and 1,412 of about 6,560
