@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Version 1.2 (not closed)
+------------------------
+
+Version 1.2 shortens the design's own latency from an event's last trailer at the pins to
+its region headers at the lane pins, so that more of the expected lane records leave before
+their deadline. VERSION reads 00010002h. The deadline, the lane format and load, the bin
+store's capacity, the 2 us rule and the input that never stalls are those of version 1.1.
+No place and route of this version has been made, so it is not released.
+
+- **Trailer to header.** On the directed case own_slot_47 (a 47-hit link whose last hit files
+  in layer 5, an own-slot seed behind the slot marker) the time falls from 59.0 to 40.6 core
+  cycles (737.7 to 507.7 ns), below the 42.2 cycles at which such a region of 30 short
+  records fits on an idle lane. Each cut was budgeted in doc/spec.rst (Trailer-to-header
+  cuts) before it was made: link FIFO fall-through with a Gray empty test (4 cycles),
+  converter stage 5 into its output FIFO (1), marker load and router output buffer (1),
+  filed pulse from cascade stage 6 (3), layer FIFO fall-through (2), filed pulse into the
+  event table in one cycle (1), lane buffer direct write (4) and the lane transmitter's
+  queue and header path (3 lane cycles).
+- **Delivered fraction.** ``make fullload`` prints the expected lane records sent before
+  their deadline, by seed delay and in total, beside a zero-latency schedule of the model
+  that gives the forced share. Version 1.2 delivers 89.38 % at 120 hits and 88.67 % at
+  140, against 80.59 and 79.90 % for version 1.1 (runs/fullload-14.md, runs/fullload-13.md).
+- **Ordering.** The first port B read of a layer for an event comes at least 7 cycles after
+  that layer's filed pulse, and 8 after the event's last cascade write. Every top-level run
+  checks that no read meets a cascade write of its column, and the store-pipeline Murphi
+  model passes with the earlier pulse (DR-80, DR-81).
+
+What is open for version 1.2 is in the README's known issues, first among them that it has
+had no place and route.
+
 Version 1.1 (not closed)
 ------------------------
 
@@ -23,7 +53,8 @@ version 1.0 below stand for the board until it is.
   at most 15 counts (DR-76, DR-78, doc/spec.rst, Bin occupancy counters).
 - **Timing paths of version 1.0.** The multicast's order room is the AND of four registered
   flags, and the spy capture's merger slices take a pop that reaches no set/reset input
-  (runs/core-margin-01.md). Neither change has been timed after routing.
+  (runs/core-margin-01.md). In the closing run 32 the core meets 80 MHz on all five seeds
+  that routed (85.2 to 91.5 MHz, runs/pnr-32-33-release-1.1.md).
 - **Floorplan and I/O.** The SRAM controller's phase toggle sits on fixed sites beside
   ``sram_clk`` (1.052 ns against its 1.14 ns bound in run 29), every fixed site is derived
   from its pin's I/O cell with a distance check, and every single-ended output has its
@@ -36,7 +67,8 @@ version 1.0 below stand for the board until it is.
   cut `make tb` from 1,675 s to 335 s at the same line coverage of 98.3 %.
 
 What is open for version 1.1 is listed in the README's known issues, first among them the
-closing run and the core margin.
+closing run: the committed seed 2 did not finish routing within the 3-hour limit, and seeds
+1 and 5 miss the lane clock.
 
 Version 1.0
 -----------
