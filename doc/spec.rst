@@ -1540,28 +1540,49 @@ total only when it holds in every layer.
 
    * - Unit and step (core cycles)
      - Release 1.1
+     - Release 1.2
    * - Link receiver and link FIFO, pins to the converter input
      - 10.2
+     - 6.2
    * - Local-to-global converter
      - 6.0
+     - 5.0
    * - Hit router, input buffer to the trailer's pop
+     - 1.0
      - 1.0
    * - Hit router, trailer pop to the marker load
      - 1.0
+     - 0.0
    * - Router output buffer
+     - 2.0
      - 2.0
    * - Layer FIFO
      - 3.0
+     - 1.0
    * - Filing pipeline and cascade to the filed pulse
      - 13.0
+     - 10.0
    * - Router boundary register and event table
      - 2.0
+     - 1.0
    * - Seed pool, engine and engine output to the lane port
      - 12.0
+     - 8.0
    * - Lane transmitter and its crossing to the header at the pins
      - 8.8
-   * - Total, least (737.7 ns)
-     - 59.0
+     - 6.4
+   * - Total, least (ns)
+     - 59.0 (737.7)
+     - 40.6 (507.7)
+   * - Expected records sent
+     - 82 of 168
+     - 164 of 168
+
+The release 1.2 column comes from the same command on the RTL of 451a0d1, with every cut of
+the parts below in place. The goal of 42.2 cycles is met with 1.6 to spare. In release 1.2
+the step named after the router's boundary register is the filed pulse's one cycle into the
+event table, because that register is gone. Two of the eight regions are still truncated,
+and the own-slot case of the Latency budget now fits with 2.3 cycles.
 
 The total is 0.1 cycle (1.3 ns) above the 58.9 cycles of full_load_120. The 28 core cycles
 from the converter input to the complete event and the 20.8 cycles from there to the header
