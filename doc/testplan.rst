@@ -307,6 +307,10 @@ within the runner's time-out, or the last line is not ``TB PASS``.
      - ``tb/tb_fifo_guard.sv`` is bound to every ``cdc_fifo``. ``wr_ready`` must be low while
        ``wr_in_reset`` is high, and ``rd_valid`` low while ``rd_in_reset`` is high, from
        time zero.
+   * - Read order
+     - ``tb/tb_read_order.sv`` is bound to every ``layer_store``. Port B must never read a
+       column while a cascade stage holds a write of it, and never earlier than 7 cycles
+       after the filed pulse of its column. Each store reports the least of both gaps.
    * - RGMII frames
      - After reset every frame from the design has the preamble, a good FCS, no TX_ER and at
        most 1,518 bytes, and ``rgmii_tx_ctl`` and ``rgmii_txd`` are never unknown. A reply
@@ -675,6 +679,13 @@ Cases
        write must not wait for it. The counts start from zero at the reset, and layer 4 is
        read whole after the case
      - DR-4, DR-15
+   * - ``own_slot_47``
+     - eight dense events in which link 2 carries 47 hits that end in layer 5, and one seed
+       right behind the slot marker in events 1, 3, 5 and 7, each on an idle lane. Run with
+       ``+trailer_probe``, which prints the trailer-to-header time by unit of the least
+       event and fails if a tapped point is never seen or the total differs from the lane
+       receivers' least
+     - DR-80
 
 Every other case expects LINKk.MASKED to read 0, except ``reset_core``, whose link counters
 depend on timing.
@@ -1359,6 +1370,25 @@ The bench leaves these open:
 - The 32-cycle absence of a link that is down is not checked at its boundary, and neither
   ``run`` falling inside an event nor a header during a scrub is tested. A reset of one hit
   link alone is left to the top-level cases.
+
+Fall-through FIFO unit testbench
+--------------------------------
+
+``tb/unit/fifo/run.sh`` checks ``store_fifo`` and ``link_fifo`` against a queue model in the
+testbench, and ``make test`` runs it as the step ``unit_fifo`` (about 35 s). The store FIFO
+runs with the layer store's settings (fall-through, block RAM, event number as the key) and
+with the link FIFO's, under random and directed traffic at every fill level, with push and
+pop together and resets in every state. It checks order and content, ``ready``,
+``head_new`` and ``head_fresh``, ``level``, and the push-to-head time: 1 cycle into an empty
+FIFO with the fall-through and 3 without. The link FIFO runs with its write clock faster,
+slower and nearly equal to the core clock, both drifting, with random back-pressure and
+resets from either side, and must give each word 3 core edges from its write edge to the
+port when both stages are empty. ``tb/unit/fifo/mutants.sh`` plants 37 faults in copies of
+the RTL and the testbench (step ``mutants_fifo``), and every one must be caught.
+
+``tb/unit/order/run.sh`` (step ``unit_order``) binds a second monitor into each layer store
+of the top-level testbench on own_slot_47 and smoke, and fails when the first port B read of
+a column comes less than 7 cycles after its filed pulse.
 
 Limits
 ------
