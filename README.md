@@ -249,3 +249,10 @@ lines). Rows of the table below that name release 1.0 or 1.1 runs keep those fig
     Release 1.2 has had no review of the own-slot budget at the full-load stimulus's link
     offsets (an own-slot event completes 830 ns after its first seed there, against the
     740 ns of the specification's own-slot case).
+17. **Repeated testbench code.** `tb/unit/store/tb_store_order.sv` repeats the store harness
+    of `tb_layer_store.sv` (about 28 lines), `tb/unit/fifo/` repeats a traffic block of
+    `tb/unit/counters/tb_bin_counters.sv` and a crossing check of `tb/unit/io/tb_cdc_fifo.sv`,
+    `tb/unit/order/` checks with its own monitor what `tb/tb_read_order.sv` checks in every
+    top-level run, and the unit run scripts repeat their run-and-count loop. The module mask
+    testbench repeats the conversion model of `tb_l2g_converter.sv`. None of these is shared
+    yet.
