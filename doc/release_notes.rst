@@ -31,13 +31,13 @@ No place and route of this version has been made, so it is not released.
 What is open for version 1.2 is in the README's known issues, first among them that it has
 had no place and route.
 
-Version 1.1 (not closed)
-------------------------
+Version 1.1
+-----------
 
 Version 1.1 adds the two host features that the requirements ask for after the first
-release, on the pins and clocks of version 1.0. VERSION reads 00010001h. The closing
-place-and-route run has not signed off, so this version is not released, and the figures of
-version 1.0 below stand for the board until it is.
+release, on the pins and clocks of version 1.0. VERSION reads 00010001h. The release is the
+RTL of 4554754, closed by place-and-route runs 32 and 33 with the committed seed 2 meeting
+every clock (runs/release-1.1.md).
 
 - **Module hit mask.** MASK0 to MASK7 (0020h to 0027h) hold a shadow of one bit for each
   module. A write of MASK_COMMIT (0028h) applies the whole shadow on every link from one
@@ -53,8 +53,8 @@ version 1.0 below stand for the board until it is.
   at most 15 counts (DR-76, DR-78, doc/spec.rst, Bin occupancy counters).
 - **Timing paths of version 1.0.** The multicast's order room is the AND of four registered
   flags, and the spy capture's merger slices take a pop that reaches no set/reset input
-  (runs/core-margin-01.md). In the closing run 32 the core meets 80 MHz on all five seeds
-  that routed (85.2 to 91.5 MHz, runs/pnr-32-33-release-1.1.md).
+  (runs/core-margin-01.md). In the closing runs the core meets 80 MHz on all six seeds
+  (85.2 to 91.5 MHz, 85.8 on the committed seed 2).
 - **Floorplan and I/O.** The SRAM controller's phase toggle sits on fixed sites beside
   ``sram_clk`` (1.052 ns against its 1.14 ns bound in run 29), every fixed site is derived
   from its pin's I/O cell with a distance check, and every single-ended output has its
@@ -67,8 +67,7 @@ version 1.0 below stand for the board until it is.
   cut `make tb` from 1,675 s to 335 s at the same line coverage of 98.3 %.
 
 What is open for version 1.1 is listed in the README's known issues, first among them the
-closing run: the committed seed 2 did not finish routing within the 3-hour limit, and seeds
-1 and 5 miss the lane clock.
+slow routing and the lane clock, which seeds 1 and 5 miss.
 
 Version 1.0
 -----------

@@ -78,13 +78,12 @@ RTL of 09f5f31 (VERSION 00010000h, BUILD 5BA15FF3h), closed by place-and-route r
 (`make full` from a clean clone of b41958a, runs/release-1.0.md).
 
 Release 1.1 adds the module hit mask and the bin occupancy counters (VERSION 00010001h).
-Its RTL is that of 4554754, and it is not closed (known issue 1): its closing run 32
-(`make full` from a clean clone of 4554754, runs/pnr-32-33-release-1.1.md) routed five of six
-seeds, on which the core meets 80 MHz (85.2 to 91.5 MHz) and every crossing row its bound,
-but seeds 1 and 5 miss the lane clock and the committed seed 2 reached the 3-hour limit
-while routing. `make test` passed all 19 checks on a clean clone of 0a54c48 (the release
-1.1 RTL) with an empty HOME and CI=true in 12.8 minutes, and `make icarus` passed on
-4554754.
+Its RTL is that of 4554754, closed by runs 32 and 33 (`make full` from clean clones of
+4554754, runs/release-1.1.md): the committed seed 2 meets every clock (core 85.8 MHz) and
+the sign-off passes, with 3 of 5 other seeds meeting every clock (seeds 1 and 5 miss the
+lane clock, known issue 1). `make test` passed all 19 checks on a clean clone of 0a54c48
+(the release 1.1 RTL) with an empty HOME and CI=true in 12.8 minutes, and `make icarus`
+passed on 4554754.
 
 The RTL on main is that of release 1.2 (VERSION 00010002h), which shortens the time from an
 event's last trailer at the pins to its region header from 59.0 to 40.6 core cycles on the
@@ -115,7 +114,7 @@ lines). Rows of the table below that name release 1.0 or 1.1 runs keep those fig
 | Top-level testbench | 52 runs in Verilator on 0a54c48, 51 pass and reset_eth is a listed miss (known issue 15); line coverage 98.3 % (3,949 of 4,019 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | the smoke case passes on the synthesized netlist of the release 1.1 RTL (`make gate` on 440e714, outside CI, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
 | Full load | both `make fullload` runs pass on the release 1.2 RTL (451a0d1) at 130.4 and 142.2 M hits/s: delivered 89.38 and 88.67 % of expected lane records (80.59 and 79.90 % on release 1.1, runs/fullload-13.md), 72.93 and 69.82 % for own-slot seeds, engine allowance needed 270 and 280 ns of 670, 1,300 of 6,583 and 1,412 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-14.md, runs/fullload-13.md, runs/fullload-12.md |
-| Full-size place and route | release 1.1, run 32 from a clean clone of 4554754: SIGN-OFF FAIL, the committed seed 2 reached the 3-hour limit while routing; seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all five, 49 of 49 crossing rows on each (runs/pnr-32-33-release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
+| Full-size place and route | release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
 | Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
 | Planted faults | M1 to M9 caught (M8 in the counters, M9 in the mask); the fall-through FIFO tests catch their 37 planted faults | `tests/mutants.tsv`, `tb/unit/fifo/mutants.sh` |
@@ -123,20 +122,21 @@ lines). Rows of the table below that name release 1.0 or 1.1 runs keep those fig
 
 ## Known issues
 
-1. **Release 1.1 is not closed.** Its closing run 32 (`make full` from a clean clone of
-   4554754, six seeds) fails the sign-off: the committed seed 2 reached the 3-hour limit of
-   `flow/pnr.sh` with 18,810 overused wires after 9,577 s of routing, and seeds 1 and 5 miss
-   the lane clock at 99.3 and 96.3 MHz, on lane 0's region flag into its shift register's
-   reset (10.07 ns) and the spy ring's pending read into its read data's reset (10.38 ns).
-   Seeds 3, 4 and 6 meet every clock, and the core meets 80 MHz on all five routed seeds
-   (85.2 to 91.5 MHz), where release 1.0 closed it with 0.2 ns on seed 2 and missed it on
-   seed 4, so the two restructured paths of finding 1 hold after routing. Every routed seed
-   passes 49 of 49 crossing rows. Routing takes 1.1 to 1.2 million iterations and up to
-   2.6 hours where release 1.0 took about 650,000 and 25 minutes, and the cause of the
-   congestion is not found (runs/pnr-32-33-release-1.1.md). Run 33 repeats seed 2 with a
-   six-hour limit. The limit of `flow/pnr.sh` is now 5 hours. Release 1.1 takes 68,505
-   (81 %) of 83,640 LUT sites (65,113 in release 1.0), and the occupancy counter blocks are
-   placed freely, because binding them to listed sites stalled the legalisation (run 30).
+1. **Release 1.1 routes slowly, and two seeds miss the lane clock.** The closing run 32
+   (`make full` from a clean clone of 4554754, six seeds) stopped the committed seed 2 at
+   the 3-hour limit of `flow/pnr.sh` while it was still routing. Run 33 repeated seed 2 from
+   another clean clone with the same keys and a six-hour limit, and it routed in 11,046 s
+   and met every clock, so the sign-off passes on the two runs together
+   (runs/release-1.1.md). Routing takes 1.1 to 1.3 million iterations and up to 3.1 hours
+   where release 1.0 took about 650,000 and 25 minutes, and the cause of the congestion is
+   not found (runs/pnr-32-33-release-1.1.md). The limit of `flow/pnr.sh` is now 5 hours.
+   Seeds 1 and 5 miss the lane clock at 99.3 and 96.3 MHz, on lane 0's region flag into
+   its shift register's reset (10.07 ns) and the spy ring's pending read into its read
+   data's reset (10.38 ns). The core meets 80 MHz on all six seeds (85.2 to 91.5 MHz),
+   where release 1.0 closed it with 0.2 ns on seed 2 and missed it on seed 4. Release 1.1
+   takes 68,505 (81 %) of 83,640 LUT sites (65,113 in release 1.0), and the occupancy
+   counter blocks are placed freely, because binding them to listed sites stalled the
+   legalisation (run 30).
 2. **Units alone have thin margins.** Against a third above their clocks (106.7 MHz for the
    core), the release 1.2 units give 109.1 and 118.2 MHz for the query side on seeds 1
    and 5, whose worst path (the lane take into the output stage level) leaves 2 %
@@ -234,8 +234,8 @@ lines). Rows of the table below that name release 1.0 or 1.1 runs keep those fig
     testbench's check that the bus master never requests in reset fails. The RTL's reset
     fan-out or the check must change (tests/known_misses.txt).
 16. **Release 1.2 is not closed.** Its RTL has had no place and route. The trailer-to-header
-    cuts add about 500 LUTs to a design whose release 1.1 netlist already routes slowly
-    (known issue 1), the lane buffer's direct write reaches across the die from the write
+    cuts add about 500 LUTs to a design whose release 1.1 netlist already routes slowly and
+    misses the lane clock on two seeds of six (known issue 1), the lane buffer's direct write reaches across the die from the write
     register to the output stage, and the new path from the six stores' `filed` into the
     event table is not timed by the router alone. Alone, the lane clock of the I/O skeleton
     reaches 124.8 and 126.7 MHz after the lane cuts (116.0 and 114.3 before), below a third

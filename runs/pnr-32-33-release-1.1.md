@@ -53,5 +53,10 @@ hours (`SEEDS="2" PNR_TIME_LIMIT=6h make full`), started at 18:39 while run 32 w
 routing. Its synthesis and folder keys equal run 32's, so it repeats seed 2's placement and
 routing with more time.
 
-The placement picture is seed 4's (runs/pnr-32-placement.png), because seed 2 has no routed
-result in run 32.
+Run 33's seed 2 routed after 1,272,132 iterations and 11,046 s of routing, exited 0 and
+meets every clock (core 85.8 MHz, lanes 116.2 MHz), with 49 of 49 crossing rows and no
+hold violation. With its folder in run 32's place, `tools/pnr_report.py` gives `SIGN-OFF
+PASS` (runs/release-1.1.md).
+
+The placement picture here is seed 4's (runs/pnr-32-placement.png); seed 2's is
+runs/release-1.1-placement.png.
