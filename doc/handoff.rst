@@ -422,10 +422,10 @@ in the table below.
 Figures of the closing run
 --------------------------
 
-The figures below are those of release 1.0, apart from the routed I/O figures. Release 1.1 (VERSION 00010001h) adds the module
-hit mask and the occupancy counters on the same pins and clocks, with the drive and slew
-settings of the output buffer table above, and is closed by runs 32 and 33 with the
-committed seed 2 meeting every clock (runs/release-1.1.md). The routed I/O figures of
+The figures below are those of release 1.0, apart from the routed I/O figures. Release 1.1
+(VERSION 00010001h) adds the module hit mask and the occupancy counters on the same pins and
+clocks, with the drive and slew settings of the output buffer table above, and is closed by
+runs 32 and 33 with the committed seed 2 meeting every clock (runs/release-1.1.md). The routed I/O figures of
 doc/io_timing.rst are those of its seed 2. Release 1.2 (VERSION 00010002h) shortens the
 latency from trailer to header and has had no place and route.
 

@@ -90,10 +90,11 @@ event's last trailer at the pins to its region header from 59.0 to 40.6 core cyc
 directed case own_slot_47, below the 42.2 that the specification asks for, and raises the
 delivered fraction at full load from 80.59 to 89.38 % at 120 hits and from 79.90 to
 88.67 % at 140 (runs/fullload-14.md). It is not closed either: no place and route of it has
-been made (known issue 16). `make test` passed all 21 checks on a clean clone of 451a0d1
-(the release 1.2 RTL) with an empty HOME and CI=true in 13.8 minutes (the top-level
+been made (known issue 16). `make test` passed all 22 checks on a clean clone of 99b4613
+(the release 1.2 RTL) with an empty HOME and CI=true in 13.0 minutes (the top-level
 testbench 58 runs with the listed miss reset_eth, 98.3 % line coverage, 4,019 of 4,087
-lines). Rows of the table below that name release 1.0 or 1.1 runs keep those figures.
+lines, and the store unit step with the listed miss DR-24). Later commits change documents
+and run records only. Rows of the table below that name release 1.0 or 1.1 runs keep those figures.
 
 | Part | State | Evidence |
 |---|---|---|
