@@ -359,7 +359,7 @@ def derive(params, widths, ports, formats, rtl, device):
         ("Router output buffer", 2),
         ("Layer FIFO", 3),
         ("Filing pipeline and cascade to the filed pulse", 13),
-        ("Router boundary register and event table", 2),
+        ("Hit router, filed pulse to the event table's ready", 2),
     ]
     converter_steps = 6
     if abs(to_converter_ns + (converter_steps + sum(c for _, c in unit_steps)) * ns_per_core

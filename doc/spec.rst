@@ -1449,7 +1449,7 @@ least figure.
      - 3.0
    * - Filing pipeline and cascade to the filed pulse
      - 13.0
-   * - Router boundary register and event table
+   * - Hit router, filed pulse to the event table's ready
      - 2.0
    * - Seed pool, engine and engine output to the lane port
      - 13.0
@@ -1562,7 +1562,7 @@ total only when it holds in every layer.
    * - Filing pipeline and cascade to the filed pulse
      - 13.0
      - 10.0
-   * - Router boundary register and event table
+   * - Hit router, filed pulse to the event table's ready
      - 2.0
      - 1.0
    * - Seed pool, engine and engine output to the lane port
@@ -1579,10 +1579,10 @@ total only when it holds in every layer.
      - 164 of 168
 
 The release 1.2 column comes from the same command on the RTL of 451a0d1, with every cut of
-the parts below in place. The goal of 42.2 cycles is met with 1.6 to spare. In release 1.2
-the step named after the router's boundary register is the filed pulse's one cycle into the
-event table, because that register is gone. Two of the eight regions are still truncated,
-and the own-slot case of the Latency budget now fits with 2.3 cycles.
+the parts below in place. The goal of 42.2 cycles is met with 1.6 to spare. The filed pulse
+now reaches the event table in one cycle, because the router no longer registers
+``layer_filed`` at its boundary. Two of the eight regions are still truncated, and the
+own-slot case of the Latency budget now fits with 2.3 cycles.
 
 The total is 0.1 cycle (1.3 ns) above the 58.9 cycles of full_load_120. The 28 core cycles
 from the converter input to the complete event and the 20.8 cycles from there to the header

@@ -181,7 +181,7 @@ module tb_trailer_probe
     "Router output buffer",
     "Layer FIFO",
     "Filing pipeline and cascade to the filed pulse",
-    "Router boundary register and event table",
+    "Hit router, filed pulse to the event table's ready",
     "Seed pool, engine and engine output to the lane port",
     "Lane transmitter and its crossing to the header at the pins"
   };
