@@ -13,6 +13,8 @@
 //   u_core.u_router.head_pop, head_flags, head_event         trailer pop from the input buffer
 //   u_core.u_router.load_marker, mark_event                  marker load into the output buffer
 //   u_core.g_store[*].u_store.pop, head                      layer FIFO head taken by filing
+//   g_link[*].u_rx.u_fifo.u_cross.wr_valid, wr_ready         crossing FIFO write (+drain_probe)
+//   u_core.u_router.link_present, link_live, has_word, quiet router drain count (+drain_probe)
 // From the testbench: the trailer's last bit and the first region header of each event at the
 // pins (tb_pkg event_trailer_end, event_first_header), seed_end, and each lane receiver's
 // trailer_to_header_min.
@@ -171,6 +173,95 @@ module tb_trailer_probe
     end
   end
 
+  // LINK DRAIN
+  // With +drain_probe, every word is timed from its write into the link's crossing FIFO to
+  // the converter input, and every header and trailer on through the converter to the router
+  // input. For a link that has gone down, the router's quiet count is sampled whenever a
+  // word of the link still arrives, against the DRAIN_CYCLES that it waits.
+  bit drain_enabled = 1'b0;   // +drain_probe
+  realtime written [NUM_LINKS][$];
+  realtime converter_entry [NUM_LINKS][$];
+  real     crossing_least [NUM_LINKS], crossing_most [NUM_LINKS];
+  real     converter_least [NUM_LINKS], converter_most [NUM_LINKS];
+  int      crossing_words [NUM_LINKS], converter_words [NUM_LINKS];
+  int      quiet_most [NUM_LINKS], downs [NUM_LINKS];
+  real     last_after_down [NUM_LINKS];
+  realtime down_at [NUM_LINKS];
+  bit      was_present [NUM_LINKS];
+  logic    crossing_reset [NUM_LINKS];
+
+  initial
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      crossing_least[k] = 1.0e9;
+      crossing_most[k] = 0.0;
+      converter_least[k] = 1.0e9;
+      converter_most[k] = 0.0;
+      quiet_most[k] = -1;
+      last_after_down[k] = -1.0;
+    end
+
+  for (genvar k = 0; k < NUM_LINKS; k++) begin : g_drain
+    assign crossing_reset[k] = tb_top.dut.g_link[k].u_rx.u_fifo.rd_in_reset;
+
+    always @(posedge tb_top.dut.g_link[k].u_rx.u_fifo.wr_clk)
+      if (drain_enabled && tb_top.dut.g_link[k].u_rx.u_fifo.u_cross.wr_valid === 1'b1 &&
+          tb_top.dut.g_link[k].u_rx.u_fifo.u_cross.wr_ready === 1'b1)
+        written[k].push_back($realtime);
+  end
+
+  always @(posedge clk) begin
+    realtime now;
+    real cycles;
+    now = $realtime;
+    if (drain_enabled)
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        // A unit reset of the link FIFO drops what it holds
+        if (crossing_reset[k] === 1'b1)
+          written[k].delete();
+
+        if (link_take[k] === 1'b1 && written[k].size() > 0) begin
+          cycles = (now - written[k].pop_front()) / CORE_NS;
+          crossing_words[k]++;
+          if (cycles < crossing_least[k]) crossing_least[k] = cycles;
+          if (cycles > crossing_most[k]) crossing_most[k] = cycles;
+        end
+
+        // Hits can be dropped in the converter, so only headers and trailers are matched
+        if (link_take[k] === 1'b1 && link_word[k].kind != LK_HIT)
+          converter_entry[k].push_back(now);
+        if (conv_take[k] === 1'b1 && conv_word[k].kind != LK_HIT && converter_entry[k].size() > 0) begin
+          cycles = (now - converter_entry[k].pop_front()) / CORE_NS;
+          converter_words[k]++;
+          if (cycles < converter_least[k]) converter_least[k] = cycles;
+          if (cycles > converter_most[k]) converter_most[k] = cycles;
+        end
+
+        if (tb_top.dut.u_core.u_router.link_present[k] === 1'b0 &&
+            tb_top.dut.u_core.u_router.link_live[k] === 1'b1 &&
+            tb_top.dut.u_core.u_router.has_word[k] === 1'b1) begin
+          if (int'(tb_top.dut.u_core.u_router.quiet[k]) > quiet_most[k])
+            quiet_most[k] = int'(tb_top.dut.u_core.u_router.quiet[k]);
+          if ((now - down_at[k]) / CORE_NS > last_after_down[k])
+            last_after_down[k] = (now - down_at[k]) / CORE_NS;
+        end
+        if (was_present[k] && tb_top.dut.u_core.u_router.link_present[k] === 1'b0) begin
+          down_at[k] = now;
+          downs[k]++;
+        end
+        was_present[k] = tb_top.dut.u_core.u_router.link_present[k] === 1'b1;
+      end
+  end
+
+  final
+    if (drain_enabled)
+      for (int k = 0; k < NUM_LINKS; k++)
+        $display("REPORT link drain %0d: crossing write to converter input %0.2f to %0.2f core cycles over %0d words, converter %0.2f to %0.2f over %0d headers and trailers, %0d times down, %0s",
+                 k, crossing_least[k], crossing_most[k], crossing_words[k], converter_least[k],
+                 converter_most[k], converter_words[k], downs[k],
+                 quiet_most[k] < 0 ? "no word after down"
+                 : $sformatf("last word %0.1f cycles after down, quiet count at most %0d before it",
+                             last_after_down[k], quiet_most[k]));
+
   // REPORT
   localparam int STEPS = 10;
   localparam string STEP_NAME [STEPS] = '{
@@ -202,6 +293,9 @@ module tb_trailer_probe
     realtime at [STEPS + 1];
     bit seen [STEPS + 1];
     bit complete;
+    real spread [$];
+    real spread_sum;
+    int count;
 
     // The least event as the lane receivers count it: a region whose seed ended before the
     // event's last trailer, timed from that trailer to the event's first header.
@@ -213,6 +307,7 @@ module tb_trailer_probe
       key = (number << 2) | lane_port_seed[number];
       if (!seed_end.exists(key) || seed_end[key] >= event_trailer_end[number])
         continue;
+      spread.push_back(event_first_header[number] - event_trailer_end[number]);
       if (event_first_header[number] - event_trailer_end[number] < least_ns) begin
         least_ns = event_first_header[number] - event_trailer_end[number];
         least = number;
@@ -222,6 +317,16 @@ module tb_trailer_probe
       tb_error("trailer probe: no region of an event whose seed came before its last trailer");
       return;
     end
+
+    // Spread over the same events
+    spread.sort();
+    count = spread.size();
+    spread_sum = 0.0;
+    foreach (spread[i])
+      spread_sum += spread[i];
+    $display("REPORT trailer to header spread: %0d events, least %0.1f ns, median %0.1f ns, mean %0.1f ns, 90 %% %0.1f ns, most %0.1f ns",
+             count, spread[0], spread[(count - 1) / 2], spread_sum / count, spread[(count - 1) * 9 / 10],
+             spread[count - 1]);
 
     lanes_ns = tb_top.lane[0].rx.trailer_to_header_min;
     if (tb_top.lane[1].rx.trailer_to_header_min < lanes_ns) lanes_ns = tb_top.lane[1].rx.trailer_to_header_min;
@@ -280,6 +385,7 @@ module tb_trailer_probe
   // The report is made when the last slot has drained, before the testbench reads its
   // counters and gives its verdict.
   initial begin
+    drain_enabled = $test$plusargs("drain_probe");
     enabled = $test$plusargs("trailer_probe");
     if (enabled) begin
       wait (tb_top.stimulus_start >= 0.0);
