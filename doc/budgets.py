@@ -88,6 +88,46 @@ def read_real(path, name):
     return float(match.group(1))
 
 
+def read_pin_timing(root):
+    # The testbench's pin offsets, and the copy of them that jroi_model delivery schedules with.
+    tb_path = root / "tb" / "tb_top.sv"
+    model_path = root / "model" / "jroi_model.h"
+    cases_path = root / "model" / "cases.cpp"
+    for path in (tb_path, model_path, cases_path):
+        if not path.is_file():
+            raise CheckError(f"{path}: missing")
+    tb_text = tb_path.read_text()
+    match = re.search(r"localparam\s+real\s+LINK_OFFSET_NS\s*\[\s*\d+\s*\]\s*=\s*'\{([^}]*)\}\s*;", tb_text)
+    if not match:
+        raise CheckError(f"{tb_path}: no localparam LINK_OFFSET_NS")
+    link_offsets = [float(value) for value in match.group(1).split(",")]
+    seed_offset = read_real(tb_path, "SEED_OFFSET_NS")
+    model_text = model_path.read_text()
+    match = re.search(r"struct\s+PinTiming\s*\{(.*?)\n\};", model_text, re.S)
+    if not match:
+        raise CheckError(f"{model_path}: no struct PinTiming")
+    body = match.group(1)
+    model = {}
+    offsets = re.search(r"link_offset_ns\s*\{\{([^}]*)\}\}", body)
+    if not offsets:
+        raise CheckError(f"{model_path}: no link_offset_ns in PinTiming")
+    model["link_offsets"] = [float(value) for value in offsets.group(1).split(",")]
+    for name in ("seed_offset_ns", "marker_ns", "seed_ns"):
+        value = re.search(rf"\b{name}\s*=\s*(\d+)\s*;", body)
+        if not value:
+            raise CheckError(f"{model_path}: no {name} in PinTiming")
+        model[name] = float(value.group(1))
+    value = re.search(r"kDeadlineMarginNs\s*=\s*(\d+)\s*;", model_text)
+    if not value:
+        raise CheckError(f"{model_path}: no kDeadlineMarginNs")
+    model["margin_ns"] = float(value.group(1))
+    match = re.search(r'name == "full_load_120".*?gen\.heavy_link\s*=\s*(\d+)\s*;', cases_path.read_text(), re.S)
+    if not match:
+        raise CheckError(f"{cases_path}: no heavy link for full_load_120")
+    return {"link_offsets": link_offsets, "seed_offset": seed_offset, "model": model,
+            "heavy_link": int(match.group(1))}
+
+
 # INTERFACE PORTS
 def read_ports(path):
     if not path.is_file():
@@ -348,9 +388,9 @@ def derive(params, widths, ports, formats, rtl, device):
     }
 
     # TRAILER TO HEADER BY UNIT
-    # Least times of full_load_120 in runs/fullload-10.md: the trailer at the converter input
-    # and the event ready, after the trailer's last bit at the pins. The core steps between
-    # them are whole cycles, and the query side and lane transmitter take the rest.
+    # Release 1.1: least times of full_load_120 in runs/fullload-10.md, the trailer at the
+    # converter input and the event ready, after the trailer's last bit at the pins. The core
+    # steps between them are whole cycles, and the query side and lane transmitter take the rest.
     to_converter_ns = 126.4
     to_ready_ns = 476.4
     unit_steps = [
@@ -367,16 +407,22 @@ def derive(params, widths, ports, formats, rtl, device):
         raise CheckError("the core steps of the trailer do not add up to its ready time")
     after_ready = trailer_to_header_11 - to_ready_ns / ns_per_core
     query_core = step_11["pool"] + step_11["header_least"] + step_11["to_lane"]
+    steps_11 = ([to_converter_ns / ns_per_core, converter_steps] + [c for _, c in unit_steps]
+                + [query_core, after_ready - query_core])
+    # Release 1.2: the trailer probe's steps on the least path of full_load_120, printed to
+    # 0.1 cycle, so their sum may differ from the least time by the rounding of two steps.
+    steps_12 = [6.5, 5.0, 1.0, 0.0, 1.0, 1.0, 10.0, 1.0, 8.0, 6.4]
+    if abs(sum(steps_12) - trailer_to_header) > 0.1:
+        raise CheckError(f"the trailer probe's steps add up to {sum(steps_12):.1f} core cycles, "
+                         f"the least trailer-to-header time is {trailer_to_header:.1f}")
+    step_names = (["Link receiver and link FIFO, pins to the converter input", "Local-to-global converter"]
+                  + [name for name, _ in unit_steps]
+                  + ["Seed pool, engine and engine output to the lane port",
+                     "Lane transmitter and its crossing to the header at the pins"])
     tables["Trailer to header by unit"] = {
-        "header": ["Unit and step", "Core cycles"],
-        "rows": [["Link receiver and link FIFO, pins to the converter input",
-                  num(to_converter_ns / ns_per_core, 1)],
-                 ["Local-to-global converter", num(converter_steps, 1)]]
-                + [[name, num(cycles, 1)] for name, cycles in unit_steps]
-                + [["Seed pool, engine and engine output to the lane port", num(query_core, 1)],
-                   ["Lane transmitter and its crossing to the header at the pins",
-                    num(after_ready - query_core, 1)],
-                   ["Total, least", num(trailer_to_header_11, 1)]],
+        "header": ["Unit and step (core cycles)", "Release 1.1", "Release 1.2"],
+        "rows": [[name, num(old, 1), num(new, 1)] for name, old, new in zip(step_names, steps_11, steps_12)]
+                + [["Total, least", num(trailer_to_header_11, 1), num(trailer_to_header, 1)]],
     }
     available = deadline_core - region - stamp
     arrival = (trailer_ns - first_seed_ns) / ns_per_core
@@ -392,6 +438,56 @@ def derive(params, widths, ports, formats, rtl, device):
             ["Trailer to header that would fit", num(available - arrival - jitter, 1)],
         ],
     }
+
+    # OWN SLOT AT THE FULL-LOAD OFFSETS
+    # The forced share of the delivered records comes from jroi_model delivery, which must
+    # time the pins as the testbench drives them.
+    pins = rtl["pins"]
+    symbol_ns = 1e3 / lane_mhz
+    margin_ns = rtl["stamp_margin"] * symbol_ns
+    marker_ns = marker_bits / pair_mbps * 1e3
+    seed_ns = seed_bits / pair_mbps * 1e3
+    model = pins["model"]
+    if model["link_offsets"] != pins["link_offsets"] or model["seed_offset_ns"] != pins["seed_offset"]:
+        raise CheckError(f"jroi_model times the links from {model['link_offsets']} ns and the seed link from "
+                         f"{model['seed_offset_ns']:g} ns, the testbench from {pins['link_offsets']} and "
+                         f"{pins['seed_offset']:g} ns")
+    if (model["marker_ns"], model["seed_ns"], model["margin_ns"]) != (marker_ns, seed_ns, margin_ns):
+        raise CheckError(f"jroi_model takes {model['marker_ns']:g} ns a marker, {model['seed_ns']:g} ns a seed "
+                         f"and a {model['margin_ns']:g} ns stamp margin, the formats and seed_rx give "
+                         f"{marker_ns:g}, {seed_ns:g} and {margin_ns:g} ns")
+    header_ns = header_bits / 16 * symbol_ns
+    record_ns = short_bits / 16 * symbol_ns
+    wait_ns = trailer_to_header_ns + jitter * ns_per_core
+    offset_cases = [(first_seed_ns, trailer_ns),
+                    (pins["seed_offset"] + first_seed_ns, pins["link_offsets"][pins["heavy_link"]] + trailer_ns)]
+    offset_rows = [[], [], [], [], [], [], [], []]
+    for seed_at, complete_at in offset_cases:
+        after_seed = complete_at - seed_at
+        left = 2e3 - margin_ns - after_seed - wait_ns - header_ns
+        for row, value in zip(offset_rows, [
+                num(seed_at), num(complete_at), num(after_seed), num(wait_ns, 1), num(header_ns),
+                num(left, 1), num(math.floor(left / record_ns)),
+                num(math.floor((2e3 - margin_ns - after_seed - header_ns) / record_ns))]):
+            row.append(value)
+    labels = ["First seed's last bit after the slot start (ns)",
+              "Last trailer of the 47-hit link after the slot start (ns)",
+              "Event complete after the first seed (ns)",
+              "Trailer to header, least, and the header's wait for the other bank (ns)",
+              "Region header (ns)",
+              "Left for records before the deadline less the stamp margin (ns)",
+              "Short records that fit",
+              "Short records that fit with no latency of the design"]
+    tables["Own slot at the full-load offsets"] = {
+        "header": ["Quantity", "Own-slot case", "Full-load stimulus"],
+        "rows": [[label] + row for label, row in zip(labels, offset_rows)],
+    }
+    full_seed, full_complete = offset_cases[1]
+    phrases += [
+        ("spec.rst", f"an own-slot event is complete at {num(full_complete)} ns"),
+        ("spec.rst", f"That is {num(full_complete - full_seed)} ns after the first seed ({num(full_seed)} ns)"),
+        ("spec.rst", f"where the own-slot case of the budget has {num(trailer_ns - first_seed_ns)} ns"),
+    ]
 
     # The layer release of an own-slot event, taken from the least trailer-to-header time
     # less the steps after the release. The lane side stays in, so it is late, not early.
@@ -849,6 +945,7 @@ def main():
             "stamp_margin": read_constant(rtl_dir / "seed_rx.sv", "DEADLINE_MARGIN"),
             "seed_fifo_log2": read_constant(rtl_dir / "seed_rx.sv", "FIFO_DEPTH_LOG2"),
             "engine_wait_ns": read_real(rtl_dir.parent / "tb" / "tb_lane_rx.sv", "ENGINE_WAIT_NS"),
+            "pins": read_pin_timing(rtl_dir.parent),
         }
         device = read_device(args.trellis)
         tables, phrases = derive(params, widths, ports, formats, rtl, device)

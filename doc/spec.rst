@@ -883,7 +883,14 @@ a set therefore comes at least one edge after the last row command of the sweep 
 
 The hold costs each link five cycles per commit. It also delays the words that a link drains
 after it has lost lock. The router waits for them until its input has been quiet for 24
-cycles, and they take about 13 cycles without a hold and 18 with one.
+cycles. A word reaches the router input 8 to 9 cycles after its write into the link's
+crossing FIFO, 3 to 4 in the crossing and 5 in the converter, and 13 to 14 when a hold
+stops it at the converter. The figures without a hold are the least and most of the link
+drain report (``python3 tools/run_tb.py --plusarg +drain_probe`` at 5faaca9, release 1.2
+RTL) over 14 top-level cases, the link drops, link resets and mask cases among them. No case
+held a word in flight, so the 5 cycles of the hold are taken from the RTL. In
+relock_missed_event the last word of link 2 reached the router 11 cycles after the router
+saw the link down, with at most 2 quiet cycles before it.
 
 The hold and the wait for the decision have no spare cycle. A change to the report path,
 the merge or the pair's copy must change HOLD_CYCLES and DECIDE_CYCLES of ``module_mask``
@@ -1282,17 +1289,17 @@ side are measured in core cycles by the latency test of tb/unit/query, which spa
 seeds so that no step waits for another seed and prints the least and the most of each
 step. The seed receiver, the lane transmitter and their crossings are the rest of the least
 seed-to-header time that the top-level testbench reports at the pins. The query-side steps
-are those of the RTL of commit a3a002c from its latency test, and the least seed-to-header
-time (618.8 ns) and trailer-to-header time (686.6 ns) are those of its full_load_120 run
-(runs/ooc-r12-query.md), the least over the four lanes. The lane buffer's direct write
-took 4 cycles out of the step from the engine output to the lane port, and both times at
-the pins fell by those 50 ns.
+are those of the RTL of commit a3a002c from its latency test, in which the lane buffer's
+direct write has taken 4 cycles out of the step from the engine output to the lane port
+(runs/ooc-r12-query.md). The least seed-to-header time (588.8 ns) and trailer-to-header time
+(499.1 ns) are those of full_load_120 in ``make fullload`` on the release 1.2 RTL of 451a0d1
+(runs/fullload-14.md), the least over the four lanes.
 
-The trailer-to-header analysis by unit, the E+4 hold and the scrubber keep the figures of
-release 1.1, taken with 7 cycles from the engine output to the lane port: a least
-seed-to-header time of 668.8 ns (full_load_120 of commit 665ecbd, runs/fullload-08.md) and
-a least trailer-to-header time of 736.4 ns (runs/fullload-10.md, after the filing changes
-of that record).
+The release 1.1 column of the trailer-to-header analysis by unit, the E+4 hold and the
+scrubber keep the figures of release 1.1, taken with 7 cycles from the engine output to the
+lane port: a least seed-to-header time of 668.8 ns (full_load_120 of commit 665ecbd,
+runs/fullload-08.md) and a least trailer-to-header time of 736.4 ns (runs/fullload-10.md,
+after the filing changes of that record).
 
 .. list-table:: Latency figures
    :header-rows: 1
@@ -1414,9 +1421,10 @@ We draw three conclusions from these tables:
 
 - A seed that arrives after its event is complete fits with about 46 core cycles, 57 lane
   cycles, to spare for other regions on its lane.
-- An own-slot seed behind a full link loses about 8 of 30 short records even on an idle
-  lane, against 11 in release 1.1. The full-load sweep measures this (DR-3), and the split
-  of that loss is derived below (Trailer to header) from the figures of release 1.1.
+- An own-slot seed behind a full link now fits on an idle lane with 2.3 core cycles to
+  spare, where release 1.1 lost about 11 of 30 short records. The full-load sweep measures
+  this (DR-3). Its stimulus completes an own-slot event 90 ns later than this case, and
+  there the region has room for 26 short records (Delivered records).
 - A seed behind the released seeds of an own-slot event loses about four records in the
   worst case. With in-order dispatch the same seed waited for the release itself (DR-18).
 
@@ -1424,64 +1432,83 @@ Trailer to header
 ~~~~~~~~~~~~~~~~~
 
 The trailer-to-header time runs from the last bit of an event's last trailer at the pins to
-the header of a region of that event at the lane pins. We measure each step on the least
-path of full_load_120 with a filing monitor in a copy of the RTL (runs/fullload-10.md). The
-core steps are whole cycles, the first step is what the trailer takes to reach the
-converter, and the last two are the query side from its latency test and the rest of the
-least figure.
+the header of a region of that event at the lane pins. The table gives it by unit on the
+least path of full_load_120. The release 1.2 column is the report of the trailer probe
+(Trailer-to-header cuts) in ``python3 tools/run_tb.py --plusarg +trailer_probe`` with the
+other plusargs of ``make fullload``, on that target's full_load_120 at b560b64, whose RTL is
+that of release 1.2. The release 1.1 column was measured with a filing monitor in a copy of
+the RTL (runs/fullload-10.md). There the core steps are whole cycles, the first step is what
+the trailer takes to reach the converter, and the last two are the query side from its
+latency test and the rest of the least figure.
 
 .. list-table:: Trailer to header by unit
    :header-rows: 1
 
-   * - Unit and step
-     - Core cycles
+   * - Unit and step (core cycles)
+     - Release 1.1
+     - Release 1.2
    * - Link receiver and link FIFO, pins to the converter input
      - 10.1
+     - 6.5
    * - Local-to-global converter
      - 6.0
+     - 5.0
    * - Hit router, input buffer to the trailer's pop
+     - 1.0
      - 1.0
    * - Hit router, trailer pop to the marker load
      - 1.0
+     - 0.0
    * - Router output buffer
      - 2.0
+     - 1.0
    * - Layer FIFO
      - 3.0
+     - 1.0
    * - Filing pipeline and cascade to the filed pulse
      - 13.0
+     - 10.0
    * - Hit router, filed pulse to the event table's ready
      - 2.0
+     - 1.0
    * - Seed pool, engine and engine output to the lane port
      - 13.0
+     - 8.0
    * - Lane transmitter and its crossing to the header at the pins
      - 7.8
+     - 6.4
    * - Total, least
      - 58.9
+     - 39.9
 
-We look at what each step of the router and the store does with the trailer, or with the
-marker that it releases:
+In release 1.2 the trailer, and the marker that it releases, take these steps:
 
-- In that run the router released a layer's marker in the cycle after the pop of the last
-  trailer expected for that layer, and the trailer counted as routed in the cycle of its
-  pop. Release 1.2 loads the marker in the pop cycle (Trailer-to-header cuts).
-- The output buffer adds one register, so the store's input starts at a register beside
-  the router.
-- The layer FIFO and the link FIFO take three cycles from push to head even when they are
-  empty, because every word passes the block RAM. A fall-through into the empty head saved
-  two cycles in each (686.4 ns least), but it was withdrawn, because the layer store alone
-  then either reached only 106.1 MHz on seed 2 or missed its 6-level depth check in the
-  scrubber (runs/fullload-10.md). These four cycles are held longer than the job needs.
-- The marker passes the three filing stages and all nine cascade stages, so that
-  ``filed`` means that every earlier word of the layer is in the RAM. A marker with no
-  write ahead of it could be reported up to 12 cycles earlier. Release 1.2 raises the pulse
-  3 cycles earlier, from the last write (Trailer-to-header cuts).
-- The receiver's gearing, framing and crossing, the converter's five stages and output
-  FIFO, and the query side are unchanged.
+- The trailer reaches the converter input 6.5 cycles after its last bit. The core side of
+  the link FIFO finds a word from the Gray write pointer, and while its block RAM stage is
+  empty the crossing's read register is its head (Receiver and link FIFO). The step moves
+  by a fraction of a cycle with the phase of the link clock, and own_slot_47 gives 6.2.
+- The converter writes the result of stage 5 straight into its output FIFO, 5 cycles.
+- The router pops the trailer a cycle after it reaches the input buffer and loads the
+  layer's marker in the same cycle. A marker that finds the output buffer idle goes
+  straight into its head and reaches the layer store a cycle after the load. Behind a hit
+  that is still arriving, as on own_slot_47, it takes two.
+- A word pushed into an empty layer FIFO is at its head in the next cycle. Behind other
+  words it still passes the block RAM and takes at least three.
+- The filed pulse is high while the marker is in cascade stage 6, where a hit makes its
+  last write, 10 cycles after the marker leaves the layer FIFO.
+- The pulse sets the column's ready bit in the event table in the next cycle, through a
+  compare that the router makes a cycle ahead on its own registers.
+- The seed pool, the engine and the engine output take 8 cycles to the lane port, and the
+  lane transmitter and its crossing the remaining 6.4 to the header at the pins.
+
+The least is close to the usual time. Over the 250 own-slot events of full_load_120 the
+probe's spread report gives 513.3 ns at the median, 565.3 ns at the 90 % point and 768.4 ns
+at most, and 533.9, 579.2 and 787.0 ns in full_load_140 (the same command at 5faaca9).
 
 An own-slot seed loses records because its event is complete only after its hits have
 arrived, over the slot, and then the trailer-to-header time passes. The table splits the
 seed-to-header time of the review's case (seed right behind the slot marker, one link with
-47 hits) into the two shares:
+47 hits) into the two shares, with the release 1.1 time that set the goal of release 1.2:
 
 .. list-table:: Own-slot loss
    :header-rows: 1
@@ -1499,13 +1526,14 @@ seed-to-header time of the review's case (seed right behind the slot marker, one
    * - Trailer to header that would fit
      - 42.2
 
-Of the 119.1 cycles from the seed to the region header, 59.2 come from the requirements'
-timing and 59.9 from the design, about half each. The requirements' timing takes 59.2 of
-the 102.4 cycles that the region's header has, so
-the trailer-to-header time would have to fall from 58.9 to 42.2 cycles (527.5 ns) for a
-region of 30 short records to fit on an idle lane. At 766.4 ns (61.3 cycles) before the
-filing changes the region was 19.1 cycles over. In full_load_120 the seeds of their own
-slot still lose 1,465 of 1,613 regions, against 1,530 before (runs/fullload-10.md).
+In release 1.1, of the 119.1 cycles from the seed to the region header, 59.2 came from the
+requirements' timing and 59.9 from the design, about half each. The requirements' timing
+takes 59.2 of the 102.4 cycles that the region's header has, so the trailer-to-header time
+had to fall from 58.9 to 42.2 cycles (527.5 ns) for a region of 30 short records to fit on
+an idle lane. Release 1.2 gives 39.9 cycles in full_load_120 and 40.6 on own_slot_47. At
+766.4 ns (61.3 cycles) before the filing changes of release 1.1 the region was 19.1 cycles
+over, and after them the seeds of their own slot still lost 1,465 of 1,613 regions in
+full_load_120, against 1,530 before (runs/fullload-10.md).
 
 The E+4 hold and the scrubber visit period below still take the release from the 766.4 ns
 figure, which puts the release later than it is and so errs on the safe side.
@@ -1517,7 +1545,7 @@ Release 1.2 shortens the design's share of the own-slot loss. The goal is the le
 trailer-to-header time of 42.2 core cycles (527.5 ns) or less on the directed case
 own_slot_47: one link carries 47 hits whose last hit files in layer 5, and the seed arrives
 right behind the slot marker. Each cut is budgeted below by unit before its RTL is written,
-against the release 1.1 figure of the table above, and the case's by-unit report gives the
+against the release 1.1 column of the table above, and the case's by-unit report gives the
 figure after the cut.
 
 The case has eight events from the dense generator. Link 2 carries 47 hits in every event
@@ -1584,16 +1612,16 @@ now reaches the event table in one cycle, because the router no longer registers
 ``layer_filed`` at its boundary. Two of the eight regions are still truncated, and the
 own-slot case of the Latency budget now fits with 2.3 cycles.
 
-The total is 0.1 cycle (1.3 ns) above the 58.9 cycles of full_load_120. The 28 core cycles
-from the converter input to the complete event and the 20.8 cycles from there to the header
-at the pins are the same in both runs, so the difference lies in the first step. That step
-ends at a core clock edge after the link FIFO's crossing, and the testbench's link clocks
-run a few hundred ppm off the core clock, so the phase at which a trailer meets that edge
-changes from event to event. The last two steps are split differently. The table Trailer to
-header by unit took 13.0 cycles for the query side by adding the query unit test's least
-figures, each the least of its step over all the test's seeds, and gave the lane transmitter
-the rest. The probe times the low header entry at the lane port itself and finds 12.0 and
-8.8 cycles.
+The release 1.1 total is 0.1 cycle (1.3 ns) above the 58.9 cycles of full_load_120 in that
+release. The 28 core cycles from the converter input to the complete event and the 20.8
+cycles from there to the header at the pins are the same in both runs, so the difference
+lies in the first step. That step ends at a core clock edge after the link FIFO's crossing,
+and the testbench's link clocks run a few hundred ppm off the core clock, so the phase at
+which a trailer meets that edge changes from event to event. The last two steps are split
+differently. The release 1.1 column of the table Trailer to header by unit took 13.0 cycles
+for the query side by adding the query unit test's least figures, each the least of its step
+over all the test's seeds, and gave the lane transmitter the rest. The probe times the low
+header entry at the lane port itself and finds 12.0 and 8.8 cycles.
 
 All eight regions of the run are truncated at the deadline, and 86 of the 168 expected
 records are not sent. The testbench accepts each truncation by its usual rules (interface
@@ -1602,16 +1630,16 @@ note, Test-case files), so the case passes on the release 1.1 RTL.
 Receiver and link FIFO
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The trailer takes 10.1 cycles from its last bit at the pins to the converter input. Read
-from the RTL, it passes these registers, where a link cycle is 0.8 core cycles:
+In release 1.1 the trailer took 10.1 cycles from its last bit at the pins to the converter
+input. Read from the RTL, it passes these registers, where a link cycle is 0.8 core cycles:
 
 .. list-table:: Receiver and link FIFO registers on the trailer's path
    :header-rows: 1
 
    * - Step
      - Clock
-     - Registers now
-     - Registers after the cuts
+     - Release 1.1
+     - Release 1.2
    * - IDDRX2F output and nibble history (``hist``)
      - rx_hit
      - 2
@@ -1645,8 +1673,8 @@ from the RTL, it passes these registers, where a link cycle is 0.8 core cycles:
      - 3
      - 0 while empty
 
-We cut two steps, four core cycles, and the trailer then reaches the converter input 6.1
-cycles after its last bit:
+Release 1.2 cuts two steps, four core cycles, and the trailer then reaches the converter
+input 6.1 cycles after its last bit:
 
 - The core decides that the crossing FIFO holds a word by comparing the Gray write pointer
   in the second synchronizer stage with the Gray value of its own fetch address. This is
@@ -1674,9 +1702,9 @@ The link FIFO itself was neither timed nor short of depth in that record. This c
 Converter
 ^^^^^^^^^
 
-The converter's five stages and its output FIFO take 6.0 cycles. A word accepted at edge 0
-is in stage 5 after edge 5 and is written into the output FIFO at edge 6, whose
-``out_valid`` rises with it.
+In release 1.1 the converter's five stages and its output FIFO took 6.0 cycles. A word
+accepted at edge 0 was in stage 5 after edge 5 and was written into the output FIFO at edge
+6, whose ``out_valid`` rose with it.
 
 We write the result of stage 5 straight into the output FIFO at edge 5, which takes the
 stage 5 word register out of the path, and the converter takes 5.0 cycles:
@@ -1705,10 +1733,11 @@ runs/ooc-r12-front.md).
 Hit router
 ^^^^^^^^^^
 
-The router takes the trailer from its input buffer to its pop in one cycle, loads the
-layer's marker in the next, and its output buffer adds two. After the filed pulse its
-boundary register and the event table take two more, 6 cycles in all. We take 3 of them, 2
-on own_slot_47, where the output buffer cut does not apply.
+In release 1.1 the router took the trailer from its input buffer to its pop in one cycle,
+loaded the layer's marker in the next, and its output buffer added two. After the filed
+pulse a boundary register on ``layer_filed`` and the event table took two more, 6 cycles in
+all. Release 1.2 takes 3 of them, 2 on own_slot_47, where the output buffer cut does not
+apply.
 
 .. list-table:: Hit router cuts
    :header-rows: 1
@@ -1775,9 +1804,9 @@ column. With the layer store's cuts that delay is 7 cycles (Layer store).
 Layer store
 ^^^^^^^^^^^
 
-The marker spends 16 cycles in the store on the directed case: 3 in the layer FIFO from push
-to head, and 13 from its pop to the filed pulse, which is registered as the marker leaves
-cascade stage 8. Two cuts take 5 of them.
+In release 1.1 the marker spent 16 cycles in the store on the directed case: 3 in the layer
+FIFO from push to head, and 13 from its pop to the filed pulse, which was registered as the
+marker left cascade stage 8. Two cuts take 5 of them.
 
 .. list-table:: Layer store budget
    :header-rows: 1
@@ -1904,20 +1933,21 @@ ahead of the marker for a read at t-1 or a pulse at stage 5.
 Query side
 ^^^^^^^^^^
 
-From the event table to the lane port the seed pool, the engine and the engine output take
-13.0 cycles in the table above, which counts the 3 cycles from a seed's pool entry to its
-dispatch. On the directed path the seed has waited in the pool since long before its event
-turns complete, so its dispatch follows from the event table, and we count 12 cycles when
-the RTL is read register by register. The cycles are counted from the first cycle in which
-the event table shows every layer of the seed's event ready.
+From the event table to the lane port the seed pool, the engine and the engine output took
+13.0 cycles in the release 1.1 column of the table Trailer to header by unit, which counts
+the 3 cycles from a seed's pool entry to its dispatch. On the directed path the seed has
+waited in the pool since long before its event turns complete, so its dispatch follows from
+the event table, and the release 1.1 RTL read register by register gives 12 cycles. The
+cycles are counted from the first cycle in which the event table shows every layer of the
+seed's event ready.
 
 .. list-table:: Query side on the directed path
    :header-rows: 1
 
    * - Step
      - Registers on the path
-     - Core cycles now
-     - After the cut
+     - Release 1.1
+     - Release 1.2
    * - Event table to dispatch
      - ``status_read``, ``pick_entry``
      - 2
@@ -1986,20 +2016,20 @@ unchanged, and 68 of the 168 expected records are not sent, against 86.
 Lane transmitter
 ^^^^^^^^^^^^^^^^
 
-The lane transmitter and its crossing take 7.8 cycles to the header at the pins. The first
-symbol of the header lies in the high header entry, the second entry of a region, so the
-time runs from the core edge that writes that entry into the lane queue. We count the steps
-from the RTL of release 1.1 in lane cycles (10 ns). The first synchronizer stage takes the
-write pointer on the next lane edge, 2.5 to 10 ns after the write, because the two clocks
-come from one PLL at 80 and 100 MHz. The least figure has 2.5 ns there.
+In release 1.1 the lane transmitter and its crossing took 7.8 cycles to the header at the
+pins. The first symbol of the header lies in the high header entry, the second entry of a
+region, so the time runs from the core edge that writes that entry into the lane queue. We
+count the steps from the RTL of release 1.1 in lane cycles (10 ns). The first synchronizer
+stage takes the write pointer on the next lane edge, 2.5 to 10 ns after the write, because
+the two clocks come from one PLL at 80 and 100 MHz. The least figure has 2.5 ns there.
 
 .. list-table:: Lane transmitter steps of the high header entry
    :header-rows: 1
 
    * - Step
      - Register
-     - Lane cycles now
-     - After the cuts
+     - Release 1.1
+     - Release 1.2
    * - Write pointer into the second synchronizer stage
      - ``wr_ptr_gray_sync``
      - 1
@@ -2136,9 +2166,11 @@ the own-slot case of the budget has 740 ns (Own-slot wait).
 The forced loss comes from two sources. An own-slot region waits for its event's hits, which
 arrive over the slot, and some lane slots carry more than 1,600 bits, so a region waits for
 the regions ahead of it. Everything else that the testbench finds missing is the design
-loss. The tables give both full-load runs (``make fullload`` on commit afa2b9c, whose RTL is
-that of c906268). The forced loss is from ``jroi_model delivery full_load_120 --seed 120``
-and ``full_load_140 --seed 140`` of the same commit, which the target also runs.
+loss. The tables give both full-load runs of ``make fullload`` at 5faaca9, whose RTL is that
+of release 1.2 and whose figures are those of runs/fullload-14.md. The forced loss is from
+``jroi_model delivery full_load_120 --seed 120`` and ``full_load_140 --seed 140`` of the
+same commit, which the target also runs. Release 1.1 delivered 80.59 and 79.90 % in total
+on the same stimulus (runs/fullload-13.md).
 
 .. list-table:: Delivered records at 120 hits
    :header-rows: 1
@@ -2152,39 +2184,39 @@ and ``full_load_140 --seed 140`` of the same commit, which the target also runs.
      - Truncated regions
    * - 0
      - 30,647
-     - 13,165
-     - 42.96
+     - 22,351
+     - 72.93
      - 1,083
-     - 16,399
-     - 1,479 of 1,600
+     - 7,213
+     - 779 of 1,600
    * - 1
      - 31,309
-     - 29,492
-     - 94.20
+     - 30,002
+     - 95.83
      - 265
-     - 1,552
-     - 186 of 1,652
+     - 1,042
+     - 134 of 1,652
    * - 2
      - 32,043
-     - 29,365
-     - 91.64
+     - 30,147
+     - 94.08
      - 293
-     - 2,385
-     - 267 of 1,673
+     - 1,603
+     - 206 of 1,673
    * - 3
      - 32,275
-     - 29,740
-     - 92.15
+     - 30,370
+     - 94.10
      - 345
-     - 2,190
-     - 235 of 1,658
+     - 1,560
+     - 181 of 1,658
    * - Total
      - 126,274
-     - 101,762
-     - 80.59
+     - 112,870
+     - 89.38
      - 1,986
-     - 22,526
-     - 2,167 of 6,583
+     - 11,418
+     - 1,300 of 6,583
 
 .. list-table:: Delivered records at 140 hits
    :header-rows: 1
@@ -2198,53 +2230,97 @@ and ``full_load_140 --seed 140`` of the same commit, which the target also runs.
      - Truncated regions
    * - 0
      - 32,124
-     - 13,090
-     - 40.75
+     - 22,428
+     - 69.82
      - 1,274
-     - 17,760
-     - 1,540 of 1,621
+     - 8,422
+     - 889 of 1,621
    * - 1
      - 32,364
-     - 30,088
-     - 92.97
+     - 30,762
+     - 95.05
      - 222
-     - 2,054
-     - 224 of 1,621
+     - 1,380
+     - 164 of 1,621
    * - 2
      - 32,509
-     - 30,191
-     - 92.87
+     - 30,898
+     - 95.04
      - 212
-     - 2,106
-     - 239 of 1,637
+     - 1,399
+     - 173 of 1,637
    * - 3
      - 33,454
-     - 30,866
-     - 92.26
+     - 31,585
+     - 94.41
      - 322
-     - 2,266
-     - 242 of 1,662
+     - 1,547
+     - 186 of 1,662
    * - Total
      - 130,451
-     - 104,235
-     - 79.90
+     - 115,673
+     - 88.67
      - 2,030
-     - 24,186
-     - 2,245 of 6,541
+     - 12,748
+     - 1,412 of 6,541
 
 With no latency of its own the design would deliver 98.43 % of the records at 120 hits and
 98.44 % at 140, and own-slot seeds 96.47 % and 96.03 %. We read the tables as follows:
 
-- The design's latency makes more than nine tenths of the loss at both loads. Own-slot
-  seeds lose the most, 57 % of their records at 120 hits against 3.5 % forced, because
-  the trailer-to-header time follows the whole slot of arrivals.
-- Seeds one to three slots late still lose about 6 to 8 %, against at most about 1 %
-  forced. Their regions start at least the seed-to-header time (668.8 ns) after the seed,
-  and a lane whose slot is full then has less of the 2 us left for the regions queued
-  behind.
+- The design's latency makes 85 % of the loss at 120 hits and 86 % at 140. Own-slot seeds
+  lose the most, 27 % of their records at 120 hits against 3.5 % forced, because the
+  trailer-to-header time follows the whole slot of arrivals.
+- Seeds one to three slots late still lose 4 to 6 %, against at most about 1 % forced.
+  Their regions start at least the seed-to-header time (588.8 ns) after the seed, and a
+  lane whose slot is full then has less of the 2 us left for the regions queued behind.
 - Within the simplifications above, the forced loss is what no cut of the design's latency
   can recover. Shortening the trailer-to-header time raises the delay 0 figures, and only a
   shorter seed-to-header time raises the others.
+
+The own-slot budget of the Latency section is set at the review's offsets. The table repeats
+it at those of the full-load stimulus, where the event is complete 90 ns later, with the
+least trailer-to-header time of release 1.2 (499.1 ns in full_load_120) and the header's
+wait for the other bank. The region of the first seed then has room for 26 short records on
+an idle lane, against 31 in the own-slot case and 52 with no latency of the design. Later
+seeds of the slot end 160 ns apart and have room for 8 records more each. A mean own-slot
+region has 19.2 expected records at 120 hits (30,647 over 1,600), so a region of that size
+fits when it has a lane and an engine to itself. The design share at delay 0 (7,213 records
+at 120 hits and 8,422 at 140) therefore falls on regions with more than 26 records, on
+events that reach their header later than the least (Trailer to header gives the spread),
+and on regions that wait for an engine or follow another region of their event on the same
+lane, where each 20 ns of the design's latency costs one record. The budget does not split
+the share between these causes, and the full-load runs measure it only in total.
+
+.. list-table:: Own slot at the full-load offsets
+   :header-rows: 1
+
+   * - Quantity
+     - Own-slot case
+     - Full-load stimulus
+   * - First seed's last bit after the slot start (ns)
+     - 240
+     - 270
+   * - Last trailer of the 47-hit link after the slot start (ns)
+     - 980
+     - 1,100
+   * - Event complete after the first seed (ns)
+     - 740
+     - 830
+   * - Trailer to header, least, and the header's wait for the other bank (ns)
+     - 511.6
+     - 511.6
+   * - Region header (ns)
+     - 50
+     - 50
+   * - Left for records before the deadline less the stamp margin (ns)
+     - 628.4
+     - 538.4
+   * - Short records that fit
+     - 31
+     - 26
+   * - Short records that fit with no latency of the design
+     - 57
+     - 52
 
 Engine allowance
 ~~~~~~~~~~~~~~~~
