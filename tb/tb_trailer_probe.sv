@@ -255,12 +255,15 @@ module tb_trailer_probe
   final
     if (drain_enabled)
       for (int k = 0; k < NUM_LINKS; k++)
-        $display("REPORT link drain %0d: crossing write to converter input %0.2f to %0.2f core cycles over %0d words, converter %0.2f to %0.2f over %0d headers and trailers, %0d times down, %0s",
-                 k, crossing_least[k], crossing_most[k], crossing_words[k], converter_least[k],
-                 converter_most[k], converter_words[k], downs[k],
-                 quiet_most[k] < 0 ? "no word after down"
-                 : $sformatf("last word %0.1f cycles after down, quiet count at most %0d before it",
-                             last_after_down[k], quiet_most[k]));
+        if (crossing_words[k] == 0 || converter_words[k] == 0)
+          $display("REPORT link drain %0d: no word timed", k);
+        else
+          $display("REPORT link drain %0d: crossing write to converter input %0.2f to %0.2f core cycles over %0d words, converter %0.2f to %0.2f over %0d headers and trailers, %0d times down, %0s",
+                   k, crossing_least[k], crossing_most[k], crossing_words[k], converter_least[k],
+                   converter_most[k], converter_words[k], downs[k],
+                   quiet_most[k] < 0 ? "no word after down"
+                   : $sformatf("last word %0.1f cycles after down, quiet count at most %0d before it",
+                               last_after_down[k], quiet_most[k]));
 
   // REPORT
   localparam int STEPS = 10;
