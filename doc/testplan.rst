@@ -684,7 +684,10 @@ Cases
        right behind the slot marker in events 1, 3, 5 and 7, each on an idle lane. Run with
        ``+trailer_probe``, which prints the trailer-to-header time by unit of the least
        event and fails if a tapped point is never seen or the total differs from the lane
-       receivers' least
+       receivers' least. The probe also prints the spread of the time over every own-slot
+       event, and with ``+drain_probe`` the time of each link's words from the crossing FIFO
+       write to the converter input and through the converter, and the router's quiet count
+       after a link goes down. Neither report has a pass or fail
      - DR-80
 
 Every other case expects LINKk.MASKED to read 0, except ``reset_core``, whose link counters
