@@ -19,8 +19,9 @@ for width in 26 51; do
 done
 
 # I/O SKELETON
-# Each lane keeps its own queue reset registers, as flow/synth.tcl keeps them in the full
-# design. Merged, the four lanes' read resets became one register routed across the die.
+# Each lane keeps its own queue reset registers and timebase copy, as flow/synth.tcl keeps
+# them in the full design. Merged, the four lanes' read resets became one register routed
+# across the die.
 out=$repo/build/io/skeleton
 mkdir -p "$out"
 yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $cells \
@@ -28,10 +29,11 @@ yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $cells \
   $repo/rtl/jroi_clocks.sv $repo/rtl/link_align.sv $repo/rtl/hit_link_rx.sv $repo/rtl/seed_rx.sv $repo/rtl/stream_slice.sv $repo/rtl/lane_tx.sv \
   $repo/tb/unit/io/io_skeleton.sv --top io_skeleton; proc; \
   setattr -set keep 1 w:*rst_queue_read %ci1 t:\$dff %i; setattr -set keep 1 w:*rst_queue_write %ci1 t:\$dff %i; \
+  setattr -set keep 1 w:*time_copy %ci1 t:\$dff %i; \
   synth_ecp5 -nowidelut -top io_skeleton -json $out/io_skeleton.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/io_skeleton.json" \
   --lpf "$repo/constraints/jroi.lpf" --seed "$seed" --threads 2 \
-  --textcfg "$out/io_skeleton.config" --report "$out/report.json" -l "$out/pnr.log" > /dev/null 2>&1 || status=1
+  --textcfg "$out/io_skeleton.config" --report "$out/report.json" --detailed-timing-report -l "$out/pnr.log" > /dev/null 2>&1 || status=1
 if [ $status -eq 0 ]; then
   ecppack --input "$out/io_skeleton.config" --bit "$out/io_skeleton.bit" || status=1
 fi

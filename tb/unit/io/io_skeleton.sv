@@ -23,11 +23,27 @@ module io_skeleton
     .rst_core, .rst_lane, .rst_fast, .rst_eth
   );
 
+  // LANE TIMEBASE
   logic [TIME_BITS-1:0] lane_time, lane_time_gray;
+  logic rst_timebase;
+
+  cdc_sync_reset u_rst_timebase (.clk(clk_lane), .rst_in(~board_reset_n | ~pll_lock), .rst_out(rst_timebase));
+
   always_ff @(posedge clk_lane) begin
-    lane_time <= rst_lane ? '0 : lane_time + 1'b1;
-    lane_time_gray <= lane_time ^ (lane_time >> 1);
+    if (rst_timebase) begin
+      lane_time      <= '0;
+      lane_time_gray <= '0;
+    end else begin
+      lane_time      <= lane_time + 1'b1;
+      lane_time_gray <= (lane_time + 1'b1) ^ ((lane_time + 1'b1) >> 1);
+    end
   end
+
+  // Each lane counts a copy of the timebase beside it, reset through a register of its own
+  // as in jroi_top, so that the deadline compare starts from a local register.
+  logic [3:0] timebase_reset;
+
+  reset_fanout #(.COPIES(4)) u_timebase_resets (.clk(clk_lane), .rst_in(rst_timebase), .rst_out(timebase_reset));
 
   link_word_t link_word [4];
   logic [3:0] link_valid, link_ready, link_up;
@@ -69,10 +85,15 @@ module io_skeleton
   for (genvar l = 0; l < 4; l++) begin : g_lane
     lane_entry_t entry;
     logic [31:0] regions, records, long_records, truncated, dropped;
+    logic [TIME_BITS-1:0] time_copy;
+
+    always_ff @(posedge clk_lane)
+      time_copy <= timebase_reset[l] ? TIME_BITS'(1) : time_copy + 1'b1;
+
     assign entry = '{kind: lane_entry_kind_t'(link_word[l].word[2:0] % 5), data: {link_word[l].word, link_word[l].word}};
     lane_tx #(.LANE(l)) u_tx (
       .clk_core, .rst_core, .in_entry(entry), .in_valid(link_valid[l]), .in_ready(link_ready[l]),
-      .clk_lane, .clk_fast, .clk_fast90, .rst_lane, .lane_time,
+      .clk_lane, .clk_fast, .clk_fast90, .rst_lane, .lane_time(time_copy),
       .pad_clk(lane_clk[l]), .pad_data(lane_data[4*l +: 4]),
       .cnt_regions(regions), .cnt_records(records), .cnt_long_records(long_records),
       .cnt_truncated(truncated), .cnt_dropped(dropped)
