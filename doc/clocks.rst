@@ -671,10 +671,9 @@ the racing edge.
 Untimed crossings
 ~~~~~~~~~~~~~~~~~
 
-nextpnr 0.11 has no timing arc from the LOCK output of an EHXPLLL or into its RST input, and
-none from the write clock of a LUT RAM to its read data. These crossings never appear in the
-report, and a row of the bounds table would match nothing. They are listed apart, each with
-registers of its structure.
+nextpnr 0.11 has no timing arc from the LOCK output of an EHXPLLL or into its RST input.
+These crossings never appear in the report, and a row of the bounds table would match
+nothing. They are listed apart, each with registers of its structure.
 
 .. list-table:: Untimed crossings
    :header-rows: 1
@@ -685,12 +684,6 @@ registers of its structure.
      - Structure
      - Registers
      - Untimed at
-   * - Link FIFO data
-     - rx_hit
-     - core
-     - LUT RAM of the crossing FIFO, read after its write pointer has crossed
-     - ``g_link[*].u_rx.u_fifo.u_cross.ram_data*``
-     - write clock to read data of the LUT RAM
    * - Seed PLL lock
      - async
      - core
@@ -710,17 +703,63 @@ registers of its structure.
      - ``u_core.lock_meta*``
      - LOCK of the main PLL
 
-A link FIFO word is written in the edge that advances the write pointer, and the core reads
-it only after the gray pointer has passed two core stages and a register, so the LUT RAM has
-at least two core periods to settle. The block RAM of every other crossing FIFO works the
-same way and never shows as a fabric path. The main PLL lock also reaches the core, lane and
-timebase reset synchronizers through the LUT that takes the board reset, and the reset rows
-bound that LUT's output from the board reset pin.
+The main PLL lock also reaches the core, lane and timebase reset synchronizers through the
+LUT that takes the board reset, and the reset rows bound that LUT's output from the board
+reset pin.
 
 The check cannot bound these paths. It only requires every pattern of a row to match a cell
 of the report, so that the structure is still there under that name, and it fails the row
 if the report times one of its registers as a crossing endpoint between its domains, which
 would move it into the bounds table.
+
+LUT RAM data
+~~~~~~~~~~~~
+
+The crossing FIFO of each hit link keeps its 16 words in LUT RAM, written on the link clock
+and read into ``ram_data`` on the core clock. A word is written on the link edge that also
+advances the Gray write pointer, so the first pointer stage in core (``wr_ptr_gray_meta``)
+cannot take the new value before that edge. The Gray compare enables the read from the
+second stage, and ``ram_data`` takes the word on the second core edge after the first stage
+has taken the pointer. The word therefore has at least two core periods, 25.0 ns, from its
+write edge to the read register. Release 1.1 compared a binary copy of the pointer, one
+register later, and gave it three.
+
+The report does not tie a word to the pointer bit that announces it, so the check cannot
+count on the pointer's actual route. We keep the pointer's whole bound out of the window as
+margin and hold the word's path to two core periods less the bound of the Link FIFO row,
+25.0 - 10.0 = 15.0 ns. The block RAM of every other crossing FIFO is read the same way, after
+its pointer has crossed, and never shows as a fabric path.
+
+nextpnr 0.11 has no arc from the write clock of a LUT RAM to its read data, so the path
+never appears in the report as a crossing. The check adds two parts:
+
+- the write clock to read data delay of a LUT RAM slice (``SDPRAME``, WCK to F) from the
+  Trellis timing database of speed grade 7, 0.823 ns at most;
+- the routed arrival at each read register over a net driven by the RAM. nextpnr measures it
+  from the core edge through the read address, so the sum errs long by the read address
+  path.
+
+The data, the address (``wr_ptr``) and the write enable reach the RAM's write ports (WD, WAD,
+WRE) on the link clock, and nextpnr holds them to a link period. The check requires all three
+kinds of port in the report, launched and taken in the row's From domain, and every read
+register of the row fed by a net from the RAM in its To domain. A row fails if its RAM or its
+read registers match nothing, or if a read register takes its data from other logic.
+
+.. list-table:: LUT RAM crossings
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - RAM
+     - Read registers
+     - Bound (ns)
+   * - Link FIFO data
+     - rx_hit
+     - core
+     - ``g_link[*].u_rx.u_fifo.u_cross.g_lut_ram.mem*``
+     - ``g_link[*].u_rx.u_fifo.u_cross.ram_data*``
+     - 15.0
 
 Misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -749,15 +788,16 @@ Place and route is run with ``--report`` and ``--detailed-timing-report``. The d
 report lists every net with the launch clock of its first endpoint, and each endpoint with
 its own clock and its arrival time, which runs from the launching clock edge through the
 logic and the routes to the endpoint. ``tools/check_crossings.py`` reads that report and
-the two tables above. It takes every endpoint whose clock differs from its launch clock, and
+the three tables above. It takes every endpoint whose clock differs from its launch clock, and
 the endpoint must match a row of the bounds table by its domains and one of its patterns,
 with an arrival within the bound of the row. A crossing endpoint that matches no row fails
 the check, so logic between two domains cannot slip through, and so does a row that matches
 nothing in the report, unless it is marked as not built. An endpoint reached from several
 clocks is listed once per clock, but the report names only one of them, so such an endpoint
-is held to the tightest bound of the rows that list it. A clock net that maps to no domain,
-a missing report or section, or an entry that cannot be parsed stops the check with an
-error.
+is held to the tightest bound of the rows that list it. The LUT RAM rows are built as
+described above, with the write clock delay read from the timing database
+(``--timing-db``). A clock net that maps to no domain, a missing report, section or timing
+database, or an entry that cannot be parsed stops the check with an error.
 
 .. code-block:: sh
 
@@ -766,6 +806,15 @@ error.
 The check prints one line per row with its worst endpoint and one line per unlisted
 endpoint. The last line counts passed rows, and failed rows together with unlisted
 endpoints, and the check exits non-zero on any failure.
+
+A design that holds only some of the crossings, such as the I/O skeleton of
+``tools/ooc_io.sh``, is checked with ``--row`` for each row that it carries. Every other row
+and every unlisted endpoint then go unchecked, and the last line says so. That is never a
+sign-off of the crossings.
+
+.. code-block:: sh
+
+   python3 tools/check_crossings.py build/io/skeleton/report.json --row "Link FIFO data"
 
 
 Resets

@@ -18,6 +18,7 @@ CLOCK_DOMAINS = [
     ("u_seed.clk_seed", "rx_seed"),
     ("u_seed.clk_seed_fast", "rx_seed_fast"),
     ("clk_eth", "eth_tx"),
+    ("u_clocks.clk_eth", "eth_tx"),        # I/O skeleton
     ("clk_rgmii_rx", "eth_rx"),
 ]
 ASYNC = "async"
@@ -25,7 +26,14 @@ DOMAINS = {domain for _, domain in CLOCK_DOMAINS} | {ASYNC}
 
 COLUMNS = ["Crossing", "From", "To", "Structure", "Endpoints", "Bound (ns)"]
 UNTIMED_COLUMNS = ["Crossing", "From", "To", "Structure", "Registers", "Untimed at"]
+LUT_RAM_COLUMNS = ["Crossing", "From", "To", "RAM", "Read registers", "Bound (ns)"]
 NOT_BUILT = "not built"
+
+# LUT RAM
+# nextpnr has no arc from a LUT RAM's write clock to its read data, so that delay is taken
+# from the timing database that nextpnr is built from.
+TIMING_DB = Path("/usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json")
+WRITE_PORTS = ("WD", "WAD", "WRE")
 
 
 class CheckError(Exception):
@@ -114,6 +122,13 @@ def table_rows(section, caption, columns):
     return body
 
 
+def bound_of(name, text):
+    try:
+        return float(text)
+    except ValueError:
+        raise CheckError(f"row '{name}': bound '{text}' is not a number") from None
+
+
 def read_bounds(doc_path):
     if not doc_path.exists():
         raise CheckError(f"missing {doc_path}")
@@ -122,10 +137,7 @@ def read_bounds(doc_path):
     rows = []
     for cells in table_rows(section, "Crossing bounds", COLUMNS):
         name, source, sink, structure, endpoints, bound = cells
-        try:
-            bound = float(bound)
-        except ValueError:
-            raise CheckError(f"row '{name}': bound '{bound}' is not a number") from None
+        bound = bound_of(name, bound)
         patterns = None if endpoints == NOT_BUILT else patterns_of(endpoints, name, "endpoints")
         rows.append({
             "name": name,
@@ -151,7 +163,19 @@ def read_bounds(doc_path):
             "patterns": patterns,
             "regex": [glob_regex(p) for p in patterns],
         })
-    return rows, untimed
+
+    lut_ram = []
+    for cells in table_rows(section, "LUT RAM crossings", LUT_RAM_COLUMNS):
+        name, source, sink, ram, registers, bound = cells
+        lut_ram.append({
+            "name": name,
+            "from": domain_list(source, f"row '{name}'"),
+            "to": domain_list(sink, f"row '{name}'"),
+            "ram": [glob_regex(p) for p in patterns_of(ram, name, "RAM")],
+            "registers": [glob_regex(p) for p in patterns_of(registers, name, "read registers")],
+            "bound": bound_of(name, bound),
+        })
+    return rows, untimed, lut_ram
 
 
 # REPORT
@@ -176,6 +200,26 @@ def max_delay(value, where):
     raise CheckError(f"{where}: cannot parse delay {value!r}")
 
 
+def write_to_read(db_path):
+    """The longest write clock to read data arc of a LUT RAM slice, in ns."""
+    if not db_path.exists():
+        raise CheckError(f"missing {db_path}")
+    try:
+        arcs = json.loads(db_path.read_text()).get("SDPRAME")
+    except (json.JSONDecodeError, AttributeError):
+        raise CheckError(f"{db_path}: not a cell timing table") from None
+    delays = []
+    for arc in arcs or []:
+        if arc.get("type") == "IOPath" and arc.get("from_pin") == "WCK" and str(arc.get("to_pin")).startswith("F"):
+            values = arc.get("rising", []) + arc.get("falling", [])
+            if len(values) != 6 or not all(isinstance(v, int) for v in values):
+                raise CheckError(f"{db_path}: cannot parse SDPRAME arc {arc}")
+            delays.extend(values)
+    if not delays:
+        raise CheckError(f"{db_path}: no SDPRAME arc from WCK to F")
+    return max(delays) / 1000
+
+
 # TIMING REPORT
 def timing_report(report_path):
     """The report and its detailed net timings, which nextpnr writes with --detailed-timing-report."""
@@ -191,7 +235,21 @@ def timing_report(report_path):
     return report, nets
 
 
-def crossings(report_path):
+def net_entries(report_path, nets):
+    """Each net as (name, driver, launch clock, [(cell, port, capture clock, delay)])."""
+    entries = []
+    for net in nets:
+        try:
+            name = net["net"]
+            endpoints = [(endpoint["cell"], endpoint["port"], clock_of(endpoint["event"]),
+                          max_delay(endpoint["delay"], f"net {name}")) for endpoint in net["endpoints"]]
+            entries.append((name, net["driver"], clock_of(net["event"]), endpoints))
+        except (KeyError, TypeError):
+            raise CheckError(f"{report_path}: unparsed net entry {str(net)[:200]}") from None
+    return entries
+
+
+def crossings(entries):
     """Every crossing endpoint as (launch domain, several, capture domain, net, cell, port, delay),
     and the set of every cell that drives or ends a net of the report.
 
@@ -200,26 +258,16 @@ def crossings(report_path):
     (several is True), and only one of them is known. launch is None when that one is the
     capture clock itself.
     """
-    _, nets = timing_report(report_path)
-
     found = []
     cells = set()
-    for net in nets:
-        try:
-            name, event, endpoints = net["net"], net["event"], net["endpoints"]
-            cells.add(net["driver"])
-            launch_clock, launch_domain = clock_of(event)
-            entries = {}
-            for endpoint in endpoints:
-                key = (endpoint["cell"], endpoint["port"])
-                cells.add(endpoint["cell"])
-                capture = clock_of(endpoint["event"])
-                delay = max_delay(endpoint["delay"], f"net {name}")
-                entries.setdefault(key, []).append((capture, delay))
-        except (KeyError, TypeError):
-            raise CheckError(f"{report_path}: unparsed net entry {str(net)[:200]}") from None
+    for name, driver, (launch_clock, launch_domain), endpoints in entries:
+        cells.add(driver)
+        by_endpoint = {}
+        for cell, port, capture, delay in endpoints:
+            cells.add(cell)
+            by_endpoint.setdefault((cell, port), []).append((capture, delay))
 
-        for (cell, port), listed in entries.items():
+        for (cell, port), listed in by_endpoint.items():
             for capture in {c for c, _ in listed}:
                 delays = [d for c, d in listed if c == capture]
                 delay = max(delays)
@@ -229,16 +277,68 @@ def crossings(report_path):
     return found, cells
 
 
+def lut_ram_result(row, entries, write_delay):
+    """The row's verdict and its line. The path starts at the RAM's write clock, which takes the
+    data, address and write enable, and ends at the read registers fed by the RAM output."""
+    def matches(regexes, cell):
+        return any(regex.match(cell) for regex in regexes)
+
+    write, reads, registers, wrong = {}, {}, set(), []
+    for name, driver, (_, launch), endpoints in entries:
+        from_ram = matches(row["ram"], driver)
+        for cell, port, (_, capture), delay in endpoints:
+            kind = next((k for k in WRITE_PORTS if port.startswith(k)), None)
+            if kind and matches(row["ram"], cell):
+                if launch not in row["from"] or capture not in row["from"]:
+                    wrong.append(f"write port {cell}.{port} timed from {launch} to {capture}")
+                write[kind] = max(write.get(kind, 0.0), delay)
+            if matches(row["registers"], cell):
+                registers.add(cell)
+                if from_ram:
+                    if capture not in row["to"]:
+                        wrong.append(f"read register {cell}.{port} on {capture}")
+                    if cell not in reads or delay > reads[cell][0]:
+                        reads[cell] = (delay, name, port)
+
+    label = f"{row['name']} ({', '.join(sorted(row['from']))} to {', '.join(sorted(row['to']))})"
+    missing = [kind for kind in WRITE_PORTS if kind not in write]
+    starved = sorted(registers - set(reads))
+    if missing:
+        return False, f"FAIL {label}: no {', '.join(missing)} port of a matching RAM in the report"
+    if not reads:
+        return False, f"FAIL {label}: no read register fed by a matching RAM in the report"
+    if starved:
+        return False, f"FAIL {label}: {len(starved)} read registers not fed by the RAM, first {starved[0]}"
+    if wrong:
+        return False, f"FAIL {label}: {wrong[0]}"
+
+    cell, (delay, net, port) = max(reads.items(), key=lambda item: item[1][0])
+    total = write_delay + delay
+    ok = total <= row["bound"]
+    return ok, (f"{'PASS' if ok else 'FAIL'} {label}: {total:.3f} ns, bound {row['bound']:.2f} ns, "
+                f"RAM write {write_delay:.3f} ns and net {net} to {cell}.{port} {delay:.3f} ns, "
+                f"{len(reads)} read registers, write ports within {max(write.values()):.3f} ns")
+
+
 # CHECK
 def main():
     parser = argparse.ArgumentParser(description="Check every clock crossing of a routed design against its bound.")
     parser.add_argument("report", type=Path, help="nextpnr --report JSON written with --detailed-timing-report")
     parser.add_argument("--doc", type=Path, default=ROOT / "doc" / "clocks.rst")
+    parser.add_argument("--timing-db", type=Path, default=TIMING_DB, help="Trellis cell timing of the speed grade")
+    parser.add_argument("--row", action="append", default=[],
+                        help="check only this row (repeatable), for a design that holds part of the crossings")
     args = parser.parse_args()
 
     try:
-        rows, untimed = read_bounds(args.doc)
-        found, cells = crossings(args.report)
+        rows, untimed, lut_ram = read_bounds(args.doc)
+        unknown = set(args.row) - {row["name"] for row in rows + untimed + lut_ram}
+        if unknown:
+            raise CheckError(f"no row named {', '.join(sorted(unknown))}")
+        write_delay = write_to_read(args.timing_db)
+        _, nets = timing_report(args.report)
+        entries = net_entries(args.report, nets)
+        found, cells = crossings(entries)
     except CheckError as error:
         print(f"check_crossings: {error}", file=sys.stderr)
         print("crossings: 0 passed, 1 failed")
@@ -259,8 +359,11 @@ def main():
         if row["worst"] is None or delay > row["worst"][0]:
             row["worst"] = (delay, net, cell, port)
 
+    def selected(row):
+        return not args.row or row["name"] in args.row
+
     passed = failed = 0
-    for row in rows:
+    for row in filter(selected, rows):
         label = f"{row['name']} ({', '.join(sorted(row['from']))} to {', '.join(sorted(row['to']))})"
         if row["patterns"] is None:
             print(f"  -  {label}: not built")
@@ -276,7 +379,7 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'} {label}: {delay:.3f} ns, bound {row['bound']:.2f} ns, "
               f"net {net} to {cell}.{port}")
 
-    for row in untimed:
+    for row in filter(selected, untimed):
         label = f"{row['name']} ({', '.join(sorted(row['from']))} to {', '.join(sorted(row['to']))})"
         absent = [p for p, regex in zip(row["patterns"], row["regex"]) if not any(regex.match(c) for c in cells)]
         timed = [(cell, port) for launch, several, capture, net, cell, port, delay in found
@@ -291,6 +394,17 @@ def main():
         ok = not absent and not timed
         passed += ok
         failed += not ok
+
+    for row in filter(selected, lut_ram):
+        ok, line = lut_ram_result(row, entries, write_delay)
+        print(line)
+        passed += ok
+        failed += not ok
+
+    if args.row:
+        skipped = len(rows) + len(untimed) + len(lut_ram) - len(set(args.row))
+        print(f"crossings: {passed} passed, {failed} failed, {skipped} rows and every unlisted endpoint not checked")
+        return 1 if failed else 0
 
     for launch, capture, net, cell, port, delay in sorted(unlisted):
         print(f"FAIL unlisted {launch} to {capture}: {delay:.3f} ns, net {net} to {cell}.{port}")
