@@ -4,8 +4,8 @@ The I/O skeleton of `tools/ooc_io.sh` drove all four lane transmitters from one 
 register. The full design gives each lane a copy of its own (`time_copy` in `jroi_top`),
 loaded with 1 from a reset register beside the lane (`u_timebase_resets`), and
 `flow/synth.tcl` keeps the copies from merging. On the release 1.2 RTL (11ff423) the worst
-lane path of seed 1 still started at the shared register and crossed half the die before the
-deadline compare:
+lane path of seed 1 still started at the shared register, placed between the lanes, with a
+3.15 ns route to the deadline compare of lane 3:
 
 ```
 Info:   clk-to-q  0.46  0.46 Source lane_time_TRELLIS_FF_Q_2.Q
