@@ -1682,8 +1682,8 @@ input 6.1 cycles after its last bit:
   more register and only restated the same value a cycle later, so it now serves the read
   level alone. The synchronizer keeps both stages, the endpoints and the 10.0 ns bound of
   the link FIFO rows of the crossing bounds are unchanged, and the LUT RAM is read into
-  ``ram_data`` at least two core periods after the write, as the untimed row of the link
-  FIFO data assumes. ``cdc_fifo`` makes the change under a parameter whose default keeps
+  ``ram_data`` at least two core periods after the write. The LUT RAM row of the crossing
+  bounds holds that path to 15.0 ns (doc/clocks.rst, LUT RAM crossings). ``cdc_fifo`` makes the change under a parameter whose default keeps
   the lane, seed, spy and Ethernet FIFOs cycle for cycle as they are.
 - While the block RAM stage holds no word, the crossing FIFO's read register is the head
   of the link FIFO, through a two-way select. A word that the converter does not take in
