@@ -33,12 +33,10 @@ module tb_lane_rx
 
   // Latency from a seed's last bit to its region header at the pins with a free engine,
   // the time that the seeds of one event may wait for the two engines, and the idle time
-  // below which a wait is not judged. The transmitter spends one lane cycle on the low
-  // header entry between any two regions, which is framing and not a wait.
+  // below which a wait is not judged.
   localparam real SEED_TO_HEADER_NS = 600.0;
   localparam real ENGINE_WAIT_NS = 670.0;
   localparam real IDLE_LIMIT_NS = 20.0;
-  localparam real FRAMING_NS = 10.0;
 
   int regions_seen = 0;
   int regions_passing = 0;
@@ -191,8 +189,12 @@ module tb_lane_rx
   // have started. It could start once its seed had passed the design's latency and the
   // first region of its event had started on some lane, which shows that the event was
   // complete in the core, and two engine periods after that. The lane's idle spans are
-  // kept from the end of each trailer to the next header.
+  // kept from the end of each trailer to the next header, and every idle symbol in them
+  // counts, because a header whose high entry is already queued follows the trailer in the
+  // next lane cycle.
   realtime idle_from = 0.0;
+  bit      trailer_seen = 1'b0;
+  int      gap_count [4] = '{0, 0, 0, 0};  // headers after 0, 1, 2 and more idle symbols
   realtime idle_start [$];
   realtime idle_end [$];
   int      idle_judged = 0;
@@ -201,12 +203,20 @@ module tb_lane_rx
   real     wait_worst = 0.0;
   real     allowance_needed = 0.0;   // least engine allowance that passes every region
 
+  function automatic int gap_symbols(input real span);
+    int symbols;
+    symbols = $rtoi(span / LANE_SYMBOL_NS + 0.5);
+    return symbols > 3 ? 3 : symbols;
+  endfunction
+
   function automatic void note_idle(input realtime header_time, input logic [79:0] header);
     int number;
     number = int'(header[76:65]);
     if (!event_first_header.exists(number) || event_first_header[number] > header_time)
       event_first_header[number] = header_time;
-    idle_start.push_back(idle_from + FRAMING_NS);
+    if (trailer_seen)
+      gap_count[gap_symbols(header_time - idle_from)]++;
+    idle_start.push_back(idle_from);
     idle_end.push_back(header_time);
     while (idle_end.size() > 0 && idle_end[0] < header_time - 4.0 * DEADLINE_NS) begin
       void'(idle_start.pop_front());
@@ -567,6 +577,7 @@ module tb_lane_rx
         current.trailer = value[15:0];
         current.trailer_time = record_time;
         idle_from = record_time + LANE_SYMBOL_NS;
+        trailer_seen = 1'b1;
         compare_region(current);
         current = null;
       end
@@ -605,6 +616,8 @@ module tb_lane_rx
              LANE, ENGINE_WAIT_NS, allowance_needed);
     $display("REPORT lane %0d start: seed to header at least %s, last trailer to header at least %s",
              LANE, least_text(seed_to_header_min), least_text(trailer_to_header_min));
+    $display("REPORT lane %0d gaps: %0d headers right behind a trailer, %0d after one idle symbol, %0d after two, %0d after more",
+             LANE, gap_count[0], gap_count[1], gap_count[2], gap_count[3]);
   endfunction
 
 endmodule
