@@ -312,6 +312,16 @@ The forwarded clock is 200 MHz and, like the inputs, centred in the data eye. Be
 records the lane sends the idle symbol 1F35h. Idle symbols may also appear between the
 records of one region.
 
+A region's header follows the trailer of the region ahead in the next lane cycle when its
+high header entry is already at the head of the lane queue. Both header entries are taken
+straight from the queue head, and the low entry only loads a register, so it is normally
+taken while the region ahead is still being sent. Between two regions the lane sends one
+idle symbol for each lane cycle by which the high entry reaches the queue head later than
+the cycle after the trailer is loaded. The low entry holds the queue head for one lane
+cycle, so after an idle span the header starts at the earliest in the cycle after the low
+entry arrives. Entries written in consecutive core cycles can reach the queue head two lane
+cycles apart, and a lane that waits for them then sends one more idle symbol.
+
 .. list-table:: Lane records
    :header-rows: 1
 
@@ -971,7 +981,7 @@ A truncated region is also refused when its lane was idle between regions for mo
 or at the first region header of its event on any lane if that is later, plus 670 ns for the
 engines. The first term is the seed-to-header latency with a free engine (588.8 ns least in
 full_load_120 with the trailer-to-header cuts, runs/fullload-14.md), and the last is two engine periods and a cycle, derived in
-the specification (Engine allowance). The first lane cycle of each idle span is not counted,
-because the transmitter spends it on the low header entry between any two regions. A region
-that waits longer while its lane is idle has lost records to dispatch, not to its event or
-its lane.
+the specification (Engine allowance). The idle time runs from the end of each trailer to the
+next header, and every idle symbol in it counts, since the lane needs none between two
+queued regions (Output lane). A region that waits longer while its lane is idle has lost
+records to dispatch, not to its event or its lane.
