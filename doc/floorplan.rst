@@ -511,9 +511,11 @@ What the placement shows:
 
 - The link receivers stay in their boxes beside their pins, and every hit link and the
   seed link meet 100 MHz on the six routed seeds of run 19. The lanes have no box and
-  their framing sits by their pins (lane 2 at X 116, Y 16), but their queues' block RAM
-  goes to whatever row has room, so each queue reaches the lane through a register slice,
-  and its read side takes the lane reset from a register of its own.
+  their framing sits by their pins (lane 2 at X 116, Y 16). In run 19 their queues' block
+  RAM went to whatever row had room, and each queue reached the lane through a register
+  slice. The queues are now bound beside their lanes (Fixed sites), and release 1.2 removes
+  the slice, so the queue head drives the entry stage and the header load directly. The
+  queue's read side still takes the lane reset from a register of its own.
 - The master sides of both bridges sit in their box beside the host port (X 38, Y 88 for
   the host port), and clk_eth reaches 134 to 157 MHz on every seed of run 19.
 - The engines' merge and send stages sit beside the left layer boxes (X 10 to 57), and the
