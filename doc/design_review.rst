@@ -513,8 +513,12 @@ case names are those of tests/cases.
        lane had never waited (full_load_short and reset_lane after the DR-43 fix).
      - The first lane cycle of each idle span is framing and not counted. Without the
        allowance cut of DR-43 the rule would be looser by 10 ns a span. With it, a region
-       that waits on an idle lane is refused 160 ns earlier than before.
-     - full_load_short and reset_lane, which fail with the old count.
+       that waits on an idle lane is refused 160 ns earlier than before. Release 1.2 takes
+       both header entries from the lane queue head, so a queued header follows its trailer
+       with no idle cycle, and the rule counts every idle symbol again.
+     - full_load_short and reset_lane, which fail with the old count. With the release 1.2
+       rule, a planted extra idle cycle before each queued header fails full_load_short,
+       dense, reset_lane, spy_full_load and both full-load runs.
    * - DR-46
      - medium
      - The receive path (eth_rx) alone is reset 1 us into a request frame. The receiver
@@ -565,7 +569,8 @@ case names are those of tests/cases.
      - low
      - Behind a region that sends no record the lane queue is empty, and the two header
        entries of the next region arrive at the core's rate, so the lane waits two cycles
-       between trailer and header, and the idle rule counts the second one. Three such
+       between trailer and header, and the idle rule counts the second one (both since
+       release 1.2, whose rule counts every idle symbol). Three such
        region starts in a row made full_load_140 fail the engine allowance by 10 ns,
        although dispatch had held no seed (runs/fullload-04.md).
      - None. The gap is set by the core's entry rate, and the idle rule is kept as it
