@@ -47,6 +47,7 @@ all_tests() {
     run_tb "$source" "${prefix}seed_rx_split_$split" tb_seed_rx "-GSPLIT_TAP=$split" rtl/seed_rx.sv tb/unit/io/tb_seed_rx.sv; report $? "${prefix}seed_rx_split_$split"
   done
   run_tb "$source" "${prefix}lane_tx" tb_lane_tx "" rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv; report $? "${prefix}lane_tx"
+  run_tb "$source" "${prefix}lane_tx_back_to_back" tb_lane_tx "-GBACK_TO_BACK=1" rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv; report $? "${prefix}lane_tx_back_to_back"
   for corner in "fast 3.0" "slow 5.0"; do
     set -- $corner
     run_tb "$source" "${prefix}sram_turn_$1" tb_sram_turn "--timescale 1ns/1ps -GBOARD_DELAY=$2" \
@@ -115,6 +116,8 @@ PY
                      run_tb "$copy" "m${index}_$test" tb_hit_link "-GLINK=$link -GECLK_INDEX=$((link % 2))" rtl/hit_link_rx.sv tb/unit/io/tb_hit_link.sv ;;
         seed_rx)     run_tb "$copy" "m${index}_$test" tb_seed_rx "" rtl/seed_rx.sv tb/unit/io/tb_seed_rx.sv ;;
         lane_tx)     run_tb "$copy" "m${index}_$test" tb_lane_tx "" rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv ;;
+        lane_tx_back_to_back)
+                     run_tb "$copy" "m${index}_$test" tb_lane_tx "-GBACK_TO_BACK=1" rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv ;;
       esac
       if [ $? -ne 0 ]; then
         echo "PASS mutant $index caught by $test ($file)"

@@ -1,6 +1,8 @@
 // Lane transmitter testbench: main PLL model, regions with and without deadline truncation.
 `timescale 1ns / 1ps
-module tb_lane_tx;
+module tb_lane_tx #(
+  parameter bit BACK_TO_BACK = 0      // regions written back to back instead of one at a time
+);
   import jroi_pkg::*;
 
   logic clk_machine = 0, board_reset_n = 0, eth_clk = 0;
@@ -71,6 +73,7 @@ module tb_lane_tx;
   int symbol_phase = -1;
   logic [15:0] symbols [$];
   logic [TIME_BITS-1:0] symbol_end [$];
+  realtime symbol_seen [$];          // edge of pad_clk that takes the last bit of the symbol
 
   function automatic logic [15:0] symbol_at(int shift);
     return {pair_bits[0][shift +: 4], pair_bits[1][shift +: 4], pair_bits[2][shift +: 4], pair_bits[3][shift +: 4]};
@@ -86,6 +89,7 @@ module tb_lane_tx;
             symbol_phase = bit_count % 4;
       end else if (symbol_phase >= 0 && bit_count % 4 == symbol_phase) begin
         symbols.push_back(symbol_at(0));
+        symbol_seen.push_back($realtime);
         fork
           begin
             #1.25;
@@ -102,6 +106,10 @@ module tb_lane_tx;
     int lengths [$];
     logic [TIME_BITS-1:0] ends [$];
     logic [15:0] trailer;
+    logic [TIME_BITS-1:0] header_end;
+    realtime header_seen;            // first header symbol
+    realtime trailer_seen;
+    int idle_before;                 // idle symbols since the trailer ahead
   } region_t;
 
   region_t regions [$];
@@ -109,22 +117,31 @@ module tb_lane_tx;
 
   initial begin
     region_t region;
-    int state = 0, left = 0;
+    int state = 0, left = 0, idle_run = 0;
+    bit framed = 0;
     logic [79:0] value;
+    realtime record_seen;
     forever begin
       wait (symbols.size() > 0 && symbol_end.size() > 0);
       begin
         logic [15:0] symbol;
         logic [TIME_BITS-1:0] ends;
+        realtime seen;
         symbol = symbols.pop_front();
         ends = symbol_end.pop_front();
+        seen = symbol_seen.pop_front();
         if (resync) begin
           left = 0;
+          framed = 0;
           continue;
         end
         if (left == 0) begin
           value = '0;
-          if (symbol == LANE_IDLE_SYMBOL) continue;
+          record_seen = seen;
+          if (symbol == LANE_IDLE_SYMBOL) begin
+            idle_run++;
+            continue;
+          end
           casez (symbol[15:13])
             3'b110: begin state = 1; left = 5; end
             3'b111: begin state = 2; left = 1; end
@@ -136,6 +153,9 @@ module tb_lane_tx;
         value = {value[63:0], symbol};
         left--;
         if (left == 0) begin
+          if (state == 1 && framed) fail("header inside a region");
+          if (state != 1 && !framed) fail("record or trailer outside a region");
+          framed = state != 2;
           case (state)
             1: begin
               region.header = value;
@@ -143,8 +163,16 @@ module tb_lane_tx;
               region.lengths.delete();
               region.ends.delete();
               region.trailer = '0;
+              region.header_end = ends;
+              region.header_seen = record_seen;
+              region.idle_before = idle_run;
             end
-            2: begin region.trailer = value[15:0]; regions.push_back(region); end
+            2: begin
+              region.trailer = value[15:0];
+              region.trailer_seen = seen;
+              regions.push_back(region);
+              idle_run = 0;
+            end
             3: begin region.records.push_back({16'h0, value[31:0]}); region.lengths.push_back(2); region.ends.push_back(ends); end
             default: begin region.records.push_back(value[47:0]); region.lengths.push_back(3); region.ends.push_back(ends); end
           endcase
@@ -219,11 +247,308 @@ module tb_lane_tx;
              sent > 0 ? region.ends[sent-1] : 0, deadline);
   endtask
 
+  // BACK-TO-BACK REGIONS
+  // The regions that the pins must show are rebuilt from the entries that the queue accepts,
+  // at the core edge that writes each one.
+  typedef struct {
+    logic [79:0] header;
+    logic [TIME_BITS-1:0] deadline;
+    realtime high_written;
+    logic [47:0] records [$];
+    int lengths [$];
+    logic [TIME_BITS-1:0] written [$]; // lane time of each record's write
+    logic [1:0] flags;               // end entry: window clipped, incomplete
+  } queued_t;
+
+  queued_t queued [$];
+  queued_t filling;
+  int queued_total = 0;
+  int cut_kind [int];                // by event number: 1 cut inside the region, 2 every record dropped
+
+  always @(posedge clk_core)
+    if (BACK_TO_BACK && in_valid && in_ready) begin
+      case (in_entry.kind)
+        LQ_HEADER_LO: begin
+          filling.records.delete();
+          filling.lengths.delete();
+          filling.written.delete();
+          filling.header[47:0] = in_entry.data;
+        end
+        LQ_HEADER_HI: begin
+          filling.header[79:48] = in_entry.data[31:0];
+          filling.deadline = in_entry.data[47:32];
+          filling.high_written = $realtime;
+        end
+        LQ_SHORT, LQ_LONG: begin
+          filling.records.push_back(in_entry.kind == LQ_LONG ? in_entry.data : {16'h0, in_entry.data[31:0]});
+          filling.lengths.push_back(in_entry.kind == LQ_LONG ? 3 : 2);
+          filling.written.push_back(lane_time);
+        end
+        default: begin
+          filling.flags = in_entry.data[1:0];
+          queued.push_back(filling);
+          queued_total++;
+        end
+      endcase
+    end
+
+  // Header timing
+  // Times are taken at the pad_clk edge that samples the last bit of a symbol, 8.75 ns after
+  // its first bit leaves the pins. On an idle lane a header leaves 6.75 to 7.5 lane cycles
+  // after the core edge that writes its high entry, as the first crossing stage takes the
+  // write 2.5 to 10 ns later.
+  localparam realtime LANE_PERIOD = 10.0;
+  localparam realtime HEADER_LEAST = 67.5 + 8.75;
+  localparam realtime HEADER_MOST = 75.0 + 8.75;
+
+  int checked = 0, sent_total = 0, long_total = 0, truncated_total = 0, dropped_total = 0;
+  int empty_regions = 0, inside_cuts = 0, whole_drops = 0;
+  int queued_gaps = 0, close_gaps = 0, short_waits = 0, idle_gaps = 0;
+
+  initial if (BACK_TO_BACK) begin
+    realtime previous_trailer = -1.0;
+    forever begin
+      region_t got;
+      queued_t want;
+      string name;
+      int sent, count, kind;
+      bit cut;
+      logic [15:0] trailer;
+      realtime earliest, latest;
+
+      wait (regions.size() > 0);
+      got = regions.pop_front();
+      name = $sformatf("region %0d", got.header[76:65]);
+      if (queued.size() == 0) begin
+        fail({name, ": on the pins but never queued"});
+        continue;
+      end
+      want = queued.pop_front();
+
+      // Symbols and trailer
+      if (got.header != want.header)
+        fail($sformatf("%s: header %020h, expected %020h", name, got.header, want.header));
+      sent = got.records.size();
+      count = want.records.size();
+      cut = sent < count;
+      if (sent > count) fail($sformatf("%s: %0d records sent, %0d queued", name, sent, count));
+      for (int i = 0; i < sent && i < count; i++) begin
+        if (got.records[i] != want.records[i] || got.lengths[i] != want.lengths[i])
+          fail($sformatf("%s: record %0d is %012h in %0d symbols, expected %012h in %0d", name, i,
+                         got.records[i], got.lengths[i], want.records[i], want.lengths[i]));
+        if ($signed(TIME_BITS'(want.deadline - got.ends[i])) < 0)
+          fail($sformatf("%s: record %0d ended at %0d, deadline %0d", name, i, got.ends[i], want.deadline));
+      end
+      trailer = {3'b111, cut, want.flags[0], want.flags[1], 2'b00, 8'(sent)};
+      if (got.trailer != trailer)
+        fail($sformatf("%s: trailer %04h, expected %04h", name, got.trailer, trailer));
+
+      // Deadline cut
+      // The first dropped record must not have fitted right behind the symbol ahead of it.
+      // That holds only for a record already queued then, which the sequence arranges.
+      if (cut && sent < count) begin
+        logic [TIME_BITS-1:0] previous_end;
+        previous_end = sent > 0 ? got.ends[sent-1] : got.header_end;
+        if ($signed(TIME_BITS'(previous_end - want.written[sent])) < 20)
+          fail($sformatf("%s: record %0d was queued too late to judge the cut", name, sent));
+        else if ($signed(TIME_BITS'(want.deadline - previous_end - want.lengths[sent])) >= 0)
+          fail($sformatf("%s: record %0d dropped although it ends at %0d, deadline %0d", name, sent,
+                         previous_end + want.lengths[sent], want.deadline));
+      end
+      kind = cut_kind.exists(int'(want.header[76:65])) ? cut_kind[int'(want.header[76:65])] : 0;
+      if (kind == 0 && cut) fail($sformatf("%s: %0d of %0d records under a loose deadline", name, sent, count));
+      if (kind == 1 && (sent == 0 || !cut)) fail($sformatf("%s: %0d of %0d records is not a cut inside", name, sent, count));
+      if (kind == 2 && (sent != 0 || count == 0)) fail($sformatf("%s: %0d of %0d records after the deadline", name, sent, count));
+
+      // Gap behind the trailer ahead
+      // The header follows that trailer in the next lane cycle, or leaves its high entry's
+      // latency after the write when that is later.
+      earliest = want.high_written + HEADER_LEAST;
+      latest = want.high_written + HEADER_MOST;
+      if (previous_trailer >= 0) begin
+        if (previous_trailer + LANE_PERIOD > earliest) earliest = previous_trailer + LANE_PERIOD;
+        if (previous_trailer + LANE_PERIOD > latest) latest = previous_trailer + LANE_PERIOD;
+        if (previous_trailer + LANE_PERIOD >= want.high_written + HEADER_MOST) begin
+          queued_gaps++;
+          if (got.idle_before != 0)
+            fail($sformatf("%s: %0d idle symbols behind the trailer, header queued %0.1f ns ahead of it",
+                           name, got.idle_before, previous_trailer - want.high_written));
+        end else if (previous_trailer + LANE_PERIOD > want.high_written + HEADER_LEAST) begin
+          close_gaps++;
+        end else if (got.idle_before <= 3) begin
+          short_waits++;
+        end else begin
+          idle_gaps++;
+        end
+      end
+      if (got.header_seen < earliest - 0.1 || got.header_seen > latest + 0.1)
+        fail($sformatf("%s: header %0.2f ns after its high entry, expected %0.2f to %0.2f (%0d idle)", name,
+                       got.header_seen - want.high_written, earliest - want.high_written,
+                       latest - want.high_written, got.idle_before));
+      previous_trailer = got.trailer_seen;
+
+      // Tallies for the lane counters
+      checked++;
+      sent_total += sent;
+      foreach (got.lengths[i]) if (got.lengths[i] == 3) long_total++;
+      truncated_total += cut;
+      dropped_total += count - sent;
+      empty_regions += count == 0;
+      inside_cuts += cut && sent > 0;
+      whole_drops += cut && sent == 0;
+    end
+  end
+
+  // Queued writer
+  logic [47:0] plan_records [$];
+  int plan_lengths [$];
+
+  // Records of the next region (mix 0 both kinds, 1 short only, 2 long only), and the lane
+  // cycles that the whole region takes.
+  function automatic int plan_region(int count, int mix);
+    int cycles = 6;
+    plan_records.delete();
+    plan_lengths.delete();
+    for (int i = 0; i < count; i++) begin
+      if (mix == 2 || (mix == 0 && $urandom_range(0, 2) == 0)) begin
+        plan_records.push_back({2'b10, 14'($urandom), 32'($urandom)});
+        plan_lengths.push_back(3);
+      end else begin
+        plan_records.push_back({16'h0, 2'b01, 30'($urandom)});
+        plan_lengths.push_back(2);
+      end
+      cycles += plan_lengths[i];
+    end
+    return cycles;
+  endfunction
+
+  task automatic write_planned(int event_number, logic [TIME_BITS-1:0] deadline, logic [1:0] flags, int end_pause);
+    logic [79:0] header = {3'b110, 12'(event_number), 2'($urandom), 18'($urandom), 10'($urandom),
+                           12'($urandom), 12'($urandom), 4'b0001, 1'b0, 6'h0};
+    push(LQ_HEADER_LO, header[47:0]);
+    push(LQ_HEADER_HI, {deadline, header[79:48]});
+    foreach (plan_records[i]) push(plan_lengths[i] == 3 ? LQ_LONG : LQ_SHORT, plan_records[i]);
+    if (end_pause > 0) begin
+      in_valid <= 0;
+      repeat (end_pause) @(posedge clk_core);
+    end
+    push(LQ_END, {46'h0, flags});
+  endtask
+
+  task automatic drain(string name);
+    in_valid <= 0;
+    @(posedge clk_core);
+    fork
+      begin wait (checked == queued_total); end
+      begin #100us; fail($sformatf("%s: %0d of %0d regions on the pins", name, checked, queued_total)); end
+    join_any
+    disable fork;
+    #500;
+    if (regions.size() != 0) fail($sformatf("%s: %0d regions more than queued", name, regions.size()));
+    if (cnt_regions != checked || cnt_records != sent_total || cnt_long_records != long_total ||
+        cnt_truncated != truncated_total || cnt_dropped != dropped_total)
+      fail($sformatf("%s: counters %0d %0d %0d %0d %0d, pins %0d %0d %0d %0d %0d", name, cnt_regions,
+                     cnt_records, cnt_long_records, cnt_truncated, cnt_dropped, checked, sent_total,
+                     long_total, truncated_total, dropped_total));
+    $display("%s: regions %0d records %0d long %0d truncated %0d dropped %0d", name, cnt_regions,
+             cnt_records, cnt_long_records, cnt_truncated, cnt_dropped);
+
+    // A write started by a delay that ends on a core edge can lose its first entry, so the
+    // writer goes on from a clock edge.
+    @(posedge clk_core);
+  endtask
+
+  task automatic queued_regions();
+    logic [TIME_BITS-1:0] start, loose;
+    int cycles;
+
+    @(posedge clk_core);
+
+    // Burst on an idle lane
+    // The core writes faster than the lane sends, so every header is queued well before the
+    // trailer ahead of it leaves. The cut in region 5 is placed from the planned lane cycles.
+    start = lane_time + 16'd8;
+    loose = lane_time + 16'd5000;
+    cycles = plan_region(12, 0);  write_planned(1, loose, 2'b00, 0);
+    cycles += plan_region(0, 0);  write_planned(2, loose, 2'b01, 0);
+    cycles += plan_region(8, 2);  write_planned(3, loose, 2'b10, 0);
+    cycles += plan_region(10, 1); write_planned(4, loose, 2'b11, 0);
+    cut_kind[5] = 1;
+    write_planned(5, start + 16'(cycles + 5 + plan_region(40, 0) / 2), 2'b01, 0);
+    void'(plan_region(6, 0));     write_planned(6, loose, 2'b00, 0);
+    cut_kind[7] = 2;
+    void'(plan_region(5, 0));     write_planned(7, lane_time - 16'd1, 2'b01, 0);
+    void'(plan_region(0, 0));     write_planned(8, loose, 2'b00, 0);
+    void'(plan_region(1, 2));     write_planned(9, loose, 2'b10, 0);
+    void'(plan_region(1, 1));     write_planned(10, loose, 2'b00, 0);
+    drain("queued burst");
+    if (queued_gaps != 9) fail($sformatf("queued burst: %0d of 9 headers queued behind a trailer", queued_gaps));
+
+    // Regions written while the lane is busy
+    // Random pauses put the next header well ahead of the trailer, close to it or behind an
+    // idle lane, and an end entry held back is followed at once by the next header.
+    for (int k = 0; k < 60; k++) begin
+      int pause;
+      case ($urandom_range(0, 3))
+        0: pause = 0;
+        1: pause = $urandom_range(1, 12);
+        2: pause = $urandom_range(12, 30);
+        default: pause = $urandom_range(0, 60);
+      endcase
+      if (pause > 0) begin
+        in_valid <= 0;
+        repeat (pause) @(posedge clk_core);
+      end
+      void'(plan_region($urandom_range(0, 5) == 0 ? 0 : $urandom_range(1, 10), $urandom_range(0, 2)));
+      write_planned(100 + k, lane_time + 16'd3000, 2'($urandom), $urandom_range(0, 3) == 0 ? $urandom_range(1, 20) : 0);
+    end
+
+    // The lane waits for each end entry, and the next header follows it after 0 to 9 core
+    // cycles, so its high entry passes the trailer on its way to the pins.
+    for (int k = 0; k < 30; k++) begin
+      void'(plan_region($urandom_range(1, 4), $urandom_range(0, 2)));
+      write_planned(160 + k, lane_time + 16'd3000, 2'($urandom), 20);
+      in_valid <= 0;
+      repeat (k % 10) @(posedge clk_core);
+    end
+
+    // The end entry follows the last record after 0 to 9 core cycles, and the next header
+    // follows it at once.
+    for (int k = 0; k < 30; k++) begin
+      void'(plan_region($urandom_range(1, 4), $urandom_range(0, 2)));
+      write_planned(190 + k, lane_time + 16'd3000, 2'($urandom), k % 10);
+    end
+    drain("busy lane");
+
+    // Cut on an idle lane, queued regions behind it
+    start = lane_time + 16'd8;
+    loose = lane_time + 16'd5000;
+    cut_kind[250] = 1;
+    write_planned(250, start + 16'(5 + plan_region(30, 0) / 2), 2'b00, 0);
+    void'(plan_region(4, 0));     write_planned(251, loose, 2'b01, 0);
+    cut_kind[252] = 2;
+    void'(plan_region(3, 2));     write_planned(252, lane_time - 16'd1, 2'b11, 0);
+    void'(plan_region(0, 0));     write_planned(253, loose, 2'b10, 0);
+    void'(plan_region(3, 1));     write_planned(254, loose, 2'b00, 0);
+    drain("cut on an idle lane");
+
+    if (queued_gaps < 20 || close_gaps < 2 || short_waits < 10 || idle_gaps < 10 || inside_cuts != 2 ||
+        whole_drops != 2 || empty_regions < 5)
+      fail("sequence did not reach every case");
+    if (clock_checks < 100) fail("forwarded clock phase not checked");
+    $display("tb_lane_tx back to back: regions %0d empty %0d cut %0d dropped whole %0d, headers queued %0d close %0d after 1 to 3 idle %0d after more %0d",
+             checked, empty_regions, inside_cuts, whole_drops, queued_gaps, close_gaps, short_waits, idle_gaps);
+    if (errors == 0) $display("TEST tb_lane_tx PASS");
+    else             $display("TEST tb_lane_tx FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
   initial begin
     logic [TIME_BITS-1:0] deadline;
     #100 board_reset_n = 1;
     wait (pll_lock && !rst_lane && !rst_core);
     #3000;
+    if (BACK_TO_BACK) queued_regions();
 
     deadline = lane_time + 16'd500;
     send_region(1, deadline, 20);
