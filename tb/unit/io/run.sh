@@ -88,6 +88,10 @@ mutants=(
   "rtl/jroi_clocks.sv@.CLKOS3_DIV(4), .CLKOS3_CPHASE(4)@.CLKOS3_DIV(4), .CLKOS3_CPHASE(3)@lane_tx"
   "rtl/jroi_clocks.sv@.CLKOS_DIV(8), .CLKOS_CPHASE(7)@.CLKOS_DIV(8), .CLKOS_CPHASE(8)@lane_tx"
   "rtl/seed_rx.sv@.CLKOS_DIV(8), .CLKOS_CPHASE(7)@.CLKOS_DIV(8), .CLKOS_CPHASE(8)@seed_rx"
+  "rtl/lane_tx.sv@assign header_ready   = !entry_valid && out_free && !close_on_reset;@assign header_ready   = !entry_valid && out_empty && !close_on_reset;@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@assign queue_ready  = head_low || (head_high ? header_ready : !entry_valid || entry_take);@assign queue_ready  = (head_low || head_high) ? header_ready : !entry_valid || entry_take;@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@if (queue_valid && head_low) header_low <= queue_entry.data;@if (queue_valid && head_low && header_ready) header_low <= queue_entry.data;@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@          ev_truncated <= truncated;@          ev_truncated <= truncated && records_sent != 0;@lane_tx_back_to_back"
 )
 
 if [ "${1:-}" = "mutants" ]; then

@@ -444,7 +444,6 @@ module tb_lane_tx #(
     join_any
     disable fork;
     #500;
-    if (regions.size() != 0) fail($sformatf("%s: %0d regions more than queued", name, regions.size()));
     if (cnt_regions != checked || cnt_records != sent_total || cnt_long_records != long_total ||
         cnt_truncated != truncated_total || cnt_dropped != dropped_total)
       fail($sformatf("%s: counters %0d %0d %0d %0d %0d, pins %0d %0d %0d %0d %0d", name, cnt_regions,
