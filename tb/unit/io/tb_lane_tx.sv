@@ -190,13 +190,19 @@ module tb_lane_tx #(
     while (!in_ready) @(posedge clk_core);
   endtask
 
+  logic [79:0] sent_header;
   logic [47:0] sent_records [$];
   int sent_lengths [$];
 
   task automatic send_region(int event_number, logic [TIME_BITS-1:0] deadline, int count);
     logic [79:0] header = {3'b110, 12'(event_number), 2'd1, 18'h2A5A5, 10'h155, 12'h0F0, 12'h00F, 4'b0001, 1'b0, 6'h0};
+    sent_header = header;
     sent_records.delete();
     sent_lengths.delete();
+
+    // The writer starts on a clock edge. A call after a delay that ends on a core edge
+    // otherwise loses its first entry, because that edge samples in_valid before the push.
+    @(posedge clk_core);
     push(LQ_HEADER_LO, header[47:0]);
     push(LQ_HEADER_HI, {deadline, header[79:48]});
     for (int i = 0; i < count; i++) begin
@@ -227,6 +233,7 @@ module tb_lane_tx #(
     if (regions.size() == 0) return;
     region = regions.pop_front();
     sent = region.records.size();
+    if (region.header != sent_header) fail($sformatf("%s: header %020h, expected %020h", name, region.header, sent_header));
     if (region.trailer[15:13] != 3'b111) fail({name, ": bad trailer"});
     if (region.trailer[12] != expect_truncated) fail($sformatf("%s: truncated flag %0b", name, region.trailer[12]));
     if (region.trailer[11] != 1'b1) fail({name, ": incomplete flag lost"});
@@ -451,9 +458,6 @@ module tb_lane_tx #(
                      long_total, truncated_total, dropped_total));
     $display("%s: regions %0d records %0d long %0d truncated %0d dropped %0d", name, cnt_regions,
              cnt_records, cnt_long_records, cnt_truncated, cnt_dropped);
-
-    // A write started by a delay that ends on a core edge can lose its first entry, so the
-    // writer goes on from a clock edge.
     @(posedge clk_core);
   endtask
 
