@@ -305,12 +305,14 @@ module tb_lane_tx #(
   // after the core edge that writes its high entry, as the first crossing stage takes the
   // write 2.5 to 10 ns later.
   localparam realtime LANE_PERIOD = 10.0;
-  localparam realtime HEADER_LEAST = 67.5 + 8.75;
-  localparam realtime HEADER_MOST = 75.0 + 8.75;
+  localparam realtime CAPTURE_DELAY = 8.75;
+  localparam realtime HEADER_LEAST = 67.5 + CAPTURE_DELAY;
+  localparam realtime HEADER_MOST = 75.0 + CAPTURE_DELAY;
 
   int checked = 0, sent_total = 0, long_total = 0, truncated_total = 0, dropped_total = 0;
   int empty_regions = 0, inside_cuts = 0, whole_drops = 0;
   int queued_gaps = 0, close_gaps = 0, short_waits = 0, idle_gaps = 0;
+  realtime wait_least = 1.0e9, wait_most = 0.0;   // header after its high entry, lane waiting
 
   initial if (BACK_TO_BACK) begin
     realtime previous_trailer = -1.0;
@@ -382,10 +384,11 @@ module tb_lane_tx #(
                            name, got.idle_before, previous_trailer - want.high_written));
         end else if (previous_trailer + LANE_PERIOD > want.high_written + HEADER_LEAST) begin
           close_gaps++;
-        end else if (got.idle_before <= 3) begin
-          short_waits++;
         end else begin
-          idle_gaps++;
+          if (got.idle_before <= 3) short_waits++;
+          else                      idle_gaps++;
+          if (got.header_seen - want.high_written < wait_least) wait_least = got.header_seen - want.high_written;
+          if (got.header_seen - want.high_written > wait_most) wait_most = got.header_seen - want.high_written;
         end
       end
       if (got.header_seen < earliest - 0.1 || got.header_seen > latest + 0.1)
@@ -541,6 +544,8 @@ module tb_lane_tx #(
     if (clock_checks < 100) fail("forwarded clock phase not checked");
     $display("tb_lane_tx back to back: regions %0d empty %0d cut %0d dropped whole %0d, headers queued %0d close %0d after 1 to 3 idle %0d after more %0d",
              checked, empty_regions, inside_cuts, whole_drops, queued_gaps, close_gaps, short_waits, idle_gaps);
+    $display("tb_lane_tx back to back: header at the pins %0.2f to %0.2f ns after its high entry on a waiting lane",
+             wait_least - CAPTURE_DELAY, wait_most - CAPTURE_DELAY);
     if (errors == 0) $display("TEST tb_lane_tx PASS");
     else             $display("TEST tb_lane_tx FAIL (%0d errors)", errors);
     $finish;
