@@ -1140,6 +1140,137 @@ With a disable of 9.0 ns the fast case fails on contention, with ``fast_read`` l
 every fast edge but the middle one it fails on every read word, and with no commands it
 fails for want of a turnaround. These inputs were copies, and none is kept.
 
+Lane transmitter unit testbench
+-------------------------------
+
+``tb/unit/io/tb_lane_tx.sv`` drives ``lane_tx`` from the main PLL model and decodes lane 0
+at its pins into regions. ``tb/unit/io/run.sh`` runs it twice. The ``lane_tx`` run writes
+one region at a time, with a loose deadline, twelve tight ones and a lane and a core reset in
+mid-region. The ``lane_tx_back_to_back`` run (``BACK_TO_BACK`` set) writes regions back to
+back into the lane queue, most of them while the lane is busy. It rebuilds each region that
+the pins must show from the entries that the queue accepts, at the core edge that writes
+them. The run has three parts:
+
+- a burst of ten regions on an idle lane, written faster than the lane sends them, with
+  mixed, long-only and short-only records, two regions without a record, a region cut inside
+  by its deadline, a region whose deadline passed before it was written and two regions of
+  one record;
+- 120 regions of up to ten records with random pauses. In 30 of them the end entry is held
+  back for 20 core cycles and the next header follows it 0 to 9 cycles later, and in 30 the
+  end entry comes 0 to 9 cycles after the last record with the next header right behind it;
+- a region cut inside by its deadline on an idle lane, with four regions queued behind it,
+  one of them past its deadline and one without a record.
+
+Every region must show its header, its records in order and a trailer whose count and flags
+follow its end entry and the cut. A record or trailer outside a region, or a header inside
+one, fails both runs. A sent record must end by its deadline, and the first dropped record
+must have been late even right behind the symbol ahead of it. We judge that rule only for a
+record written at least 20 lane cycles before that symbol ended, and a cut of a later record
+fails the run. After each part the five lane counters must equal what the pins showed.
+
+A header must leave in the lane cycle after the trailer ahead of it, or 6.75 to 7.5 lane
+cycles after the core edge that wrote its high entry when that is later. The range is the
+path of the high header entry in the specification (Trailer-to-header cuts, Lane
+transmitter), whose first synchronizer stage takes a write 2.5 to 10 ns after it. A header
+whose high entry was written at least 7.5 lane cycles before the lane cycle that follows the
+trailer at the pins must therefore follow the trailer without an idle symbol. The testbench times a symbol at the
+``pad_clk`` edge that samples its last bit, 8.75 ns after its first bit leaves the pins. The
+run fails when it reaches fewer than 20 such queued headers, 2 headers written inside the
+7.5 ns between both rules, 10 headers after 1 to 3 idle symbols or 10 after more, or other
+than two cuts inside and two regions dropped whole.
+
+.. list-table:: Lane transmitter runs, ``bash tb/unit/io/run.sh`` at ee0fc5f
+   :header-rows: 1
+
+   * - Run
+     - Regions at the pins
+     - Result
+   * - ``lane_tx``
+     - 16, of which 12 truncated and 1 closed by the core reset
+     - pass
+   * - ``lane_tx_back_to_back``
+     - 135, of which 10 without a record, 2 cut inside and 2 dropped whole. 485 records sent
+       (218 long) and 41 dropped. Headers: 65 queued behind their trailer without an idle
+       symbol, 2 inside the window between both rules, 12 after 1 to 3 idle symbols, 55 after
+       more and 1 first of the run. On a waiting lane the headers left 67.5 to 75.0 ns
+       after their high entry
+     - pass
+
+The default run's writer used to begin every region on a core edge, which sampled
+``in_valid`` before the write was set up. Its low header entry was therefore never written,
+and the header was not compared, so the header's low 48 bits at the pins went unchecked. The
+writer now starts a region one core edge later, and the header is compared.
+
+Each check of the back-to-back run was seen to fail on a copy of ``rtl/lane_tx.sv`` with
+one planted fault, or on a copy of the testbench with a wrong stimulus or expected region.
+None of the copies is kept. The first four faults are in the mutant list of
+``tb/unit/io/run.sh`` (``run.sh mutants``, 14 of 14 caught at 30d7719).
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - ``lane_tx``
+     - ``lane_tx_back_to_back``
+   * - ``header_ready`` built from ``out_empty`` instead of ``out_free``
+     - pass
+     - idle symbols behind 66 queued headers, 67 headers late, one header too few in the
+       window between both rules
+   * - low header entry taken only with ``header_ready``
+     - pass
+     - the same
+   * - ``header_low`` loaded only while ``header_ready`` is high
+     - pass
+     - 68 headers wrong
+   * - a region that sends no record not counted in ``TRUNCATED``
+     - pass
+     - lane counters after each part
+   * - high header entry loaded while the entry stage is full
+     - pass
+     - headers and records wrong, records outside a region, headers early, records after
+       their deadline
+   * - no trailer for a region that sends no record
+     - pass
+     - header inside a region, headers and records wrong
+   * - ``truncated`` not cleared by a header
+     - fail
+     - regions cut under a loose deadline, cuts not judged, trailers, lane counters
+   * - window clipped and incomplete swapped in the trailer
+     - fail
+     - 75 trailers
+   * - ``records_sent`` not cleared by a header
+     - fail
+     - trailers
+   * - long records sent in two symbols
+     - fail
+     - records, headers, regions missing at the end of each part
+   * - ``OUTPUT_LATENCY`` 2
+     - fail
+     - a record after its deadline, one header too few in the window
+   * - ``OUTPUT_LATENCY`` 4
+     - fail
+     - a record dropped although it fits
+   * - testbench: high entry's write stamped 5 ns late
+     -
+     - 32 headers early, one header too few in the window
+   * - testbench: region 9 left out of the expected regions
+     -
+     - a region never queued, lane counters, 8 of 9 headers queued in the burst
+   * - testbench: region 3 expected twice
+     -
+     - regions missing at the end of each part
+   * - testbench: region 7 written with a loose deadline
+     -
+     - records sent after the deadline, one region too few dropped whole
+   * - testbench: 300 core cycles before region 9 of the burst
+     -
+     - 8 of 9 headers queued in the burst
+
+Some cases are not covered. Only lane 0 is built, and no run fills the 512-entry queue, so
+``in_ready`` never falls. The 16-bit lane time does not wrap within a run, no region sends
+more than 255 records, and no reset meets back-to-back regions. Only 2 headers reach the
+window between both rules, because it is 7.5 ns wide.
+
 Spy and seed link unit cases
 ----------------------------
 
