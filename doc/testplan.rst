@@ -1204,7 +1204,7 @@ writer now starts a region one core edge later, and the header is compared.
 Each check of the back-to-back run was seen to fail on a copy of ``rtl/lane_tx.sv`` with
 one planted fault, or on a copy of the testbench with a wrong stimulus or expected region.
 None of the copies is kept. The first four faults are in the mutant list of
-``tb/unit/io/run.sh`` (``run.sh mutants``, 14 of 14 caught at 30d7719).
+``tb/unit/io/run.sh`` (``run.sh mutants``, 14 of 14 caught at ee0fc5f).
 
 .. list-table:: Planted faults
    :header-rows: 1
