@@ -100,11 +100,11 @@ and run records only. Rows of the table below that name release 1.0 or 1.1 runs 
 |---|---|---|
 | Interface, formats, register map | written; VERSION and BUILD identify the release, EYE reports the seed link's eye, INTERLEAVE sets the bin groups | `doc/interface.rst` |
 | Pin and bank plan | frozen at bc84bfc: 165 of 259 I/O, 20 LVDS output pairs on A/B sites | `doc/pinout.rst`, `tools/test_pinplan.sh` 21 of 21, runs/pnr-01-first-full.md |
-| Specification and budgets | written, 178 quoted figures recomputed; trailer-to-header time by unit, budgeted cut by cut before each change (doc/spec.rst, Trailer-to-header cuts): 59.0 to 40.6 core cycles on own_slot_47 from the testbench's trailer probe, 499.1 ns least in full_load_120; delivered records split into the forced and the design's share (Delivered records) | `doc/spec.rst`, `doc/budgets.py`, runs/fullload-14.md |
+| Specification and budgets | written, 189 quoted figures recomputed; trailer-to-header time by unit, budgeted cut by cut before each change (doc/spec.rst, Trailer-to-header cuts): 59.0 to 40.6 core cycles on own_slot_47 from the testbench's trailer probe, 499.1 ns least in full_load_120; delivered records split into the forced and the design's share (Delivered records) | `doc/spec.rst`, `doc/budgets.py`, runs/fullload-14.md |
 | External interface timing | every term marked as data sheet, design, assumed or routed; SRAM read closes with a part rated for 100 MHz (tKHQV up to 6.2 ns, margins 1.20 and 0.70 ns) on the falling tx_fast edge; seed link sampled at the centre of the eye found by a DELAYF search (margin 0.44 ns); RGMII receive with the PHY's receive clock delay on, DELAYG on the data (0.63 ns); output lanes 0.10 ns; every routed row filled from run 28 seed 2 and within its budget, `tools/io_budget.py --require-closed` passes; see known issue 5 | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py`, runs/seed-eye-02.md |
 | Bit-exact model | superstrip grid (STRIP_SPLIT 2, 2, 2, 2, 1, 0) with bin groups of two in layer 2 (INTERLEAVE 0, 0, 1, 0, 0, 0); window efficiency over 10,000 events at the lanes' load: 0.99136 dense at 120 hits and 0.99057 at 140, 1.00000 uniform; the 99 % target is met; the lost hits go to bin overflow, 5 of 3.8 million to the trimmed windows over twenty seeds | runs/fullload-11.md, runs/model-load-04.md, runs/model-window-01.md |
 | Protocol models | four Murphi runs pass, eight removed rules each give their counterexample | `doc/protocol.rst` |
-| Link receivers, seed receiver, lane transmitters, crossing FIFOs | built; seed link eye search with a DELAYF, lock in up to 94 us; lane gearbox loaded half a lane period from its launch; unit testbench 11 of 11 with the SRAM turnaround cases; rx_seed 134.1 MHz alone | runs/seed-eye-02.md, runs/ooc-io-02-gearbox-phase.md |
+| Link receivers, seed receiver, lane transmitters, crossing FIFOs | built; seed link eye search with a DELAYF, lock in up to 94 us; lane gearbox loaded half a lane period from its launch; unit testbench 15 of 15 with the SRAM turnaround cases and 135 back-to-back lane regions, 14 planted faults caught; rx_seed 134.1 MHz alone | runs/seed-eye-02.md, runs/ooc-io-02-gearbox-phase.md |
 | Converters and hit router | built; bin groups in the converter; two hits a layer a cycle into a 16-word buffer; unit testbench 36 of 36; converter 143.9 MHz and router 113.2 to 118.8 MHz alone | runs/fullload-10.md, runs/model-load-04.md |
 | Layer bin stores | built, 16 slot blocks per layer in READBEFOREWRITE, unit testbench 13 of 13 | runs/ooc-store.md |
 | Module hit mask | built (release 1.1): shadow MASK0 to MASK7, one commit from a switch event S on every link, MASKED per link; converter pair 142.4 MHz and `module_mask` 162.2 MHz alone at worst over four seeds; mask unit testbench 23 of 23 with 14 planted faults caught; top-level cases mask_start, mask_commit and mask_reset pass | doc/spec.rst (Module hit mask), DR-79 |
