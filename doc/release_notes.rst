@@ -8,7 +8,9 @@ Version 1.2 shortens the design's own latency from an event's last trailer at th
 its region headers at the lane pins, so that more of the expected lane records leave before
 their deadline. VERSION reads 00010002h. The deadline, the lane format and load, the bin
 store's capacity, the 2 us rule and the input that never stalls are those of version 1.1.
-No place and route of this version has been made, so it is not released.
+Its first place and route (run 34, runs/pnr-34-release-1.2.md) missed the core clock on
+both routed seeds (71.2 and 77.3 MHz) on the hit router's arbitration path, and the
+committed seed did not finish, so it is not released.
 
 - **Trailer to header.** On the directed case own_slot_47 (a 47-hit link whose last hit files
   in layer 5, an own-slot seed behind the slot marker) the time falls from 59.0 to 40.6 core
@@ -28,8 +30,8 @@ No place and route of this version has been made, so it is not released.
   checks that no read meets a cascade write of its column, and the store-pipeline Murphi
   model passes with the earlier pulse (DR-80, DR-81).
 
-What is open for version 1.2 is in the README's known issues, first among them that it has
-had no place and route.
+What is open for version 1.2 is in the README's known issues, first among them the hit
+router's core path and the closing run.
 
 Version 1.1
 -----------

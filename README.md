@@ -89,12 +89,16 @@ The RTL on main is that of release 1.2 (VERSION 00010002h), which shortens the t
 event's last trailer at the pins to its region header from 59.0 to 40.6 core cycles on the
 directed case own_slot_47, below the 42.2 that the specification asks for, and raises the
 delivered fraction at full load from 80.59 to 89.38 % at 120 hits and from 79.90 to
-88.67 % at 140 (runs/fullload-14.md). It is not closed either: no place and route of it has
-been made (known issue 16). `make test` passed all 22 checks on a clean clone of 99b4613
-(the release 1.2 RTL) with an empty HOME and CI=true in 13.0 minutes (the top-level
-testbench 58 runs with the listed miss reset_eth, 98.3 % line coverage, 4,019 of 4,087
-lines, and the store unit step with the listed miss DR-24). Later commits change documents
-and run records only. Rows of the table below that name release 1.0 or 1.1 runs keep those figures.
+88.67 % at 140 (runs/fullload-14.md). It is not closed. Its first place and route, run 34
+(`make full` from a clean clone of 11ff423 with seeds 5 to 8 added, runs/pnr-34-release-1.2.md),
+routed two seeds, and both miss the core clock (71.2 and 77.3 MHz) on the hit router's
+arbitration path; the committed seed 2 ended unrouted, and two seeds stalled in legalisation
+(known issue 16). On the RTL of 11ff423, `make tb` passed 58 runs with the listed miss
+reset_eth (98.3 % line coverage, 4,019 of 4,087 lines), both `make fullload` runs passed with
+the figures of runs/fullload-14.md, and `make icarus` passed. `make test` passed all 22 checks
+on a clean clone of dabd002 (the release 1.2 RTL with the later testbench changes) with an
+empty HOME and CI=true, with the store unit step's listed miss DR-24. Rows of the table below
+that name release 1.0 or 1.1 runs keep those figures.
 
 | Part | State | Evidence |
 |---|---|---|
@@ -115,11 +119,11 @@ and run records only. Rows of the table below that name release 1.0 or 1.1 runs 
 | Top-level testbench | 52 runs in Verilator on 0a54c48, 51 pass and reset_eth is a listed miss (known issue 15); line coverage 98.3 % (3,949 of 4,019 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | the smoke case passes on the synthesized netlist of the release 1.2 RTL (`make gate` on main at deb482f, synthesis key 2121f02197a500c5, 1,758 s after a 341 s build), of the release 1.1 RTL (440e714, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
 | Full load | both `make fullload` runs pass on the release 1.2 RTL (451a0d1) at 130.4 and 142.2 M hits/s: delivered 89.38 and 88.67 % of expected lane records (80.59 and 79.90 % on release 1.1, runs/fullload-13.md), 72.93 and 69.82 % for own-slot seeds, engine allowance needed 270 and 280 ns of 670, 1,300 of 6,583 and 1,412 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-14.md, runs/fullload-13.md, runs/fullload-12.md |
-| Full-size place and route | release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
+| Full-size place and route | release 1.2, run 34 from a clean clone of 11ff423: no sign-off; seeds 5 and 6 route and miss the core (71.2 and 77.3 MHz, the hit router's `link_mode` into an input buffer's head load) with the lane clock at 102.1 and 102.3 MHz, 49 of 49 crossing rows and every routed I/O row within budget on both; seeds 3 and 4 stalled in legalisation; seeds 1 and 2 ended unrouted when every process on the machine stopped (runs/pnr-34-release-1.2.md). Release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
 | Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
 | Planted faults | M1 to M9 caught (M8 in the counters, M9 in the mask); the fall-through FIFO tests catch their 37 planted faults | `tests/mutants.tsv`, `tb/unit/fifo/mutants.sh` |
-| Release 1.2 cuts | link FIFO fall-through with a Gray empty test, converter stage 5 into its FIFO, marker loaded at the trailer's pop and straight into an idle router buffer, filed pulse from cascade stage 6 into the event table in one cycle, layer FIFO fall-through, lane buffer direct write, lane queue early fetch and headers straight from its head; each unit alone above a third over its clock (store 133.1 / 132.8, router 120.1 / 118.4, converter 143.9 / 145.8, query side 109.1 / 118.2 MHz) except the lane clock of the I/O skeleton (124.8 / 126.7 against 133.3, 116.0 / 114.3 before); the least delay from a filed pulse to a read of its column is 7 cycles, checked in every top-level run; the store-pipeline Murphi model passes with the stage-6 pulse; review rows DR-77, DR-80 and DR-81 | runs/ooc-r12-*.md, runs/fullload-14.md, doc/design_review.rst |
+| Release 1.2 cuts | link FIFO fall-through with a Gray empty test, converter stage 5 into its FIFO, marker loaded at the trailer's pop and straight into an idle router buffer, filed pulse from cascade stage 6 into the event table in one cycle, layer FIFO fall-through, lane buffer direct write, lane queue early fetch and headers straight from its head; each unit alone above a third over its clock (store 133.1 / 132.8, router 120.1 / 118.4, converter 143.9 / 145.8, query side 109.1 / 118.2 MHz) except the I/O skeleton, whose lane clock gives 129.8, 120.5, 132.6 and 124.9 MHz on seeds 1 to 4 with each lane's own timebase copy, and whose hit link clocks are below 133.3 MHz as well (runs/ooc-r12-lane-2.md); the link FIFO's RAM data has a LUT RAM crossing row of 15.0 ns; the least delay from a filed pulse to a read of its column is 7 cycles, checked in every top-level run; the store-pipeline Murphi model passes with the stage-6 pulse; review rows DR-77, DR-80 and DR-81 | runs/ooc-r12-*.md, runs/fullload-14.md, doc/design_review.rst |
 
 ## Known issues
 
@@ -234,26 +238,42 @@ and run records only. Rows of the table below that name release 1.0 or 1.1 runs 
     `rst_eth` one eth_clk cycle later, `bus_req` stays high for that cycle and the
     testbench's check that the bus master never requests in reset fails. The RTL's reset
     fan-out or the check must change (tests/known_misses.txt).
-16. **Release 1.2 is not closed.** Its RTL has had no place and route. The trailer-to-header
-    cuts add about 500 LUTs to a design whose release 1.1 netlist already routes slowly and
-    misses the lane clock on two seeds of six (known issue 1), the lane buffer's direct write reaches across the die from the write
-    register to the output stage, and the new path from the six stores' `filed` into the
-    event table is not timed by the router alone. Alone, the lane clock of the I/O skeleton
-    reaches 124.8 and 126.7 MHz after the lane cuts (116.0 and 114.3 before), below a third
-    over 100 MHz, and the hit link clocks were below it before. The link FIFO's crossing now
-    gives its RAM data two read periods instead of three before the read register, which no
-    crossing row bounds. The router's one-cycle event table update relies on every layer
-    filing each marker once and in order, which only a simulation check holds. The
-    idle-span rule of the testbench still leaves out the first lane cycle of an idle span,
-    which the lane no longer always spends. The trailer probe's step "Router boundary
-    register and event table" keeps its release 1.1 name, though the register is gone.
-    Release 1.2 has had no review of the own-slot budget at the full-load stimulus's link
-    offsets (an own-slot event completes 830 ns after its first seed there, against the
-    740 ns of the specification's own-slot case).
+16. **Release 1.2 is not closed, and its hit router misses the core clock.** In run 34
+    (runs/pnr-34-release-1.2.md) seeds 5 and 6 routed and missed the core at 71.2 and
+    77.3 MHz. Every core path within a nanosecond of the period is in the hit router, from a
+    link's `link_mode` through the arbitration and an output buffer's free pair test into an
+    input buffer's head load (14.04 and 12.94 ns, about nine LUT levels, 3.9 ns of route on
+    the first hop of seed 6). Alone the router gives 120.1 and 118.4 MHz, so the full design
+    adds 3 to 4 ns of route, and the release 1.2 marker load at the pop makes the path
+    deeper than release 1.1's worst core path (11.85 ns from the same registers). The RTL
+    must change before a closing run. The committed seed 2 ended unrouted at 12,267 s with
+    9,920 overused wires when every process on the machine stopped, for a reason not known,
+    and seeds 3 and 4 stalled in the logic legalisation, which every seed of release 1.1
+    passed. The lane clock met 100 MHz on both routed seeds with 2 % to spare (the lane
+    queue's read acknowledge and the spy ring's part flag). The design takes 70,527 of
+    83,640 LUT sites (84 %, 2,022 more than release 1.1), and routing took 7,385 and 9,446 s.
+    Alone, the lane clock of the I/O skeleton stays below a third over 100 MHz (129.8,
+    120.5, 132.6 and 124.9 MHz on seeds 1 to 4, set by the lane queue's `room` logic), its
+    hit link clocks are below 133.3 MHz on every seed, and link 1 misses 100 MHz on seed 3
+    (97.2 MHz), which the skeleton's placement of the link's counters may cause
+    (runs/ooc-r12-lane-2.md). The router's one-cycle event table update relies on every
+    layer filing each marker once and in order, which only a simulation check holds. A typical
+    own-slot region fits on an idle lane at the full-load offsets (26 short records), so the
+    7,213 records that own-slot seeds lose to the design at 120 hits fall on longer regions,
+    slower events and regions that wait for an engine or a lane, and the loss is not split
+    between these causes (doc/spec.rst, Own slot at the full-load offsets). The `DRAIN_CYCLES` comment of `rtl/hit_router.sv` still gives the release 1.1
+    drain figure and the boundary register, which the RTL freeze left as they are. The lane
+    transmitter's back-to-back unit run tests lane 0 only, never fills the queue, never
+    wraps the lane time and never resets during traffic, and its coverage check needs two
+    headers in a 7.5 ns window, which a change of timing can miss. The top-level idle rule
+    judges the lanes by statistics, so a fault that adds an idle cycle only now and then
+    can pass.
 17. **Repeated testbench code.** `tb/unit/store/tb_store_order.sv` repeats the store harness
     of `tb_layer_store.sv` (about 28 lines), `tb/unit/fifo/` repeats a traffic block of
     `tb/unit/counters/tb_bin_counters.sv` and a crossing check of `tb/unit/io/tb_cdc_fifo.sv`,
     `tb/unit/order/` checks with its own monitor what `tb/tb_read_order.sv` checks in every
     top-level run, and the unit run scripts repeat their run-and-count loop. The module mask
-    testbench repeats the conversion model of `tb_l2g_converter.sv`. None of these is shared
+    testbench repeats the conversion model of `tb_l2g_converter.sv`. The I/O skeleton
+    repeats the lane timebase of `rtl/jroi_top.sv` (seven lines), and the back-to-back lane
+    run writes its stimulus parts with lines of the same shape. None of these is shared
     yet.
