@@ -119,7 +119,7 @@ that name release 1.0 or 1.1 runs keep those figures.
 | Top-level testbench | 52 runs in Verilator on 0a54c48, 51 pass and reset_eth is a listed miss (known issue 15); line coverage 98.3 % (3,949 of 4,019 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes | `doc/testplan.rst` |
 | Gate level | the smoke case passes on the synthesized netlist of the release 1.2 RTL (`make gate` on main at deb482f, synthesis key 2121f02197a500c5, 1,758 s after a 341 s build), of the release 1.1 RTL (440e714, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
 | Full load | both `make fullload` runs pass on the release 1.2 RTL (451a0d1) at 130.4 and 142.2 M hits/s: delivered 89.38 and 88.67 % of expected lane records (80.59 and 79.90 % on release 1.1, runs/fullload-13.md), 72.93 and 69.82 % for own-slot seeds, engine allowance needed 270 and 280 ns of 670, 1,300 of 6,583 and 1,412 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-14.md, runs/fullload-13.md, runs/fullload-12.md |
-| Full-size place and route | release 1.2, run 34 from a clean clone of 11ff423: no sign-off; seeds 5 and 6 route and miss the core (71.2 and 77.3 MHz, the hit router's `link_mode` into an input buffer's head load) with the lane clock at 102.1 and 102.3 MHz, 49 of 49 crossing rows and every routed I/O row within budget on both; seeds 3 and 4 stalled in legalisation; seeds 1 and 2 ended unrouted when every process on the machine stopped (runs/pnr-34-release-1.2.md). Release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
+| Full-size place and route | release 1.2, run 34 from a clean clone of 11ff423: no sign-off; seeds 5 and 6 route and miss the core (71.2 and 77.3 MHz, the hit router's `link_mode` into an input buffer's head load) with the lane clock at 102.1 and 102.3 MHz, 49 of 49 crossing rows and every routed I/O row within budget on both; seeds 3 and 4 stalled in legalisation; seeds 1 and 2 ended unrouted when the build disk filled up (runs/pnr-34-release-1.2.md). Release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
 | Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
 | Planted faults | M1 to M9 caught (M8 in the counters, M9 in the mask); the fall-through FIFO tests catch their 37 planted faults | `tests/mutants.tsv`, `tb/unit/fifo/mutants.sh` |
@@ -247,8 +247,8 @@ that name release 1.0 or 1.1 runs keep those figures.
     adds 3 to 4 ns of route, and the release 1.2 marker load at the pop makes the path
     deeper than release 1.1's worst core path (11.85 ns from the same registers). The RTL
     must change before a closing run. The committed seed 2 ended unrouted at 12,267 s with
-    9,920 overused wires when every process on the machine stopped, for a reason not known,
-    and seeds 3 and 4 stalled in the logic legalisation, which every seed of release 1.1
+    9,920 overused wires when the build disk filled up and every process on the machine
+    stopped, and seeds 3 and 4 stalled in the logic legalisation, which every seed of release 1.1
     passed. The lane clock met 100 MHz on both routed seeds with 2 % to spare (the lane
     queue's read acknowledge and the spy ring's part flag). The design takes 70,527 of
     83,640 LUT sites (84 %, 2,022 more than release 1.1), and routing took 7,385 and 9,446 s.

@@ -18,8 +18,10 @@ TRELLIS_FF 48,800, TRELLIS_RAMW 1,259, DP16KD 182 of 208, MULT18X18D 67 of 156.
 | 6 | legalised | 1,288,003 iterations, 7,385 s | 77.26 FAIL | 102.31 | pass | 49 of 49 |
 | 7, 8 | legalised | stopped after about 55 minutes of routing, to leave the cores to seeds 1 and 2 | | | | |
 
-At about 02:43 every process on the machine ended, the routers of seeds 1 and 2 among them,
-and neither wrote a status or a routed netlist. The cause is not known. Seed 2 was still
+At about 02:43 the build disk filled up (the build folders of earlier runs had grown to
+116 GB) and every process on the machine ended, the routers of seeds 1 and 2 among them, so
+neither wrote a status or a routed netlist. A test run started at 02:50 failed with `No
+space left on device`. Seed 2 was still
 converging, with 9,920 overused wires after 1,442,000 iterations and 12,267 s (release 1.1's
 seed 2 had 3,603 left at 10,431 s in run 33 and routed at 11,046 s). How long it would have
 taken and what timing it would have given are unknown. `tools/pnr_report.py` on seeds 2, 1, 3, 4 stops at seed 2's
