@@ -101,13 +101,21 @@ module hit_router
 
   // INPUT BUFFERS
   // The kind and target layer of each word are decoded on the way in and kept beside it.
-  // The event number travels in the payload ring, off the pop path.
+  // The event number travels in the payload ring, off the pop path. The buffer also keeps
+  // the target flags of a link in LINK_PASS and the trailer flag of a live link in LINK_PASS
+  // (pass_flags). They are the arbiters' requests and the release's trailer test without the
+  // link mode and liveness in front.
   typedef struct packed {
-    logic [NUM_LAYERS-1:0] target;   // hit for that layer
+    logic [NUM_LAYERS-1:0] target;
+    logic                  trailer;
+  } pass_flags_t;
+
+  typedef struct packed {
     logic                  bad_hit;  // hit for a layer that does not exist
     logic                  header;
-    logic                  trailer;
     logic                  end_bad;
+    logic [NUM_LAYERS-1:0] target;   // hit for that layer
+    logic                  trailer;
   } head_flags_t;
 
   typedef struct packed {
@@ -126,6 +134,10 @@ module hit_router
   link_payload_t         head_payload [NUM_LINKS];
   link_payload_t         popped       [NUM_LINKS];
   head_flags_t           head_flags   [NUM_LINKS];
+  pass_flags_t           pass_flags   [NUM_LINKS];
+  pass_flags_t           pass_gate    [NUM_LINKS];
+  logic [NUM_LINKS-1:0]  pass_next;                 // link mode LINK_PASS in the next cycle
+  logic [NUM_LINKS-1:0]  live_next;
   logic                  head_valid   [NUM_LINKS];
   logic                  head_pop     [NUM_LINKS];
 
@@ -142,6 +154,7 @@ module hit_router
 
     router_input #(
       .CONTROL_WIDTH($bits(head_flags_t)),
+      .GATED_WIDTH($bits(pass_flags_t)),
       .PAYLOAD_WIDTH($bits(link_payload_t))
     ) buffer (
       .clk, .rst,
@@ -149,12 +162,14 @@ module hit_router
       .in_payload({in_word[k].event_number, in_word[k].bin, in_word[k].phi, in_word[k].z,
                    in_word[k].r}),
       .in_valid(in_valid[k]), .in_ready(in_ready[k]),
-      .head_control(head_flags[k]), .head_payload(head_payload[k]),
+      .head_control(head_flags[k]), .gate_next(pass_gate[k]), .head_gated(pass_flags[k]),
+      .head_payload(head_payload[k]),
       .popped_payload(popped[k]),
       .head_valid(head_valid[k]), .head_pop(head_pop[k])
     );
 
     assign head_event[k] = head_payload[k].event_number;
+    assign pass_gate[k]  = {{NUM_LAYERS{pass_next[k]}}, pass_next[k] && live_next[k]};
   end
 
   // LINK LIVENESS
@@ -173,24 +188,21 @@ module hit_router
     for (int k = 0; k < NUM_LINKS; k++)
       has_word[k] = arrival[k] || head_valid[k];
 
+  always_comb
+    for (int k = 0; k < NUM_LINKS; k++)
+      live_next[k] = !rst && (link_present[k]
+                              || link_live[k] && (has_word[k] || quiet[k] != 5'(DRAIN_CYCLES - 1)));
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < NUM_LINKS; k++) begin
-      if (link_present[k]) begin
-        link_live[k] <= 1'b1;
-        quiet[k]     <= '0;
-      end else if (has_word[k]) begin
+    link_live <= live_next;
+    for (int k = 0; k < NUM_LINKS; k++)
+      if (link_present[k] || has_word[k])
         quiet[k] <= '0;
-      end else if (quiet[k] == 5'(DRAIN_CYCLES - 1)) begin
-        link_live[k] <= 1'b0;
-      end else begin
+      else if (quiet[k] != 5'(DRAIN_CYCLES - 1))
         quiet[k] <= quiet[k] + 1'b1;
-      end
-    end
-    if (rst) begin
-      link_live <= '0;
+    if (rst)
       for (int k = 0; k < NUM_LINKS; k++)
         quiet[k] <= '0;
-    end
   end
 
   // TIME-OUTS
@@ -287,7 +299,7 @@ module hit_router
       in_pass[k]   = link_live[k] && link_mode[k][1];
 
       down_now[k]     = !link_live[k] && pending[k];
-      end_good[k]     = in_pass[k] && head_flags[k].trailer;
+      end_good[k]     = pass_flags[k].trailer;
       end_bad[k]      = in_pass[k] && (is_header[k] || head_flags[k].end_bad);
 
       join_now[k]     = 1'b0;
@@ -455,6 +467,7 @@ module hit_router
   // the arbiters two cycles after open_event at the earliest, from a link that joined in the
   // open cycle, and the hold that the open raises is set in that cycle.
   logic [2:0]            marker_lag [NUM_LAYERS];
+  logic [NUM_LAYERS-1:0] lag_one;        // marker_lag is 1, kept apart to save the compare
   logic [NUM_LAYERS-1:0] marker_due;
   logic [NUM_LAYERS-1:0] marker_now;     // release condition of this cycle
   logic [NUM_LAYERS-1:0] release_now;    // released by this cycle's trailers, no hit waiting
@@ -467,7 +480,7 @@ module hit_router
     for (int l = 0; l < NUM_LAYERS; l++) begin
       hit_at_head[l] = 1'b0;
       for (int k = 0; k < NUM_LINKS; k++) begin
-        request[l][k]  = link_mode[k][1] && head_flags[k].target[l];
+        request[l][k]  = pass_flags[k].target[l];
         hit_at_head[l] |= head_flags[k].target[l];
       end
     end
@@ -475,10 +488,10 @@ module hit_router
   always_comb
     for (int l = 0; l < NUM_LAYERS; l++) begin
       logic waiting;
-      waiting = marker_lag[l] == 3'd1 && filing_active
+      waiting = lag_one[l] && filing_active
                 && (expected & layer_link_mask[l] & ~finished & ~end_good) != '0;
       marker_now[l]  = marker_lag[l] != '0 && !waiting && sequence_state != SEQ_SCRUB;
-      release_now[l] = marker_lag[l] == 3'd1 && filing_active && sequence_state != SEQ_SCRUB
+      release_now[l] = lag_one[l] && filing_active && sequence_state != SEQ_SCRUB
                        && (layer_pending[l] & ~end_good) == '0 && !hit_at_head[l];
     end
 
@@ -511,7 +524,8 @@ module hit_router
 
   // Each link works out whether it wins its layer, so the pop needs no wide OR of grants.
   // Requests leave out link_live to keep it off the pop path. A hit of a link that has just
-  // dropped can still be filed in that cycle, and the word is one of its live event.
+  // dropped can still be filed in that cycle, and the word is one of its live event. The
+  // requests are registers in the input buffers, so the link modes are not on this path.
   logic [NUM_LAYERS-1:0] layer_open, layer_open_pair;
   logic [NUM_LAYERS-1:0] wins_first [NUM_LINKS];
   logic [NUM_LAYERS-1:0] wins_second [NUM_LINKS];
@@ -537,7 +551,7 @@ module hit_router
         wins_first[k][l]  = layer_open[l] && none;
         wins_second[k][l] = layer_open_pair[l] && single;
       end
-      granted[k] = (head_flags[k].target & (wins_first[k] | wins_second[k])) != '0;
+      granted[k] = (pass_flags[k].target & (wins_first[k] | wins_second[k])) != '0;
     end
 
     for (int l = 0; l < NUM_LAYERS; l++) begin
@@ -567,7 +581,8 @@ module hit_router
   always_comb
     for (int k = 0; k < NUM_LINKS; k++)
       head_pop[k] = !link_live[k] && head_valid[k]
-                    || link_mode[k][1] && (granted[k] || is_end[k] || head_flags[k].bad_hit)
+                    || granted[k]
+                    || link_mode[k][1] && (is_end[k] || head_flags[k].bad_hit)
                     || link_live[k] && !link_mode[k][1] && head_valid[k] && !is_header[k]
                     || take[k];
 
@@ -623,24 +638,35 @@ module hit_router
   end
 
   // LINK MODES
-  always_ff @(posedge clk) begin
+  // A link enters LINK_PASS only with a take, which pops the header, so the pass flags of
+  // the input buffer load in every cycle that the gate rises.
+  link_mode_t mode_next [NUM_LINKS];
+
+  always_comb
     for (int k = 0; k < NUM_LINKS; k++) begin
-      if (!link_live[k])
-        link_mode[k] <= LINK_WAIT;
+      mode_next[k] = link_mode[k];
+      if (rst || !link_live[k])
+        mode_next[k] = LINK_WAIT;
       else
         case (link_mode[k])
           LINK_PASS:
             if (is_end[k] || is_header[k])
-              link_mode[k] <= LINK_WAIT;
+              mode_next[k] = LINK_WAIT;
             else if (timeout_now[k])
-              link_mode[k] <= LINK_DISCARD;
+              mode_next[k] = LINK_DISCARD;
           LINK_DISCARD:
             if (is_header[k] || is_end[k])
-              link_mode[k] <= LINK_WAIT;
+              mode_next[k] = LINK_WAIT;
           default:
             if (take[k])
-              link_mode[k] <= take_join[k] && !timeout_now[k] ? LINK_PASS : LINK_DISCARD;
+              mode_next[k] = take_join[k] && !timeout_now[k] ? LINK_PASS : LINK_DISCARD;
         endcase
+      pass_next[k] = mode_next[k][1];
+    end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      link_mode[k] <= mode_next[k];
 
       if (!link_live[k] || link_mode[k][0] && (take[k] || head_valid[k] && !is_header[k]))
         mismatch_reported[k] <= 1'b0;
@@ -648,11 +674,17 @@ module hit_router
         mismatch_reported[k] <= 1'b1;
     end
     if (rst)
-      for (int k = 0; k < NUM_LINKS; k++) begin
-        link_mode[k] <= LINK_WAIT;
+      for (int k = 0; k < NUM_LINKS; k++)
         mismatch_reported[k] <= 1'b0;
-      end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int k = 0; k < NUM_LINKS; k++)
+      if (!rst && (pass_flags[k].target !== (link_mode[k][1] ? head_flags[k].target : '0)
+                   || pass_flags[k].trailer !== (in_pass[k] && head_flags[k].trailer)))
+        $error("hit_router: pass flags of link %0d differ from its mode and head", k);
+`endif
 
   always_ff @(posedge clk) begin
     event_mismatch <= mismatch_now;
@@ -792,12 +824,16 @@ module hit_router
         mark_event[l] <= mark_event[l] + 1'b1;
 
     for (int l = 0; l < NUM_LAYERS; l++)
-      if (priming)
+      if (priming) begin
         marker_lag[l] <= '0;
-      else if (open_event && !load_marker[l])
+        lag_one[l]    <= 1'b0;
+      end else if (open_event && !load_marker[l]) begin
         marker_lag[l] <= marker_lag[l] + 1'b1;
-      else if (load_marker[l] && !open_event)
+        lag_one[l]    <= marker_lag[l] == '0;
+      end else if (load_marker[l] && !open_event) begin
         marker_lag[l] <= marker_lag[l] - 1'b1;
+        lag_one[l]    <= marker_lag[l] == 3'd2;
+      end
 
     if (slot_taken) begin
       slot_seen       <= slot_number;
@@ -816,10 +852,18 @@ module hit_router
     end
     if (rst) begin
       slot_seen_valid <= 1'b0;
+      lag_one         <= '0;
       for (int l = 0; l < NUM_LAYERS; l++)
         marker_lag[l] <= '0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int l = 0; l < NUM_LAYERS; l++)
+      if (!rst && lag_one[l] !== (marker_lag[l] == 3'd1))
+        $error("hit_router: lag_one of layer %0d differs from marker_lag %0d", l, marker_lag[l]);
+`endif
 
   // RESYNCHRONIZATION
   logic all_filed;

@@ -1,6 +1,7 @@
 // Two-word link input buffer whose payload never waits on the pop.
 module router_input #(
   parameter int CONTROL_WIDTH = 8,
+  parameter int GATED_WIDTH   = 1,           // low control bits with a gated copy
   parameter int PAYLOAD_WIDTH = 8
 ) (
   input  logic                     clk,
@@ -12,6 +13,8 @@ module router_input #(
   output logic                     in_ready,
 
   output logic [CONTROL_WIDTH-1:0] head_control,
+  input  logic [GATED_WIDTH-1:0]   gate_next,   // head_gated follows the head in the next cycle
+  output logic [GATED_WIDTH-1:0]   head_gated,
   output logic [PAYLOAD_WIDTH-1:0] head_payload,
   output logic [PAYLOAD_WIDTH-1:0] popped_payload,  // the entry popped in the previous cycle
   output logic                     head_valid,
@@ -25,32 +28,45 @@ module router_input #(
   logic                     spare_valid;
   logic                     store;
   logic                     load_head;
+  logic [CONTROL_WIDTH-1:0] next_control;
 
-  assign in_ready  = !rst && !spare_valid;
-  assign store     = in_valid && !spare_valid;
-  assign load_head = head_pop || !head_valid;
+  assign in_ready     = !rst && !spare_valid;
+  assign store        = in_valid && !spare_valid;
+  assign load_head    = head_pop || !head_valid;
+  assign next_control = spare_valid ? spare_control : in_valid ? in_control : '0;
 
   // The head control is zero while the buffer is empty, so no flag needs head_valid.
   always_ff @(posedge clk)
     if (load_head)
-      head_control <= spare_valid ? spare_control : in_valid ? in_control : '0;
+      head_control <= next_control;
+
+  // GATED COPY
+  // Each bit of head_gated is its bit of head_control while its gate was set in the cycle
+  // before. It shares the load enable of the head and is cleared through its own reset, so
+  // the gate adds no logic after the pop. This holds only if a gate rises in a cycle that
+  // loads the head.
+  always_ff @(posedge clk)
+    for (int i = 0; i < GATED_WIDTH; i++)
+      if (rst || !gate_next[i])
+        head_gated[i] <= 1'b0;
+      else if (load_head)
+        head_gated[i] <= next_control[i];
 
   always_ff @(posedge clk)
     if (!spare_valid)
       spare_control <= in_control;
 
   always_ff @(posedge clk) begin
-    if (load_head) begin
-      head_valid  <= spare_valid || store;
-      spare_valid <= 1'b0;
-    end else if (store) begin
-      spare_valid <= 1'b1;
-    end
-    if (rst) begin
-      head_valid  <= 1'b0;
-      spare_valid <= 1'b0;
-    end
+    if (load_head)
+      head_valid <= spare_valid || store;
+    if (rst)
+      head_valid <= 1'b0;
   end
+
+  // spare_valid takes the pop as data, not as a synchronous reset, to keep the pop off the
+  // slice's reset input.
+  always_ff @(posedge clk)
+    spare_valid <= !rst && !load_head && (spare_valid || store);
 
   // PAYLOAD RING
   // Written once and read through a pointer, so the pop drives one flop of the payload path.

@@ -32,6 +32,7 @@ module router_skid #(
   logic                 arriving_first, arriving_second;
   logic                 read_second;       // the next word is the pair in bank 1
   logic [ADDR_BITS:0]   stored;            // written and not yet read into the head
+  logic [ADDR_BITS:0]   filled;            // stored with this cycle's arrivals
 
   always_ff @(posedge clk) begin
     if (arriving_first)
@@ -60,6 +61,9 @@ module router_skid #(
 
   assign first_arriving = arriving_first;
 
+  // The read only picks one of two counts made beforehand, so the pop does not pass the adder.
+  assign filled = stored + (ADDR_BITS+1)'(arriving_first) + (ADDR_BITS+1)'(arriving_second);
+
   always_ff @(posedge clk)
     if (room)
       head_data <= read_second ? second_bank[second_read] : first_entry[WIDTH-1:0];
@@ -69,8 +73,7 @@ module router_skid #(
     arriving_second <= load_first && load_second;
     first_write     <= first_write + ADDR_BITS'(arriving_first);
     second_write    <= second_write + ADDR_BITS'(arriving_second);
-    stored          <= stored + (ADDR_BITS+1)'(arriving_first) + (ADDR_BITS+1)'(arriving_second)
-                       - (ADDR_BITS+1)'(read);
+    stored          <= read ? filled - 1'b1 : filled;
     if (read || direct)
       head_valid <= 1'b1;
     else if (take)
@@ -101,7 +104,8 @@ module router_skid #(
   // The arbiter sits far from the store that pops this buffer, so the free flags come from
   // a count of its own loads and of pops seen one cycle late, and the load loop stays
   // beside the arbiter. A late pop only delays a credit. Both flags are registers, and the
-  // loads of the cycle only pick one of three compares made on the count beforehand.
+  // loads of the cycle only pick one of three compares made on the count beforehand. The
+  // count itself picks one of three sums in the same way.
   logic               popped;
   logic [ADDR_BITS:0] held;                 // words loaded and not yet seen popped
   logic [ADDR_BITS:0] settled;              // held less the pop seen in this cycle
@@ -112,14 +116,22 @@ module router_skid #(
 
   always_ff @(posedge clk) begin
     popped <= take;
-    held   <= settled + (ADDR_BITS+1)'(loads[0]) + ((ADDR_BITS+1)'(loads[1]) << 1);
     case (loads)
-      2'b01:   {free, free_pair} <= {settled < (ADDR_BITS+1)'(DEPTH - 1),
-                                     settled < (ADDR_BITS+1)'(DEPTH - 2)};
-      2'b10:   {free, free_pair} <= {settled < (ADDR_BITS+1)'(DEPTH - 2),
-                                     settled < (ADDR_BITS+1)'(DEPTH - 3)};
-      default: {free, free_pair} <= {settled < (ADDR_BITS+1)'(DEPTH),
-                                     settled < (ADDR_BITS+1)'(DEPTH - 1)};
+      2'b01: begin
+        held              <= settled + (ADDR_BITS+1)'(1);
+        {free, free_pair} <= {settled < (ADDR_BITS+1)'(DEPTH - 1),
+                              settled < (ADDR_BITS+1)'(DEPTH - 2)};
+      end
+      2'b10: begin
+        held              <= settled + (ADDR_BITS+1)'(2);
+        {free, free_pair} <= {settled < (ADDR_BITS+1)'(DEPTH - 2),
+                              settled < (ADDR_BITS+1)'(DEPTH - 3)};
+      end
+      default: begin
+        held              <= settled;
+        {free, free_pair} <= {settled < (ADDR_BITS+1)'(DEPTH),
+                              settled < (ADDR_BITS+1)'(DEPTH - 1)};
+      end
     endcase
     if (rst) begin
       popped    <= 1'b0;
