@@ -114,6 +114,9 @@ differs from marker_lag 1".
 
 On 222aa5e `tools/lint.sh` is clean, `python3 tools/run_tb.py --icarus` passes (four-state
 run with traffic) and `tools/mutants.py run M2` catches its planted fault in the router.
+`tools/flow.sh pack` synthesizes and packs the whole design (synthesis key
+5f1119dd6573a380, BUILD check passed) with 42,483 LUT4 and 48,870 TRELLIS_FF, against
+42,483 and 48,836 in the release 1.2 netlist (key 2121f02197a500c5).
 
 ## Open
 
