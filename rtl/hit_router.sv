@@ -177,7 +177,7 @@ module hit_router
   // lock, and the link FIFO and converter still hold some of them. A link therefore stays
   // live after link_up falls until its input has been empty for DRAIN_CYCLES, so those words
   // and its LK_END_BAD are routed in order. The count covers the FIFO pointer crossing, the
-  // converter, the input buffer and the boundary register, about 13 cycles, with a margin.
+  // converter and the input buffer, 8 to 9 cycles and 13 to 14 with a hold, with a margin.
   localparam int DRAIN_CYCLES = 24;
 
   logic [NUM_LINKS-1:0] link_live;   // link_up, held until the link's words have drained
