@@ -10,7 +10,9 @@ their deadline. VERSION reads 00010002h. The deadline, the lane format and load,
 store's capacity, the 2 us rule and the input that never stalls are those of version 1.1.
 Its first place and route (run 34, runs/pnr-34-release-1.2.md) missed the core clock on
 both routed seeds (71.2 and 77.3 MHz) on the hit router's arbitration path, and the
-committed seed did not finish, so it is not released.
+committed seed did not finish, so it is not released. The RTL on main has since taken an
+arbitration cut in the hit router that keeps every cycle (runs/ooc-r12-router-2.md) and has
+had no place and route.
 
 - **Trailer to header.** On the directed case own_slot_47 (a 47-hit link whose last hit files
   in layer 5, an own-slot seed behind the slot marker) the time falls from 59.0 to 40.6 core

@@ -97,8 +97,11 @@ arbitration path; the committed seed 2 ended unrouted, and two seeds stalled in 
 reset_eth (98.3 % line coverage, 4,019 of 4,087 lines), both `make fullload` runs passed with
 the figures of runs/fullload-14.md, and `make icarus` passed. `make test` passed all 22 checks
 on a clean clone of dabd002 (the release 1.2 RTL with the later testbench changes) with an
-empty HOME and CI=true, with the store unit step's listed miss DR-24. Rows of the table below
-that name release 1.0 or 1.1 runs keep those figures.
+empty HOME and CI=true, with the store unit step's listed miss DR-24. Since run 34 the RTL on
+main takes the hit router's arbitration cut (e017470, runs/ooc-r12-router-2.md), which keeps
+every cycle and gives the router alone 127.5 and 122.4 MHz on seeds 1 and 2 (120.1 and 118.4
+before). It has had no place and route. Rows of the table below that name release 1.0 or
+1.1 runs keep those figures.
 
 | Part | State | Evidence |
 |---|---|---|
@@ -145,7 +148,8 @@ that name release 1.0 or 1.1 runs keep those figures.
 2. **Units alone have thin margins.** Against a third above their clocks (106.7 MHz for the
    core), the release 1.2 units give 109.1 and 118.2 MHz for the query side on seeds 1
    and 5, whose worst path (the lane take into the output stage level) leaves 2 %
-   (runs/ooc-r12-query.md), 120.1 and 118.4 MHz for the hit router, 133.1 and 132.8 MHz for
+   (runs/ooc-r12-query.md), 127.5 and 122.4 MHz for the hit router after its arbitration cut
+   (runs/ooc-r12-router-2.md), 133.1 and 132.8 MHz for
    the layer store with its counters, and rx_seed 134.1 MHz with the eye search
    (runs/seed-eye-02.md). Placement alone has moved units by 15 MHz between netlists, so
    another seed can miss.
@@ -245,8 +249,13 @@ that name release 1.0 or 1.1 runs keep those figures.
     input buffer's head load (14.04 and 12.94 ns, about nine LUT levels, 3.9 ns of route on
     the first hop of seed 6). Alone the router gives 120.1 and 118.4 MHz, so the full design
     adds 3 to 4 ns of route, and the release 1.2 marker load at the pop makes the path
-    deeper than release 1.1's worst core path (11.85 ns from the same registers). The RTL
-    must change before a closing run. The committed seed 2 ended unrouted at 12,267 s with
+    deeper than release 1.1's worst core path (11.85 ns from the same registers). Main's RTL
+    now takes the arbitration cut, in which the arbiters read request copies in the input
+    buffers and `link_mode` feeds only its own link's logic (router alone 127.5 and
+    122.4 MHz, runs/ooc-r12-router-2.md). It keeps every cycle, and a simulation check in
+    every run compares the copies with the mode and head they stand for, but it has had no
+    place and route and no review outside its own tests, and the arbiter is still six LUTs
+    to the input buffer enables. The committed seed 2 ended unrouted at 12,267 s with
     9,920 overused wires when the build disk filled up and every process on the machine
     stopped, and seeds 3 and 4 stalled in the logic legalisation, which every seed of release 1.1
     passed. The lane clock met 100 MHz on both routed seeds with 2 % to spare (the lane
@@ -261,8 +270,7 @@ that name release 1.0 or 1.1 runs keep those figures.
     own-slot region fits on an idle lane at the full-load offsets (26 short records), so the
     7,213 records that own-slot seeds lose to the design at 120 hits fall on longer regions,
     slower events and regions that wait for an engine or a lane, and the loss is not split
-    between these causes (doc/spec.rst, Own slot at the full-load offsets). The `DRAIN_CYCLES` comment of `rtl/hit_router.sv` still gives the release 1.1
-    drain figure and the boundary register, which the RTL freeze left as they are. The lane
+    between these causes (doc/spec.rst, Own slot at the full-load offsets). The lane
     transmitter's back-to-back unit run tests lane 0 only, never fills the queue, never
     wraps the lane time and never resets during traffic, and its coverage check needs two
     headers in a 7.5 ns window, which a change of timing can miss. The top-level idle rule
