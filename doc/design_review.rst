@@ -837,3 +837,19 @@ case names are those of tests/cases.
        7 cycles against the 8 then stated, and it passes at 7. ``tb/tb_read_order.sv`` in
        every top-level run reports 7 on own_slot_47, seeds_own_slot, full_load_short,
        dense and smoke, and fails with its bound set at 8.
+   * - DR-82
+     - high
+     - The first place and route of release 1.2 (run 34) misses the core clock on both routed
+       seeds, 71.2 and 77.3 MHz. Every core path within a nanosecond of the period runs from
+       a link's ``link_mode`` through the arbiters of all six layers into an input buffer's
+       head load, about nine LUT levels with up to 3.9 ns on the first route, because one
+       mode bit fed 17 to 32 LUT inputs across the four links' grant logic.
+     - Open. The arbiters and the release's trailer test now read request copies kept in
+       each input buffer, which load with the head and are gated by the link's next mode, so
+       ``link_mode`` feeds only its own link (runs/ooc-r12-router-2.md). The cycles are
+       unchanged. The router alone gives 127.5 and 122.4 MHz on seeds 1 and 2, against 120.1
+       and 118.4. No place and route of the change has been made.
+     - A simulation check in ``rtl/hit_router.sv`` compares the copies with the mode and
+       head flags in every run and stopped the router unit testbench on a planted fault. The
+       router unit testbench passes 59 of 59 and six top-level cases give the REPORT lines of
+       the RTL before the change. The closing place and route is open.
