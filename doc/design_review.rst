@@ -11,8 +11,8 @@ depths and hand-overs through cycle by cycle. DR-46 and DR-47 were found by the 
 reset runs, DR-48 and DR-49 by the full-load runs on the pipelined RTL, DR-50 and DR-51
 by the bridge unit testbench, and DR-52 in a reading of the fourth round of path fixes.
 DR-76, DR-78 and DR-79 come from the review of the plan of release 1.1. DR-77 and DR-80
-come from the same review and belong to release 1.2, and DR-81 onward from the review of
-the release 1.2 latency cuts as built. A test marked planned does not exist yet, and the
+come from the same review and belong to release 1.2, DR-81 from the review of the release
+1.2 latency cuts as built, and DR-82 from the first place and route of release 1.2. A test marked planned does not exist yet, and the
 case names are those of tests/cases.
 
 .. list-table:: Findings
