@@ -100,8 +100,13 @@ on a clean clone of dabd002 (the release 1.2 RTL with the later testbench change
 empty HOME and CI=true, with the store unit step's listed miss DR-24. Since run 34 the RTL on
 main takes the hit router's arbitration cut (e017470, runs/ooc-r12-router-2.md), which keeps
 every cycle and gives the router alone 127.5 and 122.4 MHz on seeds 1 and 2 (120.1 and 118.4
-before). It has had no place and route. Rows of the table below that name release 1.0 or
-1.1 runs keep those figures.
+before). It has had no place and route. On that RTL `make test` passed all 22 checks on a
+clean clone of c6480d4 with an empty HOME and CI=true in 15.6 minutes (the top-level testbench
+58 runs with the listed miss reset_eth, 98.3 % line coverage, 4,040 of 4,108 lines), and both
+`make fullload` runs on 460cc72 give the figures of runs/fullload-14.md (89.38 and 88.67 %
+delivered, least trailer to header 499.1 ns), and `make gate` on 460cc72 passes the smoke
+case on its netlist (synthesis key b4299f61ddaf1c6d, 1,682 s after a 409 s build). Rows of
+the table below that name release 1.0 or 1.1 runs keep those figures.
 
 | Part | State | Evidence |
 |---|---|---|
