@@ -7,6 +7,7 @@ passed=0
 failed=0
 
 common=(sim/ecp5_io_models.sv rtl/jroi_pkg.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/store_fifo.sv rtl/link_fifo.sv rtl/clock_monitor.sv rtl/link_align.sv)
+lane_tx_files=(rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv)
 
 # Build and run one testbench from the sources under $1. A missing TEST line, a build
 # error or a time-out counts as a failure.
@@ -46,8 +47,8 @@ all_tests() {
   for split in 75 92 110; do
     run_tb "$source" "${prefix}seed_rx_split_$split" tb_seed_rx "-GSPLIT_TAP=$split" rtl/seed_rx.sv tb/unit/io/tb_seed_rx.sv; report $? "${prefix}seed_rx_split_$split"
   done
-  run_tb "$source" "${prefix}lane_tx" tb_lane_tx "" rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv; report $? "${prefix}lane_tx"
-  run_tb "$source" "${prefix}lane_tx_back_to_back" tb_lane_tx "-GBACK_TO_BACK=1" rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv; report $? "${prefix}lane_tx_back_to_back"
+  run_tb "$source" "${prefix}lane_tx" tb_lane_tx "" "${lane_tx_files[@]}"; report $? "${prefix}lane_tx"
+  run_tb "$source" "${prefix}lane_tx_back_to_back" tb_lane_tx "-GBACK_TO_BACK=1" "${lane_tx_files[@]}"; report $? "${prefix}lane_tx_back_to_back"
   for corner in "fast 3.0" "slow 5.0"; do
     set -- $corner
     run_tb "$source" "${prefix}sram_turn_$1" tb_sram_turn "--timescale 1ns/1ps -GBOARD_DELAY=$2" \
@@ -119,9 +120,9 @@ PY
         hit_link_*)  link=${test#hit_link_}
                      run_tb "$copy" "m${index}_$test" tb_hit_link "-GLINK=$link -GECLK_INDEX=$((link % 2))" rtl/hit_link_rx.sv tb/unit/io/tb_hit_link.sv ;;
         seed_rx)     run_tb "$copy" "m${index}_$test" tb_seed_rx "" rtl/seed_rx.sv tb/unit/io/tb_seed_rx.sv ;;
-        lane_tx)     run_tb "$copy" "m${index}_$test" tb_lane_tx "" rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv ;;
+        lane_tx)     run_tb "$copy" "m${index}_$test" tb_lane_tx "" "${lane_tx_files[@]}" ;;
         lane_tx_back_to_back)
-                     run_tb "$copy" "m${index}_$test" tb_lane_tx "-GBACK_TO_BACK=1" rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv ;;
+                     run_tb "$copy" "m${index}_$test" tb_lane_tx "-GBACK_TO_BACK=1" "${lane_tx_files[@]}" ;;
       esac
       if [ $? -ne 0 ]; then
         echo "PASS mutant $index caught by $test ($file)"
