@@ -195,6 +195,59 @@ module tb_hit_router;
     end
   end
 
+  // OUTPUT BUFFER FILL
+  // Words in each layer buffer, counted from the router's loads and the layer's pops. The
+  // count may reach BUFFER_WORDS and never pass it. credit_* measure the runs below: the
+  // cycles in which the credit alone keeps a waiting hit out of the watched layer, and those
+  // in which it has one place left while two or more links ask for it.
+  localparam int BUFFER_WORDS = 16;
+
+  int buffer_words [NUM_LAYERS];
+  int buffer_most  [NUM_LAYERS];
+  int credit_layer = -1;
+  int credit_stopped = 0, credit_one_place = 0, credit_held_by_marker = 0;
+  int link_stopped [NUM_LINKS];
+
+  task automatic credit_clear(input int layer);
+    credit_layer = layer;
+    buffer_most[layer] = buffer_words[layer];
+    credit_stopped = 0;
+    credit_one_place = 0;
+    credit_held_by_marker = 0;
+    foreach (link_stopped[k])
+      link_stopped[k] = 0;
+  endtask
+
+  always @(posedge clk) begin
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      if (rst) begin
+        buffer_words[l] = 0;
+      end else begin
+        buffer_words[l] += int'(dut.load_first[l]) + int'(dut.load_second[l])
+                           - int'(out_valid[l] && out_ready[l]);
+        if (buffer_words[l] > BUFFER_WORDS)
+          error($sformatf("layer %0d buffer holds %0d words", l, buffer_words[l]));
+        if (buffer_words[l] > buffer_most[l])
+          buffer_most[l] = buffer_words[l];
+      end
+    end
+
+    if (credit_layer >= 0 && !rst) begin
+      int asking;
+      asking = $countones(dut.request[credit_layer]);
+      if (asking != 0 && !dut.layer_hold[credit_layer] && !dut.layer_free[credit_layer])
+        credit_stopped++;
+      if (asking != 0 && dut.layer_hold[credit_layer])
+        credit_held_by_marker++;
+      if (asking >= 2 && !dut.layer_hold[credit_layer] && dut.layer_free[credit_layer]
+          && !dut.layer_free_pair[credit_layer])
+        credit_one_place++;
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (in_valid[k] && !in_ready[k])
+          link_stopped[k]++;
+    end
+  end
+
   always @(posedge clk) begin
     for (int l = 0; l < NUM_LAYERS; l++) begin
       layer_filed[l] <= 1'b0;
@@ -1013,6 +1066,70 @@ module tb_hit_router;
         link_gap[k] = 20;
       check(errors == errors_before && all_delivered() && seeds_settled(),
             "four links into one layer popped at random");
+    end
+
+    // One link into the held layer 5, so the buffer fills a word at a time and the credit
+    // stops the link at exactly 16 words, with no marker due for the layer.
+    begin
+      int start;
+      bit filled_ok;
+      errors_before = errors;
+      ready_stall = 0;
+      foreach (link_gap[k])
+        link_gap[k] = 0;
+      settle(200);
+      credit_clear(5);
+      layer_blocked[5] = 1'b1;
+      slot_start(135, start);
+      forced_layer = 5;
+      push_event(0, 135, 40, start, EXPECT_DELIVER);
+      forced_layer = -1;
+      for (int k = 1; k < NUM_LINKS; k++)
+        push_event(k, 135, 0, start, EXPECT_DELIVER);
+      push_seed(135, start + 10);
+      settle(SLOT_CYCLES);
+      filled_ok = buffer_most[5] == BUFFER_WORDS && buffer_words[5] == BUFFER_WORDS
+                  && credit_stopped >= 40 && credit_held_by_marker == 0 && link_stopped[0] >= 40;
+      layer_blocked[5] = 1'b0;
+      settle(SLOT_CYCLES + 100);
+      credit_layer = -1;
+      check(filled_ok && errors == errors_before && all_delivered() && seeds_settled(),
+            $sformatf("credit fill: one link into a held layer stops at 16 words (most %0d, credit stop %0d cycles, marker hold %0d, link 0 stopped %0d)",
+                      buffer_most[5], credit_stopped, credit_held_by_marker, link_stopped[0]));
+    end
+
+    // Four links into layer 5 popped in a quarter of the cycles, so the buffer sits at its
+    // credit for three events, the pops free one place at a time while up to four links ask,
+    // and each marker of 136 to 138 waits for a place as well.
+    begin
+      int start;
+      bit every_link_stopped;
+      errors_before = errors;
+      ready_stall = 75;
+      credit_clear(5);
+      for (int slot = 136; slot <= 138; slot++) begin
+        slot_start(slot, start);
+        forced_layer = 5;
+        for (int k = 0; k < NUM_LINKS; k++)
+          push_event(k, slot, 48, start, EXPECT_DELIVER);
+        forced_layer = -1;
+        push_seed(slot, start + 20);
+        settle(SLOT_CYCLES);
+      end
+      settle(3000);
+      every_link_stopped = 1'b1;
+      foreach (link_stopped[k])
+        every_link_stopped &= link_stopped[k] >= 100;
+      credit_layer = -1;
+      ready_stall = 20;
+      foreach (link_gap[k])
+        link_gap[k] = 20;
+      check(errors == errors_before && all_delivered() && seeds_settled()
+            && buffer_most[5] == BUFFER_WORDS && credit_stopped >= 500 && credit_one_place >= 50
+            && every_link_stopped,
+            $sformatf("credit fill: four links into a layer popped in 25 %% of cycles (most %0d words, credit stop %0d cycles, one place for two or more links %0d, links stopped %0d %0d %0d %0d)",
+                      buffer_most[5], credit_stopped, credit_one_place, link_stopped[0],
+                      link_stopped[1], link_stopped[2], link_stopped[3]));
     end
 
     check(errors == 0, $sformatf("monitors (%0d violations)", errors));
