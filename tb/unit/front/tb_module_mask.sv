@@ -224,7 +224,7 @@ module tb_module_mask;
   int          hold_edges [$];    // edges Y at which module_mask set its hold
   logic [31:0] decision_view [int];  // MASK_EVENT after edge Y+9, by Y
   logic        hold_last = 1'b0;
-  int          epoch = 0;         // first edge after the last core reset or full scrub
+  int          epoch = 0;         // first edge after the last core reset or the end of a full scrub
 
   always @(posedge clk) begin
     if (mask_hold === 1'b1 && !hold_last)
@@ -632,7 +632,10 @@ module tb_module_mask;
   endtask
 
   // Full scrub of a resynchronization: the pulse, then the store busy for a while. A
-  // pending mask applies to every hit taken after the pulse.
+  // pending mask applies to every hit taken after the pulse. Headers taken while the store
+  // is busy are not reported, so the model counts headers from the first edge after it.
+  // A header taken in the last four busy cycles is reported after the scrub, and no test
+  // takes one there.
   task automatic resync_scrub(input int busy_cycles);
     int pulse;
     pulse = cycle;
@@ -640,12 +643,84 @@ module tb_module_mask;
     scrub_busy = 1'b1;
     step(1);
     full_scrub = 1'b0;
-    epoch = pulse + 1;
     apply_from(pulse + 1, committed);
     step(busy_cycles);
     scrub_busy = 1'b0;
+    epoch = cycle;
     step(1);
   endtask
+
+  // HIT LINK RESET
+  // A reset of one hit link reaches the core as link_up low and a flushed link FIFO, so the
+  // converter sees the link stop after the word it was offered, with no trailer. The
+  // converters are on the core reset only.
+  task automatic cut_link(input int link);
+    while (stimulus[link].size() > 1)
+      void'(stimulus[link].pop_back());
+    if (!in_valid[link])
+      stimulus[link].delete();
+    link_up[link] = 1'b0;
+  endtask
+
+  // Split commit with links 0 to 2 past S, then link 3 down. It may offer words of its
+  // abandoned event while it is down, and stays silent for the given number of cycles
+  // after the last one before it is up again. It counts as absent once it has been down
+  // for 32 cycles with no word offered.
+  task automatic absent_case(input string name, input int words, input int silent,
+                             input bit expect_absent);
+    outcome_t result;
+    int down_edge, last_edge;
+    bit held_ok, cleared;
+    core_reset();
+    set_run(1'b1);
+    push_all(1100, 10);
+    drain();
+    write_shadow(random_mask(40));
+    commit(result);
+    for (int link = 0; link < 3; link++)
+      push_event(link, result.switch_event, 20);
+    drain();
+    held_ok = pending();
+
+    down_edge = cycle + 2;
+    for (int w = 0; w < words; w++)
+      push_word(3, LK_HIT, {8'($urandom % 255), 16'($urandom)}, down_edge + 3 * w);
+    last_edge = words == 0 ? down_edge - 1 : down_edge + 3 * (words - 1);
+    wait_cycle(down_edge);
+    link_up[3] = 1'b0;
+    wait_cycle(last_edge + 1 + silent);
+    link_up[3] = 1'b1;
+    step(40);
+    cleared = !pending();
+
+    push_event(3, result.switch_event + 1, 20);
+    push_all(result.switch_event + 2, 20);
+    drain();
+    check_streams(name, result.taken && !result.at_once && held_ok && cleared == expect_absent
+                  && !pending(),
+                  $sformatf("S %0d, %0d words offered while down, then %0d cycles silent: bit 16 cleared %0d, expected %0d. ",
+                            result.switch_event, words, silent, cleared, expect_absent));
+  endtask
+
+  // An event whose hits are offered one every spacing cycles from edge first on.
+  task automatic push_spaced(input int link, input int event_number, input int hits,
+                             input int first, input int spacing);
+    push_header(link, event_number, first);
+    for (int h = 0; h < hits; h++)
+      push_word(link, LK_HIT, {8'($urandom % 255), 16'($urandom)}, first + spacing * (h + 1));
+    push_trailer(link);
+  endtask
+
+  function automatic int hits_of(input int link, input int event_number, input int from_edge,
+                                 input int to_edge);
+    int count;
+    count = 0;
+    foreach (accepted[link][i])
+      if (accepted[link][i].word.kind == LK_HIT && accepted[link][i].event_number == event_number
+          && accepted[link][i].cycle >= from_edge && accepted[link][i].cycle <= to_edge)
+        count++;
+    return count;
+  endfunction
 
   // TESTS
   initial begin
@@ -1004,6 +1079,183 @@ module tb_module_mask;
       check_streams("reset_first_cycle", shadow_ok && ok && result.at_once,
                     $sformatf("shadow write taken %0d, commit taken at once %0d, hold at %0d. ",
                               shadow_ok, ok, hold_edges[$ - 1]));
+    end
+
+    // The 32-cycle rule for a link that is down: 31 cycles with nothing offered, or 31
+    // after the last word that it offers while down, leave bit 16 set, and 32 clear it.
+    if (selected("absent_down_31"))
+      absent_case("absent_down_31", 0, 31, 1'b0);
+    if (selected("absent_down_32"))
+      absent_case("absent_down_32", 0, 32, 1'b1);
+    if (selected("absent_words_31"))
+      absent_case("absent_words_31", 10, 31, 1'b0);
+
+    // run falls while the hits of 1501 are taken, and a commit follows in the same event: it
+    // applies at once, so the hits of 1501 keep the old mask up to edge Y+7 and take the new
+    // one from Y+8. run is a CONTROL bit, so it never changes within a bus transfer of the
+    // commit strobe.
+    if (selected("run_in_event")) begin
+      int fall_edge, early, late;
+      core_reset();
+      set_run(1'b1);
+      push_all(1500, 10);
+      drain();
+      mask_a = random_mask(50);
+      write_shadow(mask_a);
+      for (int link = 0; link < LINKS; link++)
+        push_spaced(link, 1501, 150, cycle + 2, 2);
+      step(60);
+      fall_edge = last_strobe + HOST_GAP;
+      set_run(1'b0);
+      commit(result);
+      drain();
+      early = 0;
+      late = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        early += hits_of(link, 1501, fall_edge, result.hold_edge + 7) != 0;
+        late  += hits_of(link, 1501, result.hold_edge + 8, cycle) != 0;
+      end
+      check_streams("run_in_event", result.taken && result.at_once && early == LINKS
+                    && late == LINKS,
+                    $sformatf("run low from edge %0d, hold at %0d, links with hits of 1501 after the fall and before Y+8 %0d, from Y+8 %0d. ",
+                              fall_edge, result.hold_edge, early, late));
+    end
+
+    // run falls inside 1601 with a switch pending. No later header comes, so bit 16 stays
+    // set, and a commit with run clear is refused. The resynchronization that follows run
+    // applies the pending mask at once and keeps S and bit 18.
+    if (selected("run_pending")) begin
+      bit held_ok, refused_ok, scrub_ok;
+      core_reset();
+      set_run(1'b1);
+      push_all(1600, 10);
+      drain();
+      mask_a = random_mask(40);
+      write_shadow(mask_a);
+      for (int link = 0; link < LINKS; link++)
+        push_spaced(link, 1601, 150, cycle + 2, 3);
+      step(40);
+      commit(result);
+      set_run(1'b0);
+      step(100);
+      held_ok = pending();
+      write_shadow(random_mask(40));
+      commit(second);
+      refused_ok = !second.taken && mask_event === (32'h0005_0000 | 32'(result.switch_event));
+      drain();
+      resync_scrub(100);
+      scrub_ok = mask_event === (32'h0004_0000 | 32'(result.switch_event));
+      set_run(1'b1);
+      push_all(20, 40);
+      push_all(21, 40);
+      drain();
+      check_streams("run_pending", result.taken && !result.at_once && held_ok && refused_ok
+                    && scrub_ok,
+                    $sformatf("S %0d, held with run low %0d, refused %0d, after the scrub %h. ",
+                              result.switch_event, held_ok, refused_ok, mask_event));
+    end
+
+    // Headers of 900 reach links 0 and 1 while a full scrub runs, and are not reported. A
+    // commit after the scrub and before the next header applies at once, and S then follows
+    // the first headers after the scrub (21), not 901.
+    if (selected("header_in_scrub")) begin
+      bit restart_ok;
+      core_reset();
+      set_run(1'b1);
+      push_all(700, 20);
+      drain();
+      for (int link = 0; link < 2; link++)
+        push_event(link, 900, 20, cycle + 40);
+      resync_scrub(200);
+      drain();
+      write_shadow(random_mask(40));
+      commit(result);
+      push_all(20, 30);
+      drain();
+      write_shadow(random_mask(40));
+      commit(second);
+      restart_ok = second.taken && !second.at_once && second.switch_event == 21;
+      push_all(21, 30);
+      drain();
+      check_streams("header_in_scrub", result.taken && result.at_once && restart_ok
+                    && header_cycle[0].exists(900) && header_cycle[1].exists(900),
+                    $sformatf("headers of 900 taken at edges %0d %0d in the scrub, then at once %0d, S %0d. ",
+                              header_cycle[0].exists(900) ? header_cycle[0][900] : -1,
+                              header_cycle[1].exists(900) ? header_cycle[1][900] : -1,
+                              result.at_once, second.switch_event));
+    end
+
+    // Link 2 is reset alone in mid-event with a switch pending. The other links pass S, link
+    // 2 counts as absent and the switch ends without it, and S and the shadow stay. Link 2
+    // is up again with a header at its port and a MASK0 write in the first cycle. It then
+    // trails the others through a second commit, whose switch waits for it.
+    if (selected("link_reset")) begin
+      int back_edge, passed_edge, late_hits;
+      logic [31:0] value;
+      bit collapsed_ok, kept_ok, first_ok, waited_ok;
+      core_reset();
+      set_run(1'b1);
+      push_all(1400, 10);
+      drain();
+      mask_a = random_mask(40);
+      write_shadow(mask_a);
+      for (int link = 0; link < LINKS; link++)
+        push_spaced(link, 1401, 60, cycle + 2, 4);
+      commit(result);
+      cut_link(2);
+      for (int link = 0; link < LINKS; link++)
+        if (link != 2) begin
+          push_event(link, 1402, 20);
+          push_event(link, 1403, 20);
+        end
+      drain();
+      step(100);
+      collapsed_ok = !pending();
+      kept_ok = mask_event === 32'(result.switch_event) && shadow_reads(mask_a);
+
+      back_edge = cycle + 10;
+      if (back_edge < last_strobe + HOST_GAP)
+        back_edge = last_strobe + HOST_GAP;
+      push_header(2, 1404, back_edge);
+      value = $urandom;
+      wait_cycle(back_edge);
+      link_up[2] = 1'b1;
+      host_write(MASK_BASE, value);
+      step(2);
+      first_ok = header_cycle[2].exists(1404) && header_cycle[2][1404] == back_edge
+                 && shadow[0] === value;
+      shadow_image[31:0] = value;
+
+      mask_b = random_mask(40);
+      write_shadow(mask_b);
+      for (int e = 1404; e <= 1406; e++)
+        for (int link = 0; link < LINKS; link++)
+          if (link != 2)
+            push_event(link, e, 10);
+      for (int h = 0; h < 30; h++)
+        push_word(2, LK_HIT, {8'($urandom % 255), 16'($urandom)}, cycle + 6 * (h + 1));
+      push_trailer(2);
+      push_spaced(2, 1405, 30, cycle + 190, 6);
+      push_spaced(2, 1406, 30, cycle + 380, 6);
+      step(60);
+      commit(second);
+      for (int link = 0; link < LINKS; link++)
+        if (link != 2)
+          push_event(link, second.switch_event, 10);
+      step(40);
+      waited_ok = pending() && link_event[2] < second.switch_event;
+      passed_edge = cycle - 40;
+      push_event(2, second.switch_event, 10);
+      drain();
+      late_hits = 0;
+      for (int e = 1404; e < second.switch_event; e++)
+        late_hits += hits_of(2, e, passed_edge, cycle);
+      check_streams("link_reset", result.taken && !result.at_once && collapsed_ok && kept_ok
+                    && first_ok && second.taken && second.switch_event == 1407 && waited_ok
+                    && late_hits > 0 && !pending(),
+                    $sformatf("S %0d, ended without link 2 %0d, S and shadow kept %0d, first cycle taken %0d, second S %0d, held for link 2 %0d with %0d of its hits before S after the others passed. ",
+                              result.switch_event, collapsed_ok, kept_ok, first_ok,
+                              second.switch_event, waited_ok, late_hits));
     end
 
     // random commits in traffic, some of them while a switch is pending
