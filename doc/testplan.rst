@@ -1107,6 +1107,60 @@ layer buffer, and the buffer's own check that no word arrives while every place 
 not fire.
 
 
+Layer buffer credit
+-------------------
+
+The arbiter grants a layer only while its 16-word output buffer has a place for the word
+(``free``) or for two (``free_pair``). The router testbench counts the words in each buffer
+from the router's loads (``load_first``, ``load_second``) and the layer's pops, and fails in
+any case where a count passes 16. Two runs at the end of the bench fill the buffer of layer
+5 through its credit. While the links wait, the marker hold is low, so the credit alone
+stops them.
+
+.. list-table:: Credit runs, ``bash tb/unit/front/run.sh`` at b7f139c
+   :header-rows: 1
+
+   * - Case
+     - Stimulus and checks
+     - Result
+   * - credit fill: one link into a held layer
+     - link 0 sends 40 hits for layer 5 while the layer takes nothing, and the other links
+       send empty events. The buffer must fill a word at a time to exactly 16, and link 0
+       must wait at least 40 cycles with no place and the hold low
+     - pass, 16 words, 60 cycles stopped by the credit and none by the hold, link 0 refused
+       in 64 cycles
+   * - credit fill: four links into a layer popped in 25 % of cycles
+     - 48 hits a link for layer 5 in each of events 136 to 138, so the buffer stays at its
+       credit for about 2,300 cycles and each pop gives back one place while two or more
+       links ask for it. Order, markers, delivery and seeds are checked as in every case
+     - pass, 16 words at most, 1,729 cycles stopped by the credit, 555 with one place and
+       two or more links asking, each link refused in 2,129 to 2,145 cycles
+
+``bash tb/unit/front/run.sh faults`` plants each fault of its list in its own copy of
+``rtl/`` under ``build/front/unit/``, runs the bench with the simulator's error limit raised,
+so that the buffer's own overflow check does not end the run, and passes only when every
+check named for the fault fails. It takes about 11 minutes and is not part of ``make test``.
+At b7f139c it catches all ten faults, the three below and the seven of the mask bench.
+
+.. list-table:: Planted faults in the credit
+   :header-rows: 1
+
+   * - Fault in ``router_skid``
+     - Failing checks
+   * - credit tied to full, ``free`` and ``free_pair`` set in every cycle after reset
+     - both credit runs (809 and 800 words at most), both older four-link cases, monitors
+   * - ``free_pair`` one place late when no word was loaded in the cycle
+     - the four-link credit run (17 words), both older four-link cases, monitors
+   * - ``free`` one place late when no word was loaded in the cycle
+     - both credit runs (17 words), both older four-link cases, monitors
+
+The older case of four links into a held layer fails with each of these faults as well, so
+it already depended on the credit. The credit runs add the exact limit of 16, the fill one
+word at a time and the single place with two links asking. The counts read ``load_first``,
+``load_second``, ``request``, ``layer_free``, ``layer_free_pair`` and ``layer_hold`` inside
+``hit_router``, so a rename of any of them breaks the bench's build.
+
+
 SRAM turnaround unit testbench
 ------------------------------
 
@@ -1473,8 +1527,37 @@ commit in traffic with the pairs an event apart, a header offered at each edge f
 Y+8, a refused commit, the collapse with a link up and with one down, the 1,024-event guard
 with a silent link up to 2,100 events past S, a commit at once after a split one, a full
 scrub, a core reset when idle and in mid-event, a shadow write and a commit in the first
-cycle after a reset, and random commits. ``bash tb/unit/front/run.sh`` at 7a516a6 passes
-23 of 23 mask tests, with 59 of 59 over the three front benches.
+cycle after a reset, and random commits. These tests cover the rest:
+
+- ``absent_down_31`` and ``absent_down_32``. With links 0 to 2 past S, link 3 is down for 31
+  or 32 cycles with nothing offered. Bit 16 must stay set after 31 and clear after 32.
+- ``absent_words_31``. Link 3 offers ten words of its abandoned event, one every three
+  cycles, while it is down, and is up again 31 cycles after the last one. Bit 16 must stay
+  set, because the count starts from the last word offered.
+- ``run_in_event``. ``run`` falls while the hits of an event are taken, and a commit follows
+  inside the same event. It must apply at once, and on every link the hits of the event keep
+  the old mask up to edge Y+7 and take the new one from Y+8.
+- ``run_pending``. ``run`` falls inside an event with a switch pending. No later header
+  arrives, so bit 16 stays set, and a commit with ``run`` clear is refused (MASK_EVENT reads
+  S with bits 16 and 18). The full scrub that follows applies the pending mask at once and
+  keeps S and bit 18.
+- ``header_in_scrub``. Headers of event 900 enter links 0 and 1 while a full scrub runs. A
+  commit after the scrub and before the next header must apply at once, and the next split
+  commit takes S from the headers after the scrub (21, not 901).
+- ``link_reset``. Hit link 2 is reset alone in mid-event with a switch pending. In the core
+  that is ``link_up`` low and a flushed link FIFO, so the converter sees the link stop after
+  the word it was offered, with no trailer. The other links pass S, and bit 16 must clear
+  without link 2 while S and the shadow stay. Link 2 comes back with a header at its port
+  and a MASK0 write in the first cycle, and both must be taken at that edge. It then trails
+  the other links through a second commit, and bit 16 must stay set until it passes S, with
+  its hits of earlier events on the old mask.
+
+``run`` is a CONTROL bit, written over the same bus as MASK_COMMIT, so it cannot change
+within a bus transfer (26 cycles) of a commit strobe, and no test moves it nearer to the
+decision at Y+7. The model counts headers from the first edge after the scrub's busy
+cycles. A header taken in the last four busy cycles is reported after the scrub ends, and no
+test takes one there. ``bash tb/unit/front/run.sh`` at b7f139c passes 30 of 30 mask tests,
+with 68 of 68 over the three front benches.
 
 We planted each fault below in a copy of ``rtl/`` under ``build/`` and ran the bench on it.
 Every fault failed at least one test, and none is kept.
@@ -1493,17 +1576,37 @@ Every fault failed at least one test, and none is kept.
 - The load sweep one cycle short, so the hold comes early: 20 tests.
 - MASK_COMMIT decoded at 0029h, so no commit is taken: 22 tests.
 
+``bash tb/unit/front/run.sh faults`` keeps the faults of the later tests, and at b7f139c each
+fails the tests named:
+
+- A link absent after 31 cycles (ABSENT_CYCLES 31): ``absent_down_31``, ``absent_words_31``.
+- A link absent after 33 cycles: ``absent_down_32``.
+- The count of a down link restarted by ``link_up`` alone, not by an offered word:
+  ``absent_words_31``.
+- The at-once decision without ``run``: ``run_in_event`` and ``at_once_zero``.
+- A commit taken while bit 16 is set if ``run`` is clear: ``run_pending``.
+- Header reports ignored only in the cycle of the scrub pulse: ``header_in_scrub``.
+- A link that was absent stays absent after it is up again: ``link_reset``.
+
 The bench leaves these open:
 
-- MASK_EVENT is read at the port of ``module_mask``, not through the register bus.
+- MASK_EVENT is read at the port of ``module_mask``, not through the register bus. The bench
+  holds the mask and both converter pairs, and the read of 0029h is made in the read mux of
+  ``jroi_core`` (misc group, answered READ_WAIT cycles after the request), which is not a
+  module of its own. Reaching it needs ``jroi_core`` whole, which is the top-level
+  testbench, or the read path as a module of its own, which changes the RTL. At the top
+  level only ``mask_commit`` reads MASK_EVENT through the bus (00000009), so bits 16, 17 and
+  18 are read at the port alone.
 - The 16 cycles from the commit strobe to the hold are checked only where no sweep runs. A
   commit that waits for a copy or for the clearing after a reset is only checked not to
   hold early, because the note gives no exact edge for it.
 - The guard collapse must clear bit 16 within 16 cycles of the header of S+1,024, a bound
   of the bench and not of the note.
-- The 32-cycle absence of a link that is down is not checked at its boundary, and neither
-  ``run`` falling inside an event nor a header during a scrub is tested. A reset of one hit
-  link alone is left to the top-level cases.
+- The edge at which bit 16 clears after a collapse is not checked, only that it is clear
+  40 cycles after the link is up again.
+- The link reset is seen at the converter ports alone. The receiver's relock and the words
+  that cross after the lock is lost are left to the top-level cases (reset_link and
+  reset_link0 to reset_link3).
 
 Fall-through FIFO unit testbench
 --------------------------------
