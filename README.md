@@ -204,9 +204,12 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
    change to the header report path must change both (doc/spec.rst, Module hit mask). A
    commit while `run` is clear can split an event that is still being completed, so the
    host waits for STATUS bit 9 to clear first. No Murphi model covers the commit rule. The
-   mask unit testbench (23 tests) does not test the 32-cycle rule for a down link, `run`
-   falling inside an event, a header during a scrub or a reset of one hit link alone, and
-   it reads MASK_EVENT at the module's port, not through the bus.
+   mask unit testbench (30 tests) covers the 32-cycle rule for a down link, `run` falling
+   inside an event, a header during a scrub and a reset of one hit link alone, but it reads
+   MASK_EVENT at the module's port, because the register read sits in `jroi_core`'s read
+   mux, and at the top level only mask_commit reads it through the bus. No test takes a
+   header in the last four busy cycles of a scrub, which the RTL reports after the scrub
+   and the testbench's model does not count.
 10. **Block RAM above the plan.** The design uses 182 of 208 DP16KD (176 in release 1.0 and
     one counter block a layer) against the requirements' estimate of 148 (DR-10, DR-20).
 11. **The scrub visit period under the held switch pattern** (DR-24) is derived as 90.4
@@ -223,8 +226,9 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
     after 20 minutes (it takes about two when it succeeds) and the report names it.
 13. **Cases that no test covers.** A layer feeds its merge buffer at most two records in
     three cycles, and the cost of that limit alone was not measured. The front unit
-    testbench never fills the router's 16-word buffer through its credit, because the
-    marker hold stops the links first, so it passes with the credit taken away. The PHY
+    testbench's credit runs fill a layer's 16-word buffer through its credit (one link, and
+    four links into a layer popped in a quarter of the cycles), but its check of the buffer
+    reads router internals by name. The PHY
     model's reply time-out has not been seen to fire. The spy cases for the arm bit, an
     error near the freeze, a re-arm while a freeze drains and a core reset in mid-capture,
     and the seed link cases with a spurious failing tap inside the eye, now pass
