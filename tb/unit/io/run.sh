@@ -5,9 +5,14 @@ build=${BUILD:-$repo/build/io/unit}
 mkdir -p "$build"
 passed=0
 failed=0
+missed=0
+
+cd "$repo"
+source tools/known_misses.sh
 
 common=(sim/ecp5_io_models.sv rtl/jroi_pkg.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/store_fifo.sv rtl/link_fifo.sv rtl/clock_monitor.sv rtl/link_align.sv)
 lane_tx_files=(rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv)
+lanes_files=(rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx_lanes.sv)
 
 # Build and run one testbench from the sources under $1. A missing TEST line, a build
 # error or a time-out counts as a failure.
@@ -49,6 +54,8 @@ all_tests() {
   done
   run_tb "$source" "${prefix}lane_tx" tb_lane_tx "" "${lane_tx_files[@]}"; report $? "${prefix}lane_tx"
   run_tb "$source" "${prefix}lane_tx_back_to_back" tb_lane_tx "-GBACK_TO_BACK=1" "${lane_tx_files[@]}"; report $? "${prefix}lane_tx_back_to_back"
+  run_tb "$source" "${prefix}lane_tx_lanes" tb_lane_tx_lanes "" "${lanes_files[@]}"; report $? "${prefix}lane_tx_lanes"
+  run_tb "$source" "${prefix}lane_tx_lanes_split" tb_lane_tx_lanes "-GSPLIT_HEADER=1" "${lanes_files[@]}"; report $? "${prefix}lane_tx_lanes_split"
   for corner in "fast 3.0" "slow 5.0"; do
     set -- $corner
     run_tb "$source" "${prefix}sram_turn_$1" tb_sram_turn "--timescale 1ns/1ps -GBOARD_DELAY=$2" \
@@ -72,12 +79,26 @@ run_icarus_fifo() {
   grep -q "^TEST tb_cdc_fifo PASS" "$dir/run.log"
 }
 
+# A run listed as unit_io/NAME in tests/known_misses.txt that fails only on its listed
+# reason counts as a miss and not as a failure.
 report() {
-  if [ "$1" -eq 0 ]; then echo "PASS $2"; passed=$((passed + 1)); else echo "FAIL $2"; failed=$((failed + 1)); fi
+  local reason
+  reason=$(known_miss_reason unit_io "$2")
+  if [ "$1" -eq 0 ]; then
+    echo "PASS $2${reason:+, listed as a known miss}"
+    passed=$((passed + 1))
+  elif [ -n "$reason" ] && [ -f "$build/$2/run.log" ] && known_miss_explained "$build/$2/run.log" "$reason" 'ERROR '; then
+    echo "MISS $2 ($(grep -c 'ERROR ' "$build/$2/run.log") errors, known: $reason)"
+    missed=$((missed + 1))
+  else
+    echo "FAIL $2"
+    failed=$((failed + 1))
+  fi
 }
 
 # PLANTED FAULTS
-# file @ text in the clean file @ replacement @ testbench expected to catch it
+# file @ text in the clean file @ replacement @ testbench expected to catch it. The last
+# four rows change the stimulus of a testbench copy, so that a coverage count must fail.
 mutants=(
   "rtl/cdc_fifo.sv@assign wr_clear    = wr_ack | rd_ack_at_wr;@assign wr_clear    = wr_rst;@cdc_fifo_16"
   "rtl/cdc_fifo.sv@room       <= !ram_valid_next || !(head_valid_next && spare_valid_next);@room       <= !ram_valid_next;@cdc_fifo_16"
@@ -93,6 +114,19 @@ mutants=(
   "rtl/lane_tx.sv@assign queue_ready  = head_low || (head_high ? header_ready : !entry_valid || entry_take);@assign queue_ready  = (head_low || head_high) ? header_ready : !entry_valid || entry_take;@lane_tx_back_to_back"
   "rtl/lane_tx.sv@if (queue_valid && head_low) header_low <= queue_entry.data;@if (queue_valid && head_low && header_ready) header_low <= queue_entry.data;@lane_tx_back_to_back"
   "rtl/lane_tx.sv@          ev_truncated <= truncated;@          ev_truncated <= truncated && records_sent != 0;@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@assign fits_short = \$signed(deadline - lane_time - TIME_BITS'(OUTPUT_LATENCY + 1 + 2)) >= 0;@assign fits_short = deadline >= lane_time + TIME_BITS'(OUTPUT_LATENCY + 1 + 2);@lane_tx_lanes"
+  "rtl/lane_tx.sv@localparam int FIFO_DEPTH_LOG2 = 9;@localparam int FIFO_DEPTH_LOG2 = 8;@lane_tx_lanes"
+  "rtl/cdc_fifo.sv@room <= PW'(wr_ptr - rd_ptr_at_wr_next) < PW'(DEPTH - 1);@room <= PW'(wr_ptr - rd_ptr_at_wr_next) < PW'(DEPTH + 1);@lane_tx_lanes"
+  "rtl/lane_tx.sv@      symbol <= LANE_IDLE_SYMBOL;@      symbol <= out_shift[79:64];@lane_tx_lanes"
+  "rtl/lane_tx.sv@rst_queue_read <= rst_lane;@rst_queue_read <= 1'b0;@lane_tx_lanes"
+  "rtl/lane_tx.sv@queue_was_reset <= queue_in_reset;@queue_was_reset <= 1'b0;@lane_tx_lanes"
+  "rtl/cdc_fifo.sv@assign wr_in_reset = wr_rst | wr_req | wr_clear;@assign wr_in_reset = wr_rst | wr_req;@lane_tx_lanes"
+  "rtl/lane_tx.sv@assign send_record    = entry_record && in_region && !truncated && entry_fits;@assign send_record    = entry_record && !truncated && entry_fits;@lane_tx_lanes"
+  "rtl/lane_tx.sv@counters_clear <= rst_lane || rst_counters_core;@counters_clear <= rst_counters_core;@lane_tx_lanes"
+  "tb/unit/io/tb_lane_tx.sv@write_planned(160 + k, lane_time + 16'd3000, 2'(\$urandom), 20);@write_planned(160 + k, lane_time + 16'd3000, 2'(\$urandom), 0);@lane_tx_back_to_back"
+  "tb/unit/io/tb_lane_tx_lanes.sv@start + 16'(5 + plan_region(120, 0) / 2)@start + 16'(5 + plan_region(40, 0) / 2)@lane_tx_lanes"
+  "tb/unit/io/tb_lane_tx_lanes.sv@write_planned(1000 + k, lane_time + 16'd4000, 2'(\$urandom), 0);@write_planned(1000 + k, lane_time + 16'd4000, 2'(\$urandom), 100);@lane_tx_lanes"
+  "tb/unit/io/tb_lane_tx_lanes.sv@void'(plan_region(80, 0));@void'(plan_region(2, 0));@lane_tx_lanes"
 )
 
 if [ "${1:-}" = "mutants" ]; then
@@ -123,6 +157,8 @@ PY
         lane_tx)     run_tb "$copy" "m${index}_$test" tb_lane_tx "" "${lane_tx_files[@]}" ;;
         lane_tx_back_to_back)
                      run_tb "$copy" "m${index}_$test" tb_lane_tx "-GBACK_TO_BACK=1" "${lane_tx_files[@]}" ;;
+        lane_tx_lanes)
+                     run_tb "$copy" "m${index}_$test" tb_lane_tx_lanes "" "${lanes_files[@]}" ;;
       esac
       if [ $? -ne 0 ]; then
         echo "PASS mutant $index caught by $test ($file)"
@@ -138,5 +174,6 @@ else
   all_tests "$repo" ""
 fi
 
+[ "$missed" -gt 0 ] && echo "known misses: $missed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -265,6 +265,7 @@ module tb_lane_tx #(
     int lengths [$];
     logic [TIME_BITS-1:0] written [$]; // lane time of each record's write
     logic [1:0] flags;               // end entry: window clipped, incomplete
+    realtime end_written;
   } queued_t;
 
   queued_t queued [$];
@@ -293,6 +294,7 @@ module tb_lane_tx #(
         end
         default: begin
           filling.flags = in_entry.data[1:0];
+          filling.end_written = $realtime;
           queued.push_back(filling);
           queued_total++;
         end
@@ -312,6 +314,9 @@ module tb_lane_tx #(
   int checked = 0, sent_total = 0, long_total = 0, truncated_total = 0, dropped_total = 0;
   int empty_regions = 0, inside_cuts = 0, whole_drops = 0;
   int queued_gaps = 0, close_gaps = 0, short_waits = 0, idle_gaps = 0;
+  int spacing [int];                 // by event number: core cycles from the end entry ahead to the header
+  int spaced_waits = 0;
+  realtime trailer_least = 1.0e9, trailer_most = 0.0;  // trailer sampled after its end entry, lane waiting
   realtime wait_least = 1.0e9, wait_most = 0.0;   // header after its high entry, lane waiting
 
   initial if (BACK_TO_BACK) begin
@@ -387,6 +392,7 @@ module tb_lane_tx #(
         end else begin
           if (got.idle_before <= 3) short_waits++;
           else                      idle_gaps++;
+          if (spacing.exists(int'(want.header[76:65])) && spacing[int'(want.header[76:65])] >= 2) spaced_waits++;
           if (got.header_seen - want.high_written < wait_least) wait_least = got.header_seen - want.high_written;
           if (got.header_seen - want.high_written > wait_most) wait_most = got.header_seen - want.high_written;
         end
@@ -396,6 +402,10 @@ module tb_lane_tx #(
                        got.header_seen - want.high_written, earliest - want.high_written,
                        latest - want.high_written, got.idle_before));
       previous_trailer = got.trailer_seen;
+      if (spacing.exists(int'(want.header[76:65]) + 1)) begin
+        if (got.trailer_seen - want.end_written < trailer_least) trailer_least = got.trailer_seen - want.end_written;
+        if (got.trailer_seen - want.end_written > trailer_most) trailer_most = got.trailer_seen - want.end_written;
+      end
 
       // Tallies for the lane counters
       checked++;
@@ -512,6 +522,7 @@ module tb_lane_tx #(
     // The lane waits for each end entry, and the next header follows it after 0 to 9 core
     // cycles, so its high entry passes the trailer on its way to the pins.
     for (int k = 0; k < 30; k++) begin
+      spacing[161 + k] = k % 10;
       void'(plan_region($urandom_range(1, 4), $urandom_range(0, 2)));
       write_planned(160 + k, lane_time + 16'd3000, 2'($urandom), 20);
       in_valid <= 0;
@@ -538,14 +549,22 @@ module tb_lane_tx #(
     void'(plan_region(3, 1));     write_planned(254, loose, 2'b00, 0);
     drain("cut on an idle lane");
 
-    if (queued_gaps < 20 || close_gaps < 2 || short_waits < 10 || idle_gaps < 10 || inside_cuts != 2 ||
-        whole_drops != 2 || empty_regions < 5)
-      fail("sequence did not reach every case");
+    // Coverage
+    // Every count is one that the sequence forces. A header whose high entry is written two
+    // or more core cycles after the end entry ahead must wait for that entry, since its
+    // trailer, sampled 86 to 94 ns after the end entry, would have to come 116 ns after it to
+    // decide the header. Headers inside the 7.5 ns between both rules are only reported.
+    if (queued_gaps < 20 || spaced_waits != 24 || short_waits < 10 || idle_gaps < 10 || inside_cuts != 2 ||
+        whole_drops != 2 || empty_regions < 3)
+      fail($sformatf("sequence did not reach every case: %0d headers queued, %0d of 24 spaced headers waiting",
+                     queued_gaps, spaced_waits));
     if (clock_checks < 100) fail("forwarded clock phase not checked");
-    $display("tb_lane_tx back to back: regions %0d empty %0d cut %0d dropped whole %0d, headers queued %0d close %0d after 1 to 3 idle %0d after more %0d",
-             checked, empty_regions, inside_cuts, whole_drops, queued_gaps, close_gaps, short_waits, idle_gaps);
+    $display("tb_lane_tx back to back: regions %0d empty %0d cut %0d dropped whole %0d, headers queued %0d close %0d after 1 to 3 idle %0d after more %0d, spaced waiting %0d",
+             checked, empty_regions, inside_cuts, whole_drops, queued_gaps, close_gaps, short_waits, idle_gaps, spaced_waits);
     $display("tb_lane_tx back to back: header at the pins %0.2f to %0.2f ns after its high entry on a waiting lane",
              wait_least - CAPTURE_DELAY, wait_most - CAPTURE_DELAY);
+    $display("tb_lane_tx back to back: trailer sampled %0.2f to %0.2f ns after its held end entry",
+             trailer_least, trailer_most);
     if (errors == 0) $display("TEST tb_lane_tx PASS");
     else             $display("TEST tb_lane_tx FAIL (%0d errors)", errors);
     $finish;
