@@ -1144,12 +1144,13 @@ Lane transmitter unit testbench
 -------------------------------
 
 ``tb/unit/io/tb_lane_tx.sv`` drives ``lane_tx`` from the main PLL model and decodes lane 0
-at its pins into regions. ``tb/unit/io/run.sh`` runs it twice. The ``lane_tx`` run writes
-one region at a time, with a loose deadline, twelve tight ones and a lane and a core reset in
-mid-region. The ``lane_tx_back_to_back`` run (``BACK_TO_BACK`` set) writes regions back to
-back into the lane queue, most of them while the lane is busy. It rebuilds each region that
-the pins must show from the entries that the queue accepts, at the core edge that writes
-them. The run has three parts:
+at its pins into regions. ``tb/unit/io/tb_lane_tx_lanes.sv`` builds all four lanes as
+``jroi_top`` does and is described below. ``tb/unit/io/run.sh`` runs the first testbench
+twice. The ``lane_tx`` run writes one region at a time, with a loose deadline, twelve tight
+ones and a lane and a core reset in mid-region. The ``lane_tx_back_to_back`` run
+(``BACK_TO_BACK`` set) writes regions back to back into the lane queue, most of them while
+the lane is busy. It rebuilds each region that the pins must show from the entries that the
+queue accepts, at the core edge that writes them. The run has three parts:
 
 - a burst of ten regions on an idle lane, written faster than the lane sends them, with
   mixed, long-only and short-only records, two regions without a record, a region cut inside
@@ -1173,13 +1174,22 @@ cycles after the core edge that wrote its high entry when that is later. The ran
 path of the high header entry in the specification (Trailer-to-header cuts, Lane
 transmitter), whose first synchronizer stage takes a write 2.5 to 10 ns after it. A header
 whose high entry was written at least 7.5 lane cycles before the lane cycle that follows the
-trailer at the pins must therefore follow the trailer without an idle symbol. The testbench times a symbol at the
-``pad_clk`` edge that samples its last bit, 8.75 ns after its first bit leaves the pins. The
-run fails when it reaches fewer than 20 such queued headers, 2 headers written inside the
-7.5 ns between both rules, 10 headers after 1 to 3 idle symbols or 10 after more, or other
-than two cuts inside and two regions dropped whole.
+trailer at the pins must therefore follow the trailer without an idle symbol. The testbench
+times a symbol at the ``pad_clk`` edge that samples its last bit, 8.75 ns after its first
+bit leaves the pins.
 
-.. list-table:: Lane transmitter runs, ``bash tb/unit/io/run.sh`` at ee0fc5f
+The run counts only cases that its sequence forces. It fails when it reaches fewer than 20
+queued headers, 10 headers after 1 to 3 idle symbols or 10 after more, other than two cuts
+inside and two regions dropped whole, fewer than three regions without a record, or other
+than 24 waiting headers among the end-held regions with a spacing of 2 to 9 core cycles. Such
+a header's high entry is written at least 50 ns after the end entry ahead, so its trailer
+would have to be sampled 116 ns after the end entry to decide the header or to fall between
+both rules. The trailer is sampled 86.25 to 93.75 ns after it. Headers written inside the
+7.5 ns between both rules are reported and not required. The former rule asked for two of
+them, and on simulator seeds 5, 7 and 8 the run reaches only 1, 0 and 0 (``+verilator+seed+N``
+on the build of ``lane_tx_back_to_back``), while the spaced count is 24 on seeds 1 to 8.
+
+.. list-table:: Lane transmitter runs, ``bash tb/unit/io/run.sh``
    :header-rows: 1
 
    * - Run
@@ -1192,9 +1202,15 @@ than two cuts inside and two regions dropped whole.
      - 135, of which 10 without a record, 2 cut inside and 2 dropped whole. 485 records sent
        (218 long) and 41 dropped. Headers: 65 queued behind their trailer without an idle
        symbol, 2 inside the window between both rules, 12 after 1 to 3 idle symbols, 55 after
-       more and 1 first of the run. On a waiting lane the headers left 67.5 to 75.0 ns
-       after their high entry
+       more and 1 first of the run, 24 of 24 spaced headers waiting. On a waiting lane the
+       headers left 67.5 to 75.0 ns after their high entry
      - pass
+   * - ``lane_tx_lanes``
+     - see the four-lane table below
+     - pass
+   * - ``lane_tx_lanes_split``
+     - lane 2 sends two regions from a high header entry whose low entry was lost
+     - listed miss
 
 The default run's writer used to begin every region on a core edge, which sampled
 ``in_valid`` before the write was set up. Its low header entry was therefore never written,
@@ -1203,8 +1219,9 @@ writer now starts a region one core edge later, and the header is compared.
 
 Each check of the back-to-back run was seen to fail on a copy of ``rtl/lane_tx.sv`` with
 one planted fault, or on a copy of the testbench with a wrong stimulus or expected region.
-None of the copies is kept. The first four faults are in the mutant list of
-``tb/unit/io/run.sh`` (``run.sh mutants``, 14 of 14 caught at ee0fc5f).
+None of the copies is kept. The results below were taken with the former coverage rule,
+which also counted the headers inside the window. The four faults of the mutant list of
+``tb/unit/io/run.sh`` were run again with the spaced count and are still caught.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -1265,11 +1282,251 @@ None of the copies is kept. The first four faults are in the mutant list of
    * - testbench: 300 core cycles before region 9 of the burst
      -
      - 8 of 9 headers queued in the burst
+   * - testbench: end entries of the spaced regions not held back (in the mutant list)
+     -
+     - 1 of 24 spaced headers waiting, 93 queued
 
-Some cases are not covered. Only lane 0 is built, and no run fills the 512-entry queue, so
-``in_ready`` never falls. The 16-bit lane time does not wrap within a run, no region sends
-more than 255 records, and no reset meets back-to-back regions. Only 2 headers reach the
-window between both rules, because it is 7.5 ns wide.
+Four lanes
+~~~~~~~~~~
+
+``tb_lane_tx_lanes`` repeats the lane loop of ``jroi_top``. Each lane has its own
+``lane_tx`` with its ``LANE`` value, core reset copy 6 + l of a 24-copy fanout in four
+groups, lane reset copy l of a 6-copy fanout and its own timebase copy, which loads one more
+than the timebase as the board reset ends. The copies must equal the timebase in every lane
+cycle. ``lane_tx`` does not use ``LANE``, so the four instances differ only in their resets
+and timebase copies. Each lane has its own writer, pin decoder and scoreboard, as in the
+back-to-back run, and all four lanes run at once with their own random regions. The
+forwarded clock phase is checked on lane 0.
+
+The timebase starts from F800h instead of 0, which the testbench may do because it owns the
+timebase, so the lane time wraps 20.5 us after the board reset instead of after 655.36 us.
+The run has four parts, each drained and followed by a check of the five lane counters:
+
+- Across the wrap. Random regions with deadlines 3,000 ticks ahead until the lane time is
+  800 ticks short of the wrap, whose deadlines lie past it. On an idle lane at FF90h + 4l a
+  region of 120 records is cut inside by a deadline past the wrap, with three loose regions
+  behind it, and after the wrap a region whose deadline FFF0h lies before the wrap must be
+  dropped whole. Then 30 random regions.
+- Full queue. Regions of 40 long records (every fourth mixed) are written without a pause.
+  The lane takes one entry in three lane cycles and the writer offers one each core cycle,
+  so the queue fills, and the writer keeps it full for 24 us after its first refusal.
+- Lane reset in mid-region. Each lane sends a region A of 80 records while region B (150
+  records, one every 5 or 6 core cycles) is being written. When every lane is inside A with
+  8 records at its pins and writing B, ``reset_lane_req`` is held for 200 ns.
+- Core reset in mid-region, the same with ``reset_core_req``.
+
+The writer reacts to the reset in a way of its own on each lane:
+
+.. list-table:: Writer during a reset
+   :header-rows: 1
+
+   * - Lane
+     - Writer
+     - What the pins must show
+   * - 0 and 3
+     - keeps writing B and its end entry at its pace, then two regions
+     - the records and end entry of B that the queue takes after the reset are dropped,
+       with no symbol and no count
+   * - 1
+     - stops B and holds the low header entry of the next region until the queue takes it
+     - that region whole, from the first cycle in which the queue takes an entry
+   * - 2
+     - stops B and holds its end entry through the reset, then two regions
+     - the end entry dropped, no trailer outside a region
+   * - 2, ``SPLIT_HEADER`` set
+     - writes the low header entry of a new region before the queue refuses and the high
+       entry, records and end entry after the reset
+     - no region from the lost low entry (listed miss)
+
+Rules
+^^^^^
+
+- The scoreboard loses every entry that the queue accepts from the rising edge of a lane's
+  reset copy until the queue first refuses one. Each reset then opens a new epoch, whose
+  regions start from a low header entry accepted after it. The entries of a region whose
+  low header entry was lost are orphans, and they must not reach the pins.
+- A header seen more than 60 ns after the lane's queue read side enters reset belongs to the
+  new epoch. A header cannot start once the read side is in reset, and an older one reaches
+  the pins within five lane cycles. Regions of an older epoch that the pins do not show are
+  lost. The first region of each epoch must not be lost.
+- No entry may be accepted while the lane's reset copy is high and the queue has refused
+  once since the reset began. A core reset may lose the entry of its first cycle.
+- During a lane reset the region on the wire ends without a trailer, its records so far
+  must be a prefix of the queued ones, and from the fifth symbol on the lane sends only idle
+  symbols. A core reset closes the region with trailer F8h and the count of records sent.
+- The symbol phase that the decoder finds after the board reset must hold through both
+  resets.
+- The counters must equal the regions of the current epoch at the pins. A region closed by
+  the core reset may be counted once in ``REGIONS`` and ``TRUNCATED`` or not at all,
+  because its trailer can fall on either side of the counters' clear. The orphans are not
+  counted in ``DROPPED``.
+- The queue may hold at most 512 entries (accepted less taken at its read port) and may
+  refuse an entry only with at least 504. The writer sees the read pointer about four core
+  cycles late through the return crossing and the registered ready, in which the lane takes
+  at most five entries, and the registered ready holds one more back.
+- The header rule of the back-to-back run holds, with one lane cycle more in two cases. A low
+  header entry written while the queue's read side is still in its unit reset crosses in the
+  same lane cycle as the high entry, and then holds the queue head in the cycle that the
+  high entry would take. Orphans written within 10 lane cycles before a low header entry
+  pass the entry stage ahead of it.
+
+The writer learns that an entry was taken from the scoreboard, which samples the port as the
+queue does. A writer that reads ``in_ready`` itself after a clock edge can see the next
+cycle's value, and in a first version of the run it lost the low header entry that it held
+through the reset, where the ready rises.
+
+Coverage
+^^^^^^^^
+
+The run fails on each lane unless it reaches every count below, which the sequence forces
+whatever the lane's timing:
+
+- at least 10 regions before the wrap, exactly one cut inside whose deadline lies past the
+  wrap, exactly one region dropped whole whose deadline lies before it, at least 3 regions
+  with a deadline past the wrap and at least 5 records written before the wrap that end
+  after it;
+- a queue of at least 504 entries, held at 504 or more in each of at least 1,500 core cycles,
+  and at least 500 refusals;
+- exactly one region cut by the lane reset and one closed by the core reset, and two first
+  regions after a reset;
+- at least 20 orphan records on lanes 0 and 3, and two orphan end entries on lane 2 (two
+  orphan high header entries with ``SPLIT_HEADER``).
+
+.. list-table:: Four-lane run, ``lane_tx_lanes`` in ``bash tb/unit/io/run.sh`` at f080e9a
+   :header-rows: 1
+
+   * - Lane
+     - Across the wrap
+     - Full queue
+     - Resets
+     - Headers
+   * - 0
+     - 42 regions before it, 43 with a deadline past it, 17 records across it, 1 cut, 1
+       dropped whole
+     - at most 511 entries, held 2,017 core cycles, 1,146 refusals
+     - close 73.8 ns after the queue reset, not counted, 298 orphan records, 2 orphan ends
+     - 85 queued, 36 waiting, first after a reset 67.5 to 70.0 ns after its high entry, two
+       right behind orphans
+   * - 1
+     - 38, 39, 21, 1, 1
+     - 511, 2,009, 1,146
+     - close 73.8 ns, not counted, no orphans
+     - 81 queued, 36 waiting, 67.5 to 75.0 ns, one low entry held by the reset
+   * - 2
+     - 31, 32, 22, 1, 1
+     - 511, 2,011, 1,147
+     - close 73.8 ns, not counted, 2 orphan ends
+     - 71 queued, 39 waiting, 72.5 to 75.0 ns, two right behind orphans
+   * - 3
+     - 33, 34, 25, 1, 1
+     - 511, 2,011, 1,143
+     - close 83.8 ns, not counted, 298 orphan records, 2 orphan ends
+     - 81 queued, 31 waiting, 70.0 to 72.5 ns, two right behind orphans
+
+Every lane cut one region with the lane reset and closed one with the core reset, lost two
+regions (B, each time) and one entry to the resets, and sent its two first regions after a
+reset whole. The run takes 3.0 s of simulation for 111 us after a build of about 30 s, and
+it passes on simulator seeds 1 to 12.
+
+With ``SPLIT_HEADER`` set, lane 2 sends a region from the high header entry of region 2002
+after the lane reset and of 3002 after the core reset, with the low 48 bits of an earlier
+low entry (``region 2002 sent from a high header entry whose low entry was lost to the
+reset, header cfa56766e2144d324200``). ``header_low`` keeps its value through both resets,
+and the lane cannot tell that the low entry in front of the high one was flushed. In the
+design the multicast is reset with the core, so only the lane reset can split a region this
+way: the multicast goes on writing a region's entries after the lane reset, and when the
+queue's write side enters reset between its two header entries the region leaves with a
+wrong seed. The run is listed in tests/known_misses.txt as ``unit_io/lane_tx_lanes_split``
+and reproduces with::
+
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -GSPLIT_HEADER=1
+      --top-module tb_lane_tx_lanes sim/ecp5_io_models.sv rtl/jroi_pkg.sv rtl/cdc_sync.sv
+      rtl/cdc_fifo.sv rtl/store_fifo.sv rtl/link_fifo.sv rtl/clock_monitor.sv
+      rtl/link_align.sv rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv
+      tb/unit/io/tb_lane_tx_lanes.sv
+
+and ``obj_dir/Vtb_lane_tx_lanes``.
+
+Each check of the four-lane run was seen to fail on a copy with one planted fault. All are in
+the mutant list of ``tb/unit/io/run.sh``, and the three faults in copies of the testbench
+change its stimulus so that a coverage count must fail. The last two columns are the other
+two lane runs on the same copy.
+
+.. list-table:: Planted faults of the four-lane run
+   :header-rows: 1
+
+   * - Fault
+     - ``lane_tx_lanes``
+     - ``lane_tx``
+     - ``lane_tx_back_to_back``
+   * - ``fits_short`` compared without sign (``deadline >= lane_time + 6``)
+     - 162 errors, from the first region with a deadline past the wrap
+     - pass
+     - pass
+   * - lane queue of 256 entries (``FIFO_DEPTH_LOG2`` 8)
+     - the queue refused an entry with 254 entries in it
+     - pass
+     - pass
+   * - queue ready one entry past full (``DEPTH + 1``)
+     - 513 entries in a queue of 512
+     - pass
+     - pass
+   * - shift register shown during the lane reset instead of idle symbols
+     - symbol during the lane reset
+     - pass
+     - pass
+   * - queue read side never reset by the lane (``rst_queue_read`` 0)
+     - regions ended without a trailer and without a reset, time-out
+     - pass
+     - pass
+   * - region never closed by a queue reset (``queue_was_reset`` 0)
+     - header inside a region, trailers
+     - fail
+     - not run
+   * - write side out of reset while the FIFO clears (``wr_clear`` left out of
+       ``wr_in_reset``)
+     - the queue accepted an entry while its lane or core side was in reset, time-out
+     - pass
+     - pass
+   * - records sent outside a region (``in_region`` left out of ``send_record``)
+     - record or trailer outside a region
+     - fail
+     - pass
+   * - lane counters not cleared by the lane reset
+     - counters after the lane reset
+     - pass
+     - pass
+   * - testbench: the cut region before the wrap of 40 records, its deadline before the wrap
+     - wrap: 0 cuts across it
+     -
+     -
+   * - testbench: 100 core cycles before each end entry of the full-queue part
+     - full queue: most 54 entries, no refusal
+     -
+     -
+   * - testbench: region A of 2 records
+     - lanes not inside their region at the reset, no region cut or closed by a reset
+     -
+     -
+
+The other checks of the four-lane run were seen to fail on copies that are not kept:
+``OUTPUT_LATENCY`` 2 (a record of region 500 after its deadline), ``OUTPUT_LATENCY`` 4 (a
+record of region 500 dropped although it fits), ``header_ready`` from ``out_empty``
+(headers late), ``header_low`` loaded only with ``header_ready`` (headers and records
+wrong), the forwarded clock in phase with ``tx_fast`` (``CLKOS3_CPHASE`` 3), a write side
+that the core reset does not reset (regions on the pins but never queued), the core close
+with trailer flags 100 (trailer F02Dh after the core reset), a timebase copy loaded with
+F802h, the first region of each epoch expected in the epoch before (the first region after
+a reset never reached the pins) and ``TIME_START`` FC00h (no region before the wrap). Two
+checks have not been seen to fail: the trailer of a region whose end entry a reset lost,
+and the count of orphan high header entries with ``SPLIT_HEADER``.
+
+Some cases are still not covered. No region sends more than 255 records, where the count of
+the trailer saturates. The lane time wraps once in the four-lane run and not in the other
+two. The reset phases hit every lane at once, because the four lanes share the lane and the
+core reset roots. The four-lane run repeats the lane loop and the reset fanouts of
+``jroi_top`` and the pin decoder of ``tb_lane_tx.sv`` instead of sharing them, so a change to
+the top level's lane wiring does not reach it.
 
 Spy and seed link unit cases
 ----------------------------

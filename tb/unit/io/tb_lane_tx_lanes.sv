@@ -634,9 +634,9 @@ module lane_bench
       end
 
       // Closed by a core reset
-      // The trailer carries the truncated and incomplete flags and the records sent.
-      closed = resets_until(got.trailer_seen) > region_epoch && got.trailer[12:10] == 3'b110 &&
-               (want.partial || sent < count);
+      // The trailer carries the truncated and incomplete flags and the records sent. The
+      // reset parts use loose deadlines only, so a short region there was cut by the reset.
+      closed = resets_until(got.trailer_seen) > region_epoch && (want.partial || sent < count);
       if (closed) begin
         if (got.trailer != {3'b111, 3'b110, 2'b00, 8'(sent)})
           fail($sformatf("%s: trailer %04h after the core reset, %0d records sent", name, got.trailer, sent));
@@ -969,14 +969,14 @@ module lane_bench
       fail($sformatf("%0d orphan end entries", orphan_ends));
     if (LANE == 2 && SPLIT_HEADER && orphan_highs.size() != 2)
       fail($sformatf("%0d orphan high header entries", orphan_highs.size()));
-    $display("lane %0d: %0d regions before the wrap, across it %0d regions, %0d records, %0d cut, %0d dropped whole",
+    $display("tb_lane_tx_lanes lane %0d: %0d regions before the wrap, across it %0d regions, %0d records, %0d cut, %0d dropped whole",
              LANE, before_wrap, wrap_regions, wrap_records, wrap_cuts, wrap_drops);
-    $display("lane %0d: full queue at most %0d entries, held %0d core cycles, %0d refusals",
+    $display("tb_lane_tx_lanes lane %0d: full queue at most %0d entries, held %0d core cycles, %0d refusals",
              LANE, occupancy_most, hold_cycles, refusals);
-    $display("lane %0d: resets cut %0d and closed %0d regions (trailer %0.1f to %0.1f ns after the queue reset, counted %0d), lost %0d regions and %0d entries, orphans %0d records %0d ends %0d high entries, %0d first regions after a reset",
+    $display("tb_lane_tx_lanes lane %0d: resets cut %0d and closed %0d regions (trailer %0.1f to %0.1f ns after the queue reset, counted %0d), lost %0d regions and %0d entries, orphans %0d records %0d ends %0d high entries, %0d first regions after a reset",
              LANE, lane_cuts, core_closes, close_least, close_most, close_counted, lost_regions, lost_entries,
              orphan_records, orphan_ends, orphan_highs.size(), first_regions);
-    $display("lane %0d: headers queued behind their trailer %0d, after a wait %0d, first after a reset %0.2f to %0.2f ns after its high entry (%0d low entries held by the reset, %0d right behind orphans), empty regions %0d, cuts inside %0d, dropped whole %0d",
+    $display("tb_lane_tx_lanes lane %0d: headers queued behind their trailer %0d, after a wait %0d, first after a reset %0.2f to %0.2f ns after its high entry (%0d low entries held by the reset, %0d right behind orphans), empty regions %0d, cuts inside %0d, dropped whole %0d",
              LANE, queued_headers, waiting_headers, restart_least - CAPTURE_DELAY, restart_most - CAPTURE_DELAY, late_lows, orphan_followers,
              empty_regions, inside_cuts, whole_drops);
     done = 1;
