@@ -1353,7 +1353,7 @@ Rules
   once since the reset began. A core reset may lose the entry of its first cycle.
 - During a lane reset the region on the wire ends without a trailer, its records so far
   must be a prefix of the queued ones, and from the fifth symbol on the lane sends only idle
-  symbols. A core reset closes the region with trailer F8h and the count of records sent.
+  symbols. A core reset closes the region with trailer F800h plus the count of records sent.
 - The symbol phase that the decoder finds after the board reset must hold through both
   resets.
 - The counters must equal the regions of the current epoch at the pins. A region closed by
@@ -1392,7 +1392,7 @@ whatever the lane's timing:
 - at least 20 orphan records on lanes 0 and 3, and two orphan end entries on lane 2 (two
   orphan high header entries with ``SPLIT_HEADER``).
 
-.. list-table:: Four-lane run, ``lane_tx_lanes`` in ``bash tb/unit/io/run.sh`` at f080e9a
+.. list-table:: Four-lane run, ``lane_tx_lanes`` in ``bash tb/unit/io/run.sh`` at 882d2fc
    :header-rows: 1
 
    * - Lane
@@ -1447,8 +1447,8 @@ and reproduces with::
 
 and ``obj_dir/Vtb_lane_tx_lanes``.
 
-Each check of the four-lane run was seen to fail on a copy with one planted fault. All are in
-the mutant list of ``tb/unit/io/run.sh``, and the three faults in copies of the testbench
+The faults below are in the mutant list of ``tb/unit/io/run.sh``, and ``run.sh mutants``
+catches 27 of 27 at 882d2fc (12.5 minutes). The three faults in copies of the testbench
 change its stimulus so that a coverage count must fail. The last two columns are the other
 two lane runs on the same copy.
 

@@ -48,7 +48,7 @@ module tb_lane_tx_lanes #(
   int phase = 0;
   logic [NUM_LANES-1:0] lane_done, lane_mid_region;
   int lane_errors [NUM_LANES];
-  int copy_errors = 0;
+  int top_errors = 0;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     logic [TIME_BITS-1:0] time_copy;
@@ -79,7 +79,7 @@ module tb_lane_tx_lanes #(
     // Every copy must equal the timebase in each cycle after the board reset.
     always @(posedge clk_lane)
       if (pll_lock && !rst_timebase && !timebase_reset[lane] && time_copy != lane_time) begin
-        copy_errors++;
+        top_errors++;
         $display("%0t ERROR lane %0d: timebase copy %04h, timebase %04h", $time, lane, time_copy, lane_time);
       end
   end
@@ -93,7 +93,7 @@ module tb_lane_tx_lanes #(
     if (pll_lock && fast_edge > 0) begin
       clock_checks++;
       if ($realtime - fast_edge < 1.24 || $realtime - fast_edge > 1.26) begin
-        copy_errors++;
+        top_errors++;
         $display("%0t ERROR lane 0: forwarded clock %0.3f ns after tx_fast", $time, $realtime - fast_edge);
       end
     end
@@ -117,7 +117,7 @@ module tb_lane_tx_lanes #(
     join_any
     disable fork;
     if (lane_mid_region != '1) begin
-      copy_errors++;
+      top_errors++;
       $display("%0t ERROR %s: lanes %04b inside their region", $time, name, lane_mid_region);
     end
     if (core) reset_core_req = 1;
@@ -144,10 +144,10 @@ module tb_lane_tx_lanes #(
     wait (lane_done == '1);
 
     if (clock_checks < 100) begin
-      copy_errors++;
+      top_errors++;
       $display("ERROR forwarded clock phase not checked");
     end
-    errors = copy_errors;
+    errors = top_errors;
     foreach (lane_errors[lane]) errors += lane_errors[lane];
     if (errors == 0) $display("TEST tb_lane_tx_lanes PASS");
     else             $display("TEST tb_lane_tx_lanes FAIL (%0d errors)", errors);
@@ -540,7 +540,7 @@ module lane_bench
   int tally_epoch = 0;
   int empty_regions = 0, inside_cuts = 0, whole_drops = 0;
   int wrap_cuts = 0, wrap_drops = 0, wrap_regions = 0, wrap_records = 0;
-  int lane_cuts = 0, core_closes = 0, close_counted = 0, first_regions = 0, stray_regions = 0;
+  int lane_cuts = 0, core_closes = 0, close_counted = 0, first_regions = 0;
   int queued_headers = 0, waiting_headers = 0;
   realtime close_least = 1.0e9, close_most = 0.0;
   realtime restart_least = 1.0e9, restart_most = 0.0;  // first header after a reset
@@ -600,7 +600,6 @@ module lane_bench
           fail($sformatf("%s on the pins but never queued", name));
         else
           fail($sformatf("%s: header %020h, expected %020h", name, got.header, queued[0].header));
-        stray_regions++;
         if (!got.cut) begin
           checked++;
           sent_total += got.records.size();
