@@ -1208,6 +1208,9 @@ on the build of ``lane_tx_back_to_back``), while the spaced count is 24 on seeds
    * - ``lane_tx_lanes``
      - see the four-lane table below
      - pass
+   * - ``lane_tx_lanes_short``
+     - as ``lane_tx_lanes``, and the region closed by the core reset is counted on every lane
+     - pass
    * - ``lane_tx_lanes_split``
      - lane 2 sends two regions from a high header entry whose low entry was lost
      - listed miss
@@ -1314,6 +1317,10 @@ The run has four parts, each drained and followed by a check of the five lane co
   records, one every 5 or 6 core cycles) is being written. When every lane is inside A with
   8 records at its pins and writing B, ``reset_lane_req`` is held for 200 ns.
 - Core reset in mid-region, the same with ``reset_core_req``.
+
+``RESET_LENGTH`` sets how long each request is held, 200 ns by default. The
+``lane_tx_lanes_short`` run holds it for 25 ns, so that the root resets last about five
+cycles of their domain, as the short resets of the top-level cases do.
 
 The writer reacts to the reset in a way of its own on each lane:
 
@@ -1428,6 +1435,14 @@ regions (B, each time) and one entry to the resets, and sent its two first regio
 reset whole. The run takes 3.0 s of simulation for 111 us after a build of about 30 s, and
 it passes on simulator seeds 1 to 12.
 
+The region that the core reset closes is not counted after a request of 200 ns, 80 ns or
+40 ns, and is counted in ``REGIONS`` and ``TRUNCATED`` on every lane after one of 25 ns,
+12 ns or 5 ns, on the default seed (runs with ``-GRESET_LENGTH``, of which only 25 ns is
+kept in the script). On seeds 1 and 3 of the 25 ns run it is counted on two of the four
+lanes. The specification says that the lane counters clear on the core reset. The host's
+RESET register holds a reset for 64 ``eth_clk`` cycles, so only a short drop of the PLL lock
+can leave one truncated region from before the reset in the counters.
+
 With ``SPLIT_HEADER`` set, lane 2 sends a region from the high header entry of region 2002
 after the lane reset and of 3002 after the core reset, with the low 48 bits of an earlier
 low entry (``region 2002 sent from a high header entry whose low entry was lost to the
@@ -1517,9 +1532,10 @@ wrong), the forwarded clock in phase with ``tx_fast`` (``CLKOS3_CPHASE`` 3), a w
 that the core reset does not reset (regions on the pins but never queued), the core close
 with trailer flags 100 (trailer F02Dh after the core reset), a timebase copy loaded with
 F802h, the first region of each epoch expected in the epoch before (the first region after
-a reset never reached the pins) and ``TIME_START`` FC00h (no region before the wrap). Two
-checks have not been seen to fail: the trailer of a region whose end entry a reset lost,
-and the count of orphan high header entries with ``SPLIT_HEADER``.
+a reset never reached the pins), every region expected without its end entry (region 1 lost
+its end entry to a reset but ends with a trailer), the split writer of lane 2 with its low
+header entry written after the refusal (no orphan high header entry with ``SPLIT_HEADER``)
+and ``TIME_START`` FC00h (no region before the wrap).
 
 Some cases are still not covered. No region sends more than 255 records, where the count of
 the trailer saturates. The lane time wraps once in the four-lane run and not in the other

@@ -55,6 +55,7 @@ all_tests() {
   run_tb "$source" "${prefix}lane_tx" tb_lane_tx "" "${lane_tx_files[@]}"; report $? "${prefix}lane_tx"
   run_tb "$source" "${prefix}lane_tx_back_to_back" tb_lane_tx "-GBACK_TO_BACK=1" "${lane_tx_files[@]}"; report $? "${prefix}lane_tx_back_to_back"
   run_tb "$source" "${prefix}lane_tx_lanes" tb_lane_tx_lanes "" "${lanes_files[@]}"; report $? "${prefix}lane_tx_lanes"
+  run_tb "$source" "${prefix}lane_tx_lanes_short" tb_lane_tx_lanes "-GRESET_LENGTH=25.0" "${lanes_files[@]}"; report $? "${prefix}lane_tx_lanes_short"
   run_tb "$source" "${prefix}lane_tx_lanes_split" tb_lane_tx_lanes "-GSPLIT_HEADER=1" "${lanes_files[@]}"; report $? "${prefix}lane_tx_lanes_split"
   for corner in "fast 3.0" "slow 5.0"; do
     set -- $corner

@@ -2,7 +2,8 @@
 `timescale 1ns / 1ps
 module tb_lane_tx_lanes #(
   parameter logic [15:0] TIME_START = 16'hF800, // timebase value as the board reset ends
-  parameter bit SPLIT_HEADER = 0                // lane 2 loses a low header entry to each reset
+  parameter bit SPLIT_HEADER = 0,               // lane 2 loses a low header entry to each reset
+  parameter realtime RESET_LENGTH = 200.0       // ns that each reset request is held
 );
   import jroi_pkg::*;
 
@@ -122,7 +123,7 @@ module tb_lane_tx_lanes #(
     end
     if (core) reset_core_req = 1;
     else      reset_lane_req = 1;
-    #200;
+    #(RESET_LENGTH);
     reset_core_req = 0;
     reset_lane_req = 0;
     wait (lane_done == '1);
