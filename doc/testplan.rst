@@ -1189,7 +1189,7 @@ both rules. The trailer is sampled 86.25 to 93.75 ns after it. Headers written i
 them, and on simulator seeds 5, 7 and 8 the run reaches only 1, 0 and 0 (``+verilator+seed+N``
 on the build of ``lane_tx_back_to_back``), while the spaced count is 24 on seeds 1 to 8.
 
-.. list-table:: Lane transmitter runs, ``bash tb/unit/io/run.sh``
+.. list-table:: Lane transmitter runs, ``bash tb/unit/io/run.sh`` at 1fb3e4a (the whole script: 17 passed, 0 failed, 1 known miss, 5.2 minutes)
    :header-rows: 1
 
    * - Run
@@ -1399,7 +1399,7 @@ whatever the lane's timing:
 - at least 20 orphan records on lanes 0 and 3, and two orphan end entries on lane 2 (two
   orphan high header entries with ``SPLIT_HEADER``).
 
-.. list-table:: Four-lane run, ``lane_tx_lanes`` in ``bash tb/unit/io/run.sh`` at 882d2fc
+.. list-table:: Four-lane run, ``lane_tx_lanes`` in ``bash tb/unit/io/run.sh`` at 1fb3e4a
    :header-rows: 1
 
    * - Lane
@@ -1432,8 +1432,8 @@ whatever the lane's timing:
 
 Every lane cut one region with the lane reset and closed one with the core reset, lost two
 regions (B, each time) and one entry to the resets, and sent its two first regions after a
-reset whole. The run takes 3.0 s of simulation for 111 us after a build of about 30 s, and
-it passes on simulator seeds 1 to 12.
+reset whole. The run simulates 111 us in 2.9 s after a build of about 30 s, and it passes on
+simulator seeds 1 to 12.
 
 The region that the core reset closes is not counted after a request of 200 ns, 80 ns or
 40 ns, and is counted in ``REGIONS`` and ``TRUNCATED`` on every lane after one of 25 ns,
@@ -1463,7 +1463,7 @@ and reproduces with::
 and ``obj_dir/Vtb_lane_tx_lanes``.
 
 The faults below are in the mutant list of ``tb/unit/io/run.sh``, and ``run.sh mutants``
-catches 27 of 27 at 882d2fc (12.5 minutes). The three faults in copies of the testbench
+catches 27 of 27 at 882d2fc and at 1fb3e4a (11.2 minutes). The three faults in copies of the testbench
 change its stimulus so that a coverage count must fail. The last two columns are the other
 two lane runs on the same copy.
 
