@@ -2467,8 +2467,10 @@ FIFO depths
   arrive while the two engines answer the 20 seeds at six cycles each. The seed
   receiver's FIFO (32), the seed queue (16), the window generator (2) and the pool (8) hold
   them, so records are never dropped for want of an open, although the queue can fill.
-  The engines stall only while a lane queue refuses entries, which it does only in reset,
-  so ``DROPS`` can count only while the host holds the lanes in reset (below).
+  The engines stall only while a lane queue refuses entries. It does so in reset and when
+  its 512 entries are full, which the four-lane transmitter unit run reaches with long
+  records written without a pause. No top-level run checks whether a queue fills, so
+  we expect ``DROPS`` to count only while the host holds the lanes in reset (below).
 - Lane buffer half: the most entries a lane can send before the deadline of the newest
   region, one short record per two lane cycles. More entries would be dropped at the
   deadline anyway. A half holds at most one region beyond the one its lane waits for, at
