@@ -116,7 +116,7 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
 | External interface timing | every term marked as data sheet, design, assumed or routed; SRAM read closes with a part rated for 100 MHz (tKHQV up to 6.2 ns, margins 1.20 and 0.70 ns) on the falling tx_fast edge; seed link sampled at the centre of the eye found by a DELAYF search (margin 0.44 ns); RGMII receive with the PHY's receive clock delay on, DELAYG on the data (0.63 ns); output lanes 0.10 ns; every routed row filled from run 28 seed 2 and within its budget, `tools/io_budget.py --require-closed` passes; see known issue 5 | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py`, runs/seed-eye-02.md |
 | Bit-exact model | superstrip grid (STRIP_SPLIT 2, 2, 2, 2, 1, 0) with bin groups of two in layer 2 (INTERLEAVE 0, 0, 1, 0, 0, 0); window efficiency over 10,000 events at the lanes' load: 0.99136 dense at 120 hits and 0.99057 at 140, 1.00000 uniform; the 99 % target is met; the lost hits go to bin overflow, 5 of 3.8 million to the trimmed windows over twenty seeds | runs/fullload-11.md, runs/model-load-04.md, runs/model-window-01.md |
 | Protocol models | four Murphi runs pass, eight removed rules each give their counterexample | `doc/protocol.rst` |
-| Link receivers, seed receiver, lane transmitters, crossing FIFOs | built; seed link eye search with a DELAYF, lock in up to 94 us; lane gearbox loaded half a lane period from its launch; unit testbench 15 of 15 with the SRAM turnaround cases and 135 back-to-back lane regions, 14 planted faults caught; rx_seed 134.1 MHz alone | runs/seed-eye-02.md, runs/ooc-io-02-gearbox-phase.md |
+| Link receivers, seed receiver, lane transmitters, crossing FIFOs | built; seed link eye search with a DELAYF, lock in up to 94 us; lane gearbox loaded half a lane period from its launch; unit testbench 17 runs pass and lane_tx_lanes_split is a listed miss (known issue 18), with the SRAM turnaround cases, 135 back-to-back lane regions and a four-lane run with the lane time wrap, a full queue and resets in mid-region, 27 planted faults caught (`tb/unit/io/run.sh mutants`); rx_seed 134.1 MHz alone | runs/seed-eye-02.md, runs/ooc-io-02-gearbox-phase.md |
 | Converters and hit router | built; bin groups in the converter; two hits a layer a cycle into a 16-word buffer; unit testbench 36 of 36; converter 143.9 MHz and router 113.2 to 118.8 MHz alone | runs/fullload-10.md, runs/model-load-04.md |
 | Layer bin stores | built, 16 slot blocks per layer in READBEFOREWRITE, unit testbench 13 of 13 | runs/ooc-store.md |
 | Module hit mask | built (release 1.1): shadow MASK0 to MASK7, one commit from a switch event S on every link, MASKED per link; converter pair 142.4 MHz and `module_mask` 162.2 MHz alone at worst over four seeds; mask unit testbench 23 of 23 with 14 planted faults caught; top-level cases mask_start, mask_commit and mask_reset pass | doc/spec.rst (Module hit mask), DR-79 |
@@ -279,12 +279,13 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
     own-slot region fits on an idle lane at the full-load offsets (26 short records), so the
     7,213 records that own-slot seeds lose to the design at 120 hits fall on longer regions,
     slower events and regions that wait for an engine or a lane, and the loss is not split
-    between these causes (doc/spec.rst, Own slot at the full-load offsets). The lane
-    transmitter's back-to-back unit run tests lane 0 only, never fills the queue, never
-    wraps the lane time and never resets during traffic, and its coverage check needs two
-    headers in a 7.5 ns window, which a change of timing can miss. The top-level idle rule
-    judges the lanes by statistics, so a fault that adds an idle cycle only now and then
-    can pass.
+    between these causes (doc/spec.rst, Own slot at the full-load offsets). The four-lane
+    transmitter unit run reaches every lane, a full queue, the lane time wrap and resets in
+    mid-region, but it copies the top level's lane loop and reset fan-out instead of sharing
+    them, it allows a header one lane cycle late after a lane reset or behind dropped
+    records, both resets hit the four lanes at once, and no region sends more than 255
+    records. The top-level idle rule judges the lanes by statistics, so a fault that adds an
+    idle cycle only now and then can pass.
 17. **Repeated testbench code.** `tb/unit/store/tb_store_order.sv` repeats the store harness
     of `tb_layer_store.sv` (about 28 lines), `tb/unit/fifo/` repeats a traffic block of
     `tb/unit/counters/tb_bin_counters.sv` and a crossing check of `tb/unit/io/tb_cdc_fifo.sv`,
@@ -294,3 +295,14 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
     repeats the lane timebase of `rtl/jroi_top.sv` (seven lines), and the back-to-back lane
     run writes its stimulus parts with lines of the same shape. None of these is shared
     yet.
+18. **A lane reset between a region's two header entries sends a wrong header.** The lane
+    queue's write side flushes the low header entry, and the high entry written after the
+    reset starts a region whose header carries the low 48 bits of an earlier region, because
+    `header_low` keeps its value through the reset. Only a lane reset can do this, because
+    the multicast is reset with the core, and the multicast then goes on writing the rest of
+    its region, so one region after each such reset can leave with a wrong seed. The
+    four-lane transmitter unit run shows it (unit_io/lane_tx_lanes_split, a listed miss in
+    tests/known_misses.txt). The RTL fix, which drops a high entry that has no low entry,
+    waits for the next release, because the closing run of release 1.2 holds the RTL. After
+    a core reset request of 25 ns or less, the region that the reset closes still counts in
+    `REGIONS` and `TRUNCATED` (at 40 ns and more it is cleared).
