@@ -117,14 +117,14 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
 | Bit-exact model | superstrip grid (STRIP_SPLIT 2, 2, 2, 2, 1, 0) with bin groups of two in layer 2 (INTERLEAVE 0, 0, 1, 0, 0, 0); window efficiency over 10,000 events at the lanes' load: 0.99136 dense at 120 hits and 0.99057 at 140, 1.00000 uniform; the 99 % target is met; the lost hits go to bin overflow, 5 of 3.8 million to the trimmed windows over twenty seeds | runs/fullload-11.md, runs/model-load-04.md, runs/model-window-01.md |
 | Protocol models | four Murphi runs pass, eight removed rules each give their counterexample | `doc/protocol.rst` |
 | Link receivers, seed receiver, lane transmitters, crossing FIFOs | built; seed link eye search with a DELAYF, lock in up to 94 us; lane gearbox loaded half a lane period from its launch; unit testbench 17 runs pass and lane_tx_lanes_split is a listed miss (known issue 18), with the SRAM turnaround cases, 135 back-to-back lane regions and a four-lane run with the lane time wrap, a full queue and resets in mid-region, 27 planted faults caught (`tb/unit/io/run.sh mutants`); rx_seed 134.1 MHz alone | runs/seed-eye-02.md, runs/ooc-io-02-gearbox-phase.md |
-| Converters and hit router | built; bin groups in the converter; two hits a layer a cycle into a 16-word buffer; unit testbench 36 of 36; converter 143.9 MHz and router 113.2 to 118.8 MHz alone | runs/fullload-10.md, runs/model-load-04.md |
+| Converters and hit router | built; bin groups in the converter; two hits a layer a cycle into a 16-word buffer; arbiters read request copies in the input buffers; unit testbench 19 of 19 for the converter and 19 of 19 for the router, whose credit runs fill a layer buffer through its credit, and the front planted-fault run catches 10 of 10 (`tb/unit/front/run.sh faults`, outside `make test`); converter 143.9 MHz and router 127.5 and 122.4 MHz alone on seeds 1 and 2 | runs/fullload-10.md, runs/model-load-04.md, runs/ooc-r12-router-2.md |
 | Layer bin stores | built, 16 slot blocks per layer in READBEFOREWRITE, unit testbench 13 of 13 | runs/ooc-store.md |
-| Module hit mask | built (release 1.1): shadow MASK0 to MASK7, one commit from a switch event S on every link, MASKED per link; converter pair 142.4 MHz and `module_mask` 162.2 MHz alone at worst over four seeds; mask unit testbench 23 of 23 with 14 planted faults caught; top-level cases mask_start, mask_commit and mask_reset pass | doc/spec.rst (Module hit mask), DR-79 |
+| Module hit mask | built (release 1.1): shadow MASK0 to MASK7, one commit from a switch event S on every link, MASKED per link; converter pair 142.4 MHz and `module_mask` 162.2 MHz alone at worst over four seeds; mask unit testbench 30 of 30 with 14 planted faults caught, and 7 more in the front planted-fault run; top-level cases mask_start, mask_commit and mask_reset pass | doc/spec.rst (Module hit mask), DR-79 |
 | Bin occupancy counters | built (release 1.1): one 512 x 36 block RAM a layer, read-modify-write with forwarding, 19 hit and 17 overflow bits; store with counters 124.4 and 126.1 MHz alone; counter unit testbench 324 of 324 with 18 planted faults caught; top-level cases occupancy_dense, occupancy_clear and occupancy_reset_read pass | runs/ooc-store-counters.md, doc/spec.rst (Bin occupancy counters), DR-76, DR-78 |
 | Window generator, seed pool, query engines, multicast | built; window widened to whole bin groups; unit testbench 16 of 16; query side 115.6 and 109.5 MHz alone on seeds 1 and 5 | runs/model-load-04.md, runs/ooc-query-04.md |
 | Ethernet host port and register bus | built; each unit decodes its own registered copy of the bus; host port unit 11 of 11, bridge unit 14 of 14; PHY skew cases at -0.8 and +0.8 ns pass at the top level | `doc/host_protocol.rst`, `doc/testplan.rst` |
 | Spy and SRAM controller | built; a record that starts up to a cycle after a freeze is captured whole or counted, the ring stops at the freeze marker; SRAM pins on tx_fast; unit testbench 26 of 26 | runs/spy-freeze-02.md, doc/spy.rst |
-| Top-level testbench | 52 runs in Verilator on 0a54c48, 51 pass and reset_eth is a listed miss (known issue 15); line coverage 98.3 % (3,949 of 4,019 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes | `doc/testplan.rst` |
+| Top-level testbench | `make tb` on a clean clone of 15588ee: 59 runs in Verilator, 58 pass and reset_eth is a listed miss (known issue 15), 10.7 minutes; line coverage 98.3 % (4,040 of 4,108 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes (`make icarus` on the same clone) | `doc/testplan.rst` |
 | Gate level | the smoke case passes on the synthesized netlist of the release 1.2 RTL (`make gate` on main at deb482f, synthesis key 2121f02197a500c5, 1,758 s after a 341 s build), of the release 1.1 RTL (440e714, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
 | Full load | both `make fullload` runs pass on the release 1.2 RTL (451a0d1) at 130.4 and 142.2 M hits/s: delivered 89.38 and 88.67 % of expected lane records (80.59 and 79.90 % on release 1.1, runs/fullload-13.md), 72.93 and 69.82 % for own-slot seeds, engine allowance needed 270 and 280 ns of 670, 1,300 of 6,583 and 1,412 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-14.md, runs/fullload-13.md, runs/fullload-12.md |
 | Full-size place and route | release 1.2, run 34 from a clean clone of 11ff423: no sign-off; seeds 5 and 6 route and miss the core (71.2 and 77.3 MHz, the hit router's `link_mode` into an input buffer's head load) with the lane clock at 102.1 and 102.3 MHz, 49 of 49 crossing rows and every routed I/O row within budget on both; seeds 3 and 4 stalled in legalisation; seeds 1 and 2 ended unrouted when the build disk filled up (runs/pnr-34-release-1.2.md). Release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
