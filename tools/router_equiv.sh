@@ -60,7 +60,7 @@ reference_files=("$ref_dir/hit_router_ref.sv" "$ref_dir/router_input_ref.sv"
 build() {
   local dir=$1 rtl=$2
   shift 2
-  rm -rf "$dir"
+  rm -rf "$dir/obj"
   mkdir -p "$dir"
   timeout 1200 verilator --binary --timing -j 2 -O3 -Wno-fatal -Wno-WIDTHEXPAND \
     -Wno-WIDTHTRUNC --x-assign 0 --x-initial 0 --top-module tb_router_equiv -Mdir "$dir/obj" \
@@ -144,6 +144,8 @@ if [ $faults -eq 1 ]; then
     "s/settled \+ \(ADDR_BITS\+1\)'\(2\)/settled + (ADDR_BITS+1)'(1)/"
   plant live_through_reset hit_router.sv \
     's/live_next\[k\] = !rst && \(/live_next[k] = (/'
+  plant drain_one_short hit_router.sv \
+    "s/(has_word\[k\] \|\| quiet\[k\] != 5'\(DRAIN_CYCLES) - 1\)/\1 - 2)/"
 fi
 
 rm -rf "$out/present/obj"

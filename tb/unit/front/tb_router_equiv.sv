@@ -112,6 +112,7 @@ module tb_router_equiv;
     int bad_layer;      // per million hits
     int silence;        // per million words: the link stops sending for a while
     int down;           // per million cycles and link
+    int all_down;       // per million cycles, every link at once
     int late_word;      // % of drops that send one word as the quiet count runs out
     int mute_link;      // -1, or a link that stays up and sends nothing in this phase
     int cold_layer;     // -1, or a layer that takes no hits and is held off for long
@@ -141,12 +142,13 @@ module tb_router_equiv;
     p.bad_layer     = pick(0, 2) == 0 ? 0 : pick(1000, 20000);
     p.silence       = pick(0, 2) == 0 ? 0 : pick(200, 3000);
     p.down          = pick(0, 2) == 0 ? 0 : pick(20, 300);
+    p.all_down      = pick(0, 2) == 0 ? 0 : pick(10, 100);
     p.late_word     = pick(0, 1) == 0 ? 0 : pick(20, 100);
     p.mute_link     = pick(0, 5) == 0 ? pick(0, NUM_LINKS - 1) : -1;
     p.cold_layer    = pick(0, 4) == 0 ? pick(0, NUM_LAYERS - 1) : -1;
     p.stall         = pick(0, 3) == 0 ? 0 : pick(10, 90);
     p.block         = pick(0, 2) == 0 ? 0 : pick(50, 500);
-    p.reset_rate    = pick(0, 2) == 0 ? 0 : pick(5, 60);
+    p.reset_rate    = pick(0, 2) == 0 ? 0 : pick(5, 200);
     p.run_low       = pick(0, 3) == 0 ? pick(5, 40) : 0;
     p.seed_down     = pick(0, 3) == 0 ? pick(10, 100) : 0;
     p.slot_period   = pick(0, 3) == 0 ? pick(150, 400) : pick(30, 120);
@@ -251,7 +253,10 @@ module tb_router_equiv;
     end
   endtask
 
+  bit all_down;
+
   always @(posedge clk) begin
+    all_down = chance(profile.all_down);
     if (slot_left != 0) begin
       slot_left--;
     end else begin
@@ -270,7 +275,7 @@ module tb_router_equiv;
 
       // link drops and relocks
       if (link_up[k]) begin
-        if (chance(profile.down)) begin
+        if (chance(profile.down) || all_down) begin
           link_up[k]    <= 1'b0;
           down_left[k]  = pick(3 * DRAIN_CYCLES, 600);
           drain_left[k] = pick(0, 3) == 0 ? 0 : pick(1, 16);
@@ -350,7 +355,9 @@ module tb_router_equiv;
         file_due[l][file_tail[l] % 64] = due;
         file_tail[l]++;
       end
-      if (file_head[l] != file_tail[l] && file_due[l][file_head[l] % 64] <= cycle) begin
+      if (rst) begin
+        file_head[l] = file_tail[l];
+      end else if (file_head[l] != file_tail[l] && file_due[l][file_head[l] % 64] <= cycle) begin
         layer_filed[l]       <= 1'b1;
         layer_filed_event[l] <= EVENT_BITS'(file_event[l][file_head[l] % 64]);
         file_head[l]++;
@@ -374,8 +381,6 @@ module tb_router_equiv;
         block_left[l] = pick(20, 400);
       out_ready[l] <= block_left[l] == 0 && pick(0, 99) >= profile.stall;
 
-      if (rst)
-        file_head[l] = file_tail[l];
     end
 
   // QUERY SIDE MODEL
@@ -418,6 +423,7 @@ module tb_router_equiv;
   longint resets = 0;
   longint opened = 0;
   int run_left = 0;
+  int run_wait = 0;
 
   always @(posedge clk) begin
     if (cycle % PHASE_CYCLES == 0) begin
@@ -432,11 +438,20 @@ module tb_router_equiv;
     if (reset_left != 0)
       reset_left--;
     else if (chance(profile.reset_rate)) begin
-      reset_left = pick(1, 6);
+      reset_left = pick(0, 1) == 0 ? 1 : pick(2, 6);
       resets++;
+      // Some resets are followed by a run pause, which drops the header that primed the
+      // sequencer, so that the next header has to jump.
+      if (pick(0, 2) == 0)
+        run_wait = reset_left + pick(5, 300);
     end
     rst <= reset_left != 0;
 
+    if (run_wait != 0) begin
+      run_wait--;
+      if (run_wait == 0)
+        run_left = pick(20, 400);
+    end
     if (run_left != 0)
       run_left--;
     else if (chance(profile.run_low))
@@ -541,6 +556,7 @@ module tb_router_equiv;
     COVER_RESET_PASS,        // reset while a link is in LINK_PASS
     COVER_RESET_SPARE,
     COVER_RESET_INPUT,       // reset with a word offered
+    COVER_SHORT_RESET_SPARE, // one-cycle reset that finds the input buffer full and held
     COVER_EMPTY_FLAGS,       // head flags set on an empty head
     COVER_SPARE_POP,         // full input buffer popped
     COVER_BAD_HIT,
@@ -555,6 +571,7 @@ module tb_router_equiv;
     COVER_FREE_ONLY,         // free but not free_pair
     COVER_PAIR_LOAD_EDGE,    // pair loaded with one place to spare
     COVER_STORED_READ_ARRIVE,// a read and two arrivals in one cycle
+    COVER_GAP_JUMP,          // a jump that only the link gap allows
     COVER_MISMATCH,
     COVER_DROP,
     COVER_FULL_SCRUB,
@@ -600,6 +617,8 @@ module tb_router_equiv;
     cover_name[COVER_PAIR_LOAD_EDGE]     = "pair_load_last_places";
     cover_name[COVER_STORED_READ_ARRIVE] = "read_with_two_arrivals";
     cover_name[COVER_MISMATCH]           = "event_mismatch";
+    cover_name[COVER_GAP_JUMP]           = "jump_after_link_gap";
+    cover_name[COVER_SHORT_RESET_SPARE]  = "short_reset_full_input";
     cover_name[COVER_DROP]               = "header_dropped";
     cover_name[COVER_FULL_SCRUB]         = "full_scrub";
     cover_name[COVER_MARKER_LATE]        = "marker_timeout";
@@ -615,6 +634,8 @@ module tb_router_equiv;
 
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link_cover
     logic trailer_popped = 1'b0;
+    logic spare_in_reset = 1'b0;      // spare held through a reset cycle that followed none
+    logic reset_before = 1'b0;
 
     always @(posedge clk) begin
       logic pass_mode, pass_after, pops;
@@ -651,7 +672,10 @@ module tb_router_equiv;
         count(COVER_DROP, dut.drop_now[k]);
       end
 
+      count(COVER_SHORT_RESET_SPARE, !rst && spare_in_reset);
       trailer_popped <= !rst && pass_mode && dut.head_flags[k].trailer && dut.head_pop[k];
+      spare_in_reset <= rst && !reset_before && dut.g_input[k].buffer.spare_valid && !pops;
+      reset_before   <= rst;
       if (dut.open_event)
         sent_in_event[k] = 1'b0;
       else if (dut.has_word[k])
@@ -685,6 +709,7 @@ module tb_router_equiv;
   always @(posedge clk)
     if (!rst) begin
       count(COVER_FULL_SCRUB, dut_full_scrub[0]);
+      count(COVER_GAP_JUMP, dut.jump_now && dut.link_gap && dut.candidate != dut.expect_next);
       count(COVER_MARKER_LATE, dut.marker_late && dut.seed_up);
       count(COVER_EVENT_WRAP, last_filing == '1 && dut_filing_event == '0);
       last_filing <= dut_filing_event;
