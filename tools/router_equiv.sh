@@ -5,9 +5,13 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 reference=f3e5124
 design=$root/rtl
 cycles=1000000
-fault_cycles=400000
+fault_cycles=1000000
 seeds=1
 faults=0
+only=""
+formal_depth=0
+formal_limit=3600
+prove=0
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -16,7 +20,11 @@ while [ $# -gt 0 ]; do
     --cycles)       cycles=$2; shift 2 ;;
     --seeds)        seeds=$2; shift 2 ;;
     --faults)       faults=1; shift ;;
+    --fault)        faults=1; only="$only $2 "; shift 2 ;;
     --fault-cycles) fault_cycles=$2; shift 2 ;;
+    --formal)       formal_depth=$2; shift 2 ;;
+    --formal-limit) formal_limit=$2; shift 2 ;;
+    --prove)        prove=1; shift ;;
     *) echo "FAIL router_equiv: unknown option $1"; exit 2 ;;
   esac
 done
@@ -76,29 +84,34 @@ simulate() {
 
 status=0
 
-build "$out/present" "$design" || fail "build, see $out/present/build.log"
-for seed in $(seq 1 "$seeds"); do
-  start=$(date +%s)
-  simulate "$out/present" "$cycles" "$seed"
-  code=$?
-  log=$out/present/seed$seed.log
-  grep -E "^(REPORT|COVER|UNREACHED|MISMATCH)" "$log"
-  if [ $code -ne 0 ]; then
-    echo "FAIL router_equiv seed $seed: simulation exit $code, see $log"
-    status=1
-  elif grep -q "^PASS router_equiv$" "$log" && ! grep -q -E "^(%Error|MISMATCH)" "$log"; then
-    echo "PASS router_equiv seed $seed against $reference ($(( $(date +%s) - start )) s)"
-  else
-    grep -E "^FAIL" "$log" || echo "FAIL router_equiv seed $seed: no verdict, see $log"
-    status=1
-  fi
-done
+if [ "$cycles" -gt 0 ]; then
+  build "$out/present" "$design" || fail "build, see $out/present/build.log"
+  for seed in $(seq 1 "$seeds"); do
+    start=$(date +%s)
+    simulate "$out/present" "$cycles" "$seed"
+    code=$?
+    log=$out/present/seed$seed.log
+    grep -E "^(REPORT|COVER|UNREACHED|MISMATCH)" "$log"
+    if [ $code -ne 0 ]; then
+      echo "FAIL router_equiv seed $seed: simulation exit $code, see $log"
+      status=1
+    elif grep -q "^PASS router_equiv$" "$log" && ! grep -q -E "^(%Error|MISMATCH)" "$log"; then
+      echo "PASS router_equiv seed $seed against $reference ($(( $(date +%s) - start )) s)"
+    else
+      grep -E "^FAIL" "$log" || echo "FAIL router_equiv seed $seed: no verdict, see $log"
+      status=1
+    fi
+  done
+fi
 
 # PLANTED FAULTS
 # Each fault is one edit of a copy of the design. The copies build with SYNTHESIS defined,
 # so the routers' own simulation checks are off and only the miter can catch the fault.
 plant() {
   local name=$1 file=$2 edit=$3
+  if [ -n "$only" ] && [[ "$only" != *" $name "* ]]; then
+    return
+  fi
   local dir=$out/fault-$name
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
@@ -146,6 +159,129 @@ if [ $faults -eq 1 ]; then
     's/live_next\[k\] = !rst && \(/live_next[k] = (/'
   plant drain_one_short hit_router.sv \
     "s/(has_word\[k\] \|\| quiet\[k\] != 5'\(DRAIN_CYCLES) - 1\)/\1 - 2)/"
+fi
+
+# FORMAL CHECKS
+# Both routers start with every flip-flop and LUT RAM word at zero, and every input is free
+# from the first cycle on. The sby run is bounded. The ABC run proves the miter output
+# constant with dprove, which matches the registers of both routers by induction. Each
+# check is also run on a copy with the spare_without_reset fault, which must fail, so that a
+# pass is known to look at the outputs.
+formal_sources() {
+  local rtl=$1
+  echo "$rtl/jroi_pkg.sv $rtl/router_skid.sv $rtl/router_input.sv $rtl/hit_router.sv" \
+       "${reference_files[*]} $root/tb/unit/front/tb_router_equiv.sv"
+}
+
+bounded() {
+  local dir=$1 rtl=$2 depth=$3
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cat > "$dir/equiv.sby" << EOF
+[options]
+mode bmc
+depth $depth
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang -D FORMAL -D SYNTHESIS $(formal_sources "$rtl") --top router_equiv_formal
+prep -top router_equiv_formal
+memory_map
+opt_clean
+setundef -zero -init
+EOF
+  timeout "$formal_limit" sby -f "$dir/equiv.sby" > "$dir/sby.log" 2>&1
+  rm -rf "$dir/equiv/model"
+  grep -E "DONE \((PASS|FAIL)" "$dir/sby.log" | sed -E 's/.*DONE/DONE/'
+}
+
+unbounded() {
+  local dir=$1 rtl=$2
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cat > "$dir/miter.ys" << EOF
+read_slang -D FORMAL -D SYNTHESIS $(formal_sources "$rtl") --top router_equiv_formal
+prep -top router_equiv_formal
+flatten
+memory_map
+opt_clean
+setundef -zero -init
+async2sync
+dffunmap
+miter -assert -flatten router_equiv_formal miter
+hierarchy -top miter
+techmap
+opt -fast
+dffunmap
+aigmap
+setundef -zero -undriven
+write_aiger -zinit $dir/miter.aig
+EOF
+  if ! timeout 1200 yosys -q -l "$dir/yosys.log" "$dir/miter.ys" > /dev/null 2>&1; then
+    echo "no miter, see $dir/yosys.log"
+    return
+  fi
+  timeout "$formal_limit" yosys-abc -c "read_aiger $dir/miter.aig; strash; print_stats; dprove -v" \
+    > "$dir/abc.log" 2>&1
+  rm -f "$dir/miter.aig"
+  grep -E "^Networks are" "$dir/abc.log"
+}
+
+plant_formal_fault() {
+  local dir=$out/formal-fault
+  rm -rf "$dir/rtl"
+  mkdir -p "$dir/rtl"
+  cp "$design"/jroi_pkg.sv "$design"/router_skid.sv "$design"/router_input.sv \
+     "$design"/hit_router.sv "$dir/rtl/"
+  sed -E -i 's/spare_valid <= !rst && !load_head/spare_valid <= !load_head/' \
+    "$dir/rtl/router_input.sv"
+}
+
+if [ "$formal_depth" -gt 0 ]; then
+  command -v sby > /dev/null || fail "sby not found"
+  start=$(date +%s)
+  verdict=$(bounded "$out/formal-bmc" "$design" "$formal_depth")
+  if [ "$verdict" = "DONE (PASS, rc=0)" ]; then
+    echo "PASS router_equiv bounded proof, $formal_depth steps ($(( $(date +%s) - start )) s)"
+  else
+    echo "FAIL router_equiv bounded proof, $formal_depth steps: ${verdict:-no verdict}, see $out/formal-bmc/sby.log"
+    status=1
+  fi
+
+  plant_formal_fault
+  verdict=$(bounded "$out/formal-fault/bmc" "$out/formal-fault/rtl" 6)
+  if [[ "$verdict" == "DONE (FAIL"* ]] && grep -q "Assert failed" "$out/formal-fault/bmc/sby.log"; then
+    echo "CAUGHT spare_without_reset by the bounded proof:" \
+         "$(grep -m1 -o 'failed assertion.*' "$out/formal-fault/bmc/sby.log")"
+  else
+    echo "MISSED spare_without_reset by the bounded proof: ${verdict:-no verdict}"
+    status=1
+  fi
+fi
+
+if [ $prove -eq 1 ]; then
+  command -v yosys-abc > /dev/null || fail "yosys-abc not found"
+  start=$(date +%s)
+  verdict=$(unbounded "$out/formal-dprove" "$design")
+  if [ "$verdict" = "Networks are equivalent." ]; then
+    echo "PASS router_equiv unbounded proof ($(( $(date +%s) - start )) s)"
+    grep -E "AIG:|K-step|Latches =.*Nodes" "$out/formal-dprove/abc.log" | head -3
+  else
+    echo "FAIL router_equiv unbounded proof: ${verdict:-undecided}, see $out/formal-dprove/abc.log"
+    status=1
+  fi
+
+  plant_formal_fault
+  verdict=$(unbounded "$out/formal-fault/dprove" "$out/formal-fault/rtl")
+  if [ "$verdict" = "Networks are not equivalent." ]; then
+    echo "CAUGHT spare_without_reset by the unbounded proof:" \
+         "$(grep -m1 -E '^Output .* asserted' "$out/formal-fault/dprove/abc.log")"
+  else
+    echo "MISSED spare_without_reset by the unbounded proof: ${verdict:-undecided}"
+    status=1
+  fi
 fi
 
 rm -rf "$out/present/obj"

@@ -1,4 +1,5 @@
 // Hit router miter: the present router and a reference revision on the same inputs, every output compared every cycle.
+`ifndef FORMAL
 `timescale 1ns/1ps
 module tb_router_equiv;
   import jroi_pkg::*;
@@ -424,6 +425,7 @@ module tb_router_equiv;
   longint opened = 0;
   int run_left = 0;
   int run_wait = 0;
+  bit pause_at_prime = 1'b0;
 
   always @(posedge clk) begin
     if (cycle % PHASE_CYCLES == 0) begin
@@ -440,10 +442,17 @@ module tb_router_equiv;
     else if (chance(profile.reset_rate)) begin
       reset_left = pick(0, 1) == 0 ? 1 : pick(2, 6);
       resets++;
-      // Some resets are followed by a run pause, which drops the header that primed the
-      // sequencer, so that the next header has to jump.
+      // Some resets are followed by a run pause, and some by a pause right after the
+      // first priming, which drops the header that primed the sequencer, so that the next
+      // header has to jump.
       if (pick(0, 2) == 0)
         run_wait = reset_left + pick(5, 300);
+      else
+        pause_at_prime = pick(0, 1) == 0;
+    end
+    if (pause_at_prime && reference.priming && !rst) begin
+      pause_at_prime = 1'b0;
+      run_left = pick(20, 400);
     end
     rst <= reset_left != 0;
 
@@ -572,6 +581,7 @@ module tb_router_equiv;
     COVER_PAIR_LOAD_EDGE,    // pair loaded with one place to spare
     COVER_STORED_READ_ARRIVE,// a read and two arrivals in one cycle
     COVER_GAP_JUMP,          // a jump that only the link gap allows
+    COVER_PRIME_DROPPED,     // the header that primed the sequencer is dropped
     COVER_MISMATCH,
     COVER_DROP,
     COVER_FULL_SCRUB,
@@ -618,6 +628,7 @@ module tb_router_equiv;
     cover_name[COVER_STORED_READ_ARRIVE] = "read_with_two_arrivals";
     cover_name[COVER_MISMATCH]           = "event_mismatch";
     cover_name[COVER_GAP_JUMP]           = "jump_after_link_gap";
+    cover_name[COVER_PRIME_DROPPED]      = "primed_header_dropped";
     cover_name[COVER_SHORT_RESET_SPARE]  = "short_reset_full_input";
     cover_name[COVER_DROP]               = "header_dropped";
     cover_name[COVER_FULL_SCRUB]         = "full_scrub";
@@ -710,6 +721,8 @@ module tb_router_equiv;
     if (!rst) begin
       count(COVER_FULL_SCRUB, dut_full_scrub[0]);
       count(COVER_GAP_JUMP, dut.jump_now && dut.link_gap && dut.candidate != dut.expect_next);
+      count(COVER_PRIME_DROPPED, dut.have_event && !dut.filing_active && dut.drop_now != '0
+                                 && dut.cnt_events == 0);
       count(COVER_MARKER_LATE, dut.marker_late && dut.seed_up);
       count(COVER_EVENT_WRAP, last_filing == '1 && dut_filing_event == '0);
       last_filing <= dut_filing_event;
@@ -781,3 +794,263 @@ module tb_router_equiv;
   endtask
 
 endmodule
+
+`else
+// FORMAL MITER
+// Every input is free. Both routers start with every flip-flop at zero, and the proof is a
+// one-step induction on the state relation below: every register of the reference equals
+// its namesake in the present router, and the present router's own registers (pass_flags,
+// lag_one) equal what they stand for. The routers' simulation checks are left out with
+// SYNTHESIS, so a free layer_filed is legal here.
+module router_equiv_formal
+  import jroi_pkg::*;
+(
+  input logic                                           clk,
+  input logic                                           rst,
+  input logic                                           run,
+  input logic [NUM_LINKS-1:0][$bits(global_word_t)-1:0] in_word_bits,
+  input logic [NUM_LINKS-1:0]                           in_valid_bits,
+  input logic [NUM_LINKS-1:0]                           link_up,
+  input logic [NUM_LAYERS-1:0]                          out_ready_bits,
+  input logic [NUM_LAYERS-1:0][NUM_LINKS-1:0]           mask_bits,
+  input logic [NUM_LAYERS-1:0]                          layer_filed,
+  input logic [NUM_LAYERS-1:0][EVENT_BITS-1:0]          filed_event_bits,
+  input logic [NUM_LAYERS-1:0]                          scrub_busy,
+  input logic                                           slot_valid,
+  input logic [EVENT_BITS-1:0]                          slot_event,
+  input logic                                           seed_link_up,
+  input logic [NUM_COLUMNS-1:0]                         column_reading
+);
+
+  global_word_t          in_word  [NUM_LINKS];
+  logic                  in_valid [NUM_LINKS];
+  logic                  out_ready [NUM_LAYERS];
+  logic [NUM_LINKS-1:0]  layer_link_mask [NUM_LAYERS];
+  logic [EVENT_BITS-1:0] layer_filed_event [NUM_LAYERS];
+
+  always_comb begin
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      in_word[k]  = in_word_bits[k];
+      in_valid[k] = in_valid_bits[k];
+    end
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      out_ready[l]         = out_ready_bits[l];
+      layer_link_mask[l]   = mask_bits[l];
+      layer_filed_event[l] = filed_event_bits[l];
+    end
+  end
+
+  logic                   ref_in_ready [NUM_LINKS],  dut_in_ready [NUM_LINKS];
+  logic                   ref_accept,                dut_accept;
+  layer_word_t            ref_out_word [NUM_LAYERS], dut_out_word [NUM_LAYERS];
+  logic                   ref_out_valid [NUM_LAYERS], dut_out_valid [NUM_LAYERS];
+  logic [NUM_LAYERS-1:0]  ref_full_scrub,            dut_full_scrub;
+  logic [NUM_COLUMNS-1:0] ref_col_live,              dut_col_live;
+  logic [EVENT_BITS-1:0]  ref_col_event [NUM_COLUMNS], dut_col_event [NUM_COLUMNS];
+  logic [NUM_LAYERS-1:0]  ref_col_layer_ready [NUM_COLUMNS], dut_col_layer_ready [NUM_COLUMNS];
+  logic [NUM_LINKS-1:0]   ref_col_lost [NUM_COLUMNS], dut_col_lost [NUM_COLUMNS];
+  logic [EVENT_BITS-1:0]  ref_filing_event,          dut_filing_event;
+  logic                   ref_filing_active,         dut_filing_active;
+  logic [31:0]            ref_cnt_events,            dut_cnt_events;
+  logic [31:0]            ref_cnt_events_incomplete, dut_cnt_events_incomplete;
+  logic [31:0]            ref_cnt_events_dropped,    dut_cnt_events_dropped;
+  logic [NUM_LINKS-1:0]   ref_event_mismatch,        dut_event_mismatch;
+
+  hit_router_ref reference (
+    .clk, .rst, .run, .in_word, .in_valid, .in_ready(ref_in_ready), .link_up,
+    .accept(ref_accept), .out_word(ref_out_word), .out_valid(ref_out_valid), .out_ready,
+    .layer_link_mask, .layer_filed, .layer_filed_event, .scrub_busy,
+    .full_scrub(ref_full_scrub), .slot_valid, .slot_event, .seed_link_up, .column_reading,
+    .col_live(ref_col_live), .col_event(ref_col_event), .col_layer_ready(ref_col_layer_ready),
+    .col_lost(ref_col_lost), .filing_event(ref_filing_event),
+    .filing_active(ref_filing_active), .cnt_events(ref_cnt_events),
+    .cnt_events_incomplete(ref_cnt_events_incomplete),
+    .cnt_events_dropped(ref_cnt_events_dropped), .event_mismatch(ref_event_mismatch)
+  );
+
+  hit_router dut (
+    .clk, .rst, .run, .in_word, .in_valid, .in_ready(dut_in_ready), .link_up,
+    .accept(dut_accept), .out_word(dut_out_word), .out_valid(dut_out_valid), .out_ready,
+    .layer_link_mask, .layer_filed, .layer_filed_event, .scrub_busy,
+    .full_scrub(dut_full_scrub), .slot_valid, .slot_event, .seed_link_up, .column_reading,
+    .col_live(dut_col_live), .col_event(dut_col_event), .col_layer_ready(dut_col_layer_ready),
+    .col_lost(dut_col_lost), .filing_event(dut_filing_event),
+    .filing_active(dut_filing_active), .cnt_events(dut_cnt_events),
+    .cnt_events_incomplete(dut_cnt_events_incomplete),
+    .cnt_events_dropped(dut_cnt_events_dropped), .event_mismatch(dut_event_mismatch)
+  );
+
+`ifdef DATA_WHEN_VALID
+  localparam bit STRICT_DATA = 1'b0;   // out_word compared only with out_valid
+`else
+  localparam bit STRICT_DATA = 1'b1;
+`endif
+
+  // One assertion a port, so that a failing step names its port.
+  always_comb begin
+    assert (ref_accept == dut_accept);
+    assert (ref_full_scrub == dut_full_scrub);
+    assert (ref_col_live == dut_col_live);
+    assert (ref_filing_event == dut_filing_event);
+    assert (ref_filing_active == dut_filing_active);
+    assert (ref_cnt_events == dut_cnt_events);
+    assert (ref_cnt_events_incomplete == dut_cnt_events_incomplete);
+    assert (ref_cnt_events_dropped == dut_cnt_events_dropped);
+    assert (ref_event_mismatch == dut_event_mismatch);
+    for (int k = 0; k < NUM_LINKS; k++)
+      assert (ref_in_ready[k] == dut_in_ready[k]);
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      assert (ref_out_valid[l] == dut_out_valid[l]);
+      assert (ref_out_word[l] == dut_out_word[l] || !STRICT_DATA && !ref_out_valid[l]);
+    end
+    for (int c = 0; c < NUM_COLUMNS; c++) begin
+      assert (ref_col_event[c] == dut_col_event[c]);
+      assert (ref_col_layer_ready[c] == dut_col_layer_ready[c]);
+      assert (ref_col_lost[c] == dut_col_lost[c]);
+    end
+  end
+
+`ifdef STATE_RELATION
+`define SAME(name) assert (reference.name == dut.name);
+
+  // ROUTER REGISTERS
+  always_comb begin
+    `SAME(link_present)
+    `SAME(scrubbing)
+    `SAME(slot_taken)
+    `SAME(slot_number)
+    `SAME(seed_up)
+    `SAME(reading)
+    `SAME(link_live)
+    `SAME(class_fresh)
+    `SAME(take)
+    `SAME(take_join)
+    `SAME(straggle_count)
+    `SAME(straggle_due)
+    `SAME(stalled)
+    `SAME(marker_quiet)
+    `SAME(marker_late)
+    `SAME(prime_candidate)
+    `SAME(next_column_free)
+    `SAME(open_event)
+    `SAME(jump_due)
+    `SAME(priming)
+    `SAME(marker_due)
+    `SAME(layer_hold)
+    `SAME(event_mismatch)
+    `SAME(filing_event)
+    `SAME(next_event)
+    `SAME(have_event)
+    `SAME(filing_active)
+    `SAME(expected)
+    `SAME(joined)
+    `SAME(finished)
+    `SAME(link_gap)
+    `SAME(col_live)
+    `SAME(window_closed)
+    `SAME(slot_seen)
+    `SAME(slot_seen_valid)
+    `SAME(all_filed)
+    `SAME(sequence_state)
+    `SAME(full_scrub)
+    `SAME(scrub_seen)
+    `SAME(accept)
+    `SAME(step_events)
+    `SAME(done_column)
+    `SAME(step_incomplete)
+    `SAME(step_dropped)
+    `SAME(cnt_events)
+    `SAME(full_events)
+    `SAME(cnt_events_incomplete)
+    `SAME(full_incomplete)
+    `SAME(cnt_events_dropped)
+    `SAME(full_dropped)
+    `SAME(last_dropped)
+    `SAME(dropped_valid)
+  end
+
+  for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link_state
+    always_comb begin
+      `SAME(arrival[k])
+      `SAME(quiet[k])
+      `SAME(class_same[k])
+      `SAME(class_behind[k])
+      `SAME(class_next[k])
+      `SAME(class_newer_drop[k])
+      `SAME(prime_header[k])
+      `SAME(link_mode[k])
+      `SAME(mismatch_reported[k])
+      `SAME(head_flags[k].target)
+      `SAME(head_flags[k].bad_hit)
+      `SAME(head_flags[k].header)
+      `SAME(head_flags[k].trailer)
+      `SAME(head_flags[k].end_bad)
+      `SAME(g_input[k].buffer.spare_valid)
+      `SAME(g_input[k].buffer.head_valid)
+      `SAME(g_input[k].buffer.payload[0])
+      `SAME(g_input[k].buffer.payload[1])
+      `SAME(g_input[k].buffer.write_index)
+      `SAME(g_input[k].buffer.read_index)
+
+      // The reference orders the flags as {target, bad_hit, header, trailer, end_bad}.
+      assert (dut.g_input[k].buffer.spare_control
+              == {reference.g_input[k].buffer.spare_control[3:2],
+                  reference.g_input[k].buffer.spare_control[0],
+                  reference.g_input[k].buffer.spare_control[9:4],
+                  reference.g_input[k].buffer.spare_control[1]});
+
+      assert (dut.pass_flags[k].target
+              == (dut.link_mode[k][1] ? dut.head_flags[k].target : '0));
+      assert (dut.pass_flags[k].trailer
+              == (dut.link_live[k] && dut.link_mode[k][1] && dut.head_flags[k].trailer));
+    end
+  end
+
+  for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_layer_state
+    always_comb begin
+      `SAME(layer_pending[l])
+      `SAME(round_robin[l])
+      `SAME(filed_next[l])
+      `SAME(filed_after[l])
+      `SAME(filed_match[l])
+      `SAME(mark_event[l])
+      `SAME(marker_lag[l])
+      `SAME(g_output[l].stage_marker)
+      `SAME(g_output[l].stage_event)
+      `SAME(g_output[l].stage_first)
+      `SAME(g_output[l].stage_second)
+      `SAME(g_output[l].buffer.first_write)
+      `SAME(g_output[l].buffer.second_write)
+      `SAME(g_output[l].buffer.first_read)
+      `SAME(g_output[l].buffer.second_read)
+      `SAME(g_output[l].buffer.arriving_first)
+      `SAME(g_output[l].buffer.arriving_second)
+      `SAME(g_output[l].buffer.read_second)
+      `SAME(g_output[l].buffer.stored)
+      `SAME(g_output[l].buffer.head_data)
+      `SAME(g_output[l].buffer.head_valid)
+      `SAME(g_output[l].buffer.popped)
+      `SAME(g_output[l].buffer.held)
+      `SAME(g_output[l].buffer.free)
+      `SAME(g_output[l].buffer.free_pair)
+      for (int i = 0; i < 16; i++) begin
+        `SAME(g_output[l].buffer.first_bank[i])
+        `SAME(g_output[l].buffer.second_bank[i])
+      end
+      assert (dut.lag_one[l] == (dut.marker_lag[l] == 3'd1));
+    end
+  end
+
+  for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_column_state
+    always_comb begin
+      `SAME(col_event[c])
+      `SAME(column_event[c])
+      `SAME(col_layer_ready[c])
+      `SAME(col_lost[c])
+      `SAME(col_marked[c])
+    end
+  end
+`endif
+
+endmodule
+`endif
