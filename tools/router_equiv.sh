@@ -265,8 +265,8 @@ if [ $prove -eq 1 ]; then
   command -v yosys-abc > /dev/null || fail "yosys-abc not found"
   start=$(date +%s)
   verdict=$(unbounded "$out/formal-dprove" "$design")
-  if [ "$verdict" = "Networks are equivalent." ]; then
-    echo "PASS router_equiv unbounded proof ($(( $(date +%s) - start )) s)"
+  if [[ "$verdict" == "Networks are equivalent."* ]]; then
+    echo "PASS router_equiv unbounded proof: $verdict ($(( $(date +%s) - start )) s in all)"
     grep -E "AIG:|K-step|Latches =.*Nodes" "$out/formal-dprove/abc.log" | head -3
   else
     echo "FAIL router_equiv unbounded proof: ${verdict:-undecided}, see $out/formal-dprove/abc.log"
@@ -275,7 +275,7 @@ if [ $prove -eq 1 ]; then
 
   plant_formal_fault
   verdict=$(unbounded "$out/formal-fault/dprove" "$out/formal-fault/rtl")
-  if [ "$verdict" = "Networks are not equivalent." ]; then
+  if [[ "$verdict" == "Networks are not equivalent."* ]]; then
     echo "CAUGHT spare_without_reset by the unbounded proof:" \
          "$(grep -m1 -E '^Output .* asserted' "$out/formal-fault/dprove/abc.log")"
   else
