@@ -853,3 +853,37 @@ case names are those of tests/cases.
        head flags in every run and stopped the router unit testbench on a planted fault. The
        router unit testbench passes 59 of 59 and six top-level cases give the REPORT lines of
        the RTL before the change. The closing place and route is open.
+   * - DR-83
+     - medium
+     - The tests that showed the arbitration cut to keep every cycle miss four of its
+       changes. With the trailer copy gated by the next mode alone, with ``link_live`` held
+       through a core reset, with ``spare_valid`` left set by a one-cycle reset, or with a
+       link dropped after 23 quiet cycles instead of 24, ``tb/unit/front/run.sh`` still
+       passes 59 of 59 with the router's own check of the copies on. The trailer fault shows
+       only when a word reaches the input buffer in the cycle in which the quiet count of a
+       link in LINK_PASS runs out. The head then holds a trailer of a link that has just
+       dropped, which f3e5124 loses with the link and the faulty copy counts as routed.
+     - No RTL change, because no difference from f3e5124 was found. ``tools/router_equiv.sh``
+       runs the router of f3e5124 beside the present one on the same inputs and compares
+       every output bit in every cycle, with directed moves for the late word, the time-out
+       and the reset cases, and it catches all eight planted faults. Its ABC run proves the
+       two routers equal from an all-zero start with every input free. It is not in
+       ``make test``.
+     - ``tools/router_equiv.sh --seeds 4 --cycles 10000000 --faults`` and ``--prove`` on
+       5b89183 (runs/router-equiv-1.md): 40,000,000 cycles with no mismatch, every required
+       corner reached, 8 of 8 faults caught, proof in about 11 minutes.
+   * - DR-84
+     - low
+     - ``router_input`` states that the head control is zero while the buffer is empty, so
+       that no flag needs ``head_valid``. In the first cycle after a core reset that is not
+       so when ``in_valid`` was high in the last reset cycle. ``store`` does not look at
+       ``rst``, so ``head_control`` loads that word's flags while ``head_valid`` is cleared,
+       and ``is_header``, ``is_end`` and ``hit_at_head`` can be set with no word at the head.
+       Nothing acts on them, because ``link_live`` is low in that cycle, the sequencer is in
+       SEQ_SCRUB and ``marker_lag`` is 0. In the full design the converters are reset from
+       the same core reset fan-out and hold ``out_valid`` low, so the case needs a reset of
+       the router alone. f3e5124 behaves the same.
+     - None, because no output changes. A later change that reads a head flag in the first
+       cycle after a reset must gate it with ``head_valid``.
+     - ``tools/router_equiv.sh`` counts the case (``flags_on_empty_head``) with no mismatch,
+       and the ABC proof covers it.

@@ -1524,6 +1524,76 @@ the RTL and the testbench (step ``mutants_fifo``), and every one must be caught.
 of the top-level testbench on own_slot_47 and smoke, and fails when the first port B read of
 a column comes less than 7 cycles after its filed pulse.
 
+Hit router miter
+----------------
+
+``tools/router_equiv.sh`` checks that the hit router gives the same outputs in every cycle
+as the router of a reference revision (``--ref``, default f3e5124, the RTL before the
+arbitration cut). It takes ``hit_router.sv``, ``router_input.sv`` and ``router_skid.sv`` of
+that revision with ``git show``, renames their modules with a ``_ref`` suffix and builds
+them with the present ones into ``tb/unit/front/tb_router_equiv.sv``. Both routers get the
+same inputs, and all 37 output ports (624 bits) are compared between the clock edges of
+every cycle, ``out_word`` also while ``out_valid`` is low. The step fails when git, the
+revision, a reference file or Verilator is missing, and when ``jroi_pkg.sv`` differs between
+the two, because the routers share its port types.
+
+The traffic is constrained-random. A new profile is drawn every 20,000 cycles, so a run
+mixes calm, congested and disturbed phases with these sources:
+
+- an event at the pins of every up link once a slot, with hits to random, hot or missing
+  layers and to layers 6 and 7, headers ahead, behind or repeated, trailers with a bad CRC
+  and events without an end;
+- link drops with a drain of up to 16 cycles, all links down at once, a link that stays up
+  and sends nothing, and links that stop sending for up to 500 cycles;
+- layer stalls up to 8,000 cycles, with one layer that takes no hit in its phase, filed
+  pulses 3 to 20 cycles after each marker leaves, and full scrubs of 1 to 300 cycles;
+- slot markers ahead of the filing event, some at random numbers, seed link drops, reading
+  columns, ``run`` pauses, renumbering near 4,095, and core resets of 1 to 6 cycles.
+
+Three directed moves are placed by watching the reference router. A dropping link sends
+one word in the cycle that its quiet count runs out, so that the word meets a link that has
+just dropped in LINK_PASS, and half of these words are the event's trailer. A silent link
+sends a word as the link time-out fires. A core reset can be followed by a ``run`` pause
+right after the first priming, so that the primed header is dropped and the next one jumps.
+
+A run counts 38 corners on the present router and fails when one of 37 is not reached. The
+38th, ``take_with_timeout`` (a take that joins in a time-out cycle), is printed and not
+required, because it cannot occur. ``--seeds N`` runs N seeds, ``--cycles`` sets the length
+(1,000,000 by default).
+
+``--faults`` builds eight copies of the present RTL, each with one planted fault, with
+SYNTHESIS defined so that the routers' own simulation checks are off, and runs each for
+1,000,000 cycles. Each copy must give a mismatch.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - Edit
+   * - ``gate_current_mode``
+     - target copies gated by the present mode instead of the next one
+   * - ``trailer_gate_without_live``
+     - trailer copy gated by the next mode alone
+   * - ``gated_copy_without_enable``
+     - the copies load in every cycle, not with the head
+   * - ``spare_without_reset``
+     - ``spare_valid`` not cleared by reset
+   * - ``lag_one_step_down``
+     - ``lag_one`` set from ``marker_lag == 1`` on a step down
+   * - ``held_pair_sum``
+     - credit count adds 1 for a pair load
+   * - ``live_through_reset``
+     - ``link_live`` kept through reset
+   * - ``drain_one_short``
+     - a link drops after 23 quiet cycles, not 24
+
+``--formal N`` runs a bounded check of N steps with sby on a formal top in the same file, and
+``--prove`` an unbounded one with ABC's ``dprove`` on the same miter. In both, the routers
+start with every flip-flop and LUT RAM word at zero and every input is free from the first
+cycle on, and every output bit is asserted equal in every step. Each also runs on the
+``spare_without_reset`` copy and must fail there. The step is not part of ``make test``.
+Results are in runs/router-equiv-1.md.
+
 Limits
 ------
 
