@@ -869,9 +869,10 @@ case names are those of tests/cases.
        and the reset cases, and it catches all eight planted faults. Its ABC run proves the
        two routers equal from an all-zero start with every input free. It is not in
        ``make test``.
-     - ``tools/router_equiv.sh --seeds 4 --cycles 10000000 --faults`` and ``--prove`` on
-       5b89183 (runs/router-equiv-1.md): 40,000,000 cycles with no mismatch, every required
-       corner reached, 8 of 8 faults caught, proof in about 11 minutes.
+     - ``tools/router_equiv.sh --seeds 4 --cycles 10000000 --faults`` on 5b89183: 40,000,000
+       cycles with no mismatch, every required corner reached, 8 of 8 faults caught.
+       ``--cycles 0 --prove`` on 9c31d1b: equivalent in 713 s, and not equivalent with
+       ``spare_without_reset`` (runs/router-equiv-1.md).
    * - DR-84
      - low
      - ``router_input`` states that the head control is zero while the buffer is empty, so

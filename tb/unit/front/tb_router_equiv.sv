@@ -797,11 +797,9 @@ endmodule
 
 `else
 // FORMAL MITER
-// Every input is free. Both routers start with every flip-flop at zero, and the proof is a
-// one-step induction on the state relation below: every register of the reference equals
-// its namesake in the present router, and the present router's own registers (pass_flags,
-// lag_one) equal what they stand for. The routers' simulation checks are left out with
-// SYNTHESIS, so a free layer_filed is legal here.
+// Every input is free, so the routers' simulation checks must be left out with SYNTHESIS.
+// Registers without a reset must start equal in both routers, or out_word differs while
+// out_valid is low.
 module router_equiv_formal
   import jroi_pkg::*;
 (
@@ -880,12 +878,6 @@ module router_equiv_formal
     .cnt_events_dropped(dut_cnt_events_dropped), .event_mismatch(dut_event_mismatch)
   );
 
-`ifdef DATA_WHEN_VALID
-  localparam bit STRICT_DATA = 1'b0;   // out_word compared only with out_valid
-`else
-  localparam bit STRICT_DATA = 1'b1;
-`endif
-
   // One assertion a port, so that a failing step names its port.
   always_comb begin
     assert (ref_accept == dut_accept);
@@ -901,7 +893,7 @@ module router_equiv_formal
       assert (ref_in_ready[k] == dut_in_ready[k]);
     for (int l = 0; l < NUM_LAYERS; l++) begin
       assert (ref_out_valid[l] == dut_out_valid[l]);
-      assert (ref_out_word[l] == dut_out_word[l] || !STRICT_DATA && !ref_out_valid[l]);
+      assert (ref_out_word[l] == dut_out_word[l]);
     end
     for (int c = 0; c < NUM_COLUMNS; c++) begin
       assert (ref_col_event[c] == dut_col_event[c]);
@@ -909,148 +901,6 @@ module router_equiv_formal
       assert (ref_col_lost[c] == dut_col_lost[c]);
     end
   end
-
-`ifdef STATE_RELATION
-`define SAME(name) assert (reference.name == dut.name);
-
-  // ROUTER REGISTERS
-  always_comb begin
-    `SAME(link_present)
-    `SAME(scrubbing)
-    `SAME(slot_taken)
-    `SAME(slot_number)
-    `SAME(seed_up)
-    `SAME(reading)
-    `SAME(link_live)
-    `SAME(class_fresh)
-    `SAME(take)
-    `SAME(take_join)
-    `SAME(straggle_count)
-    `SAME(straggle_due)
-    `SAME(stalled)
-    `SAME(marker_quiet)
-    `SAME(marker_late)
-    `SAME(prime_candidate)
-    `SAME(next_column_free)
-    `SAME(open_event)
-    `SAME(jump_due)
-    `SAME(priming)
-    `SAME(marker_due)
-    `SAME(layer_hold)
-    `SAME(event_mismatch)
-    `SAME(filing_event)
-    `SAME(next_event)
-    `SAME(have_event)
-    `SAME(filing_active)
-    `SAME(expected)
-    `SAME(joined)
-    `SAME(finished)
-    `SAME(link_gap)
-    `SAME(col_live)
-    `SAME(window_closed)
-    `SAME(slot_seen)
-    `SAME(slot_seen_valid)
-    `SAME(all_filed)
-    `SAME(sequence_state)
-    `SAME(full_scrub)
-    `SAME(scrub_seen)
-    `SAME(accept)
-    `SAME(step_events)
-    `SAME(done_column)
-    `SAME(step_incomplete)
-    `SAME(step_dropped)
-    `SAME(cnt_events)
-    `SAME(full_events)
-    `SAME(cnt_events_incomplete)
-    `SAME(full_incomplete)
-    `SAME(cnt_events_dropped)
-    `SAME(full_dropped)
-    `SAME(last_dropped)
-    `SAME(dropped_valid)
-  end
-
-  for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link_state
-    always_comb begin
-      `SAME(arrival[k])
-      `SAME(quiet[k])
-      `SAME(class_same[k])
-      `SAME(class_behind[k])
-      `SAME(class_next[k])
-      `SAME(class_newer_drop[k])
-      `SAME(prime_header[k])
-      `SAME(link_mode[k])
-      `SAME(mismatch_reported[k])
-      `SAME(head_flags[k].target)
-      `SAME(head_flags[k].bad_hit)
-      `SAME(head_flags[k].header)
-      `SAME(head_flags[k].trailer)
-      `SAME(head_flags[k].end_bad)
-      `SAME(g_input[k].buffer.spare_valid)
-      `SAME(g_input[k].buffer.head_valid)
-      `SAME(g_input[k].buffer.payload[0])
-      `SAME(g_input[k].buffer.payload[1])
-      `SAME(g_input[k].buffer.write_index)
-      `SAME(g_input[k].buffer.read_index)
-
-      // The reference orders the flags as {target, bad_hit, header, trailer, end_bad}.
-      assert (dut.g_input[k].buffer.spare_control
-              == {reference.g_input[k].buffer.spare_control[3:2],
-                  reference.g_input[k].buffer.spare_control[0],
-                  reference.g_input[k].buffer.spare_control[9:4],
-                  reference.g_input[k].buffer.spare_control[1]});
-
-      assert (dut.pass_flags[k].target
-              == (dut.link_mode[k][1] ? dut.head_flags[k].target : '0));
-      assert (dut.pass_flags[k].trailer
-              == (dut.link_live[k] && dut.link_mode[k][1] && dut.head_flags[k].trailer));
-    end
-  end
-
-  for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_layer_state
-    always_comb begin
-      `SAME(layer_pending[l])
-      `SAME(round_robin[l])
-      `SAME(filed_next[l])
-      `SAME(filed_after[l])
-      `SAME(filed_match[l])
-      `SAME(mark_event[l])
-      `SAME(marker_lag[l])
-      `SAME(g_output[l].stage_marker)
-      `SAME(g_output[l].stage_event)
-      `SAME(g_output[l].stage_first)
-      `SAME(g_output[l].stage_second)
-      `SAME(g_output[l].buffer.first_write)
-      `SAME(g_output[l].buffer.second_write)
-      `SAME(g_output[l].buffer.first_read)
-      `SAME(g_output[l].buffer.second_read)
-      `SAME(g_output[l].buffer.arriving_first)
-      `SAME(g_output[l].buffer.arriving_second)
-      `SAME(g_output[l].buffer.read_second)
-      `SAME(g_output[l].buffer.stored)
-      `SAME(g_output[l].buffer.head_data)
-      `SAME(g_output[l].buffer.head_valid)
-      `SAME(g_output[l].buffer.popped)
-      `SAME(g_output[l].buffer.held)
-      `SAME(g_output[l].buffer.free)
-      `SAME(g_output[l].buffer.free_pair)
-      for (int i = 0; i < 16; i++) begin
-        `SAME(g_output[l].buffer.first_bank[i])
-        `SAME(g_output[l].buffer.second_bank[i])
-      end
-      assert (dut.lag_one[l] == (dut.marker_lag[l] == 3'd1));
-    end
-  end
-
-  for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_column_state
-    always_comb begin
-      `SAME(col_event[c])
-      `SAME(column_event[c])
-      `SAME(col_layer_ready[c])
-      `SAME(col_lost[c])
-      `SAME(col_marked[c])
-    end
-  end
-`endif
 
 endmodule
 `endif
