@@ -134,4 +134,4 @@ the unbounded proof does not cover and is kept as the quick check.
 
 A 1,000,000-cycle seed takes about 5 s after a build of about 20 s, and the eight faults
 add about 25 s each. The default run (one seed of 1,000,000 cycles) and `--faults`
-together take about 4 minutes, and `--prove` about 11 minutes.
+together take about 4 minutes, and `--prove` about 12 minutes.
