@@ -3,6 +3,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+. "$ROOT/tools/unit_bench.sh"
 OUT=$ROOT/build/counters/mutants
 only="$*"
 caught=0
@@ -18,14 +19,7 @@ plant() {
   dir=$OUT/$name
   rm -rf "$dir" && mkdir -p "$dir/rtl"
   cp "$ROOT/rtl/bin_counters.sv" "$dir/rtl/"
-  python3 - "$dir/rtl/bin_counters.sv" "$old" "$new" <<'PY' || { echo "MISSED $name (pattern not found)"; missed=$((missed + 1)); return; }
-import sys
-path, old, new = sys.argv[1:]
-text = open(path).read()
-if text.count(old) != 1:
-    sys.exit(1)
-open(path, "w").write(text.replace(old, new))
-PY
+  bench_plant "$dir/rtl/bin_counters.sv" "$old" "$new" || { echo "MISSED $name (pattern not found)"; missed=$((missed + 1)); return; }
   if COUNTERS_RTL=$dir/rtl COUNTERS_OUT=$dir/tb COUNTERS_DEFINES=-DSYNTHESIS \
      COUNTERS_CONFIGS="19:0 4:1" "$ROOT/tb/unit/counters/run.sh" > "$dir/result.txt" 2>&1; then
     echo "MISSED $name"

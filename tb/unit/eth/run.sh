@@ -2,6 +2,7 @@
 # usage: tb/unit/eth/run.sh [TEST ...]
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
+source tools/unit_bench.sh
 rtl=${ETH_RTL:-rtl}
 out=${ETH_OUT:-build/eth/unit}
 mkdir -p "$out"
@@ -15,19 +16,14 @@ sources="$rtl/eth_pkg.sv $rtl/cdc_sync.sv $rtl/cdc_fifo.sv $rtl/eth_ram.sv $rtl/
   $rtl/eth_rx_frame.sv $rtl/eth_bus_master.sv $rtl/eth_tx_frame.sv $rtl/eth_rgmii_tx.sv
   $rtl/eth_host.sv sim/ecp5_io_models.sv sim/ecp5_ram_models.sv tb/unit/eth/tb_eth_host.sv"
 built=0
-if ! command -v verilator > /dev/null; then
-  echo "verilator not found" > "$out/build.log"
-elif verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-MULTIDRIVEN --top-module tb_eth_host --Mdir "$out/obj" -o tb_eth_host \
-    $sources > "$out/build.log" 2>&1; then
-  built=1
-else
-  tail -n 20 "$out/build.log"
-fi
+bench_build "$out/build.log" --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint \
+  -Wno-style -Wno-MULTIDRIVEN --top-module tb_eth_host --Mdir "$out/obj" -o tb_eth_host \
+  $sources && built=1
 
 # RUN
-passed=0
-failed=0
+# A block RAM collision is a failure, because the device returns undefined data.
+bench_errors='(^| )ERROR |collision'
+bench_shown='(^| )ERROR |^FAIL|collision'
 for name in "${tests[@]}"; do
   log=$out/$name.log
   if [ $built -eq 1 ]; then
@@ -35,18 +31,7 @@ for name in "${tests[@]}"; do
   else
     echo "FAIL $name: build failed" > "$log"
   fi
-  # A block RAM collision is a failure, because the device returns undefined data.
-  if grep -q "^PASS $name\$" "$log" && ! grep -qE "(^| )ERROR |collision" "$log"; then
-    echo "PASS  $name"
-    grep "^  " "$log"
-    passed=$((passed + 1))
-  else
-    echo "FAIL  $name"
-    grep -E "(^| )ERROR |^FAIL|collision" "$log" | head -n 12 | sed 's/^/      /'
-    [ -s "$log" ] || echo "      no output"
-    failed=$((failed + 1))
-  fi
+  bench_verdict "$name" "$log" "" $built
 done
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+bench_summary

@@ -3,6 +3,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+. "$ROOT/tools/unit_bench.sh"
 OUT=$ROOT/build/fifo/mutants
 only="$*"
 caught=0
@@ -41,15 +42,7 @@ plant() {
     tb_*) target=$dir/bench/$file ;;
     *)    target=$dir/rtl/$file ;;
   esac
-  if ! python3 - "$target" "$old" "$new" <<'PY'
-import sys
-path, old, new = sys.argv[1:]
-text = open(path).read()
-if text.count(old) != 1:
-    sys.exit(1)
-open(path, "w").write(text.replace(old, new))
-PY
-  then
+  if ! bench_plant "$target" "$old" "$new"; then
     echo "MISSED $name (pattern not found)" > "$dir/verdict"
     return
   fi

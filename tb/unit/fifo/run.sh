@@ -7,6 +7,8 @@ tb=${FIFO_TB:-tb/unit/fifo}
 out=${FIFO_OUT:-build/fifo/unit}
 seed=${FIFO_SEED:-3}
 mkdir -p "$out"
+source tools/known_misses.sh
+source tools/unit_bench.sh
 
 tests=("$@")
 [ ${#tests[@]} -eq 0 ] && tests=(store_ft1_bram store_ft0_bram store_ft0_lut link_slow_core link_fast_core link_near)
@@ -16,17 +18,13 @@ build() {
   local name=$1 top=$2 params=$3
   shift 3
   rm -rf "$out/$name"
-  if ! command -v verilator > /dev/null; then
-    echo "verilator not found" > "$out/$name.build.log"
-    return 1
-  fi
-  verilator --binary --timing --timescale 1ns/1ps -j "${FIFO_JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style \
-    --top-module "$top" $params -Mdir "$out/$name" -o "$top" "$@" > "$out/$name.build.log" 2>&1
+  bench_build "$out/$name.build.log" --binary --timing --timescale 1ns/1ps -j "${FIFO_JOBS:-2}" \
+    -Wno-fatal -Wno-lint -Wno-style -Itb/unit --top-module "$top" $params -Mdir "$out/$name" \
+    -o "$top" "$@" > /dev/null
 }
 
 # KNOWN MISSES
 # tb/unit/fifo/known_misses.txt lists TEST and reason, as tests/known_misses.txt does.
-source tools/known_misses.sh
 list=tb/unit/fifo/known_misses.txt
 
 reason_of() {
@@ -36,9 +34,6 @@ reason_of() {
 
 # RUN
 link_built=unknown
-passed=0
-failed=0
-missed=0
 for name in "${tests[@]}"; do
   log=$out/$name.log
   case $name in
@@ -95,6 +90,4 @@ for name in "${tests[@]}"; do
   fi
 done
 
-[ "$missed" -gt 0 ] && echo "known misses: $missed"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+bench_summary

@@ -5,9 +5,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out="$root/build/front/unit"
 mkdir -p "$out"
-
-passed=0
-failed=0
+source "$root/tools/unit_bench.sh"
 
 # Sources of each bench, relative to an RTL folder
 bench_sources() {
@@ -26,13 +24,9 @@ build_and_run() {
   local files=()
   for name in $(bench_sources "$bench"); do files+=("$rtl_dir/$name"); done
   mkdir -p "$dir"
-  if ! command -v verilator > /dev/null; then
-    echo "FAIL $bench: verilator not found"
-    return 1
-  fi
-  if ! timeout 900 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
-      --top-module "$bench" -Mdir "$dir/obj" "${files[@]}" "$root/tb/unit/front/$bench.sv" \
-      > "$dir/build.log" 2>&1; then
+  if ! bench_build "$dir/build.log" --binary --timing -j 2 -Wno-fatal -Wno-WIDTHEXPAND \
+      -Wno-WIDTHTRUNC -I"$root/tb/unit/front" --top-module "$bench" -Mdir "$dir/obj" "${files[@]}" \
+      "$root/tb/unit/front/$bench.sv" > /dev/null; then
     echo "FAIL $bench: build, see $dir/build.log"
     return 1
   fi
@@ -49,15 +43,10 @@ run_bench() {
   build_and_run "${FRONT_RTL:-$root/rtl}" "$bench" "$dir" || failed=$((failed + 1))
   [ -f "$dir/run.log" ] || return
   grep -E "^(PASS|FAIL) " "$dir/run.log" | sed "s/^/$bench: /"
-  local summary
-  summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$dir/run.log" | tail -1)
-  if [ -z "$summary" ]; then
+  if ! bench_tally "$dir/run.log"; then
     echo "FAIL $bench: no summary line, see $dir/run.log"
     failed=$((failed + 1))
-    return
   fi
-  passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
-  failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
 }
 
 # PLANTED FAULTS
@@ -87,17 +76,7 @@ run_faults() {
     rm -rf "$copy"
     mkdir -p "$copy"
     cp -r "$root/rtl" "$copy/"
-    if ! python3 - "$copy/$file" "$clean" "$faulty" <<'PY'
-import sys
-path, clean, faulty = sys.argv[1:]
-clean = clean.replace("\\n", "\n")
-faulty = faulty.replace("\\n", "\n")
-text = open(path).read()
-if text.count(clean) != 1:
-    sys.exit(1)
-open(path, "w").write(text.replace(clean, faulty))
-PY
-    then
+    if ! bench_plant "$copy/$file" "$clean" "$faulty"; then
       echo "FAIL fault $index: text not found once in $file"
       failed=$((failed + 1))
     else

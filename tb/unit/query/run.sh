@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
+source tools/unit_bench.sh
 out=build/query/unit
 mkdir -p "$out"
 
@@ -13,8 +14,9 @@ tests=("$@")
                                  slot_rule no_open latency random@5 slot_rule@1
                                  window_widen window_edge window_cap window_random)
 
-passed=0
-failed=0
+bench_errors='^ERROR'
+bench_notes=''
+bench_shown='^(ERROR|FAIL|NOTE)'
 declare -A built
 for entry in "${tests[@]}"; do
   name=${entry%@*}
@@ -26,28 +28,19 @@ for entry in "${tests[@]}"; do
     latency=window
     model=$out/window
     if [ -z "${built[$latency]:-}" ]; then
-      if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-          --top-module tb_window_gen --Mdir "$model" -o tb_window_gen \
-          rtl/jroi_pkg.sv rtl/window_gen.sv tb/unit/query/tb_window_gen.sv \
-          > "$out/build_window.log" 2>&1; then
-        built[$latency]=ok
-      else
-        built[$latency]=failed
-        tail -n 20 "$out/build_window.log"
-      fi
+      built[$latency]=failed
+      bench_build "$out/build_window.log" --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+        --top-module tb_window_gen --Mdir "$model" -o tb_window_gen \
+        rtl/jroi_pkg.sv rtl/window_gen.sv tb/unit/query/tb_window_gen.sv && built[$latency]=ok
     fi
     bench=tb_window_gen
   else
     model=$out/latency$latency
     if [ -z "${built[$latency]:-}" ]; then
-      if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-          --top-module tb_query -GREAD_LATENCY="$latency" --Mdir "$model" -o tb_query \
-          $sources > "$out/build$latency.log" 2>&1; then
-        built[$latency]=ok
-      else
-        built[$latency]=failed
-        tail -n 20 "$out/build$latency.log"
-      fi
+      built[$latency]=failed
+      bench_build "$out/build$latency.log" --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+        --top-module tb_query -GREAD_LATENCY="$latency" --Mdir "$model" -o tb_query \
+        $sources && built[$latency]=ok
     fi
     bench=tb_query
   fi
@@ -59,16 +52,7 @@ for entry in "${tests[@]}"; do
   else
     echo "FAIL $name: build failed" > "$log"
   fi
-  if grep -q "^PASS $name\$" "$log" && ! grep -q "^ERROR" "$log"; then
-    echo "PASS  $entry"
-    passed=$((passed + 1))
-  else
-    echo "FAIL  $entry"
-    grep -E "^(ERROR|FAIL|NOTE)" "$log" | head -n 12 | sed 's/^/      /'
-    [ -s "$log" ] || echo "      no output"
-    failed=$((failed + 1))
-  fi
+  bench_verdict "$entry" "$log" "" 1 "$name"
 done
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+bench_summary

@@ -2,6 +2,7 @@
 # usage: tb/unit/spy/mutants.sh [FAULT ...]
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
+source tools/unit_bench.sh
 base=build/spy/mutants
 
 # FAULTS
@@ -36,15 +37,7 @@ for fault in "${faults[@]}"; do
   rm -rf "$base/$name"
   mkdir -p "$rtl"
   cp rtl/*.sv "$rtl/"
-  if ! python3 - "$rtl/$file" "$find" "$replace" <<'PY'
-import sys
-path, find, replace = sys.argv[1:]
-text = open(path).read()
-if text.count(find) != 1:
-    sys.exit(1)
-open(path, "w").write(text.replace(find, replace))
-PY
-  then
+  if ! bench_plant "$rtl/$file" "$find" "$replace"; then
     echo "MISSED $name: text not found once in $file"
     missed=$((missed + 1))
     continue

@@ -2,6 +2,8 @@
 # usage: tb/unit/spy/run.sh [TEST ...]
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
+source tools/known_misses.sh
+source tools/unit_bench.sh
 rtl=${SPY_RTL:-rtl}
 out=${SPY_OUT:-build/spy/unit}
 mkdir -p "$out"
@@ -50,33 +52,20 @@ for top in tb_spy tb_spy_readout tb_spy_slow; do
   [ "$top" = tb_spy_readout ] && sources="$sources $eth"
   params=""
   [ "$top" = tb_spy_slow ] && params="-GBOARD_DELAY=5.0"
-  if ! command -v verilator > /dev/null; then
-    echo "verilator not found" > "$out/$top.build.log"
-  elif verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
-      -Wno-MULTIDRIVEN -Wno-INITIALDLY --top-module $module $params --Mdir "$out/$top" -o $top \
-      $sources > "$out/$top.build.log" 2>&1; then
-    built[$top]=1
-  else
-    tail -n 20 "$out/$top.build.log"
-  fi
+  bench_build "$out/$top.build.log" --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal \
+    -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-INITIALDLY --top-module $module $params \
+    --Mdir "$out/$top" -o $top $sources && built[$top]=1
 done
 
-# KNOWN MISSES
-source tools/known_misses.sh
-
-reason_of() {
-  known_miss_reason unit_spy "$1"
-}
-
-explained() {
+# RUN
+# A collision is never explained by a listed miss.
+bench_errors='ERROR|collision'
+bench_shown='ERROR|^FAIL|collision'
+bench_explained() {
   grep -q "collision" "$1" && return 1
   known_miss_explained "$1" "$2" 'ERROR'
 }
 
-# RUN
-passed=0
-failed=0
-missed=0
 for name in "${tests[@]}"; do
   log=$out/$name.log
   top=tb_spy
@@ -87,22 +76,7 @@ for name in "${tests[@]}"; do
   else
     echo "FAIL $name: build of $top failed" > "$log"
   fi
-  reason=$(reason_of "$name")
-  if grep -q "^PASS ${name%_slow}\$" "$log" && ! grep -qE "ERROR|collision" "$log"; then
-    echo "PASS  $name${reason:+, listed as a known miss}"
-    grep "^  " "$log"
-    passed=$((passed + 1))
-  elif [ -n "$reason" ] && [ "${built[$top]}" -eq 1 ] && explained "$log" "$reason"; then
-    echo "MISS  $name ($(grep -c "ERROR" "$log") errors, known: $reason)"
-    missed=$((missed + 1))
-  else
-    echo "FAIL  $name${reason:+, and not only the known miss}"
-    grep -E "ERROR|^FAIL|collision" "$log" | head -n 12 | sed 's/^/      /'
-    [ -s "$log" ] || echo "      no output"
-    failed=$((failed + 1))
-  fi
+  bench_verdict "$name" "$log" "$(known_miss_reason unit_spy "$name")" "${built[$top]}" "${name%_slow}"
 done
 
-[ "$missed" -gt 0 ] && echo "known misses: $missed"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+bench_summary

@@ -2,6 +2,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+. "$ROOT/tools/unit_bench.sh"
 OUT=$ROOT/build/store/mutants
 caught=0
 missed=0
@@ -11,14 +12,7 @@ plant() {
   dir=$OUT/$name
   rm -rf "$dir" && mkdir -p "$dir/rtl"
   cp "$ROOT"/rtl/jroi_pkg.sv "$ROOT"/rtl/store_*.sv "$ROOT"/rtl/layer_store.sv "$dir/rtl/"
-  python3 - "$dir/rtl/$file" "$old" "$new" <<'PY' || { echo "MISSED $name (pattern not found)"; missed=$((missed + 1)); return; }
-import sys
-path, old, new = sys.argv[1:]
-text = open(path).read()
-if text.count(old) != 1:
-    sys.exit(1)
-open(path, "w").write(text.replace(old, new))
-PY
+  bench_plant "$dir/rtl/$file" "$old" "$new" || { echo "MISSED $name (pattern not found)"; missed=$((missed + 1)); return; }
   if STORE_RTL=$dir/rtl STORE_OUT=$dir/tb "$ROOT/tb/unit/store/run.sh" > "$dir/result.txt" 2>&1; then
     echo "MISSED $name"
     missed=$((missed + 1))

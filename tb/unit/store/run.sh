@@ -9,45 +9,32 @@ SEED=${STORE_SEED:-1}
 
 command -v verilator >/dev/null || { echo "0 passed, 1 failed (verilator not found)"; exit 1; }
 
-passed=0
-failed=0
-missed=0
-
 # KNOWN MISSES
 # A failing test listed as unit_store/DR-NN in tests/known_misses.txt counts as a miss when
 # every error line of the run holds each backquoted fragment of its reason.
 cd "$ROOT"
 source tools/known_misses.sh
+source tools/unit_bench.sh
 
 bench() {
   top=$1
   shift
   mkdir -p "$OUT/$top"
-  verilator --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-    --top-module "$top" -Mdir "$OUT/$top/obj" -o "$top" \
-    "$RTL/jroi_pkg.sv" "$RTL/store_pkg.sv" "$RTL/store_block.sv" "$RTL/store_bins.sv" \
-    "$RTL/store_base.sv" "$RTL/store_fifo.sv" "$RTL/layer_store.sv" \
-    "$ROOT/sim/ecp5_ram_models.sv" "$HERE/$top.sv" > "$OUT/$top/build.log" 2>&1
-  if [ $? -ne 0 ]; then
-    tail -20 "$OUT/$top/build.log"
+  if ! bench_build "$OUT/$top/build.log" --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal \
+      -Wno-lint -Wno-style -Wno-MULTIDRIVEN -I"$HERE" --top-module "$top" -Mdir "$OUT/$top/obj" \
+      -o "$top" "$RTL/jroi_pkg.sv" "$RTL/store_pkg.sv" "$RTL/store_block.sv" "$RTL/store_bins.sv" \
+      "$RTL/store_base.sv" "$RTL/store_fifo.sv" "$RTL/layer_store.sv" \
+      "$ROOT/sim/ecp5_ram_models.sv" "$HERE/$top.sv"; then
     echo "FAIL $top (build)"
     failed=$((failed + 1))
     return
   fi
 
-  timeout 1200 "$OUT/$top/obj/$top" +verilator+seed+"$SEED" "$@" > "$OUT/$top/run.log" 2>&1
-  status=$?
-  grep -E "^(PASS|FAIL)|^  " "$OUT/$top/run.log"
-  last=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$OUT/$top/run.log" | tail -1)
-  if [ $status -ne 0 ] || [ -z "$last" ]; then
-    tail -5 "$OUT/$top/run.log"
-    echo "FAIL $top (simulation exit $status)"
+  if ! bench_simulate "$OUT/$top/run.log" "$OUT/$top/obj/$top" +verilator+seed+"$SEED" "$@"; then
+    echo "FAIL $top (simulation exit $bench_status)"
     failed=$((failed + 1))
     return
   fi
-  passed=$((passed + ${last%% passed*}))
-  last=${last#* passed, }
-  failed=$((failed + ${last%% failed}))
 
   while read -r test; do
     reason=$(known_miss_reason unit_store "$test")
