@@ -8,35 +8,7 @@ module tb_layer_store;
   localparam int SCRUB_TIMEOUT = 4000;
 
   // CLOCK AND DUT
-  logic clk = 1'b0;
-  logic rst = 1'b1;
-  always #6.25 clk = !clk;
-
-  layer_word_t in_word;
-  logic        in_valid = 1'b0;
-  logic        in_ready;
-  logic        filed;
-  logic [EVENT_BITS-1:0] filed_event;
-  logic        full_scrub = 1'b0;
-  logic        scrub_busy;
-  logic [NUM_COLUMNS-1:0] col_live = '0;
-  logic [EVENT_BITS-1:0]  col_event [NUM_COLUMNS];
-  logic        read_slot;
-  logic        rd_en     [NUM_ENGINES];
-  logic [8:0]  rd_bin    [NUM_ENGINES];
-  logic [1:0]  rd_column [NUM_ENGINES];
-  logic        rd_valid  [NUM_ENGINES];
-  slot_word_t  rd_words  [NUM_ENGINES][NUM_SLOTS];
-  bin_base_t   rd_base   [NUM_ENGINES];
-  logic        tbl_we = 1'b0;
-  logic [8:0]  tbl_addr = '0;
-  logic [44:0] tbl_wdata = '0;
-  logic [44:0] tbl_rdata;
-  logic        cnt_hit, cnt_overflow, cnt_scrub, cnt_range_error;
-  logic        occupancy_valid, occupancy_overflow;
-  logic [8:0]  occupancy_bin;
-
-  layer_store dut (.*);
+  `include "store_dut.svh"
 
   // MONITORS
   longint unsigned cycle = 0;
@@ -135,45 +107,9 @@ module tb_layer_store;
     push_queue.push_back(word);
   endfunction
 
-  // INPUT DRIVER
-  bit input_paused = 0;
-
-  always @(negedge clk) begin
-    if (push_queue.size() != 0 && !input_paused) begin
-      in_valid <= 1'b1;
-      in_word <= push_queue[0];
-    end else begin
-      in_valid <= 1'b0;
-    end
-  end
-
-  always @(posedge clk)
-    if (in_valid && in_ready)
-      void'(push_queue.pop_front());
+  `include "store_driver.svh"
 
   // TASKS
-  int errors;
-
-  task automatic error(string text);
-    errors++;
-    if (errors <= 20)
-      $display("  error at cycle %0d: %s", cycle, text);
-  endtask
-
-  int passed = 0;
-  int failed = 0;
-
-  task automatic report(string name);
-    if (errors == 0) begin
-      passed++;
-      $display("PASS %s", name);
-    end else begin
-      failed++;
-      $display("FAIL %s (%0d errors)", name, errors);
-    end
-    errors = 0;
-  endtask
-
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -206,22 +142,6 @@ module tb_layer_store;
     end
     if (!filed_count.exists(event_number & 12'hFFF))
       error($sformatf("event %0d not filed", event_number));
-  endtask
-
-  task automatic release_column(int event_number);
-    @(negedge clk);
-    col_event[event_number % 4] = EVENT_BITS'(event_number);
-    col_live[event_number % 4] = 1'b1;
-  endtask
-
-  task automatic write_base(int bin, bin_base_t base);
-    @(negedge clk);
-    tbl_we = 1'b1;
-    tbl_addr = 9'(bin);
-    tbl_wdata = base;
-    @(negedge clk);
-    tbl_we = 1'b0;
-    ref_base[bin] = base;
   endtask
 
   // Engine e presents a read in a cycle whose read_slot is e, and the result
