@@ -183,35 +183,11 @@ module tb_module_mask;
   endtask
 
   // CONVERSION MODEL
-  function automatic int floor_div64(input int x);
-    return x >= 0 ? x / 64 : -((-x + 63) / 64);
-  endfunction
+  // Every layer runs with STRIP_SPLIT 0 and INTERLEAVE 0, where a bin is bin_base plus the chip.
+  `include "l2g_model.svh"
 
   function automatic global_word_t convert(input link_word_t word, input int event_number);
-    global_word_t result;
-    int module_id, chip, strip, zseg;
-    logic [53:0] segment;
-    logic [35:0] module_entry;
-    result = '0;
-    result.kind = word.kind;
-    result.event_number = EVENT_BITS'(event_number);
-    if (word.kind != LK_HIT)
-      return result;
-    module_id = int'(word.word[23:16]);
-    chip      = int'(word.word[15:13]);
-    strip     = int'(word.word[12:5]);
-    zseg      = int'(word.word[4:0]);
-    segment      = segment_image[{module_id[7:0], chip[2:0]}];
-    module_entry = module_image[module_id];
-    result.layer = module_entry[11:9];
-    result.phi = 18'((int'(segment[53:36]) + floor_div64(strip * int'($signed(segment[35:24])) + 32))
-                     & 32'h3FFFF);
-    result.r   = 14'((int'(segment[23:10]) + floor_div64(strip * int'($signed(segment[9:0])) + 32))
-                     & 32'h3FFF);
-    result.z   = 13'((int'(module_entry[35:23]) + (zseg * int'(module_entry[22:12]) + 8) / 16)
-                     & 32'h1FFF);
-    result.bin = 9'((int'(module_entry[8:0]) + chip) & 32'h1FF);
-    return result;
+    return model_convert(word, event_number, '0, '0);
   endfunction
 
   // HEADER AND HOLD MONITORS
