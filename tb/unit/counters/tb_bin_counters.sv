@@ -73,8 +73,6 @@ module tb_bin_counters #(
   string prefix;
   longint cycle = 0;
   int errors = 0;
-  int passed = 0;
-  int failed = 0;
 
   task automatic error(string text);
     errors++;
@@ -82,16 +80,7 @@ module tb_bin_counters #(
       $display("  error at cycle %0d: %s", cycle, text);
   endtask
 
-  task automatic report(string name);
-    if (errors == 0) begin
-      passed++;
-      $display("PASS %s/%s", prefix, name);
-    end else begin
-      failed++;
-      $display("FAIL %s/%s (%0d errors)", prefix, name, errors);
-    end
-    errors = 0;
-  endtask
+  `include "unit_report.svh"
 
   // REFERENCE
   // The model gives each input cycle one pipeline slot. A count owns the slot of its own

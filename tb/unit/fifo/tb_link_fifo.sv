@@ -60,8 +60,6 @@ module tb_link_fifo #(
   // ERRORS AND RESULTS
   string prefix = "link";
   int    errors = 0;
-  int    passed = 0;
-  int    failed = 0;
 
   // A check made once per test always prints, however many per-cycle errors came before.
   task automatic error(string text, bit once = 1'b0);
@@ -70,16 +68,7 @@ module tb_link_fifo #(
       $display("  error at %.1f ns: %s", $realtime, text);
   endtask
 
-  task automatic report(string name);
-    if (errors == 0) begin
-      passed++;
-      $display("PASS %s/%s", prefix, name);
-    end else begin
-      failed++;
-      $display("FAIL %s/%s (%0d errors)", prefix, name, errors);
-    end
-    errors = 0;
-  endtask
+  `include "unit_report.svh"
 
   // REFERENCE QUEUE
   // Every word written while the write side is out of reset is read once, in order, unless

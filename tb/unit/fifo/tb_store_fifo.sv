@@ -40,8 +40,6 @@ module tb_store_fifo #(
   string  prefix;
   longint cycle = 0;
   int     errors = 0;
-  int     passed = 0;
-  int     failed = 0;
 
   // A check made once per test always prints, however many per-cycle errors came before.
   task automatic error(string text, bit once = 1'b0);
@@ -50,16 +48,7 @@ module tb_store_fifo #(
       $display("  error at cycle %0d: %s", cycle, text);
   endtask
 
-  task automatic report(string name);
-    if (errors == 0) begin
-      passed++;
-      $display("PASS %s/%s", prefix, name);
-    end else begin
-      failed++;
-      $display("FAIL %s/%s (%0d errors)", prefix, name, errors);
-    end
-    errors = 0;
-  endtask
+  `include "unit_report.svh"
 
   // REFERENCE QUEUE
   typedef struct {
