@@ -1623,9 +1623,10 @@ resets from either side, and must give each word 3 core edges from its write edg
 port when both stages are empty. ``tb/unit/fifo/mutants.sh`` plants 37 faults in copies of
 the RTL and the testbench (step ``mutants_fifo``), and every one must be caught.
 
-``tb/unit/order/run.sh`` (step ``unit_order``) binds a second monitor into each layer store
-of the top-level testbench on own_slot_47 and smoke, and fails when the first port B read of
-a column comes less than 7 cycles after its filed pulse.
+``tb/unit/order/run.sh`` (step ``unit_order``) runs own_slot_47 and smoke and reads the
+least delay from a filed pulse to the first port B read of its column that
+``tb/tb_read_order.sv`` reports for each layer store. The step fails below 7 cycles, or below
+``ORDER_LEAST`` when that is set higher, and when a case gives no report.
 
 Limits
 ------
