@@ -1024,11 +1024,13 @@ Interleave and filing unit cases
 
 These cases test the interleaved bins and the two-a-cycle layer arbiter against the
 interface note and the specification. The converter testbench compares every word with an
-integer model of the note's conversion, whose bin part now takes INTERLEAVE. The window
-generator is tested alone by ``tb/unit/query/tb_window_gen.sv``, which models the note's
-window rules (centre, columns and rows, group widening, clamping, row-major order, the cap
-of eight and the lane mask) and compares the bins given by ``out_start``, ``out_stride``,
-``out_row_bins`` and ``out_bins``, the clipped flag and the CLIPPED pulses. The hit router
+integer model of the note's conversion, whose bin part now takes INTERLEAVE. The model is
+kept in ``tb/unit/front/l2g_model.svh``, and the mask testbench uses it with STRIP_SPLIT and
+INTERLEAVE at 0. The window generator is tested alone by
+``tb/unit/query/tb_window_gen.sv``, which models the note's window rules (centre, columns
+and rows, group widening, clamping, row-major order, the cap of eight and the lane mask) and
+compares the bins given by ``out_start``, ``out_stride``, ``out_row_bins`` and ``out_bins``,
+the clipped flag and the CLIPPED pulses. The hit router
 testbench now also fails on a hit of a link that reaches its layer after a later hit of the
 same link.
 
