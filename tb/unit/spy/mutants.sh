@@ -10,8 +10,8 @@ base=build/spy/mutants
 faults=(
   "pad_half|spy_pkg.sv|PAD_HALF = 12'hFFF|PAD_HALF = 12'hFFE|capture"
   "no_page_split|spy_ring.sv|at_page_start <= &write_pointer[PAGE_BITS-1:0];|at_page_start <= 1'b0;|capture"
-  "drive_on_read|sram_ctrl.sv|release_q <= !(s3_valid && s3_write);|release_q <= !s3_valid;|capture"
-  "clock_not_inverted|sram_ctrl.sv|.D0(1'b0), .D1(1'b1), .Q(sram_clk)|.D0(1'b1), .D1(1'b0), .Q(sram_clk)|capture"
+  "drive_on_read|sram_ctrl.sv|pin_release <= !(s3_valid && s3_write);|pin_release <= !s3_valid;|capture"
+  "clock_not_inverted|sram_ctrl.sv|.D0(mid_load[LOAD_CLOCK]), .D1(mid_load[LOAD_CLOCK]), .Q(sram_clk)|.D0(!mid_load[LOAD_CLOCK]), .D1(!mid_load[LOAD_CLOCK]), .Q(sram_clk)|capture"
   "mask_ignored|spy_capture.sv|wire [2:0] error_event = {overflow_event, framing_event, crc_event} & freeze_mask;|wire [2:0] error_event = 3'b000;|error_freeze"
   "no_flush|spy_capture.sv|wire flush_next = out_in_reset;|wire flush_next = 1'b0;|lane_reset"
   "region_number_lost|spy_capture.sv|record_tag(header[76:65], {header[64:63], header[10:6]})|record_tag(header[76:65], {2'b00, header[10:6]})|capture"
