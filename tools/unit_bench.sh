@@ -1,5 +1,5 @@
-# Sourced by the unit run scripts and their fault runs. It keeps to POSIX sh, because
-# tb/unit/*/mutants.sh may run under dash.
+# Keep this file to POSIX sh, because the counters run script and the store, counters and
+# FIFO fault runs source it under dash.
 
 # COUNTS
 passed=0
