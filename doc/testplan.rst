@@ -1024,11 +1024,13 @@ Interleave and filing unit cases
 
 These cases test the interleaved bins and the two-a-cycle layer arbiter against the
 interface note and the specification. The converter testbench compares every word with an
-integer model of the note's conversion, whose bin part now takes INTERLEAVE. The window
-generator is tested alone by ``tb/unit/query/tb_window_gen.sv``, which models the note's
-window rules (centre, columns and rows, group widening, clamping, row-major order, the cap
-of eight and the lane mask) and compares the bins given by ``out_start``, ``out_stride``,
-``out_row_bins`` and ``out_bins``, the clipped flag and the CLIPPED pulses. The hit router
+integer model of the note's conversion, whose bin part now takes INTERLEAVE. The model is
+kept in ``tb/unit/front/l2g_model.svh``, and the mask testbench uses it with STRIP_SPLIT and
+INTERLEAVE at 0. The window generator is tested alone by
+``tb/unit/query/tb_window_gen.sv``, which models the note's window rules (centre, columns
+and rows, group widening, clamping, row-major order, the cap of eight and the lane mask) and
+compares the bins given by ``out_start``, ``out_stride``, ``out_row_bins`` and ``out_bins``,
+the clipped flag and the CLIPPED pulses. The hit router
 testbench now also fails on a hit of a link that reaches its layer after a later hit of the
 same link.
 
@@ -1896,9 +1898,10 @@ resets from either side, and must give each word 3 core edges from its write edg
 port when both stages are empty. ``tb/unit/fifo/mutants.sh`` plants 37 faults in copies of
 the RTL and the testbench (step ``mutants_fifo``), and every one must be caught.
 
-``tb/unit/order/run.sh`` (step ``unit_order``) binds a second monitor into each layer store
-of the top-level testbench on own_slot_47 and smoke, and fails when the first port B read of
-a column comes less than 7 cycles after its filed pulse.
+``tb/unit/order/run.sh`` (step ``unit_order``) runs own_slot_47 and smoke and reads the
+least delay from a filed pulse to the first port B read of its column that
+``tb/tb_read_order.sv`` reports for each layer store. The step fails below 7 cycles, or below
+``ORDER_LEAST`` when that is set higher, and when a case gives no report.
 
 Hit router miter
 ----------------
