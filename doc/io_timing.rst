@@ -678,11 +678,12 @@ an ODDRX1F, none at a fabric flip-flop input). Each figure must not exceed the a
 ``report.json`` gives for the same end pin, so the two agree on every path. The tool fails
 when a file, the detailed net timings, a path or a clock route is missing.
 
-The figures below are from seed 2, the committed seed, of the release 1.1 closing run
-(runs 32 and 33, ``make full`` from clean clones of 4554754, router1; seed 2 routed in run
-33 with the longer time limit), through ``python3 tools/io_routed.py`` on that seed folder
-(runs/release-1.1.md). Release 1.0 gave 2.23, 1.27, 1.42, 0.00, 2.69, 2.31, 3.53, 3.43 and
-2.20 ns for the same rows on seed 2 of run 28 (runs/release-1.0.md).
+The figures below are from seed 2, the committed seed, of the release 1.2 closing run
+(run 35, ``make full`` from a clean clone of 15588ee, router1), through ``python3
+tools/io_routed.py`` on that seed folder (runs/release-1.2.md). Release 1.1 gave 2.17, 2.32,
+1.59, 0.00, 2.88, 2.25, 4.43, 3.44 and 1.84 ns for the same rows on seed 2 of run 33
+(runs/release-1.1.md), and release 1.0 gave 2.23, 1.27, 1.42, 0.00, 2.69, 2.31, 3.53, 3.43
+and 2.20 ns on seed 2 of run 28 (runs/release-1.0.md).
 
 .. list-table:: Routed figures
    :header-rows: 1
@@ -694,15 +695,15 @@ The figures below are from seed 2, the committed seed, of the release 1.1 closin
    * - IDDRX2F outputs to ``hist`` (``g_link[*].u_rx``)
      - rx_hit
      - 10.00
-     - 2.17
+     - 2.03
    * - IDDRX1F outputs to ``pair_prev`` and ``quad`` (``u_seed``)
      - rx_seed_fast
      - 5.00
-     - 2.32
+     - 2.31
    * - ``pin_first`` and ``pin_second`` to the lane ODDRX1F (``g_lane[*].u_tx``)
      - tx_fast
      - 5.00
-     - 1.59
+     - 1.71
    * - Skew of tx_fast90 against tx_fast at the lane ODDRX1F
      - tx_fast, tx_fast90
      - 0.10
@@ -710,23 +711,23 @@ The figures below are from seed 2, the committed seed, of the release 1.1 closin
    * - ``pin_*`` and ``mid_load`` to the SRAM ODDRX1F (``u_spy.u_sram``)
      - tx_fast
      - 5.00
-     - 2.88
+     - 2.81
    * - SRAM IDDRX1F to ``fast_read``
      - tx_fast
      - 5.00
-     - 2.25
+     - 2.03
    * - ``pin_release`` to the SRAM tristate registers (``g_release[*]``)
      - tx_fast
      - 5.00
-     - 4.43
+     - 3.69
    * - RGMII IDDRX1F to ``rx_byte``, ``rx_dv``, ``rx_er``
      - eth_rx
      - 8.00
-     - 3.44
+     - 3.50
    * - ``low_nibble``, ``high_nibble``, ``enable`` to the RGMII ODDRX1F
      - eth_tx
      - 8.00
-     - 1.84
+     - 1.83
 
 The budget of the clock skew is the margin before the routed term in its table above, and
 the routed figure stands in that table as a term of its own. The others are one period of
@@ -734,16 +735,16 @@ their clock, which the clock's own constraint already checks. The tool also fail
 design in which an SRAM data pin takes its tristate control from anywhere but the
 tristate register of its own I/O cell.
 
-The worst paths of the release 1.1 seed 2 are:
+The worst paths of the release 1.2 seed 2 are:
 
-- ``hit_data[4]`` to ``g_link[1].u_rx.hist[0]``, and ``seed_data`` to ``u_seed.quad``,
+- ``hit_data[3]`` to ``g_link[1].u_rx.hist[0]``, and ``seed_data`` to ``u_seed.quad``,
   both straight from the I/O cell to the flip-flop;
-- ``g_lane[0].u_tx.pin_second`` to ``lane_data[1]``, from the pin register on its fixed
+- ``g_lane[0].u_tx.pin_first`` to ``lane_data[1]``, from the pin register on its fixed
   site beside the pin (doc/floorplan.rst, Fixed sites; 4.95 ns on run 24, where the pin
-  registers were placed freely), and ``pin_a`` to ``sram_a[3]``;
-- ``pin_release`` to the tristate register of ``sram_dq[33]``, and ``g_data[8]`` of the SRAM
-  read back to ``fast_read``;
-- ``rgmii_rxd[1]`` to ``rx_byte``, and ``low_nibble`` to ``rgmii_txd[3]``.
+  registers were placed freely), and ``pin_a`` to ``sram_a[1]``;
+- ``pin_release`` to the tristate register of ``sram_dq[35]``, and ``g_data[25]`` of the
+  SRAM read back to ``fast_read``;
+- ``rgmii_rxd[3]`` to ``rx_byte``, and ``low_nibble`` to ``rgmii_txd[1]``.
 
 All 36 SRAM data pins take their tristate control from their I/O cell's tristate register.
 The lane clock skew is 0.00 ns as in the earlier runs, for the reason below.
@@ -756,7 +757,7 @@ data cells. Three hops on every route are bound by nextpnr's global router witho
 (branch tap, spine tap, spine entry), and the walk crosses each of them to the bound wire
 that drives it. On run 19 seed 2 both clocks reach every lane I/O cell through the same
 six global pips of 50 ps each after 150 ps from the PLL, 450 ps in all, so the figure is
-0.00 ns, and seed 2 of runs 28 and 33 gives the same.
+0.00 ns, and seed 2 of runs 28, 33 and 35 gives the same.
 This method leaves out:
 
 - the delay of the global wires themselves and of the three hops without a pip, which
