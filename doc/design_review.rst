@@ -12,7 +12,9 @@ reset runs, DR-48 and DR-49 by the full-load runs on the pipelined RTL, DR-50 an
 by the bridge unit testbench, and DR-52 in a reading of the fourth round of path fixes.
 DR-76, DR-78 and DR-79 come from the review of the plan of release 1.1. DR-77 and DR-80
 come from the same review and belong to release 1.2, DR-81 from the review of the release
-1.2 latency cuts as built, and DR-82 from the first place and route of release 1.2. A test marked planned does not exist yet, and the
+1.2 latency cuts as built, and DR-82 from the first place and route of release 1.2. DR-83
+and DR-84 come from a reading of the hit router's arbitration cut against the router before
+it, with an equivalence run of the two. A test marked planned does not exist yet, and the
 case names are those of tests/cases.
 
 .. list-table:: Findings
@@ -844,15 +846,22 @@ case names are those of tests/cases.
        a link's ``link_mode`` through the arbiters of all six layers into an input buffer's
        head load, about nine LUT levels with up to 3.9 ns on the first route, because one
        mode bit fed 17 to 32 LUT inputs across the four links' grant logic.
-     - Open. The arbiters and the release's trailer test now read request copies kept in
-       each input buffer, which load with the head and are gated by the link's next mode, so
+     - The arbiters and the release's trailer test now read request copies kept in each
+       input buffer, which load with the head and are gated by the link's next mode, so
        ``link_mode`` feeds only its own link (runs/ooc-r12-router-2.md). The cycles are
        unchanged. The router alone gives 127.5 and 122.4 MHz on seeds 1 and 2, against 120.1
-       and 118.4. No place and route of the change has been made.
+       and 118.4. In the closing run 35 no core path from ``link_mode`` is within a
+       nanosecond of the period on any seed, and the committed seed 2 meets the core at
+       84.6 MHz. The worst core path is now the event table's ``filed_match`` (README known
+       issue 16).
      - A simulation check in ``rtl/hit_router.sv`` compares the copies with the mode and
-       head flags in every run and stopped the router unit testbench on a planted fault. The
-       router unit testbench passes 59 of 59 and six top-level cases give the REPORT lines of
-       the RTL before the change. The closing place and route is open.
+       head flags in every run and stopped the router unit testbench on a planted fault.
+       ``tools/router_equiv.sh`` compares the router with f3e5124 on the same inputs in every
+       cycle (runs/router-equiv-1.md, DR-83). On 5b89183 four seeds of 10,000,000 cycles gave
+       no difference on any of the 624 output bits and reached every required corner, and
+       eight planted faults in the cut were caught. On 9c31d1b ABC's dprove proved the two
+       routers equal from an all-zero start with every input free. Run 35 (``make full``
+       from a clean clone of 15588ee, runs/release-1.2.md).
    * - DR-83
      - medium
      - The tests that showed the arbitration cut to keep every cycle miss four of its

@@ -425,11 +425,11 @@ Figures of the closing run
 The figures below are those of release 1.0, apart from the routed I/O figures. Release 1.1
 (VERSION 00010001h) adds the module hit mask and the occupancy counters on the same pins and
 clocks, with the drive and slew settings of the output buffer table above, and is closed by
-runs 32 and 33 with the committed seed 2 meeting every clock (runs/release-1.1.md). The routed I/O figures of
-doc/io_timing.rst are those of its seed 2. Release 1.2 (VERSION 00010002h) shortens the
-latency from trailer to header. Its first place and route (run 34) missed the core clock on
-the hit router (runs/pnr-34-release-1.2.md), so it is not released and its figures are
-not given here.
+runs 32 and 33 with the committed seed 2 meeting every clock (runs/release-1.1.md). Release 1.2
+(VERSION 00010002h) shortens the latency from trailer to header on the same pins and clocks
+and is closed by run 35, ``make full`` from a clean clone of 15588ee, with the committed seed
+2 meeting every clock (core 84.6 MHz, lanes 111.2 MHz, runs/release-1.2.md). The routed I/O
+figures of doc/io_timing.rst are those of run 35 seed 2.
 
 The closing run is place-and-route run 28, ``make full`` from a clean clone of b41958a with
 an empty build folder, on seeds 2 (committed), 1, 3 and 4, from 06:04 to 06:49 on 24

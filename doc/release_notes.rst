@@ -1,18 +1,16 @@
 Release notes
 =============
 
-Version 1.2 (not closed)
-------------------------
+Version 1.2
+-----------
 
 Version 1.2 shortens the design's own latency from an event's last trailer at the pins to
 its region headers at the lane pins, so that more of the expected lane records leave before
 their deadline. VERSION reads 00010002h. The deadline, the lane format and load, the bin
-store's capacity, the 2 us rule and the input that never stalls are those of version 1.1.
-Its first place and route (run 34, runs/pnr-34-release-1.2.md) missed the core clock on
-both routed seeds (71.2 and 77.3 MHz) on the hit router's arbitration path, and the
-committed seed did not finish, so it is not released. The RTL on main has since taken an
-arbitration cut in the hit router that keeps every cycle (runs/ooc-r12-router-2.md) and has
-had no place and route.
+store's capacity, the 2 us rule and the input that never stalls are those of version 1.1,
+and so are the pins and clocks. The release is the RTL of 15588ee, closed by place-and-route
+run 35 with the committed seed 2 meeting every clock (core 84.6 MHz, lanes 111.2 MHz) and
+seeds 5, 6 and 7 as well (runs/release-1.2.md).
 
 - **Trailer to header.** On the directed case own_slot_47 (a 47-hit link whose last hit files
   in layer 5, an own-slot seed behind the slot marker) the time falls from 59.0 to 40.6 core
@@ -32,8 +30,16 @@ had no place and route.
   checks that no read meets a cascade write of its column, and the store-pipeline Murphi
   model passes with the earlier pulse (DR-80, DR-81).
 
-What is open for version 1.2 is in the README's known issues, first among them the hit
-router's core path and the closing run.
+- **Hit router arbitration.** The arbiters and the release's trailer test read request
+  copies kept in each router input buffer, gated by the link's next mode, so a link's mode
+  register feeds only its own link. The first place and route of version 1.2 (run 34) had
+  missed the core at 71.2 and 77.3 MHz on this path (DR-82). The router keeps every output
+  of the form before the change in every cycle, which a miter run and an ABC proof from an
+  all-zero start show (DR-83, runs/router-equiv-1.md).
+
+What is open for version 1.2 is in the README's known issues, first among them the seeds
+that miss a clock (known issue 1), the thin core and lane margins (known issue 16) and a
+lane reset between a region's two header entries (known issue 18).
 
 Version 1.1
 -----------

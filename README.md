@@ -85,27 +85,25 @@ lane clock, known issue 1). `make test` passed all 19 checks on a clean clone of
 (the release 1.1 RTL) with an empty HOME and CI=true in 12.8 minutes, and `make icarus`
 passed on 4554754.
 
-The RTL on main is that of release 1.2 (VERSION 00010002h), which shortens the time from an
-event's last trailer at the pins to its region header from 59.0 to 40.6 core cycles on the
-directed case own_slot_47, below the 42.2 that the specification asks for, and raises the
-delivered fraction at full load from 80.59 to 89.38 % at 120 hits and from 79.90 to
-88.67 % at 140 (runs/fullload-14.md). It is not closed. Its first place and route, run 34
-(`make full` from a clean clone of 11ff423 with seeds 5 to 8 added, runs/pnr-34-release-1.2.md),
-routed two seeds, and both miss the core clock (71.2 and 77.3 MHz) on the hit router's
-arbitration path; the committed seed 2 ended unrouted, and two seeds stalled in legalisation
-(known issue 16). On the RTL of 11ff423, `make tb` passed 58 runs with the listed miss
-reset_eth (98.3 % line coverage, 4,019 of 4,087 lines), both `make fullload` runs passed with
-the figures of runs/fullload-14.md, and `make icarus` passed. `make test` passed all 22 checks
-on a clean clone of dabd002 (the release 1.2 RTL with the later testbench changes) with an
-empty HOME and CI=true, with the store unit step's listed miss DR-24. Since run 34 the RTL on
-main takes the hit router's arbitration cut (e017470, runs/ooc-r12-router-2.md), which keeps
-every cycle and gives the router alone 127.5 and 122.4 MHz on seeds 1 and 2 (120.1 and 118.4
-before). It has had no place and route. On that RTL `make test` passed all 22 checks on a
-clean clone of c6480d4 with an empty HOME and CI=true in 15.6 minutes (the top-level testbench
-58 runs with the listed miss reset_eth, 98.3 % line coverage, 4,040 of 4,108 lines), and both
-`make fullload` runs on 460cc72 give the figures of runs/fullload-14.md (89.38 and 88.67 %
-delivered, least trailer to header 499.1 ns), and `make gate` on 460cc72 passes the smoke
-case on its netlist (synthesis key b4299f61ddaf1c6d, 1,682 s after a 409 s build). Rows of
+Release 1.2 (VERSION 00010002h) is the RTL of 15588ee, on the pins and clocks of release
+1.1. It shortens the time from an event's last trailer at the pins to its region header from
+59.0 to 40.6 core cycles on the directed case own_slot_47, below the 42.2 that the
+specification asks for, and raises the delivered fraction at full load from 80.59 to
+89.38 % at 120 hits and from 79.90 to 88.67 % at 140 (runs/fullload-14.md). Its closing
+run 35 (`make full` from a clean clone of 15588ee, seeds 2, 1, 3 and 4 of the flow and
+seeds 5 to 7 in the same run folder, runs/release-1.2.md) gives `SIGN-OFF PASS`: the
+committed seed 2 meets every clock (core 84.6 MHz, lanes 111.2 MHz) and seeds 5, 6 and 7
+do as well, with 49 of 49 crossing rows and every routed I/O row within budget on every
+routed seed. On the flow's four seeds alone the sign-off fails (known issue 1). The first
+place and route of release 1.2, run 34, missed the core on the hit router's arbitration
+path (runs/pnr-34-release-1.2.md), and the arbitration cut that followed keeps every
+output of the router in every cycle (DR-82, DR-83, runs/router-equiv-1.md). On a clean
+clone of 15588ee `make tb` passed 58 runs with the listed miss reset_eth (98.3 % line
+coverage, 4,040 of 4,108 lines) and `make icarus` passed. Both `make fullload` runs and
+`make gate` (synthesis key b4299f61ddaf1c6d, the key of run 35, 1,682 s after a 409 s build)
+passed on 460cc72, whose RTL is that of 15588ee. `make test` passed all 22 checks on a clean
+clone of 7502da9 (the release RTL with the later testbench and document changes) with an
+empty HOME and CI=true, with the listed misses DR-24, lane_tx_lanes_split and reset_eth. Rows of
 the table below that name release 1.0 or 1.1 runs keep those figures.
 
 | Part | State | Evidence |
@@ -113,7 +111,7 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
 | Interface, formats, register map | written; VERSION and BUILD identify the release, EYE reports the seed link's eye, INTERLEAVE sets the bin groups | `doc/interface.rst` |
 | Pin and bank plan | frozen at bc84bfc: 165 of 259 I/O, 20 LVDS output pairs on A/B sites | `doc/pinout.rst`, `tools/test_pinplan.sh` 21 of 21, runs/pnr-01-first-full.md |
 | Specification and budgets | written, 189 quoted figures recomputed; trailer-to-header time by unit, budgeted cut by cut before each change (doc/spec.rst, Trailer-to-header cuts): 59.0 to 40.6 core cycles on own_slot_47 from the testbench's trailer probe, 499.1 ns least in full_load_120; delivered records split into the forced and the design's share (Delivered records) | `doc/spec.rst`, `doc/budgets.py`, runs/fullload-14.md |
-| External interface timing | every term marked as data sheet, design, assumed or routed; SRAM read closes with a part rated for 100 MHz (tKHQV up to 6.2 ns, margins 1.20 and 0.70 ns) on the falling tx_fast edge; seed link sampled at the centre of the eye found by a DELAYF search (margin 0.44 ns); RGMII receive with the PHY's receive clock delay on, DELAYG on the data (0.63 ns); output lanes 0.10 ns; every routed row filled from run 28 seed 2 and within its budget, `tools/io_budget.py --require-closed` passes; see known issue 5 | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py`, runs/seed-eye-02.md |
+| External interface timing | every term marked as data sheet, design, assumed or routed; SRAM read closes with a part rated for 100 MHz (tKHQV up to 6.2 ns, margins 1.20 and 0.70 ns) on the falling tx_fast edge; seed link sampled at the centre of the eye found by a DELAYF search (margin 0.44 ns); RGMII receive with the PHY's receive clock delay on, DELAYG on the data (0.63 ns); output lanes 0.10 ns; every routed row filled from run 35 seed 2 (release 1.2) and within its budget, `tools/io_budget.py --require-closed` passes; see known issue 5 | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py`, runs/seed-eye-02.md |
 | Bit-exact model | superstrip grid (STRIP_SPLIT 2, 2, 2, 2, 1, 0) with bin groups of two in layer 2 (INTERLEAVE 0, 0, 1, 0, 0, 0); window efficiency over 10,000 events at the lanes' load: 0.99136 dense at 120 hits and 0.99057 at 140, 1.00000 uniform; the 99 % target is met; the lost hits go to bin overflow, 5 of 3.8 million to the trimmed windows over twenty seeds | runs/fullload-11.md, runs/model-load-04.md, runs/model-window-01.md |
 | Protocol models | four Murphi runs pass, eight removed rules each give their counterexample | `doc/protocol.rst` |
 | Link receivers, seed receiver, lane transmitters, crossing FIFOs | built; seed link eye search with a DELAYF, lock in up to 94 us; lane gearbox loaded half a lane period from its launch; unit testbench 17 runs pass and lane_tx_lanes_split is a listed miss (known issue 18), with the SRAM turnaround cases, 135 back-to-back lane regions and a four-lane run with the lane time wrap, a full queue and resets in mid-region, 27 planted faults caught (`tb/unit/io/run.sh mutants`); rx_seed 134.1 MHz alone | runs/seed-eye-02.md, runs/ooc-io-02-gearbox-phase.md |
@@ -127,29 +125,27 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
 | Top-level testbench | `make tb` on a clean clone of 15588ee: 59 runs in Verilator, 58 pass and reset_eth is a listed miss (known issue 15), 10.7 minutes; line coverage 98.3 % (4,040 of 4,108 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes (`make icarus` on the same clone) | `doc/testplan.rst` |
 | Gate level | the smoke case passes on the synthesized netlist of the release 1.2 RTL (`make gate` on main at deb482f, synthesis key 2121f02197a500c5, 1,758 s after a 341 s build), of the release 1.1 RTL (440e714, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
 | Full load | both `make fullload` runs pass on the release 1.2 RTL (451a0d1) at 130.4 and 142.2 M hits/s: delivered 89.38 and 88.67 % of expected lane records (80.59 and 79.90 % on release 1.1, runs/fullload-13.md), 72.93 and 69.82 % for own-slot seeds, engine allowance needed 270 and 280 ns of 670, 1,300 of 6,583 and 1,412 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-14.md, runs/fullload-13.md, runs/fullload-12.md |
-| Full-size place and route | release 1.2, run 34 from a clean clone of 11ff423: no sign-off; seeds 5 and 6 route and miss the core (71.2 and 77.3 MHz, the hit router's `link_mode` into an input buffer's head load) with the lane clock at 102.1 and 102.3 MHz, 49 of 49 crossing rows and every routed I/O row within budget on both; seeds 3 and 4 stalled in legalisation; seeds 1 and 2 ended unrouted when the build disk filled up (runs/pnr-34-release-1.2.md). Release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.0.md, runs/pnr-26-27-lane-gearbox.md |
+| Full-size place and route | release 1.2, run 35 from a clean clone of 15588ee: SIGN-OFF PASS on seeds 2, 1, 3, 4, 5, 6 and 7; the committed seed 2 (core 84.6 MHz, lanes 111.2, clk_fast 270.7) and seeds 5, 6 and 7 meet every clock, seed 3 misses the core (77.6 MHz) and the lanes (99.3), seed 4 the lanes (97.5), seed 1 stalled in legalisation; no hold violation, 49 of 49 crossing rows and every routed I/O row within budget on every routed seed (runs/release-1.2.md). Run 34 on 11ff423, before the router's arbitration cut, missed the core on both routed seeds (71.2 and 77.3 MHz, runs/pnr-34-release-1.2.md). Release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.2.md, runs/release-1.1.md, runs/release-1.0.md |
 | Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
 | Planted faults | M1 to M9 caught (M8 in the counters, M9 in the mask); the fall-through FIFO tests catch their 37 planted faults | `tests/mutants.tsv`, `tb/unit/fifo/mutants.sh` |
-| Release 1.2 cuts | link FIFO fall-through with a Gray empty test, converter stage 5 into its FIFO, marker loaded at the trailer's pop and straight into an idle router buffer, filed pulse from cascade stage 6 into the event table in one cycle, layer FIFO fall-through, lane buffer direct write, lane queue early fetch and headers straight from its head; each unit alone above a third over its clock (store 133.1 / 132.8, router 120.1 / 118.4, converter 143.9 / 145.8, query side 109.1 / 118.2 MHz) except the I/O skeleton, whose lane clock gives 129.8, 120.5, 132.6 and 124.9 MHz on seeds 1 to 4 with each lane's own timebase copy, and whose hit link clocks are below 133.3 MHz as well (runs/ooc-r12-lane-2.md); the link FIFO's RAM data has a LUT RAM crossing row of 15.0 ns; the least delay from a filed pulse to a read of its column is 7 cycles, checked in every top-level run; the store-pipeline Murphi model passes with the stage-6 pulse; review rows DR-77, DR-80 and DR-81 | runs/ooc-r12-*.md, runs/fullload-14.md, doc/design_review.rst |
+| Release 1.2 cuts | link FIFO fall-through with a Gray empty test, converter stage 5 into its FIFO, marker loaded at the trailer's pop and straight into an idle router buffer, filed pulse from cascade stage 6 into the event table in one cycle, layer FIFO fall-through, lane buffer direct write, lane queue early fetch and headers straight from its head; each unit alone above a third over its clock (store 133.1 / 132.8, router 127.5 / 122.4 with the arbitration cut, converter 143.9 / 145.8, query side 109.1 / 118.2 MHz) except the I/O skeleton, whose lane clock gives 129.8, 120.5, 132.6 and 124.9 MHz on seeds 1 to 4 with each lane's own timebase copy, and whose hit link clocks are below 133.3 MHz as well (runs/ooc-r12-lane-2.md); the link FIFO's RAM data has a LUT RAM crossing row of 15.0 ns; the least delay from a filed pulse to a read of its column is 7 cycles, checked in every top-level run; the store-pipeline Murphi model passes with the stage-6 pulse; review rows DR-77, DR-80 to DR-84 | runs/ooc-r12-*.md, runs/fullload-14.md, runs/router-equiv-1.md, doc/design_review.rst |
 
 ## Known issues
 
-1. **Release 1.1 routes slowly, and two seeds miss the lane clock.** The closing run 32
-   (`make full` from a clean clone of 4554754, six seeds) stopped the committed seed 2 at
-   the 3-hour limit of `flow/pnr.sh` while it was still routing. Run 33 repeated seed 2 from
-   another clean clone with the same keys and a six-hour limit, and it routed in 11,046 s
-   and met every clock, so the sign-off passes on the two runs together
-   (runs/release-1.1.md). Routing takes 1.1 to 1.3 million iterations and up to 3.1 hours
-   where release 1.0 took about 650,000 and 25 minutes, and the cause of the congestion is
-   not found (runs/pnr-32-33-release-1.1.md). The limit of `flow/pnr.sh` is now 5 hours.
-   Seeds 1 and 5 miss the lane clock at 99.3 and 96.3 MHz, on lane 0's region flag into
-   its shift register's reset (10.07 ns) and the spy ring's pending read into its read
-   data's reset (10.38 ns). The core meets 80 MHz on all six seeds (85.2 to 91.5 MHz),
-   where release 1.0 closed it with 0.2 ns on seed 2 and missed it on seed 4. Release 1.1
-   takes 68,505 (81 %) of 83,640 LUT sites (65,113 in release 1.0), and the occupancy
-   counter blocks are placed freely, because binding them to listed sites stalled the
-   legalisation (run 30).
+1. **Release 1.2 routes slowly, and three of seven seeds miss a clock.** In the closing
+   run 35 (`make full` from a clean clone of 15588ee, runs/release-1.2.md) routing took
+   6,317 to 8,832 s and 1.2 to 1.3 million iterations a seed, against about 650,000 and
+   25 minutes in release 1.0, and the cause of the congestion is not found. The limit of
+   `flow/pnr.sh` is 5 hours. The committed seed 2 and seeds 5, 6 and 7 meet every clock,
+   seed 1 stalled in the legalisation (known issue 12), seed 3 misses the core at 77.6 MHz
+   and the lane clock at 99.3 MHz, and seed 4 misses the lane clock at 97.5 MHz. On the
+   flow's four seeds alone the sign-off fails, because no seed but the committed one meets
+   every clock, and it passes only with seeds 5 to 7, which run 35 added in the same run
+   folder. The design takes 70,480 (84 %) of 83,640 LUT sites (68,505 in release 1.1 and
+   65,113 in release 1.0), and the occupancy counter blocks are placed freely, because
+   binding them to listed sites stalled the legalisation (run 30). Release 1.1 closed on
+   runs 32 and 33 with seeds 1 and 5 missing the lane clock (runs/release-1.1.md).
 2. **Units alone have thin margins.** Against a third above their clocks (106.7 MHz for the
    core), the release 1.2 units give 109.1 and 118.2 MHz for the query side on seeds 1
    and 5, whose worst path (the lane take into the output stage level) leaves 2 %
@@ -222,8 +218,10 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
     loops without end when a cell finds no legal site in its region. It did so on runs 08 to
     10 with lane boxes, on seed 1 of runs 12 and 22, on seed 5 of run 15, where the
     cause was not found, and on four seeds of six of run 26 with narrow boxes for the lane
-    gearboxes, which are now on fixed sites instead. `flow/pnr.sh` stops a seed whose logic legalisation has not ended
-    after 20 minutes (it takes about two when it succeeds) and the report names it.
+    gearboxes, which are now on fixed sites instead. On release 1.2 it stalled on seeds 3
+    and 4 of run 34 and on seed 1 of run 35, where the cause was not found either.
+    `flow/pnr.sh` stops a seed whose logic legalisation has not ended after 20 minutes (it
+    takes about two when it succeeds) and the report names it.
 13. **Cases that no test covers.** A layer feeds its merge buffer at most two records in
     three cycles, and the cost of that limit alone was not measured. The front unit
     testbench's credit runs fill a layer's 16-word buffer through its credit (one link, and
@@ -251,50 +249,51 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
     `rst_eth` one eth_clk cycle later, `bus_req` stays high for that cycle and the
     testbench's check that the bus master never requests in reset fails. The RTL's reset
     fan-out or the check must change (tests/known_misses.txt).
-16. **Release 1.2 is not closed, and its hit router misses the core clock.** In run 34
-    (runs/pnr-34-release-1.2.md) seeds 5 and 6 routed and missed the core at 71.2 and
-    77.3 MHz. Every core path within a nanosecond of the period is in the hit router, from a
-    link's `link_mode` through the arbitration and an output buffer's free pair test into an
-    input buffer's head load (14.04 and 12.94 ns, about nine LUT levels, 3.9 ns of route on
-    the first hop of seed 6). Alone the router gives 120.1 and 118.4 MHz, so the full design
-    adds 3 to 4 ns of route, and the release 1.2 marker load at the pop makes the path
-    deeper than release 1.1's worst core path (11.85 ns from the same registers). Main's RTL
-    now takes the arbitration cut, in which the arbiters read request copies in the input
-    buffers and `link_mode` feeds only its own link's logic (router alone 127.5 and
-    122.4 MHz, runs/ooc-r12-router-2.md). It keeps every cycle, and a simulation check in
-    every run compares the copies with the mode and head they stand for, but it has had no
-    place and route and no review outside its own tests, and the arbiter is still six LUTs
-    to the input buffer enables. The committed seed 2 ended unrouted at 12,267 s with
-    9,920 overused wires when the build disk filled up and every process on the machine
-    stopped, and seeds 3 and 4 stalled in the logic legalisation, which every seed of release 1.1
-    passed. The lane clock met 100 MHz on both routed seeds with 2 % to spare (the lane
-    queue's read acknowledge and the spy ring's part flag). The design takes 70,527 of
-    83,640 LUT sites (84 %, 2,022 more than release 1.1), and routing took 7,385 and 9,446 s.
-    Alone, the lane clock of the I/O skeleton stays below a third over 100 MHz (129.8,
-    120.5, 132.6 and 124.9 MHz on seeds 1 to 4, set by the lane queue's `room` logic), its
+16. **Release 1.2 closes the core and lane clocks with little room.** On the committed seed
+    of run 35 the core has 0.68 ns to spare (84.6 MHz) and the lane clock 1.0 ns
+    (111.2 MHz). The worst core path of four of the six routed seeds is the hit router's
+    event table, from `open_event` or `priming` through a layer's filed pulse into
+    `filed_match` (12.89 ns on seed 3, with hops of 3 to 5 ns between the router and the
+    layer stores), and the arbiter path from an output buffer's `free_pair` into
+    `round_robin` reaches 12.32 ns on seed 5. Lane 0's queue, from its read request into
+    `entry_fits` and the queue's `room`, misses the lane clock on seeds 3 and 4 (10.07 and
+    10.26 ns). Alone, the lane clock of the I/O skeleton stays below a third over 100 MHz
+    (129.8, 120.5, 132.6 and 124.9 MHz on seeds 1 to 4, set by the same `room` logic), its
     hit link clocks are below 133.3 MHz on every seed, and link 1 misses 100 MHz on seed 3
     (97.2 MHz), which the skeleton's placement of the link's counters may cause
-    (runs/ooc-r12-lane-2.md). The router's one-cycle event table update relies on every
-    layer filing each marker once and in order, which only a simulation check holds. A typical
-    own-slot region fits on an idle lane at the full-load offsets (26 short records), so the
-    7,213 records that own-slot seeds lose to the design at 120 hits fall on longer regions,
-    slower events and regions that wait for an engine or a lane, and the loss is not split
-    between these causes (doc/spec.rst, Own slot at the full-load offsets). The four-lane
-    transmitter unit run reaches every lane, a full queue, the lane time wrap and resets in
-    mid-region, but it copies the top level's lane loop and reset fan-out instead of sharing
-    them, it allows a header one lane cycle late after a lane reset or behind dropped
-    records, both resets hit the four lanes at once, and no region sends more than 255
-    records. The top-level idle rule judges the lanes by statistics, so a fault that adds an
-    idle cycle only now and then can pass.
-17. **Repeated testbench code.** `tb/unit/store/tb_store_order.sv` repeats the store harness
-    of `tb_layer_store.sv` (about 28 lines), `tb/unit/fifo/` repeats a traffic block of
-    `tb/unit/counters/tb_bin_counters.sv` and a crossing check of `tb/unit/io/tb_cdc_fifo.sv`,
-    `tb/unit/order/` checks with its own monitor what `tb/tb_read_order.sv` checks in every
-    top-level run, and the unit run scripts repeat their run-and-count loop. The module mask
-    testbench repeats the conversion model of `tb_l2g_converter.sv`. The I/O skeleton
-    repeats the lane timebase of `rtl/jroi_top.sv` (seven lines), and the back-to-back lane
-    run writes its stimulus parts with lines of the same shape. None of these is shared
-    yet.
+    (runs/ooc-r12-lane-2.md). The router's arbiter is still six LUTs deep to the input
+    buffer enables. `tools/router_equiv.sh`, which shows the arbitration cut to keep every
+    output of the router before it, is not in `make test`, because it needs the history of
+    the repository back to f3e5124, so four faults of the cut that the router unit
+    testbench misses are caught only outside CI (DR-83). The router's one-cycle event
+    table update relies on every layer filing each marker once and in order, which only a
+    simulation check holds. A typical own-slot region fits on an idle lane at the full-load
+    offsets (26 short records), so the 7,213 records that own-slot seeds lose to the design
+    at 120 hits fall on longer regions, slower events and regions that wait for an engine
+    or a lane, and the loss is not split between these causes (doc/spec.rst, Own slot at
+    the full-load offsets). The four-lane transmitter unit run reaches every lane, a full
+    queue, the lane time wrap and resets in mid-region, but it copies the top level's lane
+    loop and reset fan-out instead of sharing them, it allows a header one lane cycle late
+    after a lane reset or behind dropped records, both resets hit the four lanes at once,
+    and no region sends more than 255 records. The top-level idle rule judges the lanes by
+    statistics, so a fault that adds an idle cycle only now and then can pass.
+17. **Repeated testbench code.** The unit run scripts and their fault runs take the
+    Verilator build, the verdict of a case with its listed miss, the tally of a summary line
+    and the planted-fault text swap from `tools/unit_bench.sh`, except `tb/unit/io/run.sh`,
+    which keeps its own loop, and the fifo, front, store and order scripts keep their own
+    verdicts and summary lines. The store testbenches share one harness, the converter and
+    mask testbenches one conversion model (`tb/unit/front/l2g_model.svh`), and the counters
+    and FIFO testbenches one report task (`tb/unit/unit_report.svh`). The order step reads
+    the least filed-to-read delay that `tb/tb_read_order.sv` reports in every top-level run.
+    Some repeats remain. `tb/unit/fifo/tb_link_fifo.sv` repeats a crossing check of
+    `tb/unit/io/tb_cdc_fifo.sv`, the I/O skeleton repeats the lane timebase of
+    `rtl/jroi_top.sv` (seven lines), the four-lane transmitter testbench repeats the top
+    level's lane loop and the pin decoder of `tb_lane_tx.sv`, and the back-to-back lane run
+    writes its stimulus parts with lines of the same shape. The counters and FIFO
+    testbenches keep their own traffic and error tasks, because one drives two stimulus
+    queues and the other a task a cycle. `tools/mutants.py` and the spy fault run count a
+    copy that fails to build as caught, and the store fault run misses `no_pending_wait`
+    (runs/ooc-store.md).
 18. **A lane reset between a region's two header entries sends a wrong header.** The lane
     queue's write side flushes the low header entry, and the high entry written after the
     reset starts a region whose header carries the low 48 bits of an earlier region, because
