@@ -9,6 +9,7 @@ missed=0
 
 cd "$repo"
 source tools/known_misses.sh
+source tools/unit_bench.sh
 
 common=(sim/ecp5_io_models.sv rtl/jroi_pkg.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/store_fifo.sv rtl/link_fifo.sv rtl/clock_monitor.sv rtl/link_align.sv)
 lane_tx_files=(rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx.sv)
@@ -138,15 +139,7 @@ if [ "${1:-}" = "mutants" ]; then
     rm -rf "$copy"
     mkdir -p "$copy"
     cp -r "$repo/rtl" "$repo/sim" "$repo/tb" "$copy/"
-    if ! python3 - "$copy/$file" "$clean" "$faulty" <<'PY'
-import sys
-path, clean, faulty = sys.argv[1:]
-text = open(path).read()
-if text.count(clean) != 1:
-    sys.exit(1)
-open(path, "w").write(text.replace(clean, faulty))
-PY
-    then
+    if ! bench_plant "$copy/$file" "$clean" "$faulty"; then
       echo "FAIL mutant $index: text not found once in $file"
       failed=$((failed + 1))
     else
