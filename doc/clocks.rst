@@ -104,8 +104,8 @@ to the input timing budget of the seed link.
      - unused
 
 The main PLL is placed on the lower-left PLL site next to its input pin. Its lock gates the
-resets of core, lane and tx_fast. The eth domains ignore it, so the host can still read the
-lock status while the PLL is out.
+resets of core, lane and tx_fast. The eth domains ignore it, so the host port keeps
+answering while the PLL is out, and core and lane accesses get ``err``.
 
 
 Hit link edge clocks

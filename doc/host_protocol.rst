@@ -17,7 +17,8 @@ Structure
 
 - ``eth_rgmii_rx`` captures ``rgmii_rx_ctl`` and ``rgmii_rxd`` with IDDRX1F on
   ``rgmii_rxc``, finds the SFD after the preamble, checks the FCS and marks the first and
-  last byte of each frame. It runs in the receive clock domain (eth_rx).
+  last byte of each frame. A frame whose preamble holds a byte other than 55h before the SFD
+  is dropped without a count. It runs in the receive clock domain (eth_rx).
 - A 16-word crossing FIFO (``cdc_fifo``, 11 bits a word) carries the bytes into
   ``eth_clk``. Its reader takes a byte in every cycle and never stalls.
 - ``eth_rx_frame`` checks the addresses and headers, writes the operations of a request into
@@ -298,7 +299,8 @@ These registers are in the eth domain. Writes are accepted and ignored. Counters
        unit reset, so ``rgmii_rxc`` runs)
    * - 0041h
      - FRAMES
-     - frames received with a good FCS
+     - frames of 64 bytes or more received with a good FCS. A shorter frame with a good FCS
+       counts in RX_ERRORS only
    * - 0042h
      - RX_ERRORS
      - frames dropped for a bad FCS, RX_ER, or a length below 64 bytes

@@ -149,8 +149,9 @@ Hit link
 
 A hit link carries one 12-bit symbol per 100 MHz receive cycle. In each cycle pair 0 carries
 symbol bits 11..8, pair 1 bits 7..4 and pair 2 bits 3..0, each pair most significant bit
-first. A 24-bit word is two symbols, high symbol first. The receiver finds the word boundary
-(bit offset 0 to 7 within the two-cycle window of each pair) from idle words.
+first. Pair p of hit link k is ``hit_data[3k+p]``. A 24-bit word is two symbols, high
+symbol first. The receiver finds the word boundary (bit offset 0 to 7 within the two-cycle
+window of each pair) from idle words.
 
 .. list-table:: Hit link words
    :header-rows: 1
@@ -219,7 +220,9 @@ Seed link
 The seed link carries 16-bit symbols, most significant bit first, four bits per 100 MHz
 receive cycle. A symbol whose two top bits are 00 is idle (0F53h is the only legal idle and
 the lock pattern). A record starts with a symbol whose top bit is 1 (seed, four symbols) or
-whose top bits are 01 (slot marker, two symbols).
+whose top bits are 01 (slot marker, two symbols). Once the link is locked, a symbol whose
+top bits are 00 and that is not 0F53h, where a record can start, is a framing error. It
+drops the link, counts in FRAMING_LOSSES and starts the eye search again.
 
 .. list-table:: Seed record (64 bits)
    :header-rows: 1
@@ -308,6 +311,7 @@ Output lane
 
 A lane carries one 16-bit symbol per 100 MHz lane cycle. Pair 0 carries symbol bits 15..12,
 pair 1 bits 11..8, pair 2 bits 7..4 and pair 3 bits 3..0, each most significant bit first.
+Pair p of lane l is ``lane_data[4l+p]``.
 The forwarded clock is 200 MHz and, like the inputs, centred in the data eye. Between
 records the lane sends the idle symbol 1F35h. Idle symbols may also appear between the
 records of one region.
@@ -435,6 +439,10 @@ The receiver rebuilds the global hit exactly from a record and its region header
 where ``R[layer]`` is the layer's reference radius register and ``>>>`` is an arithmetic
 shift. A hit is sent short when dphi, dz and dr all fit the short widths, and long otherwise.
 
+The rebuild is exact only while every hit of a layer lies within 2,047 r LSB (150 mm) of the
+layer's RADIUS, because a record carries dr in at most 12 bits. A hit farther away is sent
+with dr modulo 2^12. The configuration must keep RADIUS that close.
+
 Global coordinates
 ------------------
 
@@ -539,9 +547,10 @@ each clamped to the grid. The columns are then widened to whole interleave group
     first = max(col(phi_lo), 0) & ~(2^k - 1)
     last  = col(phi_hi) < 0 ? -1 : min(col(phi_hi), N_PHI - 1) | (2^k - 1)
 
-N_PHI must be a multiple of ``2^k``, which the grid of whole modules gives. A window wholly
-outside the grid reads nothing. The bins are read in row-major order, at most eight. When
-more are covered the first eight are read and the trailer's window-clipped flag is set.
+N_PHI must be a multiple of ``2^k``, which the grid of whole modules gives, and N_PHI * N_Z
+must not exceed 512. A window wholly outside the grid reads nothing. The bins are read in
+row-major order, at most eight. When more are covered the first eight are read and the
+trailer's window-clipped flag is set.
 
 A candidate word is valid, carries the seed's event tag, and its hit passes::
 
@@ -549,6 +558,8 @@ A candidate word is valid, carries the seed's event tag, and its hit passes::
     |z - z_pred(r)| <= CUT_Z[L]
 
 with ``phi_pred(r)`` and ``z_pred(r)`` as in the reconstruction above, at the hit's own r.
+The difference z - z_pred(r) is taken between the 13-bit signed z and z_pred(r) as signed
+numbers, without a modulus, and the record's dz is its low 13 bits.
 
 The lane mask has bit l set when the phi window of any layer overlaps the range
 LANE_LO[l] to LANE_HI[l] of lane l (signed comparisons of 18-bit differences). A seed whose
@@ -572,9 +583,9 @@ Register map
 ~~~~~~~~~~~~
 
 Every register is in the core domain unless its row says otherwise. RW registers reset to
-the value shown. Counters are 32 bits, saturate, and clear on the core reset. The lane
-counters (LANEn) are in the lane domain. They take the core reset through a reset
-synchronizer and also clear on a lane reset.
+the value shown. Z_ORIGIN reads back without sign extension. Counters are 32 bits,
+saturate, and clear on the core reset. The lane counters (LANEn) are in the lane domain.
+They take the core reset through a reset synchronizer and also clear on a lane reset.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -658,7 +669,7 @@ lane domain) are listed in the spy note.
      - Content
    * - 0h
      - STATUS
-     - bit 0 up, bit 1 live in core, bits 4..2 bit offset, bit 5 clock present
+     - bit 0 up, bit 1 up and accepting events, bits 4..2 bit offset, bit 5 clock present
    * - 1h
      - HITS
      - hit words received
@@ -679,7 +690,8 @@ lane domain) are listed in the spy note.
      - hits dropped because their module is not in use
    * - 7h
      - EVENTS_SKIPPED
-     - events dropped by the receiver while the core was not accepting
+     - events dropped by the receiver while the core was not accepting or its link FIFO had
+       no room for the event
    * - 8h
      - MASKED
      - hits dropped by the module hit mask
@@ -707,7 +719,7 @@ lane domain) are listed in the spy note.
      - seeds answered with an expired region
    * - 5h
      - NO_LANE
-     - seeds whose lane mask was zero
+     - seeds whose lane mask was zero, which never count in EXPIRED
    * - 6h
      - FRAMING_LOSSES
      - link drops
@@ -805,7 +817,8 @@ lane domain) are listed in the spy note.
    * - 13h
      - CLIPPED
      - RO
-     - windows that covered more than eight bins
+     - windows that covered more than eight bins, for every seed that reaches the core,
+       whether it sends a region, expires or has no lane
    * - 14h
      - RANGE_ERRORS
      - RO

@@ -745,7 +745,9 @@ Incomplete events
 ~~~~~~~~~~~~~~~~~
 
 An event is incomplete when any link was lost for it or was not expected for it, because it
-was down when the event opened. The flag is in the region trailer, not the header, because
+was down when the event opened. It is also incomplete when a link is up but not expected for
+it, because the link was lost by the 160-cycle time-out and has not presented a header since.
+The flag is in the region trailer, not the header, because
 it is known only when the region closes. The engine takes it from ``col_lost`` when its last
 read returns, after every layer has been released, so every link's state for the event is
 final. A trailer with a bad CRC also makes the event incomplete, and its hits stay filed.
@@ -1060,8 +1062,8 @@ register bridge answers a request for a domain in reset with an error.
        it again. Table contents are kept, and the shadow and committed module mask are
        cleared (Module hit mask). The event table is cleared, every crossing FIFO
        with a core side is reset as a unit, every layer is scrubbed in full, and the
-       receivers skip whole events until ``accept`` rises. Counters are cleared, except the
-       lane counters (DR-30). Seeds in flight are lost. A lane that is sending a region when
+       receivers skip whole events until ``accept`` rises. Counters are cleared. Seeds in
+       flight are lost. A lane that is sending a region when
        its queue is reset closes it at once with a trailer that has the truncated and
        incomplete flags, and drops the entries that follow outside a region.
    * - rx_hit[k]
@@ -1076,8 +1078,10 @@ register bridge answers a request for a domain in reset with an error.
    * - lane
      - ``RESET`` bit 6, main PLL unlock
      - Every lane queue is reset as a unit, and the lanes send idle symbols until the reset
-       ends. A region on the wire at that moment ends without its trailer. The lane counters clear on the lane reset and on the core
-       reset, as the register map says (DR-30). The lane timebase keeps running, because
+       ends. A region on the wire at that moment ends without its trailer, and the record on
+       the wire can be cut as well, because the idle symbols start in the next lane cycle.
+       The lane counters clear on the lane reset and on the core reset, as the register map
+       says (DR-30). The lane timebase keeps running, because
        only the board reset and the main PLL lock reset it, so the deadlines of seeds in the
        core stay valid (DR-29).
    * - eth_tx, eth_rx
