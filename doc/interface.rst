@@ -585,8 +585,7 @@ Register map
 Every register is in the core domain unless its row says otherwise. RW registers reset to
 the value shown. Bits above a register's width read 0 and are ignored on a write, except
 in CONTROL, which reads back all 32 bits as written. Z_ORIGIN reads back without sign
-extension. Counters are 32 bits,
-saturate, and clear on the core reset. The lane counters (LANEn) are in the lane domain.
+extension. Counters are 32 bits, saturate, and clear on the core reset. The lane counters (LANEn) are in the lane domain.
 They take the core reset through a reset synchronizer and also clear on a lane reset.
 
 .. list-table:: Global registers
