@@ -47,6 +47,29 @@ module tb_layer_store;
       end
   end
 
+  // A switch into a half is prepared in the cycle before its pop, and only when no scrub
+  // read or write of that half is in flight then.
+  logic [1:0] scrub_in_flight, scrub_in_flight_q;
+  int n_early_switch, n_scrub_wait;
+
+  always_comb
+    for (int half = 0; half < 2; half++)
+      scrub_in_flight[half] = dut.scrub_next[2*half] || dut.scrub_next[2*half+1]
+                           || (dut.read1_valid && dut.read1_half == 1'(half))
+                           || (dut.read2_valid && dut.read2_half == 1'(half))
+                           || (dut.write_valid && dut.write_half == 1'(half));
+
+  always @(posedge clk) begin
+    scrub_in_flight_q <= scrub_in_flight;
+    if (!rst && dut.head_waiting && scrub_in_flight[dut.head_column[1]])
+      n_scrub_wait <= n_scrub_wait + 1;
+    if (!rst && dut.switch_pop && scrub_in_flight_q[dut.head_column[1]]) begin
+      n_early_switch <= n_early_switch + 1;
+      $display("EARLY SWITCH cycle %0d: event %0d filed into column %0d with a scrub of its half in flight",
+               cycle, dut.head.event_number, dut.head_column);
+    end
+  end
+
   // REFERENCE
   bin_base_t  ref_base [NUM_BINS];
   int         ref_event [NUM_COLUMNS];
@@ -704,7 +727,12 @@ module tb_layer_store;
       error($sformatf("%0d port A/B same-address cycles in the run", n_hazard));
     if (n_clash != 0)
       error($sformatf("%0d cycles with the cascade and the scrubber on one block", n_clash));
-    report("no port A/B same-address write and no cascade/scrubber clash in the whole run");
+    if (n_early_switch != 0)
+      error($sformatf("%0d column switches with a scrub of their half in flight", n_early_switch));
+    if (n_scrub_wait == 0)
+      error("no column switch waited for the scrubber");
+    $display("  monitors: %0d cycles of a switch waiting for the scrubber", n_scrub_wait);
+    report("no port A/B same-address write, no cascade/scrubber clash and no early switch in the whole run");
   endtask
 
   // SEQUENCE
