@@ -94,8 +94,7 @@ def write_table(rows):
     notes = []
     if TABLE.exists():
         notes = [t for t in TABLE.read_text().splitlines()
-                 if t.startswith("# ") and t[2:4] in ("M1", "M2", "M3", "M4", "M5", "M6", "M7",
-                                                      "M8", "M9")]
+                 if re.match(r"# M\d+ ", t)]
     lines = ["# Planted faults, drawn by tools/mutants.py draw. Rows are only ever added.",
              "# " + "\t".join(COLUMNS)]
     lines += ["\t".join(row[c] for c in COLUMNS) for row in rows]
