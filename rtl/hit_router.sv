@@ -379,13 +379,15 @@ module hit_router
   assign expect_next = link_live & ~stalled;
 
   // MARKER TIME-OUT
+  // The count stops at its last value rather than at marker_late, so marker_late stays
+  // asserted until a marker or a reading seed restarts it.
   logic [7:0] marker_quiet;
   logic       marker_late;
 
   always_ff @(posedge clk) begin
     if (slot_taken || reading != '0)
       marker_quiet <= '0;
-    else if (!marker_late)
+    else if (marker_quiet != 8'(MARKER_TIMEOUT - 1))
       marker_quiet <= marker_quiet + 1'b1;
     marker_late <= marker_quiet == 8'(MARKER_TIMEOUT - 1) && !slot_taken && reading == '0;
     if (rst) begin
