@@ -383,7 +383,10 @@ Resets
   side sends as soon as the FIFO is back and before any record, because the ring may
   still be frozen. The ring is therefore unfrozen shortly after a core reset, and the host
   must freeze it again to read it. A part left open by the reset gets the truncated flag
-  when the next part opens or a marker arrives.
+  when the next part opens or a marker arrives. Every record that had a part sent when
+  the reset came then gets one more part after the re-arm marker, with no words and both
+  the last and truncated flags, so that a reader stops joining there. A lane reset alone
+  empties the ring, and these parts are not sent after it.
 - Lane reset. The ring restarts empty at word 0, unfrozen, and its counters clear. The
   capture side sees the capture FIFO in its unit reset, empties every source FIFO, counts
   the records in progress as dropped, and starts no record until the FIFO is back. If the

@@ -30,3 +30,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/spy_*.sv"
 lint_off -rule PROCASSINIT -file "*rtl/spy_unit.sv"
 // Power-up value of the SRAM release registers, which have no reset (rtl/sram_ctrl.sv)
 lint_off -rule PROCASSINIT -file "*rtl/sram_ctrl.sv" -match "*release_q*"
+// Power-up values of the spy's cut records, which the core reset keeps (rtl/spy_capture.sv)
+lint_off -rule PROCASSINIT -file "*rtl/spy_capture.sv" -match "*'cut'*"
+lint_off -rule PROCASSINIT -file "*rtl/spy_capture.sv" -match "*'rst_q'*"

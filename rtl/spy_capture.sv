@@ -498,7 +498,7 @@ module spy_capture
   // One source at a time is copied into the capture FIFO, in parts that open and close
   // with control words. A part ends at the record's end, when the source runs dry, or
   // after FRAGMENT_WORDS words, and the record goes on in a later part.
-  typedef enum logic [1:0] {M_IDLE, M_STREAM, M_SEED} merge_state_t;
+  typedef enum logic [1:0] {M_IDLE, M_STREAM, M_SEED, M_CUT} merge_state_t;
   merge_state_t state;
   logic [3:0]  selected, round_robin;
   logic [NUM_STREAMS-1:0] selected_one;   // the same choice, one bit per stream
@@ -513,6 +513,10 @@ module spy_capture
   logic [NUM_STREAMS-1:0] in_record;
   logic [15:0] record_tag_of [NUM_STREAMS];
   logic        marker_due;
+  logic [NUM_STREAMS-1:0] cut = '0;       // record cut by a core reset, not yet ended
+  logic [NUM_STREAMS-1:0] cut_pick;       // lowest bit of cut
+  logic [STREAM_BITS-1:0] cut_open;       // part header of that record
+  logic        cut_step;
   logic [NUM_SOURCES-1:0] eligible;
   logic [3:0]  pick, picked, picked_after;
   logic        pick_valid, picked_valid, picked_seed;
@@ -536,7 +540,7 @@ module spy_capture
   always_ff @(posedge clk) begin
     frozen_history <= rst ? 4'd0 : {frozen_history[2:0], frozen};
     all_idle <= state == M_IDLE && &stream_quiet && seed_count == 0 && in_record == '0 &&
-                !stage_valid && out_held == 0;
+                cut == '0 && !stage_valid && out_held == 0;
   end
 
   assign marker_due = rearm_pending || (frozen && &frozen_history && !freeze_sent && all_idle);
@@ -570,7 +574,7 @@ module spy_capture
 
   always_ff @(posedge clk) begin
     picked       <= pick;
-    picked_valid <= !rst && !flush && pick_valid;
+    picked_valid <= !rst && !flush && pick_valid && cut == '0;
     picked_seed  <= pick == 4'(NUM_STREAMS);
     picked_after <= pick == 4'(NUM_SOURCES - 1) ? 4'd0 : pick + 1'b1;
     for (int s = 0; s < NUM_STREAMS; s++) picked_one[s] <= pick == 4'(s);
@@ -602,6 +606,10 @@ module spy_capture
         marker_taken = merge_go;
       end
       M_STREAM: merge_valid = |(selected_one & stream_offer);
+      M_CUT: begin
+        merge_valid = 1'b1;
+        merge_word  = cut_step ? close_word(1'b1, 1'b1, 2'b00) : cut_open;
+      end
       M_SEED: begin
         merge_valid = 1'b1;
         case (seed_step)
@@ -632,6 +640,8 @@ module spy_capture
           round_robin  <= picked_after;
           part_open   <= 1'b0;
           state       <= picked_seed ? M_SEED : M_STREAM;
+        end else if (!marker_due && cut != '0) begin
+          state <= M_CUT;
         end
         M_STREAM: if (merge_go) begin
           if (stream_empty[selected[2:0]] || (part_full && !head[36])) begin
@@ -650,6 +660,7 @@ module spy_capture
           end
         end
         M_SEED: if (merge_go && seed_step == 2'd3) state <= M_IDLE;
+        M_CUT:  if (merge_go && cut_step) state <= M_IDLE;
         default: state <= M_IDLE;
       endcase
     end
@@ -664,6 +675,7 @@ module spy_capture
         part_words <= '0;
         part_full  <= 1'b0;
         seed_step  <= '0;
+        cut_step   <= 1'b0;
       end
       M_STREAM: if (merge_go && part_open && !stream_empty[selected[2:0]] &&
                     !(part_full && !head[36]) && !(head[36] && head[35:34] == CTRL_OPEN)) begin
@@ -671,8 +683,36 @@ module spy_capture
         part_full  <= part_words + 1'b1 == 7'(FRAGMENT_WORDS);
       end
       M_SEED: if (merge_go) seed_step <= seed_step + 1'b1;
+      M_CUT:  if (merge_go) cut_step <= 1'b1;
       default: ;
     endcase
+
+  // RECORDS CUT BY A CORE RESET
+  // A record that had a part sent when the core reset came may have earlier parts in the
+  // ring that ended only because their source ran dry. The record therefore gets one more
+  // part after the re-arm marker, with no words and both the last and truncated flags. The
+  // flags and record_tag_of are kept through the reset, and rst_q starts high so that the
+  // first reset takes nothing. A lane reset alone empties the ring and drops the flags.
+  logic rst_q = 1'b1;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+    if (rst && !rst_q)
+      cut <= cut | in_record;
+    else if (flush_next && !flush && !rst)
+      cut <= '0;
+    else if (state == M_CUT && merge_go && cut_step)
+      cut <= cut & ~cut_pick;
+  end
+
+  always_ff @(posedge clk) begin
+    cut_pick <= cut & (~cut + 1'b1);
+    cut_open <= '0;
+    for (int s = NUM_STREAMS - 1; s >= 0; s--)
+      if (cut[s])
+        cut_open <= open_word(s < NUM_LINKS ? 4'(s) : SOURCE_LANE0 + 4'(s - NUM_LINKS),
+                              record_tag_of[s]);
+  end
 
   // STREAM FLAGS
   // A flag per stream stands for the state and the one-hot choice, with the state register's
