@@ -476,7 +476,8 @@ without a clock.
    * - Target reset flags
      - core, lane
      - eth_tx
-     - three-stage synchronizer, the third stage in the bridge
+     - OR of the root reset and the bridge's reset copy, three-stage synchronizer, the third
+       stage in the bridge
      - ``core_down_sync_*``, ``lane_down_sync_*``, ``u_core_bridge.down_near*``,
        ``u_lane_bridge.down_near*``
      - 8.0
@@ -885,8 +886,14 @@ their sender until the other side has answered.
 
 - A request to a domain that is down (in reset, or its clock lost) is answered with ``err``
   at once. A domain that goes down while a request is out aborts it with ``err``.
+- The down flag is the OR of the domain's root reset and the bridge's own reset copy. The
+  root asserts as soon as the main PLL loses lock, while the copy is registered on the
+  target clock and does not rise while that clock is stopped. The copy keeps the flag up
+  until the target side has been through its reset.
 - A request without an answer within the bus time-out gets ``err``, and the bridge waits for
-  the late acknowledge before it takes the next request.
+  the late acknowledge before it takes the next request. A request raised during that wait
+  while the target is down is answered with ``err`` at once, because a stopped target
+  never sends the late acknowledge.
 - The target's toggles are cleared by its own reset, and the master clears its own while the
   target is down, so both ends agree when the target comes back and the first access after
   the reset is neither repeated nor lost. The target side stays in reset for ``HOLD``

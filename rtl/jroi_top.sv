@@ -485,11 +485,13 @@ module jroi_top #(
 
   // eth-domain view of the target resets
   // Two stages here, and each bridge takes the third beside its state (down_near), so the
-  // down flag never lags the answer toggle, which the target's reset clears.
+  // down flag never lags the answer toggle, which the target's reset clears. The root
+  // reset is taken beside the bridge's copy because only the root asserts while the target
+  // clock is stopped. The copy keeps the flag up until the target side has been reset.
   logic [1:0] core_down_sync, lane_down_sync;
   always_ff @(posedge clk_eth) begin
-    core_down_sync <= {core_down_sync[0], rst_core[10]};
-    lane_down_sync <= {lane_down_sync[0], rst_lane[5]};
+    core_down_sync <= {core_down_sync[0], rst_core_root | rst_core[10]};
+    lane_down_sync <= {lane_down_sync[0], rst_lane_root | rst_lane[5]};
   end
 
   // TARGET SELECT

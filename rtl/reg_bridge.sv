@@ -72,6 +72,10 @@ module reg_bridge #(
     timer_done <= timer == 9'(TIMEOUT - 1);
   end
 
+  // A request raised in RESYNC is refused as well while the target is down, because the
+  // late answer that RESYNC waits for never comes from a stopped target clock.
+  wire cut_now = state == BUSY || req_near && (state == IDLE || state == RESYNC && req_dropped);
+
   // The target's toggles are cleared by its own reset, so the master clears its own
   // toggle while the target is down to keep both ends of the handshake in step. The
   // master's reset leaves the toggle alone, because the target side may still be serving
@@ -88,8 +92,8 @@ module reg_bridge #(
       if (down_near) req_toggle <= 1'b0;
     end else if (down_near) begin
       req_toggle <= 1'b0;
-      if (state == BUSY || (state == IDLE && req_near)) m_err <= 1'b1;
-      state <= (state == BUSY || (state == IDLE && req_near)) ? DONE : (req_near ? state : IDLE);
+      if (cut_now) m_err <= 1'b1;
+      state <= cut_now ? DONE : (req_near ? state : IDLE);
     end else begin
       case (state)
         IDLE: if (req_near) begin
