@@ -237,6 +237,7 @@ module tb_spy_ring;
     int missing;
     logic [35:0] open_words [int][$];
     bit          open_truncated [int];
+    bit          open_flagged [int];      // the latest part carries the truncated flag
     record_t     got [$];
     record_t     record;
     logic [65:0] seed_fields [int][$];    // event and seed number to the seed's fields
@@ -271,6 +272,7 @@ module tb_spy_ring;
       for (int i = 1; i <= length && position + i < ring.size(); i++)
         open_words[key].push_back(ring[position + i]);
       open_truncated[key] |= ring[position][26];
+      open_flagged[key] = ring[position][26];
       parts_seen++;
       if (ring[position][27]) begin
         record = new_record(int'(ring[position][31:28]), 8 * int'(ring[position][23:15]),
@@ -281,12 +283,20 @@ module tb_spy_ring;
         got.push_back(record);
         open_words.delete(key);
         open_truncated.delete(key);
+        open_flagged.delete(key);
         records_seen++;
         truncated_seen += int'(record.may_miss);
         captured_events[record.event_number] = 1;
       end
       position += length + 1;
     end
+
+    // A reader would join a record left without its last part to the next one of the same
+    // source and tag, unless its latest part carries the truncated flag.
+    foreach (open_flagged[k])
+      if (!open_flagged[k])
+        tb_error($sformatf("spy record of source %0d event %03h tag %02h has no last part, and its latest part no truncated flag",
+                           k / 65536, 8 * ((k % 65536) >> 7), k % 128));
 
     if (records_register != 32'(records_seen))
       tb_error($sformatf("spy RECORDS reads %0d, the ring holds %0d", records_register,

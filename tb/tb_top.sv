@@ -534,7 +534,9 @@ module tb_top;
       end
       item.when = real'(hex_value(fields[1]));
       item.action = fields[2];
-      item.fields = fields[3:$];
+      item.fields.delete();
+      for (int f = 3; f < fields.size(); f++)
+        item.fields.push_back(fields[f]);
       item.line = numbers[i];
       if (!action_ok(item)) begin
         bad_line("events.txt", numbers[i], lines[i]);
@@ -559,21 +561,23 @@ module tb_top;
   endfunction
 
   // Actions: hit_clock_stop K, hit_clock_start K, hit_corrupt K N, hit_slip K N, the same
-  // for the seed link without K, reset MASK with an optional access, access, and the single
-  // transfers write ADDR DATA and read ADDR [VALUE | err].
+  // for the seed link without K, machine_clock_stop and machine_clock_start, reset MASK with
+  // an optional access, access, and the single transfers write ADDR DATA and read ADDR
+  // [VALUE | err | down].
   function automatic bit action_ok(input script_action_t item);
     case (item.action)
       "write":
         return item.fields.size() == 2 && is_hex(item.fields[0], 4) && is_hex(item.fields[1], 8);
       "read":
         return (item.fields.size() == 1 || item.fields.size() == 2) && is_hex(item.fields[0], 4) &&
-               (item.fields.size() == 1 || item.fields[1] == "err" || is_hex(item.fields[1], 8));
+               (item.fields.size() == 1 || item.fields[1] == "err" || item.fields[1] == "down" ||
+                is_hex(item.fields[1], 8));
       "hit_clock_stop", "hit_clock_start":
         return item.fields.size() == 1 && link_index(item.fields[0]) >= 0;
       "hit_corrupt", "hit_slip":
         return item.fields.size() == 2 && link_index(item.fields[0]) >= 0 &&
                is_hex(item.fields[1], 4);
-      "seed_clock_stop", "seed_clock_start":
+      "seed_clock_stop", "seed_clock_start", "machine_clock_stop", "machine_clock_start":
         return item.fields.size() == 0;
       "seed_corrupt", "seed_slip":
         return item.fields.size() == 1 && is_hex(item.fields[0], 4);
@@ -631,16 +635,30 @@ module tb_top;
       tb_note($sformatf("events.txt line %0d: accepted after %0d refusals", line, tries));
   endtask
 
-  // One transfer, with no retry and no read-back
+  // One transfer, with no retry and no read-back. A read of a domain that is down must get
+  // err within DOWN_ANSWER_CYCLES of its request.
+  localparam int DOWN_ANSWER_CYCLES = 8;
+
   task automatic single_transfer(input script_action_t item);
     logic [15:0] address;
     logic [31:0] rdata;
     bit write;
     bit error;
+    realtime requested;
     write = item.action == "write";
     address = 16'(hex_value(item.fields[0]));
+    while (bus_busy)
+      @(negedge eth_clk);
+    requested = $realtime;
     bus_transfer(write, address, write ? 32'(hex_value(item.fields[1])) : '0, rdata, error);
-    if (!write && item.fields.size() == 2 && item.fields[1] == "err") begin
+    if (!write && item.fields.size() == 2 && item.fields[1] == "down") begin
+      if (!error)
+        tb_error($sformatf("events.txt line %0d: read %04h of a domain that is down answered with ack",
+                           item.line, address));
+      else if ($realtime - requested > 8.0 * real'(DOWN_ANSWER_CYCLES + 1))
+        tb_error($sformatf("events.txt line %0d: read %04h of a domain that is down answered with err after %0.0f ns",
+                           item.line, address, $realtime - requested));
+    end else if (!write && item.fields.size() == 2 && item.fields[1] == "err") begin
       if (!error)
         tb_error($sformatf("events.txt line %0d: read %04h answered with ack (%08h), expected err",
                            item.line, address, rdata));
@@ -668,6 +686,18 @@ module tb_top;
       "seed_clock_start": link_clock(4, 1'b1);
       "seed_corrupt":     link_corrupt(4, int'(hex_value(item.fields[0])));
       "seed_slip":        link_slip(4, int'(hex_value(item.fields[0])));
+      "machine_clock_stop": begin
+        machine_clock_running = 1'b0;
+        reset_start = $realtime;
+        reset_end = $realtime;
+        lane_reset_start = reset_start;
+        lane_reset_end = reset_end;
+      end
+      "machine_clock_start": begin
+        machine_clock_running = 1'b1;
+        reset_end = $realtime;
+        lane_reset_end = reset_end;
+      end
       "access":      directed_access(item.fields, 0, 1'b0, item.line);
       "write":       single_transfer(item);
       "read":        single_transfer(item);
@@ -1194,6 +1224,24 @@ module tb_top;
     return last;
   endfunction
 
+  // A core reset clears the arm bit and DROPPED, so the records of events from its slot on
+  // may be missing or cut.
+  function automatic int core_reset_slot();
+    foreach (script[i])
+      if (script[i].action == "reset" && (hex_value(script[i].fields[0]) & 80'h01) != 0)
+        return int'(script[i].when / SLOT_NS);
+    return -1;
+  endfunction
+
+  function automatic void spy_after_core_reset();
+    if (core_reset_slot() < 0)
+      return;
+    foreach (spy.expected[i])
+      if (spy.event_slot.exists(spy.expected[i].event_number) &&
+          spy.event_slot[spy.expected[i].event_number] >= core_reset_slot())
+        spy.expected[i].may_miss = 1'b1;
+  endfunction
+
   // SEED LINK EYE
   // Whenever the seed link is up, EYE must show a finished search whose tap in use is the
   // centre of its eye, or lies within it when the eye is cut by an end of the line. With +seed_offset_ns the eye must also be the one that the offset
@@ -1349,7 +1397,7 @@ module tb_top;
         ring.push_back(words[i]);
       end
     end
-    spy.check(ring, records, dropped, lane_reset_slots() >= 0);
+    spy.check(ring, records, dropped, lane_reset_slots() >= 0 || core_reset_slot() >= 0);
     spy.report_depth(ring.size());
   endtask
 
@@ -1914,8 +1962,10 @@ module tb_top;
     // Stimulus
     start = 1000.0 * real'(longint'($realtime / 1000.0) + 1);
     stimulus_start = start;
-    if (spy_check)
+    if (spy_check) begin
       spy.load(lane_reset_slots());
+      spy_after_core_reset();
+    end
     load_links(start);
     load_seeds(start);
     if (eth_reset_check)
