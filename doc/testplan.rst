@@ -221,9 +221,13 @@ Times and numbers in ``events.txt`` are hexadecimal, as in every case file.
        write is read back.
    * - ``X t access R a [v]``, ``X t access W a d``
      - the same access without a reset
-   * - ``X t write a d``, ``X t read a [v | err]``
+   * - ``X t write a d``, ``X t read a [v | err | down]``
      - one transfer without retry or read-back. A read is compared with v, must be answered
-       with ``err`` when err is given, and is only reported otherwise
+       with ``err`` when err is given, with ``err`` within 8 ``eth_clk`` cycles of the
+       request when down is given, and is only reported otherwise
+   * - ``X t machine_clock_stop``, ``X t machine_clock_start``
+     - hold or release the machine clock. The main PLL drops its lock three periods after
+       the clock stops, and the testbench treats the stop as a core and lane reset
 
 With ``+host=phy`` the ID, configuration, STATUS and counter accesses go through the PHY,
 and the configuration is written as above. A case whose script has an access after a reset
@@ -689,6 +693,23 @@ Cases
        write to the converter input and through the converter, and the router's quiet count
        after a link goes down. Neither report has a pass or fail
      - DR-80
+   * - ``marker_timeout``
+     - the seed link stays locked and sends only idle words for 24 slots while the four hit
+       links send an event every slot, link 2 with 47 hits. The E+4 hold must stop waiting
+       160 core cycles after the last marker, so every event is filed one a slot and no link
+       FIFO overflows
+     - 
+   * - ``bridge_clock_stop``
+     - the machine clock stops for 6 us after the last region, and the host reads ID twice
+       and LANE0.REGIONS while it is stopped. Each read must get ``err`` within 8 ``eth_clk``
+       cycles. The layer and lane counters read 0 after the clock returns
+     - 
+   * - ``spy_reset_core``
+     - run with ``+spy``. A core reset 300 ns into slot 8, while event 8 is captured, and a
+       re-arm without run in slot 10. The records of events from the reset slot on may be
+       missing or cut, and every record that the ring holds without its last part must end
+       with a part that carries the truncated flag
+     - 
 
 Every other case expects LINKk.MASKED to read 0, except ``reset_core``, whose link counters
 depend on timing.
@@ -903,7 +924,7 @@ between the two clocks drifts through every value.
 Each ``t_req`` is matched to its request by direction, address and data. In every case the
 testbench fails on an answer while ``m_req`` is low, two answers to one request, a request
 that reaches the target twice, and ``m_ack`` for a request that the target never answered.
-``tb/unit/bridge/run.sh`` builds one binary and runs the 14 cases, and ``make test`` runs it as
+``tb/unit/bridge/run.sh`` builds one binary and runs the 16 cases, and ``make test`` runs it as
 the step ``unit_bridge`` (16 s with the build). A case listed as ``unit_bridge/NAME`` in
 ``tests/known_misses.txt`` is excused only when every ``ERROR`` line holds the fragment of
 its reason in backquotes.
@@ -949,6 +970,14 @@ its reason in backquotes.
    * - ``board_reset``
      - ``m_rst`` with a target reset of 16 to 64 target cycles, released in either order
      - pass
+   * - ``clock_stop``
+     - 60 stops of the target clock, with the root reset raised at the stop and the flag
+       taken from it and the registered reset copy. In every other round a request is out at
+       the stop, 1 to 59 ns behind ``m_req``, and must get ``m_err`` and never reach the
+       target. Requests while the clock is stopped must get ``m_err`` within 4 cycles. The
+       clock returns with the copy rising on its first edge, and the requests after it are
+       those of target_down
+     - 
 
 short_reset and master_reset were listed as known misses until the fixes of DR-50 and
 DR-51:

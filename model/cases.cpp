@@ -487,7 +487,93 @@ static int core_reset_case(Scenario& s, const std::string& name, uint64_t seed, 
   return run_slot;
 }
 
+// HOLD TIME-OUT, CLOCK LOSS AND SPY RESET CASES
+static bool recovery_case(const std::string& name, uint64_t seed, Scenario& s) {
+  Random random(seed);
+  GenParams gen;
+
+  if (name == "marker_timeout") {
+    // Filing that opened an event only every 3.2 us would fill link 2's 512-word FIFO, at 49
+    // words an event, in about 15 quiet slots, so 24 are enough to show it.
+    constexpr int kFirstQuiet = 8, kLastQuiet = 31;
+    gen.heavy_link = 2;
+    s = base(name, seed, gen, 36, 0, random);
+    s.description = "The seed link stays locked but sends only idle words in slots 8 to 1F, so no slot marker or "
+                    "seed enters the seed queue for 24 slots. The four hit links send an event in every slot, link 2 "
+                    "with 47 hits. The E+4 hold stops waiting 160 core cycles after the last marker, every event is "
+                    "filed one a slot as in an ordinary run, and no link FIFO overflows. Seeds and markers resume in "
+                    "slot 20.";
+    choose_seeds(s, gen, random);
+    s.seeds.erase(std::remove_if(s.seeds.begin(), s.seeds.end(),
+                                 [&](const Seed& x) { return x.slot >= kFirstQuiet && x.slot <= kLastQuiet; }),
+                  s.seeds.end());
+    frame_all(s, random);
+    s.seed_lines.erase(std::remove_if(s.seed_lines.begin(), s.seed_lines.end(),
+                                      [&](const SeedLine& line) {
+                                        return line.slot >= kFirstQuiet && line.slot <= kLastQuiet;
+                                      }),
+                       s.seed_lines.end());
+    return true;
+  }
+
+  if (name == "bridge_clock_stop") {
+    // Every region has left before the clock stops. The main PLL drops its lock three
+    // missing periods later, so the reads meet a core and lane that are already down.
+    constexpr int kEvents = 10;
+    constexpr int64_t kStopNs = 13000;
+    s = base(name, seed, gen, kEvents, 0, random);
+    s.num_slots = 24;
+    choose_seeds(s, gen, random);
+    s.seeds.erase(std::remove_if(s.seeds.begin(), s.seeds.end(), [](const Seed& x) { return x.slot > 8; }),
+                  s.seeds.end());
+    frame_all(s, random);
+    s.script.push_back({kStopNs, "machine_clock_stop"});
+    s.script.push_back({kStopNs + 1000, "read 0000 down"});
+    s.script.push_back({kStopNs + 1200, "read 0000 down"});
+    s.script.push_back({kStopNs + 1400, "read 0308 down"});
+    s.script.push_back({kStopNs + 6000, "machine_clock_start"});
+    s.count_slot = s.num_slots;
+    s.unknown = {"EVENTS", "LINK", "SEED"};
+    s.description = "Ten events with seeds up to slot 8. The machine clock stops in slot D, so the main PLL loses "
+                    "lock and the core and lane clocks stop. One, 1.2 and 1.4 us later the host reads ID twice and "
+                    "LANE0.REGIONS, and each read must be answered with err within 8 eth_clk cycles. The clock "
+                    "returns 6 us after it stopped, so that a read that waits for a time-out still meets the stopped "
+                    "clock. The core and lane counters clear with the reset and run stays "
+                    "clear, so the layer and lane counters read 0.";
+    return true;
+  }
+
+  if (name == "spy_reset_core") {
+    constexpr int kResetSlot = 8;
+    constexpr int64_t kCutNs = kResetSlot * kSlotNs + 300;
+    s = base(name, seed, gen, 24, 0, random);
+    for (int e = 0; e <= 3; ++e) {
+      const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
+      for (int i = 0; i < int(tracks.size()) && i < 2; ++i) add_seed(s, e, tracks[size_t(i)], 0, random);
+    }
+    frame_all(s, random);
+    s.script.push_back({kCutNs, "reset 01"});
+    s.script.push_back({(kResetSlot + 2) * kSlotNs, "write 0002 00000002"});
+    for (int slot = kResetSlot; slot < s.num_slots; ++slot) s.fate[slot] = Fate::kDropped;
+    s.clear_slot = kResetSlot;
+    s.count_slot = kResetSlot + 1;
+    s.unknown = {"EVENTS", "LINK", "SEED.DROPS", "LAYER0.HITS", "LAYER1.HITS", "LAYER2.HITS", "LAYER3.HITS",
+                 "LAYER4.HITS", "LAYER5.HITS", "LAYER0.OVERFLOWS", "LAYER1.OVERFLOWS", "LAYER2.OVERFLOWS",
+                 "LAYER3.OVERFLOWS", "LAYER4.OVERFLOWS", "LAYER5.OVERFLOWS"};
+    s.description = "The spy is armed and captures events 0 and 8. RESET bit 0 resets the core 300 ns into slot 8, "
+                    "while event 8 is captured, and the host re-arms the spy without run in slot A. Seeds only for "
+                    "events 0 to 3, in their own slots. Events 8 and later are dropped. Every spy record of event 8 "
+                    "that the reset cut must end with a part that carries the truncated flag.";
+    return true;
+  }
+
+  return false;
+}
+
 Scenario make_case(const std::string& name, uint64_t seed) {
+  Scenario recovered;
+  if (recovery_case(name, seed, recovered)) return recovered;
+
   Random random(seed);
   GenParams gen;
   Scenario s;

@@ -49,6 +49,7 @@ cases="$cases late_held_long:27 seed_drops:28 seed_eye:29"
 cases="$cases mask_start:30 mask_commit:31 mask_reset:32"
 cases="$cases occupancy_dense:33 occupancy_clear:34 occupancy_reset_read:35"
 cases="$cases own_slot_47:36"
+cases="$cases marker_timeout:51 bridge_clock_stop:52 spy_reset_core:53"
 
 for entry in $cases; do
     name=${entry%%:*}

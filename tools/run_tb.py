@@ -30,6 +30,7 @@ CASE_OPTIONS = {
     "smoke": ["+tables=bus"],
     "occupancy_reset_read": ["+short_reset=41"],
     "own_slot_47": ["+trailer_probe"],
+    "spy_reset_core": ["+spy"],
 }
 
 # Runs of a case with testbench options, named apart from the case folders.
