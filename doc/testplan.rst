@@ -977,7 +977,7 @@ its reason in backquotes.
        target. Requests while the clock is stopped must get ``m_err`` within 4 cycles. The
        clock returns with the copy rising on its first edge, and the requests after it are
        those of target_down
-     - 
+     - pass, ``m_err`` after 3 cycles
 
 short_reset and master_reset were listed as known misses until the fixes of DR-50 and
 DR-51:
@@ -991,6 +991,13 @@ DR-51:
 - A reset of the master side alone cleared its toggle and left the target's set, so the
   next request was lost, sent twice or answered with the aborted one's data. The master now
   keeps its toggle and waits for the cut transfer's answer.
+
+clock_stop gives the bridge the down flag that the specification asks for, with the root
+reset in it. With the flag taken from the registered copy alone, as ``jroi_top`` of release
+1.2 wires it, both clock_stop cases fail with ``no down flag 16 eth_clk cycles after the
+target clock stopped``. A request whose ``t_req`` was raised just before the stop is taken
+by the target on the first edge after the clock returns, before its reset copy rises, and
+the case allows this because that reset clears what the request did.
 
 The short_reset miss also hid 8 (core) and 7 (lane) errors of the testbench itself. A reset
 that was over before its cut read had been answered skipped the steps after a reset, and the

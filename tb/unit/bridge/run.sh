@@ -12,7 +12,7 @@ mkdir -p "$out"
 # (_lane, 100 MHz).
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  for name in back_to_back timeout target_down reset_read short_reset master_reset board_reset; do
+  for name in back_to_back timeout target_down reset_read short_reset master_reset board_reset clock_stop; do
     tests+=("${name}_core" "${name}_lane")
   done
 fi

@@ -12,6 +12,7 @@ module tb_reg_bridge;
   // phase, so the phase between the two clocks drifts through every value during a test.
   logic m_clk = 0, t_clk = 0;
   real target_period;
+  bit  target_clock_running = 1;
 
   function automatic bit on_lane_clock();
     string name;
@@ -24,7 +25,8 @@ module tb_reg_bridge;
   initial begin
     target_period = on_lane_clock() ? 10.002 : 12.502;
     #(real'($urandom_range(12000)) / 1000.0);
-    forever #(target_period / 2.0) t_clk = ~t_clk;
+    forever #(target_period / 2.0)
+      if (target_clock_running) t_clk = ~t_clk;
   end
 
   // DUT
@@ -58,12 +60,15 @@ module tb_reg_bridge;
   // TARGET RESET FLAG
   // Built as in jroi_top: two eth_clk stages here and the third inside the bridge.
   // route_delay stands for the routed delay from the target's reset copy into the first
-  // stage, which the crossing table bounds at 8 ns.
+  // stage, which the crossing table bounds at 8 ns. t_rst is the target's registered reset
+  // copy, which cannot rise while the target clock is stopped, so the flag also takes the
+  // domain's root reset (t_rst_root), which rises at once when the clock is lost.
   real route_delay = 0.0;
   logic t_rst_route = 1'b1;
+  logic t_rst_root = 1'b0;
   logic [1:0] down_sync = 2'b11;
 
-  always @(t_rst) t_rst_route <= #(route_delay) t_rst;
+  always @(t_rst or t_rst_root) t_rst_route <= #(route_delay) t_rst || t_rst_root;
 
   always_ff @(posedge m_clk) down_sync <= {down_sync[0], t_rst_route};
 
@@ -526,6 +531,86 @@ module tb_reg_bridge;
     check_delivery(first, kind);
   endtask
 
+  // TEST 6
+  // The target clock stops and the root reset rises with it, as when the main PLL loses
+  // lock. Every other round a request is out at the stop, which sweeps 0 to 60 ns behind
+  // m_req so that the request toggle is caught in every stage of the target's synchronizer.
+  // That request must be aborted and must not reach the target once its reset copy has
+  // risen. Requests while the clock is stopped get m_err at once. The clock then returns
+  // with the reset copy rising on its first edge and held for 4 to 20 target cycles, and
+  // the root reset falls two edges later.
+  task automatic test_clock_stop();
+    int first = requests.size(), most = 0;
+    phase = "clock stop";
+    for (int round = 0; round < 60; round++) begin
+      answer_t answer;
+      logic [31:0] data;
+      int id, cycles, aborted = -1, delivered = 0;
+      repeat ($urandom_range(3)) begin
+        expect_ack(new_request($urandom_range(1), $urandom_range(6)), "before the clock stops");
+        idle(1);
+      end
+
+      if (round % 2 == 0) begin
+        id = new_request($urandom_range(1), -1);
+        fork
+          transfer(id, answer, data, cycles);
+          begin
+            #(1.0 + real'(round));
+            target_clock_running = 0;
+            t_rst_root = 1;
+          end
+        join
+        if (answer != ERR) fail($sformatf("request out as the clock stops got %s", answer.name()));
+        aborted = id;
+        idle(1);
+      end else begin
+        #(real'($urandom_range(12000)) / 1000.0);
+        target_clock_running = 0;
+        t_rst_root = 1;
+        @(posedge m_clk);
+      end
+
+      // One request only after an abort, which keeps the aborted one among the four that
+      // the target model matches.
+      cycles = 0;
+      while (!m_target_down && cycles < 4 * AT_ONCE) begin
+        @(posedge m_clk);
+        cycles++;
+      end
+      if (!m_target_down) begin
+        fail($sformatf("no down flag %0d eth_clk cycles after the target clock stopped", cycles));
+        return;
+      end
+      repeat (aborted >= 0 ? 1 : 1 + $urandom_range(3)) begin
+        id = new_request($urandom_range(1), 2);
+        transfer(id, answer, data, cycles);
+        if (answer != ERR) fail($sformatf("request with the target clock stopped got %s", answer.name()));
+        else if (cycles > AT_ONCE) fail($sformatf("m_err after %0d cycles with the target clock stopped", cycles));
+        most = cycles > most ? cycles : most;
+        idle(1 + $urandom_range(3));
+      end
+      idle(TIMEOUT + $urandom_range(200));
+
+      reset_cycles = 4 + $urandom_range(16);
+      target_clock_running = 1;
+      @(posedge t_clk);
+      @(posedge t_clk);
+      t_rst_root = 0;
+
+      // A t_req raised just before the stop is taken on the first edge after the clock
+      // returns, before the reset copy rises, and that reset then clears what it did.
+      if (aborted >= 0) delivered = requests[aborted].delivered;
+      after_target_reset("clock_stop");
+      if (aborted >= 0 && requests[aborted].delivered != delivered)
+        fail($sformatf("request %0d (%04h), aborted by the clock stop, reached the target after the clock returned",
+                       aborted, requests[aborted].addr));
+      idle(1 + $urandom_range(3));
+    end
+    check_delivery(first, "clock_stop");
+    $display("  m_err within %0d eth_clk cycles while the target clock is stopped", most);
+  endtask
+
   // MAIN
   string test, name;
 
@@ -547,6 +632,7 @@ module tb_reg_bridge;
       "short_reset":  test_reset_read(3, 8, REPEATS / 3);
       "master_reset": test_master_reset(0);
       "board_reset":  test_master_reset(1);
+      "clock_stop":   test_clock_stop();
       default:        fail({"unknown test ", test});
     endcase
     if (errors == 0) $display("PASS %s", test);
