@@ -967,7 +967,8 @@ one item a line, ``#`` starts a comment, and numbers are hexadecimal without a p
        read-back, ``X t read a v`` reads and compares with v, ``X t read a err`` expects an
        ``err`` answer, and ``X t read a`` reads without a check. ``X t machine_clock_stop``
        and ``X t machine_clock_start`` hold and release the machine clock, and
-       ``X t read a down`` expects ``err`` within 8 ``eth_clk`` cycles of the request
+       ``X t read a down`` expects ``err`` within 8 ``eth_clk`` cycles of the request (through
+       the PHY model, within the 256 cycles of the bus time-out)
 
 The order of the records within a region is free, because the layers are released and read
 in parallel. The testbench compares a region's records as a multiset, and a record of an

@@ -45,6 +45,9 @@ A run is a case folder with testbench options, named in ``tools/run_tb.py``.
    * - ``spy_full_load``
      - ``full_load_short``
      - ``+spy``
+   * - ``bridge_clock_stop_phy``
+     - ``bridge_clock_stop``
+     - ``+host=phy``
    * - ``reset_core_short3`` to ``reset_core_short5``
      - ``reset_core``
      - ``+short_reset=3`` to ``+short_reset=5``
@@ -224,7 +227,8 @@ Times and numbers in ``events.txt`` are hexadecimal, as in every case file.
    * - ``X t write a d``, ``X t read a [v | err | down]``
      - one transfer without retry or read-back. A read is compared with v, must be answered
        with ``err`` when err is given, with ``err`` within 8 ``eth_clk`` cycles of the
-       request when down is given, and is only reported otherwise
+       request when down is given (within the 256 cycles of the bus time-out through the
+       PHY), and is only reported otherwise
    * - ``X t machine_clock_stop``, ``X t machine_clock_start``
      - hold or release the machine clock. The main PLL drops its lock three periods after
        the clock stops, and the testbench treats the stop as a core and lane reset

@@ -636,7 +636,9 @@ module tb_top;
   endtask
 
   // One transfer, with no retry and no read-back. A read of a domain that is down must get
-  // err within DOWN_ANSWER_CYCLES of its request.
+  // err within DOWN_ANSWER_CYCLES of its request. Through the PHY the frames take longer
+  // than that, so the read must only be answered before the bridge's 256-cycle time-out
+  // could have ended it.
   localparam int DOWN_ANSWER_CYCLES = 8;
 
   task automatic single_transfer(input script_action_t item);
@@ -655,7 +657,7 @@ module tb_top;
       if (!error)
         tb_error($sformatf("events.txt line %0d: read %04h of a domain that is down answered with ack",
                            item.line, address));
-      else if ($realtime - requested > 8.0 * real'(DOWN_ANSWER_CYCLES + 1))
+      else if ($realtime - requested > 8.0 * (host_phy ? 256.0 : real'(DOWN_ANSWER_CYCLES + 1)))
         tb_error($sformatf("events.txt line %0d: read %04h of a domain that is down answered with err after %0.0f ns",
                            item.line, address, $realtime - requested));
     end else if (!write && item.fields.size() == 2 && item.fields[1] == "err") begin

@@ -39,6 +39,7 @@ RUNS = {
     "reset_eth": ("smoke", ["+eth_reset"]),
     "reset_sram": ("reset_lane", ["+spy", "+reset_access=W,0610,00000123"]),
     "spy_full_load": ("full_load_short", ["+spy"]),
+    "bridge_clock_stop_phy": ("bridge_clock_stop", ["+host=phy"]),
     "rgmii_skew_early": ("seed_eye", ["+host=phy", "+protocol", "+rgmii_skew_ns={rgmii_skew_low_ns}"]),
     "rgmii_skew_late": ("seed_eye", ["+host=phy", "+protocol", "+rgmii_skew_ns={rgmii_skew_high_ns}"]),
 }
