@@ -637,6 +637,12 @@ Cases
      - the seed link sends only idle words for twelve slots with link 2 at 47 hits, and every
        event is filed as in an ordinary run
      - DR-21
+   * - ``marker_timeout``
+     - the seed link stays locked and sends only idle words for 24 slots while the four hit
+       links send an event every slot, link 2 with 47 hits. The E+4 hold must stop waiting
+       160 core cycles after the last marker, so every event is filed one a slot and no link
+       FIFO overflows
+     - 
    * - ``late_held_long``
      - link 3 sends the last 36 of its 47 hits of event 8 and the trailer in slot 9, so event 9
        opens late in its slot, and a seed for event 5 four slots late must be expired while
@@ -687,22 +693,6 @@ Cases
        write must not wait for it. The counts start from zero at the reset, and layer 4 is
        read whole after the case
      - DR-4, DR-15
-   * - ``own_slot_47``
-     - eight dense events in which link 2 carries 47 hits that end in layer 5, and one seed
-       right behind the slot marker in events 1, 3, 5 and 7, each on an idle lane. Run with
-       ``+trailer_probe``, which prints the trailer-to-header time by unit of the least
-       event and fails if a tapped point is never seen or the total differs from the lane
-       receivers' least. The probe also prints the spread of the time over every own-slot
-       event, and with ``+drain_probe`` the time of each link's words from the crossing FIFO
-       write to the converter input and through the converter, and the router's quiet count
-       after a link goes down. Neither report has a pass or fail
-     - DR-80
-   * - ``marker_timeout``
-     - the seed link stays locked and sends only idle words for 24 slots while the four hit
-       links send an event every slot, link 2 with 47 hits. The E+4 hold must stop waiting
-       160 core cycles after the last marker, so every event is filed one a slot and no link
-       FIFO overflows
-     - 
    * - ``bridge_clock_stop``
      - the machine clock stops for 6 us after the last region, and the host reads ID twice
        and LANE0.REGIONS while it is stopped. Each read must get ``err`` within 8 ``eth_clk``
@@ -714,6 +704,16 @@ Cases
        missing or cut, and every record that the ring holds without its last part must end
        with a part that carries the truncated flag
      - 
+   * - ``own_slot_47``
+     - eight dense events in which link 2 carries 47 hits that end in layer 5, and one seed
+       right behind the slot marker in events 1, 3, 5 and 7, each on an idle lane. Run with
+       ``+trailer_probe``, which prints the trailer-to-header time by unit of the least
+       event and fails if a tapped point is never seen or the total differs from the lane
+       receivers' least. The probe also prints the spread of the time over every own-slot
+       event, and with ``+drain_probe`` the time of each link's words from the crossing FIFO
+       write to the converter input and through the converter, and the router's quiet count
+       after a link goes down. Neither report has a pass or fail
+     - DR-80
 
 Every other case expects LINKk.MASKED to read 0, except ``reset_core``, whose link counters
 depend on timing.

@@ -427,66 +427,6 @@ static void drop_layers(Scenario& s, int slot, std::initializer_list<int> layers
              hits.end());
 }
 
-// CORE RESET IN MID-TRAFFIC
-// Extra accesses follow the register rewrite, 1 us apart, before run is set. Returns the slot
-// in which run is set.
-static int core_reset_case(Scenario& s, const std::string& name, uint64_t seed, const GenParams& gen,
-                           Random& random, const std::vector<std::string>& extra = {}) {
-  // An access is a write and its read-back, about 800 ns through the register bridge, so
-  // the accesses are 1 us apart. Run is set only after the registers are back, so that no
-  // region depends on how far the host has come.
-  constexpr int64_t kAccessNs = 1000;
-  std::vector<std::pair<uint32_t, uint32_t>> first, rest;
-  for (auto [address, data] : register_writes(build_geometry(default_tuning()).config)) {
-    if (address < 0x200 || address >= 0x340) continue;
-    const uint32_t offset = address & 0x1F;
-    if (address < 0x300 && offset == 0xB && data == 0xF) continue;
-    if (address < 0x300 && offset >= 0xC && data == 0) continue;
-    (address >= 0x300 || offset == 0 || offset == 7 ? first : rest).emplace_back(address, data);
-  }
-  first.insert(first.end(), rest.begin(), rest.end());
-  const int64_t configured = 7500 + kAccessNs * int64_t(first.size() - 1 + extra.size());
-  const int64_t run_ns = configured + 2000;
-  const int run_slot = int(run_ns / kSlotNs);
-  const int events = run_slot + 14;
-  s = base(name, seed, gen, events, 0, random);
-  s.description = "RESET bit 0 resets the core 400 ns into slot 6, and the first access after the reset rewrites "
-                  "the radius of layer 0. The host then rewrites the other layer and lane registers, one access "
-                  "every 1 us, and sets run 2 us after the last one, in slot " + hex(uint64_t(run_slot), 1) +
-                  ". Events 6 to " + hex(uint64_t(run_slot), 1) + " are dropped, the next two may be, and later "
-                  "events are filed. Seeds: events 0 to 3 before the reset, events " +
-                  hex(uint64_t(run_slot - 3), 1) + " to " + hex(uint64_t(run_slot - 1), 1) +
-                  " three slots late (expired), and events " + hex(uint64_t(run_slot + 10), 1) + " to " +
-                  hex(uint64_t(run_slot + 13), 1) + ". No seed arrives while the registers are rewritten. "
-                  "Counters count from the reset.";
-  for (int e = 0; e <= 3; ++e) {
-    const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
-    for (int i = 0; i < int(tracks.size()) && i < 2; ++i) add_seed(s, e, tracks[size_t(i)], std::min(i, 3 - e), random);
-  }
-  for (int e = run_slot - 3; e < run_slot; ++e) add_seed(s, e, track_with_layers(s.events[size_t(e)], {}), 3, random);
-  for (int e = run_slot + 10; e <= run_slot + 13; ++e) {
-    const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
-    for (int i = 0; i < int(tracks.size()) && i <= std::min(2, e - run_slot - 10); ++i)
-      add_seed(s, e, tracks[size_t(i)], run_slot + 13 + i - e, random);
-  }
-  for (int slot = 6; slot <= run_slot; ++slot) s.fate[slot] = Fate::kDropped;
-  s.fate[run_slot + 1] = s.fate[run_slot + 2] = Fate::kUnknown;
-  s.clear_slot = 6;
-  s.count_slot = 7;
-  s.script.push_back({6400, "reset 01 W " + hex(first[0].first, 4) + " " + hex(first[0].second, 8)});
-  for (size_t i = 1; i < first.size(); ++i)
-    s.script.push_back({7500 + kAccessNs * int64_t(i - 1),
-                        "access W " + hex(first[i].first, 4) + " " + hex(first[i].second, 8)});
-  for (size_t i = 0; i < extra.size(); ++i)
-    s.script.push_back({7500 + kAccessNs * int64_t(first.size() - 1 + i), extra[i]});
-  s.script.push_back({run_ns, "access W 0002 00000001"});
-  check(configured + kAccessNs <= int64_t(run_slot) * kSlotNs, name + " seeds arrive before the registers are back");
-  s.unknown = {"EVENTS", "LINK", "SEED.DROPS", "LAYER0.HITS", "LAYER1.HITS", "LAYER2.HITS", "LAYER3.HITS", "LAYER4.HITS",
-               "LAYER5.HITS", "LAYER0.OVERFLOWS", "LAYER1.OVERFLOWS", "LAYER2.OVERFLOWS", "LAYER3.OVERFLOWS",
-               "LAYER4.OVERFLOWS", "LAYER5.OVERFLOWS"};
-  return run_slot;
-}
-
 // HOLD TIME-OUT, CLOCK LOSS AND SPY RESET CASES
 static bool recovery_case(const std::string& name, uint64_t seed, Scenario& s) {
   Random random(seed);
@@ -570,10 +510,67 @@ static bool recovery_case(const std::string& name, uint64_t seed, Scenario& s) {
   return false;
 }
 
-Scenario make_case(const std::string& name, uint64_t seed) {
-  Scenario recovered;
-  if (recovery_case(name, seed, recovered)) return recovered;
+// CORE RESET IN MID-TRAFFIC
+// Extra accesses follow the register rewrite, 1 us apart, before run is set. Returns the slot
+// in which run is set.
+static int core_reset_case(Scenario& s, const std::string& name, uint64_t seed, const GenParams& gen,
+                           Random& random, const std::vector<std::string>& extra = {}) {
+  // An access is a write and its read-back, about 800 ns through the register bridge, so
+  // the accesses are 1 us apart. Run is set only after the registers are back, so that no
+  // region depends on how far the host has come.
+  constexpr int64_t kAccessNs = 1000;
+  std::vector<std::pair<uint32_t, uint32_t>> first, rest;
+  for (auto [address, data] : register_writes(build_geometry(default_tuning()).config)) {
+    if (address < 0x200 || address >= 0x340) continue;
+    const uint32_t offset = address & 0x1F;
+    if (address < 0x300 && offset == 0xB && data == 0xF) continue;
+    if (address < 0x300 && offset >= 0xC && data == 0) continue;
+    (address >= 0x300 || offset == 0 || offset == 7 ? first : rest).emplace_back(address, data);
+  }
+  first.insert(first.end(), rest.begin(), rest.end());
+  const int64_t configured = 7500 + kAccessNs * int64_t(first.size() - 1 + extra.size());
+  const int64_t run_ns = configured + 2000;
+  const int run_slot = int(run_ns / kSlotNs);
+  const int events = run_slot + 14;
+  s = base(name, seed, gen, events, 0, random);
+  s.description = "RESET bit 0 resets the core 400 ns into slot 6, and the first access after the reset rewrites "
+                  "the radius of layer 0. The host then rewrites the other layer and lane registers, one access "
+                  "every 1 us, and sets run 2 us after the last one, in slot " + hex(uint64_t(run_slot), 1) +
+                  ". Events 6 to " + hex(uint64_t(run_slot), 1) + " are dropped, the next two may be, and later "
+                  "events are filed. Seeds: events 0 to 3 before the reset, events " +
+                  hex(uint64_t(run_slot - 3), 1) + " to " + hex(uint64_t(run_slot - 1), 1) +
+                  " three slots late (expired), and events " + hex(uint64_t(run_slot + 10), 1) + " to " +
+                  hex(uint64_t(run_slot + 13), 1) + ". No seed arrives while the registers are rewritten. "
+                  "Counters count from the reset.";
+  for (int e = 0; e <= 3; ++e) {
+    const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
+    for (int i = 0; i < int(tracks.size()) && i < 2; ++i) add_seed(s, e, tracks[size_t(i)], std::min(i, 3 - e), random);
+  }
+  for (int e = run_slot - 3; e < run_slot; ++e) add_seed(s, e, track_with_layers(s.events[size_t(e)], {}), 3, random);
+  for (int e = run_slot + 10; e <= run_slot + 13; ++e) {
+    const std::vector<int> tracks = tracks_with_layers(s.events[size_t(e)], {});
+    for (int i = 0; i < int(tracks.size()) && i <= std::min(2, e - run_slot - 10); ++i)
+      add_seed(s, e, tracks[size_t(i)], run_slot + 13 + i - e, random);
+  }
+  for (int slot = 6; slot <= run_slot; ++slot) s.fate[slot] = Fate::kDropped;
+  s.fate[run_slot + 1] = s.fate[run_slot + 2] = Fate::kUnknown;
+  s.clear_slot = 6;
+  s.count_slot = 7;
+  s.script.push_back({6400, "reset 01 W " + hex(first[0].first, 4) + " " + hex(first[0].second, 8)});
+  for (size_t i = 1; i < first.size(); ++i)
+    s.script.push_back({7500 + kAccessNs * int64_t(i - 1),
+                        "access W " + hex(first[i].first, 4) + " " + hex(first[i].second, 8)});
+  for (size_t i = 0; i < extra.size(); ++i)
+    s.script.push_back({7500 + kAccessNs * int64_t(first.size() - 1 + i), extra[i]});
+  s.script.push_back({run_ns, "access W 0002 00000001"});
+  check(configured + kAccessNs <= int64_t(run_slot) * kSlotNs, name + " seeds arrive before the registers are back");
+  s.unknown = {"EVENTS", "LINK", "SEED.DROPS", "LAYER0.HITS", "LAYER1.HITS", "LAYER2.HITS", "LAYER3.HITS", "LAYER4.HITS",
+               "LAYER5.HITS", "LAYER0.OVERFLOWS", "LAYER1.OVERFLOWS", "LAYER2.OVERFLOWS", "LAYER3.OVERFLOWS",
+               "LAYER4.OVERFLOWS", "LAYER5.OVERFLOWS"};
+  return run_slot;
+}
 
+Scenario make_case(const std::string& name, uint64_t seed) {
   Random random(seed);
   GenParams gen;
   Scenario s;
@@ -1457,7 +1454,7 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     }
     frame_all(s, random);
 
-  } else {
+  } else if (!recovery_case(name, seed, s)) {
     fail("unknown case " + name);
   }
   return s;

@@ -47,9 +47,9 @@ cases="$cases full_load_short:18 silent_link:19 silent_seed_link:20 reset_lane_c
 cases="$cases late_held:22 jump_back:23 reset_link0:24 reset_link1:25 reset_link3:26"
 cases="$cases late_held_long:27 seed_drops:28 seed_eye:29"
 cases="$cases mask_start:30 mask_commit:31 mask_reset:32"
+cases="$cases marker_timeout:51 bridge_clock_stop:52 spy_reset_core:53"
 cases="$cases occupancy_dense:33 occupancy_clear:34 occupancy_reset_read:35"
 cases="$cases own_slot_47:36"
-cases="$cases marker_timeout:51 bridge_clock_stop:52 spy_reset_core:53"
 
 for entry in $cases; do
     name=${entry%%:*}

@@ -28,9 +28,9 @@ GATE_SOURCES = [t for t in TB_SOURCES if t not in ("tb/tb_fifo_guard.sv", "tb/tb
 # the core reset synchronizer's input.
 CASE_OPTIONS = {
     "smoke": ["+tables=bus"],
+    "spy_reset_core": ["+spy"],
     "occupancy_reset_read": ["+short_reset=41"],
     "own_slot_47": ["+trailer_probe"],
-    "spy_reset_core": ["+spy"],
 }
 
 # Runs of a case with testbench options, named apart from the case folders.
