@@ -362,6 +362,12 @@ without a clock.
      - gray-coded counter, two-stage synchronizer
      - ``u_seed.lane_gray_meta_*``
      - 10.0
+   * - Lane timebase to the multicast
+     - lane
+     - core
+     - gray-coded counter, two-stage synchronizer
+     - ``u_core.u_query.u_multicast.lane_gray_meta_*``
+     - 10.0
    * - Lane queue
      - core
      - lane

@@ -1008,8 +1008,9 @@ Seeds, regions and the deadline
   whose records are not taken slows its own reads and never loses a record.
 - Each lane keeps the order of up to 64 regions. Dispatch waits while a lane has 60 regions
   that it has not started.
-- An engine stalls while any buffer of its lane mask has no room. This stalls seeds only and
-  never the hit input.
+- Records never wait for a buffer. A header or end entry waits while a buffer of its lane
+  mask is within seven entries of full, which it never is in use (Truncation), so output
+  never holds an engine's reads and never the hit input.
 
 The deadline stamp margin is 70 ns, seven lane cycles (``DEADLINE_MARGIN`` of ``seed_rx``).
 The stamp is early by at most the margin and never late, so the design guarantees a window
@@ -1020,11 +1021,41 @@ the margin after its seed's last bit is never truncated, and no hit record leave
 Truncation
 ~~~~~~~~~~
 
-From the first record of a region that cannot leave by the deadline, the lane transmitter
-drops the rest of the region, counts them (``DROPPED``) and sends the trailer with the
+From the first record of a region that cannot leave by the deadline, the region's other
+records are dropped and counted (``DROPPED``), and the lane sends the trailer with the
 truncated flag and the number of records sent. A region is counted once in ``TRUNCATED``.
 Input is never stalled by output: the hit path does not wait for lanes, and a late region is
 shortened, never delayed past its deadline.
+
+Records are dropped at three places, and each drop is of a record that could no longer
+leave in time.
+
+- The lane transmitter drops a record whose last bit would leave the pins after the
+  deadline, and every later record of its region.
+- The multicast follows the lane time through a gray-coded synchronizer, which lags, so the
+  time it sees is never ahead. A record still in a buffer reaches the lane transmitter's
+  test three lane cycles later at the earliest, and the test wants six cycles before the
+  deadline for the shortest record. Once the time is within nine cycles of the deadline of
+  the region that a lane is sending, the region's buffer half moves its read pointer onto
+  the region's end entry in one step. The entries already read from the RAM are dropped one a cycle, and the
+  region's records that are still to come are dropped as they are written. The lane then
+  goes on to the next region without waiting for the engine to finish the late one.
+- A buffer half drops a record that finds 152 entries ahead of it, and the rest of that
+  region's records in the half. The lane takes at most one entry a core cycle, so the
+  record could leave no sooner than 1.9 us after it was written, and it was written well
+  after its seed arrived (588.8 ns at least in full_load_120).
+
+The end entry carries the number of records that the buffer dropped on each side, and the
+lane transmitter adds them to ``DROPPED`` and sets the truncated flag. The lane queue lets
+in 16 entries at most, so a late region's records wait in the buffer, where they can be
+skipped, and no more than 16 of them reach the lane transmitter, which drops them one a
+lane cycle.
+
+A region stays in its buffer half until its lane has sent or skipped it. A lane skips a
+region at its deadline, so a half holds the regions of about the last 2 us, about a dozen
+at four seeds an event. Their header and end entries, three a region, then stay well below
+the 97 entries between the record limit and the point at which a header or end entry
+would wait.
 
 The testbench accepts a truncated region by the rule of the interface note (section
 Test-case files). In the full-load runs a run also fails on a truncated region whose seed
@@ -2467,14 +2498,14 @@ FIFO depths
   arrive while the two engines answer the 20 seeds at six cycles each. The seed
   receiver's FIFO (32), the seed queue (16), the window generator (2) and the pool (8) hold
   them, so records are never dropped for want of an open, although the queue can fill.
-  The engines stall only while a lane queue refuses entries. It does so in reset and when
-  its 512 entries are full, which the four-lane transmitter unit run reaches with long
-  records written without a pause. No top-level run checks whether a queue fills, so
-  we expect ``DROPS`` to count only while the host holds the lanes in reset (below).
-- Lane buffer half: the most entries a lane can send before the deadline of the newest
-  region, one short record per two lane cycles. More entries would be dropped at the
-  deadline anyway. A half holds at most one region beyond the one its lane waits for, at
-  most 195 entries, so a full half never stalls an engine whose region its lane needs.
+  Output stalls the engines only while a lane queue is held in reset long enough for a
+  buffer half to fill with header and end entries (Truncation), so we expect ``DROPS`` to
+  count only while the host holds the lanes in reset (below).
+- Lane buffer half: 256 entries. Records stop at 152 (Truncation), and the rest holds the
+  header and end entries of the regions waiting for the lane.
+- Lane queue: 16 entries in use of its 512. That covers the crossing's round trip of about
+  seven core cycles and the skip of a late region, so the next header is queued before the
+  lane transmitter has dropped the late region's queued records.
 
 .. list-table:: FIFO depths
    :header-rows: 1

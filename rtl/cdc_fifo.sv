@@ -7,7 +7,8 @@ module cdc_fifo #(
   parameter bit REGISTERED_READ = 1'b1, // read port from a register behind the RAM output
   parameter bit REGISTERED_READY = 1'b0, // write ready from a register, one word short of full
   parameter bit GRAY_EMPTY = 1'b0,     // direct read only: empty test on the synchronized Gray pointer
-  parameter bit EARLY_FETCH = 1'b0     // registered read fetches from the pointer compare itself
+  parameter bit EARLY_FETCH = 1'b0,    // registered read fetches from the pointer compare itself
+  parameter int READY_LIMIT = 1 << DEPTH_LOG2 // registered ready only: words it lets in
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,      // write-domain reset, synchronous to wr_clk
@@ -95,7 +96,7 @@ module cdc_fifo #(
     assign rd_ptr_at_wr_next = wr_clear ? '0 : from_gray(rd_ptr_gray_sync);
 
     always_ff @(posedge wr_clk)
-      room <= PW'(wr_ptr - rd_ptr_at_wr_next) < PW'(DEPTH - 1);
+      room <= PW'(wr_ptr - rd_ptr_at_wr_next) < PW'(READY_LIMIT - 1);
 
     assign wr_ready = !wr_in_reset && room;
   end else begin : g_ready_compare

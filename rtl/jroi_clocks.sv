@@ -56,8 +56,8 @@ module jroi_clocks (
   DCCA u_dcc_fast90 (.CLKI(pll_fast90), .CE(1'b1), .CLKO(clk_fast90));
 
   // DOMAIN RESETS
-  // The eth domain runs from its own oscillator and ignores the PLL lock, so the host can
-  // still read the lock status while the PLL is out.
+  // The eth domain runs from its own oscillator and ignores the PLL lock, so the host port
+  // keeps answering while the PLL is out.
   logic board_reset;
   assign board_reset = ~board_reset_n;
 

@@ -101,7 +101,8 @@ package jroi_pkg;
     LQ_HEADER_HI = 3'd1,  // data[47:32] = deadline, data[31:0] = header[79:48]
     LQ_SHORT     = 3'd2,  // data[31:0] = short record
     LQ_LONG      = 3'd3,  // data[47:0] = long record
-    LQ_END       = 3'd4   // data[1] window clipped, data[0] incomplete
+    LQ_END       = 3'd4   // data[1] window clipped, data[0] incomplete, data[15:8] and
+                          // data[23:16] records dropped on the buffer's write and read sides
   } lane_entry_kind_t;
 
   typedef struct packed {

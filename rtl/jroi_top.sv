@@ -252,6 +252,7 @@ module jroi_top #(
     .lane_entry         (lane_entry),
     .lane_valid         (lane_valid),
     .lane_ready         (lane_ready),
+    .lane_time_gray     (lane_time_gray),
     .main_pll_lock      (main_pll_lock),
     .run                (run),
     .spy_arm            (spy_arm),

@@ -28,6 +28,11 @@ module lane_tx
 );
   localparam int FIFO_DEPTH_LOG2 = 9;
 
+  // The queue lets in only a few entries, so that a late region's records wait in the
+  // multicast buffer, where they can be skipped, rather than here, where each costs a lane
+  // cycle (doc/spec.rst, Truncation).
+  localparam int QUEUE_LIMIT = 16;
+
   // Lane ticks from the cycle that takes a record from the queue, less its own length in
   // symbols, to the lane time at which its last bit has left the pins.
   localparam int OUTPUT_LATENCY = 3;
@@ -57,7 +62,7 @@ module lane_tx
   // feeds the entry stage and the header without a slice between them. The fetch follows
   // the synchronized pointer with no wait state.
   cdc_fifo #(.WIDTH($bits(lane_entry_t)), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_READY(1),
-             .EARLY_FETCH(1)) u_queue (
+             .EARLY_FETCH(1), .READY_LIMIT(QUEUE_LIMIT)) u_queue (
     .wr_clk(clk_core), .wr_rst(rst_queue_write),
     .wr_data(in_entry), .wr_valid(in_valid), .wr_ready(in_ready), .wr_level(),
     .rd_clk(clk_lane), .rd_rst(rst_queue_read),
@@ -68,23 +73,36 @@ module lane_tx
   // QUEUE HEAD
   // Both header entries are taken from the queue head. The low entry only loads
   // header_low, and the high entry starts the header once the entry stage is empty, so a
-  // header never waits in the entry stage. Records and end entries go through it.
+  // header never waits in the entry stage. Records and end entries go through it. A high
+  // entry whose low entry was lost to a queue reset is dropped, and the rest of its region
+  // with it, because it would go out with an earlier region's low half.
   logic head_low, head_high, header_ready, start_header, queue_take;
   logic [47:0] header_low;
+  logic header_low_valid;
 
   assign head_low     = queue_entry.kind == LQ_HEADER_LO;
   assign head_high    = queue_entry.kind == LQ_HEADER_HI;
-  assign start_header = queue_valid && head_high && header_ready;
+  assign start_header = queue_valid && head_high && header_ready && header_low_valid;
   assign queue_take   = queue_valid && !head_low && !head_high && (!entry_valid || entry_take);
-  assign queue_ready  = head_low || (head_high ? header_ready : !entry_valid || entry_take);
+  assign queue_ready  = head_low ||
+                        (head_high ? header_ready || !header_low_valid : !entry_valid || entry_take);
 
-  always_ff @(posedge clk_lane)
+  always_ff @(posedge clk_lane) begin
     if (queue_valid && head_low) header_low <= queue_entry.data;
+    if (rst_lane || queue_in_reset)
+      header_low_valid <= 1'b0;
+    else if (queue_valid && head_low)
+      header_low_valid <= 1'b1;
+    else if (start_header)
+      header_low_valid <= 1'b0;
+  end
 
   // ENTRY STAGE
   // The entry is staged with its kind decoded and its record already placed as the shift
   // register takes it, so that the framing below selects among flip-flops.
   logic [1:0] entry_flags;            // end entry: window clipped, incomplete
+  logic [8:0] entry_skipped;          // end entry: records dropped before the lane queue
+  logic entry_cut;                    // end entry: entry_skipped is not zero
   logic [47:0] entry_shift;           // record placed at the top of out_shift
   logic entry_record, entry_long, entry_end;
 
@@ -95,6 +113,8 @@ module lane_tx
 
     if (queue_take) begin
       entry_flags  <= queue_entry.data[1:0];
+      entry_skipped <= 9'(queue_entry.data[15:8]) + 9'(queue_entry.data[23:16]);
+      entry_cut    <= |queue_entry.data[23:8];
       entry_record <= queue_entry.kind == LQ_SHORT || queue_entry.kind == LQ_LONG;
       entry_long   <= queue_entry.kind == LQ_LONG;
       entry_end    <= queue_entry.kind == LQ_END;
@@ -142,7 +162,8 @@ module lane_tx
   assign send_record    = entry_record && in_region && !truncated && entry_fits;
   assign load_entry     = entry_take && !close_on_reset && send_record;
   assign load_trailer   = close_on_reset || (entry_take && entry_end && in_region);
-  assign trailer_flags  = close_on_reset ? 3'b110 : {truncated, entry_flags[0], entry_flags[1]};
+  assign trailer_flags  = close_on_reset ? 3'b110 :
+                          {truncated || entry_cut, entry_flags[0], entry_flags[1]};
 
   // Shift register
   // A load sets only the symbols that it sends, the rest is never shown, so the register
@@ -154,10 +175,12 @@ module lane_tx
     else if (load_entry)   out_shift[79:32] <= entry_shift;
   end
 
-  logic ev_region, ev_record, ev_long, ev_truncated, ev_dropped;
+  logic ev_region, ev_record, ev_long, ev_truncated;
+  logic [8:0] ev_dropped;             // records dropped, here or before the queue
 
   always_ff @(posedge clk_lane) begin
-    {ev_region, ev_record, ev_long, ev_truncated, ev_dropped} <= '0;
+    {ev_region, ev_record, ev_long, ev_truncated} <= '0;
+    ev_dropped <= '0;
     if (rst_lane) begin
       out_count <= '0;
       out_empty <= 1'b1;
@@ -203,13 +226,14 @@ module lane_tx
             ev_long <= entry_long;
           end else begin
             truncated <= 1'b1;
-            ev_dropped <= 1'b1;
+            ev_dropped <= 9'd1;
           end
         end
         if (entry_end && in_region) begin
           in_region <= 1'b0;
           ev_region <= 1'b1;
-          ev_truncated <= truncated;
+          ev_truncated <= truncated || entry_cut;
+          ev_dropped <= entry_skipped;
         end
       end
     end
@@ -228,6 +252,12 @@ module lane_tx
     return (event_seen && !next[32]) ? next[31:0] : count;
   endfunction
 
+  function automatic logic [31:0] add(input logic [31:0] count, input logic [8:0] amount);
+    logic [32:0] next;
+    next = {1'b0, count} + 33'(amount);
+    return next[32] ? '1 : next[31:0];
+  endfunction
+
   // Both resets are joined in a register beside the counters, because the lane reset copy
   // comes from the middle of the die.
   logic counters_clear;
@@ -242,7 +272,7 @@ module lane_tx
       cnt_records      <= bump(cnt_records, ev_record);
       cnt_long_records <= bump(cnt_long_records, ev_long);
       cnt_truncated    <= bump(cnt_truncated, ev_truncated);
-      cnt_dropped      <= bump(cnt_dropped, ev_dropped);
+      cnt_dropped      <= add(cnt_dropped, ev_dropped);
     end
   end
 

@@ -21,8 +21,24 @@ module multicast
 
   output lane_entry_t  lane_entry [NUM_LANES],
   output logic         lane_valid [NUM_LANES],
-  input  logic         lane_ready [NUM_LANES]
+  input  logic         lane_ready [NUM_LANES],
+
+  input  logic [TIME_BITS-1:0] lane_time_gray  // lane timebase, gray coded, lane domain
 );
+
+  // LANE TIME
+  // The timebase steps once a lane cycle, so a core sample may skip a count but always
+  // reads a value that the counter held. The copy lags the lane time, so a region that it
+  // finds late is late.
+  logic [TIME_BITS-1:0] lane_gray_meta, lane_gray_sync;
+  logic [TIME_BITS-1:0] now;
+
+  always_ff @(posedge clk) begin
+    lane_gray_meta <= lane_time_gray;
+    lane_gray_sync <= lane_gray_meta;
+    for (int i = 0; i < TIME_BITS; i++)
+      now[i] <= ^(lane_gray_sync >> i);
+  end
 
   // LANE BUFFERS
   // One per engine and lane, with a half for each engine bank.
@@ -30,9 +46,13 @@ module multicast
   logic        buffer_valid [NUM_ENGINES][NUM_LANES][2];
   lane_entry_t buffer_head  [NUM_ENGINES][NUM_LANES][2];
   logic        buffer_take  [NUM_ENGINES][NUM_LANES][2];
+  logic        buffer_skip  [NUM_ENGINES][NUM_LANES][2];
+  logic [7:0]  buffer_skipped [NUM_ENGINES][NUM_LANES][2];
 
   // Each engine keeps a copy of its buffers' room beside its send stage, so the accept
-  // never waits for wires from four buffers across the die.
+  // never waits for wires from four buffers across the die. Records never wait for room.
+  // A buffer drops a record that finds it nearly full, so only headers and end entries can
+  // hold an engine, and they cannot fill a buffer (doc/spec.rst, Truncation).
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
     logic [NUM_LANES-1:0] room;
     logic                 room_near [NUM_LANES][2];
@@ -51,11 +71,14 @@ module multicast
         .in_room   (buffer_room[engine][lane]),
         .out_entry (buffer_head[engine][lane]),
         .out_valid (buffer_valid[engine][lane]),
-        .out_take  (buffer_take[engine][lane])
+        .out_take  (buffer_take[engine][lane]),
+        .skip      (buffer_skip[engine][lane]),
+        .skipped   (buffer_skipped[engine][lane])
       );
     end
 
-    assign in_accept[engine] = in_valid[engine] && &room;
+    assign in_accept[engine] = in_valid[engine] &&
+                               (&room || in_entry[engine].kind == LQ_SHORT || in_entry[engine].kind == LQ_LONG);
   end
 
   // REGION ORDER AND LANE OUTPUT
@@ -65,6 +88,8 @@ module multicast
   // counters, so only four flip-flops meet here.
   always_ff @(posedge clk)
     order_room <= !rst && &order_space;
+
+  localparam int SKIP_AHEAD = 9;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     (* ram_style = "distributed" *)
@@ -76,6 +101,8 @@ module multicast
     logic       current_valid, following_valid, fetch, advance;
     logic       take, take_end;
     lane_entry_t head;
+    logic [TIME_BITS-1:0] deadline;
+    logic       header_sent, late, skip_sent, skip;
 
     // The order memory holds 64 regions. When one lane has 60 regions waiting, dispatch
     // stops until that lane sends one; the regions already dispatched are all in their
@@ -113,9 +140,35 @@ module multicast
                   (!lane_valid[lane] || lane_ready[lane]);
     assign take_end = take && head.kind == LQ_END;
 
+    // LATE REGION
+    // A record still in a buffer reaches the lane transmitter's deadline test three lane
+    // cycles later at the earliest, and the test wants six cycles to spare for the shortest
+    // record. Once the lane time is within nine cycles of the deadline of the region on the
+    // lane, no record of it can still leave, so its buffer skips to its end entry at once
+    // and the lane goes on to the next region. The skip is not asked for while the end
+    // entry is at the head, so it never reaches the region behind.
+    always_ff @(posedge clk) begin
+      if (take && head.kind == LQ_HEADER_HI)
+        deadline <= head.data[47:32];
+      late <= header_sent && $signed(now - deadline + TIME_BITS'(SKIP_AHEAD)) >= 0;
+      if (rst || take_end) begin
+        header_sent <= 1'b0;
+        skip_sent <= 1'b0;
+      end else begin
+        if (take && head.kind == LQ_HEADER_HI)
+          header_sent <= 1'b1;
+        if (skip)
+          skip_sent <= 1'b1;
+      end
+    end
+
+    assign skip = late && header_sent && !skip_sent &&
+                  !(buffer_valid[current[1]][lane][current[0]] && head.kind == LQ_END);
+
     for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_take
       for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         assign buffer_take[engine][lane][bank] = take && current == {1'(engine), 1'(bank)};
+        assign buffer_skip[engine][lane][bank] = skip && current == {1'(engine), 1'(bank)};
       end
     end
 
@@ -126,8 +179,11 @@ module multicast
         following <= order_mem[order_rd];
       if (advance)
         current <= following;
-      if (take)
+      if (take) begin
         lane_entry[lane] <= head;
+        if (head.kind == LQ_END)
+          lane_entry[lane].data[23:16] <= buffer_skipped[current[1]][lane][current[0]];
+      end
       if (rst) begin
         order_wr <= '0;
         order_rd <= '0;
@@ -176,8 +232,14 @@ module multicast_buffer
 
   output lane_entry_t  out_entry [2],
   output logic         out_valid [2],
-  input  logic         out_take  [2]
+  input  logic         out_take  [2],
+  input  logic         skip      [2],   // drop the rest of the region at the head
+  output logic [7:0]   skipped   [2]    // records of the head region dropped by its skip
 );
+
+  // A record that finds this many entries ahead in its half cannot leave within 2 us,
+  // because the lane takes at most one entry a core cycle (doc/spec.rst, Truncation).
+  localparam int RECORD_LIMIT = 152;
 
   // BLOCK RAM
   // The engine's push is registered here, so the accept that is taken beside the engine
@@ -186,8 +248,8 @@ module multicast_buffer
   // toward the engines and the lanes, and the read data is registered once more because
   // the inferred RAM has no output register.
   lane_entry_t mem [512];
-  lane_entry_t write_entry, read_data, stage_data;
-  logic        write, write_half;
+  lane_entry_t write_entry, write_data, read_data, stage_data;
+  logic        write, write_half, write_record, write_end, write_drop;
   logic [8:0]  wr_ptr [2];
   logic [8:0]  rd_ptr [2];
   logic [1:0]  want;
@@ -199,14 +261,28 @@ module multicast_buffer
   logic [2:0]  stage_level [2];
   logic [1:0]  drained;                     // nothing of the half in the RAM or read pipeline
   logic [1:0]  direct;                      // write register straight into the output stage
+  logic [1:0]  full;                        // RECORD_LIMIT entries or more
+  logic [1:0]  discarding;                  // records of the region being written are dropped
+  logic [7:0]  write_dropped [2];
   lane_entry_t stage_in;
+
+  // Records dropped on the write side are counted in the region's end entry.
+  assign write_record = write_entry.kind == LQ_SHORT || write_entry.kind == LQ_LONG;
+  assign write_end    = write_entry.kind == LQ_END;
+  assign write_drop   = write && write_record && (discarding[write_half] || full[write_half]);
+
+  always_comb begin
+    write_data = write_entry;
+    if (write_end)
+      write_data.data[15:8] = write_dropped[write_half];
+  end
 
   always_ff @(posedge clk) begin
     write_entry <= in_entry;
     write_half  <= in_half;
     write       <= !rst && in_write;
     if (write)
-      mem[{write_half, wr_ptr[write_half][7:0]}] <= write_entry;
+      mem[{write_half, wr_ptr[write_half][7:0]}] <= write_data;
     if (fetch)
       read_data <= mem[{fetch_half, fetch_address}];
     stage_data <= read_data;
@@ -232,7 +308,7 @@ module multicast_buffer
   // of their stages, so a direct write waits while either half fills from the RAM. The RAM
   // is written all the same, at an address that stays beyond the write pointer, so its
   // write enable keeps its timing.
-  assign stage_in = fill_pending ? stage_data : write_entry;
+  assign stage_in = fill_pending ? stage_data : write_data;
 
   // Room is kept seven entries short of full because it is registered here and again beside
   // the engine, the engine's output register may still write in the cycle after it falls,
@@ -241,14 +317,70 @@ module multicast_buffer
   for (genvar half = 0; half < 2; half++) begin : g_half
     lane_entry_t stage [8];
     logic [2:0]  stage_head;
-    logic        fill, stored;
+    logic        fill, stored, reading, head_end, discard, stage_take;
+    logic [8:0]  rd_next, target;
+    logic        jump, discard_writes, skipping;
+    logic [9:0]  skipped_next;
 
-    assign direct[half] = write && write_half == 1'(half) && drained[half] && !fill_pending &&
-                          stage_level[half] < 3'd5;
-    assign stored = write && write_half == 1'(half) && !direct[half];
+    assign direct[half] = write && write_half == 1'(half) && !write_drop && drained[half] &&
+                          !fill_pending && stage_level[half] < 3'd5;
+    assign stored = write && write_half == 1'(half) && !write_drop && !direct[half];
     assign fill = fill_pending && fill_half == 1'(half);
-    assign out_valid[half] = stage_level[half] != 0;
+    assign reading = read && read_half == 1'(half);
     assign out_entry[half] = stage[stage_head];
+    assign head_end = stage[stage_head].kind == LQ_END;
+
+    // END ENTRIES IN THE RAM
+    // The address of every end entry stored in the RAM, oldest first, so that a skip can
+    // move the read pointer onto the end entry of the head region. A half holds no more
+    // regions than the lane order, 64.
+    (* ram_style = "distributed" *)
+    logic [8:0]  end_mem [64];
+    logic [5:0]  end_wr, end_rd;
+    logic [6:0]  end_count;
+    logic [3:0]  ends_out;           // end entries read or written direct, not yet taken
+    logic [8:0]  end_head;
+    logic        end_push, end_pop, end_leave;
+
+    assign end_head  = end_mem[end_rd];
+    assign end_push  = stored && write_end;
+    assign end_pop   = reading && end_count != 7'd0 && rd_ptr[half] == end_head;
+    assign end_leave = stage_take && head_end;
+
+    always_ff @(posedge clk)
+      if (end_push)
+        end_mem[end_wr] <= wr_ptr[half];
+
+    // SKIP
+    // The head region's end entry is either past the RAM already, stored in it, being
+    // stored now, or not yet written. In the last case every entry stored is the head
+    // region's, and its records that are still to come are dropped as they are written.
+    always_comb begin
+      jump = 1'b0;
+      target = wr_ptr[half];
+      discard_writes = 1'b0;
+      if (skip[half] && ends_out == 4'd0 && !end_pop) begin
+        if (end_count != 7'd0) begin
+          target = end_head;
+          jump = end_head != rd_ptr[half];
+        end else if (!(write && write_half == 1'(half) && write_end)) begin
+          jump = wr_ptr[half] != rd_ptr[half];
+          discard_writes = 1'b1;
+        end else begin
+          jump = stored && wr_ptr[half] != rd_ptr[half];
+        end
+      end
+    end
+
+    assign rd_next = jump ? target : rd_ptr[half] + 9'(reading);
+
+    // The stage drops the head region's entries until its end entry, which the lane takes.
+    assign discard = skipping && stage_level[half] != 3'd0 && !head_end;
+    assign stage_take = out_take[half] || discard;
+    assign out_valid[half] = stage_level[half] != 3'd0 && !skipping;
+
+    assign skipped_next = 10'(skipped[half]) + 10'(discard) +
+                          (jump ? 10'(9'(target - rd_ptr[half]) - 9'(reading)) : 10'd0);
 
     always_ff @(posedge clk) begin
       if (fill || direct[half])
@@ -259,19 +391,54 @@ module multicast_buffer
         stage_level[half] <= '0;
         stage_head <= '0;
         in_room[half] <= 1'b0;
+        full[half] <= 1'b0;
         drained[half] <= 1'b1;
+        discarding[half] <= 1'b0;
+        write_dropped[half] <= '0;
+        skipping <= 1'b0;
+        skipped[half] <= '0;
+        end_wr <= '0;
+        end_rd <= '0;
+        end_count <= '0;
+        ends_out <= '0;
       end else begin
         if (stored)
           wr_ptr[half] <= wr_ptr[half] + 9'd1;
-        if (read && read_half == 1'(half))
-          rd_ptr[half] <= rd_ptr[half] + 9'd1;
-        stage_level[half] <= stage_level[half] + 3'(fill || direct[half]) - 3'(out_take[half]);
-        if (out_take[half])
+        rd_ptr[half] <= rd_next;
+        stage_level[half] <= stage_level[half] + 3'(fill || direct[half]) - 3'(stage_take);
+        if (stage_take)
           stage_head <= stage_head + 3'd1;
         in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd249;
-        drained[half] <= wr_ptr[half] == rd_ptr[half] && !stored &&
+        full[half] <= 9'(wr_ptr[half] + 9'(stored) - rd_next) >= 9'(RECORD_LIMIT);
+        drained[half] <= wr_ptr[half] == rd_next && !stored && !reading &&
                          !(fetch && fetch_half == 1'(half)) &&
                          !(read_pending && pending_half == 1'(half));
+
+        if (write && write_half == 1'(half) && write_end) begin
+          discarding[half] <= 1'b0;
+          write_dropped[half] <= '0;
+        end else begin
+          if (discard_writes || (write_drop && write_half == 1'(half)))
+            discarding[half] <= 1'b1;
+          if (write_drop && write_half == 1'(half) && write_dropped[half] != 8'hFF)
+            write_dropped[half] <= write_dropped[half] + 8'd1;
+        end
+
+        if (skip[half])
+          skipping <= 1'b1;
+        else if (stage_level[half] != 3'd0 && head_end)
+          skipping <= 1'b0;
+        if (end_leave)
+          skipped[half] <= '0;
+        else
+          skipped[half] <= skipped_next > 10'd255 ? 8'hFF : skipped_next[7:0];
+
+        if (end_push)
+          end_wr <= end_wr + 6'd1;
+        if (end_pop)
+          end_rd <= end_rd + 6'd1;
+        end_count <= end_count + 7'(end_push) - 7'(end_pop);
+        ends_out <= ends_out + 4'(end_pop || (direct[half] && write_end)) - 4'(end_leave);
       end
     end
 
@@ -284,6 +451,10 @@ module multicast_buffer
         if (stage_level[half] > 3'd5)
           $error("multicast_buffer: half %0d output stage holds %0d entries", half,
                  stage_level[half]);
+        if (end_count > 7'd64 || (end_push && end_count == 7'd64))
+          $error("multicast_buffer: half %0d holds more than 64 end entries", half);
+        if (skip[half] && skipping)
+          $error("multicast_buffer: half %0d skip while skipping", half);
       end
 `endif
   end
