@@ -1033,13 +1033,15 @@ leave in time.
 - The lane transmitter drops a record whose last bit would leave the pins after the
   deadline, and every later record of its region.
 - The multicast follows the lane time through a gray-coded synchronizer, which lags, so the
-  time it sees is never ahead. A record still in a buffer reaches the lane transmitter's
-  test three lane cycles later at the earliest, and the test wants six cycles before the
-  deadline for the shortest record. Once the time is within nine cycles of the deadline of
-  the region that a lane is sending, the region's buffer half moves its read pointer onto
-  the region's end entry in one step. The entries already read from the RAM are dropped one a cycle, and the
-  region's records that are still to come are dropped as they are written. The lane then
-  goes on to the next region without waiting for the engine to finish the late one.
+  time it sees is never ahead, and it is at least three lane cycles old when it is
+  compared. A record still in a buffer reaches the lane transmitter's test three lane cycles
+  later at the earliest, and the test wants six cycles before the deadline for the shortest
+  record. Once the time seen is within twelve cycles of the deadline of the region that a
+  lane is sending, the region's buffer half moves its read pointer onto the region's end
+  entry in one step. The entries already read from the RAM are dropped in the same cycle or
+  as they arrive, and the region's records that are still to come are dropped as they are
+  written. The lane then goes on to the next region without waiting for the engine to
+  finish the late one.
 - A buffer half drops a record that finds 152 entries ahead of it, and the rest of that
   region's records in the half. The lane takes at most one entry a core cycle, so the
   record could leave no sooner than 1.9 us after it was written, and it was written well
@@ -1047,8 +1049,8 @@ leave in time.
 
 The end entry carries the number of records that the buffer dropped on each side, and the
 lane transmitter adds them to ``DROPPED`` and sets the truncated flag. The lane queue lets
-in 16 entries at most, so a late region's records wait in the buffer, where they can be
-skipped, and no more than 16 of them reach the lane transmitter, which drops them one a
+in 12 entries at most, so a late region's records wait in the buffer, where they can be
+skipped, and no more than 12 of them reach the lane transmitter, which drops them one a
 lane cycle.
 
 A region stays in its buffer half until its lane has sent or skipped it. A lane skips a
@@ -2503,9 +2505,9 @@ FIFO depths
   count only while the host holds the lanes in reset (below).
 - Lane buffer half: 256 entries. Records stop at 152 (Truncation), and the rest holds the
   header and end entries of the regions waiting for the lane.
-- Lane queue: 16 entries in use of its 512. That covers the crossing's round trip of about
-  seven core cycles and the skip of a late region, so the next header is queued before the
-  lane transmitter has dropped the late region's queued records.
+- Lane queue: 12 entries in use of its 512. That covers the crossing's round trip of about
+  seven core cycles and the skip of a late region, so the next header is normally queued
+  before the lane transmitter has dropped the late region's queued records.
 
 .. list-table:: FIFO depths
    :header-rows: 1

@@ -31,7 +31,7 @@ module lane_tx
   // The queue lets in only a few entries, so that a late region's records wait in the
   // multicast buffer, where they can be skipped, rather than here, where each costs a lane
   // cycle (doc/spec.rst, Truncation).
-  localparam int QUEUE_LIMIT = 16;
+  localparam int QUEUE_LIMIT = 12;
 
   // Lane ticks from the cycle that takes a record from the queue, less its own length in
   // symbols, to the lane time at which its last bit has left the pins.

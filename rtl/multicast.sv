@@ -89,7 +89,7 @@ module multicast
   always_ff @(posedge clk)
     order_room <= !rst && &order_space;
 
-  localparam int SKIP_AHEAD = 9;
+  localparam int SKIP_AHEAD = 12;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     (* ram_style = "distributed" *)
@@ -143,10 +143,11 @@ module multicast
     // LATE REGION
     // A record still in a buffer reaches the lane transmitter's deadline test three lane
     // cycles later at the earliest, and the test wants six cycles to spare for the shortest
-    // record. Once the lane time is within nine cycles of the deadline of the region on the
-    // lane, no record of it can still leave, so its buffer skips to its end entry at once
-    // and the lane goes on to the next region. The skip is not asked for while the end
-    // entry is at the head, so it never reaches the region behind.
+    // record. The time seen here is at least three cycles old when it is compared. Once it
+    // is within twelve cycles of the deadline of the region on the lane, no record of that
+    // region can still leave, so its buffer skips to its end entry at once and the lane goes
+    // on to the next region. The skip is not asked for while the end entry is at the head,
+    // so it never reaches the region behind.
     always_ff @(posedge clk) begin
       if (take && head.kind == LQ_HEADER_HI)
         deadline <= head.data[47:32];
@@ -317,7 +318,8 @@ module multicast_buffer
   for (genvar half = 0; half < 2; half++) begin : g_half
     lane_entry_t stage [8];
     logic [2:0]  stage_head;
-    logic        fill, stored, reading, head_end, discard, stage_take;
+    logic        fill, stored, reading, head_end, end_found, fill_drop, stage_store;
+    logic [2:0]  end_offset, stage_taken;
     logic [8:0]  rd_next, target;
     logic        jump, discard_writes, skipping;
     logic [9:0]  skipped_next;
@@ -345,7 +347,7 @@ module multicast_buffer
     assign end_head  = end_mem[end_rd];
     assign end_push  = stored && write_end;
     assign end_pop   = reading && end_count != 7'd0 && rd_ptr[half] == end_head;
-    assign end_leave = stage_take && head_end;
+    assign end_leave = out_take[half] && head_end;
 
     always_ff @(posedge clk)
       if (end_push)
@@ -374,16 +376,30 @@ module multicast_buffer
 
     assign rd_next = jump ? target : rd_ptr[half] + 9'(reading);
 
-    // The stage drops the head region's entries until its end entry, which the lane takes.
-    assign discard = skipping && stage_level[half] != 3'd0 && !head_end;
-    assign stage_take = out_take[half] || discard;
+    // While it skips, the stage drops every entry ahead of the head region's end entry in
+    // one cycle, and an entry that arrives before that end entry is not stored. Entries
+    // after the end entry belong to the next region and stay.
+    always_comb begin
+      end_offset = stage_level[half];
+      end_found = 1'b0;
+      for (int k = 4; k >= 0; k--)
+        if (3'(k) < stage_level[half] && stage[stage_head + 3'(k)].kind == LQ_END) begin
+          end_offset = 3'(k);
+          end_found = 1'b1;
+        end
+    end
+
+    assign stage_taken = skipping ? end_offset : 3'(out_take[half]);
+    assign fill_drop   = skipping && !end_found && stage_in.kind != LQ_END;
+    assign stage_store = (fill || direct[half]) && !fill_drop;
     assign out_valid[half] = stage_level[half] != 3'd0 && !skipping;
 
-    assign skipped_next = 10'(skipped[half]) + 10'(discard) +
+    assign skipped_next = 10'(skipped[half]) + 10'(skipping ? end_offset : 3'd0) +
+                          10'((fill || direct[half]) && fill_drop) +
                           (jump ? 10'(9'(target - rd_ptr[half]) - 9'(reading)) : 10'd0);
 
     always_ff @(posedge clk) begin
-      if (fill || direct[half])
+      if (stage_store)
         stage[stage_head + stage_level[half]] <= stage_in;
       if (rst) begin
         wr_ptr[half] <= '0;
@@ -405,9 +421,8 @@ module multicast_buffer
         if (stored)
           wr_ptr[half] <= wr_ptr[half] + 9'd1;
         rd_ptr[half] <= rd_next;
-        stage_level[half] <= stage_level[half] + 3'(fill || direct[half]) - 3'(stage_take);
-        if (stage_take)
-          stage_head <= stage_head + 3'd1;
+        stage_level[half] <= stage_level[half] + 3'(stage_store) - stage_taken;
+        stage_head <= stage_head + stage_taken;
         in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd249;
         full[half] <= 9'(wr_ptr[half] + 9'(stored) - rd_next) >= 9'(RECORD_LIMIT);
         drained[half] <= wr_ptr[half] == rd_next && !stored && !reading &&
@@ -426,7 +441,7 @@ module multicast_buffer
 
         if (skip[half])
           skipping <= 1'b1;
-        else if (stage_level[half] != 3'd0 && head_end)
+        else if (end_found || (stage_store && stage_in.kind == LQ_END))
           skipping <= 1'b0;
         if (end_leave)
           skipped[half] <= '0;
