@@ -321,7 +321,8 @@ module multicast_buffer
     logic        fill, stored, reading, head_end, end_found, fill_drop, stage_store;
     logic [2:0]  end_offset, stage_taken;
     logic [8:0]  rd_next, target;
-    logic        jump, discard_writes, skipping;
+    logic        jump, discard_writes, skipping, skip_asked, skip_now;
+    logic [8:0]  jumped;             // entries passed over by the jump of the last cycle
     logic [9:0]  skipped_next;
 
     assign direct[half] = write && write_half == 1'(half) && !write_drop && drained[half] &&
@@ -354,14 +355,18 @@ module multicast_buffer
         end_mem[end_wr] <= wr_ptr[half];
 
     // SKIP
-    // The head region's end entry is either past the RAM already, stored in it, being
-    // stored now, or not yet written. In the last case every entry stored is the head
-    // region's, and its records that are still to come are dropped as they are written.
+    // The request is registered, so the lane may take the end entry in the cycle between.
+    // The skip is then dropped, because the region has ended. Otherwise the head region's
+    // end entry is either past the RAM already, stored in it, being stored now, or not yet
+    // written. In the last case every entry stored is the head region's, and its records
+    // that are still to come are dropped as they are written.
+    assign skip_now = skip_asked && !end_leave;
+
     always_comb begin
       jump = 1'b0;
       target = wr_ptr[half];
       discard_writes = 1'b0;
-      if (skip[half] && ends_out == 4'd0 && !end_pop) begin
+      if (skip_now && ends_out == 4'd0 && !end_pop) begin
         if (end_count != 7'd0) begin
           target = end_head;
           jump = end_head != rd_ptr[half];
@@ -394,9 +399,10 @@ module multicast_buffer
     assign stage_store = (fill || direct[half]) && !fill_drop;
     assign out_valid[half] = stage_level[half] != 3'd0 && !skipping;
 
+    // The jump is counted a cycle later. The end entry is then still in the RAM or not yet
+    // written, so the count is complete before the lane takes it.
     assign skipped_next = 10'(skipped[half]) + 10'(skipping ? end_offset : 3'd0) +
-                          10'((fill || direct[half]) && fill_drop) +
-                          (jump ? 10'(9'(target - rd_ptr[half]) - 9'(reading)) : 10'd0);
+                          10'((fill || direct[half]) && fill_drop) + 10'(jumped);
 
     always_ff @(posedge clk) begin
       if (stage_store)
@@ -412,6 +418,8 @@ module multicast_buffer
         discarding[half] <= 1'b0;
         write_dropped[half] <= '0;
         skipping <= 1'b0;
+        skip_asked <= 1'b0;
+        jumped <= '0;
         skipped[half] <= '0;
         end_wr <= '0;
         end_rd <= '0;
@@ -424,10 +432,16 @@ module multicast_buffer
         stage_level[half] <= stage_level[half] + 3'(stage_store) - stage_taken;
         stage_head <= stage_head + stage_taken;
         in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd249;
-        full[half] <= 9'(wr_ptr[half] + 9'(stored) - rd_next) >= 9'(RECORD_LIMIT);
-        drained[half] <= wr_ptr[half] == rd_next && !stored && !reading &&
+
+        // Both flags are taken from the pointers before this cycle's read and jump. The
+        // limit is one higher to cover the read, and a jump clears both for a cycle, which
+        // is safe because it only lets a record in and sends a write through the RAM.
+        full[half] <= !jump && 9'(wr_ptr[half] - rd_ptr[half]) >= 9'(RECORD_LIMIT + 1);
+        drained[half] <= !jump && wr_ptr[half] == rd_ptr[half] && !stored &&
                          !(fetch && fetch_half == 1'(half)) &&
                          !(read_pending && pending_half == 1'(half));
+        jumped <= jump ? 9'(target - rd_ptr[half]) - 9'(reading) : 9'd0;
+        skip_asked <= skip[half];
 
         if (write && write_half == 1'(half) && write_end) begin
           discarding[half] <= 1'b0;
@@ -439,7 +453,7 @@ module multicast_buffer
             write_dropped[half] <= write_dropped[half] + 8'd1;
         end
 
-        if (skip[half])
+        if (skip_now)
           skipping <= 1'b1;
         else if (end_found || (stage_store && stage_in.kind == LQ_END))
           skipping <= 1'b0;
@@ -460,16 +474,17 @@ module multicast_buffer
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
       if (!rst) begin
-        if (drained[half] != (wr_ptr[half] == rd_ptr[half] && g_want[half].in_flight == 3'd0))
-          $error("multicast_buffer: half %0d drained flag %0b differs from its pointers", half,
-                 drained[half]);
+        if (drained[half] && !(wr_ptr[half] == rd_ptr[half] && g_want[half].in_flight == 3'd0))
+          $error("multicast_buffer: half %0d drained although its pointers differ", half);
         if (stage_level[half] > 3'd5)
           $error("multicast_buffer: half %0d output stage holds %0d entries", half,
                  stage_level[half]);
         if (end_count > 7'd64 || (end_push && end_count == 7'd64))
           $error("multicast_buffer: half %0d holds more than 64 end entries", half);
-        if (skip[half] && skipping)
+        if (skip_now && skipping)
           $error("multicast_buffer: half %0d skip while skipping", half);
+        if (end_leave && jumped != 9'd0)
+          $error("multicast_buffer: half %0d end entry taken before its jump was counted", half);
       end
 `endif
   end
