@@ -1052,8 +1052,8 @@ leave in time.
 The end entry carries the number of records that the buffer dropped on each side, and the
 lane transmitter adds them to ``DROPPED`` and sets the truncated flag. The lane queue lets
 in 12 entries at most, so a late region's records wait in the buffer, where they can be
-skipped, and no more than 12 of them reach the lane transmitter, which drops them one a
-lane cycle.
+skipped. No more than 14 of them reach the lane transmitter (the queue's 12, the
+multicast's output register and the entry stage), which drops them one a lane cycle.
 
 A region stays in its buffer half until its lane has sent or skipped it. A lane skips a
 region at its deadline, so a half holds the regions of about the last 2 us, about a dozen
