@@ -42,6 +42,7 @@ module jroi_core
   output lane_entry_t lane_entry [NUM_LANES],
   output logic        lane_valid [NUM_LANES],
   input  logic        lane_ready [NUM_LANES],
+  input  logic        lane_reset [NUM_LANES],   // lane queue in reset, core side
   input  logic [TIME_BITS-1:0] lane_time_gray, // lane timebase, gray coded, lane domain
 
   input  logic        main_pll_lock,
@@ -347,6 +348,7 @@ module jroi_core
     .lane_entry      (lane_entry),
     .lane_valid      (lane_valid),
     .lane_ready      (lane_ready),
+    .lane_reset      (lane_reset),
     .lane_time_gray  (lane_time_gray),
     .cnt_expired     (query_expired),
     .cnt_no_lane     (query_no_lane),

@@ -209,6 +209,7 @@ module jroi_top #(
   lane_entry_t lane_entry [NUM_LANES];
   logic        lane_valid [NUM_LANES];
   logic        lane_ready [NUM_LANES];
+  logic        lane_reset [NUM_LANES];
   logic        run, spy_arm, layer_overflow;
   logic [31:0] core_register_rdata;
   logic        lane_req, lane_ack, lane_we, lane_to_spy, spy_lane_req;
@@ -252,6 +253,7 @@ module jroi_top #(
     .lane_entry         (lane_entry),
     .lane_valid         (lane_valid),
     .lane_ready         (lane_ready),
+    .lane_reset         (lane_reset),
     .lane_time_gray     (lane_time_gray),
     .main_pll_lock      (main_pll_lock),
     .run                (run),
@@ -388,6 +390,7 @@ module jroi_top #(
       .in_entry         (lane_entry[lane]),
       .in_valid         (lane_valid[lane]),
       .in_ready         (lane_ready[lane]),
+      .in_reset         (lane_reset[lane]),
       .clk_lane         (clk_lane),
       .clk_fast         (clk_fast),
       .clk_fast90       (clk_fast90),

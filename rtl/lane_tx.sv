@@ -10,6 +10,7 @@ module lane_tx
   input  lane_entry_t in_entry,       // core side of the lane queue
   input  logic        in_valid,
   output logic        in_ready,
+  output logic        in_reset,       // the queue is in reset, registered on clk_core
 
   input  logic        clk_lane,       // 100 MHz
   input  logic        clk_fast,       // 200 MHz, same phase as clk_lane
@@ -39,7 +40,7 @@ module lane_tx
 
   // LANE QUEUE
   lane_entry_t queue_entry;
-  logic queue_valid, queue_ready, queue_in_reset;
+  logic queue_valid, queue_ready, queue_in_reset, queue_write_reset;
   logic entry_valid, entry_take;
 
   // The queue's read side takes the lane reset from a register of its own, a cycle after
@@ -67,8 +68,11 @@ module lane_tx
     .wr_data(in_entry), .wr_valid(in_valid), .wr_ready(in_ready), .wr_level(),
     .rd_clk(clk_lane), .rd_rst(rst_queue_read),
     .rd_data(queue_entry), .rd_valid(queue_valid), .rd_ready(queue_ready), .rd_level(),
-    .wr_in_reset(), .rd_in_reset(queue_in_reset)
+    .wr_in_reset(queue_write_reset), .rd_in_reset(queue_in_reset)
   );
+
+  always_ff @(posedge clk_core)
+    in_reset <= queue_write_reset;
 
   // QUEUE HEAD
   // Both header entries are taken from the queue head. The low entry only loads

@@ -23,6 +23,7 @@ module multicast
   output logic         lane_valid [NUM_LANES],
   input  logic         lane_ready [NUM_LANES],
 
+  input  logic         lane_reset [NUM_LANES], // lane queue in reset, registered
   input  logic [TIME_BITS-1:0] lane_time_gray  // lane timebase, gray coded, lane domain
 );
 
@@ -102,7 +103,7 @@ module multicast
     logic       take, take_end;
     lane_entry_t head;
     logic [TIME_BITS-1:0] deadline;
-    logic       header_sent, late, skip_sent, skip;
+    logic       header_sent, late, skip_sent, skip, started, cut;
 
     // The order memory holds 64 regions. When one lane has 60 regions waiting, dispatch
     // stops until that lane sends one; the regions already dispatched are all in their
@@ -148,6 +149,9 @@ module multicast
     // region can still leave, so its buffer skips to its end entry at once and the lane goes
     // on to the next region. The skip is not asked for while the end entry is at the head,
     // so it never reaches the region behind.
+    // A lane reset flushes the queue, so a region that had started on the lane has lost its
+    // header or part of it, and the lane transmitter drops the rest. It is skipped as well,
+    // so that the lane does not wait for the rest to be taken one entry a cycle.
     always_ff @(posedge clk) begin
       if (take && head.kind == LQ_HEADER_HI)
         deadline <= head.data[47:32];
@@ -155,15 +159,21 @@ module multicast
       if (rst || take_end) begin
         header_sent <= 1'b0;
         skip_sent <= 1'b0;
+        started <= 1'b0;
+        cut <= 1'b0;
       end else begin
         if (take && head.kind == LQ_HEADER_HI)
           header_sent <= 1'b1;
+        if (take && head.kind == LQ_HEADER_LO)
+          started <= 1'b1;
+        if (lane_reset[lane] && started)
+          cut <= 1'b1;
         if (skip)
           skip_sent <= 1'b1;
       end
     end
 
-    assign skip = late && header_sent && !skip_sent &&
+    assign skip = (late && header_sent || cut) && !skip_sent &&
                   !(buffer_valid[current[1]][lane][current[0]] && head.kind == LQ_END);
 
     for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_take
@@ -297,7 +307,8 @@ module multicast_buffer
     assign in_flight = 3'(fetch && fetch_half == 1'(half)) +
                        3'(read_pending && pending_half == 1'(half)) +
                        3'(fill_pending && fill_half == 1'(half));
-    assign want[half] = wr_ptr[half] != rd_ptr[half] && stage_level[half] + in_flight < 3'd5;
+    assign want[half] = wr_ptr[half] != rd_ptr[half] && stage_level[half] + in_flight < 3'd5 &&
+                        !g_half[half].skip_asked;
   end
 
   assign read = |want;
@@ -355,18 +366,19 @@ module multicast_buffer
         end_mem[end_wr] <= wr_ptr[half];
 
     // SKIP
-    // The request is registered, so the lane may take the end entry in the cycle between.
-    // The skip is then dropped, because the region has ended. Otherwise the head region's
-    // end entry is either past the RAM already, stored in it, being stored now, or not yet
-    // written. In the last case every entry stored is the head region's, and its records
-    // that are still to come are dropped as they are written.
-    assign skip_now = skip_asked && !end_leave;
+    // The request is registered, and in the cycle that it acts the half neither reads its
+    // RAM nor offers an entry, so the jump starts from registers alone and the end entry
+    // cannot leave under it. The head region's end entry is then either past the RAM
+    // already, stored in it, being stored now, or not yet written. In the last case every
+    // entry stored is the head region's, and its records that are still to come are
+    // dropped as they are written.
+    assign skip_now = skip_asked;
 
     always_comb begin
       jump = 1'b0;
       target = wr_ptr[half];
       discard_writes = 1'b0;
-      if (skip_now && ends_out == 4'd0 && !end_pop) begin
+      if (skip_now && ends_out == 4'd0) begin
         if (end_count != 7'd0) begin
           target = end_head;
           jump = end_head != rd_ptr[half];
@@ -397,7 +409,7 @@ module multicast_buffer
     assign stage_taken = skipping ? end_offset : 3'(out_take[half]);
     assign fill_drop   = skipping && !end_found && stage_in.kind != LQ_END;
     assign stage_store = (fill || direct[half]) && !fill_drop;
-    assign out_valid[half] = stage_level[half] != 3'd0 && !skipping;
+    assign out_valid[half] = stage_level[half] != 3'd0 && !skipping && !skip_asked;
 
     // The jump is counted a cycle later. The end entry is then still in the RAM or not yet
     // written, so the count is complete before the lane takes it.
@@ -440,7 +452,7 @@ module multicast_buffer
         drained[half] <= !jump && wr_ptr[half] == rd_ptr[half] && !stored &&
                          !(fetch && fetch_half == 1'(half)) &&
                          !(read_pending && pending_half == 1'(half));
-        jumped <= jump ? 9'(target - rd_ptr[half]) - 9'(reading) : 9'd0;
+        jumped <= jump ? 9'(target - rd_ptr[half]) : 9'd0;
         skip_asked <= skip[half];
 
         if (write && write_half == 1'(half) && write_end) begin

@@ -51,6 +51,7 @@ module query_engines
   output lane_entry_t  lane_entry [NUM_LANES],
   output logic         lane_valid [NUM_LANES],
   input  logic         lane_ready [NUM_LANES],
+  input  logic         lane_reset [NUM_LANES],
   input  logic [TIME_BITS-1:0] lane_time_gray,
 
   output logic         cnt_expired,       // pulses
@@ -586,6 +587,7 @@ module query_engines
     .order_mask  (load_mask),
     .order_room,
     .lane_entry, .lane_valid, .lane_ready,
+    .lane_reset,
     .lane_time_gray
   );
 

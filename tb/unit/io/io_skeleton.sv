@@ -92,7 +92,7 @@ module io_skeleton
 
     assign entry = '{kind: lane_entry_kind_t'(link_word[l].word[2:0] % 5), data: {link_word[l].word, link_word[l].word}};
     lane_tx #(.LANE(l)) u_tx (
-      .clk_core, .rst_core, .in_entry(entry), .in_valid(link_valid[l]), .in_ready(link_ready[l]),
+      .clk_core, .rst_core, .in_entry(entry), .in_valid(link_valid[l]), .in_ready(link_ready[l]), .in_reset(),
       .clk_lane, .clk_fast, .clk_fast90, .rst_lane, .lane_time(time_copy),
       .pad_clk(lane_clk[l]), .pad_data(lane_data[4*l +: 4]),
       .cnt_regions(regions), .cnt_records(records), .cnt_long_records(long_records),

@@ -30,7 +30,7 @@ module tb_lane_tx #(
   logic [31:0] cnt_regions, cnt_records, cnt_long_records, cnt_truncated, cnt_dropped;
 
   lane_tx #(.LANE(0)) dut (
-    .clk_core, .rst_core, .in_entry, .in_valid, .in_ready,
+    .clk_core, .rst_core, .in_entry, .in_valid, .in_ready, .in_reset(),
     .clk_lane, .clk_fast, .clk_fast90, .rst_lane, .lane_time,
     .pad_clk, .pad_data,
     .cnt_regions, .cnt_records, .cnt_long_records, .cnt_truncated, .cnt_dropped

@@ -62,7 +62,7 @@ module tb_lane_tx_lanes #(
       time_copy <= timebase_reset[lane] ? TIME_START + 1'b1 : time_copy + 1'b1;
 
     lane_tx #(.LANE(lane)) u_tx (
-      .clk_core, .rst_core(rst_core[6 + lane]), .in_entry, .in_valid, .in_ready,
+      .clk_core, .rst_core(rst_core[6 + lane]), .in_entry, .in_valid, .in_ready, .in_reset(),
       .clk_lane, .clk_fast, .clk_fast90, .rst_lane(rst_lane[lane]), .lane_time(time_copy),
       .pad_clk, .pad_data,
       .cnt_regions, .cnt_records, .cnt_long_records, .cnt_truncated, .cnt_dropped

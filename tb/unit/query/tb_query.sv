@@ -61,6 +61,7 @@ module tb_query
 
   // The lane time stays at 0 and every deadline lies ahead of it, so no region is late here.
   logic [TIME_BITS-1:0] lane_time_gray = '0;
+  logic         lane_reset [NUM_LANES] = '{default: 1'b0};
 
   logic         cnt_expired, cnt_no_lane;
   logic [NUM_LAYERS-1:0] cnt_clipped;
