@@ -103,7 +103,7 @@ module multicast
     logic       take, take_end;
     lane_entry_t head;
     logic [TIME_BITS-1:0] deadline;
-    logic       header_sent, late, skip_sent, skip, started, cut;
+    logic       header_sent, late, skip_sent, skip, started, written, cut;
 
     // The order memory holds 64 regions. When one lane has 60 regions waiting, dispatch
     // stops until that lane sends one; the regions already dispatched are all in their
@@ -149,9 +149,10 @@ module multicast
     // region can still leave, so its buffer skips to its end entry at once and the lane goes
     // on to the next region. The skip is not asked for while the end entry is at the head,
     // so it never reaches the region behind.
-    // A lane reset flushes the queue, so a region that had started on the lane has lost its
-    // header or part of it, and the lane transmitter drops the rest. It is skipped as well,
-    // so that the lane does not wait for the rest to be taken one entry a cycle.
+    // A lane reset flushes the queue, so a region that had an entry in it has lost its header
+    // or part of it, and the lane transmitter drops the rest. It is skipped as well, so that
+    // the lane does not wait for the rest to be taken one entry a cycle. An entry still in
+    // the output register is written after the reset and is not lost.
     always_ff @(posedge clk) begin
       if (take && head.kind == LQ_HEADER_HI)
         deadline <= head.data[47:32];
@@ -160,13 +161,16 @@ module multicast
         header_sent <= 1'b0;
         skip_sent <= 1'b0;
         started <= 1'b0;
+        written <= 1'b0;
         cut <= 1'b0;
       end else begin
         if (take && head.kind == LQ_HEADER_HI)
           header_sent <= 1'b1;
         if (take && head.kind == LQ_HEADER_LO)
           started <= 1'b1;
-        if (lane_reset[lane] && started)
+        if (started && lane_valid[lane] && lane_ready[lane])
+          written <= 1'b1;
+        if (lane_reset[lane] && written)
           cut <= 1'b1;
         if (skip)
           skip_sent <= 1'b1;
