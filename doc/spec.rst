@@ -1113,6 +1113,8 @@ register bridge answers a request for a domain in reset with an error.
      - Every lane queue is reset as a unit, and the lanes send idle symbols until the reset
        ends. A region on the wire at that moment ends without its trailer, and the record on
        the wire can be cut as well, because the idle symbols start in the next lane cycle.
+       A region that had an entry in a queue is skipped by the multicast (Truncation). The
+       lanes send again within 300 ns after the reset request ends (Lane restart).
        The lane counters clear on the lane reset and on the core reset, as the register map
        says (DR-30). The lane timebase keeps running, because
        only the board reset and the main PLL lock reset it, so the deadlines of seeds in the
@@ -1120,6 +1122,38 @@ register bridge answers a request for a domain in reset with an error.
    * - eth_tx, eth_rx
      - board reset
      - The register bus master and the bridges restart. Outstanding requests are lost.
+
+Lane restart
+~~~~~~~~~~~~
+
+After a lane reset the first header reaches the pins about 200 ns after the reset request
+ends in the simulations. We bound it at 300 ns from the steps in its path, in lane cycles
+of 10 ns and core cycles of 12.5 ns:
+
+.. list-table:: Lane restart
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - ns
+   * - Reset synchronizer release and its fan-out to the lane
+     - 5 lane
+     - 50
+   * - Queue unit-reset handshake, read side request to write side release
+     - 1 lane, 4 core
+     - 60
+   * - Write side release seen on the read side
+     - 3 lane
+     - 30
+   * - Header entries written and seen on the read side
+     - 3 core, 3 lane
+     - 68
+   * - Header start and output pipeline
+     - 5 lane
+     - 50
+   * - Total
+     -
+     - 258
 
 Each reset is tested alone in mid-traffic, with an access in the first cycle
 after it ends (the reset_core, reset_link, reset_link0, reset_link1, reset_link3, reset_lane, reset_lane_cut and
