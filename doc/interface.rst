@@ -985,3 +985,7 @@ the specification (Engine allowance). The idle time runs from the end of each tr
 next header, and every idle symbol in it counts, since the lane needs none between two
 queued regions (Output lane). A region that waits longer while its lane is idle has lost
 records to dispatch, not to its event or its lane.
+
+An overloaded lane must keep sending records that can still meet their deadlines, so in the
+cases that check it, at least 40 % of a lane's symbols from its first region header to the end
+of its last trailer must carry records that the region comparison accepted.

@@ -100,6 +100,11 @@ A run is a case folder with testbench options, named in ``tools/run_tb.py``.
    * - ``+rgmii_skew_ns=d``
      - The RGMII receive data are delayed by d ns against ``rgmii_rxc`` at the pins, or the
        clock by -d ns, as ``SKEW_NS`` of the PHY model does.
+   * - ``+lane_share=P``
+     - A lane that has expected regions fails when less than P percent of its symbols, from
+       its first header to the end of its last trailer, carry accepted records. The runner
+       takes P from the lane share rule of doc/interface.rst (Test-case files). Every run
+       reports the share of every lane.
 
 The Verilator build reads ``rtl/``, ``sim/`` and the Yosys ECP5 cell library, in which a model
 in ``sim/`` replaces the library's module of the same name. Any Verilator warning stops the
@@ -689,6 +694,23 @@ Cases
        write to the converter input and through the converter, and the router's quiet count
        after a link goes down. Neither report has a pass or fail
      - DR-80
+   * - ``lane_overload``
+     - 50 dense events with every link at up to 47 hits and four seeds an event, 0 to 3 slots
+       late. Every window and cut takes the whole cluster of its track, and lane 1 alone
+       covers the grid, so it gets about 115 records an event, twice what it can send. Every
+       event must be filed from every link (EVENTS_SKIPPED 0), no seed or marker lost
+       (SEED.DROPS 0), every region sent, truncated ones by the deadline and idle rules, and
+       the lane must keep at least the lane share of doc/interface.rst (``+lane_share``)
+     - 
+   * - ``lane_overload_four``
+     - the same with smaller clusters, 30 events and about 93 records an event
+     - 
+   * - ``reset_lane_header``
+     - five lane resets 7 us apart at other phases of the slot, in dense traffic on several
+       lanes, so that a reset falls between the two header entries of a region. Every region
+       that leaves must carry its own header, a region cut by a reset must carry a header
+       that is still expected, and a region may be lost only to a reset within its deadline
+     - 
 
 Every other case expects LINKk.MASKED to read 0, except ``reset_core``, whose link counters
 depend on timing.

@@ -487,7 +487,110 @@ static int core_reset_case(Scenario& s, const std::string& name, uint64_t seed, 
   return run_slot;
 }
 
+// LANE OVERLOAD AND LANE RESETS
+// Every layer takes half chips and a cut wider than its window, and one lane covers the grid,
+// so each seed's region goes to that lane alone. The other lanes cover a range half a turn
+// away, which no window reaches. The window is a column and a half either side and one row,
+// so that it fits the eight bins read a layer and holds the whole cluster of its track. The
+// cores of the dense generator are the seeds, and each gets a cluster in every layer that it
+// crosses, so the lane has about twice the records that it can send.
+constexpr int kOverloadLane = 1;
+
+static Scenario lane_overload_case(const std::string& name, uint64_t seed, int events, double cluster_hits) {
+  Random random(seed);
+  Tuning tuning = default_tuning();
+  // Layer 5 keeps whole chips, because its 7 rows of 48 chip columns would need 672 bins
+  // at STRIP_SPLIT 1.
+  for (int layer = 0; layer < kLayers; ++layer) {
+    tuning.split_strip[size_t(layer)] = layer == 5 ? 0 : 1;
+    tuning.interleave[size_t(layer)] = 0;
+    tuning.cut_phi[size_t(layer)] = 0x700;
+    tuning.cut_z[size_t(layer)] = 0x200;
+  }
+  Geometry geometry = build_geometry(tuning);
+  int64_t origin = 0;
+  for (LayerRegs& regs : geometry.config.layer) {
+    origin = std::min(origin, sext(regs.phi_origin, 18));
+    regs.win_phi = uint32_t(-3 * sext(regs.phi_origin, 18) / int64_t(2 * regs.n_phi));
+    regs.win_z = 0x20;
+  }
+  for (int lane = 0; lane < kLanes; ++lane) {
+    const int64_t far = origin + 0x20000;
+    geometry.config.lane_lo[size_t(lane)] = uint32_t(wrap(lane == kOverloadLane ? origin - 8192 : far, 18));
+    geometry.config.lane_hi[size_t(lane)] = uint32_t(wrap(lane == kOverloadLane ? origin + 40000 : far, 18));
+  }
+
+  GenParams gen;
+  make_dense(gen);
+  gen.hits_per_event = kLinks * kMaxLinkLoad;
+  gen.mean_tracks = 7;
+  gen.cluster_hits = cluster_hits;
+  gen.cluster_phi = 6e-3;
+  gen.cluster_cot = 5e-3;
+  Scenario s = base(name, seed, gen, events, 0, random, &geometry);
+
+  // At most four seeds after one slot marker
+  constexpr int kSeedsPerMarker = 4;
+  int seeded = 0;
+  for (const Event& ev : s.events)
+    for (int track : ev.cores) {
+      const int first = random.below(4);
+      for (int step = 0; step < 4; ++step) {
+        const int delay = (first + step) % 4;
+        if (seeds_in_slot(s, s.event_slot(ev.number) + delay) >= kSeedsPerMarker) continue;
+        add_seed(s, ev.number, track, delay, random);
+        ++seeded;
+        break;
+      }
+    }
+  frame_all(s, random);
+
+  const Result result = run_model(s);
+  size_t records = 0;
+  for (const Region& region : result.regions) {
+    check(region.mask == 1u << kOverloadLane, name + ": a region goes to another lane");
+    records += region.records.size();
+  }
+  s.description = std::to_string(events) + " events from the dense generator with every link at up to 47 hits and " +
+                  std::to_string(seeded) + " seeds, four an event where the event has four cores, 0 to 3 slots late "
+                  "and at most four after one slot marker. Every layer has a cut of 700 in phi and 200 in z and a "
+                  "window of a column and a half either side in one row, and layers 0 to 4 have STRIP_SPLIT 1. Lane " +
+                  std::to_string(kOverloadLane) + " covers the whole grid and takes every region, " +
+                  std::to_string(records) + " records in all (" + std::to_string(records / size_t(events)) +
+                  " an event), about twice what it can send. It must truncate late regions at once, while every "
+                  "event is filed from every link and every seed is answered.";
+  return s;
+}
+
+// The five lane resets (RESET bit 6) fall at other phases of the slot, so that at least one
+// lands between the two header entries of a region.
+static Scenario lane_reset_header_case(const std::string& name, uint64_t seed) {
+  constexpr int kFirstResetSlot = 8, kResetSlots = 7, kResets = 5;
+  constexpr std::array<int64_t, kResets> kPhaseNs{{130, 330, 530, 730, 930}};
+  Random random(seed);
+  GenParams gen;
+  make_dense(gen);
+  Scenario s = base(name, seed, gen, kFirstResetSlot + kResetSlots * (kResets - 1) + 6, 0, random);
+  choose_seeds(s, gen, random);
+  std::string phases;
+  for (int i = 0; i < kResets; ++i) {
+    const int slot = kFirstResetSlot + kResetSlots * i;
+    s.script.push_back({int64_t(slot) * kSlotNs + kPhaseNs[size_t(i)], "reset 40"});
+    phases += (i ? i + 1 == kResets ? " and " : ", " : "") + std::to_string(kPhaseNs[size_t(i)]) + " ns into slot " +
+              hex(uint64_t(slot), 1);
+  }
+  frame_all(s, random);
+  s.description = "RESET bit 6 resets the lane domain five times, " + phases + ", in dense traffic from the dense "
+                  "generator at 120 hits with four seeds an event, 0 to 3 slots late, on several lanes. A region "
+                  "near a reset may be lost or cut, and every region that leaves carries its own seed's header.";
+  s.unknown = {"LANE"};
+  return s;
+}
+
 Scenario make_case(const std::string& name, uint64_t seed) {
+  if (name == "reset_lane_header") return lane_reset_header_case(name, seed);
+  if (name == "lane_overload") return lane_overload_case(name, seed, 50, 7.0);
+  if (name == "lane_overload_four") return lane_overload_case(name, seed, 30, 3.0);
   Random random(seed);
   GenParams gen;
   Scenario s;

@@ -48,6 +48,14 @@ module tb_lane_rx
   int dropped_long_seen = 0;
   bit optional_truncated = 1'b0;
 
+  // Lane share: symbols of accepted records against the span from the first header to the
+  // end of the last trailer
+  int      share_symbols = 0;
+  int      regions_loaded = 0;
+  realtime first_header_time = -1.0;
+  realtime last_trailer_end = -1.0;
+  int      share_limit = -1;      // percent, checked when +lane_share is given
+
   function automatic string record_text(input logic [51:0] record);
     if (record[51:48] == 4'd2)
       return $sformatf("%08h", record[31:0]);
@@ -103,6 +111,7 @@ module tb_lane_rx
           tb_error($sformatf("%s line %0d: trailer count %0d but %0d records listed",
                              name, numbers[i], value[7:0], region.records.size()));
         expected.push_back(region);
+        regions_loaded++;
         region = null;
       end else
         bad_line(name, numbers[i], lines[i]);
@@ -118,6 +127,7 @@ module tb_lane_rx
       case_dir = dir;
       load_expected();
     end
+    void'($value$plusargs("lane_share=%d", share_limit));
   end
 
   // WINDOW AND CUT
@@ -380,11 +390,13 @@ module tb_lane_rx
     foreach (got.records[i]) begin
       if (need.exists(got.records[i]) && need[got.records[i]] > 0) begin
         need[got.records[i]]--;
+        share_symbols += int'(got.records[i][51:48]);
         if (seed_end.exists(key) && got.record_end[i] <= seed_end[key] + DEADLINE_NS)
           delivered++;
-      end else if (spare.exists(got.records[i]) && spare[got.records[i]] > 0)
+      end else if (spare.exists(got.records[i]) && spare[got.records[i]] > 0) begin
         spare[got.records[i]]--;
-      else
+        share_symbols += int'(got.records[i][51:48]);
+      end else
         tb_error($sformatf("%s: record %s was not expected here", label,
                            record_text(got.records[i])));
     end
@@ -513,9 +525,11 @@ module tb_lane_rx
       idle_run = '{0, 0, 0, 0};
       tb_note($sformatf("lane %0d: clock stopped", LANE));
       if (current != null || record_length != 0) begin
-        if (reset_start >= 0.0 && $realtime < reset_end + 1000.0)
+        if (reset_start >= 0.0 && $realtime < reset_end + 1000.0) begin
           tb_note($sformatf("lane %0d: region cut by the reset is dropped", LANE));
-        else
+          if (current != null)
+            check_cut_header(current.header, current.header_time);
+        end else
           tb_error($sformatf("lane %0d: clock stopped inside a region", LANE));
         current = null;
         record_length = 0;
@@ -523,6 +537,18 @@ module tb_lane_rx
       end
     end
   end
+
+  // A region cut by a reset is not compared, but a header that was whole before the reset
+  // must still be that of a region that the lane is waiting for.
+  function automatic void check_cut_header(input logic [79:0] header, input realtime header_time);
+    if (header_time + 5 * LANE_SYMBOL_NS > reset_start)
+      return;
+    foreach (expected[i])
+      if (expected[i].header == header)
+        return;
+    tb_error($sformatf("lane %0d: region cut by the reset has header %020h, which no expected region of event %03h has",
+                       LANE, header, header[76:65]));
+  endfunction
 
   // RECORD DECODING
   function automatic void take_symbol(input logic [15:0] symbol, input realtime start);
@@ -557,16 +583,19 @@ module tb_lane_rx
         // ends it. The cut region counts as lost.
         if (current != null) begin
           if (lane_reset_start >= 0.0 && $realtime >= lane_reset_start &&
-              current.header_time < lane_reset_end + LANE_RESET_RELEASE_NS)
+              current.header_time < lane_reset_end + LANE_RESET_RELEASE_NS) begin
             tb_note($sformatf("lane %0d: region of header %020h cut by the lane reset, ended by header %020h",
                               LANE, current.header, value));
-          else
+            check_cut_header(current.header, current.header_time);
+          end else
             tb_error($sformatf("lane %0d: header %020h inside the region of header %020h",
                                LANE, value, current.header));
         end
         current = new();
         current.header = value;
         current.header_time = record_time;
+        if (first_header_time < 0.0)
+          first_header_time = record_time;
         note_idle(record_time, value);
       end
       1: begin
@@ -577,6 +606,7 @@ module tb_lane_rx
         current.trailer = value[15:0];
         current.trailer_time = record_time;
         idle_from = record_time + LANE_SYMBOL_NS;
+        last_trailer_end = idle_from;
         trailer_seen = 1'b1;
         compare_region(current);
         current = null;
@@ -590,6 +620,25 @@ module tb_lane_rx
         current.record_end.push_back(record_time + record_symbols.size() * LANE_SYMBOL_NS);
       end
     endcase
+  endfunction
+
+  // LANE SHARE
+  // With +lane_share=P, a lane that has expected regions must fill at least P percent of its
+  // symbols from its first header to its last trailer with accepted records.
+  function automatic void report_share();
+    int span;
+    real share;
+    span = last_trailer_end > first_header_time && first_header_time >= 0.0 ?
+           $rtoi((last_trailer_end - first_header_time) / LANE_SYMBOL_NS + 0.5) : 0;
+    share = span > 0 ? 100.0 * share_symbols / span : 0.0;
+    if (span > 0)
+      $display("REPORT lane %0d share: %0.1f %% of %0d symbols from the first header to the last trailer carry accepted records",
+               LANE, share, span);
+    else
+      $display("REPORT lane %0d share: no region", LANE);
+    if (share_limit >= 0 && regions_loaded > 0 && share < real'(share_limit))
+      tb_error($sformatf("lane %0d: %0.1f %% of the symbols from the first header to the last trailer carry accepted records, below %0d %%",
+                         LANE, share, share_limit));
   endfunction
 
   // END OF CASE
@@ -616,6 +665,7 @@ module tb_lane_rx
              LANE, ENGINE_WAIT_NS, allowance_needed);
     $display("REPORT lane %0d start: seed to header at least %s, last trailer to header at least %s",
              LANE, least_text(seed_to_header_min), least_text(trailer_to_header_min));
+    report_share();
     $display("REPORT lane %0d gaps: %0d headers right behind a trailer, %0d after one idle symbol, %0d after two, %0d after more",
              LANE, gap_count[0], gap_count[1], gap_count[2], gap_count[3]);
   endfunction

@@ -28,6 +28,7 @@ package tb_pkg;
   realtime reset_end = -1.0;
   realtime lane_reset_start = -1.0; // last lane reset by the host
   realtime lane_reset_end = -1.0;
+  realtime reset_windows [$];       // start and end of every core or lane reset, in pairs
   real     deadline_margin_ns = -1.0;  // from the specification, through the runner
 
   localparam real LANE_SYMBOL_NS = 10.0;
@@ -37,14 +38,22 @@ package tb_pkg;
   // The lane reset ends at the pins after its release synchronizer and the output pipeline.
   localparam real LANE_RESET_RELEASE_NS = 100.0;
 
+  function automatic void note_reset(input realtime start, input realtime finish);
+    reset_windows.push_back(start);
+    reset_windows.push_back(finish);
+  endfunction
+
   // A region may be lost to a core or lane reset if its seed had arrived before the reset
   // ended and its deadline had not passed when the reset began.
   function automatic bit lost_to_reset(input logic [79:0] header);
     int key;
     key = int'({header[76:65], header[64:63]});
-    if (reset_start < 0.0 || !seed_end.exists(key))
+    if (!seed_end.exists(key))
       return 1'b0;
-    return seed_end[key] <= reset_end && seed_end[key] + DEADLINE_NS >= reset_start;
+    for (int i = 0; i + 1 < reset_windows.size(); i += 2)
+      if (seed_end[key] <= reset_windows[i + 1] && seed_end[key] + DEADLINE_NS >= reset_windows[i])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // LOAD AND LATENCY FIGURES

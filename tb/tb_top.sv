@@ -695,6 +695,7 @@ module tb_top;
         if ((hex_value(item.fields[0]) & 80'h41) != 0) begin
           reset_start = $realtime;
           reset_end = $realtime + 64 * 8.0;
+          note_reset(reset_start, reset_end);
         end
         if ((hex_value(item.fields[0]) & 80'h40) != 0) begin
           lane_reset_start = reset_start;
@@ -1731,6 +1732,7 @@ module tb_top;
     end else
       force dut.u_clocks.u_rst_core.rst_in = 1'b0;
     reset_end = $realtime;
+    note_reset(reset_start, reset_end);
     if (short_reset_lane) begin
       lane_reset_start = reset_start;
       lane_reset_end = reset_end;

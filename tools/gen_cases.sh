@@ -49,6 +49,7 @@ cases="$cases late_held_long:27 seed_drops:28 seed_eye:29"
 cases="$cases mask_start:30 mask_commit:31 mask_reset:32"
 cases="$cases occupancy_dense:33 occupancy_clear:34 occupancy_reset_read:35"
 cases="$cases own_slot_47:36"
+cases="$cases lane_overload:37 lane_overload_four:38 reset_lane_header:39"
 
 for entry in $cases; do
     name=${entry%%:*}

@@ -30,6 +30,8 @@ CASE_OPTIONS = {
     "smoke": ["+tables=bus"],
     "occupancy_reset_read": ["+short_reset=41"],
     "own_slot_47": ["+trailer_probe"],
+    "lane_overload": ["+lane_share={lane_share_percent}"],
+    "lane_overload_four": ["+lane_share={lane_share_percent}"],
 }
 
 # Runs of a case with testbench options, named apart from the case folders.
@@ -219,6 +221,7 @@ DOC_FIGURES = {
     "seed_tap_ps": ("doc/io_timing.rst", r"step we take as the family data sheet's nominal (\d+) ps"),
     "seed_window_ns": ("doc/io_timing.rst", r"IDDRX1F takes a pseudo-random bit whenever its data "
                                             r"change within ([\d.]+) ns"),
+    "lane_share_percent": ("doc/interface.rst", r"at least (\d+) % of a lane's symbols"),
     "rgmii_skew_low_ns": ("doc/io_timing.rst", r"limits for this mode are ``SKEW_NS`` of (-?[\d.]+) and"),
     "rgmii_skew_high_ns": ("doc/io_timing.rst", r"limits for this mode are ``SKEW_NS`` of -?[\d.]+ "
                                                 r"and \+?(-?[\d.]+) ns"),
