@@ -234,6 +234,7 @@ module tb_lane_rx
     end
   endfunction
 
+  // The lane sends nothing while it is in reset, so that time is not counted as idle.
   function automatic real idle_after(input realtime from_time, input realtime to_time);
     real idle;
     idle = 0.0;
@@ -242,8 +243,17 @@ module tb_lane_rx
       realtime to;
       from = idle_start[i] > from_time ? idle_start[i] : from_time;
       to = idle_end[i] < to_time ? idle_end[i] : to_time;
-      if (to > from)
+      if (to > from) begin
         idle += to - from;
+        for (int k = 0; k + 1 < lane_down.size(); k += 2) begin
+          realtime down_from;
+          realtime down_to;
+          down_from = lane_down[k] > from ? lane_down[k] : from;
+          down_to = lane_down[k + 1] < to ? lane_down[k + 1] : to;
+          if (down_to > down_from)
+            idle -= down_to - down_from;
+        end
+      end
     end
     return idle;
   endfunction
@@ -529,6 +539,8 @@ module tb_lane_rx
           tb_note($sformatf("lane %0d: region cut by the reset is dropped", LANE));
           if (current != null)
             check_cut_header(current.header, current.header_time);
+          if (idle_from < reset_start)
+            idle_from = reset_start;
         end else
           tb_error($sformatf("lane %0d: clock stopped inside a region", LANE));
         current = null;
@@ -587,6 +599,8 @@ module tb_lane_rx
             tb_note($sformatf("lane %0d: region of header %020h cut by the lane reset, ended by header %020h",
                               LANE, current.header, value));
             check_cut_header(current.header, current.header_time);
+            if (idle_from < lane_reset_start)
+              idle_from = lane_reset_start;
           end else
             tb_error($sformatf("lane %0d: header %020h inside the region of header %020h",
                                LANE, value, current.header));

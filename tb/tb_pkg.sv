@@ -29,6 +29,7 @@ package tb_pkg;
   realtime lane_reset_start = -1.0; // last lane reset by the host
   realtime lane_reset_end = -1.0;
   realtime reset_windows [$];       // start and end of every core or lane reset, in pairs
+  realtime lane_down [$];           // start and end at the pins of every lane reset, in pairs
   real     deadline_margin_ns = -1.0;  // from the specification, through the runner
 
   localparam real LANE_SYMBOL_NS = 10.0;
@@ -41,6 +42,17 @@ package tb_pkg;
   function automatic void note_reset(input realtime start, input realtime finish);
     reset_windows.push_back(start);
     reset_windows.push_back(finish);
+  endfunction
+
+  // Lane resets that overlap are kept as one span.
+  function automatic void note_lane_reset(input realtime start, input realtime finish);
+    if (lane_down.size() != 0 && start <= lane_down[$]) begin
+      if (finish + LANE_RESET_RELEASE_NS > lane_down[$])
+        lane_down[$] = finish + LANE_RESET_RELEASE_NS;
+      return;
+    end
+    lane_down.push_back(start);
+    lane_down.push_back(finish + LANE_RESET_RELEASE_NS);
   endfunction
 
   // A region may be lost to a core or lane reset if its seed had arrived before the reset

@@ -700,6 +700,7 @@ module tb_top;
         if ((hex_value(item.fields[0]) & 80'h40) != 0) begin
           lane_reset_start = reset_start;
           lane_reset_end = reset_end;
+          note_lane_reset(lane_reset_start, lane_reset_end);
         end
         if (item.fields.size() > 1) begin
           bus_busy = 1'b1;
@@ -1736,6 +1737,7 @@ module tb_top;
     if (short_reset_lane) begin
       lane_reset_start = reset_start;
       lane_reset_end = reset_end;
+      note_lane_reset(lane_reset_start, lane_reset_end);
     end
 
     if (item.fields.size() > 1) begin
