@@ -983,8 +983,11 @@ engines. The first term is the seed-to-header latency with a free engine (588.8 
 full_load_120 with the trailer-to-header cuts, runs/fullload-14.md), and the last is two engine periods and a cycle, derived in
 the specification (Engine allowance). The idle time runs from the end of each trailer to the
 next header, and every idle symbol in it counts, since the lane needs none between two
-queued regions (Output lane). A region that waits longer while its lane is idle has lost
-records to dispatch, not to its event or its lane.
+queued regions (Output lane). Time in a lane reset, from the RESET write until the reset has
+ended at the pins (doc/testplan.rst, Lane framing), is not idle, and a region cut by the
+reset keeps its lane busy until the write.
+A region that waits longer while its lane is idle has lost records to dispatch, not to its
+event or its lane.
 
 An overloaded lane must keep sending records that can still meet their deadlines, so in the
 cases that check it, at least 40 % of a lane's symbols from its first region header to the end

@@ -257,7 +257,9 @@ within the runner's time-out, or the last line is not ``TB PASS``.
        trailers must not appear outside one. The one exception is the lane reset (RESET bit 6),
        which cuts the region on the wire without its trailer. After such a reset has begun, a
        header ends a region whose header started before the reset ended at the pins, which we
-       take as 100 ns after its 64 ``eth_clk`` cycles, and the cut region counts as lost.
+       take as 100 ns after its 64 ``eth_clk`` cycles, and the cut region counts as lost. A
+       cut region whose header was whole before the reset began must still carry the header
+       of a region that its lane waits for.
    * - Region order
      - Regions arrive in the order of ``laneN.txt`` and every header equals the expected one.
    * - Records
@@ -475,8 +477,9 @@ The lanes of every reset run are checked as in any other case, so a reset of one
 must not disturb the others.
 
 A region may be lost to a core or lane reset (RESET bits 0 and 6) when its seed ended before
-the reset ended and its deadline had not passed when the reset began. Such a region may be
-missing from the lane, and is reported as a note.
+the reset ended and its deadline had not passed when the reset began, for each reset of the
+case. Such a region may be missing from the lane, and is reported as a
+note.
 
 Short resets
 ~~~~~~~~~~~~
