@@ -103,6 +103,11 @@ A run is a case folder with testbench options, named in ``tools/run_tb.py``.
    * - ``+rgmii_skew_ns=d``
      - The RGMII receive data are delayed by d ns against ``rgmii_rxc`` at the pins, or the
        clock by -d ns, as ``SKEW_NS`` of the PHY model does.
+   * - ``+lane_share=P``
+     - A lane that has expected regions fails when less than P percent of its symbols, from
+       its first header to the end of its last trailer, carry accepted records. The runner
+       takes P from the lane share rule of doc/interface.rst (Test-case files). Every run
+       reports the share of every lane.
 
 The Verilator build reads ``rtl/``, ``sim/`` and the Yosys ECP5 cell library, in which a model
 in ``sim/`` replaces the library's module of the same name. Any Verilator warning stops the
@@ -260,7 +265,9 @@ within the runner's time-out, or the last line is not ``TB PASS``.
        trailers must not appear outside one. The one exception is the lane reset (RESET bit 6),
        which cuts the region on the wire without its trailer. After such a reset has begun, a
        header ends a region whose header started before the reset ended at the pins, which we
-       take as 100 ns after its 64 ``eth_clk`` cycles, and the cut region counts as lost.
+       take as 100 ns after its 64 ``eth_clk`` cycles, and the cut region counts as lost. A
+       cut region whose header was whole before the reset began must still carry the header
+       of a region that its lane waits for.
    * - Region order
      - Regions arrive in the order of ``laneN.txt`` and every header equals the expected one.
    * - Records
@@ -478,8 +485,9 @@ The lanes of every reset run are checked as in any other case, so a reset of one
 must not disturb the others.
 
 A region may be lost to a core or lane reset (RESET bits 0 and 6) when its seed ended before
-the reset ended and its deadline had not passed when the reset began. Such a region may be
-missing from the lane, and is reported as a note.
+the reset ended and its deadline had not passed when the reset began, for each reset of the
+case. Such a region may be missing from the lane, and is reported as a
+note.
 
 Short resets
 ~~~~~~~~~~~~
@@ -714,6 +722,23 @@ Cases
        write to the converter input and through the converter, and the router's quiet count
        after a link goes down. Neither report has a pass or fail
      - DR-80
+   * - ``lane_overload``
+     - 50 dense events with every link at up to 47 hits and four seeds an event, 0 to 3 slots
+       late. Every window and cut takes the whole cluster of its track, and lane 1 alone
+       covers the grid, so it gets about 115 records an event, twice what it can send. Every
+       event must be filed from every link (EVENTS_SKIPPED 0), no seed or marker lost
+       (SEED.DROPS 0), every region sent, truncated ones by the deadline and idle rules, and
+       the lane must keep at least the lane share of doc/interface.rst (``+lane_share``)
+     - 
+   * - ``lane_overload_four``
+     - the same with smaller clusters, 30 events and about 93 records an event
+     - 
+   * - ``reset_lane_header``
+     - five lane resets 7 us apart at other phases of the slot, in dense traffic on several
+       lanes, so that a reset falls between the two header entries of a region. Every region
+       that leaves must carry its own header, a region cut by a reset must carry a header
+       that is still expected, and a region may be lost only to a reset within its deadline
+     - 
 
 Every other case expects LINKk.MASKED to read 0, except ``reset_core``, whose link counters
 depend on timing.
