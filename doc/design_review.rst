@@ -14,7 +14,9 @@ DR-76, DR-78 and DR-79 come from the review of the plan of release 1.1. DR-77 an
 come from the same review and belong to release 1.2, DR-81 from the review of the release
 1.2 latency cuts as built, and DR-82 from the first place and route of release 1.2. DR-83
 and DR-84 come from a reading of the hit router's arbitration cut against the router before
-it, with an equivalence run of the two. A test marked planned does not exist yet, and the
+it, with an equivalence run of the two. DR-85 to DR-89 come from the review of the output overload
+repair of the next release (Truncation in the specification), which worked cases through
+its plan and its RTL with multicast-only testbenches. A test marked planned does not exist yet, and the
 case names are those of tests/cases.
 
 .. list-table:: Findings
@@ -897,3 +899,56 @@ case names are those of tests/cases.
        cycle after a reset must gate it with ``head_valid``.
      - ``tools/router_equiv.sh`` counts the case (``flags_on_empty_head``) with no mismatch,
        and the ABC proof covers it.
+   * - DR-85
+     - high
+     - A skipped region still holds its lane until its engine writes the end entry. Region A
+       on lane 0 has 150 records, sent one every two core cycles while both banks send, so
+       its end entry comes 3.75 us after its header. The skip at its deadline finds no end
+       entry in the half, so later records are dropped as they are written, but the lane
+       sends idle symbols inside A until the end entry arrives. Every region behind A that
+       was due in that time leaves with no record. It takes a region of about 54 records or
+       more on one lane (107 with one bank sending), near twice the 30 hits a lane an event
+       of the requirements.
+     - None in this release. The multicast would have to close the region itself at the
+       skip, with the window-clipped and incomplete flags carried ahead of the end entry,
+       and swallow the engine's end entry later. Listed in the README.
+     - Planned: a case with a 150-record region on one lane followed by small regions. The
+       review's multicast-only run showed it.
+   * - DR-86
+     - medium
+     - The record limit of a half assumes that the lane takes the entries ahead one a cycle,
+       but a skip removes a whole region at once. With the lanes held in reset for 6 us,
+       three regions of 55 records wait in one half, and a region of 5 records written at
+       the end of the hold finds more than 152 entries ahead and loses every record. After
+       the hold the three are skipped in about 37 core cycles, and the small region leaves
+       0.6 us before its deadline with no record.
+     - None. It needs a lane held in reset for microseconds, and the specification counts a
+       region near a lane reset as one that may be cut (Resets). The Truncation section
+       says so.
+     - Planned: a lane hold of 6 us in mid-traffic with large regions in one half.
+   * - DR-87
+     - medium
+     - The 16-bit lane time wraps after 655 us. A lane held in reset for 400 us leaves
+       regions in the buffers 40,000 ticks past their deadlines, which read as ahead in a
+       signed compare, so the multicast never skips them and the lane transmitter sends
+       their records 400 us late. Release 1.2 behaves the same, because its engines held the
+       regions through the hold.
+     - None in this release. A region ordered before the last lane reset could be marked
+       and skipped at its header. Listed in the README.
+     - Planned: lane holds of 400 us and 1 ms, where the testbench's check that no record
+       leaves after 2 us fails.
+   * - DR-88
+     - low
+     - A lane reset while a skip is pending: the end entry of the cut region reaches the
+       lane transmitter outside a region and is ignored, so records that the buffer dropped
+       after the reset are not added to ``DROPPED``.
+     - None. The lane counters restart with the lane reset, and the region is one that the
+       reset cut.
+     - None.
+   * - DR-89
+     - low
+     - The specification said that at most 12 records of a skipped region reach the lane
+       transmitter. With the lane backed up the queue holds 12, the multicast's output
+       register one more and the entry stage another, so 14.
+     - The Truncation section says 14.
+     - Review arithmetic. A unit count is planned.
