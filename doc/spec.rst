@@ -1047,7 +1047,11 @@ leave in time.
 - A buffer half drops a record that finds 152 entries ahead of it, and the rest of that
   region's records in the half. The lane takes at most one entry a core cycle, so the
   record could leave no sooner than 1.9 us after it was written, and it was written well
-  after its seed arrived (588.8 ns at least in full_load_120).
+  after its seed arrived (588.8 ns at least in full_load_120). The argument needs the entries
+  ahead to leave one a cycle. While a lane is held in reset for microseconds, its halves
+  fill with regions that the skip removes at once after the reset, so a record written
+  during the hold can be dropped although it could have left. Such a region counts as one
+  that the lane reset cut (Resets).
 
 The end entry carries the number of records that the buffer dropped on each side, and the
 lane transmitter adds them to ``DROPPED`` and sets the truncated flag. The lane queue lets
