@@ -332,6 +332,7 @@ module multicast_buffer
   // cycle later.
   for (genvar half = 0; half < 2; half++) begin : g_half
     lane_entry_t stage [8];
+    logic [7:0]  stage_end;          // the stage entry at each position is an end entry
     logic [2:0]  stage_head;
     logic        fill, stored, reading, head_end, end_found, fill_drop, stage_store;
     logic [2:0]  end_offset, stage_taken;
@@ -346,7 +347,7 @@ module multicast_buffer
     assign fill = fill_pending && fill_half == 1'(half);
     assign reading = read && read_half == 1'(half);
     assign out_entry[half] = stage[stage_head];
-    assign head_end = stage[stage_head].kind == LQ_END;
+    assign head_end = stage_end[stage_head];
 
     // END ENTRIES IN THE RAM
     // The address of every end entry stored in the RAM, oldest first, so that a skip can
@@ -399,12 +400,14 @@ module multicast_buffer
 
     // While it skips, the stage drops every entry ahead of the head region's end entry in
     // one cycle, and an entry that arrives before that end entry is not stored. Entries
-    // after the end entry belong to the next region and stay.
+    // after the end entry belong to the next region and stay. The end entries are found
+    // from flags of their own, because five reads of the stage would each take a copy of
+    // its LUT RAM.
     always_comb begin
       end_offset = stage_level[half];
       end_found = 1'b0;
       for (int k = 4; k >= 0; k--)
-        if (3'(k) < stage_level[half] && stage[stage_head + 3'(k)].kind == LQ_END) begin
+        if (3'(k) < stage_level[half] && stage_end[stage_head + 3'(k)]) begin
           end_offset = 3'(k);
           end_found = 1'b1;
         end
@@ -421,8 +424,10 @@ module multicast_buffer
                           10'((fill || direct[half]) && fill_drop) + 10'(jumped);
 
     always_ff @(posedge clk) begin
-      if (stage_store)
+      if (stage_store) begin
         stage[stage_head + stage_level[half]] <= stage_in;
+        stage_end[stage_head + stage_level[half]] <= stage_in.kind == LQ_END;
+      end
       if (rst) begin
         wr_ptr[half] <= '0;
         rd_ptr[half] <= '0;
