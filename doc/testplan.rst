@@ -640,10 +640,11 @@ Cases
        about 5 s. The seed eye runs and the RGMII skew runs use it.
      - 
    * - ``seed_drops``
-     - the lanes held in reset for 28 slots by a RESET write every 400 ns, four seeds a slot.
-       Regions of 19 records on lanes 0 and 1 fill the lane buffers, later seeds of empty
-       events fill the seed path, and SEED.DROPS and the missing regions must be those that
-       the model predicts (spec, FIFO depths)
+     - the lanes held in reset for 33 slots by a RESET write every 400 ns, four seeds a slot.
+       Regions of 23 records on lanes 1 and 2 take the lane buffer halves past their record
+       limit, the lane order stops dispatch after 62 regions a lane, later seeds of empty
+       events fill the seed path, and SEED.DROPS (17) and the missing regions must be those
+       that the model predicts (spec, FIFO depths)
      - DR-42
    * - ``mask_start``
      - module 06h masked from the start by MASK0 and MASK_COMMIT in ``config.txt``, so its 12

@@ -175,34 +175,31 @@ static void choose_seeds(Scenario& s, const GenParams& gen, Random& random) {
 }
 
 // SEED FIFO UNDER A LANE HOLD
-// While the lanes are held in reset nothing leaves the lane buffers. Each engine takes seeds,
-// banks in turn, until one region does not fit its half, and then one more for its other
-// bank, whose region cannot leave either because the engine output is blocked. After both
-// engines, the pool takes eight seeds, and from the first seed that finds the pool full the
-// window generator (2), the seed queue (16), the register slice in front of it (2) and the
-// seed receiver's FIFO (32) hold 52 records. Every later record is lost until the lanes
-// return.
-
-// A half takes entries while its block RAM holds fewer than 251, and its four-entry output
-// stage and the lane's output register also fill while the lane is held, so 255 entries
-// always fit. The engine's output register and the registered room can add four more, and
-// the lane register one, so a region that needs more than 260 never completes.
-constexpr int kHalfRoom = 255;
-constexpr int kHalfDepth = 260;
+// While the lanes are held in reset nothing leaves the lane buffers. Each lane stops at the
+// first region of the hold, whose high header entry waits in the lane's output register, and
+// its order takes the next region and 60 more that have not started. Dispatch then waits, so
+// the pool takes eight seeds, and from the first seed that finds the pool full the window
+// generator (2), the seed queue (16), the register slice in front of it (2) and the seed
+// receiver's FIFO (32) hold 52 records. Every later record is lost until the lanes return.
+constexpr int kLaneRegions = 62;
 constexpr int kPoolSeeds = 8;
 constexpr int kHeldRecords = 2 + 16 + 2 + 32;
 constexpr int64_t kLaneReturnNs = 800;
 constexpr int64_t kSeedOffsetNs = 30;   // the testbench's seed link runs 30 ns into each slot
 
-// A region of n records is n + 3 entries. The last whole region of a half must leave room
-// for at least half the next one, so that the other bank's region ends before the engine
-// output blocks, and the next one must overflow the half in every case.
+// The banks of an engine take turns, so a half gets at most 31 of a lane's 62 regions.
+// Records stop at 152 entries and every later region adds its two header entries and its
+// end entry. Those must stay clear of the 249 entries at which a header or end entry holds
+// the engine, or the halves rather than the lane order would stop the hold. Three entries
+// cover the records that pass while the record limit is registered.
+constexpr int kRecordLimit = 152;
+constexpr int kHeaderRoom = 249;
+
 static bool seed_fifo_region_fits(int records) {
-  if (records < 0) return false;
-  const int entries = records + 3;
-  const int whole = kHalfRoom / entries;
-  const int left = kHalfRoom - whole * entries;
-  return (whole + 1) * entries > kHalfDepth && 2 * left >= entries;
+  if (records < 8) return false;
+  const int whole = kRecordLimit / (records + 3);
+  const int most = kRecordLimit + 3 + 3 * ((kLaneRegions + 1) / 2 - whole);
+  return most + 8 <= kHeaderRoom;
 }
 
 static void predict_seed_drops(Scenario& s, int64_t hold_from, int64_t hold_to) {
@@ -210,14 +207,8 @@ static void predict_seed_drops(Scenario& s, int64_t hold_from, int64_t hold_to) 
   s.seed_lost.assign(s.seed_lines.size(), false);
   s.seed_lost_count = 0;
 
-  struct Engine {
-    int bank = 0;
-    bool blocked = false;
-    bool closed = false;
-    std::array<std::array<int, 2>, kLanes> level{};
-  };
-  std::array<Engine, 2> engines;
-  int turn = 0, last_slot = -1, pool = 0, held = 0;
+  std::array<int, kLanes> regions{};
+  int pool = 0, held = 0;
   bool blocking = false;
   int64_t seed_free = 0;
   for (size_t i = 0; i < s.seed_lines.size(); ++i) {
@@ -229,11 +220,6 @@ static void predict_seed_drops(Scenario& s, int64_t hold_from, int64_t hold_to) 
     check(!(end >= hold_to && end < hold_to + kLaneReturnNs), "seed record arrives as the lanes return");
     if (end >= hold_to) break;
 
-    const Region* region = nullptr;
-    if (!line.marker) {
-      auto it = plain.region_of_seed.find(line.seed);
-      if (it != plain.region_of_seed.end()) region = &plain.regions[size_t(it->second)];
-    }
     if (blocking) {
       if (held < kHeldRecords) {
         ++held;
@@ -243,37 +229,15 @@ static void predict_seed_drops(Scenario& s, int64_t hold_from, int64_t hold_to) 
       }
       continue;
     }
-    if (!region) continue;
+    if (line.marker) continue;
+    auto it = plain.region_of_seed.find(line.seed);
+    if (it == plain.region_of_seed.end()) continue;
+    const Region& region = plain.regions[size_t(it->second)];
+    check(seed_fifo_region_fits(int(region.records.size())) || region.records.empty(),
+          "a region of the lane hold could fill a lane buffer half");
 
-    // Both engines are free when a slot starts, so its first seed goes to engine 0. A window
-    // of two or more bins a layer takes longer to read than the 160 ns to the next seed,
-    // which therefore goes to engine 1.
-    if (line.slot != last_slot) turn = 0;
-    last_slot = line.slot;
-
-    if (!(engines[0].closed && engines[1].closed)) {
-      size_t bins = 0;
-      for (const LayerWindow& window : region->windows) bins = std::max(bins, window.bins.size());
-      check(bins >= 2, "a seed of the lane hold reads too few bins to keep the engines in turn");
-      Engine& engine = engines[size_t(engines[size_t(turn)].closed ? 1 - turn : turn)];
-      turn = 1 - turn;
-      if (engine.blocked) {
-        engine.closed = true;
-      } else {
-        const int entries = int(region->records.size()) + 3;
-        for (int lane = 0; lane < kLanes; ++lane) {
-          if (!(region->mask >> lane & 1)) continue;
-          int& level = engine.level[size_t(lane)][size_t(engine.bank)];
-          if (level + entries <= kHalfRoom) {
-            level += entries;
-            continue;
-          }
-          check(level + entries > kHalfDepth && 2 * (kHalfRoom - level) >= entries,
-                "a region meets a lane buffer half near its room limit");
-          engine.blocked = true;
-        }
-      }
-      engine.bank = 1 - engine.bank;
+    if (*std::max_element(regions.begin(), regions.end()) < kLaneRegions) {
+      for (int lane = 0; lane < kLanes; ++lane) regions[size_t(lane)] += region.mask >> lane & 1;
       continue;
     }
     if (pool < kPoolSeeds) {
@@ -283,6 +247,7 @@ static void predict_seed_drops(Scenario& s, int64_t hold_from, int64_t hold_to) 
     blocking = true;
     held = 1;
   }
+  check(blocking, "the lane hold ends before the seed path fills");
 }
 
 // SCENARIOS
@@ -1238,9 +1203,9 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     frame_all(s, random);
 
   } else if (name == "seed_drops") {
-    // Every region of the hold goes to the same lanes with the same records, so each lane
-    // buffer half takes the same number of whole regions whichever engine sends them.
-    constexpr int kHoldSlot = 4, kEmptyEvents = 14, kDrainSlots = 18, kMostFillEvents = 12;
+    // Every region of the hold goes to the same lanes, so the lane order fills at the same
+    // seed whichever engine and bank take the regions.
+    constexpr int kHoldSlot = 4, kEmptyEvents = 23, kDrainSlots = 18, kMostFillEvents = 12;
     make_dense(gen);
     gen.hits_per_event = 60;
     const int events = kHoldSlot + kMostFillEvents + kEmptyEvents + 2 + kDrainSlots + 3;
@@ -1262,7 +1227,7 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     };
 
     // Template region: a core track whose region, with its bins crowded layer by layer,
-    // has a size whose last region in a half overflows it by a wide margin.
+    // has enough records to take the halves past the record limit.
     auto region_records = [&](const Event& event, int number, const SeedParams& p) {
       Scenario probe = s;
       probe.events[size_t(number)] = event;
@@ -1308,8 +1273,9 @@ Scenario make_case(const std::string& name, uint64_t seed) {
       }
     check(seed_fifo_region_fits(records), "seed_drops found no region of a usable size");
 
-    // Each engine takes two regions more than a half holds, four seeds an event.
-    const int fill_events = kHalfRoom / (records + 3) + 1;
+    // Four seeds an event spread over the four halves of a lane, so each half gets about
+    // one region an event and passes the record limit.
+    const int fill_events = kRecordLimit / (records + 3) + 3;
     check(fill_events <= kMostFillEvents, "seed_drops needs more fill events");
     const int hold_last_event = kHoldSlot + fill_events + kEmptyEvents - 1;
     const int hold_end_slot = hold_last_event + 3;
@@ -1338,8 +1304,10 @@ Scenario make_case(const std::string& name, uint64_t seed) {
                     std::to_string(hold_end_slot - kHoldSlot) + " slots while four seeds arrive in every slot. " +
                     "The seeds of events " + hex(uint64_t(kHoldSlot), 1) + " to " +
                     hex(uint64_t(kHoldSlot + fill_events - 1), 1) + " have regions of " + std::to_string(records) +
-                    " records on the same lanes, which fill the lane buffers and stop both engines, and the "
-                    "seeds of the empty events that follow fill the pool, the seed queue and the seed FIFO. " +
+                    " records on the same lanes, which take the lane buffer halves past their record limit, "
+                    "and the seeds of the empty events that follow send regions of a header and an end entry. "
+                    "Each lane stops at the first region of the hold and its order takes 61 more, so dispatch "
+                    "waits and the seeds that follow fill the pool, the seed queue and the seed FIFO. "
                     "The FIFO then drops " + std::to_string(s.seed_lost_count) + " records until the lanes return.";
     s.unknown = {"LANE"};
 
