@@ -247,7 +247,7 @@ static void predict_seed_drops(Scenario& s, int64_t hold_from, int64_t hold_to) 
     blocking = true;
     held = 1;
   }
-  check(blocking, "the lane hold ends before the seed path fills");
+  check(s.seed_lost_count > 0, "the lane hold ends before the seed FIFO drops a record");
 }
 
 // SCENARIOS
