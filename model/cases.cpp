@@ -176,11 +176,12 @@ static void choose_seeds(Scenario& s, const GenParams& gen, Random& random) {
 
 // SEED FIFO UNDER A LANE HOLD
 // While the lanes are held in reset nothing leaves the lane buffers. Each lane stops at the
-// first region of the hold, whose high header entry waits in the lane's output register, and
-// its order takes the next region and 60 more that have not started. Dispatch then waits, so
-// the pool takes eight seeds, and from the first seed that finds the pool full the window
-// generator (2), the seed queue (16), the register slice in front of it (2) and the seed
-// receiver's FIFO (32) hold 52 records. Every later record is lost until the lanes return.
+// first region of the hold, whose first header entry waits in the lane's output register,
+// and its order takes the next region and 60 more that have not started. Dispatch then
+// waits, so the pool takes eight seeds, and from the first seed that finds the pool full the
+// window generator (2), the seed queue (16), the register slice in front of it (2) and the
+// seed receiver's FIFO (32) hold 52 records. Every later record is lost until the lanes
+// return.
 constexpr int kLaneRegions = 62;
 constexpr int kPoolSeeds = 8;
 constexpr int kHeldRecords = 2 + 16 + 2 + 32;
@@ -195,12 +196,15 @@ constexpr int64_t kSeedOffsetNs = 30;   // the testbench's seed link runs 30 ns 
 constexpr int kRecordLimit = 152;
 constexpr int kHeaderRoom = 249;
 
-static bool seed_fifo_region_fits(int records) {
-  if (records < 8) return false;
+static bool half_stays_open(int records) {
   const int whole = kRecordLimit / (records + 3);
   const int most = kRecordLimit + 3 + 3 * ((kLaneRegions + 1) / 2 - whole);
   return most + 8 <= kHeaderRoom;
 }
+
+// The template region also needs enough records that a few events take the halves past
+// the record limit.
+static bool seed_fifo_region_fits(int records) { return records >= 16 && half_stays_open(records); }
 
 static void predict_seed_drops(Scenario& s, int64_t hold_from, int64_t hold_to) {
   const Result plain = run_model(s);
@@ -233,8 +237,7 @@ static void predict_seed_drops(Scenario& s, int64_t hold_from, int64_t hold_to) 
     auto it = plain.region_of_seed.find(line.seed);
     if (it == plain.region_of_seed.end()) continue;
     const Region& region = plain.regions[size_t(it->second)];
-    check(seed_fifo_region_fits(int(region.records.size())) || region.records.empty(),
-          "a region of the lane hold could fill a lane buffer half");
+    check(half_stays_open(int(region.records.size())), "a region of the lane hold could fill a lane buffer half");
 
     if (*std::max_element(regions.begin(), regions.end()) < kLaneRegions) {
       for (int lane = 0; lane < kLanes; ++lane) regions[size_t(lane)] += region.mask >> lane & 1;
