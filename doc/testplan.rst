@@ -45,6 +45,9 @@ A run is a case folder with testbench options, named in ``tools/run_tb.py``.
    * - ``spy_full_load``
      - ``full_load_short``
      - ``+spy``
+   * - ``bridge_clock_stop_phy``
+     - ``bridge_clock_stop``
+     - ``+host=phy``
    * - ``reset_core_short3`` to ``reset_core_short5``
      - ``reset_core``
      - ``+short_reset=3`` to ``+short_reset=5``
@@ -221,9 +224,14 @@ Times and numbers in ``events.txt`` are hexadecimal, as in every case file.
        write is read back.
    * - ``X t access R a [v]``, ``X t access W a d``
      - the same access without a reset
-   * - ``X t write a d``, ``X t read a [v | err]``
+   * - ``X t write a d``, ``X t read a [v | err | down]``
      - one transfer without retry or read-back. A read is compared with v, must be answered
-       with ``err`` when err is given, and is only reported otherwise
+       with ``err`` when err is given, with ``err`` within 8 ``eth_clk`` cycles of the
+       request when down is given (within the 256 cycles of the bus time-out through the
+       PHY), and is only reported otherwise
+   * - ``X t machine_clock_stop``, ``X t machine_clock_start``
+     - hold or release the machine clock. The main PLL drops its lock three periods after
+       the clock stops, and the testbench treats the stop as a core and lane reset
 
 With ``+host=phy`` the ID, configuration, STATUS and counter accesses go through the PHY,
 and the configuration is written as above. A case whose script has an access after a reset
@@ -629,6 +637,12 @@ Cases
      - the seed link sends only idle words for twelve slots with link 2 at 47 hits, and every
        event is filed as in an ordinary run
      - DR-21
+   * - ``marker_timeout``
+     - the seed link stays locked and sends only idle words for 24 slots while the four hit
+       links send an event every slot, link 2 with 47 hits. The E+4 hold must stop waiting
+       160 core cycles after the last marker, so every event is filed one a slot and no link
+       FIFO overflows
+     - 
    * - ``late_held_long``
      - link 3 sends the last 36 of its 47 hits of event 8 and the trailer in slot 9, so event 9
        opens late in its slot, and a seed for event 5 four slots late must be expired while
@@ -679,6 +693,17 @@ Cases
        write must not wait for it. The counts start from zero at the reset, and layer 4 is
        read whole after the case
      - DR-4, DR-15
+   * - ``bridge_clock_stop``
+     - the machine clock stops for 6 us after the last region, and the host reads ID twice
+       and LANE0.REGIONS while it is stopped. Each read must get ``err`` within 8 ``eth_clk``
+       cycles. The layer and lane counters read 0 after the clock returns
+     - 
+   * - ``spy_reset_core``
+     - run with ``+spy``. A core reset 300 ns into slot 8, while event 8 is captured, and a
+       re-arm without run in slot 10. The records of events from the reset slot on may be
+       missing or cut, and every record that the ring holds without its last part must end
+       with a part that carries the truncated flag
+     - 
    * - ``own_slot_47``
      - eight dense events in which link 2 carries 47 hits that end in layer 5, and one seed
        right behind the slot marker in events 1, 3, 5 and 7, each on an idle lane. Run with
@@ -903,7 +928,7 @@ between the two clocks drifts through every value.
 Each ``t_req`` is matched to its request by direction, address and data. In every case the
 testbench fails on an answer while ``m_req`` is low, two answers to one request, a request
 that reaches the target twice, and ``m_ack`` for a request that the target never answered.
-``tb/unit/bridge/run.sh`` builds one binary and runs the 14 cases, and ``make test`` runs it as
+``tb/unit/bridge/run.sh`` builds one binary and runs the 16 cases, and ``make test`` runs it as
 the step ``unit_bridge`` (16 s with the build). A case listed as ``unit_bridge/NAME`` in
 ``tests/known_misses.txt`` is excused only when every ``ERROR`` line holds the fragment of
 its reason in backquotes.
@@ -949,6 +974,14 @@ its reason in backquotes.
    * - ``board_reset``
      - ``m_rst`` with a target reset of 16 to 64 target cycles, released in either order
      - pass
+   * - ``clock_stop``
+     - 60 stops of the target clock, with the root reset raised at the stop and the flag
+       taken from it and the registered reset copy. In every other round a request is out at
+       the stop, 1 to 59 ns behind ``m_req``, and must get ``m_err`` and never reach the
+       target. Requests while the clock is stopped must get ``m_err`` within 4 cycles. The
+       clock returns with the copy rising on its first edge, and the requests after it are
+       those of target_down
+     - pass, ``m_err`` after 3 cycles
 
 short_reset and master_reset were listed as known misses until the fixes of DR-50 and
 DR-51:
@@ -962,6 +995,13 @@ DR-51:
 - A reset of the master side alone cleared its toggle and left the target's set, so the
   next request was lost, sent twice or answered with the aborted one's data. The master now
   keeps its toggle and waits for the cut transfer's answer.
+
+clock_stop gives the bridge the down flag that the specification asks for, with the root
+reset in it. With the flag taken from the registered copy alone, as ``jroi_top`` of release
+1.2 wires it, both clock_stop cases fail with ``no down flag 16 eth_clk cycles after the
+target clock stopped``. A request whose ``t_req`` was raised just before the stop is taken
+by the target on the first edge after the clock returns, before its reset copy rises, and
+the case allows this because that reset clears what the request did.
 
 The short_reset miss also hid 8 (core) and 7 (lane) errors of the testbench itself. A reset
 that was over before its cut read had been answered skipped the steps after a reset, and the
