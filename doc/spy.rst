@@ -119,8 +119,13 @@ flag are in the part header, and its seed parameters equal those of the seed rec
 the same event and seed number, so a reader rebuilds the header from the two. A fault that
 changes the parameters between the seed stream and the lane is therefore not seen by the
 spy. The region trailer is not captured either, because the lane transmitter builds it.
-Its flags are in the part header, and the hit count is the number of records. Whether the
-lane truncated the region at its deadline is not seen by the spy.
+Its flags are in the part header, and the hit count is the number of records.
+
+A lane record holds the hit records that the multicast passed to its lane queue. A region
+that the multicast cut (specification, section Truncation) therefore lacks
+the records that the multicast dropped, and it still holds the records that the lane
+transmitter dropped after the queue. Whether and where a region was truncated is not seen
+by the spy.
 
 The parts of one record are in order, but parts of other records can lie between them.
 A reader joins the parts with the same source and bits 23..8 until the one with the last

@@ -352,12 +352,17 @@ The ring is read from word 0 to WRITE_POINTER with operations ``10h`` of 256 wor
 word must equal the SRAM model's word at its address. Every part must open with a header
 (Ah) and stay in its page. The parts of a source and tag (bits 23..8) are joined until the
 last flag, and each record must be one that the case expects, with the same tag: link and
-seed words equal, each lane hit record one of the region's, every ``R`` record present. The
+seed words equal, each lane hit record one of the region's, each used once. A lane record
+is paired with the next region of its lane and header that the lane receiver closed. It
+must hold every record that the lane sent in that region, and every ``R`` record unless
+the region's trailer has the truncated flag or a reset cut the region, because the
+multicast drops the records of a late region before the lane queue that the spy listens
+to. A region that never came counts as cut when a reset may have lost it. The
 region header rebuilt from the part header and the seed record of the ring with the same
 event and seed number must equal the case's header. A record that the spy truncated (part
 header bit 26) must hold a prefix of the expected words, or for a lane a part of the
-region's records. The records truncated and the records of the case missing from
-the ring must add up to DROPPED, which counts both, and a missing record fails the run when
+region's records, and need not hold what the lane sent. The records truncated and the
+records of the case missing from the ring must add up to DROPPED, which counts both, and a missing record fails the run when
 DROPPED is 0. SPY_STATUS must read frozen and readable with the host as the cause, WRAPS 0,
 and RECORDS the records found. After a lane reset the records of events up to the slot after
 the reset may be missing or truncated, because the ring restarts, and DROPPED is not

@@ -306,6 +306,7 @@ module tb_lane_rx
     string label;
 
     regions_seen++;
+    keep_lane_region(LANE, got.header, got.trailer[12], got.records);
     measure_start(got);
     records_seen += got.records.size();
     foreach (got.records[i])
@@ -513,9 +514,11 @@ module tb_lane_rx
       idle_run = '{0, 0, 0, 0};
       tb_note($sformatf("lane %0d: clock stopped", LANE));
       if (current != null || record_length != 0) begin
-        if (reset_start >= 0.0 && $realtime < reset_end + 1000.0)
+        if (reset_start >= 0.0 && $realtime < reset_end + 1000.0) begin
           tb_note($sformatf("lane %0d: region cut by the reset is dropped", LANE));
-        else
+          if (current != null)
+            keep_lane_region(LANE, current.header, 1'b1, current.records);
+        end else
           tb_error($sformatf("lane %0d: clock stopped inside a region", LANE));
         current = null;
         record_length = 0;
@@ -557,10 +560,11 @@ module tb_lane_rx
         // ends it. The cut region counts as lost.
         if (current != null) begin
           if (lane_reset_start >= 0.0 && $realtime >= lane_reset_start &&
-              current.header_time < lane_reset_end + LANE_RESET_RELEASE_NS)
+              current.header_time < lane_reset_end + LANE_RESET_RELEASE_NS) begin
             tb_note($sformatf("lane %0d: region of header %020h cut by the lane reset, ended by header %020h",
                               LANE, current.header, value));
-          else
+            keep_lane_region(LANE, current.header, 1'b1, current.records);
+          end else
             tb_error($sformatf("lane %0d: header %020h inside the region of header %020h",
                                LANE, value, current.header));
         end

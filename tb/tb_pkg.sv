@@ -47,6 +47,29 @@ package tb_pkg;
     return seed_end[key] <= reset_end && seed_end[key] + DEADLINE_NS >= reset_start;
   endfunction
 
+  // REGIONS RECEIVED
+  // Each lane receiver keeps the regions it closed in arrival order, by lane and header. A
+  // region is cut when its trailer has the truncated flag or a reset ended it early.
+  class lane_region_t;
+    bit          cut;
+    logic [51:0] records [$];       // {symbols, value}
+  endclass
+
+  lane_region_t lane_regions [string][$];
+
+  function automatic string lane_region_key(input int lane, input logic [79:0] header);
+    return $sformatf("%0d %020h", lane, header);
+  endfunction
+
+  function automatic void keep_lane_region(input int lane, input logic [79:0] header,
+                                           input bit cut, input logic [51:0] records [$]);
+    lane_region_t region;
+    region = new();
+    region.cut = cut;
+    region.records = records;
+    lane_regions[lane_region_key(lane, header)].push_back(region);
+  endfunction
+
   // LOAD AND LATENCY FIGURES
   longint  hits_sent [4] = '{0, 0, 0, 0};
   int      link_events [4] = '{0, 0, 0, 0};  // event headers sent

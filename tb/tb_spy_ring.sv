@@ -179,16 +179,22 @@ module tb_spy_ring;
     return 1'b1;
   endfunction
 
-  // A lane record matches when each hit record is one of the region's, each used once.
-  // Every required one must be there unless the record was cut.
+  // A lane record matches when each hit record is one of the region's, each used once. The
+  // spy takes the records that the multicast passed to the lane queue, so every required one
+  // must be there unless the spy cut the record or the lane cut the region, and every record
+  // that the lane sent must be there unless the spy cut the record.
   function automatic bit lane_matches(input logic [35:0] got [$], input record_t want,
-                                      input bit truncated, output string why);
+                                      input bit truncated, input bit lane_cut,
+                                      input logic [72:0] sent [$], output bit short,
+                                      output string why);
     logic [72:0] required [$];
     logic [72:0] optional [$];
+    logic [72:0] kept [$];
     logic [72:0] unit;
     int position;
     int found;
     why = "";
+    short = 1'b0;
     required = want.required;
     optional = want.optional;
     position = 0;
@@ -200,6 +206,7 @@ module tb_spy_ring;
         unit = {1'b0, got[position], 36'h0};
         position += 1;
       end
+      kept.push_back(unit);
       found = -1;
       foreach (required[i])
         if (found < 0 && required[i] === unit)
@@ -217,16 +224,51 @@ module tb_spy_ring;
       end
       optional.delete(found);
     end
-    if (required.size() != 0 && !truncated) begin
-      why = $sformatf("%0d hit records missing", required.size());
+    if (required.size() != 0 && !truncated && !lane_cut) begin
+      why = $sformatf("%0d hit records missing and the lane did not cut the region",
+                      required.size());
       return 1'b0;
     end
+    short = required.size() != 0;
+    if (truncated)
+      return 1'b1;
+    foreach (sent[s]) begin
+      found = -1;
+      foreach (kept[i])
+        if (found < 0 && kept[i] === sent[s])
+          found = i;
+      if (found < 0) begin
+        why = $sformatf("hit record %h left on the lane but is not in the record", sent[s][71:0]);
+        return 1'b0;
+      end
+      kept.delete(found);
+    end
     return 1'b1;
+  endfunction
+
+  // The region that a lane record stands for is the next one of its lane and header that
+  // the lane receiver closed. A region that never came counts as cut when a reset may have
+  // lost it, as the lane check allows.
+  function automatic void lane_region(input int lane, input logic [79:0] header, input int index,
+                                      output bit cut, output logic [72:0] sent [$]);
+    string key;
+    lane_region_t region;
+    key = lane_region_key(lane, header);
+    sent = {};
+    if (!lane_regions.exists(key) || index >= lane_regions[key].size()) begin
+      cut = lost_to_reset(header);
+      return;
+    end
+    region = lane_regions[key][index];
+    cut = region.cut;
+    foreach (region.records[i])
+      sent.push_back(hit_unit(region.records[i][47:0], region.records[i][51:48] == 4'd3));
   endfunction
 
   int records_seen;
   int parts_seen;
   int truncated_seen;
+  int short_seen;                         // lane records short of the region, the lane cut it
 
   // The ring is read from word 0 to the write pointer. Every part opens with a header word,
   // and the parts with one source and tag are joined until the one with the last flag. A
@@ -249,10 +291,16 @@ module tb_spy_ring;
     int key;
     int found;
     string why;
+    string region_key;
+    int    regions_used [string];     // lane regions already paired with a lane record
+    bit    lane_cut;
+    bit    short;
+    logic [72:0] sent [$];
 
     records_seen = 0;
     parts_seen = 0;
     truncated_seen = 0;
+    short_seen = 0;
     captured_events.delete();
     position = 0;
     while (position < ring.size()) begin
@@ -318,8 +366,15 @@ module tb_spy_ring;
             expected[e].event_number == got[g].event_number &&
             expected[e].region == got[g].region) begin
           if (got[g].source >= 8) begin
-            if (lane_matches(got[g].words, expected[e], got[g].may_miss, why))
+            region_key = lane_region_key(got[g].source - 8, expected[e].header);
+            lane_region(got[g].source - 8, expected[e].header,
+                        regions_used.exists(region_key) ? regions_used[region_key] : 0,
+                        lane_cut, sent);
+            if (lane_matches(got[g].words, expected[e], got[g].may_miss, lane_cut, sent, short,
+                             why)) begin
               found = e;
+              short_seen += int'(short && !got[g].may_miss);
+            end
           end else if (same_words(got[g].words, expected[e].words, got[g].may_miss)) begin
             found = e;
           end else begin
@@ -337,6 +392,8 @@ module tb_spy_ring;
       // A region whose seed record is not in the ring cannot be rebuilt, and the missing
       // seed record is judged with the others below.
       if (got[g].source >= 8) begin
+        region_key = lane_region_key(got[g].source - 8, expected[found].header);
+        regions_used[region_key] = regions_used.exists(region_key) ? regions_used[region_key] + 1 : 1;
         key = 4 * got[g].event_number + got[g].region / 32;
         if (!seed_fields.exists(key)) begin
           tb_note($sformatf("spy region of source %0d event %03h has no seed record",
@@ -385,8 +442,8 @@ module tb_spy_ring;
       return;
     end
     per_event = real'(words) / real'(captured_events.size());
-    $display("REPORT spy: %0d words, %0d parts, %0d records (%0d truncated) for %0d events, %0.1f words an event, %0.0f events in the ring",
-             words, parts_seen, records_seen, truncated_seen, captured_events.size(), per_event,
+    $display("REPORT spy: %0d words, %0d parts, %0d records (%0d truncated, %0d lane records short of a region that its lane cut) for %0d events, %0.1f words an event, %0.0f events in the ring",
+             words, parts_seen, records_seen, truncated_seen, short_seen, captured_events.size(), per_event,
              real'(RING_WORDS) / per_event);
     if (real'(RING_WORDS) / per_event < real'(DEPTH_EVENTS))
       tb_error($sformatf("the ring holds %0.0f events at %0.1f words an event, fewer than %0d",
