@@ -326,6 +326,7 @@ module tb_lane_rx
     string label;
 
     regions_seen++;
+    keep_lane_region(LANE, got.header, got.trailer[12], got.records);
     measure_start(got);
     records_seen += got.records.size();
     foreach (got.records[i])
@@ -537,8 +538,10 @@ module tb_lane_rx
       if (current != null || record_length != 0) begin
         if (reset_start >= 0.0 && $realtime < reset_end + 1000.0) begin
           tb_note($sformatf("lane %0d: region cut by the reset is dropped", LANE));
-          if (current != null)
+          if (current != null) begin
             check_cut_header(current.header, current.header_time);
+            keep_lane_region(LANE, current.header, 1'b1, current.records);
+          end
           if (idle_from < reset_start)
             idle_from = reset_start;
         end else
@@ -599,6 +602,7 @@ module tb_lane_rx
             tb_note($sformatf("lane %0d: region of header %020h cut by the lane reset, ended by header %020h",
                               LANE, current.header, value));
             check_cut_header(current.header, current.header_time);
+            keep_lane_region(LANE, current.header, 1'b1, current.records);
             if (idle_from < lane_reset_start)
               idle_from = lane_reset_start;
           end else
