@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
+source tools/known_misses.sh
 source tools/unit_bench.sh
 out=build/query/unit
 mkdir -p "$out"
@@ -11,7 +12,7 @@ sources="rtl/jroi_pkg.sv rtl/window_gen.sv rtl/fine_cut.sv rtl/query_engine.sv r
   rtl/query_engines.sv tb/unit/query/tb_query.sv"
 tests=("$@")
 [ ${#tests[@]} -eq 0 ] && tests=(random expiry layer_wait busy_order order_full lane_mask clip cut_edge
-                                 slot_rule no_open latency random@5 slot_rule@1
+                                 slot_rule no_open latency skip_engine skip_buffer random@5 slot_rule@1
                                  window_widen window_edge window_cap window_random)
 
 bench_errors='^ERROR'
@@ -52,7 +53,7 @@ for entry in "${tests[@]}"; do
   else
     echo "FAIL $name: build failed" > "$log"
   fi
-  bench_verdict "$entry" "$log" "" 1 "$name"
+  bench_verdict "$entry" "$log" "$(known_miss_reason unit_query "$entry")" 1 "$name"
 done
 
 bench_summary

@@ -59,8 +59,22 @@ module tb_query
   logic         lane_valid [NUM_LANES];
   logic         lane_ready [NUM_LANES];
 
-  // The lane time stays at 0 and every deadline lies ahead of it, so no region is late here.
+  // LANE TIME
+  // The lane time stays at 0 unless a skip case runs it, and then it counts at 100 MHz and
+  // is gray coded at the lane clock edge as the lane timebase sends it. Every deadline of the
+  // other cases lies at least 64 cycles ahead of 0, so no region is late there.
+  logic lane_clk = 1'b0;
+  bit   lane_time_running = 1'b0;
+  logic [TIME_BITS-1:0] lane_time = '0;
   logic [TIME_BITS-1:0] lane_time_gray = '0;
+
+  always #5 lane_clk = !lane_clk;
+
+  always @(posedge lane_clk)
+    if (lane_time_running) begin
+      lane_time <= lane_time + 1'b1;
+      lane_time_gray <= (lane_time + 1'b1) ^ ((lane_time + 1'b1) >> 1);
+    end
 
   logic         cnt_expired, cnt_no_lane;
   logic [NUM_LAYERS-1:0] cnt_clipped;
@@ -72,9 +86,19 @@ module tb_query
   int windows_seen = 0;              // seeds through dispatch
   string test_name = "random";
 
+  // Late-region errors have their own print limit, so that they never hide another error.
+  int late_errors = 0;
+
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 30)
+    if (errors - late_errors <= 30)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void fail_late(input string message);
+    errors++;
+    late_errors++;
+    if (late_errors <= 10)
       $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
@@ -500,6 +524,7 @@ module tb_query
   bit end_of_window = 1'b0;          // legal seeds sent at the end of slot E+3
   int phi_low = 32'h0A000, phi_high = 32'h26000;
   bit edge_cut = 1'b0;               // one seed a slot, for its own event, words on the cut
+  int deadline_min = 0, deadline_max = 0;  // lane cycles after the send, while the lane time runs
   bit driver_done = 1'b0;
   int seeds_before_marker [int];
 
@@ -522,7 +547,9 @@ module tb_query
     s.kappa = pick(-200, 200);
     s.cot = pick(-400, 400);
     s.phi0 = pick(phi_low, phi_high);
-    s.deadline = pick(1, 32767);
+    s.deadline = pick(64, 32767);
+    if (lane_time_running)
+      s.deadline = int'(TIME_BITS'(int'(lane_time) + pick(deadline_min, deadline_max)));
     kind = pick(0, 99);
     if (kind < gap_seeds) begin
       s.phi0 = pick(32'h3C800, 32'h3F000);
@@ -655,6 +682,108 @@ module tb_query
     return -1;
   endfunction
 
+  // REGIONS AS WRITTEN TO A BUFFER HALF
+  class region_write_t;
+    logic [47:0] header_low;
+    int          written;            // entries written, records dropped on write included
+    bit          end_written;
+  endclass
+
+  // LATE REGIONS
+  // The multicast sees the lane time through two synchronizer stages and a conversion
+  // register, a lane cycle after the count at worst, and its decision needs a register and
+  // the port register. TIME_LAG covers those 72.5 ns, so a record may first appear at the
+  // port until the lane time is SKIP_AHEAD - TIME_LAG cycles short of its deadline. A
+  // region is late from the first cycle past that point, and its end entry and the next
+  // header are timed in cycles in which the port could move.
+  localparam int SKIP_AHEAD = 9;
+  localparam int TIME_LAG = 8;
+  localparam int SKIP_LIMIT = 8;     // free port cycles from the skip to the end entry
+  localparam int NEXT_LIMIT = 6;     // free port cycles from that end entry to the next header
+  localparam int STAGE_ENTRIES = 5;  // output stage of a buffer half
+
+  bit strict_accept = 1'b1;          // headers and end entries must not wait either
+  bit drops_allowed = 1'b0;
+  int dropped_write = 0, dropped_read = 0, truncated_regions = 0;
+  int late_regions = 0, record_margin_min = 1 << 30, next_wait_max = 0;
+  int skip_wait_max [4] = '{default: 0};
+  int late_headers = 0;              // regions late as their header reached the port
+  int next_checked = 0;
+  int ends_ahead_of_engine = 0;      // end entries at the port before the engine wrote them
+  int late_at [4] = '{default: 0};   // end entry in the engine, the RAM, the output stage, the port
+  string late_place [4] = '{"engine", "RAM", "output stage", "port"};
+
+  bit            port_held [NUM_LANES];
+  region_write_t port_region [NUM_LANES];
+  int            port_count [NUM_LANES];      // entries of the region presented so far
+  bit            end_presented [NUM_LANES];
+  longint        late_from [NUM_LANES];
+  int            late_wait [NUM_LANES];
+  int            late_kind [NUM_LANES];
+  bit            late_on_header [NUM_LANES];
+  longint        header_taken [NUM_LANES];
+  bit            next_due [NUM_LANES];
+  int            next_wait [NUM_LANES];
+
+  // Lane cycles from now to the deadline of the region on the lane, or a large number outside one.
+  function automatic int margin_of(input int lane);
+    if (monitor_state[lane] != EXPECT_BODY || current_seed[lane] < 0 ||
+        current_seed[lane] >= seeds.size())
+      return 1 << 20;
+    return int'($signed(TIME_BITS'(seeds[current_seed[lane]].deadline - int'(lane_time))));
+  endfunction
+
+  // DISPATCH ORDER AND BUFFER WRITES
+  // Each lane must take whole regions in dispatch order, and each half holds its regions
+  // in the order its engine bank wrote them, so the source half of every region at the
+  // lane port follows from the order pushes and the buffer writes.
+  region_write_t half_regions [NUM_LANES][2 * NUM_ENGINES][$];
+  int dispatched [NUM_LANES][$];     // 2 * engine + bank
+  region_write_t half_writing [NUM_LANES][2 * NUM_ENGINES];
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (dut.u_multicast.order_push)
+        for (int lane = 0; lane < NUM_LANES; lane++)
+          if (dut.u_multicast.order_mask[lane])
+            dispatched[lane].push_back(2 * int'(dut.u_multicast.order_engine) +
+                                       int'(dut.u_multicast.order_bank));
+      for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+        lane_entry_t entry;
+        entry = dut.u_multicast.in_entry[engine];
+        if (dut.u_multicast.in_valid[engine] && !dut.u_multicast.in_accept[engine]) begin
+          if (entry.kind == LQ_SHORT || entry.kind == LQ_LONG)
+            fail($sformatf("engine %0d: record refused by the multicast", engine));
+          else if (strict_accept)
+            fail($sformatf("engine %0d: %s refused by the multicast", engine, entry.kind.name()));
+        end
+        if (dut.u_multicast.in_valid[engine] && dut.u_multicast.in_accept[engine])
+          for (int lane = 0; lane < NUM_LANES; lane++)
+            if (dut.u_multicast.in_mask[engine][lane]) begin
+              int half;
+              half = 2 * engine + int'(dut.u_multicast.in_bank[engine]);
+              if (entry.kind == LQ_HEADER_LO) begin
+                region_write_t region;
+                region = new;
+                region.header_low = entry.data;
+                region.written = 1;
+                region.end_written = 1'b0;
+                half_regions[lane][half].push_back(region);
+                half_writing[lane][half] = region;
+              end else if (half_writing[lane][half] == null) begin
+                fail($sformatf("engine %0d lane %0d: %s written outside a region", engine, lane,
+                               entry.kind.name()));
+              end else begin
+                half_writing[lane][half].written++;
+                if (entry.kind == LQ_END) begin
+                  half_writing[lane][half].end_written = 1'b1;
+                  half_writing[lane][half] = null;
+                end
+              end
+            end
+      end
+    end
+
   function automatic int next_seed_of_event(input int lane, input int event_number);
     for (int index = next_region[lane]; index < seeds.size(); index++)
       if (seeds[index].mask[lane] && !region_done[lane].exists(index) &&
@@ -665,7 +794,95 @@ module tb_query
 
   always @(posedge clk)
     if (!rst)
-      for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        bit port_free;
+        port_free = lane_ready[lane] || !lane_valid[lane];
+
+        // first cycle of an entry at the port
+        if (lane_valid[lane] && !port_held[lane]) begin
+          lane_entry_t entry;
+          entry = lane_entry[lane];
+          if (entry.kind == LQ_HEADER_LO) begin
+            if (next_due[lane]) begin
+              next_checked++;
+              next_wait_max = next_wait[lane] > next_wait_max ? next_wait[lane] : next_wait_max;
+              if (next_wait[lane] > NEXT_LIMIT)
+                fail($sformatf("lane %0d: next region %0d free cycles after a skipped one", lane,
+                               next_wait[lane]));
+              next_due[lane] = 1'b0;
+            end
+            port_region[lane] = null;
+            if (dispatched[lane].size() == 0) begin
+              fail($sformatf("lane %0d: region at the port that was never dispatched", lane));
+            end else begin
+              int half;
+              half = dispatched[lane].pop_front();
+              if (half_regions[lane][half].size() == 0)
+                fail($sformatf("lane %0d: region at the port before engine %0d bank %0d wrote it",
+                               lane, half / 2, half % 2));
+              else
+                port_region[lane] = half_regions[lane][half].pop_front();
+              if (port_region[lane] != null && port_region[lane].header_low !== entry.data)
+                fail($sformatf("lane %0d: header %h out of dispatch order, expected %h from engine %0d bank %0d",
+                               lane, entry.data, port_region[lane].header_low, half / 2, half % 2));
+            end
+            port_count[lane] = 0;
+            end_presented[lane] = 1'b0;
+            late_from[lane] = -1;
+          end
+          if ((entry.kind == LQ_SHORT || entry.kind == LQ_LONG) &&
+              monitor_state[lane] == EXPECT_BODY && current_seed[lane] >= 0) begin
+            int margin;
+            margin = margin_of(lane);
+            record_margin_min = margin < record_margin_min ? margin : record_margin_min;
+            if (margin <= SKIP_AHEAD - TIME_LAG)
+              fail_late($sformatf("lane %0d: late region of seed %0d sends a record at lane time %h, deadline %h%s",
+                             lane, current_seed[lane], lane_time,
+                             16'(seeds[current_seed[lane]].deadline),
+                             late_from[lane] < 0 || late_on_header[lane] ?
+                             ", late at its header" : ""));
+          end
+          if (entry.kind == LQ_END) begin
+            end_presented[lane] = 1'b1;
+            if (late_from[lane] >= 0) begin
+              if (late_wait[lane] > skip_wait_max[late_kind[lane]])
+                skip_wait_max[late_kind[lane]] = late_wait[lane];
+              if (late_wait[lane] > SKIP_LIMIT)
+                fail_late($sformatf("lane %0d: late region of seed %0d ends %0d free cycles after the skip point (end entry in the %s)",
+                               lane, current_seed[lane], late_wait[lane], late_place[late_kind[lane]]));
+            end
+          end
+          port_count[lane]++;
+        end
+        port_held[lane] = lane_valid[lane] && !lane_ready[lane];
+
+        // skip point of the region on the port
+        if (late_from[lane] >= 0 && !end_presented[lane] && port_free)
+          late_wait[lane]++;
+        if (next_due[lane] && port_free)
+          next_wait[lane]++;
+        if (monitor_state[lane] == EXPECT_BODY && current_seed[lane] >= 0 &&
+            late_from[lane] < 0 && !end_presented[lane] &&
+            margin_of(lane) <= SKIP_AHEAD - TIME_LAG) begin
+          int place, remaining;
+          late_from[lane] = cycle;
+          late_wait[lane] = 0;
+          late_regions++;
+          remaining = port_region[lane] == null ? 0 : port_region[lane].written - port_count[lane];
+          if (port_region[lane] != null && !port_region[lane].end_written)
+            place = 0;
+          else if (remaining > STAGE_ENTRIES)
+            place = 1;
+          else if (remaining > 0)
+            place = 2;
+          else
+            place = 3;
+          late_at[place]++;
+          late_kind[lane] = place;
+          late_on_header[lane] = cycle == header_taken[lane] + 1;
+          late_headers += cycle == header_taken[lane] + 1;
+        end
+
         if (lane_valid[lane] && lane_ready[lane]) begin
           lane_entry_t entry;
           entry = lane_entry[lane];
@@ -684,6 +901,7 @@ module tb_query
                 fail($sformatf("lane %0d: %s after the header's low part", lane,
                                entry.kind.name()));
               header = {entry.data[31:0], header_low[lane]};
+              header_taken[lane] = cycle;
               index = next_seed_of_event(lane, int'(header[76:65]));
               current_seed[lane] = index;
               if (index < 0) begin
@@ -741,19 +959,41 @@ module tb_query
                 if (index >= 0) begin
                   seed_info_t s;
                   bit clipped;
+                  int missing, dropped;
                   s = seeds[index];
                   clipped = 1'b0;
+                  missing = 0;
                   for (int layer = 0; layer < NUM_LAYERS; layer++) begin
                     clipped |= s.clipped[layer];
                     if (s.expect_expired) begin
                       if (got_count[lane][layer] != 0)
                         fail($sformatf("lane %0d: expired region with records", lane));
-                    end else if (!same_records(lane, layer, s)) begin
-                      fail($sformatf("lane %0d: seed %0d (event %0d) layer %0d: %0d records, %0d expected",
+                    end else if (!leading_records(lane, layer, s)) begin
+                      fail($sformatf("lane %0d: seed %0d (event %0d) layer %0d: %0d records are not the first of the %0d expected",
                                      lane, index, s.event_number, layer, got_count[lane][layer],
                                      s.record_count[layer]));
+                    end else begin
+                      missing += s.record_count[layer] - got_count[lane][layer];
                     end
                   end
+
+                  // Drop counts
+                  dropped = int'(entry.data[15:8]) + int'(entry.data[23:16]);
+                  if (dropped != missing)
+                    fail($sformatf("lane %0d: seed %0d end entry counts %0d + %0d dropped, %0d records missing",
+                                   lane, index, entry.data[15:8], entry.data[23:16], missing));
+                  if (dropped != 0 && !drops_allowed)
+                    fail($sformatf("lane %0d: seed %0d lost %0d records with no late region and no stalled lane",
+                                   lane, index, dropped));
+                  dropped_write += int'(entry.data[15:8]);
+                  dropped_read += int'(entry.data[23:16]);
+                  truncated_regions += dropped != 0;
+                  if (late_from[lane] >= 0 && port_region[lane] != null &&
+                      !port_region[lane].end_written)
+                    ends_ahead_of_engine++;
+                  next_due[lane] = late_from[lane] >= 0 && dispatched[lane].size() > 0 &&
+                                   half_regions[lane][dispatched[lane][0]].size() > 0;
+                  next_wait[lane] = 0;
                   clipped &= !s.expect_expired;
                   if (entry.data[1] !== clipped)
                     fail($sformatf("lane %0d: seed %0d clipped flag %b, expected %b", lane,
@@ -761,7 +1001,7 @@ module tb_query
                   if (entry.data[0] !== (!s.expect_expired && s.lost != 0))
                     fail($sformatf("lane %0d: seed %0d incomplete flag %b", lane, index,
                                    entry.data[0]));
-                  if (entry.data[47:2] != 0)
+                  if (entry.data[47:24] != 0 || entry.data[7:2] != 0)
                     fail($sformatf("lane %0d: end entry %h has stray bits", lane, entry.data));
                 end
                 regions_seen[lane]++;
@@ -772,6 +1012,7 @@ module tb_query
             end
           endcase
         end
+      end
 
   // WINDOW CHECK
   // Every window leaving the generator is compared with the reference, so a window fault
@@ -982,8 +1223,10 @@ module tb_query
       pool_open_wait[entry] = 0;
     end
 
-  function automatic bit same_records(input int lane, input int layer, input seed_info_t s);
-    if (got_count[lane][layer] != s.record_count[layer])
+  // A region keeps the records ahead of its first dropped one, and each layer's records come
+  // in a fixed order, so the records sent of a layer lead its reference list.
+  function automatic bit leading_records(input int lane, input int layer, input seed_info_t s);
+    if (got_count[lane][layer] > s.record_count[layer])
       return 1'b0;
     for (int k = 0; k < got_count[lane][layer]; k++)
       if (got_records[lane][layer][k] != s.records[layer][k])
@@ -1046,6 +1289,28 @@ module tb_query
         phi_low = 32'h17000;
         phi_high = 32'h24000;
       end
+      "skip_engine": begin
+        random_state = 32'h0000_5E1E;
+        seeds_per_slot_max = 4;
+        slot_cycles = 80;
+        test_win_phi = 4000;
+        test_win_z = 900;
+        lane_ready_percent = 100;
+        deadline_min = 30;
+        deadline_max = 200;
+        slots = 40;
+      end
+      "skip_buffer": begin
+        random_state = 32'h0000_5EB0;
+        seeds_per_slot_max = 4;
+        slot_cycles = 80;
+        test_win_phi = 4000;
+        test_win_z = 900;
+        lane_ready_percent = 30;
+        deadline_min = 100;
+        deadline_max = 400;
+        slots = 40;
+      end
       "lane_mask": begin
         random_state = 32'h0000_3A5C;
         gap_seeds = 25;
@@ -1099,6 +1364,16 @@ module tb_query
       end
     endcase
 
+    // The skip cases run the lane time across its wrap.
+    if (deadline_max > 0) begin
+      lane_time = 16'hF800;
+      lane_time_gray = 16'hF800 ^ 16'h7C00;
+      lane_time_running = 1'b1;
+      drops_allowed = 1'b1;
+    end
+    if (stall_lane >= 0)
+      drops_allowed = 1'b1;
+
     configure();
     for (int column = 0; column < NUM_COLUMNS; column++) begin
       int held;
@@ -1112,6 +1387,12 @@ module tb_query
       next_region[lane] = 0;
       regions_seen[lane] = 0;
       monitor_state[lane] = EXPECT_LOW;
+      port_held[lane] = 1'b0;
+      port_region[lane] = null;
+      port_count[lane] = 0;
+      end_presented[lane] = 1'b0;
+      late_from[lane] = -1;
+      next_due[lane] = 1'b0;
     end
     for (int layer = 0; layer < NUM_LAYERS; layer++) begin
       expected_clipped[layer] = 0;
@@ -1181,10 +1462,25 @@ module tb_query
       end
       "busy_order": begin
         require(both_busy_cycles > 1000, "both engines were rarely busy together");
-        require(engine_stall_cycles > 0, "no engine stalled on a full buffer");
+        require(buffer_level_max >= 152, "no buffer half reached the record limit");
         require(queue_full_cycles > 0, "the seed queue never filled");
+        require(dropped_write > 0, "no record dropped at the record limit");
       end
-      "order_full": require(order_full_cycles > 0, "the region order never filled");
+      "order_full": begin
+        require(order_full_cycles > 0, "the region order never filled");
+        require(dropped_write > 0, "no record dropped at the record limit");
+      end
+      "skip_engine": begin
+        require(late_regions > 20, "fewer than 20 late regions");
+        require(late_at[0] > 5, "fewer than 5 regions late while their engine was still sending");
+        require(dropped_read + dropped_write > 100, "fewer than 100 records dropped");
+      end
+      "skip_buffer": begin
+        require(late_regions > 20, "fewer than 20 late regions");
+        require(late_at[1] > 5, "fewer than 5 regions late with their end entry in the RAM");
+        require(late_at[2] > 0, "no region late with its end entry in the output stage");
+        require(dropped_read > 100, "fewer than 100 records skipped in the buffer");
+      end
       "lane_mask": begin
         require(expected_no_lane > 0, "no seed without a lane");
         require(multi_lane_regions > 0, "no region on more than one lane");
@@ -1229,6 +1525,14 @@ module tb_query
     $display("NOTE %s latency: window %0d to %0d, pool to dispatch %0d, ready to dispatch %0d, dispatch to header %0d to %0d, engine to lane port %0d, engine period %0d, dispatch to end entry %0d",
              test_name, window_min, window_max, pool_min, pick_min, header_min, header_max,
              router_min, period_max, end_max);
+    if (late_errors > 0)
+      $display("NOTE %s: %0d late-region errors", test_name, late_errors);
+    $display("NOTE %s truncation: %0d regions, %0d + %0d records dropped, least record margin %0d lane cycles",
+             test_name, truncated_regions, dropped_write, dropped_read, record_margin_min);
+    $display("NOTE %s skips: %0d late (%0d at the header), end entry in the engine %0d, RAM %0d, output stage %0d, port %0d; most free cycles to the end entry %0d, %0d, %0d, %0d, then to the next header %0d in %0d; %0d end entries ahead of the engine's",
+             test_name, late_regions, late_headers, late_at[0], late_at[1], late_at[2], late_at[3],
+             skip_wait_max[0], skip_wait_max[1], skip_wait_max[2], skip_wait_max[3], next_wait_max,
+             next_checked, ends_ahead_of_engine);
     if (errors == 0)
       $display("PASS %s", test_name);
     else
