@@ -113,12 +113,12 @@ mutants=(
   "rtl/jroi_clocks.sv@.CLKOS_DIV(8), .CLKOS_CPHASE(7)@.CLKOS_DIV(8), .CLKOS_CPHASE(8)@lane_tx"
   "rtl/seed_rx.sv@.CLKOS_DIV(8), .CLKOS_CPHASE(7)@.CLKOS_DIV(8), .CLKOS_CPHASE(8)@seed_rx"
   "rtl/lane_tx.sv@assign header_ready   = !entry_valid && out_free && !close_on_reset;@assign header_ready   = !entry_valid && out_empty && !close_on_reset;@lane_tx_back_to_back"
-  "rtl/lane_tx.sv@assign queue_ready  = head_low || (head_high ? header_ready : !entry_valid || entry_take);@assign queue_ready  = (head_low || head_high) ? header_ready : !entry_valid || entry_take;@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@assign queue_ready  = head_low ||\n                        (head_high ? header_ready || !header_low_valid : !entry_valid || entry_take);@assign queue_ready  = (head_low || head_high) ?\n                        header_ready || !header_low_valid : !entry_valid || entry_take;@lane_tx_back_to_back"
   "rtl/lane_tx.sv@if (queue_valid && head_low) header_low <= queue_entry.data;@if (queue_valid && head_low && header_ready) header_low <= queue_entry.data;@lane_tx_back_to_back"
-  "rtl/lane_tx.sv@          ev_truncated <= truncated;@          ev_truncated <= truncated && records_sent != 0;@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@          ev_truncated <= truncated || entry_cut;@          ev_truncated <= (truncated || entry_cut) && records_sent != 0;@lane_tx_back_to_back"
   "rtl/lane_tx.sv@assign fits_short = \$signed(deadline - lane_time - TIME_BITS'(OUTPUT_LATENCY + 1 + 2)) >= 0;@assign fits_short = deadline >= lane_time + TIME_BITS'(OUTPUT_LATENCY + 1 + 2);@lane_tx_lanes"
   "rtl/lane_tx.sv@localparam int FIFO_DEPTH_LOG2 = 9;@localparam int FIFO_DEPTH_LOG2 = 8;@lane_tx_lanes"
-  "rtl/cdc_fifo.sv@room <= PW'(wr_ptr - rd_ptr_at_wr_next) < PW'(DEPTH - 1);@room <= PW'(wr_ptr - rd_ptr_at_wr_next) < PW'(DEPTH + 1);@lane_tx_lanes"
+  "rtl/cdc_fifo.sv@room <= PW'(wr_ptr - rd_ptr_at_wr_next) < PW'(READY_LIMIT - 1);@room <= PW'(wr_ptr - rd_ptr_at_wr_next) < PW'(READY_LIMIT + 1);@lane_tx_lanes"
   "rtl/lane_tx.sv@      symbol <= LANE_IDLE_SYMBOL;@      symbol <= out_shift[79:64];@lane_tx_lanes"
   "rtl/lane_tx.sv@rst_queue_read <= rst_lane;@rst_queue_read <= 1'b0;@lane_tx_lanes"
   "rtl/lane_tx.sv@queue_was_reset <= queue_in_reset;@queue_was_reset <= 1'b0;@lane_tx_lanes"
@@ -129,6 +129,10 @@ mutants=(
   "tb/unit/io/tb_lane_tx_lanes.sv@start + 16'(5 + plan_region(120, 0) / 2)@start + 16'(5 + plan_region(40, 0) / 2)@lane_tx_lanes"
   "tb/unit/io/tb_lane_tx_lanes.sv@write_planned(1000 + k, lane_time + 16'd4000, 2'(\$urandom), 0);@write_planned(1000 + k, lane_time + 16'd4000, 2'(\$urandom), 100);@lane_tx_lanes"
   "tb/unit/io/tb_lane_tx_lanes.sv@void'(plan_region(80, 0));@void'(plan_region(2, 0));@lane_tx_lanes"
+  "rtl/lane_tx.sv@localparam int QUEUE_LIMIT = 16;@localparam int QUEUE_LIMIT = 17;@lane_tx_lanes"
+  "rtl/lane_tx.sv@localparam int QUEUE_LIMIT = 16;@localparam int QUEUE_LIMIT = 15;@lane_tx_lanes"
+  "rtl/lane_tx.sv@entry_skipped <= 9'(queue_entry.data[15:8]) + 9'(queue_entry.data[23:16]);@entry_skipped <= 9'(queue_entry.data[15:8]);@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@          ev_truncated <= truncated || entry_cut;@          ev_truncated <= truncated;@lane_tx_back_to_back"
 )
 
 if [ "${1:-}" = "mutants" ]; then

@@ -265,6 +265,7 @@ module tb_lane_tx #(
     int lengths [$];
     logic [TIME_BITS-1:0] written [$]; // lane time of each record's write
     logic [1:0] flags;               // end entry: window clipped, incomplete
+    int buffer_drops;                // end entry: records dropped in the multicast buffer
     realtime end_written;
   } queued_t;
 
@@ -294,6 +295,7 @@ module tb_lane_tx #(
         end
         default: begin
           filling.flags = in_entry.data[1:0];
+          filling.buffer_drops = int'(in_entry.data[15:8]) + int'(in_entry.data[23:16]);
           filling.end_written = $realtime;
           queued.push_back(filling);
           queued_total++;
@@ -312,7 +314,7 @@ module tb_lane_tx #(
   localparam realtime HEADER_MOST = 75.0 + CAPTURE_DELAY;
 
   int checked = 0, sent_total = 0, long_total = 0, truncated_total = 0, dropped_total = 0;
-  int empty_regions = 0, inside_cuts = 0, whole_drops = 0;
+  int empty_regions = 0, inside_cuts = 0, whole_drops = 0, buffer_drop_regions = 0;
   int queued_gaps = 0, close_gaps = 0, short_waits = 0, idle_gaps = 0;
   int spacing [int];                 // by event number: core cycles from the end entry ahead to the header
   int spaced_waits = 0;
@@ -353,7 +355,8 @@ module tb_lane_tx #(
         if ($signed(TIME_BITS'(want.deadline - got.ends[i])) < 0)
           fail($sformatf("%s: record %0d ended at %0d, deadline %0d", name, i, got.ends[i], want.deadline));
       end
-      trailer = {3'b111, cut, want.flags[0], want.flags[1], 2'b00, 8'(sent)};
+      // Records dropped in the multicast buffer truncate the region as a cut does.
+      trailer = {3'b111, cut || want.buffer_drops != 0, want.flags[0], want.flags[1], 2'b00, 8'(sent)};
       if (got.trailer != trailer)
         fail($sformatf("%s: trailer %04h, expected %04h", name, got.trailer, trailer));
 
@@ -411,8 +414,9 @@ module tb_lane_tx #(
       checked++;
       sent_total += sent;
       foreach (got.lengths[i]) if (got.lengths[i] == 3) long_total++;
-      truncated_total += cut;
-      dropped_total += count - sent;
+      truncated_total += cut || want.buffer_drops != 0;
+      dropped_total += count - sent + want.buffer_drops;
+      buffer_drop_regions += want.buffer_drops != 0;
       empty_regions += count == 0;
       inside_cuts += cut && sent > 0;
       whole_drops += cut && sent == 0;
@@ -442,7 +446,8 @@ module tb_lane_tx #(
     return cycles;
   endfunction
 
-  task automatic write_planned(int event_number, logic [TIME_BITS-1:0] deadline, logic [1:0] flags, int end_pause);
+  task automatic write_planned(int event_number, logic [TIME_BITS-1:0] deadline, logic [1:0] flags, int end_pause,
+                               int write_drops = 0, int read_drops = 0);
     logic [79:0] header = {3'b110, 12'(event_number), 2'($urandom), 18'($urandom), 10'($urandom),
                            12'($urandom), 12'($urandom), 4'b0001, 1'b0, 6'h0};
     push(LQ_HEADER_LO, header[47:0]);
@@ -452,7 +457,7 @@ module tb_lane_tx #(
       in_valid <= 0;
       repeat (end_pause) @(posedge clk_core);
     end
-    push(LQ_END, {46'h0, flags});
+    push(LQ_END, {24'h0, 8'(read_drops), 8'(write_drops), 6'h0, flags});
   endtask
 
   task automatic drain(string name);
@@ -549,12 +554,27 @@ module tb_lane_tx #(
     void'(plan_region(3, 1));     write_planned(254, loose, 2'b00, 0);
     drain("cut on an idle lane");
 
+    // Drop counts from the multicast buffer
+    // End entries carry records dropped on the buffer's write side, its read side or both,
+    // behind a cut, under loose deadlines and in a region with no record left.
+    start = lane_time + 16'd8;
+    loose = lane_time + 16'd5000;
+    cut_kind[300] = 1;
+    write_planned(300, start + 16'(5 + plan_region(30, 0) / 2), 2'b01, 0, 2, 1);
+    void'(plan_region(5, 0));     write_planned(301, loose, 2'b00, 0, 3, 0);
+    void'(plan_region(2, 1));     write_planned(302, loose, 2'b10, 0, 0, 7);
+    void'(plan_region(0, 0));     write_planned(303, loose, 2'b11, 0, 255, 255);
+    void'(plan_region(4, 2));     write_planned(304, loose, 2'b00, 0, 0, 0);
+    drain("buffer drop counts");
+    if (buffer_drop_regions != 4)
+      fail($sformatf("buffer drop counts: %0d of 4 regions with drops in the buffer", buffer_drop_regions));
+
     // Coverage
     // Every count is one that the sequence forces. A header whose high entry is written two
     // or more core cycles after the end entry ahead must wait for that entry, since its
     // trailer, sampled 86 to 94 ns after the end entry, would have to come 116 ns after it to
     // decide the header. Headers inside the 7.5 ns between both rules are only reported.
-    if (queued_gaps < 20 || spaced_waits != 24 || short_waits < 10 || idle_gaps < 10 || inside_cuts != 2 ||
+    if (queued_gaps < 20 || spaced_waits != 24 || short_waits < 10 || idle_gaps < 10 || inside_cuts != 3 ||
         whole_drops != 2 || empty_regions < 3)
       fail($sformatf("sequence did not reach every case: %0d headers queued, %0d of 24 spaced headers waiting",
                      queued_gaps, spaced_waits));

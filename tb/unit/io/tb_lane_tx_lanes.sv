@@ -74,6 +74,7 @@ module tb_lane_tx_lanes #(
       .in_entry, .in_valid, .in_ready, .pad_clk, .pad_data,
       .cnt_regions, .cnt_records, .cnt_long_records, .cnt_truncated, .cnt_dropped,
       .queue_take(u_tx.queue_valid && u_tx.queue_ready), .queue_in_reset(u_tx.queue_in_reset),
+      .queue_write_in_reset(u_tx.u_queue.wr_in_reset),
       .phase, .done(lane_done[lane]), .mid_region(lane_mid_region[lane]), .errors(lane_errors[lane])
     );
 
@@ -186,6 +187,7 @@ module lane_bench
   input  logic [31:0] cnt_regions, cnt_records, cnt_long_records, cnt_truncated, cnt_dropped,
   input  logic        queue_take,       // lane queue read port
   input  logic        queue_in_reset,
+  input  logic        queue_write_in_reset,
   input  int          phase,
   output logic        done,
   output logic        mid_region,
@@ -195,7 +197,8 @@ module lane_bench
   localparam realtime CAPTURE_DELAY = 8.75;
   localparam realtime HEADER_LEAST = 67.5 + CAPTURE_DELAY;
   localparam realtime HEADER_MOST = 75.0 + CAPTURE_DELAY;
-  localparam int QUEUE_DEPTH = 512;
+  localparam int QUEUE_LIMIT = 16;      // entries the lane queue lets in
+  localparam int FLUSH_CYCLES = 8;      // core cycles from a reset edge to the write side's reset
   localparam int QUEUE_SLACK = 8;       // entries the lane can take before the writer sees it
   localparam realtime RESET_GRACE = 60.0;
 
@@ -427,9 +430,12 @@ module lane_bench
   int orphan_records = 0, orphan_ends = 0;
   realtime orphan_written = -1.0e9;
   int accept_count = 0;
+  int flush_wait = 0, flush_most = 0;
 
   // Queue occupancy
   int occupancy_most = 0, refusals = 0, hold_cycles = 0, hold_short = 0;
+  int lagged_most = 0;
+  int taken_before [2] = '{0, 0};    // reads at the last two core edges
   bit holding = 0;
   bit recovering = 0;                // from a reset until the queue takes entries again
 
@@ -437,24 +443,33 @@ module lane_bench
   always @(posedge clk_core) if (in_valid && in_ready) accept_count++;
 
   always @(posedge clk_core) if (started) begin
-    int level;
+    int level, lagged_level;
     level = accepted - taken;
+    lagged_level = accepted - taken_before[1];
 
     // Reset edges
     if ((rst_core && !rst_core_before) || (rst_lane && !rst_lane_before)) begin
+      if (!flush_pending) flush_wait = 0;
       flush_pending = 1;
       recovering = 1;
+    end
+    if (flush_pending) begin
+      flush_wait++;
+      if (flush_wait > flush_most) flush_most = flush_wait;
+      if (flush_wait == FLUSH_CYCLES + 1)
+        fail($sformatf("the queue's write side showed no reset %0d core cycles after the reset began", FLUSH_CYCLES));
     end
     if (recovering && in_ready && !rst_core && !rst_lane && !flush_pending) recovering = 0;
     rst_core_before = rst_core;
     rst_lane_before = rst_lane;
 
-    // The queue may still take an entry in the first cycle of a core reset, but none once
-    // it has refused, until the reset is over.
-    if (in_valid && in_ready && (rst_lane || rst_core) && !flush_pending)
+    // The queue may still take entries until its write side shows the reset, which takes a
+    // few core cycles for a lane reset, and none from then until the reset is over. A full
+    // queue refuses before that for want of room, so the refusal does not mark the flush.
+    if (in_valid && in_ready && (rst_lane || rst_core || queue_write_in_reset) && !flush_pending)
       fail("the queue accepted an entry while its lane or core side was in reset");
 
-    if (flush_pending && !in_ready) begin
+    if (flush_pending && queue_write_in_reset) begin
       if (fill_state == 2) begin
         filling.partial = 1;
         queued.push_back(filling);
@@ -465,6 +480,7 @@ module lane_bench
       epoch_has_region = 0;
       accepted = 0;
       taken = 0;
+      taken_before = '{0, 0};
     end else if (in_valid && in_ready) begin
       accepted++;
       if (flush_pending) begin
@@ -521,19 +537,27 @@ module lane_bench
     end
 
     // Full queue
+    // The write side sees a read two core cycles late at the soonest, so the entries
+    // accepted less those taken two cycles ago never exceed the limit either.
     if (!recovering && in_valid) begin
       if (level > occupancy_most) occupancy_most = level;
-      if (level > QUEUE_DEPTH) fail($sformatf("%0d entries in a queue of %0d", level, QUEUE_DEPTH));
+      if (lagged_level > lagged_most) lagged_most = lagged_level;
+      if (level > QUEUE_LIMIT) fail($sformatf("%0d entries in a queue that lets in %0d", level, QUEUE_LIMIT));
+      if (lagged_level > QUEUE_LIMIT)
+        fail($sformatf("%0d entries accepted beyond the reads of two core cycles ago, in a queue that lets in %0d",
+                       lagged_level, QUEUE_LIMIT));
       if (!in_ready) begin
         refusals++;
-        if (level < QUEUE_DEPTH - QUEUE_SLACK)
+        if (level < QUEUE_LIMIT - QUEUE_SLACK)
           fail($sformatf("the queue refused an entry with %0d entries in it", level));
       end
       if (holding) begin
         hold_cycles++;
-        if (level < QUEUE_DEPTH - QUEUE_SLACK) hold_short++;
+        if (level < QUEUE_LIMIT - QUEUE_SLACK) hold_short++;
       end
     end
+    taken_before[1] = taken_before[0];
+    taken_before[0] = taken;
   end
 
   // CHECKER
@@ -956,9 +980,10 @@ module lane_bench
     if (wrap_cuts != 1 || wrap_drops != 1 || wrap_regions < 3 || wrap_records < 5)
       fail($sformatf("wrap: %0d cuts and %0d whole drops across it, %0d regions and %0d records",
                      wrap_cuts, wrap_drops, wrap_regions, wrap_records));
-    if (occupancy_most < QUEUE_DEPTH - QUEUE_SLACK || hold_cycles < 1500 || hold_short != 0 || refusals < 500)
-      fail($sformatf("full queue: most %0d entries, held %0d cycles, %0d short, %0d refusals",
-                     occupancy_most, hold_cycles, hold_short, refusals));
+    if (occupancy_most < QUEUE_LIMIT - QUEUE_SLACK || lagged_most != QUEUE_LIMIT || hold_cycles < 1500 ||
+        hold_short != 0 || refusals < 500)
+      fail($sformatf("full queue: most %0d entries (%0d beyond the reads of two cycles ago), held %0d cycles, %0d short, %0d refusals",
+                     occupancy_most, lagged_most, hold_cycles, hold_short, refusals));
     if (lane_cuts != 1 || core_closes != 1)
       fail($sformatf("%0d regions cut by the lane reset, %0d closed by the core reset", lane_cuts, core_closes));
     if (first_regions != 2)
@@ -971,8 +996,8 @@ module lane_bench
       fail($sformatf("%0d orphan high header entries", orphan_highs.size()));
     $display("tb_lane_tx_lanes lane %0d: %0d regions before the wrap, across it %0d regions, %0d records, %0d cut, %0d dropped whole",
              LANE, before_wrap, wrap_regions, wrap_records, wrap_cuts, wrap_drops);
-    $display("tb_lane_tx_lanes lane %0d: full queue at most %0d entries, held %0d core cycles, %0d refusals",
-             LANE, occupancy_most, hold_cycles, refusals);
+    $display("tb_lane_tx_lanes lane %0d: full queue at most %0d entries, held %0d core cycles, %0d refusals, %0d beyond the reads of two cycles ago, write side reset %0d core cycles after the reset edge at most",
+             LANE, occupancy_most, hold_cycles, refusals, lagged_most, flush_most);
     $display("tb_lane_tx_lanes lane %0d: resets cut %0d and closed %0d regions (trailer %0.1f to %0.1f ns after the queue reset, counted %0d), lost %0d regions and %0d entries, orphans %0d records %0d ends %0d high entries, %0d first regions after a reset",
              LANE, lane_cuts, core_closes, close_least, close_most, close_counted, lost_regions, lost_entries,
              orphan_records, orphan_ends, orphan_highs.size(), first_regions);
