@@ -281,10 +281,10 @@ module multicast_buffer
   logic [7:0]  write_dropped [2];
   lane_entry_t stage_in;
 
-  // Records dropped on the write side are counted in the region's end entry.
-  assign write_record = write_entry.kind == LQ_SHORT || write_entry.kind == LQ_LONG;
-  assign write_end    = write_entry.kind == LQ_END;
-  assign write_drop   = write && write_record && (discarding[write_half] || full[write_half]);
+  // Records dropped on the write side are counted in the region's end entry. The kind is
+  // registered with this buffer's own write, because synthesis merges write_entry across
+  // the four lanes' buffers of an engine.
+  assign write_drop = write_record && (discarding[write_half] || full[write_half]);
 
   always_comb begin
     write_data = write_entry;
@@ -296,6 +296,8 @@ module multicast_buffer
     write_entry <= in_entry;
     write_half  <= in_half;
     write       <= !rst && in_write;
+    write_record <= !rst && in_write && (in_entry.kind == LQ_SHORT || in_entry.kind == LQ_LONG);
+    write_end    <= !rst && in_write && in_entry.kind == LQ_END;
     if (write)
       mem[{write_half, wr_ptr[write_half][7:0]}] <= write_data;
     if (fetch)
@@ -414,14 +416,16 @@ module multicast_buffer
     end
 
     assign stage_taken = skipping ? end_offset : 3'(out_take[half]);
-    assign fill_drop   = skipping && !end_found && stage_in.kind != LQ_END;
+    // A direct write while the half skips is the head region's end entry, because the
+    // half has drained and the region's records are dropped as they are written.
+    assign fill_drop   = skipping && !end_found && fill && stage_data.kind != LQ_END;
     assign stage_store = (fill || direct[half]) && !fill_drop;
     assign out_valid[half] = stage_level[half] != 3'd0 && !skipping && !skip_asked;
 
     // The jump is counted a cycle later. The end entry is then still in the RAM or not yet
     // written, so the count is complete before the lane takes it.
     assign skipped_next = 10'(skipped[half]) + 10'(skipping ? end_offset : 3'd0) +
-                          10'((fill || direct[half]) && fill_drop) + 10'(jumped);
+                          10'(fill_drop) + 10'(jumped);
 
     always_ff @(posedge clk) begin
       if (stage_store) begin
