@@ -265,7 +265,8 @@ within the runner's time-out, or the last line is not ``TB PASS``.
        trailers must not appear outside one. The one exception is the lane reset (RESET bit 6),
        which cuts the region on the wire without its trailer. After such a reset has begun, a
        header ends a region whose header started before the reset ended at the pins, which we
-       take as 100 ns after its 64 ``eth_clk`` cycles, and the cut region counts as lost. A
+       take as the lane restart bound of the specification (Lane restart) after its 64
+       ``eth_clk`` cycles, and the cut region counts as lost. A
        cut region whose header was whole before the reset began must still carry the header
        of a region that its lane waits for.
    * - Region order

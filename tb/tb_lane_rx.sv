@@ -595,7 +595,7 @@ module tb_lane_rx
         // ends it. The cut region counts as lost.
         if (current != null) begin
           if (lane_reset_start >= 0.0 && $realtime >= lane_reset_start &&
-              current.header_time < lane_reset_end + LANE_RESET_RELEASE_NS) begin
+              current.header_time < lane_reset_end + lane_restart_ns) begin
             tb_note($sformatf("lane %0d: region of header %020h cut by the lane reset, ended by header %020h",
                               LANE, current.header, value));
             check_cut_header(current.header, current.header_time);

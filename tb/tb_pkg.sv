@@ -31,13 +31,11 @@ package tb_pkg;
   realtime reset_windows [$];       // start and end of every core or lane reset, in pairs
   realtime lane_down [$];           // start and end at the pins of every lane reset, in pairs
   real     deadline_margin_ns = -1.0;  // from the specification, through the runner
+  real     lane_restart_ns = -1.0;     // also from the specification
 
   localparam real LANE_SYMBOL_NS = 10.0;
   localparam real DEADLINE_NS = 2000.0;
   localparam int  LANE_BUDGET_BITS = 1600;
-
-  // The lane reset ends at the pins after its release synchronizer and the output pipeline.
-  localparam real LANE_RESET_RELEASE_NS = 100.0;
 
   function automatic void note_reset(input realtime start, input realtime finish);
     reset_windows.push_back(start);
@@ -47,12 +45,12 @@ package tb_pkg;
   // Lane resets that overlap are kept as one span.
   function automatic void note_lane_reset(input realtime start, input realtime finish);
     if (lane_down.size() != 0 && start <= lane_down[$]) begin
-      if (finish + LANE_RESET_RELEASE_NS > lane_down[$])
-        lane_down[$] = finish + LANE_RESET_RELEASE_NS;
+      if (finish + lane_restart_ns > lane_down[$])
+        lane_down[$] = finish + lane_restart_ns;
       return;
     end
     lane_down.push_back(start);
-    lane_down.push_back(finish + LANE_RESET_RELEASE_NS);
+    lane_down.push_back(finish + lane_restart_ns);
   endfunction
 
   // A region may be lost to a core or lane reset if its seed had arrived before the reset

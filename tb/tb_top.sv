@@ -1862,6 +1862,8 @@ module tb_top;
     tb_note($sformatf("case %s", case_dir));
     if (!$value$plusargs("deadline_margin_ns=%f", deadline_margin_ns) || deadline_margin_ns < 0.0)
       tb_error("no +deadline_margin_ns=NS given, so truncation cannot be judged");
+    if (!$value$plusargs("lane_restart_ns=%f", lane_restart_ns) || lane_restart_ns <= 0.0)
+      tb_error("no +lane_restart_ns=NS given, so idle lanes after a lane reset cannot be judged");
     read_options();
 
     // Parse everything first, so a bad file fails before any time is spent.

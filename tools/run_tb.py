@@ -204,16 +204,26 @@ def find_cases(names):
     return jobs
 
 
-# The deadline stamp margin is written once, in the specification, and the testbench takes it
-# from there.
-def deadline_margin_ns():
+# Figures of the specification that every run passes to the testbench. Each is written there
+# once, and a run fails if one is missing or stated twice.
+SPEC_FIGURES = {
+    "deadline_margin_ns": ("deadline stamp margin", r"deadline stamp margin is (\d+) ns"),
+    "lane_restart_ns": ("lane restart", r"lanes send again within (\d+) ns after the reset request ends"),
+}
+
+
+def spec_figures():
     spec = ROOT / "doc" / "spec.rst"
     if not spec.is_file():
         fail(f"{spec} is missing")
-    found = re.findall(r"deadline stamp margin is\s+(\d+)\s+ns", spec.read_text())
-    if len(found) != 1:
-        fail(f"{spec} must state the deadline stamp margin once, found {len(found)}")
-    return int(found[0])
+    text = spec.read_text()
+    figures = {}
+    for key, (name, pattern) in SPEC_FIGURES.items():
+        found = re.findall(pattern.replace(" ", r"\s+"), text)
+        if len(found) != 1:
+            fail(f"{spec} must state the {name} once, found {len(found)}")
+        figures[key] = int(found[0])
+    return figures
 
 
 # Figures that a run's options take from the documents, each stated there once. A space in a
@@ -256,8 +266,9 @@ def run_case(binary, job, build, coverage, timeout, seed, plusargs):
     except KeyError as missing:
         log.write_text(f"no figure for {missing} in the documents\n")
         return name, False, f"no figure for {missing} in the documents", 0.0, []
-    command = [str(binary), f"+case={case}", f"+deadline_margin_ns={deadline_margin_ns()}",
-               "+verilator+rand+reset+2", f"+verilator+seed+{seed}"] + options
+    command = [str(binary), f"+case={case}"] + \
+        [f"+{key}={value}" for key, value in spec_figures().items()] + \
+        ["+verilator+rand+reset+2", f"+verilator+seed+{seed}"] + options
     command += [p.replace("{case}", str(case)) for p in plusargs]
     if coverage:
         data = out / "coverage.dat"
@@ -475,7 +486,7 @@ def main():
             fail("--gate takes neither --coverage nor --design")
         cases = find_cases(args.cases or ["smoke"])
         cases = [(name, case, options + ["+host=phy"]) for name, case, options in cases]
-        deadline_margin_ns()
+        spec_figures()
         netlist = gate_netlist(build, 3600)
         if args.elaborate:
             ok = netlist is not None and \
@@ -485,7 +496,7 @@ def main():
         binary = build_verilator(build, False, 3600, netlist) if netlist else None
     else:
         cases = find_cases(args.cases)
-        deadline_margin_ns()
+        spec_figures()
         binary = build_verilator(build, args.coverage, 3600)
     results = []
     misses = known_misses()
