@@ -1130,8 +1130,8 @@ register bridge answers a request for a domain in reset with an error.
 Lane restart
 ~~~~~~~~~~~~
 
-After a lane reset the first header reaches the pins about 200 ns after the reset request
-ends in the simulations. We bound it at 300 ns from the steps in its path, in lane cycles
+After a lane reset the first header reaches the pins about 225 ns after the reset request
+ends in the simulations (reset_lane_header). We bound it at 300 ns from the steps in its path, in lane cycles
 of 10 ns and core cycles of 12.5 ns:
 
 .. list-table:: Lane restart
