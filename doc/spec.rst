@@ -1036,14 +1036,17 @@ leave in time.
   deadline, and every later record of its region.
 - The multicast follows the lane time through a gray-coded synchronizer, which lags, so the
   time it sees is never ahead, and it is at least three lane cycles old when it is
-  compared. A record still in a buffer reaches the lane transmitter's test three lane cycles
-  later at the earliest, and the test wants six cycles before the deadline for the shortest
-  record. Once the time seen is within twelve cycles of the deadline of the region that a
-  lane is sending, the region's buffer half moves its read pointer onto the region's end
-  entry in one step. The entries already read from the RAM are dropped in the same cycle or
-  as they arrive, and the region's records that are still to come are dropped as they are
-  written. The lane then goes on to the next region without waiting for the engine to
-  finish the late one.
+  compared. The skip acts in the buffer three core cycles after the compare, a record still
+  in the buffer then reaches the lane transmitter's test three lane cycles later at the
+  earliest, and the test wants six cycles before the deadline for the shortest record. Once
+  the time seen is within fifteen cycles of the deadline of the region that a lane is
+  sending, the region's buffer half moves its read pointer onto the region's end entry in
+  one step. The entries already read from the RAM are dropped in the same cycle or in the
+  cycle after they arrive, and the region's records that are still to come are dropped as
+  they are written. The lane then goes on to the next region. It waits only for an end
+  entry that the engine has not yet written (DR-85). A region that is already late when its high header
+  entry is taken can still pass the two records behind it to the lane queue before the
+  skip acts, and the lane transmitter drops them.
 - A buffer half drops a record that finds 152 entries ahead of it, and the rest of that
   region's records in the half. The lane takes at most one entry a core cycle, so the
   record could leave no sooner than 1.9 us after it was written, and it was written well
