@@ -128,9 +128,9 @@ mutants=(
   "tb/unit/io/tb_lane_tx.sv@write_planned(160 + k, lane_time + 16'd3000, 2'(\$urandom), 20);@write_planned(160 + k, lane_time + 16'd3000, 2'(\$urandom), 0);@lane_tx_back_to_back"
   "tb/unit/io/tb_lane_tx_lanes.sv@start + 16'(5 + plan_region(120, 0) / 2)@start + 16'(5 + plan_region(40, 0) / 2)@lane_tx_lanes"
   "tb/unit/io/tb_lane_tx_lanes.sv@write_planned(1000 + k, lane_time + 16'd4000, 2'(\$urandom), 0);@write_planned(1000 + k, lane_time + 16'd4000, 2'(\$urandom), 100);@lane_tx_lanes"
-  "tb/unit/io/tb_lane_tx_lanes.sv@void'(plan_region(80, 0));@void'(plan_region(2, 0));@lane_tx_lanes"
-  "rtl/lane_tx.sv@localparam int QUEUE_LIMIT = 16;@localparam int QUEUE_LIMIT = 17;@lane_tx_lanes"
-  "rtl/lane_tx.sv@localparam int QUEUE_LIMIT = 16;@localparam int QUEUE_LIMIT = 15;@lane_tx_lanes"
+  "tb/unit/io/tb_lane_tx_lanes.sv@void'(plan_region(80, 2));@void'(plan_region(2, 2));@lane_tx_lanes"
+  "rtl/lane_tx.sv@localparam int QUEUE_LIMIT = 12;@localparam int QUEUE_LIMIT = 13;@lane_tx_lanes"
+  "rtl/lane_tx.sv@localparam int QUEUE_LIMIT = 12;@localparam int QUEUE_LIMIT = 11;@lane_tx_lanes"
   "rtl/lane_tx.sv@entry_skipped <= 9'(queue_entry.data[15:8]) + 9'(queue_entry.data[23:16]);@entry_skipped <= 9'(queue_entry.data[15:8]);@lane_tx_back_to_back"
   "rtl/lane_tx.sv@          ev_truncated <= truncated || entry_cut;@          ev_truncated <= truncated;@lane_tx_back_to_back"
 )

@@ -317,6 +317,7 @@ module tb_lane_tx #(
   int empty_regions = 0, inside_cuts = 0, whole_drops = 0, buffer_drop_regions = 0;
   int queued_gaps = 0, close_gaps = 0, short_waits = 0, idle_gaps = 0;
   int spacing [int];                 // by event number: core cycles from the end entry ahead to the header
+  bit queued_events [int];           // by event number: header queued behind the trailer ahead
   int spaced_waits = 0;
   realtime trailer_least = 1.0e9, trailer_most = 0.0;  // trailer sampled after its end entry, lane waiting
   realtime wait_least = 1.0e9, wait_most = 0.0;   // header after its high entry, lane waiting
@@ -387,6 +388,7 @@ module tb_lane_tx #(
         if (previous_trailer + LANE_PERIOD > latest) latest = previous_trailer + LANE_PERIOD;
         if (previous_trailer + LANE_PERIOD >= want.high_written + HEADER_MOST) begin
           queued_gaps++;
+          queued_events[int'(want.header[76:65])] = 1;
           if (got.idle_before != 0)
             fail($sformatf("%s: %0d idle symbols behind the trailer, header queued %0.1f ns ahead of it",
                            name, got.idle_before, previous_trailer - want.high_written));
@@ -488,6 +490,9 @@ module tb_lane_tx #(
     // Burst on an idle lane
     // The core writes faster than the lane sends, so every header is queued well before the
     // trailer ahead of it leaves. The cut in region 5 is placed from the planned lane cycles.
+    // Region 6 is the exception. Behind the cut the lane drops a record every lane cycle,
+    // faster than the core writes, so its header is queued no further ahead than the 12
+    // entries that the queue lets in allow, about 80 ns, and its timing is only checked.
     start = lane_time + 16'd8;
     loose = lane_time + 16'd5000;
     cycles = plan_region(12, 0);  write_planned(1, loose, 2'b00, 0);
@@ -503,7 +508,9 @@ module tb_lane_tx #(
     void'(plan_region(1, 2));     write_planned(9, loose, 2'b10, 0);
     void'(plan_region(1, 1));     write_planned(10, loose, 2'b00, 0);
     drain("queued burst");
-    if (queued_gaps != 9) fail($sformatf("queued burst: %0d of 9 headers queued behind a trailer", queued_gaps));
+    for (int number = 2; number <= 10; number++)
+      if (number != 6 && !queued_events.exists(number))
+        fail($sformatf("queued burst: header of region %0d not queued behind the trailer ahead", number));
 
     // Regions written while the lane is busy
     // Random pauses put the next header well ahead of the trailer, close to it or behind an

@@ -658,9 +658,10 @@ module lane_bench
       end
 
       // Closed by a core reset
-      // The trailer carries the truncated and incomplete flags and the records sent. The
-      // reset parts use loose deadlines only, so a short region there was cut by the reset.
-      closed = resets_until(got.trailer_seen) > region_epoch && (want.partial || sent < count);
+      // A trailer seen more than RESET_GRACE after the queue reset was loaded after it, so
+      // the lane was still in the region and its end entry, if written, was lost. The
+      // trailer then carries the truncated and incomplete flags and the records sent.
+      closed = region_epoch < queue_resets.size() && got.trailer_seen > queue_resets[region_epoch] + RESET_GRACE;
       if (closed) begin
         if (got.trailer != {3'b111, 3'b110, 2'b00, 8'(sent)})
           fail($sformatf("%s: trailer %04h after the core reset, %0d records sent", name, got.trailer, sent));
@@ -843,14 +844,19 @@ module lane_bench
 
   // Reset traffic
   // Region A is on the wire when the reset comes and region B is being written, one record
-  // every few core cycles. Lanes 0 and 3 keep writing B, whose rest are orphans. Lane 1
+  // every few core cycles. B starts once A's end entry is in the queue, so no more than
+  // QUEUE_LIMIT of A's entries are left. A has long records only, which leave one in three
+  // lane cycles, so that every lane is still in A when the reset reaches its queue. Lanes 0 and 3 keep writing B, whose rest are orphans. Lane 1
   // holds the low header entry of the next region through the reset. Lane 2 holds the end
   // entry of B through it, or with SPLIT_HEADER writes the low header entry of a new region
   // before the queue refuses and the high entry after the reset.
   bit reset_seen = 0, writing_second = 0;
   int first_event = -1;
 
-  assign mid_region = writing_second && open_event == first_event && open_records >= 8;
+  // The reset waits until the writer sees room for one more entry, so that lane 2 can
+  // write its low header entry before the queue refuses.
+  assign mid_region = writing_second && open_event == first_event && open_records >= 8 &&
+                      accepted - taken_before[1] <= QUEUE_LIMIT - 2;
 
   always @(posedge rst_core_root or posedge rst_lane_root) if (started) reset_seen = 1;
 
@@ -863,7 +869,7 @@ module lane_bench
 
     reset_seen = 0;
     first_event = base;
-    void'(plan_region(80, 0));
+    void'(plan_region(80, 2));
     write_planned(base, lane_time + 16'd3000, 2'b00, 0);
 
     header = new_header(base + 1);
