@@ -844,12 +844,13 @@ module lane_bench
 
   // Reset traffic
   // Region A is on the wire when the reset comes and region B is being written, one record
-  // every few core cycles. B starts once A's end entry is in the queue, so no more than
-  // QUEUE_LIMIT of A's entries are left. A has long records only, which leave one in three
-  // lane cycles, so that every lane is still in A when the reset reaches its queue. Lanes 0 and 3 keep writing B, whose rest are orphans. Lane 1
+  // every few core cycles. Lanes 0 and 3 keep writing B, whose rest are orphans. Lane 1
   // holds the low header entry of the next region through the reset. Lane 2 holds the end
   // entry of B through it, or with SPLIT_HEADER writes the low header entry of a new region
   // before the queue refuses and the high entry after the reset.
+  // B starts once A's end entry is in the queue, so at most QUEUE_LIMIT of A's entries are
+  // left. A has long records only, which leave one in three lane cycles, so that every lane
+  // is still in A when the reset reaches its queue.
   bit reset_seen = 0, writing_second = 0;
   int first_event = -1;
 
