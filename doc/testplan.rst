@@ -1441,9 +1441,12 @@ The run has four parts, each drained and followed by a check of the five lane co
 - Full queue. Regions of 40 long records (every fourth mixed) are written without a pause.
   The lane takes one entry in three lane cycles and the writer offers one each core cycle,
   so the queue fills, and the writer keeps it full for 24 us after its first refusal.
-- Lane reset in mid-region. Each lane sends a region A of 80 records while region B (150
-  records, one every 5 or 6 core cycles) is being written. When every lane is inside A with
-  8 records at its pins and writing B, ``reset_lane_req`` is held for 200 ns.
+- Lane reset in mid-region. Each lane sends a region A of 80 long records while region B
+  (150 records, one every 5 or 6 core cycles) is being written. When every lane is inside A
+  with 8 records at its pins, writing B and with room for two more entries in its queue,
+  ``reset_lane_req`` is held for 200 ns. B starts only once A's end entry is queued, so at
+  most 12 of A's entries are left, and long records keep every lane inside A until the
+  reset reaches its queue.
 - Core reset in mid-region, the same with ``reset_core_req``.
 
 ``RESET_LENGTH`` sets how long each request is held, 200 ns by default. The
@@ -1489,6 +1492,8 @@ Rules
 - During a lane reset the region on the wire ends without a trailer, its records so far
   must be a prefix of the queued ones, and from the fifth symbol on the lane sends only idle
   symbols. A core reset closes the region with trailer F800h plus the count of records sent.
+  A trailer seen more than 60 ns after the queue read side enters reset must be such a
+  close, even when every record of the region was sent and only its end entry was lost.
 - The symbol phase that the decoder finds after the board reset must hold through both
   resets.
 - The counters must equal the regions of the current epoch at the pins. A region closed by
