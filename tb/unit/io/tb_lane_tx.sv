@@ -501,7 +501,7 @@ module tb_lane_tx #(
     cycles += plan_region(10, 1); write_planned(4, loose, 2'b11, 0);
     cut_kind[5] = 1;
     write_planned(5, start + 16'(cycles + 5 + plan_region(40, 0) / 2), 2'b01, 0);
-    void'(plan_region(6, 0));     write_planned(6, loose, 2'b00, 0);
+    void'(plan_region(12, 2));    write_planned(6, loose, 2'b00, 0);
     cut_kind[7] = 2;
     void'(plan_region(5, 0));     write_planned(7, lane_time - 16'd1, 2'b01, 0);
     void'(plan_region(0, 0));     write_planned(8, loose, 2'b00, 0);
@@ -554,7 +554,7 @@ module tb_lane_tx #(
     loose = lane_time + 16'd5000;
     cut_kind[250] = 1;
     write_planned(250, start + 16'(5 + plan_region(30, 0) / 2), 2'b00, 0);
-    void'(plan_region(4, 0));     write_planned(251, loose, 2'b01, 0);
+    void'(plan_region(12, 2));    write_planned(251, loose, 2'b01, 0);
     cut_kind[252] = 2;
     void'(plan_region(3, 2));     write_planned(252, lane_time - 16'd1, 2'b11, 0);
     void'(plan_region(0, 0));     write_planned(253, loose, 2'b10, 0);
