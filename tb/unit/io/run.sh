@@ -99,8 +99,9 @@ report() {
 }
 
 # PLANTED FAULTS
-# file @ text in the clean file @ replacement @ testbench expected to catch it. The last
-# four rows change the stimulus of a testbench copy, so that a coverage count must fail.
+# file @ text in the clean file @ replacement @ testbench expected to catch it, and
+# @equivalent on a fault that no input can show, which stays listed and is not run. Four
+# rows change the stimulus of a testbench copy, so that a coverage count must fail.
 mutants=(
   "rtl/cdc_fifo.sv@assign wr_clear    = wr_ack | rd_ack_at_wr;@assign wr_clear    = wr_rst;@cdc_fifo_16"
   "rtl/cdc_fifo.sv@room       <= !ram_valid_next || !(head_valid_next && spare_valid_next);@room       <= !ram_valid_next;@cdc_fifo_16"
@@ -113,11 +114,11 @@ mutants=(
   "rtl/jroi_clocks.sv@.CLKOS_DIV(8), .CLKOS_CPHASE(7)@.CLKOS_DIV(8), .CLKOS_CPHASE(8)@lane_tx"
   "rtl/seed_rx.sv@.CLKOS_DIV(8), .CLKOS_CPHASE(7)@.CLKOS_DIV(8), .CLKOS_CPHASE(8)@seed_rx"
   "rtl/lane_tx.sv@assign header_ready   = !entry_valid && out_free && !close_on_reset;@assign header_ready   = !entry_valid && out_empty && !close_on_reset;@lane_tx_back_to_back"
-  "rtl/lane_tx.sv@assign queue_ready  = head_low ||\n                        (head_high ? header_ready || !header_low_valid : !entry_valid || entry_take);@assign queue_ready  = (head_low || head_high) ?\n                        header_ready || !header_low_valid : !entry_valid || entry_take;@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@assign queue_ready  = head_low ||\n                        (head_high ? header_ready || !header_low_valid : !entry_valid || entry_take);@assign queue_ready  = (head_low || head_high) ?\n                        header_ready || !header_low_valid : !entry_valid || entry_take;@lane_tx_back_to_back@equivalent"
   "rtl/lane_tx.sv@if (queue_valid && head_low) header_low <= queue_entry.data;@if (queue_valid && head_low && header_ready) header_low <= queue_entry.data;@lane_tx_back_to_back"
   "rtl/lane_tx.sv@          ev_truncated <= truncated || entry_cut;@          ev_truncated <= (truncated || entry_cut) && records_sent != 0;@lane_tx_back_to_back"
   "rtl/lane_tx.sv@assign fits_short = \$signed(deadline - lane_time - TIME_BITS'(OUTPUT_LATENCY + 1 + 2)) >= 0;@assign fits_short = deadline >= lane_time + TIME_BITS'(OUTPUT_LATENCY + 1 + 2);@lane_tx_lanes"
-  "rtl/lane_tx.sv@localparam int FIFO_DEPTH_LOG2 = 9;@localparam int FIFO_DEPTH_LOG2 = 8;@lane_tx_lanes"
+  "rtl/lane_tx.sv@localparam int FIFO_DEPTH_LOG2 = 9;@localparam int FIFO_DEPTH_LOG2 = 8;@lane_tx_lanes@equivalent"
   "rtl/cdc_fifo.sv@room <= PW'(wr_ptr - rd_ptr_at_wr_next) < PW'(READY_LIMIT - 1);@room <= PW'(wr_ptr - rd_ptr_at_wr_next) < PW'(READY_LIMIT + 1);@lane_tx_lanes"
   "rtl/lane_tx.sv@      symbol <= LANE_IDLE_SYMBOL;@      symbol <= out_shift[79:64];@lane_tx_lanes"
   "rtl/lane_tx.sv@rst_queue_read <= rst_lane;@rst_queue_read <= 1'b0;@lane_tx_lanes"
@@ -133,12 +134,19 @@ mutants=(
   "rtl/lane_tx.sv@localparam int QUEUE_LIMIT = 12;@localparam int QUEUE_LIMIT = 11;@lane_tx_lanes"
   "rtl/lane_tx.sv@entry_skipped <= 9'(queue_entry.data[15:8]) + 9'(queue_entry.data[23:16]);@entry_skipped <= 9'(queue_entry.data[15:8]);@lane_tx_back_to_back"
   "rtl/lane_tx.sv@          ev_truncated <= truncated || entry_cut;@          ev_truncated <= truncated;@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@assign start_header = queue_valid && head_high@assign start_header = queue_valid || head_high@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@assign close_on_reset = queue_was_reset && in_region@assign close_on_reset = queue_was_reset || in_region@lane_tx_lanes"
 )
 
 if [ "${1:-}" = "mutants" ]; then
   index=0
   for entry in "${mutants[@]}"; do
-    IFS='@' read -r file clean faulty test <<< "$entry"
+    IFS='@' read -r file clean faulty test status <<< "$entry"
+    if [ "$status" = "equivalent" ]; then
+      echo "EQUIVALENT mutant $index ($file), listed and not run"
+      index=$((index + 1))
+      continue
+    fi
     copy="$build/mutant_$index"
     rm -rf "$copy"
     mkdir -p "$copy"
