@@ -100,7 +100,7 @@ report() {
 
 # PLANTED FAULTS
 # file @ text in the clean file @ replacement @ testbench expected to catch it, and
-# @equivalent on a fault that no input can show, which stays listed and is not run. Four
+# @equivalent on a fault that no legal entry order can show, which stays listed and is not run. Four
 # rows change the stimulus of a testbench copy, so that a coverage count must fail.
 mutants=(
   "rtl/cdc_fifo.sv@assign wr_clear    = wr_ack | rd_ack_at_wr;@assign wr_clear    = wr_rst;@cdc_fifo_16"
