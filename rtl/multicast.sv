@@ -90,7 +90,7 @@ module multicast
   always_ff @(posedge clk)
     order_room <= !rst && &order_space;
 
-  localparam int SKIP_AHEAD = 12;
+  localparam int SKIP_AHEAD = 15;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     (* ram_style = "distributed" *)
@@ -142,13 +142,14 @@ module multicast
     assign take_end = take && head.kind == LQ_END;
 
     // LATE REGION
-    // A record still in a buffer reaches the lane transmitter's deadline test three lane
-    // cycles later at the earliest, and the test wants six cycles to spare for the shortest
-    // record. The time seen here is at least three cycles old when it is compared. Once it
-    // is within twelve cycles of the deadline of the region on the lane, no record of that
-    // region can still leave, so its buffer skips to its end entry at once and the lane goes
-    // on to the next region. The skip is not asked for while the end entry is at the head,
-    // so it never reaches the region behind.
+    // The time seen here is at least three lane cycles old when it is compared, the skip
+    // acts in the buffer three core cycles after the compare, and a record still in the
+    // buffer then reaches the lane transmitter's deadline test three lane cycles later at
+    // the earliest, where the test wants six cycles to spare for the shortest record. Once
+    // the time seen is within fifteen cycles of the deadline of the region on the lane, no
+    // record of that region can still leave, so its buffer skips to its end entry and the
+    // lane goes on to the next region. The skip is not asked for while the end entry is at
+    // the head, so it never reaches the region behind.
     // A lane reset flushes the queue, so a region that had an entry in it has lost its header
     // or part of it, and the lane transmitter drops the rest. It is skipped as well, so that
     // the lane does not wait for the rest to be taken one entry a cycle. An entry still in
@@ -314,7 +315,7 @@ module multicast_buffer
                        3'(read_pending && pending_half == 1'(half)) +
                        3'(fill_pending && fill_half == 1'(half));
     assign want[half] = wr_ptr[half] != rd_ptr[half] && stage_level[half] + in_flight < 3'd5 &&
-                        !g_half[half].skip_asked;
+                        !g_half[half].skip_asked && !g_half[half].skip_now;
   end
 
   assign read = |want;
@@ -336,15 +337,19 @@ module multicast_buffer
     lane_entry_t stage [8];
     logic [7:0]  stage_end;          // the stage entry at each position is an end entry
     logic [2:0]  stage_head;
-    logic        fill, stored, reading, head_end, end_found, fill_drop, stage_store;
+    logic        fill, stored, reading, head_end, end_found, stage_store;
     logic [2:0]  end_offset, stage_taken;
     logic [8:0]  rd_next, target;
     logic        jump, discard_writes, skipping, skip_asked, skip_now;
+    logic        held;               // skipping or skip_now, in one flop for the lane's take
+    logic        seen_end, seen_unread;  // the end table as it stood when the skip was asked
     logic [8:0]  jumped;             // entries passed over by the jump of the last cycle
     logic [9:0]  skipped_next;
 
-    assign direct[half] = write && write_half == 1'(half) && !write_drop && drained[half] &&
-                          !fill_pending && stage_level[half] < 3'd5;
+    // A half that has drained is below the record limit, so only discarding can drop a
+    // record written direct, and that test takes two registers of this half.
+    assign direct[half] = write && write_half == 1'(half) && drained[half] && !fill_pending &&
+                          stage_level[half] < 3'd5 && !(write_record && discarding[half]);
     assign stored = write && write_half == 1'(half) && !write_drop && !direct[half];
     assign fill = fill_pending && fill_half == 1'(half);
     assign reading = read && read_half == 1'(half);
@@ -353,34 +358,36 @@ module multicast_buffer
 
     // END ENTRIES IN THE RAM
     // The address of every end entry stored in the RAM, oldest first, so that a skip can
-    // move the read pointer onto the end entry of the head region. A half holds no more
-    // regions than the lane order, 64.
+    // move the read pointer onto the end entry of the head region. An address leaves the
+    // table when its entry reaches the output stage, so the table also holds an end entry
+    // that is being read. A half holds no more regions than the lane order, 64.
     (* ram_style = "distributed" *)
     logic [8:0]  end_mem [64];
     logic [5:0]  end_wr, end_rd;
     logic [6:0]  end_count;
-    logic [3:0]  ends_out;           // end entries read or written direct, not yet taken
+    logic [3:0]  ends_out;           // end entries in the output stage
     logic [8:0]  end_head;
     logic        end_push, end_pop, end_leave;
 
-    assign end_head  = end_mem[end_rd];
-    assign end_push  = stored && write_end;
-    assign end_pop   = reading && end_count != 7'd0 && rd_ptr[half] == end_head;
-    assign end_leave = out_take[half] && head_end;
+    assign end_head   = end_mem[end_rd];
+    assign end_push   = stored && write_end;
+    assign end_pop    = fill && stage_data.kind == LQ_END;
+    assign end_leave  = out_take[half] && head_end;
 
     always_ff @(posedge clk)
       if (end_push)
         end_mem[end_wr] <= wr_ptr[half];
 
     // SKIP
-    // The request is registered, and in the cycle that it acts the half neither reads its
-    // RAM nor offers an entry, so the jump starts from registers alone and the end entry
-    // cannot leave under it. The head region's end entry is then either past the RAM
-    // already, stored in it, being stored now, or not yet written. In the last case every
+    // The request is registered twice (skip_asked, then skip_now), and in both cycles the
+    // half does not read its RAM, so the end table can be taken a cycle ahead from
+    // registers. The lane may still take the end entry while the request waits, and the
+    // skip is then dropped, because the region has ended. In the cycle that the skip acts
+    // the half offers no entry. The head region's
+    // end entry is then in the output stage, being read, stored in the RAM (already at the
+    // request, or since), being stored now, or not yet written. In the last case every
     // entry stored is the head region's, and its records that are still to come are
-    // dropped as they are written.
-    assign skip_now = skip_asked;
-
+    // dropped as they are written. A jump onto the read pointer itself changes nothing.
     always_comb begin
       jump = 1'b0;
       target = wr_ptr[half];
@@ -388,12 +395,12 @@ module multicast_buffer
       if (skip_now && ends_out == 4'd0) begin
         if (end_count != 7'd0) begin
           target = end_head;
-          jump = end_head != rd_ptr[half];
+          jump = !seen_end || seen_unread;
         end else if (!(write && write_half == 1'(half) && write_end)) begin
-          jump = wr_ptr[half] != rd_ptr[half];
+          jump = 1'b1;
           discard_writes = 1'b1;
         end else begin
-          jump = stored && wr_ptr[half] != rd_ptr[half];
+          jump = stored;
         end
       end
     end
@@ -401,10 +408,10 @@ module multicast_buffer
     assign rd_next = jump ? target : rd_ptr[half] + 9'(reading);
 
     // While it skips, the stage drops every entry ahead of the head region's end entry in
-    // one cycle, and an entry that arrives before that end entry is not stored. Entries
-    // after the end entry belong to the next region and stay. The end entries are found
-    // from flags of their own, because five reads of the stage would each take a copy of
-    // its LUT RAM.
+    // one cycle, and the entries that arrive before that end entry in the cycle after
+    // theirs. Entries after the end entry belong to the next region and stay. The end
+    // entries are found from a flag per position, because five reads of the stage would
+    // each take a copy of its LUT RAM.
     always_comb begin
       end_offset = stage_level[half];
       end_found = 1'b0;
@@ -416,16 +423,12 @@ module multicast_buffer
     end
 
     assign stage_taken = skipping ? end_offset : 3'(out_take[half]);
-    // A direct write while the half skips is the head region's end entry, because the
-    // half has drained and the region's records are dropped as they are written.
-    assign fill_drop   = skipping && !end_found && fill && stage_data.kind != LQ_END;
-    assign stage_store = (fill || direct[half]) && !fill_drop;
-    assign out_valid[half] = stage_level[half] != 3'd0 && !skipping && !skip_asked;
+    assign stage_store = fill || direct[half];
+    assign out_valid[half] = stage_level[half] != 3'd0 && !held;
 
     // The jump is counted a cycle later. The end entry is then still in the RAM or not yet
     // written, so the count is complete before the lane takes it.
-    assign skipped_next = 10'(skipped[half]) + 10'(skipping ? end_offset : 3'd0) +
-                          10'(fill_drop) + 10'(jumped);
+    assign skipped_next = 10'(skipped[half]) + 10'(skipping ? end_offset : 3'd0) + 10'(jumped);
 
     always_ff @(posedge clk) begin
       if (stage_store) begin
@@ -444,6 +447,8 @@ module multicast_buffer
         write_dropped[half] <= '0;
         skipping <= 1'b0;
         skip_asked <= 1'b0;
+        skip_now <= 1'b0;
+        held <= 1'b0;
         jumped <= '0;
         skipped[half] <= '0;
         end_wr <= '0;
@@ -467,6 +472,9 @@ module multicast_buffer
                          !(read_pending && pending_half == 1'(half));
         jumped <= jump ? 9'(target - rd_ptr[half]) : 9'd0;
         skip_asked <= skip[half];
+        skip_now <= skip_asked && !end_leave;
+        seen_end <= end_count != 7'd0;
+        seen_unread <= 9'(end_head - rd_ptr[half]) < 9'(wr_ptr[half] - rd_ptr[half]);
 
         if (write && write_half == 1'(half) && write_end) begin
           discarding[half] <= 1'b0;
@@ -480,8 +488,9 @@ module multicast_buffer
 
         if (skip_now)
           skipping <= 1'b1;
-        else if (end_found || (stage_store && stage_in.kind == LQ_END))
+        else if (end_found)
           skipping <= 1'b0;
+        held <= (skip_asked && !end_leave) || skip_now || (skipping && !end_found);
         if (end_leave)
           skipped[half] <= '0;
         else
@@ -493,6 +502,7 @@ module multicast_buffer
           end_rd <= end_rd + 6'd1;
         end_count <= end_count + 7'(end_push) - 7'(end_pop);
         ends_out <= ends_out + 4'(end_pop || (direct[half] && write_end)) - 4'(end_leave);
+
       end
     end
 
