@@ -2545,9 +2545,8 @@ FIFO depths
   arrive while the two engines answer the 20 seeds at six cycles each. The seed
   receiver's FIFO (32), the seed queue (16), the window generator (2) and the pool (8) hold
   them, so records are never dropped for want of an open, although the queue can fill.
-  Output stalls the engines only while a lane queue is held in reset long enough for a
-  buffer half to fill with header and end entries (Truncation), so we expect ``DROPS`` to
-  count only while the host holds the lanes in reset (below).
+  Output stalls dispatch only while a lane is held in reset long enough for its order of
+  62 regions to fill (below), so we expect ``DROPS`` to count only then.
 - Lane buffer half: 256 entries. Records stop at 152 (Truncation), and the rest holds the
   header and end entries of the regions waiting for the lane.
 - Lane queue: 12 entries in use of its 512. That covers the crossing's round trip of about
@@ -2579,32 +2578,28 @@ FIFO depths
      - 2.6
 
 The host holds the lanes in reset by writing ``RESET`` bit 6 again within 512 ns, and then
-nothing leaves the lane buffers. Each half takes 257 entries, 252 in its block RAM and five
-in its output stage, and a region of n records is n + 3 entries. An engine takes seeds, its
-banks in turn, until one region does not fit its half, and then one more for the other bank,
-because its output is blocked. Then the pool takes eight seeds, and from the first seed that
+nothing leaves the lane buffers. Records do not hold the engines (Truncation), so the
+engines go on until the lane order is full. A lane holds 62 regions that it has not
+finished, one in the multicast's output register, one fetched ahead and 60 in its order
+memory, and dispatch then waits. The pool takes eight seeds, and from the first seed that
 finds the pool full the window generator, the seed queue, the register slice in front of it
-and the seed receiver's FIFO hold 52 records. Every later record is dropped and counted until the lanes return. At four seeds and
-a marker a slot, with 19 records a region as in seed_drops, the FIFO is full after 24 slots
-of seeds:
+and the seed receiver's FIFO hold 52 records. Every later record is dropped and counted
+until the lanes return. When every seed has the held lane in its mask, at four seeds and a
+marker a slot, the FIFO is full after 28 slots of seeds:
 
 .. list-table:: Seed path while the lanes are held in reset
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Entries of a region of 19 records
-     - 22
-   * - Whole regions in a half
-     - 11
-   * - Seeds taken by each engine
-     - 24
+   * - Regions of a lane before dispatch waits
+     - 62
    * - Seeds in the pool
      - 8
    * - Records held from the first seed that finds the pool full
      - 52
-   * - Slots of seeds before the first drop (56 seeds, then 52 records)
-     - 24
+   * - Slots of seeds before the first drop (70 seeds, then 52 records at five a slot)
+     - 28
 
 Spy
 ~~~
