@@ -484,9 +484,10 @@ case names are those of tests/cases.
      - tb/unit/query no_open, 24 slots of five seeds with nothing open. On the RTL of
        2280124 the seed queue fills and the stream stalls for good. layer_wait and busy_order, in which the
        router lags the markers, and which failed on a first version that timed the wait
-       from each seed's arrival. seed_drops holds the lanes in reset for 28 slots with four
-       seeds a slot. The model predicts 11 records lost in the seed FIFO and which seeds they
-       are, and the run on a73f490 agrees (runs/seed-cases-01.md).
+       from each seed's arrival. seed_drops holds the lanes in reset for 33 slots with four
+       seeds a slot until the lane order stops dispatch. The model predicts 17 records lost
+       in the seed FIFO and which seeds they are, and the top-level run agrees (the case's
+       first form, with 28 slots and 11 records, in runs/seed-cases-01.md).
    * - DR-43
      - medium
      - Third and fourth seeds of one event. Four own-slot seeds are released together, and
