@@ -692,14 +692,15 @@ module tb_query
 
   // LATE REGIONS
   // The multicast sees the lane time through two synchronizer stages and a conversion
-  // register, a lane cycle after the count at worst, and its decision needs a register and
-  // the port register. TIME_LAG covers those 72.5 ns, so a record may first appear at the
-  // port until the lane time is SKIP_AHEAD - TIME_LAG cycles short of its deadline. A
-  // region is late from the first cycle past that point, and its end entry and the next
-  // header are timed in cycles in which the port could move.
-  localparam int SKIP_AHEAD = 9;
-  localparam int TIME_LAG = 8;
-  localparam int SKIP_LIMIT = 8;     // free port cycles from the skip to the end entry
+  // register, a lane cycle after the count at worst, its decision needs a register, the
+  // skip acts in the buffer two core cycles after the request, and the port adds its
+  // register. TIME_LAG covers those 97.5 ns, so a record may first appear at the port
+  // until the lane time is SKIP_AHEAD - TIME_LAG cycles short of its deadline. A region is
+  // late from the first cycle past that point, and its end entry and the next header are
+  // timed in cycles in which the port could move.
+  localparam int SKIP_AHEAD = 15;
+  localparam int TIME_LAG = 10;
+  localparam int SKIP_LIMIT = 10;    // free port cycles from the skip to the end entry
   localparam int NEXT_LIMIT = 6;     // free port cycles from that end entry to the next header
   localparam int STAGE_ENTRIES = 5;  // output stage of a buffer half
 
