@@ -231,19 +231,24 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
     error near the freeze, a re-arm while a freeze drains and a core reset in mid-capture,
     and the seed link cases with a spurious failing tap inside the eye, now pass
     (doc/testplan.rst). They show that one failing tap in the middle of the eye moves the
-    sampling point to 0.525 ns from a transition, and that a core reset in mid-capture
-    leaves earlier parts of a record without a last part, which doc/spy.rst does not
-    describe. No top-level case saturates an occupancy counter or files a hit during a clear
-    sweep (the counter unit testbench does both).
+    sampling point to 0.525 ns from a transition. A record cut by a core reset now ends with
+    a truncated last part (spy_reset_core, one reset 300 ns into the slot), but a record
+    whose closing word is still in the capture FIFO when the reset empties it ends truncated
+    and not last, and when the core and lane resets come together (board reset or PLL loss)
+    the extra parts go into the emptied ring as records with no words. No top-level case
+    saturates an occupancy counter or files a hit during a clear sweep (the counter unit
+    testbench does both).
 14. **Register bridge resets.** A bridge's target side stays in reset for 8 target cycles
     after its reset falls, and a reset of its master side alone waits for the cut
     transfer's answer (DR-50, DR-51). Core and lane resets of 3, 4 and 5 cycles, forced on
     the domain's reset synchronizer input, with an access in the first cycle after each,
     pass at the top level (reset_core_short3 to 5, reset_lane_short3 to 5). The design cannot
-    reset a master side alone. After such a wait or a time-out, a request that is held while
-    its target goes down waits for the target to return instead of getting `err` at once,
-    and a target that never answers leaves the request to the bus master's watchdog (1,024
-    eth cycles).
+    reset a master side alone. A target whose clock stops is seen through the root reset
+    and answered with `err` at once (bridge_clock_stop, bridge_clock_stop_phy and the bridge
+    unit case clock_stop), also for a request raised in the wait after a time-out. A request
+    handed to the target just before its clock stops is taken by the target on the first
+    edge after the clock returns, before its reset copy rises, although the host has had
+    `err` for it. The reset that follows clears what it did.
 15. **reset_eth is a listed miss.** With the tables loaded by the backdoor the forced eth
     reset now starts while a transfer is held, and because the eth_host unit resets follow
     `rst_eth` one eth_clk cycle later, `bus_req` stays high for that cycle and the
@@ -294,14 +299,25 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
     queues and the other a task a cycle. `tools/mutants.py` and the spy fault run count a
     copy that fails to build as caught, and the store fault run misses `no_pending_wait`
     (runs/ooc-store.md).
-18. **A lane reset between a region's two header entries sends a wrong header.** The lane
-    queue's write side flushes the low header entry, and the high entry written after the
-    reset starts a region whose header carries the low 48 bits of an earlier region, because
-    `header_low` keeps its value through the reset. Only a lane reset can do this, because
-    the multicast is reset with the core, and the multicast then goes on writing the rest of
-    its region, so one region after each such reset can leave with a wrong seed. The
-    four-lane transmitter unit run shows it (unit_io/lane_tx_lanes_split, a listed miss in
-    tests/known_misses.txt). The RTL fix, which drops a high entry that has no low entry,
-    waits for the next release, because the closing run of release 1.2 holds the RTL. After
-    a core reset request of 25 ns or less, the region that the reset closes still counts in
-    `REGIONS` and `TRUNCATED` (at 40 ns and more it is cleared).
+18. **Output overload leaves some lane time unused.** A region that goes late while its
+    engine is still sending waits for the end entry that the engine has not yet written
+    (DR-85). The lane idles inside that region, and the regions behind it then reach the
+    lane just in time, one idle symbol behind each trailer. lane_overload is a listed miss
+    for it (one truncated region finds its lane idle 30 ns after it could have started,
+    against 20 ns), and so are unit_query/skip_engine and skip_buffer, for the same wait
+    and for the two records that a region already late at its header still passes to the
+    lane queue, which the specification allows and the unit check does not. The fix is a
+    multicast that closes a late region itself and swallows the engine's end entry later,
+    which needs the window-clipped and incomplete flags ahead of the end entry. The lane
+    share, which the testbench wants at 40 % or more, is 41.0 % in lane_overload and
+    43.0 % in lane_overload_four. After a lane hold of microseconds a record can be dropped
+    at the record limit although a skip would have made room (DR-86), a hold of 327 to
+    655 us lets stale regions through because the lane time wraps (DR-87, as in release
+    1.2), and the drop counts of a region that a lane reset cuts while its skip is pending
+    are lost (DR-88). After a core reset request of 25 ns or less, the region that the reset
+    closes still counts in `REGIONS` and `TRUNCATED` (at 40 ns and more it is cleared).
+19. **Planted faults of the lane transmitter.** Two rows of the I/O unit's planted faults,
+    the queue's ready taken from the head kind and a queue RAM of 256 entries, are argued
+    equivalent under the 12-entry limit, not proved, and are listed and not run. The
+    four-lane run waits for room in the queue before its resets, so that each reset falls
+    inside a region.
