@@ -1176,7 +1176,8 @@ for the front script, a direct Verilator build for the others). The faults are n
      - window_edge, window_random
 
 No check found a fault in the RTL of the two changes. On 6a6e892 the front script passes 36
-of 36, the query script 16 of 16 and the store script 13 of 13. The four-link case fills the
+of 36, the query script 16 of 16 and the store script 13 of 13 (the query script now has
+19 cases, two of them listed misses). The four-link case fills the
 layer buffer, and the buffer's own check that no word arrives while every place is taken did
 not fire.
 
@@ -1340,8 +1341,9 @@ on the build of ``lane_tx_back_to_back``), while the spaced count is 24 on seeds
      - as ``lane_tx_lanes``, and the region closed by the core reset is counted on every lane
      - pass
    * - ``lane_tx_lanes_split``
-     - lane 2 sends two regions from a high header entry whose low entry was lost
-     - listed miss
+     - lane 2 drops two high header entries whose low entries were lost, and no region
+       starts from them
+     - pass
 
 The default run's writer used to begin every region on a core edge, which sampled
 ``in_valid`` before the write was set up. Its low header entry was therefore never written,
@@ -1500,10 +1502,10 @@ Rules
   the core reset may be counted once in ``REGIONS`` and ``TRUNCATED`` or not at all,
   because its trailer can fall on either side of the counters' clear. The orphans are not
   counted in ``DROPPED``.
-- The queue may hold at most 512 entries (accepted less taken at its read port) and may
-  refuse an entry only with at least 504. The writer sees the read pointer about four core
-  cycles late through the return crossing and the registered ready, in which the lane takes
-  at most five entries, and the registered ready holds one more back.
+- The queue may hold at most 12 entries (accepted less taken at its read port), its
+  limit in the specification (Truncation), and may refuse an entry only with at least 8.
+  The writer sees the read pointer about four core cycles late through the return
+  crossing and the registered ready.
 - The header rule of the back-to-back run holds, with one lane cycle more in two cases. A low
   header entry written while the queue's read side is still in its unit reset crosses in the
   same lane cycle as the high entry, and then holds the queue head in the cycle that the
@@ -1576,16 +1578,12 @@ lanes. The specification says that the lane counters clear on the core reset. Th
 RESET register holds a reset for 64 ``eth_clk`` cycles, so only a short drop of the PLL lock
 can leave one truncated region from before the reset in the counters.
 
-With ``SPLIT_HEADER`` set, lane 2 sends a region from the high header entry of region 2002
-after the lane reset and of 3002 after the core reset, with the low 48 bits of an earlier
-low entry (``region 2002 sent from a high header entry whose low entry was lost to the
-reset, header cfa56766e2144d324200``). ``header_low`` keeps its value through both resets,
-and the lane cannot tell that the low entry in front of the high one was flushed. In the
-design the multicast is reset with the core, so only the lane reset can split a region this
-way: the multicast goes on writing a region's entries after the lane reset, and when the
-queue's write side enters reset between its two header entries the region leaves with a
-wrong seed. The run is listed in tests/known_misses.txt as ``unit_io/lane_tx_lanes_split``
-and reproduces with::
+With ``SPLIT_HEADER`` set, a lane reset and a core reset each fall between the two header
+entries of a region on lane 2, so the low entry is flushed and the high entry is written
+after the reset. The lane must drop such an orphan high entry and the rest of its region
+(doc/spec.rst, Resets), and lane 2 shows two orphans from which no region starts. The run
+failed on the RTL of release 1.2, whose ``header_low`` kept its value through the reset
+and started a region with the low 48 bits of an earlier one, and it reproduces with::
 
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -GSPLIT_HEADER=1
       --top-module tb_lane_tx_lanes sim/ecp5_io_models.sv rtl/jroi_pkg.sv rtl/cdc_sync.sv
@@ -1595,8 +1593,13 @@ and reproduces with::
 
 and ``obj_dir/Vtb_lane_tx_lanes``.
 
-The faults below are in the mutant list of ``tb/unit/io/run.sh``, and ``run.sh mutants``
-catches 27 of 27 at 882d2fc and at 1fb3e4a (11.2 minutes). The three faults in copies of the testbench
+The faults below are in the mutant list of ``tb/unit/io/run.sh``. ``run.sh mutants``
+caught 27 of 27 at 882d2fc and at 1fb3e4a (11.2 minutes), on the 512-entry queue of
+release 1.2. With the 12-entry limit two rows, the queue's ready taken from the head kind
+and a queue RAM of 256 entries, are argued equivalent and listed and not run, and two rows
+on ``start_header`` and ``close_on_reset`` replace them. The other rows were caught when
+run one by one on the 12-entry queue, and the two new rows when run alone in a copy of the
+tree. The whole list has not been run in one ``run.sh mutants`` since. The three faults in copies of the testbench
 change its stimulus so that a coverage count must fail. The last two columns are the other
 two lane runs on the same copy.
 
