@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # usage: tools/mutants.py draw STRATUM COUNT | run [ID ...] | show
+import concurrent.futures
 import difflib
 import random
 import re
@@ -141,43 +142,48 @@ def locate(lines, anchor):
     return None
 
 
+def run_row(row, tracked):
+    with tempfile.TemporaryDirectory(prefix=f"mutant-{row['id']}-", dir="/tmp") as tmp:
+        copy = Path(tmp)
+        for name in tracked:
+            target = copy / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            if (ROOT / name).is_file():
+                shutil.copy2(ROOT / name, target)
+        path = copy / row["file"]
+        lines = path.read_text().splitlines(keepends=True)
+        index = locate(lines, row["anchor"])
+        if index is None:
+            return False, f"{row['id']} FAIL: line not found in {row['file']}: {row['anchor']}"
+        mutated = apply(row["operator"], lines[index])
+        if mutated in (None, lines[index]):
+            return False, f"{row['id']} FAIL: {row['operator']} does not apply to line {index + 1}"
+        lines[index] = mutated
+        path.write_text("".join(lines))
+        result = subprocess.run(["bash", row["check"]], cwd=copy, capture_output=True,
+                                text=True, timeout=1200)
+        caught = result.returncode != 0
+        return caught, (f"{row['id']} {'caught' if caught else 'MISSED'}: {row['file']}:{index + 1} "
+                        f"{row['operator']} by {row['check']}")
+
+
+# The rows run three at a time, each in its own copy of the tree, and report in table order.
 def run(ids):
     rows = [r for r in read_table() if not ids or r["id"] in ids]
     if not rows:
         raise SystemExit("no planted faults in the table")
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, check=True, capture_output=True,
                              text=True).stdout.split()
-    failures = 0
-    for row in rows:
-        if row["status"] == "equivalent":
-            print(f"{row['id']} equivalent, listed and not run")
-            continue
-        with tempfile.TemporaryDirectory(prefix=f"mutant-{row['id']}-", dir="/tmp") as tmp:
-            copy = Path(tmp)
-            for name in tracked:
-                target = copy / name
-                target.parent.mkdir(parents=True, exist_ok=True)
-                if (ROOT / name).is_file():
-                    shutil.copy2(ROOT / name, target)
-            path = copy / row["file"]
-            lines = path.read_text().splitlines(keepends=True)
-            index = locate(lines, row["anchor"])
-            if index is None:
-                print(f"{row['id']} FAIL: line not found in {row['file']}: {row['anchor']}")
-                failures += 1
+    live = [r for r in rows if r["status"] != "equivalent"]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+        results = {r["id"]: pool.submit(run_row, r, tracked) for r in live}
+        failures = 0
+        for row in rows:
+            if row["status"] == "equivalent":
+                print(f"{row['id']} equivalent, listed and not run")
                 continue
-            mutated = apply(row["operator"], lines[index])
-            if mutated in (None, lines[index]):
-                print(f"{row['id']} FAIL: {row['operator']} does not apply to line {index + 1}")
-                failures += 1
-                continue
-            lines[index] = mutated
-            path.write_text("".join(lines))
-            result = subprocess.run(["bash", row["check"]], cwd=copy, capture_output=True,
-                                    text=True, timeout=1200)
-            caught = result.returncode != 0
-            print(f"{row['id']} {'caught' if caught else 'MISSED'}: {row['file']}:{index + 1} "
-                  f"{row['operator']} by {row['check']}")
+            caught, line = results[row["id"]].result()
+            print(line, flush=True)
             if not caught:
                 failures += 1
     print(f"mutants: {len(rows) - failures} passed, {failures} failed")
