@@ -867,7 +867,8 @@ lane domain) are listed in the spy note.
    * - Ch
      - DROPPED
      - lane
-     - hit records dropped at the deadline
+     - hit records dropped because they could no longer leave by the deadline, in the lane
+       transmitter or before the lane queue, counted when the region's trailer is sent
 
 .. list-table:: Tables
    :header-rows: 1
