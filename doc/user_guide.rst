@@ -289,7 +289,7 @@ counters on a core or a lane reset, and the host port counters only on the board
    * - 0300h + 10h * l + 8h to Ch
      - REGIONS, RECORDS, LONG_RECORDS, TRUNCATED, DROPPED
      - regions, hit records and long records sent on lane l, regions truncated at their
-       deadline, hit records dropped at the deadline
+       deadline, hit records dropped because they could no longer leave by the deadline
    * - 0040h to 0048h
      - host port
      - HOST_STATUS, frames, receive errors, frames dropped, replies, requests dropped, ARP
@@ -393,7 +393,9 @@ header is rebuilt from its part header and the seed record of the same event and
 number. ``DROPPED`` (0605h) counts the records that were truncated or not started.
 
 The spy cannot see whether a lane truncated a region at its deadline, because the trailer
-is built after the capture point. A core reset re-arms the spy's ring, even when the arm
+is built after the capture point. A lane record holds the records that the multicast passed
+to the lane queue, so a region that was late before it reached the queue lacks the records
+that the multicast dropped. A core reset re-arms the spy's ring, even when the arm
 bit is clear, so a ring that was frozen before a core reset must be frozen again before it
 is read. A lane reset restarts the ring empty at word 0, and the records in it are lost.
 
@@ -438,9 +440,10 @@ Every region leaves as a header, its hit records and a trailer (doc/interface.rs
 lane). A hit record is sent only if its last bit leaves the pins by the region's deadline,
 2 us after the seed's last bit at the pins, less up to 70 ns of margin that the design
 keeps, so no record ever leaves later than 2 us. From the first record that cannot make
-it, the lane drops the rest of the region, counts them in ``DROPPED`` and sends the trailer
-with the truncated flag, and the region is counted once in ``TRUNCATED``. The input is never
-stalled by a late region.
+it, the rest of the region is dropped and counted in ``DROPPED``, and the lane sends the
+trailer with the truncated flag. The region is counted once in ``TRUNCATED``. A region that
+is already late when the lane reaches it is dropped before the lane queue and leaves as its
+header and trailer. The input is never stalled by a late region.
 
 For a fitter, the trailer flags mean:
 
