@@ -1044,14 +1044,14 @@ leave in time.
   one step. The entries already read from the RAM are dropped in the same cycle or in the
   cycle after they arrive, and the region's records that are still to come are dropped as
   they are written. The lane then goes on to the next region. It waits only for an end
-  entry that the engine has not yet written (DR-85). A region that is already late when its high header
-  entry is taken can still pass the two records behind it to the lane queue before the
-  skip acts, and the lane transmitter drops them.
+  entry that the engine has not yet written (DR-85). A region that is already late when
+  its high header entry is taken can still pass the two records behind it to the lane
+  queue before the skip acts, and the lane transmitter drops them.
 - A buffer half drops a record that finds 152 entries ahead of it, and the rest of that
   region's records in the half. The lane takes at most one entry a core cycle, so the
   record could leave no sooner than 1.9 us after it was written, and it was written well
-  after its seed arrived (588.8 ns at least in full_load_120). The argument needs the entries
-  ahead to leave one a cycle. While a lane is held in reset for microseconds, its halves
+  after its seed arrived (588.8 ns at least in full_load_120). The argument needs the
+  entries ahead to leave one a cycle. While a lane is held in reset for microseconds, its halves
   fill with regions that the skip removes at once after the reset, so a record written
   during the hold can be dropped although it could have left. Such a region counts as one
   that the lane reset cut (Resets).
