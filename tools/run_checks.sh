@@ -35,12 +35,12 @@ declare -A command=(
 # takes several minutes, so it runs in the short first group and not after the top-level runs.
 # The gate step reuses the synthesis of pack, so it follows it.
 groups=(
-  "lint cmodel cases pins budgets io_budget icarus"
-  "unit_store unit_counters unit_front unit_query mutants_fifo"
-  "unit_io unit_eth unit_spy unit_bridge unit_fifo unit_order"
+  "lint cmodel cases pins budgets io_budget icarus unit_order"
+  "unit_store unit_counters unit_front unit_query"
+  "unit_io unit_eth unit_spy unit_bridge unit_fifo"
   "tb"
   "pack gate"
-  "mutants"
+  "mutants mutants_fifo"
 )
 order="lint cmodel cases pins budgets io_budget unit_store unit_counters unit_front unit_query unit_io unit_eth unit_spy unit_bridge unit_fifo unit_order tb icarus pack gate mutants mutants_fifo"
 [ $# -gt 0 ] && groups=("$*") && order="$*"
