@@ -133,7 +133,18 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
 
 ## Known issues
 
-1. **Release 1.2 routes slowly, and three of seven seeds miss a clock.** In the closing
+1. **Release 1.3 has no place-and-route sign-off.** Its first place and route, run 37
+   (`make full` from a clean clone of 63912de, runs/release-1.3.md), takes 77,124 (92 %)
+   of the 83,640 LUT sites, 6,644 more than release 1.2, most of them in the multicast's
+   late-region skip. Four of six seeds (2, 4, 5 and 6) stalled in the logic legalisation
+   and were stopped by the watchdog, and seeds 1 and 3 had not finished routing when this
+   README was written, with placer estimates of 59.9 and 64.8 MHz for the core and 58.4 and
+   55.2 MHz for the lanes. The target that every clock is met on the committed seed and on
+   one of three others is therefore not met for release 1.3, and the routed figures of the
+   pins and clocks remain those of release 1.2 below. The skip's logic must shrink before
+   the next run (runs/release-1.3.md, What follows).
+
+   **Release 1.2 routes slowly, and three of seven seeds miss a clock.** In the closing
    run 35 (`make full` from a clean clone of 15588ee, runs/release-1.2.md) routing took
    6,317 to 8,832 s and 1.2 to 1.3 million iterations a seed, against about 650,000 and
    25 minutes in release 1.0, and the cause of the congestion is not found. The limit of
@@ -146,7 +157,10 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
    65,113 in release 1.0), and the occupancy counter blocks are placed freely, because
    binding them to listed sites stalled the legalisation (run 30). Release 1.1 closed on
    runs 32 and 33 with seeds 1 and 5 missing the lane clock (runs/release-1.1.md).
-2. **Units alone have thin margins.** Against a third above their clocks (106.7 MHz for the
+2. **Units alone have thin margins.** The release 1.3 query side gives 90.8 MHz on seed 1,
+   a sixth short of a third above its clock, with the lane's take through the stage head
+   of the current buffer half as its worst path (runs/ooc-r13-query.md). Against a third
+   above their clocks (106.7 MHz for the
    core), the release 1.2 units give 109.1 and 118.2 MHz for the query side on seeds 1
    and 5, whose worst path (the lane take into the output stage level) leaves 2 %
    (runs/ooc-r12-query.md), 127.5 and 122.4 MHz for the hit router after its arbitration cut
@@ -219,7 +233,8 @@ the table below that name release 1.0 or 1.1 runs keep those figures.
     10 with lane boxes, on seed 1 of runs 12 and 22, on seed 5 of run 15, where the
     cause was not found, and on four seeds of six of run 26 with narrow boxes for the lane
     gearboxes, which are now on fixed sites instead. On release 1.2 it stalled on seeds 3
-    and 4 of run 34 and on seed 1 of run 35, where the cause was not found either.
+    and 4 of run 34 and on seed 1 of run 35, where the cause was not found either, and on
+    seeds 2, 4, 5 and 6 of run 37 (release 1.3, 92 % of the logic cells).
     `flow/pnr.sh` stops a seed whose logic legalisation has not ended after 20 minutes (it
     takes about two when it succeeds) and the report names it.
 13. **Cases that no test covers.** A layer feeds its merge buffer at most two records in
