@@ -75,7 +75,7 @@ seeds 5, 6 and 7 as well (runs/release-1.2.md).
 
 What is open for version 1.2 is in the README's known issues, first among them the seeds
 that miss a clock (known issue 1), the thin core and lane margins (known issue 16) and a
-lane reset between a region's two header entries (known issue 18).
+lane reset between a region's two header entries, which version 1.3 repairs.
 
 Version 1.1
 -----------
