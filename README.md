@@ -118,9 +118,10 @@ runs/release-1.3.md) stopped four of six seeds in the logic legalisation, and se
 README was written, so release 1.3 has no place-and-route sign-off (known issue 1).
 `make gate` (synthesis key 940d1ecb2f3a9b0b, the key of run
 37) and both `make fullload` runs (90.47 and 89.78 % delivered) passed on the same clone.
-`make test` passed all 22 checks on a clean clone of 38f2c93 (the release 1.3 RTL) with an empty HOME and
-CI=true, with the listed misses DR-24, skip_engine, skip_buffer, lane_overload and
-reset_eth. Rows of the table below that name earlier releases keep their figures.
+`make test` passed all 22 checks on a clean clone of 561ec57 (the release 1.3 RTL with the
+documents of this README) with an empty HOME and CI=true in 22 minutes while two seeds of
+run 37 were routing, with the listed misses DR-24, skip_engine, skip_buffer, lane_overload
+and reset_eth. Rows of the table below that name earlier releases keep their figures.
 
 | Part | State | Evidence |
 |---|---|---|
