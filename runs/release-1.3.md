@@ -15,7 +15,9 @@ was stopped when the skip was changed for timing.
 Four of the six seeds stalled in the second strict legalisation, and the watchdog of
 `flow/pnr.sh` stopped each after 1,200 s (`strict legalisation of the logic cells did not
 end within 1200 s`). Seeds 1 and 3 legalised and were still routing when this record was
-written, 4,500 s and more into routing, with 97,000 and 117,000 overused wires at 5,700 s.
+written, with 97,000 and 117,000 overused wires about 5,700 s into routing and 84,600 and
+110,400 at about 7,400 s, so neither was near the end. Release 1.2 seeds routed in 6,317
+to 8,832 s.
 The placer's own estimates after placement were far below the clocks:
 
 | Seed | State at writing | clk_core estimate | clk_lane estimate | clk_fast estimate |
