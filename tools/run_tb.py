@@ -204,32 +204,12 @@ def find_cases(names):
     return jobs
 
 
-# Figures of the specification that every run passes to the testbench. Each is written there
-# once, and a run fails if one is missing or stated twice.
-SPEC_FIGURES = {
-    "deadline_margin_ns": ("deadline stamp margin", r"deadline stamp margin is (\d+) ns"),
-    "lane_restart_ns": ("lane restart", r"lanes send again within (\d+) ns after the reset request ends"),
-}
-
-
-def spec_figures():
-    spec = ROOT / "doc" / "spec.rst"
-    if not spec.is_file():
-        fail(f"{spec} is missing")
-    text = spec.read_text()
-    figures = {}
-    for key, (name, pattern) in SPEC_FIGURES.items():
-        found = re.findall(pattern.replace(" ", r"\s+"), text)
-        if len(found) != 1:
-            fail(f"{spec} must state the {name} once, found {len(found)}")
-        figures[key] = int(found[0])
-    return figures
-
-
-# Figures that a run's options take from the documents, each stated there once. A space in a
+# Figures that the runs take from the documents, each stated there once. A space in a
 # pattern matches any white space, line breaks included. A figure that is missing or stated
-# twice fails the run that needs it.
+# twice fails the run that needs it, and a figure that every run passes fails them all.
 DOC_FIGURES = {
+    "deadline_margin_ns": ("doc/spec.rst", r"deadline stamp margin is (\d+) ns"),
+    "lane_restart_ns": ("doc/spec.rst", r"lanes send again within (\d+) ns after the reset request ends"),
     "seed_tap_ps": ("doc/io_timing.rst", r"step we take as the family data sheet's nominal (\d+) ps"),
     "seed_window_ns": ("doc/io_timing.rst", r"IDDRX1F takes a pseudo-random bit whenever its data "
                                             r"change within ([\d.]+) ns"),
@@ -238,18 +218,33 @@ DOC_FIGURES = {
     "rgmii_skew_high_ns": ("doc/io_timing.rst", r"limits for this mode are ``SKEW_NS`` of -?[\d.]+ "
                                                 r"and \+?(-?[\d.]+) ns"),
 }
+RUN_FIGURES = {"deadline_margin_ns": "deadline stamp margin", "lane_restart_ns": "lane restart"}
+
+
+def figure_values(key):
+    document, pattern = DOC_FIGURES[key]
+    path = ROOT / document
+    text = path.read_text() if path.is_file() else ""
+    return re.findall(pattern.replace(" ", r"\s+"), text)
 
 
 def doc_figures(option):
     found = {}
     for key in re.findall(r"\{(\w+)\}", option):
-        document, pattern = DOC_FIGURES[key]
-        path = ROOT / document
-        text = path.read_text() if path.is_file() else ""
-        values = re.findall(pattern.replace(" ", r"\s+"), text)
+        values = figure_values(key)
         if len(values) == 1:
             found[key] = values[0]
     return found
+
+
+def spec_figures():
+    figures = {}
+    for key, name in RUN_FIGURES.items():
+        values = figure_values(key)
+        if len(values) != 1:
+            fail(f"{ROOT / DOC_FIGURES[key][0]} must state the {name} once, found {len(values)}")
+        figures[key] = int(values[0])
+    return figures
 
 
 def run_case(binary, job, build, coverage, timeout, seed, plusargs):
