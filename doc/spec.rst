@@ -1036,33 +1036,52 @@ leave in time.
   deadline, and every later record of its region.
 - The multicast follows the lane time through a gray-coded synchronizer, which lags, so the
   time it sees is never ahead, and it is at least three lane cycles old when it is
-  compared. The skip acts in the buffer three core cycles after the compare, a record still
-  in the buffer then reaches the lane transmitter's test three lane cycles later at the
-  earliest, and the test wants six cycles before the deadline for the shortest record. Once
-  the time seen is within fifteen cycles of the deadline of the region that a lane is
-  sending, the region's buffer half moves its read pointer onto the region's end entry in
-  one step. The entries already read from the RAM are dropped in the same cycle or in the
-  cycle after they arrive, and the region's records that are still to come are dropped as
-  they are written. The lane then goes on to the next region. It waits only for an end
-  entry that the engine has not yet written (DR-85). A region that is already late when
-  its high header entry is taken can still pass the two records behind it to the lane
-  queue before the skip acts, and the lane transmitter drops them.
+  compared. A record that the lane takes from its buffer half after the compare reaches the
+  lane transmitter's test three lane cycles later at the earliest, and the test wants six
+  cycles before the deadline for the shortest record. Once the time seen is within fifteen
+  cycles of the deadline of the region that a lane is sending, the lane closes the region
+  as soon as its half offers a record of it. It sends an end entry of its own, with the
+  window-clipped and incomplete flags that the high header entry carried and a flag that
+  makes the lane transmitter set the truncated flag, and goes on to the next region in the
+  same cycle. A half that offers nothing may have sent every record of the region, so the
+  lane waits for the engine's end entry. A half whose output stage already holds the end
+  entry has at most four records of the region left, and the lane takes them as usual.
 - A buffer half drops a record that finds 152 entries ahead of it, and the rest of that
   region's records in the half. The lane takes at most one entry a core cycle, so the
   record could leave no sooner than 1.9 us after it was written, and it was written well
   after its seed arrived (588.8 ns at least in full_load_120). The argument needs the
   entries ahead to leave one a cycle. While a lane is held in reset for microseconds, its halves
-  fill with regions that the skip removes at once after the reset, so a record written
+  fill with regions that are closed quickly after the reset, so a record written
   during the hold can be dropped although it could have left. Such a region counts as one
   that the lane reset cut (Resets).
 
-The end entry carries the number of records that the buffer dropped on each side, and the
-lane transmitter adds them to ``DROPPED`` and sets the truncated flag. The lane queue lets
-in 12 entries at most, so a late region's records wait in the buffer, where they can be
-skipped. No more than 14 of them reach the lane transmitter (the queue's 12, the
+A closed region is dropped by its half in the background, up to and including the engine's
+end entry. An end entry already in the output stage is reached by taking the stage one
+entry a cycle. Otherwise the stage is emptied at once, reads stop until the half's reads in
+flight have arrived (three core cycles at most), and the read pointer then moves onto the
+region's end entry in the RAM, or onto the write pointer while the engine has not written
+it. Entries read after the move are dropped up to the end entry. Each half keeps the RAM
+address of every end entry that it holds, in a table of 16. A header or end entry waits
+while a half holds 14 of them, which the lane order keeps it from reaching in use (60 regions
+a lane over four halves). The next region of the same half therefore waits at most for the
+reads in flight, the move, and the reads of the end entry and its own entries, about ten
+core cycles. Next regions in other halves do not wait at all.
+
+Every end entry of an engine carries the number of records that the engine sent for the
+region. The lane transmitter counts the records of the region that it takes from its queue,
+adds the difference to ``DROPPED`` and sets the truncated flag when the two differ. A closed
+region's own end entry carries no count. When its half drops the engine's end entry, the
+count waits in the half until the lane sends it to the lane transmitter in a count entry,
+ahead of any other entry of the lane. The lane transmitter keeps the records that each
+closed region had taken from the queue as a credit, and adds a count less the credit that
+it uses up, so counts of several closed regions may arrive in any order and ``DROPPED``
+never steps back. A half drops the end entry of a closed region only after the lane has
+sent the count of the previous one, because the count goes first. The lane queue lets in
+12 entries at most, so a late region's records wait in the buffer, where they can be
+dropped at once. No more than 14 of them reach the lane transmitter (the queue's 12, the
 multicast's output register and the entry stage), which drops them one a lane cycle.
 
-A region stays in its buffer half until its lane has sent or skipped it. A lane skips a
+A region stays in its buffer half until its lane has sent or closed it. A lane closes a
 region at its deadline, so a half holds the regions of about the last 2 us, about a dozen
 at four seeds an event. Their header and end entries, three a region, then stay well below
 the 97 entries between the record limit and the point at which a header or end entry
@@ -1120,7 +1139,7 @@ register bridge answers a request for a domain in reset with an error.
      - Every lane queue is reset as a unit, and the lanes send idle symbols until the reset
        ends. A region on the wire at that moment ends without its trailer, and the record on
        the wire can be cut as well, because the idle symbols start in the next lane cycle.
-       A region that had an entry in a queue is skipped by the multicast (Truncation). The
+       A region that had an entry in a queue is closed by the multicast (Truncation). The
        lanes send again within 300 ns after the reset request ends (Lane restart).
        The lane counters clear on the lane reset and on the core reset, as the register map
        says (DR-30). The lane timebase keeps running, because
@@ -2548,9 +2567,10 @@ FIFO depths
   Output stalls dispatch only while a lane is held in reset long enough for its order of
   62 regions to fill (below), so we expect ``DROPS`` to count only then.
 - Lane buffer half: 256 entries. Records stop at 152 (Truncation), and the rest holds the
-  header and end entries of the regions waiting for the lane.
+  header and end entries of the regions waiting for the lane. Its end-entry table holds 16
+  addresses, and 14 waiting end entries hold the engine.
 - Lane queue: 12 entries in use of its 512. That covers the crossing's round trip of about
-  seven core cycles and the skip of a late region, so the next header is normally queued
+  seven core cycles and the close of a late region, so the next header is normally queued
   before the lane transmitter has dropped the late region's queued records.
 
 .. list-table:: FIFO depths

@@ -98,11 +98,13 @@ package jroi_pkg;
   // LANE QUEUE ENTRY
   typedef enum logic [2:0] {
     LQ_HEADER_LO = 3'd0,  // data[47:0] = header[47:0]
-    LQ_HEADER_HI = 3'd1,  // data[47:32] = deadline, data[31:0] = header[79:48]
+    LQ_HEADER_HI = 3'd1,  // data[47:32] = deadline, data[28:0] = header[76:48],
+                          // data[30] window clipped, data[29] incomplete
     LQ_SHORT     = 3'd2,  // data[31:0] = short record
     LQ_LONG      = 3'd3,  // data[47:0] = long record
-    LQ_END       = 3'd4   // data[1] window clipped, data[0] incomplete, data[15:8] and
-                          // data[23:16] records dropped on the buffer's write and read sides
+    LQ_END       = 3'd4,  // data[2] closed by the multicast, data[1] window clipped,
+                          // data[0] incomplete, data[15:8] records of the region
+    LQ_COUNT     = 3'd5   // data[15:8] records of a closed region that never reached the lane
   } lane_entry_kind_t;
 
   typedef struct packed {

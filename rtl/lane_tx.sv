@@ -105,10 +105,25 @@ module lane_tx
   // The entry is staged with its kind decoded and its record already placed as the shift
   // register takes it, so that the framing below selects among flip-flops.
   logic [1:0] entry_flags;            // end entry: window clipped, incomplete
-  logic [8:0] entry_skipped;          // end entry: records dropped before the lane queue
-  logic entry_cut;                    // end entry: entry_skipped is not zero
+  logic [7:0] entry_dropped;          // records dropped before the lane queue
+  logic entry_cut;                    // end entry: records of the region never reached the queue
   logic [47:0] entry_shift;           // record placed at the top of out_shift
-  logic entry_record, entry_long, entry_end;
+  logic entry_record, entry_long, entry_end, entry_count, entry_closed;
+  logic [7:0] records_queued;         // records of the region taken from the queue
+
+  // An end entry carries the number of records that its engine sent for the region, and
+  // those that did not reach the queue were dropped in the multicast. A region that the
+  // multicast closed itself is truncated, and its engine's count follows later in a count
+  // entry. The records that the closed region had sent are kept as a credit against it, so
+  // the counts of several closed regions may arrive in any order and DROPPED never steps
+  // back.
+  always_ff @(posedge clk_lane) begin
+    if (start_header)
+      records_queued <= '0;
+    else if (queue_take && (queue_entry.kind == LQ_SHORT || queue_entry.kind == LQ_LONG) &&
+             records_queued != 8'hFF)
+      records_queued <= records_queued + 8'd1;
+  end
 
   always_ff @(posedge clk_lane) begin
     if (rst_lane || queue_in_reset) entry_valid <= 1'b0;
@@ -117,11 +132,14 @@ module lane_tx
 
     if (queue_take) begin
       entry_flags  <= queue_entry.data[1:0];
-      entry_skipped <= 9'(queue_entry.data[15:8]) + 9'(queue_entry.data[23:16]);
-      entry_cut    <= |queue_entry.data[23:8];
+      entry_dropped <= queue_entry.kind == LQ_COUNT ? queue_entry.data[15:8] :
+                       queue_entry.data[2] ? 8'd0 : queue_entry.data[15:8] - records_queued;
+      entry_closed <= queue_entry.data[2];
+      entry_cut    <= queue_entry.data[2] || queue_entry.data[15:8] != records_queued;
       entry_record <= queue_entry.kind == LQ_SHORT || queue_entry.kind == LQ_LONG;
       entry_long   <= queue_entry.kind == LQ_LONG;
       entry_end    <= queue_entry.kind == LQ_END;
+      entry_count  <= queue_entry.kind == LQ_COUNT;
       entry_shift  <= (queue_entry.kind == LQ_LONG) ? queue_entry.data
                                                     : {queue_entry.data[31:0], 16'h0};
     end
@@ -175,12 +193,16 @@ module lane_tx
   always_ff @(posedge clk_lane) begin
     out_shift <= {out_shift[63:0], 16'h0};
     if (load_trailer)      out_shift[79:64] <= {3'b111, trailer_flags, 2'b00, records_sent};
-    else if (start_header) out_shift <= {queue_entry.data[31:0], header_low};
+    else if (start_header) out_shift <= {3'b110, queue_entry.data[28:0], header_low};
     else if (load_entry)   out_shift[79:32] <= entry_shift;
   end
 
   logic ev_region, ev_record, ev_long, ev_truncated;
-  logic [8:0] ev_dropped;             // records dropped, here or before the queue
+  logic [7:0] ev_dropped;             // records dropped, here or before the queue
+  logic [9:0] credit;                 // records sent by closed regions whose count is to come
+  logic [7:0] credit_used;
+
+  assign credit_used = credit < 10'(entry_dropped) ? credit[7:0] : entry_dropped;
 
   always_ff @(posedge clk_lane) begin
     {ev_region, ev_record, ev_long, ev_truncated} <= '0;
@@ -193,6 +215,7 @@ module lane_tx
       truncated <= 1'b0;
       in_region <= 1'b0;
       records_sent <= '0;
+      credit <= '0;
     end else begin
       symbol <= out_empty ? LANE_IDLE_SYMBOL : out_shift[79:64];
 
@@ -230,14 +253,20 @@ module lane_tx
             ev_long <= entry_long;
           end else begin
             truncated <= 1'b1;
-            ev_dropped <= 9'd1;
+            ev_dropped <= 8'd1;
           end
         end
         if (entry_end && in_region) begin
           in_region <= 1'b0;
           ev_region <= 1'b1;
           ev_truncated <= truncated || entry_cut;
-          ev_dropped <= entry_skipped;
+          ev_dropped <= entry_dropped;
+          if (entry_closed && credit < 10'h3FF - 10'(records_queued))
+            credit <= credit + 10'(records_queued);
+        end
+        if (entry_count) begin
+          ev_dropped <= entry_dropped - credit_used;
+          credit <= credit - 10'(credit_used);
         end
       end
     end
@@ -256,7 +285,7 @@ module lane_tx
     return (event_seen && !next[32]) ? next[31:0] : count;
   endfunction
 
-  function automatic logic [31:0] add(input logic [31:0] count, input logic [8:0] amount);
+  function automatic logic [31:0] add(input logic [31:0] count, input logic [7:0] amount);
     logic [32:0] next;
     next = {1'b0, count} + 33'(amount);
     return next[32] ? '1 : next[31:0];

@@ -47,8 +47,11 @@ module multicast
   logic        buffer_valid [NUM_ENGINES][NUM_LANES][2];
   lane_entry_t buffer_head  [NUM_ENGINES][NUM_LANES][2];
   logic        buffer_take  [NUM_ENGINES][NUM_LANES][2];
-  logic        buffer_skip  [NUM_ENGINES][NUM_LANES][2];
-  logic [7:0]  buffer_skipped [NUM_ENGINES][NUM_LANES][2];
+  logic        buffer_records [NUM_ENGINES][NUM_LANES][2];
+  logic        buffer_close [NUM_ENGINES][NUM_LANES][2];
+  logic        count_valid  [NUM_ENGINES][NUM_LANES][2];
+  logic [7:0]  count_value  [NUM_ENGINES][NUM_LANES][2];
+  logic        count_take   [NUM_ENGINES][NUM_LANES][2];
 
   // Each engine keeps a copy of its buffers' room beside its send stage, so the accept
   // never waits for wires from four buffers across the die. Records never wait for room.
@@ -66,15 +69,18 @@ module multicast
 
       multicast_buffer u_buffer (
         .clk, .rst,
-        .in_entry  (in_entry[engine]),
-        .in_write  (in_accept[engine] && in_mask[engine][lane]),
-        .in_half   (in_bank[engine]),
-        .in_room   (buffer_room[engine][lane]),
-        .out_entry (buffer_head[engine][lane]),
-        .out_valid (buffer_valid[engine][lane]),
-        .out_take  (buffer_take[engine][lane]),
-        .skip      (buffer_skip[engine][lane]),
-        .skipped   (buffer_skipped[engine][lane])
+        .in_entry    (in_entry[engine]),
+        .in_write    (in_accept[engine] && in_mask[engine][lane]),
+        .in_half     (in_bank[engine]),
+        .in_room     (buffer_room[engine][lane]),
+        .out_entry   (buffer_head[engine][lane]),
+        .out_valid   (buffer_valid[engine][lane]),
+        .out_take    (buffer_take[engine][lane]),
+        .out_records (buffer_records[engine][lane]),
+        .close       (buffer_close[engine][lane]),
+        .count_valid (count_valid[engine][lane]),
+        .count_value (count_value[engine][lane]),
+        .count_take  (count_take[engine][lane])
       );
     end
 
@@ -100,10 +106,15 @@ module multicast
     logic       order_write, level_up, level_down, space_next;
     logic [1:0] current, following;
     logic       current_valid, following_valid, fetch, advance;
-    logic       take, take_end;
+    logic       lane_free, take, take_end, region_done;
     lane_entry_t head;
     logic [TIME_BITS-1:0] deadline;
-    logic       header_sent, late, skip_sent, skip, started, written, cut;
+    logic [1:0] flags;                 // window clipped, incomplete, from the high header entry
+    logic       header_sent, late, started, written, cut;
+    logic       close_wanted, close_now;
+    logic [3:0] counts;                // a drop count waits in the half {engine, bank}
+    logic [1:0] count_pick;
+    logic       count_turn, count_now;
 
     // The order memory holds 64 regions. When one lane has 60 regions waiting, dispatch
     // stops until that lane sends one; the regions already dispatched are all in their
@@ -135,32 +146,39 @@ module multicast
       end
 `endif
 
-    assign advance = following_valid && (!current_valid || take_end);
-    assign head = buffer_head[current[1]][lane][current[0]];
-    assign take = current_valid && buffer_valid[current[1]][lane][current[0]] &&
-                  (!lane_valid[lane] || lane_ready[lane]);
-    assign take_end = take && head.kind == LQ_END;
-
     // LATE REGION
-    // The time seen here is at least three lane cycles old when it is compared, the skip
-    // acts in the buffer three core cycles after the compare, and a record still in the
-    // buffer then reaches the lane transmitter's deadline test three lane cycles later at
-    // the earliest, where the test wants six cycles to spare for the shortest record. Once
-    // the time seen is within fifteen cycles of the deadline of the region on the lane, no
-    // record of that region can still leave, so its buffer skips to its end entry and the
-    // lane goes on to the next region. The skip is not asked for while the end entry is at
-    // the head, so it never reaches the region behind.
+    // The time seen here is at least three lane cycles old when it is compared, and a
+    // record that the lane takes now reaches the lane transmitter's deadline test three lane
+    // cycles later at the earliest, where the test wants six cycles to spare for the
+    // shortest record. Once the time seen is within fifteen cycles of the deadline of the
+    // region on the lane, no record of that region that is still in its buffer can leave.
+    // The lane then closes the region with an end entry of its own as soon as the buffer
+    // offers one of those records, and goes on to the next region, while the buffer drops
+    // the rest of the region in the background. A region whose buffer offers nothing may
+    // have sent all its records, so it waits for the engine's end entry.
     // A lane reset flushes the queue, so a region that had an entry in it has lost its header
-    // or part of it, and the lane transmitter drops the rest. It is skipped as well, so that
+    // or part of it, and the lane transmitter drops the rest. It is closed as well, so that
     // the lane does not wait for the rest to be taken one entry a cycle. An entry still in
     // the output register is written after the reset and is not lost.
+    assign lane_free = !lane_valid[lane] || lane_ready[lane];
+    assign head = buffer_head[current[1]][lane][current[0]];
+    assign close_wanted = header_sent && (late || cut) &&
+                          buffer_records[current[1]][lane][current[0]];
+    assign take = current_valid && buffer_valid[current[1]][lane][current[0]] && lane_free &&
+                  !count_turn && !close_wanted;
+    assign take_end = take && head.kind == LQ_END;
+    assign close_now = current_valid && close_wanted && lane_free && !count_turn;
+    assign region_done = take_end || close_now;
+    assign advance = following_valid && (!current_valid || region_done);
+
     always_ff @(posedge clk) begin
-      if (take && head.kind == LQ_HEADER_HI)
+      if (take && head.kind == LQ_HEADER_HI) begin
         deadline <= head.data[47:32];
+        flags <= head.data[30:29];
+      end
       late <= header_sent && $signed(now - deadline + TIME_BITS'(SKIP_AHEAD)) >= 0;
-      if (rst || take_end) begin
+      if (rst || region_done) begin
         header_sent <= 1'b0;
-        skip_sent <= 1'b0;
         started <= 1'b0;
         written <= 1'b0;
         cut <= 1'b0;
@@ -173,33 +191,41 @@ module multicast
           written <= 1'b1;
         if (lane_reset[lane] && written)
           cut <= 1'b1;
-        if (skip)
-          skip_sent <= 1'b1;
       end
     end
 
-    assign skip = (late && header_sent || cut) && !skip_sent &&
-                  !(buffer_valid[current[1]][lane][current[0]] && head.kind == LQ_END);
-
+    // DROP COUNTS
+    // A buffer that dropped the rest of a closed region holds the number of its records
+    // that the lane never took, until the lane passes it on in an entry of its own. The
+    // count goes first, so it is always passed on before that half can close another
+    // region.
     for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_take
       for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-        assign buffer_take[engine][lane][bank] = take && current == {1'(engine), 1'(bank)};
-        assign buffer_skip[engine][lane][bank] = skip && current == {1'(engine), 1'(bank)};
+        assign buffer_take[engine][lane][bank]  = take && current == {1'(engine), 1'(bank)};
+        assign buffer_close[engine][lane][bank] = close_now && current == {1'(engine), 1'(bank)};
+        assign counts[2*engine + bank] = count_valid[engine][lane][bank];
+        assign count_take[engine][lane][bank] = count_now && count_pick == {1'(engine), 1'(bank)};
       end
     end
 
+    assign count_pick = counts[0] ? 2'd0 : counts[1] ? 2'd1 : counts[2] ? 2'd2 : 2'd3;
+    assign count_now = count_turn && lane_free && |counts;
+
     always_ff @(posedge clk) begin
+      count_turn <= !rst && |counts && !count_now;
       if (order_write)
         order_mem[order_wr] <= {order_engine, order_bank};
       if (fetch)
         following <= order_mem[order_rd];
       if (advance)
         current <= following;
-      if (take) begin
+      if (take)
         lane_entry[lane] <= head;
-        if (head.kind == LQ_END)
-          lane_entry[lane].data[23:16] <= buffer_skipped[current[1]][lane][current[0]];
-      end
+      else if (close_now)
+        lane_entry[lane] <= '{kind: LQ_END, data: {45'd0, 1'b1, flags}};
+      else if (count_now)
+        lane_entry[lane] <= '{kind: LQ_COUNT,
+                              data: {32'd0, count_value[count_pick[1]][lane][count_pick[0]], 8'd0}};
       if (rst) begin
         order_wr <= '0;
         order_rd <= '0;
@@ -222,9 +248,9 @@ module multicast
           following_valid <= 1'b0;
         if (advance)
           current_valid <= 1'b1;
-        else if (take_end)
+        else if (region_done)
           current_valid <= 1'b0;
-        if (take)
+        if (take || close_now || count_now)
           lane_valid[lane] <= 1'b1;
         else if (lane_ready[lane])
           lane_valid[lane] <= 1'b0;
@@ -244,18 +270,26 @@ module multicast_buffer
   input  lane_entry_t  in_entry,
   input  logic         in_write,
   input  logic         in_half,
-  output logic         in_room   [2],
+  output logic         in_room     [2],
 
-  output lane_entry_t  out_entry [2],
-  output logic         out_valid [2],
-  input  logic         out_take  [2],
-  input  logic         skip      [2],   // drop the rest of the region at the head
-  output logic [7:0]   skipped   [2]    // records of the head region dropped by its skip
+  output lane_entry_t  out_entry   [2],
+  output logic         out_valid   [2],
+  input  logic         out_take    [2],
+  output logic         out_records [2],   // the stage holds records of the head region only
+  input  logic         close       [2],   // the lane closed the head region
+  output logic         count_valid [2],
+  output logic [7:0]   count_value [2],   // records of the closed region, from its end entry
+  input  logic         count_take  [2]
 );
 
   // A record that finds this many entries ahead in its half cannot leave within 2 us,
   // because the lane takes at most one entry a core cycle (doc/spec.rst, Truncation).
   localparam int RECORD_LIMIT = 152;
+
+  // A half holds at most this many regions whose end entry waits in its RAM, so that the
+  // end table stays small. The room falls two short of the table, because the four entries
+  // that may still arrive after it falls hold at most two end entries.
+  localparam int END_LIMIT = 14;
 
   // BLOCK RAM
   // The engine's push is registered here, so the accept that is taken beside the engine
@@ -264,7 +298,7 @@ module multicast_buffer
   // toward the engines and the lanes, and the read data is registered once more because
   // the inferred RAM has no output register.
   lane_entry_t mem [512];
-  lane_entry_t write_entry, write_data, read_data, stage_data;
+  lane_entry_t write_entry, read_data, stage_data;
   logic        write, write_half, write_record, write_end, write_drop;
   logic [8:0]  wr_ptr [2];
   logic [8:0]  rd_ptr [2];
@@ -279,19 +313,12 @@ module multicast_buffer
   logic [1:0]  direct;                      // write register straight into the output stage
   logic [1:0]  full;                        // RECORD_LIMIT entries or more
   logic [1:0]  discarding;                  // records of the region being written are dropped
-  logic [7:0]  write_dropped [2];
+  logic [1:0]  swallow;                     // the closed region is dropped up to its end entry
   lane_entry_t stage_in;
 
-  // Records dropped on the write side are counted in the region's end entry. The kind is
-  // registered with this buffer's own write, because synthesis merges write_entry across
-  // the four lanes' buffers of an engine.
+  // The kind is registered with this buffer's own write, because synthesis merges
+  // write_entry across the four lanes' buffers of an engine.
   assign write_drop = write_record && (discarding[write_half] || full[write_half]);
-
-  always_comb begin
-    write_data = write_entry;
-    if (write_end)
-      write_data.data[15:8] = write_dropped[write_half];
-  end
 
   always_ff @(posedge clk) begin
     write_entry <= in_entry;
@@ -300,7 +327,7 @@ module multicast_buffer
     write_record <= !rst && in_write && (in_entry.kind == LQ_SHORT || in_entry.kind == LQ_LONG);
     write_end    <= !rst && in_write && in_entry.kind == LQ_END;
     if (write)
-      mem[{write_half, wr_ptr[write_half][7:0]}] <= write_data;
+      mem[{write_half, wr_ptr[write_half][7:0]}] <= write_entry;
     if (fetch)
       read_data <= mem[{fetch_half, fetch_address}];
     stage_data <= read_data;
@@ -315,7 +342,7 @@ module multicast_buffer
                        3'(read_pending && pending_half == 1'(half)) +
                        3'(fill_pending && fill_half == 1'(half));
     assign want[half] = wr_ptr[half] != rd_ptr[half] && stage_level[half] + in_flight < 3'd5 &&
-                        !g_half[half].skip_asked && !g_half[half].skip_now;
+                        !g_half[half].flush;
   end
 
   assign read = |want;
@@ -327,7 +354,7 @@ module multicast_buffer
   // of their stages, so a direct write waits while either half fills from the RAM. The RAM
   // is written all the same, at an address that stays beyond the write pointer, so its
   // write enable keeps its timing.
-  assign stage_in = fill_pending ? stage_data : write_data;
+  assign stage_in = fill_pending ? stage_data : write_entry;
 
   // Room is kept seven entries short of full because it is registered here and again beside
   // the engine, the engine's output register may still write in the cycle after it falls,
@@ -336,102 +363,61 @@ module multicast_buffer
   for (genvar half = 0; half < 2; half++) begin : g_half
     lane_entry_t stage [8];
     logic [7:0]  stage_end;          // the stage entry at each position is an end entry
-    logic [2:0]  stage_head;
-    logic        fill, stored, reading, head_end, end_found, stage_store;
-    logic [2:0]  end_offset, stage_taken;
+    logic [2:0]  stage_head, stage_taken, ends_out;
+    logic        fill, fill_drop, stored, head_end, self_take, end_dropped;
+    logic        flush, jump;
     logic [8:0]  rd_next, target;
-    logic        jump, discard_writes, skipping, skip_asked, skip_now;
-    logic        held;               // skipping or skip_now, in one flop for the lane's take
-    logic        seen_end, seen_unread;  // the end table as it stood when the skip was asked
-    logic [8:0]  jumped;             // entries passed over by the jump of the last cycle
-    logic [9:0]  skipped_next;
 
     // A half that has drained is below the record limit, so only discarding can drop a
     // record written direct, and that test takes two registers of this half.
     assign direct[half] = write && write_half == 1'(half) && drained[half] && !fill_pending &&
-                          stage_level[half] < 3'd5 && !(write_record && discarding[half]);
+                          stage_level[half] < 3'd5 && !(write_record && discarding[half]) &&
+                          !swallow[half];
     assign stored = write && write_half == 1'(half) && !write_drop && !direct[half];
     assign fill = fill_pending && fill_half == 1'(half);
-    assign reading = read && read_half == 1'(half);
     assign out_entry[half] = stage[stage_head];
     assign head_end = stage_end[stage_head];
+    assign out_valid[half] = stage_level[half] != 3'd0 && !swallow[half];
+    assign out_records[half] = stage_level[half] != 3'd0 && ends_out == 3'd0 && !swallow[half];
 
     // END ENTRIES IN THE RAM
-    // The address of every end entry stored in the RAM, oldest first, so that a skip can
-    // move the read pointer onto the end entry of the head region. An address leaves the
-    // table when its entry reaches the output stage, so the table also holds an end entry
-    // that is being read. A half holds no more regions than the lane order, 64.
+    // The address of every end entry stored in the RAM, oldest first, so that a closed
+    // region can be passed over in one step. An address leaves the table when its entry is
+    // read into the output stage or dropped there.
     (* ram_style = "distributed" *)
-    logic [8:0]  end_mem [64];
-    logic [5:0]  end_wr, end_rd;
-    logic [6:0]  end_count;
-    logic [3:0]  ends_out;           // end entries in the output stage
+    logic [8:0]  end_mem [16];
+    logic [3:0]  end_wr, end_rd;
+    logic [4:0]  end_count;
     logic [8:0]  end_head;
-    logic        end_push, end_pop, end_leave;
+    logic        end_push, end_pop;
 
-    assign end_head   = end_mem[end_rd];
-    assign end_push   = stored && write_end;
-    assign end_pop    = fill && stage_data.kind == LQ_END;
-    assign end_leave  = out_take[half] && head_end;
+    assign end_head = end_mem[end_rd];
+    assign end_push = stored && write_end;
+    assign end_pop  = fill && stage_data.kind == LQ_END;
 
     always_ff @(posedge clk)
       if (end_push)
         end_mem[end_wr] <= wr_ptr[half];
 
-    // SKIP
-    // The request is registered twice (skip_asked, then skip_now), and in both cycles the
-    // half does not read its RAM, so the end table can be taken a cycle ahead from
-    // registers. The lane may still take the end entry while the request waits, and the
-    // skip is then dropped, because the region has ended. In the cycle that the skip acts
-    // the half offers no entry. The head region's
-    // end entry is then in the output stage, being read, stored in the RAM (already at the
-    // request, or since), being stored now, or not yet written. In the last case every
-    // entry stored is the head region's, and its records that are still to come are
-    // dropped as they are written. A jump onto the read pointer itself changes nothing.
-    always_comb begin
-      jump = 1'b0;
-      target = wr_ptr[half];
-      discard_writes = 1'b0;
-      if (skip_now && ends_out == 4'd0) begin
-        if (end_count != 7'd0) begin
-          target = end_head;
-          jump = !seen_end || seen_unread;
-        end else if (!(write && write_half == 1'(half) && write_end)) begin
-          jump = 1'b1;
-          discard_writes = 1'b1;
-        end else begin
-          jump = stored;
-        end
-      end
-    end
+    // CLOSED REGION
+    // Everything up to and including the region's end entry is dropped. An end entry
+    // already in the output stage is reached by taking the stage one entry a cycle. With
+    // none there, the stage is emptied, reads stop until the read pipeline is empty, and
+    // then the read pointer moves onto the end entry in the RAM, or onto the write pointer
+    // while the end entry has not been written. Entries read after that are dropped until
+    // the end entry, and its record count goes to the lane transmitter in a count entry.
+    assign fill_drop   = fill && swallow[half] && ends_out == 3'd0;
+    assign self_take   = swallow[half] && ends_out != 3'd0;
+    assign end_dropped = (fill_drop && stage_data.kind == LQ_END) || (self_take && head_end);
+    assign jump   = flush && g_want[half].in_flight == 3'd0 && ends_out == 3'd0;
+    assign target = end_count != 5'd0 ? end_head : wr_ptr[half];
+    assign rd_next = jump ? target : rd_ptr[half] + 9'(read && read_half == 1'(half));
 
-    assign rd_next = jump ? target : rd_ptr[half] + 9'(reading);
-
-    // While it skips, the stage drops every entry ahead of the head region's end entry in
-    // one cycle, and the entries that arrive before that end entry in the cycle after
-    // theirs. Entries after the end entry belong to the next region and stay. The end
-    // entries are found from a flag per position, because five reads of the stage would
-    // each take a copy of its LUT RAM.
-    always_comb begin
-      end_offset = stage_level[half];
-      end_found = 1'b0;
-      for (int k = 4; k >= 0; k--)
-        if (3'(k) < stage_level[half] && stage_end[stage_head + 3'(k)]) begin
-          end_offset = 3'(k);
-          end_found = 1'b1;
-        end
-    end
-
-    assign stage_taken = skipping ? end_offset : 3'(out_take[half]);
-    assign stage_store = fill || direct[half];
-    assign out_valid[half] = stage_level[half] != 3'd0 && !held;
-
-    // The jump is counted a cycle later. The end entry is then still in the RAM or not yet
-    // written, so the count is complete before the lane takes it.
-    assign skipped_next = 10'(skipped[half]) + 10'(skipping ? end_offset : 3'd0) + 10'(jumped);
+    assign stage_taken = (swallow[half] && ends_out == 3'd0) ? stage_level[half] :
+                         3'(out_take[half] || self_take);
 
     always_ff @(posedge clk) begin
-      if (stage_store) begin
+      if ((fill && !fill_drop) || direct[half]) begin
         stage[stage_head + stage_level[half]] <= stage_in;
         stage_end[stage_head + stage_level[half]] <= stage_in.kind == LQ_END;
       end
@@ -444,13 +430,9 @@ module multicast_buffer
         full[half] <= 1'b0;
         drained[half] <= 1'b1;
         discarding[half] <= 1'b0;
-        write_dropped[half] <= '0;
-        skipping <= 1'b0;
-        skip_asked <= 1'b0;
-        skip_now <= 1'b0;
-        held <= 1'b0;
-        jumped <= '0;
-        skipped[half] <= '0;
+        swallow[half] <= 1'b0;
+        flush <= 1'b0;
+        count_valid[half] <= 1'b0;
         end_wr <= '0;
         end_rd <= '0;
         end_count <= '0;
@@ -459,9 +441,11 @@ module multicast_buffer
         if (stored)
           wr_ptr[half] <= wr_ptr[half] + 9'd1;
         rd_ptr[half] <= rd_next;
-        stage_level[half] <= stage_level[half] + 3'(stage_store) - stage_taken;
+        stage_level[half] <= stage_level[half] + 3'((fill && !fill_drop) || direct[half]) -
+                             stage_taken;
         stage_head <= stage_head + stage_taken;
-        in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd249;
+        in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd249 &&
+                         end_count < 5'(END_LIMIT);
 
         // Both flags are taken from the pointers before this cycle's read and jump. The
         // limit is one higher to cover the read, and a jump clears both for a cycle, which
@@ -470,39 +454,36 @@ module multicast_buffer
         drained[half] <= !jump && wr_ptr[half] == rd_ptr[half] && !stored &&
                          !(fetch && fetch_half == 1'(half)) &&
                          !(read_pending && pending_half == 1'(half));
-        jumped <= jump ? 9'(target - rd_ptr[half]) : 9'd0;
-        skip_asked <= skip[half];
-        skip_now <= skip_asked && !end_leave;
-        seen_end <= end_count != 7'd0;
-        seen_unread <= 9'(end_head - rd_ptr[half]) < 9'(wr_ptr[half] - rd_ptr[half]);
 
-        if (write && write_half == 1'(half) && write_end) begin
+        if (write && write_half == 1'(half) && write_end)
           discarding[half] <= 1'b0;
-          write_dropped[half] <= '0;
-        end else begin
-          if (discard_writes || (write_drop && write_half == 1'(half)))
-            discarding[half] <= 1'b1;
-          if (write_drop && write_half == 1'(half) && write_dropped[half] != 8'hFF)
-            write_dropped[half] <= write_dropped[half] + 8'd1;
+        else if (write_drop && write_half == 1'(half))
+          discarding[half] <= 1'b1;
+
+        if (close[half]) begin
+          swallow[half] <= 1'b1;
+          flush <= 1'b1;
+        end else if (end_dropped) begin
+          swallow[half] <= 1'b0;
+          flush <= 1'b0;
+        end else if (flush && g_want[half].in_flight == 3'd0) begin
+          flush <= 1'b0;
         end
 
-        if (skip_now)
-          skipping <= 1'b1;
-        else if (end_found)
-          skipping <= 1'b0;
-        held <= (skip_asked && !end_leave) || skip_now || (skipping && !end_found);
-        if (end_leave)
-          skipped[half] <= '0;
-        else
-          skipped[half] <= skipped_next > 10'd255 ? 8'hFF : skipped_next[7:0];
+        if (end_dropped) begin
+          count_valid[half] <= 1'b1;
+          count_value[half] <= fill_drop ? stage_data.data[15:8] : out_entry[half].data[15:8];
+        end else if (count_take[half]) begin
+          count_valid[half] <= 1'b0;
+        end
 
         if (end_push)
-          end_wr <= end_wr + 6'd1;
+          end_wr <= end_wr + 4'd1;
         if (end_pop)
-          end_rd <= end_rd + 6'd1;
-        end_count <= end_count + 7'(end_push) - 7'(end_pop);
-        ends_out <= ends_out + 4'(end_pop || (direct[half] && write_end)) - 4'(end_leave);
-
+          end_rd <= end_rd + 4'd1;
+        end_count <= end_count + 5'(end_push) - 5'(end_pop);
+        ends_out <= ends_out + 3'(((fill && !fill_drop) || direct[half]) && stage_in.kind == LQ_END) -
+                    3'((out_take[half] || self_take) && head_end);
       end
     end
 
@@ -514,12 +495,14 @@ module multicast_buffer
         if (stage_level[half] > 3'd5)
           $error("multicast_buffer: half %0d output stage holds %0d entries", half,
                  stage_level[half]);
-        if (end_count > 7'd64 || (end_push && end_count == 7'd64))
-          $error("multicast_buffer: half %0d holds more than 64 end entries", half);
-        if (skip_now && skipping)
-          $error("multicast_buffer: half %0d skip while skipping", half);
-        if (end_leave && jumped != 9'd0)
-          $error("multicast_buffer: half %0d end entry taken before its jump was counted", half);
+        if (end_count > 5'd16 || (end_push && end_count == 5'd16))
+          $error("multicast_buffer: half %0d holds more than 16 end entries", half);
+        if (close[half] && (swallow[half] || !out_records[half]))
+          $error("multicast_buffer: half %0d closed while it offers no record of the region", half);
+        if (out_take[half] && !out_valid[half])
+          $error("multicast_buffer: half %0d taken while it offers nothing", half);
+        if (end_dropped && count_valid[half] && !count_take[half])
+          $error("multicast_buffer: half %0d drop count still waits for the lane", half);
       end
 `endif
   end

@@ -52,6 +52,7 @@ module query_engine
   seed_t      bank_seed       [2];
   (* ram_style = "logic" *) logic [NUM_LANES-1:0] bank_mask [2];
   logic [1:0] bank_valid, bank_done, bank_expired, bank_incomplete, bank_clipped;
+  logic [7:0] bank_records    [2];  // records sent for the bank's region
   logic [1:0] header_left     [2];
   logic       load_bank;
 
@@ -425,10 +426,12 @@ module query_engine
   lane_entry_t bank_entry [2];
   lane_entry_t push_entry;
 
+  // The high entry carries the region's flags in place of the header's three top bits,
+  // which the lane transmitter sets itself.
   for (genvar bank = 0; bank < 2; bank++) begin : g_entry
-    logic [79:0] header;
+    logic [76:0] header;
 
-    assign header = {3'b110, bank_seed[bank].event_number, bank_seed[bank].seed_number,
+    assign header = {bank_seed[bank].event_number, bank_seed[bank].seed_number,
                      bank_seed[bank].phi0, bank_seed[bank].z0, bank_seed[bank].kappa,
                      bank_seed[bank].cot, bank_mask[bank], bank_expired[bank], 6'b0};
 
@@ -436,11 +439,15 @@ module query_engine
       if (header_left[bank] == 2'd2)
         bank_entry[bank] = '{kind: LQ_HEADER_LO, data: header[47:0]};
       else if (header_left[bank] == 2'd1)
-        bank_entry[bank] = '{kind: LQ_HEADER_HI, data: {bank_seed[bank].deadline, header[79:48]}};
+        bank_entry[bank] = '{kind: LQ_HEADER_HI,
+                             data: {bank_seed[bank].deadline, 1'b0,
+                                    bank_clipped[bank] && !bank_expired[bank],
+                                    bank_incomplete[bank], header[76:48]}};
       else if (record_valid[bank])
         bank_entry[bank] = '{kind: record[bank][48] ? LQ_LONG : LQ_SHORT, data: record[bank][47:0]};
       else
-        bank_entry[bank] = '{kind: LQ_END, data: {46'b0, bank_clipped[bank] && !bank_expired[bank],
+        bank_entry[bank] = '{kind: LQ_END, data: {32'b0, bank_records[bank], 6'b0,
+                                                  bank_clipped[bank] && !bank_expired[bank],
                                                   bank_incomplete[bank]}};
     end
   end
@@ -497,6 +504,16 @@ module query_engine
   end
 
   // BANK AND READ UNIT STATE
+  // The incomplete flag is taken at the load, because a seed is dispatched only once its
+  // event is complete, and the multicast may close the region before its last read.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && reads_out && &layer_done &&
+        bank_incomplete[read_bank] != |col_lost[read_column])
+      $error("query_engine %0d: lost links of event column %0d changed after the load", ENGINE,
+             read_column);
+`endif
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_valid <= '0;
@@ -514,8 +531,9 @@ module query_engine
         bank_valid[load_bank] <= 1'b1;
         bank_done[load_bank] <= load_expired;
         bank_expired[load_bank] <= load_expired;
-        bank_incomplete[load_bank] <= 1'b0;
+        bank_incomplete[load_bank] <= !load_expired && |col_lost[load_seed.event_number[1:0]];
         bank_clipped[load_bank] <= |load_clipped;
+        bank_records[load_bank] <= '0;
         header_left[load_bank] <= 2'd2;
         load_bank <= !load_bank;
         if (!load_expired) begin
@@ -525,12 +543,9 @@ module query_engine
         end
       end
 
-      // The column cannot move on while holding is high, so col_lost still belongs to
-      // the seed's event in the cycle the last read returns.
       if (reads_out && &layer_done) begin
         reads_out <= 1'b0;
         bank_done[read_bank] <= 1'b1;
-        bank_incomplete[read_bank] <= |col_lost[read_column];
       end
       if (reading && !reads_out && !(|params_busy))
         reading <= 1'b0;
@@ -540,6 +555,10 @@ module query_engine
 
       if (push && !header_ready[push_bank] && !record_ready[push_bank])
         bank_valid[push_bank] <= 1'b0;
+
+      for (int bank = 0; bank < 2; bank++)
+        if (record_taken[bank] && bank_records[bank] != 8'hFF)
+          bank_records[bank] <= bank_records[bank] + 8'd1;
     end
   end
 
