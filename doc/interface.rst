@@ -868,7 +868,10 @@ lane domain) are listed in the spy note.
      - DROPPED
      - lane
      - hit records dropped because they could no longer leave by the deadline, in the lane
-       transmitter or before the lane queue, counted when the region's trailer is sent
+       transmitter or before the lane queue, counted when the region's trailer is sent. For a
+       region closed at its deadline before its engine had sent every record, the records
+       that had not reached the lane queue are counted when the engine's last one has been
+       dropped, within a few core cycles of the engine's end of the region
 
 .. list-table:: Tables
    :header-rows: 1

@@ -1061,9 +1061,11 @@ entry a cycle. Otherwise the stage is emptied at once, reads stop until the half
 flight have arrived (three core cycles at most), and the read pointer then moves onto the
 region's end entry in the RAM, or onto the write pointer while the engine has not written
 it. Entries read after the move are dropped up to the end entry. Each half keeps the RAM
-address of every end entry that it holds, in a table of 16. A header or end entry waits
-while a half holds 14 of them, which the lane order keeps it from reaching in use (60 regions
-a lane over four halves). The next region of the same half therefore waits at most for the
+address of every end entry that it holds, in a table of 32. A header or end entry waits
+while a half holds 30 of them. The banks of an engine take turns, so a half gets at most 31
+of a lane's 62 regions, and the wait can come only within a region or two of the lane
+order's own limit. The next
+region of the same half therefore waits at most for the
 reads in flight, the move, and the reads of the end entry and its own entries, about ten
 core cycles. Next regions in other halves do not wait at all.
 
@@ -2567,8 +2569,8 @@ FIFO depths
   Output stalls dispatch only while a lane is held in reset long enough for its order of
   62 regions to fill (below), so we expect ``DROPS`` to count only then.
 - Lane buffer half: 256 entries. Records stop at 152 (Truncation), and the rest holds the
-  header and end entries of the regions waiting for the lane. Its end-entry table holds 16
-  addresses, and 14 waiting end entries hold the engine.
+  header and end entries of the regions waiting for the lane. Its end-entry table holds 32
+  addresses, and 30 waiting end entries hold the engine.
 - Lane queue: 12 entries in use of its 512. That covers the crossing's round trip of about
   seven core cycles and the close of a late region, so the next header is normally queued
   before the lane transmitter has dropped the late region's queued records.

@@ -269,6 +269,10 @@ module lane_tx
           credit <= credit - 10'(credit_used);
         end
       end
+
+      // The multicast loses the counts that wait in it when the queue is reset.
+      if (queue_was_reset)
+        credit <= '0;
     end
   end
 

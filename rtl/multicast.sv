@@ -287,9 +287,9 @@ module multicast_buffer
   localparam int RECORD_LIMIT = 152;
 
   // A half holds at most this many regions whose end entry waits in its RAM, so that the
-  // end table stays small. The room falls two short of the table, because the four entries
-  // that may still arrive after it falls hold at most two end entries.
-  localparam int END_LIMIT = 14;
+  // end table stays small. The room falls two short of the table, because an end entry that
+  // the engine sent before it fell can still arrive.
+  localparam int END_LIMIT = 30;
 
   // BLOCK RAM
   // The engine's push is registered here, so the accept that is taken beside the engine
@@ -363,8 +363,8 @@ module multicast_buffer
   for (genvar half = 0; half < 2; half++) begin : g_half
     lane_entry_t stage [8];
     logic [7:0]  stage_end;          // the stage entry at each position is an end entry
-    logic [2:0]  stage_head, stage_taken, ends_out;
-    logic        fill, fill_drop, stored, head_end, self_take, end_dropped;
+    logic [2:0]  stage_head, stage_taken, ends_out, level_next, ends_next;
+    logic        fill, fill_drop, stored, head_end, self_take, end_dropped, swallow_next;
     logic        flush, jump;
     logic [8:0]  rd_next, target;
 
@@ -377,17 +377,15 @@ module multicast_buffer
     assign fill = fill_pending && fill_half == 1'(half);
     assign out_entry[half] = stage[stage_head];
     assign head_end = stage_end[stage_head];
-    assign out_valid[half] = stage_level[half] != 3'd0 && !swallow[half];
-    assign out_records[half] = stage_level[half] != 3'd0 && ends_out == 3'd0 && !swallow[half];
 
     // END ENTRIES IN THE RAM
     // The address of every end entry stored in the RAM, oldest first, so that a closed
     // region can be passed over in one step. An address leaves the table when its entry is
     // read into the output stage or dropped there.
     (* ram_style = "distributed" *)
-    logic [8:0]  end_mem [16];
-    logic [3:0]  end_wr, end_rd;
-    logic [4:0]  end_count;
+    logic [8:0]  end_mem [32];
+    logic [4:0]  end_wr, end_rd;
+    logic [5:0]  end_count;
     logic [8:0]  end_head;
     logic        end_push, end_pop;
 
@@ -410,11 +408,22 @@ module multicast_buffer
     assign self_take   = swallow[half] && ends_out != 3'd0;
     assign end_dropped = (fill_drop && stage_data.kind == LQ_END) || (self_take && head_end);
     assign jump   = flush && g_want[half].in_flight == 3'd0 && ends_out == 3'd0;
-    assign target = end_count != 5'd0 ? end_head : wr_ptr[half];
+    assign target = end_count != 6'd0 ? end_head : wr_ptr[half];
     assign rd_next = jump ? target : rd_ptr[half] + 9'(read && read_half == 1'(half));
 
     assign stage_taken = (swallow[half] && ends_out == 3'd0) ? stage_level[half] :
                          3'(out_take[half] || self_take);
+    assign level_next = stage_level[half] + 3'((fill && !fill_drop) || direct[half]) - stage_taken;
+    assign ends_next = ends_out + 3'(((fill && !fill_drop) || direct[half]) && stage_in.kind == LQ_END) -
+                       3'((out_take[half] || self_take) && head_end);
+    assign swallow_next = close[half] || (swallow[half] && !end_dropped);
+
+    // The lane's take and close read these flags straight from flip-flops, so they are
+    // registered from the stage's next state.
+    always_ff @(posedge clk) begin
+      out_valid[half] <= !rst && level_next != 3'd0 && !swallow_next;
+      out_records[half] <= !rst && level_next != 3'd0 && ends_next == 3'd0 && !swallow_next;
+    end
 
     always_ff @(posedge clk) begin
       if ((fill && !fill_drop) || direct[half]) begin
@@ -441,11 +450,10 @@ module multicast_buffer
         if (stored)
           wr_ptr[half] <= wr_ptr[half] + 9'd1;
         rd_ptr[half] <= rd_next;
-        stage_level[half] <= stage_level[half] + 3'((fill && !fill_drop) || direct[half]) -
-                             stage_taken;
+        stage_level[half] <= level_next;
         stage_head <= stage_head + stage_taken;
         in_room[half] <= 9'(wr_ptr[half] - rd_ptr[half]) < 9'd249 &&
-                         end_count < 5'(END_LIMIT);
+                         end_count < 6'(END_LIMIT);
 
         // Both flags are taken from the pointers before this cycle's read and jump. The
         // limit is one higher to cover the read, and a jump clears both for a cycle, which
@@ -460,15 +468,11 @@ module multicast_buffer
         else if (write_drop && write_half == 1'(half))
           discarding[half] <= 1'b1;
 
-        if (close[half]) begin
-          swallow[half] <= 1'b1;
+        swallow[half] <= swallow_next;
+        if (close[half])
           flush <= 1'b1;
-        end else if (end_dropped) begin
-          swallow[half] <= 1'b0;
+        else if (end_dropped || (flush && g_want[half].in_flight == 3'd0))
           flush <= 1'b0;
-        end else if (flush && g_want[half].in_flight == 3'd0) begin
-          flush <= 1'b0;
-        end
 
         if (end_dropped) begin
           count_valid[half] <= 1'b1;
@@ -478,12 +482,11 @@ module multicast_buffer
         end
 
         if (end_push)
-          end_wr <= end_wr + 4'd1;
+          end_wr <= end_wr + 5'd1;
         if (end_pop)
-          end_rd <= end_rd + 4'd1;
-        end_count <= end_count + 5'(end_push) - 5'(end_pop);
-        ends_out <= ends_out + 3'(((fill && !fill_drop) || direct[half]) && stage_in.kind == LQ_END) -
-                    3'((out_take[half] || self_take) && head_end);
+          end_rd <= end_rd + 5'd1;
+        end_count <= end_count + 6'(end_push) - 6'(end_pop);
+        ends_out <= ends_next;
       end
     end
 
@@ -495,8 +498,8 @@ module multicast_buffer
         if (stage_level[half] > 3'd5)
           $error("multicast_buffer: half %0d output stage holds %0d entries", half,
                  stage_level[half]);
-        if (end_count > 5'd16 || (end_push && end_count == 5'd16))
-          $error("multicast_buffer: half %0d holds more than 16 end entries", half);
+        if (end_count > 6'd32 || (end_push && end_count == 6'd32))
+          $error("multicast_buffer: half %0d holds more than 32 end entries", half);
         if (close[half] && (swallow[half] || !out_records[half]))
           $error("multicast_buffer: half %0d closed while it offers no record of the region", half);
         if (out_take[half] && !out_valid[half])
