@@ -16,7 +16,10 @@ come from the same review and belong to release 1.2, DR-81 from the review of th
 and DR-84 come from a reading of the hit router's arbitration cut against the router before
 it, with an equivalence run of the two. DR-85 to DR-89 come from the review of the output overload
 repair of the next release (Truncation in the specification), which worked cases through
-its plan and its RTL with multicast-only testbenches. A test marked planned does not exist yet, and the
+its plan and its RTL with multicast-only testbenches. DR-90 to DR-95 come from the review of the
+late-region close as built, with a random multicast-only testbench
+(``tb/unit/query/tb_multicast_close.sv``) and a lane transmitter testbench of the record counts
+(``tb/unit/io/tb_lane_tx_count.sv``). A test marked planned does not exist yet, and the
 case names are those of tests/cases.
 
 .. list-table:: Findings
@@ -910,19 +913,24 @@ case names are those of tests/cases.
        was due in that time leaves with no record. It takes a region of about 54 records or
        more on one lane (107 with one bank sending), near twice the 30 hits a lane an event
        of the requirements.
-     - None in this release. The multicast would have to close the region itself at the
-       skip, with the window-clipped and incomplete flags carried ahead of the end entry,
-       and swallow the engine's end entry later. Listed in the README.
-     - Planned: a case with a 150-record region on one lane followed by small regions. The
-       review's multicast-only run showed it.
+     - Repaired. The lane closes a late region itself with an end entry of its own as soon
+       as its half offers a record of the region, and goes on to the next region in the same
+       cycle. The half drops the rest up to the engine's end entry in the background, and
+       the engine's record count follows in a count entry (Truncation in the
+       specification).
+     - ``lane_overload`` and ``tb/unit/query/tb_multicast_close.sv``, which checks on 200
+       random seeds of 3,000 regions that every closed region is within 15 lane cycles of
+       its deadline or was cut by a lane reset, lost at least one record, and gets exactly
+       one count equal to its engine's.
    * - DR-86
      - medium
      - The record limit of a half assumes that the lane takes the entries ahead one a cycle,
-       but a skip removes a whole region at once. With the lanes held in reset for 6 us,
+       but a close removes a whole region at once. With the lanes held in reset for 6 us,
        three regions of 55 records wait in one half, and a region of 5 records written at
        the end of the hold finds more than 152 entries ahead and loses every record. After
-       the hold the three are skipped in about 37 core cycles, and the small region leaves
-       0.6 us before its deadline with no record.
+       the hold the three are closed within a few tens of core cycles, and the small region
+       leaves about 0.6 us before its deadline with no record. Still holds with the close at
+       the lane.
      - None. It needs a lane held in reset for microseconds, and the specification counts a
        region near a lane reset as one that may be cut (Resets). The Truncation section
        says so.
@@ -931,25 +939,128 @@ case names are those of tests/cases.
      - medium
      - The 16-bit lane time wraps after 655 us. A lane held in reset for 400 us leaves
        regions in the buffers 40,000 ticks past their deadlines, which read as ahead in a
-       signed compare, so the multicast never skips them and the lane transmitter sends
+       signed compare, so the multicast never finds them late and the lane transmitter sends
        their records 400 us late. Release 1.2 behaves the same, because its engines held the
-       regions through the hold.
+       regions through the hold. Still holds, since both the lane's late test and the lane
+       transmitter's test are signed differences of 16 bits.
      - None in this release. A region ordered before the last lane reset could be marked
-       and skipped at its header. Listed in the README.
+       and closed at its header. Listed in the README.
      - Planned: lane holds of 400 us and 1 ms, where the testbench's check that no record
        leaves after 2 us fails.
    * - DR-88
      - low
-     - A lane reset while a skip is pending: the end entry of the cut region reaches the
-       lane transmitter outside a region and is ignored, so records that the buffer dropped
-       after the reset are not added to ``DROPPED``.
+     - A region cut by a lane reset whose half offered no record when the lane looked at it
+       is taken as usual, and its engine's end entry reaches the lane transmitter outside a
+       region and is ignored, so the records that its half dropped are not added to
+       ``DROPPED``. A cut region that the lane closes gets the opposite error (DR-92). Still
+       holds in that form.
      - None. The lane counters restart with the lane reset, and the region is one that the
        reset cut.
      - None.
    * - DR-89
      - low
-     - The specification said that at most 12 records of a skipped region reach the lane
+     - The specification said that at most 12 records of a late region reach the lane
        transmitter. With the lane backed up the queue holds 12, the multicast's output
-       register one more and the entry stage another, so 14.
+       register one more and the entry stage another, so 14. Rechecked on the close. The
+       queue's registered ready lets in a 12th word at most, counting its head and spare
+       registers, because its read pointer moves only when a word is taken.
      - The Truncation section says 14.
      - Review arithmetic. A unit count is planned.
+   * - DR-90
+     - high
+     - The unit testbenches of the query side and the lane transmitter still write and
+       expect the entry formats of the skip, so their steps fail on the RTL of the close.
+       ``tb/unit/query/run.sh skip_engine skip_buffer random`` gives 0 passed and 3 failed,
+       each beyond its listed miss: the high header entry now carries the flags where the
+       testbench expects bits 110 (``header 5ff6a49527a7e289a880, expected
+       dff6a49527a7e289a880``), end entries carry a record count (``end entry 000000000006
+       has stray bits``) and count entries are refused (``LQ_COUNT inside a region``).
+       ``tb_lane_tx`` writes its end entries with the old drop counters, so a whole region of
+       20 records ends truncated with ``DROPPED`` 246 (5 errors), and ``tb_lane_tx_lanes``
+       with its split variant writes a count of 0 behind every region and fails with 355
+       errors each (``trailer f001, expected e001``). tests/known_misses.txt still lists
+       ``lane_overload`` and the skip reasons of the two query cases.
+     - Open. The query testbench must take the flags from the high entry, the counts from
+       the end entry and accept count entries, and the lane transmitter testbenches must
+       write the record count in data[15:8]. The list must then drop the entries that no
+       longer fail.
+     - The runs above on fc43bd9. ``tb/unit/io/tb_lane_tx_count.sv`` (case ``counts``)
+       checks the count, the credit and two counts arriving out of order, and it failed when
+       the credit was left out.
+   * - DR-91
+     - low
+     - The Truncation section derives the 15-cycle margin from a lane time at least three
+       lane cycles old, three lane cycles from the take to the lane transmitter's test and
+       six cycles that the test wants. Those figures add up to 12, so a close at a seen time
+       of D-15 could drop a record that reaches the test at D-9 and passes. The margin is
+       right for other reasons. From the core edge that samples the lane time to the write of
+       the lane's output register there are four core edges (50 ns, at least five lane
+       ticks), the write reaches the lane transmitter's take at least six ticks later (one
+       core edge, two synchronizer stages, the RAM, the head register and the entry stage),
+       and the take passes a short record only while the lane time is at most D-5. A record
+       closed at D-15 would be taken at D-4 at the earliest and fail, while one at D-16 could
+       pass. So 15 is the largest safe margin and has no spare cycle. A register taken out of
+       either path lets the close drop records that could still leave, which the testbench's
+       truncation rule refuses.
+     - The Truncation section should give the derivation 5 + 6 + 5 - 1 and name the
+       registers that it counts.
+     - Review arithmetic. ``tb_multicast_close`` checks only the multicast side (no close
+       more than 15 lane cycles before the deadline in true lane time).
+   * - DR-92
+     - low
+     - A lane reset clears the lane transmitter's credit while a closed region's count is
+       still to come. Region A has 40 records, the lane has taken 20 when it closes A, and
+       the closed end entry adds 20 to the credit. The lanes are then reset for 100 ns, and
+       A's count of 40 arrives after the reset, so ``DROPPED`` reads 40 with ``REGIONS``,
+       ``RECORDS`` and ``TRUNCATED`` at 0. A closed end entry that reaches the lane
+       transmitter outside a region adds no credit, so a region cut by the reset and closed
+       by the lane has all its records counted as dropped after the reset as well. The
+       random multicast testbench holds a count in a half across a lane reset thousands of
+       times a run.
+     - None. The lane counters restart with the reset, and the testbench skips them after a
+       reset. The register map should say that ``DROPPED`` after a lane reset can count
+       records of a region that was sent before it.
+     - ``tb/unit/io/tb_lane_tx_count.sv``, case ``reset_count``, fails with ``count after a
+       lane reset: REGIONS 0 RECORDS 0 TRUNCATED 0 DROPPED 40``.
+   * - DR-93
+     - low
+     - The incomplete flag is now taken at the seed's load, and ``col_lost`` is final then
+       only if every expected link is in some layer's ``LINK_MASK``. With ``LINK_MASK`` 7h
+       in all six layers (link 3 feeds no module) and link 3 up and slow for event E, every
+       layer is released once links 0 to 2 have finished, and a seed for E loads with the
+       flag clear. The 160-cycle time-out then loses link 3 for E, so ``EVENTS_INCOMPLETE``
+       counts E while the region trailers lack the flag, and if the loss comes before the
+       last read returns, the engine's simulation check reports an error (``changed after
+       the load``). The Incomplete events section still says
+       that the flag is taken when the last read returns. Release 1.2 had the same gap after
+       the last read.
+     - None in the RTL for now. The Incomplete events section should say that the flag is
+       taken at the load and that it needs every expected link in a layer's mask.
+     - None. No case clears a link from every layer's mask.
+   * - DR-94
+     - low
+     - The register map says that ``DROPPED`` is counted when the region's trailer is sent.
+       For a closed region its drops are added when the count entry reaches the lane
+       transmitter, after its trailer and possibly after those of later regions, and they
+       are shared with other closed regions through the credit. In ``tb_lane_tx_count`` a
+       closed region with 4 of 10 records sent leaves ``TRUNCATED`` at 2 and ``DROPPED`` at
+       3 until its count arrives, and then 9. The comments of ``LQ_COUNT`` and of the drop
+       counts in ``rtl/multicast.sv`` call the count the records that never reached the
+       lane, but it is the engine's whole count for the region.
+     - The register map should say that ``DROPPED`` is exact once the count entries of
+       closed regions have arrived, which the end of a case ensures.
+     - ``tb_lane_tx_count``, case ``counts``.
+   * - DR-95
+     - low
+     - The Truncation section holds that the lane order keeps a half below 14 end entries
+       (60 regions a lane over four halves), but 60 over four is 15. While a lane is held in
+       reset, regions collect in its halves, and engine 0 takes every seed that finds it
+       free, so its two halves can reach 14 with about 28 regions waiting on the lane, well
+       before the order limit of 60. Engine 0 then holds a header, its reads stop and its
+       seed counts in ``column_reading``, which keeps the next event out as the order limit
+       would. In traffic with the lanes running a half holds a few regions, because the lane
+       closes each at its deadline.
+     - None in the RTL. The Truncation section should state that a lane held in reset for
+       several microseconds reaches the limit and holds the engines, with the same effect as
+       the order limit.
+     - Review arithmetic.
