@@ -918,7 +918,8 @@ case names are those of tests/cases.
        cycle. The half drops the rest up to the engine's end entry in the background, and
        the engine's record count follows in a count entry (Truncation in the
        specification).
-     - ``lane_overload`` and ``tb/unit/query/tb_multicast_close.sv``, which checks on 200
+     - ``lane_overload`` passes on fc43bd9 with 182 of 194 regions truncated and no idle
+       wait above 20 ns. ``tb/unit/query/tb_multicast_close.sv`` checks on 200
        random seeds of 3,000 regions that every closed region is within 15 lane cycles of
        its deadline or was cut by a lane reset, lost at least one record, and gets exactly
        one count equal to its engine's.
@@ -979,7 +980,8 @@ case names are those of tests/cases.
        20 records ends truncated with ``DROPPED`` 246 (5 errors), and ``tb_lane_tx_lanes``
        with its split variant writes a count of 0 behind every region and fails with 355
        errors each (``trailer f001, expected e001``). tests/known_misses.txt still lists
-       ``lane_overload`` and the skip reasons of the two query cases.
+       the skip reasons of the two query cases, and ``lane_overload``, which now passes
+       (``PASS lane_overload (16 s) ok, listed as a known miss``).
      - Open. The query testbench must take the flags from the high entry, the counts from
        the end entry and accept count entries, and the lane transmitter testbenches must
        write the record count in data[15:8]. The list must then drop the entries that no
@@ -991,17 +993,18 @@ case names are those of tests/cases.
      - low
      - The Truncation section derives the 15-cycle margin from a lane time at least three
        lane cycles old, three lane cycles from the take to the lane transmitter's test and
-       six cycles that the test wants. Those figures add up to 12, so a close at a seen time
-       of D-15 could drop a record that reaches the test at D-9 and passes. The margin is
-       right for other reasons. From the core edge that samples the lane time to the write of
-       the lane's output register there are four core edges (50 ns, at least five lane
-       ticks), the write reaches the lane transmitter's take at least six ticks later (one
-       core edge, two synchronizer stages, the RAM, the head register and the entry stage),
-       and the take passes a short record only while the lane time is at most D-5. A record
-       closed at D-15 would be taken at D-4 at the earliest and fail, while one at D-16 could
-       pass. So 15 is the largest safe margin and has no spare cycle. A register taken out of
-       either path lets the close drop records that could still leave, which the testbench's
-       truncation rule refuses.
+       six cycles that the test wants. Those figures add up to 12, so with a deadline D a
+       close at a seen time of D-15 could drop a record that reaches the test at D-9 and
+       passes. The margin is right for other reasons. From the core edge that samples the
+       lane time to the write of the lane's output register there are four core cycles
+       (50 ns, at least five lane ticks), the write reaches the lane transmitter's take at
+       least six ticks later (one core edge, two synchronizer stages, the RAM, the head
+       register and the entry stage), and the take passes a short record only while the lane
+       time is at most D-5. A record that the lane closes at a seen time of D-15 would have
+       been taken at D-4 at the earliest and failed, while one at D-16 could pass. So 15 is
+       the largest safe margin and has no spare cycle. A register taken out of either path
+       lets the close drop records that could still leave, which the testbench's truncation
+       rule refuses.
      - The Truncation section should give the derivation 5 + 6 + 5 - 1 and name the
        registers that it counts.
      - Review arithmetic. ``tb_multicast_close`` checks only the multicast side (no close
@@ -1063,4 +1066,5 @@ case names are those of tests/cases.
      - None in the RTL. The Truncation section should state that a lane held in reset for
        several microseconds reaches the limit and holds the engines, with the same effect as
        the order limit.
-     - Review arithmetic.
+     - Review arithmetic. With lanes stalled for up to 7.5 us, ``tb_multicast_close`` brings
+       a half to 14 end entries on 27 of 200 seeds, and the table never passes 16.

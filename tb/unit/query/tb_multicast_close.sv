@@ -249,12 +249,15 @@ module tb_multicast_close
 
   // CORNERS REACHED
   // Counted in every half, to show that the random traffic reaches the cases of the close.
-  localparam int CORNERS = 8;
+  // The last one is reached only on some seeds, so it is reported and not required.
+  localparam int CORNERS = 9;
+  localparam int REQUIRED = 8;
   int corner [CORNERS];
   string corner_name [CORNERS] = '{"close with a fill", "close with a direct write",
                                    "close with the end entry filled", "jump with an end entry written",
                                    "jump onto the write pointer", "close with the other half reading",
-                                   "end entry dropped from the stage", "count held over a lane reset"};
+                                   "end entry dropped from the stage", "count held over a lane reset",
+                                   "room down at 14 end entries"};
 
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_cover_engine
     for (genvar l = 0; l < NUM_LANES; l++) begin : g_cover_lane
@@ -276,6 +279,7 @@ module tb_multicast_close
           if (dut.g_engine[e].g_lane[l].u_buffer.g_half[h].self_take &&
               dut.g_engine[e].g_lane[l].u_buffer.g_half[h].end_dropped) corner[6]++;
           if (dut.g_engine[e].g_lane[l].u_buffer.count_valid[h] && lane_reset[l]) corner[7]++;
+          if (dut.g_engine[e].g_lane[l].u_buffer.g_half[h].end_count >= 14) corner[8]++;
         end
       end
     end
@@ -331,7 +335,7 @@ module tb_multicast_close
              seed, REGIONS, ends, closed, cut_closed, counted, records_seen);
     for (int k = 0; k < CORNERS; k++) begin
       $display("NOTE %s: %0d", corner_name[k], corner[k]);
-      if (corner[k] == 0) fail($sformatf("corner not reached: %s", corner_name[k]));
+      if (corner[k] == 0 && k < REQUIRED) fail($sformatf("corner not reached: %s", corner_name[k]));
     end
     $display("TEST tb_multicast_close %s", errors == 0 ? "PASS" : "FAIL");
     $finish;
