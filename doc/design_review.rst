@@ -976,8 +976,9 @@ case names are those of tests/cases.
        testbench expects bits 110 (``header 5ff6a49527a7e289a880, expected
        dff6a49527a7e289a880``), end entries carry a record count (``end entry 000000000006
        has stray bits``) and count entries are refused (``LQ_COUNT inside a region``).
-       ``tb_lane_tx`` writes its end entries with the old drop counters, so a whole region of
-       20 records ends truncated with ``DROPPED`` 246 (5 errors), and ``tb_lane_tx_lanes``
+       ``tb_lane_tx`` writes its end entries with the old drop counters, so a whole region
+       ends truncated (``loose deadline: truncated flag 1``) and one of 10 records adds 246 to
+       ``DROPPED`` (5 errors), and ``tb_lane_tx_lanes``
        with its split variant writes a count of 0 behind every region and fails with 355
        errors each (``trailer f001, expected e001``). tests/known_misses.txt still lists
        the skip reasons of the two query cases, and ``lane_overload``, which now passes
