@@ -1006,8 +1006,8 @@ case names are those of tests/cases.
        the largest safe margin and has no spare cycle. A register taken out of either path
        lets the close drop records that could still leave, which the testbench's truncation
        rule refuses.
-     - The Truncation section should give the derivation 5 + 6 + 5 - 1 and name the
-       registers that it counts.
+     - The Truncation section gives the derivation 5 + 6 + 5 - 1 and names the registers
+       that it counts, and so does the comment of the late test in the multicast.
      - Review arithmetic. ``tb_multicast_close`` checks only the multicast side (no close
        more than 15 lane cycles before the deadline in true lane time).
    * - DR-92
@@ -1022,8 +1022,8 @@ case names are those of tests/cases.
        random multicast testbench holds a count in a half across a lane reset thousands of
        times a run.
      - None. The lane counters restart with the reset, and the testbench skips them after a
-       reset. The register map should say that ``DROPPED`` after a lane reset can count
-       records of a region that was sent before it.
+       reset. The register map says that ``DROPPED`` after a lane reset can count records of
+       a region that was sent before it.
      - ``tb/unit/io/tb_lane_tx_count.sv``, case ``reset_count``, fails with ``count after a
        lane reset: REGIONS 0 RECORDS 0 TRUNCATED 0 DROPPED 40``.
    * - DR-93
@@ -1038,8 +1038,10 @@ case names are those of tests/cases.
        the load``). The Incomplete events section still says
        that the flag is taken when the last read returns. Release 1.2 had the same gap after
        the last read.
-     - None in the RTL for now. The Incomplete events section should say that the flag is
-       taken at the load and that it needs every expected link in a layer's mask.
+     - Narrowed. The engine takes the flag again when its last read returns, for the end
+       entry, as release 1.2 did, and only the high header entry that a closed region's
+       trailer uses carries the value of the load. The Incomplete events section says both,
+       and that the value at the last read is final only for links that some layer expects.
      - None. No case clears a link from every layer's mask.
    * - DR-94
      - low
@@ -1051,8 +1053,9 @@ case names are those of tests/cases.
        3 until its count arrives, and then 9. The comments of ``LQ_COUNT`` and of the drop
        counts in ``rtl/multicast.sv`` call the count the records that never reached the
        lane, but it is the engine's whole count for the region.
-     - The register map should say that ``DROPPED`` is exact once the count entries of
-       closed regions have arrived, which the end of a case ensures.
+     - The register map says that ``DROPPED`` of a closed region is counted when the count
+       arrives and is exact once the lane has been idle for a few core cycles. The comments
+       of ``LQ_COUNT`` and of the count entries in the multicast give the engine's count.
      - ``tb_lane_tx_count``, case ``counts``.
    * - DR-95
      - low
@@ -1064,8 +1067,9 @@ case names are those of tests/cases.
        seed counts in ``column_reading``, which keeps the next event out as the order limit
        would. In traffic with the lanes running a half holds a few regions, because the lane
        closes each at its deadline.
-     - None in the RTL. The Truncation section should state that a lane held in reset for
-       several microseconds reaches the limit and holds the engines, with the same effect as
-       the order limit.
+     - The table now holds 32 addresses and the room falls at 30. Engine 0's two halves then
+       hold up to 60 regions of a lane between them, so the hold comes within a region or two
+       of the order limit, and the Truncation section says so. The seed_drops case, which
+       read ``DROPS`` 19 against 17 with the table of 16, passes.
      - Review arithmetic. With lanes stalled for up to 7.5 us, ``tb_multicast_close`` brings
        a half to 14 end entries on 27 of 200 seeds, and the table never passes 16.

@@ -750,7 +750,10 @@ it, because the link was lost by the 160-cycle time-out and has not presented a 
 The flag is in the region trailer, not the header, because
 it is known only when the region closes. The engine takes it from ``col_lost`` when its last
 read returns, after every layer has been released, so every link's state for the event is
-final. A trailer with a bad CRC also makes the event incomplete, and its hits stay filed.
+final for every link that some layer expects (``LINK_MASK``). A region that the lane closes
+before the engine's end entry (Truncation) carries the flag as it stood when its seed was
+loaded, which is final once the event is complete. A trailer with a bad CRC also makes the
+event incomplete, and its hits stay filed.
 
 Accepting events
 ~~~~~~~~~~~~~~~~
@@ -1035,10 +1038,15 @@ leave in time.
 - The lane transmitter drops a record whose last bit would leave the pins after the
   deadline, and every later record of its region.
 - The multicast follows the lane time through a gray-coded synchronizer, which lags, so the
-  time it sees is never ahead, and it is at least three lane cycles old when it is
-  compared. A record that the lane takes from its buffer half after the compare reaches the
-  lane transmitter's test three lane cycles later at the earliest, and the test wants six
-  cycles before the deadline for the shortest record. Once the time seen is within fifteen
+  time it sees is never ahead. From the core edge that samples the lane time to the write
+  of the lane's output register there are four core cycles (the synchronizer's two stages,
+  the binary conversion and the late flag), at least five lane ticks. The entry then
+  reaches the lane transmitter's take at least six ticks later (a core edge, the queue's two
+  synchronizer stages, its RAM and head register, and the entry stage), and the take passes
+  a short record only while the lane time is at most five ticks before the deadline D. A
+  record held back by a close at a seen time of D-15 would therefore have been taken at D-4
+  at the earliest and dropped there, so 15 (5 + 6 + 5 - 1) is the largest safe margin, with
+  no spare tick. Once the time seen is within fifteen
   cycles of the deadline of the region that a lane is sending, the lane closes the region
   as soon as its half offers a record of it. It sends an end entry of its own, with the
   window-clipped and incomplete flags that the high header entry carried and a flag that

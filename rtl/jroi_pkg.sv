@@ -104,7 +104,8 @@ package jroi_pkg;
     LQ_LONG      = 3'd3,  // data[47:0] = long record
     LQ_END       = 3'd4,  // data[2] closed by the multicast, data[1] window clipped,
                           // data[0] incomplete, data[15:8] records of the region
-    LQ_COUNT     = 3'd5   // data[15:8] records of a closed region that never reached the lane
+    LQ_COUNT     = 3'd5   // data[15:8] records of a region that the multicast closed, from
+                          // its engine's end entry
   } lane_entry_kind_t;
 
   typedef struct packed {

@@ -147,11 +147,12 @@ module multicast
 `endif
 
     // LATE REGION
-    // The time seen here is at least three lane cycles old when it is compared, and a
-    // record that the lane takes now reaches the lane transmitter's deadline test three lane
-    // cycles later at the earliest, where the test wants six cycles to spare for the
-    // shortest record. Once the time seen is within fifteen cycles of the deadline of the
-    // region on the lane, no record of that region that is still in its buffer can leave.
+    // The output register is written four core cycles after the lane time is sampled, and
+    // an entry reaches the lane transmitter's take six lane cycles after that at the
+    // earliest, where a short record passes only with five cycles to spare. Once the time
+    // seen is within fifteen cycles of the deadline of the region on the lane, no record of
+    // that region that is still in its buffer can leave. Removing a register from either
+    // path breaks this.
     // The lane then closes the region with an end entry of its own as soon as the buffer
     // offers one of those records, and goes on to the next region, while the buffer drops
     // the rest of the region in the background. A region whose buffer offers nothing may
@@ -194,11 +195,10 @@ module multicast
       end
     end
 
-    // DROP COUNTS
-    // A buffer that dropped the rest of a closed region holds the number of its records
-    // that the lane never took, until the lane passes it on in an entry of its own. The
-    // count goes first, so it is always passed on before that half can close another
-    // region.
+    // COUNT ENTRIES
+    // A buffer that dropped the end entry of a closed region holds its record count until
+    // the lane passes it on in an entry of its own. The count goes first, so it is always
+    // passed on before that half can close another region.
     for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_take
       for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         assign buffer_take[engine][lane][bank]  = take && current == {1'(engine), 1'(bank)};

@@ -504,16 +504,9 @@ module query_engine
   end
 
   // BANK AND READ UNIT STATE
-  // The incomplete flag is taken at the load, because a seed is dispatched only once its
-  // event is complete, and the multicast may close the region before its last read.
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!rst && reads_out && &layer_done &&
-        bank_incomplete[read_bank] != |col_lost[read_column])
-      $error("query_engine %0d: lost links of event column %0d changed after the load", ENGINE,
-             read_column);
-`endif
-
+  // The incomplete flag is taken at the load for the high header entry, because the
+  // multicast may close the region before its last read, and again when the last read
+  // returns for the end entry. A link that no layer expects can still be lost in between.
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_valid <= '0;
@@ -543,9 +536,12 @@ module query_engine
         end
       end
 
+      // The column cannot move on while holding is high, so col_lost still belongs to
+      // the seed's event in the cycle the last read returns.
       if (reads_out && &layer_done) begin
         reads_out <= 1'b0;
         bank_done[read_bank] <= 1'b1;
+        bank_incomplete[read_bank] <= |col_lost[read_column];
       end
       if (reading && !reads_out && !(|params_busy))
         reading <= 1'b0;
