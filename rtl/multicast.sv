@@ -390,7 +390,7 @@ module multicast_buffer
     logic        end_push, end_pop;
 
     assign end_head = end_mem[end_rd];
-    assign end_push = stored && write_end;
+    assign end_push = write_end && write_half == 1'(half) && !direct[half];  // never dropped
     assign end_pop  = fill && stage_data.kind == LQ_END;
 
     always_ff @(posedge clk)
