@@ -151,17 +151,38 @@ module tb_query
   int edge_phi0 [int], edge_z0 [int], edge_kappa [int], edge_cot [int];
   int edge_words_seen = 0;
 
+  // Every word of a dense event lies on the trajectory of its one seed, a few counts apart
+  // by slot, or as near as the bin allows, so that with a wide cut every candidate passes.
+  // Other events of such a test keep few valid words (sparse_words).
+  int dense_phi0 [int], dense_z0 [int], dense_kappa [int], dense_cot [int];
+  bit sparse_words = 1'b0;
+
   function automatic slot_word_t store_word(input int layer, input int event_number,
                                             input int bin, input int slot);
     int unsigned h, g;
     slot_word_t word;
     h = hash(layer + 1, event_number, bin, slot);
     g = hash(h, 7, layer, 11);
-    word.valid = (h & 7) < 5;
+    word.valid = sparse_words ? (h & 63) < 3 : (h & 7) < 5;
     word.tag   = ((h >> 3) & 15) == 0 ? TAG_BITS'(event_number + 1) : TAG_BITS'(event_number);
     word.dphi  = 13'((h >> 7) % 4096);
     word.dz    = 8'(g);
     word.dr    = 7'(g >> 8);
+    if (dense_phi0.exists(event_number)) begin
+      bin_base_t base;
+      longint r, phi_pred, z_pred, dphi, dz;
+      base = store_base(layer, bin);
+      r = wrap(longint'(base.r) + word.dr, 14);
+      phi_pred = wrap(dense_phi0[event_number] +
+                      ((dense_kappa[event_number] * r + 1024) >>> 11), 18);
+      z_pred = dense_z0[event_number] + ((dense_cot[event_number] * r + 2048) >>> 12);
+      dphi = signed_of(phi_pred - longint'(base.phi), 18) + 4 * slot;
+      dz = z_pred - signed_of(longint'(base.z), 13) + slot;
+      word.valid = 1'b1;
+      word.tag = TAG_BITS'(event_number);
+      word.dphi = 13'(dphi < 0 ? 0 : dphi > 8191 ? 8191 : dphi);
+      word.dz = 8'(dz < 0 ? 0 : dz > 255 ? 255 : dz);
+    end
     if (edge_phi0.exists(event_number)) begin
       bin_base_t base;
       longint r, phi_pred, z_pred, offset, dphi, dz;
@@ -365,6 +386,7 @@ module tb_query
   // CONFIGURATION
   int test_win_phi = 3000;
   int test_win_z = 500;
+  int test_cut = 0;                  // cut of every layer when set
 
   task automatic configure();
     int radii [NUM_LAYERS] = '{2000, 4000, 6000, 8000, 11000, 14000};
@@ -380,6 +402,10 @@ module tb_query
       reg_win_z[layer]      = 12'(test_win_z);
       reg_cut_phi[layer]    = layer == 2 ? 12'd300 : 12'd2500;
       reg_cut_z[layer]      = layer == 2 ? 12'd100 : 12'd400;
+      if (test_cut > 0) begin
+        reg_cut_phi[layer] = 12'(test_cut);
+        reg_cut_z[layer]   = 12'(test_cut);
+      end
       reg_interleave[layer] = 2'd0;
       radius_offset[layer]  = layer == 5 ? 200 : -40;
     end
@@ -526,6 +552,8 @@ module tb_query
   int phi_low = 32'h0A000, phi_high = 32'h26000;
   bit edge_cut = 1'b0;               // one seed a slot, for its own event, words on the cut
   int deadline_min = 0, deadline_max = 0;  // lane cycles after the send, while the lane time runs
+  int big_every = 0;                 // a dense seed for the slot's own event every Nth slot
+  int big_deadline_min = 0, big_deadline_max = 0;
   bit driver_done = 1'b0;
   int seeds_before_marker [int];
 
@@ -596,6 +624,19 @@ module tb_query
       slot_start = cycle;
       seeds_before_marker[slot] = seeds.size();
       send_item(1'b1, slot, '0);
+
+      // dense seed, its region goes late while its engine still sends
+      if (big_every > 0 && slot % big_every == 0) begin
+        seed_info_t s;
+        s = new_seed(slot, 0);
+        s.deadline = int'(TIME_BITS'(int'(lane_time) + pick(big_deadline_min, big_deadline_max)));
+        dense_phi0[slot % 4096] = s.phi0;
+        dense_z0[slot % 4096] = s.z0;
+        dense_kappa[slot % 4096] = s.kappa;
+        dense_cot[slot % 4096] = s.cot;
+        add_seed(s);
+      end
+
       count = edge_cut ? 1 : pick(seeds_per_slot_min, seeds_per_slot_max);
       for (int k = 0; k < count; k++) begin
         int event_number;
@@ -604,6 +645,8 @@ module tb_query
         event_number = end_of_window ? slot - 3 : edge_cut ? slot : slot - pick(delay_min, 3);
         if (event_number < first_event)
           event_number = slot;
+        if (dense_phi0.exists(event_number % 4096))
+          continue;
         s = new_seed(event_number, k);
         s.expect_expired = event_number < open_from;
         if (edge_cut) begin
@@ -686,46 +729,85 @@ module tb_query
   // REGIONS AS WRITTEN TO A BUFFER HALF
   class region_write_t;
     logic [47:0] header_low;
+    int          half;
     int          written;            // entries written, records dropped on write included
+    int          records;            // records sent by the engine
+    int          stored;             // entries kept by the half
+    int          stored_records;
     bit          end_written;
+    longint      header_cycle;
+    longint      end_cycle = -1;     // cycle of the engine's end entry at the multicast
+    longint      count_cycle = -1;   // cycle of the count entry at the port, closed regions only
+    int          seed_index = -1;
+    int          expected_count;     // records of the region in the reference
   endclass
 
   // LATE REGIONS
-  // The multicast sees the lane time through two synchronizer stages and a conversion
-  // register, a lane cycle after the count at worst, its decision needs a register, the
-  // skip acts in the buffer two core cycles after the request, and the port adds its
-  // register. TIME_LAG covers those 97.5 ns, so a record may first appear at the port
-  // until the lane time is SKIP_AHEAD - TIME_LAG cycles short of its deadline. A region is
-  // late from the first cycle past that point, and its end entry and the next header are
-  // timed in cycles in which the port could move.
+  // The multicast compares a lane time that passed two synchronizer stages and a
+  // conversion register, and may have been held for a lane cycle before that. The late
+  // flag is one more register, and a record taken in the last cycle before it rises is at
+  // the port for a cycle before this monitor samples the lane time. That is five core
+  // cycles and a lane cycle, 72.5 ns, so a record of a region that is not yet late has at
+  // least SKIP_AHEAD + 1 - 7.25 lane cycles to spare, nine in whole cycles. A region is
+  // late here from the first cycle with SKIP_AHEAD - TIME_LAG cycles or fewer to spare.
   localparam int SKIP_AHEAD = 15;
-  localparam int TIME_LAG = 10;
-  localparam int SKIP_LIMIT = 10;    // free port cycles from the skip to the end entry
-  localparam int NEXT_LIMIT = 6;     // free port cycles from that end entry to the next header
+  localparam int TIME_LAG = 7;
   localparam int STAGE_ENTRIES = 5;  // output stage of a buffer half
+
+  // A late region whose half holds one of its records is closed within CLOSE_LIMIT free
+  // port cycles, which covers a record on its way from the RAM to the output stage (four
+  // cycles) and a count entry that goes first.
+  localparam int CLOSE_LIMIT = 5;
+
+  // Next region after a close, in free port cycles from the closed end entry's first cycle
+  // at the port to the next header's, count entries not included. In another half the
+  // lane has already moved on when it writes the end entry, so only the end entry's own
+  // cycle is spent. In the half of a closed region that has not yet dropped its end entry,
+  // the wait starts at the later of the close and the engine's end entry and covers the
+  // reads in flight (3), the move of the read pointer (1), the read of the end entry
+  // through the address, RAM and data registers (3), the fill of the next header into the
+  // output stage (2) and its take (1). A header written less than HEADER_SETTLE cycles
+  // before the close is given the same bound from its write.
+  localparam int OTHER_LIMIT = 1;
+  localparam int SAME_LIMIT = 10;
+  localparam int HEADER_SETTLE = 8;
 
   bit strict_accept = 1'b1;          // headers and end entries must not wait either
   bit drops_allowed = 1'b0;
-  int dropped_write = 0, dropped_read = 0, truncated_regions = 0;
-  int late_regions = 0, record_margin_min = 1 << 30, next_wait_max = 0;
-  int skip_wait_max [4] = '{default: 0};
+  int dropped_total = 0, dropped_write = 0, truncated_regions = 0;
+  int late_regions = 0, record_margin_min = 1 << 30;
   int late_headers = 0;              // regions late as their header reached the port
-  int next_checked = 0;
-  int ends_ahead_of_engine = 0;      // end entries at the port before the engine wrote them
   int late_at [4] = '{default: 0};   // end entry in the engine, the RAM, the output stage, the port
-  string late_place [4] = '{"engine", "RAM", "output stage", "port"};
+  int close_wait_max = 0;
+  int closes = 0, closes_open = 0;   // closes, and those before the engine wrote its end entry
+  int count_entries = 0;
+  int other_checked = 0, other_wait_max = 0;
+  int same_checked = 0, same_wait_max = 0, fresh_checked = 0, fresh_wait_max = 0;
+  int passed_open_end = 0;           // headers sent while a closed region's engine still sends
+  int big_regions = 0, big_closed_open = 0;
 
   bit            port_held [NUM_LANES];
   region_write_t port_region [NUM_LANES];
   int            port_count [NUM_LANES];      // entries of the region presented so far
+  int            port_records [NUM_LANES];
   bit            end_presented [NUM_LANES];
   longint        late_from [NUM_LANES];
-  int            late_wait [NUM_LANES];
-  int            late_kind [NUM_LANES];
+  bit            late_exempt [NUM_LANES];     // end entry already within the output stage
   bit            late_on_header [NUM_LANES];
+  int            close_wait [NUM_LANES];
   longint        header_taken [NUM_LANES];
+
+  // Closed regions waiting for their count entry, per half in close order.
+  region_write_t count_due [NUM_LANES][2 * NUM_ENGINES][$];
+  region_write_t last_closed [NUM_LANES][2 * NUM_ENGINES];
   bit            next_due [NUM_LANES];
-  int            next_wait [NUM_LANES];
+  longint        closed_at [NUM_LANES];
+
+  // Lane transmitter accounting, with the credit of closed regions.
+  int credit [NUM_LANES];
+  int credit_max = 0;
+  int dropped_model [NUM_LANES];
+  int dropped_expected [NUM_LANES];
 
   // Lane cycles from now to the deadline of the region on the lane, or a large number outside one.
   function automatic int margin_of(input int lane);
@@ -733,6 +815,35 @@ module tb_query
         current_seed[lane] >= seeds.size())
       return 1 << 20;
     return int'($signed(TIME_BITS'(seeds[current_seed[lane]].deadline - int'(lane_time))));
+  endfunction
+
+  // FREE PORT CYCLES
+  // Entry k + 1 holds the free cycles, or the count entries taken, before and in cycle k.
+  int free_history [NUM_LANES][$];
+  int count_history [NUM_LANES][$];
+
+  initial
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      free_history[lane] = '{0, 0};
+      count_history[lane] = '{0, 0};
+    end
+
+  always @(negedge clk)
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (free_history[lane].size() != cycle + 1)
+        fail($sformatf("lane %0d: port history out of step at %0d entries", lane,
+                       free_history[lane].size()));
+      free_history[lane].push_back(free_history[lane][$] +
+                                   int'(!rst && (lane_ready[lane] || !lane_valid[lane])));
+      count_history[lane].push_back(count_history[lane][$] +
+                                    int'(!rst && lane_valid[lane] && lane_ready[lane] &&
+                                         lane_entry[lane].kind == LQ_COUNT));
+    end
+
+  // Free cycles from first to last, count entries not included.
+  function automatic int free_between(input int lane, input longint first, input longint last);
+    return (free_history[lane][last + 1] - free_history[lane][first]) -
+           (count_history[lane][last + 1] - count_history[lane][first]);
   endfunction
 
   // DISPATCH ORDER AND BUFFER WRITES
@@ -743,6 +854,17 @@ module tb_query
   int dispatched [NUM_LANES][$];     // 2 * engine + bank
   region_write_t half_writing [NUM_LANES][2 * NUM_ENGINES];
 
+  // A record is dropped on write in the cycle after the engine's push.
+  logic          write_dropped [NUM_ENGINES][NUM_LANES];
+  region_write_t last_write [NUM_ENGINES][NUM_LANES];
+
+  for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_drop_engine
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_drop_lane
+      assign write_dropped[engine][lane] =
+        dut.u_multicast.g_engine[engine].g_lane[lane].u_buffer.write_drop;
+    end
+  end
+
   always @(posedge clk)
     if (!rst) begin
       if (dut.u_multicast.order_push)
@@ -750,6 +872,17 @@ module tb_query
           if (dut.u_multicast.order_mask[lane])
             dispatched[lane].push_back(2 * int'(dut.u_multicast.order_engine) +
                                        int'(dut.u_multicast.order_bank));
+
+      for (int engine = 0; engine < NUM_ENGINES; engine++)
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+          if (last_write[engine][lane] != null && write_dropped[engine][lane]) begin
+            last_write[engine][lane].stored--;
+            last_write[engine][lane].stored_records--;
+            dropped_write++;
+          end
+          last_write[engine][lane] = null;
+        end
+
       for (int engine = 0; engine < NUM_ENGINES; engine++) begin
         lane_entry_t entry;
         entry = dut.u_multicast.in_entry[engine];
@@ -768,17 +901,34 @@ module tb_query
                 region_write_t region;
                 region = new;
                 region.header_low = entry.data;
+                region.half = half;
                 region.written = 1;
+                region.records = 0;
+                region.stored = 1;
+                region.stored_records = 0;
                 region.end_written = 1'b0;
+                region.header_cycle = cycle;
                 half_regions[lane][half].push_back(region);
                 half_writing[lane][half] = region;
               end else if (half_writing[lane][half] == null) begin
                 fail($sformatf("engine %0d lane %0d: %s written outside a region", engine, lane,
                                entry.kind.name()));
               end else begin
-                half_writing[lane][half].written++;
+                region_write_t region;
+                region = half_writing[lane][half];
+                region.written++;
+                region.stored++;
+                if (entry.kind == LQ_SHORT || entry.kind == LQ_LONG) begin
+                  region.records++;
+                  region.stored_records++;
+                  last_write[engine][lane] = region;
+                end
                 if (entry.kind == LQ_END) begin
-                  half_writing[lane][half].end_written = 1'b1;
+                  region.end_written = 1'b1;
+                  region.end_cycle = cycle;
+                  if (int'(entry.data[15:8]) != region.records)
+                    fail($sformatf("engine %0d lane %0d: end entry counts %0d records, the engine sent %0d",
+                                   engine, lane, entry.data[15:8], region.records));
                   half_writing[lane][half] = null;
                 end
               end
@@ -794,6 +944,186 @@ module tb_query
     return -1;
   endfunction
 
+  // PORT EVENTS
+  // A late region whose end entry is within an output stage of the port may still send
+  // the records ahead of it, because the lane takes a stage that holds the end entry as
+  // usual.
+  function automatic void mark_late(input int lane);
+    region_write_t region;
+    int place, remaining;
+    region = port_region[lane];
+    late_from[lane] = cycle;
+    close_wait[lane] = 0;
+    late_regions++;
+    remaining = region == null ? 0 : region.stored - port_count[lane];
+    if (region != null && !region.end_written)
+      place = 0;
+    else if (remaining > STAGE_ENTRIES)
+      place = 1;
+    else if (remaining > 0)
+      place = 2;
+    else
+      place = 3;
+    late_at[place]++;
+    late_exempt[lane] = place >= 2;
+    late_on_header[lane] = cycle <= header_taken[lane] + 1;
+    late_headers += late_on_header[lane];
+  endfunction
+
+  // The wait of the first region after a close, by the bounds above.
+  function automatic void check_next(input int lane);
+    region_write_t region, blocker;
+    longint start;
+    int limit, waited;
+    string where;
+    bit same;
+    region = port_region[lane];
+    blocker = last_closed[lane][region.half];
+    if (blocker != null && (blocker.count_cycle < 0 || blocker.count_cycle >= closed_at[lane])) begin
+      if (blocker.end_cycle < 0)
+        fail($sformatf("lane %0d: region at the port ahead of the end entry of a closed region in its half",
+                       lane));
+      start = closed_at[lane];
+      if (blocker.end_cycle > start)
+        start = blocker.end_cycle;
+      if (region.header_cycle > start)
+        start = region.header_cycle;
+      limit = SAME_LIMIT;
+      where = "the half of a closed region";
+      same = 1'b1;
+      same_checked++;
+    end else if (region.header_cycle <= closed_at[lane] - HEADER_SETTLE) begin
+      start = closed_at[lane];
+      limit = OTHER_LIMIT;
+      where = "another half";
+      same = 1'b0;
+      other_checked++;
+    end else begin
+      start = region.header_cycle > closed_at[lane] ? region.header_cycle : closed_at[lane];
+      limit = SAME_LIMIT;
+      where = "another half, header written just before the close";
+      same = 1'b0;
+      fresh_checked++;
+    end
+    waited = free_between(lane, start, cycle - 1);
+    if (limit == OTHER_LIMIT && waited > other_wait_max)
+      other_wait_max = waited;
+    if (same && waited > same_wait_max)
+      same_wait_max = waited;
+    if (!same && limit == SAME_LIMIT && waited > fresh_wait_max)
+      fresh_wait_max = waited;
+    if (waited > limit)
+      fail_late($sformatf("lane %0d: next region in %s waited %0d free cycles after a close, limit %0d",
+                          lane, where, waited, limit));
+  endfunction
+
+  function automatic void header_presented(input int lane, input lane_entry_t entry);
+    region_write_t region;
+    port_region[lane] = null;
+    if (dispatched[lane].size() == 0) begin
+      fail($sformatf("lane %0d: region at the port that was never dispatched", lane));
+    end else begin
+      int half;
+      half = dispatched[lane].pop_front();
+      if (half_regions[lane][half].size() == 0)
+        fail($sformatf("lane %0d: region at the port before engine %0d bank %0d wrote it",
+                       lane, half / 2, half % 2));
+      else
+        port_region[lane] = half_regions[lane][half].pop_front();
+      if (port_region[lane] != null && port_region[lane].header_low !== entry.data)
+        fail($sformatf("lane %0d: header %h out of dispatch order, expected %h from engine %0d bank %0d",
+                       lane, entry.data, port_region[lane].header_low, half / 2, half % 2));
+    end
+    region = port_region[lane];
+    if (region != null) begin
+      bit passing;
+      if (next_due[lane])
+        check_next(lane);
+      passing = 1'b0;
+      for (int half = 0; half < 2 * NUM_ENGINES; half++)
+        if (half != region.half)
+          foreach (count_due[lane][half][k])
+            passing |= count_due[lane][half][k].end_cycle < 0;
+      passed_open_end += passing;
+    end
+    next_due[lane] = 1'b0;
+    port_count[lane] = 0;
+    port_records[lane] = 0;
+    end_presented[lane] = 1'b0;
+    late_from[lane] = -1;
+    late_exempt[lane] = 1'b0;
+    close_wait[lane] = 0;
+  endfunction
+
+  function automatic void record_presented(input int lane);
+    if (monitor_state[lane] == EXPECT_BODY && current_seed[lane] >= 0) begin
+      int margin;
+      string where;
+      margin = margin_of(lane);
+      if (margin <= SKIP_AHEAD - TIME_LAG) begin
+        if (late_from[lane] < 0)
+          mark_late(lane);
+        where = "";
+        if (late_on_header[lane])
+          where = ", late at its header";
+        if (!late_exempt[lane])
+          fail_late($sformatf("lane %0d: late region of seed %0d sends a record at lane time %h, deadline %h%s",
+                              lane, current_seed[lane], lane_time,
+                              16'(seeds[current_seed[lane]].deadline), where));
+      end else if (margin < record_margin_min) begin
+        record_margin_min = margin;
+      end
+    end
+    port_records[lane]++;
+  endfunction
+
+  // A close must find the region late and a record of it in its half.
+  function automatic void close_presented(input int lane);
+    region_write_t region;
+    int margin;
+    region = port_region[lane];
+    margin = margin_of(lane);
+    closes++;
+    if (margin > SKIP_AHEAD)
+      fail_late($sformatf("lane %0d: region of seed %0d closed %0d lane cycles before its deadline",
+                          lane, current_seed[lane], margin));
+    if (region != null) begin
+      if (region.stored_records <= port_records[lane])
+        fail_late($sformatf("lane %0d: region of seed %0d closed with none of its records in its half",
+                            lane, current_seed[lane]));
+      closes_open += !region.end_written;
+    end
+    next_due[lane] = 1'b1;
+    closed_at[lane] = cycle;
+  endfunction
+
+  function automatic void count_taken(input int lane, input lane_entry_t entry);
+    int value, found, used;
+    value = int'(entry.data[15:8]);
+    count_entries++;
+    if (entry.data[47:16] != 0 || entry.data[7:0] != 0)
+      fail($sformatf("lane %0d: count entry %h has stray bits", lane, entry.data));
+    found = -1;
+    for (int half = 0; half < 2 * NUM_ENGINES && found < 0; half++)
+      if (count_due[lane][half].size() > 0 && count_due[lane][half][0].expected_count == value)
+        found = half;
+    if (found < 0) begin
+      fail($sformatf("lane %0d: count entry of %0d records matches no closed region waiting for one",
+                     lane, value));
+    end else begin
+      region_write_t region;
+      region = count_due[lane][found].pop_front();
+      region.count_cycle = cycle;
+      if (region.records != value)
+        fail($sformatf("lane %0d: count entry of %0d records for seed %0d, whose engine sent %0d",
+                       lane, value, region.seed_index, region.records));
+    end
+    used = value < credit[lane] ? value : credit[lane];
+    dropped_model[lane] += value - used;
+    credit[lane] -= used;
+  endfunction
+
+  // PORT MONITOR
   always @(posedge clk)
     if (!rst)
       for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -804,91 +1134,41 @@ module tb_query
         if (lane_valid[lane] && !port_held[lane]) begin
           lane_entry_t entry;
           entry = lane_entry[lane];
-          if (entry.kind == LQ_HEADER_LO) begin
-            if (next_due[lane]) begin
-              next_checked++;
-              next_wait_max = next_wait[lane] > next_wait_max ? next_wait[lane] : next_wait_max;
-              if (next_wait[lane] > NEXT_LIMIT)
-                fail($sformatf("lane %0d: next region %0d free cycles after a skipped one", lane,
-                               next_wait[lane]));
-              next_due[lane] = 1'b0;
-            end
-            port_region[lane] = null;
-            if (dispatched[lane].size() == 0) begin
-              fail($sformatf("lane %0d: region at the port that was never dispatched", lane));
-            end else begin
-              int half;
-              half = dispatched[lane].pop_front();
-              if (half_regions[lane][half].size() == 0)
-                fail($sformatf("lane %0d: region at the port before engine %0d bank %0d wrote it",
-                               lane, half / 2, half % 2));
-              else
-                port_region[lane] = half_regions[lane][half].pop_front();
-              if (port_region[lane] != null && port_region[lane].header_low !== entry.data)
-                fail($sformatf("lane %0d: header %h out of dispatch order, expected %h from engine %0d bank %0d",
-                               lane, entry.data, port_region[lane].header_low, half / 2, half % 2));
-            end
-            port_count[lane] = 0;
-            end_presented[lane] = 1'b0;
-            late_from[lane] = -1;
-          end
-          if ((entry.kind == LQ_SHORT || entry.kind == LQ_LONG) &&
-              monitor_state[lane] == EXPECT_BODY && current_seed[lane] >= 0) begin
-            int margin;
-            margin = margin_of(lane);
-            record_margin_min = margin < record_margin_min ? margin : record_margin_min;
-            if (margin <= SKIP_AHEAD - TIME_LAG)
-              fail_late($sformatf("lane %0d: late region of seed %0d sends a record at lane time %h, deadline %h%s",
-                             lane, current_seed[lane], lane_time,
-                             16'(seeds[current_seed[lane]].deadline),
-                             late_from[lane] < 0 || late_on_header[lane] ?
-                             ", late at its header" : ""));
-          end
+          if (entry.kind == LQ_HEADER_LO)
+            header_presented(lane, entry);
+          if (entry.kind == LQ_SHORT || entry.kind == LQ_LONG)
+            record_presented(lane);
           if (entry.kind == LQ_END) begin
             end_presented[lane] = 1'b1;
-            if (late_from[lane] >= 0) begin
-              if (late_wait[lane] > skip_wait_max[late_kind[lane]])
-                skip_wait_max[late_kind[lane]] = late_wait[lane];
-              if (late_wait[lane] > SKIP_LIMIT)
-                fail_late($sformatf("lane %0d: late region of seed %0d ends %0d free cycles after the skip point (end entry in the %s)",
-                               lane, current_seed[lane], late_wait[lane], late_place[late_kind[lane]]));
-            end
+            if (entry.data[2])
+              close_presented(lane);
+            if (late_from[lane] >= 0 && close_wait[lane] > close_wait_max)
+              close_wait_max = close_wait[lane];
           end
-          port_count[lane]++;
+          if (entry.kind != LQ_COUNT)
+            port_count[lane]++;
         end
         port_held[lane] = lane_valid[lane] && !lane_ready[lane];
 
-        // skip point of the region on the port
-        if (late_from[lane] >= 0 && !end_presented[lane] && port_free)
-          late_wait[lane]++;
-        if (next_due[lane] && port_free)
-          next_wait[lane]++;
+        // late point of the region on the port, and its close
         if (monitor_state[lane] == EXPECT_BODY && current_seed[lane] >= 0 &&
             late_from[lane] < 0 && !end_presented[lane] &&
-            margin_of(lane) <= SKIP_AHEAD - TIME_LAG) begin
-          int place, remaining;
-          late_from[lane] = cycle;
-          late_wait[lane] = 0;
-          late_regions++;
-          remaining = port_region[lane] == null ? 0 : port_region[lane].written - port_count[lane];
-          if (port_region[lane] != null && !port_region[lane].end_written)
-            place = 0;
-          else if (remaining > STAGE_ENTRIES)
-            place = 1;
-          else if (remaining > 0)
-            place = 2;
-          else
-            place = 3;
-          late_at[place]++;
-          late_kind[lane] = place;
-          late_on_header[lane] = cycle == header_taken[lane] + 1;
-          late_headers += cycle == header_taken[lane] + 1;
+            margin_of(lane) <= SKIP_AHEAD - TIME_LAG)
+          mark_late(lane);
+        if (late_from[lane] >= 0 && !end_presented[lane] && !late_exempt[lane] && port_free &&
+            port_region[lane] != null && port_region[lane].stored_records > port_records[lane]) begin
+          close_wait[lane]++;
+          if (close_wait[lane] == CLOSE_LIMIT + 1)
+            fail_late($sformatf("lane %0d: region of seed %0d still open %0d free cycles after its late point",
+                                lane, current_seed[lane], CLOSE_LIMIT + 1));
         end
 
         if (lane_valid[lane] && lane_ready[lane]) begin
           lane_entry_t entry;
           entry = lane_entry[lane];
-          case (monitor_state[lane])
+          if (entry.kind == LQ_COUNT) begin
+            count_taken(lane, entry);
+          end else case (monitor_state[lane])
             EXPECT_LOW: begin
               if (entry.kind != LQ_HEADER_LO)
                 fail($sformatf("lane %0d: %s where a region header was due", lane,
@@ -902,7 +1182,7 @@ module tb_query
               if (entry.kind != LQ_HEADER_HI)
                 fail($sformatf("lane %0d: %s after the header's low part", lane,
                                entry.kind.name()));
-              header = {entry.data[31:0], header_low[lane]};
+              header = {3'b110, entry.data[28:0], header_low[lane]};
               header_taken[lane] = cycle;
               index = next_seed_of_event(lane, int'(header[76:65]));
               current_seed[lane] = index;
@@ -910,7 +1190,12 @@ module tb_query
                 fail($sformatf("lane %0d: region %h was not expected", lane, header));
               end else begin
                 seed_info_t s;
+                bit clipped;
                 s = seeds[index];
+                clipped = 1'b0;
+                for (int layer = 0; layer < NUM_LAYERS; layer++)
+                  clipped |= s.clipped[layer];
+                clipped &= !s.expect_expired;
                 if (header !== header_of(s, s.expect_expired))
                   fail($sformatf("lane %0d: header %h, expected %h (seed %0d, event %0d)",
                                  lane, header, header_of(s, s.expect_expired), index,
@@ -918,6 +1203,9 @@ module tb_query
                 if (entry.data[47:32] !== 16'(s.deadline))
                   fail($sformatf("lane %0d: deadline %h, expected %h", lane, entry.data[47:32],
                                  16'(s.deadline)));
+                if (entry.data[31:29] !== {1'b0, clipped, !s.expect_expired && s.lost != 0})
+                  fail($sformatf("lane %0d: seed %0d high header flags %b", lane, index,
+                                 entry.data[31:29]));
                 if ($countones(s.mask) > 1)
                   multi_lane_regions++;
                 if (next_seed_for(lane, next_region[lane]) != index)
@@ -960,42 +1248,70 @@ module tb_query
                 index = current_seed[lane];
                 if (index >= 0) begin
                   seed_info_t s;
-                  bit clipped;
-                  int missing, dropped;
+                  region_write_t region;
+                  bit clipped, closed;
+                  int total, taken, missing;
                   s = seeds[index];
+                  region = port_region[lane];
+                  closed = entry.data[2];
                   clipped = 1'b0;
-                  missing = 0;
+                  total = 0;
+                  taken = 0;
                   for (int layer = 0; layer < NUM_LAYERS; layer++) begin
                     clipped |= s.clipped[layer];
+                    taken += got_count[lane][layer];
                     if (s.expect_expired) begin
                       if (got_count[lane][layer] != 0)
                         fail($sformatf("lane %0d: expired region with records", lane));
-                    end else if (!leading_records(lane, layer, s)) begin
-                      fail($sformatf("lane %0d: seed %0d (event %0d) layer %0d: %0d records are not the first of the %0d expected",
-                                     lane, index, s.event_number, layer, got_count[lane][layer],
-                                     s.record_count[layer]));
                     end else begin
-                      missing += s.record_count[layer] - got_count[lane][layer];
+                      total += s.record_count[layer];
+                      if (!leading_records(lane, layer, s))
+                        fail($sformatf("lane %0d: seed %0d (event %0d) layer %0d: %0d records are not the first of the %0d expected",
+                                       lane, index, s.event_number, layer, got_count[lane][layer],
+                                       s.record_count[layer]));
                     end
                   end
+                  missing = total - taken;
+                  if (region != null) begin
+                    region.seed_index = index;
+                    region.expected_count = total;
+                  end
 
-                  // Drop counts
-                  dropped = int'(entry.data[15:8]) + int'(entry.data[23:16]);
-                  if (dropped != missing)
-                    fail($sformatf("lane %0d: seed %0d end entry counts %0d + %0d dropped, %0d records missing",
-                                   lane, index, entry.data[15:8], entry.data[23:16], missing));
-                  if (dropped != 0 && !drops_allowed)
+                  // Drop counts, and the lane transmitter's view of them
+                  if (closed) begin
+                    if (entry.data[15:8] != 0)
+                      fail($sformatf("lane %0d: seed %0d closed end entry counts %0d records",
+                                     lane, index, entry.data[15:8]));
+                    if (missing <= 0)
+                      fail($sformatf("lane %0d: seed %0d closed after all %0d of its records",
+                                     lane, index, total));
+                    credit[lane] += taken;
+                    if (credit[lane] > credit_max)
+                      credit_max = credit[lane];
+                    if (credit[lane] > 1023)
+                      fail($sformatf("lane %0d: credit of closed regions %0d over ten bits", lane,
+                                     credit[lane]));
+                    if (region != null) begin
+                      count_due[lane][region.half].push_back(region);
+                      last_closed[lane][region.half] = region;
+                      if (total >= 150) begin
+                        big_regions++;
+                        big_closed_open += !region.end_written;
+                      end
+                    end
+                  end else begin
+                    if (int'(entry.data[15:8]) != total)
+                      fail($sformatf("lane %0d: seed %0d end entry counts %0d records, %0d expected",
+                                     lane, index, entry.data[15:8], total));
+                    dropped_model[lane] += int'(entry.data[15:8]) - taken;
+                    big_regions += total >= 150;
+                  end
+                  dropped_expected[lane] += missing;
+                  dropped_total += missing;
+                  truncated_regions += missing != 0;
+                  if (missing != 0 && !drops_allowed)
                     fail($sformatf("lane %0d: seed %0d lost %0d records with no late region and no stalled lane",
-                                   lane, index, dropped));
-                  dropped_write += int'(entry.data[15:8]);
-                  dropped_read += int'(entry.data[23:16]);
-                  truncated_regions += dropped != 0;
-                  if (late_from[lane] >= 0 && port_region[lane] != null &&
-                      !port_region[lane].end_written)
-                    ends_ahead_of_engine++;
-                  next_due[lane] = late_from[lane] >= 0 && dispatched[lane].size() > 0 &&
-                                   half_regions[lane][dispatched[lane][0]].size() > 0;
-                  next_wait[lane] = 0;
+                                   lane, index, missing));
                   clipped &= !s.expect_expired;
                   if (entry.data[1] !== clipped)
                     fail($sformatf("lane %0d: seed %0d clipped flag %b, expected %b", lane,
@@ -1003,7 +1319,7 @@ module tb_query
                   if (entry.data[0] !== (!s.expect_expired && s.lost != 0))
                     fail($sformatf("lane %0d: seed %0d incomplete flag %b", lane, index,
                                    entry.data[0]));
-                  if (entry.data[47:24] != 0 || entry.data[7:2] != 0)
+                  if (entry.data[47:16] != 0 || entry.data[7:3] != 0)
                     fail($sformatf("lane %0d: end entry %h has stray bits", lane, entry.data));
                 end
                 regions_seen[lane]++;
@@ -1015,7 +1331,6 @@ module tb_query
           endcase
         end
       end
-
   // WINDOW CHECK
   // Every window leaving the generator is compared with the reference, so a window fault
   // is reported at its seed rather than as a missing region.
@@ -1310,8 +1625,30 @@ module tb_query
         test_win_z = 900;
         lane_ready_percent = 30;
         deadline_min = 100;
-        deadline_max = 400;
-        slots = 40;
+        deadline_max = 300;
+        slots = 80;
+      end
+      "late_big": begin
+        random_state = 32'h0000_B16E;
+        big_every = 2;
+        sparse_words = 1'b1;
+        seeds_per_slot_min = 2;
+        seeds_per_slot_max = 3;
+        delay_min = 1;
+        release_max = 8;
+        slot_cycles = 160;
+        test_win_phi = 4000;
+        test_win_z = 900;
+        test_cut = 4095;
+        gap_seeds = 0;
+        phi_low = 32'h19800;
+        phi_high = 32'h22E00;
+        lane_ready_percent = 100;
+        big_deadline_min = 80;
+        big_deadline_max = 160;
+        deadline_min = 400;
+        deadline_max = 800;
+        slots = 60;
       end
       "lane_mask": begin
         random_state = 32'h0000_3A5C;
@@ -1366,7 +1703,7 @@ module tb_query
       end
     endcase
 
-    // The skip cases run the lane time across its wrap.
+    // The late-region cases run the lane time across its wrap.
     if (deadline_max > 0) begin
       lane_time = 16'hF800;
       lane_time_gray = 16'hF800 ^ 16'h7C00;
@@ -1392,9 +1729,15 @@ module tb_query
       port_held[lane] = 1'b0;
       port_region[lane] = null;
       port_count[lane] = 0;
+      port_records[lane] = 0;
       end_presented[lane] = 1'b0;
       late_from[lane] = -1;
+      late_exempt[lane] = 1'b0;
+      close_wait[lane] = 0;
       next_due[lane] = 1'b0;
+      credit[lane] = 0;
+      dropped_model[lane] = 0;
+      dropped_expected[lane] = 0;
     end
     for (int layer = 0; layer < NUM_LAYERS; layer++) begin
       expected_clipped[layer] = 0;
@@ -1420,9 +1763,13 @@ module tb_query
     do begin
       @(posedge clk);
       all_done = 1'b1;
-      for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
         if (next_seed_for(lane, next_region[lane]) >= 0 || monitor_state[lane] != EXPECT_LOW)
           all_done = 1'b0;
+        for (int half = 0; half < 2 * NUM_ENGINES; half++)
+          if (count_due[lane][half].size() > 0)
+            all_done = 1'b0;
+      end
     end while (!all_done && cycle < give_up);
     if (!all_done)
       for (int lane = 0; lane < NUM_LANES; lane++)
@@ -1447,6 +1794,20 @@ module tb_query
                        expected_clipped[layer]));
     if (column_reading != '0)
       fail($sformatf("column_reading %b after the last region", column_reading));
+
+    // count entries and the lane transmitter's sums
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      for (int half = 0; half < 2 * NUM_ENGINES; half++)
+        foreach (count_due[lane][half][k])
+          fail($sformatf("lane %0d: closed region of seed %0d never got its count entry", lane,
+                         count_due[lane][half][k].seed_index));
+      if (credit[lane] != 0)
+        fail($sformatf("lane %0d: credit of %0d records left after the last count entry", lane,
+                       credit[lane]));
+      if (dropped_model[lane] != dropped_expected[lane])
+        fail($sformatf("lane %0d: the lane transmitter would count %0d dropped records, %0d missing",
+                       lane, dropped_model[lane], dropped_expected[lane]));
+    end
 
     // what each test must have exercised
     require(records_seen > 100, "fewer than 100 records");
@@ -1475,13 +1836,27 @@ module tb_query
       "skip_engine": begin
         require(late_regions > 20, "fewer than 20 late regions");
         require(late_at[0] > 5, "fewer than 5 regions late while their engine was still sending");
-        require(dropped_read + dropped_write > 100, "fewer than 100 records dropped");
+        require(closes_open > 5, "fewer than 5 closes before the engine's end entry");
+        require(count_entries > 10, "fewer than 10 count entries");
+        require(other_checked > 5, "fewer than 5 next regions in another half timed");
+        require(same_checked > 0, "no next region in the half of a closed region timed");
+        require(dropped_total > 100, "fewer than 100 records dropped");
       end
       "skip_buffer": begin
         require(late_regions > 20, "fewer than 20 late regions");
         require(late_at[1] > 5, "fewer than 5 regions late with their end entry in the RAM");
         require(late_at[2] > 0, "no region late with its end entry in the output stage");
-        require(dropped_read > 100, "fewer than 100 records skipped in the buffer");
+        require(closes - closes_open > 5, "fewer than 5 closes with the end entry in the RAM");
+        require(count_entries > 10, "fewer than 10 count entries");
+        require(same_checked > 5, "fewer than 5 next regions in the half of a closed region timed");
+        require(dropped_total > 100, "fewer than 100 records dropped");
+      end
+      "late_big": begin
+        require(big_regions >= 15, "fewer than 15 regions of 150 records or more");
+        require(big_closed_open >= 10, "fewer than 10 large regions closed while their engine sent");
+        require(passed_open_end >= 10, "fewer than 10 regions sent ahead of a closed region's end entry");
+        require(other_checked + fresh_checked >= 10, "fewer than 10 next regions in another half timed");
+        require(count_entries >= 10, "fewer than 10 count entries");
       end
       "lane_mask": begin
         require(expected_no_lane > 0, "no seed without a lane");
@@ -1529,12 +1904,15 @@ module tb_query
              router_min, period_max, end_max);
     if (late_errors > 0)
       $display("NOTE %s: %0d late-region errors", test_name, late_errors);
-    $display("NOTE %s truncation: %0d regions, %0d + %0d records dropped, least record margin %0d lane cycles",
-             test_name, truncated_regions, dropped_write, dropped_read, record_margin_min);
-    $display("NOTE %s skips: %0d late (%0d at the header), end entry in the engine %0d, RAM %0d, output stage %0d, port %0d; most free cycles to the end entry %0d, %0d, %0d, %0d, then to the next header %0d in %0d; %0d end entries ahead of the engine's",
+    $display("NOTE %s truncation: %0d regions, %0d records dropped (%0d on write), least record margin %0d lane cycles, most credit %0d",
+             test_name, truncated_regions, dropped_total, dropped_write, record_margin_min,
+             credit_max);
+    $display("NOTE %s late: %0d regions (%0d at the header), end entry in the engine %0d, RAM %0d, output stage %0d, port %0d; %0d closes (%0d before the engine's end entry), most free cycles to the close %0d; %0d count entries",
              test_name, late_regions, late_headers, late_at[0], late_at[1], late_at[2], late_at[3],
-             skip_wait_max[0], skip_wait_max[1], skip_wait_max[2], skip_wait_max[3], next_wait_max,
-             next_checked, ends_ahead_of_engine);
+             closes, closes_open, close_wait_max, count_entries);
+    $display("NOTE %s after a close: another half %0d (most %0d free cycles), same half %0d (most %0d), fresh header %0d (most %0d); %0d headers ahead of a closed region's end entry, %0d large regions",
+             test_name, other_checked, other_wait_max, same_checked, same_wait_max, fresh_checked,
+             fresh_wait_max, passed_open_end, big_regions);
     if (errors == 0)
       $display("PASS %s", test_name);
     else
