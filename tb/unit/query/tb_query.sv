@@ -60,9 +60,9 @@ module tb_query
   logic         lane_ready [NUM_LANES];
 
   // LANE TIME
-  // The lane time stays at 0 unless a skip case runs it, and then it counts at 100 MHz and
-  // is gray coded at the lane clock edge as the lane timebase sends it. Every deadline of the
-  // other cases lies at least 64 cycles ahead of 0, so no region is late there.
+  // The lane time stays at 0 unless a case with deadlines runs it, and then it counts at
+  // 100 MHz and is gray coded at the lane clock edge as the lane timebase sends it. Every
+  // deadline of the other cases lies at least 64 cycles ahead of 0, so no region is late there.
   logic lane_clk = 1'b0;
   bit   lane_time_running = 1'b0;
   logic [TIME_BITS-1:0] lane_time = '0;
@@ -690,6 +690,23 @@ module tb_query
     driver_done = 1'b1;
   endtask
 
+  // LANE RESETS
+  // A short reset of one lane now and then, which cuts the region under way on it.
+  int reset_every = 0;               // core cycles between resets, on average
+  int reset_pulses = 0;
+
+  task automatic lane_resets();
+    while (reset_every > 0 && !driver_done) begin
+      int lane;
+      repeat (pick(reset_every / 2, 3 * reset_every / 2)) @(posedge clk);
+      lane = pick(0, NUM_LANES - 1);
+      lane_reset[lane] <= 1'b1;
+      repeat (pick(1, 3)) @(posedge clk);
+      lane_reset[lane] <= 1'b0;
+      reset_pulses++;
+    end
+  endtask
+
   // LANE MONITORS
   int lane_ready_percent = 80;
   int stall_lane = -1;
@@ -785,6 +802,7 @@ module tb_query
   int same_checked = 0, same_wait_max = 0, fresh_checked = 0, fresh_wait_max = 0;
   int passed_open_end = 0;           // headers sent while a closed region's engine still sends
   int big_regions = 0, big_closed_open = 0;
+  int cut_regions = 0;
 
   bit            port_held [NUM_LANES];
   region_write_t port_region [NUM_LANES];
@@ -796,6 +814,9 @@ module tb_query
   bit            late_on_header [NUM_LANES];
   int            close_wait [NUM_LANES];
   longint        header_taken [NUM_LANES];
+  bit            region_started [NUM_LANES];  // low header entry taken at the port
+  bit            cut_seen [NUM_LANES];        // lane reset since then
+  longint        cut_from [NUM_LANES];
 
   // Closed regions waiting for their count entry, per half in close order.
   region_write_t count_due [NUM_LANES][2 * NUM_ENGINES][$];
@@ -1053,6 +1074,7 @@ module tb_query
     late_from[lane] = -1;
     late_exempt[lane] = 1'b0;
     close_wait[lane] = 0;
+    cut_seen[lane] = 1'b0;
   endfunction
 
   function automatic void record_presented(input int lane);
@@ -1070,6 +1092,10 @@ module tb_query
           fail_late($sformatf("lane %0d: late region of seed %0d sends a record at lane time %h, deadline %h%s",
                               lane, current_seed[lane], lane_time,
                               16'(seeds[current_seed[lane]].deadline), where));
+      end else if (cut_seen[lane] && cycle >= cut_from[lane] + 2) begin
+        if (!late_exempt[lane])
+          fail_late($sformatf("lane %0d: cut region of seed %0d sends a record %0d cycles after the lane reset",
+                              lane, current_seed[lane], cycle - cut_from[lane]));
       end else if (margin < record_margin_min) begin
         record_margin_min = margin;
       end
@@ -1084,7 +1110,7 @@ module tb_query
     region = port_region[lane];
     margin = margin_of(lane);
     closes++;
-    if (margin > SKIP_AHEAD)
+    if (margin > SKIP_AHEAD && !cut_seen[lane])
       fail_late($sformatf("lane %0d: region of seed %0d closed %0d lane cycles before its deadline",
                           lane, current_seed[lane], margin));
     if (region != null) begin
@@ -1150,11 +1176,18 @@ module tb_query
         end
         port_held[lane] = lane_valid[lane] && !lane_ready[lane];
 
-        // late point of the region on the port, and its close
+        // late point of the region on the port, or its cut, and its close
         if (monitor_state[lane] == EXPECT_BODY && current_seed[lane] >= 0 &&
             late_from[lane] < 0 && !end_presented[lane] &&
             margin_of(lane) <= SKIP_AHEAD - TIME_LAG)
           mark_late(lane);
+        if (lane_reset[lane] && region_started[lane] && !end_presented[lane] && !cut_seen[lane]) begin
+          cut_seen[lane] = 1'b1;
+          cut_from[lane] = cycle;
+          cut_regions++;
+          if (late_from[lane] < 0)
+            mark_late(lane);
+        end
         if (late_from[lane] >= 0 && !end_presented[lane] && !late_exempt[lane] && port_free &&
             port_region[lane] != null && port_region[lane].stored_records > port_records[lane]) begin
           close_wait[lane]++;
@@ -1174,6 +1207,7 @@ module tb_query
                 fail($sformatf("lane %0d: %s where a region header was due", lane,
                                entry.kind.name()));
               header_low[lane] = entry.data;
+              region_started[lane] = 1'b1;
               monitor_state[lane] = EXPECT_HIGH;
             end
             EXPECT_HIGH: begin
@@ -1323,6 +1357,7 @@ module tb_query
                     fail($sformatf("lane %0d: end entry %h has stray bits", lane, entry.data));
                 end
                 regions_seen[lane]++;
+                region_started[lane] = 1'b0;
                 monitor_state[lane] = EXPECT_LOW;
               end else begin
                 fail($sformatf("lane %0d: %s inside a region", lane, entry.kind.name()));
@@ -1650,6 +1685,18 @@ module tb_query
         deadline_max = 800;
         slots = 60;
       end
+      "lane_cut": begin
+        random_state = 32'h0000_C07C;
+        seeds_per_slot_max = 4;
+        slot_cycles = 80;
+        test_win_phi = 4000;
+        test_win_z = 900;
+        seeds_per_slot_min = 2;
+        deadline_min = 6000;
+        deadline_max = 8000;
+        reset_every = 50;
+        slots = 60;
+      end
       "lane_mask": begin
         random_state = 32'h0000_3A5C;
         gap_seeds = 25;
@@ -1734,6 +1781,8 @@ module tb_query
       late_from[lane] = -1;
       late_exempt[lane] = 1'b0;
       close_wait[lane] = 0;
+      region_started[lane] = 1'b0;
+      cut_seen[lane] = 1'b0;
       next_due[lane] = 1'b0;
       credit[lane] = 0;
       dropped_model[lane] = 0;
@@ -1751,6 +1800,7 @@ module tb_query
     fork
       router();
       driver();
+      lane_resets();
     join_none
 
     // wait for the driver, then for every expected region on every lane
@@ -1858,6 +1908,11 @@ module tb_query
         require(other_checked + fresh_checked >= 10, "fewer than 10 next regions in another half timed");
         require(count_entries >= 10, "fewer than 10 count entries");
       end
+      "lane_cut": begin
+        require(cut_regions >= 20, "fewer than 20 regions cut by a lane reset");
+        require(closes >= 20, "fewer than 20 cut regions closed");
+        require(count_entries >= 20, "fewer than 20 count entries");
+      end
       "lane_mask": begin
         require(expected_no_lane > 0, "no seed without a lane");
         require(multi_lane_regions > 0, "no region on more than one lane");
@@ -1907,12 +1962,14 @@ module tb_query
     $display("NOTE %s truncation: %0d regions, %0d records dropped (%0d on write), least record margin %0d lane cycles, most credit %0d",
              test_name, truncated_regions, dropped_total, dropped_write, record_margin_min,
              credit_max);
-    $display("NOTE %s late: %0d regions (%0d at the header), end entry in the engine %0d, RAM %0d, output stage %0d, port %0d; %0d closes (%0d before the engine's end entry), most free cycles to the close %0d; %0d count entries",
+    $display("NOTE %s late or cut: %0d regions (%0d at the header), end entry in the engine %0d, RAM %0d, output stage %0d, port %0d; %0d closes (%0d before the engine's end entry), most free cycles to the close %0d; %0d count entries",
              test_name, late_regions, late_headers, late_at[0], late_at[1], late_at[2], late_at[3],
              closes, closes_open, close_wait_max, count_entries);
     $display("NOTE %s after a close: another half %0d (most %0d free cycles), same half %0d (most %0d), fresh header %0d (most %0d); %0d headers ahead of a closed region's end entry, %0d large regions",
              test_name, other_checked, other_wait_max, same_checked, same_wait_max, fresh_checked,
              fresh_wait_max, passed_open_end, big_regions);
+    if (reset_pulses > 0)
+      $display("NOTE %s lane resets: %0d, %0d regions cut", test_name, reset_pulses, cut_regions);
     if (errors == 0)
       $display("PASS %s", test_name);
     else
