@@ -90,7 +90,7 @@ module io_skeleton
     always_ff @(posedge clk_lane)
       time_copy <= timebase_reset[l] ? TIME_BITS'(1) : time_copy + 1'b1;
 
-    assign entry = '{kind: lane_entry_kind_t'(link_word[l].word[2:0] % 5), data: {link_word[l].word, link_word[l].word}};
+    assign entry = '{kind: lane_entry_kind_t'(link_word[l].word[2:0] % 6), data: {link_word[l].word, link_word[l].word}};
     lane_tx #(.LANE(l)) u_tx (
       .clk_core, .rst_core, .in_entry(entry), .in_valid(link_valid[l]), .in_ready(link_ready[l]), .in_reset(),
       .clk_lane, .clk_fast, .clk_fast90, .rst_lane, .lane_time(time_copy),

@@ -55,6 +55,7 @@ all_tests() {
   done
   run_tb "$source" "${prefix}lane_tx" tb_lane_tx "" "${lane_tx_files[@]}"; report $? "${prefix}lane_tx"
   run_tb "$source" "${prefix}lane_tx_back_to_back" tb_lane_tx "-GBACK_TO_BACK=1" "${lane_tx_files[@]}"; report $? "${prefix}lane_tx_back_to_back"
+  run_tb "$source" "${prefix}lane_tx_reset_counts" tb_lane_tx "-GRESET_COUNTS=1" "${lane_tx_files[@]}"; report $? "${prefix}lane_tx_reset_counts"
   run_tb "$source" "${prefix}lane_tx_lanes" tb_lane_tx_lanes "" "${lanes_files[@]}"; report $? "${prefix}lane_tx_lanes"
   run_tb "$source" "${prefix}lane_tx_lanes_short" tb_lane_tx_lanes "-GRESET_LENGTH=25.0" "${lanes_files[@]}"; report $? "${prefix}lane_tx_lanes_short"
   run_tb "$source" "${prefix}lane_tx_lanes_split" tb_lane_tx_lanes "-GSPLIT_HEADER=1" "${lanes_files[@]}"; report $? "${prefix}lane_tx_lanes_split"
@@ -132,10 +133,16 @@ mutants=(
   "tb/unit/io/tb_lane_tx_lanes.sv@void'(plan_region(80, 2));@void'(plan_region(2, 2));@lane_tx_lanes"
   "rtl/lane_tx.sv@localparam int QUEUE_LIMIT = 12;@localparam int QUEUE_LIMIT = 13;@lane_tx_lanes"
   "rtl/lane_tx.sv@localparam int QUEUE_LIMIT = 12;@localparam int QUEUE_LIMIT = 11;@lane_tx_lanes"
-  "rtl/lane_tx.sv@entry_skipped <= 9'(queue_entry.data[15:8]) + 9'(queue_entry.data[23:16]);@entry_skipped <= 9'(queue_entry.data[15:8]);@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@queue_entry.data[2] ? 8'd0 : queue_entry.data[15:8] - records_queued;@queue_entry.data[2] ? 8'd0 : queue_entry.data[15:8];@lane_tx_back_to_back"
   "rtl/lane_tx.sv@          ev_truncated <= truncated || entry_cut;@          ev_truncated <= truncated;@lane_tx_back_to_back"
   "rtl/lane_tx.sv@assign start_header = queue_valid && head_high@assign start_header = queue_valid || head_high@lane_tx_back_to_back"
   "rtl/lane_tx.sv@assign close_on_reset = queue_was_reset && in_region@assign close_on_reset = queue_was_reset || in_region@lane_tx_lanes"
+  "rtl/lane_tx.sv@ev_dropped <= entry_dropped - credit_used;@ev_dropped <= entry_dropped + credit_used;@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@credit <= credit - 10'(credit_used);@credit <= credit + 10'(credit_used);@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@if (entry_closed && credit < 10'h3FF - 10'(records_queued))@if (entry_closed || credit < 10'h3FF - 10'(records_queued))@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@entry_cut    <= queue_entry.data[2] || queue_entry.data[15:8] != records_queued;@entry_cut    <= queue_entry.data[2] && queue_entry.data[15:8] != records_queued;@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@entry_dropped <= queue_entry.kind == LQ_COUNT ?@entry_dropped <= queue_entry.kind != LQ_COUNT ?@lane_tx_back_to_back"
+  "rtl/lane_tx.sv@else if (start_header) out_shift <= {3'b110, queue_entry.data[28:0], header_low};@else if (start_header) out_shift <= {queue_entry.data[31:0], header_low};@lane_tx"
 )
 
 if [ "${1:-}" = "mutants" ]; then

@@ -1,7 +1,8 @@
-// Lane transmitter testbench: main PLL model, regions with and without deadline truncation.
+// Lane transmitter testbench: main PLL model, deadline truncation, engine counts and closed regions.
 `timescale 1ns / 1ps
 module tb_lane_tx #(
-  parameter bit BACK_TO_BACK = 0      // regions written back to back instead of one at a time
+  parameter bit BACK_TO_BACK = 0,     // regions written back to back instead of one at a time
+  parameter bit RESET_COUNTS = 0      // count entries of closed regions around a lane and a core reset
 );
   import jroi_pkg::*;
 
@@ -41,6 +42,18 @@ module tb_lane_tx #(
     errors++;
     $display("%0t ERROR %s", $time, message);
   endtask
+
+  // DROPPED never steps back, except where a lane or core reset clears it.
+  logic [31:0] dropped_before = '0;
+  int quiet_cycles = 0;
+
+  always @(posedge clk_lane) begin
+    if (rst_lane || rst_core) quiet_cycles = 0;
+    else if (quiet_cycles < 20) quiet_cycles++;
+    if (quiet_cycles == 20 && cnt_dropped < dropped_before)
+      fail($sformatf("DROPPED stepped back from %0d to %0d", dropped_before, cnt_dropped));
+    dropped_before = cnt_dropped;
+  end
 
   // CLOCK CHECKS
   realtime core_edge = 0, lane_edge = 0, fast_edge = 0, fast90_edge = 0;
@@ -183,18 +196,26 @@ module tb_lane_tx #(
 
   // CORE WRITER
   // One entry a core cycle, faster than the lane drains, so records leave back to back.
+  // The writer learns of each take from a count that samples the port as the queue does,
+  // because in_ready read after an edge can already be the next cycle's value where a
+  // reset ends.
+  int accept_count = 0;
+
+  always @(posedge clk_core) if (in_valid && in_ready) accept_count++;
+
   task automatic push(lane_entry_kind_t kind, logic [47:0] data);
+    int target = accept_count + 1;
     in_entry <= '{kind: kind, data: data};
     in_valid <= 1;
     @(posedge clk_core);
-    while (!in_ready) @(posedge clk_core);
+    wait (accept_count >= target);
   endtask
 
   logic [79:0] sent_header;
   logic [47:0] sent_records [$];
   int sent_lengths [$];
 
-  task automatic send_region(int event_number, logic [TIME_BITS-1:0] deadline, int count);
+  task automatic send_region(int event_number, logic [TIME_BITS-1:0] deadline, int count, bit closed = 0);
     logic [79:0] header = {3'b110, 12'(event_number), 2'd1, 18'h2A5A5, 10'h155, 12'h0F0, 12'h00F, 4'b0001, 1'b0, 6'h0};
     sent_header = header;
     sent_records.delete();
@@ -204,7 +225,7 @@ module tb_lane_tx #(
     // otherwise loses its first entry, because that edge samples in_valid before the push.
     @(posedge clk_core);
     push(LQ_HEADER_LO, header[47:0]);
-    push(LQ_HEADER_HI, {deadline, header[79:48]});
+    push(LQ_HEADER_HI, {deadline, 3'($urandom), header[76:48]});
     for (int i = 0; i < count; i++) begin
       if ($urandom_range(0, 2) == 0) begin
         logic [47:0] record = {2'b10, 46'($urandom) ^ 46'(i)};
@@ -218,11 +239,11 @@ module tb_lane_tx #(
         push(LQ_SHORT, record);
       end
     end
-    push(LQ_END, 48'h1);
+    push(LQ_END, closed ? {32'h0, 8'($urandom), 8'h05} : {32'h0, 8'(count), 8'h01});
     in_valid <= 0;
   endtask
 
-  task automatic check_region(string name, logic [TIME_BITS-1:0] deadline, bit expect_truncated);
+  task automatic check_region(string name, logic [TIME_BITS-1:0] deadline, bit expect_truncated, bit closed = 0);
     region_t region;
     int sent;
     fork
@@ -238,15 +259,15 @@ module tb_lane_tx #(
     if (region.trailer[12] != expect_truncated) fail($sformatf("%s: truncated flag %0b", name, region.trailer[12]));
     if (region.trailer[11] != 1'b1) fail({name, ": incomplete flag lost"});
     if (region.trailer[7:0] != sent) fail($sformatf("%s: trailer count %0d, %0d records seen", name, region.trailer[7:0], sent));
-    if (!expect_truncated && sent != sent_records.size()) fail($sformatf("%s: %0d of %0d records", name, sent, sent_records.size()));
-    if (expect_truncated && (sent == 0 || sent == sent_records.size())) fail($sformatf("%s: %0d records is not a truncation", name, sent));
+    if ((!expect_truncated || closed) && sent != sent_records.size()) fail($sformatf("%s: %0d of %0d records", name, sent, sent_records.size()));
+    if (expect_truncated && !closed && (sent == 0 || sent == sent_records.size())) fail($sformatf("%s: %0d records is not a truncation", name, sent));
     for (int i = 0; i < sent; i++) begin
       if (region.records[i] != sent_records[i]) fail($sformatf("%s: record %0d is %012h, expected %012h", name, i, region.records[i], sent_records[i]));
       if ($signed(TIME_BITS'(deadline - region.ends[i])) < 0)
         fail($sformatf("%s: record %0d ended at %0d, deadline %0d", name, i, region.ends[i], deadline));
     end
     // The first dropped record, sent right behind the last one, would have been late.
-    if (expect_truncated && sent > 0 &&
+    if (expect_truncated && !closed && sent > 0 &&
         $signed(TIME_BITS'(deadline - region.ends[sent-1] - sent_lengths[sent])) >= 0)
       fail($sformatf("%s: record %0d dropped although it ends at %0d, deadline %0d", name, sent,
                      region.ends[sent-1] + sent_lengths[sent], deadline));
@@ -265,13 +286,22 @@ module tb_lane_tx #(
     int lengths [$];
     logic [TIME_BITS-1:0] written [$]; // lane time of each record's write
     logic [1:0] flags;               // end entry: window clipped, incomplete
-    int buffer_drops;                // end entry: records dropped in the multicast buffer
+    bit closed;                      // end entry written by the multicast
+    int engine_count;                // records that the engine sent
+    bit behind_count;                // count entry between the end entry ahead and the header
     realtime end_written;
   } queued_t;
 
   queued_t queued [$];
   queued_t filling;
   int queued_total = 0;
+  bit filling_open = 0;              // high header entry accepted, end entry not yet
+  bit count_between = 0;             // count entry accepted since the last end entry
+
+  // Records dropped ahead of the queue, as the end and count entries give them. The credit
+  // holds the queued records of closed regions, in entry order, which is the lane's order.
+  int ahead_total = 0, credit_model = 0;
+  int closed_regions = 0, short_regions = 0, count_entries = 0, counts_inside = 0, counts_partial = 0;
   int cut_kind [int];                // by event number: 1 cut inside the region, 2 every record dropped
 
   always @(posedge clk_core)
@@ -282,24 +312,43 @@ module tb_lane_tx #(
           filling.lengths.delete();
           filling.written.delete();
           filling.header[47:0] = in_entry.data;
+          filling.behind_count = count_between;
+          count_between = 0;
         end
         LQ_HEADER_HI: begin
-          filling.header[79:48] = in_entry.data[31:0];
+          filling.header[79:48] = {3'b110, in_entry.data[28:0]};
           filling.deadline = in_entry.data[47:32];
           filling.high_written = $realtime;
+          filling_open = 1;
         end
         LQ_SHORT, LQ_LONG: begin
           filling.records.push_back(in_entry.kind == LQ_LONG ? in_entry.data : {16'h0, in_entry.data[31:0]});
           filling.lengths.push_back(in_entry.kind == LQ_LONG ? 3 : 2);
           filling.written.push_back(lane_time);
         end
-        default: begin
+        LQ_END: begin
           filling.flags = in_entry.data[1:0];
-          filling.buffer_drops = int'(in_entry.data[15:8]) + int'(in_entry.data[23:16]);
+          filling.closed = in_entry.data[2];
+          filling.engine_count = int'(in_entry.data[15:8]);
           filling.end_written = $realtime;
+          if (filling.closed) credit_model += filling.records.size();
+          else                ahead_total += filling.engine_count - filling.records.size();
           queued.push_back(filling);
           queued_total++;
+          filling_open = 0;
         end
+        LQ_COUNT: begin
+          int count, used;
+          count = int'(in_entry.data[15:8]);
+          used = count < credit_model ? count : credit_model;
+          credit_model -= used;
+          ahead_total += count - used;
+          count_entries++;
+          counts_inside += filling_open;
+          count_between = !filling_open;
+          counts_partial += used > 0 && used < count;
+        end
+        default: fail($sformatf("entry of kind %0d accepted", in_entry.kind));
       endcase
     end
 
@@ -314,7 +363,7 @@ module tb_lane_tx #(
   localparam realtime HEADER_MOST = 75.0 + CAPTURE_DELAY;
 
   int checked = 0, sent_total = 0, long_total = 0, truncated_total = 0, dropped_total = 0;
-  int empty_regions = 0, inside_cuts = 0, whole_drops = 0, buffer_drop_regions = 0;
+  int empty_regions = 0, inside_cuts = 0, whole_drops = 0;
   int queued_gaps = 0, close_gaps = 0, short_waits = 0, idle_gaps = 0;
   int spacing [int];                 // by event number: core cycles from the end entry ahead to the header
   bit queued_events [int];           // by event number: header queued behind the trailer ahead
@@ -329,7 +378,7 @@ module tb_lane_tx #(
       queued_t want;
       string name;
       int sent, count, kind;
-      bit cut;
+      bit cut, short;
       logic [15:0] trailer;
       realtime earliest, latest;
 
@@ -356,8 +405,10 @@ module tb_lane_tx #(
         if ($signed(TIME_BITS'(want.deadline - got.ends[i])) < 0)
           fail($sformatf("%s: record %0d ended at %0d, deadline %0d", name, i, got.ends[i], want.deadline));
       end
-      // Records dropped in the multicast buffer truncate the region as a cut does.
-      trailer = {3'b111, cut || want.buffer_drops != 0, want.flags[0], want.flags[1], 2'b00, 8'(sent)};
+      // A region closed by the multicast, or one whose engine sent records that never reached
+      // the queue, is truncated as a cut is.
+      short = want.closed || want.engine_count != count;
+      trailer = {3'b111, cut || short, want.flags[0], want.flags[1], 2'b00, 8'(sent)};
       if (got.trailer != trailer)
         fail($sformatf("%s: trailer %04h, expected %04h", name, got.trailer, trailer));
 
@@ -380,16 +431,18 @@ module tb_lane_tx #(
 
       // Gap behind the trailer ahead
       // The header follows that trailer in the next lane cycle, or leaves its high entry's
-      // latency after the write when that is later.
+      // latency after the write when that is later. A count entry between the two regions
+      // passes the entry stage first and adds one lane cycle.
       earliest = want.high_written + HEADER_LEAST;
       latest = want.high_written + HEADER_MOST;
       if (previous_trailer >= 0) begin
         if (previous_trailer + LANE_PERIOD > earliest) earliest = previous_trailer + LANE_PERIOD;
         if (previous_trailer + LANE_PERIOD > latest) latest = previous_trailer + LANE_PERIOD;
+        if (want.behind_count) latest += LANE_PERIOD;
         if (previous_trailer + LANE_PERIOD >= want.high_written + HEADER_MOST) begin
           queued_gaps++;
           queued_events[int'(want.header[76:65])] = 1;
-          if (got.idle_before != 0)
+          if (got.idle_before > int'(want.behind_count))
             fail($sformatf("%s: %0d idle symbols behind the trailer, header queued %0.1f ns ahead of it",
                            name, got.idle_before, previous_trailer - want.high_written));
         end else if (previous_trailer + LANE_PERIOD > want.high_written + HEADER_LEAST) begin
@@ -416,9 +469,10 @@ module tb_lane_tx #(
       checked++;
       sent_total += sent;
       foreach (got.lengths[i]) if (got.lengths[i] == 3) long_total++;
-      truncated_total += cut || want.buffer_drops != 0;
-      dropped_total += count - sent + want.buffer_drops;
-      buffer_drop_regions += want.buffer_drops != 0;
+      truncated_total += cut || short;
+      dropped_total += count - sent;
+      closed_regions += want.closed;
+      short_regions += !want.closed && want.engine_count > count;
       empty_regions += count == 0;
       inside_cuts += cut && sent > 0;
       whole_drops += cut && sent == 0;
@@ -448,18 +502,34 @@ module tb_lane_tx #(
     return cycles;
   endfunction
 
+  // Count entries of earlier closed regions, written behind the first record of the next
+  // region, or behind its header when it has none.
+  int inside_counts [$];
+
+  task automatic push_count(int records);
+    push(LQ_COUNT, {32'h0, 8'(records), 8'h0});
+  endtask
+
+  // The top bits of the high header entry carry the multicast's flags and are never sent,
+  // so they are random here. ahead is the number of the engine's records that never reached
+  // the queue. A closed region's end entry carries no count, so its count field is random.
   task automatic write_planned(int event_number, logic [TIME_BITS-1:0] deadline, logic [1:0] flags, int end_pause,
-                               int write_drops = 0, int read_drops = 0);
+                               int ahead = 0, bit closed = 0);
     logic [79:0] header = {3'b110, 12'(event_number), 2'($urandom), 18'($urandom), 10'($urandom),
                            12'($urandom), 12'($urandom), 4'b0001, 1'b0, 6'h0};
     push(LQ_HEADER_LO, header[47:0]);
-    push(LQ_HEADER_HI, {deadline, header[79:48]});
-    foreach (plan_records[i]) push(plan_lengths[i] == 3 ? LQ_LONG : LQ_SHORT, plan_records[i]);
+    push(LQ_HEADER_HI, {deadline, 3'($urandom), header[76:48]});
+    foreach (plan_records[i]) begin
+      push(plan_lengths[i] == 3 ? LQ_LONG : LQ_SHORT, plan_records[i]);
+      if (i == 0) while (inside_counts.size() > 0) push_count(inside_counts.pop_front());
+    end
+    while (inside_counts.size() > 0) push_count(inside_counts.pop_front());
     if (end_pause > 0) begin
       in_valid <= 0;
       repeat (end_pause) @(posedge clk_core);
     end
-    push(LQ_END, {24'h0, 8'(read_drops), 8'(write_drops), 6'h0, flags});
+    if (closed) push(LQ_END, {32'h0, 8'($urandom), 5'h0, 1'b1, flags});
+    else        push(LQ_END, {32'h0, 8'(plan_records.size() + ahead), 6'h0, flags});
   endtask
 
   task automatic drain(string name);
@@ -472,10 +542,10 @@ module tb_lane_tx #(
     disable fork;
     #500;
     if (cnt_regions != checked || cnt_records != sent_total || cnt_long_records != long_total ||
-        cnt_truncated != truncated_total || cnt_dropped != dropped_total)
-      fail($sformatf("%s: counters %0d %0d %0d %0d %0d, pins %0d %0d %0d %0d %0d", name, cnt_regions,
+        cnt_truncated != truncated_total || cnt_dropped != dropped_total + ahead_total)
+      fail($sformatf("%s: counters %0d %0d %0d %0d %0d, pins %0d %0d %0d %0d and %0d + %0d dropped", name, cnt_regions,
                      cnt_records, cnt_long_records, cnt_truncated, cnt_dropped, checked, sent_total,
-                     long_total, truncated_total, dropped_total));
+                     long_total, truncated_total, dropped_total, ahead_total));
     $display("%s: regions %0d records %0d long %0d truncated %0d dropped %0d", name, cnt_regions,
              cnt_records, cnt_long_records, cnt_truncated, cnt_dropped);
     @(posedge clk_core);
@@ -561,27 +631,58 @@ module tb_lane_tx #(
     void'(plan_region(3, 1));     write_planned(254, loose, 2'b00, 0);
     drain("cut on an idle lane");
 
-    // Drop counts from the multicast buffer
-    // End entries carry records dropped on the buffer's write side, its read side or both,
-    // behind a cut, under loose deadlines and in a region with no record left.
+    // Engine counts
+    // End entries count records that never reached the queue, behind a cut, under loose
+    // deadlines and in a region with none left. The last two regions lost none.
     start = lane_time + 16'd8;
     loose = lane_time + 16'd5000;
     cut_kind[300] = 1;
-    write_planned(300, start + 16'(5 + plan_region(30, 0) / 2), 2'b01, 0, 2, 1);
-    void'(plan_region(5, 0));     write_planned(301, loose, 2'b00, 0, 3, 0);
-    void'(plan_region(2, 1));     write_planned(302, loose, 2'b10, 0, 0, 7);
-    void'(plan_region(0, 0));     write_planned(303, loose, 2'b11, 0, 255, 255);
-    void'(plan_region(4, 2));     write_planned(304, loose, 2'b00, 0, 0, 0);
-    drain("buffer drop counts");
-    if (buffer_drop_regions != 4)
-      fail($sformatf("buffer drop counts: %0d of 4 regions with drops in the buffer", buffer_drop_regions));
+    write_planned(300, start + 16'(5 + plan_region(30, 0) / 2), 2'b01, 0, 3);
+    void'(plan_region(5, 0));     write_planned(301, loose, 2'b00, 0, 3);
+    void'(plan_region(2, 1));     write_planned(302, loose, 2'b10, 0, 7);
+    void'(plan_region(0, 0));     write_planned(303, loose, 2'b11, 0, 255);
+    void'(plan_region(4, 2));     write_planned(304, loose, 2'b00, 0, 0);
+    void'(plan_region(0, 0));     write_planned(305, loose, 2'b01, 0, 0);
+    drain("engine counts");
+    if (short_regions != 4)
+      fail($sformatf("engine counts: %0d of 4 regions with records missing from the queue", short_regions));
+
+    // Closed regions and count entries
+    // Regions 400 to 402 are closed with 30 (cut at the deadline), 3 and 0 records queued,
+    // and their counts come in the order 402, 400, 401, the second inside region 403.
+    // Regions 405 to 407 are closed with 4, 2 and 0 records queued, and their counts come in
+    // the order 407, 405, 406: inside region 408, behind it, and on an idle lane.
+    start = lane_time + 16'd8;
+    loose = lane_time + 16'd5000;
+    cut_kind[400] = 1;
+    write_planned(400, start + 16'(5 + plan_region(30, 0) / 2), 2'b01, 0, 0, 1);
+    void'(plan_region(3, 0));     write_planned(401, loose, 2'b10, 0, 0, 1);
+    void'(plan_region(0, 0));     write_planned(402, loose, 2'b11, 0, 0, 1);
+    push_count(4);
+    inside_counts = '{35};
+    void'(plan_region(6, 0));     write_planned(403, loose, 2'b00, 0);
+    push_count(3);
+    void'(plan_region(4, 2));     write_planned(404, loose, 2'b00, 0, 2);
+    void'(plan_region(4, 1));     write_planned(405, loose, 2'b01, 0, 0, 1);
+    void'(plan_region(2, 2));     write_planned(406, loose, 2'b10, 0, 0, 1);
+    void'(plan_region(0, 0));     write_planned(407, loose, 2'b00, 0, 0, 1);
+    inside_counts = '{3};
+    void'(plan_region(5, 0));     write_planned(408, loose, 2'b00, 0);
+    push_count(4);
+    in_valid <= 0;
+    repeat (300) @(posedge clk_core);
+    push_count(7);
+    drain("closed regions");
+    if (closed_regions != 6 || count_entries != 6 || counts_inside != 2 || counts_partial != 2 || credit_model != 0)
+      fail($sformatf("closed regions: %0d of 6 closed, %0d of 6 counts, %0d of 2 inside a region, %0d of 2 beyond the credit left, %0d credit left",
+                     closed_regions, count_entries, counts_inside, counts_partial, credit_model));
 
     // Coverage
     // Every count is one that the sequence forces. A header whose high entry is written two
     // or more core cycles after the end entry ahead must wait for that entry, since its
     // trailer, sampled 86 to 94 ns after the end entry, would have to come 116 ns after it to
     // decide the header. Headers inside the 7.5 ns between both rules are only reported.
-    if (queued_gaps < 20 || spaced_waits != 24 || short_waits < 10 || idle_gaps < 10 || inside_cuts != 3 ||
+    if (queued_gaps < 20 || spaced_waits != 24 || short_waits < 10 || idle_gaps < 10 || inside_cuts != 4 ||
         whole_drops != 2 || empty_regions < 3)
       fail($sformatf("sequence did not reach every case: %0d headers queued, %0d of 24 spaced headers waiting",
                      queued_gaps, spaced_waits));
@@ -597,12 +698,83 @@ module tb_lane_tx #(
     $finish;
   endtask
 
+  // COUNTS AROUND RESETS
+  // A closed region's count can reach the lane after a lane reset, because the multicast
+  // keeps it through that reset, and its queued records are then still a credit against
+  // it. A core reset loses every count still to come, and their credit with them.
+  task automatic lane_reset_pulse();
+    resync = 1;
+    reset_lane_req = 1;
+    #100;
+    reset_lane_req = 0;
+    wait (!rst_lane);
+    #3000;
+    symbol_phase = -1;
+    bit_count = 0;
+    #1000;
+    regions.delete();
+    resync = 0;
+  endtask
+
+  task automatic expect_dropped(string name, int expected);
+    #1000;
+    if (cnt_dropped != expected)
+      fail($sformatf("count entry after the %s: DROPPED %0d, expected %0d", name, cnt_dropped, expected));
+    $display("%s: DROPPED %0d, expected %0d", name, cnt_dropped, expected);
+  endtask
+
+  task automatic reset_counts();
+    logic [TIME_BITS-1:0] deadline;
+
+    // Closed region, then its count in the first cycle after a lane reset
+    deadline = lane_time + 16'd1000;
+    send_region(30, deadline, 4, 1);
+    check_region("closed before the lane reset", deadline, 1, 1);
+    #500;
+    if (cnt_truncated != 1 || cnt_dropped != 0)
+      fail($sformatf("closed region: TRUNCATED %0d, DROPPED %0d", cnt_truncated, cnt_dropped));
+    fork
+      lane_reset_pulse();
+      begin
+        wait (dut.queue_write_reset);
+        push_count(7);
+        in_valid <= 0;
+      end
+    join
+    expect_dropped("lane reset", 3);
+
+    // First region behind the count
+    deadline = lane_time + 16'd1000;
+    send_region(31, deadline, 5);
+    check_region("region behind the count", deadline, 0);
+
+    // Closed region, core reset, then a closed region and its count
+    deadline = lane_time + 16'd1000;
+    send_region(32, deadline, 5, 1);
+    check_region("closed before the core reset", deadline, 1, 1);
+    reset_core_req = 1;
+    #100;
+    reset_core_req = 0;
+    wait (dut.queue_write_reset);
+    deadline = lane_time + 16'd1000;
+    send_region(33, deadline, 0, 1);
+    check_region("closed after the core reset", deadline, 1, 1);
+    push_count(3);
+    in_valid <= 0;
+    expect_dropped("core reset", 3);
+
+    if (errors == 0) $display("TEST tb_lane_tx PASS");
+    else             $display("TEST tb_lane_tx FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
   initial begin
     logic [TIME_BITS-1:0] deadline;
     #100 board_reset_n = 1;
     wait (pll_lock && !rst_lane && !rst_core);
     #3000;
     if (BACK_TO_BACK) queued_regions();
+    if (RESET_COUNTS) reset_counts();
 
     deadline = lane_time + 16'd500;
     send_region(1, deadline, 20);
@@ -653,7 +825,7 @@ module tb_lane_tx #(
     #100;
     reset_core_req = 0;
     wait (!rst_core);
-    in_valid <= 0;
+    wait (!in_valid);
     wait (regions.size() > 0);
     begin
       region_t cut;

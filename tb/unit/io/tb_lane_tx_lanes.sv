@@ -416,6 +416,7 @@ module lane_bench
     int epoch;
     bit partial;                     // end entry lost to a reset
     bit first_after_reset;
+    bit behind_count;                // count entry between the end entry ahead and the header
   } queued_t;
 
   queued_t queued [$];
@@ -431,6 +432,10 @@ module lane_bench
   realtime orphan_written = -1.0e9;
   int accept_count = 0;
   int flush_wait = 0, flush_most = 0;
+
+  // Count entries of this epoch. The bench closes no region, so every count is added whole.
+  int ahead_total = 0, count_entries = 0, first_counts = 0;
+  bit count_between = 0;
 
   // Queue occupancy
   int occupancy_most = 0, refusals = 0, hold_cycles = 0, hold_short = 0;
@@ -478,6 +483,8 @@ module lane_bench
       flush_pending = 0;
       epoch++;
       epoch_has_region = 0;
+      ahead_total = 0;
+      count_between = 0;
       accepted = 0;
       taken = 0;
       taken_before = '{0, 0};
@@ -497,17 +504,19 @@ module lane_bench
             filling.partial = 0;
             filling.epoch = epoch;
             filling.first_after_reset = epoch > 0 && !epoch_has_region;
+            filling.behind_count = count_between;
+            count_between = 0;
             fill_state = 1;
           end
           LQ_HEADER_HI: begin
             if (fill_state == 1) begin
-              filling.header[79:48] = in_entry.data[31:0];
+              filling.header[79:48] = {3'b110, in_entry.data[28:0]};
               filling.deadline = in_entry.data[47:32];
               filling.high_written = $realtime;
               filling.high_time = lane_time;
               fill_state = 2;
             end else begin
-              orphan_highs.push_back(in_entry.data[31:0]);
+              orphan_highs.push_back({3'b110, in_entry.data[28:0]});
               orphan_written = $realtime;
             end
           end
@@ -520,6 +529,12 @@ module lane_bench
               orphan_records++;
               orphan_written = $realtime;
             end
+          end
+          LQ_COUNT: begin
+            ahead_total += int'(in_entry.data[15:8]);
+            count_entries++;
+            first_counts += epoch > 0 && accepted == 1;
+            count_between = fill_state == 0;
           end
           default: begin
             if (fill_state == 2) begin
@@ -700,7 +715,8 @@ module lane_bench
       // The header follows the trailer ahead in the next lane cycle, or leaves its high
       // entry's latency after the write when that is later. After a reset the low entry
       // can cross late and hold the queue head for the high entry's cycle, and orphans just
-      // ahead pass the entry stage first, so either case adds one lane cycle.
+      // ahead pass the entry stage first, so either case adds one lane cycle. A count entry
+      // between two regions passes the entry stage as well and adds one more.
       late_low = held_by_reset(want.low_written);
       earliest = want.high_written + HEADER_LEAST;
       latest = want.high_written + HEADER_MOST + (late_low || want.behind_orphans ? LANE_PERIOD : 0.0);
@@ -716,6 +732,7 @@ module lane_bench
         if (previous_trailer + LANE_PERIOD >= want.high_written + HEADER_MOST) queued_headers++;
         else waiting_headers++;
       end
+      if (want.behind_count) latest += LANE_PERIOD;
       if (got.header_seen < earliest - 0.1 || got.header_seen > latest + 0.1)
         fail($sformatf("%s: header %0.2f ns after its high entry, expected %0.2f to %0.2f (%0d idle)", name,
                        got.header_seen - want.high_written, earliest - want.high_written,
@@ -778,16 +795,30 @@ module lane_bench
             12'($urandom), 12'($urandom), 4'(1 << LANE), 1'b0, 6'h0};
   endfunction
 
+  // The top bits of the high header entry carry the multicast's flags and are never sent,
+  // so they are random here.
+  function automatic logic [47:0] high_entry(logic [TIME_BITS-1:0] deadline, logic [79:0] header);
+    return {deadline, 3'($urandom), header[76:48]};
+  endfunction
+
+  function automatic logic [47:0] end_entry(int records, logic [1:0] flags);
+    return {32'h0, 8'(records), 6'h0, flags};
+  endfunction
+
+  function automatic logic [47:0] count_entry(int records);
+    return {32'h0, 8'(records), 8'h0};
+  endfunction
+
   task automatic write_planned(int event_number, logic [TIME_BITS-1:0] deadline, logic [1:0] flags, int end_pause);
     logic [79:0] header = new_header(event_number);
     push(LQ_HEADER_LO, header[47:0]);
-    push(LQ_HEADER_HI, {deadline, header[79:48]});
+    push(LQ_HEADER_HI, high_entry(deadline, header));
     foreach (plan_records[i]) push(plan_lengths[i] == 3 ? LQ_LONG : LQ_SHORT, plan_records[i]);
     if (end_pause > 0) begin
       in_valid <= 0;
       repeat (end_pause) @(posedge clk_core);
     end
-    push(LQ_END, {46'h0, flags});
+    push(LQ_END, end_entry(plan_records.size(), flags));
   endtask
 
   task automatic pause(int cycles);
@@ -795,9 +826,11 @@ module lane_bench
     repeat (cycles) @(posedge clk_core);
   endtask
 
-  // Regions of up to ten records with random pauses, which the lane keeps up with
+  // Regions of up to ten records with random pauses, which the lane keeps up with. Every
+  // fourth region follows a count entry.
   task automatic busy_region(int event_number);
     pause($urandom_range(0, 3) == 0 ? $urandom_range(0, 60) : $urandom_range(0, 12));
+    if (event_number % 4 == 0) push(LQ_COUNT, count_entry($urandom_range(1, 20)));
     void'(plan_region($urandom_range(0, 5) == 0 ? 0 : $urandom_range(1, 10), $urandom_range(0, 2)));
     write_planned(event_number, lane_time + 16'd3000, 2'($urandom), $urandom_range(0, 3) == 0 ? $urandom_range(1, 20) : 0);
   endtask
@@ -820,14 +853,15 @@ module lane_bench
   task automatic check_counters(string name, bit after_close);
     bit exact, with_close;
     exact = cnt_regions == checked && cnt_records == sent_total && cnt_long_records == long_total &&
-            cnt_truncated == truncated_total && cnt_dropped == dropped_total;
+            cnt_truncated == truncated_total && cnt_dropped == dropped_total + ahead_total;
     with_close = after_close && cnt_regions == checked + 1 && cnt_records == sent_total &&
-                 cnt_long_records == long_total && cnt_truncated == truncated_total + 1 && cnt_dropped == dropped_total;
+                 cnt_long_records == long_total && cnt_truncated == truncated_total + 1 &&
+                 cnt_dropped == dropped_total + ahead_total;
     close_counted += with_close;
     if (!exact && !with_close)
-      fail($sformatf("%s: counters %0d %0d %0d %0d %0d, pins %0d %0d %0d %0d %0d", name, cnt_regions,
+      fail($sformatf("%s: counters %0d %0d %0d %0d %0d, pins %0d %0d %0d %0d and %0d + %0d dropped", name, cnt_regions,
                      cnt_records, cnt_long_records, cnt_truncated, cnt_dropped, checked, sent_total,
-                     long_total, truncated_total, dropped_total));
+                     long_total, truncated_total, dropped_total, ahead_total));
   endtask
 
   task automatic finish_phase(string name, bit after_close);
@@ -844,10 +878,12 @@ module lane_bench
 
   // Reset traffic
   // Region A is on the wire when the reset comes and region B is being written, one record
-  // every few core cycles. Lanes 0 and 3 keep writing B, whose rest are orphans. Lane 1
-  // holds the low header entry of the next region through the reset. Lane 2 holds the end
-  // entry of B through it, or with SPLIT_HEADER writes the low header entry of a new region
-  // before the queue refuses and the high entry after the reset.
+  // every few core cycles. Lanes 0 and 3 keep writing B, whose rest are orphans, with a count
+  // entry behind its third record. Lane 1 holds the low header entry of the next region
+  // through the reset, and through the lane reset a count entry ahead of it. Lane 2 holds
+  // the end entry of B through it, or with SPLIT_HEADER writes the low header entry of a new
+  // region before the queue refuses and the high entry after the reset. Every lane then
+  // writes two regions with a count entry between them.
   // B starts once A's end entry is in the queue, so at most QUEUE_LIMIT of A's entries are
   // left. A has long records only, which leave one in three lane cycles, so that every lane
   // is still in A when the reset reaches its queue.
@@ -867,6 +903,7 @@ module lane_bench
     int epoch_before = epoch;
     bit stops = LANE == 1 || LANE == 2;
     bit stopped = 0;
+    int records_written = 0;
 
     reset_seen = 0;
     first_event = base;
@@ -875,11 +912,13 @@ module lane_bench
 
     header = new_header(base + 1);
     push(LQ_HEADER_LO, header[47:0]);
-    push(LQ_HEADER_HI, {lane_time + 16'd8000, header[79:48]});
+    push(LQ_HEADER_HI, high_entry(lane_time + 16'd8000, header));
     writing_second = 1;
     void'(plan_region(150, 0));
     foreach (plan_records[i]) begin
       push(plan_lengths[i] == 3 ? LQ_LONG : LQ_SHORT, plan_records[i]);
+      records_written++;
+      if (!stops && i == 2) push(LQ_COUNT, count_entry(2 + LANE));
       in_valid <= 0;
       for (int k = 0; k < pace && !(stops && reset_seen); k++) @(posedge clk_core);
       if (stops && reset_seen) begin
@@ -890,25 +929,27 @@ module lane_bench
     writing_second = 0;
 
     if (!stopped) begin
-      push(LQ_END, 48'h0);
+      push(LQ_END, end_entry(records_written, 2'b00));
     end else if (LANE == 2 && SPLIT_HEADER) begin
       header = new_header(base + 2);
       push(LQ_HEADER_LO, header[47:0]);
       in_valid <= 0;
       wait (epoch > epoch_before);
       @(posedge clk_core);
-      push(LQ_HEADER_HI, {lane_time + 16'd3000, header[79:48]});
+      push(LQ_HEADER_HI, high_entry(lane_time + 16'd3000, header));
       void'(plan_region(4, 0));
       foreach (plan_records[i]) push(plan_lengths[i] == 3 ? LQ_LONG : LQ_SHORT, plan_records[i]);
-      push(LQ_END, 48'h0);
+      push(LQ_END, end_entry(4, 2'b00));
     end else begin
       wait (epoch > epoch_before);
+      if (LANE == 1 && phase == 3) push(LQ_COUNT, count_entry(9));
       @(posedge clk_core);
-      if (LANE == 2) push(LQ_END, 48'h0);
+      if (LANE == 2) push(LQ_END, end_entry(records_written, 2'b00));
     end
 
     void'(plan_region(6, 0));
     write_planned(base + 3, lane_time + 16'd3000, 2'b01, 0);
+    push(LQ_COUNT, count_entry(4 + LANE));
     void'(plan_region(3, 1));
     write_planned(base + 4, lane_time + 16'd3000, 2'b00, 0);
   endtask
@@ -995,6 +1036,8 @@ module lane_bench
       fail($sformatf("%0d regions cut by the lane reset, %0d closed by the core reset", lane_cuts, core_closes));
     if (first_regions != 2)
       fail($sformatf("%0d of 2 first regions after a reset", first_regions));
+    if (count_entries < 8 || first_counts != int'(LANE == 1))
+      fail($sformatf("%0d count entries, %0d first after a reset", count_entries, first_counts));
     if ((LANE == 0 || LANE == 3) && orphan_records < 20)
       fail($sformatf("%0d orphan records", orphan_records));
     if (LANE == 2 && !SPLIT_HEADER && orphan_ends != 2)
@@ -1008,9 +1051,9 @@ module lane_bench
     $display("tb_lane_tx_lanes lane %0d: resets cut %0d and closed %0d regions (trailer %0.1f to %0.1f ns after the queue reset, counted %0d), lost %0d regions and %0d entries, orphans %0d records %0d ends %0d high entries, %0d first regions after a reset",
              LANE, lane_cuts, core_closes, close_least, close_most, close_counted, lost_regions, lost_entries,
              orphan_records, orphan_ends, orphan_highs.size(), first_regions);
-    $display("tb_lane_tx_lanes lane %0d: headers queued behind their trailer %0d, after a wait %0d, first after a reset %0.2f to %0.2f ns after its high entry (%0d low entries held by the reset, %0d right behind orphans), empty regions %0d, cuts inside %0d, dropped whole %0d",
+    $display("tb_lane_tx_lanes lane %0d: headers queued behind their trailer %0d, after a wait %0d, first after a reset %0.2f to %0.2f ns after its high entry (%0d low entries held by the reset, %0d right behind orphans), empty regions %0d, cuts inside %0d, dropped whole %0d, count entries %0d",
              LANE, queued_headers, waiting_headers, restart_least - CAPTURE_DELAY, restart_most - CAPTURE_DELAY, late_lows, orphan_followers,
-             empty_regions, inside_cuts, whole_drops);
+             empty_regions, inside_cuts, whole_drops, count_entries);
     done = 1;
   end
 endmodule
