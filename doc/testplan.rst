@@ -1419,6 +1419,76 @@ which also counted the headers inside the window. The four faults of the mutant 
      -
      - 1 of 24 spaced headers waiting, 93 queued
 
+End counts and closed regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every end entry that the benches write carries the number of records that its engine sent,
+and every high header entry carries random values in its top three bits, where the
+multicast keeps its flags. The pins must still show 110 and the seed's fields in each
+header. The back-to-back scoreboard keeps the records that never reached the queue in entry
+order, which is the lane's order:
+
+- a normal end entry adds its count less the region's queued records, and the region is
+  truncated when the two differ;
+- a closed end entry (data[2] set) truncates the region, adds nothing and puts the region's
+  queued records into a credit. Its count field is random, because it carries no count;
+- a count entry adds its count less the part of the credit that it uses up.
+
+After each part ``DROPPED`` must equal the records dropped at the pins plus that sum, and
+outside the clear of a reset it must never fall. A header right behind a count entry may
+leave one lane cycle late, because the count entry passes the entry stage first. Two parts
+follow the three above:
+
+- Engine counts. Six regions on an idle lane whose end entries count 3, 3, 7, 255, 0 and 0
+  records more than were queued, the first of them also cut inside by its deadline.
+- Closed regions. Regions 400 to 402 are closed with 30 (cut at the deadline), 3 and 0
+  records queued. Their counts of 35, 3 and 4 come in the order 402, 400, 401, the second
+  inside region 403. Regions 405 to 407 are closed with 4, 2 and 0 records queued, and
+  their counts of 4, 7 and 3 come in the order 407, 405, 406, inside region 408, behind it
+  and on an idle lane. The part must reach 6 closed regions and 6 counts, 2 of them inside
+  a region and 2 larger than the credit left.
+
+The ``lane_tx_reset_counts`` run (``RESET_COUNTS`` set) closes a region of 4 records,
+resets the lane and offers a count of 7 through the reset, so that the queue takes it in
+its first cycle. ``DROPPED`` must then read 3, because the multicast keeps its counts
+through a lane reset and the 4 records left the pins. A region of 5 records behind the
+count must pass whole. The run then closes a region of 5 records and resets the core, which
+loses every count still to come, and closes an empty region whose count of 3 must give
+``DROPPED`` 3. The lane transmitter clears its credit on the lane reset and keeps it through
+the core reset, so the run reads 7 and 0 and is listed as a known miss. On a copy of
+``rtl/lane_tx.sv`` whose credit is cleared by the core reset alone it passes, and so do
+``lane_tx`` and ``lane_tx_back_to_back``. The writer of ``tb_lane_tx.sv`` learns of each take from a count
+of the port, as the four-lane writer does, because it lost the count entry that it offered
+through the lane reset when it read ``in_ready`` itself.
+
+In the four-lane run no region is closed, so each count entry adds its count whole. Every
+fourth random region follows a count entry, lanes 0 and 3 write one behind the third record
+of B, lane 1 holds one through the lane reset ahead of its next region, and every lane
+writes one between the two regions that follow each reset.
+
+.. list-table:: End-count runs, ``bash tb/unit/io/run.sh`` at aaef110 (the whole script: 18 passed, 0 failed, 1 known miss)
+   :header-rows: 1
+
+   * - Run
+     - Regions and counts
+     - Result
+   * - ``lane_tx_back_to_back``
+     - 150 regions, of which 21 without a record, 4 cut inside, 2 dropped whole and 6
+       closed. 568 records sent and ``DROPPED`` 359
+     - pass
+   * - ``lane_tx_reset_counts``
+     - ``DROPPED`` 7 after the lane reset and 0 after the core reset, 3 expected each time
+     - known miss
+   * - ``lane_tx_lanes``, ``_short``, ``_split``
+     - 18 to 21 count entries a lane
+     - pass
+
+The new checks were seen to fail on copies that are not kept: ``DROPPED`` loaded with each
+increment instead of adding it (stepped back four times in the back-to-back run), and count
+entries that add nothing (the counters of every lane after the first part of the four-lane
+run). Six rows of the mutant list of ``tb/unit/io/run.sh`` plant faults in the end count,
+the credit, the cut flag, the count kind and the header's top bits.
+
 Four lanes
 ~~~~~~~~~~
 
@@ -1468,7 +1538,8 @@ The writer reacts to the reset in a way of its own on each lane:
      - the records and end entry of B that the queue takes after the reset are dropped,
        with no symbol and no count
    * - 1
-     - stops B and holds the low header entry of the next region until the queue takes it
+     - stops B and holds the low header entry of the next region until the queue takes it,
+       behind a count entry through the lane reset
      - that region whole, from the first cycle in which the queue takes an entry
    * - 2
      - stops B and holds its end entry through the reset, then two regions
@@ -1501,7 +1572,7 @@ Rules
 - The counters must equal the regions of the current epoch at the pins. A region closed by
   the core reset may be counted once in ``REGIONS`` and ``TRUNCATED`` or not at all,
   because its trailer can fall on either side of the counters' clear. The orphans are not
-  counted in ``DROPPED``.
+  counted in ``DROPPED``, and each count entry of the epoch is added whole.
 - The queue may hold at most 12 entries (accepted less taken at its read port), its
   limit in the specification (Truncation), and may refuse an entry only with at least 8.
   The writer sees the read pointer about four core cycles late through the return
@@ -1510,7 +1581,7 @@ Rules
   header entry written while the queue's read side is still in its unit reset crosses in the
   same lane cycle as the high entry, and then holds the queue head in the cycle that the
   high entry would take. Orphans written within 10 lane cycles before a low header entry
-  pass the entry stage ahead of it.
+  pass the entry stage ahead of it. A count entry between two regions adds one more.
 
 The writer learns that an entry was taken from the scoreboard, which samples the port as the
 queue does. A writer that reads ``in_ready`` itself after a clock edge can see the next
@@ -1532,7 +1603,8 @@ whatever the lane's timing:
 - exactly one region cut by the lane reset and one closed by the core reset, and two first
   regions after a reset;
 - at least 20 orphan records on lanes 0 and 3, and two orphan end entries on lane 2 (two
-  orphan high header entries with ``SPLIT_HEADER``).
+  orphan high header entries with ``SPLIT_HEADER``);
+- at least 8 count entries, and on lane 1 exactly one that is the first entry after a reset.
 
 .. list-table:: Four-lane run, ``lane_tx_lanes`` in ``bash tb/unit/io/run.sh`` at 1fb3e4a
    :header-rows: 1
@@ -1599,7 +1671,10 @@ release 1.2. With the 12-entry limit two rows, the queue's ready taken from the 
 and a queue RAM of 256 entries, are argued equivalent and listed and not run, and two rows
 on ``start_header`` and ``close_on_reset`` replace them. The other rows were caught when
 run one by one on the 12-entry queue, and the two new rows when run alone in a copy of the
-tree. The whole list has not been run in one ``run.sh mutants`` since. The three faults in copies of the testbench
+tree. At aaef110 the list has 39 rows, and one ``run.sh mutants`` caught the 37 that are run
+(about 27 minutes). They include the row on the end entry's count, whose fault (the queued
+records left out) follows its rewritten line, and six rows on the credit, the cut flag, the
+count kind and the header's top bits. The three faults in copies of the testbench
 change its stimulus so that a coverage count must fail. The last two columns are the other
 two lane runs on the same copy.
 
