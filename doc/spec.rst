@@ -1053,7 +1053,10 @@ leave in time.
   makes the lane transmitter set the truncated flag, and goes on to the next region in the
   same cycle. A half that offers nothing may have sent every record of the region, so the
   lane waits for the engine's end entry. A half whose output stage already holds the end
-  entry has at most four records of the region left, and the lane takes them as usual.
+  entry has at most four records of the region left, and the lane takes them as usual. The
+  lane takes nothing in the cycle after a high header entry, because the late test sees the
+  new deadline only in the cycle after that, so a region that is late at its header sends
+  none of its records.
 - A buffer half drops a record that finds 152 entries ahead of it, and the rest of that
   region's records in the half. The lane takes at most one entry a core cycle, so the
   record could leave no sooner than 1.9 us after it was written, and it was written well

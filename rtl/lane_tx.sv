@@ -201,6 +201,9 @@ module lane_tx
   logic [7:0] ev_dropped;             // records dropped, here or before the queue
   logic [9:0] credit;                 // records sent by closed regions whose count is to come
   logic [7:0] credit_used;
+  logic rst_counters_core;
+
+  cdc_sync_reset u_rst_counters (.clk(clk_lane), .rst_in(rst_core), .rst_out(rst_counters_core));
 
   assign credit_used = credit < 10'(entry_dropped) ? credit[7:0] : entry_dropped;
 
@@ -215,7 +218,6 @@ module lane_tx
       truncated <= 1'b0;
       in_region <= 1'b0;
       records_sent <= '0;
-      credit <= '0;
     end else begin
       symbol <= out_empty ? LANE_IDLE_SYMBOL : out_shift[79:64];
 
@@ -269,18 +271,15 @@ module lane_tx
           credit <= credit - 10'(credit_used);
         end
       end
-
-      // The multicast loses the counts that wait in it when the queue is reset.
-      if (queue_was_reset)
-        credit <= '0;
     end
+
+    // The multicast keeps its counts through a lane reset and loses them in a core reset.
+    if (rst_counters_core)
+      credit <= '0;
   end
 
   // COUNTERS
   // The lane counters clear on the core reset too, like every other counter of the map.
-  logic rst_counters_core;
-
-  cdc_sync_reset u_rst_counters (.clk(clk_lane), .rst_in(rst_core), .rst_out(rst_counters_core));
 
   // The carry out of the increment marks the last value, so no 32-bit compare is built.
   function automatic logic [31:0] bump(input logic [31:0] count, input logic event_seen);

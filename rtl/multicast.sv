@@ -110,7 +110,7 @@ module multicast
     lane_entry_t head;
     logic [TIME_BITS-1:0] deadline;
     logic [1:0] flags;                 // window clipped, incomplete, from the high header entry
-    logic       header_sent, late, started, written, cut;
+    logic       header_sent, header_fresh, late, started, written, cut;
     logic       close_wanted, close_now;
     logic [3:0] counts;                // a drop count waits in the half {engine, bank}
     logic [1:0] count_pick;
@@ -157,6 +157,8 @@ module multicast
     // offers one of those records, and goes on to the next region, while the buffer drops
     // the rest of the region in the background. A region whose buffer offers nothing may
     // have sent all its records, so it waits for the engine's end entry.
+    // The lane takes nothing in the cycle after a high header entry, in which the late flag
+    // still belongs to the region ahead.
     // A lane reset flushes the queue, so a region that had an entry in it has lost its header
     // or part of it, and the lane transmitter drops the rest. It is closed as well, so that
     // the lane does not wait for the rest to be taken one entry a cycle. An entry still in
@@ -166,7 +168,7 @@ module multicast
     assign close_wanted = header_sent && (late || cut) &&
                           buffer_records[current[1]][lane][current[0]];
     assign take = current_valid && buffer_valid[current[1]][lane][current[0]] && lane_free &&
-                  !count_turn && !close_wanted;
+                  !count_turn && !close_wanted && !header_fresh;
     assign take_end = take && head.kind == LQ_END;
     assign close_now = current_valid && close_wanted && lane_free && !count_turn;
     assign region_done = take_end || close_now;
@@ -178,6 +180,7 @@ module multicast
         flags <= head.data[30:29];
       end
       late <= header_sent && $signed(now - deadline + TIME_BITS'(SKIP_AHEAD)) >= 0;
+      header_fresh <= !rst && take && head.kind == LQ_HEADER_HI;
       if (rst || region_done) begin
         header_sent <= 1'b0;
         started <= 1'b0;
