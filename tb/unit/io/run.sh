@@ -57,6 +57,10 @@ all_tests() {
   run_tb "$source" "${prefix}lane_tx_back_to_back" tb_lane_tx "-GBACK_TO_BACK=1" "${lane_tx_files[@]}"; report $? "${prefix}lane_tx_back_to_back"
   run_tb "$source" "${prefix}lane_tx_reset_counts" tb_lane_tx "-GRESET_COUNTS=1" "${lane_tx_files[@]}"; report $? "${prefix}lane_tx_reset_counts"
   run_tb "$source" "${prefix}lane_tx_lanes" tb_lane_tx_lanes "" "${lanes_files[@]}"; report $? "${prefix}lane_tx_lanes"
+  for count_case in counts reset_count; do
+    run_tb "$source" "${prefix}lane_tx_count_$count_case" tb_lane_tx_count "-GCASE=\"$count_case\"" \
+      rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx_count.sv; report $? "${prefix}lane_tx_count_$count_case"
+  done
   run_tb "$source" "${prefix}lane_tx_lanes_short" tb_lane_tx_lanes "-GRESET_LENGTH=25.0" "${lanes_files[@]}"; report $? "${prefix}lane_tx_lanes_short"
   run_tb "$source" "${prefix}lane_tx_lanes_split" tb_lane_tx_lanes "-GSPLIT_HEADER=1" "${lanes_files[@]}"; report $? "${prefix}lane_tx_lanes_split"
   for corner in "fast 3.0" "slow 5.0"; do

@@ -1,7 +1,10 @@
 // Lane transmitter testbench for the end-entry record count, closed regions and count entries.
 `timescale 1ns / 1ps
-module tb_lane_tx_count;
+module tb_lane_tx_count
   import jroi_pkg::*;
+#(
+  parameter string CASE = "counts"
+);
 
   logic clk_machine = 0, board_reset_n = 0, eth_clk = 0;
   logic reset_lane_req = 0;
@@ -101,7 +104,7 @@ module tb_lane_tx_count;
 
   // CASES
   initial begin
-    string name = "counts";
+    string name = CASE;
     void'($value$plusargs("case=%s", name));
     #100 board_reset_n = 1;
     wait (pll_lock && !rst_lane && !rst_core);

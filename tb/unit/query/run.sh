@@ -13,7 +13,7 @@ sources="rtl/jroi_pkg.sv rtl/window_gen.sv rtl/fine_cut.sv rtl/query_engine.sv r
 tests=("$@")
 [ ${#tests[@]} -eq 0 ] && tests=(random expiry layer_wait busy_order order_full lane_mask clip cut_edge
                                  slot_rule no_open latency skip_engine skip_buffer late_big lane_cut random@5 slot_rule@1
-                                 window_widen window_edge window_cap window_random)
+                                 window_widen window_edge window_cap window_random close_1 close_2 close_3)
 
 bench_errors='^ERROR'
 bench_notes=''
@@ -24,8 +24,20 @@ for entry in "${tests[@]}"; do
   latency=3
   [[ "$entry" == *@* ]] && latency=${entry#*@}
 
-  # BUILD, once per read latency, and the window generator alone once
-  if [[ "$name" == window_* ]]; then
+  # BUILD, once per read latency, and the window generator and the multicast alone once
+  run_args=(+test="$name")
+  if [[ "$name" == close_* ]]; then
+    latency=close
+    model=$out/close
+    if [ -z "${built[$latency]:-}" ]; then
+      built[$latency]=failed
+      bench_build "$out/build_close.log" --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+        --top-module tb_multicast_close --Mdir "$model" -o tb_multicast_close \
+        rtl/jroi_pkg.sv rtl/multicast.sv tb/unit/query/tb_multicast_close.sv && built[$latency]=ok
+    fi
+    bench=tb_multicast_close
+    run_args=(+seed="${name#close_}")
+  elif [[ "$name" == window_* ]]; then
     latency=window
     model=$out/window
     if [ -z "${built[$latency]:-}" ]; then
@@ -49,7 +61,7 @@ for entry in "${tests[@]}"; do
   # RUN
   log=$out/$name-latency$latency.log
   if [ "${built[$latency]}" = ok ]; then
-    timeout 600 "$model/$bench" +test="$name" > "$log" 2>&1
+    timeout 600 "$model/$bench" "${run_args[@]}" > "$log" 2>&1
   else
     echo "FAIL $name: build failed" > "$log"
   fi

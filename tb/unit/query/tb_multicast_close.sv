@@ -337,7 +337,7 @@ module tb_multicast_close
       $display("NOTE %s: %0d", corner_name[k], corner[k]);
       if (corner[k] == 0 && k < REQUIRED) fail($sformatf("corner not reached: %s", corner_name[k]));
     end
-    $display("TEST tb_multicast_close %s", errors == 0 ? "PASS" : "FAIL");
+    $display("%s close_%0d", errors == 0 ? "PASS" : "FAIL", seed);
     $finish;
   end
 
