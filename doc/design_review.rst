@@ -953,8 +953,9 @@ case names are those of tests/cases.
      - A region cut by a lane reset whose half offered no record when the lane looked at it
        is taken as usual, and its engine's end entry reaches the lane transmitter outside a
        region and is ignored, so the records that its half dropped are not added to
-       ``DROPPED``. A cut region that the lane closes gets the opposite error (DR-92). Still
-       holds in that form.
+       ``DROPPED``. A cut region that the lane closes adds all its records after the reset,
+       because its closed end entry arrives outside a region and adds no credit. Still holds
+       in that form.
      - None. The lane counters restart with the lane reset, and the region is one that the
        reset cut.
      - None.
@@ -983,10 +984,12 @@ case names are those of tests/cases.
        errors each (``trailer f001, expected e001``). tests/known_misses.txt still lists
        the skip reasons of the two query cases, and ``lane_overload``, which now passes
        (``PASS lane_overload (16 s) ok, listed as a known miss``).
-     - Open. The query testbench must take the flags from the high entry, the counts from
-       the end entry and accept count entries, and the lane transmitter testbenches must
-       write the record count in data[15:8]. The list must then drop the entries that no
-       longer fail.
+     - Repaired. The query testbench takes the flags from the high entry and the counts
+       from the end entry, matches count entries to closed regions and models the credit,
+       the lane transmitter testbenches write the record count and closed regions, and the
+       known misses of the skip and of lane_overload are gone. The one record that a region
+       late at its header still sent is gone too, because the lane now takes nothing in the
+       cycle after a high header entry.
      - The runs above on fc43bd9. ``tb/unit/io/tb_lane_tx_count.sv`` (case ``counts``)
        checks the count, the credit and two counts arriving out of order, and it failed when
        the credit was left out.
@@ -1021,11 +1024,14 @@ case names are those of tests/cases.
        by the lane has all its records counted as dropped after the reset as well. The
        random multicast testbench holds a count in a half across a lane reset thousands of
        times a run.
-     - None. The lane counters restart with the reset, and the testbench skips them after a
-       reset. The register map says that ``DROPPED`` after a lane reset can count records of
-       a region that was sent before it.
-     - ``tb/unit/io/tb_lane_tx_count.sv``, case ``reset_count``, fails with ``count after a
-       lane reset: REGIONS 0 RECORDS 0 TRUNCATED 0 DROPPED 40``.
+     - Repaired. The lane transmitter keeps its credit through a lane reset, because the
+       multicast keeps its counts, and clears it on a core reset, which loses them. A count
+       that arrives after a lane reset adds only the records that never reached the queue,
+       and the register map says that they are counted after the reset. A region cut by the
+       reset whose closed end entry arrives outside a region still adds no credit.
+     - ``tb/unit/io/tb_lane_tx_count.sv``, case ``reset_count``, now expects ``DROPPED`` 20
+       after the reset and passes. It failed with 40 on fc43bd9. ``unit_io``
+       ``lane_tx_reset_counts`` covers both resets.
    * - DR-93
      - low
      - The incomplete flag is now taken at the seed's load, and ``col_lost`` is final then

@@ -872,8 +872,8 @@ lane domain) are listed in the spy note.
        region closed at its deadline before its engine had sent every record, the records
        that had not reached the lane queue are counted when the engine's last one has been
        dropped, within a few core cycles of the engine's end of the region, so the count is
-       exact once the lane has been idle for that long. After a lane reset it can count
-       records of such a region that left before the reset
+       exact once the lane has been idle for that long. A count that arrives after a lane
+       reset is counted after it
 
 .. list-table:: Tables
    :header-rows: 1

@@ -7,20 +7,20 @@ Version 1.3
 Version 1.3 repairs five faults of version 1.2 that were seen at the top-level ports, on
 the same pins and clocks. VERSION reads 00010003h. The deadline, the lane format and load,
 the bin store's capacity and the 2 us rule are those of version 1.2. The release is the RTL
-of 63912de. Its first place and route, run 37, has not closed: four of six seeds stalled in
-the placer's legalisation at 92 % of the logic cells, and the two others had not finished
-routing when these notes were written (runs/release-1.3.md).
+of 5729a22, and its place and route is run 38 (runs/release-1.3.md).
 
 - **Output overload no longer stalls the hit input.** Records never wait for a multicast
-  buffer. A region whose deadline a lane reaches is skipped to its end entry in one step, a
-  buffer half drops a record that finds 152 entries ahead of it, and the end entry carries
-  the buffer's drop counts to ``DROPPED`` and the truncated flag. The lane queue lets in 12
-  entries, so a late region's records wait where they can be skipped. The multicast follows
-  the lane time through a new gray-coded synchronizer (crossing row "Lane timebase to the
-  multicast"). In lane_overload, with every region of four seeds an event on one lane,
-  every event is filed and every seed answered, and 41.0 % of the lane's symbols carry
-  records (1.1 % on version 1.2). A region that goes late while its engine still sends
-  waits for its end entry, which costs lane time (README known issue 18, DR-85).
+  buffer, and a buffer half drops a record that finds 152 entries ahead of it. A region
+  whose deadline a lane reaches is closed by the lane with an end entry of its own, and the
+  lane goes on to the next region in the same cycle, while the region's half drops the rest
+  in the background. End entries carry the engine's record count, from which the lane
+  transmitter takes ``DROPPED`` and the truncated flag, and a closed region's count follows
+  in a count entry. The lane queue lets in 12 entries, so a late region's records wait
+  where they can be dropped at once. The multicast follows the lane time through a new
+  gray-coded synchronizer (crossing row "Lane timebase to the multicast"). In
+  lane_overload, with every region of four seeds an event on one lane, every event is filed
+  and every seed answered, and 53.0 % of the lane's symbols carry records (1.1 % on version
+  1.2), with no idle wait above 20 ns.
 - **Marker time-out.** The time-out now holds from 160 quiet cycles until a marker or a
   reading seed, so a seed link that sends only lock symbols no longer holds filing
   (marker_timeout).
@@ -29,13 +29,13 @@ routing when these notes were written (runs/release-1.3.md).
   also over Ethernet (bridge_clock_stop, bridge_clock_stop_phy, bridge unit clock_stop).
 - **Lane reset between header entries.** A high header entry whose low entry was lost to a
   lane reset is dropped with the rest of its region, and a region that had an entry in a
-  lane queue at the reset is skipped (reset_lane_header, unit_io/lane_tx_lanes_split).
+  lane queue at the reset is closed (reset_lane_header, unit_io/lane_tx_lanes_split).
 - **Spy records cut by a core reset.** Such a record ends with a part that carries the last
   and truncated flags (spy_reset_core).
 
-What is open for version 1.3 is in the README's known issues, first among them the missing
+What is open for version 1.3 is in the README's known issues, first among them the
 place-and-route sign-off (known issue 1), the query side's margin (known issue 2) and the
-lane time that a late region still costs (known issue 18).
+corners of the close (known issue 18).
 
 Version 1.2
 -----------

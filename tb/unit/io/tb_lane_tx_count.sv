@@ -137,12 +137,13 @@ module tb_lane_tx_count
       end
       "reset_count": begin
         // A closed region's count reaches the lane after a lane reset. Its 20 records left
-        // before the reset, so the counters after the reset should not count the region.
+        // before the reset, and the 20 that never reached the queue are counted when the
+        // count arrives, after the reset.
         header(1); records(20); closed_end();
         #3000;
         lane_reset();
         count_entry(40);
-        expect_counters("count after a lane reset", 0, 0, 0, 0);
+        expect_counters("count after a lane reset", 0, 0, 0, 20);
       end
       default: fail({"unknown case ", name});
     endcase

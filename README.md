@@ -131,12 +131,12 @@ and reset_eth. Rows of the table below that name earlier releases keep their fig
 | External interface timing | every term marked as data sheet, design, assumed or routed; SRAM read closes with a part rated for 100 MHz (tKHQV up to 6.2 ns, margins 1.20 and 0.70 ns) on the falling tx_fast edge; seed link sampled at the centre of the eye found by a DELAYF search (margin 0.44 ns); RGMII receive with the PHY's receive clock delay on, DELAYG on the data (0.63 ns); output lanes 0.10 ns; every routed row filled from run 35 seed 2 (release 1.2) and within its budget, `tools/io_budget.py --require-closed` passes; see known issue 5 | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py`, runs/seed-eye-02.md |
 | Bit-exact model | superstrip grid (STRIP_SPLIT 2, 2, 2, 2, 1, 0) with bin groups of two in layer 2 (INTERLEAVE 0, 0, 1, 0, 0, 0); window efficiency over 10,000 events at the lanes' load: 0.99136 dense at 120 hits and 0.99057 at 140, 1.00000 uniform; the 99 % target is met; the lost hits go to bin overflow, 5 of 3.8 million to the trimmed windows over twenty seeds | runs/fullload-11.md, runs/model-load-04.md, runs/model-window-01.md |
 | Protocol models | four Murphi runs pass, eight removed rules each give their counterexample | `doc/protocol.rst` |
-| Link receivers, seed receiver, lane transmitters, crossing FIFOs | built; seed link eye search with a DELAYF, lock in up to 94 us; lane gearbox loaded half a lane period from its launch; lane queue let in 12 entries (release 1.3); unit testbench 18 of 18, with the SRAM turnaround cases, 135 back-to-back lane regions with drop counts in end entries, and a four-lane run with the lane time wrap, a full queue and resets in mid-region, in which an orphan high header entry starts no region; planted faults: see known issue 19; rx_seed 134.1 MHz alone | runs/seed-eye-02.md, runs/ooc-io-02-gearbox-phase.md |
+| Link receivers, seed receiver, lane transmitters, crossing FIFOs | built; seed link eye search with a DELAYF, lock in up to 94 us; lane gearbox loaded half a lane period from its launch; lane queue let in 12 entries (release 1.3); unit testbench 21 of 21, with the SRAM turnaround cases, 135 back-to-back lane regions with record counts in end entries, closed regions and count entries in any order and around both resets, and a four-lane run with the lane time wrap, a full queue and resets in mid-region, in which an orphan high header entry starts no region; planted faults: see known issue 19; rx_seed 134.1 MHz alone | runs/seed-eye-02.md, runs/ooc-io-02-gearbox-phase.md |
 | Converters and hit router | built; bin groups in the converter; two hits a layer a cycle into a 16-word buffer; arbiters read request copies in the input buffers; marker time-out that holds until a marker (release 1.3); the front unit script passes 68 of 68, among them 19 for the converter and 19 for the router, whose credit runs fill a layer buffer through its credit, and the front planted-fault run catches 10 of 10 (`tb/unit/front/run.sh faults`, outside `make test`); converter 143.9 MHz and router 127.5 and 122.4 MHz alone on seeds 1 and 2 | runs/fullload-10.md, runs/model-load-04.md, runs/ooc-r12-router-2.md |
 | Layer bin stores | built, 16 slot blocks per layer in READBEFOREWRITE, unit testbench 13 of 13 | runs/ooc-store.md |
 | Module hit mask | built (release 1.1): shadow MASK0 to MASK7, one commit from a switch event S on every link, MASKED per link; converter pair 142.4 MHz and `module_mask` 162.2 MHz alone at worst over four seeds; mask unit testbench 30 of 30 with 14 planted faults caught, and 7 more in the front planted-fault run; top-level cases mask_start, mask_commit and mask_reset pass | doc/spec.rst (Module hit mask), DR-79 |
 | Bin occupancy counters | built (release 1.1): one 512 x 36 block RAM a layer, read-modify-write with forwarding, 19 hit and 17 overflow bits; store with counters 124.4 and 126.1 MHz alone; counter unit testbench 324 of 324 with 18 planted faults caught; top-level cases occupancy_dense, occupancy_clear and occupancy_reset_read pass | runs/ooc-store-counters.md, doc/spec.rst (Bin occupancy counters), DR-76, DR-78 |
-| Window generator, seed pool, query engines, multicast | built; window widened to whole bin groups; release 1.3 multicast: records never wait for a buffer, late regions skipped to their end entry, drop counts in the end entry; unit testbench 17 pass with skip_engine and skip_buffer listed (known issue 18); query side 90.8 MHz alone on seed 1 (release 1.2: 109.1 and 118.2) | runs/ooc-r13-query.md, runs/model-load-04.md |
+| Window generator, seed pool, query engines, multicast | built; window widened to whole bin groups; release 1.3 multicast: records never wait for a buffer, a late region is closed by its lane and dropped in its half in the background, end entries carry the engine's record count and closed regions send a count entry; unit testbench 24 of 24 on 5729a22 with the close cases late_big and lane_cut and the multicast-only random close runs close_1 to close_3; query side 104.4 and 106.6 MHz alone (release 1.2: 109.1 and 118.2) | runs/ooc-r13-query.md, runs/model-load-04.md |
 | Ethernet host port and register bus | built; each unit decodes its own registered copy of the bus; host port unit 11 of 11, bridge unit 16 of 16 with a stopped target clock; PHY skew cases at -0.8 and +0.8 ns pass at the top level | `doc/host_protocol.rst`, `doc/testplan.rst` |
 | Spy and SRAM controller | built; a record that starts up to a cycle after a freeze is captured whole or counted, the ring stops at the freeze marker; SRAM pins on tx_fast; a record cut by a core reset ends with a truncated last part (release 1.3); unit testbench 45 of 45 | runs/spy-freeze-02.md, doc/spy.rst |
 | Top-level testbench | release 1.3, the tb step of `make test` on a clean clone of 38f2c93: 66 runs in Verilator, 64 pass and lane_overload (known issue 18) and reset_eth (known issue 15) are listed misses, line coverage 98.3 % (4,180 of 4,252 lines); new cases lane_overload, lane_overload_four (lane share 41.0 and 43.0 % against 40 %), marker_timeout, bridge_clock_stop (and its Ethernet run), reset_lane_header and spy_reset_core, each failing on the release 1.2 RTL; release 1.2, `make tb` on a clean clone of 15588ee: 59 runs, 58 pass and reset_eth is a listed miss, 10.7 minutes; line coverage 98.3 % (4,040 of 4,108 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes (`make icarus` on the same clone) | `doc/testplan.rst` |
@@ -174,9 +174,11 @@ and reset_eth. Rows of the table below that name earlier releases keep their fig
    65,113 in release 1.0), and the occupancy counter blocks are placed freely, because
    binding them to listed sites stalled the legalisation (run 30). Release 1.1 closed on
    runs 32 and 33 with seeds 1 and 5 missing the lane clock (runs/release-1.1.md).
-2. **Units alone have thin margins.** The release 1.3 query side gives 90.8 MHz on seed 1,
-   a sixth short of a third above its clock, with the lane's take through the stage head
-   of the current buffer half as its worst path (runs/ooc-r13-query.md). Against a third
+2. **Units alone have thin margins.** The release 1.3 query side gives 104.4 and 106.6 MHz
+   on seeds 1 and 2 (on 2766571, one cycle of the take's wait after a high header entry
+   before the release RTL), 2 to 3 % short of a third above its clock, with paths from a
+   buffer half's write register into its records flag and from an engine's record register
+   (runs/ooc-r13-query.md). Against a third
    above their clocks (106.7 MHz for the
    core), the release 1.2 units give 109.1 and 118.2 MHz for the query side on seeds 1
    and 5, whose worst path (the lane take into the output stage level) leaves 2 %
@@ -331,23 +333,25 @@ and reset_eth. Rows of the table below that name earlier releases keep their fig
     queues and the other a task a cycle. `tools/mutants.py` and the spy fault run count a
     copy that fails to build as caught, and the store fault run misses `no_pending_wait`
     (runs/ooc-store.md).
-18. **Output overload leaves some lane time unused.** A region that goes late while its
-    engine is still sending waits for the end entry that the engine has not yet written
-    (DR-85). The lane idles inside that region, and the regions behind it then reach the
-    lane just in time, one idle symbol behind each trailer. lane_overload is a listed miss
-    for it (one truncated region finds its lane idle 30 ns after it could have started,
-    against 20 ns), and so are unit_query/skip_engine and skip_buffer, for the same wait
-    and for the two records that a region already late at its header still passes to the
-    lane queue, which the specification allows and the unit check does not. The fix is a
-    multicast that closes a late region itself and swallows the engine's end entry later,
-    which needs the window-clipped and incomplete flags ahead of the end entry. The lane
-    share, which the testbench wants at 40 % or more, is 41.0 % in lane_overload and
-    43.0 % in lane_overload_four. After a lane hold of microseconds a record can be dropped
-    at the record limit although a skip would have made room (DR-86), a hold of 327 to
-    655 us lets stale regions through because the lane time wraps (DR-87, as in release
-    1.2), and the drop counts of a region that a lane reset cuts while its skip is pending
-    are lost (DR-88). After a core reset request of 25 ns or less, the region that the reset
-    closes still counts in `REGIONS` and `TRUNCATED` (at 40 ns and more it is cleared).
+18. **Output overload.** A late region is closed by its lane with an end entry of its own,
+    and the rest of it is dropped in its buffer half in the background, so a region that
+    goes late while its engine still sends no longer holds the lane (DR-85 repaired). The
+    lane share, which the testbench wants at 40 % or more, is 53.0 % in lane_overload and
+    53.1 % in lane_overload_four on 5729a22, with no idle wait above 20 ns. What remains:
+    after a lane hold of microseconds a record can be dropped at the record limit although
+    the close would have made room (DR-86); a hold of 327 to 655 us lets stale regions
+    through because the lane time wraps (DR-87, as in release 1.2); a region that a lane
+    reset cuts while its half offers no record is taken as usual, and its drops are not
+    added to `DROPPED` (DR-88); the records of a closed region that never reached the lane
+    queue are added to `DROPPED` only when its engine's end entry has been dropped, a few
+    core cycles after the engine's end of the region, and after a lane reset they can count
+    records of a region sent before it (DR-92, DR-94); a closed region's incomplete flag is
+    the one of its seed's load, which misses a link that no layer expects if it is lost
+    later (DR-93); and a lane held in reset long enough holds engine 0 at 30 end entries in
+    a half, within a region or two of the lane order's own limit (DR-95). The 15-tick margin
+    of the late test has no spare tick (DR-91). After a core reset request of 25 ns or less,
+    the region that the reset closes still counts in `REGIONS` and `TRUNCATED` (at 40 ns and
+    more it is cleared).
 19. **Planted faults of the lane transmitter.** Two rows of the I/O unit's planted faults,
     the queue's ready taken from the head kind and a queue RAM of 256 entries, are argued
     equivalent under the 12-entry limit, not proved, and are listed and not run. The
