@@ -1454,10 +1454,9 @@ its first cycle. ``DROPPED`` must then read 3, because the multicast keeps its c
 through a lane reset and the 4 records left the pins. A region of 5 records behind the
 count must pass whole. The run then closes a region of 5 records and resets the core, which
 loses every count still to come, and closes an empty region whose count of 3 must give
-``DROPPED`` 3. The lane transmitter clears its credit on the lane reset and keeps it through
-the core reset, so the run reads 7 and 0 and is listed as a known miss. On a copy of
-``rtl/lane_tx.sv`` whose credit is cleared by the core reset alone it passes, and so do
-``lane_tx`` and ``lane_tx_back_to_back``. The writer of ``tb_lane_tx.sv`` learns of each take from a count
+``DROPPED`` 3. The lane transmitter keeps its credit through a lane reset and clears it on a
+core reset, and the run passes. It failed on aaef110, whose lane transmitter did the
+opposite. The writer of ``tb_lane_tx.sv`` learns of each take from a count
 of the port, as the four-lane writer does, because it lost the count entry that it offered
 through the lane reset when it read ``in_ready`` itself.
 
@@ -1466,7 +1465,7 @@ fourth random region follows a count entry, lanes 0 and 3 write one behind the t
 of B, lane 1 holds one through the lane reset ahead of its next region, and every lane
 writes one between the two regions that follow each reset.
 
-.. list-table:: End-count runs, ``bash tb/unit/io/run.sh`` at aaef110 (the whole script: 18 passed, 0 failed, 1 known miss)
+.. list-table:: End-count runs, ``bash tb/unit/io/run.sh`` at aaef110 (the whole script: 18 passed, 0 failed, 1 known miss), and at c741bf2 (21 passed, 0 failed)
    :header-rows: 1
 
    * - Run
@@ -1477,8 +1476,13 @@ writes one between the two regions that follow each reset.
        closed. 568 records sent and ``DROPPED`` 359
      - pass
    * - ``lane_tx_reset_counts``
-     - ``DROPPED`` 7 after the lane reset and 0 after the core reset, 3 expected each time
-     - known miss
+     - ``DROPPED`` 7 after the lane reset and 0 after the core reset at aaef110, 3 expected
+       each time, and 3 each time at c741bf2
+     - known miss at aaef110, pass at c741bf2
+   * - ``lane_tx_count_counts``, ``lane_tx_count_reset_count``
+     - closed regions with counts in another order, and a count after a lane reset
+       (``DROPPED`` 20)
+     - pass at c741bf2
    * - ``lane_tx_lanes``, ``_short``, ``_split``
      - 18 to 21 count entries a lane
      - pass
@@ -1488,6 +1492,31 @@ increment instead of adding it (stepped back four times in the back-to-back run)
 entries that add nothing (the counters of every lane after the first part of the four-lane
 run). Six rows of the mutant list of ``tb/unit/io/run.sh`` plant faults in the end count,
 the credit, the cut flag, the count kind and the header's top bits.
+
+Late-region close
+~~~~~~~~~~~~~~~~~
+
+The query unit testbench (``tb/unit/query/tb_query.sv``) checks every lane port against
+the specification's Truncation rules. A closed end entry must come within 15 lane cycles of
+its region's deadline, or after a lane reset, while a record of the region is in its half,
+and a late region with a record in its half must close within 5 free port cycles. After the
+late point a region sends no record unless its end entry is already in the output stage.
+The next region waits at most 1 free port cycle after a close when it is in another half,
+and 10 in the same half, counted from the later of the close and the engine's end entry.
+Count entries are matched to closed regions half by half, and a model of the lane
+transmitter's credit must end with ``DROPPED`` equal to the records missing on every lane.
+``late_big`` sends regions of up to 192 records that go late while their engine still
+sends, with small regions behind them in other halves, and ``lane_cut`` resets the lanes
+for 1 to 3 cycles. ``tb/unit/query/tb_multicast_close.sv`` drives the multicast alone with
+behavioural engines and lanes on three seeds (``close_1`` to ``close_3``), checks order,
+record prefixes, flags, the close timing and one count per closed region, and must reach
+eight corners of the buffer half (a close with a fill or a direct write, a jump while an end
+entry is written or onto the write pointer, a close while the other half reads, an end entry
+dropped from the stage, a count held over a lane reset). Eleven faults planted in copies of
+the RTL (count lost, doubled or off by one, margin 40, a close with nothing offered, a late
+flag or a close held, a slow jump, a wrong engine count, no cut) each failed the query unit,
+and a jump target forced to the write pointer failed ``close_1``. On c741bf2 the unit
+passes 24 of 24.
 
 Four lanes
 ~~~~~~~~~~
