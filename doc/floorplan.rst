@@ -48,11 +48,21 @@ Regions
      - 62 to 78, 44 to 61
      - the same
      - 1,950 and 1,941
+   * - Bridge master sides
+     - 56 to 84
+     - 79 to 92
+     - the eth_clk flip-flops of both register bridges and the bridge LUTs that feed them
+     - 253
    * - Spy capture FIFO
      - 63 to 124
      - 20 to 24
      - the two DP16KD of the capture FIFO, in the right half of the top block RAM row
      - 2
+   * - Seed receiver
+     - 90 to 124
+     - 79 to 92
+     - the rx_seed and rx_seed_fast flip-flops of the seed receiver and the LUTs that feed them
+     - counted by ``flow/regions.py`` in the run's log
 
 Each layer box spans a multiplier row and the block RAM row below it, half the die wide, so
 the bin words that a store returns never leave the box and only passing records travel to
@@ -71,24 +81,23 @@ of the link boxes.
 The link boxes are 20 columns wide. At 16 columns the legalisation of seed 1 of run 12
 never ended (below).
 
-The register bridges and the seed receiver have no box since release 1.3. Releases 1.0 to
-1.2 kept the master side of each bridge in a box above the host port (X 56 to 84, Y 79 to
-92), because left free the placer pulled each bridge's state towards its target side and
-the request, reset and target-down registers ended 40 to 80 tiles from it (run 14), and
-the seed receiver's own domains in a box beside the seed pins (X 90 to 124, Y 79 to 92),
-because left free in run 22 the record logic and the gearbox history went to the top of the
-die with the seed FIFO and paths between them took up to 11.6 ns of route
-(runs/pnr-22-integrated.md). With both boxes and the link boxes the logic legalisation of
-the release 1.3 netlist, at 89 % of the logic cells, stalled on all four seeds of run 38.
-Place-only tries of seed 2 legalised in about five minutes without these two boxes, and
-also without the link boxes, and stalled with link boxes 24 columns wide. The link boxes
-stay, and these two went (runs/release-1.3.md).
+The master side of each register bridge (state, time-out, held address and data, read
+data capture) sits in one box above the host port, beside the bus master that drives it.
+Left free, the placer pulled each bridge's state towards its target side, because the held
+buses and the read data connect it there, and the request, reset and target-down
+registers ended 40 to 80 tiles from it (run 14). The held buses cross to the target side
+as crossings with their own bounds (``doc/clocks.rst``).
 
 The spy's ring, which reads the capture FIFO on the lane clock, sits under the SRAM pins at
 the top right. Left free, the FIFO's block RAM went as far as X13/Y70 in run 10, and its read
 enable took 6.3 ns of route. Only the two block RAMs are boxed, because boxes that held the
 whole spy did not legalise (run 08f).
 
+The seed receiver's own domains sit in one box beside the seed pins at the bottom right.
+Left free in run 22, the record logic and the gearbox history went to the top of the die
+with the seed FIFO, while the eye search and the alignment stayed by the pins, and paths
+between them took up to 11.6 ns of route (runs/pnr-22-integrated.md). The FIFO's core side
+is left free.
 
 Fixed sites
 -----------
@@ -173,7 +182,8 @@ rising-edge copy by the pins: the lane toggle to tx_fast crossing routed up to 3
 against its bound of 1.5 ns, the symbol to bit register crossing up to 3.66 ns against
 3.0, and the half-period path between the two samples missed clk_fast on three seeds of
 four (runs/release-1.0.md). nextpnr does not time these crossings, so the placer had no
-reason to keep the toggle by its samples.
+reason to keep the toggle by its samples. The bridge and seed boxes are filled by one
+function of ``flow/regions.py``, which takes a box, a name prefix and a flip-flop test.
 
 Block RAM sites
 ---------------
@@ -317,6 +327,15 @@ What did not work
   two extra seeds, was still searching after 20 minutes and the run was stopped; seeds 3
   and 6 legalised. The cells' analytic positions lay far from the boxes, which overlap the
   layer, link and seed boxes, and a tile takes flip-flops of one clock and reset only.
+- The release 1.3 netlist (5729a22, 74,886 logic cells, 89 % of the device): with every box
+  the logic legalisation stalled on all four seeds of run 38, and with the bridge and seed
+  boxes 16 and 5 columns wider it was still searching on all four seeds of a place-only try
+  after nine minutes. Without the bridge and
+  seed boxes every seed legalised (run 39), but the placer estimated clk_eth at 48 to 54 MHz
+  and the seed clock at 58 to 65 MHz, against 135 and 112 MHz with the boxes in run 37.
+  Without the seed box alone three seeds of four stalled (run 40), and without the link
+  boxes the links fell to 71 and 82 MHz (place-only, seed 2). The boxes stay, and the
+  netlist must shrink (runs/release-1.3.md).
 - Layer boxes of logic only, without their block RAM and multipliers (run 08a): three seeds
   of four did not legalise, and the fourth stalled at a higher overuse than 08c.
 - A box for the spy under the top banks (08f) and for each hit-router output in its layer box
@@ -506,9 +525,8 @@ What the placement shows:
   slice. The queues are now bound beside their lanes (Fixed sites), and release 1.2 removes
   the slice, so the queue head drives the entry stage and the header load directly. The
   queue's read side still takes the lane reset from a register of its own.
-- In run 19 the master sides of both bridges sat in their box beside the host port (X 38,
-  Y 88 for the host port), and clk_eth reached 134 to 157 MHz on every seed. The box is
-  gone since release 1.3 (above).
+- The master sides of both bridges sit in their box beside the host port (X 38, Y 88 for
+  the host port), and clk_eth reaches 134 to 157 MHz on every seed of run 19.
 - The engines' merge and send stages sit beside the left layer boxes (X 10 to 57), and the
   seed pool and dispatch spread from X 31 to 86. The multicast router spreads over most of
   the die (X 8 to 108, Y 19 to 89), because its block RAM buffers go where there is room;

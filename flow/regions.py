@@ -120,11 +120,49 @@ for cell_name, cell in ctx.cells:
 flops.sort()
 rams.sort()
 
-# BRIDGE MASTER SIDES AND SEED RECEIVER
-# The boxes of the bridges' eth_clk flip-flops (56, 79 to 84, 92) and of the seed domain
-# (90, 79 to 124, 92) with the LUTs that feed them are left out. With them and the link
-# boxes the logic legalisation of the release 1.3 netlist stalled on all four seeds of run
-# 38, and a place-only try of seed 2 without them legalised in the usual time.
+# BOXES OF FLIP-FLOPS AND THEIR LUTS
+# nextpnr's Python API cannot walk a net's users, so a LUT is taken when it drives an
+# input of one of the boxed flip-flops and carries the unit's prefix. prefix is a string or
+# a tuple of strings.
+def box_flops(box, prefix, flop):
+    ctx.createRectangularRegion(*box)
+    taken = set()
+    for cell_name in flops:
+        cell = ctx.cells[cell_name]
+        if not cell_name.startswith(prefix) or not flop(cell):
+            continue
+        taken.add(cell_name)
+        for port in ("DI", "M", "CE", "LSR"):
+            if port not in cell.ports or cell.ports[port].net is None:
+                continue
+            driver = cell.ports[port].net.driver.cell
+            if driver is not None and driver.type == "TRELLIS_COMB" and driver.name.startswith(prefix):
+                taken.add(driver.name)
+    for cell_name in sorted(taken):
+        ctx.constrainCellToRegion(cell_name, box[0])
+    counts[box[0]] = len(taken)
+    BOXES.append(box + ((), (), False))
+
+
+def clocked_by(*clocks):
+    def flop(cell):
+        clock = cell.ports["CLK"].net
+        return clock is not None and clock.name in clocks
+    return flop
+
+
+# BRIDGE MASTER SIDES
+# The eth_clk flip-flops of both register bridges, and the bridge LUTs that feed them, sit
+# in one box above the host port. Left free, the placer pulled each bridge's state towards its
+# target side, up to 80 tiles from the request and reset registers beside it (run 14).
+box_flops(("bridge_master", 56, 79, 84, 92), ("u_lane_bridge.", "u_core_bridge."), clocked_by("clk_eth"))
+
+# SEED RECEIVER
+# The seed domain's flip-flops, and the LUTs that feed them, sit in one box beside the seed
+# pins. Left free, the record logic went to the top of the die with the seed FIFO while the
+# eye search and the alignment stayed by the pins, and paths between them took up to 11.6 ns
+# of route (run 22). The FIFO's core side is left free.
+box_flops(("seed", 90, 79, 124, 92), "u_seed.", clocked_by("u_seed.clk_seed", "u_seed.clk_seed_fast"))
 
 # FIXED SITES BESIDE THE PINS
 # Each lane's gearbox and the SRAM controller's phase toggle are placed on fixed sites beside

@@ -143,7 +143,7 @@ and reset_eth. Rows of the table below that name earlier releases keep their fig
 | Gate level | the smoke case passes on the synthesized netlist of the release 1.3 RTL (`make gate` on the clone of run 37, synthesis key 940d1ecb2f3a9b0b, runs/release-1.3.md), of the release 1.2 RTL (`make gate` on main at deb482f, synthesis key 2121f02197a500c5, 1,758 s after a 341 s build), of the release 1.1 RTL (440e714, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
 | Full load | both `make fullload` runs pass on the release 1.3 RTL (the clone of run 37): delivered 90.47 and 89.78 % at 120 and 140 hits (runs/release-1.3.md); both pass on the release 1.2 RTL (451a0d1) at 130.4 and 142.2 M hits/s: delivered 89.38 and 88.67 % of expected lane records (80.59 and 79.90 % on release 1.1, runs/fullload-13.md), 72.93 and 69.82 % for own-slot seeds, engine allowance needed 270 and 280 ns of 670, 1,300 of 6,583 and 1,412 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-14.md, runs/fullload-13.md, runs/fullload-12.md |
 | Full-size place and route | release 1.3, run 37 from a clean clone of 63912de: no sign-off; seeds 2, 4, 5 and 6 stalled in legalisation at 92 % of the logic cells and seeds 1 and 3 had not finished routing at writing (known issue 1, runs/release-1.3.md). Release 1.2, run 35 from a clean clone of 15588ee: SIGN-OFF PASS on seeds 2, 1, 3, 4, 5, 6 and 7; the committed seed 2 (core 84.6 MHz, lanes 111.2, clk_fast 270.7) and seeds 5, 6 and 7 meet every clock, seed 3 misses the core (77.6 MHz) and the lanes (99.3), seed 4 the lanes (97.5), seed 1 stalled in legalisation; no hold violation, 49 of 49 crossing rows and every routed I/O row within budget on every routed seed (runs/release-1.2.md). Run 34 on 11ff423, before the router's arbitration cut, missed the core on both routed seeds (71.2 and 77.3 MHz, runs/pnr-34-release-1.2.md). Release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.2.md, runs/release-1.1.md, runs/release-1.0.md |
-| Floorplan | layer boxes, 20-column link boxes, a box for the spy capture FIFO's block RAM (the boxes of the bridges' master sides and of the seed domain were left out in release 1.3, because the legalisation stalled with them), fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
+| Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
 | Planted faults | M2 to M10 caught (M8 in the counters, M9 in the mask), M1 listed as equivalent; the fall-through FIFO tests catch their 37 planted faults | `tests/mutants.tsv`, `tb/unit/fifo/mutants.sh` |
 | Release 1.2 cuts | link FIFO fall-through with a Gray empty test, converter stage 5 into its FIFO, marker loaded at the trailer's pop and straight into an idle router buffer, filed pulse from cascade stage 6 into the event table in one cycle, layer FIFO fall-through, lane buffer direct write, lane queue early fetch and headers straight from its head; each unit alone above a third over its clock (store 133.1 / 132.8, router 127.5 / 122.4 with the arbitration cut, converter 143.9 / 145.8, query side 109.1 / 118.2 MHz) except the I/O skeleton, whose lane clock gives 129.8, 120.5, 132.6 and 124.9 MHz on seeds 1 to 4 with each lane's own timebase copy, and whose hit link clocks are below 133.3 MHz as well (runs/ooc-r12-lane-2.md); the link FIFO's RAM data has a LUT RAM crossing row of 15.0 ns; the least delay from a filed pulse to a read of its column is 7 cycles, checked in every top-level run; the store-pipeline Murphi model passes with the stage-6 pulse; review rows DR-77, DR-80 to DR-84 | runs/ooc-r12-*.md, runs/fullload-14.md, runs/router-equiv-1.md, doc/design_review.rst |
