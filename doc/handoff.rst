@@ -429,9 +429,10 @@ runs 32 and 33 with the committed seed 2 meeting every clock (runs/release-1.1.m
 (VERSION 00010002h) shortens the latency from trailer to header on the same pins and clocks
 and is closed by run 35, ``make full`` from a clean clone of 15588ee, with the committed seed
 2 meeting every clock (core 84.6 MHz, lanes 111.2 MHz, runs/release-1.2.md). Release 1.3
-(VERSION 00010003h) repairs five faults of release 1.2 on the same pins and clocks. Its first
-place and route, run 37, has not closed (runs/release-1.3.md), so it has no bitstream to
-hand off yet. The routed I/O figures of doc/io_timing.rst are those of run 35 seed 2.
+(VERSION 00010003h) repairs five faults of release 1.2 on the same pins and clocks. Its
+release RTL, 5729a22, has not closed: the placer's legalisation stalled on every seed of run
+38 with the floorplan's boxes, and without the bridge and seed boxes the Ethernet and seed
+clocks fall far short (runs/release-1.3.md), so it has no bitstream to hand off yet. The routed I/O figures of doc/io_timing.rst are those of run 35 seed 2.
 
 The closing run is place-and-route run 28, ``make full`` from a clean clone of b41958a with
 an empty build folder, on seeds 2 (committed), 1, 3 and 4, from 06:04 to 06:49 on 24

@@ -7,7 +7,9 @@ Version 1.3
 Version 1.3 repairs five faults of version 1.2 that were seen at the top-level ports, on
 the same pins and clocks. VERSION reads 00010003h. The deadline, the lane format and load,
 the bin store's capacity and the 2 us rule are those of version 1.2. The release is the RTL
-of 5729a22, and its place and route is run 38 (runs/release-1.3.md).
+of 5729a22. It has no place-and-route sign-off: at 89 % of the logic cells the placer's
+legalisation stalled on all four seeds of run 38, and the runs that legalised without the
+bridge and seed boxes lose the Ethernet and seed clocks (runs/release-1.3.md).
 
 - **Output overload no longer stalls the hit input.** Records never wait for a multicast
   buffer, and a buffer half drops a record that finds 152 entries ahead of it. A region

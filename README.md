@@ -106,22 +106,23 @@ clone of 7502da9 (the release RTL with the later testbench and document changes)
 empty HOME and CI=true, with the listed misses DR-24, lane_tx_lanes_split and reset_eth. Rows of
 the table below that name release 1.0 or 1.1 runs keep those figures.
 
-Release 1.3 (VERSION 00010003h) is the RTL of 63912de, on the pins and clocks of release
+Release 1.3 (VERSION 00010003h) is the RTL of 5729a22, on the pins and clocks of release
 1.2. It repairs five faults seen at the top-level ports: output overload on one lane no
-longer stalls the hit input (lane_overload, lane_overload_four), the marker time-out holds
-instead of pulsing (marker_timeout), the register bridges see a target whose clock has
-stopped (bridge_clock_stop and its Ethernet run), a lane reset between a region's two header
+longer stalls the hit input, and a late region is closed by its lane so that the lane goes
+on at once (lane_overload, lane_overload_four), the marker time-out holds instead of
+pulsing (marker_timeout), the register bridges see a target whose clock has stopped
+(bridge_clock_stop and its Ethernet run), a lane reset between a region's two header
 entries no longer sends a wrong header (reset_lane_header), and a spy record cut by a core
 reset ends with a truncated last part (spy_reset_core). Each case fails on the release 1.2
-RTL. Its closing run 37 (`make full` from a clean clone of 63912de, seeds 2, 1, 3 and 4,
-runs/release-1.3.md) stopped four of six seeds in the logic legalisation, and seeds 1 and 3 had not finished routing when this
-README was written, so release 1.3 has no place-and-route sign-off (known issue 1).
-`make gate` (synthesis key 940d1ecb2f3a9b0b, the key of run
-37) and both `make fullload` runs (90.47 and 89.78 % delivered) passed on the same clone.
-`make test` passed all 22 checks on a clean clone of 561ec57 (the release 1.3 RTL with the
-documents of this README) with an empty HOME and CI=true in 22 minutes while two seeds of
-run 37 were routing, with the listed misses DR-24, skip_engine, skip_buffer, lane_overload
-and reset_eth. Rows of the table below that name earlier releases keep their figures.
+RTL. Release 1.3 has no place-and-route sign-off (known issue 1): at 74,886 logic cells
+(89 %) the logic legalisation stalled on all four seeds of run 38 (`make full` from a clean
+clone of 5729a22), and the tries without the bridge and seed boxes that legalised (runs 39
+and 40) lose the Ethernet and seed clocks in placement (runs/release-1.3.md). `make gate`
+(synthesis key ecb2a1740bfee093, the key of run 38) and both `make fullload` runs (90.82 and
+90.15 % delivered) passed on run 38's clone. `make test` passed all 22 checks on a clean
+clone of c741bf2 (the release RTL with its unit testbenches) with an empty HOME and CI=true,
+with the listed misses DR-24 and reset_eth. Rows of the table below that name earlier
+releases keep their figures.
 
 | Part | State | Evidence |
 |---|---|---|
@@ -139,10 +140,10 @@ and reset_eth. Rows of the table below that name earlier releases keep their fig
 | Window generator, seed pool, query engines, multicast | built; window widened to whole bin groups; release 1.3 multicast: records never wait for a buffer, a late region is closed by its lane and dropped in its half in the background, end entries carry the engine's record count and closed regions send a count entry; unit testbench 24 of 24 on 5729a22 with the close cases late_big and lane_cut and the multicast-only random close runs close_1 to close_3; query side 104.4 and 106.6 MHz alone (release 1.2: 109.1 and 118.2) | runs/ooc-r13-query.md, runs/model-load-04.md |
 | Ethernet host port and register bus | built; each unit decodes its own registered copy of the bus; host port unit 11 of 11, bridge unit 16 of 16 with a stopped target clock; PHY skew cases at -0.8 and +0.8 ns pass at the top level | `doc/host_protocol.rst`, `doc/testplan.rst` |
 | Spy and SRAM controller | built; a record that starts up to a cycle after a freeze is captured whole or counted, the ring stops at the freeze marker; SRAM pins on tx_fast; a record cut by a core reset ends with a truncated last part (release 1.3); unit testbench 45 of 45 | runs/spy-freeze-02.md, doc/spy.rst |
-| Top-level testbench | release 1.3, the tb step of `make test` on a clean clone of 38f2c93: 66 runs in Verilator, 64 pass and lane_overload (known issue 18) and reset_eth (known issue 15) are listed misses, line coverage 98.3 % (4,180 of 4,252 lines); new cases lane_overload, lane_overload_four (lane share 41.0 and 43.0 % against 40 %), marker_timeout, bridge_clock_stop (and its Ethernet run), reset_lane_header and spy_reset_core, each failing on the release 1.2 RTL; release 1.2, `make tb` on a clean clone of 15588ee: 59 runs, 58 pass and reset_eth is a listed miss, 10.7 minutes; line coverage 98.3 % (4,040 of 4,108 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes (`make icarus` on the same clone) | `doc/testplan.rst` |
-| Gate level | the smoke case passes on the synthesized netlist of the release 1.3 RTL (`make gate` on the clone of run 37, synthesis key 940d1ecb2f3a9b0b, runs/release-1.3.md), of the release 1.2 RTL (`make gate` on main at deb482f, synthesis key 2121f02197a500c5, 1,758 s after a 341 s build), of the release 1.1 RTL (440e714, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
-| Full load | both `make fullload` runs pass on the release 1.3 RTL (the clone of run 37): delivered 90.47 and 89.78 % at 120 and 140 hits (runs/release-1.3.md); both pass on the release 1.2 RTL (451a0d1) at 130.4 and 142.2 M hits/s: delivered 89.38 and 88.67 % of expected lane records (80.59 and 79.90 % on release 1.1, runs/fullload-13.md), 72.93 and 69.82 % for own-slot seeds, engine allowance needed 270 and 280 ns of 670, 1,300 of 6,583 and 1,412 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-14.md, runs/fullload-13.md, runs/fullload-12.md |
-| Full-size place and route | release 1.3, run 37 from a clean clone of 63912de: no sign-off; seeds 2, 4, 5 and 6 stalled in legalisation at 92 % of the logic cells and seeds 1 and 3 had not finished routing at writing (known issue 1, runs/release-1.3.md). Release 1.2, run 35 from a clean clone of 15588ee: SIGN-OFF PASS on seeds 2, 1, 3, 4, 5, 6 and 7; the committed seed 2 (core 84.6 MHz, lanes 111.2, clk_fast 270.7) and seeds 5, 6 and 7 meet every clock, seed 3 misses the core (77.6 MHz) and the lanes (99.3), seed 4 the lanes (97.5), seed 1 stalled in legalisation; no hold violation, 49 of 49 crossing rows and every routed I/O row within budget on every routed seed (runs/release-1.2.md). Run 34 on 11ff423, before the router's arbitration cut, missed the core on both routed seeds (71.2 and 77.3 MHz, runs/pnr-34-release-1.2.md). Release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.2.md, runs/release-1.1.md, runs/release-1.0.md |
+| Top-level testbench | release 1.3, the tb step of `make test` on a clean clone of c741bf2 (the release RTL): 66 runs in Verilator, 65 pass and reset_eth (known issue 15) is a listed miss, line coverage 98.4 % (4,181 of 4,251 lines); new cases lane_overload, lane_overload_four (lane share 53.0 and 53.1 % against 40 %), marker_timeout, bridge_clock_stop (and its Ethernet run), reset_lane_header and spy_reset_core, each failing on the release 1.2 RTL; release 1.2, `make tb` on a clean clone of 15588ee: 59 runs, 58 pass and reset_eth is a listed miss, 10.7 minutes; line coverage 98.3 % (4,040 of 4,108 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes (`make icarus` on the same clone) | `doc/testplan.rst` |
+| Gate level | the smoke case passes on the synthesized netlist of the release 1.3 RTL (`make gate` on the clone of run 38, synthesis key ecb2a1740bfee093, 2,975 s after a 624 s build, runs/release-1.3.md), of the release 1.2 RTL (`make gate` on main at deb482f, synthesis key 2121f02197a500c5, 1,758 s after a 341 s build), of the release 1.1 RTL (440e714, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
+| Full load | both `make fullload` runs pass on the release 1.3 RTL (the clone of run 38): delivered 90.82 and 90.15 % at 120 and 140 hits, 1,189 of 6,583 and 1,305 of 6,541 regions truncated (runs/release-1.3.md); both pass on the release 1.2 RTL (451a0d1) at 130.4 and 142.2 M hits/s: delivered 89.38 and 88.67 % of expected lane records (80.59 and 79.90 % on release 1.1, runs/fullload-13.md), 72.93 and 69.82 % for own-slot seeds, engine allowance needed 270 and 280 ns of 670, 1,300 of 6,583 and 1,412 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-14.md, runs/fullload-13.md, runs/fullload-12.md |
+| Full-size place and route | release 1.3: no sign-off (known issue 1, runs/release-1.3.md). Run 38 from a clean clone of 5729a22 (the release RTL, 89 % of the logic cells): all four seeds stalled in the logic legalisation. Runs 39 and 40 on the same netlist without the seed box, and run 39 without the bridge box too, legalised on four and one seeds, with the Ethernet and seed clocks estimated far below their targets after placement; their routing is in the run record. Run 37 on 63912de (92 %): four of six seeds stalled. Release 1.2, run 35 from a clean clone of 15588ee: SIGN-OFF PASS on seeds 2, 1, 3, 4, 5, 6 and 7; the committed seed 2 (core 84.6 MHz, lanes 111.2, clk_fast 270.7) and seeds 5, 6 and 7 meet every clock, seed 3 misses the core (77.6 MHz) and the lanes (99.3), seed 4 the lanes (97.5), seed 1 stalled in legalisation; no hold violation, 49 of 49 crossing rows and every routed I/O row within budget on every routed seed (runs/release-1.2.md). Run 34 on 11ff423, before the router's arbitration cut, missed the core on both routed seeds (71.2 and 77.3 MHz, runs/pnr-34-release-1.2.md). Release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.2.md, runs/release-1.1.md, runs/release-1.0.md |
 | Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
 | Planted faults | M2 to M10 caught (M8 in the counters, M9 in the mask), M1 listed as equivalent; the fall-through FIFO tests catch their 37 planted faults | `tests/mutants.tsv`, `tb/unit/fifo/mutants.sh` |
@@ -150,16 +151,21 @@ and reset_eth. Rows of the table below that name earlier releases keep their fig
 
 ## Known issues
 
-1. **Release 1.3 has no place-and-route sign-off.** Its first place and route, run 37
-   (`make full` from a clean clone of 63912de, runs/release-1.3.md), takes 77,124 (92 %)
-   of the 83,640 LUT sites, 6,644 more than release 1.2, most of them in the multicast's
-   late-region skip. Four of six seeds (2, 4, 5 and 6) stalled in the logic legalisation
-   and were stopped by the watchdog, and seeds 1 and 3 had not finished routing when this
-   README was written, with placer estimates of 59.9 and 64.8 MHz for the core and 58.4 and
-   55.2 MHz for the lanes. The target that every clock is met on the committed seed and on
-   one of three others is therefore not met for release 1.3, and the routed figures of the
-   pins and clocks remain those of release 1.2 below. The skip's logic must shrink before
-   the next run (runs/release-1.3.md, What follows).
+1. **Release 1.3 has no place-and-route sign-off.** The release netlist (5729a22) takes
+   74,886 (89 %) of the 83,640 logic cells, 4,406 more than release 1.2, most of them in
+   the multicast's close (its buffers with the 32-entry end tables, about 8,200 cells alone
+   against 4,919 in release 1.2). With the floorplan's boxes the static placer's logic
+   legalisation stalled on all four seeds of run 38 (`make full` from a clean clone), as it
+   did on four of six seeds of run 37 at 92 % (63912de, the skip). Leaving out the boxes of
+   the bridges' master sides and of the seed domain let every seed of run 39 legalise, but
+   the placer then estimated clk_eth at 48 to 54 MHz and the seed clock at 58 to 65 MHz
+   (135 and 112 MHz with the boxes); without the seed box alone three seeds of four of run
+   40 stalled, and wider boxes kept four place-only seeds searching. The boxes therefore
+   stay in `flow/regions.py`, and the target that every clock is met on the committed seed
+   and on one of three others is not met for release 1.3. The routed figures of the pins
+   and clocks remain those of release 1.2 below. The netlist must shrink towards release
+   1.2's 84 % before the next run, for example by sharing a buffer's end table between its
+   halves or by moving the record-limit test out of each half (runs/release-1.3.md).
 
    **Release 1.2 routes slowly, and three of seven seeds miss a clock.** In the closing
    run 35 (`make full` from a clean clone of 15588ee, runs/release-1.2.md) routing took
