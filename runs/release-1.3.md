@@ -98,7 +98,7 @@ One seed each is thin evidence, and the stall comes and goes between seeds (one 
 run 35 at 84 %, four of six in run 37 at 92 %). The link boxes keep the 100 MHz link
 domains by their pins, which runs 11 and 12 needed, so run 39 drops the bridge and seed
 boxes (try C). Their reasons were the bridge master's placement (run 14) and the seed
-domain's route (run 22), which run 39 must show again.
+domain's route (run 22), which run 39 had to show again.
 
 `make gate` (the smoke case on the netlist of synthesis key ecb2a1740bfee093) and both
 `make fullload` runs ran on the run's clone:
@@ -107,3 +107,44 @@ domain's route (run 22), which run 39 must show again.
 |---|---|
 | `make gate` | the smoke case passes on the netlist (2,975 s after a 624 s build) |
 | `make fullload` | both pass, delivered 90.82 % at 120 hits (1,189 of 6,583 regions truncated) and 90.15 % at 140 (1,305 of 6,541) |
+
+## Runs 39 and 40: legalised without the boxes, timing lost
+
+Run 39 is `make full` from a clean clone of 38b3520 (the release RTL, synthesis key
+ecb2a1740bfee093, run folder 6c30f83db4b4157a), whose `flow/regions.py` leaves out the
+boxes of the bridges' master sides and of the seed domain, started at 03:15. Every seed
+legalised in a few minutes. Run 40 (clone of ad06cb0 on a side branch, run folder
+eebd514459f3e381, started at 03:26) keeps the bridge box and leaves out the seed box only.
+Its seeds 1, 2 and 4 stalled in the logic legalisation and were stopped by the watchdog,
+and seed 3 legalised.
+
+The placer's estimates after placement, in MHz (run 37 seed 1 with every box for
+comparison):
+
+| Run, seed | clk_core | clk_lane | clk_eth | seed clock |
+|---|---|---|---|---|
+| 37, 1 (every box) | 59.9 | 58.4 | 135.0 | 111.9 |
+| 39, 1 | 54.6 | 59.9 | 54.5 | 65.5 |
+| 39, 2 | 59.7 | 60.1 | 51.4 | 64.6 |
+| 39, 3 | 59.2 | 63.1 | 50.1 | 59.4 |
+| 39, 4 | 56.8 | 57.0 | 48.4 | 65.5 |
+| 40, 3 (bridge box kept) | 57.5 | 77.6 | 126.8 | 57.7 |
+| place-only E, 2 (no link boxes) | 63.2 | 68.6 | 113.3 | 87.8 |
+
+Routing brings a seventh or more above the core estimate (run 28: 57.0 to 81.2 MHz on seed
+2), but not a factor of two, so without the bridge box the Ethernet clock misses 125 MHz and
+without the seed box the seed clock misses 100 MHz, as runs 14 and 22 found. Place-only
+tries of all four seeds with the bridge box 16 columns and the seed box 5 columns wider
+were still in the logic legalisation after nine minutes and were stopped. The boxes
+therefore went back into `flow/regions.py` (bf6d152), and release 1.3 has no sign-off.
+Run 39's seeds were still routing when this record was written, at about 400,000
+iterations and 140,000 to 156,000 overused wires after 1,300 to 1,500 s of router1, and no
+placement picture is committed for runs 38 to 40.
+
+## What follows
+
+The netlist has to come back towards release 1.2's 70,480 cells (84 %), at which one seed
+in four stalled. The multicast alone is about 8,200 cells against 4,919: an end table of 16
+saves about 700 (runs/ooc-r13-query.md) but moves the lane hold's limit from the lane order
+to the halves (seed_drops read `DROPS` 19 against 17), and the record-limit test of each
+half about 200. The rest has to come from other units or from a buffer shared more widely.
