@@ -148,3 +148,23 @@ in four stalled. The multicast alone is about 8,200 cells against 4,919: an end 
 saves about 700 (runs/ooc-r13-query.md) but moves the lane hold's limit from the lane order
 to the halves (seed_drops read `DROPS` 19 against 17), and the record-limit test of each
 half about 200. The rest has to come from other units or from a buffer shared more widely.
+Each unit synthesized alone on the release RTL (`synth_ecp5 -nowidelut`, one instance):
+
+| Unit | Instances | LUT4 | CCU2C | LUT RAM (DPR16X4) | Flip-flops |
+|---|---|---|---|---|---|
+| query_engine | 2 | 3,386 | 1,382 | 138 | 6,199 |
+| hit_router | 1 | 5,682 | 332 | 204 | 2,274 |
+| multicast | 1 | 4,523 | 644 | 320 | 2,893 |
+| spy_unit | 1 | 4,646 | 438 | 267 | 4,356 |
+| layer_store | 6 | 945 | 67 | 0 | 1,107 |
+| hit_link_rx | 4 | 704 | 174 | 7 | 692 |
+| l2g_converter | 4 | 516 | 124 | 52 | 997 |
+| lane_tx | 4 | 445 | 175 | 0 | 696 |
+| eth_host | 1 | 1,655 | 406 | 3 | 2,485 |
+| seed_rx | 1 | 1,454 | 249 | 48 | 1,731 |
+| window_gen | 1 | 813 | 219 | 24 | 1,667 |
+| module_mask | 1 | 436 | 87 | 0 | 711 |
+
+The spy (about 6,600 logic cells with its carries and LUT RAM) and the hit router (about
+7,200) are the largest units outside the query side, and the spy is well above the 2,500
+LUTs that the requirements' table estimates for the spy and the SRAM controller.
