@@ -74,6 +74,7 @@ rams = []                 # every DP16KD
 pin_of = {}               # flip-flop name -> location of the I/O cell whose gearing it feeds
 port_pins = {}            # top-level port bit -> location of its I/O cell
 counts = {}
+region_of = {}            # cell name -> region, for the carry chain step below
 for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     counts[name] = 0
@@ -115,6 +116,7 @@ for cell_name, cell in ctx.cells:
         if cell.type == "TRELLIS_COMB" and any(cell_name.startswith(prefix) for prefix in excluded):
             break
         ctx.constrainCellToRegion(cell_name, name)
+        region_of[cell_name] = name
         counts[name] += 1
         break
 flops.sort()
@@ -140,6 +142,7 @@ def box_flops(box, prefix, flop):
                 taken.add(driver.name)
     for cell_name in sorted(taken):
         ctx.constrainCellToRegion(cell_name, box[0])
+        region_of[cell_name] = box[0]
     counts[box[0]] = len(taken)
     BOXES.append(box + ((), (), False))
 
@@ -354,6 +357,47 @@ else:
         if len(counter_rams[layer]) != 1:
             raise SystemExit(f"layer{layer}_counters: {len(counter_rams[layer])} DP16KD, 1 expected")
         print(f"counters of layer {layer}: {counter_rams[layer][0]}, placed freely")
+
+# CARRY CHAINS
+# A carry chain is placed as one piece, but a box can hold only part of one: the packer
+# starts and ends chains with logic cells of its own ($nextpnr_CCU2C_*), which no name prefix
+# takes, and each CCU2C becomes two logic cells, of which the flip-flop boxes take the one
+# that feeds a flip-flop. The strict legalisation then searches without end for a site of
+# such a chain (run 38, 1,212 cell pairs split across a box edge). Every cell of a chain
+# that has a boxed cell therefore goes into that box.
+chain_parent = {}
+
+
+def chain_root(name):
+    while chain_parent.setdefault(name, name) != name:
+        chain_parent[name] = chain_parent[chain_parent[name]]
+        name = chain_parent[name]
+    return name
+
+
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_COMB" or "FCO" not in cell.ports or cell.ports["FCO"].net is None:
+        continue
+    for user in cell.ports["FCO"].net.users:
+        if user.cell is not None and user.port == "FCI":
+            chain_parent[chain_root(user.cell.name)] = chain_root(cell_name)
+
+chain_region = {}
+for cell_name in chain_parent:
+    if cell_name in region_of:
+        root = chain_root(cell_name)
+        if chain_region.setdefault(root, region_of[cell_name]) != region_of[cell_name]:
+            raise SystemExit(f"{cell_name}: carry chain in regions {chain_region[root]} and "
+                             f"{region_of[cell_name]}")
+added = 0
+for cell_name in chain_parent:
+    root = chain_root(cell_name)
+    if root in chain_region and cell_name not in region_of:
+        ctx.constrainCellToRegion(cell_name, chain_region[root])
+        region_of[cell_name] = chain_region[root]
+        counts[chain_region[root]] += 1
+        added += 1
+print(f"carry chains: {added} cells joined the box of their chain")
 
 for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     tiles = (x1 - x0 + 1) * (y1 - y0 + 1)
