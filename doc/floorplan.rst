@@ -81,6 +81,13 @@ of the link boxes.
 The link boxes are 20 columns wide. At 16 columns the legalisation of seed 1 of run 12
 never ended (below).
 
+A carry chain is placed as one piece, so every cell of a chain that has a boxed cell goes
+into that box. The boxes take cells by name or by the flip-flops that they feed, and neither
+takes the logic cells with which the packer starts and ends a chain, nor the half of a CCU2C
+that feeds no flip-flop. On the release 1.3 netlist 1,212 cell pairs of chains crossed a box
+edge (79 in each layer box, 30 in each link box and 12 in the seed box), and 2,450 cells now
+join their chain's box. ``flow/regions.py`` stops if a chain has cells in two boxes.
+
 The master side of each register bridge (state, time-out, held address and data, read
 data capture) sits in one box above the host port, beside the bus master that drives it.
 Left free, the placer pulled each bridge's state towards its target side, because the held
