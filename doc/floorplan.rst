@@ -341,8 +341,9 @@ What did not work
   seed boxes every seed legalised (run 39), but the placer estimated clk_eth at 48 to 54 MHz
   and the seed clock at 58 to 65 MHz, against 135 and 112 MHz with the boxes in run 37.
   Without the seed box alone three seeds of four stalled (run 40), and without the link
-  boxes the links fell to 71 and 82 MHz (place-only, seed 2). The boxes stay, and the
-  netlist must shrink (runs/release-1.3.md).
+  boxes the links fell to 71 and 82 MHz (place-only, seed 2). With the carry chains joined
+  to their boxes all four seeds of run 41 stalled as well. The boxes stay, and the netlist
+  must shrink (runs/release-1.3.md).
 - Layer boxes of logic only, without their block RAM and multipliers (run 08a): three seeds
   of four did not legalise, and the fourth stalled at a higher overuse than 08c.
 - A box for the spy under the top banks (08f) and for each hit-router output in its layer box

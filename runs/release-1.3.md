@@ -141,6 +141,25 @@ Run 39's seeds were still routing when this record was written, at about 400,000
 iterations and 140,000 to 156,000 overused wires after 1,300 to 1,500 s of router1, and no
 placement picture is committed for runs 38 to 40.
 
+## Run 41 (b29a102): carry chains in one box, still no legalisation
+
+A check of the pre-place step found 1,212 cell pairs of carry chains split across a box
+edge on the release netlist: 79 in each layer box and 30 in each link box, where the
+packer's own chain cells (`$nextpnr_CCU2C_*`) carry no unit prefix, and 12 in the seed box,
+whose flip-flop rule took only the half of a CCU2C that feeds a flip-flop. The heap placer
+stopped at once on such a cell (`Unable to find legal placement for cell
+'$nextpnr_CCU2C_1151$CCU2_COMB0'`, place-only tries of seeds 1 and 2 with every box).
+`flow/regions.py` now puts every cell of a chain into the box of its boxed cells (2,450
+cells) and stops when a chain has cells in two boxes, which it did on a copy that moved one
+chain cell of layer 3 into the layer 5 box (`carry chain in regions layer5 and layer3`,
+exit 1). Run 38's chain splits were then 0.
+
+Run 41 is `make full` from a clean clone of b29a102 (the release RTL, synthesis key
+ecb2a1740bfee093, run folder 4884ad79e8fb44ed), started at 04:28 with every box. All four
+seeds entered the logic legalisation at about 04:43 and were stopped by the watchdog after
+1,200 s. Split chains are therefore not the whole cause. The step stays, because a split
+chain cannot be legal in any placement.
+
 ## What follows
 
 The netlist has to come back towards release 1.2's 70,480 cells (84 %), at which one seed
