@@ -143,7 +143,7 @@ releases keep their figures.
 | Top-level testbench | release 1.3, the tb step of `make test` on a clean clone of c741bf2 (the release RTL): 66 runs in Verilator, 65 pass and reset_eth (known issue 15) is a listed miss, line coverage 98.4 % (4,181 of 4,251 lines); new cases lane_overload, lane_overload_four (lane share 53.0 and 53.1 % against 40 %), marker_timeout, bridge_clock_stop (and its Ethernet run), reset_lane_header and spy_reset_core, each failing on the release 1.2 RTL; release 1.2, `make tb` on a clean clone of 15588ee: 59 runs, 58 pass and reset_eth is a listed miss, 10.7 minutes; line coverage 98.3 % (4,040 of 4,108 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes (`make icarus` on the same clone) | `doc/testplan.rst` |
 | Gate level | the smoke case passes on the synthesized netlist of the release 1.3 RTL (`make gate` on the clone of run 38, synthesis key ecb2a1740bfee093, 2,975 s after a 624 s build, runs/release-1.3.md), of the release 1.2 RTL (`make gate` on main at deb482f, synthesis key 2121f02197a500c5, 1,758 s after a 341 s build), of the release 1.1 RTL (440e714, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
 | Full load | both `make fullload` runs pass on the release 1.3 RTL (the clone of run 38): delivered 90.82 and 90.15 % at 120 and 140 hits, 1,189 of 6,583 and 1,305 of 6,541 regions truncated (runs/release-1.3.md); both pass on the release 1.2 RTL (451a0d1) at 130.4 and 142.2 M hits/s: delivered 89.38 and 88.67 % of expected lane records (80.59 and 79.90 % on release 1.1, runs/fullload-13.md), 72.93 and 69.82 % for own-slot seeds, engine allowance needed 270 and 280 ns of 670, 1,300 of 6,583 and 1,412 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-14.md, runs/fullload-13.md, runs/fullload-12.md |
-| Full-size place and route | release 1.3: no sign-off (known issue 1, runs/release-1.3.md). Runs 38 and 41 from clean clones of 5729a22 and b29a102 (the release RTL, 89 % of the logic cells, run 41 with carry chains kept in their boxes): all four seeds of each stalled in the logic legalisation. Runs 39 and 40 on the same netlist without the seed box, and run 39 without the bridge box too, legalised on four and one seeds, with the Ethernet and seed clocks estimated far below their targets after placement; their routing is in the run record. Run 37 on 63912de (92 %): four of six seeds stalled. Release 1.2, run 35 from a clean clone of 15588ee: SIGN-OFF PASS on seeds 2, 1, 3, 4, 5, 6 and 7; the committed seed 2 (core 84.6 MHz, lanes 111.2, clk_fast 270.7) and seeds 5, 6 and 7 meet every clock, seed 3 misses the core (77.6 MHz) and the lanes (99.3), seed 4 the lanes (97.5), seed 1 stalled in legalisation; no hold violation, 49 of 49 crossing rows and every routed I/O row within budget on every routed seed (runs/release-1.2.md). Run 34 on 11ff423, before the router's arbitration cut, missed the core on both routed seeds (71.2 and 77.3 MHz, runs/pnr-34-release-1.2.md). Release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.2.md, runs/release-1.1.md, runs/release-1.0.md |
+| Full-size place and route | release 1.3: no sign-off (known issue 1, runs/release-1.3.md). Runs 38 and 41 from clean clones of 5729a22 and b29a102 (the release RTL, 89 % of the logic cells, run 41 with carry chains kept in their boxes): all four seeds of each stalled in the logic legalisation. Runs 39 and 40 on the same netlist without the seed box, and run 39 without the bridge box too, legalised on four and one seeds, with the Ethernet and seed clocks estimated far below their targets after placement, and were stopped while routing. Run 37 on 63912de (92 %): four of six seeds stalled. Release 1.2, run 35 from a clean clone of 15588ee: SIGN-OFF PASS on seeds 2, 1, 3, 4, 5, 6 and 7; the committed seed 2 (core 84.6 MHz, lanes 111.2, clk_fast 270.7) and seeds 5, 6 and 7 meet every clock, seed 3 misses the core (77.6 MHz) and the lanes (99.3), seed 4 the lanes (97.5), seed 1 stalled in legalisation; no hold violation, 49 of 49 crossing rows and every routed I/O row within budget on every routed seed (runs/release-1.2.md). Run 34 on 11ff423, before the router's arbitration cut, missed the core on both routed seeds (71.2 and 77.3 MHz, runs/pnr-34-release-1.2.md). Release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.2.md, runs/release-1.1.md, runs/release-1.0.md |
 | Floorplan | layer boxes, 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
 | Planted faults | M2 to M10 caught (M8 in the counters, M9 in the mask), M1 listed as equivalent; the fall-through FIFO tests catch their 37 planted faults | `tests/mutants.tsv`, `tb/unit/fifo/mutants.sh` |

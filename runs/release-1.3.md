@@ -137,9 +137,11 @@ without the seed box the seed clock misses 100 MHz, as runs 14 and 22 found. Pla
 tries of all four seeds with the bridge box 16 columns and the seed box 5 columns wider
 were still in the logic legalisation after nine minutes and were stopped. The boxes
 therefore went back into `flow/regions.py` (bf6d152), and release 1.3 has no sign-off.
-Run 39's seeds were still routing when this record was written, at about 400,000
-iterations and 140,000 to 156,000 overused wires after 1,300 to 1,500 s of router1, and no
-placement picture is committed for runs 38 to 40.
+Run 39's seeds were at about 400,000 iterations and 140,000 to 156,000 overused wires
+after 1,300 to 1,500 s of router1 when they and run 40's seed 3 were stopped at 04:28 to
+free the cores for run 41, since neither run could meet the Ethernet or the seed clock. No
+run of release 1.3 has a routed result, so no placement picture is committed for runs 38 to
+41.
 
 ## Run 41 (b29a102): carry chains in one box, still no legalisation
 
