@@ -702,12 +702,15 @@ module tb_lane_tx #(
   // A closed region's count can reach the lane after a lane reset, because the multicast
   // keeps it through that reset, and its queued records are then still a credit against
   // it. A core reset loses every count still to come, and their credit with them.
-  task automatic lane_reset_pulse();
+  // With drain set, the task also waits for the writer to finish the entry it offers.
+  task automatic lane_reset_pulse(input bit drain = 1'b0);
     resync = 1;
     reset_lane_req = 1;
     #100;
     reset_lane_req = 0;
     wait (!rst_lane);
+    if (drain)
+      wait (!in_valid);
     #3000;
     symbol_phase = -1;
     bit_count = 0;
@@ -800,18 +803,7 @@ module tb_lane_tx #(
       send_region(20, lane_time + 16'd2000, 30);
     join_none
     #200;
-    resync = 1;
-    reset_lane_req = 1;
-    #100;
-    reset_lane_req = 0;
-    wait (!rst_lane);
-    wait (!in_valid);
-    #3000;
-    symbol_phase = -1;
-    bit_count = 0;
-    #1000;
-    regions.delete();
-    resync = 0;
+    lane_reset_pulse(1'b1);
     deadline = lane_time + 16'd1000;
     send_region(21, deadline, 10);
     check_region("after lane reset", deadline, 0);

@@ -28,34 +28,29 @@ for entry in "${tests[@]}"; do
   run_args=(+test="$name")
   if [[ "$name" == close_* ]]; then
     latency=close
-    model=$out/close
-    if [ -z "${built[$latency]:-}" ]; then
-      built[$latency]=failed
-      bench_build "$out/build_close.log" --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-        --top-module tb_multicast_close --Mdir "$model" -o tb_multicast_close \
-        rtl/jroi_pkg.sv rtl/multicast.sv tb/unit/query/tb_multicast_close.sv && built[$latency]=ok
-    fi
     bench=tb_multicast_close
+    bench_sources="rtl/jroi_pkg.sv rtl/multicast.sv tb/unit/query/tb_multicast_close.sv"
+    bench_params=()
+    build_name=close
     run_args=(+seed="${name#close_}")
   elif [[ "$name" == window_* ]]; then
     latency=window
-    model=$out/window
-    if [ -z "${built[$latency]:-}" ]; then
-      built[$latency]=failed
-      bench_build "$out/build_window.log" --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-        --top-module tb_window_gen --Mdir "$model" -o tb_window_gen \
-        rtl/jroi_pkg.sv rtl/window_gen.sv tb/unit/query/tb_window_gen.sv && built[$latency]=ok
-    fi
     bench=tb_window_gen
+    bench_sources="rtl/jroi_pkg.sv rtl/window_gen.sv tb/unit/query/tb_window_gen.sv"
+    bench_params=()
+    build_name=window
   else
-    model=$out/latency$latency
-    if [ -z "${built[$latency]:-}" ]; then
-      built[$latency]=failed
-      bench_build "$out/build$latency.log" --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-        --top-module tb_query -GREAD_LATENCY="$latency" --Mdir "$model" -o tb_query \
-        $sources && built[$latency]=ok
-    fi
     bench=tb_query
+    bench_sources=$sources
+    bench_params=(-GREAD_LATENCY="$latency")
+    build_name=latency$latency
+  fi
+  model=$out/$build_name
+  if [ -z "${built[$latency]:-}" ]; then
+    built[$latency]=failed
+    bench_build "$out/build_$build_name.log" --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+      --top-module "$bench" "${bench_params[@]}" --Mdir "$model" -o "$bench" \
+      $bench_sources && built[$latency]=ok
   fi
 
   # RUN

@@ -1068,6 +1068,10 @@ module tb_query
       passed_open_end += passing;
     end
     next_due[lane] = 1'b0;
+    clear_port_region(lane);
+  endfunction
+
+  function automatic void clear_port_region(input int lane);
     port_count[lane] = 0;
     port_records[lane] = 0;
     end_presented[lane] = 1'b0;
@@ -1775,14 +1779,8 @@ module tb_query
       monitor_state[lane] = EXPECT_LOW;
       port_held[lane] = 1'b0;
       port_region[lane] = null;
-      port_count[lane] = 0;
-      port_records[lane] = 0;
-      end_presented[lane] = 1'b0;
-      late_from[lane] = -1;
-      late_exempt[lane] = 1'b0;
-      close_wait[lane] = 0;
+      clear_port_region(lane);
       region_started[lane] = 1'b0;
-      cut_seen[lane] = 1'b0;
       next_due[lane] = 1'b0;
       credit[lane] = 0;
       dropped_model[lane] = 0;
