@@ -1004,7 +1004,8 @@ Seeds, regions and the deadline
   needs the seed's parameters, so the next seed reads while the previous one is still cut
   and sent. Both banks send at once and take turns when both have an entry.
 - The engine sends the region header as soon as it takes the seed, the records as they pass
-  the cut, and the end entry when no candidate of the seed is left. Each region goes to the
+  the cut unless the region is late (Truncation), and the end entry when no candidate of the
+  seed is left. Each region goes to the
   half of its bank in a buffer per engine and lane, and each lane takes whole regions in
   dispatch order, which is the order of the interface note. A region therefore never waits
   for the end of the region ahead in its engine, only for its lane.
@@ -1032,9 +1033,20 @@ truncated flag and the number of records sent. A region is counted once in ``TRU
 Input is never stalled by output: the hit path does not wait for lanes, and a late region is
 shortened, never delayed past its deadline.
 
-Records are dropped at three places, and each drop is of a record that could no longer
+Records are dropped at four places, and each drop is of a record that could no longer
 leave in time.
 
+- An engine stops sending the records of a late region. Once the lane time that the
+  multicast sees is within fifteen cycles of the region's deadline, where every lane closes
+  it, or once every lane of its mask drops the region that the engine is still writing
+  (closed before its end entry was stored, or past the record limit below), the engine takes
+  the region's records from the heads of its six merge buffers at once and sends none of
+  them. Its end entry still counts them. The high header entry carries a parity bit of the
+  engine bank, which the buffer half returns with its report, so that a report of one
+  region never stops the next region of the bank. Under overload the engines would
+  otherwise spend their single output port on records that the buffers or the lane drop,
+  seeds would wait for an engine beyond the engine allowance, and their regions would reach
+  the lane late.
 - The lane transmitter drops a record whose last bit would leave the pins after the
   deadline, and every later record of its region.
 - The multicast follows the lane time through a gray-coded synchronizer, which lags, so the
@@ -1080,8 +1092,8 @@ region of the same half therefore waits at most for the
 reads in flight, the move, and the reads of the end entry and its own entries, about ten
 core cycles. Next regions in other halves do not wait at all.
 
-Every end entry of an engine carries the number of records that the engine sent for the
-region. The lane transmitter counts the records of the region that it takes from its queue,
+Every end entry of an engine carries the number of records of the region that passed the
+cut, sent or dropped by the engine. The lane transmitter counts the records of the region that it takes from its queue,
 adds the difference to ``DROPPED`` and sets the truncated flag when the two differ. A closed
 region's own end entry carries no count. When its half drops the engine's end entry, the
 count waits in the half until the lane sends it to the lane transmitter in a count entry,
@@ -1144,9 +1156,13 @@ register bridge answers a request for a domain in reset with an error.
        relocked. Its link FIFO is reset as a unit, its pending events are lost and marked
        incomplete, and it rejoins at a later header. The other links and the core go on.
    * - rx_seed
-     - ``RESET`` bit 5, clock loss, seed PLL unlock
+     - ``RESET`` bit 5, clock loss, seed PLL unlock, core reset
      - The seed FIFO is reset as a unit and seeds in flight are lost. While the seed link is
        down the E+4 hold does not wait for slot markers. Queued seeds are still served.
+       The core reset also resets the seed PLL, so the seed clock stops. An event register
+       of the counters that its last edge set is seen again on the first edge after the
+       relock, and is not counted, because the seed reset is still asserted then. The hit
+       link counters take their events the same way.
    * - lane
      - ``RESET`` bit 6, main PLL unlock
      - Every lane queue is reset as a unit, and the lanes send idle symbols until the reset

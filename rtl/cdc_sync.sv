@@ -146,6 +146,7 @@ module cdc_event_count #(
   parameter int COUNT_BITS = 6
 ) (
   input  logic        src_clk,
+  input  logic        src_rst,     // source domain reset, the event is not taken
   input  logic        src_event,
   input  logic        dst_clk,
   input  logic        dst_rst,     // clears the total
@@ -158,10 +159,11 @@ module cdc_event_count #(
   logic [COUNT_BITS-1:0] delta = '0;
   logic [32:0]           sum;
 
-  // The gray count is updated on the event's own edge, because the source clock may stop
-  // right after it.
+  // An event register set on the last edge before the source clock stops is seen again on
+  // the first edge after the restart, when the destination's reset and settle are long
+  // over. The source reset is still asserted on that edge, so the event is not taken.
   always_ff @(posedge src_clk) begin
-    if (src_event) begin
+    if (src_event && !src_rst) begin
       src_count <= src_count + 1'b1;
       src_gray  <= (src_count + 1'b1) ^ ((src_count + 1'b1) >> 1);
     end

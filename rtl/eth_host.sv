@@ -82,6 +82,7 @@ module eth_host #(
 
   cdc_event_count u_overrun_count (
     .src_clk   (rgmii_rxc),
+    .src_rst   (1'b0),
     .src_event (rx_overrun),
     .dst_clk   (eth_clk),
     .dst_rst   (rst_unit[3]),

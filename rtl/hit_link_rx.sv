@@ -265,15 +265,10 @@ module hit_link_rx
   );
 
   // COUNTERS
-  // A word left in the pipeline when the clock stopped is seen again on the first edge
-  // after the restart, under reset, and must not count.
-  logic counting;
-  assign counting = !rst_link;
-
-  cdc_event_count u_cnt_hits    (.src_clk(clk_link), .src_event(counting && ev_hit),       .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_hits));
-  cdc_event_count u_cnt_crc     (.src_clk(clk_link), .src_event(counting && ev_crc_error), .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_crc_errors));
-  cdc_event_count u_cnt_framing (.src_clk(clk_link), .src_event(counting && ev_framing),   .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_framing_losses));
-  cdc_event_count u_cnt_skipped (.src_clk(clk_link), .src_event(counting && ev_skipped),   .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_events_skipped));
+  cdc_event_count u_cnt_hits    (.src_clk(clk_link), .src_rst(rst_link), .src_event(ev_hit),       .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_hits));
+  cdc_event_count u_cnt_crc     (.src_clk(clk_link), .src_rst(rst_link), .src_event(ev_crc_error), .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_crc_errors));
+  cdc_event_count u_cnt_framing (.src_clk(clk_link), .src_rst(rst_link), .src_event(ev_framing),   .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_framing_losses));
+  cdc_event_count u_cnt_skipped (.src_clk(clk_link), .src_rst(rst_link), .src_event(ev_skipped),   .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_events_skipped));
 
   // CLOCK MONITOR
   logic monitor_restart, clock_lost;

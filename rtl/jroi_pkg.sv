@@ -99,7 +99,7 @@ package jroi_pkg;
   typedef enum logic [2:0] {
     LQ_HEADER_LO = 3'd0,  // data[47:0] = header[47:0]
     LQ_HEADER_HI = 3'd1,  // data[47:32] = deadline, data[28:0] = header[76:48],
-                          // data[30] window clipped, data[29] incomplete
+                          // data[31] region parity, data[30] window clipped, data[29] incomplete
     LQ_SHORT     = 3'd2,  // data[31:0] = short record
     LQ_LONG      = 3'd3,  // data[47:0] = long record
     LQ_END       = 3'd4,  // data[2] closed by the multicast, data[1] window clipped,

@@ -24,7 +24,12 @@ module multicast
   input  logic         lane_ready [NUM_LANES],
 
   input  logic         lane_reset [NUM_LANES], // lane queue in reset, registered
-  input  logic [TIME_BITS-1:0] lane_time_gray  // lane timebase, gray coded, lane domain
+  input  logic [TIME_BITS-1:0] lane_time_gray, // lane timebase, gray coded, lane domain
+
+  // regions that the engines may stop sending
+  output logic [TIME_BITS-1:0] lane_now,
+  output logic         drop_dead   [NUM_ENGINES][NUM_LANES][2],
+  output logic         drop_parity [NUM_ENGINES][NUM_LANES][2]
 );
 
   // LANE TIME
@@ -40,6 +45,8 @@ module multicast
     for (int i = 0; i < TIME_BITS; i++)
       now[i] <= ^(lane_gray_sync >> i);
   end
+
+  assign lane_now = now;
 
   // LANE BUFFERS
   // One per engine and lane, with a half for each engine bank.
@@ -80,7 +87,9 @@ module multicast
         .close       (buffer_close[engine][lane]),
         .count_valid (count_valid[engine][lane]),
         .count_value (count_value[engine][lane]),
-        .count_take  (count_take[engine][lane])
+        .count_take  (count_take[engine][lane]),
+        .write_dead  (drop_dead[engine][lane]),
+        .write_parity(drop_parity[engine][lane])
       );
     end
 
@@ -282,7 +291,9 @@ module multicast_buffer
   input  logic         close       [2],   // the lane closed the head region
   output logic         count_valid [2],
   output logic [7:0]   count_value [2],   // records of the closed region, from its end entry
-  input  logic         count_take  [2]
+  input  logic         count_take  [2],
+  output logic         write_dead  [2],   // the region being written is dropped here
+  output logic         write_parity [2]   // its parity, from its high header entry
 );
 
   // A record that finds this many entries ahead in its half cannot leave within 2 us,
@@ -420,6 +431,16 @@ module multicast_buffer
     assign ends_next = ends_out + 3'(((fill && !fill_drop) || direct[half]) && stage_in.kind == LQ_END) -
                        3'((out_take[half] || self_take) && head_end);
     assign swallow_next = close[half] || (swallow[half] && !end_dropped);
+
+    // REGION BEING WRITTEN
+    // A closed region whose end entry is not stored yet is the one that the engine is still
+    // writing, as is a region whose records pass the record limit.
+    always_ff @(posedge clk) begin
+      if (write && write_half == 1'(half) && write_entry.kind == LQ_HEADER_HI)
+        write_parity[half] <= write_entry.data[31];
+      write_dead[half] <= !rst && ((swallow[half] && end_count == 6'd0 && ends_out == 3'd0) ||
+                                   discarding[half]);
+    end
 
     // The lane's take and close read these flags straight from flip-flops, so they are
     // registered from the stage's next state.

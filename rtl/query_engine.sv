@@ -42,7 +42,12 @@ module query_engine
   output logic         out_valid,
   output logic         out_bank,
   output logic [NUM_LANES-1:0] out_mask,
-  input  logic         out_accept       // out_valid and every masked buffer has room
+  input  logic         out_accept,      // out_valid and every masked buffer has room
+
+  // late regions
+  input  logic [TIME_BITS-1:0] lane_now,           // lane time seen by the multicast
+  input  logic         drop_dead   [NUM_LANES][2], // the half drops the region written to it
+  input  logic         drop_parity [NUM_LANES][2]  // parity of that region
 );
 
   // BANKS
@@ -55,6 +60,8 @@ module query_engine
   logic [7:0] bank_records    [2];  // records sent for the bank's region
   logic [1:0] header_left     [2];
   logic       load_bank;
+  logic [1:0] bank_parity;      // toggles at each load of the bank, names its region
+  logic [1:0] discard;          // the region's records are dropped at the merge
 
   // READ UNIT STATE
   logic       reading, reads_out, read_bank;
@@ -376,14 +383,14 @@ module query_engine
     logic [48:0] spare;
     logic        spare_valid;
 
-    assign record_fill[bank] = !spare_valid && |head_match[bank];
+    assign record_fill[bank] = !discard[bank] && !spare_valid && |head_match[bank];
 
     always_ff @(posedge clk) begin
       if (!record_valid[bank] || record_taken[bank])
         record[bank] <= spare_valid ? spare : encoded;
       if (record_fill[bank])
         spare <= encoded;
-      if (rst) begin
+      if (rst || discard[bank]) begin
         record_valid[bank] <= 1'b0;
         spare_valid        <= 1'b0;
       end else if (!record_valid[bank] || record_taken[bank]) begin
@@ -404,7 +411,8 @@ module query_engine
                              !record_valid[bank];
 
     assign header_ready[bank] = bank_valid[bank] && header_left[bank] != 0;
-    assign record_ready[bank] = bank_valid[bank] && header_left[bank] == 0 && record_valid[bank];
+    assign record_ready[bank] = bank_valid[bank] && header_left[bank] == 0 && record_valid[bank] &&
+                                !discard[bank];
     assign closing[bank] = bank_valid[bank] && closing_ready[bank];
     assign offer[bank] = header_ready[bank] || record_ready[bank] || closing[bank];
     assign record_taken[bank] = push && push_bank == 1'(bank) && record_ready[bank];
@@ -412,7 +420,8 @@ module query_engine
 
   assign push_bank = &offer ? turn : offer[1];
   assign push = out_free && |offer;
-  assign fifo_take = (record_fill[0] ? pick[0] : '0) | (record_fill[1] ? pick[1] : '0);
+  assign fifo_take = (record_fill[0] ? pick[0] : '0) | (record_fill[1] ? pick[1] : '0) |
+                     (discard[0] ? head_match[0] : '0) | (discard[1] ? head_match[1] : '0);
 
   always_ff @(posedge clk)
     if (rst)
@@ -440,7 +449,7 @@ module query_engine
         bank_entry[bank] = '{kind: LQ_HEADER_LO, data: header[47:0]};
       else if (header_left[bank] == 2'd1)
         bank_entry[bank] = '{kind: LQ_HEADER_HI,
-                             data: {bank_seed[bank].deadline, 1'b0,
+                             data: {bank_seed[bank].deadline, bank_parity[bank],
                                     bank_clipped[bank] && !bank_expired[bank],
                                     bank_incomplete[bank], header[76:48]}};
       else if (record_valid[bank])
@@ -486,6 +495,48 @@ module query_engine
     end
   end
 
+  // LATE REGION
+  // Records are sent only while they can still leave. A region is dropped at the merge once
+  // the lane time is within LATE_AHEAD cycles of its deadline, where the multicast closes it
+  // on every lane (doc/spec.rst, Truncation), or once every lane of its mask drops it. The
+  // merge then takes every head of the bank in one cycle, and the end entry counts the
+  // dropped records with the sent ones. Both tests are cleared at a load, because their
+  // registers still hold the bank's previous region for a cycle.
+  localparam int LATE_AHEAD = 15;
+
+  logic [TIME_BITS-1:0] now_near;
+  logic dead_near   [NUM_LANES][2];
+  logic parity_near [NUM_LANES][2];
+  logic [1:0] late, dead;
+
+  always_ff @(posedge clk) begin
+    now_near    <= lane_now;
+    dead_near   <= drop_dead;
+    parity_near <= drop_parity;
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_late
+    logic [NUM_LANES-1:0] lane_dead;
+    logic                 fresh;
+
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+      assign lane_dead[lane] = !bank_mask[bank][lane] ||
+                               (dead_near[lane][bank] && parity_near[lane][bank] == bank_parity[bank]);
+    end
+
+    assign fresh = load && load_bank == 1'(bank);
+
+    always_ff @(posedge clk) begin
+      late[bank] <= !rst && !fresh &&
+                    $signed(now_near - bank_seed[bank].deadline + TIME_BITS'(LATE_AHEAD)) >= 0;
+      dead[bank] <= !rst && !fresh && &lane_dead;
+      if (rst || fresh)
+        discard[bank] <= 1'b0;
+      else if (bank_valid[bank] && (late[bank] || dead[bank]))
+        discard[bank] <= 1'b1;
+    end
+  end
+
   // LOAD
   always_ff @(posedge clk) begin
     if (load) begin
@@ -503,6 +554,15 @@ module query_engine
     end
   end
 
+  function automatic logic [7:0] records_next(input logic [7:0] records, input logic filled,
+                                              input logic [NUM_LAYERS-1:0] dropped);
+    logic [8:0] sum;
+    sum = 9'(records) + 9'(filled);
+    for (int layer = 0; layer < NUM_LAYERS; layer++)
+      sum = sum + 9'(dropped[layer]);
+    return sum[8] ? 8'hFF : sum[7:0];
+  endfunction
+
   // BANK AND READ UNIT STATE
   // The incomplete flag is taken at the load for the high header entry, because the
   // multicast may close the region before its last read, and again when the last read
@@ -516,6 +576,7 @@ module query_engine
       bank_clipped <= '0;
       header_left <= '{2'd0, 2'd0};
       load_bank <= 1'b0;
+      bank_parity <= '0;
       reading <= 1'b0;
       reads_out <= 1'b0;
       read_bank <= 1'b0;
@@ -528,6 +589,7 @@ module query_engine
         bank_clipped[load_bank] <= |load_clipped;
         bank_records[load_bank] <= '0;
         header_left[load_bank] <= 2'd2;
+        bank_parity[load_bank] <= !bank_parity[load_bank];
         load_bank <= !load_bank;
         if (!load_expired) begin
           reading <= 1'b1;
@@ -552,9 +614,11 @@ module query_engine
       if (push && !header_ready[push_bank] && !record_ready[push_bank])
         bank_valid[push_bank] <= 1'b0;
 
+      // Records are counted as they leave the merge, sent or dropped.
       for (int bank = 0; bank < 2; bank++)
-        if (record_taken[bank] && bank_records[bank] != 8'hFF)
-          bank_records[bank] <= bank_records[bank] + 8'd1;
+        if (!(load && load_bank == 1'(bank)))
+          bank_records[bank] <= records_next(bank_records[bank], record_fill[bank],
+                                             discard[bank] ? head_match[bank] : '0);
     end
   end
 

@@ -519,6 +519,9 @@ module query_engines
   logic        engine_bank   [NUM_ENGINES];
   logic        engine_accept [NUM_ENGINES];
   logic [NUM_LANES-1:0] engine_mask [NUM_ENGINES];
+  logic [TIME_BITS-1:0] lane_now;
+  logic        drop_dead   [NUM_ENGINES][NUM_LANES][2];
+  logic        drop_parity [NUM_ENGINES][NUM_LANES][2];
 
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
     logic        port_en     [NUM_LAYERS];
@@ -559,7 +562,10 @@ module query_engines
       .out_valid     (engine_valid[engine]),
       .out_bank      (engine_bank[engine]),
       .out_mask      (engine_mask[engine]),
-      .out_accept    (engine_accept[engine])
+      .out_accept    (engine_accept[engine]),
+      .lane_now,
+      .drop_dead     (drop_dead[engine]),
+      .drop_parity   (drop_parity[engine])
     );
   end
 
@@ -588,7 +594,10 @@ module query_engines
     .order_room,
     .lane_entry, .lane_valid, .lane_ready,
     .lane_reset,
-    .lane_time_gray
+    .lane_time_gray,
+    .lane_now,
+    .drop_dead,
+    .drop_parity
   );
 
   // COUNTER PULSES

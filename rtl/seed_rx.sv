@@ -545,11 +545,11 @@ module seed_rx
 
   always_ff @(posedge clk_seed) ev_drop <= fifo_write && !fifo_wr_ready && !rst_seed;
 
-  cdc_event_count u_cnt_seeds   (.src_clk(clk_seed), .src_event(ev_seed),         .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_seeds));
-  cdc_event_count u_cnt_parity  (.src_clk(clk_seed), .src_event(ev_parity),       .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_parity_errors));
-  cdc_event_count u_cnt_marker  (.src_clk(clk_seed), .src_event(ev_marker_error), .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_marker_errors));
-  cdc_event_count u_cnt_framing (.src_clk(clk_seed), .src_event(ev_framing),      .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_framing_losses));
-  cdc_event_count u_cnt_drops   (.src_clk(clk_seed), .src_event(ev_drop),         .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_drops));
+  cdc_event_count u_cnt_seeds   (.src_clk(clk_seed), .src_rst(rst_seed), .src_event(ev_seed),         .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_seeds));
+  cdc_event_count u_cnt_parity  (.src_clk(clk_seed), .src_rst(rst_seed), .src_event(ev_parity),       .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_parity_errors));
+  cdc_event_count u_cnt_marker  (.src_clk(clk_seed), .src_rst(rst_seed), .src_event(ev_marker_error), .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_marker_errors));
+  cdc_event_count u_cnt_framing (.src_clk(clk_seed), .src_rst(rst_seed), .src_event(ev_framing),      .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_framing_losses));
+  cdc_event_count u_cnt_drops   (.src_clk(clk_seed), .src_rst(rst_seed), .src_event(ev_drop),         .dst_clk(clk_core), .dst_rst(rst_core), .total(cnt_drops));
 
   // CLOCK MONITOR
   logic monitor_restart, clock_lost;
