@@ -740,6 +740,18 @@ Cases
    * - ``lane_overload_four``
      - the same with smaller clusters, 30 events and about 93 records an event
      - 
+   * - ``lane_overload_slot``
+     - 50 events, one a slot, each with four tracks of six hits a layer and every link cut
+       to 47 hits. Every layer has two rows of modules, STRIP_SPLIT 1, WIN_PHI 600, WIN_Z
+       120, CUT_PHI 700 and CUT_Z 200, and four seeds an event come 0 to 3 slots late, at
+       most four after one marker. Lane 1 covers the grid and gets 145 to 150 records an
+       event. The other lanes have LANE_LO 1 and LANE_HI 0, which a window across phi 0
+       meets, so about 15 % of the regions go to all four lanes. The rules are those of
+       ``lane_overload``, with ``+lane_share`` on every lane that has regions
+     - 
+   * - ``lane_overload_slot_2``, ``lane_overload_slot_3``
+     - the same with other model seeds
+     - 
    * - ``reset_lane_header``
      - five lane resets 7 us apart at other phases of the slot, in dense traffic on several
        lanes, so that a reset falls between the two header entries of a region. Every region

@@ -1,8 +1,10 @@
 #include <algorithm>
+#include <cmath>
 #include <filesystem>
 #include <fstream>
 
 #include "jroi_model.h"
+#include "physics.h"
 
 namespace jroi {
 
@@ -613,6 +615,160 @@ static Scenario lane_overload_case(const std::string& name, uint64_t seed, int e
   return s;
 }
 
+// Every layer has two rows of modules and half chips, so that layer 5 fits in 192 bins, and
+// one event fills every slot. The other lanes have LANE_LO 1 and LANE_HI 0. The signed range
+// test passes a window that holds phi 0 there, so the regions near the middle of the grid go
+// to all four lanes. Tracks are kept below a cot of 0.04 to stay inside the two rows.
+// Each seeded track gets six hits a layer on the module that it crosses, three either side of
+// the column edge nearest the crossing, so that no bin takes more than four of them. Where the
+// nearest edge would be the module's own, or a hit would lie more than 500 phi units off the
+// track (CUT_PHI is 700), the track is drawn again.
+constexpr int kTrackHitsPerLayer = 6;
+constexpr int64_t kTrackHitPhi = 500;
+
+static bool slot_overload_track(const Geometry& geometry, Random& random, Track& track,
+                                std::array<std::vector<uint32_t>, kLayers>& words) {
+  track.charge = random.uniform() < 0.5 ? -1 : 1;
+  track.pt = kPtMin / std::max(0.02, 1.0 - random.uniform());
+  const double phi_tower = (2 * random.uniform() - 1) * geometry.sector_half;
+  track.phi0 = phi_tower - track.charge * std::asin(curvature(track.pt) * geometry.reference_radius);
+  track.cot = (2 * random.uniform() - 1) * 0.04;
+  do {
+    track.z0 = random.gauss() * kZ0Sigma;
+  } while (std::fabs(track.z0) > geometry.z0_max);
+
+  GenParams single;
+  single.overlap_second = 0;
+  single.inefficiency = 0;
+  const std::vector<Hit> crossings = track_hits(geometry, track, 0, single, random);
+  if (crossings.size() != size_t(kLayers)) return false;
+
+  // Three strips either side of the edge
+  constexpr std::array<int, kTrackHitsPerLayer> kOffsets{{-6, -4, -2, 1, 3, 5}};
+  for (const Hit& crossing : crossings) {
+    const Module& module = geometry.modules[size_t(crossing.word >> 16)];
+    const int strips = 128;
+    const int address = int(crossing.word >> 5 & 0x7FF);
+    const int edge = (address + strips / 2) / strips * strips;
+    if (edge <= 0 || edge >= 2048) return false;
+    const int reach = std::abs(address - edge) + 6;
+    if (double(reach) * module.pitch / module.perp / kPhiLsb > double(kTrackHitPhi)) return false;
+    words[size_t(crossing.layer)].clear();
+    for (int offset : kOffsets) {
+      const uint32_t strip = uint32_t(edge + offset);
+      words[size_t(crossing.layer)].push_back((crossing.word & 0xFF001F) | strip << 5);
+    }
+  }
+  return true;
+}
+
+static Scenario lane_overload_slot_case(const std::string& name, uint64_t seed, int events) {
+  Random random(seed);
+  Tuning tuning = default_tuning();
+  tuning.rows = 2;
+  for (int layer = 0; layer < kLayers; ++layer) {
+    tuning.split_strip[size_t(layer)] = 1;
+    tuning.interleave[size_t(layer)] = 0;
+    tuning.win_phi[size_t(layer)] = 600;
+    tuning.win_z[size_t(layer)] = 120;
+    tuning.cut_phi[size_t(layer)] = 700;
+    tuning.cut_z[size_t(layer)] = 200;
+  }
+  Scenario s;
+  s.name = name;
+  s.command = "jroi_model case " + name + " --seed " + std::to_string(seed);
+  s.geometry = build_geometry(tuning);
+  int64_t origin = 0;
+  for (const LayerRegs& regs : s.geometry.config.layer) origin = std::min(origin, sext(regs.phi_origin, 18));
+  for (int lane = 0; lane < kLanes; ++lane) {
+    s.geometry.config.lane_lo[size_t(lane)] = uint32_t(lane == kOverloadLane ? wrap(origin - 8192, 18) : 1);
+    s.geometry.config.lane_hi[size_t(lane)] = uint32_t(lane == kOverloadLane ? wrap(8192 - origin, 18) : 0);
+  }
+  s.num_slots = events + 4;
+
+  // Tracks and hits
+  int next_id = 0, cut = 0;
+  for (int slot = 0; slot < events; ++slot) {
+    Event event;
+    event.number = slot;
+    std::vector<Hit> hits;
+    for (int number = 0; number < 4; ++number) {
+      Track track;
+      track.id = number;
+      std::array<std::vector<uint32_t>, kLayers> words;
+      while (!slot_overload_track(s.geometry, random, track, words)) {
+      }
+      for (int layer = 0; layer < kLayers; ++layer)
+        for (size_t i = 0; i < words[size_t(layer)].size(); ++i) {
+          Hit hit;
+          hit.event = event.number;
+          hit.word = words[size_t(layer)][i];
+          hit.link = s.geometry.modules[size_t(hit.word >> 16)].link;
+          hit.track = track.id;
+          hit.layer = layer;
+          hit.primary = i == 0;
+          hits.push_back(hit);
+        }
+      event.tracks.push_back(track);
+    }
+
+    // Cut each link to 47 hits
+    for (int link = 0; link < kLinks; ++link) {
+      std::vector<size_t> on_link;
+      for (size_t i = 0; i < hits.size(); ++i)
+        if (hits[i].link == link) on_link.push_back(i);
+      while (on_link.size() > size_t(kMaxLinkLoad)) {
+        const size_t pick = size_t(random.below(int(on_link.size())));
+        hits[on_link[pick]].link = -1;
+        on_link.erase(on_link.begin() + std::ptrdiff_t(pick));
+        ++cut;
+      }
+    }
+    for (Hit& hit : hits) {
+      if (hit.link < 0) continue;
+      hit.id = next_id++;
+      event.tracks[size_t(hit.track)].hits[size_t(hit.layer)].push_back(hit.id);
+      event.hits.push_back(hit);
+    }
+    s.events.push_back(event);
+  }
+
+  // At most four seeds after one slot marker
+  constexpr int kSeedsPerMarker = 4;
+  for (const Event& ev : s.events)
+    for (const Track& track : ev.tracks) {
+      const int first = random.below(4);
+      for (int step = 0; step < 4; ++step) {
+        const int delay = (first + step) % 4;
+        if (seeds_in_slot(s, s.event_slot(ev.number) + delay) >= kSeedsPerMarker) continue;
+        add_seed(s, ev.number, track.id, delay, random);
+        break;
+      }
+    }
+  check(s.seeds.size() == size_t(4 * events), name + ": a seed found no slot");
+  frame_all(s, random);
+
+  const Result result = run_model(s);
+  size_t records = 0, shared = 0;
+  for (const Region& region : result.regions) {
+    check(region.mask >> kOverloadLane & 1, name + ": a region misses lane " + std::to_string(kOverloadLane));
+    records += region.records.size();
+    shared += region.mask != 1u << kOverloadLane;
+  }
+  check(result.regions.size() == s.seeds.size(), name + ": a seed sends no region");
+  s.description = std::to_string(events) + " events, one a slot, each with four tracks of six hits a layer, three "
+                  "either side of the column edge nearest the track, and every link cut to 47 hits (" +
+                  std::to_string(cut) + " hits cut in all). Every layer has two rows of modules, STRIP_SPLIT 1, "
+                  "WIN_PHI 600, WIN_Z 120, CUT_PHI 700 and CUT_Z 200. Four seeds an event, 0 to 3 slots late and at "
+                  "most four after one slot marker. Lane " + std::to_string(kOverloadLane) + " covers the grid and takes "
+                  "every region, " + std::to_string(records) + " records in all (" +
+                  std::to_string(records / size_t(events)) + " an event). The other lanes have LANE_LO 1 and LANE_HI "
+                  "0, which a window that holds phi 0 meets, so " + std::to_string(shared) + " regions go to all four "
+                  "lanes. Every lane must keep sending the records that can still meet their deadlines, while every "
+                  "event is filed from every link and every seed is answered.";
+  return s;
+}
+
 // The five lane resets (RESET bit 6) fall at other phases of the slot, so that at least one
 // lands between the two header entries of a region.
 static Scenario lane_reset_header_case(const std::string& name, uint64_t seed) {
@@ -642,6 +798,8 @@ Scenario make_case(const std::string& name, uint64_t seed) {
   if (name == "reset_lane_header") return lane_reset_header_case(name, seed);
   if (name == "lane_overload") return lane_overload_case(name, seed, 50, 7.0);
   if (name == "lane_overload_four") return lane_overload_case(name, seed, 30, 3.0);
+  if (name == "lane_overload_slot" || name == "lane_overload_slot_2" || name == "lane_overload_slot_3")
+    return lane_overload_slot_case(name, seed, 50);
   Random random(seed);
   GenParams gen;
   Scenario s;

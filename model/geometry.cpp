@@ -71,7 +71,7 @@ Geometry build_geometry(const Tuning& tuning) {
     const int n_phi_modules = int(std::ceil(2 * phi_half / phi_pitch));
     const double z_pitch = 2 * half_length - kOverlap;
     const double z_half = kZ0Max + radius * kCotMax + kMargin;
-    const int n_z_modules = int(std::ceil(2 * z_half / z_pitch));
+    const int n_z_modules = tuning.rows > 0 ? tuning.rows : int(std::ceil(2 * z_half / z_pitch));
     lane_half = std::max(lane_half, n_phi_modules * phi_pitch / 2);
 
     // A column is 2^-split of a chip. A group of 2^interleave columns shares its strips out by

@@ -173,6 +173,7 @@ struct Tuning {
   std::array<uint32_t, kLayers> interleave{};
   int bins_read = kMaxBinsRead;
   int pair_filing = 0;
+  int rows = 0;           // module rows a layer, 0 for as many as the z coverage needs
 };
 
 Tuning default_tuning();

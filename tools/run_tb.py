@@ -33,6 +33,9 @@ CASE_OPTIONS = {
     "own_slot_47": ["+trailer_probe"],
     "lane_overload": ["+lane_share={lane_share_percent}"],
     "lane_overload_four": ["+lane_share={lane_share_percent}"],
+    "lane_overload_slot": ["+lane_share={lane_share_percent}"],
+    "lane_overload_slot_2": ["+lane_share={lane_share_percent}"],
+    "lane_overload_slot_3": ["+lane_share={lane_share_percent}"],
 }
 
 # Runs of a case with testbench options, named apart from the case folders.
