@@ -752,6 +752,11 @@ Cases
    * - ``lane_overload_slot_2``, ``lane_overload_slot_3``
      - the same with other model seeds
      - 
+   * - ``lane_overload_slot_full``, ``_full_2``, ``_full_3``
+     - tracks drawn as above, with noise that takes every link to 47 hits, so each event
+       is filed late in its slot, and the other lanes set half a turn away, so lane 1 alone
+       takes every region, 151 to 157 records an event
+     - 
    * - ``reset_lane_header``
      - five lane resets 7 us apart at other phases of the slot, in dense traffic on several
        lanes, so that a reset falls between the two header entries of a region. Every region

@@ -618,7 +618,9 @@ static Scenario lane_overload_case(const std::string& name, uint64_t seed, int e
 // Every layer has two rows of modules and half chips, so that layer 5 fits in 192 bins, and
 // one event fills every slot. The other lanes have LANE_LO 1 and LANE_HI 0. The signed range
 // test passes a window that holds phi 0 there, so the regions near the middle of the grid go
-// to all four lanes. Tracks are kept below a cot of 0.04 to stay inside the two rows.
+// to all four lanes. With full links, noise takes every link to 47 hits and the other lanes
+// cover a range half a turn away, so lane 1 alone takes the regions and the events are filed
+// late in their slots. Tracks are kept below a cot of 0.04 to stay inside the two rows.
 // Each seeded track gets six hits a layer on the module that it crosses, three either side of
 // the column edge nearest the crossing, so that no bin takes more than four of them. Where the
 // nearest edge would be the module's own, or a hit would lie more than 500 phi units off the
@@ -662,7 +664,7 @@ static bool slot_overload_track(const Geometry& geometry, Random& random, Track&
   return true;
 }
 
-static Scenario lane_overload_slot_case(const std::string& name, uint64_t seed, int events) {
+static Scenario lane_overload_slot_case(const std::string& name, uint64_t seed, int events, bool full_links) {
   Random random(seed);
   Tuning tuning = default_tuning();
   tuning.rows = 2;
@@ -680,9 +682,11 @@ static Scenario lane_overload_slot_case(const std::string& name, uint64_t seed, 
   s.geometry = build_geometry(tuning);
   int64_t origin = 0;
   for (const LayerRegs& regs : s.geometry.config.layer) origin = std::min(origin, sext(regs.phi_origin, 18));
+  const uint32_t other_lo = full_links ? uint32_t(wrap(origin + 0x20000, 18)) : 1;
+  const uint32_t other_hi = full_links ? uint32_t(wrap(origin + 0x20000, 18)) : 0;
   for (int lane = 0; lane < kLanes; ++lane) {
-    s.geometry.config.lane_lo[size_t(lane)] = uint32_t(lane == kOverloadLane ? wrap(origin - 8192, 18) : 1);
-    s.geometry.config.lane_hi[size_t(lane)] = uint32_t(lane == kOverloadLane ? wrap(8192 - origin, 18) : 0);
+    s.geometry.config.lane_lo[size_t(lane)] = lane == kOverloadLane ? uint32_t(wrap(origin - 8192, 18)) : other_lo;
+    s.geometry.config.lane_hi[size_t(lane)] = lane == kOverloadLane ? uint32_t(wrap(8192 - origin, 18)) : other_hi;
   }
   s.num_slots = events + 4;
 
@@ -730,6 +734,7 @@ static Scenario lane_overload_slot_case(const std::string& name, uint64_t seed, 
       event.tracks[size_t(hit.track)].hits[size_t(hit.layer)].push_back(hit.id);
       event.hits.push_back(hit);
     }
+    if (full_links) add_noise(s.geometry, event, kLinks * kMaxLinkLoad, random, next_id, -1);
     s.events.push_back(event);
   }
 
@@ -756,16 +761,20 @@ static Scenario lane_overload_slot_case(const std::string& name, uint64_t seed, 
     shared += region.mask != 1u << kOverloadLane;
   }
   check(result.regions.size() == s.seeds.size(), name + ": a seed sends no region");
+  check(!full_links || shared == 0, name + ": a region goes to another lane");
+  const std::string links = full_links ? "noise that takes every link to 47 hits" : "every link cut to 47 hits";
+  const std::string lanes =
+      full_links ? "The other lanes cover a range half a turn away."
+                 : "The other lanes have LANE_LO 1 and LANE_HI 0, which a window that holds phi 0 meets, so " +
+                       std::to_string(shared) + " regions go to all four lanes.";
   s.description = std::to_string(events) + " events, one a slot, each with four tracks of six hits a layer, three "
-                  "either side of the column edge nearest the track, and every link cut to 47 hits (" +
-                  std::to_string(cut) + " hits cut in all). Every layer has two rows of modules, STRIP_SPLIT 1, "
-                  "WIN_PHI 600, WIN_Z 120, CUT_PHI 700 and CUT_Z 200. Four seeds an event, 0 to 3 slots late and at "
-                  "most four after one slot marker. Lane " + std::to_string(kOverloadLane) + " covers the grid and takes "
-                  "every region, " + std::to_string(records) + " records in all (" +
-                  std::to_string(records / size_t(events)) + " an event). The other lanes have LANE_LO 1 and LANE_HI "
-                  "0, which a window that holds phi 0 meets, so " + std::to_string(shared) + " regions go to all four "
-                  "lanes. Every lane must keep sending the records that can still meet their deadlines, while every "
-                  "event is filed from every link and every seed is answered.";
+                  "either side of the column edge nearest the track, and " + links + " (" + std::to_string(cut) +
+                  " track hits cut in all). Every layer has two rows of modules, STRIP_SPLIT 1, WIN_PHI 600, WIN_Z "
+                  "120, CUT_PHI 700 and CUT_Z 200. Four seeds an event, 0 to 3 slots late and at most four after "
+                  "one slot marker. Lane " + std::to_string(kOverloadLane) + " covers the grid and takes every "
+                  "region, " + std::to_string(records) + " records in all (" + std::to_string(records / size_t(events)) +
+                  " an event). " + lanes + " Every lane must keep sending the records that can still meet their "
+                  "deadlines, while every event is filed from every link and every seed is answered.";
   return s;
 }
 
@@ -799,7 +808,9 @@ Scenario make_case(const std::string& name, uint64_t seed) {
   if (name == "lane_overload") return lane_overload_case(name, seed, 50, 7.0);
   if (name == "lane_overload_four") return lane_overload_case(name, seed, 30, 3.0);
   if (name == "lane_overload_slot" || name == "lane_overload_slot_2" || name == "lane_overload_slot_3")
-    return lane_overload_slot_case(name, seed, 50);
+    return lane_overload_slot_case(name, seed, 50, false);
+  if (name == "lane_overload_slot_full" || name == "lane_overload_slot_full_2" || name == "lane_overload_slot_full_3")
+    return lane_overload_slot_case(name, seed, 50, true);
   Random random(seed);
   GenParams gen;
   Scenario s;

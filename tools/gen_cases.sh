@@ -52,6 +52,7 @@ cases="$cases occupancy_dense:33 occupancy_clear:34 occupancy_reset_read:35"
 cases="$cases own_slot_47:36"
 cases="$cases lane_overload:37 lane_overload_four:38 reset_lane_header:39"
 cases="$cases lane_overload_slot:40 lane_overload_slot_2:41 lane_overload_slot_3:42"
+cases="$cases lane_overload_slot_full:43 lane_overload_slot_full_2:44 lane_overload_slot_full_3:45"
 
 for entry in $cases; do
     name=${entry%%:*}

@@ -36,6 +36,9 @@ CASE_OPTIONS = {
     "lane_overload_slot": ["+lane_share={lane_share_percent}"],
     "lane_overload_slot_2": ["+lane_share={lane_share_percent}"],
     "lane_overload_slot_3": ["+lane_share={lane_share_percent}"],
+    "lane_overload_slot_full": ["+lane_share={lane_share_percent}"],
+    "lane_overload_slot_full_2": ["+lane_share={lane_share_percent}"],
+    "lane_overload_slot_full_3": ["+lane_share={lane_share_percent}"],
 }
 
 # Runs of a case with testbench options, named apart from the case folders.
