@@ -740,6 +740,23 @@ Cases
    * - ``lane_overload_four``
      - the same with smaller clusters, 30 events and about 93 records an event
      - 
+   * - ``lane_overload_slot``
+     - 50 events, one a slot, each with four tracks of six hits a layer and every link cut
+       to 47 hits. Every layer has two rows of modules, STRIP_SPLIT 1, WIN_PHI 600, WIN_Z
+       120, CUT_PHI 700 and CUT_Z 200, and four seeds an event come 0 to 3 slots late, at
+       most four after one marker. Lane 1 covers the grid and gets 145 to 150 records an
+       event. The other lanes have LANE_LO 1 and LANE_HI 0, which a window across phi 0
+       meets, so about 15 % of the regions go to all four lanes. The rules are those of
+       ``lane_overload``, with ``+lane_share`` on every lane that has regions
+     - 
+   * - ``lane_overload_slot_2``, ``lane_overload_slot_3``
+     - the same with other model seeds
+     - 
+   * - ``lane_overload_slot_full``, ``_full_2``, ``_full_3``
+     - tracks drawn as above, with noise that takes every link to 47 hits, so each event
+       is filed late in its slot, and the other lanes set half a turn away, so lane 1 alone
+       takes every region, 151 to 157 records an event
+     - 
    * - ``reset_lane_header``
      - five lane resets 7 us apart at other phases of the slot, in dense traffic on several
        lanes, so that a reset falls between the two header entries of a region. Every region
