@@ -237,6 +237,12 @@ Times and numbers in ``events.txt`` are hexadecimal, as in every case file.
    * - ``X t machine_clock_stop``, ``X t machine_clock_start``
      - hold or release the machine clock. The main PLL drops its lock three periods after
        the clock stops, and the testbench treats the stop as a core and lane reset
+   * - ``X t board_reset n``
+     - wait for the end of the next seed record (not a slot marker) on the seed pins, then
+       pull ``board_reset_n`` low n ns after it, for 1 us. The testbench treats it as a core
+       and lane reset
+   * - ``X t reset_at_seed n m``
+     - wait in the same way, then write m to RESET as ``reset`` does
 
 With ``+host=phy`` the ID, configuration, STATUS and counter accesses go through the PHY,
 and the configuration is written as above. A case whose script has an access after a reset
@@ -746,9 +752,57 @@ Cases
        that leaves must carry its own header, a region cut by a reset must carry a header
        that is still expected, and a region may be lost only to a reset within its deadline
      - 
+   * - ``reset_board_seed``
+     - eight board resets 100 us apart, each falling 34 to 55 ns (3 ns steps) after the last
+       bit of a seed, while the seed is still in the receiver. After each, the seed link
+       sends only lock symbols. Once the links are up again, STATUS must read 7Fh, and SEEDS,
+       PARITY_ERRORS, MARKER_ERRORS, FRAMING_LOSSES and DROPS of the seed link must read 0,
+       because they clear on the core reset and no seed arrives after it (Seed counters at a
+       reset, below)
+     - 
+   * - ``reset_core_seed``
+     - the same with RESET bit 0, written 166 to 187 ns after the first of two seeds
+     - 
 
 Every other case expects LINKk.MASKED to read 0, except ``reset_core``, whose link counters
 depend on timing.
+
+Seed counters at a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset also resets the seed PLL, so the seed clock stops a few core cycles after the
+core reset begins. A seed whose check sets ``ev_seed`` on the last seed clock edge before
+that must not be counted. ``cdc_event_count`` adds such an event to its gray count on the
+next source edge, which is the first edge after the relock, when the core counter's reset
+and settle have long ended. The window is one seed clock cycle (10 ns), so
+``reset_board_seed`` and ``reset_core_seed`` step the reset across it in eight groups. The
+testbench prints a note whenever ``pll_reset`` of the seed receiver rises with one of its
+event registers set, and reports the number at the end (``REPORT seed PLL resets with a
+seed event register set``). With extra prints in a build that is not kept, we saw
+``pll_reset`` rise 28 to 37 ns after the board reset fell, ``rst_core`` rise 46 to 57 ns
+after a ``reset_at_seed`` action issued its RESET write, and ``ev_seed`` set 73.7 or 78.7 ns
+after the seed's last bit, depending on the seed PLL's phase after each relock.
+
+.. list-table:: Seed counter runs at d1b7c31 (``tools/run_tb.py``, Verilator, simulator seed 1)
+   :header-rows: 1
+
+   * - Case
+     - Groups in the window
+     - Result
+   * - ``reset_board_seed``
+     - 4 of 8 (falls at 43 to 52 ns)
+     - fail, 4 errors, first ``events.txt line 31: 0181 reads 00000001, expected
+       00000000``
+   * - ``reset_core_seed``
+     - 5 of 8 (writes at 172 to 184 ns)
+     - fail, 5 errors, first ``events.txt line 23: 0181 reads 00000001, expected
+       00000000``
+
+Both cases fail at d1b7c31, and only on the SEEDS reads after the groups that met the
+window. They passed, with the same groups in the window, on a copy of the RTL in which
+``cdc_event_count`` takes no event while a source reset ``src_rst`` is high and the seed
+receiver drives it with ``rst_seed``. Neither the copy nor the extra prints of that build are
+kept. The cases take about 50 s each after the build.
 
 The findings that no top-level case covers yet are listed with the reason.
 
@@ -1268,6 +1322,31 @@ doc/io_timing.rst. The run fails on a wrong or missing read word, any error of t
 With a disable of 9.0 ns the fast case fails on contention, with ``fast_read`` loaded on
 every fast edge but the middle one it fails on every read word, and with no commands it
 fails for want of a turnaround. These inputs were copies, and none is kept.
+
+Event count unit testbench
+--------------------------
+
+``tb/unit/io/tb_event_count.sv`` drives one ``cdc_event_count`` with a 100 MHz source and an
+80 MHz destination clock. It counts seven events, then raises the destination reset, sets
+the source event register on the last source edge and stops the source clock. The source
+reset rises while the clock is stopped and the destination reset ends 100 cycles later. The
+source clock then restarts with its reset held for three edges. The total must read 0
+after the destination reset and stay 0 after the restart, and must read 5 after five more
+events.
+``tb/unit/io/run.sh`` runs it as ``event_count``. When the module has a ``src_rst`` port,
+the script defines ``EVENT_COUNT_SOURCE_RESET`` and the bench drives it, otherwise the bench
+leaves it out.
+
+.. list-table:: Event count runs
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - d1b7c31, no ``src_rst`` (``bash tb/unit/io/run.sh``: 21 passed, 1 failed)
+     - fail, ``total 1 after the source clock restarted in reset, expected 0`` and ``total 6
+       after five events past the restart, expected 5``
+   * - copy with ``src_rst`` gating the source count (not kept)
+     - pass
 
 Lane transmitter unit testbench
 -------------------------------

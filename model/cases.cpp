@@ -478,6 +478,76 @@ static bool recovery_case(const std::string& name, uint64_t seed, Scenario& s) {
   return false;
 }
 
+// RESETS AGAINST A SEED'S CHECK
+// Each group starts with a slot marker and seeds in the group's first slot, and the reset
+// begins a few ns after a seed's last bit, while the seed is still in the receiver. The
+// start steps by kStepNs from group to group, so that some groups raise the seed PLL's reset
+// right after the clock edge that checks the last seed. The seed link then sends only lock
+// symbols, and the reads come after the seed link's 94 us relock.
+static void seed_reset_groups(Scenario& s, const std::string& name, uint64_t seed, GenParams& gen, Random& random) {
+  constexpr int kEvents = 8;
+  constexpr int kFirstGroup = 12;
+  constexpr int kGroupSlots = 100;
+  constexpr int kGroups = 8;
+  constexpr int kStepNs = 3;
+  const bool board = name == "reset_board_seed";
+
+  // A RESET write starts the core reset about 50 ns after it is issued, so it is timed from
+  // the first of two seeds and lands after the second one.
+  const int seeds = board ? 1 : 2;
+  const int first_ns = board ? 34 : 166;
+
+  s = base(name, seed, gen, kEvents, 0, random);
+  choose_seeds(s, gen, random);
+  s.seeds.erase(std::remove_if(s.seeds.begin(), s.seeds.end(), [](const Seed& x) { return x.slot > kEvents - 3; }),
+                s.seeds.end());
+  frame_all(s, random);
+  s.num_slots = kFirstGroup + kGroups * kGroupSlots;
+  s.seed_lost.assign(s.seed_lines.size(), false);
+
+  // The marker of a group counts the seeds of the group before, as the model expects. The
+  // receiver relocks in between and checks no first marker after lock.
+  SeedParams away;
+  away.phi0 = 0x20000;
+  std::vector<uint64_t> previous;
+  for (int group = 0; group < kGroups; ++group) {
+    const int slot = kFirstGroup + group * kGroupSlots;
+    const uint64_t marker = uint64_t(1) << 30 | uint64_t(wrap(s.slot_event(slot), 12)) << 18 |
+                            uint64_t(previous.size()) << 15;
+    uint32_t crc = 0;
+    for (uint64_t bits : previous) crc = crc_bits(crc, bits, 64, kCrc8Poly, 8);
+    crc = crc_bits(crc, marker >> 8, 24, kCrc8Poly, 8);
+    s.seed_lines.push_back({slot, true, marker | crc, -1});
+    s.seed_lost.push_back(false);
+    previous.clear();
+    for (int number = 0; number < seeds; ++number) {
+      previous.push_back(seed_word(s.slot_event(slot), number, away));
+      s.seed_lines.push_back({slot, false, previous.back(), -1});
+      s.seed_lost.push_back(true);
+      ++s.seed_lost_count;
+    }
+
+    const std::string fall = hex(uint64_t(first_ns + group * kStepNs), 1);
+    s.script.push_back({int64_t(slot) * kSlotNs, board ? "board_reset " + fall : "reset_at_seed " + fall + " 01"});
+    int64_t read_ns = int64_t(slot + kGroupSlots - 4) * kSlotNs;
+    for (const char* read : {"read 0003 0000007F", "read 0180 00000003", "read 0181 00000000", "read 0182 00000000",
+                             "read 0183 00000000", "read 0186 00000000", "read 0188 00000000"}) {
+      s.script.push_back({read_ns, read});
+      read_ns += 500;
+    }
+  }
+  s.count_slot = s.num_slots;
+  s.unknown = {"EVENTS", "LINK"};
+  s.description = "Eight events with seeds up to slot 5, then eight groups " + std::to_string(kGroupSlots) +
+                  " slots apart from slot " + hex(uint64_t(kFirstGroup), 1) + ". A group is a slot marker and " +
+                  (board ? "one seed, and board_reset_n falls " : "two seeds, and RESET bit 0 is written ") +
+                  std::to_string(first_ns) + " ns after the " + (board ? "seed's" : "first seed's") +
+                  " last bit in the first group and " + std::to_string(kStepNs) + " ns later in each next one" +
+                  (board ? ", for 1 us" : "") + ". The seed link then sends only lock symbols. Once the links have "
+                  "relocked, STATUS reads 7Fh and the seed counters read 0, because they clear on the core reset "
+                  "and no seed arrives after it.";
+}
+
 // CORE RESET IN MID-TRAFFIC
 // Extra accesses follow the register rewrite, 1 us apart, before run is set. Returns the slot
 // in which run is set.
@@ -1119,6 +1189,9 @@ Scenario make_case(const std::string& name, uint64_t seed) {
     s.script.push_back({kReset, "reset 20 R 0180"});
     s.unknown = {"SEED.FRAMING_LOSSES", "SEED.CLOCK_LOSSES", "SEED.DROPS"};
     frame_all(s, random);
+
+  } else if (name == "reset_board_seed" || name == "reset_core_seed") {
+    seed_reset_groups(s, name, seed, gen, random);
 
   } else if (name == "reset_lane") {
     // No seed arrives in slots 6 to 8, so every lane is idle when the reset begins. The

@@ -561,9 +561,9 @@ module tb_top;
   endfunction
 
   // Actions: hit_clock_stop K, hit_clock_start K, hit_corrupt K N, hit_slip K N, the same
-  // for the seed link without K, machine_clock_stop and machine_clock_start, reset MASK with
-  // an optional access, access, and the single transfers write ADDR DATA and read ADDR
-  // [VALUE | err | down].
+  // for the seed link without K, machine_clock_stop and machine_clock_start, board_reset
+  // NS, reset MASK with an optional access, reset_at_seed NS MASK, access, and the single
+  // transfers write ADDR DATA and read ADDR [VALUE | err | down].
   function automatic bit action_ok(input script_action_t item);
     case (item.action)
       "write":
@@ -583,6 +583,10 @@ module tb_top;
         return item.fields.size() == 1 && is_hex(item.fields[0], 4);
       "reset":
         return item.fields.size() >= 1 && is_hex(item.fields[0], 2) && access_ok(item.fields, 1);
+      "board_reset":
+        return item.fields.size() == 1 && is_hex(item.fields[0], 4);
+      "reset_at_seed":
+        return item.fields.size() == 2 && is_hex(item.fields[0], 4) && is_hex(item.fields[1], 2);
       "access":
         return item.fields.size() >= 2 && access_ok(item.fields, 0);
       default:
@@ -675,6 +679,55 @@ module tb_top;
     end
   endtask
 
+  // BOARD RESET
+  // board_reset waits for the end of the next seed record (not a slot marker) on the seed
+  // pins and pulls board_reset_n low NS ns (hex) after it, for 1 us. The sender's symbol
+  // boundaries drift against the slot, so only a fall timed from the record's last bit can be
+  // placed against its check in the receiver. reset_at_seed waits in the same way and then
+  // writes RESET as reset does.
+  localparam real BOARD_RESET_LOW_NS = 1000.0;
+
+  task automatic wait_seed_end(input script_action_t item, input string delay);
+    realtime seed_done;
+    logic [63:0] seed_value;
+    do @(seed_tx.record_sent); while (seed_tx.last_symbols != 4);
+    seed_done = seed_tx.last_end;
+    seed_value = seed_tx.last_value;
+    #(real'(hex_value(delay)));
+    tb_note($sformatf("events.txt line %0d: %s %0.1f ns after the seed record %016h", item.line,
+                      item.action, $realtime - seed_done, seed_value));
+  endtask
+
+  task automatic board_reset_pulse(input script_action_t item);
+    wait_seed_end(item, item.fields[0]);
+    board_reset_n = 1'b0;
+    reset_start = $realtime;
+    reset_end = $realtime + BOARD_RESET_LOW_NS;
+    note_reset(reset_start, reset_end);
+    lane_reset_start = reset_start;
+    lane_reset_end = reset_end;
+    note_lane_reset(lane_reset_start, lane_reset_end);
+    #(BOARD_RESET_LOW_NS);
+    board_reset_n = 1'b1;
+  endtask
+
+`ifndef JROI_GATE
+  // SEED EVENTS AT THE SEED PLL RESET
+  // An event register of the seed receiver that is still set when the seed PLL's reset
+  // rises was set on the last seed clock edge before the clock stopped. The count tells
+  // whether a reset case met that window.
+  int seed_events_at_stop = 0;
+
+  always @(posedge dut.u_seed.pll_reset)
+    if (checks_armed && (dut.u_seed.ev_seed || dut.u_seed.ev_parity || dut.u_seed.ev_marker_error ||
+                         dut.u_seed.ev_framing || dut.u_seed.ev_drop)) begin
+      seed_events_at_stop++;
+      tb_note($sformatf("seed PLL reset with an event register set (seed %b, parity %b, marker %b, framing %b, drop %b), %0d so far",
+                        dut.u_seed.ev_seed, dut.u_seed.ev_parity, dut.u_seed.ev_marker_error,
+                        dut.u_seed.ev_framing, dut.u_seed.ev_drop, seed_events_at_stop));
+    end
+`endif
+
   task automatic run_action(input script_action_t item);
     logic [31:0] rdata;
     bit error;
@@ -699,6 +752,13 @@ module tb_top;
         machine_clock_running = 1'b1;
         reset_end = $realtime;
         lane_reset_end = reset_end;
+      end
+      "board_reset": board_reset_pulse(item);
+      "reset_at_seed": begin
+        wait_seed_end(item, item.fields[0]);
+        item.action = "reset";
+        item.fields.delete(0);
+        run_action(item);
       end
       "access":      directed_access(item.fields, 0, 1'b0, item.line);
       "write":       single_transfer(item);
@@ -2108,6 +2168,9 @@ module tb_top;
     lane[2].rx.finish();
     lane[3].rx.finish();
     tb_note($sformatf("%0d bus transfers, %0d answered with err", bus_requests, bus_errors));
+`ifndef JROI_GATE
+    $display("REPORT seed PLL resets with a seed event register set: %0d", seed_events_at_stop);
+`endif
     report_figures();
     if (errors == 0) begin
       $display("TB PASS %s", case_dir);

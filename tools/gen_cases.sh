@@ -51,6 +51,7 @@ cases="$cases marker_timeout:51 bridge_clock_stop:52 spy_reset_core:53"
 cases="$cases occupancy_dense:33 occupancy_clear:34 occupancy_reset_read:35"
 cases="$cases own_slot_47:36"
 cases="$cases lane_overload:37 lane_overload_four:38 reset_lane_header:39"
+cases="$cases reset_board_seed:54 reset_core_seed:55"
 
 for entry in $cases; do
     name=${entry%%:*}

@@ -50,6 +50,11 @@ all_tests() {
       rtl/hit_link_rx.sv tb/unit/io/tb_hit_link.sv; report $? "${prefix}hit_link_$link"
   done
   run_tb "$source" "${prefix}seed_rx" tb_seed_rx "" rtl/seed_rx.sv tb/unit/io/tb_seed_rx.sv; report $? "${prefix}seed_rx"
+  # The bench drives the source reset of the count where the module has one.
+  local count_define=""
+  sed -n '/^module cdc_event_count/,/^endmodule/p' "$source/rtl/cdc_sync.sv" | grep -q src_rst &&
+    count_define="-DEVENT_COUNT_SOURCE_RESET"
+  run_tb "$source" "${prefix}event_count" tb_event_count "$count_define" tb/unit/io/tb_event_count.sv; report $? "${prefix}event_count"
   for split in 75 92 110; do
     run_tb "$source" "${prefix}seed_rx_split_$split" tb_seed_rx "-GSPLIT_TAP=$split" rtl/seed_rx.sv tb/unit/io/tb_seed_rx.sv; report $? "${prefix}seed_rx_split_$split"
   done
