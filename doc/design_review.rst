@@ -19,8 +19,10 @@ repair of the next release (Truncation in the specification), which worked cases
 its plan and its RTL with multicast-only testbenches. DR-90 to DR-95 come from the review of the
 late-region close as built, with a random multicast-only testbench
 (``tb/unit/query/tb_multicast_close.sv``) and a lane transmitter testbench of the record counts
-(``tb/unit/io/tb_lane_tx_count.sv``). A test marked planned does not exist yet, and the
-case names are those of tests/cases.
+(``tb/unit/io/tb_lane_tx_count.sv``). DR-96 and DR-97 come from top-level runs of release
+1.3, an overloaded lane at one event a slot with full links, and a board reset while a seed
+was checked. A test marked planned does not exist yet, and the case names are those of
+tests/cases.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -1079,3 +1081,30 @@ case names are those of tests/cases.
        read ``DROPS`` 19 against 17 with the table of 16, passes.
      - Review arithmetic. With lanes stalled for up to 7.5 us, ``tb_multicast_close`` brings
        a half to 14 end entries on 27 of 200 seeds, and the table never passes 16.
+   * - DR-96
+     - high
+     - One lane covers the grid and gets about 141 records an event, with every link at 47
+       hits and four seeds an event at one event a slot. The engines push an entry in about
+       95 % of their cycles, most of them records of regions that the lane has closed or that
+       are past the record limit, so later seeds wait for an engine beyond the two engine
+       periods of the allowance, their regions reach the lane late with a few records each,
+       and the lane carries records in 16 to 38 % of its symbols and idles before truncated
+       regions (lane_overload_slot_full to _full_3 on release 1.3).
+     - An engine drops the records of a region at its merge once the lane time is within 15
+       cycles of the region's deadline or every lane of its mask drops the region that it is
+       writing (doc/spec.rst, Truncation). The buffer halves report that state with the
+       bank parity of the region's high header entry, so that the report never stops the
+       next region of the bank. The end entry counts dropped and sent records alike.
+     - lane_overload_slot_full to _full_3 (lane share 49.3 to 50.1 %, no idle wait above
+       20 ns); tb/unit/query drop tests.
+   * - DR-97
+     - medium
+     - A board reset, or a core reset from RESET bit 0, falls while a seed record is checked.
+       The seed receiver sets its event register on the last seed clock edge before the core
+       reset stops the seed PLL, the event count takes it on the first edge after the relock,
+       after the core counter's reset and settle, and SEEDS reads 1.
+     - ``cdc_event_count`` takes a source reset and no event while it is asserted. The seed
+       receiver passes its seed reset, which is still asserted on the first edge after the
+       relock, and the hit link receivers pass their own reset in place of their gate.
+     - reset_board_seed, reset_core_seed (fail in 4 and 5 groups of 8 on release 1.3);
+       tb/unit/io event_count.

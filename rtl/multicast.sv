@@ -313,7 +313,8 @@ module multicast_buffer
   // the inferred RAM has no output register.
   lane_entry_t mem [512];
   lane_entry_t write_entry, read_data, stage_data;
-  logic        write, write_half, write_record, write_end, write_drop;
+  logic        write, write_half;
+  logic [1:0]  write_to, record_to, end_to;    // this cycle's write, by half
   logic [8:0]  wr_ptr [2];
   logic [8:0]  rd_ptr [2];
   logic [1:0]  want;
@@ -330,16 +331,19 @@ module multicast_buffer
   logic [1:0]  swallow;                     // the closed region is dropped up to its end entry
   lane_entry_t stage_in;
 
-  // The kind is registered with this buffer's own write, because synthesis merges
-  // write_entry across the four lanes' buffers of an engine.
-  assign write_drop = write_record && (discarding[write_half] || full[write_half]);
-
+  // The write is also registered by half and kind with this buffer's own write enable,
+  // because synthesis merges write_entry and write_half across the four lanes' buffers of
+  // an engine, and the output stage flags are timed from these registers.
   always_ff @(posedge clk) begin
     write_entry <= in_entry;
     write_half  <= in_half;
     write       <= !rst && in_write;
-    write_record <= !rst && in_write && (in_entry.kind == LQ_SHORT || in_entry.kind == LQ_LONG);
-    write_end    <= !rst && in_write && in_entry.kind == LQ_END;
+    for (int half = 0; half < 2; half++) begin
+      write_to[half]  <= !rst && in_write && in_half == 1'(half);
+      record_to[half] <= !rst && in_write && in_half == 1'(half) &&
+                         (in_entry.kind == LQ_SHORT || in_entry.kind == LQ_LONG);
+      end_to[half]    <= !rst && in_write && in_half == 1'(half) && in_entry.kind == LQ_END;
+    end
     if (write)
       mem[{write_half, wr_ptr[write_half][7:0]}] <= write_entry;
     if (fetch)
@@ -379,15 +383,17 @@ module multicast_buffer
     logic [7:0]  stage_end;          // the stage entry at each position is an end entry
     logic [2:0]  stage_head, stage_taken, ends_out, level_next, ends_next;
     logic        fill, fill_drop, stored, head_end, self_take, end_dropped, swallow_next;
+    logic        record_drop;
     logic        flush, jump;
     logic [8:0]  rd_next, target;
 
     // A half that has drained is below the record limit, so only discarding can drop a
     // record written direct, and that test takes two registers of this half.
-    assign direct[half] = write && write_half == 1'(half) && drained[half] && !fill_pending &&
-                          stage_level[half] < 3'd5 && !(write_record && discarding[half]) &&
+    assign record_drop = record_to[half] && (discarding[half] || full[half]);
+    assign direct[half] = write_to[half] && drained[half] && !fill_pending &&
+                          stage_level[half] < 3'd5 && !(record_to[half] && discarding[half]) &&
                           !swallow[half];
-    assign stored = write && write_half == 1'(half) && !write_drop && !direct[half];
+    assign stored = write_to[half] && !record_drop && !direct[half];
     assign fill = fill_pending && fill_half == 1'(half);
     assign out_entry[half] = stage[stage_head];
     assign head_end = stage_end[stage_head];
@@ -404,7 +410,7 @@ module multicast_buffer
     logic        end_push, end_pop;
 
     assign end_head = end_mem[end_rd];
-    assign end_push = write_end && write_half == 1'(half) && !direct[half];  // never dropped
+    assign end_push = end_to[half] && !direct[half];  // never dropped
     assign end_pop  = fill && stage_data.kind == LQ_END;
 
     always_ff @(posedge clk)
@@ -428,7 +434,8 @@ module multicast_buffer
     assign stage_taken = (swallow[half] && ends_out == 3'd0) ? stage_level[half] :
                          3'(out_take[half] || self_take);
     assign level_next = stage_level[half] + 3'((fill && !fill_drop) || direct[half]) - stage_taken;
-    assign ends_next = ends_out + 3'(((fill && !fill_drop) || direct[half]) && stage_in.kind == LQ_END) -
+    assign ends_next = ends_out + 3'((fill && !fill_drop && stage_data.kind == LQ_END) ||
+                                     (direct[half] && end_to[half])) -
                        3'((out_take[half] || self_take) && head_end);
     assign swallow_next = close[half] || (swallow[half] && !end_dropped);
 
@@ -436,7 +443,7 @@ module multicast_buffer
     // A closed region whose end entry is not stored yet is the one that the engine is still
     // writing, as is a region whose records pass the record limit.
     always_ff @(posedge clk) begin
-      if (write && write_half == 1'(half) && write_entry.kind == LQ_HEADER_HI)
+      if (write_to[half] && write_entry.kind == LQ_HEADER_HI)
         write_parity[half] <= write_entry.data[31];
       write_dead[half] <= !rst && ((swallow[half] && end_count == 6'd0 && ends_out == 3'd0) ||
                                    discarding[half]);
@@ -487,9 +494,9 @@ module multicast_buffer
                          !(fetch && fetch_half == 1'(half)) &&
                          !(read_pending && pending_half == 1'(half));
 
-        if (write && write_half == 1'(half) && write_end)
+        if (end_to[half])
           discarding[half] <= 1'b0;
-        else if (write_drop && write_half == 1'(half))
+        else if (record_drop)
           discarding[half] <= 1'b1;
 
         swallow[half] <= swallow_next;

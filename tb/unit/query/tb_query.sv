@@ -882,7 +882,8 @@ module tb_query
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_drop_engine
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_drop_lane
       assign write_dropped[engine][lane] =
-        dut.u_multicast.g_engine[engine].g_lane[lane].u_buffer.write_drop;
+        dut.u_multicast.g_engine[engine].g_lane[lane].u_buffer.g_half[0].record_drop ||
+        dut.u_multicast.g_engine[engine].g_lane[lane].u_buffer.g_half[1].record_drop;
     end
   end
 
