@@ -753,16 +753,17 @@ Cases
        most four after one marker. Lane 1 covers the grid and gets 145 to 150 records an
        event. The other lanes have LANE_LO 1 and LANE_HI 0, which a window across phi 0
        meets, so about 15 % of the regions go to all four lanes. The rules are those of
-       ``lane_overload``, with ``+lane_share`` on every lane that has regions
-     - 
+       ``lane_overload``, with ``+lane_share`` on every lane that has regions. Listed
+       misses on release 1.4 (below)
+     - DR-96
    * - ``lane_overload_slot_2``, ``lane_overload_slot_3``
      - the same with other model seeds
-     - 
+     - DR-96
    * - ``lane_overload_slot_full``, ``_full_2``, ``_full_3``
      - tracks drawn as above, with noise that takes every link to 47 hits, so each event
        is filed late in its slot, and the other lanes set half a turn away, so lane 1 alone
        takes every region, 151 to 157 records an event
-     - 
+     - DR-96
    * - ``reset_lane_header``
      - five lane resets 7 us apart at other phases of the slot, in dense traffic on several
        lanes, so that a reset falls between the two header entries of a region. Every region
@@ -776,10 +777,10 @@ Cases
        PARITY_ERRORS, MARKER_ERRORS, FRAMING_LOSSES and DROPS of the seed link must read 0,
        because they clear on the core reset and no seed arrives after it (Seed counters at a
        reset, below)
-     - 
+     - DR-97
    * - ``reset_core_seed``
      - the same with RESET bit 0, written 166 to 187 ns after the first of two seeds
-     - 
+     - DR-97
 
 Every other case expects LINKk.MASKED to read 0, except ``reset_core``, whose link counters
 depend on timing.
@@ -816,10 +817,9 @@ after the seed's last bit, depending on the seed PLL's phase after each relock.
        00000000``
 
 Both cases fail at d1b7c31, and only on the SEEDS reads after the groups that met the
-window. They passed, with the same groups in the window, on a copy of the RTL in which
-``cdc_event_count`` takes no event while a source reset ``src_rst`` is high and the seed
-receiver drives it with ``rst_seed``. Neither the copy nor the extra prints of that build are
-kept. The cases take about 50 s each after the build.
+window. Both pass on 1d42658, in which ``cdc_event_count`` takes no event while its source
+reset is asserted and the seed receiver passes ``rst_seed``, with the same groups in the
+window. The cases take about 50 s each after the build.
 
 The findings that no top-level case covers yet are listed with the reason.
 
