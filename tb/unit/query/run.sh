@@ -12,7 +12,8 @@ sources="rtl/jroi_pkg.sv rtl/window_gen.sv rtl/fine_cut.sv rtl/query_engine.sv r
   rtl/query_engines.sv tb/unit/query/tb_query.sv"
 tests=("$@")
 [ ${#tests[@]} -eq 0 ] && tests=(random expiry layer_wait busy_order order_full lane_mask clip cut_edge
-                                 slot_rule no_open latency skip_engine skip_buffer late_big lane_cut random@5 slot_rule@1
+                                 slot_rule no_open latency skip_engine skip_buffer late_big lane_cut drop_late drop_closed
+                                 drop_parity random@5 slot_rule@1
                                  window_widen window_edge window_cap window_random close_1 close_2 close_3)
 
 bench_errors='^ERROR'

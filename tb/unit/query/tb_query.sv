@@ -548,6 +548,7 @@ module tb_query
   int late_while_held = 0;
   int edge_seeds = 0;                // percent of seeds at the grid edges
   int gap_seeds = 5;                 // percent of seeds in the gap between lane 3 and lane 0
+  int pair_seeds = 0;                // percent of seeds on the edge of lane 0 and lane 1
   bit end_of_window = 1'b0;          // legal seeds sent at the end of slot E+3
   int phi_low = 32'h0A000, phi_high = 32'h26000;
   bit edge_cut = 1'b0;               // one seed a slot, for its own event, words on the cut
@@ -582,6 +583,9 @@ module tb_query
     kind = pick(0, 99);
     if (kind < gap_seeds) begin
       s.phi0 = pick(32'h3C800, 32'h3F000);
+      s.kappa = pick(-20, 20);
+    end else if (kind >= 100 - pair_seeds) begin
+      s.phi0 = pick(32'h16800, 32'h17800);
       s.kappa = pick(-20, 20);
     end else if (kind < gap_seeds + edge_seeds) begin
       case (pick(0, 3))
@@ -693,13 +697,14 @@ module tb_query
   // LANE RESETS
   // A short reset of one lane now and then, which cuts the region under way on it.
   int reset_every = 0;               // core cycles between resets, on average
+  int reset_lane = -1;               // every lane when negative
   int reset_pulses = 0;
 
   task automatic lane_resets();
     while (reset_every > 0 && !driver_done) begin
       int lane;
       repeat (pick(reset_every / 2, 3 * reset_every / 2)) @(posedge clk);
-      lane = pick(0, NUM_LANES - 1);
+      lane = reset_lane >= 0 ? reset_lane : pick(0, NUM_LANES - 1);
       lane_reset[lane] <= 1'b1;
       repeat (pick(1, 3)) @(posedge clk);
       lane_reset[lane] <= 1'b0;
@@ -743,6 +748,231 @@ module tb_query
     return -1;
   endfunction
 
+  // ENGINE OUTPUT
+  // Every engine bank must push the records of its region in the reference order of each
+  // layer, and may leave records out only once the region is late or dead. Both are taken
+  // at the multicast's outputs. A lane time or a report seen in cycle t passes three
+  // registers of the engine (its own copy, the late or dead flag, the discard flag), so a
+  // record may still be pushed in t + 2 and leave the send stage in t + 3. The send stage
+  // holds one entry at most, because strict_accept fails every refusal.
+  localparam int LATE_AHEAD = 15;
+  localparam int DROP_LAG = 3;
+
+  class engine_region_t;
+    longint loaded;
+    int     deadline;
+    bit [NUM_LANES-1:0] mask;
+    bit     parity;                   // predicted at the load, checked at the high entry
+    int     seed_index = -1;
+    int     total;                    // records that pass the cut
+    int     pushed [NUM_LAYERS];
+    int     pushed_total;
+    logic [47:0] header_low;
+    longint late_from = -1;           // lane time within LATE_AHEAD of the deadline
+    longint dead_from = -1;           // every lane of the mask reports the region dead
+    bit     dead_closed;              // no half of the mask was past the record limit then
+    bit     dead_some;                // some lanes of the mask only
+    bit     stale;                    // every lane of the mask reports the other parity
+  endclass
+
+  engine_region_t engine_regions [NUM_ENGINES][2][$];
+  bit  engine_parity [NUM_ENGINES][2];
+  bit  engine_parity_seen [NUM_ENGINES][2];
+  int  engine_count_due [NUM_ENGINES][2];
+  bit  engine_matched [int];
+  int  engine_next_seed = 0;
+  int  engine_regions_checked = 0, engine_records_dropped = 0;
+  int  late_load_regions = 0, late_send_regions = 0;
+  int  dead_regions = 0, dead_multi_regions = 0, dead_closed_regions = 0;
+  int  partly_dead_regions = 0, stale_regions = 0;
+
+  logic [TIME_BITS-1:0] seen_now;
+  logic report_dead       [NUM_ENGINES][NUM_LANES][2];
+  logic report_parity     [NUM_ENGINES][NUM_LANES][2];
+  logic report_discarding [NUM_ENGINES][NUM_LANES][2];
+
+  assign seen_now = dut.u_multicast.lane_now;
+
+  for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_report_engine
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_report_lane
+      for (genvar half = 0; half < 2; half++) begin : g_report_half
+        assign report_dead[engine][lane][half] = dut.u_multicast.drop_dead[engine][lane][half];
+        assign report_parity[engine][lane][half] = dut.u_multicast.drop_parity[engine][lane][half];
+        assign report_discarding[engine][lane][half] =
+          dut.u_multicast.g_engine[engine].g_lane[lane].u_buffer.discarding[half];
+      end
+    end
+  end
+
+  function automatic int find_region_seed(input logic [79:0] header);
+    while (engine_next_seed < seeds.size() && engine_matched.exists(engine_next_seed))
+      engine_next_seed++;
+    for (int index = engine_next_seed; index < seeds.size(); index++)
+      if (!engine_matched.exists(index) &&
+          header_of(seeds[index], seeds[index].expect_expired) == header) begin
+        engine_matched[index] = 1'b1;
+        return index;
+      end
+    return -1;
+  endfunction
+
+  function automatic void engine_region_end(input int engine, input int bank,
+                                            input engine_region_t region, input int count);
+    longint stop;
+    int expected;
+    expected = region.total > 255 ? 255 : region.total;
+    if (count != expected)
+      fail($sformatf("engine %0d bank %0d: seed %0d end entry counts %0d records, %0d passed the cut",
+                     engine, bank, region.seed_index, count, expected));
+    stop = region.late_from;
+    if (region.dead_from >= 0 && (stop < 0 || region.dead_from < stop))
+      stop = region.dead_from;
+    if (region.pushed_total < region.total && stop < 0)
+      fail($sformatf("engine %0d bank %0d: seed %0d pushed %0d of %0d records, neither late nor dead",
+                     engine, bank, region.seed_index, region.pushed_total, region.total));
+    engine_regions_checked++;
+    engine_records_dropped += region.total - region.pushed_total;
+    if (region.total == 0)
+      return;
+    if (region.late_from >= 0 && region.late_from == region.loaded)
+      late_load_regions++;
+    if (region.late_from > region.loaded && region.pushed_total > 0 &&
+        region.pushed_total < region.total)
+      late_send_regions++;
+    if (region.dead_from >= 0 && region.dead_from == stop && region.pushed_total < region.total) begin
+      dead_regions++;
+      dead_multi_regions += $countones(region.mask) > 1;
+      dead_closed_regions += region.dead_closed;
+    end
+    if (region.dead_some && stop < 0)
+      partly_dead_regions++;
+    if (region.stale && region.pushed_total > 0)
+      stale_regions++;
+  endfunction
+
+  function automatic void engine_entry_pushed(input int engine, input int bank,
+                                              input lane_entry_t entry);
+    engine_region_t region;
+    if (engine_regions[engine][bank].size() == 0) begin
+      fail($sformatf("engine %0d bank %0d: %s pushed with no seed loaded", engine, bank,
+                     entry.kind.name()));
+      return;
+    end
+    region = engine_regions[engine][bank][0];
+    case (entry.kind)
+      LQ_HEADER_LO: region.header_low = entry.data;
+      LQ_HEADER_HI: begin
+        region.seed_index = find_region_seed({3'b110, entry.data[28:0], region.header_low});
+        if (region.seed_index < 0) begin
+          fail($sformatf("engine %0d bank %0d: region %h matches no seed", engine, bank,
+                         {3'b110, entry.data[28:0], region.header_low}));
+        end else begin
+          seed_info_t s;
+          s = seeds[region.seed_index];
+          region.total = 0;
+          if (!s.expect_expired)
+            for (int layer = 0; layer < NUM_LAYERS; layer++)
+              region.total += s.record_count[layer];
+        end
+        engine_count_due[engine][bank] = region.total > 255 ? 255 : region.total;
+        if (engine_parity_seen[engine][bank] && entry.data[31] !== region.parity)
+          fail($sformatf("engine %0d bank %0d: parity %b after %b at the previous load", engine,
+                         bank, entry.data[31], engine_parity[engine][bank]));
+        region.parity = entry.data[31];
+        engine_parity[engine][bank] = entry.data[31];
+        engine_parity_seen[engine][bank] = 1'b1;
+      end
+      LQ_SHORT, LQ_LONG: begin
+        longint record, stop;
+        int layer;
+        if (entry.kind == LQ_LONG) begin
+          record = (longint'(1) << 48) | longint'(entry.data);
+          layer = int'(entry.data[45:43]);
+        end else begin
+          record = longint'(entry.data[31:0]);
+          layer = int'(entry.data[29:27]);
+        end
+        stop = region.late_from;
+        if (region.dead_from >= 0 && (stop < 0 || region.dead_from < stop))
+          stop = region.dead_from;
+        if (stop >= 0 && cycle > stop + DROP_LAG)
+          fail($sformatf("engine %0d bank %0d: seed %0d record pushed %0d cycles after its region was %s",
+                         engine, bank, region.seed_index, cycle - stop,
+                         stop == region.late_from ? "late" : "dead"));
+        if (region.seed_index >= 0) begin
+          seed_info_t s;
+          s = seeds[region.seed_index];
+          if (layer >= NUM_LAYERS || s.expect_expired ||
+              region.pushed[layer] >= s.record_count[layer] ||
+              s.records[layer][region.pushed[layer]] != record)
+            fail($sformatf("engine %0d bank %0d: seed %0d record %h out of order in layer %0d",
+                           engine, bank, region.seed_index, record, layer));
+          else
+            region.pushed[layer]++;
+        end
+        region.pushed_total++;
+      end
+      LQ_END: begin
+        engine_region_end(engine, bank, region, int'(entry.data[15:8]));
+        void'(engine_regions[engine][bank].pop_front());
+      end
+      default: fail($sformatf("engine %0d bank %0d: %s pushed", engine, bank, entry.kind.name()));
+    endcase
+  endfunction
+
+  function automatic void engine_region_watch(input int engine, input int bank,
+                                              input engine_region_t region);
+    bit all_own, some_own, all_other, limit;
+    if (region.late_from < 0 &&
+        $signed(TIME_BITS'(seen_now - TIME_BITS'(region.deadline) + TIME_BITS'(LATE_AHEAD))) >= 0)
+      region.late_from = cycle;
+    all_own = 1'b1;
+    some_own = 1'b0;
+    all_other = region.mask != 0;
+    limit = 1'b0;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (region.mask[lane]) begin
+        bit own, other;
+        own = report_dead[engine][lane][bank] && report_parity[engine][lane][bank] == region.parity;
+        other = report_dead[engine][lane][bank] && report_parity[engine][lane][bank] != region.parity;
+        all_own &= own;
+        some_own |= own;
+        all_other &= other;
+        limit |= report_discarding[engine][lane][bank];
+      end
+    if (all_own && region.dead_from < 0) begin
+      region.dead_from = cycle;
+      region.dead_closed = !limit;
+    end
+    region.dead_some |= some_own && !all_own;
+    region.stale |= all_other;
+  endfunction
+
+  always @(posedge clk)
+    if (!rst)
+      for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+        if (dut.engine_valid[engine] && dut.engine_accept[engine])
+          engine_entry_pushed(engine, int'(dut.engine_bank[engine]), dut.engine_entry[engine]);
+        if (dut.load[engine]) begin
+          engine_region_t region;
+          int bank;
+          bank = int'(dut.engine_next_bank[engine]);
+          region = new;
+          region.loaded = cycle;
+          region.deadline = int'(dut.load_seed.deadline);
+          region.mask = dut.load_mask;
+          region.parity = !engine_parity[engine][bank];
+          region.total = 0;
+          region.pushed_total = 0;
+          for (int layer = 0; layer < NUM_LAYERS; layer++)
+            region.pushed[layer] = 0;
+          engine_regions[engine][bank].push_back(region);
+        end
+        for (int bank = 0; bank < 2; bank++)
+          foreach (engine_regions[engine][bank][k])
+            engine_region_watch(engine, bank, engine_regions[engine][bank][k]);
+      end
+
   // REGIONS AS WRITTEN TO A BUFFER HALF
   class region_write_t;
     logic [47:0] header_low;
@@ -757,6 +987,8 @@ module tb_query
     longint      count_cycle = -1;   // cycle of the count entry at the port, closed regions only
     int          seed_index = -1;
     int          expected_count;     // records of the region in the reference
+    bit          parity;             // bit 31 of the high header entry
+    int          end_count = -1;     // count of the engine's end entry
   endclass
 
   // LATE REGIONS
@@ -939,6 +1171,8 @@ module tb_query
                 region = half_writing[lane][half];
                 region.written++;
                 region.stored++;
+                if (entry.kind == LQ_HEADER_HI)
+                  region.parity = entry.data[31];
                 if (entry.kind == LQ_SHORT || entry.kind == LQ_LONG) begin
                   region.records++;
                   region.stored_records++;
@@ -947,9 +1181,10 @@ module tb_query
                 if (entry.kind == LQ_END) begin
                   region.end_written = 1'b1;
                   region.end_cycle = cycle;
-                  if (int'(entry.data[15:8]) != region.records)
-                    fail($sformatf("engine %0d lane %0d: end entry counts %0d records, the engine sent %0d",
-                                   engine, lane, entry.data[15:8], region.records));
+                  region.end_count = int'(entry.data[15:8]);
+                  if (region.end_count != engine_count_due[engine][half % 2])
+                    fail($sformatf("engine %0d lane %0d: end entry counts %0d records, %0d passed the cut",
+                                   engine, lane, entry.data[15:8], engine_count_due[engine][half % 2]));
                   half_writing[lane][half] = null;
                 end
               end
@@ -1144,9 +1379,9 @@ module tb_query
       region_write_t region;
       region = count_due[lane][found].pop_front();
       region.count_cycle = cycle;
-      if (region.records != value)
-        fail($sformatf("lane %0d: count entry of %0d records for seed %0d, whose engine sent %0d",
-                       lane, value, region.seed_index, region.records));
+      if (region.end_count != value)
+        fail($sformatf("lane %0d: count entry of %0d records for seed %0d, whose end entry counts %0d",
+                       lane, value, region.seed_index, region.end_count));
     end
     used = value < credit[lane] ? value : credit[lane];
     dropped_model[lane] += value - used;
@@ -1241,9 +1476,12 @@ module tb_query
                 if (entry.data[47:32] !== 16'(s.deadline))
                   fail($sformatf("lane %0d: deadline %h, expected %h", lane, entry.data[47:32],
                                  16'(s.deadline)));
-                if (entry.data[31:29] !== {1'b0, clipped, !s.expect_expired && s.lost != 0})
+                if (entry.data[30:29] !== {clipped, !s.expect_expired && s.lost != 0})
                   fail($sformatf("lane %0d: seed %0d high header flags %b", lane, index,
-                                 entry.data[31:29]));
+                                 entry.data[30:29]));
+                if (port_region[lane] != null && entry.data[31] !== port_region[lane].parity)
+                  fail($sformatf("lane %0d: seed %0d parity %b, written as %b", lane, index,
+                                 entry.data[31], port_region[lane].parity));
                 if ($countones(s.mask) > 1)
                   multi_lane_regions++;
                 if (next_seed_for(lane, next_region[lane]) != index)
@@ -1338,7 +1576,7 @@ module tb_query
                       end
                     end
                   end else begin
-                    if (int'(entry.data[15:8]) != total)
+                    if (int'(entry.data[15:8]) != (total > 255 ? 255 : total))
                       fail($sformatf("lane %0d: seed %0d end entry counts %0d records, %0d expected",
                                      lane, index, entry.data[15:8], total));
                     dropped_model[lane] += int'(entry.data[15:8]) - taken;
@@ -1701,6 +1939,64 @@ module tb_query
         reset_every = 50;
         slots = 60;
       end
+      "drop_late": begin
+        random_state = 32'h0000_D1A7;
+        big_every = 2;
+        sparse_words = 1'b1;
+        seeds_per_slot_min = 2;
+        seeds_per_slot_max = 3;
+        delay_min = 1;
+        release_max = 8;
+        slot_cycles = 160;
+        test_win_phi = 4000;
+        test_win_z = 900;
+        test_cut = 4095;
+        gap_seeds = 0;
+        phi_low = 32'h19800;
+        phi_high = 32'h22E00;
+        lane_ready_percent = 100;
+        big_deadline_min = 60;
+        big_deadline_max = 260;
+        deadline_min = 0;
+        deadline_max = 200;
+        slots = 60;
+      end
+      "drop_closed": begin
+        random_state = 32'h0000_D1C1;
+        seeds_per_slot_max = 4;
+        slot_cycles = 80;
+        gap_seeds = 0;
+        pair_seeds = 30;
+        phi_low = 32'h19800;
+        phi_high = 32'h22800;
+        lane_ready_percent = 100;
+        stall_lane = 1;
+        stall_from = 1000;
+        stall_to = 12000;
+        big_every = 3;
+        big_deadline_min = 20000;
+        big_deadline_max = 30000;
+        reset_every = 150;
+        reset_lane = 1;
+        slots = 80;
+      end
+      "drop_parity": begin
+        random_state = 32'h0000_D1BA;
+        seeds_per_slot_min = 3;
+        seeds_per_slot_max = 4;
+        slot_cycles = 40;
+        test_win_phi = 1200;
+        test_win_z = 150;
+        test_cut = 4095;
+        gap_seeds = 0;
+        phi_low = 32'h19800;
+        phi_high = 32'h22800;
+        lane_ready_percent = 100;
+        stall_lane = 1;
+        stall_from = 800;
+        stall_to = 14000;
+        slots = 120;
+      end
       "lane_mask": begin
         random_state = 32'h0000_3A5C;
         gap_seeds = 25;
@@ -1906,6 +2202,19 @@ module tb_query
         require(other_checked + fresh_checked >= 10, "fewer than 10 next regions in another half timed");
         require(count_entries >= 10, "fewer than 10 count entries");
       end
+      "drop_late": begin
+        require(late_load_regions >= 10, "fewer than 10 regions with records late at their load");
+        require(late_send_regions >= 10, "fewer than 10 regions late while their records were pushed");
+      end
+      "drop_closed": begin
+        require(dead_regions - dead_multi_regions >= 10, "fewer than 10 regions of one lane dropped as dead");
+        require(dead_closed_regions > 0, "no region dropped as closed by its lane");
+        require(partly_dead_regions >= 10, "fewer than 10 regions sent whole with one lane of two dead");
+      end
+      "drop_parity": begin
+        require(dead_regions >= 10, "fewer than 10 regions dropped as dead");
+        require(stale_regions >= 10, "fewer than 10 regions sent after a report of the bank's previous region");
+      end
       "lane_cut": begin
         require(cut_regions >= 20, "fewer than 20 regions cut by a lane reset");
         require(closes >= 20, "fewer than 20 cut regions closed");
@@ -1966,6 +2275,10 @@ module tb_query
     $display("NOTE %s after a close: another half %0d (most %0d free cycles), same half %0d (most %0d), fresh header %0d (most %0d); %0d headers ahead of a closed region's end entry, %0d large regions",
              test_name, other_checked, other_wait_max, same_checked, same_wait_max, fresh_checked,
              fresh_wait_max, passed_open_end, big_regions);
+    $display("NOTE %s engine drops: %0d regions, %0d records dropped; late at the load %0d, late while sending %0d; dead %0d (%0d of several lanes, %0d closed); partly dead sent whole %0d; sent after a stale report %0d",
+             test_name, engine_regions_checked, engine_records_dropped, late_load_regions,
+             late_send_regions, dead_regions, dead_multi_regions, dead_closed_regions,
+             partly_dead_regions, stale_regions);
     if (reset_pulses > 0)
       $display("NOTE %s lane resets: %0d, %0d regions cut", test_name, reset_pulses, cut_regions);
     if (errors == 0)
