@@ -785,6 +785,7 @@ module tb_query
   int  late_load_regions = 0, late_send_regions = 0;
   int  dead_regions = 0, dead_multi_regions = 0, dead_closed_regions = 0;
   int  partly_dead_regions = 0, stale_regions = 0;
+  int  last_late_records = 0, last_dead_records = 0;  // pushed in the last cycle allowed
 
   logic [TIME_BITS-1:0] seen_now;
   logic report_dead       [NUM_ENGINES][NUM_LANES][2];
@@ -899,6 +900,10 @@ module tb_query
           fail($sformatf("engine %0d bank %0d: seed %0d record pushed %0d cycles after its region was %s",
                          engine, bank, region.seed_index, cycle - stop,
                          stop == region.late_from ? "late" : "dead"));
+        if (stop >= 0 && cycle == stop + DROP_LAG) begin
+          last_late_records += stop == region.late_from;
+          last_dead_records += stop != region.late_from;
+        end
         if (region.seed_index >= 0) begin
           seed_info_t s;
           s = seeds[region.seed_index];
@@ -2205,14 +2210,17 @@ module tb_query
       "drop_late": begin
         require(late_load_regions >= 10, "fewer than 10 regions with records late at their load");
         require(late_send_regions >= 10, "fewer than 10 regions late while their records were pushed");
+        require(last_late_records >= 5, "fewer than 5 records pushed in the last cycle after a late point");
       end
       "drop_closed": begin
         require(dead_regions - dead_multi_regions >= 10, "fewer than 10 regions of one lane dropped as dead");
         require(dead_closed_regions > 0, "no region dropped as closed by its lane");
+        require(last_dead_records >= 5, "fewer than 5 records pushed in the last cycle after a dead report");
         require(partly_dead_regions >= 10, "fewer than 10 regions sent whole with one lane of two dead");
       end
       "drop_parity": begin
         require(dead_regions >= 10, "fewer than 10 regions dropped as dead");
+        require(last_dead_records >= 5, "fewer than 5 records pushed in the last cycle after a dead report");
         require(stale_regions >= 10, "fewer than 10 regions sent after a report of the bank's previous region");
       end
       "lane_cut": begin
@@ -2275,10 +2283,10 @@ module tb_query
     $display("NOTE %s after a close: another half %0d (most %0d free cycles), same half %0d (most %0d), fresh header %0d (most %0d); %0d headers ahead of a closed region's end entry, %0d large regions",
              test_name, other_checked, other_wait_max, same_checked, same_wait_max, fresh_checked,
              fresh_wait_max, passed_open_end, big_regions);
-    $display("NOTE %s engine drops: %0d regions, %0d records dropped; late at the load %0d, late while sending %0d; dead %0d (%0d of several lanes, %0d closed); partly dead sent whole %0d; sent after a stale report %0d",
+    $display("NOTE %s engine drops: %0d regions, %0d records dropped; late at the load %0d, late while sending %0d; dead %0d (%0d of several lanes, %0d closed); partly dead sent whole %0d; sent after a stale report %0d; records in the last cycle after a late point %0d, a dead report %0d",
              test_name, engine_regions_checked, engine_records_dropped, late_load_regions,
              late_send_regions, dead_regions, dead_multi_regions, dead_closed_regions,
-             partly_dead_regions, stale_regions);
+             partly_dead_regions, stale_regions, last_late_records, last_dead_records);
     if (reset_pulses > 0)
       $display("NOTE %s lane resets: %0d, %0d regions cut", test_name, reset_pulses, cut_regions);
     if (errors == 0)
