@@ -1518,6 +1518,135 @@ flag or a close held, a slow jump, a wrong engine count, no cut) each failed the
 and a jump target forced to the write pointer failed ``close_1``. On c741bf2 the unit
 passes 24 of 24.
 
+Engine drop of late regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The query unit testbench also follows every engine bank at the engine's output. At each
+load it takes the seed's deadline and lane mask, and at the high header entry it finds the
+seed by its whole header. Every record pushed must be the next record of its layer in the
+reference list, and the end entry must count every record of the region that passes the
+cut, sent or not (at most 255). The same count must reach each buffer half with the end
+entry, and each count entry must carry the count of its closed region's end entry. Bit 31
+of the high header entry must change at every load of its engine bank, and the lane port
+must show the value that was written to the half. These checks run in every case of the
+unit.
+
+A region may leave records out only after one of two points, both taken at the multicast's
+outputs:
+
+- late, the first cycle from the load in which ``lane_now`` is within 15 lane cycles of the
+  region's deadline;
+- dead, the first cycle in which every lane of the mask reports ``drop_dead`` with the
+  region's parity.
+
+From the earlier point t a record may still leave the engine up to cycle t + 3, because the
+engine's copy of the time and the reports, its late or dead flag and its discard flag are
+three registers. The send stage then holds at most one entry, since a refused entry already
+fails the case. A record after t + 3 fails, and so does a region that leaves records out
+with neither point before its end entry. A drop that starts too early is caught only by
+coverage, so each drop case must also see five records that leave exactly at t + 3.
+
+.. list-table:: Drop cases
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Must reach
+   * - ``drop_late``
+     - the ``late_big`` traffic with deadlines 0 to 200 lane cycles after the send, dense
+       regions due 60 to 260 lane cycles after it, lanes always ready
+     - 10 regions with records late at their load, 10 regions late while their records are
+       pushed, 5 records at t + 3
+   * - ``drop_closed``
+     - lane 1 stalled from cycle 1,000 to 12,000 and then reset every 150 cycles on average,
+       regions on lane 1 alone and 30 % on lanes 0 and 1, a dense region every third slot,
+       lane time stopped
+     - 10 regions of one lane dropped as dead, one of them closed by its lane before the
+       record limit, 10 regions of two lanes sent whole while lane 1 reported them dead, 5
+       records at t + 3
+   * - ``drop_parity``
+     - lane 1 stalled from cycle 800 to 14,000, three or four regions of lane 1 alone every
+       40 cycles, windows of 1 to 4 bins a layer, every candidate passes the cut
+     - 10 regions dropped as dead, 10 regions that pushed records after every lane of their
+       mask reported the bank's previous region dead, 5 records at t + 3
+
+In ``drop_parity`` the report of a dead region A lasts until two cycles after its end entry
+leaves the engine, and the next region of the bank is loaded two cycles after that end
+entry at the earliest. Only the parity then keeps the stale report from stopping the new
+region.
+
+.. list-table:: Drop cases, ``tb/unit/query/run.sh`` at 33a4a6e on the RTL of 1d42658
+   :header-rows: 1
+
+   * - Case
+     - Regions
+     - Records left out
+     - Points
+     - Result
+   * - ``drop_late``
+     - 106
+     - 2,186
+     - 14 late at the load, 30 late while pushing, 29 records at t + 3
+     - pass
+   * - ``drop_closed``
+     - 120
+     - 605
+     - 33 dead (2 closed by the lane), 21 sent whole with one lane dead, 31 records at t + 3
+     - pass
+   * - ``drop_parity``
+     - 423
+     - 2,407
+     - 198 dead, 35 sent after a stale report, 170 records at t + 3
+     - pass
+
+The whole script gives 26 passed, 0 failed and 1 known miss. ``skip_engine`` misses one
+coverage sample. Its engines now drop most late records before they reach a buffer half,
+so the lanes close 11 regions where they closed 30 on the RTL of d1b7c31, and only 4 next
+regions in another half are timed after a close, one short of the case's 5. It is listed
+in ``tests/known_misses.txt``.
+
+On the engine RTL of d1b7c31, built with the multicast of 1d42658 so that the reports
+exist, the four cases fail, ``drop_late`` first at a record after its late point and the
+others at the first parity check. With the two parity checks removed from a copy of the
+testbench, ``random`` passes and the three drop cases fail, because the engine pushes every
+record.
+
+.. list-table:: Seen to fail
+   :header-rows: 1
+
+   * - RTL
+     - Failing cases and first error
+   * - engine of d1b7c31
+     - all four (``drop_late`` 2,289 errors, ``drop_closed`` 697, ``drop_parity`` 2,678,
+       ``random`` 87)
+   * - engine of d1b7c31, parity checks removed
+     - ``drop_late`` (2,187 errors) with a record 4 cycles after the late point,
+       ``drop_closed`` (582) and ``drop_parity`` (2,270) with a record 4 cycles after the
+       dead report
+   * - ``lane_dead`` without the parity test
+     - ``drop_parity`` (33 errors) and ``drop_closed`` (1), a region pushed 0 of its records,
+       neither late nor dead
+   * - bank parity never toggled
+     - all four, parity 0 after 0
+   * - the two records of a candidate pair swapped at the send register
+     - all four, record out of order
+   * - end count without the records left out at the merge
+     - the three drop cases, end entry counts fewer records than passed the cut
+   * - ``LATE_AHEAD`` 14
+     - ``drop_late``, 18 records pushed 4 cycles after the late point
+   * - ``LATE_AHEAD`` 18
+     - ``drop_late``, fewer than 5 records at t + 3
+   * - dead reports taken without ``dead_near``
+     - ``drop_closed`` and ``drop_parity``, fewer than 5 records at t + 3
+
+The faults were planted in copies of ``rtl/query_engine.sv`` that are not kept, and each
+copy ran ``drop_late``, ``drop_closed``, ``drop_parity`` and ``random`` with a read latency of 3.
+The first five faults ran with the testbench of 6f84685, which lacks the count at t + 3,
+and the last two and the runs on d1b7c31 with that of 33a4a6e. The first five faults failed
+on checks that 6f84685 already has.
+``tb/unit/query/tb_multicast_close.sv`` was not changed, because its behavioural engines
+only feed the multicast, which passes bit 31 through.
+
 Four lanes
 ~~~~~~~~~~
 
