@@ -81,6 +81,14 @@ of the link boxes.
 The link boxes are 20 columns wide. At 16 columns the legalisation of seed 1 of run 12
 never ended (below).
 
+The link boxes lie inside the layer boxes' rectangles. The logic cells of a layer box may
+take no site of a link box, while its block RAM and multipliers keep the whole rectangle.
+With both in one rectangle, the static placer's logic legalisation stalled on seeds 3 and 4
+of place-only tries on the release 1.4 netlist, and the heap placer named link box cells
+that it could not place, because the strict legalisation rips up only single cells and a
+link box filled with layer cells and carry chains leaves a link cell no legal site. With the
+link sites kept from the layers, seeds 3 and 4 legalised in the usual time.
+
 A carry chain is placed as one piece, so every cell of a chain that has a boxed cell goes
 into that box. The boxes take cells by name or by the flip-flops that they feed, and neither
 takes the logic cells with which the packer starts and ends a chain, nor the half of a CCU2C

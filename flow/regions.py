@@ -56,8 +56,12 @@ for layer, (x0, y0, x1, y1) in enumerate(LAYER_BOXES):
 # works from these tables.
 bels_at = {}
 ram_sites = {}
+fabric_bels = []          # (x, y, bel) of every logic cell site
 for bel in ctx.getBels():
     bel_type = ctx.getBelType(bel)
+    if bel_type in FABRIC:
+        loc = ctx.getBelLocation(bel)
+        fabric_bels.append((loc.x, loc.y, bel))
     if bel_type in ("TRELLIS_FF", "TRELLIS_COMB"):
         loc = ctx.getBelLocation(bel)
         bels_at[(loc.x, loc.y, loc.z)] = bel
@@ -75,9 +79,24 @@ pin_of = {}               # flip-flop name -> location of the I/O cell whose gea
 port_pins = {}            # top-level port bit -> location of its I/O cell
 counts = {}
 region_of = {}            # cell name -> region, for the carry chain step below
+# The layer boxes leave the logic sites of the link boxes to the links, because the strict
+# legalisation cannot take back a site that a layer's logic cell holds in a crowded link box.
+LINK_BOXES = [box[1:5] for box in BOXES if box[0].startswith("link")]
+
+
+def in_link_box(x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in LINK_BOXES)
+
+
 for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     counts[name] = 0
+    if name.startswith("layer"):
+        # an empty rectangle, filled site by site
+        ctx.createRectangularRegion(name + "_logic", 1, 1, 0, 0)
+        for x, y, bel in fabric_bels:
+            if x0 <= x <= x1 and y0 <= y <= y1 and not in_link_box(x, y):
+                ctx.addBelToRegion(name + "_logic", bel)
 
 
 Tile = collections.namedtuple("Tile", "x y")
@@ -115,8 +134,9 @@ for cell_name, cell in ctx.cells:
             continue
         if cell.type == "TRELLIS_COMB" and any(cell_name.startswith(prefix) for prefix in excluded):
             break
-        ctx.constrainCellToRegion(cell_name, name)
-        region_of[cell_name] = name
+        region = name + "_logic" if name.startswith("layer") and cell.type in FABRIC else name
+        ctx.constrainCellToRegion(cell_name, region)
+        region_of[cell_name] = region
         counts[name] += 1
         break
 flops.sort()
@@ -395,7 +415,7 @@ for cell_name in chain_parent:
     if root in chain_region and cell_name not in region_of:
         ctx.constrainCellToRegion(cell_name, chain_region[root])
         region_of[cell_name] = chain_region[root]
-        counts[chain_region[root]] += 1
+        counts[chain_region[root].removesuffix("_logic")] += 1
         added += 1
 print(f"carry chains: {added} cells joined the box of their chain")
 
