@@ -81,13 +81,16 @@ of the link boxes.
 The link boxes are 20 columns wide. At 16 columns the legalisation of seed 1 of run 12
 never ended (below).
 
-The link boxes lie inside the layer boxes' rectangles. The logic cells of a layer box may
-take no site of a link box, while its block RAM and multipliers keep the whole rectangle.
-With both in one rectangle, the static placer's logic legalisation stalled on seeds 3 and 4
-of place-only tries on the release 1.4 netlist, and the heap placer named link box cells
-that it could not place, because the strict legalisation rips up only single cells and a
-link box filled with layer cells and carry chains leaves a link cell no legal site. With the
-link sites kept from the layers, seeds 3 and 4 legalised in the usual time.
+The link boxes lie inside the layer boxes' rectangles. The logic cells of a layer box are
+placed in columns 21 to 105 only, clear of the link boxes, while its block RAM and
+multipliers keep the whole box. With both in one rectangle, the static placer's logic
+legalisation stalled on seeds 3 and 4 of place-only tries on the release 1.4 netlist and on
+seeds 2, 3 and 4 of run 42, and the heap placer named link box cells that it could not
+place. The strict legalisation rips up single cells only, so a link box filled with layer
+cells and carry chains can leave a link cell no legal site. A logic region cut around the
+link boxes let every seed of run 43 legalise, but the annealing that follows made no
+progress for 40 minutes, so the logic region is a narrower rectangle instead
+(runs/release-1.4.md).
 
 A carry chain is placed as one piece, so every cell of a chain that has a boxed cell goes
 into that box. The boxes take cells by name or by the flip-flops that they feed, and neither

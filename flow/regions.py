@@ -56,12 +56,8 @@ for layer, (x0, y0, x1, y1) in enumerate(LAYER_BOXES):
 # works from these tables.
 bels_at = {}
 ram_sites = {}
-fabric_bels = []          # (x, y, bel) of every logic cell site
 for bel in ctx.getBels():
     bel_type = ctx.getBelType(bel)
-    if bel_type in FABRIC:
-        loc = ctx.getBelLocation(bel)
-        fabric_bels.append((loc.x, loc.y, bel))
     if bel_type in ("TRELLIS_FF", "TRELLIS_COMB"):
         loc = ctx.getBelLocation(bel)
         bels_at[(loc.x, loc.y, loc.z)] = bel
@@ -79,24 +75,20 @@ pin_of = {}               # flip-flop name -> location of the I/O cell whose gea
 port_pins = {}            # top-level port bit -> location of its I/O cell
 counts = {}
 region_of = {}            # cell name -> region, for the carry chain step below
-# The layer boxes leave the logic sites of the link boxes to the links, because the strict
-# legalisation cannot take back a site that a layer's logic cell holds in a crowded link box.
-LINK_BOXES = [box[1:5] for box in BOXES if box[0].startswith("link")]
-
-
-def in_link_box(x, y):
-    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in LINK_BOXES)
-
+# The logic cells of a layer box leave the columns of the link boxes to the links, because
+# the strict legalisation cannot take back a site that a layer's logic cell holds in a
+# crowded link box. The layer's block RAM and multipliers keep the whole box. Both regions
+# are rectangles: with the link boxes cut out of the logic region, the annealing after the
+# legalisation made no progress for 40 minutes on any seed of run 43.
+LINK_LEFT = max(box[3] for box in BOXES if box[0].startswith("link") and box[1] < 63)
+LINK_RIGHT = min(box[1] for box in BOXES if box[0].startswith("link") and box[1] >= 63)
 
 for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     counts[name] = 0
     if name.startswith("layer"):
-        # an empty rectangle, filled site by site
-        ctx.createRectangularRegion(name + "_logic", 1, 1, 0, 0)
-        for x, y, bel in fabric_bels:
-            if x0 <= x <= x1 and y0 <= y <= y1 and not in_link_box(x, y):
-                ctx.addBelToRegion(name + "_logic", bel)
+        ctx.createRectangularRegion(name + "_logic", max(x0, LINK_LEFT + 1), y0,
+                                    min(x1, LINK_RIGHT - 1), y1)
 
 
 Tile = collections.namedtuple("Tile", "x y")
