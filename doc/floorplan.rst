@@ -82,15 +82,35 @@ The link boxes are 20 columns wide. At 16 columns the legalisation of seed 1 of 
 never ended (below).
 
 The link boxes lie inside the layer boxes' rectangles. The logic cells of a layer box are
-placed in columns 21 to 105 only, clear of the link boxes, while its block RAM and
-multipliers keep the whole box. With both in one rectangle, the static placer's logic
-legalisation stalled on seeds 3 and 4 of place-only tries on the release 1.4 netlist and on
-seeds 2, 3 and 4 of run 42, and the heap placer named link box cells that it could not
-place. The strict legalisation rips up single cells only, so a link box filled with layer
-cells and carry chains can leave a link cell no legal site. A logic region cut around the
-link boxes let every seed of run 43 legalise, but the annealing that follows made no
-progress for 40 minutes, so the logic region is a narrower rectangle instead
-(runs/release-1.4.md).
+placed in the larger of two rectangles clear of the link boxes, the box without the link
+columns or the box without the link rows, while its block RAM and multipliers keep the
+whole box (columns 2 to 62, rows 10 to 28 for layer 0, the whole box for layer 1, columns
+21 to 62 for layer 2, columns 63 to 105 for layers 3 and 5, and rows 64 to 78 for layer 4).
+The strict legalisation rips up single cells only, so a link box filled with layer cells and
+carry chains can leave a link cell no legal site, and the heap placer named such link cells
+on every try. The legalisation on the release 1.4 netlist:
+
+.. list-table:: Logic legalisation on the release 1.4 netlist (runs/release-1.4.md)
+   :header-rows: 1
+
+   * - Layer logic region
+     - Legalised
+     - Stalled
+   * - The whole box (run 42)
+     - seed 1
+     - seeds 2, 3, 4
+   * - The box without the link boxes' sites, not a rectangle (run 43)
+     - seeds 1 to 4
+     - none, but the annealing that follows made no progress for 40 minutes
+   * - Columns 21 to 105 for every layer (run 44)
+     - none
+     - seeds 1 to 4
+   * - The larger rectangle clear of the links (place-only)
+     - seeds 1, 3
+     - seeds 2, 4
+
+The last is the flow's region, and the committed seed still stalls with it. What makes a
+seed stall is not found.
 
 A carry chain is placed as one piece, so every cell of a chain that has a boxed cell goes
 into that box. The boxes take cells by name or by the flip-flops that they feed, and neither

@@ -75,20 +75,38 @@ pin_of = {}               # flip-flop name -> location of the I/O cell whose gea
 port_pins = {}            # top-level port bit -> location of its I/O cell
 counts = {}
 region_of = {}            # cell name -> region, for the carry chain step below
-# The logic cells of a layer box leave the columns of the link boxes to the links, because
-# the strict legalisation cannot take back a site that a layer's logic cell holds in a
-# crowded link box. The layer's block RAM and multipliers keep the whole box. Both regions
-# are rectangles: with the link boxes cut out of the logic region, the annealing after the
-# legalisation made no progress for 40 minutes on any seed of run 43.
-LINK_LEFT = max(box[3] for box in BOXES if box[0].startswith("link") and box[1] < 63)
-LINK_RIGHT = min(box[1] for box in BOXES if box[0].startswith("link") and box[1] >= 63)
+# The logic cells of a layer box leave the link boxes to the links, because the strict
+# legalisation cannot take back a site that a layer's logic cell holds in a crowded link
+# box. The layer's block RAM and multipliers keep the whole box. The logic region is the
+# larger of two rectangles clear of the links, the box without the link columns or the box
+# without the link rows: with the link boxes cut out of a region that is not a rectangle,
+# the annealing after the legalisation made no progress for 40 minutes on any seed of run
+# 43, and with every layer box trimmed to the link columns the legalisation stalled on
+# every seed of run 44.
+LINK_BOXES = [box[1:5] for box in BOXES if box[0].startswith("link")]
+
+
+def logic_rectangle(x0, y0, x1, y1):
+    links = [l for l in LINK_BOXES if l[0] <= x1 and l[2] >= x0 and l[1] <= y1 and l[3] >= y0]
+    if not links:
+        return x0, y0, x1, y1
+    left = [l for l in links if l[0] <= x0]
+    right = [l for l in links if l[2] >= x1]
+    by_columns = (max([l[2] + 1 for l in left], default=x0), y0,
+                  min([l[0] - 1 for l in right], default=x1), y1)
+    top, bottom = min(l[1] for l in links), max(l[3] for l in links)
+    by_rows = (x0, y0, x1, top - 1) if top - y0 >= y1 - bottom else (x0, bottom + 1, x1, y1)
+    area = lambda r: (r[2] - r[0] + 1) * (r[3] - r[1] + 1)
+    return max(by_columns, by_rows, key=area)
+
 
 for name, x0, y0, x1, y1, prefixes, excluded, hard in BOXES:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     counts[name] = 0
     if name.startswith("layer"):
-        ctx.createRectangularRegion(name + "_logic", max(x0, LINK_LEFT + 1), y0,
-                                    min(x1, LINK_RIGHT - 1), y1)
+        logic = logic_rectangle(x0, y0, x1, y1)
+        ctx.createRectangularRegion(name + "_logic", *logic)
+        print(f"region {name}_logic: columns {logic[0]} to {logic[2]}, rows {logic[1]} to {logic[3]}")
 
 
 Tile = collections.namedtuple("Tile", "x y")
