@@ -368,7 +368,7 @@ configuration mode, the flash part and the loader are left to the board. Bank 8 
 design pin. The committed seed's bitstream is the one to load. After configuration the
 host configures the design over Ethernet:
 
-1. Read ``ID`` (0000h, 4A524F49h), ``VERSION`` (0001h, 00010003h for version 1.3) and
+1. Read ``ID`` (0000h, 4A524F49h), ``VERSION`` (0001h, 00010004h for version 1.4) and
    ``BUILD`` (0006h). BUILD must equal the value that the flow printed for the bitstream
    (``check_build: PASS``).
 2. Wait until ``STATUS`` (0003h) bits 6..0 are set and bit 7 is clear, which takes up to
@@ -432,7 +432,10 @@ and is closed by run 35, ``make full`` from a clean clone of 15588ee, with the c
 (VERSION 00010003h) repairs five faults of release 1.2 on the same pins and clocks. Its
 release RTL, 5729a22, has not closed: the placer's legalisation stalled on every seed of run
 38 with the floorplan's boxes, and without the bridge and seed boxes the Ethernet and seed
-clocks fall far short (runs/release-1.3.md), so it has no bitstream to hand off yet. The routed I/O figures of doc/io_timing.rst are those of run 35 seed 2.
+clocks fall far short (runs/release-1.3.md), so it has no bitstream to hand off yet.
+Release 1.4 (VERSION 00010004h) repairs two faults of release 1.3 on the same pins and
+clocks and has not closed either: the committed seed's legalisation stalled in run 42 and in
+every floorplan tried after it (runs/release-1.4.md). The routed I/O figures of doc/io_timing.rst are those of run 35 seed 2.
 
 The closing run is place-and-route run 28, ``make full`` from a clean clone of b41958a with
 an empty build folder, on seeds 2 (committed), 1, 3 and 4, from 06:04 to 06:49 on 24

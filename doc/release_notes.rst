@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Version 1.4
+-----------
+
+Version 1.4 repairs two faults of version 1.3 that were seen at the top-level ports, on the
+same pins and clocks. VERSION reads 00010004h. The deadline, the lane format and load, the
+bin store's capacity and the 2 us rule are those of version 1.3. The release is the RTL of
+3742e42. It has no place-and-route sign-off: at 90 % of the logic cells the placer's
+legalisation stalled on the committed seed of run 42 and of every floorplan tried after it,
+or the placement did not anneal (runs/release-1.4.md).
+
+- **Engines stop sending late regions.** An engine drops the records of a region at its
+  merge once the lane time is within 15 lane cycles of the region's deadline, or once every
+  lane of its mask drops the region that the engine is still writing (closed by the lane
+  before its end entry was stored, or past the record limit). The high header entry carries
+  the engine bank's parity, which the buffer half returns with its report. The end entry
+  counts the dropped records with the sent ones, so ``DROPPED`` and the truncated flag are
+  taken as before. With one lane taking every region at one event a slot and every link at
+  47 hits (lane_overload_slot_full and its two other seeds), records fill 49.3 to 50.1 % of
+  the lane's symbols, against 16.2 to 37.6 % on version 1.3, and no truncated region waits
+  on an idle lane.
+- **Seed counters at a core reset.** A seed whose check ends on the last seed clock edge
+  before a core reset stops the seed PLL is no longer counted on the first edge after the
+  relock. ``cdc_event_count`` takes a source reset and no event while it is asserted, and
+  the seed receiver and the hit link receivers pass their own reset (reset_board_seed,
+  reset_core_seed, I/O unit event_count).
+
+What is open for version 1.4 is in the README's known issues, first among them the
+place-and-route sign-off (known issue 1) and the lane share of the lanes that take only
+the regions across phi 0 in lane_overload_slot (known issue 20).
+
 Version 1.3
 -----------
 
