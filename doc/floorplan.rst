@@ -101,7 +101,7 @@ on every try. The legalisation on the release 1.4 netlist:
      - seeds 2, 3, 4
    * - The box without the link boxes' sites, not a rectangle (run 43)
      - seeds 1 to 4
-     - none, but the annealing that follows made no progress for 40 minutes
+     - none, but the annealing that follows made no progress in two hours
    * - Columns 21 to 105 for every layer (run 44)
      - none
      - seeds 1 to 4

@@ -80,7 +80,7 @@ region_of = {}            # cell name -> region, for the carry chain step below
 # box. The layer's block RAM and multipliers keep the whole box. The logic region is the
 # larger of two rectangles clear of the links, the box without the link columns or the box
 # without the link rows: with the link boxes cut out of a region that is not a rectangle,
-# the annealing after the legalisation made no progress for 40 minutes on any seed of run
+# the annealing after the legalisation made no progress in two hours on any seed of run
 # 43, and with every layer box trimmed to the link columns the legalisation stalled on
 # every seed of run 44.
 LINK_BOXES = [box[1:5] for box in BOXES if box[0].startswith("link")]

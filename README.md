@@ -178,8 +178,8 @@ lane_overload_slot_3 and reset_eth.
    clean clone of 8f813d6), as it did on every seed of the release 1.3 runs 38 and 41. The
    heap placer stops on link box cells that find no legal site, most of them LUTs that
    drive a flip-flop's data input. With the layer boxes' logic cut around the link boxes
-   every seed of run 43 legalised, but the annealing after it made no progress for 40
-   minutes; with the layer logic in columns 21 to 105 every seed of run 44 stalled; with the
+   every seed of run 43 legalised, but the annealing after it made no progress in two
+   hours; with the layer logic in columns 21 to 105 every seed of run 44 stalled; with the
    larger rectangle clear of the links, the flow's region now, seeds 1 and 3 of a place-only
    try legalised and annealed and seeds 2 and 4 stalled. Without link boxes a seed
    legalises but the placer estimates links 0 and 1 at 87 and 73 MHz, and without the
@@ -286,7 +286,8 @@ lane_overload_slot_3 and reset_eth.
     runs 38 and 41 and on seeds 2, 3 and 4 of run 42 (release 1.4, 90 %). On the release
     1.4 netlist the heap placer stopped on link box cells that found no legal site, and
     when the layer boxes' logic cells were kept out of the link boxes every seed of run 43
-    legalised (doc/floorplan.rst).
+    legalised but none annealed, and with the flow's region now two seeds of four legalise
+    in a place-only try (doc/floorplan.rst).
     `flow/pnr.sh` stops a seed whose logic legalisation has not ended after 20 minutes (it
     takes about two when it succeeds) and the report names it.
 13. **Cases that no test covers.** A layer feeds its merge buffer at most two records in

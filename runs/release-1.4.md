@@ -15,9 +15,9 @@ is `make full` from a clean clone into an empty build folder, on the four seeds 
 
 "Stalled" is the watchdog of `flow/pnr.sh`: `strict legalisation of the logic cells did
 not end within 1200 s`. In run 43 every seed legalised in 4 to 8 minutes, and the
-simulated annealing that refines the placement then printed no progress for 30 to 40
-minutes (iteration 1, 5 or 10 of about 35, where each takes about 30 s on the other
-floorplans), so the run was stopped. A place-only try of the same region on seed 3 of an
+simulated annealing that refines the placement then printed no progress from about 10:05
+until the seeds were stopped at 12:01 (iteration 1, 5 or 10 of about 35, where each takes
+about 30 s on the other floorplans). A place-only try of the same region on seed 3 of an
 earlier netlist showed the same for 57 minutes. Run 44 was stopped by the watchdog on every
 seed.
 
@@ -44,7 +44,11 @@ box it named a link 0 cell, and without any link box a seed box flip-flop. Most 
 cells are LUTs that drive the data input of a flip-flop of their own unit
 (`g_link[1].u_rx.phase_TRELLIS_FF_Q_DI_LUT4_Z`, `g_link[1].u_rx.crc_TRELLIS_FF_Q_DI_LUT4_Z_5`,
 `g_link[2].u_rx.crc_TRELLIS_FF_Q_DI_LUT4_Z_5`), which is where the search for the cause
-should start. Both placers
+should start. With those LUTs of the link boxes left free, the heap placer placed seed 1 of
+run 42's netlist (its legalisation took 1,102 s) and then stopped on seed 2 at a layer box
+flip-flop, and with the LUTs that drive a flip-flop's data input left free in every box it
+stopped on seed 2 at such a LUT of layer 5. The static placer with the link boxes' LUTs left
+free legalised seed 4 and stalled on seeds 1, 2 and 3. Neither is taken into the flow. Both placers
 legalise the cells of a box only inside it and rip up single cells only, so a box whose
 sites hold carry chains and cells of other units can leave a cell no legal site.
 
