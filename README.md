@@ -136,8 +136,7 @@ reset stopped the seed clock (DR-97, reset_board_seed, reset_core_seed). Each ca
 the release 1.3 RTL. Release 1.4 has no place-and-route sign-off (known issue 1): at 75,506
 logic cells (90 %) the logic legalisation stalled on seeds 2, 3 and 4 of run 42, and the
 floorplans tried after it either stalled as well or did not anneal (runs/release-1.4.md).
-`make gate`
-(synthesis key 3c4c4fdb75b65dbc, the key of runs 42 and 43) and both `make fullload` runs
+`make gate` (synthesis key 3c4c4fdb75b65dbc, the key of runs 42 to 44) and both `make fullload` runs
 (90.82 and 90.15 % delivered, 1,189 and 1,304 regions truncated) passed on run 42's clone
 of 8f813d6. `make test` passed all 22 checks on a clean clone of b59a61d with an empty HOME
 and CI=true, with the listed misses DR-24, skip_engine, lane_overload_slot,
