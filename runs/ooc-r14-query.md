@@ -24,5 +24,5 @@ that take now sets the path of seed 1.
 ## What is open
 
 The unit stays 2 to 3 % short of the third that the full device takes back, as in release
-1.3 (README known issue 2). The full runs of the release RTL are runs 42 and 43
+1.3 (README known issue 2). The full runs of the release RTL are runs 42 to 44
 (runs/release-1.4.md).
