@@ -817,6 +817,13 @@ module tb_query
     return -1;
   endfunction
 
+  // First cycle in which the region was late or dead, -1 while it is neither
+  function automatic longint drop_start(input engine_region_t region);
+    if (region.dead_from >= 0 && (region.late_from < 0 || region.dead_from < region.late_from))
+      return region.dead_from;
+    return region.late_from;
+  endfunction
+
   function automatic void engine_region_end(input int engine, input int bank,
                                             input engine_region_t region, input int count);
     longint stop;
@@ -825,9 +832,7 @@ module tb_query
     if (count != expected)
       fail($sformatf("engine %0d bank %0d: seed %0d end entry counts %0d records, %0d passed the cut",
                      engine, bank, region.seed_index, count, expected));
-    stop = region.late_from;
-    if (region.dead_from >= 0 && (stop < 0 || region.dead_from < stop))
-      stop = region.dead_from;
+    stop = drop_start(region);
     if (region.pushed_total < region.total && stop < 0)
       fail($sformatf("engine %0d bank %0d: seed %0d pushed %0d of %0d records, neither late nor dead",
                      engine, bank, region.seed_index, region.pushed_total, region.total));
@@ -893,9 +898,7 @@ module tb_query
           record = longint'(entry.data[31:0]);
           layer = int'(entry.data[29:27]);
         end
-        stop = region.late_from;
-        if (region.dead_from >= 0 && (stop < 0 || region.dead_from < stop))
-          stop = region.dead_from;
+        stop = drop_start(region);
         if (stop >= 0 && cycle > stop + DROP_LAG)
           fail($sformatf("engine %0d bank %0d: seed %0d record pushed %0d cycles after its region was %s",
                          engine, bank, region.seed_index, cycle - stop,
@@ -1911,7 +1914,8 @@ module tb_query
         deadline_max = 300;
         slots = 80;
       end
-      "late_big": begin
+      // drop_late takes the traffic of late_big with earlier deadlines
+      "late_big", "drop_late": begin
         random_state = 32'h0000_B16E;
         big_every = 2;
         sparse_words = 1'b1;
@@ -1932,6 +1936,13 @@ module tb_query
         deadline_min = 400;
         deadline_max = 800;
         slots = 60;
+        if (test_name == "drop_late") begin
+          random_state = 32'h0000_D1A7;
+          big_deadline_min = 60;
+          big_deadline_max = 260;
+          deadline_min = 0;
+          deadline_max = 200;
+        end
       end
       "lane_cut": begin
         random_state = 32'h0000_C07C;
@@ -1943,28 +1954,6 @@ module tb_query
         deadline_min = 6000;
         deadline_max = 8000;
         reset_every = 50;
-        slots = 60;
-      end
-      "drop_late": begin
-        random_state = 32'h0000_D1A7;
-        big_every = 2;
-        sparse_words = 1'b1;
-        seeds_per_slot_min = 2;
-        seeds_per_slot_max = 3;
-        delay_min = 1;
-        release_max = 8;
-        slot_cycles = 160;
-        test_win_phi = 4000;
-        test_win_z = 900;
-        test_cut = 4095;
-        gap_seeds = 0;
-        phi_low = 32'h19800;
-        phi_high = 32'h22E00;
-        lane_ready_percent = 100;
-        big_deadline_min = 60;
-        big_deadline_max = 260;
-        deadline_min = 0;
-        deadline_max = 200;
         slots = 60;
       end
       "drop_closed": begin
