@@ -393,7 +393,8 @@ the tests only. From a clean checkout::
 
 runs ``tools/flow.sh full``. It computes the BUILD value as the first 32 bits of the
 SHA-256 of the RTL sources in the order of ``flow/rtl.f``, synthesizes with
-``flow/synth.tcl`` into ``build/synth/KEY/`` with that value, and checks it in the netlist
+``flow/synth.tcl`` (whose technology mapping, ``flow/ecp5_map.ys``, the units synthesized
+alone share) into ``build/synth/KEY/`` with that value, and checks it in the netlist
 with ``tools/check_build.py``, which stops the flow on any other value. For the sources of
 09f5f31 the value is 5BA15FF3h. The flow then places and routes the committed seed 2 and
 seeds 1, 3 and 4 side by side with ``flow/pnr.sh`` (nextpnr on one thread a seed, router1,

@@ -37,5 +37,7 @@ setattr -set keep 1 w:u_core.u_query.load %ci1 t:\$dff %i
 # The BUILD value's net is kept, so that tools/check_build.py finds it in the netlist.
 setattr -set keep 1 w:build_id
 
-synth_ecp5 -nowidelut -top jroi_top -json $out/jroi.json
+hierarchy -top jroi_top
+script flow/ecp5_map.ys
+write_json $out/jroi.json
 tee -o $out/stat.txt stat

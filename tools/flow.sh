@@ -17,7 +17,7 @@ hash_files() {
 # committed content only.
 rtl_files=$(grep -v '^#' flow/rtl.f)
 build_id=$(cat $rtl_files | sha256sum | cut -c1-8)
-synth_key=$( { hash_files $rtl_files sim/ecp5_ram_models.sv sim/ecp5_io_models.sv flow/synth.tcl; yosys -V; } | sha256sum | cut -c1-16)
+synth_key=$( { hash_files $rtl_files sim/ecp5_ram_models.sv sim/ecp5_io_models.sv flow/synth.tcl flow/ecp5_map.ys; yosys -V; } | sha256sum | cut -c1-16)
 synth_dir=$build/synth/$synth_key
 if [ ! -s "$synth_dir/jroi.json" ]; then
   mkdir -p "$synth_dir"

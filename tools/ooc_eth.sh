@@ -26,7 +26,7 @@ done
 # read_slang does not see the parameters of Yosys's own library cells.
 yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS -D ETH_FABRIC_DDR --blackboxed-module DP16KD \
   sim/ecp5_ram_models.sv $sources --top eth_host; hierarchy -check -top eth_host; \
-  synth_ecp5 -nowidelut -top eth_host -json $out/eth_host.json; tee -q -o $out/stat.txt stat"
+  hierarchy -top eth_host; script flow/ecp5_map.ys; write_json $out/eth_host.json; tee -q -o $out/stat.txt stat"
 
 # PLACE AND ROUTE
 # nextpnr exits with an error when a clock misses the target, so the report decides.

@@ -29,7 +29,7 @@ synthesize() {
   yosys -l "$out/$unit.yosys.log" -q -p "
     read_slang $sources --top $unit
     hierarchy -top $unit
-    synth_ecp5 -nowidelut -top $unit -json $out/$unit.json
+    hierarchy -top $unit; script $root/flow/ecp5_map.ys; write_json $out/$unit.json
     tee -o $out/$unit.stat stat" > /dev/null
 }
 

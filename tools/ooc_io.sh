@@ -12,7 +12,7 @@ mkdir -p "$out"
 # Both sides are held to 100 MHz, the faster of the link or lane side and core.
 for width in 26 51; do
   yosys -q -l "$out/fifo_$width.yosys.log" -p "read_slang -G WIDTH=$width -G DEPTH_LOG2=9 \
-    $repo/rtl/cdc_sync.sv $repo/rtl/cdc_fifo.sv --top cdc_fifo; synth_ecp5 -nowidelut -top cdc_fifo -json $out/fifo_$width.json"
+    $repo/rtl/cdc_sync.sv $repo/rtl/cdc_fifo.sv --top cdc_fifo; hierarchy -top cdc_fifo; script $repo/flow/ecp5_map.ys; write_json $out/fifo_$width.json"
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json "$out/fifo_$width.json" \
     --freq 100 --seed "$seed" --threads 2 --report "$out/fifo_$width.report.json" \
     -l "$out/fifo_$width.pnr.log" > /dev/null 2>&1 || status=1
@@ -30,7 +30,7 @@ yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $cells \
   $repo/tb/unit/io/io_skeleton.sv --top io_skeleton; proc; \
   setattr -set keep 1 w:*rst_queue_read %ci1 t:\$dff %i; setattr -set keep 1 w:*rst_queue_write %ci1 t:\$dff %i; \
   setattr -set keep 1 w:*time_copy %ci1 t:\$dff %i; \
-  synth_ecp5 -nowidelut -top io_skeleton -json $out/io_skeleton.json"
+  hierarchy -top io_skeleton; script $repo/flow/ecp5_map.ys; write_json $out/io_skeleton.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/io_skeleton.json" \
   --lpf "$repo/constraints/jroi.lpf" --seed "$seed" --threads 2 \
   --textcfg "$out/io_skeleton.config" --report "$out/report.json" --detailed-timing-report -l "$out/pnr.log" > /dev/null 2>&1 || status=1

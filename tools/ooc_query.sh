@@ -11,7 +11,7 @@ mkdir -p "$out"
 # SYNTHESIS
 sources="rtl/jroi_pkg.sv rtl/window_gen.sv rtl/fine_cut.sv rtl/query_engine.sv rtl/multicast.sv rtl/query_engines.sv"
 yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $sources --top query_engines; \
-  synth_ecp5 -nowidelut -top query_engines -json $out/query.json; tee -q -o $out/stat.txt stat"
+  hierarchy -top query_engines; script flow/ecp5_map.ys; write_json $out/query.json; tee -q -o $out/stat.txt stat"
 
 # PLACE AND ROUTE
 # A miss of the target makes nextpnr exit non-zero. The check below still reads its report

@@ -22,7 +22,7 @@ done
 yosys -l "$out/hit_router.yosys.log" -q -p "
   read_slang $rtl/jroi_pkg.sv $rtl/hit_router.sv $rtl/router_skid.sv $rtl/router_input.sv --top hit_router
   hierarchy -top hit_router
-  synth_ecp5 -nowidelut -top hit_router -json $out/hit_router.json
+  hierarchy -top hit_router; script $root/flow/ecp5_map.ys; write_json $out/hit_router.json
   tee -o $out/hit_router.stat stat" > /dev/null
 
 # PLACE AND ROUTE

@@ -24,7 +24,7 @@ for unit in jroi_pkg spy_pkg cdc_sync cdc_fifo spy_fifo stream_slice spy_capture
   sources="$sources $rtl/$unit.sv"
 done
 yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS -D SPY_FABRIC_IO $sources --top spy_unit; \
-  hierarchy -check -top spy_unit; synth_ecp5 -nowidelut -top spy_unit -json $out/spy_unit.json; \
+  hierarchy -check -top spy_unit; script flow/ecp5_map.ys; write_json $out/spy_unit.json; \
   tee -q -o $out/stat.txt stat"
 
 # PLACE AND ROUTE

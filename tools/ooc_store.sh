@@ -86,7 +86,7 @@ EOF
 [ "$TOP" = layer_store ] || SOURCES="$SOURCES $OUT/store_counters.sv"
 yosys -q -l "$OUT/synth.log" -p "
   read_slang --blackboxed-module DP16KD $ROOT/sim/ecp5_ram_models.sv $SOURCES --top $TOP
-  synth_ecp5 -nowidelut -top $TOP -json $OUT/$TOP.json
+  hierarchy -top $TOP; script $ROOT/flow/ecp5_map.ys; write_json $OUT/$TOP.json
   tee -q -o $OUT/stat.txt stat"
 
 # BLOCK RAM CHECK
