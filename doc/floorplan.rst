@@ -86,31 +86,58 @@ placed in the larger of two rectangles clear of the link boxes, the box without 
 columns or the box without the link rows, while its block RAM and multipliers keep the
 whole box (columns 2 to 62, rows 10 to 28 for layer 0, the whole box for layer 1, columns
 21 to 62 for layer 2, columns 63 to 105 for layers 3 and 5, and rows 64 to 78 for layer 4).
-The strict legalisation rips up single cells only, so a link box filled with layer cells and
+The strict legalisation rips up only cells outside macros, so a link box filled with layer cells and
 carry chains can leave a link cell no legal site, and the heap placer named such link cells
-on every try. The legalisation on the release 1.4 netlist:
+on every try. The legalisation on the release 1.4 RTL:
 
-.. list-table:: Logic legalisation on the release 1.4 netlist (runs/release-1.4.md)
+.. list-table:: Logic legalisation on the release 1.4 RTL (runs/release-1.4.md, runs/pnr-45-48-release-1.4.md)
    :header-rows: 1
 
-   * - Layer logic region
+   * - Netlist and layer logic region
      - Legalised
      - Stalled
-   * - The whole box (run 42)
+   * - 75,506 cells, the whole box (run 42)
      - seed 1
      - seeds 2, 3, 4
-   * - The box without the link boxes' sites, not a rectangle (run 43)
+   * - 75,506 cells, the box without the link boxes' sites, not a rectangle (run 43)
      - seeds 1 to 4
      - none, but the annealing that follows made no progress in two hours
-   * - Columns 21 to 105 for every layer (run 44)
+   * - 75,506 cells, columns 21 to 105 for every layer (run 44)
      - none
      - seeds 1 to 4
-   * - The larger rectangle clear of the links (place-only)
-     - seeds 1, 3
-     - seeds 2, 4
+   * - 72,021 cells (short adders in LUTs), the larger rectangle clear of the links (run 45)
+     - seeds 2, 3
+     - seeds 1, 4
+   * - 72,021 cells, the whole box (run 46)
+     - seeds 3, 4
+     - seeds 1, 2
+   * - 72,021 cells, layer boxes of block RAM and multipliers only (run 47)
+     - seeds 1, 4
+     - seeds 2, 3
+   * - 72,397 cells, resets of fewer than 8 flip-flops in the logic, the flow's region
+       (place-only)
+     - seeds 1, 2, 3
+     - seed 4
+   * - 73,205 cells, resets of fewer than 16 flip-flops and enables of fewer than 4 in the
+       logic, the flow's region (place-only, and run 48)
+     - seeds 1 to 4
+     - none
 
-The last is the flow's region, and the committed seed still stalls with it. What makes a
-seed stall is not found.
+Why a seed stalls. The static placer legalises one cell or macro at a time, macros first
+(nextpnr's ``placer_static.cc``, read for this): it samples sites around the cell's
+analytic position, widening the search to the whole die and starting again without any
+limit. A cell outside a macro may rip up only another cell outside a macro, and a macro
+(a carry chain, a LUT RAM) only such cells of weak strength. In the ECP5 the eight
+flip-flops of a tile share one clock and one LSR net, and the two of a slice one clock
+enable (the slice rules of nextpnr's ECP5 architecture, read for this). A flip-flop whose
+synchronous reset or enable drives only a few flip-flops therefore needs a tile or a slice
+that no other flip-flop of the box holds, and once the box is full of the flip-flops of
+other sets that the legaliser will not move, the search never ends. The release 1.4 RTL
+gave 599 clock and LSR sets, 441 of them with fewer than 16 flip-flops, most from
+resets that synthesis found in the logic, and 1,678 enable nets. Synthesis now builds
+resets and sets of fewer than 16 flip-flops and enables of fewer than 4 into the data
+logic (``flow/ecp5_map.ys``), which leaves 170 sets and 892 nets, and every seed of the
+flow's floorplan legalises on that netlist.
 
 A carry chain is placed as one piece, so every cell of a chain that has a boxed cell goes
 into that box. The boxes take cells by name or by the flip-flops that they feed, and neither

@@ -414,7 +414,7 @@ its budget and the second command passes: 9 budget tables, every margin met, no 
 placeholder (doc/io_timing.rst, Figures from the routed design).
 
 Each stage is keyed on the content of its inputs, so an unchanged stage is not run again.
-``SEEDS`` selects other seeds, ``PNR_TIME_LIMIT`` (3 hours) ends a seed that does not
+``SEEDS`` selects other seeds, ``PNR_TIME_LIMIT`` (5 hours) ends a seed that does not
 finish, and ``PNR_LEGALISE_LIMIT`` (1,200 s) ends a seed whose placement legalisation
 stalls (release notes, Known issues). The time, disk and memory that the build takes are
 in the table below.
@@ -436,7 +436,9 @@ release RTL, 5729a22, has not closed: the placer's legalisation stalled on every
 clocks fall far short (runs/release-1.3.md), so it has no bitstream to hand off yet.
 Release 1.4 (VERSION 00010004h) repairs two faults of release 1.3 on the same pins and
 clocks and has not closed either: the committed seed's legalisation stalled in run 42 and in
-every floorplan tried after it (runs/release-1.4.md). The routed I/O figures of doc/io_timing.rst are those of run 35 seed 2.
+every floorplan tried after it (runs/release-1.4.md). With the synthesis of 90aaecd, which
+builds small resets and enables into the logic, every seed of the flow legalises, and its
+first run, run 48, has no routed result yet (runs/pnr-45-48-release-1.4.md). The routed I/O figures of doc/io_timing.rst are those of run 35 seed 2.
 
 The closing run is place-and-route run 28, ``make full`` from a clean clone of b41958a with
 an empty build folder, on seeds 2 (committed), 1, 3 and 4, from 06:04 to 06:49 on 24

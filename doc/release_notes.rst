@@ -27,6 +27,13 @@ or the placement did not anneal (runs/release-1.4.md).
   the seed receiver and the hit link receivers pass their own reset (reset_board_seed,
   reset_core_seed, I/O unit event_count).
 
+Synthesis of the same RTL changed after the release, with no change to VERSION or BUILD:
+adders and comparators of up to 10 bits are LUT logic, and synchronous resets and sets of
+fewer than 16 flip-flops and clock enables of fewer than 4 are built into the data logic
+(``flow/ecp5_map.ys``). The netlist takes 73,205 logic cells (87 %) instead of 75,506, its
+flip-flops form 170 clock and reset sets instead of 599, and every seed of the flow's
+floorplan legalises on it (runs/pnr-45-48-release-1.4.md).
+
 What is open for version 1.4 is in the README's known issues, first among them the
 place-and-route sign-off (known issue 1) and the lane share of the lanes that take only
 the regions across phi 0 in lane_overload_slot (known issue 20).
