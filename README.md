@@ -147,7 +147,7 @@ After the release, synthesis maps adders and comparators of up to 10 bits to LUT
 4 into the data logic (90aaecd), both in `flow/ecp5_map.ys`. The RTL is unchanged. The
 netlist packs into 73,205 logic cells (87 %) against 75,506, and the flip-flops form 170
 clock and reset sets against 599. Because a tile's flip-flops share one clock and reset net,
-the many small sets were what stalled the placer's legalisation (doc/floorplan.rst): every
+the many small sets left the placer's legalisation searching (doc/floorplan.rst): every
 seed of the flow's floorplan legalises on the new netlist, where run 45 on the netlist of
 0472129 legalised seeds 2 and 3 only. The placer estimates the core at 63 to 66 MHz and the
 lanes at 70 to 81 MHz on it, below their targets, and no run of it had routed when this was
@@ -181,29 +181,33 @@ written (runs/pnr-45-48-release-1.4.md).
 ## Known issues
 
 1. **Releases 1.3 and 1.4 have no place-and-route sign-off.** The target that every clock is
-   met on the committed seed and on one of three others is not met for releases 1.3 and
-   1.4, and the routed figures of the pins and clocks remain those of release 1.2 below.
-   The release 1.4 netlist took 75,506 (90 %) of the 83,640 logic cells, and the static
-   placer's logic legalisation stalled on seeds 2, 3 and 4 of run 42 and on one or more
-   seeds of every floorplan tried after it (runs/release-1.4.md). The cause is the
-   flip-flops' control sets: a tile's eight flip-flops share one clock and one LSR net and a
-   slice's two one enable, the netlist had 599 clock and LSR sets, 441 of them with fewer
-   than 16 flip-flops, and the legaliser searches without a limit for a tile that a small
-   set may take and rips up only cells outside macros (doc/floorplan.rst). Synthesis now
-   builds small resets and enables into the logic and maps short adders to LUTs
-   (`flow/ecp5_map.ys`, 73,205 cells, 87 %, 170 sets), and every seed of the flow's
-   floorplan legalises on that netlist in place-only tries. Run 48 (`make full` from a clean
-   clone of 90aaecd) legalised all four seeds and was still routing when this was written. Before it, run 45 on the netlist with short adders
-   in LUTs alone (0472129, 72,021 cells) legalised seeds 2 and 3 and stalled on 1 and 4,
-   and its two seeds were still routing after 10,000 s with 36,000 and 43,000 wires overused (runs/pnr-45-48-release-1.4.md). The placer estimates the
-   core at 63 to 66 MHz and the lanes at 70 to 81 MHz on run 48's placements, which at the
-   ratio of routed to estimated figures of the query unit alone (1.20) leaves both below
-   their targets. The worst estimated core paths are the dispatch's order push into the
-   lanes' order counters (`load_mask` to `order_level` and `order_space`), the router's
-   `sequence_state` to `marker_lag` and `priming` to `filed_match`, and the engines' send
-   stage into the multicast buffers' write registers; on the lane clock, the lane
-   transmitter's `entry_dropped` to `ev_dropped`. These need RTL work before a run can meet
-   the targets, and routing at this density takes more than two and a half hours a seed.
+   met on the committed seed and on one of three others is not met for releases 1.3 and 1.4,
+   and the routed figures of the pins and clocks remain those of release 1.2 below. The
+   release 1.4 netlist took 75,506 (90 %) of the 83,640 logic cells, and the static placer's
+   logic legalisation stalled on seeds 2, 3 and 4 of run 42 and on one or more seeds of every
+   floorplan tried after it (runs/release-1.4.md). The cause is the flip-flops' control sets:
+   a tile's eight flip-flops share one clock and one LSR net and a slice's two one enable,
+   the netlist had 599 clock and LSR sets, 441 of them with fewer than 16 flip-flops, and the
+   legaliser searches without a limit for a tile that a small set may take and rips up only
+   cells outside macros (doc/floorplan.rst). Synthesis now builds small resets and enables
+   into the logic and maps short adders to LUTs (`flow/ecp5_map.ys`, 73,205 cells, 87 %, 170
+   sets), and every seed of the flow's floorplan legalises on that netlist in place-only
+   tries. Run 48 (`make full` from a clean clone of 90aaecd) legalised all four seeds and was
+   still routing when this was written. Before it, run 45 on the netlist with short adders in
+   LUTs alone (0472129, 72,021 cells) legalised seeds 2 and 3 and stalled on 1 and 4, and its
+   two seeds were still routing after 10,000 s with 36,000 and 43,000 wires overused
+   (runs/pnr-45-48-release-1.4.md). The only routed seed of these runs, seed 3 of run 46 (the
+   layer logic in the whole box, a side branch, 72,021 cells), gives the core 61.1 MHz, the
+   lanes 87.3 and clk_eth 107.1, and 49 of 50 crossing rows (the SRAM pin registers take
+   3.063 ns against 3.00). Its worst core paths run from the engines' send stage through the
+   multicast's accept into the buffers' write registers (up to 16.4 ns, with 5.7 ns from the
+   accept to a buffer), its worst lane paths through the lane transmitter's drop count
+   (`entry_dropped` and `credit` to `ev_dropped`, 11.5 ns), and its worst Ethernet path and
+   several others end at resets of a few flip-flops, which the synthesis of 90aaecd builds
+   into the logic. At that seed's ratios of routed to estimated figures, run 48's placements
+   (estimated at 63 to 66 MHz for the core and 70 to 81 MHz for the lanes) would route near
+   the targets, which is not a result. The engine-to-buffer accept and the lane's drop count
+   need RTL changes, and routing at this density takes three hours a seed.
 
    **Release 1.2 routes slowly, and three of seven seeds miss a clock.** In the closing
    run 35 (`make full` from a clean clone of 15588ee, runs/release-1.2.md) routing took

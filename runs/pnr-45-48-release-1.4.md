@@ -104,6 +104,55 @@ routing, the seeds of runs 45 and 46 that legalised still had 43,000 (run 45, se
 2), 36,000 (run 45, seed 3), 15,000 (run 46, seed 3) and 31,000 (run 46, seed 4) wires
 overused.
 
+Seed 3 of run 46 (the layer logic in the whole box, 72,021 cells, a side branch) finished
+routing after 11,035 s, the only routed seed of these runs. `tools/pnr_report.py` on it:
+
+| Clock | Target MHz | Placer estimate | Routed |
+|---|---|---|---|
+| clk_core | 80 | 48.9 | 61.1 FAIL |
+| clk_lane | 100 | 65.8 | 87.3 FAIL |
+| clk_eth | 125 | 95.7 | 107.1 FAIL |
+| clk_rgmii_rx | 125 | | 138.1 |
+| hit links 0 to 3 | 100 | | 125.4 to 142.1 |
+| seed link, fast | 100, 200 | | 120.3, 431.4 |
+| clk_fast | 200 | | 268.5 |
+
+Routed over estimated is 1.25 for the core, 1.33 for the lanes and 1.12 for clk_eth on this
+seed. At those ratios the estimates of run 48's placements (core 63.2 to 66.4 MHz, lanes
+69.8 to 81.0) would route at about 79 to 83 MHz for the core and 93 to 108 MHz for the
+lanes, which is near the targets but not a result. The crossing check gives 49 of 50 rows:
+the SRAM pin registers take 3.063 ns against their bound of 3.00 ns
+(`u_spy.u_sram.next_bw_n[0]` to `pin_bw_n`).
+
+`tools/worst_paths.py` on the same seed, core clock (12.5 ns), 40 end pins over the period:
+
+```
+16.36 ns  u_core.u_query.g_engine[0].u_engine.send_bank -> u_core.u_query.u_multicast.g_engine[0].g_lane[1].u_buffer.record_to.DI
+          send_bank 0.46, in_half 1.39, room_near 4.33 and 4.91, out_accept 8.09 to 8.93, buffer write 14.87
+13.13 ns  u_core.read_addr -> u_core.misc_value_q.DI (24 ends)
+12.37 ns  u_core.u_router.col_event -> u_core.u_query.reading_queue.LSR (3 ends)
+12.23 ns  u_core.u_query.g_engine[1].u_engine.g_merge[0].head_bank -> u_core.u_query.g_engine[1].u_engine.bank_records[*].DI
+```
+
+The engines' send stage through the multicast's accept into the buffers' write registers
+makes 25 of the 30 worst core groups, from 11.5 to 16.4 ns, with 2.7 ns to the room
+registers, 3.0 ns back to the engine's accept and 5.7 ns from there to a buffer. Lane clock
+(10 ns), 16 end pins over the period:
+
+```
+11.45 ns  g_lane[2].u_tx.entry_dropped -> g_lane[2].u_tx.ev_dropped.DI (7 ends)
+11.30 ns  g_lane[1].u_tx.credit -> g_lane[1].u_tx.ev_dropped.DI (5 ends)
+11.17 ns  g_lane[1].u_tx.u_queue.rd_ack -> g_lane[1].u_tx.ev_long.LSR
+10.74 ns  g_lane[1].u_tx.u_queue.rd_ack -> g_lane[1].u_tx.ev_dropped.LSR (8 ends)
+```
+
+The worst clk_eth path ends at the LSR pin of one flip-flop of `u_eth.u_tx_frame`
+(`arp_take`), whose reset net takes 3.26 ns from X23/Y91 to X44/Y57. That path, the router's
+`col_event` into `reading_queue.LSR` and the lane's paths into `ev_long.LSR` and
+`ev_dropped.LSR` end at resets that synthesis found in the logic for a few flip-flops, which
+the synthesis of 90aaecd builds into the data logic instead. The engine-to-buffer accept and
+the lane's drop count need RTL changes.
+
 ## What is open
 
 The release still has no place-and-route sign-off (README known issue 1).
