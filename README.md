@@ -152,6 +152,8 @@ seed of the flow's floorplan legalises on the new netlist, where run 45 on the n
 0472129 legalised seeds 2 and 3 only. The placer estimates the core at 63 to 66 MHz and the
 lanes at 70 to 81 MHz on it, below their targets, and no run of it had routed when this was
 written (runs/pnr-45-48-release-1.4.md).
+`make gate` passed on both netlists, and `make test` passed all 22 checks on clean clones of
+0472129 and 90aaecd with an empty HOME and CI=true.
 
 | Part | State | Evidence |
 |---|---|---|
@@ -170,10 +172,10 @@ written (runs/pnr-45-48-release-1.4.md).
 | Ethernet host port and register bus | built; each unit decodes its own registered copy of the bus; host port unit 11 of 11, bridge unit 16 of 16 with a stopped target clock; PHY skew cases at -0.8 and +0.8 ns pass at the top level | `doc/host_protocol.rst`, `doc/testplan.rst` |
 | Spy and SRAM controller | built; a record that starts up to a cycle after a freeze is captured whole or counted, the ring stops at the freeze marker; SRAM pins on tx_fast; a record cut by a core reset ends with a truncated last part (release 1.3); unit testbench 45 of 45 | runs/spy-freeze-02.md, doc/spy.rst |
 | Top-level testbench | release 1.4, the tb step of `make test` on a clean clone of b59a61d: 74 runs in Verilator, 71 pass and lane_overload_slot, lane_overload_slot_3 (known issue 20) and reset_eth are listed misses, line coverage 98.4 % (4,208 of 4,278 lines); new cases lane_overload_slot_full, _full_2 and _full_3 (lane share 49.3 to 50.1 %) and reset_board_seed and reset_core_seed, each failing on the release 1.3 RTL; release 1.3, the tb step of `make test` on a clean clone of c741bf2 (the release RTL): 66 runs in Verilator, 65 pass and reset_eth (known issue 15) is a listed miss, line coverage 98.4 % (4,181 of 4,251 lines); new cases lane_overload, lane_overload_four (lane share 53.0 and 53.1 % against 40 %), marker_timeout, bridge_clock_stop (and its Ethernet run), reset_lane_header and spy_reset_core, each failing on the release 1.2 RTL; release 1.2, `make tb` on a clean clone of 15588ee: 59 runs, 58 pass and reset_eth is a listed miss, 10.7 minutes; line coverage 98.3 % (4,040 of 4,108 lines); the tables go in by a backdoor except in smoke and host_phy, which cut `make tb` from 1,675 s to 335 s (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic passes (`make icarus` on the same clone) | `doc/testplan.rst` |
-| Gate level | the smoke case passes on the synthesized netlist of the release 1.4 RTL with the mapping of 90aaecd (`make gate` on the clone of run 48, synthesis key 7f93aa933176776d, running at the time of writing) and of 0472129 (clone of run 45, key 4193f702b9458e4f, 3,021 s after a 700 s build), with release 1.4's own mapping (`make gate` on the clone of run 42, synthesis key 3c4c4fdb75b65dbc, 3,078 s after a 478 s build), of the release 1.3 RTL (`make gate` on the clone of run 38, synthesis key ecb2a1740bfee093, 2,975 s after a 624 s build, runs/release-1.3.md), of the release 1.2 RTL (`make gate` on main at deb482f, synthesis key 2121f02197a500c5, 1,758 s after a 341 s build), of the release 1.1 RTL (440e714, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
+| Gate level | the smoke case passes on the synthesized netlist of the release 1.4 RTL with the mapping of 90aaecd (`make gate` on the clone of run 48, synthesis key 7f93aa933176776d, 3,153 s after a 650 s build) and of 0472129 (clone of run 45, key 4193f702b9458e4f, 3,021 s after a 700 s build), with release 1.4's own mapping (`make gate` on the clone of run 42, synthesis key 3c4c4fdb75b65dbc, 3,078 s after a 478 s build), of the release 1.3 RTL (`make gate` on the clone of run 38, synthesis key ecb2a1740bfee093, 2,975 s after a 624 s build, runs/release-1.3.md), of the release 1.2 RTL (`make gate` on main at deb482f, synthesis key 2121f02197a500c5, 1,758 s after a 341 s build), of the release 1.1 RTL (440e714, 1,877 s after a 612 s build) and earlier of 09f5f31; CI builds the netlist and checks that it fits the testbench | runs/release-1.0.md |
 | Full load | both `make fullload` runs pass on the release 1.4 RTL (the clone of run 42): delivered 90.82 and 90.15 % at 120 and 140 hits, 1,189 of 6,583 and 1,304 of 6,541 regions truncated (runs/release-1.4.md); both pass on the release 1.3 RTL (the clone of run 38): delivered 90.82 and 90.15 % at 120 and 140 hits, 1,189 of 6,583 and 1,305 of 6,541 regions truncated (runs/release-1.3.md); both pass on the release 1.2 RTL (451a0d1) at 130.4 and 142.2 M hits/s: delivered 89.38 and 88.67 % of expected lane records (80.59 and 79.90 % on release 1.1, runs/fullload-13.md), 72.93 and 69.82 % for own-slot seeds, engine allowance needed 270 and 280 ns of 670, 1,300 of 6,583 and 1,412 of 6,541 regions truncated, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/fullload-14.md, runs/fullload-13.md, runs/fullload-12.md |
 | Full-size place and route | release 1.4: no sign-off (known issue 1, runs/pnr-45-48-release-1.4.md, runs/release-1.4.md). Run 48 from a clean clone of 90aaecd (the release RTL with the new mapping, 87 %): all four seeds legalised, routing at the time of writing. Run 45 from a clean clone of 0472129 (86 %): seeds 1 and 4 stalled, seeds 2 and 3 still routing after 10,000 s; runs 46 and 47 on side branches with the layer logic in the whole box and with no layer logic box stalled on seeds 1 and 2 and on seeds 2 and 3. Run 42 from a clean clone of 8f813d6 (the release RTL, 90 % of the logic cells): seeds 2, 3 and 4 stalled in the logic legalisation and seed 1 was still routing when the record was written; run 43 with the layer logic cut around the link boxes legalised every seed and made no progress in the annealing after it; run 44 with the layer logic in columns 21 to 105 stalled on every seed; release 1.3: no sign-off (known issue 1, runs/release-1.3.md). Runs 38 and 41 from clean clones of 5729a22 and b29a102 (the release RTL, 89 % of the logic cells, run 41 with carry chains kept in their boxes): all four seeds of each stalled in the logic legalisation. Runs 39 and 40 on the same netlist without the seed box, and run 39 without the bridge box too, legalised on four and one seeds, with the Ethernet and seed clocks estimated far below their targets after placement, and were stopped while routing. Run 37 on 63912de (92 %): four of six seeds stalled. Release 1.2, run 35 from a clean clone of 15588ee: SIGN-OFF PASS on seeds 2, 1, 3, 4, 5, 6 and 7; the committed seed 2 (core 84.6 MHz, lanes 111.2, clk_fast 270.7) and seeds 5, 6 and 7 meet every clock, seed 3 misses the core (77.6 MHz) and the lanes (99.3), seed 4 the lanes (97.5), seed 1 stalled in legalisation; no hold violation, 49 of 49 crossing rows and every routed I/O row within budget on every routed seed (runs/release-1.2.md). Run 34 on 11ff423, before the router's arbitration cut, missed the core on both routed seeds (71.2 and 77.3 MHz, runs/pnr-34-release-1.2.md). Release 1.1, runs 32 and 33 from clean clones of 4554754: SIGN-OFF PASS; the committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every clock, seeds 1 and 5 miss the lane clock (99.3 and 96.3 MHz), the core 85.2 to 91.5 MHz on all six, 49 of 49 crossing rows on each, every routed I/O row within budget (runs/release-1.1.md). Release 1.0, run 28, `make full` from a clean clone of b41958a: SIGN-OFF PASS; every seed routes and packs with no hold violation and 49 of 49 crossing rows within their bounds; the committed seed 2 and seeds 1, 3, 5 and 6 meet every clock (core 81.2 to 85.1 MHz, lanes 101.0 to 121.8, clk_fast 260.3 to 310.5), seed 4 misses the core at 75.1 MHz; see known issue 1 | runs/release-1.2.md, runs/release-1.1.md, runs/release-1.0.md |
-| Floorplan | layer boxes whose logic cells keep to the larger rectangle clear of the link boxes (every seed of a place-only try legalises on the netlist of 90aaecd; on release 1.4's own netlist seeds 2 and 4 stalled), 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
+| Floorplan | layer boxes whose logic cells keep to the larger rectangle clear of the link boxes (every seed of run 48 and of a place-only try legalises on the netlist of 90aaecd; on release 1.4's own netlist seeds 2 and 4 stalled), 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
 | Planted faults | M2 to M10 caught (M8 in the counters, M9 in the mask), M1 listed as equivalent; the fall-through FIFO tests catch their 37 planted faults | `tests/mutants.tsv`, `tb/unit/fifo/mutants.sh` |
 | Release 1.2 cuts | link FIFO fall-through with a Gray empty test, converter stage 5 into its FIFO, marker loaded at the trailer's pop and straight into an idle router buffer, filed pulse from cascade stage 6 into the event table in one cycle, layer FIFO fall-through, lane buffer direct write, lane queue early fetch and headers straight from its head; each unit alone above a third over its clock (store 133.1 / 132.8, router 127.5 / 122.4 with the arbitration cut, converter 143.9 / 145.8, query side 109.1 / 118.2 MHz) except the I/O skeleton, whose lane clock gives 129.8, 120.5, 132.6 and 124.9 MHz on seeds 1 to 4 with each lane's own timebase copy, and whose hit link clocks are below 133.3 MHz as well (runs/ooc-r12-lane-2.md); the link FIFO's RAM data has a LUT RAM crossing row of 15.0 ns; the least delay from a filed pulse to a read of its column is 7 cycles, checked in every top-level run; the store-pipeline Murphi model passes with the stage-6 pulse; review rows DR-77, DR-80 to DR-84 | runs/ooc-r12-*.md, runs/fullload-14.md, runs/router-equiv-1.md, doc/design_review.rst |

@@ -27,7 +27,9 @@ and at 102.9 and 101.6 MHz with the old one (target 107); its own placer estimat
 was 83.3 MHz, routed 100.3.
 
 `make gate` passed on the synthesis of 0472129 (key 4193f702b9458e4f, run 45's clone:
-smoke 3,021 s after a 700 s build).
+smoke 3,021 s after a 700 s build) and of 90aaecd (key 7f93aa933176776d, run 48's clone:
+smoke 3,153 s after a 650 s build). `make test` passed all 22 checks on clean clones of
+0472129 and 90aaecd with an empty HOME and CI=true.
 
 ## Legalisation
 

@@ -81,3 +81,5 @@ Release 1.4 has no place-and-route sign-off. No floorplan tried legalises the co
 were not run on it, and doc/io_timing.rst keeps the routed figures of run 35. The next steps
 are to find which cell a stalled seed searches for, and to bring the netlist back towards the
 84 % of release 1.2.
+
+Runs 45 to 48, with the synthesis changes that followed, are in runs/pnr-45-48-release-1.4.md.
