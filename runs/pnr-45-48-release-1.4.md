@@ -21,10 +21,11 @@ scripts now share.
 nextpnr packs each carry chain with a CCU2C of its own at each end, four logic cells a
 chain: the 1,313 chains of run 42's netlist cost 5,254 packed cells beyond their own. The
 limit of 10 bits was taken from synthesis and packing of limits 6, 8, 10, 12, 14 and 18
-(73,740, 73,331, 72,021, 72,010, 72,509 and 72,897 cells). The query unit alone
-(`tools/ooc_query.sh`) routed at 101.0 and 101.9 MHz on seeds 1 and 2 with the new mapping
-and at 102.9 and 101.6 MHz with the old one (target 107); its own placer estimate on seed 1
-was 83.3 MHz, routed 100.3.
+(73,740, 73,331, 72,021, 72,010, 72,509 and 72,897 cells). The query unit alone,
+synthesized as `tools/ooc_query.sh` does with the limit added or left out, routed at 101.0
+and 101.9 MHz on seeds 1 and 2 with the limit and at 102.9 and 101.6 MHz without it (target
+107, missed either way); `tools/ooc_query.sh` of 0472129 itself routed seed 1 at 100.3 MHz,
+where its placer estimate was 83.3.
 
 `make gate` passed on the synthesis of 0472129 (key 4193f702b9458e4f, run 45's clone:
 smoke 3,021 s after a 700 s build) and of 90aaecd (key 7f93aa933176776d, run 48's clone:
