@@ -138,7 +138,7 @@ the SRAM pin registers take 3.063 ns against their bound of 3.00 ns
 ```
 
 The engines' send stage through the multicast's accept into the buffers' write registers
-makes 25 of the 30 worst core groups, from 11.5 to 16.4 ns, with 2.7 ns to the room
+makes 23 of the 30 worst core groups, from 11.5 to 16.4 ns, with 2.7 ns to the room
 registers, 3.0 ns back to the engine's accept and 5.7 ns from there to a buffer. Lane clock
 (10 ns), 16 end pins over the period:
 
