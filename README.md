@@ -146,10 +146,9 @@ After the release, synthesis maps adders and comparators of up to 10 bits to LUT
 (0472129) and builds resets and sets of fewer than 16 flip-flops and enables of fewer than
 4 into the data logic (90aaecd), both in `flow/ecp5_map.ys`. The RTL is unchanged. The
 netlist packs into 73,205 logic cells (87 %) against 75,506, and the flip-flops form 170
-clock and reset sets against 599. Because a tile's flip-flops share one clock and reset net,
-the many small sets left the placer's legalisation searching (doc/floorplan.rst): every
-seed of the flow's floorplan legalises on the new netlist, where run 45 on the netlist of
-0472129 legalised seeds 2 and 3 only. The placer estimates the core at 63 to 66 MHz and the
+clock and reset sets against 599. Every seed of the flow's floorplan legalises on the new
+netlist, where run 45 on the netlist of 0472129 legalised seeds 2 and 3 only; the cause of
+the stalls is in known issue 1. The placer estimates the core at 63 to 66 MHz and the
 lanes at 70 to 81 MHz on it, below their targets, and no run of it had routed when this was
 written (runs/pnr-45-48-release-1.4.md).
 `make gate` passed on both netlists, and `make test` passed all 22 checks on clean clones of
