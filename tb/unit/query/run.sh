@@ -14,7 +14,8 @@ tests=("$@")
 [ ${#tests[@]} -eq 0 ] && tests=(random expiry layer_wait busy_order order_full lane_mask clip cut_edge
                                  slot_rule no_open latency skip_engine skip_buffer late_big lane_cut drop_late drop_closed
                                  drop_parity random@5 slot_rule@1
-                                 window_widen window_edge window_cap window_random close_1 close_2 close_3)
+                                 window_widen window_edge window_cap window_random close_1 close_2 close_3
+                                 hold_ends hold_fill hold_random hold_random@2)
 
 bench_errors='^ERROR'
 bench_notes=''
@@ -27,6 +28,7 @@ for entry in "${tests[@]}"; do
 
   # BUILD, once per read latency, and the window generator and the multicast alone once
   run_args=(+test="$name")
+  log_name=$name
   if [[ "$name" == close_* ]]; then
     latency=close
     bench=tb_multicast_close
@@ -34,6 +36,13 @@ for entry in "${tests[@]}"; do
     bench_params=()
     build_name=close
     run_args=(+seed="${name#close_}")
+  elif [[ "$name" == hold_* ]]; then
+    [[ "$entry" == *@* ]] && run_args+=(+seed="${entry#*@}") && log_name=${entry/@/_seed}
+    latency=hold
+    bench=tb_multicast_hold
+    bench_sources="rtl/jroi_pkg.sv rtl/multicast.sv tb/unit/query/tb_multicast_hold.sv"
+    bench_params=()
+    build_name=hold
   elif [[ "$name" == window_* ]]; then
     latency=window
     bench=tb_window_gen
@@ -55,7 +64,7 @@ for entry in "${tests[@]}"; do
   fi
 
   # RUN
-  log=$out/$name-latency$latency.log
+  log=$out/$log_name-latency$latency.log
   if [ "${built[$latency]}" = ok ]; then
     timeout 600 "$model/$bench" "${run_args[@]}" > "$log" 2>&1
   else
