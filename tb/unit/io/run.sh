@@ -66,6 +66,10 @@ all_tests() {
     run_tb "$source" "${prefix}lane_tx_count_$count_case" tb_lane_tx_count "-GCASE=\"$count_case\"" \
       rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx_count.sv; report $? "${prefix}lane_tx_count_$count_case"
   done
+  for seed in 1 2; do
+    run_tb "$source" "${prefix}lane_tx_credit_$seed" tb_lane_tx_credit "-GSEED=$seed" \
+      rtl/jroi_clocks.sv rtl/stream_slice.sv rtl/lane_tx.sv tb/unit/io/tb_lane_tx_credit.sv; report $? "${prefix}lane_tx_credit_$seed"
+  done
   run_tb "$source" "${prefix}lane_tx_lanes_short" tb_lane_tx_lanes "-GRESET_LENGTH=25.0" "${lanes_files[@]}"; report $? "${prefix}lane_tx_lanes_short"
   run_tb "$source" "${prefix}lane_tx_lanes_split" tb_lane_tx_lanes "-GSPLIT_HEADER=1" "${lanes_files[@]}"; report $? "${prefix}lane_tx_lanes_split"
   for corner in "fast 3.0" "slow 5.0"; do
