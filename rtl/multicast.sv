@@ -64,9 +64,21 @@ module multicast
   // never waits for wires from four buffers across the die. Records never wait for room.
   // A buffer drops a record that finds it nearly full, so only headers and end entries can
   // hold an engine, and they cannot fill a buffer (doc/spec.rst, Truncation).
+  // The accepted entry is registered beside the engine as well, so every wire across the
+  // die to a buffer starts at a flip-flop. The buffers' room margins count this register.
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
     logic [NUM_LANES-1:0] room;
     logic                 room_near [NUM_LANES][2];
+    lane_entry_t          push_entry;
+    logic                 push_half;
+    logic [NUM_LANES-1:0] push_write;
+
+    always_ff @(posedge clk) begin
+      push_entry <= in_entry[engine];
+      push_half  <= in_bank[engine];
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        push_write[lane] <= !rst && in_accept[engine] && in_mask[engine][lane];
+    end
 
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
       always_ff @(posedge clk)
@@ -76,9 +88,9 @@ module multicast
 
       multicast_buffer u_buffer (
         .clk, .rst,
-        .in_entry    (in_entry[engine]),
-        .in_write    (in_accept[engine] && in_mask[engine][lane]),
-        .in_half     (in_bank[engine]),
+        .in_entry    (push_entry),
+        .in_write    (push_write[lane]),
+        .in_half     (push_half),
         .in_room     (buffer_room[engine][lane]),
         .out_entry   (buffer_head[engine][lane]),
         .out_valid   (buffer_valid[engine][lane]),
@@ -301,13 +313,14 @@ module multicast_buffer
   localparam int RECORD_LIMIT = 152;
 
   // A half holds at most this many regions whose end entry waits in its RAM, so that the
-  // end table stays small. The room falls two short of the table, because an end entry that
-  // the engine sent before it fell can still arrive.
+  // end table stays small. The room falls two short of the 32-entry table. Five entries can
+  // still arrive after it falls (see the room below), and at most two of them are end
+  // entries, because the next region's two header entries come between any two of them.
   localparam int END_LIMIT = 30;
 
   // BLOCK RAM
-  // The engine's push is registered here, so the accept that is taken beside the engine
-  // drives only these flops across the die. The read address is registered a cycle after
+  // The engine's push is registered beside the engine and again here, so the wires across
+  // the die run from flip-flop to flip-flop. The read address is registered a cycle after
   // the read is chosen, so that it can sit beside the RAM while the buffer's logic is drawn
   // toward the engines and the lanes, and the read data is registered once more because
   // the inferred RAM has no output register.
@@ -374,10 +387,11 @@ module multicast_buffer
   // write enable keeps its timing.
   assign stage_in = fill_pending ? stage_data : write_entry;
 
-  // Room is kept seven entries short of full because it is registered here and again beside
-  // the engine, the engine's output register may still write in the cycle after it falls,
-  // the push is registered once more at the buffer, and a chosen read reaches the RAM a
-  // cycle later.
+  // Room is kept seven entries short of full. It is registered here and again beside the
+  // engine, so the engine can accept in the cycle that it is taken from and in two more,
+  // behind the two entries already in the push register beside the engine and in the write
+  // register here. A chosen read reaches the RAM a cycle after the read pointer moves, so
+  // at most 248 + 5 + 1 = 254 of the 256 entries are in use.
   for (genvar half = 0; half < 2; half++) begin : g_half
     lane_entry_t stage [8];
     logic [7:0]  stage_end;          // the stage entry at each position is an end entry
@@ -531,6 +545,9 @@ module multicast_buffer
                  stage_level[half]);
         if (end_count > 6'd32 || (end_push && end_count == 6'd32))
           $error("multicast_buffer: half %0d holds more than 32 end entries", half);
+        if (write && write_half == 1'(half) &&
+            10'(9'(wr_ptr[half] - rd_ptr[half])) + 10'(fetch && fetch_half == 1'(half)) >= 10'd256)
+          $error("multicast_buffer: half %0d written over an entry still to be read", half);
         if (close[half] && (swallow[half] || !out_records[half]))
           $error("multicast_buffer: half %0d closed while it offers no record of the region", half);
         if (out_take[half] && !out_valid[half])
