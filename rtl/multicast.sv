@@ -125,6 +125,7 @@ module multicast
     logic [5:0] order_wr, order_rd;
     logic [6:0] order_level;
     logic       order_write, level_up, level_down, space_next;
+    logic [1:0] order_source;          // {engine, bank}
     logic [1:0] current, following;
     logic       current_valid, following_valid, fetch, advance;
     logic       lane_free, take, take_end, region_done;
@@ -142,7 +143,17 @@ module multicast
     // engines, so they still reach the buffers and the lane drains. The source of the next region
     // is fetched ahead into a register, so that the end of a region moves it to the current
     // one without the memory read or the pointer compare in that path.
-    assign order_write = order_push && order_mask[lane];
+    // The push is registered beside each lane's counters, so that the mask from the dispatch
+    // only drives flip-flops. A level of 59 leaves out the dispatches of five cycles: those
+    // in this register and in the dispatch's push register, the dispatch of the same cycle,
+    // and two more that order_room and its copy at the dispatch still let through. Each
+    // engine is loaded at most every third cycle, so four of them are pushes at most, and
+    // the level stays at 59 + 4 = 63 or below.
+    always_ff @(posedge clk) begin
+      order_write  <= !rst && order_push && order_mask[lane];
+      order_source <= {order_engine, order_bank};
+    end
+
     assign fetch = order_level != 7'd0 && !following_valid;
 
     // ORDER SPACE
@@ -238,7 +249,7 @@ module multicast
     always_ff @(posedge clk) begin
       count_turn <= !rst && |counts && !count_now;
       if (order_write)
-        order_mem[order_wr] <= {order_engine, order_bank};
+        order_mem[order_wr] <= order_source;
       if (fetch)
         following <= order_mem[order_rd];
       if (advance)
