@@ -64,9 +64,21 @@ module multicast
   // never waits for wires from four buffers across the die. Records never wait for room.
   // A buffer drops a record that finds it nearly full, so only headers and end entries can
   // hold an engine, and they cannot fill a buffer (doc/spec.rst, Truncation).
+  // The accepted entry is registered beside the engine as well, so every wire across the
+  // die to a buffer starts at a flip-flop. The buffers' room margins count this register.
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
     logic [NUM_LANES-1:0] room;
     logic                 room_near [NUM_LANES][2];
+    lane_entry_t          push_entry;
+    logic                 push_half;
+    logic [NUM_LANES-1:0] push_write;
+
+    always_ff @(posedge clk) begin
+      push_entry <= in_entry[engine];
+      push_half  <= in_bank[engine];
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        push_write[lane] <= !rst && in_accept[engine] && in_mask[engine][lane];
+    end
 
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
       always_ff @(posedge clk)
@@ -76,9 +88,9 @@ module multicast
 
       multicast_buffer u_buffer (
         .clk, .rst,
-        .in_entry    (in_entry[engine]),
-        .in_write    (in_accept[engine] && in_mask[engine][lane]),
-        .in_half     (in_bank[engine]),
+        .in_entry    (push_entry),
+        .in_write    (push_write[lane]),
+        .in_half     (push_half),
         .in_room     (buffer_room[engine][lane]),
         .out_entry   (buffer_head[engine][lane]),
         .out_valid   (buffer_valid[engine][lane]),
@@ -113,6 +125,7 @@ module multicast
     logic [5:0] order_wr, order_rd;
     logic [6:0] order_level;
     logic       order_write, level_up, level_down, space_next;
+    logic [1:0] order_source;          // {engine, bank}
     logic [1:0] current, following;
     logic       current_valid, following_valid, fetch, advance;
     logic       lane_free, take, take_end, region_done;
@@ -130,7 +143,17 @@ module multicast
     // engines, so they still reach the buffers and the lane drains. The source of the next region
     // is fetched ahead into a register, so that the end of a region moves it to the current
     // one without the memory read or the pointer compare in that path.
-    assign order_write = order_push && order_mask[lane];
+    // The push is registered beside each lane's counters, so that the mask from the dispatch
+    // only drives flip-flops. A level of 59 leaves out the dispatches of five cycles: those
+    // in this register and in the dispatch's push register, the dispatch of the same cycle,
+    // and two more that order_room and its copy at the dispatch still let through. Each
+    // engine is loaded at most every third cycle, so four of them are pushes at most, and
+    // the level stays at 59 + 4 = 63 or below.
+    always_ff @(posedge clk) begin
+      order_write  <= !rst && order_push && order_mask[lane];
+      order_source <= {order_engine, order_bank};
+    end
+
     assign fetch = order_level != 7'd0 && !following_valid;
 
     // ORDER SPACE
@@ -226,7 +249,7 @@ module multicast
     always_ff @(posedge clk) begin
       count_turn <= !rst && |counts && !count_now;
       if (order_write)
-        order_mem[order_wr] <= {order_engine, order_bank};
+        order_mem[order_wr] <= order_source;
       if (fetch)
         following <= order_mem[order_rd];
       if (advance)
@@ -301,13 +324,14 @@ module multicast_buffer
   localparam int RECORD_LIMIT = 152;
 
   // A half holds at most this many regions whose end entry waits in its RAM, so that the
-  // end table stays small. The room falls two short of the table, because an end entry that
-  // the engine sent before it fell can still arrive.
+  // end table stays small. The room falls two short of the 32-entry table. Five entries can
+  // still arrive after it falls (see the room below), and at most two of them are end
+  // entries, because the next region's two header entries come between any two of them.
   localparam int END_LIMIT = 30;
 
   // BLOCK RAM
-  // The engine's push is registered here, so the accept that is taken beside the engine
-  // drives only these flops across the die. The read address is registered a cycle after
+  // The engine's push is registered beside the engine and again here, so the wires across
+  // the die run from flip-flop to flip-flop. The read address is registered a cycle after
   // the read is chosen, so that it can sit beside the RAM while the buffer's logic is drawn
   // toward the engines and the lanes, and the read data is registered once more because
   // the inferred RAM has no output register.
@@ -374,10 +398,11 @@ module multicast_buffer
   // write enable keeps its timing.
   assign stage_in = fill_pending ? stage_data : write_entry;
 
-  // Room is kept seven entries short of full because it is registered here and again beside
-  // the engine, the engine's output register may still write in the cycle after it falls,
-  // the push is registered once more at the buffer, and a chosen read reaches the RAM a
-  // cycle later.
+  // Room is kept seven entries short of full. It is registered here and again beside the
+  // engine, so the engine can accept in the cycle that it is taken from and in two more,
+  // behind the two entries already in the push register beside the engine and in the write
+  // register here. A chosen read reaches the RAM a cycle after the read pointer moves, so
+  // at most 248 + 5 + 1 = 254 of the 256 entries are in use.
   for (genvar half = 0; half < 2; half++) begin : g_half
     lane_entry_t stage [8];
     logic [7:0]  stage_end;          // the stage entry at each position is an end entry
@@ -531,6 +556,9 @@ module multicast_buffer
                  stage_level[half]);
         if (end_count > 6'd32 || (end_push && end_count == 6'd32))
           $error("multicast_buffer: half %0d holds more than 32 end entries", half);
+        if (write && write_half == 1'(half) &&
+            10'(9'(wr_ptr[half] - rd_ptr[half])) + 10'(fetch && fetch_half == 1'(half)) >= 10'd256)
+          $error("multicast_buffer: half %0d written over an entry still to be read", half);
         if (close[half] && (swallow[half] || !out_records[half]))
           $error("multicast_buffer: half %0d closed while it offers no record of the region", half);
         if (out_take[half] && !out_valid[half])
