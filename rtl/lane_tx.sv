@@ -198,18 +198,27 @@ module lane_tx
   end
 
   logic ev_region, ev_record, ev_long, ev_truncated;
+  logic [10:0] drop_pending;          // records dropped by the entry taken, none unless 0 to 255
   logic [7:0] ev_dropped;             // records dropped, here or before the queue
   logic [9:0] credit;                 // records sent by closed regions whose count is to come
-  logic [7:0] credit_used;
+  logic [10:0] count_excess, count_left;
   logic rst_counters_core;
 
   cdc_sync_reset u_rst_counters (.clk(clk_lane), .rst_in(rst_core), .rst_out(rst_counters_core));
 
-  assign credit_used = credit < 10'(entry_dropped) ? credit[7:0] : entry_dropped;
+  // A count entry takes what it can from the credit and drops the rest. Count entries can be
+  // taken on consecutive cycles, so the credit is settled in the cycle of the take, from the
+  // sign of one subtraction, and the drops go out a cycle later from drop_pending. Every
+  // drop takes that extra cycle, so no two meet in ev_dropped.
+  assign count_excess = 11'(entry_dropped) - 11'(credit);
+  assign count_left   = 11'(credit) - 11'(entry_dropped);
+
+  always_ff @(posedge clk_lane)
+    ev_dropped <= drop_pending[10:8] != 3'd0 ? 8'd0 : drop_pending[7:0];
 
   always_ff @(posedge clk_lane) begin
     {ev_region, ev_record, ev_long, ev_truncated} <= '0;
-    ev_dropped <= '0;
+    drop_pending <= '0;
     if (rst_lane) begin
       out_count <= '0;
       out_empty <= 1'b1;
@@ -255,20 +264,20 @@ module lane_tx
             ev_long <= entry_long;
           end else begin
             truncated <= 1'b1;
-            ev_dropped <= 8'd1;
+            drop_pending <= 11'd1;
           end
         end
         if (entry_end && in_region) begin
           in_region <= 1'b0;
           ev_region <= 1'b1;
           ev_truncated <= truncated || entry_cut;
-          ev_dropped <= entry_dropped;
-          if (entry_closed && credit < 10'h3FF - 10'(records_queued))
+          drop_pending <= 11'(entry_dropped);
+          if (entry_closed && credit < {2'b11, ~records_queued})
             credit <= credit + 10'(records_queued);
         end
         if (entry_count) begin
-          ev_dropped <= entry_dropped - credit_used;
-          credit <= credit - 10'(credit_used);
+          drop_pending <= count_excess;
+          credit <= count_left[10] ? 10'd0 : count_left[9:0];
         end
       end
     end
