@@ -591,7 +591,7 @@ module jroi_core
 
   // The mux is split by register group, and each group is registered before the final
   // choice, so no read path crosses the die in one cycle. read_addr is held for the whole
-  // READ_WAIT, and the deepest group takes five cycles of it, so the stages change nothing.
+  // READ_WAIT, and every group takes five cycles of it, so the stages change nothing.
   logic [31:0] misc_value, link_value, layer_value, lane_value;
   logic [31:0] misc_value_q, link_value_q, layer_value_q, lane_value_q;
 
@@ -605,47 +605,56 @@ module jroi_core
     seed_status <= {seed_clock_present, seed_link_up};
   end
 
-  always_comb begin
-    misc_value = '0;
-    case (read_addr)
-      16'h0000: misc_value = 32'h4A52_4F49;
-      16'h0001: misc_value = VERSION;
-      16'h0002: misc_value = control;
-      16'h0003: misc_value = 32'(status_word);
-      16'h0005: misc_value = 32'(filing_event);
-      16'h0006: misc_value = build_id;
-      16'h0010: misc_value = cnt_events;
-      16'h0011: misc_value = cnt_events_incomplete;
-      16'h0012: misc_value = cnt_events_dropped;
-      16'h0020: misc_value = mask_shadow[0];
-      16'h0021: misc_value = mask_shadow[1];
-      16'h0022: misc_value = mask_shadow[2];
-      16'h0023: misc_value = mask_shadow[3];
-      16'h0024: misc_value = mask_shadow[4];
-      16'h0025: misc_value = mask_shadow[5];
-      16'h0026: misc_value = mask_shadow[6];
-      16'h0027: misc_value = mask_shadow[7];
-      16'h0029: misc_value = mask_event;
-      16'h0180: misc_value = 32'(seed_status);
-      16'h0181: misc_value = seed_cnt_seeds;
-      16'h0182: misc_value = seed_cnt_parity;
-      16'h0183: misc_value = seed_cnt_marker;
-      16'h0184: misc_value = cnt_expired;
-      16'h0185: misc_value = cnt_no_lane;
-      16'h0186: misc_value = seed_cnt_framing;
-      16'h0187: misc_value = seed_cnt_clock;
-      16'h0188: misc_value = seed_cnt_drops;
-      16'h0189: misc_value = seed_eye;
-      default: ;
-    endcase
+  // Every group takes its own copy of the address and decodes it into a one-hot choice of
+  // its registers a cycle later, so the pick is an AND-OR of registers with no address logic
+  // in front. The copies are identical and are kept from merging in synthesis. read_addr is
+  // held for the whole read (read_wait), so the choice lags the address by two cycles.
+
+  // Miscellaneous registers, in three groups: identity and event counters, masks, seed
+  // receiver
+  localparam int MISC_COUNT = 28;
+  localparam int MISC_FIRST [4] = '{0, 9, 18, MISC_COUNT};
+  localparam logic [15:0] MISC_ADDRESS [MISC_COUNT] = '{
+    16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0005, 16'h0006, 16'h0010, 16'h0011, 16'h0012,
+    16'h0020, 16'h0021, 16'h0022, 16'h0023, 16'h0024, 16'h0025, 16'h0026, 16'h0027, 16'h0029,
+    16'h0180, 16'h0181, 16'h0182, 16'h0183, 16'h0184, 16'h0185, 16'h0186, 16'h0187, 16'h0188,
+    16'h0189};
+  logic [31:0] misc_register [MISC_COUNT];
+  logic [31:0] misc_pick [3];
+
+  assign misc_register = '{
+    32'h4A52_4F49, VERSION, control, 32'(status_word), 32'(filing_event), build_id,
+    cnt_events, cnt_events_incomplete, cnt_events_dropped,
+    mask_shadow[0], mask_shadow[1], mask_shadow[2], mask_shadow[3], mask_shadow[4],
+    mask_shadow[5], mask_shadow[6], mask_shadow[7], mask_event,
+    32'(seed_status), seed_cnt_seeds, seed_cnt_parity, seed_cnt_marker, cnt_expired,
+    cnt_no_lane, seed_cnt_framing, seed_cnt_clock, seed_cnt_drops, seed_eye};
+
+  for (genvar g = 0; g < 3; g++) begin : g_misc_read
+    localparam int FIRST = MISC_FIRST[g];
+    localparam int SIZE  = MISC_FIRST[g + 1] - MISC_FIRST[g];
+    logic [15:0]     address_copy;
+    logic [SIZE-1:0] choose;
+
+    always_ff @(posedge clk) begin
+      address_copy <= read_addr;
+      for (int k = 0; k < SIZE; k++)
+        choose[k] <= address_copy == MISC_ADDRESS[FIRST + k];
+    end
+
+    always_ff @(posedge clk) begin
+      logic [31:0] picked;
+      picked = '0;
+      for (int k = 0; k < SIZE; k++)
+        picked = picked | ({32{choose[k]}} & misc_register[FIRST + k]);
+      misc_pick[g] <= picked;
+    end
   end
 
-  // Links and layers are picked per unit first, so that each unit's choice is made beside
-  // it and only one word a unit travels. Every unit takes its own copy of the address and
-  // decodes it into a one-hot choice of its registers a cycle later, so the pick is an
-  // AND-OR of local registers with no address logic in front. The copies are identical and
-  // are kept from merging in synthesis. read_addr is held for the whole read (read_wait),
-  // so the choice lags the address by two cycles as the select flag did.
+  assign misc_value = misc_pick[0] | misc_pick[1] | misc_pick[2];
+
+  // Links, layers and lanes are picked per unit first, so that each unit's choice is made
+  // beside it and only one word a unit travels.
   logic [31:0] link_pick  [NUM_LINKS];
   logic [31:0] layer_pick [NUM_LAYERS];
 
@@ -737,12 +746,24 @@ module jroi_core
       layer_value = layer_value | layer_pick[i];
   end
 
+  logic [17:0] lane_pick [NUM_LANES];
+
+  for (genvar i = 0; i < NUM_LANES; i++) begin : g_lane_read
+    logic [15:0] address_copy;
+    logic [1:0]  choose;
+
+    always_ff @(posedge clk) begin
+      address_copy <= read_addr;
+      choose[0] <= address_copy == 16'(16'h0300 + 16 * i);
+      choose[1] <= address_copy == 16'(16'h0301 + 16 * i);
+      lane_pick[i] <= ({18{choose[0]}} & reg_lane_lo[i]) | ({18{choose[1]}} & reg_lane_hi[i]);
+    end
+  end
+
   always_comb begin
     lane_value = '0;
-    for (int i = 0; i < NUM_LANES; i++) begin
-      if (read_addr == 16'(16'h0300 + 16 * i)) lane_value = 32'(reg_lane_lo[i]);
-      if (read_addr == 16'(16'h0301 + 16 * i)) lane_value = 32'(reg_lane_hi[i]);
-    end
+    for (int i = 0; i < NUM_LANES; i++)
+      lane_value = lane_value | 32'(lane_pick[i]);
   end
 
   always_ff @(posedge clk) begin
