@@ -201,7 +201,8 @@ module lane_tx
   logic [10:0] drop_pending;          // records dropped by the entry taken, none unless 0 to 255
   logic [7:0] ev_dropped;             // records dropped, here or before the queue
   logic [9:0] credit;                 // records sent by closed regions whose count is to come
-  logic [10:0] count_excess, count_left;
+  logic [10:0] count_excess, count_left, credit_sum;
+  logic credit_room;
   logic rst_counters_core;
 
   cdc_sync_reset u_rst_counters (.clk(clk_lane), .rst_in(rst_core), .rst_out(rst_counters_core));
@@ -212,6 +213,10 @@ module lane_tx
   // drop takes that extra cycle, so no two meet in ev_dropped.
   assign count_excess = 11'(entry_dropped) - 11'(credit);
   assign count_left   = 11'(credit) - 11'(entry_dropped);
+
+  // A closed region adds its records unless the sum would reach 3FFh
+  assign credit_sum  = 11'(credit) + 11'(records_queued);
+  assign credit_room = credit_sum < 11'h3FF;
 
   always_ff @(posedge clk_lane)
     ev_dropped <= drop_pending[10:8] != 3'd0 ? 8'd0 : drop_pending[7:0];
@@ -272,8 +277,7 @@ module lane_tx
           ev_region <= 1'b1;
           ev_truncated <= truncated || entry_cut;
           drop_pending <= 11'(entry_dropped);
-          if (entry_closed && credit < {2'b11, ~records_queued})
-            credit <= credit + 10'(records_queued);
+          if (entry_closed && credit_room) credit <= 10'(credit_sum);
         end
         if (entry_count) begin
           drop_pending <= count_excess;
