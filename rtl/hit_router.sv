@@ -748,18 +748,36 @@ module hit_router
   logic [EVENT_BITS-1:0]  filed_next  [NUM_LAYERS];  // event of the layer's next filed pulse
   logic [EVENT_BITS-1:0]  filed_after [NUM_LAYERS];  // filed_next + 1
   logic [NUM_COLUMNS-1:0] filed_match [NUM_LAYERS];  // filed_next is the event of that column
-  logic [EVENT_BITS-1:0]  column_next [NUM_COLUMNS]; // column_event after this cycle's open
+  logic [NUM_COLUMNS-1:0] column_opens;              // this cycle's open writes that column
 
-  always_comb
+  // Both candidates are compared with every column and with next_event, and the filed pulse,
+  // priming and the open only pick among the results. keep holds the compares apart, because
+  // synthesis otherwise shares one compare behind a multiplexer of its operands and puts those
+  // late signals at the head of the compare.
+  (* keep *) logic [NUM_COLUMNS-1:0] stay_column [NUM_LAYERS];  // filed_next is the column's event
+  (* keep *) logic [NUM_COLUMNS-1:0] step_column [NUM_LAYERS];  // filed_after is the column's event
+  (* keep *) logic [NUM_LAYERS-1:0]  stay_opening;              // filed_next is next_event
+  (* keep *) logic [NUM_LAYERS-1:0]  step_opening;              // filed_after is next_event
+
+  always_comb begin
     for (int c = 0; c < NUM_COLUMNS; c++)
-      column_next[c] = open_event && next_event[1:0] == 2'(c) ? next_event : column_event[c];
+      column_opens[c] = open_event && next_event[1:0] == 2'(c);
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      for (int c = 0; c < NUM_COLUMNS; c++) begin
+        stay_column[l][c] = filed_next[l][1:0] == 2'(c) && column_event[c] == filed_next[l];
+        step_column[l][c] = filed_after[l][1:0] == 2'(c) && column_event[c] == filed_after[l];
+      end
+      stay_opening[l] = next_event == filed_next[l];
+      step_opening[l] = next_event == filed_after[l];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < NUM_LAYERS; l++) begin
       logic [NUM_COLUMNS-1:0] match_stay, match_step;
       for (int c = 0; c < NUM_COLUMNS; c++) begin
-        match_stay[c] = filed_next[l][1:0] == 2'(c) && column_next[c] == filed_next[l];
-        match_step[c] = filed_after[l][1:0] == 2'(c) && column_next[c] == filed_after[l];
+        match_stay[c] = column_opens[c] ? stay_opening[l] : stay_column[l][c];
+        match_step[c] = column_opens[c] ? step_opening[l] : step_column[l][c];
       end
       if (priming) begin
         filed_next[l]  <= prime_event;
