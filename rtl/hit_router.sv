@@ -477,6 +477,8 @@ module hit_router
   logic [NUM_LINKS-1:0]  layer_pending [NUM_LAYERS];  // expected, in LINK_MASK, not finished
   logic [NUM_LINKS-1:0]  request [NUM_LAYERS];
   logic [NUM_LAYERS-1:0] hit_at_head;    // a link head holds a hit for the layer, in any mode
+  logic [NUM_LAYERS-1:0] layer_scrub;    // sequence_state is SEQ_SCRUB
+  logic [NUM_LAYERS-1:0] layer_filing;   // filing_active
 
   always_comb
     for (int l = 0; l < NUM_LAYERS; l++) begin
@@ -490,10 +492,10 @@ module hit_router
   always_comb
     for (int l = 0; l < NUM_LAYERS; l++) begin
       logic waiting;
-      waiting = lag_one[l] && filing_active
+      waiting = lag_one[l] && layer_filing[l]
                 && (expected & layer_link_mask[l] & ~finished & ~end_good) != '0;
-      marker_now[l]  = marker_lag[l] != '0 && !waiting && sequence_state != SEQ_SCRUB;
-      release_now[l] = lag_one[l] && filing_active && sequence_state != SEQ_SCRUB
+      marker_now[l]  = marker_lag[l] != '0 && !waiting && !layer_scrub[l];
+      release_now[l] = lag_one[l] && layer_filing[l] && !layer_scrub[l]
                        && (layer_pending[l] & ~end_good) == '0 && !hit_at_head[l];
     end
 
@@ -922,6 +924,34 @@ module hit_router
       accept         <= 1'b0;
     end
   end
+
+  // LAYER COPIES
+  // The release and the marker wait of each layer read copies of the scrub state and of
+  // filing_active, set from the same next-state terms, so that each copy can be placed beside
+  // its layer's marker logic. keep stops Yosys from merging them.
+  for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_copy
+    logic scrub_copy, filing_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      scrub_copy  <= rst || sequence_state == SEQ_DRAIN && all_filed && !filing_active;
+      filing_copy <= !rst && (open_event || filing_active && !event_done);
+    end
+
+    assign layer_scrub[l]  = scrub_copy;
+    assign layer_filing[l] = filing_copy;
+  end
+
+`ifndef SYNTHESIS
+  logic copies_loaded = 1'b0;
+
+  always_ff @(posedge clk) begin
+    copies_loaded <= 1'b1;
+    for (int l = 0; l < NUM_LAYERS; l++)
+      if (copies_loaded && (layer_scrub[l] !== (sequence_state == SEQ_SCRUB)
+                            || layer_filing[l] !== filing_active))
+        $error("hit_router: state copies of layer %0d differ from the sequencer", l);
+  end
+`endif
 
   // COUNTERS
   // Each count is enabled by a registered flag, and saturation is a flag set on the step to
