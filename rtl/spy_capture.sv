@@ -394,6 +394,21 @@ module spy_capture
     logic [STREAM_BITS-1:0] fifo_head, far_data;
     logic       fifo_empty, slice_ready, slice_valid;
     logic       far_valid, far_ready;
+    logic       merge_clearing;           // the source's clearing, for the slice beside the merger
+
+    // The source's own copy sits beside its tap, across the die from the merger, so the
+    // merger's slice takes a copy of its own. keep stops Yosys from merging the two.
+    (* keep *) always_ff @(posedge clk) merge_clearing <= flush_next;
+
+`ifndef SYNTHESIS
+    logic clocked = 1'b0;                 // both copies have been loaded
+
+    always_ff @(posedge clk) begin
+      clocked <= 1'b1;
+      if (clocked && merge_clearing !== stream_flush[s])
+        $error("spy_capture: merger copy of the flush of stream %0d differs from its source's", s);
+    end
+`endif
 
     spy_fifo #(.WIDTH(STREAM_BITS), .DEPTH_LOG2(DEPTH_LOG2)) u_fifo (
       .clk        (clk),
@@ -419,7 +434,7 @@ module spy_capture
 
     stream_slice #(.WIDTH(STREAM_BITS)) u_merge_slice (
       .clk       (clk),
-      .rst       (rst || stream_flush[s]),
+      .rst       (rst || merge_clearing),
       .in_data   (far_data),
       .in_valid  (far_valid),
       .in_ready  (far_ready),
