@@ -477,6 +477,8 @@ module hit_router
   logic [NUM_LINKS-1:0]  layer_pending [NUM_LAYERS];  // expected, in LINK_MASK, not finished
   logic [NUM_LINKS-1:0]  request [NUM_LAYERS];
   logic [NUM_LAYERS-1:0] hit_at_head;    // a link head holds a hit for the layer, in any mode
+  logic [NUM_LAYERS-1:0] layer_scrub;    // sequence_state is SEQ_SCRUB
+  logic [NUM_LAYERS-1:0] layer_filing;   // filing_active
 
   always_comb
     for (int l = 0; l < NUM_LAYERS; l++) begin
@@ -490,10 +492,10 @@ module hit_router
   always_comb
     for (int l = 0; l < NUM_LAYERS; l++) begin
       logic waiting;
-      waiting = lag_one[l] && filing_active
+      waiting = lag_one[l] && layer_filing[l]
                 && (expected & layer_link_mask[l] & ~finished & ~end_good) != '0;
-      marker_now[l]  = marker_lag[l] != '0 && !waiting && sequence_state != SEQ_SCRUB;
-      release_now[l] = lag_one[l] && filing_active && sequence_state != SEQ_SCRUB
+      marker_now[l]  = marker_lag[l] != '0 && !waiting && !layer_scrub[l];
+      release_now[l] = lag_one[l] && layer_filing[l] && !layer_scrub[l]
                        && (layer_pending[l] & ~end_good) == '0 && !hit_at_head[l];
     end
 
@@ -748,18 +750,36 @@ module hit_router
   logic [EVENT_BITS-1:0]  filed_next  [NUM_LAYERS];  // event of the layer's next filed pulse
   logic [EVENT_BITS-1:0]  filed_after [NUM_LAYERS];  // filed_next + 1
   logic [NUM_COLUMNS-1:0] filed_match [NUM_LAYERS];  // filed_next is the event of that column
-  logic [EVENT_BITS-1:0]  column_next [NUM_COLUMNS]; // column_event after this cycle's open
+  logic [NUM_COLUMNS-1:0] column_opens;              // this cycle's open writes that column
 
-  always_comb
+  // Both candidates are compared with every column and with next_event, and the filed pulse,
+  // priming and the open only pick among the results. keep holds the compares apart, because
+  // synthesis otherwise shares one compare behind a multiplexer of its operands and puts those
+  // late signals at the head of the compare.
+  (* keep *) logic [NUM_COLUMNS-1:0] stay_column [NUM_LAYERS];  // filed_next is the column's event
+  (* keep *) logic [NUM_COLUMNS-1:0] step_column [NUM_LAYERS];  // filed_after is the column's event
+  (* keep *) logic [NUM_LAYERS-1:0]  stay_opening;              // filed_next is next_event
+  (* keep *) logic [NUM_LAYERS-1:0]  step_opening;              // filed_after is next_event
+
+  always_comb begin
     for (int c = 0; c < NUM_COLUMNS; c++)
-      column_next[c] = open_event && next_event[1:0] == 2'(c) ? next_event : column_event[c];
+      column_opens[c] = open_event && next_event[1:0] == 2'(c);
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      for (int c = 0; c < NUM_COLUMNS; c++) begin
+        stay_column[l][c] = filed_next[l][1:0] == 2'(c) && column_event[c] == filed_next[l];
+        step_column[l][c] = filed_after[l][1:0] == 2'(c) && column_event[c] == filed_after[l];
+      end
+      stay_opening[l] = next_event == filed_next[l];
+      step_opening[l] = next_event == filed_after[l];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < NUM_LAYERS; l++) begin
       logic [NUM_COLUMNS-1:0] match_stay, match_step;
       for (int c = 0; c < NUM_COLUMNS; c++) begin
-        match_stay[c] = filed_next[l][1:0] == 2'(c) && column_next[c] == filed_next[l];
-        match_step[c] = filed_after[l][1:0] == 2'(c) && column_next[c] == filed_after[l];
+        match_stay[c] = column_opens[c] ? stay_opening[l] : stay_column[l][c];
+        match_step[c] = column_opens[c] ? step_opening[l] : step_column[l][c];
       end
       if (priming) begin
         filed_next[l]  <= prime_event;
@@ -904,6 +924,34 @@ module hit_router
       accept         <= 1'b0;
     end
   end
+
+  // LAYER COPIES
+  // The release and the marker wait of each layer read copies of the scrub state and of
+  // filing_active, set from the same next-state terms, so that each copy can be placed beside
+  // its layer's marker logic. keep stops Yosys from merging them.
+  for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_copy
+    logic scrub_copy, filing_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      scrub_copy  <= rst || sequence_state == SEQ_DRAIN && all_filed && !filing_active;
+      filing_copy <= !rst && (open_event || filing_active && !event_done);
+    end
+
+    assign layer_scrub[l]  = scrub_copy;
+    assign layer_filing[l] = filing_copy;
+  end
+
+`ifndef SYNTHESIS
+  logic copies_loaded = 1'b0;
+
+  always_ff @(posedge clk) begin
+    copies_loaded <= 1'b1;
+    for (int l = 0; l < NUM_LAYERS; l++)
+      if (copies_loaded && (layer_scrub[l] !== (sequence_state == SEQ_SCRUB)
+                            || layer_filing[l] !== filing_active))
+        $error("hit_router: state copies of layer %0d differ from the sequencer", l);
+  end
+`endif
 
   // COUNTERS
   // Each count is enabled by a registered flag, and saturation is a flag set on the step to
