@@ -368,7 +368,7 @@ configuration mode, the flash part and the loader are left to the board. Bank 8 
 design pin. The committed seed's bitstream is the one to load. After configuration the
 host configures the design over Ethernet:
 
-1. Read ``ID`` (0000h, 4A524F49h), ``VERSION`` (0001h, 00010004h for version 1.4) and
+1. Read ``ID`` (0000h, 4A524F49h), ``VERSION`` (0001h, 00010005h for version 1.5) and
    ``BUILD`` (0006h). BUILD must equal the value that the flow printed for the bitstream
    (``check_build: PASS``).
 2. Wait until ``STATUS`` (0003h) bits 6..0 are set and bit 7 is clear, which takes up to

@@ -602,7 +602,7 @@ They take the core reset through a reset synchronizer and also clear on a lane r
    * - 0001h
      - VERSION
      - RO
-     - 00010004h (1.4), major in bits 31..16, minor in bits 15..0
+     - 00010005h (1.5), major in bits 31..16, minor in bits 15..0
    * - 0002h
      - CONTROL
      - RW 0

@@ -311,7 +311,7 @@ within the runner's time-out, or the last line is not ``TB PASS``.
    * - Table backdoor
      - The sampled table entries read back through the bus equal ``config.txt``.
    * - Identity
-     - After ID, VERSION must read ``TB_VERSION`` of the testbench (00010004h) and BUILD the value that the testbench gives
+     - After ID, VERSION must read ``TB_VERSION`` of the testbench (00010005h) and BUILD the value that the testbench gives
        ``jroi_top`` (A5C30F81h). The gate-level run only reports BUILD, which carries the
        flow's value.
    * - Counters

@@ -51,7 +51,7 @@ and the PHY has a link.
 1. Send an ARP request for the board's address, or enter a static ARP entry.
 2. Read ``ID`` (0000h), which returns 4A524F49h, ``VERSION`` (0001h) and ``BUILD``
    (0006h). VERSION holds the major version in bits 31..16 and the minor version in bits
-   15..0, so 00010004h is version 1.4. BUILD is the first 32 bits of the SHA-256 of the RTL
+   15..0, so 00010005h is version 1.5. BUILD is the first 32 bits of the SHA-256 of the RTL
    sources, set by the flow at synthesis, and tells which sources the bitstream was built
    from. It is 5BA15FF3h for the sources of 09f5f31.
 3. Read ``STATUS`` (0003h) until bits 6..0 are all set and bit 7 is clear: both PLLs

@@ -579,7 +579,7 @@ module jroi_core
   // A bin-base table port refreshes its read data at least once in 16 cycles, so every
   // access is answered a fixed READ_WAIT cycles after its request reaches the bus copies.
   localparam int READ_WAIT = 24;
-  localparam logic [31:0] VERSION = {16'd1, 16'd4};     // major, minor
+  localparam logic [31:0] VERSION = {16'd1, 16'd5};     // major, minor
 
   // A named net, so that the flow can find the value in the netlist
   logic [31:0] build_id;

@@ -12,7 +12,7 @@ module tb_top;
   localparam real SEED_OFFSET_NS = 30.0;
   localparam int  BUS_TIMEOUT = 1000;        // eth_clk cycles, above the 256-cycle bus time-out
   localparam logic [31:0] TB_BUILD_ID = 32'hA5C3_0F81;  // BUILD of the RTL runs
-  localparam logic [31:0] TB_VERSION = 32'h0001_0004;   // expected VERSION
+  localparam logic [31:0] TB_VERSION = 32'h0001_0005;   // expected VERSION
 
   // PINS
   logic        clk_machine = 1'b0;

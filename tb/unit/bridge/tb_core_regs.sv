@@ -130,7 +130,7 @@ module tb_core_regs
     value = '0;
     case (address)
       16'h0000: value = 32'h4A52_4F49;
-      16'h0001: value = 32'h0001_0004;
+      16'h0001: value = 32'h0001_0005;
       16'h0002: value = control;
       16'h0003: value = {22'd0, 1'b0, control[0], 1'b0, seed_link_up, link_up, seed_pll_lock, main_pll_lock};
       16'h0005: value = event_word;
