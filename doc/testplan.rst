@@ -2316,8 +2316,8 @@ Hit router miter
 ----------------
 
 ``tools/router_equiv.sh`` checks that the hit router gives the same outputs in every cycle
-as the router of a reference revision (``--ref``, default f3e5124, the RTL before the
-arbitration cut). It takes ``hit_router.sv``, ``router_input.sv`` and ``router_skid.sv`` of
+as the router of a reference revision (``--ref``, default a7bf6ce, the release 1.4 RTL
+before the register copies of release 1.5). It takes ``hit_router.sv``, ``router_input.sv`` and ``router_skid.sv`` of
 that revision with ``git show``, renames their modules with a ``_ref`` suffix and builds
 them with the present ones into ``tb/unit/front/tb_router_equiv.sv``. Both routers get the
 same inputs, and all 37 output ports (624 bits) are compared between the clock edges of

@@ -2,7 +2,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-reference=f3e5124
+reference=a7bf6ce
 design=$root/rtl
 cycles=1000000
 fault_cycles=1000000
