@@ -1012,8 +1012,11 @@ Seeds, regions and the deadline
 - Each layer of an engine keeps the passing records in a 16-entry FIFO and issues a read
   only while the FIFO has room for two entries of every read still in flight, so a layer
   whose records are not taken slows its own reads and never loses a record.
-- Each lane keeps the order of up to 64 regions. Dispatch waits while a lane has 60 regions
-  that it has not started.
+- Each lane keeps the order of its regions in a 64-entry memory. Dispatch waits while a
+  lane's memory holds 60 regions. The count reaches the dispatch five cycles late, and an
+  engine is loaded at most every third cycle, so at most four regions are dispatched in
+  those cycles and a memory that still showed 59 holds at most 63. With the region fetched
+  ahead and the one being sent, a lane has at most 65 regions dispatched and not finished.
 - Records never wait for a buffer. A header or end entry waits while a buffer of its lane
   mask is within seven entries of full, which it never is in use (Truncation), so output
   never holds an engine's reads and never the hit input.
@@ -1085,12 +1088,14 @@ flight have arrived (three core cycles at most), and the read pointer then moves
 region's end entry in the RAM, or onto the write pointer while the engine has not written
 it. Entries read after the move are dropped up to the end entry. Each half keeps the RAM
 address of every end entry that it holds, in a table of 32. A header or end entry waits
-while a half holds 30 of them. The banks of an engine take turns, so a half gets at most 31
-of a lane's 62 regions, and the wait can come only within a region or two of the lane
-order's own limit. The next
-region of the same half therefore waits at most for the
-reads in flight, the move, and the reads of the end entry and its own entries, about ten
-core cycles. Next regions in other halves do not wait at all.
+while a half holds 30 of them. At most five entries can still arrive after the room falls,
+and at most two of them are end entries, because the two header entries of the next region
+come between any two, so the table never overflows. The banks of an engine take turns, but
+when the engine's regions alternate between two lanes every region of a lane goes to one
+half. That half can then meet the wait with 30 of its lane's regions, well below the lane
+order's limit. The next region of the same half waits at most for the reads in flight, the
+move, and the reads of the end entry and its own entries, about ten core cycles. Next
+regions in other halves do not wait at all.
 
 Every end entry of an engine carries the number of records of the region that passed the
 cut, sent or dropped by the engine. The lane transmitter counts the records of the region that it takes from its queue,
@@ -2593,11 +2598,13 @@ FIFO depths
   arrive while the two engines answer the 20 seeds at six cycles each. The seed
   receiver's FIFO (32), the seed queue (16), the window generator (2) and the pool (8) hold
   them, so records are never dropped for want of an open, although the queue can fill.
-  Output stalls dispatch only while a lane is held in reset long enough for its order of
-  62 regions to fill (below), so we expect ``DROPS`` to count only then.
+  Output stalls dispatch only while a lane is held in reset long enough for its region
+  order to fill (below), so we expect ``DROPS`` to count only then.
 - Lane buffer half: 256 entries. Records stop at 152 (Truncation), and the rest holds the
-  header and end entries of the regions waiting for the lane. Its end-entry table holds 32
-  addresses, and 30 waiting end entries hold the engine.
+  header and end entries of the regions waiting for the lane. The room for header and end
+  entries falls at 249 entries, and the entries that can still arrive after it falls keep
+  at most 254 in use. Its end-entry table holds 32 addresses, and 30 waiting end entries
+  hold the engine.
 - Lane queue: 12 entries in use of its 512. That covers the crossing's round trip of about
   seven core cycles and the close of a late region, so the next header is normally queued
   before the lane transmitter has dropped the late region's queued records.
@@ -2628,9 +2635,11 @@ FIFO depths
 
 The host holds the lanes in reset by writing ``RESET`` bit 6 again within 512 ns, and then
 nothing leaves the lane buffers. Records do not hold the engines (Truncation), so the
-engines go on until the lane order is full. A lane holds 62 regions that it has not
-finished, one in the multicast's output register, one fetched ahead and 60 in its order
-memory, and dispatch then waits. The pool takes eight seeds, and from the first seed that
+engines go on until the lane order is full. Dispatch waits once a lane holds 62 regions
+that it has not finished: the one that it is sending, one fetched ahead and 60 in its order
+memory. Up to three more can follow from dispatches that the wait has not yet stopped
+(Seeds, regions and the deadline), which only delays the first drop, so the table counts
+62. The pool takes eight seeds, and from the first seed that
 finds the pool full the window generator, the seed queue, the register slice in front of it
 and the seed receiver's FIFO hold 52 records. Every later record is dropped and counted
 until the lanes return. When every seed has the held lane in its mask, at four seeds and a
@@ -2641,7 +2650,7 @@ marker a slot, the FIFO is full after 28 slots of seeds:
 
    * - Quantity
      - Value
-   * - Regions of a lane before dispatch waits
+   * - Regions of a lane before dispatch waits, least
      - 62
    * - Seeds in the pool
      - 8
