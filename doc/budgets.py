@@ -279,13 +279,13 @@ def derive(params, widths, ports, formats, rtl, device):
         raise CheckError("DEADLINE_TICKS in the package is not 2 us of lane cycles")
     lane_to_core = core_mhz / lane_mhz
     ns_per_core = 1e3 / core_mhz
-    # Built figures. Core cycles of the query side from the latency test of tb/unit/query
-    # (least and most), and the least seed-to-header and trailer-to-header times at the pins
-    # from full_load_120 of make fullload.
+    # Built figures of release 1.5. Core cycles of the query side from the latency test of
+    # tb/unit/query (least and most), and the least seed-to-header and trailer-to-header
+    # times at the pins from full_load_120 of make fullload.
     step = {"window": 25, "window_least": 19, "pool": 3, "header": 4, "header_least": 3,
-            "to_lane": 3, "period": 26, "end": 50}
-    seed_to_header_ns = 588.8
-    trailer_to_header_ns = 499.1
+            "to_lane": 4, "period": 26, "end": 50}
+    seed_to_header_ns = 601.3
+    trailer_to_header_ns = 511.4
     seed_to_header = seed_to_header_ns / ns_per_core
     trailer_to_header = trailer_to_header_ns / ns_per_core
     core_least = step["window_least"] + step["pool"] + step["header_least"] + step["to_lane"]
@@ -409,19 +409,24 @@ def derive(params, widths, ports, formats, rtl, device):
     query_core = step_11["pool"] + step_11["header_least"] + step_11["to_lane"]
     steps_11 = ([to_converter_ns / ns_per_core, converter_steps] + [c for _, c in unit_steps]
                 + [query_core, after_ready - query_core])
-    # Release 1.2: the trailer probe's steps on the least path of full_load_120, printed to
+    # Release 1.5: the trailer probe's steps on the least path of full_load_120, printed to
     # 0.1 cycle, so their sum may differ from the least time by the rounding of two steps.
-    steps_12 = [6.5, 5.0, 1.0, 0.0, 1.0, 1.0, 10.0, 1.0, 8.0, 6.4]
-    if abs(sum(steps_12) - trailer_to_header) > 0.1:
-        raise CheckError(f"the trailer probe's steps add up to {sum(steps_12):.1f} core cycles, "
+    steps_15 = [6.5, 5.0, 1.0, 0.0, 1.0, 1.0, 10.0, 1.0, 9.0, 6.4]
+    if abs(sum(steps_15) - trailer_to_header) > 0.1:
+        raise CheckError(f"the trailer probe's steps add up to {sum(steps_15):.1f} core cycles, "
                          f"the least trailer-to-header time is {trailer_to_header:.1f}")
+    # On the directed path the event table turns ready a cycle after the pool entry would.
+    query_directed = step["pool"] - 1 + step["header_least"] + step["to_lane"]
+    if steps_15[-2] != query_directed:
+        raise CheckError(f"the trailer probe times the query side at {steps_15[-2]:.1f} core cycles, "
+                         f"the latency test's steps give {query_directed}")
     step_names = (["Link receiver and link FIFO, pins to the converter input", "Local-to-global converter"]
                   + [name for name, _ in unit_steps]
                   + ["Seed pool, engine and engine output to the lane port",
                      "Lane transmitter and its crossing to the header at the pins"])
     tables["Trailer to header by unit"] = {
-        "header": ["Unit and step (core cycles)", "Release 1.1", "Release 1.2"],
-        "rows": [[name, num(old, 1), num(new, 1)] for name, old, new in zip(step_names, steps_11, steps_12)]
+        "header": ["Unit and step (core cycles)", "Release 1.1", "Release 1.5"],
+        "rows": [[name, num(old, 1), num(new, 1)] for name, old, new in zip(step_names, steps_11, steps_15)]
                 + [["Total, least", num(trailer_to_header_11, 1), num(trailer_to_header, 1)]],
     }
     available = deadline_core - region - stamp

@@ -1075,7 +1075,7 @@ leave in time.
 - A buffer half drops a record that finds 152 entries ahead of it, and the rest of that
   region's records in the half. The lane takes at most one entry a core cycle, so the
   record could leave no sooner than 1.9 us after it was written, and it was written well
-  after its seed arrived (588.8 ns at least in full_load_120). The argument needs the
+  after its seed arrived (601.3 ns at least in full_load_120). The argument needs the
   entries ahead to leave one a cycle. While a lane is held in reset for microseconds, its halves
   fill with regions that are closed quickly after the reset, so a record written
   during the hold can be dropped although it could have left. Such a region counts as one
@@ -1128,7 +1128,7 @@ on its lane, because the budget fits that case.
    * - Quantity
      - Value
    * - Slack of a seed after its complete event (lane cycles)
-     - 60.4
+     - 59.1
 
 
 Resets
@@ -1419,12 +1419,11 @@ last record at the lane pins. Every term below is a built figure. The steps of t
 side are measured in core cycles by the latency test of tb/unit/query, which spaces its
 seeds so that no step waits for another seed and prints the least and the most of each
 step. The seed receiver, the lane transmitter and their crossings are the rest of the least
-seed-to-header time that the top-level testbench reports at the pins. The query-side steps
-are those of the RTL of commit a3a002c from its latency test, in which the lane buffer's
-direct write has taken 4 cycles out of the step from the engine output to the lane port
-(runs/ooc-r12-query.md). The least seed-to-header time (588.8 ns) and trailer-to-header time
-(499.1 ns) are those of full_load_120 in ``make fullload`` on the release 1.2 RTL of 451a0d1
-(runs/fullload-14.md), the least over the four lanes.
+seed-to-header time that the top-level testbench reports at the pins. The figures are
+those of the release 1.5 RTL (b9cae9f): the query-side steps from
+``bash tb/unit/query/run.sh latency``, and the least seed-to-header time (601.3 ns) and
+trailer-to-header time (511.4 ns) of full_load_120 in ``make fullload``, the least over the
+four lanes.
 
 The release 1.1 column of the trailer-to-header analysis by unit, the E+4 hold and the
 scrubber keep the figures of release 1.1, taken with 7 cycles from the engine output to the
@@ -1448,7 +1447,7 @@ after the filing changes of that record).
      - 3 to 4
      - tb/unit/query latency
    * - Engine output to the lane port
-     - 3
+     - 4
      - tb/unit/query latency
    * - Engine period, full window
      - 26
@@ -1457,10 +1456,10 @@ after the filing changes of that record).
      - 50
      - tb/unit/query latency
    * - Seed to region header at the pins, least
-     - 47.1
+     - 48.1
      - full_load_120
    * - Last trailer to region header at the pins, least
-     - 39.9
+     - 40.9
      - full_load_120
 
 An engine takes its next seed 26 cycles after the last, with eight bins a layer: eight reads
@@ -1508,9 +1507,9 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 4.0
      - 4.0
    * - Engine output to the lane port
-     - 3.0
-     - 3.0
-     - 3.0
+     - 4.0
+     - 4.0
+     - 4.0
    * - Region header and 30 short records
      - 52.0
      - 52.0
@@ -1520,17 +1519,17 @@ engine periods. Where a step has a least and a most figure, the budget takes the
      - 5.6
      - 5.6
    * - Total
-     - 111.7
-     - 157.7
-     - 163.7
+     - 112.7
+     - 158.7
+     - 164.7
    * - Deadline
      - 160.0
      - 160.0
      - 160.0
    * - Slack
-     - 48.3
-     - 2.3
-     - -3.7
+     - 47.3
+     - 1.3
+     - -4.7
 
 .. list-table:: Own-slot wait
    :header-rows: 1
@@ -1542,21 +1541,21 @@ engine periods. Where a step has a least and a most figure, the budget takes the
    * - Trailer of a 47-hit link complete at the pins (ns)
      - 980
    * - Region header after the seed (core cycles)
-     - 100.1
+     - 101.1
    * - Slack with records sent while the engine reads (core cycles)
-     - 2.3
+     - 1.3
    * - Short records cut at the deadline in that case
      - 0
 
 We draw three conclusions from these tables:
 
-- A seed that arrives after its event is complete fits with about 46 core cycles, 57 lane
+- A seed that arrives after its event is complete fits with about 47 core cycles, 59 lane
   cycles, to spare for other regions on its lane.
-- An own-slot seed behind a full link now fits on an idle lane with 2.3 core cycles to
+- An own-slot seed behind a full link fits on an idle lane with 1.3 core cycles to
   spare, where release 1.1 lost about 11 of 30 short records. The full-load sweep measures
   this (DR-3). Its stimulus completes an own-slot event 90 ns later than this case, and
   there the region has room for 26 short records (Delivered records).
-- A seed behind the released seeds of an own-slot event loses about four records in the
+- A seed behind the released seeds of an own-slot event loses about three records in the
   worst case. With in-order dispatch the same seed waited for the release itself (DR-18).
 
 Trailer to header
@@ -1564,10 +1563,10 @@ Trailer to header
 
 The trailer-to-header time runs from the last bit of an event's last trailer at the pins to
 the header of a region of that event at the lane pins. The table gives it by unit on the
-least path of full_load_120. The release 1.2 column is the report of the trailer probe
+least path of full_load_120. The release 1.5 column is the report of the trailer probe
 (Trailer-to-header cuts) in ``python3 tools/run_tb.py --plusarg +trailer_probe`` with the
-other plusargs of ``make fullload``, on that target's full_load_120 at b560b64, whose RTL is
-that of release 1.2. The release 1.1 column was measured with a filing monitor in a copy of
+other plusargs of ``make fullload``, on that target's full_load_120 at b9cae9f. The release
+1.1 column was measured with a filing monitor in a copy of
 the RTL (runs/fullload-10.md). There the core steps are whole cycles, the first step is what
 the trailer takes to reach the converter, and the last two are the query side from its
 latency test and the rest of the least figure.
@@ -1577,7 +1576,7 @@ latency test and the rest of the least figure.
 
    * - Unit and step (core cycles)
      - Release 1.1
-     - Release 1.2
+     - Release 1.5
    * - Link receiver and link FIFO, pins to the converter input
      - 10.1
      - 6.5
@@ -1604,15 +1603,15 @@ latency test and the rest of the least figure.
      - 1.0
    * - Seed pool, engine and engine output to the lane port
      - 13.0
-     - 8.0
+     - 9.0
    * - Lane transmitter and its crossing to the header at the pins
      - 7.8
      - 6.4
    * - Total, least
      - 58.9
-     - 39.9
+     - 40.9
 
-In release 1.2 the trailer, and the marker that it releases, take these steps:
+In release 1.5 the trailer, and the marker that it releases, take these steps:
 
 - The trailer reaches the converter input 6.5 cycles after its last bit. The core side of
   the link FIFO finds a word from the Gray write pointer, and while its block RAM stage is
@@ -1629,8 +1628,9 @@ In release 1.2 the trailer, and the marker that it releases, take these steps:
   last write, 10 cycles after the marker leaves the layer FIFO.
 - The pulse sets the column's ready bit in the event table in the next cycle, through a
   compare that the router makes a cycle ahead on its own registers.
-- The seed pool, the engine and the engine output take 8 cycles to the lane port, and the
-  lane transmitter and its crossing the remaining 6.4 to the header at the pins.
+- The seed pool, the engine and the engine output take 9 cycles to the lane port (Query
+  side), and the lane transmitter and its crossing the remaining 6.4 to the header at the
+  pins.
 
 The least is close to the usual time. Over the 250 own-slot events of full_load_120 the
 probe's spread report gives 513.3 ns at the median, 565.3 ns at the 90 % point and 768.4 ns
@@ -1661,7 +1661,7 @@ In release 1.1, of the 119.1 cycles from the seed to the region header, 59.2 cam
 requirements' timing and 59.9 from the design, about half each. The requirements' timing
 takes 59.2 of the 102.4 cycles that the region's header has, so the trailer-to-header time
 had to fall from 58.9 to 42.2 cycles (527.5 ns) for a region of 30 short records to fit on
-an idle lane. Release 1.2 gives 39.9 cycles in full_load_120 and 40.6 on own_slot_47. At
+an idle lane. Release 1.5 gives 40.9 cycles in full_load_120 and 42.2 on own_slot_47. At
 766.4 ns (61.3 cycles) before the filing changes of release 1.1 the region was 19.1 cycles
 over, and after them the seeds of their own slot still lost 1,465 of 1,613 regions in
 full_load_120, against 1,530 before (runs/fullload-10.md).
@@ -1699,7 +1699,7 @@ total only when it holds in every layer.
 
    * - Unit and step (core cycles)
      - Release 1.1
-     - Release 1.2
+     - Release 1.5
    * - Link receiver and link FIFO, pins to the converter input
      - 10.2
      - 6.2
@@ -1726,22 +1726,25 @@ total only when it holds in every layer.
      - 1.0
    * - Seed pool, engine and engine output to the lane port
      - 12.0
-     - 8.0
+     - 9.0
    * - Lane transmitter and its crossing to the header at the pins
      - 8.8
-     - 6.4
+     - 7.0
    * - Total, least (ns)
      - 59.0 (737.7)
-     - 40.6 (507.7)
+     - 42.2 (527.7)
    * - Expected records sent
      - 82 of 168
-     - 164 of 168
+     - 162 of 168
 
-The release 1.2 column comes from the same command on the RTL of 451a0d1, with every cut of
-the parts below in place. The goal of 42.2 cycles is met with 1.6 to spare. The filed pulse
-now reaches the event table in one cycle, because the router no longer registers
-``layer_filed`` at its boundary. Two of the eight regions are still truncated, and the
-own-slot case of the Latency budget now fits with 2.3 cycles.
+The release 1.5 column comes from the same command at b9cae9f, with every cut of the parts
+below in place. The filed pulse reaches the event table in one cycle, because the router no
+longer registers ``layer_filed`` at its boundary. The push register beside the engines
+(Query side) adds a cycle to the query side, and the header then meets a later lane clock
+edge, so the lane step is 7.0 cycles where the Lane transmitter section counts 6.4. The
+total of 527.7 ns misses the goal of 527.5 ns by 0.2 ns, and two of the eight regions are
+truncated. The own-slot case of the Latency budget, which takes the least time of
+full_load_120, fits with 1.3 cycles.
 
 The release 1.1 total is 0.1 cycle (1.3 ns) above the 58.9 cycles of full_load_120 in that
 release. The 28 core cycles from the converter input to the complete event and the 20.8
@@ -2078,7 +2081,7 @@ seed's event ready.
    * - Step
      - Registers on the path
      - Release 1.1
-     - Release 1.2
+     - Release 1.5
    * - Event table to dispatch
      - ``status_read``, ``pick_entry``
      - 2
@@ -2088,9 +2091,9 @@ seed's event ready.
      - 3
      - 3
    * - Engine output to the lane buffer
-     - buffer write register
+     - push register beside the engine (``push_entry``), buffer write register
      - 1
-     - 1
+     - 2
    * - Lane buffer, block RAM and read pipeline
      - RAM write, ``fetch``, ``read_data``, ``stage_data``
      - 4
@@ -2102,7 +2105,7 @@ seed's event ready.
    * - Total
      -
      - 12
-     - 8
+     - 9
 
 We cut the block RAM out of the path of an entry that finds its half of the lane buffer
 empty. The RAM, its registered read address and its two read data registers let a half hold
@@ -2122,10 +2125,15 @@ nothing, so these four registers only delay it. The cut is safe for these reason
 - Room is still taken from the RAM pointers alone, and entries in the output stage were
   never counted, so the room seen by the engine is unchanged or larger.
 - The lane's take still sees only the stage level, which is a register, and the engine's
-  accept still drives only the write register. The stage write data gains a 2:1
+  accept drives only registers. The stage write data gains a 2:1
   multiplexer between two registers, and no path of runs/query-top-paths-01.md becomes
   longer. The shared multiplexer costs about 50 LUTs a buffer, half of what one for each
   half would cost.
+
+The engine's accepted push is registered beside the engine (``push_entry``, ``push_half``,
+``push_write``) and again at each buffer, so every wire across the die from an engine to
+its four buffers runs from flip-flop to flip-flop. That costs one cycle on every entry,
+and the room margin of a half counts the extra entry in flight (FIFO depths).
 
 We also offered the header's low word in the engine's load cycle, built from the
 dispatcher's load registers, which saved the cycle in which the engine only moves the seed
@@ -2139,10 +2147,8 @@ context (``engine_ready_near`` to ``pick_expired``, 9.21 ns of 9.35 ns on seed 5
 these cuts), so the event table's ready bits are not brought into the pick, and the step
 from the event table to dispatch stays at 2 cycles.
 
-After the cut the trailer probe on own_slot_47 (``python3 tools/run_tb.py own_slot_47`` at
-f52870c) times the query side at 8.0 cycles, against 12.0 on release 1.1, and the whole
-trailer-to-header time at 55.0 cycles (687.7 ns). Every other step of the case is
-unchanged, and 68 of the 168 expected records are not sent, against 86.
+The trailer probe on own_slot_47 (``python3 tools/run_tb.py own_slot_47`` at b9cae9f) times
+the query side at 9.0 cycles, against 12.0 on release 1.1, which agrees with the table.
 
 Lane transmitter
 ^^^^^^^^^^^^^^^^
@@ -2297,8 +2303,8 @@ the own-slot case of the budget has 740 ns (Own-slot wait).
 The forced loss comes from two sources. An own-slot region waits for its event's hits, which
 arrive over the slot, and some lane slots carry more than 1,600 bits, so a region waits for
 the regions ahead of it. Everything else that the testbench finds missing is the design
-loss. The tables give both full-load runs of ``make fullload`` at 5faaca9, whose RTL is that
-of release 1.2 and whose figures are those of runs/fullload-14.md. The forced loss is from
+loss. The tables give both full-load runs of ``make fullload`` at b9cae9f, whose RTL is that
+of release 1.5. The forced loss is from
 ``jroi_model delivery full_load_120 --seed 120`` and ``full_load_140 --seed 140`` of the
 same commit, which the target also runs. Release 1.1 delivered 80.59 and 79.90 % in total
 on the same stimulus (runs/fullload-13.md).
@@ -2315,39 +2321,39 @@ on the same stimulus (runs/fullload-13.md).
      - Truncated regions
    * - 0
      - 30,647
-     - 22,351
-     - 72.93
+     - 23,077
+     - 75.30
      - 1,083
-     - 7,213
-     - 779 of 1,600
+     - 6,487
+     - 764 of 1,600
    * - 1
      - 31,309
-     - 30,002
-     - 95.83
+     - 30,204
+     - 96.47
      - 265
-     - 1,042
-     - 134 of 1,652
+     - 840
+     - 122 of 1,652
    * - 2
      - 32,043
-     - 30,147
-     - 94.08
+     - 30,372
+     - 94.79
      - 293
-     - 1,603
-     - 206 of 1,673
+     - 1,378
+     - 195 of 1,673
    * - 3
      - 32,275
-     - 30,370
-     - 94.10
+     - 30,667
+     - 95.02
      - 345
-     - 1,560
-     - 181 of 1,658
+     - 1,263
+     - 166 of 1,658
    * - Total
      - 126,274
-     - 112,870
-     - 89.38
+     - 114,320
+     - 90.53
      - 1,986
-     - 11,418
-     - 1,300 of 6,583
+     - 9,968
+     - 1,247 of 6,583
 
 .. list-table:: Delivered records at 140 hits
    :header-rows: 1
@@ -2361,48 +2367,48 @@ on the same stimulus (runs/fullload-13.md).
      - Truncated regions
    * - 0
      - 32,124
-     - 22,428
-     - 69.82
+     - 23,340
+     - 72.66
      - 1,274
-     - 8,422
-     - 889 of 1,621
+     - 7,510
+     - 865 of 1,621
    * - 1
      - 32,364
-     - 30,762
-     - 95.05
+     - 30,941
+     - 95.60
      - 222
-     - 1,380
-     - 164 of 1,621
+     - 1,201
+     - 155 of 1,621
    * - 2
      - 32,509
-     - 30,898
-     - 95.04
+     - 31,088
+     - 95.63
      - 212
-     - 1,399
-     - 173 of 1,637
+     - 1,209
+     - 164 of 1,637
    * - 3
      - 33,454
-     - 31,585
-     - 94.41
+     - 31,822
+     - 95.12
      - 322
-     - 1,547
-     - 186 of 1,662
+     - 1,310
+     - 166 of 1,662
    * - Total
      - 130,451
-     - 115,673
-     - 88.67
+     - 117,191
+     - 89.84
      - 2,030
-     - 12,748
-     - 1,412 of 6,541
+     - 11,230
+     - 1,350 of 6,541
 
 With no latency of its own the design would deliver 98.43 % of the records at 120 hits and
 98.44 % at 140, and own-slot seeds 96.47 % and 96.03 %. We read the tables as follows:
 
-- The design's latency makes 85 % of the loss at 120 hits and 86 % at 140. Own-slot seeds
-  lose the most, 27 % of their records at 120 hits against 3.5 % forced, because the
+- The design's latency makes 83 % of the loss at 120 hits and 85 % at 140. Own-slot seeds
+  lose the most, 25 % of their records at 120 hits against 3.5 % forced, because the
   trailer-to-header time follows the whole slot of arrivals.
-- Seeds one to three slots late still lose 4 to 6 %, against at most about 1 % forced.
-  Their regions start at least the seed-to-header time (588.8 ns) after the seed, and a
+- Seeds one to three slots late still lose 3.5 to 5.2 %, against at most about 1 % forced.
+  Their regions start at least the seed-to-header time (601.3 ns) after the seed, and a
   lane whose slot is full then has less of the 2 us left for the regions queued behind.
 - Within the simplifications above, the forced loss is what no cut of the design's latency
   can recover. Shortening the trailer-to-header time raises the delay 0 figures, and only a
@@ -2410,13 +2416,13 @@ With no latency of its own the design would deliver 98.43 % of the records at 12
 
 The own-slot budget of the Latency section is set at the review's offsets. The table repeats
 it at those of the full-load stimulus, where the event is complete 90 ns later, with the
-least trailer-to-header time of release 1.2 (499.1 ns in full_load_120) and the header's
+least trailer-to-header time of release 1.5 (511.4 ns in full_load_120) and the header's
 wait for the other bank. The region of the first seed then has room for 26 short records on
 an idle lane, against 31 in the own-slot case and 52 with no latency of the design. Later
 seeds of the slot end 160 ns apart and have room for 8 records more each. A mean own-slot
 region has 19.2 expected records at 120 hits (30,647 over 1,600), so a region of that size
-fits when it has a lane and an engine to itself. The design share at delay 0 (7,213 records
-at 120 hits and 8,422 at 140) therefore falls on regions with more than 26 records, on
+fits when it has a lane and an engine to itself. The design share at delay 0 (6,487 records
+at 120 hits and 7,510 at 140) therefore falls on regions with more than 26 records, on
 events that reach their header later than the least (Trailer to header gives the spread),
 and on regions that wait for an engine or follow another region of their event on the same
 lane, where each 20 ns of the design's latency costs one record. The budget does not split
@@ -2438,16 +2444,16 @@ the share between these causes, and the full-load runs measure it only in total.
      - 740
      - 830
    * - Trailer to header, least, and the header's wait for the other bank (ns)
-     - 511.6
-     - 511.6
+     - 523.9
+     - 523.9
    * - Region header (ns)
      - 50
      - 50
    * - Left for records before the deadline less the stamp margin (ns)
-     - 628.4
-     - 538.4
+     - 616.1
+     - 526.1
    * - Short records that fit
-     - 31
+     - 30
      - 26
    * - Short records that fit with no latency of the design
      - 57
@@ -2469,7 +2475,8 @@ The bound holds only while a region's wait is the engines'. With two hits filed 
 groups in layer 5, full_load_140 needed 740 ns, and reading fewer bins did not lower it
 (runs/fullload-11.md). The two regions that set it were the last of four own-slot regions
 on one lane, behind the records of the three ahead. Dropping layer 5's groups shortens
-those regions, and the runs of the default grid need 630 ns at 120 hits and 610 ns at 140.
+those regions. On the release 1.5 RTL the runs of ``make fullload`` need at most 320 ns at
+120 hits and 290 ns at 140.
 
 .. list-table:: Engine allowance
    :header-rows: 1
