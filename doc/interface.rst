@@ -1002,8 +1002,9 @@ deadline margin that the specification states. No hit record may leave after 2 u
 A truncated region is also refused when its lane was idle between regions for more than
 20 ns after the region could have started. It could start 600 ns after its seed's last bit,
 or at the first region header of its event on any lane if that is later, plus 670 ns for the
-engines. The first term is the seed-to-header latency with a free engine (588.8 ns least in
-full_load_120 with the trailer-to-header cuts, runs/fullload-14.md), and the last is two engine periods and a cycle, derived in
+engines. The first term is 1.3 ns short of the seed-to-header latency with a free engine
+(601.3 ns least in full_load_120 of ``make fullload`` on release 1.5), which the 20 ns idle
+limit covers, and the last is two engine periods and a cycle, derived in
 the specification (Engine allowance). The idle time runs from the end of each trailer to the
 next header, and every idle symbol in it counts, since the lane needs none between two
 queued regions (Output lane). Time in a lane reset, from the RESET write until the reset has
