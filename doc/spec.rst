@@ -1633,8 +1633,8 @@ In release 1.5 the trailer, and the marker that it releases, take these steps:
   pins.
 
 The least is close to the usual time. Over the 250 own-slot events of full_load_120 the
-probe's spread report gives 513.3 ns at the median, 565.3 ns at the 90 % point and 768.4 ns
-at most, and 533.9, 579.2 and 787.0 ns in full_load_140 (the same command at 5faaca9).
+probe's spread report gives 528.8 ns at the median, 573.9 ns at the 90 % point and 693.0 ns
+at most, and 541.4, 585.1 and 707.0 ns in full_load_140 (the same command).
 
 An own-slot seed loses records because its event is complete only after its hits have
 arrived, over the slot, and then the trailer-to-header time passes. The table splits the
