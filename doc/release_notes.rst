@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Version 1.5
+-----------
+
+Version 1.5 is the RTL of version 1.4 with timing cuts only, on the same pins and clocks. It
+adds no function and keeps every repair of versions 1.3 and 1.4, so the deadline, the lane
+format and load, the bin store's capacity and the 2 us rule are those of version 1.4.
+VERSION reads 00010005h, and BUILD 54CE5013h for the sources of b9cae9f, which is the
+release RTL. Synthesis uses the mapping of ``flow/ecp5_map.ys`` that followed version 1.4.
+The cuts aim at the worst paths of the version 1.4 netlist, those of the routed seed 3 of
+run 46 and the placer's paths of run 48 (runs/pnr-45-48-release-1.4.md).
+
+- **Multicast.** Each engine's accepted push is registered beside the engine, so the wire
+  to each lane buffer starts at a flip-flop and an entry reaches its lane buffer one core
+  cycle later. The buffers' room and end-table margins are derived again for the extra
+  entry (249 and 30 kept), and an assertion checks that no write lands on an entry still
+  to be read. Each lane registers the dispatch's order push and its source beside its
+  order counters, so ``load_mask`` drives only flip-flops.
+- **Lane transmitter.** Every drop count goes out a lane cycle later through
+  ``drop_pending``, and the count credit settles from one subtraction. The closed region's
+  credit add and its 3FFh check come from one 11-bit sum, so no compare and subtract chain
+  sits before ``ev_dropped`` or ``credit``.
+- **Core register reads.** The misc group (three sub-groups) and the lane group take
+  address copies and registered one-hot choices like the link and layer groups, so no
+  address decode sits in front of ``misc_value_q`` or ``lane_value_q``.
+- **Hit router.** The filed pulse, ``priming`` and the open pick use separate compares of
+  ``filed_next`` and ``filed_after`` with each column and with ``next_event``, so they
+  reach ``filed_match`` through two LUTs. Each layer's release and marker wait read their
+  own copies of the scrub state and ``filing_active``, registered from the same next-state
+  terms, which a simulation check holds equal to the shared ones. ``tools/router_equiv.sh``
+  now compares the router with that of a7bf6ce, the version 1.4 router.
+- **Spy capture.** The slice beside the merger takes its reset from a flush copy of its
+  own instead of the source's clearing copy beside the tap, and a simulation check holds
+  the two equal.
+- **Tests.** The query unit runs the multicast with lanes held not ready (hold_ends,
+  hold_fill, hold_random), the I/O unit checks ``DROPPED`` against an entry-by-entry model
+  with out-of-order counts, pooled credit, late regions and resets between
+  (lane_tx_credit_1 and lane_tx_credit_2), and the bridge unit reads the core's registers
+  through the core bridge (regs_misc_back_to_back, regs_misc_spaced).
+
+<<FIGURE: place and route of version 1.5, run 50: `make full` from a clean clone of COMMIT, logic cells, each seed's clocks, hold, crossing rows, routed I/O rows, sign-off line, run record>>
+
+<<FIGURE: make gate, make fullload and make test on version 1.5: clone or commit, synthesis key, delivered % and truncated regions, checks and listed misses, top-level runs and line coverage>>
+
+What is open for version 1.5 is in the README's known issues, first among them the
+place-and-route sign-off (known issue 1).
+
 Version 1.4
 -----------
 
@@ -27,12 +73,50 @@ or the placement did not anneal (runs/release-1.4.md).
   the seed receiver and the hit link receivers pass their own reset (reset_board_seed,
   reset_core_seed, I/O unit event_count).
 
+The two repairs are review rows DR-96 and DR-97, and each top-level case named above fails
+on the version 1.3 RTL. The query unit run passes 26 of 26 on b59a61d with the drop cases
+drop_late, drop_closed and drop_parity and skip_engine a listed miss, and the query side
+alone gives 104.1 and 104.6 MHz on seeds 1 and 2 (runs/ooc-r14-query.md).
+
+Run 42 (``make full`` from a clean clone of 8f813d6) takes 75,506 of the 83,640 logic cells
+(90 %), and its logic legalisation stalled on seeds 2, 3 and 4, while seed 1 was still
+routing when the record was written. Run 43, with the layer
+logic cut around the link boxes, legalised every seed and made no progress in the annealing
+after it, and run 44, with the layer logic in columns 21 to 105, stalled on every seed. With
+the flow's layer logic region, the larger rectangle clear of the link boxes, a place-only
+try of run 42's netlist legalised seeds 1 and 3 and stalled on seeds 2 and 4
+(runs/release-1.4.md). On run 42's clone ``make gate`` passed (synthesis key
+3c4c4fdb75b65dbc, the key of runs 42 to 44, 3,078 s after a 478 s build), and both ``make
+fullload`` runs passed with 90.82 and 90.15 % delivered and 1,189 of 6,583 and 1,304 of
+6,541 regions truncated. ``make test`` passed all 22 checks on a clean clone of b59a61d
+with an empty HOME and CI=true, with the listed misses DR-24, skip_engine,
+lane_overload_slot, lane_overload_slot_3 and reset_eth. Its tb step ran 74 top-level runs,
+71 passing, at 98.4 % line coverage (4,208 of 4,278 lines).
+
 Synthesis of the same RTL changed after the release, with no change to VERSION or BUILD:
 adders and comparators of up to 10 bits are LUT logic, and synchronous resets and sets of
 fewer than 16 flip-flops and clock enables of fewer than 4 are built into the data logic
 (``flow/ecp5_map.ys``). The netlist takes 73,205 logic cells (87 %) instead of 75,506, its
 flip-flops form 170 clock and reset sets instead of 599, and every seed of the flow's
 floorplan legalises on it (runs/pnr-45-48-release-1.4.md).
+
+Run 45, on the netlist with short adders in LUTs alone (0472129, 72,021 cells, 86 %),
+legalised seeds 2 and 3 and stalled on 1 and 4, and after about 10,000 s of routing its
+seeds 2 and 3 still had 43,000 and 36,000 wires overused. Runs 46 and 47, side branches with
+the layer logic in the whole box and with no layer logic box, stalled on seeds 1 and 2 and
+on seeds 2 and 3. Seed 3 of run 46, the only routed seed of these runs, gives the core
+61.1 MHz, the lanes 87.3 MHz and clk_eth 107.1 MHz, and 49 of 50 crossing rows (the SRAM pin
+registers take 3.063 ns against 3.00). Its worst core paths run from the engines' send
+stage through the multicast's accept into the buffers' write registers (up to 16.4 ns, with
+5.7 ns from the accept to a buffer), its worst lane paths through the lane transmitter's
+drop count (``entry_dropped`` and ``credit`` to ``ev_dropped``, 11.5 ns), and its worst
+Ethernet path and several others end at resets of a few flip-flops, which the mapping of
+90aaecd builds into the logic. Run 48 (``make full`` from a clean clone of 90aaecd, 73,205
+cells) legalised all four seeds, with placer estimates of 63 to 66 MHz for the core and 70
+to 81 MHz for the lanes. ``make gate`` passed on the netlists of 0472129 (clone of run 45,
+synthesis key 4193f702b9458e4f, 3,021 s after a 700 s build) and of 90aaecd (clone of run
+48, key 7f93aa933176776d, 3,153 s after a 650 s build), and ``make test`` passed all 22
+checks on clean clones of both with an empty HOME and CI=true.
 
 What is open for version 1.4 is in the README's known issues, first among them the
 place-and-route sign-off (known issue 1) and the lane share of the lanes that take only
@@ -72,6 +156,24 @@ bridge and seed boxes lose the Ethernet and seed clocks (runs/release-1.3.md).
 - **Spy records cut by a core reset.** Such a record ends with a part that carries the last
   and truncated flags (spy_reset_core).
 
+Each top-level case named above fails on the version 1.2 RTL, and lane_overload_four gives
+a lane share of 53.1 %. The multicast unit run passes 24 of 24 on 5729a22 with the close
+cases late_big and lane_cut and the multicast-only random close runs close_1 to close_3, and
+the query side alone gives 104.4 and 106.6 MHz (runs/ooc-r13-query.md).
+
+The netlist takes 74,886 logic cells (89 %). Runs 38 and 41 (``make full`` from clean clones
+of 5729a22 and b29a102, run 41 with carry chains kept in their boxes) stalled in the logic
+legalisation on all four seeds. Runs 39 and 40 on the same netlist without the seed box, and
+run 39 without the bridge box too, legalised on four and one seeds, with the Ethernet and
+seed clocks estimated far below their targets after placement, and were stopped while
+routing. Run 37 on 63912de (92 % of the logic cells) stalled on seeds 2, 4, 5 and 6 of six
+(runs/release-1.3.md). On run 38's clone ``make gate`` passed (synthesis key
+ecb2a1740bfee093, 2,975 s after a 624 s build), and both ``make fullload`` runs passed with
+90.82 and 90.15 % delivered and 1,189 of 6,583 and 1,305 of 6,541 regions truncated.
+``make test`` passed all 22 checks on a clean clone of c741bf2 (the release RTL with its unit
+testbenches) with an empty HOME and CI=true, with the listed misses DR-24 and reset_eth. Its
+tb step ran 66 top-level runs, 65 passing, at 98.4 % line coverage (4,181 of 4,251 lines).
+
 What is open for version 1.3 is in the README's known issues, first among them the
 place-and-route sign-off (known issue 1), the query side's margin (known issue 2) and the
 corners of the close (known issue 18).
@@ -107,10 +209,38 @@ seeds 5, 6 and 7 as well (runs/release-1.2.md).
 
 - **Hit router arbitration.** The arbiters and the release's trailer test read request
   copies kept in each router input buffer, gated by the link's next mode, so a link's mode
-  register feeds only its own link. The first place and route of version 1.2 (run 34) had
-  missed the core at 71.2 and 77.3 MHz on this path (DR-82). The router keeps every output
+  register feeds only its own link. The first place and route of version 1.2 (run 34 on
+  11ff423) had missed the core at 71.2 and 77.3 MHz on this path (DR-82). The router keeps every output
   of the form before the change in every cycle, which a miter run and an ABC proof from an
   all-zero start show (DR-83, runs/router-equiv-1.md).
+
+Run 35 ran the flow's seeds 2, 1, 3 and 4 and seeds 5 to 7 in the same run folder, and its
+``SIGN-OFF PASS`` holds only with seeds 5 to 7. Seed 3 misses the core at 77.6 MHz and the
+lanes at 99.3 MHz, seed 4 the lanes at 97.5 MHz, and seed 1 stalled in the legalisation, so
+on the flow's four seeds only the committed seed meets every clock. The committed seed gives
+clk_fast 270.7 MHz, no seed has a hold violation, and every routed seed has 49 of 49
+crossing rows and every routed I/O row within its budget. The design takes 70,480 (84 %) of
+the 83,640 LUT sites. Routing took 6,317 to 8,832 s and 1.2 to 1.3 million iterations a
+seed, against about 650,000 and 25 minutes in version 1.0, and the cause of the congestion
+was not found. Run 34 had stalled in the legalisation on seeds 3 and 4
+(runs/pnr-34-release-1.2.md). Alone, the query side gives 109.1 and 118.2 MHz on seeds 1
+and 5 (runs/ooc-r12-query.md), the hit router 127.5 and 122.4 MHz after its arbitration cut
+(runs/ooc-r12-router-2.md), the layer store with its counters 133.1 and 132.8 MHz
+(runs/ooc-r12-store.md) and the converter pair 143.9 and 145.8 MHz (runs/ooc-r12-front.md).
+
+On a clean clone of 15588ee ``make tb`` ran 59 top-level runs in 10.7 minutes, 58 passing
+with reset_eth a listed miss, at 98.3 % line coverage (4,040 of 4,108 lines), and ``make
+icarus`` passed. Both ``make fullload`` runs and ``make gate`` (synthesis key
+b4299f61ddaf1c6d, the key of run 35, 1,682 s after a 409 s build) passed on 460cc72, whose
+RTL is that of 15588ee, and ``make gate`` passed on deb482f as well (key 2121f02197a500c5,
+1,758 s after a 341 s build). The full-load runs on 451a0d1 (runs/fullload-14.md) take
+130.4 and 142.2 M hits/s at the pins, deliver 72.93 and 69.82 % for own-slot seeds, need
+270 and 280 ns of the 670 ns engine allowance, truncate 1,300 of 6,583 and 1,412 of 6,541
+regions and send the latest record 1,958.7 ns after its seed, and every occupancy counter
+read is answered within 26 core cycles under the E+4 hold. ``make test`` passed all 22
+checks on a clean clone of 7502da9 (the release RTL with later testbench and document
+changes) with an empty HOME and CI=true, with the listed misses DR-24, lane_tx_lanes_split
+and reset_eth.
 
 What is open for version 1.2 is in the README's known issues, first among them the seeds
 that miss a clock (known issue 1), the thin core and lane margins (known issue 16) and a
@@ -135,7 +265,8 @@ every clock (runs/release-1.1.md).
   read-modify-write pipeline (19 and 17 bits, saturating). The counters are read at
   8000h + 400h * L + 2b + w, and OCCUPANCY_CLEAR (layer offset 15h) clears a layer by a
   sweep. A counter read is answered as every other core register is, because it waits for
-  at most 15 counts (DR-76, DR-78, doc/spec.rst, Bin occupancy counters).
+  at most 15 counts (DR-76, DR-78, doc/spec.rst, Bin occupancy counters). The store with
+  its counters gives 124.4 and 126.1 MHz alone (runs/ooc-store-counters.md).
 - **Timing paths of version 1.0.** The multicast's order room is the AND of four registered
   flags, and the spy capture's merger slices take a pop that reaches no set/reset input
   (runs/core-margin-01.md). In the closing runs the core meets 80 MHz on all six seeds
@@ -150,6 +281,14 @@ every clock (runs/release-1.1.md).
   spurious failing tap inside the seed link's eye, and unit testbenches of the counters and
   the mask. The top-level tables go in by a backdoor except in smoke and host_phy, which
   cut `make tb` from 1,675 s to 335 s at the same line coverage of 98.3 %.
+
+Runs 32 and 33 (``make full`` from clean clones of 4554754) give ``SIGN-OFF PASS``. The
+committed seed 2 (routed in run 33 with a longer time limit) and seeds 3, 4 and 6 meet every
+clock, seeds 1 and 5 miss the lane clock at 99.3 and 96.3 MHz, and every seed has 49 of 49
+crossing rows and every routed I/O row within its budget (runs/release-1.1.md). The design
+takes 68,505 LUT sites. ``make test`` passed all 19 checks on a clean clone of 0a54c48 (the
+release RTL) with an empty HOME and CI=true in 12.8 minutes, ``make icarus`` passed on
+4554754, and ``make gate`` passed on 440e714 (1,877 s after a 612 s build).
 
 What is open for version 1.1 is listed in the README's known issues, first among them the
 slow routing and the lane clock, which seeds 1 and 5 miss.
@@ -370,7 +509,9 @@ Figures
 
 The closing place-and-route run is run 28, ``make full`` from a clean clone of b41958a (RTL
 of 09f5f31) with an empty build folder on seeds 2 (committed), 1, 3 and 4, recorded in
-runs/release-1.0.md. Seeds 5 and 6 ran beside it and meet every clock.
+runs/release-1.0.md. Seeds 5 and 6 ran beside it and meet every clock. Over the five seeds
+that meet every clock the core gives 81.2 to 85.1 MHz, the lanes 101.0 to 121.8 MHz and
+clk_fast 260.3 to 310.5 MHz.
 
 .. list-table:: Place and route, run 28 on b41958a
    :header-rows: 1
