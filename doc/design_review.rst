@@ -1075,9 +1075,10 @@ tests/cases.
        seed counts in ``column_reading``, which keeps the next event out as the order limit
        would. In traffic with the lanes running a half holds a few regions, because the lane
        closes each at its deadline.
-     - The table now holds 32 addresses and the room falls at 30. Engine 0's two halves then
-       hold up to 60 regions of a lane between them, so the hold comes within a region or two
-       of the order limit, and the Truncation section says so. The seed_drops case, which
+     - The table now holds 32 addresses and the room falls at 30. When an engine's regions
+       alternate between two lanes, every region of a lane goes to one half, which then
+       holds the engine at 30 of the lane's regions, below the order limit; the Truncation
+       section says so and the multicast unit case hold_ends reaches it. The seed_drops case, which
        read ``DROPS`` 19 against 17 with the table of 16, passes.
      - Review arithmetic. With lanes stalled for up to 7.5 us, ``tb_multicast_close`` brings
        a half to 14 end entries on 27 of 200 seeds, and the table never passes 16.

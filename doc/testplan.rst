@@ -676,7 +676,7 @@ Cases
    * - ``seed_drops``
      - the lanes held in reset for 33 slots by a RESET write every 400 ns, four seeds a slot.
        Regions of 23 records on lanes 1 and 2 take the lane buffer halves past their record
-       limit, the lane order stops dispatch after 62 regions a lane, later seeds of empty
+       limit, the lane order stops dispatch at 62 to 65 regions a lane, later seeds of empty
        events fill the seed path, and SEED.DROPS (17) and the missing regions must be those
        that the model predicts (spec, FIFO depths)
      - DR-42
