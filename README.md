@@ -110,12 +110,12 @@ record of every figure that is not of release 1.5.
 |---|---|---|
 | Interface, formats, register map | written; VERSION and BUILD identify the release, EYE reports the seed link's eye, INTERLEAVE sets the bin groups | `doc/interface.rst` |
 | Pin and bank plan | frozen at bc84bfc: 165 of 259 I/O, 20 LVDS output pairs on A/B sites | `doc/pinout.rst`, `tools/test_pinplan.sh` 21 of 21, runs/pnr-01-first-full.md |
-| Specification and budgets | written, 189 quoted figures recomputed; trailer-to-header time by unit, budgeted cut by cut before each change (doc/spec.rst, Trailer-to-header cuts): 40.6 core cycles on own_slot_47 from the testbench's trailer probe and 499.1 ns least in full_load_120 on release 1.2 <<FIGURE: trailer-to-header time on own_slot_47 and least in full_load_120 on release 1.5, whose multicast adds a core cycle before the lane buffers>>; delivered records split into the forced and the design's share (Delivered records) | `doc/spec.rst`, `doc/budgets.py`, runs/fullload-14.md |
+| Specification and budgets | written, 189 quoted figures recomputed; trailer-to-header time by unit, budgeted cut by cut before each change (doc/spec.rst, Trailer-to-header cuts): 42.2 core cycles (527.7 ns) on own_slot_47 from the testbench's trailer probe, 0.2 ns over the goal of 527.5 ns (known issue 21), and 511.4 ns least in full_load_120 (release 1.5, b9cae9f); delivered records split into the forced and the design's share (Delivered records) | `doc/spec.rst`, `doc/budgets.py`, runs/fullload-14.md |
 | External interface timing | every term marked as data sheet, design, assumed or routed; SRAM read closes with a part rated for 100 MHz (tKHQV up to 6.2 ns, margins 1.20 and 0.70 ns) on the falling tx_fast edge; seed link sampled at the centre of the eye found by a DELAYF search (margin 0.44 ns); RGMII receive with the PHY's receive clock delay on, DELAYG on the data (0.63 ns); output lanes 0.10 ns; every routed row filled from run 35 seed 2 (release 1.2) and within its budget, `tools/io_budget.py --require-closed` passes; see known issue 5 | `doc/io_timing.rst`, `tools/io_budget.py`, `tools/io_routed.py`, runs/seed-eye-02.md |
 | Bit-exact model | superstrip grid (STRIP_SPLIT 2, 2, 2, 2, 1, 0) with bin groups of two in layer 2 (INTERLEAVE 0, 0, 1, 0, 0, 0); window efficiency over 10,000 events at the lanes' load: 0.99136 dense at 120 hits and 0.99057 at 140, 1.00000 uniform; the 99 % target is met; the lost hits go to bin overflow, 5 of 3.8 million to the trimmed windows over twenty seeds | runs/fullload-11.md, runs/model-load-04.md, runs/model-window-01.md |
 | Protocol models | four Murphi runs pass, eight removed rules each give their counterexample; the store-pipeline model passes with the filed pulse raised in cascade stage 6 | `doc/protocol.rst` |
 | Link receivers, seed receiver, lane transmitters, crossing FIFOs | built; link FIFO fall-through with a Gray empty test, whose RAM data has a LUT RAM crossing row of 15.0 ns; seed link eye search with a DELAYF, lock in up to 94 us, rx_seed 134.1 MHz alone; lane gearbox loaded half a lane period from its launch; lane queue lets in 12 entries, fetches early and sends headers straight from its head; drop count sent a lane cycle late through `drop_pending`, credit settled from one subtraction (release 1.5); event counts take no event while their source domain is in reset; I/O unit run 22 of 22 on b59a61d (release 1.4), among them the SRAM turnaround cases, 135 back-to-back lane regions with record counts in end entries, closed regions and count entries in any order and around both resets, a four-lane run with the lane time wrap, a full queue and resets in mid-region, in which an orphan high header entry starts no region, and the event count bench, whose source clock stops with an event in its register; release 1.5 adds lane_tx_credit_1 and lane_tx_credit_2, `DROPPED` against an entry-by-entry model; I/O skeleton lane clock 129.8, 120.5, 132.6 and 124.9 MHz alone on seeds 1 to 4 with each lane's own timebase copy, hit link clocks below 133.3 MHz (release 1.2, known issue 16); planted faults: see known issue 19 | runs/seed-eye-02.md, runs/ooc-io-02-gearbox-phase.md, runs/ooc-r12-lane-2.md |
-| Converters and hit router | built; bin groups in the converter, whose stage 5 writes into its output FIFO; two hits a layer a cycle into a 16-word buffer; marker loaded at the trailer's pop and straight into an idle router buffer; arbiters read request copies in the input buffers; filed pulse into the event table in one cycle, reaching `filed_match` through separate compares, and each layer's own copies of the scrub state and `filing_active`, checked in simulation against the shared terms (release 1.5); marker time-out that holds until a marker; the front unit script passes 68 of 68, among them 19 for the converter and 19 for the router, whose credit runs fill a layer buffer through its credit, and the front planted-fault run catches 10 of 10 (`tb/unit/front/run.sh faults`, outside `make test`); converter 143.9 and 145.8 MHz and router 127.5 and 122.4 MHz alone on seeds 1 and 2 (release 1.2); `tools/router_equiv.sh` compares the router with that of a7bf6ce (release 1.4) <<FIGURE: tools/router_equiv.sh on the release 1.5 router against a7bf6ce>> | runs/fullload-10.md, runs/model-load-04.md, runs/ooc-r12-front.md, runs/ooc-r12-router-2.md, runs/router-equiv-1.md, DR-82 to DR-84 |
+| Converters and hit router | built; bin groups in the converter, whose stage 5 writes into its output FIFO; two hits a layer a cycle into a 16-word buffer; marker loaded at the trailer's pop and straight into an idle router buffer; arbiters read request copies in the input buffers; filed pulse into the event table in one cycle, reaching `filed_match` through separate compares, and each layer's own copies of the scrub state and `filing_active`, checked in simulation against the shared terms (release 1.5); marker time-out that holds until a marker; the front unit script passes 68 of 68, among them 19 for the converter and 19 for the router, whose credit runs fill a layer buffer through its credit, and the front planted-fault run catches 10 of 10 (`tb/unit/front/run.sh faults`, outside `make test`); converter 143.9 and 145.8 MHz and router 127.5 and 122.4 MHz alone on seeds 1 and 2 (release 1.2); `tools/router_equiv.sh` compares the router with that of a7bf6ce (release 1.4) and finds them equal on two simulated seeds with 8 of 8 planted faults caught, and in an unbounded proof (972 s) with its planted fault caught (runs/release-1.5.md) | runs/fullload-10.md, runs/model-load-04.md, runs/ooc-r12-front.md, runs/ooc-r12-router-2.md, runs/router-equiv-1.md, DR-82 to DR-84 |
 | Layer bin stores | built, 16 slot blocks per layer in READBEFOREWRITE; filed pulse raised in cascade stage 6 and layer FIFO fall-through; the least delay from a filed pulse to a read of its column is 7 cycles, checked in every top-level run; unit testbench 13 of 13; store with its counters 133.1 and 132.8 MHz alone on seeds 1 and 2 (release 1.2) | runs/ooc-store.md, runs/ooc-r12-store.md, DR-77, DR-80, DR-81 |
 | Module hit mask | built (release 1.1): shadow MASK0 to MASK7, one commit from a switch event S on every link, MASKED per link; converter pair 142.4 MHz and `module_mask` 162.2 MHz alone at worst over four seeds; mask unit testbench 30 of 30 with 14 planted faults caught, and 7 more in the front planted-fault run; top-level cases mask_start, mask_commit and mask_reset pass | doc/spec.rst (Module hit mask), DR-79 |
 | Bin occupancy counters | built (release 1.1): one 512 x 36 block RAM a layer, read-modify-write with forwarding, 19 hit and 17 overflow bits; timed alone with the store (row above); counter unit testbench 324 of 324 with 18 planted faults caught; top-level cases occupancy_dense, occupancy_clear and occupancy_reset_read pass | runs/ooc-store-counters.md, doc/spec.rst (Bin occupancy counters), DR-76, DR-78 |
@@ -123,8 +123,8 @@ record of every figure that is not of release 1.5.
 | Ethernet host port and register bus | built; each unit decodes its own registered copy of the bus, and the core's misc and lane groups take registered one-hot choices like the link and layer groups (release 1.5); host port unit 11 of 11, bridge unit 16 of 16 with a stopped target clock, to which release 1.5 adds core register reads through the core bridge (regs_misc_back_to_back, regs_misc_spaced); PHY skew cases at -0.8 and +0.8 ns pass at the top level | `doc/host_protocol.rst`, `doc/testplan.rst` |
 | Spy and SRAM controller | built; a record that starts up to a cycle after a freeze is captured whole or counted, the ring stops at the freeze marker; SRAM pins on tx_fast; a record cut by a core reset ends with a truncated last part; the merger-side capture slice takes its reset from its own flush copy (release 1.5); unit testbench 45 of 45 | runs/spy-freeze-02.md, doc/spy.rst |
 | Top-level testbench | <<FIGURE: top-level testbench on release 1.5, the tb step of `make test` on a clean clone: runs, passes, listed misses, line coverage>>; release 1.4, the tb step of `make test` on a clean clone of b59a61d: 74 runs in Verilator, 71 pass and lane_overload_slot, lane_overload_slot_3 (known issue 20) and reset_eth (known issue 15) are listed misses, line coverage 98.4 % (4,208 of 4,278 lines); the tables go in by a backdoor except in smoke and host_phy (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic is a step of `make test` | `doc/testplan.rst`, runs/release-1.4.md |
-| Gate level | <<FIGURE: `make gate` on the release 1.5 netlist: clone, synthesis key, run time after build time>>; the last recorded run is on the release 1.4 RTL with the mapping of `flow/ecp5_map.ys` (clone of run 48, 90aaecd, synthesis key 7f93aa933176776d, 3,153 s after a 650 s build); CI builds the netlist and checks that it fits the testbench | runs/pnr-45-48-release-1.4.md |
-| Full load | <<FIGURE: `make fullload` on release 1.5: clone, delivered % and truncated regions at 120 and 140 hits>>; release 1.4 (the clone of run 42): both runs pass, delivered 90.82 and 90.15 % at 120 and 140 hits, 1,189 of 6,583 and 1,304 of 6,541 regions truncated; release 1.2 (451a0d1), the last run with the full set of figures: 130.4 and 142.2 M hits/s at the pins, 72.93 and 69.82 % delivered for own-slot seeds, engine allowance needed 270 and 280 ns of 670, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/release-1.4.md, runs/fullload-14.md |
+| Gate level | the smoke case passes on the synthesized netlist of release 1.5 (`make gate` on the clone of run 50, b9cae9f, synthesis key 8b3c7c724c004232, 3,093 s after a 507 s build); CI builds the netlist and checks that it fits the testbench | runs/pnr-45-48-release-1.4.md |
+| Full load | both runs pass on release 1.5 (the clone of run 50, b9cae9f): delivered 90.53 and 89.84 % at 120 and 140 hits, 1,247 of 6,583 and 1,350 of 6,541 regions truncated, no record later than 2 us (worst 1,958.7 ns), worst idle wait of a truncated region after the engine allowance 20.0 ns, at the limit (known issue 21); release 1.2 (451a0d1), the last run with the full set of figures: 130.4 and 142.2 M hits/s at the pins, 72.93 and 69.82 % delivered for own-slot seeds, engine allowance needed 270 and 280 ns of 670, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/release-1.5.md, runs/fullload-14.md |
 | Full-size place and route | <<FIGURE: run 50 on release 1.5, seeds 2, 1, 3 and 4: logic cells, each seed's clocks, hold, crossing rows, routed I/O rows, sign-off line>>; last sign-off release 1.2, run 35 from a clean clone of 15588ee: `SIGN-OFF PASS` on seeds 2, 1, 3, 4, 5, 6 and 7, the committed seed 2 (core 84.6 MHz, lanes 111.2, clk_fast 270.7) and seeds 5, 6 and 7 meet every clock, seed 3 misses the core (77.6 MHz) and the lanes (99.3), seed 4 the lanes (97.5), seed 1 stalled in legalisation; no hold violation, 49 of 49 crossing rows and every routed I/O row within budget on every routed seed; releases 1.3 and 1.4 have no sign-off (known issue 1) | runs/release-1.2.md, runs/release-1.3.md, runs/release-1.4.md, runs/pnr-45-48-release-1.4.md |
 | Floorplan | layer boxes whose logic cells keep to the larger rectangle clear of the link boxes (every seed of run 48 legalised on the release 1.4 netlist with the mapping of `flow/ecp5_map.ys`), 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md, runs/pnr-45-48-release-1.4.md |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
@@ -147,25 +147,26 @@ record of every figure that is not of release 1.5.
    cells. The occupancy counter blocks are placed freely, because binding them to listed
    sites stalled the legalisation (run 30).
 2. **Units alone have thin margins.** Against a third above their clocks (106.7 MHz for the
-   core), the query side gives 104.1 and 104.6 MHz on seeds 1 and 2 in release 1.4, 2 to 3 %
-   short, with paths from an engine's merge heads through the pick and the take (which the
-   drop of late regions widens) and from a buffer half's read pointer through the jump
-   (runs/ooc-r14-query.md; earlier releases in runs/ooc-r13-query.md and
-   runs/ooc-r12-query.md). In release 1.2 the hit router gave 127.5 and 122.4 MHz after its
+   core), the release 1.5 query side gives 94.2 MHz on seed 1, with a 4.65 ns net on the
+   seed queue's `seen_event` to `newest_event` enable, and 108.2 MHz on seed 2
+   (runs/release-1.5.md); release 1.4 gave 104.1 and 104.6 MHz (runs/ooc-r14-query.md).
+   The release 1.5 hit router gives 125.1 MHz and the spy 141.3 MHz on seed 1, and the I/O
+   skeleton's lane clock 114.9 MHz, each on one seed only. In release 1.2 the hit router gave 127.5 and 122.4 MHz after its
    arbitration cut (runs/ooc-r12-router-2.md), the layer store with its counters 133.1 and
    132.8 MHz (runs/ooc-r12-store.md), and rx_seed 134.1 MHz with the eye search
    (runs/seed-eye-02.md). Placement alone has moved units by 15 MHz between netlists, so
    another seed can miss.
-3. **Truncation at full load.** Both `make fullload` runs pass. Release 1.4 delivers 90.82
-   and 90.15 % of the expected lane records at 120 and 140 hits, with 1,189 of 6,583 and
-   1,304 of 6,541 regions truncated (runs/release-1.4.md). A design with no latency of its
+3. **Truncation at full load.** Both `make fullload` runs pass. Release 1.5 delivers 90.53
+   and 89.84 % of the expected lane records at 120 and 140 hits, with 1,247 of 6,583 and
+   1,350 of 6,541 regions truncated (runs/release-1.5.md), against 90.82 and 90.15 % in
+   release 1.4, whose entries reached the lane buffers a core cycle sooner. A design with no latency of its
    own would deliver 98.43 and 98.44 % on the same stimulus, and in release 1.2 (89.38 and
    88.67 % delivered, worst latency 1,958.7 ns) 11,418 and 12,748 records were the design's
    loss (doc/spec.rst, Delivered records, runs/fullload-14.md). Own-slot seeds lose most of
-   it (72.93 and 69.82 % delivered in release 1.2), although own_slot_47 sends 164 of its
-   168 records. Seeds one to three slots late lose 4 to 6 % in release 1.2, against about 1 %
+   it (72.93 and 69.82 % delivered in release 1.2), although own_slot_47 sends 162 of its
+   168 records in release 1.5. Seeds one to three slots late lose 4 to 6 % in release 1.2, against about 1 %
    forced, and
-   only a shorter seed-to-header time (588.8 ns least) would help them. The forced share is
+   only a shorter seed-to-header time (601.3 ns least in release 1.5) would help them. The forced share is
    computed by `jroi_model delivery` with the stamp margin and the testbench's pin offsets
    typed into the model. `make -C model load` still fails on the lane-bit budget of 1,600
    bits a slot at the 99 % point. The testbench's engine allowance of 670 ns holds only
@@ -316,8 +317,9 @@ record of every figure that is not of release 1.5.
     after the engine's end of the region, and after a lane reset they can count records of
     a region sent before it (DR-92, DR-94); a closed region's incomplete flag is the one of
     its seed's load, which misses a link that no layer expects if it is lost later (DR-93);
-    and a lane held in reset long enough holds engine 0 at 30 end entries in a half, within
-    a region or two of the lane order's own limit (DR-95). The 15-tick margin of the late
+    and a lane held in reset long enough holds an engine at 30 end entries in a half, which
+    comes below the lane order's own limit when the engine's regions alternate between two
+    lanes and every region of a lane goes to one half (DR-95, hold_ends). The 15-tick margin of the late
     test has no spare tick (DR-91). After a core reset request of 25 ns or less, the region
     that the reset closes still counts in `REGIONS` and `TRUNCATED` (at 40 ns and more it is
     cleared). An engine drops the records of a late region (DR-96), but it learns of a
@@ -339,8 +341,17 @@ record of every figure that is not of release 1.5.
     0 of lanes 0, 2 and 3 are met by every window that crosses phi 0, because the lane test
     compares the window with each bound alone, so those lanes take 27 to 37 of the 200
     regions, all of them shared with lane 1. These regions come in bursts a few slots apart,
-    a burst is longer than the 2 us deadline allows, and 39.3 and 39.9 % of those lanes'
-    symbols carry records against the 40 % of the lane share, counted over the idle spans
+    a burst is longer than the 2 us deadline allows, and 39.2 and 39.6 % of those lanes'
+    symbols carry records (release 1.5; 39.3 and 39.9 % in release 1.4) against the 40 % of the lane share, counted over the idle spans
     between bursts (lane 1 gives 50.9 and 51.2 %, and no truncated region waits on an idle
     lane). lane_overload_slot_2 passes with 42.5 %. A range with LANE_LO above LANE_HI is not
     empty in the design, and doc/interface.rst does not say what it means.
+21. **Release 1.5 gives back a core cycle of latency.** The push register beside the
+    engines adds a core cycle between an engine and its lane buffers. On own_slot_47 the
+    trailer-to-header time is 42.2 core cycles (527.7 ns), 0.2 ns over the goal of
+    527.5 ns, and 162 of its 168 records are sent (doc/spec.rst, Trailer-to-header cuts).
+    The least seed-to-header time is 601.3 ns, 1.3 ns after the 600 ns from which the
+    testbench's idle rule counts a truncated region's wait, and in both `make fullload`
+    runs the worst wait after the engine allowance is 20.0 ns, at the rule's limit. The
+    budget case behind four released seeds has a slack of -4.7 cycles (doc/spec.rst,
+    Latency budget).
