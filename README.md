@@ -95,7 +95,7 @@ the data logic, because small control sets stalled the placer on releases 1.3 an
 
 <<FIGURE: run 50, `make full` from a clean clone of the release 1.5 RTL: commit, sign-off line, committed seed's clocks, run record>>
 
-<<FIGURE: `make test` on a clean clone of the release 1.5 RTL with an empty HOME and CI=true: commit, checks passed, listed misses>>
+`make test` passed all 22 checks on a clean clone of 98c4c73 (the release 1.5 RTL with its tests and documents) with an empty HOME and CI=true in 24.9 minutes, with the listed misses DR-24, skip_engine, lane_overload_slot, lane_overload_slot_3 and reset_eth.
 
 Release 1.2 (RTL of 15588ee) is the last release with a place-and-route sign-off. Its
 closing run 35 (runs/release-1.2.md) gives `SIGN-OFF PASS` only with seeds 5 to 7, which it
@@ -122,7 +122,7 @@ record of every figure that is not of release 1.5.
 | Window generator, seed pool, query engines, multicast | built; window widened to whole bin groups; an engine drops the records of a late region at its merge and counts them in its end entry (release 1.4); records never wait for a buffer, a late region is closed by its lane and dropped in its half in the background, end entries carry the engine's record count and closed regions send a count entry (release 1.3); each engine's accepted push and each lane's order push registered (release 1.5); query unit run 26 of 26 on b59a61d (release 1.4), among them the close cases late_big and lane_cut, the multicast-only random close runs close_1 to close_3 and the drop cases drop_late, drop_closed and drop_parity, with skip_engine a listed miss; release 1.5 adds the multicast runs with lanes held not ready (hold_ends, hold_fill and hold_random on two seeds); query side 104.1 and 104.6 MHz alone on seeds 1 and 2 (release 1.4) | runs/ooc-r14-query.md, runs/model-load-04.md |
 | Ethernet host port and register bus | built; each unit decodes its own registered copy of the bus, and the core's misc and lane groups take registered one-hot choices like the link and layer groups (release 1.5); host port unit 11 of 11, bridge unit 16 of 16 with a stopped target clock, to which release 1.5 adds core register reads through the core bridge (regs_misc_back_to_back, regs_misc_spaced); PHY skew cases at -0.8 and +0.8 ns pass at the top level | `doc/host_protocol.rst`, `doc/testplan.rst` |
 | Spy and SRAM controller | built; a record that starts up to a cycle after a freeze is captured whole or counted, the ring stops at the freeze marker; SRAM pins on tx_fast; a record cut by a core reset ends with a truncated last part; the merger-side capture slice takes its reset from its own flush copy (release 1.5); unit testbench 45 of 45 | runs/spy-freeze-02.md, doc/spy.rst |
-| Top-level testbench | <<FIGURE: top-level testbench on release 1.5, the tb step of `make test` on a clean clone: runs, passes, listed misses, line coverage>>; release 1.4, the tb step of `make test` on a clean clone of b59a61d: 74 runs in Verilator, 71 pass and lane_overload_slot, lane_overload_slot_3 (known issue 20) and reset_eth (known issue 15) are listed misses, line coverage 98.4 % (4,208 of 4,278 lines); the tables go in by a backdoor except in smoke and host_phy (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic is a step of `make test` | `doc/testplan.rst`, runs/release-1.4.md |
+| Top-level testbench | release 1.5, the tb step of `make test` on a clean clone of 98c4c73: 74 runs in Verilator, 71 pass and lane_overload_slot, lane_overload_slot_3 (known issue 20) and reset_eth (known issue 15) are listed misses, line coverage 98.5 % (4,227 of 4,290 lines); the tables go in by a backdoor except in smoke and host_phy (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic is a step of `make test` | `doc/testplan.rst`, runs/release-1.5.md |
 | Gate level | the smoke case passes on the synthesized netlist of release 1.5 (`make gate` on the clone of run 50, b9cae9f, synthesis key 8b3c7c724c004232, 3,093 s after a 507 s build); CI builds the netlist and checks that it fits the testbench | runs/pnr-45-48-release-1.4.md |
 | Full load | both runs pass on release 1.5 (the clone of run 50, b9cae9f): delivered 90.53 and 89.84 % at 120 and 140 hits, 1,247 of 6,583 and 1,350 of 6,541 regions truncated, no record later than 2 us (worst 1,958.7 ns), worst idle wait of a truncated region after the engine allowance 20.0 ns, at the limit (known issue 21); release 1.2 (451a0d1), the last run with the full set of figures: 130.4 and 142.2 M hits/s at the pins, 72.93 and 69.82 % delivered for own-slot seeds, engine allowance needed 270 and 280 ns of 670, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/release-1.5.md, runs/fullload-14.md |
 | Full-size place and route | <<FIGURE: run 50 on release 1.5, seeds 2, 1, 3 and 4: logic cells, each seed's clocks, hold, crossing rows, routed I/O rows, sign-off line>>; last sign-off release 1.2, run 35 from a clean clone of 15588ee: `SIGN-OFF PASS` on seeds 2, 1, 3, 4, 5, 6 and 7, the committed seed 2 (core 84.6 MHz, lanes 111.2, clk_fast 270.7) and seeds 5, 6 and 7 meet every clock, seed 3 misses the core (77.6 MHz) and the lanes (99.3), seed 4 the lanes (97.5), seed 1 stalled in legalisation; no hold violation, 49 of 49 crossing rows and every routed I/O row within budget on every routed seed; releases 1.3 and 1.4 have no sign-off (known issue 1) | runs/release-1.2.md, runs/release-1.3.md, runs/release-1.4.md, runs/pnr-45-48-release-1.4.md |
