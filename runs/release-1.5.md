@@ -49,8 +49,53 @@ and a carry chain and a LUT into `drop_pending` and `credit`, against 9 LUT leve
 | Check | Result |
 |---|---|
 | `tools/run_unit.sh` on 992242e | every unit passes; store DR-24 is the listed miss; query 30 of 30 with skip_engine listed, I/O 24 of 24, bridge 18 of 18 |
-| `make tb` on 992242e | 74 runs, 71 pass, lane_overload_slot and lane_overload_slot_3 miss at 39.2 and 39.6 % (listed, known issue 20), reset_eth listed; line coverage 98.5 % (4,227 of 4,290 lines) |
+| `make tb` on 992242e, and the tb step of the clean-clone `make test` on 98c4c73 | 74 runs, 71 pass, lane_overload_slot and lane_overload_slot_3 miss at 39.2 and 39.6 % (listed, known issue 20), reset_eth listed; line coverage 98.5 % (4,227 of 4,290 lines) |
 | `tools/router_equiv.sh --seeds 2 --faults` on db2f273 against a7bf6ce | both seeds equal, 8 of 8 planted faults caught |
 | `tools/router_equiv.sh --ref a7bf6ce --cycles 0 --prove` on ee1ce77 (router files as in b9cae9f) | networks equivalent (972 s), its planted fault caught |
 | `make fullload` on run 50's clone | both pass: 90.53 and 89.84 % delivered at 120 and 140 hits, 1,247 of 6,583 and 1,350 of 6,541 regions truncated, worst idle wait after the engine allowance 20.0 ns |
 | own_slot_47 trailer probe | 42.2 cycles (527.7 ns), 0.2 ns over the goal of 527.5 ns, 162 of 168 records |
+| `make gate` on run 50's clone (synthesis key 8b3c7c724c004232) | smoke passes, 3,093 s after a 507 s build |
+| `make test` on a clean clone of 98c4c73, CI=true, empty HOME | 22 of 22 checks in 24.9 minutes |
+
+## Place and route
+
+Run 49 is `make full` from a clean clone of a7bf6ce (the release 1.4 RTL with the mapping of
+90aaecd, the netlist and placements of run 48) and run 50 `make full` from a clean clone of
+b9cae9f, both on the flow's seeds 2, 1, 3 and 4, side by side from 22:15 and 23:21.
+Every seed of both runs legalised.
+
+nextpnr's estimates after placement, MHz (core 80, lanes 100, Ethernet 125):
+
+| Run | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 49, core / lane / eth | 66.4 / 80.6 / 140.6 | 68.3 / 83.3 / 132.8 | 64.1 / 81.0 / 151.7 | 63.2 / 69.8 / 140.8 |
+| 50, core / lane / eth | 60.9 / 83.1 / 156.0 | 60.6 / 83.2 / 159.7 | 61.4 / 81.7 / 135.4 | 62.0 / 86.2 / 142.2 |
+
+The lane estimates rose with the drop count cut, and the core estimates fell. The cut
+families are gone from the worst core paths of run 50's seed 2 placement
+(`tools/place_timing.py`, its own delay model, on a place-only copy with the flow's options
+and seed, whose log matches run 50's seed 2 cost for cost). The worst families there are:
+
+```
+18.82 ns  u_query.u_window.valid_11 -> u_window.slot_clipped, slot_bins, slot_start (enables, 2 LUTs and a 12 to 14 ns net)
+17.28 ns  u_spy.u_capture.dropped_event -> dropped_now (6 LUTs behind an 11 ns net)
+16.49 ns  u_query.marker_event -> status_expire (carry chain and 3 LUTs behind a 9 ns net)
+16.13 ns  u_spy.u_capture.g_link[3].closing -> g_fifo[3].u_fifo.level
+16.01 ns  u_spy.u_capture.stream_eligible -> picked_one
+15.92 ns  g_conv[1].u_conv.mask_hold_near -> g_link[1].u_rx.u_fifo pointers
+15.79 ns  u_router.col_layer_ready -> u_query.status_read
+15.78 ns  u_multicast.now -> g_lane[1].late
+```
+
+and on the lane clock `u_lane_resets.g_copy[4].copy -> u_spy.u_ring.part_tag` enable
+(13.81 ns) and `u_spy.u_ring.u_input.out_valid -> u_spy.u_ring.records` enables (13.53 ns).
+Each is a long net in front of a register enable or a short chain, spread over the window
+generator, the spy, the event table and the link FIFOs, so the next cuts are many small ones
+rather than one family.
+
+Because router1 takes three to four hours a seed at this density, router2 was tried on the
+place-only copy of seed 2 (`--no-pack --no-place --router router2 --threads 6`, the
+router and thread settings changed in the placed JSON, which nextpnr otherwise takes from
+it). Its overused wires fell from 116,576 to 41,950 in six iterations and then rose to
+52,365 by the tenth, after 30 minutes, so it was stopped; router2 does not converge on this
+design, as in runs/pnr-08-layer-boxes.md.
