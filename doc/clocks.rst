@@ -284,7 +284,8 @@ without a clock.
      - core
      - rx_hit
      - reset synchronizer, asynchronous assert
-     - ``g_link[*].u_rx.u_rst_link.stage_*``, ``g_link[*].u_rx.rst_link_*``
+     - ``g_link[*].u_rx.u_rst_link.stage_*``, ``g_link[*].u_rx.rst_link_*``,
+       ``g_link[*].u_rx.link_hold_TRELLIS_FF_LSR*``
      - 10.0
    * - Accept
      - core
