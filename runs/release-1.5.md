@@ -99,3 +99,25 @@ router and thread settings changed in the placed JSON, which nextpnr otherwise t
 it). Its overused wires fell from 116,576 to 41,950 in six iterations and then rose to
 52,365 by the tenth, after 30 minutes, so it was stopped; router2 does not converge on this
 design, as in runs/pnr-08-layer-boxes.md.
+
+### Run 49, release 1.4 RTL
+
+Seed 2 routed after 12,816 s of router1 (placement about 2,000 s before it):
+
+| Clock | Target MHz | Placer estimate | Routed, seed 2 |
+|---|---|---|---|
+| clk_core | 80 | 66.4 | 85.1 |
+| clk_lane | 100 | 80.6 | 90.9 FAIL |
+| clk_eth | 125 | 140.6 | 140.1 |
+| clk_fast | 200 | 213.8 | 321.2 |
+| hit links, seed link | 100 | | 124.5 to 135.2, 121.7 |
+
+No hold violation. `tools/worst_paths.py` gives one core path within a nanosecond of the
+period, `u_router.sequence_state -> marker_lag[1]` at 11.76 ns, and seven lane paths over
+10 ns, all of them the lane transmitter's drop count (`entry_dropped` or `credit` to
+`ev_dropped`, 10.49 to 11.00 ns on lanes 0 to 2). Both families are cut in release 1.5. The
+crossing check passed all 50 rows and reported four unlisted endpoints: the last stage of
+each link's domain reset synchronizer (`u_rst_link`), which this synthesis names after its
+reset net (`g_link[*].u_rx.link_hold_TRELLIS_FF_LSR`). The row of doc/clocks.rst now takes
+that name, and the check then gives 50 of 50 with no unlisted endpoint on this seed
+(link domain reset 1.337 ns against 10.0, SRAM pin registers 2.722 ns against 3.00).
