@@ -102,7 +102,7 @@ design, as in runs/pnr-08-layer-boxes.md.
 
 ### Run 49, release 1.4 RTL
 
-Seed 2 routed after 12,816 s of router1 (placement about 2,000 s before it):
+Seed 2 routed after 12,816 s of router1, behind about 20 minutes of placement:
 
 | Clock | Target MHz | Placer estimate | Routed, seed 2 |
 |---|---|---|---|
