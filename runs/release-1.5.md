@@ -102,20 +102,25 @@ design, as in runs/pnr-08-layer-boxes.md.
 
 ### Run 49, release 1.4 RTL
 
-Seed 2 routed after 12,816 s of router1, behind about 20 minutes of placement:
+Seeds 2 and 4 routed after 12,816 and 13,561 s of router1, behind about 20 minutes of
+placement:
 
-| Clock | Target MHz | Placer estimate | Routed, seed 2 |
-|---|---|---|---|
-| clk_core | 80 | 66.4 | 85.1 |
-| clk_lane | 100 | 80.6 | 90.9 FAIL |
-| clk_eth | 125 | 140.6 | 140.1 |
-| clk_fast | 200 | 213.8 | 321.2 |
-| hit links, seed link | 100 | | 124.5 to 135.2, 121.7 |
+| Clock | Target MHz | Seed 2, estimate | Seed 2, routed | Seed 4, estimate | Seed 4, routed |
+|---|---|---|---|---|---|
+| clk_core | 80 | 66.4 | 85.1 | 63.2 | 81.7 |
+| clk_lane | 100 | 80.6 | 90.9 FAIL | 69.8 | 90.5 FAIL |
+| clk_eth | 125 | 140.6 | 140.1 | 140.8 | 149.7 |
+| clk_fast | 200 | 213.8 | 321.2 | | 270.1 |
+| hit links, seed link | 100 | | 124.5 to 135.2, 121.7 | | 116.5 to 130.3, 125.4 |
 
 No hold violation. `tools/worst_paths.py` gives one core path within a nanosecond of the
 period, `u_router.sequence_state -> marker_lag[1]` at 11.76 ns, and seven lane paths over
 10 ns, all of them the lane transmitter's drop count (`entry_dropped` or `credit` to
-`ev_dropped`, 10.49 to 11.00 ns on lanes 0 to 2). Both families are cut in release 1.5. The
+`ev_dropped`, 10.49 to 11.00 ns on lanes 0 to 2). Both families are cut in release 1.5. On seed 4 the core's worst paths are the engines'
+send stage into the buffers' write registers (12.24 ns) and `read_addr` into
+`misc_value_q` (12.14 ns), also cut, and the lane misses on the drop count (10.26 to
+11.05 ns) and on lane 0's queue acknowledge into `credit` (10.62 ns), which the take
+still drives in release 1.5. The
 crossing check passed all 50 rows and reported four unlisted endpoints: the last stage of
 each link's domain reset synchronizer (`u_rst_link`), which this synthesis names after its
 reset net (`g_link[*].u_rx.link_hold_TRELLIS_FF_LSR`). The row of doc/clocks.rst now takes
