@@ -40,9 +40,19 @@ run 46 and the placer's paths of run 48 (runs/pnr-45-48-release-1.4.md).
   (lane_tx_credit_1 and lane_tx_credit_2), and the bridge unit reads the core's registers
   through the core bridge (regs_misc_back_to_back, regs_misc_spaced).
 
-<<FIGURE: place and route of version 1.5, run 50: `make full` from a clean clone of COMMIT, logic cells, each seed's clocks, hold, crossing rows, routed I/O rows, sign-off line, run record>>
+Version 1.5 has no place-and-route sign-off. Run 50 (``make full`` from a clean clone of
+b9cae9f) legalised all four seeds, with placer estimates of 60.6 to 62.0 MHz for the core
+and 81.7 to 86.2 MHz for the lanes, and had not finished routing when these notes were
+written. Run 49 on the version 1.4 RTL with the same synthesis routed seeds 2 and 4 with
+the core at 85.1 and 81.7 MHz and the lanes at 90.9 and 90.5 MHz, missing on the drop
+count that version 1.5 cuts (runs/release-1.5.md).
 
-<<FIGURE: make gate, make fullload and make test on version 1.5: clone or commit, synthesis key, delivered % and truncated regions, checks and listed misses, top-level runs and line coverage>>
+On the version 1.5 RTL ``make gate`` passes (synthesis key 8b3c7c724c004232), both
+``make fullload`` runs pass with 90.53 and 89.84 % of the expected records delivered and
+1,247 and 1,350 regions truncated, and ``make test`` passed all 22 checks on a clean clone
+of 98c4c73, with 74 top-level runs, 71 passing and three listed misses, and 98.5 % line
+coverage. The push register adds a core cycle of latency, and own_slot_47 now takes 42.2
+core cycles (527.7 ns) from trailer to header, 0.2 ns over its goal.
 
 What is open for version 1.5 is in the README's known issues, first among them the
 place-and-route sign-off (known issue 1).
