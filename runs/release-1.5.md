@@ -126,3 +126,32 @@ each link's domain reset synchronizer (`u_rst_link`), which this synthesis names
 reset net (`g_link[*].u_rx.link_hold_TRELLIS_FF_LSR`). The row of doc/clocks.rst now takes
 that name, and the check then gives 50 of 50 with no unlisted endpoint on this seed
 (link domain reset 1.337 ns against 10.0, SRAM pin registers 2.722 ns against 3.00).
+The flow's report gives `SIGN-OFF FAIL` for run 49: the committed seed misses the lane
+clock, seeds 1 and 3 reached the 5-hour limit (exit 124) with 30,423 and 43,320 wires still
+overused, and its crossing section carries the four unlisted endpoints above, because the
+clone's doc/clocks.rst predates the row change.
+
+### Run 50, release 1.5 RTL
+
+Synthesis key 8b3c7c724c004232, BUILD 54CE5013h, run folder 4ad9acc58934e928. All four
+seeds legalised. After about 12,000 s of router1, at 03:24, the seeds still had these wires
+overused, against 16,151 (seed 2) and 21,149 (seed 4) for run 49 at about 11,300 s:
+
+| Seed | Routing time | Overused wires |
+|---|---|---|
+| 2 | 12,124 s | 39,880 |
+| 1 | 12,655 s | 21,125 |
+| 3 | 12,423 s | 31,574 |
+| 4 | 12,609 s | 37,109 |
+
+runs/release-1.5-placement.png is the placement of seed 2, from the place-only copy.
+
+## Not run or not met
+
+- No seed of release 1.5 is routed, so its clocks, hold, crossing rows and routed I/O rows
+  are unknown, and doc/io_timing.rst keeps the routed figures of run 35 (release 1.2).
+- The router2 try did not converge.
+- Each unit alone was timed on one seed; the query side's seed 1 is below a third over its
+  clock.
+- own_slot_47 is 0.2 ns over its trailer-to-header goal, and both full-load runs reach the
+  idle rule's 20 ns limit.
