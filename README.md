@@ -325,7 +325,10 @@ record of every figure that is not of release 1.5.
     level's lane loop and the pin decoder of `tb_lane_tx.sv`, and the back-to-back lane run
     writes its stimulus parts with lines of the same shape. The counters and FIFO
     testbenches keep their own traffic and error tasks, because one drives two stimulus
-    queues and the other a task a cycle. `tools/mutants.py` and the spy fault run count a
+    queues and the other a task a cycle. The release 1.5 benches repeat the set-up of older
+    ones: `tb_multicast_hold.sv` the multicast instance, clock and port arrays of
+    `tb_multicast_close.sv`, and `tb_lane_tx_credit.sv` the transmitter instance, lane
+    receiver and counter reads of `tb_lane_tx_count.sv` and `tb_lane_tx.sv`. `tools/mutants.py` and the spy fault run count a
     copy that fails to build as caught, and the store fault run misses `no_pending_wait`
     (runs/ooc-store.md).
 18. **Output overload.** A late region is closed by its lane with an end entry of its own,
