@@ -437,8 +437,11 @@ clocks fall far short (runs/release-1.3.md), so it has no bitstream to hand off 
 Release 1.4 (VERSION 00010004h) repairs two faults of release 1.3 on the same pins and
 clocks and has not closed either: the committed seed's legalisation stalled in run 42 and in
 every floorplan tried after it (runs/release-1.4.md). With the synthesis of 90aaecd, which
-builds small resets and enables into the logic, every seed of the flow legalises, and its
-first run, run 48, has no routed result yet (runs/pnr-45-48-release-1.4.md). The routed I/O figures of doc/io_timing.rst are those of run 35 seed 2.
+builds small resets and enables into the logic, every seed of the flow legalises; run 49 on
+the release 1.4 RTL routed seeds 2 and 4 with the lane clock at 90.9 and 90.5 MHz, below
+its target. Release 1.5 (VERSION 00010005h, RTL of b9cae9f) adds timing cuts only and has
+not closed: run 50 legalised every seed and had not finished routing (runs/release-1.5.md).
+The routed I/O figures of doc/io_timing.rst are those of run 35 seed 2.
 
 The closing run is place-and-route run 28, ``make full`` from a clean clone of b41958a with
 an empty build folder, on seeds 2 (committed), 1, 3 and 4, from 06:04 to 06:49 on 24
