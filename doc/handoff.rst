@@ -440,7 +440,8 @@ every floorplan tried after it (runs/release-1.4.md). With the synthesis of 90aa
 builds small resets and enables into the logic, every seed of the flow legalises; run 49 on
 the release 1.4 RTL routed seeds 2 and 4 with the lane clock at 90.9 and 90.5 MHz, below
 its target. Release 1.5 (VERSION 00010005h, RTL of b9cae9f) adds timing cuts only and has
-not closed: run 50 legalised every seed and had not finished routing (runs/release-1.5.md).
+not closed: in run 50 seed 1 meets every clock, and the committed seed 2 had not finished
+routing (runs/release-1.5.md).
 The routed I/O figures of doc/io_timing.rst are those of run 35 seed 2.
 
 The closing run is place-and-route run 28, ``make full`` from a clean clone of b41958a with

@@ -41,9 +41,10 @@ run 46 and the placer's paths of run 48 (runs/pnr-45-48-release-1.4.md).
   through the core bridge (regs_misc_back_to_back, regs_misc_spaced).
 
 Version 1.5 has no place-and-route sign-off. Run 50 (``make full`` from a clean clone of
-b9cae9f) legalised all four seeds, with placer estimates of 60.6 to 62.0 MHz for the core
-and 81.7 to 86.2 MHz for the lanes, and had not finished routing when these notes were
-written. Run 49 on the version 1.4 RTL with the same synthesis routed seeds 2 and 4 with
+b9cae9f) legalised all four seeds, and its seed 1 routed with every clock met (core
+84.1 MHz, lanes 116.8 MHz, clk_eth 144.6 MHz), no hold violation and 50 of 50 crossing
+rows. The committed seed 2 and seeds 3 and 4 had not finished routing when these notes
+were written. Run 49 on the version 1.4 RTL with the same synthesis routed seeds 2 and 4 with
 the core at 85.1 and 81.7 MHz and the lanes at 90.9 and 90.5 MHz, missing on the drop
 count that version 1.5 cuts (runs/release-1.5.md).
 

@@ -144,12 +144,30 @@ overused, against 16,151 (seed 2) and 21,149 (seed 4) for run 49 at about 11,300
 | 3 | 12,423 s | 31,574 |
 | 4 | 12,609 s | 37,109 |
 
+Seed 1 finished routing after 15,208 s (04:08). `tools/pnr_report.py` and
+`tools/check_crossings.py` with the present doc/clocks.rst on it:
+
+| Clock | Target MHz | Placer estimate | Routed, seed 1 |
+|---|---|---|---|
+| clk_core | 80 | 60.6 | 84.1 |
+| clk_lane | 100 | 83.2 | 116.8 |
+| clk_eth | 125 | 159.7 | 144.6 |
+| clk_fast | 200 | | 333.2 |
+| clk_rgmii_rx | 125 | | 162.1 |
+| hit links, seed link | 100 | | 130.7 to 140.0, 114.9 |
+
+No hold violation, nextpnr exit 0, crossings 50 of 50 with no unlisted endpoint (SRAM pin
+registers 2.785 ns against 3.00). The routed over estimated ratio is 1.39 for the core and
+1.40 for the lanes. The sign-off needs the committed seed 2, which had not finished when
+this record was written; the routed I/O rows and the worst paths of seed 1 were not taken.
+
 runs/release-1.5-placement.png is the placement of seed 2, from the place-only copy.
 
 ## Not run or not met
 
-- No seed of release 1.5 is routed, so its clocks, hold, crossing rows and routed I/O rows
-  are unknown, and doc/io_timing.rst keeps the routed figures of run 35 (release 1.2).
+- Only seed 1 of release 1.5 is routed; the committed seed 2 and seeds 3 and 4 are not,
+  so there is no sign-off, and doc/io_timing.rst keeps the routed figures of run 35
+  (release 1.2).
 - The router2 try did not converge.
 - Each unit alone was timed on one seed; the query side's seed 1 is below a third over its
   clock.
