@@ -98,10 +98,9 @@ committed seed and on one of three others is not met (known issue 1). Run 50 (`m
 from a clean clone of b9cae9f) legalised all four seeds, and its seed 1 routed with every
 clock met (core 84.1 MHz, lanes 116.8, clk_eth 144.6), no hold violation and 50 of 50
 crossing rows; the committed seed 2 and seeds 3 and 4 were still routing when this was
-written. The best routed figures of the present flow are those of run 49 on the
-release 1.4 RTL (a7bf6ce): the core meets 80 MHz on seeds 2 and 4 (85.1 and 81.7 MHz) and
-the lanes miss 100 MHz (90.9 and 90.5 MHz) on the drop count that release 1.5 cuts
-(runs/release-1.5.md).
+written. Run 49 on the release 1.4 RTL (a7bf6ce) routed seeds 2 and 4 with the core at
+85.1 and 81.7 MHz and the lanes missing 100 MHz (90.9 and 90.5 MHz) on the drop count that
+release 1.5 cuts (runs/release-1.5.md).
 
 `make test` passed all 22 checks on a clean clone of 98c4c73 (the release 1.5 RTL with its tests and documents) with an empty HOME and CI=true in 24.9 minutes, with the listed misses DR-24, skip_engine, lane_overload_slot, lane_overload_slot_3 and reset_eth.
 
@@ -147,8 +146,8 @@ record of every figure that is not of release 1.5.
    lanes and 135.4 to 159.7 MHz for clk_eth. Its seed 1 routed after 15,208 s of router1
    and meets every clock (core 84.1 MHz, lanes 116.8, clk_eth 144.6) with no hold violation
    and 50 of 50 crossing rows, but the committed seed 2 still had about 31,000 wires
-   overused after 14,250 s, as had seeds 3 and 4 after 14,550 and 14,780 s, when the
-   session's results were written, so the sign-off could not be taken. Run 49, the
+   overused after 14,250 s, as had seeds 3 and 4 after 14,550 and 14,780 s, when this was
+   written, so the sign-off could not be taken. Run 49, the
    release 1.4 RTL (a7bf6ce) with the same synthesis, routed two seeds: the core routes at 85.1 and 81.7 MHz on seeds 2 and
    4, and the lanes miss at 90.9 and 90.5 MHz on the lane transmitter's drop count
    (`entry_dropped` and `credit` into `ev_dropped`, up to 11.05 ns) and on lane 0's queue
@@ -173,7 +172,7 @@ record of every figure that is not of release 1.5.
    At 87 % of the logic cells router1 takes 3.6 to 3.8 hours a seed (seeds 2 and 4 of run
    49), two of run 49's four seeds reached the flow's 5-hour limit while routing, and
    router2 does not converge on this design (runs/release-1.5.md). The last layout that
-   finished is run 49, on a7bf6ce. The occupancy counter blocks are placed freely, because binding them to listed
+   finished is seed 1 of run 50, on b9cae9f. The occupancy counter blocks are placed freely, because binding them to listed
    sites stalled the legalisation (run 30).
 2. **Units alone have thin margins.** Against a third above their clocks (106.7 MHz for the
    core), the release 1.5 query side gives 94.2 MHz on seed 1, with a 4.65 ns net on the
