@@ -130,9 +130,9 @@ record of every figure that is not of release 1.5.
 | Ethernet host port and register bus | built; each unit decodes its own registered copy of the bus, and the core's misc and lane groups take registered one-hot choices like the link and layer groups (release 1.5); host port unit 11 of 11, bridge unit 16 of 16 with a stopped target clock, to which release 1.5 adds core register reads through the core bridge (regs_misc_back_to_back, regs_misc_spaced); PHY skew cases at -0.8 and +0.8 ns pass at the top level | `doc/host_protocol.rst`, `doc/testplan.rst` |
 | Spy and SRAM controller | built; a record that starts up to a cycle after a freeze is captured whole or counted, the ring stops at the freeze marker; SRAM pins on tx_fast; a record cut by a core reset ends with a truncated last part; the merger-side capture slice takes its reset from its own flush copy (release 1.5); unit testbench 45 of 45 | runs/spy-freeze-02.md, doc/spy.rst |
 | Top-level testbench | release 1.5, the tb step of `make test` on a clean clone of 98c4c73: 74 runs in Verilator, 71 pass and lane_overload_slot, lane_overload_slot_3 (known issue 20) and reset_eth (known issue 15) are listed misses, line coverage 98.5 % (4,227 of 4,290 lines); the tables go in by a backdoor except in smoke and host_phy (doc/testplan.rst); the six short core and lane resets (3 to 5 cycles) with an access in the first cycle after each pass; the four-state Icarus run with traffic is a step of `make test` | `doc/testplan.rst`, runs/release-1.5.md |
-| Gate level | the smoke case passes on the synthesized netlist of release 1.5 (`make gate` on the clone of run 50, b9cae9f, synthesis key 8b3c7c724c004232, 3,093 s after a 507 s build); CI builds the netlist and checks that it fits the testbench | runs/pnr-45-48-release-1.4.md |
+| Gate level | the smoke case passes on the synthesized netlist of release 1.5 (`make gate` on the clone of run 50, b9cae9f, synthesis key 8b3c7c724c004232, 3,093 s after a 507 s build); CI builds the netlist and checks that it fits the testbench | runs/release-1.5.md |
 | Full load | both runs pass on release 1.5 (the clone of run 50, b9cae9f): delivered 90.53 and 89.84 % at 120 and 140 hits, 1,247 of 6,583 and 1,350 of 6,541 regions truncated, no record later than 2 us (worst 1,958.7 ns), worst idle wait of a truncated region after the engine allowance 20.0 ns, at the limit (known issue 21); release 1.2 (451a0d1), the last run with the full set of figures: 130.4 and 142.2 M hits/s at the pins, 72.93 and 69.82 % delivered for own-slot seeds, engine allowance needed 270 and 280 ns of 670, worst latency 1,958.7 ns, every occupancy counter read answered within 26 core cycles under the E+4 hold; see known issue 3 | runs/release-1.5.md, runs/fullload-14.md |
-| Full-size place and route | release 1.5: no sign-off (known issue 1); run 50 from a clean clone of b9cae9f legalised seeds 2, 1, 3 and 4 (placer estimates: core 60.6 to 62.0 MHz, lanes 81.7 to 86.2, clk_eth 135.4 to 159.7); seed 1 routed in 15,208 s and meets every clock (core 84.1 MHz, lanes 116.8, clk_eth 144.6, clk_fast 333.2), no hold violation, 50 of 50 crossing rows (SRAM pin registers 2.785 ns against 3.00); seeds 2, 3 and 4 were still routing when this was written; run 49 from a clean clone of a7bf6ce (release 1.4 RTL, 73,205 logic cells, 87 %): `SIGN-OFF FAIL`, seed 2 core 85.1 MHz, lanes 90.9 FAIL, clk_eth 140.1, seed 4 core 81.7, lanes 90.5 FAIL, clk_eth 149.7, no hold violation on either, seeds 1 and 3 stopped at the 5-hour limit while routing, 50 of 50 crossing rows on seed 2 with the link reset row of doc/clocks.rst that takes the name this synthesis gives the synchronizer's last stage (runs/release-1.5.md); last sign-off release 1.2, run 35 from a clean clone of 15588ee: `SIGN-OFF PASS` on seeds 2, 1, 3, 4, 5, 6 and 7, the committed seed 2 (core 84.6 MHz, lanes 111.2, clk_fast 270.7) and seeds 5, 6 and 7 meet every clock, seed 3 misses the core (77.6 MHz) and the lanes (99.3), seed 4 the lanes (97.5), seed 1 stalled in legalisation; no hold violation, 49 of 49 crossing rows and every routed I/O row within budget on every routed seed; releases 1.3 and 1.4 have no sign-off (known issue 1) | runs/release-1.2.md, runs/release-1.3.md, runs/release-1.4.md, runs/pnr-45-48-release-1.4.md |
+| Full-size place and route | release 1.5: no sign-off (known issue 1); run 50 from a clean clone of b9cae9f legalised seeds 2, 1, 3 and 4 (placer estimates: core 60.6 to 62.0 MHz, lanes 81.7 to 86.2, clk_eth 135.4 to 159.7); seed 1 routed in 15,208 s and meets every clock (core 84.1 MHz, lanes 116.8, clk_eth 144.6, clk_fast 333.2), no hold violation, 50 of 50 crossing rows (SRAM pin registers 2.785 ns against 3.00); seeds 2, 3 and 4 were still routing when this was written; run 49 from a clean clone of a7bf6ce (release 1.4 RTL, 73,205 logic cells, 87 %): `SIGN-OFF FAIL`, seed 2 core 85.1 MHz, lanes 90.9 FAIL, clk_eth 140.1, seed 4 core 81.7, lanes 90.5 FAIL, clk_eth 149.7, no hold violation on either, seeds 1 and 3 stopped at the 5-hour limit while routing, 50 of 50 crossing rows on seed 2 with the link reset row of doc/clocks.rst that takes the name this synthesis gives the synchronizer's last stage (runs/release-1.5.md); last sign-off release 1.2, run 35 from a clean clone of 15588ee: `SIGN-OFF PASS` on seeds 2, 1, 3, 4, 5, 6 and 7, the committed seed 2 (core 84.6 MHz, lanes 111.2, clk_fast 270.7) and seeds 5, 6 and 7 meet every clock, seed 3 misses the core (77.6 MHz) and the lanes (99.3), seed 4 the lanes (97.5), seed 1 stalled in legalisation; no hold violation, 49 of 49 crossing rows and every routed I/O row within budget on every routed seed; releases 1.3 and 1.4 have no sign-off (known issue 1) | runs/release-1.5.md, runs/release-1.2.md, runs/release-1.3.md, runs/release-1.4.md, runs/pnr-45-48-release-1.4.md |
 | Floorplan | layer boxes whose logic cells keep to the larger rectangle clear of the link boxes (every seed of run 48 legalised on the release 1.4 netlist with the mapping of `flow/ecp5_map.ys`), 20-column link boxes, boxes for the bridges' master sides, the spy capture FIFO's block RAM and the seed domain, fixed sites for each lane's gearbox and queue block RAM and for the SRAM controller's phase toggle, derived from the pins' I/O cells; the occupancy counter block RAMs are placed freely (known issue 1) | `doc/floorplan.rst`, runs/pnr-29-sram-toggle-sites.md, runs/pnr-45-48-release-1.4.md |
 | Hand-off and host guide | written | `doc/handoff.rst`, `doc/user_guide.rst`, `doc/release_notes.rst` |
 | Planted faults | M2 to M10 caught (M8 in the counters, M9 in the mask), M1 listed as equivalent; the fall-through FIFO tests catch their 37 planted faults | `tests/mutants.tsv`, `tb/unit/fifo/mutants.sh` |
@@ -147,9 +147,9 @@ record of every figure that is not of release 1.5.
    and meets every clock (core 84.1 MHz, lanes 116.8, clk_eth 144.6) with no hold violation
    and 50 of 50 crossing rows, but the committed seed 2 still had about 31,000 wires
    overused after 14,250 s, as had seeds 3 and 4 after 14,550 and 14,780 s, when this was
-   written, so the sign-off could not be taken. Run 49, the
-   release 1.4 RTL (a7bf6ce) with the same synthesis, routed two seeds: the core routes at 85.1 and 81.7 MHz on seeds 2 and
-   4, and the lanes miss at 90.9 and 90.5 MHz on the lane transmitter's drop count
+   written, so the sign-off could not be taken. Run 49, the release 1.4 RTL (a7bf6ce) with
+   the same synthesis, routed two seeds: the core routes at 85.1 and 81.7 MHz on seeds 2
+   and 4, and the lanes miss at 90.9 and 90.5 MHz on the lane transmitter's drop count
    (`entry_dropped` and `credit` into `ev_dropped`, up to 11.05 ns) and on lane 0's queue
    acknowledge into `credit` (10.62 ns). Release 1.5 cuts the drop count, the router's
    `marker_lag` and `filed_match` paths, the engines' send stage into the lane buffers and
@@ -172,8 +172,8 @@ record of every figure that is not of release 1.5.
    At 87 % of the logic cells router1 takes 3.6 to 3.8 hours a seed (seeds 2 and 4 of run
    49), two of run 49's four seeds reached the flow's 5-hour limit while routing, and
    router2 does not converge on this design (runs/release-1.5.md). The last layout that
-   finished is seed 1 of run 50, on b9cae9f. The occupancy counter blocks are placed freely, because binding them to listed
-   sites stalled the legalisation (run 30).
+   finished is seed 1 of run 50, on b9cae9f. The occupancy counter blocks are placed freely,
+   because binding them to listed sites stalled the legalisation (run 30).
 2. **Units alone have thin margins.** Against a third above their clocks (106.7 MHz for the
    core), the release 1.5 query side gives 94.2 MHz on seed 1, with a 4.65 ns net on the
    seed queue's `seen_event` to `newest_event` enable, and 108.2 MHz on seed 2

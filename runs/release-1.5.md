@@ -49,13 +49,14 @@ and a carry chain and a LUT into `drop_pending` and `credit`, against 9 LUT leve
 | Check | Result |
 |---|---|
 | `tools/run_unit.sh` on 992242e | every unit passes; store DR-24 is the listed miss; query 30 of 30 with skip_engine listed, I/O 24 of 24, bridge 18 of 18 |
-| `make tb` on 992242e, and the tb step of the clean-clone `make test` on 98c4c73 | 74 runs, 71 pass, lane_overload_slot and lane_overload_slot_3 miss at 39.2 and 39.6 % (listed, known issue 20), reset_eth listed; line coverage 98.5 % (4,227 of 4,290 lines) |
+| `make tb` on the RTL and testbench of b9cae9f | 74 runs, 71 pass, reset_eth listed; lane_overload_slot and lane_overload_slot_3 fail at 39.2 and 39.6 % lane share, because their listed figures were those of release 1.4 (39.3 and 39.9 %); 992242e lists the new figures, and `run_tb.py` of the two cases on it gives two listed misses; line coverage 98.5 % (4,227 of 4,290 lines) |
+| tb step of the clean-clone `make test` on 98c4c73 | 74 runs, 71 pass, lane_overload_slot, lane_overload_slot_3 (known issue 20) and reset_eth listed; line coverage 98.5 % (4,227 of 4,290 lines) |
 | `tools/router_equiv.sh --seeds 2 --faults` on db2f273 against a7bf6ce | both seeds equal, 8 of 8 planted faults caught |
 | `tools/router_equiv.sh --ref a7bf6ce --cycles 0 --prove` on ee1ce77 (router files as in b9cae9f) | networks equivalent (972 s), its planted fault caught |
 | `make fullload` on run 50's clone | both pass: 90.53 and 89.84 % delivered at 120 and 140 hits, 1,247 of 6,583 and 1,350 of 6,541 regions truncated, worst idle wait after the engine allowance 20.0 ns |
 | own_slot_47 trailer probe | 42.2 cycles (527.7 ns), 0.2 ns over the goal of 527.5 ns, 162 of 168 records |
 | `make gate` on run 50's clone (synthesis key 8b3c7c724c004232) | smoke passes, 3,093 s after a 507 s build |
-| `make test` on a clean clone of 98c4c73, CI=true, empty HOME | 22 of 22 checks in 24.9 minutes |
+| `make test` on clean clones of 98c4c73 and e7805f4, CI=true, empty HOME | 22 of 22 checks in 24.9 and 20.7 minutes |
 
 ## Place and route
 
